@@ -561,7 +561,11 @@ the core reset):
    * - ``c K e a``
      - entry ``e`` retired without a write-back
 
-SRAM access log ``sram.log``: ``c R a w`` and ``c W a w``, one line per access
-at the SRAM pins, ``w`` the 72-bit word read or written.
+SRAM access log ``sram.log`` (written by the SRAM models): ``c R a w`` and
+``c W a w``, one line per access at the SRAM pins, ``w`` the 72-bit word read
+or written, and ``c X a m`` for each injected flip. Here ``c`` counts rising
+edges of ``sram_clk[0]``. Because the scheduler issues one access at a time in
+trace order, the n-th SRAM access of the issue trace is the n-th ``R`` or ``W``
+line of the log.
 
 SRAM image ``sram.img``: ``a w`` for every word written at least once in the run.
