@@ -1,0 +1,11 @@
+// Simulation model of the ECP5 DCCA clock buffer.
+`timescale 1ps/1ps
+module DCCA (
+  input  wire CLKI,
+  input  wire CE,
+  output wire CLKO
+);
+
+  assign CLKO = CLKI & CE;
+
+endmodule

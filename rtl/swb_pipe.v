@@ -1,0 +1,35 @@
+// Register stages on a long path across the device.
+module swb_pipe #(
+  parameter WIDTH  = 1,
+  parameter STAGES = 2
+) (
+  input  wire             clk,
+  input  wire             rst,
+  input  wire [WIDTH-1:0] in,
+  output wire [WIDTH-1:0] out
+);
+
+  generate
+    if (STAGES == 0) begin : g_wire
+      assign out = in;
+    end else begin : g_regs
+      reg [WIDTH-1:0] stage [0:STAGES-1];
+      integer i;
+
+      // Valid and handshake bits sit in the same word as their data, so
+      // the whole word is reset to keep a stale valid from leaking out.
+      always @(posedge clk)
+        if (rst) begin
+          for (i = 0; i < STAGES; i = i + 1)
+            stage[i] <= {WIDTH{1'b0}};
+        end else begin
+          stage[0] <= in;
+          for (i = 1; i < STAGES; i = i + 1)
+            stage[i] <= stage[i-1];
+        end
+
+      assign out = stage[STAGES-1];
+    end
+  endgenerate
+
+endmodule

@@ -1,0 +1,430 @@
+// SpaceWire memory bridge, top level of both variants.
+module swb_top #(
+  parameter VARIANT         = "A",
+  parameter INIT_WORDS      = 1 << 20,
+  parameter SCRUB_INTERVAL  = 256,
+  parameter SRAM_RD_LATENCY = 6,
+  parameter SLOT_STAGES     = 2      // register stages each way on the slot interface
+) (
+  input  wire        clk_osc,
+  input  wire        rst_n,
+
+  input  wire [7:0]  link_d_in,
+  input  wire [7:0]  link_s_in,
+  output wire [7:0]  link_d_out,
+  output wire [7:0]  link_s_out,
+
+  output wire [1:0]  sram_clk,
+  output wire [19:0] sram_a,
+  inout  wire [71:0] sram_dq,
+  output wire [7:0]  sram_bw_n,
+  output wire        sram_ce_n,
+  output wire        sram_we_n,
+  output wire        sram_adv,
+  output wire        sram_oe_n,
+
+  input  wire        spi_sck,
+  input  wire        spi_cs_n,
+  input  wire        spi_mosi,
+  output wire        spi_miso,
+  output wire        irq_n
+);
+
+  localparam SLOTS = 8;
+
+  // CLOCKS AND RESETS
+  wire clk_core;
+  wire clk_sram_out;
+  wire clk_link;
+  wire pll1_lock;
+  wire pll2_lock;
+  wire rst_dev;
+  wire rst_core;
+  wire rst_link;
+  wire soft_reset;
+  wire sched_quiesce;
+  wire sched_idle;
+
+  swb_clkrst u_clkrst (
+    .clk_osc       (clk_osc),
+    .rst_n         (rst_n),
+    .clk_core      (clk_core),
+    .clk_sram_out  (clk_sram_out),
+    .clk_link      (clk_link),
+    .pll1_lock     (pll1_lock),
+    .pll2_lock     (pll2_lock),
+    .rst_dev       (rst_dev),
+    .rst_core      (rst_core),
+    .rst_link      (rst_link),
+    .soft_reset    (soft_reset),
+    .sched_quiesce (sched_quiesce),
+    .sched_idle    (sched_idle)
+  );
+
+  // HOST CONFIGURATION
+  wire        init_done;
+  wire        scrub_disable;
+  wire [31:0] scrub_passes;
+  wire [19:0] scrub_position;
+  wire [7:0]  link_enable;
+  wire [7:0]  slot_reset;
+  wire [63:0] port_address;
+  wire [191:0] window_base;
+  wire [191:0] window_limit;
+
+  // LINK AND SLOT STATUS
+  wire [23:0] link_state;
+  wire [7:0]  link_fast;
+  wire [7:0]  link_running;
+  wire [7:0]  link_lost;
+  wire [31:0] link_error;
+  wire [7:0]  evt_packet;
+  wire [7:0]  evt_header_discard;
+  wire [7:0]  evt_crc_error;
+  wire [7:0]  evt_length_error;
+  wire [7:0]  evt_drop;
+
+  // SLOT INTERFACE AT THE SLOTS
+  wire [7:0]   q_wq_valid;
+  wire [159:0] q_wq_addr;
+  wire [63:0]  q_wq_mask;
+  wire [511:0] q_wq_data;
+  wire [31:0]  q_wq_tag;
+  wire [7:0]   q_wq_credit;
+  wire [7:0]   q_wc_valid;
+  wire [31:0]  q_wc_tag;
+  wire [7:0]   q_wc_err;
+  wire [7:0]   q_rq_valid;
+  wire [159:0] q_rq_addr;
+  wire [7:0]   q_rq_credit;
+  wire [7:0]   q_rr_valid;
+  wire [511:0] q_rr_data;
+  wire [7:0]   q_rr_err;
+  wire [7:0]   q_rf_req;
+  wire [7:0]   q_rf_ack;
+
+  // SLOT INTERFACE AT THE SCHEDULER
+  wire [7:0]   s_wq_valid;
+  wire [159:0] s_wq_addr;
+  wire [63:0]  s_wq_mask;
+  wire [511:0] s_wq_data;
+  wire [31:0]  s_wq_tag;
+  wire [7:0]   s_wq_credit;
+  wire [7:0]   s_wc_valid;
+  wire [31:0]  s_wc_tag;
+  wire [7:0]   s_wc_err;
+  wire [7:0]   s_rq_valid;
+  wire [159:0] s_rq_addr;
+  wire [7:0]   s_rq_credit;
+  wire [7:0]   s_rr_valid;
+  wire [63:0]  s_rr_data;
+  wire         s_rr_err;
+  wire [7:0]   s_rf_req;
+  wire [7:0]   s_rf_ack;
+
+  // LINK SLOTS
+  wire [7:0] clk_rx;
+
+  genvar s;
+  generate
+    for (s = 0; s < SLOTS; s = s + 1) begin : g_slot
+      wire [1:0] tx_d;
+      wire [1:0] tx_s;
+      wire       rx_d;
+      wire       rx_s;
+      wire       rx_valid;
+      wire [8:0] rx_char;
+      wire       rx_ready;
+      wire       tx_valid;
+      wire [8:0] tx_char;
+      wire       tx_ready;
+      wire       link_hold;
+
+      swb_link_io u_link_io (
+        .clk_link (clk_link),
+        .rst_link (rst_link),
+        .pin_d_in (link_d_in[s]),
+        .pin_s_in (link_s_in[s]),
+        .pin_d_out(link_d_out[s]),
+        .pin_s_out(link_s_out[s]),
+        .tx_d     (tx_d),
+        .tx_s     (tx_s),
+        .rx_d     (rx_d),
+        .rx_s     (rx_s),
+        .clk_rx   (clk_rx[s])
+      );
+
+      swb_link u_link (
+        .clk_link     (clk_link),
+        .rst_link     (rst_link),
+        .clk_rx       (clk_rx[s]),
+        .rx_d         (rx_d),
+        .rx_s         (rx_s),
+        .tx_d         (tx_d),
+        .tx_s         (tx_s),
+        .clk_core     (clk_core),
+        .rst_core     (rst_core),
+        .rx_valid     (rx_valid),
+        .rx_char      (rx_char),
+        .rx_ready     (rx_ready),
+        .tx_valid     (tx_valid),
+        .tx_char      (tx_char),
+        .tx_ready     (tx_ready),
+        .link_enable  (link_enable[s]),
+        .link_hold    (link_hold),
+        .link_state   (link_state[3*s +: 3]),
+        .link_fast    (link_fast[s]),
+        .link_running (link_running[s]),
+        .link_lost    (link_lost[s]),
+        .link_error   (link_error[4*s +: 4])
+      );
+
+      swb_slot u_slot (
+        .clk                (clk_core),
+        .rst                (rst_core),
+        .slot_reset         (slot_reset[s]),
+        .init_done          (init_done),
+        .rx_valid           (rx_valid),
+        .rx_char            (rx_char),
+        .rx_ready           (rx_ready),
+        .tx_valid           (tx_valid),
+        .tx_char            (tx_char),
+        .tx_ready           (tx_ready),
+        .link_running       (link_running[s]),
+        .link_lost          (link_lost[s]),
+        .link_hold          (link_hold),
+        .wq_valid           (q_wq_valid[s]),
+        .wq_addr            (q_wq_addr[20*s +: 20]),
+        .wq_mask            (q_wq_mask[8*s +: 8]),
+        .wq_data            (q_wq_data[64*s +: 64]),
+        .wq_tag             (q_wq_tag[4*s +: 4]),
+        .wq_credit          (q_wq_credit[s]),
+        .wc_valid           (q_wc_valid[s]),
+        .wc_tag             (q_wc_tag[4*s +: 4]),
+        .wc_err             (q_wc_err[s]),
+        .rq_valid           (q_rq_valid[s]),
+        .rq_addr            (q_rq_addr[20*s +: 20]),
+        .rq_credit          (q_rq_credit[s]),
+        .rr_valid           (q_rr_valid[s]),
+        .rr_data            (q_rr_data[64*s +: 64]),
+        .rr_err             (q_rr_err[s]),
+        .rf_req             (q_rf_req[s]),
+        .rf_ack             (q_rf_ack[s]),
+        .port_address       (port_address[8*s +: 8]),
+        .window_base        (window_base[24*s +: 24]),
+        .window_limit       (window_limit[24*s +: 24]),
+        .evt_packet         (evt_packet[s]),
+        .evt_header_discard (evt_header_discard[s]),
+        .evt_crc_error      (evt_crc_error[s]),
+        .evt_length_error   (evt_length_error[s]),
+        .evt_drop           (evt_drop[s])
+      );
+
+      // Requests and returns cross the device through register stages.
+      // The credit protocol makes the interface latency-insensitive, so the
+      // stage count only costs skid depth.
+      swb_pipe #(.WIDTH(1 + 20 + 8 + 64 + 4 + 1 + 20 + 1), .STAGES(SLOT_STAGES)) u_to_sched (
+        .clk (clk_core),
+        .rst (rst_core),
+        .in  ({q_wq_valid[s], q_wq_addr[20*s +: 20], q_wq_mask[8*s +: 8], q_wq_data[64*s +: 64],
+               q_wq_tag[4*s +: 4], q_rq_valid[s], q_rq_addr[20*s +: 20], q_rf_req[s]}),
+        .out ({s_wq_valid[s], s_wq_addr[20*s +: 20], s_wq_mask[8*s +: 8], s_wq_data[64*s +: 64],
+               s_wq_tag[4*s +: 4], s_rq_valid[s], s_rq_addr[20*s +: 20], s_rf_req[s]})
+      );
+
+      swb_pipe #(.WIDTH(1 + 1 + 4 + 1 + 1 + 1 + 64 + 1 + 1), .STAGES(SLOT_STAGES)) u_from_sched (
+        .clk (clk_core),
+        .rst (rst_core),
+        .in  ({s_wq_credit[s], s_wc_valid[s], s_wc_tag[4*s +: 4], s_wc_err[s], s_rq_credit[s],
+               s_rr_valid[s], s_rr_data, s_rr_err, s_rf_ack[s]}),
+        .out ({q_wq_credit[s], q_wc_valid[s], q_wc_tag[4*s +: 4], q_wc_err[s], q_rq_credit[s],
+               q_rr_valid[s], q_rr_data[64*s +: 64], q_rr_err[s], q_rf_ack[s]})
+      );
+    end
+  endgenerate
+
+  // SCHEDULER
+  wire        scrub_valid;
+  wire [19:0] scrub_addr;
+  wire        scrub_init;
+  wire        scrub_ready;
+  wire        fix_valid;
+  wire [19:0] fix_addr;
+  wire        fix_ready;
+  wire        mb_valid;
+  wire        mb_write;
+  wire [19:0] mb_addr;
+  wire [7:0]  mb_mask;
+  wire [63:0] mb_data;
+  wire        mb_ready;
+  wire        mb_done;
+  wire [63:0] mb_rdata;
+  wire        mb_err;
+  wire        acc_valid;
+  wire        acc_write;
+  wire [19:0] acc_addr;
+  wire [71:0] acc_wdata;
+  wire        rd_valid;
+  wire [63:0] rd_data;
+  wire [7:0]  rd_check;
+  wire [7:0]  rd_syndrome;
+  wire [1:0]  rd_status;
+  wire        evt_valid;
+  wire [19:0] evt_addr;
+  wire [1:0]  evt_status;
+  wire [7:0]  evt_syndrome;
+  wire [4:0]  evt_requester;
+  wire [7:0]  evt_slots;
+
+  swb_sched #(
+    .SRAM_RD_LATENCY (SRAM_RD_LATENCY)
+  ) u_sched (
+    .clk           (clk_core),
+    .rst           (rst_core),
+    .quiesce       (sched_quiesce),
+    .idle          (sched_idle),
+    .wq_valid      (s_wq_valid),
+    .wq_addr       (s_wq_addr),
+    .wq_mask       (s_wq_mask),
+    .wq_data       (s_wq_data),
+    .wq_tag        (s_wq_tag),
+    .wq_credit     (s_wq_credit),
+    .wc_valid      (s_wc_valid),
+    .wc_tag        (s_wc_tag),
+    .wc_err        (s_wc_err),
+    .rq_valid      (s_rq_valid),
+    .rq_addr       (s_rq_addr),
+    .rq_credit     (s_rq_credit),
+    .rr_valid      (s_rr_valid),
+    .rr_data       (s_rr_data),
+    .rr_err        (s_rr_err),
+    .rf_req        (s_rf_req),
+    .rf_ack        (s_rf_ack),
+    .scrub_valid   (scrub_valid),
+    .scrub_addr    (scrub_addr),
+    .scrub_init    (scrub_init),
+    .scrub_ready   (scrub_ready),
+    .fix_valid     (fix_valid),
+    .fix_addr      (fix_addr),
+    .fix_ready     (fix_ready),
+    .mb_valid      (mb_valid),
+    .mb_write      (mb_write),
+    .mb_addr       (mb_addr),
+    .mb_mask       (mb_mask),
+    .mb_data       (mb_data),
+    .mb_ready      (mb_ready),
+    .mb_done       (mb_done),
+    .mb_rdata      (mb_rdata),
+    .mb_err        (mb_err),
+    .acc_valid     (acc_valid),
+    .acc_write     (acc_write),
+    .acc_addr      (acc_addr),
+    .acc_wdata     (acc_wdata),
+    .rd_valid      (rd_valid),
+    .rd_data       (rd_data),
+    .rd_check      (rd_check),
+    .rd_syndrome   (rd_syndrome),
+    .rd_status     (rd_status),
+    .evt_valid     (evt_valid),
+    .evt_addr      (evt_addr),
+    .evt_status    (evt_status),
+    .evt_syndrome  (evt_syndrome),
+    .evt_requester (evt_requester),
+    .evt_slots     (evt_slots)
+  );
+
+  // SRAM CONTROLLER
+  swb_sram #(
+    .SRAM_RD_LATENCY (SRAM_RD_LATENCY),
+    .INIT_WORDS      (INIT_WORDS),
+    .SCRUB_INTERVAL  (SCRUB_INTERVAL)
+  ) u_sram (
+    .clk            (clk_core),
+    .clk_sram_out   (clk_sram_out),
+    .rst_dev        (rst_dev),
+    .rst            (rst_core),
+    .acc_valid      (acc_valid),
+    .acc_write      (acc_write),
+    .acc_addr       (acc_addr),
+    .acc_wdata      (acc_wdata),
+    .rd_valid       (rd_valid),
+    .rd_data        (rd_data),
+    .rd_check       (rd_check),
+    .rd_syndrome    (rd_syndrome),
+    .rd_status      (rd_status),
+    .scrub_valid    (scrub_valid),
+    .scrub_addr     (scrub_addr),
+    .scrub_init     (scrub_init),
+    .scrub_ready    (scrub_ready),
+    .fix_valid      (fix_valid),
+    .fix_addr       (fix_addr),
+    .fix_ready      (fix_ready),
+    .evt_valid      (evt_valid),
+    .evt_addr       (evt_addr),
+    .evt_status     (evt_status),
+    .evt_requester  (evt_requester),
+    .scrub_disable  (scrub_disable),
+    .init_done      (init_done),
+    .scrub_passes   (scrub_passes),
+    .scrub_position (scrub_position),
+    .sram_clk       (sram_clk),
+    .sram_a         (sram_a),
+    .sram_dq        (sram_dq),
+    .sram_bw_n      (sram_bw_n),
+    .sram_ce_n      (sram_ce_n),
+    .sram_we_n      (sram_we_n),
+    .sram_adv       (sram_adv),
+    .sram_oe_n      (sram_oe_n)
+  );
+
+  // HOST
+  swb_host #(
+    .VARIANT (VARIANT)
+  ) u_host (
+    .clk                (clk_core),
+    .rst                (rst_core),
+    .core_ready         (~rst_core & init_done),
+    .spi_sck            (spi_sck),
+    .spi_cs_n           (spi_cs_n),
+    .spi_mosi           (spi_mosi),
+    .spi_miso           (spi_miso),
+    .irq_n              (irq_n),
+    .soft_reset         (soft_reset),
+    .scrub_disable      (scrub_disable),
+    .link_enable        (link_enable),
+    .slot_reset         (slot_reset),
+    .port_address       (port_address),
+    .window_base        (window_base),
+    .window_limit       (window_limit),
+    .link_state         (link_state),
+    .link_fast          (link_fast),
+    .link_error         (link_error),
+    .link_lost          (link_lost),
+    .evt_packet         (evt_packet),
+    .evt_header_discard (evt_header_discard),
+    .evt_crc_error      (evt_crc_error),
+    .evt_length_error   (evt_length_error),
+    .evt_drop           (evt_drop),
+    .evt_valid          (evt_valid),
+    .evt_addr           (evt_addr),
+    .evt_status         (evt_status),
+    .evt_syndrome       (evt_syndrome),
+    .evt_requester      (evt_requester),
+    .evt_slots          (evt_slots),
+    .init_done          (init_done),
+    .scrub_passes       (scrub_passes),
+    .scrub_position     (scrub_position),
+    .pll1_lock          (pll1_lock),
+    .pll2_lock          (pll2_lock),
+    .mb_valid           (mb_valid),
+    .mb_write           (mb_write),
+    .mb_addr            (mb_addr),
+    .mb_mask            (mb_mask),
+    .mb_data            (mb_data),
+    .mb_ready           (mb_ready),
+    .mb_done            (mb_done),
+    .mb_rdata           (mb_rdata),
+    .mb_err             (mb_err)
+  );
+
+endmodule
