@@ -528,8 +528,9 @@ below were counted from that database.
 - True LVDS outputs exist only on A/B pairs of banks 2, 3, 6 and 7. There are
   33 such pairs (16 on the left, 17 on the right) for the 16 link outputs.
 - Links 0 to 3 sit on the left (banks 6 and 7) and links 4 to 7 on the right
-  (banks 2 and 3). Each link has two output pairs (D, S) and two input pairs,
-  so 16 pins.
+  (banks 2 and 3). Each link takes two pin rows of its side. The A/B pairs of
+  the two rows carry D and S out, and the C/D pairs of the same rows carry D and
+  S in, so a link has 16 pins.
 - The SRAM bus (106 pins) takes the top banks (60) and then free side pins (46).
 - SPI (``spi_sck`` on a PCLK pin), ``irq_n``, ``clk_osc`` (on a GPLL input) and
   ``rst_n`` take free side pins.
@@ -548,7 +549,8 @@ Used                          177    of 192 outside bank 8
 ============================= ====== ===========================
 
 The sides have 132 pins, of which the links use 64, leaving 68 for the 53 side
-pins of the SRAM, SPI, clock and reset.
+pins of the SRAM, SPI, clock and reset. The pin file uses 177 pins and leaves
+15 side pins spare.
 
 Memory map
 ----------
