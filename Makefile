@@ -50,3 +50,7 @@ rtl/swb_secded_cols.vh: scripts/gen_secded.py
 
 clean:
 	rm -rf $(BUILD)/*
+
+# CONTINUOUS INTEGRATION
+ci:
+	bash scripts/ci.sh
