@@ -36,11 +36,12 @@ PNR_DIR = $(BUILD)/pnr_$(VARIANT)_s$(SEED)
 pnr: $(BUILD)/synth_$(VARIANT)/$(TOP).json flow/swb.lpf
 	mkdir -p $(PNR_DIR)
 	nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $< --lpf flow/swb.lpf --seed $(SEED) \
-	  --placer static --pre-place flow/preplace.py \
+	  --placer static $(PNR_FLAGS) \
 	  --textcfg $(PNR_DIR)/$(TOP).config --report $(PNR_DIR)/report.json \
-	  --detailed-timing-report --write $(PNR_DIR)/routed.json \
-	  --placed-svg $(PNR_DIR)/placement.svg --log $(PNR_DIR)/nextpnr.log
+	  --detailed-timing-report --write $(PNR_DIR)/routed.json --sdf $(PNR_DIR)/routed.sdf \
+	  --log $(PNR_DIR)/nextpnr.log
 	ecppack --compress $(PNR_DIR)/$(TOP).config $(PNR_DIR)/$(TOP).bit
+	$(PYTHON) scripts/placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png
 
 flow/swb.lpf: flow/pinplan.py
 	$(PYTHON) flow/pinplan.py --out $@
