@@ -35,8 +35,8 @@ def masked_write(word, mask, lanes, tid):
     return header(0x02, 8 * word, 8, tid) + with_crc(bytes([mask]) + lanes)
 
 
-def read(word, tid):
-    return header(0x03, 8 * word, 8, tid)
+def read(word, tid, offset=0, length=8):
+    return header(0x03, 8 * word + offset, length, tid)
 
 
 def reply_header(command, status, tid, length):
@@ -45,7 +45,7 @@ def reply_header(command, status, tid, length):
 
 
 def read_reply(tid, data, trailer):
-    return reply_header(0x03, 0x00, tid, 8) + with_crc(data + bytes([trailer]))
+    return reply_header(0x03, 0x00, tid, len(data)) + with_crc(data + bytes([trailer]))
 
 
 # TESTBENCH FILES
@@ -136,6 +136,11 @@ def run(tmp_path_factory):
 
     number = next(tid)
     add(read(DOUBLE_READ, number), (read_reply(number, flipped(DOUBLE_READ)[0], 0x10), "EEP"))
+
+    # Unaligned read across a corrected word and two uncorrectable ones
+    number = next(tid)
+    data = DATA[SINGLE_CHECK][4:] + flipped(DOUBLE_READ)[0] + flipped(DOUBLE_PARTIAL)[0][:4]
+    add(read(SINGLE_CHECK, number, offset=4, length=16), (read_reply(number, data, 0x10), "EEP"))
 
     number = next(tid)
     add(masked_write(DOUBLE_PARTIAL, 0x02, NEW, number), (reply_header(0x02, 0x10, number, 0), "EOP"))
