@@ -134,8 +134,8 @@ We write ``L`` for ``SRAM_RD_LATENCY - 1`` (5 at the default latency of 6) and
 Stage Cycle   Work
 ===== ======= ===================================================================
 ARB   0       pick one requester with a head request, no hazard, read-buffer
-              credit and a free bus slot; write the hazard entry at the end of
-              the cycle
+              credit and a free bus slot, and write its hazard entry at the end
+              of the cycle
 ISS   1       address and control into the I/O registers (``acc_valid``),
               write-back slot 1+K reserved for a read-modify-write
 RD    1+L     read word in the input registers
@@ -216,8 +216,8 @@ A read by a slot (requesters 8 to 15) or by the mailbox (18) that returns a
 corrected word delivers the corrected data and pushes the address on the fix
 queue (requester 17). A fix is a read-modify-write with an empty mask. When the
 fix queue is full, further addresses are dropped, since the scrubber will reach
-the word within one pass. The scrubber and the fix queue never push
-to the fix queue.
+the word within one pass. The scrubber and the fix queue never push to the fix
+queue.
 
 Power-up initialisation
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -271,8 +271,9 @@ The memory is not sequentially consistent and does not give total store order.
 These are the rules that every reply and the testbench's checker follow.
 
 - The scheduler's issue order is the global order. A read returns, byte by byte,
-  the data of the last write before it in that order. A merge takes the place of
-  the entry it merged into.
+  the data of the last write before it in that order. A write that merges into
+  an entry is ordered at its own grant. No other access to that word can issue
+  between the entry's grant and the merge, so the result is the same.
 - Writes of one slot issue in order. Reads of one slot issue in order.
 - A read may issue ahead of earlier writes of its own slot only where their byte
   ranges do not overlap.
@@ -352,8 +353,10 @@ Clock crossings
 
 Every path between two clocks is in this table. The crossing check of the
 release run reads the routed design, fails on any path between clocks that is
-not listed, and compares each listed path's routed delay with its bound. Since
-nextpnr ignores ``set_false_path``, that script is the check.
+not listed, and compares each listed path's routed delay with its bound, which
+is one period of the faster clock or the Gray-code skew bound. Since nextpnr
+ignores ``set_false_path``, that script is the check. Data read out of a FIFO's
+EBR is covered by its pointer crossing.
 
 .. list-table::
    :header-rows: 1
@@ -365,9 +368,14 @@ nextpnr ignores ``set_false_path``, that script is the check.
      - Bound
    * - ``clk_rx[i]``
      - ``clk_core``
-     - received characters
-     - asynchronous FIFO 1024x14, Gray pointers
-     - pointer skew below one ``clk_core`` period
+     - receive FIFO write pointer (1024x14 FIFO in EBR)
+     - Gray code, two flops
+     - pointer skew below 10 ns
+   * - ``clk_core``
+     - ``clk_rx[i]``
+     - receive FIFO read pointer
+     - Gray code, two flops
+     - pointer skew below 10 ns
    * - ``clk_rx[i]``
      - ``clk_link``
      - NULL, FCT and error events, activity
@@ -380,9 +388,14 @@ nextpnr ignores ``set_false_path``, that script is the check.
      - none (reset)
    * - ``clk_core``
      - ``clk_link``
-     - transmit characters
-     - asynchronous FIFO 1024x14, Gray pointers
-     - pointer skew below one ``clk_link`` period
+     - transmit FIFO write pointer (1024x14 FIFO in EBR)
+     - Gray code, two flops
+     - pointer skew below 10 ns
+   * - ``clk_link``
+     - ``clk_core``
+     - transmit FIFO read pointer
+     - Gray code, two flops
+     - pointer skew below 10 ns
    * - ``clk_core``
      - ``clk_link``
      - FCT allowance from receive FIFO space
@@ -397,7 +410,7 @@ nextpnr ignores ``set_false_path``, that script is the check.
      - ``clk_core``
      - link state, events, error pulses
      - two flops for levels, toggle handshake for pulses
-     - one ``clk_core`` period
+     - one ``clk_link`` period
    * - ``spi_sck``
      - ``clk_core``
      - register request
@@ -418,6 +431,11 @@ nextpnr ignores ``set_false_path``, that script is the check.
      - frame reset
      - asynchronous assert and release
      - none (SCK is low around both chip-select edges)
+   * - stop request pins (variant B)
+     - ``clk_link``
+     - early end request of downlinks 6 and 7
+     - two flops
+     - none (asynchronous input)
    * - PLL lock, ``rst_n``
      - every domain
      - resets, ``pll1_lock`` and ``pll2_lock`` status
