@@ -1,0 +1,36 @@
+# LINK INTERFACE
+LINK_BUILD := $(BUILD)/link
+LINK_RTL   := rtl/swb_link.v rtl/swb_link_rx.v rtl/swb_link_tx.v rtl/swb_afifo.v \
+              rtl/swb_secded_enc.v rtl/swb_secded_dec.v
+LINK_IO    := rtl/swb_link_io.v rtl/sim/ODDRX1F.v rtl/sim/DCCA.v
+LINK_TB    := tb/unit/link/tb_link.sv
+LINK_SRC   ?= rtl
+
+.PHONY: link-lint link-test link-ooc
+
+link-lint:
+	verilator --lint-only -Wall -Irtl --top-module swb_link $(LINK_RTL)
+	verilator --lint-only -Wall --timescale 1ps/1ps -Irtl flow/link_lint.vlt \
+	  --top-module swb_link_io $(LINK_IO)
+
+# LINK_SRC selects another copy of the RTL, which is how a planted bug is run.
+link-test:
+	mkdir -p $(LINK_BUILD)/sim
+	verilator --binary --timing --no-sched-zero-delay -j 2 --timescale 1ps/1ps \
+	  -Wno-fatal -Wno-lint -Wno-style -I$(LINK_SRC) flow/link_lint.vlt \
+	  --top-module tb_link --Mdir $(LINK_BUILD)/sim -o tb_link \
+	  $(LINK_TB) $(patsubst rtl/%,$(LINK_SRC)/%,$(LINK_RTL) $(LINK_IO)) \
+	  > $(LINK_BUILD)/sim_build.log 2>&1 || (tail -20 $(LINK_BUILD)/sim_build.log; false)
+	$(LINK_BUILD)/sim/tb_link | tee $(LINK_BUILD)/tb_link.log
+	grep -q '^PASS tb_link' $(LINK_BUILD)/tb_link.log
+
+link-ooc:
+	mkdir -p $(LINK_BUILD)/ooc
+	yosys -q -l $(LINK_BUILD)/ooc/yosys.log -p "read_verilog -Irtl $(LINK_RTL); \
+	  synth_ecp5 -nowidelut -top swb_link -json $(LINK_BUILD)/ooc/swb_link.json; \
+	  tee -o $(LINK_BUILD)/ooc/stat.txt stat"
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
+	  --json $(LINK_BUILD)/ooc/swb_link.json --lpf flow/link_ooc.lpf --seed 1 \
+	  --report $(LINK_BUILD)/ooc/report.json --detailed-timing-report \
+	  --log $(LINK_BUILD)/ooc/nextpnr.log
+	python3 scripts/link_ooc_report.py $(LINK_BUILD)/ooc

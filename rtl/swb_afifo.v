@@ -1,0 +1,91 @@
+// Dual-clock FIFO with Gray-coded pointers and a show-ahead read port.
+module swb_afifo #(
+  parameter WIDTH     = 14,
+  parameter ADDR_BITS = 10
+) (
+  input  wire                 wr_clk,
+  input  wire                 wr_rst,      // asynchronous, released on wr_clk
+  input  wire                 wr_en,
+  input  wire [WIDTH-1:0]     wr_data,
+  output wire                 wr_full,
+  output reg  [ADDR_BITS:0]   wr_gray,
+
+  input  wire                 rd_clk,
+  input  wire                 rd_rst,      // asynchronous, released on rd_clk
+  output reg                  rd_valid,
+  output reg  [WIDTH-1:0]     rd_data,
+  input  wire                 rd_ready,
+  output wire                 rd_empty,    // nothing left behind rd_data
+  output reg  [ADDR_BITS:0]   rd_gray
+);
+
+  localparam DEPTH = 1 << ADDR_BITS;
+
+  reg [WIDTH-1:0] mem [0:DEPTH-1];
+
+  // WRITE SIDE
+  reg [ADDR_BITS:0] wr_bin;
+
+  // Crossing rd_clk -> wr_clk: Gray read pointer, two flops
+  (* ASYNC_REG = "TRUE" *) reg [ADDR_BITS:0] rd_gray_meta;
+  (* ASYNC_REG = "TRUE" *) reg [ADDR_BITS:0] rd_gray_sync;
+
+  wire               wr_push     = wr_en & ~wr_full;
+  wire [ADDR_BITS:0] wr_bin_next = wr_bin + {{ADDR_BITS{1'b0}}, wr_push};
+
+  assign wr_full = (wr_gray == {~rd_gray_sync[ADDR_BITS:ADDR_BITS-1],
+                                 rd_gray_sync[ADDR_BITS-2:0]});
+
+  always @(posedge wr_clk or posedge wr_rst) begin
+    if (wr_rst) begin
+      wr_bin       <= {(ADDR_BITS+1){1'b0}};
+      wr_gray      <= {(ADDR_BITS+1){1'b0}};
+      rd_gray_meta <= {(ADDR_BITS+1){1'b0}};
+      rd_gray_sync <= {(ADDR_BITS+1){1'b0}};
+    end else begin
+      wr_bin       <= wr_bin_next;
+      wr_gray      <= wr_bin_next ^ (wr_bin_next >> 1);
+      rd_gray_meta <= rd_gray;
+      rd_gray_sync <= rd_gray_meta;
+    end
+  end
+
+  always @(posedge wr_clk) begin
+    if (wr_push)
+      mem[wr_bin[ADDR_BITS-1:0]] <= wr_data;
+  end
+
+  // READ SIDE
+  reg [ADDR_BITS:0] rd_bin;
+
+  // Crossing wr_clk -> rd_clk: Gray write pointer, two flops
+  (* ASYNC_REG = "TRUE" *) reg [ADDR_BITS:0] wr_gray_meta;
+  (* ASYNC_REG = "TRUE" *) reg [ADDR_BITS:0] wr_gray_sync;
+
+  assign rd_empty = (rd_gray == wr_gray_sync);
+
+  wire               rd_fetch    = ~rd_empty & (~rd_valid | rd_ready);
+  wire [ADDR_BITS:0] rd_bin_next = rd_bin + {{ADDR_BITS{1'b0}}, rd_fetch};
+
+  always @(posedge rd_clk or posedge rd_rst) begin
+    if (rd_rst) begin
+      rd_bin       <= {(ADDR_BITS+1){1'b0}};
+      rd_gray      <= {(ADDR_BITS+1){1'b0}};
+      wr_gray_meta <= {(ADDR_BITS+1){1'b0}};
+      wr_gray_sync <= {(ADDR_BITS+1){1'b0}};
+      rd_valid     <= 1'b0;
+    end else begin
+      rd_bin       <= rd_bin_next;
+      rd_gray      <= rd_bin_next ^ (rd_bin_next >> 1);
+      wr_gray_meta <= wr_gray;
+      wr_gray_sync <= wr_gray_meta;
+      rd_valid     <= rd_fetch | (rd_valid & ~rd_ready);
+    end
+  end
+
+  always @(posedge rd_clk) begin
+    if (rd_fetch)
+      rd_data <= mem[rd_bin[ADDR_BITS-1:0]];
+  end
+
+endmodule

@@ -1,0 +1,593 @@
+// Two SpaceWire link interfaces back to back on separate drifting clocks.
+`timescale 1ps/1ps
+module tb_link;
+
+  // CLOCKS
+  // Each side has its own clk_link and clk_core. The half periods drift along
+  // triangles of different rates so that the phase relations sweep through.
+  real half_link [2];
+  real half_core [2];
+  logic clk_link [2];
+  logic clk_core [2];
+
+  initial begin
+    half_link[0] = 5000.0;  half_link[1] = 4991.0;
+    half_core[0] = 5555.0;  half_core[1] = 5569.0;
+    clk_link[0] = 0; clk_link[1] = 0; clk_core[0] = 0; clk_core[1] = 0;
+  end
+
+  always #(half_link[0]) clk_link[0] = ~clk_link[0];
+  always #(half_link[1]) clk_link[1] = ~clk_link[1];
+  always #(half_core[0]) clk_core[0] = ~clk_core[0];
+  always #(half_core[1]) clk_core[1] = ~clk_core[1];
+
+  initial begin : drift
+    real step [4];
+    step[0] = 0.5; step[1] = -0.3; step[2] = 0.4; step[3] = -0.7;
+    forever begin
+      #1_000_000;
+      half_link[0] += step[0];  half_link[1] += step[1];
+      half_core[0] += step[2];  half_core[1] += step[3];
+      if (half_link[0] > 5010.0 || half_link[0] < 4990.0) step[0] = -step[0];
+      if (half_link[1] > 5004.0 || half_link[1] < 4980.0) step[1] = -step[1];
+      if (half_core[0] > 5566.0 || half_core[0] < 5544.0) step[2] = -step[2];
+      if (half_core[1] > 5580.0 || half_core[1] < 5550.0) step[3] = -step[3];
+    end
+  end
+
+  // RESETS AND CONTROLS
+  logic rst_link [2];
+  logic rst_core [2];
+  logic link_enable [2];
+  logic link_hold [2];
+
+  // LINES
+  // A cut drives both wires of a direction low, like an unplugged failsafe
+  // receiver. A flip inverts D and S together for one bit, which keeps the
+  // recovered clock and corrupts exactly one data bit.
+  logic cut [2];
+  logic flip [2];
+  wire  pin_d_out [2];
+  wire  pin_s_out [2];
+  wire  line_d [2];
+  wire  line_s [2];
+
+  assign line_d[0] = cut[0] ? 1'b0 : pin_d_out[0] ^ flip[0];
+  assign line_s[0] = cut[0] ? 1'b0 : pin_s_out[0] ^ flip[0];
+  assign line_d[1] = cut[1] ? 1'b0 : pin_d_out[1] ^ flip[1];
+  assign line_s[1] = cut[1] ? 1'b0 : pin_s_out[1] ^ flip[1];
+
+  // cable delay, direction 0 is A to B
+  wire pin_d_in [2];
+  wire pin_s_in [2];
+
+  assign #1500 pin_d_in[1] = line_d[0];
+  assign #1500 pin_s_in[1] = line_s[0];
+  assign #1700 pin_d_in[0] = line_d[1];
+  assign #1700 pin_s_in[0] = line_s[1];
+
+  // DEVICES
+  wire [1:0] tx_d [2];
+  wire [1:0] tx_s [2];
+  wire       rx_d [2];
+  wire       rx_s [2];
+  wire       clk_rx_io [2];
+  wire       clk_rx [2];
+
+  // global clock insertion delay, so that D has settled at the sampling edge
+  assign #800 clk_rx[0] = clk_rx_io[0];
+  assign #800 clk_rx[1] = clk_rx_io[1];
+
+  logic       rx_valid [2];
+  logic [8:0] rx_char [2];
+  logic       rx_ready [2];
+  logic       tx_valid [2];
+  logic [8:0] tx_char [2];
+  logic       tx_ready [2];
+  logic [2:0] link_state [2];
+  logic       link_fast [2];
+  logic       link_running [2];
+  logic       link_lost [2];
+  logic [3:0] link_error [2];
+
+  swb_link_io u_io_a (
+    .clk_link (clk_link[0]), .rst_link (rst_link[0]),
+    .pin_d_in (pin_d_in[0]), .pin_s_in (pin_s_in[0]),
+    .pin_d_out(pin_d_out[0]), .pin_s_out(pin_s_out[0]),
+    .tx_d (tx_d[0]), .tx_s (tx_s[0]), .rx_d (rx_d[0]), .rx_s (rx_s[0]),
+    .clk_rx (clk_rx_io[0])
+  );
+
+  swb_link_io u_io_b (
+    .clk_link (clk_link[1]), .rst_link (rst_link[1]),
+    .pin_d_in (pin_d_in[1]), .pin_s_in (pin_s_in[1]),
+    .pin_d_out(pin_d_out[1]), .pin_s_out(pin_s_out[1]),
+    .tx_d (tx_d[1]), .tx_s (tx_s[1]), .rx_d (rx_d[1]), .rx_s (rx_s[1]),
+    .clk_rx (clk_rx_io[1])
+  );
+
+  swb_link u_link_a (
+    .clk_link (clk_link[0]), .rst_link (rst_link[0]),
+    .clk_rx (clk_rx[0]), .rx_d (rx_d[0]), .rx_s (rx_s[0]),
+    .tx_d (tx_d[0]), .tx_s (tx_s[0]),
+    .clk_core (clk_core[0]), .rst_core (rst_core[0]),
+    .rx_valid (rx_valid[0]), .rx_char (rx_char[0]), .rx_ready (rx_ready[0]),
+    .tx_valid (tx_valid[0]), .tx_char (tx_char[0]), .tx_ready (tx_ready[0]),
+    .link_enable (link_enable[0]), .link_hold (link_hold[0]),
+    .link_state (link_state[0]), .link_fast (link_fast[0]),
+    .link_running (link_running[0]), .link_lost (link_lost[0]),
+    .link_error (link_error[0])
+  );
+
+  swb_link u_link_b (
+    .clk_link (clk_link[1]), .rst_link (rst_link[1]),
+    .clk_rx (clk_rx[1]), .rx_d (rx_d[1]), .rx_s (rx_s[1]),
+    .tx_d (tx_d[1]), .tx_s (tx_s[1]),
+    .clk_core (clk_core[1]), .rst_core (rst_core[1]),
+    .rx_valid (rx_valid[1]), .rx_char (rx_char[1]), .rx_ready (rx_ready[1]),
+    .tx_valid (tx_valid[1]), .tx_char (tx_char[1]), .tx_ready (tx_ready[1]),
+    .link_enable (link_enable[1]), .link_hold (link_hold[1]),
+    .link_state (link_state[1]), .link_fast (link_fast[1]),
+    .link_running (link_running[1]), .link_lost (link_lost[1]),
+    .link_error (link_error[1])
+  );
+
+  // PACKETS
+  // Packet s carries its number, its payload length and a payload derived
+  // from both, so a receiver can check any packet on its own.
+  function automatic int payload_length(int seq);
+    return 1 + ((seq * 37 + 11) % 97) + ((seq % 4 == 1) ? 150 : 0);
+  endfunction
+
+  function automatic logic [8:0] packet_char(int seq, int index);
+    int length = payload_length(seq);
+    if (index == 0) return 9'((seq >> 0) & 255);
+    if (index == 1) return 9'((seq >> 8) & 255);
+    if (index == 2) return 9'(length);
+    if (index < 3 + length) return 9'((seq * 31 + index * 7 + (index >> 2)) & 255);
+    return 9'h100;
+  endfunction
+
+  int  errors = 0;
+
+  task automatic fail(string text);
+    errors++;
+    $display("%0t ERROR %s", $time, text);
+  endtask
+
+  // SENDERS
+  logic send_on [2];
+  int   send_seq [2] = '{0, 0};
+  int   send_index [2] = '{0, 0};
+  int   send_done [2] = '{-1, -1};    // last packet whose EOP was accepted
+  int   first_after_reset [2] = '{0, 0};
+
+  assign tx_char[0] = packet_char(send_seq[0], send_index[0]);
+  assign tx_char[1] = packet_char(send_seq[1], send_index[1]);
+
+  // RECEIVERS
+  logic stall [2];
+  logic [7:0] packet [2][$];
+  int   expect_seq [2] = '{0, 0};
+  int   received [2] = '{0, 0};
+  int   eeps [2] = '{0, 0};
+  logic lenient [2];                  // losses allowed after a disturbance
+  logic eep_allowed [2];
+  logic close_request [2];
+  logic last_byte_free [2];           // a corrupted character precedes its parity error
+  int   closed_seq [2];
+
+  task automatic check_end(int side, logic [8:0] marker);
+    int size = packet[side].size();
+    int seq;
+    int length;
+    string who = side ? "B" : "A";
+
+    if (marker == 9'h101) begin
+      eeps[side]++;
+      if (!eep_allowed[side])
+        fail($sformatf("%s: unexpected EEP after %0d bytes", who, size));
+      if (size >= 2) begin
+        seq = packet[side][0] | (packet[side][1] << 8);
+        for (int i = 2; i < size; i++)
+          if (9'(packet[side][i]) != packet_char(seq, i) &&
+              !(last_byte_free[side] && i == size - 1))
+            fail($sformatf("%s: cut packet %0d differs at byte %0d", who, seq, i));
+        if (seq + 1 > expect_seq[side])
+          expect_seq[side] = seq + 1;
+      end
+      packet[side].delete();
+      return;
+    end
+
+    if (size < 3) begin
+      fail($sformatf("%s: packet of %0d bytes", who, size));
+      packet[side].delete();
+      return;
+    end
+    seq = packet[side][0] | (packet[side][1] << 8);
+    length = payload_length(seq);
+    if (size != 3 + length)
+      fail($sformatf("%s: packet %0d has %0d bytes, expected %0d", who, seq, size, 3 + length));
+    else
+      for (int i = 2; i < size; i++)
+        if (9'(packet[side][i]) != packet_char(seq, i)) begin
+          fail($sformatf("%s: packet %0d differs at byte %0d", who, seq, i));
+          break;
+        end
+    if (seq < expect_seq[side])
+      fail($sformatf("%s: packet %0d repeated or out of order, expected %0d", who, seq, expect_seq[side]));
+    else if (seq != expect_seq[side] && !lenient[side])
+      fail($sformatf("%s: packets %0d to %0d lost", who, expect_seq[side], seq - 1));
+    expect_seq[side] = seq + 1;
+    received[side]++;
+    if (close_request[side] && lenient[side]) begin
+      closed_seq[side]    = seq;
+      lenient[side]       = 0;
+      eep_allowed[side]   = 0;
+      close_request[side] = 0;
+    end
+    packet[side].delete();
+  endtask
+
+  for (genvar side = 0; side < 2; side++) begin : g_end
+    always @(posedge clk_core[side]) begin
+      if (rst_core[side]) begin
+        // a port in reset abandons its packet and offers the next one as
+        // soon as the reset ends
+        if (send_index[side] != 0) begin
+          send_seq[side]   <= send_seq[side] + 1;
+          send_index[side] <= 0;
+          first_after_reset[side] <= send_seq[side] + 1;
+        end else begin
+          first_after_reset[side] <= send_seq[side];
+        end
+        tx_valid[side] <= send_on[side];
+        rx_ready[side] <= 1'b0;
+        packet[side].delete();
+      end else begin
+        automatic int next_index = send_index[side];
+        if (tx_valid[side] && tx_ready[side]) begin
+          if (tx_char[side][8]) begin
+            send_done[side] <= send_seq[side];
+            send_seq[side]  <= send_seq[side] + 1;
+            next_index = 0;
+          end else begin
+            next_index = send_index[side] + 1;
+          end
+          send_index[side] <= next_index;
+        end
+        tx_valid[side] <= (next_index != 0 || send_on[side]) && ($urandom % 100 < 85);
+
+        rx_ready[side] <= !stall[side] && ($urandom % 100 < 70);
+        if (rx_valid[side] && rx_ready[side]) begin
+          if (!rx_char[side][8])
+            packet[side].push_back(rx_char[side][7:0]);
+          else if (rx_char[side] == 9'h100 || rx_char[side] == 9'h101)
+            check_end(side, rx_char[side]);
+          else
+            fail($sformatf("side %0d: control character %h", side, rx_char[side]));
+        end
+      end
+    end
+  end
+
+  // EVENT COUNTS
+  int lost_count [2] = '{0, 0};
+  int error_count [2][4] = '{'{0, 0, 0, 0}, '{0, 0, 0, 0}};
+
+  for (genvar side = 0; side < 2; side++) begin : g_events
+    always @(posedge clk_core[side]) begin
+      if (link_lost[side]) lost_count[side]++;
+      for (int k = 0; k < 4; k++)
+        if (link_error[side][k]) error_count[side][k]++;
+    end
+  end
+
+  // CROSSING ASSERTIONS
+  // 1. When the core side seals the receive FIFO, its copy of the write
+  //    pointer must already equal the write pointer, and nothing may be
+  //    written while it stays sealed.
+  // 2. The receiver reset must never meet an open FIFO write on a running clock.
+  // 3. The transmit FIFO must be empty when the link enters Run.
+  logic sealed_last [2] = '{0, 0};
+  time  rx_edge_time [2] = '{0, 0};
+  logic rx_reset_last [2] = '{0, 0};
+  logic run_last [2] = '{0, 0};
+
+  always @(posedge clk_core[0]) begin
+    if (u_link_a.core_sealed && !sealed_last[0] &&
+        u_link_a.u_rx_fifo.wr_gray != u_link_a.u_rx_fifo.wr_gray_sync)
+      fail("A: receive FIFO sealed before its last write was seen");
+    sealed_last[0] <= u_link_a.core_sealed;
+  end
+
+  always @(posedge clk_core[1]) begin
+    if (u_link_b.core_sealed && !sealed_last[1] &&
+        u_link_b.u_rx_fifo.wr_gray != u_link_b.u_rx_fifo.wr_gray_sync)
+      fail("B: receive FIFO sealed before its last write was seen");
+    sealed_last[1] <= u_link_b.core_sealed;
+  end
+
+  always @(posedge clk_rx[0]) begin
+    if (u_link_a.rx_fifo_write && u_link_a.core_sealed)
+      fail("A: receive FIFO written while sealed");
+  end
+
+  always @(posedge clk_rx[1]) begin
+    if (u_link_b.rx_fifo_write && u_link_b.core_sealed)
+      fail("B: receive FIFO written while sealed");
+  end
+
+  always @(clk_rx[0]) rx_edge_time[0] = $time;
+  always @(clk_rx[1]) rx_edge_time[1] = $time;
+
+  always @(posedge clk_link[0]) begin
+    if (u_link_a.rx_reset && !rx_reset_last[0] && !rst_link[0] &&
+        !u_link_a.rx_stop_sync && $time - rx_edge_time[0] < 1_000_000)
+      fail("A: receiver reset while the FIFO write was open");
+    rx_reset_last[0] <= u_link_a.rx_reset;
+    if (u_link_a.state == 3'd5 && !run_last[0] &&
+        !(u_link_a.u_tx_fifo.rd_empty && !u_link_a.u_tx_fifo.rd_valid))
+      fail("A: transmit FIFO not empty at Run");
+    run_last[0] <= (u_link_a.state == 3'd5);
+  end
+
+  always @(posedge clk_link[1]) begin
+    if (u_link_b.rx_reset && !rx_reset_last[1] && !rst_link[1] &&
+        !u_link_b.rx_stop_sync && $time - rx_edge_time[1] < 1_000_000)
+      fail("B: receiver reset while the FIFO write was open");
+    rx_reset_last[1] <= u_link_b.rx_reset;
+    if (u_link_b.state == 3'd5 && !run_last[1] &&
+        !(u_link_b.u_tx_fifo.rd_empty && !u_link_b.u_tx_fifo.rd_valid))
+      fail("B: transmit FIFO not empty at Run");
+    run_last[1] <= (u_link_b.state == 3'd5);
+  end
+
+  // PHASE HELPERS
+  task automatic wait_running(string phase);
+    time start = $time;
+    while (!(link_running[0] && link_running[1] && link_fast[0] && link_fast[1])) begin
+      #10_000;
+      if ($time - start > 200_000_000) begin
+        fail($sformatf("%s: links not running after 200 us (states %0d %0d)",
+                       phase, link_state[0], link_state[1]));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic open_losses(logic eep_a, logic eep_b);
+    lenient[0] = 1; lenient[1] = 1;
+    eep_allowed[0] = eep_a; eep_allowed[1] = eep_b;
+    close_request[0] = 0; close_request[1] = 0;
+  endtask
+
+  // Close the loss windows at the first whole packet after the restart.
+  task automatic close_losses(string phase);
+    time start = $time;
+    close_request[0] = 1; close_request[1] = 1;
+    while (lenient[0] || lenient[1]) begin
+      #10_000;
+      if ($time - start > 200_000_000) begin
+        fail($sformatf("%s: no traffic after the restart", phase));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_mid_packet(int side, int bytes);
+    time start = $time;
+    while (packet[side].size() < bytes) begin
+      #1_000;
+      if ($time - start > 100_000_000) begin
+        fail("no packet in flight");
+        finish_run();
+      end
+    end
+  endtask
+
+  int lost_before [2];
+  int error_before [2][4];
+
+  task automatic snapshot();
+    for (int side = 0; side < 2; side++) begin
+      lost_before[side] = lost_count[side];
+      for (int k = 0; k < 4; k++) error_before[side][k] = error_count[side][k];
+    end
+  endtask
+
+  function automatic int new_errors(int side, int kind);
+    return error_count[side][kind] - error_before[side][kind];
+  endfunction
+
+  task automatic expect_quiet(string phase);
+    for (int side = 0; side < 2; side++) begin
+      if (lost_count[side] != lost_before[side])
+        fail($sformatf("%s: link %0d lost", phase, side));
+      for (int k = 0; k < 4; k++)
+        if (new_errors(side, k) != 0)
+          fail($sformatf("%s: link %0d error kind %0d", phase, side, k));
+    end
+  endtask
+
+  task automatic report_phase(string phase);
+    $display("%0t %-22s A sent %0d recv %0d eep %0d | B sent %0d recv %0d eep %0d | errors %0d",
+             $time, phase, send_done[0], received[0], eeps[0], send_done[1], received[1], eeps[1], errors);
+  endtask
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("PASS tb_link: %0d and %0d packets, %0d errors", received[0], received[1], errors);
+      $finish;
+    end else begin
+      $display("FAIL tb_link: %0d errors", errors);
+      $fatal(1, "tb_link failed");
+    end
+  endtask
+
+  // SCENARIO
+  int  eep_before;
+  int  stall_longest;
+  time stall_start;
+
+  initial begin
+    for (int side = 0; side < 2; side++) begin
+      rst_link[side] = 1; rst_core[side] = 1; link_enable[side] = 1; link_hold[side] = 0;
+      cut[side] = 0; flip[side] = 0; send_on[side] = 0; stall[side] = 0;
+      lenient[side] = 0; eep_allowed[side] = 0; close_request[side] = 0;
+      last_byte_free[side] = 0;
+    end
+
+    // power-up: the senders offer their first character in the first
+    // cycle after the core reset ends
+    send_on[0] = 1; send_on[1] = 1;
+    #200_000;
+    rst_link[0] = 0; rst_link[1] = 0;
+    #100_000;
+    rst_core[1] = 0;
+    @(posedge clk_core[0]); #100; rst_core[0] = 0;
+
+    wait_running("start");
+    if (link_state[0] != 3'd5 || link_state[1] != 3'd5)
+      fail("start: LINK_STATE is not Run");
+    snapshot();
+    #150_000_000;
+    expect_quiet("traffic");
+    report_phase("traffic");
+
+    // CREDIT STOP
+    // B stops reading until both FIFOs are full, then resumes. A must stop
+    // sending, nothing may overflow and the link must stay in Run.
+    snapshot();
+    stall[1] = 1;
+    stall_longest = 0;
+    stall_start = 0;
+    for (int t = 0; t < 2500; t++) begin
+      #100_000;
+      if (tx_ready[0]) stall_start = $time;
+      else if ($time - stall_start > stall_longest) stall_longest = $time - stall_start;
+    end
+    if (stall_longest < 50_000_000)
+      fail($sformatf("credit stop: A kept sending (longest stall %0d ns)", stall_longest / 1000));
+    if (u_link_b.rx_fifo_full !== 1'b1)
+      fail("credit stop: B receive FIFO never filled");
+    stall[1] = 0;
+    #150_000_000;
+    expect_quiet("credit stop");
+    report_phase("credit stop");
+
+    // DISCONNECT MID-PACKET
+    snapshot();
+    eep_before = eeps[1];
+    open_losses(1, 1);
+    wait_mid_packet(1, 20);
+    cut[0] = 1;
+    #3_000_000;
+    cut[0] = 0;
+    wait_running("disconnect");
+    if (new_errors(1, 0) == 0) fail("disconnect: B reported no disconnect");
+    if (eeps[1] == eep_before) fail("disconnect: B's cut packet did not end with EEP");
+    close_losses("disconnect");
+    snapshot();
+    #60_000_000;
+    expect_quiet("after disconnect");
+    report_phase("disconnect");
+
+    // PARITY ERROR
+    snapshot();
+    eep_before = eeps[1];
+    open_losses(1, 1);
+    wait_mid_packet(1, 20);
+    last_byte_free[1] = 1;
+    @(posedge clk_link[0]); #100; flip[0] = 1;
+    @(negedge clk_link[0]); #100; flip[0] = 0;
+    #3_000_000;
+    if (new_errors(1, 1) == 0) fail("parity: B reported no parity error");
+    wait_running("parity");
+    if (eeps[1] == eep_before) fail("parity: B's packet did not end with EEP");
+    close_losses("parity");
+    last_byte_free[1] = 0;
+    snapshot();
+    #60_000_000;
+    expect_quiet("after parity");
+    report_phase("parity");
+
+    // CORE RESET
+    // A's port is reset with the link. A must deliver no fragment after
+    // the reset, and the packet it offers in the first cycle after the reset
+    // must arrive whole at B.
+    for (int side = 0; side < 2; side++) begin
+      snapshot();
+      open_losses(side == 1, side == 0);
+      wait_mid_packet(1 - side, 20);
+      @(posedge clk_core[side]); #100; rst_core[side] = 1;
+      repeat (20) @(posedge clk_core[side]);
+      #100; rst_core[side] = 0;
+      #1_000_000;
+      wait_running("core reset");
+      close_losses("core reset");
+      if (closed_seq[1 - side] != first_after_reset[side])
+        fail($sformatf("core reset %0d: first packet after the reset was %0d, expected %0d",
+                       side, closed_seq[1 - side], first_after_reset[side]));
+      if (new_errors(1 - side, 0) == 0)
+        fail("core reset: far end reported no disconnect");
+      snapshot();
+      #60_000_000;
+      expect_quiet("after core reset");
+      report_phase(side ? "core reset B" : "core reset A");
+    end
+
+    // LINK CLOCK RESET
+    snapshot();
+    open_losses(1, 1);
+    wait_mid_packet(0, 20);
+    @(posedge clk_link[0]); #100; rst_link[0] = 1;
+    repeat (10) @(posedge clk_link[0]);
+    #100; rst_link[0] = 0;
+    #1_000_000;
+    wait_running("link reset");
+    close_losses("link reset");
+    snapshot();
+    #60_000_000;
+    expect_quiet("after link reset");
+    report_phase("link reset");
+
+    // HOLD AND DISABLE
+    snapshot();
+    open_losses(1, 1);
+    wait_mid_packet(1, 20);
+    link_hold[0] = 1;
+    #30_000_000;
+    if (link_state[0] != 3'd0) fail("hold: A left ErrorReset");
+    link_hold[0] = 0;
+    wait_running("hold");
+    close_losses("hold");
+    report_phase("hold");
+
+    snapshot();
+    open_losses(1, 1);
+    wait_mid_packet(0, 20);
+    link_enable[1] = 0;
+    #30_000_000;
+    if (link_running[1]) fail("disable: B still running");
+    link_enable[1] = 1;
+    wait_running("disable");
+    close_losses("disable");
+    snapshot();
+    #60_000_000;
+    expect_quiet("after disable");
+    report_phase("disable");
+
+    // DRAIN
+    send_on[0] = 0; send_on[1] = 0;
+    #100_000_000;
+    if (expect_seq[1] != send_done[0] + 1)
+      fail($sformatf("drain: B received up to %0d, A completed %0d", expect_seq[1] - 1, send_done[0]));
+    if (expect_seq[0] != send_done[1] + 1)
+      fail($sformatf("drain: A received up to %0d, B completed %0d", expect_seq[0] - 1, send_done[1]));
+    report_phase("drain");
+    finish_run();
+  end
+
+endmodule
