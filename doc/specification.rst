@@ -92,7 +92,9 @@ bytes the (13,8) code. Single errors are corrected silently.
   reply carries status 0x10.
 - An uncorrectable read-buffer word is sent as read, and the reply ends with
   trailer status 0x10 and EEP.
-- An uncorrectable FIFO character is treated as a parity error of its link.
+- An uncorrectable link FIFO character is replaced by EEP, which ends the
+  packet it belongs to. A command then gets status 0x06, and a reply reaches
+  the remote ended by EEP.
 
 Slot interface
 ~~~~~~~~~~~~~~
@@ -526,6 +528,9 @@ Notes on the rows:
   cycles (0.2 µs), well inside the 6.4 µs that the link spends in ErrorReset.
 - A link restarts by itself after its reset if ``LINK_CONTROL(i)`` bit 0 is set,
   which is its reset value. The host needs to do nothing.
+- When a link drops in mid-packet, it pulses ``link_lost`` before it delivers
+  the EEP that closes the cut packet. The port therefore logs that packet as
+  dropped (log kind 3) instead of answering it with status 0x06.
 - Replies of commands received before a link reset, a slot reset or a core
   reset are never sent. Writes among those commands that were accepted still
   complete in order.
