@@ -24,13 +24,16 @@ link-test:
 	$(LINK_BUILD)/sim/tb_link | tee $(LINK_BUILD)/tb_link.log
 	grep -q '^PASS tb_link' $(LINK_BUILD)/tb_link.log
 
+# Unit clocks a third above their real rates (100, 100 and 90 MHz).
 link-ooc:
 	mkdir -p $(LINK_BUILD)/ooc
 	yosys -q -l $(LINK_BUILD)/ooc/yosys.log -p "read_verilog -Irtl $(LINK_RTL); \
 	  synth_ecp5 -nowidelut -top swb_link -json $(LINK_BUILD)/ooc/swb_link.json; \
-	  tee -o $(LINK_BUILD)/ooc/stat.txt stat"
+	  tee -q -o $(LINK_BUILD)/ooc/stat.txt stat"
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
-	  --json $(LINK_BUILD)/ooc/swb_link.json --lpf flow/link_ooc.lpf --seed 1 \
-	  --report $(LINK_BUILD)/ooc/report.json --detailed-timing-report \
-	  --log $(LINK_BUILD)/ooc/nextpnr.log
-	python3 scripts/link_ooc_report.py $(LINK_BUILD)/ooc
+	  --json $(LINK_BUILD)/ooc/swb_link.json --pre-pack flow/link_ooc_clocks.py \
+	  --seed $(or $(LINK_SEED),1) --report $(LINK_BUILD)/ooc/report.json \
+	  --detailed-timing-report --log $(LINK_BUILD)/ooc/nextpnr.log > /dev/null 2>&1 \
+	  || (grep -E 'ERROR|FAIL' $(LINK_BUILD)/ooc/nextpnr.log; false)
+	grep -E 'Total (LUT4s|DFFs)|DP16KD:' $(LINK_BUILD)/ooc/nextpnr.log
+	grep 'Max frequency' $(LINK_BUILD)/ooc/nextpnr.log | tail -3

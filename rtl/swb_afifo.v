@@ -56,16 +56,22 @@ module swb_afifo #(
   end
 
   // READ SIDE
+  // The block RAM output is slow, so it is registered once more before
+  // rd_data. Two entries live outside the RAM and the port runs at full rate.
   reg [ADDR_BITS:0] rd_bin;
+  reg [WIDTH-1:0]   ram_q;
+  reg               ram_valid;
 
   // Crossing wr_clk -> rd_clk: Gray write pointer, two flops
   (* ASYNC_REG = "TRUE" *) reg [ADDR_BITS:0] wr_gray_meta;
   (* ASYNC_REG = "TRUE" *) reg [ADDR_BITS:0] wr_gray_sync;
 
-  assign rd_empty = (rd_gray == wr_gray_sync);
-
-  wire               rd_fetch    = ~rd_empty & (~rd_valid | rd_ready);
+  wire               ram_empty   = (rd_gray == wr_gray_sync);
+  wire               rd_move     = ram_valid & (~rd_valid | rd_ready);
+  wire               rd_fetch    = ~ram_empty & (~ram_valid | rd_move);
   wire [ADDR_BITS:0] rd_bin_next = rd_bin + {{ADDR_BITS{1'b0}}, rd_fetch};
+
+  assign rd_empty = ram_empty & ~ram_valid;
 
   always @(posedge rd_clk or posedge rd_rst) begin
     if (rd_rst) begin
@@ -73,19 +79,23 @@ module swb_afifo #(
       rd_gray      <= {(ADDR_BITS+1){1'b0}};
       wr_gray_meta <= {(ADDR_BITS+1){1'b0}};
       wr_gray_sync <= {(ADDR_BITS+1){1'b0}};
+      ram_valid    <= 1'b0;
       rd_valid     <= 1'b0;
     end else begin
       rd_bin       <= rd_bin_next;
       rd_gray      <= rd_bin_next ^ (rd_bin_next >> 1);
       wr_gray_meta <= wr_gray;
       wr_gray_sync <= wr_gray_meta;
-      rd_valid     <= rd_fetch | (rd_valid & ~rd_ready);
+      ram_valid    <= rd_fetch | (ram_valid & ~rd_move);
+      rd_valid     <= rd_move | (rd_valid & ~rd_ready);
     end
   end
 
   always @(posedge rd_clk) begin
     if (rd_fetch)
-      rd_data <= mem[rd_bin[ADDR_BITS-1:0]];
+      ram_q <= mem[rd_bin[ADDR_BITS-1:0]];
+    if (rd_move)
+      rd_data <= ram_q;
   end
 
 endmodule

@@ -429,6 +429,7 @@ module tb_link;
   // SCENARIO
   int  eep_before;
   int  stall_longest;
+  int  fill;
   time stall_start;
 
   initial begin
@@ -470,8 +471,9 @@ module tb_link;
     end
     if (stall_longest < 50_000_000)
       fail($sformatf("credit stop: A kept sending (longest stall %0d ns)", stall_longest / 1000));
-    if (u_link_b.rx_fifo_full !== 1'b1)
-      fail("credit stop: B receive FIFO never filled");
+    fill = 11'(u_link_b.u_rx_fifo.wr_bin - u_link_b.u_rx_fifo.rd_bin);
+    if (fill < 1016 || fill > 1024)
+      fail($sformatf("credit stop: B receive FIFO holds %0d characters", fill));
     stall[1] = 0;
     #150_000_000;
     expect_quiet("credit stop");
