@@ -1,0 +1,42 @@
+# SRAM CONTROLLER
+SRAM_BUILD := $(BUILD)/sram
+SRAM_RTL   := rtl/swb_sram.v rtl/swb_sram_io.v rtl/swb_sram_core.v rtl/swb_scrub.v \
+              rtl/swb_fixq.v rtl/swb_secded_dec.v rtl/swb_secded_enc.v
+SRAM_CORE  := $(filter-out rtl/swb_sram.v rtl/swb_sram_io.v,$(SRAM_RTL))
+SRAM_TB    := tb/unit/sram/tb_sram.v tb/unit/sram/nobl_sram.v
+SRAM_SRC   ?= rtl
+SRAM_SEEDS ?= 1 2 3
+
+.PHONY: sram-lint sram-test sram-plant sram-ooc sram-io
+
+sram-lint:
+	verilator --lint-only -Wall -Irtl tb/unit/sram/lint.vlt --top-module swb_sram \
+	  $(SRAM_RTL) rtl/sim/ODDRX1F.v
+
+# SRAM_SRC selects another copy of the RTL, which is how a planted bug is run.
+sram-test:
+	mkdir -p $(SRAM_BUILD)/sim
+	iverilog -g2012 -Wall -Wno-timescale -I$(SRAM_SRC) -o $(SRAM_BUILD)/sim/tb_sram.vvp \
+	  $(SRAM_TB) $(patsubst rtl/%,$(SRAM_SRC)/%,$(SRAM_RTL) rtl/sim/ODDRX1F.v)
+	for seed in $(SRAM_SEEDS); do \
+	  vvp -n $(SRAM_BUILD)/sim/tb_sram.vvp +seed=$$seed > $(SRAM_BUILD)/sim/seed$$seed.log 2>&1; \
+	  status=$$?; tail -1 $(SRAM_BUILD)/sim/seed$$seed.log; \
+	  grep -q '^PASS tb_sram' $(SRAM_BUILD)/sim/seed$$seed.log && [ $$status -eq 0 ] || exit 1; \
+	done
+
+# Every planted bug must make sram-test fail.
+sram-plant:
+	bash tb/unit/sram/plant.sh $(SRAM_BUILD)/plant
+
+sram-ooc:
+	mkdir -p $(SRAM_BUILD)/ooc
+	yosys -q -l $(SRAM_BUILD)/ooc/yosys.log -p "read_verilog -Irtl $(SRAM_CORE); \
+	  synth_ecp5 -nowidelut -top swb_sram_core -json $(SRAM_BUILD)/ooc/swb_sram_core.json; \
+	  tee -q -o $(SRAM_BUILD)/ooc/stat.txt stat"
+	nextpnr-ecp5 $(NEXTPNR_DEVICE) --out-of-context --placer static --freq 120 \
+	  --json $(SRAM_BUILD)/ooc/swb_sram_core.json --seed $(or $(SRAM_SEED),1) \
+	  --report $(SRAM_BUILD)/ooc/report.json --detailed-timing-report \
+	  --log $(SRAM_BUILD)/ooc/nextpnr.log > /dev/null 2>&1 \
+	  || (grep -E 'ERROR|FAIL' $(SRAM_BUILD)/ooc/nextpnr.log; false)
+	grep -E 'Total (LUT4s|DFFs)|DP16KD:' $(SRAM_BUILD)/ooc/nextpnr.log
+	grep 'Max frequency' $(SRAM_BUILD)/ooc/nextpnr.log | tail -1

@@ -1,0 +1,115 @@
+// SRAM controller: pin interface, SEC-DED read path, scrubber and fix queue.
+module swb_sram #(
+  parameter SRAM_RD_LATENCY = 6,
+  parameter INIT_WORDS      = 1 << 20,
+  parameter SCRUB_WORDS     = 1 << 20,
+  parameter SCRUB_INTERVAL  = 256,
+  parameter FIX_DEPTH       = 8
+) (
+  input  wire        clk,
+  input  wire        clk_sram_out,
+  input  wire        rst_dev,
+  input  wire        rst,
+
+  // scheduler access and read return
+  input  wire        acc_valid,
+  input  wire        acc_write,
+  input  wire [19:0] acc_addr,
+  input  wire [71:0] acc_wdata,
+  output wire        rd_valid,
+  output wire [63:0] rd_data,
+  output wire [7:0]  rd_check,
+  output wire [7:0]  rd_syndrome,
+  output wire [1:0]  rd_status,
+
+  // scrubber and fix queue requesters
+  output wire        scrub_valid,
+  output wire [19:0] scrub_addr,
+  output wire        scrub_init,
+  input  wire        scrub_ready,
+  output wire        fix_valid,
+  output wire [19:0] fix_addr,
+  input  wire        fix_ready,
+
+  // decoded access events
+  input  wire        evt_valid,
+  input  wire [19:0] evt_addr,
+  input  wire [1:0]  evt_status,
+  input  wire [4:0]  evt_requester,
+
+  // host
+  input  wire        scrub_disable,
+  output wire        init_done,
+  output wire [31:0] scrub_passes,
+  output wire [19:0] scrub_position,
+  output wire [15:0] fix_dropped,
+
+  // SRAM pins
+  output wire [1:0]  sram_clk,
+  output wire [19:0] sram_a,
+  inout  wire [71:0] sram_dq,
+  output wire [7:0]  sram_bw_n,
+  output wire        sram_ce_n,
+  output wire        sram_we_n,
+  output wire        sram_adv,
+  output wire        sram_oe_n
+);
+
+  wire [71:0] rd_word;
+
+  swb_sram_io u_io (
+    .clk          (clk),
+    .clk_sram_out (clk_sram_out),
+    .rst_any      (rst | rst_dev),
+    .acc_valid    (acc_valid),
+    .acc_write    (acc_write),
+    .acc_addr     (acc_addr),
+    .acc_wdata    (acc_wdata),
+    .rd_word      (rd_word),
+    .sram_clk     (sram_clk),
+    .sram_a       (sram_a),
+    .sram_bw_n    (sram_bw_n),
+    .sram_ce_n    (sram_ce_n),
+    .sram_we_n    (sram_we_n),
+    .sram_adv     (sram_adv),
+    .sram_oe_n    (sram_oe_n),
+    .sram_dq      (sram_dq)
+  );
+
+  swb_sram_core #(
+    .SRAM_RD_LATENCY (SRAM_RD_LATENCY),
+    .INIT_WORDS      (INIT_WORDS),
+    .SCRUB_WORDS     (SCRUB_WORDS),
+    .SCRUB_INTERVAL  (SCRUB_INTERVAL),
+    .FIX_DEPTH       (FIX_DEPTH)
+  ) u_core (
+    .clk            (clk),
+    .rst_dev        (rst_dev),
+    .rst            (rst),
+    .acc_valid      (acc_valid),
+    .acc_write      (acc_write),
+    .rd_word        (rd_word),
+    .rd_valid       (rd_valid),
+    .rd_data        (rd_data),
+    .rd_check       (rd_check),
+    .rd_syndrome    (rd_syndrome),
+    .rd_status      (rd_status),
+    .scrub_valid    (scrub_valid),
+    .scrub_addr     (scrub_addr),
+    .scrub_init     (scrub_init),
+    .scrub_ready    (scrub_ready),
+    .fix_valid      (fix_valid),
+    .fix_addr       (fix_addr),
+    .fix_ready      (fix_ready),
+    .evt_valid      (evt_valid),
+    .evt_addr       (evt_addr),
+    .evt_status     (evt_status),
+    .evt_requester  (evt_requester),
+    .scrub_disable  (scrub_disable),
+    .init_done      (init_done),
+    .scrub_passes   (scrub_passes),
+    .scrub_position (scrub_position),
+    .fix_dropped    (fix_dropped)
+  );
+
+endmodule

@@ -1,0 +1,157 @@
+// SRAM read return path with SEC-DED decode, scrubber and fix queue.
+module swb_sram_core #(
+  parameter SRAM_RD_LATENCY = 6,
+  parameter INIT_WORDS      = 1 << 20,
+  parameter SCRUB_WORDS     = 1 << 20,
+  parameter SCRUB_INTERVAL  = 256,
+  parameter FIX_DEPTH       = 8
+) (
+  input  wire        clk,
+  input  wire        rst_dev,
+  input  wire        rst,
+
+  // scheduler access and read return
+  input  wire        acc_valid,
+  input  wire        acc_write,
+  input  wire [71:0] rd_word,
+  output wire        rd_valid,
+  output wire [63:0] rd_data,
+  output wire [7:0]  rd_check,
+  output wire [7:0]  rd_syndrome,
+  output wire [1:0]  rd_status,
+
+  // scrubber and fix queue requesters
+  output wire        scrub_valid,
+  output wire [19:0] scrub_addr,
+  output wire        scrub_init,
+  input  wire        scrub_ready,
+  output wire        fix_valid,
+  output wire [19:0] fix_addr,
+  input  wire        fix_ready,
+
+  // decoded access events
+  input  wire        evt_valid,
+  input  wire [19:0] evt_addr,
+  input  wire [1:0]  evt_status,
+  input  wire [4:0]  evt_requester,
+
+  // host
+  input  wire        scrub_disable,
+  output wire        init_done,
+  output wire [31:0] scrub_passes,
+  output wire [19:0] scrub_position,
+  output wire [15:0] fix_dropped
+);
+
+  // Cycles from acc_valid to the decode register: address register (1), two
+  // SRAM clocks (2), input register (1), capture register (1), decode (1).
+  localparam BASE_LATENCY = 6;
+  localparam EXTRA        = SRAM_RD_LATENCY - BASE_LATENCY;
+
+  generate
+    if (SRAM_RD_LATENCY < BASE_LATENCY) begin : g_latency_too_small
+      swb_sram_latency_below_6 u_error ();
+    end
+  endgenerate
+
+  wire rst_any = rst | rst_dev;
+
+  // READ VALID PIPELINE
+  reg [SRAM_RD_LATENCY-1:0] read_pipe;
+
+  always @(posedge clk)
+    if (rst_any)
+      read_pipe <= {SRAM_RD_LATENCY{1'b0}};
+    else
+      read_pipe <= {read_pipe[SRAM_RD_LATENCY-2:0], acc_valid & ~acc_write};
+
+  assign rd_valid = read_pipe[SRAM_RD_LATENCY-1];
+
+  // CAPTURE
+  reg [71:0] word_reg;
+
+  always @(posedge clk)
+    word_reg <= rd_word;
+
+  // DECODE
+  wire [63:0] data_fixed;
+  wire [7:0]  syndrome;
+  wire        corrected;
+  wire        uncorrectable;
+
+  swb_secded_dec #(.K(64), .R(8)) u_dec (
+    .data_in       (word_reg[63:0]),
+    .check_in      (word_reg[71:64]),
+    .data_out      (data_fixed),
+    .syndrome      (syndrome),
+    .corrected     (corrected),
+    .uncorrectable (uncorrectable)
+  );
+
+  wire [81:0] result = {uncorrectable, corrected, syndrome, word_reg[71:64], data_fixed};
+
+  reg [81:0] result_reg;
+
+  always @(posedge clk)
+    result_reg <= result;
+
+  // EXTRA LATENCY
+  wire [81:0] result_out;
+
+  generate
+    if (EXTRA == 0) begin : g_direct
+      assign result_out = result_reg;
+    end else if (EXTRA == 1) begin : g_delay_one
+      reg [81:0] delay_line;
+      always @(posedge clk)
+        delay_line <= result_reg;
+      assign result_out = delay_line;
+    end else begin : g_delay
+      reg [82*EXTRA-1:0] delay_line;
+      always @(posedge clk)
+        delay_line <= {delay_line[82*(EXTRA-1)-1:0], result_reg};
+      assign result_out = delay_line[82*EXTRA-1 -: 82];
+    end
+  endgenerate
+
+  assign rd_data     = result_out[63:0];
+  assign rd_check    = result_out[71:64];
+  assign rd_syndrome = result_out[79:72];
+  assign rd_status   = result_out[81:80];
+
+  // SCRUBBER
+  swb_scrub #(
+    .INIT_WORDS     (INIT_WORDS),
+    .SCRUB_WORDS    (SCRUB_WORDS),
+    .SCRUB_INTERVAL (SCRUB_INTERVAL)
+  ) u_scrub (
+    .clk            (clk),
+    .rst_dev        (rst_dev),
+    .rst            (rst),
+    .scrub_disable  (scrub_disable),
+    .scrub_valid    (scrub_valid),
+    .scrub_addr     (scrub_addr),
+    .scrub_init     (scrub_init),
+    .scrub_ready    (scrub_ready),
+    .init_done      (init_done),
+    .scrub_passes   (scrub_passes),
+    .scrub_position (scrub_position)
+  );
+
+  // FIX QUEUE
+  swb_fixq #(
+    .DEPTH         (FIX_DEPTH)
+  ) u_fixq (
+    .clk           (clk),
+    .rst           (rst_any),
+    .evt_valid     (evt_valid),
+    .evt_addr      (evt_addr),
+    .evt_status    (evt_status),
+    .evt_requester (evt_requester),
+    .fix_valid     (fix_valid),
+    .fix_addr      (fix_addr),
+    .fix_ready     (fix_ready),
+    .fix_dropped   (fix_dropped)
+  );
+
+endmodule

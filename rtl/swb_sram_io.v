@@ -1,0 +1,155 @@
+// SRAM pin interface with every register placed in the ECP5 I/O cells.
+module swb_sram_io (
+  input  wire        clk,
+  input  wire        clk_sram_out,
+  input  wire        rst_any,       // core or device reset
+  input  wire        acc_valid,
+  input  wire        acc_write,
+  input  wire [19:0] acc_addr,
+  input  wire [71:0] acc_wdata,
+  output wire [71:0] rd_word,       // input registers, three cycles after the address register
+  output wire [1:0]  sram_clk,
+  output wire [19:0] sram_a,
+  output wire [7:0]  sram_bw_n,
+  output wire        sram_ce_n,
+  output wire        sram_we_n,
+  output wire        sram_adv,
+  output wire        sram_oe_n,
+  inout  wire [71:0] sram_dq
+);
+
+  // The initial values are what the I/O flip-flops hold from configuration
+  // until the first clock edge, so the SRAM stays deselected and undriven.
+  /* verilator lint_off PROCASSINIT */
+
+  // ADDRESS AND CONTROL
+  // These registers have a synchronous reset only, so an access is either
+  // issued whole or deselected whole at a reset edge.
+  (* syn_useioff *) reg [19:0] addr_reg;
+  (* syn_useioff *) reg        ce_n_reg = 1'b1;
+  (* syn_useioff *) reg        we_n_reg = 1'b1;
+  (* syn_useioff *) reg [7:0]  bw_n_reg = 8'hff;
+
+  wire write_now = acc_valid & acc_write;
+
+  always @(posedge clk)
+    addr_reg <= acc_addr;
+
+  always @(posedge clk)
+    if (rst_any)
+      ce_n_reg <= 1'b1;
+    else
+      ce_n_reg <= ~acc_valid;
+
+  // Each pin needs its own flip-flop to be placed in its I/O cell, so the
+  // equal write enables are kept apart from each other.
+  (* keep *)
+  always @(posedge clk)
+    if (rst_any)
+      we_n_reg <= 1'b1;
+    else
+      we_n_reg <= ~write_now;
+
+  genvar i;
+  generate
+    for (i = 0; i < 8; i = i + 1) begin : g_bw
+      (* keep *)
+      always @(posedge clk)
+        if (rst_any)
+          bw_n_reg[i] <= 1'b1;
+        else
+          bw_n_reg[i] <= ~write_now;
+    end
+  endgenerate
+
+  assign sram_a    = addr_reg;
+  assign sram_ce_n = ce_n_reg;
+  assign sram_we_n = we_n_reg;
+  assign sram_bw_n = bw_n_reg;
+
+  // ADV/LD stays low: every access loads its own address and bursts are never
+  // used. A high level would continue the previous burst even when deselected.
+  assign sram_adv = 1'b0;
+
+  // WRITE DATA AND DRIVE ENABLE
+  // No reset from here on. A write whose address register was loaded always
+  // drives its own data two clocks later. Entry is gated by the same reset
+  // sample as the chip enable, so a deselected write never drives.
+  reg [71:0] wdata_1;
+  reg [71:0] wdata_2;
+  reg        drive_1 = 1'b0;
+  reg        drive_2 = 1'b0;
+
+  always @(posedge clk) begin
+    wdata_1 <= acc_wdata;
+    wdata_2 <= wdata_1;
+    drive_1 <= write_now & ~rst_any;
+    drive_2 <= drive_1;
+  end
+
+  (* syn_useioff *) reg [71:0] dq_out;
+  (* syn_useioff *) reg [71:0] dq_tri = {72{1'b1}};   // 1 = high impedance
+  (* syn_useioff *) reg        oe_n_reg = 1'b1;
+
+  always @(posedge clk)
+    dq_out <= wdata_2;
+
+  generate
+    for (i = 0; i < 72; i = i + 1) begin : g_tri
+      (* keep *)
+      always @(posedge clk)
+        dq_tri[i] <= ~drive_2;
+    end
+  endgenerate
+
+  // The SRAM outputs are disabled while we drive. This holds off the read
+  // data of an access that directly follows a write until our drivers have
+  // turned off at the same clock edge.
+  (* keep *)
+  always @(posedge clk)
+    oe_n_reg <= drive_2;
+
+  assign sram_oe_n = oe_n_reg;
+
+  /* verilator lint_on PROCASSINIT */
+
+  // READ CAPTURE
+  wire [71:0] dq_in;
+  (* syn_useioff *) reg [71:0] dq_in_reg;
+
+  always @(posedge clk)
+    dq_in_reg <= dq_in;
+
+  assign rd_word = dq_in_reg;
+
+  // PADS
+  generate
+    for (i = 0; i < 72; i = i + 1) begin : g_dq
+`ifdef SYNTHESIS
+      BB u_pad (
+        .I (dq_out[i]),
+        .T (dq_tri[i]),
+        .O (dq_in[i]),
+        .B (sram_dq[i])
+      );
+`else
+      assign sram_dq[i] = dq_tri[i] ? 1'bz : dq_out[i];
+      assign dq_in[i]   = sram_dq[i];
+`endif
+    end
+  endgenerate
+
+  // FORWARDED CLOCKS
+  generate
+    for (i = 0; i < 2; i = i + 1) begin : g_clk
+      ODDRX1F u_oddr (
+        .SCLK (clk_sram_out),
+        .RST  (1'b0),
+        .D0   (1'b1),
+        .D1   (1'b0),
+        .Q    (sram_clk[i])
+      );
+    end
+  endgenerate
+
+endmodule

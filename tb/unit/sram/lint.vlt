@@ -1,0 +1,4 @@
+`verilator_config
+lint_off -rule UNUSEDPARAM -file "*rtl/sim/*"
+lint_off -rule MULTIDRIVEN -file "*rtl/sim/*"
+lint_off -rule TIMESCALEMOD -file "*rtl/swb_*"
