@@ -396,7 +396,6 @@ module swb_link #(
   reg  [3:0] status_hold;           // {fast, state}, stable while status_req != status_ack
   reg        status_req;
   reg        status_dirty;
-  reg        lost_toggle;
   reg  [3:0] error_toggle;
 
   wire [3:0] status_now = {tx_fast, state};
@@ -425,7 +424,6 @@ module swb_link #(
       status_hold   <= {1'b0, ERROR_RESET};
       status_req    <= 1'b0;
       status_dirty  <= 1'b1;
-      lost_toggle   <= 1'b0;
       error_toggle  <= 4'd0;
     end else begin
       state <= state_next;
@@ -492,9 +490,6 @@ module swb_link #(
         status_dirty <= 1'b0;
       end
 
-      if (in_run && state_next != RUN)
-        lost_toggle <= ~lost_toggle;
-
       if (going_down)
         error_toggle <= error_toggle ^ {err_credit & flow_on, err_escape, err_parity, err_disconnect};
     end
@@ -504,33 +499,43 @@ module swb_link #(
                        tx_link_syndrome, tx_link_corrected, unused_rx_s};
 
   // CLK_CORE SIDE
-  // Crossing clk_link -> clk_core: receiver reset, error and lost toggles, status request, two flops
+  // Crossing clk_link -> clk_core: receiver stop and reset, error toggles,
+  // status request, two flops
   (* ASYNC_REG = "TRUE" *) reg [6:0] link_evt_meta;
   (* ASYNC_REG = "TRUE" *) reg [6:0] link_evt_sync;
 
   always @(posedge clk_core) begin
-    link_evt_meta <= {rx_reset, error_toggle, lost_toggle, status_req};
+    link_evt_meta <= {rx_stop, rx_reset, error_toggle, status_req};
     link_evt_sync <= link_evt_meta;
   end
 
   wire       stop_core       = link_evt_sync[6];
-  wire [4:0] toggles_core    = link_evt_sync[5:1];
+  wire       held_core       = link_evt_sync[5];
+  wire [3:0] toggles_core    = link_evt_sync[4:1];
   wire       status_req_core = link_evt_sync[0];
 
-  reg  [4:0] toggles_last;
+  reg  [3:0] toggles_last;
   reg  [3:0] status_capt;           // captured from status_hold after the request toggle
+  reg        running_last;
+
+  // link_lost follows the captured state, so that every way out of Run,
+  // rst_link included, gives one pulse. It comes about 10 cycles after the
+  // receive stream stops and microseconds before the closing EEP.
+  wire       running_now     = (status_capt[2:0] == RUN);
 
   always @(posedge clk_core) begin
     if (rst_core) begin
       toggles_last <= toggles_core;
       status_seen  <= status_req_core;
       status_capt  <= {1'b0, ERROR_RESET};
+      running_last <= 1'b0;
       link_lost    <= 1'b0;
       link_error   <= 4'd0;
     end else begin
       toggles_last <= toggles_core;
-      link_lost    <= toggles_core[0] ^ toggles_last[0];
-      link_error   <= toggles_core[4:1] ^ toggles_last[4:1];
+      running_last <= running_now;
+      link_lost    <= running_last & ~running_now;
+      link_error   <= toggles_core ^ toggles_last;
       if (status_req_core != status_seen) begin
         status_capt <= status_hold;
         status_seen <= status_req_core;
@@ -540,14 +545,17 @@ module swb_link #(
 
   assign link_state   = status_capt[2:0];
   assign link_fast    = status_capt[3];
-  assign link_running = (status_capt[2:0] == RUN);
+  assign link_running = running_now;
 
   // RECEIVE STREAM
-  // After the receiver is reset, the characters already in the FIFO are
-  // delivered, an EEP closes a cut packet, and only then is the FIFO sealed
-  // and the link allowed out of ErrorReset. A core reset flushes instead.
+  // When the link leaves Run the characters still queued are dropped, since
+  // the FIFOs belong to the link reset. Once the receiver is held and the
+  // FIFO is empty, an EEP closes a packet that the port had begun, and the
+  // FIFO is sealed, which lets the link leave ErrorReset. A core reset
+  // flushes in the same way without the EEP and keeps the link in ErrorReset
+  // until the seal.
   localparam [1:0] RX_OPEN   = 2'd0,
-                   RX_DRAIN  = 2'd1,
+                   RX_DROP   = 2'd1,
                    RX_FLUSH  = 2'd2,
                    RX_SEALED = 2'd3;
 
@@ -555,7 +563,7 @@ module swb_link #(
   reg  [2:0] settle;
   reg        out_valid;
   reg  [8:0] out_char;
-  reg        mid_packet;
+  reg        mid_packet;            // the port has taken part of a packet
 
   wire [8:0] rx_fifo_char;
   wire       rx_fifo_bad;
@@ -572,14 +580,15 @@ module swb_link #(
     .uncorrectable (rx_fifo_bad)
   );
 
-  // The write pointer seen here trails the receiver stop by at most three
-  // cycles, so the FIFO is judged empty only after the stop has been seen for four.
-  wire settled = settle[2];
-  wire drained = settled & rx_fifo_empty & ~rx_fifo_valid;
+  // The write pointer seen here trails the receiver reset by at most three
+  // cycles, so the FIFO is judged empty only after the reset has been seen for four.
+  wire settled  = settle[2];
+  wire drained  = settled & rx_fifo_empty & ~rx_fifo_valid;
   wire flushing = (rx_mode == RX_FLUSH);
-  wire rx_load  = rx_fifo_valid & ~out_valid & ~flushing;
+  wire rx_open  = (rx_mode == RX_OPEN);
+  wire rx_load  = rx_fifo_valid & ~out_valid & rx_open;
 
-  assign rx_fifo_ready = flushing | ~out_valid;
+  assign rx_fifo_ready = ~rx_open | ~out_valid;
 
   always @(posedge clk_core) begin
     if (rst_core) begin
@@ -592,7 +601,7 @@ module swb_link #(
       core_block  <= 1'b1;
       core_enable <= 1'b0;
     end else begin
-      if (!stop_core)
+      if (!held_core)
         settle <= 3'd0;
       else if (!settled)
         settle <= settle + 3'd1;
@@ -609,9 +618,11 @@ module swb_link #(
 
       case (rx_mode)
         RX_OPEN:
-          if (stop_core)
-            rx_mode <= RX_DRAIN;
-        RX_DRAIN:
+          if (stop_core) begin
+            rx_mode   <= RX_DROP;
+            out_valid <= 1'b0;
+          end
+        RX_DROP:
           if (drained && !out_valid) begin
             if (mid_packet) begin
               out_valid <= 1'b1;

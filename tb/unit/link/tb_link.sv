@@ -174,7 +174,8 @@ module tb_link;
   logic lenient [2];                  // losses allowed after a disturbance
   logic eep_allowed [2];
   logic close_request [2];
-  logic last_byte_free [2];           // a corrupted character precedes its parity error
+  logic last_byte_free [2];
+  logic after_lost [2] = '{0, 0};     // only the closing EEP may follow link_lost           // a corrupted character precedes its parity error
   int   closed_seq [2];
 
   task automatic check_end(int side, logic [8:0] marker);
@@ -260,7 +261,13 @@ module tb_link;
         tx_valid[side] <= (next_index != 0 || send_on[side]) && ($urandom % 100 < 85);
 
         rx_ready[side] <= !stall[side] && ($urandom % 100 < 70);
+        if (link_lost[side])
+          after_lost[side] <= 1'b1;
+        else if (link_running[side])
+          after_lost[side] <= 1'b0;
         if (rx_valid[side] && rx_ready[side]) begin
+          if (after_lost[side] && rx_char[side] != 9'h101)
+            fail($sformatf("side %0d: character %h delivered after link_lost", side, rx_char[side]));
           if (!rx_char[side][8])
             packet[side].push_back(rx_char[side][7:0]);
           else if (rx_char[side] == 9'h100 || rx_char[side] == 9'h101)
@@ -495,6 +502,32 @@ module tb_link;
     #60_000_000;
     expect_quiet("after disconnect");
     report_phase("disconnect");
+
+    // DISCONNECT WITH A FULL RECEIVE FIFO
+    // B stops reading in mid-packet and the line is cut once its FIFO is
+    // full. The queued characters must be dropped and the cut packet closed
+    // by one EEP.
+    snapshot();
+    eep_before = eeps[1];
+    open_losses(1, 1);
+    wait_mid_packet(1, 5);
+    stall[1] = 1;
+    #120_000_000;
+    fill = 11'(u_link_b.u_rx_fifo.wr_bin - u_link_b.u_rx_fifo.rd_bin);
+    if (fill < 1000)
+      fail($sformatf("full disconnect: B receive FIFO holds only %0d characters", fill));
+    cut[0] = 1;
+    #3_000_000;
+    cut[0] = 0;
+    stall[1] = 0;
+    wait_running("full disconnect");
+    if (eeps[1] != eep_before + 1)
+      fail($sformatf("full disconnect: B saw %0d EEPs, expected one", eeps[1] - eep_before));
+    close_losses("full disconnect");
+    snapshot();
+    #60_000_000;
+    expect_quiet("after full disconnect");
+    report_phase("full disconnect");
 
     // PARITY ERROR
     snapshot();
