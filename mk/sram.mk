@@ -40,3 +40,24 @@ sram-ooc:
 	  || (grep -E 'ERROR|FAIL' $(SRAM_BUILD)/ooc/nextpnr.log; false)
 	grep -E 'Total (LUT4s|DFFs)|DP16KD:' $(SRAM_BUILD)/ooc/nextpnr.log
 	grep 'Max frequency' $(SRAM_BUILD)/ooc/nextpnr.log | tail -1
+
+# swb_sram placed on the SRAM pins of flow/swb.lpf, to check that every pin
+# register sits in its I/O cell and to time the paths from and to them.
+sram-io:
+	mkdir -p $(SRAM_BUILD)/io
+	grep '"sram_' flow/swb.lpf > $(SRAM_BUILD)/io/sram_pins.lpf
+	printf '%s\n' 'LOCATE COMP "clk" SITE "A4";' 'LOCATE COMP "clk_sram_out" SITE "F2";' \
+	  'LOCATE COMP "rst" SITE "J20";' 'LOCATE COMP "probe" SITE "H2";' \
+	  'IOBUF PORT "clk" IO_TYPE=LVCMOS25;' 'IOBUF PORT "clk_sram_out" IO_TYPE=LVCMOS25;' \
+	  'IOBUF PORT "rst" IO_TYPE=LVCMOS25;' 'IOBUF PORT "probe" IO_TYPE=LVCMOS25;' \
+	  'FREQUENCY PORT "clk" 120 MHZ;' 'FREQUENCY PORT "clk_sram_out" 120 MHZ;' \
+	  >> $(SRAM_BUILD)/io/sram_pins.lpf
+	yosys -q -l $(SRAM_BUILD)/io/yosys.log -p "read_verilog -Irtl $(SRAM_RTL) tb/unit/sram/sram_pins.v; \
+	  synth_ecp5 -nowidelut -top sram_pins -json $(SRAM_BUILD)/io/sram_pins.json"
+	nextpnr-ecp5 $(NEXTPNR_DEVICE) --placer static --seed $(or $(SRAM_SEED),1) \
+	  --json $(SRAM_BUILD)/io/sram_pins.json --lpf $(SRAM_BUILD)/io/sram_pins.lpf \
+	  --report $(SRAM_BUILD)/io/report.json --detailed-timing-report --write $(SRAM_BUILD)/io/routed.json \
+	  --log $(SRAM_BUILD)/io/nextpnr.log > /dev/null 2>&1 \
+	  || (grep -E 'ERROR|FAIL' $(SRAM_BUILD)/io/nextpnr.log; false)
+	$(PYTHON) tb/unit/sram/check_iologic.py $(SRAM_BUILD)/io/routed.json
+	grep 'Max frequency' $(SRAM_BUILD)/io/nextpnr.log | tail -2

@@ -67,27 +67,44 @@ module swb_sram_core #(
 
   assign rd_valid = read_pipe[SRAM_RD_LATENCY-1];
 
-  // CAPTURE
+  // SYNDROME
+  // The syndrome is formed on the way from the input registers, a path that
+  // is otherwise only routing, and registered with the word. A decoder with
+  // zero data then turns the registered syndrome into the flip mask and the
+  // error class, which keeps the long compare out of the syndrome cycle.
+  wire [7:0] check_calc;
+
+  swb_secded_enc #(.K(64), .R(8)) u_syndrome (
+    .data  (rd_word[63:0]),
+    .check (check_calc)
+  );
+
+  wire [7:0] syndrome_early = check_calc ^ rd_word[71:64];
+
   reg [71:0] word_reg;
+  reg [7:0]  syndrome_reg;
 
-  always @(posedge clk)
-    word_reg <= rd_word;
+  always @(posedge clk) begin
+    word_reg     <= rd_word;
+    syndrome_reg <= syndrome_early;
+  end
 
-  // DECODE
-  wire [63:0] data_fixed;
+  // CORRECTION
+  wire [63:0] flip;
   wire [7:0]  syndrome;
   wire        corrected;
   wire        uncorrectable;
 
-  swb_secded_dec #(.K(64), .R(8)) u_dec (
-    .data_in       (word_reg[63:0]),
-    .check_in      (word_reg[71:64]),
-    .data_out      (data_fixed),
+  swb_secded_dec #(.K(64), .R(8)) u_correct (
+    .data_in       (64'd0),
+    .check_in      (syndrome_reg),
+    .data_out      (flip),
     .syndrome      (syndrome),
     .corrected     (corrected),
     .uncorrectable (uncorrectable)
   );
 
+  wire [63:0] data_fixed = word_reg[63:0] ^ flip;
   wire [81:0] result = {uncorrectable, corrected, syndrome, word_reg[71:64], data_fixed};
 
   reg [81:0] result_reg;

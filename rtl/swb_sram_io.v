@@ -32,17 +32,20 @@ module swb_sram_io (
 
   wire write_now = acc_valid & acc_write;
 
+  (* keep *)
   always @(posedge clk)
     addr_reg <= acc_addr;
 
+  (* keep *)
   always @(posedge clk)
     if (rst_any)
       ce_n_reg <= 1'b1;
     else
       ce_n_reg <= ~acc_valid;
 
-  // Each pin needs its own flip-flop to be placed in its I/O cell, so the
-  // equal write enables are kept apart from each other.
+  // Each pin needs a flip-flop of its own to be placed in its I/O cell. The
+  // keep attributes stop synthesis from merging it with an equal register,
+  // here or in the scheduler, which would give it a second load.
   (* keep *)
   always @(posedge clk)
     if (rst_any)
@@ -91,6 +94,7 @@ module swb_sram_io (
   (* syn_useioff *) reg [71:0] dq_tri = {72{1'b1}};   // 1 = high impedance
   (* syn_useioff *) reg        oe_n_reg = 1'b1;
 
+  (* keep *)
   always @(posedge clk)
     dq_out <= wdata_2;
 
@@ -117,6 +121,7 @@ module swb_sram_io (
   wire [71:0] dq_in;
   (* syn_useioff *) reg [71:0] dq_in_reg;
 
+  (* keep *)
   always @(posedge clk)
     dq_in_reg <= dq_in;
 

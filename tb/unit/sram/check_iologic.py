@@ -1,0 +1,69 @@
+#!/usr/bin/env python3
+"""Check that every SRAM pin register of a routed design sits in its I/O cell."""
+import json
+import re
+import sys
+
+OUTPUT = ("OUTREG.OUTREGMODE", "FF")
+TRISTATE = ("TSREG.OUTREGMODE", "FF")
+INPUT = ("FF.INREGMODE", "FF")
+NEEDED = {
+    "sram_a": [OUTPUT],
+    "sram_bw_n": [OUTPUT],
+    "sram_ce_n": [OUTPUT],
+    "sram_we_n": [OUTPUT],
+    "sram_oe_n": [OUTPUT],
+    "sram_dq": [OUTPUT, TRISTATE, INPUT],
+    "sram_clk": [("MODE", "IDDRX1_ODDRX1")],
+}
+EXPECTED_PINS = {"sram_a": 20, "sram_bw_n": 8, "sram_ce_n": 1, "sram_we_n": 1, "sram_oe_n": 1,
+                 "sram_dq": 72, "sram_clk": 2}
+
+
+def main(path):
+    design = json.load(open(path))
+    module = next(iter(design["modules"].values()))
+    net_name = {}
+    for name, net in module["netnames"].items():
+        for bit in net["bits"]:
+            if isinstance(bit, int) and (bit not in net_name or "$" in net_name[bit]):
+                net_name[bit] = name
+    cells = module["cells"]
+
+    pins = {}
+    for name, cell in cells.items():
+        if cell["type"] != "TRELLIS_IO":
+            continue
+        bit = cell["connections"]["B"][0]
+        pad = net_name.get(bit, name)
+        match = re.match(r"(sram_\w+?)(\[\d+\])?$", pad)
+        if match:
+            pins[pad] = (match.group(1), name)
+
+    failures = []
+    counts = {group: 0 for group in EXPECTED_PINS}
+    for pad, (group, io_name) in sorted(pins.items()):
+        if group not in NEEDED:
+            continue
+        counts[group] += 1
+        logic = cells.get(io_name + "$IOL")
+        if logic is None:
+            failures.append(f"{pad}: no I/O logic cell")
+            continue
+        for key, value in NEEDED[group]:
+            if logic["parameters"].get(key, "").strip() != value:
+                failures.append(f"{pad}: {key} is {logic['parameters'].get(key)!r}, expected {value}")
+    for group, count in EXPECTED_PINS.items():
+        if counts[group] != count:
+            failures.append(f"{group}: {count} pins expected, {counts[group]} found")
+
+    fabric_ffs = sum(1 for cell in cells.values() if cell["type"] == "TRELLIS_FF")
+    for line in failures:
+        print("FAIL", line)
+    print(f"{'FAIL' if failures else 'PASS'} I/O registers: {sum(counts.values())} SRAM pins checked, "
+          f"{len(failures)} problems, {fabric_ffs} fabric flip-flops")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1]))
