@@ -24,27 +24,38 @@ module swb_afifo #(
   reg [WIDTH-1:0] mem [0:DEPTH-1];
 
   // WRITE SIDE
+  // The full flag is registered. The Gray value of the next pointer is kept
+  // ready in wr_gray_ahead, so a push only selects between two compares.
   reg [ADDR_BITS:0] wr_bin;
+  reg [ADDR_BITS:0] wr_gray_ahead;
+  reg               full_q;
 
   // Crossing rd_clk -> wr_clk: Gray read pointer, two flops
   (* ASYNC_REG = "TRUE" *) reg [ADDR_BITS:0] rd_gray_meta;
   (* ASYNC_REG = "TRUE" *) reg [ADDR_BITS:0] rd_gray_sync;
 
-  wire               wr_push     = wr_en & ~wr_full;
-  wire [ADDR_BITS:0] wr_bin_next = wr_bin + {{ADDR_BITS{1'b0}}, wr_push};
+  wire [ADDR_BITS:0] full_match = {~rd_gray_sync[ADDR_BITS:ADDR_BITS-1],
+                                    rd_gray_sync[ADDR_BITS-2:0]};
+  wire               wr_push    = wr_en & ~full_q;
+  wire [ADDR_BITS:0] wr_bin_two = wr_bin + {{(ADDR_BITS-1){1'b0}}, 2'd2};
 
-  assign wr_full = (wr_gray == {~rd_gray_sync[ADDR_BITS:ADDR_BITS-1],
-                                 rd_gray_sync[ADDR_BITS-2:0]});
+  assign wr_full = full_q;
 
   always @(posedge wr_clk or posedge wr_rst) begin
     if (wr_rst) begin
-      wr_bin       <= {(ADDR_BITS+1){1'b0}};
-      wr_gray      <= {(ADDR_BITS+1){1'b0}};
-      rd_gray_meta <= {(ADDR_BITS+1){1'b0}};
-      rd_gray_sync <= {(ADDR_BITS+1){1'b0}};
+      wr_bin        <= {(ADDR_BITS+1){1'b0}};
+      wr_gray       <= {(ADDR_BITS+1){1'b0}};
+      wr_gray_ahead <= {{ADDR_BITS{1'b0}}, 1'b1};
+      full_q        <= 1'b0;
+      rd_gray_meta  <= {(ADDR_BITS+1){1'b0}};
+      rd_gray_sync  <= {(ADDR_BITS+1){1'b0}};
     end else begin
-      wr_bin       <= wr_bin_next;
-      wr_gray      <= wr_bin_next ^ (wr_bin_next >> 1);
+      if (wr_push) begin
+        wr_bin        <= wr_bin + {{ADDR_BITS{1'b0}}, 1'b1};
+        wr_gray       <= wr_gray_ahead;
+        wr_gray_ahead <= wr_bin_two ^ (wr_bin_two >> 1);
+      end
+      full_q       <= wr_push ? (wr_gray_ahead == full_match) : (wr_gray == full_match);
       rd_gray_meta <= rd_gray;
       rd_gray_sync <= rd_gray_meta;
     end

@@ -257,10 +257,10 @@ module swb_link #(
   reg  [10:0] rx_read;              // characters read from it by the core
   reg  [10:0] rx_seen;
   reg  [10:0] rx_granted;           // characters the far end may have sent
+  reg  [2:0]  fct_count;            // FCTs received
   reg  [2:0]  fct_seen;
   reg  [5:0]  tx_credit;
 
-  wire [2:0]  fct_count   = gray3_to_bin(fct_gray_sync);
   wire [2:0]  fct_delta   = fct_count - fct_seen;
   wire        got_fct     = (fct_delta != 3'd0);
   wire        got_nchar   = (rx_count != rx_seen);
@@ -279,7 +279,7 @@ module swb_link #(
   wire activity_edge  = |(activity_now ^ activity_last);
   wire err_disconnect = bit_seen & (quiet >= DISC_LIMIT);
   wire err_rx         = err_disconnect | err_parity | err_escape;
-  wire err_credit     = (credit_sum > 7'd56) | outstanding[10] | err_overrun;
+  reg  err_credit;                  // registered a cycle late, which only delays the reset
   wire wait_done      = (timer >= WAIT_LAST);
   wire timeout        = (timer >= TIMEOUT_LAST);
   wire in_run         = (state == RUN);
@@ -411,6 +411,8 @@ module swb_link #(
       activity_last <= 2'd0;
       bit_seen      <= 1'b0;
       quiet         <= 7'd0;
+      err_credit    <= 1'b0;
+      fct_count     <= 3'd0;
       rx_count      <= 11'd0;
       rx_read       <= 11'd0;
       rx_seen       <= 11'd0;
@@ -453,6 +455,8 @@ module swb_link #(
       end
 
       // credit in both directions
+      err_credit <= (credit_sum > 7'd56) | outstanding[10] | err_overrun;
+      fct_count <= gray3_to_bin(fct_gray_sync);
       rx_count <= gray_to_bin(rx_wr_gray_sync);
       rx_read  <= gray_to_bin(rx_rd_gray_sync);
       rx_seen  <= rx_count;
