@@ -1,0 +1,283 @@
+SRAM interface timing
+=====================
+
+The two 1Mx36 pipelined no-bus-latency SRAMs share one address and control
+bus and are clocked from ``clk_sram_out``, a phase-shifted copy of
+``clk_core`` from PLL 1. Every SRAM pin that carries a signal is driven or
+sampled by a flip-flop in its own I/O cell, clocked by ``clk_core``. The two
+forwarded clocks come from ODDRX1F cells on ``clk_sram_out`` with D0 = 1 and
+D1 = 0. This note derives the phase of ``clk_sram_out`` and the read latency
+from the figures below.
+
+Pin registers
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - Register in the I/O cell
+     - Reset
+   * - ``sram_a``
+     - 20
+     - output
+     - none, don't care while deselected
+   * - ``sram_ce_n``, ``sram_we_n``, ``sram_bw_n``
+     - 10
+     - output
+     - synchronous, to deselect (high)
+   * - ``sram_oe_n``
+     - 1
+     - output
+     - none, high from configuration
+   * - ``sram_dq``
+     - 72
+     - output, tristate and input
+     - none, tristate from configuration
+   * - ``sram_clk``
+     - 2
+     - ODDRX1F on ``clk_sram_out``
+     - none
+   * - ``sram_adv``
+     - 1
+     - none, tied low
+     -
+
+``sram_adv`` (ADV/LD) is held low, so every access loads its own address and no
+burst is ever continued. ``sram_bw_n`` is low on every write because we always
+write whole words.
+
+The registers are inferred flip-flops with the ``syn_useioff`` attribute.
+nextpnr-ecp5 packs them into the I/O logic as OUTREG, TSREG and INREG, which we
+checked on the routed design (``make sram-io``, all 105 registered pins in
+their I/O cells). Each of these flip-flops also carries ``keep``. Without it,
+synthesis merges the 72 equal tristate flip-flops into one, and it can merge an
+output register with any equal register elsewhere in the design. A merged
+flip-flop has more than one load and nextpnr stops with an error.
+
+Access timing
+-------------
+
+Cycles are counted from the cycle in which the scheduler presents
+``acc_valid``. ``En`` is the ``clk_core`` edge at the end of cycle n - 1, and
+``Sn`` is the SRAM clock edge that reaches the SRAM pins φ + tCO + fl after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Read
+     - Write
+   * - ``E1``
+     - address and control registers load
+     - address and control registers load, data enters a two-stage pipeline
+   * - ``S1``
+     - SRAM registers the address
+     - SRAM registers the address
+   * - ``S2``
+     - SRAM drives the word
+     -
+   * - ``E3``
+     -
+     - data and drive enable registers load, ``sram_oe_n`` goes high
+   * - ``S3``
+     -
+     - SRAM captures the data
+   * - ``E4``
+     - input registers capture the word
+     - drivers turn off and ``sram_oe_n`` goes low, unless the next access is
+       also a write
+   * - ``E5``
+     - word and syndrome registered
+     -
+   * - ``E6``
+     - correction registered, ``rd_valid`` high in cycle 6
+     -
+
+``SRAM_RD_LATENCY`` is therefore 6. A larger value adds register stages after
+the decoder, and a smaller one stops elaboration.
+
+The syndrome is computed between the input registers and the word register.
+That cycle would otherwise hold only the route from the pins to the core. The
+registered syndrome then drives the column compare and the correction in the
+last cycle.
+
+Assumed figures
+---------------
+
+No datasheet figures are used from a real part. Every SRAM, FPGA pad and board
+figure below is an assumption that must be replaced with the chosen part's
+data sheet, the ECP5 and ECP5-5G Family Data Sheet (section External Switching
+Characteristics) and the board layout before the board is built. nextpnr does
+not model pad delays, so only the internal I/O cell figures come from its
+timing report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Symbol
+     - Meaning
+     - Value (ns)
+     - Source
+   * - ``tKQ``
+     - SRAM clock to data valid, max
+     - 3.2
+     - assumed
+   * - ``tKQX``
+     - SRAM data hold after clock, min
+     - 1.5
+     - assumed
+   * - ``tKQLZ``
+     - SRAM clock to output on, min
+     - 1.0
+     - assumed
+   * - ``tKQHZ``
+     - SRAM clock to output off, max
+     - 3.0
+     - assumed
+   * - ``tOEQ``
+     - SRAM OE low to data valid, max
+     - 3.2
+     - assumed
+   * - ``tOELZ``
+     - SRAM OE low to output on, min
+     - 0
+     - assumed
+   * - ``tOEHZ``
+     - SRAM OE high to output off, max
+     - 3.0
+     - assumed
+   * - ``tS`` / ``tH``
+     - SRAM setup and hold of address, control and data
+     - 1.5 / 0.5
+     - assumed
+   * - ``tCO``
+     - FPGA clock to pad through an I/O cell register, LVCMOS25, fast slew
+     - 3.0 to 5.0
+     - assumed
+   * - ``sk``
+     - pad-to-pad skew of FPGA outputs switched by one edge
+     - 0.2
+     - assumed
+   * - ``tSU`` / ``tHD``
+     - FPGA pad to input register setup and hold
+     - 1.0 / 0.5
+     - assumed
+   * - ``fl``
+     - board flight, each way, traces matched to the clocks
+     - 0.5 to 0.7
+     - assumed
+   * - 
+     - I/O cell register clock to fabric
+     - 0.50
+     - nextpnr report
+   * - 
+     - fabric to I/O cell tristate register setup
+     - 0.10
+     - nextpnr report
+   * - 
+     - longest route from an input register to the syndrome logic
+     - 3.12
+     - ``make sram-io``, seed 1
+
+``tCO`` covers process, voltage and temperature, but at one instant every
+output of the FPGA sees the same ``tCO`` to within ``sk``. Terms that compare
+two FPGA outputs therefore use ``sk`` alone, and only the round trip of a read
+uses the full range.
+
+Margins
+-------
+
+φ is the delay of ``clk_sram_out`` after ``clk_core`` and ``T`` is 11.11 ns.
+The SRAM sees the clock edge for an address launched at ``E`` at
+``E + φ + tCO + fl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Margin
+     - At φ = 6.25 ns
+   * - address, control and write data setup at the SRAM
+     - φ − tS − sk
+     - 4.55
+   * - address, control and write data hold at the SRAM
+     - T − φ − tH − sk
+     - 4.16
+   * - read data setup at ``E4``
+     - 2T − φ − tCO(max) − 2 fl(max) − tKQ − tSU
+     - 5.37
+   * - read data hold at ``E4``
+     - φ + tCO(min) + 2 fl(min) + tKQX − T − tHD
+     - 0.14
+   * - read then write, SRAM off before the FPGA drives, at the FPGA pins
+     - T − φ − tKQHZ − 2 fl(max) − sk
+     - 0.26
+   * - write then read, data setup at ``E5`` after ``sram_oe_n`` falls at ``E4``
+     - T − tCO(max) − 2 fl(max) − tOEQ − tSU
+     - 0.51
+   * - write then read, FPGA off before the SRAM drives, at the SRAM pins
+     - tOELZ − sk
+     - −0.2
+
+The read hold sets the lower bound of φ (6.11 ns) and the read-to-write
+turnaround sets the upper bound (6.51 ns). We chose φ = 6.25 ns, which is
+202.5 degrees at 90 MHz. With the PLL 1 VCO at 540 MHz and divider 6, one
+coarse phase step is 60 degrees and one fine step 7.5 degrees, so
+``CLKOS_CPHASE`` = 8 and ``CLKOS_FPHASE`` = 3 against ``CLKOP_CPHASE`` = 5.
+
+The write-to-read case is the one turnaround that the clock phase cannot help.
+The SRAM would start to drive ``tKQLZ`` after ``S3``, long before our drivers
+turn off at ``E4``. We hold ``sram_oe_n`` high for exactly the cycles in which we
+drive, so the SRAM output turns on only when ``sram_oe_n`` falls. That edge and
+our release leave the same I/O cells on the same clock edge, which bounds the
+overlap at the SRAM pins by the output skew, 0.2 ns in the assumed figures. At
+the FPGA pins the overlap is covered by two flight times. A read that follows a
+write gets its data ``tOEQ`` after ``sram_oe_n`` falls instead of ``tKQ`` after
+the clock, which still meets ``E5``.
+
+The window for φ is only 0.4 ns wide with the assumed figures. With nominal figures (``tCO`` 4.0 ns, ``fl`` 0.6 ns) the read hold margin
+grows to 1.34 ns, while the read-to-write margin stays at 0.46 ns, because
+``tCO`` cancels in it. If the real figures close the window, the fallback is a
+turnaround rule in the scheduler (no write in the cycle after a read), which
+costs bus slots and is not in the plan.
+
+Reset behaviour
+---------------
+
+A core or device reset deselects the SRAM through the synchronous reset of
+``sram_ce_n``, ``sram_we_n`` and ``sram_bw_n``. An access presented in a cycle
+that ends with a reset edge is dropped whole. The write data pipeline, the
+drive enable pipeline and ``sram_oe_n`` have no reset, so a write whose address
+went out before the reset still drives its own data two clocks later. The
+enable pipeline takes the same reset sample as ``sram_ce_n`` on entry, so a
+dropped write never drives the bus. The read valid pipeline is cleared by the
+reset, and reads in flight return no ``rd_valid``.
+
+Before the first clock edge the I/O flip-flops hold their configuration values,
+which deselect the SRAM, disable its outputs and leave the bus undriven.
+
+Scrub rate
+----------
+
+The scrubber issues one read-modify-write every ``SCRUB_INTERVAL`` = 256
+cycles, so a pass over 1,048,576 words takes 1,048,576 × 256 / 90 MHz =
+2.98 s, against the 10 s limit. The interval timer runs freely, so a grant that
+waits up to 255 cycles does not slow the pass. The power-up initialisation
+writes one word per cycle and takes 1,048,576 / 90 MHz = 11.7 ms.
+
+What was checked
+----------------
+
+- ``make sram-test`` runs the unit testbench (Icarus) with two pin-level SRAM
+  models behind the nominal delays above (``tCO`` 4.0 ns, ``fl`` 0.6 ns,
+  φ 6.25 ns). The models check setup and hold of every input, the testbench
+  checks for contention at both ends of the bus, and every read is compared
+  with the written word. Seeds 1, 2 and 3 pass.
+- ``make sram-io`` places ``swb_sram`` on the SRAM pins of ``flow/swb.lpf`` and
+  finds every pin register in its I/O cell. The fabric paths to and from the
+  I/O cells reach 157 MHz against 120 MHz.
+- The margins above are computed by hand from assumed figures. No pad timing
+  was checked by a tool, and the board, the SRAM part and the ECP5 pad figures
+  are not yet chosen.
