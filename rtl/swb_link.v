@@ -271,7 +271,11 @@ module swb_link #(
   // LINK STATE MACHINE
   reg  [2:0]  state;
   reg  [2:0]  state_next;
-  reg  [10:0] timer;
+  reg  [2:0]  state_last;
+  reg  [10:0] timer;                // cycles since the state was entered
+  reg         wait_flag;
+  reg         timeout_flag;
+  reg         half_flag;
   reg  [1:0]  activity_last;
   reg         bit_seen;
   reg  [6:0]  quiet;
@@ -280,8 +284,11 @@ module swb_link #(
   wire err_disconnect = bit_seen & (quiet >= DISC_LIMIT);
   wire err_rx         = err_disconnect | err_parity | err_escape;
   reg  err_credit;                  // registered a cycle late, which only delays the reset
-  wire wait_done      = (timer >= WAIT_LAST);
-  wire timeout        = (timer >= TIMEOUT_LAST);
+  // The timer compares are registered. In the first cycle of a state they
+  // still belong to the previous one, so they are masked until then.
+  wire fresh          = (state != state_last);
+  wire wait_done      = wait_flag & ~fresh;
+  wire timeout        = timeout_flag & ~fresh;
   wire in_run         = (state == RUN);
   wire flow_on        = (state == CONNECTING) | in_run;
 
@@ -405,7 +412,11 @@ module swb_link #(
   always @(posedge clk_link) begin
     if (rst_link) begin
       state         <= ERROR_RESET;
+      state_last    <= ERROR_RESET;
       timer         <= 11'd0;
+      wait_flag     <= 1'b0;
+      timeout_flag  <= 1'b0;
+      half_flag     <= 1'b0;
       rx_stop       <= 1'b1;
       rx_reset      <= 1'b1;
       activity_last <= 2'd0;
@@ -428,16 +439,20 @@ module swb_link #(
       status_dirty  <= 1'b1;
       error_toggle  <= 4'd0;
     end else begin
-      state <= state_next;
-      if (state_next != state)
+      state      <= state_next;
+      state_last <= state;
+      if (fresh)
         timer <= 11'd0;
       else if (timer != 11'h7FF)
         timer <= timer + 11'd1;
+      wait_flag    <= ~fresh & (timer >= WAIT_LAST);
+      timeout_flag <= ~fresh & (timer >= TIMEOUT_LAST);
+      half_flag    <= ~fresh & (timer >= HALF_LAST);
 
       rx_stop <= (state_next == ERROR_RESET);
       if (state_next != ERROR_RESET)
         rx_reset <= 1'b0;
-      else if (state == ERROR_RESET && timer >= HALF_LAST)
+      else if (state == ERROR_RESET && half_flag && !fresh)
         rx_reset <= 1'b1;
 
       tx_enable <= (state_next == STARTED) || (state_next == CONNECTING) || (state_next == RUN);
@@ -552,6 +567,8 @@ module swb_link #(
   assign link_running = running_now;
 
   // RECEIVE STREAM
+  // Characters are delivered only while link_running is high, which the
+  // status handshake raises a few cycles after the first may have arrived.
   // When the link leaves Run the characters still queued are dropped, since
   // the FIFOs belong to the link reset. Once the receiver is held and the
   // FIFO is empty, an EEP closes a packet that the port had begun, and the
@@ -590,7 +607,7 @@ module swb_link #(
   wire drained  = settled & rx_fifo_empty & ~rx_fifo_valid;
   wire flushing = (rx_mode == RX_FLUSH);
   wire rx_open  = (rx_mode == RX_OPEN);
-  wire rx_load  = rx_fifo_valid & ~out_valid & rx_open;
+  wire rx_load  = rx_fifo_valid & ~out_valid & rx_open & running_now;
 
   assign rx_fifo_ready = ~rx_open | ~out_valid;
 
