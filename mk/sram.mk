@@ -14,6 +14,10 @@ sram-lint:
 	  $(SRAM_RTL) rtl/sim/ODDRX1F.v
 
 # SRAM_SRC selects another copy of the RTL, which is how a planted bug is run.
+# Seeds run at nominal delays, then one seed at each delay corner and at
+# latency 7.
+SRAM_CORNERS ?= T_CO=3000,T_FLIGHT=500 T_CO=5000,T_FLIGHT=700 LATENCY=7
+
 sram-test:
 	mkdir -p $(SRAM_BUILD)/sim
 	iverilog -g2012 -Wall -Wno-timescale -I$(SRAM_SRC) -o $(SRAM_BUILD)/sim/tb_sram.vvp \
@@ -22,6 +26,14 @@ sram-test:
 	  vvp -n $(SRAM_BUILD)/sim/tb_sram.vvp +seed=$$seed > $(SRAM_BUILD)/sim/seed$$seed.log 2>&1; \
 	  status=$$?; tail -1 $(SRAM_BUILD)/sim/seed$$seed.log; \
 	  grep -q '^PASS tb_sram' $(SRAM_BUILD)/sim/seed$$seed.log && [ $$status -eq 0 ] || exit 1; \
+	done
+	for corner in $(SRAM_CORNERS); do \
+	  iverilog -g2012 -Wno-timescale -I$(SRAM_SRC) $$(echo $$corner | sed 's/\([A-Z_]*=\)/-Ptb_sram.\1/g; s/,/ /g') \
+	    -o $(SRAM_BUILD)/sim/corner.vvp $(SRAM_TB) \
+	    $(patsubst rtl/%,$(SRAM_SRC)/%,$(SRAM_RTL) rtl/sim/ODDRX1F.v) || exit 1; \
+	  vvp -n $(SRAM_BUILD)/sim/corner.vvp +seed=1 > $(SRAM_BUILD)/sim/corner.log 2>&1; \
+	  status=$$?; tail -1 $(SRAM_BUILD)/sim/corner.log; \
+	  grep -q '^PASS tb_sram' $(SRAM_BUILD)/sim/corner.log && [ $$status -eq 0 ] || exit 1; \
 	done
 
 # Every planted bug must make sram-test fail.

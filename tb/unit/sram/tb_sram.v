@@ -1,13 +1,14 @@
 `timescale 1ps/1ps
 // Unit testbench of swb_sram against two pin-level SRAM models.
-module tb_sram;
+module tb_sram #(
+  parameter integer PHASE    = 6250,   // clk_sram_out delay, 202.5 degrees
+  parameter integer T_CO     = 4000,   // FPGA clock to pad, every output
+  parameter integer T_FLIGHT = 600,    // board flight, each way
+  parameter integer LATENCY  = 6
+);
 
   localparam integer PERIOD         = 11112;  // clk_core, 90 MHz
-  localparam integer PHASE          = 6250;   // clk_sram_out delay, 202.5 degrees
-  localparam integer T_CO           = 4000;   // FPGA clock to pad, every output
-  localparam integer T_FLIGHT       = 600;    // board flight, each way
   localparam integer T_OUT          = T_CO + T_FLIGHT;
-  localparam integer LATENCY        = 6;
   localparam integer INIT_WORDS     = 64;
   localparam integer SCRUB_WORDS    = 32;
   localparam integer SCRUB_INTERVAL = 16;
@@ -111,39 +112,41 @@ module tb_sram;
   );
 
   // BOARD
-  wire [1:0]  clk_dev;
-  wire [19:0] a_dev;
-  wire [7:0]  bw_n_dev;
-  wire        ce_n_dev;
-  wire        we_n_dev;
-  wire        adv_dev;
-  wire        oe_n_dev;
+  // Board delays are transport delays, because the output delay can be
+  // longer than half a clock period.
+  reg  [1:0]  clk_dev = 2'b00;
+  reg  [19:0] a_dev;
+  reg  [7:0]  bw_n_dev = 8'hff;
+  reg         ce_n_dev = 1'b1;
+  reg         we_n_dev = 1'b1;
+  reg         adv_dev = 1'b0;
+  reg         oe_n_dev = 1'b1;
   wire [71:0] dq_dev;
   wire [1:0]  dev_driving;
 
-  assign #(T_OUT) clk_dev  = sram_clk;
-  assign #(T_OUT) a_dev    = sram_a;
-  assign #(T_OUT) bw_n_dev = sram_bw_n;
-  assign #(T_OUT) ce_n_dev = sram_ce_n;
-  assign #(T_OUT) we_n_dev = sram_we_n;
-  assign #(T_OUT) adv_dev  = sram_adv;
-  assign #(T_OUT) oe_n_dev = sram_oe_n;
+  always @(sram_clk)  clk_dev  <= #(T_OUT) sram_clk;
+  always @(sram_a)    a_dev    <= #(T_OUT) sram_a;
+  always @(sram_bw_n) bw_n_dev <= #(T_OUT) sram_bw_n;
+  always @(sram_ce_n) ce_n_dev <= #(T_OUT) sram_ce_n;
+  always @(sram_we_n) we_n_dev <= #(T_OUT) sram_we_n;
+  always @(sram_adv)  adv_dev  <= #(T_OUT) sram_adv;
+  always @(sram_oe_n) oe_n_dev <= #(T_OUT) sram_oe_n;
 
   // The FPGA drive and data are taken from the I/O registers, so the bus at
   // the devices can be rebuilt with the output delay.
   wire        fpga_drive = ~dut.u_io.dq_tri[0];
-  wire        fpga_drive_dev;
-  wire [71:0] fpga_data_dev;
+  reg         fpga_drive_dev = 1'b0;
+  reg  [71:0] fpga_data_dev;
 
-  assign #(T_OUT) fpga_drive_dev = fpga_drive;
-  assign #(T_OUT) fpga_data_dev  = dut.u_io.dq_out;
+  always @(fpga_drive)       fpga_drive_dev <= #(T_OUT) fpga_drive;
+  always @(dut.u_io.dq_out)  fpga_data_dev  <= #(T_OUT) dut.u_io.dq_out;
   assign dq_dev = fpga_drive_dev ? fpga_data_dev : {72{1'bz}};
 
-  wire        dev_drive_fpga;
-  wire [71:0] dev_data_fpga;
+  reg         dev_drive_fpga = 1'b0;
+  reg  [71:0] dev_data_fpga;
 
-  assign #(T_FLIGHT) dev_drive_fpga = |dev_driving;
-  assign #(T_FLIGHT) dev_data_fpga  = dq_dev;
+  always @(dev_driving) dev_drive_fpga <= #(T_FLIGHT) |dev_driving;
+  always @(dq_dev)      dev_data_fpga  <= #(T_FLIGHT) dq_dev;
   assign sram_dq = dev_drive_fpga ? dev_data_fpga : {72{1'bz}};
 
   nobl_sram u_sram0 (
@@ -173,9 +176,9 @@ module tb_sram;
   // BUS CONTENTION
   // Both ends of the bus are checked, 1 ps after each change so that a
   // hand-over at the same instant is not counted.
-  wire fpga_drive_pin;
+  reg fpga_drive_pin = 1'b0;
 
-  assign #(T_CO) fpga_drive_pin = fpga_drive;
+  always @(fpga_drive) fpga_drive_pin <= #(T_CO) fpga_drive;
 
   always @(fpga_drive_dev or dev_driving) begin
     #1;
@@ -524,6 +527,14 @@ module tb_sram;
     end
   end
 
+  // UNKNOWN CONTROL OUTPUTS
+  always @(posedge clk)
+    if (cycle > 0 && ^{rd_valid, scrub_valid, scrub_init, fix_valid, init_done, sram_ce_n,
+                       sram_we_n, sram_bw_n, sram_oe_n, sram_adv, sram_clk} === 1'bx) begin
+      $display("ERROR unknown control output in cycle %0d", cycle);
+      errors = errors + 1;
+    end
+
   // HELPERS
   task wait_cycles(input integer n);
     integer k;
@@ -859,10 +870,12 @@ module tb_sram;
     end
     $display("fix queue: %0d addresses popped, %0d dropped", fq_popped, fix_dropped);
 
-    // DEVICE RESET IN MID-TRAFFIC
-    $display("phase: device reset");
-    reset_round(5, 1);
-    expect_zero_init("device reset");
+    // DEVICE RESET AT EVERY OFFSET
+    $display("phase: device reset at every offset");
+    for (round = 0; round < 12; round = round + 1) begin
+      reset_round(round, 1);
+      expect_zero_init("device reset");
+    end
     random_traffic = 1'b1;
     wait_cycles(500);
     random_traffic = 1'b0;
@@ -874,9 +887,11 @@ module tb_sram;
     $display("SRAM model: %0d reads, %0d writes, %0d errors", u_sram0.reads, u_sram0.writes,
              u_sram0.errors + u_sram1.errors);
     if (errors == 0)
-      $display("PASS tb_sram seed %0d: %0d reads checked", seed_given, reads_checked);
+      $display("PASS tb_sram seed %0d, latency %0d, tCO %0d ps, flight %0d ps: %0d reads checked",
+               seed_given, LATENCY, T_CO, T_FLIGHT, reads_checked);
     else
-      $display("FAIL tb_sram seed %0d: %0d errors", seed_given, errors);
+      $display("FAIL tb_sram seed %0d, latency %0d, tCO %0d ps, flight %0d ps: %0d errors",
+               seed_given, LATENCY, T_CO, T_FLIGHT, errors);
     $finish_and_return(errors != 0);
   end
 
