@@ -43,11 +43,13 @@ module swb_sram_core #(
   output wire [15:0] fix_dropped
 );
 
-  // Cycles from acc_valid to the decode register: address register (1), two
-  // SRAM clocks (2), input register (1), capture register (1), decode (1).
+  // One cycle each for the address register, the two SRAM clocks, the input
+  // register, the word register and the correction.
   localparam BASE_LATENCY = 6;
   localparam EXTRA        = SRAM_RD_LATENCY - BASE_LATENCY;
 
+  // A shorter latency instantiates a module that does not exist, which stops
+  // elaboration.
   generate
     if (SRAM_RD_LATENCY < BASE_LATENCY) begin : g_latency_too_small
       swb_sram_latency_below_6 u_error ();

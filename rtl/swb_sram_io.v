@@ -22,6 +22,11 @@ module swb_sram_io (
   // until the first clock edge, so the SRAM stays deselected and undriven.
   /* verilator lint_off PROCASSINIT */
 
+  // Each pin needs a flip-flop of its own to be placed in its I/O cell. The
+  // keep attributes stop synthesis from merging these flip-flops with each
+  // other. An equal register elsewhere can still be merged into one of them,
+  // and nextpnr then refuses to pack it.
+
   // ADDRESS AND CONTROL
   // These registers have a synchronous reset only, so an access is either
   // issued whole or deselected whole at a reset edge.
@@ -43,9 +48,6 @@ module swb_sram_io (
     else
       ce_n_reg <= ~acc_valid;
 
-  // Each pin needs a flip-flop of its own to be placed in its I/O cell. The
-  // keep attributes stop synthesis from merging it with an equal register,
-  // here or in the scheduler, which would give it a second load.
   (* keep *)
   always @(posedge clk)
     if (rst_any)
@@ -70,8 +72,8 @@ module swb_sram_io (
   assign sram_we_n = we_n_reg;
   assign sram_bw_n = bw_n_reg;
 
-  // ADV/LD stays low: every access loads its own address and bursts are never
-  // used. A high level would continue the previous burst even when deselected.
+  // ADV/LD is held low because bursts are never used. A high level would
+  // continue the previous burst even while the SRAM is deselected.
   assign sram_adv = 1'b0;
 
   // WRITE DATA AND DRIVE ENABLE
@@ -128,6 +130,9 @@ module swb_sram_io (
   assign rd_word = dq_in_reg;
 
   // PADS
+  // The pad is instantiated for synthesis because an inferred tristate puts an
+  // inverter between the enable register and the pad, which keeps the
+  // register out of the I/O cell.
   generate
     for (i = 0; i < 72; i = i + 1) begin : g_dq
 `ifdef SYNTHESIS
