@@ -267,6 +267,19 @@ cycles, so a pass over 1,048,576 words takes 1,048,576 × 256 / 90 MHz =
 waits up to 255 cycles does not slow the pass. The power-up initialisation
 writes one word per cycle and takes 1,048,576 / 90 MHz = 11.7 ms.
 
+Simulation models
+-----------------
+
+The controller captures read data three cycles after the address register, so
+a simulation model must delay the bus as a board does. With φ = 6.25 ns the
+word of one bus cycle reaches the input registers at ``E4`` only if the output
+delay, the SRAM data hold and the return flight add up to at least
+T − φ = 4.86 ns. A model with zero delays returns the next bus cycle's word.
+The unit testbench delays every FPGA output, the forwarded clocks included, by
+``tCO`` + ``fl`` (4.6 ns) and the SRAM outputs by ``fl`` (0.6 ns), and its
+SRAM model uses the SRAM figures of the table above. A top-level model needs
+the same delays or others inside the margins.
+
 What was checked
 ----------------
 
