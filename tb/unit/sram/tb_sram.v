@@ -671,11 +671,17 @@ module tb_sram #(
   integer    fq_head, fq_tail, fq_dropped, fq_popped;
 
   task fix_event(input [19:0] addr, input [1:0] status, input [4:0] requester);
+    fix_event_ready(addr, status, requester, fix_ready);
+  endtask
+
+  task fix_event_ready(input [19:0] addr, input [1:0] status, input [4:0] requester,
+                       input ready);
     reg wanted, popping;
     integer count;
     begin
       @(posedge clk);
       #3;
+      fix_ready     = ready;
       evt_valid     = 1'b1;
       evt_addr      = addr;
       evt_status    = status;
@@ -852,6 +858,9 @@ module tb_sram #(
     fix_event(20'h00100, 2'd1, 5'd12);    // not the tail any more
     for (k = 0; k < 8; k = k + 1)
       fix_event(20'h10000 + k, 2'd1, 5'd8 + k);
+    fix_event_ready(20'h30000, 2'd1, 5'd18, 1'b1);   // push into a full queue that pops
+    fix_ready = 1'b0;
+    fix_event(20'h30001, 2'd1, 5'd18);               // full again, dropped
     if (fix_dropped != fq_dropped || fq_dropped == 0) begin
       $display("ERROR fix queue dropped %0d, expected %0d", fix_dropped, fq_dropped);
       errors = errors + 1;
