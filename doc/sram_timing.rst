@@ -287,7 +287,10 @@ What was checked
   models behind the nominal delays above (``tCO`` 4.0 ns, ``fl`` 0.6 ns,
   φ 6.25 ns). The models check setup and hold of every input, the testbench
   checks for contention at both ends of the bus, and every read is compared
-  with the written word. Seeds 1, 2 and 3 pass.
+  with the written word. Seeds 1, 2 and 3 pass, and so does seed 1 at
+  ``tCO`` 3.0 ns with 0.5 ns flight, at 5.0 ns with 0.7 ns and at
+  ``SRAM_RD_LATENCY`` 7. With φ at 3.0 ns the reads fail, and at 9.0 ns the
+  read-to-write turnaround shows contention.
 - ``make sram-io`` places ``swb_sram`` on the SRAM pins of ``flow/swb.lpf`` and
   finds every pin register in its I/O cell. The fabric paths to and from the
   I/O cells reach 157 MHz against 120 MHz.
