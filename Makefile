@@ -15,7 +15,7 @@ include $(sort $(wildcard mk/*.mk))
 
 # LINT
 lint:
-	verilator --lint-only -Wall -Irtl --top-module $(TOP) $(RTL) $(SIM_PRIM)
+	verilator --lint-only -Wall --timescale 1ps/1ps -Irtl flow/lint.vlt --top-module $(TOP) $(RTL) $(SIM_PRIM)
 
 # SYNTHESIS
 $(BUILD)/synth_$(VARIANT)/$(TOP).json: $(RTL) flow/synth.tcl

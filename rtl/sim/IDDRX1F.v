@@ -1,7 +1,9 @@
 // Simulation model of the ECP5 IDDRX1F input register pair.
 `timescale 1ps/1ps
 module IDDRX1F #(
+  /* verilator lint_off UNUSEDPARAM */
   parameter GSR = "ENABLED"
+  /* verilator lint_on UNUSEDPARAM */
 ) (
   input  wire D,
   input  wire SCLK,

@@ -1,0 +1,3 @@
+`verilator_config
+// Primitive models stand in for silicon, so their unused pins and parameters are expected
+lint_off -file "*rtl/sim/*"
