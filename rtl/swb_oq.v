@@ -1,0 +1,638 @@
+// Ordering queue of one slot: write buffer, read buffer and overlap tracker.
+module swb_oq #(
+  parameter SKID_DEPTH = 8
+) (
+  input  wire        clk,
+  input  wire        rst,
+  input  wire        clear,
+
+  // WRITE BUFFER FROM THE PORT
+  input  wire        wb_push,
+  input  wire [63:0] wb_data,
+  input  wire [7:0]  wb_mask,
+  input  wire        wb_discard,
+  output wire [10:0] wb_free,
+
+  // COMMANDS FROM THE PORT
+  input  wire        cmd_valid,
+  input  wire        cmd_write,
+  input  wire [19:0] cmd_first,
+  input  wire [16:0] cmd_last_block,
+  input  wire [13:0] cmd_words,
+  output wire        cmd_ready,
+  output wire [3:0]  cmd_tag,
+  output wire        tag_free,
+  output wire        read_free,
+
+  // WRITE COMPLETION STATUS
+  input  wire [3:0]  tag_query,
+  output wire        tag_done,
+  output wire        tag_error,
+  input  wire        tag_release,
+
+  // READ BUFFER TO THE PORT
+  output wire [10:0] rb_count,
+  input  wire        rb_pop,
+  output reg         rb_valid,
+  output reg  [63:0] rb_data,
+  output reg         rb_error,
+
+  // READ ABORT
+  input  wire        abort,
+  output wire        abort_busy,
+  output wire        writes_idle,
+
+  // SLOT INTERFACE
+  output reg         wq_valid,
+  output reg  [19:0] wq_addr,
+  output reg  [7:0]  wq_mask,
+  output reg  [63:0] wq_data,
+  output reg  [3:0]  wq_tag,
+  input  wire        wq_credit,
+  input  wire        wc_valid,
+  input  wire [3:0]  wc_tag,
+  input  wire        wc_err,
+  output reg         rq_valid,
+  output reg  [19:0] rq_addr,
+  input  wire        rq_credit,
+  input  wire        rr_valid,
+  input  wire [63:0] rr_data,
+  input  wire        rr_err,
+  output reg         rf_req,
+  input  wire        rf_ack,
+
+  // BUFFER ERRORS
+  output reg         buffer_corrected,
+  output reg         buffer_uncorrectable
+);
+
+  // An rr_err word is stored with every check bit inverted. That syndrome
+  // (0xFF) is not a column of the code, so the word decodes as uncorrectable.
+  localparam [7:0] RR_ERR_MARK = 8'hFF;
+
+  localparam [3:0] CREDITS = SKID_DEPTH;
+
+  wire local_rst = rst | clear;
+
+  integer i, j, k, m;
+
+  // POINTERS
+  reg  [10:0] wb_head;          // oldest word not yet presented
+  reg  [10:0] wb_commit;        // end of the last accepted packet
+  reg  [10:0] wb_tent;          // end of the packet being received
+
+  reg  [4:0]  w_alloc, w_adm, w_head, w_done, w_rel;
+  reg  [4:0]  r_alloc, r_adm, r_head, r_done;
+
+  reg  [3:0]  wq_credits, rq_credits;
+  reg  [4:0]  wq_pushed, wq_granted;
+  reg  [4:0]  rq_pushed, rq_granted;
+
+  reg  [10:0] rq_ptr;           // read words requested (buffer space reserved)
+  reg  [10:0] rb_wptr, rb_rptr;
+
+  assign wb_free   = 11'd1024 - (wb_tent - wb_head);
+  assign cmd_tag   = w_alloc[3:0];
+  assign tag_free  = (w_alloc - w_rel)  != 5'd16;
+  assign read_free = (r_alloc - r_done) != 5'd16;
+  assign rb_count  = rb_wptr - rb_rptr;
+  assign writes_idle = (w_alloc == w_rel);
+
+  // WRITE BUFFER AND MASK RAM
+  wire [7:0]  wb_check;
+  wire [4:0]  wb_mask_check;
+  wire [71:0] wb_rdata;
+  wire [12:0] wm_rdata;
+
+  swb_secded_enc #(.K(64), .R(8)) u_wb_enc (.data(wb_data), .check(wb_check));
+  swb_secded_enc #(.K(8),  .R(5)) u_wm_enc (.data(wb_mask), .check(wb_mask_check));
+
+  swb_oq_ram #(.WIDTH(72), .ADDR_WIDTH(10)) u_write_buffer (
+    .clk           (clk),
+    .write_enable  (wb_push),
+    .write_address (wb_tent[9:0]),
+    .write_data    ({wb_check, wb_data}),
+    .read_address  (wb_head[9:0]),
+    .read_data     (wb_rdata)
+  );
+
+  swb_oq_ram #(.WIDTH(13), .ADDR_WIDTH(10)) u_mask_ram (
+    .clk           (clk),
+    .write_enable  (wb_push),
+    .write_address (wb_tent[9:0]),
+    .write_data    ({wb_mask_check, wb_mask}),
+    .read_address  (wb_head[9:0]),
+    .read_data     (wm_rdata)
+  );
+
+  // TRACKER TABLES
+  reg [19:0] wt_first [0:15];
+  reg [6:0]  wt_count [0:15];
+  reg [16:0] wt_lo    [0:15];
+  reg [16:0] wt_hi    [0:15];
+  reg [19:0] rt_first [0:15];
+  reg [13:0] rt_count [0:15];
+  reg [16:0] rt_lo    [0:15];
+  reg [16:0] rt_hi    [0:15];
+
+  wire cmd_push = cmd_valid & cmd_ready;
+
+  always @(posedge clk) begin
+    if (cmd_push && cmd_write) begin
+      wt_first[w_alloc[3:0]] <= cmd_first;
+      wt_count[w_alloc[3:0]] <= cmd_words[6:0];
+      wt_lo[w_alloc[3:0]]    <= cmd_first[19:3];
+      wt_hi[w_alloc[3:0]]    <= cmd_last_block;
+    end
+    if (cmd_push && !cmd_write) begin
+      rt_first[r_alloc[3:0]] <= cmd_first;
+      rt_count[r_alloc[3:0]] <= cmd_words;
+      rt_lo[r_alloc[3:0]]    <= cmd_first[19:3];
+      rt_hi[r_alloc[3:0]]    <= cmd_last_block;
+    end
+  end
+
+  reg        w_dep_valid [0:15];
+  reg [3:0]  w_dep_slot  [0:15];
+  reg        r_dep_valid [0:15];
+  reg [3:0]  r_dep_slot  [0:15];
+  reg [4:0]  w_marker    [0:15];
+  reg [4:0]  r_marker    [0:15];
+
+  // RETIRE IN ORDER BY CREDIT COUNT
+  // A command is fully granted once the credit count has reached the push
+  // count recorded after its last word.
+  wire       w_retire    = (w_done != w_head) && ((wq_granted - w_marker[w_done[3:0]]) < 5'd16);
+  wire       r_retire    = (r_done != r_head) && ((rq_granted - r_marker[r_done[3:0]]) < 5'd16);
+  wire [4:0] w_done_next = w_done + {4'd0, w_retire};
+  wire [4:0] r_done_next = r_done + {4'd0, r_retire};
+
+  // ADMISSION SCAN
+  localparam ADM_IDLE = 1'b0, ADM_SCAN = 1'b1;
+
+  reg        adm_state;
+  reg        adm_write;
+  reg [3:0]  adm_slot;
+  reg [16:0] adm_lo, adm_hi;
+  reg [4:0]  scan_index;
+  reg [4:0]  scan_left;
+
+  assign cmd_ready = (adm_state == ADM_IDLE);
+
+  wire [16:0] scan_lo  = adm_write ? rt_lo[scan_index[3:0]] : wt_lo[scan_index[3:0]];
+  wire [16:0] scan_hi  = adm_write ? rt_hi[scan_index[3:0]] : wt_hi[scan_index[3:0]];
+  wire        scan_hit = (adm_lo <= scan_hi) && (scan_lo <= adm_hi);
+  wire        scan_end = (scan_left == 5'd0) || scan_hit;
+  wire [4:0]  dep_lag  = adm_write ? (scan_index - r_done_next) : (scan_index - w_done_next);
+  wire        dep_live = scan_hit && (dep_lag < 5'd16);
+
+  // WRITE STREAM
+  localparam WS_IDLE = 3'd0, WS_READ = 3'd1, WS_CAPTURE = 3'd2, WS_DECODE = 3'd3,
+             WS_PUSH = 3'd4;
+
+  reg [2:0]  ws_state;
+  reg [19:0] ws_addr;
+  reg [6:0]  ws_left;
+  reg [6:0]  ws_pushed;
+  reg [71:0] ws_raw;
+  reg [12:0] ws_raw_mask;
+  reg [63:0] ws_data;
+  reg [7:0]  ws_mask;
+  reg        ws_bad;
+  reg        ws_fixed;
+
+  wire [63:0] ws_dec_data;
+  wire [7:0]  ws_dec_mask;
+  wire        ws_data_corr, ws_data_unc, ws_mask_corr, ws_mask_unc;
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [7:0]  ws_syndrome;
+  wire [4:0]  ws_mask_syndrome;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  swb_secded_dec #(.K(64), .R(8)) u_ws_dec (
+    .data_in       (ws_raw[63:0]),
+    .check_in      (ws_raw[71:64]),
+    .data_out      (ws_dec_data),
+    .syndrome      (ws_syndrome),
+    .corrected     (ws_data_corr),
+    .uncorrectable (ws_data_unc)
+  );
+
+  swb_secded_dec #(.K(8), .R(5)) u_wm_dec (
+    .data_in       (ws_raw_mask[7:0]),
+    .check_in      (ws_raw_mask[12:8]),
+    .data_out      (ws_dec_mask),
+    .syndrome      (ws_mask_syndrome),
+    .corrected     (ws_mask_corr),
+    .uncorrectable (ws_mask_unc)
+  );
+
+  wire ws_send = (ws_state == WS_PUSH) && !ws_bad && (ws_mask != 8'd0);
+  wire ws_last = (ws_state == WS_PUSH) && (ws_left == 7'd1);
+
+  // READ STREAM
+  localparam RS_IDLE = 1'b0, RS_ISSUE = 1'b1;
+
+  localparam AB_IDLE = 2'd0, AB_FLUSH = 2'd1, AB_CLEAR = 2'd2, AB_RELEASE = 2'd3;
+  reg [1:0] ab_state;
+
+  reg        rs_state;
+  reg [19:0] rs_addr;
+  reg [13:0] rs_left;
+
+  wire        reads_open  = (ab_state == AB_IDLE) && !abort;
+  wire        rs_send     = (rs_state == RS_ISSUE) && reads_open &&
+                            (rq_credits != 4'd0) &&
+                            ((rq_ptr - rb_rptr) < 11'd1024);
+  wire        rs_last     = rs_send && (rs_left == 14'd1);
+
+  assign abort_busy = (ab_state != AB_IDLE);
+
+  // TAG STATE
+  reg [6:0] tag_completed [0:15];
+  reg [6:0] tag_total     [0:15];
+  reg       tag_final     [0:15];
+  reg       tag_bad       [0:15];
+
+  assign tag_done  = tag_final[tag_query] && (tag_completed[tag_query] == tag_total[tag_query]);
+  assign tag_error = tag_bad[tag_query];
+
+  // READ BUFFER
+  reg        rr_hold_valid;
+  reg [63:0] rr_hold_data;
+  reg        rr_hold_err;
+  wire [7:0] rr_check;
+  wire [71:0] rb_rdata;
+
+  swb_secded_enc #(.K(64), .R(8)) u_rb_enc (.data(rr_hold_data), .check(rr_check));
+
+  swb_oq_ram #(.WIDTH(72), .ADDR_WIDTH(10)) u_read_buffer (
+    .clk           (clk),
+    .write_enable  (rr_hold_valid),
+    .write_address (rb_wptr[9:0]),
+    .write_data    ({rr_check ^ (rr_hold_err ? RR_ERR_MARK : 8'h00), rr_hold_data}),
+    .read_address  (rb_rptr[9:0]),
+    .read_data     (rb_rdata)
+  );
+
+  reg        pop_stage1, pop_stage2;
+  reg [71:0] rb_raw;
+
+  wire [63:0] rb_dec_data;
+  wire [7:0]  rb_syndrome;
+  wire        rb_corr, rb_unc;
+
+  swb_secded_dec #(.K(64), .R(8)) u_rb_dec (
+    .data_in       (rb_raw[63:0]),
+    .check_in      (rb_raw[71:64]),
+    .data_out      (rb_dec_data),
+    .syndrome      (rb_syndrome),
+    .corrected     (rb_corr),
+    .uncorrectable (rb_unc)
+  );
+
+  // BUFFER POINTERS AND CREDITS
+  always @(posedge clk or posedge local_rst) begin
+    if (local_rst) begin
+      wb_head    <= 11'd0;
+      wb_commit  <= 11'd0;
+      wb_tent    <= 11'd0;
+      wq_credits <= CREDITS;
+      rq_credits <= CREDITS;
+      wq_pushed  <= 5'd0;
+      wq_granted <= 5'd0;
+      rq_pushed  <= 5'd0;
+      rq_granted <= 5'd0;
+      rq_ptr     <= 11'd0;
+      rb_wptr    <= 11'd0;
+      rb_rptr    <= 11'd0;
+    end else begin
+      if (wb_discard)
+        wb_tent <= wb_commit;
+      else if (wb_push)
+        wb_tent <= wb_tent + 11'd1;
+      if (cmd_push && cmd_write)
+        wb_commit <= wb_tent;
+      if (ws_state == WS_PUSH)
+        wb_head <= wb_head + 11'd1;
+
+      wq_credits <= wq_credits - {3'd0, ws_send} + {3'd0, wq_credit};
+      rq_credits <= rq_credits - {3'd0, rs_send} + {3'd0, rq_credit};
+      wq_pushed  <= wq_pushed + {4'd0, ws_send};
+      rq_pushed  <= rq_pushed + {4'd0, rs_send};
+      wq_granted <= wq_granted + {4'd0, wq_credit};
+      rq_granted <= rq_granted + {4'd0, rq_credit};
+
+      if (ab_state == AB_CLEAR) begin
+        rq_ptr  <= 11'd0;
+        rb_wptr <= 11'd0;
+        rb_rptr <= 11'd0;
+      end else begin
+        rq_ptr  <= rq_ptr + {10'd0, rs_send};
+        rb_wptr <= rb_wptr + {10'd0, rr_hold_valid};
+        rb_rptr <= rb_rptr + {10'd0, rb_pop};
+      end
+    end
+  end
+
+  // COMMAND POINTERS AND ADMISSION
+  always @(posedge clk or posedge local_rst) begin
+    if (local_rst) begin
+      w_alloc    <= 5'd0;
+      w_adm      <= 5'd0;
+      w_done     <= 5'd0;
+      w_rel      <= 5'd0;
+      r_alloc    <= 5'd0;
+      r_adm      <= 5'd0;
+      r_done     <= 5'd0;
+      adm_state  <= ADM_IDLE;
+      adm_write  <= 1'b0;
+      adm_slot   <= 4'd0;
+      adm_lo     <= 17'd0;
+      adm_hi     <= 17'd0;
+      scan_index <= 5'd0;
+      scan_left  <= 5'd0;
+      for (i = 0; i < 16; i = i + 1) begin
+        w_dep_valid[i] <= 1'b0;
+        w_dep_slot[i]  <= 4'd0;
+        r_dep_valid[i] <= 1'b0;
+        r_dep_slot[i]  <= 4'd0;
+      end
+    end else begin
+      w_done <= w_done_next;
+      if (tag_release)
+        w_rel <= w_rel + 5'd1;
+
+      // retired commands release the waits that point at them
+      for (i = 0; i < 16; i = i + 1) begin
+        if (w_retire && r_dep_slot[i] == w_done[3:0])
+          r_dep_valid[i] <= 1'b0;
+        if (r_retire && w_dep_slot[i] == r_done[3:0])
+          w_dep_valid[i] <= 1'b0;
+      end
+
+      case (adm_state)
+        ADM_IDLE: begin
+          if (cmd_push) begin
+            adm_state <= ADM_SCAN;
+            adm_write <= cmd_write;
+            adm_lo    <= cmd_first[19:3];
+            adm_hi    <= cmd_last_block;
+            if (cmd_write) begin
+              w_alloc    <= w_alloc + 5'd1;
+              adm_slot   <= w_alloc[3:0];
+              scan_index <= r_adm - 5'd1;
+              scan_left  <= r_adm - r_done;
+            end else begin
+              r_alloc    <= r_alloc + 5'd1;
+              adm_slot   <= r_alloc[3:0];
+              scan_index <= w_adm - 5'd1;
+              scan_left  <= w_adm - w_done;
+            end
+          end
+        end
+        default: begin
+          if (scan_end) begin
+            adm_state <= ADM_IDLE;
+            if (adm_write) begin
+              w_dep_valid[adm_slot] <= dep_live;
+              w_dep_slot[adm_slot]  <= scan_index[3:0];
+              w_adm <= w_adm + 5'd1;
+            end else begin
+              r_dep_valid[adm_slot] <= dep_live;
+              r_dep_slot[adm_slot]  <= scan_index[3:0];
+              r_adm <= r_adm + 5'd1;
+            end
+          end else begin
+            scan_index <= scan_index - 5'd1;
+            scan_left  <= scan_left - 5'd1;
+          end
+        end
+      endcase
+
+      if (ab_state == AB_CLEAR) begin
+        r_adm  <= r_alloc;
+        r_done <= r_alloc;
+        for (i = 0; i < 16; i = i + 1)
+          w_dep_valid[i] <= 1'b0;
+      end else begin
+        r_done <= r_done_next;
+      end
+    end
+  end
+
+  // WRITE STREAM
+  always @(posedge clk or posedge local_rst) begin
+    if (local_rst) begin
+      ws_state    <= WS_IDLE;
+      ws_addr     <= 20'd0;
+      ws_left     <= 7'd0;
+      ws_pushed   <= 7'd0;
+      ws_raw      <= 72'd0;
+      ws_raw_mask <= 13'd0;
+      ws_data     <= 64'd0;
+      ws_mask     <= 8'd0;
+      ws_bad      <= 1'b0;
+      ws_fixed    <= 1'b0;
+      w_head      <= 5'd0;
+      wq_valid    <= 1'b0;
+      wq_addr     <= 20'd0;
+      wq_mask     <= 8'd0;
+      wq_data     <= 64'd0;
+      wq_tag      <= 4'd0;
+      for (j = 0; j < 16; j = j + 1)
+        w_marker[j] <= 5'd0;
+    end else begin
+      wq_valid <= ws_send;
+      if (ws_send) begin
+        wq_addr <= ws_addr;
+        wq_mask <= ws_mask;
+        wq_data <= ws_data;
+        wq_tag  <= w_head[3:0];
+      end
+
+      case (ws_state)
+        WS_IDLE: begin
+          if (w_head != w_adm && !w_dep_valid[w_head[3:0]]) begin
+            ws_addr   <= wt_first[w_head[3:0]];
+            ws_left   <= wt_count[w_head[3:0]];
+            ws_pushed <= 7'd0;
+            ws_state  <= WS_READ;
+          end
+        end
+        WS_READ: begin
+          if (wq_credits != 4'd0)
+            ws_state <= WS_CAPTURE;
+        end
+        WS_CAPTURE: begin
+          ws_raw      <= wb_rdata;
+          ws_raw_mask <= wm_rdata;
+          ws_state    <= WS_DECODE;
+        end
+        WS_DECODE: begin
+          ws_data  <= ws_dec_data;
+          ws_mask  <= ws_dec_mask;
+          ws_bad   <= ws_data_unc | ws_mask_unc;
+          ws_fixed <= ws_data_corr | ws_mask_corr;
+          ws_state <= WS_PUSH;
+        end
+        default: begin
+          ws_addr   <= ws_addr + 20'd1;
+          ws_left   <= ws_left - 7'd1;
+          ws_pushed <= ws_pushed + {6'd0, ws_send};
+          if (ws_last) begin
+            w_marker[w_head[3:0]] <= wq_pushed + {4'd0, ws_send};
+            w_head   <= w_head + 5'd1;
+            ws_state <= WS_IDLE;
+          end else begin
+            ws_state <= WS_READ;
+          end
+        end
+      endcase
+    end
+  end
+
+  // COMPLETIONS PER TAG
+  always @(posedge clk or posedge local_rst) begin
+    if (local_rst) begin
+      for (k = 0; k < 16; k = k + 1) begin
+        tag_completed[k] <= 7'd0;
+        tag_total[k]     <= 7'd0;
+        tag_final[k]     <= 1'b0;
+        tag_bad[k]       <= 1'b0;
+      end
+    end else begin
+      if (cmd_push && cmd_write) begin
+        tag_completed[w_alloc[3:0]] <= 7'd0;
+        tag_final[w_alloc[3:0]]     <= 1'b0;
+        tag_bad[w_alloc[3:0]]       <= 1'b0;
+      end
+      if (wc_valid) begin
+        tag_completed[wc_tag] <= tag_completed[wc_tag] + 7'd1;
+        if (wc_err)
+          tag_bad[wc_tag] <= 1'b1;
+      end
+      if (ws_state == WS_PUSH && ws_bad)
+        tag_bad[w_head[3:0]] <= 1'b1;
+      if (ws_last) begin
+        tag_total[w_head[3:0]] <= ws_pushed + {6'd0, ws_send};
+        tag_final[w_head[3:0]] <= 1'b1;
+      end
+    end
+  end
+
+  // READ STREAM
+  always @(posedge clk or posedge local_rst) begin
+    if (local_rst) begin
+      rs_state <= RS_IDLE;
+      rs_addr  <= 20'd0;
+      rs_left  <= 14'd0;
+      r_head   <= 5'd0;
+      rq_valid <= 1'b0;
+      rq_addr  <= 20'd0;
+      for (m = 0; m < 16; m = m + 1)
+        r_marker[m] <= 5'd0;
+    end else begin
+      rq_valid <= rs_send;
+      if (rs_send)
+        rq_addr <= rs_addr;
+
+      if (ab_state == AB_CLEAR) begin
+        rs_state <= RS_IDLE;
+        r_head   <= r_alloc;
+      end else begin
+        case (rs_state)
+          RS_IDLE: begin
+            if (r_head != r_adm && !r_dep_valid[r_head[3:0]] && reads_open) begin
+              rs_addr  <= rt_first[r_head[3:0]];
+              rs_left  <= rt_count[r_head[3:0]];
+              rs_state <= RS_ISSUE;
+            end
+          end
+          default: begin
+            if (rs_send) begin
+              rs_addr <= rs_addr + 20'd1;
+              rs_left <= rs_left - 14'd1;
+            end
+            if (rs_last) begin
+              r_marker[r_head[3:0]] <= rq_pushed + 5'd1;
+              r_head   <= r_head + 5'd1;
+              rs_state <= RS_IDLE;
+            end
+          end
+        endcase
+      end
+    end
+  end
+
+  // READ ABORT
+  // The flush ends only when every read credit is back, so a credit delayed in
+  // the register stages cannot be counted against the next command.
+  always @(posedge clk or posedge local_rst) begin
+    if (local_rst) begin
+      ab_state <= AB_IDLE;
+      rf_req   <= 1'b0;
+    end else begin
+      case (ab_state)
+        AB_IDLE: begin
+          if (abort) begin
+            ab_state <= AB_FLUSH;
+            rf_req   <= 1'b1;
+          end
+        end
+        AB_FLUSH: begin
+          if (rf_ack && rq_credits == CREDITS && adm_state == ADM_IDLE && !cmd_valid)
+            ab_state <= AB_CLEAR;
+        end
+        AB_CLEAR: begin
+          rf_req   <= 1'b0;
+          ab_state <= AB_RELEASE;
+        end
+        default: begin
+          if (!rf_ack)
+            ab_state <= AB_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // READ BUFFER PATH
+  always @(posedge clk or posedge local_rst) begin
+    if (local_rst) begin
+      rr_hold_valid <= 1'b0;
+      rr_hold_data  <= 64'd0;
+      rr_hold_err   <= 1'b0;
+      pop_stage1    <= 1'b0;
+      pop_stage2    <= 1'b0;
+      rb_raw        <= 72'd0;
+      rb_valid      <= 1'b0;
+      rb_data       <= 64'd0;
+      rb_error      <= 1'b0;
+      buffer_corrected     <= 1'b0;
+      buffer_uncorrectable <= 1'b0;
+    end else begin
+      rr_hold_valid <= rr_valid;
+      if (rr_valid) begin
+        rr_hold_data <= rr_data;
+        rr_hold_err  <= rr_err;
+      end
+
+      pop_stage1 <= rb_pop && (ab_state != AB_CLEAR);
+      pop_stage2 <= pop_stage1 && (ab_state != AB_CLEAR);
+      if (pop_stage1)
+        rb_raw <= rb_rdata;
+
+      rb_valid <= pop_stage2 && (ab_state != AB_CLEAR);
+      if (pop_stage2) begin
+        rb_data  <= rb_dec_data;
+        rb_error <= rb_unc;
+      end
+
+      buffer_corrected     <= (pop_stage2 && rb_corr) ||
+                              (ws_state == WS_PUSH && ws_fixed);
+      buffer_uncorrectable <= (pop_stage2 && rb_unc && rb_syndrome != RR_ERR_MARK) ||
+                              (ws_state == WS_PUSH && ws_bad);
+    end
+  end
+
+endmodule

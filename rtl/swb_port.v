@@ -1,0 +1,707 @@
+// Transaction port: command parser, checks and reply builder of one slot.
+module swb_port (
+  input  wire        clk,
+  input  wire        rst,
+  input  wire        clear,
+
+  // LINK
+  input  wire        rx_valid,
+  input  wire [8:0]  rx_char,
+  output wire        rx_ready,
+  output reg         tx_valid,
+  output reg  [8:0]  tx_char,
+  input  wire        tx_ready,
+  input  wire        link_running,
+
+  // ABORT
+  input  wire        abort,
+  input  wire        hold,
+
+  // CONFIGURATION
+  input  wire [7:0]  port_address,
+  input  wire [23:0] window_base,
+  input  wire [23:0] window_limit,
+
+  // WRITE BUFFER
+  output reg         wb_push,
+  output reg  [63:0] wb_data,
+  output reg  [7:0]  wb_mask,
+  output reg         wb_discard,
+  input  wire [10:0] wb_free,
+
+  // COMMANDS
+  output reg         cmd_valid,
+  output reg         cmd_write,
+  output reg  [19:0] cmd_first,
+  output reg  [16:0] cmd_last_block,
+  output reg  [13:0] cmd_words,
+  input  wire        cmd_ready,
+  input  wire [3:0]  cmd_tag,
+  input  wire        tag_free,
+  input  wire        read_free,
+
+  // WRITE COMPLETION STATUS
+  output wire [3:0]  tag_query,
+  input  wire        tag_done,
+  input  wire        tag_error,
+  output reg         tag_release,
+
+  // READ BUFFER
+  input  wire [10:0] rb_count,
+  output reg         rb_pop,
+  input  wire        rb_valid,
+  input  wire [63:0] rb_data,
+  input  wire        rb_error,
+
+  // EVENTS
+  output reg         evt_packet,
+  output reg         evt_header_discard,
+  output reg         evt_crc_error,
+  output reg         evt_length_error,
+  output reg         evt_drop
+);
+
+  localparam [7:0] PROTOCOL_ID   = 8'hF5;
+  localparam [8:0] CHAR_EOP      = 9'h100;
+  localparam [8:0] CHAR_EEP      = 9'h101;
+
+  localparam [7:0] ST_OK         = 8'h00;
+  localparam [7:0] ST_COMMAND    = 8'h02;
+  localparam [7:0] ST_WINDOW     = 8'h03;
+  localparam [7:0] ST_LENGTH     = 8'h04;
+  localparam [7:0] ST_DATA_CRC   = 8'h05;
+  localparam [7:0] ST_DATA_SHAPE = 8'h06;
+  localparam [7:0] ST_UNCORR     = 8'h10;
+
+  localparam [1:0] KIND_WRITE  = 2'd0;
+  localparam [1:0] KIND_READ   = 2'd1;
+  localparam [1:0] KIND_STATUS = 2'd2;
+
+  wire local_rst = rst | clear;
+
+  // CRC UNITS
+  reg  [15:0] rx_crc;
+  reg  [15:0] tx_crc;
+  wire [15:0] rx_crc_next;
+  wire [15:0] tx_crc_next;
+  reg  [7:0]  tx_byte;
+
+  swb_crc16 u_tx_crc (.crc_in(tx_crc), .data(tx_byte),      .crc_out(tx_crc_next));
+
+  // REPLY QUEUE
+  reg  [64:0] reply_mem [0:15];
+  reg  [4:0]  rq_head, rq_tail;
+  reg         rq_push;
+  reg  [64:0] rq_entry;
+  wire        rq_space = (rq_tail - rq_head) != 5'd16;
+  wire [64:0] rq_front = reply_mem[rq_head[3:0]];
+
+  always @(posedge clk) begin
+    if (rq_push)
+      reply_mem[rq_tail[3:0]] <= rq_entry;
+  end
+
+  // RECEIVE STATE
+  localparam [3:0] S_HDR  = 4'd0, S_CHK1 = 4'd1, S_CHK2 = 4'd2, S_RES  = 4'd3,
+                   S_DATA = 4'd4, S_CRC  = 4'd5, S_END  = 4'd6, S_SKIP = 4'd7;
+
+  reg [3:0]  rx_state;
+  reg [3:0]  hdr_index;
+  reg [7:0]  h_target, h_protocol, h_command, h_reply;
+  reg [15:0] h_tid;
+  reg [23:0] h_addr;
+  reg [15:0] h_length;
+  reg        h_crc_ok;
+
+  reg        c_plain, c_masked, c_read, c_length_ok, c_below_base, c_header_ok;
+  reg [24:0] c_end;
+  reg [13:0] c_words;
+  reg [7:0]  c_status;
+
+  reg        skip_reply;        // end of a skipped packet sends the status reply
+  reg [9:0]  data_left;
+  reg        crc_left;
+  reg [2:0]  lane;
+  reg [3:0]  group_index;
+  reg [63:0] word_data;
+  reg [7:0]  word_mask;
+
+  // a new packet starts its CRC here, whatever the last one left behind
+  wire rx_first = (rx_state == S_HDR) && (hdr_index == 4'd0);
+
+  swb_crc16 u_rx_crc (.crc_in(rx_first ? 16'hFFFF : rx_crc), .data(rx_char[7:0]),
+                      .crc_out(rx_crc_next));
+
+  wire rx_is_control = rx_char[8];
+  wire rx_is_eop     = rx_is_control && !rx_char[0];
+
+  reg rx_ready_state;
+  always @* begin
+    case (rx_state)
+      S_CHK1, S_CHK2, S_RES: rx_ready_state = 1'b0;
+      S_END:                 rx_ready_state = cmd_ready && !cmd_valid;
+      default:               rx_ready_state = 1'b1;
+    endcase
+  end
+
+  assign rx_ready = !abort && (hold || rx_ready_state);
+
+  wire rx_take = rx_valid && rx_ready && !hold;
+
+  // A packet that ends with EEP while the link is down was cut by the drop.
+  wire rx_cut = rx_is_control && !rx_is_eop && !link_running;
+
+  // word count from the byte span, the low three bits are dropped
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [16:0] length_words_sum = {14'd0, h_addr[2:0]} + {1'b0, h_length} + 17'd7;
+  wire [19:0] c_last_word      = h_addr[22:3] + {6'd0, c_words} - 20'd1;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  wire [7:0]  rx_byte   = rx_char[7:0];
+  wire [63:0] byte_lane = {56'd0, rx_byte} << {lane, 3'b000};
+  wire [63:0] byte_group = {56'd0, rx_byte} << {group_index[2:0] - 3'd1, 3'b000};
+
+  task automatic finish_reject;
+    input [7:0] code;
+    begin
+      rq_push          <= 1'b1;
+      rq_entry         <= {KIND_STATUS, h_reply, h_command, code, h_tid, 16'd0, 4'd0, 3'd0};
+      wb_discard       <= 1'b1;
+      evt_crc_error    <= (code == ST_DATA_CRC);
+      evt_length_error <= (code == ST_LENGTH) || (code == ST_DATA_SHAPE);
+      rx_state         <= S_HDR;
+    end
+  endtask
+
+  task automatic finish_drop;
+    begin
+      wb_discard <= 1'b1;
+      evt_drop   <= 1'b1;
+      rx_state   <= S_HDR;
+    end
+  endtask
+
+  always @(posedge clk or posedge local_rst) begin
+    if (local_rst) begin
+      rx_state     <= S_HDR;
+      hdr_index    <= 4'd0;
+      h_target     <= 8'd0;
+      h_protocol   <= 8'd0;
+      h_command    <= 8'd0;
+      h_reply      <= 8'd0;
+      h_tid        <= 16'd0;
+      h_addr       <= 24'd0;
+      h_length     <= 16'd0;
+      h_crc_ok     <= 1'b0;
+      c_plain      <= 1'b0;
+      c_masked     <= 1'b0;
+      c_read       <= 1'b0;
+      c_length_ok  <= 1'b0;
+      c_below_base <= 1'b0;
+      c_header_ok  <= 1'b0;
+      c_end        <= 25'd0;
+      c_words      <= 14'd0;
+      c_status     <= 8'd0;
+      skip_reply   <= 1'b0;
+      data_left    <= 10'd0;
+      crc_left     <= 1'b0;
+      lane         <= 3'd0;
+      group_index  <= 4'd0;
+      word_data    <= 64'd0;
+      word_mask    <= 8'd0;
+      rx_crc       <= 16'hFFFF;
+      wb_push      <= 1'b0;
+      wb_data      <= 64'd0;
+      wb_mask      <= 8'd0;
+      wb_discard   <= 1'b0;
+      cmd_valid    <= 1'b0;
+      cmd_write    <= 1'b0;
+      cmd_first    <= 20'd0;
+      cmd_last_block <= 17'd0;
+      cmd_words    <= 14'd0;
+      rq_push      <= 1'b0;
+      rq_entry     <= 65'd0;
+      evt_packet         <= 1'b0;
+      evt_header_discard <= 1'b0;
+      evt_crc_error      <= 1'b0;
+      evt_length_error   <= 1'b0;
+      evt_drop           <= 1'b0;
+    end else begin
+      wb_push            <= 1'b0;
+      wb_discard         <= 1'b0;
+      cmd_valid          <= 1'b0;
+      rq_push            <= 1'b0;
+      evt_packet         <= 1'b0;
+      evt_header_discard <= 1'b0;
+      evt_crc_error      <= 1'b0;
+      evt_length_error   <= 1'b0;
+      evt_drop           <= 1'b0;
+
+      if (abort) begin
+        // drop the partial packet
+        if (rx_state != S_HDR || hdr_index != 4'd0)
+          evt_drop <= 1'b1;
+        wb_discard <= 1'b1;
+        rx_state   <= S_HDR;
+        hdr_index  <= 4'd0;
+        rx_crc     <= 16'hFFFF;
+      end else if (hold) begin
+        rx_state  <= S_HDR;
+        hdr_index <= 4'd0;
+        rx_crc    <= 16'hFFFF;
+      end else begin
+        case (rx_state)
+          // HEADER BYTES
+          S_HDR: begin
+            if (rx_take) begin
+              if (rx_is_control) begin
+                // an EEP between packets while the link is down carries nothing
+                if (rx_cut)
+                  evt_drop <= (hdr_index != 4'd0);
+                else
+                  evt_header_discard <= 1'b1;
+                hdr_index <= 4'd0;
+                rx_crc    <= 16'hFFFF;
+              end else begin
+                rx_crc    <= rx_crc_next;
+                hdr_index <= hdr_index + 4'd1;
+                case (hdr_index)
+                  4'd0:  h_target        <= rx_byte;
+                  4'd1:  h_protocol      <= rx_byte;
+                  4'd2:  h_command       <= rx_byte;
+                  4'd3:  h_reply         <= rx_byte;
+                  4'd4:  h_tid[15:8]     <= rx_byte;
+                  4'd5:  h_tid[7:0]      <= rx_byte;
+                  4'd6:  h_addr[23:16]   <= rx_byte;
+                  4'd7:  h_addr[15:8]    <= rx_byte;
+                  4'd8:  h_addr[7:0]     <= rx_byte;
+                  4'd9:  h_length[15:8]  <= rx_byte;
+                  4'd10: h_length[7:0]   <= rx_byte;
+                  default: ;
+                endcase
+                if (hdr_index == 4'd12) begin
+                  h_crc_ok  <= (rx_crc_next == 16'd0);
+                  hdr_index <= 4'd0;
+                  rx_state  <= S_CHK1;
+                end
+              end
+            end
+          end
+
+          // HEADER CHECKS
+          S_CHK1: begin
+            c_header_ok  <= h_crc_ok && (h_target == port_address) && (h_protocol == PROTOCOL_ID);
+            c_plain      <= (h_command == 8'h01);
+            c_masked     <= (h_command == 8'h02);
+            c_read       <= (h_command == 8'h03);
+            case (h_command)
+              8'h01:   c_length_ok <= (h_length != 16'd0) && (h_length <= 16'd512);
+              8'h02:   c_length_ok <= (h_addr[2:0] == 3'd0) && (h_length[2:0] == 3'd0) &&
+                                      (h_length != 16'd0) && (h_length <= 16'd512);
+              default: c_length_ok <= (h_length != 16'd0);
+            endcase
+            c_end        <= {1'b0, h_addr} + {9'd0, h_length};
+            c_below_base <= (h_addr < window_base);
+            c_words      <= (h_command == 8'h02) ? {1'b0, h_length[15:3]} : length_words_sum[16:3];
+            rx_state     <= S_CHK2;
+          end
+
+          S_CHK2: begin
+            if (!(c_plain || c_masked || c_read))
+              c_status <= ST_COMMAND;
+            else if (!c_length_ok)
+              c_status <= ST_LENGTH;
+            else if (c_below_base || c_end > {1'b0, window_limit} || c_end > 25'h0800000)
+              c_status <= ST_WINDOW;
+            else
+              c_status <= ST_OK;
+            cmd_first <= h_addr[22:3];
+            cmd_last_block <= c_last_word[19:3];
+            cmd_words <= c_words;
+            if (c_header_ok) begin
+              rx_state <= S_RES;
+            end else begin
+              skip_reply <= 1'b0;
+              rx_state   <= S_SKIP;
+            end
+          end
+
+          // RESOURCES FOR THE WHOLE PACKET
+          S_RES: begin
+            if (c_status != ST_OK) begin
+              if (rq_space) begin
+                skip_reply <= 1'b1;
+                rx_state   <= S_SKIP;
+              end
+            end else if (c_read) begin
+              if (rq_space && read_free)
+                rx_state <= S_END;
+            end else if (rq_space && tag_free && wb_free >= {cmd_words[10:0]}) begin
+              rx_state    <= S_DATA;
+              rx_crc      <= 16'hFFFF;
+              data_left   <= c_plain ? h_length[9:0] : {h_length[9:3], 3'b000} + {3'd0, h_length[9:3]};
+              lane        <= h_addr[2:0];
+              group_index <= 4'd0;
+              word_data   <= 64'd0;
+              word_mask   <= 8'd0;
+              crc_left    <= 1'b0;
+            end
+          end
+
+          // DATA FIELD
+          S_DATA: begin
+            if (rx_take) begin
+              if (rx_is_control) begin
+                if (rx_cut)
+                  finish_drop;
+                else
+                  finish_reject(ST_DATA_SHAPE);
+              end else begin
+                rx_crc    <= rx_crc_next;
+                data_left <= data_left - 10'd1;
+                if (data_left == 10'd1)
+                  rx_state <= S_CRC;
+                if (c_plain) begin
+                  lane <= lane + 3'd1;
+                  if (lane == 3'd7 || data_left == 10'd1) begin
+                    wb_push   <= 1'b1;
+                    wb_data   <= word_data | byte_lane;
+                    wb_mask   <= word_mask | (8'd1 << lane);
+                    word_data <= 64'd0;
+                    word_mask <= 8'd0;
+                  end else begin
+                    word_data <= word_data | byte_lane;
+                    word_mask <= word_mask | (8'd1 << lane);
+                  end
+                end else begin
+                  if (group_index == 4'd0) begin
+                    word_mask   <= rx_byte;
+                    group_index <= 4'd1;
+                  end else if (group_index == 4'd8) begin
+                    wb_push     <= 1'b1;
+                    wb_data     <= word_data | byte_group;
+                    wb_mask     <= word_mask;
+                    word_data   <= 64'd0;
+                    group_index <= 4'd0;
+                  end else begin
+                    word_data   <= word_data | byte_group;
+                    group_index <= group_index + 4'd1;
+                  end
+                end
+              end
+            end
+          end
+
+          S_CRC: begin
+            if (rx_take) begin
+              if (rx_is_control) begin
+                if (rx_cut)
+                  finish_drop;
+                else
+                  finish_reject(ST_DATA_SHAPE);
+              end else begin
+                rx_crc   <= rx_crc_next;
+                crc_left <= 1'b1;
+                if (crc_left)
+                  rx_state <= S_END;
+              end
+            end
+          end
+
+          // END OF PACKET
+          S_END: begin
+            if (rx_take) begin
+              if (rx_is_eop) begin
+                if (!c_read && rx_crc != 16'd0) begin
+                  finish_reject(ST_DATA_CRC);
+                end else begin
+                  cmd_valid  <= 1'b1;
+                  cmd_write  <= !c_read;
+                  rq_push    <= 1'b1;
+                  rq_entry   <= {c_read ? KIND_READ : KIND_WRITE, h_reply, h_command, ST_OK,
+                                 h_tid, c_read ? h_length : 16'd0, cmd_tag, h_addr[2:0]};
+                  evt_packet <= 1'b1;
+                  rx_state   <= S_HDR;
+                end
+              end else if (rx_is_control) begin
+                if (rx_cut)
+                  finish_drop;
+                else
+                  finish_reject(ST_DATA_SHAPE);
+              end else begin
+                c_status   <= ST_DATA_SHAPE;
+                skip_reply <= 1'b1;
+                rx_state   <= S_SKIP;
+              end
+            end
+          end
+
+          // REST OF A REJECTED OR DISCARDED PACKET
+          default: begin
+            if (rx_take && rx_is_control) begin
+              if (rx_cut)
+                finish_drop;
+              else if (skip_reply)
+                finish_reject(c_status);
+              else begin
+                evt_header_discard <= 1'b1;
+                wb_discard         <= 1'b1;
+                rx_state           <= S_HDR;
+              end
+            end
+          end
+        endcase
+      end
+    end
+  end
+
+  // REPLY STATE
+  localparam [3:0] T_IDLE = 4'd0, T_WAIT = 4'd1, T_HEADER = 4'd2, T_WORD = 4'd3,
+                   T_FETCH = 4'd4, T_BYTES = 4'd5, T_TRAILER = 4'd6, T_CRC_HI = 4'd7,
+                   T_CRC_LO = 4'd8, T_END = 4'd9;
+
+  reg [3:0]  tx_state;
+  reg [1:0]  rp_kind;
+  reg [7:0]  rp_reply, rp_command, rp_status;
+  reg [15:0] rp_tid, rp_length;
+  reg [3:0]  rp_tag;
+  reg [2:0]  rp_offset;
+  reg [13:0] rp_words_left;
+  reg [4:0]  rp_threshold;
+  reg [2:0]  rp_lane_end;
+  reg [2:0]  rp_tail_lane;
+  reg [3:0]  rp_index;
+  reg [2:0]  rp_lane;
+  reg        rp_first;
+  reg        rp_error;
+  reg [63:0] rp_word;
+  reg        drop_active;
+  reg [4:0]  drop_end;
+
+  assign tag_query = rp_tag;
+
+  wire suppressed = drop_active && (rq_head != drop_end);
+  wire tx_free    = !tx_valid || tx_ready;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [16:0] rp_span      = {14'd0, rq_front[2:0]} + {1'b0, rq_front[22:7]} + 17'd7;
+  /* verilator lint_on UNUSEDSIGNAL */
+  wire [2:0]  rp_last_lane = rq_front[2:0] + rq_front[9:7] - 3'd1;
+
+  always @* begin
+    case (rp_index)
+      4'd0:    tx_byte = rp_reply;
+      4'd1:    tx_byte = PROTOCOL_ID;
+      4'd2:    tx_byte = rp_command | 8'h80;
+      4'd3:    tx_byte = rp_status;
+      4'd4:    tx_byte = rp_tid[15:8];
+      4'd5:    tx_byte = rp_tid[7:0];
+      4'd6:    tx_byte = rp_length[15:8];
+      4'd7:    tx_byte = rp_length[7:0];
+      default: tx_byte = 8'd0;
+    endcase
+    if (tx_state == T_BYTES)
+      tx_byte = rp_word[{rp_lane, 3'b000} +: 8];
+    else if (tx_state == T_TRAILER)
+      tx_byte = rp_error ? ST_UNCORR : ST_OK;
+  end
+
+  wire tx_sending = (tx_state == T_HEADER) || (tx_state == T_WORD) || (tx_state == T_FETCH) ||
+                    (tx_state == T_BYTES) || (tx_state == T_TRAILER) ||
+                    (tx_state == T_CRC_HI) || (tx_state == T_CRC_LO) || (tx_state == T_END);
+
+  always @(posedge clk or posedge local_rst) begin
+    if (local_rst) begin
+      tx_state      <= T_IDLE;
+      tx_valid      <= 1'b0;
+      tx_char       <= 9'd0;
+      tx_crc        <= 16'hFFFF;
+      rq_head       <= 5'd0;
+      rp_kind       <= 2'd0;
+      rp_reply      <= 8'd0;
+      rp_command    <= 8'd0;
+      rp_status     <= 8'd0;
+      rp_tid        <= 16'd0;
+      rp_length     <= 16'd0;
+      rp_tag        <= 4'd0;
+      rp_offset     <= 3'd0;
+      rp_words_left <= 14'd0;
+      rp_threshold  <= 5'd0;
+      rp_lane_end   <= 3'd0;
+      rp_tail_lane  <= 3'd0;
+      rp_index      <= 4'd0;
+      rp_lane       <= 3'd0;
+      rp_first      <= 1'b0;
+      rp_error      <= 1'b0;
+      rp_word       <= 64'd0;
+      drop_active   <= 1'b0;
+      drop_end      <= 5'd0;
+      tag_release   <= 1'b0;
+      rb_pop        <= 1'b0;
+    end else begin
+      tag_release <= 1'b0;
+      rb_pop      <= 1'b0;
+      if (tx_valid && tx_ready)
+        tx_valid <= 1'b0;
+      if (drop_active && rq_head == drop_end)
+        drop_active <= 1'b0;
+
+      if (abort) begin
+        // cut the reply in progress and mark every queued reply as dropped
+        tx_valid    <= 1'b0;
+        drop_active <= 1'b1;
+        drop_end    <= rq_tail + {4'd0, rq_push};
+        tx_state    <= T_IDLE;
+        if (tx_sending) begin
+          rq_head <= rq_head + 5'd1;
+          if (rp_kind == KIND_WRITE)
+            tag_release <= 1'b1;
+        end
+      end else begin
+        case (tx_state)
+          T_IDLE: begin
+            if (rq_head != rq_tail) begin
+              rp_kind       <= rq_front[64:63];
+              rp_reply      <= rq_front[62:55];
+              rp_command    <= rq_front[54:47];
+              rp_status     <= rq_front[46:39];
+              rp_tid        <= rq_front[38:23];
+              rp_length     <= rq_front[22:7];
+              rp_tag        <= rq_front[6:3];
+              rp_offset     <= rq_front[2:0];
+              rp_words_left <= rp_span[16:3];
+              rp_threshold  <= (rp_span[16:3] < 14'd16) ? rp_span[7:3] : 5'd16;
+              rp_tail_lane  <= rp_last_lane;
+              tx_state      <= T_WAIT;
+            end
+          end
+
+          T_WAIT: begin
+            rp_index <= 4'd0;
+            rp_error <= 1'b0;
+            rp_first <= 1'b1;
+            tx_crc   <= 16'hFFFF;
+            if (suppressed) begin
+              if (rp_kind != KIND_WRITE || tag_done) begin
+                tag_release <= (rp_kind == KIND_WRITE);
+                rq_head     <= rq_head + 5'd1;
+                tx_state    <= T_IDLE;
+              end
+            end else begin
+              case (rp_kind)
+                KIND_WRITE: begin
+                  if (tag_done) begin
+                    rp_status <= tag_error ? ST_UNCORR : ST_OK;
+                    tx_state  <= T_HEADER;
+                  end
+                end
+                KIND_READ: begin
+                  if (rb_count >= {6'd0, rp_threshold})
+                    tx_state <= T_HEADER;
+                end
+                default: tx_state <= T_HEADER;
+              endcase
+            end
+          end
+
+          // REPLY HEADER
+          T_HEADER: begin
+            if (tx_free) begin
+              tx_valid <= 1'b1;
+              rp_index <= rp_index + 4'd1;
+              if (rp_index == 4'd8) begin
+                tx_char <= {1'b0, tx_crc[15:8]};
+              end else if (rp_index == 4'd9) begin
+                tx_char  <= {1'b0, tx_crc[7:0]};
+                tx_crc   <= 16'hFFFF;
+                tx_state <= (rp_kind == KIND_READ) ? T_WORD : T_END;
+              end else begin
+                tx_char <= {1'b0, tx_byte};
+                tx_crc  <= tx_crc_next;
+              end
+            end
+          end
+
+          // READ DATA
+          T_WORD: begin
+            rp_lane <= rp_first ? rp_offset : 3'd0;
+            if (rp_words_left == 14'd0) begin
+              tx_state <= T_TRAILER;
+            end else if (rb_count != 11'd0) begin
+              rb_pop   <= 1'b1;
+              tx_state <= T_FETCH;
+            end
+          end
+
+          T_FETCH: begin
+            if (rb_valid) begin
+              rp_word  <= rb_data;
+              rp_error <= rp_error | rb_error;
+              rp_first <= 1'b0;
+              rp_lane_end <= (rp_words_left == 14'd1) ? rp_tail_lane : 3'd7;
+              tx_state <= T_BYTES;
+            end
+          end
+
+          T_BYTES: begin
+            if (tx_free) begin
+              tx_valid <= 1'b1;
+              tx_char  <= {1'b0, tx_byte};
+              tx_crc   <= tx_crc_next;
+              rp_lane  <= rp_lane + 3'd1;
+              if (rp_lane == rp_lane_end) begin
+                rp_words_left <= rp_words_left - 14'd1;
+                tx_state      <= T_WORD;
+              end
+            end
+          end
+
+          // TRAILER
+          T_TRAILER: begin
+            if (tx_free) begin
+              tx_valid <= 1'b1;
+              tx_char  <= {1'b0, tx_byte};
+              tx_crc   <= tx_crc_next;
+              tx_state <= T_CRC_HI;
+            end
+          end
+
+          T_CRC_HI: begin
+            if (tx_free) begin
+              tx_valid <= 1'b1;
+              tx_char  <= {1'b0, tx_crc[15:8]};
+              tx_state <= T_CRC_LO;
+            end
+          end
+
+          T_CRC_LO: begin
+            if (tx_free) begin
+              tx_valid <= 1'b1;
+              tx_char  <= {1'b0, tx_crc[7:0]};
+              tx_state <= T_END;
+            end
+          end
+
+          default: begin
+            if (tx_free) begin
+              tx_valid    <= 1'b1;
+              tx_char     <= (rp_kind == KIND_READ && rp_error) ? CHAR_EEP : CHAR_EOP;
+              tag_release <= (rp_kind == KIND_WRITE);
+              rq_head     <= rq_head + 5'd1;
+              tx_state    <= T_IDLE;
+            end
+          end
+        endcase
+      end
+    end
+  end
+
+  // REPLY QUEUE TAIL
+  always @(posedge clk or posedge local_rst) begin
+    if (local_rst)
+      rq_tail <= 5'd0;
+    else if (rq_push)
+      rq_tail <= rq_tail + 5'd1;
+  end
+
+endmodule
