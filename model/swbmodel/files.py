@@ -1,0 +1,477 @@
+"""Readers and writers of the testbench and model files.
+
+Every reader raises ``FormatError`` with the file name and line number on a
+line it cannot parse, so that a damaged file never passes as empty.
+"""
+from dataclasses import dataclass
+from pathlib import Path
+
+from . import packet as pk
+
+
+class FormatError(ValueError):
+    """A line of a testbench file that does not parse."""
+
+
+def _lines(path):
+    path = Path(path)
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        stripped = line.strip()
+        if not stripped or stripped.startswith("#"):
+            continue
+        yield number, stripped.split()
+
+
+def _fail(path, number, reason):
+    raise FormatError(f"{Path(path).name}:{number}: {reason}")
+
+
+def _hex(path, number, text, bits=None):
+    try:
+        value = int(text, 16)
+    except ValueError:
+        _fail(path, number, f"{text!r} is not hexadecimal")
+    if value < 0 or bits is not None and value >> bits:
+        _fail(path, number, f"{text} does not fit in {bits} bits")
+    return value
+
+
+def _dec(path, number, text):
+    if not text.isdigit():
+        _fail(path, number, f"{text!r} is not a decimal number")
+    return int(text)
+
+
+# LINK SCRIPTS
+
+@dataclass(frozen=True)
+class Send:
+    raw: bytes
+    end: str
+
+
+@dataclass(frozen=True)
+class WaitReplies:
+    count: int
+
+
+@dataclass(frozen=True)
+class WaitLink:
+    link: int
+    count: int
+
+
+@dataclass(frozen=True)
+class Delay:
+    ns: int
+
+
+@dataclass(frozen=True)
+class Credit:
+    enable: bool
+
+
+@dataclass(frozen=True)
+class DropAfter:
+    characters: int
+
+
+@dataclass(frozen=True)
+class Mark:
+    name: str
+
+
+def format_link_record(record):
+    if isinstance(record, Send):
+        body = " ".join(f"{b:02x}" for b in record.raw)
+        return f"P {len(record.raw)} {body} {record.end}".replace("  ", " ")
+    if isinstance(record, WaitReplies):
+        return f"W {record.count}"
+    if isinstance(record, WaitLink):
+        return f"L {record.link} {record.count}"
+    if isinstance(record, Delay):
+        return f"D {record.ns}"
+    if isinstance(record, Credit):
+        return f"C {int(record.enable)}"
+    if isinstance(record, DropAfter):
+        return f"Y {record.characters}"
+    if isinstance(record, Mark):
+        return f"F {record.name}"
+    raise TypeError(record)
+
+
+def write_link_script(path, records):
+    Path(path).write_text("".join(format_link_record(r) + "\n" for r in records))
+
+
+def read_link_script(path):
+    records = []
+    for number, fields in _lines(path):
+        kind, args = fields[0], fields[1:]
+        if kind == "P":
+            if not args:
+                _fail(path, number, "P without a length")
+            count = _dec(path, number, args[0])
+            if len(args) != count + 2:
+                _fail(path, number, f"P {count} carries {len(args) - 2} bytes")
+            end = args[-1]
+            if end not in pk.END_MARKERS:
+                _fail(path, number, f"unknown end marker {end}")
+            raw = bytes(_hex(path, number, b, 8) for b in args[1:-1])
+            records.append(Send(raw, end))
+        elif kind == "W" and len(args) == 1:
+            records.append(WaitReplies(_dec(path, number, args[0])))
+        elif kind == "L" and len(args) == 2:
+            records.append(WaitLink(_dec(path, number, args[0]), _dec(path, number, args[1])))
+        elif kind == "D" and len(args) == 1:
+            records.append(Delay(_dec(path, number, args[0])))
+        elif kind == "C" and args in (["0"], ["1"]):
+            records.append(Credit(args[0] == "1"))
+        elif kind == "Y" and len(args) == 1:
+            records.append(DropAfter(_dec(path, number, args[0])))
+        elif kind == "F" and len(args) == 1:
+            records.append(Mark(args[0]))
+        else:
+            _fail(path, number, f"unknown link script record {' '.join(fields)!r}")
+    return records
+
+
+# LINK MONITOR
+
+@dataclass(frozen=True)
+class Received:
+    time: int
+    raw: bytes
+    end: str
+    line: int = 0
+
+
+@dataclass(frozen=True)
+class LinkEvent:
+    time: int
+    kind: str
+    line: int = 0
+
+
+RX_ENDS = ("EOP", "EEP", "CUT")
+LINK_EVENTS = ("up", "down")
+
+
+def format_received(record):
+    if isinstance(record, Received):
+        body = "".join(f" {b:02x}" for b in record.raw)
+        return f"R {record.time} {len(record.raw)}{body} {record.end}"
+    return f"E {record.time} {record.kind}"
+
+
+def write_link_monitor(path, records):
+    Path(path).write_text("".join(format_received(r) + "\n" for r in records))
+
+
+def read_link_monitor(path):
+    records = []
+    for number, fields in _lines(path):
+        kind, args = fields[0], fields[1:]
+        if kind == "R" and len(args) >= 3:
+            time, count = _dec(path, number, args[0]), _dec(path, number, args[1])
+            if len(args) != count + 3:
+                _fail(path, number, f"R with {count} bytes carries {len(args) - 3}")
+            if args[-1] not in RX_ENDS:
+                _fail(path, number, f"unknown end {args[-1]}")
+            raw = bytes(_hex(path, number, b, 8) for b in args[2:-1])
+            records.append(Received(time, raw, args[-1], number))
+        elif kind == "E" and len(args) == 2 and args[1] in LINK_EVENTS:
+            records.append(LinkEvent(_dec(path, number, args[0]), args[1], number))
+        else:
+            _fail(path, number, f"unknown link monitor record {' '.join(fields)!r}")
+    return records
+
+
+# SPI
+
+@dataclass(frozen=True)
+class SpiWrite:
+    address: int
+    data: int
+
+
+@dataclass(frozen=True)
+class SpiRead:
+    address: int
+    expect: int = None
+
+
+def format_spi_record(record):
+    if isinstance(record, SpiWrite):
+        return f"W {record.address:04x} {record.data:08x}"
+    if isinstance(record, SpiRead):
+        expect = "-" if record.expect is None else f"{record.expect:08x}"
+        return f"R {record.address:04x} {expect}"
+    if isinstance(record, Delay):
+        return f"D {record.ns}"
+    raise TypeError(record)
+
+
+def write_spi_script(path, records):
+    Path(path).write_text("".join(format_spi_record(r) + "\n" for r in records))
+
+
+def read_spi_script(path):
+    records = []
+    for number, fields in _lines(path):
+        kind, args = fields[0], fields[1:]
+        if kind == "W" and len(args) == 2:
+            records.append(SpiWrite(_hex(path, number, args[0], 16), _hex(path, number, args[1], 32)))
+        elif kind == "R" and len(args) == 2:
+            expect = None if args[1] == "-" else _hex(path, number, args[1], 32)
+            records.append(SpiRead(_hex(path, number, args[0], 16), expect))
+        elif kind == "D" and len(args) == 1:
+            records.append(Delay(_dec(path, number, args[0])))
+        else:
+            _fail(path, number, f"unknown SPI script record {' '.join(fields)!r}")
+    return records
+
+
+@dataclass(frozen=True)
+class SpiStatus:
+    status: int
+    line: int = 0
+
+
+@dataclass(frozen=True)
+class SpiData:
+    address: int
+    data: int
+    line: int = 0
+
+
+def write_spi_monitor(path, records):
+    lines = []
+    for record in records:
+        if isinstance(record, SpiStatus):
+            lines.append(f"S {record.status:02x}\n")
+        else:
+            lines.append(f"R {record.address:04x} {record.data:08x}\n")
+    Path(path).write_text("".join(lines))
+
+
+def read_spi_monitor(path):
+    records = []
+    for number, fields in _lines(path):
+        if fields[0] == "S" and len(fields) == 2:
+            records.append(SpiStatus(_hex(path, number, fields[1], 8), number))
+        elif fields[0] == "R" and len(fields) == 3:
+            records.append(SpiData(_hex(path, number, fields[1], 16),
+                                   _hex(path, number, fields[2], 32), number))
+        else:
+            _fail(path, number, f"unknown SPI monitor record {' '.join(fields)!r}")
+    return records
+
+
+# FLIPS
+
+@dataclass(frozen=True)
+class Flip:
+    time: int
+    word: int
+    mask: int
+
+
+def write_flips(path, flips):
+    Path(path).write_text("".join(f"X {f.time} {f.word:05x} {f.mask:018x}\n" for f in flips))
+
+
+def read_flips(path):
+    flips = []
+    for number, fields in _lines(path):
+        if fields[0] != "X" or len(fields) != 4:
+            _fail(path, number, f"unknown flip record {' '.join(fields)!r}")
+        flips.append(Flip(_dec(path, number, fields[1]), _hex(path, number, fields[2], 20),
+                          _hex(path, number, fields[3], 72)))
+    return flips
+
+
+# ISSUE TRACE
+
+@dataclass(frozen=True)
+class Grant:
+    cycle: int
+    requester: int
+    op: str
+    address: int
+    mask: int
+    data: int
+    tag: int
+    entry: int
+    line: int
+
+
+@dataclass(frozen=True)
+class Merge:
+    cycle: int
+    requester: int
+    address: int
+    mask: int
+    data: int
+    tag: int
+    entry: int
+    line: int
+
+
+@dataclass(frozen=True)
+class Decode:
+    cycle: int
+    entry: int
+    address: int
+    status: str
+    syndrome: int
+    line: int
+
+
+@dataclass(frozen=True)
+class WriteBack:
+    cycle: int
+    entry: int
+    address: int
+    word: int
+    line: int
+
+
+@dataclass(frozen=True)
+class Retire:
+    cycle: int
+    entry: int
+    address: int
+    line: int
+
+
+GRANT_OPS = ("R", "W", "M", "S", "F", "I")
+DECODE_STATUS = ("C", "S", "U")
+
+
+def _entry(path, number, text, allow_none):
+    if text == "-" and allow_none:
+        return None
+    return _dec(path, number, text)
+
+
+def _field(path, number, text, bits):
+    # Reads leave mask, data and tag undefined, so '-' and x digits are accepted
+    if text == "-" or "x" in text.lower():
+        return 0
+    return _hex(path, number, text, bits)
+
+
+def format_trace_record(record):
+    if isinstance(record, Grant):
+        entry = "-" if record.entry is None else record.entry
+        return (f"{record.cycle} G {record.requester} {record.op} {record.address:05x} "
+                f"{record.mask:02x} {record.data:016x} {record.tag:x} {entry}")
+    if isinstance(record, Merge):
+        return (f"{record.cycle} J {record.requester} {record.address:05x} {record.mask:02x} "
+                f"{record.data:016x} {record.tag:x} {record.entry}")
+    if isinstance(record, Decode):
+        entry = "-" if record.entry is None else record.entry
+        return f"{record.cycle} D {entry} {record.address:05x} {record.status} {record.syndrome:02x}"
+    if isinstance(record, WriteBack):
+        return f"{record.cycle} B {record.entry} {record.address:05x} {record.word:018x}"
+    if isinstance(record, Retire):
+        return f"{record.cycle} K {record.entry} {record.address:05x}"
+    raise TypeError(record)
+
+
+def write_trace(path, records):
+    Path(path).write_text("".join(format_trace_record(r) + "\n" for r in records))
+
+
+def read_trace(path):
+    records = []
+    for number, fields in _lines(path):
+        if len(fields) < 2:
+            _fail(path, number, "short trace line")
+        cycle, kind, args = _dec(path, number, fields[0]), fields[1], fields[2:]
+        if kind == "G" and len(args) == 7:
+            if args[1] not in GRANT_OPS:
+                _fail(path, number, f"unknown grant op {args[1]}")
+            records.append(Grant(cycle, _dec(path, number, args[0]), args[1],
+                                 _hex(path, number, args[2], 20), _field(path, number, args[3], 8),
+                                 _field(path, number, args[4], 64), _field(path, number, args[5], 4),
+                                 _entry(path, number, args[6], True), number))
+        elif kind == "J" and len(args) == 6:
+            records.append(Merge(cycle, _dec(path, number, args[0]), _hex(path, number, args[1], 20),
+                                 _hex(path, number, args[2], 8), _hex(path, number, args[3], 64),
+                                 _hex(path, number, args[4], 4), _dec(path, number, args[5]), number))
+        elif kind == "D" and len(args) == 4:
+            if args[2] not in DECODE_STATUS:
+                _fail(path, number, f"unknown decode status {args[2]}")
+            records.append(Decode(cycle, _entry(path, number, args[0], True),
+                                  _hex(path, number, args[1], 20), args[2],
+                                  _hex(path, number, args[3], 8), number))
+        elif kind == "B" and len(args) == 3:
+            records.append(WriteBack(cycle, _dec(path, number, args[0]),
+                                     _hex(path, number, args[1], 20),
+                                     _hex(path, number, args[2], 72), number))
+        elif kind == "K" and len(args) == 2:
+            records.append(Retire(cycle, _dec(path, number, args[0]),
+                                  _hex(path, number, args[1], 20), number))
+        else:
+            _fail(path, number, f"unknown trace record {' '.join(fields)!r}")
+    return records
+
+
+# SRAM LOG AND IMAGE
+
+@dataclass(frozen=True)
+class SramAccess:
+    clock: int
+    kind: str
+    address: int
+    word: int
+    line: int
+
+
+def write_sram_log(path, records):
+    Path(path).write_text("".join(
+        f"{r.clock} {r.kind} {r.address:05x} {r.word:018x}\n" for r in records))
+
+
+def read_sram_log(path):
+    records = []
+    for number, fields in _lines(path):
+        if len(fields) != 4 or fields[1] not in ("R", "W", "X"):
+            _fail(path, number, f"unknown SRAM log record {' '.join(fields)!r}")
+        records.append(SramAccess(_dec(path, number, fields[0]), fields[1],
+                                  _hex(path, number, fields[2], 20),
+                                  _hex(path, number, fields[3], 72), number))
+    return records
+
+
+def write_sram_image(path, words):
+    Path(path).write_text("".join(f"{a:05x} {w:018x}\n" for a, w in sorted(words.items())))
+
+
+def read_sram_image(path):
+    words = {}
+    for number, fields in _lines(path):
+        if len(fields) != 2:
+            _fail(path, number, f"unknown SRAM image record {' '.join(fields)!r}")
+        address = _hex(path, number, fields[0], 20)
+        if address in words:
+            _fail(path, number, f"word {address:05x} listed twice")
+        words[address] = _hex(path, number, fields[1], 72)
+    return words
+
+
+# RUN PARAMETERS
+
+def write_params(path, params):
+    Path(path).write_text("".join(f"{name} {value}\n" for name, value in params.items()))
+
+
+def read_params(path):
+    params = {}
+    for number, fields in _lines(path):
+        if len(fields) != 2:
+            _fail(path, number, "a parameter line is a name and a decimal value")
+        params[fields[0]] = _dec(path, number, fields[1])
+    return params

@@ -1,0 +1,119 @@
+"""Stimulus generator: ``python3 -m swbmodel.gen --scenario NAME --seed N --out DIR``."""
+import argparse
+import json
+import sys
+from pathlib import Path
+
+from . import files, registers as reg, scenario
+from .emulate import CORE_NS, RESET_NS, SPI_BYTE_NS, Emulator
+
+INIT_MARGIN = 1.5
+INIT_SLACK_NS = 20000
+FINAL_MARGIN = 1.25
+FINAL_SLACK_NS = 30000
+
+
+def frame_ns(record):
+    if isinstance(record, files.Delay):
+        return record.ns
+    return (9 if isinstance(record, files.SpiRead) else 8) * SPI_BYTE_NS
+
+
+def script_ns(records):
+    return sum(frame_ns(r) for r in records)
+
+
+def log_drain(iterations):
+    records = []
+    for _ in range(iterations):
+        records += [files.SpiRead(reg.LOG_COUNT), files.SpiRead(reg.LOG_ENTRY),
+                    files.SpiRead(reg.LOG_DETAIL), files.SpiWrite(reg.LOG_POP, 0)]
+    return records + [files.SpiRead(reg.LOG_COUNT)]
+
+
+def generate(name, seed, long=False):
+    """Build a scenario and time it. Returns (run, spi records, flips, info)."""
+    run = scenario.build(name, seed, long)
+    scripts = [s.records for s in run.links]
+    params = run.params
+
+    # Setup frames once the SRAM is initialised
+    init_ns = RESET_NS + params["INIT_WORDS"] * CORE_NS
+    spi = [files.Delay(int(init_ns * INIT_MARGIN + INIT_SLACK_NS))] + run.spi_setup
+    timeline = Emulator(scripts, spi, [], params).run()
+
+    # Frames and flips placed at marks of the link scripts
+    def anchor(link, mark, offset):
+        if (link, mark) not in timeline.marks:
+            raise ValueError(f"{name}: link {link} never reaches mark {mark}")
+        return timeline.marks[link, mark] + offset
+
+    cursor = script_ns(spi)
+    for link, mark, offset, records in sorted(run.spi_timed, key=lambda t: anchor(*t[:3])):
+        start = anchor(link, mark, offset)
+        if start > cursor:
+            spi.append(files.Delay(int(start - cursor)))
+            cursor = start
+        spi += records
+        cursor += script_ns(records)
+    flips = sorted((files.Flip(int(anchor(link, mark, offset)), word, mask)
+                    for link, mark, offset, word, mask in run.flips_timed),
+                   key=lambda f: f.time)
+    timeline = Emulator(scripts, spi, flips, params).run()
+
+    # Final checks after the link traffic
+    final_frame = sum(1 for r in spi if not isinstance(r, files.Delay))
+    links_end = max(timeline.link_done.values())
+    start = links_end * FINAL_MARGIN + FINAL_SLACK_NS
+    if start > cursor:
+        spi.append(files.Delay(int(start - cursor)))
+    spi += [files.SpiRead(reg.EDAC_CORRECTED), files.SpiRead(reg.EDAC_UNCORRECTABLE)]
+    spi += run.spi_final + log_drain(run.log_drain)
+    result = Emulator(scripts, spi, flips, params).run()
+
+    params = dict(params)
+    params["RUN_NS"] = int(result.end + FINAL_SLACK_NS)
+    params["TIMEOUT_NS"] = int(2 * result.end + 200000)
+    info = {
+        "scenario": name,
+        "seed": seed,
+        "long": long,
+        "final_spi_frame": final_frame,
+        "estimated_end_ns": int(result.end),
+    }
+    return run, spi, flips, params, info
+
+
+def write(directory, run, spi, flips, params, info):
+    directory = Path(directory)
+    directory.mkdir(parents=True, exist_ok=True)
+    for script in run.links:
+        files.write_link_script(directory / f"link{script.link}.stim", script.records)
+    files.write_spi_script(directory / "spi.stim", spi)
+    files.write_flips(directory / "flips.stim", flips)
+    files.write_params(directory / "run.params", params)
+    (directory / "scenario.json").write_text(json.dumps(info, indent=2) + "\n")
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(prog="python3 -m swbmodel.gen",
+                                     description="write the stimulus files of a scenario")
+    parser.add_argument("--scenario", required=True, choices=scenario.scenario_names())
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--long", action="store_true", help="release length")
+    parser.add_argument("--emulate", action="store_true",
+                        help="also write result files from the transaction-level emulator")
+    args = parser.parse_args(argv)
+    run, spi, flips, params, info = generate(args.scenario, args.seed, args.long)
+    write(args.out, run, spi, flips, params, info)
+    if args.emulate:
+        from .emulate import emulate_directory
+        emulate_directory(args.out)
+    print(f"{args.scenario} seed {args.seed}: {sum(s.commands for s in run.links)} commands, "
+          f"{len(flips)} flips, about {info['estimated_end_ns'] / 1000:.0f} us, in {args.out}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
