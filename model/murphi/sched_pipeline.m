@@ -1,0 +1,703 @@
+-- Cycle model of the swb_sched pipeline: ARB, ISS, read return, merge,
+-- write-back calendar and retirement, with the hazard table.
+--
+-- Left out of the model (each is argued or tested elsewhere):
+--   * slots 2-7, the mailbox requester and the power-up initialisation
+--     writes, which follow the rules of a slot write stream or a full write
+--   * the read flush, and the register stages between queue and scheduler
+--     (credits return in the cycle of the grant)
+--   * check bits, syndromes and the encoder, reduced here to a clean,
+--     corrected or uncorrectable flag per word
+--   * more than one injected error, and more than one scrub request
+--   * the ordering queue's 64-byte overlap granule, reduced to one word
+--   * round-robin fairness beyond deadlock freedom (liveness below)
+-- Sizes: two slots, two words of two lanes, latency 2, two skid entries.
+
+const
+  BUG:      0;          -- planted fault for the negative runs, 0 is none
+  SLOTS:    2;
+  WORDS:    2;
+  LANES:    2;
+  OPS:      3;          -- slot requests over one run, all slots together
+  DEPTH:    2;          -- skid FIFO depth
+  LAT:      2;          -- acc_valid to rd_valid
+  K:        LAT + 3;    -- read to write-back distance (MRG, ENC, acc register)
+  RET:      1;          -- entry is held this many cycles after its last access
+  WVIS:     3;          -- a write is seen by reads issued this many cycles later
+  NENT:     3;
+  WMAX:     OPS;
+  NREQ:     2 * SLOTS + 2;
+  SCRUB:    2 * SLOTS;
+  FIX:      2 * SLOTS + 1;
+
+type
+  slot_t:   0..SLOTS-1;
+  word_t:   0..WORDS-1;
+  lane_t:   0..LANES-1;
+  wid_t:    0..WMAX;            -- byte value: id of the write that made it, 0 initial
+  ent_t:    0..NENT-1;
+  req_t:    0..NREQ-1;
+  stage_t:  0..K+RET;
+  cal_t:    0..K-1;
+  fill_t:   0..DEPTH;
+  pos_t:    0..DEPTH-1;
+  age_t:    0..LAT;
+  vis_t:    0..WVIS-1;
+  mask_t:   array [lane_t] of boolean;
+  bytes_t:  array [lane_t] of wid_t;
+  status_t: enum { CLEAN, CORRECTED, UNCORRECTABLE };
+  kind_t:   enum { RMW, FULL };
+
+  wreq_t: record
+    addr: word_t;
+    mask: mask_t;
+    wid:  wid_t;
+  end;
+
+  rreq_t: record
+    addr: word_t;
+  end;
+
+  entry_t: record
+    valid:  boolean;
+    kind:   kind_t;
+    owner:  req_t;
+    addr:   word_t;
+    stage:  stage_t;
+    mask:   mask_t;
+    data:   bytes_t;
+    member: array [slot_t] of boolean;   -- slots with a word merged in
+    rdata:  bytes_t;                     -- word as read at ISS
+    status: status_t;
+    wdata:  bytes_t;                     -- merged word, frozen at DEC
+    wb:     boolean;
+  end;
+
+  rpipe_t: record
+    valid:   boolean;
+    addr:    word_t;
+    corrected: boolean;
+    expect:  bytes_t;
+    experr:  boolean;
+  end;
+
+  pend_t: record
+    valid: boolean;
+    addr:  word_t;
+    data:  bytes_t;
+  end;
+
+var
+  -- queue side
+  wfifo:    array [slot_t] of array [pos_t] of wreq_t;
+  wfill:    array [slot_t] of fill_t;
+  rfifo:    array [slot_t] of array [pos_t] of rreq_t;
+  rfill:    array [slot_t] of fill_t;
+  used:     0..OPS;
+  next_wid: wid_t;
+  open:     0..WMAX;                    -- writes pushed and not yet completed
+
+  scrub_valid: boolean;
+  scrub_addr:  word_t;
+  scrubs:      0..1;
+  fix_valid:   boolean;
+  fix_addr:    word_t;
+
+  -- scheduler registers
+  stable:   array [req_t] of boolean;   -- head unchanged since last cycle
+  hit_reg:  array [req_t] of boolean;
+  mrg_reg:  array [req_t] of boolean;
+  mrg_ent:  array [req_t] of ent_t;
+  iss_new:  boolean;                    -- entry allocated by the previous grant
+  iss_ent:  ent_t;
+  table:    array [ent_t] of entry_t;
+  cal:      array [cal_t] of boolean;   -- cal[i]: write-back in ISS i+1 cycles ahead
+  iss_wb:   boolean;                    -- write-back slot in ISS this cycle
+  rpipe:    array [age_t] of rpipe_t;
+  last:     req_t;
+
+  -- memory and reference
+  sram:     array [word_t] of bytes_t;
+  sram_ce:  array [word_t] of boolean;
+  sram_ue:  array [word_t] of boolean;
+  pend:     array [vis_t] of pend_t;
+  injects:  0..1;
+  ref:      array [word_t] of bytes_t;
+  ref_ue:   array [word_t] of boolean;
+
+-- HELPERS
+
+function full_mask(m: mask_t): boolean;
+begin
+  for l: lane_t do
+    if !m[l] then return false; endif;
+  endfor;
+  return true;
+end;
+
+function any_mask(m: mask_t): boolean;
+begin
+  for l: lane_t do
+    if m[l] then return true; endif;
+  endfor;
+  return false;
+end;
+
+function head_valid(r: req_t): boolean;
+begin
+  if r < SLOTS then return wfill[r] > 0;
+  elsif r < 2 * SLOTS then return rfill[r - SLOTS] > 0;
+  elsif r = SCRUB then return scrub_valid;
+  else return fix_valid;
+  endif;
+end;
+
+function head_addr(r: req_t): word_t;
+begin
+  if r < SLOTS then return wfifo[r][0].addr;
+  elsif r < 2 * SLOTS then return rfifo[r - SLOTS][0].addr;
+  elsif r = SCRUB then return scrub_addr;
+  else return fix_addr;
+  endif;
+end;
+
+function is_write(r: req_t): boolean;
+begin
+  return r < SLOTS;
+end;
+
+function free_entry(): ent_t;
+begin
+  for e: ent_t do
+    if !table[e].valid then return e; endif;
+  endfor;
+  error "hazard table full";
+  return 0;
+end;
+
+procedure sram_write(a: word_t; d: bytes_t);
+begin
+  -- lands WVIS cycles after the access, pend[WVIS-1] is the newest
+  if pend[WVIS-1].valid then error "two SRAM writes in one cycle"; endif;
+  pend[WVIS-1].valid := true;
+  pend[WVIS-1].addr := a;
+  pend[WVIS-1].data := d;
+end;
+
+procedure complete(var e: entry_t);
+begin
+  for s: slot_t do
+    if e.member[s] then
+      if open = 0 then error "completion of a write never pushed"; endif;
+      open := open - 1;
+    endif;
+  endfor;
+  undefine e.member;
+end;
+
+-- ONE CLOCK CYCLE
+
+procedure tick();
+var
+  hit, can_merge, iss_hit, elig: boolean;
+  eligible: array [req_t] of boolean;
+  merge_into: array [req_t] of ent_t;
+  merging: array [req_t] of boolean;
+  grant: req_t;
+  granted: boolean;
+  waiting: boolean;
+  cand: req_t;
+  s: slot_t;
+  a: word_t;
+  e: ent_t;
+  slot_free: boolean;
+  accesses: 0..3;
+  rd: rpipe_t;
+  w: wreq_t;
+  popped: array [req_t] of boolean;
+  next_hit, next_mrg: array [req_t] of boolean;
+  next_ent: array [req_t] of ent_t;
+  fix_push: boolean;
+  fix_push_addr: word_t;
+begin
+  -- ARB: eligibility from registered compare and the ISS compare
+  slot_free := !cal[0];
+  for r: req_t do
+    eligible[r] := false;
+    merging[r] := false;
+    merge_into[r] := 0;
+    if head_valid(r) & stable[r] then
+      a := head_addr(r);
+      iss_hit := iss_new & table[iss_ent].addr = a;
+      if BUG = 1 then iss_hit := false; endif;
+      hit := hit_reg[r] | iss_hit;
+      can_merge := false;
+      if is_write(r) then
+        if iss_hit then
+          can_merge := table[iss_ent].kind = RMW & !table[iss_ent].member[r];
+          merge_into[r] := iss_ent;
+        elsif mrg_reg[r] then
+          can_merge := true;
+          merge_into[r] := mrg_ent[r];
+        endif;
+      endif;
+      if hit then
+        eligible[r] := can_merge;
+        merging[r] := can_merge;
+      else
+        eligible[r] := slot_free;
+      endif;
+    endif;
+  endfor;
+
+  granted := false;
+  grant := 0;
+  if eligible[SCRUB] then
+    granted := true;
+    grant := SCRUB;
+  else
+    cand := last;
+    for i: 1..NREQ do
+      cand := (cand + 1) % NREQ;
+      if !granted & eligible[cand] then
+        granted := true;
+        grant := cand;
+      endif;
+    endfor;
+  endif;
+
+  -- deadlock: a settled head that no entry, calendar slot or stale compare holds back
+  if !granted then
+    waiting := false;
+    for r: req_t do
+      if head_valid(r) & stable[r] & !hit_reg[r] then waiting := true; endif;
+    endfor;
+    if waiting & !cal[0] & !(exists x: ent_t do table[x].valid endexists) then
+      error "request held with nothing to wait for";
+    endif;
+  endif;
+
+  -- ISS: the one access on the SRAM port this cycle
+  accesses := 0;
+  for x: ent_t do
+    if table[x].valid & table[x].stage = 0 then
+      accesses := accesses + 1;
+      table[x].rdata := sram[table[x].addr];
+      if sram_ue[table[x].addr] then table[x].status := UNCORRECTABLE;
+      elsif sram_ce[table[x].addr] then table[x].status := CORRECTED;
+      else table[x].status := CLEAN;
+      endif;
+      if table[x].kind = FULL then
+        sram_write(table[x].addr, table[x].data);
+        complete(table[x]);
+        undefine table[x].mask;
+        undefine table[x].data;
+        undefine table[x].rdata;
+        undefine table[x].status;
+      endif;
+    endif;
+    if table[x].valid & table[x].kind = RMW & table[x].stage = K then
+      if !iss_wb then error "write-back without a calendar slot"; endif;
+      if table[x].wb then
+        accesses := accesses + 1;
+        sram_write(table[x].addr, table[x].wdata);
+      endif;
+      undefine table[x].wdata;
+      undefine table[x].status;
+    endif;
+  endfor;
+  -- a plain read is checked when it samples the SRAM, since nothing
+  -- changes its data on the way back
+  if rpipe[0].valid then
+    accesses := accesses + 1;
+    a := rpipe[0].addr;
+    if rpipe[0].experr then
+      if !sram_ue[a] then error "uncorrectable word returned as good"; endif;
+    else
+      if sram_ue[a] then error "good word returned as uncorrectable"; endif;
+      for l: lane_t do
+        if sram[a][l] != rpipe[0].expect[l] then error "read data is not the last write before it"; endif;
+      endfor;
+    endif;
+    rpipe[0].corrected := sram_ce[a] & !sram_ue[a];
+    undefine rpipe[0].expect;
+    undefine rpipe[0].experr;
+  endif;
+  if accesses > 1 then error "two accesses in one ISS cycle"; endif;
+
+  -- DEC and MRG of entries
+  for x: ent_t do
+    if table[x].valid & table[x].kind = RMW & table[x].stage = LAT then
+      a := table[x].addr;
+      if (table[x].status = UNCORRECTABLE) != ref_ue[a] then
+        error "entry read a word other than the reference";
+      endif;
+      for l: lane_t do
+        if table[x].mask[l] then
+          table[x].wdata[l] := table[x].data[l];
+        else
+          table[x].wdata[l] := table[x].rdata[l];
+        endif;
+      endfor;
+      if table[x].status = UNCORRECTABLE then
+        table[x].wb := full_mask(table[x].mask);
+        if BUG = 3 then table[x].wb := false; endif;
+        if full_mask(table[x].mask) then ref_ue[a] := false; endif;
+      else
+        table[x].wb := any_mask(table[x].mask) | table[x].status = CORRECTED;
+        if BUG = 4 & table[x].owner >= SCRUB then table[x].wb := table[x].status = CORRECTED; endif;
+      endif;
+      complete(table[x]);
+      undefine table[x].owner;
+      undefine table[x].mask;
+      undefine table[x].data;
+      undefine table[x].rdata;
+    endif;
+  endfor;
+
+  -- read return, a corrected word goes to the fix queue
+  fix_push := false;
+  fix_push_addr := 0;
+  if rpipe[LAT].valid & rpipe[LAT].corrected then
+    fix_push := true;
+    fix_push_addr := rpipe[LAT].addr;
+  endif;
+
+  -- registered compare, one cycle ahead, against the table of this cycle
+  for r: req_t do
+    next_hit[r] := false;
+    next_mrg[r] := false;
+    next_ent[r] := 0;
+    if head_valid(r) then
+      a := head_addr(r);
+      for x: ent_t do
+        if table[x].valid & table[x].addr = a then
+          next_hit[r] := true;
+          next_ent[r] := x;
+          -- BUG 2 lets a write land in the cycle the entry is merged
+          if is_write(r) & table[x].kind = RMW &
+             (table[x].stage + 1 < LAT | (BUG = 2 & table[x].stage + 1 = LAT)) then
+            next_mrg[r] := !table[x].member[r];
+          endif;
+        endif;
+      endfor;
+    endif;
+  endfor;
+
+  -- grant: merge, new entry or plain read
+  for r: req_t do popped[r] := false; endfor;
+  iss_new := false;
+  undefine iss_ent;
+  undefine rd;
+  rd.valid := false;
+  if granted then
+    popped[grant] := true;
+    last := grant;
+    if grant < SLOTS then
+      s := grant;
+      w := wfifo[s][0];
+      for j: 0..DEPTH-2 do wfifo[s][j] := wfifo[s][j+1]; endfor;
+      undefine wfifo[s][DEPTH-1];
+      wfill[s] := wfill[s] - 1;
+      for l: lane_t do
+        if w.mask[l] then ref[w.addr][l] := w.wid; endif;
+      endfor;
+      if merging[grant] then
+        e := merge_into[grant];
+        if !table[e].valid | table[e].addr != w.addr then error "merge into a wrong entry"; endif;
+        for l: lane_t do
+          if w.mask[l] then
+            table[e].mask[l] := true;
+            table[e].data[l] := w.wid;
+          endif;
+        endfor;
+        table[e].member[s] := true;
+      else
+        e := free_entry();
+        undefine table[e];
+        table[e].valid := true;
+        table[e].owner := grant;
+        table[e].addr := w.addr;
+        table[e].stage := 0;
+        table[e].mask := w.mask;
+        for l: lane_t do
+          if w.mask[l] then table[e].data[l] := w.wid; else table[e].data[l] := 0; endif;
+        endfor;
+        for t: slot_t do table[e].member[t] := false; endfor;
+        table[e].member[s] := true;
+        table[e].wb := false;
+        if full_mask(w.mask) then
+          table[e].kind := FULL;
+          ref_ue[w.addr] := false;
+        else
+          table[e].kind := RMW;
+        endif;
+        iss_new := true;
+        iss_ent := e;
+      endif;
+    elsif grant < 2 * SLOTS then
+      s := grant - SLOTS;
+      a := rfifo[s][0].addr;
+      for j: 0..DEPTH-2 do rfifo[s][j] := rfifo[s][j+1]; endfor;
+      undefine rfifo[s][DEPTH-1];
+      rfill[s] := rfill[s] - 1;
+      rd.valid := true;
+      rd.addr := a;
+      rd.expect := ref[a];
+      rd.experr := ref_ue[a];
+    else
+      if grant = SCRUB then
+        a := scrub_addr;
+        scrub_valid := false;
+      else
+        a := fix_addr;
+        fix_valid := false;
+      endif;
+      e := free_entry();
+      undefine table[e];
+      table[e].valid := true;
+      table[e].owner := grant;
+      table[e].kind := RMW;
+      table[e].addr := a;
+      table[e].stage := 0;
+      for l: lane_t do table[e].mask[l] := false; table[e].data[l] := 0; endfor;
+      for t: slot_t do table[e].member[t] := false; endfor;
+      table[e].wb := false;
+      iss_new := true;
+      iss_ent := e;
+    endif;
+  endif;
+
+  -- fix queue takes corrected plain reads
+  if fix_push & !fix_valid then
+    fix_valid := true;
+    fix_addr := fix_push_addr;
+    popped[FIX] := true;
+  endif;
+
+  -- advance entries, retire after the last access
+  for x: ent_t do
+    if table[x].valid & !(iss_new & x = iss_ent) then
+      if (table[x].kind = FULL & table[x].stage = RET) |
+         (table[x].kind = RMW & table[x].stage = K + RET) then
+        undefine table[x];
+        table[x].valid := false;
+      else
+        table[x].stage := table[x].stage + 1;
+      endif;
+    endif;
+  endfor;
+
+  -- calendar: shift, and reserve K ahead for a new read-modify-write
+  iss_wb := cal[0];
+  for i: 0..K-2 do cal[i] := cal[i+1]; endfor;
+  cal[K-1] := iss_new & table[iss_ent].kind = RMW;
+
+  -- read return pipe
+  for i: 0..LAT-1 do rpipe[LAT-i] := rpipe[LAT-1-i]; endfor;
+  rpipe[0] := rd;
+
+  -- SRAM writes land
+  if pend[0].valid then
+    sram[pend[0].addr] := pend[0].data;
+    sram_ce[pend[0].addr] := false;
+    sram_ue[pend[0].addr] := false;
+  endif;
+  for i: 0..WVIS-2 do pend[i] := pend[i+1]; endfor;
+  undefine pend[WVIS-1];
+  pend[WVIS-1].valid := false;
+
+  -- compare registers and head stability
+  for r: req_t do
+    stable[r] := head_valid(r) & (!popped[r] | BUG = 5);
+    hit_reg[r] := next_hit[r];
+    mrg_reg[r] := next_mrg[r];
+    if next_mrg[r] then mrg_ent[r] := next_ent[r]; else undefine mrg_ent[r]; endif;
+  endfor;
+end;
+
+function quiet(): boolean;
+begin
+  for s: slot_t do
+    if wfill[s] > 0 | rfill[s] > 0 then return false; endif;
+  endfor;
+  for x: ent_t do
+    if table[x].valid then return false; endif;
+  endfor;
+  for i: age_t do
+    if rpipe[i].valid then return false; endif;
+  endfor;
+  for i: vis_t do
+    if pend[i].valid then return false; endif;
+  endfor;
+  return !scrub_valid & !fix_valid;
+end;
+
+function read_blocked(s: slot_t; a: word_t): boolean;
+begin
+  for j: pos_t do
+    if j < wfill[s] then
+      if wfifo[s][j].addr = a then return true; endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+function write_blocked(s: slot_t; a: word_t): boolean;
+begin
+  for j: pos_t do
+    if j < rfill[s] then
+      if rfifo[s][j].addr = a then return true; endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+-- START STATE
+
+startstate
+begin
+  for s: slot_t do
+    undefine wfifo[s];
+    undefine rfifo[s];
+    wfill[s] := 0;
+    rfill[s] := 0;
+  endfor;
+  used := 0;
+  next_wid := 0;
+  open := 0;
+  scrub_valid := false;
+  undefine scrub_addr;
+  scrubs := 0;
+  fix_valid := false;
+  undefine fix_addr;
+  for r: req_t do
+    stable[r] := false;
+    hit_reg[r] := false;
+    mrg_reg[r] := false;
+    undefine mrg_ent[r];
+  endfor;
+  iss_new := false;
+  undefine iss_ent;
+  for x: ent_t do
+    undefine table[x];
+    table[x].valid := false;
+  endfor;
+  for i: cal_t do cal[i] := false; endfor;
+  iss_wb := false;
+  for i: age_t do
+    undefine rpipe[i];
+    rpipe[i].valid := false;
+  endfor;
+  last := NREQ - 1;
+  for a: word_t do
+    for l: lane_t do
+      sram[a][l] := 0;
+      ref[a][l] := 0;
+    endfor;
+    sram_ce[a] := false;
+    sram_ue[a] := false;
+    ref_ue[a] := false;
+  endfor;
+  for i: vis_t do
+    undefine pend[i];
+    pend[i].valid := false;
+  endfor;
+  injects := 0;
+end;
+
+-- ENVIRONMENT ACTIONS, EACH FOLLOWED BY ONE CYCLE
+
+rule "idle cycle"
+  true
+==>
+begin
+  tick();
+end;
+
+-- k = 0 read, k = 1..3 write with mask k
+ruleset s: slot_t; a: word_t; k: 0..3 do
+  rule "slot request"
+    used < OPS &
+    ((k = 0 & rfill[s] < DEPTH & !read_blocked(s, a)) |
+     (k > 0 & wfill[s] < DEPTH & !write_blocked(s, a)))
+  ==>
+  begin
+    if k = 0 then
+      rfifo[s][rfill[s]].addr := a;
+      rfill[s] := rfill[s] + 1;
+    else
+      next_wid := next_wid + 1;
+      wfifo[s][wfill[s]].addr := a;
+      wfifo[s][wfill[s]].mask[0] := (k % 2) = 1;
+      wfifo[s][wfill[s]].mask[1] := k >= 2;
+      wfifo[s][wfill[s]].wid := next_wid;
+      wfill[s] := wfill[s] + 1;
+      open := open + 1;
+    endif;
+    used := used + 1;
+    tick();
+  end;
+endruleset;
+
+ruleset a: word_t do
+  rule "scrub request"
+    scrubs = 0 & !scrub_valid
+  ==>
+  begin
+    scrub_valid := true;
+    scrub_addr := a;
+    scrubs := 1;
+    tick();
+  end;
+endruleset;
+
+-- error injection only into a word that nothing is reading or writing
+ruleset a: word_t; double: boolean do
+  rule "bit flip"
+    injects = 0 &
+    !(exists x: ent_t do table[x].valid & table[x].addr = a endexists) &
+    !(exists i: vis_t do pend[i].valid & pend[i].addr = a endexists) &
+    !(exists i: age_t do rpipe[i].valid & rpipe[i].addr = a endexists)
+  ==>
+  begin
+    if double then
+      sram_ue[a] := true;
+      ref_ue[a] := true;
+    else
+      sram_ce[a] := true;
+    endif;
+    injects := 1;
+    tick();
+  end;
+endruleset;
+
+-- PROPERTIES
+
+invariant "one entry per word"
+  forall x: ent_t do forall y: ent_t do
+    (x != y & table[x].valid & table[y].valid) -> table[x].addr != table[y].addr
+  endforall endforall;
+
+invariant "calendar matches the entries"
+  forall i: cal_t do
+    cal[i] = (exists x: ent_t do
+                table[x].valid & table[x].kind = RMW & table[x].stage + 1 + i = K
+              endexists)
+  endforall;
+
+invariant "every write completed when quiet"
+  quiet() -> open = 0;
+
+-- the queue holds a request back until every earlier overlapping request of
+-- the other channel of its slot is granted, so no word waits in both
+invariant "no word waits in both channels of a slot"
+  forall s: slot_t do forall i: pos_t do forall j: pos_t do
+    (i < wfill[s] & j < rfill[s]) -> wfifo[s][i].addr != rfifo[s][j].addr
+  endforall endforall endforall;
+
+invariant "memory image matches the reference when quiet"
+  quiet() -> forall a: word_t do
+    ref_ue[a] = sram_ue[a] &
+    (ref_ue[a] | forall l: lane_t do sram[a][l] = ref[a][l] endforall)
+  endforall;
