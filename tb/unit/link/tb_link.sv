@@ -161,6 +161,7 @@ module tb_link;
   int   send_index [2] = '{0, 0};
   int   send_done [2] = '{-1, -1};    // last packet whose EOP was accepted
   int   first_after_reset [2] = '{0, 0};
+  int   next_index [2];
 
   assign tx_char[0] = packet_char(send_seq[0], send_index[0]);
   assign tx_char[1] = packet_char(send_seq[1], send_index[1]);
@@ -247,18 +248,18 @@ module tb_link;
         rx_ready[side] <= 1'b0;
         packet[side].delete();
       end else begin
-        automatic int next_index = send_index[side];
+        next_index[side] = send_index[side];
         if (tx_valid[side] && tx_ready[side]) begin
           if (tx_char[side][8]) begin
             send_done[side] <= send_seq[side];
             send_seq[side]  <= send_seq[side] + 1;
-            next_index = 0;
+            next_index[side] = 0;
           end else begin
-            next_index = send_index[side] + 1;
+            next_index[side] = send_index[side] + 1;
           end
-          send_index[side] <= next_index;
+          send_index[side] <= next_index[side];
         end
-        tx_valid[side] <= (next_index != 0 || send_on[side]) && ($urandom % 100 < 85);
+        tx_valid[side] <= (next_index[side] != 0 || send_on[side]) && ($urandom % 100 < 85);
 
         rx_ready[side] <= !stall[side] && ($urandom % 100 < 70);
         if (link_lost[side])
@@ -351,6 +352,76 @@ module tb_link;
     run_last[1] <= (u_link_b.state == 3'd5);
   end
 
+  // LINE RATE AND STATE TIMERS
+  // Every bit makes one edge of D xor S, so edges of A's output are 100 ns
+  // apart at the start-up rate and 5 ns apart in Run. Edges close to a rate
+  // change or to the transmitter being enabled are skipped.
+  time  line_edge_last = 0;
+  time  mode_change = 0;
+  logic [1:0] mode_last = 0;
+  int   slow_edges = 0;
+  int   fast_edges = 0;
+  time  spent;
+  wire  line_clock_a = pin_d_out[0] ^ pin_s_out[0];
+
+  always @(posedge clk_link[0]) begin
+    if ({u_link_a.u_tx.fast, u_link_a.tx_enable} != mode_last || rst_link[0])
+      mode_change = $time;
+    mode_last = {u_link_a.u_tx.fast, u_link_a.tx_enable};
+  end
+
+  always @(posedge line_clock_a or negedge line_clock_a) begin
+    if (line_edge_last > mode_change + 120_000 && mode_last[0] && !rst_link[0]) begin
+      if (!mode_last[1]) begin
+        slow_edges++;
+        if ($time - line_edge_last < 99_000 || $time - line_edge_last > 101_000)
+          fail($sformatf("A: start-up bit of %0d ps", $time - line_edge_last));
+      end else begin
+        fast_edges++;
+        if ($time - line_edge_last < 4_900 || $time - line_edge_last > 5_100)
+          fail($sformatf("A: fast bit of %0d ps", $time - line_edge_last));
+      end
+    end
+    line_edge_last = $time;
+  end
+
+  time state_entry [2] = '{0, 0};
+  logic [2:0] state_seen [2] = '{0, 0};
+  int  waits_checked = 0;
+  int  resets_checked = 0;
+
+  task automatic check_state_time(int side, logic [2:0] state_now);
+    time spent = $time - state_entry[side];
+    // timers count clk_link cycles, and B's clock runs up to 0.3 % fast
+    if (state_seen[side] == 3'd0 && spent < 6_380_000)
+      fail($sformatf("link %0d: ErrorReset lasted %0d ns", side, spent / 1000));
+    if (state_seen[side] == 3'd0)
+      resets_checked++;
+    if (state_seen[side] == 3'd1 && state_now == 3'd2) begin
+      waits_checked++;
+      if (spent < 12_760_000 || spent > 12_840_000)
+        fail($sformatf("link %0d: ErrorWait lasted %0d ns", side, spent / 1000));
+    end
+    if ((state_seen[side] == 3'd3 || state_seen[side] == 3'd4) && spent > 12_860_000)
+      fail($sformatf("link %0d: state %0d lasted %0d ns", side, state_seen[side], spent / 1000));
+  endtask
+
+  always @(posedge clk_link[0]) begin
+    if (u_link_a.state != state_seen[0]) begin
+      if (!rst_link[0]) check_state_time(0, u_link_a.state);
+      state_entry[0] = $time;
+      state_seen[0] = u_link_a.state;
+    end
+  end
+
+  always @(posedge clk_link[1]) begin
+    if (u_link_b.state != state_seen[1]) begin
+      if (!rst_link[1]) check_state_time(1, u_link_b.state);
+      state_entry[1] = $time;
+      state_seen[1] = u_link_b.state;
+    end
+  end
+
   // PHASE HELPERS
   task automatic wait_running(string phase);
     time start = $time;
@@ -437,6 +508,9 @@ module tb_link;
   int  eep_before;
   int  stall_longest;
   int  fill;
+  int  upset_entry;
+  int  entry;
+  time cut_time;
   time stall_start;
 
   initial begin
@@ -481,9 +555,34 @@ module tb_link;
     fill = 11'(u_link_b.u_rx_fifo.wr_bin - u_link_b.u_rx_fifo.rd_bin);
     if (fill < 1016 || fill > 1024)
       fail($sformatf("credit stop: B receive FIFO holds %0d characters", fill));
+
+    // FIFO upsets while both FIFOs are full: one bit in every entry must be
+    // corrected, and two bits in an EOP must turn it into an EEP.
+    for (int i = 0; i < 1024; i++) begin
+      u_link_b.u_rx_fifo.mem[i] = u_link_b.u_rx_fifo.mem[i] ^ (14'd1 << (i % 14));
+      u_link_a.u_tx_fifo.mem[i] = u_link_a.u_tx_fifo.mem[i] ^ (14'd1 << ((i + 5) % 14));
+    end
+    upset_entry = -1;
+
+    for (int i = 0; i < 1000 && upset_entry < 0; i++) begin
+      entry = (u_link_b.u_rx_fifo.rd_bin + 10 + i) % 1024;
+      if (((u_link_b.u_rx_fifo.mem[entry] ^ (14'd1 << (entry % 14))) & 14'h1FF) == 14'h100)
+        upset_entry = entry;
+    end
+    if (upset_entry < 0)
+      fail("credit stop: no EOP queued in B's receive FIFO");
+    else
+      u_link_b.u_rx_fifo.mem[upset_entry] = u_link_b.u_rx_fifo.mem[upset_entry] ^
+                                            (14'd1 << (upset_entry % 14)) ^ 14'h003;
+    eep_before = eeps[1];
+    eep_allowed[1] = 1;
+
     stall[1] = 0;
     #150_000_000;
     expect_quiet("credit stop");
+    if (eeps[1] != eep_before + 1)
+      fail($sformatf("FIFO upset: B saw %0d EEPs, expected one", eeps[1] - eep_before));
+    eep_allowed[1] = 0;
     report_phase("credit stop");
 
     // DISCONNECT MID-PACKET
@@ -492,6 +591,11 @@ module tb_link;
     open_losses(1, 1);
     wait_mid_packet(1, 20);
     cut[0] = 1;
+    cut_time = $time;
+    while (u_link_b.state != 3'd0) #1_000;
+    if ($time - cut_time < 727_000 || $time - cut_time > 1_000_000)
+      fail($sformatf("disconnect: detected after %0d ns", ($time - cut_time) / 1000));
+    $display("%0t disconnect detected %0d ns after the cut", $time, ($time - cut_time) / 1000);
     #3_000_000;
     cut[0] = 0;
     wait_running("disconnect");
@@ -622,6 +726,10 @@ module tb_link;
     if (expect_seq[0] != send_done[1] + 1)
       fail($sformatf("drain: A received up to %0d, B completed %0d", expect_seq[0] - 1, send_done[1]));
     report_phase("drain");
+    $display("checked %0d start-up and %0d fast bit edges, %0d ErrorWait and %0d ErrorReset periods",
+             slow_edges, fast_edges, waits_checked, resets_checked);
+    if (slow_edges < 100 || fast_edges < 10000 || waits_checked < 10 || resets_checked < 10)
+      fail("too few rate or timer checks ran");
     finish_run();
   end
 
