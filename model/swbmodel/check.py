@@ -1,0 +1,545 @@
+"""Result checker: ``python3 -m swbmodel.check DIR``.
+
+DIR holds the stimulus written by ``swbmodel.gen`` and the result files of
+the run. Exit status 0 means that every check passed. Checks not made, by
+design: cycle timing, reply latency, PORT_ERRORS length counts, link error
+counters and the mailbox.
+"""
+import argparse
+import json
+import sys
+from collections import Counter, defaultdict
+from dataclasses import dataclass, field
+from pathlib import Path
+
+from . import bridge, ecc, files, packet as pk, registers as reg
+from .replay import MAILBOX, Replay
+from .scenario import RISK_BEGIN, RISK_END
+
+LINKS = 8
+
+
+class Checks:
+    """Pass and fail counts per named check, with the failure messages."""
+
+    def __init__(self):
+        self.passed = Counter()
+        self.failed = Counter()
+        self.messages = []
+        self.notes = []
+
+    def expect(self, name, condition, message):
+        if condition:
+            self.passed[name] += 1
+        else:
+            self.fail(name, message)
+        return condition
+
+    def fail(self, name, message):
+        self.failed[name] += 1
+        self.messages.append(f"{name}: {message}")
+
+    def note(self, message):
+        self.notes.append(message)
+
+    @property
+    def ok(self):
+        return not self.failed and bool(self.passed)
+
+    def summary(self):
+        return f"{sum(self.passed.values())} passed, {sum(self.failed.values())} failed"
+
+
+@dataclass
+class Command:
+    """One packet of a link script and what the bridge must do with it."""
+
+    link: int
+    position: int
+    outcome: bridge.Outcome
+    at_risk: bool
+    after: list = field(default_factory=list)
+    words: list = field(default_factory=list)
+    reply: files.Received = None
+
+    @property
+    def transaction_id(self):
+        return self.outcome.command.transaction_id
+
+    @property
+    def expected_words(self):
+        return self.outcome.writes if self.outcome.is_write else self.outcome.reads
+
+    @property
+    def complete(self):
+        return len(self.words) == len(self.expected_words)
+
+    def trace_indices(self):
+        return [w.index for w in self.words]
+
+
+def read_inputs(directory, checks):
+    """Load every file of a run. A missing or unparsable file is a failure."""
+    directory = Path(directory)
+    loaded = {}
+
+    def load(key, reader, name):
+        path = directory / name
+        try:
+            loaded[key] = reader(path)
+            checks.expect("files.read", True, "")
+        except FileNotFoundError:
+            checks.fail("files.read", f"{name} is missing")
+        except files.FormatError as error:
+            checks.fail("files.read", str(error))
+
+    load("info", lambda p: json.loads(p.read_text()), "scenario.json")
+    load("params", files.read_params, "run.params")
+    load("spi", files.read_spi_script, "spi.stim")
+    load("flips", files.read_flips, "flips.stim")
+    for link in range(LINKS):
+        load(f"stim{link}", files.read_link_script, f"link{link}.stim")
+        load(f"rx{link}", files.read_link_monitor, f"link{link}.rx")
+    load("spi_rx", files.read_spi_monitor, "spi.rx")
+    load("trace", files.read_trace, "issue.trc")
+    load("log", files.read_sram_log, "sram.log")
+    load("image", files.read_sram_image, "sram.img")
+    return loaded
+
+
+def soft_reset_frames(spi):
+    frames = [r for r in spi if not isinstance(r, files.Delay)]
+    return [i for i, r in enumerate(frames) if isinstance(r, files.SpiWrite)
+            and r.address == reg.CONTROL and r.data & reg.CONTROL_SOFT_RESET]
+
+
+def port_configs(spi, checks):
+    configs = [bridge.PortConfig() for _ in range(LINKS)]
+    resets = soft_reset_frames(spi)
+    for index, record in enumerate(r for r in spi if isinstance(r, files.SpiWrite)):
+        split = reg.split_link_register(record.address)
+        if split is None or split[0] >= LINKS:
+            continue
+        link, offset = split
+        if offset in (reg.PORT_ADDRESS, reg.WINDOW_BASE, reg.WINDOW_LIMIT) and resets:
+            checks.fail("files.scenario", "port configuration and a core reset in one run are "
+                                          "not supported by the checker")
+        if offset == reg.PORT_ADDRESS:
+            configs[link].logical_address = record.data & 0xFF
+        elif offset == reg.WINDOW_BASE:
+            configs[link].window_base = record.data & 0xFFF000
+        elif offset == reg.WINDOW_LIMIT:
+            configs[link].window_limit = record.data & 0xFFF000
+    return configs
+
+
+def program(link, records, config):
+    """Commands of a link script, with the waits that precede each."""
+    commands, waits, at_risk = [], [], False
+    for position, record in enumerate(records):
+        if isinstance(record, files.Mark):
+            at_risk = {RISK_BEGIN: True, RISK_END: False}.get(record.name, at_risk)
+        elif isinstance(record, files.WaitReplies):
+            waits.append((link, record.count))
+        elif isinstance(record, files.WaitLink):
+            waits.append((record.link, record.count))
+        elif isinstance(record, files.Send):
+            outcome = bridge.evaluate(record.raw, record.end, config)
+            commands.append(Command(link, position, outcome, at_risk, list(waits)))
+    return commands
+
+
+# PROGRAM ORDER
+
+def match_stream(name, commands, stream, checks, same):
+    """Assign issued words to commands in program order, prefixes only for commands at risk."""
+    position, index = 0, 0
+    while index < len(stream):
+        while position < len(commands) and commands[position].complete:
+            position += 1
+        if position == len(commands):
+            checks.fail(f"order.{name}_extra", f"trace line {stream[index].line}: word "
+                                               f"{stream[index].address:05x} matches no command")
+            return
+        command = commands[position]
+        event, expected = stream[index], command.expected_words[len(command.words)]
+        if same(event, expected):
+            command.words.append(event)
+            index += 1
+            checks.expect(f"order.{name}_stream", True, "")
+        elif command.at_risk:
+            position += 1
+        else:
+            checks.fail(f"order.{name}_stream",
+                        f"link {command.link}: trace line {event.line} issues word "
+                        f"{event.address:05x}, program order expects word {expected.address:05x} "
+                        f"of the command at script record {command.position + 1}")
+            return
+    for command in commands[position:]:
+        if command.words or not command.at_risk:
+            checks.expect(f"order.{name}_complete", command.complete,
+                          f"link {command.link}: command at script record {command.position + 1} "
+                          f"issued {len(command.words)} of {len(command.expected_words)} words")
+
+
+def same_write(event, expected):
+    return (event.address == expected.address and event.mask == expected.mask
+            and event.data & bridge.lane_bits(event.mask) == expected.masked_data())
+
+
+def same_read(event, expected):
+    return event.address == expected.address
+
+
+def check_program_order(commands, replay, checks):
+    for link, link_commands in commands.items():
+        writes = [c for c in link_commands if c.outcome.accepted and c.outcome.is_write]
+        reads = [c for c in link_commands if c.outcome.accepted and c.outcome.is_read]
+        match_stream("write", writes, replay.write_streams[link], checks, same_write)
+        match_stream("read", reads, replay.read_streams[8 + link], checks, same_read)
+        for command in writes:
+            tags = {w.tag for w in command.words}
+            checks.expect("order.tag", len(tags) <= 1,
+                          f"link {link}: words of one packet carry tags {sorted(tags)}")
+
+        # Overlapping reads and writes of one slot keep program order
+        by_word = defaultdict(list)
+        for order, command in enumerate(link_commands):
+            expected = {e.address: e for e in command.expected_words}
+            for word in command.words:
+                lanes = word.mask if command.outcome.is_write else expected[word.address].lanes
+                by_word[word.address].append((order, command.outcome.is_write, lanes, word))
+        for events in by_word.values():
+            for first_index, (order, is_write, lanes, word) in enumerate(events):
+                for later, later_write, later_lanes, later_word in events[first_index + 1:]:
+                    if later == order or is_write == later_write or not lanes & later_lanes:
+                        continue
+                    first, second = (word, later_word) if order < later else (later_word, word)
+                    checks.expect("order.same_slot_overlap", first.index < second.index,
+                                  f"link {link}: trace line {second.line} passes the earlier "
+                                  f"overlapping command of trace line {first.line}")
+
+
+def check_waits(commands, replies_by_link, checks):
+    """A command sent after a reply arrived issues after that reply's command."""
+    for link_commands in commands.values():
+        for command in link_commands:
+            if not command.words:
+                continue
+            first = min(command.trace_indices())
+            for other_link, count in command.after:
+                for earlier in replies_by_link[other_link][:count]:
+                    if earlier is None or not earlier.words:
+                        continue
+                    checks.expect("order.after_reply", max(earlier.trace_indices()) < first,
+                                  f"link {command.link}: command at script record "
+                                  f"{command.position + 1} issues at trace line "
+                                  f"{command.words[0].line} before link {earlier.link}'s "
+                                  f"replied command of script record {earlier.position + 1}")
+
+
+# REPLIES
+
+def expected_reply(command):
+    """Expected reply bytes and end marker, and how many bytes of them are known."""
+    outcome = command.outcome
+    if not outcome.accepted or outcome.is_write:
+        failed = any(w.entry.dropped for w in command.words)
+        raw, end = bridge.write_reply(outcome, failed)
+        return raw, end, len(raw)
+    values, failed = {}, False
+    for word in command.words:
+        values[word.address] = word.expected if word.expected is not None else 0
+        failed |= word.status == "U"
+    known_words = {w.address for w in command.words}
+    if not command.complete:
+        for expected in outcome.reads:
+            values.setdefault(expected.address, 0)
+    raw, end = bridge.read_reply(outcome, values, failed)
+    known = pk.REPLY_HEADER_BYTES
+    for offset in range(outcome.command.length):
+        if (outcome.command.address + offset) >> 3 not in known_words:
+            break
+        known += 1
+    return raw, end, known if not command.complete else len(raw)
+
+
+def check_replies(link, commands, monitor, may_drop, checks):
+    """Match received replies to commands in order and compare them byte by byte."""
+    expecting = [c for c in commands if c.outcome.kind == bridge.REPLY]
+    arrivals = []
+    position = 0
+    for record in monitor:
+        if isinstance(record, files.LinkEvent):
+            if record.kind == "down":
+                checks.expect("link.unexpected_drop", may_drop,
+                              f"link {link}.rx line {record.line}: link went down")
+            continue
+        transaction_id = record.raw[4] << 8 | record.raw[5] if len(record.raw) >= 6 else None
+        while position < len(expecting) and expecting[position].at_risk \
+                and expecting[position].transaction_id != transaction_id:
+            position += 1
+        if position == len(expecting) or expecting[position].transaction_id != transaction_id:
+            checks.fail("reply.order", f"link{link}.rx line {record.line}: reply with "
+                                       f"transaction ID {transaction_id} was not expected here")
+            arrivals.append(None)
+            continue
+        command = expecting[position]
+        position += 1
+        command.reply = record
+        arrivals.append(command)
+        compare_reply(link, command, record, checks)
+    for command in expecting[position:]:
+        checks.expect("reply.missing", command.at_risk,
+                      f"link {link}: no reply to the command at script record "
+                      f"{command.position + 1} (transaction ID {command.transaction_id})")
+    return arrivals
+
+
+def compare_reply(link, command, record, checks):
+    where = f"link{link}.rx line {record.line}"
+    outcome = command.outcome
+    if outcome.accepted and not command.complete and record.end != "CUT":
+        checks.fail("reply.before_issue", f"{where}: reply to a command that issued "
+                                          f"{len(command.words)} of "
+                                          f"{len(command.expected_words)} words")
+        return
+    raw, end, known = expected_reply(command)
+    if record.end == "CUT":
+        checks.expect("reply.cut_allowed", command.at_risk,
+                      f"{where}: reply cut by a link drop outside a planned drop")
+        limit = min(len(record.raw), known)
+        checks.expect("reply.bytes", record.raw[:limit] == raw[:limit],
+                      f"{where}: cut reply differs from the expected one at byte "
+                      f"{first_difference(record.raw[:limit], raw[:limit])}")
+        return
+    if not checks.expect("reply.bytes", record.raw == raw,
+                         f"{where}: reply differs from the expected one at byte "
+                         f"{first_difference(record.raw, raw)} ({describe(record.raw, raw)})"):
+        return
+    checks.expect("reply.end", record.end == end, f"{where}: reply ends with {record.end}, "
+                                                  f"expected {end}")
+
+
+def first_difference(actual, expected):
+    for index, (a, b) in enumerate(zip(actual, expected)):
+        if a != b:
+            return index
+    return min(len(actual), len(expected))
+
+
+def describe(actual, expected):
+    index = first_difference(actual, expected)
+    if actual == expected:
+        return "equal"
+    if len(actual) != len(expected):
+        return f"{len(actual)} bytes, expected {len(expected)}"
+    return f"{actual[index]:02x}, expected {expected[index]:02x}"
+
+
+# SPI, COUNTERS AND LOG
+
+def check_spi(spi, monitor, info, replay, commands, checks):
+    frames = [r for r in spi if not isinstance(r, files.Delay)]
+    resets = soft_reset_frames(spi)
+    final = info.get("final_spi_frame", len(frames))
+    epoch = replay.epoch
+    events = [e for e in replay.events if e.epoch == epoch]
+    corrected = sum(e.status == "S" for e in events)
+    uncorrectable = sum(e.status == "U" for e in events)
+
+    records = iter(monitor)
+    log_count, popped, last_count, pending_entry = 0, [], None, None
+    for index, frame in enumerate(frames):
+        status = next(records, None)
+        if not checks.expect("spi.frames", isinstance(status, files.SpiStatus),
+                             f"spi.rx has no status line for frame {index + 1}"):
+            return
+        after_reset = index - 1 in resets
+        allowed = reg.SPI_STATUS_FIXED | reg.SPI_IRQ_PENDING
+        if after_reset:
+            allowed |= reg.SPI_NOT_READY | reg.SPI_NOT_ACKNOWLEDGED | reg.SPI_MET_RESET
+        checks.expect("spi.status", status.status & ~allowed == 0
+                      and status.status & 0xC0 == 0x80,
+                      f"spi.rx line {status.line}: status {status.status:02x} on frame "
+                      f"{index + 1}")
+        ready = not status.status & reg.SPI_NOT_READY
+        if not isinstance(frame, files.SpiRead):
+            if index >= final and frame.address == reg.LOG_POP and pending_entry is not None:
+                popped.append(pending_entry)
+                pending_entry = None
+            continue
+        data = next(records, None)
+        if not checks.expect("spi.frames", isinstance(data, files.SpiData)
+                             and data.address == frame.address,
+                             f"spi.rx has no read line for frame {index + 1} "
+                             f"(R {frame.address:04x})"):
+            return
+        if not ready:
+            continue
+        if frame.expect is not None:
+            checks.expect("spi.read_value", data.data == frame.expect,
+                          f"spi.rx line {data.line}: {frame.address:04x} reads {data.data:08x}, "
+                          f"expected {frame.expect:08x}")
+        if index < final:
+            continue
+
+        # Final reads, predicted from the trace and the scripts
+        address = data.address
+        if address == reg.EDAC_CORRECTED:
+            checks.expect("edac.corrected", data.data == corrected,
+                          f"EDAC_CORRECTED reads {data.data}, the trace has {corrected} "
+                          f"corrected decodes")
+        elif address == reg.EDAC_UNCORRECTABLE:
+            checks.expect("edac.uncorrectable", data.data == uncorrectable,
+                          f"EDAC_UNCORRECTABLE reads {data.data}, the trace has "
+                          f"{uncorrectable} uncorrectable decodes")
+        elif address == reg.LOG_COUNT:
+            last_count = data.data
+            log_count = data.data & 0x1F
+        elif address == reg.LOG_ENTRY and log_count:
+            pending_entry = [data.data, None]
+        elif address == reg.LOG_DETAIL and pending_entry is not None:
+            pending_entry[1] = data.data
+        elif reg.split_link_register(address) and frame.expect is None:
+            check_port_register(address, data, commands, resets, checks)
+    checks.expect("spi.frames", next(records, None) is None, "spi.rx has more lines than frames")
+    check_log(popped, last_count, events, commands, checks)
+
+
+def check_port_register(address, data, commands, resets, checks):
+    link, offset = reg.split_link_register(address)
+    if offset != reg.PORT_ERRORS or resets or link not in commands:
+        return
+    kinds = Counter(c.outcome.kind for c in commands[link])
+    crc = sum(c.outcome.status == pk.DATA_CRC_ERROR for c in commands[link]
+              if c.outcome.kind == bridge.REPLY)
+    expected = {"discarded header": (kinds[bridge.DISCARD], 0),
+                "data CRC": (crc, 8), "dropped partial packet": (kinds[bridge.DROPPED], 24)}
+    for name, (count, shift) in expected.items():
+        value = data.data >> shift & 0xFF
+        checks.expect("port.errors", value == min(count, 255),
+                      f"PORT_ERRORS({link}) counts {value} {name}, the script has {count}")
+
+
+def check_log(popped, last_count, events, commands, checks):
+    expected = [(reg.log_entry_word(e.address, e.syndrome,
+                                    reg.LOG_KIND_CORRECTED if e.status == "S"
+                                    else reg.LOG_KIND_UNCORRECTABLE),
+                 reg.log_detail_word(e.requester, e.slots)) for e in events]
+    drops = Counter(link for link, link_commands in commands.items()
+                    for c in link_commands if c.outcome.kind == bridge.DROPPED)
+    overflow = last_count is not None and last_count & reg.LOG_OVERFLOW
+    cursor = 0
+    for entry, detail in popped:
+        kind = entry >> 28 & 3
+        if kind == reg.LOG_KIND_DROPPED:
+            link = detail & 0x1F
+            checks.expect("log.dropped", drops[link] > 0,
+                          f"log entry for a dropped packet on link {link} that the scripts "
+                          f"do not drop")
+            drops[link] -= 1
+            continue
+        if overflow:
+            while cursor < len(expected) and expected[cursor] != (entry, detail):
+                cursor += 1
+        if checks.expect("log.entry", cursor < len(expected) and expected[cursor] == (entry, detail),
+                         f"log entry {entry:08x} {detail or 0:08x}, expected "
+                         + (f"{expected[cursor][0]:08x} {expected[cursor][1]:08x}"
+                            if cursor < len(expected) else "no more entries")):
+            cursor += 1
+    if last_count is not None and last_count & 0x1F == 0 and not overflow:
+        checks.expect("log.complete", cursor == len(expected),
+                      f"log held {cursor} error entries, the trace has {len(expected)}")
+        checks.expect("log.complete", not +drops,
+                      f"log lacks dropped-packet entries for links {sorted(+drops)}")
+
+
+# SRAM IMAGE AND FLIPS
+
+def check_image(image, replay, flips, checks):
+    checks.expect("image.words", set(image) == replay.written,
+                  f"sram.img lists {len(image)} words, the SRAM log wrote {len(replay.written)}")
+    for address, word in sorted(image.items()):
+        stored = replay.sram.get(address)
+        if not checks.expect("image.word", stored == word,
+                             f"sram.img word {address:05x} is {word:018x}, replay holds "
+                             f"{stored if stored is not None else 0:018x}"):
+            continue
+        decoded = ecc.decode_word(word)
+        if decoded.status == ecc.CORRECTED:
+            checks.fail("image.single_flip_left", f"word {address:05x} still holds a single "
+                                                  f"flip at the end of the run")
+        elif decoded.status == ecc.CLEAN and address in replay.logical:
+            checks.expect("image.data", decoded.data == replay.logical[address],
+                          f"word {address:05x} ends as {decoded.data:016x}, the last write in "
+                          f"the trace left {replay.logical[address]:016x}")
+        elif decoded.status == ecc.UNCORRECTABLE:
+            checks.note(f"word {address:05x} ends uncorrectable")
+
+    logged = [(f.word, f.mask) for f in replay.flips]
+    checks.expect("flips.applied", logged == [(f.word, f.mask) for f in flips],
+                  f"sram.log shows {len(logged)} flips, flips.stim has {len(flips)}")
+    for fate in replay.flips:
+        weight = bin(fate.mask).count("1")
+        checks.note(f"flip of {weight} bit(s) in word {fate.word:05x}: {fate.outcome}")
+
+
+# MAIN
+
+def check_directory(directory):
+    """Run every check on a run directory and return the Checks object."""
+    checks = Checks()
+    loaded = read_inputs(directory, checks)
+    if checks.failed:
+        return checks
+    info, spi = loaded["info"], loaded["spi"]
+    configs = port_configs(spi, checks)
+    commands = {link: program(link, loaded[f"stim{link}"], configs[link]) for link in range(LINKS)}
+
+    replay = Replay(loaded["trace"], loaded["log"], checks).run()
+    check_program_order(commands, replay, checks)
+    mailbox = replay.write_streams[MAILBOX] + replay.read_streams[MAILBOX]
+    checks.expect("order.mailbox", not mailbox or any(
+        isinstance(r, files.SpiWrite) and r.address == reg.MB_CONTROL for r in spi),
+        f"trace line {mailbox[0].line if mailbox else 0}: mailbox access without a mailbox "
+        f"command in spi.stim")
+
+    resets = bool(soft_reset_frames(spi))
+    replies = {}
+    for link in range(LINKS):
+        stim = loaded[f"stim{link}"]
+        may_drop = resets or any(isinstance(r, files.DropAfter)
+                                 or isinstance(r, files.Send) and r.end in (pk.DROP, pk.PERR)
+                                 for r in stim)
+        replies[link] = check_replies(link, commands[link], loaded[f"rx{link}"], may_drop, checks)
+    check_waits(commands, replies, checks)
+    check_spi(spi, loaded["spi_rx"], info, replay, commands, checks)
+    check_image(loaded["image"], replay, loaded["flips"], checks)
+    return checks
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(prog="python3 -m swbmodel.check",
+                                     description="check the result files of a run")
+    parser.add_argument("directory")
+    parser.add_argument("--limit", type=int, default=40, help="failure messages to print")
+    parser.add_argument("--notes", action="store_true", help="print flip fates and notes")
+    args = parser.parse_args(argv)
+    checks = check_directory(args.directory)
+    for message in checks.messages[:args.limit]:
+        print(f"FAIL {message}")
+    if len(checks.messages) > args.limit:
+        print(f"... {len(checks.messages) - args.limit} more failures")
+    if args.notes:
+        for note in checks.notes:
+            print(f"note: {note}")
+    for name in sorted(checks.failed):
+        print(f"  {name}: {checks.failed[name]} failed, {checks.passed[name]} passed")
+    verdict = "PASS" if checks.ok else "FAIL"
+    print(f"{verdict} {args.directory}: {checks.summary()}")
+    return 0 if checks.ok else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

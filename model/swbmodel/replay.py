@@ -1,0 +1,441 @@
+"""Replay of the issue trace against the SRAM log.
+
+The trace is the global order. Replaying it gives, for every read, the data
+that the last write before it in that order left (the logical memory), and,
+from the SRAM log, the stored word that the read found (the physical memory).
+The two must agree on every word that decodes clean or corrected.
+"""
+from collections import deque
+from dataclasses import dataclass, field
+
+from . import bridge, ecc, files
+
+READ_OPS = ("R", "M", "S", "F")
+ALLOWED_OPS = {**{r: ("W", "M") for r in range(8)}, **{r: ("R",) for r in range(8, 16)},
+               16: ("S", "I"), 17: ("F",), 18: ("R", "W", "M")}
+SCRUBBER, FIX_QUEUE, MAILBOX = 16, 17, 18
+
+# Accesses that the trace may show before the SRAM log does when the run stops
+TAIL_CYCLES = 64
+TAIL_ACCESSES = 16
+
+
+@dataclass
+class WriteWord:
+    """A write word of a requester, granted (G) or merged (J) into an entry."""
+
+    requester: int
+    address: int
+    mask: int
+    data: int
+    tag: int
+    entry: "Entry"
+    index: int
+    line: int
+
+
+@dataclass
+class ReadWord:
+    """A plain read and what it returned."""
+
+    requester: int
+    address: int
+    index: int
+    line: int
+    status: str = None
+    raw: int = None
+    data: int = None
+    expected: int = None
+
+
+@dataclass
+class Entry:
+    """A hazard entry from its grant to its write-back or retirement."""
+
+    number: int
+    epoch: int
+    op: str
+    requester: int
+    address: int
+    index: int
+    cycle: int
+    line: int
+    mask: int = 0
+    data: int = 0
+    words: list = field(default_factory=list)
+    decoded: ecc.Decoded = None
+    raw: int = None
+    dropped: bool = False
+    write_back: int = None
+    write_back_optional: bool = False
+    closed: bool = False
+
+    @property
+    def reads(self):
+        return self.op in READ_OPS
+
+    def slots(self):
+        return sum(1 << w.requester for w in self.words if w.requester < 8)
+
+
+@dataclass
+class DecodeEvent:
+    """A corrected or uncorrectable decode, as the host logs and counts it."""
+
+    address: int
+    status: str
+    syndrome: int
+    requester: int
+    slots: int
+    epoch: int
+    index: int
+
+
+@dataclass
+class FlipFate:
+    """What met an injected flip first."""
+
+    word: int
+    mask: int
+    line: int
+    outcome: str = "never accessed"
+
+
+class Replay:
+    """Walk the trace and the log together. Failures go to ``checks``."""
+
+    def __init__(self, trace, log, checks):
+        self.trace = trace
+        self.log = log
+        self.checks = checks
+
+        self.sram = {}
+        self.logical = {}
+        self.written = set()
+        self.write_streams = {r: [] for r in list(range(8)) + [MAILBOX]}
+        self.read_streams = {r: [] for r in list(range(8, 16)) + [MAILBOX]}
+        self.events = []
+        self.entries = []
+        self.flips = []
+        self.epoch = 0
+        self.epoch_starts = [0]
+
+        self._open = {}
+        self._open_by_address = {}
+        self._plain_reads = deque()
+        self._log_position = 0
+        self._unpaired = []
+        self._watch = {}
+
+    # LOG SIDE
+
+    def _apply_flip(self, record):
+        fate = FlipFate(record.address, record.word, record.line)
+        self.flips.append(fate)
+        self._watch[record.address] = fate
+        if record.address in self.sram:
+            self.sram[record.address] ^= record.word
+
+    def _next_access(self):
+        while self._log_position < len(self.log):
+            record = self.log[self._log_position]
+            self._log_position += 1
+            if record.kind == "X":
+                self._apply_flip(record)
+            else:
+                return record
+        return None
+
+    def _pair(self, kind, address, word, index, record):
+        """Pair a trace access with the next R or W line of the log."""
+        access = self._next_access()
+        if access is None:
+            self._unpaired.append((index, record))
+            return word
+        self.checks.expect(
+            "pairing.access", access.kind == kind and access.address == address,
+            f"trace line {record.line} is {kind} {address:05x} but SRAM log line "
+            f"{access.line} is {access.kind} {access.address:05x}")
+        if kind == "W" and word is not None:
+            self.checks.expect(
+                "pairing.word", access.word == word,
+                f"trace line {record.line} writes {word:018x} but SRAM log line "
+                f"{access.line} shows {access.word:018x}")
+        if kind == "R":
+            stored = self.sram.get(address)
+            if self.checks.expect("sram.read_written", stored is not None,
+                                  f"SRAM log line {access.line} reads word {address:05x}, "
+                                  f"which was never written"):
+                self.checks.expect("sram.read_word", access.word == stored,
+                                   f"SRAM log line {access.line} reads {access.word:018x} from "
+                                   f"{address:05x}, replay holds {stored:018x}")
+            return access.word
+        return access.word
+
+    def _store(self, address, word):
+        self.sram[address] = word
+        self.written.add(address)
+        fate = self._watch.pop(address, None)
+        if fate is not None and fate.outcome == "never accessed":
+            fate.outcome = "overwritten"
+
+    def _met(self, address, how):
+        fate = self._watch.get(address)
+        if fate is not None and fate.outcome == "never accessed":
+            fate.outcome = how
+
+    # TRACE SIDE
+
+    def run(self):
+        last_cycle = -1
+        for index, record in enumerate(self.trace):
+            if record.cycle < last_cycle:
+                self._new_epoch(index, record)
+            last_cycle = record.cycle
+            handler = {
+                files.Grant: self._grant,
+                files.Merge: self._merge,
+                files.Decode: self._decode,
+                files.WriteBack: self._write_back,
+                files.Retire: self._retire,
+            }[type(record)]
+            handler(index, record)
+        self._finish(last_cycle)
+        return self
+
+    def _new_epoch(self, index, record):
+        for entry in self._open.values():
+            self.checks.fail("trace.entry_open_at_reset",
+                             f"entry {entry.number} of line {entry.line} is still open when "
+                             f"the cycle count restarts at line {record.line}")
+        for read in self._plain_reads:
+            self.checks.fail("trace.read_open_at_reset",
+                             f"read of line {read.line} is not decoded before line {record.line}")
+        self._open.clear()
+        self._open_by_address.clear()
+        self._plain_reads.clear()
+        self.epoch += 1
+        self.epoch_starts.append(index)
+
+    def _grant(self, index, record):
+        checks = self.checks
+        op, address, requester = record.op, record.address, record.requester
+        checks.expect("trace.grant_kind", op in ALLOWED_OPS.get(requester, ()),
+                      f"line {record.line}: requester {requester} cannot issue op {op}")
+        holder = self._open_by_address.get(address)
+        checks.expect("hazard.open_entry", holder is None,
+                      f"line {record.line}: {op} of word {address:05x} granted while entry "
+                      f"{holder.number if holder else ''} of line "
+                      f"{holder.line if holder else ''} is open on it")
+
+        if op == "R":
+            raw = self._pair("R", address, None, index, record)
+            read = ReadWord(requester, address, index, record.line, raw=raw)
+            self._plain_reads.append(read)
+            self.read_streams.setdefault(requester, []).append(read)
+            return
+
+        if not checks.expect("trace.entry_number", record.entry is not None
+                             and record.entry not in self._open,
+                             f"line {record.line}: entry {record.entry} is missing or in use"):
+            return
+        entry = Entry(record.entry, self.epoch, op, requester, address, index, record.cycle,
+                      record.line)
+        self.entries.append(entry)
+        self._open[record.entry] = entry
+        self._open_by_address[address] = entry
+
+        if op in ("W", "I"):
+            data = record.data if op == "W" else 0
+            if op == "W":
+                checks.expect("trace.full_write_mask", record.mask == 0xFF,
+                              f"line {record.line}: W op with mask {record.mask:02x}")
+            word = ecc.encode_word(data)
+            stored = self._pair("W", address, word, index, record)
+            self._store(address, stored)
+            self.logical[address] = data
+            entry.mask, entry.data = 0xFF, data
+            if op == "W":
+                self._add_word(entry, WriteWord(requester, address, 0xFF, data, record.tag, entry,
+                                                index, record.line))
+            return
+
+        entry.raw = self._pair("R", address, None, index, record)
+        if op == "M":
+            checks.expect("trace.partial_write_mask", record.mask != 0,
+                          f"line {record.line}: M op with an empty mask")
+            entry.mask, entry.data = record.mask, bridge.merge(0, record.mask, record.data)
+            self._add_word(entry, WriteWord(requester, address, record.mask, record.data,
+                                            record.tag, entry, index, record.line))
+
+    def _add_word(self, entry, word):
+        entry.words.append(word)
+        if word.requester in self.write_streams:
+            self.write_streams[word.requester].append(word)
+
+    def _merge(self, index, record):
+        checks = self.checks
+        entry = self._open.get(record.entry)
+        if not checks.expect("trace.merge_entry", entry is not None and entry.address == record.address,
+                             f"line {record.line}: merge into entry {record.entry}, which is "
+                             f"not open on word {record.address:05x}"):
+            return
+        checks.expect("hazard.merge_into_full_write", entry.reads,
+                      f"line {record.line}: merge into the {entry.op} entry of line {entry.line}")
+        checks.expect("hazard.merge_after_decode", entry.decoded is None,
+                      f"line {record.line}: merge into entry {entry.number} after it decoded")
+        checks.expect("trace.merge_requester", record.requester in self.write_streams,
+                      f"line {record.line}: requester {record.requester} cannot merge")
+        checks.expect("trace.one_word_per_slot",
+                      all(w.requester != record.requester for w in entry.words),
+                      f"line {record.line}: requester {record.requester} merges a second word "
+                      f"into entry {entry.number}")
+        checks.expect("trace.merge_mask", record.mask != 0,
+                      f"line {record.line}: merge with an empty mask")
+        entry.mask |= record.mask
+        entry.data = bridge.merge(entry.data, record.mask, record.data)
+        self._add_word(entry, WriteWord(record.requester, record.address, record.mask, record.data,
+                                        record.tag, entry, index, record.line))
+
+    def _decode_check(self, record, raw):
+        decoded = ecc.decode_word(raw)
+        self.checks.expect(
+            "sram.decode", (record.status, record.syndrome) == (decoded.letter, decoded.syndrome),
+            f"line {record.line}: decode of {record.address:05x} reports {record.status} "
+            f"{record.syndrome:02x}, the word read ({raw:018x}) gives {decoded.letter} "
+            f"{decoded.syndrome:02x}")
+        return decoded
+
+    def _check_logical(self, record, decoded):
+        if decoded.status == ecc.UNCORRECTABLE:
+            return
+        expected = self.logical.get(record.address)
+        if expected is None:
+            self.checks.fail("order.read_unwritten",
+                             f"line {record.line}: word {record.address:05x} decoded before "
+                             f"any write")
+            return
+        self.checks.expect("order.sram_matches_global_order", decoded.data == expected,
+                           f"line {record.line}: word {record.address:05x} holds "
+                           f"{decoded.data:016x}, the last write in the trace left "
+                           f"{expected:016x}")
+
+    def _event(self, decoded, address, requester, slots, index):
+        if decoded.status != ecc.CLEAN:
+            self.events.append(DecodeEvent(address, decoded.letter, decoded.syndrome, requester,
+                                           slots, self.epoch, index))
+
+    def _decode(self, index, record):
+        checks = self.checks
+        if record.entry is None:
+            if not checks.expect("trace.decode_order", bool(self._plain_reads),
+                                 f"line {record.line}: decode without an outstanding read"):
+                return
+            read = self._plain_reads.popleft()
+            if not checks.expect("trace.decode_order", read.address == record.address,
+                                 f"line {record.line}: decode of {record.address:05x}, the oldest "
+                                 f"read (line {read.line}) is of {read.address:05x}"):
+                return
+            if read.raw is None:
+                return
+            decoded = self._decode_check(record, read.raw)
+            self._check_logical(record, decoded)
+            read.status, read.data = decoded.letter, decoded.data
+            read.expected = (decoded.data if decoded.status == ecc.UNCORRECTABLE
+                             else self.logical.get(record.address))
+            self._event(decoded, record.address, read.requester, 0, index)
+            self._met(record.address, f"read by requester {read.requester} ({decoded.letter})")
+            return
+
+        entry = self._open.get(record.entry)
+        if not checks.expect("trace.decode_entry", entry is not None and entry.reads
+                             and entry.decoded is None and entry.address == record.address,
+                             f"line {record.line}: decode for entry {record.entry} that is not "
+                             f"an open read-modify-write of word {record.address:05x}"):
+            return
+        if entry.raw is None:
+            entry.decoded = ecc.decode_word(0)
+            return
+        decoded = self._decode_check(record, entry.raw)
+        entry.decoded = decoded
+        self._check_logical(record, decoded)
+        self._event(decoded, record.address, entry.requester, entry.slots(), index)
+        self._met(record.address, f"{entry.op} entry ({decoded.letter})")
+
+        full = entry.mask == 0xFF
+        if decoded.status == ecc.UNCORRECTABLE and not full:
+            entry.dropped = True
+            return
+        base = 0 if decoded.status == ecc.UNCORRECTABLE else decoded.data
+        merged = bridge.merge(base, entry.mask, entry.data)
+        self.logical[record.address] = merged
+        if entry.mask or decoded.status == ecc.CORRECTED or entry.op == "M":
+            entry.write_back = ecc.encode_word(merged)
+        elif entry.op == "F":
+            entry.write_back = ecc.encode_word(merged)
+            entry.write_back_optional = True
+
+    def _write_back(self, index, record):
+        checks = self.checks
+        entry = self._open.get(record.entry)
+        if not checks.expect("trace.write_back_entry", entry is not None
+                             and entry.address == record.address,
+                             f"line {record.line}: write-back of entry {record.entry}, which is "
+                             f"not open on word {record.address:05x}"):
+            return
+        checks.expect("trace.write_back_allowed", entry.write_back is not None,
+                      f"line {record.line}: write-back of the {entry.op} entry of line "
+                      f"{entry.line}, which has nothing to write"
+                      + (" (uncorrectable, partial mask)" if entry.dropped else ""))
+        if entry.write_back is not None:
+            checks.expect("trace.write_back_word", record.word == entry.write_back,
+                          f"line {record.line}: write-back of {record.word:018x} to "
+                          f"{record.address:05x}, the merge gives {entry.write_back:018x}")
+        stored = self._pair("W", record.address, record.word, index, record)
+        self._store(record.address, stored)
+        self._close(entry)
+
+    def _retire(self, index, record):
+        entry = self._open.get(record.entry)
+        if not self.checks.expect("trace.retire_entry", entry is not None
+                                  and entry.address == record.address,
+                                  f"line {record.line}: retirement of entry {record.entry}, "
+                                  f"which is not open on word {record.address:05x}"):
+            return
+        if entry.reads:
+            self.checks.expect("trace.retire_after_decode", entry.decoded is not None,
+                               f"line {record.line}: entry {entry.number} retires before its "
+                               f"decode")
+            self.checks.expect("trace.write_back_missing",
+                               entry.write_back is None or entry.write_back_optional,
+                               f"line {record.line}: the {entry.op} entry of line {entry.line} "
+                               f"retires without writing back {entry.write_back or 0:018x}")
+        self._close(entry)
+
+    def _close(self, entry):
+        entry.closed = True
+        del self._open[entry.number]
+        self._open_by_address.pop(entry.address, None)
+
+    def _finish(self, last_cycle):
+        checks = self.checks
+        for entry in self._open.values():
+            checks.expect("trace.entry_never_retired", entry.cycle >= last_cycle - TAIL_CYCLES,
+                          f"entry {entry.number} of line {entry.line} never retires")
+        for read in self._plain_reads:
+            checks.expect("trace.read_never_decoded",
+                          self.trace[read.index].cycle >= last_cycle - TAIL_CYCLES,
+                          f"read of line {read.line} is never decoded")
+        late = [record for index, record in self._unpaired
+                if self.epoch_starts[-1] <= index and record.cycle >= last_cycle - TAIL_CYCLES]
+        checks.expect("pairing.count", len(late) == len(self._unpaired)
+                      and len(late) <= TAIL_ACCESSES,
+                      f"{len(self._unpaired)} trace accesses have no SRAM log line, the first "
+                      f"at trace line {self._unpaired[0][1].line if self._unpaired else 0}")
+        left = [r for r in self.log[self._log_position:] if r.kind != "X"]
+        checks.expect("pairing.count", not left,
+                      f"{len(left)} SRAM log accesses have no trace line, the first at log line "
+                      f"{left[0].line if left else 0}")
+        for record in self.log[self._log_position:]:
+            if record.kind == "X":
+                self._apply_flip(record)
