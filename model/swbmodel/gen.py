@@ -71,15 +71,13 @@ def generate(name, seed, long=False):
     spi += run.spi_final + log_drain(run.log_drain)
     result = Emulator(scripts, spi, flips, params).run()
 
-    params = dict(params)
-    params["RUN_NS"] = int(result.end + FINAL_SLACK_NS)
-    params["TIMEOUT_NS"] = int(2 * result.end + 200000)
     info = {
         "scenario": name,
         "seed": seed,
         "long": long,
         "final_spi_frame": final_frame,
-        "estimated_end_ns": int(result.end),
+        "run_ns": int(result.end + FINAL_SLACK_NS),
+        "timeout_ns": int(2 * result.end + 200000),
     }
     return run, spi, flips, params, info
 
@@ -111,7 +109,7 @@ def main(argv=None):
         from .emulate import emulate_directory
         emulate_directory(args.out)
     print(f"{args.scenario} seed {args.seed}: {sum(s.commands for s in run.links)} commands, "
-          f"{len(flips)} flips, about {info['estimated_end_ns'] / 1000:.0f} us, in {args.out}")
+          f"{len(flips)} flips, about {info['run_ns'] / 1000:.0f} us, in {args.out}")
     return 0
 
 

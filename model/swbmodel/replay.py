@@ -67,7 +67,6 @@ class Entry:
     raw: int = None
     dropped: bool = False
     write_back: int = None
-    write_back_optional: bool = False
     closed: bool = False
 
     @property
@@ -230,7 +229,8 @@ class Replay:
 
         if op == "R":
             raw = self._pair("R", address, None, index, record)
-            read = ReadWord(requester, address, index, record.line, raw=raw)
+            read = ReadWord(requester, address, index, record.line, raw=raw,
+                            expected=self.logical.get(address))
             self._plain_reads.append(read)
             self.read_streams.setdefault(requester, []).append(read)
             return
@@ -306,10 +306,11 @@ class Replay:
             f"{decoded.syndrome:02x}")
         return decoded
 
-    def _check_logical(self, record, decoded):
+    def _check_logical(self, record, decoded, expected=None):
         if decoded.status == ecc.UNCORRECTABLE:
             return
-        expected = self.logical.get(record.address)
+        if expected is None:
+            expected = self.logical.get(record.address)
         if expected is None:
             self.checks.fail("order.read_unwritten",
                              f"line {record.line}: word {record.address:05x} decoded before "
@@ -338,11 +339,12 @@ class Replay:
                 return
             if read.raw is None:
                 return
+            # A write granted after the read may already be in the logical memory
             decoded = self._decode_check(record, read.raw)
-            self._check_logical(record, decoded)
+            self._check_logical(record, decoded, read.expected)
             read.status, read.data = decoded.letter, decoded.data
-            read.expected = (decoded.data if decoded.status == ecc.UNCORRECTABLE
-                             else self.logical.get(record.address))
+            if decoded.status == ecc.UNCORRECTABLE:
+                read.expected = decoded.data
             self._event(decoded, record.address, read.requester, 0, index)
             self._met(record.address, f"read by requester {read.requester} ({decoded.letter})")
             return
@@ -369,11 +371,8 @@ class Replay:
         base = 0 if decoded.status == ecc.UNCORRECTABLE else decoded.data
         merged = bridge.merge(base, entry.mask, entry.data)
         self.logical[record.address] = merged
-        if entry.mask or decoded.status == ecc.CORRECTED or entry.op == "M":
+        if entry.mask or decoded.status == ecc.CORRECTED:
             entry.write_back = ecc.encode_word(merged)
-        elif entry.op == "F":
-            entry.write_back = ecc.encode_word(merged)
-            entry.write_back_optional = True
 
     def _write_back(self, index, record):
         checks = self.checks
@@ -406,8 +405,7 @@ class Replay:
             self.checks.expect("trace.retire_after_decode", entry.decoded is not None,
                                f"line {record.line}: entry {entry.number} retires before its "
                                f"decode")
-            self.checks.expect("trace.write_back_missing",
-                               entry.write_back is None or entry.write_back_optional,
+            self.checks.expect("trace.write_back_missing", entry.write_back is None,
                                f"line {record.line}: the {entry.op} entry of line {entry.line} "
                                f"retires without writing back {entry.write_back or 0:018x}")
         self._close(entry)
