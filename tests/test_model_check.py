@@ -1,0 +1,598 @@
+import shutil
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT / "model"))
+
+from swbmodel import bridge, check, ecc, files, gen, packet as pk, registers as reg  # noqa: E402
+from swbmodel.emulate import Emulator, emulate_directory  # noqa: E402
+from swbmodel.replay import Replay  # noqa: E402
+
+
+# GOOD RUNS FROM THE EMULATOR
+
+@pytest.fixture(scope="module")
+def runs(tmp_path_factory):
+    base = tmp_path_factory.mktemp("runs")
+    for name in ("smoke", "flips", "drop", "resets"):
+        gen.write(base / name, *gen.generate(name, 3))
+        emulate_directory(base / name)
+    return base
+
+
+def copy_run(runs, name, tmp_path):
+    target = tmp_path / name
+    shutil.copytree(runs / name, target)
+    return target
+
+
+def failed_checks(directory):
+    checks = check.check_directory(directory)
+    assert not checks.ok, "the checker passed a corrupted run"
+    return set(checks.failed)
+
+
+def edit_lines(path, edit):
+    lines = path.read_text().splitlines()
+    path.write_text("\n".join(edit(lines)) + "\n")
+
+
+def first_index(lines, predicate):
+    return next(i for i, line in enumerate(lines) if predicate(line.split()))
+
+
+@pytest.mark.parametrize("name", ["smoke", "flips", "drop", "resets"])
+def test_good_run_passes(runs, name):
+    checks = check.check_directory(runs / name)
+    assert checks.ok, checks.messages[:5]
+    assert sum(checks.passed.values()) > 1000
+
+
+@pytest.mark.parametrize("name", ["flag", "same_word", "read_clear", "errors", "traffic"])
+def test_other_scenarios_pass(tmp_path, name):
+    gen.write(tmp_path, *gen.generate(name, 5))
+    emulate_directory(tmp_path)
+    checks = check.check_directory(tmp_path)
+    assert checks.ok, checks.messages[:5]
+
+
+# CORRUPTED TRACE
+
+def test_changed_write_data_in_trace(runs, tmp_path):
+    run = copy_run(runs, "smoke", tmp_path)
+
+    def edit(lines):
+        i = first_index(lines, lambda f: f[1] == "G" and f[3] == "W" and int(f[2]) < 8)
+        fields = lines[i].split()
+        fields[6] = f"{int(fields[6], 16) ^ 1 << 40:016x}"
+        lines[i] = " ".join(fields)
+        return lines
+
+    edit_lines(run / "issue.trc", edit)
+    assert failed_checks(run) & {"pairing.word", "order.write_stream"}
+
+
+def test_unparsable_trace_line(runs, tmp_path):
+    run = copy_run(runs, "smoke", tmp_path)
+    edit_lines(run / "issue.trc", lambda lines: lines[:5] + ["12 Q 1 2"] + lines[5:])
+    assert "files.read" in failed_checks(run)
+
+
+def test_missing_write_back(runs, tmp_path):
+    run = copy_run(runs, "smoke", tmp_path)
+
+    def edit(lines):
+        i = first_index(lines, lambda f: f[1] == "B" and int(f[2]) >= 0 and "16" not in f[:1])
+        fields = lines[i].split()
+        lines[i] = f"{fields[0]} K {fields[2]} {fields[3]}"
+        return lines
+
+    edit_lines(run / "issue.trc", edit)
+    assert "trace.write_back_missing" in failed_checks(run)
+
+
+def test_changed_decode_status(runs, tmp_path):
+    run = copy_run(runs, "flips", tmp_path)
+
+    def edit(lines):
+        i = first_index(lines, lambda f: f[1] == "D" and f[4] == "S")
+        lines[i] = lines[i].replace(" S ", " C ")
+        return lines
+
+    edit_lines(run / "issue.trc", edit)
+    assert "sram.decode" in failed_checks(run)
+
+
+class ReorderingEmulator(Emulator):
+    """Holds a slot's writes until its next read has executed, and replies in order."""
+
+    def __init__(self, *args):
+        super().__init__(*args)
+        self.held = {}
+
+    def receive(self, link, raw, end):
+        outcome = bridge.evaluate(raw, end, self.configs[link])
+        if outcome.accepted and outcome.is_write:
+            self.held.setdefault(link, []).append((raw, end))
+            return
+        held = self.held.pop(link, [])
+        replies, send = [], self.send_reply
+        self.send_reply = lambda *reply: replies.append(reply)
+        super().receive(link, raw, end)
+        for packet in held:
+            super().receive(link, *packet)
+        self.send_reply = send
+        for reply in replies[1:] + replies[:1]:
+            send(*reply)
+
+
+def test_read_moved_ahead_of_write(tmp_path):
+    run, spi, flips, params, info = gen.generate("smoke", 3)
+    gen.write(tmp_path, run, spi, flips, params, info)
+    scripts = [s.records for s in run.links]
+    ReorderingEmulator(scripts, spi, flips, params).run().write(tmp_path)
+    assert "order.same_slot_overlap" in failed_checks(tmp_path)
+
+
+# CORRUPTED REPLIES
+
+def test_reply_byte_changed(runs, tmp_path):
+    run = copy_run(runs, "smoke", tmp_path)
+
+    def edit(lines):
+        i = first_index(lines, lambda f: f[0] == "R" and int(f[2]) > 12)
+        fields = lines[i].split()
+        fields[3 + 11] = f"{int(fields[3 + 11], 16) ^ 0x10:02x}"
+        lines[i] = " ".join(fields)
+        return lines
+
+    edit_lines(run / "link2.rx", edit)
+    assert "reply.bytes" in failed_checks(run)
+
+
+def test_reply_missing(runs, tmp_path):
+    run = copy_run(runs, "smoke", tmp_path)
+
+    def edit(lines):
+        del lines[first_index(lines, lambda f: f[0] == "R")]
+        return lines
+
+    edit_lines(run / "link5.rx", edit)
+    assert failed_checks(run) & {"reply.missing", "reply.order"}
+
+
+def test_reply_end_marker_changed(runs, tmp_path):
+    run = copy_run(runs, "smoke", tmp_path)
+
+    def edit(lines):
+        i = first_index(lines, lambda f: f[0] == "R" and f[-1] == "EOP")
+        lines[i] = lines[i][:-3] + "EEP"
+        return lines
+
+    edit_lines(run / "link1.rx", edit)
+    assert "reply.end" in failed_checks(run)
+
+
+def test_double_flip_returned_silently(runs, tmp_path):
+    # An uncorrectable read whose reply ends clean must fail
+    run = copy_run(runs, "flips", tmp_path)
+
+    def edit(lines):
+        i = first_index(lines, lambda f: f[0] == "R" and f[-1] == "EEP")
+        fields = lines[i].split()
+        count = int(fields[2])
+        body = bytes(int(b, 16) for b in fields[3:3 + count])
+        outcome = pk.parse_reply(body)
+        raw, _ = pk.reply_packet(outcome.reply_address, outcome.command & 0x7F, outcome.status,
+                                 outcome.transaction_id, outcome.data, pk.SUCCESS)
+        lines[i] = files.format_received(files.Received(int(fields[1]), raw, "EOP"))
+        return lines
+
+    edit_lines(run / "link0.rx", edit)
+    assert "reply.bytes" in failed_checks(run)
+
+
+def test_unplanned_link_drop(runs, tmp_path):
+    run = copy_run(runs, "smoke", tmp_path)
+    edit_lines(run / "link4.rx", lambda lines: lines + ["E 999999 down"])
+    assert "link.unexpected_drop" in failed_checks(run)
+
+
+# CORRUPTED SRAM LOG AND IMAGE
+
+def test_image_word_changed(runs, tmp_path):
+    run = copy_run(runs, "smoke", tmp_path)
+
+    def edit(lines):
+        address, word = lines[10].split()
+        lines[10] = f"{address} {int(word, 16) ^ 1 << 66:018x}"
+        return lines
+
+    edit_lines(run / "sram.img", edit)
+    assert "image.word" in failed_checks(run)
+
+
+def test_image_word_missing(runs, tmp_path):
+    run = copy_run(runs, "smoke", tmp_path)
+    edit_lines(run / "sram.img", lambda lines: lines[:3] + lines[4:])
+    assert "image.words" in failed_checks(run)
+
+
+def test_log_read_word_changed(runs, tmp_path):
+    run = copy_run(runs, "smoke", tmp_path)
+
+    def edit(lines):
+        i = [k for k, line in enumerate(lines) if line.split()[1] == "R"][5]
+        fields = lines[i].split()
+        fields[3] = f"{int(fields[3], 16) ^ 1 << 3:018x}"
+        lines[i] = " ".join(fields)
+        return lines
+
+    edit_lines(run / "sram.log", edit)
+    assert "sram.read_word" in failed_checks(run)
+
+
+def test_flip_missing_from_log(runs, tmp_path):
+    run = copy_run(runs, "flips", tmp_path)
+    edit_lines(run / "sram.log", lambda lines: [x for x in lines if x.split()[1] != "X"][:] +
+               [x for x in lines if x.split()[1] == "X"][1:])
+    assert "flips.applied" in failed_checks(run)
+
+
+def test_single_flip_left_in_memory(runs, tmp_path):
+    run = copy_run(runs, "smoke", tmp_path)
+    image = files.read_sram_image(run / "sram.img")
+    address = sorted(image)[20]
+    image[address] ^= 1 << 7
+    files.write_sram_image(run / "sram.img", image)
+    edit_lines(run / "sram.log", lambda lines: lines + [f"999999 X {address:05x} {1 << 7:018x}"])
+    (run / "flips.stim").write_text(f"X 900000 {address:05x} {1 << 7:018x}\n")
+    assert "image.single_flip_left" in failed_checks(run)
+
+
+# CORRUPTED SPI RESULTS
+
+def spi_read_line(run, address, occurrence=-1):
+    lines = (run / "spi.rx").read_text().splitlines()
+    hits = [i for i, line in enumerate(lines) if line.startswith(f"R {address:04x} ")]
+    return lines, hits[occurrence]
+
+
+def set_spi_value(run, address, change, occurrence=-1):
+    lines, i = spi_read_line(run, address, occurrence)
+    value = int(lines[i].split()[2], 16)
+    lines[i] = f"R {address:04x} {change(value):08x}"
+    (run / "spi.rx").write_text("\n".join(lines) + "\n")
+
+
+def test_edac_count_wrong(runs, tmp_path):
+    run = copy_run(runs, "flips", tmp_path)
+    set_spi_value(run, reg.EDAC_CORRECTED, lambda v: v + 1)
+    assert "edac.corrected" in failed_checks(run)
+
+
+def test_uncorrectable_count_wrong(runs, tmp_path):
+    run = copy_run(runs, "flips", tmp_path)
+    set_spi_value(run, reg.EDAC_UNCORRECTABLE, lambda v: v - 1)
+    assert "edac.uncorrectable" in failed_checks(run)
+
+
+def test_log_entry_wrong(runs, tmp_path):
+    run = copy_run(runs, "flips", tmp_path)
+    set_spi_value(run, reg.LOG_ENTRY, lambda v: v ^ 1 << 20, occurrence=0)
+    assert "log.entry" in failed_checks(run)
+
+
+def test_log_entry_lost(runs, tmp_path):
+    run = copy_run(runs, "flips", tmp_path)
+    lines, i = spi_read_line(run, reg.LOG_COUNT, occurrence=0)
+    count = int(lines[i].split()[2], 16)
+    assert count > 1
+    set_spi_value(run, reg.LOG_COUNT, lambda v: 0, occurrence=0)
+    set_spi_value(run, reg.LOG_COUNT, lambda v: 0, occurrence=1)
+    assert failed_checks(run) & {"log.complete", "log.entry"}
+
+
+def test_port_errors_wrong(runs, tmp_path):
+    run = copy_run(runs, "drop", tmp_path)
+    set_spi_value(run, reg.link_register(0, reg.PORT_ERRORS), lambda v: v & 0x00FFFFFF)
+    assert "port.errors" in failed_checks(run)
+
+
+def test_dropped_packet_not_logged(runs, tmp_path):
+    run = copy_run(runs, "drop", tmp_path)
+    lines = (run / "spi.rx").read_text().splitlines()
+    for i, line in enumerate(lines):
+        if line.startswith("R 0018 ") and int(line.split()[2], 16):
+            lines[i] = "R 0018 00000000"
+    (run / "spi.rx").write_text("\n".join(lines) + "\n")
+    assert "log.complete" in failed_checks(run)
+
+
+def test_spi_status_not_ready(runs, tmp_path):
+    run = copy_run(runs, "smoke", tmp_path)
+    edit_lines(run / "spi.rx", lambda lines: [lines[0].replace("S 80", "S a0")] + lines[1:])
+    assert "spi.status" in failed_checks(run)
+
+
+def test_spi_read_value_wrong(runs, tmp_path):
+    run = copy_run(runs, "smoke", tmp_path)
+    set_spi_value(run, reg.ID, lambda v: v ^ 1, occurrence=0)
+    assert "spi.read_value" in failed_checks(run)
+
+
+def test_missing_result_file(runs, tmp_path):
+    run = copy_run(runs, "smoke", tmp_path)
+    (run / "sram.log").unlink()
+    assert "files.read" in failed_checks(run)
+
+
+def test_empty_run_fails(tmp_path):
+    assert not check.check_directory(tmp_path).ok
+
+
+def test_cut_reply_outside_a_planned_drop(runs, tmp_path):
+    run = copy_run(runs, "drop", tmp_path)
+
+    def edit(lines):
+        i = first_index(lines, lambda f: f[-1] == "CUT")
+        j = first_index(lines, lambda f: f[0] == "R" and int(f[2]) > 20)
+        fields = lines[j].split()
+        lines[j] = " ".join(fields[:2] + ["12"] + fields[3:15] + ["CUT"])
+        del lines[i]
+        return lines
+
+    edit_lines(run / "link0.rx", edit)
+    assert failed_checks(run) & {"reply.cut_allowed", "reply.order", "reply.missing"}
+
+
+# HAND-WRITTEN TRACES FOR THE HAZARD RULES
+
+class Trace:
+    """Issue trace and SRAM log built side by side."""
+
+    def __init__(self):
+        self.records, self.log, self.cycle = [], [], 0
+
+    def line(self, record):
+        self.records.append(record)
+
+    def access(self, kind, address, word):
+        self.log.append(files.SramAccess(len(self.log), kind, address, word, len(self.log) + 1))
+
+    def init(self, address, data=0):
+        self.cycle += 1
+        entry = address % 12
+        requester, op = (18, "W") if data else (16, "I")
+        self.line(files.Grant(self.cycle, requester, op, address, 0xFF, data, 0, entry, 0))
+        self.access("W", address, ecc.encode_word(data))
+        self.line(files.Retire(self.cycle, entry, address, 0))
+
+    def grant(self, requester, op, address, mask=0, data=0, entry=None, stored=0):
+        self.cycle += 1
+        self.line(files.Grant(self.cycle, requester, op, address, mask, data, 1, entry, 0))
+        self.access("R", address, stored)
+
+    def merge(self, requester, address, mask, data, entry):
+        self.cycle += 1
+        self.line(files.Merge(self.cycle, requester, address, mask, data, 2, entry, 0))
+
+    def decode(self, entry, address, stored):
+        self.cycle += 1
+        decoded = ecc.decode_word(stored)
+        self.line(files.Decode(self.cycle, entry, address, decoded.letter, decoded.syndrome, 0))
+
+    def write_back(self, entry, address, word):
+        self.cycle += 1
+        self.line(files.WriteBack(self.cycle, entry, address, word, 0))
+        self.access("W", address, word)
+
+    def retire(self, entry, address):
+        self.cycle += 1
+        self.line(files.Retire(self.cycle, entry, address, 0))
+
+    def replay(self):
+        checks = check.Checks()
+        replay = Replay(self.records, self.log, checks).run()
+        return replay, checks
+
+
+OLD = 0x1111111111111111
+
+
+def clean_rmw(trace, requester, address, mask, data, entry, merges=()):
+    stored = ecc.encode_word(OLD)
+    trace.grant(requester, "M", address, mask, data, entry, stored)
+    merged = bridge.merge(OLD, mask, data)
+    for other, other_mask, other_data in merges:
+        trace.merge(other, address, other_mask, other_data, entry)
+        merged = bridge.merge(merged, other_mask, other_data)
+    trace.decode(entry, address, stored)
+    trace.write_back(entry, address, ecc.encode_word(merged))
+
+
+def test_good_hand_trace():
+    trace = Trace()
+    trace.init(5, OLD)
+    clean_rmw(trace, 0, 5, 0x0F, 0xAAAAAAAAAAAAAAAA, 1, merges=[(1, 0xF0, 0x5555555555555555)])
+    replay, checks = trace.replay()
+    assert checks.ok, checks.messages
+    assert replay.logical[5] == 0x55555555AAAAAAAA
+
+
+def test_second_rmw_of_a_word_in_flight():
+    # Design review R1: a second grant of the word while the first entry is open
+    trace = Trace()
+    trace.init(5, OLD)
+    stored = ecc.encode_word(OLD)
+    trace.grant(0, "M", 5, 0x0F, 1, 1, stored)
+    trace.grant(1, "M", 5, 0xF0, 2, 2, stored)
+    trace.decode(1, 5, stored)
+    trace.decode(2, 5, stored)
+    trace.write_back(1, 5, ecc.encode_word(bridge.merge(OLD, 0x0F, 1)))
+    trace.write_back(2, 5, ecc.encode_word(bridge.merge(OLD, 0xF0, 2)))
+    _, checks = trace.replay()
+    assert "hazard.open_entry" in checks.failed
+
+
+def test_merge_after_decode():
+    # Design review R2: bytes that land after the entry has decoded
+    trace = Trace()
+    trace.init(5, OLD)
+    stored = ecc.encode_word(OLD)
+    trace.grant(0, "M", 5, 0x0F, 1, 1, stored)
+    trace.decode(1, 5, stored)
+    trace.merge(1, 5, 0xF0, 2 << 32, 1)
+    trace.write_back(1, 5, ecc.encode_word(bridge.merge(OLD, 0x0F, 1)))
+    _, checks = trace.replay()
+    assert "hazard.merge_after_decode" in checks.failed
+
+
+def test_write_back_without_merged_bytes():
+    trace = Trace()
+    trace.init(5, OLD)
+    stored = ecc.encode_word(OLD)
+    trace.grant(16, "S", 5, entry=1, stored=stored)
+    trace.merge(2, 5, 0x01, 0x99, 1)
+    trace.decode(1, 5, stored)
+    trace.retire(1, 5)
+    _, checks = trace.replay()
+    assert "trace.write_back_missing" in checks.failed
+
+
+def test_read_of_a_word_in_flight():
+    trace = Trace()
+    trace.init(5, OLD)
+    stored = ecc.encode_word(OLD)
+    trace.grant(0, "M", 5, 0x0F, 1, 1, stored)
+    trace.grant(9, "R", 5, stored=stored)
+    trace.decode(1, 5, stored)
+    trace.decode(None, 5, stored)
+    trace.write_back(1, 5, ecc.encode_word(bridge.merge(OLD, 0x0F, 1)))
+    _, checks = trace.replay()
+    assert "hazard.open_entry" in checks.failed
+
+
+def test_read_granted_before_a_write_sees_old_data():
+    trace = Trace()
+    trace.init(5, OLD)
+    trace.grant(9, "R", 5, stored=ecc.encode_word(OLD))
+    trace.init(5, 0x2222)
+    trace.decode(None, 5, ecc.encode_word(OLD))
+    replay, checks = trace.replay()
+    assert checks.ok, checks.messages
+    assert replay.read_streams[9][0].expected == OLD
+
+
+def test_uncorrectable_entry_drops_partial_writes():
+    # Design review R6: every packet merged into the entry learns of the error
+    trace = Trace()
+    trace.init(5, OLD)
+    stored = ecc.encode_word(OLD) ^ 0b11
+    trace.grant(16, "S", 5, entry=1, stored=stored)
+    trace.merge(3, 5, 0x0F, 7, 1)
+    trace.merge(4, 5, 0x30, 8, 1)
+    trace.decode(1, 5, stored)
+    trace.write_back(1, 5, ecc.encode_word(7))
+    replay, checks = trace.replay()
+    assert "trace.write_back_allowed" in checks.failed
+    entry = replay.entries[-1]
+    assert entry.dropped and entry.slots() == 0b11000
+    assert (replay.events[-1].status, replay.events[-1].requester) == ("U", 16)
+
+
+def test_uncorrectable_entry_with_full_mask_is_written():
+    trace = Trace()
+    trace.init(5, OLD)
+    stored = ecc.encode_word(OLD) ^ 0b11
+    trace.grant(2, "M", 5, 0x0F, 7, 1, stored)
+    trace.merge(3, 5, 0xF0, 8 << 32, 1)
+    trace.decode(1, 5, stored)
+    trace.retire(1, 5)
+    _, checks = trace.replay()
+    assert "trace.write_back_missing" in checks.failed
+
+
+def test_one_slot_merges_twice():
+    trace = Trace()
+    trace.init(5, OLD)
+    clean_rmw(trace, 0, 5, 0x01, 1, 1, merges=[(0, 0x02, 2 << 8)])
+    _, checks = trace.replay()
+    assert "trace.one_word_per_slot" in checks.failed
+
+
+def test_entry_open_at_core_reset():
+    trace = Trace()
+    trace.init(5, OLD)
+    stored = ecc.encode_word(OLD)
+    trace.grant(0, "M", 5, 0x0F, 1, 1, stored)
+    trace.cycle = 0
+    trace.init(6, OLD)
+    _, checks = trace.replay()
+    assert "trace.entry_open_at_reset" in checks.failed
+
+
+def test_sram_holding_stale_data():
+    # The SRAM log shows a write that the trace never made
+    trace = Trace()
+    trace.init(5, OLD)
+    trace.log.append(files.SramAccess(99, "W", 5, ecc.encode_word(3), 99))
+    trace.grant(9, "R", 5, stored=ecc.encode_word(3))
+    trace.decode(None, 5, ecc.encode_word(3))
+    _, checks = trace.replay()
+    assert checks.failed.keys() & {"pairing.access", "order.sram_matches_global_order"}
+
+
+# PROGRAM ORDER WITH HAND-WRITTEN COMMANDS
+
+def slot_program(*packets):
+    records = [files.Send(raw, pk.EOP) for raw in packets]
+    return check.program(0, records, bridge.PortConfig())
+
+
+def test_read_passing_an_overlapping_write():
+    commands = {0: slot_program(pk.plain_write(0xFE, 0, 1, 0x28, bytes(8)),
+                                pk.read_command(0xFE, 0, 2, 0x28, 8))}
+    trace = Trace()
+    trace.init(5, OLD)
+    trace.grant(8, "R", 5, stored=ecc.encode_word(OLD))
+    trace.decode(None, 5, ecc.encode_word(OLD))
+    trace.cycle += 1
+    trace.line(files.Grant(trace.cycle, 0, "W", 5, 0xFF, 0, 1, 3, 0))
+    trace.access("W", 5, ecc.encode_word(0))
+    trace.retire(3, 5)
+    replay, checks = trace.replay()
+    check.check_program_order(commands, replay, checks)
+    assert "order.same_slot_overlap" in checks.failed
+
+
+def test_write_stream_out_of_order():
+    commands = {0: slot_program(pk.plain_write(0xFE, 0, 1, 0x28, bytes(8)),
+                                pk.plain_write(0xFE, 0, 2, 0x30, bytes(8)))}
+    trace = Trace()
+    for address in (6, 5):
+        trace.cycle += 1
+        trace.line(files.Grant(trace.cycle, 0, "W", address, 0xFF, 0, 1, address, 0))
+        trace.access("W", address, ecc.encode_word(0))
+        trace.retire(address, address)
+    replay, checks = trace.replay()
+    check.check_program_order(commands, replay, checks)
+    assert "order.write_stream" in checks.failed
+
+
+def test_command_issued_before_the_reply_it_waited_for():
+    first = check.Command(1, 0, None, False)
+    second = check.Command(0, 1, None, False, after=[(1, 1)])
+
+    class Word:
+        def __init__(self, index):
+            self.index, self.line = index, index
+
+    first.words = [Word(10), Word(12)]
+    second.words = [Word(11)]
+    checks = check.Checks()
+    check.check_waits({0: [second], 1: [first]}, {0: [], 1: [first]}, checks)
+    assert "order.after_reply" in checks.failed
