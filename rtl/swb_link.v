@@ -671,9 +671,9 @@ module swb_link #(
   end
 
   assign rx_valid = out_valid & ~rst_core;
+  assign rx_char  = out_char;
 
   wire unused_core = &{1'b0, rx_fifo_syndrome, rx_fifo_corrected};
-  assign rx_char  = out_char;
 
   // TRANSMIT STREAM
   // Characters wait while the link is not running. A packet cut by a link

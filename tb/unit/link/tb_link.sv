@@ -286,6 +286,8 @@ module tb_link;
 
   for (genvar side = 0; side < 2; side++) begin : g_events
     always @(posedge clk_core[side]) begin
+      if (rst_core[side] && (tx_ready[side] || rx_valid[side]))
+        fail($sformatf("link %0d: transfer offered during the core reset", side));
       if (link_lost[side]) lost_count[side]++;
       for (int k = 0; k < 4; k++)
         if (link_error[side][k]) error_count[side][k]++;
