@@ -596,3 +596,44 @@ def test_command_issued_before_the_reply_it_waited_for():
     checks = check.Checks()
     check.check_waits({0: [second], 1: [first]}, {0: [], 1: [first]}, checks)
     assert "order.after_reply" in checks.failed
+
+
+def test_fix_without_a_corrected_read():
+    trace = Trace()
+    trace.init(5, OLD)
+    stored = ecc.encode_word(OLD)
+    trace.grant(17, "F", 5, entry=1, stored=stored)
+    trace.decode(1, 5, stored)
+    trace.retire(1, 5)
+    _, checks = trace.replay()
+    assert "trace.fix_cause" in checks.failed
+
+
+def test_fix_after_a_corrected_read():
+    trace = Trace()
+    trace.init(5, OLD)
+    stored = ecc.encode_word(OLD) ^ 1 << 9
+    trace.grant(9, "R", 5, stored=stored)
+    trace.decode(None, 5, stored)
+    trace.grant(17, "F", 5, entry=1, stored=stored)
+    trace.decode(1, 5, stored)
+    trace.write_back(1, 5, ecc.encode_word(OLD))
+    replay, checks = trace.replay()
+    assert checks.ok, checks.messages
+    assert [e.status for e in replay.events] == ["S", "S"]
+
+
+def test_mailbox_merge():
+    trace = Trace()
+    trace.init(5, OLD)
+    clean_rmw(trace, 0, 5, 0x01, 1, 1, merges=[(18, 0x02, 2 << 8)])
+    _, checks = trace.replay()
+    assert "trace.merge_requester" in checks.failed
+
+
+def test_full_mask_issued_as_rmw():
+    trace = Trace()
+    trace.init(5, OLD)
+    clean_rmw(trace, 0, 5, 0xFF, 1, 1)
+    _, checks = trace.replay()
+    assert "trace.full_write_as_rmw" in checks.failed

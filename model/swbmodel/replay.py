@@ -5,7 +5,7 @@ that the last write before it in that order left (the logical memory), and,
 from the SRAM log, the stored word that the read found (the physical memory).
 The two must agree on every word that decodes clean or corrected.
 """
-from collections import deque
+from collections import Counter, deque
 from dataclasses import dataclass, field
 
 from . import bridge, ecc, files
@@ -125,6 +125,7 @@ class Replay:
         self._log_position = 0
         self._unpaired = []
         self._watch = {}
+        self._fixes = Counter()
 
     # LOG SIDE
 
@@ -261,9 +262,17 @@ class Replay:
             return
 
         entry.raw = self._pair("R", address, None, index, record)
+        if op == "F":
+            checks.expect("trace.fix_cause", self._fixes[address] > 0,
+                          f"line {record.line}: fix of {address:05x} without an earlier "
+                          f"corrected read of it")
+            self._fixes[address] -= 1
         if op == "M":
-            checks.expect("trace.partial_write_mask", record.mask != 0,
+            # The mailbox may rewrite a word with an empty mask, a slot never sends one
+            checks.expect("trace.partial_write_mask", record.mask != 0 or requester == MAILBOX,
                           f"line {record.line}: M op with an empty mask")
+            checks.expect("trace.full_write_as_rmw", record.mask != 0xFF,
+                          f"line {record.line}: a full-mask write issued as a read-modify-write")
             entry.mask, entry.data = record.mask, bridge.merge(0, record.mask, record.data)
             self._add_word(entry, WriteWord(requester, address, record.mask, record.data,
                                             record.tag, entry, index, record.line))
@@ -284,7 +293,7 @@ class Replay:
                       f"line {record.line}: merge into the {entry.op} entry of line {entry.line}")
         checks.expect("hazard.merge_after_decode", entry.decoded is None,
                       f"line {record.line}: merge into entry {entry.number} after it decoded")
-        checks.expect("trace.merge_requester", record.requester in self.write_streams,
+        checks.expect("trace.merge_requester", record.requester < 8,
                       f"line {record.line}: requester {record.requester} cannot merge")
         checks.expect("trace.one_word_per_slot",
                       all(w.requester != record.requester for w in entry.words),
@@ -346,6 +355,8 @@ class Replay:
             if decoded.status == ecc.UNCORRECTABLE:
                 read.expected = decoded.data
             self._event(decoded, record.address, read.requester, 0, index)
+            if decoded.status == ecc.CORRECTED:
+                self._fixes[record.address] += 1
             self._met(record.address, f"read by requester {read.requester} ({decoded.letter})")
             return
 
