@@ -613,6 +613,7 @@ def test_fix_after_a_corrected_read():
     trace = Trace()
     trace.init(5, OLD)
     stored = ecc.encode_word(OLD) ^ 1 << 9
+    trace.log.append(files.SramAccess(1, "X", 5, 1 << 9, 0))
     trace.grant(9, "R", 5, stored=stored)
     trace.decode(None, 5, stored)
     trace.grant(17, "F", 5, entry=1, stored=stored)
