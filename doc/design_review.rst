@@ -5,11 +5,12 @@ The plan was reviewed against the requirements before design work started.
 Each finding below comes with a concrete case that fails on the plan as it was,
 and the plan was fixed before any RTL was written. Findings R1 to R11 came from
 that review. D1 to D4 were found later, while the specification was written
-from the plan.
+from the plan, and D5 while the pipeline model was written.
 
 Names in the last column are the top-level scenarios (``tests/cases/scenarios``),
 the Murphi models (``model/murphi``) and the make targets that cover the case.
-Nothing in this table has been run yet, so every entry is marked as planned.
+Of these, only the pipeline model has been run (see the last section). Every
+other entry is marked as planned.
 
 Findings
 --------
@@ -32,9 +33,9 @@ Findings
      - serious
      - The entry is written at the end of ARB, and ARB compares every head with
        the access in ISS, the one grant the registered compare cannot see.
-     - ``sched_pipeline.m`` (back-to-back same-word grants), scenario
-       ``same_word`` (last word of one slot meets first word of another).
-       Planned.
+     - ``sched_pipeline.m``, run with no error, and its planted fault 1 is
+       found. Scenario ``same_word`` (last word of one slot meets first word
+       of another) is planned.
    * - R2
      - A masked write hits a read-modify-write entry one cycle before MRG. It
        was judged mergeable "before MRG", so its bytes land after MRG and ENC
@@ -43,8 +44,9 @@ Findings
      - serious
      - A write merges only if its bytes land before the entry's read word
        reaches RD (cycles 1 to 5). Later hits stall until the entry retires.
-     - ``sched_pipeline.m`` (merge window cycle by cycle), scenario
-       ``same_word`` (second write swept across the entry's life). Planned.
+     - ``sched_pipeline.m``, run with no error, and its planted faults 2 and
+       4 are found. Scenario ``same_word`` (second write swept across the
+       entry's life) is planned.
    * - R3
      - A slot sends an 8 KB read, an 8-byte read of a status word and a masked
        write that clears the status byte. The write issues within one round,
@@ -91,9 +93,10 @@ Findings
        Each entry records the packets merged into it and reports an
        uncorrectable word to each, and a reply waits until every entry it
        merged into has passed DEC.
-     - Scenario ``flips`` (double flips met by partial writes). Merges into a
-       scrub, a fix and another slot's entry inside the window need a directed
-       case, which is planned.
+     - ``sched_pipeline.m``, run with no error, and its planted fault 3 is
+       found. Scenario ``flips`` (double flips met by partial writes) is
+       planned. Merges into a scrub, a fix and another slot's entry inside the
+       window need a directed case, which is planned.
    * - R7
      - In SPI mode 0 SCK idles low, so a frame reset released on SCK loses the
        first two bits of every frame. Every frame decodes two bits off and the
@@ -179,6 +182,18 @@ Findings
      - PLL 2 lock loss in mid-traffic with the PLL simulation model, with
        memory and host access checked. Planned.
 
+   * - D5
+     - Slot 0 writes word 0, word 1 and word 0 again. The third write reaches
+       the front of the skid FIFO in the cycle after the second is granted, and
+       ARB uses the registered compare made for the second. The third write
+       allocates a second entry for word 0, and two read-modify-writes of one
+       word are in flight.
+     - serious
+     - A head must have been at the front for a full cycle before it is
+       granted, so a stream is granted at most every other cycle.
+     - ``sched_pipeline.m`` planted fault 5, found. Directed case
+       ``sched_same_slot`` planned.
+
 Corrections to the plan's figures
 ---------------------------------
 
@@ -201,9 +216,76 @@ Each is derived in the specification.
 Model checking
 --------------
 
-Two Murphi models are planned, one of the slot and scheduler messages
-(``slot_messages.m``) and one of the scheduler pipeline cycle by cycle
-(``sched_pipeline.m``), run by ``make model`` outside CI. No results have been
-recorded yet. Their findings, the decisions their writer had to make and what
-each model leaves out will be entered here, and each counterexample will
-become a top-level test.
+Two Murphi models were planned before the scheduler RTL. The pipeline model
+(``model/murphi/sched_pipeline.m``, ``make model-pipeline``) is done, and its
+note (``model/murphi/README.rst``) lists its tables, checks and cuts. The
+message model of the slot and scheduler (``slot_messages.m``) is not committed
+yet, so nothing is recorded for it.
+
+The pipeline model checks two slots, two words of two lanes, three slot
+requests, one scrub and one injected single or double error, at a read latency
+of 2. It checks data, the memory image, one entry per word, one SRAM access per
+cycle, write-backs only in reserved slots, one completion per write, the
+queue's part of the ordering rules and the absence of deadlock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - States
+     - Time
+     - Result
+   * - as designed, from the model's note
+     - 4,408,801
+     - 139 s
+     - no error
+   * - as designed, repeated for this table
+     - 4,408,801
+     - 145 s
+     - no error
+   * - entry freed at its last access (``RET`` 0), from the model's note
+     - 3,814,041
+     - 120 s
+     - no error
+
+Five planted faults are each reported by the verifier (``make
+model-pipeline-bugs``, not repeated here). Three of them are the faults of R1,
+R2 and R6, and their counterexamples match the failing cases above.
+
+===== ============================================ ===========================
+Fault What is planted                              Review finding
+===== ============================================ ===========================
+1     no compare against the entry in ISS          R1
+2     a write may land in the cycle of MRG         R2
+3     no write-back of a full mask on an           R6
+      uncorrectable word
+4     scrub or fix write-back only when corrected  R2 (bytes of a merge lost)
+5     a head granted as soon as it reaches the     D5
+      front of its FIFO
+===== ============================================ ===========================
+
+What the model found and what its writer decided:
+
+- Fault 5 is a new case (D5). A registered compare result belongs to the head
+  of the previous cycle, so a head that has just reached the front can be
+  granted against a stale result and allocate a second entry for a word. A head
+  must therefore wait one full cycle at the front, and a stream is granted at
+  most every other cycle. The specification states this rule.
+- Only read-modify-write entries take merges. Scrub and fix requests and full
+  writes stall on a hit. The model lets a write merge until the cycle before
+  MRG. The scheduler closes the window earlier, before RD (R2), and the stall
+  that replaces a merge in those cycles is the same stall that the model checks
+  after its own window. The narrower window was not checked as such.
+- A merge needs no bus slot and may be granted while ISS holds a write-back.
+- An uncorrectable word is written back only when the accumulated mask is
+  full, and ``wc_err`` then stays low. Otherwise a write-back happens when a
+  write merged or the word was corrected.
+- Liveness beyond deadlock freedom was not proved, because rumur's liveness
+  check did not finish within the five-minute limit.
+
+The model leaves out slots 2 to 7, the mailbox, the initialisation writes, the
+flush, the register stages of the slot interface, the check bits (a word is
+clean, corrected or uncorrectable), the value of ``wc_err``, more than one flip
+or scrub per run, and the 64-byte overlap granule. The counterexamples are to
+become directed cases of the scheduler testbench (``tests/cases/sched_*.txt``),
+which do not exist yet.

@@ -107,8 +107,12 @@ scheduler, plus a four-phase flush handshake.
 - Requests travel through two register stages and land in a skid FIFO of
   ``SKID_DEPTH`` (8) entries per channel beside the scheduler. The queue starts
   with eight credits per channel and gets one back with every grant. The loop
-  from a request to its returned credit is about six cycles, so eight credits
-  let a lone stream request every cycle.
+  from a request to its returned credit is about six cycles, well inside the
+  eight credits.
+- A head must have been at the front of its skid FIFO for a full cycle before
+  it can be granted, because its registered hazard compare belongs to the head
+  of the previous cycle. A stream is therefore granted at most every other
+  cycle (45 M words/s), still twice the rate of a link.
 - Grants of one channel are in order, so counting credits tells the queue
   exactly which of its requests have issued. The tracker uses this count for
   the overlap rules below.
@@ -171,17 +175,21 @@ an entry stalls until the entry retires.
 Merge window
 ~~~~~~~~~~~~
 
-A write may merge into a read-modify-write entry (a partial write, a scrub or a
-fix) only if its bytes land in the entry before the entry's read word reaches
-RD. With the default latency that is a grant in cycles 1 to 5 after the
-entry's own grant. Bytes merge lane by lane and the later write wins. A merged
-write needs no bus slot of its own.
+A slot write word may merge into a read-modify-write entry (a partial write, a
+scrub or a fix) only if its bytes land in the entry before the entry's read word
+reaches RD. With the default latency that is a grant in cycles 1 to 5 after the
+entry's own grant, the entry in ISS included. Bytes merge lane by lane and the
+later write wins. A merge needs no bus slot, so it can be granted while ISS
+holds a write-back.
 
 - A write that hits an entry after the window stalls until the entry retires
   and then issues its own access.
 - A write that hits a full-word write entry always stalls.
 - At most one word of a slot merges into one entry. A second word of the same
   slot for the same word stalls.
+- The mailbox, the scrubber and the fix queue never merge. They stall on a hit.
+- Whether a full-word slot write merges or stalls is left to the scheduler,
+  because the memory ends the same either way.
 
 Write-back calendar
 ~~~~~~~~~~~~~~~~~~~
