@@ -5,6 +5,7 @@ LINK_RTL   := rtl/swb_link.v rtl/swb_link_rx.v rtl/swb_link_tx.v rtl/swb_afifo.v
 LINK_IO    := rtl/swb_link_io.v rtl/sim/ODDRX1F.v rtl/sim/DCCA.v
 LINK_TB    := tb/unit/link/tb_link.sv
 LINK_SRC   ?= rtl
+LINK_TEST_SEEDS ?= 1 2 3
 
 .PHONY: link-lint link-test link-ooc
 
@@ -21,8 +22,11 @@ link-test:
 	  --top-module tb_link --Mdir $(LINK_BUILD)/sim -o tb_link \
 	  $(LINK_TB) $(patsubst rtl/%,$(LINK_SRC)/%,$(LINK_RTL) $(LINK_IO)) \
 	  > $(LINK_BUILD)/sim_build.log 2>&1 || (tail -20 $(LINK_BUILD)/sim_build.log; false)
-	$(LINK_BUILD)/sim/tb_link | tee $(LINK_BUILD)/tb_link.log
-	grep -q '^PASS tb_link' $(LINK_BUILD)/tb_link.log
+	for seed in $(LINK_TEST_SEEDS); do \
+	  $(LINK_BUILD)/sim/tb_link +seed=$$seed > $(LINK_BUILD)/tb_link_s$$seed.log 2>&1; \
+	  grep -E '^(PASS|FAIL)' $(LINK_BUILD)/tb_link_s$$seed.log || echo "FAIL tb_link seed $$seed: no result"; \
+	  grep -q '^PASS tb_link' $(LINK_BUILD)/tb_link_s$$seed.log || exit 1; \
+	done
 
 # Unit clocks a third above their real rates (100, 100 and 90 MHz).
 link-ooc:

@@ -150,6 +150,16 @@ module tb_link;
 
   int  errors = 0;
 
+  // one xorshift generator for every process, so that +seed=N changes them all
+  int unsigned random_state = 32'h1234_5678;
+
+  function automatic int unsigned percent();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state % 100;
+  endfunction
+
   task automatic fail(string text);
     errors++;
     $display("%0t ERROR %s", $time, text);
@@ -259,9 +269,9 @@ module tb_link;
           end
           send_index[side] <= next_index[side];
         end
-        tx_valid[side] <= (next_index[side] != 0 || send_on[side]) && ($urandom % 100 < 85);
+        tx_valid[side] <= (next_index[side] != 0 || send_on[side]) && (percent() < 85);
 
-        rx_ready[side] <= !stall[side] && ($urandom % 100 < 70);
+        rx_ready[side] <= !stall[side] && (percent() < 70);
         if (link_lost[side])
           after_lost[side] <= 1'b1;
         else if (link_running[side])
@@ -516,7 +526,11 @@ module tb_link;
   time cut_time;
   time stall_start;
 
+  int seed;
+
   initial begin
+    if ($value$plusargs("seed=%d", seed))
+      random_state = 32'h1234_5678 ^ (seed * 32'h9E37_79B9);
     for (int side = 0; side < 2; side++) begin
       rst_link[side] = 1; rst_core[side] = 1; link_enable[side] = 1; link_hold[side] = 0;
       cut[side] = 0; flip[side] = 0; send_on[side] = 0; stall[side] = 0;
