@@ -1,0 +1,459 @@
+// Host port: SPI register access, interrupts, error log, EDAC counters and mailbox.
+module swb_host #(
+  parameter VARIANT = "A"
+) (
+  input  wire         clk,
+  // rst is synchronous everywhere except at irq_n, which must go high at once
+  // even when the core clock has stopped.
+  /* verilator lint_off SYNCASYNCNET */
+  input  wire         rst,
+  /* verilator lint_on SYNCASYNCNET */
+  input  wire         core_ready,
+
+  input  wire         spi_sck,
+  input  wire         spi_cs_n,
+  input  wire         spi_mosi,
+  output wire         spi_miso,
+  output reg          irq_n,
+
+  output reg          soft_reset,
+  output reg          scrub_disable,
+  output reg  [7:0]   link_enable,
+  output reg  [7:0]   slot_reset,
+  output reg  [63:0]  port_address,
+  output wire [191:0] window_base,
+  output wire [191:0] window_limit,
+
+  input  wire [23:0]  link_state,
+  input  wire [7:0]   link_fast,
+  input  wire [31:0]  link_error,
+  input  wire [7:0]   link_lost,
+  input  wire [7:0]   evt_packet,
+  input  wire [7:0]   evt_header_discard,
+  input  wire [7:0]   evt_crc_error,
+  input  wire [7:0]   evt_length_error,
+  input  wire [7:0]   evt_drop,
+
+  input  wire         evt_valid,
+  input  wire [19:0]  evt_addr,
+  input  wire [1:0]   evt_status,
+  input  wire [7:0]   evt_syndrome,
+  input  wire [4:0]   evt_requester,
+  input  wire [7:0]   evt_slots,
+
+  input  wire         init_done,
+  input  wire [31:0]  scrub_passes,
+  input  wire [19:0]  scrub_position,
+  input  wire         pll1_lock,
+  input  wire         pll2_lock,
+
+  output reg          mb_valid,
+  output reg          mb_write,
+  output reg  [19:0]  mb_addr,
+  output reg  [7:0]   mb_mask,
+  output reg  [63:0]  mb_data,
+  input  wire         mb_ready,
+  input  wire         mb_done,
+  input  wire [63:0]  mb_rdata,
+  input  wire         mb_err
+);
+
+  localparam SLOTS = 8;
+
+  // REGISTER ADDRESSES
+  localparam [15:0] ADDR_ID                 = 16'h0000;
+  localparam [15:0] ADDR_CONTROL            = 16'h0001;
+  localparam [15:0] ADDR_STATUS             = 16'h0002;
+  localparam [15:0] ADDR_IRQ_STATUS         = 16'h0003;
+  localparam [15:0] ADDR_IRQ_ENABLE         = 16'h0004;
+  localparam [15:0] ADDR_EDAC_CORRECTED     = 16'h0010;
+  localparam [15:0] ADDR_EDAC_UNCORRECTABLE = 16'h0011;
+  localparam [15:0] ADDR_SCRUB_PASSES       = 16'h0012;
+  localparam [15:0] ADDR_SCRUB_POSITION     = 16'h0013;
+  localparam [15:0] ADDR_LOG_COUNT          = 16'h0018;
+  localparam [15:0] ADDR_LOG_ENTRY          = 16'h0019;
+  localparam [15:0] ADDR_LOG_DETAIL         = 16'h001A;
+  localparam [15:0] ADDR_LOG_POP            = 16'h001B;
+  localparam [15:0] ADDR_MB_ADDR            = 16'h0020;
+  localparam [15:0] ADDR_MB_DATA_LO         = 16'h0021;
+  localparam [15:0] ADDR_MB_DATA_HI         = 16'h0022;
+  localparam [15:0] ADDR_MB_CONTROL         = 16'h0023;
+
+  localparam [3:0] LINK_CONTROL = 4'h0;
+  localparam [3:0] LINK_STATUS  = 4'h1;
+  localparam [3:0] LINK_ERRORS  = 4'h2;
+  localparam [3:0] PORT_ADDRESS = 4'h3;
+  localparam [3:0] WINDOW_BASE  = 4'h4;
+  localparam [3:0] WINDOW_LIMIT = 4'h5;
+  localparam [3:0] PORT_PACKETS = 4'h6;
+  localparam [3:0] PORT_ERRORS  = 4'h7;
+
+  localparam [31:0] ID_VALUE = {24'h535742, VARIANT[7:0]};
+
+  // SPI FRAME LOGIC
+  wire        spi_req_toggle;
+  wire        spi_req_write;
+  wire [15:0] spi_req_addr;
+  wire [31:0] spi_req_data;
+  reg         ack_toggle;
+  reg         ack_error;
+  reg  [31:0] ack_data;
+  reg         irq_active;
+
+  swb_spi u_spi (
+    .spi_sck     (spi_sck),
+    .spi_cs_n    (spi_cs_n),
+    .spi_mosi    (spi_mosi),
+    .spi_miso    (spi_miso),
+    .req_toggle  (spi_req_toggle),
+    .req_write   (spi_req_write),
+    .req_addr    (spi_req_addr),
+    .req_data    (spi_req_data),
+    .ack_toggle  (ack_toggle),
+    .ack_error   (ack_error),
+    .ack_data    (ack_data),
+    .core_ready  (core_ready),
+    .irq_pending (irq_active)
+  );
+
+  // REQUEST HANDSHAKE
+  // The request toggle is synchronized and the held address and data are
+  // sampled only once it has changed. During a core reset the acknowledge
+  // follows the request with the error bit set, so the handshake is idle and
+  // in step when the reset ends, and an access that met the reset never looks
+  // done.
+  reg        req_meta;
+  reg        req_sync;
+  reg        access_active;
+  reg        access_step;
+  reg        access_toggle;
+  reg        access_write;
+  reg [15:0] access_addr;
+  reg [31:0] access_data;
+  reg [31:0] read_value;
+
+  initial begin
+    req_meta   = 1'b0;
+    req_sync   = 1'b0;
+    ack_toggle = 1'b0;
+    ack_error  = 1'b0;
+    ack_data   = 32'd0;
+  end
+
+  always @(posedge clk) begin
+    req_meta <= spi_req_toggle;
+    req_sync <= req_meta;
+  end
+
+  always @(posedge clk)
+    if (rst) begin
+      access_active <= 1'b0;
+      access_step   <= 1'b0;
+      if (req_sync != ack_toggle) begin
+        ack_toggle <= req_sync;
+        ack_error  <= 1'b1;
+        ack_data   <= 32'd0;
+      end
+    end else if (!access_active) begin
+      if (req_sync != ack_toggle) begin
+        access_active <= 1'b1;
+        access_step   <= 1'b0;
+        access_toggle <= req_sync;
+        access_write  <= spi_req_write;
+        access_addr   <= spi_req_addr;
+        access_data   <= spi_req_data;
+      end
+    end else if (!access_step) begin
+      access_step <= 1'b1;
+    end else begin
+      access_active <= 1'b0;
+      ack_toggle    <= access_toggle;
+      ack_error     <= 1'b0;
+      ack_data      <= access_write ? 32'd0 : read_value;
+    end
+
+  wire do_write = access_active && !access_step && access_write;
+
+  wire       link_space  = access_addr[15:7] == 9'b0000_0001_0;
+  wire [2:0] access_link = access_addr[6:4];
+  wire [3:0] access_reg  = access_addr[3:0];
+
+  function write_to(input [15:0] address);
+    write_to = do_write && access_addr == address;
+  endfunction
+
+  function link_write_to(input [2:0] link, input [3:0] register);
+    link_write_to = do_write && link_space && access_link == link && access_reg == register;
+  endfunction
+
+  function [7:0] saturate8(input [7:0] count);
+    saturate8 = count == 8'hFF ? count : count + 8'd1;
+  endfunction
+
+  // LOCK SYNCHRONIZERS
+  reg pll1_meta;
+  reg pll1_sync;
+  reg pll2_meta;
+  reg pll2_sync;
+
+  always @(posedge clk) begin
+    pll1_meta <= pll1_lock;
+    pll1_sync <= pll1_meta;
+    pll2_meta <= pll2_lock;
+    pll2_sync <= pll2_meta;
+  end
+
+  // CONTROL
+  always @(posedge clk)
+    if (rst) begin
+      soft_reset    <= 1'b0;
+      scrub_disable <= 1'b0;
+    end else begin
+      soft_reset <= write_to(ADDR_CONTROL) && access_data[0];
+      if (write_to(ADDR_CONTROL))
+        scrub_disable <= access_data[1];
+    end
+
+  // EDAC COUNTERS
+  reg [31:0] edac_corrected;
+  reg [31:0] edac_uncorrectable;
+
+  wire evt_corrected     = evt_valid && evt_status == 2'd1;
+  wire evt_uncorrectable = evt_valid && evt_status == 2'd2;
+
+  always @(posedge clk)
+    if (rst) begin
+      edac_corrected     <= 32'd0;
+      edac_uncorrectable <= 32'd0;
+    end else begin
+      if (evt_corrected && edac_corrected != 32'hFFFF_FFFF)
+        edac_corrected <= edac_corrected + 32'd1;
+      if (evt_uncorrectable && edac_uncorrectable != 32'hFFFF_FFFF)
+        edac_uncorrectable <= edac_uncorrectable + 32'd1;
+    end
+
+  // ERROR LOG
+  // Decoder events take the log first. A dropped partial packet waits in
+  // drop_pending for a cycle without one, so no event is lost to a collision.
+  wire        evt_logged = evt_valid && evt_status != 2'd0;
+  reg  [7:0]  drop_pending;
+  reg  [2:0]  drop_link;
+  wire        drop_push = !evt_logged && drop_pending != 8'd0;
+  wire        log_push  = evt_logged || drop_push;
+  wire [42:0] log_entry = evt_logged
+                          ? {evt_slots, evt_requester, evt_status, evt_syndrome, evt_addr}
+                          : {8'd0, 2'd0, drop_link, 2'd3, 8'd0, 20'd0};
+  wire [42:0] log_head;
+  wire [4:0]  log_count;
+  wire        log_overflow;
+
+  integer bit_index;
+  always @* begin
+    drop_link = 3'd0;
+    for (bit_index = SLOTS - 1; bit_index >= 0; bit_index = bit_index - 1)
+      if (drop_pending[bit_index])
+        drop_link = bit_index[2:0];
+  end
+
+  always @(posedge clk)
+    if (rst)
+      drop_pending <= 8'd0;
+    else
+      drop_pending <= (drop_pending & ~({7'd0, drop_push} << drop_link)) | evt_drop;
+
+  swb_host_log u_log (
+    .clk            (clk),
+    .rst            (rst),
+    .push           (log_push),
+    .push_entry     (log_entry),
+    .pop            (write_to(ADDR_LOG_POP)),
+    .head           (log_head),
+    .count          (log_count),
+    .overflow       (log_overflow),
+    .overflow_clear (write_to(ADDR_LOG_COUNT) && access_data[31])
+  );
+
+  wire [31:0] log_first  = log_count == 5'd0 ? 32'd0 : {2'd0, log_head[29:0]};
+  wire [31:0] log_detail = log_count == 5'd0 ? 32'd0 : {16'd0, log_head[42:35], 3'd0, log_head[34:30]};
+
+  // MAILBOX
+  reg mb_busy;
+  reg mb_done_flag;
+  reg mb_err_flag;
+
+  always @(posedge clk)
+    if (rst) begin
+      mb_valid     <= 1'b0;
+      mb_write     <= 1'b0;
+      mb_addr      <= 20'd0;
+      mb_mask      <= 8'd0;
+      mb_data      <= 64'd0;
+      mb_busy      <= 1'b0;
+      mb_done_flag <= 1'b0;
+      mb_err_flag  <= 1'b0;
+    end else begin
+      if (!mb_busy) begin
+        if (write_to(ADDR_MB_ADDR))
+          mb_addr <= access_data[19:0];
+        if (write_to(ADDR_MB_DATA_LO))
+          mb_data[31:0] <= access_data;
+        if (write_to(ADDR_MB_DATA_HI))
+          mb_data[63:32] <= access_data;
+        if (write_to(ADDR_MB_CONTROL)) begin
+          mb_mask <= access_data[7:0];
+          if (access_data[8] || access_data[9]) begin
+            mb_valid     <= 1'b1;
+            mb_write     <= access_data[8];
+            mb_busy      <= 1'b1;
+            mb_done_flag <= 1'b0;
+            mb_err_flag  <= 1'b0;
+          end
+        end
+      end
+
+      if (mb_valid && mb_ready)
+        mb_valid <= 1'b0;
+
+      if (mb_busy && mb_done) begin
+        mb_busy      <= 1'b0;
+        mb_done_flag <= 1'b1;
+        mb_err_flag  <= mb_err;
+        if (!mb_write)
+          mb_data <= mb_rdata;
+      end
+    end
+
+  // INTERRUPTS
+  // IRQ_STATUS bit 2 follows the log level, so it stays set until the log is
+  // empty and a write of one to it has no effect.
+  reg  [15:0] irq_sticky;
+  reg  [15:0] irq_enable;
+  wire [15:0] irq_status = {irq_sticky[15:8], 4'd0, irq_sticky[3], log_count != 5'd0, irq_sticky[1:0]};
+  wire [15:0] irq_set    = {link_lost, 4'd0, mb_busy && mb_done, 1'b0, evt_uncorrectable, evt_corrected};
+  wire [15:0] irq_clear  = write_to(ADDR_IRQ_STATUS) ? access_data[15:0] : 16'd0;
+
+  always @(posedge clk)
+    if (rst) begin
+      irq_sticky <= 16'd0;
+      irq_enable <= 16'd0;
+    end else begin
+      irq_sticky <= ((irq_sticky & ~irq_clear) | irq_set) & 16'hFF0B;
+      if (write_to(ADDR_IRQ_ENABLE))
+        irq_enable <= access_data[15:0] & 16'hFF0F;
+    end
+
+  always @(posedge clk or posedge rst)
+    if (rst) begin
+      irq_active <= 1'b0;
+      irq_n      <= 1'b1;
+    end else begin
+      irq_active <= (irq_status & irq_enable) != 16'd0;
+      irq_n      <= (irq_status & irq_enable) == 16'd0;
+    end
+
+  // LINK AND PORT REGISTERS
+  reg [95:0]  window_base_page;         // bits 23:12 of each window address
+  reg [95:0]  window_limit_page;
+  reg [255:0] link_errors;
+  reg [255:0] port_packets;
+  reg [255:0] port_errors;
+
+  genvar link;
+  generate
+    for (link = 0; link < SLOTS; link = link + 1) begin : g_link
+      always @(posedge clk)
+        if (rst) begin
+          link_enable[link]                 <= 1'b1;
+          slot_reset[link]                  <= 1'b0;
+          port_address[link*8 +: 8]         <= 8'hFE;
+          window_base_page[link*12 +: 12]   <= 12'h000;
+          window_limit_page[link*12 +: 12]  <= 12'h800;
+        end else begin
+          if (link_write_to(link, LINK_CONTROL)) begin
+            link_enable[link] <= access_data[0];
+            slot_reset[link]  <= access_data[1];
+          end
+          if (link_write_to(link, PORT_ADDRESS))
+            port_address[link*8 +: 8] <= access_data[7:0];
+          if (link_write_to(link, WINDOW_BASE))
+            window_base_page[link*12 +: 12] <= access_data[23:12];
+          if (link_write_to(link, WINDOW_LIMIT))
+            window_limit_page[link*12 +: 12] <= access_data[23:12];
+        end
+
+      assign window_base[link*24 +: 24]  = {window_base_page[link*12 +: 12], 12'h000};
+      assign window_limit[link*24 +: 24] = {window_limit_page[link*12 +: 12], 12'h000};
+
+      // counters
+      always @(posedge clk)
+        if (rst) begin
+          link_errors[link*32 +: 32]  <= 32'd0;
+          port_packets[link*32 +: 32] <= 32'd0;
+          port_errors[link*32 +: 32]  <= 32'd0;
+        end else begin
+          if (link_error[link*4 + 0])
+            link_errors[link*32 + 0 +: 8] <= saturate8(link_errors[link*32 + 0 +: 8]);
+          if (link_error[link*4 + 1])
+            link_errors[link*32 + 8 +: 8] <= saturate8(link_errors[link*32 + 8 +: 8]);
+          if (link_error[link*4 + 2])
+            link_errors[link*32 + 16 +: 8] <= saturate8(link_errors[link*32 + 16 +: 8]);
+          if (link_error[link*4 + 3])
+            link_errors[link*32 + 24 +: 8] <= saturate8(link_errors[link*32 + 24 +: 8]);
+
+          if (evt_packet[link])
+            port_packets[link*32 +: 32] <= port_packets[link*32 +: 32] + 32'd1;
+
+          if (evt_header_discard[link])
+            port_errors[link*32 + 0 +: 8] <= saturate8(port_errors[link*32 + 0 +: 8]);
+          if (evt_crc_error[link])
+            port_errors[link*32 + 8 +: 8] <= saturate8(port_errors[link*32 + 8 +: 8]);
+          if (evt_length_error[link])
+            port_errors[link*32 + 16 +: 8] <= saturate8(port_errors[link*32 + 16 +: 8]);
+          if (evt_drop[link])
+            port_errors[link*32 + 24 +: 8] <= saturate8(port_errors[link*32 + 24 +: 8]);
+        end
+    end
+  endgenerate
+
+  // READ MULTIPLEXER
+  reg [31:0] link_value;
+  reg [31:0] global_value;
+
+  always @* begin
+    case (access_reg)
+      LINK_CONTROL: link_value = {30'd0, slot_reset[access_link], link_enable[access_link]};
+      LINK_STATUS:  link_value = {28'd0, link_fast[access_link], link_state[access_link*3 +: 3]};
+      LINK_ERRORS:  link_value = link_errors[access_link*32 +: 32];
+      PORT_ADDRESS: link_value = {24'd0, port_address[access_link*8 +: 8]};
+      WINDOW_BASE:  link_value = {8'd0, window_base_page[access_link*12 +: 12], 12'h000};
+      WINDOW_LIMIT: link_value = {8'd0, window_limit_page[access_link*12 +: 12], 12'h000};
+      PORT_PACKETS: link_value = port_packets[access_link*32 +: 32];
+      PORT_ERRORS:  link_value = port_errors[access_link*32 +: 32];
+      default:      link_value = 32'd0;
+    endcase
+
+    case (access_addr)
+      ADDR_ID:                 global_value = ID_VALUE;
+      ADDR_CONTROL:            global_value = {30'd0, scrub_disable, 1'b0};
+      ADDR_STATUS:             global_value = {29'd0, pll2_sync, pll1_sync, init_done};
+      ADDR_IRQ_STATUS:         global_value = {16'd0, irq_status};
+      ADDR_IRQ_ENABLE:         global_value = {16'd0, irq_enable};
+      ADDR_EDAC_CORRECTED:     global_value = edac_corrected;
+      ADDR_EDAC_UNCORRECTABLE: global_value = edac_uncorrectable;
+      ADDR_SCRUB_PASSES:       global_value = scrub_passes;
+      ADDR_SCRUB_POSITION:     global_value = {12'd0, scrub_position};
+      ADDR_LOG_COUNT:          global_value = {log_overflow, 26'd0, log_count};
+      ADDR_LOG_ENTRY:          global_value = log_first;
+      ADDR_LOG_DETAIL:         global_value = log_detail;
+      ADDR_MB_ADDR:            global_value = {12'd0, mb_addr};
+      ADDR_MB_DATA_LO:         global_value = mb_data[31:0];
+      ADDR_MB_DATA_HI:         global_value = mb_data[63:32];
+      ADDR_MB_CONTROL:         global_value = {13'd0, mb_err_flag, mb_done_flag, mb_busy, 8'd0, mb_mask};
+      default:                 global_value = 32'd0;
+    endcase
+  end
+
+  always @(posedge clk)
+    read_value <= link_space ? link_value : global_value;
+
+endmodule
