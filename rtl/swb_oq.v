@@ -11,7 +11,7 @@ module swb_oq #(
   input  wire [63:0] wb_data,
   input  wire [7:0]  wb_mask,
   input  wire        wb_discard,
-  output wire [10:0] wb_free,
+  output reg  [10:0] wb_free,
 
   // COMMANDS FROM THE PORT
   input  wire        cmd_valid,
@@ -26,12 +26,12 @@ module swb_oq #(
 
   // WRITE COMPLETION STATUS
   input  wire [3:0]  tag_query,
-  output wire        tag_done,
-  output wire        tag_error,
+  output reg         tag_done,
+  output reg         tag_error,
   input  wire        tag_release,
 
   // READ BUFFER TO THE PORT
-  output wire [10:0] rb_count,
+  output reg  [10:0] rb_count,
   input  wire        rb_pop,
   output reg         rb_valid,
   output reg  [63:0] rb_data,
@@ -91,11 +91,9 @@ module swb_oq #(
   reg  [10:0] rq_ptr;           // read words requested (buffer space reserved)
   reg  [10:0] rb_wptr, rb_rptr;
 
-  assign wb_free   = 11'd1024 - (wb_tent - wb_head);
   assign cmd_tag   = w_alloc[3:0];
   assign tag_free  = (w_alloc - w_rel)  != 5'd16;
   assign read_free = (r_alloc - r_done) != 5'd16;
-  assign rb_count  = rb_wptr - rb_rptr;
   assign writes_idle = (w_alloc == w_rel);
 
   // WRITE BUFFER AND MASK RAM
@@ -161,9 +159,13 @@ module swb_oq #(
 
   // RETIRE IN ORDER BY CREDIT COUNT
   // A command is fully granted once the credit count has reached the push
-  // count recorded after its last word.
-  wire       w_retire    = (w_done != w_head) && ((wq_granted - w_marker[w_done[3:0]]) < 5'd16);
-  wire       r_retire    = (r_done != r_head) && ((rq_granted - r_marker[r_done[3:0]]) < 5'd16);
+  // count recorded after its last word. The decision is registered and
+  // w_done moves in the following cycle, so a retire takes two cycles.
+  reg        w_retire, r_retire;
+  wire       w_granted   = (w_done != w_head) && !w_retire &&
+                           ((wq_granted - w_marker[w_done[3:0]]) < 5'd16);
+  wire       r_granted   = (r_done != r_head) && !r_retire &&
+                           ((rq_granted - r_marker[r_done[3:0]]) < 5'd16);
   wire [4:0] w_done_next = w_done + {4'd0, w_retire};
   wire [4:0] r_done_next = r_done + {4'd0, r_retire};
 
@@ -176,19 +178,20 @@ module swb_oq #(
   reg [16:0] adm_lo, adm_hi;
   reg [4:0]  scan_index;
   reg [4:0]  scan_left;
+  reg        entry_valid;       // one table entry read ahead of the compare
+  reg [4:0]  entry_index;
+  reg [16:0] entry_lo, entry_hi;
 
   assign cmd_ready = (adm_state == ADM_IDLE);
 
-  wire [16:0] scan_lo  = adm_write ? rt_lo[scan_index[3:0]] : wt_lo[scan_index[3:0]];
-  wire [16:0] scan_hi  = adm_write ? rt_hi[scan_index[3:0]] : wt_hi[scan_index[3:0]];
-  wire        scan_hit = (adm_lo <= scan_hi) && (scan_lo <= adm_hi);
-  wire        scan_end = (scan_left == 5'd0) || scan_hit;
-  wire [4:0]  dep_lag  = adm_write ? (scan_index - r_done_next) : (scan_index - w_done_next);
+  wire        scan_hit = entry_valid && (adm_lo <= entry_hi) && (entry_lo <= adm_hi);
+  wire        scan_end = scan_hit || (scan_left == 5'd0 && !entry_valid);
+  wire [4:0]  dep_lag  = adm_write ? (entry_index - r_done_next) : (entry_index - w_done_next);
   wire        dep_live = scan_hit && (dep_lag < 5'd16);
 
   // WRITE STREAM
-  localparam WS_IDLE = 3'd0, WS_READ = 3'd1, WS_CAPTURE = 3'd2, WS_DECODE = 3'd3,
-             WS_PUSH = 3'd4;
+  localparam WS_IDLE = 3'd0, WS_READ = 3'd1, WS_CAPTURE = 3'd2, WS_SYNDROME = 3'd3,
+             WS_CORRECT = 3'd4, WS_PUSH = 3'd5;
 
   reg [2:0]  ws_state;
   reg [19:0] ws_addr;
@@ -196,24 +199,33 @@ module swb_oq #(
   reg [6:0]  ws_pushed;
   reg [71:0] ws_raw;
   reg [12:0] ws_raw_mask;
+  reg [7:0]  ws_syndrome;
+  reg [7:0]  ws_mask_fixed;
+  reg        ws_mask_bad, ws_mask_corr;
   reg [63:0] ws_data;
   reg [7:0]  ws_mask;
   reg        ws_bad;
   reg        ws_fixed;
 
-  wire [63:0] ws_dec_data;
+  // SEC-DED decode in two stages: the syndrome is registered, then a decoder
+  // fed with zero data turns it into the flip vector and the error class.
+  wire [7:0]  ws_check;
+  wire [63:0] ws_flip;
+  wire        ws_data_corr, ws_data_unc;
   wire [7:0]  ws_dec_mask;
-  wire        ws_data_corr, ws_data_unc, ws_mask_corr, ws_mask_unc;
+  wire        ws_mask_corr_now, ws_mask_unc_now;
   /* verilator lint_off UNUSEDSIGNAL */
-  wire [7:0]  ws_syndrome;
+  wire [7:0]  ws_syndrome_echo;
   wire [4:0]  ws_mask_syndrome;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  swb_secded_enc #(.K(64), .R(8)) u_ws_syn (.data(ws_raw[63:0]), .check(ws_check));
+
   swb_secded_dec #(.K(64), .R(8)) u_ws_dec (
-    .data_in       (ws_raw[63:0]),
-    .check_in      (ws_raw[71:64]),
-    .data_out      (ws_dec_data),
-    .syndrome      (ws_syndrome),
+    .data_in       (64'd0),
+    .check_in      (ws_syndrome),
+    .data_out      (ws_flip),
+    .syndrome      (ws_syndrome_echo),
     .corrected     (ws_data_corr),
     .uncorrectable (ws_data_unc)
   );
@@ -223,8 +235,8 @@ module swb_oq #(
     .check_in      (ws_raw_mask[12:8]),
     .data_out      (ws_dec_mask),
     .syndrome      (ws_mask_syndrome),
-    .corrected     (ws_mask_corr),
-    .uncorrectable (ws_mask_unc)
+    .corrected     (ws_mask_corr_now),
+    .uncorrectable (ws_mask_unc_now)
   );
 
   wire ws_send = (ws_state == WS_PUSH) && !ws_bad && (ws_mask != 8'd0);
@@ -254,8 +266,21 @@ module swb_oq #(
   reg       tag_final     [0:15];
   reg       tag_bad       [0:15];
 
-  assign tag_done  = tag_final[tag_query] && (tag_completed[tag_query] == tag_total[tag_query]);
-  assign tag_error = tag_bad[tag_query];
+  // Status seen by the port is one cycle old. The port never acts on two
+  // consecutive values, so the delay only lengthens its waits.
+  always @(posedge clk or posedge local_rst) begin
+    if (local_rst) begin
+      tag_done  <= 1'b0;
+      tag_error <= 1'b0;
+      rb_count  <= 11'd0;
+      wb_free   <= 11'd1024;
+    end else begin
+      tag_done  <= tag_final[tag_query] && (tag_completed[tag_query] == tag_total[tag_query]);
+      tag_error <= tag_bad[tag_query];
+      rb_count  <= rb_wptr - rb_rptr;
+      wb_free   <= 11'd1024 - (wb_tent - wb_head);
+    end
+  end
 
   // READ BUFFER
   reg        rr_hold_valid;
@@ -275,18 +300,25 @@ module swb_oq #(
     .read_data     (rb_rdata)
   );
 
-  reg        pop_stage1, pop_stage2;
+  reg        pop_stage1, pop_stage2, pop_stage3;
   reg [71:0] rb_raw;
+  reg [63:0] rb_held;
+  reg [7:0]  rb_syndrome;
 
-  wire [63:0] rb_dec_data;
-  wire [7:0]  rb_syndrome;
+  wire [7:0]  rb_check;
+  wire [63:0] rb_flip;
   wire        rb_corr, rb_unc;
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [7:0]  rb_syndrome_echo;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  swb_secded_enc #(.K(64), .R(8)) u_rb_syn (.data(rb_raw[63:0]), .check(rb_check));
 
   swb_secded_dec #(.K(64), .R(8)) u_rb_dec (
-    .data_in       (rb_raw[63:0]),
-    .check_in      (rb_raw[71:64]),
-    .data_out      (rb_dec_data),
-    .syndrome      (rb_syndrome),
+    .data_in       (64'd0),
+    .check_in      (rb_syndrome),
+    .data_out      (rb_flip),
+    .syndrome      (rb_syndrome_echo),
     .corrected     (rb_corr),
     .uncorrectable (rb_unc)
   );
@@ -352,6 +384,12 @@ module swb_oq #(
       adm_hi     <= 17'd0;
       scan_index <= 5'd0;
       scan_left  <= 5'd0;
+      entry_valid <= 1'b0;
+      entry_index <= 5'd0;
+      entry_lo    <= 17'd0;
+      entry_hi    <= 17'd0;
+      w_retire    <= 1'b0;
+      r_retire    <= 1'b0;
       for (i = 0; i < 16; i = i + 1) begin
         w_dep_valid[i] <= 1'b0;
         w_dep_slot[i]  <= 4'd0;
@@ -359,7 +397,9 @@ module swb_oq #(
         r_dep_slot[i]  <= 4'd0;
       end
     end else begin
-      w_done <= w_done_next;
+      w_done   <= w_done_next;
+      w_retire <= w_granted;
+      r_retire <= r_granted;
       if (tag_release)
         w_rel <= w_rel + 5'd1;
 
@@ -392,27 +432,33 @@ module swb_oq #(
           end
         end
         default: begin
+          entry_valid <= 1'b0;
           if (scan_end) begin
             adm_state <= ADM_IDLE;
             if (adm_write) begin
               w_dep_valid[adm_slot] <= dep_live;
-              w_dep_slot[adm_slot]  <= scan_index[3:0];
+              w_dep_slot[adm_slot]  <= entry_index[3:0];
               w_adm <= w_adm + 5'd1;
             end else begin
               r_dep_valid[adm_slot] <= dep_live;
-              r_dep_slot[adm_slot]  <= scan_index[3:0];
+              r_dep_slot[adm_slot]  <= entry_index[3:0];
               r_adm <= r_adm + 5'd1;
             end
-          end else begin
-            scan_index <= scan_index - 5'd1;
-            scan_left  <= scan_left - 5'd1;
+          end else if (scan_left != 5'd0) begin
+            entry_valid <= 1'b1;
+            entry_index <= scan_index;
+            entry_lo    <= adm_write ? rt_lo[scan_index[3:0]] : wt_lo[scan_index[3:0]];
+            entry_hi    <= adm_write ? rt_hi[scan_index[3:0]] : wt_hi[scan_index[3:0]];
+            scan_index  <= scan_index - 5'd1;
+            scan_left   <= scan_left - 5'd1;
           end
         end
       endcase
 
       if (ab_state == AB_CLEAR) begin
-        r_adm  <= r_alloc;
-        r_done <= r_alloc;
+        r_adm    <= r_alloc;
+        r_done   <= r_alloc;
+        r_retire <= 1'b0;
         for (i = 0; i < 16; i = i + 1)
           w_dep_valid[i] <= 1'b0;
       end else begin
@@ -430,6 +476,10 @@ module swb_oq #(
       ws_pushed   <= 7'd0;
       ws_raw      <= 72'd0;
       ws_raw_mask <= 13'd0;
+      ws_syndrome <= 8'd0;
+      ws_mask_fixed <= 8'd0;
+      ws_mask_bad <= 1'b0;
+      ws_mask_corr <= 1'b0;
       ws_data     <= 64'd0;
       ws_mask     <= 8'd0;
       ws_bad      <= 1'b0;
@@ -467,12 +517,19 @@ module swb_oq #(
         WS_CAPTURE: begin
           ws_raw      <= wb_rdata;
           ws_raw_mask <= wm_rdata;
-          ws_state    <= WS_DECODE;
+          ws_state    <= WS_SYNDROME;
         end
-        WS_DECODE: begin
-          ws_data  <= ws_dec_data;
-          ws_mask  <= ws_dec_mask;
-          ws_bad   <= ws_data_unc | ws_mask_unc;
+        WS_SYNDROME: begin
+          ws_syndrome   <= ws_check ^ ws_raw[71:64];
+          ws_mask_fixed <= ws_dec_mask;
+          ws_mask_bad   <= ws_mask_unc_now;
+          ws_mask_corr  <= ws_mask_corr_now;
+          ws_state      <= WS_CORRECT;
+        end
+        WS_CORRECT: begin
+          ws_data  <= ws_raw[63:0] ^ ws_flip;
+          ws_mask  <= ws_mask_fixed;
+          ws_bad   <= ws_data_unc | ws_mask_bad;
           ws_fixed <= ws_data_corr | ws_mask_corr;
           ws_state <= WS_PUSH;
         end
@@ -604,7 +661,10 @@ module swb_oq #(
       rr_hold_err   <= 1'b0;
       pop_stage1    <= 1'b0;
       pop_stage2    <= 1'b0;
+      pop_stage3    <= 1'b0;
       rb_raw        <= 72'd0;
+      rb_held       <= 64'd0;
+      rb_syndrome   <= 8'd0;
       rb_valid      <= 1'b0;
       rb_data       <= 64'd0;
       rb_error      <= 1'b0;
@@ -619,18 +679,23 @@ module swb_oq #(
 
       pop_stage1 <= rb_pop && (ab_state != AB_CLEAR);
       pop_stage2 <= pop_stage1 && (ab_state != AB_CLEAR);
+      pop_stage3 <= pop_stage2 && (ab_state != AB_CLEAR);
       if (pop_stage1)
         rb_raw <= rb_rdata;
-
-      rb_valid <= pop_stage2 && (ab_state != AB_CLEAR);
       if (pop_stage2) begin
-        rb_data  <= rb_dec_data;
+        rb_held     <= rb_raw[63:0];
+        rb_syndrome <= rb_check ^ rb_raw[71:64];
+      end
+
+      rb_valid <= pop_stage3 && (ab_state != AB_CLEAR);
+      if (pop_stage3) begin
+        rb_data  <= rb_held ^ rb_flip;
         rb_error <= rb_unc;
       end
 
-      buffer_corrected     <= (pop_stage2 && rb_corr) ||
+      buffer_corrected     <= (pop_stage3 && rb_corr) ||
                               (ws_state == WS_PUSH && ws_fixed);
-      buffer_uncorrectable <= (pop_stage2 && rb_unc && rb_syndrome != RR_ERR_MARK) ||
+      buffer_uncorrectable <= (pop_stage3 && rb_unc && rb_syndrome != RR_ERR_MARK) ||
                               (ws_state == WS_PUSH && ws_bad);
     end
   end

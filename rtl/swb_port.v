@@ -458,7 +458,7 @@ module swb_port (
   // REPLY STATE
   localparam [3:0] T_IDLE = 4'd0, T_WAIT = 4'd1, T_HEADER = 4'd2, T_WORD = 4'd3,
                    T_FETCH = 4'd4, T_BYTES = 4'd5, T_TRAILER = 4'd6, T_CRC_HI = 4'd7,
-                   T_CRC_LO = 4'd8, T_END = 4'd9;
+                   T_CRC_LO = 4'd8, T_END = 4'd9, T_SIZE = 4'd10;
 
   reg [3:0]  tx_state;
   reg [1:0]  rp_kind;
@@ -484,9 +484,8 @@ module swb_port (
   wire tx_free    = !tx_valid || tx_ready;
 
   /* verilator lint_off UNUSEDSIGNAL */
-  wire [16:0] rp_span      = {14'd0, rq_front[2:0]} + {1'b0, rq_front[22:7]} + 17'd7;
+  wire [16:0] rp_span = {14'd0, rp_offset} + {1'b0, rp_length} + 17'd7;
   /* verilator lint_on UNUSEDSIGNAL */
-  wire [2:0]  rp_last_lane = rq_front[2:0] + rq_front[9:7] - 3'd1;
 
   always @* begin
     case (rp_index)
@@ -569,11 +568,16 @@ module swb_port (
               rp_length     <= rq_front[22:7];
               rp_tag        <= rq_front[6:3];
               rp_offset     <= rq_front[2:0];
-              rp_words_left <= rp_span[16:3];
-              rp_threshold  <= (rp_span[16:3] < 14'd16) ? rp_span[7:3] : 5'd16;
-              rp_tail_lane  <= rp_last_lane;
-              tx_state      <= T_WAIT;
+              tx_state      <= T_SIZE;
             end
+          end
+
+          // this cycle also lets tag_done follow the new tag
+          T_SIZE: begin
+            rp_words_left <= rp_span[16:3];
+            rp_threshold  <= (rp_span[16:3] < 14'd16) ? rp_span[7:3] : 5'd16;
+            rp_tail_lane  <= rp_offset + rp_length[2:0] - 3'd1;
+            tx_state      <= T_WAIT;
           end
 
           T_WAIT: begin

@@ -62,22 +62,24 @@ module swb_slot #(
 
   // Link loss and slot reset both start the read abort. A second request
   // while one runs is dropped, since the port takes nothing in between.
-  wire abort = (slot_state == SL_RUN) && !abort_busy && (link_lost || slot_reset);
-  wire hold  = abort_busy || (slot_state != SL_RUN);
+  reg  abort;
+  wire hold = abort_busy || (slot_state != SL_RUN);
 
   always @(posedge clk or posedge rst) begin
     if (rst) begin
       slot_state <= SL_RUN;
       clear      <= 1'b0;
       link_hold  <= 1'b1;
+      abort      <= 1'b0;
     end else begin
+      abort <= (slot_state == SL_RUN) && !abort && !abort_busy && (link_lost || slot_reset);
       case (slot_state)
         SL_RUN: begin
           if (slot_reset)
             slot_state <= SL_DRAIN;
         end
         SL_DRAIN: begin
-          if (!abort_busy && writes_idle) begin
+          if (!abort && !abort_busy && writes_idle) begin
             clear      <= 1'b1;
             slot_state <= SL_CLEAR;
           end

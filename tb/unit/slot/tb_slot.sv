@@ -117,6 +117,8 @@ module tb_slot;
   logic [63:0] rr_data_q[$];
   logic        rr_err_q [$];
   longint      rr_due_q [$];
+  longint      wcredit_due_q [$];   // credits pass register stages on the way back
+  longint      rcredit_due_q [$];
   int          tag_pending [0:15];
   int          grant_mode  = 0;     // 0 even, 1 writes first, 2 reads first
   logic        pause_writes = 1'b0;
@@ -128,6 +130,7 @@ module tb_slot;
     w_addr_q.delete(); w_mask_q.delete(); w_data_q.delete(); w_tag_q.delete();
     r_addr_q.delete(); c_tag_q.delete(); c_err_q.delete(); c_due_q.delete();
     rr_data_q.delete(); rr_err_q.delete(); rr_due_q.delete();
+    wcredit_due_q.delete(); rcredit_due_q.delete();
     for (int t = 0; t < 16; t++) tag_pending[t] = 0;
   endtask
 
@@ -187,7 +190,7 @@ module tb_slot;
         end
         c_tag_q.push_back(t); c_err_q.push_back(e);
         c_due_q.push_back(cycle + 3 + ($urandom % 16));
-        wq_credit <= 1'b1;
+        wcredit_due_q.push_back(cycle + 1 + $urandom % 6);
         write_grants++;
       end
       if (grant_r) begin : do_read
@@ -196,13 +199,23 @@ module tb_slot;
         rr_data_q.push_back(sched_mem[a]);
         rr_err_q.push_back(sched_bad[a]);
         rr_due_q.push_back(cycle + READ_LAT);
-        rq_credit <= 1'b1;
+        rcredit_due_q.push_back(cycle + 1 + $urandom % 6);
         read_grants++;
       end
 
       // flush drops queued reads one credit at a time
       if (rf_req && !grant_r && r_addr_q.size() != 0) begin
         void'(r_addr_q.pop_front());
+        rcredit_due_q.push_back(cycle + 1 + $urandom % 6);
+      end
+
+      // one credit a cycle per channel, in grant order
+      if (wcredit_due_q.size() != 0 && wcredit_due_q[0] <= cycle) begin
+        void'(wcredit_due_q.pop_front());
+        wq_credit <= 1'b1;
+      end
+      if (rcredit_due_q.size() != 0 && rcredit_due_q[0] <= cycle) begin
+        void'(rcredit_due_q.pop_front());
         rq_credit <= 1'b1;
       end
       if (!rf_req)
@@ -802,9 +815,18 @@ module tb_slot;
     wait_cycles(20);
     pause_writes = 1'b0;
     pause_reads  = 1'b0;
-    wait_cycles(400);
+    begin
+      int waited;
+      waited = 0;
+      while (dut.slot_state != 2 && waited < 5000) begin
+        @(posedge clk);
+        waited++;
+        if (!link_hold) fail("link_hold low during slot reset");
+      end
+      if (dut.slot_state != 2) fail("slot reset did not reach its clear state");
+    end
+    wait_cycles(50);
     if (!link_hold) fail("link_hold low during slot reset");
-    if (dut.slot_state != 2) fail("slot reset did not reach its clear state");
     restart_delay = 0;
     slot_reset = 1'b0;
     cmd_read(24'h00F000, 672);
