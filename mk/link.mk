@@ -37,7 +37,12 @@ link-ooc:
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
 	  --json $(LINK_BUILD)/ooc/swb_link.json --pre-pack flow/link_ooc_clocks.py \
 	  --seed $(or $(LINK_SEED),1) --report $(LINK_BUILD)/ooc/report.json \
-	  --detailed-timing-report --log $(LINK_BUILD)/ooc/nextpnr.log > /dev/null 2>&1 \
+	  --detailed-timing-report --write $(LINK_BUILD)/ooc/routed.json \
+	  --sdf $(LINK_BUILD)/ooc/routed.sdf --log $(LINK_BUILD)/ooc/nextpnr.log > /dev/null 2>&1 \
 	  || (grep -E 'ERROR|FAIL' $(LINK_BUILD)/ooc/nextpnr.log; false)
 	grep -E 'Total (LUT4s|DFFs)|DP16KD:' $(LINK_BUILD)/ooc/nextpnr.log
 	grep 'Max frequency' $(LINK_BUILD)/ooc/nextpnr.log | tail -3
+	$(PYTHON) scripts/check_crossings.py --routed $(LINK_BUILD)/ooc/routed.json \
+	  --sdf $(LINK_BUILD)/ooc/routed.sdf --list $(or $(LINK_CROSSINGS),flow/crossings.tsv) \
+	  --report $(LINK_BUILD)/ooc/crossings.txt > $(LINK_BUILD)/ooc/crossings.out; \
+	  status=$$?; grep -v 'g_slot\\\[[1-7]\\\]' $(LINK_BUILD)/ooc/crossings.out; exit $$status

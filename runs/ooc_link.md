@@ -68,10 +68,20 @@ The worst paths of the final run on seed 1:
 | `clk_core` | `mid_packet`, drop state, `out_valid` | 1.65 | 3.78 |
 | `clk_rx` | bit history `hist`, character decode, FCT counter enable | 1.12 | 3.04 |
 
-Every path between two clocks starts at a register and ends at a flop named
-`*_meta` or `*_sync` (synchronizers), or at `status_capt` (the status bus held
-by its handshake). The largest such delay is 1.51 ns (`clk_core` to
-`clk_link`).
+`make link-ooc` also runs `scripts/check_crossings.py` on the routed unit
+against `flow/crossings.tsv`. On seed 1 it finds 93 crossing endpoints, every
+one on a listed row, with a largest routed delay of 1.33 ns against the 10 ns
+bound:
+
+```
+listed but not found: clk_link -> clk_core ^(g_slot\[\d\]\.u_link\.)?fifo_rst_core_(meta|sync)_TRELLIS_FF_Q(_\d+)?$
+93 crossing endpoints, 0 failures
+```
+
+The `fifo_rst_core` row is not found because `rst_link` is a port here, not a
+`clk_link` register. With the `rx_flags_meta` row removed from a copy of the
+list (`LINK_CROSSINGS=...`) the same run stops with `93 crossing endpoints, 6
+failures` and the unlisted flops named.
 
 ## Not checked
 
@@ -81,5 +91,5 @@ by its handshake). The largest such delay is 1.51 ns (`clk_core` to
 - Hold times and the receive window of D against the D xor S clock are not
   analysed out of context. They depend on the pins and the DCCA routing of the
   full design.
-- The cross-clock delays above are reported by nextpnr only. They have not
-  been run through `scripts/check_crossings.py`, which needs the routed top level.
+- The crossing check ran on one link out of context. The slot prefixes of
+  links 1 to 7 and the `fifo_rst_core` row need the routed top level.
