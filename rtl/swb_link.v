@@ -676,33 +676,19 @@ module swb_link #(
   wire unused_core = &{1'b0, rx_fifo_syndrome, rx_fifo_corrected};
 
   // TRANSMIT STREAM
-  // Characters wait while the link is not running. A packet cut by a link
-  // loss is dropped here up to and including its end marker.
+  // Characters wait while the link is not running. Whatever was queued when
+  // the link left Run is flushed on the link side, and the port cuts its own
+  // packet on link_lost, so nothing of a cut packet follows the restart.
   reg tx_open;
-  reg tx_in_packet;
-  reg tx_discard;
 
-  wire tx_accept  = tx_valid & tx_ready;
-  wire tx_in_next = tx_accept ? ~tx_char[8] : tx_in_packet;
-
-  assign tx_ready      = ~rst_core & (tx_discard | (tx_open & ~tx_fifo_full));
-  assign tx_fifo_write = tx_accept & ~tx_discard;
+  assign tx_ready      = ~rst_core & tx_open & ~tx_fifo_full;
+  assign tx_fifo_write = tx_valid & tx_ready;
 
   always @(posedge clk_core) begin
-    if (rst_core) begin
-      tx_open      <= 1'b0;
-      tx_in_packet <= 1'b0;
-      tx_discard   <= 1'b0;
-    end else begin
+    if (rst_core)
+      tx_open <= 1'b0;
+    else
       tx_open <= link_running;
-
-      tx_in_packet <= tx_in_next;
-
-      if (tx_discard && tx_accept && tx_char[8])
-        tx_discard <= 1'b0;
-      else if (tx_open && !link_running && tx_in_next)
-        tx_discard <= 1'b1;
-    end
   end
 
 endmodule

@@ -243,10 +243,12 @@ module tb_link;
   endtask
 
   for (genvar side = 0; side < 2; side++) begin : g_end
+    // sender
     always @(posedge clk_core[side]) begin
-      if (rst_core[side]) begin
-        // a port in reset abandons its packet and offers the next one as
-        // soon as the reset ends
+      if (rst_core[side] || link_lost[side]) begin
+        // Like the port, the sender cuts its packet at a core reset or a
+        // link loss. After a reset it offers the next packet in the first
+        // cycle.
         if (send_index[side] != 0) begin
           send_seq[side]   <= send_seq[side] + 1;
           send_index[side] <= 0;
@@ -255,8 +257,6 @@ module tb_link;
           first_after_reset[side] <= send_seq[side];
         end
         tx_valid[side] <= send_on[side];
-        rx_ready[side] <= 1'b0;
-        packet[side].delete();
       end else begin
         next_index[side] = send_index[side];
         if (tx_valid[side] && tx_ready[side]) begin
@@ -270,7 +270,15 @@ module tb_link;
           send_index[side] <= next_index[side];
         end
         tx_valid[side] <= (next_index[side] != 0 || send_on[side]) && (percent() < 85);
+      end
+    end
 
+    // receiver
+    always @(posedge clk_core[side]) begin
+      if (rst_core[side]) begin
+        rx_ready[side] <= 1'b0;
+        packet[side].delete();
+      end else begin
         rx_ready[side] <= !stall[side] && (percent() < 70);
         if (link_lost[side])
           after_lost[side] <= 1'b1;
