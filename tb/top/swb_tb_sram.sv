@@ -1,0 +1,162 @@
+`timescale 1ps/1ps
+
+module swb_tb_sram #(
+  parameter int  WORDS = 1 << 20,
+  parameter real T_CO  = 3500.0,
+  parameter real T_DOH = 1500.0,
+  parameter real T_CLZ = 1500.0,
+  parameter real T_CHZ = 3500.0,
+  parameter real T_S   = 1500.0,
+  parameter real T_H   = 500.0
+) (
+  input  logic [1:0]  sram_clk,
+  input  logic [19:0] sram_a,
+  inout  wire  [71:0] sram_dq,
+  input  logic [7:0]  sram_bw_n,
+  input  logic        sram_ce_n,
+  input  logic        sram_we_n,
+  input  logic        sram_adv,
+  input  logic        sram_oe_n,
+  input  logic        check_enable,
+  input  logic [31:0] seed,
+  output int          errors,
+  output logic        flips_done
+);
+
+  swb_tb_sram_chip #(
+    .CHIP(0), .WORDS(WORDS), .T_CO(T_CO), .T_DOH(T_DOH), .T_CLZ(T_CLZ),
+    .T_CHZ(T_CHZ), .T_S(T_S), .T_H(T_H)
+  ) chip0 (
+    .clk(sram_clk[0]), .a(sram_a), .dq(sram_dq[35:0]), .bw_n(sram_bw_n[3:0]),
+    .ce_n(sram_ce_n), .we_n(sram_we_n), .adv(sram_adv), .oe_n(sram_oe_n),
+    .check_enable(check_enable), .seed(seed)
+  );
+
+  swb_tb_sram_chip #(
+    .CHIP(1), .WORDS(WORDS), .T_CO(T_CO), .T_DOH(T_DOH), .T_CLZ(T_CLZ),
+    .T_CHZ(T_CHZ), .T_S(T_S), .T_H(T_H)
+  ) chip1 (
+    .clk(sram_clk[1]), .a(sram_a), .dq(sram_dq[71:36]), .bw_n(sram_bw_n[7:4]),
+    .ce_n(sram_ce_n), .we_n(sram_we_n), .adv(sram_adv), .oe_n(sram_oe_n),
+    .check_enable(check_enable), .seed(seed)
+  );
+
+  localparam int LOG_DEPTH = 64;
+
+  int log_fd = 0;
+  int own_errors = 0;
+  int log_get = 0;
+  int log_lines = 0;
+  bit chip_skew_seen = 1'b0;
+  string out_dir, stim_dir;
+
+  assign errors = own_errors + chip0.errors + chip1.errors;
+
+  task automatic fail(input string message);
+    own_errors++;
+    $display("%0t ns: SRAM: ERROR %s", $realtime / 1000.0, message);
+  endtask
+
+  initial begin
+    if (!$value$plusargs("out_dir=%s", out_dir)) out_dir = ".";
+    if (!$value$plusargs("stim_dir=%s", stim_dir)) stim_dir = ".";
+    log_fd = $fopen({out_dir, "/sram.log"}, "w");
+    if (log_fd == 0) begin
+      $display("SRAM: ERROR cannot write %s/sram.log", out_dir);
+      own_errors++;
+    end
+  end
+
+  // ACCESS LOG
+  // Both chips see the same address and control, so their queues must agree
+  // entry by entry. The line is written when both halves are in.
+  always @(chip0.log_put or chip1.log_put) begin
+    while (log_get < chip0.log_put && log_get < chip1.log_put) begin : join_halves
+      int slot;
+      slot = log_get % LOG_DEPTH;
+      if (chip0.log_write[slot] != chip1.log_write[slot] ||
+          chip0.log_addr[slot] != chip1.log_addr[slot])
+        fail($sformatf("chips disagree on access %0d: %s %05x against %s %05x", log_get,
+                       chip0.log_write[slot] ? "W" : "R", chip0.log_addr[slot],
+                       chip1.log_write[slot] ? "W" : "R", chip1.log_addr[slot]));
+      if (log_fd != 0)
+        $fwrite(log_fd, "%0d %s %05x %018x\n", chip0.log_count[slot],
+                chip0.log_write[slot] ? "W" : "R", chip0.log_addr[slot],
+                {chip1.log_data[slot], chip0.log_data[slot]});
+      log_get++;
+      log_lines++;
+    end
+    if (!chip_skew_seen && (chip0.log_put - log_get > LOG_DEPTH - 4 ||
+                            chip1.log_put - log_get > LOG_DEPTH - 4)) begin
+      fail("one chip runs ahead of the other, an SRAM clock is missing or late");
+      chip_skew_seen = 1'b1;
+    end
+  end
+
+  // FLIP INJECTION
+  initial begin : flips
+    int fd, code;
+    string kind;
+    longint unsigned at_ns;
+    bit [19:0] word;
+    bit [71:0] mask;
+
+    flips_done = 1'b0;
+    #0;
+    fd = $fopen({stim_dir, "/flips.stim"}, "r");
+    if (fd != 0) begin
+      while (!$feof(fd)) begin
+        code = $fscanf(fd, "%s", kind);
+        if (code != 1) break;
+        if (kind.substr(0, 0) == "#") begin
+          skip_line(fd);
+        end else if (kind == "X") begin
+          code = $fscanf(fd, "%d %h %h", at_ns, word, mask);
+          if (code != 3) begin
+            fail("bad X record in flips.stim");
+            break;
+          end
+          if (at_ns * 1000.0 < $realtime)
+            fail($sformatf("flips.stim out of time order at %0d ns", at_ns));
+          else
+            #(at_ns * 1000.0 - $realtime);
+          chip0.flip(word, mask[35:0]);
+          chip1.flip(word, mask[71:36]);
+          if (log_fd != 0)
+            $fwrite(log_fd, "%0d X %05x %018x\n", chip0.edges, word, mask);
+        end else begin
+          fail($sformatf("unknown record '%s' in flips.stim", kind));
+          skip_line(fd);
+        end
+      end
+      $fclose(fd);
+    end
+    flips_done = 1'b1;
+  end
+
+  task automatic skip_line(input int fd);
+    int c;
+    c = $fgetc(fd);
+    while (c != 10 && c != -1)
+      c = $fgetc(fd);
+  endtask
+
+  // END OF RUN
+  task automatic finish_files();
+    int fd, count;
+    if (chip0.log_put != chip1.log_put)
+      fail($sformatf("chip 0 logged %0d accesses, chip 1 %0d", chip0.log_put, chip1.log_put));
+    if (log_fd != 0) $fclose(log_fd);
+    log_fd = 0;
+    count = 0;
+    fd = $fopen({out_dir, "/sram.img"}, "w");
+    for (int unsigned w = 0; w < WORDS; w++)
+      if (chip0.written[w] || chip1.written[w]) begin
+        $fwrite(fd, "%05x %018x\n", 20'(w), {chip1.peek(w), chip0.peek(w)});
+        count++;
+      end
+    $fclose(fd);
+    $display("SRAM: %0d accesses logged, %0d words in the image", log_lines, count);
+  endtask
+
+endmodule

@@ -1,0 +1,301 @@
+`timescale 1ps/1ps
+
+module swb_tb_sram_chip #(
+  parameter int  CHIP  = 0,
+  parameter int  WORDS = 1 << 20,
+  parameter real T_CO  = 3500.0,      // clock to data valid (ps)
+  parameter real T_DOH = 1500.0,      // data hold after the next clock
+  parameter real T_CLZ = 1500.0,      // clock to low-Z
+  parameter real T_CHZ = 3500.0,      // clock to high-Z
+  parameter real T_S   = 1500.0,      // input setup
+  parameter real T_H   = 500.0        // input hold
+) (
+  input  logic        clk,
+  input  logic [19:0] a,
+  inout  wire  [35:0] dq,
+  input  logic [3:0]  bw_n,
+  input  logic        ce_n,
+  input  logic        we_n,
+  input  logic        adv,
+  input  logic        oe_n,
+  input  logic        check_enable,
+  input  logic [31:0] seed
+);
+
+  // STORAGE
+  // Words are filled from a hash of the seed the first time they are touched,
+  // to avoid filling 1M words at time zero.
+  bit [35:0] mem     [0:WORDS-1];
+  bit        known   [0:WORDS-1];
+  bit        written [0:WORDS-1];
+
+  int errors = 0;
+  longint unsigned edges = 0;
+
+  function automatic bit [35:0] garbage(input int unsigned address);
+    longint unsigned x;
+    x = {seed, 32'h0} ^ (longint'(CHIP) << 24) ^ longint'(address) ^ 64'h9E3779B97F4A7C15;
+    x = (x ^ (x >> 30)) * 64'hBF58476D1CE4E5B9;
+    x = (x ^ (x >> 27)) * 64'h94D049BB133111EB;
+    x = x ^ (x >> 31);
+    return x[35:0];
+  endfunction
+
+  function automatic bit [35:0] peek(input int unsigned address);
+    if (!known[address]) begin
+      mem[address]   = garbage(address);
+      known[address] = 1'b1;
+    end
+    return mem[address];
+  endfunction
+
+  task automatic flip(input int unsigned address, input bit [35:0] mask);
+    mem[address] = peek(address) ^ mask;
+  endtask
+
+  task automatic fail(input string message);
+    errors++;
+    $display("%0t ns: SRAM %0d: ERROR %s", $realtime / 1000.0, CHIP, message);
+  endtask
+
+  // ACCESS LOG QUEUE
+  // Read by the pair model, which joins both halves into one line.
+  localparam int LOG_DEPTH = 64;
+  bit              log_write [0:LOG_DEPTH-1];
+  bit [19:0]       log_addr  [0:LOG_DEPTH-1];
+  bit [35:0]       log_data  [0:LOG_DEPTH-1];
+  longint unsigned log_count [0:LOG_DEPTH-1];
+  int log_put = 0;
+
+  task automatic push_log(input bit write, input bit [19:0] address, input bit [35:0] data,
+                          input longint unsigned count);
+    log_write[log_put % LOG_DEPTH] = write;
+    log_addr[log_put % LOG_DEPTH]  = address;
+    log_data[log_put % LOG_DEPTH]  = data;
+    log_count[log_put % LOG_DEPTH] = count;
+    log_put++;
+  endtask
+
+  // PIPELINE
+  // Stage 1 holds the access registered one edge ago, stage 2 the one
+  // registered two edges ago. Write data is captured for stage 2 before the
+  // read of stage 1 looks up memory, so a read right behind a write sees it.
+  bit              s1_valid, s1_write, s2_valid, s2_write;
+  bit [19:0]       s1_addr, s2_addr;
+  bit [3:0]        s1_bw, s2_bw;
+  longint unsigned s1_count, s2_count;
+  bit              burst_valid, burst_write;
+  bit [19:0]       burst_addr;
+  bit [3:0]        burst_bw;
+
+  bit        out_read, out_read_prev;
+  bit [35:0] out_data, out_data_prev;
+  event      drive_event;
+
+  bit          drive_enable = 1'b0;
+  bit   [35:0] drive_value;
+  logic [35:0] drive_word;
+
+  realtime last_control_change = 0;
+  realtime last_dq_change = 0;
+  realtime control_hold_until = 0;
+  realtime dq_hold_until = 0;
+
+  always @(posedge clk) begin : pipeline
+    bit [35:0] data, old;
+    bit        take_valid, take_write;
+    bit [19:0] take_addr;
+    bit [3:0]  take_bw;
+
+    edges++;
+
+    // input timing and unknowns
+    if (check_enable) begin
+      if ($realtime - last_control_change < T_S)
+        fail($sformatf("address/control setup %0.0f ps < %0.0f ps",
+                       $realtime - last_control_change, T_S));
+      // Icarus mis-evaluates $isunknown on concatenations, so the XOR form is used.
+      if ((^{ce_n, adv}) === 1'bx || (!adv && !ce_n && we_n === 1'bx))
+        fail("unknown control at clock edge");
+    end
+    control_hold_until = $realtime + T_H;
+
+    // write data of the access two edges back
+    if (s2_valid && s2_write) begin
+      if (check_enable && $realtime - last_dq_change < T_S)
+        fail($sformatf("write data setup %0.0f ps < %0.0f ps",
+                       $realtime - last_dq_change, T_S));
+      dq_hold_until = $realtime + T_H;
+      for (int b = 0; b < 4; b++)
+        if (!s2_bw[b] && (^dq[9*b +: 9]) === 1'bx)
+          fail($sformatf("unknown write data %h at word %05x", dq, s2_addr));
+      old  = peek(s2_addr);
+      data = old;
+      for (int b = 0; b < 4; b++)
+        if (!s2_bw[b])
+          data[9*b +: 9] = dq[9*b +: 9];
+      mem[s2_addr]     = data;
+      written[s2_addr] = 1'b1;
+      push_log(1'b1, s2_addr, data, s2_count);
+    end
+
+    // read data of the access one edge back
+    out_read_prev = out_read;
+    out_data_prev = out_data;
+    out_read = s1_valid && !s1_write;
+    if (out_read) begin
+      out_data = peek(s1_addr);
+      push_log(1'b0, s1_addr, out_data, s1_count);
+    end
+    -> drive_event;
+
+    // new access (ADV high continues a linear burst of the last load)
+    if (adv === 1'b1) begin
+      take_valid = burst_valid;
+      take_write = burst_write;
+      take_addr  = {burst_addr[19:2], burst_addr[1:0] + 2'd1};
+      take_bw    = bw_n;
+      burst_addr = take_addr;
+    end else begin
+      take_valid  = (ce_n === 1'b0);
+      take_write  = (we_n === 1'b0);
+      take_addr   = a;
+      take_bw     = bw_n;
+      burst_valid = take_valid;
+      burst_write = take_write;
+      burst_addr  = take_addr;
+    end
+    if (adv === 1'b0 && take_valid && check_enable && (^a) === 1'bx)
+      fail("unknown address on an access");
+    if (take_valid && take_write && check_enable && (^bw_n) === 1'bx)
+      fail("unknown byte write enables on a write");
+
+    s2_valid = s1_valid;
+    s2_write = s1_write;
+    s2_addr  = s1_addr;
+    s2_bw    = s1_bw;
+    s2_count = s1_count;
+    s1_valid = take_valid;
+    s1_write = take_write;
+    s1_addr  = take_addr;
+    s1_bw    = take_bw;
+    s1_count = edges;
+  end
+
+  // INPUT HOLD
+  always @(a or bw_n or ce_n or we_n or adv) begin
+    if (check_enable && $realtime < control_hold_until)
+      fail($sformatf("address/control hold %0.0f ps < %0.0f ps",
+                     $realtime - (control_hold_until - T_H), T_H));
+    last_control_change = $realtime;
+  end
+
+  always @(dq) begin
+    if (check_enable && $realtime < dq_hold_until && !drive_enable)
+      fail($sformatf("write data hold %0.0f ps < %0.0f ps",
+                     $realtime - (dq_hold_until - T_H), T_H));
+    last_dq_change = $realtime;
+  end
+
+  // OUTPUT DRIVER
+  // Between the hold of the old word and tCO of the new one the outputs are
+  // undefined. A four-state run drives X there. Verilator drives the inverse
+  // word, so that a late or early sample gives wrong data and so that an FPGA
+  // driver fighting the SRAM shows up through Verilator's OR of drivers.
+
+`ifdef VERILATOR
+  assign drive_word = drive_value;
+`else
+  bit drive_unknown = 1'b0;
+  assign drive_word = drive_unknown ? 36'bx : drive_value;
+`endif
+
+  assign dq = (drive_enable && oe_n === 1'b0) ? drive_word : 36'bz;
+
+  task automatic set_invalid(input bit [35:0] word);
+`ifdef VERILATOR
+    drive_value = ~word;
+`else
+    drive_value   = word;
+    drive_unknown = 1'b1;
+`endif
+  endtask
+
+  task automatic set_valid(input bit [35:0] word);
+    drive_value = word;
+`ifndef VERILATOR
+    drive_unknown = 1'b0;
+`endif
+  endtask
+
+  always @(drive_event) begin : driver
+    realtime   when [0:3];
+    int        action [0:3];
+    realtime   start, tmp_t;
+    int        tmp_a;
+    bit        now_read, prev_read;
+    bit [35:0] now_data, prev_data;
+
+    start     = $realtime;
+    now_read  = out_read;
+    prev_read = out_read_prev;
+    now_data  = out_data;
+    prev_data = out_data_prev;
+
+    // actions: 0 old data goes invalid, 1 low-Z, 2 high-Z, 3 new data valid
+    when[0] = T_DOH; action[0] = 0;
+    when[1] = T_CLZ; action[1] = 1;
+    when[2] = T_CHZ; action[2] = 2;
+    when[3] = T_CO;  action[3] = 3;
+    for (int i = 0; i < 4; i++)
+      for (int j = 0; j < 3 - i; j++)
+        if (when[j] > when[j+1]) begin
+          tmp_t = when[j]; when[j] = when[j+1]; when[j+1] = tmp_t;
+          tmp_a = action[j]; action[j] = action[j+1]; action[j+1] = tmp_a;
+        end
+
+    for (int i = 0; i < 4; i++) begin
+      #(start + when[i] - $realtime);
+      case (action[i])
+        0: if (prev_read) set_invalid(prev_data);
+        1: if (now_read && !prev_read) begin
+             set_invalid(now_data);
+             drive_enable = 1'b1;
+           end
+        2: if (!now_read) drive_enable = 1'b0;
+        3: if (now_read) set_valid(now_data);
+        default: ;
+      endcase
+    end
+  end
+
+  // CONTENTION
+  // The check runs 50 ps after the last change, since an overlap shorter than
+  // that does no harm on the board. The extra #0 is a Verilator workaround: a
+  // process woken by a delay can read the resolved net before it is updated
+  // for a change made by another delayed process.
+  bit   contention_pending = 1'b0;
+  bit   in_contention = 1'b0;
+  event contention_kick;
+
+  always @(dq or drive_enable or drive_word or oe_n) begin
+    contention_pending = 1'b1;
+    -> contention_kick;
+  end
+
+  initial forever begin
+    if (!contention_pending)
+      @(contention_kick);
+    #50;
+    #0;
+    contention_pending = 1'b0;
+    if (drive_enable && oe_n === 1'b0 && dq !== drive_word) begin
+      if (!in_contention)
+        fail($sformatf("bus contention, SRAM drives %h, pins show %h", drive_word, dq));
+      in_contention = 1'b1;
+    end else begin
+      in_contention = 1'b0;
+    end
+  end
+
+endmodule
