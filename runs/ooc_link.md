@@ -51,12 +51,13 @@ the registered compares then removed.
 | EBR output registered | 1 | 628 | 508 | 2 | 139.65 | 140.39 | 176.62 |
 | queued characters dropped at a loss | 1 | 637 | 506 | 2 | 144.61 | 124.55 | 180.25 |
 | full flag and credit registered | 3 | 664 | 536 | 2 | 131.23 FAIL | 174.00 | 269.69 |
-| final | 1 | 669 | 542 | 2 | 143.06 | 184.09 | 241.14 |
-| final | 2 | 669 | 542 | 2 | 147.15 | 162.63 | 267.31 |
-| final | 3 | 669 | 542 | 2 | 151.54 | 174.64 | 240.91 |
-| final | 4 | 669 | 542 | 2 | 155.47 | 170.27 | 269.32 |
+| final | 1 | 683 | 540 | 2 | 151.03 | 179.37 | 239.75 |
+| final | 2 | 683 | 540 | 2 | 155.21 | 169.64 | 264.69 |
+| final | 3 | 683 | 540 | 2 | 149.54 | 165.62 | 246.06 |
+| final | 4 | 683 | 540 | 2 | 162.42 | 180.25 | 260.82 |
 
-The LUT4 count includes the carry cells (489 LUT4 and 90 CCU2C in the yosys
+The final rows are from the RTL as committed, whose transmit side holds
+characters while the link is not running. The LUT4 count includes the carry cells (499 LUT4 and 92 CCU2C in the yosys
 report). The unit is well under the 1,400 LUT estimate and uses the 2 EBRs of
 the plan.
 
@@ -64,14 +65,14 @@ The worst paths of the final run on seed 1:
 
 | Clock | Path | Logic (ns) | Routing (ns) |
 |---|---|---|---|
-| `clk_link` | disconnect counter `quiet`, compare, next state, error toggle enable | 2.45 | 4.54 |
-| `clk_core` | `mid_packet`, drop state, `out_valid` | 1.65 | 3.78 |
-| `clk_rx` | bit history `hist`, character decode, FCT counter enable | 1.12 | 3.04 |
+| `clk_link` | disconnect counter `quiet`, compare, next state, `rx_reset` enable | 2.16 | 4.46 |
+| `clk_core` | receive FIFO read pointer, empty compare, fetch, `out_char` | 1.65 | 3.92 |
+| `clk_rx` | receive FIFO push, next Gray pointer compare, full flag | 1.29 | 2.88 |
 
 `make link-ooc` also runs `scripts/check_crossings.py` on the routed unit
-against `flow/crossings.tsv`. On seed 1 it finds 93 crossing endpoints, every
-one on a listed row, with a largest routed delay of 1.33 ns against the 10 ns
-bound:
+against `flow/crossings.tsv`. On every seed it finds 93 crossing endpoints,
+each on a listed row. The largest routed delay on seed 1 is 1.17 ns against the
+10 ns bound:
 
 ```
 listed but not found: clk_link -> clk_core ^(g_slot\[\d\]\.u_link\.)?fifo_rst_core_(meta|sync)_TRELLIS_FF_Q(_\d+)?$
@@ -87,7 +88,7 @@ failures` and the unlisted flops named.
 
 - nextpnr does not list the half-cycle path from the falling-edge sample
   `d_fall` to the rising-edge history register of `clk_rx`. Its net delay in
-  the routed report is 0.92 ns against a half period of 3.76 ns.
+  the routed report of seed 1 is 0.91 ns against a half period of 3.76 ns.
 - Hold times and the receive window of D against the D xor S clock are not
   analysed out of context. They depend on the pins and the DCCA routing of the
   full design.
