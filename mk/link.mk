@@ -7,7 +7,7 @@ LINK_TB    := tb/unit/link/tb_link.sv
 LINK_SRC   ?= rtl
 LINK_TEST_SEEDS ?= 1 2 3
 
-.PHONY: link-lint link-test link-ooc
+.PHONY: link-lint link-test link-x link-ooc
 
 link-lint:
 	verilator --lint-only -Wall -Irtl --top-module swb_link $(LINK_RTL)
@@ -27,6 +27,15 @@ link-test:
 	  grep -E '^(PASS|FAIL)' $(LINK_BUILD)/tb_link_s$$seed.log || echo "FAIL tb_link seed $$seed: no result"; \
 	  grep -q '^PASS tb_link' $(LINK_BUILD)/tb_link_s$$seed.log || exit 1; \
 	done
+
+# Four-state run in Icarus: no unknown control output after reset.
+link-x:
+	mkdir -p $(LINK_BUILD)/x
+	iverilog -g2005 -I$(LINK_SRC) -o $(LINK_BUILD)/x/tb_link_x tb/unit/link/tb_link_x.v \
+	  $(patsubst rtl/%,$(LINK_SRC)/%,$(LINK_RTL) $(LINK_IO))
+	vvp -n $(LINK_BUILD)/x/tb_link_x > $(LINK_BUILD)/x/tb_link_x.log 2>&1; \
+	  grep -E '^(PASS|FAIL|ERROR)' $(LINK_BUILD)/x/tb_link_x.log | head -5
+	grep -q '^PASS tb_link_x' $(LINK_BUILD)/x/tb_link_x.log
 
 # Unit clocks a third above their real rates (100, 100 and 90 MHz).
 link-ooc:
