@@ -178,13 +178,22 @@ module swb_host #(
   wire [2:0] access_link = access_addr[6:4];
   wire [3:0] access_reg  = access_addr[3:0];
 
-  function write_to(input [15:0] address);
-    write_to = do_write && access_addr == address;
-  endfunction
+  // WRITE DECODE
+  wire write_control     = do_write && access_addr == ADDR_CONTROL;
+  wire write_irq_status  = do_write && access_addr == ADDR_IRQ_STATUS;
+  wire write_irq_enable  = do_write && access_addr == ADDR_IRQ_ENABLE;
+  wire write_log_count   = do_write && access_addr == ADDR_LOG_COUNT;
+  wire write_log_pop     = do_write && access_addr == ADDR_LOG_POP;
+  wire write_mb_addr     = do_write && access_addr == ADDR_MB_ADDR;
+  wire write_mb_data_lo  = do_write && access_addr == ADDR_MB_DATA_LO;
+  wire write_mb_data_hi  = do_write && access_addr == ADDR_MB_DATA_HI;
+  wire write_mb_control  = do_write && access_addr == ADDR_MB_CONTROL;
 
-  function link_write_to(input [2:0] link, input [3:0] register);
-    link_write_to = do_write && link_space && access_link == link && access_reg == register;
-  endfunction
+  wire [7:0] link_select        = (do_write && link_space) ? 8'd1 << access_link : 8'd0;
+  wire [7:0] write_link_control = access_reg == LINK_CONTROL ? link_select : 8'd0;
+  wire [7:0] write_port_address = access_reg == PORT_ADDRESS ? link_select : 8'd0;
+  wire [7:0] write_window_base  = access_reg == WINDOW_BASE  ? link_select : 8'd0;
+  wire [7:0] write_window_limit = access_reg == WINDOW_LIMIT ? link_select : 8'd0;
 
   function [7:0] saturate8(input [7:0] count);
     saturate8 = count == 8'hFF ? count : count + 8'd1;
@@ -209,8 +218,8 @@ module swb_host #(
       soft_reset    <= 1'b0;
       scrub_disable <= 1'b0;
     end else begin
-      soft_reset <= write_to(ADDR_CONTROL) && access_data[0];
-      if (write_to(ADDR_CONTROL))
+      soft_reset <= write_control && access_data[0];
+      if (write_control)
         scrub_disable <= access_data[1];
     end
 
@@ -266,11 +275,11 @@ module swb_host #(
     .rst            (rst),
     .push           (log_push),
     .push_entry     (log_entry),
-    .pop            (write_to(ADDR_LOG_POP)),
+    .pop            (write_log_pop),
     .head           (log_head),
     .count          (log_count),
     .overflow       (log_overflow),
-    .overflow_clear (write_to(ADDR_LOG_COUNT) && access_data[31])
+    .overflow_clear (write_log_count && access_data[31])
   );
 
   wire [31:0] log_first  = log_count == 5'd0 ? 32'd0 : {2'd0, log_head[29:0]};
@@ -293,13 +302,13 @@ module swb_host #(
       mb_err_flag  <= 1'b0;
     end else begin
       if (!mb_busy) begin
-        if (write_to(ADDR_MB_ADDR))
+        if (write_mb_addr)
           mb_addr <= access_data[19:0];
-        if (write_to(ADDR_MB_DATA_LO))
+        if (write_mb_data_lo)
           mb_data[31:0] <= access_data;
-        if (write_to(ADDR_MB_DATA_HI))
+        if (write_mb_data_hi)
           mb_data[63:32] <= access_data;
-        if (write_to(ADDR_MB_CONTROL)) begin
+        if (write_mb_control) begin
           mb_mask <= access_data[7:0];
           if (access_data[8] || access_data[9]) begin
             mb_valid     <= 1'b1;
@@ -330,7 +339,7 @@ module swb_host #(
   reg  [15:0] irq_enable;
   wire [15:0] irq_status = {irq_sticky[15:8], 4'd0, irq_sticky[3], log_count != 5'd0, irq_sticky[1:0]};
   wire [15:0] irq_set    = {link_lost, 4'd0, mb_busy && mb_done, 1'b0, evt_uncorrectable, evt_corrected};
-  wire [15:0] irq_clear  = write_to(ADDR_IRQ_STATUS) ? access_data[15:0] : 16'd0;
+  wire [15:0] irq_clear  = write_irq_status ? access_data[15:0] : 16'd0;
 
   always @(posedge clk)
     if (rst) begin
@@ -338,7 +347,7 @@ module swb_host #(
       irq_enable <= 16'd0;
     end else begin
       irq_sticky <= ((irq_sticky & ~irq_clear) | irq_set) & 16'hFF0B;
-      if (write_to(ADDR_IRQ_ENABLE))
+      if (write_irq_enable)
         irq_enable <= access_data[15:0] & 16'hFF0F;
     end
 
@@ -369,15 +378,15 @@ module swb_host #(
           window_base_page[link*12 +: 12]   <= 12'h000;
           window_limit_page[link*12 +: 12]  <= 12'h800;
         end else begin
-          if (link_write_to(link, LINK_CONTROL)) begin
+          if (write_link_control[link]) begin
             link_enable[link] <= access_data[0];
             slot_reset[link]  <= access_data[1];
           end
-          if (link_write_to(link, PORT_ADDRESS))
+          if (write_port_address[link])
             port_address[link*8 +: 8] <= access_data[7:0];
-          if (link_write_to(link, WINDOW_BASE))
+          if (write_window_base[link])
             window_base_page[link*12 +: 12] <= access_data[23:12];
-          if (link_write_to(link, WINDOW_LIMIT))
+          if (write_window_limit[link])
             window_limit_page[link*12 +: 12] <= access_data[23:12];
         end
 

@@ -1,0 +1,781 @@
+`timescale 1ps/1ps
+
+module tb_host;
+
+  // CLOCKS AND RESET PINS
+  localparam integer OSC_HALF  = 20000;
+  localparam integer SCK_HALF  = 25000;      // 20 MHz
+  localparam integer CS_SETUP  = 25000;      // minimum chip-select setup
+  localparam integer CS_HOLD   = 25000;
+  localparam integer FRAME_GAP = 150000;     // last rising edge to next rising edge 1 is 225 ns
+
+  // rst_n and spi_cs_n start with an edge so that the asynchronous resets
+  // act in simulation as they do from configuration.
+  reg clk_osc = 1'b0;
+  reg rst_n   = 1'b1;
+
+  initial #1000 rst_n = 1'b0;
+
+  always #(OSC_HALF) clk_osc = !clk_osc;
+
+  wire clk_core;
+  wire clk_sram_out;
+  wire clk_link;
+  wire pll1_lock;
+  wire pll2_lock;
+  wire rst_dev;
+  wire rst_core;
+  wire rst_link;
+  wire soft_reset;
+  wire sched_quiesce;
+  reg  sched_idle = 1'b1;
+
+  swb_clkrst u_clkrst (
+    .clk_osc       (clk_osc),
+    .rst_n         (rst_n),
+    .clk_core      (clk_core),
+    .clk_sram_out  (clk_sram_out),
+    .clk_link      (clk_link),
+    .pll1_lock     (pll1_lock),
+    .pll2_lock     (pll2_lock),
+    .rst_dev       (rst_dev),
+    .rst_core      (rst_core),
+    .rst_link      (rst_link),
+    .soft_reset    (soft_reset),
+    .sched_idle    (sched_idle),
+    .sched_quiesce (sched_quiesce)
+  );
+
+  // The scheduler drains for 20 cycles after quiesce rises.
+  integer drain = 0;
+  always @(posedge clk_core)
+    if (!sched_quiesce) begin
+      drain      <= 0;
+      sched_idle <= 1'b1;
+    end else begin
+      if (drain < 20)
+        drain <= drain + 1;
+      sched_idle <= drain >= 19;
+    end
+
+  // HOST UNDER TEST
+  reg         spi_sck  = 1'b0;
+  reg         spi_cs_n = 1'b0;
+
+  initial #1000 spi_cs_n = 1'b1;
+  reg         spi_mosi = 1'b0;
+  wire        spi_miso;
+  wire        irq_n;
+  wire        scrub_disable;
+  wire [7:0]  link_enable;
+  wire [7:0]  slot_reset;
+  wire [63:0] port_address;
+  wire [191:0] window_base;
+  wire [191:0] window_limit;
+
+  reg         init_done = 1'b0;
+  reg  [23:0] link_state = 24'd0;
+  reg  [7:0]  link_fast = 8'd0;
+  reg  [31:0] link_error = 32'd0;
+  reg  [7:0]  link_lost = 8'd0;
+  reg  [7:0]  evt_packet = 8'd0;
+  reg  [7:0]  evt_header_discard = 8'd0;
+  reg  [7:0]  evt_crc_error = 8'd0;
+  reg  [7:0]  evt_length_error = 8'd0;
+  reg  [7:0]  evt_drop = 8'd0;
+  reg         evt_valid = 1'b0;
+  reg  [19:0] evt_addr = 20'd0;
+  reg  [1:0]  evt_status = 2'd0;
+  reg  [7:0]  evt_syndrome = 8'd0;
+  reg  [4:0]  evt_requester = 5'd0;
+  reg  [7:0]  evt_slots = 8'd0;
+  reg  [31:0] scrub_passes = 32'd0;
+  reg  [19:0] scrub_position = 20'd0;
+
+  wire        mb_valid;
+  wire        mb_write;
+  wire [19:0] mb_addr;
+  wire [7:0]  mb_mask;
+  wire [63:0] mb_data;
+  reg         mb_ready = 1'b0;
+  reg         mb_done = 1'b0;
+  reg  [63:0] mb_rdata = 64'd0;
+  reg         mb_err = 1'b0;
+
+  swb_host #(.VARIANT("A")) u_host (
+    .clk                (clk_core),
+    .rst                (rst_core),
+    .core_ready         (!rst_core && init_done),
+    .spi_sck            (spi_sck),
+    .spi_cs_n           (spi_cs_n),
+    .spi_mosi           (spi_mosi),
+    .spi_miso           (spi_miso),
+    .irq_n              (irq_n),
+    .soft_reset         (soft_reset),
+    .scrub_disable      (scrub_disable),
+    .link_enable        (link_enable),
+    .slot_reset         (slot_reset),
+    .port_address       (port_address),
+    .window_base        (window_base),
+    .window_limit       (window_limit),
+    .link_state         (link_state),
+    .link_fast          (link_fast),
+    .link_error         (link_error),
+    .link_lost          (link_lost),
+    .evt_packet         (evt_packet),
+    .evt_header_discard (evt_header_discard),
+    .evt_crc_error      (evt_crc_error),
+    .evt_length_error   (evt_length_error),
+    .evt_drop           (evt_drop),
+    .evt_valid          (evt_valid),
+    .evt_addr           (evt_addr),
+    .evt_status         (evt_status),
+    .evt_syndrome       (evt_syndrome),
+    .evt_requester      (evt_requester),
+    .evt_slots          (evt_slots),
+    .init_done          (init_done),
+    .scrub_passes       (scrub_passes),
+    .scrub_position     (scrub_position),
+    .pll1_lock          (pll1_lock),
+    .pll2_lock          (pll2_lock),
+    .mb_valid           (mb_valid),
+    .mb_write           (mb_write),
+    .mb_addr            (mb_addr),
+    .mb_mask            (mb_mask),
+    .mb_data            (mb_data),
+    .mb_ready           (mb_ready),
+    .mb_done            (mb_done),
+    .mb_rdata           (mb_rdata),
+    .mb_err             (mb_err)
+  );
+
+  // CHECKING
+  integer errors = 0;
+  integer checks = 0;
+
+  task automatic check(input condition, input [8*96-1:0] message);
+    begin
+      checks = checks + 1;
+      if (!condition) begin
+        errors = errors + 1;
+        $display("ERROR %0t ns: %0s", $time / 1000, message);
+      end
+    end
+  endtask
+
+  // MAILBOX RESPONDER
+  // Accepts a request three cycles after mb_valid and completes it ten cycles
+  // later. The read data is the address repeated.
+  reg        mb_next_err = 1'b0;
+  integer    mb_delay = 10;
+  integer    mb_requests = 0;
+  reg        mb_last_write;
+  reg [19:0] mb_last_addr;
+  reg [7:0]  mb_last_mask;
+  reg [63:0] mb_last_data;
+
+  initial begin
+    forever begin
+      @(posedge clk_core);
+      if (mb_valid && !rst_core) begin
+        repeat (3) @(posedge clk_core);
+        #1000 mb_ready = 1'b1;
+        mb_last_write = mb_write;
+        mb_last_addr  = mb_addr;
+        mb_last_mask  = mb_mask;
+        mb_last_data  = mb_data;
+        mb_requests   = mb_requests + 1;
+        @(posedge clk_core);
+        #1000 mb_ready = 1'b0;
+        repeat (mb_delay) @(posedge clk_core);
+        #1000 mb_done = 1'b1;
+        mb_rdata = {12'hABC, mb_last_addr, 12'hDEF, mb_last_addr};
+        mb_err   = mb_next_err;
+        @(posedge clk_core);
+        #1000 mb_done = 1'b0;
+        mb_err = 1'b0;
+      end
+    end
+  end
+
+  // READ BUDGET MONITOR
+  // Counts clk_core cycles from the synchronized request to the acknowledge.
+  integer seen_cycle = 0;
+  integer cycle = 0;
+  integer worst_cycles = 0;
+  reg     last_req_sync = 1'b0;
+  reg     last_ack = 1'b0;
+  realtime ack_time = 0;
+
+  always @(posedge clk_core) begin
+    cycle = cycle + 1;
+    if (u_host.req_sync != last_req_sync)
+      seen_cycle = cycle;
+    if (u_host.ack_toggle != last_ack) begin
+      ack_time = $realtime;
+      if (!rst_core && cycle - seen_cycle > worst_cycles)
+        worst_cycles = cycle - seen_cycle;
+    end
+    last_req_sync = u_host.req_sync;
+    last_ack      = u_host.ack_toggle;
+  end
+
+  // SPI MASTER
+  realtime edge_time [1:64];
+  reg  [7:0]  last_status;
+  reg  [31:0] last_rdata;
+  integer     frames = 0;
+  integer     phase = 0;                  // extra delay before a frame, ps
+  integer     stop_core_at_edge = 0;      // stops clk_core for 700 ns from this edge
+  integer     lock_loss_at_edge = 0;      // drops PLL 1 lock at this edge
+
+  task automatic frame(input [7:0] command, input [15:0] address, input [31:0] data);
+    integer bits;
+    integer k;
+    reg [63:0] out_bits;
+    reg [63:0] in_bits;
+    begin
+      bits     = command == 8'h02 ? 64 : 56;
+      out_bits = command == 8'h02 ? {command, address, 40'd0} : {command, address, data, 8'd0};
+      in_bits  = 64'd0;
+      #(phase);
+      spi_mosi = out_bits[63];
+      spi_cs_n = 1'b0;
+      #(CS_SETUP);
+      for (k = 1; k <= bits; k = k + 1) begin
+        spi_sck = 1'b1;
+        edge_time[k] = $realtime;
+        in_bits = {in_bits[62:0], spi_miso};
+        if (k == stop_core_at_edge)
+          fork
+            begin
+              force u_clkrst.clk_core = 1'b0;
+              #700000 release u_clkrst.clk_core;
+            end
+          join_none
+        if (k == lock_loss_at_edge)
+          force u_clkrst.u_pll_core.LOCK = 1'b0;
+        #(SCK_HALF);
+        spi_sck = 1'b0;
+        spi_mosi = k < 64 ? out_bits[63 - k] : 1'b0;
+        #(SCK_HALF);
+      end
+      #(CS_HOLD - SCK_HALF);
+      spi_cs_n = 1'b1;
+      #(FRAME_GAP);
+      last_status = bits == 64 ? in_bits[63:56] : in_bits[55:48];
+      last_rdata  = in_bits[31:0];
+      frames = frames + 1;
+    end
+  endtask
+
+  function automatic status_ok(input [7:0] status);
+    status_ok = status[7] == 1'b1 && status[6] == 1'b0 && status[5] == 1'b0 &&
+                status[4:3] == 2'b00 && status[1:0] == 2'b00;
+  endfunction
+
+  task automatic reg_write(input [15:0] address, input [31:0] data);
+    begin
+      frame(8'h01, address, data);
+      if (!status_ok(last_status))
+        $display("ERROR %0t ns: write %h status %b", $time / 1000, address, last_status);
+      check(status_ok(last_status), "write frame status");
+    end
+  endtask
+
+  task automatic reg_read(input [15:0] address, output [31:0] data);
+    begin
+      frame(8'h02, address, 32'd0);
+      if (!status_ok(last_status))
+        $display("ERROR %0t ns: read %h status %b", $time / 1000, address, last_status);
+      check(status_ok(last_status), "read frame status");
+      data = last_rdata;
+    end
+  endtask
+
+  task automatic expect_reg(input [15:0] address, input [31:0] expected);
+    reg [31:0] value;
+    begin
+      reg_read(address, value);
+      if (value !== expected)
+        $display("ERROR %0t ns: register %h read %h, expected %h", $time / 1000, address, value, expected);
+      check(value === expected, "register value");
+    end
+  endtask
+
+  // A read of ID checks the frame that carries the status of the previous one.
+  task automatic expect_status(input [7:0] expected, input [7:0] care);
+    begin
+      frame(8'h02, 16'h0000, 32'd0);
+      if ((last_status & care) !== (expected & care))
+        $display("ERROR %0t ns: status %b, expected %b under %b", $time / 1000, last_status, expected, care);
+      check((last_status & care) === (expected & care), "status byte");
+    end
+  endtask
+
+  // EVENT PULSES
+  task automatic lost_pulse(input [7:0] value);
+    begin
+      @(negedge clk_core) link_lost = value;
+      @(negedge clk_core) link_lost = 8'd0;
+    end
+  endtask
+
+  task automatic decode_event(input [19:0] address, input [1:0] status, input [7:0] syndrome,
+                              input [4:0] requester, input [7:0] slots);
+    begin
+      @(negedge clk_core);
+      evt_valid = 1'b1;
+      evt_addr = address;
+      evt_status = status;
+      evt_syndrome = syndrome;
+      evt_requester = requester;
+      evt_slots = slots;
+      @(negedge clk_core);
+      evt_valid = 1'b0;
+    end
+  endtask
+
+  task automatic wait_core_ready;
+    begin
+      wait (!rst_core);
+      repeat (4) @(posedge clk_core);
+    end
+  endtask
+
+  // TESTS
+  localparam [15:0] ID = 16'h0000, CONTROL = 16'h0001, STATUS = 16'h0002;
+  localparam [15:0] IRQ_STATUS = 16'h0003, IRQ_ENABLE = 16'h0004;
+  localparam [15:0] EDAC_CORRECTED = 16'h0010, EDAC_UNCORRECTABLE = 16'h0011;
+  localparam [15:0] SCRUB_PASSES = 16'h0012, SCRUB_POSITION = 16'h0013;
+  localparam [15:0] LOG_COUNT = 16'h0018, LOG_ENTRY = 16'h0019, LOG_DETAIL = 16'h001A, LOG_POP = 16'h001B;
+  localparam [15:0] MB_ADDR = 16'h0020, MB_DATA_LO = 16'h0021, MB_DATA_HI = 16'h0022, MB_CONTROL = 16'h0023;
+
+  function automatic [15:0] link_reg(input integer link, input integer register);
+    link_reg = 16'h0100 + link * 16 + register;
+  endfunction
+
+  integer step;
+  integer parity;
+  integer parities_seen;
+  integer offset;
+  integer not_ready_frames = 0;
+  reg        toggle_before;
+
+  task automatic test_registers;
+    integer i;
+    begin
+      $display("-- every register written and read back");
+      expect_reg(ID, 32'h53574241);
+
+      reg_write(CONTROL, 32'h0000_0002);
+      check(scrub_disable === 1'b1, "scrub_disable set");
+      expect_reg(CONTROL, 32'h0000_0002);
+      reg_write(CONTROL, 32'h0000_0000);
+      check(scrub_disable === 1'b0, "scrub_disable clear");
+      expect_reg(CONTROL, 32'h0000_0000);
+
+      expect_reg(STATUS, 32'h0000_0007);
+
+      reg_write(IRQ_ENABLE, 32'hFFFF_FFFF);
+      expect_reg(IRQ_ENABLE, 32'h0000_FF0F);
+      reg_write(IRQ_ENABLE, 32'h0000_0000);
+      expect_reg(IRQ_ENABLE, 32'h0000_0000);
+      expect_reg(IRQ_STATUS, 32'h0000_0000);
+
+      scrub_passes = 32'h1234_5678;
+      scrub_position = 20'hABCDE;
+      expect_reg(SCRUB_PASSES, 32'h1234_5678);
+      expect_reg(SCRUB_POSITION, 32'h000A_BCDE);
+      reg_write(SCRUB_PASSES, 32'hFFFF_FFFF);
+      expect_reg(SCRUB_PASSES, 32'h1234_5678);
+
+      reg_write(MB_ADDR, 32'hFFFF_FFFF);
+      expect_reg(MB_ADDR, 32'h000F_FFFF);
+      reg_write(MB_DATA_LO, 32'h0123_4567);
+      expect_reg(MB_DATA_LO, 32'h0123_4567);
+      reg_write(MB_DATA_HI, 32'h89AB_CDEF);
+      expect_reg(MB_DATA_HI, 32'h89AB_CDEF);
+      reg_write(MB_CONTROL, 32'h0000_00A5);
+      expect_reg(MB_CONTROL, 32'h0000_00A5);
+
+      for (i = 0; i < 8; i = i + 1) begin
+        expect_reg(link_reg(i, 0), 32'h1);
+        expect_reg(link_reg(i, 3), 32'hFE);
+        expect_reg(link_reg(i, 4), 32'h0);
+        expect_reg(link_reg(i, 5), 32'h0080_0000);
+      end
+      for (i = 0; i < 8; i = i + 1) begin
+        reg_write(link_reg(i, 0), 32'h2 | (i & 1));
+        reg_write(link_reg(i, 3), 32'h10 + i);
+        reg_write(link_reg(i, 4), 32'h0001_0FFF + i * 32'h0001_0000);
+        reg_write(link_reg(i, 5), 32'h0042_0123 + i * 32'h0001_0000);
+      end
+      for (i = 0; i < 8; i = i + 1) begin
+        expect_reg(link_reg(i, 0), 32'h2 | (i & 1));
+        expect_reg(link_reg(i, 3), 32'h10 + i);
+        expect_reg(link_reg(i, 4), 32'h0001_0000 + i * 32'h0001_0000);
+        expect_reg(link_reg(i, 5), 32'h0042_0000 + i * 32'h0001_0000);
+        check(link_enable[i] === (i & 1), "link_enable output");
+        check(slot_reset[i] === 1'b1, "slot_reset output");
+        check(port_address[i*8 +: 8] === 8'h10 + i, "port_address output");
+        check(window_base[i*24 +: 24] === 24'h01_0000 + i * 24'h01_0000, "window_base output");
+        check(window_limit[i*24 +: 24] === 24'h42_0000 + i * 24'h01_0000, "window_limit output");
+      end
+
+      for (i = 0; i < 8; i = i + 1) begin
+        link_state[i*3 +: 3] = i % 6;
+        link_fast[i] = i[0];
+      end
+      for (i = 0; i < 8; i = i + 1) begin
+        expect_reg(link_reg(i, 1), {28'd0, i[0], 3'(i % 6)});
+        reg_write(link_reg(i, 1), 32'hFFFF_FFFF);
+        reg_write(link_reg(i, 2), 32'hFFFF_FFFF);
+        reg_write(link_reg(i, 6), 32'hFFFF_FFFF);
+        reg_write(link_reg(i, 7), 32'hFFFF_FFFF);
+        expect_reg(link_reg(i, 1), {28'd0, i[0], 3'(i % 6)});
+        expect_reg(link_reg(i, 2), 32'h0);
+        expect_reg(link_reg(i, 6), 32'h0);
+        expect_reg(link_reg(i, 7), 32'h0);
+      end
+
+      // unlisted addresses
+      reg_write(16'h0005, 32'hFFFF_FFFF);
+      expect_reg(16'h0005, 32'h0);
+      reg_write(16'h0014, 32'hFFFF_FFFF);
+      expect_reg(16'h0014, 32'h0);
+      reg_write(16'h0108, 32'hFFFF_FFFF);
+      expect_reg(16'h0108, 32'h0);
+      reg_write(16'h0180, 32'hFFFF_FFFF);
+      expect_reg(16'h0180, 32'h0);
+      reg_write(16'hFFFF, 32'hFFFF_FFFF);
+      expect_reg(16'hFFFF, 32'h0);
+      expect_reg(LOG_POP, 32'h0);
+    end
+  endtask
+
+  task automatic test_counters;
+    integer i;
+    integer k;
+    begin
+      $display("-- counters, log, interrupts");
+      // link errors and port events, counts differ per link and per kind
+      for (i = 0; i < 8; i = i + 1)
+        for (k = 0; k < i + 1; k = k + 1) begin
+          @(negedge clk_core);
+          link_error = 32'hF << (i * 4);
+          evt_packet[i] = 1'b1;
+          evt_header_discard[i] = 1'b1;
+          evt_crc_error[i] = k < 2;
+          evt_length_error[i] = k < 3;
+          @(negedge clk_core);
+          link_error = 32'd0;
+          evt_packet = 8'd0;
+          evt_header_discard = 8'd0;
+          evt_crc_error = 8'd0;
+          evt_length_error = 8'd0;
+          @(negedge clk_core);
+          link_error = 32'h2 << (i * 4);
+          @(negedge clk_core);
+          link_error = 32'd0;
+        end
+      for (i = 0; i < 8; i = i + 1) begin
+        expect_reg(link_reg(i, 2), {8'(i + 1), 8'(i + 1), 8'(2 * (i + 1)), 8'(i + 1)});
+        expect_reg(link_reg(i, 6), i + 1);
+        expect_reg(link_reg(i, 7), {8'd0, 8'((i + 1) < 3 ? i + 1 : 3), 8'((i + 1) < 2 ? i + 1 : 2), 8'(i + 1)});
+      end
+
+      // saturation of an 8-bit count, wrapping of PORT_PACKETS is not run
+      for (k = 0; k < 300; k = k + 1) begin
+        @(negedge clk_core) link_error = 32'h1;
+        @(negedge clk_core) link_error = 32'h0;
+      end
+      expect_reg(link_reg(0, 2), {8'd1, 8'd1, 8'd2, 8'hFF});
+
+      // EDAC counts and log
+      reg_write(IRQ_ENABLE, 32'h0000_0001);
+      check(irq_n === 1'b1, "irq_n idle");
+      decode_event(20'h12345, 2'd1, 8'h07, 5'd8, 8'h01);
+      decode_event(20'h00000, 2'd0, 8'h00, 5'd1, 8'h00);
+      decode_event(20'hFFFFF, 2'd2, 8'hC3, 5'd16, 8'h84);
+      repeat (3) @(posedge clk_core);
+      check(irq_n === 1'b0, "irq_n on corrected error");
+      expect_reg(EDAC_CORRECTED, 32'd1);
+      expect_reg(EDAC_UNCORRECTABLE, 32'd1);
+      expect_reg(IRQ_STATUS, 32'h0000_0007);
+      expect_status(8'b1000_0100, 8'b1111_1111);
+      reg_write(IRQ_STATUS, 32'h0000_0007);
+      expect_reg(IRQ_STATUS, 32'h0000_0004);
+      check(irq_n === 1'b1, "irq_n after clear");
+      expect_reg(LOG_COUNT, 32'd2);
+      expect_reg(LOG_ENTRY, {2'd0, 2'd1, 8'h07, 20'h12345});
+      expect_reg(LOG_DETAIL, {16'd0, 8'h01, 3'd0, 5'd8});
+      reg_write(LOG_POP, 32'd0);
+      expect_reg(LOG_ENTRY, {2'd0, 2'd2, 8'hC3, 20'hFFFFF});
+      expect_reg(LOG_DETAIL, {16'd0, 8'h84, 3'd0, 5'd16});
+      reg_write(LOG_POP, 32'd0);
+      expect_reg(LOG_COUNT, 32'd0);
+      expect_reg(LOG_ENTRY, 32'd0);
+
+      // dropped packets of three links in one cycle, together with a decode event
+      @(negedge clk_core);
+      evt_drop = 8'b1010_0100;
+      evt_valid = 1'b1;
+      evt_status = 2'd1;
+      evt_addr = 20'h00042;
+      evt_syndrome = 8'h0B;
+      evt_requester = 5'd17;
+      evt_slots = 8'h00;
+      @(negedge clk_core);
+      evt_drop = 8'd0;
+      @(negedge clk_core);
+      evt_valid = 1'b0;
+      expect_reg(LOG_COUNT, 32'd5);
+      expect_reg(LOG_ENTRY, {2'd0, 2'd1, 8'h0B, 20'h00042});
+      reg_write(LOG_POP, 32'd0);
+      expect_reg(LOG_ENTRY, {2'd0, 2'd1, 8'h0B, 20'h00042});
+      reg_write(LOG_POP, 32'd0);
+      expect_reg(LOG_ENTRY, {2'd0, 2'd3, 8'h00, 20'h00000});
+      expect_reg(LOG_DETAIL, 32'd2);
+      reg_write(LOG_POP, 32'd0);
+      expect_reg(LOG_DETAIL, 32'd5);
+      reg_write(LOG_POP, 32'd0);
+      expect_reg(LOG_DETAIL, 32'd7);
+      reg_write(LOG_POP, 32'd0);
+      expect_reg(LOG_COUNT, 32'd0);
+      expect_reg(link_reg(2, 7), {8'd1, 8'd3, 8'd2, 8'd3});
+      expect_reg(EDAC_CORRECTED, 32'd3);
+
+      // overflow after sixteen entries
+      for (k = 0; k < 18; k = k + 1)
+        decode_event(k, 2'd2, 8'h00, 5'd0, 8'h00);
+      expect_reg(LOG_COUNT, 32'h8000_0010);
+      reg_write(LOG_COUNT, 32'h8000_0000);
+      expect_reg(LOG_COUNT, 32'h0000_0010);
+      for (k = 0; k < 16; k = k + 1) begin
+        expect_reg(LOG_ENTRY, {2'd0, 2'd2, 8'h00, 20'(k)});
+        reg_write(LOG_POP, 32'd0);
+      end
+      expect_reg(LOG_COUNT, 32'd0);
+      expect_reg(EDAC_UNCORRECTABLE, 32'd19);
+
+      // link lost interrupts
+      reg_write(IRQ_STATUS, 32'hFFFF_FFFF);
+      reg_write(IRQ_ENABLE, 32'h0000_8000);
+      lost_pulse(8'h41);
+      expect_reg(IRQ_STATUS, 32'h0000_4100);
+      check(irq_n === 1'b1, "irq_n masked");
+      lost_pulse(8'h80);
+      repeat (3) @(posedge clk_core);
+      check(irq_n === 1'b0, "irq_n on link 7 lost");
+      reg_write(IRQ_STATUS, 32'h0000_C103);
+      expect_reg(IRQ_STATUS, 32'h0);
+      check(irq_n === 1'b1, "irq_n cleared");
+    end
+  endtask
+
+  task automatic test_mailbox;
+    integer start_requests;
+    begin
+      $display("-- mailbox");
+      start_requests = mb_requests;
+      reg_write(IRQ_ENABLE, 32'h0000_0008);
+      reg_write(MB_ADDR, 32'h0005_4321);
+      reg_write(MB_DATA_LO, 32'hCAFE_0001);
+      reg_write(MB_DATA_HI, 32'hBEEF_0002);
+      reg_write(MB_CONTROL, 32'h0000_013C);
+      expect_reg(MB_CONTROL, 32'h0002_003C);
+      check(mb_requests == start_requests + 1, "mailbox write issued");
+      check(mb_last_write === 1'b1 && mb_last_addr === 20'h54321 && mb_last_mask === 8'h3C &&
+            mb_last_data === 64'hBEEF_0002_CAFE_0001, "mailbox write request");
+      check(irq_n === 1'b0, "irq_n on mailbox done");
+      expect_reg(IRQ_STATUS, 32'h0000_0008);
+      reg_write(IRQ_STATUS, 32'h0000_0008);
+
+      mb_next_err = 1'b1;
+      reg_write(MB_ADDR, 32'h0000_0777);
+      reg_write(MB_CONTROL, 32'h0000_0200);
+      expect_reg(MB_CONTROL, 32'h0006_0000);
+      mb_next_err = 1'b0;
+      check(mb_last_write === 1'b0 && mb_last_addr === 20'h00777, "mailbox read request");
+      expect_reg(MB_DATA_LO, {12'hDEF, 20'h00777});
+      expect_reg(MB_DATA_HI, {12'hABC, 20'h00777});
+
+      // a start while busy is ignored
+      mb_delay = 1000;
+      start_requests = mb_requests;
+      reg_write(MB_CONTROL, 32'h0000_0200);
+      expect_reg(MB_CONTROL, 32'h0001_0000);
+      reg_write(MB_CONTROL, 32'h0000_01FF);
+      #12000000;
+      mb_delay = 10;
+      expect_reg(MB_CONTROL, 32'h0002_0000);
+      check(mb_requests == start_requests + 1, "start while busy ignored");
+      reg_write(IRQ_STATUS, 32'h0000_0008);
+      reg_write(IRQ_ENABLE, 32'h0);
+    end
+  endtask
+
+  task automatic test_read_budget;
+    integer p;
+    begin
+      $display("-- register read budget over 32 SCK-to-core phases");
+      for (p = 0; p < 32; p = p + 1) begin
+        phase = 10000 + p * 347;
+        expect_reg(ID, 32'h53574241);
+        check(ack_time < edge_time[31], "acknowledge before rising edge 31");
+      end
+      phase = 0;
+      $display("worst request-to-acknowledge %0d cycles (budget 24)", worst_cycles);
+      check(worst_cycles <= 24, "read within 24 cycles");
+    end
+  endtask
+
+  task automatic test_late_acknowledge;
+    begin
+      $display("-- acknowledge late for a read");
+      stop_core_at_edge = 20;
+      frame(8'h02, ID, 32'd0);
+      stop_core_at_edge = 0;
+      check(last_rdata === 32'd0, "late read shifts out zero");
+      expect_status(8'b1001_0000, 8'b1111_1011);
+      expect_status(8'b1000_0000, 8'b1111_1011);
+      check(last_rdata === 32'h53574241, "read after a late one");
+    end
+  endtask
+
+  // Core reset from a loss of PLL 1 lock at a rising edge of a frame.
+  task automatic core_reset_in_frame(input [7:0] command, input integer edge_number,
+                                     input [7:0] expected_next, input [31:0] expected_data);
+    begin
+      reg_write(link_reg(5, 3), 32'h5A);
+      toggle_before = u_host.u_spi.req_toggle;
+      if (edge_number == 0) begin
+        force u_clkrst.u_pll_core.LOCK = 1'b0;
+        #1000000;
+      end
+      lock_loss_at_edge = edge_number;
+      if (command == 8'h02)
+        frame(8'h02, link_reg(5, 3), 32'd0);
+      else
+        frame(8'h01, link_reg(5, 3), 32'hA5);
+      lock_loss_at_edge = 0;
+      if (command == 8'h02)
+        check(last_rdata === expected_data, "read data of a frame that met a core reset");
+      if (edge_number == 0)
+        check(last_status[5] === 1'b1 && u_host.u_spi.req_toggle === toggle_before,
+              "no request in a frame that starts not ready");
+      #2000000 release u_clkrst.u_pll_core.LOCK;
+      wait_core_ready;
+      expect_status(expected_next, 8'b1111_1011);
+      expect_reg(link_reg(5, 3), 32'hFE);
+      parities_seen = parities_seen | (1 << toggle_before);
+    end
+  endtask
+
+  task automatic test_core_reset;
+    begin
+      $display("-- core reset meeting a frame, both toggle parities");
+      parities_seen = 0;
+      for (parity = 0; parity < 2; parity = parity + 1) begin
+        core_reset_in_frame(8'h02, 0, 8'b1000_0000, 32'd0);
+        core_reset_in_frame(8'h02, 10, 8'b1000_1000, 32'd0);
+        core_reset_in_frame(8'h02, 40, 8'b1000_0000, 32'h5A);
+        core_reset_in_frame(8'h01, 10, 8'b1000_1000, 32'd0);
+        core_reset_in_frame(8'h01, 56, 8'b1000_1000, 32'd0);
+        frame(8'h01, link_reg(6, 3), 32'h66);
+      end
+      check(parities_seen == 3, "both toggle parities");
+
+      // a frame that starts while the core is in reset makes no request
+      force u_clkrst.u_pll_core.LOCK = 1'b0;
+      #1000000;
+      toggle_before = u_host.u_spi.req_toggle;
+      frame(8'h01, link_reg(5, 3), 32'h11);
+      check(last_status[5] === 1'b1, "not-ready during core reset");
+      check(u_host.u_spi.req_toggle === toggle_before, "no request while not ready");
+      release u_clkrst.u_pll_core.LOCK;
+      wait_core_ready;
+      expect_status(8'b1000_0000, 8'b1111_1011);
+      expect_reg(link_reg(5, 3), 32'hFE);
+    end
+  endtask
+
+  task automatic test_soft_reset;
+    begin
+      $display("-- soft reset through SPI, first frames after it, both toggle parities");
+      parities_seen = 0;
+      for (offset = 0; offset < 8; offset = offset + 1) begin
+        reg_write(CONTROL, 32'h2);
+        reg_write(link_reg(1, 3), 32'h33);
+        if (offset[0])
+          frame(8'h01, link_reg(6, 3), 32'h66);
+        toggle_before = u_host.u_spi.req_toggle;
+        parities_seen = parities_seen | (1 << toggle_before);
+
+        // The reset frame, then frames back to back until the core answers.
+        // The first frame after it starts at one of eight offsets across the
+        // quiesce and reset window.
+        frame(8'h01, CONTROL, 32'h1);
+        phase = offset * 40000;
+        step = 0;
+        last_status = 8'hA0;
+        while (last_status[5] !== 1'b0 && step < 100) begin
+          frame(8'h01, link_reg(1, 3), 32'h77);
+          phase = 0;
+          step = step + 1;
+        end
+        if (step > 1)
+          not_ready_frames = not_ready_frames + 1;
+        check(last_status[4:3] === 2'b00, "no late or error bit after soft reset");
+        expect_reg(link_reg(1, 3), 32'h77);
+        expect_reg(CONTROL, 32'h0);
+        check(scrub_disable === 1'b0, "scrub_disable reset");
+      end
+      check(parities_seen == 3, "both toggle parities");
+      $display("soft resets seen as not-ready by a frame: %0d of 8", not_ready_frames);
+      check(not_ready_frames > 0, "soft reset seen by a frame");
+    end
+  endtask
+
+  initial begin
+    $display("tb_host: start");
+    #1000000 rst_n = 1'b1;
+    wait (!rst_core);
+    #2000000;
+
+    // not ready before the SRAM is initialised
+    check(irq_n === 1'b1, "irq_n high after reset");
+    init_done = 1'b0;
+    toggle_before = u_host.u_spi.req_toggle;
+    frame(8'h01, CONTROL, 32'h2);
+    check(last_status === 8'b1010_0000, "not ready before initialisation");
+    check(u_host.u_spi.req_toggle === toggle_before, "no request before initialisation");
+    init_done = 1'b1;
+    wait_core_ready;
+
+    test_registers;
+    test_counters;
+    test_mailbox;
+    test_read_budget;
+    test_late_acknowledge;
+    test_core_reset;
+    test_soft_reset;
+
+    $display("frames %0d, checks %0d, errors %0d", frames, checks, errors);
+    if (errors == 0 && checks > 0)
+      $display("PASS tb_host");
+    else
+      $display("FAIL tb_host");
+    if (errors != 0)
+      $fatal(1, "tb_host: %0d errors", errors);
+    $finish;
+  end
+
+  initial begin
+    #2000000000;
+    $display("FAIL tb_host: time-out");
+    $fatal(1, "tb_host: time-out");
+  end
+
+endmodule
