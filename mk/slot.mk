@@ -4,7 +4,7 @@ SLOT_TB    := tb/unit/slot/tb_slot.sv
 SLOT_BUILD := build/slot
 SLOT_SEEDS ?= 1 2 3
 
-.PHONY: slot-lint slot-test slot-synth slot-ooc
+.PHONY: slot-lint slot-test slot-mutants slot-synth slot-ooc
 
 slot-lint:
 	verilator --lint-only -Wall -Irtl --top-module swb_slot $(SLOT_RTL)
@@ -12,13 +12,17 @@ slot-lint:
 # A seed passes only with exit status 0 and its PASS line in the log.
 slot-test:
 	mkdir -p $(SLOT_BUILD)
-	iverilog -g2012 -Wall -Irtl -o $(SLOT_BUILD)/tb_slot.vvp $(SLOT_TB) $(SLOT_RTL)
+	iverilog -g2012 -Wall -Wno-timescale -Irtl -o $(SLOT_BUILD)/tb_slot.vvp $(SLOT_TB) $(SLOT_RTL)
 	for seed in $(SLOT_SEEDS); do \
 	  vvp -n $(SLOT_BUILD)/tb_slot.vvp +seed=$$seed > $(SLOT_BUILD)/tb_slot_$$seed.log 2>&1 \
 	    || { tail -20 $(SLOT_BUILD)/tb_slot_$$seed.log; exit 1; }; \
 	  grep "^PASS tb_slot" $(SLOT_BUILD)/tb_slot_$$seed.log \
 	    || { tail -20 $(SLOT_BUILD)/tb_slot_$$seed.log; exit 1; }; \
 	done
+
+# Each planted fault must make the testbench fail.
+slot-mutants:
+	python3 tb/unit/slot/mutants.py $(SLOT_BUILD)/mutants $(SLOT_TB)
 
 slot-synth:
 	mkdir -p $(SLOT_BUILD)

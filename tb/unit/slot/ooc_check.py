@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Check a nextpnr-ecp5 report: every clock must reach the target frequency."""
 import json
 import sys
 

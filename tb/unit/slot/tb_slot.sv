@@ -1,4 +1,3 @@
-// Unit testbench of swb_slot against a behavioural scheduler and link.
 `timescale 1ns / 1ps
 
 module tb_slot;
@@ -628,6 +627,14 @@ module tb_slot;
       model_bad[w] = 1'b0;
     end
 
+    // the check value of CRC-16/PKT
+    begin
+      logic [15:0] c;
+      c = 16'hFFFF;
+      for (int n = 0; n < 9; n++) c = crc_step(c, 8'h31 + n);
+      if (c != 16'h29B1) fail($sformatf("testbench CRC check value %04h", c));
+    end
+
     wait_cycles(5);
     rst = 1'b0;
     wait_cycles(5);
@@ -766,6 +773,20 @@ module tb_slot;
     $display("test: long read");
     cmd_read(24'h000001, 20000);
     wait_replies(2000000);
+
+    // every tag, the write buffer and the reply queue full at once
+    $display("test: queue limits");
+    pause_writes = 1'b1;
+    tx_stall = 1'b1;
+    for (int n = 0; n < 17; n++)
+      cmd_plain_write(24'h007001 + 512 * n, 512, 200 + n);
+    for (int n = 0; n < 20; n++)
+      cmd_read(24'h007000 + 8 * n, 1 + n);
+    wait_cycles(20000);
+    if (rx_queue.size() == 0) fail("the port took every command while the queue was full");
+    pause_writes = 1'b0;
+    tx_stall = 1'b0;
+    wait_replies(1000000);
 
     // link drop inside a command
     $display("test: link drop inside a write");
