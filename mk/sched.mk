@@ -1,8 +1,13 @@
-SCHED_BUILD := build/sched
-SCHED_MODEL := model/murphi/sched_pipeline.m
-SCHED_RUMUR := rumur --threads 2 --deadlock-detection off --counterexample-trace diff
+SCHED_BUILD  := build/sched
+SCHED_MODEL  := model/murphi/sched_pipeline.m
+SCHED_RUMUR  := rumur --threads 2 --deadlock-detection off --counterexample-trace diff
+SCHED_RTL    := rtl/swb_sched.v rtl/swb_sched_skid.v rtl/swb_secded_enc.v
+SCHED_SRC    ?= rtl
+SCHED_SEEDS  ?= 1 2 3 4
+SCHED_CYCLES ?= 20000
+SCHED_CASES  := $(sort $(wildcard tests/cases/sched_*.txt))
 
-.PHONY: model-pipeline model-pipeline-bugs
+.PHONY: model-pipeline model-pipeline-bugs sched-lint sched-test sched-plant sched-ooc
 
 # PIPELINE MODEL
 # The verifier must end inside five minutes and print "No error found", so a
@@ -28,3 +33,54 @@ model-pipeline-bugs:
 	    echo "planted fault $$bug not found"; exit 1; fi; \
 	  echo "planted fault $$bug: $$(grep -A2 'error trace for the error' $(SCHED_BUILD)/murphi/bug$$bug.log | tail -1)"; \
 	done
+
+# LINT
+sched-lint:
+	verilator --lint-only -Wall -Irtl --top-module swb_sched $(SCHED_RTL)
+	verilator --lint-only -Wall -Irtl -DSWB_SIM --top-module swb_sched $(SCHED_RTL)
+
+# UNIT TESTBENCH
+# SCHED_SRC selects another copy of the RTL, which is how a planted bug is run.
+# A run passes only with exit status 0, its PASS line, and a clean replay of
+# its issue trace against its SRAM log.
+SCHED_SIM = $(SCHED_BUILD)/sim
+
+sched-test:
+	mkdir -p $(SCHED_SIM)
+	verilator --binary --timing -Wno-fatal -Wno-WIDTH -Wno-MULTIDRIVEN -Wno-INITIALDLY -DSWB_SIM \
+	  -I$(SCHED_SRC) --top-module tb_sched -Mdir $(SCHED_SIM)/obj -o tb_sched \
+	  tb/unit/sched/tb_sched.sv $(patsubst rtl/%,$(SCHED_SRC)/%,$(SCHED_RTL)) \
+	  $(SCHED_SRC)/swb_secded_dec.v > $(SCHED_SIM)/build.log 2>&1 || { grep -i error $(SCHED_SIM)/build.log; exit 1; }
+	for seed in $(SCHED_SEEDS); do \
+	  run=$(SCHED_SIM)/seed$$seed; \
+	  $(SCHED_SIM)/obj/tb_sched +seed=$$seed +cycles=$(SCHED_CYCLES) +issue_trace=$$run.trc \
+	    +sram_log=$$run.sram > $$run.log 2>&1; status=$$?; \
+	  grep -E "^(ERROR|tb_sched)" $$run.log | head -5; \
+	  [ $$status -eq 0 ] && grep -q "^PASS tb_sched" $$run.log || { echo "FAIL sched-test seed $$seed"; exit 1; }; \
+	  python3 tb/unit/sched/replay.py $$run.trc $$run.sram || exit 1; \
+	done
+	for case in $(SCHED_CASES); do \
+	  run=$(SCHED_SIM)/$$(basename $$case .txt); \
+	  $(SCHED_SIM)/obj/tb_sched +case=$$case +issue_trace=$$run.trc +sram_log=$$run.sram > $$run.log 2>&1; status=$$?; \
+	  grep -E "^(ERROR|tb_sched)" $$run.log | head -5; \
+	  [ $$status -eq 0 ] && grep -q "^PASS tb_sched" $$run.log || { echo "FAIL sched-test $$case"; exit 1; }; \
+	  python3 tb/unit/sched/replay.py $$run.trc $$run.sram || exit 1; \
+	done
+	@echo "PASS sched-test"
+
+# Every planted bug must make sched-test fail.
+sched-plant:
+	bash tb/unit/sched/plant.sh $(SCHED_BUILD)/plant
+
+# OUT OF CONTEXT AT 120 MHZ
+sched-ooc:
+	mkdir -p $(SCHED_BUILD)/ooc
+	yosys -q -l $(SCHED_BUILD)/ooc/yosys.log -p "read_verilog -Irtl $(SCHED_RTL); \
+	  synth_ecp5 -nowidelut -top swb_sched -json $(SCHED_BUILD)/ooc/swb_sched.json; \
+	  tee -q -o $(SCHED_BUILD)/ooc/stat.txt stat"
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static --freq 120 \
+	  --json $(SCHED_BUILD)/ooc/swb_sched.json --seed $(or $(SCHED_SEED),1) \
+	  --report $(SCHED_BUILD)/ooc/report.json --detailed-timing-report \
+	  --log $(SCHED_BUILD)/ooc/nextpnr.log > /dev/null 2>&1 \
+	  || { grep -E "ERROR|FAIL" $(SCHED_BUILD)/ooc/nextpnr.log; exit 1; }
+	grep -E "Max frequency for clock|LUT4|TRELLIS_FF|DPR16X4|DP16KD" $(SCHED_BUILD)/ooc/nextpnr.log $(SCHED_BUILD)/ooc/stat.txt | tail -8
