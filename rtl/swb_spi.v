@@ -32,6 +32,8 @@ module swb_spi (
   reg ready_sync;
   reg irq_meta;
   reg irq_sync;
+  reg        ack_error_capture;
+  reg [31:0] ack_data_capture;
 
   initial begin
     ack_meta   = 1'b0;
@@ -40,6 +42,8 @@ module swb_spi (
     ready_sync = 1'b0;
     irq_meta   = 1'b0;
     irq_sync   = 1'b0;
+    ack_error_capture = 1'b0;
+    ack_data_capture  = 32'd0;
   end
 
   always @(posedge spi_sck) begin
@@ -71,6 +75,15 @@ module swb_spi (
   wire [6:0]  edge_number = edge_count + 7'd1;
   wire [31:0] shift_next  = {shift_in, spi_mosi};
 
+  // The error bit and the read data are held by the core side from before the
+  // acknowledge toggles, so one flop each is enough. They are used only when
+  // ack_sync shows the acknowledge.
+  always @(posedge spi_sck) begin
+    ack_error_capture <= ack_error;
+    if (edge_number == 7'd32)
+      ack_data_capture <= ack_data;
+  end
+
   always @(posedge spi_sck or posedge spi_cs_n)
     if (spi_cs_n) begin
       edge_count   <= 7'd0;
@@ -88,7 +101,7 @@ module swb_spi (
       if (edge_number == 7'd3) begin
         frame_skip   <= !ready_sync || busy;
         status_late  <= flag_late || (pending_write && busy);
-        status_error <= flag_error || (pending_write && !busy && ack_error);
+        status_error <= flag_error || (pending_write && !busy && ack_error_capture);
       end
 
       if (edge_number == 7'd8)
@@ -129,7 +142,7 @@ module swb_spi (
 
     if (edge_number == 7'd33 && read_frame) begin
       flag_late  <= busy;
-      flag_error <= !busy && ack_error;
+      flag_error <= !busy && ack_error_capture;
     end
 
     if (edge_number == 7'd56 && command == CMD_WRITE && !frame_skip) begin
@@ -158,8 +171,8 @@ module swb_spi (
         7'd4: spi_miso <= status_error;
         7'd5: spi_miso <= irq_sync;
         7'd32:
-          if (read_frame && !busy && !ack_error)
-            {spi_miso, shift_out} <= ack_data;
+          if (read_frame && !busy && !ack_error_capture)
+            {spi_miso, shift_out} <= ack_data_capture;
         default:
           if (edge_count > 7'd32 && edge_count < 7'd64)
             spi_miso <= shift_out[30];
