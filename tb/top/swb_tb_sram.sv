@@ -1,13 +1,7 @@
 `timescale 1ps/1ps
 
 module swb_tb_sram #(
-  parameter int  WORDS = 1 << 20,
-  parameter real T_CO  = 3500.0,
-  parameter real T_DOH = 1500.0,
-  parameter real T_CLZ = 1500.0,
-  parameter real T_CHZ = 3500.0,
-  parameter real T_S   = 1500.0,
-  parameter real T_H   = 500.0
+  parameter int WORDS = 1 << 20
 ) (
   input  logic [1:0]  sram_clk,
   input  logic [19:0] sram_a,
@@ -23,20 +17,63 @@ module swb_tb_sram #(
   output logic        flips_done
 );
 
-  swb_tb_sram_chip #(
-    .CHIP(0), .WORDS(WORDS), .T_CO(T_CO), .T_DOH(T_DOH), .T_CLZ(T_CLZ),
-    .T_CHZ(T_CHZ), .T_S(T_S), .T_H(T_H)
-  ) chip0 (
-    .clk(sram_clk[0]), .a(sram_a), .dq(sram_dq[35:0]), .bw_n(sram_bw_n[3:0]),
+  // BOARD
+  // FPGA outputs, the forwarded clocks included, reach the SRAMs with one
+  // common delay, so the SRAMs see them undelayed in their own time frame.
+  // The SRAM outputs then need the whole round trip, tCO + 2 fl, on the way
+  // back. The FPGA drive is recovered from the FPGA side of the bus and
+  // passed to the SRAM side. While the returned word is on the FPGA side, a
+  // four-state run passes X for every bit that the FPGA drives to a
+  // different value, and Verilator passes the bits the FPGA adds to it.
+  wire  [71:0] dq_chip;
+  logic [71:0] fpga_drive;
+  real         return_ps;
+  logic [1:0]  return_enable;
+  logic [71:0] return_word;
+  real         board_tco_ps, board_flight_ps;
+
+  initial begin
+    if (!$value$plusargs("board_tco_ps=%f", board_tco_ps)) board_tco_ps = 4000.0;
+    if (!$value$plusargs("board_flight_ps=%f", board_flight_ps)) board_flight_ps = 600.0;
+    return_ps = board_tco_ps + 2.0 * board_flight_ps;
+  end
+
+  swb_tb_transport #(.W(37)) return0 (
+    .in({chip0.out_enable, chip0.out_word}), .delay_ps(return_ps),
+    .out({return_enable[0], return_word[35:0]})
+  );
+
+  swb_tb_transport #(.W(37)) return1 (
+    .in({chip1.out_enable, chip1.out_word}), .delay_ps(return_ps),
+    .out({return_enable[1], return_word[71:36]})
+  );
+
+  assign sram_dq[35:0]  = return_enable[0] === 1'b1 ? return_word[35:0]  : 36'bz;
+  assign sram_dq[71:36] = return_enable[1] === 1'b1 ? return_word[71:36] : 36'bz;
+
+`ifdef VERILATOR
+  assign fpga_drive = sram_dq & ~{return_enable[1] ? return_word[71:36] : 36'h0,
+                                  return_enable[0] ? return_word[35:0]  : 36'h0};
+`else
+  always @* begin
+    for (int b = 0; b < 72; b++)
+      if (return_enable[b / 36] !== 1'b1)
+        fpga_drive[b] = sram_dq[b];
+      else
+        fpga_drive[b] = (sram_dq[b] === return_word[b]) ? 1'bz : 1'bx;
+  end
+`endif
+
+  assign dq_chip = fpga_drive;
+
+  swb_tb_sram_chip #(.CHIP(0), .WORDS(WORDS)) chip0 (
+    .clk(sram_clk[0]), .a(sram_a), .dq(dq_chip[35:0]), .bw_n(sram_bw_n[3:0]),
     .ce_n(sram_ce_n), .we_n(sram_we_n), .adv(sram_adv), .oe_n(sram_oe_n),
     .check_enable(check_enable), .seed(seed)
   );
 
-  swb_tb_sram_chip #(
-    .CHIP(1), .WORDS(WORDS), .T_CO(T_CO), .T_DOH(T_DOH), .T_CLZ(T_CLZ),
-    .T_CHZ(T_CHZ), .T_S(T_S), .T_H(T_H)
-  ) chip1 (
-    .clk(sram_clk[1]), .a(sram_a), .dq(sram_dq[71:36]), .bw_n(sram_bw_n[7:4]),
+  swb_tb_sram_chip #(.CHIP(1), .WORDS(WORDS)) chip1 (
+    .clk(sram_clk[1]), .a(sram_a), .dq(dq_chip[71:36]), .bw_n(sram_bw_n[7:4]),
     .ce_n(sram_ce_n), .we_n(sram_we_n), .adv(sram_adv), .oe_n(sram_oe_n),
     .check_enable(check_enable), .seed(seed)
   );

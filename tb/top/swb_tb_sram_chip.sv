@@ -3,12 +3,15 @@
 module swb_tb_sram_chip #(
   parameter int  CHIP  = 0,
   parameter int  WORDS = 1 << 20,
-  parameter real T_CO  = 3500.0,      // clock to data valid (ps)
-  parameter real T_DOH = 1500.0,      // data hold after the next clock
-  parameter real T_CLZ = 1500.0,      // clock to low-Z
-  parameter real T_CHZ = 3500.0,      // clock to high-Z
-  parameter real T_S   = 1500.0,      // input setup
-  parameter real T_H   = 500.0        // input hold
+  parameter real T_KQ   = 3200.0,    // clock to data valid (ps)
+  parameter real T_KQX  = 1500.0,    // data hold after the next clock
+  parameter real T_KQLZ = 1000.0,    // clock to output on
+  parameter real T_KQHZ = 3000.0,    // clock to output off
+  parameter real T_OEQ  = 3200.0,    // OE low to data valid
+  parameter real T_OELZ = 0.0,       // OE low to output on
+  parameter real T_OEHZ = 3000.0,    // OE high to output off
+  parameter real T_S    = 1500.0,    // input setup
+  parameter real T_H    = 500.0      // input hold
 ) (
   input  logic        clk,
   input  logic [19:0] a,
@@ -88,13 +91,11 @@ module swb_tb_sram_chip #(
   bit [19:0]       burst_addr;
   bit [3:0]        burst_bw;
 
+  logic        out_enable;          // pins driven
+  logic [35:0] out_word;            // word on the pins while driven
   bit        out_read, out_read_prev;
   bit [35:0] out_data, out_data_prev;
   event      drive_event;
-
-  bit          drive_enable = 1'b0;
-  bit   [35:0] drive_value;
-  logic [35:0] drive_word;
 
   realtime last_control_change = 0;
   realtime last_dq_change = 0;
@@ -191,82 +192,99 @@ module swb_tb_sram_chip #(
   end
 
   always @(dq) begin
-    if (check_enable && $realtime < dq_hold_until && !drive_enable)
+    if (check_enable && $realtime < dq_hold_until && !out_enable)
       fail($sformatf("write data hold %0.0f ps < %0.0f ps",
                      $realtime - (dq_hold_until - T_H), T_H));
     last_dq_change = $realtime;
   end
 
   // OUTPUT DRIVER
-  // Between the hold of the old word and tCO of the new one the outputs are
-  // undefined. A four-state run drives X there. Verilator drives the inverse
-  // word, so that a late or early sample gives wrong data and so that an FPGA
-  // driver fighting the SRAM shows up through Verilator's OR of drivers.
+  // The pins carry a word only while both the clock path and the OE path
+  // have it valid. Between the hold of one word and tKQ of the next, or
+  // before tOEQ after OE falls, the outputs are undefined. A four-state run
+  // drives X there. Verilator drives the inverse word instead, so that a
+  // sample in that window gives wrong data.
+  bit        clock_on = 1'b0;
+  bit        clock_valid = 1'b0;
+  bit [35:0] clock_word;
+  bit        oe_on = 1'b0;
+  bit        oe_valid = 1'b0;
+  int        oe_change = 0;
 
+  assign out_enable = clock_on && oe_on;
 `ifdef VERILATOR
-  assign drive_word = drive_value;
+  assign out_word = (clock_valid && oe_valid) ? clock_word : ~clock_word;
 `else
-  bit drive_unknown = 1'b0;
-  assign drive_word = drive_unknown ? 36'bx : drive_value;
+  assign out_word = (clock_valid && oe_valid) ? clock_word : 36'bx;
 `endif
 
-  assign dq = (drive_enable && oe_n === 1'b0) ? drive_word : 36'bz;
+  assign dq = out_enable ? out_word : 36'bz;
 
-  task automatic set_invalid(input bit [35:0] word);
-`ifdef VERILATOR
-    drive_value = ~word;
-`else
-    drive_value   = word;
-    drive_unknown = 1'b1;
-`endif
-  endtask
-
-  task automatic set_valid(input bit [35:0] word);
-    drive_value = word;
-`ifndef VERILATOR
-    drive_unknown = 1'b0;
-`endif
-  endtask
-
-  always @(drive_event) begin : driver
+  always @(drive_event) begin : clock_path
     realtime   when [0:3];
     int        action [0:3];
-    realtime   start, tmp_t;
-    int        tmp_a;
+    realtime   start, swap_time;
+    int        swap_action;
     bit        now_read, prev_read;
-    bit [35:0] now_data, prev_data;
+    bit [35:0] now_data;
 
     start     = $realtime;
     now_read  = out_read;
     prev_read = out_read_prev;
     now_data  = out_data;
-    prev_data = out_data_prev;
 
-    // actions: 0 old data goes invalid, 1 low-Z, 2 high-Z, 3 new data valid
-    when[0] = T_DOH; action[0] = 0;
-    when[1] = T_CLZ; action[1] = 1;
-    when[2] = T_CHZ; action[2] = 2;
-    when[3] = T_CO;  action[3] = 3;
+    // 0 old word ends, 1 output on, 2 output off, 3 new word valid
+    when[0] = T_KQX;  action[0] = 0;
+    when[1] = T_KQLZ; action[1] = 1;
+    when[2] = T_KQHZ; action[2] = 2;
+    when[3] = T_KQ;   action[3] = 3;
     for (int i = 0; i < 4; i++)
       for (int j = 0; j < 3 - i; j++)
         if (when[j] > when[j+1]) begin
-          tmp_t = when[j]; when[j] = when[j+1]; when[j+1] = tmp_t;
-          tmp_a = action[j]; action[j] = action[j+1]; action[j+1] = tmp_a;
+          swap_time = when[j]; when[j] = when[j+1]; when[j+1] = swap_time;
+          swap_action = action[j]; action[j] = action[j+1]; action[j+1] = swap_action;
         end
 
     for (int i = 0; i < 4; i++) begin
-      #(start + when[i] - $realtime);
+      if (start + when[i] > $realtime)
+        #(start + when[i] - $realtime);
       case (action[i])
-        0: if (prev_read) set_invalid(prev_data);
+        0: if (prev_read) clock_valid = 1'b0;
         1: if (now_read && !prev_read) begin
-             set_invalid(now_data);
-             drive_enable = 1'b1;
+             clock_word  = now_data;
+             clock_valid = 1'b0;
+             clock_on    = 1'b1;
            end
-        2: if (!now_read) drive_enable = 1'b0;
-        3: if (now_read) set_valid(now_data);
+        2: if (!now_read) clock_on = 1'b0;
+        3: if (now_read) begin
+             clock_word  = now_data;
+             clock_valid = 1'b1;
+           end
         default: ;
       endcase
     end
+  end
+
+  // OE is registered in the FPGA, so its edges are a clock period apart and
+  // longer than any of these delays. The change count drops a pending step
+  // that a later edge has overtaken.
+  always @(negedge oe_n) begin : oe_fall
+    int change;
+    oe_change++;
+    change = oe_change;
+    if (T_OELZ > 0) #(T_OELZ);
+    if (change == oe_change) oe_on = 1'b1;
+    #(T_OEQ - T_OELZ);
+    if (change == oe_change) oe_valid = 1'b1;
+  end
+
+  always @(posedge oe_n) begin : oe_rise
+    int change;
+    oe_change++;
+    change = oe_change;
+    oe_valid = 1'b0;
+    #(T_OEHZ);
+    if (change == oe_change) oe_on = 1'b0;
   end
 
   // CONTENTION
@@ -278,7 +296,7 @@ module swb_tb_sram_chip #(
   bit   in_contention = 1'b0;
   event contention_kick;
 
-  always @(dq or drive_enable or drive_word or oe_n) begin
+  always @(dq or out_enable or out_word) begin
     contention_pending = 1'b1;
     -> contention_kick;
   end
@@ -289,9 +307,9 @@ module swb_tb_sram_chip #(
     #50;
     #0;
     contention_pending = 1'b0;
-    if (drive_enable && oe_n === 1'b0 && dq !== drive_word) begin
+    if (out_enable && dq !== out_word) begin
       if (!in_contention)
-        fail($sformatf("bus contention, SRAM drives %h, pins show %h", drive_word, dq));
+        fail($sformatf("bus contention, SRAM drives %h, pins show %h", out_word, dq));
       in_contention = 1'b1;
     end else begin
       in_contention = 1'b0;

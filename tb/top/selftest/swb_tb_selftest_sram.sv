@@ -12,7 +12,7 @@ module swb_tb_selftest_sram;
   logic        sram_ce_n = 1'b1;
   logic        sram_we_n = 1'b1;
   logic        sram_adv = 1'b0;
-  logic        sram_oe_n = 1'b0;
+  logic        sram_oe_n = 1'b1;
   logic        check_enable = 1'b0;
   int          sram_errors;
   logic        flips_done;
@@ -104,9 +104,10 @@ module swb_tb_selftest_sram;
   end
 
   // DRIVER
-  // Address and control change 1 ns after the edge. Write data is driven
-  // from 4 ns after the edge before its capture until 1 ns after it, inside
-  // the gap between the read drive windows (tCHZ 3.5 ns, tCLZ 1.5 ns).
+  // The driver stands for the FPGA with zero board delays. Address and
+  // control change 1 ns after the edge. Write data is driven from 4 ns after
+  // the edge before its capture until 1 ns after it, with OE high for the
+  // same time, after tKQHZ of a read before it.
   bit        pend_valid [0:2];
   bit        pend_write [0:2];
   bit [19:0] pend_addr  [0:2];
@@ -134,6 +135,7 @@ module swb_tb_selftest_sram;
 
     repeat (4) @(posedge sram_clk[0]);
     check_enable = 1'b1;
+    sram_oe_n = 1'b0;
 
     for (int cycle = 0; cycle < ACCESSES + 3; cycle++) begin
       @(posedge sram_clk[0]);
@@ -152,12 +154,14 @@ module swb_tb_selftest_sram;
 
       wait_until(edge_time + 1000.0);
       dq_enable = 1'b0;
+      sram_oe_n = 1'b0;
 
       // write data one cycle ahead of its capture edge
       if (pend_valid[1] && pend_write[1]) begin
         wait_until(edge_time + 4000.0);
         dq_out    = pend_data[1];
         dq_enable = 1'b1;
+        sram_oe_n = 1'b1;
       end else if (bad == "contention" && !contention_done && cycle >= 200 &&
                    pend_valid[1] && !pend_write[1]) begin
         wait_until(edge_time + 4000.0);
