@@ -1,17 +1,19 @@
 // Dual-clock FIFO with Gray-coded pointers and a show-ahead read port.
 module swb_afifo #(
   parameter WIDTH     = 14,
-  parameter ADDR_BITS = 10
+  parameter ADDR_BITS = 10,
+  parameter WR_ASYNC  = 0,          // 1: wr_rst clears the write side asynchronously
+  parameter RD_ASYNC  = 0           // 1: rd_rst clears the read side asynchronously
 ) (
   input  wire                 wr_clk,
-  input  wire                 wr_rst,      // asynchronous, released on wr_clk
+  input  wire                 wr_rst,
   input  wire                 wr_en,
   input  wire [WIDTH-1:0]     wr_data,
   output wire                 wr_full,
   output reg  [ADDR_BITS:0]   wr_gray,
 
   input  wire                 rd_clk,
-  input  wire                 rd_rst,      // asynchronous, released on rd_clk
+  input  wire                 rd_rst,
   output reg                  rd_valid,
   output reg  [WIDTH-1:0]     rd_data,
   input  wire                 rd_ready,
@@ -41,8 +43,11 @@ module swb_afifo #(
 
   assign wr_full = full_q;
 
-  always @(posedge wr_clk or posedge wr_rst) begin
-    if (wr_rst) begin
+  wire wr_clear_async = (WR_ASYNC != 0) & wr_rst;
+  wire wr_clear_sync  = (WR_ASYNC == 0) & wr_rst;
+
+  always @(posedge wr_clk or posedge wr_clear_async) begin
+    if (wr_clear_async || wr_clear_sync) begin
       wr_bin        <= {(ADDR_BITS+1){1'b0}};
       wr_gray       <= {(ADDR_BITS+1){1'b0}};
       wr_gray_ahead <= {{ADDR_BITS{1'b0}}, 1'b1};
@@ -84,8 +89,11 @@ module swb_afifo #(
 
   assign rd_empty = ram_empty & ~ram_valid;
 
-  always @(posedge rd_clk or posedge rd_rst) begin
-    if (rd_rst) begin
+  wire rd_clear_async = (RD_ASYNC != 0) & rd_rst;
+  wire rd_clear_sync  = (RD_ASYNC == 0) & rd_rst;
+
+  always @(posedge rd_clk or posedge rd_clear_async) begin
+    if (rd_clear_async || rd_clear_sync) begin
       rd_bin       <= {(ADDR_BITS+1){1'b0}};
       rd_gray      <= {(ADDR_BITS+1){1'b0}};
       wr_gray_meta <= {(ADDR_BITS+1){1'b0}};

@@ -7,7 +7,8 @@ module swb_link #(
 ) (
   input  wire       clk_link,
   /* verilator lint_off SYNCASYNCNET */
-  // Synchronous to clk_link, and an asynchronous reset everywhere else.
+  // Synchronous to clk_link, except that it presets link_clearing, which has to
+  // reach the core while clk_link may be stopped.
   input  wire       rst_link,
   /* verilator lint_on SYNCASYNCNET */
 
@@ -74,19 +75,27 @@ module swb_link #(
   reg rx_stop;                      // link in ErrorReset, receiver writes closed
   /* verilator lint_off SYNCASYNCNET */
   reg rx_reset;                     // receiver held, from halfway through ErrorReset
+  reg fifo_clear;                   // link-side FIFO halves held in reset
   /* verilator lint_on SYNCASYNCNET */
 
-  // RESET SYNCHRONIZERS
-  // Crossing clk_link -> clk_core: rst_link, asserted asynchronously, released on clk_core
-  (* ASYNC_REG = "TRUE" *) reg fifo_rst_core_meta;
-  (* ASYNC_REG = "TRUE" *) reg fifo_rst_core_sync;
+  // FIFO CLEAR AFTER A LINK CLOCK RESET
+  // rst_link raises link_clearing at once. The core closes its ports, holds
+  // its own FIFO halves in reset and acknowledges (fifo_held). Only then are
+  // the clk_link and clk_rx halves cleared, and link_clearing falls after the
+  // reset has ended. Every FIFO half is therefore reset by its own clock
+  // domain, except the clk_rx half, whose clock stops with the line.
+  wire fifo_held;                   // clk_link copy of the core acknowledge
+  reg  link_clearing;
 
-  always @(posedge clk_core or posedge rst_link) begin
+  always @(posedge clk_link or posedge rst_link) begin
     if (rst_link)
-      {fifo_rst_core_meta, fifo_rst_core_sync} <= 2'b11;
-    else
-      {fifo_rst_core_meta, fifo_rst_core_sync} <= {1'b0, fifo_rst_core_meta};
+      link_clearing <= 1'b1;
+    else if (fifo_clear)
+      link_clearing <= 1'b0;
   end
+
+  always @(posedge clk_link)
+    fifo_clear <= link_clearing & fifo_held;
 
   // Crossing clk_link -> clk_rx: receiver reset, asserted asynchronously, released on clk_rx
   (* ASYNC_REG = "TRUE" *) reg rx_rst_meta;
@@ -99,13 +108,13 @@ module swb_link #(
       {rx_rst_meta, rx_rst_sync} <= {1'b0, rx_rst_meta};
   end
 
-  // Crossing clk_link -> clk_rx: rst_link, asserted asynchronously, released on clk_rx.
-  // While clk_rx is silent the FIFO write side simply stays in reset.
+  // Crossing clk_link -> clk_rx: FIFO write-side clear, asserted asynchronously,
+  // released on clk_rx. While clk_rx is silent the write side simply stays in reset.
   (* ASYNC_REG = "TRUE" *) reg rx_fifo_rst_meta;
   (* ASYNC_REG = "TRUE" *) reg rx_fifo_rst_sync;
 
-  always @(posedge clk_rx or posedge rst_link) begin
-    if (rst_link)
+  always @(posedge clk_rx or posedge fifo_clear) begin
+    if (fifo_clear)
       {rx_fifo_rst_meta, rx_fifo_rst_sync} <= 2'b11;
     else
       {rx_fifo_rst_meta, rx_fifo_rst_sync} <= {1'b0, rx_fifo_rst_meta};
@@ -177,7 +186,7 @@ module swb_link #(
   wire [10:0] rx_wr_gray;
   wire [10:0] rx_rd_gray;
 
-  swb_afifo #(.WIDTH(14), .ADDR_BITS(10)) u_rx_fifo (
+  swb_afifo #(.WIDTH(14), .ADDR_BITS(10), .WR_ASYNC(1)) u_rx_fifo (
     .wr_clk   (clk_rx),
     .wr_rst   (rx_fifo_rst_sync),
     .wr_en    (rx_fifo_write),
@@ -185,7 +194,7 @@ module swb_link #(
     .wr_full  (rx_fifo_full),
     .wr_gray  (rx_wr_gray),
     .rd_clk   (clk_core),
-    .rd_rst   (fifo_rst_core_sync),
+    .rd_rst   (core_fifo_hold),
     .rd_valid (rx_fifo_valid),
     .rd_data  (rx_fifo_data),
     .rd_ready (rx_fifo_ready),
@@ -198,6 +207,7 @@ module swb_link #(
   reg        core_sealed;           // clk_core
   reg        core_enable;           // clk_core
   reg        core_block;            // clk_core
+  reg        core_fifo_hold;        // clk_core, core FIFO halves in reset
 
   // Crossing clk_rx -> clk_link: receiver flags (levels) and activity toggles, two flops
   (* ASYNC_REG = "TRUE" *) reg [5:0]  rx_flags_meta;
@@ -210,9 +220,10 @@ module swb_link #(
   // Crossing clk_core -> clk_link: Gray receive FIFO read pointer, two flops
   (* ASYNC_REG = "TRUE" *) reg [10:0] rx_rd_gray_meta;
   (* ASYNC_REG = "TRUE" *) reg [10:0] rx_rd_gray_sync;
-  // Crossing clk_core -> clk_link: status acknowledge, sealed, enable, block (levels), two flops
-  (* ASYNC_REG = "TRUE" *) reg [3:0]  core_ctrl_meta;
-  (* ASYNC_REG = "TRUE" *) reg [3:0]  core_ctrl_sync;
+  // Crossing clk_core -> clk_link: FIFO hold, status acknowledge, sealed, enable,
+  // block (levels), two flops
+  (* ASYNC_REG = "TRUE" *) reg [4:0]  core_ctrl_meta;
+  (* ASYNC_REG = "TRUE" *) reg [4:0]  core_ctrl_sync;
 
   always @(posedge clk_link) begin
     if (rst_link) begin
@@ -224,8 +235,8 @@ module swb_link #(
       rx_wr_gray_sync <= 11'd0;
       rx_rd_gray_meta <= 11'd0;
       rx_rd_gray_sync <= 11'd0;
-      core_ctrl_meta  <= 4'd0;
-      core_ctrl_sync  <= 4'd0;
+      core_ctrl_meta  <= 5'd0;
+      core_ctrl_sync  <= 5'd0;
     end else begin
       rx_flags_meta   <= {rx_activity_fall, rx_activity, rx_overrun,
                           rx_escape_error, rx_parity_error, rx_null_seen};
@@ -236,7 +247,7 @@ module swb_link #(
       rx_wr_gray_sync <= rx_wr_gray_meta;
       rx_rd_gray_meta <= rx_rd_gray;
       rx_rd_gray_sync <= rx_rd_gray_meta;
-      core_ctrl_meta  <= {status_seen, core_sealed, core_enable, core_block};
+      core_ctrl_meta  <= {core_fifo_hold, status_seen, core_sealed, core_enable, core_block};
       core_ctrl_sync  <= core_ctrl_meta;
     end
   end
@@ -251,6 +262,7 @@ module swb_link #(
   wire enabled       = core_ctrl_sync[1];
   wire sealed        = core_ctrl_sync[2];
   wire status_ack    = core_ctrl_sync[3];
+  assign fifo_held   = core_ctrl_sync[4];
 
   // RECEIVE ACCOUNTING
   reg  [10:0] rx_count;             // characters written to the receive FIFO
@@ -296,7 +308,7 @@ module swb_link #(
     state_next = state;
     case (state)
       ERROR_RESET:
-        if (!held && sealed && wait_done)
+        if (!held && sealed && wait_done && !link_clearing)
           state_next = ERROR_WAIT;
       ERROR_WAIT:
         if (held || err_rx || got_fct || got_nchar)
@@ -349,13 +361,13 @@ module swb_link #(
 
   swb_afifo #(.WIDTH(14), .ADDR_BITS(10)) u_tx_fifo (
     .wr_clk   (clk_core),
-    .wr_rst   (fifo_rst_core_sync),
+    .wr_rst   (core_fifo_hold),
     .wr_en    (tx_fifo_write),
     .wr_data  ({tx_in_check, tx_char}),
     .wr_full  (tx_fifo_full),
     .wr_gray  (tx_wr_gray),
     .rd_clk   (clk_link),
-    .rd_rst   (rst_link),
+    .rd_rst   (fifo_clear),
     .rd_valid (tx_fifo_valid),
     .rd_data  (tx_fifo_data),
     .rd_ready (tx_fifo_ready),
@@ -518,29 +530,37 @@ module swb_link #(
                        tx_link_syndrome, tx_link_corrected, unused_rx_s};
 
   // CLK_CORE SIDE
-  // Crossing clk_link -> clk_core: receiver stop and reset, error toggles,
-  // status request, two flops
-  (* ASYNC_REG = "TRUE" *) reg [6:0] link_evt_meta;
-  (* ASYNC_REG = "TRUE" *) reg [6:0] link_evt_sync;
+  // Crossing clk_link -> clk_core: FIFO clear request, receiver stop and hold,
+  // error toggles, status request, two flops
+  (* ASYNC_REG = "TRUE" *) reg [7:0] link_evt_meta;
+  (* ASYNC_REG = "TRUE" *) reg [7:0] link_evt_sync;
 
   always @(posedge clk_core) begin
-    link_evt_meta <= {rx_stop, rx_reset, error_toggle, status_req};
+    link_evt_meta <= {link_clearing, rx_stop, rx_reset, error_toggle, status_req};
     link_evt_sync <= link_evt_meta;
   end
 
+  wire       clearing_core   = link_evt_sync[7];
   wire       stop_core       = link_evt_sync[6];
   wire       held_core       = link_evt_sync[5];
   wire [3:0] toggles_core    = link_evt_sync[4:1];
   wire       status_req_core = link_evt_sync[0];
 
+  // The core FIFO halves are held one cycle after the ports have closed. The
+  // hold is kept out of the core reset, so that a clear requested during a
+  // core reset still completes.
+  always @(posedge clk_core)
+    core_fifo_hold <= clearing_core;
+
   reg  [3:0] toggles_last;
   reg  [3:0] status_capt;           // captured from status_hold after the request toggle
   reg        running_last;
 
-  // link_lost follows the captured state, so that every way out of Run,
-  // rst_link included, gives one pulse. It comes about 10 cycles after the
-  // receive stream stops and microseconds before the closing EEP.
-  wire       running_now     = (status_capt[2:0] == RUN);
+  // link_lost follows the captured state and the clear request, so that every
+  // way out of Run gives one pulse, also while clk_link is stopped. It comes
+  // before the EEP that closes a cut packet and before any character of the
+  // next connection.
+  wire       running_now     = (status_capt[2:0] == RUN) & ~clearing_core;
 
   always @(posedge clk_core) begin
     if (rst_core) begin
@@ -554,7 +574,8 @@ module swb_link #(
       toggles_last <= toggles_core;
       running_last <= running_now;
       link_lost    <= running_last & ~running_now;
-      link_error   <= toggles_core ^ toggles_last;
+      // rst_link clears the error toggles, which is not an error
+      link_error   <= (toggles_core ^ toggles_last) & {4{~clearing_core}};
       if (status_req_core != status_seen) begin
         status_capt <= status_hold;
         status_seen <= status_req_core;
@@ -562,19 +583,19 @@ module swb_link #(
     end
   end
 
-  assign link_state   = status_capt[2:0];
-  assign link_fast    = status_capt[3];
+  assign link_state   = clearing_core ? ERROR_RESET : status_capt[2:0];
+  assign link_fast    = status_capt[3] & ~clearing_core;
   assign link_running = running_now;
 
   // RECEIVE STREAM
-  // Characters are delivered only while link_running is high, which the
-  // status handshake raises a few cycles after the first may have arrived.
-  // When the link leaves Run the characters still queued are dropped, since
-  // the FIFOs belong to the link reset. Once the receiver is held and the
-  // FIFO is empty, an EEP closes a packet that the port had begun, and the
-  // FIFO is sealed, which lets the link leave ErrorReset. A core reset
-  // flushes in the same way without the EEP and keeps the link in ErrorReset
-  // until the seal.
+  // Characters are delivered only while link_running is high. When the link
+  // leaves Run the characters still queued are discarded, and mid_packet
+  // follows every character taken or discarded. Once the receiver is held,
+  // the FIFO is empty, link_lost has gone out and the port has left its hold,
+  // an EEP closes the packet that was open where the stream was cut, whether
+  // or not the port had begun it. The FIFO is then sealed, which lets the link
+  // leave ErrorReset. A core reset flushes in the same way without the EEP
+  // and keeps the link in ErrorReset until the seal.
   localparam [1:0] RX_OPEN   = 2'd0,
                    RX_DROP   = 2'd1,
                    RX_FLUSH  = 2'd2,
@@ -584,7 +605,7 @@ module swb_link #(
   reg  [2:0] settle;
   reg        out_valid;
   reg  [8:0] out_char;
-  reg        mid_packet;            // the port has taken part of a packet
+  reg        mid_packet;            // the stream taken or discarded so far ends inside a packet
 
   wire [8:0] rx_fifo_char;
   wire       rx_fifo_bad;
@@ -608,6 +629,7 @@ module swb_link #(
   wire flushing = (rx_mode == RX_FLUSH);
   wire rx_open  = (rx_mode == RX_OPEN);
   wire rx_load  = rx_fifo_valid & ~out_valid & rx_open & running_now;
+  wire eep_due  = drained & ~out_valid & ~running_now & ~running_last & ~link_hold;
 
   assign rx_fifo_ready = ~rx_open | ~out_valid;
 
@@ -639,12 +661,16 @@ module swb_link #(
 
       case (rx_mode)
         RX_OPEN:
-          if (stop_core) begin
+          if (stop_core || clearing_core) begin
             rx_mode   <= RX_DROP;
             out_valid <= 1'b0;
+            if (out_valid)
+              mid_packet <= ~out_char[8];
           end
-        RX_DROP:
-          if (drained && !out_valid) begin
+        RX_DROP: begin
+          if (rx_fifo_valid)
+            mid_packet <= ~(rx_fifo_char[8] | rx_fifo_bad);
+          if (eep_due) begin
             if (mid_packet) begin
               out_valid <= 1'b1;
               out_char  <= CHAR_EEP;
@@ -653,13 +679,14 @@ module swb_link #(
               core_sealed <= 1'b1;
             end
           end
+        end
         RX_FLUSH:
           if (drained) begin
             rx_mode     <= RX_SEALED;
             core_sealed <= 1'b1;
           end
         default:
-          if (!stop_core) begin
+          if (!stop_core && !clearing_core) begin
             rx_mode     <= RX_OPEN;
             core_sealed <= 1'b0;
           end
@@ -679,9 +706,11 @@ module swb_link #(
   // Characters wait while the link is not running. Whatever was queued when
   // the link left Run is flushed on the link side, and the port cuts its own
   // packet on link_lost, so nothing of a cut packet follows the restart.
+  // tx_ready falls in the cycle the clear request is seen, one cycle before
+  // the FIFO half is held.
   reg tx_open;
 
-  assign tx_ready      = ~rst_core & tx_open & ~tx_fifo_full;
+  assign tx_ready      = ~rst_core & ~clearing_core & tx_open & ~tx_fifo_full;
   assign tx_fifo_write = tx_valid & tx_ready;
 
   always @(posedge clk_core) begin
