@@ -8,9 +8,11 @@ that review. D1 to D4 were found later, while the specification was written
 from the plan, and D5 while the pipeline model was written.
 
 Names in the last column are the top-level scenarios (``tests/cases/scenarios``),
-the Murphi models (``model/murphi``) and the make targets that cover the case.
-Of these, only the pipeline model has been run (see the last section). Every
-other entry is marked as planned.
+the Murphi models (``model/murphi``) and the make targets of the unit
+testbenches that cover the case. The pipeline model and the unit benches named
+here were run for this table and passed (``make model-pipeline``,
+``host-test``, ``slot-test`` with seeds 1 to 3, ``sram-test`` with seeds 1 to 3
+and one timing corner). Every other entry is marked as planned.
 
 Findings
 --------
@@ -56,8 +58,8 @@ Findings
      - A write waits until every earlier overlapping read of its slot has
        issued all its words. The specification states the real ordering rules
        and the wait-for-reply rule for read-then-release.
-     - Scenario ``read_clear`` (read-then-clear and read-then-release).
-       Planned.
+     - ``slot-test``, case "read-then-clear and read-then-release", passed.
+       Scenario ``read_clear`` is planned.
    * - R4
      - A core reset asserts one cycle after a write-back address went out. An
        asynchronous reset clears the write data and the output enable, and the
@@ -69,9 +71,9 @@ Findings
        synchronously, and the write-data pipeline and DQ output enable have no
        reset. A partial reset of a running domain asserts at a transaction
        boundary.
-     - Scenario ``resets`` (soft reset in mid-traffic, SRAM image checked).
-       The sweep of core reset and ``rst_n`` over every cycle offset is
-       planned as a separate run. Planned.
+     - ``sram-test``, phases "core reset at every offset" and "device reset
+       at every offset" with the SRAM image checked, passed. Scenario
+       ``resets`` (soft reset in mid-traffic) is planned.
    * - R5
      - A 65,535-byte read is cut by a drop after about 2,000 words. The link
        and port reset, but the queue still holds about 6,000 unissued words.
@@ -82,8 +84,9 @@ Findings
        that flushes unissued reads through the scheduler, discards returning
        data and frees the read buffer. The link stays in ErrorReset until the
        abort is done.
-     - Scenario ``drop`` (long read cut in mid-reply, then a read in the first
-       cycle after the restart). Planned.
+     - ``slot-test``, cases "link drop in mid-reply" and "slot reset", passed.
+       Scenario ``drop`` (long read cut in mid-reply, then a read in the first
+       cycle after the restart) is planned.
    * - R6
      - Word A holds a double error. Link 5's full-word write merges into the
        scrubber's entry for A. At DEC the entry's write is dropped and the
@@ -104,9 +107,9 @@ Findings
      - serious
      - The frame logic is reset and released asynchronously by ``spi_cs_n``.
        The chip-select setup time is an assumed figure of the SPI timing.
-     - Every scenario reads ``ID`` and ``STATUS`` through the SPI host model,
-       and ``errors`` writes port registers. Writing and reading back every
-       register at the minimum chip-select setup is planned.
+     - ``host-test`` writes and reads back every register at the minimum
+       chip-select setup of 25 ns, passed. The top-level scenarios use the
+       same SPI timing (planned).
    * - R8
      - A core reset clears the core's request-seen flop and acknowledge toggle
        while the SPI side keeps its request. After the release the core runs
@@ -116,8 +119,9 @@ Findings
      - During a core reset the core side follows the synchronized request. A
        frame that starts with not-ready does not toggle the request, and an
        unacknowledged request is reported in the next frame's status.
-     - Scenario ``resets`` (soft reset through SPI, then register checks).
-       Both toggle parities are planned.
+     - ``host-test``, core reset met by frames at several edges and soft
+       reset through SPI, both toggle parities, passed. Scenario ``resets`` is
+       planned.
    * - R9
      - Translating every requester head through the remap table costs 17
        lookups, about 680 LUTs with one entry and 3,230 with 16. That breaks
@@ -141,8 +145,9 @@ Findings
        from status bit 5.
      - moderate
      - Register reads are budgeted at 24 cycles and not-ready sits at bit 5.
-     - SPI timing section of the interface note (written). A register read at
-       the worst SCK-to-core phase is planned.
+     - SPI timing section of the interface note. ``host-test`` reads over 32
+       SCK-to-core phases, worst request to acknowledge 3 of 24 cycles,
+       passed.
    * - D1
      - The SRAM was never initialised. It powers up with random contents, so
        most first partial writes after power-up met uncorrectable words and
@@ -151,9 +156,9 @@ Findings
      - After the device reset the scrubber writes the zero code word to every
        word (11.7 ms) before any link gets credit. Core resets leave memory
        alone.
-     - Every scenario starts with a shortened initialisation (``INIT_WORDS``
-       1024 to 4096). The full-size initialisation is planned for the release
-       run.
+     - ``sram-test``, phase "initialisation" (90 words), passed. Every
+       scenario starts with a shortened initialisation (``INIT_WORDS`` 1024 to
+       4096). The full-size initialisation is planned for the release run.
    * - D2
      - A host register write meets a core reset. The core side followed the
        request, so the SPI side saw an acknowledge and the host took the write
@@ -161,8 +166,8 @@ Findings
      - serious
      - The acknowledge carries an error bit during a core reset, held like
        read data and reported as status bit 3 of the next frame.
-     - Scenario ``resets`` for the frames after the reset. A frame inside the
-       reset is planned.
+     - ``host-test``, read and write frames met by a PLL 1 lock loss, next
+       status with bit 3, passed.
    * - D3
      - On an early end the DMA engine's current frame was the one being read
        from memory, the framer's the one on the line. The engine's frame count
@@ -179,8 +184,9 @@ Findings
      - serious
      - Settled as the link-clock reset only. PLL 1 lock loss likewise causes
        only the core reset, and the device reset comes from ``rst_n`` alone.
-     - PLL 2 lock loss in mid-traffic with the PLL simulation model, with
-       memory and host access checked. Planned.
+     - ``host-test`` bench ``tb_clkrst``, PLL 2 lock loss asserts
+       ``rst_link`` and leaves ``rst_dev`` and ``rst_core``, passed. PLL 2
+       lock loss in mid-traffic at the top level is planned.
 
    * - D5
      - Slot 0 writes word 0, word 1 and word 0 again. The third write reaches
