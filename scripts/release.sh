@@ -1,0 +1,182 @@
+#!/bin/bash
+set -u
+top=$(cd "$(dirname "$0")/.." && pwd)
+commit=$(git -C "$top" rev-parse --verify "${1:-HEAD}^{commit}") || exit 2
+short=$(git -C "$top" rev-parse --short=10 "$commit")
+work=$top/build/release/$short
+record=$top/runs/release_$short.md
+seeds="1 2 3 4"
+jobs=2
+
+# CLEAN CHECKOUT
+# The release builds a fresh clone of the commit, so that nothing uncommitted
+# in the working tree can reach the figures.
+rm -rf "$work"
+mkdir -p "$work"
+git clone -q --no-checkout "$top" "$work/src" && git -C "$work/src" checkout -q "$commit" || exit 2
+src=$work/src
+out=$work/out
+logs=$work/logs
+mkdir -p "$out" "$logs"
+cd "$src" || exit 2
+
+results=()
+missed=0
+
+# Record one bar: name, status (pass, FAIL, NOT RUN), figure.
+bar() {
+    results+=("| $1 | $2 | $3 |")
+    [ "$2" = pass ] || missed=$((missed + 1))
+}
+
+run() {
+    local name=$1
+    shift
+    echo "=== $name: $*"
+    "$@" > "$logs/$name.log" 2>&1
+}
+
+# TOOLS
+{
+    yosys -V
+    nextpnr-ecp5 --version 2>&1 | head -1
+    verilator --version
+    iverilog -V 2>&1 | head -1
+    python3 --version
+} > "$logs/tools.txt" 2>&1
+
+# FLOW SETTINGS
+# No allow-fail and no unconstrained-IO option may reach place and route.
+pnr_command=$(make -n pnr VARIANT=A SEED=1 BUILD="$out" PNR_FLAGS= 2>/dev/null | grep nextpnr-ecp5)
+if [ -z "$pnr_command" ]; then
+    bar "place-and-route command" FAIL "make -n pnr gives no nextpnr-ecp5 line"
+elif echo "$pnr_command" | grep -qE -- '--timing-allow-fail|--lpf-allow-unconstrained|--force'; then
+    bar "place-and-route command" FAIL "$(echo "$pnr_command" | grep -oE -- '--timing-allow-fail|--lpf-allow-unconstrained|--force' | sort -u | xargs)"
+else
+    bar "place-and-route command" pass "no allow-fail or unconstrained-IO option"
+fi
+
+# PINS
+if run constraints make constraints-check BUILD="$out"; then
+    bar "pins and I/O standards (constraints-check)" pass "$(tail -1 "$logs/constraints.log")"
+else
+    bar "pins and I/O standards (constraints-check)" FAIL "see logs/constraints.log"
+fi
+
+# VARIANTS
+for variant in A B; do
+    if [ "$variant" = B ] && [ ! -e rtl/swb_dl.v ]; then
+        bar "variant B" "NOT RUN" "not built yet: rtl/swb_dl.v (downlink DMA and framer) is not in the tree"
+        continue
+    fi
+
+    # synthesis
+    if ! run "synth_$variant" make synth VARIANT=$variant BUILD="$out"; then
+        bar "variant $variant synthesis" FAIL "see logs/synth_$variant.log"
+        continue
+    fi
+    bar "variant $variant synthesis" pass "$(grep -E 'TRELLIS_COMB|LUT4 ' "$out/synth_$variant/stat.txt" | head -1 | xargs)"
+
+    # place and route, two seeds at a time
+    for seed in $seeds; do
+        run "pnr_${variant}_s$seed" make pnr VARIANT=$variant SEED=$seed BUILD="$out" PNR_FLAGS= &
+        while [ "$(jobs -rp | wc -l)" -ge $jobs ]; do
+            wait -n
+        done
+    done
+    wait
+
+    met_other=0
+    for seed in $seeds; do
+        folder=$out/pnr_${variant}_s$seed
+        python3 scripts/pnr_report.py "$folder" --variant $variant --out "$folder/summary.md" \
+            > "$logs/report_${variant}_s$seed.log" 2>&1
+        report_status=$?
+        cp "$folder/summary.md" "$work/summary_${variant}_s$seed.md" 2>/dev/null
+        if [ $report_status -eq 0 ]; then
+            timing=pass
+            [ "$seed" != 1 ] && met_other=1
+        else
+            timing=FAIL
+        fi
+        figure=$(grep -E '^\| (\$glbnet\$)?(clk_core|clk_link|spi_sck)' "$folder/summary.md" 2>/dev/null \
+            | awk -F'|' '{gsub(/ /, "", $2); gsub(/ /, "", $4); printf "%s %s, ", $2, $4}')
+        [ -z "$figure" ] && figure="$(tail -1 "$logs/report_${variant}_s$seed.log")"
+        bar "variant $variant seed $seed timing" "$timing" "${figure%, }"
+
+        if python3 scripts/check_crossings.py --routed "$folder/routed.json" --sdf "$folder/routed.sdf" \
+                --list flow/crossings.tsv --report "$folder/crossings.txt" > "$logs/crossings_${variant}_s$seed.log" 2>&1; then
+            bar "variant $variant seed $seed crossings" pass "$(tail -1 "$logs/crossings_${variant}_s$seed.log")"
+        else
+            bar "variant $variant seed $seed crossings" FAIL "$(tail -1 "$logs/crossings_${variant}_s$seed.log")"
+        fi
+    done
+    if [ $met_other -eq 1 ]; then
+        bar "variant $variant timing on another seed" pass "at least one of seeds 2 to 4 meets every clock"
+    else
+        bar "variant $variant timing on another seed" FAIL "no seed of 2 to 4 meets every clock"
+    fi
+
+    # bitstream of the committed seed
+    if [ -s "$out/pnr_${variant}_s1/swb_top.bit" ]; then
+        bar "variant $variant bitstream (ecppack, seed 1)" pass "$(stat -c %s "$out/pnr_${variant}_s1/swb_top.bit") bytes"
+    else
+        bar "variant $variant bitstream (ecppack, seed 1)" FAIL "no swb_top.bit"
+    fi
+done
+
+# SIMULATION
+if run netlist make netlist-smoke BUILD="$out"; then
+    bar "netlist smoke test" pass "$(grep -E 'passed|PASS' "$logs/netlist.log" | tail -1)"
+else
+    bar "netlist smoke test" FAIL "$(tail -1 "$logs/netlist.log")"
+fi
+
+run coverage make coverage-report BUILD="$out"
+coverage=$(sed -n 's/^RTL line coverage: \([0-9.]*\)%.*/\1/p' "$logs/coverage.log" | tail -1)
+if [ -z "$coverage" ]; then
+    bar "line coverage of rtl/" FAIL "no figure, see logs/coverage.log"
+elif awk "BEGIN { exit !($coverage >= 90.0) }"; then
+    bar "line coverage of rtl/" pass "$coverage% (bar 90%)"
+else
+    bar "line coverage of rtl/" FAIL "$coverage% (bar 90%)"
+fi
+
+if run icarus make top-icarus; then
+    bar "four-state run (top-icarus)" pass "$(grep -E 'PASS|passed' "$logs/icarus.log" | tail -1)"
+else
+    bar "four-state run (top-icarus)" FAIL "$(tail -1 "$logs/icarus.log")"
+fi
+
+if run long make top-long; then
+    bar "full-length Verilator runs (top-long)" pass "$(grep -E 'PASS|passed' "$logs/long.log" | tail -1)"
+else
+    bar "full-length Verilator runs (top-long)" FAIL "$(tail -1 "$logs/long.log")"
+fi
+
+# SUMMARY
+{
+    echo "# Release run of $short"
+    echo
+    echo "Commit $commit, built from a fresh clone by scripts/release.sh on $(date -u +%Y-%m-%d)."
+    echo "Tools: $(head -2 "$logs/tools.txt" | tr '\n' ' ')"
+    echo
+    echo "| Bar | Result | Figure |"
+    echo "|---|---|---|"
+    printf '%s\n' "${results[@]}"
+    echo
+    if [ $missed -eq 0 ]; then
+        echo "Every bar is met."
+    else
+        echo "$missed bars are missed or were not run. Logs are in build/release/$short/logs."
+    fi
+    for summary in "$work"/summary_*.md; do
+        [ -e "$summary" ] || continue
+        echo
+        sed 's/^#/##/' "$summary"
+    done
+} > "$record"
+
+echo "summary: $record"
+cat "$record" | sed -n '1,/^$/p; /^| Bar/,/^$/p'
+[ $missed -eq 0 ]
