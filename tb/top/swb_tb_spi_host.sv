@@ -1,0 +1,191 @@
+`timescale 1ps/1ps
+
+module swb_tb_spi_host (
+  output logic        spi_sck,
+  output logic        spi_cs_n,
+  output logic        spi_mosi,
+  input  logic        spi_miso,
+  input  logic [31:0] seed,
+  output int          errors,
+  output bit          done,
+  output int          frames
+);
+
+  // TIMING (ps)
+  // Half period of 20 MHz SCK, and the assumed host figures of the SPI
+  // timing table. The gap is stretched by a random part of a core period so
+  // that rising edge 1 meets clk_core at every phase.
+  localparam real HALF_PERIOD = 25e3;
+  localparam real CORE_PERIOD = 11111.0;
+
+  real css_ps = 25e3;                  // chip-select setup
+  real csh_ps = 25e3;                  // chip-select hold
+  real gap_ps = 200e3;                 // last rising edge to the next rising edge 1
+
+  string   stim_dir, out_dir;
+  int      rx_fd = 0;
+  int      own_errors = 0;
+  bit [31:0] rng;
+  realtime last_rise = 0;
+  realtime last_activity = 0;
+
+  // read awaiting the next status byte, which tells whether it was done
+  bit        check_pending = 1'b0;
+  bit [15:0] check_addr;
+  bit [31:0] check_expected, check_got;
+  bit        check_valid;
+
+  assign errors = own_errors;
+
+  function automatic bit [31:0] next_random();
+    rng ^= rng << 13;
+    rng ^= rng >> 17;
+    rng ^= rng << 5;
+    return rng;
+  endfunction
+
+  task automatic fail(input string message);
+    own_errors++;
+    $display("%0t ns: SPI: ERROR %s", longint'($realtime / 1000.0), message);
+  endtask
+
+  // FRAME
+  task automatic frame(input bit [7:0] command, input bit [15:0] address, input bit [31:0] data,
+                       output bit [7:0] status, output bit [31:0] read_data);
+    bit [63:0] out_bits, in_bits;
+    int        count;
+    realtime   start;
+    bit        is_read;
+
+    is_read  = (command == 8'h02);
+    count    = is_read ? 64 : 56;
+    out_bits = is_read ? {command, address, 8'h00, 32'h0} : {command, address, data, 8'h00};
+    in_bits  = '0;
+
+    // first rising edge no earlier than the gap after the last one
+    start = last_rise + gap_ps - css_ps + (next_random() % 1000) * CORE_PERIOD / 1000.0;
+    if (start > $realtime)
+      #(start - $realtime);
+
+    spi_mosi = out_bits[63];
+    spi_cs_n = 1'b0;
+    #(css_ps);
+    for (int i = 0; i < count; i++) begin
+      spi_sck = 1'b1;
+      in_bits[63 - i] = spi_miso;
+      if (spi_miso !== 1'b0 && spi_miso !== 1'b1)
+        fail($sformatf("MISO unknown at bit %0d of a frame", i));
+      last_rise = $realtime;
+      #(HALF_PERIOD);
+      spi_sck = 1'b0;
+      if (i + 1 < count)
+        spi_mosi = out_bits[62 - i];
+      #(HALF_PERIOD);
+    end
+    #(csh_ps - HALF_PERIOD > 0 ? csh_ps - HALF_PERIOD : 0);
+    spi_cs_n = 1'b1;
+    frames++;
+    last_activity = $realtime;
+
+    status    = in_bits[63:56];
+    read_data = in_bits[31:0];
+  endtask
+
+  // The status of the next frame tells whether a read was done, so its check
+  // waits for that frame.
+  task automatic settle_check(input bit [7:0] status, input bit known);
+    if (!check_pending) return;
+    check_pending = 1'b0;
+    if (!check_valid) return;
+    if (known && (status[4] || status[3])) begin
+      $fwrite(rx_fd, "# read of %04x not done, status %02x in the next frame\n", check_addr, status);
+      return;
+    end
+    if (check_got !== check_expected)
+      fail($sformatf("register %04x read %08x, expected %08x", check_addr, check_got,
+                     check_expected));
+  endtask
+
+  task automatic skip_line(input int fd);
+    int c;
+    c = $fgetc(fd);
+    while (c != 10 && c != -1)
+      c = $fgetc(fd);
+  endtask
+
+  initial begin : script
+    int fd, code;
+    string kind, expect_text;
+    bit [15:0] address;
+    bit [31:0] data, read_data;
+    bit [7:0]  status;
+    longint unsigned delay;
+    real value;
+
+    spi_sck  = 1'b0;
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    done     = 1'b0;
+    frames   = 0;
+    if (!$value$plusargs("stim_dir=%s", stim_dir)) stim_dir = ".";
+    if (!$value$plusargs("out_dir=%s", out_dir)) out_dir = ".";
+    if ($value$plusargs("spi_css_ns=%f", value)) css_ps = value * 1000.0;
+    if ($value$plusargs("spi_gap_ns=%f", value)) gap_ps = value * 1000.0;
+    #0;
+    rng = seed ^ 32'h5A5A0001;
+    if (rng == 0) rng = 1;
+    last_rise = -gap_ps;
+
+    rx_fd = $fopen({out_dir, "/spi.rx"}, "w");
+    if (rx_fd == 0) fail("cannot write spi.rx");
+    fd = $fopen({stim_dir, "/spi.stim"}, "r");
+    if (fd != 0) begin
+      while (!$feof(fd)) begin
+        code = $fscanf(fd, "%s", kind);
+        if (code != 1) break;
+        if (kind.substr(0, 0) == "#") begin
+          skip_line(fd);
+        end else if (kind == "W") begin
+          code = $fscanf(fd, "%h %h", address, data);
+          if (code != 2) begin
+            fail("bad W record in spi.stim");
+            break;
+          end
+          frame(8'h01, address, data, status, read_data);
+          $fwrite(rx_fd, "S %02x\n", status);
+          settle_check(status, 1'b1);
+        end else if (kind == "R") begin
+          code = $fscanf(fd, "%h %s", address, expect_text);
+          if (code != 2) begin
+            fail("bad R record in spi.stim");
+            break;
+          end
+          frame(8'h02, address, 32'h0, status, read_data);
+          $fwrite(rx_fd, "S %02x\n", status);
+          $fwrite(rx_fd, "R %04x %08x\n", address, read_data);
+          settle_check(status, 1'b1);
+          check_pending  = 1'b1;
+          check_addr     = address;
+          check_got      = read_data;
+          check_valid    = (expect_text != "-") && !status[5];
+          code = $sscanf(expect_text, "%h", check_expected);
+        end else if (kind == "D") begin
+          code = $fscanf(fd, "%d", delay);
+          #(delay * 1000.0);
+        end else begin
+          fail($sformatf("unknown record '%s' in spi.stim", kind));
+          skip_line(fd);
+        end
+      end
+      $fclose(fd);
+    end
+    settle_check(8'h00, 1'b0);
+    done = 1'b1;
+  end
+
+  task automatic close_files();
+    if (rx_fd != 0) $fclose(rx_fd);
+    rx_fd = 0;
+  endtask
+
+endmodule
