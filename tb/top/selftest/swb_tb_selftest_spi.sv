@@ -31,14 +31,18 @@ module swb_tb_selftest_spi;
   realtime   cs_fall = 0, last_rise = 0, last_fall = 0, previous_frame_rise = -1e9;
   int        reads = 0;
 
+  bit        in_frame = 1'b0;
+
   always @(negedge spi_cs_n) begin
+    in_frame  = 1'b1;
     cs_fall   = $realtime;
     bit_count = 0;
     shift_out = {8'h80, 56'h0};
     spi_miso  = shift_out[63];
   end
 
-  always @(posedge spi_cs_n) begin
+  always @(posedge spi_cs_n) if (in_frame) begin
+    in_frame = 1'b0;
     if ($realtime - last_fall < 25e3)
       fail("chip-select hold below 25 ns");
     if (bit_count != 56 && bit_count != 64)
