@@ -47,3 +47,6 @@ host-ooc: host-synth
 	  --sdf $(HOST_BUILD)/ooc/routed.sdf --log $(HOST_BUILD)/ooc/nextpnr.log > /dev/null 2>&1 \
 	  || (grep -E 'ERROR|FAIL' $(HOST_BUILD)/ooc/nextpnr.log; false)
 	$(PYTHON) tb/unit/host/ooc_check.py $(HOST_BUILD)/ooc/report.json clk=120 spi_sck=27
+	$(PYTHON) scripts/check_crossings.py --routed $(HOST_BUILD)/ooc/routed.json \
+	  --sdf $(HOST_BUILD)/ooc/routed.sdf --list tb/unit/host/crossings.tsv \
+	  --report $(HOST_BUILD)/ooc/crossings.txt

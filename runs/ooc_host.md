@@ -1,0 +1,74 @@
+# Host port out of context
+
+`swb_host` with its SPI frame logic and error log was timed with
+`make host-ooc`. It runs yosys `synth_ecp5 -nowidelut` and
+`nextpnr-ecp5 --out-of-context --85k --package CABGA381 --speed 8 --placer
+static`. `tb/unit/host/ooc_clocks.py` sets `clk` (the core clock) to 120 MHz and
+`spi_sck` to 27 MHz, a third above 90 and 20 MHz. `HOST_SEED` selects the
+placer seed. After routing, `scripts/check_crossings.py` checks every path
+between the two clocks against `tb/unit/host/crossings.tsv`. `swb_clkrst` was
+not placed, because its PLLs need the device context.
+
+## Crossing endpoints
+
+The first routed run met both clocks, but the crossing check could not name
+the SPI side's endpoints. The read data went straight from the core's
+`ack_data` into the falling-edge shift register and the error bit into three
+flag registers, and yosys named those flops after merged logic:
+
+```
+UNLISTED clk_core -> spi_sck: spi_miso_TRELLIS_FF_Q.DI from ack_error_TRELLIS_FF_Q (3691 ps)
+UNLISTED clk_core -> spi_sck: u_spi.ready_sync_LUT4_C_Z_LUT4_D_Z_LUT4_Z_10_B_TRELLIS_FF_Q.DI from ack_error_TRELLIS_FF_Q (3375 ps)
+```
+
+We added `ack_error_capture`, sampled on every rising edge, and
+`ack_data_capture`, loaded on rising edge 32. Both hold values that the core
+keeps stable from before the acknowledge toggles, and the frame logic uses
+them only when `ack_sync` shows the acknowledge. Every crossing now ends in a
+flop whose name is in the list (33 more flops):
+
+```
+85 crossing endpoints, 0 failures
+```
+
+| Crossing | Endpoints | Worst routed delay (seed 1) |
+|---|---|---|
+| `spi_sck` to `clk_core`, request toggle `req_meta` | 1 | 771 ps |
+| `spi_sck` to `clk_core`, held `access_write`, `access_addr`, `access_data` | 49 | 1268 ps |
+| `clk_core` to `spi_sck`, acknowledge toggle `u_spi.ack_meta` | 1 | 937 ps |
+| `clk_core` to `spi_sck`, held `u_spi.ack_error_capture`, `u_spi.ack_data_capture` | 33 | 1429 ps |
+| `clk_core` to `spi_sck`, level `u_spi.irq_meta` | 1 | 775 ps |
+
+`core_ready` is a port here, so `u_spi.ready_meta` appears only in the full
+design. Removing the level row from the list makes the check fail with
+`UNLISTED ... u_spi.irq_meta` and exit status 1.
+
+## Results
+
+| Run | Seed | LUT4 | DFF | `clk` (MHz) | `spi_sck` (MHz) |
+|---|---|---|---|---|---|
+| direct capture | 1 | 2793 | 1519 | 140.29 | 88.17 |
+| direct capture | 2 | 2793 | 1519 | 151.7 | 103.8 |
+| direct capture | 3 | 2793 | 1519 | 130.9 | 98.3 |
+| named capture flops | 1 | 2803 | 1552 | 141.0 | 98.0 |
+| named capture flops | 2 | 2803 | 1552 | 135.9 | 85.6 |
+| named capture flops | 3 | 2803 | 1552 | 149.7 | 93.1 |
+| named capture flops | 4 | 2803 | 1552 | 144.6 | 95.1 |
+
+The LUT4 count from nextpnr includes the carry cells (1888 LUT4 and 426
+CCU2C in the yosys netlist) and the 11 distributed RAMs of the error log. The
+counters take most of it: eight links with four 8-bit error counts, a 32-bit
+packet count and four 8-bit port error counts each, and two 32-bit EDAC counts.
+
+The `clk` limit is the read multiplexer, from `access_addr` through the link and
+register select into `read_value`, 7.1 ns of which 5.6 ns is routing. A register
+read takes 3 cycles from the synchronized request to the acknowledge, so a
+second multiplexer stage can be added if the full design needs it.
+
+## Not checked
+
+- Hold on the crossings. Only setup and routed delay were looked at.
+- The placement of the host beside its pins. Out of context the SPI pins are
+  free, so the figures carry no I/O delay.
+- The SPI pin budget of the interface note (MISO valid 20 ns after the falling
+  edge), which needs the routed full design.
