@@ -3,6 +3,7 @@ SLOT_RTL   := rtl/swb_slot.v rtl/swb_port.v rtl/swb_oq.v rtl/swb_oq_ram.v rtl/sw
 SLOT_TB    := tb/unit/slot/tb_slot.sv
 SLOT_BUILD := build/slot
 SLOT_SEEDS ?= 1 2 3
+SLOT_PNR_SEED ?= 1
 
 .PHONY: slot-lint slot-test slot-mutants slot-synth slot-ooc
 
@@ -34,6 +35,6 @@ slot-synth:
 # Out of context at 120 MHz, a third above clk_core.
 slot-ooc: slot-synth
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
-	  --json $(SLOT_BUILD)/swb_slot.json --freq 120 --seed 1 \
+	  --json $(SLOT_BUILD)/swb_slot.json --freq 120 --seed $(SLOT_PNR_SEED) \
 	  --report $(SLOT_BUILD)/ooc_report.json -l $(SLOT_BUILD)/ooc.log
 	python3 tb/unit/slot/ooc_check.py $(SLOT_BUILD)/ooc_report.json 120

@@ -81,8 +81,8 @@ module swb_oq #(
   reg  [10:0] wb_commit;        // end of the last accepted packet
   reg  [10:0] wb_tent;          // end of the packet being received
 
-  reg  [4:0]  w_alloc, w_adm, w_head, w_done, w_rel;
-  reg  [4:0]  r_alloc, r_adm, r_head, r_done;
+  reg  [4:0]  w_accepted, w_admitted, w_current, w_retired, w_released;
+  reg  [4:0]  r_accepted, r_admitted, r_current, r_retired;
 
   reg  [3:0]  wq_credits, rq_credits;
   reg  [4:0]  wq_pushed, wq_granted;
@@ -91,10 +91,10 @@ module swb_oq #(
   reg  [10:0] rq_ptr;           // read words requested (buffer space reserved)
   reg  [10:0] rb_wptr, rb_rptr;
 
-  assign cmd_tag   = w_alloc[3:0];
-  assign tag_free  = (w_alloc - w_rel)  != 5'd16;
-  assign read_free = (r_alloc - r_done) != 5'd16;
-  assign writes_idle = (w_alloc == w_rel);
+  assign cmd_tag     = w_accepted[3:0];
+  assign tag_free    = (w_accepted - w_released) != 5'd16;
+  assign read_free   = (r_accepted - r_retired) != 5'd16;
+  assign writes_idle = (w_accepted == w_released);
 
   // WRITE BUFFER AND MASK RAM
   wire [7:0]  wb_check;
@@ -124,29 +124,29 @@ module swb_oq #(
   );
 
   // TRACKER TABLES
-  reg [19:0] wt_first [0:15];
-  reg [6:0]  wt_count [0:15];
-  reg [16:0] wt_lo    [0:15];
-  reg [16:0] wt_hi    [0:15];
-  reg [19:0] rt_first [0:15];
-  reg [13:0] rt_count [0:15];
-  reg [16:0] rt_lo    [0:15];
-  reg [16:0] rt_hi    [0:15];
+  reg [19:0] write_first [0:15];
+  reg [6:0]  write_count [0:15];
+  reg [16:0] write_lo    [0:15];
+  reg [16:0] write_hi    [0:15];
+  reg [19:0] read_first  [0:15];
+  reg [13:0] read_count  [0:15];
+  reg [16:0] read_lo     [0:15];
+  reg [16:0] read_hi     [0:15];
 
   wire cmd_push = cmd_valid & cmd_ready;
 
   always @(posedge clk) begin
     if (cmd_push && cmd_write) begin
-      wt_first[w_alloc[3:0]] <= cmd_first;
-      wt_count[w_alloc[3:0]] <= cmd_words[6:0];
-      wt_lo[w_alloc[3:0]]    <= cmd_first[19:3];
-      wt_hi[w_alloc[3:0]]    <= cmd_last_block;
+      write_first[w_accepted[3:0]] <= cmd_first;
+      write_count[w_accepted[3:0]] <= cmd_words[6:0];
+      write_lo[w_accepted[3:0]]    <= cmd_first[19:3];
+      write_hi[w_accepted[3:0]]    <= cmd_last_block;
     end
     if (cmd_push && !cmd_write) begin
-      rt_first[r_alloc[3:0]] <= cmd_first;
-      rt_count[r_alloc[3:0]] <= cmd_words;
-      rt_lo[r_alloc[3:0]]    <= cmd_first[19:3];
-      rt_hi[r_alloc[3:0]]    <= cmd_last_block;
+      read_first[r_accepted[3:0]] <= cmd_first;
+      read_count[r_accepted[3:0]] <= cmd_words;
+      read_lo[r_accepted[3:0]]    <= cmd_first[19:3];
+      read_hi[r_accepted[3:0]]    <= cmd_last_block;
     end
   end
 
@@ -160,33 +160,33 @@ module swb_oq #(
   // RETIRE IN ORDER BY CREDIT COUNT
   // A command is fully granted once the credit count has reached the push
   // count recorded after its last word. The decision is registered and
-  // w_done moves in the following cycle, so a retire takes two cycles.
+  // w_retired moves in the following cycle, so a retire takes two cycles.
   reg        w_retire, r_retire;
-  wire       w_granted   = (w_done != w_head) && !w_retire &&
-                           ((wq_granted - w_marker[w_done[3:0]]) < 5'd16);
-  wire       r_granted   = (r_done != r_head) && !r_retire &&
-                           ((rq_granted - r_marker[r_done[3:0]]) < 5'd16);
-  wire [4:0] w_done_next = w_done + {4'd0, w_retire};
-  wire [4:0] r_done_next = r_done + {4'd0, r_retire};
+  wire       w_all_granted  = (w_retired != w_current) && !w_retire &&
+                              ((wq_granted - w_marker[w_retired[3:0]]) < 5'd16);
+  wire       r_all_granted  = (r_retired != r_current) && !r_retire &&
+                              ((rq_granted - r_marker[r_retired[3:0]]) < 5'd16);
+  wire [4:0] w_retired_next = w_retired + {4'd0, w_retire};
+  wire [4:0] r_retired_next = r_retired + {4'd0, r_retire};
 
   // ADMISSION SCAN
-  localparam ADM_IDLE = 1'b0, ADM_SCAN = 1'b1;
+  localparam ADMIT_IDLE = 1'b0, ADMIT_SCAN = 1'b1;
 
-  reg        adm_state;
-  reg        adm_write;
-  reg [3:0]  adm_slot;
-  reg [16:0] adm_lo, adm_hi;
+  reg        admit_state;
+  reg        admit_write;
+  reg [3:0]  admit_slot;
+  reg [16:0] admit_lo, admit_hi;
   reg [4:0]  scan_index;
   reg [4:0]  scan_left;
   reg        entry_valid;       // one table entry read ahead of the compare
   reg [4:0]  entry_index;
   reg [16:0] entry_lo, entry_hi;
 
-  assign cmd_ready = (adm_state == ADM_IDLE);
+  assign cmd_ready = (admit_state == ADMIT_IDLE);
 
-  wire        scan_hit = entry_valid && (adm_lo <= entry_hi) && (entry_lo <= adm_hi);
+  wire        scan_hit = entry_valid && (admit_lo <= entry_hi) && (entry_lo <= admit_hi);
   wire        scan_end = scan_hit || (scan_left == 5'd0 && !entry_valid);
-  wire [4:0]  dep_lag  = adm_write ? (entry_index - r_done_next) : (entry_index - w_done_next);
+  wire [4:0]  dep_lag  = admit_write ? (entry_index - r_retired_next) : (entry_index - w_retired_next);
   wire        dep_live = scan_hit && (dep_lag < 5'd16);
 
   // WRITE STREAM
@@ -207,8 +207,9 @@ module swb_oq #(
   reg        ws_bad;
   reg        ws_fixed;
 
-  // SEC-DED decode in two stages: the syndrome is registered, then a decoder
-  // fed with zero data turns it into the flip vector and the error class.
+  // The SEC-DED decode takes two stages to meet timing. The syndrome is
+  // registered first, and a decoder fed with zero data then turns it into the
+  // flip vector and the error class.
   wire [7:0]  ws_check;
   wire [63:0] ws_flip;
   wire        ws_data_corr, ws_data_unc;
@@ -244,21 +245,20 @@ module swb_oq #(
 
   // READ STREAM
   localparam RS_IDLE = 1'b0, RS_ISSUE = 1'b1;
+  localparam ABORT_IDLE = 2'd0, ABORT_FLUSH = 2'd1, ABORT_CLEAR = 2'd2, ABORT_RELEASE = 2'd3;
 
-  localparam AB_IDLE = 2'd0, AB_FLUSH = 2'd1, AB_CLEAR = 2'd2, AB_RELEASE = 2'd3;
-  reg [1:0] ab_state;
-
+  reg [1:0]  abort_state;
   reg        rs_state;
   reg [19:0] rs_addr;
   reg [13:0] rs_left;
 
-  wire        reads_open  = (ab_state == AB_IDLE) && !abort;
+  wire        reads_open  = (abort_state == ABORT_IDLE) && !abort;
   wire        rs_send     = (rs_state == RS_ISSUE) && reads_open &&
                             (rq_credits != 4'd0) &&
                             ((rq_ptr - rb_rptr) < 11'd1024);
   wire        rs_last     = rs_send && (rs_left == 14'd1);
 
-  assign abort_busy = (ab_state != AB_IDLE);
+  assign abort_busy = (abort_state != ABORT_IDLE);
 
   // TAG STATE
   reg [6:0] tag_completed [0:15];
@@ -355,7 +355,7 @@ module swb_oq #(
       wq_granted <= wq_granted + {4'd0, wq_credit};
       rq_granted <= rq_granted + {4'd0, rq_credit};
 
-      if (ab_state == AB_CLEAR) begin
+      if (abort_state == ABORT_CLEAR) begin
         rq_ptr  <= 11'd0;
         rb_wptr <= 11'd0;
         rb_rptr <= 11'd0;
@@ -370,20 +370,20 @@ module swb_oq #(
   // COMMAND POINTERS AND ADMISSION
   always @(posedge clk or posedge local_rst) begin
     if (local_rst) begin
-      w_alloc    <= 5'd0;
-      w_adm      <= 5'd0;
-      w_done     <= 5'd0;
-      w_rel      <= 5'd0;
-      r_alloc    <= 5'd0;
-      r_adm      <= 5'd0;
-      r_done     <= 5'd0;
-      adm_state  <= ADM_IDLE;
-      adm_write  <= 1'b0;
-      adm_slot   <= 4'd0;
-      adm_lo     <= 17'd0;
-      adm_hi     <= 17'd0;
-      scan_index <= 5'd0;
-      scan_left  <= 5'd0;
+      w_accepted  <= 5'd0;
+      w_admitted  <= 5'd0;
+      w_retired   <= 5'd0;
+      w_released  <= 5'd0;
+      r_accepted  <= 5'd0;
+      r_admitted  <= 5'd0;
+      r_retired   <= 5'd0;
+      admit_state <= ADMIT_IDLE;
+      admit_write <= 1'b0;
+      admit_slot  <= 4'd0;
+      admit_lo    <= 17'd0;
+      admit_hi    <= 17'd0;
+      scan_index  <= 5'd0;
+      scan_left   <= 5'd0;
       entry_valid <= 1'b0;
       entry_index <= 5'd0;
       entry_lo    <= 17'd0;
@@ -397,72 +397,72 @@ module swb_oq #(
         r_dep_slot[i]  <= 4'd0;
       end
     end else begin
-      w_done   <= w_done_next;
-      w_retire <= w_granted;
-      r_retire <= r_granted;
+      w_retired <= w_retired_next;
+      w_retire  <= w_all_granted;
+      r_retire  <= r_all_granted;
       if (tag_release)
-        w_rel <= w_rel + 5'd1;
+        w_released <= w_released + 5'd1;
 
       // retired commands release the waits that point at them
       for (i = 0; i < 16; i = i + 1) begin
-        if (w_retire && r_dep_slot[i] == w_done[3:0])
+        if (w_retire && r_dep_slot[i] == w_retired[3:0])
           r_dep_valid[i] <= 1'b0;
-        if (r_retire && w_dep_slot[i] == r_done[3:0])
+        if (r_retire && w_dep_slot[i] == r_retired[3:0])
           w_dep_valid[i] <= 1'b0;
       end
 
-      case (adm_state)
-        ADM_IDLE: begin
+      case (admit_state)
+        ADMIT_IDLE: begin
           if (cmd_push) begin
-            adm_state <= ADM_SCAN;
-            adm_write <= cmd_write;
-            adm_lo    <= cmd_first[19:3];
-            adm_hi    <= cmd_last_block;
+            admit_state <= ADMIT_SCAN;
+            admit_write <= cmd_write;
+            admit_lo    <= cmd_first[19:3];
+            admit_hi    <= cmd_last_block;
             if (cmd_write) begin
-              w_alloc    <= w_alloc + 5'd1;
-              adm_slot   <= w_alloc[3:0];
-              scan_index <= r_adm - 5'd1;
-              scan_left  <= r_adm - r_done;
+              w_accepted <= w_accepted + 5'd1;
+              admit_slot <= w_accepted[3:0];
+              scan_index <= r_admitted - 5'd1;
+              scan_left  <= r_admitted - r_retired;
             end else begin
-              r_alloc    <= r_alloc + 5'd1;
-              adm_slot   <= r_alloc[3:0];
-              scan_index <= w_adm - 5'd1;
-              scan_left  <= w_adm - w_done;
+              r_accepted <= r_accepted + 5'd1;
+              admit_slot <= r_accepted[3:0];
+              scan_index <= w_admitted - 5'd1;
+              scan_left  <= w_admitted - w_retired;
             end
           end
         end
         default: begin
           entry_valid <= 1'b0;
           if (scan_end) begin
-            adm_state <= ADM_IDLE;
-            if (adm_write) begin
-              w_dep_valid[adm_slot] <= dep_live;
-              w_dep_slot[adm_slot]  <= entry_index[3:0];
-              w_adm <= w_adm + 5'd1;
+            admit_state <= ADMIT_IDLE;
+            if (admit_write) begin
+              w_dep_valid[admit_slot] <= dep_live;
+              w_dep_slot[admit_slot]  <= entry_index[3:0];
+              w_admitted              <= w_admitted + 5'd1;
             end else begin
-              r_dep_valid[adm_slot] <= dep_live;
-              r_dep_slot[adm_slot]  <= entry_index[3:0];
-              r_adm <= r_adm + 5'd1;
+              r_dep_valid[admit_slot] <= dep_live;
+              r_dep_slot[admit_slot]  <= entry_index[3:0];
+              r_admitted              <= r_admitted + 5'd1;
             end
           end else if (scan_left != 5'd0) begin
             entry_valid <= 1'b1;
             entry_index <= scan_index;
-            entry_lo    <= adm_write ? rt_lo[scan_index[3:0]] : wt_lo[scan_index[3:0]];
-            entry_hi    <= adm_write ? rt_hi[scan_index[3:0]] : wt_hi[scan_index[3:0]];
+            entry_lo    <= admit_write ? read_lo[scan_index[3:0]] : write_lo[scan_index[3:0]];
+            entry_hi    <= admit_write ? read_hi[scan_index[3:0]] : write_hi[scan_index[3:0]];
             scan_index  <= scan_index - 5'd1;
             scan_left   <= scan_left - 5'd1;
           end
         end
       endcase
 
-      if (ab_state == AB_CLEAR) begin
-        r_adm    <= r_alloc;
-        r_done   <= r_alloc;
-        r_retire <= 1'b0;
+      if (abort_state == ABORT_CLEAR) begin
+        r_admitted <= r_accepted;
+        r_retired  <= r_accepted;
+        r_retire   <= 1'b0;
         for (i = 0; i < 16; i = i + 1)
           w_dep_valid[i] <= 1'b0;
       end else begin
-        r_done <= r_done_next;
+        r_retired <= r_retired_next;
       end
     end
   end
@@ -470,26 +470,26 @@ module swb_oq #(
   // WRITE STREAM
   always @(posedge clk or posedge local_rst) begin
     if (local_rst) begin
-      ws_state    <= WS_IDLE;
-      ws_addr     <= 20'd0;
-      ws_left     <= 7'd0;
-      ws_pushed   <= 7'd0;
-      ws_raw      <= 72'd0;
-      ws_raw_mask <= 13'd0;
-      ws_syndrome <= 8'd0;
+      ws_state      <= WS_IDLE;
+      ws_addr       <= 20'd0;
+      ws_left       <= 7'd0;
+      ws_pushed     <= 7'd0;
+      ws_raw        <= 72'd0;
+      ws_raw_mask   <= 13'd0;
+      ws_syndrome   <= 8'd0;
       ws_mask_fixed <= 8'd0;
-      ws_mask_bad <= 1'b0;
-      ws_mask_corr <= 1'b0;
-      ws_data     <= 64'd0;
-      ws_mask     <= 8'd0;
-      ws_bad      <= 1'b0;
-      ws_fixed    <= 1'b0;
-      w_head      <= 5'd0;
-      wq_valid    <= 1'b0;
-      wq_addr     <= 20'd0;
-      wq_mask     <= 8'd0;
-      wq_data     <= 64'd0;
-      wq_tag      <= 4'd0;
+      ws_mask_bad   <= 1'b0;
+      ws_mask_corr  <= 1'b0;
+      ws_data       <= 64'd0;
+      ws_mask       <= 8'd0;
+      ws_bad        <= 1'b0;
+      ws_fixed      <= 1'b0;
+      w_current     <= 5'd0;
+      wq_valid      <= 1'b0;
+      wq_addr       <= 20'd0;
+      wq_mask       <= 8'd0;
+      wq_data       <= 64'd0;
+      wq_tag        <= 4'd0;
       for (j = 0; j < 16; j = j + 1)
         w_marker[j] <= 5'd0;
     end else begin
@@ -498,14 +498,14 @@ module swb_oq #(
         wq_addr <= ws_addr;
         wq_mask <= ws_mask;
         wq_data <= ws_data;
-        wq_tag  <= w_head[3:0];
+        wq_tag  <= w_current[3:0];
       end
 
       case (ws_state)
         WS_IDLE: begin
-          if (w_head != w_adm && !w_dep_valid[w_head[3:0]]) begin
-            ws_addr   <= wt_first[w_head[3:0]];
-            ws_left   <= wt_count[w_head[3:0]];
+          if (w_current != w_admitted && !w_dep_valid[w_current[3:0]]) begin
+            ws_addr   <= write_first[w_current[3:0]];
+            ws_left   <= write_count[w_current[3:0]];
             ws_pushed <= 7'd0;
             ws_state  <= WS_READ;
           end
@@ -538,9 +538,9 @@ module swb_oq #(
           ws_left   <= ws_left - 7'd1;
           ws_pushed <= ws_pushed + {6'd0, ws_send};
           if (ws_last) begin
-            w_marker[w_head[3:0]] <= wq_pushed + {4'd0, ws_send};
-            w_head   <= w_head + 5'd1;
-            ws_state <= WS_IDLE;
+            w_marker[w_current[3:0]] <= wq_pushed + {4'd0, ws_send};
+            w_current                <= w_current + 5'd1;
+            ws_state                 <= WS_IDLE;
           end else begin
             ws_state <= WS_READ;
           end
@@ -560,9 +560,9 @@ module swb_oq #(
       end
     end else begin
       if (cmd_push && cmd_write) begin
-        tag_completed[w_alloc[3:0]] <= 7'd0;
-        tag_final[w_alloc[3:0]]     <= 1'b0;
-        tag_bad[w_alloc[3:0]]       <= 1'b0;
+        tag_completed[w_accepted[3:0]] <= 7'd0;
+        tag_final[w_accepted[3:0]]     <= 1'b0;
+        tag_bad[w_accepted[3:0]]       <= 1'b0;
       end
       if (wc_valid) begin
         tag_completed[wc_tag] <= tag_completed[wc_tag] + 7'd1;
@@ -570,10 +570,10 @@ module swb_oq #(
           tag_bad[wc_tag] <= 1'b1;
       end
       if (ws_state == WS_PUSH && ws_bad)
-        tag_bad[w_head[3:0]] <= 1'b1;
+        tag_bad[w_current[3:0]] <= 1'b1;
       if (ws_last) begin
-        tag_total[w_head[3:0]] <= ws_pushed + {6'd0, ws_send};
-        tag_final[w_head[3:0]] <= 1'b1;
+        tag_total[w_current[3:0]] <= ws_pushed + {6'd0, ws_send};
+        tag_final[w_current[3:0]] <= 1'b1;
       end
     end
   end
@@ -581,12 +581,12 @@ module swb_oq #(
   // READ STREAM
   always @(posedge clk or posedge local_rst) begin
     if (local_rst) begin
-      rs_state <= RS_IDLE;
-      rs_addr  <= 20'd0;
-      rs_left  <= 14'd0;
-      r_head   <= 5'd0;
-      rq_valid <= 1'b0;
-      rq_addr  <= 20'd0;
+      rs_state  <= RS_IDLE;
+      rs_addr   <= 20'd0;
+      rs_left   <= 14'd0;
+      r_current <= 5'd0;
+      rq_valid  <= 1'b0;
+      rq_addr   <= 20'd0;
       for (m = 0; m < 16; m = m + 1)
         r_marker[m] <= 5'd0;
     end else begin
@@ -594,15 +594,15 @@ module swb_oq #(
       if (rs_send)
         rq_addr <= rs_addr;
 
-      if (ab_state == AB_CLEAR) begin
-        rs_state <= RS_IDLE;
-        r_head   <= r_alloc;
+      if (abort_state == ABORT_CLEAR) begin
+        rs_state  <= RS_IDLE;
+        r_current <= r_accepted;
       end else begin
         case (rs_state)
           RS_IDLE: begin
-            if (r_head != r_adm && !r_dep_valid[r_head[3:0]] && reads_open) begin
-              rs_addr  <= rt_first[r_head[3:0]];
-              rs_left  <= rt_count[r_head[3:0]];
+            if (r_current != r_admitted && !r_dep_valid[r_current[3:0]] && reads_open) begin
+              rs_addr  <= read_first[r_current[3:0]];
+              rs_left  <= read_count[r_current[3:0]];
               rs_state <= RS_ISSUE;
             end
           end
@@ -612,9 +612,9 @@ module swb_oq #(
               rs_left <= rs_left - 14'd1;
             end
             if (rs_last) begin
-              r_marker[r_head[3:0]] <= rq_pushed + 5'd1;
-              r_head   <= r_head + 5'd1;
-              rs_state <= RS_IDLE;
+              r_marker[r_current[3:0]] <= rq_pushed + 5'd1;
+              r_current                <= r_current + 5'd1;
+              rs_state                 <= RS_IDLE;
             end
           end
         endcase
@@ -627,27 +627,27 @@ module swb_oq #(
   // the register stages cannot be counted against the next command.
   always @(posedge clk or posedge local_rst) begin
     if (local_rst) begin
-      ab_state <= AB_IDLE;
-      rf_req   <= 1'b0;
+      abort_state <= ABORT_IDLE;
+      rf_req      <= 1'b0;
     end else begin
-      case (ab_state)
-        AB_IDLE: begin
+      case (abort_state)
+        ABORT_IDLE: begin
           if (abort) begin
-            ab_state <= AB_FLUSH;
-            rf_req   <= 1'b1;
+            abort_state <= ABORT_FLUSH;
+            rf_req      <= 1'b1;
           end
         end
-        AB_FLUSH: begin
-          if (rf_ack && rq_credits == CREDITS && adm_state == ADM_IDLE && !cmd_valid)
-            ab_state <= AB_CLEAR;
+        ABORT_FLUSH: begin
+          if (rf_ack && rq_credits == CREDITS && admit_state == ADMIT_IDLE && !cmd_valid)
+            abort_state <= ABORT_CLEAR;
         end
-        AB_CLEAR: begin
-          rf_req   <= 1'b0;
-          ab_state <= AB_RELEASE;
+        ABORT_CLEAR: begin
+          rf_req      <= 1'b0;
+          abort_state <= ABORT_RELEASE;
         end
         default: begin
           if (!rf_ack)
-            ab_state <= AB_IDLE;
+            abort_state <= ABORT_IDLE;
         end
       endcase
     end
@@ -656,18 +656,18 @@ module swb_oq #(
   // READ BUFFER PATH
   always @(posedge clk or posedge local_rst) begin
     if (local_rst) begin
-      rr_hold_valid <= 1'b0;
-      rr_hold_data  <= 64'd0;
-      rr_hold_err   <= 1'b0;
-      pop_stage1    <= 1'b0;
-      pop_stage2    <= 1'b0;
-      pop_stage3    <= 1'b0;
-      rb_raw        <= 72'd0;
-      rb_held       <= 64'd0;
-      rb_syndrome   <= 8'd0;
-      rb_valid      <= 1'b0;
-      rb_data       <= 64'd0;
-      rb_error      <= 1'b0;
+      rr_hold_valid        <= 1'b0;
+      rr_hold_data         <= 64'd0;
+      rr_hold_err          <= 1'b0;
+      pop_stage1           <= 1'b0;
+      pop_stage2           <= 1'b0;
+      pop_stage3           <= 1'b0;
+      rb_raw               <= 72'd0;
+      rb_held              <= 64'd0;
+      rb_syndrome          <= 8'd0;
+      rb_valid             <= 1'b0;
+      rb_data              <= 64'd0;
+      rb_error             <= 1'b0;
       buffer_corrected     <= 1'b0;
       buffer_uncorrectable <= 1'b0;
     end else begin
@@ -677,9 +677,9 @@ module swb_oq #(
         rr_hold_err  <= rr_err;
       end
 
-      pop_stage1 <= rb_pop && (ab_state != AB_CLEAR);
-      pop_stage2 <= pop_stage1 && (ab_state != AB_CLEAR);
-      pop_stage3 <= pop_stage2 && (ab_state != AB_CLEAR);
+      pop_stage1 <= rb_pop && (abort_state != ABORT_CLEAR);
+      pop_stage2 <= pop_stage1 && (abort_state != ABORT_CLEAR);
+      pop_stage3 <= pop_stage2 && (abort_state != ABORT_CLEAR);
       if (pop_stage1)
         rb_raw <= rb_rdata;
       if (pop_stage2) begin
@@ -687,7 +687,7 @@ module swb_oq #(
         rb_syndrome <= rb_check ^ rb_raw[71:64];
       end
 
-      rb_valid <= pop_stage3 && (ab_state != AB_CLEAR);
+      rb_valid <= pop_stage3 && (abort_state != ABORT_CLEAR);
       if (pop_stage3) begin
         rb_data  <= rb_held ^ rb_flip;
         rb_error <= rb_unc;

@@ -86,19 +86,19 @@ module swb_port (
   wire [15:0] tx_crc_next;
   reg  [7:0]  tx_byte;
 
-  swb_crc16 u_tx_crc (.crc_in(tx_crc), .data(tx_byte),      .crc_out(tx_crc_next));
+  swb_crc16 u_tx_crc (.crc_in(tx_crc), .data(tx_byte), .crc_out(tx_crc_next));
 
   // REPLY QUEUE
   reg  [64:0] reply_mem [0:15];
-  reg  [4:0]  rq_head, rq_tail;
-  reg         rq_push;
-  reg  [64:0] rq_entry;
-  wire        rq_space = (rq_tail - rq_head) != 5'd16;
-  wire [64:0] rq_front = reply_mem[rq_head[3:0]];
+  reg  [4:0]  reply_head, reply_tail;
+  reg         reply_push;
+  reg  [64:0] reply_entry;
+  wire        reply_space = (reply_tail - reply_head) != 5'd16;
+  wire [64:0] reply_front = reply_mem[reply_head[3:0]];
 
   always @(posedge clk) begin
-    if (rq_push)
-      reply_mem[rq_tail[3:0]] <= rq_entry;
+    if (reply_push)
+      reply_mem[reply_tail[3:0]] <= reply_entry;
   end
 
   // RECEIVE STATE
@@ -107,17 +107,18 @@ module swb_port (
 
   reg [3:0]  rx_state;
   reg [3:0]  hdr_index;
-  reg [7:0]  h_target, h_protocol, h_command, h_reply;
-  reg [15:0] h_tid;
-  reg [23:0] h_addr;
-  reg [15:0] h_length;
-  reg        h_crc_ok;
+  reg [7:0]  hdr_target, hdr_protocol, hdr_command, hdr_reply;
+  reg [15:0] hdr_tid;
+  reg [23:0] hdr_addr;
+  reg [15:0] hdr_length;
+  reg        hdr_crc_ok;
 
-  reg        c_plain, c_masked, c_read, c_length_ok, c_below_base, c_header_ok;
-  reg [24:0] c_end;
-  reg [13:0] c_words;
-  reg [7:0]  c_status;
+  reg        is_plain, is_masked, is_read, length_ok, below_base, header_ok;
+  reg [24:0] access_end;
+  reg [13:0] access_words;
+  reg [7:0]  check_status;
 
+  reg        room_reply, room_read, room_write;
   reg        skip_reply;        // end of a skipped packet sends the status reply
   reg [9:0]  data_left;
   reg        crc_left;
@@ -153,19 +154,33 @@ module swb_port (
 
   // word count from the byte span, the low three bits are dropped
   /* verilator lint_off UNUSEDSIGNAL */
-  wire [16:0] length_words_sum = {14'd0, h_addr[2:0]} + {1'b0, h_length} + 17'd7;
-  wire [19:0] c_last_word      = h_addr[22:3] + {6'd0, c_words} - 20'd1;
+  wire [16:0] length_words_sum = {14'd0, hdr_addr[2:0]} + {1'b0, hdr_length} + 17'd7;
+  wire [19:0] last_word      = hdr_addr[22:3] + {6'd0, access_words} - 20'd1;
   /* verilator lint_on UNUSEDSIGNAL */
 
   wire [7:0]  rx_byte   = rx_char[7:0];
   wire [63:0] byte_lane = {56'd0, rx_byte} << {lane, 3'b000};
   wire [63:0] byte_group = {56'd0, rx_byte} << {group_index[2:0] - 3'd1, 3'b000};
 
+  // Room for the packet is registered. It only grows while the port waits,
+  // so a value one cycle old is safe.
+  always @(posedge clk or posedge local_rst) begin
+    if (local_rst) begin
+      room_reply <= 1'b0;
+      room_read  <= 1'b0;
+      room_write <= 1'b0;
+    end else begin
+      room_reply <= reply_space;
+      room_read  <= reply_space && read_free;
+      room_write <= reply_space && tag_free && (wb_free >= access_words[10:0]);
+    end
+  end
+
   task automatic finish_reject;
     input [7:0] code;
     begin
-      rq_push          <= 1'b1;
-      rq_entry         <= {KIND_STATUS, h_reply, h_command, code, h_tid, 16'd0, 4'd0, 3'd0};
+      reply_push       <= 1'b1;
+      reply_entry      <= {KIND_STATUS, hdr_reply, hdr_command, code, hdr_tid, 16'd0, 4'd0, 3'd0};
       wb_discard       <= 1'b1;
       evt_crc_error    <= (code == ST_DATA_CRC);
       evt_length_error <= (code == ST_LENGTH) || (code == ST_DATA_SHAPE);
@@ -183,44 +198,44 @@ module swb_port (
 
   always @(posedge clk or posedge local_rst) begin
     if (local_rst) begin
-      rx_state     <= S_HDR;
-      hdr_index    <= 4'd0;
-      h_target     <= 8'd0;
-      h_protocol   <= 8'd0;
-      h_command    <= 8'd0;
-      h_reply      <= 8'd0;
-      h_tid        <= 16'd0;
-      h_addr       <= 24'd0;
-      h_length     <= 16'd0;
-      h_crc_ok     <= 1'b0;
-      c_plain      <= 1'b0;
-      c_masked     <= 1'b0;
-      c_read       <= 1'b0;
-      c_length_ok  <= 1'b0;
-      c_below_base <= 1'b0;
-      c_header_ok  <= 1'b0;
-      c_end        <= 25'd0;
-      c_words      <= 14'd0;
-      c_status     <= 8'd0;
-      skip_reply   <= 1'b0;
-      data_left    <= 10'd0;
-      crc_left     <= 1'b0;
-      lane         <= 3'd0;
-      group_index  <= 4'd0;
-      word_data    <= 64'd0;
-      word_mask    <= 8'd0;
-      rx_crc       <= 16'hFFFF;
-      wb_push      <= 1'b0;
-      wb_data      <= 64'd0;
-      wb_mask      <= 8'd0;
-      wb_discard   <= 1'b0;
-      cmd_valid    <= 1'b0;
-      cmd_write    <= 1'b0;
-      cmd_first    <= 20'd0;
-      cmd_last_block <= 17'd0;
-      cmd_words    <= 14'd0;
-      rq_push      <= 1'b0;
-      rq_entry     <= 65'd0;
+      rx_state           <= S_HDR;
+      hdr_index          <= 4'd0;
+      hdr_target         <= 8'd0;
+      hdr_protocol       <= 8'd0;
+      hdr_command        <= 8'd0;
+      hdr_reply          <= 8'd0;
+      hdr_tid            <= 16'd0;
+      hdr_addr           <= 24'd0;
+      hdr_length         <= 16'd0;
+      hdr_crc_ok         <= 1'b0;
+      is_plain           <= 1'b0;
+      is_masked          <= 1'b0;
+      is_read            <= 1'b0;
+      length_ok          <= 1'b0;
+      below_base         <= 1'b0;
+      header_ok          <= 1'b0;
+      access_end         <= 25'd0;
+      access_words       <= 14'd0;
+      check_status       <= 8'd0;
+      skip_reply         <= 1'b0;
+      data_left          <= 10'd0;
+      crc_left           <= 1'b0;
+      lane               <= 3'd0;
+      group_index        <= 4'd0;
+      word_data          <= 64'd0;
+      word_mask          <= 8'd0;
+      rx_crc             <= 16'hFFFF;
+      wb_push            <= 1'b0;
+      wb_data            <= 64'd0;
+      wb_mask            <= 8'd0;
+      wb_discard         <= 1'b0;
+      cmd_valid          <= 1'b0;
+      cmd_write          <= 1'b0;
+      cmd_first          <= 20'd0;
+      cmd_last_block     <= 17'd0;
+      cmd_words          <= 14'd0;
+      reply_push         <= 1'b0;
+      reply_entry        <= 65'd0;
       evt_packet         <= 1'b0;
       evt_header_discard <= 1'b0;
       evt_crc_error      <= 1'b0;
@@ -230,7 +245,7 @@ module swb_port (
       wb_push            <= 1'b0;
       wb_discard         <= 1'b0;
       cmd_valid          <= 1'b0;
-      rq_push            <= 1'b0;
+      reply_push         <= 1'b0;
       evt_packet         <= 1'b0;
       evt_header_discard <= 1'b0;
       evt_crc_error      <= 1'b0;
@@ -266,23 +281,23 @@ module swb_port (
                 rx_crc    <= rx_crc_next;
                 hdr_index <= hdr_index + 4'd1;
                 case (hdr_index)
-                  4'd0:  h_target        <= rx_byte;
-                  4'd1:  h_protocol      <= rx_byte;
-                  4'd2:  h_command       <= rx_byte;
-                  4'd3:  h_reply         <= rx_byte;
-                  4'd4:  h_tid[15:8]     <= rx_byte;
-                  4'd5:  h_tid[7:0]      <= rx_byte;
-                  4'd6:  h_addr[23:16]   <= rx_byte;
-                  4'd7:  h_addr[15:8]    <= rx_byte;
-                  4'd8:  h_addr[7:0]     <= rx_byte;
-                  4'd9:  h_length[15:8]  <= rx_byte;
-                  4'd10: h_length[7:0]   <= rx_byte;
+                  4'd0:  hdr_target        <= rx_byte;
+                  4'd1:  hdr_protocol      <= rx_byte;
+                  4'd2:  hdr_command       <= rx_byte;
+                  4'd3:  hdr_reply         <= rx_byte;
+                  4'd4:  hdr_tid[15:8]     <= rx_byte;
+                  4'd5:  hdr_tid[7:0]      <= rx_byte;
+                  4'd6:  hdr_addr[23:16]   <= rx_byte;
+                  4'd7:  hdr_addr[15:8]    <= rx_byte;
+                  4'd8:  hdr_addr[7:0]     <= rx_byte;
+                  4'd9:  hdr_length[15:8]  <= rx_byte;
+                  4'd10: hdr_length[7:0]   <= rx_byte;
                   default: ;
                 endcase
                 if (hdr_index == 4'd12) begin
-                  h_crc_ok  <= (rx_crc_next == 16'd0);
-                  hdr_index <= 4'd0;
-                  rx_state  <= S_CHK1;
+                  hdr_crc_ok <= (rx_crc_next == 16'd0);
+                  hdr_index  <= 4'd0;
+                  rx_state   <= S_CHK1;
                 end
               end
             end
@@ -290,35 +305,35 @@ module swb_port (
 
           // HEADER CHECKS
           S_CHK1: begin
-            c_header_ok  <= h_crc_ok && (h_target == port_address) && (h_protocol == PROTOCOL_ID);
-            c_plain      <= (h_command == 8'h01);
-            c_masked     <= (h_command == 8'h02);
-            c_read       <= (h_command == 8'h03);
-            case (h_command)
-              8'h01:   c_length_ok <= (h_length != 16'd0) && (h_length <= 16'd512);
-              8'h02:   c_length_ok <= (h_addr[2:0] == 3'd0) && (h_length[2:0] == 3'd0) &&
-                                      (h_length != 16'd0) && (h_length <= 16'd512);
-              default: c_length_ok <= (h_length != 16'd0);
+            header_ok <= hdr_crc_ok && (hdr_target == port_address) && (hdr_protocol == PROTOCOL_ID);
+            is_plain  <= (hdr_command == 8'h01);
+            is_masked <= (hdr_command == 8'h02);
+            is_read   <= (hdr_command == 8'h03);
+            case (hdr_command)
+              8'h01:   length_ok <= (hdr_length != 16'd0) && (hdr_length <= 16'd512);
+              8'h02:   length_ok <= (hdr_addr[2:0] == 3'd0) && (hdr_length[2:0] == 3'd0) &&
+                                      (hdr_length != 16'd0) && (hdr_length <= 16'd512);
+              default: length_ok <= (hdr_length != 16'd0);
             endcase
-            c_end        <= {1'b0, h_addr} + {9'd0, h_length};
-            c_below_base <= (h_addr < window_base);
-            c_words      <= (h_command == 8'h02) ? {1'b0, h_length[15:3]} : length_words_sum[16:3];
+            access_end   <= {1'b0, hdr_addr} + {9'd0, hdr_length};
+            below_base   <= (hdr_addr < window_base);
+            access_words <= (hdr_command == 8'h02) ? {1'b0, hdr_length[15:3]} : length_words_sum[16:3];
             rx_state     <= S_CHK2;
           end
 
           S_CHK2: begin
-            if (!(c_plain || c_masked || c_read))
-              c_status <= ST_COMMAND;
-            else if (!c_length_ok)
-              c_status <= ST_LENGTH;
-            else if (c_below_base || c_end > {1'b0, window_limit} || c_end > 25'h0800000)
-              c_status <= ST_WINDOW;
+            if (!(is_plain || is_masked || is_read))
+              check_status <= ST_COMMAND;
+            else if (!length_ok)
+              check_status <= ST_LENGTH;
+            else if (below_base || access_end > {1'b0, window_limit} || access_end > 25'h0800000)
+              check_status <= ST_WINDOW;
             else
-              c_status <= ST_OK;
-            cmd_first <= h_addr[22:3];
-            cmd_last_block <= c_last_word[19:3];
-            cmd_words <= c_words;
-            if (c_header_ok) begin
+              check_status <= ST_OK;
+            cmd_first      <= hdr_addr[22:3];
+            cmd_last_block <= last_word[19:3];
+            cmd_words      <= access_words;
+            if (header_ok) begin
               rx_state <= S_RES;
             end else begin
               skip_reply <= 1'b0;
@@ -328,19 +343,19 @@ module swb_port (
 
           // RESOURCES FOR THE WHOLE PACKET
           S_RES: begin
-            if (c_status != ST_OK) begin
-              if (rq_space) begin
+            if (check_status != ST_OK) begin
+              if (room_reply) begin
                 skip_reply <= 1'b1;
                 rx_state   <= S_SKIP;
               end
-            end else if (c_read) begin
-              if (rq_space && read_free)
+            end else if (is_read) begin
+              if (room_read)
                 rx_state <= S_END;
-            end else if (rq_space && tag_free && wb_free >= {cmd_words[10:0]}) begin
+            end else if (room_write) begin
               rx_state    <= S_DATA;
               rx_crc      <= 16'hFFFF;
-              data_left   <= c_plain ? h_length[9:0] : {h_length[9:3], 3'b000} + {3'd0, h_length[9:3]};
-              lane        <= h_addr[2:0];
+              data_left   <= is_plain ? hdr_length[9:0] : {hdr_length[9:3], 3'b000} + {3'd0, hdr_length[9:3]};
+              lane        <= hdr_addr[2:0];
               group_index <= 4'd0;
               word_data   <= 64'd0;
               word_mask   <= 8'd0;
@@ -361,7 +376,7 @@ module swb_port (
                 data_left <= data_left - 10'd1;
                 if (data_left == 10'd1)
                   rx_state <= S_CRC;
-                if (c_plain) begin
+                if (is_plain) begin
                   lane <= lane + 3'd1;
                   if (lane == 3'd7 || data_left == 10'd1) begin
                     wb_push   <= 1'b1;
@@ -412,14 +427,14 @@ module swb_port (
           S_END: begin
             if (rx_take) begin
               if (rx_is_eop) begin
-                if (!c_read && rx_crc != 16'd0) begin
+                if (!is_read && rx_crc != 16'd0) begin
                   finish_reject(ST_DATA_CRC);
                 end else begin
-                  cmd_valid  <= 1'b1;
-                  cmd_write  <= !c_read;
-                  rq_push    <= 1'b1;
-                  rq_entry   <= {c_read ? KIND_READ : KIND_WRITE, h_reply, h_command, ST_OK,
-                                 h_tid, c_read ? h_length : 16'd0, cmd_tag, h_addr[2:0]};
+                  cmd_valid   <= 1'b1;
+                  cmd_write   <= !is_read;
+                  reply_push  <= 1'b1;
+                  reply_entry <= {is_read ? KIND_READ : KIND_WRITE, hdr_reply, hdr_command, ST_OK,
+                                 hdr_tid, is_read ? hdr_length : 16'd0, cmd_tag, hdr_addr[2:0]};
                   evt_packet <= 1'b1;
                   rx_state   <= S_HDR;
                 end
@@ -429,9 +444,9 @@ module swb_port (
                 else
                   finish_reject(ST_DATA_SHAPE);
               end else begin
-                c_status   <= ST_DATA_SHAPE;
-                skip_reply <= 1'b1;
-                rx_state   <= S_SKIP;
+                check_status <= ST_DATA_SHAPE;
+                skip_reply   <= 1'b1;
+                rx_state     <= S_SKIP;
               end
             end
           end
@@ -442,7 +457,7 @@ module swb_port (
               if (rx_cut)
                 finish_drop;
               else if (skip_reply)
-                finish_reject(c_status);
+                finish_reject(check_status);
               else begin
                 evt_header_discard <= 1'b1;
                 wb_discard         <= 1'b1;
@@ -461,48 +476,48 @@ module swb_port (
                    T_CRC_LO = 4'd8, T_END = 4'd9, T_SIZE = 4'd10;
 
   reg [3:0]  tx_state;
-  reg [1:0]  rp_kind;
-  reg [7:0]  rp_reply, rp_command, rp_status;
-  reg [15:0] rp_tid, rp_length;
-  reg [3:0]  rp_tag;
-  reg [2:0]  rp_offset;
-  reg [13:0] rp_words_left;
-  reg [4:0]  rp_threshold;
-  reg [2:0]  rp_lane_end;
-  reg [2:0]  rp_tail_lane;
-  reg [3:0]  rp_index;
-  reg [2:0]  rp_lane;
-  reg        rp_first;
-  reg        rp_error;
-  reg [63:0] rp_word;
+  reg [1:0]  out_kind;
+  reg [7:0]  out_address, out_command, out_status;
+  reg [15:0] out_tid, out_length;
+  reg [3:0]  out_tag;
+  reg [2:0]  out_offset;
+  reg [13:0] out_words_left;
+  reg [4:0]  out_threshold;
+  reg [2:0]  out_lane_end;
+  reg [2:0]  out_tail_lane;
+  reg [3:0]  out_index;
+  reg [2:0]  out_lane;
+  reg        out_first;
+  reg        out_error;
+  reg [63:0] out_word;
   reg        drop_active;
   reg [4:0]  drop_end;
 
-  assign tag_query = rp_tag;
+  assign tag_query = out_tag;
 
-  wire suppressed = drop_active && (rq_head != drop_end);
+  wire suppressed = drop_active && (reply_head != drop_end);
   wire tx_free    = !tx_valid || tx_ready;
 
   /* verilator lint_off UNUSEDSIGNAL */
-  wire [16:0] rp_span = {14'd0, rp_offset} + {1'b0, rp_length} + 17'd7;
+  wire [16:0] out_span = {14'd0, out_offset} + {1'b0, out_length} + 17'd7;
   /* verilator lint_on UNUSEDSIGNAL */
 
   always @* begin
-    case (rp_index)
-      4'd0:    tx_byte = rp_reply;
+    case (out_index)
+      4'd0:    tx_byte = out_address;
       4'd1:    tx_byte = PROTOCOL_ID;
-      4'd2:    tx_byte = rp_command | 8'h80;
-      4'd3:    tx_byte = rp_status;
-      4'd4:    tx_byte = rp_tid[15:8];
-      4'd5:    tx_byte = rp_tid[7:0];
-      4'd6:    tx_byte = rp_length[15:8];
-      4'd7:    tx_byte = rp_length[7:0];
+      4'd2:    tx_byte = out_command | 8'h80;
+      4'd3:    tx_byte = out_status;
+      4'd4:    tx_byte = out_tid[15:8];
+      4'd5:    tx_byte = out_tid[7:0];
+      4'd6:    tx_byte = out_length[15:8];
+      4'd7:    tx_byte = out_length[7:0];
       default: tx_byte = 8'd0;
     endcase
     if (tx_state == T_BYTES)
-      tx_byte = rp_word[{rp_lane, 3'b000} +: 8];
+      tx_byte = out_word[{out_lane, 3'b000} +: 8];
     else if (tx_state == T_TRAILER)
-      tx_byte = rp_error ? ST_UNCORR : ST_OK;
+      tx_byte = out_error ? ST_UNCORR : ST_OK;
   end
 
   wire tx_sending = (tx_state == T_HEADER) || (tx_state == T_WORD) || (tx_state == T_FETCH) ||
@@ -511,96 +526,96 @@ module swb_port (
 
   always @(posedge clk or posedge local_rst) begin
     if (local_rst) begin
-      tx_state      <= T_IDLE;
-      tx_valid      <= 1'b0;
-      tx_char       <= 9'd0;
-      tx_crc        <= 16'hFFFF;
-      rq_head       <= 5'd0;
-      rp_kind       <= 2'd0;
-      rp_reply      <= 8'd0;
-      rp_command    <= 8'd0;
-      rp_status     <= 8'd0;
-      rp_tid        <= 16'd0;
-      rp_length     <= 16'd0;
-      rp_tag        <= 4'd0;
-      rp_offset     <= 3'd0;
-      rp_words_left <= 14'd0;
-      rp_threshold  <= 5'd0;
-      rp_lane_end   <= 3'd0;
-      rp_tail_lane  <= 3'd0;
-      rp_index      <= 4'd0;
-      rp_lane       <= 3'd0;
-      rp_first      <= 1'b0;
-      rp_error      <= 1'b0;
-      rp_word       <= 64'd0;
-      drop_active   <= 1'b0;
-      drop_end      <= 5'd0;
-      tag_release   <= 1'b0;
-      rb_pop        <= 1'b0;
+      tx_state       <= T_IDLE;
+      tx_valid       <= 1'b0;
+      tx_char        <= 9'd0;
+      tx_crc         <= 16'hFFFF;
+      reply_head     <= 5'd0;
+      out_kind       <= 2'd0;
+      out_address    <= 8'd0;
+      out_command    <= 8'd0;
+      out_status     <= 8'd0;
+      out_tid        <= 16'd0;
+      out_length     <= 16'd0;
+      out_tag        <= 4'd0;
+      out_offset     <= 3'd0;
+      out_words_left <= 14'd0;
+      out_threshold  <= 5'd0;
+      out_lane_end   <= 3'd0;
+      out_tail_lane  <= 3'd0;
+      out_index      <= 4'd0;
+      out_lane       <= 3'd0;
+      out_first      <= 1'b0;
+      out_error      <= 1'b0;
+      out_word       <= 64'd0;
+      drop_active    <= 1'b0;
+      drop_end       <= 5'd0;
+      tag_release    <= 1'b0;
+      rb_pop         <= 1'b0;
     end else begin
       tag_release <= 1'b0;
       rb_pop      <= 1'b0;
       if (tx_valid && tx_ready)
         tx_valid <= 1'b0;
-      if (drop_active && rq_head == drop_end)
+      if (drop_active && reply_head == drop_end)
         drop_active <= 1'b0;
 
       if (abort) begin
         // cut the reply in progress and mark every queued reply as dropped
         tx_valid    <= 1'b0;
         drop_active <= 1'b1;
-        drop_end    <= rq_tail + {4'd0, rq_push};
+        drop_end    <= reply_tail + {4'd0, reply_push};
         tx_state    <= T_IDLE;
         if (tx_sending) begin
-          rq_head <= rq_head + 5'd1;
-          if (rp_kind == KIND_WRITE)
+          reply_head <= reply_head + 5'd1;
+          if (out_kind == KIND_WRITE)
             tag_release <= 1'b1;
         end
       end else begin
         case (tx_state)
           T_IDLE: begin
-            if (rq_head != rq_tail) begin
-              rp_kind       <= rq_front[64:63];
-              rp_reply      <= rq_front[62:55];
-              rp_command    <= rq_front[54:47];
-              rp_status     <= rq_front[46:39];
-              rp_tid        <= rq_front[38:23];
-              rp_length     <= rq_front[22:7];
-              rp_tag        <= rq_front[6:3];
-              rp_offset     <= rq_front[2:0];
-              tx_state      <= T_SIZE;
+            if (reply_head != reply_tail) begin
+              out_kind    <= reply_front[64:63];
+              out_address <= reply_front[62:55];
+              out_command <= reply_front[54:47];
+              out_status  <= reply_front[46:39];
+              out_tid     <= reply_front[38:23];
+              out_length  <= reply_front[22:7];
+              out_tag     <= reply_front[6:3];
+              out_offset  <= reply_front[2:0];
+              tx_state    <= T_SIZE;
             end
           end
 
           // this cycle also lets tag_done follow the new tag
           T_SIZE: begin
-            rp_words_left <= rp_span[16:3];
-            rp_threshold  <= (rp_span[16:3] < 14'd16) ? rp_span[7:3] : 5'd16;
-            rp_tail_lane  <= rp_offset + rp_length[2:0] - 3'd1;
-            tx_state      <= T_WAIT;
+            out_words_left <= out_span[16:3];
+            out_threshold  <= (out_span[16:3] < 14'd16) ? out_span[7:3] : 5'd16;
+            out_tail_lane  <= out_offset + out_length[2:0] - 3'd1;
+            tx_state       <= T_WAIT;
           end
 
           T_WAIT: begin
-            rp_index <= 4'd0;
-            rp_error <= 1'b0;
-            rp_first <= 1'b1;
-            tx_crc   <= 16'hFFFF;
+            out_index <= 4'd0;
+            out_error <= 1'b0;
+            out_first <= 1'b1;
+            tx_crc    <= 16'hFFFF;
             if (suppressed) begin
-              if (rp_kind != KIND_WRITE || tag_done) begin
-                tag_release <= (rp_kind == KIND_WRITE);
-                rq_head     <= rq_head + 5'd1;
+              if (out_kind != KIND_WRITE || tag_done) begin
+                tag_release <= (out_kind == KIND_WRITE);
+                reply_head  <= reply_head + 5'd1;
                 tx_state    <= T_IDLE;
               end
             end else begin
-              case (rp_kind)
+              case (out_kind)
                 KIND_WRITE: begin
                   if (tag_done) begin
-                    rp_status <= tag_error ? ST_UNCORR : ST_OK;
-                    tx_state  <= T_HEADER;
+                    out_status <= tag_error ? ST_UNCORR : ST_OK;
+                    tx_state   <= T_HEADER;
                   end
                 end
                 KIND_READ: begin
-                  if (rb_count >= {6'd0, rp_threshold})
+                  if (rb_count >= {6'd0, out_threshold})
                     tx_state <= T_HEADER;
                 end
                 default: tx_state <= T_HEADER;
@@ -611,14 +626,14 @@ module swb_port (
           // REPLY HEADER
           T_HEADER: begin
             if (tx_free) begin
-              tx_valid <= 1'b1;
-              rp_index <= rp_index + 4'd1;
-              if (rp_index == 4'd8) begin
+              tx_valid  <= 1'b1;
+              out_index <= out_index + 4'd1;
+              if (out_index == 4'd8) begin
                 tx_char <= {1'b0, tx_crc[15:8]};
-              end else if (rp_index == 4'd9) begin
+              end else if (out_index == 4'd9) begin
                 tx_char  <= {1'b0, tx_crc[7:0]};
                 tx_crc   <= 16'hFFFF;
-                tx_state <= (rp_kind == KIND_READ) ? T_WORD : T_END;
+                tx_state <= (out_kind == KIND_READ) ? T_WORD : T_END;
               end else begin
                 tx_char <= {1'b0, tx_byte};
                 tx_crc  <= tx_crc_next;
@@ -628,8 +643,8 @@ module swb_port (
 
           // READ DATA
           T_WORD: begin
-            rp_lane <= rp_first ? rp_offset : 3'd0;
-            if (rp_words_left == 14'd0) begin
+            out_lane <= out_first ? out_offset : 3'd0;
+            if (out_words_left == 14'd0) begin
               tx_state <= T_TRAILER;
             end else if (rb_count != 11'd0) begin
               rb_pop   <= 1'b1;
@@ -639,11 +654,11 @@ module swb_port (
 
           T_FETCH: begin
             if (rb_valid) begin
-              rp_word  <= rb_data;
-              rp_error <= rp_error | rb_error;
-              rp_first <= 1'b0;
-              rp_lane_end <= (rp_words_left == 14'd1) ? rp_tail_lane : 3'd7;
-              tx_state <= T_BYTES;
+              out_word     <= rb_data;
+              out_error    <= out_error | rb_error;
+              out_first    <= 1'b0;
+              out_lane_end <= (out_words_left == 14'd1) ? out_tail_lane : 3'd7;
+              tx_state     <= T_BYTES;
             end
           end
 
@@ -652,10 +667,10 @@ module swb_port (
               tx_valid <= 1'b1;
               tx_char  <= {1'b0, tx_byte};
               tx_crc   <= tx_crc_next;
-              rp_lane  <= rp_lane + 3'd1;
-              if (rp_lane == rp_lane_end) begin
-                rp_words_left <= rp_words_left - 14'd1;
-                tx_state      <= T_WORD;
+              out_lane <= out_lane + 3'd1;
+              if (out_lane == out_lane_end) begin
+                out_words_left <= out_words_left - 14'd1;
+                tx_state       <= T_WORD;
               end
             end
           end
@@ -689,9 +704,9 @@ module swb_port (
           default: begin
             if (tx_free) begin
               tx_valid    <= 1'b1;
-              tx_char     <= (rp_kind == KIND_READ && rp_error) ? CHAR_EEP : CHAR_EOP;
-              tag_release <= (rp_kind == KIND_WRITE);
-              rq_head     <= rq_head + 5'd1;
+              tx_char     <= (out_kind == KIND_READ && out_error) ? CHAR_EEP : CHAR_EOP;
+              tag_release <= (out_kind == KIND_WRITE);
+              reply_head  <= reply_head + 5'd1;
               tx_state    <= T_IDLE;
             end
           end
@@ -703,9 +718,9 @@ module swb_port (
   // REPLY QUEUE TAIL
   always @(posedge clk or posedge local_rst) begin
     if (local_rst)
-      rq_tail <= 5'd0;
-    else if (rq_push)
-      rq_tail <= rq_tail + 5'd1;
+      reply_tail <= 5'd0;
+    else if (reply_push)
+      reply_tail <= reply_tail + 5'd1;
   end
 
 endmodule

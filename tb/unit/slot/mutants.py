@@ -11,9 +11,9 @@ RTL = ["swb_slot.v", "swb_port.v", "swb_oq.v", "swb_oq_ram.v", "swb_crc16.v",
 # name, file, original text, faulty text
 MUTANTS = [
     ("write_passes_read", "swb_oq.v",
-     "w_dep_valid[adm_slot] <= dep_live;", "w_dep_valid[adm_slot] <= 1'b0;"),
+     "w_dep_valid[admit_slot] <= dep_live;", "w_dep_valid[admit_slot] <= 1'b0;"),
     ("read_passes_write", "swb_oq.v",
-     "r_dep_valid[adm_slot] <= dep_live;", "r_dep_valid[adm_slot] <= 1'b0;"),
+     "r_dep_valid[admit_slot] <= dep_live;", "r_dep_valid[admit_slot] <= 1'b0;"),
     ("early_write_reply", "swb_oq.v",
      "tag_done  <= tag_final[tag_query] && (tag_completed[tag_query] == tag_total[tag_query]);",
      "tag_done  <= tag_final[tag_query];"),
@@ -21,7 +21,7 @@ MUTANTS = [
      "        rq_ptr  <= 11'd0;\n        rb_wptr <= 11'd0;\n        rb_rptr <= 11'd0;\n",
      ""),
     ("header_crc_ignored", "swb_port.v",
-     "h_crc_ok  <= (rx_crc_next == 16'd0);", "h_crc_ok  <= 1'b1;"),
+     "hdr_crc_ok <= (rx_crc_next == 16'd0);", "hdr_crc_ok <= 1'b1;"),
 ]
 
 
