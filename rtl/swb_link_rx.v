@@ -22,14 +22,13 @@ module swb_link_rx (
     d_fall <= rx_d;
 
   // The falling-edge bit is older than the rising-edge bit of the same cycle.
+  // The history is kept out of the reset. The reset is released by the first
+  // two rising edges of the far end, and those bits must still reach the NULL
+  // detector, or the first NULL is missed.
   reg [8:1] hist;                   // hist[8] is the newest bit
 
-  always @(posedge clk_rx or posedge rst_rx) begin
-    if (rst_rx)
-      hist <= 8'd0;
-    else
-      hist <= {rx_d, d_fall, hist[8:3]};
-  end
+  always @(posedge clk_rx)
+    hist <= {rx_d, d_fall, hist[8:3]};
 
   // CHARACTER ALIGNMENT
   // A NULL (ESC then FCT) is P 1 1 1 0 1 0 0 on the line. It may end on

@@ -16,8 +16,11 @@ module tb_link;
     clk_link[0] = 0; clk_link[1] = 0; clk_core[0] = 0; clk_core[1] = 0;
   end
 
-  always #(half_link[0]) clk_link[0] = ~clk_link[0];
-  always #(half_link[1]) clk_link[1] = ~clk_link[1];
+  // A stopped PLL 2 is modelled by holding clk_link low after its high phase.
+  logic link_clock_on [2] = '{1, 1};
+
+  always #(half_link[0]) if (link_clock_on[0] || clk_link[0]) clk_link[0] = ~clk_link[0];
+  always #(half_link[1]) if (link_clock_on[1] || clk_link[1]) clk_link[1] = ~clk_link[1];
   always #(half_core[0]) clk_core[0] = ~clk_core[0];
   always #(half_core[1]) clk_core[1] = ~clk_core[1];
 
@@ -172,6 +175,7 @@ module tb_link;
   int   send_done [2] = '{-1, -1};    // last packet whose EOP was accepted
   int   first_after_reset [2] = '{0, 0};
   int   next_index [2];
+  logic eager [2] = '{0, 0};          // offer a character in every cycle
 
   assign tx_char[0] = packet_char(send_seq[0], send_index[0]);
   assign tx_char[1] = packet_char(send_seq[1], send_index[1]);
@@ -186,7 +190,9 @@ module tb_link;
   logic eep_allowed [2];
   logic close_request [2];
   logic last_byte_free [2];
-  logic after_lost [2] = '{0, 0};     // only the closing EEP may follow link_lost           // a corrupted character precedes its parity error
+  logic after_lost [2] = '{0, 0};     // only the closing EEP may follow link_lost
+  logic stop_at_eop [2] = '{0, 0};    // stall after the next end of packet
+  int   lone_eeps [2] = '{0, 0};      // EEPs that closed a packet the receiver had not begun
   int   closed_seq [2];
 
   task automatic check_end(int side, logic [8:0] marker);
@@ -197,6 +203,8 @@ module tb_link;
 
     if (marker == 9'h101) begin
       eeps[side]++;
+      if (size == 0)
+        lone_eeps[side]++;
       if (!eep_allowed[side])
         fail($sformatf("%s: unexpected EEP after %0d bytes", who, size));
       if (size >= 2) begin
@@ -269,7 +277,7 @@ module tb_link;
           end
           send_index[side] <= next_index[side];
         end
-        tx_valid[side] <= (next_index[side] != 0 || send_on[side]) && (percent() < 85);
+        tx_valid[side] <= (next_index[side] != 0 || send_on[side]) && (eager[side] || percent() < 85);
       end
     end
 
@@ -279,7 +287,6 @@ module tb_link;
         rx_ready[side] <= 1'b0;
         packet[side].delete();
       end else begin
-        rx_ready[side] <= !stall[side] && (percent() < 70);
         if (link_lost[side])
           after_lost[side] <= 1'b1;
         else if (link_running[side])
@@ -287,13 +294,18 @@ module tb_link;
         if (rx_valid[side] && rx_ready[side]) begin
           if (after_lost[side] && rx_char[side] != 9'h101)
             fail($sformatf("side %0d: character %h delivered after link_lost", side, rx_char[side]));
+          if (!after_lost[side] && !link_running[side])
+            fail($sformatf("side %0d: character %h delivered while down, before link_lost", side, rx_char[side]));
           if (!rx_char[side][8])
             packet[side].push_back(rx_char[side][7:0]);
           else if (rx_char[side] == 9'h100 || rx_char[side] == 9'h101)
             check_end(side, rx_char[side]);
           else
             fail($sformatf("side %0d: control character %h", side, rx_char[side]));
+          if (stop_at_eop[side] && rx_char[side] == 9'h100)
+            stall[side] = 1;
         end
+        rx_ready[side] <= !stall[side] && (percent() < 70);
       end
     end
   end
@@ -311,6 +323,66 @@ module tb_link;
         if (link_error[side][k]) error_count[side][k]++;
     end
   end
+
+  // LINK CLOCK RESET BOUNDS
+  // The core sees rst_link through two flops, so a transfer may still be taken
+  // at the first two clk_core edges after it rises and never later, until the
+  // link runs again. The closing EEP is the one character allowed meanwhile.
+  // The core FIFO halves may change only at a clk_core edge.
+  int   reset_edges [2] = '{-1, -1};
+  int   reset_edges_max [2] = '{0, 0};
+  logic running_seen [2] = '{0, 0};
+  time  core_edge [2] = '{0, 0};
+
+  always @(posedge rst_link[0]) reset_edges[0] = 0;
+  always @(posedge rst_link[1]) reset_edges[1] = 0;
+  always @(posedge clk_core[0]) core_edge[0] = $time;
+  always @(posedge clk_core[1]) core_edge[1] = $time;
+
+  for (genvar side = 0; side < 2; side++) begin : g_reset_bounds
+    always @(posedge clk_core[side]) begin
+      if (reset_edges[side] >= 0) begin
+        reset_edges[side]++;
+        if (tx_valid[side] && tx_ready[side] && !rst_core[side]) begin
+          if (reset_edges[side] > reset_edges_max[side])
+            reset_edges_max[side] = reset_edges[side];
+          if (reset_edges[side] >= 3)
+            fail($sformatf("link %0d: character taken %0d clk_core edges after rst_link rose",
+                           side, reset_edges[side]));
+        end
+        if (rx_valid[side] && rx_ready[side] && rx_char[side] != 9'h101 && reset_edges[side] >= 3)
+          fail($sformatf("link %0d: character delivered %0d clk_core edges after rst_link rose",
+                         side, reset_edges[side]));
+        if (link_running[side] && !running_seen[side] && reset_edges[side] >= 3)
+          reset_edges[side] = -1;
+      end
+      running_seen[side] <= link_running[side];
+    end
+  end
+
+  // A start that falls back to ErrorReset from Started or Connecting while
+  // the link is not held
+  int failed_starts [2] = '{0, 0};
+
+  always @(posedge clk_link[0])
+    if (!rst_link[0] && !u_link_a.held && u_link_a.state_next == 3'd0 &&
+        (u_link_a.state == 3'd3 || u_link_a.state == 3'd4))
+      failed_starts[0]++;
+
+  always @(posedge clk_link[1])
+    if (!rst_link[1] && !u_link_b.held && u_link_b.state_next == 3'd0 &&
+        (u_link_b.state == 3'd3 || u_link_b.state == 3'd4))
+      failed_starts[1]++;
+
+  always @(u_link_a.u_tx_fifo.wr_gray or u_link_a.u_tx_fifo.full_q or u_link_a.u_tx_fifo.rd_gray_sync or
+           u_link_a.u_rx_fifo.rd_gray or u_link_a.u_rx_fifo.rd_valid or u_link_a.u_rx_fifo.wr_gray_sync)
+    if ($time != core_edge[0] && $time != 0)
+      fail("A: core FIFO half changed between clk_core edges");
+
+  always @(u_link_b.u_tx_fifo.wr_gray or u_link_b.u_tx_fifo.full_q or u_link_b.u_tx_fifo.rd_gray_sync or
+           u_link_b.u_rx_fifo.rd_gray or u_link_b.u_rx_fifo.rd_valid or u_link_b.u_rx_fifo.wr_gray_sync)
+    if ($time != core_edge[1] && $time != 0)
+      fail("B: core FIFO half changed between clk_core edges");
 
   // CROSSING ASSERTIONS
   // 1. When the core side seals the receive FIFO, its copy of the write
@@ -703,19 +775,97 @@ module tb_link;
     end
 
     // LINK CLOCK RESET
+    // Once with clk_link running and once with it stopped for 2 us, as a lost
+    // PLL 2 lock may leave it. Both directions are in mid-packet when the
+    // reset rises. A's sender offers a character in every cycle, so its first
+    // packet after the restart is taken in the first cycle that tx_ready is high.
+    for (int stopped = 0; stopped < 2; stopped++) begin
+      snapshot();
+      open_losses(1, 1);
+      eager[0] = 1;
+      entry = failed_starts[0] + failed_starts[1];
+      wait_mid_packet(0, 20);
+      stall_start = $time;
+      while (send_index[0] < 10) begin
+        #1_000;
+        if ($time - stall_start > 100_000_000) begin
+          fail("link reset: A's sender not in mid-packet");
+          finish_run();
+        end
+      end
+      @(posedge clk_link[0]); #100; rst_link[0] = 1;
+      if (stopped) begin
+        link_clock_on[0] = 0;
+        #2_000_000;
+        if (link_running[0]) fail("link reset: A still running with clk_link stopped");
+        link_clock_on[0] = 1;
+      end
+      repeat (10) @(posedge clk_link[0]);
+      #100; rst_link[0] = 0;
+      #1_000_000;
+      wait_running("link reset");
+      close_losses("link reset");
+      eager[0] = 0;
+      if (closed_seq[1] != first_after_reset[0])
+        fail($sformatf("link reset: first packet at B after the restart was %0d, expected %0d",
+                       closed_seq[1], first_after_reset[0]));
+      if (closed_seq[0] != first_after_reset[1])
+        fail($sformatf("link reset: first packet at A after the restart was %0d, expected %0d",
+                       closed_seq[0], first_after_reset[1]));
+      if (new_errors(1, 0) == 0)
+        fail("link reset: B reported no disconnect");
+      for (int k = 0; k < 4; k++)
+        if (new_errors(0, k) != 0)
+          fail($sformatf("link reset: A reported error kind %0d for its own reset", k));
+      if (failed_starts[0] + failed_starts[1] != entry)
+        fail($sformatf("link reset: %0d failed starts before Run", failed_starts[0] + failed_starts[1] - entry));
+      if (lost_count[0] != lost_before[0] + 1)
+        fail($sformatf("link reset: A gave %0d link_lost pulses", lost_count[0] - lost_before[0]));
+      $display("%0t link reset: last character taken %0d clk_core edges after rst_link rose",
+               $time, reset_edges_max[0]);
+      snapshot();
+      #60_000_000;
+      expect_quiet("after link reset");
+      report_phase(stopped ? "link reset, clk off" : "link reset");
+    end
+
+    // DISCONNECT WITH A PACKET WHOLLY QUEUED
+    // B stops reading right after an EOP, so the next packet waits in its
+    // FIFO and the receiver has begun none of it. The cut must still close
+    // that packet with one EEP, after link_lost.
     snapshot();
+    eep_before = eeps[1];
+    entry = lone_eeps[1];
     open_losses(1, 1);
-    wait_mid_packet(0, 20);
-    @(posedge clk_link[0]); #100; rst_link[0] = 1;
-    repeat (10) @(posedge clk_link[0]);
-    #100; rst_link[0] = 0;
-    #1_000_000;
-    wait_running("link reset");
-    close_losses("link reset");
+    stop_at_eop[1] = 1;
+    stall_start = $time;
+    while (!stall[1]) begin
+      #1_000;
+      if ($time - stall_start > 100_000_000) begin
+        fail("queued disconnect: B saw no EOP");
+        finish_run();
+      end
+    end
+    stop_at_eop[1] = 0;
+    #20_000_000;
+    fill = 11'(u_link_b.u_rx_fifo.wr_bin - u_link_b.u_rx_fifo.rd_bin);
+    if (fill < 20 || packet[1].size() != 0)
+      fail($sformatf("queued disconnect: B holds %0d characters, %0d taken", fill, packet[1].size()));
+    cut[0] = 1;
+    #3_000_000;
+    upset_entry = (u_link_b.u_rx_fifo.wr_bin - 1) % 1024;
+    fill = u_link_b.u_rx_fifo.mem[upset_entry][8] ? 0 : 1;
+    cut[0] = 0;
+    stall[1] = 0;
+    wait_running("queued disconnect");
+    if (eeps[1] != eep_before + fill || lone_eeps[1] != entry + fill)
+      fail($sformatf("queued disconnect: B saw %0d EEPs, %0d of them alone, expected %0d",
+                     eeps[1] - eep_before, lone_eeps[1] - entry, fill));
+    close_losses("queued disconnect");
     snapshot();
     #60_000_000;
-    expect_quiet("after link reset");
-    report_phase("link reset");
+    expect_quiet("after queued disconnect");
+    report_phase("queued disconnect");
 
     // HOLD AND DISABLE
     snapshot();
