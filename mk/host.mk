@@ -19,7 +19,9 @@ host-test:
 	  $(addprefix $(HOST_SRC)/,swb_host.v swb_spi.v swb_host_log.v swb_clkrst.v) rtl/sim/EHXPLLL.v
 	$(HOST_IVERILOG) -o $(HOST_SIM)/tb_clkrst.vvp tb/unit/host/tb_clkrst.sv \
 	  $(HOST_SRC)/swb_clkrst.v rtl/sim/EHXPLLL.v
-	for bench in tb_host tb_clkrst; do \
+	$(HOST_IVERILOG) -o $(HOST_SIM)/tb_host_x.vvp tb/unit/host/tb_host_x.sv \
+	  $(addprefix $(HOST_SRC)/,swb_host.v swb_spi.v swb_host_log.v swb_clkrst.v) rtl/sim/EHXPLLL.v
+	for bench in tb_host tb_clkrst tb_host_x; do \
 	  timeout 600 vvp -n $(HOST_SIM)/$$bench.vvp > $(HOST_SIM)/$$bench.log 2>&1 \
 	    || { tail -20 $(HOST_SIM)/$$bench.log; exit 1; }; \
 	  grep "^PASS $$bench" $(HOST_SIM)/$$bench.log \

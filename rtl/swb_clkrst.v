@@ -145,6 +145,14 @@ module swb_clkrst #(
     else
       link_sync <= {link_sync[2:0], 1'b1};
 
+  // Power-up values put every domain in reset, as configuration does, also in
+  // a simulation whose rst_n never falls.
+  initial begin
+    dev_sync  = 4'b0;
+    core_sync = 4'b0;
+    link_sync = 4'b0;
+  end
+
   assign rst_dev  = ~dev_sync[3];
   assign rst_link = ~link_sync[3];
   wire   core_hard = ~core_sync[3];
@@ -164,6 +172,13 @@ module swb_clkrst #(
 
   reg [1:0]            soft_state;
   reg [COUNT_BITS-1:0] soft_count;
+
+  initial begin
+    soft_state    = SOFT_IDLE;
+    soft_count    = {COUNT_BITS{1'b0}};
+    rst_core      = 1'b1;
+    sched_quiesce = 1'b1;
+  end
 
   always @(posedge clk_core or posedge core_hard)
     if (core_hard) begin

@@ -351,6 +351,11 @@ module swb_host #(
         irq_enable <= access_data[15:0] & 16'hFF0F;
     end
 
+  initial begin
+    irq_active = 1'b0;
+    irq_n      = 1'b1;
+  end
+
   always @(posedge clk or posedge rst)
     if (rst) begin
       irq_active <= 1'b0;

@@ -72,6 +72,18 @@ module swb_spi (
   reg        status_error;
   reg        read_frame;                // this frame toggled a read request
 
+  // Power-up values equal the reset values, so a simulation that never
+  // raises spi_cs_n starts as the device does after configuration.
+  initial begin
+    edge_count   = 7'd0;
+    shift_in     = 31'd0;
+    command      = 8'd0;
+    frame_skip   = 1'b1;
+    status_late  = 1'b0;
+    status_error = 1'b0;
+    read_frame   = 1'b0;
+  end
+
   wire [6:0]  edge_number = edge_count + 7'd1;
   wire [31:0] shift_next  = {shift_in, spi_mosi};
 
@@ -157,6 +169,11 @@ module swb_spi (
   // Bit 7 of the status byte is preset while the frame is in reset, and every
   // later bit leaves on the falling edge before the host samples it.
   reg [30:0] shift_out;
+
+  initial begin
+    spi_miso  = 1'b1;
+    shift_out = 31'd0;
+  end
 
   always @(negedge spi_sck or posedge spi_cs_n)
     if (spi_cs_n) begin

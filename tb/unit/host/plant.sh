@@ -30,4 +30,7 @@ plant late_status swb_spi.v "7'd3: spi_miso <= status_late;" "7'd3: spi_miso <= 
 # A soft reset does not wait for the scheduler to go idle.
 plant quiesce swb_clkrst.v "(sched_idle && soft_count >= 2)" "(soft_count >= 2)"
 
+# irq_n has no power-up value and stays unknown until the core clock runs.
+plant irq_power_up swb_host.v "    irq_n      = 1'b1;" "    irq_n      = 1'bx;"
+
 echo "PASS host-test-bug"

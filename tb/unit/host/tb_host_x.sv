@@ -1,0 +1,130 @@
+`timescale 1ps/1ps
+
+// Four-state start without any edge on rst_n or spi_cs_n, as after configuration.
+module tb_host_x;
+
+  reg clk_osc = 1'b0;
+  always #20000 clk_osc = !clk_osc;
+
+  wire clk_core;
+  wire clk_sram_out;
+  wire clk_link;
+  wire pll1_lock;
+  wire pll2_lock;
+  wire rst_dev;
+  wire rst_core;
+  wire rst_link;
+  wire soft_reset;
+  wire sched_quiesce;
+
+  swb_clkrst u_clkrst (
+    .clk_osc       (clk_osc),
+    .rst_n         (1'b1),
+    .clk_core      (clk_core),
+    .clk_sram_out  (clk_sram_out),
+    .clk_link      (clk_link),
+    .pll1_lock     (pll1_lock),
+    .pll2_lock     (pll2_lock),
+    .rst_dev       (rst_dev),
+    .rst_core      (rst_core),
+    .rst_link      (rst_link),
+    .soft_reset    (soft_reset),
+    .sched_idle    (1'b1),
+    .sched_quiesce (sched_quiesce)
+  );
+
+  wire         spi_miso;
+  wire         irq_n;
+  wire         scrub_disable;
+  wire [7:0]   link_enable;
+  wire [7:0]   slot_reset;
+  wire [63:0]  port_address;
+  wire [191:0] window_base;
+  wire [191:0] window_limit;
+  wire         mb_valid;
+  wire         mb_write;
+  wire [19:0]  mb_addr;
+  wire [7:0]   mb_mask;
+  wire [63:0]  mb_data;
+
+  swb_host u_host (
+    .clk                (clk_core),
+    .rst                (rst_core),
+    .core_ready         (!rst_core),
+    .spi_sck            (1'b0),
+    .spi_cs_n           (1'b1),
+    .spi_mosi           (1'b0),
+    .spi_miso           (spi_miso),
+    .irq_n              (irq_n),
+    .soft_reset         (soft_reset),
+    .scrub_disable      (scrub_disable),
+    .link_enable        (link_enable),
+    .slot_reset         (slot_reset),
+    .port_address       (port_address),
+    .window_base        (window_base),
+    .window_limit       (window_limit),
+    .link_state         (24'd0),
+    .link_fast          (8'd0),
+    .link_error         (32'd0),
+    .link_lost          (8'd0),
+    .evt_packet         (8'd0),
+    .evt_header_discard (8'd0),
+    .evt_crc_error      (8'd0),
+    .evt_length_error   (8'd0),
+    .evt_drop           (8'd0),
+    .evt_valid          (1'b0),
+    .evt_addr           (20'd0),
+    .evt_status         (2'd0),
+    .evt_syndrome       (8'd0),
+    .evt_requester      (5'd0),
+    .evt_slots          (8'd0),
+    .init_done          (1'b1),
+    .scrub_passes       (32'd0),
+    .scrub_position     (20'd0),
+    .pll1_lock          (pll1_lock),
+    .pll2_lock          (pll2_lock),
+    .mb_valid           (mb_valid),
+    .mb_write           (mb_write),
+    .mb_addr            (mb_addr),
+    .mb_mask            (mb_mask),
+    .mb_data            (mb_data),
+    .mb_ready           (1'b0),
+    .mb_done            (1'b0),
+    .mb_rdata           (64'd0),
+    .mb_err             (1'b0)
+  );
+
+  wire [3:0]   resets   = {rst_dev, rst_core, rst_link, sched_quiesce};
+  wire [421:0] controls = {spi_miso, irq_n, soft_reset, scrub_disable, link_enable, slot_reset,
+                           port_address, window_base, window_limit, mb_valid, mb_write,
+                           mb_addr, mb_mask, mb_data};
+
+  integer errors = 0;
+
+  initial begin
+    #1;
+    if (resets !== 4'b1111 || spi_miso !== 1'b1 || irq_n !== 1'b1) begin
+      $display("ERROR at start: resets %b, spi_miso %b, irq_n %b", resets, spi_miso, irq_n);
+      errors = errors + 1;
+    end
+
+    #5000000;
+    if (resets !== 4'b0000) begin
+      $display("ERROR after 5 us: resets %b", resets);
+      errors = errors + 1;
+    end
+    if (^controls === 1'bx) begin
+      $display("ERROR after 5 us: unknown control output %b", controls);
+      errors = errors + 1;
+    end
+
+    if (errors == 0)
+      $display("PASS tb_host_x");
+    else begin
+      $display("FAIL tb_host_x");
+      $fatal(1, "tb_host_x: %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
