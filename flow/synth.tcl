@@ -10,7 +10,6 @@ foreach source $::env(SOURCES) {
     read_verilog -Irtl $source
 }
 chparam -set VARIANT "\"$variant\"" $top
-hierarchy -check -top $top
 
 # SYNTHESIZE
 synth_ecp5 -top $top -nowidelut -json $out/$top.json

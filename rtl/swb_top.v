@@ -83,6 +83,9 @@ module swb_top #(
   wire [7:0]  evt_crc_error;
   wire [7:0]  evt_length_error;
   wire [7:0]  evt_drop;
+  wire [7:0]  evt_buffer_corrected;
+  wire [7:0]  evt_buffer_uncorrectable;
+  wire [15:0] fix_dropped;
 
   // SLOT INTERFACE AT THE SLOTS
   wire [7:0]   q_wq_valid;
@@ -217,7 +220,9 @@ module swb_top #(
         .evt_header_discard (evt_header_discard[s]),
         .evt_crc_error      (evt_crc_error[s]),
         .evt_length_error   (evt_length_error[s]),
-        .evt_drop           (evt_drop[s])
+        .evt_drop           (evt_drop[s]),
+        .evt_buffer_corrected     (evt_buffer_corrected[s]),
+        .evt_buffer_uncorrectable (evt_buffer_uncorrectable[s])
       );
 
       // Requests and returns cross the device through register stages.
@@ -367,6 +372,7 @@ module swb_top #(
     .init_done      (init_done),
     .scrub_passes   (scrub_passes),
     .scrub_position (scrub_position),
+    .fix_dropped    (fix_dropped),
     .sram_clk       (sram_clk),
     .sram_a         (sram_a),
     .sram_dq        (sram_dq),
