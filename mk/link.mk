@@ -13,6 +13,11 @@ link-lint:
 	verilator --lint-only -Wall -Irtl --top-module swb_link $(LINK_RTL)
 	verilator --lint-only -Wall --timescale 1ps/1ps -Irtl flow/link_lint.vlt \
 	  --top-module swb_link_io $(LINK_IO)
+	yosys -q -p "read_verilog -I$(LINK_SRC) $(patsubst rtl/%,$(LINK_SRC)/%,$(LINK_RTL)); \
+	  hierarchy -top swb_link; proc; flatten; opt; \
+	  select -assert-none w:clk_core %co:+[CLK] t:\$$adff t:\$$adffe t:\$$dffsr t:\$$dffsre \
+	  t:\$$aldff t:\$$aldffe %u %u %u %u %u %i" \
+	  || (echo "FAIL link-lint: a clk_core flop has an asynchronous reset"; false)
 
 # LINK_SRC selects another copy of the RTL, which is how a planted bug is run.
 link-test:

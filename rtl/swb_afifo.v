@@ -22,6 +22,14 @@ module swb_afifo #(
 );
 
   localparam DEPTH = 1 << ADDR_BITS;
+  localparam PW    = ADDR_BITS + 1;
+
+  // Only one of each pair is live. yosys needs the asynchronous clear as the
+  // first test of its block, so the synchronous clear follows it.
+  wire wr_clear_async = (WR_ASYNC != 0) & wr_rst;
+  wire wr_clear_sync  = (WR_ASYNC == 0) & wr_rst;
+  wire rd_clear_async = (RD_ASYNC != 0) & rd_rst;
+  wire rd_clear_sync  = (RD_ASYNC == 0) & rd_rst;
 
   reg [WIDTH-1:0] mem [0:DEPTH-1];
 
@@ -43,18 +51,14 @@ module swb_afifo #(
 
   assign wr_full = full_q;
 
-  wire wr_clear_async = (WR_ASYNC != 0) & wr_rst;
-  wire wr_clear_sync  = (WR_ASYNC == 0) & wr_rst;
+  localparam [5*PW:0] WR_IDLE = {{(2*PW){1'b0}}, {(PW-1){1'b0}}, 1'b1, {(2*PW+1){1'b0}}};
 
   always @(posedge wr_clk or posedge wr_clear_async) begin
-    if (wr_clear_async || wr_clear_sync) begin
-      wr_bin        <= {(ADDR_BITS+1){1'b0}};
-      wr_gray       <= {(ADDR_BITS+1){1'b0}};
-      wr_gray_ahead <= {{ADDR_BITS{1'b0}}, 1'b1};
-      full_q        <= 1'b0;
-      rd_gray_meta  <= {(ADDR_BITS+1){1'b0}};
-      rd_gray_sync  <= {(ADDR_BITS+1){1'b0}};
-    end else begin
+    if (wr_clear_async)
+      {wr_bin, wr_gray, wr_gray_ahead, full_q, rd_gray_meta, rd_gray_sync} <= WR_IDLE;
+    else if (wr_clear_sync)
+      {wr_bin, wr_gray, wr_gray_ahead, full_q, rd_gray_meta, rd_gray_sync} <= WR_IDLE;
+    else begin
       if (wr_push) begin
         wr_bin        <= wr_bin + {{ADDR_BITS{1'b0}}, 1'b1};
         wr_gray       <= wr_gray_ahead;
@@ -89,18 +93,12 @@ module swb_afifo #(
 
   assign rd_empty = ram_empty & ~ram_valid;
 
-  wire rd_clear_async = (RD_ASYNC != 0) & rd_rst;
-  wire rd_clear_sync  = (RD_ASYNC == 0) & rd_rst;
-
   always @(posedge rd_clk or posedge rd_clear_async) begin
-    if (rd_clear_async || rd_clear_sync) begin
-      rd_bin       <= {(ADDR_BITS+1){1'b0}};
-      rd_gray      <= {(ADDR_BITS+1){1'b0}};
-      wr_gray_meta <= {(ADDR_BITS+1){1'b0}};
-      wr_gray_sync <= {(ADDR_BITS+1){1'b0}};
-      ram_valid    <= 1'b0;
-      rd_valid     <= 1'b0;
-    end else begin
+    if (rd_clear_async)
+      {rd_bin, rd_gray, wr_gray_meta, wr_gray_sync, ram_valid, rd_valid} <= {(4*PW+2){1'b0}};
+    else if (rd_clear_sync)
+      {rd_bin, rd_gray, wr_gray_meta, wr_gray_sync, ram_valid, rd_valid} <= {(4*PW+2){1'b0}};
+    else begin
       rd_bin       <= rd_bin_next;
       rd_gray      <= rd_bin_next ^ (rd_bin_next >> 1);
       wr_gray_meta <= wr_gray;

@@ -86,6 +86,7 @@ module swb_link #(
   // domain, except the clk_rx half, whose clock stops with the line.
   wire fifo_held;                   // clk_link copy of the core acknowledge
   reg  link_clearing;
+  reg  core_fifo_hold;              // clk_core, core FIFO halves in reset
 
   always @(posedge clk_link or posedge rst_link) begin
     if (rst_link)
@@ -207,7 +208,6 @@ module swb_link #(
   reg        core_sealed;           // clk_core
   reg        core_enable;           // clk_core
   reg        core_block;            // clk_core
-  reg        core_fifo_hold;        // clk_core, core FIFO halves in reset
 
   // Crossing clk_rx -> clk_link: receiver flags (levels) and activity toggles, two flops
   (* ASYNC_REG = "TRUE" *) reg [5:0]  rx_flags_meta;
@@ -623,9 +623,10 @@ module swb_link #(
   );
 
   // The write pointer seen here trails the receiver reset by at most three
-  // cycles, so the FIFO is judged empty only after the reset has been seen for four.
+  // cycles, so the FIFO is judged empty only after the reset has been seen for
+  // four, and never while a clear is under way.
   wire settled  = settle[2];
-  wire drained  = settled & rx_fifo_empty & ~rx_fifo_valid;
+  wire drained  = settled & ~clearing_core & ~core_fifo_hold & rx_fifo_empty & ~rx_fifo_valid;
   wire flushing = (rx_mode == RX_FLUSH);
   wire rx_open  = (rx_mode == RX_OPEN);
   wire rx_load  = rx_fifo_valid & ~out_valid & rx_open & running_now;
@@ -649,7 +650,7 @@ module swb_link #(
       else if (!settled)
         settle <= settle + 3'd1;
 
-      if (out_valid && rx_ready) begin
+      if (rx_valid && rx_ready) begin
         out_valid  <= 1'b0;
         mid_packet <= ~out_char[8];
       end
@@ -697,7 +698,7 @@ module swb_link #(
     end
   end
 
-  assign rx_valid = out_valid & ~rst_core;
+  assign rx_valid = out_valid & ~rst_core & ~clearing_core;
   assign rx_char  = out_char;
 
   wire unused_core = &{1'b0, rx_fifo_syndrome, rx_fifo_corrected};
