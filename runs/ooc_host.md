@@ -54,8 +54,11 @@ design. Removing the level row from the list makes the check fail with
 | named capture flops | 2 | 2803 | 1552 | 135.9 | 85.6 |
 | named capture flops | 3 | 2803 | 1552 | 149.7 | 93.1 |
 | named capture flops | 4 | 2803 | 1552 | 144.6 | 95.1 |
+| power-up values (as committed) | 1 | 2802 | 1552 | 138.4 | 90.7 |
 
-The LUT4 count from nextpnr includes the carry cells (1888 LUT4 and 426
+The last row is the RTL as committed, whose flops carry power-up values equal
+to their reset values. Seeds 2 to 4 were not run again on it. The LUT4 count
+from nextpnr includes the carry cells (1884 LUT4 and 426
 CCU2C in the yosys netlist) and the 11 distributed RAMs of the error log. The
 counters take most of it: eight links with four 8-bit error counts, a 32-bit
 packet count and four 8-bit port error counts each, and two 32-bit EDAC counts.
