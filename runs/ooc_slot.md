@@ -41,31 +41,52 @@ which returns the flip vector and the error class, and the word is corrected wit
 XOR. The write stream now takes six cycles a word and a read-buffer word reaches the
 port four cycles after its pop.
 
-## Third run
+## Third and fourth runs
+
+The third run passed at 128.6 MHz. Its critical path was in the port, from the
+reply queue tail through the room check of `S_RES` to the clock enable of the
+write word register (7.78 ns, 2.30 ns logic and 5.48 ns routing). After the
+signals were renamed, the same logic placed differently and passed at only
+122.3 MHz on the same path (8.18 ns).
 
 ```
-Info: Max frequency for clock 'clk': 128.55 MHz (PASS at 120.00 MHz)
-PASS clk: 128.6 MHz against 120.0 MHz
+Info: Max frequency for clock 'clk': 122.29 MHz (PASS at 120.00 MHz)
+Info: 2.34 ns logic, 5.84 ns routing
 ```
 
-The critical path is now in the port, from the reply queue tail through the
-resource check of `S_RES` to the clock enable of the write word register (7.78 ns,
-2.30 ns logic and 5.48 ns routing).
+We registered the room check (reply queue, tag, write buffer and read table
+space). Room only grows while the port waits, so a value one cycle old is safe.
+
+```
+Info: Max frequency for clock 'clk': 132.29 MHz (PASS at 120.00 MHz)
+PASS clk: 132.3 MHz against 120.0 MHz
+```
 
 | Run | Change | Fmax (MHz) | Critical path |
 |---|---|---|---|
 | 1 | first build | 89.9 | read retire into admission wait bit |
 | 2 | registered retire, scan and port status | 110.9 | buffer SEC-DED decode |
 | 3 | two-stage decode | 128.6 | reply queue tail to write word enable |
+| 3a | renamed signals, same logic | 122.3 | reply queue head to write word enable |
+| 4 | registered room check | 132.3 | |
 
-## Resources of the third run
+The fourth netlist was also placed with other seeds
+(`make -f mk/slot.mk slot-ooc SLOT_PNR_SEED=n`).
+
+| Placer seed | Fmax (MHz) |
+|---|---|
+| 1 | 132.3 |
+| 2 | 133.6 |
+| 3 | 126.0 |
+
+## Resources of the fourth run
 
 | Resource | Used | Estimate in the plan |
 |---|---|---|
-| LUT4 (yosys) | 3,100 | |
-| CCU2C carry cells | 299 | |
-| TRELLIS_COMB (nextpnr) | 4,266 | 3,300 LUTs for port and queue |
-| TRELLIS_FF | 2,493 | |
+| LUT4 (yosys) | 3,110 | |
+| CCU2C carry cells | 298 | |
+| TRELLIS_COMB (nextpnr) | 4,274 | 3,300 LUTs for port and queue |
+| TRELLIS_FF | 2,496 | |
 | Distributed RAM (DPR16X4) | 53 | |
 | DP16KD | 9 | 11 |
 
@@ -76,7 +97,7 @@ estimate. Nothing was padded or trimmed to approach it.
 
 ## Not checked
 
-- Only placer seed 1 was run, and hold time was not examined.
+- Placer seeds 1 to 3 were run, and hold time was not examined.
 - Input and output ports are unconstrained in this run, so paths that cross into
   `swb_link` and `swb_sched` are timed only in the full design.
 - The two-stage decode was checked by the unit testbench (buffer flips in
