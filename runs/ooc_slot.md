@@ -81,7 +81,7 @@ The fourth netlist was also placed with other seeds
 
 ## Resources of the fourth run
 
-| Resource | Used | Estimate in the plan |
+| Resource | Used | Estimate |
 |---|---|---|
 | LUT4 (yosys) | 3,110 | |
 | CCU2C carry cells | 298 | |
