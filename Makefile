@@ -18,36 +18,33 @@ lint:
 	verilator --lint-only -Wall --timescale 1ps/1ps -Irtl flow/lint.vlt --top-module $(TOP) $(RTL) $(SIM_PRIM)
 
 # SYNTHESIS
-$(BUILD)/synth_$(VARIANT)/$(TOP).json: $(RTL) flow/synth.tcl
-	mkdir -p $(BUILD)/synth_$(VARIANT)
-	VARIANT=$(VARIANT) TOP=$(TOP) OUT=$(BUILD)/synth_$(VARIANT) SOURCES="$(RTL)" \
-	  yosys -q -l $(BUILD)/synth_$(VARIANT)/yosys.log -c flow/synth.tcl
+# Stages rerun when the content of their inputs changes, not their dates.
+SYNTH_DIR  = $(BUILD)/synth_$(VARIANT)
+SYNTH_JSON = $(SYNTH_DIR)/$(TOP).json
 
-synth: $(BUILD)/synth_$(VARIANT)/$(TOP).json
+synth:
+	mkdir -p $(SYNTH_DIR)
+	bash scripts/stage.sh $(SYNTH_DIR)/inputs.sha "$(RTL) rtl/swb_secded_cols.vh flow/synth.tcl" "$(VARIANT)" \
+	  env VARIANT=$(VARIANT) TOP=$(TOP) OUT=$(SYNTH_DIR) SOURCES="$(RTL)" \
+	  yosys -q -l $(SYNTH_DIR)/yosys.log -c flow/synth.tcl
 
 # PACK ONLY
-pack: $(BUILD)/synth_$(VARIANT)/$(TOP).json flow/swb.lpf
-	nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $< --lpf flow/swb.lpf --pack-only \
+pack: synth
+	nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $(SYNTH_JSON) --lpf flow/swb.lpf --pack-only \
 	  --log $(BUILD)/synth_$(VARIANT)/pack.log
 
 # PLACE AND ROUTE
 PNR_DIR = $(BUILD)/pnr_$(VARIANT)_s$(SEED)
 
-pnr: $(BUILD)/synth_$(VARIANT)/$(TOP).json flow/swb.lpf
+pnr: synth
 	mkdir -p $(PNR_DIR)
-	nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $< --lpf flow/swb.lpf --seed $(SEED) \
+	nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $(SYNTH_JSON) --lpf flow/swb.lpf --seed $(SEED) \
 	  --placer static $(PNR_FLAGS) \
 	  --textcfg $(PNR_DIR)/$(TOP).config --report $(PNR_DIR)/report.json \
 	  --detailed-timing-report --write $(PNR_DIR)/routed.json --sdf $(PNR_DIR)/routed.sdf \
 	  --log $(PNR_DIR)/nextpnr.log
 	ecppack --compress $(PNR_DIR)/$(TOP).config $(PNR_DIR)/$(TOP).bit
 	$(PYTHON) scripts/placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png
-
-flow/swb.lpf: flow/pinplan.py
-	$(PYTHON) flow/pinplan.py --out $@
-
-rtl/swb_secded_cols.vh: scripts/gen_secded.py
-	$(PYTHON) scripts/gen_secded.py $@
 
 clean:
 	rm -rf $(BUILD)/*

@@ -33,6 +33,9 @@ module swb_host #(
   input  wire [7:0]   evt_crc_error,
   input  wire [7:0]   evt_length_error,
   input  wire [7:0]   evt_drop,
+  input  wire [7:0]   evt_buffer_corrected,
+  input  wire [7:0]   evt_buffer_uncorrectable,
+  input  wire [15:0]  fix_dropped,
 
   input  wire         evt_valid,
   input  wire [19:0]  evt_addr,
@@ -70,6 +73,9 @@ module swb_host #(
   localparam [15:0] ADDR_EDAC_UNCORRECTABLE = 16'h0011;
   localparam [15:0] ADDR_SCRUB_PASSES       = 16'h0012;
   localparam [15:0] ADDR_SCRUB_POSITION     = 16'h0013;
+  localparam [15:0] ADDR_BUFFER_CORRECTED   = 16'h0014;
+  localparam [15:0] ADDR_BUFFER_UNCORRECTABLE = 16'h0015;
+  localparam [15:0] ADDR_FIX_DROPPED        = 16'h0016;
   localparam [15:0] ADDR_LOG_COUNT          = 16'h0018;
   localparam [15:0] ADDR_LOG_ENTRY          = 16'h0019;
   localparam [15:0] ADDR_LOG_DETAIL         = 16'h001A;
@@ -239,6 +245,33 @@ module swb_host #(
         edac_corrected <= edac_corrected + 32'd1;
       if (evt_uncorrectable && edac_uncorrectable != 32'hFFFF_FFFF)
         edac_uncorrectable <= edac_uncorrectable + 32'd1;
+    end
+
+  // BUFFER EDAC COUNTERS
+  reg [31:0] buffer_corrected;
+  reg [31:0] buffer_uncorrectable;
+  reg [3:0]  buffer_corrected_now;
+  reg [3:0]  buffer_uncorrectable_now;
+  integer    buffer_slot;
+
+  always @* begin
+    buffer_corrected_now     = 4'd0;
+    buffer_uncorrectable_now = 4'd0;
+    for (buffer_slot = 0; buffer_slot < SLOTS; buffer_slot = buffer_slot + 1) begin
+      buffer_corrected_now     = buffer_corrected_now + {3'd0, evt_buffer_corrected[buffer_slot]};
+      buffer_uncorrectable_now = buffer_uncorrectable_now + {3'd0, evt_buffer_uncorrectable[buffer_slot]};
+    end
+  end
+
+  always @(posedge clk)
+    if (rst) begin
+      buffer_corrected     <= 32'd0;
+      buffer_uncorrectable <= 32'd0;
+    end else begin
+      if (buffer_corrected < 32'hFFFF_FFF0)
+        buffer_corrected <= buffer_corrected + {28'd0, buffer_corrected_now};
+      if (buffer_uncorrectable < 32'hFFFF_FFF0)
+        buffer_uncorrectable <= buffer_uncorrectable + {28'd0, buffer_uncorrectable_now};
     end
 
   // ERROR LOG
@@ -456,6 +489,9 @@ module swb_host #(
       ADDR_EDAC_UNCORRECTABLE: global_value = edac_uncorrectable;
       ADDR_SCRUB_PASSES:       global_value = scrub_passes;
       ADDR_SCRUB_POSITION:     global_value = {12'd0, scrub_position};
+      ADDR_BUFFER_CORRECTED:   global_value = buffer_corrected;
+      ADDR_BUFFER_UNCORRECTABLE: global_value = buffer_uncorrectable;
+      ADDR_FIX_DROPPED:        global_value = {16'd0, fix_dropped};
       ADDR_LOG_COUNT:          global_value = {log_overflow, 26'd0, log_count};
       ADDR_LOG_ENTRY:          global_value = log_first;
       ADDR_LOG_DETAIL:         global_value = log_detail;

@@ -4,7 +4,8 @@ module swb_top #(
   parameter INIT_WORDS      = 1 << 20,
   parameter SCRUB_INTERVAL  = 256,
   parameter SRAM_RD_LATENCY = 6,
-  parameter SLOT_STAGES     = 2      // register stages each way on the slot interface
+  parameter SLOT_STAGES     = 2,     // register stages each way on the slot interface
+  parameter SRAM_CLK_PHASE  = 27     // clk_sram_out lag in eighths of a VCO period, 6.25 ns
 ) (
   input  wire        clk_osc,
   input  wire        rst_n,
@@ -45,7 +46,9 @@ module swb_top #(
   wire sched_quiesce;
   wire sched_idle;
 
-  swb_clkrst u_clkrst (
+  swb_clkrst #(
+    .SRAM_CLK_PHASE (SRAM_CLK_PHASE)
+  ) u_clkrst (
     .clk_osc       (clk_osc),
     .rst_n         (rst_n),
     .clk_core      (clk_core),
@@ -411,6 +414,9 @@ module swb_top #(
     .evt_crc_error      (evt_crc_error),
     .evt_length_error   (evt_length_error),
     .evt_drop           (evt_drop),
+    .evt_buffer_corrected     (evt_buffer_corrected),
+    .evt_buffer_uncorrectable (evt_buffer_uncorrectable),
+    .fix_dropped        (fix_dropped),
     .evt_valid          (evt_valid),
     .evt_addr           (evt_addr),
     .evt_status         (evt_status),
