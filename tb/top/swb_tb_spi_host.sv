@@ -178,6 +178,8 @@ module swb_tb_spi_host (
         end
       end
       $fclose(fd);
+    end else begin
+      fail($sformatf("cannot read %s/spi.stim", stim_dir));
     end
     settle_check(8'h00, 1'b0);
     done = 1'b1;

@@ -9,6 +9,7 @@ module swb_tb_spw_node #(
   input  logic        d_in,
   input  logic        s_in,
   input  logic [31:0] seed,
+  input  logic [255:0] all_replies,   // replies received so far on each link
   output int          errors,
   output bit          done,
   output int          rx_packets
@@ -178,11 +179,14 @@ module swb_tb_spw_node #(
 
   // RECEIVER
   // Every change of D or S is one bit, and its value is D after the change.
-
-  always @(d_in or s_in) begin : receive
+  // The lines are read 1 ps after they move, so that zero-time glitches of
+  // the register models behind the pins are not taken as bits.
+  initial forever begin : receive
     bit      d_changed, s_changed, value;
     realtime width;
 
+    @(d_in or s_in);
+    #1;
     d_changed = (d_in !== d_last);
     s_changed = (s_in !== s_last);
     d_last = d_in;
@@ -533,7 +537,7 @@ module swb_tb_spw_node #(
   endtask
 
   initial begin : script
-    int fd, code, value;
+    int fd, code, value, other;
     string kind, name;
     longint unsigned delay;
 
@@ -562,6 +566,14 @@ module swb_tb_spw_node #(
           code = $fscanf(fd, "%d", value);
           while (rx_packets < value)
             @(state_change);
+        end else if (kind == "L") begin
+          code = $fscanf(fd, "%d %d", other, value);
+          if (code != 2 || other < 0 || other > 7) begin
+            script_error("bad L record");
+          end else begin
+            while (all_replies[32*other +: 32] < value)
+              @(all_replies);
+          end
         end else if (kind == "D") begin
           code = $fscanf(fd, "%d", delay);
           #(delay * 1000.0);
@@ -582,6 +594,8 @@ module swb_tb_spw_node #(
         end
       end
       $fclose(fd);
+    end else begin
+      script_error("no stimulus file");
     end
     done = 1'b1;
   end

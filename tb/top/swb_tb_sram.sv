@@ -167,6 +167,8 @@ module swb_tb_sram #(
         end
       end
       $fclose(fd);
+    end else begin
+      fail($sformatf("cannot read %s/flips.stim", stim_dir));
     end
     flips_done = 1'b1;
   end

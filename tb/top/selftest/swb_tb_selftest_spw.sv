@@ -12,12 +12,12 @@ module swb_tb_selftest_spw;
 
   swb_tb_spw_node #(.INDEX(0), .LEAD(1'b1)) node0 (
     .d_out(d01), .s_out(s01), .d_in(d10), .s_in(s10), .seed(32'(seed_value)),
-    .errors(errors[0]), .done(done[0]), .rx_packets(packets[0])
+    .all_replies({192'h0, 32'(packets[1]), 32'(packets[0])}), .errors(errors[0]), .done(done[0]), .rx_packets(packets[0])
   );
 
   swb_tb_spw_node #(.INDEX(1)) node1 (
     .d_out(d10), .s_out(s10), .d_in(d01), .s_in(s01), .seed(32'(seed_value)),
-    .errors(errors[1]), .done(done[1]), .rx_packets(packets[1])
+    .all_replies({192'h0, 32'(packets[1]), 32'(packets[0])}), .errors(errors[1]), .done(done[1]), .rx_packets(packets[1])
   );
 
   // Both scripts done and nothing received for the quiet time ends the run.

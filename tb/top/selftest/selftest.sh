@@ -1,0 +1,71 @@
+#!/usr/bin/env bash
+set -u
+out=${1:-build/top/selftest}
+cases=tests/cases/top_selftest
+tb=tb/top
+mkdir -p "$out"
+passed=0
+failed=0
+
+# BUILD
+build() {
+  local name=$1; shift
+  iverilog -g2012 -o "$out/$name.vvp" "$@" > "$out/$name.icarus.log" 2>&1 || return 1
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module "swb_tb_selftest_$name" \
+    -Mdir "$out/$name.obj" -o sim -MAKEFLAGS OPT_FAST=-O2 "$@" > "$out/$name.verilator.log" 2>&1
+}
+
+build sram $tb/swb_tb_transport.sv $tb/swb_tb_sram_chip.sv $tb/swb_tb_sram.sv $tb/selftest/swb_tb_selftest_sram.sv || exit 1
+build spw $tb/swb_tb_spw_node.sv $tb/selftest/swb_tb_selftest_spw.sv || exit 1
+build spi $tb/swb_tb_spi_host.sv $tb/selftest/swb_tb_selftest_spi.sv || exit 1
+
+# CASES
+# Good cases must pass and every bad case must be caught.
+expect() {
+  local name=$1 sim=$2 want=$3; shift 3
+  local dir="$out/run_${name}_${sim}_$want$(echo "$*" | tr -c 'a-z0-9' '_' | cut -c1-40)"
+  mkdir -p "$dir"
+  if [ "$sim" = icarus ]; then
+    vvp -n "$out/$name.vvp" +out_dir="$dir" "$@" > "$dir/sim.log" 2>&1
+  else
+    "$out/$name.obj/sim" +out_dir="$dir" "$@" > "$dir/sim.log" 2>&1
+  fi
+  local status=$?
+  local arg stim=""
+  for arg in "$@"; do
+    case $arg in +stim_dir=*) stim=${arg#+stim_dir=} ;; esac
+  done
+  if [ "$name" = spw ] && [ $status -eq 0 ]; then
+    python3 $tb/selftest/check_spw.py "$stim" "$dir" >> "$dir/sim.log" 2>&1 || status=1
+  fi
+  local got=PASS
+  grep -q "^PASS swb_tb_selftest_$name" "$dir/sim.log" && [ $status -eq 0 ] || got=FAIL
+  if [ "$got" = "$want" ]; then
+    passed=$((passed + 1))
+    echo "ok   $name $sim expected $want $*"
+  else
+    failed=$((failed + 1))
+    echo "MISS $name $sim expected $want, got $got $* (see $dir/sim.log)"
+  fi
+}
+
+zero="+board_tco_ps=0 +board_flight_ps=0 +stim_dir=$cases"
+for sim in verilator icarus; do
+  expect sram $sim PASS $zero
+  expect sram $sim FAIL $zero +bad=contention
+  expect sram $sim FAIL $zero +bad=setup
+  expect sram $sim FAIL $zero +bad=late
+  expect sram $sim FAIL $zero +bad=clock1
+  expect spw $sim PASS +stim_dir=$cases/spw
+  expect spw $sim FAIL +stim_dir=$cases/spw_bad
+  expect spw $sim FAIL +stim_dir=$cases/spw +spw_bad0=credit
+  expect spw $sim FAIL +stim_dir=$cases/spw +spw_bad0=glitch
+  expect spw $sim FAIL +stim_dir=$cases/spw +spw_bad0=fast
+  expect spi $sim PASS +stim_dir=$cases/spi
+  expect spi $sim FAIL +stim_dir=$cases/spi +bad=data
+  expect spi $sim FAIL +stim_dir=$cases/spi +spi_css_ns=10
+  expect spi $sim FAIL +stim_dir=$cases/spi +spi_gap_ns=150
+done
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]

@@ -1,0 +1,233 @@
+`timescale 1ps/1ps
+
+module swb_tb_top #(
+  parameter        VARIANT        = "A",
+  parameter int    INIT_WORDS     = 1024,
+  parameter int    SCRUB_INTERVAL = 256
+);
+
+  localparam int LINKS = 8;
+
+  // PINS
+  logic        clk_osc = 1'b0;
+  logic        rst_n = 1'b0;
+  logic [7:0]  link_d_in, link_s_in;
+  wire  [7:0]  link_d_out, link_s_out;
+  wire  [1:0]  sram_clk;
+  wire  [19:0] sram_a;
+  wire  [71:0] sram_dq;
+  wire  [7:0]  sram_bw_n;
+  wire         sram_ce_n, sram_we_n, sram_adv, sram_oe_n;
+  logic        spi_sck, spi_cs_n, spi_mosi;
+  wire         spi_miso, irq_n;
+
+  swb_top #(
+    .VARIANT(VARIANT), .INIT_WORDS(INIT_WORDS), .SCRUB_INTERVAL(SCRUB_INTERVAL)
+  ) dut (
+    .clk_osc(clk_osc), .rst_n(rst_n),
+    .link_d_in(link_d_in), .link_s_in(link_s_in),
+    .link_d_out(link_d_out), .link_s_out(link_s_out),
+    .sram_clk(sram_clk), .sram_a(sram_a), .sram_dq(sram_dq), .sram_bw_n(sram_bw_n),
+    .sram_ce_n(sram_ce_n), .sram_we_n(sram_we_n), .sram_adv(sram_adv), .sram_oe_n(sram_oe_n),
+    .spi_sck(spi_sck), .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi), .spi_miso(spi_miso),
+    .irq_n(irq_n)
+  );
+
+  // RUN SETTINGS
+  int        seed_value = 1;
+  bit [31:0] seed;
+  real       run_ns = 0;
+  real       timeout_ns = 5e6;
+  real       quiet_ns = 20e3;
+  real       reset_ns = 1000;
+  real       xcheck_from_ns = 0;       // 0 leaves the unknown-output check off
+  bit        sram_check_enable = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("seed=%d", seed_value)) seed_value = 1;
+    seed = 32'(seed_value);
+    void'($value$plusargs("run_ns=%f", run_ns));
+    void'($value$plusargs("timeout_ns=%f", timeout_ns));
+    void'($value$plusargs("quiet_ns=%f", quiet_ns));
+    void'($value$plusargs("reset_ns=%f", reset_ns));
+    void'($value$plusargs("xcheck_from_ns=%f", xcheck_from_ns));
+  end
+
+  // CLOCK AND RESET
+  // 25 MHz oscillator; the device reset is released once after reset_ns.
+  initial forever #20000 clk_osc = ~clk_osc;
+
+  initial begin
+    #1;
+    #(reset_ns * 1000.0);
+    rst_n = 1'b1;
+  end
+
+  // SPACEWIRE NODES
+  int node_errors  [0:LINKS-1];
+  bit node_done    [0:LINKS-1];
+  int node_packets [0:LINKS-1];
+  logic [LINKS*32-1:0] all_replies;
+
+  for (genvar i = 0; i < LINKS; i++) begin : link
+    swb_tb_spw_node #(.INDEX(i)) node (
+      .d_out(link_d_in[i]), .s_out(link_s_in[i]),
+      .d_in(link_d_out[i]), .s_in(link_s_out[i]),
+      .seed(seed), .all_replies(all_replies),
+      .errors(node_errors[i]), .done(node_done[i]), .rx_packets(node_packets[i])
+    );
+    assign all_replies[32*i +: 32] = node_packets[i];
+  end
+
+  // SPI HOST
+  int spi_errors;
+  bit spi_done;
+  int spi_frames;
+
+  swb_tb_spi_host spi (
+    .spi_sck(spi_sck), .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi), .spi_miso(spi_miso),
+    .seed(seed), .errors(spi_errors), .done(spi_done), .frames(spi_frames)
+  );
+
+  // SRAMS
+  int sram_errors;
+  bit flips_done;
+
+  swb_tb_sram sram (
+    .sram_clk(sram_clk), .sram_a(sram_a), .sram_dq(sram_dq), .sram_bw_n(sram_bw_n),
+    .sram_ce_n(sram_ce_n), .sram_we_n(sram_we_n), .sram_adv(sram_adv), .sram_oe_n(sram_oe_n),
+    .check_enable(sram_check_enable), .seed(seed), .errors(sram_errors), .flips_done(flips_done)
+  );
+
+  // Timing checks start once the device is out of reset and its clocks run.
+  initial begin
+    wait (rst_n === 1'b1);
+    repeat (64) @(posedge clk_osc);
+    sram_check_enable = 1'b1;
+  end
+
+  // UNKNOWN OUTPUTS
+  // Only a four-state simulator can see X or Z, so this is for Icarus runs.
+  int  x_errors = 0;
+  bit  x_armed = 1'b0;
+  int  x_reports = 0;
+
+  task automatic x_fail(input string what);
+    x_errors++;
+    if (x_reports < 20) begin
+      x_reports++;
+      $display("%0t ns: TOP: ERROR %s is unknown after reset", longint'($realtime / 1000.0), what);
+    end
+  endtask
+
+  task automatic x_check();
+    if (!x_armed) return;
+    if ((^{sram_clk, sram_ce_n, sram_we_n, sram_adv, sram_oe_n, sram_bw_n}) === 1'bx)
+      x_fail("an SRAM control output");
+    if ((^{link_d_out, link_s_out}) === 1'bx)
+      x_fail("a link output");
+    if ((^irq_n) === 1'bx)
+      x_fail("irq_n");
+    if (spi_cs_n === 1'b0 && (^spi_miso) === 1'bx)
+      x_fail("spi_miso while selected");
+  endtask
+
+  initial begin
+    if (xcheck_from_ns > 0) begin
+      #(xcheck_from_ns * 1000.0);
+      x_armed = 1'b1;
+      x_check();
+    end
+  end
+
+  always @(sram_clk or sram_ce_n or sram_we_n or sram_adv or sram_oe_n or sram_bw_n or
+           link_d_out or link_s_out or irq_n or spi_miso or spi_cs_n)
+    x_check();
+
+  // END OF RUN
+  // The run ends once every script has finished, run_ns has passed and no
+  // link has received anything for quiet_ns. Scripts still running at
+  // timeout_ns fail the run.
+  int timeouts = 0;
+
+  function automatic bit scripts_done();
+    for (int i = 0; i < LINKS; i++)
+      if (!node_done[i]) return 1'b0;
+    return spi_done && flips_done;
+  endfunction
+
+  function automatic realtime last_traffic();
+    realtime last;
+    last = spi.last_activity;
+    if (link[0].node.last_rx_time > last) last = link[0].node.last_rx_time;
+    if (link[1].node.last_rx_time > last) last = link[1].node.last_rx_time;
+    if (link[2].node.last_rx_time > last) last = link[2].node.last_rx_time;
+    if (link[3].node.last_rx_time > last) last = link[3].node.last_rx_time;
+    if (link[4].node.last_rx_time > last) last = link[4].node.last_rx_time;
+    if (link[5].node.last_rx_time > last) last = link[5].node.last_rx_time;
+    if (link[6].node.last_rx_time > last) last = link[6].node.last_rx_time;
+    if (link[7].node.last_rx_time > last) last = link[7].node.last_rx_time;
+    return last;
+  endfunction
+
+  initial begin : finish
+    int total;
+    #1;
+    forever begin
+      #1e6;
+      if (scripts_done() && $realtime >= run_ns * 1000.0 &&
+          $realtime - last_traffic() >= quiet_ns * 1000.0)
+        break;
+      if ($realtime >= timeout_ns * 1000.0) begin
+        timeouts++;
+        $display("%0t ns: TOP: ERROR time-out, scripts still running:%s%s%s",
+                 longint'($realtime / 1000.0), spi_done ? "" : " spi",
+                 flips_done ? "" : " flips", links_pending());
+        break;
+      end
+    end
+
+    for (int i = 0; i < LINKS; i++) close_node(i);
+    spi.close_files();
+    sram.finish_files();
+
+    total = timeouts + spi_errors + sram_errors + x_errors;
+    for (int i = 0; i < LINKS; i++) total += node_errors[i];
+    $display("TOP: %0.0f us simulated, %0d SPI frames, packets received per link %0d %0d %0d %0d %0d %0d %0d %0d",
+             $realtime / 1e6, spi_frames, node_packets[0], node_packets[1], node_packets[2],
+             node_packets[3], node_packets[4], node_packets[5], node_packets[6], node_packets[7]);
+    $display("TOP: errors: links %0d %0d %0d %0d %0d %0d %0d %0d, SPI %0d, SRAM %0d, unknown outputs %0d, time-out %0d",
+             node_errors[0], node_errors[1], node_errors[2], node_errors[3], node_errors[4],
+             node_errors[5], node_errors[6], node_errors[7], spi_errors, sram_errors, x_errors,
+             timeouts);
+    if (total == 0) begin
+      $display("PASS swb_tb_top");
+      $finish;
+    end else begin
+      $display("FAIL swb_tb_top: %0d testbench errors", total);
+      $fatal(1, "testbench errors");
+    end
+  end
+
+  function automatic string links_pending();
+    string text;
+    text = "";
+    for (int i = 0; i < LINKS; i++)
+      if (!node_done[i]) text = {text, $sformatf(" link%0d", i)};
+    return text;
+  endfunction
+
+  task automatic close_node(input int i);
+    case (i)
+      0: link[0].node.close_files();
+      1: link[1].node.close_files();
+      2: link[2].node.close_files();
+      3: link[3].node.close_files();
+      4: link[4].node.close_files();
+      5: link[5].node.close_files();
+      6: link[6].node.close_files();
+      default: link[7].node.close_files();
+    endcase
+  endtask
+
+endmodule

@@ -1,0 +1,217 @@
+#!/usr/bin/env python3
+"""Build and run the top-level testbench against the reference model."""
+
+import argparse
+import concurrent.futures
+import json
+import os
+import shutil
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+BUILD = ROOT / "build" / "top"
+MODEL = ROOT / "model"
+
+TB_FILES = [
+    "tb/top/swb_tb_transport.sv",
+    "tb/top/swb_tb_sram_chip.sv",
+    "tb/top/swb_tb_sram.sv",
+    "tb/top/swb_tb_spw_node.sv",
+    "tb/top/swb_tb_spi_host.sv",
+    "tb/top/swb_tb_top.sv",
+]
+
+CI_SCENARIOS = ["smoke", "traffic", "flag", "same_word", "read_clear", "drop", "flips",
+                "errors", "resets"]
+
+# Build parameters of swb_tb_top that a run.params file may set.
+BUILD_PARAMS = ("INIT_WORDS", "SCRUB_INTERVAL")
+
+SIM_LIMIT_S = 3600
+
+
+class RunError(Exception):
+    pass
+
+
+def design_files():
+    files = sorted((ROOT / "rtl").glob("*.v")) + sorted((ROOT / "rtl" / "sim").glob("*.v"))
+    if not any(f.name == "swb_top.v" for f in files):
+        raise RunError("rtl/swb_top.v is missing")
+    return files + [ROOT / name for name in TB_FILES]
+
+
+def build_key(params):
+    return "_".join(f"{name.lower()}{params[name]}" for name in BUILD_PARAMS if name in params) or "default"
+
+
+def read_params(path):
+    params = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        fields = line.split()
+        if not fields or fields[0].startswith("#"):
+            continue
+        if len(fields) != 2 or not fields[1].isdigit():
+            raise RunError(f"{path}:{number}: expected a name and a decimal value")
+        params[fields[0]] = int(fields[1])
+    unknown = set(params) - set(BUILD_PARAMS)
+    if unknown:
+        raise RunError(f"{path}: parameters the testbench does not pass on: {sorted(unknown)}")
+    return params
+
+
+def run_logged(command, log, cwd=None, timeout=None):
+    with open(log, "w") as out:
+        out.write(" ".join(str(c) for c in command) + "\n")
+        out.flush()
+        try:
+            result = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, cwd=cwd,
+                                    timeout=timeout)
+        except subprocess.TimeoutExpired:
+            raise RunError(f"time-out after {timeout} s, see {log}")
+    return result.returncode
+
+
+def build(sim, params):
+    sources = design_files()
+    directory = BUILD / sim / build_key(params)
+    target = directory / ("swb_tb_top" if sim == "verilator" else "swb_tb_top.vvp")
+    newest = max(f.stat().st_mtime for f in sources)
+    if target.exists() and target.stat().st_mtime > newest:
+        return target
+    directory.mkdir(parents=True, exist_ok=True)
+    log = directory / "build.log"
+    print(f"building {sim} testbench in {directory}", flush=True)
+    if sim == "verilator":
+        command = ["verilator", "--binary", "--timing", "-O3", "--timescale", "1ps/1ps", "-DSWB_SIM", f"-I{ROOT / 'rtl'}",
+                   "--top-module", "swb_tb_top", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+                   "-Mdir", str(directory / "obj"), "-o", str(target),
+                   "-MAKEFLAGS", "OPT_FAST=-O2 OPT_SLOW=-O1", "--build-jobs", "4"]
+        command += [f"-G{name}={value}" for name, value in params.items()]
+    else:
+        command = ["iverilog", "-g2012", "-DSWB_SIM", f"-I{ROOT / 'rtl'}", "-s", "swb_tb_top",
+                   "-o", str(target)]
+        command += [f"-Pswb_tb_top.{name}={value}" for name, value in params.items()]
+    command += [str(f) for f in sources]
+    if target.exists():
+        target.unlink()
+    code = run_logged(command, log)
+    if code != 0 or not target.exists():
+        raise RunError(f"{sim} build failed, see {log}")
+    return target
+
+
+def generate(scenario, seed, directory, long):
+    command = [sys.executable, "-m", "swbmodel.gen", "--scenario", scenario, "--seed", str(seed),
+               "--out", str(directory)]
+    if long:
+        command.append("--long")
+    code = run_logged(command, directory / "gen.log", cwd=MODEL)
+    if code != 0:
+        raise RunError(f"generator failed, see {directory / 'gen.log'}")
+
+
+def simulate(sim, binary, directory, settings, xcheck):
+    plusargs = [f"+stim_dir={directory}", f"+out_dir={directory}",
+                f"+issue_trace={directory / 'issue.trc'}",
+                f"+seed={settings['seed']}", f"+run_ns={settings['run_ns']}",
+                f"+timeout_ns={settings['timeout_ns']}"]
+    if xcheck:
+        plusargs.append(f"+xcheck_from_ns={xcheck}")
+    command = [str(binary)] if sim == "verilator" else ["vvp", "-n", str(binary)]
+    log = directory / "sim.log"
+    code = run_logged(command + plusargs, log, timeout=SIM_LIMIT_S)
+    text = log.read_text(errors="replace")
+    if code != 0 or "PASS swb_tb_top" not in text:
+        lines = [l for l in text.splitlines() if "ERROR" in l or "FAIL" in l][:5]
+        raise RunError("simulation failed: " + "; ".join(lines) + f" (see {log})")
+
+
+def check(directory):
+    code = run_logged([sys.executable, "-m", "swbmodel.check", str(directory)],
+                      directory / "check.log", cwd=MODEL)
+    summary = [l for l in (directory / "check.log").read_text().splitlines() if l.strip()]
+    if code != 0:
+        raise RunError("checker failed: " + (summary[-1] if summary else "no output")
+                       + f" (see {directory / 'check.log'})")
+    return summary[-1] if summary else ""
+
+
+def run_case(sim, scenario, seed, long=False, xcheck=0, out=None):
+    directory = Path(out) if out else BUILD / "runs" / f"{scenario}-s{seed}-{sim}{'-long' if long else ''}"
+    if directory.exists():
+        shutil.rmtree(directory)
+    directory.mkdir(parents=True)
+    start = time.time()
+    generate(scenario, seed, directory, long)
+    description = json.loads((directory / "scenario.json").read_text())
+    params = read_params(directory / "run.params")
+    binary = build(sim, params)
+    settings = {"seed": seed, "run_ns": description["run_ns"],
+                "timeout_ns": description["timeout_ns"]}
+    simulate(sim, binary, directory, settings, xcheck)
+    summary = check(directory)
+    return f"{summary}, {time.time() - start:.0f} s"
+
+
+def cases(args):
+    names = args.scenario or (CI_SCENARIOS if args.command == "ci" else ["smoke"])
+    return [(name, seed) for name in names for seed in args.seed]
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("command", choices=["build", "run", "ci"])
+    parser.add_argument("--sim", choices=["verilator", "icarus"], default="verilator")
+    parser.add_argument("--scenario", action="append", help="scenario name, repeatable")
+    parser.add_argument("--seed", type=int, action="append", help="seed, repeatable")
+    parser.add_argument("--long", action="store_true", help="release length")
+    parser.add_argument("--xcheck", type=int, default=0, metavar="NS",
+                        help="fail on an unknown control output from this time on")
+    parser.add_argument("--out", help="run directory (one case only)")
+    parser.add_argument("--jobs", type=int, default=2)
+    args = parser.parse_args(argv)
+    args.seed = args.seed or [1]
+    os.environ["PYTHONPATH"] = str(MODEL) + os.pathsep + os.environ.get("PYTHONPATH", "")
+
+    try:
+        if args.command == "build":
+            params = {"INIT_WORDS": 1024, "SCRUB_INTERVAL": 64}
+            print(build(args.sim, params))
+            return 0
+        todo = cases(args)
+        if args.out and len(todo) != 1:
+            raise RunError("--out takes exactly one case")
+        # one build first, so that parallel cases do not race for it
+        first = todo[0]
+        probe = BUILD / "runs" / "params-probe"
+        probe.mkdir(parents=True, exist_ok=True)
+        generate(first[0], first[1], probe, args.long)
+        build(args.sim, read_params(probe / "run.params"))
+    except RunError as error:
+        print(f"FAIL {error}")
+        print("0 passed, 1 failed")
+        return 1
+
+    passed = failed = 0
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+        futures = {pool.submit(run_case, args.sim, name, seed, args.long, args.xcheck, args.out):
+                   (name, seed) for name, seed in todo}
+        for future in concurrent.futures.as_completed(futures):
+            name, seed = futures[future]
+            try:
+                result = future.result()
+                passed += 1
+                print(f"PASS {name} seed {seed} ({args.sim}): {result}", flush=True)
+            except RunError as error:
+                failed += 1
+                print(f"FAIL {name} seed {seed} ({args.sim}): {error}", flush=True)
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
