@@ -7,7 +7,7 @@ LINK_TB    := tb/unit/link/tb_link.sv
 LINK_SRC   ?= rtl
 LINK_TEST_SEEDS ?= 1 2 3
 
-.PHONY: link-lint link-test link-x link-ooc
+.PHONY: link-lint link-test link-x link-ooc link-window
 
 link-lint:
 	verilator --lint-only -Wall -Irtl --top-module swb_link $(LINK_RTL)
@@ -60,3 +60,31 @@ link-ooc:
 	  --sdf $(LINK_BUILD)/ooc/routed.sdf --list $(or $(LINK_CROSSINGS),flow/crossings.tsv) \
 	  --report $(LINK_BUILD)/ooc/crossings.txt > $(LINK_BUILD)/ooc/crossings.out; \
 	  status=$$?; grep -v 'g_slot\\\[[1-7]\\\]' $(LINK_BUILD)/ooc/crossings.out; exit $$status
+
+# Receive window of link 0 on its own pins, with the received characters sent
+# back. The pins are those of flow/swb.lpf, and the spare clock and reset
+# inputs take the oscillator, SPI clock, reset and chip-select pins.
+# LINK_RX_GLOBAL=1 puts D xor S on a global clock through a DCCA.
+LINK_WINDOW := $(LINK_BUILD)/window
+
+link-window: flow/swb.lpf
+	mkdir -p $(LINK_WINDOW)
+	grep -E '"link_[ds]_(in|out)\[0\]"' flow/swb.lpf > $(LINK_WINDOW)/window.lpf
+	grep -E '"clk_osc" (SITE|IO_TYPE)' flow/swb.lpf | sed 's/clk_osc/clk_link/' >> $(LINK_WINDOW)/window.lpf
+	grep -E '"spi_sck" (SITE|IO_TYPE)' flow/swb.lpf | sed 's/spi_sck/clk_core/' >> $(LINK_WINDOW)/window.lpf
+	grep -E '"rst_n"' flow/swb.lpf | sed 's/rst_n/rst_link/' >> $(LINK_WINDOW)/window.lpf
+	grep -E '"spi_cs_n"' flow/swb.lpf | sed 's/spi_cs_n/rst_core/' >> $(LINK_WINDOW)/window.lpf
+	printf 'FREQUENCY PORT "clk_link" 133 MHZ;\nFREQUENCY PORT "clk_core" 120 MHZ;\nFREQUENCY NET "clk_rx" 133 MHZ;\n' \
+	  >> $(LINK_WINDOW)/window.lpf
+	test $$(grep -c LOCATE $(LINK_WINDOW)/window.lpf) -eq 8
+	yosys -q -l $(LINK_WINDOW)/yosys.log -p "read_verilog -Irtl $(LINK_RTL) rtl/swb_link_io.v \
+	  flow/swb_link_window.v; chparam -set RX_GLOBAL $(or $(LINK_RX_GLOBAL),0) swb_link_io; \
+	  synth_ecp5 -nowidelut -top swb_link_window -json $(LINK_WINDOW)/window.json"
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --placer static --seed $(or $(LINK_SEED),1) \
+	  --json $(LINK_WINDOW)/window.json --lpf $(LINK_WINDOW)/window.lpf \
+	  --write $(LINK_WINDOW)/routed.json --sdf $(LINK_WINDOW)/routed.sdf \
+	  --report $(LINK_WINDOW)/report.json --log $(LINK_WINDOW)/nextpnr.log > /dev/null 2>&1 \
+	  || (grep -E 'ERROR' $(LINK_WINDOW)/nextpnr.log; false)
+	grep 'Max frequency' $(LINK_WINDOW)/nextpnr.log | tail -3
+	$(PYTHON) scripts/check_rx_window.py --routed $(LINK_WINDOW)/routed.json \
+	  --sdf $(LINK_WINDOW)/routed.sdf --report $(LINK_WINDOW)/window.txt

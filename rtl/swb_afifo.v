@@ -3,7 +3,8 @@ module swb_afifo #(
   parameter WIDTH     = 14,
   parameter ADDR_BITS = 10,
   parameter WR_ASYNC  = 0,          // 1: wr_rst clears the write side asynchronously
-  parameter RD_ASYNC  = 0           // 1: rd_rst clears the read side asynchronously
+  parameter RD_ASYNC  = 0,          // 1: rd_rst clears the read side asynchronously
+  parameter RAM_FALL  = 0           // 1: the RAM takes writes on the falling edge of wr_clk
 ) (
   input  wire                 wr_clk,
   input  wire                 wr_rst,
@@ -70,10 +71,21 @@ module swb_afifo #(
     end
   end
 
-  always @(posedge wr_clk) begin
-    if (wr_push)
-      mem[wr_bin[ADDR_BITS-1:0]] <= wr_data;
-  end
+  // A write clock on fabric routing can reach the RAM well after the flops
+  // that drive it. Writing on the falling edge gives those paths half a cycle
+  // of hold margin. The reader cannot see the new pointer before then, since
+  // it passes two flops of the read clock.
+  generate
+    if (RAM_FALL != 0) begin : g_write_fall
+      always @(negedge wr_clk)
+        if (wr_push)
+          mem[wr_bin[ADDR_BITS-1:0]] <= wr_data;
+    end else begin : g_write_rise
+      always @(posedge wr_clk)
+        if (wr_push)
+          mem[wr_bin[ADDR_BITS-1:0]] <= wr_data;
+    end
+  endgenerate
 
   // READ SIDE
   // The block RAM output is slow, so it is registered once more before

@@ -187,7 +187,7 @@ module swb_link #(
   wire [10:0] rx_wr_gray;
   wire [10:0] rx_rd_gray;
 
-  swb_afifo #(.WIDTH(14), .ADDR_BITS(10), .WR_ASYNC(1)) u_rx_fifo (
+  swb_afifo #(.WIDTH(14), .ADDR_BITS(10), .WR_ASYNC(1), .RAM_FALL(1)) u_rx_fifo (
     .wr_clk   (clk_rx),
     .wr_rst   (rx_fifo_rst_sync),
     .wr_en    (rx_fifo_write),

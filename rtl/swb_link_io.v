@@ -1,5 +1,7 @@
 // SpaceWire pin cells of one link: output register pairs and the D xor S receive clock.
-module swb_link_io (
+module swb_link_io #(
+  parameter RX_GLOBAL = 0           // 1: D xor S through a DCCA onto a global clock
+) (
   input  wire       clk_link,
   input  wire       rst_link,
   input  wire       pin_d_in,
@@ -31,14 +33,22 @@ module swb_link_io (
   );
 
   // RECEIVE CLOCK
-  // The XOR is kept as its own LUT so that the DCCA sees a clean clock net.
-  (* keep *) wire clk_rx_raw = pin_d_in ^ pin_s_in;
+  // By default D xor S stays on fabric routing. nextpnr gives the global
+  // network no delay, so only a fabric clock has a receive window that the
+  // routed delays bound. The XOR is kept as its own LUT.
+  (* keep, noglobal *) wire clk_rx_raw = pin_d_in ^ pin_s_in;
 
-  DCCA u_dcca (
-    .CLKI (clk_rx_raw),
-    .CE   (1'b1),
-    .CLKO (clk_rx)
-  );
+  generate
+    if (RX_GLOBAL != 0) begin : g_global
+      DCCA u_dcca (
+        .CLKI (clk_rx_raw),
+        .CE   (1'b1),
+        .CLKO (clk_rx)
+      );
+    end else begin : g_fabric
+      assign clk_rx = clk_rx_raw;
+    end
+  endgenerate
 
   assign rx_d = pin_d_in;
   assign rx_s = pin_s_in;
