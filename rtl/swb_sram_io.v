@@ -37,9 +37,13 @@ module swb_sram_io (
 
   wire write_now = acc_valid & acc_write;
 
+  // The address loads only with an access. Besides saving toggles, the
+  // enable keeps synthesis from merging a plain fabric copy of acc_addr
+  // into this register, which nextpnr could then not pack.
   (* keep *)
   always @(posedge clk)
-    addr_reg <= acc_addr;
+    if (acc_valid)
+      addr_reg <= acc_addr;
 
   (* keep *)
   always @(posedge clk)
