@@ -589,13 +589,13 @@ module swb_link #(
 
   // RECEIVE STREAM
   // Characters are delivered only while link_running is high. When the link
-  // leaves Run the characters still queued are discarded, and mid_packet
-  // follows every character taken or discarded. Once the receiver is held,
-  // the FIFO is empty, link_lost has gone out and the port has left its hold,
-  // an EEP closes the packet that was open where the stream was cut, whether
-  // or not the port had begun it. The FIFO is then sealed, which lets the link
-  // leave ErrorReset. A core reset flushes in the same way without the EEP
-  // and keeps the link in ErrorReset until the seal.
+  // leaves Run the characters still queued are discarded. Once the receiver
+  // is held, the FIFO is empty, link_lost has gone out and the port has left
+  // its hold, one EEP closes the packet that the port had begun, and one more
+  // closes a packet that began among the discarded characters and was cut.
+  // The FIFO is then sealed, which lets the link leave ErrorReset. A core
+  // reset flushes in the same way without the EEPs and keeps the link in
+  // ErrorReset until the seal.
   localparam [1:0] RX_OPEN   = 2'd0,
                    RX_DROP   = 2'd1,
                    RX_FLUSH  = 2'd2,
@@ -605,7 +605,9 @@ module swb_link #(
   reg  [2:0] settle;
   reg        out_valid;
   reg  [8:0] out_char;
-  reg        mid_packet;            // the stream taken or discarded so far ends inside a packet
+  reg        mid_packet;            // the port has taken part of a packet
+  reg        port_tail;             // discarded characters still belong to that packet
+  reg        queue_open;            // a packet begun among the discarded characters is open
 
   wire [8:0] rx_fifo_char;
   wire       rx_fifo_bad;
@@ -632,6 +634,11 @@ module swb_link #(
   wire rx_load  = rx_fifo_valid & ~out_valid & rx_open & running_now;
   wire eep_due  = drained & ~out_valid & ~running_now & ~running_last & ~link_hold;
 
+  // state of the port's packet after this cycle's take, and the character
+  // lost from the output register at a stop
+  wire port_open   = (rx_valid & rx_ready) ? ~out_char[8] : mid_packet;
+  wire out_dropped = out_valid & ~(rx_valid & rx_ready);
+
   assign rx_fifo_ready = ~rx_open | ~out_valid;
 
   always @(posedge clk_core) begin
@@ -641,6 +648,8 @@ module swb_link #(
       out_valid   <= 1'b0;
       out_char    <= 9'd0;
       mid_packet  <= 1'b0;
+      port_tail   <= 1'b0;
+      queue_open  <= 1'b0;
       core_sealed <= 1'b0;
       core_block  <= 1'b1;
       core_enable <= 1'b0;
@@ -663,18 +672,25 @@ module swb_link #(
       case (rx_mode)
         RX_OPEN:
           if (stop_core || clearing_core) begin
-            rx_mode   <= RX_DROP;
-            out_valid <= 1'b0;
-            if (out_valid)
-              mid_packet <= ~out_char[8];
+            rx_mode    <= RX_DROP;
+            out_valid  <= 1'b0;
+            port_tail  <= port_open & ~(out_dropped & out_char[8]);
+            queue_open <= out_dropped & ~out_char[8] & ~port_open;
           end
         RX_DROP: begin
-          if (rx_fifo_valid)
-            mid_packet <= ~(rx_fifo_char[8] | rx_fifo_bad);
+          if (rx_fifo_valid) begin
+            if (rx_fifo_char[8] || rx_fifo_bad) begin
+              port_tail  <= 1'b0;
+              queue_open <= queue_open & port_tail;
+            end else if (!port_tail) begin
+              queue_open <= 1'b1;
+            end
+          end
           if (eep_due) begin
-            if (mid_packet) begin
-              out_valid <= 1'b1;
-              out_char  <= CHAR_EEP;
+            if (mid_packet || queue_open) begin
+              out_valid  <= 1'b1;
+              out_char   <= CHAR_EEP;
+              queue_open <= queue_open & mid_packet;
             end else begin
               rx_mode     <= RX_SEALED;
               core_sealed <= 1'b1;

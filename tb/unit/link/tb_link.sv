@@ -706,10 +706,12 @@ module tb_link;
 
     // DISCONNECT WITH A FULL RECEIVE FIFO
     // B stops reading in mid-packet and the line is cut once its FIFO is
-    // full. The queued characters must be dropped and the cut packet closed
-    // by one EEP.
+    // full. The queued characters must be dropped, the packet B had begun
+    // closed by one EEP, and a packet cut among the queued characters by a
+    // second, lone EEP.
     snapshot();
     eep_before = eeps[1];
+    entry = lone_eeps[1];
     open_losses(1, 1);
     wait_mid_packet(1, 5);
     stall[1] = 1;
@@ -719,11 +721,14 @@ module tb_link;
       fail($sformatf("full disconnect: B receive FIFO holds only %0d characters", fill));
     cut[0] = 1;
     #3_000_000;
+    upset_entry = (u_link_b.u_rx_fifo.wr_bin - 1) % 1024;
+    fill = u_link_b.u_rx_fifo.mem[upset_entry][8] ? 0 : 1;
     cut[0] = 0;
     stall[1] = 0;
     wait_running("full disconnect");
-    if (eeps[1] != eep_before + 1)
-      fail($sformatf("full disconnect: B saw %0d EEPs, expected one", eeps[1] - eep_before));
+    if (eeps[1] != eep_before + 1 + fill || lone_eeps[1] != entry + fill)
+      fail($sformatf("full disconnect: B saw %0d EEPs, %0d of them alone, expected %0d",
+                     eeps[1] - eep_before, lone_eeps[1] - entry, 1 + fill));
     close_losses("full disconnect");
     snapshot();
     #60_000_000;
