@@ -8,7 +8,7 @@ counters and the mailbox.
 import argparse
 import json
 import sys
-from collections import Counter, defaultdict
+from collections import Counter
 from dataclasses import dataclass, field
 from pathlib import Path
 
@@ -135,17 +135,17 @@ def port_configs(spi, checks):
 
 def program(link, records, config):
     """Commands of a link script, with the waits that precede each."""
-    commands, waits, at_risk = [], [], False
+    commands, waits, at_risk = [], {}, False
     for position, record in enumerate(records):
         if isinstance(record, files.Mark):
             at_risk = {RISK_BEGIN: True, RISK_END: False}.get(record.name, at_risk)
         elif isinstance(record, files.WaitReplies):
-            waits.append((link, record.count))
+            waits[link] = max(waits.get(link, 0), record.count)
         elif isinstance(record, files.WaitLink):
-            waits.append((record.link, record.count))
+            waits[record.link] = max(waits.get(record.link, 0), record.count)
         elif isinstance(record, files.Send):
             outcome = bridge.evaluate(record.raw, record.end, config)
-            commands.append(Command(link, position, outcome, at_risk, list(waits)))
+            commands.append(Command(link, position, outcome, at_risk, sorted(waits.items())))
     return commands
 
 
@@ -202,40 +202,53 @@ def check_program_order(commands, replay, checks):
             checks.expect("order.tag", len(tags) <= 1,
                           f"link {link}: words of one packet carry tags {sorted(tags)}")
 
-        # Overlapping reads and writes of one slot keep program order
-        by_word = defaultdict(list)
-        for order, command in enumerate(link_commands):
+        # Overlapping reads and writes of one slot keep program order. Each word is
+        # compared with the nearest earlier word of the other kind on each lane, the
+        # rest follows from the order of each stream.
+        last_word = {}
+        for command in link_commands:
             expected = {e.address: e for e in command.expected_words}
+            is_write = command.outcome.is_write
             for word in command.words:
-                lanes = word.mask if command.outcome.is_write else expected[word.address].lanes
-                by_word[word.address].append((order, command.outcome.is_write, lanes, word))
-        for events in by_word.values():
-            for first_index, (order, is_write, lanes, word) in enumerate(events):
-                for later, later_write, later_lanes, later_word in events[first_index + 1:]:
-                    if later == order or is_write == later_write or not lanes & later_lanes:
+                lanes = word.mask if is_write else expected[word.address].lanes
+                for lane in range(8):
+                    if not lanes >> lane & 1:
                         continue
-                    first, second = (word, later_word) if order < later else (later_word, word)
-                    checks.expect("order.same_slot_overlap", first.index < second.index,
-                                  f"link {link}: trace line {second.line} passes the earlier "
-                                  f"overlapping command of trace line {first.line}")
+                    earlier = last_word.get((word.address, lane, not is_write))
+                    if earlier is not None:
+                        checks.expect("order.same_slot_overlap", earlier.index < word.index,
+                                      f"link {link}: trace line {word.line} passes the earlier "
+                                      f"overlapping command of trace line {earlier.line}")
+                    last_word[word.address, lane, is_write] = word
 
 
 def check_waits(commands, replies_by_link, checks):
     """A command sent after a reply arrived issues after that reply's command."""
+    latest = {}
+    for link, arrivals in replies_by_link.items():
+        prefix, best = [(-1, None)], (-1, None)
+        for command in arrivals:
+            if command is not None and command.words:
+                last = max(command.trace_indices())
+                if last > best[0]:
+                    best = (last, command)
+            prefix.append(best)
+        latest[link] = prefix
     for link_commands in commands.values():
         for command in link_commands:
             if not command.words:
                 continue
             first = min(command.trace_indices())
             for other_link, count in command.after:
-                for earlier in replies_by_link[other_link][:count]:
-                    if earlier is None or not earlier.words:
-                        continue
-                    checks.expect("order.after_reply", max(earlier.trace_indices()) < first,
-                                  f"link {command.link}: command at script record "
-                                  f"{command.position + 1} issues at trace line "
-                                  f"{command.words[0].line} before link {earlier.link}'s "
-                                  f"replied command of script record {earlier.position + 1}")
+                prefix = latest.get(other_link, [(-1, None)])
+                last, earlier = prefix[min(count, len(prefix) - 1)]
+                if earlier is None:
+                    continue
+                checks.expect("order.after_reply", last < first,
+                              f"link {command.link}: command at script record "
+                              f"{command.position + 1} issues at trace line "
+                              f"{command.words[0].line} before link {earlier.link}'s "
+                              f"replied command of script record {earlier.position + 1}")
 
 
 # REPLIES

@@ -390,6 +390,13 @@ class Emulator:
     def send_reply(self, link, raw, end):
         start = max(self.now + REPLY_LATENCY_NS, self.tx_free[link])
         finish = start + (len(raw) + 1) * CHARACTER_NS
+        budget = self.cut_budget[link]
+        if budget is not None and len(raw) + 1 > budget:
+            self.cut_budget[link] = None
+            raw, end = raw[:budget], "CUT"
+            finish = start + budget * CHARACTER_NS
+        elif budget is not None:
+            self.cut_budget[link] = budget - len(raw) - 1
         self.tx_free[link] = finish
         generation = self.generation[link]
         self.at(finish, lambda: self.deliver(link, generation, raw, end))
@@ -397,17 +404,10 @@ class Emulator:
     def deliver(self, link, generation, raw, end):
         if generation != self.generation[link]:
             return
-        budget = self.cut_budget[link]
-        if budget is not None and len(raw) + 1 > budget:
-            self.cut_budget[link] = None
-            self.rx[link].append(files.Received(int(self.now), raw[:budget], "CUT"))
-            self.received[link] += 1
-            self.set_link_down(link, LINK_START_NS)
-            return
-        if budget is not None:
-            self.cut_budget[link] = budget - len(raw) - 1
         self.rx[link].append(files.Received(int(self.now), raw, end))
         self.received[link] += 1
+        if end == "CUT":
+            self.set_link_down(link, LINK_START_NS)
 
     # SPI HOST
 

@@ -118,9 +118,26 @@ def build(name, seed, long=False):
         size.update(definition.get("long", {}))
     params = {"INIT_WORDS": 1024, "SCRUB_INTERVAL": 256}
     params.update(definition.get("params", {}))
+    if long:
+        params.update(definition.get("long_params", {}))
     run = Run(name, seed, long, params, [LinkScript(i) for i in range(8)])
     builder(run, random.Random(seed), size)
+    check_addresses(run)
     return run
+
+
+def check_addresses(run):
+    """Every accepted command must stay inside the initialised words."""
+    limit = memory_bytes(run)
+    for script in run.links:
+        for record in script.records:
+            if not isinstance(record, files.Send):
+                continue
+            outcome = bridge.evaluate(record.raw, record.end, script.config)
+            if outcome.accepted and outcome.byte_range()[1] > limit:
+                first, last = outcome.byte_range()
+                raise ValueError(f"{run.name}: link {script.link} accesses bytes "
+                                 f"{first:#x} to {last:#x}, beyond the {limit:#x} initialised")
 
 
 # HELPERS
