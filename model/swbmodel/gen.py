@@ -67,7 +67,8 @@ def generate(name, seed, long=False):
     start = links_end * FINAL_MARGIN + FINAL_SLACK_NS
     if start > cursor:
         spi.append(files.Delay(int(start - cursor)))
-    spi += [files.SpiRead(reg.EDAC_CORRECTED), files.SpiRead(reg.EDAC_UNCORRECTABLE)]
+    spi += [files.SpiRead(reg.EDAC_CORRECTED), files.SpiRead(reg.EDAC_UNCORRECTABLE),
+            files.SpiRead(reg.BUFFER_CORRECTED, 0), files.SpiRead(reg.BUFFER_UNCORRECTABLE, 0)]
     spi += run.spi_final + log_drain(run.log_drain)
     result = Emulator(scripts, spi, flips, params).run()
 

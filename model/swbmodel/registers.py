@@ -9,6 +9,9 @@ EDAC_CORRECTED = 0x0010
 EDAC_UNCORRECTABLE = 0x0011
 SCRUB_PASSES = 0x0012
 SCRUB_POSITION = 0x0013
+BUFFER_CORRECTED = 0x0014
+BUFFER_UNCORRECTABLE = 0x0015
+FIX_DROPPED = 0x0016
 LOG_COUNT = 0x0018
 LOG_ENTRY = 0x0019
 LOG_DETAIL = 0x001A
@@ -43,6 +46,13 @@ WINDOW_LIMIT = 0x5
 PORT_PACKETS = 0x6
 PORT_ERRORS = 0x7
 
+# Downlinks of variant B
+DL_CONTROL = 0x0
+DL_STATUS = 0x1
+DL_BASE = 0x2
+DL_LENGTH = 0x3
+DL_FRAMES = 0x4
+
 # SPI status byte
 SPI_STATUS_FIXED = 0x80
 SPI_NOT_READY = 1 << 5
@@ -54,6 +64,11 @@ SPI_IRQ_PENDING = 1 << 2
 def link_register(link, offset):
     """Address of a per-link register."""
     return 0x0100 + 0x10 * link + offset
+
+
+def downlink_register(downlink, offset):
+    """Address of a register of downlink ``downlink`` (0 or 1, variant B)."""
+    return 0x0200 + 0x10 * downlink + offset
 
 
 def split_link_register(address):
