@@ -1,0 +1,230 @@
+Reference model, stimulus and checker
+=====================================
+
+The Python package ``model/swbmodel`` is the bit-exact model of the bridge.
+It builds the stimulus of the top-level testbench and checks what the
+testbench writes back. It needs only the standard library, and pytest for its
+tests.
+
+We do not model cycles. The scheduler's issue trace is the witness of the
+global order, and the model replays it. The model is exact on data, order,
+statuses, counts and stored words, check bits included. Cycle timing and
+latency belong to the RTL and are not checked.
+
+Modules
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Contents
+   * - ``ecc``
+     - Hsiao columns derived from the rule, encode and decode of the (72,64),
+       (14,9) and (13,8) codes
+   * - ``crc``
+     - CRC-16/PKT and FCS-16
+   * - ``packet``
+     - command and reply builders and parsers, status codes
+   * - ``bridge``
+     - port configuration, evaluation of a packet (discard, drop, reply
+       status, write words, read words), expected replies
+   * - ``registers``
+     - register addresses and fields
+   * - ``files``
+     - readers and writers of every testbench file
+   * - ``scenario``, ``gen``
+     - scenario builders and the stimulus generator
+   * - ``emulate``
+     - a transaction-level bridge that runs the scripts
+   * - ``replay``, ``check``
+     - replay of the issue trace and the result checker
+
+The column test compares ``ecc.hsiao_columns`` with ``rtl/swb_secded_cols.vh``,
+so the model and the RTL tables are derived separately.
+
+Use
+---
+
+.. code-block:: sh
+
+   cd model
+   python3 -m swbmodel.gen --scenario flips --seed 1 --out ../build/model/flips
+   # the testbench runs here and writes its result files into the same directory
+   python3 -m swbmodel.check ../build/model/flips
+
+``gen`` writes ``link0.stim`` to ``link7.stim``, ``spi.stim``,
+``flips.stim``, ``run.params`` and ``scenario.json``. ``--long`` selects the
+release length. ``--emulate`` also writes result files from the emulator.
+``check`` prints every failure, a count per failing check and the line
+``PASS dir: N passed, M failed`` or ``FAIL ...``. It exits with 0 only if no
+check failed and at least one passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Make target
+     - What it does
+   * - ``pymodel-test``
+     - the model's own tests (``tests/test_model_*.py``)
+   * - ``pymodel-gen``
+     - the short version of every scenario under ``build/model``
+   * - ``pymodel-gen-long``
+     - the release version of every scenario under ``build/model/long``
+   * - ``pymodel-selfcheck``
+     - every scenario through the emulator and the checker
+   * - ``pymodel-check``
+     - the checker on ``RUN_DIR``
+
+Scenarios
+---------
+
+A scenario file in ``tests/cases/scenarios`` names its builder, the
+``swb_top`` parameters of the run (``INIT_WORDS``, ``SCRUB_INTERVAL``) and the
+sizes of its short and long versions. Times are those of the emulator for
+seed 1. Every scenario starts with SPI reads of ``ID`` and ``STATUS`` and ends
+with reads of the EDAC counters, the buffer counters and the error log.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - Traffic
+     - Cover
+     - Short run
+   * - ``smoke``
+     - per link, unaligned plain writes and masked writes with reads back
+     - basic path, ``PORT_PACKETS``
+     - 64 commands, 0.21 ms
+   * - ``traffic``
+     - all links at once, masked writes with random masks into a shared
+       512-byte area, unaligned plain writes, reads of the shared area and of
+       the port's own last write
+     - merges, hazards, same-slot order
+     - 169 commands, 0.40 ms
+   * - ``flag``
+     - two producers write data, wait for the reply, then a second link writes
+       the flag (``L`` wait), four consumers poll flag and data
+     - producer-consumer order
+     - 112 commands, 0.31 ms
+   * - ``same_word``
+     - two pairs of links write one word, the second link offset by 6 ns more
+       in each of 32 steps, both started from the same reply on link 7, then
+       the last word of one packet and the first of another meet in one word
+     - R1, R2
+     - 336 commands, 0.47 ms
+   * - ``read_clear``
+     - a long read, a read of a status word, a masked write clearing it, all
+       back to back, then read-then-release with the release sent after the
+       read reply
+     - R3
+     - 26 commands, 0.58 ms
+   * - ``drop``
+     - a write cut by a disconnect, a 16 KB read cut after 2,000 reply
+       characters and a read right after the restart, a parity error inside a
+       write, background traffic on six links
+     - R5, log kind 3, ``PORT_ERRORS``
+     - 78 commands, 0.45 ms
+   * - ``flips``
+     - single and double flips in words that are then read, partly written or
+       left to the scrubber, scrubber disabled until the reads are done
+     - correction, write-back, R6 where a merge happens, counters, log
+     - 16 commands, 0.88 ms
+   * - ``errors``
+     - every discard and every error status, a window on port 2, a logical
+       address on port 3, then reads showing that nothing was written
+     - statuses, ``PORT_ERRORS``
+     - 19 commands, 0.27 ms
+   * - ``resets``
+     - all links busy, a soft reset through SPI, commands waiting at the node
+       go out as soon as the links restart, then reads of everything
+     - core reset in mid-traffic, R8
+     - 152 commands, 0.41 ms
+
+The generator times the SPI frames and the flips from an emulator run. Its
+link bring-up (25 µs after ``init_done``) and reply latency (1.5 µs) are rough
+figures. In ``flips`` each flip lands 60 µs after the writes of its word
+have been answered and 60 µs before the reads start, which leaves that much
+margin for a slower or faster testbench. In ``same_word`` the offsets are
+exact because both links wait for the same reply.
+
+Checks
+------
+
+A file that is missing or has a line that does not parse fails. Each rule
+below is counted once for every time it is applied.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Checks
+     - Rule
+   * - ``pairing.*``
+     - the n-th SRAM access of the trace is the n-th ``R`` or ``W`` line of
+       ``sram.log``, with the same address, and a written word matches
+       (a grant's encoded data or a write-back's word)
+   * - ``sram.*``
+     - a read finds the word that the log's writes and flips left there, and
+       the trace's decode status and syndrome are those of that word
+   * - ``hazard.*``
+     - no grant of a word while an entry is open on it, merges only into
+       read-modify-write entries and only before their decode
+   * - ``trace.*``
+     - allowed ops per requester, entry numbers, one word of a slot per entry,
+       only slots merge, a full mask is never a read-modify-write, every entry
+       ends once with the write-back that its merge gives, or without one
+       where nothing is to be written, a fix follows a corrected read of its
+       word, entries closed at a core reset
+   * - ``order.*``
+     - each slot's write words and read words in program order (a prefix only
+       for a command between the marks ``risk`` and ``safe``), one tag per
+       packet, overlapping reads and writes of a slot in program order lane by
+       lane, a command sent after a ``W`` or ``L`` wait issues after the
+       commands whose replies it waited for, a decoded word equal to the last
+       write before it in the trace
+   * - ``reply.*``
+     - replies in command order, each byte equal to the expected reply, the
+       read data from the replay (raw data for an uncorrectable word, trailer
+       0x10 and EEP), write status 0x10 where an entry of the packet dropped
+       its write, a cut reply a prefix of the expected one and only at a
+       planned drop
+   * - ``link.*``
+     - a link goes down only in a scenario that drops links or resets the core
+   * - ``spi.*``
+     - a status line per frame and a read line per read frame, status 0x80
+       or 0x84 except on the frame after a soft reset, read values where the
+       script gives them
+   * - ``edac.*``, ``log.*``, ``port.errors``
+     - final counters equal to the corrected and uncorrectable decodes of the
+       trace since the last core reset, the popped log entries equal to those
+       decodes in order (address, syndrome, kind, requester, slots with a
+       word in the entry), dropped-packet entries per link, discard, data CRC
+       and drop counts of ``PORT_ERRORS`` from the scripts
+   * - ``image.*``, ``flips.applied``
+     - ``sram.img`` lists exactly the written words, each equal to the
+       replay, no word left with a single flip, clean words equal to the last
+       write, the log's flips equal to ``flips.stim``
+
+A double flip is never returned silently because its read must carry trailer
+0x10 and EEP, and its partial write status 0x10. A single flip must be
+corrected in the reply and gone from the final image.
+
+Not checked
+-----------
+
+- Timing: reply latency, the 50 µs stall limit, the 40 µs read latency and
+  the merge window in cycles. The checker sees only the order.
+- The ``PORT_ERRORS`` length count, ``LINK_ERRORS``, ``IRQ_STATUS`` and
+  ``SCRUB_PASSES``.
+- The mailbox. A mailbox grant in a scenario without one fails.
+- Log entries after an overflow are only matched in order, with gaps.
+- Which dropped-partial log entry comes where among the EDAC entries.
+- The emulator never merges or stalls, so merges and hazards are seen only in
+  RTL runs and in hand-written traces of the tests.
+
+The tests corrupt a good emulator run (a trace line, a reply byte, an end
+marker, an image word, a log word, a flip, an SPI read, a missing file) and
+require that the matching check fails. Hand-written traces cover the rules that
+the emulator cannot break: a second grant of a word in flight (R1), a merge
+after decode (R2), a write-back without merged bytes, an uncorrectable entry
+with merges (R6), a read of a word in flight and a write stream out of order.
