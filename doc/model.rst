@@ -95,55 +95,58 @@ with reads of the EDAC counters, the buffer counters and the error log.
    * - ``smoke``
      - per link, unaligned plain writes and masked writes with reads back
      - basic path, ``PORT_PACKETS``
-     - 64 commands, 0.21 ms
+     - 64 commands, 0.24 ms
    * - ``traffic``
      - all links at once, masked writes with random masks into a shared
        512-byte area, unaligned plain writes, reads of the shared area and of
        the port's own last write
      - merges, hazards, same-slot order
-     - 169 commands, 0.40 ms
+     - 169 commands, 0.46 ms
    * - ``flag``
      - two producers write data, wait for the reply, then a second link writes
        the flag (``L`` wait), four consumers poll flag and data
      - producer-consumer order
-     - 112 commands, 0.31 ms
+     - 112 commands, 0.34 ms
    * - ``same_word``
      - two pairs of links write one word, the second link offset by 6 ns more
        in each of 32 steps, both started from the same reply on link 7, then
        the last word of one packet and the first of another meet in one word
      - R1, R2
-     - 336 commands, 0.47 ms
+     - 336 commands, 0.50 ms
    * - ``read_clear``
      - a long read, a read of a status word, a masked write clearing it, all
        back to back, then read-then-release with the release sent after the
        read reply
      - R3
-     - 26 commands, 0.58 ms
+     - 26 commands, 0.63 ms
    * - ``drop``
      - a write cut by a disconnect, a 16 KB read cut after 2,000 reply
        characters and a read right after the restart, a parity error inside a
        write, background traffic on six links
      - R5, log kind 3, ``PORT_ERRORS``
-     - 78 commands, 0.45 ms
+     - 78 commands, 0.55 ms
    * - ``flips``
      - single and double flips in words that are then read, partly written or
        left to the scrubber, scrubber disabled until the reads are done
      - correction, write-back, R6 where a merge happens, counters, log
-     - 16 commands, 0.88 ms
+     - 16 commands, 0.91 ms
    * - ``errors``
      - every discard and every error status, a window on port 2, a logical
        address on port 3, then reads showing that nothing was written
      - statuses, ``PORT_ERRORS``
-     - 19 commands, 0.27 ms
+     - 19 commands, 0.39 ms
    * - ``resets``
      - all links busy, a soft reset through SPI, commands waiting at the node
        go out as soon as the links restart, then reads of everything
      - core reset in mid-traffic, R8
-     - 152 commands, 0.41 ms
+     - 152 commands, 0.44 ms
 
 The generator times the SPI frames and the flips from an emulator run. Its
-link bring-up (25 µs after ``init_done``) and reply latency (1.5 µs) are rough
-figures. In ``flips`` each flip lands 60 µs after the writes of its word
+figures are rough: initialisation at three cycles a word (as the RTL does it),
+link bring-up 20 µs after ``init_done`` and a reply latency of 1.5 µs. The
+setup frames wait one and a half times the initialisation plus 20 µs, and a
+link that needs the port configuration waits a quarter longer than the setup
+frames take. In ``flips`` each flip lands 60 µs after the writes of its word
 have been answered and 60 µs before the reads start, which leaves that much
 margin for a slower or faster testbench. In ``same_word`` the offsets are
 exact because both links wait for the same reply.

@@ -16,7 +16,8 @@ CORE_NS = 1000 / 90
 CHARACTER_NS = 50
 SPI_BYTE_NS = 400
 RESET_NS = 2000
-LINK_START_NS = 25000
+LINK_START_NS = 20000
+INIT_CYCLES_PER_WORD = 3
 REPLY_LATENCY_NS = 1500
 CORE_RESET_NS = 2000
 TAIL_NS = 5000
@@ -262,7 +263,7 @@ class Emulator:
     def initialise(self):
         for address in range(self.init_words):
             self.full_write(16, "I", address, 0)
-        self.init_done = self.now + self.init_words * CORE_NS
+        self.init_done = self.now + self.init_words * INIT_CYCLES_PER_WORD * CORE_NS
         self.at(self.init_done, self.initialised_now)
 
     def initialised_now(self):

@@ -5,10 +5,11 @@ import sys
 from pathlib import Path
 
 from . import files, registers as reg, scenario
-from .emulate import CORE_NS, RESET_NS, SPI_BYTE_NS, Emulator
+from .emulate import CORE_NS, INIT_CYCLES_PER_WORD, RESET_NS, SPI_BYTE_NS, Emulator
 
 INIT_MARGIN = 1.5
 INIT_SLACK_NS = 20000
+SETUP_MARGIN = 1.25
 FINAL_MARGIN = 1.25
 FINAL_SLACK_NS = 30000
 
@@ -38,8 +39,10 @@ def generate(name, seed, long=False):
     params = run.params
 
     # Setup frames once the SRAM is initialised
-    init_ns = RESET_NS + params["INIT_WORDS"] * CORE_NS
+    init_ns = RESET_NS + params["INIT_WORDS"] * INIT_CYCLES_PER_WORD * CORE_NS
     spi = [files.Delay(int(init_ns * INIT_MARGIN + INIT_SLACK_NS))] + run.spi_setup
+    for link, index in run.setup_waits:
+        scripts[link][index] = files.Delay(int(script_ns(spi) * SETUP_MARGIN))
     timeline = Emulator(scripts, spi, [], params).run()
 
     # Frames and flips placed at marks of the link scripts

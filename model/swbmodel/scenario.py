@@ -94,7 +94,7 @@ class Run:
     spi_final: list = field(default_factory=list)
     log_drain: int = 2
     flips_timed: list = field(default_factory=list)
-    notes: dict = field(default_factory=dict)
+    setup_waits: list = field(default_factory=list)
 
 
 def load_scenario(name):
@@ -172,6 +172,12 @@ def identity_checks():
         files.SpiRead(reg.STATUS, reg.STATUS_INITIALISED | reg.STATUS_PLL1_LOCKED
                       | reg.STATUS_PLL2_LOCKED),
     ]
+
+
+def wait_for_setup(run, script):
+    """Hold a link until the SPI setup frames are done (the generator sets the time)."""
+    run.setup_waits.append((script.link, len(script.records)))
+    script.records.append(files.Delay(0))
 
 
 # BUILDERS
@@ -438,7 +444,7 @@ def build_errors(run, rng, size):
     run.spi_setup = identity_checks() + config_writes(2, windowed.config) \
         + config_writes(3, renamed.config)
     for script in (windowed, renamed):
-        script.delay(100000)
+        wait_for_setup(run, script)
 
     link = run.links[0]
     area = 0x200
