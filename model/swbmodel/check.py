@@ -27,6 +27,8 @@ class Checks:
         self.failed = Counter()
         self.messages = []
         self.notes = []
+        self.coverage = ""
+
 
     def expect(self, name, condition, message):
         if condition:
@@ -529,7 +531,17 @@ def check_directory(directory):
     check_waits(commands, replies, checks)
     check_spi(spi, loaded["spi_rx"], info, replay, commands, checks)
     check_image(loaded["image"], replay, loaded["flips"], checks)
+    checks.coverage = coverage(replay)
     return checks
+
+
+def coverage(replay):
+    ops = Counter(e.op for e in replay.entries)
+    merges = sum(len(e.words) - (e.op in ("M", "W")) for e in replay.entries)
+    statuses = Counter(e.status for e in replay.events)
+    return (f"trace: {ops['M']} partial writes, {ops['W']} full writes, {merges} merges, "
+            f"{ops['S']} scrubs, {ops['F']} fixes, {statuses['S']} corrected and "
+            f"{statuses['U']} uncorrectable decodes, {replay.epoch} core resets")
 
 
 def main(argv=None):
@@ -549,6 +561,8 @@ def main(argv=None):
             print(f"note: {note}")
     for name in sorted(checks.failed):
         print(f"  {name}: {checks.failed[name]} failed, {checks.passed[name]} passed")
+    if checks.coverage:
+        print(checks.coverage)
     verdict = "PASS" if checks.ok else "FAIL"
     print(f"{verdict} {args.directory}: {checks.summary()}")
     return 0 if checks.ok else 1
