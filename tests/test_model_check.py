@@ -583,6 +583,20 @@ def test_write_stream_out_of_order():
     assert "order.write_stream" in checks.failed
 
 
+def test_read_stream_out_of_order():
+    commands = {0: slot_program(pk.read_command(0xFE, 0, 1, 0x28, 8),
+                                pk.read_command(0xFE, 0, 2, 0x30, 8))}
+    trace = Trace()
+    for address in (5, 6):
+        trace.init(address, OLD)
+    for address in (6, 5):
+        trace.grant(8, "R", address, stored=ecc.encode_word(OLD))
+        trace.decode(None, address, ecc.encode_word(OLD))
+    replay, checks = trace.replay()
+    check.check_program_order(commands, replay, checks)
+    assert "order.read_stream" in checks.failed
+
+
 def test_command_issued_before_the_reply_it_waited_for():
     first = check.Command(1, 0, None, False)
     second = check.Command(0, 1, None, False, after=[(1, 1)])
@@ -638,3 +652,234 @@ def test_full_mask_issued_as_rmw():
     clean_rmw(trace, 0, 5, 0xFF, 1, 1)
     _, checks = trace.replay()
     assert "trace.full_write_as_rmw" in checks.failed
+
+
+# REMAINING TRACE RULES, ONE CORRUPTION EACH
+
+def seeded():
+    trace = Trace()
+    trace.init(5, OLD)
+    return trace, ecc.encode_word(OLD)
+
+
+def bad_grant_kind(trace, stored):
+    trace.grant(3, "R", 5, stored=stored)
+    trace.decode(None, 5, stored)
+
+
+def entry_reused(trace, stored):
+    trace.grant(0, "M", 5, 0x01, 1, 1, stored)
+    trace.grant(1, "M", 6, 0x01, 1, 1, stored)
+
+
+def merge_into_closed_entry(trace, stored):
+    trace.merge(1, 5, 0x01, 1, 7)
+
+
+def decode_without_read(trace, stored):
+    trace.decode(None, 5, stored)
+
+
+def decode_of_closed_entry(trace, stored):
+    trace.decode(4, 5, stored)
+
+
+def write_back_of_closed_entry(trace, stored):
+    trace.write_back(4, 5, stored)
+
+
+def retire_of_closed_entry(trace, stored):
+    trace.retire(4, 5)
+
+
+def retire_before_decode(trace, stored):
+    trace.grant(0, "M", 5, 0x01, 1, 1, stored)
+    trace.retire(1, 5)
+
+
+def read_open_at_reset(trace, stored):
+    trace.grant(9, "R", 5, stored=stored)
+    trace.cycle = 0
+    trace.init(6, OLD)
+
+
+def entry_never_retired(trace, stored):
+    trace.grant(0, "M", 5, 0x01, 1, 1, stored)
+    trace.cycle += 200
+    trace.init(6, OLD)
+
+
+def read_never_decoded(trace, stored):
+    trace.grant(9, "R", 5, stored=stored)
+    trace.cycle += 200
+    trace.init(6, OLD)
+
+
+def empty_slot_mask(trace, stored):
+    trace.grant(0, "M", 5, 0x00, 1, 1, stored)
+    trace.decode(1, 5, stored)
+    trace.retire(1, 5)
+
+
+def empty_merge_mask(trace, stored):
+    clean_rmw(trace, 0, 5, 0x01, 1, 1, merges=[(1, 0x00, 0)])
+
+
+def merge_into_full_write(trace, stored):
+    trace.cycle += 1
+    trace.line(files.Grant(trace.cycle, 0, "W", 5, 0xFF, 3, 1, 1, 0))
+    trace.access("W", 5, ecc.encode_word(3))
+    trace.merge(1, 5, 0x01, 1, 1)
+    trace.retire(1, 5)
+
+
+def log_longer_than_trace(trace, stored):
+    trace.access("R", 5, stored)
+
+
+def full_write_with_partial_mask(trace, stored):
+    trace.cycle += 1
+    trace.line(files.Grant(trace.cycle, 0, "W", 5, 0x0F, 3, 1, 1, 0))
+    trace.access("W", 5, ecc.encode_word(3))
+    trace.retire(1, 5)
+
+
+def write_back_of_the_wrong_word(trace, stored):
+    trace.grant(0, "M", 5, 0x01, 0x77, 1, stored)
+    trace.decode(1, 5, stored)
+    trace.write_back(1, 5, stored)
+
+
+def read_of_unwritten_word(trace, stored):
+    trace.grant(9, "R", 77, stored=0)
+    trace.decode(None, 77, 0)
+
+
+@pytest.mark.parametrize("corrupt, name", [
+    (bad_grant_kind, "trace.grant_kind"),
+    (entry_reused, "trace.entry_number"),
+    (merge_into_closed_entry, "trace.merge_entry"),
+    (decode_without_read, "trace.decode_order"),
+    (decode_of_closed_entry, "trace.decode_entry"),
+    (write_back_of_closed_entry, "trace.write_back_entry"),
+    (retire_of_closed_entry, "trace.retire_entry"),
+    (retire_before_decode, "trace.retire_after_decode"),
+    (read_open_at_reset, "trace.read_open_at_reset"),
+    (entry_never_retired, "trace.entry_never_retired"),
+    (read_never_decoded, "trace.read_never_decoded"),
+    (empty_slot_mask, "trace.partial_write_mask"),
+    (empty_merge_mask, "trace.merge_mask"),
+    (merge_into_full_write, "hazard.merge_into_full_write"),
+    (log_longer_than_trace, "pairing.count"),
+    (full_write_with_partial_mask, "trace.full_write_mask"),
+    (write_back_of_the_wrong_word, "trace.write_back_word"),
+    (read_of_unwritten_word, "sram.read_written"),
+    (read_of_unwritten_word, "order.read_unwritten"),
+])
+def test_trace_rule(corrupt, name):
+    trace, stored = seeded()
+    corrupt(trace, stored)
+    _, checks = trace.replay()
+    assert name in checks.failed, checks.messages
+
+
+# REMAINING RUN RULES
+
+def test_tags_differ_inside_a_packet(runs, tmp_path):
+    run = copy_run(runs, "smoke", tmp_path)
+    trace = (run / "issue.trc").read_text().splitlines()
+    grants = [i for i, line in enumerate(trace) if line.split()[1] == "G"
+              and line.split()[2] == "0" and line.split()[3] in "WM"]
+    fields = trace[grants[1]].split()
+    fields[7] = f"{(int(fields[7], 16) + 1) % 16:x}"
+    trace[grants[1]] = " ".join(fields)
+    (run / "issue.trc").write_text("\n".join(trace) + "\n")
+    assert "order.tag" in failed_checks(run)
+
+
+def test_write_the_program_never_sent(runs, tmp_path):
+    run = copy_run(runs, "smoke", tmp_path)
+    last = (run / "issue.trc").read_text().splitlines()[-1].split()[0]
+    with open(run / "issue.trc", "a") as out:
+        out.write(f"{last} G 2 W 00010 ff 0000000000000000 0 0\n")
+    assert "order.write_extra" in failed_checks(run)
+
+
+def test_write_never_issued():
+    commands = {0: slot_program(pk.plain_write(0xFE, 0, 1, 0x28, bytes(8)),
+                                pk.plain_write(0xFE, 0, 2, 0x30, bytes(8)))}
+    trace = Trace()
+    trace.cycle += 1
+    trace.line(files.Grant(trace.cycle, 0, "W", 5, 0xFF, 0, 1, 5, 0))
+    trace.access("W", 5, ecc.encode_word(0))
+    trace.retire(5, 5)
+    replay, checks = trace.replay()
+    check.check_program_order(commands, replay, checks)
+    assert "order.write_complete" in checks.failed
+
+
+def test_reply_before_all_words_issued():
+    command = slot_program(pk.plain_write(0xFE, 0x20, 1, 0x28, bytes(16)))[0]
+    raw, end = bridge.write_reply(command.outcome)
+    checks = check.Checks()
+    check.compare_reply(0, command, files.Received(1, raw, end, 1), checks)
+    assert "reply.before_issue" in checks.failed
+
+
+def test_replies_swapped(runs, tmp_path):
+    run = copy_run(runs, "smoke", tmp_path)
+
+    def edit(lines):
+        replies = [i for i, line in enumerate(lines) if line.startswith("R ")]
+        lines[replies[0]], lines[replies[1]] = lines[replies[1]], lines[replies[0]]
+        return lines
+
+    edit_lines(run / "link3.rx", edit)
+    assert "reply.order" in failed_checks(run)
+
+
+def test_mailbox_access_without_mailbox_command(runs, tmp_path):
+    run = copy_run(runs, "smoke", tmp_path)
+    last = (run / "issue.trc").read_text().splitlines()[-1].split()[0]
+    with open(run / "issue.trc", "a") as out:
+        out.write(f"{last} G 18 R 00010 - - - -\n")
+    assert "order.mailbox" in failed_checks(run)
+
+
+def test_image_data_differs_from_last_write(runs, tmp_path):
+    run = copy_run(runs, "smoke", tmp_path)
+    log = (run / "sram.log").read_text().splitlines()
+    index = max(i for i, line in enumerate(log) if line.split()[1] == "W")
+    clock, _, address, _ = log[index].split()
+    word = ecc.encode_word(0x0123456789ABCDEF)
+    log[index] = f"{clock} W {address} {word:018x}"
+    (run / "sram.log").write_text("\n".join(log) + "\n")
+    image = files.read_sram_image(run / "sram.img")
+    image[int(address, 16)] = word
+    files.write_sram_image(run / "sram.img", image)
+    assert "image.data" in failed_checks(run)
+
+
+def test_spi_result_short(runs, tmp_path):
+    run = copy_run(runs, "smoke", tmp_path)
+    edit_lines(run / "spi.rx", lambda lines: lines[:-2])
+    assert "spi.frames" in failed_checks(run)
+
+
+def test_dropped_packet_entry_on_a_link_without_drops(runs, tmp_path):
+    run = copy_run(runs, "smoke", tmp_path)
+    lines = (run / "spi.rx").read_text().splitlines()
+    count = next(i for i, line in enumerate(lines) if line.startswith("R 0018 "))
+    lines[count] = "R 0018 00000001"
+    lines[count + 2] = f"R 0019 {reg.log_entry_word(0, 0, reg.LOG_KIND_DROPPED):08x}"
+    lines[count + 4] = f"R 001a {reg.log_detail_word(2, 0):08x}"
+    (run / "spi.rx").write_text("\n".join(lines) + "\n")
+    assert "log.dropped" in failed_checks(run)
+
+
+def test_configuration_with_core_reset_is_refused():
+    spi = [files.SpiWrite(reg.link_register(1, reg.PORT_ADDRESS), 0x40),
+           files.SpiWrite(reg.CONTROL, reg.CONTROL_SOFT_RESET)]
+    checks = check.Checks()
+    check.port_configs(spi, checks)
+    assert "files.scenario" in checks.failed
