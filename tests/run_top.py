@@ -8,6 +8,7 @@ import os
 import shutil
 import subprocess
 import sys
+import threading
 import time
 from pathlib import Path
 
@@ -31,6 +32,9 @@ CI_SCENARIOS = ["smoke", "traffic", "flag", "same_word", "read_clear", "drop", "
 BUILD_PARAMS = ("INIT_WORDS", "SCRUB_INTERVAL")
 
 SIM_LIMIT_S = 3600
+
+
+BUILD_LOCK = threading.Lock()
 
 
 class RunError(Exception):
@@ -76,6 +80,12 @@ def run_logged(command, log, cwd=None, timeout=None):
 
 
 def build(sim, params):
+    # cases run in threads, and two of them may need the same build
+    with BUILD_LOCK:
+        return build_unlocked(sim, params)
+
+
+def build_unlocked(sim, params):
     sources = design_files()
     directory = BUILD / sim / build_key(params)
     target = directory / ("swb_tb_top" if sim == "verilator" else "swb_tb_top.vvp")

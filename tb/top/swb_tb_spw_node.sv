@@ -524,6 +524,13 @@ module swb_tb_spw_node #(
       if (state == RUN)
         queue_char({ending == "PERR", 1'b1, 6'b0, ending == "EEP" ? EEP : EOP});
       drain(ok);
+      // The node drops its own link after a parity error, so that the next
+      // packet waits for the restart instead of vanishing into a dead link.
+      if (ok && ending == "PERR") begin
+        if (rx_fd != 0)
+          $fwrite(rx_fd, "# %0d parity error injected\n", now_ns());
+        go(ERROR_RESET);
+      end
     end else if (ending == "DROP") begin
       drain(ok);
       if (ok) begin

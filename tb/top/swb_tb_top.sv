@@ -180,9 +180,8 @@ module swb_tb_top #(
         break;
       if ($realtime >= timeout_ns * 1000.0) begin
         timeouts++;
-        $display("%0t ns: TOP: ERROR time-out, scripts still running:%s%s%s",
-                 longint'($realtime / 1000.0), spi_done ? "" : " spi",
-                 flips_done ? "" : " flips", links_pending());
+        $display("%0t ns: TOP: ERROR time-out, scripts still running:%s",
+                 longint'($realtime / 1000.0), pending_scripts());
         break;
       end
     end
@@ -209,11 +208,13 @@ module swb_tb_top #(
     end
   end
 
-  function automatic string links_pending();
+  function automatic string pending_scripts();
     string text;
     text = "";
     for (int i = 0; i < LINKS; i++)
       if (!node_done[i]) text = {text, $sformatf(" link%0d", i)};
+    if (!spi_done) text = {text, " spi"};
+    if (!flips_done) text = {text, " flips"};
     return text;
   endfunction
 
