@@ -291,16 +291,25 @@ def check_replies(link, commands, monitor, may_drop, checks):
                               f"link {link}.rx line {record.line}: link went down")
             continue
         transaction_id = record.raw[4] << 8 | record.raw[5] if len(record.raw) >= 6 else None
-        while position < len(expecting) and expecting[position].at_risk \
-                and expecting[position].transaction_id != transaction_id:
-            position += 1
-        if position == len(expecting) or expecting[position].transaction_id != transaction_id:
+        found = next((index for index in range(position, len(expecting))
+                      if expecting[index].transaction_id == transaction_id), None)
+        if found is not None:
+            for skipped in expecting[position:found]:
+                checks.expect("reply.missing", skipped.at_risk,
+                              f"link {link}: no reply to the command at script record "
+                              f"{skipped.position + 1} (transaction ID "
+                              f"{skipped.transaction_id}) before link{link}.rx line {record.line}")
+        if found is None and transaction_id is None and record.end == "CUT" \
+                and position < len(expecting):
+            # Cut before its transaction ID, so it can only be the next reply
+            found = position
+        if found is None:
             checks.fail("reply.order", f"link{link}.rx line {record.line}: reply with "
                                        f"transaction ID {transaction_id} was not expected here")
             arrivals.append(None)
             continue
-        command = expecting[position]
-        position += 1
+        command = expecting[found]
+        position = found + 1
         command.reply = record
         arrivals.append(command)
         compare_reply(link, command, record, checks)
