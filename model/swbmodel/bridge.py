@@ -1,10 +1,4 @@
-"""What the bridge does with one command: discard, reject or execute.
-
-When a command has more than one fault, the status is the first that applies
-in this order: unknown command (0x02), bad length or alignment (0x04),
-outside the window (0x03, which includes address bit 23), data field length
-or EEP (0x06), data CRC (0x05).
-"""
+"""What a port does with one packet: discard, drop, reject or execute."""
 from dataclasses import dataclass, field
 
 from . import packet as pk

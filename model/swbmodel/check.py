@@ -1,10 +1,4 @@
-"""Result checker: ``python3 -m swbmodel.check DIR``.
-
-DIR holds the stimulus written by ``swbmodel.gen`` and the result files of
-the run. Exit status 0 means that every check passed. Checks not made, by
-design: cycle timing, reply latency, PORT_ERRORS length counts, link error
-counters and the mailbox.
-"""
+"""Result checker: ``python3 -m swbmodel.check DIR``."""
 import argparse
 import json
 import sys

@@ -1,8 +1,4 @@
-"""Hsiao SEC-DED codes of the bridge.
-
-Data column ``i`` is the ``i``-th vector of odd weight of at least three,
-ordered by weight and then by value. Check bit ``j`` has the column ``1 << j``.
-"""
+"""Hsiao SEC-DED codes of the bridge."""
 from dataclasses import dataclass
 
 CLEAN = 0

@@ -1,9 +1,7 @@
-"""Scenario builders: link scripts, SPI script and flips for one run.
+"""Scenario builders: link scripts, SPI frames and flips of one run.
 
-A scenario file (tests/cases/scenarios/NAME.json) names a builder, the run
-parameters, and the sizes of its short (CI) and long (release) versions.
-Builders place SPI frames and flips relative to marks in the link scripts.
-The generator resolves those anchors with a timeline from the emulator.
+Builders place SPI frames and flips relative to marks in the link scripts, and
+the generator resolves those marks with a timeline from the emulator.
 """
 import json
 import random
