@@ -1,0 +1,886 @@
+// Downlink unit bench: behavioural scheduler and memory, HDLC receiver on the pins.
+`timescale 1ps/1ps
+module tb_dl;
+
+  // CLOCKS
+  // clk_link is exact, so the forwarded clock can be checked to the picosecond.
+  // clk_core drifts slowly to sweep its phase against clk_link.
+  real  half_core = 5555.0;
+  logic clk = 0;
+  logic clk_link = 0;
+  logic link_clock_on = 1;          // a stopped PLL 2 holds clk_link low
+
+  always #(half_core) clk = ~clk;
+  always #5000 if (link_clock_on || clk_link) clk_link = ~clk_link;
+
+  initial begin : drift
+    real step = 0.35;
+    forever begin
+      #1_000_000;
+      half_core += step;
+      if (half_core > 5575.0 || half_core < 5535.0) step = -step;
+    end
+  end
+
+  // RANDOM NUMBERS
+  int unsigned random_state = 32'h2545_F491;
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int pick(int low, int high);
+    return low + int'(next_random() % (high - low + 1));
+  endfunction
+
+  // RESULT
+  int errors = 0;
+
+  task automatic fail(string text);
+    errors++;
+    $display("%0t ERROR %s", $time, text);
+    if (errors >= 20) begin
+      $display("FAIL tb_dl: stopped after %0d errors", errors);
+      $fatal(1, "tb_dl failed");
+    end
+  endtask
+
+  // DEVICE
+  logic        rst = 1;
+  logic        rst_link = 1;
+  logic        init_done = 1;
+  logic        start = 0;
+  logic        stop = 0;
+  logic        stop_enable = 0;
+  logic [22:0] base = 0;
+  logic [23:0] length = 0;
+  logic        stop_in = 0;
+
+  wire         rq_valid;
+  wire  [19:0] rq_addr;
+  wire         rf_req;
+  logic        rq_credit;
+  logic        rr_valid;
+  logic [63:0] rr_data;
+  logic        rr_err;
+  logic        rf_ack;
+  wire         busy, done, early, error, format_error;
+  wire  [31:0] frames;
+  wire         evt_done, evt_early, evt_error;
+  wire  [1:0]  tx_d, tx_s;
+
+  swb_dl dut (
+    .clk (clk), .rst (rst), .init_done (init_done),
+    .rq_valid (rq_valid), .rq_addr (rq_addr), .rq_credit (rq_credit),
+    .rr_valid (rr_valid), .rr_data (rr_data), .rr_err (rr_err),
+    .rf_req (rf_req), .rf_ack (rf_ack),
+    .start (start), .stop (stop), .stop_enable (stop_enable),
+    .base (base), .length (length),
+    .busy (busy), .done (done), .early (early), .error (error),
+    .format_error (format_error), .frames (frames),
+    .evt_done (evt_done), .evt_early (evt_early), .evt_error (evt_error),
+    .clk_link (clk_link), .rst_link (rst_link),
+    .tx_d (tx_d), .tx_s (tx_s), .stop_in (stop_in)
+  );
+
+  wire pin_d, pin_s;
+
+  ODDRX1F u_oddr_d (.SCLK (clk_link), .RST (rst_link), .D0 (tx_d[0]), .D1 (tx_d[1]), .Q (pin_d));
+  ODDRX1F u_oddr_s (.SCLK (clk_link), .RST (rst_link), .D0 (tx_s[0]), .D1 (tx_s[1]), .Q (pin_s));
+
+  // MEMORY
+  // Words never written read as a hash of their address.
+  logic [63:0] memory [int unsigned];
+  bit          bad_word [int unsigned];
+
+  function automatic logic [63:0] read_word(int unsigned address);
+    if (memory.exists(address))
+      return memory[address];
+    return {address * 32'h9E37_79B9, ~address * 32'h85EB_CA6B};
+  endfunction
+
+  // SLOT INTERFACE STAGES
+  // Two register stages each way, as in the top level.
+  logic        s_rq_valid [2];
+  logic [19:0] s_rq_addr [2];
+  logic        s_rf_req [2];
+  logic        m_rq_credit, m_rr_valid, m_rr_err, m_rf_ack;
+  logic [63:0] m_rr_data;
+  logic        q_rq_credit [2], q_rr_valid [2], q_rr_err [2], q_rf_ack [2];
+  logic [63:0] q_rr_data [2];
+
+  always @(posedge clk) begin
+    if (rst) begin
+      s_rq_valid  <= '{0, 0};
+      s_rf_req    <= '{0, 0};
+      q_rq_credit <= '{0, 0};
+      q_rr_valid  <= '{0, 0};
+      q_rr_err    <= '{0, 0};
+      q_rf_ack    <= '{0, 0};
+    end else begin
+      s_rq_valid[0]  <= rq_valid;      s_rq_valid[1]  <= s_rq_valid[0];
+      s_rq_addr[0]   <= rq_addr;       s_rq_addr[1]   <= s_rq_addr[0];
+      s_rf_req[0]    <= rf_req;        s_rf_req[1]    <= s_rf_req[0];
+      q_rq_credit[0] <= m_rq_credit;   q_rq_credit[1] <= q_rq_credit[0];
+      q_rr_valid[0]  <= m_rr_valid;    q_rr_valid[1]  <= q_rr_valid[0];
+      q_rr_data[0]   <= m_rr_data;     q_rr_data[1]   <= q_rr_data[0];
+      q_rr_err[0]    <= m_rr_err;      q_rr_err[1]    <= q_rr_err[0];
+      q_rf_ack[0]    <= m_rf_ack;      q_rf_ack[1]    <= q_rf_ack[0];
+    end
+  end
+
+  assign rq_credit = q_rq_credit[1];
+  assign rr_valid  = q_rr_valid[1];
+  assign rr_data   = q_rr_data[1];
+  assign rr_err    = q_rr_err[1];
+  assign rf_ack    = q_rf_ack[1];
+
+  // SCHEDULER
+  // Skid FIFO of eight, random grants, in-order returns after a random latency.
+  int          grant_percent = 60;
+  int          latency_low = 8, latency_high = 24;
+  longint      stall_until = 0;
+  longint      cycle = 0;
+  int unsigned skid [$];
+  longint      skid_age [$];
+  int unsigned return_address [$];
+  longint      return_due [$];
+  longint      last_due = 0;
+  int          ack_delay = 0;
+  int          reads_issued = 0;
+  int unsigned window_first = 0;    // words the engine may read
+  int unsigned window_words = 0;
+
+  always @(posedge clk) begin
+    cycle++;
+    m_rq_credit <= 1'b0;
+    m_rr_valid  <= 1'b0;
+    m_rr_err    <= 1'b0;
+    if (rst) begin
+      skid.delete();
+      skid_age.delete();
+      return_address.delete();
+      return_due.delete();
+      m_rf_ack <= 1'b0;
+      ack_delay = 0;
+    end else begin
+      if (s_rq_valid[1]) begin
+        if (skid.size() >= 8)
+          fail("read request without a credit");
+        if (((s_rq_addr[1] - window_first) & 20'hFFFFF) >= window_words)
+          fail($sformatf("read of word %05x outside the block", s_rq_addr[1]));
+        skid.push_back(s_rq_addr[1]);
+        skid_age.push_back(cycle);
+        reads_issued++;
+      end
+
+      if (s_rf_req[1]) begin
+        if (skid.size() > 0) begin
+          void'(skid.pop_front());
+          void'(skid_age.pop_front());
+          m_rq_credit <= 1'b1;
+        end else if (return_due.size() == 0) begin
+          if (ack_delay > 0)
+            ack_delay--;
+          else
+            m_rf_ack <= 1'b1;
+        end
+      end else begin
+        if (m_rf_ack)
+          m_rf_ack <= 1'b0;
+        ack_delay = pick(0, 6);
+        if (skid.size() > 0 && skid_age[0] < cycle && cycle >= stall_until &&
+            pick(0, 99) < grant_percent) begin
+          longint due;
+          due = cycle + pick(latency_low, latency_high);
+          if (due <= last_due)
+            due = last_due + 1;
+          last_due = due;
+          return_address.push_back(skid.pop_front());
+          return_due.push_back(due);
+          void'(skid_age.pop_front());
+          m_rq_credit <= 1'b1;
+        end
+      end
+
+      if (return_due.size() > 0 && return_due[0] <= cycle) begin
+        int unsigned address;
+        address = return_address.pop_front();
+        void'(return_due.pop_front());
+        m_rr_valid <= 1'b1;
+        m_rr_data  <= read_word(address);
+        m_rr_err   <= bad_word.exists(address);
+      end
+    end
+  end
+
+  // Interface rules seen at the engine
+  logic rf_req_last = 0;
+
+  always @(posedge clk) begin
+    if (!rst && rq_valid && rf_req)
+      fail("read request while rf_req is high");
+    if (!rst && rf_req_last && !rf_req && !rf_ack)
+      fail("rf_req fell before rf_ack");
+    rf_req_last <= rst ? 1'b0 : rf_req;
+  end
+
+  // EVENT PULSES
+  int pulses_done = 0, pulses_early = 0, pulses_error = 0;
+
+  always @(posedge clk) begin
+    if (evt_done)  pulses_done++;
+    if (evt_early) pulses_early++;
+    if (evt_error) pulses_error++;
+  end
+
+  // LINE CHECKS
+  // Data may change only at a falling edge of the forwarded clock, and the
+  // clock runs at 100 ns with 50 ns high except around a link-clock reset.
+  realtime last_rise = 0, last_fall = 0, last_data_change = 0;
+  bit      line_loose = 1;
+
+  always @(pin_d) last_data_change = $realtime;
+
+  always @(negedge pin_s) begin
+    if (!line_loose && $realtime - last_rise != 50_000)
+      fail($sformatf("forwarded clock high for %0t ps", $realtime - last_rise));
+    last_fall = $realtime;
+  end
+
+  always @(posedge pin_s) begin
+    if (!line_loose && $realtime - last_rise != 100_000)
+      fail($sformatf("forwarded clock period %0t ps", $realtime - last_rise));
+    if (!line_loose && $realtime - last_fall != 50_000)
+      fail($sformatf("forwarded clock low for %0t ps", $realtime - last_fall));
+    if (last_data_change > last_fall && last_data_change != 0)
+      fail("data changed while the forwarded clock was low");
+    last_rise = $realtime;
+  end
+
+  // HDLC RECEIVER
+  // Data is sampled on the rising edge. A frame is closed by a flag and
+  // checked against its FCS. Seven ones abort it, and are ignored when no
+  // data has followed the last flag.
+  localparam int RX_GOOD = 0, RX_BAD = 1, RX_ABORT = 2;
+
+  class RxEvent;
+    int          kind;
+    byte unsigned payload [$];
+    realtime     time_seen;
+  endclass
+
+  RxEvent      rx_events [$];
+  bit          verbose = 0;
+  int          rx_ones = 0;
+  bit          rx_hunting = 1;
+  bit          rx_bits [$];
+
+  function automatic logic [15:0] fcs_update(logic [15:0] crc, byte unsigned data);
+    crc ^= 16'(data);
+    for (int i = 0; i < 8; i++)
+      crc = crc[0] ? ((crc >> 1) ^ 16'h8408) : (crc >> 1);
+    return crc;
+  endfunction
+
+  task automatic rx_close();
+    RxEvent event_seen = new;
+    event_seen.time_seen = $realtime;
+    if (rx_bits.size() % 8 != 0 || rx_bits.size() < 24) begin
+      event_seen.kind = RX_BAD;
+    end else begin
+      logic [15:0] crc = 16'hFFFF;
+      byte unsigned bytes [$];
+      for (int i = 0; i < rx_bits.size(); i += 8) begin
+        byte unsigned value = 0;
+        for (int b = 0; b < 8; b++)
+          value[b] = rx_bits[i + b];
+        bytes.push_back(value);
+      end
+      for (int i = 0; i < bytes.size() - 2; i++)
+        crc = fcs_update(crc, bytes[i]);
+      crc = ~crc;
+      if (bytes[bytes.size() - 2] == crc[7:0] && bytes[bytes.size() - 1] == crc[15:8]) begin
+        event_seen.kind = RX_GOOD;
+        for (int i = 0; i < bytes.size() - 2; i++)
+          event_seen.payload.push_back(bytes[i]);
+      end else begin
+        event_seen.kind = RX_BAD;
+      end
+    end
+    if (verbose)
+      $display("%0t rx frame kind %0d, %0d bits", $time, event_seen.kind, rx_bits.size());
+    rx_events.push_back(event_seen);
+  endtask
+
+  always @(posedge pin_s) begin
+    if (pin_d) begin
+      rx_ones++;
+      if (rx_ones == 7) begin
+        if (!rx_hunting && rx_bits.size() > 8) begin
+          RxEvent event_seen;
+          event_seen = new;
+          event_seen.kind = RX_ABORT;
+          event_seen.time_seen = $realtime;
+          rx_events.push_back(event_seen);
+        end
+        rx_hunting = 1;
+        rx_bits.delete();
+      end else if (rx_ones <= 5 && !rx_hunting) begin
+        rx_bits.push_back(1'b1);
+      end
+    end else begin
+      if (rx_ones == 6) begin
+        if (!rx_hunting) begin
+          for (int i = 0; i < 6 && rx_bits.size() > 0; i++)
+            void'(rx_bits.pop_back());
+          if (rx_bits.size() > 0)
+            rx_close();
+        end
+        rx_hunting = 0;
+        rx_bits.delete();
+      end else if (rx_ones != 5 && rx_ones < 7 && !rx_hunting) begin
+        rx_bits.push_back(1'b0);
+      end
+      rx_ones = 0;
+    end
+  end
+
+  function automatic int rx_whole(int from);
+    int count = 0;
+    for (int i = from; i < rx_events.size(); i++)
+      if (rx_events[i].kind == RX_GOOD)
+        count++;
+    return count;
+  endfunction
+
+  // BLOCKS
+  // A block is laid out from a list of frames and a terminator. The expected
+  // outcome is found by walking the bytes by the rules of the interface note.
+  localparam int END_EXACT = 0, END_ZERO = 1, END_LONG = 2, END_PAST = 3, END_CUT = 4;
+  localparam int OUT_DONE = 0, OUT_EARLY = 1, OUT_ERROR = 2, OUT_FORMAT = 3;
+
+  byte unsigned block_bytes [$];
+  int unsigned  block_word;         // first word
+  int           block_length;
+  int           expect_frames;
+  int           expect_outcome;
+  bit           expect_abort;
+  int           frame_start [$];    // offset of each frame's first payload byte
+  int           frame_length [$];
+
+  task automatic build_block(int count, int size_limit, int ending, int size_min = 1);
+    int total = 0;
+    block_bytes.delete();
+    for (int f = 0; f < count; f++) begin
+      int size;
+      case (pick(0, 9))
+        0, 1, 2, 3: size = pick(1, 16);
+        4, 5, 6:    size = pick(17, 200);
+        7, 8:       size = pick(201, 900);
+        default:    size = pick(901, 2048);
+      endcase
+      if (size > size_limit)
+        size = pick(1, size_limit);
+      if (size < size_min)
+        size = size_min;
+      block_bytes.push_back(byte'(size >> 8));
+      block_bytes.push_back(byte'(size));
+      for (int i = 0; i < size; i++)
+        block_bytes.push_back(byte'(next_random()));
+    end
+    case (ending)
+      END_ZERO: begin
+        block_bytes.push_back(8'h00);
+        block_bytes.push_back(8'h00);
+        repeat (pick(0, 40)) block_bytes.push_back(byte'(next_random()));
+      end
+      END_LONG: begin
+        int size = pick(2049, 65535);
+        block_bytes.push_back(byte'(size >> 8));
+        block_bytes.push_back(byte'(size));
+        repeat (pick(0, 40)) block_bytes.push_back(byte'(next_random()));
+      end
+      END_PAST: begin
+        int size = pick(2, 300);
+        int kept = pick(0, size - 1);
+        block_bytes.push_back(byte'(size >> 8));
+        block_bytes.push_back(byte'(size));
+        repeat (kept) block_bytes.push_back(byte'(next_random()));
+      end
+      END_CUT:
+        block_bytes.push_back(byte'(pick(0, 7)));
+      default: ;
+    endcase
+    block_length = block_bytes.size();
+  endtask
+
+  // Expected outcome without stops, resets or underruns.
+  task automatic walk_block();
+    int position = 0;
+    frame_start.delete();
+    frame_length.delete();
+    expect_frames = 0;
+    expect_abort = 0;
+    forever begin
+      int size;
+      if (position == block_length) begin
+        expect_outcome = OUT_DONE;
+        return;
+      end
+      if (position == block_length - 1) begin
+        expect_outcome = OUT_FORMAT;
+        return;
+      end
+      if (bad_word.exists((block_word + position / 8) & 20'hFFFFF) ||
+          bad_word.exists((block_word + (position + 1) / 8) & 20'hFFFFF)) begin
+        expect_outcome = OUT_ERROR;
+        return;
+      end
+      size = {block_bytes[position], block_bytes[position + 1]};
+      position += 2;
+      if (size == 0) begin
+        expect_outcome = OUT_DONE;
+        return;
+      end
+      if (size > 2048 || size > block_length - position) begin
+        expect_outcome = OUT_FORMAT;
+        return;
+      end
+      for (int j = 0; j < size; j++)
+        if (bad_word.exists((block_word + (position + j) / 8) & 20'hFFFFF)) begin
+          expect_outcome = OUT_ERROR;
+          expect_abort = (j > 0);
+          return;
+        end
+      frame_start.push_back(position);
+      frame_length.push_back(size);
+      expect_frames++;
+      position += size;
+    end
+  endtask
+
+  task automatic load_block();
+    int words = (block_length + 7) / 8;
+    for (int w = 0; w < words; w++) begin
+      logic [63:0] value = {next_random(), next_random()};
+      for (int b = 0; b < 8; b++)
+        if (8 * w + b < block_length)
+          value[8*b +: 8] = block_bytes[8 * w + b];
+      memory[(block_word + w) & 20'hFFFFF] = value;
+    end
+  endtask
+
+
+  // ENGINE CONTROL
+  int rx_mark;
+  int pulse_mark [3];
+  int blocks_run = 0;
+  int frames_checked = 0;
+  int outcome_count [4] = '{0, 0, 0, 0};
+
+  task automatic set_window();
+    window_first = block_word;
+    window_words = (block_length + 7) / 8;
+  endtask
+
+  // Now and then a block wraps over the top of memory.
+  task automatic place_block();
+    block_word = next_random() & 20'hFFFFF;
+    if (pick(0, 9) == 0)
+      block_word = 20'hFFFFF - pick(0, 3);
+    bad_word.delete();
+    set_window();
+  endtask
+
+  function automatic bit payload_equals(RxEvent seen, byte unsigned bytes [$],
+                                        int first, int size);
+    if (seen.kind != RX_GOOD || seen.payload.size() != size)
+      return 0;
+    for (int i = 0; i < size; i++)
+      if (seen.payload[i] != bytes[first + i])
+        return 0;
+    return 1;
+  endfunction
+
+  // With after_reset set, the start is given in the first cycle after a core reset.
+  task automatic start_block(bit after_reset = 0);
+    base   = {block_word, 3'(pick(0, 7))};
+    length = block_length;
+    rx_mark = rx_events.size();
+    pulse_mark = '{pulses_done, pulses_early, pulses_error};
+    @(negedge clk);
+    if (after_reset)
+      rst <= 1'b0;
+    start <= 1'b1;
+    @(negedge clk);
+    start <= 1'b0;
+    if (verbose)
+      $display("%0t start block %0d: %0d bytes at word %05x", $time, blocks_run,
+               block_length, block_word);
+    blocks_run++;
+  endtask
+
+  // Line time of the block with a margin, plus the start-up and end handshakes.
+  function automatic longint block_timeout();
+    return longint'(block_length) * 1_000_000 + 200_000_000;
+  endfunction
+
+  task automatic wait_idle(string name);
+    longint limit = block_timeout();
+    longint waited = 0;
+    while (busy !== 1'b0 || waited == 0) begin
+      @(posedge clk);
+      waited += 11_111;
+      if (waited > limit) begin
+        fail($sformatf("%s: block still busy after %0d us", name, waited / 1_000_000));
+        return;
+      end
+    end
+    repeat (20) @(posedge clk);
+  endtask
+
+  task automatic check_status(string name, int outcome);
+    logic [3:0] seen = {format_error, error, early, done};
+    logic [3:0] wanted = 4'b0001 << outcome;
+    int got_done = pulses_done - pulse_mark[0];
+    int got_early = pulses_early - pulse_mark[1];
+    int got_error = pulses_error - pulse_mark[2];
+    if (busy)
+      fail($sformatf("%s: busy still set", name));
+    if (seen !== wanted)
+      fail($sformatf("%s: status %b, expected %b", name, seen, wanted));
+    if (got_done != (outcome == OUT_DONE) || got_early != (outcome == OUT_EARLY) ||
+        got_error != (outcome == OUT_ERROR || outcome == OUT_FORMAT))
+      fail($sformatf("%s: pulses done %0d early %0d error %0d for outcome %0d",
+                     name, got_done, got_early, got_error, outcome));
+    outcome_count[outcome]++;
+  endtask
+
+  // The frames seen whole must be the first frames of the block, in order,
+  // and DL_FRAMES must count them. Only the last event may be an abort or a
+  // cut frame, where allowed.
+  task automatic check_line(string name, int from, int upto, bit abort_allowed, bit cut_allowed,
+                            output int whole);
+    whole = 0;
+    for (int i = from; i < upto; i++) begin
+      RxEvent seen = rx_events[i];
+      if (seen.kind == RX_GOOD) begin
+        if (whole >= frame_start.size() ||
+            !payload_equals(seen, block_bytes, frame_start[whole], frame_length[whole]))
+          fail($sformatf("%s: frame %0d on the line differs from memory (%0d bytes)",
+                         name, whole, seen.payload.size()));
+        whole++;
+      end else if (i != upto - 1) begin
+        fail($sformatf("%s: %s in the middle of the block", name,
+                       seen.kind == RX_ABORT ? "abort" : "bad frame"));
+      end else if (seen.kind == RX_ABORT && !abort_allowed) begin
+        fail($sformatf("%s: unexpected abort after %0d frames", name, whole));
+      end else if (seen.kind == RX_BAD && !cut_allowed) begin
+        fail($sformatf("%s: bad frame after %0d frames", name, whole));
+      end
+    end
+    frames_checked += whole;
+  endtask
+
+  // SCENARIOS
+  task automatic normal_block(int ending, int count, int size_limit);
+    string name = $sformatf("block %0d (end %0d)", blocks_run, ending);
+    int whole;
+    build_block(count, size_limit, ending);
+    place_block();
+    load_block();
+    walk_block();
+    start_block();
+    wait_idle(name);
+    check_status(name, expect_outcome);
+    check_line(name, rx_mark, rx_events.size(), 0, 0, whole);
+    if (whole != expect_frames)
+      fail($sformatf("%s: %0d frames on the line, expected %0d", name, whole, expect_frames));
+    if (frames != whole)
+      fail($sformatf("%s: DL_FRAMES %0d, line %0d", name, frames, whole));
+  endtask
+
+  task automatic error_block();
+    string name = $sformatf("block %0d (uncorrectable)", blocks_run);
+    int whole;
+    int offset;
+    build_block(pick(1, 8), 600, END_EXACT);
+    place_block();
+    load_block();
+    offset = pick(0, block_length - 1);
+    bad_word[(block_word + offset / 8) & 20'hFFFFF] = 1;
+    walk_block();
+    start_block();
+    wait_idle(name);
+    check_status(name, expect_outcome);
+    check_line(name, rx_mark, rx_events.size(), expect_abort, 0, whole);
+    if (whole != expect_frames)
+      fail($sformatf("%s: %0d frames on the line, expected %0d", name, whole, expect_frames));
+    if (expect_abort != (rx_events.size() > rx_mark && rx_events[$].kind == RX_ABORT))
+      fail($sformatf("%s: abort on the line %0d, expected %0d", name,
+                     rx_events.size() > rx_mark && rx_events[$].kind == RX_ABORT, expect_abort));
+    if (frames != whole)
+      fail($sformatf("%s: DL_FRAMES %0d, line %0d", name, frames, whole));
+  endtask
+
+  // Host stop or stop pin at a random point. The frame on the line is
+  // finished, so DL_FRAMES is the frames seen whole at the stop, plus the
+  // one in progress, plus at most one that started while the stop crossed.
+  task automatic stop_block(bit by_pin, bit enabled);
+    string name = $sformatf("block %0d (stop %s%s)", blocks_run, by_pin ? "pin" : "host",
+                            enabled ? "" : " disabled");
+    int whole;
+    int whole_at_stop;
+    int target;
+    bit stop_sent = 0;
+    longint waited = 0;
+    build_block(pick(2, 10), 400, END_EXACT);
+    place_block();
+    load_block();
+    walk_block();
+    stop_enable = enabled;
+    start_block();
+    target = pick(0, expect_frames);
+    while (busy && rx_whole(rx_mark) < target)
+      @(posedge clk);
+    repeat (pick(0, 3000)) @(posedge clk);
+    whole_at_stop = rx_whole(rx_mark);
+    if (busy) begin
+      stop_sent = 1;
+      if (by_pin) begin
+        stop_in <= 1'b1;
+        repeat (pick(20, 400)) @(posedge clk);
+        stop_in <= 1'b0;
+      end else begin
+        @(negedge clk);
+        stop <= 1'b1;
+        @(negedge clk);
+        stop <= 1'b0;
+      end
+    end
+    wait_idle(name);
+    check_line(name, rx_mark, rx_events.size(), 0, 0, whole);
+    if (frames != whole)
+      fail($sformatf("%s: DL_FRAMES %0d, line %0d", name, frames, whole));
+    if (!stop_sent || !enabled || (done && whole == expect_frames)) begin
+      check_status(name, OUT_DONE);
+      if (whole != expect_frames)
+        fail($sformatf("%s: %0d frames on the line, expected %0d", name, whole, expect_frames));
+    end else begin
+      check_status(name, OUT_EARLY);
+      if (whole < whole_at_stop || whole > whole_at_stop + 2)
+        fail($sformatf("%s: %0d frames after a stop at %0d", name, whole, whole_at_stop));
+    end
+    stop_enable = 0;
+  endtask
+
+  // Core reset in mid-block, and a new block started in the first cycle after it.
+  task automatic core_reset_block();
+    string name = $sformatf("block %0d (core reset)", blocks_run);
+    int whole_first, whole_second;
+    int first_count;
+    byte unsigned first_bytes [$];
+    int first_start [$], first_length [$];
+    int split;
+
+    build_block(pick(2, 8), 500, END_EXACT);
+    place_block();
+    load_block();
+    walk_block();
+    start_block();
+    first_bytes = block_bytes;
+    first_start = frame_start;
+    first_length = frame_length;
+    first_count = expect_frames;
+    repeat (pick(10, 40000)) @(posedge clk);
+
+    // next block ready in memory before the reset, half the memory away
+    build_block(pick(1, 4), 300, END_ZERO);
+    block_word = (block_word + 20'h80000) & 20'hFFFFF;
+    load_block();
+    walk_block();
+
+    @(negedge clk);
+    rst <= 1'b1;
+    repeat (pick(1, 20)) @(negedge clk);
+    if (busy || done || early || error || format_error || frames != 0)
+      fail($sformatf("%s: status not cleared by the core reset", name));
+    set_window();
+    start_block(1);
+    wait_idle(name);
+    check_status(name, expect_outcome);
+
+    // frames of the first block, then an abort if one was on the line
+    split = rx_mark;
+    whole_first = 0;
+    while (split < rx_events.size() && whole_first < first_count &&
+           payload_equals(rx_events[split], first_bytes, first_start[whole_first],
+                          first_length[whole_first])) begin
+      whole_first++;
+      split++;
+    end
+    if (split < rx_events.size() && rx_events[split].kind == RX_ABORT)
+      split++;
+    check_line(name, split, rx_events.size(), 0, 0, whole_second);
+    if (whole_second != expect_frames)
+      fail($sformatf("%s: %0d frames after the reset, expected %0d", name, whole_second, expect_frames));
+    if (frames != whole_second)
+      fail($sformatf("%s: DL_FRAMES %0d, line %0d", name, frames, whole_second));
+    frames_checked += whole_first;
+  endtask
+
+  // Link-clock reset in mid-frame, with clk_link running or stopped.
+  task automatic link_reset_block(bit clock_stops);
+    string name = $sformatf("block %0d (link reset%s)", blocks_run, clock_stops ? ", clock stopped" : "");
+    int whole;
+    build_block(pick(2, 6), 800, END_EXACT);
+    place_block();
+    load_block();
+    walk_block();
+    start_block();
+    while (busy && !(rx_bits.size() > 40 && !rx_hunting))
+      @(posedge clk);
+    repeat (pick(0, 300)) @(posedge clk);
+    @(negedge clk_link);
+    line_loose = 1;
+    rst_link <= 1'b1;
+    if (verbose)
+      $display("%0t rst_link asserted, DL_FRAMES %0d", $time, frames);
+    if (clock_stops) begin
+      #(pick(100, 3000) * 1000);
+      link_clock_on = 0;
+      #(pick(1000, 20000) * 1000);
+      link_clock_on = 1;
+    end
+    repeat (pick(5, 200)) @(negedge clk_link);
+    rst_link <= 1'b0;
+    wait_idle(name);
+    check_status(name, OUT_ERROR);
+    check_line(name, rx_mark, rx_events.size(), 1, 1, whole);
+    if (frames != whole)
+      fail($sformatf("%s: DL_FRAMES %0d, line %0d", name, frames, whole));
+    #(2_000_000);
+    line_loose = 0;
+  endtask
+
+  // Reads stop for longer than the FIFO lasts, so the frame underruns.
+  task automatic underrun_block();
+    string name = $sformatf("block %0d (underrun)", blocks_run);
+    int whole;
+    build_block(4, 2048, END_EXACT, 2048);
+    place_block();
+    load_block();
+    walk_block();
+    start_block();
+    while (busy && rx_whole(rx_mark) < 1)
+      @(posedge clk);
+    stall_until = cycle + 150_000;
+    wait_idle(name);
+    stall_until = 0;
+    check_status(name, OUT_ERROR);
+    check_line(name, rx_mark, rx_events.size(), 1, 0, whole);
+    if (rx_events.size() == rx_mark || rx_events[$].kind != RX_ABORT)
+      fail($sformatf("%s: no abort on the line", name));
+    if (frames != whole)
+      fail($sformatf("%s: DL_FRAMES %0d, line %0d", name, frames, whole));
+  endtask
+
+  // Nothing may happen on the line or at the engine while no block runs.
+  task automatic idle_checks();
+    int mark = rx_events.size();
+    int issued = reads_issued;
+    @(negedge clk);
+    stop <= 1'b1;
+    @(negedge clk);
+    stop <= 1'b0;
+    init_done <= 1'b0;
+    start <= 1'b1;
+    @(negedge clk);
+    start <= 1'b0;
+    init_done <= 1'b1;
+    repeat (2000) @(posedge clk);
+    if (busy)
+      fail("start accepted while init_done was low");
+    if (rx_events.size() != mark)
+      fail("frames on the line while idle");
+    if (reads_issued != issued)
+      fail("reads while idle");
+  endtask
+
+  // SEQUENCE
+  int seed = 1;
+  int rounds = 2;
+
+  initial begin
+    if ($value$plusargs("seed=%d", seed))
+      random_state = 32'h2545_F491 ^ (seed * 32'h9E37_79B9);
+    void'($value$plusargs("rounds=%d", rounds));
+    verbose = $test$plusargs("verbose");
+
+    repeat (10) @(negedge clk);
+    rst <= 1'b0;
+    @(negedge clk_link);
+    rst_link <= 1'b0;
+    #(3_000_000);
+    line_loose = 0;
+    idle_checks();
+
+    // empty block
+    block_length = 0;
+    block_bytes.delete();
+    place_block();
+    walk_block();
+    start_block();
+    wait_idle("empty block");
+    check_status("empty block", OUT_DONE);
+
+    for (int round = 0; round < rounds; round++) begin
+      grant_percent = pick(20, 100);
+      latency_low = pick(6, 12);
+      latency_high = latency_low + pick(0, 30);
+
+      normal_block(END_EXACT, pick(1, 6), 2048);
+      normal_block(END_ZERO, pick(1, 6), 700);
+      normal_block(END_EXACT, pick(10, 30), 40);
+      normal_block(END_LONG, pick(0, 3), 300);
+      normal_block(END_PAST, pick(0, 3), 300);
+      normal_block(END_CUT, pick(0, 3), 300);
+      error_block();
+      error_block();
+      stop_block(0, 1);
+      stop_block(1, 1);
+      stop_block(1, 0);
+      core_reset_block();
+      link_reset_block(round % 2);
+      error_block();
+      stop_block(pick(0, 1), 1);
+      idle_checks();
+    end
+    underrun_block();
+    normal_block(END_EXACT, 2, 100);
+
+    if (errors == 0 && outcome_count[OUT_DONE] > 0 && outcome_count[OUT_EARLY] > 0 &&
+        outcome_count[OUT_ERROR] > 0 && outcome_count[OUT_FORMAT] > 0) begin
+      $display("PASS tb_dl seed %0d: %0d blocks, %0d frames checked, outcomes done %0d early %0d error %0d format %0d",
+               seed, blocks_run, frames_checked, outcome_count[0], outcome_count[1],
+               outcome_count[2], outcome_count[3]);
+      $finish;
+    end else begin
+      $display("FAIL tb_dl seed %0d: %0d errors, outcomes done %0d early %0d error %0d format %0d",
+               seed, errors, outcome_count[0], outcome_count[1], outcome_count[2], outcome_count[3]);
+      $fatal(1, "tb_dl failed");
+    end
+  end
+
+  // A hung bench fails instead of running on.
+  initial begin
+    #(64'd2_000_000_000_000);
+    $display("FAIL tb_dl: time limit reached");
+    $fatal(1, "tb_dl time limit");
+  end
+
+endmodule
