@@ -64,7 +64,7 @@ link-ooc:
 # Receive window of link 0 on its own pins, with the received characters sent
 # back. The pins are those of flow/swb.lpf, and the spare clock and reset
 # inputs take the oscillator, SPI clock, reset and chip-select pins.
-# LINK_RX_GLOBAL=1 puts D xor S on a global clock through a DCCA.
+# LINK_RX_GLOBAL=0 keeps D xor S on fabric routing instead of the DCCA.
 LINK_WINDOW := $(LINK_BUILD)/window
 
 link-window: flow/swb.lpf
@@ -78,7 +78,7 @@ link-window: flow/swb.lpf
 	  >> $(LINK_WINDOW)/window.lpf
 	test $$(grep -c LOCATE $(LINK_WINDOW)/window.lpf) -eq 8
 	yosys -q -l $(LINK_WINDOW)/yosys.log -p "read_verilog -Irtl $(LINK_RTL) rtl/swb_link_io.v \
-	  flow/swb_link_window.v; chparam -set RX_GLOBAL $(or $(LINK_RX_GLOBAL),0) swb_link_io; \
+	  flow/swb_link_window.v; chparam -set RX_GLOBAL $(or $(LINK_RX_GLOBAL),1) swb_link_io; \
 	  synth_ecp5 -nowidelut -top swb_link_window -json $(LINK_WINDOW)/window.json"
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --placer static --seed $(or $(LINK_SEED),1) \
 	  --json $(LINK_WINDOW)/window.json --lpf $(LINK_WINDOW)/window.lpf \

@@ -1,6 +1,6 @@
 // SpaceWire pin cells of one link: output register pairs and the D xor S receive clock.
 module swb_link_io #(
-  parameter RX_GLOBAL = 0           // 1: D xor S through a DCCA onto a global clock
+  parameter RX_GLOBAL = 1           // 0: D xor S stays on fabric routing
 ) (
   input  wire       clk_link,
   input  wire       rst_link,
@@ -33,9 +33,10 @@ module swb_link_io #(
   );
 
   // RECEIVE CLOCK
-  // By default D xor S stays on fabric routing. nextpnr gives the global
-  // network no delay, so only a fabric clock has a receive window that the
-  // routed delays bound. The XOR is kept as its own LUT.
+  // The XOR is kept as its own LUT. nextpnr gives the global network no delay,
+  // so the receive window of the DCCA clock is not bounded by the routed
+  // delays. On fabric routing it is, but nextpnr then checks hold across the
+  // clock skew and cannot repair a violation.
   (* keep, noglobal *) wire clk_rx_raw = pin_d_in ^ pin_s_in;
 
   generate
