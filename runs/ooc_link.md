@@ -79,7 +79,7 @@ listed but not found: clk_link -> clk_core ^(g_slot\[\d\]\.u_link\.)?fifo_rst_co
 93 crossing endpoints, 0 failures
 ```
 
-The `fifo_rst_core` row is not found because `rst_link` is a port here, not a
+The `fifo_rst_core` row was not found because `rst_link` is a port here, not a
 `clk_link` register. With the `rx_flags_meta` row removed from a copy of the
 list (`LINK_CROSSINGS=...`) the same run stops with `93 crossing endpoints, 6
 failures` and the unlisted flops named.
@@ -94,3 +94,93 @@ failures` and the unlisted flops named.
   full design.
 - The crossing check ran on one link out of context. The slot prefixes of
   links 1 to 7 and the `fifo_rst_core` row need the routed top level.
+
+## Second pass: link clock reset, drop EEPs, receive window
+
+`rst_link` used to reset the core halves of both FIFOs asynchronously, and
+`tx_ready` followed the status handshake, so it stayed high for up to 14
+`clk_core` cycles after `rst_link` rose. With `clk_link` stopped, as a lost
+PLL 2 lock may leave it, the core did not see the reset at all. Now
+`rst_link` presets `link_clearing`, the core sees it after two flops, closes
+both ports in that cycle and holds its FIFO halves one cycle later. The
+`clk_link` and `clk_rx` halves are cleared only after that acknowledge. The
+`fifo_rst_core` synchronizer is gone, so its row in `flow/crossings.tsv` is
+now stale. The request rides in `link_evt_meta` and the acknowledge in
+`core_ctrl_meta`, both listed.
+
+The new stopped-clock test also showed a restart that failed once. The far
+end sent a single NULL before its FCTs, and the receiver's reset synchronizer
+swallowed its first two bits. The bit history is now kept out of the reset.
+
+A drop now closes the packet the port had begun with one EEP and a packet cut
+among the discarded characters with a second one, after `link_lost` and once
+`link_hold` is low.
+
+New checks in `tb_link`, run with `make link-test LINK_TEST_SEEDS=1` against
+the RTL before this pass (`LINK_SRC=` a copy of the old `rtl/`):
+
+```
+ERROR A: core FIFO half changed between clk_core edges
+ERROR link 0: character taken 14 clk_core edges after rst_link rose
+ERROR link reset: A still running with clk_link stopped
+ERROR link reset: 1 failed starts before Run
+ERROR queued disconnect: B saw 0 EEPs, 0 of them alone, expected 1
+FAIL tb_link: 200 errors
+```
+
+The second EEP was checked the same way against the previous commit
+(`full disconnect: B saw 1 EEPs, 0 of them alone, expected 2`). `make
+link-lint` now fails on any `clk_core` flop with an asynchronous reset. On the
+old RTL it lists the FIFO pointer flops and stops.
+
+| Check | Before | After |
+|---|---|---|
+| `make link-test`, seeds 1 2 3 | FAIL, 200 errors on seed 1 | PASS, 0 errors on each |
+| `make link-x` | PASS | PASS |
+| `make link-lint` | FAIL, asynchronous `clk_core` flops | PASS |
+| last `tx_ready` transfer after `rst_link` | 14 `clk_core` edges | 2 edges |
+| `make lint` (top level) | | PASS |
+
+Out of context after this pass (`make link-ooc LINK_SEED=n`):
+
+| Run | Seed | LUT4 | DFF | EBR | `clk_link` (MHz) | `clk_core` (MHz) | `clk_rx` (MHz) |
+|---|---|---|---|---|---|---|---|
+| first pass | 1 | 683 | 540 | 2 | 151.03 | 179.37 | 239.75 |
+| first pass | 2 | 683 | 540 | 2 | 155.21 | 169.64 | 264.69 |
+| second pass | 1 | 674 | 547 | 2 | 155.01 | 153.35 | 164.64 |
+| second pass | 2 | 674 | 547 | 2 | 154.34 | 138.95 | 177.43 |
+| second pass | 3 | 674 | 547 | 2 | 144.43 | 146.33 | 186.57 |
+| second pass | 4 | 674 | 547 | 2 | 152.04 | 148.99 | 168.01 |
+
+`clk_core` lost margin to the discard tracking. Its worst path on seed 2 runs
+from the receive FIFO output register through the (14,9) decoder into the
+enable of `port_tail` (7.20 ns). `clk_rx` is lower because the RAM write moved
+to the falling edge, which gives the write path half a period. Every seed finds
+97 crossing endpoints, all listed, the largest 1.32 ns against 10 ns.
+
+The receive window is measured with `make link-window` on link 0's pins and
+derived in `doc/link_timing.rst`. With the DCCA it is not bounded, because
+nextpnr gives the global net no delay:
+
+```
+u_link_io.g_global.u_dcca  fall  u_link.u_rx.d_fall_TRELLIS_FF_Q/M  2.99  5.33  5.30  2.34  2.34  0.86 UNBOUNDED
+FAIL check_rx_window: 1 links, 0 failures, 1 unbounded
+```
+
+With the clock on fabric routing the window is bounded, but nextpnr reported
+hold violations in the `clk_rx` domain on seeds 1 and 4:
+
+```
+ERROR: Hold/min time violation for clock 'posedge clk_rx':
+Info:   clk-skew -0.60 -0.60 Net clk_rx (57,42) -> (57,42)
+Info:       hold -0.23 -0.12 Source u_link.u_rx.hist_TRELLIS_FF_Q_4.M
+```
+
+So the DCCA stays and `make link-window` fails until the global insertion
+delay is known. The script was also seen to fail on an SDF with one
+interconnect line removed and on the DCCA run with an assumed global delay of
+1.0 to 2.5 ns.
+
+Not checked in this pass: the full design with the new link (the lead's
+place and route), the receive window of links 1 to 7, and the port's logging
+of the lone EEP, which needs a change in `swb_port`.
