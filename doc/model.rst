@@ -130,6 +130,13 @@ with reads of the EDAC counters, the buffer counters and the error log.
        left to the scrubber, scrubber disabled until the reads are done
      - correction, write-back, R6 where a merge happens, counters, log
      - 16 commands, 0.91 ms
+   * - ``flip_merge``
+     - single flips met by a read and, swept in 16 ns steps, a partial write
+       from another link that can merge into the fix entry, and double flips
+       met by two partial writes from two links, swept in 8 ns steps
+     - R6 for fix entries and slot entries, status 0x10 for every merged
+       packet
+     - 146 commands, 0.47 ms
    * - ``errors``
      - every discard and every error status, a window on port 2, a logical
        address on port 3, then reads showing that nothing was written
@@ -224,6 +231,8 @@ Not checked
 - Which dropped-partial log entry comes where among the EDAC entries.
 - The emulator never merges or stalls, so merges and hazards are seen only in
   RTL runs and in hand-written traces of the tests.
+- No scenario places a merge into a scrub entry on purpose, because the
+  scrub slot cannot be aimed at from a link script.
 
 The tests corrupt a good emulator run (a trace line, a reply byte, an end
 marker, an image word, a log word, a flip, an SPI read, a missing file) and

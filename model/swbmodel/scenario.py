@@ -207,7 +207,9 @@ def build_traffic(run, rng, size):
         recent = None
         for _ in range(size["packets"]):
             choice = rng.random()
-            if choice < 0.3:
+            if choice < 0.15:
+                script.masked(8 * rng.randrange(0, 4), random_groups(rng, 1, zero_chance=0))
+            elif choice < 0.3:
                 groups = random_groups(rng, rng.randrange(1, 9))
                 script.masked(8 * rng.randrange(0, shared // 8 - len(groups) + 1), groups)
             elif choice < 0.5:
@@ -434,6 +436,60 @@ def build_flips(run, rng, size):
     run.log_drain = 16
 
 
+def build_flip_merge(run, rng, size):
+    """Flipped words met by a read and a partial write, or by two partial writes."""
+    clock, reader, writers = run.links[7], run.links[0], run.links[1:4]
+    step = size["step_ns"]
+    singles = [0x40 + i for i in range(size["steps"])]
+    doubles = [0x80 + i for i in range(size["steps"])]
+    for word in singles + doubles:
+        reader.write(8 * word, random_bytes(rng, 8))
+    reader.wait_all()
+    reader.mark("flip")
+    for word in singles:
+        run.flips_timed.append((0, "flip", 20000, word, 1 << rng.randrange(72)))
+    for word in doubles:
+        first, second = rng.sample(range(72), 2)
+        run.flips_timed.append((0, "flip", 20000, word, 1 << first | 1 << second))
+    clock.wait_link(reader)
+    clock.delay(60000)
+
+    # A corrected read queues a fix, and a partial write meets the fix entry
+    for index, word in enumerate(singles):
+        clock.read(0, 8)
+        # The write packet is 11 characters longer than the read, so it starts 550 ns
+        # earlier, and its sweep begins 60 ns after the read because the fix issues
+        # about ten cycles after it.
+        for script, offset in ((reader, 1000), (writers[0], 510 + 2 * step * index)):
+            script.wait_link(clock)
+            script.delay(offset)
+            if script is reader:
+                script.read(8 * word, 8)
+            else:
+                script.masked(8 * word, [(1 << rng.randrange(8), random_bytes(rng, 8))])
+        clock.delay(1500)
+
+    # Two partial writes meet an uncorrectable word
+    for index, word in enumerate(doubles):
+        clock.read(0, 8)
+        for script, offset in ((writers[1], 0), (writers[2], step * index)):
+            script.wait_link(clock)
+            script.delay(500 + offset)
+            script.masked(8 * word, [(rng.randrange(1, 128), random_bytes(rng, 8))])
+        clock.delay(1500)
+
+    for script in run.links[:4]:
+        script.wait_all()
+        clock.wait_link(script)
+    for word in doubles:
+        clock.write(8 * word, random_bytes(rng, 8))
+    clock.read(8 * singles[0], 8 * len(singles))
+    clock.read(8 * doubles[0], 8 * len(doubles))
+    clock.wait_all()
+    run.spi_setup = identity_checks() + [files.SpiWrite(reg.CONTROL, reg.CONTROL_SCRUB_DISABLE)]
+    run.log_drain = 4
+
+
 def build_errors(run, rng, size):
     windowed = run.links[2]
     windowed.config = bridge.PortConfig(window_base=0x1000, window_limit=0x2000)
@@ -518,6 +574,7 @@ BUILDERS = {
     "read_clear": build_read_clear,
     "drop": build_drop,
     "flips": build_flips,
+    "flip_merge": build_flip_merge,
     "errors": build_errors,
     "resets": build_resets,
 }
