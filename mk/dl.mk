@@ -24,3 +24,7 @@ dl-test:
 	  grep -E '^(PASS|FAIL)' $(DL_SIM)/tb_dl_s$$seed.log || echo "FAIL tb_dl seed $$seed: no result"; \
 	  grep -q '^PASS tb_dl' $(DL_SIM)/tb_dl_s$$seed.log || { grep -m5 ERROR $(DL_SIM)/tb_dl_s$$seed.log; exit 1; }; \
 	done
+
+# Each planted bug must make dl-test fail.
+dl-test-bug:
+	tb/unit/dl/plant.sh $(DL_BUILD)/bugs

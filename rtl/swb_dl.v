@@ -53,6 +53,7 @@ module swb_dl #(
   wire        run;
   wire        primed;
   wire        stop_req;
+  wire        block_parity;
   wire        line_active;
   wire        line_ended;
   wire [1:0]  line_cause;
@@ -92,6 +93,7 @@ module swb_dl #(
     .run          (run),
     .primed       (primed),
     .stop_req     (stop_req),
+    .block_parity (block_parity),
     .line_active  (line_active),
     .line_ended   (line_ended),
     .line_cause   (line_cause),
@@ -151,6 +153,8 @@ module swb_dl #(
     .fifo_ready   (fifo_ready),
     .run          (run),
     .primed       (primed),
+    .busy         (busy),
+    .block_parity (block_parity),
     .stop_req     (stop_req),
     .stop_enable  (stop_enable),
     .stop_in      (stop_in),

@@ -44,6 +44,7 @@ module swb_dl_dma #(
   output reg         run,
   output reg         primed,
   output reg         stop_req,
+  output reg         block_parity,
 
   // levels from clk_link
   input  wire        line_active,
@@ -275,6 +276,7 @@ module swb_dl_dma #(
       run          <= 1'b0;
       primed       <= 1'b0;
       stop_req     <= 1'b0;
+      block_parity <= 1'b0;
       busy         <= 1'b0;
       done         <= 1'b0;
       early        <= 1'b0;
@@ -344,6 +346,7 @@ module swb_dl_dma #(
           if (start && init_done) begin
             phase        <= PH_PREPARE;
             busy         <= 1'b1;
+            block_parity <= ~block_parity;
             done         <= 1'b0;
             early        <= 1'b0;
             error        <= 1'b0;

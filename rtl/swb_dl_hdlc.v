@@ -17,6 +17,8 @@ module swb_dl_hdlc #(
   output wire       fifo_ready,
 
   // levels from clk_core
+  input  wire       busy,           // block accepted by the engine
+  input  wire       block_parity,   // flips with every accepted start
   input  wire       run,
   input  wire       primed,
   input  wire       stop_req,
@@ -59,20 +61,23 @@ module swb_dl_hdlc #(
   localparam [PHASE_BITS-1:0] PHASE_LAST = BIT_CYCLES - 1;
   localparam [PHASE_BITS-1:0] PHASE_HALF = BIT_CYCLES / 2;
 
-  // Crossing clk_core -> clk_link: run, primed, host stop, stop enable (levels), two flops
-  (* ASYNC_REG = "TRUE" *) reg [3:0] core_ctrl_meta;
-  (* ASYNC_REG = "TRUE" *) reg [3:0] core_ctrl_sync;
+  // Crossing clk_core -> clk_link: block parity, busy, run, primed, host stop,
+  // stop enable (levels), two flops
+  (* ASYNC_REG = "TRUE" *) reg [5:0] core_ctrl_meta;
+  (* ASYNC_REG = "TRUE" *) reg [5:0] core_ctrl_sync;
   // Stop request pin, asynchronous, two flops
   (* ASYNC_REG = "TRUE" *) reg       stop_in_meta;
   (* ASYNC_REG = "TRUE" *) reg       stop_in_sync;
 
   always @(posedge clk_link) begin
-    core_ctrl_meta <= {run, primed, stop_req, stop_enable};
+    core_ctrl_meta <= {block_parity, busy, run, primed, stop_req, stop_enable};
     core_ctrl_sync <= core_ctrl_meta;
     stop_in_meta   <= stop_in;
     stop_in_sync   <= stop_in_meta;
   end
 
+  wire parity_line  = core_ctrl_sync[5];
+  wire busy_line    = core_ctrl_sync[4];
   wire run_line     = core_ctrl_sync[3];
   wire primed_line  = core_ctrl_sync[2];
   wire stop_host    = core_ctrl_sync[1];
@@ -121,6 +126,7 @@ module swb_dl_hdlc #(
   reg  [15:0] crc;
   reg         stop_pending;
   reg         stop_last;
+  reg         parity_last;
 
   wire stop_rise = stop_in_sync & ~stop_last & stop_allowed;
 
@@ -274,6 +280,7 @@ module swb_dl_hdlc #(
       crc            <= 16'hFFFF;
       stop_pending   <= 1'b0;
       stop_last      <= 1'b0;
+      parity_last    <= parity_line;
       active         <= 1'b0;
       ended          <= 1'b0;
       end_cause      <= CAUSE_DONE;
@@ -284,9 +291,13 @@ module swb_dl_hdlc #(
       tx_s      <= {2{phase_next >= PHASE_HALF}};
       stop_last <= stop_in_sync;
 
-      if (!active)
+      // A stop edge counts from the start of a block, also before the framer
+      // has opened it. A new block clears it, which the parity shows even when
+      // busy was low for too short a time to be seen here.
+      parity_last <= parity_line;
+      if (parity_line != parity_last)
         stop_pending <= 1'b0;
-      else if (stop_rise)
+      else if (stop_rise && busy_line)
         stop_pending <= 1'b1;
 
       if (bit_end) begin

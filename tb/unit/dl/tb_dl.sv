@@ -270,6 +270,7 @@ module tb_dl;
   class RxEvent;
     int          kind;
     byte unsigned payload [$];
+    logic [15:0] fcs;               // as received, low byte first on the line
     realtime     time_seen;
   endclass
 
@@ -305,6 +306,7 @@ module tb_dl;
       crc = ~crc;
       if (bytes[bytes.size() - 2] == crc[7:0] && bytes[bytes.size() - 1] == crc[15:8]) begin
         event_seen.kind = RX_GOOD;
+        event_seen.fcs  = {bytes[bytes.size() - 1], bytes[bytes.size() - 2]};
         for (int i = 0; i < bytes.size() - 2; i++)
           event_seen.payload.push_back(bytes[i]);
       end else begin
@@ -595,6 +597,15 @@ module tb_dl;
     load_block();
     walk_block();
     start_block();
+    if (pick(0, 2) == 0) begin
+      // a second start while busy is ignored
+      repeat (pick(1, 3000)) @(negedge clk);
+      if (busy) begin
+        start <= 1'b1;
+        @(negedge clk);
+        start <= 1'b0;
+      end
+    end
     wait_idle(name);
     check_status(name, expect_outcome);
     check_line(name, rx_mark, rx_events.size(), 0, 0, whole);
@@ -602,6 +613,60 @@ module tb_dl;
       fail($sformatf("%s: %0d frames on the line, expected %0d", name, whole, expect_frames));
     if (frames != whole)
       fail($sformatf("%s: DL_FRAMES %0d, line %0d", name, frames, whole));
+  endtask
+
+  // Frames of known content: the FCS check string, and all ones, which
+  // needs a stuffed zero after every five bits.
+  task automatic directed_block();
+    string name = $sformatf("block %0d (check value and stuffing)", blocks_run);
+    string check = "123456789";
+    int whole;
+    block_bytes.delete();
+    block_bytes.push_back(8'h00);
+    block_bytes.push_back(8'd9);
+    for (int i = 0; i < 9; i++)
+      block_bytes.push_back(check[i]);
+    block_bytes.push_back(8'h00);
+    block_bytes.push_back(8'd200);
+    repeat (200) block_bytes.push_back(8'hFF);
+    block_bytes.push_back(8'h00);
+    block_bytes.push_back(8'd1);
+    block_bytes.push_back(8'h7E);
+    block_length = block_bytes.size();
+    place_block();
+    load_block();
+    walk_block();
+    start_block();
+    wait_idle(name);
+    check_status(name, OUT_DONE);
+    check_line(name, rx_mark, rx_events.size(), 0, 0, whole);
+    if (whole != 3 || frames != 3)
+      fail($sformatf("%s: %0d frames on the line, DL_FRAMES %0d, expected 3", name, whole, frames));
+    else if (rx_events[rx_mark].fcs != 16'h906E)
+      fail($sformatf("%s: FCS of the check string %04x, expected 906e", name, rx_events[rx_mark].fcs));
+  endtask
+
+  // A stop before any frame has started ends the block at once, with none sent.
+  task automatic immediate_stop_block();
+    string name = $sformatf("block %0d (stop at start)", blocks_run);
+    int whole;
+    realtime stopped;
+    build_block(pick(1, 4), 300, END_EXACT);
+    place_block();
+    load_block();
+    walk_block();
+    start_block();
+    stop <= 1'b1;
+    @(negedge clk);
+    stop <= 1'b0;
+    stopped = $realtime;
+    wait_idle(name);
+    check_status(name, OUT_EARLY);
+    check_line(name, rx_mark, rx_events.size(), 0, 0, whole);
+    if (whole != 0 || frames != 0)
+      fail($sformatf("%s: %0d frames on the line, DL_FRAMES %0d", name, whole, frames));
+    if ($realtime - stopped > 10_000_000)
+      fail($sformatf("%s: ended %0t ps after the stop", name, $realtime - stopped));
   endtask
 
   task automatic error_block();
@@ -666,7 +731,8 @@ module tb_dl;
     check_line(name, rx_mark, rx_events.size(), 0, 0, whole);
     if (frames != whole)
       fail($sformatf("%s: DL_FRAMES %0d, line %0d", name, frames, whole));
-    if (!stop_sent || !enabled || (done && whole == expect_frames)) begin
+    // A stop that came three or more frames before the end must end the block early.
+    if (!stop_sent || !enabled || (done && whole == expect_frames && whole_at_stop + 3 > expect_frames)) begin
       check_status(name, OUT_DONE);
       if (whole != expect_frames)
         fail($sformatf("%s: %0d frames on the line, expected %0d", name, whole, expect_frames));
@@ -696,7 +762,7 @@ module tb_dl;
     first_start = frame_start;
     first_length = frame_length;
     first_count = expect_frames;
-    repeat (pick(10, 40000)) @(posedge clk);
+    repeat (pick(0, 1) ? pick(1, 200) : pick(200, 40000)) @(posedge clk);
 
     // next block ready in memory before the reset, half the memory away
     build_block(pick(1, 4), 300, END_ZERO);
@@ -737,7 +803,8 @@ module tb_dl;
   task automatic link_reset_block(bit clock_stops);
     string name = $sformatf("block %0d (link reset%s)", blocks_run, clock_stops ? ", clock stopped" : "");
     int whole;
-    build_block(pick(2, 6), 800, END_EXACT);
+    int whole_at_reset;
+    build_block(pick(2, 6), 800, END_EXACT, 100);
     place_block();
     load_block();
     walk_block();
@@ -746,6 +813,7 @@ module tb_dl;
       @(posedge clk);
     repeat (pick(0, 300)) @(posedge clk);
     @(negedge clk_link);
+    whole_at_reset = rx_whole(rx_mark);
     line_loose = 1;
     rst_link <= 1'b1;
     if (verbose)
@@ -759,7 +827,8 @@ module tb_dl;
     repeat (pick(5, 200)) @(negedge clk_link);
     rst_link <= 1'b0;
     wait_idle(name);
-    check_status(name, OUT_ERROR);
+    // a reset after the last frame has left may find the block already done
+    check_status(name, (done && whole_at_reset == expect_frames) ? OUT_DONE : OUT_ERROR);
     check_line(name, rx_mark, rx_events.size(), 1, 1, whole);
     if (frames != whole)
       fail($sformatf("%s: DL_FRAMES %0d, line %0d", name, frames, whole));
@@ -809,6 +878,23 @@ module tb_dl;
       fail("frames on the line while idle");
     if (reads_issued != issued)
       fail("reads while idle");
+
+    // each reset alone while idle
+    @(negedge clk);
+    rst <= 1'b1;
+    repeat (pick(1, 10)) @(negedge clk);
+    rst <= 1'b0;
+    @(negedge clk_link);
+    line_loose = 1;
+    rst_link <= 1'b1;
+    repeat (pick(5, 50)) @(negedge clk_link);
+    rst_link <= 1'b0;
+    #(2_000_000);
+    line_loose = 0;
+    if (busy || done || early || error || format_error)
+      fail("status after resets while idle");
+    if (rx_events.size() != mark)
+      fail("frames on the line after resets while idle");
   endtask
 
   // SEQUENCE
@@ -828,6 +914,15 @@ module tb_dl;
     #(3_000_000);
     line_loose = 0;
     idle_checks();
+
+    begin : check_value
+      logic [15:0] crc = 16'hFFFF;
+      string check = "123456789";
+      for (int i = 0; i < 9; i++)
+        crc = fcs_update(crc, check[i]);
+      if (~crc != 16'h906E)
+        fail($sformatf("bench FCS-16 check value %04x", ~crc));
+    end
 
     // empty block
     block_length = 0;
@@ -858,6 +953,8 @@ module tb_dl;
       link_reset_block(round % 2);
       error_block();
       stop_block(pick(0, 1), 1);
+      directed_block();
+      immediate_stop_block();
       idle_checks();
     end
     underrun_block();
