@@ -23,7 +23,6 @@ class Checks:
         self.notes = []
         self.coverage = ""
 
-
     def expect(self, name, condition, message):
         if condition:
             self.passed[name] += 1
