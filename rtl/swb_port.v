@@ -196,6 +196,20 @@ module swb_port (
     end
   endtask
 
+  // DROP ACCOUNTING
+  // The link closes a cut packet with an EEP only after the abort. A drop
+  // already logged by the abort is not logged again by that EEP, and an EEP
+  // for a packet the parser never saw is logged on its own.
+  reg cut_logged;
+
+  always @(posedge clk or posedge local_rst)
+    if (local_rst)
+      cut_logged <= 1'b0;
+    else if (abort && (rx_state != S_HDR || hdr_index != 4'd0))
+      cut_logged <= 1'b1;
+    else if (link_running || (!abort && !hold && rx_state == S_HDR && rx_take && rx_cut))
+      cut_logged <= 1'b0;
+
   always @(posedge clk or posedge local_rst) begin
     if (local_rst) begin
       rx_state           <= S_HDR;
@@ -272,7 +286,7 @@ module swb_port (
               if (rx_is_control) begin
                 // an EEP between packets while the link is down carries nothing
                 if (rx_cut)
-                  evt_drop <= (hdr_index != 4'd0);
+                  evt_drop <= (hdr_index != 4'd0) || !cut_logged;
                 else
                   evt_header_discard <= 1'b1;
                 hdr_index <= 4'd0;
