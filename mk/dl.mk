@@ -28,3 +28,23 @@ dl-test:
 # Each planted bug must make dl-test fail.
 dl-test-bug:
 	tb/unit/dl/plant.sh $(DL_BUILD)/bugs
+
+dl-synth:
+	mkdir -p $(DL_BUILD)/ooc
+	yosys -q -l $(DL_BUILD)/ooc/yosys.log -p "read_verilog -Irtl $(DL_RTL); \
+	  synth_ecp5 -nowidelut -top swb_dl -json $(DL_BUILD)/ooc/swb_dl.json; \
+	  tee -q -o $(DL_BUILD)/ooc/stat.txt stat"
+
+# Out of context at 120 MHz for clk and 133 MHz for clk_link, a third above 90 and 100.
+dl-ooc: dl-synth
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
+	  --json $(DL_BUILD)/ooc/swb_dl.json --pre-pack tb/unit/dl/ooc_clocks.py \
+	  --seed $(or $(DL_SEED),1) --report $(DL_BUILD)/ooc/report.json \
+	  --detailed-timing-report --write $(DL_BUILD)/ooc/routed.json \
+	  --sdf $(DL_BUILD)/ooc/routed.sdf --log $(DL_BUILD)/ooc/nextpnr.log > /dev/null 2>&1 \
+	  || (grep -E 'ERROR|FAIL' $(DL_BUILD)/ooc/nextpnr.log; false)
+	grep -E 'Total (LUT4s|DFFs)|DP16KD:' $(DL_BUILD)/ooc/nextpnr.log
+	$(PYTHON) tb/unit/host/ooc_check.py $(DL_BUILD)/ooc/report.json clk=120 clk_link=133
+	$(PYTHON) scripts/check_crossings.py --routed $(DL_BUILD)/ooc/routed.json \
+	  --sdf $(DL_BUILD)/ooc/routed.sdf --list tb/unit/dl/crossings.tsv \
+	  --report $(DL_BUILD)/ooc/crossings.txt

@@ -73,9 +73,10 @@ module swb_dl_dma #(
 
   localparam [2:0] PA_LEN_HI = 3'd0,
                    PA_LEN_LO = 3'd1,
-                   PA_DATA   = 3'd2,
-                   PA_EOF    = 3'd3,
-                   PA_DONE   = 3'd4;
+                   PA_CHECK  = 3'd2,
+                   PA_DATA   = 3'd3,
+                   PA_EOF    = 3'd4,
+                   PA_DONE   = 3'd5;
 
   localparam [3:0]  CREDITS      = SKID_DEPTH;
   localparam [11:0] FIFO_ROOM    = 12'd1024 - 12'd24;
@@ -131,9 +132,12 @@ module swb_dl_dma #(
   reg         room;
 
   reg  [23:0] remaining;            // block bytes not yet consumed
-  reg  [2:0]  lane;
+  reg         at_end;               // remaining == 0
+  reg         at_last;              // remaining == 1
   reg  [7:0]  length_high;
   reg  [11:0] frame_left;
+  reg         length_zero;
+  reg         length_big;           // above 2,048
 
   // READ BUFFER
   // 16 words in distributed RAM. A read is requested only when the FIFO can
@@ -148,10 +152,16 @@ module swb_dl_dma #(
     if (rr_valid)
       buffer[buffer_write] <= {rr_err, rr_data};
 
-  wire [64:0] head      = buffer[buffer_read];
-  wire        head_ok   = (buffer_count != 5'd0);
-  wire        head_bad  = head[64];
-  wire [7:0]  head_byte = head[8*lane +: 8];
+  // HEAD WORD
+  // The word being unpacked is held in a shift register, so the parser
+  // always takes bits 7:0.
+  reg  [63:0] head_word;
+  reg         head_bad;
+  reg         head_ok;
+  reg  [2:0]  lane;
+
+  wire [7:0]  head_byte = head_word[7:0];
+  wire        head_load = ~head_ok & (buffer_count != 5'd0);
 
   // PARSER STEP
   // At most one FIFO entry and one consumed byte a cycle. Entries wait until
@@ -174,11 +184,11 @@ module swb_dl_dma #(
     if (can_push) begin
       case (parse)
         PA_LEN_HI:
-          if (remaining == 24'd0) begin
+          if (at_end) begin
             push       = 1'b1;
             push_char  = CHAR_END;
             parse_next = PA_DONE;
-          end else if (remaining == 24'd1) begin
+          end else if (at_last) begin
             push       = 1'b1;
             push_char  = CHAR_FORMAT;
             parse_next = PA_DONE;
@@ -197,19 +207,22 @@ module swb_dl_dma #(
             push_char  = CHAR_ABORT;
             parse_next = PA_DONE;
           end else if (head_ok) begin
-            consume = 1'b1;
-            if (length_high == 8'd0 && head_byte == 8'd0) begin
-              push       = 1'b1;
-              push_char  = CHAR_END;
-              parse_next = PA_DONE;
-            end else if (length_high > 8'h08 || (length_high == 8'h08 && head_byte != 8'd0) ||
-                         {8'd0, length_high, head_byte} > remaining - 24'd1) begin
-              push       = 1'b1;
-              push_char  = CHAR_FORMAT;
-              parse_next = PA_DONE;
-            end else begin
-              parse_next = PA_DATA;
-            end
+            consume    = 1'b1;
+            parse_next = PA_CHECK;
+          end
+
+        // remaining already excludes the two length bytes here
+        PA_CHECK:
+          if (length_zero) begin
+            push       = 1'b1;
+            push_char  = CHAR_END;
+            parse_next = PA_DONE;
+          end else if (length_big || {12'd0, frame_left} > remaining) begin
+            push       = 1'b1;
+            push_char  = CHAR_FORMAT;
+            parse_next = PA_DONE;
+          end else begin
+            parse_next = PA_DATA;
           end
 
         PA_DATA:
@@ -264,9 +277,16 @@ module swb_dl_dma #(
       popped       <= 11'd0;
       room         <= 1'b0;
       remaining    <= 24'd0;
-      lane         <= 3'd0;
+      at_end       <= 1'b1;
+      at_last      <= 1'b0;
       length_high  <= 8'd0;
       frame_left   <= 12'd0;
+      length_zero  <= 1'b0;
+      length_big   <= 1'b0;
+      head_word    <= 64'd0;
+      head_bad     <= 1'b0;
+      head_ok      <= 1'b0;
+      lane         <= 3'd0;
       buffer_write <= 4'd0;
       buffer_read  <= 4'd0;
       buffer_count <= 5'd0;
@@ -310,12 +330,23 @@ module swb_dl_dma #(
       credits  <= credits - {3'd0, issue} + {3'd0, rq_credit};
       reserved <= reserved + {4'd0, issue} - {4'd0, release_word};
 
-      // read buffer
+      // read buffer and head word
       if (rr_valid)
         buffer_write <= buffer_write + 4'd1;
-      if (release_word)
+      if (head_load)
         buffer_read <= buffer_read + 4'd1;
-      buffer_count <= buffer_count + {4'd0, rr_valid} - {4'd0, release_word};
+      buffer_count <= buffer_count + {4'd0, rr_valid} - {4'd0, head_load};
+
+      if (head_load) begin
+        {head_bad, head_word} <= buffer[buffer_read];
+        head_ok               <= 1'b1;
+        lane                  <= 3'd0;
+      end else if (consume) begin
+        head_word <= head_word >> 8;
+        lane      <= lane + 3'd1;
+        if (lane == 3'd7)
+          head_ok <= 1'b0;
+      end
 
       // FIFO space, one cycle old, with margin for that cycle
       popped <= gray_to_bin(pop_gray_sync);
@@ -328,15 +359,19 @@ module swb_dl_dma #(
       // parser
       parse <= parse_next;
       if (consume) begin
-        lane      <= lane + 3'd1;
         remaining <= remaining - 24'd1;
+        at_end    <= (remaining == 24'd1);
+        at_last   <= (remaining == 24'd2);
       end
       if (consume && parse == PA_LEN_HI)
         length_high <= head_byte;
-      if (consume && parse == PA_LEN_LO)
-        frame_left <= frame_length;
-      else if (consume && parse == PA_DATA)
+      if (consume && parse == PA_LEN_LO) begin
+        frame_left  <= frame_length;
+        length_zero <= (length_high == 8'd0) && (head_byte == 8'd0);
+        length_big  <= (length_high > 8'h08) || (length_high == 8'h08 && head_byte != 8'd0);
+      end else if (consume && parse == PA_DATA) begin
         frame_left <= frame_left - 12'd1;
+      end
 
       if (pushed >= PRIME_COUNT || parse == PA_DONE)
         primed <= run;
@@ -357,7 +392,8 @@ module swb_dl_dma #(
             next_word    <= base[22:3];
             words_left   <= {1'b0, length[23:3]} + {21'd0, length[2:0] != 3'd0};
             remaining    <= length;
-            lane         <= 3'd0;
+            at_end       <= (length == 24'd0);
+            at_last      <= (length == 24'd1);
             parse        <= PA_LEN_HI;
           end
 
@@ -402,6 +438,7 @@ module swb_dl_dma #(
             buffer_write <= 4'd0;
             buffer_read  <= 4'd0;
             buffer_count <= 5'd0;
+            head_ok      <= 1'b0;
           end
         end
 

@@ -159,7 +159,14 @@ module swb_dl_hdlc #(
   reg        open_block;
   reg        close_block;
 
-  wire is_data = ~fifo_char[8] & ~fifo_bad;
+  // FIFO HEAD
+  // The decoded FIFO output is registered, which keeps the SEC-DED decoder
+  // out of the symbol decision. The framer reads one entry per symbol at most.
+  reg       head_valid;
+  reg [8:0] head_char;
+  reg       head_bad;
+
+  wire is_data = ~head_char[8] & ~head_bad;
 
   always @(*) begin
     next_symbol  = FLAG;
@@ -192,19 +199,19 @@ module swb_dl_hdlc #(
           finish       = 1'b1;
           finish_cause = CAUSE_EARLY;
           next_state   = ST_ENDING;
-        end else if (primed_line && fifo_valid) begin
+        end else if (primed_line && head_valid) begin
           take = 1'b1;
           if (is_data) begin
-            next_symbol  = fifo_char[7:0];
+            next_symbol  = head_char[7:0];
             next_stuffed = 1'b1;
             crc_start    = 1'b1;
             next_state   = ST_DATA;
           end else begin
             finish     = 1'b1;
             next_state = ST_ENDING;
-            if (fifo_char == CHAR_END)
+            if (head_char == CHAR_END)
               finish_cause = CAUSE_DONE;
-            else if (fifo_char == CHAR_FORMAT)
+            else if (head_char == CHAR_FORMAT)
               finish_cause = CAUSE_FORMAT;
             else
               finish_cause = CAUSE_ERROR;
@@ -219,18 +226,18 @@ module swb_dl_hdlc #(
           next_symbol = ABORT;
           close_block = 1'b1;
           next_state  = ST_IDLE;
-        end else if (fifo_valid && is_data) begin
+        end else if (head_valid && is_data) begin
           take         = 1'b1;
-          next_symbol  = fifo_char[7:0];
+          next_symbol  = head_char[7:0];
           next_stuffed = 1'b1;
           crc_add      = 1'b1;
-        end else if (fifo_valid && fifo_char == CHAR_EOF) begin
+        end else if (head_valid && head_char == CHAR_EOF) begin
           take         = 1'b1;
           next_symbol  = fcs[7:0];
           next_stuffed = 1'b1;
           next_state   = ST_FCS_HI;
         end else begin
-          take         = fifo_valid;
+          take         = head_valid;
           next_symbol  = ABORT;
           finish       = 1'b1;
           finish_cause = CAUSE_ERROR;
@@ -263,7 +270,7 @@ module swb_dl_hdlc #(
     endcase
   end
 
-  assign fifo_ready = load & take;
+  assign fifo_ready = active & ~head_valid;
 
   // REGISTERS
   always @(posedge clk_link) begin
@@ -277,6 +284,9 @@ module swb_dl_hdlc #(
       ones           <= 3'd0;
       state          <= ST_IDLE;
       restart        <= 1'b1;
+      head_valid     <= 1'b0;
+      head_char      <= 9'd0;
+      head_bad       <= 1'b0;
       crc            <= 16'hFFFF;
       stop_pending   <= 1'b0;
       stop_last      <= 1'b0;
@@ -289,6 +299,16 @@ module swb_dl_hdlc #(
     end else begin
       phase     <= phase_next;
       tx_s      <= {2{phase_next >= PHASE_HALF}};
+
+      if (!active) begin
+        head_valid <= 1'b0;
+      end else if (fifo_ready && fifo_valid) begin
+        head_valid <= 1'b1;
+        head_char  <= fifo_char;
+        head_bad   <= fifo_bad;
+      end else if (load && take) begin
+        head_valid <= 1'b0;
+      end
       stop_last <= stop_in_sync;
 
       // A stop edge counts from the start of a block, also before the framer
@@ -325,9 +345,9 @@ module swb_dl_hdlc #(
         restart <= 1'b0;
 
         if (crc_start)
-          crc <= crc_byte(16'hFFFF, fifo_char[7:0]);
+          crc <= crc_byte(16'hFFFF, head_char[7:0]);
         else if (crc_add)
-          crc <= crc_byte(crc, fifo_char[7:0]);
+          crc <= crc_byte(crc, head_char[7:0]);
 
         if (open_block)
           active <= 1'b1;

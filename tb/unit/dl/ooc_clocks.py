@@ -1,0 +1,2 @@
+ctx.addClock("clk", 120)
+ctx.addClock("clk_link", 133)
