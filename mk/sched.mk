@@ -1,6 +1,6 @@
 SCHED_BUILD  := build/sched
 SCHED_MODEL  := model/murphi/sched_pipeline.m
-SCHED_RUMUR  := rumur --threads 2 --deadlock-detection off --counterexample-trace diff
+SCHED_RUMUR  := rumur --threads 2 --pack-state off --deadlock-detection off --counterexample-trace diff
 SCHED_RTL    := rtl/swb_sched.v rtl/swb_sched_skid.v rtl/swb_secded_enc.v
 SCHED_SRC    ?= rtl
 SCHED_SEEDS  ?= 1 2 3 4
@@ -10,28 +10,46 @@ SCHED_CASES  := $(sort $(wildcard tests/cases/sched_*.txt))
 .PHONY: model-pipeline model-pipeline-bugs sched-lint sched-test sched-plant sched-ooc
 
 # PIPELINE MODEL
-# The verifier must end inside five minutes and print "No error found", so a
-# crash, a time-out or a missing summary fails the target.
+# Two configurations: three slot requests without a flip, and two requests
+# with one flip. Each verifier must end inside five minutes and print
+# "No error found", so a crash, a time-out or a missing summary fails.
+SCHED_MODEL_CONFIGS := 3:0 2:1
+SCHED_MODEL_BUGS    := 1 2 3 4 5 6
+
+define sched_model_copy
+sed -e "s/^  OPS:      3;/  OPS:      $(1);/" -e "s/^  FLIPS:    1;/  FLIPS:    $(2);/" \
+    -e "s/^  BUG:      0;/  BUG:      $(3);/" $(SCHED_MODEL) > $(4) && \
+test $$(grep -c -E "^  (OPS|FLIPS|BUG): +[0-9]+;" $(4)) -eq 3
+endef
+
 model-pipeline:
 	mkdir -p $(SCHED_BUILD)/murphi
-	$(SCHED_RUMUR) --output $(SCHED_BUILD)/murphi/pipeline.c $(SCHED_MODEL)
-	cc -O2 -mcx16 -o $(SCHED_BUILD)/murphi/pipeline $(SCHED_BUILD)/murphi/pipeline.c -lpthread
-	timeout 300 $(SCHED_BUILD)/murphi/pipeline > $(SCHED_BUILD)/murphi/pipeline.log 2>&1 || \
-	  { tail -40 $(SCHED_BUILD)/murphi/pipeline.log; exit 1; }
-	grep -q "No error found" $(SCHED_BUILD)/murphi/pipeline.log
-	grep "states, .* rules fired" $(SCHED_BUILD)/murphi/pipeline.log
+	for config in $(SCHED_MODEL_CONFIGS); do \
+	  ops=$${config%:*}; flips=$${config#*:}; run=$(SCHED_BUILD)/murphi/ops$${ops}_flips$${flips}; \
+	  $(call sched_model_copy,$$ops,$$flips,0,$$run.m) || exit 1; \
+	  $(SCHED_RUMUR) --output $$run.c $$run.m && cc -O2 -mcx16 -o $$run $$run.c -lpthread || exit 1; \
+	  timeout 300 $$run > $$run.log 2>&1 || { tail -40 $$run.log; echo "FAIL model-pipeline $$config"; exit 1; }; \
+	  grep -q "No error found" $$run.log || { echo "FAIL model-pipeline $$config"; exit 1; }; \
+	  echo "PASS model-pipeline ops $$ops flips $$flips: $$(grep 'states, .* rules fired' $$run.log)"; \
+	done
 
-# Each planted fault must make the verifier report an error.
+# Each planted fault must make the verifier of at least one configuration
+# report an error.
 model-pipeline-bugs:
 	mkdir -p $(SCHED_BUILD)/murphi
-	for bug in 1 2 3 4 5; do \
-	  sed "s/^  BUG:      0;/  BUG:      $$bug;/" $(SCHED_MODEL) > $(SCHED_BUILD)/murphi/bug$$bug.m || exit 1; \
-	  $(SCHED_RUMUR) --output $(SCHED_BUILD)/murphi/bug$$bug.c $(SCHED_BUILD)/murphi/bug$$bug.m || exit 1; \
-	  cc -O2 -mcx16 -o $(SCHED_BUILD)/murphi/bug$$bug $(SCHED_BUILD)/murphi/bug$$bug.c -lpthread || exit 1; \
-	  timeout 300 $(SCHED_BUILD)/murphi/bug$$bug > $(SCHED_BUILD)/murphi/bug$$bug.log 2>&1; \
-	  if [ $$? -ne 1 ] || ! grep -q "error trace for the error" $(SCHED_BUILD)/murphi/bug$$bug.log; then \
-	    echo "planted fault $$bug not found"; exit 1; fi; \
-	  echo "planted fault $$bug: $$(grep -A2 'error trace for the error' $(SCHED_BUILD)/murphi/bug$$bug.log | tail -1)"; \
+	for bug in $(SCHED_MODEL_BUGS); do \
+	  found=""; \
+	  for config in $(SCHED_MODEL_CONFIGS); do \
+	    ops=$${config%:*}; flips=$${config#*:}; run=$(SCHED_BUILD)/murphi/bug$${bug}_ops$${ops}_flips$${flips}; \
+	    $(call sched_model_copy,$$ops,$$flips,$$bug,$$run.m) || exit 1; \
+	    $(SCHED_RUMUR) --output $$run.c $$run.m && cc -O2 -mcx16 -o $$run $$run.c -lpthread || exit 1; \
+	    timeout 300 $$run > $$run.log 2>&1; \
+	    if [ $$? -eq 1 ] && grep -q "error trace for the error" $$run.log; then \
+	      found="$$found ops $$ops flips $$flips: $$(grep -A2 'error trace for the error' $$run.log | tail -1 | sed 's/^[[:space:]]*//')"; \
+	    fi; \
+	  done; \
+	  [ -n "$$found" ] || { echo "FAIL model-pipeline-bugs: planted fault $$bug not found"; exit 1; }; \
+	  echo "planted fault $$bug found,$$found"; \
 	done
 
 # LINT

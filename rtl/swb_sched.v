@@ -1,6 +1,6 @@
 // Scheduler: arbitration of 19 requesters, hazard table, merge and write-back calendar.
 module swb_sched #(
-  parameter SRAM_RD_LATENCY = 6,       // acc_valid to rd_valid, at least 2
+  parameter SRAM_RD_LATENCY = 6,       // acc_valid to rd_valid, 3 to 9
   parameter SKID_DEPTH      = 8
 ) (
   input  wire         clk,
@@ -70,7 +70,7 @@ module swb_sched #(
   localparam LAT     = SRAM_RD_LATENCY;
   localparam K       = LAT + 3;        // read to write-back: DEC, MRG, ENC
   localparam RET     = 1;              // entry held after its last access
-  localparam ENTRIES = K + RET + 2;
+  localparam ENTRIES = K + RET + 3;    // taken in turn, so none is reused early
   localparam EW      = 4;
   localparam NREQ    = 19;
   localparam SCRUB   = 16;
@@ -86,10 +86,11 @@ module swb_sched #(
   localparam [2:0] P_WB_SKIP = 3'd5;   // reserved write-back slot left empty
 
   integer i, j;
+  integer n_mrg, n_pipe, n_ent;        // loop variables of clocked blocks
 
   // SKID FIFOS AND HEADS
 
-  wire [7:0]   w_nonempty, w_settled, r_nonempty, r_settled;
+  wire [7:0]   w_nonempty, r_nonempty;
   wire [95:0]  w_head   [0:7];
   wire [95:0]  w_head_q [0:7];
   wire [19:0]  r_head   [0:7];
@@ -110,8 +111,7 @@ module swb_sched #(
         .pop       (w_pop[s]),
         .head      (w_head[s]),
         .nonempty  (w_nonempty[s]),
-        .head_q    (w_head_q[s]),
-        .settled   (w_settled[s])
+        .head_q    (w_head_q[s])
       );
 
       swb_sched_skid #(.WIDTH(20), .DEPTH(SKID_DEPTH)) u_rq (
@@ -122,8 +122,7 @@ module swb_sched #(
         .pop       (r_pop[s]),
         .head      (r_head[s]),
         .nonempty  (r_nonempty[s]),
-        .head_q    (r_head_q[s]),
-        .settled   (r_settled[s])
+        .head_q    (r_head_q[s])
       );
 
       // Check bits of a full write are made from the head a cycle ahead,
@@ -138,16 +137,14 @@ module swb_sched #(
     end
   endgenerate
 
-  // Scrubber, fix queue and mailbox are held by their valid/ready handshake.
-  // Ready follows the grant by one cycle, so a new request is seen no earlier
-  // than two cycles after the grant.
-  reg        scrub_settled, fix_settled, mb_settled;
+  // Scrubber, fix queue and mailbox hold a request until ready, which
+  // follows the grant by one cycle, so a request is not judged while ready
+  // is high.
   reg [19:0] scrub_addr_q, fix_addr_q, mb_addr_q;
   reg        scrub_init_q, mb_write_q;
   reg [7:0]  mb_mask_q, mb_check_q;
   reg [63:0] mb_data_q;
   wire [7:0] mb_check;
-  wire [NREQ-1:0] gnt;
 
   swb_secded_enc #(.K(64), .R(8)) u_mb_enc (
     .data  (mb_data),
@@ -165,24 +162,7 @@ module swb_sched #(
     mb_check_q   <= mb_check;
   end
 
-  always @(posedge clk)
-    if (rst) begin
-      scrub_settled <= 1'b0;
-      fix_settled   <= 1'b0;
-      mb_settled    <= 1'b0;
-      scrub_ready   <= 1'b0;
-      fix_ready     <= 1'b0;
-      mb_ready      <= 1'b0;
-    end else begin
-      scrub_settled <= scrub_valid && !gnt[SCRUB] && !scrub_ready;
-      fix_settled   <= fix_valid && !gnt[FIX] && !fix_ready;
-      mb_settled    <= mb_valid && !gnt[MAILBOX] && !mb_ready;
-      scrub_ready   <= gnt[SCRUB];
-      fix_ready     <= gnt[FIX];
-      mb_ready      <= gnt[MAILBOX];
-    end
-
-  // Head addresses: the current head for the compare, the settled head for ARB
+  // Head addresses: the current head for the compare, last cycle's for ARB
   reg [19:0] head_addr   [0:NREQ-1];
   reg [19:0] head_addr_q [0:NREQ-1];
 
@@ -201,8 +181,8 @@ module swb_sched #(
     head_addr_q[MAILBOX] = mb_addr_q;
   end
 
-  wire [NREQ-1:0] head_valid = {mb_valid, fix_valid, scrub_valid, r_nonempty, w_nonempty};
-  wire [NREQ-1:0] settled    = {mb_settled, fix_settled, scrub_settled, r_settled, w_settled};
+  wire [NREQ-1:0] present = {mb_valid && !mb_ready, fix_valid && !fix_ready,
+                             scrub_valid && !scrub_ready, r_nonempty, w_nonempty};
 
   // HAZARD TABLE
 
@@ -210,154 +190,218 @@ module swb_sched #(
   reg             ent_window [0:ENTRIES-1]; // a write granted next cycle may merge
   reg [19:0]      ent_addr   [0:ENTRIES-1];
   reg [7:0]       ent_mask   [0:ENTRIES-1];
-  reg [63:0]      ent_data   [0:ENTRIES-1];
   reg [7:0]       ent_member [0:ENTRIES-1]; // slots with a word in the entry
-  reg [31:0]      ent_tags   [0:ENTRIES-1];
-  reg [4:0]       ent_owner  [0:ENTRIES-1];
 
-  // REGISTERED COMPARE, ONE CYCLE AHEAD
+  // SEL registers: the grant of the previous cycle
+  reg [NREQ-1:0] sel_gnt;                   // taken grant, one-hot
+  reg            sel_merge, sel_rmw, sel_full, sel_read;
+  reg            sel_alloc;                 // made an entry
+  reg [19:0]     sel_addr;
+  reg [EW-1:0]   sel_ent;                   // entry made or merged into
+  reg [4:0]      sel_req;
+  reg            sel_init;
+  wire [7:0]     sel_slot = sel_gnt[7:0];
 
-  reg [NREQ-1:0] hit_q;
+  // ELIGIBILITY, ONE CYCLE AHEAD
+  // Each head is compared with the table and judged for the next cycle. The
+  // write in SEL already counts as a member of its entry, because its
+  // member bit lands only at the end of SEL.
+
+  reg [K:0]      calendar;                  // calendar[n]: write-back n+1 cycles ahead
+  reg [7:0]      rf_q;
+  reg [NREQ-1:0] elig_q;
   reg [7:0]      mrg_q;
   reg [EW-1:0]   mrg_ent_q [0:7];
 
   reg [ENTRIES-1:0] match;
-  reg [NREQ-1:0]    hit_d;
+  reg [ENTRIES-1:0] open_to [0:7];          // entries slot i may still merge into
+  reg [NREQ-1:0]    elig_d;
   reg [7:0]         mrg_d;
   reg [EW-1:0]      mrg_ent_d [0:7];
+  reg               hit;
 
   always @* begin
+    for (i = 0; i < 8; i = i + 1)
+      for (j = 0; j < ENTRIES; j = j + 1)
+        open_to[i][j] = ent_window[j] && !ent_member[j][i] &&
+                        !((sel_merge || sel_alloc) && sel_slot[i] && sel_ent == j[EW-1:0]);
+
     for (i = 0; i < NREQ; i = i + 1) begin
       for (j = 0; j < ENTRIES; j = j + 1)
         match[j] = ent_valid[j] && ent_addr[j] == head_addr[i];
-      hit_d[i] = |match;
+      hit = |match;
       if (i < 8) begin
-        mrg_d[i]     = 1'b0;
+        mrg_d[i]     = |(match & open_to[i]);
         mrg_ent_d[i] = {EW{1'b0}};
         for (j = 0; j < ENTRIES; j = j + 1)
-          if (match[j]) begin
-            mrg_d[i]     = ent_window[j] && !ent_member[j][i];
-            mrg_ent_d[i] = j[EW-1:0];
-          end
+          mrg_ent_d[i] = mrg_ent_d[i] | (match[j] ? j[EW-1:0] : {EW{1'b0}});
+        elig_d[i] = hit ? mrg_d[i] : !calendar[2];
+      end else begin
+        elig_d[i] = !hit && !calendar[2];
       end
     end
+
+    elig_d = elig_d & present & ~{3'b000, rf_req, 8'h00} & {NREQ{!quiesce}};
   end
 
   always @(posedge clk) begin
-    hit_q <= hit_d;
     mrg_q <= mrg_d;
-    for (i = 0; i < 8; i = i + 1)
-      mrg_ent_q[i] <= mrg_ent_d[i];
+    for (n_mrg = 0; n_mrg < 8; n_mrg = n_mrg + 1)
+      mrg_ent_q[n_mrg] <= mrg_ent_d[n_mrg];
   end
 
+  always @(posedge clk)
+    if (rst) begin
+      elig_q <= {NREQ{1'b0}};
+      rf_q   <= 8'd0;
+    end else begin
+      elig_q <= elig_d;
+      rf_q   <= rf_req;
+    end
+
   // ARB
+  // Round-robin over the heads judged last cycle, with a due scrub first.
+  // The compare against the entry in SEL runs beside it: a write merges into
+  // that entry, any other hit kills the grant and the cycle goes unused.
 
-  reg          iss_alloc;                   // the grant now in ISS made an entry
-  reg          iss_rmw;
-  reg [19:0]   iss_addr;
-  reg [EW-1:0] iss_ent;
-  reg [K-1:0]  calendar;                    // calendar[n]: write-back n+1 cycles ahead
-  reg [EW-1:0] alloc_ptr;
+  reg  [NREQ-1:0] gnt_q;                    // last grant, taken or killed
+  reg  [NREQ-1:0] rr_above;
+  reg  [EW-1:0]   alloc_ptr;
 
-  wire slot_free = !calendar[0];
+  wire [NREQ-1:0] elig     = elig_q & ~gnt_q;
+  wire [NREQ-1:0] elig_hi  = elig & rr_above;
+  wire [NREQ-1:0] first_hi = elig_hi & (~elig_hi + 1'b1);
+  wire [NREQ-1:0] first    = elig & (~elig + 1'b1);
+  wire [NREQ-1:0] gnt      = elig[SCRUB] ? ({{(NREQ-1){1'b0}}, 1'b1} << SCRUB) :
+                             (|elig_hi) ? first_hi : first;
 
-  reg [NREQ-1:0] iss_hit;
-  reg [NREQ-1:0] elig;
-  reg [7:0]      merging;
+  reg [NREQ-1:0] sel_hit, block, merging, kind_rmw, kind_full, kind_read;
   reg [EW-1:0]   merge_ent [0:7];
-  reg [7:0]      w_full;
 
   always @* begin
     for (i = 0; i < NREQ; i = i + 1)
-      iss_hit[i] = iss_alloc && head_addr_q[i] == iss_addr;
+      sel_hit[i] = sel_alloc && head_addr_q[i] == sel_addr;
 
     for (i = 0; i < 8; i = i + 1) begin
-      w_full[i]    = &w_head_q[i][91:84];
-      merging[i]   = iss_hit[i] || hit_q[i];
-      merge_ent[i] = iss_hit[i] ? iss_ent : mrg_ent_q[i];
-      if (iss_hit[i])
-        elig[i] = iss_rmw;
-      else if (hit_q[i])
-        elig[i] = mrg_q[i];
-      else
-        elig[i] = slot_free;
-      elig[8+i] = !iss_hit[8+i] && !hit_q[8+i] && slot_free && !rf_req[i];
+      merging[i]      = mrg_q[i] || (sel_hit[i] && sel_rmw);
+      block[i]        = sel_hit[i] && !sel_rmw;
+      merge_ent[i]    = mrg_q[i] ? mrg_ent_q[i] : sel_ent;
+      kind_full[i]    = !merging[i] && (&w_head_q[i][91:84]);
+      kind_rmw[i]     = !merging[i] && !(&w_head_q[i][91:84]);
+      kind_read[i]    = 1'b0;
+      merging[8+i]    = 1'b0;
+      block[8+i]      = sel_hit[8+i];
+      kind_full[8+i]  = 1'b0;
+      kind_rmw[8+i]   = 1'b0;
+      kind_read[8+i]  = 1'b1;
     end
-    for (i = SCRUB; i < NREQ; i = i + 1)
-      elig[i] = !iss_hit[i] && !hit_q[i] && slot_free;
-
-    elig = elig & settled & head_valid & {NREQ{!quiesce}};
+    for (i = SCRUB; i < NREQ; i = i + 1) begin
+      merging[i] = 1'b0;
+      block[i]   = sel_hit[i];
+    end
+    kind_full[SCRUB]   = scrub_init_q;
+    kind_rmw[SCRUB]    = !scrub_init_q;
+    kind_read[SCRUB]   = 1'b0;
+    kind_full[FIX]     = 1'b0;
+    kind_rmw[FIX]      = 1'b1;
+    kind_read[FIX]     = 1'b0;
+    kind_full[MAILBOX] = mb_write_q && (&mb_mask_q);
+    kind_rmw[MAILBOX]  = mb_write_q && !(&mb_mask_q);
+    kind_read[MAILBOX] = !mb_write_q;
   end
 
-  // Round-robin from the requester after the last grant, with a due scrub first
-  reg  [NREQ-1:0] rr_above;
-  wire [NREQ-1:0] elig_above = elig & rr_above;
-  wire [NREQ-1:0] rr_pick    = (|elig_above) ? elig_above : elig;
-  wire [NREQ-1:0] rr_gnt     = rr_pick & (~rr_pick + 1'b1);
-
-  assign gnt = elig[SCRUB] ? ({{(NREQ-1){1'b0}}, 1'b1} << SCRUB) : rr_gnt;
-
-  always @(posedge clk)
-    if (rst)
-      rr_above <= {NREQ{1'b1}};
-    else if (|gnt)
-      rr_above <= ~((gnt << 1) - 1'b1);
-
-  // GRANT
-
-  wire g_merge = |(gnt[7:0] & merging);
-  wire g_read  = |gnt[15:8] || (gnt[MAILBOX] && !mb_write_q);
-  wire g_full  = |(gnt[7:0] & ~merging & w_full) || (gnt[SCRUB] && scrub_init_q) ||
-                 (gnt[MAILBOX] && mb_write_q && &mb_mask_q);
-  wire g_rmw   = |(gnt[7:0] & ~merging & ~w_full) || (gnt[SCRUB] && !scrub_init_q) ||
-                 gnt[FIX] || (gnt[MAILBOX] && mb_write_q && !(&mb_mask_q));
-  wire g_alloc = g_full || g_rmw;
+  wire kill    = |(gnt & block);
+  wire g_merge = |(gnt & merging) && !kill;
+  wire g_rmw   = |(gnt & kind_rmw) && !kill;
+  wire g_full  = |(gnt & kind_full) && !kill;
+  wire g_read  = |(gnt & kind_read) && !kill;
+  wire g_alloc = g_rmw || g_full;
+  wire [NREQ-1:0] taken = gnt & {NREQ{!kill}};
 
   reg [19:0]   g_addr;
-  reg [7:0]    g_mask;
-  reg [63:0]   g_data;
-  reg [7:0]    g_check;
-  reg [3:0]    g_tag;
   reg [4:0]    g_req;
   reg [EW-1:0] g_ent;
-  reg [7:0]    g_slot;
 
   always @* begin
-    g_addr  = 20'd0;
-    g_req   = 5'd0;
+    g_addr = 20'd0;
+    g_req  = 5'd0;
+    g_ent  = {EW{1'b0}};
     for (i = 0; i < NREQ; i = i + 1)
       if (gnt[i]) begin
         g_addr = g_addr | head_addr_q[i];
         g_req  = g_req | i[4:0];
       end
-
-    g_mask  = gnt[MAILBOX] ? mb_mask_q  : 8'd0;
-    g_data  = gnt[MAILBOX] ? mb_data_q  : 64'd0;
-    g_check = gnt[MAILBOX] ? mb_check_q : 8'd0;
-    g_tag   = 4'd0;
-    g_ent   = {EW{1'b0}};
     for (i = 0; i < 8; i = i + 1)
-      if (gnt[i]) begin
-        g_mask  = g_mask  | w_head_q[i][91:84];
-        g_data  = g_data  | w_head_q[i][63:0];
-        g_check = g_check | w_check_q[i];
-        g_tag   = g_tag   | w_head_q[i][95:92];
-        g_ent   = g_ent   | merge_ent[i];
-      end
-    g_slot = gnt[7:0];
+      if (gnt[i])
+        g_ent = g_ent | merge_ent[i];
   end
 
-  assign w_pop = gnt[7:0];
-  assign r_pop = gnt[15:8] | (rf_req & r_nonempty);
+  assign w_pop = taken[7:0];
+  assign r_pop = taken[15:8] | (rf_q & r_nonempty);
 
   always @(posedge clk)
     if (rst) begin
-      wq_credit <= 8'd0;
-      rq_credit <= 8'd0;
+      gnt_q       <= {NREQ{1'b0}};
+      rr_above    <= {NREQ{1'b1}};
+      alloc_ptr   <= {EW{1'b0}};
+      calendar    <= {(K+1){1'b0}};
+      sel_gnt     <= {NREQ{1'b0}};
+      sel_merge   <= 1'b0;
+      sel_rmw     <= 1'b0;
+      sel_full    <= 1'b0;
+      sel_read    <= 1'b0;
+      sel_alloc   <= 1'b0;
+      wq_credit   <= 8'd0;
+      rq_credit   <= 8'd0;
+      scrub_ready <= 1'b0;
+      fix_ready   <= 1'b0;
+      mb_ready    <= 1'b0;
     end else begin
-      wq_credit <= w_pop;
-      rq_credit <= r_pop & r_nonempty;
+      gnt_q       <= gnt;
+      if (|gnt)
+        rr_above  <= ~((gnt << 1) - 1'b1);
+      alloc_ptr   <= (alloc_ptr == ENTRIES - 1) ? {EW{1'b0}} : alloc_ptr + 1'b1;
+      calendar    <= {g_rmw, calendar[K:1]};
+      sel_gnt     <= taken;
+      sel_merge   <= g_merge;
+      sel_rmw     <= g_rmw;
+      sel_full    <= g_full;
+      sel_read    <= g_read;
+      sel_alloc   <= g_alloc;
+      wq_credit   <= w_pop;
+      rq_credit   <= r_pop & r_nonempty;
+      scrub_ready <= taken[SCRUB];
+      fix_ready   <= taken[FIX];
+      mb_ready    <= taken[MAILBOX];
     end
+
+  always @(posedge clk) begin
+    sel_addr <= g_addr;
+    sel_ent  <= g_merge ? g_ent : alloc_ptr;
+    sel_req  <= g_req;
+    sel_init <= scrub_init_q;
+  end
+
+  // SEL
+  // Data of the taken grant, muxed from the heads that the grant popped.
+
+  reg [7:0]  s_mask, s_check;
+  reg [63:0] s_data;
+  reg [3:0]  s_tag;
+
+  always @* begin
+    s_mask  = sel_gnt[MAILBOX] ? mb_mask_q  : 8'd0;
+    s_data  = sel_gnt[MAILBOX] ? mb_data_q  : 64'd0;
+    s_check = sel_gnt[MAILBOX] ? mb_check_q : 8'd0;
+    s_tag   = 4'd0;
+    for (i = 0; i < 8; i = i + 1)
+      if (sel_gnt[i]) begin
+        s_mask  = s_mask  | w_head_q[i][91:84];
+        s_data  = s_data  | w_head_q[i][63:0];
+        s_check = s_check | w_check_q[i];
+        s_tag   = s_tag   | w_head_q[i][95:92];
+      end
+  end
 
   // ISS PIPE
   // pipe_*[n] describes the access that was in ISS n cycles ago.
@@ -386,80 +430,61 @@ module swb_sched #(
 
   always @(posedge clk)
     if (rst) begin
-      acc_valid <= 1'b0;
-      acc_write <= 1'b0;
+      acc_valid    <= 1'b0;
+      acc_write    <= 1'b0;
       pipe_kind[0] <= P_NONE;
     end else if (wb_now) begin
-      acc_valid <= enc_wb;
-      acc_write <= 1'b1;
+      acc_valid    <= enc_wb;
+      acc_write    <= 1'b1;
       pipe_kind[0] <= enc_wb ? P_WB : P_WB_SKIP;
     end else begin
-      acc_valid <= g_read || g_alloc;
-      acc_write <= g_full;
-      pipe_kind[0] <= g_read ? P_READ : g_rmw ? P_RMW : g_full ? P_FULL : P_NONE;
+      acc_valid    <= sel_read || sel_alloc;
+      acc_write    <= sel_full;
+      pipe_kind[0] <= sel_read ? P_READ : sel_rmw ? P_RMW : sel_full ? P_FULL : P_NONE;
     end
 
   // Address and data have no reset, so a write whose address went out
   // always gets its own data.
   always @(posedge clk)
     if (wb_now) begin
-      acc_addr      <= enc_addr;
-      acc_wdata     <= {enc_check, enc_word};
-      pipe_ent[0]   <= enc_ent;
-      pipe_req[0]   <= 5'd0;
-      pipe_tag[0]   <= 4'd0;
-      pipe_addr[0]  <= enc_addr;
+      acc_addr     <= enc_addr;
+      acc_wdata    <= {enc_check, enc_word};
+      pipe_ent[0]  <= enc_ent;
+      pipe_req[0]  <= 5'd0;
+      pipe_tag[0]  <= 4'd0;
+      pipe_addr[0] <= enc_addr;
     end else begin
-      acc_addr      <= g_addr;
-      acc_wdata     <= (gnt[SCRUB]) ? 72'd0 : {g_check, g_data};
-      pipe_ent[0]   <= alloc_ptr;
-      pipe_req[0]   <= g_req;
-      pipe_tag[0]   <= g_tag;
-      pipe_addr[0]  <= g_addr;
+      acc_addr     <= sel_addr;
+      acc_wdata    <= (sel_gnt[SCRUB] && sel_init) ? 72'd0 : {s_check, s_data};
+      pipe_ent[0]  <= sel_ent;
+      pipe_req[0]  <= sel_req;
+      pipe_tag[0]  <= s_tag;
+      pipe_addr[0] <= sel_addr;
     end
-
-  always @(posedge clk) begin
-    for (i = 1; i <= LAT; i = i + 1) begin
-      pipe_ent[i]  <= pipe_ent[i-1];
-      pipe_req[i]  <= pipe_req[i-1];
-      pipe_tag[i]  <= pipe_tag[i-1];
-      pipe_addr[i] <= pipe_addr[i-1];
-    end
-  end
 
   always @(posedge clk)
-    for (i = 1; i <= LAT; i = i + 1)
-      pipe_kind[i] <= rst ? P_NONE : pipe_kind[i-1];
-
-  // ISS compare registers, calendar and entry pointer
-  always @(posedge clk)
-    if (rst) begin
-      iss_alloc <= 1'b0;
-      calendar  <= {K{1'b0}};
-      alloc_ptr <= {EW{1'b0}};
-    end else begin
-      iss_alloc <= g_alloc && !wb_now;
-      calendar  <= {g_rmw && !wb_now, calendar[K-1:1]};
-      alloc_ptr <= (alloc_ptr == ENTRIES - 1) ? {EW{1'b0}} : alloc_ptr + 1'b1;
+    for (n_pipe = 1; n_pipe <= LAT; n_pipe = n_pipe + 1) begin
+      pipe_kind[n_pipe] <= rst ? P_NONE : pipe_kind[n_pipe-1];
+      pipe_ent[n_pipe]  <= pipe_ent[n_pipe-1];
+      pipe_req[n_pipe]  <= pipe_req[n_pipe-1];
+      pipe_tag[n_pipe]  <= pipe_tag[n_pipe-1];
+      pipe_addr[n_pipe] <= pipe_addr[n_pipe-1];
     end
-
-  always @(posedge clk) begin
-    iss_rmw  <= g_rmw;
-    iss_addr <= g_addr;
-    iss_ent  <= alloc_ptr;
-  end
 
   // DEC: the access that issued LAT cycles ago
   wire [2:0]    dec_kind = pipe_kind[LAT];
   wire [EW-1:0] dec_ent  = pipe_ent[LAT];
   wire          dec_ue   = rd_status == 2'd2;
-  wire          dec_full = &ent_mask[dec_ent];
-  wire          dec_wb   = dec_ue ? dec_full : (|ent_mask[dec_ent] || rd_status == 2'd1);
+  wire [7:0]    dec_mask = ent_mask[dec_ent];
+  wire [63:0]   dec_data;
+  wire [31:0]   dec_tags;
+  wire          dec_full = &dec_mask;
+  wire          dec_wb   = dec_ue ? dec_full : (|dec_mask || rd_status == 2'd1);
 
   reg [63:0] merged;
   always @*
     for (i = 0; i < 8; i = i + 1)
-      merged[8*i +: 8] = ent_mask[dec_ent][i] ? ent_data[dec_ent][8*i +: 8] : rd_data[8*i +: 8];
+      merged[8*i +: 8] = dec_mask[i] ? dec_data[8*i +: 8] : rd_data[8*i +: 8];
 
   always @(posedge clk)
     if (rst) begin
@@ -473,7 +498,7 @@ module swb_sched #(
   always @(posedge clk) begin
     mrg_wb    <= dec_wb;
     mrg_ent   <= dec_ent;
-    mrg_addr  <= ent_addr[dec_ent];
+    mrg_addr  <= pipe_addr[LAT];
     mrg_word  <= merged;
     enc_wb    <= mrg_wb;
     enc_ent   <= mrg_ent;
@@ -483,50 +508,63 @@ module swb_sched #(
   end
 
   // ENTRY UPDATE
-  // The entry at alloc_ptr is always free, since entries are taken in turn
-  // and none lives longer than ENTRIES - 1 cycles, so it is written every cycle.
+  // Valid, address and window are written at the end of ARB, for the compare
+  // of the next cycle. Mask, members, data and tags land at the end of SEL,
+  // which the merge window allows for. The entry at alloc_ptr is always free.
   wire ret_now = pipe_kind[RET] == P_FULL || pipe_kind[RET] == P_WB || pipe_kind[RET] == P_WB_SKIP;
 
   always @(posedge clk)
-    for (i = 0; i < ENTRIES; i = i + 1) begin
+    for (n_ent = 0; n_ent < ENTRIES; n_ent = n_ent + 1) begin
       if (rst)
-        ent_valid[i] <= 1'b0;
-      else if (i[EW-1:0] == alloc_ptr && g_alloc && !wb_now)
-        ent_valid[i] <= 1'b1;
-      else if (ret_now && i[EW-1:0] == pipe_ent[RET])
-        ent_valid[i] <= 1'b0;
+        ent_valid[n_ent] <= 1'b0;
+      else if (n_ent[EW-1:0] == alloc_ptr)
+        ent_valid[n_ent] <= g_alloc;
+      else if (ret_now && n_ent[EW-1:0] == pipe_ent[RET])
+        ent_valid[n_ent] <= 1'b0;
 
       if (rst)
-        ent_window[i] <= 1'b0;
-      else if (i[EW-1:0] == alloc_ptr)
-        ent_window[i] <= g_rmw && !wb_now;
-      else if (pipe_kind[LAT-2] == P_RMW && i[EW-1:0] == pipe_ent[LAT-2])
-        ent_window[i] <= 1'b0;
+        ent_window[n_ent] <= 1'b0;
+      else if (n_ent[EW-1:0] == alloc_ptr)
+        ent_window[n_ent] <= g_rmw;
+      else if (pipe_kind[LAT-3] == P_RMW && n_ent[EW-1:0] == pipe_ent[LAT-3])
+        ent_window[n_ent] <= 1'b0;
 
-      if (i[EW-1:0] == alloc_ptr) begin
-        ent_addr[i]   <= g_addr;
-        ent_mask[i]   <= g_mask;
-        ent_data[i]   <= g_data;
-        ent_member[i] <= g_slot;
-        ent_tags[i]   <= {8{g_tag}};
-        ent_owner[i]  <= g_req;
-      end else if (g_merge && i[EW-1:0] == g_ent) begin
-        ent_mask[i]   <= ent_mask[i] | g_mask;
-        for (j = 0; j < 8; j = j + 1) begin
-          if (g_mask[j])
-            ent_data[i][8*j +: 8] <= g_data[8*j +: 8];
-          if (g_slot[j])
-            ent_tags[i][4*j +: 4] <= g_tag;
-        end
-        ent_member[i] <= ent_member[i] | g_slot;
+      if (n_ent[EW-1:0] == alloc_ptr)
+        ent_addr[n_ent] <= g_addr;
+
+      if (n_ent[EW-1:0] == sel_ent && sel_alloc) begin
+        ent_mask[n_ent]   <= s_mask;
+        ent_member[n_ent] <= sel_slot;
+      end else if (n_ent[EW-1:0] == sel_ent && sel_merge) begin
+        ent_mask[n_ent]   <= ent_mask[n_ent] | s_mask;
+        ent_member[n_ent] <= ent_member[n_ent] | sel_slot;
       end
     end
 
+  // Entry data and packet tags sit in distributed RAM, one byte lane or one
+  // slot per memory, since they are read only at DEC.
+  generate
+    for (s = 0; s < 8; s = s + 1) begin : g_lane
+      reg [7:0] data_lane [0:ENTRIES-1];
+      reg [3:0] tag_lane  [0:ENTRIES-1];
+
+      always @(posedge clk) begin
+        if (sel_alloc || (sel_merge && s_mask[s]))
+          data_lane[sel_ent] <= s_data[8*s +: 8];
+        if ((sel_alloc || sel_merge) && sel_slot[s])
+          tag_lane[sel_ent] <= s_tag;
+      end
+
+      assign dec_data[8*s +: 8] = data_lane[dec_ent];
+      assign dec_tags[4*s +: 4] = tag_lane[dec_ent];
+    end
+  endgenerate
+
   // RETURNS, COMPLETIONS AND EVENTS
-  wire dec_read = dec_kind == P_READ;
-  wire dec_rmw  = dec_kind == P_RMW;
-  wire dec_fw   = dec_kind == P_FULL;
-  wire [4:0] dec_req = dec_rmw ? ent_owner[dec_ent] : pipe_req[LAT];
+  wire       dec_read = dec_kind == P_READ;
+  wire       dec_rmw  = dec_kind == P_RMW;
+  wire       dec_fw   = dec_kind == P_FULL;
+  wire [4:0] dec_req  = pipe_req[LAT];
 
   always @(posedge clk)
     if (rst) begin
@@ -535,11 +573,11 @@ module swb_sched #(
       mb_done   <= 1'b0;
       evt_valid <= 1'b0;
     end else begin
-      rr_valid  <= dec_read && pipe_req[LAT][4:3] == 2'b01 ? 8'd1 << pipe_req[LAT][2:0] : 8'd0;
+      rr_valid  <= dec_read && dec_req[4:3] == 2'b01 ? 8'd1 << dec_req[2:0] : 8'd0;
       if (dec_rmw)
         wc_valid <= ent_member[dec_ent];
-      else if (dec_fw && pipe_req[LAT][4:3] == 2'b00)
-        wc_valid <= 8'd1 << pipe_req[LAT][2:0];
+      else if (dec_fw && dec_req[4:3] == 2'b00)
+        wc_valid <= 8'd1 << dec_req[2:0];
       else
         wc_valid <= 8'd0;
       mb_done   <= (dec_read || dec_rmw || dec_fw) && dec_req == MAILBOX;
@@ -549,7 +587,7 @@ module swb_sched #(
   always @(posedge clk) begin
     rr_data       <= rd_data;
     rr_err        <= dec_ue;
-    wc_tag        <= dec_rmw ? ent_tags[dec_ent] : {8{pipe_tag[LAT]}};
+    wc_tag        <= dec_rmw ? dec_tags : {8{pipe_tag[LAT]}};
     wc_err        <= (dec_rmw && dec_ue && !dec_full) ? ent_member[dec_ent] : 8'd0;
     mb_rdata      <= rd_data;
     mb_err        <= dec_rmw ? (dec_ue && !dec_full) : (dec_read && dec_ue);
@@ -563,7 +601,7 @@ module swb_sched #(
   // FLUSH AND IDLE
   reg [7:0] in_flight;
   always @* begin
-    in_flight = 8'd0;
+    in_flight = sel_gnt[15:8];
     for (i = 0; i <= LAT; i = i + 1)
       if (pipe_kind[i] == P_READ && pipe_req[i][4:3] == 2'b01)
         in_flight = in_flight | (8'd1 << pipe_req[i][2:0]);
@@ -571,7 +609,7 @@ module swb_sched #(
 
   reg busy;
   always @* begin
-    busy = |calendar || mrg_valid || enc_valid || acc_valid;
+    busy = |calendar || mrg_valid || enc_valid || acc_valid || |sel_gnt;
     for (i = 0; i < ENTRIES; i = i + 1)
       busy = busy || ent_valid[i];
     for (i = 0; i <= LAT; i = i + 1)
@@ -583,7 +621,7 @@ module swb_sched #(
       rf_ack <= 8'd0;
       idle   <= 1'b0;
     end else begin
-      rf_ack <= rf_req & ~r_nonempty & ~in_flight;
+      rf_ack <= rf_q & ~r_nonempty & ~in_flight;
       idle   <= !busy && !(|gnt);
     end
 
@@ -623,10 +661,28 @@ module swb_sched #(
     status_letter = status == 2'd0 ? "C" : status == 2'd1 ? "S" : "U";
   endfunction
 
+  // Mask and data are those of the head that the grant takes.
+  reg [7:0]  t_mask;
+  reg [63:0] t_data;
+  reg [3:0]  t_tag;
+  always @* begin
+    t_mask = gnt[MAILBOX] ? mb_mask_q : 8'd0;
+    t_data = gnt[MAILBOX] ? mb_data_q : 64'd0;
+    t_tag  = 4'd0;
+    for (i = 0; i < 8; i = i + 1)
+      if (gnt[i]) begin
+        t_mask = w_head_q[i][91:84];
+        t_data = w_head_q[i][63:0];
+        t_tag  = w_head_q[i][95:92];
+      end
+    if (gnt[SCRUB] && scrub_init_q)
+      t_mask = 8'hff;
+  end
+
   always @(posedge clk)
     if (!rst && trace_fd != 0) begin
       if (pipe_kind[RET] == P_FULL || pipe_kind[RET] == P_WB_SKIP)
-        $fwrite(trace_fd, "%0d K %0d %05x\n", cycle, pipe_ent[RET], ent_addr[pipe_ent[RET]]);
+        $fwrite(trace_fd, "%0d K %0d %05x\n", cycle, pipe_ent[RET], pipe_addr[RET]);
       if (dec_read)
         $fwrite(trace_fd, "%0d D - %05x %s %02x\n", cycle, pipe_addr[LAT], status_letter(rd_status), rd_syndrome);
       if (dec_rmw)
@@ -634,12 +690,12 @@ module swb_sched #(
       if (wb_now && enc_wb)
         $fwrite(trace_fd, "%0d B %0d %05x %018x\n", cycle, enc_ent, enc_addr, {enc_check, enc_word});
       if (g_merge)
-        $fwrite(trace_fd, "%0d J %0d %05x %02x %016x %x %0d\n", cycle, g_req, g_addr, g_mask, g_data, g_tag, g_ent);
+        $fwrite(trace_fd, "%0d J %0d %05x %02x %016x %x %0d\n", cycle, g_req, g_addr, t_mask, t_data, t_tag, g_ent);
       else if (g_read)
         $fwrite(trace_fd, "%0d G %0d R %05x - - - -\n", cycle, g_req, g_addr);
       else if (g_alloc)
         $fwrite(trace_fd, "%0d G %0d %s %05x %02x %016x %x %0d\n", cycle, g_req, g_op, g_addr,
-                gnt[SCRUB] && scrub_init_q ? 8'hff : g_mask, g_data, g_tag, alloc_ptr);
+                t_mask, t_data, t_tag, alloc_ptr);
     end
 
   // PROTOCOL CHECKS
@@ -649,7 +705,7 @@ module swb_sched #(
         $display("ERROR %m: rd_valid does not follow the read by SRAM_RD_LATENCY cycles");
         $fatal(1);
       end
-      if (g_alloc && !wb_now && ent_valid[alloc_ptr]) begin
+      if (g_alloc && ent_valid[alloc_ptr]) begin
         $display("ERROR %m: hazard entry %0d allocated while in use", alloc_ptr);
         $fatal(1);
       end
@@ -657,7 +713,7 @@ module swb_sched #(
         $display("ERROR %m: write-back slot without a merged word");
         $fatal(1);
       end
-      if ((g_read || g_alloc) && wb_now) begin
+      if ((sel_read || sel_alloc) && wb_now) begin
         $display("ERROR %m: access granted into a write-back slot");
         $fatal(1);
       end

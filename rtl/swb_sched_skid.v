@@ -10,8 +10,7 @@ module swb_sched_skid #(
   input  wire             pop,
   output wire [WIDTH-1:0] head,        // current head, for the compare
   output wire             nonempty,
-  output reg  [WIDTH-1:0] head_q,      // head of the previous cycle
-  output reg              settled      // head_q is still the head
+  output reg  [WIDTH-1:0] head_q       // head of the previous cycle
 );
 
   localparam PTR_BITS = $clog2(DEPTH);
@@ -29,15 +28,13 @@ module swb_sched_skid #(
 
   always @(posedge clk)
     if (rst) begin
-      wr_ptr  <= {(PTR_BITS+1){1'b0}};
-      rd_ptr  <= {(PTR_BITS+1){1'b0}};
-      settled <= 1'b0;
+      wr_ptr <= {(PTR_BITS+1){1'b0}};
+      rd_ptr <= {(PTR_BITS+1){1'b0}};
     end else begin
       if (push)
         wr_ptr <= wr_ptr + 1'b1;
       if (pop && nonempty)
         rd_ptr <= rd_ptr + 1'b1;
-      settled <= nonempty && !pop;
     end
 
   always @(posedge clk)

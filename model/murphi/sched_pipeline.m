@@ -1,17 +1,20 @@
--- Cycle model of the swb_sched pipeline: ARB, ISS, read return, merge,
+-- Cycle model of the swb_sched pipeline: ARB, SEL, ISS, read return, merge,
 -- write-back calendar and retirement, with the hazard table.
 --
 -- Left out of the model (each is argued or tested elsewhere):
 --   * slots 2-7, the mailbox requester and the power-up initialisation
 --     writes, which follow the rules of a slot write stream or a full write
---   * the read flush, and the register stages between queue and scheduler
---     (credits return in the cycle of the grant)
+--   * the read flush, quiesce, and the register stages between queue and
+--     scheduler (credits return in the cycle of the grant)
+--   * the valid/ready handshake of scrubber and fix queue, reduced to a
+--     request that the grant takes away
 --   * check bits, syndromes and the encoder, reduced here to a clean,
 --     corrected or uncorrectable flag per word
 --   * more than one injected error, and more than one scrub request
 --   * the ordering queue's 64-byte overlap granule, reduced to one word
---   * round-robin fairness beyond deadlock freedom (liveness below)
--- Sizes: two slots, two words of two lanes, latency 2, two skid entries.
+--   * round-robin fairness beyond deadlock freedom
+-- Sizes: two slots, two words of two lanes, latency 3, two skid entries,
+-- run once with three requests and no flip and once with two and a flip.
 
 const
   BUG:      0;          -- planted fault for the negative runs, 0 is none
@@ -19,8 +22,9 @@ const
   WORDS:    2;
   LANES:    2;
   OPS:      3;          -- slot requests over one run, all slots together
+  FLIPS:    1;          -- injected errors over one run, 0 or 1
   DEPTH:    2;          -- skid FIFO depth
-  LAT:      2;          -- acc_valid to rd_valid
+  LAT:      3;          -- acc_valid to rd_valid
   K:        LAT + 3;    -- read to write-back distance (MRG, ENC, acc register)
   RET:      1;          -- entry is held this many cycles after its last access
   WVIS:     3;          -- a write is seen by reads issued this many cycles later
@@ -37,16 +41,17 @@ type
   wid_t:    0..WMAX;            -- byte value: id of the write that made it, 0 initial
   ent_t:    0..NENT-1;
   req_t:    0..NREQ-1;
-  stage_t:  0..K+RET;
-  cal_t:    0..K-1;
+  age_t:    0..K+RET+1;         -- 0 in SEL, n+1 at access stage n
+  cal_t:    0..K;
   fill_t:   0..DEPTH;
   pos_t:    0..DEPTH-1;
-  age_t:    0..LAT;
+  rage_t:   0..LAT+1;
   vis_t:    0..WVIS-1;
   mask_t:   array [lane_t] of boolean;
   bytes_t:  array [lane_t] of wid_t;
   status_t: enum { CLEAN, CORRECTED, UNCORRECTABLE };
   kind_t:   enum { RMW, FULL };
+  sel_t:    enum { SEL_NONE, SEL_MERGE, SEL_ALLOC, SEL_READ };
 
   wreq_t: record
     addr: word_t;
@@ -63,7 +68,7 @@ type
     kind:   kind_t;
     owner:  req_t;
     addr:   word_t;
-    stage:  stage_t;
+    age:    age_t;
     mask:   mask_t;
     data:   bytes_t;
     member: array [slot_t] of boolean;   -- slots with a word merged in
@@ -73,12 +78,21 @@ type
     wb:     boolean;
   end;
 
+  -- the grant of the previous cycle, whose bytes land at the end of SEL
+  selrec_t: record
+    kind:  sel_t;
+    ent:   ent_t;
+    slot:  slot_t;
+    mask:  mask_t;
+    data:  bytes_t;
+  end;
+
   rpipe_t: record
-    valid:   boolean;
-    addr:    word_t;
+    valid:     boolean;
+    addr:      word_t;
     corrected: boolean;
-    expect:  bytes_t;
-    experr:  boolean;
+    expect:    bytes_t;
+    experr:    boolean;
   end;
 
   pend_t: record
@@ -104,16 +118,19 @@ var
   fix_addr:    word_t;
 
   -- scheduler registers
-  stable:   array [req_t] of boolean;   -- head unchanged since last cycle
-  hit_reg:  array [req_t] of boolean;
-  mrg_reg:  array [req_t] of boolean;
+  elig_q:   array [req_t] of boolean;   -- eligibility worked out a cycle ahead
+  gnt_q:    array [req_t] of boolean;   -- grant of the previous cycle, killed or not
+  seen_q:   array [req_t] of boolean;   -- head present in the previous cycle
+  held:     boolean;                    -- a settled head waited on nothing last cycle
+  mrg_q:    array [req_t] of boolean;
   mrg_ent:  array [req_t] of ent_t;
-  iss_new:  boolean;                    -- entry allocated by the previous grant
-  iss_ent:  ent_t;
+  sel_alloc: boolean;                   -- entry allocated by the previous grant
+  sel_ent:  ent_t;
+  sel:      selrec_t;
   table:    array [ent_t] of entry_t;
   cal:      array [cal_t] of boolean;   -- cal[i]: write-back in ISS i+1 cycles ahead
   iss_wb:   boolean;                    -- write-back slot in ISS this cycle
-  rpipe:    array [age_t] of rpipe_t;
+  rpipe:    array [rage_t] of rpipe_t;  -- 0 in SEL, 1 in ISS, LAT+1 returning
   last:     req_t;
 
   -- memory and reference
@@ -199,53 +216,44 @@ end;
 
 procedure tick();
 var
-  hit, can_merge, iss_hit, elig: boolean;
-  eligible: array [req_t] of boolean;
+  eligible, merging, killed: array [req_t] of boolean;
   merge_into: array [req_t] of ent_t;
-  merging: array [req_t] of boolean;
+  sel_hit: boolean;
   grant: req_t;
-  granted: boolean;
-  waiting: boolean;
+  granted, kill, waiting: boolean;
   cand: req_t;
   s: slot_t;
   a: word_t;
   e: ent_t;
-  slot_free: boolean;
   accesses: 0..3;
   rd: rpipe_t;
   w: wreq_t;
-  popped: array [req_t] of boolean;
-  next_hit, next_mrg: array [req_t] of boolean;
+  nsel: selrec_t;
+  next_elig, next_mrg: array [req_t] of boolean;
   next_ent: array [req_t] of ent_t;
+  hit, mrg: boolean;
+  hit_ent: ent_t;
   fix_push: boolean;
   fix_push_addr: word_t;
 begin
-  -- ARB: eligibility from registered compare and the ISS compare
-  slot_free := !cal[0];
+  -- ARB: eligibility from last cycle, the SEL compare only kills or merges
   for r: req_t do
-    eligible[r] := false;
-    merging[r] := false;
+    eligible[r] := elig_q[r] & !gnt_q[r] & head_valid(r);
+    merging[r] := mrg_q[r];
+    killed[r] := false;
     merge_into[r] := 0;
-    if head_valid(r) & stable[r] then
+    if mrg_q[r] then merge_into[r] := mrg_ent[r]; endif;
+    if head_valid(r) then
       a := head_addr(r);
-      iss_hit := iss_new & table[iss_ent].addr = a;
-      if BUG = 1 then iss_hit := false; endif;
-      hit := hit_reg[r] | iss_hit;
-      can_merge := false;
-      if is_write(r) then
-        if iss_hit then
-          can_merge := table[iss_ent].kind = RMW & !table[iss_ent].member[r];
-          merge_into[r] := iss_ent;
-        elsif mrg_reg[r] then
-          can_merge := true;
-          merge_into[r] := mrg_ent[r];
+      sel_hit := sel_alloc & table[sel_ent].addr = a;
+      if BUG = 1 then sel_hit := false; endif;
+      if sel_hit then
+        if is_write(r) & table[sel_ent].kind = RMW then
+          merging[r] := true;
+          merge_into[r] := sel_ent;
+        else
+          killed[r] := true;
         endif;
-      endif;
-      if hit then
-        eligible[r] := can_merge;
-        merging[r] := can_merge;
-      else
-        eligible[r] := slot_free;
       endif;
     endif;
   endfor;
@@ -265,22 +273,24 @@ begin
       endif;
     endfor;
   endif;
+  kill := granted & killed[grant];
 
-  -- deadlock: a settled head that no entry, calendar slot or stale compare holds back
-  if !granted then
-    waiting := false;
+  -- deadlock: two cycles in a row with a settled head, an empty table, an
+  -- empty calendar and no grant (one such cycle follows a retirement)
+  waiting := false;
+  if !granted & !(exists x: ent_t do table[x].valid endexists) &
+     !(exists i: cal_t do cal[i] endexists) then
     for r: req_t do
-      if head_valid(r) & stable[r] & !hit_reg[r] then waiting := true; endif;
+      if head_valid(r) & !gnt_q[r] & seen_q[r] then waiting := true; endif;
     endfor;
-    if waiting & !cal[0] & !(exists x: ent_t do table[x].valid endexists) then
-      error "request held with nothing to wait for";
-    endif;
   endif;
+  if waiting & held then error "request held with nothing to wait for"; endif;
+  held := waiting;
 
   -- ISS: the one access on the SRAM port this cycle
   accesses := 0;
   for x: ent_t do
-    if table[x].valid & table[x].stage = 0 then
+    if table[x].valid & table[x].age = 1 then
       accesses := accesses + 1;
       table[x].rdata := sram[table[x].addr];
       if sram_ue[table[x].addr] then table[x].status := UNCORRECTABLE;
@@ -296,7 +306,7 @@ begin
         undefine table[x].status;
       endif;
     endif;
-    if table[x].valid & table[x].kind = RMW & table[x].stage = K then
+    if table[x].valid & table[x].kind = RMW & table[x].age = K + 1 then
       if !iss_wb then error "write-back without a calendar slot"; endif;
       if table[x].wb then
         accesses := accesses + 1;
@@ -306,28 +316,29 @@ begin
       undefine table[x].status;
     endif;
   endfor;
+
   -- a plain read is checked when it samples the SRAM, since nothing
   -- changes its data on the way back
-  if rpipe[0].valid then
+  if rpipe[1].valid then
     accesses := accesses + 1;
-    a := rpipe[0].addr;
-    if rpipe[0].experr then
+    a := rpipe[1].addr;
+    if rpipe[1].experr then
       if !sram_ue[a] then error "uncorrectable word returned as good"; endif;
     else
       if sram_ue[a] then error "good word returned as uncorrectable"; endif;
       for l: lane_t do
-        if sram[a][l] != rpipe[0].expect[l] then error "read data is not the last write before it"; endif;
+        if sram[a][l] != rpipe[1].expect[l] then error "read data is not the last write before it"; endif;
       endfor;
     endif;
-    rpipe[0].corrected := sram_ce[a] & !sram_ue[a];
-    undefine rpipe[0].expect;
-    undefine rpipe[0].experr;
+    rpipe[1].corrected := sram_ce[a] & !sram_ue[a];
+    undefine rpipe[1].expect;
+    undefine rpipe[1].experr;
   endif;
   if accesses > 1 then error "two accesses in one ISS cycle"; endif;
 
   -- DEC and MRG of entries
   for x: ent_t do
-    if table[x].valid & table[x].kind = RMW & table[x].stage = LAT then
+    if table[x].valid & table[x].kind = RMW & table[x].age = LAT + 1 then
       a := table[x].addr;
       if (table[x].status = UNCORRECTABLE) != ref_ue[a] then
         error "entry read a word other than the reference";
@@ -358,41 +369,61 @@ begin
   -- read return, a corrected word goes to the fix queue
   fix_push := false;
   fix_push_addr := 0;
-  if rpipe[LAT].valid & rpipe[LAT].corrected then
+  if rpipe[LAT+1].valid & rpipe[LAT+1].corrected then
     fix_push := true;
-    fix_push_addr := rpipe[LAT].addr;
+    fix_push_addr := rpipe[LAT+1].addr;
   endif;
 
-  -- registered compare, one cycle ahead, against the table of this cycle
+  -- eligibility for the next cycle, from the table of this cycle; the merge
+  -- in SEL counts as a member already, because its bytes land only now
   for r: req_t do
-    next_hit[r] := false;
+    next_elig[r] := false;
     next_mrg[r] := false;
-    next_ent[r] := 0;
+    undefine next_ent[r];
     if head_valid(r) then
       a := head_addr(r);
+      hit := false;
+      mrg := false;
       for x: ent_t do
         if table[x].valid & table[x].addr = a then
-          next_hit[r] := true;
-          next_ent[r] := x;
-          -- BUG 2 lets a write land in the cycle the entry is merged
+          hit := true;
           if is_write(r) & table[x].kind = RMW &
-             (table[x].stage + 1 < LAT | (BUG = 2 & table[x].stage + 1 = LAT)) then
-            next_mrg[r] := !table[x].member[r];
+             (table[x].age + 1 <= LAT - 1 | (BUG = 2 & table[x].age + 1 = LAT)) then
+            mrg := !table[x].member[r] &
+                   !(BUG != 6 & sel.kind = SEL_MERGE & sel.ent = x & sel.slot = r);
+            if mrg then next_ent[r] := x; endif;
           endif;
         endif;
       endfor;
+      next_mrg[r] := mrg;
+      if hit then
+        next_elig[r] := mrg;
+      else
+        next_elig[r] := !cal[2];
+      endif;
     endif;
   endfor;
 
-  -- grant: merge, new entry or plain read
-  for r: req_t do popped[r] := false; endfor;
-  iss_new := false;
-  undefine iss_ent;
+  -- SEL: bytes and members of the previous grant land
+  if sel.kind = SEL_MERGE | sel.kind = SEL_ALLOC then
+    e := sel.ent;
+    for l: lane_t do
+      if sel.mask[l] then
+        table[e].mask[l] := true;
+        table[e].data[l] := sel.data[l];
+      endif;
+    endfor;
+    if sel.kind = SEL_MERGE then table[e].member[sel.slot] := true; endif;
+  endif;
+
+  -- grant of this cycle: merge, new entry or plain read
+  undefine nsel;
+  nsel.kind := SEL_NONE;
   undefine rd;
   rd.valid := false;
-  if granted then
-    popped[grant] := true;
-    last := grant;
+  sel_alloc := false;
+  undefine sel_ent;
+  if granted & !kill then
     if grant < SLOTS then
       s := grant;
       w := wfifo[s][0];
@@ -402,27 +433,24 @@ begin
       for l: lane_t do
         if w.mask[l] then ref[w.addr][l] := w.wid; endif;
       endfor;
+      nsel.slot := s;
+      nsel.mask := w.mask;
+      for l: lane_t do
+        if w.mask[l] then nsel.data[l] := w.wid; else nsel.data[l] := 0; endif;
+      endfor;
       if merging[grant] then
         e := merge_into[grant];
         if !table[e].valid | table[e].addr != w.addr then error "merge into a wrong entry"; endif;
-        for l: lane_t do
-          if w.mask[l] then
-            table[e].mask[l] := true;
-            table[e].data[l] := w.wid;
-          endif;
-        endfor;
-        table[e].member[s] := true;
+        nsel.kind := SEL_MERGE;
+        nsel.ent := e;
       else
         e := free_entry();
         undefine table[e];
         table[e].valid := true;
         table[e].owner := grant;
         table[e].addr := w.addr;
-        table[e].stage := 0;
-        table[e].mask := w.mask;
-        for l: lane_t do
-          if w.mask[l] then table[e].data[l] := w.wid; else table[e].data[l] := 0; endif;
-        endfor;
+        table[e].age := 0;
+        for l: lane_t do table[e].mask[l] := false; table[e].data[l] := 0; endfor;
         for t: slot_t do table[e].member[t] := false; endfor;
         table[e].member[s] := true;
         table[e].wb := false;
@@ -432,8 +460,10 @@ begin
         else
           table[e].kind := RMW;
         endif;
-        iss_new := true;
-        iss_ent := e;
+        nsel.kind := SEL_ALLOC;
+        nsel.ent := e;
+        sel_alloc := true;
+        sel_ent := e;
       endif;
     elsif grant < 2 * SLOTS then
       s := grant - SLOTS;
@@ -459,42 +489,42 @@ begin
       table[e].owner := grant;
       table[e].kind := RMW;
       table[e].addr := a;
-      table[e].stage := 0;
+      table[e].age := 0;
       for l: lane_t do table[e].mask[l] := false; table[e].data[l] := 0; endfor;
       for t: slot_t do table[e].member[t] := false; endfor;
       table[e].wb := false;
-      iss_new := true;
-      iss_ent := e;
+      sel_alloc := true;
+      sel_ent := e;
     endif;
   endif;
+  sel := nsel;
 
   -- fix queue takes corrected plain reads
   if fix_push & !fix_valid then
     fix_valid := true;
     fix_addr := fix_push_addr;
-    popped[FIX] := true;
   endif;
 
   -- advance entries, retire after the last access
   for x: ent_t do
-    if table[x].valid & !(iss_new & x = iss_ent) then
-      if (table[x].kind = FULL & table[x].stage = RET) |
-         (table[x].kind = RMW & table[x].stage = K + RET) then
+    if table[x].valid & !(sel_alloc & x = sel_ent) then
+      if (table[x].kind = FULL & table[x].age = 1 + RET) |
+         (table[x].kind = RMW & table[x].age = K + 1 + RET) then
         undefine table[x];
         table[x].valid := false;
       else
-        table[x].stage := table[x].stage + 1;
+        table[x].age := table[x].age + 1;
       endif;
     endif;
   endfor;
 
-  -- calendar: shift, and reserve K ahead for a new read-modify-write
+  -- calendar: shift, and reserve the write-back of a new read-modify-write
   iss_wb := cal[0];
-  for i: 0..K-2 do cal[i] := cal[i+1]; endfor;
-  cal[K-1] := iss_new & table[iss_ent].kind = RMW;
+  for i: 0..K-1 do cal[i] := cal[i+1]; endfor;
+  cal[K] := sel_alloc & table[sel_ent].kind = RMW;
 
   -- read return pipe
-  for i: 0..LAT-1 do rpipe[LAT-i] := rpipe[LAT-1-i]; endfor;
+  for i: 0..LAT do rpipe[LAT+1-i] := rpipe[LAT-i]; endfor;
   rpipe[0] := rd;
 
   -- SRAM writes land
@@ -507,13 +537,18 @@ begin
   undefine pend[WVIS-1];
   pend[WVIS-1].valid := false;
 
-  -- compare registers and head stability
+  -- registers for the next cycle
   for r: req_t do
-    stable[r] := head_valid(r) & (!popped[r] | BUG = 5);
-    hit_reg[r] := next_hit[r];
-    mrg_reg[r] := next_mrg[r];
+    elig_q[r] := next_elig[r];
+    mrg_q[r] := next_mrg[r];
     if next_mrg[r] then mrg_ent[r] := next_ent[r]; else undefine mrg_ent[r]; endif;
+    gnt_q[r] := granted & grant = r;
+    seen_q[r] := head_valid(r);
   endfor;
+  if BUG = 5 then
+    for r: req_t do gnt_q[r] := false; endfor;
+  endif;
+  if granted then last := grant; endif;
 end;
 
 function quiet(): boolean;
@@ -524,9 +559,10 @@ begin
   for x: ent_t do
     if table[x].valid then return false; endif;
   endfor;
-  for i: age_t do
+  for i: rage_t do
     if rpipe[i].valid then return false; endif;
   endfor;
+  if sel.kind != SEL_NONE then return false; endif;
   for i: vis_t do
     if pend[i].valid then return false; endif;
   endfor;
@@ -572,20 +608,24 @@ begin
   fix_valid := false;
   undefine fix_addr;
   for r: req_t do
-    stable[r] := false;
-    hit_reg[r] := false;
-    mrg_reg[r] := false;
+    elig_q[r] := false;
+    gnt_q[r] := false;
+    seen_q[r] := false;
+    mrg_q[r] := false;
     undefine mrg_ent[r];
   endfor;
-  iss_new := false;
-  undefine iss_ent;
+  held := false;
+  sel_alloc := false;
+  undefine sel_ent;
+  undefine sel;
+  sel.kind := SEL_NONE;
   for x: ent_t do
     undefine table[x];
     table[x].valid := false;
   endfor;
   for i: cal_t do cal[i] := false; endfor;
   iss_wb := false;
-  for i: age_t do
+  for i: rage_t do
     undefine rpipe[i];
     rpipe[i].valid := false;
   endfor;
@@ -655,10 +695,10 @@ endruleset;
 -- error injection only into a word that nothing is reading or writing
 ruleset a: word_t; double: boolean do
   rule "bit flip"
-    injects = 0 &
+    injects < FLIPS &
     !(exists x: ent_t do table[x].valid & table[x].addr = a endexists) &
     !(exists i: vis_t do pend[i].valid & pend[i].addr = a endexists) &
-    !(exists i: age_t do rpipe[i].valid & rpipe[i].addr = a endexists)
+    !(exists i: rage_t do rpipe[i].valid & rpipe[i].addr = a endexists)
   ==>
   begin
     if double then
@@ -682,7 +722,7 @@ invariant "one entry per word"
 invariant "calendar matches the entries"
   forall i: cal_t do
     cal[i] = (exists x: ent_t do
-                table[x].valid & table[x].kind = RMW & table[x].stage + 1 + i = K
+                table[x].valid & table[x].kind = RMW & table[x].age + i = K
               endexists)
   endforall;
 

@@ -4,19 +4,18 @@ work=$1
 mkdir -p "$work"
 
 mutants=(
-  "swb_sched.v|iss_hit[i] = iss_alloc && head_addr_q[i] == iss_addr;|iss_hit[i] = 1'b0;"
-  "swb_sched.v|else if (pipe_kind[LAT-2] == P_RMW && i[EW-1:0] == pipe_ent[LAT-2])|else if (pipe_kind[LAT-1] == P_RMW \&\& i[EW-1:0] == pipe_ent[LAT-1])"
+  "swb_sched.v|sel_hit[i] = sel_alloc && head_addr_q[i] == sel_addr;|sel_hit[i] = 1'b0;"
+  "swb_sched.v|else if (pipe_kind[LAT-3] == P_RMW && i[EW-1:0] == pipe_ent[LAT-3])|else if (pipe_kind[LAT-2] == P_RMW && i[EW-1:0] == pipe_ent[LAT-2])"
   "swb_sched.v|wire          dec_wb   = dec_ue ? dec_full :|wire          dec_wb   = dec_ue ? 1'b0 :"
-  "swb_sched.v|(|ent_mask[dec_ent] || rd_status == 2'd1)|(rd_status == 2'd1)"
-  "swb_sched_skid.v|settled <= nonempty \&\& !pop;|settled <= nonempty;"
-  "swb_sched.v|rf_ack <= rf_req \& ~r_nonempty \& ~in_flight;|rf_ack <= rf_req \& ~r_nonempty;"
+  "swb_sched.v|(|dec_mask || rd_status == 2'd1)|(rd_status == 2'd1)"
+  "swb_sched.v|wire [NREQ-1:0] elig     = elig_q & ~gnt_q;|wire [NREQ-1:0] elig     = elig_q;"
+  "swb_sched.v|rf_ack <= rf_q & ~r_nonempty & ~in_flight;|rf_ack <= rf_q & ~r_nonempty;"
+  "swb_sched.v|!((sel_merge || sel_alloc) && sel_slot[i] && sel_ent == j[EW-1:0]);|1'b1;"
 )
 
 missed=0
 for index in "${!mutants[@]}"; do
   IFS='|' read -r file before after <<< "${mutants[$index]}"
-  before=${before//\\&/&}
-  after=${after//\\&/&}
   copy="$work/m$index"
   rm -rf "$copy"
   cp -r rtl "$copy"
@@ -24,6 +23,12 @@ for index in "${!mutants[@]}"; do
     "$copy/$file" "$before" "$after"
   if cmp -s "rtl/$file" "$copy/$file"; then
     echo "plant $index: pattern not found in $file"
+    missed=1
+    continue
+  fi
+  if ! verilator --lint-only -Wno-fatal -I"$copy" --top-module swb_sched "$copy/swb_sched.v" \
+      "$copy/swb_sched_skid.v" "$copy/swb_secded_enc.v" > "$work/m$index.lint" 2>&1; then
+    echo "plant $index: does not build"
     missed=1
     continue
   fi
