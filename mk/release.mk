@@ -20,36 +20,36 @@ report-selftest:
 # (INIT_WORDS 1024), since a full SRAM initialisation would take 12 ms of
 # gate-level time. The scheduler's issue trace exists only in RTL simulation,
 # so the checker replays the trace of an RTL run of the same stimulus against
-# the SRAM log, replies and image of the netlist run.
+# the SRAM log, replies and image of the gate-level run.
 NETLIST_BUILD    := $(SIGNOFF_BUILD)/netlist
 NETLIST_SCENARIO := smoke
-NETLIST_PARAMS    = $(shell $(PYTHON) -c "import json; p = json.load(open('tests/cases/scenarios/$(NETLIST_SCENARIO).json'))['params']; print(' '.join('-set %s %d' % kv for kv in sorted(p.items())))")
-NETLIST_CELLS    := $(YOSYS_SHARE)/ecp5/cells_sim.v
+NETLIST_CASE     := tests/cases/scenarios/$(NETLIST_SCENARIO).json
+NETLIST_PARAMS    = $(shell $(PYTHON) -c "import json; p = json.load(open('$(NETLIST_CASE)'))['params']; \
+                      print(' '.join('-set %s %d' % kv for kv in sorted(p.items())))")
 
+# The cell models are gathered from the yosys library into one build file.
+# The library includes cells_ff.vh and cells_io.vh twice, which Verilator
+# refuses, and its TRELLIS_IO does not build in Verilator, so both are left
+# out and tb/netlist/TRELLIS_IO.v stands in.
 netlist-synth:
 	mkdir -p $(NETLIST_BUILD)
 	test -n "$(NETLIST_PARAMS)"
 	yosys -q -l $(NETLIST_BUILD)/yosys.log -p "read_verilog -Irtl $(RTL); \
 	  chparam -set VARIANT \"A\" $(NETLIST_PARAMS) $(TOP); synth_ecp5 -top $(TOP) -nowidelut; \
-	  write_verilog -noattr $(NETLIST_BUILD)/$(TOP).v; tee -q -o $(NETLIST_BUILD)/stat.txt stat"
-	echo "$(NETLIST_PARAMS)" > $(NETLIST_BUILD)/params.txt
+	  rename $(TOP) swb_top_gates; write_verilog -noattr $(NETLIST_BUILD)/swb_top_gates.v; \
+	  tee -q -o $(NETLIST_BUILD)/stat.txt stat"
+	echo "$(NETLIST_PARAMS)" | sed 's/-set //g' | xargs -n 2 > $(NETLIST_BUILD)/run.params
+	{ sed '/`include/d' $(YOSYS_SHARE)/ecp5/common_sim.vh \
+	    | awk '/^module TRELLIS_IO\(/ { skip = 1 } !skip { print } skip && /^endmodule/ { skip = 0 }'; \
+	  cat $(YOSYS_SHARE)/ecp5/ccu2c_sim.vh; \
+	  sed '/`include/d' $(YOSYS_SHARE)/ecp5/cells_sim.v; } > $(NETLIST_BUILD)/ecp5_cells_sim.v
+	grep -q '^module DP16KD' $(NETLIST_BUILD)/ecp5_cells_sim.v
+	! grep -q '^module TRELLIS_IO' $(NETLIST_BUILD)/ecp5_cells_sim.v
 
 netlist-smoke: netlist-synth
-	rm -rf $(NETLIST_BUILD)/rtl $(NETLIST_BUILD)/gates
-	$(MAKE) --no-print-directory top-run SCENARIO=$(NETLIST_SCENARIO) TOP_RUN_DIR=$(NETLIST_BUILD)/rtl
-	$(MAKE) --no-print-directory top-run SCENARIO=$(NETLIST_SCENARIO) TOP_RUN_DIR=$(NETLIST_BUILD)/gates \
-	  TOP_DUT="$(NETLIST_BUILD)/$(TOP).v $(NETLIST_CELLS) $(SIM_PRIM)" TOP_DUT_INCLUDE=$(YOSYS_SHARE)/ecp5 \
-	  TOP_CHECK=0
-	test -s $(NETLIST_BUILD)/rtl/issue.trc
-	! test -e $(NETLIST_BUILD)/gates/issue.trc
-	cp $(NETLIST_BUILD)/rtl/issue.trc $(NETLIST_BUILD)/gates/issue.trc
-	$(MODEL_RUN) swbmodel.check $(NETLIST_BUILD)/gates > $(NETLIST_BUILD)/check.log 2>&1 \
-	  || { tail -40 $(NETLIST_BUILD)/check.log; false; }
-	tail -3 $(NETLIST_BUILD)/check.log
-	for file in sram.log sram.img link0.rx spi.rx; do \
-	  cmp -s $(NETLIST_BUILD)/rtl/$$file $(NETLIST_BUILD)/gates/$$file \
-	    && echo "$$file: netlist run equal to the RTL run" || echo "$$file: netlist run differs from the RTL run"; \
-	done
+	$(PYTHON) scripts/signoff_sim.py netlist --netlist $(NETLIST_BUILD)/swb_top_gates.v \
+	  --cells $(NETLIST_BUILD)/ecp5_cells_sim.v \
+	  --params $(NETLIST_BUILD)/run.params --scenario $(NETLIST_SCENARIO) --out $(NETLIST_BUILD)/smoke
 
 # LINE COVERAGE
 # The figure covers the files directly under rtl/. The primitive models in
@@ -60,8 +60,8 @@ COVERAGE_BUILD := $(SIGNOFF_BUILD)/coverage
 coverage-report:
 	rm -rf $(COVERAGE_BUILD)
 	mkdir -p $(COVERAGE_BUILD)
-	$(MAKE) --no-print-directory top-ci TOP_BUILD=$(COVERAGE_BUILD)/top TOP_VERILATOR_FLAGS=--coverage-line
-	find $(COVERAGE_BUILD)/top -name 'coverage*.dat' > $(COVERAGE_BUILD)/files.txt
+	$(PYTHON) scripts/signoff_sim.py coverage --out $(COVERAGE_BUILD)/runs | tee $(COVERAGE_BUILD)/runs.log
+	find $(COVERAGE_BUILD)/runs -name coverage.dat > $(COVERAGE_BUILD)/files.txt
 	test -s $(COVERAGE_BUILD)/files.txt
 	verilator_coverage --write-info $(COVERAGE_BUILD)/coverage.info $$(cat $(COVERAGE_BUILD)/files.txt)
 	awk -F'[:,]' -v listed="$(RTL)" ' \

@@ -127,31 +127,34 @@ done
 
 # SIMULATION
 if run netlist make netlist-smoke BUILD="$out"; then
-    bar "netlist smoke test" pass "$(grep -E 'passed|PASS' "$logs/netlist.log" | tail -1)"
+    bar "netlist smoke test (gates with INIT_WORDS 1024)" pass "$(grep '^PASS netlist smoke' "$logs/netlist.log" | sed 's/.*: //')"
 else
-    bar "netlist smoke test" FAIL "$(tail -1 "$logs/netlist.log")"
+    bar "netlist smoke test (gates with INIT_WORDS 1024)" FAIL "$(grep -E '^FAIL|Error' "$logs/netlist.log" | head -1)"
 fi
 
 run coverage make coverage-report BUILD="$out"
 coverage=$(sed -n 's/^RTL line coverage: \([0-9.]*\)%.*/\1/p' "$logs/coverage.log" | tail -1)
+scenarios=$(grep 'coverage scenarios passed' "$logs/coverage.log")
 if [ -z "$coverage" ]; then
     bar "line coverage of rtl/" FAIL "no figure, see logs/coverage.log"
 elif awk "BEGIN { exit !($coverage >= 90.0) }"; then
-    bar "line coverage of rtl/" pass "$coverage% (bar 90%)"
+    bar "line coverage of rtl/" pass "$coverage% against 90%, $scenarios"
 else
-    bar "line coverage of rtl/" FAIL "$coverage% (bar 90%)"
+    bar "line coverage of rtl/" FAIL "$coverage% against 90%, $scenarios"
 fi
+cp "$out/signoff/coverage/summary.md" "$work/coverage.md" 2>/dev/null
 
 if run icarus make top-icarus; then
-    bar "four-state run (top-icarus)" pass "$(grep -E 'PASS|passed' "$logs/icarus.log" | tail -1)"
+    bar "four-state run (top-icarus)" pass "$(grep '^PASS' "$logs/icarus.log" | tail -1)"
 else
-    bar "four-state run (top-icarus)" FAIL "$(tail -1 "$logs/icarus.log")"
+    bar "four-state run (top-icarus)" FAIL "$(grep '^FAIL' "$logs/icarus.log" | head -1)"
 fi
 
-if run long make top-long; then
-    bar "full-length Verilator runs (top-long)" pass "$(grep -E 'PASS|passed' "$logs/long.log" | tail -1)"
+# The long versions of the CI scenarios are the release-length runs.
+if run long python3 tests/run_top.py ci --long --jobs $jobs; then
+    bar "full-length Verilator runs" pass "$(tail -1 "$logs/long.log")"
 else
-    bar "full-length Verilator runs (top-long)" FAIL "$(tail -1 "$logs/long.log")"
+    bar "full-length Verilator runs" FAIL "$(tail -1 "$logs/long.log"), see logs/long.log"
 fi
 
 # SUMMARY
@@ -169,6 +172,12 @@ fi
         echo "Every bar is met."
     else
         echo "$missed bars are missed or were not run. Logs are in build/release/$short/logs."
+    fi
+    if [ -e "$work/coverage.md" ]; then
+        echo
+        echo "## Line coverage"
+        echo
+        cat "$work/coverage.md"
     fi
     for summary in "$work"/summary_*.md; do
         [ -e "$summary" ] || continue

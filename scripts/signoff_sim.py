@@ -1,0 +1,167 @@
+#!/usr/bin/env python3
+import argparse
+import concurrent.futures
+import filecmp
+import json
+import os
+import shutil
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT / "tests"))
+import run_top  # noqa: E402
+
+STIMULUS = ["scenario.json", "run.params", "spi.stim", "flips.stim"] + ["link%d.stim" % i for i in range(8)]
+RESULTS = ["sram.log", "sram.img", "spi.rx"] + ["link%d.rx" % i for i in range(8)]
+
+
+# BUILD
+def verilate(sources, defines, includes, params, extra, directory):
+    target = directory / "swb_tb_top"
+    newest = max(source.stat().st_mtime for source in sources)
+    if target.exists() and target.stat().st_mtime > newest:
+        return target
+    directory.mkdir(parents=True, exist_ok=True)
+    print("building the testbench in %s" % directory, flush=True)
+    command = ["verilator", "--binary", "--timing", "--timescale", "1ps/1ps", "-DSWB_SIM",
+               "--top-module", "swb_tb_top", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "-Mdir", str(directory / "obj"), "-o", str(target),
+               "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O1", "--build-jobs", "2"] + extra
+    command += ["-I%s" % include for include in includes]
+    command += ["-D%s" % define for define in defines]
+    command += ["-G%s=%d" % (name, value) for name, value in params.items()]
+    command += [str(source) for source in sources]
+    if target.exists():
+        target.unlink()
+    code = run_top.run_logged(command, directory / "build.log")
+    if code != 0 or not target.exists():
+        raise run_top.RunError("build failed, see %s" % (directory / "build.log"))
+    return target
+
+
+def settings_of(directory, seed):
+    description = json.loads((directory / "scenario.json").read_text())
+    return {"seed": seed, "run_ns": description["run_ns"], "timeout_ns": description["timeout_ns"]}
+
+
+# NETLIST SMOKE TEST
+def netlist(args):
+    out = Path(args.out).resolve()
+    rtl = out / "rtl"
+    gates = out / "gates"
+    built_with = run_top.read_params(args.params)
+
+    # RTL run, which also gives the issue trace
+    summary = run_top.run_case("verilator", args.scenario, args.seed, out=rtl)
+    print("RTL run: %s" % summary, flush=True)
+    if not (rtl / "issue.trc").is_file():
+        raise run_top.RunError("the RTL run wrote no issue trace")
+
+    # same stimulus for the gates
+    if gates.exists():
+        shutil.rmtree(gates)
+    gates.mkdir(parents=True)
+    run_top.generate(args.scenario, args.seed, gates, False)
+    for name in STIMULUS:
+        if not filecmp.cmp(rtl / name, gates / name, shallow=False):
+            raise run_top.RunError("stimulus file %s differs from the RTL run" % name)
+    params = run_top.read_params(gates / "run.params")
+    if params != built_with:
+        raise run_top.RunError("scenario parameters %s, netlist built with %s" % (params, built_with))
+
+    sources = [Path(args.netlist), ROOT / "tb" / "netlist" / "swb_top.v", ROOT / "tb" / "netlist" / "TRELLIS_IO.v",
+               Path(args.cells)]
+    sources += sorted((ROOT / "rtl" / "sim").glob("*.v")) + [ROOT / name for name in run_top.TB_FILES]
+    defines = ["NETLIST_%s=%d" % item for item in built_with.items()]
+    binary = verilate(sources, defines, [], built_with, [], out / "build")
+    run_top.simulate("verilator", binary, gates, settings_of(gates, args.seed), 0)
+
+    # the gates have no trace writer, so the checker replays the RTL trace
+    if (gates / "issue.trc").exists():
+        raise run_top.RunError("the gate-level run wrote an issue trace of its own")
+    shutil.copy(rtl / "issue.trc", gates / "issue.trc")
+    summary = run_top.check(gates)
+
+    for name in RESULTS:
+        same = filecmp.cmp(rtl / name, gates / name, shallow=False)
+        print("%s: %s" % (name, "equal to the RTL run" if same else "differs from the RTL run"))
+    print("PASS netlist smoke (%s seed %d, gates built with %s): %s"
+          % (args.scenario, args.seed, " ".join("%s %d" % item for item in sorted(built_with.items())), summary))
+
+
+# LINE COVERAGE
+def coverage_case(binary, scenario, seed, out):
+    directory = out / ("%s-s%d" % (scenario, seed))
+    if directory.exists():
+        shutil.rmtree(directory)
+    directory.mkdir(parents=True)
+    run_top.generate(scenario, seed, directory, False)
+    settings = settings_of(directory, seed)
+    plusargs = ["+stim_dir=%s" % directory, "+out_dir=%s" % directory,
+                "+issue_trace=%s" % (directory / "issue.trc"), "+seed=%d" % seed,
+                "+run_ns=%s" % settings["run_ns"], "+timeout_ns=%s" % settings["timeout_ns"],
+                "+verilator+coverage+file+%s" % (directory / "coverage.dat")]
+    log = directory / "sim.log"
+    code = run_top.run_logged([str(binary)] + plusargs, log, timeout=run_top.SIM_LIMIT_S)
+    if code != 0 or "PASS swb_tb_top" not in log.read_text(errors="replace"):
+        raise run_top.RunError("simulation failed, see %s" % log)
+    if not (directory / "coverage.dat").is_file():
+        raise run_top.RunError("no coverage.dat in %s" % directory)
+    return run_top.check(directory)
+
+
+def coverage(args):
+    out = Path(args.out).resolve()
+    scenarios = args.scenario or run_top.CI_SCENARIOS
+
+    # every scenario must share the build parameters of the first
+    probe = out / "params-probe"
+    probe.mkdir(parents=True, exist_ok=True)
+    run_top.generate(scenarios[0], args.seed, probe, False)
+    params = run_top.read_params(probe / "run.params")
+    binary = verilate(run_top.design_files(), [], [ROOT / "rtl"], params, ["--coverage-line"], out / "build")
+
+    failed = 0
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        futures = {pool.submit(coverage_case, binary, name, args.seed, out): name for name in scenarios}
+        for future in concurrent.futures.as_completed(futures):
+            try:
+                print("PASS %s: %s" % (futures[future], future.result()), flush=True)
+            except run_top.RunError as error:
+                failed += 1
+                print("FAIL %s: %s" % (futures[future], error), flush=True)
+    # A failing scenario still counts its coverage, and the failure is reported.
+    print("%d of %d coverage scenarios passed" % (len(scenarios) - failed, len(scenarios)))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    smoke = commands.add_parser("netlist", help="smoke scenario on the synthesized netlist")
+    smoke.add_argument("--netlist", required=True, help="write_verilog output with the module swb_top_gates")
+    smoke.add_argument("--cells", required=True, help="ECP5 cell models")
+    smoke.add_argument("--params", required=True, help="run.params file of the synthesis parameters")
+    smoke.add_argument("--scenario", default="smoke")
+    smoke.add_argument("--seed", type=int, default=1)
+    smoke.add_argument("--out", required=True)
+
+    lines = commands.add_parser("coverage", help="CI scenarios on a line-coverage build")
+    lines.add_argument("--scenario", action="append")
+    lines.add_argument("--seed", type=int, default=1)
+    lines.add_argument("--jobs", type=int, default=2)
+    lines.add_argument("--out", required=True)
+
+    args = parser.parse_args()
+    os.environ["PYTHONPATH"] = str(run_top.MODEL) + os.pathsep + os.environ.get("PYTHONPATH", "")
+    try:
+        netlist(args) if args.command == "netlist" else coverage(args)
+    except run_top.RunError as error:
+        print("FAIL %s: %s" % (args.command, error))
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
