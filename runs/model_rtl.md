@@ -68,6 +68,11 @@ as the next expected one, and a missing reply no longer hides later replies.
 
 No other check failed. The testbench itself reported PASS in every run.
 
+After the scheduler gained its SEL stage, `smoke`, `same_word`, `flip_merge`,
+`resets` and `flag` were run again on seed 1 with a fresh build
+(`build/model/rtlnow`). All passed, with 19 merges in `same_word` and 14 in
+`flip_merge`.
+
 | Fix | Before | After |
 |---|---|---|
 | initialisation timed at three cycles a word | 3 of 9 scenarios fail on not-ready setup frames | none |
