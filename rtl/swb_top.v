@@ -2,6 +2,7 @@
 module swb_top #(
   parameter VARIANT         = "A",
   parameter INIT_WORDS      = 1 << 20,
+  parameter SCRUB_WORDS     = INIT_WORDS,
   parameter SCRUB_INTERVAL  = 256,
   parameter SRAM_RD_LATENCY = 6,
   parameter SLOT_STAGES     = 2,     // register stages each way on the slot interface
@@ -345,6 +346,7 @@ module swb_top #(
   swb_sram #(
     .SRAM_RD_LATENCY (SRAM_RD_LATENCY),
     .INIT_WORDS      (INIT_WORDS),
+    .SCRUB_WORDS     (SCRUB_WORDS),
     .SCRUB_INTERVAL  (SCRUB_INTERVAL)
   ) u_sram (
     .clk            (clk_core),
