@@ -25,14 +25,14 @@ PY
     if make --no-print-directory dl-test DL_SRC="$dir" DL_SEEDS="1 2" > "$dir/make.log" 2>&1; then
         echo "FAIL plant $name: dl-test passed"; exit 1
     fi
-    echo "caught $name: $(grep -m1 -E '^(FAIL|[0-9]+ ERROR)' "$dir/make.log")"
+    echo "caught $name: $(grep -m1 -E '^[0-9]+ ERROR' "$dir/make.log" || grep -m1 '^FAIL' "$dir/make.log")"
 }
 
 # A zero is stuffed after six ones instead of five.
 plant stuffing swb_dl_hdlc.v "wire stuff_due = (ones == 3'd5);" "wire stuff_due = (ones == 3'd6);"
 
 # The FCS starts from zero.
-plant fcs_init swb_dl_hdlc.v "crc <= crc_byte(16'hFFFF, fifo_char[7:0]);" "crc <= crc_byte(16'h0000, fifo_char[7:0]);"
+plant fcs_init swb_dl_hdlc.v "crc <= crc_byte(16'hFFFF, head_char[7:0]);" "crc <= crc_byte(16'h0000, head_char[7:0]);"
 
 # A host stop between frames is ignored.
 plant host_stop swb_dl_hdlc.v "end else if (stop_pending || stop_host) begin" "end else if (stop_pending) begin"

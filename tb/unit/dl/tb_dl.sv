@@ -228,6 +228,36 @@ module tb_dl;
     rf_req_last <= rst ? 1'b0 : rf_req;
   end
 
+  // CROSSING RULES
+  // The end cause is a held crossing: it must be stable for a symbol before
+  // ended rises and while ended is high. Entries go into the FIFO only while
+  // the framer has its read half open, except in the few cycles before the
+  // engine sees a link-clock reset (the write half is cleared before the next
+  // block), and the read reservation keeps the FIFO from ever filling.
+  logic [1:0] cause_last = 0;
+  int         cause_age = 0;
+  logic       ended_last = 0;
+
+  always @(posedge clk_link) begin
+    if (dut.u_hdlc.end_cause != cause_last)
+      cause_age = 0;
+    else if (cause_age < 1000)
+      cause_age++;
+    if (dut.u_hdlc.ended && dut.u_hdlc.end_cause != cause_last && ended_last)
+      fail("end cause changed while ended was high");
+    if (dut.u_hdlc.ended && !ended_last && cause_age < 40)
+      fail($sformatf("end cause stable for only %0d cycles when ended rose", cause_age));
+    cause_last = dut.u_hdlc.end_cause;
+    ended_last = dut.u_hdlc.ended;
+  end
+
+  always @(posedge clk) begin
+    if (dut.fifo_write && !dut.u_hdlc.active && !dut.u_hdlc.link_down)
+      fail("FIFO write while the framer's read half is held");
+    if (!dut.fifo_hold && dut.fifo_full)
+      fail("frame FIFO full");
+  end
+
   // EVENT PULSES
   int pulses_done = 0, pulses_early = 0, pulses_error = 0;
 

@@ -1,0 +1,94 @@
+# Downlink out of context
+
+One `swb_dl` (DMA engine, 1024x14 frame FIFO with its (14,9) code, HDLC
+framer) was timed with `make dl-ooc`. It runs yosys `synth_ecp5 -nowidelut`
+and `nextpnr-ecp5 --out-of-context --85k --package CABGA381 --speed 8
+--placer static`. `tb/unit/dl/ooc_clocks.py` sets `clk` (the core clock) to
+120 MHz and `clk_link` to 133 MHz, a third above 90 and 100 MHz. `DL_SEED`
+selects the placer seed. After routing, `scripts/check_crossings.py` checks
+every path between the two clocks against `tb/unit/dl/crossings.tsv`. The
+ODDRX1F pin cells are not part of the unit, so the line outputs end in fabric
+registers here.
+
+## Parser and FIFO head
+
+The first routed run missed both clocks:
+
+```
+ERROR: Max frequency for clock 'clk_link': 127.52 MHz (FAIL at 133.01 MHz)
+ERROR: Max frequency for clock      'clk': 96.80 MHz (FAIL at 120.00 MHz)
+```
+
+On `clk` the path started at the read pointer of the distributed-RAM read
+buffer, went through the RAM read, the byte select by lane and the 24-bit
+compare of the frame length with the bytes left in the block, and ended at the
+FIFO write address through the push. On `clk_link` it ran from the FIFO output
+register through the (14,9) decoder and the control-character compares into the
+enable of `u_hdlc.end_cause`.
+
+We made three changes, none of which adds work per byte:
+
+- The word being unpacked is loaded from the read buffer into a shift register
+  (`head_word`), and the parser always takes bits 7:0.
+- The frame length is checked in a state of its own (`PA_CHECK`) one cycle
+  after its low byte is read, against registered values. The end-of-block
+  tests use the flags `at_end` and `at_last`, updated with `remaining`.
+- The framer registers the decoded FIFO entry (`head_char`, `head_bad`). It
+  takes at most one entry per symbol, 80 `clk_link` cycles, so the extra cycle
+  costs nothing.
+
+The limits are now the length compare into the FIFO push on `clk`
+(`u_dma.remaining` to `u_fifo.mem.0.0.ADA0`, 6.16 ns, 3.72 ns of it routing)
+and the read pointer logic inside `swb_afifo` on `clk_link`
+(`u_fifo.wr_gray_sync` to `u_fifo.rd_gray`, 5.50 ns).
+
+## Results
+
+| Run | Seed | LUT4 | DFF | EBR | LUT RAM | `clk` (MHz) | `clk_link` (MHz) |
+|---|---|---|---|---|---|---|---|
+| first | 1 | 1055 | 440 | 1 | 17 | 96.80 FAIL | 127.52 FAIL |
+| registered head | 1 | 1089 | 522 | 1 | 17 | 162.34 | 181.75 |
+| registered head | 2 | 1089 | 522 | 1 | 17 | 164.3 | 177.2 |
+| registered head | 3 | 1089 | 522 | 1 | 17 | 163.1 | 181.9 |
+| registered head | 4 | 1089 | 522 | 1 | 17 | 170.9 | 181.4 |
+
+The LUT4 column is nextpnr's count, which includes the carry cells (723 LUT4
+and 132 CCU2C in the yosys netlist). LUT RAM counts `TRELLIS_DPR16X4` cells,
+which hold the 16-word read buffer. The unit takes about a third of the 3,500
+LUTs and one of the 8 EBRs that the plan estimated per downlink. The single
+EBR is the frame FIFO. The read buffer needs no EBR because a read is issued
+only when the FIFO has room for every byte of every word in flight, so it
+never holds more than 16 words.
+
+## Crossings
+
+Every seed reported `44 crossing endpoints, 0 failures`. Worst routed delays
+of seed 1:
+
+| From | To | Kind | Endpoint | Count | Worst delay |
+|---|---|---|---|---|---|
+| `clk_core` | `clk_link` | Gray | `u_fifo.wr_gray_meta` | 11 | 1135 ps |
+| `clk_core` | `clk_link` | level | `u_hdlc.core_ctrl_meta` | 5 | 1107 ps |
+| `clk_link` | `clk_core` | Gray | `u_fifo.rd_gray_meta` | 11 | 1325 ps |
+| `clk_link` | `clk_core` | Gray | `u_dma.pop_gray_meta` | 11 | 1133 ps |
+| `clk_link` | `clk_core` | level | `u_dma.line_meta` | 4 | 1209 ps |
+| `clk_link` | `clk_core` | held | `u_dma.cause` | 2 | 1278 ps |
+
+`core_ctrl_meta` has six bits, but `stop_enable` is a port out of context, so
+only five start at a `clk_core` register. The `stop_in` pin synchronizer and
+the `rst_link` preset of `link_down` have no clock at their source here and
+are not checked. Removing the `u_dma.cause` row from the list makes the check
+fail:
+
+```
+UNLISTED clk_link -> clk_core: u_dma.cause_TRELLIS_FF_Q.DI from u_hdlc.end_cause_TRELLIS_FF_Q (1249 ps)
+UNLISTED clk_link -> clk_core: u_dma.cause_TRELLIS_FF_Q_1.DI from u_hdlc.end_cause_TRELLIS_FF_Q_1 (1261 ps)
+44 crossing endpoints, 2 failures
+```
+
+## Not checked
+
+- Hold time. Only setup and the routed crossing delays were looked at.
+- The ODDRX1F output registers and the pin timing of the forwarded clock,
+  which need the placed full design.
+- The regions of slots 6 and 7, since the unit was placed freely.
