@@ -61,12 +61,12 @@ Units
      - ``swb_clkrst``
      - 1
      - all
-     - two PLLs, reset sequencing, link-loss supervision
+     - two PLLs, reset sequencing, soft reset
    * - Downlink
      - ``swb_dl``
      - 0 / 2
      - ``clk_core``, ``clk_link``
-     - DMA engine and HDLC framer (not built yet)
+     - DMA engine, frame FIFO and HDLC framer
 
 Data flow
 ~~~~~~~~~
@@ -95,6 +95,118 @@ bytes the (13,8) code. Single errors are corrected silently.
 - An uncorrectable link FIFO character is replaced by EEP, which ends the
   packet it belongs to. A command then gets status 0x06, and a reply reaches
   the remote ended by EEP.
+- A word that the scheduler returns with ``rr_err`` is stored in the read
+  buffer with all eight check bits inverted. Syndrome 0xFF is not a column of
+  the code, so the port reads the word as uncorrectable and ends the reply with
+  trailer status 0x10 and EEP. These words are not counted as buffer errors.
+
+Each slot reports buffer errors on ``evt_buffer_corrected`` and
+``evt_buffer_uncorrectable``, which the host counts in ``BUFFER_CORRECTED`` and
+``BUFFER_UNCORRECTABLE``. A write-buffer and a read-buffer event in the same
+cycle give one pulse, so the counters can be one low in that case.
+
+Links
+~~~~~
+
+A link starts by itself while ``link_enable`` (``LINK_CONTROL(i)`` bit 0) is
+set. It then goes from Ready to Started without waiting for the remote's NULLs,
+which also answers a remote that starts on its own. With ``link_enable`` clear
+the link waits in Ready. Links start at 10 Mb/s, from ``clk_link`` with a clock
+enable every ten cycles, and switch to 200 Mb/s in Run.
+
+The transmit side holds rather than discards. While the link is not in Run,
+``tx_ready`` stays low and the port waits. Characters still queued when the
+link leaves Run are flushed, and the port cuts its own reply when it sees
+``link_lost``.
+
+The receive side delivers characters only while ``link_running`` is high.
+``link_lost`` is taken from the link state captured on ``clk_core``, so every
+exit from Run gives exactly one pulse, including the link-clock reset. When
+the link leaves Run, the characters still in the receive FIFO are discarded,
+because the link reset owns the FIFO. The drop then runs as follows.
+
+1. ``link_lost`` pulses. The port starts its abort and logs the packet it had
+   begun, if any.
+2. The receiver is reset halfway through ErrorReset, 3.2 µs after the stop,
+   when its FIFO writes have long been closed.
+3. Once the FIFO is empty and ``link_hold`` is low, the link delivers one EEP
+   for the packet that the port had begun, and a second EEP for a packet that
+   began among the discarded characters and was cut. The first arrives about
+   3.3 µs after ``link_lost``.
+4. The core side seals the FIFO. The link leaves ErrorReset only after the
+   seal.
+
+The port counts each cut packet once. An EEP that arrives while
+``link_running`` is low is a drop. It is logged unless the abort has already
+logged the same packet. If the link delivers a remote's EEP before
+``link_running`` falls, the port counts a length error, and no reply leaves
+because the abort suppresses it. A lone EEP between packets while the link is
+up counts as a discarded header.
+
+Other rules of the link:
+
+- Time-codes are discarded.
+- N-Chars received before Run enter the FIFO but are never delivered.
+- A character completed just before a disconnect can be lost, because its
+  FIFO write needs one more receive edge.
+- A flipped data bit is delivered before its parity error is seen, because the
+  parity bit that covers it arrives with the next character.
+- The credit error check works on synchronized counts, so it detects an error
+  a few cycles late and never early.
+
+A link-clock reset (``rst_link``) can arrive while ``clk_link`` is stopped.
+It presets ``link_clearing``, which the core sees after two flops. The core
+closes both FIFO ports in that cycle and holds its FIFO halves one cycle later,
+and that hold is the acknowledge. Only then are the ``clk_link`` and ``clk_rx``
+halves cleared. A character can be taken at the first two ``clk_core`` edges
+after ``rst_link`` rises and never later. No ``clk_core`` flop of the link has
+an asynchronous reset. The sequence and the receive window are derived in the
+link timing note (``doc/link_timing.rst``).
+
+Transaction port and ordering queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When a command has more than one fault, the port reports the first in the
+order of the status codes in the interface note, which is also the reference
+model's order.
+
+The queue admits a command into its tracker within 17 cycles of the end of
+its header and retires it 2 cycles after its last completion. The tracker holds
+16 write packets (the 4-bit tag) and 16 reads. It judges overlap in 64-byte
+blocks over the whole range of a command, so a long read holds every later
+overlapping write of its slot until the read's last word has issued.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream
+     - Rate
+     - Limit
+   * - write words to the scheduler
+     - one word per 6 cycles (15 M words/s)
+     - two-stage decode of each buffer word
+   * - read words to the scheduler
+     - one word per cycle
+     - space reserved in the read buffer
+
+The queue holds a request until every earlier command of the other channel
+on the same word has been credited. The rule is symmetric, so the scheduler
+needs no order check between the two channels of one slot.
+
+Read abort. A link loss or a slot reset starts an abort.
+
+1. The queue raises ``rf_req`` and sends no more reads.
+2. The abort ends when ``rf_ack`` is high and all 8 read credits are back.
+   A credit during the flush means granted or dropped, and the queue treats
+   every read it sent as resolved.
+3. The read buffer is cleared, and every reply queued before the abort is
+   dropped.
+
+Accepted writes keep draining through the abort, and their completions are
+expected even though their replies are lost. ``link_hold`` stays high during
+the abort, during a slot reset and until ``init_done``, which keeps the link
+in ErrorReset. A slot reset waits until every accepted write has completed,
+then clears the port and the queue while ``slot_reset`` is held.
 
 Slot interface
 ~~~~~~~~~~~~~~
@@ -104,25 +216,19 @@ interface note. Two request channels (write words and read words) and two
 return channels (write completions and read data) connect each queue to the
 scheduler, plus a four-phase flush handshake.
 
-- Requests travel through two register stages and land in a skid FIFO of
-  ``SKID_DEPTH`` (8) entries per channel beside the scheduler. The queue starts
-  with eight credits per channel and gets one back with every grant. The loop
-  from a request to its returned credit is about six cycles, well inside the
-  eight credits.
-- A head must have been at the front of its skid FIFO for a full cycle before
-  it can be granted, because its registered hazard compare belongs to the head
-  of the previous cycle. A stream is therefore granted at most every other
-  cycle (45 M words/s), still twice the rate of a link.
+- Requests travel through two register stages (``SLOT_STAGES``) and land in
+  a skid FIFO of ``SKID_DEPTH`` (8) entries per channel beside the scheduler.
+  The queue starts with eight credits per channel and gets one back with every
+  grant. The loop from a request to its returned credit is about six cycles,
+  well inside the eight credits.
 - Grants of one channel are in order, so counting credits tells the queue
   exactly which of its requests have issued. The tracker uses this count for
-  the overlap rules below.
+  the overlap rules.
 - A read is requested only against space already reserved in the read buffer,
   so read data returns without back-pressure, in issue order.
-- The flush (``rf_req``, ``rf_ack``) serves the read abort. While ``rf_req`` is
-  high the queue sends no read. The scheduler drops the slot's reads from its
-  skid FIFO, returning a credit for each, waits until no read of the slot is in
-  flight and then raises ``rf_ack``. The queue discards nothing itself after
-  ``rf_ack``, because no ``rr_valid`` can follow it.
+- While ``rf_req`` is high, the scheduler grants no read of the slot, drops
+  the reads in its skid FIFO with a credit each, and raises ``rf_ack`` once no
+  read of the slot is in flight. No ``rr_valid`` can follow ``rf_ack``.
 
 Scheduler pipeline
 ~~~~~~~~~~~~~~~~~~
@@ -133,41 +239,48 @@ its address by two clocks, with no turnaround cycles. A read or a full-word
 write takes one bus slot and a partial write takes two, its read and its
 write-back.
 
-We write ``L`` for ``SRAM_RD_LATENCY - 1`` (5 at the default latency of 6) and
-``K = L + 4`` (9). Cycles count from the grant.
+We write ``LAT`` for ``SRAM_RD_LATENCY`` (6), the cycles from ``acc_valid``
+to ``rd_valid``, and ``K = LAT + 3`` (9) for the cycles from the read of a
+read-modify-write to its write-back. Cycles count from the grant.
 
-===== ======= ===================================================================
-Stage Cycle   Work
-===== ======= ===================================================================
-ARB   0       pick one requester with a head request, no hazard, read-buffer
-              credit and a free bus slot, and write its hazard entry at the end
-              of the cycle
-ISS   1       address and control into the I/O registers (``acc_valid``),
-              write-back slot 1+K reserved for a read-modify-write
-RD    1+L     read word in the input registers
-DEC   2+L     syndrome and correction, ``rd_valid`` to the scheduler
-MRG   3+L     merge the entry's accumulated bytes into the corrected word
-ENC   4+L     new check bits
-WB    1+K     write-back address in its reserved slot, data two clocks later
-===== ======= ===================================================================
+===== ============ ===============================================================
+Stage Cycle        Work
+===== ============ ===============================================================
+ARB   0            grant one requester among the heads judged eligible in the
+                   previous cycle, a due scrub first and then round-robin, and
+                   write valid, address and window of a new entry
+SEL   1            mask, data, check bits and tag of the grant are selected and
+                   land in the entry at the end of the cycle
+ISS   2            address, control and encoded write data to ``swb_sram``
+                   (``acc_valid``), write-back slot ISS+K reserved
+DEC   2+LAT        ``rd_valid`` with the corrected word and its status
+MRG   3+LAT        the entry's bytes merged into the corrected word
+ENC   4+LAT        new check bits
+WB    2+K          write-back address in its reserved slot, data two clocks later
+===== ============ ===============================================================
 
-A full-word write with no merge needs no read. It is issued as a write in ISS
-with its data already encoded.
+Read data (``rr_valid``) and write completions (``wc_valid``) leave one
+cycle after DEC. A full-word write needs no read. It is issued in ISS with
+check bits encoded from its skid FIFO head a cycle ahead.
 
 Hazard table
 ~~~~~~~~~~~~
 
-Every write and read-modify-write owns a hazard entry from its grant until its
-data has been driven on the pins, about K+3 cycles, so the table has 12
-entries. An entry holds the word address, the accumulated mask and data, its
-stage and the set of requesters and packet tags merged into it. Reads do not
+Every write and read-modify-write owns a hazard entry from its grant until the
+cycle after its last access was in ISS. For a read-modify-write that is cycle
+3+K (12). The table has ``K + 4`` (13) entries, taken in turn by a pointer that
+advances every cycle, so an entry is free whenever the pointer reaches it. An
+entry holds the word address, the accumulated mask and data, the merge window
+bit, the set of slots with a word in it and their packet tags. Reads do not
 allocate entries.
 
-The compare of a requester head against the table is cut in two to meet
-timing. Each head is compared with the table one cycle ahead and the result is
-registered. In ARB each head is compared again with the access in ISS, which is
-the one grant that the registered result cannot have seen. Any hit either
-merges or stalls the requester. Other requesters go on.
+Each head is compared with the table one cycle before ARB, and the result is
+registered as the head's eligibility. A requester is not eligible in the cycle
+after its own grant, because its head has changed, so a stream is granted at
+most every other cycle (45 M words/s). In ARB every head is also compared with
+the entry in SEL, the one grant that the registered result cannot have seen. A
+write that hits that entry merges into it if the entry is a read-modify-write.
+Any other hit kills the grant, and the cycle carries no grant.
 
 We do not rely on the SRAM's own read-after-write behaviour. A read that hits
 an entry stalls until the entry retires.
@@ -175,30 +288,32 @@ an entry stalls until the entry retires.
 Merge window
 ~~~~~~~~~~~~
 
-A slot write word may merge into a read-modify-write entry (a partial write, a
-scrub or a fix) only if its bytes land in the entry before the entry's read word
-reaches RD. With the default latency that is a grant in cycles 1 to 5 after the
-entry's own grant, the entry in ISS included. Bytes merge lane by lane and the
-later write wins. A merge needs no bus slot, so it can be granted while ISS
-holds a write-back.
+A slot write merges into a read-modify-write entry (a partial write, a scrub,
+a fix or a partial mailbox write) if it is granted in cycles 1 to ``LAT``
+(1 to 6) after the entry's grant. Its bytes land at the end of SEL, before the
+entry's read result reaches DEC. The window bit of the entry closes at ISS +
+``LAT`` - 3. Bytes merge lane by lane and the later write wins. A merge needs
+no bus slot, so it can be granted while ISS holds a write-back.
 
-- A write that hits an entry after the window stalls until the entry retires
+- A full-mask slot write merges in the window like any other slot write.
+- A write that hits an entry after its window stalls until the entry retires
   and then issues its own access.
 - A write that hits a full-word write entry always stalls.
-- At most one word of a slot merges into one entry. A second word of the same
-  slot for the same word stalls.
+- At most one word of a slot merges into one entry. A write in SEL already
+  counts as a member. A second word of the same slot for the same word stalls.
 - The mailbox, the scrubber and the fix queue never merge. They stall on a hit.
-- Whether a full-word slot write merges or stalls is left to the scheduler,
-  because the memory ends the same either way.
+- Completions of one slot can leave in a different order from its grants,
+  because a later write may merge into an older entry. The queue matches them
+  by tag.
 
 Write-back calendar
 ~~~~~~~~~~~~~~~~~~~
 
-A write-back never arbitrates. When a read-modify-write issues, its write-back
-slot at ISS+K is marked in a K-bit calendar, and ARB grants nothing that would
-need that slot. A scrub or fix entry that found a clean word, and any entry that
-found an uncorrectable word with a mask that is not full, leaves its slot
-unused and retires without a write-back.
+A write-back never arbitrates. When a read-modify-write is granted, its
+write-back slot is marked in a calendar of K+1 bits, and no head that needs
+that slot is judged eligible. A scrub or fix entry that found a clean word, and
+any entry that found an uncorrectable word with a mask that is not full, leaves
+its slot unused and retires without a write-back.
 
 Errors in a read-modify-write
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -210,35 +325,58 @@ Errors in a read-modify-write
 - If the accumulated mask is full, the word is written back whatever the
   syndrome says, because every byte is new. The error is still logged, but no
   packet gets ``wc_err``.
-- A write completion (``wc_valid``) is sent when the entry has passed DEC, so
-  a packet's reply status is final when its last completion arrives.
+- A write completion is sent when the entry has passed DEC, so a packet's
+  reply status is final when its last completion arrives.
+
+SRAM controller
+~~~~~~~~~~~~~~~
+
+Every SRAM pin that carries a signal is driven or sampled by a register in its
+own I/O cell (``syn_useioff`` and ``keep``). ``sram_adv`` is tied low because
+we never burst, so 105 of the 106 pins are registered. The address register
+loads only with an access, which keeps synthesis from merging a fabric copy
+into it.
+
+``SRAM_RD_LATENCY`` is 6 and ``clk_sram_out`` lags ``clk_core`` by 6.25 ns
+(202.5 degrees). Both are derived from the interface figures in the SRAM
+timing note (``doc/sram_timing.rst``). Those figures are assumed, and with them
+the hand-over from a write to a read has a margin of -0.2 ns at the SRAM pins,
+which is open. Reads in flight when a reset asserts return no ``rd_valid``.
 
 Scrub and fix
 ~~~~~~~~~~~~~
 
 The scrubber (requester 16) issues one read-modify-write with an empty mask
 every ``SCRUB_INTERVAL`` (256) cycles, at a priority above round-robin. It walks
-the word addresses upward and counts a pass at the wrap. Its write-back is
-issued only if the word was corrected or a write merged into it. The host can
-stop it with the scrubber disable bit.
+``SCRUB_WORDS`` words upward from 0 and counts a pass at the wrap. Its
+write-back is issued only if the word was corrected or a write merged into it.
+
+- The interval timer runs freely. A tick that comes while the previous request
+  still waits is lost, which needs a grant that takes 256 cycles or more.
+- The scrubber disable bit stops new requests. A pending request still
+  completes, and the bit has no effect on the initialisation.
+- The scrub position and the pass count are reset by the core reset.
 
 A read by a slot (requesters 8 to 15) or by the mailbox (18) that returns a
 corrected word delivers the corrected data and pushes the address on the fix
-queue (requester 17). A fix is a read-modify-write with an empty mask. When the
-fix queue is full, further addresses are dropped, since the scrubber will reach
-the word within one pass. The scrubber and the fix queue never push to the fix
-queue.
+queue (requester 17). A fix is a read-modify-write with an empty mask. The
+queue has 8 entries and skips an address equal to its newest entry. When it is
+full, the new address is dropped and counted in ``FIX_DROPPED``, since the
+scrubber will reach the word within one pass. The scrubber and the fix queue
+never push to the fix queue.
 
 Power-up initialisation
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-After the device reset the scrubber writes the all-zero code word to every one
-of the 1,048,576 words before any link gets credit. These are full writes (op
-``I`` in the issue trace), one per cycle, so the initialisation takes
-1,048,576 / 90 MHz = 11.7 ms. Until ``init_done`` is set, every link is held in
+After the device reset the scrubber writes the all-zero code word to each of
+the ``INIT_WORDS`` (1,048,576) words before any link gets credit. These are
+full writes (op ``I`` in the issue trace). The scrubber's request is taken one
+cycle after its grant and judged again the cycle after that, so it is granted
+every third cycle. A full initialisation therefore takes 1,048,576 x 3 / 90 MHz
+= 34.95 ms. Until ``init_done`` is set, ``link_hold`` keeps every link in
 ErrorReset and the SPI status reports not-ready.
 
-``init_done`` is reset by the device reset only. A core reset leaves memory
+``init_done`` is cleared only by the device reset. A core reset leaves memory
 alone and does not repeat the initialisation. If a core reset interrupts the
 initialisation, it starts again from word 0 when the core reset ends.
 
@@ -249,16 +387,18 @@ Host access
 ~~~~~~~~~~~
 
 The host reaches the registers through SPI frames and the memory through the
-mailbox (requester 18). A mailbox write with a full mask is a full write, any
-other mask gives a read-modify-write. A mailbox write with an empty mask
-changes no data bit but still rewrites a correctable word corrected. The host
-polls ``MB_CONTROL`` for done. A start written while the mailbox is busy is
-ignored.
+mailbox (requester 18). A mailbox write with a full mask is a full write, and
+any other mask, zero included, gives a read-modify-write. A write with an empty
+mask changes no data bit but still rewrites a correctable word corrected. While
+the mailbox is busy, a start and any write to ``MB_ADDR``, ``MB_DATA_LO``,
+``MB_DATA_HI`` or the mask are ignored. The host polls ``MB_CONTROL`` for done.
 
 Every decoded access is reported on the scheduler's event port. ``swb_host``
 counts corrected and uncorrectable words, logs them with their requester and
 merged slots, and raises interrupts. ``swb_sram`` feeds its fix queue from the
-same port.
+same port. A dropped packet is logged with its link number. When a decoder
+event and drops arrive in the same cycle, the decoder event is logged first and
+the drops wait, one per link.
 
 An access that meets a core reset is refused and reported, never
 acknowledged as done.
@@ -266,13 +406,18 @@ acknowledged as done.
 - During a core reset, the core side of the handshake follows the synchronized
   request and returns an acknowledge with an error bit set. The error bit is
   held like read data and is reported as status bit 3 of the next frame.
-- A frame that starts with not-ready does not toggle the request, so no access
-  is made and none is reported.
+- A frame that starts with not-ready, or while the previous access is still
+  unacknowledged, does not toggle the request, so no access is made.
 - A request that has not been acknowledged by the time its answer is needed is
   reported as status bit 4 of the next frame.
 
 When the core reset ends, request and acknowledge are equal, so the handshake
-is idle and the next frame is served normally.
+is idle and the next frame is served normally. The SPI-side handshake flops
+are never reset. Every flop of the host has a power-up value equal to its
+reset value, so a start without reset edges shows no unknown output.
+``spi_miso`` is driven at all times and ``irq_n`` is preset asynchronously by
+the core reset. The worst register read measured in ``host-test`` takes 3
+cycles of the 24-cycle budget.
 
 Ordering rules
 --------------
@@ -310,6 +455,11 @@ refill the buffer before the read issues.
 A write whose reply was not received may or may not have been done. This
 covers link drops, slot resets and core resets.
 
+The rules were model-checked in Murphi before the RTL was written, with a
+message model of two slots and the scheduler (``model/murphi/slot_messages.m``)
+and a cycle model of the scheduler pipeline (``model/murphi/sched_pipeline.m``).
+Their sizes, results and cuts are recorded in ``doc/design_review.rst``.
+
 Clocks
 ------
 
@@ -325,12 +475,13 @@ Clocks
      - 25 MHz
      - PLL reference only
    * - ``clk_core``
-     - PLL 1 CLKOP, CLKI_DIV 5, CLKFB_DIV 18, CLKOP_DIV 6, VCO 540 MHz,
-       PFD 5 MHz
+     - PLL 1 CLKOP, CLKI_DIV 5, CLKFB_DIV 18, CLKOP_DIV 6, CLKOP_CPHASE 5,
+       VCO 540 MHz, PFD 5 MHz
      - 90 MHz
      - core, scheduler, SRAM controller, slots, host registers
    * - ``clk_sram_out``
-     - PLL 1 CLKOS, CLKOS_DIV 6, phase set by the SRAM I/O budget
+     - PLL 1 CLKOS, CLKOS_DIV 6, CLKOS_CPHASE 8, CLKOS_FPHASE 3, 6.25 ns after
+       ``clk_core``
      - 90 MHz
      - the two SRAM clock pins through ODDRX1F, nothing else
    * - ``clk_link``
@@ -352,119 +503,242 @@ One PLL cannot give both 90 and 100 MHz, because their lowest common VCO
 frequency is 900 MHz, above the ECP5 range of 400 to 800 MHz. Variant A has 12
 clocks beside ``clk_osc``.
 
-Links start at 10 Mb/s, from ``clk_link`` with a clock enable every ten
-cycles, and switch to 200 Mb/s in Run. A receive clock stops whenever its link
-is silent, so no logic may need ``clk_rx[i]`` to run in order to recover from
-a drop. The receiver's reset is asserted from ``clk_link`` and released on the
-first receive edges.
+The phase of ``clk_sram_out`` is set by the ``swb_top`` parameter
+``SRAM_CLK_PHASE`` in eighths of a VCO period (231 ps). Its value of 27 gives
+CLKOS_CPHASE = 5 + 27 / 8 and CLKOS_FPHASE = 27 mod 8. The PLL loop settings
+(charge pump current, loop filter resistor) are those of the simulation model
+and have not been checked on hardware.
+
+A receive clock stops whenever its link is silent, so no logic may need
+``clk_rx[i]`` to run in order to recover from a drop. The receiver's reset is
+asserted from ``clk_link`` and released on the first receive edges. The window
+in which D is sampled is not bounded, because no tool here reports the
+insertion delay of the global network (see the link timing note).
 
 Clock crossings
 ~~~~~~~~~~~~~~~
 
-Every path between two clocks is in this table. The crossing check of the
-release run reads the routed design, fails on any path between clocks that is
-not listed, and compares each listed path's routed delay with its bound, which
-is one period of the faster clock or the Gray-code skew bound. Since nextpnr
-ignores ``set_false_path``, that script is the check. Data read out of a FIFO's
-EBR is covered by its pointer crossing.
+Every path between two clocks is in the tables below. The crossing check of
+the release run reads the routed design and the list ``flow/crossings.tsv``,
+fails on any path between clocks that is not listed, and compares each listed
+path's routed delay with its bound. Since nextpnr ignores ``set_false_path``,
+that script is the check. Data read out of a FIFO's EBR is covered by its
+pointer crossing.
+
+- The first flop of a synchronizer is named ``*_meta`` and the second
+  ``*_sync``. Both carry ``(* ASYNC_REG = "TRUE" *)`` where the unit sets it.
+- The bound is one period of the faster clock (10 ns against ``clk_link``
+  and ``clk_rx``, 11.1 ns between ``clk_core`` and ``spi_sck``). For a Gray
+  pointer it keeps the skew between its bits below one period.
+- For a held bus the sender keeps the value stable from before the toggle or
+  request that announces it until the receiver has taken it.
+- A reset that is asserted asynchronously and released through a synchronizer
+  has a bound on its routing only.
+
+Link ``i`` (instance ``g_slot[i].u_link``, one set per slot):
 
 .. list-table::
    :header-rows: 1
 
    * - From
      - To
-     - Signals
+     - Signals (endpoint)
      - Synchronizer
      - Bound
    * - ``clk_rx[i]``
      - ``clk_core``
-     - receive FIFO write pointer (1024x14 FIFO in EBR)
+     - receive FIFO write pointer (``u_rx_fifo.wr_gray_meta``)
      - Gray code, two flops
-     - pointer skew below 10 ns
+     - 10 ns
    * - ``clk_core``
      - ``clk_rx[i]``
-     - receive FIFO read pointer
+     - receive FIFO read pointer (``u_rx_fifo.rd_gray_meta``)
      - Gray code, two flops
-     - pointer skew below 10 ns
+     - 10 ns
    * - ``clk_rx[i]``
      - ``clk_link``
-     - NULL, FCT and error events, activity
-     - Gray-coded event counters and toggles, two flops
-     - one ``clk_link`` period
+     - received character count (``rx_wr_gray_meta``) and FCT count
+       (``fct_gray_meta``, 3 bits)
+     - Gray code, two flops
+     - 10 ns
+   * - ``clk_rx[i]``
+     - ``clk_link``
+     - NULL, parity, escape and overrun flags, activity toggles of both edges
+       (``rx_flags_meta``)
+     - two flops
+     - 10 ns
    * - ``clk_link``
      - ``clk_rx[i]``
-     - receiver reset
-     - asynchronous assert, release synchronized on receive edges
-     - none (reset)
+     - receiver stop (``rx_stop_meta``)
+     - two flops
+     - 10 ns
+   * - ``clk_link``
+     - ``clk_rx[i]``
+     - receiver reset (``rx_rst_meta``), FIFO write-side clear
+       (``rx_fifo_rst_meta``)
+     - asynchronous assert, release on ``clk_rx[i]``
+     - 10 ns, routing only
    * - ``clk_core``
      - ``clk_link``
-     - transmit FIFO write pointer (1024x14 FIFO in EBR)
+     - transmit FIFO write pointer (``u_tx_fifo.wr_gray_meta``), receive FIFO
+       read pointer for the FCT allowance (``rx_rd_gray_meta``)
      - Gray code, two flops
-     - pointer skew below 10 ns
+     - 10 ns
+   * - ``clk_core``
+     - ``clk_link``
+     - FIFO hold, status acknowledge, sealed, enable and block levels
+       (``core_ctrl_meta``)
+     - two flops
+     - 10 ns
    * - ``clk_link``
      - ``clk_core``
-     - transmit FIFO read pointer
+     - transmit FIFO read pointer (``u_tx_fifo.rd_gray_meta``)
      - Gray code, two flops
-     - pointer skew below 10 ns
-   * - ``clk_core``
-     - ``clk_link``
-     - FCT allowance from receive FIFO space
-     - Gray counter, two flops
-     - skew below one ``clk_link`` period
-   * - ``clk_core``
-     - ``clk_link``
-     - ``link_enable``, ``link_hold``
-     - two flops (levels)
-     - one ``clk_link`` period
+     - 10 ns
    * - ``clk_link``
      - ``clk_core``
-     - link state, events, error pulses
-     - two flops for levels, toggle handshake for pulses
-     - one ``clk_link`` period
+     - FIFO clear request (``link_clearing``), receiver stop and reset levels,
+       four error toggles, status request toggle (``link_evt_meta``)
+     - two flops
+     - 10 ns
+   * - ``clk_link``
+     - ``clk_core``
+     - link state and speed (``status_hold`` into ``status_capt``)
+     - held bus, taken after the status request toggle
+     - 10 ns
+
+Host (instance ``u_host``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals (endpoint)
+     - Synchronizer
+     - Bound
    * - ``spi_sck``
      - ``clk_core``
-     - register request
-     - toggle request, address and data held, two flops
-     - one ``clk_core`` period
+     - register request (``req_meta``)
+     - toggle, two flops
+     - 11.1 ns
+   * - ``spi_sck``
+     - ``clk_core``
+     - write flag, address and data (``access_write``, ``access_addr``,
+       ``access_data``)
+     - held bus, announced by the request toggle
+     - 11.1 ns
    * - ``clk_core``
      - ``spi_sck``
-     - read data, error bit
-     - toggle acknowledge, data held, two flops
-     - one ``clk_core`` period
+     - acknowledge (``u_spi.ack_meta``)
+     - toggle, two flops
+     - 11.1 ns
    * - ``clk_core``
      - ``spi_sck``
-     - not-ready (``core_ready`` low)
-     - two flops, valid from status bit 5
-     - one ``clk_core`` period
-   * - ``spi_cs_n``
+     - error bit and read data (``u_spi.ack_error_capture``,
+       ``u_spi.ack_data_capture``)
+     - held bus, announced by the acknowledge toggle
+     - 11.1 ns
+   * - ``clk_core``
+     - ``spi_sck``
+     - not-ready (``u_spi.ready_meta``, valid from status bit 5) and interrupt
+       pending (``u_spi.irq_meta``)
+     - two flops
+     - 11.1 ns
+   * - ``spi_cs_n`` pin
      - ``spi_sck``
      - frame reset
      - asynchronous assert and release
-     - none (SCK is low around both chip-select edges)
-   * - stop request pins (variant B)
-     - ``clk_link``
-     - early end request of downlinks 6 and 7
+     - none, SCK is low around both chip-select edges
+   * - PLL lock
+     - ``clk_core``
+     - ``STATUS`` bits 1 and 2 (``pll1_meta``, ``pll2_meta``)
      - two flops
-     - none (asynchronous input)
-   * - PLL lock, ``rst_n``
-     - every domain
-     - resets, ``pll1_lock`` and ``pll2_lock`` status
-     - asynchronous assert, two-flop release
-     - none (reset)
+     - none, asynchronous input
+
+Clocks and resets (instance ``u_clkrst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals (endpoint)
+     - Synchronizer
+     - Bound
+   * - ``rst_n`` pin
+     - ``clk_core``
+     - device reset (``dev_sync``)
+     - asynchronous assert, four-flop release
+     - none, asynchronous input
+   * - ``rst_n`` pin, PLL 1 lock
+     - ``clk_core``
+     - core reset (``core_sync``)
+     - asynchronous assert, four-flop release
+     - none, asynchronous input
+   * - ``rst_n`` pin, PLL 2 lock
+     - ``clk_link``
+     - link-clock reset (``link_sync``)
+     - asynchronous assert, four-flop release
+     - none, asynchronous input
+
+Downlink ``k`` (variant B, ``swb_dl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals (endpoint)
+     - Synchronizer
+     - Bound
+   * - ``clk_core``
+     - ``clk_link``
+     - frame FIFO write pointer (``u_fifo.wr_gray_meta``)
+     - Gray code, two flops
+     - 10 ns
+   * - ``clk_core``
+     - ``clk_link``
+     - block parity, busy, run, primed, host stop and stop enable levels
+       (``u_hdlc.core_ctrl_meta``)
+     - two flops
+     - 10 ns
+   * - ``clk_link``
+     - ``clk_core``
+     - frame FIFO read pointer (``u_fifo.rd_gray_meta``, ``u_dma.pop_gray_meta``)
+     - Gray code, two flops
+     - 10 ns
+   * - ``clk_link``
+     - ``clk_core``
+     - line down, active, ended and frame toggle (``u_dma.line_meta``)
+     - two flops
+     - 10 ns
+   * - ``clk_link``
+     - ``clk_core``
+     - end cause (``u_dma.cause``)
+     - held bus, stable from a symbol before ended rises
+     - 10 ns
+   * - stop request pin
+     - ``clk_link``
+     - early end request (``u_hdlc.stop_in_meta``)
+     - two flops
+     - none, asynchronous input
 
 ``clk_sram_out`` drives only the ODDRX1F of the SRAM clock pins, whose data
 inputs are constant, so it has no crossing. SRAM read data is captured in input
-registers on ``clk_core``. That path is covered by the SRAM I/O budget, not by
-this table.
+registers on ``clk_core``. That path is covered by the SRAM timing note, not by
+these tables.
 
 Resets
 ------
 
 Every reset is asserted asynchronously or synchronously as stated and released
 synchronously to its clock. No port accepts a transfer while the logic behind
-it is in reset. PLL lock loss is not a cause of the device reset. Lock loss of
-PLL 1 causes the core reset only, and lock loss of PLL 2 the link-clock reset
-only.
+it is in reset. Each reset chain of ``swb_clkrst`` is cleared asynchronously by
+its sources, because the clock may be stopped, and releases four edges after
+the last source has gone. PLL lock loss is not a cause of the device reset.
+Lock loss of PLL 1 causes the core reset only, and lock loss of PLL 2 the
+link-clock reset only.
 
 .. list-table::
    :header-rows: 1
@@ -482,23 +756,24 @@ only.
      - all memory contents (overwritten with zeros) and all registers
      - SRAM deselected, links silent, SPI answers not-ready, ``irq_n`` high
    * - Core (``rst_core``)
-     - host soft reset, PLL 1 lock loss
+     - host soft reset, PLL 1 lock loss, ``rst_n``
      - everything on ``clk_core`` except ``init_done``, every link forced to
        ErrorReset
      - memory contents, ``init_done``, the SPI side of the host
-     - registers (back to their reset values), counters, the error log,
-       accepted writes not yet issued, every pending reply
+     - registers (back to their reset values), counters, the error log, the
+       scrub position and pass count, accepted writes not yet issued, every
+       pending reply
      - no credit on any link, SPI answers not-ready, SRAM deselected
    * - Link ``i``
      - disconnect, parity, escape or credit error, host disable
      - link ``i`` codec, state machine and FIFOs, port ``i``'s partial packet,
        a read abort of slot ``i``
      - accepted writes of slot ``i``, which keep draining
-     - the partial packet (logged), unissued reads, every pending reply of
-       slot ``i``
+     - the partial packet (logged), whole packets still in the receive FIFO
+       (not logged), unissued reads, every pending reply of slot ``i``
      - no credit on link ``i``, other links unaffected
    * - Link clock (``rst_link``)
-     - PLL 2 lock loss only
+     - PLL 2 lock loss, ``rst_n``
      - every link as in the row above
      - accepted writes of every slot (they keep draining), host access,
        scrubbing, memory
@@ -518,32 +793,47 @@ only.
      - the partial packet, unissued reads, pending replies
      - link ``i`` held in ErrorReset
 
+The soft reset is set by the parameters of ``swb_clkrst``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+     - Meaning
+   * - ``SRAM_CLK_PHASE``
+     - 27 (from ``swb_top``)
+     - ``clk_sram_out`` delay in eighths of a VCO period
+   * - ``QUIESCE_CYCLES``
+     - 1024
+     - longest wait for ``sched_idle`` before a soft reset asserts
+   * - ``SOFT_RESET_CYCLES``
+     - 16
+     - cycles for which a soft reset holds ``rst_core``
+
 Notes on the rows:
 
 - A soft reset first sets ``sched_quiesce``. ARB grants nothing more, the
   in-flight entries retire, and the core reset is asserted once ``sched_idle``
-  is seen. PLL 1 lock loss asserts the core reset at once, because
-  ``clk_core`` can no longer be trusted.
+  is seen, from the third cycle on, or after ``QUIESCE_CYCLES`` if the
+  scheduler never drains. PLL 1 lock loss asserts the core reset at once,
+  because ``clk_core`` can no longer be trusted.
 - The SRAM address and control registers go to deselect synchronously. The
   write-data pipeline and the DQ output enable are in no reset, so a write
   whose address has gone out always gets its own data two clocks later.
 - Every reset that covers only part of a running domain (slot, link) is
   asserted synchronously at a transaction boundary.
-- A read abort drops slot ``i``'s unissued reads, including those in its skid
-  FIFO, through the flush, discards the data of granted reads when it returns,
-  and frees the read buffer. The port takes no new command and the link does
-  not leave ErrorReset until the abort is done. The abort takes about 20
-  cycles (0.2 µs), well inside the 6.4 µs that the link spends in ErrorReset.
+- A read abort drops slot ``i``'s unissued reads and frees the read buffer.
+  The port takes no new command and the link does not leave ErrorReset until
+  the abort is done. The abort takes about 20 cycles (0.2 µs), well inside the
+  6.4 µs that the link spends in ErrorReset.
 - A link restarts by itself after its reset if ``LINK_CONTROL(i)`` bit 0 is set,
   which is its reset value. The host needs to do nothing.
-- When a link drops in mid-packet, it pulses ``link_lost`` before it delivers
-  the EEP that closes the cut packet. The port therefore logs that packet as
-  dropped (log kind 3) instead of answering it with status 0x06.
 - Replies of commands received before a link reset, a slot reset or a core
   reset are never sent. Writes among those commands that were accepted still
   complete in order.
-- The first access after any reset ends must be served normally. The
-  top-level testbench checks this for every reset alone, in mid-traffic.
+- The first access after any reset ends must be served normally, and the
+  top-level testbench must show it for every reset alone, in mid-traffic.
 
 Pins and banks
 --------------
@@ -614,6 +904,8 @@ consistent with the rest.
   above the worst case.
 - Scrubbing needs one read per 256 cycles (0.35 M slots/s) and at most as many
   write-backs, well inside that remainder.
+- A killed grant leaves its cycle unused. Kills need a hit on the access
+  granted in the cycle before, so they are rare outside same-word traffic.
 
 Per-stream service
 ~~~~~~~~~~~~~~~~~~
@@ -626,11 +918,14 @@ slots, so a round lasts at most 30 cycles (333 ns) and each stream gets at least
 A link at 200 Mb/s sends 20 M characters/s raw. The FCTs for the opposite
 direction take one 4-bit token per eight characters, 10 Mb/s, so 19 M
 characters/s remain, or 2.375 M words/s of plain data (2.11 M for masked data).
-Every stream therefore keeps up with its link with 26% margin.
+The round gives every stream 26% margin over its link. The queue's write stream
+(15 M words/s) and the scheduler's limit of one grant per stream every other
+cycle (45 M words/s) are well above both.
 
-A stream that stalls on a hazard entry waits at most about 13 cycles for the
-entry to retire and then up to one round, so its worst case is 43 cycles per
-word.
+A stream that stalls on a hazard entry waits at most 14 cycles, until the entry
+has retired and the head has been judged again, and then up to one round. Its
+worst case is therefore 44 cycles per word. This counts one stall per word and
+is derived, not measured.
 
 Reply latency
 ~~~~~~~~~~~~~
@@ -642,12 +937,13 @@ earlier command of the slot has therefore issued, and the reply waits only for
 its own command.
 
 - Read: the reply header leaves when 16 words are buffered, or the whole reply
-  if it is shorter. That is at most 16 x 43 cycles = 7.6 µs. The receive path
-  to the scheduler, the SRAM latency, the reply header and the transmit FIFO
-  crossing add about 1 µs, so the bound is about 9 µs against 40 µs.
-- Write: an unaligned 512-byte write spans 65 words, 65 x 43 cycles = 31.1 µs.
-  With the same 1 µs the write reply bound is about 32 µs against 40 µs. A
-  1 KB write limit would give about 63 µs, so the 512-byte limit must stay.
+  if it is shorter. That is at most 16 x 44 cycles = 7.8 µs. The receive path,
+  the admission (up to 17 cycles), the SRAM latency, the reply header and the
+  transmit FIFO crossing add about 1 µs, so the bound is about 9 µs against
+  40 µs.
+- Write: an unaligned 512-byte write spans 65 words, 65 x 44 cycles = 31.8 µs.
+  With the same 1 µs the write reply bound is about 33 µs against 40 µs. A
+  1 KB write limit would give about 64 µs, so the 512-byte limit must stay.
 
 The plan derived 27 µs for reads by adding a whole write packet of the same
 slot to the read's wait. That backlog cannot exist at the start of the
@@ -677,39 +973,45 @@ delays the pass by at most a few cycles.
 EBRs
 ~~~~
 
-============================ ===== ======= ==========================================
-Unit                         Each  Total   Contents
-============================ ===== ======= ==========================================
-Link interface               2     16      receive and transmit FIFO, 1024x14 each
-Transaction port             1     8       estimate
-Ordering queue               10    80      write buffer 4, mask RAM 1, read buffer 4,
-                                           tracker 1
-Scheduler                    6     6       estimate
-SRAM controller              2     2       estimate
-Host                         4     4       estimate
-Clocks and resets            0     0
-Downlink (B only)            8     16      estimate
-============================ ===== ======= ==========================================
+The estimate is that of the requirements. The measured figures are the
+DP16KD counts of the out-of-context runs in ``runs/``.
 
-A 1024x72 buffer takes four EBRs in their 1024x18 shape. The totals are for
-variant A, and variant B has six slots and two downlinks.
+============================ ======== ======== ==========================================
+Unit                         Estimate Measured Contents
+============================ ======== ======== ==========================================
+Link interface               2        2        receive and transmit FIFO, 1024x14 each
+Transaction port             1        0        reply queue in distributed RAM
+Ordering queue               10       9        write buffer 4, mask RAM 1, read buffer 4,
+                                               tracker in distributed RAM
+Scheduler                    6                 not yet recorded
+SRAM controller              2        0        no buffer in EBR
+Host                         4                 not yet recorded, error log in
+                                               distributed RAM
+Clocks and resets            0        0
+Downlink (B only)            8        1        frame FIFO 1024x14
+============================ ======== ======== ==========================================
 
-Variant A needs 116 of 208 EBRs (56%), variant B 106 (51%). The LUT estimates
-of the requirements give 49,300 (A) and 46,900 (B) of 83,640 LUTs (59% and
-56%). These figures are estimates, and nothing is padded or cut to match them.
-Two of the four PLLs are used.
+A 1024x72 buffer takes four EBRs in their 1024x18 shape. With the estimates,
+variant A needs 116 of 208 EBRs (56%) and variant B 106 (51%). The units
+measured so far take 88 EBRs in variant A (eight links and eight slots). The
+LUT estimates of the requirements give 49,300 (A) and 46,900 (B) of 83,640
+LUTs (59% and 56%). These figures are estimates, and nothing is padded or cut
+to match them. Two of the four PLLs are used.
 
 Variant B
 ---------
 
-Slots 6 and 7 become HDLC downlinks. Each has a DMA engine and a framer in
-``swb_dl``, placed in the regions of slots 6 and 7. The unit is not built yet.
+Slots 6 and 7 become HDLC downlinks. Each has a DMA engine, a frame FIFO and a
+framer in ``swb_dl``, to be placed in the regions of slots 6 and 7. The unit is
+built and passes its own testbench, but ``swb_top`` does not instantiate it
+yet, and the host does not yet implement the downlink registers.
 
 - The DMA engine is a read-only requester on the same slot interface. Its
   write channel is idle (``wq_valid`` low), and its reads follow the rules of
   a slot's read stream.
-- The engine reads a block of frames from memory and hands them to the framer
-  through the slot's transmit FIFO.
+- The engine reads a block of frames from memory into a 16-word read buffer
+  and unpacks it into the frame FIFO (1024x14 with the (14,9) code). It issues
+  a read only when the FIFO has room for every byte of every word in flight.
 - The framer adds flags, zero-bit insertion and the FCS-16 of the interface
   note, and sends at 10 Mb/s from ``clk_link`` with a clock enable every ten
   cycles. The forwarded 10 MHz clock leaves at 50% duty from the same output
@@ -723,7 +1025,7 @@ Computer* (Meier et al., section 3.2), with this rule:
 
 - The current frame is the frame on the line. The framer finishes it and
   stops after it.
-- The transmit FIFO and the read buffer are flushed, and the engine's unissued
+- The frame FIFO and the read buffer are flushed, and the engine's unissued
   reads are dropped with the read abort of the slot interface.
 - The engine reports the count of frames actually sent, which includes the
   frame that was on the line.
@@ -740,9 +1042,9 @@ remap table redirects its address. The remap is not built yet.
 - Every requester, the scrubber and the fix queue included, carries logical
   word addresses. The hazard table compares logical addresses, which is exact
   because the remap is one-to-one.
-- The address is translated once per issued access, in ISS or the stage before
-  it, so one lookup serves all 19 requesters. One lookup of 16 entries is about
-  190 LUTs, within the tenth (500 LUTs) that the scheduler may grow.
+- The address is translated once per issued access, in SEL or ISS, so one
+  lookup serves all 19 requesters. One lookup of 16 entries is about 190 LUTs,
+  within the tenth (500 LUTs) that the scheduler may grow.
 - The word being copied is held as a hazard entry until the copy retires.
 - The top 4 KB of memory (words 0xFFE00 to 0xFFFFF) is reserved in remap
   builds, of which 16 words are the spares. The reserve is a whole 4 KB so that
