@@ -54,8 +54,9 @@ module swb_dl_hdlc #(
                    ST_DATA    = 3'd2,
                    ST_FCS_HI  = 3'd3,
                    ST_CLOSE   = 3'd4,
-                   ST_ENDING  = 3'd5,
-                   ST_ENDED   = 3'd6;
+                   ST_SPACE   = 3'd5,
+                   ST_ENDING  = 3'd6,
+                   ST_ENDED   = 3'd7;
 
   localparam integer PHASE_BITS = $clog2(BIT_CYCLES);
   localparam [PHASE_BITS-1:0] PHASE_LAST = BIT_CYCLES - 1;
@@ -256,8 +257,18 @@ module swb_dl_hdlc #(
           next_state   = ST_CLOSE;
         end
 
+      // Frames do not share flags. The flag after the closing flag opens the
+      // next frame, if there is one.
       ST_CLOSE:
-        next_state = ST_GAP;
+        next_state = ST_SPACE;
+
+      ST_SPACE:
+        if (!run_line) begin
+          close_block = 1'b1;
+          next_state  = ST_IDLE;
+        end else begin
+          next_state = ST_GAP;
+        end
 
       ST_ENDING:
         next_state = ST_ENDED;

@@ -38,6 +38,9 @@ plant fcs_init swb_dl_hdlc.v "crc <= crc_byte(16'hFFFF, head_char[7:0]);" "crc <
 plant host_stop swb_dl_hdlc.v "end else if (stop_pending || stop_host) begin" "end else if (stop_pending) begin"
 
 # A zero frame length does not end the block.
-plant zero_length swb_dl_dma.v "if (length_high == 8'd0 && head_byte == 8'd0) begin" "if (1'b0) begin"
+plant zero_length swb_dl_dma.v "length_zero <= (length_high == 8'd0) && (head_byte == 8'd0);" "length_zero <= 1'b0;"
+
+# Consecutive frames share one flag.
+plant shared_flag swb_dl_hdlc.v "        next_state = ST_SPACE;" "        next_state = ST_GAP;"
 
 echo "PASS dl-test-bug"

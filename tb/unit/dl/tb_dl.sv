@@ -309,6 +309,7 @@ module tb_dl;
   int          rx_ones = 0;
   bit          rx_hunting = 1;
   bit          rx_bits [$];
+  bit          rx_opened = 0;       // a flag other than a closing flag came last
 
   function automatic logic [15:0] fcs_update(logic [15:0] crc, byte unsigned data);
     crc ^= 16'(data);
@@ -369,8 +370,16 @@ module tb_dl;
         if (!rx_hunting) begin
           for (int i = 0; i < 6 && rx_bits.size() > 0; i++)
             void'(rx_bits.pop_back());
-          if (rx_bits.size() > 0)
+          if (rx_bits.size() > 0) begin
             rx_close();
+            if (rx_events[$].kind == RX_GOOD && !rx_opened)
+              fail("frame shares its opening flag with the previous frame");
+            rx_opened = 0;
+          end else begin
+            rx_opened = 1;
+          end
+        end else begin
+          rx_opened = 1;
         end
         rx_hunting = 0;
         rx_bits.delete();
