@@ -37,10 +37,17 @@ We made three changes, none of which adds work per byte:
   takes at most one entry per symbol, 80 `clk_link` cycles, so the extra cycle
   costs nothing.
 
-The limits are now the length compare into the FIFO push on `clk`
-(`u_dma.remaining` to `u_fifo.mem.0.0.ADA0`, 6.16 ns, 3.72 ns of it routing)
-and the read pointer logic inside `swb_afifo` on `clk_link`
+After these changes the limits were the length compare into the FIFO push on
+`clk` (`u_dma.remaining` to `u_fifo.mem.0.0.ADA0`, 6.16 ns, 3.72 ns of it
+routing) and the read pointer logic inside `swb_afifo` on `clk_link`
 (`u_fifo.wr_gray_sync` to `u_fifo.rd_gray`, 5.50 ns).
+
+The framer was then changed to send a separate opening flag for every frame
+instead of sharing the closing flag of the previous one. The figures moved
+within the spread of the seeds. On seed 1 the `clk` limit is now the read
+issue logic (`u_dma.phase` to `u_dma.reserved`, 6.16 ns, 4.13 ns routing), and
+the `clk_link` limit is the FIFO output into the registered head
+(`u_fifo.rd_data` to `u_hdlc.head_bad`, 5.17 ns).
 
 ## Results
 
@@ -51,9 +58,14 @@ and the read pointer logic inside `swb_afifo` on `clk_link`
 | registered head | 2 | 1089 | 522 | 1 | 17 | 164.3 | 177.2 |
 | registered head | 3 | 1089 | 522 | 1 | 17 | 163.1 | 181.9 |
 | registered head | 4 | 1089 | 522 | 1 | 17 | 170.9 | 181.4 |
+| own opening flag | 1 | 1085 | 523 | 1 | 17 | 162.3 | 193.4 |
+| own opening flag | 2 | 1085 | 523 | 1 | 17 | 149.7 | 179.7 |
+| own opening flag | 3 | 1085 | 523 | 1 | 17 | 169.5 | 189.7 |
+| own opening flag | 4 | 1085 | 523 | 1 | 17 | 157.3 | 187.8 |
 
-The LUT4 column is nextpnr's count, which includes the carry cells (723 LUT4
-and 132 CCU2C in the yosys netlist). LUT RAM counts `TRELLIS_DPR16X4` cells,
+The last four rows are the RTL as committed. The LUT4 column is nextpnr's
+count, which includes the carry cells (719 LUT4 and 132 CCU2C in the yosys
+netlist). LUT RAM counts `TRELLIS_DPR16X4` cells,
 which hold the 16-word read buffer. The unit takes about a third of the 3,500
 LUTs and one of the 8 EBRs that the plan estimated per downlink. The single
 EBR is the frame FIFO. The read buffer needs no EBR because a read is issued
@@ -62,17 +74,17 @@ never holds more than 16 words.
 
 ## Crossings
 
-Every seed reported `44 crossing endpoints, 0 failures`. Worst routed delays
-of seed 1:
+Every seed of both versions reported `44 crossing endpoints, 0 failures`.
+Worst routed delays of seed 1 as committed, against a bound of 10 ns:
 
 | From | To | Kind | Endpoint | Count | Worst delay |
 |---|---|---|---|---|---|
-| `clk_core` | `clk_link` | Gray | `u_fifo.wr_gray_meta` | 11 | 1135 ps |
-| `clk_core` | `clk_link` | level | `u_hdlc.core_ctrl_meta` | 5 | 1107 ps |
-| `clk_link` | `clk_core` | Gray | `u_fifo.rd_gray_meta` | 11 | 1325 ps |
-| `clk_link` | `clk_core` | Gray | `u_dma.pop_gray_meta` | 11 | 1133 ps |
-| `clk_link` | `clk_core` | level | `u_dma.line_meta` | 4 | 1209 ps |
-| `clk_link` | `clk_core` | held | `u_dma.cause` | 2 | 1278 ps |
+| `clk_core` | `clk_link` | Gray | `u_fifo.wr_gray_meta` | 11 | 1018 ps |
+| `clk_core` | `clk_link` | level | `u_hdlc.core_ctrl_meta` | 5 | 937 ps |
+| `clk_link` | `clk_core` | Gray | `u_fifo.rd_gray_meta` | 11 | 1307 ps |
+| `clk_link` | `clk_core` | Gray | `u_dma.pop_gray_meta` | 11 | 1315 ps |
+| `clk_link` | `clk_core` | level | `u_dma.line_meta` | 4 | 1224 ps |
+| `clk_link` | `clk_core` | held | `u_dma.cause` | 2 | 1552 ps |
 
 `core_ctrl_meta` has six bits, but `stop_enable` is a port out of context, so
 only five start at a `clk_core` register. The `stop_in` pin synchronizer and
