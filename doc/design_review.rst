@@ -5,27 +5,37 @@ The plan was reviewed against the requirements before design work started.
 Each finding below comes with a concrete case that fails on the plan as it was,
 and the plan was fixed before any RTL was written. Findings R1 to R11 came from
 that review. D1 to D4 were found later, while the specification was written
-from the plan, and D5 while the pipeline model was written.
+from the plan, and D5 while the pipeline model was written. W1 to W7 are
+weaknesses found while the units were built that are still open.
 
-Names in the last column are the top-level scenarios (``tests/cases/scenarios``),
-the Murphi models (``model/murphi``) and the make targets of the unit
-testbenches that cover the case. The pipeline model and the unit benches named
-here were run for this table and passed (``make model-pipeline``,
-``host-test``, ``slot-test`` with seeds 1 to 3, ``sram-test`` with seeds 1 to 3
-and one timing corner). Every other entry is marked as planned.
+The "Covered by" column names the make targets, the directed cases of the
+scheduler testbench (``tests/cases/sched_*.txt``) and the top-level scenarios
+(``tests/cases/scenarios``, run by ``tests/run_top.py`` and ``make top-ci``).
+The status comes from the run records in ``runs/`` and the commit messages of
+the units, and from these runs repeated for this table on commit a433a11:
+
+- ``make sched-test``, four seeds and the five directed cases, passed,
+- ``make model-pipeline`` and ``make model-pipeline-bugs``, passed,
+- ``make model-messages`` and ``make model-messages-bug``, passed.
+
+Nothing else was run for this table. The top-level scenarios passed on seeds
+1 to 3 before the scheduler gained its SEL stage, and ``smoke``, ``flag``,
+``same_word``, ``flip_merge`` and ``resets`` passed again on seed 1 after it
+(``runs/model_rtl.md``). "Planned" means not run yet.
 
 Findings
 --------
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 38 8 30 19
+   :widths: 4 27 7 22 28 12
 
    * - ID
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Status
    * - R1
      - Two slots write the two halves of word 0x02_0000 on consecutive cycles.
        The second head was compared with the table before the first grant and,
@@ -34,21 +44,26 @@ Findings
        first slot's bytes. Both replies say OK.
      - serious
      - The entry is written at the end of ARB, and ARB compares every head with
-       the access in ISS, the one grant the registered compare cannot see.
-     - ``sched_pipeline.m``, run with no error, and its planted fault 1 is
-       found. Scenario ``same_word`` (last word of one slot meets first word
-       of another) is planned.
+       the access in SEL, the one grant the registered eligibility cannot have
+       seen.
+     - ``model-pipeline`` (planted fault 1), ``sched-test`` case
+       ``sched_r1_back_to_back``, scenario ``same_word`` (last word of one
+       slot meets the first word of another)
+     - passed
    * - R2
      - A masked write hits a read-modify-write entry one cycle before MRG. It
        was judged mergeable "before MRG", so its bytes land after MRG and ENC
        have used the entry. The write-back omits them, and a scrub or fix
        entry skips the write-back altogether. The reply says OK.
      - serious
-     - A write merges only if its bytes land before the entry's read word
-       reaches RD (cycles 1 to 5). Later hits stall until the entry retires.
-     - ``sched_pipeline.m``, run with no error, and its planted faults 2 and
-       4 are found. Scenario ``same_word`` (second write swept across the
-       entry's life) is planned.
+     - A write merges only if it is granted in cycles 1 to 6 after the entry,
+       so its bytes land before the read result reaches DEC. Later hits stall
+       until the entry retires.
+     - ``model-pipeline`` (planted faults 2 and 4), ``sched-test`` case
+       ``sched_r2_sweep`` (second write swept across every cycle of a slot
+       entry and of a scrub entry), scenario ``same_word`` (32 offsets of
+       6 ns)
+     - passed
    * - R3
      - A slot sends an 8 KB read, an 8-byte read of a status word and a masked
        write that clears the status byte. The write issues within one round,
@@ -58,8 +73,11 @@ Findings
      - A write waits until every earlier overlapping read of its slot has
        issued all its words. The specification states the real ordering rules
        and the wait-for-reply rule for read-then-release.
-     - ``slot-test``, case "read-then-clear and read-then-release", passed.
-       Scenario ``read_clear`` is planned.
+     - ``slot-test`` "read-then-clear and read-then-release",
+       ``model-messages`` (planted fault 1, counterexample kept in
+       ``tests/cases/slot_messages_write_passes_read.txt``), scenario
+       ``read_clear``
+     - passed. The kept counterexample is not replayed by a testbench.
    * - R4
      - A core reset asserts one cycle after a write-back address went out. An
        asynchronous reset clears the write data and the output enable, and the
@@ -71,9 +89,11 @@ Findings
        synchronously, and the write-data pipeline and DQ output enable have no
        reset. A partial reset of a running domain asserts at a transaction
        boundary.
-     - ``sram-test``, phases "core reset at every offset" and "device reset
-       at every offset" with the SRAM image checked, passed. Scenario
-       ``resets`` (soft reset in mid-traffic) is planned.
+     - ``sram-test`` "core reset at every offset" and "device reset at every
+       offset" with the SRAM image checked, scenario ``resets`` (soft reset in
+       mid-traffic)
+     - passed. ``rst_n`` at every offset under full load at the top level is
+       planned.
    * - R5
      - A 65,535-byte read is cut by a drop after about 2,000 words. The link
        and port reset, but the queue still holds about 6,000 unissued words.
@@ -84,22 +104,28 @@ Findings
        that flushes unissued reads through the scheduler, discards returning
        data and frees the read buffer. The link stays in ErrorReset until the
        abort is done.
-     - ``slot-test``, cases "link drop in mid-reply" and "slot reset", passed.
-       Scenario ``drop`` (long read cut in mid-reply, then a read in the first
-       cycle after the restart) is planned.
+     - ``slot-test`` "link drop in mid-reply" and "slot reset",
+       ``sched-test`` case ``sched_r5_flush``, ``model-messages``
+       (configuration ``links``, planted fault 2), scenario ``drop`` (16 KB
+       read cut after 2,000 reply characters, then a read right after the
+       restart)
+     - passed. The 65,535-byte read of the long ``drop`` is planned.
    * - R6
      - Word A holds a double error. Link 5's full-word write merges into the
        scrubber's entry for A. At DEC the entry's write is dropped and the
        error is logged against the scrubber, while link 5's reply says OK.
      - serious
      - A full accumulated mask is written back whatever the syndrome says.
-       Each entry records the packets merged into it and reports an
+       Each entry records the slots merged into it and reports an
        uncorrectable word to each, and a reply waits until every entry it
        merged into has passed DEC.
-     - ``sched_pipeline.m``, run with no error, and its planted fault 3 is
-       found. Scenario ``flips`` (double flips met by partial writes) is
-       planned. Merges into a scrub, a fix and another slot's entry inside the
-       window need a directed case, which is planned.
+     - ``model-pipeline`` (planted fault 3), ``sched-test`` case
+       ``sched_r6_double`` (merges into scrub, fix and slot entries, full and
+       partial masks), scenarios ``flip_merge`` (fix and slot entries) and
+       ``flips``
+     - passed for the unit and ``flip_merge``. ``flips`` passed only on a
+       copy with the scrubber range fix that ``swb_top`` now has, and is not
+       yet rerun. ``flip_merge`` is not in the ``top-ci`` list.
    * - R7
      - In SPI mode 0 SCK idles low, so a frame reset released on SCK loses the
        first two bits of every frame. Every frame decodes two bits off and the
@@ -107,9 +133,10 @@ Findings
      - serious
      - The frame logic is reset and released asynchronously by ``spi_cs_n``.
        The chip-select setup time is an assumed figure of the SPI timing.
-     - ``host-test`` writes and reads back every register at the minimum
-       chip-select setup of 25 ns, passed. The top-level scenarios use the
-       same SPI timing (planned).
+     - ``host-test`` (every register written and read back at the minimum
+       chip-select setup of 25 ns), every top-level scenario (SPI host at the
+       minimum setup with a random SCK phase)
+     - passed
    * - R8
      - A core reset clears the core's request-seen flop and acknowledge toggle
        while the SPI side keeps its request. After the release the core runs
@@ -119,9 +146,9 @@ Findings
      - During a core reset the core side follows the synchronized request. A
        frame that starts with not-ready does not toggle the request, and an
        unacknowledged request is reported in the next frame's status.
-     - ``host-test``, core reset met by frames at several edges and soft
-       reset through SPI, both toggle parities, passed. Scenario ``resets`` is
-       planned.
+     - ``host-test`` (core reset met by frames at several edges, soft reset
+       through SPI, both toggle parities), scenario ``resets``
+     - passed
    * - R9
      - Translating every requester head through the remap table costs 17
        lookups, about 680 LUTs with one entry and 3,230 with 16. That breaks
@@ -129,15 +156,17 @@ Findings
      - serious
      - Logical addresses everywhere, hazard compare on logical addresses, one
        translation per issued access (about 190 LUTs for 16 entries).
-     - Scheduler LUT count before and after remap in the release run, and a
-       remap with accesses in flight. Planned (remap not built).
+     - scheduler LUT count before and after the remap in the release run, a
+       remap with accesses in flight
+     - planned, remap not built
    * - R10
      - A 2048-character link FIFO with a (14,9) code needs two EBRs, giving
        132 and 118 EBRs instead of 116 and 106.
      - moderate
      - FIFOs of 1024x14, one EBR each, still 18 times the 56-character credit.
-     - EBR count per unit from the synthesis report (``make synth``).
-       Planned.
+     - ``link-ooc`` (2 DP16KD per link), EBR count of the whole design from
+       ``make synth``
+     - passed for the unit. The whole-design count is planned.
    * - R11
      - The host samples the first read bit 450 ns after the last address bit,
        and the acknowledge needs two SCK edges, so the core has 317 ns (28
@@ -145,20 +174,21 @@ Findings
        from status bit 5.
      - moderate
      - Register reads are budgeted at 24 cycles and not-ready sits at bit 5.
-     - SPI timing section of the interface note. ``host-test`` reads over 32
-       SCK-to-core phases, worst request to acknowledge 3 of 24 cycles,
-       passed.
+     - ``host-test`` (reads over 32 SCK-to-core phases, worst request to
+       acknowledge 3 of 24 cycles), SPI timing of the interface note
+     - passed. MISO timing at the pin needs the routed design and is planned.
    * - D1
      - The SRAM was never initialised. It powers up with random contents, so
        most first partial writes after power-up met uncorrectable words and
        were refused with status 0x10.
      - serious
      - After the device reset the scrubber writes the zero code word to every
-       word (11.7 ms) before any link gets credit. Core resets leave memory
-       alone.
-     - ``sram-test``, phase "initialisation" (90 words), passed. Every
-       scenario starts with a shortened initialisation (``INIT_WORDS`` 1024 to
-       4096). The full-size initialisation is planned for the release run.
+       word, one every third cycle (34.95 ms), before any link gets credit.
+       Core resets leave memory alone.
+     - ``sram-test`` "initialisation" (90 words), every scenario (shortened
+       initialisation of 1024 to 4096 words, setup frames timed at three
+       cycles a word)
+     - passed. The full-size initialisation is planned for the release run.
    * - D2
      - A host register write meets a core reset. The core side followed the
        request, so the SPI side saw an acknowledge and the host took the write
@@ -166,8 +196,9 @@ Findings
      - serious
      - The acknowledge carries an error bit during a core reset, held like
        read data and reported as status bit 3 of the next frame.
-     - ``host-test``, read and write frames met by a PLL 1 lock loss, next
-       status with bit 3, passed.
+     - ``host-test`` (read and write frames met by a PLL 1 lock loss, next
+       status with bit 3)
+     - passed
    * - D3
      - On an early end the DMA engine's current frame was the one being read
        from memory, the framer's the one on the line. The engine's frame count
@@ -176,29 +207,98 @@ Findings
      - The current frame is the one on the line. The framer stops after it,
        the FIFO and read buffer are flushed, and the engine reports the frames
        actually sent.
-     - Planned with the downlink unit (not built).
+     - ``dl-test`` (early end by host stop, by the stop input and at once
+       after the start, frames counted at the receiver)
+     - passed on four seeds when the unit was committed, not repeated here.
+       Variant B at the top level is planned.
    * - D4
      - PLL 2 lock loss was listed under both the device reset and the
        link-clock reset. As a device reset, a glitch of the link clock would
-       erase the whole memory and hold the host off for 11.7 ms.
+       erase the whole memory and hold the host off for the whole
+       initialisation.
      - serious
      - Settled as the link-clock reset only. PLL 1 lock loss likewise causes
        only the core reset, and the device reset comes from ``rst_n`` alone.
-     - ``host-test`` bench ``tb_clkrst``, PLL 2 lock loss asserts
-       ``rst_link`` and leaves ``rst_dev`` and ``rst_core``, passed. PLL 2
-       lock loss in mid-traffic at the top level is planned.
-
+     - ``host-test`` bench ``tb_clkrst`` (PLL 2 lock loss asserts
+       ``rst_link`` and leaves ``rst_dev`` and ``rst_core``), ``link-test``
+       (link-clock reset with ``clk_link`` running and stopped)
+     - passed. PLL 2 lock loss in mid-traffic at the top level is planned.
    * - D5
      - Slot 0 writes word 0, word 1 and word 0 again. The third write reaches
        the front of the skid FIFO in the cycle after the second is granted, and
-       ARB uses the registered compare made for the second. The third write
-       allocates a second entry for word 0, and two read-modify-writes of one
-       word are in flight.
+       ARB uses the compare made for the second. The third write allocates a
+       second entry for word 0, and two read-modify-writes of one word are in
+       flight.
      - serious
-     - A head must have been at the front for a full cycle before it is
-       granted, so a stream is granted at most every other cycle.
-     - ``sched_pipeline.m`` planted fault 5, found. Directed case
-       ``sched_same_slot`` planned.
+     - A requester is not eligible in the cycle after its grant, so a stream
+       is granted at most every other cycle.
+     - ``model-pipeline`` (planted fault 5), ``sched-test`` case
+       ``sched_same_slot``
+     - passed
+
+Open weaknesses
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 35 30 19 12
+
+   * - ID
+     - Weakness
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - W1
+     - The window in which D is sampled by the D xor S clock is not bounded.
+       nextpnr gives the global net no delay, so the hold margin of
+       0.73 ns - G on seed 2 cannot be checked. The fabric-routed clock bounds
+       the window but failed hold on seeds 1 and 4.
+     - None yet. A figure for the ECP5 global insertion delay, or a receiver
+       that samples D and S with a faster clock, is needed.
+     - ``link-window`` fails with an unbounded window
+     - open
+   * - W2
+     - With the assumed interface figures, the hand-over from a write to a
+       read leaves -0.2 ns at the SRAM pins (``tOELZ`` minus output skew).
+     - None yet. The real part, pad and board figures decide it. The fallback
+       is a turnaround rule in the scheduler, which costs bus slots.
+     - ``sram-test`` at nominal and corner delays (passes, contention checked
+       by the models)
+     - open
+   * - W3
+     - A word returned with ``rr_err`` is marked in the read buffer by
+       inverting its check bits. A single upset of data bits 48 to 63 of a
+       marked word moves the syndrome onto a data column, so the word leaves
+       as corrected with trailer 0x00 and EOP.
+     - None yet. It needs an SRAM double error and a buffer upset in the same
+       word. A separate mark bit would close it.
+     - not tested
+     - open
+   * - W4
+     - The PLL loop settings (charge pump current, loop filter resistor) come
+       from the simulation model and were never checked against hardware.
+     - To be checked on the first board.
+     - none
+     - open
+   * - W5
+     - Hold timing is not checked. The unit runs looked at setup and routed
+       crossing delays only.
+     - The release place and route must report hold on four seeds.
+     - release run
+     - planned
+   * - W6
+     - Whole packets still in the receive FIFO when a link drops are discarded
+       with no reply, no log entry and no count. Only a cut packet is logged.
+     - None yet. The remote sees missing replies only.
+     - ``link-test`` (queued characters dropped at a loss)
+     - open
+   * - W7
+     - A write-buffer and a read-buffer error in the same cycle give one
+       pulse, so ``BUFFER_CORRECTED`` or ``BUFFER_UNCORRECTABLE`` can be one
+       low.
+     - Accepted, since the counters only report upsets.
+     - not tested
+     - open
 
 Corrections to the plan's figures
 ---------------------------------
@@ -210,7 +310,7 @@ Each is derived in the specification.
   packet of the same slot. At the start of the interval every earlier command
   of the slot has issued, because replies leave in order and only after their
   command issued. The read bound is about 9 µs, and the write reply (about
-  32 µs) is the binding case. The 512-byte write limit is what keeps it under
+  33 µs) is the binding case. The 512-byte write limit is what keeps it under
   40 µs.
 - The requirements' 480 MB/s worst case adds to 320 MB/s of payload. It is bus
   traffic, with each partial write counted twice.
@@ -218,80 +318,76 @@ Each is derived in the specification.
   It is 1024 characters.
 - An unaligned 512-byte write spans 65 words, not 64, so the write buffer
   holds 15 such packets.
+- The scheduler has a SEL stage between ARB and ISS, so the hazard table has
+  13 entries, not 12, and the merge window is cycles 1 to 6.
+- The initialisation takes 34.95 ms at one word every third cycle, not
+  11.7 ms at one word a cycle.
 
 Model checking
 --------------
 
-Two Murphi models were planned before the scheduler RTL. The pipeline model
-(``model/murphi/sched_pipeline.m``, ``make model-pipeline``) is done, and its
-note (``model/murphi/README.rst``) lists its tables, checks and cuts. The
-message model of the slot and scheduler (``slot_messages.m``) is not committed
-yet, so nothing is recorded for it.
+Both Murphi models were checked with rumur before the scheduler RTL was
+written, each configuration within five minutes. Their notes list what they
+leave out (``model/murphi/README.rst``).
 
-The pipeline model checks two slots, two words of two lanes, three slot
-requests, one scrub and one injected single or double error, at a read latency
-of 2. It checks data, the memory image, one entry per word, one SRAM access per
-cycle, write-backs only in reserved slots, one completion per write, the
-queue's part of the ordering rules and the absence of deadlock.
+The pipeline model (``sched_pipeline.m``, ``make model-pipeline``) checks two
+slots, two words of two lanes, one scrub and skid FIFOs of two at a read
+latency of 3. It checks data, the memory image, one entry per word, one SRAM
+access per cycle, write-backs only in reserved slots, one completion per
+write, the queue's part of the ordering rules and the absence of deadlock.
+
+The message model (``slot_messages.m``, ``make model-messages``) checks two
+slots on two words with the request and credit channels, completions, read
+returns, the read flush and link drops. It checks data, order, ownership,
+credits, unexpected messages and deadlock.
 
 .. list-table::
    :header-rows: 1
 
-   * - Run
+   * - Model and configuration
      - States
      - Time
      - Result
-   * - as designed, from the model's note
-     - 4,408,801
-     - 139 s
+   * - pipeline, three slot requests, no flip
+     - 1,312,329
+     - 39 s
      - no error
-   * - as designed, repeated for this table
-     - 4,408,801
-     - 145 s
+   * - pipeline, two slot requests, one single or double flip
+     - 426,335
+     - 11 s
      - no error
-   * - entry freed at its last access (``RET`` 0), from the model's note
-     - 3,814,041
-     - 120 s
+   * - messages ``links``, two commands a slot, one drop a slot
+     - 5,164,268
+     - 99 s
+     - no error
+   * - messages ``faults``, two commands a slot, one scrub, one double flip
+     - 2,623,191
+     - 51 s
      - no error
 
-Five planted faults are each reported by the verifier (``make
-model-pipeline-bugs``, not repeated here). Three of them are the faults of R1,
-R2 and R6, and their counterexamples match the failing cases above.
+Every planted fault is reported by the verifier (``make
+model-pipeline-bugs``, ``make model-messages-bug``).
 
-===== ============================================ ===========================
-Fault What is planted                              Review finding
-===== ============================================ ===========================
-1     no compare against the entry in ISS          R1
-2     a write may land in the cycle of MRG         R2
-3     no write-back of a full mask on an           R6
-      uncorrectable word
-4     scrub or fix write-back only when corrected  R2 (bytes of a merge lost)
-5     a head granted as soon as it reaches the     D5
-      front of its FIFO
-===== ============================================ ===========================
+===== ==================================================== ============
+Fault What is planted                                      Finding
+===== ==================================================== ============
+P1    no compare against the entry in SEL                  R1
+P2    a write may land in the cycle of MRG                 R2
+P3    no write-back of a full mask on an uncorrectable     R6
+      word
+P4    scrub or fix write-back only when corrected          R2
+P5    a head judged in the cycle after its grant           D5
+P6    the write in SEL does not count as a member of its   D5
+      entry
+M1    a write passes an earlier read of the same word      R3
+M2    ``rf_ack`` while a read of the slot is in flight     R5
+M3    a read granted while its word has a hazard entry     none
+===== ==================================================== ============
 
-What the model found and what its writer decided:
-
-- Fault 5 is a new case (D5). A registered compare result belongs to the head
-  of the previous cycle, so a head that has just reached the front can be
-  granted against a stale result and allocate a second entry for a word. A head
-  must therefore wait one full cycle at the front, and a stream is granted at
-  most every other cycle. The specification states this rule.
-- Only read-modify-write entries take merges. Scrub and fix requests and full
-  writes stall on a hit. The model lets a write merge until the cycle before
-  MRG. The scheduler closes the window earlier, before RD (R2), and the stall
-  that replaces a merge in those cycles is the same stall that the model checks
-  after its own window. The narrower window was not checked as such.
-- A merge needs no bus slot and may be granted while ISS holds a write-back.
-- An uncorrectable word is written back only when the accumulated mask is
-  full, and ``wc_err`` then stays low. Otherwise a write-back happens when a
-  write merged or the word was corrected.
-- Liveness beyond deadlock freedom was not proved, because rumur's liveness
-  check did not finish within the five-minute limit.
-
-The model leaves out slots 2 to 7, the mailbox, the initialisation writes, the
-flush, the register stages of the slot interface, the check bits (a word is
-clean, corrected or uncorrectable), the value of ``wc_err``, more than one flip
-or scrub per run, and the 64-byte overlap granule. The counterexamples are to
-become directed cases of the scheduler testbench (``tests/cases/sched_*.txt``),
-which do not exist yet.
+What the models found and what their writers decided is stated in the
+specification: the eligibility registered a cycle ahead with the grant kill,
+the merge window, merges only into read-modify-write entries, the write-back
+rules of an uncorrectable word, the symmetric wait between the two channels of
+a slot, and the meaning of a credit during the flush. Liveness beyond deadlock
+freedom was not proved, because rumur's liveness check did not finish within
+the five-minute limit.
