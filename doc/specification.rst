@@ -170,8 +170,8 @@ When a command has more than one fault, the port reports the first in the
 order of the status codes in the interface note, which is also the reference
 model's order.
 
-The queue admits a command into its tracker within 17 cycles of the end of
-its header and retires it 2 cycles after its last completion. The tracker holds
+Admitting a command into the queue's tracker takes up to 17 cycles, and
+retiring it takes 2 cycles. The tracker holds
 16 write packets (the 4-bit tag) and 16 reads. It judges overlap in 64-byte
 blocks over the whole range of a command, so a long read holds every later
 overlapping write of its slot until the read's last word has issued.
