@@ -16,6 +16,9 @@ include $(sort $(wildcard mk/*.mk))
 # LINT
 lint:
 	verilator --lint-only -Wall --timescale 1ps/1ps -Irtl flow/lint.vlt --top-module $(TOP) $(RTL) $(SIM_PRIM)
+	# Variant B leaves the link settings of slots 6 and 7 unread
+	verilator --lint-only -Wall -Wno-UNUSEDSIGNAL --timescale 1ps/1ps -Irtl flow/lint.vlt --top-module $(TOP) \
+	  -GVARIANT='"B"' $(RTL) $(SIM_PRIM)
 
 # SYNTHESIS
 # Stages rerun when the content of their inputs changes, not their dates.

@@ -50,6 +50,21 @@ module swb_host #(
   input  wire         pll1_lock,
   input  wire         pll2_lock,
 
+  output reg  [1:0]   dl_start,
+  output reg  [1:0]   dl_stop,
+  output reg  [1:0]   dl_stop_enable,
+  output wire [45:0]  dl_base,
+  output wire [47:0]  dl_length,
+  input  wire [1:0]   dl_busy,
+  input  wire [1:0]   dl_done,
+  input  wire [1:0]   dl_early,
+  input  wire [1:0]   dl_error,
+  input  wire [1:0]   dl_format_error,
+  input  wire [63:0]  dl_frames,
+  input  wire [1:0]   dl_evt_done,
+  input  wire [1:0]   dl_evt_early,
+  input  wire [1:0]   dl_evt_error,
+
   output reg          mb_valid,
   output reg          mb_write,
   output reg  [19:0]  mb_addr,
@@ -84,6 +99,14 @@ module swb_host #(
   localparam [15:0] ADDR_MB_DATA_LO         = 16'h0021;
   localparam [15:0] ADDR_MB_DATA_HI         = 16'h0022;
   localparam [15:0] ADDR_MB_CONTROL         = 16'h0023;
+
+  localparam [3:0] DL_CONTROL   = 4'h0;
+  localparam [3:0] DL_STATUS    = 4'h1;
+  localparam [3:0] DL_BASE      = 4'h2;
+  localparam [3:0] DL_LENGTH    = 4'h3;
+  localparam [3:0] DL_FRAMES    = 4'h4;
+
+  localparam HAS_DOWNLINKS = (VARIANT == "B");
 
   localparam [3:0] LINK_CONTROL = 4'h0;
   localparam [3:0] LINK_STATUS  = 4'h1;
@@ -183,6 +206,9 @@ module swb_host #(
   wire       link_space  = access_addr[15:7] == 9'b0000_0001_0;
   wire [2:0] access_link = access_addr[6:4];
   wire [3:0] access_reg  = access_addr[3:0];
+  wire       dl_space    = HAS_DOWNLINKS && access_addr[15:5] == 11'b0000_0010_000;
+  wire       access_dl   = access_addr[4];
+  wire [1:0] dl_select   = (do_write && dl_space) ? 2'd1 << access_dl : 2'd0;
 
   // WRITE DECODE
   wire write_control     = do_write && access_addr == ADDR_CONTROL;
@@ -368,21 +394,66 @@ module swb_host #(
   // INTERRUPTS
   // IRQ_STATUS bit 2 follows the log level, so it stays set until the log is
   // empty and a write of one to it has no effect.
-  reg  [15:0] irq_sticky;
-  reg  [15:0] irq_enable;
-  wire [15:0] irq_status = {irq_sticky[15:8], 4'd0, irq_sticky[3], log_count != 5'd0, irq_sticky[1:0]};
-  wire [15:0] irq_set    = {link_lost, 4'd0, mb_busy && mb_done, 1'b0, evt_uncorrectable, evt_corrected};
-  wire [15:0] irq_clear  = write_irq_status ? access_data[15:0] : 16'd0;
+  localparam [23:0] IRQ_BITS = HAS_DOWNLINKS ? 24'h3FFF0B : 24'h00FF0B;
+
+  reg  [23:0] irq_sticky;
+  reg  [23:0] irq_enable;
+  wire [23:0] irq_status = {irq_sticky[23:8], 4'd0, irq_sticky[3], log_count != 5'd0, irq_sticky[1:0]};
+  wire [23:0] irq_set    = {2'd0, dl_evt_error[1], dl_evt_early[1], dl_evt_done[1],
+                            dl_evt_error[0], dl_evt_early[0], dl_evt_done[0],
+                            link_lost, 4'd0, mb_busy && mb_done, 1'b0, evt_uncorrectable, evt_corrected};
+  wire [23:0] irq_clear  = write_irq_status ? access_data[23:0] : 24'd0;
 
   always @(posedge clk)
     if (rst) begin
-      irq_sticky <= 16'd0;
-      irq_enable <= 16'd0;
+      irq_sticky <= 24'd0;
+      irq_enable <= 24'd0;
     end else begin
-      irq_sticky <= ((irq_sticky & ~irq_clear) | irq_set) & 16'hFF0B;
+      irq_sticky <= ((irq_sticky & ~irq_clear) | irq_set) & IRQ_BITS;
       if (write_irq_enable)
-        irq_enable <= access_data[15:0] & 16'hFF0F;
+        irq_enable <= access_data[23:0] & (IRQ_BITS | 24'h4);
     end
+
+  // DOWNLINK REGISTERS
+  reg [39:0] dl_base_word;
+  reg [47:0] dl_length_q;
+
+  always @(posedge clk)
+    if (rst) begin
+      dl_start       <= 2'd0;
+      dl_stop        <= 2'd0;
+      dl_stop_enable <= 2'd0;
+      dl_base_word   <= 40'd0;
+      dl_length_q    <= 48'd0;
+    end else begin
+      dl_start <= 2'd0;
+      dl_stop  <= 2'd0;
+      if (dl_select != 2'd0 && access_reg == DL_CONTROL) begin
+        dl_start[access_dl]       <= access_data[0];
+        dl_stop[access_dl]        <= access_data[1];
+        dl_stop_enable[access_dl] <= access_data[2];
+      end
+      if (dl_select != 2'd0 && access_reg == DL_BASE)
+        dl_base_word[access_dl*20 +: 20] <= access_data[22:3];
+      if (dl_select != 2'd0 && access_reg == DL_LENGTH)
+        dl_length_q[access_dl*24 +: 24] <= access_data[23:0];
+    end
+
+  assign dl_base   = {dl_base_word[39:20], 3'd0, dl_base_word[19:0], 3'd0};
+  assign dl_length = dl_length_q;
+
+  reg [31:0] dl_value;
+  always @* begin
+    case (access_reg)
+      DL_CONTROL: dl_value = {29'd0, dl_stop_enable[access_dl], 2'd0};
+      DL_STATUS:  dl_value = {27'd0, dl_format_error[access_dl], dl_error[access_dl], dl_early[access_dl],
+                              dl_done[access_dl], dl_busy[access_dl]};
+      DL_BASE:    dl_value = {9'd0, dl_base_word[access_dl*20 +: 20], 3'd0};
+      DL_LENGTH:  dl_value = {8'd0, dl_length_q[access_dl*24 +: 24]};
+      DL_FRAMES:  dl_value = dl_frames[access_dl*32 +: 32];
+      default:    dl_value = 32'd0;
+    endcase
+  end
 
   initial begin
     irq_active = 1'b0;
@@ -394,8 +465,8 @@ module swb_host #(
       irq_active <= 1'b0;
       irq_n      <= 1'b1;
     end else begin
-      irq_active <= (irq_status & irq_enable) != 16'd0;
-      irq_n      <= (irq_status & irq_enable) == 16'd0;
+      irq_active <= (irq_status & irq_enable) != 24'd0;
+      irq_n      <= (irq_status & irq_enable) == 24'd0;
     end
 
   // LINK AND PORT REGISTERS
@@ -483,8 +554,8 @@ module swb_host #(
       ADDR_ID:                 global_value = ID_VALUE;
       ADDR_CONTROL:            global_value = {30'd0, scrub_disable, 1'b0};
       ADDR_STATUS:             global_value = {29'd0, pll2_sync, pll1_sync, init_done};
-      ADDR_IRQ_STATUS:         global_value = {16'd0, irq_status};
-      ADDR_IRQ_ENABLE:         global_value = {16'd0, irq_enable};
+      ADDR_IRQ_STATUS:         global_value = {8'd0, irq_status};
+      ADDR_IRQ_ENABLE:         global_value = {8'd0, irq_enable};
       ADDR_EDAC_CORRECTED:     global_value = edac_corrected;
       ADDR_EDAC_UNCORRECTABLE: global_value = edac_uncorrectable;
       ADDR_SCRUB_PASSES:       global_value = scrub_passes;
@@ -504,6 +575,6 @@ module swb_host #(
   end
 
   always @(posedge clk)
-    read_value <= link_space ? link_value : global_value;
+    read_value <= link_space ? link_value : dl_space ? dl_value : global_value;
 
 endmodule

@@ -76,6 +76,39 @@ module swb_top #(
   wire [191:0] window_base;
   wire [191:0] window_limit;
 
+  // DOWNLINK CONTROL
+  // Read by the downlinks of variant B only
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [1:0]  dl_start;
+  wire [1:0]  dl_stop;
+  wire [1:0]  dl_stop_enable;
+  wire [45:0] dl_base;
+  wire [47:0] dl_length;
+  /* verilator lint_on UNUSEDSIGNAL */
+  wire [1:0]  dl_busy;
+  wire [1:0]  dl_done;
+  wire [1:0]  dl_early;
+  wire [1:0]  dl_error;
+  wire [1:0]  dl_format_error;
+  wire [63:0] dl_frames;
+  wire [1:0]  dl_evt_done;
+  wire [1:0]  dl_evt_early;
+  wire [1:0]  dl_evt_error;
+
+  generate
+    if (VARIANT != "B") begin : g_no_downlink
+      assign dl_busy         = 2'd0;
+      assign dl_done         = 2'd0;
+      assign dl_early        = 2'd0;
+      assign dl_error        = 2'd0;
+      assign dl_format_error = 2'd0;
+      assign dl_frames       = 64'd0;
+      assign dl_evt_done     = 2'd0;
+      assign dl_evt_early    = 2'd0;
+      assign dl_evt_error    = 2'd0;
+    end
+  endgenerate
+
   // LINK AND SLOT STATUS
   wire [23:0] link_state;
   wire [7:0]  link_fast;
@@ -147,87 +180,154 @@ module swb_top #(
       wire       tx_ready;
       wire       link_hold;
 
-      swb_link_io u_link_io (
-        .clk_link (clk_link),
-        .rst_link (rst_link),
-        .pin_d_in (link_d_in[s]),
-        .pin_s_in (link_s_in[s]),
-        .pin_d_out(link_d_out[s]),
-        .pin_s_out(link_s_out[s]),
-        .tx_d     (tx_d),
-        .tx_s     (tx_s),
-        .rx_d     (rx_d),
-        .rx_s     (rx_s),
-        .clk_rx   (clk_rx[s])
-      );
+      if (VARIANT == "B" && s >= 6) begin : g_downlink
+        // DOWNLINK
+        swb_dl_io u_dl_io (
+          .clk_link  (clk_link),
+          .rst_link  (rst_link),
+          .tx_d      (tx_d),
+          .tx_s      (tx_s),
+          .pin_d_out (link_d_out[s]),
+          .pin_s_out (link_s_out[s])
+        );
 
-      swb_link u_link (
-        .clk_link     (clk_link),
-        .rst_link     (rst_link),
-        .clk_rx       (clk_rx[s]),
-        .rx_d         (rx_d),
-        .rx_s         (rx_s),
-        .tx_d         (tx_d),
-        .tx_s         (tx_s),
-        .clk_core     (clk_core),
-        .rst_core     (rst_core),
-        .rx_valid     (rx_valid),
-        .rx_char      (rx_char),
-        .rx_ready     (rx_ready),
-        .tx_valid     (tx_valid),
-        .tx_char      (tx_char),
-        .tx_ready     (tx_ready),
-        .link_enable  (link_enable[s]),
-        .link_hold    (link_hold),
-        .link_state   (link_state[3*s +: 3]),
-        .link_fast    (link_fast[s]),
-        .link_running (link_running[s]),
-        .link_lost    (link_lost[s]),
-        .link_error   (link_error[4*s +: 4])
-      );
+        swb_dl u_dl (
+          .clk           (clk_core),
+          .rst           (rst_core),
+          .init_done     (init_done),
+          .rq_valid      (q_rq_valid[s]),
+          .rq_addr       (q_rq_addr[20*s +: 20]),
+          .rq_credit     (q_rq_credit[s]),
+          .rr_valid      (q_rr_valid[s]),
+          .rr_data       (q_rr_data[64*s +: 64]),
+          .rr_err        (q_rr_err[s]),
+          .rf_req        (q_rf_req[s]),
+          .rf_ack        (q_rf_ack[s]),
+          .start         (dl_start[s-6]),
+          .stop          (dl_stop[s-6]),
+          .stop_enable   (dl_stop_enable[s-6]),
+          .base          (dl_base[23*(s-6) +: 23]),
+          .length        (dl_length[24*(s-6) +: 24]),
+          .busy          (dl_busy[s-6]),
+          .done          (dl_done[s-6]),
+          .early         (dl_early[s-6]),
+          .error         (dl_error[s-6]),
+          .format_error  (dl_format_error[s-6]),
+          .frames        (dl_frames[32*(s-6) +: 32]),
+          .evt_done      (dl_evt_done[s-6]),
+          .evt_early     (dl_evt_early[s-6]),
+          .evt_error     (dl_evt_error[s-6]),
+          .clk_link      (clk_link),
+          .rst_link      (rst_link),
+          .tx_d          (tx_d),
+          .tx_s          (tx_s),
+          .stop_in       (link_d_in[s])
+        );
 
-      swb_slot u_slot (
-        .clk                (clk_core),
-        .rst                (rst_core),
-        .slot_reset         (slot_reset[s]),
-        .init_done          (init_done),
-        .rx_valid           (rx_valid),
-        .rx_char            (rx_char),
-        .rx_ready           (rx_ready),
-        .tx_valid           (tx_valid),
-        .tx_char            (tx_char),
-        .tx_ready           (tx_ready),
-        .link_running       (link_running[s]),
-        .link_lost          (link_lost[s]),
-        .link_hold          (link_hold),
-        .wq_valid           (q_wq_valid[s]),
-        .wq_addr            (q_wq_addr[20*s +: 20]),
-        .wq_mask            (q_wq_mask[8*s +: 8]),
-        .wq_data            (q_wq_data[64*s +: 64]),
-        .wq_tag             (q_wq_tag[4*s +: 4]),
-        .wq_credit          (q_wq_credit[s]),
-        .wc_valid           (q_wc_valid[s]),
-        .wc_tag             (q_wc_tag[4*s +: 4]),
-        .wc_err             (q_wc_err[s]),
-        .rq_valid           (q_rq_valid[s]),
-        .rq_addr            (q_rq_addr[20*s +: 20]),
-        .rq_credit          (q_rq_credit[s]),
-        .rr_valid           (q_rr_valid[s]),
-        .rr_data            (q_rr_data[64*s +: 64]),
-        .rr_err             (q_rr_err[s]),
-        .rf_req             (q_rf_req[s]),
-        .rf_ack             (q_rf_ack[s]),
-        .port_address       (port_address[8*s +: 8]),
-        .window_base        (window_base[24*s +: 24]),
-        .window_limit       (window_limit[24*s +: 24]),
-        .evt_packet         (evt_packet[s]),
-        .evt_header_discard (evt_header_discard[s]),
-        .evt_crc_error      (evt_crc_error[s]),
-        .evt_length_error   (evt_length_error[s]),
-        .evt_drop           (evt_drop[s]),
-        .evt_buffer_corrected     (evt_buffer_corrected[s]),
-        .evt_buffer_uncorrectable (evt_buffer_uncorrectable[s])
-      );
+        // The write stream of a downlink slot stays idle.
+        assign q_wq_valid[s]          = 1'b0;
+        assign q_wq_addr[20*s +: 20]  = 20'd0;
+        assign q_wq_mask[8*s +: 8]    = 8'd0;
+        assign q_wq_data[64*s +: 64]  = 64'd0;
+        assign q_wq_tag[4*s +: 4]     = 4'd0;
+        assign clk_rx[s]              = 1'b0;
+        assign link_state[3*s +: 3]   = 3'd0;
+        assign link_fast[s]           = 1'b0;
+        assign link_running[s]        = 1'b0;
+        assign link_lost[s]           = 1'b0;
+        assign link_error[4*s +: 4]   = 4'd0;
+        assign evt_packet[s]          = 1'b0;
+        assign evt_header_discard[s]  = 1'b0;
+        assign evt_crc_error[s]       = 1'b0;
+        assign evt_length_error[s]    = 1'b0;
+        assign evt_drop[s]            = 1'b0;
+        assign evt_buffer_corrected[s]     = 1'b0;
+        assign evt_buffer_uncorrectable[s] = 1'b0;
+      end else begin : g_link
+        // LINK AND SLOT
+        swb_link_io u_link_io (
+          .clk_link (clk_link),
+          .rst_link (rst_link),
+          .pin_d_in (link_d_in[s]),
+          .pin_s_in (link_s_in[s]),
+          .pin_d_out(link_d_out[s]),
+          .pin_s_out(link_s_out[s]),
+          .tx_d     (tx_d),
+          .tx_s     (tx_s),
+          .rx_d     (rx_d),
+          .rx_s     (rx_s),
+          .clk_rx   (clk_rx[s])
+        );
+
+        swb_link u_link (
+          .clk_link     (clk_link),
+          .rst_link     (rst_link),
+          .clk_rx       (clk_rx[s]),
+          .rx_d         (rx_d),
+          .rx_s         (rx_s),
+          .tx_d         (tx_d),
+          .tx_s         (tx_s),
+          .clk_core     (clk_core),
+          .rst_core     (rst_core),
+          .rx_valid     (rx_valid),
+          .rx_char      (rx_char),
+          .rx_ready     (rx_ready),
+          .tx_valid     (tx_valid),
+          .tx_char      (tx_char),
+          .tx_ready     (tx_ready),
+          .link_enable  (link_enable[s]),
+          .link_hold    (link_hold),
+          .link_state   (link_state[3*s +: 3]),
+          .link_fast    (link_fast[s]),
+          .link_running (link_running[s]),
+          .link_lost    (link_lost[s]),
+          .link_error   (link_error[4*s +: 4])
+        );
+
+        swb_slot u_slot (
+          .clk                (clk_core),
+          .rst                (rst_core),
+          .slot_reset         (slot_reset[s]),
+          .init_done          (init_done),
+          .rx_valid           (rx_valid),
+          .rx_char            (rx_char),
+          .rx_ready           (rx_ready),
+          .tx_valid           (tx_valid),
+          .tx_char            (tx_char),
+          .tx_ready           (tx_ready),
+          .link_running       (link_running[s]),
+          .link_lost          (link_lost[s]),
+          .link_hold          (link_hold),
+          .wq_valid           (q_wq_valid[s]),
+          .wq_addr            (q_wq_addr[20*s +: 20]),
+          .wq_mask            (q_wq_mask[8*s +: 8]),
+          .wq_data            (q_wq_data[64*s +: 64]),
+          .wq_tag             (q_wq_tag[4*s +: 4]),
+          .wq_credit          (q_wq_credit[s]),
+          .wc_valid           (q_wc_valid[s]),
+          .wc_tag             (q_wc_tag[4*s +: 4]),
+          .wc_err             (q_wc_err[s]),
+          .rq_valid           (q_rq_valid[s]),
+          .rq_addr            (q_rq_addr[20*s +: 20]),
+          .rq_credit          (q_rq_credit[s]),
+          .rr_valid           (q_rr_valid[s]),
+          .rr_data            (q_rr_data[64*s +: 64]),
+          .rr_err             (q_rr_err[s]),
+          .rf_req             (q_rf_req[s]),
+          .rf_ack             (q_rf_ack[s]),
+          .port_address       (port_address[8*s +: 8]),
+          .window_base        (window_base[24*s +: 24]),
+          .window_limit       (window_limit[24*s +: 24]),
+          .evt_packet         (evt_packet[s]),
+          .evt_header_discard (evt_header_discard[s]),
+          .evt_crc_error      (evt_crc_error[s]),
+          .evt_length_error   (evt_length_error[s]),
+          .evt_drop           (evt_drop[s]),
+          .evt_buffer_corrected     (evt_buffer_corrected[s]),
+          .evt_buffer_uncorrectable (evt_buffer_uncorrectable[s])
+        );
+      end
+
 
       // Requests and returns cross the device through register stages.
       // The credit protocol makes the interface latency-insensitive, so the
@@ -430,6 +530,20 @@ module swb_top #(
     .scrub_position     (scrub_position),
     .pll1_lock          (pll1_lock),
     .pll2_lock          (pll2_lock),
+    .dl_start           (dl_start),
+    .dl_stop            (dl_stop),
+    .dl_stop_enable     (dl_stop_enable),
+    .dl_base            (dl_base),
+    .dl_length          (dl_length),
+    .dl_busy            (dl_busy),
+    .dl_done            (dl_done),
+    .dl_early           (dl_early),
+    .dl_error           (dl_error),
+    .dl_format_error    (dl_format_error),
+    .dl_frames          (dl_frames),
+    .dl_evt_done        (dl_evt_done),
+    .dl_evt_early       (dl_evt_early),
+    .dl_evt_error       (dl_evt_error),
     .mb_valid           (mb_valid),
     .mb_write           (mb_write),
     .mb_addr            (mb_addr),

@@ -16,8 +16,8 @@ UNITS = [
     (r"u_sram", (240, 140, 0)),
     (r"u_host", (150, 60, 200)),
     (r"u_clkrst", (120, 120, 120)),
-    (r"g_slot\[(\d)\]\.u_link", None),
-    (r"g_slot\[(\d)\]\.u_slot", None),
+    (r"g_slot\[(\d)\]\.(?:g_link\.)?u_link", None),
+    (r"g_slot\[(\d)\]\.(?:g_link\.)?u_slot", None),
     (r"g_slot\[(\d)\]", None),
 ]
 SLOT_COLOURS = [(30, 110, 230), (20, 170, 170), (40, 160, 60), (140, 190, 30),
