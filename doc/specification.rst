@@ -63,7 +63,7 @@ Units
      - all
      - two PLLs, reset sequencing, soft reset
    * - Downlink
-     - ``swb_dl``
+     - ``swb_dl``, ``swb_dl_io``
      - 0 / 2
      - ``clk_core``, ``clk_link``
      - DMA engine, frame FIFO and HDLC framer
@@ -535,7 +535,7 @@ pointer crossing.
 - A reset that is asserted asynchronously and released through a synchronizer
   has a bound on its routing only.
 
-Link ``i`` (instance ``g_slot[i].u_link``, one set per slot):
+Link ``i`` (instance ``g_slot[i].g_link.u_link``, one set per link slot):
 
 .. list-table::
    :header-rows: 1
@@ -682,7 +682,7 @@ Clocks and resets (instance ``u_clkrst``):
      - asynchronous assert, four-flop release
      - none, asynchronous input
 
-Downlink ``k`` (variant B, ``swb_dl``):
+Downlink ``k`` (variant B, instance ``g_slot[6 + k].g_downlink.u_dl``):
 
 .. list-table::
    :header-rows: 1
@@ -1002,9 +1002,10 @@ Variant B
 ---------
 
 Slots 6 and 7 become HDLC downlinks. Each has a DMA engine, a frame FIFO and a
-framer in ``swb_dl``, to be placed in the regions of slots 6 and 7. The unit is
-built and passes its own testbench, but ``swb_top`` does not instantiate it
-yet, and the host does not yet implement the downlink registers.
+framer in ``swb_dl``, placed in the regions of slots 6 and 7, and its output
+registers in ``swb_dl_io``. With ``VARIANT`` = "B", ``swb_top`` puts them under
+``g_slot[6].g_downlink`` and ``g_slot[7].g_downlink`` and the host adds the
+downlink registers and interrupts.
 
 - The DMA engine is a read-only requester on the same slot interface. Its
   write channel is idle (``wq_valid`` low), and its reads follow the rules of
