@@ -86,7 +86,7 @@ module swb_sched #(
   localparam [2:0] P_WB_SKIP = 3'd5;   // reserved write-back slot left empty
 
   integer i, j;
-  integer n_mrg, n_pipe, n_ent;        // loop variables of clocked blocks
+  integer n_mrg, n_cmp, n_pipe, n_ent; // loop variables of clocked blocks
 
   // SKID FIFOS AND HEADS
 
@@ -202,46 +202,61 @@ module swb_sched #(
   reg            sel_init;
   wire [7:0]     sel_slot = sel_gnt[7:0];
 
-  // ELIGIBILITY, ONE CYCLE AHEAD
-  // Each head is compared with the table and judged for the next cycle. The
-  // write in SEL already counts as a member of its entry, because its
-  // member bit lands only at the end of SEL.
+  // CMP AND JUDGE
+  // Each head is compared with the table in CMP, and judged in the next
+  // cycle for the one after: the compare is rechecked against the valid bits
+  // and completed by the compare against the entry in SEL. A slot's own
+  // merge or allocation has landed in the entry by the time its next head
+  // is judged.
 
-  reg [K:0]      calendar;                  // calendar[n]: write-back n+1 cycles ahead
-  reg [7:0]      rf_q;
-  reg [NREQ-1:0] elig_q;
-  reg [7:0]      mrg_q;
-  reg [EW-1:0]   mrg_ent_q [0:7];
+  reg [K:0]         calendar;               // calendar[n]: write-back n+1 cycles ahead
+  reg [ENTRIES-1:0] match_q [0:NREQ-1];
+  reg [NREQ-1:0]    cmp_v;
+  reg [NREQ-1:0]    elig_q;
+  reg [7:0]         mrg_q;
+  reg [EW-1:0]      mrg_ent_q [0:7];
+  reg [NREQ-1:0]    gnt_q;                  // last grant, taken or killed
+  reg [7:0]         rf_q;
+  reg [NREQ-1:0]    sel_hit;
 
-  reg [ENTRIES-1:0] match;
+  always @(posedge clk) begin
+    for (n_mrg = 0; n_mrg < NREQ; n_mrg = n_mrg + 1)
+      for (n_cmp = 0; n_cmp < ENTRIES; n_cmp = n_cmp + 1)
+        match_q[n_mrg][n_cmp] <= (ent_valid[n_cmp] && ent_addr[n_cmp] == head_addr[n_mrg]) ||
+                                 (sel_alloc && sel_ent == n_cmp[EW-1:0] && sel_addr == head_addr[n_mrg]);
+  end
+
+  reg [ENTRIES-1:0] valid_vec;
   reg [ENTRIES-1:0] open_to [0:7];          // entries slot i may still merge into
+  reg [ENTRIES-1:0] hv;
   reg [NREQ-1:0]    elig_d;
   reg [7:0]         mrg_d;
   reg [EW-1:0]      mrg_ent_d [0:7];
   reg               hit;
 
   always @* begin
+    for (j = 0; j < ENTRIES; j = j + 1)
+      valid_vec[j] = ent_valid[j];
+
     for (i = 0; i < 8; i = i + 1)
       for (j = 0; j < ENTRIES; j = j + 1)
-        open_to[i][j] = ent_window[j] && !ent_member[j][i] &&
-                        !((sel_merge || sel_alloc) && sel_slot[i] && sel_ent == j[EW-1:0]);
+        open_to[i][j] = ent_window[j] && !ent_member[j][i];
 
     for (i = 0; i < NREQ; i = i + 1) begin
-      for (j = 0; j < ENTRIES; j = j + 1)
-        match[j] = ent_valid[j] && ent_addr[j] == head_addr[i];
-      hit = |match;
+      hv  = match_q[i] & valid_vec;
+      hit = |hv || sel_hit[i];
       if (i < 8) begin
-        mrg_d[i]     = |(match & open_to[i]);
-        mrg_ent_d[i] = {EW{1'b0}};
+        mrg_d[i]     = |(hv & open_to[i]) || (sel_hit[i] && sel_rmw);
+        mrg_ent_d[i] = sel_hit[i] ? sel_ent : {EW{1'b0}};
         for (j = 0; j < ENTRIES; j = j + 1)
-          mrg_ent_d[i] = mrg_ent_d[i] | (match[j] ? j[EW-1:0] : {EW{1'b0}});
+          mrg_ent_d[i] = mrg_ent_d[i] | (hv[j] ? j[EW-1:0] : {EW{1'b0}});
         elig_d[i] = hit ? mrg_d[i] : !calendar[2];
       end else begin
         elig_d[i] = !hit && !calendar[2];
       end
     end
 
-    elig_d = elig_d & present & ~{3'b000, rf_req, 8'h00} & {NREQ{!quiesce}};
+    elig_d = elig_d & cmp_v & ~gnt_q & ~{3'b000, rf_req, 8'h00} & {NREQ{!quiesce}};
   end
 
   always @(posedge clk) begin
@@ -252,10 +267,12 @@ module swb_sched #(
 
   always @(posedge clk)
     if (rst) begin
+      cmp_v  <= {NREQ{1'b0}};
       elig_q <= {NREQ{1'b0}};
       rf_q   <= 8'd0;
     end else begin
-      elig_q <= elig_d;
+      cmp_v  <= present;
+      elig_q <= elig_d & ~gnt;
       rf_q   <= rf_req;
     end
 
@@ -264,18 +281,18 @@ module swb_sched #(
   // The compare against the entry in SEL runs beside it: a write merges into
   // that entry, any other hit kills the grant and the cycle goes unused.
 
-  reg  [NREQ-1:0] gnt_q;                    // last grant, taken or killed
   reg  [NREQ-1:0] rr_above;
   reg  [EW-1:0]   alloc_ptr;
 
-  wire [NREQ-1:0] elig     = elig_q & ~gnt_q;
-  wire [NREQ-1:0] elig_hi  = elig & rr_above;
-  wire [NREQ-1:0] first_hi = elig_hi & (~elig_hi + 1'b1);
-  wire [NREQ-1:0] first    = elig & (~elig + 1'b1);
-  wire [NREQ-1:0] gnt      = elig[SCRUB] ? ({{(NREQ-1){1'b0}}, 1'b1} << SCRUB) :
-                             (|elig_hi) ? first_hi : first;
+  // elig_q already leaves out the requester granted in the previous cycle.
+  // One carry chain finds the first request above the last grant, or the
+  // first of all if there is none above.
+  wire [2*NREQ-1:0] twice  = {elig_q, elig_q & rr_above};
+  wire [2*NREQ-1:0] first2 = twice & (~twice + 1'b1);
+  wire [NREQ-1:0]   first  = first2[NREQ-1:0] | first2[2*NREQ-1:NREQ];
+  wire [NREQ-1:0]   gnt    = elig_q[SCRUB] ? ({{(NREQ-1){1'b0}}, 1'b1} << SCRUB) : first;
 
-  reg [NREQ-1:0] sel_hit, block, merging, kind_rmw, kind_full, kind_read;
+  reg [NREQ-1:0] block, merging, kind_rmw, kind_full, kind_read;
   reg [EW-1:0]   merge_ent [0:7];
 
   always @* begin
@@ -310,13 +327,14 @@ module swb_sched #(
     kind_read[MAILBOX] = !mb_write_q;
   end
 
-  wire kill    = |(gnt & block);
-  wire g_merge = |(gnt & merging) && !kill;
-  wire g_rmw   = |(gnt & kind_rmw) && !kill;
-  wire g_full  = |(gnt & kind_full) && !kill;
-  wire g_read  = |(gnt & kind_read) && !kill;
-  wire g_alloc = g_rmw || g_full;
-  wire [NREQ-1:0] taken = gnt & {NREQ{!kill}};
+  // A killed grant is masked bit by bit, so no reduction over all
+  // requesters sits between the grant and the registers it loads.
+  wire [NREQ-1:0] taken   = gnt & ~block;
+  wire            g_merge = |(gnt & merging & ~block);
+  wire            g_rmw   = |(gnt & kind_rmw & ~block);
+  wire            g_full  = |(gnt & kind_full & ~block);
+  wire            g_read  = |(gnt & kind_read & ~block);
+  wire            g_alloc = g_rmw || g_full;
 
   reg [19:0]   g_addr;
   reg [4:0]    g_req;
@@ -508,8 +526,8 @@ module swb_sched #(
   end
 
   // ENTRY UPDATE
-  // Valid, address and window are written at the end of ARB, for the compare
-  // of the next cycle. Mask, members, data and tags land at the end of SEL,
+  // A new entry is written at the end of SEL, and until then CMP, JUDGE and
+  // ARB compare with it as the entry in SEL. Mask and data land then too,
   // which the merge window allows for. The entry at alloc_ptr is always free.
   wire ret_now = pipe_kind[RET] == P_FULL || pipe_kind[RET] == P_WB || pipe_kind[RET] == P_WB_SKIP;
 
@@ -517,20 +535,20 @@ module swb_sched #(
     for (n_ent = 0; n_ent < ENTRIES; n_ent = n_ent + 1) begin
       if (rst)
         ent_valid[n_ent] <= 1'b0;
-      else if (n_ent[EW-1:0] == alloc_ptr)
-        ent_valid[n_ent] <= g_alloc;
+      else if (sel_alloc && n_ent[EW-1:0] == sel_ent)
+        ent_valid[n_ent] <= 1'b1;
       else if (ret_now && n_ent[EW-1:0] == pipe_ent[RET])
         ent_valid[n_ent] <= 1'b0;
 
       if (rst)
         ent_window[n_ent] <= 1'b0;
-      else if (n_ent[EW-1:0] == alloc_ptr)
-        ent_window[n_ent] <= g_rmw;
+      else if (sel_alloc && n_ent[EW-1:0] == sel_ent)
+        ent_window[n_ent] <= sel_rmw;
       else if (pipe_kind[LAT-3] == P_RMW && n_ent[EW-1:0] == pipe_ent[LAT-3])
         ent_window[n_ent] <= 1'b0;
 
-      if (n_ent[EW-1:0] == alloc_ptr)
-        ent_addr[n_ent] <= g_addr;
+      if (sel_alloc && n_ent[EW-1:0] == sel_ent)
+        ent_addr[n_ent] <= sel_addr;
 
       if (n_ent[EW-1:0] == sel_ent && sel_alloc) begin
         ent_mask[n_ent]   <= s_mask;
@@ -622,7 +640,7 @@ module swb_sched #(
       idle   <= 1'b0;
     end else begin
       rf_ack <= rf_q & ~r_nonempty & ~in_flight;
-      idle   <= !busy && !(|gnt);
+      idle   <= !busy && !(|elig_q);
     end
 
 `ifdef SWB_SIM
@@ -705,8 +723,8 @@ module swb_sched #(
         $display("ERROR %m: rd_valid does not follow the read by SRAM_RD_LATENCY cycles");
         $fatal(1);
       end
-      if (g_alloc && ent_valid[alloc_ptr]) begin
-        $display("ERROR %m: hazard entry %0d allocated while in use", alloc_ptr);
+      if (sel_alloc && ent_valid[sel_ent]) begin
+        $display("ERROR %m: hazard entry %0d allocated while in use", sel_ent);
         $fatal(1);
       end
       if (wb_now && !enc_valid) begin

@@ -118,10 +118,12 @@ var
   fix_addr:    word_t;
 
   -- scheduler registers
+  cmp_q:    array [req_t] of array [ent_t] of boolean;  -- head against table, last cycle
+  cmp_v:    array [req_t] of boolean;   -- head present last cycle
   elig_q:   array [req_t] of boolean;   -- eligibility worked out a cycle ahead
   gnt_q:    array [req_t] of boolean;   -- grant of the previous cycle, killed or not
   seen_q:   array [req_t] of boolean;   -- head present in the previous cycle
-  held:     boolean;                    -- a settled head waited on nothing last cycle
+  held:     0..2;                       -- cycles a settled head waited on nothing
   mrg_q:    array [req_t] of boolean;
   mrg_ent:  array [req_t] of ent_t;
   sel_alloc: boolean;                   -- entry allocated by the previous grant
@@ -229,7 +231,8 @@ var
   rd: rpipe_t;
   w: wreq_t;
   nsel: selrec_t;
-  next_elig, next_mrg: array [req_t] of boolean;
+  next_elig, next_mrg, next_cmp_v: array [req_t] of boolean;
+  next_cmp: array [req_t] of array [ent_t] of boolean;
   next_ent: array [req_t] of ent_t;
   hit, mrg: boolean;
   hit_ent: ent_t;
@@ -275,8 +278,8 @@ begin
   endif;
   kill := granted & killed[grant];
 
-  -- deadlock: two cycles in a row with a settled head, an empty table, an
-  -- empty calendar and no grant (one such cycle follows a retirement)
+  -- deadlock: three cycles in a row with a waiting head, an empty table, an
+  -- empty calendar and no grant (a new head needs two cycles to be judged)
   waiting := false;
   if !granted & !(exists x: ent_t do table[x].valid endexists) &
      !(exists i: cal_t do cal[i] endexists) then
@@ -284,8 +287,12 @@ begin
       if head_valid(r) & !gnt_q[r] & seen_q[r] then waiting := true; endif;
     endfor;
   endif;
-  if waiting & held then error "request held with nothing to wait for"; endif;
-  held := waiting;
+  if waiting then
+    if held = 2 then error "request held with nothing to wait for"; endif;
+    held := held + 1;
+  else
+    held := 0;
+  endif;
 
   -- ISS: the one access on the SRAM port this cycle
   accesses := 0;
@@ -374,23 +381,22 @@ begin
     fix_push_addr := rpipe[LAT+1].addr;
   endif;
 
-  -- eligibility for the next cycle, from the table of this cycle; the merge
-  -- in SEL counts as a member already, because its bytes land only now
+  -- JUDGE: eligibility for the next cycle, from last cycle's compare against
+  -- the table and this cycle's compare against the entry in SEL
   for r: req_t do
     next_elig[r] := false;
     next_mrg[r] := false;
     undefine next_ent[r];
-    if head_valid(r) then
+    if head_valid(r) & cmp_v[r] & !gnt_q[r] then
       a := head_addr(r);
       hit := false;
       mrg := false;
       for x: ent_t do
-        if table[x].valid & table[x].addr = a then
+        if table[x].valid & (cmp_q[r][x] | (BUG != 6 & sel_alloc & x = sel_ent & table[x].addr = a)) then
           hit := true;
           if is_write(r) & table[x].kind = RMW &
              (table[x].age + 1 <= LAT - 1 | (BUG = 2 & table[x].age + 1 = LAT)) then
-            mrg := !table[x].member[r] &
-                   !(BUG != 6 & sel.kind = SEL_MERGE & sel.ent = x & sel.slot = r);
+            mrg := !table[x].member[r];
             if mrg then next_ent[r] := x; endif;
           endif;
         endif;
@@ -402,6 +408,14 @@ begin
         next_elig[r] := !cal[2];
       endif;
     endif;
+  endfor;
+
+  -- CMP: every head against the table of this cycle
+  for r: req_t do
+    next_cmp_v[r] := head_valid(r);
+    for x: ent_t do
+      next_cmp[r][x] := head_valid(r) & table[x].valid & table[x].addr = head_addr(r);
+    endfor;
   endfor;
 
   -- SEL: bytes and members of the previous grant land
@@ -540,6 +554,8 @@ begin
   -- registers for the next cycle
   for r: req_t do
     elig_q[r] := next_elig[r];
+    cmp_v[r] := next_cmp_v[r];
+    cmp_q[r] := next_cmp[r];
     mrg_q[r] := next_mrg[r];
     if next_mrg[r] then mrg_ent[r] := next_ent[r]; else undefine mrg_ent[r]; endif;
     gnt_q[r] := granted & grant = r;
@@ -609,12 +625,14 @@ begin
   undefine fix_addr;
   for r: req_t do
     elig_q[r] := false;
+    cmp_v[r] := false;
+    for x: ent_t do cmp_q[r][x] := false; endfor;
     gnt_q[r] := false;
     seen_q[r] := false;
     mrg_q[r] := false;
     undefine mrg_ent[r];
   endfor;
-  held := false;
+  held := 0;
   sel_alloc := false;
   undefine sel_ent;
   undefine sel;

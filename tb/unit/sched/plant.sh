@@ -4,18 +4,18 @@ work=$1
 mkdir -p "$work"
 
 mutants=(
-  "swb_sched.v|sel_hit[i] = sel_alloc && head_addr_q[i] == sel_addr;|sel_hit[i] = 1'b0;"
-  "swb_sched.v|else if (pipe_kind[LAT-3] == P_RMW && i[EW-1:0] == pipe_ent[LAT-3])|else if (pipe_kind[LAT-2] == P_RMW && i[EW-1:0] == pipe_ent[LAT-2])"
-  "swb_sched.v|wire          dec_wb   = dec_ue ? dec_full :|wire          dec_wb   = dec_ue ? 1'b0 :"
-  "swb_sched.v|(|dec_mask || rd_status == 2'd1)|(rd_status == 2'd1)"
-  "swb_sched.v|wire [NREQ-1:0] elig     = elig_q & ~gnt_q;|wire [NREQ-1:0] elig     = elig_q;"
-  "swb_sched.v|rf_ack <= rf_q & ~r_nonempty & ~in_flight;|rf_ack <= rf_q & ~r_nonempty;"
-  "swb_sched.v|!((sel_merge || sel_alloc) && sel_slot[i] && sel_ent == j[EW-1:0]);|1'b1;"
+  "swb_sched.v#sel_hit[i] = sel_alloc && head_addr_q[i] == sel_addr;#sel_hit[i] = 1'b0;"
+  "swb_sched.v#else if (pipe_kind[LAT-3] == P_RMW && n_ent[EW-1:0] == pipe_ent[LAT-3])#else if (pipe_kind[LAT-2] == P_RMW && n_ent[EW-1:0] == pipe_ent[LAT-2])"
+  "swb_sched.v#wire          dec_wb   = dec_ue ? dec_full :#wire          dec_wb   = dec_ue ? 1'b0 :"
+  "swb_sched.v#(|dec_mask || rd_status == 2'd1)#(rd_status == 2'd1)"
+  "swb_sched.v#elig_q <= elig_d & ~gnt;#elig_q <= elig_d;"
+  "swb_sched.v#rf_ack <= rf_q & ~r_nonempty & ~in_flight;#rf_ack <= rf_q & ~r_nonempty;"
+  "swb_sched.v#hit = |hv || sel_hit[i];#hit = |hv;"
 )
 
 missed=0
 for index in "${!mutants[@]}"; do
-  IFS='|' read -r file before after <<< "${mutants[$index]}"
+  IFS='#' read -r file before after <<< "${mutants[$index]}"
   copy="$work/m$index"
   rm -rf "$copy"
   cp -r rtl "$copy"
