@@ -33,6 +33,10 @@ BUILD_PARAMS = ("INIT_WORDS", "SCRUB_INTERVAL")
 
 SIM_LIMIT_S = 3600
 
+# Keys of scenario.json that inject resets the scripts cannot express.
+RESET_KEYS = ("rst_pulse_at_ns", "rst_pulse_ns", "pll1_loss_at_ns", "pll2_loss_at_ns",
+              "pll_loss_ns")
+
 
 BUILD_LOCK = threading.Lock()
 
@@ -129,6 +133,7 @@ def simulate(sim, binary, directory, settings, xcheck):
                 f"+issue_trace={directory / 'issue.trc'}",
                 f"+seed={settings['seed']}", f"+run_ns={settings['run_ns']}",
                 f"+timeout_ns={settings['timeout_ns']}"]
+    plusargs += [f"+{name}={settings[name]}" for name in RESET_KEYS if name in settings]
     if xcheck:
         plusargs.append(f"+xcheck_from_ns={xcheck}")
     command = [str(binary)] if sim == "verilator" else ["vvp", "-n", str(binary)]
@@ -162,6 +167,10 @@ def run_case(sim, scenario, seed, long=False, xcheck=0, out=None):
     binary = build(sim, params)
     settings = {"seed": seed, "run_ns": description["run_ns"],
                 "timeout_ns": description["timeout_ns"]}
+    # optional reset injection, as plusargs of the same names
+    for name in RESET_KEYS:
+        if name in description:
+            settings[name] = description[name]
     simulate(sim, binary, directory, settings, xcheck)
     summary = check(directory)
     return f"{summary}, {time.time() - start:.0f} s"

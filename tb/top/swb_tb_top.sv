@@ -63,6 +63,50 @@ module swb_tb_top #(
     rst_n = 1'b1;
   end
 
+  // RESET INJECTION
+  // One device reset pulse on rst_n and one lock loss of either PLL, each at
+  // a given time. A lock loss forces LOCK of the PLL model low, which is the
+  // model's own lock-loss input. That reaches inside swb_top, so a netlist
+  // run (SWB_NETLIST) leaves it out.
+  real pulse_at_ns = 0, pulse_ns = 2000;
+  real pll1_loss_at_ns = 0, pll2_loss_at_ns = 0, loss_ns = 2000;
+
+  initial begin
+    void'($value$plusargs("rst_pulse_at_ns=%f", pulse_at_ns));
+    void'($value$plusargs("rst_pulse_ns=%f", pulse_ns));
+    void'($value$plusargs("pll1_loss_at_ns=%f", pll1_loss_at_ns));
+    void'($value$plusargs("pll2_loss_at_ns=%f", pll2_loss_at_ns));
+    void'($value$plusargs("pll_loss_ns=%f", loss_ns));
+    if (pulse_at_ns > 0) begin
+      #(pulse_at_ns * 1000.0);
+      rst_n = 1'b0;
+      #(pulse_ns * 1000.0);
+      rst_n = 1'b1;
+    end
+  end
+
+`ifndef SWB_NETLIST
+  initial begin
+    #1;
+    if (pll1_loss_at_ns > 0) begin
+      #(pll1_loss_at_ns * 1000.0 - 1);
+      force dut.u_clkrst.u_pll_core.LOCK = 1'b0;
+      #(loss_ns * 1000.0);
+      release dut.u_clkrst.u_pll_core.LOCK;
+    end
+  end
+
+  initial begin
+    #1;
+    if (pll2_loss_at_ns > 0) begin
+      #(pll2_loss_at_ns * 1000.0 - 1);
+      force dut.u_clkrst.u_pll_link.LOCK = 1'b0;
+      #(loss_ns * 1000.0);
+      release dut.u_clkrst.u_pll_link.LOCK;
+    end
+  end
+`endif
+
   // SPACEWIRE NODES
   int node_errors  [0:LINKS-1];
   bit node_done    [0:LINKS-1];

@@ -1,8 +1,5 @@
 `timescale 1ps/1ps
 
-// Pure transport delay: every change of the input reappears at the output
-// exactly delay_ps later, however close the changes are. A continuous assign
-// with a delay would swallow pulses shorter than the delay.
 module swb_tb_transport #(
   parameter int W = 1,
   parameter int DEPTH = 64
@@ -20,6 +17,10 @@ module swb_tb_transport #(
 
   initial out = in;
 
+  // Every change reappears exactly delay_ps later, however close the changes
+  // are. A delayed continuous assign would swallow pulses shorter than the
+  // delay, and Verilator does not keep the value of a delayed nonblocking
+  // assignment.
   always @(in) begin
     if (put - get >= DEPTH)
       $fatal(1, "%m: more than %0d changes in flight", DEPTH);

@@ -1,0 +1,178 @@
+Top-level testbench
+===================
+
+The testbench ``swb_tb_top`` (``tb/top``) puts ``swb_top`` on a model board:
+eight SpaceWire nodes on the link pins, an SPI host, and two 1Mx36 NoBL SRAMs
+behind a model of the board delays. It touches the design only through the
+ports of ``swb_top`` and the issue trace that the scheduler writes itself, so
+the same bench can later run the synthesized netlist. It runs in Verilator 5
+(``--binary --timing``) and in Icarus (``-g2012``).
+
+The runner ``tests/run_top.py`` does one case in four steps:
+
+- ``python3 -m swbmodel.gen`` writes the scripts, ``run.params`` and
+  ``scenario.json`` into the run directory,
+- the bench is built once for each simulator and parameter set, under
+  ``build/top/<sim>/``,
+- the simulation reads the scripts and writes ``link<i>.rx``, ``spi.rx``,
+  ``sram.log``, ``sram.img`` and ``issue.trc`` into the same directory,
+- ``python3 -m swbmodel.check`` compares them with the model.
+
+A case passes only if the simulation prints ``PASS swb_tb_top`` with exit
+status 0 and the checker exits 0. The runner prints one ``PASS`` or ``FAIL``
+line a case and ``N passed, N failed`` at the end.
+
+Models
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - File
+     - Errors it reports
+   * - SpaceWire node, one a link
+     - ``swb_tb_spw_node.sv``
+     - parity, escape and credit errors of the bridge, an FCT beyond 56
+       characters, an FCT or N-char in the wrong state, a time-code, D and S
+       moving together followed by more bits, bits faster than 11 Mb/s before
+       Run, unknown levels, script errors
+   * - SPI host
+     - ``swb_tb_spi_host.sv``
+     - a register read that differs from the script, unknown MISO in a frame
+   * - SRAM chip, two
+     - ``swb_tb_sram_chip.sv``
+     - contention at the SRAM pins, setup and hold of every input, unknown
+       control, address or write data on an access
+   * - SRAM pair and board
+     - ``swb_tb_sram.sv``, ``swb_tb_transport.sv``
+     - the two chips seeing different accesses, one chip clock missing
+   * - Top
+     - ``swb_tb_top.sv``
+     - time-out, unknown control outputs after reset (four-state runs)
+
+SpaceWire node
+~~~~~~~~~~~~~~
+
+Each node follows the link state machine of ECSS-E-ST-50-12C (clause 8.5)
+with LinkStart set, so it starts its link whenever it can. It sends at
+10 Mb/s until Run. Once in Run it measures the bridge's bits and follows it to
+200 Mb/s. The node's bit clock has its own offset, drawn from the seed between
+-80 and +80 ppm, plus a drift of 20 ppm with a period of 300 µs.
+
+The receiver takes every change of D or S as one bit. It reads the lines 1 ps
+after they move, because the register models behind the pins can glitch for
+zero time. It finds the first NULL in the bit stream, then decodes and checks
+characters. Disconnect is detected after 850 ns without a bit, on a 100 ns
+timer tick. D and S moving together is accepted once if the line then goes
+silent, since a transmitter that resets may clear both lines at once.
+
+The node gives credit whenever its outstanding credit is 48 or less, so the
+bridge always has up to 56 characters in hand unless the script says ``C 0``.
+``DROP``, ``PERR`` and ``Y`` all end with the node resetting its own link.
+After ``PERR`` this is needed, because the bridge stops at the bad character
+and the node would otherwise pour its next packet into a dead link.
+
+SPI host
+~~~~~~~~
+
+The host runs mode 0 at 20 MHz with the assumed host figures of the SPI
+timing table in the interface note, at their minimum:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - SCK period
+     - 50 ns
+   * - chip-select setup
+     - 25 ns (``+spi_css_ns``)
+   * - chip-select hold
+     - 25 ns
+   * - last rising edge to rising edge 1 of the next frame
+     - 200 ns (``+spi_gap_ns``), plus a random part of one ``clk_core`` period
+
+The random part moves rising edge 1 through every phase of ``clk_core``. A
+frame is never repeated, so ``spi.rx`` has exactly one ``S`` line for every
+frame of the script. The check of a read waits for the next frame's status,
+and a read reported there with bit 3 or 4, or made while not ready, is not
+compared.
+
+SRAMs and board
+~~~~~~~~~~~~~~~
+
+Each chip registers address and control on its own clock, drives read data
+two clocks after the address and captures write data two clocks after it.
+``ADV`` continues a linear burst, although the bridge never uses it. Byte
+write enables are taken with the address. Reads see writes still in the
+pipeline, as the real parts do. The chips start with random contents drawn
+from the seed.
+
+The chip timing is the set of assumed figures of the SRAM interface timing
+note (tKQ 3.2 ns, tKQX 1.5 ns, tKQLZ 1.0 ns, tKQHZ 3.0 ns, tOEQ 3.2 ns, tOELZ
+0, tOEHZ 3.0 ns, tS 1.5 ns, tH 0.5 ns). Outside a valid window the pins carry
+X in Icarus and the inverted word in Verilator, so a sample at the wrong time
+gives wrong data in both.
+
+Every FPGA output reaches the SRAMs through the same delay, tCO + fl, so the
+chips see them undelayed in their own time frame. The SRAM outputs then take
+the whole round trip, tCO + 2 fl, back to the FPGA. We use the nominal figures
+(tCO 4.0 ns, fl 0.6 ns), so the return delay is 5.2 ns. ``+board_tco_ps`` and
+``+board_flight_ps`` change them. The FPGA's own drive is recovered from its
+side of the bus and passed to the SRAM side, where contention is checked.
+
+Contention is checked at the SRAM pins only. At the FPGA pins the bench shows
+the FPGA drive tCO early, so a check there would report the read-to-write
+turnaround falsely. In Verilator the check can miss an FPGA drive of all
+zeros, since Verilator resolves two drivers as their OR.
+
+End of run
+----------
+
+The run ends once every node and the SPI host have finished their scripts,
+every flip has been applied, ``run_ns`` from ``scenario.json`` has passed, and
+no link has received anything for 20 µs. Scripts still running at
+``timeout_ns`` fail the run. The device reset is held for 1 µs at the start.
+
+Resets
+------
+
+Link resets come from the node (``DROP``, ``PERR``, ``Y``) and core and slot
+resets from SPI writes, so the scripts cover them. A device reset in mid-run
+and a lock loss of either PLL cannot be written in a script. The bench takes
+them as plusargs, and the runner passes them on when ``scenario.json`` holds
+keys of the same names:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key
+     - Effect
+   * - ``rst_pulse_at_ns``, ``rst_pulse_ns``
+     - ``rst_n`` low at that time for that long (default 2 µs)
+   * - ``pll1_loss_at_ns``, ``pll2_loss_at_ns``, ``pll_loss_ns``
+     - ``LOCK`` of the PLL model forced low for ``pll_loss_ns`` (default 2 µs)
+
+The lock loss reaches inside ``swb_top``, so a netlist run, compiled with
+``SWB_NETLIST``, leaves it out. No scenario uses these keys yet.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Runs
+   * - ``top-build``
+     - the Verilator build at the CI parameters
+   * - ``top-smoke``
+     - scenario ``smoke``, seed 1
+   * - ``top-ci``
+     - smoke, traffic, flag, same_word, read_clear, drop, flips, errors and
+       resets, two at a time (``TOP_SEEDS``, ``TOP_JOBS``)
+   * - ``top-icarus``
+     - smoke in Icarus with the unknown-output check from 30 µs
+   * - ``top-selftest``
+     - the models against each other in both simulators, 14 cases each
