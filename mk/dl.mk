@@ -48,3 +48,22 @@ dl-ooc: dl-synth
 	$(PYTHON) scripts/check_crossings.py --routed $(DL_BUILD)/ooc/routed.json \
 	  --sdf $(DL_BUILD)/ooc/routed.sdf --list tb/unit/dl/crossings.tsv \
 	  --report $(DL_BUILD)/ooc/crossings.txt
+
+# Line coverage of the unit RTL over DL_SEEDS.
+dl-cover:
+	mkdir -p $(DL_BUILD)/cover
+	verilator --binary --timing --no-sched-zero-delay --coverage-line -j 2 --timescale 1ps/1ps \
+	  -Wno-fatal -Wno-lint -Wno-style -Irtl flow/lint.vlt --top-module tb_dl \
+	  --Mdir $(DL_BUILD)/cover -o tb_dl $(DL_TB) $(DL_RTL) rtl/sim/ODDRX1F.v \
+	  > $(DL_BUILD)/cover/build.log 2>&1 || { tail -20 $(DL_BUILD)/cover/build.log; exit 1; }
+	rm -f $(DL_BUILD)/cover/*.dat
+	for seed in $(DL_SEEDS); do \
+	  (cd $(DL_BUILD)/cover && ./tb_dl +seed=$$seed +verilator+coverage+file+cover_$$seed.dat > tb_dl_s$$seed.log 2>&1); \
+	  grep -q '^PASS tb_dl' $(DL_BUILD)/cover/tb_dl_s$$seed.log || { echo "FAIL tb_dl seed $$seed"; exit 1; }; \
+	done
+	verilator_coverage --write-info $(DL_BUILD)/cover/cover.info $(DL_BUILD)/cover/cover_*.dat
+	verilator_coverage --annotate $(DL_BUILD)/cover/annotated --annotate-min 1 \
+	  $(DL_BUILD)/cover/cover_*.dat > /dev/null
+	awk -F'[:,]' '/^SF:/ { file = $$2 } /^DA:/ { lines[file]++; if ($$3 > 0) hit[file]++ } \
+	  END { for (f in lines) if (f ~ /^rtl\//) printf "%s %d of %d lines\n", f, hit[f], lines[f] }' \
+	  $(DL_BUILD)/cover/cover.info | sort

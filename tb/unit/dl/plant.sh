@@ -43,4 +43,7 @@ plant zero_length swb_dl_dma.v "length_zero <= (length_high == 8'd0) && (head_by
 # Consecutive frames share one flag.
 plant shared_flag swb_dl_hdlc.v "        next_state = ST_SPACE;" "        next_state = ST_GAP;"
 
+# The forwarded clock is inverted, so data changes on its rising edge.
+plant clock_phase swb_dl_hdlc.v "tx_s      <= {2{phase_next >= PHASE_HALF}};" "tx_s      <= {2{phase_next < PHASE_HALF}};"
+
 echo "PASS dl-test-bug"

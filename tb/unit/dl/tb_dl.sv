@@ -268,8 +268,10 @@ module tb_dl;
   end
 
   // LINE CHECKS
-  // Data may change only at a falling edge of the forwarded clock, and the
-  // clock runs at 100 ns with 50 ns high except around a link-clock reset.
+  // The clock runs at 100 ns with 50 ns high except around a link-clock
+  // reset. Data changes only with a falling edge, or while the clock is held
+  // low after a reset, so it is stable for the whole low half before every
+  // rising edge and never changes while the clock is high.
   realtime last_rise = 0, last_fall = 0, last_data_change = 0;
   bit      line_loose = 1;
 
@@ -278,6 +280,8 @@ module tb_dl;
   always @(negedge pin_s) begin
     if (!line_loose && $realtime - last_rise != 50_000)
       fail($sformatf("forwarded clock high for %0t ps", $realtime - last_rise));
+    if (last_data_change > last_rise && last_data_change != $realtime)
+      fail("data changed while the forwarded clock was high");
     last_fall = $realtime;
   end
 
@@ -286,8 +290,8 @@ module tb_dl;
       fail($sformatf("forwarded clock period %0t ps", $realtime - last_rise));
     if (!line_loose && $realtime - last_fall != 50_000)
       fail($sformatf("forwarded clock low for %0t ps", $realtime - last_fall));
-    if (last_data_change > last_fall && last_data_change != 0)
-      fail("data changed while the forwarded clock was low");
+    if (!line_loose && $realtime - last_data_change < 50_000)
+      fail($sformatf("data changed %0t ps before the rising edge", $realtime - last_data_change));
     last_rise = $realtime;
   end
 
@@ -628,10 +632,10 @@ module tb_dl;
   endtask
 
   // SCENARIOS
-  task automatic normal_block(int ending, int count, int size_limit);
+  task automatic normal_block(int ending, int count, int size_limit, int size_min = 1);
     string name = $sformatf("block %0d (end %0d)", blocks_run, ending);
     int whole;
-    build_block(count, size_limit, ending);
+    build_block(count, size_limit, ending, size_min);
     place_block();
     load_block();
     walk_block();
@@ -685,6 +689,33 @@ module tb_dl;
       fail($sformatf("%s: FCS of the check string %04x, expected 906e", name, rx_events[rx_mark].fcs));
   endtask
 
+  // An uncorrectable word that starts with the low byte of a frame length.
+  // Nothing of that frame has gone out, so no abort follows.
+  task automatic split_length_block();
+    string name = $sformatf("block %0d (uncorrectable length)", blocks_run);
+    int whole;
+    block_bytes.delete();
+    block_bytes.push_back(8'h00);
+    block_bytes.push_back(8'd13);
+    repeat (13) block_bytes.push_back(byte'(next_random()));
+    block_bytes.push_back(8'h00);
+    block_bytes.push_back(8'd20);
+    repeat (20) block_bytes.push_back(byte'(next_random()));
+    block_length = block_bytes.size();
+    place_block();
+    load_block();
+    bad_word[(block_word + 2) & 20'hFFFFF] = 1;
+    walk_block();
+    start_block();
+    if (verbose)
+      $display("%0t split block at word %05x, expect %0d frames outcome %0d", $time, block_word, expect_frames, expect_outcome);
+    wait_idle(name);
+    check_status(name, OUT_ERROR);
+    check_line(name, rx_mark, rx_events.size(), 0, 0, whole);
+    if (whole != 1 || frames != 1)
+      fail($sformatf("%s: %0d frames on the line, DL_FRAMES %0d, expected 1", name, whole, frames));
+  endtask
+
   // A stop before any frame has started ends the block at once, with none sent.
   task automatic immediate_stop_block();
     string name = $sformatf("block %0d (stop at start)", blocks_run);
@@ -715,7 +746,13 @@ module tb_dl;
     build_block(pick(1, 8), 600, END_EXACT);
     place_block();
     load_block();
+    walk_block();
     offset = pick(0, block_length - 1);
+    // now and then the word that starts with the low byte of a frame length
+    if (pick(0, 1))
+      for (int f = 1; f < frame_start.size(); f++)
+        if ((frame_start[f] - 1) % 8 == 0)
+          offset = frame_start[f] - 1;
     bad_word[(block_word + offset / 8) & 20'hFFFFF] = 1;
     walk_block();
     start_block();
@@ -784,7 +821,8 @@ module tb_dl;
   endtask
 
   // Core reset in mid-block, and a new block started in the first cycle after it.
-  task automatic core_reset_block();
+  // With framer_state set, the reset comes while the framer is in that state.
+  task automatic core_reset_block(int framer_state = -1);
     string name = $sformatf("block %0d (core reset)", blocks_run);
     int whole_first, whole_second;
     int first_count;
@@ -801,7 +839,16 @@ module tb_dl;
     first_start = frame_start;
     first_length = frame_length;
     first_count = expect_frames;
-    repeat (pick(0, 1) ? pick(1, 200) : pick(200, 40000)) @(posedge clk);
+    case (framer_state >= 0 ? 3 : pick(0, 2))
+      3:
+        while (busy && dut.u_hdlc.state != 3'(framer_state))
+          @(posedge clk);
+      0: repeat (pick(1, 200)) @(posedge clk);
+      1: repeat (pick(200, 40000)) @(posedge clk);
+      default:
+        while (busy && !(rx_bits.size() > 16 && !rx_hunting))
+          @(posedge clk);
+    endcase
 
     // next block ready in memory before the reset, half the memory away
     build_block(pick(1, 4), 300, END_ZERO);
@@ -990,13 +1037,28 @@ module tb_dl;
       stop_block(1, 0);
       core_reset_block();
       link_reset_block(round % 2);
+      core_reset_block();
       error_block();
       stop_block(pick(0, 1), 1);
       directed_block();
+      split_length_block();
+      core_reset_block(1);
+      core_reset_block(3);
+      core_reset_block(5);
       immediate_stop_block();
       idle_checks();
     end
     underrun_block();
+
+    // Grants slower than the worst per-stream service of the scheduler
+    // (one word in 43 cycles) must still keep the line busy without underrun.
+    grant_percent = 2;
+    latency_low = 40;
+    latency_high = 120;
+    normal_block(END_EXACT, 4, 2048, 1500);
+    grant_percent = 60;
+    latency_low = 8;
+    latency_high = 24;
     normal_block(END_EXACT, 2, 100);
 
     if (errors == 0 && outcome_count[OUT_DONE] > 0 && outcome_count[OUT_EARLY] > 0 &&
