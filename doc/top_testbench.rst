@@ -175,4 +175,6 @@ Targets
    * - ``top-icarus``
      - smoke in Icarus with the unknown-output check from 30 µs
    * - ``top-selftest``
-     - the models against each other in both simulators, 14 cases each
+     - the models against each other in both simulators (14 cases each), and
+       the unknown-output check on a quiet stand-in for ``swb_top``, clean
+       and with ``irq_n`` unknown (30 cases, every bad case must fail)

@@ -19,6 +19,10 @@ build sram $tb/swb_tb_transport.sv $tb/swb_tb_sram_chip.sv $tb/swb_tb_sram.sv $t
 build spw $tb/swb_tb_spw_node.sv $tb/selftest/swb_tb_selftest_spw.sv || exit 1
 build spi $tb/swb_tb_spi_host.sv $tb/selftest/swb_tb_selftest_spi.sv || exit 1
 
+top="$tb/swb_tb_transport.sv $tb/swb_tb_sram_chip.sv $tb/swb_tb_sram.sv $tb/swb_tb_spw_node.sv $tb/swb_tb_spi_host.sv $tb/swb_tb_top.sv"
+iverilog -g2012 -DSWB_NETLIST -s swb_tb_top -o "$out/stub.vvp" $tb/selftest/swb_top_stub.sv $top || exit 1
+iverilog -g2012 -DSWB_NETLIST -DSTUB_UNKNOWN -s swb_tb_top -o "$out/stub_unknown.vvp" $tb/selftest/swb_top_stub.sv $top || exit 1
+
 # CASES
 # Good cases must pass and every bad case must be caught.
 expect() {
@@ -26,6 +30,8 @@ expect() {
   local dir="$out/run_${name}_${sim}_$want$(echo "$*" | tr -c 'a-z0-9' '_' | cut -c1-40)"
   mkdir -p "$dir"
   if [ "$sim" = icarus ]; then
+    vvp -n "$out/$name.vvp" +out_dir="$dir" "$@" > "$dir/sim.log" 2>&1
+  elif [ "$sim" = stub ]; then
     vvp -n "$out/$name.vvp" +out_dir="$dir" "$@" > "$dir/sim.log" 2>&1
   else
     "$out/$name.obj/sim" +out_dir="$dir" "$@" > "$dir/sim.log" 2>&1
@@ -39,7 +45,7 @@ expect() {
     python3 $tb/selftest/check_spw.py "$stim" "$dir" >> "$dir/sim.log" 2>&1 || status=1
   fi
   local got=PASS
-  grep -q "^PASS swb_tb_selftest_$name" "$dir/sim.log" && [ $status -eq 0 ] || got=FAIL
+  grep -q "^PASS swb_tb_" "$dir/sim.log" && [ $status -eq 0 ] || got=FAIL
   if [ "$got" = "$want" ]; then
     passed=$((passed + 1))
     echo "ok   $name $sim expected $want $*"
@@ -66,6 +72,11 @@ for sim in verilator icarus; do
   expect spi $sim FAIL +stim_dir=$cases/spi +spi_css_ns=10
   expect spi $sim FAIL +stim_dir=$cases/spi +spi_gap_ns=150
 done
+
+# the unknown-output check of the top, on a quiet stand-in for the bridge
+idle="+stim_dir=$cases/idle +run_ns=40000 +xcheck_from_ns=30000"
+expect stub stub PASS $idle
+expect stub_unknown stub FAIL $idle
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
