@@ -275,7 +275,15 @@ module tb_dl;
   realtime last_rise = 0, last_fall = 0, last_data_change = 0;
   bit      line_loose = 1;
 
-  always @(pin_d) last_data_change = $realtime;
+  // Checked 1 ps after the change, when every edge of that instant is in.
+  always @(pin_d) begin
+    realtime changed;
+    changed = $realtime;
+    last_data_change = changed;
+    #1;
+    if (changed != 0 && (pin_s !== 1'b0 || (!line_loose && last_fall != changed)))
+      fail("data changed other than at a falling edge of the forwarded clock");
+  end
 
   always @(negedge pin_s) begin
     if (!line_loose && $realtime - last_rise != 50_000)
