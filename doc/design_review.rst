@@ -12,16 +12,20 @@ The "Covered by" column names the make targets, the directed cases of the
 scheduler testbench (``tests/cases/sched_*.txt``) and the top-level scenarios
 (``tests/cases/scenarios``, run by ``tests/run_top.py`` and ``make top-ci``).
 The status comes from the run records in ``runs/`` and the commit messages of
-the units, and from these runs repeated for this table on commit a433a11:
+the units, and from these runs repeated for this table:
 
-- ``make sched-test``, four seeds and the five directed cases, passed,
-- ``make model-pipeline`` and ``make model-pipeline-bugs``, passed,
-- ``make model-messages`` and ``make model-messages-bug``, passed.
+- ``make sched-test``, four seeds and the five directed cases, passed on
+  commit 735c5bb (scheduler with its CMP stage) and before it on a433a11,
+- ``make model-pipeline`` and ``make model-pipeline-bugs``, passed on both
+  commits,
+- ``make model-messages`` and ``make model-messages-bug``, passed on
+  a433a11. The message model has not changed since.
 
 Nothing else was run for this table. The top-level scenarios passed on seeds
 1 to 3 before the scheduler gained its SEL stage, and ``smoke``, ``flag``,
 ``same_word``, ``flip_merge`` and ``resets`` passed again on seed 1 after it
-(``runs/model_rtl.md``). "Planned" means not run yet.
+(``runs/model_rtl.md``). None has been run on the scheduler with its CMP
+stage. "Planned" means not run yet.
 
 Findings
 --------
@@ -183,11 +187,11 @@ Findings
        were refused with status 0x10.
      - serious
      - After the device reset the scrubber writes the zero code word to every
-       word, one every third cycle (34.95 ms), before any link gets credit.
+       word, one every fourth cycle (46.60 ms), before any link gets credit.
        Core resets leave memory alone.
      - ``sram-test`` "initialisation" (90 words), every scenario (shortened
        initialisation of 1024 to 4096 words, setup frames timed at three
-       cycles a word)
+       cycles a word with a margin of one half)
      - passed. The full-size initialisation is planned for the release run.
    * - D2
      - A host register write meets a core reset. The core side followed the
@@ -230,8 +234,8 @@ Findings
        second entry for word 0, and two read-modify-writes of one word are in
        flight.
      - serious
-     - A requester is not eligible in the cycle after its grant, so a stream
-       is granted at most every other cycle.
+     - A requester is not eligible in the two cycles after its grant, so a
+       stream is granted at most every third cycle.
      - ``model-pipeline`` (planted fault 5), ``sched-test`` case
        ``sched_same_slot``
      - passed
@@ -320,7 +324,7 @@ Each is derived in the specification.
   holds 15 such packets.
 - The scheduler has a SEL stage between ARB and ISS, so the hazard table has
   13 entries, not 12, and the merge window is cycles 1 to 6.
-- The initialisation takes 34.95 ms at one word every third cycle, not
+- The initialisation takes 46.60 ms at one word every fourth cycle, not
   11.7 ms at one word a cycle.
 
 Model checking
@@ -349,12 +353,12 @@ credits, unexpected messages and deadlock.
      - Time
      - Result
    * - pipeline, three slot requests, no flip
-     - 1,312,329
-     - 39 s
+     - 1,809,649
+     - 70 s
      - no error
    * - pipeline, two slot requests, one single or double flip
-     - 426,335
-     - 11 s
+     - 558,369
+     - 26 s
      - no error
    * - messages ``links``, two commands a slot, one drop a slot
      - 5,164,268
@@ -385,7 +389,7 @@ M3    a read granted while its word has a hazard entry     none
 ===== ==================================================== ============
 
 What the models found and what their writers decided is stated in the
-specification: the eligibility registered a cycle ahead with the grant kill,
+specification: the compare and judgement ahead of ARB with the grant kill,
 the merge window, merges only into read-modify-write entries, the write-back
 rules of an uncorrectable word, the symmetric wait between the two channels of
 a slot, and the meaning of a credit during the flush. Liveness beyond deadlock

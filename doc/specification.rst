@@ -246,11 +246,14 @@ read-modify-write to its write-back. Cycles count from the grant.
 ===== ============ ===============================================================
 Stage Cycle        Work
 ===== ============ ===============================================================
-ARB   0            grant one requester among the heads judged eligible in the
-                   previous cycle, a due scrub first and then round-robin, and
-                   write valid, address and window of a new entry
-SEL   1            mask, data, check bits and tag of the grant are selected and
-                   land in the entry at the end of the cycle
+CMP   -2           every head compared with the table and the entry in SEL
+JUDGE -1           eligibility of every head from the registered compare, the
+                   valid and window bits, the members, the entry in SEL and the
+                   calendar
+ARB   0            grant one requester among the heads judged eligible, a due
+                   scrub first and then round-robin
+SEL   1            address, mask, data, check bits and tag of the grant are
+                   selected and written to the entry at the end of the cycle
 ISS   2            address, control and encoded write data to ``swb_sram``
                    (``acc_valid``), write-back slot ISS+K reserved
 DEC   2+LAT        ``rd_valid`` with the corrected word and its status
@@ -274,13 +277,15 @@ entry holds the word address, the accumulated mask and data, the merge window
 bit, the set of slots with a word in it and their packet tags. Reads do not
 allocate entries.
 
-Each head is compared with the table one cycle before ARB, and the result is
-registered as the head's eligibility. A requester is not eligible in the cycle
-after its own grant, because its head has changed, so a stream is granted at
-most every other cycle (45 M words/s). In ARB every head is also compared with
-the entry in SEL, the one grant that the registered result cannot have seen. A
-write that hits that entry merges into it if the entry is a read-modify-write.
-Any other hit kills the grant, and the cycle carries no grant.
+Each head is compared with the table two cycles before ARB and judged in the
+next cycle, which keeps the compare tree off the grant path. A requester is not
+eligible in the two cycles after its own grant, because its head has changed
+since its compare, so a stream is granted at most every third cycle
+(30 M words/s). Until a new entry is written at the end of SEL, CMP, JUDGE and
+ARB compare with it as the entry in SEL. In ARB this is the one grant that the
+registered eligibility cannot have seen. A write that hits the entry in SEL
+merges into it if the entry is a read-modify-write. Any other hit kills the
+grant, and the cycle carries no grant.
 
 We do not rely on the SRAM's own read-after-write behaviour. A read that hits
 an entry stalls until the entry retires.
@@ -291,8 +296,8 @@ Merge window
 A slot write merges into a read-modify-write entry (a partial write, a scrub,
 a fix or a partial mailbox write) if it is granted in cycles 1 to ``LAT``
 (1 to 6) after the entry's grant. Its bytes land at the end of SEL, before the
-entry's read result reaches DEC. The window bit of the entry closes at ISS +
-``LAT`` - 3. Bytes merge lane by lane and the later write wins. A merge needs
+entry's read result reaches DEC. The window bit of the entry is set at the end
+of SEL and closes at ISS + ``LAT`` - 3. Bytes merge lane by lane and the later write wins. A merge needs
 no bus slot, so it can be granted while ISS holds a write-back.
 
 - A full-mask slot write merges in the window like any other slot write.
@@ -371,9 +376,10 @@ Power-up initialisation
 After the device reset the scrubber writes the all-zero code word to each of
 the ``INIT_WORDS`` (1,048,576) words before any link gets credit. These are
 full writes (op ``I`` in the issue trace). The scrubber's request is taken one
-cycle after its grant and judged again the cycle after that, so it is granted
-every third cycle. A full initialisation therefore takes 1,048,576 x 3 / 90 MHz
-= 34.95 ms. Until ``init_done`` is set, ``link_hold`` keeps every link in
+cycle after its grant, and its next address is compared and judged in the two
+cycles after that, so it is granted every fourth cycle (seen in the issue trace
+of ``sched-test``). A full initialisation therefore takes 1,048,576 x 4 /
+90 MHz = 46.60 ms. Until ``init_done`` is set, ``link_hold`` keeps every link in
 ErrorReset and the SPI status reports not-ready.
 
 ``init_done`` is cleared only by the device reset. A core reset leaves memory
@@ -919,12 +925,12 @@ A link at 200 Mb/s sends 20 M characters/s raw. The FCTs for the opposite
 direction take one 4-bit token per eight characters, 10 Mb/s, so 19 M
 characters/s remain, or 2.375 M words/s of plain data (2.11 M for masked data).
 The round gives every stream 26% margin over its link. The queue's write stream
-(15 M words/s) and the scheduler's limit of one grant per stream every other
-cycle (45 M words/s) are well above both.
+(15 M words/s) and the scheduler's limit of one grant per stream every third
+cycle (30 M words/s) are well above both.
 
-A stream that stalls on a hazard entry waits at most 14 cycles, until the entry
-has retired and the head has been judged again, and then up to one round. Its
-worst case is therefore 44 cycles per word. This counts one stall per word and
+A stream that stalls on a hazard entry waits at most 15 cycles, until the entry
+has retired and the head has been compared and judged again, and then up to
+one round. Its worst case is therefore 45 cycles per word. This counts one stall per word and
 is derived, not measured.
 
 Reply latency
@@ -937,13 +943,13 @@ earlier command of the slot has therefore issued, and the reply waits only for
 its own command.
 
 - Read: the reply header leaves when 16 words are buffered, or the whole reply
-  if it is shorter. That is at most 16 x 44 cycles = 7.8 µs. The receive path,
+  if it is shorter. That is at most 16 x 45 cycles = 8.0 µs. The receive path,
   the admission (up to 17 cycles), the SRAM latency, the reply header and the
   transmit FIFO crossing add about 1 µs, so the bound is about 9 µs against
   40 µs.
-- Write: an unaligned 512-byte write spans 65 words, 65 x 44 cycles = 31.8 µs.
-  With the same 1 µs the write reply bound is about 33 µs against 40 µs. A
-  1 KB write limit would give about 64 µs, so the 512-byte limit must stay.
+- Write: an unaligned 512-byte write spans 65 words, 65 x 45 cycles = 32.5 µs.
+  With the same 1 µs the write reply bound is about 34 µs against 40 µs. A
+  1 KB write limit would give about 65 µs, so the 512-byte limit must stay.
 
 The plan derived 27 µs for reads by adding a whole write packet of the same
 slot to the read's wait. That backlog cannot exist at the start of the
