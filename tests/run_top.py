@@ -83,15 +83,15 @@ def run_logged(command, log, cwd=None, timeout=None):
     return result.returncode
 
 
-def build(sim, params):
+def build(sim, params, coverage=False):
     # cases run in threads, and two of them may need the same build
     with BUILD_LOCK:
-        return build_unlocked(sim, params)
+        return build_unlocked(sim, params, coverage)
 
 
-def build_unlocked(sim, params):
+def build_unlocked(sim, params, coverage):
     sources = design_files()
-    directory = BUILD / sim / build_key(params)
+    directory = BUILD / sim / (build_key(params) + ("_coverage" if coverage else ""))
     target = directory / ("swb_tb_top" if sim == "verilator" else "swb_tb_top.vvp")
     newest = max(f.stat().st_mtime for f in sources)
     if target.exists() and target.stat().st_mtime > newest:
@@ -105,6 +105,8 @@ def build_unlocked(sim, params):
                    "-Mdir", str(directory / "obj"), "-o", str(target),
                    "-MAKEFLAGS", "OPT_FAST=-O2 OPT_SLOW=-O1", "--build-jobs", "4"]
         command += [f"-G{name}={value}" for name, value in params.items()]
+        if coverage:
+            command.append("--coverage-line")
     else:
         command = ["iverilog", "-g2012", "-DSWB_SIM", f"-I{ROOT / 'rtl'}", "-s", "swb_tb_top",
                    "-o", str(target)]
@@ -128,7 +130,7 @@ def generate(scenario, seed, directory, long):
         raise RunError(f"generator failed, see {directory / 'gen.log'}")
 
 
-def simulate(sim, binary, directory, settings, xcheck):
+def simulate(sim, binary, directory, settings, xcheck, coverage=False):
     plusargs = [f"+stim_dir={directory}", f"+out_dir={directory}",
                 f"+issue_trace={directory / 'issue.trc'}",
                 f"+seed={settings['seed']}", f"+run_ns={settings['run_ns']}",
@@ -136,6 +138,8 @@ def simulate(sim, binary, directory, settings, xcheck):
     plusargs += [f"+{name}={settings[name]}" for name in RESET_KEYS if name in settings]
     if xcheck:
         plusargs.append(f"+xcheck_from_ns={xcheck}")
+    if coverage:
+        plusargs.append(f"+verilator+coverage+file+{directory / 'coverage.dat'}")
     command = [str(binary)] if sim == "verilator" else ["vvp", "-n", str(binary)]
     log = directory / "sim.log"
     code = run_logged(command + plusargs, log, timeout=SIM_LIMIT_S)
@@ -155,8 +159,8 @@ def check(directory):
     return summary[-1] if summary else ""
 
 
-def run_case(sim, scenario, seed, long=False, xcheck=0, out=None):
-    directory = Path(out) if out else BUILD / "runs" / f"{scenario}-s{seed}-{sim}{'-long' if long else ''}"
+def run_case(sim, scenario, seed, long=False, xcheck=0, out=None, coverage=False):
+    directory = Path(out) if out else case_directory(scenario, seed, sim, long)
     if directory.exists():
         shutil.rmtree(directory)
     directory.mkdir(parents=True)
@@ -164,16 +168,51 @@ def run_case(sim, scenario, seed, long=False, xcheck=0, out=None):
     generate(scenario, seed, directory, long)
     description = json.loads((directory / "scenario.json").read_text())
     params = read_params(directory / "run.params")
-    binary = build(sim, params)
+    binary = build(sim, params, coverage)
     settings = {"seed": seed, "run_ns": description["run_ns"],
                 "timeout_ns": description["timeout_ns"]}
     # optional reset injection, as plusargs of the same names
     for name in RESET_KEYS:
         if name in description:
             settings[name] = description[name]
-    simulate(sim, binary, directory, settings, xcheck)
+    simulate(sim, binary, directory, settings, xcheck, coverage)
     summary = check(directory)
     return f"{summary}, {time.time() - start:.0f} s"
+
+
+def line_coverage(directories):
+    """Merge the coverage of the runs and return (hit, total) lines of rtl/."""
+    data = [str(d / "coverage.dat") for d in directories if (d / "coverage.dat").exists()]
+    if len(data) != len(directories):
+        raise RunError("a run wrote no coverage data")
+    info = BUILD / "coverage.info"
+    code = run_logged(["verilator_coverage", "--write-info", str(info)] + data,
+                      BUILD / "coverage.log")
+    if code != 0:
+        raise RunError(f"verilator_coverage failed, see {BUILD / 'coverage.log'}")
+    hit = total = 0
+    per_file = {}
+    current = None
+    for line in info.read_text().splitlines():
+        if line.startswith("SF:"):
+            path = Path(line[3:])
+            current = path.name if path.parent.name == "rtl" else None
+        elif line.startswith("DA:") and current:
+            count = int(line[3:].split(",")[1])
+            file_hit, file_total = per_file.get(current, (0, 0))
+            per_file[current] = (file_hit + (count > 0), file_total + 1)
+    with open(BUILD / "coverage.txt", "w") as out:
+        for name, (file_hit, file_total) in sorted(per_file.items()):
+            out.write(f"{name} {file_hit} {file_total} {100.0 * file_hit / file_total:.1f}\n")
+            hit += file_hit
+            total += file_total
+    if total == 0:
+        raise RunError("no RTL lines in the coverage data")
+    return hit, total
+
+
+def case_directory(scenario, seed, sim, long):
+    return BUILD / "runs" / f"{scenario}-s{seed}-{sim}{'-long' if long else ''}"
 
 
 def cases(args):
@@ -192,6 +231,8 @@ def main(argv=None):
                         help="fail on an unknown control output from this time on")
     parser.add_argument("--out", help="run directory (one case only)")
     parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--coverage", action="store_true",
+                        help="Verilator line coverage of rtl/, merged over the cases")
     args = parser.parse_args(argv)
     args.seed = args.seed or [1]
     os.environ["PYTHONPATH"] = str(MODEL) + os.pathsep + os.environ.get("PYTHONPATH", "")
@@ -209,7 +250,9 @@ def main(argv=None):
         probe = BUILD / "runs" / "params-probe"
         probe.mkdir(parents=True, exist_ok=True)
         generate(first[0], first[1], probe, args.long)
-        build(args.sim, read_params(probe / "run.params"))
+        if args.coverage and args.sim != "verilator":
+            raise RunError("coverage needs Verilator")
+        build(args.sim, read_params(probe / "run.params"), args.coverage)
     except RunError as error:
         print(f"FAIL {error}")
         print("0 passed, 1 failed")
@@ -217,7 +260,8 @@ def main(argv=None):
 
     passed = failed = 0
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
-        futures = {pool.submit(run_case, args.sim, name, seed, args.long, args.xcheck, args.out):
+        futures = {pool.submit(run_case, args.sim, name, seed, args.long, args.xcheck, args.out,
+                               args.coverage):
                    (name, seed) for name, seed in todo}
         for future in concurrent.futures.as_completed(futures):
             name, seed = futures[future]
@@ -228,6 +272,16 @@ def main(argv=None):
             except RunError as error:
                 failed += 1
                 print(f"FAIL {name} seed {seed} ({args.sim}): {error}", flush=True)
+    if args.coverage:
+        try:
+            hit, total = line_coverage([Path(args.out) if args.out else
+                                        case_directory(name, seed, args.sim, args.long)
+                                        for name, seed in todo])
+            print(f"line coverage of rtl/: {hit} of {total} lines, {100.0 * hit / total:.1f}% "
+                  f"(per file in {BUILD / 'coverage.txt'})")
+        except RunError as error:
+            failed += 1
+            print(f"FAIL coverage: {error}")
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 
