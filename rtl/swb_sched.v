@@ -86,7 +86,7 @@ module swb_sched #(
   localparam [2:0] P_WB_SKIP = 3'd5;   // reserved write-back slot left empty
 
   integer i, j;
-  integer n_mrg, n_cmp, n_pipe, n_ent; // loop variables of clocked blocks
+  integer n_mrg, n_pipe, n_ent;        // loop variables of clocked blocks
 
   // SKID FIFOS AND HEADS
 
@@ -210,7 +210,7 @@ module swb_sched #(
   // is judged.
 
   reg [K:0]         calendar;               // calendar[n]: write-back n+1 cycles ahead
-  reg [ENTRIES-1:0] match_q [0:NREQ-1];
+  reg [NREQ*ENTRIES-1:0] match_q;          // requester r at [r*ENTRIES +: ENTRIES]
   reg [NREQ-1:0]    cmp_v;
   reg [NREQ-1:0]    elig_q;
   reg [7:0]         mrg_q;
@@ -219,12 +219,17 @@ module swb_sched #(
   reg [7:0]         rf_q;
   reg [NREQ-1:0]    sel_hit;
 
-  always @(posedge clk) begin
-    for (n_mrg = 0; n_mrg < NREQ; n_mrg = n_mrg + 1)
-      for (n_cmp = 0; n_cmp < ENTRIES; n_cmp = n_cmp + 1)
-        match_q[n_mrg][n_cmp] <= (ent_valid[n_cmp] && ent_addr[n_cmp] == head_addr[n_mrg]) ||
-                                 (sel_alloc && sel_ent == n_cmp[EW-1:0] && sel_addr == head_addr[n_mrg]);
-  end
+  genvar r, e;
+  generate
+    for (r = 0; r < NREQ; r = r + 1) begin : g_cmp
+      wire sel_eq = sel_alloc && sel_addr == head_addr[r];
+      for (e = 0; e < ENTRIES; e = e + 1) begin : g_entry
+        always @(posedge clk)
+          match_q[r*ENTRIES + e] <= (ent_valid[e] && ent_addr[e] == head_addr[r]) ||
+                                    (sel_eq && sel_ent == e);
+      end
+    end
+  endgenerate
 
   reg [ENTRIES-1:0] valid_vec;
   reg [ENTRIES-1:0] open_to [0:7];          // entries slot i may still merge into
@@ -243,7 +248,7 @@ module swb_sched #(
         open_to[i][j] = ent_window[j] && !ent_member[j][i];
 
     for (i = 0; i < NREQ; i = i + 1) begin
-      hv  = match_q[i] & valid_vec;
+      hv  = match_q[i*ENTRIES +: ENTRIES] & valid_vec;
       hit = |hv || sel_hit[i];
       if (i < 8) begin
         mrg_d[i]     = |(hv & open_to[i]) || (sel_hit[i] && sel_rmw);
@@ -286,11 +291,21 @@ module swb_sched #(
 
   // elig_q already leaves out the requester granted in the previous cycle.
   // One carry chain finds the first request above the last grant, or the
-  // first of all if there is none above.
-  wire [2*NREQ-1:0] twice  = {elig_q, elig_q & rr_above};
-  wire [2*NREQ-1:0] first2 = twice & (~twice + 1'b1);
-  wire [NREQ-1:0]   first  = first2[NREQ-1:0] | first2[2*NREQ-1:NREQ];
-  wire [NREQ-1:0]   gnt    = elig_q[SCRUB] ? ({{(NREQ-1){1'b0}}, 1'b1} << SCRUB) : first;
+  // first of all if there is none above. A due scrub sits below both copies,
+  // so it wins before either.
+  wire [2*NREQ:0] chain   = {elig_q, elig_q & rr_above, elig_q[SCRUB]};
+  wire [2*NREQ:0] neg     = ~chain + 1'b1;
+  wire [2*NREQ:0] first3  = chain & neg;
+  wire [NREQ-1:0] gnt     = first3[NREQ:1] | first3[2*NREQ:NREQ+1] |
+                            ({{(NREQ-1){1'b0}}, first3[0]} << SCRUB);
+
+  // Requesters above the winner come from the same carry chain: chain ^ neg
+  // marks every bit above the first request, and the lowest bit of the upper
+  // copy tells whether the winner came from it.
+  wire [2*NREQ:0] above3     = chain ^ neg;
+  wire [NREQ-1:0] above_next = above3[NREQ:1] |
+                               (above3[2*NREQ:NREQ+1] & {NREQ{!above3[NREQ+1]}});
+  localparam [NREQ-1:0] ABOVE_SCRUB = ~((({{(NREQ-1){1'b0}}, 1'b1} << SCRUB) << 1) - 1'b1);
 
   reg [NREQ-1:0] block, merging, kind_rmw, kind_full, kind_read;
   reg [EW-1:0]   merge_ent [0:7];
@@ -376,8 +391,10 @@ module swb_sched #(
       mb_ready    <= 1'b0;
     end else begin
       gnt_q       <= gnt;
-      if (|gnt)
-        rr_above  <= ~((gnt << 1) - 1'b1);
+      if (elig_q[SCRUB])
+        rr_above  <= ABOVE_SCRUB;
+      else if (|elig_q)
+        rr_above  <= above_next;
       alloc_ptr   <= (alloc_ptr == ENTRIES - 1) ? {EW{1'b0}} : alloc_ptr + 1'b1;
       calendar    <= {g_rmw, calendar[K:1]};
       sel_gnt     <= taken;
