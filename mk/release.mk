@@ -2,7 +2,8 @@
 SIGNOFF_BUILD := $(BUILD)/signoff
 YOSYS_SHARE   := $(shell yosys-config --datdir 2>/dev/null)
 
-.PHONY: release report-pnr report-selftest netlist-synth netlist-smoke coverage-report
+.PHONY: release report-pnr report-selftest netlist-cells netlist-synth netlist-model-check netlist-smoke \
+        coverage-report
 
 # Full-size runs from a fresh clone of HEAD, outside CI.
 release:
@@ -29,24 +30,37 @@ NETLIST_PARAMS    = $(shell $(PYTHON) -c "import json; p = json.load(open('$(NET
 
 # The cell models are gathered from the yosys library into one build file.
 # The library includes cells_ff.vh and cells_io.vh twice, which Verilator
-# refuses, and its TRELLIS_IO does not build in Verilator, so both are left
-# out and tb/netlist/TRELLIS_IO.v stands in.
-netlist-synth:
+# refuses. Its TRELLIS_IO does not build in Verilator and its DP16KD is an
+# empty shell whose outputs float, so both are left out and the models in
+# tb/netlist stand in.
+netlist-cells:
 	mkdir -p $(NETLIST_BUILD)
+	{ sed '/`include/d' $(YOSYS_SHARE)/ecp5/common_sim.vh; cat $(YOSYS_SHARE)/ecp5/ccu2c_sim.vh; \
+	  sed '/`include/d' $(YOSYS_SHARE)/ecp5/cells_sim.v; } \
+	  | awk '/^module (TRELLIS_IO|DP16KD)\(/ { skip = 1 } !skip { print } skip && /^endmodule/ { skip = 0 }' \
+	  > $(NETLIST_BUILD)/ecp5_cells_sim.v
+	grep -q '^module TRELLIS_FF' $(NETLIST_BUILD)/ecp5_cells_sim.v
+	! grep -qE '^module (TRELLIS_IO|DP16KD)' $(NETLIST_BUILD)/ecp5_cells_sim.v
+
+netlist-synth: netlist-cells
 	test -n "$(NETLIST_PARAMS)"
 	yosys -q -l $(NETLIST_BUILD)/yosys.log -p "read_verilog -Irtl $(RTL); \
 	  chparam -set VARIANT \"A\" $(NETLIST_PARAMS) $(TOP); synth_ecp5 -top $(TOP) -nowidelut; \
 	  rename $(TOP) swb_top_gates; write_verilog -noattr $(NETLIST_BUILD)/swb_top_gates.v; \
 	  tee -q -o $(NETLIST_BUILD)/stat.txt stat"
 	echo "$(NETLIST_PARAMS)" | sed 's/-set //g' | xargs -n 2 > $(NETLIST_BUILD)/run.params
-	{ sed '/`include/d' $(YOSYS_SHARE)/ecp5/common_sim.vh \
-	    | awk '/^module TRELLIS_IO\(/ { skip = 1 } !skip { print } skip && /^endmodule/ { skip = 0 }'; \
-	  cat $(YOSYS_SHARE)/ecp5/ccu2c_sim.vh; \
-	  sed '/`include/d' $(YOSYS_SHARE)/ecp5/cells_sim.v; } > $(NETLIST_BUILD)/ecp5_cells_sim.v
-	grep -q '^module DP16KD' $(NETLIST_BUILD)/ecp5_cells_sim.v
-	! grep -q '^module TRELLIS_IO' $(NETLIST_BUILD)/ecp5_cells_sim.v
 
-netlist-smoke: netlist-synth
+# The gates of one clock-crossing FIFO against its RTL, as a check of the block RAM model.
+netlist-model-check: netlist-cells
+	yosys -q -p "read_verilog rtl/swb_afifo.v; chparam -set WIDTH 14 -set ADDR_BITS 10 swb_afifo; \
+	  synth_ecp5 -top swb_afifo -nowidelut; rename swb_afifo afifo_gates; \
+	  write_verilog -noattr $(NETLIST_BUILD)/afifo_gates.v"
+	iverilog -g2012 -o $(NETLIST_BUILD)/tb_dp16kd.vvp tb/netlist/tb_dp16kd.sv rtl/swb_afifo.v \
+	  $(NETLIST_BUILD)/afifo_gates.v $(NETLIST_BUILD)/ecp5_cells_sim.v tb/netlist/DP16KD.v
+	vvp -n $(NETLIST_BUILD)/tb_dp16kd.vvp > $(NETLIST_BUILD)/tb_dp16kd.log 2>&1 || { tail -8 $(NETLIST_BUILD)/tb_dp16kd.log; false; }
+	grep '^PASS tb_dp16kd' $(NETLIST_BUILD)/tb_dp16kd.log
+
+netlist-smoke: netlist-synth netlist-model-check
 	$(PYTHON) scripts/signoff_sim.py netlist --netlist $(NETLIST_BUILD)/swb_top_gates.v \
 	  --cells $(NETLIST_BUILD)/ecp5_cells_sim.v \
 	  --params $(NETLIST_BUILD)/run.params --scenario $(NETLIST_SCENARIO) --out $(NETLIST_BUILD)/smoke

@@ -65,8 +65,8 @@ fi
 
 # VARIANTS
 for variant in A B; do
-    if [ "$variant" = B ] && [ ! -e rtl/swb_dl.v ]; then
-        bar "variant B" "NOT RUN" "not built yet: rtl/swb_dl.v (downlink DMA and framer) is not in the tree"
+    if [ "$variant" = B ] && ! grep -qE '^\s*swb_dl\b' rtl/swb_top.v; then
+        bar "variant B" "NOT RUN" "not built yet: rtl/swb_top.v instantiates no swb_dl downlink"
         continue
     fi
 
@@ -157,6 +157,17 @@ else
     bar "full-length Verilator runs" FAIL "$(tail -1 "$logs/long.log"), see logs/long.log"
 fi
 
+# The worst-case load of the specification is 20 M partial-write words and
+# 20 M read words a second, 60 M of 90 M bus cycles, so at least one long run
+# must keep the SRAM bus busy for two thirds of its cycles.
+python3 scripts/signoff_sim.py rates build/top/runs/*-long > "$work/rates.md" 2> "$logs/rates.log"
+busiest=$(awk -F'|' 'NR > 2 { gsub(/[ %]/, "", $5); if ($5 + 0 > max) max = $5 + 0 } END { print max + 0 }' "$work/rates.md")
+if awk "BEGIN { exit !($busiest >= 66.7) }"; then
+    bar "worst-case load in a long run" pass "SRAM bus busy $busiest% of cycles, 66.7% needed"
+else
+    bar "worst-case load in a long run" FAIL "SRAM bus busy at most $busiest% of cycles, 66.7% needed"
+fi
+
 # SUMMARY
 {
     echo "# Release run of $short"
@@ -172,6 +183,12 @@ fi
         echo "Every bar is met."
     else
         echo "$missed bars are missed or were not run. Logs are in build/release/$short/logs."
+    fi
+    if [ -s "$work/rates.md" ]; then
+        echo
+        echo "## Rates of the long runs"
+        echo
+        cat "$work/rates.md"
     fi
     if [ -e "$work/coverage.md" ]; then
         echo

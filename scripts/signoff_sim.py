@@ -26,8 +26,7 @@ def verilate(sources, defines, includes, params, extra, directory):
     print("building the testbench in %s" % directory, flush=True)
     command = ["verilator", "--binary", "--timing", "--timescale", "1ps/1ps", "-DSWB_SIM",
                "--top-module", "swb_tb_top", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "-Mdir", str(directory / "obj"), "-o", str(target),
-               "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O1", "--build-jobs", "2"] + extra
+               "-Mdir", str(directory / "obj"), "-o", str(target), "--build-jobs", "2"] + extra
     command += ["-I%s" % include for include in includes]
     command += ["-D%s" % define for define in defines]
     command += ["-G%s=%d" % (name, value) for name, value in params.items()]
@@ -70,11 +69,14 @@ def netlist(args):
     if params != built_with:
         raise run_top.RunError("scenario parameters %s, netlist built with %s" % (params, built_with))
 
-    sources = [Path(args.netlist), ROOT / "tb" / "netlist" / "swb_top.v", ROOT / "tb" / "netlist" / "TRELLIS_IO.v",
-               Path(args.cells)]
+    models = ROOT / "tb" / "netlist"
+    sources = [Path(args.netlist), models / "swb_top.v", models / "TRELLIS_IO.v", models / "DP16KD.v", Path(args.cells)]
     sources += sorted((ROOT / "rtl" / "sim").glob("*.v")) + [ROOT / name for name in run_top.TB_FILES]
-    defines = ["NETLIST_%s=%d" % item for item in built_with.items()]
-    binary = verilate(sources, defines, [], built_with, [], out / "build")
+    defines = ["SWB_NETLIST"] + ["NETLIST_%s=%d" % item for item in built_with.items()]
+    # The gates give 150 C++ files of several MB. At -O1 they take hours to
+    # compile, so they are built without optimisation and in small functions.
+    binary = verilate(sources, defines, [], built_with,
+                      ["-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0", "--output-split-cfuncs", "1000"], out / "build")
     run_top.simulate("verilator", binary, gates, settings_of(gates, args.seed), 0)
 
     # the gates have no trace writer, so the checker replays the RTL trace
@@ -120,7 +122,8 @@ def coverage(args):
     probe.mkdir(parents=True, exist_ok=True)
     run_top.generate(scenarios[0], args.seed, probe, False)
     params = run_top.read_params(probe / "run.params")
-    binary = verilate(run_top.design_files(), [], [ROOT / "rtl"], params, ["--coverage-line"], out / "build")
+    binary = verilate(run_top.design_files(), [], [ROOT / "rtl"], params,
+                      ["--coverage-line", "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O1"], out / "build")
 
     failed = 0
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
@@ -133,6 +136,38 @@ def coverage(args):
                 print("FAIL %s: %s" % (futures[future], error), flush=True)
     # A failing scenario still counts its coverage, and the failure is reported.
     print("%d of %d coverage scenarios passed" % (len(scenarios) - failed, len(scenarios)))
+
+
+# RATES
+def rates(args):
+    rows = ["| Run | SRAM accesses | Cycles | Bus use | Reply bytes | Busiest link Mb/s |", "|---|---|---|---|---|---|"]
+    for folder in map(Path, args.runs):
+        cycles = []
+        for line in (folder / "sram.log").read_text().splitlines():
+            fields = line.split()
+            if len(fields) == 4 and fields[1] in ("R", "W"):
+                cycles.append(int(fields[0]))
+        if not cycles:
+            raise run_top.RunError("%s: no SRAM accesses" % folder)
+        span = max(cycles) - min(cycles) + 1
+        total_bytes = 0
+        busiest = 0.0
+        for link in range(8):
+            arrivals = []
+            for line in (folder / ("link%d.rx" % link)).read_text().splitlines():
+                fields = line.split()
+                if fields and fields[0] == "R":
+                    arrivals.append((int(fields[1]), int(fields[2])))
+            if len(arrivals) < 2:
+                continue
+            link_bytes = sum(size for _, size in arrivals[1:])
+            total_bytes += sum(size for _, size in arrivals)
+            window = arrivals[-1][0] - arrivals[0][0]
+            if window > 0:
+                busiest = max(busiest, link_bytes * 8.0 * 1000.0 / window)
+        rows.append("| %s | %d | %d | %.1f%% | %d | %.1f |"
+                    % (folder.name, len(cycles), span, 100.0 * len(cycles) / span, total_bytes, busiest))
+    print("\n".join(rows))
 
 
 def main():
@@ -153,10 +188,13 @@ def main():
     lines.add_argument("--jobs", type=int, default=2)
     lines.add_argument("--out", required=True)
 
+    measure = commands.add_parser("rates", help="SRAM bus use and reply rates of finished runs")
+    measure.add_argument("runs", nargs="+")
+
     args = parser.parse_args()
     os.environ["PYTHONPATH"] = str(run_top.MODEL) + os.pathsep + os.environ.get("PYTHONPATH", "")
     try:
-        netlist(args) if args.command == "netlist" else coverage(args)
+        {"netlist": netlist, "coverage": coverage, "rates": rates}[args.command](args)
     except run_top.RunError as error:
         print("FAIL %s: %s" % (args.command, error))
         return 1
