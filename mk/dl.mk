@@ -6,7 +6,7 @@ DL_SRC   ?= rtl
 DL_SIM   := $(if $(filter rtl,$(DL_SRC)),$(DL_BUILD)/sim,$(DL_SRC)/sim)
 DL_SEEDS ?= 1 2 3
 
-.PHONY: dl-lint dl-test dl-test-bug dl-synth dl-ooc
+.PHONY: dl-lint dl-test dl-test-bug dl-synth dl-ooc dl-cover
 
 dl-lint:
 	verilator --lint-only -Wall -Irtl --top-module swb_dl $(DL_RTL)
