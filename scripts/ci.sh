@@ -24,32 +24,36 @@ stage() {
 }
 
 # SYNTHESIS IN THE BACKGROUND
-( make synth VARIANT=A > build/ci/synth.log 2>&1; echo $? > build/ci/synth.rc ) &
-synth_job=$!
+( make synth VARIANT=A > build/ci/synth_A.log 2>&1; echo $? > build/ci/synth_A.rc ) &
+synth_a=$!
+( make synth VARIANT=B > build/ci/synth_B.log 2>&1; echo $? > build/ci/synth_B.rc ) &
+synth_b=$!
 
 # CHECKS AND SIMULATION
 stage lint make lint
 stage pytest python3 -m pytest -q tests
 stage constraints make constraints-check
-for unit in sched sram link slot host; do
+for unit in sched sram link slot host dl; do
     stage "$unit" make "$unit-test"
 done
 stage top make top-ci
 stage icarus make top-icarus
 
 # SYNTHESIS AND PACKING
-wait $synth_job
-if [ "$(cat build/ci/synth.rc 2>/dev/null)" = "0" ]; then
-    passed=$((passed + 1))
-    echo "=== synth: pass"
-    grep -E "LUT4|TRELLIS_FF|DP16KD" build/synth_A/stat.txt | head -5
-else
-    failed=$((failed + 1))
-    failures="$failures synth"
-    echo "=== synth: FAIL"
-    tail -n 40 build/ci/synth.log
-fi
-stage pack make pack VARIANT=A
+wait $synth_a $synth_b
+for variant in A B; do
+    if [ "$(cat build/ci/synth_$variant.rc 2>/dev/null)" = "0" ]; then
+        passed=$((passed + 1))
+        echo "=== synth $variant: pass"
+        grep -E "LUT4|TRELLIS_FF|DP16KD" build/synth_$variant/stat.txt | head -5
+    else
+        failed=$((failed + 1))
+        failures="$failures synth_$variant"
+        echo "=== synth $variant: FAIL"
+        tail -n 40 build/ci/synth_$variant.log
+    fi
+    stage "pack_$variant" make pack VARIANT=$variant
+done
 
 # PLANTED BUGS
 stage planted make plant-check
