@@ -54,7 +54,7 @@ Models
 SpaceWire node
 ~~~~~~~~~~~~~~
 
-Each node follows the link state machine of ECSS-E-ST-50-12C (clause 8.5)
+Each node follows the link state machine of ECSS-E-ST-50-12C (exchange level, clause 8)
 with LinkStart set, so it starts its link whenever it can. It sends at
 10 Mb/s until Run. Once in Run it measures the bridge's bits and follows it to
 200 Mb/s. The node's bit clock has its own offset, drawn from the seed between
@@ -172,9 +172,77 @@ Targets
    * - ``top-ci``
      - smoke, traffic, flag, same_word, read_clear, drop, flips, errors and
        resets, two at a time (``TOP_SEEDS``, ``TOP_JOBS``)
+   * - ``top-coverage``
+     - the CI set built with ``--coverage-line``, merged, with the share of
+       covered lines of every file in ``rtl/``
    * - ``top-icarus``
      - smoke in Icarus with the unknown-output check from 30 µs
    * - ``top-selftest``
      - the models against each other in both simulators (14 cases each), and
        the unknown-output check on a quiet stand-in for ``swb_top``, clean
        and with ``irq_n`` unknown (30 cases, every bad case must fail)
+
+Results
+-------
+
+Runs of ``make top-ci`` and ``make top-coverage`` (Verilator) on the design as
+it stood at the time, seed 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - Simulated
+     - Checks passed
+     - Result
+   * - smoke
+     - 208 µs
+     - 14,505
+     - pass
+   * - traffic
+     - 403 µs
+     - 44,418
+     - pass
+   * - flag
+     - 338 µs
+     - 18,443
+     - pass
+   * - same_word
+     - 499 µs
+     - 21,980
+     - pass
+   * - read_clear
+     - 635 µs
+     - 38,917
+     - pass
+   * - drop
+     - 548 µs
+     - 64,720
+     - pass
+   * - flips
+     - 906 µs
+     - 58,323
+     - pass
+   * - errors
+     - 389 µs
+     - 22,151
+     - pass
+   * - resets
+     - 438 µs
+     - 33,864
+     - pass
+
+All nine also passed with seed 2. Verilator runs the full bench at about
+40 µs of simulated time a second on one thread. ``top-coverage`` gave 1,960 of
+2,055 lines (95.4%). Verilator counts lines of procedural code only, so files
+made of continuous assignments (``swb_top.v``, ``swb_sram.v``, the SEC-DED
+modules) are not in that figure. The lowest files were ``swb_slot.v`` (57%)
+and ``swb_host.v`` (84%).
+
+What was not run:
+
+- ``top-icarus`` on the bridge. Icarus needs about eight minutes to elaborate
+  ``swb_top`` and then stops at a net used before its declaration in
+  ``swb_sched.v``. The unknown-output check was only shown on the stand-in.
+- The netlist smoke test, device resets and lock losses in a scenario (no
+  scenario sets the keys), and the long scenarios.

@@ -3,7 +3,7 @@ TOP_RUN   := $(PYTHON) tests/run_top.py
 TOP_SEEDS ?= 1
 TOP_JOBS  ?= 2
 
-.PHONY: top-build top-smoke top-ci top-icarus top-selftest
+.PHONY: top-build top-smoke top-ci top-coverage top-icarus top-selftest
 
 top-build:
 	$(TOP_RUN) build --sim verilator
@@ -13,6 +13,9 @@ top-smoke:
 
 top-ci:
 	$(TOP_RUN) ci --jobs $(TOP_JOBS) $(addprefix --seed ,$(TOP_SEEDS))
+
+top-coverage:
+	$(TOP_RUN) ci --coverage --jobs $(TOP_JOBS) $(addprefix --seed ,$(TOP_SEEDS))
 
 # The unknown-output check starts 30 us in, once both PLLs have locked and
 # the device reset has been released.
