@@ -206,7 +206,7 @@ def describe_path(entry):
 
 # UNITS FROM THE ROUTED NETLIST
 def unit_of(cell_name):
-    match = re.match(r"(g_slot\[\d+\])\.([^.]+)\.", cell_name)
+    match = re.match(r"(g_slot\[\d+\])\.(?:g_[a-z_]+\.)?([^.]+)\.", cell_name)
     if match:
         return "%s.%s" % (match.group(1), match.group(2))
     match = re.match(r"(u_[A-Za-z0-9_]+)\.", cell_name)
