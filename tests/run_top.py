@@ -14,6 +14,8 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 BUILD = ROOT / "build" / "top"
+# Variant B runs keep their builds and run directories apart
+BUILD_B = ROOT / "build" / "vb"
 MODEL = ROOT / "model"
 
 TB_FILES = [
@@ -22,11 +24,13 @@ TB_FILES = [
     "tb/top/swb_tb_sram.sv",
     "tb/top/swb_tb_spw_node.sv",
     "tb/top/swb_tb_spi_host.sv",
+    "tb/top/swb_tb_hdlc_rx.sv",
     "tb/top/swb_tb_top.sv",
 ]
 
 CI_SCENARIOS = ["smoke", "traffic", "flag", "same_word", "read_clear", "drop", "flips",
                 "errors", "resets"]
+CI_SCENARIOS_B = ["dl_block", "dl_stop", "dl_error"]
 
 # Build parameters of swb_tb_top that a run.params file may set.
 BUILD_PARAMS = ("INIT_WORDS", "SCRUB_INTERVAL")
@@ -56,6 +60,10 @@ def build_key(params):
     return "_".join(f"{name.lower()}{params[name]}" for name in BUILD_PARAMS if name in params) or "default"
 
 
+def build_area(variant):
+    return BUILD_B if variant == "B" else BUILD
+
+
 def read_params(path):
     params = {}
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
@@ -83,15 +91,15 @@ def run_logged(command, log, cwd=None, timeout=None):
     return result.returncode
 
 
-def build(sim, params, coverage=False):
+def build(sim, params, coverage=False, variant="A"):
     # cases run in threads, and two of them may need the same build
     with BUILD_LOCK:
-        return build_unlocked(sim, params, coverage)
+        return build_unlocked(sim, params, coverage, variant)
 
 
-def build_unlocked(sim, params, coverage):
+def build_unlocked(sim, params, coverage, variant):
     sources = design_files()
-    directory = BUILD / sim / (build_key(params) + ("_coverage" if coverage else ""))
+    directory = build_area(variant) / sim / (build_key(params) + ("_coverage" if coverage else ""))
     target = directory / ("swb_tb_top" if sim == "verilator" else "swb_tb_top.vvp")
     newest = max(f.stat().st_mtime for f in sources)
     if target.exists() and target.stat().st_mtime > newest:
@@ -105,12 +113,16 @@ def build_unlocked(sim, params, coverage):
                    "-Mdir", str(directory / "obj"), "-o", str(target),
                    "-MAKEFLAGS", "OPT_FAST=-O2 OPT_SLOW=-O1", "--build-jobs", "4"]
         command += [f"-G{name}={value}" for name, value in params.items()]
+        if variant != "A":
+            command.append(f'-GVARIANT="{variant}"')
         if coverage:
             command.append("--coverage-line")
     else:
         command = ["iverilog", "-g2012", "-DSWB_SIM", f"-I{ROOT / 'rtl'}", "-s", "swb_tb_top",
                    "-o", str(target)]
         command += [f"-Pswb_tb_top.{name}={value}" for name, value in params.items()]
+        if variant != "A":
+            command.append(f'-Pswb_tb_top.VARIANT="{variant}"')
     command += [str(f) for f in sources]
     if target.exists():
         target.unlink()
@@ -159,16 +171,19 @@ def check(directory):
     return summary[-1] if summary else ""
 
 
-def run_case(sim, scenario, seed, long=False, xcheck=0, out=None, coverage=False):
-    directory = Path(out) if out else case_directory(scenario, seed, sim, long)
+def run_case(sim, scenario, seed, long=False, xcheck=0, out=None, coverage=False, variant="A"):
+    directory = Path(out) if out else case_directory(scenario, seed, sim, long, variant)
     if directory.exists():
         shutil.rmtree(directory)
     directory.mkdir(parents=True)
     start = time.time()
     generate(scenario, seed, directory, long)
     description = json.loads((directory / "scenario.json").read_text())
+    if description.get("variant", "A") != variant:
+        raise RunError(f"scenario {scenario} is for variant {description.get('variant', 'A')}, "
+                       f"the run is for variant {variant}")
     params = read_params(directory / "run.params")
-    binary = build(sim, params, coverage)
+    binary = build(sim, params, coverage, variant)
     settings = {"seed": seed, "run_ns": description["run_ns"],
                 "timeout_ns": description["timeout_ns"]}
     # optional reset injection, as plusargs of the same names
@@ -180,16 +195,16 @@ def run_case(sim, scenario, seed, long=False, xcheck=0, out=None, coverage=False
     return f"{summary}, {time.time() - start:.0f} s"
 
 
-def line_coverage(directories):
+def line_coverage(directories, area=BUILD):
     """Merge the coverage of the runs and return (hit, total) lines of rtl/."""
     data = [str(d / "coverage.dat") for d in directories if (d / "coverage.dat").exists()]
     if len(data) != len(directories):
         raise RunError("a run wrote no coverage data")
-    info = BUILD / "coverage.info"
+    info = area / "coverage.info"
     code = run_logged(["verilator_coverage", "--write-info", str(info)] + data,
-                      BUILD / "coverage.log")
+                      area / "coverage.log")
     if code != 0:
-        raise RunError(f"verilator_coverage failed, see {BUILD / 'coverage.log'}")
+        raise RunError(f"verilator_coverage failed, see {area / 'coverage.log'}")
     hit = total = 0
     per_file = {}
     current = None
@@ -201,7 +216,7 @@ def line_coverage(directories):
             count = int(line[3:].split(",")[1])
             file_hit, file_total = per_file.get(current, (0, 0))
             per_file[current] = (file_hit + (count > 0), file_total + 1)
-    with open(BUILD / "coverage.txt", "w") as out:
+    with open(area / "coverage.txt", "w") as out:
         for name, (file_hit, file_total) in sorted(per_file.items()):
             out.write(f"{name} {file_hit} {file_total} {100.0 * file_hit / file_total:.1f}\n")
             hit += file_hit
@@ -211,19 +226,28 @@ def line_coverage(directories):
     return hit, total
 
 
-def case_directory(scenario, seed, sim, long):
-    return BUILD / "runs" / f"{scenario}-s{seed}-{sim}{'-long' if long else ''}"
+def case_directory(scenario, seed, sim, long, variant="A"):
+    return build_area(variant) / "runs" / f"{scenario}-s{seed}-{sim}{'-long' if long else ''}"
 
 
 def cases(args):
+    if args.variant == "B":
+        names = args.scenario or (CI_SCENARIOS_B if args.command == "ci" else ["dl_block"])
+        return [(name, seed) for name in names for seed in args.seed]
     names = args.scenario or (CI_SCENARIOS if args.command == "ci" else ["smoke"])
     return [(name, seed) for name in names for seed in args.seed]
+
+
+def variant_note(args):
+    return ", variant B" if args.variant == "B" else ""
 
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("command", choices=["build", "run", "ci"])
     parser.add_argument("--sim", choices=["verilator", "icarus"], default="verilator")
+    parser.add_argument("--variant", choices=["A", "B"], default="A",
+                        help="bridge variant; B runs the downlink scenarios")
     parser.add_argument("--scenario", action="append", help="scenario name, repeatable")
     parser.add_argument("--seed", type=int, action="append", help="seed, repeatable")
     parser.add_argument("--long", action="store_true", help="release length")
@@ -240,19 +264,19 @@ def main(argv=None):
     try:
         if args.command == "build":
             params = {"INIT_WORDS": 1024, "SCRUB_INTERVAL": 64}
-            print(build(args.sim, params))
+            print(build(args.sim, params, variant=args.variant))
             return 0
         todo = cases(args)
         if args.out and len(todo) != 1:
             raise RunError("--out takes exactly one case")
         # one build first, so that parallel cases do not race for it
         first = todo[0]
-        probe = BUILD / "runs" / "params-probe"
+        probe = build_area(args.variant) / "runs" / "params-probe"
         probe.mkdir(parents=True, exist_ok=True)
         generate(first[0], first[1], probe, args.long)
         if args.coverage and args.sim != "verilator":
             raise RunError("coverage needs Verilator")
-        build(args.sim, read_params(probe / "run.params"), args.coverage)
+        build(args.sim, read_params(probe / "run.params"), args.coverage, args.variant)
     except RunError as error:
         print(f"FAIL {error}")
         print("0 passed, 1 failed")
@@ -261,22 +285,25 @@ def main(argv=None):
     passed = failed = 0
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
         futures = {pool.submit(run_case, args.sim, name, seed, args.long, args.xcheck, args.out,
-                               args.coverage):
+                               args.coverage, args.variant):
                    (name, seed) for name, seed in todo}
         for future in concurrent.futures.as_completed(futures):
             name, seed = futures[future]
             try:
                 result = future.result()
                 passed += 1
-                print(f"PASS {name} seed {seed} ({args.sim}): {result}", flush=True)
+                print(f"PASS {name} seed {seed} ({args.sim}{variant_note(args)}): {result}",
+                      flush=True)
             except RunError as error:
                 failed += 1
-                print(f"FAIL {name} seed {seed} ({args.sim}): {error}", flush=True)
+                print(f"FAIL {name} seed {seed} ({args.sim}{variant_note(args)}): {error}",
+                      flush=True)
     if args.coverage:
         try:
             hit, total = line_coverage([Path(args.out) if args.out else
-                                        case_directory(name, seed, args.sim, args.long)
-                                        for name, seed in todo])
+                                        case_directory(name, seed, args.sim, args.long,
+                                                       args.variant)
+                                        for name, seed in todo], build_area(args.variant))
             print(f"line coverage of rtl/: {hit} of {total} lines, {100.0 * hit / total:.1f}% "
                   f"(per file in {BUILD / 'coverage.txt'})")
         except RunError as error:

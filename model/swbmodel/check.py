@@ -11,6 +11,12 @@ from .replay import MAILBOX, Replay
 from .scenario import RISK_BEGIN, RISK_END
 
 LINKS = 8
+DOWNLINKS = 2
+
+
+def link_count(info):
+    """SpaceWire links of a run. In variant B slots 6 and 7 are downlinks."""
+    return 6 if info.get("variant") == "B" else LINKS
 
 
 class Checks:
@@ -92,9 +98,14 @@ def read_inputs(directory, checks):
     load("params", files.read_params, "run.params")
     load("spi", files.read_spi_script, "spi.stim")
     load("flips", files.read_flips, "flips.stim")
-    for link in range(LINKS):
+    info = loaded.get("info", {})
+    for link in range(link_count(info)):
         load(f"stim{link}", files.read_link_script, f"link{link}.stim")
         load(f"rx{link}", files.read_link_monitor, f"link{link}.rx")
+    if info.get("variant") == "B":
+        for downlink in range(DOWNLINKS):
+            load(f"dl_stim{downlink}", files.read_downlink_script, f"dl{downlink}.stim")
+            load(f"dl_rx{downlink}", files.read_downlink_monitor, f"dl{downlink}.rx")
     load("spi_rx", files.read_spi_monitor, "spi.rx")
     load("trace", files.read_trace, "issue.trc")
     load("log", files.read_sram_log, "sram.log")
@@ -511,8 +522,9 @@ def check_directory(directory):
     if checks.failed:
         return checks
     info, spi = loaded["info"], loaded["spi"]
+    links = link_count(info)
     configs = port_configs(spi, checks)
-    commands = {link: program(link, loaded[f"stim{link}"], configs[link]) for link in range(LINKS)}
+    commands = {link: program(link, loaded[f"stim{link}"], configs[link]) for link in range(links)}
 
     replay = Replay(loaded["trace"], loaded["log"], checks).run()
     check_program_order(commands, replay, checks)
@@ -524,7 +536,7 @@ def check_directory(directory):
 
     resets = bool(soft_reset_frames(spi))
     replies = {}
-    for link in range(LINKS):
+    for link in range(links):
         stim = loaded[f"stim{link}"]
         may_drop = resets or any(isinstance(r, files.DropAfter)
                                  or isinstance(r, files.Send) and r.end in (pk.DROP, pk.PERR)
@@ -533,6 +545,9 @@ def check_directory(directory):
     check_waits(commands, replies, checks)
     check_spi(spi, loaded["spi_rx"], info, replay, commands, checks)
     check_image(loaded["image"], replay, loaded["flips"], checks)
+    if info.get("variant") == "B":
+        from .downlink import check_downlinks
+        check_downlinks(info, spi, loaded, replay, checks)
     checks.coverage = coverage(replay)
     return checks
 

@@ -187,6 +187,97 @@ def read_link_monitor(path):
     return records
 
 
+# DOWNLINKS
+
+@dataclass(frozen=True)
+class WaitFrames:
+    count: int
+
+
+@dataclass(frozen=True)
+class Stop:
+    level: bool
+
+
+@dataclass(frozen=True)
+class LineFrame:
+    start: int
+    end: int
+    data: bytes
+    kind: str
+    line: int = 0
+
+
+@dataclass(frozen=True)
+class StopChange:
+    time: int
+    level: bool
+    line: int = 0
+
+
+DL_ENDS = ("FLAG", "ABORT", "ODD")
+
+
+def format_downlink_record(record):
+    if isinstance(record, WaitFrames):
+        return f"W {record.count}"
+    if isinstance(record, Stop):
+        return f"S {int(record.level)}"
+    if isinstance(record, Delay):
+        return f"D {record.ns}"
+    raise TypeError(record)
+
+
+def write_downlink_script(path, records):
+    Path(path).write_text("".join(format_downlink_record(r) + "\n" for r in records))
+
+
+def read_downlink_script(path):
+    records = []
+    for number, fields in _lines(path):
+        kind, args = fields[0], fields[1:]
+        if kind == "W" and len(args) == 1:
+            records.append(WaitFrames(_dec(path, number, args[0])))
+        elif kind == "S" and args in (["0"], ["1"]):
+            records.append(Stop(args[0] == "1"))
+        elif kind == "D" and len(args) == 1:
+            records.append(Delay(_dec(path, number, args[0])))
+        else:
+            _fail(path, number, f"unknown downlink script record {' '.join(fields)!r}")
+    return records
+
+
+def format_downlink_monitor(record):
+    if isinstance(record, LineFrame):
+        body = "".join(f" {b:02x}" for b in record.data)
+        return f"R {record.start} {record.end} {len(record.data)}{body} {record.kind}"
+    return f"S {record.time} {int(record.level)}"
+
+
+def write_downlink_monitor(path, records):
+    Path(path).write_text("".join(format_downlink_monitor(r) + "\n" for r in records))
+
+
+def read_downlink_monitor(path):
+    records = []
+    for number, fields in _lines(path):
+        kind, args = fields[0], fields[1:]
+        if kind == "R" and len(args) >= 4:
+            start, end = _dec(path, number, args[0]), _dec(path, number, args[1])
+            count = _dec(path, number, args[2])
+            if len(args) != count + 4:
+                _fail(path, number, f"R with {count} bytes carries {len(args) - 4}")
+            if args[-1] not in DL_ENDS:
+                _fail(path, number, f"unknown frame end {args[-1]}")
+            data = bytes(_hex(path, number, b, 8) for b in args[3:-1])
+            records.append(LineFrame(start, end, data, args[-1], number))
+        elif kind == "S" and len(args) == 2 and args[1] in ("0", "1"):
+            records.append(StopChange(_dec(path, number, args[0]), args[1] == "1", number))
+        else:
+            _fail(path, number, f"unknown downlink monitor record {' '.join(fields)!r}")
+    return records
+
+
 # SPI
 
 @dataclass(frozen=True)

@@ -83,14 +83,25 @@ def generate(name, seed, long=False):
         "run_ns": int(result.end + FINAL_SLACK_NS),
         "timeout_ns": int(2 * result.end + 200000),
     }
+    if run.variant != "A":
+        info["variant"] = run.variant
+        info["blocks"] = run.blocks
     return run, spi, flips, params, info
+
+
+def link_count(info):
+    """SpaceWire links of the run's variant. Slots 6 and 7 are downlinks in variant B."""
+    return 6 if info.get("variant") == "B" else 8
 
 
 def write(directory, run, spi, flips, params, info):
     directory = Path(directory)
     directory.mkdir(parents=True, exist_ok=True)
-    for script in run.links:
+    for script in run.links[:link_count(info)]:
         files.write_link_script(directory / f"link{script.link}.stim", script.records)
+    if info.get("variant") == "B":
+        for downlink, records in enumerate(run.downlinks):
+            files.write_downlink_script(directory / f"dl{downlink}.stim", records)
     files.write_spi_script(directory / "spi.stim", spi)
     files.write_flips(directory / "flips.stim", flips)
     files.write_params(directory / "run.params", params)
@@ -109,7 +120,10 @@ def main(argv=None):
     args = parser.parse_args(argv)
     run, spi, flips, params, info = generate(args.scenario, args.seed, args.long)
     write(args.out, run, spi, flips, params, info)
-    if args.emulate:
+    if args.emulate and run.variant == "B":
+        from .downlink import emulate_directory
+        emulate_directory(args.out)
+    elif args.emulate:
         from .emulate import emulate_directory
         emulate_directory(args.out)
     print(f"{args.scenario} seed {args.seed}: {sum(s.commands for s in run.links)} commands, "

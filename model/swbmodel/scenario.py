@@ -93,6 +93,9 @@ class Run:
     log_drain: int = 2
     flips_timed: list = field(default_factory=list)
     setup_waits: list = field(default_factory=list)
+    variant: str = "A"
+    downlinks: list = field(default_factory=lambda: [[], []])
+    blocks: list = field(default_factory=list)
 
 
 def load_scenario(name):
@@ -119,7 +122,10 @@ def build(name, seed, long=False):
     if long:
         params.update(definition.get("long_params", {}))
     run = Run(name, seed, long, params, [LinkScript(i) for i in range(8)])
+    run.variant = definition.get("variant", "A")
     builder(run, random.Random(seed), size)
+    if run.variant == "B" and any(run.links[slot].records for slot in (6, 7)):
+        raise ValueError(f"{name}: slots 6 and 7 are downlinks in variant B and take no script")
     check_addresses(run)
     return run
 
@@ -164,9 +170,9 @@ def config_writes(link, config):
     ]
 
 
-def identity_checks():
+def identity_checks(variant="A"):
     return [
-        files.SpiRead(reg.ID, reg.ID_VARIANT_A),
+        files.SpiRead(reg.ID, reg.ID_VARIANT_B if variant == "B" else reg.ID_VARIANT_A),
         files.SpiRead(reg.STATUS, reg.STATUS_INITIALISED | reg.STATUS_PLL1_LOCKED
                       | reg.STATUS_PLL2_LOCKED),
     ]
@@ -578,3 +584,8 @@ BUILDERS = {
     "errors": build_errors,
     "resets": build_resets,
 }
+
+# Registered last, because their module builds on the helpers above
+from .downlink import DOWNLINK_BUILDERS  # noqa: E402
+
+BUILDERS.update(DOWNLINK_BUILDERS)

@@ -107,19 +107,41 @@ module swb_tb_top #(
   end
 `endif
 
-  // SPACEWIRE NODES
-  int node_errors  [0:LINKS-1];
-  bit node_done    [0:LINKS-1];
-  int node_packets [0:LINKS-1];
+  // SPACEWIRE NODES AND DOWNLINK RECEIVERS
+  // In variant B slots 6 and 7 carry downlinks, so their pins go to an HDLC
+  // receiver that also drives the stop request on link_d_in.
+  int      node_errors  [0:LINKS-1];
+  bit      node_done    [0:LINKS-1];
+  int      node_packets [0:LINKS-1];
+  realtime node_last_rx [0:LINKS-1];
+  bit      close_request = 1'b0;
   logic [LINKS*32-1:0] all_replies;
 
   for (genvar i = 0; i < LINKS; i++) begin : link
-    swb_tb_spw_node #(.INDEX(i)) node (
-      .d_out(link_d_in[i]), .s_out(link_s_in[i]),
-      .d_in(link_d_out[i]), .s_in(link_s_out[i]),
-      .seed(seed), .all_replies(all_replies),
-      .errors(node_errors[i]), .done(node_done[i]), .rx_packets(node_packets[i])
-    );
+    if (VARIANT == "B" && i >= 6) begin : downlink
+      swb_tb_hdlc_rx #(.INDEX(i - 6)) receiver (
+        .line_d(link_d_out[i]), .line_clk(link_s_out[i]), .stop(link_d_in[i]),
+        .errors(node_errors[i]), .done(node_done[i]), .rx_frames(node_packets[i])
+      );
+      assign link_s_in[i] = 1'b0;
+      always @(receiver.last_rx_time) node_last_rx[i] = receiver.last_rx_time;
+      initial begin
+        wait (close_request);
+        receiver.close_files();
+      end
+    end else begin : spacewire
+      swb_tb_spw_node #(.INDEX(i)) node (
+        .d_out(link_d_in[i]), .s_out(link_s_in[i]),
+        .d_in(link_d_out[i]), .s_in(link_s_out[i]),
+        .seed(seed), .all_replies(all_replies),
+        .errors(node_errors[i]), .done(node_done[i]), .rx_packets(node_packets[i])
+      );
+      always @(node.last_rx_time) node_last_rx[i] = node.last_rx_time;
+      initial begin
+        wait (close_request);
+        node.close_files();
+      end
+    end
     assign all_replies[32*i +: 32] = node_packets[i];
   end
 
@@ -203,14 +225,8 @@ module swb_tb_top #(
   function automatic realtime last_traffic();
     realtime last;
     last = spi.last_activity;
-    if (link[0].node.last_rx_time > last) last = link[0].node.last_rx_time;
-    if (link[1].node.last_rx_time > last) last = link[1].node.last_rx_time;
-    if (link[2].node.last_rx_time > last) last = link[2].node.last_rx_time;
-    if (link[3].node.last_rx_time > last) last = link[3].node.last_rx_time;
-    if (link[4].node.last_rx_time > last) last = link[4].node.last_rx_time;
-    if (link[5].node.last_rx_time > last) last = link[5].node.last_rx_time;
-    if (link[6].node.last_rx_time > last) last = link[6].node.last_rx_time;
-    if (link[7].node.last_rx_time > last) last = link[7].node.last_rx_time;
+    for (int i = 0; i < LINKS; i++)
+      if (node_last_rx[i] > last) last = node_last_rx[i];
     return last;
   endfunction
 
@@ -230,13 +246,14 @@ module swb_tb_top #(
       end
     end
 
-    for (int i = 0; i < LINKS; i++) close_node(i);
+    close_request = 1'b1;
+    #1;
     spi.close_files();
     sram.finish_files();
 
     total = timeouts + spi_errors + sram_errors + x_errors;
     for (int i = 0; i < LINKS; i++) total += node_errors[i];
-    $display("TOP: %0.0f us simulated, %0d SPI frames, packets received per link %0d %0d %0d %0d %0d %0d %0d %0d",
+    $display("TOP: %0.0f us simulated, %0d SPI frames, packets (downlinks: frames) received per link %0d %0d %0d %0d %0d %0d %0d %0d",
              $realtime / 1e6, spi_frames, node_packets[0], node_packets[1], node_packets[2],
              node_packets[3], node_packets[4], node_packets[5], node_packets[6], node_packets[7]);
     $display("TOP: errors: links %0d %0d %0d %0d %0d %0d %0d %0d, SPI %0d, SRAM %0d, unknown outputs %0d, time-out %0d",
@@ -256,23 +273,11 @@ module swb_tb_top #(
     string text;
     text = "";
     for (int i = 0; i < LINKS; i++)
-      if (!node_done[i]) text = {text, $sformatf(" link%0d", i)};
+      if (!node_done[i])
+        text = {text, VARIANT == "B" && i >= 6 ? $sformatf(" dl%0d", i - 6) : $sformatf(" link%0d", i)};
     if (!spi_done) text = {text, " spi"};
     if (!flips_done) text = {text, " flips"};
     return text;
   endfunction
-
-  task automatic close_node(input int i);
-    case (i)
-      0: link[0].node.close_files();
-      1: link[1].node.close_files();
-      2: link[2].node.close_files();
-      3: link[3].node.close_files();
-      4: link[4].node.close_files();
-      5: link[5].node.close_files();
-      6: link[6].node.close_files();
-      default: link[7].node.close_files();
-    endcase
-  endtask
 
 endmodule
