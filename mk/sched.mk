@@ -1,7 +1,7 @@
 SCHED_BUILD  := build/sched
 SCHED_MODEL  := model/murphi/sched_pipeline.m
 SCHED_RUMUR  := rumur --threads 2 --pack-state off --deadlock-detection off --counterexample-trace diff
-SCHED_RTL    := rtl/swb_sched.v rtl/swb_sched_skid.v rtl/swb_secded_enc.v
+SCHED_RTL    := rtl/swb_sched.v rtl/swb_sched_skid.v rtl/swb_sched_eq.v rtl/swb_secded_enc.v
 SCHED_SRC    ?= rtl
 SCHED_SEEDS  ?= 1 2 3 4
 SCHED_CYCLES ?= 20000

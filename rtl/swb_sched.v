@@ -217,16 +217,26 @@ module swb_sched #(
   reg [EW-1:0]      mrg_ent_q [0:7];
   reg [NREQ-1:0]    gnt_q;                  // last grant, taken or killed
   reg [7:0]         rf_q;
-  reg [NREQ-1:0]    sel_hit;
+  wire [NREQ-1:0]   sel_hit;
 
   genvar r, e;
   generate
     for (r = 0; r < NREQ; r = r + 1) begin : g_cmp
-      wire sel_eq = sel_alloc && sel_addr == head_addr[r];
+      wire sel_eq, sel_eq_q;
+
+      swb_sched_eq u_sel (.a(head_addr[r]), .b(sel_addr), .equal(sel_eq));
+      swb_sched_eq u_sel_q (.a(head_addr_q[r]), .b(sel_addr), .equal(sel_eq_q));
+
+      assign sel_hit[r] = sel_alloc && sel_eq_q;
+
       for (e = 0; e < ENTRIES; e = e + 1) begin : g_entry
+        wire ent_eq;
+
+        swb_sched_eq u_ent (.a(head_addr[r]), .b(ent_addr[e]), .equal(ent_eq));
+
         always @(posedge clk)
-          match_q[r*ENTRIES + e] <= (ent_valid[e] && ent_addr[e] == head_addr[r]) ||
-                                    (sel_eq && sel_ent == e);
+          match_q[r*ENTRIES + e] <= (ent_valid[e] && ent_eq) ||
+                                    (sel_alloc && sel_eq && sel_ent == e);
       end
     end
   endgenerate
@@ -311,9 +321,6 @@ module swb_sched #(
   reg [EW-1:0]   merge_ent [0:7];
 
   always @* begin
-    for (i = 0; i < NREQ; i = i + 1)
-      sel_hit[i] = sel_alloc && head_addr_q[i] == sel_addr;
-
     for (i = 0; i < 8; i = i + 1) begin
       merging[i]      = mrg_q[i] || (sel_hit[i] && sel_rmw);
       block[i]        = sel_hit[i] && !sel_rmw;

@@ -4,7 +4,7 @@ work=$1
 mkdir -p "$work"
 
 mutants=(
-  "swb_sched.v#sel_hit[i] = sel_alloc && head_addr_q[i] == sel_addr;#sel_hit[i] = 1'b0;"
+  "swb_sched.v#assign sel_hit[r] = sel_alloc && sel_eq_q;#assign sel_hit[r] = 1'b0;"
   "swb_sched.v#else if (pipe_kind[LAT-3] == P_RMW && n_ent[EW-1:0] == pipe_ent[LAT-3])#else if (pipe_kind[LAT-2] == P_RMW && n_ent[EW-1:0] == pipe_ent[LAT-2])"
   "swb_sched.v#wire          dec_wb   = dec_ue ? dec_full :#wire          dec_wb   = dec_ue ? 1'b0 :"
   "swb_sched.v#(|dec_mask || rd_status == 2'd1)#(rd_status == 2'd1)"
@@ -27,7 +27,7 @@ for index in "${!mutants[@]}"; do
     continue
   fi
   if ! verilator --lint-only -Wno-fatal -I"$copy" --top-module swb_sched "$copy/swb_sched.v" \
-      "$copy/swb_sched_skid.v" "$copy/swb_secded_enc.v" > "$work/m$index.lint" 2>&1; then
+      "$copy/swb_sched_skid.v" "$copy/swb_sched_eq.v" "$copy/swb_secded_enc.v" > "$work/m$index.lint" 2>&1; then
     echo "plant $index: does not build"
     missed=1
     continue
