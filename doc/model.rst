@@ -39,6 +39,12 @@ Modules
      - a transaction-level bridge that runs the scripts
    * - ``replay``, ``check``
      - replay of the issue trace and the result checker
+   * - ``hdlc``
+     - block parsing, FCS-16 bytes, zero insertion, flags and abort, the line
+       bits of a frame or block, and a line decoder for captured bits
+   * - ``downlink``
+     - variant B scenarios, the downlink checks, and an emulator of the two
+       engines for good runs
 
 The column test compares ``ecc.hsiao_columns`` with ``rtl/swb_secded_cols.vh``,
 so the model and the RTL tables are derived separately.
@@ -147,6 +153,28 @@ with reads of the EDAC counters, the buffer counters and the error log.
        go out as soon as the links restart, then reads of everything
      - core reset in mid-traffic, R8
      - 152 commands, 0.44 ms
+   * - ``dl_block``
+     - variant B, links 0 and 1 write two blocks for each downlink in plain
+       writes of random size, the host starts both downlinks together, polls
+       ``DL_STATUS`` and ``DL_FRAMES``, then reads and clears ``IRQ_STATUS``.
+       Links 2 to 5 run their own traffic throughout
+     - framing, zero insertion (one frame of each block is made of 0x7E, 0xFF
+       and similar bytes), end by zero length and by block length, interrupts
+     - 46 commands, 16 frames, 0.67 ms
+   * - ``dl_stop``
+     - variant B, the stop input rises in frame 2 on downlink 0, a stop pulse
+       with the input disabled and then a host stop in frame 3 on downlink 1,
+       then a second round of whole blocks
+     - early end by either cause, count of frames sent, restart after an early
+       end
+     - 51 commands, 0.75 ms
+   * - ``dl_error``
+     - variant B, a double flip in a word of frame 3 on downlink 0, a length of
+       2,304 in frame 3 on downlink 1, then a whole block on downlink 0 and a
+       block whose length cuts its last frame on downlink 1
+     - abort on the line, uncorrectable and format errors, restart after an
+       error
+     - 55 commands, 1 flip, 0.73 ms
 
 The generator times the SPI frames and the flips from an emulator run. Its
 figures are rough: initialisation at three cycles a word (as the RTL does it),
@@ -214,6 +242,26 @@ below is counted once for every time it is applied.
      - ``sram.img`` lists exactly the written words, each equal to the
        replay, no word left with a single flip, clean words equal to the last
        write, the log's flips equal to ``flips.stim``
+   * - ``dl.read_*``, ``dl.block_end``
+     - the reads of requesters 14 and 15 are consecutive words from each
+       block's base, never past its end, and every word read clean or
+       corrected holds the bytes that the links wrote before the start. The
+       block's end follows from those words
+   * - ``dl.frame``, ``dl.fcs``, ``dl.frames_missing``, ``dl.frame_extra``
+     - every received frame equals the framing of the words as the trace read
+       them, in order. A frame that holds a byte of an uncorrectable word ends
+       with an abort after a prefix of its bytes, and nothing of that block
+       follows it
+   * - ``dl.early_end``, ``dl.stop_*``
+     - an early block sends a prefix of its frames, fewer than all. With the
+       stop input enabled no frame of the block starts more than 2 µs after
+       the input rises (synchronizer plus an opening flag already on the line).
+       With it disabled a pulse must not end the block
+   * - ``dl.status_*``, ``dl.frames_*``, ``dl.irq_pending``
+     - polls of ``DL_STATUS`` show no end bit while busy and one stable value
+       after, which is the block's end. ``DL_FRAMES`` never falls within a
+       block and ends at the count of whole frames received. The SPI status
+       bit 2 agrees with every ``IRQ_STATUS`` value that the script expects
 
 A double flip is never returned silently because its read must carry trailer
 0x10 and EEP, and its partial write status 0x10. A single flip must be
@@ -233,6 +281,12 @@ Not checked
   RTL runs and in hand-written traces of the tests.
 - No scenario places a merge into a scrub entry on purpose, because the
   scrub slot cannot be aimed at from a link script.
+- The ``irq_n`` pin in variant B. The interrupt is seen only through the SPI
+  status byte.
+- The time at which a host stop reaches the engine, so a host stop is checked
+  only for its count and status.
+- An uncorrectable word that holds a length field, or bytes of two frames.
+  The model aborts the first frame that touches it, and no scenario builds it.
 
 The tests corrupt a good emulator run (a trace line, a reply byte, an end
 marker, an image word, a log word, a flip, an SPI read, a missing file) and

@@ -47,6 +47,11 @@ Models
    * - SRAM pair and board
      - ``swb_tb_sram.sv``, ``swb_tb_transport.sv``
      - the two chips seeing different accesses, one chip clock missing
+   * - HDLC receiver, one a downlink (variant B)
+     - ``swb_tb_hdlc_rx.sv``
+     - a forwarded clock phase other than 50 ns, data that changes less than
+       40 ns before or 10 ns after a rising edge, unknown data, a frame that
+       shares its opening flag, script errors
    * - Top
      - ``swb_tb_top.sv``
      - time-out, unknown control outputs after reset (four-state runs)
@@ -72,6 +77,22 @@ bridge always has up to 56 characters in hand unless the script says ``C 0``.
 ``DROP``, ``PERR`` and ``Y`` all end with the node resetting its own link.
 After ``PERR`` this is needed, because the bridge stops at the bad character
 and the node would otherwise pour its next packet into a dead link.
+
+Downlink receiver
+~~~~~~~~~~~~~~~~~
+
+With ``VARIANT`` = "B" the bench puts an HDLC receiver on slots 6 and 7
+instead of a SpaceWire node. It samples ``link_d_out`` on the rising edge of
+``link_s_out``, reading both lines 1 ps after they move as the node does. It
+hunts for a flag, removes the zero after five ones, and ends a frame on a flag
+or on seven ones. Frames go to ``dl<k>.rx`` with the FCS as received, so the
+checker judges the FCS. A phase of the forwarded clock longer than 1 µs is
+taken as a stopped clock and not checked. The receiver also drives the stop
+request on ``link_d_in`` from ``dl<k>.stim`` and ties ``link_s_in`` low.
+
+The receiver counts as traffic for the end of the run only while it holds
+more than a flag's worth of bits, because the flags between frames never
+stop.
 
 SPI host
 ~~~~~~~~
@@ -178,9 +199,19 @@ Targets
    * - ``top-icarus``
      - smoke in Icarus with the unknown-output check from 30 µs
    * - ``top-selftest``
-     - the models against each other in both simulators (14 cases each), and
+     - the models against each other in both simulators (19 cases each), and
        the unknown-output check on a quiet stand-in for ``swb_top``, clean
-       and with ``irq_n`` unknown (30 cases, every bad case must fail)
+       and with ``irq_n`` unknown (40 cases, every bad case must fail). The
+       HDLC receiver takes a line made by the model (whole frames, an abort,
+       0x7E and 0xFF payloads), the same line with a shared flag, and the good
+       line with a late data change, a change right after the rising edge or
+       a short clock phase
+   * - ``vb-top``
+     - dl_block, dl_stop and dl_error in variant B (``VB_SEEDS``,
+       ``VB_JOBS``), under ``build/vb``
+   * - ``vb-test``, ``vb-selfcheck``
+     - the tests of the HDLC model and the downlink checks, and the three
+       scenarios through the emulator and the checker
 
 Results
 -------
@@ -239,6 +270,41 @@ made of continuous assignments (``swb_top.v``, ``swb_sram.v``, the SEC-DED
 modules) are not in that figure. The lowest files were ``swb_slot.v`` (57%)
 and ``swb_host.v`` (84%).
 
+Variant B, ``make vb-top VB_SEEDS="1 2"``, all six cases pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - Simulated
+     - Frames (seed 1)
+     - Checks passed (seed 1 / 2)
+     - Result
+   * - dl_block
+     - 668 µs
+     - 16 whole
+     - 14,693 / 14,435
+     - pass
+   * - dl_stop
+     - 748 µs
+     - 2 + 3 before the stops, 10 after
+     - 15,633 / 15,665
+     - pass
+   * - dl_error
+     - 730 µs
+     - 2 whole and an abort, 2 before the format error, 4 + 3
+     - 15,446 / 15,265
+     - pass
+
+The first run of dl_block timed out because the receiver counted the idle
+flags as traffic and the run never went quiet. The checker passed that run's
+files. With the receiver fixed, the design, the model and the bench agreed on
+every run. In dl_stop
+the stop input rose inside frame 2 of downlink 0 and that frame finished
+whole with no frame after it. Downlink 1 ignored its stop pulse with the
+input disabled and ended after frame 3 on the host stop. In dl_error the
+frame holding the double flip ended with an abort after its first 5 bytes.
+
 What was not run:
 
 - ``top-icarus`` on the bridge. Icarus needs about eight minutes to elaborate
@@ -246,3 +312,6 @@ What was not run:
   ``swb_sched.v``. The unknown-output check was only shown on the stand-in.
 - The netlist smoke test, device resets and lock losses in a scenario (no
   scenario sets the keys), and the long scenarios.
+- The variant B scenarios in Icarus, with coverage, or against the
+  netlist. Variant A was rerun only for smoke (seed 1, pass) after the
+  bench took the downlink receivers.

@@ -265,3 +265,24 @@ def test_downlink_monitor_missing(runs, tmp_path):
     run = copy_run(runs, "dl_block", tmp_path)
     (run / "dl1.rx").unlink()
     assert "files.read" in failed_checks(run)
+
+
+def test_block_end_differs_from_the_scenario(runs, tmp_path):
+    run = copy_run(runs, "dl_error", tmp_path)
+    import json
+    description = json.loads((run / "scenario.json").read_text())
+    description["blocks"][0]["end"] = "complete"
+    (run / "scenario.json").write_text(json.dumps(description))
+    assert "dl.block_end" in failed_checks(run)
+
+
+def test_stop_obeyed_while_disabled(runs, tmp_path):
+    run = copy_run(runs, "dl_stop", tmp_path)
+
+    def edit(records):
+        stop = next(r.time for r in records if isinstance(r, files.StopChange) and r.level)
+        return [r for r in records if not isinstance(r, files.LineFrame)
+                or r.start < stop or r.start > stop + 100000]
+
+    rewrite_monitor(run / "dl1.rx", edit)
+    assert "dl.stop_ignored" in failed_checks(run)

@@ -342,14 +342,14 @@ def expect_block(result, checks):
     data, bad = block_bytes(result, checks)
     parsed = hdlc.parse_block(data, result.length)
     result.total = len(hdlc.parse_block(result.intended).frames)
+    result.derived = {hdlc.COMPLETE: "complete", hdlc.FORMAT_ERROR: "format",
+                      hdlc.UNREAD: "unread"}[parsed.end]
     for frame in parsed.frames:
         if bad & set(range(frame.offset, frame.end)):
             result.expected.append((hdlc.frame_bytes(frame.payload), hdlc.END_ABORT))
             result.derived = "error"
-            return
+            break
         result.expected.append((hdlc.frame_bytes(frame.payload), hdlc.END_FLAG))
-    result.derived = {hdlc.COMPLETE: "complete", hdlc.FORMAT_ERROR: "format",
-                      hdlc.UNREAD: "unread"}[parsed.end]
     if result.end != "early":
         checks.expect("dl.block_end", result.derived == result.end,
                       f"{result.name}: the words read give a block that ends as {result.derived}, "
