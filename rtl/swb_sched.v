@@ -86,7 +86,7 @@ module swb_sched #(
   localparam [2:0] P_WB_SKIP = 3'd5;   // reserved write-back slot left empty
 
   integer i, j;
-  integer n_mrg, n_pipe, n_ent;        // loop variables of clocked blocks
+  integer n_mrg, n_tgt, n_pipe, n_ent; // loop variables of clocked blocks
 
   // SKID FIFOS AND HEADS
 
@@ -193,14 +193,35 @@ module swb_sched #(
   reg [7:0]       ent_member [0:ENTRIES-1]; // slots with a word in the entry
 
   // SEL registers: the grant of the previous cycle
+  // The kind of the grant is reduced from per-requester vectors here rather
+  // than in ARB, which keeps those reductions off the grant path.
   reg [NREQ-1:0] sel_gnt;                   // taken grant, one-hot
-  reg            sel_merge, sel_rmw, sel_full, sel_read;
-  reg            sel_alloc;                 // made an entry
+  reg [NREQ-1:0] sel_kmerge, sel_krmw, sel_kfull, sel_kread;
   reg [19:0]     sel_addr;
-  reg [EW-1:0]   sel_ent;                   // entry made or merged into
-  reg [4:0]      sel_req;
+  reg [EW-1:0]   sel_new;                   // entry a new grant takes
+  reg [EW-1:0]   sel_tgt [0:7];             // entry each slot would merge into
   reg            sel_init;
-  wire [7:0]     sel_slot = sel_gnt[7:0];
+  wire [7:0]     sel_slot  = sel_gnt[7:0];
+  wire           sel_merge = |(sel_gnt & sel_kmerge);
+  wire           sel_rmw   = |(sel_gnt & sel_krmw);
+  wire           sel_full  = |(sel_gnt & sel_kfull);
+  wire           sel_read  = |(sel_gnt & sel_kread);
+  wire           sel_alloc = sel_rmw || sel_full;
+  reg  [EW-1:0]  sel_mrg_ent;
+  reg  [4:0]     sel_req;
+
+  always @* begin
+    sel_mrg_ent = {EW{1'b0}};
+    sel_req     = 5'd0;
+    for (i = 0; i < 8; i = i + 1)
+      if (sel_gnt[i])
+        sel_mrg_ent = sel_mrg_ent | sel_tgt[i];
+    for (i = 0; i < NREQ; i = i + 1)
+      if (sel_gnt[i])
+        sel_req = sel_req | i[4:0];
+  end
+
+  wire [EW-1:0]  sel_ent = sel_merge ? sel_mrg_ent : sel_new;
 
   // CMP AND JUDGE
   // Each head is compared with the table in CMP, and judged in the next
@@ -209,7 +230,7 @@ module swb_sched #(
   // merge or allocation has landed in the entry by the time its next head
   // is judged.
 
-  reg [K:0]         calendar;               // calendar[n]: write-back n+1 cycles ahead
+  reg [K-1:0]       calendar;               // calendar[n]: write-back n+1 cycles ahead
   reg [NREQ*ENTRIES-1:0] match_q;          // requester r at [r*ENTRIES +: ENTRIES]
   reg [NREQ-1:0]    cmp_v;
   reg [NREQ-1:0]    elig_q;
@@ -236,7 +257,7 @@ module swb_sched #(
 
         always @(posedge clk)
           match_q[r*ENTRIES + e] <= (ent_valid[e] && ent_eq) ||
-                                    (sel_alloc && sel_eq && sel_ent == e);
+                                    (sel_alloc && sel_eq && sel_new == e);
       end
     end
   endgenerate
@@ -262,7 +283,7 @@ module swb_sched #(
       hit = |hv || sel_hit[i];
       if (i < 8) begin
         mrg_d[i]     = |(hv & open_to[i]) || (sel_hit[i] && sel_rmw);
-        mrg_ent_d[i] = sel_hit[i] ? sel_ent : {EW{1'b0}};
+        mrg_ent_d[i] = sel_hit[i] ? sel_new : {EW{1'b0}};
         for (j = 0; j < ENTRIES; j = j + 1)
           mrg_ent_d[i] = mrg_ent_d[i] | (hv[j] ? j[EW-1:0] : {EW{1'b0}});
         elig_d[i] = hit ? mrg_d[i] : !calendar[2];
@@ -324,7 +345,7 @@ module swb_sched #(
     for (i = 0; i < 8; i = i + 1) begin
       merging[i]      = mrg_q[i] || (sel_hit[i] && sel_rmw);
       block[i]        = sel_hit[i] && !sel_rmw;
-      merge_ent[i]    = mrg_q[i] ? mrg_ent_q[i] : sel_ent;
+      merge_ent[i]    = mrg_q[i] ? mrg_ent_q[i] : sel_new;
       kind_full[i]    = !merging[i] && (&w_head_q[i][91:84]);
       kind_rmw[i]     = !merging[i] && !(&w_head_q[i][91:84]);
       kind_read[i]    = 1'b0;
@@ -352,28 +373,14 @@ module swb_sched #(
   // A killed grant is masked bit by bit, so no reduction over all
   // requesters sits between the grant and the registers it loads.
   wire [NREQ-1:0] taken   = gnt & ~block;
-  wire            g_merge = |(gnt & merging & ~block);
-  wire            g_rmw   = |(gnt & kind_rmw & ~block);
-  wire            g_full  = |(gnt & kind_full & ~block);
-  wire            g_read  = |(gnt & kind_read & ~block);
-  wire            g_alloc = g_rmw || g_full;
 
-  reg [19:0]   g_addr;
-  reg [4:0]    g_req;
-  reg [EW-1:0] g_ent;
+  reg [19:0] g_addr;
 
   always @* begin
     g_addr = 20'd0;
-    g_req  = 5'd0;
-    g_ent  = {EW{1'b0}};
     for (i = 0; i < NREQ; i = i + 1)
-      if (gnt[i]) begin
-        g_addr = g_addr | head_addr_q[i];
-        g_req  = g_req | i[4:0];
-      end
-    for (i = 0; i < 8; i = i + 1)
       if (gnt[i])
-        g_ent = g_ent | merge_ent[i];
+        g_addr = g_addr | head_addr_q[i];
   end
 
   assign w_pop = taken[7:0];
@@ -384,13 +391,8 @@ module swb_sched #(
       gnt_q       <= {NREQ{1'b0}};
       rr_above    <= {NREQ{1'b1}};
       alloc_ptr   <= {EW{1'b0}};
-      calendar    <= {(K+1){1'b0}};
+      calendar    <= {K{1'b0}};
       sel_gnt     <= {NREQ{1'b0}};
-      sel_merge   <= 1'b0;
-      sel_rmw     <= 1'b0;
-      sel_full    <= 1'b0;
-      sel_read    <= 1'b0;
-      sel_alloc   <= 1'b0;
       wq_credit   <= 8'd0;
       rq_credit   <= 8'd0;
       scrub_ready <= 1'b0;
@@ -403,13 +405,8 @@ module swb_sched #(
       else if (|elig_q)
         rr_above  <= above_next;
       alloc_ptr   <= (alloc_ptr == ENTRIES - 1) ? {EW{1'b0}} : alloc_ptr + 1'b1;
-      calendar    <= {g_rmw, calendar[K:1]};
+      calendar    <= {sel_rmw, calendar[K-1:1]};
       sel_gnt     <= taken;
-      sel_merge   <= g_merge;
-      sel_rmw     <= g_rmw;
-      sel_full    <= g_full;
-      sel_read    <= g_read;
-      sel_alloc   <= g_alloc;
       wq_credit   <= w_pop;
       rq_credit   <= r_pop & r_nonempty;
       scrub_ready <= taken[SCRUB];
@@ -418,10 +415,15 @@ module swb_sched #(
     end
 
   always @(posedge clk) begin
-    sel_addr <= g_addr;
-    sel_ent  <= g_merge ? g_ent : alloc_ptr;
-    sel_req  <= g_req;
-    sel_init <= scrub_init_q;
+    sel_addr   <= g_addr;
+    sel_new    <= alloc_ptr;
+    sel_kmerge <= merging;
+    sel_krmw   <= kind_rmw;
+    sel_kfull  <= kind_full;
+    sel_kread  <= kind_read;
+    sel_init   <= scrub_init_q;
+    for (n_tgt = 0; n_tgt < 8; n_tgt = n_tgt + 1)
+      sel_tgt[n_tgt] <= merge_ent[n_tgt];
   end
 
   // SEL
@@ -684,6 +686,25 @@ module swb_sched #(
       cycle <= 0;
     else
       cycle <= cycle + 1;
+
+  wire         g_merge = |(gnt & merging & ~block);
+  wire         g_rmw   = |(gnt & kind_rmw & ~block);
+  wire         g_full  = |(gnt & kind_full & ~block);
+  wire         g_read  = |(gnt & kind_read & ~block);
+  wire         g_alloc = g_rmw || g_full;
+  reg  [4:0]   g_req;
+  reg  [EW-1:0] g_ent;
+
+  always @* begin
+    g_req = 5'd0;
+    g_ent = {EW{1'b0}};
+    for (i = 0; i < NREQ; i = i + 1)
+      if (gnt[i])
+        g_req = g_req | i[4:0];
+    for (i = 0; i < 8; i = i + 1)
+      if (gnt[i])
+        g_ent = g_ent | merge_ent[i];
+  end
 
   reg [7:0] g_op;
   always @*
