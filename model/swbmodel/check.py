@@ -8,6 +8,7 @@ from pathlib import Path
 
 from . import bridge, ecc, files, packet as pk, registers as reg
 from .replay import MAILBOX, Replay
+from .resets import ResetPlan, check_registers
 from .scenario import RISK_BEGIN, RISK_END
 
 LINKS = 8
@@ -367,7 +368,7 @@ def describe(actual, expected):
 
 # SPI, COUNTERS AND LOG
 
-def check_spi(spi, monitor, info, replay, commands, checks):
+def check_spi(spi, monitor, info, replay, commands, checks, plan=None):
     frames = [r for r in spi if not isinstance(r, files.Delay)]
     resets = soft_reset_frames(spi)
     final = info.get("final_spi_frame", len(frames))
@@ -387,6 +388,10 @@ def check_spi(spi, monitor, info, replay, commands, checks):
         allowed = reg.SPI_STATUS_FIXED | reg.SPI_IRQ_PENDING
         if after_reset:
             allowed |= reg.SPI_NOT_READY | reg.SPI_NOT_ACKNOWLEDGED | reg.SPI_MET_RESET
+        if plan is not None and index in plan.not_ready_allowed:
+            allowed |= reg.SPI_NOT_READY
+        if plan is not None and index in plan.bits_allowed:
+            allowed |= reg.SPI_NOT_ACKNOWLEDGED | reg.SPI_MET_RESET
         checks.expect("spi.status", status.status & ~allowed == 0
                       and status.status & 0xC0 == 0x80,
                       f"spi.rx line {status.line}: status {status.status:02x} on frame "
@@ -432,7 +437,8 @@ def check_spi(spi, monitor, info, replay, commands, checks):
         elif reg.split_link_register(address) and frame.expect is None:
             check_port_register(address, data, commands, resets, checks)
     checks.expect("spi.frames", next(records, None) is None, "spi.rx has more lines than frames")
-    check_log(popped, last_count, events, commands, checks)
+    check_log(popped, last_count, events, commands, checks,
+              plan.optional_drops() if plan is not None else None)
 
 
 def check_port_register(address, data, commands, resets, checks):
@@ -450,7 +456,7 @@ def check_port_register(address, data, commands, resets, checks):
                       f"PORT_ERRORS({link}) counts {value} {name}, the script has {count}")
 
 
-def check_log(popped, last_count, events, commands, checks):
+def check_log(popped, last_count, events, commands, checks, optional_drops=None):
     expected = [(reg.log_entry_word(e.address, e.syndrome,
                                     reg.LOG_KIND_CORRECTED if e.status == "S"
                                     else reg.LOG_KIND_UNCORRECTABLE),
@@ -463,6 +469,11 @@ def check_log(popped, last_count, events, commands, checks):
         kind = entry >> 28 & 3
         if kind == reg.LOG_KIND_DROPPED:
             link = detail & 0x1F
+            if drops[link] <= 0 and optional_drops and optional_drops[link] > 0:
+                # a packet cut by a link-side reset
+                optional_drops[link] -= 1
+                checks.expect("log.dropped", True, "")
+                continue
             checks.expect("log.dropped", drops[link] > 0,
                           f"log entry for a dropped packet on link {link} that the scripts "
                           f"do not drop")
@@ -526,7 +537,9 @@ def check_directory(directory):
     configs = port_configs(spi, checks)
     commands = {link: program(link, loaded[f"stim{link}"], configs[link]) for link in range(links)}
 
-    replay = Replay(loaded["trace"], loaded["log"], checks).run()
+    plan = ResetPlan(directory, info, spi, loaded["params"], loaded, commands, checks)
+
+    replay = Replay(loaded["trace"], loaded["log"], checks, plan.async_core_resets).run()
     check_program_order(commands, replay, checks)
     mailbox = replay.write_streams[MAILBOX] + replay.read_streams[MAILBOX]
     checks.expect("order.mailbox", not mailbox or any(
@@ -540,10 +553,14 @@ def check_directory(directory):
         stim = loaded[f"stim{link}"]
         may_drop = resets or any(isinstance(r, files.DropAfter)
                                  or isinstance(r, files.Send) and r.end in (pk.DROP, pk.PERR)
-                                 for r in stim)
+                                 for r in stim) or link in plan.dropping_links
         replies[link] = check_replies(link, commands[link], loaded[f"rx{link}"], may_drop, checks)
     check_waits(commands, replies, checks)
-    check_spi(spi, loaded["spi_rx"], info, replay, commands, checks)
+    plan.check_commands(replay)
+    plan.check_trace(replay, loaded["trace"], loaded["params"])
+    plan.check_spi(spi, loaded["spi_rx"])
+    check_spi(spi, loaded["spi_rx"], info, replay, commands, checks, plan)
+    check_registers(spi, loaded["spi_rx"], plan, len(commands), checks)
     check_image(loaded["image"], replay, loaded["flips"], checks)
     if info.get("variant") == "B":
         from .downlink import check_downlinks

@@ -6,6 +6,7 @@ generator uses it for its timeline, and the tests use its files as a good run
 for the checker. Link bring-up and reply latencies are rough figures.
 """
 import heapq
+import json
 import sys
 from dataclasses import dataclass, field
 from pathlib import Path
@@ -23,6 +24,9 @@ CORE_RESET_NS = 2000
 TAIL_NS = 5000
 LIMIT_NS = 100e6
 ENTRIES = 12
+PULSE_NS = 2000
+INJECTION_KEYS = ("rst_pulse_at_ns", "rst_pulse_ns", "pll1_loss_at_ns", "pll2_loss_at_ns",
+                  "pll_loss_ns")
 
 
 @dataclass
@@ -36,6 +40,14 @@ class PortCounters:
     def errors_word(self):
         return (min(self.header, 255) | min(self.data_crc, 255) << 8
                 | min(self.length, 255) << 16 | min(self.dropped, 255) << 24)
+
+
+@dataclass(frozen=True)
+class MarkSeen:
+    """A script mark as the node logs it, a comment line of the link monitor."""
+
+    time: int
+    name: str
 
 
 @dataclass
@@ -57,7 +69,9 @@ class Result:
     def write(self, directory):
         directory = Path(directory)
         for link, records in enumerate(self.rx):
-            files.write_link_monitor(directory / f"link{link}.rx", records)
+            lines = [f"# {r.time} F {r.name}\n" if isinstance(r, MarkSeen)
+                     else files.format_received(r) + "\n" for r in records]
+            (directory / f"link{link}.rx").write_text("".join(lines))
         files.write_spi_monitor(directory / "spi.rx", self.spi_rx)
         files.write_trace(directory / "issue.trc", self.trace)
         files.write_sram_log(directory / "sram.log", self.sram_log)
@@ -65,10 +79,11 @@ class Result:
 
 
 class Emulator:
-    def __init__(self, link_scripts, spi_script, flips, params):
+    def __init__(self, link_scripts, spi_script, flips, params, injections=None):
         self.scripts = link_scripts
         self.spi_script = spi_script
         self.flips = flips
+        self.injections = injections or {}
         self.init_words = params["INIT_WORDS"]
         self.scrub_interval = params["SCRUB_INTERVAL"]
 
@@ -92,6 +107,8 @@ class Emulator:
         self.initialised = False
         self.init_done = None
         self.in_reset = False
+        self.link_clock_reset = False
+        self.scrubbing = False
         self.resets = []
         self.reset_registers()
 
@@ -121,6 +138,8 @@ class Emulator:
         self.scrub_position = 0
         self.scrub_passes = 0
         self.fix_queue = []
+        self.link_control = [1] * 8
+        self.mailbox = {reg.MB_ADDR: 0, reg.MB_DATA_LO: 0, reg.MB_DATA_HI: 0}
 
     # EVENT LOOP
 
@@ -150,6 +169,7 @@ class Emulator:
 
     def run(self):
         self.at(RESET_NS, self.initialise)
+        self.schedule_injections()
         for flip in self.flips:
             self.at(flip.time, lambda flip=flip: self.apply_flip(flip))
         for link, script in enumerate(self.scripts):
@@ -267,10 +287,14 @@ class Emulator:
         self.at(self.init_done, self.initialised_now)
 
     def initialised_now(self):
+        if self.in_reset or self.init_done != self.now:
+            return
         self.initialised = True
         for link in range(len(self.scripts)):
             self.at(self.now + LINK_START_NS, lambda link=link: self.set_link_up(link))
-        self.at(self.now + self.scrub_interval * CORE_NS, self.scrub)
+        if not self.scrubbing:
+            self.scrubbing = True
+            self.at(self.now + self.scrub_interval * CORE_NS, self.scrub)
 
     def scrub(self):
         if self.finished:
@@ -288,26 +312,61 @@ class Emulator:
         self.sram_log.append(files.SramAccess(self.clock_base + max(self.cycle, 0) + 2, "X",
                                               flip.word, flip.mask, 0))
 
-    def core_reset(self):
+    def core_reset(self, hold_ns=CORE_RESET_NS, device=False):
         self.in_reset = True
         self.resets.append(self.now)
         for link in range(len(self.scripts)):
             self.set_link_down(link, None)
         self.clock_base += self.cycle + 3
-        self.at(self.now + CORE_RESET_NS, self.core_reset_done)
+        self.at(self.now + hold_ns, lambda: self.core_reset_done(device))
 
-    def core_reset_done(self):
+    def core_reset_done(self, device=False):
         self.in_reset = False
         self.reset_registers()
         self.epoch_start = self.now
         self.cycle = -1
+        if device:
+            self.initialised = False
+            self.initialise()
+            return
+        for link in range(len(self.scripts)):
+            self.at(self.now + LINK_START_NS, lambda link=link: self.set_link_up(link))
+
+    # INJECTED RESETS
+    # A device reset re-initialises the memory. PLL 1 lock loss resets the core
+    # at once, without the quiesce of a soft reset. PLL 2 lock loss resets
+    # every link and nothing else.
+
+    def schedule_injections(self):
+        keys = self.injections
+        if keys.get("rst_pulse_at_ns"):
+            hold = keys.get("rst_pulse_ns", PULSE_NS)
+            self.at(keys["rst_pulse_at_ns"], lambda: self.core_reset(hold, device=True))
+        loss = keys.get("pll_loss_ns", PULSE_NS)
+        if keys.get("pll1_loss_at_ns"):
+            self.at(keys["pll1_loss_at_ns"], lambda: self.core_reset(loss))
+        if keys.get("pll2_loss_at_ns"):
+            self.at(keys["pll2_loss_at_ns"], self.link_clock_lost)
+            self.at(keys["pll2_loss_at_ns"] + loss, self.link_clock_back)
+
+    def link_clock_lost(self):
+        self.link_clock_reset = True
+        for link in range(len(self.scripts)):
+            self.set_link_down(link, None)
+
+    def link_clock_back(self):
+        self.link_clock_reset = False
         for link in range(len(self.scripts)):
             self.at(self.now + LINK_START_NS, lambda link=link: self.set_link_up(link))
 
     # LINKS
 
+    def link_allowed(self, link):
+        return (self.initialised and not self.in_reset and not self.link_clock_reset
+                and self.link_control[link] & 3 == 1)
+
     def set_link_up(self, link):
-        if not self.link_up[link] and not self.in_reset:
+        if not self.link_up[link] and self.link_allowed(link):
             self.link_up[link] = True
             self.rx[link].append(files.LinkEvent(int(self.now), "up"))
 
@@ -325,15 +384,15 @@ class Emulator:
     def node(self, link, script):
         for record in script:
             if isinstance(record, files.Send):
-                while True:
-                    yield "until", lambda: self.link_up[link]
-                    generation = self.generation[link]
-                    yield "delay", (len(record.raw) + 1) * CHARACTER_NS
-                    if generation == self.generation[link]:
-                        self.receive(link, record.raw, record.end)
-                        break
-                    # The link dropped under the packet, which is lost
-                    break
+                yield "until", lambda: self.link_up[link]
+                generation = self.generation[link]
+                finish = self.now + (len(record.raw) + 1) * CHARACTER_NS
+                self.at(finish, lambda: None)
+                yield "until", lambda g=generation, f=finish: (self.now >= f
+                                                               or self.generation[link] != g)
+                # A packet that the link drops under is lost
+                if generation == self.generation[link]:
+                    self.receive(link, record.raw, record.end)
             elif isinstance(record, files.WaitReplies):
                 yield "until", lambda count=record.count: self.received[link] >= count
             elif isinstance(record, files.WaitLink):
@@ -344,6 +403,7 @@ class Emulator:
                 self.cut_budget[link] = record.characters
             elif isinstance(record, files.Mark):
                 self.marks[link, record.name] = self.now
+                self.rx[link].append(MarkSeen(int(self.now), record.name))
         self.link_done[link] = self.now
 
     def receive(self, link, raw, end):
@@ -455,13 +515,15 @@ class Emulator:
         }
         if address in fixed:
             return fixed[address]
+        if address in self.mailbox:
+            return self.mailbox[address]
         split = reg.split_link_register(address)
         if split is None:
             return 0
         link, offset = split
         config, counters = self.configs[link], self.counters[link]
         return {
-            reg.LINK_CONTROL: 1,
+            reg.LINK_CONTROL: self.link_control[link],
             reg.LINK_STATUS: 0xD if self.link_up[link] else 0,
             reg.LINK_ERRORS: 0,
             reg.PORT_ADDRESS: config.logical_address,
@@ -485,18 +547,31 @@ class Emulator:
         elif address == reg.LOG_POP:
             if self.log:
                 self.log.pop(0)
+        elif address in self.mailbox:
+            self.mailbox[address] = data & (0xFFFFF if address == reg.MB_ADDR else 0xFFFFFFFF)
         else:
             split = reg.split_link_register(address)
             if split is None:
                 return
             link, offset = split
             config = self.configs[link]
-            if offset == reg.PORT_ADDRESS:
+            if offset == reg.LINK_CONTROL:
+                self.set_link_control(link, data & 3)
+            elif offset == reg.PORT_ADDRESS:
                 config.logical_address = data & 0xFF
             elif offset == reg.WINDOW_BASE:
                 config.window_base = data & 0xFFF000
             elif offset == reg.WINDOW_LIMIT:
                 config.window_limit = data & 0xFFF000
+
+
+    def set_link_control(self, link, value):
+        was_allowed = self.link_allowed(link)
+        self.link_control[link] = value
+        if was_allowed and not self.link_allowed(link):
+            self.set_link_down(link, None)
+        elif not was_allowed and self.link_allowed(link):
+            self.at(self.now + LINK_START_NS, lambda: self.set_link_up(link))
 
 
 def emulate_directory(directory):
@@ -506,7 +581,12 @@ def emulate_directory(directory):
     spi = files.read_spi_script(directory / "spi.stim")
     flips = files.read_flips(directory / "flips.stim")
     params = files.read_params(directory / "run.params")
-    result = Emulator(links, spi, flips, params).run()
+    injections = {}
+    info = directory / "scenario.json"
+    if info.exists():
+        injections = {k: v for k, v in json.loads(info.read_text()).items()
+                      if k in INJECTION_KEYS}
+    result = Emulator(links, spi, flips, params, injections).run()
     result.write(directory)
     return result
 

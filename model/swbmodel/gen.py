@@ -62,7 +62,13 @@ def generate(name, seed, long=False):
     flips = sorted((files.Flip(int(anchor(link, mark, offset)), word, mask)
                     for link, mark, offset, word, mask in run.flips_timed),
                    key=lambda f: f.time)
-    timeline = Emulator(scripts, spi, flips, params).run()
+
+    # Resets that the bench injects at a time, not from a script
+    injections = {}
+    for key, link, mark, offset, hold in run.injections:
+        injections[f"{key}_at_ns"] = int(anchor(link, mark, offset))
+        injections["rst_pulse_ns" if key == "rst_pulse" else "pll_loss_ns"] = int(hold)
+    timeline = Emulator(scripts, spi, flips, params, injections).run()
 
     # Final checks after the link traffic
     final_frame = sum(1 for r in spi if not isinstance(r, files.Delay))
@@ -73,7 +79,7 @@ def generate(name, seed, long=False):
     spi += [files.SpiRead(reg.EDAC_CORRECTED), files.SpiRead(reg.EDAC_UNCORRECTABLE),
             files.SpiRead(reg.BUFFER_CORRECTED, 0), files.SpiRead(reg.BUFFER_UNCORRECTABLE, 0)]
     spi += run.spi_final + log_drain(run.log_drain)
-    result = Emulator(scripts, spi, flips, params).run()
+    result = Emulator(scripts, spi, flips, params, injections).run()
 
     info = {
         "scenario": name,
@@ -82,6 +88,7 @@ def generate(name, seed, long=False):
         "final_spi_frame": final_frame,
         "run_ns": int(result.end + FINAL_SLACK_NS),
         "timeout_ns": int(2 * result.end + 200000),
+        **injections,
     }
     if run.variant != "A":
         info["variant"] = run.variant

@@ -19,6 +19,11 @@ SCRUBBER, FIX_QUEUE, MAILBOX = 16, 17, 18
 TAIL_CYCLES = 64
 TAIL_ACCESSES = 16
 
+# A core reset asserted at once (device reset, PLL 1 lock loss) can stop a
+# granted access before it reaches the pins in this many last cycles
+ASYNC_TAIL_CYCLES = 16
+NOT_ISSUED = object()
+
 
 @dataclass
 class WriteWord:
@@ -103,10 +108,11 @@ class FlipFate:
 class Replay:
     """Walk the trace and the log together. Failures go to ``checks``."""
 
-    def __init__(self, trace, log, checks):
+    def __init__(self, trace, log, checks, async_resets=False):
         self.trace = trace
         self.log = log
         self.checks = checks
+        self.async_resets = async_resets
 
         self.sram = {}
         self.logical = {}
@@ -126,6 +132,8 @@ class Replay:
         self._unpaired = []
         self._watch = {}
         self._fixes = Counter()
+        self._tail_from = {}
+        self._offset = None
 
     # LOG SIDE
 
@@ -146,9 +154,30 @@ class Replay:
                 return record
         return None
 
+    def _peek_access(self):
+        for record in self.log[self._log_position:]:
+            if record.kind != "X":
+                return record
+        return None
+
+    def _issued(self, kind, address, index, record):
+        """False for an access cut by an asynchronous core reset before the pins."""
+        if index < self._tail_from.get(self.epoch, len(self.trace)):
+            return True
+        access = self._peek_access()
+        if access is None or access.kind != kind or access.address != address:
+            return False
+        if self._offset is None:
+            return True
+        return self._offset - 2 <= access.clock - record.cycle <= self._offset + 1
+
     def _pair(self, kind, address, word, index, record):
         """Pair a trace access with the next R or W line of the log."""
+        if not self._issued(kind, address, index, record):
+            return NOT_ISSUED
         access = self._next_access()
+        if access is not None and self._offset is None and isinstance(record, files.Grant):
+            self._offset = access.clock - record.cycle
         if access is None:
             self._unpaired.append((index, record))
             return word
@@ -187,6 +216,8 @@ class Replay:
     # TRACE SIDE
 
     def run(self):
+        if self.async_resets:
+            self._find_tails()
         last_cycle = -1
         for index, record in enumerate(self.trace):
             if record.cycle < last_cycle:
@@ -203,7 +234,36 @@ class Replay:
         self._finish(last_cycle)
         return self
 
+    def _find_tails(self):
+        """First trace index of the last cycles of every epoch that a core reset ends."""
+        epoch, last_cycle, ends = 0, -1, []
+        for index, record in enumerate(self.trace):
+            if record.cycle < last_cycle:
+                ends.append((epoch, last_cycle, index))
+                epoch += 1
+            last_cycle = record.cycle
+        for epoch, cycle, end in ends:
+            start = end
+            while start > 0 and self.trace[start - 1].cycle > cycle - ASYNC_TAIL_CYCLES:
+                start -= 1
+            self._tail_from[epoch] = start
+
+    def _abandon(self):
+        """Entries and reads cut by an asynchronous core reset. Memory keeps what reached it."""
+        for entry in self._open.values():
+            self._revert(entry.address)
+        self._open.clear()
+        self._open_by_address.clear()
+        self._plain_reads.clear()
+
+    def _revert(self, address):
+        if address in self.sram:
+            self.logical[address] = ecc.decode_word(self.sram[address]).data
+
     def _new_epoch(self, index, record):
+        self._offset = None
+        if self.async_resets:
+            self._abandon()
         for entry in self._open.values():
             self.checks.fail("trace.entry_open_at_reset",
                              f"entry {entry.number} of line {entry.line} is still open when "
@@ -230,6 +290,8 @@ class Replay:
 
         if op == "R":
             raw = self._pair("R", address, None, index, record)
+            if raw is NOT_ISSUED:
+                raw = None
             read = ReadWord(requester, address, index, record.line, raw=raw,
                             expected=self.logical.get(address))
             self._plain_reads.append(read)
@@ -253,8 +315,9 @@ class Replay:
                               f"line {record.line}: W op with mask {record.mask:02x}")
             word = ecc.encode_word(data)
             stored = self._pair("W", address, word, index, record)
-            self._store(address, stored)
-            self.logical[address] = data
+            if stored is not NOT_ISSUED:
+                self._store(address, stored)
+                self.logical[address] = data
             entry.mask, entry.data = 0xFF, data
             if op == "W":
                 self._add_word(entry, WriteWord(requester, address, 0xFF, data, record.tag, entry,
@@ -262,6 +325,8 @@ class Replay:
             return
 
         entry.raw = self._pair("R", address, None, index, record)
+        if entry.raw is NOT_ISSUED:
+            entry.raw = None
         if op == "F":
             checks.expect("trace.fix_cause", self._fixes[address] > 0,
                           f"line {record.line}: fix of {address:05x} without an earlier "
@@ -402,7 +467,10 @@ class Replay:
                           f"line {record.line}: write-back of {record.word:018x} to "
                           f"{record.address:05x}, the merge gives {entry.write_back:018x}")
         stored = self._pair("W", record.address, record.word, index, record)
-        self._store(record.address, stored)
+        if stored is NOT_ISSUED:
+            self._revert(record.address)
+        else:
+            self._store(record.address, stored)
         self._close(entry)
 
     def _retire(self, index, record):

@@ -93,6 +93,7 @@ class Run:
     log_drain: int = 2
     flips_timed: list = field(default_factory=list)
     setup_waits: list = field(default_factory=list)
+    injections: list = field(default_factory=list)
     variant: str = "A"
     downlinks: list = field(default_factory=lambda: [[], []])
     blocks: list = field(default_factory=list)
@@ -589,3 +590,8 @@ BUILDERS = {
 from .downlink import DOWNLINK_BUILDERS  # noqa: E402
 
 BUILDERS.update(DOWNLINK_BUILDERS)
+
+# Registered last, because their module builds on the helpers above
+from .reset_scenarios import RESET_BUILDERS  # noqa: E402
+
+BUILDERS.update(RESET_BUILDERS)
