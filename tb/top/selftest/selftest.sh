@@ -18,8 +18,11 @@ build() {
 build sram $tb/swb_tb_transport.sv $tb/swb_tb_sram_chip.sv $tb/swb_tb_sram.sv $tb/selftest/swb_tb_selftest_sram.sv || exit 1
 build spw $tb/swb_tb_spw_node.sv $tb/selftest/swb_tb_selftest_spw.sv || exit 1
 build spi $tb/swb_tb_spi_host.sv $tb/selftest/swb_tb_selftest_spi.sv || exit 1
+build hdlc $tb/swb_tb_hdlc_rx.sv $tb/selftest/swb_tb_selftest_hdlc.sv || exit 1
+python3 $tb/selftest/check_hdlc.py make "$out/hdlc_good" || exit 1
+python3 $tb/selftest/check_hdlc.py make "$out/hdlc_shared" shared || exit 1
 
-top="$tb/swb_tb_transport.sv $tb/swb_tb_sram_chip.sv $tb/swb_tb_sram.sv $tb/swb_tb_spw_node.sv $tb/swb_tb_spi_host.sv $tb/swb_tb_top.sv"
+top="$tb/swb_tb_transport.sv $tb/swb_tb_sram_chip.sv $tb/swb_tb_sram.sv $tb/swb_tb_spw_node.sv $tb/swb_tb_spi_host.sv $tb/swb_tb_hdlc_rx.sv $tb/swb_tb_top.sv"
 iverilog -g2012 -DSWB_NETLIST -s swb_tb_top -o "$out/stub.vvp" $tb/selftest/swb_top_stub.sv $top || exit 1
 iverilog -g2012 -DSWB_NETLIST -DSTUB_UNKNOWN -s swb_tb_top -o "$out/stub_unknown.vvp" $tb/selftest/swb_top_stub.sv $top || exit 1
 
@@ -43,6 +46,9 @@ expect() {
   done
   if [ "$name" = spw ] && [ $status -eq 0 ]; then
     python3 $tb/selftest/check_spw.py "$stim" "$dir" >> "$dir/sim.log" 2>&1 || status=1
+  fi
+  if [ "$name" = hdlc ] && [ $status -eq 0 ]; then
+    python3 $tb/selftest/check_hdlc.py check "$stim" "$dir" >> "$dir/sim.log" 2>&1 || status=1
   fi
   local got=PASS
   grep -q "^PASS swb_tb_" "$dir/sim.log" && [ $status -eq 0 ] || got=FAIL
@@ -71,6 +77,11 @@ for sim in verilator icarus; do
   expect spi $sim FAIL +stim_dir=$cases/spi +bad=data
   expect spi $sim FAIL +stim_dir=$cases/spi +spi_css_ns=10
   expect spi $sim FAIL +stim_dir=$cases/spi +spi_gap_ns=150
+  expect hdlc $sim PASS +stim_dir=$out/hdlc_good
+  expect hdlc $sim FAIL +stim_dir=$out/hdlc_shared
+  expect hdlc $sim FAIL +stim_dir=$out/hdlc_good +bad=setup
+  expect hdlc $sim FAIL +stim_dir=$out/hdlc_good +bad=hold
+  expect hdlc $sim FAIL +stim_dir=$out/hdlc_good +bad=period
 done
 
 # the unknown-output check of the top, on a quiet stand-in for the bridge
