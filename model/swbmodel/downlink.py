@@ -106,7 +106,8 @@ def dl_round(blocks, extra=()):
                    files.SpiWrite(reg.downlink_register(k, reg.DL_LENGTH), block["length"]),
                    files.SpiWrite(reg.downlink_register(k, reg.DL_CONTROL), control)]
     events.append((0, starts))
-    finish = record_ns(starts) + max(1.25 * block_ns(b) for b in blocks) + DL_START_LATENCY_NS + 30000
+    longest = max(block_ns(b) for b in blocks)
+    finish = record_ns(starts) + 1.25 * longest + DL_START_LATENCY_NS + 30000
     time = DL_POLL_NS
     while time < finish:
         polls = []
@@ -294,7 +295,8 @@ class BlockResult:
 
     @property
     def name(self):
-        return f"downlink {self.downlink} block {self.index + 1} ({self.base:#x}, {self.length} bytes)"
+        return (f"downlink {self.downlink} block {self.index + 1} "
+                f"({self.base:#x}, {self.length} bytes)")
 
     @property
     def sent(self):
@@ -455,7 +457,8 @@ def check_downlink_registers(results, spi, monitor, checks):
             if result is None:
                 continue
             history = seen.setdefault((k, current[k]), {"status": [], "frames": []})
-            history["status" if offset == reg.DL_STATUS else "frames"].append((data.data, data.line))
+            kind = "status" if offset == reg.DL_STATUS else "frames"
+            history[kind].append((data.data, data.line))
     for key, history in seen.items():
         result = by_block[key]
         statuses, counts = history["status"], history["frames"]

@@ -71,7 +71,8 @@ def parse_block(data, length=None):
             return block
         end = offset + LENGTH_BYTES + size
         if end > length:
-            block.end, block.reason = FORMAT_ERROR, f"frame at {offset} runs {end - length} past the end"
+            block.end = FORMAT_ERROR
+            block.reason = f"frame at {offset} runs {end - length} past the end"
             return block
         if end > len(data):
             block.end = UNREAD
@@ -108,7 +109,8 @@ def frame_bytes(payload):
 
 def fcs_good(data):
     """True if the last two bytes of ``data`` are the FCS-16 of the bytes before."""
-    return len(data) > LENGTH_BYTES and fcs_bytes(data[:-LENGTH_BYTES]) == bytes(data[-LENGTH_BYTES:])
+    data = bytes(data)
+    return len(data) > LENGTH_BYTES and fcs_bytes(data[:-LENGTH_BYTES]) == data[-LENGTH_BYTES:]
 
 
 def byte_bits(data):

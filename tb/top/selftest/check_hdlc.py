@@ -16,7 +16,8 @@ from swbmodel import files, hdlc  # noqa: E402
 def make(directory, shared):
     rng = random.Random(11)
     payloads = [bytes(rng.getrandbits(8) for _ in range(n)) for n in (1, 9, 33)]
-    payloads += [bytes([0x7E, 0xFF, 0x7F, 0xFF, 0xFF, 0x3E]) * 4, bytes(rng.getrandbits(8) for _ in range(40))]
+    payloads.append(bytes([0x7E, 0xFF, 0x7F, 0xFF, 0xFF, 0x3E]) * 4)
+    payloads.append(bytes(rng.getrandbits(8) for _ in range(40)))
     bits = hdlc.byte_bits([hdlc.FLAG] * 3)
     expect = []
     for index, payload in enumerate(payloads):
@@ -36,7 +37,8 @@ def make(directory, shared):
     (directory / "bits.txt").write_text("".join(map(str, bits)) + "\n")
     files.write_downlink_script(directory / "dl0.stim", [files.WaitFrames(2), files.Stop(True),
                                                          files.Delay(500), files.Stop(False)])
-    (directory / "expect.txt").write_text("".join(f"{kind} {data.hex()}\n" for kind, data in expect))
+    lines = "".join(f"{kind} {data.hex()}\n" for kind, data in expect)
+    (directory / "expect.txt").write_text(lines)
 
 
 def check(directory, out):
