@@ -301,6 +301,8 @@ module swb_sched #(
       mrg_ent_q[n_mrg] <= mrg_ent_d[n_mrg];
   end
 
+  wire [NREQ-1:0] gnt;                 // ARB grant, one-hot
+
   always @(posedge clk)
     if (rst) begin
       cmp_v  <= {NREQ{1'b0}};
@@ -327,7 +329,7 @@ module swb_sched #(
   wire [2*NREQ:0] chain   = {elig_q, elig_q & rr_above, elig_q[SCRUB]};
   wire [2*NREQ:0] neg     = ~chain + 1'b1;
   wire [2*NREQ:0] first3  = chain & neg;
-  wire [NREQ-1:0] gnt     = first3[NREQ:1] | first3[2*NREQ:NREQ+1] |
+  assign          gnt     = first3[NREQ:1] | first3[2*NREQ:NREQ+1] |
                             ({{(NREQ-1){1'b0}}, first3[0]} << SCRUB);
 
   // Requesters above the winner come from the same carry chain: chain ^ neg
