@@ -305,7 +305,7 @@ def main(argv=None):
                                                        args.variant)
                                         for name, seed in todo], build_area(args.variant))
             print(f"line coverage of rtl/: {hit} of {total} lines, {100.0 * hit / total:.1f}% "
-                  f"(per file in {BUILD / 'coverage.txt'})")
+                  f"(per file in {build_area(args.variant) / 'coverage.txt'})")
         except RunError as error:
             failed += 1
             print(f"FAIL coverage: {error}")
