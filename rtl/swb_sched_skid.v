@@ -19,6 +19,10 @@ module swb_sched_skid #(
   reg [PTR_BITS:0] wr_ptr;
   reg [PTR_BITS:0] rd_ptr;
 
+  // The scheduler pops only a head it has seen, so pop needs no empty check,
+  // and the incremented pointer is ready before pop arrives.
+  wire [PTR_BITS:0] rd_ptr_next = rd_ptr + 1'b1;
+
   assign nonempty = wr_ptr != rd_ptr;
   assign head     = store[rd_ptr[PTR_BITS-1:0]];
 
@@ -33,8 +37,8 @@ module swb_sched_skid #(
     end else begin
       if (push)
         wr_ptr <= wr_ptr + 1'b1;
-      if (pop && nonempty)
-        rd_ptr <= rd_ptr + 1'b1;
+      if (pop)
+        rd_ptr <= rd_ptr_next;
     end
 
   always @(posedge clk)
@@ -44,6 +48,9 @@ module swb_sched_skid #(
   always @(posedge clk)
     if (!rst && push && wr_ptr == {~rd_ptr[PTR_BITS], rd_ptr[PTR_BITS-1:0]}) begin
       $display("ERROR %m: push into a full skid FIFO, the credit count is wrong");
+      $fatal(1);
+    end else if (!rst && pop && !nonempty) begin
+      $display("ERROR %m: pop of an empty skid FIFO");
       $fatal(1);
     end
 `endif
