@@ -169,12 +169,14 @@ with reads of the EDAC counters, the buffer counters and the error log.
        end
      - 51 commands, 0.75 ms
    * - ``dl_error``
-     - variant B, a double flip in a word of frame 3 on downlink 0, a length of
-       2,304 in frame 3 on downlink 1, then a whole block on downlink 0 and a
-       block whose length cuts its last frame on downlink 1
-     - abort on the line, uncorrectable and format errors, restart after an
-       error
-     - 55 commands, 1 flip, 0.73 ms
+     - variant B, three rounds: a double flip in a payload word of frame 3 on
+       downlink 0 and a length of 2,304 in frame 3 on downlink 1, then a whole
+       block and a block whose length cuts its last frame, then a block whose
+       length leaves one byte of a length field and a double flip in the word
+       that starts with frame 3's length field
+     - abort on the line, uncorrectable and format errors, an error with no
+       frame on the line, restart after an error
+     - 56 commands, 2 flips, 0.97 ms
 
 The generator times the SPI frames and the flips from an emulator run. Its
 figures are rough: initialisation at three cycles a word (as the RTL does it),
@@ -249,9 +251,10 @@ below is counted once for every time it is applied.
        block's end follows from those words
    * - ``dl.frame``, ``dl.fcs``, ``dl.frames_missing``, ``dl.frame_extra``
      - every received frame equals the framing of the words as the trace read
-       them, in order. A frame that holds a byte of an uncorrectable word ends
-       with an abort after a prefix of its bytes, and nothing of that block
-       follows it
+       them, in order. A frame with an uncorrectable payload byte ends with
+       an abort after a prefix of its bytes. An uncorrectable length field
+       leaves no frame on the line, so the block ends with an error and no
+       abort. Nothing of the block follows either
    * - ``dl.early_end``, ``dl.stop_*``
      - an early block sends a prefix of its frames, fewer than all. With the
        stop input enabled no frame of the block starts more than 2 µs after
@@ -285,8 +288,9 @@ Not checked
   status byte.
 - The time at which a host stop reaches the engine, so a host stop is checked
   only for its count and status.
-- An uncorrectable word that holds a length field, or bytes of two frames.
-  The model aborts the first frame that touches it, and no scenario builds it.
+- An uncorrectable word that holds bytes of two frames, or the zero length
+  that ends a block. The model applies the rule above to the first frame that
+  the word touches, and no scenario builds these cases.
 
 The tests corrupt a good emulator run (a trace line, a reply byte, an end
 marker, an image word, a log word, a flip, an SPI read, a missing file) and

@@ -291,17 +291,34 @@ Variant B, ``make vb-top VB_SEEDS="1 2"``, all six cases pass:
      - 15,633 / 15,665
      - pass
    * - dl_error
-     - 730 µs
-     - 2 whole and an abort, 2 before the format error, 4 + 3
-     - 15,446 / 15,265
+     - 972 µs
+     - 2 + abort, 2, 4, 3, 2, 2
+     - 17,407 / 16,558
      - pass
 
 The first run of dl_block timed out because the receiver counted the idle
 flags as traffic and the run never went quiet. The checker passed that run's
-files. With the receiver fixed, the design, the model and the bench agreed on
-every run. In dl_stop
-the stop input rose inside frame 2 of downlink 0 and that frame finished
-whole with no frame after it. Downlink 1 ignored its stop pulse with the
+files. The bench was wrong, and we fixed the receiver.
+
+The third round of dl_error first failed on both seeds:
+
+.. code-block:: text
+
+   FAIL dl.frames_missing: downlink 1 block 3 (0x1c00, 128 bytes): 2 frames on
+   the line, the model expects 3
+
+The double flip sat in the word that holds frame 3's length field. The design
+sent frames 1 and 2 whole, no abort, and reported ``DL_STATUS`` 0x08 and
+``DL_FRAMES`` 2. The model had aborted the first frame that touched the bad
+word. The interface note only says that the frame on the line is aborted, and
+with its length unread frame 3 never reaches the line. We judged the model
+wrong and changed it: an uncorrectable length field ends the block with an
+error and no abort. The design was not changed. The interface note should
+state this case.
+
+With these two fixes the design, the model and the bench agree on every run.
+In dl_stop the stop input rose inside frame 2 of downlink 0 and that frame
+finished whole with no frame after it. Downlink 1 ignored its stop pulse with the
 input disabled and ended after frame 3 on the host stop. In dl_error the
 frame holding the double flip ended with an abort after its first 5 bytes.
 

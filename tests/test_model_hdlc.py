@@ -80,6 +80,25 @@ def test_block_read_in_part_ends_unread():
     assert len(block.frames) == 1 and block.end == hdlc.UNREAD
 
 
+def test_uncorrectable_payload_aborts_its_frame():
+    from swbmodel.downlink import frames_with_error
+    data = hdlc.build_block([b"a" * 6, b"b" * 20, b"c" * 10])
+    parsed = hdlc.parse_block(data)
+    frames = list(frames_with_error(parsed, set(range(16, 24)), len(data)))
+    assert [kind for _, kind in frames] == [hdlc.END_FLAG, hdlc.END_ABORT]
+
+
+def test_uncorrectable_length_field_leaves_no_frame_to_abort():
+    from swbmodel.downlink import frames_with_error
+    data = hdlc.build_block([b"a" * 6, b"b" * 22, b"c" * 10])
+    parsed = hdlc.parse_block(data)
+    assert parsed.frames[2].offset == 32
+    frames = list(frames_with_error(parsed, set(range(32, 40)), len(data)))
+    assert frames[:2] == [(hdlc.frame_bytes(b"a" * 6), hdlc.END_FLAG),
+                          (hdlc.frame_bytes(b"b" * 22), hdlc.END_FLAG)]
+    assert frames[2:] == [None]
+
+
 # LINE DECODER
 
 def test_decoder_returns_the_model_frames():
@@ -154,7 +173,7 @@ def test_good_run_passes(runs, name):
     checks = check.check_directory(runs / name)
     assert checks.ok, checks.messages[:5]
     assert checks.passed["dl.frame"] >= 8
-    assert checks.passed["dl.frames_count"] == 4
+    assert checks.passed["dl.frames_count"] >= 4
 
 
 def test_error_run_has_an_abort(runs):

@@ -157,8 +157,11 @@ def dl_setup(run):
     run.spi_setup = identity_checks("B") + [files.SpiWrite(reg.IRQ_ENABLE, DL_IRQ_BITS)]
 
 
-def write_rounds(run, rng, size, ends):
-    """Link 0 and 1 write every block of every round, then wait for their replies."""
+def write_rounds(run, rng, size, ends, edit=None):
+    """Link 0 and 1 write every block of every round, then wait for their replies.
+
+    ``edit(round, downlink, payloads, data)`` may return other block bytes.
+    """
     rounds = []
     for round_index, round_ends in enumerate(ends):
         blocks = []
@@ -167,6 +170,8 @@ def write_rounds(run, rng, size, ends):
             base = dl_base(downlink, round_index)
             terminate = round_index % 2 == downlink % 2
             data = hdlc.build_block(payloads, terminate)
+            if edit is not None:
+                payloads, data = edit(round_index, downlink, payloads, data)
             blocks.append((downlink, base, payloads, data, end))
             write_block(run.links[downlink], rng, base, data)
         rounds.append(blocks)
@@ -223,48 +228,76 @@ def build_dl_stop(run, rng, size):
 
 
 def build_dl_error(run, rng, size):
-    """A double flip inside frame 3 of downlink 0, a bad length in frame 3 of downlink 1.
+    """Uncorrectable words and format errors, each followed by a block that must run.
 
-    The second round has a frame that runs past the end of the block on
-    downlink 1 and a whole block on downlink 0, read after the error.
+    Round 1: a double flip inside frame 3 on downlink 0, a length of 2,304 in
+    frame 3 on downlink 1. Round 2: a whole block on downlink 0, and a block
+    whose length cuts its last frame on downlink 1. Round 3: a block whose
+    length leaves one byte of a length field on downlink 0, and a double flip
+    in the word that starts with frame 3's length field on downlink 1.
     """
-    rounds = write_rounds(run, rng, size, [["error", "format"], ["complete", "format"]])
+    def edit(round_index, downlink, payloads, data):
+        if (round_index, downlink) == (0, 1):
+            offset = hdlc.parse_block(data).frames[2].offset
+            data = data[:offset] + (0x0900).to_bytes(2, "big") + data[offset + 2:]
+        elif (round_index, downlink) == (2, 1):
+            # frame 2 sized so that frame 3's length field starts a word
+            payloads = list(payloads)
+            offset = 4 + len(payloads[0]) + len(payloads[1])
+            payloads[1] += random_bytes(rng, -offset % 8)
+            data = hdlc.build_block(payloads, True)
+        return payloads, data
 
-    # Downlink 0: a whole word of frame 3's payload gets two flipped bits
-    _, base, payloads, data, _ = rounds[0][0]
+    ends = [["error", "format"], ["complete", "format"], ["format", "error"]]
+    rounds = write_rounds(run, rng, size, ends, edit)
+
+    # Round 1
+    _, base, _, data, _ = rounds[0][0]
     frame = hdlc.parse_block(data).frames[2]
-    first_word = (base + frame.offset + hdlc.LENGTH_BYTES + 7) // 8
-    if 8 * first_word + 8 > base + frame.end:
+    word = (base + frame.offset + hdlc.LENGTH_BYTES + 7) // 8
+    if 8 * word + 8 > base + frame.end:
         raise ValueError("frame 3 of the error block holds no whole word")
-    bits = rng.sample(range(72), 2)
-    run.flips_timed.append((0, "frames", DL_START_NS // 2, first_word, 1 << bits[0] | 1 << bits[1]))
-    error_block = add_block(run, 0, base, data, len(data), "error")
-    error_block["frames"] = 2
+    flip_word(run, rng, word)
+    first = add_block(run, 0, base, data, len(data), "error")
+    first["frames"] = 2
+    first["irq_others"] = 0x6
+    _, base, _, data, _ = rounds[0][1]
+    second = add_block(run, 1, base, data, len(data), "format")
+    second["frames"] = 2
+    sequence = dl_round([first, second])
 
-    # Downlink 1: frame 3's length field says 2,304 bytes
-    _, base, payloads, data, _ = rounds[0][1]
-    offset = hdlc.parse_block(data).frames[2].offset
-    bad = bytearray(data)
-    bad[offset:offset + 2] = (0x0900).to_bytes(2, "big")
-    run.links[1].write(base + offset, bytes(bad[offset:offset + 2]))
-    run.links[1].wait_all()
-    format_block = add_block(run, 1, base, bytes(bad), len(bad), "format")
-    format_block["frames"] = 2
-    error_block["irq_others"] = 0x6
-    sequence = dl_round([error_block, format_block])
-
-    # Round 2: downlink 1's block is cut inside its last frame
-    _, base0, _, data0, _ = rounds[1][0]
-    _, base1, payloads1, data1, _ = rounds[1][1]
-    whole = add_block(run, 0, base0, data0, len(data0), "complete")
+    # Round 2
+    _, base, _, data, _ = rounds[1][0]
+    whole = add_block(run, 0, base, data, len(data), "complete")
     whole["irq_others"] = 0x6
-    cut = add_block(run, 1, base1, data1, len(hdlc.build_block(payloads1, False)) - 3, "format")
-    cut["frames"] = len(payloads1) - 1
+    _, base, payloads, data, _ = rounds[1][1]
+    cut = add_block(run, 1, base, data, len(hdlc.build_block(payloads, False)) - 3, "format")
+    cut["frames"] = len(payloads) - 1
     sequence += dl_round([whole, cut])
+
+    # Round 3
+    _, base, _, data, _ = rounds[2][0]
+    third = hdlc.parse_block(data).frames[2]
+    short = add_block(run, 0, base, data, third.offset + 1, "format")
+    short["frames"] = 2
+    short["irq_others"] = 0x6
+    _, base, _, data, _ = rounds[2][1]
+    head = hdlc.parse_block(data).frames[2]
+    flip_word(run, rng, (base + head.offset) // 8)
+    headless = add_block(run, 1, base, data, len(data), "error")
+    headless["frames"] = 2
+    sequence += dl_round([short, headless])
+
     run.spi_timed.append((0, "frames", DL_START_NS, sequence))
     background(run, rng, run.links[2:6], size["background"])
     dl_setup(run)
-    run.log_drain = 4
+    run.log_drain = 6
+
+
+def flip_word(run, rng, word):
+    """Two flipped bits in a word once its block is written, well before the first start."""
+    first, second = rng.sample(range(72), 2)
+    run.flips_timed.append((0, "frames", DL_START_NS // 2, word, 1 << first | 1 << second))
 
 
 DOWNLINK_BUILDERS = {
@@ -346,16 +379,39 @@ def expect_block(result, checks):
     result.total = len(hdlc.parse_block(result.intended).frames)
     result.derived = {hdlc.COMPLETE: "complete", hdlc.FORMAT_ERROR: "format",
                       hdlc.UNREAD: "unread"}[parsed.end]
-    for frame in parsed.frames:
-        if bad & set(range(frame.offset, frame.end)):
-            result.expected.append((hdlc.frame_bytes(frame.payload), hdlc.END_ABORT))
+    for frame in frames_with_error(parsed, bad, result.length):
+        if frame is None:
             result.derived = "error"
-            break
-        result.expected.append((hdlc.frame_bytes(frame.payload), hdlc.END_FLAG))
+        elif frame[1] == hdlc.END_ABORT:
+            result.expected.append(frame)
+            result.derived = "error"
+        else:
+            result.expected.append(frame)
     if result.end != "early":
         checks.expect("dl.block_end", result.derived == result.end,
                       f"{result.name}: the words read give a block that ends as {result.derived}, "
                       f"the scenario expects {result.end}")
+
+
+def frames_with_error(parsed, bad, length):
+    """Line frames of a parsed block whose bytes at offsets ``bad`` were uncorrectable.
+
+    An uncorrectable payload byte aborts its frame, which is then on the line.
+    An uncorrectable length field leaves no frame on the line to abort, so the
+    block ends there with ``None``. Nothing follows either.
+    """
+    for frame in parsed.frames:
+        if bad & {frame.offset, frame.offset + 1}:
+            yield None
+            return
+        if bad & set(range(frame.offset + hdlc.LENGTH_BYTES, frame.end)):
+            yield hdlc.frame_bytes(frame.payload), hdlc.END_ABORT
+            return
+        yield hdlc.frame_bytes(frame.payload), hdlc.END_FLAG
+    end = parsed.frames[-1].end if parsed.frames else 0
+    if parsed.end == hdlc.COMPLETE and end < length and bad & {end, end + 1}:
+        # the zero length that ends the block
+        yield None
 
 
 def same_frame(frame, expected):
@@ -577,7 +633,10 @@ class DownlinkEmulator(Emulator):
         engine.line = []
         time = self.now + DL_LATENCY_NS
         for frame in parsed.frames:
-            aborted = bool(bad & set(range(frame.offset, frame.end)))
+            if bad & {frame.offset, frame.offset + 1}:
+                engine.end = "error"
+                break
+            aborted = bool(bad & set(range(frame.offset + hdlc.LENGTH_BYTES, frame.end)))
             body = hdlc.frame_bytes(frame.payload)
             sent = len(frame.payload) // 2 if aborted else len(body)
             bits = hdlc.frame_line_bits(frame.payload, sent if aborted else None)
