@@ -51,6 +51,7 @@ HOLD_PATH = re.compile(r"(ERROR|Warning): Hold/min time violation for (clock|pat
 PATH_HEAD = re.compile(r"Info: Critical path report for (clock|cross-domain path) (.+):$")
 PATH_ROW = re.compile(r"Info:\s+(clk-to-q|routing|logic|setup|hold|source|clk-to-clk|clk-skew)\s+[-\d.]+\s+[-\d.]+ ")
 PATH_MORE = re.compile(r"Info:(\s+type curr\s+total name|\s{10,}Sink \S+|\s{10,}Defined in:|\s{20,}\S+:[\d.-]+)$")
+HOLD_ROW = re.compile(r"Info:\s+hold\s+[-\d.]+\s+[-\d.]+ Source (\S+)$")
 PATH_END = re.compile(r"Info: [-\d.]+ ns logic, [-\d.]+ ns routing$")
 HISTOGRAM = re.compile(r"Info: (Slack histogram:|\s+legend: .*|\s*\+ represents .*|\[\s*-?\d+,\s*-?\d+\) \|[*+ ]*)$")
 SUMMARY = re.compile(r"(\d+) warnings, (\d+) errors$")
@@ -97,6 +98,9 @@ def read_log(path):
             if PATH_END.match(line):
                 block = None
                 continue
+            match = HOLD_ROW.match(line)
+            if match and result["hold_paths"]:
+                result["hold_paths"][-1] += ", endpoint %s" % match.group(1)
             if PATH_ROW.match(line) or PATH_MORE.match(line):
                 continue
             raise ReportError("%s:%d: unparsed line in a path report: %s" % (path, number, line))
@@ -205,6 +209,9 @@ def describe_path(entry):
 
 
 # UNITS FROM THE ROUTED NETLIST
+TOP_UNIT = "(top and tool cells)"
+
+
 def unit_of(cell_name):
     match = re.match(r"(g_slot\[\d+\])\.(?:g_[a-z_]+\.)?([^.]+)\.", cell_name)
     if match:
@@ -212,7 +219,7 @@ def unit_of(cell_name):
     match = re.match(r"(u_[A-Za-z0-9_]+)\.", cell_name)
     if match:
         return match.group(1)
-    return "(top and tool cells)"
+    return TOP_UNIT
 
 
 def read_units(path):
@@ -224,13 +231,39 @@ def read_units(path):
     if len(modules) != 1:
         raise ReportError("%s: expected one flattened module, found %d" % (path, len(modules)))
     cells = next(iter(modules.values()))["cells"]
+    owner = {name: unit_of(name) for name in cells}
+
+    # Cells that nextpnr made, carry chains above all, take the unit that most
+    # of their neighbours belong to. Chains are resolved a link at a time.
+    nets = collections.defaultdict(list)
+    for name, cell in cells.items():
+        for bits in cell["connections"].values():
+            for bit in bits:
+                if isinstance(bit, int):
+                    nets[bit].append(name)
+    for _ in range(64):
+        changed = False
+        for name, cell in cells.items():
+            if owner[name] != TOP_UNIT or "$nextpnr" not in name:
+                continue
+            votes = collections.Counter()
+            for bits in cell["connections"].values():
+                for bit in bits:
+                    if isinstance(bit, int) and len(nets[bit]) < 64:
+                        votes.update(owner[other] for other in nets[bit] if owner[other] != TOP_UNIT)
+            if votes:
+                owner[name] = votes.most_common(1)[0][0]
+                changed = True
+        if not changed:
+            break
+
     units = collections.defaultdict(collections.Counter)
     for name, cell in cells.items():
         kind = cell["type"]
         if kind == "TRELLIS_COMB":
             mode = cell.get("parameters", {}).get("MODE", "LOGIC")
             kind = "COMB" if mode == "LOGIC" else "COMB_" + mode
-        units[unit_of(name)][kind] += 1
+        units[owner[name]][kind] += 1
     return units
 
 
