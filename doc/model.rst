@@ -45,6 +45,9 @@ Modules
    * - ``downlink``
      - variant B scenarios, the downlink checks, and an emulator of the two
        engines for good runs
+   * - ``reset_scenarios``, ``resets``
+     - scenarios with one reset alone in mid-traffic, and the checks of what
+       each reset keeps and loses
 
 The column test compares ``ecc.hsiao_columns`` with ``rtl/swb_secded_cols.vh``,
 so the model and the RTL tables are derived separately.
@@ -177,6 +180,27 @@ with reads of the EDAC counters, the buffer counters and the error log.
      - abort on the line, uncorrectable and format errors, an error with no
        frame on the line, restart after an error
      - 56 commands, 2 flips, 0.97 ms
+   * - ``reset_device``
+     - all links busy, ``rst_n`` low for 2 µs in mid-traffic
+     - device reset, memory initialised again, first access after it
+     - 283 commands, 0.61 ms
+   * - ``reset_pll1``
+     - all links busy, PLL 1 unlocked for 10 µs
+     - core reset at once, memory and ``init_done`` kept
+     - 283 commands, 0.58 ms
+   * - ``reset_pll2``
+     - all links busy, PLL 2 unlocked for 4 µs, a window on port 4 and a
+       read outside it after the loss
+     - link-clock reset only, accepted writes drain, host settings kept
+     - 284 commands, 0.63 ms
+   * - ``reset_link``
+     - all links busy, ``LINK_CONTROL(6)`` cleared for 30 µs
+     - link reset by host disable, restart on enable, other links unaffected
+     - 286 commands, 0.62 ms
+   * - ``reset_slot``
+     - all links busy, ``LINK_CONTROL(5)`` slot reset held for 30 µs
+     - slot reset after its accepted writes drain
+     - 269 commands, 0.61 ms
 
 The generator times the SPI frames and the flips from an emulator run. Its
 figures are rough: initialisation at three cycles a word (as the RTL does it),
@@ -187,6 +211,32 @@ frames take. In ``flips`` each flip lands 60 µs after the writes of its word
 have been answered and 60 µs before the reads start, which leaves that much
 margin for a slower or faster testbench. In ``same_word`` the offsets are
 exact because both links wait for the same reply.
+
+Reset scenarios
+~~~~~~~~~~~~~~~
+
+The five ``reset_*`` scenarios share one builder. Every link writes 256 bytes
+of its own 1 KB area and waits for the reply. It then sends writes, masked
+writes and reads of that area without waiting, about 1,200 characters, reads
+the whole area back and writes and reads 40 bytes. A mark ``p`` comes right
+after every packet, so the node logs when each packet ended. The reset is
+applied 25 µs after link 0 has started this traffic, and the bench then lags
+the emulator by about 5 µs.
+
+On the link that the reset covers (link 7 for the device reset and both lock
+losses) a 6 KB read is followed by a 64-byte write into the read's last
+64-byte block, after the mark ``accepted``. The write must wait until the
+read has issued its last word, which needs 2 KB of the reply to drain (about
+100 µs). The reset therefore always meets an accepted write that has not
+issued.
+
+The host writes ``MB_DATA_LO`` and reads it back in every pair of frames from
+10 µs before the reset until well after it. Every frame is then an access, and
+the first frame that is not refused after a core reset is the first access
+after it. The device reset and the lock losses are injected by the bench from
+the keys ``rst_pulse_at_ns``, ``pll1_loss_at_ns``, ``pll2_loss_at_ns`` and
+their durations, which the generator writes into ``scenario.json``. The
+emulator applies the same keys.
 
 Checks
 ------
@@ -229,11 +279,12 @@ below is counted once for every time it is applied.
        its write, a cut reply a prefix of the expected one and only at a
        planned drop
    * - ``link.*``
-     - a link goes down only in a scenario that drops links or resets the core
+     - a link goes down only in a scenario that drops links or resets the core,
+       or when a reset covers it
    * - ``spi.*``
      - a status line per frame and a read line per read frame, status 0x80
-       or 0x84 except on the frame after a soft reset, read values where the
-       script gives them
+       or 0x84 except on the frame after a soft reset and in a not-ready run
+       that a core reset explains, read values where the script gives them
    * - ``edac.*``, ``log.*``, ``port.errors``
      - final counters equal to the corrected and uncorrectable decodes of the
        trace since the last core reset, the popped log entries equal to those
@@ -270,6 +321,67 @@ A double flip is never returned silently because its read must carry trailer
 0x10 and EEP, and its partial write status 0x10. A single flip must be
 corrected in the reply and gone from the final image.
 
+Reset checks
+~~~~~~~~~~~~
+
+The checker takes the resets from ``scenario.json`` and from the SPI script
+(soft reset, ``LINK_CONTROL`` writes). It places the SPI frames in time with
+the bench host's timing (25 ns setup, 50 ns a bit, 200 ns from the last
+rising edge to the next first one). For every link that a reset covers it
+finds the drop and the restart in ``link<i>.rx``.
+
+The node logs every mark it reaches as the comment line ``# t F name`` of its
+monitor. A command whose packet is followed at once by a mark gets the time of
+that mark as the end of its packet, and the checker sorts it as follows:
+
+- Sent before the reset if the packet ended before the link dropped. Its reply
+  may be missing or cut, and a whole reply must arrive before the drop.
+- Cut by the reset if the packet ended between the drop and the restart.
+  Nothing of it issues and it gets no reply.
+- Sent after the reset otherwise. It is served whole like any command, and
+  the first of them is the first access after the reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Checks
+     - Rule
+   * - ``reset.link_*``, ``reset.unexpected_drop``
+     - every covered link drops within 10 µs of the reset, stays down while
+       its cause lasts, is up again within 40 µs after the cause has gone (the
+       initialisation added after a device reset), and drops at no other time
+   * - ``reset.stale_reply``, ``reset.cut_command``, ``reset.first_access``
+     - the rules of the three kinds of command above, and at least one command
+       after each reset on each covered link
+   * - ``reset.write_drained``, ``reset.accepted_write``
+     - after a link-side reset (link, slot, PLL 2) a write sent before it
+       issues whole or not at all, and the write after ``accepted`` issues
+       whole
+   * - ``reset.write_lost``
+     - after a core reset (device, PLL 1, soft) no word of a command sent
+       before it issues
+   * - ``reset.core_resets``, ``reset.init``, ``reset.memory_kept``
+     - the trace restarts its cycle count once for each core reset and at no
+       other time. The first epoch and every epoch after a device reset begin
+       with the initialisation of words 0 to ``INIT_WORDS`` - 1 in order, and
+       the other epochs hold no initialisation write
+   * - ``reset.spi_not_ready``, ``reset.spi_first_access``
+     - every run of not-ready frames falls within a device reset or PLL 1 loss
+       (from 5 µs before it to 40 µs after its end), each of these resets has
+       such a run, and the frame after the run is reported done by the next
+       frame
+   * - ``reset.register``
+     - a read of ``MB_ADDR``, ``MB_DATA_LO``, ``MB_DATA_HI``, ``IRQ_ENABLE``
+       or a port's ``LINK_CONTROL``, ``PORT_ADDRESS`` or window returns the
+       last write that was done, or the reset value after a core reset
+
+A device reset or a PLL 1 loss resets the core at once. In such a run the
+replay accepts that grants of the last 16 cycles before the cycle count
+restarts never reached the pins, and that open entries and reads end without
+their decode or write-back. Memory then holds what the SRAM log wrote. A
+link-side reset may add up to two dropped-packet log entries on each covered
+link.
+
 Not checked
 -----------
 
@@ -291,6 +403,11 @@ Not checked
 - An uncorrectable word that holds bytes of two frames, or the zero length
   that ends a block. The model applies the rule above to the first frame that
   the word touches, and no scenario builds these cases.
+- The ``resets`` scenario has no mark after its packets, so only the ``risk``
+  and ``safe`` marks sort its commands.
+- How fast a link restarts after a reset, beyond the 40 µs bound, and the
+  ``STATUS`` lock bits during a lock loss.
+- The SPI frame reset by ``spi_cs_n`` alone, which no scenario applies.
 
 The tests corrupt a good emulator run (a trace line, a reply byte, an end
 marker, an image word, a log word, a flip, an SPI read, a missing file) and
@@ -298,3 +415,7 @@ require that the matching check fails. Hand-written traces cover the rules that
 the emulator cannot break: a second grant of a word in flight (R1), a merge
 after decode (R2), a write-back without merged bytes, an uncorrectable entry
 with merges (R6), a read of a word in flight and a write stream out of order.
+The reset tests corrupt good emulator runs of the ``reset_*`` scenarios, and
+run emulators that keep a slot's writes through a core reset or let a PLL 2
+loss reset the core or the device. Each ``reset.*`` check fails in at least
+one of them.

@@ -176,7 +176,8 @@ keys of the same names:
      - ``LOCK`` of the PLL model forced low for ``pll_loss_ns`` (default 2 µs)
 
 The lock loss reaches inside ``swb_top``, so a netlist run, compiled with
-``SWB_NETLIST``, leaves it out. No scenario uses these keys yet.
+``SWB_NETLIST``, leaves it out. The scenarios ``reset_device``,
+``reset_pll1`` and ``reset_pll2`` set them (see the model note).
 
 Targets
 -------
@@ -191,8 +192,9 @@ Targets
    * - ``top-smoke``
      - scenario ``smoke``, seed 1
    * - ``top-ci``
-     - smoke, traffic, flag, same_word, read_clear, drop, flips, errors and
-       resets, two at a time (``TOP_SEEDS``, ``TOP_JOBS``)
+     - smoke, traffic, flag, same_word, read_clear, drop, flips, flip_merge,
+       errors, resets and the five ``reset_*`` scenarios, two at a time
+       (``TOP_SEEDS``, ``TOP_JOBS``)
    * - ``top-coverage``
      - the CI set built with ``--coverage-line``, merged, with the share of
        covered lines of every file in ``rtl/``
@@ -327,8 +329,10 @@ What was not run:
 - ``top-icarus`` on the bridge. Icarus needs about eight minutes to elaborate
   ``swb_top`` and then stops at a net used before its declaration in
   ``swb_sched.v``. The unknown-output check was only shown on the stand-in.
-- The netlist smoke test, device resets and lock losses in a scenario (no
-  scenario sets the keys), and the long scenarios.
+- The netlist smoke test and the long scenarios. The ``reset_*`` scenarios
+  and ``flip_merge`` were run on seeds 1 and 2 only outside ``top-ci``
+  (``runs/top_resets.md``), and ``reset_device`` and ``reset_pll2`` fail
+  there.
 - The variant B scenarios in Icarus, with coverage, or against the
   netlist. Variant A was rerun only for smoke (seed 1, pass) after the
   bench took the downlink receivers.
