@@ -103,9 +103,21 @@ for variant in A B; do
             | awk -F'|' '{gsub(/ /, "", $2); gsub(/ /, "", $4); printf "%s %s, ", $2, $4}')
         [ -z "$figure" ] && figure="$(tail -1 "$logs/report_${variant}_s$seed.log")"
         bar "variant $variant seed $seed timing" "$timing" "${figure%, }"
+    done
 
-        if python3 scripts/check_crossings.py --routed "$folder/routed.json" --sdf "$folder/routed.sdf" \
-                --list flow/crossings.tsv --report "$folder/crossings.txt" > "$logs/crossings_${variant}_s$seed.log" 2>&1; then
+    # crossing checks, about 20 minutes each on the full design, two at a time
+    for seed in $seeds; do
+        folder=$out/pnr_${variant}_s$seed
+        ( python3 scripts/check_crossings.py --routed "$folder/routed.json" --sdf "$folder/routed.sdf" \
+              --list flow/crossings.tsv --report "$folder/crossings.txt"; echo $? > "$folder/crossings.rc" ) \
+            > "$logs/crossings_${variant}_s$seed.log" 2>&1 &
+        while [ "$(jobs -rp | wc -l)" -ge $jobs ]; do
+            wait -n
+        done
+    done
+    wait
+    for seed in $seeds; do
+        if [ "$(cat "$out/pnr_${variant}_s$seed/crossings.rc" 2>/dev/null)" = 0 ]; then
             bar "variant $variant seed $seed crossings" pass "$(tail -1 "$logs/crossings_${variant}_s$seed.log")"
         else
             bar "variant $variant seed $seed crossings" FAIL "$(tail -1 "$logs/crossings_${variant}_s$seed.log")"
@@ -118,10 +130,13 @@ for variant in A B; do
     fi
 
     # bitstream of the committed seed
-    if [ -s "$out/pnr_${variant}_s1/swb_top.bit" ]; then
-        bar "variant $variant bitstream (ecppack, seed 1)" pass "$(stat -c %s "$out/pnr_${variant}_s1/swb_top.bit") bytes"
+    # make pnr stops before ecppack when nextpnr reports a timing error, so
+    # the packing is run here on whatever configuration was written.
+    config=$out/pnr_${variant}_s1/swb_top.config
+    if [ -s "$config" ] && ecppack --compress "$config" "$work/swb_top_$variant.bit" > "$logs/ecppack_$variant.log" 2>&1; then
+        bar "variant $variant bitstream (ecppack, seed 1)" pass "$(stat -c %s "$work/swb_top_$variant.bit") bytes"
     else
-        bar "variant $variant bitstream (ecppack, seed 1)" FAIL "no swb_top.bit"
+        bar "variant $variant bitstream (ecppack, seed 1)" FAIL "no configuration or ecppack failed, see logs/ecppack_$variant.log"
     fi
 done
 
