@@ -91,6 +91,38 @@ was added to `swb_top`. The SRAM models reported `address/control hold 0 ps <
 with the core clock. The netlist target now synthesizes from the tree it runs
 in, so the gates and the RTL run always share their sources.
 
+The smoke scenario then passed on the gates. The checker replayed the RTL
+issue trace against the gate-level results, and every result file of the
+gate-level run was equal to that of the RTL run:
+
+    PASS netlist smoke (smoke seed 1, gates built with INIT_WORDS 1024 SCRUB_INTERVAL 64):
+      14505 passed, 0 failed
+    - Verilator: $finish at 237us; walltime 132.991 s; speed 1.792 us/s
+
+## First full place and route of variant A
+
+`pnr_report.py` and the crossing check were run on the first full run
+(`build/pnr_A_s1`, seed 1, synthesized from the working tree of the day).
+
+| Clock | Target MHz | Fmax MHz |
+|---|---|---|
+| clk_core | 90 | 55.17 (fail) |
+| clk_link | 100 | 100.26 |
+| clk_rx[0] to clk_rx[7] | 100 | 155.71 to 191.79 |
+| spi_sck | 20 | 95.55 |
+
+- The worst clk_core path runs 18.13 ns through 16 logic levels, from the
+  write skid of channel 1 in `u_sched` to a distributed RAM of its tag lanes.
+- nextpnr reports 9 hold violations inside `clk_rx[1]`, `clk_rx[5]` and
+  `clk_rx[7]`, with 0.55 to 0.68 ns of clock skew between neighbouring
+  flops. Only 4 DCCAs are used, so the receive clocks run on fabric routing.
+- The crossing check finds 862 endpoints, all listed and within their bounds.
+  It took 18 min 55 s.
+- `ecppack` packs the configuration into 1,361,977 bytes.
+- The 64-bit read data of the eight `u_from_sched` pipes is merged into one
+  register chain (143 flops in slot 7 against 14 in the others), since all
+  eight carry the same word.
+
 ## Line coverage
 
 The nine CI scenarios on a `--coverage-line` build of the top-level testbench
