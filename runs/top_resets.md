@@ -64,6 +64,25 @@ line alone, or the specification and the node accept one final bit before
 the disconnect. Apart from this, the checker found nothing in these runs, and
 the seed 2 run of `reset_device` passed every check.
 
+## PLL 2 loss planted as a core reset
+
+To see `reset_pll2` fail on a bridge whose PLL 2 loss also resets the core, a
+copy of the RTL under `build/resets/bad` takes `pll2_lock` into
+`core_hard_n` of `swb_clkrst`. Seed 1 then fails in the checker as well as on
+the bench error above:
+
+```
+  reset.accepted_write: 1 failed, 0 passed
+  reset.core_resets: 1 failed, 0 passed
+  reset.register: 3 failed, 6 passed
+  reset.spi_not_ready: 1 failed, 0 passed
+  reply.bytes: 39 failed, 221 passed
+```
+
+The queued write was lost, the trace restarted its cycle count, `MB_DATA_LO`
+and the window of port 4 returned to their reset values, and the host was
+refused. The repository's RTL is unchanged.
+
 ## Not checked
 
 - Link restart times beyond the 40 µs bound, the `STATUS` lock bits during a
