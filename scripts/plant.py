@@ -46,6 +46,10 @@ CHECKS = [
     ("flow/", "make constraints-check"),
     ("rtl/swb_sched", "make sched-test"),
     ("rtl/swb_sram", "make sram-test"),
+    ("rtl/swb_scrub", "make sram-test"),
+    ("rtl/swb_fixq", "make sram-test"),
+    ("rtl/swb_dl", "make dl-test"),
+    ("rtl/swb_clkrst", "make host-test"),
     ("rtl/swb_link", "make link-test"),
     ("rtl/swb_afifo", "make link-test"),
     ("rtl/swb_slot", "make slot-test"),
@@ -159,6 +163,9 @@ def run(args):
     caught = missed = 0
     base = os.path.abspath(args.work)
     for row in rows:
+        if row["note"].startswith("equivalent"):
+            print("bug %s: listed as %s, not run" % (row["id"], row["note"]))
+            continue
         root = os.path.join(base, "bug%s" % row["id"])
         shutil.rmtree(root, ignore_errors=True)
         shutil.copytree(".", root, symlinks=True,
