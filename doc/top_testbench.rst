@@ -319,6 +319,11 @@ error and no abort. The design was not changed. The interface note should
 state this case.
 
 With these two fixes the design, the model and the bench agree on every run.
+The three cases with ``--coverage`` (seed 1) reach 232 of 245 lines of
+``swb_dl_dma.v`` and 172 of 184 of ``swb_dl_hdlc.v``. The lines not reached
+belong to a link-clock reset during a block, a host stop before the first
+frame and an uncorrectable low byte of a length field that starts in the
+word before, which no scenario builds.
 In dl_stop the stop input rose inside frame 2 of downlink 0 and that frame
 finished whole with no frame after it. Downlink 1 ignored its stop pulse with the
 input disabled and ended after frame 3 on the host stop. In dl_error the
