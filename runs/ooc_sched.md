@@ -1,0 +1,109 @@
+# Scheduler out of context at 120 MHz
+
+`swb_sched` (skid FIFOs, compare, arbitration, hazard table, merge and
+write-back calendar) was placed and routed alone with `make sched-ooc`. It runs
+yosys `synth_ecp5 -nowidelut` and then nextpnr-ecp5 `--85k --package CABGA381
+--speed 8 --out-of-context --placer static --freq 120 --seed 1`. The target of
+120 MHz is `clk_core` (90 MHz) plus a third. `SRAM_RD_LATENCY` is 6, so the
+write-back distance K is 9 and the table has 13 entries.
+
+## First run
+
+The first build reached 57.8 MHz. ARB compared every head with the access in
+ISS, judged it, ran the round-robin and then muxed the winner's data into the
+entry registers, all in one cycle.
+
+```
+Info: Max frequency for clock 'clk': 57.79 MHz (FAIL at 120.00 MHz)
+Info: 3.62 ns logic, 13.69 ns routing
+```
+
+The path ran from `iss_addr` through the ISS compare, the eligibility, the
+round-robin carry chain and the grant into the merge target and the clock
+enable of `ent_data`, 17 LUT levels. We moved the eligibility one cycle ahead
+(`elig_q`), added a SEL stage between the grant and the SRAM port, and let the
+compare against the entry in SEL only merge or kill the grant. Entry data and
+tags moved into distributed RAM, written in SEL. The pipeline model was
+changed to match and checked again before the RTL.
+
+## Second to fourth runs
+
+| Run | Change | LUT4 | Fmax | Critical path |
+|---|---|---|---|---|
+| 2 | eligibility a cycle ahead, SEL stage, kill | 9,795 | 86.90 MHz | grant, kill reduction over 19 requesters, `sel_gnt` |
+| 3 | CMP stage ahead of JUDGE, kill masked bit by bit | 9,864 | 96.26 MHz | grant, address mux, `ent_addr` of 13 entries |
+| 4 | grant mask folded into `elig_q`, one carry chain | 9,722 | 104.37 MHz | grant, reduction over the grant, `idle` |
+
+Run 3 split the compare from the judgement: CMP registers the match of every
+head with every entry, and JUDGE rechecks the valid bits and adds the compare
+against the entry in SEL. A stream can now be granted every third cycle.
+
+## Fifth to seventh runs
+
+In run 5 a new entry's valid bit and address were written at the end of SEL
+instead of ARB, so the address mux loads only `sel_addr`. CMP compares with the
+entry in SEL for the one cycle in which the table does not hold it yet. `idle`
+now looks at `elig_q` instead of the grant.
+
+| Run | LUT4 | Fmax | Path | Logic | Routing |
+|---|---|---|---|---|---|
+| 5 | 10,214 | 117.48 MHz | `rr_above`, carry chain, grant, subtracter for the next pointer, `rr_above` | 3.13 ns | 5.39 ns |
+| 6 | 10,227 | 109.24 MHz | `elig_q`, carry chain, grant, address mux, `sel_addr` | 3.00 ns | 6.16 ns |
+| 7 | 10,393 | 108.72 MHz | `head_q`, SEL compare (five LUTs), merge, `elig_q` | 2.02 ns | 7.18 ns |
+
+Run 6 took the next pointer from the grant's own carry chain (`chain ^ neg`)
+instead of a second subtracter. Run 7 put the due scrub at the bottom of the
+chain, which removed one LUT after it. Seed 2 of the same netlist reached
+114.42 MHz with the path through a 20-bit address compare in CMP, seven LUTs
+deep.
+
+Both compares showed that synthesis builds a 20-bit equality as a chain of up
+to seven LUTs, at about 24 LUTs each, and the scheduler has 285 of them. We
+wrote the equality as ten bit pairs in `swb_sched_eq` with a `keep` attribute,
+which gives three LUT levels and 14 LUTs.
+
+## Eighth to tenth runs
+
+| Run | Change | LUT4 | FF | Seed 1 | Seed 2 | Critical path (seed 1) |
+|---|---|---|---|---|---|---|
+| 8 | address equality as kept bit pairs | 7,569 | 2,920 | 116.35 MHz | 118.05 MHz | `elig_q`, carry chain, grant, reduction of the grant's kind, `sel_ent` |
+| 9 | grant kind reduced in SEL from registered vectors | 7,707 | 2,970 | 108.93 MHz | 111.11 MHz | `elig_q`, carry chain, grant, pop, `rd_ptr` of a skid FIFO |
+
+Run 8 also took the LUT count from 10,393 to 7,569. In run 9 the reduction
+left ARB, and the path moved to the pop of a skid FIFO placed far from the
+arbiter, with 6.84 ns of its 9.18 ns in routing:
+
+```
+Info: Max frequency for clock 'clk': 108.93 MHz (FAIL at 120.00 MHz)
+Info: 2.34 ns logic, 6.84 ns routing
+```
+
+Run 10 removed the empty check from the pop and computed the next pointer
+ahead of it.
+
+## Result
+
+| Figure | Run 10 |
+|---|---|
+| LUT4 | 7,707 |
+| TRELLIS_COMB (LUTs, carry and RAM logic) | 9,289 |
+| TRELLIS_FF | 2,970 |
+| TRELLIS_DPR16X4 | 256 |
+| CCU2C | 20 |
+| DP16KD | 0 |
+| Fmax, seed 1 | 117.43 MHz |
+| Fmax, seed 2 | 116.59 MHz |
+
+The target of 120 MHz is not met. Seed 1 ends in the address mux of the grant,
+seed 2 in the pop of a skid FIFO behind the SEL compare:
+
+```
+seed 1: elig_q, carry chain, gnt, address mux (3 LUTs), sel_addr   8.52 ns (2.45 logic, 6.07 routing)
+seed 2: sel_gnt, sel_rmw, block, taken, pop, rd_ptr               8.58 ns (1.84 logic, 6.74 routing)
+```
+
+Both paths are short in LUTs and long in routing, because the grant fans out to
+19 heads and 16 skid FIFOs spread over the die. The next step is to pop the
+skid FIFOs and mux the address one cycle after the grant, which makes a
+stream wait four cycles between grants and needs the pipeline model changed
+first. Seeds 3 and 4 were not run.
