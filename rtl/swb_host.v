@@ -151,10 +151,36 @@ module swb_host #(
   // follows the request with the error bit set, so the handshake is idle and
   // in step when the reset ends, and an access that met the reset never looks
   // done.
+  // SLOT STATUS INPUTS
+  // Status and event pulses arrive from every slot across the device and are
+  // registered here first, so that the counters and the read multiplexer only
+  // see short routes. A pulse is counted one cycle later.
+  reg [23:0] link_state_q;
+  reg [7:0]  link_fast_q;
+  reg [31:0] link_error_q;
+  reg [7:0]  link_lost_q;
+  reg [7:0]  evt_packet_q;
+  reg [7:0]  evt_header_discard_q;
+  reg [7:0]  evt_crc_error_q;
+  reg [7:0]  evt_length_error_q;
+  reg [7:0]  evt_drop_q;
+
+  always @(posedge clk) begin
+    link_state_q         <= link_state;
+    link_fast_q          <= link_fast;
+    link_error_q         <= rst ? 32'd0 : link_error;
+    link_lost_q          <= rst ? 8'd0 : link_lost;
+    evt_packet_q         <= rst ? 8'd0 : evt_packet;
+    evt_header_discard_q <= rst ? 8'd0 : evt_header_discard;
+    evt_crc_error_q      <= rst ? 8'd0 : evt_crc_error;
+    evt_length_error_q   <= rst ? 8'd0 : evt_length_error;
+    evt_drop_q           <= rst ? 8'd0 : evt_drop;
+  end
+
   reg        req_meta;
   reg        req_sync;
   reg        access_active;
-  reg        access_step;
+  reg [1:0]  access_step;            // read multiplexer stages passed
   reg        access_toggle;
   reg        access_write;
   reg [15:0] access_addr;
@@ -177,7 +203,7 @@ module swb_host #(
   always @(posedge clk)
     if (rst) begin
       access_active <= 1'b0;
-      access_step   <= 1'b0;
+      access_step   <= 2'd0;
       if (req_sync != ack_toggle) begin
         ack_toggle <= req_sync;
         ack_error  <= 1'b1;
@@ -186,14 +212,14 @@ module swb_host #(
     end else if (!access_active) begin
       if (req_sync != ack_toggle) begin
         access_active <= 1'b1;
-        access_step   <= 1'b0;
+        access_step   <= 2'd0;
         access_toggle <= req_sync;
         access_write  <= spi_req_write;
         access_addr   <= spi_req_addr;
         access_data   <= spi_req_data;
       end
-    end else if (!access_step) begin
-      access_step <= 1'b1;
+    end else if (access_step != 2'd2) begin
+      access_step <= access_step + 2'd1;
     end else begin
       access_active <= 1'b0;
       ack_toggle    <= access_toggle;
@@ -201,7 +227,7 @@ module swb_host #(
       ack_data      <= access_write ? 32'd0 : read_value;
     end
 
-  wire do_write = access_active && !access_step && access_write;
+  wire do_write = access_active && access_step == 2'd0 && access_write;
 
   wire       link_space  = access_addr[15:7] == 9'b0000_0001_0;
   wire [2:0] access_link = access_addr[6:4];
@@ -327,7 +353,7 @@ module swb_host #(
     if (rst)
       drop_pending <= 8'd0;
     else
-      drop_pending <= (drop_pending & ~({7'd0, drop_push} << drop_link)) | evt_drop;
+      drop_pending <= (drop_pending & ~({7'd0, drop_push} << drop_link)) | evt_drop_q;
 
   swb_host_log u_log (
     .clk            (clk),
@@ -401,7 +427,7 @@ module swb_host #(
   wire [23:0] irq_status = {irq_sticky[23:8], 4'd0, irq_sticky[3], log_count != 5'd0, irq_sticky[1:0]};
   wire [23:0] irq_set    = {2'd0, dl_evt_error[1], dl_evt_early[1], dl_evt_done[1],
                             dl_evt_error[0], dl_evt_early[0], dl_evt_done[0],
-                            link_lost, 4'd0, mb_busy && mb_done, 1'b0, evt_uncorrectable, evt_corrected};
+                            link_lost_q, 4'd0, mb_busy && mb_done, 1'b0, evt_uncorrectable, evt_corrected};
   wire [23:0] irq_clear  = write_irq_status ? access_data[23:0] : 24'd0;
 
   always @(posedge clk)
@@ -509,25 +535,25 @@ module swb_host #(
           port_packets[link*32 +: 32] <= 32'd0;
           port_errors[link*32 +: 32]  <= 32'd0;
         end else begin
-          if (link_error[link*4 + 0])
+          if (link_error_q[link*4 + 0])
             link_errors[link*32 + 0 +: 8] <= saturate8(link_errors[link*32 + 0 +: 8]);
-          if (link_error[link*4 + 1])
+          if (link_error_q[link*4 + 1])
             link_errors[link*32 + 8 +: 8] <= saturate8(link_errors[link*32 + 8 +: 8]);
-          if (link_error[link*4 + 2])
+          if (link_error_q[link*4 + 2])
             link_errors[link*32 + 16 +: 8] <= saturate8(link_errors[link*32 + 16 +: 8]);
-          if (link_error[link*4 + 3])
+          if (link_error_q[link*4 + 3])
             link_errors[link*32 + 24 +: 8] <= saturate8(link_errors[link*32 + 24 +: 8]);
 
-          if (evt_packet[link])
+          if (evt_packet_q[link])
             port_packets[link*32 +: 32] <= port_packets[link*32 +: 32] + 32'd1;
 
-          if (evt_header_discard[link])
+          if (evt_header_discard_q[link])
             port_errors[link*32 + 0 +: 8] <= saturate8(port_errors[link*32 + 0 +: 8]);
-          if (evt_crc_error[link])
+          if (evt_crc_error_q[link])
             port_errors[link*32 + 8 +: 8] <= saturate8(port_errors[link*32 + 8 +: 8]);
-          if (evt_length_error[link])
+          if (evt_length_error_q[link])
             port_errors[link*32 + 16 +: 8] <= saturate8(port_errors[link*32 + 16 +: 8]);
-          if (evt_drop[link])
+          if (evt_drop_q[link])
             port_errors[link*32 + 24 +: 8] <= saturate8(port_errors[link*32 + 24 +: 8]);
         end
     end
@@ -540,7 +566,7 @@ module swb_host #(
   always @* begin
     case (access_reg)
       LINK_CONTROL: link_value = {30'd0, slot_reset[access_link], link_enable[access_link]};
-      LINK_STATUS:  link_value = {28'd0, link_fast[access_link], link_state[access_link*3 +: 3]};
+      LINK_STATUS:  link_value = {28'd0, link_fast_q[access_link], link_state_q[access_link*3 +: 3]};
       LINK_ERRORS:  link_value = link_errors[access_link*32 +: 32];
       PORT_ADDRESS: link_value = {24'd0, port_address[access_link*8 +: 8]};
       WINDOW_BASE:  link_value = {8'd0, window_base_page[access_link*12 +: 12], 12'h000};
@@ -574,7 +600,21 @@ module swb_host #(
     endcase
   end
 
-  always @(posedge clk)
-    read_value <= link_space ? link_value : dl_space ? dl_value : global_value;
+  // The read multiplexer takes two cycles: each register space is selected
+  // into its own register first, then one of them is taken.
+  reg [31:0] link_value_q;
+  reg [31:0] dl_value_q;
+  reg [31:0] global_value_q;
+  reg        link_space_q;
+  reg        dl_space_q;
+
+  always @(posedge clk) begin
+    link_value_q   <= link_value;
+    dl_value_q     <= dl_value;
+    global_value_q <= global_value;
+    link_space_q   <= link_space;
+    dl_space_q     <= dl_space;
+    read_value     <= link_space_q ? link_value_q : dl_space_q ? dl_value_q : global_value_q;
+  end
 
 endmodule

@@ -244,6 +244,23 @@ module swb_top #(
         assign evt_buffer_corrected[s]     = 1'b0;
         assign evt_buffer_uncorrectable[s] = 1'b0;
       end else begin : g_link
+        // SLOT SETTINGS
+        // The host's settings are registered beside each slot, so the
+        // window compares never see a route across the device.
+        reg [7:0]  port_address_local;
+        reg [23:0] window_base_local;
+        reg [23:0] window_limit_local;
+        reg        link_enable_local;
+        reg        slot_reset_local;
+
+        always @(posedge clk_core) begin
+          port_address_local <= port_address[8*s +: 8];
+          window_base_local  <= window_base[24*s +: 24];
+          window_limit_local <= window_limit[24*s +: 24];
+          link_enable_local  <= link_enable[s];
+          slot_reset_local   <= slot_reset[s];
+        end
+
         // LINK AND SLOT
         swb_link_io u_link_io (
           .clk_link (clk_link),
@@ -275,7 +292,7 @@ module swb_top #(
           .tx_valid     (tx_valid),
           .tx_char      (tx_char),
           .tx_ready     (tx_ready),
-          .link_enable  (link_enable[s]),
+          .link_enable  (link_enable_local),
           .link_hold    (link_hold),
           .link_state   (link_state[3*s +: 3]),
           .link_fast    (link_fast[s]),
@@ -287,7 +304,7 @@ module swb_top #(
         swb_slot u_slot (
           .clk                (clk_core),
           .rst                (rst_core),
-          .slot_reset         (slot_reset[s]),
+          .slot_reset         (slot_reset_local),
           .init_done          (init_done),
           .rx_valid           (rx_valid),
           .rx_char            (rx_char),
@@ -315,9 +332,9 @@ module swb_top #(
           .rr_err             (q_rr_err[s]),
           .rf_req             (q_rf_req[s]),
           .rf_ack             (q_rf_ack[s]),
-          .port_address       (port_address[8*s +: 8]),
-          .window_base        (window_base[24*s +: 24]),
-          .window_limit       (window_limit[24*s +: 24]),
+          .port_address       (port_address_local),
+          .window_base        (window_base_local),
+          .window_limit       (window_limit_local),
           .evt_packet         (evt_packet[s]),
           .evt_header_discard (evt_header_discard[s]),
           .evt_crc_error      (evt_crc_error[s]),
@@ -341,13 +358,20 @@ module swb_top #(
                s_wq_tag[4*s +: 4], s_rq_valid[s], s_rq_addr[20*s +: 20], s_rf_req[s]})
       );
 
-      swb_pipe #(.WIDTH(1 + 1 + 4 + 1 + 1 + 1 + 64 + 1 + 1), .STAGES(SLOT_STAGES)) u_from_sched (
+      swb_pipe #(.WIDTH(1 + 1 + 4 + 1 + 1 + 1 + 1 + 1), .STAGES(SLOT_STAGES)) u_from_sched (
         .clk (clk_core),
         .rst (rst_core),
         .in  ({s_wq_credit[s], s_wc_valid[s], s_wc_tag[4*s +: 4], s_wc_err[s], s_rq_credit[s],
-               s_rr_valid[s], s_rr_data, s_rr_err, s_rf_ack[s]}),
+               s_rr_valid[s], s_rr_err, s_rf_ack[s]}),
         .out ({q_wq_credit[s], q_wc_valid[s], q_wc_tag[4*s +: 4], q_wc_err[s], q_rq_credit[s],
-               q_rr_valid[s], q_rr_data[64*s +: 64], q_rr_err[s], q_rf_ack[s]})
+               q_rr_valid[s], q_rr_err[s], q_rf_ack[s]})
+      );
+
+      swb_pipe_data #(.WIDTH(64), .STAGES(SLOT_STAGES)) u_read_data (
+        .clk      (clk_core),
+        .in_valid (s_rr_valid[s]),
+        .in       (s_rr_data),
+        .out      (q_rr_data[64*s +: 64])
       );
     end
   endgenerate
