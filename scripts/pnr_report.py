@@ -54,7 +54,7 @@ PATH_MORE = re.compile(r"Info:(\s+type curr\s+total name|\s{10,}Sink \S+|\s{10,}
 HOLD_ROW = re.compile(r"Info:\s+hold\s+[-\d.]+\s+[-\d.]+ Source (\S+)$")
 PATH_END = re.compile(r"Info: [-\d.]+ ns logic, [-\d.]+ ns routing$")
 HISTOGRAM = re.compile(r"Info: (Slack histogram:|\s+legend: .*|\s*\+ represents .*|\[\s*-?\d+,\s*-?\d+\) \|[*+ ]*)$")
-SUMMARY = re.compile(r"(\d+) warnings, (\d+) errors$")
+SUMMARY = re.compile(r"(\d+) warnings?, (\d+) errors?$")
 ROUTER_TAIL = re.compile(r"Info: (Router\d? time .*|Checksum: .*)$")
 FINISHED = "Info: Program finished normally."
 
