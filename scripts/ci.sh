@@ -37,6 +37,7 @@ for unit in sched sram link slot host dl; do
     stage "$unit" make "$unit-test"
 done
 stage top make top-ci
+stage top_b make vb-top
 stage icarus make top-icarus
 
 # SYNTHESIS AND PACKING
