@@ -262,9 +262,11 @@ ENC   4+LAT        new check bits
 WB    2+K          write-back address in its reserved slot, data two clocks later
 ===== ============ ===============================================================
 
-Read data (``rr_valid``) and write completions (``wc_valid``) leave one
-cycle after DEC. A full-word write needs no read. It is issued in ISS with
-check bits encoded from its skid FIFO head a cycle ahead.
+Read data (``rr_*``), write completions (``wc_*``), ``mb_done`` and the event
+port (``evt_*``) are registered and leave one cycle after ``rd_valid``. A
+full-word write needs no read. It is issued in ISS with check bits encoded
+from its skid FIFO head a cycle ahead, and it raises ``wc_valid`` in the same
+cycle position but no event.
 
 Hazard table
 ~~~~~~~~~~~~
@@ -281,7 +283,10 @@ Each head is compared with the table two cycles before ARB and judged in the
 next cycle, which keeps the compare tree off the grant path. A requester is not
 eligible in the two cycles after its own grant, because its head has changed
 since its compare, so a stream is granted at most every third cycle
-(30 M words/s). Until a new entry is written at the end of SEL, CMP, JUDGE and
+(30 M words/s). The scrubber, the fix queue and the mailbox hand their
+requests over with valid and ready. Their ``*_ready`` is registered and comes
+one cycle after the grant, and the next request is then compared and judged,
+so each of them is granted at most every fourth cycle. Until a new entry is written at the end of SEL, CMP, JUDGE and
 ARB compare with it as the entry in SEL. In ARB this is the one grant that the
 registered eligibility cannot have seen. A write that hits the entry in SEL
 merges into it if the entry is a read-modify-write. Any other hit kills the
@@ -295,12 +300,17 @@ Merge window
 
 A slot write merges into a read-modify-write entry (a partial write, a scrub,
 a fix or a partial mailbox write) if it is granted in cycles 1 to ``LAT``
-(1 to 6) after the entry's grant. Its bytes land at the end of SEL, before the
-entry's read result reaches DEC. The window bit of the entry is set at the end
-of SEL and closes at ISS + ``LAT`` - 3. Bytes merge lane by lane and the later write wins. A merge needs
-no bus slot, so it can be granted while ISS holds a write-back.
+(1 to 6) after the entry's grant. Its bytes, mask and member bit land at the
+end of SEL, one cycle after its own grant, and so before the entry's read
+result reaches DEC. The entry's window bit is set at the end of SEL and
+cleared at the end of cycle ``LAT`` - 1 (5), which is the last JUDGE that leads
+to a grant in cycle ``LAT``. Bytes merge lane by lane and the later write wins.
+A merge needs no bus slot, so it can be granted while ISS holds a write-back.
 
-- A full-mask slot write merges in the window like any other slot write.
+- Only read-modify-write entries take merges. A slot write with a full mask
+  merges in the window like any other slot write, because the merge is
+  decided before the mask is looked at. Only a full-mask write that does not
+  merge becomes a full-word write.
 - A write that hits an entry after its window stalls until the entry retires
   and then issues its own access.
 - A write that hits a full-word write entry always stalls.
@@ -310,6 +320,15 @@ no bus slot, so it can be granted while ISS holds a write-back.
 - Completions of one slot can leave in a different order from its grants,
   because a later write may merge into an older entry. The queue matches them
   by tag.
+
+Scheduler timing
+~~~~~~~~~~~~~~~~
+
+Out of context at the 120 MHz target the scheduler reaches 117.43 MHz on seed
+1 and 116.59 MHz on seed 2, with 7,707 LUT4 and no EBR (``runs/ooc_sched.md``).
+Both worst paths run from the grant to the address mux or to the pop of a skid
+FIFO, and most of their delay is routing, because the grant fans out to 19
+heads and 16 skid FIFOs. The target is not met.
 
 Write-back calendar
 ~~~~~~~~~~~~~~~~~~~
@@ -422,8 +441,17 @@ is idle and the next frame is served normally. The SPI-side handshake flops
 are never reset. Every flop of the host has a power-up value equal to its
 reset value, so a start without reset edges shows no unknown output.
 ``spi_miso`` is driven at all times and ``irq_n`` is preset asynchronously by
-the core reset. The worst register read measured in ``host-test`` takes 3
-cycles of the 24-cycle budget.
+the core reset.
+
+The host keeps its wiring to the slots short to avoid long routes across the
+device:
+
+- Slot status and event pulses are registered once at the host, so a pulse
+  is counted one cycle after it arrives.
+- The register read multiplexer takes two cycles. The worst register read in
+  ``host-test`` takes 4 of the 24 cycles of its budget.
+- The host's settings (port address and window) reach each slot
+  through a register placed beside the slot.
 
 Ordering rules
 --------------
@@ -836,8 +864,18 @@ Notes on the rows:
 - A link restarts by itself after its reset if ``LINK_CONTROL(i)`` bit 0 is set,
   which is its reset value. The host needs to do nothing.
 - Replies of commands received before a link reset, a slot reset or a core
-  reset are never sent. Writes among those commands that were accepted still
-  complete in order.
+  reset are never sent. After a link, slot or link-clock reset the accepted
+  writes among those commands still complete in order. A core reset clears
+  the queues, so its accepted writes that have not issued are lost, as the
+  table states.
+- The core reset reaches each slot through a register of its own. It asserts
+  asynchronously and is released on the next ``clk_core`` edge.
+- When ``rst_link`` asserts, it clears the two ODDRX1F cells of each link
+  asynchronously, so D and S both go low at once. On a link whose D and S
+  differed, only one line moves, and the remote can take it as one more bit.
+  The top-level testbench sees this as a parity error or a stray EEP at the
+  device reset and at the PLL 2 lock loss (``runs/top_resets.md``). It is
+  open.
 - The first access after any reset ends must be served normally, and the
   top-level testbench must show it for every reset alone, in mid-traffic.
 
@@ -989,7 +1027,7 @@ Link interface               2        2        receive and transmit FIFO, 1024x1
 Transaction port             1        0        reply queue in distributed RAM
 Ordering queue               10       9        write buffer 4, mask RAM 1, read buffer 4,
                                                tracker in distributed RAM
-Scheduler                    6                 not yet recorded
+Scheduler                    6        0        entry data and tags in distributed RAM
 SRAM controller              2        0        no buffer in EBR
 Host                         4                 not yet recorded, error log in
                                                distributed RAM
@@ -999,7 +1037,9 @@ Downlink (B only)            8        1        frame FIFO 1024x14
 
 A 1024x72 buffer takes four EBRs in their 1024x18 shape. With the estimates,
 variant A needs 116 of 208 EBRs (56%) and variant B 106 (51%). The units
-measured so far take 88 EBRs in variant A (eight links and eight slots). The
+measured so far take 88 EBRs in variant A (eight links and eight slots), and
+the routed variant A design uses exactly those 88 DP16KD
+(``runs/pnr_A_4a61255/README.md``). The
 LUT estimates of the requirements give 49,300 (A) and 46,900 (B) of 83,640
 LUTs (59% and 56%). These figures are estimates, and nothing is padded or cut
 to match them. Two of the four PLLs are used.
@@ -1017,17 +1057,67 @@ downlink registers and interrupts.
   write channel is idle (``wq_valid`` low), and its reads follow the rules of
   a slot's read stream.
 - The engine reads a block of frames from memory into a 16-word read buffer
-  and unpacks it into the frame FIFO (1024x14 with the (14,9) code). It issues
-  a read only when the FIFO has room for every byte of every word in flight.
+  and unpacks it into the frame FIFO (1024x14 with the (14,9) code).  The read
+  buffer carries no ECC.
 - The framer adds flags, zero-bit insertion and the FCS-16 of the interface
   note, and sends at 10 Mb/s from ``clk_link`` with a clock enable every ten
   cycles. The forwarded 10 MHz clock leaves at 50% duty from the same output
   registers as the data.
 - Interrupts are raised on completion, early end and error.
 
-Early end. The framer asks for an early end on its stop input or on a host
-stop. The engine breaks the block the same way as the end-of-process input of
-the controller in *DMA Controller for a Credit-Card Size Satellite Onboard
+A start is taken only while the engine is idle and ``init_done`` is set, and
+is ignored otherwise. A start during ``rst_link`` is accepted, and the engine
+stays busy until the line is back. A core reset clears the engine without a
+flush handshake, because the scheduler is reset with it.
+
+Frame FIFO
+~~~~~~~~~~
+
+The engine writes payload bytes into the frame FIFO and marks the ends with
+control entries (bit 8 set):
+
+============ ========================================
+Entry        Meaning
+============ ========================================
+0x100        end of frame
+0x101        abort (uncorrectable word)
+0x102        end of block
+0x103        format error
+============ ========================================
+
+The framer reaches each control entry in line order, so the engine reports a
+block as done only once its last frame has left. The first cause that the
+framer meets ends the block and is the only one reported. A stop followed by
+an uncorrectable word in the frame on the line is therefore reported as an
+error only.
+
+The FIFO cannot run empty under the specified load:
+
+- A read is issued only when the FIFO has room for every byte already
+  requested.
+- The first frame of a block waits until 256 entries are in the FIFO or the
+  whole block is parsed. 256 bytes are 204.8 µs of line time.
+- At the worst per-stream service of 45 cycles a word (0.5 µs), 8 bytes are
+  refilled in about a thirteenth of the 6.4 µs that they take on the line.
+
+An underrun is still reported as an error (``DL_STATUS`` bit 3).
+
+Line
+~~~~
+
+Flags and the forwarded clock run continuously while the link clock runs.
+During ``rst_link`` both pins are low, and after it the line sends an abort
+and then flags. Every frame has its own opening flag. A frame counts as sent
+whole at the rising clock edge in the last bit of its closing flag, and the
+block is reported done one flag later. ``DL_FRAMES`` clears when a block
+starts.
+
+Early end
+~~~~~~~~~
+
+The framer asks for an early end on its stop input or on a host stop. The
+engine breaks the block the same way as the end-of-process input of the
+controller in *DMA Controller for a Credit-Card Size Satellite Onboard
 Computer* (Meier et al., section 3.2), with this rule:
 
 - The current frame is the frame on the line. The framer finishes it and
@@ -1037,8 +1127,21 @@ Computer* (Meier et al., section 3.2), with this rule:
 - The engine reports the count of frames actually sent, which includes the
   frame that was on the line.
 
-An uncorrectable word aborts the frame on the line and ends the block with an
-error. That frame is not counted as sent.
+A rising edge of the stop input counts from the accepted start on, even
+before the first frame goes out. Edges while the engine is idle are ignored,
+and a level that is already high at the start does not count. A host stop
+while idle is ignored.
+
+Errors
+~~~~~~
+
+- An uncorrectable word aborts the frame on the line (0x7F, then flags) and
+  ends the block with an error. That frame is not counted as sent.
+- An uncorrectable word that holds only a length, or only the first payload
+  byte of a frame, ends the block with an error before that frame starts, so
+  no abort appears on the line.
+- A single byte left where a length should start is a format error.
+- Block addresses wrap at the top of memory.
 
 Spare-word remap
 ----------------
