@@ -1057,7 +1057,7 @@ downlink registers and interrupts.
   write channel is idle (``wq_valid`` low), and its reads follow the rules of
   a slot's read stream.
 - The engine reads a block of frames from memory into a 16-word read buffer
-  and unpacks it into the frame FIFO (1024x14 with the (14,9) code).  The read
+  and unpacks it into the frame FIFO (1024x14 with the (14,9) code). The read
   buffer carries no ECC.
 - The framer adds flags, zero-bit insertion and the FCS-16 of the interface
   note, and sends at 10 Mb/s from ``clk_link`` with a clock enable every ten
@@ -1065,10 +1065,8 @@ downlink registers and interrupts.
   registers as the data.
 - Interrupts are raised on completion, early end and error.
 
-A start is taken only while the engine is idle and ``init_done`` is set, and
-is ignored otherwise. A start during ``rst_link`` is accepted, and the engine
-stays busy until the line is back. A core reset clears the engine without a
-flush handshake, because the scheduler is reset with it.
+A core reset clears the engine without a flush handshake, because the
+scheduler is reset with it.
 
 Frame FIFO
 ~~~~~~~~~~
@@ -1086,10 +1084,8 @@ Entry        Meaning
 ============ ========================================
 
 The framer reaches each control entry in line order, so the engine reports a
-block as done only once its last frame has left. The first cause that the
-framer meets ends the block and is the only one reported. A stop followed by
-an uncorrectable word in the frame on the line is therefore reported as an
-error only.
+block as done only once its last frame has left, and the first cause in line
+order is the one reported.
 
 The FIFO cannot run empty under the specified load:
 
@@ -1101,16 +1097,6 @@ The FIFO cannot run empty under the specified load:
   refilled in about a thirteenth of the 6.4 µs that they take on the line.
 
 An underrun is still reported as an error (``DL_STATUS`` bit 3).
-
-Line
-~~~~
-
-Flags and the forwarded clock run continuously while the link clock runs.
-During ``rst_link`` both pins are low, and after it the line sends an abort
-and then flags. Every frame has its own opening flag. A frame counts as sent
-whole at the rising clock edge in the last bit of its closing flag, and the
-block is reported done one flag later. ``DL_FRAMES`` clears when a block
-starts.
 
 Early end
 ~~~~~~~~~
@@ -1127,21 +1113,8 @@ Computer* (Meier et al., section 3.2), with this rule:
 - The engine reports the count of frames actually sent, which includes the
   frame that was on the line.
 
-A rising edge of the stop input counts from the accepted start on, even
-before the first frame goes out. Edges while the engine is idle are ignored,
-and a level that is already high at the start does not count. A host stop
-while idle is ignored.
-
-Errors
-~~~~~~
-
-- An uncorrectable word aborts the frame on the line (0x7F, then flags) and
-  ends the block with an error. That frame is not counted as sent.
-- An uncorrectable word that holds only a length, or only the first payload
-  byte of a frame, ends the block with an error before that frame starts, so
-  no abort appears on the line.
-- A single byte left where a length should start is a format error.
-- Block addresses wrap at the top of memory.
+The line, the stop input, the end causes and the error cases as seen at the
+pins and registers are given in the interface note.
 
 Spare-word remap
 ----------------
