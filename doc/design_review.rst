@@ -5,27 +5,32 @@ The plan was reviewed against the requirements before design work started.
 Each finding below comes with a concrete case that fails on the plan as it was,
 and the plan was fixed before any RTL was written. Findings R1 to R11 came from
 that review. D1 to D4 were found later, while the specification was written
-from the plan, and D5 while the pipeline model was written. W1 to W7 are
-weaknesses found while the units were built that are still open.
+from the plan, and D5 while the pipeline model was written. W1 to W10 are
+weaknesses and missed targets found while the units were built and the design
+was run, with their state.
 
 The "Covered by" column names the make targets, the directed cases of the
 scheduler testbench (``tests/cases/sched_*.txt``) and the top-level scenarios
 (``tests/cases/scenarios``, run by ``tests/run_top.py`` and ``make top-ci``).
-The status comes from the run records in ``runs/`` and the commit messages of
-the units, and from these runs repeated for this table:
+The status comes from these records:
 
-- ``make sched-test``, four seeds and the five directed cases, passed on
-  commit 735c5bb (scheduler with its CMP stage) and before it on a433a11,
-- ``make model-pipeline`` and ``make model-pipeline-bugs``, passed on both
-  commits,
-- ``make model-messages`` and ``make model-messages-bug``, passed on
-  a433a11. The message model has not changed since.
+- ``make sched-test`` (four seeds and the five directed cases) and both
+  pipeline model targets passed on commit 735c5bb, the scheduler with its CMP
+  stage. The message model targets passed on a433a11, and the message model
+  has not changed since.
+- The top-level scenarios passed on seeds 1 to 3 before the scheduler gained
+  its SEL stage (``runs/model_rtl.md``). The CI set of nine and the three
+  variant B scenarios passed on seeds 1 and 2 with the CMP stage, as listed in
+  the bench note (``doc/top_testbench.rst``).
+- The five reset scenarios, ``flip_merge`` and ``resets`` ran on seeds 1 and 2
+  at commit b3fa2e1 (``runs/top_resets.md``).
+- The scheduler was placed and routed alone ten times
+  (``runs/ooc_sched.md``), and variant A was placed and routed at acbbe78 on
+  seed 1 and at 4a61255 on seeds 1 and 2 (``runs/pnr_A_first``,
+  ``runs/pnr_A_4a61255``).
 
-Nothing else was run for this table. The top-level scenarios passed on seeds
-1 to 3 before the scheduler gained its SEL stage, and ``smoke``, ``flag``,
-``same_word``, ``flip_merge`` and ``resets`` passed again on seed 1 after it
-(``runs/model_rtl.md``). None has been run on the scheduler with its CMP
-stage. "Planned" means not run yet.
+"Planned" means not run yet. Nothing beyond these records was run for this
+table.
 
 Findings
 --------
@@ -47,9 +52,10 @@ Findings
        read-modify-write of the old word, and the second write-back erases the
        first slot's bytes. Both replies say OK.
      - serious
-     - The entry is written at the end of ARB, and ARB compares every head with
-       the access in SEL, the one grant the registered eligibility cannot have
-       seen.
+     - Until the new entry is written at the end of SEL, CMP, JUDGE and ARB
+       compare every head with the access in SEL, the one grant that the
+       registered eligibility cannot have seen. A hit merges into it or kills
+       the grant.
      - ``model-pipeline`` (planted fault 1), ``sched-test`` case
        ``sched_r1_back_to_back``, scenario ``same_word`` (last word of one
        slot meets the first word of another)
@@ -96,8 +102,9 @@ Findings
      - ``sram-test`` "core reset at every offset" and "device reset at every
        offset" with the SRAM image checked, scenario ``resets`` (soft reset in
        mid-traffic)
-     - passed. ``rst_n`` at every offset under full load at the top level is
-       planned.
+     - passed for the unit. ``reset_device`` (``rst_n`` once in mid-traffic)
+       passes its reset checks on seeds 1 and 2 but fails on the stray link
+       bit of W8. ``rst_n`` at every offset under full load is planned.
    * - R5
      - A 65,535-byte read is cut by a drop after about 2,000 words. The link
        and port reset, but the queue still holds about 6,000 unissued words.
@@ -127,9 +134,9 @@ Findings
        ``sched_r6_double`` (merges into scrub, fix and slot entries, full and
        partial masks), scenarios ``flip_merge`` (fix and slot entries) and
        ``flips``
-     - passed for the unit and ``flip_merge``. ``flips`` passed only on a
-       copy with the scrubber range fix that ``swb_top`` now has, and is not
-       yet rerun. ``flip_merge`` is not in the ``top-ci`` list.
+     - passed for the unit, and ``flip_merge`` and ``flips`` on seeds 1 and 2
+       at the top level, where ``swb_top`` now passes ``SCRUB_WORDS``. No merge
+       into a scrub entry occurred in a top-level run.
    * - R7
      - In SPI mode 0 SCK idles low, so a frame reset released on SCK loses the
        first two bits of every frame. Every frame decodes two bits off and the
@@ -170,7 +177,8 @@ Findings
      - FIFOs of 1024x14, one EBR each, still 18 times the 56-character credit.
      - ``link-ooc`` (2 DP16KD per link), EBR count of the whole design from
        ``make synth``
-     - passed for the unit. The whole-design count is planned.
+     - passed. Routed variant A uses 88 DP16KD. The variant B count is
+       planned.
    * - R11
      - The host samples the first read bit 450 ns after the last address bit,
        and the acknowledge needs two SCK edges, so the core has 317 ns (28
@@ -179,7 +187,8 @@ Findings
      - moderate
      - Register reads are budgeted at 24 cycles and not-ready sits at bit 5.
      - ``host-test`` (reads over 32 SCK-to-core phases, worst request to
-       acknowledge 3 of 24 cycles), SPI timing of the interface note
+       acknowledge 4 of 24 cycles with the two-cycle read multiplexer), SPI
+       timing of the interface note
      - passed. MISO timing at the pin needs the routed design and is planned.
    * - D1
      - The SRAM was never initialised. It powers up with random contents, so
@@ -213,8 +222,8 @@ Findings
        actually sent.
      - ``dl-test`` (early end by host stop, by the stop input and at once
        after the start, frames counted at the receiver)
-     - passed on four seeds when the unit was committed, not repeated here.
-       Variant B at the top level is planned.
+     - passed for the unit on four seeds. ``dl_block``, ``dl_stop`` and
+       ``dl_error`` pass at the top level on seeds 1 and 2.
    * - D4
      - PLL 2 lock loss was listed under both the device reset and the
        link-clock reset. As a device reset, a glitch of the link clock would
@@ -226,7 +235,10 @@ Findings
      - ``host-test`` bench ``tb_clkrst`` (PLL 2 lock loss asserts
        ``rst_link`` and leaves ``rst_dev`` and ``rst_core``), ``link-test``
        (link-clock reset with ``clk_link`` running and stopped)
-     - passed. PLL 2 lock loss in mid-traffic at the top level is planned.
+     - passed for the units. ``reset_pll2`` at the top level fails on the
+       stray link bit of W8, but none of its reset checks fails. An RTL copy
+       whose PLL 2 loss also resets the core fails ``reset.core_resets`` and
+       ``reset.accepted_write``.
    * - D5
      - Slot 0 writes word 0, word 1 and word 0 again. The third write reaches
        the front of the skid FIFO in the cycle after the second is granted, and
@@ -285,11 +297,14 @@ Open weaknesses
      - none
      - open
    * - W5
-     - Hold timing is not checked. The unit runs looked at setup and routed
-       crossing delays only.
-     - The release place and route must report hold on four seeds.
-     - release run
-     - planned
+     - Hold is checked on two seeds only. The first full run, with receive
+       clocks on fabric routing, had nine hold violations in ``clk_rx[1]``,
+       ``clk_rx[5]`` and ``clk_rx[7]``. With every receive clock on a DCCA,
+       seeds 1 and 2 report none.
+     - Receive clocks on DCCAs. The release run must report hold on four
+       seeds.
+     - ``runs/pnr_A_4a61255``, release run
+     - passed on seeds 1 and 2, seeds 3 and 4 planned
    * - W6
      - Whole packets still in the receive FIFO when a link drops are discarded
        with no reply, no log entry and no count. Only a cut packet is logged.
@@ -303,6 +318,33 @@ Open weaknesses
      - Accepted, since the counters only report upsets.
      - not tested
      - open
+   * - W8
+     - ``rst_link`` clears both ODDRX1F cells of a link at once. On a link
+       whose D and S differ at that moment only one line moves, and the remote
+       takes one more bit, which ends its character with a parity error or a
+       stray EEP.
+     - None yet. Either the outputs are cleared so that one line never moves
+       alone, or the specification and the node accept one final bit.
+     - ``reset_device`` and ``reset_pll2``
+     - fails on seeds 1 and 2
+   * - W9
+     - The scheduler alone reaches 117.43 MHz (seed 1) and 116.59 MHz (seed
+       2) against the 120 MHz target. Both paths run from the grant through
+       long routes to the address mux or a skid FIFO pop.
+     - Next step is to pop the skid FIFOs and mux the address one cycle after
+       the grant. A stream then waits four cycles between grants, and the
+       pipeline model must be changed first.
+     - ``sched-ooc``
+     - fails. Seeds 3 and 4 not run
+   * - W10
+     - Routed variant A at 4a61255 reaches 78.17 MHz (seed 1) and 72.32 MHz
+       (seed 2) on ``clk_core`` against 90 MHz. The paths run from the host's
+       register read multiplexer and the core reset net across the device.
+     - Slot settings and status registered at each end, a two-cycle read
+       multiplexer and a core reset register per slot (commits edad761 and
+       766e4f5). These have not been placed and routed yet.
+     - full place and route
+     - fails, the fix is planned for the next run
 
 Corrections to the plan's figures
 ---------------------------------
@@ -314,7 +356,7 @@ Each is derived in the specification.
   packet of the same slot. At the start of the interval every earlier command
   of the slot has issued, because replies leave in order and only after their
   command issued. The read bound is about 9 µs, and the write reply (about
-  33 µs) is the binding case. The 512-byte write limit is what keeps it under
+  34 µs) is the binding case. The 512-byte write limit is what keeps it under
   40 µs.
 - The requirements' 480 MB/s worst case adds to 320 MB/s of payload. It is bus
   traffic, with each partial write counted twice.
