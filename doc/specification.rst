@@ -163,6 +163,13 @@ after ``rst_link`` rises and never later. No ``clk_core`` flop of the link has
 an asynchronous reset. The sequence and the receive window are derived in the
 link timing note (``doc/link_timing.rst``).
 
+Every link reset clears D and S together without finishing the character in
+progress, as the transmitter of ECSS-E-ST-50-12C does in ErrorReset. Where the
+two lines differ, the line that falls is one more bit at the remote, which may
+then see a parity error instead of a disconnect. Both are link errors that
+send the remote to ErrorReset, and the lines stay low for at least the 6.4 µs
+of ErrorReset.
+
 Transaction port and ordering queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

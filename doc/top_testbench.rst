@@ -33,8 +33,8 @@ Models
      - Errors it reports
    * - SpaceWire node, one a link
      - ``swb_tb_spw_node.sv``
-     - parity, escape and credit errors of the bridge, an FCT beyond 56
-       characters, an FCT or N-char in the wrong state, a time-code, D and S
+     - a parity error followed by another bit before the disconnect, escape
+       and credit errors of the bridge, an FCT beyond 56 characters, an FCT or N-char in the wrong state, a time-code, D and S
        moving together followed by more bits, bits faster than 11 Mb/s before
        Run, unknown levels, script errors
    * - SPI host
@@ -71,6 +71,18 @@ zero time. It finds the first NULL in the bit stream, then decodes and checks
 characters. Disconnect is detected after 850 ns without a bit, on a 100 ns
 timer tick. D and S moving together is accepted once if the line then goes
 silent, since a transmitter that resets may clear both lines at once.
+
+A reset that clears D and S can also move one line alone, which the node
+receives as one more bit. That bit can break the parity, or complete a
+character that was never sent. The node applies two rules to cover this.
+
+- A parity error followed by silence until the disconnect is the end of the
+  link, and the node notes it in ``link<i>.rx``. Any bit after the parity
+  error and before the disconnect is an error of the bridge.
+- An N-Char is passed to the monitor only once the parity bit that covers it,
+  the first bit of the next character, has matched. A character that is still
+  waiting when the link fails is dropped, and a packet in progress is written
+  as ``CUT``.
 
 The node gives credit whenever its outstanding credit is 48 or less, so the
 bridge always has up to 56 characters in hand unless the script says ``C 0``.

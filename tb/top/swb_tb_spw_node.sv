@@ -56,6 +56,7 @@ module swb_tb_spw_node #(
   bit       got_null = 1'b0;
   bit       first_bit_seen = 1'b0;
   bit       glitch_pending = 1'b0;
+  bit       parity_pending = 1'b0;     // parity error seen, waiting for the disconnect
   bit       esc_pending = 1'b0;
   logic     d_last = 1'b0;
   logic     s_last = 1'b0;
@@ -67,6 +68,9 @@ module swb_tb_spw_node #(
   bit [7:0] char_data;
   bit       rx_prev_parity = 1'b0;     // XOR of the last character's data or code bits
   int       y_remaining = -1;
+  bit       held = 1'b0;               // N-Char whose parity has not arrived yet
+  bit       held_control;
+  bit [7:0] held_value;
 
   // monitor
   localparam int MAX_PACKET = 1 << 17;
@@ -133,6 +137,8 @@ module swb_tb_spw_node #(
         got_null       = 1'b0;
         first_bit_seen = 1'b0;
         glitch_pending = 1'b0;
+        parity_pending = 1'b0;
+        held           = 1'b0;
         esc_pending    = 1'b0;
         hunt           = 8'h00;
         tx_credit      = 0;
@@ -172,7 +178,9 @@ module swb_tb_spw_node #(
   end
 
   task automatic disconnect_seen();
-    if (state == RUN && rx_fd != 0)
+    if (parity_pending && rx_fd != 0)
+      $fwrite(rx_fd, "# %0d disconnect after the parity error, end of link\n", now_ns());
+    else if (state == RUN && rx_fd != 0)
       $fwrite(rx_fd, "# %0d disconnect seen\n", now_ns());
     go(ERROR_RESET);
   endtask
@@ -204,6 +212,8 @@ module swb_tb_spw_node #(
           last_edge = $realtime;
         end else if (glitch_pending) begin
           violation("D and S changed together, then more bits followed");
+        end else if (parity_pending) begin
+          violation("parity error, then more bits followed");
         end else begin
           if (first_bit_seen && width < MIN_BIT_SLOW &&
               (state == ERROR_WAIT || state == READY || state == STARTED))
@@ -238,9 +248,21 @@ module swb_tb_spw_node #(
       0: char_parity = value;
       1: begin
         char_flag = value;
+        // A transmitter reset mid-character clears D and S, and the one line
+        // that falls is one more bit, which can break the parity. The error
+        // is judged when the line either goes silent or carries on.
         if ((rx_prev_parity ^ char_parity ^ char_flag) != 1'b1) begin
-          violation("parity error");
+          parity_pending = 1'b1;
+          held = 1'b0;
+          if (rx_fd != 0)
+            $fwrite(rx_fd, "# %0d parity error\n", now_ns());
           return;
+        end
+        if (held) begin
+          held = 1'b0;
+          got_nchar(held_control, held_value);
+          if (!synced)
+            return;
         end
       end
       default: char_data[char_bits - 2] = value;
@@ -270,8 +292,8 @@ module swb_tb_spw_node #(
     case (code)
       ESC: esc_pending = 1'b1;
       FCT: got_fct();
-      EOP: got_nchar(1'b1, 8'h00);
-      EEP: got_nchar(1'b1, 8'h01);
+      EOP: hold_nchar(1'b1, 8'h00);
+      EEP: hold_nchar(1'b1, 8'h01);
       default: ;
     endcase
   endtask
@@ -282,7 +304,16 @@ module swb_tb_spw_node #(
       violation("unexpected time-code");
       return;
     end
-    got_nchar(1'b0, data);
+    hold_nchar(1'b0, data);
+  endtask
+
+  // An N-Char is passed on only once the parity bit of the next character
+  // has matched. A character cut short by a transmitter reset is never
+  // confirmed, so it cannot turn up as a spurious EOP or EEP.
+  task automatic hold_nchar(input bit control, input bit [7:0] value);
+    held         = 1'b1;
+    held_control = control;
+    held_value   = value;
   endtask
 
   task automatic got_null_seen();
@@ -448,6 +479,10 @@ module swb_tb_spw_node #(
           tx_sent++;
           -> state_change;
         end
+      end else if (bad == "parity" && state == RUN && $realtime - state_since > 2000e3) begin
+        send_char(1'b1, code_bits(ESC), 1'b1, sent);
+        if (sent) send_char(1'b1, code_bits(FCT), 1'b0, sent);
+        bad = "";
       end else begin
         send_char(1'b1, code_bits(ESC), 1'b0, sent);
         if (sent) send_char(1'b1, code_bits(FCT), 1'b0, sent);

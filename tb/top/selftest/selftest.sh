@@ -70,6 +70,7 @@ for sim in verilator icarus; do
   expect sram $sim FAIL $zero +bad=clock1
   expect spw $sim PASS +stim_dir=$cases/spw
   expect spw $sim FAIL +stim_dir=$cases/spw_bad
+  expect spw $sim FAIL +stim_dir=$cases/spw +spw_bad0=parity
   expect spw $sim FAIL +stim_dir=$cases/spw +spw_bad0=credit
   expect spw $sim FAIL +stim_dir=$cases/spw +spw_bad0=glitch
   expect spw $sim FAIL +stim_dir=$cases/spw +spw_bad0=fast
