@@ -88,3 +88,67 @@ refused. The repository's RTL is unchanged.
 - Link restart times beyond the 40 µs bound, the `STATUS` lock bits during a
   lock loss, `IRQ_STATUS` and `LINK_ERRORS`.
 - Icarus, the long versions and the netlist were not run.
+
+## Fix: the node judges a parity error at a reset
+
+We kept the RTL. ECSS-E-ST-50-12C (clause 8, ErrorReset and link errors)
+resets the transmitter in ErrorReset with D and S low and does not have it
+finish the character first. When D and S differ, no clean stop exists, because
+one line has to fall. The link state machine path through `swb_link_tx` does
+the same on a synchronous clear. A parity error and a disconnect both send the
+remote to ErrorReset, so the remote loses nothing it would not lose anyway.
+
+The node in `tb/top/swb_tb_spw_node.sv` was wrong on two counts.
+
+- It failed every parity error. It now waits, and a parity error followed by
+  silence until the disconnect (850 ns) ends the link. Any bit after the
+  parity error still fails the run.
+- It passed each N-Char on as soon as its last bit arrived. A NULL cut after
+  `P 1 1` became `P 1 1 0`, which is an EEP, and that is the empty packet that
+  `reply.order` rejected. N-Chars now wait for the parity bit of the next
+  character. A character still waiting at the failure is dropped, and a
+  packet in progress is written as `CUT`.
+
+The rule is in the Links section of the specification and in the bench note.
+At the reset the node now writes
+
+```
+# 96783 parity error
+# 97700 disconnect after the parity error, end of link
+```
+
+## Results after the fix
+
+Commit b044fee, `python3 tests/run_top.py ci --scenario reset_device
+--scenario reset_pll2 --scenario smoke --scenario drop --seed 1 --seed 2
+--jobs 2`.
+
+| Scenario | Seed 1 before | Seed 1 after | Seed 2 before | Seed 2 after |
+|---|---|---|---|---|
+| reset_device | bench error, 1 checker failure | pass, 67,695 checks | bench error | pass, 69,267 checks |
+| reset_pll2 | bench error, 1 checker failure | pass, 63,908 checks | bench error, 1 checker failure | pass, 64,954 checks |
+| smoke | | pass, 14,508 checks | | pass, 14,467 checks |
+| drop | | pass, 64,723 checks | | pass, 63,549 checks |
+
+The changed checks were seen to fail on bad inputs:
+
+- `make top-selftest`: the existing `spw_bad` case (a bad EOP parity from a
+  node that then resets) still fails, because the two code bits of the EOP
+  follow the error. A new case, `+spw_bad0=parity`, sends one ESC with bad
+  parity and keeps going, and fails in both simulators with
+  `ERROR parity error, then more bits followed`. The script ends with
+  `42 passed, 0 failed`.
+- An RTL copy under `build/rm_bad/parity` whose transmitter inverts the parity
+  of its 300th data character at 200 Mb/s and keeps sending fails
+  `reset_pll2` seed 1 on links 1, 5, 6 and 7 with the same message.
+- An RTL copy under `build/rm_bad/eep` whose transmitter replaces its 300th
+  NULL with an EEP fails `reset_pll2` seed 1 in the checker
+  (`reply.order: 20 failed, 0 passed`, 98 failures in all).
+
+## Not checked
+
+- `reset_link`, `reset_slot`, `reset_pll1`, `resets` and `flip_merge` were not
+  run again after the fix, nor any scenario in Icarus.
+- A bridge whose transmitter sends a wrong character and then resets before
+  the next one is not caught by the node, because that is what a reset looks
+  like on the lines.
