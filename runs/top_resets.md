@@ -132,7 +132,8 @@ Commit b044fee, `python3 tests/run_top.py ci --scenario reset_device
 
 The changed checks were seen to fail on bad inputs:
 
-- `make top-selftest`: the existing `spw_bad` case (a bad EOP parity from a
+- `bash tb/top/selftest/selftest.sh build/top/selftest_rm` (the recipe of
+  `make top-selftest`): the existing `spw_bad` case (a bad EOP parity from a
   node that then resets) still fails, because the two code bits of the EOP
   follow the error. A new case, `+spw_bad0=parity`, sends one ESC with bad
   parity and keeps going, and fails in both simulators with
