@@ -321,12 +321,17 @@ Open weaknesses
    * - W8
      - ``rst_link`` clears both ODDRX1F cells of a link at once. On a link
        whose D and S differ at that moment only one line moves, and the remote
-       takes one more bit, which ends its character with a parity error or a
-       stray EEP.
-     - None yet. Either the outputs are cleared so that one line never moves
-       alone, or the specification and the node accept one final bit.
-     - ``reset_device`` and ``reset_pll2``
-     - fails on seeds 1 and 2
+       takes one more bit, which can end its character with a parity error.
+     - None needed. A standard transmitter reset in ErrorReset drives D and S
+       low without finishing its character, and a parity error and a
+       disconnect both send the remote to ErrorReset. The testbench node now
+       takes a parity error followed by silence as the end of the link, and
+       still fails one after which bits follow. It also waits for the next
+       parity bit before passing on a character, which removed a stray empty
+       EEP packet made from a cut NULL.
+     - ``reset_device`` and ``reset_pll2`` (``runs/top_resets.md``), node
+       selftest cases ``spw_bad`` and ``spw_bad0``
+     - passed on seeds 1 and 2
    * - W9
      - The scheduler alone reaches 117.43 MHz (seed 1) and 116.59 MHz (seed
        2) against the 120 MHz target. Both paths run from the grant through
