@@ -29,6 +29,10 @@ synth_a=$!
 ( make synth VARIANT=B > build/ci/synth_B.log 2>&1; echo $? > build/ci/synth_B.rc ) &
 synth_b=$!
 
+# The four-state run spends most of its time elaborating, so it runs beside the rest
+( make top-icarus > build/ci/icarus.log 2>&1; echo $? > build/ci/icarus.rc ) &
+icarus_job=$!
+
 # CHECKS AND SIMULATION
 stage lint make lint
 stage pytest python3 -m pytest -q tests
@@ -38,7 +42,18 @@ for unit in sched sram link slot host dl; do
 done
 stage top make top-ci
 stage top_b make vb-top
-stage icarus make top-icarus
+
+# FOUR-STATE RUN
+wait $icarus_job
+if [ "$(cat build/ci/icarus.rc 2>/dev/null)" = "0" ]; then
+    passed=$((passed + 1))
+    echo "=== icarus: pass"
+else
+    failed=$((failed + 1))
+    failures="$failures icarus"
+    echo "=== icarus: FAIL, last lines of build/ci/icarus.log:"
+    tail -n 40 build/ci/icarus.log
+fi
 
 # SYNTHESIS AND PACKING
 wait $synth_a $synth_b
