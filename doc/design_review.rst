@@ -342,14 +342,14 @@ Open weaknesses
      - ``sched-ooc``
      - fails. Seeds 3 and 4 not run
    * - W10
-     - Routed variant A at 4a61255 reaches 78.17 MHz (seed 1) and 72.32 MHz
-       (seed 2) on ``clk_core`` against 90 MHz. The paths run from the host's
-       register read multiplexer and the core reset net across the device.
+     - Routed variant A reaches 78.17 MHz (4a61255 seed 1) at best on
+       ``clk_core`` against 90 MHz. At 4a61255 the paths ran from the host's
+       register read multiplexer and its window registers across the device.
+       At edad761 (64.81 and 77.48 MHz) they run from the core reset net.
      - Slot settings and status registered at each end, a two-cycle read
-       multiplexer and a core reset register per slot (commits edad761 and
-       766e4f5). These have not been placed and routed yet.
-     - full place and route
-     - fails, the fix is planned for the next run
+       multiplexer (edad761), and a core reset register per slot (766e4f5).
+     - ``runs/pnr_A_4a61255``, ``runs/pnr_A_edad761``
+     - fails
 
 Corrections to the plan's figures
 ---------------------------------
