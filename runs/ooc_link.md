@@ -181,6 +181,6 @@ delay is known. The script was also seen to fail on an SDF with one
 interconnect line removed and on the DCCA run with an assumed global delay of
 1.0 to 2.5 ns.
 
-Not checked in this pass: the full design with the new link (the lead's
-place and route), the receive window of links 1 to 7, and the port's logging
-of the lone EEP, which needs a change in `swb_port`.
+Not checked in this pass: the full design with the new link (see the
+full-device run records), the receive window of links 1 to 7, and the port's
+logging of the lone EEP, which needs a change in `swb_port`.
