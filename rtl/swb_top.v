@@ -180,18 +180,6 @@ module swb_top #(
       wire       tx_ready;
       wire       link_hold;
 
-      // SLOT RESET
-      // Each slot takes the core reset through a register of its own, so the
-      // reset net has eight short branches instead of one across the device.
-      // It asserts at once and releases on the next clock edge.
-      reg rst_slot;
-
-      always @(posedge clk_core or posedge rst_core)
-        if (rst_core)
-          rst_slot <= 1'b1;
-        else
-          rst_slot <= 1'b0;
-
       if (VARIANT == "B" && s >= 6) begin : g_downlink
         // DOWNLINK
         swb_dl_io u_dl_io (
@@ -205,7 +193,7 @@ module swb_top #(
 
         swb_dl u_dl (
           .clk           (clk_core),
-          .rst           (rst_slot),
+          .rst           (rst_core),
           .init_done     (init_done),
           .rq_valid      (q_rq_valid[s]),
           .rq_addr       (q_rq_addr[20*s +: 20]),
@@ -297,7 +285,7 @@ module swb_top #(
           .tx_d         (tx_d),
           .tx_s         (tx_s),
           .clk_core     (clk_core),
-          .rst_core     (rst_slot),
+          .rst_core     (rst_core),
           .rx_valid     (rx_valid),
           .rx_char      (rx_char),
           .rx_ready     (rx_ready),
@@ -315,7 +303,7 @@ module swb_top #(
 
         swb_slot u_slot (
           .clk                (clk_core),
-          .rst                (rst_slot),
+          .rst                (rst_core),
           .slot_reset         (slot_reset_local),
           .init_done          (init_done),
           .rx_valid           (rx_valid),
@@ -363,7 +351,7 @@ module swb_top #(
       // stage count only costs skid depth.
       swb_pipe #(.WIDTH(1 + 20 + 8 + 64 + 4 + 1 + 20 + 1), .STAGES(SLOT_STAGES)) u_to_sched (
         .clk (clk_core),
-        .rst (rst_slot),
+        .rst (rst_core),
         .in  ({q_wq_valid[s], q_wq_addr[20*s +: 20], q_wq_mask[8*s +: 8], q_wq_data[64*s +: 64],
                q_wq_tag[4*s +: 4], q_rq_valid[s], q_rq_addr[20*s +: 20], q_rf_req[s]}),
         .out ({s_wq_valid[s], s_wq_addr[20*s +: 20], s_wq_mask[8*s +: 8], s_wq_data[64*s +: 64],
@@ -372,7 +360,7 @@ module swb_top #(
 
       swb_pipe #(.WIDTH(1 + 1 + 4 + 1 + 1 + 1 + 1 + 1), .STAGES(SLOT_STAGES)) u_from_sched (
         .clk (clk_core),
-        .rst (rst_slot),
+        .rst (rst_core),
         .in  ({s_wq_credit[s], s_wc_valid[s], s_wc_tag[4*s +: 4], s_wc_err[s], s_rq_credit[s],
                s_rr_valid[s], s_rr_err, s_rf_ack[s]}),
         .out ({q_wq_credit[s], q_wc_valid[s], q_wc_tag[4*s +: 4], q_wc_err[s], q_rq_credit[s],
