@@ -347,8 +347,9 @@ Open weaknesses
        register read multiplexer and its window registers across the device.
        At edad761 (64.81 and 77.48 MHz) they run from the core reset net.
      - Slot settings and status registered at each end, a two-cycle read
-       multiplexer (edad761), and a core reset register per slot (766e4f5).
-     - ``runs/pnr_A_4a61255``, ``runs/pnr_A_edad761``
+       multiplexer (edad761). A core reset register per slot (766e4f5) made
+       routing diverge and was reverted. The reset route is still open.
+     - ``runs/pnr_A_4a61255``, ``runs/pnr_A_edad761``, ``runs/pnr_A_766e4f5``
      - fails
 
 Corrections to the plan's figures

@@ -875,8 +875,6 @@ Notes on the rows:
   writes among those commands still complete in order. A core reset clears
   the queues, so its accepted writes that have not issued are lost, as the
   table states.
-- The core reset reaches each slot through a register of its own. It asserts
-  asynchronously and is released on the next ``clk_core`` edge.
 - When ``rst_link`` asserts, it clears the two ODDRX1F cells of each link
   asynchronously, so D and S both go low at once. On a link whose D and S
   differed, only one line moves, and the remote can take it as one more bit.

@@ -78,8 +78,9 @@ W1 to W10 of `doc/design_review.rst` are included here.
 
 - `clk_core` misses 90 MHz on the full device (W10): 78.17 MHz at best
   (commit 4a61255, seed 1). The worst paths have moved from the scheduler to
-  the host's read multiplexer and then to the core reset net, which now
-  reaches each slot through a register of its own. `clk_link` missed on one
+  the host's read multiplexer and then to the core reset net. A reset
+  register per slot made router2 diverge and was reverted
+  (`runs/pnr_A_766e4f5`). `clk_link` missed on one
   seed of four (98.07 MHz). The scheduler alone reaches 117.4 MHz against its
   120 MHz target (W9).
 - The sampling window of the D xor S receive clock is not bounded, because

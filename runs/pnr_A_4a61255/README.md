@@ -48,7 +48,8 @@ chain, so the stages no longer spread along the routes.
 
 ## Fix
 
-These went into commits `edad761` and `766e4f5`:
+These went into commit `edad761`, and the last one into `766e4f5`, which was
+reverted after its routing diverged (`runs/pnr_A_766e4f5`):
 
 - The host's settings are registered beside each slot.
 - Slot status and event pulses are registered at the host, and the read
