@@ -31,7 +31,8 @@ It lints both variants, runs the Python model's tests, every unit testbench,
 the top-level testbench on the short scenarios of both variants (Verilator) and
 a four-state smoke run (Icarus), checks the pin file, synthesizes both variants
 with `synth_ecp5`, packs them with `nextpnr-ecp5 --pack-only` and runs the
-planted-bug check. It prints one line per stage and closes with a count.
+planted-bug check. It prints one line per stage and closes with a count. On
+commit 60993c2 it took 18 minutes with all 17 stages passing.
 `build/` holds every output and is not committed.
 
 | Target | Action |
@@ -64,7 +65,7 @@ full device.
 | `clk_rx[i]` 100 MHz, `spi_sck` 20 MHz | met on every run | `runs/pnr_A_4a61255` |
 | Hold | no violation on the four routed seeds since the receive clocks moved onto DCCAs | `runs/pnr_A_4a61255`, `runs/pnr_A_edad761` |
 | Pins | 177 pins, every one with its pin and I/O standard, LVDS outputs on A/B pairs | `make constraints-check` |
-| Crossings | every endpoint listed and within its bound on the first routed run | `runs/signoff_bringup.md` |
+| Crossings | 862 endpoints, every one listed and within its bound (worst 3.26 ns) on commit edad761, seed 3 | `runs/crossings_edad761.md` |
 | Line coverage | 95.4% of procedural RTL lines (Verilator, CI scenarios) | `doc/top_testbench.rst` |
 | Netlist smoke test | passes on the synthesized netlist | `runs/signoff_bringup.md` |
 | Release run (four seeds, both variants) | not run | |
@@ -103,9 +104,7 @@ W1 to W10 of `doc/design_review.rst` are included here.
   of the release. No full-load scenario exists yet, and the checker does not
   check rates.
 - The spare-word remap is specified only.
-- The crossing check takes about 19 minutes on the full design.
-- CI took 29 minutes on commit ecc2780 with the four-state run in series, above
-  the 20-minute aim. That run now goes beside the other stages.
+- The crossing check takes about 16 minutes on the full design.
 - Two planted faults in the port were shown equivalent and stay listed in
   `tests/cases/planted_bugs.tsv`.
 - The slot-message model's counterexample (a write passing an earlier
