@@ -23,8 +23,12 @@ Where ``rx_d`` comes from is set by the ``RX_SAMPLE`` parameter of
 - ``RX_SAMPLE = 0``. ``rx_d`` is the D pin, sampled by the receiver on
   ``clk_rx``. The window then depends on the insertion delay G of the global
   network, which nextpnr gives as zero and the Project Trellis database for
-  the speed-8 part does not contain. ``RX_DELAY`` of ``swb_link_rx`` must
-  then be set to 0 (see the receiver restart below).
+  the speed-8 part does not contain.
+
+``swb_top`` passes one ``RX_SAMPLE`` to ``swb_link_io`` and ``swb_link``, and
+``swb_link_rx`` derives its latency ``RX_DELAY`` from it (see the receiver
+restart below), so the two cannot disagree. Elaboration stops on any value
+other than 0 or 1.
 
 With ``RX_SAMPLE = 1`` only the hand-over to ``clk_rx`` depends on G, and over
 a range of several nanoseconds instead of a fraction of one. The structure
@@ -91,7 +95,7 @@ negative margin, on an unbounded one (G used but ``--global-ns`` not given),
 on a missing pad, delay or check, on a sample that feeds anything but a take
 flop, and on a link count other than ``--links``. ``make link-window`` places
 link 0 alone on its pins of ``flow/swb.lpf`` with ``RX_SAMPLE = 1``
-(``LINK_RX_SAMPLE=0`` samples the pin and sets ``RX_DELAY`` to 0). ``make link-window-routed
+(``LINK_RX_SAMPLE=0`` samples the pin). ``make link-window-routed
 ROUTED=<folder>`` runs the script on a full-device design of ``make pnr``
 with ``--links 8`` (6 in variant B) and only reads the folder.
 

@@ -84,8 +84,7 @@ link-window: flow/swb.lpf
 	test $$(grep -c LOCATE $(LINK_WINDOW)/window.lpf) -eq 8
 	yosys -q -l $(LINK_WINDOW)/yosys.log -p "read_verilog -I$(LINK_SRC) \
 	  $(patsubst rtl/%,$(LINK_SRC)/%,$(LINK_RTL) rtl/swb_link_io.v) $(LINK_WINDOW_TOP); \
-	  chparam -set RX_GLOBAL $(or $(LINK_RX_GLOBAL),1) -set RX_SAMPLE $(or $(LINK_RX_SAMPLE),1) swb_link_io; \
-	  chparam -set RX_DELAY $(if $(filter 0,$(LINK_RX_SAMPLE)),0,2) swb_link_rx; \
+	  chparam -set RX_GLOBAL $(or $(LINK_RX_GLOBAL),1) -set RX_SAMPLE $(or $(LINK_RX_SAMPLE),1) swb_link_window; \
 	  synth_ecp5 -nowidelut -top swb_link_window -json $(LINK_WINDOW)/window.json"
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --placer static --seed $(or $(LINK_SEED),1) \
 	  --json $(LINK_WINDOW)/window.json --lpf $(LINK_WINDOW)/window.lpf \

@@ -38,8 +38,8 @@ module swb_link_io #(
   // The XOR is kept as its own LUT. nextpnr gives the global network no delay,
   // so with RX_SAMPLE = 0 the window in which the receiver samples D on the
   // DCCA clock is bounded only with an assumed insertion delay. RX_SAMPLE = 1
-  // bounds it by routed delays at two more edges of latency, which the
-  // RX_DELAY parameter of swb_link_rx must match.
+  // bounds it by routed delays at two more edges of latency. swb_link_rx
+  // derives its latency from the same RX_SAMPLE, which swb_top passes to both.
   (* keep, noglobal *) wire clk_rx_raw = pin_d_in ^ pin_s_in;
 
   generate

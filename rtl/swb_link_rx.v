@@ -1,6 +1,6 @@
 // SpaceWire receiver on the recovered D xor S clock, two bits per rising edge.
 module swb_link_rx #(
-  parameter RX_DELAY = 2            // edges from the line to rx_d, 0 with RX_SAMPLE = 0 in swb_link_io
+  parameter RX_SAMPLE = 1           // must equal RX_SAMPLE of swb_link_io
 ) (
   input  wire       clk_rx,
   input  wire       rst_rx,         // asynchronous, released on clk_rx
@@ -16,6 +16,16 @@ module swb_link_rx #(
   output reg  [2:0] fct_gray,
   output reg        activity        // toggles on every rising edge
 );
+
+  // Edges from the line to rx_d: the sample and take stages of swb_link_io
+  // with RX_SAMPLE = 1, none when the D pin is sampled directly.
+  localparam RX_DELAY = (RX_SAMPLE == 1) ? 2 : 0;
+
+  generate
+    if (RX_SAMPLE != 0 && RX_SAMPLE != 1) begin : g_bad_rx_sample
+      swb_link_rx_sample_not_0_or_1 u_error ();
+    end
+  endgenerate
 
   // BOTH-EDGE SAMPLING
   reg d_fall;

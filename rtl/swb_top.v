@@ -6,7 +6,8 @@ module swb_top #(
   parameter SCRUB_INTERVAL  = 256,
   parameter SRAM_RD_LATENCY = 6,
   parameter SLOT_STAGES     = 2,     // register stages each way on the slot interface
-  parameter SRAM_CLK_PHASE  = 27     // clk_sram_out lag in eighths of a VCO period, 6.25 ns
+  parameter SRAM_CLK_PHASE  = 27,    // clk_sram_out lag in eighths of a VCO period, 6.25 ns
+  parameter RX_SAMPLE       = 1      // 1: D sampled on a fabric copy of D xor S, 0: on the pin
 ) (
   input  wire        clk_osc,
   input  wire        rst_n,
@@ -327,7 +328,7 @@ module swb_top #(
         end
 
         // LINK AND SLOT
-        swb_link_io u_link_io (
+        swb_link_io #(.RX_SAMPLE(RX_SAMPLE)) u_link_io (
           .clk_link (clk_link),
           .rst_link (rst_link_io),
           .pin_d_in (link_d_in[s]),
@@ -341,7 +342,7 @@ module swb_top #(
           .clk_rx   (clk_rx[s])
         );
 
-        swb_link u_link (
+        swb_link #(.RX_SAMPLE(RX_SAMPLE)) u_link (
           .clk_link     (clk_link),
           .rst_link     (rst_link),
           .clk_rx       (clk_rx[s]),
