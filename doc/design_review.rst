@@ -496,6 +496,16 @@ Open weaknesses
        ``clk_core`` 93.98 MHz. ``make pnr`` uses router1 since d957fe8.
      - ``runs/pnr_A_0100b70``
      - worked around. The compare fabric is the densest routing of the design
+   * - W14
+     - ``RX_SAMPLE`` of ``swb_link_io`` and ``RX_DELAY`` of ``swb_link_rx`` were
+       two parameters that had to agree. With ``RX_SAMPLE`` = 1 and
+       ``RX_DELAY`` = 0 the receiver's restart would mark two stale history
+       bits as fresh and could find a NULL in them.
+     - ``swb_top`` passes one ``RX_SAMPLE`` to both units and ``swb_link_rx``
+       derives ``RX_DELAY`` from it. Any other value than 0 or 1 stops
+       elaboration (seen with ``-GRX_SAMPLE=2`` in Verilator lint).
+     - ``make lint``, ``make link-test`` (8293d85)
+     - fixed
 
 Corrections to the plan's figures
 ---------------------------------
