@@ -72,19 +72,25 @@ pnr-seed-%:
 
 # ROUTED CHECKS
 # Every routed seed of a run: endpoint timing grouped by cause, clock
-# crossings, the receive window of every link and the SPI pins.
+# crossings, the receive window of every link, the SPI pins and, in variant B,
+# the downlink outputs. A missing dl-timing target fails the seed.
 pnr-checks:
 	status=0; for seed in $(SEEDS); do \
 	  folder=$(BUILD)/pnr_$(VARIANT)_s$$seed; \
 	  $(PYTHON) scripts/sta_report.py --routed $$folder/routed.json --sdf $$folder/routed.sdf --lpf flow/swb.lpf \
-	    --report $$folder/sta.md --tsv $$folder/sta.tsv > $$folder/sta.out 2>&1 || status=1; \
+	    --report $$folder/sta.md --tsv $$folder/sta.tsv > $$folder/sta.out 2>&1 \
+	    || { echo "seed $$seed: endpoint report FAIL"; status=1; }; \
 	  $(PYTHON) scripts/check_crossings.py --routed $$folder/routed.json --sdf $$folder/routed.sdf \
-	    --list flow/crossings.tsv --report $$folder/crossings.txt > $$folder/crossings.out 2>&1 \
+	    --list flow/crossings.tsv --variant $(VARIANT) --report $$folder/crossings.txt > $$folder/crossings.out 2>&1 \
 	    || { echo "seed $$seed: crossings FAIL"; status=1; }; \
 	  $(MAKE) --no-print-directory link-window-routed ROUTED=$$folder LINK_COUNT=$(if $(filter B,$(VARIANT)),6,8) \
 	    > $$folder/window.out 2>&1 || { echo "seed $$seed: receive window FAIL"; status=1; }; \
 	  $(MAKE) --no-print-directory spi-timing ROUTED=$$folder > $$folder/spi.out 2>&1 \
 	    || { echo "seed $$seed: SPI timing FAIL"; status=1; }; \
+	  if [ "$(VARIANT)" = B ]; then \
+	    $(MAKE) --no-print-directory dl-timing ROUTED=$$folder > $$folder/dl.out 2>&1 \
+	      || { echo "seed $$seed: downlink timing FAIL"; status=1; }; \
+	  fi; \
 	done; \
 	$(PYTHON) scripts/seeds_table.py $(foreach seed,$(SEEDS),$(BUILD)/pnr_$(VARIANT)_s$(seed)) || status=1; \
 	exit $$status

@@ -4,7 +4,9 @@
 The routed JSON gives the netlist and the SDF the routed delays. Every
 sequential endpoint whose data, enable or reset cone contains a register of
 another clock is a crossing. It must match a row of the crossing list, and
-its worst routed delay must stay within the row's bound.
+its worst routed delay must stay within the row's bound. A row that names a
+variant is left out for the other variant and must match at least one
+endpoint in its own.
 """
 import argparse
 import collections
@@ -71,6 +73,8 @@ def main():
     parser.add_argument("--sdf", required=True)
     parser.add_argument("--list", default="flow/crossings.tsv")
     parser.add_argument("--report", default="")
+    parser.add_argument("--variant", choices=["A", "B"],
+                        help="drop the rows of the other variant and require those of this one")
     args = parser.parse_args()
 
     cells, names = read_netlist(args.routed)
@@ -84,6 +88,12 @@ def main():
             if row["kind"] == "clock":
                 clocks[row["from"]] = (re.compile(row["pattern"]), float(row["bound_ns"]))
             else:
+                row["variant"] = (row.get("variant") or "-").strip()
+                if row["variant"] not in ("-", "A", "B"):
+                    sys.exit("check_crossings: %s: variant %r of %s is not A, B or -"
+                             % (args.list, row["variant"], row["pattern"]))
+                if args.variant and row["variant"] not in ("-", args.variant):
+                    continue
                 row["regex"] = re.compile(row["pattern"])
                 row["used"] = 0
                 rows.append(row)
@@ -240,8 +250,16 @@ def main():
                 failures += 1
             lines.append("%s %s -> %s [%s] %s.%s %.0f ps, bound %.0f ps"
                          % (status, clock, own, matched["kind"], sink_cell, sink_pin, delay, bound))
+    # A row of this variant alone that matches nothing means the list no longer
+    # follows the netlist, so its crossing may be going unchecked.
+    specific = 0
     for row in rows:
-        if row["used"] == 0:
+        required = args.variant is not None and row["variant"] == args.variant
+        specific += row["used"] if required else 0
+        if row["used"] == 0 and required:
+            failures += 1
+            lines.append("MISSING variant %s row: %s -> %s %s" % (row["variant"], row["from"], row["to"], row["pattern"]))
+        elif row["used"] == 0:
             lines.append("listed but not found: %s -> %s %s" % (row["from"], row["to"], row["pattern"]))
     if args.report:
         with open(args.report, "w") as handle:
@@ -250,7 +268,11 @@ def main():
         if not line.startswith("ok"):
             print(line)
     count = sum(len(s) for s in endpoints.values())
-    print("%d crossing endpoints, %d failures" % (count, failures))
+    if args.variant:
+        print("%d crossing endpoints, %d failures, %d on rows of variant %s only"
+              % (count, failures, specific, args.variant))
+    else:
+        print("%d crossing endpoints, %d failures" % (count, failures))
     return 1 if failures else 0
 
 
