@@ -25,7 +25,14 @@ module swb_clkrst #(
   // Outputs of the PLLs that are not used stay unconnected.
   /* verilator lint_off PINCONNECTEMPTY */
 
+  // PLL SITES
+  // Only the upper left PLL has a dedicated input from the clk_osc pin (A4).
+  // PLL 1 takes it, since the SRAM budget has the least margin for jitter.
+  // PLL 2 takes the lower left PLL, the nearest of the others, and its
+  // reference crosses the fabric.
+
   // PLL 1: 25 MHz / 5 * 18 = 90 MHz, VCO 540 MHz
+  (* BEL = "X1/Y4/EHXPLL_UL" *)
   (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *) (* MFG_ENABLE_FILTEROPAMP = "1" *) (* MFG_GMCREF_SEL = "2" *)
   EHXPLLL #(
     .PLLRST_ENA       ("DISABLED"),
@@ -73,6 +80,7 @@ module swb_clkrst #(
   );
 
   // PLL 2: 25 MHz * 4 = 100 MHz, VCO 600 MHz
+  (* BEL = "X2/Y94/EHXPLL_LL" *)
   (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *) (* MFG_ENABLE_FILTEROPAMP = "1" *) (* MFG_GMCREF_SEL = "2" *)
   EHXPLLL #(
     .PLLRST_ENA       ("DISABLED"),
