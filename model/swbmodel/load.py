@@ -57,10 +57,15 @@ def random_bytes(rng, count):
     return bytes(rng.getrandbits(8) for _ in range(count))
 
 
-def identity_checks():
+def identity_checks(variant="A"):
     # The scenario module registers these builders, so it is imported late
     from .scenario import identity_checks as checks
-    return checks()
+    return checks(variant)
+
+
+def traffic_links(run):
+    """SpaceWire links of the run. Slots 6 and 7 are downlinks in variant B."""
+    return list(range(6 if run.variant == "B" else 8))
 
 
 class LoadTraffic:
@@ -75,12 +80,13 @@ class LoadTraffic:
         self.run = run
         self.rng = rng
         self.size = size
-        self.links = list(range(8)) if links is None else links
+        self.links = traffic_links(run) if links is None else links
         self.streams = {link: Stream(run.links[link]) for link in self.links}
         memory = run.params["INIT_WORDS"] * 8
         self.shared = size["shared_bytes"]
         self.flags = self.shared
         self.own_base = self.shared + 1024
+        # eight own areas in both variants, so slots 6 and 7 leave theirs to the downlinks
         self.own = (memory - self.own_base) // 8 & ~7
         self.ratio = size.get("ratio", 1.01)
         # replies asked for ahead of the commands, so that the return line never waits
@@ -198,22 +204,188 @@ class LoadTraffic:
 
 
 def start_traffic(run):
-    """One read on every link, so that the traffic mark comes once the link is up."""
-    for script in run.links:
+    """One read on every link, so that the traffic mark comes once the link is up.
+
+    In variant B link 0 also waits for every other link's replies, so that the
+    block data written before the mark has been answered when a downlink starts.
+    """
+    scripts = [run.links[link] for link in traffic_links(run)]
+    for script in scripts:
         script.read(8 * script.link, 8)
         script.wait_all()
+    if run.variant == "B":
+        for script in scripts[1:]:
+            scripts[0].wait_link(script)
+    for script in scripts:
         script.mark(TRAFFIC_MARK)
 
 
-def final_reads():
-    return [files.SpiRead(reg.link_register(i, reg.PORT_ERRORS)) for i in range(8)]
+def final_reads(run):
+    return [files.SpiRead(reg.link_register(i, reg.PORT_ERRORS)) for i in traffic_links(run)]
+
+
+# DOWNLINKS
+
+CHARACTER_RATE = LINE_BPS * 80 / 84 / 10     # N-Chars/s of a link with both directions full
+DL_FIRST_NS = 20000
+DL_TAIL_NS = 300000
+DL_POLL_LEAD_NS = 5000
+DL_FLIP_LEAD_NS = 15000
+DL_IRQ_BITS = 0x3F << 16
+
+
+@dataclass
+class DownlinkBlock:
+    downlink: int
+    base: int
+    data: bytes
+    length: int
+    end: str = "complete"
+    frames: int = 0
+    line_ns: float = 0
+    start_ns: float = 0
+
+
+class Downlinks:
+    """Blocks sent back to back on both downlinks while the links run at full load.
+
+    The links write every block before the traffic mark, into the own areas
+    of slots 6 and 7, which no link uses in variant B. The host starts the
+    first block of each downlink, writes DL_BASE and DL_LENGTH of the next
+    one while it runs, and at the end of each block polls DL_STATUS, reads
+    its end and frame count and starts the next. Downlink 1 starts half a
+    block later, so that the two polls never wait on each other.
+    """
+
+    def __init__(self, run, rng, size, traffic):
+        from . import hdlc
+        from .downlink import DOWNLINKS, dl_payloads, write_block
+        self.run = run
+        self.blocks = []
+        target = size["characters"] / CHARACTER_RATE * 1e9 + DL_TAIL_NS
+        for k in range(DOWNLINKS):
+            base = traffic.own_base + (6 + k) * traffic.own
+            limit = base + traffic.own
+            line_ns, index = 0, 0
+            while line_ns < target:
+                payloads = dl_payloads(rng, size, size["frames"])
+                data = hdlc.build_block(payloads, terminate=index % 2 == k)
+                if base + len(data) > limit:
+                    raise ValueError(f"{run.name}: downlink {k} blocks outgrow slot {6 + k}'s area")
+                parsed = hdlc.parse_block(data)
+                block = DownlinkBlock(k, base, data, len(data), frames=len(parsed.frames),
+                                      line_ns=hdlc.block_line_ns(parsed))
+                self.blocks.append(block)
+                line_ns += block.line_ns
+                base += -(-len(data) // 8) * 8
+                index += 1
+        links = traffic.links
+        for index, block in enumerate(self.blocks):
+            write_block(run.links[links[index % len(links)]], rng, block.base, block.data)
+        self.plan()
+
+    def own(self, k):
+        return [block for block in self.blocks if block.downlink == k]
+
+    def plan(self):
+        """Start times from the traffic mark, as the host will keep them if nothing waits."""
+        from .downlink import DL_START_LATENCY_NS, SPI_READ_NS, SPI_WRITE_NS
+        stagger = self.own(0)[0].line_ns / 2
+        for k in (0, 1):
+            start = DL_FIRST_NS + k * stagger + 3 * SPI_WRITE_NS
+            for block in self.own(k):
+                block.start_ns = start
+                start += (DL_START_LATENCY_NS + block.line_ns - DL_POLL_LEAD_NS
+                          + 3 * SPI_READ_NS + SPI_WRITE_NS)
+
+    def plant_flips(self, rng, singles, doubles):
+        """Single flips in words of some blocks, and one double in a payload word of others.
+
+        A double ends its block with an error after the frames before its
+        frame. Each flip lands shortly before its block starts.
+        """
+        from . import hdlc
+        chosen = rng.sample(self.blocks, singles + doubles)
+        flipped = {"singles": [], "doubles": []}
+        for index, block in enumerate(chosen):
+            if index < doubles:
+                frames = hdlc.parse_block(block.data, block.length).frames
+                whole = []
+                for number, frame in enumerate(frames):
+                    word = (block.base + frame.offset + hdlc.LENGTH_BYTES + 7) // 8
+                    if 8 * word + 8 <= block.base + frame.end:
+                        whole.append((number, word))
+                if not whole:
+                    raise ValueError(f"{self.run.name}: no frame of a block holds a whole word")
+                number, word = rng.choice(whole)
+                first, second = rng.sample(range(72), 2)
+                mask = 1 << first | 1 << second
+                block.end, block.frames = "error", number
+                flipped["doubles"].append(word)
+            else:
+                word = rng.randrange(block.base // 8, (block.base + block.length - 1) // 8 + 1)
+                mask = 1 << rng.randrange(72)
+                flipped["singles"].append(word)
+            self.run.flips_timed.append((0, TRAFFIC_MARK, int(block.start_ns - DL_FLIP_LEAD_NS),
+                                         word, mask))
+        return flipped
+
+    def emit(self, others=0):
+        """The host's SPI frames, from the traffic mark on, and the blocks for the checker."""
+        from .downlink import (DL_START_LATENCY_NS, SPI_WRITE_NS, dl_irq_bits, dl_status_bits,
+                               timed_sequence)
+        events, irq, last = [], 0, 0
+        for k in (0, 1):
+            own = self.own(k)
+            control = reg.downlink_register(k, reg.DL_CONTROL)
+            status = reg.downlink_register(k, reg.DL_STATUS)
+            count = reg.downlink_register(k, reg.DL_FRAMES)
+
+            def settings(index):
+                if index >= len(own):
+                    return []
+                return [files.SpiWrite(reg.downlink_register(k, reg.DL_BASE), own[index].base),
+                        files.SpiWrite(reg.downlink_register(k, reg.DL_LENGTH), own[index].length)]
+
+            events.append((own[0].start_ns - 3 * SPI_WRITE_NS,
+                           settings(0) + [files.SpiWrite(control, 1)] + settings(1)))
+            for index, block in enumerate(own):
+                due = block.start_ns + DL_START_LATENCY_NS + block.line_ns - DL_POLL_LEAD_NS
+                records = [files.SpiPoll(status, 0x1, 0),
+                           files.SpiRead(status, dl_status_bits(block.end)),
+                           files.SpiRead(count, block.frames)]
+                if index + 1 < len(own):
+                    records += [files.SpiWrite(control, 1)] + settings(index + 2)
+                events.append((due, records))
+                last = max(last, due)
+                irq |= dl_irq_bits(k, block.end)
+        for block in sorted(self.blocks, key=lambda b: b.start_ns):
+            self.run.blocks.append({"downlink": block.downlink, "base": block.base,
+                                    "length": block.length, "data": block.data.hex(),
+                                    "end": block.end, "stop_enable": False})
+        events.append((last + 20000, [files.SpiRead(reg.IRQ_STATUS, irq | others),
+                                      files.SpiWrite(reg.IRQ_STATUS, irq),
+                                      files.SpiRead(reg.IRQ_STATUS, others)]))
+        self.run.spi_timed.append((0, TRAFFIC_MARK, 0, timed_sequence(events)))
+
+
+def spi_setup(run):
+    setup = identity_checks(run.variant)
+    if run.variant == "B":
+        setup.append(files.SpiWrite(reg.IRQ_ENABLE, DL_IRQ_BITS))
+    return setup
 
 
 # BUILDERS
 
+def downlinks_for(run, rng, size, traffic):
+    return Downlinks(run, rng, size, traffic) if run.variant == "B" else None
+
+
 def build_load(run, rng, size):
     run.stream = True
     traffic = LoadTraffic(run, rng, size)
+    downlinks = downlinks_for(run, rng, size, traffic)
     start_traffic(run)
     hold = size.get("hold_link")
     if hold is not None:
@@ -225,16 +397,19 @@ def build_load(run, rng, size):
         script.records.append(files.Credit(True))
     traffic.run_until(size["characters"])
     traffic.finish()
-    run.spi_setup = identity_checks()
-    run.spi_final = final_reads()
-    run.load = {"rate_links": list(range(8)), "hold_link": hold}
+    if downlinks:
+        downlinks.emit()
+    run.spi_setup = spi_setup(run)
+    run.spi_final = final_reads(run)
+    run.load = {"rate_links": traffic.links, "hold_link": hold}
 
 
 def build_load_drop(run, rng, size):
     run.stream = True
     dropped = size["drop_link"]
     traffic = LoadTraffic(run, rng, dict(size, no_producer=[dropped]))
-    others = [link for link in range(8) if link != dropped]
+    others = [link for link in traffic.links if link != dropped]
+    downlinks = downlinks_for(run, rng, size, traffic)
     start_traffic(run)
     stream = traffic.streams[dropped]
     script = stream.script
@@ -264,8 +439,11 @@ def build_load_drop(run, rng, size):
     traffic.run_until(size["long_read_at"] + size["after_characters"], [dropped])
     traffic.run_until(size["characters"], others)
     traffic.finish(size["drain_ns"])
-    run.spi_setup = identity_checks()
-    run.spi_final = final_reads()
+    if downlinks:
+        # the dropped link's interrupt, and the log entry of its partial packet
+        downlinks.emit(1 << 8 + dropped | 0x4)
+    run.spi_setup = spi_setup(run)
+    run.spi_final = final_reads(run)
     run.log_drain = 4
     run.load = {"rate_links": others, "dropped_link": dropped}
 
@@ -273,6 +451,7 @@ def build_load_drop(run, rng, size):
 def build_load_flips(run, rng, size):
     run.stream = True
     traffic = LoadTraffic(run, rng, size)
+    downlinks = downlinks_for(run, rng, size, traffic)
     start_traffic(run)
     words = rng.sample(range(traffic.shared // 8), size["singles"] + size["doubles"])
     singles, doubles = words[:size["singles"]], words[size["singles"]:]
@@ -284,6 +463,11 @@ def build_load_flips(run, rng, size):
             mask = 1 << first | 1 << second
         run.flips_timed.append((0, TRAFFIC_MARK, size["first_flip_ns"] + index * size["flip_step_ns"],
                                 word, mask))
+    if downlinks:
+        flipped = downlinks.plant_flips(rng, size["block_singles"], size["block_doubles"])
+        singles += flipped["singles"]
+        doubles += flipped["doubles"]
+        words += flipped["singles"] + flipped["doubles"]
     traffic.run_until(size["characters"])
     traffic.finish()
 
@@ -292,10 +476,13 @@ def build_load_flips(run, rng, size):
     for word in sorted(words):
         reader.read(8 * word, 8)
     reader.wait_all()
-    run.spi_setup = identity_checks()
-    run.spi_final = final_reads()
+    if downlinks:
+        # corrected and uncorrectable words, and their log entries
+        downlinks.emit(0x7)
+    run.spi_setup = spi_setup(run)
+    run.spi_final = final_reads(run)
     run.log_drain = 24
-    run.load = {"rate_links": list(range(8)), "singles": sorted(singles),
+    run.load = {"rate_links": traffic.links, "singles": sorted(singles),
                 "doubles": sorted(doubles)}
 
 
@@ -343,7 +530,7 @@ def build_load_queue(run, rng, size):
         script.masked(0x4000 + 8 * index, [(0x0F, random_bytes(rng, 8))])
     script.wait_all()
     run.spi_setup = identity_checks()
-    run.spi_final = final_reads()
+    run.spi_final = final_reads(run)
     run.load = {"rate_links": []}
 
 
@@ -668,20 +855,21 @@ def check_load(directory, info, loaded, commands, replies, checks, replay=None):
         bars.write(directory / "bars.txt")
         checks.bar_lines = bars.verdicts()
         return
+    links = 6 if info.get("variant") == "B" else 8
     timings = {}
-    for link in range(8):
+    for link in range(links):
         try:
             timings[link] = LinkTiming(directory / f"link{link}.tim")
         except (FileNotFoundError, files.FormatError) as error:
             checks.fail("files.read", f"link{link}.tim: {error}")
-    if len(timings) < 8:
+    if len(timings) < links:
         return
-    for link in range(8):
+    for link in range(links):
         for number, command in enumerate(commands[link]):
             command.packet = number
     sent_times = {link: [timings[link].sent[c.packet][0] for c in commands[link]
                          if c.packet in timings[link].sent and c.outcome.kind == bridge.REPLY]
-                  for link in range(8)}
+                  for link in range(links)}
 
     rate_links = load["rate_links"]
     if rate_links:
@@ -696,7 +884,7 @@ def check_load(directory, info, loaded, commands, replies, checks, replay=None):
 
     # Credit stalls, reply gaps and latencies over the whole run
     dropped = load.get("dropped_link")
-    for link in range(8):
+    for link in range(links):
         timing = timings[link]
         stall_limit = CREDIT_STALL_NS
         if link == dropped:
@@ -740,6 +928,8 @@ def check_load(directory, info, loaded, commands, replies, checks, replay=None):
         except (FileNotFoundError, files.FormatError) as error:
             checks.fail("files.read", f"sram.tim: {error}")
 
+    if info.get("variant") == "B" and rate_links:
+        check_downlink_line(bars, loaded, begin, end)
     if dropped is not None:
         check_drop(bars, dropped, timings, commands, loaded, checks)
     if "singles" in load and replay is not None:
@@ -747,6 +937,27 @@ def check_load(directory, info, loaded, commands, replies, checks, replay=None):
     bars.write(directory / "bars.txt")
     (directory / "bars.json").write_text(json.dumps(bars.rows, indent=1) + "\n")
     checks.bar_lines = bars.verdicts()
+
+
+def check_downlink_line(bars, loaded, begin, end):
+    """Each downlink sends through the whole load window, and how idle its line was."""
+    for k in (0, 1):
+        frames = [r for r in loaded.get(f"dl_rx{k}", []) if isinstance(r, files.LineFrame)]
+        if not frames:
+            bars.add("dl_cover", f"downlink {k}", "no frames", "frames through the load window",
+                     False)
+            continue
+        covered = frames[0].start <= begin and frames[-1].end >= end
+        bars.add("dl_cover", f"downlink {k}",
+                 f"{frames[0].start / 1000:.0f} to {frames[-1].end / 1000:.0f}",
+                 f"from {begin / 1000:.0f} to {end / 1000:.0f}", covered, "us")
+        inside = [f for f in frames if f.end > begin and f.start < end]
+        busy = sum(min(f.end, end) - max(f.start, begin) for f in inside)
+        bars.info("dl_line", f"downlink {k}", f"{100 * busy / (end - begin):.1f}",
+                  "% of the window in frames")
+        gaps = [b.start - a.end for a, b in zip(frames, frames[1:])]
+        bars.info("dl_gap", f"downlink {k}", f"{max(gaps) / 1000:.2f}" if gaps else "none",
+                  "us between frames at most")
 
 
 def check_drop(bars, dropped, timings, commands, loaded, checks):
