@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Markdown table of the clocks, hold and utilisation of several place-and-route folders."""
 import argparse
+import glob
 import os
 import re
 import sys
@@ -10,6 +10,11 @@ UTIL = re.compile(r"Info:\s+(TRELLIS_COMB|TRELLIS_FF|DP16KD|TRELLIS_RAMW):\s+(\d
 HOLD = re.compile(r"Info: (\d+) Hold/min time violations")
 ROUTER = re.compile(r"Info: Router[12]? time ([\d.]+)s")
 COLUMNS = [("clk_core", 90.0), ("clk_link", 100.0), ("clk_rx", 100.0), ("spi_sck", 20.0)]
+LINKS = {"A": 8, "B": 6}
+
+
+class Missing(Exception):
+    """A figure that is absent or does not parse, which fails its bar."""
 
 
 def label(clock):
@@ -23,25 +28,25 @@ def label(clock):
 def read(folder):
     path = os.path.join(folder, "nextpnr.log")
     if not os.path.exists(path):
-        raise SystemExit("seeds_table: no log in %s" % folder)
+        raise Missing("no nextpnr.log in %s" % folder)
     final = {}
     util = {}
     hold = 0
     router = ""
-    finished = False
     with open(path) as handle:
         for line in handle:
             line = line.rstrip("\n")
             match = FMAX.match(line)
             if match:
                 column = label(match.group(2))
-                if column is not None:
-                    # The last report of a clock is the routed one.
+                # Only the report after the router counts, and its last line
+                # for a clock wins.
+                if column is not None and router:
                     final.setdefault(column, {})[match.group(2)] = float(match.group(3))
                 continue
             match = UTIL.match(line)
             if match:
-                util[match.group(1)] = int(match.group(2))
+                util[match.group(1)] = (int(match.group(2)), int(match.group(3)))
                 continue
             match = HOLD.match(line)
             if match:
@@ -50,24 +55,24 @@ def read(folder):
             match = ROUTER.match(line)
             if match:
                 router = match.group(1)
-            if line.startswith("Info: Program finished normally.") or "Max frequency" in line:
-                finished = True
-    if not finished or "clk_core" not in final:
-        raise SystemExit("seeds_table: %s has no routed timing report" % folder)
+    if "clk_core" not in final:
+        raise Missing("%s has no routed timing report" % path)
     return final, util, hold, router
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("folders", nargs="+")
-    args = parser.parse_args()
+def seeds(folders):
     head = "| Run | " + " | ".join("%s MHz (%g)" % column for column in COLUMNS) + \
         " | Hold violations | COMB | FF | EBR | Router s |"
     print(head)
     print("|" + "---|" * (head.count("|") - 1))
     missed = 0
-    for folder in args.folders:
-        final, util, hold, router = read(folder)
+    for folder in folders:
+        try:
+            final, util, hold, router = read(folder)
+        except Missing as error:
+            print("seeds_table: %s" % error, file=sys.stderr)
+            missed += 1
+            continue
         cells = []
         for column, target in COLUMNS:
             values = final.get(column)
@@ -85,9 +90,524 @@ def main():
         if "commits" in parts:
             name = "%s %s" % (parts[parts.index("commits") + 1], name)
         print("| %s | %s | %d | %s | %s | %s | %s |" % (
-            name, " | ".join(cells), hold, util.get("TRELLIS_COMB", "?"), util.get("TRELLIS_FF", "?"),
-            util.get("DP16KD", "?"), router or "?"))
+            name, " | ".join(cells), hold, util.get("TRELLIS_COMB", ("?",))[0], util.get("TRELLIS_FF", ("?",))[0],
+            util.get("DP16KD", ("?",))[0], router or "?"))
     return 1 if missed else 0
+
+
+# RELEASE RECORD
+# Every bar reads its figure from the files that the release wrote under its
+# work folder. A file that is missing, or a line that does not parse, raises
+# Missing and fails that bar with the reason as its figure.
+class Record:
+    def __init__(self, work):
+        self.work = work
+
+    def path(self, *parts):
+        return os.path.join(self.work, *parts)
+
+    def text(self, *parts):
+        path = self.path(*parts)
+        if not os.path.isfile(path):
+            raise Missing("no %s" % os.path.join(*parts))
+        with open(path, errors="replace") as handle:
+            return handle.read()
+
+    def status(self, name):
+        """Exit status of a logged step, from logs/<name>.rc."""
+        value = self.text("logs", name + ".rc").strip()
+        if not value.isdigit():
+            raise Missing("logs/%s.rc holds %r" % (name, value))
+        return int(value)
+
+    def find(self, pattern, *parts, flags=re.M):
+        match = re.search(pattern, self.text(*parts), flags)
+        if not match:
+            raise Missing("no line like /%s/ in %s" % (pattern, os.path.join(*parts)))
+        return match
+
+    def folder(self, variant, seed):
+        return self.path("out", "pnr_%s_s%s" % (variant, seed))
+
+
+def no_target(text):
+    return re.search(r"No rule to make target '([^']+)'", text)
+
+
+# PLACE AND ROUTE OF ONE SEED
+def bar_clocks(record, variant, seed):
+    final, _, _, _ = read(record.folder(variant, seed))
+    figures = []
+    met = record.status("report_%s_s%s" % (variant, seed)) == 0
+    for column, target in COLUMNS:
+        values = final.get(column)
+        if not values:
+            raise Missing("no %s in the routed timing report" % column)
+        worst = min(values.values())
+        met = met and worst >= target
+        figures.append("%s %.2f" % (column, worst))
+    return met, ", ".join(figures)
+
+
+def bar_hold(record, variant, seed):
+    _, _, hold, _ = read(record.folder(variant, seed))
+    return hold == 0, "%d hold violations" % hold if hold else "no hold violation reported"
+
+
+def check_failed(record, variant, seed, what):
+    """True when pnr-checks printed a FAIL line for this seed and check."""
+    log = record.text("logs", "checks_%s.log" % variant)
+    return re.search(r"^seed %s: %s FAIL" % (seed, what), log, re.M) is not None
+
+
+def bar_crossings(record, variant, seed):
+    out = os.path.join("out", "pnr_%s_s%s" % (variant, seed), "crossings.out")
+    match = record.find(r"^(\d+) crossing endpoints, (\d+) failures, (\d+) on rows of variant %s only$" % variant,
+                        out)
+    count, failures, own = (int(group) for group in match.groups())
+    met = failures == 0 and count > 0 and own > 0 and not check_failed(record, variant, seed, "crossings")
+    return met, "%d endpoints, %d failures, %d on variant %s rows" % (count, failures, own, variant)
+
+
+def bar_window(record, variant, seed):
+    out = os.path.join("out", "pnr_%s_s%s" % (variant, seed), "window.out")
+    text = record.text(out)
+    summary = record.find(r"^(PASS|FAIL) check_rx_window: (\d+) links, (\d+) failing or unbounded$", out)
+    worst = None
+    reach = None
+    links = 0
+    for line in text.splitlines():
+        if not re.match(r"link \d+\s", line):
+            continue
+        links += 1
+        margins = []
+        stage = "window"
+        for name, kind, value in re.findall(r"(window|hand-over)? ?(setup|hold)\s+(-?[\d.]+)", line):
+            stage = name or stage
+            margins.append((float(value), "%s %s" % (stage, kind)))
+        span = re.search(r"holds for G (-?[\d.]+):(-?[\d.]+)", line)
+        # Window and hand-over, setup and hold, since D is sampled on the fabric copy
+        if len(margins) != 4 or not span:
+            raise Missing("unparsed line in %s: %s" % (out, line.strip()))
+        margin = min(margins)
+        if worst is None or margin[0] < worst[0]:
+            worst = (margin[0], "%s, %s" % (line.split()[0] + " " + line.split()[1], margin[1]))
+        high = float(span.group(2))
+        reach = high if reach is None else min(reach, high)
+    expected = LINKS[variant]
+    if links != expected or int(summary.group(2)) != expected:
+        raise Missing("%d links in %s, expected %d" % (links, out, expected))
+    met = summary.group(1) == "PASS" and summary.group(3) == "0" and worst[0] >= 0 \
+        and not check_failed(record, variant, seed, "receive window")
+    return met, "%d links, worst margin %.2f ns (%s), every link holds for G up to %.2f ns" % (
+        links, worst[0], worst[1], reach)
+
+
+def bar_spi(record, variant, seed):
+    out = os.path.join("out", "pnr_%s_s%s" % (variant, seed), "spi.out")
+    summary = record.find(r"^(PASS|FAIL) check_spi_timing: (\d+) relations, (\d+) negative$", out)
+    figures = []
+    worst = None
+    for name, short in (("MISO at the host", "MISO"), ("MOSI at the bridge", "MOSI"),
+                        ("spi_cs_n at the bridge", "chip select")):
+        match = record.find(r"^%s\s+setup\s+(-?[\d.]+) ns .*, hold\s+(-?[\d.]+) ns" % re.escape(name), out)
+        setup, hold = float(match.group(1)), float(match.group(2))
+        worst = min(setup, hold) if worst is None else min(worst, setup, hold)
+        figures.append("%s setup %.2f hold %.2f" % (short, setup, hold))
+    met = summary.group(1) == "PASS" and summary.group(3) == "0" and worst >= 0 \
+        and not check_failed(record, variant, seed, "SPI timing")
+    return met, "%s ns" % ", ".join(figures)
+
+
+def bar_downlink_pins(record, variant, seed):
+    out = os.path.join("out", "pnr_%s_s%s" % (variant, seed), "dl.out")
+    text = record.text(out)
+    if no_target(text):
+        raise Missing("no dl-timing target (%s)" % no_target(text).group(0))
+    summary = record.find(r"^(PASS|FAIL)\b.*$", out)
+    margins = [float(value) for value in re.findall(r"\b(?:setup|hold|margin)\s+(-?[\d.]+) ns", text)]
+    if not margins:
+        raise Missing("no setup, hold or margin figure in ns in %s" % out)
+    met = summary.group(1) == "PASS" and min(margins) >= 0 \
+        and not check_failed(record, variant, seed, "downlink timing")
+    return met, "worst margin %.2f ns over %d figures (%s)" % (min(margins), len(margins), summary.group(0)[:80])
+
+
+def bar_bitstream(record, variant, seed):
+    bit = os.path.join(record.folder(variant, seed), "swb_top.bit")
+    if not os.path.isfile(bit) or os.path.getsize(bit) == 0:
+        raise Missing("no swb_top.bit for seed %s" % seed)
+    return True, "%d bytes" % os.path.getsize(bit)
+
+
+def bar_shell(record, seed):
+    text = record.text("logs", "shell_s%s.log" % seed)
+    if no_target(text):
+        raise Missing("no shell-check target (%s)" % no_target(text).group(0))
+    totals = re.findall(r"^(PASS|FAIL) check_shell: (\d+) items compared, (\d+) differ", text, re.M)
+    if not totals:
+        raise Missing("no item and difference count in logs/shell_s%s.log" % seed)
+    verdict, items, differences = totals[-1]
+    met = record.status("shell_s%s" % seed) == 0 and verdict == "PASS" and differences == "0" and int(items) > 0
+    return met, "%s items compared, %s differences" % (items, differences)
+
+
+# ONE IMAGE
+def bar_command(record, variant):
+    command = record.text("logs", "pnr_command_%s.txt" % variant)
+    if "nextpnr-ecp5" not in command:
+        raise Missing("make -n pnr gives no nextpnr-ecp5 line")
+    banned = sorted(set(re.findall(r"--timing-allow-fail|--lpf-allow-unconstrained|--force\b", command)))
+    settings = re.findall(r"--(?:placer|pre-place|router|seed) \S+", command)
+    met = not banned and "--pre-place flow/preplace.py" in command and "--router router1" in command
+    figure = " ".join(settings)
+    return met, figure + (", " + " ".join(banned) if banned else ", no allow-fail or unconstrained-IO option")
+
+
+def bar_synthesis(record, variant):
+    match = record.find(r"^\s+(\d+)\s+LUT4$", "out", "synth_%s" % variant, "stat.txt")
+    rams = record.find(r"^\s+(\d+)\s+DP16KD$", "out", "synth_%s" % variant, "stat.txt")
+    return record.status("synth_%s" % variant) == 0, "%s LUT4, %s DP16KD" % (match.group(1), rams.group(1))
+
+
+def bar_utilisation(record, variant, seed):
+    _, util, _, _ = read(record.folder(variant, seed))
+    figures = []
+    for name in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD"):
+        if name not in util:
+            raise Missing("no %s line in the nextpnr log of seed %s" % (name, seed))
+        used, available = util[name]
+        figures.append("%s %d (%.1f%%)" % (name, used, 100.0 * used / available))
+    return True, "seed %s: %s" % (seed, ", ".join(figures))
+
+
+def bar_netlist(record, variant):
+    text = record.text("logs", "netlist_%s.log" % variant)
+    match = re.search(r"^PASS netlist smoke \((.*?)\): .*: (\d+) passed, (\d+) failed", text, re.M)
+    if record.status("netlist_%s" % variant) != 0 or not match:
+        failed = re.search(r"^(FAIL.*|.*Error.*)$", text, re.M)
+        if not failed:
+            raise Missing("no PASS or FAIL line in logs/netlist_%s.log" % variant)
+        return False, failed.group(1)[:160]
+    return match.group(3) == "0", "%s checks, %s failed (%s)" % (match.group(2), match.group(3), match.group(1))
+
+
+def bar_icarus(record, variant):
+    text = record.text("logs", "icarus_%s.log" % variant)
+    match = re.search(r"^PASS (\S+) seed \d+ \(icarus[^)]*\): .*: (\d+) passed, (\d+) failed, (\d+) s$", text, re.M)
+    if record.status("icarus_%s" % variant) != 0 or not match:
+        failed = re.search(r"^(FAIL.*)$", text, re.M)
+        if not failed:
+            raise Missing("no PASS or FAIL line in logs/icarus_%s.log" % variant)
+        return False, failed.group(1)[:160]
+    return True, "%s, %s checks, no unknown control output after 30 us, %s s" % (
+        match.group(1), match.group(2), match.group(4))
+
+
+def bar_coverage(record, variant, bar=90.0):
+    path = ("out", "signoff", "coverage_%s" % variant, "summary.md")
+    figure = record.find(r"^RTL line coverage: ([\d.]+)%% \((\d+) of (\d+) lines in (\d+) files\), variant %s$"
+                         % variant, *path)
+    runs = record.find(r"^(\d+) of (\d+) coverage scenarios passed$", *path)
+    unseen = re.search(r"^FAIL .*$", record.text(*path), re.M)
+    # The bar is judged on the line counts, since the printed figure is rounded.
+    hits, lines = int(figure.group(2)), int(figure.group(3))
+    if lines == 0:
+        raise Missing("no lines counted in %s" % os.path.join(*path))
+    met = hits * 100 >= bar * lines and runs.group(1) == runs.group(2) and not unseen \
+        and record.status("coverage_%s" % variant) == 0
+    text = "%.2f%% (%d of %d lines in %s files) against %g%%, %s of %s scenarios passed" % (
+        100.0 * hits / lines, hits, lines, figure.group(4), bar, runs.group(1), runs.group(2))
+    return met, text + ("; " + unseen.group(0) if unseen else "")
+
+
+def long_results(record, variant):
+    names = record.text("logs", "long_%s.list" % variant).split()
+    if not names:
+        raise Missing("logs/long_%s.list names no scenario" % variant)
+    results = {}
+    for line in record.text("logs", "long_%s.log" % variant).splitlines():
+        match = re.match(r"(PASS|FAIL) (\S+) seed \d+ \([^)]*\): (.*)$", line)
+        if match:
+            results[match.group(2)] = (match.group(1), match.group(3))
+    return names, results
+
+
+def bar_long(record, variant, name):
+    names, results = long_results(record, variant)
+    if name not in names:
+        return None
+    if name not in results:
+        raise Missing("no result line for %s in logs/long_%s.log" % (name, variant))
+    verdict, detail = results[name]
+    if verdict == "FAIL":
+        return False, detail[:160]
+    match = re.search(r": (\d+) passed, (\d+) failed, (\d+) s$", detail)
+    if not match:
+        raise Missing("unparsed result of %s: %s" % (name, detail[:120]))
+    return match.group(2) == "0", "%s checks, %s s" % (match.group(1), match.group(3))
+
+
+# FULL LOAD
+BAR_ROW = re.compile(r"^(\w+)\s+(.+?)\s+(-?[\d.]+)\s+(?:([^\s\d<>=]\S*)\s+)?(<=|>=|==)\s+(-?[\d.]+)\s+(pass|MISS)$")
+LOAD_BARS = [
+    # figure names, label, worst is the smallest
+    (("rate_share", "rate_share_100us"), "rate share, whole window and any 100 us", True),
+    (("credit_stall",), "credit stall", False),
+    (("reply_latency",), "first reply character", False),
+    (("other_link_stall",), "other links' stall at a drop", False),
+    (("restart",), "link back in Run after a drop", False),
+    (("bus_busy",), "SRAM bus busy", False),
+    (("write_reply_latency",), "write reply", False),
+]
+
+
+def load_rows(record, folder):
+    """Bar rows of every bars.txt under out/<folder>, keyed by run name.
+
+    A row with a relation must parse in full. Rows judged in words (a cut
+    inside a reply) keep their result and have no value.
+    """
+    tables = sorted(glob.glob(record.path("out", folder, "**", "bars.txt"), recursive=True))
+    if not tables:
+        raise Missing("no bars.txt under out/%s" % folder)
+    runs = {}
+    for table in tables:
+        rows = []
+        with open(table) as handle:
+            for line in handle:
+                line = line.rstrip()
+                fields = line.split()
+                if not fields or fields[-1] not in ("pass", "MISS"):
+                    continue
+                match = BAR_ROW.match(line)
+                if match:
+                    rows.append(match.groups())
+                elif re.search(r"\s(<=|>=|==)\s", line):
+                    raise Missing("unparsed bar in %s: %s" % (os.path.relpath(table, record.work), line))
+                else:
+                    rows.append((fields[0], " ".join(fields[1:-1]), None, "", "", "", fields[-1]))
+        runs[os.path.basename(os.path.dirname(table))] = rows
+    return runs
+
+
+def load_counts(record, name):
+    text = record.text("logs", name + ".log")
+    counts = [(int(passed), int(failed)) for passed, failed in
+              re.findall(r"^(\d+) passed, (\d+) failed$", text, re.M)]
+    if no_target(text):
+        raise Missing("no such target (%s)" % no_target(text).group(0))
+    if not counts:
+        raise Missing("no count line in logs/%s.log" % name)
+    return sum(passed for passed, _ in counts), sum(failed for _, failed in counts)
+
+
+def bar_load_runs(record, variant):
+    passed, failed = load_counts(record, "load_%s" % variant)
+    met = failed == 0 and passed > 0 and record.status("load_%s" % variant) == 0
+    return met, "%d runs passed, %d failed" % (passed, failed)
+
+
+def bar_load(record, variant, names, smallest):
+    runs = load_rows(record, "load_%s" % variant)
+    worst = None
+    missed = 0
+    for run, rows in sorted(runs.items()):
+        for figure, where, value, unit, relation, limit, result in rows:
+            if figure not in names or value is None:
+                continue
+            missed += result == "MISS"
+            number = float(value)
+            if worst is None or (number < worst[0] if smallest else number > worst[0]):
+                worst = (number, unit, relation, limit, "%s, %s" % (run, where))
+    if worst is None:
+        raise Missing("no %s row in any bars.txt of variant %s" % ("/".join(names), variant))
+    text = "%.2f %s against %s %s (%s)" % worst
+    if "write_reply_latency" in names:
+        own = [float(row[2]) for run, rows in runs.items() if run.startswith("load_w12") for row in rows
+               if row[0] == "write_reply_latency"]
+        text += ", load_w12 %.2f us" % max(own) if own else ", no load_w12 run"
+    return missed == 0, text + ("" if not missed else ", %d rows missed" % missed)
+
+
+def bar_load_other(record, variant):
+    runs = load_rows(record, "load_%s" % variant)
+    named = {name for names, _, _ in LOAD_BARS for name in names}
+    rows = [(run, row) for run, table in runs.items() for row in table if row[0] not in named]
+    missed = ["%s %s %s %s" % (row[0], run, row[1], row[2] or "") for run, row in rows if row[6] == "MISS"]
+    return not missed, "%d rows in %d runs, %d missed%s" % (
+        len(rows), len(runs), len(missed), (": " + "; ".join(missed[:3])) if missed else "")
+
+
+def bar_slowed(record, variant):
+    text = record.text("logs", "load_bad_%s.log" % variant)
+    if no_target(text):
+        raise Missing("no such target (%s)" % no_target(text).group(0))
+    runs = load_rows(record, "load_bad_%s" % variant)
+    parts = []
+    grant_missed_rate = False
+    for run, rows in sorted(runs.items()):
+        copy = run.rsplit("-", 1)[-1]
+        worst = {}
+        for figure, where, value, unit, relation, limit, result in rows:
+            if result != "MISS":
+                continue
+            if value is None:
+                worst[figure] = (float("nan"), "", where)
+                continue
+            number = float(value)
+            smallest = relation == ">="
+            if figure not in worst or (number < worst[figure][0] if smallest else number > worst[figure][0]):
+                worst[figure] = (number, unit, where)
+        if copy == "grant8" and "rate_share" in worst:
+            grant_missed_rate = True
+        listed = ", ".join("%s %.2f %s (%s)" % (figure, number, unit, where)
+                           for figure, (number, unit, where) in sorted(worst.items()))
+        parts.append("%s missed %s" % (copy, listed or "no bar"))
+    if not any(run.endswith("grant8") for run in runs):
+        raise Missing("no run of the grant8 copy under out/load_bad_%s" % variant)
+    met = grant_missed_rate and record.status("load_bad_%s" % variant) == 0
+    return met, "; ".join(parts)
+
+
+# SHARED BY BOTH IMAGES
+def bar_constraints(record):
+    match = record.find(r"^(\d+) pins checked, (\d+) errors$", "logs", "constraints.log")
+    return record.status("constraints") == 0 and match.group(2) == "0", match.group(0)
+
+
+def bar_init(record):
+    match = record.find(r"^initialisation: (\d+) writes in \d+ cycles \(([\d.]+) ms at 90 MHz\), (\d+) words not zero",
+                        "logs", "sram_full.log")
+    met = record.status("sram_full") == 0 and match.group(3) == "0" and int(match.group(1)) == 1 << 20
+    return met, "%s words in %s ms, %s words not zero" % match.groups()
+
+
+def bar_scrub(record, limit=10.0):
+    timing = record.find(r"^scrub pass: (\d+) reads in \d+ cycles after init_done \(([\d.]+) s at 90 MHz\)$",
+                         "logs", "sram_full.log")
+    flips = record.find(r"^scrub pass: (\d+) clean, (\d+) corrected, (\d+) written back, (\d+) uncorrectable reported$",
+                        "logs", "sram_full.log")
+    seconds = float(timing.group(2))
+    met = record.status("sram_full") == 0 and seconds <= limit
+    return met, "%s words in %.3f s against %g s, %s corrected, %s written back, %s uncorrectable reported" % (
+        timing.group(1), seconds, limit, flips.group(2), flips.group(3), flips.group(4))
+
+
+def judge(function, *args):
+    try:
+        outcome = function(*args)
+    except Missing as error:
+        return False, "no figure: %s" % error
+    except (OSError, ValueError, IndexError) as error:
+        return False, "no figure: %s" % error
+    return outcome
+
+
+def cell(outcome):
+    if outcome is None:
+        return "-"
+    met, figure = outcome
+    return "%s: %s" % ("pass" if met else "**FAIL**", figure.replace("|", "/"))
+
+
+def bars(work, variants, seed_list):
+    record = Record(work)
+    rows = []
+
+    def add(name, outcomes):
+        rows.append((name, outcomes))
+
+    # PER VARIANT, SIDE BY SIDE
+    def each(function, *args, only=None):
+        return {variant: (judge(function, record, variant, *args) if only in (None, variant) else None)
+                for variant in variants}
+
+    add("place-and-route command", each(bar_command))
+    add("synthesis", each(bar_synthesis))
+    add("utilisation, committed seed", each(bar_utilisation, seed_list[0]))
+    for seed in seed_list:
+        add("seed %s clocks, MHz (clk_core 90, clk_link 100, clk_rx 100, spi_sck 20)" % seed, each(bar_clocks, seed))
+        add("seed %s hold" % seed, each(bar_hold, seed))
+        add("seed %s crossings" % seed, each(bar_crossings, seed))
+        add("seed %s receive windows" % seed, each(bar_window, seed))
+        add("seed %s SPI pins" % seed, each(bar_spi, seed))
+        add("seed %s downlink pins (dl-timing)" % seed, each(bar_downlink_pins, seed, only="B"))
+        add("seed %s bitstream (ecppack)" % seed, each(bar_bitstream, seed))
+    other = {}
+    for variant in variants:
+        met = [seed for seed in seed_list[1:] if rows_met(rows, "seed %s clocks" % seed, variant)
+               and rows_met(rows, "seed %s hold" % seed, variant)]
+        other[variant] = (bool(met), "met on seed %s" % ", ".join(met) if met
+                          else "not met on seed %s" % ", ".join(seed_list[1:]))
+    add("every clock and hold on another seed", other)
+    add("netlist smoke test", each(bar_netlist))
+    add("four-state run (Icarus)", each(bar_icarus))
+    add("line coverage of the compiled RTL", each(bar_coverage))
+
+    names = []
+    for variant in variants:
+        try:
+            for name in long_results(record, variant)[0]:
+                if name not in names:
+                    names.append(name)
+        except Missing as error:
+            add("full-length scenarios", {other_variant: ((False, "no figure: %s" % error) if other_variant == variant
+                                                           else None) for other_variant in variants})
+    for name in names:
+        add("full-length %s" % name, each(bar_long, name))
+
+    add("full-load runs", each(bar_load_runs))
+    for figure_names, text, smallest in LOAD_BARS:
+        add("full load: %s" % text, each(bar_load, figure_names, smallest))
+    add("full load: every other bar of bars.txt", each(bar_load_other))
+    add("slowed copies miss the rate bars", each(bar_slowed))
+
+    shared = [("pins and I/O standards (constraints-check)", judge(bar_constraints, record)),
+              ("full-size initialisation (sram-full)", judge(bar_init, record)),
+              ("full-size scrub pass (sram-full)", judge(bar_scrub, record))]
+    if "A" in variants and "B" in variants:
+        for seed in seed_list:
+            shared.append(("seed %s shell of A against B (shell-check)" % seed, judge(bar_shell, record, seed)))
+
+    # TABLES
+    lines = ["| Bar | %s |" % " | ".join("Variant %s" % variant for variant in variants),
+             "|---|%s" % ("---|" * len(variants))]
+    missed = 0
+    for name, outcomes in rows:
+        lines.append("| %s | %s |" % (name, " | ".join(cell(outcomes[variant]) for variant in variants)))
+        missed += sum(1 for outcome in outcomes.values() if outcome is not None and not outcome[0])
+    lines += ["", "Shared by both images:", "", "| Bar | Result | Figure |", "|---|---|---|"]
+    for name, (met, figure) in shared:
+        lines.append("| %s | %s | %s |" % (name, "pass" if met else "**FAIL**", figure.replace("|", "/")))
+        missed += not met
+    lines.append("")
+    lines.append("Every bar is met." if missed == 0 else "%d bars are missed or have no figure." % missed)
+    return lines, missed
+
+
+def rows_met(rows, prefix, variant):
+    for name, outcomes in rows:
+        if name.startswith(prefix):
+            outcome = outcomes.get(variant)
+            return outcome is not None and outcome[0]
+    return False
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("folders", nargs="*", help="place-and-route folders for the seeds table")
+    parser.add_argument("--bars", metavar="WORK", help="bar table of the release whose work folder is WORK")
+    parser.add_argument("--variants", default="A B")
+    parser.add_argument("--seeds", default="1 2 3 4")
+    args = parser.parse_args()
+    if args.bars:
+        lines, missed = bars(args.bars, args.variants.split(), args.seeds.split())
+        print("\n".join(lines))
+        return 1 if missed else 0
+    if not args.folders:
+        parser.error("give place-and-route folders or --bars")
+    return seeds(args.folders)
 
 
 if __name__ == "__main__":

@@ -1,0 +1,130 @@
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[1]
+SCRIPT = ROOT / "scripts" / "seeds_table.py"
+CASE = ROOT / "tests" / "cases" / "release_small"
+
+
+@pytest.fixture
+def record(tmp_path):
+    work = tmp_path / "work"
+    shutil.copytree(CASE, work)
+    # bitstreams are not committed, so the record gets stand-ins here
+    for folder in work.glob("out/pnr_*_s*"):
+        (folder / "swb_top.bit").write_bytes(bytes(range(100)))
+    return work
+
+
+def table(work, variants="A B"):
+    result = subprocess.run([sys.executable, str(SCRIPT), "--bars", str(work), "--variants", variants,
+                             "--seeds", "1 2"], capture_output=True, text=True)
+    rows = {}
+    for line in result.stdout.splitlines():
+        cells = [cell.strip() for cell in line.strip("|").split("|")]
+        if line.startswith("| ") and len(cells) >= 2:
+            rows.setdefault(cells[0], cells[1:])
+    return result, rows
+
+
+def edit(path, old, new):
+    text = path.read_text()
+    assert old in text, "%s lacks %r" % (path, old)
+    path.write_text(text.replace(old, new))
+
+
+# COMPLETE RECORD
+def test_every_bar_met(record):
+    result, rows = table(record)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "Every bar is met." in result.stdout
+    assert rows["seed 1 clocks, MHz (clk_core 90, clk_link 100, clk_rx 100, spi_sck 20)"] == [
+        "pass: clk_core 105.74, clk_link 115.66, clk_rx 160.00, spi_sck 97.98"] * 2
+    assert rows["seed 1 downlink pins (dl-timing)"][0] == "-"
+    assert rows["seed 2 receive windows"][1].startswith("pass: 6 links, worst margin 0.30 ns (link 3, hand-over hold)")
+    assert rows["full load: first reply character"][0] == \
+        "pass: 6.07 us against <= 40 (load_drop-s1-verilator, link 0)"
+    assert rows["full-length flag"] == ["pass: 88401 checks, 16 s", "-"]
+    assert rows["seed 1 shell of A against B (shell-check)"] == ["pass", "412 items compared, 0 differences"]
+    assert rows["slowed copies miss the rate bars"][0].startswith("pass: grant8 missed credit_stall 2243.99 us")
+
+
+def test_one_variant_has_one_column(record):
+    result, rows = table(record, "A")
+    assert result.returncode == 0, result.stdout
+    assert rows["Bar"] == ["Variant A"]
+    assert "Variant B" not in result.stdout
+    assert not any(name.startswith("seed 1 shell") for name in rows)
+
+
+# MISSING OR UNPARSABLE FIGURES
+FAULTS = [
+    # bar, variant column, change to the record
+    ("seed 2 clocks", 1, lambda work: (work / "out/pnr_B_s2/nextpnr.log").unlink()),
+    ("seed 1 clocks", 0, lambda work: edit(work / "out/pnr_A_s1/nextpnr.log", "Info: Router1 time", "Info: Placer time")),
+    ("seed 1 crossings", 1, lambda work: edit(work / "out/pnr_B_s1/crossings.out",
+                                              ", 40 on rows of variant B only", "")),
+    ("seed 2 receive windows", 0, lambda work: edit(work / "out/pnr_A_s2/window.out", "hand-over setup   3.48 hold   1.80",
+                                                    "hand-over setup   n/a")),
+    ("seed 1 receive windows", 1, lambda work: edit(work / "out/pnr_B_s1/window.out", "PASS check_rx_window: 6 links",
+                                                    "PASS check_rx_window: 8 links")),
+    ("seed 1 SPI pins", 0, lambda work: edit(work / "out/pnr_A_s1/spi.out", "MOSI at the bridge", "MOSI")),
+    ("seed 2 downlink pins", 1, lambda work: (work / "out/pnr_B_s2/dl.out").write_text(
+        "make: *** No rule to make target 'dl-timing'.  Stop.\n")),
+    ("seed 1 bitstream", 1, lambda work: (work / "out/pnr_B_s1/swb_top.bit").write_bytes(b"")),
+    ("netlist smoke test", 1, lambda work: (work / "logs/netlist_B.rc").write_text("2\n")),
+    ("four-state run", 0, lambda work: edit(work / "logs/icarus_A.log", "14791 passed", "passed")),
+    # 2433 of 2704 lines prints as 90.0% but is below the bar
+    ("line coverage of the compiled RTL", 1, lambda work: edit(
+        work / "out/signoff/coverage_B/summary.md", "96.2% (2165 of 2250", "90.0% (2433 of 2704")),
+    ("full-length dl_block", 1, lambda work: edit(work / "logs/long_B.log", "PASS dl_block", "PASS dl_other")),
+    ("full load: credit stall", 0, lambda work: edit(work / "out/load_A/runs/load-s1-verilator/bars.txt",
+                                                     "0.00  us            <= 2", "-     us            <= 2")),
+    ("full load: other links' stall at a drop", 1, lambda work: edit(
+        work / "out/load_B/runs/load_drop-s1-verilator/bars.txt", "other_link_stall", "stall_other")),
+    ("full-load runs", 1, lambda work: (work / "logs/load_B.log").write_text(
+        "No rule to make target 'top-load VARIANT=B' for variant B\n")),
+    ("slowed copies miss the rate bars", 0, lambda work: edit(
+        work / "out/load_bad_A/runs/load-s1-verilator-grant8/bars.txt", "%            >= 98    MISS",
+        "%            >= 98    pass")),
+]
+
+
+@pytest.mark.parametrize("bar, column, fault", FAULTS, ids=[fault[0] for fault in FAULTS])
+def test_fault_fails_its_bar(record, bar, column, fault):
+    fault(record)
+    result, rows = table(record)
+    assert result.returncode == 1, result.stdout
+    matches = [cells for name, cells in rows.items() if name.startswith(bar)]
+    assert matches, "no row %s" % bar
+    assert matches[0][column].startswith("**FAIL**"), matches[0]
+    assert "bars are missed or have no figure" in result.stdout, result.stdout
+
+
+SHARED_FAULTS = [
+    ("full-size scrub pass", lambda work: edit(work / "logs/sram_full.log", "(2.982 s at", "(11.200 s at")),
+    ("full-size initialisation", lambda work: edit(work / "logs/sram_full.log", "initialisation:", "init:")),
+    ("seed 2 shell of A against B", lambda work: edit(work / "logs/shell_s2.log", "PASS check_shell: 412 items compared", "PASS check_shell: 412 compared")),
+    ("pins and I/O standards", lambda work: (work / "logs/constraints.rc").unlink()),
+]
+
+
+@pytest.mark.parametrize("bar, fault", SHARED_FAULTS, ids=[fault[0] for fault in SHARED_FAULTS])
+def test_fault_fails_shared_bar(record, bar, fault):
+    fault(record)
+    result, rows = table(record)
+    assert result.returncode == 1, result.stdout
+    matches = [cells for name, cells in rows.items() if name.startswith(bar)]
+    assert matches and matches[0][0] == "**FAIL**", matches
+
+
+def test_banned_option_fails_the_command(record):
+    edit(record / "logs/pnr_command_A.txt", "--router router1", "--router router1 --timing-allow-fail")
+    result, rows = table(record)
+    assert result.returncode == 1
+    assert rows["place-and-route command"][0].startswith("**FAIL**")
+    assert "--timing-allow-fail" in rows["place-and-route command"][0]
