@@ -158,6 +158,12 @@ def main():
         for slot, data_pad, clock_pad in found:
             data_register, data_port = output_cell(cells, drivers, data_pad)
             clock_register, clock_port = output_cell(cells, drivers, clock_pad)
+            for register in (data_register, clock_register):
+                sources = [drivers.get(net_of(cells[register], pin), ("nothing", ""))[0]
+                           for pin in ("TXDATA0", "TXDATA1")]
+                if not all(source.startswith("g_slot[%d].g_downlink." % slot) for source in sources):
+                    raise CheckError("slot %d is not a downlink: %s is fed from %s" % (
+                        slot, register, ", ".join(sources)))
             data_net, data_buffer, data_source = clock_source(cells, drivers, data_register)
             clock_net, clock_buffer, clock_source_pin = clock_source(cells, drivers, clock_register)
             if data_net != clock_net:

@@ -113,7 +113,7 @@ def placed_cell(kind, connections, outputs, parameters=None):
 
 
 def downlink_design(folder, slots=(6, 7), clock_route=(0, 0), data_from_fabric=False, second_clock=False,
-                    drop=None):
+                    drop=None, link=False):
     """PLL, global buffer, and per slot two output DDR registers driving the data and clock pads."""
     cells = {
         "u_clkrst.u_pll_link": placed_cell("EHXPLLL", {"CLKI": 1, "CLKOP": 2}, ("CLKOP",)),
@@ -134,8 +134,10 @@ def downlink_design(folder, slots=(6, 7), clock_route=(0, 0), data_from_fabric=F
                 cells[pad] = placed_cell("TRELLIS_IO", {"I": net}, ("O",), {"DIR": "OUTPUT"})
                 wires[("fabric_d[%d]" % slot, "Q", pad, "I")] = (900, 1200)
             else:
-                cells[register] = placed_cell("IOLOGIC", {"CLK": clock, "IOLDO": net}, ("IOLDO",),
-                                              {"MODE": "IDDRX1_ODDRX1"})
+                source = "g_slot[%d].%s.u_hdlc.tx_%s" % (slot, "g_link" if link else "g_downlink", signal)
+                cells[source] = placed_cell("TRELLIS_FF", {"CLK": clock, "Q": net + 50}, ("Q",))
+                cells[register] = placed_cell("IOLOGIC", {"CLK": clock, "TXDATA0": net + 50, "TXDATA1": net + 50,
+                                                          "IOLDO": net}, ("IOLDO",), {"MODE": "IDDRX1_ODDRX1"})
                 cells[pad] = placed_cell("TRELLIS_IO", {"IOLDO": net}, ("O",), {"DIR": "OUTPUT"})
                 route = clock_route if signal == "s" else (0, 0)
                 wires[(buffer, "CLKO", register, "CLK")] = route
@@ -208,3 +210,9 @@ def test_wrong_downlink_count_fails(tmp_path):
     status, output = run_dl(downlink_design(tmp_path / "one", slots=(6,)))
     assert status == 1, output
     assert "found 1 downlink pad pairs, expected 2" in output
+
+
+def test_link_slot_is_not_a_downlink(tmp_path):
+    status, output = run_dl(downlink_design(tmp_path / "link", link=True))
+    assert status == 1, output
+    assert "slot 6 is not a downlink: link_d_out[6]$tr_io$IOL is fed from g_slot[6].g_link.u_hdlc.tx_d" in output
