@@ -5,6 +5,10 @@ YOSYS_SHARE   := $(shell yosys-config --datdir 2>/dev/null)
 .PHONY: release report-pnr report-selftest netlist-cells netlist-synth netlist-model-check netlist-smoke \
         coverage-report
 
+# Value of a make variable, for scripts: make -s print-VB_LONG
+print-%:
+	@echo '$($*)'
+
 # Full-size runs from a fresh clone of HEAD, outside CI.
 release:
 	bash scripts/release.sh
@@ -21,9 +25,10 @@ report-selftest:
 # (INIT_WORDS 1024), since a full SRAM initialisation would take 12 ms of
 # gate-level time. The scheduler's issue trace exists only in RTL simulation,
 # so the checker replays the trace of an RTL run of the same stimulus against
-# the SRAM log, replies and image of the gate-level run.
-NETLIST_BUILD    := $(SIGNOFF_BUILD)/netlist
-NETLIST_SCENARIO := smoke
+# the SRAM log, replies and image of the gate-level run. Variant B runs
+# dl_block, whose frames pass through both downlinks.
+NETLIST_BUILD    := $(SIGNOFF_BUILD)/netlist_$(VARIANT)
+NETLIST_SCENARIO ?= $(if $(filter B,$(VARIANT)),dl_block,smoke)
 NETLIST_CASE     := tests/cases/scenarios/$(NETLIST_SCENARIO).json
 NETLIST_PARAMS    = $(shell $(PYTHON) -c "import json; p = json.load(open('$(NETLIST_CASE)'))['params']; \
                       print(' '.join('-set %s %d' % kv for kv in sorted(p.items())))")
@@ -45,7 +50,7 @@ netlist-cells:
 netlist-synth: netlist-cells
 	test -n "$(NETLIST_PARAMS)"
 	yosys -q -l $(NETLIST_BUILD)/yosys.log -p "read_verilog -Irtl $(RTL); \
-	  chparam -set VARIANT \"A\" $(NETLIST_PARAMS) $(TOP); synth_ecp5 -top $(TOP) -nowidelut; \
+	  chparam -set VARIANT \"$(VARIANT)\" $(NETLIST_PARAMS) $(TOP); synth_ecp5 -top $(TOP) -nowidelut; \
 	  rename $(TOP) swb_top_gates; write_verilog -noattr $(NETLIST_BUILD)/swb_top_gates.v; \
 	  tee -q -o $(NETLIST_BUILD)/stat.txt stat"
 	echo "$(NETLIST_PARAMS)" | sed 's/-set //g' | xargs -n 2 > $(NETLIST_BUILD)/run.params
@@ -63,34 +68,21 @@ netlist-model-check: netlist-cells
 netlist-smoke: netlist-synth netlist-model-check
 	$(PYTHON) scripts/signoff_sim.py netlist --netlist $(NETLIST_BUILD)/swb_top_gates.v \
 	  --cells $(NETLIST_BUILD)/ecp5_cells_sim.v \
-	  --params $(NETLIST_BUILD)/run.params --scenario $(NETLIST_SCENARIO) --out $(NETLIST_BUILD)/smoke
+	  --params $(NETLIST_BUILD)/run.params --scenario $(NETLIST_SCENARIO) --variant $(VARIANT) \
+	  --out $(NETLIST_BUILD)/smoke
 
 # LINE COVERAGE
-# The figure covers the files directly under rtl/. The primitive models in
-# rtl/sim are left out. Verilator puts line points only on procedural code, so
-# a file of continuous assignments has none and is listed apart.
-COVERAGE_BUILD := $(SIGNOFF_BUILD)/coverage
+# The figure covers the files directly under rtl/ that the variant compiles,
+# as yosys elaborates it, so variant B counts the downlink units. The
+# primitive models in rtl/sim are left out. Verilator puts line points only on
+# procedural code, so a file of continuous assignments has none and is listed
+# apart. Variant B runs its full-length list at CI length, or its CI scenarios
+# while VB_LONG is not defined.
+COVERAGE_BUILD     := $(SIGNOFF_BUILD)/coverage_$(VARIANT)
+COVERAGE_SCENARIOS ?= $(if $(filter B,$(VARIANT)),$(VB_LONG))
 
 coverage-report:
 	rm -rf $(COVERAGE_BUILD)
 	mkdir -p $(COVERAGE_BUILD)
-	$(PYTHON) scripts/signoff_sim.py coverage --out $(COVERAGE_BUILD)/runs | tee $(COVERAGE_BUILD)/runs.log
-	find $(COVERAGE_BUILD)/runs -name coverage.dat > $(COVERAGE_BUILD)/files.txt
-	test -s $(COVERAGE_BUILD)/files.txt
-	verilator_coverage --write-info $(COVERAGE_BUILD)/coverage.info $$(cat $(COVERAGE_BUILD)/files.txt)
-	awk -F'[:,]' -v listed="$(RTL)" ' \
-	  /^SF:/ { file = $$2; sub(/.*\/rtl\//, "rtl/", file); keep = (file ~ /^rtl\/[^\/]+\.v$$/) } \
-	  /^DA:/ && keep { total[file]++; if ($$3 > 0) hit[file]++ } \
-	  END { \
-	    print "| File | Lines | Hit | % |"; print "|---|---|---|---|"; \
-	    for (file in total) { \
-	      printf "| %s | %d | %d | %.1f |\n", file, total[file], hit[file], 100 * hit[file] / total[file] | "sort"; \
-	      lines += total[file]; hits += hit[file]; files++ } \
-	    close("sort"); \
-	    split(listed, all, " "); \
-	    for (i in all) if (!(all[i] in total) && all[i] ~ /\.v$$/) { missing = missing " " all[i] } \
-	    if (lines == 0) { print "no coverage points in rtl/"; exit 1 } \
-	    printf "\nRTL line coverage: %.1f%% (%d of %d lines in %d files)\n", 100 * hits / lines, hits, lines, files; \
-	    if (missing != "") print "No line coverage points (not compiled, or continuous assignments only):" missing }' \
-	  $(COVERAGE_BUILD)/coverage.info > $(COVERAGE_BUILD)/summary.md || { cat $(COVERAGE_BUILD)/summary.md; false; }
-	cat $(COVERAGE_BUILD)/summary.md
+	$(PYTHON) scripts/signoff_sim.py coverage --variant $(VARIANT) $(addprefix --scenario ,$(COVERAGE_SCENARIOS)) \
+	  --out $(COVERAGE_BUILD) > $(COVERAGE_BUILD)/runs.log 2>&1; status=$$?; cat $(COVERAGE_BUILD)/runs.log; exit $$status

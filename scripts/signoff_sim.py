@@ -4,20 +4,24 @@ import concurrent.futures
 import filecmp
 import json
 import os
+import re
 import shutil
+import subprocess
 import sys
+import tempfile
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "tests"))
 import run_top  # noqa: E402
 
-STIMULUS = ["scenario.json", "run.params", "spi.stim", "flips.stim"] + ["link%d.stim" % i for i in range(8)]
-RESULTS = ["sram.log", "sram.img", "spi.rx"] + ["link%d.rx" % i for i in range(8)]
+STIMULUS = ["scenario.json", "run.params", "spi.stim", "flips.stim"] + ["link%d.stim" % i for i in range(8)] \
+    + ["dl%d.stim" % k for k in range(2)]
+RESULTS = ["sram.log", "sram.img", "spi.rx"] + ["link%d.rx" % i for i in range(8)] + ["dl%d.rx" % k for k in range(2)]
 
 
 # BUILD
-def verilate(sources, defines, includes, params, extra, directory):
+def verilate(sources, defines, includes, params, extra, directory, variant="A"):
     target = directory / "swb_tb_top"
     newest = max(source.stat().st_mtime for source in sources)
     if target.exists() and target.stat().st_mtime > newest:
@@ -30,6 +34,8 @@ def verilate(sources, defines, includes, params, extra, directory):
     command += ["-I%s" % include for include in includes]
     command += ["-D%s" % define for define in defines]
     command += ["-G%s=%d" % (name, value) for name, value in params.items()]
+    if variant != "A":
+        command.append('-GVARIANT="%s"' % variant)
     command += [str(source) for source in sources]
     if target.exists():
         target.unlink()
@@ -39,9 +45,17 @@ def verilate(sources, defines, includes, params, extra, directory):
     return target
 
 
-def settings_of(directory, seed):
+def settings_of(directory, seed, variant):
     description = json.loads((directory / "scenario.json").read_text())
-    return {"seed": seed, "run_ns": description["run_ns"], "timeout_ns": description["timeout_ns"]}
+    if description.get("variant", "A") != variant:
+        raise run_top.RunError("scenario %s is for variant %s, the run is for variant %s"
+                               % (directory.name, description.get("variant", "A"), variant))
+    settings = {"seed": seed, "run_ns": description["run_ns"], "timeout_ns": description["timeout_ns"],
+                "stream": description.get("stream")}
+    for name in run_top.RESET_KEYS:
+        if name in description:
+            settings[name] = description[name]
+    return settings
 
 
 # NETLIST SMOKE TEST
@@ -51,8 +65,12 @@ def netlist(args):
     gates = out / "gates"
     built_with = run_top.read_params(args.params)
 
+    models = ROOT / "tb" / "netlist"
+    if args.variant != "A" and "NETLIST_VARIANT" not in (models / "swb_top.v").read_text():
+        raise run_top.RunError("tb/netlist/swb_top.v takes only variant A gates (no NETLIST_VARIANT)")
+
     # RTL run, which also gives the issue trace
-    summary = run_top.run_case("verilator", args.scenario, args.seed, out=rtl)
+    summary = run_top.run_case("verilator", args.scenario, args.seed, out=rtl, variant=args.variant)
     print("RTL run: %s" % summary, flush=True)
     if not (rtl / "issue.trc").is_file():
         raise run_top.RunError("the RTL run wrote no issue trace")
@@ -63,21 +81,24 @@ def netlist(args):
     gates.mkdir(parents=True)
     run_top.generate(args.scenario, args.seed, gates, False)
     for name in STIMULUS:
+        if not (rtl / name).exists() and not (gates / name).exists():
+            continue
         if not filecmp.cmp(rtl / name, gates / name, shallow=False):
             raise run_top.RunError("stimulus file %s differs from the RTL run" % name)
     params = run_top.read_params(gates / "run.params")
     if params != built_with:
         raise run_top.RunError("scenario parameters %s, netlist built with %s" % (params, built_with))
 
-    models = ROOT / "tb" / "netlist"
     sources = [Path(args.netlist), models / "swb_top.v", models / "TRELLIS_IO.v", models / "DP16KD.v", Path(args.cells)]
     sources += sorted((ROOT / "rtl" / "sim").glob("*.v")) + [ROOT / name for name in run_top.TB_FILES]
-    defines = ["SWB_NETLIST"] + ["NETLIST_%s=%d" % item for item in built_with.items()]
+    defines = ["SWB_NETLIST", 'NETLIST_VARIANT="%s"' % args.variant]
+    defines += ["NETLIST_%s=%d" % item for item in built_with.items()]
     # The gates give 150 C++ files of several MB. At -O1 they take hours to
     # compile, so they are built without optimisation and in small functions.
     binary = verilate(sources, defines, [], built_with,
-                      ["-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0", "--output-split-cfuncs", "1000"], out / "build")
-    run_top.simulate("verilator", binary, gates, settings_of(gates, args.seed), 0)
+                      ["-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0", "--output-split-cfuncs", "1000"], out / "build",
+                      args.variant)
+    run_top.simulate("verilator", binary, gates, settings_of(gates, args.seed, args.variant), 0)
 
     # the gates have no trace writer, so the checker replays the RTL trace
     if (gates / "issue.trc").exists():
@@ -86,38 +107,79 @@ def netlist(args):
     summary = run_top.check(gates)
 
     for name in RESULTS:
-        same = filecmp.cmp(rtl / name, gates / name, shallow=False)
+        if not (rtl / name).exists():
+            continue
+        same = (gates / name).exists() and filecmp.cmp(rtl / name, gates / name, shallow=False)
         print("%s: %s" % (name, "equal to the RTL run" if same else "differs from the RTL run"))
-    print("PASS netlist smoke (%s seed %d, gates built with %s): %s"
-          % (args.scenario, args.seed, " ".join("%s %d" % item for item in sorted(built_with.items())), summary))
+    print("PASS netlist smoke (variant %s, %s seed %d, gates built with %s): %s"
+          % (args.variant, args.scenario, args.seed, " ".join("%s %d" % item for item in sorted(built_with.items())),
+             summary))
 
 
 # LINE COVERAGE
-def coverage_case(binaries, scenario, seed, out):
+def coverage_case(binaries, scenario, seed, out, variant):
     directory = out / ("%s-s%d" % (scenario, seed))
-    description = json.loads((directory / "scenario.json").read_text())
-    settings = {"seed": seed, "run_ns": description["run_ns"], "timeout_ns": description["timeout_ns"],
-                "stream": description.get("stream")}
-    for name in run_top.RESET_KEYS:
-        if name in description:
-            settings[name] = description[name]
     binary = binaries[run_top.build_key(run_top.read_params(directory / "run.params"))]
-    run_top.simulate("verilator", binary, directory, settings, 0, coverage=True)
+    run_top.simulate("verilator", binary, directory, settings_of(directory, seed, variant), 0, coverage=True)
     if not (directory / "coverage.dat").is_file():
         raise run_top.RunError("no coverage.dat in %s" % directory)
     return run_top.check(directory)
 
 
+def compiled_files(variant):
+    """Files under rtl/ whose modules the variant elaborates, from yosys."""
+    sources = sorted((ROOT / "rtl").glob("*.v"))
+    owner = {}
+    for source in sources:
+        for name in re.findall(r"^\s*module\s+(\w+)", source.read_text(), re.M):
+            owner[name] = "rtl/" + source.name
+    with tempfile.TemporaryDirectory() as scratch:
+        listing = Path(scratch) / "modules.txt"
+        script = ("read_verilog -lib +/ecp5/cells_bb.v; read_verilog -I%s %s; chparam -set VARIANT \"%s\" swb_top; "
+                  "hierarchy -top swb_top; tee -q -o %s ls"
+                  % (ROOT / "rtl", " ".join(str(f) for f in sources), variant, listing))
+        result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True)
+        names = re.findall(r"^\s+(\S+)$", listing.read_text(), re.M) if listing.exists() else []
+    if result.returncode != 0 or not names:
+        raise run_top.RunError("yosys could not elaborate variant %s: %s"
+                               % (variant, (result.stderr or result.stdout).strip()[-300:]))
+    modules = {name.split("\\")[1] if name.startswith("$paramod") else name for name in names}
+    unknown = sorted(module for module in modules if module not in owner)
+    if unknown:
+        raise run_top.RunError("modules without a file under rtl/: %s" % " ".join(unknown))
+    return {owner[module] for module in modules}
+
+
+def line_table(info, compiled):
+    """Hit and total procedural lines of each compiled file under rtl/."""
+    lines = {}
+    current = None
+    for line in Path(info).read_text().splitlines():
+        if line.startswith("SF:"):
+            path = Path(line[3:])
+            current = "rtl/" + path.name if path.parent.name == "rtl" else None
+        elif line.startswith("DA:") and current:
+            count = int(line[3:].split(",")[1])
+            hit, total = lines.get(current, (0, 0))
+            lines[current] = (hit + (count > 0), total + 1)
+    stray = sorted(set(lines) - compiled)
+    if stray:
+        raise run_top.RunError("line points in files the variant does not compile: %s" % " ".join(stray))
+    return lines
+
+
 def coverage(args):
     out = Path(args.out).resolve()
-    scenarios = args.scenario or run_top.CI_SCENARIOS
+    runs = out / "runs"
+    default = run_top.CI_SCENARIOS_B if args.variant == "B" else run_top.CI_SCENARIOS
+    scenarios = args.scenario or default
 
     # STIMULUS AND BUILDS
     # Scenarios differ in their build parameters, so one coverage build is
     # made for each set of them.
     binaries = {}
     for name in scenarios:
-        directory = out / ("%s-s%d" % (name, args.seed))
+        directory = runs / ("%s-s%d" % (name, args.seed))
         if directory.exists():
             shutil.rmtree(directory)
         directory.mkdir(parents=True)
@@ -127,11 +189,12 @@ def coverage(args):
         if key not in binaries:
             binaries[key] = verilate(run_top.design_files(), [], [ROOT / "rtl"], params,
                                      ["--coverage-line", "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O1"],
-                                     out / ("build_" + key))
+                                     runs / ("build_" + key), args.variant)
 
     failed = 0
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = {pool.submit(coverage_case, binaries, name, args.seed, out): name for name in scenarios}
+        futures = {pool.submit(coverage_case, binaries, name, args.seed, runs, args.variant): name
+                   for name in scenarios}
         for future in concurrent.futures.as_completed(futures):
             try:
                 print("PASS %s: %s" % (futures[future], future.result()), flush=True)
@@ -139,8 +202,39 @@ def coverage(args):
                 failed += 1
                 print("FAIL %s: %s" % (futures[future], error), flush=True)
     # A failing scenario still counts its coverage, and the failure is reported.
-    print("%d of %d coverage scenarios passed" % (len(scenarios) - failed, len(scenarios)))
-    return 1 if failed else 0
+    print("%d of %d coverage scenarios passed" % (len(scenarios) - failed, len(scenarios)), flush=True)
+
+    # MERGE AND SUMMARY
+    data = sorted(str(path) for path in runs.glob("*/coverage.dat"))
+    if not data:
+        raise run_top.RunError("no coverage data in %s" % runs)
+    if run_top.run_logged(["verilator_coverage", "--write-info", str(out / "coverage.info")] + data,
+                          out / "merge.log") != 0:
+        raise run_top.RunError("verilator_coverage failed, see %s" % (out / "merge.log"))
+    compiled = compiled_files(args.variant)
+    lines = line_table(out / "coverage.info", compiled)
+
+    # A compiled file with procedural code but no line points would drop out
+    # of the figure unseen.
+    procedural = {name for name in compiled if re.search(r"\balways\b", (ROOT / name).read_text())}
+    unseen = sorted(procedural - set(lines))
+    hits = sum(hit for hit, _ in lines.values())
+    total = sum(count for _, count in lines.values())
+    rows = ["| File | Lines | Hit | % |", "|---|---|---|---|"]
+    rows += ["| %s | %d | %d | %.1f |" % (name, count, hit, 100.0 * hit / count)
+             for name, (hit, count) in sorted(lines.items())]
+    rows.append("")
+    if total:
+        rows.append("RTL line coverage: %.2f%% (%d of %d lines in %d files), variant %s"
+                    % (100.0 * hits / total, hits, total, len(lines), args.variant))
+    rows.append("Compiled without line points (continuous assignments only): %s"
+                % (" ".join(sorted(compiled - set(lines) - procedural)) or "none"))
+    if unseen:
+        rows.append("FAIL compiled with procedural code but no line points: %s" % " ".join(unseen))
+    rows.append("%d of %d coverage scenarios passed" % (len(scenarios) - failed, len(scenarios)))
+    (out / "summary.md").write_text("\n".join(rows) + "\n")
+    print("\n".join(rows))
+    return 1 if failed or unseen or not total else 0
 
 
 # RATES
@@ -184,11 +278,13 @@ def main():
     smoke.add_argument("--cells", required=True, help="ECP5 cell models")
     smoke.add_argument("--params", required=True, help="run.params file of the synthesis parameters")
     smoke.add_argument("--scenario", default="smoke")
+    smoke.add_argument("--variant", choices=["A", "B"], default="A")
     smoke.add_argument("--seed", type=int, default=1)
     smoke.add_argument("--out", required=True)
 
     lines = commands.add_parser("coverage", help="CI scenarios on a line-coverage build")
-    lines.add_argument("--scenario", action="append")
+    lines.add_argument("--scenario", action="append", help="default: the CI scenarios of the variant")
+    lines.add_argument("--variant", choices=["A", "B"], default="A")
     lines.add_argument("--seed", type=int, default=1)
     lines.add_argument("--jobs", type=int, default=2)
     lines.add_argument("--out", required=True)
