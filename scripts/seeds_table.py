@@ -224,13 +224,14 @@ def bar_downlink_pins(record, variant, seed):
     text = record.text(out)
     if no_target(text):
         raise Missing("no dl-timing target (%s)" % no_target(text).group(0))
-    summary = record.find(r"^(PASS|FAIL)\b.*$", out)
-    margins = [float(value) for value in re.findall(r"\b(?:setup|hold|margin)\s+(-?[\d.]+) ns", text)]
-    if not margins:
-        raise Missing("no setup, hold or margin figure in ns in %s" % out)
-    met = summary.group(1) == "PASS" and min(margins) >= 0 \
+    summary = record.find(r"^(PASS|FAIL) check_dl_timing: (\d+) downlinks, (\d+) negative$", out)
+    rows = re.findall(r"^downlink (\d+) \(slot \d+\): .*setup (-?[\d.]+) ns, hold (-?[\d.]+) ns", text, re.M)
+    if len(rows) != 2 or summary.group(2) != "2":
+        raise Missing("%d downlink lines in %s, expected 2" % (len(rows), out))
+    worst = min(float(value) for _, setup, hold in rows for value in (setup, hold))
+    met = summary.group(1) == "PASS" and summary.group(3) == "0" and worst >= 0 \
         and not check_failed(record, variant, seed, "downlink timing")
-    return met, "worst margin %.2f ns over %d figures (%s)" % (min(margins), len(margins), summary.group(0)[:80])
+    return met, ", ".join("downlink %s setup %s hold %s" % row for row in rows) + " ns"
 
 
 def bar_bitstream(record, variant, seed):

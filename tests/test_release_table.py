@@ -73,6 +73,7 @@ FAULTS = [
     ("seed 1 receive windows", 1, lambda work: edit(work / "out/pnr_B_s1/window.out", "PASS check_rx_window: 6 links",
                                                     "PASS check_rx_window: 8 links")),
     ("seed 1 SPI pins", 0, lambda work: edit(work / "out/pnr_A_s1/spi.out", "MOSI at the bridge", "MOSI")),
+    ("seed 1 downlink pins", 1, lambda work: edit(work / "out/pnr_B_s1/dl.out", "downlink 1 (slot 7)", "downlink 1")),
     ("seed 2 downlink pins", 1, lambda work: (work / "out/pnr_B_s2/dl.out").write_text(
         "make: *** No rule to make target 'dl-timing'.  Stop.\n")),
     ("seed 1 bitstream", 1, lambda work: (work / "out/pnr_B_s1/swb_top.bit").write_bytes(b"")),
