@@ -1,0 +1,60 @@
+#!/usr/bin/env python3
+import argparse
+import pathlib
+import shutil
+import sys
+
+# Each copy changes swb_sched.v by exact replacements. A replacement that
+# does not match once stops the copy, so a change in the RTL cannot leave a
+# copy that is silently the same as the design.
+COPIES = {
+    # The turnaround rule applied as a fixed idle cycle after every access:
+    # every grant holds back the next one, and no access follows a write-back.
+    "idle": [
+        ("assign stall = |(pop_gnt & full_q);", "assign stall = |pop_gnt;"),
+        ("elig_d[i] = hit ? mrg_d[i] : !calendar[3] && !(calendar[2] && reads[i]);",
+         "elig_d[i] = hit ? mrg_d[i] : !calendar[3] && !calendar[2];"),
+        ("elig_d[i] = !hit && !calendar[3] && !(calendar[2] && reads[i]);",
+         "elig_d[i] = !hit && !calendar[3] && !calendar[2];"),
+    ],
+    # Fixed priority instead of round-robin: the pointer never moves, so the
+    # lowest eligible requester always wins.
+    "priority": [
+        ("      else if (elig_q[SCRUB])\n        rr_above  <= ABOVE_SCRUB;\n"
+         "      else if (|elig_q)\n        rr_above  <= above_next;\n",
+         "      else\n        rr_above  <= {NREQ{1'b1}};\n"),
+    ],
+    # A read-modify-write keeps the bytes read from memory instead of the
+    # entry's, so written data is lost.
+    "merge": [
+        ("merged[8*i +: 8] = dec_mask[i] ? dec_data[8*i +: 8] : rd_data[8*i +: 8];",
+         "merged[8*i +: 8] = rd_data[8*i +: 8];"),
+    ],
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Copy rtl/ with a weakened scheduler.")
+    parser.add_argument("copy", choices=sorted(COPIES))
+    parser.add_argument("folder", type=pathlib.Path)
+    parser.add_argument("--rtl", type=pathlib.Path, default=pathlib.Path("rtl"))
+    args = parser.parse_args()
+
+    if args.folder.exists():
+        shutil.rmtree(args.folder)
+    shutil.copytree(args.rtl, args.folder)
+    target = args.folder / "swb_sched.v"
+    text = target.read_text()
+    for old, new in COPIES[args.copy]:
+        found = text.count(old)
+        if found != 1:
+            print(f"weak_copy: {args.copy}: '{old.strip()[:60]}' found {found} times in {target}")
+            return 1
+        text = text.replace(old, new)
+    target.write_text(text)
+    print(f"weak_copy: {args.copy} written to {args.folder}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
