@@ -664,7 +664,9 @@ the release run reads the routed design and the list ``flow/crossings.tsv``,
 fails on any path between clocks that is not listed, and compares each listed
 path's routed delay with its bound. Since nextpnr ignores ``set_false_path``,
 that script is the check. Data read out of a FIFO's EBR is covered by its
-pointer crossing.
+pointer crossing. A row that names a variant is dropped for the other variant
+and must match at least one endpoint in its own, so the downlink rows (one per
+slot) are checked in B and cannot cover a path in A.
 
 - The first flop of a synchronizer is named ``*_meta`` and the second
   ``*_sync``. Both carry ``(* ASYNC_REG = "TRUE" *)`` where the unit sets it.

@@ -40,14 +40,30 @@ commit 45759e7 all 17 stages passed in 16 minutes.
 |---|---|
 | `make synth VARIANT=A` | synthesis into `build/synth_A/`, rerun only when the RTL's content changes |
 | `make pnr VARIANT=A SEED=1` | place and route with the committed settings (static placer, floorplan of `flow/preplace.py`, router1), bitstream and placement picture |
-| `make pnr-seeds SEEDS="1 2 3 4"`, `make pnr-checks` | seeds side by side, then endpoint timing, crossings, receive windows and SPI pins of every routed seed |
-| `make release` | every full-size run of a release from a clean clone (`scripts/release.sh`), record under `runs/release_<commit>/` |
+| `make pnr-seeds SEEDS="1 2 3 4"`, `make pnr-checks` | seeds side by side, then endpoint timing, crossings, receive windows, SPI pins and (variant B) downlink outputs of every routed seed |
+| `make release` | every full-size run of both variants from a clean clone (`scripts/release.sh`), record under `runs/release_<commit>/` |
+| `make netlist-smoke VARIANT=B`, `make coverage-report VARIANT=B` | smoke scenario on the synthesized gates (`dl_block` for B), line coverage of the RTL files that the variant compiles |
 | `make top-load`, `make top-load-bad` | full-load scenarios with their bars (outside CI), and the slowed copy that must miss them |
 | `make sram-full` | initialisation of all 1,048,576 words and one full scrub pass (outside CI) |
 | `make model` | both Murphi models with rumur (outside CI) |
 | `make constraints-check`, `make docs-check` | pin file against its generator and the bank rules, generated notes against their sources |
 | `make top-ci`, `make vb-top` | top-level scenarios of variant A and B |
 | `make <unit>-test`, `make <unit>-ooc` | unit testbench and out-of-context timing of `sched`, `sram`, `link`, `slot`, `host`, `dl` |
+
+A release runs, for each variant, synthesis and four seeds of place and route
+(eight nextpnr jobs for both), then the routed checks of every seed, and
+`shell-check` of A against B on each seed. Beside them three niced lanes of at
+most seven cores run, each over both variants in turn:
+
+- `top-load` and `top-load-bad` (three jobs)
+- `sram-full` once, then `netlist-smoke`
+- `coverage-report`, the Icarus run (`smoke` for A, `dl_block` for B) and the
+  full-length scenarios (the runner's CI list for A, `VB_LONG` for B)
+
+`scripts/seeds_table.py --bars` then reads the logs and reports of the work
+folder and gives every bar its figure, A and B side by side. A figure that is
+missing or does not parse fails its bar, and so does a variant B target that
+does not exist. `RELEASE_VARIANTS` and `RELEASE_SEEDS` narrow a run.
 
 `scripts/run_commit.sh COMMIT TARGET...` builds a committed tree in a folder of
 its own, which is how the run records were made.
