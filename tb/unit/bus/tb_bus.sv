@@ -293,6 +293,7 @@ module tb_bus;
   wire [11:0] valid_vec = u_sched.valid_vec;
   wire [19*12-1:0] match_q = u_sched.match_q;
   wire        stall    = u_sched.stall;
+  wire [7:0]  mrg_q    = u_sched.mrg_q;
   wire [18:0] taken    = u_sched.taken;
   wire [19:0] pop_addr = u_sched.g_addr;
   wire [3:0] fix_fill  = u_sram.u_core.u_fixq.wr_ptr - u_sram.u_core.u_fixq.rd_ptr;
@@ -507,8 +508,8 @@ module tb_bus;
   // BUS HISTORY
   // A slot is lost to the turnaround rule when JUDGE finds no eligible head
   // but would have found one without the rule, or when a full write in POP
-  // holds back an eligible grant. JUDGE is four cycles and ARB three cycles
-  // ahead of ISS.
+  // holds back an eligible grant that is not a merge. JUDGE is four cycles
+  // and ARB three cycles ahead of ISS.
   bit         demand_hist [0:3];          // a request present at ARB
   bit         judge_lost [0:4];
   bit         stall_lost [0:3];
@@ -743,7 +744,7 @@ module tb_bus;
       for (int k = 4; k > 0; k--) judge_lost[k] = judge_lost[k-1];
       judge_lost[0] = elig_d == '0 && would != '0;
       for (int k = 3; k > 0; k--) stall_lost[k] = stall_lost[k-1];
-      stall_lost[0] = stall && elig_q != '0;
+      stall_lost[0] = stall && (elig_q & ~{11'd0, mrg_q}) != '0;
       lost_now = judge_lost[4] || stall_lost[3];
       owner = -1;
       write_now = 1'b0;

@@ -17,12 +17,10 @@ COPIES = {
         ("elig_d[i] = !hit && !calendar[3] && !(calendar[2] && reads[i]);",
          "elig_d[i] = !hit && !calendar[3] && !calendar[2];"),
     ],
-    # Fixed priority instead of round-robin: the pointer never moves, so the
-    # lowest eligible requester always wins.
+    # Fixed priority instead of round-robin: the pointer is reset after every
+    # grant, so the lowest eligible requester wins.
     "priority": [
-        ("      else if (elig_q[SCRUB])\n        rr_above  <= ABOVE_SCRUB;\n"
-         "      else if (|elig_q)\n        rr_above  <= above_next;\n",
-         "      else\n        rr_above  <= {NREQ{1'b1}};\n"),
+        ("rr_above  <= above_next;", "rr_above  <= {NREQ{1'b1}};"),
     ],
     # A read-modify-write keeps the bytes read from memory instead of the
     # entry's, so written data is lost.
