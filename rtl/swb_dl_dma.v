@@ -33,6 +33,10 @@ module swb_dl_dma #(
   output reg         evt_early,
   output reg         evt_error,
 
+  // read buffer upsets, one pulse a word (not counted by the host)
+  output reg         buffer_corrected,
+  output reg         buffer_uncorrectable,
+
   // FIFO write side
   output wire        fifo_write,
   output wire [8:0]  fifo_char,
@@ -77,6 +81,13 @@ module swb_dl_dma #(
                    PA_DATA   = 3'd3,
                    PA_EOF    = 3'd4,
                    PA_DONE   = 3'd5;
+
+  // A word returned with rr_err is stored with its check bits XORed with
+  // RR_ERR_MARK. The mark has odd weight and is no column of the (72,64)
+  // code, so the word decodes as uncorrectable. One upset adds an odd column
+  // and leaves an even syndrome, which is never corrected, so no single upset
+  // hides the mark (design review W3).
+  localparam [7:0] RR_ERR_MARK = 8'h7F;
 
   localparam [3:0]  CREDITS      = SKID_DEPTH;
   localparam [11:0] FIFO_ROOM    = 12'd1024 - 12'd24;
@@ -140,28 +151,75 @@ module swb_dl_dma #(
   reg         length_big;           // above 2,048
 
   // READ BUFFER
-  // 16 words in distributed RAM. A read is requested only when the FIFO can
-  // take every byte of every reserved word, so a word waits here only while
-  // the parser unpacks the words ahead of it, and the buffer carries no code.
-  reg  [64:0] buffer [0:15];
+  // 16 words in distributed RAM, each with its (72,64) check bits, written
+  // one cycle after rr_valid from a holding register. A read is requested
+  // only when the FIFO can take every byte of every reserved word, so a word
+  // waits here only while the parser unpacks the words ahead of it.
+  reg         rr_hold_valid;
+  reg  [63:0] rr_hold_data;
+  reg         rr_hold_err;
+  wire [7:0]  rr_check;
+  wire [7:0]  rr_mark = rr_hold_err ? RR_ERR_MARK : 8'h00;
+
+  reg  [71:0] buffer [0:15];
   reg  [3:0]  buffer_write;
   reg  [3:0]  buffer_read;
   reg  [4:0]  buffer_count;
 
-  always @(posedge clk)
-    if (rr_valid)
-      buffer[buffer_write] <= {rr_err, rr_data};
+  swb_secded_enc #(.K(64), .R(8)) u_buffer_enc (
+    .data  (rr_hold_data),
+    .check (rr_check)
+  );
+
+  always @(posedge clk) begin
+    if (rr_valid) begin
+      rr_hold_data <= rr_data;
+      rr_hold_err  <= rr_err;
+    end
+    if (rr_hold_valid)
+      buffer[buffer_write] <= {rr_check ^ rr_mark, rr_hold_data};
+  end
 
   // HEAD WORD
   // The word being unpacked is held in a shift register, so the parser
-  // always takes bits 7:0.
+  // always takes bits 7:0. A word is checked in two steps after it is
+  // loaded: its syndrome is registered, then a single error is corrected in
+  // place and head_ok rises, with head_bad for an uncorrectable word (the
+  // mark included). The two cycles per word keep the decoder off the
+  // buffer read, and the parser needs eight cycles a word anyway.
   reg  [63:0] head_word;
+  reg  [7:0]  head_check;
+  reg  [7:0]  head_syndrome;
+  reg  [1:0]  head_step;            // 0 none, 1 loaded, 2 syndrome held
   reg         head_bad;
   reg         head_ok;
   reg  [2:0]  lane;
 
   wire [7:0]  head_byte = head_word[7:0];
-  wire        head_load = ~head_ok & (buffer_count != 5'd0);
+  wire        head_load = ~head_ok & (head_step == 2'd0) & (buffer_count != 5'd0);
+
+  wire [7:0]  head_check_calc;
+  wire [63:0] head_flip;
+  wire        head_corrected;
+  wire        head_uncorrectable;
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [7:0]  head_syndrome_echo;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  swb_secded_enc #(.K(64), .R(8)) u_head_syn (
+    .data  (head_word),
+    .check (head_check_calc)
+  );
+
+  // With zero data the decoder turns the syndrome into the bit to flip.
+  swb_secded_dec #(.K(64), .R(8)) u_head_dec (
+    .data_in       (64'd0),
+    .check_in      (head_syndrome),
+    .data_out      (head_flip),
+    .syndrome      (head_syndrome_echo),
+    .corrected     (head_corrected),
+    .uncorrectable (head_uncorrectable)
+  );
 
   // PARSER STEP
   // At most one FIFO entry and one consumed byte a cycle. Entries wait until
@@ -262,15 +320,20 @@ module swb_dl_dma #(
 
   // REQUEST ADDRESS AND HEAD WORD
   // No reset, both are read only beside rq_valid and head_ok.
-  wire [64:0] head_entry = buffer[buffer_read];
+  wire [71:0] head_entry = buffer[buffer_read];
 
   always @(posedge clk) begin
     if (issue)
       rq_addr <= next_word;
     if (head_load)
       head_word <= head_entry[63:0];
+    else if (head_step == 2'd2)
+      head_word <= head_word ^ head_flip;
     else if (consume)
       head_word <= head_word >> 8;
+    if (head_load)
+      head_check <= head_entry[71:64];
+    head_syndrome <= head_check_calc ^ head_check;
   end
 
   // ENGINE
@@ -298,7 +361,11 @@ module swb_dl_dma #(
       length_big   <= 1'b0;
       head_bad     <= 1'b0;
       head_ok      <= 1'b0;
+      head_step    <= 2'd0;
       lane         <= 3'd0;
+      rr_hold_valid        <= 1'b0;
+      buffer_corrected     <= 1'b0;
+      buffer_uncorrectable <= 1'b0;
       buffer_write <= 4'd0;
       buffer_read  <= 4'd0;
       buffer_count <= 5'd0;
@@ -341,16 +408,27 @@ module swb_dl_dma #(
       reserved <= reserved + {4'd0, issue} - {4'd0, release_word};
 
       // read buffer and head word
-      if (rr_valid)
+      rr_hold_valid <= rr_valid;
+      if (rr_hold_valid)
         buffer_write <= buffer_write + 4'd1;
       if (head_load)
         buffer_read <= buffer_read + 4'd1;
-      buffer_count <= buffer_count + {4'd0, rr_valid} - {4'd0, head_load};
+      buffer_count <= buffer_count + {4'd0, rr_hold_valid} - {4'd0, head_load};
+
+      // a marked word is no upset of the buffer
+      buffer_corrected     <= (head_step == 2'd2) && head_corrected;
+      buffer_uncorrectable <= (head_step == 2'd2) && head_uncorrectable &&
+                              (head_syndrome != RR_ERR_MARK);
 
       if (head_load) begin
-        head_bad <= head_entry[64];
-        head_ok  <= 1'b1;
-        lane     <= 3'd0;
+        head_step <= 2'd1;
+        lane      <= 3'd0;
+      end else if (head_step == 2'd1) begin
+        head_step <= 2'd2;
+      end else if (head_step == 2'd2) begin
+        head_step <= 2'd0;
+        head_bad  <= head_uncorrectable;
+        head_ok   <= 1'b1;
       end else if (consume) begin
         lane <= lane + 3'd1;
         if (lane == 3'd7)
@@ -439,7 +517,7 @@ module swb_dl_dma #(
           parse <= PA_DONE;
           if (down_seen)
             down_latched <= 1'b1;
-          if (rf_ack && credits == CREDITS && !rq_valid) begin
+          if (rf_ack && credits == CREDITS && !rq_valid && !rr_valid && !rr_hold_valid) begin
             rf_req       <= 1'b0;
             phase        <= PH_RELEASE;
             words_left   <= 22'd0;
@@ -448,6 +526,7 @@ module swb_dl_dma #(
             buffer_read  <= 4'd0;
             buffer_count <= 5'd0;
             head_ok      <= 1'b0;
+            head_step    <= 2'd0;
           end
         end
 

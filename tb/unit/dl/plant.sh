@@ -1,23 +1,29 @@
 #!/bin/sh
 # Runs dl-test on copies of the RTL, each with one planted bug, and fails
-# unless every copy fails.
+# unless every copy fails. A bug is one or more replacements in one file,
+# each of a text found exactly once.
 set -u
 out=${1:?usage: plant.sh OUTPUT_DIR}
 
 plant() {
-    name=$1 file=$2 from=$3 to=$4
+    name=$1 file=$2
+    shift 2
     dir=$out/$name
     rm -rf "$dir"
     mkdir -p "$dir"
     cp rtl/swb_dl.v rtl/swb_dl_dma.v rtl/swb_dl_hdlc.v rtl/swb_afifo.v \
        rtl/swb_secded_enc.v rtl/swb_secded_dec.v rtl/swb_secded_cols.vh "$dir"/
-    python3 - "$dir/$file" "$from" "$to" <<'PY' || { echo "FAIL plant $name: pattern not found in $file"; exit 1; }
+    python3 - "$dir/$file" "$@" <<'PY' || { echo "FAIL plant $name: pattern not found in $file"; exit 1; }
 import sys
-path, old, new = sys.argv[1:4]
-text = open(path).read()
-if text.count(old) != 1:
+path, pairs = sys.argv[1], sys.argv[2:]
+if not pairs or len(pairs) % 2:
     sys.exit(1)
-open(path, "w").write(text.replace(old, new))
+text = open(path).read()
+for old, new in zip(pairs[0::2], pairs[1::2]):
+    if text.count(old) != 1:
+        sys.exit(1)
+    text = text.replace(old, new)
+open(path, "w").write(text)
 PY
     if cmp -s "rtl/$file" "$dir/$file"; then
         echo "FAIL plant $name: $file unchanged"; exit 1
@@ -45,5 +51,28 @@ plant shared_flag swb_dl_hdlc.v "        next_state = ST_SPACE;" "        next_s
 
 # The forwarded clock is inverted, so data changes on its rising edge.
 plant clock_phase swb_dl_hdlc.v "tx_s      <= {2{phase_next >= PHASE_HALF}};" "tx_s      <= {2{phase_next < PHASE_HALF}};"
+
+# The read buffer keeps rr_err as a plain bit beside the code word, bit 64
+# as before the mark (design review W3): one upset of it hides the error.
+plant plain_error_bit swb_dl_dma.v \
+  "  reg  [71:0] buffer [0:15];" "  reg  [72:0] buffer [0:15];" \
+  "buffer[buffer_write] <= {rr_check ^ rr_mark, rr_hold_data};" \
+  "buffer[buffer_write] <= {rr_check, rr_hold_err, rr_hold_data};" \
+  "  wire [71:0] head_entry = buffer[buffer_read];" "  wire [72:0] head_entry = buffer[buffer_read];" \
+  "  reg  [7:0]  head_check;" "  reg  [7:0]  head_check;
+  reg         head_plain;" \
+  "head_check <= head_entry[71:64];" "{head_check, head_plain} <= head_entry[72:64];" \
+  "head_bad  <= head_uncorrectable;" "head_bad  <= head_uncorrectable | head_plain;"
+
+# An even mark: an upset of data bits 48 to 63 turns it into a correctable word.
+plant even_mark swb_dl_dma.v "localparam [7:0] RR_ERR_MARK = 8'h7F;" "localparam [7:0] RR_ERR_MARK = 8'hFF;"
+
+# A single error in the read buffer is found but not corrected.
+plant no_correction swb_dl_dma.v "head_word <= head_word ^ head_flip;" "head_word <= head_word;"
+
+# A host stop in the cycle of the start is taken.
+plant stop_with_start swb_dl_dma.v "            next_word    <= base[22:3];" \
+  "            next_word    <= base[22:3];
+            stop_req     <= stop;"
 
 echo "PASS dl-test-bug"

@@ -571,6 +571,9 @@ module tb_dl;
     start <= 1'b1;
     @(negedge clk);
     start <= 1'b0;
+    // DL_BASE and DL_LENGTH are taken at the start, later writes apply to the next block
+    base   <= 23'(next_random());
+    length <= 24'(next_random());
     if (verbose)
       $display("%0t start block %0d: %0d bytes at word %05x", $time, blocks_run,
                block_length, block_word);
@@ -763,9 +766,12 @@ module tb_dl;
           offset = frame_start[f] - 1;
     bad_word[(block_word + offset / 8) & 20'hFFFFF] = 1;
     walk_block();
+    upset_mark = '{pulses_corrected, pulses_uncorrectable};
     start_block();
     wait_idle(name);
     check_status(name, expect_outcome);
+    if (pulses_corrected != upset_mark[0] || pulses_uncorrectable != upset_mark[1])
+      fail($sformatf("%s: a marked word gave a read buffer event", name));
     check_line(name, rx_mark, rx_events.size(), expect_abort, 0, whole);
     if (whole != expect_frames)
       fail($sformatf("%s: %0d frames on the line, expected %0d", name, whole, expect_frames));
@@ -991,6 +997,329 @@ module tb_dl;
       fail("frames on the line after resets while idle");
   endtask
 
+  // READ BUFFER UPSETS
+  // One bit of the engine's read buffer entry that holds memory word
+  // plant_address is flipped in the half cycle after the entry is written,
+  // before the engine can read it. The entry is found by its data bits, so
+  // the planting works for any width of the entry.
+  int unsigned plant_address = 0;
+  bit          plant_armed = 0;
+  bit          plant_hit = 0;
+  int          plant_bit = 0;
+  logic [3:0]  plant_write_last = 0;
+  int          pulses_corrected = 0, pulses_uncorrectable = 0;
+  int          upset_mark [2];
+
+  always @(negedge clk) begin
+    if (plant_armed && !rst && dut.u_dma.buffer_write == plant_write_last + 4'd1 &&
+        dut.u_dma.buffer[plant_write_last][63:0] == read_word(plant_address)) begin
+      dut.u_dma.buffer[plant_write_last][plant_bit] = ~dut.u_dma.buffer[plant_write_last][plant_bit];
+      plant_armed = 0;
+      plant_hit = 1;
+    end
+    plant_write_last = dut.u_dma.buffer_write;
+  end
+
+  always @(posedge clk) begin
+    if (!rst && dut.u_dma.buffer_corrected)     pulses_corrected++;
+    if (!rst && dut.u_dma.buffer_uncorrectable) pulses_uncorrectable++;
+  end
+
+  // One upset in a clean word is corrected: the block goes out unchanged.
+  task automatic upset_clean_block(int bit_index);
+    string name = $sformatf("block %0d (upset of bit %0d in a clean word)", blocks_run, bit_index);
+    int whole;
+    build_block(pick(1, 3), 60, END_EXACT);
+    place_block();
+    load_block();
+    walk_block();
+    plant_address = (block_word + pick(0, (block_length - 1) / 8)) & 20'hFFFFF;
+    plant_bit = bit_index;
+    plant_hit = 0;
+    plant_armed = 1;
+    upset_mark = '{pulses_corrected, pulses_uncorrectable};
+    start_block();
+    wait_idle(name);
+    plant_armed = 0;
+    if (!plant_hit)
+      fail($sformatf("%s: the upset was not planted", name));
+    check_status(name, expect_outcome);
+    check_line(name, rx_mark, rx_events.size(), 0, 0, whole);
+    if (whole != expect_frames || frames != whole)
+      fail($sformatf("%s: %0d frames on the line, DL_FRAMES %0d, expected %0d", name, whole,
+                     frames, expect_frames));
+    if (pulses_corrected - upset_mark[0] != 1 || pulses_uncorrectable != upset_mark[1])
+      fail($sformatf("%s: %0d corrected and %0d uncorrectable events, expected 1 and 0", name,
+                     pulses_corrected - upset_mark[0], pulses_uncorrectable - upset_mark[1]));
+  endtask
+
+  // One upset in a word returned with rr_err: the word stays an error and
+  // its frame is aborted, never sent whole. Frame A (10 bytes) goes out,
+  // word 3 holds payload bytes 10 to 17 of frame B (30 bytes).
+  task automatic upset_marked_block(int bit_index);
+    string name = $sformatf("block %0d (upset of bit %0d in a marked word)", blocks_run, bit_index);
+    int whole;
+    block_bytes.delete();
+    block_bytes.push_back(8'h00);
+    block_bytes.push_back(8'd10);
+    repeat (10) block_bytes.push_back(byte'(next_random()));
+    block_bytes.push_back(8'h00);
+    block_bytes.push_back(8'd30);
+    repeat (30) block_bytes.push_back(byte'(next_random()));
+    block_length = block_bytes.size();
+    place_block();
+    load_block();
+    bad_word[(block_word + 3) & 20'hFFFFF] = 1;
+    walk_block();
+    plant_address = (block_word + 3) & 20'hFFFFF;
+    plant_bit = bit_index;
+    plant_hit = 0;
+    plant_armed = 1;
+    upset_mark = '{pulses_corrected, pulses_uncorrectable};
+    start_block();
+    wait_idle(name);
+    plant_armed = 0;
+    if (!plant_hit)
+      fail($sformatf("%s: the upset was not planted", name));
+    check_status(name, OUT_ERROR);
+    check_line(name, rx_mark, rx_events.size(), 1, 0, whole);
+    if (whole != 1 || frames != 1)
+      fail($sformatf("%s: %0d frames on the line, DL_FRAMES %0d, expected 1", name, whole, frames));
+    if (rx_events.size() == rx_mark || rx_events[$].kind != RX_ABORT)
+      fail($sformatf("%s: no abort on the line", name));
+    if (pulses_corrected != upset_mark[0] || pulses_uncorrectable - upset_mark[1] != 1)
+      fail($sformatf("%s: %0d corrected and %0d uncorrectable events, expected 0 and 1", name,
+                     pulses_corrected - upset_mark[0], pulses_uncorrectable - upset_mark[1]));
+  endtask
+
+  // AN UNCORRECTABLE WORD WITH BYTES OF TWO FRAMES
+  // The block is the frames of the given sizes, then the extra bytes. Word
+  // bad is uncorrectable. The first frame in line order with a byte in it is
+  // aborted if it has started, else not started, and nothing follows.
+  task automatic straddle_block(string label, int sizes [$], byte unsigned extra [$], int bad,
+                                int want_frames, bit want_abort);
+    string name = $sformatf("block %0d (uncorrectable word, %s)", blocks_run, label);
+    int whole;
+    block_bytes.delete();
+    foreach (sizes[f]) begin
+      block_bytes.push_back(byte'(sizes[f] >> 8));
+      block_bytes.push_back(byte'(sizes[f]));
+      repeat (sizes[f]) block_bytes.push_back(byte'(next_random()));
+    end
+    foreach (extra[i])
+      block_bytes.push_back(extra[i]);
+    block_length = block_bytes.size();
+    place_block();
+    load_block();
+    bad_word[(block_word + bad) & 20'hFFFFF] = 1;
+    walk_block();
+    if (expect_outcome != OUT_ERROR || expect_frames != want_frames || expect_abort != want_abort)
+      fail($sformatf("%s: bench walk gives outcome %0d, %0d frames, abort %0d", name,
+                     expect_outcome, expect_frames, expect_abort));
+    start_block();
+    wait_idle(name);
+    check_status(name, OUT_ERROR);
+    check_line(name, rx_mark, rx_events.size(), want_abort, 0, whole);
+    if (whole != want_frames || frames != want_frames)
+      fail($sformatf("%s: %0d frames on the line, DL_FRAMES %0d, expected %0d", name, whole,
+                     frames, want_frames));
+    if (want_abort != (rx_events.size() > rx_mark && rx_events[$].kind == RX_ABORT))
+      fail($sformatf("%s: abort on the line %0d, expected %0d", name,
+                     rx_events.size() > rx_mark && rx_events[$].kind == RX_ABORT, want_abort));
+  endtask
+
+  task automatic straddle_blocks();
+    // tail of frame 0 (bytes 16 to 21) and the length of frame 1
+    straddle_block("tail and next length", '{20, 30}, '{}, 2, 0, 1);
+    // tail of frame 0, the length and the first two payload bytes of frame 1
+    straddle_block("tail, next length and payload", '{16, 30}, '{}, 2, 0, 1);
+    // only the last payload byte of frame 0, then frame 1's length and payload
+    straddle_block("last payload byte first", '{15, 30}, '{}, 2, 0, 1);
+    // length of frame 1 split, its high byte in the bad word after frame 0's tail
+    straddle_block("tail and next length's high byte", '{21, 30}, '{}, 2, 0, 1);
+    // length of frame 1 split, its low byte in the bad word with all of frame 1
+    // and the length of frame 2: frame 0 goes out, frame 1 does not start
+    straddle_block("next length's low byte", '{21, 3, 30}, '{}, 3, 1, 0);
+    // all of frame 1 and the high byte of frame 2's length in the bad word
+    straddle_block("whole frame and next length's high byte", '{6, 5, 30}, '{}, 1, 1, 0);
+    // frame 0 ends with the word before, the bad word holds frames 1 and 2
+    straddle_block("two frames after a whole word", '{14, 2, 30}, '{}, 2, 1, 0);
+    // tail of frame 0 and a zero length
+    straddle_block("tail and zero length", '{20}, '{8'h00, 8'h00, 8'h11, 8'h22}, 2, 0, 1);
+    // tail of frame 0 and a length above 2,048: an error, not a format error
+    straddle_block("tail and long length", '{20}, '{8'h09, 8'h00, 8'h11, 8'h22}, 2, 0, 1);
+    // a long length split, its low byte bad: frame 0 goes out, then an error
+    straddle_block("long length's low byte", '{21}, '{8'h09, 8'h00, 8'h11, 8'h22, 8'h33}, 3, 1, 0);
+  endtask
+
+  // STOP TIMING
+  // The first time a stop reaches the framer's decision logic, its state
+  // and the number of frames it has started decide the outcome: before the
+  // framer has finished the block the stop ends it early after the frame on
+  // the line, later it is ignored.
+  int  framer_started = 0;
+  bit  framer_finished = 0;
+  bit  stop_watch = 0;
+  bit  stop_seen = 0;
+  int  stop_state = 0;
+  int  stop_started = 0;
+
+  always @(posedge clk_link) begin
+    if (!rst_link && dut.u_hdlc.load && dut.u_hdlc.crc_start)
+      framer_started++;
+    if (!rst_link && dut.u_hdlc.load && dut.u_hdlc.finish)
+      framer_finished = 1;
+  end
+
+  always @(negedge clk_link) begin
+    if (stop_watch && !stop_seen && (dut.u_hdlc.stop_pending || dut.u_hdlc.stop_host)) begin
+      stop_seen = 1;
+      stop_state = dut.u_hdlc.state;
+      stop_started = framer_started;
+      if (framer_finished)
+        stop_state = -1;
+    end
+  end
+
+  localparam int AT_START = 0, AT_FRAME = 1, AT_GAP = 2, AT_LAST = 3, AT_END = 4;
+
+  task automatic stop_at_block(int where, bit by_pin);
+    string name = $sformatf("block %0d (stop %s at %0d)", blocks_run, by_pin ? "pin" : "host", where);
+    int whole;
+    int started_mark;
+    int target;
+    build_block(pick(2, 5), 60, pick(0, 1) ? END_EXACT : END_ZERO);
+    place_block();
+    load_block();
+    walk_block();
+    stop_enable = 1;
+    repeat (10) @(negedge clk);
+    started_mark = framer_started;
+    framer_finished = 0;
+    stop_seen = 0;
+    stop_watch = 0;
+    start_block();
+    target = pick(1, expect_frames);
+    case (where)
+      AT_START:
+        while (!(dut.u_hdlc.busy_line && dut.u_hdlc.parity_line == dut.u_hdlc.parity_last))
+          @(posedge clk_link);
+      AT_FRAME:
+        while (busy && !(framer_started - started_mark == target && dut.u_hdlc.state == 3'd2))
+          @(posedge clk_link);
+      AT_GAP:
+        while (busy && !(framer_started - started_mark == target && dut.u_hdlc.state == 3'd5))
+          @(posedge clk_link);
+      AT_LAST:
+        while (busy && !(framer_started - started_mark == expect_frames && dut.u_hdlc.state == 3'd2))
+          @(posedge clk_link);
+      default:
+        while (busy && !(framer_started - started_mark == expect_frames && dut.u_hdlc.state == 3'd5))
+          @(posedge clk_link);
+    endcase
+    repeat (where == AT_END ? pick(0, 320) : pick(0, 60)) @(posedge clk_link);
+    stop_watch = 1;
+    if (by_pin) begin
+      @(negedge clk);
+      stop_in <= 1'b1;
+      repeat (pick(20, 400)) @(posedge clk);
+      stop_in <= 1'b0;
+    end else begin
+      @(negedge clk);
+      stop <= 1'b1;
+      @(negedge clk);
+      stop <= 1'b0;
+    end
+    wait_idle(name);
+    stop_watch = 0;
+    check_line(name, rx_mark, rx_events.size(), 0, 0, whole);
+    if (verbose)
+      $display("%0t %s: stop seen %0d in state %0d after %0d started, %0d whole of %0d",
+               $time, name, stop_seen, stop_state, stop_started - started_mark, whole, expect_frames);
+    if (where != AT_END && (!stop_seen || stop_state < 0 || stop_state >= 6))
+      fail($sformatf("%s: the stop came too late for the test", name));
+    if (stop_seen && stop_state >= 0 && stop_state < 6) begin
+      check_status(name, OUT_EARLY);
+      if (whole != stop_started - started_mark)
+        fail($sformatf("%s: %0d frames on the line, expected %0d", name, whole, stop_started - started_mark));
+    end else begin
+      check_status(name, expect_outcome);
+      if (whole != expect_frames)
+        fail($sformatf("%s: %0d frames on the line, expected %0d", name, whole, expect_frames));
+    end
+    if (frames != whole)
+      fail($sformatf("%s: DL_FRAMES %0d, line %0d", name, frames, whole));
+    stop_enable = 0;
+  endtask
+
+  // CONTROL CORNERS
+  // A host stop and a stop edge while idle are ignored by the next block, and
+  // a start and a stop in one write start the block and ignore the stop.
+  task automatic control_corner_block(bit together);
+    string name = $sformatf("block %0d (%s)", blocks_run,
+                            together ? "start and stop together" : "stops while idle");
+    int whole;
+    build_block(pick(1, 4), 200, END_EXACT);
+    place_block();
+    load_block();
+    walk_block();
+    stop_enable = 1;
+    if (!together) begin
+      @(negedge clk);
+      stop <= 1'b1;
+      @(negedge clk);
+      stop <= 1'b0;
+      stop_in <= 1'b1;
+      repeat (pick(20, 200)) @(negedge clk);
+      stop_in <= 1'b0;
+      repeat (pick(20, 200)) @(negedge clk);
+      // a level already high at the start does not count
+      stop_in <= pick(0, 1);
+      repeat (pick(20, 200)) @(negedge clk);
+      start_block();
+    end else begin
+      stop <= 1'b1;
+      start_block();
+      stop <= 1'b0;
+    end
+    wait_idle(name);
+    stop_in <= 1'b0;
+    stop_enable = 0;
+    check_status(name, expect_outcome);
+    check_line(name, rx_mark, rx_events.size(), 0, 0, whole);
+    if (whole != expect_frames || frames != whole)
+      fail($sformatf("%s: %0d frames on the line, DL_FRAMES %0d, expected %0d", name, whole,
+                     frames, expect_frames));
+  endtask
+
+  // A start during a link-clock reset waits for the line and then runs the
+  // block normally.
+  task automatic start_in_link_reset_block();
+    string name = $sformatf("block %0d (start during a link-clock reset)", blocks_run);
+    int whole;
+    build_block(pick(1, 3), 200, END_EXACT);
+    place_block();
+    load_block();
+    walk_block();
+    @(negedge clk_link);
+    line_loose = 1;
+    rst_link <= 1'b1;
+    repeat (pick(2, 20)) @(negedge clk_link);
+    start_block();
+    repeat (pick(5, 300)) @(negedge clk_link);
+    if (!busy)
+      fail($sformatf("%s: not busy while the line is in reset", name));
+    rst_link <= 1'b0;
+    wait_idle(name);
+    check_status(name, expect_outcome);
+    check_line(name, rx_mark, rx_events.size(), 0, 0, whole);
+    if (whole != expect_frames || frames != whole)
+      fail($sformatf("%s: %0d frames on the line, DL_FRAMES %0d, expected %0d", name, whole,
+                     frames, expect_frames));
+    #(2_000_000);
+    line_loose = 0;
+  endtask
+
   // SEQUENCE
   int seed = 1;
   int rounds = 2;
@@ -1055,8 +1384,24 @@ module tb_dl;
       core_reset_block(5);
       immediate_stop_block();
       idle_checks();
+      control_corner_block(0);
+      control_corner_block(1);
+      for (int where = AT_START; where <= AT_END; where++)
+        stop_at_block(where, pick(0, 1));
+      stop_at_block(AT_END, pick(0, 1));
+      stop_at_block(AT_END, pick(0, 1));
+      start_in_link_reset_block();
     end
     underrun_block();
+
+    // an uncorrectable word with bytes of two frames, every layout
+    straddle_blocks();
+
+    // read buffer upsets: one in each of the 72 bits of a clean word and of a marked word
+    for (int b = 0; b < 72; b++)
+      upset_clean_block(b);
+    for (int b = 0; b < 72; b++)
+      upset_marked_block(b);
 
     // Grants slower than the worst per-stream service of the scheduler
     // (one word in 43 cycles) must still keep the line busy without underrun.
