@@ -231,6 +231,7 @@ DL_FIRST_NS = 20000
 DL_TAIL_NS = 300000
 DL_POLL_LEAD_NS = 5000
 DL_FLIP_LEAD_NS = 15000
+DL_GAP_NS = 50000
 DL_IRQ_BITS = 0x3F << 16
 
 
@@ -253,8 +254,9 @@ class Downlinks:
     of slots 6 and 7, which no link uses in variant B. The host starts the
     first block of each downlink, writes DL_BASE and DL_LENGTH of the next
     one while it runs, and at the end of each block polls DL_STATUS, reads
-    its end and frame count and starts the next. Downlink 1 starts half a
-    block later, so that the two polls never wait on each other.
+    its end and frame count and starts the next. The first block of
+    downlink 1 has half the frames, so that the ends of the two downlinks
+    alternate and a poll of one seldom holds up the other.
     """
 
     def __init__(self, run, rng, size, traffic):
@@ -268,7 +270,8 @@ class Downlinks:
             limit = base + traffic.own
             line_ns, index = 0, 0
             while line_ns < target:
-                payloads = dl_payloads(rng, size, size["frames"])
+                count = size["frames"] // 2 if (k, index) == (1, 0) else size["frames"]
+                payloads = dl_payloads(rng, size, count)
                 data = hdlc.build_block(payloads, terminate=index % 2 == k)
                 if base + len(data) > limit:
                     raise ValueError(f"{run.name}: downlink {k} blocks outgrow slot {6 + k}'s area")
@@ -290,9 +293,8 @@ class Downlinks:
     def plan(self):
         """Start times from the traffic mark, as the host will keep them if nothing waits."""
         from .downlink import DL_START_LATENCY_NS, SPI_READ_NS, SPI_WRITE_NS
-        stagger = self.own(0)[0].line_ns / 2
         for k in (0, 1):
-            start = DL_FIRST_NS + k * stagger + 3 * SPI_WRITE_NS
+            start = DL_FIRST_NS + (5 * k + 3) * SPI_WRITE_NS
             for block in self.own(k):
                 block.start_ns = start
                 start += (DL_START_LATENCY_NS + block.line_ns - DL_POLL_LEAD_NS
@@ -301,12 +303,13 @@ class Downlinks:
     def plant_flips(self, rng, singles, doubles):
         """Single flips in words of some blocks, and one double in a payload word of others.
 
-        A double ends its block with an error after the frames before its
-        frame. Each flip lands shortly before its block starts.
+        A double ends its block with an error, and its line then stops in the
+        frame that holds it. Each flip lands shortly before its block starts.
         """
         from . import hdlc
         chosen = rng.sample(self.blocks, singles + doubles)
         flipped = {"singles": [], "doubles": []}
+        planted = []
         for index, block in enumerate(chosen):
             if index < doubles:
                 frames = hdlc.parse_block(block.data, block.length).frames
@@ -321,11 +324,17 @@ class Downlinks:
                 first, second = rng.sample(range(72), 2)
                 mask = 1 << first | 1 << second
                 block.end, block.frames = "error", number
+                sent = hdlc.Block(frames[:number])
+                block.line_ns = (hdlc.block_line_ns(sent)
+                                 + len(hdlc.frame_line_bits(frames[number].payload)) * hdlc.BIT_NS / 2)
                 flipped["doubles"].append(word)
             else:
                 word = rng.randrange(block.base // 8, (block.base + block.length - 1) // 8 + 1)
                 mask = 1 << rng.randrange(72)
                 flipped["singles"].append(word)
+            planted.append((block, word, mask))
+        self.plan()
+        for block, word, mask in planted:
             self.run.flips_timed.append((0, TRAFFIC_MARK, int(block.start_ns - DL_FLIP_LEAD_NS),
                                          word, mask))
         return flipped
@@ -874,6 +883,8 @@ def check_load(directory, info, loaded, commands, replies, checks, replay=None):
     rate_links = load["rate_links"]
     if rate_links:
         begin, end = load_window(timings, rate_links)
+        if info.get("variant") == "B":
+            begin, end = downlink_window(loaded, begin, end)
         span = end - begin
         bars.add("load_window", "all rate links", f"{span / 1000:.0f}",
                  f">= {LOAD_WINDOW_NS // 1000}", span >= LOAD_WINDOW_NS, "us")
@@ -939,25 +950,33 @@ def check_load(directory, info, loaded, commands, replies, checks, replay=None):
     checks.bar_lines = bars.verdicts()
 
 
-def check_downlink_line(bars, loaded, begin, end):
-    """Each downlink sends through the whole load window, and how idle its line was."""
+def line_frames(loaded, k):
+    return [r for r in loaded.get(f"dl_rx{k}", []) if isinstance(r, files.LineFrame)]
+
+
+def downlink_window(loaded, begin, end):
+    """The load window cut to the time in which both downlinks send."""
     for k in (0, 1):
-        frames = [r for r in loaded.get(f"dl_rx{k}", []) if isinstance(r, files.LineFrame)]
+        frames = line_frames(loaded, k)
+        if frames:
+            begin, end = max(begin, frames[0].start), min(end, frames[-1].end)
+    return begin, end
+
+
+def check_downlink_line(bars, loaded, begin, end):
+    """Both downlinks send back to back through the load window."""
+    for k in (0, 1):
+        frames = [f for f in line_frames(loaded, k) if f.end > begin and f.start < end]
         if not frames:
-            bars.add("dl_cover", f"downlink {k}", "no frames", "frames through the load window",
-                     False)
+            bars.add("dl_gap", f"downlink {k}", "no frames", f"<= {DL_GAP_NS / 1000:.0f}", False)
             continue
-        covered = frames[0].start <= begin and frames[-1].end >= end
-        bars.add("dl_cover", f"downlink {k}",
-                 f"{frames[0].start / 1000:.0f} to {frames[-1].end / 1000:.0f}",
-                 f"from {begin / 1000:.0f} to {end / 1000:.0f}", covered, "us")
-        inside = [f for f in frames if f.end > begin and f.start < end]
-        busy = sum(min(f.end, end) - max(f.start, begin) for f in inside)
+        busy = sum(min(f.end, end) - max(f.start, begin) for f in frames)
         bars.info("dl_line", f"downlink {k}", f"{100 * busy / (end - begin):.1f}",
                   "% of the window in frames")
         gaps = [b.start - a.end for a, b in zip(frames, frames[1:])]
-        bars.info("dl_gap", f"downlink {k}", f"{max(gaps) / 1000:.2f}" if gaps else "none",
-                  "us between frames at most")
+        longest = max(gaps, default=0)
+        bars.add("dl_gap", f"downlink {k}", f"{longest / 1000:.2f}", f"<= {DL_GAP_NS / 1000:.0f}",
+                 longest <= DL_GAP_NS, "us")
 
 
 def check_drop(bars, dropped, timings, commands, loaded, checks):
