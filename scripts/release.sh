@@ -7,8 +7,7 @@ work=$top/build/release/$short
 record_dir=$top/runs/release_$short
 record=$record_dir/README.md
 seeds=${RELEASE_SEEDS:-1 2 3 4}
-jobs=4
-variants=${RELEASE_VARIANTS:-A}
+variants=${RELEASE_VARIANTS:-A B}
 
 # CLEAN CHECKOUT
 # The release builds a fresh clone of the commit, so that nothing uncommitted
@@ -22,20 +21,37 @@ logs=$work/logs
 mkdir -p "$out" "$logs"
 cd "$src" || exit 2
 
-results=()
-missed=0
-
-# Record one bar: name, status (pass, FAIL, NOT RUN), figure.
-bar() {
-    results+=("| $1 | $2 | $3 |")
-    [ "$2" = pass ] || missed=$((missed + 1))
-}
-
+# Each step leaves logs/<name>.log and its exit status in logs/<name>.rc,
+# which is all that scripts/seeds_table.py --bars reads besides out/.
 run() {
     local name=$1
     shift
-    echo "=== $name: $*"
+    echo "=== $(date -u +%H:%M) $name: $*"
     "$@" > "$logs/$name.log" 2>&1
+    echo $? > "$logs/$name.rc"
+}
+
+# Simulations run niced and pinned to the last seven cores, so that their
+# Verilator builds (up to four jobs each) cannot take the eight cores of place
+# and route.
+last=$(($(nproc) - 1))
+sim_cpus=$((last >= 7 ? last - 6 : 0))-$last
+
+sim() {
+    local name=$1
+    shift
+    run "$name" taskset -c "$sim_cpus" nice -n 10 "$@"
+}
+
+# A variant B target that another makefile has not provided yet must fail
+# its bar, not run variant A in its place.
+has_variant_b() {
+    make -n "$@" 2>&1 | grep -q -- '--variant B'
+}
+
+no_target() {
+    echo "No rule to make target '$1' for variant B" > "$logs/$2.log"
+    echo 2 > "$logs/$2.rc"
 }
 
 # TOOLS
@@ -48,199 +64,149 @@ run() {
 } > "$logs/tools.txt" 2>&1
 
 # FLOW SETTINGS
-# No allow-fail and no unconstrained-IO option may reach place and route.
-pnr_command=$(make -n pnr VARIANT=A SEED=1 BUILD="$out" PNR_FLAGS= 2>/dev/null | sed -e ':a' -e '/\\$/N; s/\\\n//; ta' | grep nextpnr-ecp5)
-if [ -z "$pnr_command" ]; then
-    bar "place-and-route command" FAIL "make -n pnr gives no nextpnr-ecp5 line"
-elif echo "$pnr_command" | grep -qE -- '--timing-allow-fail|--lpf-allow-unconstrained|--force'; then
-    bar "place-and-route command" FAIL "$(echo "$pnr_command" | grep -oE -- '--timing-allow-fail|--lpf-allow-unconstrained|--force' | sort -u | xargs)"
-elif ! echo "$pnr_command" | grep -q -- '--pre-place flow/preplace.py' || ! echo "$pnr_command" | grep -q -- '--router router1'; then
-    bar "place-and-route command" FAIL "floorplan or router of the Makefile missing from the command"
-else
-    bar "place-and-route command" pass "$(echo "$pnr_command" | grep -oE -- '--(placer|pre-place|router) \S+' | xargs), no allow-fail or unconstrained-IO option"
-fi
+# The table fails the command of a variant that carries an allow-fail or
+# unconstrained-IO option or lacks the floorplan or router1.
+for variant in $variants; do
+    make -n pnr VARIANT=$variant SEED=1 BUILD="$out" PNR_FLAGS= 2>/dev/null \
+        | sed -e ':a' -e '/\\$/N; s/\\\n//; ta' | grep nextpnr-ecp5 > "$logs/pnr_command_$variant.txt"
+done
 
-# SIMULATION IN THE BACKGROUND
-# The long simulations need no routed design, so they run beside synthesis
-# and place and route.
-( export SWB_TOP_BUILD="$out/load"; run load make top-load BUILD="$out"; echo $? > "$logs/load.rc"
-  run load_bad make top-load-bad BUILD="$out"; echo $? > "$logs/load_bad.rc" ) &
-load_job=$!
-( run sram_full make sram-full BUILD="$out"; echo $? > "$logs/sram_full.rc" ) &
-sram_job=$!
-( run netlist make netlist-smoke BUILD="$out"; echo $? > "$logs/netlist.rc" ) &
-netlist_job=$!
-# The testbench runs below share one build folder, so they run one after another.
-( run coverage make coverage-report BUILD="$out"; echo $? > "$logs/coverage.rc"
-  run icarus make top-icarus; echo $? > "$logs/icarus.rc"
-  run long python3 tests/run_top.py ci --long --jobs 2; echo $? > "$logs/long.rc" ) &
-bench_job=$!
+# SIMULATION LANES
+# Three lanes of three, two and two jobs run beside place and route: full
+# load, then the gate-level runs, then coverage, Icarus and the full-length
+# runs. Every lane covers both variants in turn.
+(
+    for variant in $variants; do
+        if [ "$variant" = A ]; then
+            SWB_TOP_BUILD="$out/load_A" sim load_A make top-load BUILD="$out" LOAD_JOBS=3
+            SWB_TOP_BUILD="$out/load_bad_A" sim load_bad_A make top-load-bad BUILD="$out"
+            continue
+        fi
+        if has_variant_b top-load VARIANT=B BUILD="$out"; then
+            SWB_TOP_BUILD="$out/load_B" sim load_B make top-load VARIANT=B BUILD="$out" LOAD_JOBS=3
+        else
+            no_target "top-load VARIANT=B" load_B
+        fi
+        if has_variant_b top-load-bad VARIANT=B BUILD="$out"; then
+            SWB_TOP_BUILD="$out/load_bad_B" sim load_bad_B make top-load-bad VARIANT=B BUILD="$out"
+        else
+            no_target "top-load-bad VARIANT=B" load_bad_B
+        fi
+    done
+) &
+load_lane=$!
+
+(
+    sim sram_full make sram-full BUILD="$out"
+    for variant in $variants; do
+        sim "netlist_$variant" make netlist-smoke VARIANT=$variant BUILD="$out"
+    done
+) &
+netlist_lane=$!
+
+(
+    for variant in $variants; do
+        sim "coverage_$variant" make coverage-report VARIANT=$variant BUILD="$out"
+    done
+    if [[ " $variants " == *" A "* ]]; then
+        SWB_TOP_BUILD="$out/icarus_A" sim icarus_A make top-icarus
+    fi
+    if [[ " $variants " == *" B "* ]]; then
+        sim icarus_B python3 tests/run_top.py --build "$out/icarus_B" run --sim icarus --variant B \
+            --scenario dl_block --xcheck 30000
+    fi
+    # Variant A's full-length list is the runner's CI list and B's is VB_LONG.
+    python3 -c 'import sys; sys.path.insert(0, "tests"); import run_top; print(" ".join(run_top.CI_SCENARIOS))' \
+        > "$logs/long_A.list"
+    make -s print-VB_LONG > "$logs/long_B.list" 2>/dev/null
+    for variant in $variants; do
+        if [ -z "$(cat "$logs/long_$variant.list")" ]; then
+            echo "no full-length list for variant $variant" > "$logs/long_$variant.log"
+            echo 2 > "$logs/long_$variant.rc"
+            continue
+        fi
+        sim "long_$variant" python3 tests/run_top.py --build "$out/long_$variant" ci --long --jobs 2 \
+            --variant $variant $(sed 's/\(\S\+\)/--scenario \1/g' "$logs/long_$variant.list")
+    done
+) &
+bench_lane=$!
 
 # PINS
-if run constraints make constraints-check BUILD="$out"; then
-    bar "pins and I/O standards (constraints-check)" pass "$(tail -1 "$logs/constraints.log")"
-else
-    bar "pins and I/O standards (constraints-check)" FAIL "see logs/constraints.log"
-fi
+run constraints make constraints-check BUILD="$out"
 
-# VARIANTS
+# PLACE AND ROUTE
+# Both variants side by side, every seed on one core: eight nextpnr jobs.
+pnr_jobs=()
 for variant in $variants; do
-    if [ "$variant" = B ] && ! grep -qE '^\s*swb_dl\b' rtl/swb_top.v; then
-        bar "variant B" "NOT RUN" "not built yet: rtl/swb_top.v instantiates no swb_dl downlink"
-        continue
-    fi
-
-    # synthesis
-    if ! run "synth_$variant" make synth VARIANT=$variant BUILD="$out"; then
-        bar "variant $variant synthesis" FAIL "see logs/synth_$variant.log"
-        continue
-    fi
-    bar "variant $variant synthesis" pass "$(grep -E 'TRELLIS_COMB|LUT4 ' "$out/synth_$variant/stat.txt" | head -1 | xargs)"
-
-    # place and route, every seed side by side
-    run "pnr_$variant" make pnr-seeds VARIANT=$variant SEEDS="$seeds" BUILD="$out"
-
-    met_other=0
-    for seed in $seeds; do
-        folder=$out/pnr_${variant}_s$seed
-        python3 scripts/pnr_report.py "$folder" --variant $variant --out "$folder/summary.md" \
-            > "$logs/report_${variant}_s$seed.log" 2>&1
-        report_status=$?
-        cp "$folder/summary.md" "$work/summary_${variant}_s$seed.md" 2>/dev/null
-        if [ $report_status -eq 0 ]; then
-            timing=pass
-            [ "$seed" != 1 ] && met_other=1
-        else
-            timing=FAIL
-        fi
-        figure=$(grep -E '^\| (\$glbnet\$)?(clk_core|clk_link|spi_sck)' "$folder/summary.md" 2>/dev/null \
-            | awk -F'|' '{gsub(/ /, "", $2); gsub(/ /, "", $4); printf "%s %s, ", $2, $4}')
-        [ -z "$figure" ] && figure="$(tail -1 "$logs/report_${variant}_s$seed.log")"
-        bar "variant $variant seed $seed timing" "$timing" "${figure%, }"
-    done
-
-    # routed checks of every seed: endpoints, crossings, receive windows, SPI pins
-    run "checks_$variant" make pnr-checks VARIANT=$variant SEEDS="$seeds" BUILD="$out"
-    for seed in $seeds; do
-        folder=$out/pnr_${variant}_s$seed
-        for check in crossings window spi; do
-            if grep -q "^seed $seed: .*FAIL" "$logs/checks_$variant.log" && \
-               grep "^seed $seed: " "$logs/checks_$variant.log" | grep -qi "$(echo $check | sed 's/window/receive window/; s/spi/SPI/')"; then
-                bar "variant $variant seed $seed $check" FAIL "$(tail -1 "$folder/$check.out")"
-            elif [ -s "$folder/$check.out" ]; then
-                bar "variant $variant seed $seed $check" pass "$(grep -E 'PASS|within' "$folder/$check.out" | tail -1)"
-            else
-                bar "variant $variant seed $seed $check" FAIL "no output"
-            fi
+    (
+        run "synth_$variant" make synth VARIANT=$variant BUILD="$out"
+        [ "$(cat "$logs/synth_$variant.rc")" = 0 ] || exit 0
+        run "pnr_$variant" make pnr-seeds VARIANT=$variant SEEDS="$seeds" BUILD="$out"
+        for seed in $seeds; do
+            folder=$out/pnr_${variant}_s$seed
+            run "report_${variant}_s$seed" python3 scripts/pnr_report.py "$folder" --variant $variant \
+                --out "$folder/summary.md"
         done
-        mkdir -p "$record_dir"
-        cp "$folder/placement.png" "$record_dir/placement_${variant}_s$seed.png" 2>/dev/null
-        cp "$folder/sta.md" "$work/sta_${variant}_s$seed.md" 2>/dev/null
-    done
-    if [ $met_other -eq 1 ]; then
-        bar "variant $variant timing on another seed" pass "at least one of seeds 2 to 4 meets every clock"
-    else
-        bar "variant $variant timing on another seed" FAIL "no seed of 2 to 4 meets every clock"
-    fi
+        run "checks_$variant" make pnr-checks VARIANT=$variant SEEDS="$seeds" BUILD="$out"
+    ) &
+    pnr_jobs+=($!)
+done
+wait "${pnr_jobs[@]}"
 
-    # bitstreams, packed by make pnr on every seed
+# SHELL OF A AGAINST B
+if [[ " $variants " == *" A "* && " $variants " == *" B "* ]]; then
     for seed in $seeds; do
-        bit=$out/pnr_${variant}_s$seed/swb_top.bit
-        if [ -s "$bit" ]; then
-            bar "variant $variant seed $seed bitstream (ecppack)" pass "$(stat -c %s "$bit") bytes"
-        else
-            bar "variant $variant seed $seed bitstream (ecppack)" FAIL "no bitstream"
-        fi
+        run "shell_s$seed" make shell-check ROUTED_A="$out/pnr_A_s$seed" ROUTED_B="$out/pnr_B_s$seed" \
+            BUILD="$out/shell_s$seed"
+    done
+fi
+
+wait $load_lane $netlist_lane $bench_lane
+
+# RECORD
+mkdir -p "$record_dir"
+python3 scripts/seeds_table.py --bars "$work" --variants "$variants" --seeds "$seeds" > "$work/bars.md" 2> "$logs/bars.err"
+bars_status=$?
+for variant in $variants; do
+    for seed in $seeds; do
+        cp "$out/pnr_${variant}_s$seed/placement.png" "$record_dir/placement_${variant}_s$seed.png" 2>/dev/null
     done
 done
-
-# SIMULATION
-wait $netlist_job
-if [ "$(cat "$logs/netlist.rc" 2>/dev/null)" = 0 ]; then
-    bar "netlist smoke test (gates with INIT_WORDS 1024)" pass "$(grep '^PASS netlist smoke' "$logs/netlist.log" | sed 's/.*: //')"
-else
-    bar "netlist smoke test (gates with INIT_WORDS 1024)" FAIL "$(grep -E '^FAIL|Error' "$logs/netlist.log" | head -1)"
-fi
-
-wait $bench_job
-coverage=$(sed -n 's/^RTL line coverage: \([0-9.]*\)%.*/\1/p' "$logs/coverage.log" | tail -1)
-scenarios=$(grep 'coverage scenarios passed' "$logs/coverage.log")
-if [ -z "$coverage" ]; then
-    bar "line coverage of rtl/" FAIL "no figure, see logs/coverage.log"
-elif ! echo "$scenarios" | grep -qE '^([0-9]+) of \1 coverage'; then
-    bar "line coverage of rtl/" FAIL "$coverage% against 90%, but $scenarios"
-elif awk "BEGIN { exit !($coverage >= 90.0) }"; then
-    bar "line coverage of rtl/" pass "$coverage% against 90%, $scenarios"
-else
-    bar "line coverage of rtl/" FAIL "$coverage% against 90%, $scenarios"
-fi
-cp "$out/signoff/coverage/summary.md" "$work/coverage.md" 2>/dev/null
-
-if [ "$(cat "$logs/icarus.rc" 2>/dev/null)" = 0 ]; then
-    bar "four-state run (top-icarus)" pass "$(grep '^PASS' "$logs/icarus.log" | tail -1)"
-else
-    bar "four-state run (top-icarus)" FAIL "$(grep '^FAIL' "$logs/icarus.log" | head -1)"
-fi
-
-# The long versions of the CI scenarios are the release-length runs.
-if [ "$(cat "$logs/long.rc" 2>/dev/null)" = 0 ]; then
-    bar "full-length Verilator runs" pass "$(tail -1 "$logs/long.log")"
-else
-    bar "full-length Verilator runs" FAIL "$(tail -1 "$logs/long.log"), see logs/long.log"
-fi
-
-# FULL LOAD AND FULL SIZE
-wait $load_job $sram_job
-for name in load load_bad sram_full; do
-    case $name in
-        load) target="full-load scenarios (top-load)" ;;
-        load_bad) target="slowed copy misses the rate bars (top-load-bad)" ;;
-        sram_full) target="full-size initialisation and scrub pass (sram-full)" ;;
-    esac
-    if [ "$(cat "$logs/$name.rc" 2>/dev/null)" = 0 ]; then
-        bar "$target" pass "$(grep -E '^(PASS|pass)' "$logs/$name.log" | tail -1 | cut -c1-160)"
-    else
-        bar "$target" FAIL "$(grep -E '^FAIL|Error|No rule' "$logs/$name.log" | head -1 | cut -c1-160)"
-    fi
-done
-
-# SUMMARY
-mkdir -p "$record_dir"
 {
     echo "# Release run of $short"
     echo
-    echo "Commit $commit, built from a fresh clone by scripts/release.sh on $(date -u +%Y-%m-%d)."
+    echo "Commit $commit, variants $variants, seeds $seeds, built from a fresh clone by scripts/release.sh on $(date -u +%Y-%m-%d)."
     echo "Tools: $(head -2 "$logs/tools.txt" | tr '\n' ' ')"
     echo
-    echo "| Bar | Result | Figure |"
-    echo "|---|---|---|"
-    printf '%s\n' "${results[@]}"
+    cat "$work/bars.md"
+    if [ -s "$logs/bars.err" ]; then
+        echo
+        echo "The bar table stopped: $(tail -1 "$logs/bars.err")"
+    fi
     echo
-    if [ $missed -eq 0 ]; then
-        echo "Every bar is met."
-    else
-        echo "$missed bars are missed or were not run. Logs are in build/release/$short/logs."
-    fi
-    for table in "$out"/load/runs/*/bars.txt; do
-        [ -e "$table" ] || continue
-        echo
-        echo "## $(basename "$(dirname "$table")")"
-        echo
-        cat "$table"
-    done
-    if [ -e "$work/coverage.md" ]; then
-        echo
-        echo "## Line coverage"
-        echo
-        cat "$work/coverage.md"
-    fi
-    for summary in "$work"/summary_*.md; do
-        [ -e "$summary" ] || continue
-        echo
-        sed 's/^#/##/' "$summary"
+    echo "Logs are in build/release/$short/logs."
+    for variant in $variants; do
+        for table in $(find "$out/load_$variant" "$out/load_bad_$variant" -name bars.txt 2>/dev/null | sort); do
+            echo
+            echo "## Variant $variant $(basename "$(dirname "$table")")"
+            echo
+            cat "$table"
+        done
+        if [ -e "$out/signoff/coverage_$variant/summary.md" ]; then
+            echo
+            echo "## Line coverage of variant $variant"
+            echo
+            cat "$out/signoff/coverage_$variant/summary.md"
+        fi
+        for seed in $seeds; do
+            summary=$out/pnr_${variant}_s$seed/summary.md
+            [ -e "$summary" ] || continue
+            echo
+            sed 's/^#/##/' "$summary"
+        done
     done
 } > "$record"
 
 echo "summary: $record"
-cat "$record" | sed -n '1,/^$/p; /^| Bar/,/^$/p'
-[ $missed -eq 0 ]
+sed -n '/^| Bar/,/^Every bar\|bars are missed/p' "$record"
+[ $bars_status -eq 0 ]

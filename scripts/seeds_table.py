@@ -546,17 +546,21 @@ def bars(work, variants, seed_list):
     add("four-state run (Icarus)", each(bar_icarus))
     add("line coverage of the compiled RTL", each(bar_coverage))
 
+    # A variant without its list gets one failing row, and "-" in the
+    # scenario rows of the other.
     names = []
+    listed = {}
     for variant in variants:
         try:
-            for name in long_results(record, variant)[0]:
-                if name not in names:
-                    names.append(name)
+            listed[variant] = long_results(record, variant)[0]
         except Missing as error:
-            add("full-length scenarios", {other_variant: ((False, "no figure: %s" % error) if other_variant == variant
-                                                           else None) for other_variant in variants})
+            listed[variant] = []
+            add("full-length scenarios", {other: ((False, "no figure: %s" % error) if other == variant else None)
+                                          for other in variants})
+        names += [name for name in listed[variant] if name not in names]
     for name in names:
-        add("full-length %s" % name, each(bar_long, name))
+        add("full-length %s" % name, {variant: judge(bar_long, record, variant, name) if name in listed[variant]
+                                      else None for variant in variants})
 
     add("full-load runs", each(bar_load_runs))
     for figure_names, text, smallest in LOAD_BARS:

@@ -129,3 +129,12 @@ def test_banned_option_fails_the_command(record):
     assert result.returncode == 1
     assert rows["place-and-route command"][0].startswith("**FAIL**")
     assert "--timing-allow-fail" in rows["place-and-route command"][0]
+
+
+def test_missing_list_fails_once(record):
+    (record / "logs/long_B.list").write_text("\n")
+    result, rows = table(record)
+    assert result.returncode == 1
+    assert rows["full-length scenarios"] == ["-", "**FAIL**: no figure: logs/long_B.list names no scenario"]
+    assert rows["full-length flag"] == ["pass: 88401 checks, 16 s", "-"]
+    assert rows["full-length smoke"] == ["pass: 88401 checks, 16 s", "-"]

@@ -52,8 +52,8 @@ commit 45759e7 all 17 stages passed in 16 minutes.
 
 A release runs, for each variant, synthesis and four seeds of place and route
 (eight nextpnr jobs for both), then the routed checks of every seed, and
-`shell-check` of A against B on each seed. Beside them three niced lanes of at
-most seven cores run, each over both variants in turn:
+`shell-check` of A against B on each seed. Beside them three niced lanes run,
+pinned to seven cores, each over both variants in turn:
 
 - `top-load` and `top-load-bad` (three jobs)
 - `sram-full` once, then `netlist-smoke`
