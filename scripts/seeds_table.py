@@ -352,22 +352,24 @@ def bar_long(record, variant, name):
 # FULL LOAD
 BAR_ROW = re.compile(r"^(\w+)\s+(.+?)\s+(-?[\d.]+)\s+(?:([^\s\d<>=]\S*)\s+)?(<=|>=|==)\s+(-?[\d.]+)\s+(pass|MISS)$")
 LOAD_BARS = [
-    # figure names, label, worst is the smallest
-    (("rate_share", "rate_share_100us"), "rate share, whole window and any 100 us", True),
-    (("credit_stall",), "credit stall", False),
-    (("reply_latency",), "first reply character", False),
-    (("other_link_stall",), "other links' stall at a drop", False),
-    (("restart",), "link back in Run after a drop", False),
-    (("bus_busy",), "SRAM bus busy", False),
-    (("write_reply_latency",), "write reply", False),
+    # figure names, label, worst is the smallest, variant
+    (("rate_share", "rate_share_100us"), "rate share, whole window and any 100 us", True, None),
+    (("credit_stall",), "credit stall", False, None),
+    (("reply_latency",), "first reply character", False, None),
+    (("other_link_stall",), "other links' stall at a drop", False, None),
+    (("restart",), "link back in Run after a drop", False, None),
+    (("bus_busy",), "SRAM bus busy", False, None),
+    (("write_reply_latency",), "write reply", False, None),
+    (("dl_gap",), "gap between downlink frames", False, "B"),
 ]
 
 
 def load_rows(record, folder):
     """Bar rows of every bars.txt under out/<folder>, keyed by run name.
 
-    A row with a relation must parse in full. Rows judged in words (a cut
-    inside a reply) keep their result and have no value.
+    A passed row with a relation must parse in full. Rows judged in words (a
+    cut inside a reply) and rows missed without a figure ("no replies") keep
+    their result and have no value.
     """
     tables = sorted(glob.glob(record.path("out", folder, "**", "bars.txt"), recursive=True))
     if not tables:
@@ -384,7 +386,7 @@ def load_rows(record, folder):
                 match = BAR_ROW.match(line)
                 if match:
                     rows.append(match.groups())
-                elif re.search(r"\s(<=|>=|==)\s", line):
+                elif fields[-1] == "pass" and re.search(r"\s(<=|>=|==)\s", line):
                     raise Missing("unparsed bar in %s: %s" % (os.path.relpath(table, record.work), line))
                 else:
                     rows.append((fields[0], " ".join(fields[1:-1]), None, "", "", "", fields[-1]))
@@ -415,12 +417,17 @@ def bar_load(record, variant, names, smallest):
     missed = 0
     for run, rows in sorted(runs.items()):
         for figure, where, value, unit, relation, limit, result in rows:
-            if figure not in names or value is None:
+            if figure not in names:
                 continue
+            # a bar missed without a value ("no replies") still counts
             missed += result == "MISS"
+            if value is None:
+                continue
             number = float(value)
             if worst is None or (number < worst[0] if smallest else number > worst[0]):
                 worst = (number, unit, relation, limit, "%s, %s" % (run, where))
+    if worst is None and missed:
+        return False, "%d rows missed without a value" % missed
     if worst is None:
         raise Missing("no %s row in any bars.txt of variant %s" % ("/".join(names), variant))
     text = "%.2f %s against %s %s (%s)" % worst
@@ -433,7 +440,7 @@ def bar_load(record, variant, names, smallest):
 
 def bar_load_other(record, variant):
     runs = load_rows(record, "load_%s" % variant)
-    named = {name for names, _, _ in LOAD_BARS for name in names}
+    named = {name for names, _, _, _ in LOAD_BARS for name in names}
     rows = [(run, row) for run, table in runs.items() for row in table if row[0] not in named]
     missed = ["%s %s %s %s" % (row[0], run, row[1], row[2] or "") for run, row in rows if row[6] == "MISS"]
     return not missed, "%d rows in %d runs, %d missed%s" % (
@@ -563,8 +570,8 @@ def bars(work, variants, seed_list):
                                       else None for variant in variants})
 
     add("full-load runs", each(bar_load_runs))
-    for figure_names, text, smallest in LOAD_BARS:
-        add("full load: %s" % text, each(bar_load, figure_names, smallest))
+    for figure_names, text, smallest, only in LOAD_BARS:
+        add("full load: %s" % text, each(bar_load, figure_names, smallest, only=only))
     add("full load: every other bar of bars.txt", each(bar_load_other))
     add("slowed copies miss the rate bars", each(bar_slowed))
 

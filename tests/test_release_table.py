@@ -138,3 +138,14 @@ def test_missing_list_fails_once(record):
     assert rows["full-length scenarios"] == ["-", "**FAIL**: no figure: logs/long_B.list names no scenario"]
     assert rows["full-length flag"] == ["pass: 88401 checks, 16 s", "-"]
     assert rows["full-length smoke"] == ["pass: 88401 checks, 16 s", "-"]
+
+
+def test_bar_missed_without_a_value(record):
+    with open(record / "out/load_A/runs/load_drop-s1-verilator/bars.txt", "a") as handle:
+        handle.write("reply_latency             link 5              no replies                                 MISS\n")
+    result, rows = table(record)
+    assert result.returncode == 1
+    assert rows["full load: first reply character"][0] == \
+        "**FAIL**: 6.07 us against <= 40 (load_drop-s1-verilator, link 0), 1 rows missed"
+    assert rows["full load: gap between downlink frames"] == [
+        "-", "pass: 13.10 us against <= 40 (load-s1-verilator, downlink 1)"]
