@@ -8,6 +8,7 @@ import sys
 FMAX = re.compile(r"(Info|ERROR|Warning): Max frequency for clock\s+'(.+)': ([-\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)$")
 UTIL = re.compile(r"Info:\s+(TRELLIS_COMB|TRELLIS_FF|DP16KD|TRELLIS_RAMW):\s+(\d+)/\s*(\d+)\s+\d+%$")
 HOLD = re.compile(r"Info: (\d+) Hold/min time violations")
+HOLD_PATH = re.compile(r"(ERROR|Warning): Hold/min time violation for ")
 ROUTER = re.compile(r"Info: Router[12]? time ([\d.]+)s")
 COLUMNS = [("clk_core", 90.0), ("clk_link", 100.0), ("clk_rx", 100.0), ("spi_sck", 20.0)]
 LINKS = {"A": 8, "B": 6}
@@ -32,6 +33,7 @@ def read(folder):
     final = {}
     util = {}
     hold = 0
+    hold_paths = 0
     router = ""
     with open(path) as handle:
         for line in handle:
@@ -52,12 +54,15 @@ def read(folder):
             if match:
                 hold += int(match.group(1))
                 continue
+            if HOLD_PATH.match(line):
+                hold_paths += 1
+                continue
             match = ROUTER.match(line)
             if match:
                 router = match.group(1)
     if "clk_core" not in final:
         raise Missing("%s has no routed timing report" % path)
-    return final, util, hold, router
+    return final, util, max(hold, hold_paths), router
 
 
 def seeds(folders):
@@ -138,7 +143,8 @@ def no_target(text):
 def bar_clocks(record, variant, seed):
     final, _, _, _ = read(record.folder(variant, seed))
     figures = []
-    met = record.status("report_%s_s%s" % (variant, seed)) == 0
+    met = record.status("report_%s_s%s" % (variant, seed)) == 0 \
+        and not check_failed(record, variant, seed, "endpoint report")
     for column, target in COLUMNS:
         values = final.get(column)
         if not values:

@@ -66,6 +66,7 @@ FAULTS = [
     # bar, variant column, change to the record
     ("seed 2 clocks", 1, lambda work: (work / "out/pnr_B_s2/nextpnr.log").unlink()),
     ("seed 1 clocks", 0, lambda work: edit(work / "out/pnr_A_s1/nextpnr.log", "Info: Router1 time", "Info: Placer time")),
+    ("seed 1 clocks", 1, lambda work: (work / "logs/checks_B.log").write_text("seed 1: endpoint report FAIL\n")),
     ("seed 1 crossings", 1, lambda work: edit(work / "out/pnr_B_s1/crossings.out",
                                               ", 40 on rows of variant B only", "")),
     ("seed 2 receive windows", 0, lambda work: edit(work / "out/pnr_A_s2/window.out", "hand-over setup   3.48 hold   1.80",
@@ -149,3 +150,12 @@ def test_bar_missed_without_a_value(record):
         "**FAIL**: 6.07 us against <= 40 (load_drop-s1-verilator, link 0), 1 rows missed"
     assert rows["full load: gap between downlink frames"] == [
         "-", "pass: 13.10 us against <= 40 (load-s1-verilator, downlink 1)"]
+
+
+def test_hold_path_without_count_line(record):
+    with open(record / "out/pnr_A_s2/nextpnr.log", "a") as handle:
+        handle.write("ERROR: Hold/min time violation for clock '$glbnet$clk_core':\n")
+    result, rows = table(record)
+    assert result.returncode == 1
+    assert rows["seed 2 hold"][0] == "**FAIL**: 1 hold violations"
+    assert rows["every clock and hold on another seed"][0] == "**FAIL**: not met on seed 2"
