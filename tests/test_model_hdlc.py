@@ -88,6 +88,35 @@ def test_uncorrectable_payload_aborts_its_frame():
     assert [kind for _, kind in frames] == [hdlc.END_FLAG, hdlc.END_ABORT]
 
 
+def test_bad_word_across_two_frames_aborts_the_first():
+    from swbmodel.downlink import frames_with_error
+    data = hdlc.build_block([b"a" * 6, b"b" * 18, b"c" * 10])
+    parsed = hdlc.parse_block(data)
+    # frame 2's last four bytes and frame 3's length and first two bytes
+    assert parsed.frames[2].offset == 28
+    frames = list(frames_with_error(parsed, set(range(24, 32)), len(data)))
+    assert [kind for _, kind in frames] == [hdlc.END_FLAG, hdlc.END_ABORT]
+    assert frames[1][0] == hdlc.frame_bytes(b"b" * 18)
+
+
+def test_bad_word_with_only_the_first_payload_byte_starts_no_frame():
+    from swbmodel.downlink import frames_with_error
+    data = hdlc.build_block([b"a" * 4, b"b", b"c" * 10])
+    parsed = hdlc.parse_block(data)
+    assert parsed.frames[1].offset == 6
+    frames = list(frames_with_error(parsed, set(range(8, 16)), len(data)))
+    assert frames == [(hdlc.frame_bytes(b"a" * 4), hdlc.END_FLAG), None]
+
+
+def test_bad_low_length_byte_starts_no_frame():
+    from swbmodel.downlink import frames_with_error
+    data = hdlc.build_block([b"a" * 5, b"b" * 20])
+    parsed = hdlc.parse_block(data)
+    assert parsed.frames[1].offset == 7
+    frames = list(frames_with_error(parsed, set(range(8, 16)), len(data)))
+    assert frames == [(hdlc.frame_bytes(b"a" * 5), hdlc.END_FLAG), None]
+
+
 def test_uncorrectable_length_field_leaves_no_frame_to_abort():
     from swbmodel.downlink import frames_with_error
     data = hdlc.build_block([b"a" * 6, b"b" * 22, b"c" * 10])
@@ -142,10 +171,14 @@ def test_decoder_sees_a_lost_bit_and_a_bad_fcs():
 
 # CHECKER ON EMULATED RUNS
 
+EMULATED = ("dl_block", "dl_stop", "dl_error", "dl_frames", "dl_wrap", "dl_stop_phase", "dl_irq",
+             "dl_format", "dl_refused", "dl_order")
+
+
 @pytest.fixture(scope="module")
 def runs(tmp_path_factory):
     base = tmp_path_factory.mktemp("dl_runs")
-    for name in ("dl_block", "dl_stop", "dl_error"):
+    for name in EMULATED:
         gen.write(base / name, *gen.generate(name, 2))
         emulate_directory(base / name)
     return base
@@ -168,12 +201,13 @@ def rewrite_monitor(path, edit):
     files.write_downlink_monitor(path, edit(records))
 
 
-@pytest.mark.parametrize("name", ["dl_block", "dl_stop", "dl_error"])
+@pytest.mark.parametrize("name", EMULATED)
 def test_good_run_passes(runs, name):
     checks = check.check_directory(runs / name)
     assert checks.ok, checks.messages[:5]
-    assert checks.passed["dl.frame"] >= 8
-    assert checks.passed["dl.frames_count"] >= 4
+    assert checks.passed["dl.frame"] >= 6
+    assert checks.passed["dl.frames_count"] >= 2
+    assert checks.passed["dl.irq_file"] >= 1
 
 
 def test_error_run_has_an_abort(runs):
@@ -305,3 +339,148 @@ def test_stop_obeyed_while_disabled(runs, tmp_path):
 
     rewrite_monitor(run / "dl1.rx", edit)
     assert "dl.stop_ignored" in failed_checks(run)
+
+
+def rewrite_lines(path, edit):
+    lines = path.read_text().splitlines()
+    path.write_text("\n".join(edit(lines)) + "\n")
+
+
+def test_stop_phase_missed(runs, tmp_path):
+    run = copy_run(runs, "dl_stop_phase", tmp_path)
+
+    def edit(records):
+        rises = [i for i, r in enumerate(records) if isinstance(r, files.StopChange) and r.level]
+        first = records[rises[0]]
+        frame = next(r for r in records if isinstance(r, files.LineFrame) and r.start > first.time)
+        # the first stop now rises in the idle flag after the frame it cut
+        records[rises[0]] = files.StopChange(frame.end + 300, True)
+        return records
+
+    rewrite_monitor(run / "dl0.rx", edit)
+    assert failed_checks(run) & {"dl.stop_phase", "dl.stop_frames_after"}
+
+
+def test_host_stop_taken_as_no_stop(runs, tmp_path):
+    run = copy_run(runs, "dl_stop_phase", tmp_path)
+    rewrite_lines(run / "spi.stim", lambda lines: [
+        "W 0210 00000000" if line == "W 0210 00000002" else line for line in lines])
+    assert failed_checks(run) & {"dl.stop_missing", "dl.scenario"}
+
+
+def test_irq_pin_never_asserted(runs, tmp_path):
+    run = copy_run(runs, "dl_irq", tmp_path)
+    rewrite_lines(run / "irq.rx", lambda lines: [line[:-1] + "1" for line in lines])
+    assert "dl.irq_pin" in failed_checks(run)
+
+
+def test_irq_pin_asserted_while_masked(runs, tmp_path):
+    run = copy_run(runs, "dl_irq", tmp_path)
+    changes = [tuple(map(int, line.split()[1:])) for line in
+               (run / "irq.rx").read_text().splitlines()]
+    # IRQ_ENABLE is 0 in round 2, so a pulse there is an interrupt the mask let through
+    spi = files.read_spi_script(run / "spi.stim")
+    from swbmodel.resets import spi_frame_times
+    times = spi_frame_times(spi, files.read_spi_polls(run / "spi.rx"))
+    frames = files.spi_frames(spi)
+    masked = [times[i][1] for i, f in enumerate(frames)
+              if isinstance(f, files.SpiWrite) and f.address == 0x0004 and f.data == 0]
+    pulse = int(masked[0] + 5000)
+    changes = sorted(changes + [(pulse, 0), (pulse + 100, 1)])
+    (run / "irq.rx").write_text("".join(f"I {t} {level}\n" for t, level in changes))
+    assert "dl.irq_masked" in failed_checks(run)
+
+
+def test_irq_status_bit_not_cleared(runs, tmp_path):
+    run = copy_run(runs, "dl_irq", tmp_path)
+    # every IRQ_STATUS read now shows downlink 0's complete bit
+    rewrite_lines(run / "spi.rx", lambda lines: [
+        f"R 0003 {int(line.split()[2], 16) | 1 << 16:08x}" if line.startswith("R 0003") else line
+        for line in lines])
+    assert "dl.irq_status" in failed_checks(run)
+
+
+def test_irq_file_missing(runs, tmp_path):
+    run = copy_run(runs, "dl_frames", tmp_path)
+    (run / "irq.rx").unlink()
+    assert "dl.irq_file" in failed_checks(run)
+
+
+def test_wrapping_read_goes_elsewhere(runs, tmp_path):
+    run = copy_run(runs, "dl_wrap", tmp_path)
+
+    def edit(lines):
+        out = []
+        for line in lines:
+            fields = line.split()
+            if fields[1:4] == ["G", "14", "R"] and fields[4] == "00000":
+                fields[4] = "fff00"
+                line = " ".join(fields)
+            out.append(line)
+        return out
+
+    rewrite_lines(run / "issue.trc", edit)
+    assert "dl.read_range" in failed_checks(run)
+
+
+def test_frame_gap_above_the_bar(runs, tmp_path):
+    run = copy_run(runs, "dl_frames", tmp_path)
+
+    def edit(records):
+        frames = [i for i, r in enumerate(records) if isinstance(r, files.LineFrame)]
+        index = frames[1]
+        frame = records[index]
+        records[index] = files.LineFrame(frame.start + 5000, frame.end + 5000, frame.data,
+                                         frame.kind)
+        return records
+
+    rewrite_monitor(run / "dl0.rx", edit)
+    assert "dl.feed_gap" in failed_checks(run)
+
+
+def test_start_before_the_reply(runs, tmp_path):
+    run = copy_run(runs, "dl_wrap", tmp_path)
+
+    def edit(lines):
+        out = []
+        for line in lines:
+            fields = line.split()
+            if fields and fields[0] == "R":
+                fields[1] = str(int(fields[1]) + 200000)
+                line = " ".join(fields)
+            out.append(line)
+        return out
+
+    rewrite_lines(run / "link1.rx", edit)
+    assert "dl.order_reply" in failed_checks(run)
+
+
+def test_flag_never_seen(runs, tmp_path):
+    run = copy_run(runs, "dl_order", tmp_path)
+    import json
+    description = json.loads((run / "scenario.json").read_text())
+    block = next(b for b in description["blocks"] if "flag" in b)
+    block["flag"]["value"] ^= 1
+    (run / "scenario.json").write_text(json.dumps(description))
+    assert "dl.order_flag" in failed_checks(run)
+
+
+def test_hazard_word_outside_its_mix(runs, tmp_path):
+    run = copy_run(runs, "dl_order", tmp_path)
+    import json
+    description = json.loads((run / "scenario.json").read_text())
+    block = next(b for b in description["blocks"] if "mix" in b)
+    for values in block["mix"].values():
+        values[:] = ["00" * 8, "ff" * 8]
+    (run / "scenario.json").write_text(json.dumps(description))
+    assert "dl.read_data" in failed_checks(run)
+
+
+def test_refused_start_that_ran(runs, tmp_path):
+    run = copy_run(runs, "dl_refused", tmp_path)
+    import json
+    description = json.loads((run / "scenario.json").read_text())
+    next(b for b in description["blocks"] if b.get("refused"))["refused"] = False
+    (run / "scenario.json").write_text(json.dumps(description))
+    assert failed_checks(run) & {"dl.read_range", "dl.frames_missing", "dl.status_final",
+                                 "dl.frame_extra", "dl.frames_count"}

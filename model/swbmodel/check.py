@@ -574,7 +574,7 @@ def check_directory(directory):
     check_image(loaded["image"], replay, loaded["flips"], checks)
     if info.get("variant") == "B":
         from .downlink import check_downlinks
-        check_downlinks(info, spi, loaded, replay, checks)
+        check_downlinks(info, spi, loaded, replay, checks, directory)
     if "load" in info:
         from .load import check_load
         check_load(directory, info, loaded, commands, replies, checks, replay)

@@ -173,6 +173,45 @@ module swb_tb_hdlc_rx #(
     last_rx_time = $realtime;
   endtask
 
+  // GRANT STALL
+  // G 1 in the script holds back the scheduler's grants to this downlink by
+  // forcing its read skid FIFO to look empty. The force is let go while the
+  // engine flushes, because the flush drops only the reads that it sees.
+  bit stall_grants = 1'b0;
+
+`ifdef SWB_SIM
+`ifndef SWB_NETLIST
+  initial forever begin
+    @(stall_grants or swb_tb_top.dut.u_sched.rf_req);
+    if (stall_grants && !swb_tb_top.dut.u_sched.rf_req[6 + INDEX])
+      force swb_tb_top.dut.u_sched.g_channel[6 + INDEX].u_rq.nonempty = 1'b0;
+    else
+      release swb_tb_top.dut.u_sched.g_channel[6 + INDEX].u_rq.nonempty;
+  end
+
+  // INTERRUPT PIN
+  // The first receiver logs every change of irq_n into irq.rx.
+  int irq_fd = 0;
+
+  if (INDEX == 0) begin : irq_monitor
+    initial begin
+      logic level;
+      #1;
+      irq_fd = $fopen($sformatf("%s/irq.rx", out_dir), "w");
+      if (irq_fd == 0) script_error("cannot write irq.rx");
+      level = swb_tb_top.irq_n;
+      forever begin
+        if (level === 1'b0 || level === 1'b1)
+          $fwrite(irq_fd, "I %0d %0d\n", now_ns(), level);
+        @(swb_tb_top.irq_n);
+        #1;
+        level = swb_tb_top.irq_n;
+      end
+    end
+  end
+`endif
+`endif
+
   // STOP SCRIPT
   task automatic skip_line(input int fd);
     int c;
@@ -215,6 +254,14 @@ module swb_tb_hdlc_rx #(
           code = $fscanf(fd, "%d", delay);
           if (code != 1) script_error("bad D record");
           #(delay * 1000.0);
+        end else if (kind == "G") begin
+          code = $fscanf(fd, "%d", value);
+          if (code != 1 || value < 0 || value > 1) begin
+            script_error("bad G record");
+          end else begin
+            stall_grants = value[0];
+            $fwrite(rx_fd, "# %0d G %0d\n", now_ns(), value);
+          end
         end else if (kind == "S") begin
           code = $fscanf(fd, "%d", value);
           if (code != 1 || value < 0 || value > 1) begin
@@ -241,6 +288,13 @@ module swb_tb_hdlc_rx #(
     if (rx_fd != 0)
       $fclose(rx_fd);
     rx_fd = 0;
+`ifdef SWB_SIM
+`ifndef SWB_NETLIST
+    if (irq_fd != 0)
+      $fclose(irq_fd);
+    irq_fd = 0;
+`endif
+`endif
   endtask
 
 endmodule
