@@ -27,14 +27,22 @@ module swb_tb_sram #(
   // different value, and Verilator passes the bits the FPGA adds to it.
   wire  [71:0] dq_chip;
   logic [71:0] fpga_drive;
+  logic [1:0]  fpga_on;
+  logic [73:0] fpga_at_chips;
   real         return_ps;
   logic [1:0]  return_enable;
   logic [71:0] return_word;
-  real         board_tco_ps, board_flight_ps;
+  real         board_tco_ps, board_flight_ps, board_skew_ps;
 
+  // The DQ drivers (data and enable) reach the SRAMs the output skew sk
+  // later than the other outputs. Without it a read in the cycle after a
+  // write would turn the SRAM on at the very instant that our drivers turn
+  // off, and no contention could be seen. An ideal board (tCO 0) has no skew.
   initial begin
     if (!$value$plusargs("board_tco_ps=%f", board_tco_ps)) board_tco_ps = 4000.0;
     if (!$value$plusargs("board_flight_ps=%f", board_flight_ps)) board_flight_ps = 600.0;
+    if (!$value$plusargs("board_skew_ps=%f", board_skew_ps))
+      board_skew_ps = board_tco_ps > 0.0 ? 200.0 : 0.0;
     return_ps = board_tco_ps + 2.0 * board_flight_ps;
   end
 
@@ -54,6 +62,16 @@ module swb_tb_sram #(
 `ifdef VERILATOR
   assign fpga_drive = sram_dq & ~{return_enable[1] ? return_word[71:36] : 36'h0,
                                   return_enable[0] ? return_word[35:0]  : 36'h0};
+
+  // A compare with z reads the enable of the tristate net in Verilator
+  always @* begin
+    for (int c = 0; c < 2; c++) begin
+      fpga_on[c] = 1'b0;
+      for (int b = 36 * c; b < 36 * c + 36; b++)
+        if (return_enable[c] ? fpga_drive[b] : sram_dq[b] !== 1'bz)
+          fpga_on[c] = 1'b1;
+    end
+  end
 `else
   always @* begin
     for (int b = 0; b < 72; b++)
@@ -61,21 +79,31 @@ module swb_tb_sram #(
         fpga_drive[b] = sram_dq[b];
       else
         fpga_drive[b] = (sram_dq[b] === return_word[b]) ? 1'bz : 1'bx;
+    for (int c = 0; c < 2; c++) begin
+      fpga_on[c] = 1'b0;
+      for (int b = 36 * c; b < 36 * c + 36; b++)
+        if (fpga_drive[b] !== 1'bz)
+          fpga_on[c] = 1'b1;
+    end
   end
 `endif
 
-  assign dq_chip = fpga_drive;
+  swb_tb_transport #(.W(74)) skew (
+    .in({fpga_on, fpga_drive}), .delay_ps(board_skew_ps), .out(fpga_at_chips)
+  );
+
+  assign dq_chip = fpga_at_chips[71:0];
 
   swb_tb_sram_chip #(.CHIP(0), .WORDS(WORDS)) chip0 (
     .clk(sram_clk[0]), .a(sram_a), .dq(dq_chip[35:0]), .bw_n(sram_bw_n[3:0]),
     .ce_n(sram_ce_n), .we_n(sram_we_n), .adv(sram_adv), .oe_n(sram_oe_n),
-    .check_enable(check_enable), .seed(seed)
+    .check_enable(check_enable), .fpga_drive(fpga_at_chips[72]), .seed(seed)
   );
 
   swb_tb_sram_chip #(.CHIP(1), .WORDS(WORDS)) chip1 (
     .clk(sram_clk[1]), .a(sram_a), .dq(dq_chip[71:36]), .bw_n(sram_bw_n[7:4]),
     .ce_n(sram_ce_n), .we_n(sram_we_n), .adv(sram_adv), .oe_n(sram_oe_n),
-    .check_enable(check_enable), .seed(seed)
+    .check_enable(check_enable), .fpga_drive(fpga_at_chips[73]), .seed(seed)
   );
 
   localparam int LOG_DEPTH = 64;
@@ -88,7 +116,10 @@ module swb_tb_sram #(
   bit chip_skew_seen = 1'b0;
   string out_dir, stim_dir;
 
+  int contentions;
+
   assign errors = own_errors + chip0.errors + chip1.errors;
+  assign contentions = chip0.contentions + chip1.contentions;
 
   task automatic fail(input string message);
     own_errors++;
@@ -209,6 +240,10 @@ module swb_tb_sram #(
       end
     $fclose(fd);
     $display("SRAM: %0d accesses logged, %0d words in the image", log_lines, count);
+    $display("SRAM: DQ driven %0d times by the FPGA and %0d times by the SRAMs, %0d contentions, closest hand-over %0.2f ns to the SRAMs and %0.2f ns to the FPGA",
+             chip0.fpga_windows + chip1.fpga_windows, chip0.sram_windows + chip1.sram_windows,
+             contentions, (chip0.gap_to_sram < chip1.gap_to_sram ? chip0.gap_to_sram : chip1.gap_to_sram) / 1000.0,
+             (chip0.gap_to_fpga < chip1.gap_to_fpga ? chip0.gap_to_fpga : chip1.gap_to_fpga) / 1000.0);
   endtask
 
 endmodule

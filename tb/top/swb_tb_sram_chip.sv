@@ -22,6 +22,7 @@ module swb_tb_sram_chip #(
   input  logic        adv,
   input  logic        oe_n,
   input  logic        check_enable,
+  input  logic        fpga_drive,     // FPGA drives one or more DQ pins of this chip
   input  logic [31:0] seed
 );
 
@@ -288,31 +289,61 @@ module swb_tb_sram_chip #(
   end
 
   // CONTENTION
-  // The check runs 50 ps after the last change, since an overlap shorter than
-  // that does no harm on the board. The extra #0 is a Verilator workaround: a
-  // process woken by a delay can read the resolved net before it is updated
-  // for a change made by another delayed process.
-  bit   contention_pending = 1'b0;
-  bit   in_contention = 1'b0;
-  event contention_kick;
+  // Judged on the two drive enables, not on the pin values, so that two
+  // drivers of one word are seen as well. An overlap shorter than 50 ps is let
+  // pass, since it does no harm on the board and events of one instant can
+  // show one.
+  localparam realtime CONTENTION_PS = 50.0;
 
-  always @(dq or out_enable or out_word) begin
-    contention_pending = 1'b1;
-    -> contention_kick;
+  int      contentions = 0;
+  int      fpga_windows = 0;
+  int      sram_windows = 0;
+  realtime fpga_off_at = 0.0;
+  realtime sram_off_at = 0.0;
+  realtime gap_to_sram = 1.0e9;       // FPGA off to SRAM on, smallest seen
+  realtime gap_to_fpga = 1.0e9;       // SRAM off to FPGA on, smallest seen
+  bit      sram_on = 1'b0;
+  bit      fpga_on = 1'b0;
+  bit      both_on = 1'b0;
+  realtime both_since = 0.0;
+
+  always @(out_enable or fpga_drive) begin : drivers
+    bit sram_now, fpga_now;
+    sram_now = (out_enable === 1'b1);
+    fpga_now = (fpga_drive === 1'b1);
+
+    if (sram_now && !sram_on) begin
+      sram_windows++;
+      if (!fpga_now && check_enable && $realtime - fpga_off_at < gap_to_sram)
+        gap_to_sram = $realtime - fpga_off_at;
+    end
+    if (!sram_now && sram_on)
+      sram_off_at = $realtime;
+    if (fpga_now && !fpga_on) begin
+      fpga_windows++;
+      if (!sram_now && check_enable && $realtime - sram_off_at < gap_to_fpga)
+        gap_to_fpga = $realtime - sram_off_at;
+    end
+    if (!fpga_now && fpga_on)
+      fpga_off_at = $realtime;
+
+    if (sram_now && fpga_now && !both_on)
+      both_since = $realtime;
+    sram_on = sram_now;
+    fpga_on = fpga_now;
+    both_on = sram_now && fpga_now;
   end
 
   initial forever begin
-    if (!contention_pending)
-      @(contention_kick);
-    #50;
-    #0;
-    contention_pending = 1'b0;
-    if (out_enable && dq !== out_word) begin
-      if (!in_contention)
-        fail($sformatf("bus contention, SRAM drives %h, pins show %h", out_word, dq));
-      in_contention = 1'b1;
-    end else begin
-      in_contention = 1'b0;
+    if (!both_on)
+      @(posedge both_on);
+    while (both_on && $realtime - both_since < CONTENTION_PS)
+      #(both_since + CONTENTION_PS - $realtime);
+    if (both_on) begin
+      contentions++;
+      fail($sformatf("bus contention, SRAM and FPGA both drive DQ from %0.3f ns, pins show %h",
+                     both_since / 1000.0, dq));
+      @(negedge both_on);
     end
   end
 
