@@ -516,7 +516,17 @@ def check_image(image, replay, flips, checks):
                              f"{stored if stored is not None else 0:018x}"):
             continue
         decoded = ecc.decode_word(word)
-        if decoded.status == ecc.CORRECTED:
+        stuck_mask = replay.stuck.get(address, (0, 0))[0]
+        if decoded.status == ecc.CORRECTED and stuck_mask:
+            # a stuck bit stays wrong whatever the fix queue writes back
+            error = word ^ ecc.encode_word(decoded.data)
+            if checks.expect("image.single_flip_left", error & ~stuck_mask == 0,
+                             f"word {address:05x} still holds a single flip outside its stuck "
+                             f"bits at the end of the run") and address in replay.logical:
+                checks.expect("image.data", decoded.data == replay.logical[address],
+                              f"word {address:05x} ends as {decoded.data:016x}, the last write "
+                              f"in the trace left {replay.logical[address]:016x}")
+        elif decoded.status == ecc.CORRECTED:
             checks.fail("image.single_flip_left", f"word {address:05x} still holds a single "
                                                   f"flip at the end of the run")
         elif decoded.status == ecc.CLEAN and address in replay.logical:
@@ -526,12 +536,23 @@ def check_image(image, replay, flips, checks):
         elif decoded.status == ecc.UNCORRECTABLE:
             checks.note(f"word {address:05x} ends uncorrectable")
 
+    planned = [(f.word, f.mask) for f in flips if isinstance(f, files.Flip)]
     logged = [(f.word, f.mask) for f in replay.flips]
-    checks.expect("flips.applied", logged == [(f.word, f.mask) for f in flips],
-                  f"sram.log shows {len(logged)} flips, flips.stim has {len(flips)}")
+    checks.expect("flips.applied", logged == planned,
+                  f"sram.log shows {len(logged)} flips, flips.stim has {len(planned)}")
     for fate in replay.flips:
         weight = bin(fate.mask).count("1")
         checks.note(f"flip of {weight} bit(s) in word {fate.word:05x}: {fate.outcome}")
+
+    planned = [(f.word, f.bit, f.value) for f in flips if isinstance(f, files.StuckBit)]
+    logged = [(r.address, r.word.bit_length() - 1, r.value) for r in replay.stuck_bits]
+    if planned or logged:
+        checks.expect("stuck.applied", logged == planned,
+                      f"sram.log shows {len(logged)} stuck bits, flips.stim has {len(planned)}")
+    for address, bit, value in logged:
+        statuses = Counter(e.status for e in replay.events if e.address == address)
+        checks.note(f"word {address:05x} bit {bit} stuck at {value}: {statuses['S']} corrected "
+                    f"and {statuses['U']} uncorrectable decodes")
 
 
 # MAIN

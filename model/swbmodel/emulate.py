@@ -97,6 +97,7 @@ class Emulator:
 
         # SRAM and trace
         self.sram = {}
+        self.stuck = {}
         self.written = set()
         self.trace = []
         self.sram_log = []
@@ -213,7 +214,7 @@ class Emulator:
         return word
 
     def sram_write(self, address, word):
-        self.sram[address] = word
+        self.sram[address] = self.hold_stuck(address, word)
         self.written.add(address)
         self.log_access("W", address, word)
 
@@ -311,9 +312,21 @@ class Emulator:
         self.at(self.now + self.scrub_interval * CORE_NS, self.scrub)
 
     def apply_flip(self, flip):
-        self.sram[flip.word] = self.sram.get(flip.word, 0) ^ flip.mask
-        self.sram_log.append(files.SramAccess(self.clock_base + max(self.cycle, 0) + 2, "X",
-                                              flip.word, flip.mask, 0))
+        clock = self.clock_base + max(self.cycle, 0) + 2
+        if isinstance(flip, files.StuckBit):
+            bit = 1 << flip.bit
+            mask, ones = self.stuck.get(flip.word, (0, 0))
+            self.stuck[flip.word] = (mask | bit, ones | bit if flip.value else ones & ~bit)
+            self.sram_log.append(files.SramAccess(clock, "S", flip.word, bit, 0, flip.value))
+            if flip.word in self.sram:
+                self.sram[flip.word] = self.hold_stuck(flip.word, self.sram[flip.word])
+            return
+        self.sram[flip.word] = self.hold_stuck(flip.word, self.sram.get(flip.word, 0) ^ flip.mask)
+        self.sram_log.append(files.SramAccess(clock, "X", flip.word, flip.mask, 0))
+
+    def hold_stuck(self, address, word):
+        mask, ones = self.stuck.get(address, (0, 0))
+        return word & ~mask | ones
 
     def core_reset(self, hold_ns=CORE_RESET_NS, device=False):
         self.in_reset = True

@@ -413,17 +413,40 @@ class Flip:
     mask: int
 
 
+@dataclass(frozen=True)
+class StuckBit:
+    """Bit ``bit`` (0 to 71) of ``word`` reads as ``value`` from ``time`` on."""
+
+    time: int
+    word: int
+    bit: int
+    value: int
+
+
+def format_flip(record):
+    if isinstance(record, StuckBit):
+        return f"S {record.time} {record.word:05x} {record.bit} {record.value}"
+    return f"X {record.time} {record.word:05x} {record.mask:018x}"
+
+
 def write_flips(path, flips):
-    Path(path).write_text("".join(f"X {f.time} {f.word:05x} {f.mask:018x}\n" for f in flips))
+    Path(path).write_text("".join(format_flip(f) + "\n" for f in flips))
 
 
 def read_flips(path):
     flips = []
     for number, fields in _lines(path):
-        if fields[0] != "X" or len(fields) != 4:
+        if fields[0] == "X" and len(fields) == 4:
+            flips.append(Flip(_dec(path, number, fields[1]), _hex(path, number, fields[2], 20),
+                              _hex(path, number, fields[3], 72)))
+        elif fields[0] == "S" and len(fields) == 5:
+            bit, value = _dec(path, number, fields[3]), _dec(path, number, fields[4])
+            if bit > 71 or value > 1:
+                _fail(path, number, f"stuck bit {bit} at {value} is out of range")
+            flips.append(StuckBit(_dec(path, number, fields[1]), _hex(path, number, fields[2], 20),
+                                  bit, value))
+        else:
             _fail(path, number, f"unknown flip record {' '.join(fields)!r}")
-        flips.append(Flip(_dec(path, number, fields[1]), _hex(path, number, fields[2], 20),
-                          _hex(path, number, fields[3], 72)))
     return flips
 
 
@@ -564,16 +587,33 @@ class SramAccess:
     address: int
     word: int
     line: int
+    value: int = 0
+
+
+# R and W are accesses, X a flip and S a stuck bit (word holds its mask)
+SRAM_ACCESS_KINDS = ("R", "W")
+
+
+def format_sram_record(r):
+    if r.kind == "S":
+        return f"{r.clock} S {r.address:05x} {r.word.bit_length() - 1} {r.value}"
+    return f"{r.clock} {r.kind} {r.address:05x} {r.word:018x}"
 
 
 def write_sram_log(path, records):
-    Path(path).write_text("".join(
-        f"{r.clock} {r.kind} {r.address:05x} {r.word:018x}\n" for r in records))
+    Path(path).write_text("".join(format_sram_record(r) + "\n" for r in records))
 
 
 def read_sram_log(path):
     records = []
     for number, fields in _lines(path):
+        if len(fields) == 5 and fields[1] == "S":
+            bit, value = _dec(path, number, fields[3]), _dec(path, number, fields[4])
+            if bit > 71 or value > 1:
+                _fail(path, number, f"stuck bit {bit} at {value} is out of range")
+            records.append(SramAccess(_dec(path, number, fields[0]), "S",
+                                      _hex(path, number, fields[2], 20), 1 << bit, number, value))
+            continue
         if len(fields) != 4 or fields[1] not in ("R", "W", "X"):
             _fail(path, number, f"unknown SRAM log record {' '.join(fields)!r}")
         records.append(SramAccess(_dec(path, number, fields[0]), fields[1],

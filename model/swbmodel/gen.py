@@ -60,8 +60,10 @@ def generate(name, seed, long=False, step=0):
             cursor = start
         spi += records
         cursor += script_ns(records)
-    flips = sorted((files.Flip(int(anchor(link, mark, offset)), word, mask)
-                    for link, mark, offset, word, mask in run.flips_timed),
+    flips = sorted([files.Flip(int(anchor(link, mark, offset)), word, mask)
+                    for link, mark, offset, word, mask in run.flips_timed]
+                   + [files.StuckBit(int(anchor(link, mark, offset)), word, bit, value)
+                      for link, mark, offset, word, bit, value in run.stuck_timed],
                    key=lambda f: f.time)
 
     # Resets that the bench injects at a time, not from a script

@@ -122,6 +122,8 @@ class Replay:
         self.events = []
         self.entries = []
         self.flips = []
+        self.stuck = {}
+        self.stuck_bits = []
         self.epoch = 0
         self.epoch_starts = [0]
 
@@ -138,25 +140,41 @@ class Replay:
     # LOG SIDE
 
     def _apply_flip(self, record):
+        if record.kind == "S":
+            self._apply_stuck(record)
+            return
         fate = FlipFate(record.address, record.word, record.line)
         self.flips.append(fate)
         self._watch[record.address] = fate
         if record.address in self.sram:
-            self.sram[record.address] ^= record.word
+            self.sram[record.address] = self._held(record.address,
+                                                   self.sram[record.address] ^ record.word)
+
+    def _apply_stuck(self, record):
+        """A stuck bit holds its value in every later state of the word."""
+        self.stuck_bits.append(record)
+        mask, ones = self.stuck.get(record.address, (0, 0))
+        ones = ones | record.word if record.value else ones & ~record.word
+        self.stuck[record.address] = (mask | record.word, ones)
+        if record.address in self.sram:
+            self.sram[record.address] = self._held(record.address, self.sram[record.address])
+
+    def _held(self, address, word):
+        mask, ones = self.stuck.get(address, (0, 0))
+        return word & ~mask | ones
 
     def _next_access(self):
         while self._log_position < len(self.log):
             record = self.log[self._log_position]
             self._log_position += 1
-            if record.kind == "X":
-                self._apply_flip(record)
-            else:
+            if record.kind in files.SRAM_ACCESS_KINDS:
                 return record
+            self._apply_flip(record)
         return None
 
     def _peek_access(self):
         for record in self.log[self._log_position:]:
-            if record.kind != "X":
+            if record.kind in files.SRAM_ACCESS_KINDS:
                 return record
         return None
 
@@ -202,7 +220,7 @@ class Replay:
         return access.word
 
     def _store(self, address, word):
-        self.sram[address] = word
+        self.sram[address] = self._held(address, word)
         self.written.add(address)
         fate = self._watch.pop(address, None)
         if fate is not None and fate.outcome == "never accessed":
@@ -509,10 +527,10 @@ class Replay:
                       and len(late) <= TAIL_ACCESSES,
                       f"{len(self._unpaired)} trace accesses have no SRAM log line, the first "
                       f"at trace line {self._unpaired[0][1].line if self._unpaired else 0}")
-        left = [r for r in self.log[self._log_position:] if r.kind != "X"]
+        left = [r for r in self.log[self._log_position:] if r.kind in files.SRAM_ACCESS_KINDS]
         checks.expect("pairing.count", not left,
                       f"{len(left)} SRAM log accesses have no trace line, the first at log line "
                       f"{left[0].line if left else 0}")
         for record in self.log[self._log_position:]:
-            if record.kind == "X":
+            if record.kind not in files.SRAM_ACCESS_KINDS:
                 self._apply_flip(record)

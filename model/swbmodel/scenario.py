@@ -92,6 +92,7 @@ class Run:
     spi_final: list = field(default_factory=list)
     log_drain: int = 2
     flips_timed: list = field(default_factory=list)
+    stuck_timed: list = field(default_factory=list)
     setup_waits: list = field(default_factory=list)
     injections: list = field(default_factory=list)
     variant: str = "A"
@@ -603,3 +604,7 @@ BUILDERS.update(RESET_BUILDERS)
 from .load import LOAD_BUILDERS  # noqa: E402
 
 BUILDERS.update(LOAD_BUILDERS)
+
+from .stuck import STUCK_BUILDERS  # noqa: E402
+
+BUILDERS.update(STUCK_BUILDERS)

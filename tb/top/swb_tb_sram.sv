@@ -176,6 +176,7 @@ module swb_tb_sram #(
     longint unsigned at_ns;
     bit [19:0] word;
     bit [71:0] mask;
+    int position, value;
 
     flips_done = 1'b0;
     #0;
@@ -203,6 +204,22 @@ module swb_tb_sram #(
           chip1.flip(word, mask[71:36]);
           if (log_fd != 0)
             $fwrite(log_fd, "%0d X %05x %018x\n", chip0.edges, word, mask);
+        end else if (kind == "S") begin
+          code = $fscanf(fd, "%d %h %d %d", at_ns, word, position, value);
+          if (code != 4 || position < 0 || position > 71 || value < 0 || value > 1) begin
+            fail("bad S record in flips.stim");
+            break;
+          end
+          if (at_ns * 1000.0 < $realtime)
+            fail($sformatf("flips.stim out of time order at %0d ns", at_ns));
+          else if (at_ns * 1000.0 > $realtime)
+            #(at_ns * 1000.0 - $realtime);
+          if (position < 36)
+            chip0.stick(word, 36'd1 << position, value[0]);
+          else
+            chip1.stick(word, 36'd1 << (position - 36), value[0]);
+          if (log_fd != 0)
+            $fwrite(log_fd, "%0d S %05x %0d %0d\n", chip0.edges, word, position, value);
         end else begin
           fail($sformatf("unknown record '%s' in flips.stim", kind));
           skip_line(fd);

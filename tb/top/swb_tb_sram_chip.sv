@@ -54,7 +54,45 @@ module swb_tb_sram_chip #(
   endfunction
 
   task automatic flip(input int unsigned address, input bit [35:0] mask);
-    mem[address] = peek(address) ^ mask;
+    mem[address] = hold(address, peek(address) ^ mask);
+  endtask
+
+  // STUCK BITS
+  // A stuck bit is forced in the stored word whenever the word changes, so
+  // reads, flips and the image all see it.
+  localparam int STUCK_MAX = 256;
+  bit        stuck      [0:WORDS-1];
+  bit [19:0] stuck_addr [0:STUCK_MAX-1];
+  bit [35:0] stuck_mask [0:STUCK_MAX-1];
+  bit [35:0] stuck_ones [0:STUCK_MAX-1];
+  int stuck_count = 0;
+
+  function automatic bit [35:0] hold(input int unsigned address, input bit [35:0] word);
+    if (stuck[address])
+      for (int i = 0; i < stuck_count; i++)
+        if (stuck_addr[i] == 20'(address))
+          word = (word & ~stuck_mask[i]) | stuck_ones[i];
+    return word;
+  endfunction
+
+  task automatic stick(input int unsigned address, input bit [35:0] mask, input bit value);
+    int i;
+    for (i = 0; i < stuck_count; i++)
+      if (stuck_addr[i] == 20'(address)) break;
+    if (i == STUCK_MAX) begin
+      fail($sformatf("more than %0d words with stuck bits", STUCK_MAX));
+      return;
+    end
+    if (i == stuck_count) begin
+      stuck_addr[i] = 20'(address);
+      stuck_mask[i] = '0;
+      stuck_ones[i] = '0;
+      stuck_count++;
+    end
+    stuck_mask[i] |= mask;
+    stuck_ones[i] = value ? stuck_ones[i] | mask : stuck_ones[i] & ~mask;
+    stuck[address] = 1'b1;
+    mem[address] = hold(address, peek(address));
   endtask
 
   task automatic fail(input string message);
@@ -136,7 +174,7 @@ module swb_tb_sram_chip #(
       for (int b = 0; b < 4; b++)
         if (!s2_bw[b])
           data[9*b +: 9] = dq[9*b +: 9];
-      mem[s2_addr]     = data;
+      mem[s2_addr]     = hold(s2_addr, data);
       written[s2_addr] = 1'b1;
       push_log(1'b1, s2_addr, data, s2_count);
     end
