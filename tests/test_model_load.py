@@ -231,3 +231,77 @@ def test_quick_restart_and_quiet_links_pass_their_bars(tmp_path):
     info = {"load": {"rate_links": [], "dropped_link": 0}}
     load.check_load(tmp_path, info, loaded, commands, {link: [] for link in range(8)}, checks)
     assert checks.passed["bar.restart"] == 1 and checks.passed["bar.other_link_stall"] == 7
+
+
+# VARIANT B
+
+@pytest.fixture(scope="module")
+def load_b_run():
+    return gen.generate("load_b", 1)
+
+
+def block_ranges(info):
+    return [(b["base"], b["base"] + b["length"]) for b in info["blocks"]]
+
+
+def test_variant_b_leaves_slots_6_and_7_and_their_areas_to_the_downlinks(load_b_run):
+    run, spi, flips, params, info = load_b_run
+    assert not run.links[6].records and not run.links[7].records
+    blocks = block_ranges(info)
+    assert {b["downlink"] for b in info["blocks"]} == {0, 1}
+    for script in run.links[:6]:
+        after_mark = False
+        for record in script.records:
+            if isinstance(record, files.Mark) and record.name == load.TRAFFIC_MARK:
+                after_mark = True
+            if not isinstance(record, files.Send) or not after_mark:
+                continue
+            outcome = bridge.evaluate(record.raw, record.end, script.config)
+            first, last = outcome.byte_range()
+            assert all(last <= low or first >= high for low, high in blocks)
+
+
+def test_host_polls_a_downlink_before_each_later_start(load_b_run):
+    spi = load_b_run[1]
+    for k in range(2):
+        control = 0x200 + 0x10 * k
+        status = control + 1
+        starts = [i for i, r in enumerate(spi)
+                  if isinstance(r, files.SpiWrite) and r.address == control and r.data & 1]
+        assert len(starts) >= 3
+        for previous, start in zip(starts, starts[1:]):
+            between = spi[previous + 1:start]
+            assert any(isinstance(r, files.SpiPoll) and r.address == status for r in between)
+
+
+def test_emulated_block_flips_fail_only_on_the_timing_files(tmp_path):
+    from swbmodel.downlink import emulate_directory as emulate_b
+    run, spi, flips, params, info = gen.generate("load_b_flips", 1)
+    assert sum(b["end"] == "error" for b in info["blocks"]) == 2
+    assert len(flips) == 12 + 6 + 4 + 2
+    gen.write(tmp_path, run, spi, flips, params, info)
+    emulate_b(tmp_path)
+    checks = check.check_directory(tmp_path)
+    assert set(checks.failed) == {"files.read"} and checks.failed["files.read"] == 6
+    assert checks.passed["dl.frame"] > 30 and checks.passed["dl.status_end"] >= 6
+
+
+def line_frames(starts, length=20000):
+    return [files.LineFrame(start, start + length, b"", "FLAG") for start in starts]
+
+
+def test_idle_downlink_misses_the_gap_bar():
+    loaded = {"dl_rx0": line_frames(range(0, 1000000, 22000)),
+              "dl_rx1": line_frames(list(range(0, 400000, 22000)) + list(range(500000, 1000000, 22000)))}
+    checks = check.Checks()
+    bars = load.Bars(checks)
+    begin, end = load.downlink_window(loaded, 50000, 900000)
+    load.check_downlink_line(bars, loaded, begin, end)
+    assert checks.passed["bar.dl_gap"] == 1 and checks.failed["bar.dl_gap"] == 1
+
+
+def test_window_is_cut_to_the_downlinks():
+    loaded = {"dl_rx0": line_frames(range(100000, 800000, 22000)),
+              "dl_rx1": line_frames(range(150000, 1000000, 22000))}
+    begin, end = load.downlink_window(loaded, 50000, 900000)
+    assert (begin, end) == (150000, 802000)
