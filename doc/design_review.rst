@@ -506,6 +506,22 @@ Open weaknesses
        elaboration (seen with ``-GRX_SAMPLE=2`` in Verilator lint).
      - ``make lint``, ``make link-test`` (8293d85)
      - fixed
+   * - W15
+     - With every slot stream backlogged at the worst-case mix, read streams
+       waited up to 71 cycles between grants (b8e4739 seed 1) and 109 cycles
+       (seed 3), against the 57 cycles of Per-stream service. A scrub grant
+       sets the round-robin pointer above requester 16, and a merging write,
+       which needs no bus slot, is granted while the write-back calendar
+       holds back every head that reads. Both move the pointer past waiting
+       heads. On seed 3 write stream 0 merged in five successive rounds and
+       streams 10 to 15 lost their turn each time.
+     - None yet. The 57-cycle bound and the write reply bound of W12 rest on
+       a round of at most 41 cycles, so neither holds until the pointer keeps
+       these turns. The worst-case mix itself stays within 57 cycles, and
+       65-word packets completed within 2,245 cycles against 3,705.
+     - ``make bus-load`` (saturation and packet runs, bar on the interval
+       between grants of a backlogged stream), ``runs/bus_load.md``
+     - open
 
 Corrections to the plan's figures
 ---------------------------------

@@ -1140,6 +1140,15 @@ from scrubs.
   have been idle anyway.
 - A full write always loses one slot, to the held grant.
 
+The bus load bench measured these figures (``make bus-load`` at b8e4739,
+seed 1, ``runs/bus_load.md``). Under the worst-case mix the bus carried
+61.3 M accesses/s (68.1% of cycles), and 11.2 M slots/s were lost to the
+turnaround rule. With every slot stream backlogged the efficiency was 95.4%,
+not 74.9%, with 3.8 M slots/s lost at 29.0 M write-backs/s. Round-robin
+grants the eight write streams one after another, so their write-backs
+follow in one run and only the cycle after the last one is lost. The 74.9%
+stays the figure that the design relies on.
+
 Per-stream service
 ~~~~~~~~~~~~~~~~~~
 
@@ -1166,6 +1175,22 @@ entry's grant, until the entry has retired (cycle 4+K) and the head has been
 compared and judged again, and then up to one round. Its worst case is
 therefore 57 cycles per word, or 51 with the fix queue and the mailbox idle.
 This counts one stall per word and is derived, not measured.
+
+The bus load bench measured this bound on the arbiter of b8e4739
+(``make bus-load``, seed 1, ``runs/bus_load.md``). Under the worst-case mix
+a backlogged stream waited at most 57 cycles between two grants. With every
+stream backlogged it waited up to 71 cycles, and up to 72 with 65-word write
+packets and the fix queue and the mailbox busy in every round. The
+backlogged run reached 70, 109 and 97 cycles on seeds 2 to 4. Two cases
+move the round-robin pointer past waiting heads:
+
+- A scrub grant set the pointer above requester 16, so the streams between
+  the previous grant and the scrubber lost their turn.
+- A merging write needs no bus slot, so it is judged eligible while the
+  write-back calendar holds back every head that reads. Its grant moves the
+  pointer past those heads, and this can repeat in successive rounds.
+
+A round can therefore last longer than derived here (design review W15).
 
 Reply latency
 ~~~~~~~~~~~~~
