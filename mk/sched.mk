@@ -14,7 +14,7 @@ SCHED_CASES  := $(sort $(wildcard tests/cases/sched_*.txt))
 # with one flip. Each verifier must end inside five minutes and print
 # "No error found", so a crash, a time-out or a missing summary fails.
 SCHED_MODEL_CONFIGS := 3:0 2:1
-SCHED_MODEL_BUGS    := 1 2 3 4 5 6 7 8 9 10
+SCHED_MODEL_BUGS    := 1 2 3 4 5 6 7 8 9 10 11
 
 define sched_model_copy
 sed -e "s/^  OPS:      3;/  OPS:      $(1);/" -e "s/^  FLIPS:    1;/  FLIPS:    $(2);/" \

@@ -12,7 +12,8 @@
 --     corrected or uncorrectable flag per word
 --   * more than one injected error, and more than one scrub request
 --   * the ordering queue's 64-byte overlap granule, reduced to one word
---   * round-robin fairness beyond deadlock freedom
+--   * round-robin fairness beyond deadlock freedom, and the alternation of
+--     the fix queue with the mailbox in their shared round position
 -- Sizes: two slots, two words of two lanes, latency 4, two skid entries,
 -- run once with three requests and no flip and once with two and a flip.
 
@@ -153,6 +154,8 @@ var
   iss_write: boolean;                   -- ISS carried a write in the previous cycle
   rpipe:    array [rage_t] of rpipe_t;  -- 0 in SEL, 1 in ISS, LAT+1 returning
   last:     req_t;
+  skip:     0..2;                       -- passes the fix queue still sits out
+  wrap_q:   boolean;                    -- last cycle's grant began a pass
 
   -- memory and reference
   sram:     array [word_t] of bytes_t;
@@ -258,6 +261,8 @@ var
   next_ent: array [req_t] of ent_t;
   hit, mrg: boolean;
   take, pop_merge, pop_hit, stall: boolean;
+  wrap, slots_waiting: boolean;
+  next_skip: 0..2;
   reads, writes: 0..2;
   pop_ent: ent_t;
   fix_push: boolean;
@@ -458,7 +463,8 @@ begin
     next_elig[r] := false;
     next_mrg[r] := false;
     undefine next_ent[r];
-    if head_valid(r) & cmp_v[r] & (BUG = 5 | !gnt_q[r]) & (BUG = 8 | !gnt_qq[r]) then
+    if head_valid(r) & cmp_v[r] & (BUG = 5 | !gnt_q[r]) & (BUG = 8 | !gnt_qq[r]) &
+       (r != FIX | skip = 0) then
       a := head_addr(r);
       hit := false;
       mrg := false;
@@ -646,6 +652,22 @@ begin
   undefine pend[WVIS-1];
   pend[WVIS-1].valid := false;
 
+  -- The fix queue sits out the pass after its grant. A pass begins with a
+  -- grant at or below the last one, and the skip ends early when no slot
+  -- head waits, since no pass may come then.
+  wrap := granted & grant != SCRUB & grant <= last;
+  slots_waiting := exists r: req_t do r < 2 * SLOTS & next_cmp_v[r] endexists;
+  next_skip := skip;
+  if gnt_q[FIX] then
+    next_skip := 2;
+  elsif !slots_waiting & BUG != 11 then
+    next_skip := 0;
+  elsif wrap_q & skip > 0 then
+    next_skip := skip - 1;
+  endif;
+  skip := next_skip;
+  wrap_q := wrap & next_skip > 0;
+
   -- registers for the next cycle
   for r: req_t do
     elig_q[r] := next_elig[r];
@@ -657,7 +679,7 @@ begin
     gnt_q[r] := granted & grant = r;
     seen_q[r] := head_valid(r);
   endfor;
-  if granted then last := grant; endif;
+  if granted & grant != SCRUB then last := grant; endif;
 end;
 
 function quiet(): boolean;
@@ -747,6 +769,8 @@ begin
     rpipe[i].valid := false;
   endfor;
   last := NREQ - 1;
+  skip := 0;
+  wrap_q := false;
   for a: word_t do
     for l: lane_t do
       sram[a][l] := 0;
