@@ -7,7 +7,7 @@ SCHED_SEEDS  ?= 1 2 3 4
 SCHED_CYCLES ?= 20000
 SCHED_CASES  := $(sort $(wildcard tests/cases/sched_*.txt))
 
-.PHONY: model-pipeline model-pipeline-bugs sched-lint sched-test sched-plant sched-ooc
+.PHONY: model-pipeline model-pipeline-bugs sched-lint sched-test sched-round sched-plant sched-ooc
 
 # PIPELINE MODEL
 # Two configurations: three slot requests without a flip, and two requests
@@ -84,7 +84,22 @@ sched-test:
 	  [ $$status -eq 0 ] && grep -q "^PASS tb_sched" $$run.log || { echo "FAIL sched-test $$case"; exit 1; }; \
 	  python3 tb/unit/sched/replay.py $$run.trc $$run.sram || exit 1; \
 	done
+	$(MAKE) -s sched-round SCHED_SRC=$(SCHED_SRC) SCHED_BUILD=$(SCHED_BUILD)
 	@echo "PASS sched-test"
+
+# SATURATION
+# Every requester always waits. The round, 65 words of one stream and the
+# shared position of the fix queue and the mailbox are checked against the
+# figures of Per-stream service.
+sched-round:
+	mkdir -p $(SCHED_SIM)/round
+	verilator --binary --timing -Wno-fatal -Wno-WIDTH -Wno-MULTIDRIVEN -Wno-INITIALDLY -DSWB_SIM \
+	  -I$(SCHED_SRC) --top-module tb_sched_round -Mdir $(SCHED_SIM)/round/obj -o tb_sched_round \
+	  tb/unit/sched/tb_sched_round.sv $(patsubst rtl/%,$(SCHED_SRC)/%,$(SCHED_RTL)) \
+	  > $(SCHED_SIM)/round/build.log 2>&1 || { grep -i error $(SCHED_SIM)/round/build.log; exit 1; }
+	$(SCHED_SIM)/round/obj/tb_sched_round > $(SCHED_SIM)/round/run.log 2>&1; status=$$?; \
+	grep -E "^(ERROR|tb_sched_round)" $(SCHED_SIM)/round/run.log | head -12; \
+	[ $$status -eq 0 ] && grep -q "^PASS tb_sched_round" $(SCHED_SIM)/round/run.log || { echo "FAIL sched-round"; exit 1; }
 
 # Every planted bug must make sched-test fail.
 sched-plant:

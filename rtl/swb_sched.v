@@ -76,6 +76,7 @@ module swb_sched #(
   localparam SCRUB   = 16;
   localparam FIX     = 17;
   localparam MAILBOX = 18;
+  localparam [NREQ-1:0] ONE = 1;
 
   // access kinds in the ISS pipe
   localparam [2:0] P_NONE    = 3'd0;
@@ -292,6 +293,50 @@ module swb_sched #(
     end
   endgenerate
 
+  // SHARED POSITION
+  // Fix queue and mailbox take turns in one position of the round, which
+  // sits out the pass after each of its grants. Both are applied here rather
+  // than in ARB to keep the carry chain as it is. The skip also ends when no
+  // slot head waits, because no new pass would begin to end it.
+  reg             turn_mailbox, turn_next;  // mailbox owns the shared position
+  reg  [1:0]      skip, skip_next;          // passes still to sit out
+  reg  [1:0]      shared_open;              // {mailbox, fix} may be judged eligible
+  reg  [NREQ-1:0] below_last;               // positions up to the last round-robin grant
+  wire [NREQ-1:0] rr_gnt_q = gnt_q & ~(ONE << SCRUB);
+  wire            wrap     = |(rr_gnt_q & below_last);
+
+  always @* begin
+    turn_next = turn_mailbox;
+    if (fix_ready)
+      turn_next = 1'b1;
+    else if (mb_ready)
+      turn_next = 1'b0;
+    else if (turn_mailbox ? !cmp_v[MAILBOX] && cmp_v[FIX] : !cmp_v[FIX] && cmp_v[MAILBOX])
+      turn_next = !turn_mailbox;
+
+    skip_next = skip;
+    if (gnt_q[FIX] || gnt_q[MAILBOX])
+      skip_next = 2'd2;
+    else if (!(|present[15:0]))
+      skip_next = 2'd0;
+    else if (wrap && skip != 2'd0)
+      skip_next = skip - 2'd1;
+  end
+
+  always @(posedge clk)
+    if (rst) begin
+      turn_mailbox <= 1'b0;
+      skip         <= 2'd0;
+      shared_open  <= 2'b00;
+      below_last   <= {NREQ{1'b0}};
+    end else begin
+      turn_mailbox <= turn_next;
+      skip         <= skip_next;
+      shared_open  <= {turn_next, !turn_next} & {2{skip_next == 2'd0}};
+      if (|rr_gnt_q)
+        below_last <= (rr_gnt_q << 1) - ONE;
+    end
+
   reg [ENTRIES-1:0] valid_vec;
   reg [ENTRIES-1:0] open_to [0:7];          // entries slot i may still merge into
   reg [ENTRIES-1:0] hv;
@@ -331,7 +376,8 @@ module swb_sched #(
       end
     end
 
-    elig_d = elig_d & cmp_v & ~gnt_q & ~gnt_qq & ~{3'b000, rf_req, 8'h00} & {NREQ{!quiesce}};
+    elig_d = elig_d & cmp_v & ~gnt_q & ~gnt_qq & ~{3'b000, rf_req, 8'h00} & {NREQ{!quiesce}} &
+             {shared_open, 1'b1, 16'hffff};
   end
 
   always @(posedge clk) begin
@@ -358,6 +404,8 @@ module swb_sched #(
 
   // ARB
   // Round-robin over the heads judged last cycle, with a due scrub first.
+  // A scrub grant leaves the pointer where it was, so the scrubber never
+  // restarts the round.
   // The compare against the entry in SEL runs beside it: a write merges into
   // that entry, any other hit kills the grant. The grant itself only loads
   // registers beside the arbiter.
@@ -381,7 +429,6 @@ module swb_sched #(
   wire [2*NREQ:0] above3     = chain ^ neg;
   wire [NREQ-1:0] above_next = above3[NREQ:1] |
                                (above3[2*NREQ:NREQ+1] & {NREQ{!above3[NREQ+1]}});
-  localparam [NREQ-1:0] ABOVE_SCRUB = ~((({{(NREQ-1){1'b0}}, 1'b1} << SCRUB) << 1) - 1'b1);
 
   reg [NREQ-1:0] block;
   reg [7:0]      arb_merge;
@@ -522,11 +569,7 @@ module swb_sched #(
       gnt_q       <= gnt & ~{NREQ{stall}};
       gnt_qq      <= gnt_q;
       pop_gnt     <= gnt & ~block & ~{NREQ{stall}};
-      if (stall)
-        rr_above  <= rr_above;
-      else if (elig_q[SCRUB])
-        rr_above  <= ABOVE_SCRUB;
-      else if (|elig_q)
+      if (!stall && !elig_q[SCRUB] && |elig_q)
         rr_above  <= above_next;
       alloc_ptr   <= (alloc_ptr == ENTRIES - 1) ? {EW{1'b0}} : alloc_ptr + 1'b1;
       calendar    <= {sel_rmw, calendar[K-1:1]};

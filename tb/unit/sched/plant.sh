@@ -15,6 +15,10 @@ mutants=(
   "swb_sched.v#& ~gnt_q & ~gnt_qq &#& ~gnt_q &"
   "swb_sched.v#assign stall = |(pop_gnt & full_q);#assign stall = 1'b0;"
   "swb_sched.v#elig_d[i] = hit ? mrg_d[i] : !calendar[3] && !(calendar[2] && reads[i]);#elig_d[i] = hit ? mrg_d[i] : !calendar[3];"
+  "swb_sched.v#shared_open  <= {turn_next, !turn_next} & {2{skip_next == 2'd0}};#shared_open  <= {2{skip_next == 2'd0}};"
+  "swb_sched.v#      skip_next = 2'd2;#      skip_next = 2'd0;"
+  "swb_sched.v#if (!stall && !elig_q[SCRUB] && |elig_q)#if (!stall && |elig_q)"
+  "swb_sched.v#else if (!(|present[15:0]))#else if (1'b0)"
 )
 
 missed=0
