@@ -305,3 +305,31 @@ def test_window_is_cut_to_the_downlinks():
               "dl_rx1": line_frames(range(150000, 1000000, 22000))}
     begin, end = load.downlink_window(loaded, 50000, 900000)
     assert (begin, end) == (150000, 802000)
+
+
+# WRITE REPLY BOUND
+
+def test_write_bound_case_keeps_every_requester_busy():
+    run, spi, flips, params, info = gen.generate("load_w12", 1)
+    stuck = info["load"]["stuck_words"]
+    kinds = Counter()
+    for script in run.links:
+        for record in script.records:
+            if not isinstance(record, files.Send):
+                continue
+            outcome = bridge.evaluate(record.raw, record.end, script.config)
+            if not outcome.is_write or outcome.command.length != pk.MAX_WRITE_LENGTH:
+                continue
+            words = {word.address for word in outcome.writes}
+            assert min(words) >= stuck + 8
+            if outcome.command.command == pk.MASKED_WRITE:
+                assert len(words) == 64 and all(0 < w.mask < 0xFF for w in outcome.writes)
+                kinds["masked"] += 1
+            else:
+                assert len(words) == 65 and outcome.command.address % 8
+                kinds["plain"] += 1
+    assert kinds["masked"] > 100 and kinds["plain"] > 100
+    stuck_bits = [f for f in flips if isinstance(f, files.StuckBit)]
+    assert sorted(f.word for f in stuck_bits) == list(range(stuck))
+    starts = [r for r in spi if isinstance(r, files.SpiWrite) and r.address == 0x23]
+    assert len(starts) > 300 and all(0 < r.data & 0xFF < 0xFF and r.data & 0x100 for r in starts)

@@ -26,6 +26,8 @@ BUS_BUSY_SHARE = 0.70
 SCRUB_WAIT_CYCLES = 15
 SCRUB_PASS_S = 10.0
 SCRUB_WORDS = 1 << 20
+FIX_REQUESTER = 17
+MAILBOX_REQUESTER = 18
 LOAD_WINDOW_NS = 1000000
 SETTLE_NS = 20000
 
@@ -323,10 +325,12 @@ class Downlinks:
                 number, word = rng.choice(whole)
                 first, second = rng.sample(range(72), 2)
                 mask = 1 << first | 1 << second
+                # the frame is aborted at the first byte of the bad word
                 block.end, block.frames = "error", number
-                sent = hdlc.Block(frames[:number])
-                block.line_ns = (hdlc.block_line_ns(sent)
-                                 + len(hdlc.frame_line_bits(frames[number].payload)) * hdlc.BIT_NS / 2)
+                before = 8 * word - (block.base + frames[number].offset + hdlc.LENGTH_BYTES)
+                cut = hdlc.frame_line_bits(frames[number].payload, abort_after=before)
+                block.line_ns = (hdlc.block_line_ns(hdlc.Block(frames[:number]))
+                                 + len(cut) * hdlc.BIT_NS)
                 flipped["doubles"].append(word)
             else:
                 word = rng.randrange(block.base // 8, (block.base + block.length - 1) // 8 + 1)
@@ -543,7 +547,86 @@ def build_load_queue(run, rng, size):
     run.load = {"rate_links": []}
 
 
+class WriteBoundTraffic(LoadTraffic):
+    """Writes of 512 bytes back to back, and reads of which a share meet stuck words.
+
+    Plain writes start at an unaligned address, so they span 65 words with a
+    partial word at each end. Masked writes carry 64 groups with partial
+    masks, so every word is a read-modify-write. The first ``stuck_words``
+    words of the shared area are only read, and the mailbox word follows
+    them.
+    """
+
+    def __init__(self, run, rng, size):
+        super().__init__(run, rng, size)
+        self.stuck = size["stuck_words"]
+        self.write_base = 8 * self.stuck + 64
+        self.stuck_share = size["stuck_share"]
+
+    def masked_write(self, stream):
+        link = stream.script.link
+        if self.rng.random() < 0.5:
+            base, span = self.own_base + link * self.own, self.own
+        else:
+            base, span = self.write_base, self.shared - self.write_base
+        if self.rng.random() < self.size["masked_share"]:
+            address = base + 8 * self.rng.randrange(0, (span - pk.MAX_WRITE_LENGTH) // 8)
+            data = [(self.rng.randrange(1, 255), random_bytes(self.rng, 8))
+                    for _ in range(pk.MAX_WRITE_LENGTH // 8)]
+            self.emit(stream, "masked", address, data)
+        else:
+            address = base + 8 * self.rng.randrange(0, (span - pk.MAX_WRITE_LENGTH) // 8 - 1) \
+                + self.rng.randrange(1, 8)
+            self.emit(stream, "write", address, random_bytes(self.rng, pk.MAX_WRITE_LENGTH))
+
+    def read(self, stream):
+        if self.rng.random() >= self.stuck_share:
+            super().read(stream)
+            return
+        length = self.rng.randrange(8, min(self.longest_read, 8 * self.stuck) + 1)
+        address = self.rng.randrange(0, 8 * self.stuck - length + 1)
+        self.emit(stream, "read", address, length)
+
+
+def stick(run, word, bit):
+    """A bit of an initialised word stuck at the value that makes every read a correction."""
+    from . import ecc
+    value = (ecc.encode_word(0) >> bit & 1) ^ 1
+    run.stuck_timed.append((0, TRAFFIC_MARK, 0, word, bit, value))
+
+
+def mailbox_train(rng, address, frames):
+    """Partial mailbox writes as fast as the host can start them, a new word every 16."""
+    records = []
+    for index in range(frames):
+        if index % 16 == 0:
+            records += [files.SpiWrite(reg.MB_ADDR, address + index // 16 % 8),
+                        files.SpiWrite(reg.MB_DATA_LO, rng.getrandbits(32)),
+                        files.SpiWrite(reg.MB_DATA_HI, rng.getrandbits(32))]
+        records.append(files.SpiWrite(reg.MB_CONTROL, 0x100 | rng.randrange(1, 255)))
+    return records
+
+
+def build_load_w12(run, rng, size):
+    """The strict write reply case: every requester of the scheduler busy at once."""
+    run.stream = True
+    traffic = WriteBoundTraffic(run, rng, size)
+    start_traffic(run)
+    for word in range(traffic.stuck):
+        stick(run, word, rng.randrange(72))
+    frames = int(size["characters"] / CHARACTER_RATE * 1e9 / size["mailbox_frame_ns"])
+    run.spi_timed.append((0, TRAFFIC_MARK, size["mailbox_after_ns"],
+                          mailbox_train(rng, traffic.stuck, frames)))
+    traffic.run_until(size["characters"])
+    traffic.finish()
+    run.spi_setup = identity_checks()
+    run.spi_final = final_reads(run)
+    run.log_drain = 4
+    run.load = {"rate_links": traffic.links, "stuck_words": traffic.stuck}
+
+
 LOAD_BUILDERS = {
+    "load_w12": build_load_w12,
     "load_queue": build_load_queue,
     "load": build_load,
     "load_drop": build_load_drop,
@@ -825,6 +908,9 @@ def check_bus(bars, trace, log, time_map, params, begin, end):
     busy = sum(kinds.values())
     for name, count in kinds.items():
         bars.info("bus", name, f"{100 * count / cycles:.1f}", "% of cycles")
+    for requester, name in ((FIX_REQUESTER, "fix queue"), (MAILBOX_REQUESTER, "mailbox")):
+        count = sum(1 for r in grants if r.requester == requester and first <= r.cycle < last)
+        bars.info("grants", name, f"{count * CORE_MHZ * 1000 / cycles:.0f}", "per ms")
     bars.info("bus", "idle", f"{100 * (cycles - busy) / cycles:.1f}", "% of cycles")
     bars.add("bus_busy", "SRAM bus", f"{100 * busy / cycles:.1f}",
              f"<= {100 * BUS_BUSY_SHARE:.0f}", busy / cycles <= BUS_BUSY_SHARE, "%")
@@ -895,6 +981,7 @@ def check_load(directory, info, loaded, commands, replies, checks, replay=None):
 
     # Credit stalls, reply gaps and latencies over the whole run
     dropped = load.get("dropped_link")
+    worst_writes = []
     for link in range(links):
         timing = timings[link]
         stall_limit = CREDIT_STALL_NS
@@ -931,6 +1018,13 @@ def check_load(directory, info, loaded, commands, replies, checks, replay=None):
             # from the end of the write alone, the queue of earlier replies included
             waits = [item[3] - timing.sent[item[0].packet][0] for item in writes]
             bars.info("write_reply_from_command", f"link {link}", f"{max(waits) / 1000:.2f}", "us")
+            worst_writes.append((worst_write, max(waits)))
+
+    if worst_writes:
+        bars.info("write_reply_worst", "all links", f"{max(w for w, _ in worst_writes) / 1000:.2f}",
+                  "us")
+        bars.info("write_reply_worst_from_command", "all links",
+                  f"{max(c for _, c in worst_writes) / 1000:.2f}", "us")
 
     if rate_links:
         try:
