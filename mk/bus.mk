@@ -12,10 +12,11 @@ BUS_RTL    := swb_sched.v swb_sched_skid.v swb_sched_eq.v swb_secded_enc.v swb_s
 BUS_TB     := tb/unit/bus/tb_bus.sv tb/top/swb_tb_sram.sv tb/top/swb_tb_sram_chip.sv \
               tb/top/swb_tb_transport.sv
 
-# Write reply bound of the scheduler: 65 words at 57 cycles each, from
-# Reply latency in the specification, with the fix queue and the mailbox in
-# every round.
-BUS_REPLY_BOUND ?= 3705
+# Bounds from the specification: cycles between two grants of a backlogged
+# stream (Per-stream service) and the write reply bound of the scheduler for
+# 65 words with the fix queue and the mailbox in every round (Reply latency).
+BUS_SERVICE_BOUND ?= 57
+BUS_REPLY_BOUND   ?= 3705
 
 .PHONY: bus-build bus-test bus-load bus-load-bad
 
@@ -34,7 +35,8 @@ bus-build:
 
 # Short run for CI: 50,000 cycles of the worst-case mix.
 bus-test: bus-build
-	$(BUS_RUN) $(BUS_BUILD)/obj/tb_bus $(BUS_BUILD)/test mix 50000 $(BUS_SEED)
+	$(BUS_RUN) $(BUS_BUILD)/obj/tb_bus $(BUS_BUILD)/test mix 50000 $(BUS_SEED) \
+	  --service-bound $(BUS_SERVICE_BOUND)
 
 # Full-length runs, outside CI. Every run goes ahead when an earlier one
 # fails, and the target fails if any did.
@@ -42,43 +44,18 @@ bus-load: bus-build
 	status=0; \
 	for mode in mix saturate; do \
 	  echo "== $$mode"; \
-	  $(BUS_RUN) $(BUS_BUILD)/obj/tb_bus $(BUS_BUILD)/$$mode $$mode $(BUS_CYCLES) $(BUS_SEED) || status=1; \
+	  $(BUS_RUN) $(BUS_BUILD)/obj/tb_bus $(BUS_BUILD)/$$mode $$mode $(BUS_CYCLES) $(BUS_SEED) \
+	    --service-bound $(BUS_SERVICE_BOUND) || status=1; \
 	done; \
 	echo "== packet"; \
 	$(BUS_RUN) $(BUS_BUILD)/obj/tb_bus $(BUS_BUILD)/packet packet $(BUS_CYCLES) $(BUS_SEED) \
-	  --packet-bound $(BUS_REPLY_BOUND) || status=1; \
+	  --service-bound $(BUS_SERVICE_BOUND) --packet-bound $(BUS_REPLY_BOUND) || status=1; \
 	exit $$status
 
-# Weakened copies of the scheduler must miss bars. The idle copy puts an
-# idle cycle after every access and the priority copy drops the round-robin.
-# Each must miss a rate, growth or service bar of the mix, or the efficiency,
-# rate or growth bar of the saturation run. The service bar of the saturation
-# run is left out, because the design itself misses it. The merge copy loses written bytes and must fail the
-# bench's data check. A copy that builds but misses nothing fails the target.
-BUS_COPIES = $(BUS_BUILD)/copies
-
+# Weakened copies of the scheduler must miss bars: an idle cycle after every
+# access, fixed priority, the scrubber in the round, credits to the wrong
+# slot and lost merge bytes. The report must also fail a cut and a garbled
+# trace. A copy that builds but misses nothing fails the target.
 bus-load-bad:
-	status=0; \
-	for copy in idle priority merge; do \
-	  $(PYTHON) tb/unit/bus/weak_copy.py $$copy $(BUS_COPIES)/$$copy/rtl || exit 1; \
-	  $(MAKE) --no-print-directory bus-build BUS_SRC=$(BUS_COPIES)/$$copy/rtl BUS_OBJ=$(BUS_COPIES)/$$copy/obj \
-	    || exit 1; \
-	  for mode in mix saturate; do \
-	    run=$(BUS_COPIES)/$$copy/$$mode; \
-	    echo "== $$copy copy, $$mode"; \
-	    $(BUS_RUN) $(BUS_COPIES)/$$copy/obj/tb_bus $$run $$mode $(BUS_CYCLES) $(BUS_SEED); \
-	  done; \
-	  if [ $$copy = merge ]; then \
-	    grep -q 'ERROR cycle .* returned' $(BUS_COPIES)/$$copy/mix/sim.log \
-	      || { echo "FAIL bus-load-bad: the merge copy passes the data check"; status=1; }; \
-	  else \
-	    { grep -h -E '^FAIL bar (efficiency|served against offered|end occupancy|longest interval)' \
-	        $(BUS_COPIES)/$$copy/mix/report.txt; \
-	      grep -h -E '^FAIL bar (efficiency|served against offered|end occupancy)' \
-	        $(BUS_COPIES)/$$copy/saturate/report.txt; } > $(BUS_COPIES)/$$copy/misses.txt; \
-	    [ -s $(BUS_COPIES)/$$copy/misses.txt ] \
-	      || { echo "FAIL bus-load-bad: the $$copy copy misses no bar"; status=1; }; \
-	    echo "$$copy copy: $$(wc -l < $(BUS_COPIES)/$$copy/misses.txt) bars missed"; \
-	  fi; \
-	done; \
-	exit $$status
+	bash tb/unit/bus/bad_copies.sh $(BUS_BUILD)/copies $(BUS_CYCLES) $(BUS_SEED) $(BUS_SERVICE_BOUND) \
+	  $(BUS_REPLY_BOUND)

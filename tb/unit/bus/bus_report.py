@@ -3,7 +3,6 @@ import argparse
 import sys
 
 CLOCK_MHZ = 90.0
-ROUND_WORST = 57                      # cycles per word of a stream, Per-stream service
 SCRUB_SLACK = 15                      # cycles a scrub may wait on a hazard entry
 SHARE_TOLERANCE = 0.01
 
@@ -99,6 +98,8 @@ def main():
     parser.add_argument("--packet-bound", type=int, default=0,
                         help="bar on the packet time in cycles (packet mode)")
     parser.add_argument("--efficiency", type=float, default=0.70, help="bar on accesses per cycle (saturate)")
+    parser.add_argument("--service-bound", type=int, default=57,
+                        help="bar on the cycles between two grants of a backlogged stream")
     parser.add_argument("--out", help="markdown table of the figures")
     args = parser.parse_args()
 
@@ -175,7 +176,7 @@ def main():
         info("grants", requester_name(r), rate(len(listed)), "M words/s")
         info("longest wait, head to grant", requester_name(r), str(wait), "cycles")
         bar("longest interval between grants while backlogged", requester_name(r), str(interval),
-            "cycles", f"<= {ROUND_WORST}", interval <= ROUND_WORST)
+            "cycles", f"<= {args.service_bound}", interval <= args.service_bound)
         info("longest completion, offer to completion", requester_name(r), str(latest[r]), "cycles")
     scrubs = [g[0] for g in run["grants"] if g[1] == 16]
     scrub_gaps = [b - a for a, b in zip(scrubs, scrubs[1:])]

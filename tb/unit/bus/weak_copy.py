@@ -22,6 +22,15 @@ COPIES = {
     "priority": [
         ("rr_above  <= above_next;", "rr_above  <= {NREQ{1'b1}};"),
     ],
+    # The scrubber waits for its turn in the round instead of going first.
+    "scrub": [
+        ("wire [2*NREQ:0] chain   = {elig_q, elig_q & rr_above, elig_q[SCRUB]};",
+         "wire [2*NREQ:0] chain   = {elig_q, elig_q & rr_above, 1'b0};"),
+    ],
+    # Every write credit of a slot is also given to the next slot up.
+    "credit": [
+        ("wq_credit   <= w_pop;", "wq_credit   <= w_pop | {w_pop[6:0], 1'b0};"),
+    ],
     # A read-modify-write keeps the bytes read from memory instead of the
     # entry's, so written data is lost.
     "merge": [
