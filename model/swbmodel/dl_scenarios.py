@@ -1,8 +1,8 @@
 from dataclasses import dataclass, field
 
 from . import files, hdlc, registers as reg
-from .downlink import (DL_IRQ_BITS, DL_START_NS, STUFFING_BYTES, add_block, background,
-                       dl_irq_bits, flip_word, write_block)
+from .downlink import (DL_IRQ_BITS, DL_START_NS, REWRITE_SLACK_NS, STUFFING_BYTES, add_block,
+                       background, dl_irq_bits, flip_word, rewrite_flipped, write_block)
 from .resets import SPI_BIT_NS, SPI_GAP_NS, SPI_RANDOM_NS, SPI_SETUP_NS
 from .reset_scenarios import PACKET_MARK, TRAFFIC_MARK, burst
 from .scenario import memory_bytes, random_bytes, random_groups
@@ -509,6 +509,7 @@ def build_dl_irq(run, rng, size):
     run.spi_timed.append((0, "frames", DL_START_NS, sequence.records))
     setup(run, 0)
     run.log_drain = 4
+    rewrite_flipped(run, rng, DL_START_NS + sequence.ns + REWRITE_SLACK_NS)
 
 
 # ERRORS
@@ -658,6 +659,7 @@ def build_dl_uncorrectable(run, rng, size):
     run.spi_timed.append((0, "frames", DL_START_NS, sequence.records))
     setup(run)
     run.log_drain = 8
+    rewrite_flipped(run, rng, DL_START_NS + sequence.ns + REWRITE_SLACK_NS)
 
 
 LAYOUT_BYTES = {

@@ -31,6 +31,7 @@ SPI_READ_NS = 9 * 400
 SPI_WRITE_NS = 8 * 400
 
 STUFFING_BYTES = (0x7E, 0x7F, 0xFF, 0x3F, 0xFC, 0x1F)
+REWRITE_SLACK_NS = 40000
 
 
 def dl_status_bits(end):
@@ -294,12 +295,27 @@ def build_dl_error(run, rng, size):
     background(run, rng, run.links[2:6], size["background"])
     dl_setup(run)
     run.log_drain = 6
+    rewrite_flipped(run, rng, DL_START_NS + record_ns(sequence) + REWRITE_SLACK_NS)
 
 
 def flip_word(run, rng, word):
     """Two flipped bits in a word once its block is written, well before the first start."""
     first, second = rng.sample(range(72), 2)
     run.flips_timed.append((0, "frames", DL_START_NS // 2, word, 1 << first | 1 << second))
+
+
+def rewrite_flipped(run, rng, after_ns):
+    """Link 0 writes every flipped word whole once the host sequence has ended.
+
+    The final counter reads come after the link scripts, and a scrub of a word
+    still uncorrectable after them would count in the trace but not in the
+    counters that were read.
+    """
+    writer = run.links[0]
+    writer.delay(int(after_ns))
+    for _, _, _, word, _ in run.flips_timed:
+        writer.write(8 * word, random_bytes(rng, 8))
+    writer.wait_all()
 
 
 DOWNLINK_BUILDERS = {
