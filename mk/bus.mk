@@ -35,7 +35,7 @@ bus-build:
 
 # Short run for CI: 50,000 cycles of the worst-case mix.
 bus-test: bus-build
-	$(BUS_RUN) $(BUS_BUILD)/obj/tb_bus $(BUS_BUILD)/test mix 50000 $(BUS_SEED) \
+	$(BUS_RUN) $(BUS_OBJ)/tb_bus $(BUS_BUILD)/test mix 50000 $(BUS_SEED) \
 	  --service-bound $(BUS_SERVICE_BOUND)
 
 # Full-length runs, outside CI. Every run goes ahead when an earlier one
@@ -44,11 +44,11 @@ bus-load: bus-build
 	status=0; \
 	for mode in mix saturate; do \
 	  echo "== $$mode"; \
-	  $(BUS_RUN) $(BUS_BUILD)/obj/tb_bus $(BUS_BUILD)/$$mode $$mode $(BUS_CYCLES) $(BUS_SEED) \
+	  $(BUS_RUN) $(BUS_OBJ)/tb_bus $(BUS_BUILD)/$$mode $$mode $(BUS_CYCLES) $(BUS_SEED) \
 	    --service-bound $(BUS_SERVICE_BOUND) || status=1; \
 	done; \
 	echo "== packet"; \
-	$(BUS_RUN) $(BUS_BUILD)/obj/tb_bus $(BUS_BUILD)/packet packet $(BUS_CYCLES) $(BUS_SEED) \
+	$(BUS_RUN) $(BUS_OBJ)/tb_bus $(BUS_BUILD)/packet packet $(BUS_CYCLES) $(BUS_SEED) \
 	  --service-bound $(BUS_SERVICE_BOUND) --packet-bound $(BUS_REPLY_BOUND) || status=1; \
 	exit $$status
 
