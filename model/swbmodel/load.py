@@ -230,7 +230,7 @@ def final_reads(run):
 
 CHARACTER_RATE = LINE_BPS * 80 / 84 / 10     # N-Chars/s of a link with both directions full
 DL_FIRST_NS = 20000
-DL_TAIL_NS = 300000
+DL_TAIL_NS = 500000
 DL_POLL_LEAD_NS = 5000
 DL_FLIP_LEAD_NS = 15000
 DL_GAP_NS = 50000
@@ -548,13 +548,17 @@ def build_load_queue(run, rng, size):
 
 
 class WriteBoundTraffic(LoadTraffic):
-    """Writes of 512 bytes back to back, and reads of which a share meet stuck words.
+    """Writes of 512 bytes back to back on every link, with reads that keep the rest busy.
 
     Plain writes start at an unaligned address, so they span 65 words with a
     partial word at each end. Masked writes carry 64 groups with partial
-    masks, so every word is a read-modify-write. The first ``stuck_words``
-    words of the shared area are only read, and the mailbox word follows
-    them.
+    masks, so every word is a read-modify-write. The reader links add reads
+    as ``load`` does, half of them into the words with stuck bits, to fill
+    their read streams and the fix queue. A writer link follows each write
+    with a one-word read of a stuck word only, so that its write replies wait
+    on the scheduler and not behind a long read reply. The first
+    ``stuck_words`` words of the shared area are only read, and the mailbox
+    words follow them.
     """
 
     def __init__(self, run, rng, size):
@@ -562,6 +566,15 @@ class WriteBoundTraffic(LoadTraffic):
         self.stuck = size["stuck_words"]
         self.write_base = 8 * self.stuck + 64
         self.stuck_share = size["stuck_share"]
+        self.writers = set(size["writer_links"])
+
+    def step(self, stream):
+        if stream.script.link not in self.writers:
+            super().step(stream)
+            return
+        self.due_flags(stream)
+        self.masked_write(stream)
+        self.emit(stream, "read", 8 * self.rng.randrange(self.stuck), 8)
 
     def masked_write(self, stream):
         link = stream.script.link
@@ -622,7 +635,8 @@ def build_load_w12(run, rng, size):
     run.spi_setup = identity_checks()
     run.spi_final = final_reads(run)
     run.log_drain = 4
-    run.load = {"rate_links": traffic.links, "stuck_words": traffic.stuck}
+    run.load = {"rate_links": traffic.links, "stuck_words": traffic.stuck,
+                "writer_links": sorted(traffic.writers)}
 
 
 LOAD_BUILDERS = {
