@@ -73,8 +73,8 @@ done
 
 # SIMULATION LANES
 # Three lanes of three, two and two jobs run beside place and route: full
-# load, then the gate-level runs, then coverage, Icarus and the full-length
-# runs. Every lane covers both variants in turn.
+# load and the full-size SRAM run, then the gate-level runs, then coverage,
+# Icarus and the full-length runs. Every lane covers both variants in turn.
 (
     for variant in $variants; do
         if [ "$variant" = A ]; then
@@ -93,11 +93,11 @@ done
             no_target "top-load-bad VARIANT=B" load_bad_B
         fi
     done
+    sim sram_full make sram-full BUILD="$out"
 ) &
 load_lane=$!
 
 (
-    sim sram_full make sram-full BUILD="$out"
     for variant in $variants; do
         sim "netlist_$variant" make netlist-smoke VARIANT=$variant BUILD="$out"
     done

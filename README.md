@@ -55,8 +55,8 @@ A release runs, for each variant, synthesis and four seeds of place and route
 `shell-check` of A against B on each seed. Beside them three niced lanes run,
 pinned to seven cores, each over both variants in turn:
 
-- `top-load` and `top-load-bad` (three jobs)
-- `sram-full` once, then `netlist-smoke`
+- `top-load` and `top-load-bad` (three jobs), then `sram-full` once
+- `netlist-smoke`
 - `coverage-report`, the Icarus run (`smoke` for A, `dl_block` for B) and the
   full-length scenarios (the runner's CI list for A, `VB_LONG` for B)
 
