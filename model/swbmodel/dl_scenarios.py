@@ -1,6 +1,7 @@
 from dataclasses import dataclass, field
 
-from . import files, hdlc, registers as reg
+from . import files, hdlc, packet as pk, registers as reg
+from .emulate import CHARACTER_NS
 from .downlink import (DL_IRQ_BITS, DL_START_NS, REWRITE_SLACK_NS, STUFFING_BYTES, add_block,
                        background, dl_irq_bits, flip_word, rewrite_flipped, write_block)
 from .resets import SPI_BIT_NS, SPI_GAP_NS, SPI_RANDOM_NS, SPI_SETUP_NS
@@ -20,7 +21,6 @@ MAILBOX_WORD_NS = 4 * WRITE_NS + READ_NS
 # ahead of its estimate by this much for every frame before an anchor.
 READ_AHEAD_NS = 9 * 400 - READ_NS
 WRITE_AHEAD_NS = 8 * 400 - WRITE_NS
-HAZARD_WRITE_NS = 1500
 
 
 # HOST SEQUENCE
@@ -883,12 +883,14 @@ def build_dl_reset_core(run, rng, size):
 def build_dl_order(run, rng, size):
     """Ordering of block data against links and the host.
 
-    - Downlink 0 reads a long block while links 2 and 3 write payload words
-      of it with partial writes, each word from a known old value to a known
-      new one, so every read word must be one of the two.
+    - Downlink 0 reads a block while links 2 and 3 each send one masked write
+      over a run of its first words, timed to end about when the block
+      starts, so that their read-modify-writes and the engine's reads of the
+      same words meet in the hazard table. Length bytes keep their value, and
+      every read word must be its old or its new value.
     - Downlink 1: link 4 writes a block, then a flag word once its reply has
-      come. The host reads the flag through the mailbox until it sees the new
-      value, then starts the block, which must carry the new data.
+      come. The host reads the flag through the mailbox, then starts the
+      block, which must carry the new data.
     """
     area = Area(run)
     payloads = payloads_of(rng, [size["long_frame"]] * size["frames"])
@@ -896,38 +898,34 @@ def build_dl_order(run, rng, size):
     data += bytes(-len(data) % 8)
     base = area.take(len(data))
     write_block(run.links[0], rng, base, data)
+    run.links[0].wait_all()
+    run.links[0].mark("frames")
 
-    # Payload words that no length field touches
+    # Length bytes of the block, which the writes leave alone
     parsed = hdlc.parse_block(data)
     fields = set()
     for frame in parsed.frames:
         fields.update({frame.offset, frame.offset + 1})
-    end = parsed.frames[-1].end
-    fields.update({end, end + 1})
-    words = [w for w in range(len(data) // 8) if not fields & set(range(8 * w, 8 * w + 8))]
-    chosen = sorted(rng.sample(words, min(size["hazard_words"], len(words))))
+    fields.update({parsed.frames[-1].end, parsed.frames[-1].end + 1})
+
     mix = {}
-    writers = run.links[2:4]
-    run.links[0].wait_all()
-    run.links[0].mark("frames")
-    cursors = [0, 0]
-    for writer in writers:
+    count = min(size["hazard_words"], len(data) // 8 // 2)
+    for side, writer in enumerate(run.links[2:4]):
+        groups = []
+        for word in range(side * count, side * count + count):
+            keep = sum(1 << (offset - 8 * word) for offset in fields if offset >> 3 == word)
+            mask = rng.randrange(1, 256) & ~keep or 1 << min(set(range(8)) - {
+                offset - 8 * word for offset in fields if offset >> 3 == word})
+            lanes = random_bytes(rng, 8)
+            old = data[8 * word:8 * word + 8]
+            new = bytes(lanes[i] if mask >> i & 1 else old[i] for i in range(8))
+            mix[str(word)] = [old.hex(), new.hex()]
+            groups.append((mask, lanes))
+        # The packet ends its offset before the start, as the generator times both
+        packet_ns = (pk.HEADER_BYTES + 9 * count + 2) * CHARACTER_NS
         writer.wait_link(run.links[0])
-    for number, word in enumerate(chosen):
-        side = number % 2
-        writer = writers[side]
-        old = data[8 * word:8 * word + 8]
-        mask = rng.randrange(1, 256)
-        lanes = random_bytes(rng, 8)
-        new = bytes(lanes[i] if mask >> i & 1 else old[i] for i in range(8))
-        mix[str(word)] = [old.hex(), new.hex()]
-        # Reads run ahead of the line by the 1,024 entries of the frame FIFO
-        ahead = max(0, 8 * word - 1024) * 8 * hdlc.BIT_NS
-        target = DL_START_NS + FIRST_FRAME_NS // 2 + ahead + rng.randrange(-3000, 3000)
-        writer.delay(target - cursors[side])
-        cursors[side] = max(cursors[side], target) + HAZARD_WRITE_NS
-        writer.masked(base + 8 * word, [(mask, lanes)])
-    for writer in writers:
+        writer.delay(DL_START_NS + size["hazard_offsets_ns"][side] - packet_ns)
+        writer.masked(base + 8 * side * count, groups)
         writer.wait_all()
 
     # Flag after data
