@@ -21,7 +21,7 @@ Clocks
      - Constraint
    * - ``clk_osc``
      - pin A4 (bank 7, ULC_GPLL0T_IN), LVCMOS25
-     - none, it feeds CLKI of both PLLs
+     - none, it feeds CLKI of both PLLs (below)
      - ``FREQUENCY PORT`` 25 MHz
    * - ``clk_core``
      - PLL 1 (``u_clkrst.u_pll_core``) CLKOP
@@ -68,24 +68,73 @@ Its ``LOCK`` output drives the resets below and the lock bits of ``STATUS``.
 - The charge pump and loop filter attributes are those of the simulation
   model and have not been checked on hardware.
 
-Sites
-~~~~~
+PLL sites
+~~~~~~~~~
 
-No PLL or DCCA site is constrained. nextpnr chose the same PLL sites on every
-routed run of variant A that we kept (commit 4a61255 seed 1, commit edad761
-seeds 1 and 3, each ``make pnr`` through ``scripts/run_commit.sh``):
+The LFE5U-85F has one PLL in each corner. Each PLL's reference selector takes
+a few pads over dedicated wires and everything else through a CIB input that
+general routing or the primary clock network feeds. The uphill wires of each
+PLL's CLKI in the nextpnr-ecp5 chip database, matched to pins through the
+Trellis I/O database, give these pads:
 
-- PLL 2 (link) is placed in the upper left corner (``X1/Y4/EHXPLL_UL``), whose
-  dedicated input is the ``clk_osc`` pin.
-- PLL 1 (core and SRAM clock) is placed in the lower left corner
-  (``X2/Y94/EHXPLL_LL``). Its reference reaches it from pin A4 over general
-  routing, because a GPLL input pin reaches only the PLL of its own corner.
-  The jitter that this route adds to ``clk_core`` and ``clk_sram_out`` is not
-  known, and the SRAM timing note has no jitter term.
-- ``clk_core``, ``clk_sram_out`` and ``spi_sck`` take DCCs on the left edge
-  (``X3/Y46``) and ``clk_link`` one on the top edge (``X67/Y0``).
+.. list-table::
+   :header-rows: 1
 
-The receive clocks take DCCs on the left and top edges only. The route from
+   * - PLL
+     - Site
+     - Pins on dedicated reference wires
+   * - upper left
+     - ``X1/Y4/EHXPLL_UL``
+     - A4, A6, F2, G3, A10, B11
+   * - upper right
+     - ``X125/Y4/EHXPLL_UR``
+     - C18, A19, J20, J19, D11, B12
+   * - lower left
+     - ``X2/Y94/EHXPLL_LL``
+     - H2, G2, P3
+   * - lower right
+     - ``X124/Y94/EHXPLL_LR``
+     - L19, L20, U16
+
+``clk_osc`` enters at A4 (ULC_GPLL0T_IN), so only the upper left PLL can take
+it without general routing, and the two PLLs cannot both have a dedicated
+reference from one pin. PLL 1 is placed there by a ``BEL`` attribute in
+``swb_clkrst``, because the SRAM interface has the least margin for jitter.
+PLL 2 is placed in the lower left corner, the nearest of the others, and its
+reference runs from the pad down the left column over general routing. The
+other corners would be reached the same way over a longer route.
+
+Before commit 86de54e no PLL was constrained, and nextpnr put PLL 2 in the
+upper left and PLL 1 in the lower left on every run we kept. In release 1.1
+(7daaf6c, seeds 1 to 4) the route from pin A4 to PLL 1 measured 3.73 to
+4.39 ns in the SDF, against 0.25 ns to PLL 2 on its dedicated input.
+
+On ``make pnr`` (variant A, seed 1) at 86de54e the reference of PLL 1 takes
+the pad's dedicated wire (0.25 ns in the SDF). That of PLL 2 leaves the pad
+through a CIB input, runs down column 1 over fourteen six-tile wires and
+enters the lower left PLL through its CIB clock input, 3.72 to 4.21 ns.
+nextpnr 0.11.1 prints no warning for a PLL reference on general routing, so
+the route was read from the routed JSON and the SDF. ``clk_core`` reached
+105.49 MHz and ``clk_link`` 125.41 MHz with no hold violation, against
+105.74 and 120.02 MHz on seed 1 of release 1.1, and the crossing, receive
+window and SPI checks passed.
+
+General routing adds jitter at the PLL's input that no figure here covers.
+The output jitter that the timing notes assume holds for a reference on the
+dedicated input, so for PLL 2 it is an estimate.
+
+nextpnr chooses the DCCs of the four PLL and SPI clocks when it promotes
+them to the global network. In release 1.1 ``clk_core``, ``clk_sram_out`` and
+``spi_sck`` took DCCs on the left edge (``X3/Y46``) and ``clk_link`` one on
+the top edge (``X67/Y0``). At 86de54e, with the PLLs swapped, ``clk_core``
+and ``clk_sram_out`` moved to the top edge and ``clk_link`` to the left.
+``make shell-check`` compares these sites between the two variants.
+
+Receive clock buffers
+~~~~~~~~~~~~~~~~~~~~~
+
+The receive clocks took DCCs on the left and top edges only before the
+floorplan bound each one to its own side (0c1b72f). The route from
 the D xor S LUT to its DCCA is part of the receive clock's delay, and it
 changes with the DCC that nextpnr picks:
 

@@ -263,7 +263,8 @@ Review of the built design
 --------------------------
 
 F1 to F6 came from reading the landed design and its run records after
-variant A was first built end to end. Each was taken up as below.
+variant A was first built end to end. F7 to F9 came from comparing the routed
+images of both variants and from placing the PLLs. Each was taken up as below.
 
 .. list-table::
    :header-rows: 1
@@ -330,6 +331,46 @@ variant A was first built end to end. Each was taken up as below.
        holds, which ``check_rx_window.py`` prints for every routed link (W1).
      - as W1
      - met with the assumed global delay (0c1b72f)
+   * - F7
+     - PLL 1 (``clk_core``, ``clk_sram_out``) was not placed. nextpnr put it in
+       the lower left corner, and its reference crossed 3.73 to 4.39 ns of
+       general routing from pin A4 (release 1.1, seeds 1 to 4). No budget had
+       a PLL jitter term.
+     - PLL 1 is placed on the upper left PLL, the only one that pin A4
+       reaches on a dedicated input (86de54e). PLL 2 takes the lower left PLL
+       over general routing, because one pin reaches one PLL. The SRAM, link
+       and downlink budgets carry an assumed PLL jitter. With it the SRAM read
+       hold margin is 0.00 ns at φ = 6.25 ns, and no phase step of the 540 MHz
+       VCO leaves room at both bounds.
+     - ``make pnr`` (variant A, seed 1) at 86de54e: PLL 1 reference 0.25 ns,
+       ``clk_core`` 105.49 MHz, every routed check passes. Clock and reset
+       plan, SRAM timing note
+     - open. Zero read hold margin with the assumed figures, and PLL 2's
+       reference jitter is not known
+   * - F8
+     - Nothing compared the shell of the two images. Release 1.1 (seeds 1 and
+       2) against variant B seeds 1 and 2 (``make pnr`` on the working tree of
+       64cfb21 before 86de54e) keeps every pin, standard, I/O register, PLL
+       site and region. ``clk_core`` and ``spi_sck`` take other DCCs (LDCC8
+       and LDCC5 in A, LDCC3 and LDCC2 in B), and so do the receive DCCAs of
+       links 0 to 3, because the floorplan script takes the first free DCC.
+       The placer left 2 to 9 shell flip-flops one or two tiles outside the
+       core region (B seeds 1 and 2, release 1.1 seed 3). Synthesis trims the
+       scheduler channels and host counters of slots 6 and 7 in B (4,970 shell
+       flip-flops against 5,359).
+     - ``make shell-check`` compares two images and fails on each of these.
+       Binding the four shell buffers and every receive DCCA to fixed DCCs in
+       the floorplan script gave equal sites in both netlists at pre-place
+       time. That change is not made, and no image was routed with it.
+     - ``make shell-check``, ``tests/test_shell_checks.py``
+     - open. 16 to 19 differences on the real images
+   * - F9
+     - The downlink outputs of variant B had no timing budget.
+     - ``check_dl_timing.py`` budgets the data against the forwarded clock at
+       the modulator (link timing note).
+     - ``make dl-timing``, ``tests/test_shell_checks.py``
+     - met with the assumed figures on variant B seeds 1 and 2, 38.50 ns of
+       setup and of hold on both downlinks
 
 Open weaknesses
 ---------------

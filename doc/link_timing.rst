@@ -325,6 +325,99 @@ Options tried
   the sample of the edge before, so simulation and hardware differ by a
   period. The top-level smoke test failed the same way as above.
 
+Transmit clock jitter
+---------------------
+
+D and S leave from ODDRX1F cells on ``clk_link``, so the jitter of PLL 2 moves
+both edges of a bit together and changes only its length at the far end. We
+assume 0.10 ns peak to peak on ``clk_link``, the output clock period jitter at
+100 MHz and above that we take from the sysCLOCK PLL Timing section of the
+ECP5 and ECP5-5G Family Data Sheet. It was not checked against a copy of the
+data sheet. PLL 2 takes its reference over general routing (clock and reset
+plan), which that figure does not cover. The far end sees the jitter within
+the 0.5 ns that the receive window above allows for a transmitter.
+
+Downlink outputs
+----------------
+
+In variant B, slot ``s`` of 6 and 7 drives HDLC data on ``link_d_out[s]`` and
+the forwarded 10 MHz clock on ``link_s_out[s]``. Both leave from ODDRX1F cells
+of ``swb_dl_io`` on ``clk_link`` with equal D0 and D1, so each pin changes
+only at a rising edge of ``clk_link``. ``swb_dl_hdlc`` changes the data at the
+edge at which the forwarded clock falls. The clock rises five cycles later and
+falls five cycles after that. The modulator samples on the rising edge, so
+the data is valid 50 ns before and 50 ns after it, less the skew between the
+two pins and the jitter.
+
+With C and D for the arrival of an edge at the clock and data pins (routed
+part), the margins at the modulator are:
+
+- setup: 50 ns + (C − D)(min) − skews − 5 ``J`` − setup time
+- hold: 50 ns − (C − D)(max) − skews − 5 ``J`` − hold time
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - clock net to each output register, register to pad
+     - per design
+     - SDF
+   * - clock-to-pad difference of two LVDS output cells
+     - 0.2 ns
+     - assumed, not in the SDF
+   * - difference of the global network's insertion to the two cells
+     - 0.3 ns
+     - assumed, nextpnr reports zero
+   * - trace delay difference of data and clock to the modulator
+     - 0.5 ns
+     - assumed
+   * - modulator setup and hold
+     - 10 ns, 10 ns
+     - assumed
+   * - ``clk_link`` period jitter ``J``, counted for each of the five cycles
+       between the two edges
+     - 0.10 ns
+     - assumed, as for the transmit clock above
+
+``scripts/check_dl_timing.py`` finds the pads of slots 6 and 7, requires both
+to be driven from output DDR registers in their I/O cells, fed from the
+slot's downlink and clocked by one global net from PLL 2's CLKOP, and reads
+the routed delays of the clock net and of the register-to-pad wire of each
+from the SDF. It fails on a negative margin, a missing pad, register or delay,
+a register fed from anything but the downlink (a variant A image), and a
+downlink count other than 2. ``make dl-timing ROUTED=<folder>`` runs it on a
+variant B folder of ``make pnr`` and only reads the folder.
+``tests/test_shell_checks.py`` feeds it small routed designs with a late
+forwarded clock, a modulator setup time beyond the half period, the clock
+register on another clock, the data register in the fabric, a missing delay,
+one downlink only and a variant A slot, each of which must fail.
+
+On the variant B images ``build/pnr_B_s1`` and ``build/pnr_B_s2`` (``make pnr``
+seeds 1 and 2 on the working tree of 64cfb21, checked with ``make dl-timing``
+at ad870f1), both downlinks give the same figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Data, clock pin (reported, ns)
+     - Setup (ns)
+     - Hold (ns)
+   * - 1
+     - 0.10, 0.10
+     - 38.50
+     - 38.50
+   * - 2
+     - 0.10, 0.10
+     - 38.50
+     - 38.50
+
+The SDF gives both the same 0.10 ns from register to pad and no delay on the
+global net, so every margin comes from the assumed figures. The modulator's
+setup and hold would have to exceed about 48 ns to fail.
+
 Link clock reset
 ----------------
 

@@ -168,6 +168,10 @@ timing report.
      - board flight, each way, traces matched to the clocks
      - 0.5 to 0.7
      - assumed
+   * - ``J``
+     - PLL 1 output period jitter, peak to peak, 0.025 UI at 90 MHz
+     - 0.28
+     - assumed, see below
    * - 
      - I/O cell register clock to fabric
      - 0.50
@@ -186,6 +190,16 @@ output of the FPGA sees the same ``tCO`` to within ``sk``. Terms that compare
 two FPGA outputs therefore use ``sk`` alone, and only the round trip of a read
 uses the full range.
 
+``J`` is the output clock period jitter that we take from the sysCLOCK PLL
+Timing section of the ECP5 and ECP5-5G Family Data Sheet (0.025 UI peak to
+peak below 100 MHz). No copy of the data sheet is kept with the project, and
+the figure was not checked against its current revision. It holds for a
+reference that enters on the PLL's dedicated input, which PLL 1 has since
+commit 86de54e (clock and reset plan). ``clk_core`` and ``clk_sram_out`` come
+from the same VCO, so an interval between two of their edges of up to one
+period can be off by ``J``/2 either way, and one of up to two periods by
+``J``.
+
 Margins
 -------
 
@@ -203,45 +217,74 @@ after our drivers have turned off at ``E4``.
    :header-rows: 1
 
    * - Check
-     - Margin
+     - Margin without jitter
      - At φ = 6.25 ns
+     - Jitter term
+     - With jitter
    * - address, control and write data setup at the SRAM
      - φ − tS − sk
      - 4.55
+     - ``J``/2
+     - 4.41
    * - address, control and write data hold at the SRAM
      - T − φ − tH − sk
      - 4.16
+     - ``J``/2
+     - 4.02
    * - read data setup at ``E4``
      - 2T − φ − tCO(max) − 2 fl(max) − tKQ − tSU
      - 5.37
+     - ``J``
+     - 5.09
    * - read data hold at ``E4``
      - φ + tCO(min) + 2 fl(min) + tKQX − T − tHD
      - 0.14
+     - ``J``/2
+     - 0.00
    * - read then write, SRAM off before the FPGA drives, at the FPGA pins
      - T − φ − tKQHZ − 2 fl(max) − sk
      - 0.26
+     - ``J``/2
+     - 0.12
    * - read then write, at the SRAM pins
      - T − φ − tKQHZ − sk
      - 1.66
+     - ``J``/2
+     - 1.52
    * - write then read, FPGA off before the SRAM drives, at the SRAM pins
      - φ + tKQLZ − sk
      - 7.05
+     - ``J``/2
+     - 6.91
    * - write then read, at the FPGA pins
      - φ + tKQLZ + 2 fl(min) − sk
      - 8.05
+     - ``J``/2
+     - 7.91
    * - write then read, data setup at ``E6`` after ``sram_oe_n`` falls at ``E4``
      - 2T − tCO(max) − 2 fl(max) − tOEQ − tSU
      - 11.62
+     - ``J``
+     - 11.34
    * - read in the cycle after a write (not allowed), at the SRAM pins
      - tOELZ − sk
      - −0.2
+     - none, one edge
+     - −0.2
 
-The read hold sets the lower bound of φ (6.11 ns) and the read-to-write
-turnaround sets the upper bound (6.51 ns). The write-to-read margins grow
-with φ and set no bound. We chose φ = 6.25 ns, which is 202.5 degrees at
-90 MHz. With the PLL 1 VCO at 540 MHz and divider 6, one coarse phase step is
-60 degrees and one fine step 7.5 degrees, so ``CLKOS_CPHASE`` = 8 and
-``CLKOS_FPHASE`` = 3 against ``CLKOP_CPHASE`` = 5.
+Without jitter, the read hold sets the lower bound of φ (6.11 ns) and the
+read-to-write turnaround sets the upper bound (6.51 ns). The write-to-read
+margins grow with φ and set no bound. We chose φ = 6.25 ns, which is 202.5
+degrees at 90 MHz. With the PLL 1 VCO at 540 MHz and divider 6, one coarse
+phase step is 60 degrees and one fine step 7.5 degrees, so ``CLKOS_CPHASE`` = 8
+and ``CLKOS_FPHASE`` = 3 against ``CLKOP_CPHASE`` = 5.
+
+With ``J`` the window narrows to 6.25 to 6.37 ns. φ = 6.25 ns sits on its
+lower bound, so the read hold margin is 0.00 ns, and the next fine step
+(6.48 ns) lies beyond the upper bound. No phase step of the 540 MHz VCO gives
+both margins room. A VCO at 630 MHz (``CLKOP_DIV`` 7) has 198 ps fine steps,
+and 32 of them (6.35 ns) leave 0.10 ns of read hold and 0.02 ns at the
+read-to-write turnaround. That change has not been made or simulated.
 
 The rule is needed because no clock phase can fix a read in the cycle after a
 write. Its address would reach the SRAM at ``S3``, while our drivers release
@@ -395,3 +438,5 @@ What was checked
 - The margins above are computed by hand from assumed figures. No pad timing
   was checked by a tool, and the board, the SRAM part and the ECP5 pad figures
   are not yet chosen.
+- The jitter term is not in the simulation models, and the phase accuracy of
+  CLKOS against CLKOP is not in the budget.

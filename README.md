@@ -88,7 +88,7 @@ stopped in one long scenario, and 1.1 fixes both.
 | Crossings | 862 endpoints listed and within bounds on every seed | release 1.1 |
 | Receive window | every link of every seed holds with the global delay assumed 0 to 3 ns, worst hand-over hold 0.03 ns (up to 3.03 ns) | release 1.1, `doc/link_timing.rst` |
 | SPI pins | MISO setup at the host 3.15 ns, MOSI 5.29 ns, chip select 17.80 ns, with assumed pad, board and host figures | release 1.1 |
-| SRAM interface | write-to-read hand-over 7.05 ns with the turnaround rule, every margin positive with the assumed figures | `doc/sram_timing.rst` |
+| SRAM interface | write-to-read hand-over 6.91 ns with the turnaround rule and the assumed PLL jitter, read hold 0.00 ns, every other margin positive with the assumed figures | `doc/sram_timing.rst` |
 | Full load, eight links both ways | every bar met in seven scenarios and 28 reset steps: rate share 99.74% at worst against 98%, no credit stall, first reply within 6.07 µs against 40 µs, 0.07 µs stall of other links at a drop against 50 µs, bus 59.9% busy | release 1.1, `runs/top_load.md` |
 | Slowed copy | misses the rate bars, as it must | `make top-load-bad`, release 1.1 |
 | Initialisation and scrub, full size | 58.25 ms, one pass in 2.98 s against 10 s, every planted single corrected and every double reported | `runs/sram_full.md`, release 1.1 |
@@ -129,14 +129,19 @@ open rows of `doc/design_review.rst` are included.
   ran seven scenarios on a wrong build, and three FAIL lines of its record
   came from the release script (fixed in 0c1b72f).
 - Every SRAM, pad, board and host interface figure is assumed. The SRAM
-  hand-over margin of 7.05 ns and the SPI margins rest on them.
+  hand-over margin of 6.91 ns and the SPI margins rest on them.
 - The downlink engine keeps a returned error as a plain bit in its buffer, so
   one upset there can hide it (W3). Packets discarded at a link-clock reset
   are not counted (W6). Two buffer errors of one slot in one cycle count once
   (W7).
-- The PLL loop settings were not checked against hardware (W4). PLL 1 is not
-  located, so its reference crosses the fabric, and its jitter is not in the
-  SRAM budget.
+- The PLL loop settings were not checked against hardware (W4). PLL 1 takes
+  the oscillator on its dedicated input since 86de54e, but PLL 2's reference
+  crosses the fabric, because pin A4 reaches only one PLL. With the assumed
+  PLL jitter the SRAM read hold margin is 0.00 ns (F7).
+- The two variants' shells differ in the DCCs of `clk_core`, `spi_sck` and
+  the receive clocks of links 0 to 3, and the placer leaves a few shell
+  flip-flops just outside the core region, so `make shell-check` fails on the
+  images of release 1.1 and variant B (F8).
 - Power-up initialisation takes 58.25 ms, because the scheduler grants the
   scrubber every fifth cycle.
 - The scrub grant interval reached 78 of its 79-cycle bar in `load_flips`, so
