@@ -422,13 +422,20 @@ Open weaknesses
        any bit leaves an even syndrome, which the code never corrects, so the
        word leaves as uncorrectable and the upset is counted in
        ``BUFFER_UNCORRECTABLE``. An even mark cannot work. The downlink
-       engine's buffer keeps ``rr_err`` as a plain bit without a code, so one
-       upset there can still hide it.
+       engine's read buffer kept ``rr_err`` as a plain bit without a code
+       until 9d24812. It now stores each word with its check bits and the same
+       mark, and decodes it on the way out. Its upsets are not counted, since
+       ``swb_top`` ties the downlink slots' ``evt_buffer_*`` to zero.
      - ``slot-test`` (24 marked words, one upset each of data bits 48 to 63
-       and of each check bit), ``slot-mutants`` (``even_read_mark``)
-     - closed for the queues (99ddbc4, seeds 1 to 3). A copy with the mark
-       0xFF sends the first marked word with trailer 0x00 and EOP. Open in the
-       downlink buffer
+       and of each check bit), ``slot-mutants`` (``even_read_mark``),
+       ``dl-test`` (one upset in each of the 72 bits of a clean word and of a
+       marked word), ``dl-test-bug`` (``plain_error_bit``, ``even_mark``,
+       ``no_correction``)
+     - closed for the queues (99ddbc4, seeds 1 to 3) and the downlink buffer
+       (9d24812, ``dl-test`` seeds 1 to 3). A copy with the mark 0xFF sends
+       the first marked word with trailer 0x00 and EOP. A downlink copy with
+       the old plain bit sends a marked word's frame whole after an upset of
+       that bit
    * - W4
      - The PLL loop settings (charge pump current, loop filter resistor) come
        from the simulation model and were never checked against hardware.

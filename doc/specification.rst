@@ -1405,7 +1405,18 @@ downlink registers and interrupts.
   a slot's read stream.
 - The engine reads a block of frames from memory into a 16-word read buffer
   and unpacks it into the frame FIFO (1024x14 with the (14,9) code). The read
-  buffer carries no ECC.
+  buffer stores each word with its (72,64) check bits, and a word returned
+  with ``rr_err`` with the mark 0x7F XORed into them, as the queues' read
+  buffers do (design review W3). The engine decodes each word when it takes
+  it from the buffer, in two registered steps (syndrome, then correction),
+  which cost two cycles a word against the eight that unpacking takes. A
+  single error is corrected silently. An uncorrectable word, a marked one
+  included, is handled as a word returned with ``rr_err``: an abort entry
+  takes the place of its first byte in line order.
+- Upsets in a downlink read buffer are not counted in ``BUFFER_CORRECTED`` or
+  ``BUFFER_UNCORRECTABLE`` and not logged, since ``swb_top`` ties the
+  downlink slots' ``evt_buffer_*`` to zero. Memory errors that the
+  downlink's reads meet are logged and counted as for any slot read.
 - The framer adds flags, zero-bit insertion and the FCS-16 of the interface
   note, and sends at 10 Mb/s from ``clk_link`` with a clock enable every ten
   cycles. The forwarded 10 MHz clock leaves at 50% duty from the same output

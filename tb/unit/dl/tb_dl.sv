@@ -1009,6 +1009,7 @@ module tb_dl;
   logic [3:0]  plant_write_last = 0;
   int          pulses_corrected = 0, pulses_uncorrectable = 0;
   int          upset_mark [2];
+  int          marked_event_misses = 0;
 
   always @(negedge clk) begin
     if (plant_armed && !rst && dut.u_dma.buffer_write == plant_write_last + 4'd1 &&
@@ -1087,9 +1088,9 @@ module tb_dl;
       fail($sformatf("%s: %0d frames on the line, DL_FRAMES %0d, expected 1", name, whole, frames));
     if (rx_events.size() == rx_mark || rx_events[$].kind != RX_ABORT)
       fail($sformatf("%s: no abort on the line", name));
+    // the engine's own events, reported once at the end
     if (pulses_corrected != upset_mark[0] || pulses_uncorrectable - upset_mark[1] != 1)
-      fail($sformatf("%s: %0d corrected and %0d uncorrectable events, expected 0 and 1", name,
-                     pulses_corrected - upset_mark[0], pulses_uncorrectable - upset_mark[1]));
+      marked_event_misses++;
   endtask
 
   // AN UNCORRECTABLE WORD WITH BYTES OF TWO FRAMES
@@ -1397,11 +1398,14 @@ module tb_dl;
     // an uncorrectable word with bytes of two frames, every layout
     straddle_blocks();
 
-    // read buffer upsets: one in each of the 72 bits of a clean word and of a marked word
-    for (int b = 0; b < 72; b++)
-      upset_clean_block(b);
+    // read buffer upsets: one in each of the 72 bits of a marked word and of a clean word
     for (int b = 0; b < 72; b++)
       upset_marked_block(b);
+    if (marked_event_misses != 0)
+      fail($sformatf("%0d upsets of a marked word did not give one uncorrectable event alone",
+                     marked_event_misses));
+    for (int b = 0; b < 72; b++)
+      upset_clean_block(b);
 
     // Grants slower than the worst per-stream service of the scheduler
     // (one word in 43 cycles) must still keep the line busy without underrun.

@@ -72,6 +72,51 @@ EBR is the frame FIFO. The read buffer needs no EBR because a read is issued
 only when the FIFO has room for every byte of every word in flight, so it
 never holds more than 16 words.
 
+## Read buffer code
+
+The read buffer of the engine stored `{rr_err, rr_data}` with no code (design
+review W3). From 9d24812 it stores each word with its (72,64) check bits, and a
+word returned with `rr_err` with the mark 0x7F XORed into them. The word is
+encoded from a holding register one cycle after `rr_valid`, and decoded in two
+registered steps after it leaves the buffer: the syndrome of the head word,
+then the correction in place. The parser waits two cycles a word for it, which
+costs nothing against the eight cycles it takes to unpack the word.
+
+Both versions were run with `make dl-ooc DL_SEED=n` and yosys 0.69, the
+before column at 64cfb21 (the RTL before 9d24812; yosys 0.69 gives it 1072
+LUT4 where the rows above give 1085).
+
+| Seed | `clk` before (MHz) | `clk` after (MHz) | `clk_link` before (MHz) | `clk_link` after (MHz) |
+|---|---|---|---|---|
+| 1 | 156.6 | 144.6 | 184.0 | 165.9 |
+| 2 | 159.5 | 152.5 | 169.6 | 168.2 |
+| 3 | 161.5 | 156.5 | 186.8 | 173.0 |
+| 4 | 150.2 | 153.8 | 169.6 | 178.0 |
+
+Every seed of both versions meets 120 MHz and 133 MHz, and reports `44
+crossing endpoints, 0 failures`. The worst `clk` figure, 144.6 MHz, is 20%
+above 120 MHz and 61% above the 90 MHz target. No critical path runs through
+the encoder or the decoder: on `clk` the worst paths are still the read issue
+logic (`u_dma.words_left` or `u_dma.parse` to `u_dma.reserved`) and the
+frame length or the bytes left into the FIFO write (`u_dma.remaining`,
+`u_dma.frame_left` to `u_dma.pushed` or `u_fifo.mem`), 6.39 to 6.92 ns with
+3.9 to 4.5 ns of routing. `clk_link` carries no new logic, and its spread is
+the placement's (the `u_fifo` read pointer on every seed).
+
+Size of `swb_dl` (yosys `stat` of `make dl-synth`, and nextpnr):
+
+| | LUT4 | CCU2C | DFF | LUT RAM (`TRELLIS_DPR16X4`) | EBR | nextpnr LUT4 | nextpnr `TRELLIS_COMB` |
+|---|---|---|---|---|---|---|---|
+| before (64cfb21) | 706 | 132 | 523 | 17 | 1 | 1072 | 1154 |
+| after (9d24812) | 1041 | 136 | 608 | 18 | 1 | 1421 | 1507 |
+| change | +335 | +4 | +85 | +1 | 0 | +349 | +353 |
+
+The LUTs are the encoder on the way in, the syndrome and the 64 column
+compares on the way out, and the wider head word multiplexer. The flip-flops
+are the holding register, the check bits and syndrome of the head word, its
+step and the two event pulses. The unit now takes about two fifths of the
+3,500 LUTs planned per downlink.
+
 ## Crossings
 
 Every seed of both versions reported `44 crossing endpoints, 0 failures`.
