@@ -479,14 +479,9 @@ begin
         endif;
       endfor;
       next_mrg[r] := mrg;
-      if hit then
-        next_elig[r] := mrg;
-      elsif is_write(r) & full_mask(wfifo[r][0].mask) then
-        next_elig[r] := !cal[3];
-      else
-        -- an access that reads keeps off the cycle after a write-back
-        next_elig[r] := !cal[3] & (BUG = 10 | !cal[2]);
-      endif;
+      -- every head, merges and full writes too, keeps off a write-back and
+      -- the cycle after it, so no grant passes over a head that reads
+      next_elig[r] := (mrg | !hit) & !cal[3] & (BUG = 10 | !cal[2]);
     endif;
   endfor;
 
