@@ -341,19 +341,16 @@ module swb_sched #(
   reg [ENTRIES-1:0] open_to [0:7];          // entries slot i may still merge into
   reg [ENTRIES-1:0] hv;
   reg [NREQ-1:0]    elig_d;
-  reg [NREQ-1:0]    reads;                  // head whose access reads the SRAM
   reg [7:0]         mrg_d;
   reg [EW-1:0]      mrg_ent_d [0:7];
   reg               hit;
+  reg               calendar_clear;
 
   always @* begin
-    for (i = 0; i < 8; i = i + 1) begin
-      reads[i]   = !(&w_head_q[i][91:84]);
-      reads[8+i] = 1'b1;
-    end
-    reads[SCRUB]   = !scrub_init_q;
-    reads[FIX]     = 1'b1;
-    reads[MAILBOX] = !(mb_write_q && (&mb_mask_q));
+    // Merges and full writes also wait out a write-back and the cycle after
+    // it. Granted there, they would move the round-robin pointer past the
+    // heads that read, which the calendar holds back.
+    calendar_clear = !calendar[3] && !calendar[2];
 
     for (j = 0; j < ENTRIES; j = j + 1)
       valid_vec[j] = ent_valid[j];
@@ -370,9 +367,9 @@ module swb_sched #(
         mrg_ent_d[i] = sel_hit[i] ? sel_new : {EW{1'b0}};
         for (j = 0; j < ENTRIES; j = j + 1)
           mrg_ent_d[i] = mrg_ent_d[i] | (hv[j] ? j[EW-1:0] : {EW{1'b0}});
-        elig_d[i] = hit ? mrg_d[i] : !calendar[3] && !(calendar[2] && reads[i]);
+        elig_d[i] = (mrg_d[i] || !hit) && calendar_clear;
       end else begin
-        elig_d[i] = !hit && !calendar[3] && !(calendar[2] && reads[i]);
+        elig_d[i] = !hit && calendar_clear;
       end
     end
 

@@ -14,7 +14,7 @@ mutants=(
   "swb_sched.v#wire [NREQ-1:0] taken = pop_gnt & ~kill;#wire [NREQ-1:0] taken = pop_gnt;"
   "swb_sched.v#& ~gnt_q & ~gnt_qq &#& ~gnt_q &"
   "swb_sched.v#assign stall = |(pop_gnt & full_q);#assign stall = 1'b0;"
-  "swb_sched.v#elig_d[i] = hit ? mrg_d[i] : !calendar[3] && !(calendar[2] && reads[i]);#elig_d[i] = hit ? mrg_d[i] : !calendar[3];"
+  "swb_sched.v#calendar_clear = !calendar[3] && !calendar[2];#calendar_clear = !calendar[3];"
   "swb_sched.v#shared_open  <= {turn_next, !turn_next} & {2{skip_next == 2'd0}};#shared_open  <= {2{skip_next == 2'd0}};"
   "swb_sched.v#      skip_next = 2'd2;#      skip_next = 2'd0;"
   "swb_sched.v#if (!stall && !elig_q[SCRUB] && |elig_q)#if (!stall && |elig_q)"

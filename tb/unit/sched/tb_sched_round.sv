@@ -16,6 +16,7 @@ module tb_sched_round;
   localparam int BASE   = 8 + 8 * 3;
   localparam int CARRY  = 10;
   localparam int ROUND  = BASE + 3 + CARRY;
+  localparam int STALL  = 16;                       // one hazard stall
   localparam int WORDS  = 65;
   localparam int WINDOW = WORDS * BASE + 33 * 3 + 10 * 3 + CARRY;
 
@@ -102,6 +103,7 @@ module tb_sched_round;
   // REQUESTERS
   // Each stream walks its own 16 words, so no head ever hits an entry.
   bit run_slots = 0, run_fix = 0, run_mailbox = 0, run_scrub = 0;
+  bit chase = 0;                         // write stream 2 writes the word that stream 7 wrote last
   int w_credit [8], r_credit [8], w_next [8], r_next [8];
   int scrub_timer = 0;
 
@@ -115,6 +117,8 @@ module tb_sched_round;
         w_credit[s]--;
         wq_valid[s] <= 1'b1;
         wq_addr[20*s +: 20] <= 20'h10000 + 16 * s + w_next[s] % 16;
+        if (chase && s == 2)
+          wq_addr[20*s +: 20] <= 20'h10000 + 16 * 7 + (w_next[s] + 15) % 16;
         wq_mask[8*s +: 8]   <= 8'h01 << (w_next[s] % 8);
         wq_data[64*s +: 64] <= {32'(s), 32'(w_next[s])};
         wq_tag[4*s +: 4]    <= 4'(w_next[s]);
@@ -177,22 +181,24 @@ module tb_sched_round;
   endfunction
 
   // Longest grant-to-grant time of every slot stream, 3 cycles more where a
-  // scrub was granted in it or up to CARRY cycles before it
+  // scrub was granted in it or up to CARRY cycles before it, and STALL more
+  // for a stream that meets hazard entries. Longest figures leave out STALL.
   task automatic check_rounds(string phase, int from);
     int longest = 0, longest_scrub = 0, worst_stream = 0;
     int at [$];
     for (int r = 0; r < 16; r++) begin
+      int extra = (chase && r == 2) ? STALL : 0;
       grants_of(r, from, at);
       for (int i = 1; i < at.size(); i++) begin
         int a = at[i-1], b = at[i];
         if (count_between(16, a - CARRY - 1, b) != 0) begin
-          if (b - a > longest_scrub) longest_scrub = b - a;
-          if (b - a > ROUND + 3)
-            fail($sformatf("%s: stream %0d waited %0d cycles with a scrub, limit %0d", phase, r, b - a, ROUND + 3));
+          if (b - a - extra > longest_scrub) longest_scrub = b - a - extra;
+          if (b - a > ROUND + 3 + extra)
+            fail($sformatf("%s: stream %0d waited %0d cycles with a scrub, limit %0d", phase, r, b - a, ROUND + 3 + extra));
         end else begin
-          if (b - a > longest) begin longest = b - a; worst_stream = r; end
-          if (b - a > ROUND)
-            fail($sformatf("%s: stream %0d waited %0d cycles, limit %0d", phase, r, b - a, ROUND));
+          if (b - a - extra > longest) begin longest = b - a - extra; worst_stream = r; end
+          if (b - a > ROUND + extra)
+            fail($sformatf("%s: stream %0d waited %0d cycles, limit %0d", phase, r, b - a, ROUND + extra));
         end
       end
     end
@@ -230,7 +236,7 @@ module tb_sched_round;
                        owner[i] == FIX ? "fix queue" : "mailbox", times[i]));
       for (int s = 0; s < 16; s++) begin
         int n = count_between(s, times[i-1], times[i]);
-        if (n != 2)
+        if (n != 2 && !(chase && s == 2))
           fail($sformatf("%s: stream %0d had %0d grants between shared grants at %0d and %0d, expected 2",
                          phase, s, n, times[i-1], times[i]));
       end
@@ -270,6 +276,11 @@ module tb_sched_round;
     run_phase("fix alone", 1, 0, 5000);
     run_phase("mailbox alone", 0, 1, 5000);
     run_phase("both again", 1, 1, 5000);
+
+    // Stream 2 finds its word in the entry of stream 7 while the write-backs
+    // of the round hold back every head that reads.
+    chase = 1;
+    run_phase("merge chase", 1, 1, 5000);
 
     if (errors != 0) begin
       $display("FAIL tb_sched_round: %0d errors", errors);
