@@ -294,11 +294,38 @@ sent its quota.
        low for 2 µs or a soft reset 200 µs after ``traffic``, moved by 12 ns
        a sweep step (``--step``), then the same traffic again
      - 549 commands, 1.73 ms and 1.46 ms (step 1)
+   * - ``load_w12``
+     - 512-byte writes back to back on every link, plain ones unaligned over
+       65 words and masked ones with 64 partial groups. Links 0 to 3 add
+       reads, half into 256 words with a stuck bit, links 4 to 7 a one-word
+       read of a stuck word after each write. Partial mailbox writes in every
+       SPI frame
+     - 736 commands, 256 stuck bits, 2.95 ms
+   * - ``load_b``
+     - variant B, ``load`` on links 0 to 5 while both downlinks send blocks
+       of six frames back to back, from before the load window to 500 µs
+       after the traffic. The host polls ``DL_STATUS`` at each block end and
+       starts the next
+     - 908 commands, 10 blocks, 3.45 ms
+   * - ``load_b_flips``
+     - variant B, ``load_flips`` on links 0 to 5 with the downlinks of
+       ``load_b``, and single flips in four blocks and a double flip in a
+       payload word of two others, each 15 µs before its block starts
+     - 929 commands, 24 flips, 10 blocks (2 ended by an error), 3.46 ms
+   * - ``load_b_drop``
+     - variant B, ``load_drop`` on links 0 to 5 with the downlinks of
+       ``load_b``
+     - 1,132 commands, 11 blocks, 3.69 ms
 
 The checker compares every reply and the memory with the model as in the
 other scenarios. ``swbmodel.load`` then reads ``link<i>.tim`` and
 ``sram.tim`` and writes ``bars.txt`` with the Link rate figures of the
-specification, each figure with a bar as a check ``bar.<name>``.
+specification, each figure with a bar as a check ``bar.<name>``. In variant B
+it reads the six links' files, cuts the load window to the time in which both
+downlinks send, and adds the scenario's own bar on the longest gap between
+two frames of a downlink (``bar.dl_gap``, 50 µs). The downlink frames,
+``DL_STATUS``, ``DL_FRAMES`` and ``IRQ_STATUS`` are checked by
+``swbmodel.downlink`` as in the downlink scenarios.
 
 Checks
 ------

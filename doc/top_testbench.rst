@@ -321,9 +321,85 @@ sweeps.
        or a soft reset 200 µs in, moved by 12 ns a step, then more traffic
      - the reset checks of the CI scenarios, and the ages of the open
        read-modify-writes at the reset
+   * - ``load_w12``
+     - every link sends 512-byte writes back to back, half of them plain
+       writes at an unaligned address (65 words, the end words partial) and
+       half masked writes of 64 groups with masks 0x01 to 0xFE. Links 0 to 3
+       add reads as ``load`` does, half of them into 256 words with a stuck
+       bit. Links 4 to 7 follow each write with a one-word read of a stuck
+       word. The mailbox is started with a partial mask in every SPI frame
+     - the Link rate table, and the worst write reply of all links
 
 Every reply of every scenario is checked against the model as in the CI
 scenarios. The flip and reset scenarios reuse those checks unchanged.
+
+Write reply bound
+~~~~~~~~~~~~~~~~~
+
+The write reply bound of the specification (Reply latency) holds for a round
+in which every requester of the scheduler waits. ``load_w12`` comes as close
+to that as the links and the SPI port allow:
+
+- the eight write streams always hold a 64- or 65-word write,
+- the read streams of links 0 to 3 hold reads, as the return lines allow,
+- every read of a stuck word returns a corrected word and pushes a fix, so
+  the fix queue stays full,
+- the mailbox starts a partial write every 3.4 µs, which is as fast as SPI
+  frames follow each other, and the scrubber asks every 64 cycles.
+
+Each stuck bit is held at the inverse of the bit of the initialised word (an
+``S`` record of ``flips.stim``), so every read of the word is corrected and
+every fix writes it back unchanged. No link writes the stuck words or the
+eight mailbox words after them.
+
+Under full load a write reply usually waits behind a read reply, and the
+requirements' interval then starts when that read reply ends, after the
+write has issued. Links 4 to 7 therefore read one word at a time, so the
+interval of their write replies starts at the end of the write and the reply
+waits only for the write's own words. ``bars.txt`` gives the worst write
+reply of all links by the requirements' definition
+(``write_reply_worst``) and from the end of the write alone
+(``write_reply_worst_from_command``), and the grants per ms of the fix queue
+and the mailbox.
+
+Variant B
+~~~~~~~~~
+
+``load_b``, ``load_b_flips`` and ``load_b_drop`` are ``load``,
+``load_flips`` and ``load_drop`` on links 0 to 5, while both downlinks send
+blocks the whole time. The blocks lie in the own areas of slots 6 and 7,
+which no link uses in variant B. Links 0 to 5 write them in plain writes
+before the traffic mark, and link 0 sets the mark only once every other link
+has its replies, so every block word is answered before its downlink
+starts.
+
+- A block holds six frames of 16 to 160 bytes, one of them made of stuffing
+  bytes. The first block of downlink 1 has three, so the ends of the two
+  downlinks alternate. Blocks end by a zero length and by their length in
+  turn, and each downlink gets blocks until their line time covers the
+  traffic and 500 µs more.
+- The host starts both downlinks 20 µs after the traffic mark and writes
+  ``DL_BASE`` and ``DL_LENGTH`` of the next block while a block runs. Near the
+  end of a block it polls ``DL_STATUS`` until busy clears, reads
+  ``DL_STATUS`` and ``DL_FRAMES`` against the model's end and count, and
+  starts the next block. At the end it reads ``IRQ_STATUS``, clears the
+  downlink bits and reads it again.
+- ``load_b_flips`` adds a single flip to a word of four blocks and a double
+  flip to a payload word of two others, 15 µs before each block starts. A
+  double ends its block with an error, and the next block on that downlink
+  must complete.
+- ``load_b_drop`` drops link 0 as ``load_drop`` does.
+
+The frames are checked against the model as in the downlink scenarios. The
+load window is cut to the time in which both downlinks send, and must still
+be 1 ms long. Inside it, no two frames of a downlink may be more than 50 µs
+apart (``bar.dl_gap``). This bar belongs to the scenario, not to the
+specification. A restart between blocks takes the last read of the poll
+(3.6 µs), two reads and the start (10.4 µs), and the engine's start with its
+first 256 bytes at the worst per-stream service (about 16 µs), 30 µs in all,
+and a poll of the other downlink can hold the SPI port for up to 14 µs more.
+A longer gap means that the host fell behind or that the engine started
+late.
 
 A copy of the design with a slow scheduler must miss the rate bars.
 ``tb/top/slow_copy.py`` copies ``rtl/`` into the build folder and adds a term
@@ -332,7 +408,8 @@ the last three cycles. ``grant8`` lets requesters be judged eligible in one
 cycle of eight, so the scheduler grants in one cycle of eight. ``stream8``
 keeps every requester, the scrubber included, from being granted again within
 seven cycles of its own grant. The script stops with ``FAIL`` if the judge
-line is not there exactly once.
+line is not there exactly once. In variant B both copies run ``load_b``, and
+``grant8`` must miss a rate bar there as well.
 
 Targets
 -------
@@ -365,13 +442,16 @@ Targets
        a short clock phase
    * - ``top-load``
      - the full-load scenarios (``LOAD_SEEDS``, ``LOAD_JOBS``, default four
-       jobs), then ``top-load-sweep``
+       jobs), then ``top-load-sweep``. With ``VARIANT=B`` (``top-load-b``)
+       ``load_b``, ``load_b_flips`` and ``load_b_drop`` instead, under the
+       ``vb`` folder
    * - ``top-load-sweep``
      - ``load_reset_device`` and ``load_reset_soft`` at steps 1 to 14
        (``LOAD_STEPS``)
    * - ``top-load-bad``
-     - ``load`` on the two slow copies of the design, each of which must miss
-       a rate bar
+     - ``load`` on the two slow copies of the design (``load_b`` with
+       ``VARIANT=B``). ``grant8`` must miss a rate bar, and ``stream8`` is
+       run for its figures
    * - ``vb-top``
      - dl_block, dl_stop and dl_error in variant B (``VB_SEEDS``,
        ``VB_JOBS``), under ``build/vb``
