@@ -555,18 +555,22 @@ Open weaknesses
      - ``make lint``, ``make link-test`` (8293d85)
      - fixed
    * - W15
-     - With every slot stream backlogged at the worst-case mix, read streams
-       waited up to 71 cycles between grants (b8e4739 seed 1) and 109 cycles
-       (seed 3), against the 57 cycles of Per-stream service. A scrub grant
-       sets the round-robin pointer above requester 16, and a merging write,
-       which needs no bus slot, is granted while the write-back calendar
-       holds back every head that reads. Both move the pointer past waiting
-       heads. On seed 3 write stream 0 merged in five successive rounds and
-       streams 10 to 15 lost their turn each time.
-     - None yet. The 57-cycle bound and the write reply bound of W12 rest on
-       a round of at most 41 cycles, so neither holds until the pointer keeps
-       these turns. The worst-case mix itself stays within 57 cycles, and
-       65-word packets completed within 2,245 cycles against 3,705.
+     - A merging write needs no bus slot, so it is judged eligible while the
+       write-back calendar holds back every head that reads, and its grant
+       moves the round-robin pointer past those heads. With every slot stream
+       backlogged at the worst-case mix, read streams waited up to 129 cycles
+       between grants at 5f91cf8 (seed 1), against the derived round. With
+       65-word packets on seed 2, stream 3 merged in every round for 441
+       cycles while streams 4 to 6 took most grants. At b8e4739 a scrub grant
+       also moved the pointer above requester 16 (71 cycles on seed 1, 109 on
+       seed 3), which 92e4388 removed.
+     - None yet. The per-stream bound and the write reply bound of Reply
+       latency rest on the round, so neither holds while a merge moves the
+       pointer. A trial copy of 5f91cf8 that keeps the pointer at a merge
+       grant waited at most 51 cycles (saturation, seed 1), 56 (packets,
+       seed 2) and 61 (saturation, seed 2, a read that also stalled on a
+       hazard entry). The worst-case mix stays within 45 cycles, and 65-word
+       packets completed within 2,297 cycles on four seeds against 3,705.
      - ``make bus-load`` (saturation and packet runs, bar on the interval
        between grants of a backlogged stream), ``runs/bus_load.md``
      - open

@@ -1140,11 +1140,11 @@ from scrubs.
   have been idle anyway.
 - A full write always loses one slot, to the held grant.
 
-The bus load bench measured these figures (``make bus-load`` at b8e4739,
+The bus load bench measured these figures (``make bus-load`` at 5f91cf8,
 seed 1, ``runs/bus_load.md``). Under the worst-case mix the bus carried
-61.3 M accesses/s (68.1% of cycles), and 11.2 M slots/s were lost to the
-turnaround rule. With every slot stream backlogged the efficiency was 95.4%,
-not 74.9%, with 3.8 M slots/s lost at 29.0 M write-backs/s. Round-robin
+60.9 M accesses/s (67.7% of cycles), and 11.1 M slots/s were lost to the
+turnaround rule. With every slot stream backlogged the efficiency was 94.8%,
+not 74.9%, with 4.3 M slots/s lost at 28.5 M write-backs/s. Round-robin
 grants the eight write streams one after another, so their write-backs
 follow in one run and only the cycle after the last one is lost. The 74.9%
 stays the figure that the design relies on.
@@ -1176,21 +1176,20 @@ compared and judged again, and then up to one round. Its worst case is
 therefore 57 cycles per word, or 51 with the fix queue and the mailbox idle.
 This counts one stall per word and is derived, not measured.
 
-The bus load bench measured this bound on the arbiter of b8e4739
-(``make bus-load``, seed 1, ``runs/bus_load.md``). Under the worst-case mix
-a backlogged stream waited at most 57 cycles between two grants. With every
-stream backlogged it waited up to 71 cycles, and up to 72 with 65-word write
-packets and the fix queue and the mailbox busy in every round. The
-backlogged run reached 70, 109 and 97 cycles on seeds 2 to 4. Two cases
-move the round-robin pointer past waiting heads:
+The bus load bench (``make bus-load``, ``runs/bus_load.md``) measured the
+interval between two grants of a stream whose next word was already waiting.
+At b8e4739, where a scrub grant still set the round-robin pointer above
+requester 16, it reached 57 cycles under the worst-case mix and 71 with
+every stream backlogged (seed 1). At 5f91cf8, with the shared position, it
+reached 45 cycles under the worst-case mix, 129 with every stream backlogged
+(seed 1) and 441 with 65-word write packets (seed 2).
 
-- A scrub grant set the pointer above requester 16, so the streams between
-  the previous grant and the scrubber lost their turn.
-- A merging write needs no bus slot, so it is judged eligible while the
-  write-back calendar holds back every head that reads. Its grant moves the
-  pointer past those heads, and this can repeat in successive rounds.
-
-A round can therefore last longer than derived here (design review W15).
+The remaining cause is the merge. A write that merges into an entry needs no
+bus slot, so it is judged eligible while the write-back calendar holds back
+every head that reads, and its grant moves the pointer past those heads.
+When a few streams write the same words, one of them can merge at the end
+of every round, and the round shrinks to the streams just above it. A round
+can therefore last far longer than derived here (design review W15).
 
 Reply latency
 ~~~~~~~~~~~~~
