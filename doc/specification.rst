@@ -300,8 +300,8 @@ Stage Cycle        Work
 ===== ============ ===============================================================
 CMP   -2           every head compared with the table and the entry in SEL
 JUDGE -1           eligibility of every head from the registered compare, the
-                   valid and window bits, the members, the entry in SEL and the
-                   calendar
+                   valid and window bits, the members, the entry in SEL, the
+                   calendar, and the turn and skip of the shared position
 ARB   0            grant one requester among the heads judged eligible, a due
                    scrub first and then round-robin, and the compare with the
                    entry in SEL
@@ -1133,11 +1133,10 @@ from scrubs.
   then carries 60.7 M + 20.35 M = 81.05 M slots/s (90.1%), and 8.95 M slots/s
   remain. At saturation with this mix, 60.7 of every 81.05 slots carry an
   access, so the scheduler reaches 74.9% efficiency against the 70% target.
-- Expected: a write-back loses the next slot only when a read would take it.
-  Another write-back follows in about 22.6% of cycles (20.35 M of 90 M), so
-  about 15.8 M slots/s are lost while reads are always waiting, and the bus
-  carries about 76.5 M slots/s (85%). Fewer are lost where the next slot would
-  have been idle anyway.
+- Expected: a write-back loses the next slot unless another write-back takes
+  it. Another write-back follows in about 22.6% of cycles (20.35 M of 90 M),
+  so about 15.8 M slots/s are lost, and the bus carries about 76.5 M slots/s
+  (85%).
 - A full write always loses one slot, to the held grant.
 
 The bus load bench measured these figures (``make bus-load`` at 5f91cf8,
@@ -1152,29 +1151,58 @@ stays the figure that the design relies on.
 Per-stream service
 ~~~~~~~~~~~~~~~~~~
 
-The 19 requesters are served round-robin. A full round has at most 19 grants,
-of which at most 11 (eight write streams, scrubber, fix queue, mailbox) take two
-slots and can lose one more to the turnaround rule. A round therefore lasts at
-most 8 + 11 x 3 = 41 cycles (456 ns), and each stream gets at least 2.2 M
-words/s. With the fix queue and the mailbox idle it lasts at most 35 cycles
-(2.57 M words/s). The mailbox can take at most one grant per SPI frame
-(3.2 µs, 288 cycles), and the fix queue one per corrected read word.
+The round-robin has 17 positions: the eight write streams, the eight read
+streams and one position that the fix queue and the mailbox share. When both
+wait they take turns, and the turn passes with each grant of either. The
+shared position sits out the pass after each of its grants, where a pass
+begins with a round-robin grant at or below the one before it. The skip also
+ends when no slot head waits. The scrubber is outside the round. A due scrub
+is granted first and leaves the round-robin pointer where it was, and the
+scrubber raises at most one request per ``SCRUB_INTERVAL`` (256) cycles. No
+head is judged eligible for the ISS cycle of a write-back or the one after
+it, merges and full writes included, because a grant there would move the
+pointer past the heads that read.
+
+A read takes one slot. A read-modify-write takes three: its read, its
+write-back and the slot after the write-back, which no head may take. With
+every requester waiting:
+
+- A round without the shared position lasts at most 8 + 8 x 3 = 32 cycles,
+  and a round with it 35 cycles. Since the shared position is granted in at
+  most every other round, n rounds in a row hold at most ceil(n/2) of its
+  grants.
+- A due scrub adds 3 cycles, at most once per 256 cycles.
+- A write-back reaches the SRAM 12 cycles after its grant, so the write-backs
+  of grants made up to 10 cycles before a stream's grant can fall into its
+  next wait. They add at most 10 cycles to any run of rounds, once.
+
+A single wait of a stream is therefore at most 35 + 10 = 45 cycles, or 48 with
+a due scrub. n rounds in a row take at most 32 n + 3 ceil(n/2) + 3 s + 10
+cycles, where s is at most ceil(T/256) + 1 for the T cycles that they take.
+Over many rounds a stream gets a word every 33.5 / (1 - 3/256) = 33.9 cycles,
+or 2.65 M words/s.
 
 A link at 200 Mb/s sends 20 M characters/s raw. The FCTs for the opposite
 direction take one 4-bit token per eight characters, 10 Mb/s, so 19 M
 characters/s remain, or 2.375 M words/s of plain data (2.11 M for masked data).
-The round of 35 cycles gives every stream 8% margin over its link. The round
-of 41 cycles is 7.6% short of it, which needs the fix queue and the mailbox to
-hold a read-modify-write in every round. The queue's write stream
-(15 M words/s) and the scheduler's limit of one grant per stream every fourth
-cycle (22.5 M words/s) are well above both. A round has at least 19 grants
-when every requester is waiting, so the fourth-cycle limit never lengthens it.
+The 2.65 M words/s of the round give every stream 11.8% margin over its link.
+The queue's write stream (15 M words/s) and the scheduler's limit of one grant
+per stream every fourth cycle (22.5 M words/s) are well above both. A round
+has at least 16 grants when every requester is waiting, so the fourth-cycle
+limit never lengthens it.
+
+The fix queue and the mailbox get the shared position in turn, in every other
+pass. When both always wait, a fix or a mailbox access at the head waits at
+most 4 rounds, which is at most 166 cycles (1.8 µs) with one hazard stall. When
+the other one is idle it waits at most 2 rounds. Under full load the fix queue
+is served once in two rounds, about 1.3 M fixes/s. A corrected read that finds
+the queue full is dropped and counted, and the scrubber reaches the word
+within its pass (see Scrub and fix).
 
 A stream that stalls on a hazard entry waits at most 16 cycles after the
 entry's grant, until the entry has retired (cycle 4+K) and the head has been
-compared and judged again, and then up to one round. Its worst case is
-therefore 57 cycles per word, or 51 with the fix queue and the mailbox idle.
-This counts one stall per word and is derived, not measured.
+compared and judged again, and then up to one round. We count one stall for
+every word. This is derived, not measured.
 
 The bus load bench (``make bus-load``, ``runs/bus_load.md``) measured the
 interval between two grants of a stream whose next word was already waiting.
@@ -1198,25 +1226,51 @@ The requirement counts from the end of the command or of the link's previous
 reply, whichever is later. Replies leave in command order, and a reply leaves
 only after its own command has issued. At the start of the interval every
 earlier command of the slot has therefore issued, and the reply waits only for
-its own command.
+its own command. Each word of the command costs one round and one hazard stall
+of 16 cycles. The receive path, the admission (up to 17 cycles), the SRAM
+latency, the reply header and the transmit FIFO crossing add about 1 µs.
 
-- Read: the reply header leaves when 16 words are buffered, or the whole reply
-  if it is shorter. That is at most 16 x 57 cycles = 10.1 µs. The receive path,
-  the admission (up to 17 cycles), the SRAM latency, the reply header and the
-  transmit FIFO crossing add about 1 µs, so the bound is about 11 µs against
-  40 µs.
-- Write: an unaligned 512-byte write spans 65 words. With the fix queue and
-  the mailbox idle that is 65 x 51 cycles = 36.8 µs, and with the same 1 µs
-  the write reply bound is about 38 µs against 40 µs. The mailbox's at most
-  12 grants in that time add 0.4 µs. With the fix queue and the mailbox in
-  every round it is 65 x 57 cycles = 41.2 µs, about 42 µs, which misses the
-  40 µs limit. A 1 KB write limit would give about 74 µs, so the 512-byte
-  limit must stay.
+An unaligned 512-byte write spans 65 words, and its reply leaves after the
+last of them. A read reply leaves when 16 words are buffered, or the whole
+reply if it is shorter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Write, 65 words
+     - Read, 16 words
+   * - rounds without the shared position, 32 cycles each
+     - 2,080
+     - 512
+   * - hazard stalls, 16 cycles a word
+     - 1,040
+     - 256
+   * - shared position in every other round, 3 cycles each
+     - 99 (33)
+     - 24 (8)
+   * - write-backs of grants before the first word
+     - 10
+     - 10
+   * - due scrubs, 3 cycles each
+     - 42 (14)
+     - 15 (5)
+   * - total
+     - 3,271 cycles, 36.3 µs
+     - 817 cycles, 9.1 µs
+   * - bound with the fixed 1 µs
+     - 37.3 µs
+     - 10.1 µs
+
+The scrub counts are ceil(T/256) + 1 for the totals T. The write reply bound
+of 37.3 µs is 2.7 µs (6.6%) inside the 40 µs of the requirements, and the
+write reply is the binding case. A 1 KB write limit would give about 73 µs, so
+the 512-byte limit must stay.
 
 The plan derived 27 µs for reads by adding a whole write packet of the same
 slot to the read's wait. That backlog cannot exist at the start of the
-interval, for the reason above. The write reply is the binding case. Both
-bounds assume that the remote gives credit.
+interval, for the reason above. Both bounds assume that the remote gives
+credit.
 
 Link buffers and credit
 ~~~~~~~~~~~~~~~~~~~~~~~
