@@ -21,15 +21,6 @@ def triple(text):
     return min(values) / 1000.0, max(values) / 1000.0
 
 
-def figure(text):
-    values = [float(v) for v in text.split(":")]
-    if len(values) == 1:
-        values *= 2
-    if len(values) != 2 or values[0] > values[1]:
-        raise argparse.ArgumentTypeError("%s is not MIN:MAX" % text)
-    return tuple(values)
-
-
 def add(*parts):
     return (sum(p[0] for p in parts), sum(p[1] for p in parts))
 
@@ -142,7 +133,7 @@ def main():
 
     rows = []
     try:
-        cells, drivers, sinks = read_netlist(args.routed)
+        cells, drivers, _ = read_netlist(args.routed)
         found = []
         for slot in DOWNLINK_SLOTS:
             data_pad = "link_d_out[%d]$tr_io" % slot

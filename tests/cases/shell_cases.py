@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Writes the small routed designs shell_*.json that tests/test_shell_checks.py compares."""
 import copy
 import json
 import os
