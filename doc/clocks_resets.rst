@@ -120,8 +120,8 @@ the route was read from the routed JSON and the SDF. ``clk_core`` reached
 window and SPI checks passed.
 
 General routing adds jitter at the PLL's input that no figure here covers.
-The output jitter that the timing notes assume holds for a reference on the
-dedicated input, so for PLL 2 it is an estimate.
+We take the output jitter of the timing notes to hold only for a reference on
+the dedicated input, so for PLL 2 it is an estimate.
 
 nextpnr chooses the DCCs of the four PLL and SPI clocks when it promotes
 them to the global network. In release 1.1 ``clk_core``, ``clk_sram_out`` and

@@ -193,8 +193,8 @@ uses the full range.
 ``J`` is the output clock period jitter that we take from the sysCLOCK PLL
 Timing section of the ECP5 and ECP5-5G Family Data Sheet (0.025 UI peak to
 peak below 100 MHz). No copy of the data sheet is kept with the project, and
-the figure was not checked against its current revision. It holds for a
-reference that enters on the PLL's dedicated input, which PLL 1 has since
+the figure was not checked against its current revision. We take it to hold
+only for a reference on the PLL's dedicated input, which PLL 1 has since
 commit 86de54e (clock and reset plan). ``clk_core`` and ``clk_sram_out`` come
 from the same VCO, so an interval between two of their edges of up to one
 period can be off by ``J``/2 either way, and one of up to two periods by
