@@ -12,11 +12,12 @@ BUS_RTL    := swb_sched.v swb_sched_skid.v swb_sched_eq.v swb_secded_enc.v swb_s
 BUS_TB     := tb/unit/bus/tb_bus.sv tb/top/swb_tb_sram.sv tb/top/swb_tb_sram_chip.sv \
               tb/top/swb_tb_transport.sv
 
-# Bounds from the specification: cycles between two grants of a backlogged
-# stream (Per-stream service) and the write reply bound of the scheduler for
-# 65 words with the fix queue and the mailbox in every round (Reply latency).
-BUS_SERVICE_BOUND ?= 57
-BUS_REPLY_BOUND   ?= 3705
+# Bounds from the specification. Between two grants a backlogged stream
+# waits at most one round of 48 cycles with a due scrub and one hazard stall
+# of 16 (Per-stream service). A 65-word write takes at most 3,271 cycles at
+# the scheduler (Reply latency).
+BUS_SERVICE_BOUND ?= 64
+BUS_REPLY_BOUND   ?= 3271
 
 .PHONY: bus-build bus-test bus-load bus-load-bad
 

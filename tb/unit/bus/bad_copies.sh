@@ -32,7 +32,6 @@ run() {
 }
 
 # IDLE CYCLE AFTER EVERY ACCESS
-# The saturation run's service bar is left out, because the design misses it.
 build_copy idle || exit 1
 run idle mix
 run idle saturate
@@ -68,7 +67,8 @@ head -n 1000 "$folder/merge/mix/bus.trc" > "$folder/cut.trc"
 sed '500a B 123 ? 0 0 0' "$folder/merge/mix/bus.trc" > "$folder/garbled.trc"
 for case in "cut:no END record" "garbled:cannot read 'B 123 ?"; do
     trace=${case%%:*}
-    python3 tb/unit/bus/bus_report.py "$folder/$trace.trc" --name "$trace" > "$folder/$trace.txt" 2>&1
+    python3 tb/unit/bus/bus_report.py "$folder/$trace.trc" --name "$trace" --service-bound "$service" \
+        > "$folder/$trace.txt" 2>&1
     if [ $? -ne 0 ] && grep -q "^FAIL $trace: .*${case#*:}" "$folder/$trace.txt"; then
         echo "$trace trace: $(tail -1 "$folder/$trace.txt")"
     else

@@ -98,7 +98,7 @@ def main():
     parser.add_argument("--packet-bound", type=int, default=0,
                         help="bar on the packet time in cycles (packet mode)")
     parser.add_argument("--efficiency", type=float, default=0.70, help="bar on accesses per cycle (saturate)")
-    parser.add_argument("--service-bound", type=int, default=57,
+    parser.add_argument("--service-bound", type=int, required=True,
                         help="bar on the cycles between two grants of a backlogged stream")
     parser.add_argument("--out", help="markdown table of the figures")
     args = parser.parse_args()

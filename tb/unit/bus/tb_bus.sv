@@ -31,6 +31,7 @@ module tb_bus;
   int    hot_ppm;                        // share of packets on the shared hot words
   int    mailbox_gap;                    // cycles from a mailbox done to its next start
   int    trace_fd;
+  longint unsigned rng;
 
   initial begin
     if (!$value$plusargs("mode=%s", mode)) mode = "mix";
@@ -54,8 +55,6 @@ module tb_bus;
 
   // RANDOM NUMBERS
   // A private generator, so a run depends only on its seed.
-  longint unsigned rng;
-
   function automatic int unsigned random32();
     rng ^= rng << 13;
     rng ^= rng >> 7;
@@ -287,7 +286,8 @@ module tb_bus;
   wire [18:0] cmp_v    = u_sched.cmp_v;
   wire [18:0] gnt_q    = u_sched.gnt_q;
   wire [18:0] gnt_qq   = u_sched.gnt_qq;
-  wire [18:0] reads    = u_sched.reads;
+  wire [7:0]  mrg_d    = u_sched.mrg_d;
+  wire [1:0]  shared_open = u_sched.shared_open;
   wire [18:0] sel_hit  = u_sched.sel_hit;
   wire [8:0]  calendar = u_sched.calendar;
   wire [11:0] valid_vec = u_sched.valid_vec;
@@ -739,7 +739,9 @@ module tb_bus;
       logic [18:0] would;
       for (int r = 0; r < 19; r++) begin
         automatic bit hit = |(match_q[r*12 +: 12] & valid_vec) || sel_hit[r];
-        would[r] = cmp_v[r] && !gnt_q[r] && !gnt_qq[r] && !hit && !calendar[3] && calendar[2] && reads[r];
+        automatic bit open = r < 17 || shared_open[r - 17];
+        would[r] = cmp_v[r] && !gnt_q[r] && !gnt_qq[r] && (r < 8 && mrg_d[r] || !hit) && open &&
+                   !calendar[3] && calendar[2];
       end
       for (int k = 4; k > 0; k--) judge_lost[k] = judge_lost[k-1];
       judge_lost[0] = elig_d == '0 && would != '0;

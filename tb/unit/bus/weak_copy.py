@@ -9,13 +9,11 @@ import sys
 # copy that is silently the same as the design.
 COPIES = {
     # The turnaround rule applied as a fixed idle cycle after every access:
-    # every grant holds back the next one, and no access follows a write-back.
+    # every grant holds back the next one, as a full write does. No access
+    # follows a write-back in the design already.
     "idle": [
         ("assign stall = |(pop_gnt & full_q);", "assign stall = |pop_gnt;"),
-        ("elig_d[i] = hit ? mrg_d[i] : !calendar[3] && !(calendar[2] && reads[i]);",
-         "elig_d[i] = hit ? mrg_d[i] : !calendar[3] && !calendar[2];"),
-        ("elig_d[i] = !hit && !calendar[3] && !(calendar[2] && reads[i]);",
-         "elig_d[i] = !hit && !calendar[3] && !calendar[2];"),
+        ("calendar_clear = !calendar[3] && !calendar[2];", "calendar_clear = !calendar[3] && !calendar[2];"),
     ],
     # Fixed priority instead of round-robin: the pointer is reset after every
     # grant, so the lowest eligible requester wins.
