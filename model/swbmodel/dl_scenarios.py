@@ -283,15 +283,18 @@ def build_dl_wrap(run, rng, size):
 # EARLY END
 
 STOP_PHASES = ("inside", "last", "race", "between")
+BOUNDARY_FRAMES = 6
 
 
 def build_dl_stop_phase(run, rng, size):
     """A stop at every phase: the stop input on downlink 0, a host stop on downlink 1.
 
     Rounds aim at the middle of frame 2, the middle of the last frame, just
-    after the last frame and the idle flag after frame 1. Downlink 0's script
+    after the last frame and the idle flag after a frame. Downlink 0's script
     counts frames, so the round whose count is uncertain (between) comes last
-    before a round of whole blocks.
+    before a round of whole blocks. The host cannot place its stop to the
+    1.6 us between two frames, so in that round downlink 1 sends 1-byte
+    frames, a third of whose line time lies between frames.
     """
     area = Area(run)
     count = size["frames"]
@@ -300,6 +303,9 @@ def build_dl_stop_phase(run, rng, size):
         pair = []
         for k in (0, 1):
             sizes = sizes_between(rng, size, count)
+            if phase == "between" and k == 1:
+                # 1-byte frames, so that a third of the line is the gap between two
+                sizes = [1] * BOUNDARY_FRAMES
             pair.append(plan(run, area, rng, k, payloads_of(rng, sizes), k == 0))
         rounds.append((phase, pair))
     written(run, size["background"], rng)
@@ -339,7 +345,7 @@ def build_dl_stop_phase(run, rng, size):
             # Host stop, timed from the end of the start write
             times = frame_times(second.payloads, start_second)
             target = {"inside": (times[1][0] + times[1][1]) / 2,
-                      "between": times[0][1] + 4 * hdlc.BIT_NS,
+                      "between": times[BOUNDARY_FRAMES // 2 - 1][1] + 4 * hdlc.BIT_NS,
                       "last": (times[-1][0] + times[-1][1]) / 2,
                       "race": times[-1][1] + 4 * hdlc.BIT_NS}[phase]
             sequence.until(target - WRITE_NS)
