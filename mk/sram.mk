@@ -7,7 +7,7 @@ SRAM_TB    := tb/unit/sram/tb_sram.v tb/unit/sram/nobl_sram.v
 SRAM_SRC   ?= rtl
 SRAM_SEEDS ?= 1 2 3
 
-.PHONY: sram-lint sram-test sram-plant sram-ooc sram-io sram-resets
+.PHONY: sram-lint sram-test sram-plant sram-top-plant sram-ooc sram-io sram-resets
 
 sram-lint:
 	verilator --lint-only -Wall -Irtl tb/unit/sram/lint.vlt --top-module swb_sram \
@@ -50,6 +50,12 @@ sram-test:
 # Every planted bug must make sram-test fail.
 sram-plant:
 	bash tb/unit/sram/plant.sh $(SRAM_BUILD)/plant
+
+# The top-level SRAM models against two bad copies, outside CI: a scheduler
+# without the turnaround rule must show contention at the SRAM pins in
+# traffic, and a bench that ignores stuck bits must fail sram_stuck.
+sram-top-plant:
+	bash tb/unit/sram/top_plant.sh $(SRAM_BUILD)/top_plant
 
 sram-ooc:
 	mkdir -p $(SRAM_BUILD)/ooc

@@ -336,8 +336,9 @@ module swb_tb_sram_chip #(
   int      contentions = 0;
   int      fpga_windows = 0;
   int      sram_windows = 0;
-  realtime fpga_off_at = 0.0;
-  realtime sram_off_at = 0.0;
+  realtime fpga_on_at = 0.0, fpga_off_at = 0.0;
+  realtime sram_on_at = 0.0, sram_off_at = 0.0;
+  realtime fpga_gap = -1.0, sram_gap = -1.0;
   realtime gap_to_sram = 1.0e9;       // FPGA off to SRAM on, smallest seen
   realtime gap_to_fpga = 1.0e9;       // SRAM off to FPGA on, smallest seen
   bit      sram_on = 1'b0;
@@ -345,25 +346,34 @@ module swb_tb_sram_chip #(
   bit      both_on = 1'b0;
   realtime both_since = 0.0;
 
+  // A window and its hand-over count when the window ends, and only if it
+  // lasted. A four-state run shows the FPGA drive for zero time where the
+  // returned word arrives or leaves, and such a pulse must not count.
   always @(out_enable or fpga_drive) begin : drivers
     bit sram_now, fpga_now;
     sram_now = (out_enable === 1'b1);
     fpga_now = (fpga_drive === 1'b1);
 
-    if (sram_now && !sram_on) begin
+    if (!sram_now && sram_on && $realtime > sram_on_at) begin
       sram_windows++;
-      if (!fpga_now && check_enable && $realtime - fpga_off_at < gap_to_sram)
-        gap_to_sram = $realtime - fpga_off_at;
-    end
-    if (!sram_now && sram_on)
       sram_off_at = $realtime;
-    if (fpga_now && !fpga_on) begin
-      fpga_windows++;
-      if (!sram_now && check_enable && $realtime - sram_off_at < gap_to_fpga)
-        gap_to_fpga = $realtime - sram_off_at;
+      if (sram_gap >= 0.0 && sram_gap < gap_to_sram)
+        gap_to_sram = sram_gap;
     end
-    if (!fpga_now && fpga_on)
+    if (!fpga_now && fpga_on && $realtime > fpga_on_at) begin
+      fpga_windows++;
       fpga_off_at = $realtime;
+      if (fpga_gap >= 0.0 && fpga_gap < gap_to_fpga)
+        gap_to_fpga = fpga_gap;
+    end
+    if (sram_now && !sram_on) begin
+      sram_on_at = $realtime;
+      sram_gap = (fpga_now || !check_enable) ? -1.0 : $realtime - fpga_off_at;
+    end
+    if (fpga_now && !fpga_on) begin
+      fpga_on_at = $realtime;
+      fpga_gap = (sram_now || !check_enable) ? -1.0 : $realtime - sram_off_at;
+    end
 
     if (sram_now && fpga_now && !both_on)
       both_since = $realtime;
