@@ -10,7 +10,9 @@ ROOT = Path(__file__).resolve().parents[2]
 
 # The judge already leaves out the grants of the last three cycles (the one
 # in ARB through elig_q, gnt_q and gnt_qq), so a requester waits four cycles.
-JUDGE = "    elig_d = elig_d & cmp_v & ~gnt_q & ~gnt_qq & ~{3'b000, rf_req, 8'h00} & {NREQ{!quiesce}};\n"
+# The term goes before the semicolon that ends the statement, which may run
+# over more than one line.
+JUDGE = "    elig_d = elig_d & cmp_v & ~gnt_q & ~gnt_qq"
 DECLARE = "  reg               hit;\n"
 
 # Each fault: (text to add after the declarations, extra term of the judge)
@@ -51,8 +53,9 @@ def main(argv=None):
     if text.count(JUDGE) != 1 or text.count(DECLARE) != 1:
         print(f"FAIL {sched}: the judge line or the declaration to patch is not there once")
         return 1
+    end = text.index(";", text.index(JUDGE))
+    text = text[:end] + term + text[end:]
     text = text.replace(DECLARE, DECLARE + "\n" + added)
-    text = text.replace(JUDGE, JUDGE.replace("{NREQ{!quiesce}};", "{NREQ{!quiesce}}" + term + ";"))
     sched.write_text(text)
     print(f"{out}: swb_sched.v with fault {args.fault}")
     return 0
