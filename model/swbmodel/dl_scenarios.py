@@ -892,8 +892,10 @@ def build_dl_order(run, rng, size):
     - Downlink 0 reads a block while links 2 and 3 each send one masked write
       over a run of its first words, timed to end about when the block
       starts, so that their read-modify-writes and the engine's reads of the
-      same words meet in the hazard table. Length bytes keep their value, and
-      every read word must be its old or its new value.
+      same words meet in the hazard table. The offsets are set from the issue
+      trace of a bench run, since the generator's link timing is rough. Length
+      bytes keep their value, and every read word must be its old or its new
+      value.
     - Downlink 1: link 4 writes a block, then a flag word once its reply has
       come. The host reads the flag through the mailbox, then starts the
       block, which must carry the new data.
@@ -927,7 +929,7 @@ def build_dl_order(run, rng, size):
             new = bytes(lanes[i] if mask >> i & 1 else old[i] for i in range(8))
             mix[str(word)] = [old.hex(), new.hex()]
             groups.append((mask, lanes))
-        # The packet ends its offset before the start, as the generator times both
+        # The packet ends at its offset from the start, as the generator times both
         packet_ns = (pk.HEADER_BYTES + 9 * count + 2) * CHARACTER_NS
         writer.wait_link(run.links[0])
         writer.delay(DL_START_NS + size["hazard_offsets_ns"][side] - packet_ns)
