@@ -555,25 +555,23 @@ Open weaknesses
      - ``make lint``, ``make link-test`` (8293d85)
      - fixed
    * - W15
-     - A merging write needs no bus slot, so it is judged eligible while the
-       write-back calendar holds back every head that reads, and its grant
-       moves the round-robin pointer past those heads. With every slot stream
+     - A merging write needs no bus slot, so it was judged eligible while the
+       write-back calendar held back every head that reads, and its grant
+       moved the round-robin pointer past those heads. With every slot stream
        backlogged at the worst-case mix, read streams waited up to 129 cycles
-       between grants at 5f91cf8 (seed 1), against the derived round. With
-       65-word packets on seed 2, stream 3 merged in every round for 441
-       cycles while streams 4 to 6 took most grants. At b8e4739 a scrub grant
-       also moved the pointer above requester 16 (71 cycles on seed 1, 109 on
-       seed 3), which 92e4388 removed.
-     - None yet. The per-stream bound and the write reply bound of Reply
-       latency rest on the round, so neither holds while a merge moves the
-       pointer. A trial copy of 5f91cf8 that keeps the pointer at a merge
-       grant waited at most 51 cycles (saturation, seed 1), 56 (packets,
-       seed 2) and 61 (saturation, seed 2, a read that also stalled on a
-       hazard entry). The worst-case mix stays within 45 cycles, and 65-word
-       packets completed within 2,297 cycles on four seeds against 3,705.
+       between grants at 5f91cf8 (seed 1) against the derived round, and 441
+       cycles with 65-word packets (seed 2), where stream 3 merged in every
+       round. At b8e4739 a scrub grant also moved the pointer above
+       requester 16 (71 cycles on seed 1, 109 on seed 3), which 92e4388
+       removed.
+     - No head, merges and full writes included, is judged eligible for the
+       ISS cycle of a write-back or the one after it (64026fa). At d179fcf
+       the backlogged streams waited at most 62 cycles on seeds 1 to 4, with
+       a hazard stall, against 64.
      - ``make bus-load`` (saturation and packet runs, bar on the interval
-       between grants of a backlogged stream), ``runs/bus_load.md``
-     - open
+       between grants of a backlogged stream), ``runs/bus_load.md``,
+       ``sched-test`` (merge chase of ``sched-round``)
+     - fixed (64026fa)
 
 Corrections to the plan's figures
 ---------------------------------

@@ -1139,11 +1139,11 @@ from scrubs.
   (85%).
 - A full write always loses one slot, to the held grant.
 
-The bus load bench measured these figures (``make bus-load`` at 5f91cf8,
+The bus load bench measured these figures (``make bus-load`` at d179fcf,
 seed 1, ``runs/bus_load.md``). Under the worst-case mix the bus carried
-60.9 M accesses/s (67.7% of cycles), and 11.1 M slots/s were lost to the
-turnaround rule. With every slot stream backlogged the efficiency was 94.8%,
-not 74.9%, with 4.3 M slots/s lost at 28.5 M write-backs/s. Round-robin
+61.5 M accesses/s (68.3% of cycles), and 11.3 M slots/s were lost to the
+turnaround rule. With every slot stream backlogged the efficiency was 95.0%,
+not 74.9%, with 4.1 M slots/s lost at 28.4 M write-backs/s. Round-robin
 grants the eight write streams one after another, so their write-backs
 follow in one run and only the cycle after the last one is lost. The 74.9%
 stays the figure that the design relies on.
@@ -1204,20 +1204,17 @@ entry's grant, until the entry has retired (cycle 4+K) and the head has been
 compared and judged again, and then up to one round. We count one stall for
 every word. This is derived, not measured.
 
-The bus load bench (``make bus-load``, ``runs/bus_load.md``) measured the
-interval between two grants of a stream whose next word was already waiting.
-At b8e4739, where a scrub grant still set the round-robin pointer above
-requester 16, it reached 57 cycles under the worst-case mix and 71 with
-every stream backlogged (seed 1). At 5f91cf8, with the shared position, it
-reached 45 cycles under the worst-case mix, 129 with every stream backlogged
-(seed 1) and 441 with 65-word write packets (seed 2).
-
-The remaining cause is the merge. A write that merges into an entry needs no
-bus slot, so it is judged eligible while the write-back calendar holds back
-every head that reads, and its grant moves the pointer past those heads.
-When a few streams write the same words, one of them can merge at the end
-of every round, and the round shrinks to the streams just above it. A round
-can therefore last far longer than derived here (design review W15).
+The bus load bench (``make bus-load`` at d179fcf, ``runs/bus_load.md``)
+measured the interval between two grants of a stream whose next word was
+already waiting, against one wait of 48 cycles and one hazard stall, 64
+cycles. On seeds 1 to 4 it reached at most 35 cycles under the worst-case
+mix, 62 with every stream backlogged and 56 with 65-word write packets and
+the fix queue and the mailbox always waiting. The 62 cycles came with a
+hazard stall. A 65-word write took at most 2,182 cycles from its offer to
+its last completion, against the 3,271 of Reply latency. Before a merge was
+kept off the cycles next to a write-back, a write that merged there moved
+the pointer past the heads held back, and backlogged streams waited up to
+129 cycles (design review W15).
 
 Reply latency
 ~~~~~~~~~~~~~

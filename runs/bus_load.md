@@ -1,24 +1,26 @@
 # Scheduler and SRAM path at the worst-case bus load
 
 No earlier run loaded the scheduler with the worst case of the requirements,
-because eight links bring about 51 M slots/s. We ran the bus load bench on
-two schedulers:
+because eight links bring about 51 M slots/s. The bus load bench ran on three
+schedulers, each with
 
 ```
-scripts/run_commit.sh b8e4739 bus-load
-scripts/run_commit.sh b8e4739 bus-load-bad
-scripts/run_commit.sh 5f91cf8 bus-load
-scripts/run_commit.sh 5f91cf8 bus-load-bad
+scripts/run_commit.sh COMMIT bus-load
+scripts/run_commit.sh COMMIT bus-load-bad
 ```
 
-b8e4739 has the arbiter in which a scrub grant moves the round-robin pointer.
-5f91cf8 has the scheduler of 92e4388, where the fix queue and the mailbox
-share one position and a due scrub leaves the pointer alone. Every run was in
-Verilator 5.046 on seed 1. `bus-load` took 1 min 44 s (b8e4739) and 1 min
-47 s (5f91cf8) with its build and failed on both, because runs miss the
-service bar (below). `bus-load-bad` took 4 min 53 s at b8e4739 with the
-idle, priority and merge copies, and 6 min 4 s at 5f91cf8 with all five
-copies of `bad_copies.sh`, and passed on both.
+in Verilator 5.046 on seed 1, and seeds 2 to 4 ran each run with
+`run_bus.sh` on the same build.
+
+| Commit | Scheduler | `bus-load` |
+|---|---|---|
+| b8e4739 | a scrub grant moves the round-robin pointer | fails: service bar in the saturation and packet runs |
+| 5f91cf8 | RTL of 92e4388: fix queue and mailbox share one position, a due scrub leaves the pointer | fails: service bar in the saturation run, and in the packet run of seed 2 |
+| d179fcf | RTL of 64026fa: no head is judged eligible next to a write-back, merges included | passes on seeds 1 to 4 |
+
+`bus-load` takes about 1 min 45 s with its build. `bus-load-bad` passed on
+every commit, in 4 min 53 s at b8e4739 (three copies) and in 6 min 4 s at
+5f91cf8 and d179fcf (five copies).
 
 ## Bench
 
@@ -56,47 +58,46 @@ Each run lasts 182,000 cycles, and every figure covers cycles 2,000 to
 | saturate | every slot stream backlogged with the same mix |
 | packet | every write stream sends 65-word packets with partial masks, the next one offered when the last word of the previous has completed; reads backlogged, mailbox partial writes back to back, flips on half the read words |
 
-| Run | b8e4739 | 5f91cf8 |
-|---|---|---|
-| mix | pass, 72 bars | pass, 72 bars |
-| saturate | 8 of 19 bars missed (service) | 9 of 19 bars missed (service) |
-| packet | 5 of 20 bars missed (service) | pass, 20 bars |
-
-## Bus use at 5f91cf8
+## Bus use at d179fcf
 
 | Kind, M slots/s | mix | saturate | packet |
 |---|---|---|---|
-| slot reads | 20.30 | 27.86 | 27.34 |
-| read-modify-write reads of partial writes | 19.80 | 28.15 | 27.23 |
-| write-backs | 20.05 | 28.45 | 28.93 |
+| slot reads | 19.81 | 28.11 | 27.34 |
+| read-modify-write reads of partial writes | 20.27 | 28.10 | 27.27 |
+| write-backs | 20.53 | 28.43 | 28.97 |
 | scrub reads | 0.35 | 0.35 | 0.35 |
-| fix reads | 0.15 | 0.21 | 0.85 |
-| mailbox reads, read-modify-writes and full writes | 0.29 | 0.28 | 0.85 |
-| reserved write-back slots left empty | 0.35 | 0.35 | 0.36 |
-| idle, lost to the turnaround rule | 11.07 | 4.31 | 4.01 |
-| idle, other requests present | 12.68 | 0.02 | 0.07 |
-| idle, no request present | 4.96 | 0.00 | 0.00 |
-| accesses per cycle | 67.7% | 94.8% | 95.1% |
+| fix reads | 0.17 | 0.24 | 0.85 |
+| mailbox reads, read-modify-writes and full writes | 0.29 | 0.29 | 0.85 |
+| reserved write-back slots left empty | 0.35 | 0.35 | 0.37 |
+| idle, lost to the turnaround rule | 11.31 | 4.11 | 3.99 |
+| idle, other requests present | 12.29 | 0.01 | 0.01 |
+| idle, no request present | 4.62 | 0.00 | 0.00 |
+| accesses per cycle | 68.3% | 95.0% | 95.2% |
 
 A slot counts as lost to the turnaround rule when JUDGE found no eligible
-head but would have found one without the rule, or when a full write in POP
-held back a grant that was not a merge. The mix offered 19.80 M
-partial-write words/s and 20.29 M read words/s, and every stream's served
-words were within 0.16% of its offered words (0.2% at b8e4739). Every
-offered word was served by the end of the drain.
+head but would have found one without the write-back in the cycle before
+its ISS cycle, or when a full write in POP held back a grant that was not a
+merge. The mix offered 20.26 M partial-write words/s and 19.81 M read
+words/s, and every stream's served words were within 0.17% of its offered
+words. Every offered word was served by the end of the drain.
 
 ## Figures against the derived ones
 
-| Figure | Derived | b8e4739 | 5f91cf8 |
-|---|---|---|---|
-| efficiency at saturation | 74.9% (bar 70%) | 95.4% | 94.8% |
-| slots lost to the turnaround rule at saturation | 15.8 M/s expected, 20.35 M/s at worst | 3.76 M/s at 29.0 M write-backs/s | 4.31 M/s at 28.45 M write-backs/s |
-| accesses under the worst-case load | 60.7 M/s, 67.4% | 68.1% | 67.7% |
-| longest interval between grants of a backlogged stream, mix | 57 cycles | 57 | 45 |
-| same, saturate | 57 cycles | 71 | 129 |
-| same, packet | 57 cycles | 72 | 53 |
-| 65-word write, offer to last completion | 3,705 cycles (41.2 µs) | 2,245 cycles (24.94 µs) | 2,245 cycles (24.94 µs) |
-| interval between scrub grants | 271 cycles | 266 | 265 |
+The bars are the specification's: 57 cycles between grants and 3,705 cycles
+for a 65-word write at b8e4739 and 5f91cf8, and 64 cycles (a wait of 48 and
+one hazard stall of 16) and 3,271 cycles at d179fcf, whose specification is
+that of 972968a.
+
+| Figure | Derived | b8e4739 | 5f91cf8 | d179fcf |
+|---|---|---|---|---|
+| efficiency at saturation | 74.9% (bar 70%) | 95.4% | 94.8% | 95.0% |
+| slots lost to the turnaround rule at saturation, M/s | 15.8 expected, 20.35 at worst | 3.76 | 4.31 | 4.11 |
+| accesses under the worst-case load | 67.4% | 68.1% | 67.7% | 68.3% |
+| longest interval between grants, mix | 57, then 64 | 57 | 45 | 35 |
+| same, saturate | 57, then 64 | 71 | 129 | 62 |
+| same, packet | 57, then 64 | 72 | 53 | 56 |
+| 65-word write, offer to last completion | 3,705, then 3,271 | 2,245 | 2,245 | 2,182 (24.24 µs) |
+| interval between scrub grants | 271 | 266 | 265 | 266 |
 
 The efficiency is far above the derived figure because round-robin grants
 the eight write streams one after another. Their write-backs then follow
@@ -104,56 +105,64 @@ nine cycles later in one run, and only the cycle after the last one of a run
 is lost. The derivation charged a lost slot to every write-back.
 
 The 65-word figure is taken at the slot interface and leaves out the 1 µs of
-receive path, admission and reply that Reply latency adds. Its bar, 65 x 57
-cycles (`BUS_REPLY_BOUND`), is that of Reply latency as committed at both
-commits. In the packet run of b8e4739 the fix queue held a request in 99.8%
-of the samples and the mailbox in 99.4%, and each was granted about once a
-round (3.16 and 3.10 M/s). At 5f91cf8 they share a position that sits out
-every other pass, so each was granted at 0.85 M/s while it held a request in
-99.9% and 99.4% of the samples.
+receive path, admission and reply that Reply latency adds. In the packet run
+of d179fcf the fix queue held a request in 99.9% of the samples and the
+mailbox in 99.5%. They share one position that sits out every other pass, so
+each was granted at 0.85 M/s. At b8e4739, where each had a position of its
+own, they were granted at 3.16 and 3.10 M/s.
 
-## Streams at 5f91cf8
+| Seed at d179fcf | saturate: longest interval | packet: longest interval | packet: longest 65-word write |
+|---|---|---|---|
+| 1 | 62 | 56 | 2,182 |
+| 2 | 53 | 53 | 2,079 |
+| 3 | 51 | 55 | 2,174 |
+| 4 | 62 | 56 | 2,153 |
+
+The mix passed on every seed, with at most 35 cycles between grants. The
+62-cycle intervals belong to reads that also stalled on a hazard entry.
+
+## Streams at d179fcf
 
 | Stream | mix: grants, M/s | mix: wait, head to grant | mix: completion | saturate: interval | packet: interval |
 |---|---|---|---|---|---|
-| write 0 | 2.54 | 43 | 236 | 114 | 31 |
-| write 1 | 2.44 | 28 | 311 | 114 | 31 |
-| write 2 | 2.43 | 23 | 409 | 44 | 31 |
-| write 3 | 2.41 | 24 | 278 | 44 | 31 |
-| write 4 | 2.65 | 24 | 254 | 44 | 31 |
-| write 5 | 2.51 | 21 | 304 | 44 | 30 |
-| write 6 | 2.32 | 22 | 325 | 35 | 51 |
-| write 7 | 2.50 | 20 | 255 | 45 | 50 |
-| read 0 | 2.43 | 32 | 330 | 57 | 51 |
-| read 1 | 2.50 | 26 | 387 | 124 | 36 |
-| read 2 | 2.55 | 26 | 261 | 124 | 31 |
-| read 3 | 2.53 | 27 | 257 | 129 | 31 |
-| read 4 | 2.63 | 27 | 315 | 129 | 53 |
-| read 5 | 2.59 | 37 | 299 | 129 | 31 |
-| read 6 | 2.55 | 30 | 268 | 129 | 32 |
-| read 7 | 2.52 | 37 | 287 | 129 | 32 |
+| write 0 | 2.44 | 28 | 345 | 31 | 31 |
+| write 1 | 2.45 | 33 | 310 | 31 | 31 |
+| write 2 | 2.35 | 25 | 331 | 30 | 31 |
+| write 3 | 2.62 | 22 | 365 | 30 | 31 |
+| write 4 | 2.60 | 21 | 370 | 30 | 31 |
+| write 5 | 2.66 | 22 | 404 | 29 | 30 |
+| write 6 | 2.49 | 22 | 292 | 37 | 37 |
+| write 7 | 2.65 | 20 | 401 | 47 | 38 |
+| read 0 | 2.48 | 20 | 252 | 62 | 51 |
+| read 1 | 2.53 | 29 | 349 | 36 | 39 |
+| read 2 | 2.31 | 29 | 269 | 49 | 31 |
+| read 3 | 2.43 | 27 | 355 | 30 | 30 |
+| read 4 | 2.60 | 29 | 300 | 51 | 31 |
+| read 5 | 2.56 | 26 | 366 | 30 | 31 |
+| read 6 | 2.46 | 25 | 370 | 32 | 56 |
+| read 7 | 2.45 | 25 | 317 | 32 | 32 |
 
 Times are in cycles. The wait runs from the first CMP cycle of a word at the
 head of its skid FIFO to its grant, and the completion from its offer to its
 write completion or read data at the queue. The interval is taken between
 two grants of a stream whose next word was already at the head.
 
-| Queue, peak in the mix at 5f91cf8 | Entries |
+| Queue, peak in the mix at d179fcf | Entries |
 |---|---|
-| write backlog, any stream | 23 |
-| read backlog, any stream | 27 |
+| write backlog, any stream | 26 |
+| read backlog, any stream | 19 |
 | skid FIFO, any channel | 8 of 8 |
 | fix queue | 2 of 8 |
 | hazard entries | 9 of 12 |
-| credits out, all slots | 67 of 128 |
+| credits out, all slots | 77 of 128 |
 
 Every queue of the mix ended (mean of the last 1,000 cycles) at or below its
-peak of the first half, on both commits.
+peak of the first half, on every commit.
 
-## Service bar
+## Service bar before 64026fa
 
-Backlogged streams wait longer than the 57 cycles of Per-stream service.
-From the saturation trace of 5f91cf8, with grants in order and `m` marking a
+Backlogged streams waited longer than the derived round until 64026fa. From
+the saturation trace of 5f91cf8, with grants in order and `m` marking a
 grant without an access of its own (a merge):
 
 ```
@@ -165,63 +174,42 @@ Read stream 11 waited 129 cycles there. Two causes were found:
 - At b8e4739 a scrub grant set the round-robin pointer above the scrubber,
   so the streams between the previous grant and requester 16 lost their
   turn. Every interval above 57 cycles of its seed 1 saturation run, and 18
-  of the 20 of its packet run, spans a scrub grant. 5f91cf8 no longer moves
-  the pointer at a scrub.
-- A write that merges into an entry takes no bus slot, so it is judged
-  eligible while the write-back calendar holds back every head that reads.
-  Its grant moves the pointer past those heads. Above, stream 0 merged at
-  the end of six successive rounds, and streams 9 to 15 waited each time.
-  This remains at 5f91cf8.
+  of the 20 of its packet run, spans a scrub grant. Its saturation run
+  reached 71 cycles on seed 1 and 70, 109 and 97 on seeds 2 to 4. 92e4388
+  leaves the pointer alone at a scrub.
+- A write that merges into an entry takes no bus slot, so it was judged
+  eligible while the write-back calendar held back every head that reads.
+  Its grant moved the pointer past those heads. Above, stream 0 merged at
+  the end of six successive rounds, and streams 9 to 15 waited each time. In
+  the packet run of 5f91cf8 on seed 2, streams 3 to 6 took 230 of the 253
+  grants of a 441-cycle wait, with stream 3 merging in every round.
 
-Seeds 2 to 4 were run at 5f91cf8 with `run_bus.sh` on the same build. The
-mix passed on every seed.
-
-| Seed | saturate: longest interval | packet: longest interval | packet: longest 65-word write |
-|---|---|---|---|
-| 1 | 129 | 53 | 2,245 |
-| 2 | 112 | 441 | 2,297 |
-| 3 | 58 | 53 | 2,031 |
-| 4 | 75 | 55 | 2,297 |
-
-In the 441 cycles of the longest wait in the packet run of seed 2, streams 3
-to 6 took 230 of 253 grants. Stream 3 merged in every round, and after the
-first rounds only streams 4 to 6 were granted between its merges. The write
-reply bound of Reply latency rests on the round, so this run does not show
-it either, although every 65-word write completed within 62% of it. The
-finding is W15 of the design review, and the scheduler is not changed here.
-At b8e4739, seeds 2 to 4 of the saturation run reached 70, 109 and 97
-cycles.
-
-A trial copy of 5f91cf8 in which the round-robin pointer stays where it is
-at a merge grant (the enable gets `!(|(gnt[7:0] & arb_merge))`) waited at
-most 51 cycles in the saturation run of seed 1, 56 in the packet run of
-seed 2 and 61 in the saturation run of seed 2. The 61 cycles belong to a
-read that also stalled on a hazard entry, and they still miss the 57-cycle
-bar.
-The trial was built in the bench's folder and is not part of any target.
+A trial copy of 5f91cf8 in which the pointer stayed where it was at a merge
+grant waited at most 51, 56 and 61 cycles in those runs. 64026fa instead
+keeps every head, merges included, from the ISS cycle of a write-back and
+the one after it. The finding is W15 of the design review.
 
 ## Weakened copies
 
-The copies of 5f91cf8, each made by `weak_copy.py` from `rtl/`:
+The copies of d179fcf, each made by `weak_copy.py` from `rtl/`:
 
 | Copy | Change in `swb_sched.v` | What it missed |
 |---|---|---|
-| idle | every grant holds back the next, no access after a write-back | mix: served 73 to 81% of offered words, backlogs grew to 1,343 words (47 bars); saturate: efficiency 51.8%; packet: 4,197 cycles against 3,705 |
-| priority | the round-robin pointer is reset after every grant | mix: read 7 waited up to 1,018 cycles between grants (12 bars) |
-| scrub | the scrubber takes its turn in the round instead of going first | saturate: 19 scrub grants in the run, the longest interval 181,922 cycles |
+| idle | every grant holds back the next, as a full write does | mix: served 73 to 80% of offered words, backlogs grew to 1,411 words (33 bars); saturate: efficiency 51.8%; packet: 3,921 cycles against 3,271 |
+| priority | the round-robin pointer is reset after every grant | mix: read 7 waited up to 741 cycles between grants (12 bars) |
+| scrub | the scrubber takes its turn in the round instead of going first | saturate: longest interval between scrub grants 182,520 cycles |
 | credit | every write credit of a slot also goes to the next slot up | mix: credit errors from cycle 8 |
-| merge | a read-modify-write keeps the bytes read from memory | mix: data check, first at cycle 679 (read of 0x40016) |
+| merge | a read-modify-write keeps the bytes read from memory | mix: data check, first at cycle 676 (read of 0x40016) |
 
 The report also failed a trace cut after 1,000 lines ("no END record") and
-one with an unreadable bus record. At b8e4739 the idle copy reached 51.8%,
-the priority copy 1,370 cycles and the merge copy failed the data check.
+one with an unreadable bus record. At b8e4739 and 5f91cf8 the same copies,
+where they existed, missed their bars as well.
 
 ## CI target
 
 `make bus-test` runs 50,000 cycles of the mix. From a fresh checkout of
 b8e4739 it took 1 min 10 s of wall time with its build (two jobs) and passed
-with 0 of 72 bars missed. At ee8d7c8, with the SRAM model of 7718a12, it
-took 1 min 4 s and passed.
+with 0 of 72 bars missed, and 1 min 4 s at ee8d7c8.
 
 ## Not run
 
@@ -230,5 +218,6 @@ took 1 min 4 s and passed.
 - The queue's 64-byte overlap blocks (the bench checks words), the read
   buffer reservation and the host's own mailbox logic.
 - Any `SRAM_RD_LATENCY` other than 6 and any `SLOT_STAGES` other than 2.
-- The bounds of the shared-position derivation, which were not committed
-  with 92e4388. The bars are still 57 and 3,705 cycles.
+- The bench reads internal signals of `swb_sched` to classify idle cycles and
+  to check each credit against the grant in POP, so a renamed signal stops
+  its build.
