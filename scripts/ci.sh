@@ -37,7 +37,7 @@ icarus_job=$!
 stage lint make lint
 stage pytest python3 -m pytest -q tests
 stage constraints make constraints-check
-for unit in sched sram link slot host dl; do
+for unit in sched sram link slot host dl bus; do
     stage "$unit" make "$unit-test"
 done
 stage top make top-ci
