@@ -32,8 +32,9 @@ runner's ``--build`` option (variant B then goes to its ``vb`` folder). The
 Every run is started with ``+sram_turnaround_check``. The SRAM controller then
 prints a warning and counts every read presented in the cycle after a write,
 and the bench adds that count (``dut.u_sram.turnaround_reads``) to its errors.
-A netlist run has neither the counter nor the warning, so the rule is checked
-in RTL runs only.
+A netlist run has neither the counter nor the warning. There the same fault
+shows as contention at the SRAM pins, which the SRAM models check in every
+run (see SRAMs and board).
 
 Models
 ------
@@ -56,7 +57,8 @@ Models
    * - SRAM chip, two
      - ``swb_tb_sram_chip.sv``
      - contention at the SRAM pins, setup and hold of every input, unknown
-       control, address or write data on an access
+       control, address or write data on an access, more than 256 words with
+       stuck bits
    * - SRAM pair and board
      - ``swb_tb_sram.sv``, ``swb_tb_transport.sv``
      - the two chips seeing different accesses, one chip clock missing
@@ -171,16 +173,48 @@ X in Icarus and the inverted word in Verilator, so a sample at the wrong time
 gives wrong data in both.
 
 Every FPGA output reaches the SRAMs through the same delay, tCO + fl, so the
-chips see them undelayed in their own time frame. The SRAM outputs then take
-the whole round trip, tCO + 2 fl, back to the FPGA. We use the nominal figures
-(tCO 4.0 ns, fl 0.6 ns), so the return delay is 5.2 ns. ``+board_tco_ps`` and
-``+board_flight_ps`` change them. The FPGA's own drive is recovered from its
-side of the bus and passed to the SRAM side, where contention is checked.
+chips see them undelayed in their own time frame. The DQ drivers, data and
+enable, arrive the output skew sk later. The SRAM outputs then take the whole
+round trip, tCO + 2 fl, back to the FPGA. We use the nominal figures (tCO
+4.0 ns, fl 0.6 ns, sk 0.2 ns), so the return delay is 5.2 ns.
+``+board_tco_ps``, ``+board_flight_ps`` and ``+board_skew_ps`` change them. A
+board with ``+board_tco_ps=0`` gets no skew unless it is given.
+
+The records of ``flips.stim`` are applied at their time. A flip is XORed into
+the stored word once. A stuck bit is forced into the stored word from then on,
+at every write and flip, so reads and the image both show it, while the log
+shows each write as it was on the pins.
+
+Contention
+~~~~~~~~~~
+
+Each chip compares two drive enables: its own (clock path and OE path both
+on) and the FPGA's, which is on while any of the chip's 36 DQ pins carries a
+value other than z from the FPGA. The FPGA's drive is recovered from the FPGA
+side of the bus, with the returned SRAM word taken out, and reaches the chip
+sk later. Both on for 50 ps or more is one error of that chip. It counts in
+the SRAM figure of the closing line, so RTL and netlist runs fail on it alike.
+
+A read in the cycle after a write is seen this way. The SRAM turns on through
+``sram_oe_n`` at the clock edge at which our drivers turn off, and the skew
+makes the two overlap by 0.2 ns. Without the skew they would switch at the
+same instant and no overlap could be seen.
+
+At the end of the run each bench prints the drive windows and hand-overs it
+saw, for example (smoke, seed 1, bench of cd60cba on the RTL of 7c98313)::
+
+    SRAM: DQ driven 164 times by the FPGA and 818 times by the SRAMs, 0 contentions, closest hand-over 7.05 ns to the SRAMs and 2.06 ns to the FPGA
+
+The write-to-read hand-over is the margin φ + tKQLZ − sk of the SRAM interface
+timing note. The read-to-write one is T − φ − tKQHZ + sk, since the skew here
+delays our drivers.
 
 Contention is checked at the SRAM pins only. At the FPGA pins the bench shows
 the FPGA drive tCO early, so a check there would report the read-to-write
-turnaround falsely. In Verilator the check can miss an FPGA drive of all
-zeros, since Verilator resolves two drivers as their OR.
+turnaround falsely. While a returned SRAM word is on the FPGA side of the
+bus, an FPGA bit that drives the same value as that word cannot be told from
+it, so a chip misses an FPGA drive that equals the returned word on all its
+36 bits.
 
 End of run
 ----------
