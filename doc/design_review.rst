@@ -572,6 +572,20 @@ Open weaknesses
        between grants of a backlogged stream), ``runs/bus_load.md``,
        ``sched-test`` (merge chase of ``sched-round``)
      - fixed (64026fa)
+   * - W16
+     - Only the controller's own counter (``+sram_turnaround_check``) saw a
+       read in the cycle after a write (W2). The netlist smoke run has no such
+       counter, and the top-level SRAM models judged contention on pin values
+       with our drivers releasing DQ at the very instant that ``sram_oe_n``
+       turned the SRAM on, so they reported none (20 such reads at 7d27fcb).
+     - The board model delays our DQ drivers by the output skew (0.2 ns), and
+       each SRAM model counts an error whenever its own output enable and the
+       FPGA's drive are both on for 50 ps or more. Not seen: an FPGA drive
+       equal to the SRAM word that is returning on the FPGA side at the time.
+     - ``top-ci`` and every other top-level run, ``netlist-smoke``. A copy of
+       ``rtl/`` without the rule fails ``traffic`` with 486 contentions for
+       245 such reads (7718a12)
+     - fixed
 
 Corrections to the plan's figures
 ---------------------------------
