@@ -435,7 +435,10 @@ the read of every read-modify-write.
   instead would send it to the back of the round, and a read that always
   follows the same full-write stream could then wait for ever.
 - Simulation stops on a read in the cycle after a write, both in
-  ``swb_sched`` and in its testbench.
+  ``swb_sched`` and in its testbench. In the top-level testbench such a read
+  also shows as contention at the SRAM pins, because the board model delays
+  our DQ drivers by the output skew against ``sram_oe_n``. That check needs no
+  signal inside ``swb_top``, so it holds for the netlist as well.
 
 Errors in a read-modify-write
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
