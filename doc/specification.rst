@@ -402,14 +402,15 @@ A merge needs no bus slot, so it can be granted while ISS holds a write-back.
 Scheduler timing
 ~~~~~~~~~~~~~~~~
 
-Out of context at the 120 MHz target (``make sched-ooc`` at e9a1dda) the
-scheduler reaches 128.85 MHz on seed 1, 122.90 MHz on seed 2, 132.28 MHz on
-seed 3 and 130.01 MHz on seed 4, with 7,204 LUT4 and no EBR
+Out of context at the 120 MHz target (``make sched-ooc`` at 64026fa) the
+scheduler reaches 132.63 MHz on seed 1, 130.46 MHz on seed 2, 121.89 MHz on
+seed 3 and 130.58 MHz on seed 4, with 7,226 LUT4 and no EBR
 (``runs/ooc_sched.md``). The grant loads only registers beside the arbiter.
-The worst paths run from the grant in SEL to the entry it writes, from the
-eligibility through the carry chain and the turnaround hold back to the
-eligibility, and from the entry index at DEC through the entry's mask to
-``wc_err``. Most of their delay is routing.
+The turn and the skip of the shared position are registers beside JUDGE,
+and a scrub grant only holds the pointer, so nothing was added to ARB, POP or
+SEL for them. The worst paths run from the eligibility through the carry
+chain and the grant to the POP registers, and from the entry index at DEC
+through the entry's mask to ``wc_err``. Most of their delay is routing.
 
 Write-back calendar
 ~~~~~~~~~~~~~~~~~~~

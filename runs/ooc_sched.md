@@ -213,3 +213,43 @@ model-pipeline-bugs` (ten faults) pass on e9a1dda and its model.
 a8e7b70, on a working tree that also held other units' uncommitted edits. The
 four-state run (`make top-icarus`) and seeds other than 1 were not run at the
 top level.
+
+## Shared position and write-back hold
+
+Runs 16 and 17 follow the scheduler change for the write reply bound (review
+W12). The fix queue and the mailbox share one round-robin position, which
+sits out the pass after each of its grants, and a due scrub leaves the
+round-robin pointer where it was (92e4388). 64026fa adds that no head, merges
+and full writes included, is judged eligible for the ISS cycle of a
+write-back or the one after it, since a merge granted there moved the pointer
+past the heads that read (review W15). The turn, the skip and the pass detection are
+registers beside JUDGE that feed one more term into the eligibility of
+requesters 17 and 18. The pointer's enable lost its constant for the scrub.
+The carry chain, the grant and POP are unchanged.
+
+We ran `make sched-ooc` on seeds 1 to 4 for the scheduler before the change
+(05dd0b5, the last commit of `swb_sched.v` before it), for 92e4388 on seeds 1
+and 2 and for 64026fa on all four, each from a copy of its own files.
+
+| Run | Commit | LUT4 | TRELLIS_COMB | FF | DPR16X4 | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|---|---|---|
+| before | 05dd0b5 | 7,230 | 8,812 | 3,065 | 256 | 125.60 MHz | 123.64 MHz | 127.06 MHz | 127.53 MHz |
+| 16 | 92e4388 | 7,238 | 8,842 | 3,086 | 256 | 126.47 MHz | 127.70 MHz | not run | not run |
+| 17 | 64026fa | 7,226 | 8,830 | 3,086 | 256 | 132.63 MHz | 130.46 MHz | 121.89 MHz | 130.58 MHz |
+
+```
+05dd0b5 seed 2: pipe_ent, entry mask mux, dec_full, wc_err (LSR)   8.09 ns (2.12 logic, 5.97 routing)
+64026fa seed 3: elig_q, carry chain, grant, pop_gnt                 8.20 ns (2.67 logic, 5.53 routing)
+64026fa seed 2: elig_q, carry chain, grant, pop_gnt                 7.67 ns (2.79 logic, 4.88 routing)
+64026fa seed 4: pipe_ent, entry mask mux, dec_full, wc_err (LSR)   7.66 ns (1.94 logic, 5.72 routing)
+```
+
+Every seed meets 120 MHz. Seed 3 falls from 127.06 to 121.89 MHz on the
+carry chain path of run 15, whose logic the change leaves as it was, while
+seeds 1, 2 and 4 gain 3 to 7 MHz. We take this as placement spread. The
+change costs 21 flip-flops and no LUT4 on balance (7,226 against 7,230). The
+LUT4 counts come from yosys `stat`, TRELLIS_COMB from the nextpnr
+utilisation report.
+
+The top level was not placed and routed on these commits here. `make
+sched-test`, `make model-pipeline` and `make lint` pass on 64026fa.
