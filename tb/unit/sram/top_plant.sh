@@ -20,7 +20,7 @@ open(p, "w").write(s.replace(a, b))' "$@"
 copy=$work/rtl_noturn
 rm -rf "$copy"
 cp -r rtl "$copy"
-plant "$copy/swb_sched.v" ' && !(calendar[2] && reads[i]);' ';' 2 &&
+plant "$copy/swb_sched.v" 'calendar_clear = !calendar[3] && !calendar[2];' 'calendar_clear = !calendar[3];' 1 &&
 plant "$copy/swb_sched.v" 'assign stall = |(pop_gnt & full_q);' "assign stall = 1'b0;" 1 &&
 plant "$copy/swb_sched.v" 'if (acc_valid && !acc_write && acc_write_last) begin' "if (1'b0) begin" 1 ||
   missed=1
