@@ -702,6 +702,52 @@ The copy of the design that grants in one cycle of eight missed 29 of 32 rate
 bars. The copy that grants each requester once in eight cycles
 passed every check, because a link needs about a fifth of that rate.
 
+SRAM pin checks
+~~~~~~~~~~~~~~~
+
+We ran the contention check and the stuck bits as below, on seed 1.
+``top-ci`` and ``netlist-smoke`` used the tree of 7c98313, ``top-icarus`` the
+bench of cd60cba on the RTL of 7c98313, and ``make sram-top-plant`` the tree
+of 261ab5d.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``top-ci`` (Verilator)
+     - 15 of 15 pass with no contention. The closest hand-overs are 7.05 ns
+       to the SRAMs and 2.06 ns to the FPGA in 12 scenarios, as the SRAM
+       interface timing note derives them, and at least 51.5 ns and 35.4 ns
+       in flips, flip_merge and errors
+   * - ``top-icarus`` (smoke)
+     - pass, no contention, the same hand-overs. Icarus counts 2,227 drive
+       windows of ours against 164 in Verilator, because it cannot see our
+       drive while the returned word is unknown, which splits our windows
+   * - ``netlist-smoke``
+     - pass, 14,791 checks, every result file equal to the RTL run. The gate
+       run prints ``DQ driven 164 times by the FPGA and 818 times by the
+       SRAMs, 0 contentions`` with the same hand-overs, so the check sees both
+       drivers of the netlist
+   * - ``traffic`` on a copy of ``rtl/`` whose scheduler drops the turnaround
+       rule and its own stop (``sram-top-plant``)
+     - fails with 486 contentions for the 245 reads after a write that the
+       controller counts. Chip 1 caught all 245. Chip 0 missed 4, where the
+       word on its way back to the FPGA covered every bit that we drove high
+   * - ``sram_stuck`` (``sram-top-plant``)
+     - pass, 17,495 checks, 27 corrected and 1 uncorrectable decodes, 13 fixes
+   * - ``sram_stuck`` on a bench whose SRAM models ignore the ``S`` record
+       (``sram-top-plant``)
+     - fails, 16 reads and 4 image words differ from the replay
+
+In ``sram_stuck`` link 0 writes four words, and 20 µs after its mark one bit
+of each is stuck: a data bit and a check bit against the stored value, a data
+bit against it with a flip of another bit beside it, and a data bit at the
+stored value. Reads, a partial write and full writes follow, so that every
+read of the first two is corrected, the third reads uncorrectable until it is
+rewritten and corrected after, and the fourth reads clean until a full write
+turns its bit over.
+
 What was not run:
 
 - ``top-icarus`` on the bridge. Icarus needs about eight minutes to elaborate
@@ -709,7 +755,8 @@ What was not run:
   ``swb_sched.v``. The unknown-output check was only shown on the stand-in.
 - The full-load scenarios on seeds other than 1 since the POP stage, in
   Icarus or on the netlist, and under PLL lock loss, link disable or slot
-  reset. The turnaround check has no counterpart in a netlist run.
+  reset. A netlist run checks the turnaround rule only as contention at the
+  SRAM pins.
 - The netlist smoke test and the long scenarios. The ``reset_*`` scenarios
   and ``flip_merge`` were run on seeds 1 and 2 only outside ``top-ci``
   (``runs/top_resets.md``), and ``reset_device`` and ``reset_pll2`` fail
