@@ -236,7 +236,7 @@ module tb_sched_round;
                        owner[i] == FIX ? "fix queue" : "mailbox", times[i]));
       for (int s = 0; s < 16; s++) begin
         int n = count_between(s, times[i-1], times[i]);
-        if (n != 2 && !(chase && s == 2))
+        if (run_slots && n != 2 && !(chase && s == 2))
           fail($sformatf("%s: stream %0d had %0d grants between shared grants at %0d and %0d, expected 2",
                          phase, s, n, times[i-1], times[i]));
       end
@@ -252,7 +252,7 @@ module tb_sched_round;
     repeat (200) @(posedge clk);
     from = cycle;
     repeat (cycles) @(posedge clk);
-    if (fix_on && mailbox_on) begin
+    if (fix_on && mailbox_on && run_slots) begin
       check_rounds(phase, from);
       check_window(phase, from);
     end
@@ -281,6 +281,11 @@ module tb_sched_round;
     // of the round hold back every head that reads.
     chase = 1;
     run_phase("merge chase", 1, 1, 5000);
+
+    // With the slots idle no new pass begins, so the skip must end at once.
+    chase = 0;
+    run_slots = 0;
+    run_phase("slots idle", 1, 1, 2000);
 
     if (errors != 0) begin
       $display("FAIL tb_sched_round: %0d errors", errors);
