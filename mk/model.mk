@@ -1,6 +1,6 @@
 MODEL_BUILD     := build/model
 MODEL_RUN       := PYTHONPATH=$(CURDIR)/model $(PYTHON) -m
-MODEL_SCENARIOS := smoke traffic flag same_word read_clear drop flips flip_merge errors resets
+MODEL_SCENARIOS := smoke traffic flag same_word read_clear drop flips flip_merge errors resets sram_stuck
 SCENARIO        ?= smoke
 
 .PHONY: pymodel-test pymodel-gen pymodel-gen-long pymodel-selfcheck pymodel-check

@@ -32,7 +32,7 @@ TB_FILES = [
 
 CI_SCENARIOS = ["smoke", "traffic", "flag", "same_word", "read_clear", "drop", "flips",
                 "flip_merge", "errors", "resets", "reset_device", "reset_pll1", "reset_pll2",
-                "reset_link", "reset_slot"]
+                "reset_link", "reset_slot", "sram_stuck"]
 CI_SCENARIOS_B = ["dl_block", "dl_stop", "dl_error"]
 
 # Build parameters of swb_tb_top that a run.params file may set.
