@@ -439,3 +439,181 @@ Not run: the other scenarios and the sweeps of `make top-load`, seed 2 of
 `load_flips` (three failing write replies at 7c199f5) and `make
 slot-mutants`. The comment in `mk/load.mk` and the bench note still call
 `load_flips` a miss.
+
+## Variant B under full load and the write reply case, at 853b45c
+
+Variant B had no full-load run before. `load_b`, `load_b_flips` and
+`load_b_drop` run `load`, `load_flips` and `load_drop` on links 0 to 5 while
+both downlinks send blocks back to back, and `load_w12` builds the write reply
+bound's case in variant A (the bench note describes all four). We ran them on
+an export of 853b45c, which holds the scheduler of 64026fa and the
+specification of 972968a, in Verilator 5.046 on seed 1, with
+`scripts/run_commit.sh` and `RUN_ROOT` in our own build folder:
+
+```
+make top-load VARIANT=B LOAD_JOBS=3            9 min 41 s with the build, 2 passed, 1 failed
+python3 tests/run_top.py ci --scenario load_w12  1 passed
+make top-load-bad VARIANT=B                     8 min 42 s, exit 0 (grant8 misses its rate bars)
+python3 tests/run_top.py run --scenario load_w12 --timeout-scale 4 --rtl .../copies/grant8
+```
+
+| Scenario | Simulated | Simulation wall time | Checks passed | Result |
+|---|---|---|---|---|
+| load_b | 3,453 µs | 211 s | 662,267 | pass |
+| load_b_flips | 3,464 µs | 193 s | 659,124, 2 failed | miss: the downlink model, below |
+| load_b_drop | 3,694 µs | 191 s | 817,098 | pass |
+| load_w12 | 2,953 µs | 133 s | 646,661 | pass |
+
+The wall times are those of three runs sharing three cores with the build of
+the fourth.
+
+### Bars
+
+| Bar | Limit | load_b | load_b_flips | load_b_drop | load_w12 |
+|---|---|---|---|---|---|
+| load window | ≥ 1,000 µs | 1,151 | 1,154 | 1,621 | 1,188 |
+| share, whole window | ≥ 98% | 99.99 | 99.99 | 99.99 | 99.99 |
+| share, worst 100 µs | ≥ 98% | 99.95 | 99.95 | 99.95 | 99.95 |
+| credit stall | ≤ 2 µs | 0 | 0 | 0 | 0 |
+| gap inside a reply | ≤ 2 µs | 0.07 | 0.07 | 0.07 | 0.07 |
+| reply latency | ≤ 40 µs | 1.49 | 1.72 | 5.58 (0) | 12.35 (5) |
+| write reply latency | ≤ 34 µs | 1.42 | 1.72 | 5.58 (0) | 12.35 (5) |
+| SRAM bus busy | ≤ 70% | 42.8 | 43.3 | 41.3 | 47.4 |
+| scrub interval (cycles) | ≤ 79 | 72 | 73 | 70 | 73 |
+| other link at a drop | ≤ 50 µs | | | 0.07 | |
+| restart after a drop | ≤ 40 µs | | | 21.4, 21.4 | |
+| gap between downlink frames | ≤ 50 µs | 22.4 | 22.4 | 22.4 | |
+
+Both downlinks carried frames in 93.7 to 95.2% of the load window, 27 to 33
+frames each (57, 55 and 63 in the three runs), every one equal to the model's
+bit for bit, and every `DL_STATUS`, `DL_FRAMES` and `IRQ_STATUS` read and the
+`irq_n` pin gave the model's value. The longest gap between frames is the
+restart between two blocks. In
+`load_b_drop` link 0 was in Run again 21.4 µs after each drop, the other
+five links never stalled longer than 0.07 µs, and none of its 96 accepted
+writes was lost. In `load_b_flips` 16 of 16 singles were met as corrected and
+8 of 8 doubles as uncorrectable, with 27 corrected and 27 uncorrectable
+decodes in the trace, and the block after each error block completed.
+
+### load_b_flips: an abort the downlink model does not expect
+
+```
+FAIL dl.block_end: downlink 0 block 5 (0x19880, 718 bytes): the words read give a block that ends as unread, the scenario expects error
+FAIL dl.frame_extra: dl0.rx line 28: frame matches no block
+```
+
+The double flip sits in word 0x333d, a payload word of frame 4 of that block,
+which spans words 0x333c to 0x334d. The engine read the block up to word
+0x334c, 15 words past the bad one, and read no more. The design
+sent frames 1 to 3 whole, aborted frame 4 and reported `DL_STATUS` 0x08 with
+`DL_FRAMES` 3, which is what the interface note asks for. The downlink model
+parses a block from the words that the engine read and leaves out a frame
+that was not read to its end, so it expects no abort when the engine stops
+inside the frame that holds the bad word. The design is right and the model
+is wrong. `swbmodel.downlink` was not changed with this record, so the miss
+stays open until it is: in `frames_with_error`, a block that ends unread with a bad byte at or
+after the end of the last whole frame gives that frame as aborted, with the
+payload bytes read before the bad byte, or ends with no frame if the bad
+bytes are its length field or only its first payload byte. With that change
+applied to a copy of the model, the files of this run pass whole (659,126
+checks), and so do those of 603cd72, which failed the same way.
+
+### Write reply bound
+
+The specification (Reply latency, 972968a) derives a write reply bound of
+37.3 µs for a 65-word write with every requester waiting. Its Link rate table
+still gives 34 µs, which `bar.write_reply_latency` keeps.
+
+| Figure | Link | load_w12 | Against |
+|---|---|---|---|
+| write reply, requirements' definition | 5 | 12.35 µs | 40 µs, 37.3 µs and 34 µs |
+| write reply from the end of the write alone | 3 | 86.27 µs | 40 µs (not the requirements' measure) |
+| the same, links 4 to 7 | 5 | 12.35 µs | 40 µs |
+| fix queue grants | | 2,282 per ms | |
+| mailbox grants | | 283 per ms | one per SPI frame of 3.4 µs |
+| bus, read / write / read-modify-write / fix / scrub / idle | | 10.2 / 9.0 / 21.3 / 5.1 / 1.8 / 52.6% | |
+
+The bound is not approached. A link that sends 528-character writes back to
+back brings 65 words every 27.7 µs, 2.35 M words/s, and the scheduler served
+each write stream faster than that. The words of a write therefore issue
+while its characters arrive, and the reply waits only for the words that
+came in at the end. The bound's case needs a write stream that is already
+behind, which the links cannot bring while the bus is 47% busy. On links 0 to
+3 a write reply waits behind read replies, which is why the figure from the
+end of the write alone reaches 86 µs there, and the requirements' interval
+then starts after those read replies.
+
+The first version of `load_w12` (dbab5b4) also read on links 4 to 7, and
+every write reply there followed a read reply that ended after the write had
+issued:
+
+| Figure | dbab5b4, reads on every link | 603cd72, links 4 to 7 write | 853b45c |
+|---|---|---|---|
+| worst write reply, requirements' definition | 0.07 µs | 11.16 µs | 12.35 µs |
+| worst write reply from the write's end | 94.96 µs | 86.27 µs | 86.27 µs |
+| fix queue grants | 2,950 per ms | 2,168 per ms | 2,282 per ms |
+
+603cd72 has the scheduler of 92e4388 and 853b45c that of 64026fa.
+
+The return share of links 4 to 7 reads up to 945%. Nearly all the time in
+which they are owed a reply is the latency of a reply that found the link
+owing nothing, which the measurement leaves out, while their reply
+characters still count. The figure says nothing on those links.
+
+### Building the variant B scenarios
+
+| Run | Figure | Before | After |
+|---|---|---|---|
+| df9cb49 to b51aab1 | first downlink frame after the window's start | 80 µs | window cut to the downlinks |
+| df9cb49 to b51aab1 | longest gap, downlink 1 of `load_b_flips` | 360.1 µs | 22.4 µs |
+| b51aab1 to dbab5b4 | longest gap, downlink 0 of `load_b_flips` | 73.8 µs | 22.6 µs |
+| dbab5b4 to 603cd72 | load window of `load_b_flips` | 989 µs | 1,154 µs |
+
+At df9cb49 the links wrote the blocks as their first commands, so the load
+window began 80 µs before the first frame, and downlink 1 started half a
+block late. A block that a double flip ends is shorter than planned, and the
+host polled it late. The window is now cut to the time in which both
+downlinks send, both start together, and an error block is planned to the
+byte at which its frame aborts. The downlinks also run 500 µs past the
+traffic instead of 300 µs.
+
+At df9cb49 `load_b_flips` also missed the scrub interval:
+
+```
+FAIL bar.scrub_interval: scrubber: 80 cycles, bar <= 79
+```
+
+The scrub of word 0x5da was granted at cycle 177,876, 80 cycles after the one
+before. A partial write of slot 2 to the same word was granted at 177,859,
+one cycle before the scrub's tick, and its write-back came at 177,869. The
+scrub followed 17 cycles after that entry's grant, one more than the 16 that
+the specification allows a stream that stalls on a hazard entry (Per-stream
+service), so it waited at least 16 cycles after its tick against the 15 of
+Link rate. That
+scheduler was the one before 92e4388. The later runs kept the interval at 70
+to 74 cycles, but nothing shows that the case is gone.
+
+### Bad inputs
+
+`make top-load-bad VARIANT=B` ran `load_b` on the two slow copies, and we
+ran `load_w12` on `grant8`:
+
+| Copy | Scenario | Result |
+|---|---|---|
+| `grant8` | `load_b` | 24 of 24 rate bars missed (shares 0 to 51.4%), credit stalls of 104.6 to 320.2 µs on all 6 links, reply latency up to 77.7 µs on 5 links, write reply latency over 34 µs on 5 links, gap between downlink frames 60.0 µs on both, bus 17.4% busy. Every frame still matched the model |
+| `grant8` | `load_w12` | 32 of 32 rate bars missed, credit stalls of 54.5 to 150.7 µs on all 8 links, reply and write reply latency up to 83.2 µs on 6 links. `EDAC_CORRECTED` read 3,497 against 8,016 corrected decodes, because the final reads are timed for the real design and came while the slowed copy still had reads to do |
+| `stream8` | `load_b` | every check passed (661,723), as in variant A, because a link needs about a fifth of the rate that the copy still gives each stream |
+
+The downlink gap bar, the window cut and the variant B load checker were
+also seen to fail on hand-made inputs in `tests/test_model_load.py`.
+
+### Not run or not checked
+
+- Seeds other than 1, Icarus, coverage and the netlist for the four new
+  scenarios.
+- The variant B load with the downlink model change above, other than by
+  checking the files of the runs again.
+- A write stream that is behind its link, which the bound's case needs. The
+  derived 37.3 µs and the 40 µs of the requirements are therefore not
+  stressed by `load_w12`.
+- `make release` does not run the variant B load targets.
