@@ -121,6 +121,19 @@ The receiver counts as traffic for the end of the run only while it holds
 more than a flag's worth of bits, because the flags between frames never
 stop.
 
+Two more duties reach past the pins, so a netlist run (``SWB_NETLIST``) and
+the receiver's selftest leave them out:
+
+- ``G 1`` in ``dl<k>.stim`` holds back the scheduler's grants to the
+  downlink, and ``G 0`` lets them go. The receiver forces ``nonempty`` of the
+  slot's read skid FIFO in ``u_sched`` low, so the reads wait there. The force
+  is released while the slot's ``rf_req`` is high, because the flush drops
+  only the reads that the scheduler sees. Both records are logged as comments
+  of ``dl<k>.rx``.
+- The receiver of downlink 0 logs every level of ``irq_n`` as ``I t v`` (ns
+  and level) in ``irq.rx``. The checker reads it in every variant B run and
+  fails a run without it.
+
 SPI host
 ~~~~~~~~
 
@@ -246,6 +259,151 @@ keys of the same names:
 The lock loss reaches inside ``swb_top``, so a netlist run, compiled with
 ``SWB_NETLIST``, leaves it out. The scenarios ``reset_device``,
 ``reset_pll1`` and ``reset_pll2`` set them (see the model note).
+
+Variant B scenarios
+-------------------
+
+Every scenario writes its blocks with links 0 and 1 (plain writes of random
+size) and waits for their replies before the host starts anything, unless it
+says otherwise below. The host starts a block through ``DL_BASE``,
+``DL_LENGTH`` and ``DL_CONTROL``, polls ``DL_STATUS`` until it is idle, then
+reads ``DL_STATUS``, ``DL_FRAMES`` and ``IRQ_STATUS`` before and after a W1C.
+Links 2 to 5 run their own traffic meanwhile. The checker frames the words
+that the issue trace shows each engine reading and compares every frame at
+the pins with that framing, bit for bit and FCS included. The short sizes run
+in CI (``vb-top``) and the long ones at a release (``vb-long``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - What it builds
+     - What it shows
+   * - ``dl_block``, ``dl_stop``, ``dl_error``
+     - the first three scenarios, described in the model note
+     - framing, early end on either stop, errors
+   * - ``dl_frames``
+     - rounds of a block on each engine, started together, each round as
+       soon as both blocks have ended; one block per engine holds a 1-byte
+       frame and a frame of 160 bytes (2,048 at release size)
+     - the shortest and longest frame, back-to-back blocks, both downlinks at
+       once, the line fed without a gap
+   * - ``dl_wrap``
+     - downlink 0 reads from 32 bytes (96 at release size) below the top of
+       memory across address 0. The mailbox writes its top words, and the
+       start follows the read of ``MB_CONTROL`` that shows the last one done.
+       Link 1 writes downlink 1's block, whose start lands a few microseconds
+       after that reply, and the mailbox its last word
+     - wrapping reads, and blocks read with their new values
+   * - ``dl_stop_phase``
+     - four rounds with the stop input on downlink 0 and a host stop on
+       downlink 1, aimed at the middle of frame 2, the middle of the last
+       frame, just after the last frame, and the idle flag after frame 1, then
+       whole blocks
+     - early end at every phase, and no stale stop in the next block
+   * - ``dl_stop_first``
+     - a one-frame pilot block, then the bench holds the grants (``G 1``), both
+       blocks are started, and the stop input and a host stop come before any
+       word is read
+     - early end before the first frame
+   * - ``dl_irq``
+     - five rounds of complete, early, format and error ends under different
+       ``IRQ_ENABLE`` values (all, none, and single bits), each downlink's
+       bits cleared by its own W1C
+     - interrupts raised, masked and cleared, at ``IRQ_STATUS`` and ``irq_n``
+   * - ``dl_format``
+     - lengths of 2,049 and 0xFFFF, a last frame and a first frame one byte
+       past the block end, one byte left where frame 3's length starts, a
+       block that ends on its last byte without a zero length, and a frame of
+       200 bytes (2,048 at release size)
+     - every format error and the frames before it
+   * - ``dl_uncorrectable``
+     - a double flip in a word holding frame 3's length, in one holding only
+       the low byte of it, inside frame 2's payload, across frame 2's last
+       bytes and frame 3's length, across the only byte of a 1-byte frame 2
+       and frame 3, and across frame 2's last byte and frame 3's payload
+     - the rule for an uncorrectable word, across two frames included
+   * - ``dl_underrun``
+     - after a pilot the grants are held, a block with one frame of 1,000
+       bytes (2,048 at release size) is started, the grants are let go for
+       3 µs and held again for 600 µs (1.2 ms)
+     - an underrun reported as ``DL_STATUS`` bit 3, then a whole block
+   * - ``dl_refused``
+     - on downlink 0 a second start and the next block's ``DL_BASE`` and
+       ``DL_LENGTH`` while a block runs, then a start with those values. On
+       downlink 1 a host stop while idle, then a start and a stop in one write
+     - starts refused while busy, settings taken at the start, stops ignored
+   * - ``dl_reset_link``
+     - a PLL 2 lock loss of 4 µs (10 µs at release size) in the middle of
+       frame 2 of downlink 0, with
+       downlink 1 started during it, while links 0 to 5 run marked traffic
+     - link-clock reset in mid-frame, then whole blocks on both engines
+   * - ``dl_reset_core``
+     - a PLL 1 lock loss of 10 µs in the middle of frame 2 of both downlinks,
+       then both engines started in the host's first frames after it
+     - core reset in mid-frame and the first start after it
+   * - ``dl_order``
+     - downlink 0 reads a block while links 2 and 3 each send one masked
+       write over 24 of its first words (56 at release size), which ends near
+       the start. The offsets come from the issue trace of a bench run. Link 4
+       writes downlink 1's block and then a flag, and the host reads the flag
+       through the mailbox before it starts the block
+     - the hazard table against a downlink read, and flag after data
+
+The checker places every stop in time, the stop input from the ``S`` records
+of ``dl<k>.rx`` and a host stop at the end of its SPI frame with the bench
+host's timing. The stop then falls in one of these phases of its block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Stop time
+   * - before
+     - ahead of the first frame's opening flag
+   * - inside
+     - inside a frame other than the last
+   * - between
+     - after a closing flag and before the next opening flag
+   * - last
+     - inside the last frame
+   * - race
+     - after the last closing flag
+
+The rules the checker applies, beyond the model's framing:
+
+- No frame of a stopped block opens more than 2 µs after the stop. The frame
+  on the line at the stop ends with a flag and is counted.
+- A block stopped before its last frame ends early (``DL_STATUS`` 0x04). One
+  stopped in or after its last frame may end early or complete, because the
+  interface note gives the stop and the end of the block no order there, but
+  every frame is whole and counted either way.
+- The phase is the one that the scenario aims at. A host stop is placed only
+  to a few microseconds, so its aims are "inside or between" and "last or
+  race".
+- The frames of a block follow each other with one flag between them, so the
+  next opening flag ends at most 1.6 µs after the closing flag before it.
+- The first frame in line order that holds a byte of an uncorrectable word
+  is aborted, unless those bytes are only its length field or only its first
+  payload byte, when it is not started. It is not counted, and the block ends
+  with an error.
+- A forced underrun cuts exactly one frame with an abort and ends the block
+  with ``DL_STATUS`` 0x08.
+- After a PLL 2 lock loss each downlink shows one abort within 10 µs of the
+  lock's return. The frame it cuts, if any, ends the block with an error. A
+  block started during the loss may complete whole or end with an error
+  before any frame, because the interface note does not say which.
+- After a core reset ``DL_STATUS`` and ``DL_FRAMES`` read zero and no frame of
+  the cut block opens more than 2 µs after it.
+- A word that a link writes while the engine reads it holds its old or its
+  new value. A block started after a write reply, a mailbox done or a flag
+  that the host read is read with the new values, and the checker fails the
+  run if the start did not come after that reply or read.
+- ``IRQ_STATUS`` bits 16 to 21 follow the ends of the blocks that the host has
+  seen finished and not cleared. At each such read, ``irq_n`` and the SPI
+  status bit 2 are asserted exactly when ``IRQ_STATUS`` and ``IRQ_ENABLE``
+  share a bit. With ``IRQ_ENABLE`` zero, ``irq_n`` stays high from 1 µs after
+  the write, and no block's interrupt comes before its last frame has left.
 
 Full load
 ---------
@@ -487,11 +645,15 @@ Targets
        ``VARIANT=B``). ``grant8`` must miss a rate bar, and ``stream8`` is
        run for its figures
    * - ``vb-top``
-     - dl_block, dl_stop and dl_error in variant B (``VB_SEEDS``,
-       ``VB_JOBS``), under ``build/vb``
+     - the 15 variant B scenarios of ``VB_SCENARIOS`` at their short size
+       (``VB_SEEDS``, ``VB_JOBS``), under ``build/vb`` or ``VB_BUILD``
+   * - ``vb-long``
+     - the scenarios of ``VB_LONG`` at their release size, outside CI
    * - ``vb-test``, ``vb-selfcheck``
-     - the tests of the HDLC model and the downlink checks, and the three
-       scenarios through the emulator and the checker
+     - the tests of the HDLC model and the downlink checks, and the ten
+       scenarios of ``VB_EMULATED`` through the emulator and the checker. The
+       emulator has no grant stall and no reset, so the other five run only
+       in the bench
 
 Results
 -------
@@ -631,11 +793,177 @@ The three cases with ``--coverage`` (seed 1) reach 232 of 245 lines of
 ``swb_dl_dma.v`` and 172 of 184 of ``swb_dl_hdlc.v``. The lines not reached
 belong to a link-clock reset during a block, a host stop before the first
 frame and an uncorrectable low byte of a length field that starts in the
-word before, which no scenario builds.
+word before, which no scenario built then. ``dl_reset_link``,
+``dl_stop_first`` and ``dl_uncorrectable`` build them now, and coverage was
+not run again.
 In dl_stop the stop input rose inside frame 2 of downlink 0 and that frame
 finished whole with no frame after it. Downlink 1 ignored its stop pulse with the
 input disabled and ended after frame 3 on the host stop. In dl_error the
 frame holding the double flip ended with an abort after its first 5 bytes.
+
+Variant B scenarios
+~~~~~~~~~~~~~~~~~~~
+
+``make vb-top`` (seeds 1 and 2, two jobs) at 9496586, on a copy of the tree
+whose ``files.py`` reads the ``G`` record of the downlink script: all 15
+scenarios pass on both seeds. Seed 1 took 233 s, of which about 90 s was the
+bench build, and seed 2 took 151 s. Without that change ``dl_stop_first`` and
+``dl_underrun`` stop in the generator, which cannot write the record, and the
+checker could not read it either.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - Simulated (seed 1)
+     - Frames whole + aborted (seed 1)
+     - Checks passed (seed 1 / 2)
+     - Long size at 7b9fe03
+   * - dl_block
+     - 696 µs
+     - 8 + 0, 8 + 0
+     - 14,761 / 14,503
+     - does not generate
+   * - dl_stop
+     - 771 µs
+     - 7 + 0, 8 + 0
+     - 15,702 / 15,734
+     - pass, 1,198 µs
+   * - dl_error
+     - 1,295 µs
+     - 8 + 1, 7 + 0
+     - 18,776 / 17,903
+     - pass, 2,113 µs
+   * - dl_frames
+     - 699 µs
+     - 9 + 0, 9 + 0
+     - 14,877 / 14,307
+     - pass, 5,292 µs
+   * - dl_wrap
+     - 395 µs
+     - 3 + 0, 3 + 0
+     - 12,247 / 11,939
+     - pass, 908 µs
+   * - dl_stop_phase
+     - 988 µs
+     - 12 + 0, 15 + 0
+     - 17,695 / 17,356
+     - pass, 1,867 µs
+   * - dl_stop_first
+     - 500 µs
+     - 4 + 0, 4 + 0
+     - 12,052 / 12,340
+     - pass, 904 µs
+   * - dl_irq
+     - 1,198 µs
+     - 8 + 1, 11 + 0
+     - 17,521 / 17,359
+     - pass, 2,001 µs
+   * - dl_format
+     - 757 µs
+     - 8 + 0, 6 + 0
+     - 14,546 / 14,856
+     - pass, 3,064 µs
+   * - dl_uncorrectable
+     - 940 µs
+     - 7 + 1, 7 + 2
+     - 15,590 / 15,647
+     - pass, 1,616 µs
+   * - dl_underrun
+     - 1,065 µs
+     - 4 + 1, none
+     - 16,385 / 16,150
+     - pass, 1,801 µs
+   * - dl_refused
+     - 444 µs
+     - 6 + 0, 3 + 0
+     - 12,725 / 13,044
+     - pass, 961 µs
+   * - dl_reset_link
+     - 808 µs
+     - 4 + 1, 6 + 1
+     - 84,304 / 84,728
+     - pass, 1,239 µs
+   * - dl_reset_core
+     - 816 µs
+     - 4 + 1, 4 + 1
+     - 84,226 / 84,602
+     - pass, 1,102 µs
+   * - dl_order
+     - 919 µs
+     - 2 + 0, 4 + 0
+     - 15,090 / 15,230
+     - see below
+
+``make vb-long`` was run at 7b9fe03 with the same ``files.py`` change. The
+long ``dl_block`` does not generate, because its later rounds reach past the
+1,024 initialised words (link 1 writes up to 0x2057). The long ``dl_order``
+and ``dl_stop_phase`` were run again at 9496586 after their changes below.
+
+What the runs show, seed 1 at 9496586 unless another run is named:
+
+- Every stop met its aimed phase on seeds 1 to 4. The host stop aimed between
+  frames came inside frame 2 on seeds 1 and 2 at 7b9fe03, when it was aimed
+  after frame 1 of longer frames, because the first frame opens 0.9 to 5.5 µs
+  after the start write. It now aims among 1-byte frames and came between
+  frames on seeds 1 to 4.
+- The stop input in the last frame and 0.3 µs after it both ended the block
+  early with every frame counted (``DL_STATUS`` 0x04). The host stop after
+  the last frame came once the block had completed and was ignored (0x02).
+- Before the first frame, with the grants held, both stops ended the block
+  with no frame and ``DL_FRAMES`` 0.
+- The six layouts of an uncorrectable word ended as the rule above says.
+  Frame 3 was not started when the word held its whole length or only its
+  low length byte. Frame 2 was aborted when the word lay inside its payload,
+  and when the word held frame 2's last four or last one payload bytes with
+  the start of frame 3. A 1-byte frame 2 whose byte shared its word with
+  frame 3 was not started.
+- The forced underrun cut the 1,000-byte frame after 301 bytes, 246 µs into
+  it, and the host read ``DL_STATUS`` 0x08, ``DL_FRAMES`` 0 and
+  ``IRQ_STATUS`` bit 18 set. The interface note lists only an uncorrectable
+  word and a format error as causes of that interrupt.
+- At the PLL 2 lock loss frame 2 of downlink 0 ended with an abort after
+  19 bytes and its block with ``DL_STATUS`` 0x08. Downlink 1, started during
+  the loss, sent its whole block after the line came back and reported
+  0x02.
+- After the PLL 1 lock loss both engines read zero, and the blocks started
+  in the host's first frames ran whole.
+- In ``dl_order`` the engine's reads and the links' partial writes of the same
+  48 words met in both orders. On seed 1, 25 words were read before the
+  write's grant, and 4 reads waited on the write's open entry and were
+  granted within 10 cycles of its write-back. Seeds 2 to 4 gave 29 and 4, 0
+  and 0, and 0 and 25. Every read word was its old or new value as the trace
+  orders them. The writes of 00d0ceb had all issued before the reads, and
+  the one-word writes before that all after.
+- Downlink 1 of ``dl_wrap`` started 3.6 µs after link 1's write reply, and
+  downlink 0 in the frame after the ``MB_CONTROL`` read that showed the last
+  mailbox write done.
+- In ``dl_frames`` the frames of every block followed each other with one
+  flag between them.
+
+Bad copies of the design, built from the RTL of d179fcf with one change
+each, seed 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Change
+     - Result
+   * - DL_FRAMES short at a host stop
+     - ``swb_dl_dma.v`` counts no frame while ``stop_req`` is set
+     - ``dl_stop_phase`` fails 3 ``dl.frames_count`` checks, ``dl_irq`` 2 and
+       ``dl_stop`` 1
+   * - interrupt enable ignored
+     - ``swb_host.v`` drives ``irq_n`` from bits 16 to 21 whatever
+       ``IRQ_ENABLE`` holds
+     - ``dl_irq`` fails 5 ``dl.irq_pin`` checks and ``dl.irq_masked``.
+       ``dl_block``, which enables every downlink bit, passes
+   * - early stop input lost
+     - ``swb_dl_hdlc.v`` takes a stop edge only once the FIFO is primed
+     - ``dl_stop_first`` fails ``dl.early_end``, ``dl.stop_frames_after``,
+       ``dl.status_end`` and the ``IRQ_STATUS`` read. ``dl_stop_phase``
+       passes, since all its stops come after the first frame
 
 Full load
 ~~~~~~~~~
@@ -702,6 +1030,43 @@ The copy of the design that grants in one cycle of eight missed 29 of 32 rate
 bars. The copy that grants each requester once in eight cycles
 passed every check, because a link needs about a fifth of that rate.
 
+Variant B and the write reply case, at 853b45c (``runs/top_load.md``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - Simulated
+     - Result
+     - Figures
+   * - load_b
+     - 3,453 µs
+     - pass
+     - 99.95% of the free line bits in every 100 µs on links 0 to 5, reply
+       latency 1.49 µs at most, both downlinks sending in 94 to 95% of the
+       window with 22.4 µs between blocks
+   * - load_b_flips
+     - 3,464 µs
+     - miss
+     - every bar met, 16 of 16 singles corrected and 8 of 8 doubles
+       uncorrectable; two checks of the downlink model fail on an abort it
+       does not expect when the engine stops reading inside the frame that
+       holds an uncorrectable word. The design follows the interface note
+   * - load_b_drop
+     - 3,694 µs
+     - pass
+     - restart 21.4 µs after each drop, other links stalled 0.07 µs at most
+   * - load_w12
+     - 2,953 µs
+     - pass
+     - worst write reply 12.35 µs by the requirements' definition, 86.27 µs
+       from the end of the write behind read replies, fix queue 2,282 and
+       mailbox 283 grants per ms
+
+``grant8`` missed all 24 rate bars of ``load_b``, all 32 of ``load_w12``, the
+write reply bar on five and six links and the downlink gap bar on both
+downlinks. ``stream8`` passed ``load_b``.
+
 SRAM pin checks
 ~~~~~~~~~~~~~~~
 
@@ -762,5 +1127,5 @@ What was not run:
   (``runs/top_resets.md``), and ``reset_device`` and ``reset_pll2`` fail
   there.
 - The variant B scenarios in Icarus, with coverage, or against the
-  netlist. Variant A was rerun only for smoke (seed 1, pass) after the
-  bench took the downlink receivers.
+  netlist, and their long sizes on any seed but 1. Variant A was rerun only
+  for smoke (seed 1, pass) after the bench took the downlink receivers.
