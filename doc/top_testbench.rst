@@ -898,7 +898,9 @@ checker could not read it either.
 ``make vb-long`` was run at 7b9fe03 with the same ``files.py`` change. The
 long ``dl_block`` does not generate, because its later rounds reach past the
 1,024 initialised words (link 1 writes up to 0x2057). The long ``dl_order``
-and ``dl_stop_phase`` were run again at 9496586 after their changes below.
+and ``dl_stop_phase`` were run again at 9496586 after their changes below,
+``dl_order`` with the release offsets now in its scenario file, and both pass
+(5,903 µs and 1,829 µs).
 
 What the runs show, seed 1 at 9496586 unless another run is named:
 
@@ -932,9 +934,10 @@ What the runs show, seed 1 at 9496586 unless another run is named:
   48 words met in both orders. On seed 1, 25 words were read before the
   write's grant, and 4 reads waited on the write's open entry and were
   granted within 10 cycles of its write-back. Seeds 2 to 4 gave 29 and 4, 0
-  and 0, and 0 and 25. Every read word was its old or new value as the trace
-  orders them. The writes of 00d0ceb had all issued before the reads, and
-  the one-word writes before that all after.
+  and 0, and 0 and 25. At the release size 25 of 112 words were read before
+  the write and 6 reads waited on its entry. Every read word was its old or
+  new value as the trace orders them. The writes of 00d0ceb had all issued
+  before the reads, and the one-word writes before that all after.
 - Downlink 1 of ``dl_wrap`` started 3.6 µs after link 1's write reply, and
   downlink 0 in the frame after the ``MB_CONTROL`` read that showed the last
   mailbox write done.
