@@ -526,14 +526,28 @@ Open weaknesses
        link). Behind a longer read a node that sends back to back still meets
        a credit stall, up to 3.2 ms behind a 65,535-byte read, a listed miss
    * - W12
-     - With the turnaround rule, the strict write reply bound is 65 x 57
+     - With the turnaround rule, the strict write reply bound was 65 x 57
        cycles plus 1 µs, about 42 µs, against the 40 µs of the requirements.
-       It assumes that the fix queue and the mailbox hold a read-modify-write
-       in every round of the arbiter. With both idle it is 38 µs.
-     - None yet. The full-load runs, with the scrubber running, stay far
-       below it (write replies within 0.33 µs at 586c679).
-     - specification, Reply latency
-     - open
+       It assumed that the fix queue and the mailbox hold a read-modify-write
+       in every round of the arbiter, beside a scrubber position of its own.
+     - The fix queue and the mailbox share one round-robin position and take
+       turns, and the position sits out the pass after each of its grants. A
+       due scrub leaves the round-robin pointer where it was, and no head,
+       merges and full writes included, takes a write-back's cycle or the one
+       after it. All of it is formed in JUDGE or in the pointer's enable, so
+       the carry chain is unchanged. The pipeline model was changed first
+       (fault 11).
+     - ``sched-round`` (run by ``sched-test``), ``sched-plant`` (plants 10 to
+       14), ``model-pipeline``, ``model-pipeline-bugs``, ``sched-ooc``,
+       specification, Reply latency
+     - met by derivation at 64026fa: 3,271 cycles plus 1 µs, 37.3 µs, 2.7 µs
+       (6.6%) inside the limit. ``tb_sched_round`` measured waits of at most
+       36 cycles against 45 and 65 words in at most 1,721 cycles against
+       2,219, and the bus load bench 65-word writes within 2,182 cycles
+       (``runs/bus_load.md``). The copy at 05dd0b5 fails ``sched-round`` with
+       a 50-cycle wait, 92e4388 gives two streams and the shared position no
+       grant in its merge phase, and plants 10 to 14 are caught (14 since
+       900be52)
    * - W13
      - Router2 did not converge on 3 of 4 seeds at 93068ed and on every seed
        at 0100b70, with or without the floorplan. Its overuse fell to a few
