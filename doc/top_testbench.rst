@@ -284,7 +284,7 @@ in CI (``vb-top``) and the long ones at a release (``vb-long``).
      - framing, early end on either stop, errors
    * - ``dl_frames``
      - rounds of a block on each engine, started together, each round as
-       soon as both blocks have ended; one block per engine holds a 1-byte
+       soon as both blocks have ended. One block per engine holds a 1-byte
        frame and a frame of 160 bytes (2,048 at release size)
      - the shortest and longest frame, back-to-back blocks, both downlinks at
        once, the line fed without a gap
@@ -298,8 +298,9 @@ in CI (``vb-top``) and the long ones at a release (``vb-long``).
    * - ``dl_stop_phase``
      - four rounds with the stop input on downlink 0 and a host stop on
        downlink 1, aimed at the middle of frame 2, the middle of the last
-       frame, just after the last frame, and the idle flag after frame 1, then
-       whole blocks
+       frame, just after the last frame, and the idle flag after a frame,
+       then whole blocks. In the last of them downlink 1 sends six 1-byte
+       frames, since the host can place its stop only to a few microseconds
      - early end at every phase, and no stale stop in the next block
    * - ``dl_stop_first``
      - a one-frame pilot block, then the bench holds the grants (``G 1``), both
@@ -318,8 +319,9 @@ in CI (``vb-top``) and the long ones at a release (``vb-long``).
        200 bytes (2,048 at release size)
      - every format error and the frames before it
    * - ``dl_uncorrectable``
-     - a double flip in a word holding frame 3's length, in one holding only
-       the low byte of it, inside frame 2's payload, across frame 2's last
+     - a double flip in a word holding frame 3's length, in one holding its
+       low length byte and first payload bytes, inside frame 2's payload,
+       across frame 2's last
        bytes and frame 3's length, across the only byte of a 1-byte frame 2
        and frame 3, and across frame 2's last byte and frame 3's payload
      - the rule for an uncorrectable word, across two frames included
@@ -335,8 +337,8 @@ in CI (``vb-top``) and the long ones at a release (``vb-long``).
      - starts refused while busy, settings taken at the start, stops ignored
    * - ``dl_reset_link``
      - a PLL 2 lock loss of 4 µs (10 µs at release size) in the middle of
-       frame 2 of downlink 0, with
-       downlink 1 started during it, while links 0 to 5 run marked traffic
+       frame 2 of downlink 0, with downlink 1 started during it, while links
+       0 to 5 run marked traffic
      - link-clock reset in mid-frame, then whole blocks on both engines
    * - ``dl_reset_core``
      - a PLL 1 lock loss of 10 µs in the middle of frame 2 of both downlinks,
@@ -904,7 +906,8 @@ and ``dl_stop_phase`` were run again at 9496586 after their changes below,
 
 What the runs show, seed 1 at 9496586 unless another run is named:
 
-- Every stop met its aimed phase on seeds 1 to 4. The host stop aimed between
+- ``dl_stop_phase`` and ``dl_order`` also pass on seeds 3 and 4. Every stop
+  met its aimed phase in every run. The host stop aimed between
   frames came inside frame 2 on seeds 1 and 2 at 7b9fe03, when it was aimed
   after frame 1 of longer frames, because the first frame opens 0.9 to 5.5 µs
   after the start write. It now aims among 1-byte frames and came between
@@ -927,7 +930,8 @@ What the runs show, seed 1 at 9496586 unless another run is named:
 - At the PLL 2 lock loss frame 2 of downlink 0 ended with an abort after
   19 bytes and its block with ``DL_STATUS`` 0x08. Downlink 1, started during
   the loss, sent its whole block after the line came back and reported
-  0x02.
+  0x02, which the checker accepts until the interface note says which
+  outcome is meant.
 - After the PLL 1 lock loss both engines read zero, and the blocks started
   in the host's first frames ran whole.
 - In ``dl_order`` the engine's reads and the links' partial writes of the same
