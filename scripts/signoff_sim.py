@@ -177,24 +177,33 @@ def coverage(args):
     # STIMULUS AND BUILDS
     # Scenarios differ in their build parameters, so one coverage build is
     # made for each set of them.
+    # A scenario whose stimulus cannot be made counts as failed, and the
+    # others still run.
     binaries = {}
+    failed = 0
+    ready = []
     for name in scenarios:
         directory = runs / ("%s-s%d" % (name, args.seed))
         if directory.exists():
             shutil.rmtree(directory)
         directory.mkdir(parents=True)
-        run_top.generate(name, args.seed, directory, False)
+        try:
+            run_top.generate(name, args.seed, directory, False)
+        except run_top.RunError as error:
+            failed += 1
+            print("FAIL %s: %s" % (name, error), flush=True)
+            continue
         params = run_top.read_params(directory / "run.params")
         key = run_top.build_key(params)
         if key not in binaries:
             binaries[key] = verilate(run_top.design_files(), [], [ROOT / "rtl"], params,
                                      ["--coverage-line", "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O1"],
                                      runs / ("build_" + key), args.variant)
+        ready.append(name)
 
-    failed = 0
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         futures = {pool.submit(coverage_case, binaries, name, args.seed, runs, args.variant): name
-                   for name in scenarios}
+                   for name in ready}
         for future in concurrent.futures.as_completed(futures):
             try:
                 print("PASS %s: %s" % (futures[future], future.result()), flush=True)
