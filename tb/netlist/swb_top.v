@@ -31,10 +31,10 @@ module swb_top #(
 );
 
   // The gates were built with fixed parameters, so the testbench must ask for
-  // exactly those. NETLIST_INIT_WORDS and NETLIST_SCRUB_INTERVAL come from the
-  // synthesis run.
+  // exactly those. NETLIST_VARIANT, NETLIST_INIT_WORDS and
+  // NETLIST_SCRUB_INTERVAL come from the synthesis run.
   initial begin
-    if (VARIANT != "A" || INIT_WORDS != `NETLIST_INIT_WORDS || SCRUB_INTERVAL != `NETLIST_SCRUB_INTERVAL ||
+    if (VARIANT != `NETLIST_VARIANT || INIT_WORDS != `NETLIST_INIT_WORDS || SCRUB_INTERVAL != `NETLIST_SCRUB_INTERVAL ||
         SRAM_RD_LATENCY != 6 || SLOT_STAGES != 2) begin
       $display("FAIL swb_top netlist: built for INIT_WORDS %0d, SCRUB_INTERVAL %0d, asked for %0d, %0d",
                `NETLIST_INIT_WORDS, `NETLIST_SCRUB_INTERVAL, INIT_WORDS, SCRUB_INTERVAL);
