@@ -1,7 +1,7 @@
 from dataclasses import dataclass, field
 
 from . import files, hdlc, packet as pk, registers as reg
-from .emulate import CHARACTER_NS
+from .emulate import CHARACTER_NS, CORE_NS, INIT_CYCLES_PER_WORD
 from .downlink import (DL_IRQ_BITS, DL_START_NS, REWRITE_SLACK_NS, STUFFING_BYTES, add_block,
                        background, dl_irq_bits, flip_word, rewrite_flipped, write_block)
 from .resets import SPI_BIT_NS, SPI_GAP_NS, SPI_RANDOM_NS, SPI_SETUP_NS
@@ -773,11 +773,16 @@ def build_dl_refused(run, rng, size):
 
 # RESETS
 
-def reset_traffic(run, rng, size):
-    """Reset-style traffic of links 0 to 5 after the blocks are written, every packet marked."""
+def reset_traffic(run, rng, size, quiet=()):
+    """Reset-style traffic of links 0 to 5 after the blocks are written, every packet marked.
+
+    Links in ``quiet`` send nothing here.
+    """
     region = 0x200
     written_replies = run.links[0].replies
     for script in run.links[:6]:
+        if script.link in quiet:
+            continue
         base = 0x400 + 0x100 * script.link if script.link >= 2 else 0x100 * script.link
         if script.link > 0:
             script.records.append(files.WaitLink(0, written_replies))
@@ -884,6 +889,77 @@ def build_dl_reset_core(run, rng, size):
     run.log_drain = 20
 
 
+def build_dl_reset_device(run, rng, size):
+    """A device reset (rst_n) in the middle of frame 2 of downlink 0, and a start
+    while the memory is initialised again.
+
+    Every frame that the host sends in the initialisation is answered
+    not-ready and makes no access, so the start written then must leave
+    downlink 1 idle. Link 1 writes downlink 1's block once its link is back,
+    and the host starts it as soon as that reply has come.
+    """
+    area = Area(run, 0x1000)
+    count = size["frames"]
+    cut = plan(run, area, rng, 0, payloads_of(rng, sizes_between(rng, size, count)))
+    later = payloads_of(rng, sizes_between(rng, size, count))
+    later_data = hdlc.build_block(later, True)
+    later_base = area.take(len(later_data))
+    run.links[0].wait_all()
+    run.links[0].mark("frames")
+    written = run.links[0].replies
+    reset_traffic(run, rng, size, quiet=(1,))
+
+    sequence = Sequence()
+    begin = sequence.start(0, cut.base, cut.length)
+    describe(run, cut, "core")
+    times = frame_times(cut.payloads, begin)
+    reset_at = (times[1][0] + times[1][1]) / 2
+    init_ns = run.params["INIT_WORDS"] * INIT_CYCLES_PER_WORD * CORE_NS
+    sequence.until(reset_at - 8000)
+    while sequence.ns < reset_at + size["hold_ns"] + init_ns / 2:
+        sequence.read(reg.downlink_register(0, reg.DL_STATUS))
+    sequence.start(1, later_base, len(later_data))
+    entry = add_block(run, 1, later_base, later_data, len(later_data), "complete")
+    entry["refused"] = True
+    while sequence.ns < reset_at + size["hold_ns"] + init_ns + 10000:
+        sequence.read(reg.downlink_register(0, reg.DL_STATUS))
+    sequence.records.append(files.SpiPoll(reg.STATUS, 0x7, 0x7))
+    sequence.ns += READ_NS
+    for k in (0, 1):
+        sequence.read(reg.downlink_register(k, reg.DL_STATUS), 0)
+        sequence.read(reg.downlink_register(k, reg.DL_FRAMES), 0)
+    sequence.read(reg.IRQ_STATUS, 0)
+    sequence.write(reg.IRQ_ENABLE, DL_IRQ_BITS)
+    run.spi_timed.append((0, "frames", DL_START_NS, sequence.records))
+    run.injections.append(("rst_pulse", 0, "frames", DL_START_NS + reset_at, size["hold_ns"]))
+
+    # Link 1 sends nothing before the reset and holds the block until its
+    # link is up after the initialisation
+    writer = run.links[1]
+    writer.records.append(files.WaitLink(0, written))
+    writer.delay(DL_START_NS + reset_at + size["hold_ns"] + 10000)
+    offset = 0
+    while offset < len(later_data):
+        chunk = later_data[offset:offset + rng.randrange(8, 97)]
+        writer.mark(PACKET_MARK)
+        writer.write(later_base + offset, chunk)
+        offset += len(chunk)
+    writer.mark(PACKET_MARK)
+    writer.wait_all()
+    writer.mark("rewritten")
+
+    second = Sequence()
+    second.start(1, later_base, len(later_data))
+    entry = add_block(run, 1, later_base, later_data, len(later_data), "complete")
+    entry["after_reply"] = {"link": 1, "reply": writer.replies}
+    second.wait(FIRST_FRAME_NS + line_ns(later))
+    second.poll_idle(1)
+    second.results((0, 1))
+    run.spi_timed.append((1, "rewritten", size["reply_margin_ns"] - 3 * WRITE_NS, second.records))
+    setup(run)
+    run.log_drain = 20
+
+
 # ORDERING
 
 def build_dl_order(run, rng, size):
@@ -985,5 +1061,6 @@ DL_BUILDERS = {
     "dl_refused": build_dl_refused,
     "dl_reset_link": build_dl_reset_link,
     "dl_reset_core": build_dl_reset_core,
+    "dl_reset_device": build_dl_reset_device,
     "dl_order": build_dl_order,
 }

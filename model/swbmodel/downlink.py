@@ -901,18 +901,24 @@ def check_flag(result, block, frames, monitor, checks):
 def link_reset_aborts(line, info, k, checks):
     """The frames of a downlink without the abort that follows a link-clock reset.
 
-    Both pins are low during ``rst_link`` and the line sends an abort after
-    it, which the receiver logs as an empty ABORT frame.
+    Both pins are low during ``rst_link`` (a PLL 2 lock loss or ``rst_n``) and
+    the line sends an abort after it, which the receiver logs as an empty
+    ABORT frame.
     """
-    start = info.get("pll2_loss_at_ns")
-    if not start:
-        return line
-    end = start + info.get("pll_loss_ns", 2000) + LINK_RESET_ABORT_NS
-    aborts = [f for f in line if f.kind == hdlc.END_ABORT and start <= f.end <= end]
-    checks.expect("dl.link_reset_abort", len(aborts) == 1,
-                  f"downlink {k}: {len(aborts)} aborts between the PLL 2 lock loss at "
-                  f"{start} ns and {end} ns, the line must send one")
-    return [f for f in line if f not in aborts or f.data]
+    resets = []
+    if info.get("pll2_loss_at_ns"):
+        resets.append(("PLL 2 lock loss", info["pll2_loss_at_ns"], info.get("pll_loss_ns", 2000)))
+    if info.get("rst_pulse_at_ns"):
+        resets.append(("device reset", info["rst_pulse_at_ns"], info.get("rst_pulse_ns", 2000)))
+    empty = []
+    for name, start, hold in resets:
+        end = start + hold + LINK_RESET_ABORT_NS
+        aborts = [f for f in line if f.kind == hdlc.END_ABORT and start <= f.end <= end]
+        checks.expect("dl.link_reset_abort", len(aborts) == 1,
+                      f"downlink {k}: {len(aborts)} aborts between the {name} at {start} ns "
+                      f"and {end} ns, the line must send one")
+        empty += [f for f in aborts if not f.data]
+    return [f for f in line if f not in empty]
 
 
 def check_downlinks(info, spi, loaded, replay, checks, directory=None):
