@@ -51,17 +51,52 @@ def region_of(name):
 for name, (x0, y0, x1, y1) in REGIONS.items():
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
 
+# A flip-flop is named after a net, and a net after any cell on it, so a
+# register of one slot can carry the name of another. Bound to the wrong side
+# of the device it pulls its LUTs along (slot 2's port logic went to slot 4 in
+# the variant B runs of 5a78e36), so a flip-flop is bound only where its data
+# input, its reset or one of its loads agrees with the region of its name, or
+# where none of them names a region.
+FANOUT_LIMIT = 32
+
+
+def neighbour_regions(cell):
+    regions = set()
+    for port_name, port in cell.ports:
+        net = port.net
+        if net is None or port_name == "CLK":
+            continue
+        if str(port.type).endswith("PORT_OUT"):
+            users = list(net.users)
+            if len(users) <= FANOUT_LIMIT:
+                regions.update(region_of(user.cell.name) for user in users if user.cell is not None)
+        elif net.driver.cell is not None:
+            regions.add(region_of(net.driver.cell.name))
+    regions.discard(None)
+    return regions
+
+
 counts = {}
+freed = []
 for cell_name, cell in ctx.cells:
     if cell.type not in CONSTRAINED_TYPES:
         continue
     region = region_of(cell_name)
-    if region is not None:
-        ctx.constrainCellToRegion(cell_name, region)
-        counts[region] = counts.get(region, 0) + 1
+    if region is None:
+        continue
+    if cell.type == "TRELLIS_FF":
+        around = neighbour_regions(cell)
+        if around and region not in around:
+            freed.append("%s (%s, connected to %s)" % (cell_name, region, " ".join(sorted(around))))
+            continue
+    ctx.constrainCellToRegion(cell_name, region)
+    counts[region] = counts.get(region, 0) + 1
 
 for region in sorted(counts):
     print("preplace: %d cells in region %s" % (counts[region], region))
+print("preplace: %d flip-flops left free, their connections name other regions" % len(freed))
+for line in freed:
+    print("preplace: free %s" % line)
 
 # RECEIVE CLOCK BUFFERS
 # Each link's DCCA takes a DCC on its own side of the device, beside its pins,
