@@ -383,7 +383,8 @@ end of SEL, two cycles after its own grant, and so before the entry's read
 result reaches DEC. The entry's window bit is set at the end of SEL and
 cleared at the end of cycle ``LAT`` - 1 (5), which is the last JUDGE that leads
 to a grant in cycle ``LAT``. Bytes merge lane by lane and the later write wins.
-A merge needs no bus slot, so it can be granted while ISS holds a write-back.
+A merge needs no bus slot, but like every head it is not granted for the ISS
+cycle of a write-back or the one after it (see Per-stream service).
 
 - Only read-modify-write entries take merges. A slot write with a full mask
   merges in the window like any other slot write, because the merge is
@@ -427,9 +428,10 @@ Writes are full-word writes, initialisation writes and write-backs, those of
 scrubs and fixes included. Reads are plain reads of a slot or the mailbox and
 the read of every read-modify-write.
 
-- A head whose access reads is not judged eligible when the calendar holds a
-  write-back in the cycle before its ISS cycle. A reserved slot counts even
-  when its write-back is later skipped, because the skip is known only at DEC.
+- No head, merges and full writes included, is judged eligible when the
+  calendar holds a write-back in its ISS cycle or the cycle before it. A
+  reserved slot counts even when its write-back is later skipped, because the
+  skip is known only at DEC.
 - A full write in POP holds back the grant of that cycle, merges included, so
   the ISS cycle after the write carries no granted access. The held requester
   keeps its eligibility and its turn in the round-robin. Killing the read
@@ -1387,7 +1389,9 @@ The criterion is measured by the nodes of the top-level testbench:
   node has credit out. Either would alone use the 2% of a 100 µs window.
 - The first reply character leaves within 40 µs of the end of the command or
   of the link's previous reply, whichever is later (the requirements). Write
-  replies must also stay within the 34 µs derived under Reply latency.
+  replies must also stay within 34 µs, a bar set from an earlier derivation
+  and kept, which is tighter than the 37.3 µs now derived under Reply
+  latency.
 - When one link drops mid-packet, no other link stalls longer than 50 µs (the
   requirements), and the dropped link is in Run again within 40 µs with no
   host action.
