@@ -948,14 +948,17 @@ def build_dl_reset_device(run, rng, size):
     writer.wait_all()
     writer.mark("rewritten")
 
+    # The wait leads the sequence, so that it holds also where the generator
+    # has to queue the sequence behind the frames of the reset
     second = Sequence()
+    second.wait(size["reply_margin_ns"])
     second.start(1, later_base, len(later_data))
     entry = add_block(run, 1, later_base, later_data, len(later_data), "complete")
     entry["after_reply"] = {"link": 1, "reply": writer.replies}
     second.wait(FIRST_FRAME_NS + line_ns(later))
     second.poll_idle(1)
     second.results((0, 1))
-    run.spi_timed.append((1, "rewritten", size["reply_margin_ns"] - 3 * WRITE_NS, second.records))
+    run.spi_timed.append((1, "rewritten", -3 * WRITE_NS, second.records))
     setup(run)
     run.log_drain = 20
 
