@@ -344,6 +344,13 @@ in CI (``vb-top``) and the long ones at a release (``vb-long``).
      - a PLL 1 lock loss of 10 µs in the middle of frame 2 of both downlinks,
        then both engines started in the host's first frames after it
      - core reset in mid-frame and the first start after it
+   * - ``dl_reset_device``
+     - ``rst_n`` low for 2 µs in the middle of frame 2 of downlink 0, a start
+       of downlink 1 written while the memory is initialised again, then the
+       block that link 1 writes once its link is back, started after that
+       reply
+     - device reset in mid-frame, a start refused before the initialisation
+       ends, the first start after it
    * - ``dl_order``
      - downlink 0 reads a block while links 2 and 3 each send one masked
        write over 24 of its first words (56 at release size), which ends near
@@ -647,7 +654,7 @@ Targets
        ``VARIANT=B``). ``grant8`` must miss a rate bar, and ``stream8`` is
        run for its figures
    * - ``vb-top``
-     - the 15 variant B scenarios of ``VB_SCENARIOS`` at their short size
+     - the 16 variant B scenarios of ``VB_SCENARIOS`` at their short size
        (``VB_SEEDS``, ``VB_JOBS``), under ``build/vb`` or ``VB_BUILD``
    * - ``vb-long``
      - the scenarios of ``VB_LONG`` at their release size, outside CI
@@ -806,10 +813,13 @@ frame holding the double flip ended with an abort after its first 5 bytes.
 Variant B scenarios
 ~~~~~~~~~~~~~~~~~~~
 
-``make vb-top`` (seeds 1 and 2, two jobs) at 9496586, on a copy of the tree
-whose ``files.py`` reads the ``G`` record of the downlink script: all 15
-scenarios pass on both seeds. Seed 1 took 233 s, of which about 90 s was the
-bench build, and seed 2 took 151 s. Without that change ``dl_stop_first`` and
+``make vb-top`` (seeds 1 and 2, two jobs) at bddc8ee, on a copy of the tree
+whose ``files.py`` reads the ``G`` record of the downlink script: all 16
+scenarios pass on both seeds. Seed 1 took 288 s, of which 91 s was the bench
+build, and seed 2 took 183 s, on a machine with a load of about 13. The 15
+scenarios that were there at 9496586 passed there as well, in 233 s and
+151 s, with the same figures. ``dl_reset_device`` was run again at the
+builder of 1b9a7bd. Without the ``files.py`` change ``dl_stop_first`` and
 ``dl_underrun`` stop in the generator, which cannot write the record, and the
 checker could not read it either.
 
@@ -818,7 +828,8 @@ checker could not read it either.
 
    * - Scenario
      - Simulated (seed 1)
-     - Frames whole + aborted (seed 1)
+     - Frames whole + aborted (seed 1), the empty abort after a link-clock
+       reset included
      - Checks passed (seed 1 / 2)
      - Long size at 7b9fe03
    * - dl_block
@@ -891,6 +902,11 @@ checker could not read it either.
      - 4 + 1, 4 + 1
      - 84,226 / 84,602
      - pass, 1,102 µs
+   * - dl_reset_device
+     - 866 µs
+     - 1 + 1, 3 + 1
+     - 75,798 / 78,380
+     - pass, 1,129 µs, at 1b9a7bd
    * - dl_order
      - 919 µs
      - 2 + 0, 4 + 0
@@ -934,6 +950,14 @@ What the runs show, seed 1 at 9496586 unless another run is named:
   outcome is meant.
 - After the PLL 1 lock loss both engines read zero, and the blocks started
   in the host's first frames ran whole.
+- In ``dl_reset_device`` (the builder of 1b9a7bd on bddc8ee, seeds 1 and 2
+  and the long size) frame 2 of downlink 0 ended with an abort at ``rst_n``,
+  and idle downlink 1 sent the empty abort that follows every link-clock
+  reset. The start written during the initialisation was answered not-ready
+  and left downlink 1 idle, and the block started 7.5 to 8.8 µs after link
+  1's reply once the link was back ran whole. At the long size the first
+  builder started it 6.1 µs before that reply, which ``dl.order_reply``
+  failed.
 - In ``dl_order`` the engine's reads and the links' partial writes of the same
   48 words met in both orders. On seed 1, 25 words were read before the
   write's grant, and 4 reads waited on the write's open entry and were
