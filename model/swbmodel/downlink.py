@@ -344,6 +344,7 @@ STATUS_END = {0x2: "complete", 0x4: "early", 0x8: "error", 0x10: "format"}
 IRQ_SETTLE_NS = 1000
 FEED_GAP_NS = 1600
 LINK_RESET_ABORT_NS = 10000
+HAZARD_WAIT_CYCLES = 10
 # Aims of a host stop, whose time the script sets only to a few microseconds
 PHASES = {"boundary": {"inside", "between"}, "near_end": {"last", "race"}}
 IRQ_OTHER_NS = 20000
@@ -877,6 +878,40 @@ def check_after_reply(result, block, loaded, checks):
     checks.note(f"{result.name}: start {margin:.0f} ns after reply {count} of link {link}")
 
 
+def note_hazards(result, trace, checks):
+    """How the engine's reads met the links' writes of the words in the block's mix.
+
+    Only a note: which order the scheduler chose is free, and the scenario
+    cannot force a meeting.
+    """
+    words = {((result.base >> 3) + int(index)) & WORD_MASK: int(index) for index in result.mix}
+    reads, writes, entries = {}, {}, {}
+    for record in trace:
+        if isinstance(record, files.Grant) and record.address in words:
+            if record.requester == DOWNLINK_REQUESTER + result.downlink:
+                reads.setdefault(record.address, record.cycle)
+            elif record.requester < 8:
+                # the last write of a word is the one beside the read
+                writes[record.address] = [record.cycle, None]
+                entries[record.entry] = record.address
+        elif isinstance(record, files.WriteBack) and record.entry in entries:
+            address = entries.pop(record.entry)
+            if writes[address][1] is None:
+                writes[address][1] = record.cycle
+    before = waited = 0
+    for address, cycle in reads.items():
+        granted, written = writes.get(address, (None, None))
+        if granted is None:
+            continue
+        if cycle < granted:
+            before += 1
+        elif written is not None and cycle <= written + HAZARD_WAIT_CYCLES:
+            waited += 1
+    checks.note(f"{result.name}: of {len(words)} words written beside the read, {before} read "
+                f"before the write's grant, {waited} read within {HAZARD_WAIT_CYCLES} cycles "
+                f"of its write-back")
+
+
 def check_flag(result, block, frames, monitor, checks):
     """A mailbox read before the start returned the flag that the producer wrote after the data."""
     flag = block["flag"]
@@ -971,6 +1006,8 @@ def check_downlinks(info, spi, loaded, replay, checks, directory=None):
                 check_after_reply(result, block, loaded, checks)
             if "flag" in block:
                 check_flag(result, block, frames, loaded["spi_rx"], checks)
+            if result.mix:
+                note_hazards(result, loaded.get("trace", []), checks)
         results += own
     reads = check_downlink_registers(results, starts, frames, loaded["spi_rx"], times, resets,
                                      checks)
