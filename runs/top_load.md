@@ -607,10 +607,45 @@ ran `load_w12` on `grant8`:
 The downlink gap bar, the window cut and the variant B load checker were
 also seen to fail on hand-made inputs in `tests/test_model_load.py`.
 
+### Seed 2
+
+The four scenarios again on seed 2 at 853b45c (`python3 tests/run_top.py ci
+--seed 2`, one job, 62 to 96 s of simulation each) all pass, `load_b_flips`
+included:
+
+| Figure | load_b | load_b_flips | load_b_drop | load_w12 |
+|---|---|---|---|---|
+| checks passed | 657,168 | 662,907 | 819,680 | 635,905 |
+| share, worst 100 µs | 99.95% | 99.95% | 99.95% | 99.95% |
+| reply latency | 1.51 µs | 1.91 µs | 5.63 µs (0) | 13.94 µs (7) |
+| worst write reply, requirements' definition | 1.40 µs | 1.36 µs | 5.63 µs | 13.95 µs |
+| worst write reply from the write's end | | | | 87.08 µs |
+| bus busy | 42.8% | 43.1% | 41.7% | 47.4% |
+| scrub interval | 75 of 79 | 72 of 79 | 74 of 79 | 78 of 79 |
+| gap between downlink frames | 22.4 µs | 22.4 µs | 22.4 µs | |
+
+No engine of seed 2 stopped inside the frame of its uncorrectable word. The
+scrub interval of `load_w12` came within one cycle of its bar, as in
+`load_flips` at 7c199f5.
+
+### Variant A at 853b45c
+
+`make top-load` on the same export (22 min 26 s with both builds, two jobs,
+exit 0) passed all eight scenarios, `load_w12` included with the figures
+above, and all 28 sweep steps. `load`, `load_built`, `load_long` and
+`load_queue` passed as many checks as at 7c199f5, and `load_hold`,
+`load_drop` and `load_flips` 8, 16 and 230 more than at their last runs
+(7c199f5, 7c199f5 and 68bba29). The worst figures were a 100 µs share of
+99.74% (`load_hold`, link 3, its own pause), no credit stall, a reply latency
+of 6.29 µs (the dropped link of `load_drop`, 5.81 µs at 7c199f5), the bus
+59.9% busy (`load_long`) and scrub grants 75 cycles apart (261 of 271 in
+`load_built`). The device resets cut open read-modify-writes from 4.3 clocks
+before their read to 8.8 clocks after it.
+
 ### Not run or not checked
 
-- Seeds other than 1, Icarus, coverage and the netlist for the four new
-  scenarios.
+- Seeds other than 1 and 2, Icarus, coverage and the netlist for the four new
+  scenarios, and seed 2 of the slow copies.
 - The variant B load with the downlink model change above, other than by
   checking the files of the runs again.
 - A write stream that is behind its link, which the bound's case needs. The
