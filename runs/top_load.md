@@ -493,7 +493,10 @@ restart between two blocks. In
 five links never stalled longer than 0.07 µs, and none of its 96 accepted
 writes was lost. In `load_b_flips` 16 of 16 singles were met as corrected and
 8 of 8 doubles as uncorrectable, with 27 corrected and 27 uncorrectable
-decodes in the trace, and the block after each error block completed.
+decodes in the trace, and the block after each error block completed. Each
+of the six flips planted in block words, on seed 1 and on seed 2, was first
+decoded by a read of its downlink (requester 14 or 15), so the engines met
+the corrected and uncorrectable words themselves.
 
 ### load_b_flips: an abort the downlink model does not expect
 
