@@ -1096,7 +1096,9 @@ Variant B and the write reply case, at 853b45c (``runs/top_load.md``):
 
 ``grant8`` missed all 24 rate bars of ``load_b``, all 32 of ``load_w12``, the
 write reply bar on five and six links and the downlink gap bar on both
-downlinks. ``stream8`` passed ``load_b``.
+downlinks. ``stream8`` passed ``load_b``. On seed 2 all four scenarios pass,
+``load_b_flips`` included, and ``make top-load`` of variant A at 853b45c
+passes its eight scenarios and 28 sweep steps.
 
 SRAM pin checks
 ~~~~~~~~~~~~~~~
