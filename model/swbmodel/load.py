@@ -578,7 +578,11 @@ class WriteBoundTraffic(LoadTraffic):
 
     def masked_write(self, stream):
         link = stream.script.link
-        if self.rng.random() < 0.5:
+        hot = self.size.get("hot_bytes")
+        if hot:
+            # every link writes the same few words, so most words meet an entry in flight
+            base, span = self.write_base, hot
+        elif self.rng.random() < 0.5:
             base, span = self.own_base + link * self.own, self.own
         else:
             base, span = self.write_base, self.shared - self.write_base
