@@ -200,6 +200,11 @@ class Stop:
 
 
 @dataclass(frozen=True)
+class Stall:
+    level: bool
+
+
+@dataclass(frozen=True)
 class LineFrame:
     start: int
     end: int
@@ -223,6 +228,8 @@ def format_downlink_record(record):
         return f"W {record.count}"
     if isinstance(record, Stop):
         return f"S {int(record.level)}"
+    if isinstance(record, Stall):
+        return f"G {int(record.level)}"
     if isinstance(record, Delay):
         return f"D {record.ns}"
     raise TypeError(record)
@@ -240,6 +247,8 @@ def read_downlink_script(path):
             records.append(WaitFrames(_dec(path, number, args[0])))
         elif kind == "S" and args in (["0"], ["1"]):
             records.append(Stop(args[0] == "1"))
+        elif kind == "G" and args in (["0"], ["1"]):
+            records.append(Stall(args[0] == "1"))
         elif kind == "D" and len(args) == 1:
             records.append(Delay(_dec(path, number, args[0])))
         else:
