@@ -184,6 +184,20 @@ def runs(tmp_path_factory):
     return base
 
 
+@pytest.mark.parametrize("seed", [1, 2])
+def test_long_dl_block_keeps_every_block(tmp_path, seed):
+    # Every block is written before the first start, so none may overlap another
+    run, *rest = gen.generate("dl_block", seed, long=True)
+    spans = sorted((b["base"], b["base"] + b["length"]) for b in run.blocks)
+    assert len(spans) == 12
+    assert all(end <= next_base for (_, end), (next_base, _) in zip(spans, spans[1:]))
+
+    gen.write(tmp_path, run, *rest)
+    emulate_directory(tmp_path)
+    checks = check.check_directory(tmp_path)
+    assert checks.ok, sorted(checks.failed)
+
+
 def copy_run(runs, name, tmp_path):
     target = tmp_path / name
     shutil.copytree(runs / name, target)

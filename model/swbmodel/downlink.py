@@ -5,7 +5,7 @@ from pathlib import Path
 
 from . import ecc, files, hdlc, registers as reg
 from .emulate import Emulator
-from .scenario import identity_checks, random_bytes, random_groups
+from .scenario import identity_checks, memory_bytes, random_bytes, random_groups
 
 DOWNLINKS = 2
 DOWNLINK_REQUESTER = 14
@@ -20,7 +20,6 @@ IRQ_SHIFT = {"complete": 16, "early": 17, "error": 18, "format": 18}
 # SCENARIOS
 
 DL_AREA = 0x1000
-DL_AREA_BYTES = 0x800
 DL_ROUND_BYTES = 0x200
 DL_START_NS = 60000
 DL_START_LATENCY_NS = 5000
@@ -54,7 +53,8 @@ def dl_payloads(rng, size, count):
 
 
 def dl_base(downlink, round_index):
-    return DL_AREA + downlink * DL_AREA_BYTES + round_index * DL_ROUND_BYTES
+    """Rounds follow each other, so no round count can reach another engine's blocks."""
+    return DL_AREA + (DOWNLINKS * round_index + downlink) * DL_ROUND_BYTES
 
 
 def write_block(script, rng, base, data):
@@ -175,6 +175,8 @@ def write_rounds(run, rng, size, ends, edit=None):
             data = hdlc.build_block(payloads, terminate)
             if edit is not None:
                 payloads, data = edit(round_index, downlink, payloads, data)
+            if len(data) > DL_ROUND_BYTES or base + len(data) > memory_bytes(run):
+                raise ValueError(f"block of {len(data)} bytes at {base:#x} leaves its place")
             blocks.append((downlink, base, payloads, data, end))
             write_block(run.links[downlink], rng, base, data)
         rounds.append(blocks)
