@@ -359,11 +359,14 @@ images of both variants and from placing the PLLs. Each was taken up as below.
        scheduler channels and host counters of slots 6 and 7 in B (4,970 shell
        flip-flops against 5,359).
      - ``make shell-check`` compares two images and fails on each of these.
-       Binding the four shell buffers and every receive DCCA to fixed DCCs in
-       the floorplan script gave equal sites in both netlists at pre-place
-       time. That change is not made, and no image was routed with it.
+       A trial copy of the floorplan script binds the four shell buffers and
+       every receive DCCA to the DCCs of release 1.1. With it, A and B at
+       86de54e (seed 1) differ only in two B flip-flops outside the core
+       region, but link 3 of A holds its hand-over only for G up to 2.91 ns
+       (hold -0.09 ns), because its placement moved. With link i on DCC i it
+       held up to 2.08 ns. The copy is not committed.
      - ``make shell-check``, ``tests/test_shell_checks.py``
-     - open. 16 to 19 differences on the real images
+     - open. 16 to 19 differences on the real images, 2 with fixed DCCs
    * - F9
      - The downlink outputs of variant B had no timing budget.
      - ``check_dl_timing.py`` budgets the data against the forwarded clock at
