@@ -301,6 +301,9 @@ sent its quota.
        read of a stuck word after each write. Partial mailbox writes in every
        SPI frame
      - 736 commands, 256 stuck bits, 2.95 ms
+   * - ``load_w12_hazard``
+     - ``load_w12`` with every link writing the same 1 KB
+     - 736 commands, 256 stuck bits, 2.95 ms
    * - ``load_b``
      - variant B, ``load`` on links 0 to 5 while both downlinks send blocks
        of six frames back to back, from before the load window to 500 µs

@@ -530,6 +530,10 @@ sweeps.
        bit. Links 4 to 7 follow each write with a one-word read of a stuck
        word. The mailbox is started with a partial mask in every SPI frame
      - the Link rate table, and the worst write reply of all links
+   * - ``load_w12_hazard``
+     - ``load_w12`` with every link writing the same 1 KB, so the words of a
+       write meet entries of other links in flight
+     - the same
 
 Every reply of every scenario is checked against the model as in the CI
 scenarios. The flip and reset scenarios reuse those checks unchanged.
@@ -1093,6 +1097,10 @@ Variant B and the write reply case, at 853b45c (``runs/top_load.md``):
      - worst write reply 12.35 µs by the requirements' definition, 86.27 µs
        from the end of the write behind read replies, fix queue 2,282 and
        mailbox 283 grants per ms
+   * - load_w12_hazard (6dd9601)
+     - 2,948 µs
+     - pass
+     - worst write reply 11.26 µs (14.67 µs on seed 2)
 
 ``grant8`` missed all 24 rate bars of ``load_b``, all 32 of ``load_w12``, the
 write reply bar on five and six links and the downlink gap bar on both

@@ -558,6 +558,25 @@ issued:
 
 603cd72 has the scheduler of 92e4388 and 853b45c that of 64026fa.
 
+The bound also counts one hazard stall for every word. `load_w12_hazard`
+(6dd9601, same RTL as 853b45c) is `load_w12` with every link writing the
+same 1 KB, so that the words of a write meet entries of other links in flight.
+We ran it on seeds 1 and 2 (`python3 tests/run_top.py ci --seed 1 --seed 2
+--scenario load_w12_hazard`, 76 and 77 s of simulation). Both pass every
+check and bar:
+
+| Figure | Seed 1 | Seed 2 |
+|---|---|---|
+| checks passed | 640,294 | 637,263 |
+| worst write reply, requirements' definition | 11.26 µs (link 5) | 14.67 µs (link 7) |
+| worst write reply from the write's end | 107.94 µs | 83.76 µs |
+| merges in the trace | 226 | 46 |
+| fix queue and mailbox grants | 2,580 and 283 per ms | 2,176 and 281 per ms |
+| bus busy | 48.0% | 47.3% |
+
+The hazards do not bring the write reply near 37.3 µs either, since the
+write streams still keep pace with their links.
+
 The return share of links 4 to 7 reads up to 945%. Nearly all the time in
 which they are owed a reply is the latency of a reply that found the link
 owing nothing, which the measurement leaves out, while their reply
@@ -653,5 +672,8 @@ before their read to 8.8 clocks after it.
   checking the files of the runs again.
 - A write stream that is behind its link, which the bound's case needs. The
   derived 37.3 µs and the 40 µs of the requirements are therefore not
-  stressed by `load_w12`.
+  stressed by `load_w12` or `load_w12_hazard`, and the hazard stalls that
+  the latter met were not counted.
+- `load_w12_hazard` on the slow copies, and `make top-load` with it in the
+  list (it ran alone, above).
 - `make release` does not run the variant B load targets.
