@@ -114,6 +114,7 @@ def read_regions(path):
 def read_preplace_log(path):
     counts = {}
     bindings = {}
+    free = set()
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
@@ -125,6 +126,13 @@ def read_preplace_log(path):
         if match:
             counts[match.group(2)] = int(match.group(1))
             continue
+        match = re.fullmatch(r"preplace: \d+ flip-flops left free, their connections name other regions", line)
+        if match:
+            continue
+        match = re.fullmatch(r"preplace: free (\S+) \((\S+), connected to [^)]*\)", line)
+        if match:
+            free.add(match.group(1))
+            continue
         match = re.fullmatch(r"preplace: (\S+) at (\S+)", line)
         if match:
             bindings[match.group(1)] = match.group(2)
@@ -132,7 +140,7 @@ def read_preplace_log(path):
         raise CheckError("%s:%d: unparsed floorplan line: %s" % (path, number, line))
     if not counts:
         raise CheckError("%s: no floorplan lines (preplace: N cells in region R)" % path)
-    return counts, bindings
+    return counts, bindings, free
 
 
 # SHELL VIEW OF ONE IMAGE
@@ -339,8 +347,9 @@ def compare_regions(report, regions_a, regions_b):
 
 
 def compare_floorplan_logs(report, log_a, log_b, view_a, view_b):
-    counts_a, bindings_a = log_a
-    counts_b, bindings_b = log_b
+    counts_a, bindings_a, free_a = log_a
+    counts_b, bindings_b, free_b = log_b
+    report.item("info", "floorplan", "flip-flops left free", "A %d, B %d" % (len(free_a), len(free_b)))
     for name in sorted(set(counts_a) | set(counts_b)):
         report.item("info", "floorplan", "cells in region " + name, "A %s, B %s" % (
             counts_a.get(name, "none"), counts_b.get(name, "none")))
@@ -365,7 +374,7 @@ def inside(bel, bounds):
     return bounds[0] <= x <= bounds[2] and bounds[1] <= y <= bounds[3]
 
 
-def compare_shell_placement(report, view_a, view_b, regions_a, regions_b):
+def compare_shell_placement(report, view_a, view_b, regions_a, regions_b, free_a, free_b):
     for kind, group in (("rams", "ram"), ("flops", "flop")):
         names_a, names_b = set(view_a[kind]), set(view_b[kind])
         if kind == "rams":
@@ -373,12 +382,13 @@ def compare_shell_placement(report, view_a, view_b, regions_a, regions_b):
                 report.item("DIFF", group, name, "only in image %s" % ("A" if name in names_a else "B"))
         else:
             report.item("info", group, "shell flip-flops", "%d in A, %d in B" % (len(names_a), len(names_b)))
-        for label, view, regions in (("A", view_a, regions_a), ("B", view_b, regions_b)):
+        for label, view, regions, free in (("A", view_a, regions_a, free_a), ("B", view_b, regions_b, free_b)):
             bounds = regions.get(SHELL_REGION)
             if bounds is None:
                 raise CheckError("floorplan of %s has no region %s" % (label, SHELL_REGION))
-            outside = sorted(name for name, bel in view[kind].items()
-                             if not name.startswith("u_clkrst.") and not inside(bel, bounds))
+            bound = {name: bel for name, bel in view[kind].items()
+                     if not name.startswith("u_clkrst.") and name not in free}
+            outside = sorted(name for name, bel in bound.items() if not inside(bel, bounds))
             for name in outside[:20]:
                 report.item("DIFF", group, name, "image %s places it at %s, outside region %s" % (
                     label, view[kind][name], SHELL_REGION))
@@ -386,8 +396,8 @@ def compare_shell_placement(report, view_a, view_b, regions_a, regions_b):
                 report.item("DIFF", group, "%d more" % (len(outside) - 20), "outside region %s in %s" % (
                     SHELL_REGION, label))
             if not outside:
-                report.item("same", group, "shell %s of %s" % (kind, label), "all %d inside region %s" % (
-                    sum(1 for n in view[kind] if not n.startswith("u_clkrst.")), SHELL_REGION))
+                report.item("same", group, "shell %s of %s" % (kind, label), "all %d bound inside region %s" % (
+                    len(bound), SHELL_REGION))
     common = set(view_a["rams"]) & set(view_b["rams"])
     moved = sum(1 for name in common if view_a["rams"][name] != view_b["rams"][name])
     report.item("info", "ram", "shell block RAM sites", "%d of %d on other sites in B, free inside the region" % (
@@ -428,7 +438,7 @@ def main():
         compare_clocks(report, view_a, view_b)
         compare_regions(report, regions_a, regions_b)
         compare_floorplan_logs(report, log_a, log_b, view_a, view_b)
-        compare_shell_placement(report, view_a, view_b, regions_a, regions_b)
+        compare_shell_placement(report, view_a, view_b, regions_a, regions_b, log_a[2], log_b[2])
     except CheckError as error:
         print("\n".join(report.lines))
         print("FAIL check_shell: %s" % error)

@@ -216,3 +216,20 @@ def test_link_slot_is_not_a_downlink(tmp_path):
     status, output = run_dl(downlink_design(tmp_path / "link", link=True))
     assert status == 1, output
     assert "slot 6 is not a downlink: link_d_out[6]$tr_io$IOL is fed from g_slot[6].g_link.u_hdlc.tx_d" in output
+
+
+def test_free_flip_flop_outside_its_region_is_no_difference(tmp_path):
+    def move(text):
+        design = json.loads(text)
+        design["modules"]["top"]["cells"]["u_sram.u_core.word_q[0]"]["attributes"]["NEXTPNR_BEL"] = "X29/Y20/SLICEA.FF0"
+        return json.dumps(design)
+    routed = copy_case(tmp_path, "shell_b.json", move)
+    status, output = run_shell(routed_b=routed)
+    assert status == 1, output
+    assert "DIFF    flop      u_sram.u_core.word_q[0]" in output
+    free = "preplace: 1 flip-flops left free, their connections name other regions\n" \
+           "preplace: free u_sram.u_core.word_q[0] (core, connected to slot0)\n"
+    log = copy_case(tmp_path, "shell_b_preplace.txt", lambda text: text + free)
+    status, output = run_shell(routed_b=routed, log_b=log)
+    assert status == 0, output
+    assert "info    floorplan flip-flops left free                             A 0, B 1" in output
