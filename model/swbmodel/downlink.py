@@ -458,7 +458,7 @@ def expect_block(result, checks):
     result.total = len(hdlc.parse_block(result.intended, result.length).frames)
     result.derived = {hdlc.COMPLETE: "complete", hdlc.FORMAT_ERROR: "format",
                       hdlc.UNREAD: "unread"}[parsed.end]
-    for frame in frames_with_error(parsed, bad, result.length):
+    for frame in frames_with_error(parsed, bad, result.length, data):
         if frame is None:
             result.derived = "error"
         elif frame[1] == hdlc.END_ABORT:
@@ -476,7 +476,7 @@ def expect_block(result, checks):
                       f"the scenario expects {result.end}")
 
 
-def frames_with_error(parsed, bad, length):
+def frames_with_error(parsed, bad, length, data=b""):
     """Line frames of a parsed block whose bytes at offsets ``bad`` were uncorrectable.
 
     The first frame in line order that holds a byte of a bad word decides. It
@@ -496,6 +496,14 @@ def frames_with_error(parsed, bad, length):
             yield hdlc.frame_bytes(frame.payload), hdlc.END_ABORT
         return
     end = parsed.frames[-1].end if parsed.frames else 0
+    if parsed.end == hdlc.UNREAD and any(b >= end for b in bad):
+        # the engine stops reading inside the frame that holds the bad word
+        hit = {b for b in bad if b >= end}
+        if hit & {end, end + 1} or hit == {end + hdlc.LENGTH_BYTES}:
+            yield None
+        else:
+            yield data[end + hdlc.LENGTH_BYTES:min(hit)], hdlc.END_ABORT
+        return
     if parsed.end == hdlc.COMPLETE and end < length and bad & {end, end + 1}:
         # the zero length that ends the block
         yield None
