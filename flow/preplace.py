@@ -98,23 +98,39 @@ print("preplace: %d flip-flops left free, their connections name other regions" 
 for line in freed:
     print("preplace: free %s" % line)
 
-# RECEIVE CLOCK BUFFERS
-# Each link's DCCA takes a DCC on its own side of the device, beside its pins,
-# because the route from D xor S to a DCC across the device sets the hand-over
-# of the receive window (check_rx_window.py).
+# CLOCK BUFFERS
+# The four global buffers of the shell and every receive DCCA take fixed DCCs,
+# so both variants put each clock on the same buffer and the shell check can
+# compare them. The sites are those of release 1.1, whose receive windows held
+# on four seeds. A receive DCCA stays on its own link's side, because the route
+# from D xor S to a DCC across the device sets the hand-over of the receive
+# window (check_rx_window.py).
+SHELL_DCCS = {
+    "$gbuf$clk_core": "X3/Y46/LDCC8",
+    "$gbuf$clk_sram_out": "X3/Y46/LDCC6",
+    "$gbuf$spi_sck$TRELLIS_IO_IN": "X3/Y46/LDCC5",
+    "$gbuf$clk_link": "X67/Y0/TDCC2",
+}
+RECEIVE_DCCS = ["X3/Y46/LDCC3", "X3/Y46/LDCC1", "X3/Y46/LDCC0", "X3/Y46/LDCC4",
+                "X123/Y46/RDCC0", "X123/Y46/RDCC1", "X123/Y46/RDCC2", "X123/Y46/RDCC3"]
+
+missing = [name for name in SHELL_DCCS if name not in ctx.cells]
+if missing:
+    raise RuntimeError("preplace: no global buffer " + ", ".join(missing))
+dcc_sites = dict(SHELL_DCCS)
 for slot in range(8):
     cell_name = "g_slot[%d].g_link.u_link_io.g_global.u_dcca" % slot
-    if cell_name not in ctx.cells:
-        continue
-    cell = ctx.cells[cell_name]
-    if cell.bel is not None:
-        ctx.unbindBel(cell.bel)
-    side = "X3/Y46/LDCC%d" if slot < 4 else "X123/Y46/RDCC%d"
-    free = [side % index for index in range(14) if ctx.checkBelAvail(side % index)]
-    if not free:
-        raise RuntimeError("preplace: no free DCC on the side of link %d" % slot)
-    ctx.bindBel(free[0], cell, STRENGTH_USER)
-    print("preplace: %s at %s" % (cell_name, free[0]))
+    if cell_name in ctx.cells:
+        dcc_sites[cell_name] = RECEIVE_DCCS[slot]
+
+for cell_name in dcc_sites:
+    if ctx.cells[cell_name].bel is not None:
+        ctx.unbindBel(ctx.cells[cell_name].bel)
+for cell_name, bel in dcc_sites.items():
+    if not ctx.checkBelAvail(bel):
+        raise RuntimeError("preplace: DCC %s for %s is taken" % (bel, cell_name))
+    ctx.bindBel(bel, ctx.cells[cell_name], STRENGTH_USER)
+    print("preplace: %s at %s" % (cell_name, bel))
 
 # BLOCK RAM SITES
 # A block RAM bound to a region without a free site holds the legaliser
