@@ -114,10 +114,15 @@ SHELL_DCCS = {
 RECEIVE_DCCS = ["X3/Y46/LDCC3", "X3/Y46/LDCC1", "X3/Y46/LDCC0", "X3/Y46/LDCC4",
                 "X123/Y46/RDCC0", "X123/Y46/RDCC1", "X123/Y46/RDCC2", "X123/Y46/RDCC3"]
 
+# An empty design (the floorplan note's generator) has no buffers to bind.
+design_empty = True
+for _ in ctx.cells:
+    design_empty = False
+    break
 missing = [name for name in SHELL_DCCS if name not in ctx.cells]
-if missing:
+if missing and not design_empty:
     raise RuntimeError("preplace: no global buffer " + ", ".join(missing))
-dcc_sites = dict(SHELL_DCCS)
+dcc_sites = {} if design_empty else dict(SHELL_DCCS)
 for slot in range(8):
     cell_name = "g_slot[%d].g_link.u_link_io.g_global.u_dcca" % slot
     if cell_name in ctx.cells:
