@@ -374,6 +374,17 @@ def inside(bel, bounds):
     return bounds[0] <= x <= bounds[2] and bounds[1] <= y <= bounds[3]
 
 
+def tiles_outside(bel, bounds):
+    x, y, _ = location(bel)
+    return max(bounds[0] - x, x - bounds[2], bounds[1] - y, y - bounds[3], 0)
+
+
+# The static placer's legaliser leaves a few bound flip-flops one or two tiles
+# past their region's edge, in a slice of the next region. They are listed,
+# but only a flip-flop further out, or any block RAM outside, is a difference.
+EDGE_TILES = 2
+
+
 def compare_shell_placement(report, view_a, view_b, regions_a, regions_b, free_a, free_b):
     for kind, group in (("rams", "ram"), ("flops", "flop")):
         names_a, names_b = set(view_a[kind]), set(view_b[kind])
@@ -389,6 +400,12 @@ def compare_shell_placement(report, view_a, view_b, regions_a, regions_b, free_a
             bound = {name: bel for name, bel in view[kind].items()
                      if not name.startswith("u_clkrst.") and name not in free}
             outside = sorted(name for name, bel in bound.items() if not inside(bel, bounds))
+            if kind == "flops":
+                edge = [name for name in outside if tiles_outside(bound[name], bounds) <= EDGE_TILES]
+                for name in edge:
+                    report.item("edge", group, name, "image %s places it at %s, at most two tiles outside region %s" % (
+                        label, view[kind][name], SHELL_REGION))
+                outside = [name for name in outside if name not in edge]
             for name in outside[:20]:
                 report.item("DIFF", group, name, "image %s places it at %s, outside region %s" % (
                     label, view[kind][name], SHELL_REGION))
@@ -450,10 +467,11 @@ def main():
         key = (line.split()[0], line.split()[1])
         counts[key] = counts.get(key, 0) + 1
     for group in ("lpf", "pin", "clock", "region", "floorplan", "ram", "flop"):
-        print("%-9s %4d same, %3d differ, %3d in slots 6 and 7 only" % (
-            group, counts.get(("same", group), 0), counts.get(("DIFF", group), 0), counts.get(("variant", group), 0)))
+        print("%-9s %4d same, %3d differ, %3d in slots 6 and 7 only, %3d near the region's edge" % (
+            group, counts.get(("same", group), 0), counts.get(("DIFF", group), 0), counts.get(("variant", group), 0),
+            counts.get(("edge", group), 0)))
     status = "FAIL" if report.differences else "PASS"
-    compared = report.items - sum(n for (status_word, _), n in counts.items() if status_word == "info")
+    compared = report.items - sum(n for (status_word, _), n in counts.items() if status_word in ("info", "edge"))
     print("%s check_shell: %d items compared, %d differ" % (status, compared, report.differences))
     return 1 if report.differences else 0
 

@@ -221,7 +221,7 @@ def test_link_slot_is_not_a_downlink(tmp_path):
 def test_free_flip_flop_outside_its_region_is_no_difference(tmp_path):
     def move(text):
         design = json.loads(text)
-        design["modules"]["top"]["cells"]["u_sram.u_core.word_q[0]"]["attributes"]["NEXTPNR_BEL"] = "X29/Y20/SLICEA.FF0"
+        design["modules"]["top"]["cells"]["u_sram.u_core.word_q[0]"]["attributes"]["NEXTPNR_BEL"] = "X27/Y20/SLICEA.FF0"
         return json.dumps(design)
     routed = copy_case(tmp_path, "shell_b.json", move)
     status, output = run_shell(routed_b=routed)
@@ -233,3 +233,14 @@ def test_free_flip_flop_outside_its_region_is_no_difference(tmp_path):
     status, output = run_shell(routed_b=routed, log_b=log)
     assert status == 0, output
     assert "info    floorplan flip-flops left free                             A 0, B 1" in output
+
+
+def test_bound_flip_flop_near_the_edge_is_listed_only(tmp_path):
+    def move(text):
+        design = json.loads(text)
+        design["modules"]["top"]["cells"]["u_sram.u_core.word_q[0]"]["attributes"]["NEXTPNR_BEL"] = "X29/Y20/SLICEA.FF0"
+        return json.dumps(design)
+    routed = copy_case(tmp_path, "shell_b.json", move)
+    status, output = run_shell(routed_b=routed)
+    assert status == 0, output
+    assert "edge    flop      u_sram.u_core.word_q[0]" in output
