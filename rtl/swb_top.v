@@ -159,8 +159,10 @@ module swb_top #(
   wire [7:0]  evt_crc_error;
   wire [7:0]  evt_length_error;
   wire [7:0]  evt_drop;
-  wire [7:0]  evt_buffer_corrected;
+  wire [7:0]  evt_buffer_corrected;       // to the host, two stages after the slot
   wire [7:0]  evt_buffer_uncorrectable;
+  wire [7:0]  slot_buffer_corrected;
+  wire [7:0]  slot_buffer_uncorrectable;
   wire [15:0] fix_dropped;
 
   // SLOT INTERFACE AT THE SLOTS
@@ -307,8 +309,8 @@ module swb_top #(
         assign evt_crc_error[s]       = 1'b0;
         assign evt_length_error[s]    = 1'b0;
         assign evt_drop[s]            = 1'b0;
-        assign evt_buffer_corrected[s]     = 1'b0;
-        assign evt_buffer_uncorrectable[s] = 1'b0;
+        assign slot_buffer_corrected[s]     = 1'b0;
+        assign slot_buffer_uncorrectable[s] = 1'b0;
       end else begin : g_link
         // SLOT SETTINGS
         // The host's settings are registered beside each slot, so the
@@ -406,10 +408,20 @@ module swb_top #(
           .evt_crc_error      (evt_crc_error[s]),
           .evt_length_error   (evt_length_error[s]),
           .evt_drop           (evt_drop[s]),
-          .evt_buffer_corrected     (evt_buffer_corrected[s]),
-          .evt_buffer_uncorrectable (evt_buffer_uncorrectable[s])
+          .evt_buffer_corrected     (slot_buffer_corrected[s]),
+          .evt_buffer_uncorrectable (slot_buffer_uncorrectable[s])
         );
       end
+
+      // The buffer events come from the decoders' syndrome logic, and the
+      // host's counter sits in the core region, so they cross the device
+      // through register stages like the slot interface.
+      swb_pipe #(.WIDTH(2), .STAGES(SLOT_STAGES)) u_buffer_events (
+        .clk (clk_core),
+        .rst (rst_pipe),
+        .in  ({slot_buffer_corrected[s], slot_buffer_uncorrectable[s]}),
+        .out ({evt_buffer_corrected[s], evt_buffer_uncorrectable[s]})
+      );
 
 
       // Requests and returns cross the device through register stages.
