@@ -101,15 +101,16 @@ for line in freed:
 # CLOCK BUFFERS
 # The four global buffers of the shell and every receive DCCA take fixed DCCs,
 # so both variants put each clock on the same buffer and the shell check can
-# compare them. The sites are those of release 1.1, whose receive windows held
-# on four seeds. A receive DCCA stays on its own link's side, because the route
-# from D xor S to a DCC across the device sets the hand-over of the receive
-# window (check_rx_window.py).
+# compare them. The global buffers take the DCCs that nextpnr chose for variant
+# A with PLL 1 in the upper left corner (86de54e), and the receive DCCAs those
+# of release 1.1, whose receive windows held on four seeds. A receive DCCA
+# stays on its own link's side, because the route from D xor S to a DCC across
+# the device sets the hand-over of the receive window (check_rx_window.py).
 SHELL_DCCS = {
-    "$gbuf$clk_core": "X3/Y46/LDCC8",
-    "$gbuf$clk_sram_out": "X3/Y46/LDCC6",
+    "$gbuf$clk_core": "X67/Y0/TDCC2",
+    "$gbuf$clk_sram_out": "X67/Y0/TDCC7",
     "$gbuf$spi_sck$TRELLIS_IO_IN": "X3/Y46/LDCC5",
-    "$gbuf$clk_link": "X67/Y0/TDCC2",
+    "$gbuf$clk_link": "X3/Y46/LDCC8",
 }
 RECEIVE_DCCS = ["X3/Y46/LDCC3", "X3/Y46/LDCC1", "X3/Y46/LDCC0", "X3/Y46/LDCC4",
                 "X123/Y46/RDCC0", "X123/Y46/RDCC1", "X123/Y46/RDCC2", "X123/Y46/RDCC3"]
