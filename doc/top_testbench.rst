@@ -924,6 +924,45 @@ and ``dl_stop_phase`` were run again at 9496586 after their changes below,
 ``dl_order`` with the release offsets now in its scenario file, and both pass
 (5,903 µs and 1,829 µs).
 
+Once its scenario file initialised 4,096 words (936c8b3), the long
+``dl_block`` generated and failed on seed 1 with 73 of 67,206 checks.
+Downlink 1's first block (0x1800, 247 bytes) ended with a format error after
+6 of its 8 frames (``DL_STATUS(1)`` 0x10, ``DL_FRAMES(1)`` 6), and bit 21 of
+``IRQ_STATUS`` stayed set through the later rounds. The builder gave each
+downlink 2 KB at 512 bytes a round, so the six long rounds put downlink 0's
+fifth and sixth blocks at 0x1800 and 0x1A00, on top of downlink 1's first
+two. The trace shows link 1 writing word 0x300 at cycle 22263, link 0
+writing it again at 28033 and the engine reading it at 38580. The engine
+parsed the 318-byte block of link 0 with a length of 247, which gives six
+frames and then a frame at offset 233 that runs 17 bytes past the end, and
+the six frames on the line are those payloads. The emulator fails 73 checks
+of the same four kinds on that stimulus, so the RTL followed the interface
+note.
+
+The builder now places round ``r`` at 0x1000 + 0x400 ``r`` for downlink 0
+and 0x200 above it for downlink 1, and refuses a block that leaves its 512
+bytes or the initialised words (7aca421). The blocks of the short
+``dl_block``, ``dl_stop`` and ``dl_error`` moved with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Builder
+     - Result
+   * - long ``dl_block``, seed 1
+     - 936c8b3
+     - 73 of 67,206 checks fail
+   * - long ``dl_block``, seeds 1 and 2
+     - 7aca421
+     - pass, 67,210 and 67,473 checks, 2,766 µs and 2,798 µs
+   * - long ``dl_stop`` and ``dl_error``, seed 1
+     - 7aca421
+     - pass, 30,107 and 35,808 checks, 1,198 µs and 2,113 µs
+   * - ``make vb-top``, seed 1
+     - 7aca421
+     - all 16 scenarios pass
+
 What the runs show, seed 1 at 9496586 unless another run is named:
 
 - ``dl_stop_phase`` and ``dl_order`` also pass on seeds 3 and 4. Every stop
