@@ -1,8 +1,6 @@
 # FULL LOAD, OUTSIDE CI
 # Reads longer than 4 KB behind back-to-back commands miss the credit stall bar, see the bench note
 LOAD_SCENARIOS   := load load_built load_hold load_drop load_flips load_long load_queue load_w12 load_w12_hazard
-# load_b_flips fails on the downlink model, which expects no abort when the engine
-# stops reading inside the frame of an uncorrectable word, see runs/top_load.md
 LOAD_SCENARIOS_B := load_b load_b_flips load_b_drop
 LOAD_SWEEPS      := load_reset_device load_reset_soft
 LOAD_STEPS       ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14
