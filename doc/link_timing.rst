@@ -11,7 +11,7 @@ edge, from ``rx_d``.
 Where ``rx_d`` comes from is set by the ``RX_SAMPLE`` parameter of
 ``swb_link_io``:
 
-- ``RX_SAMPLE = 1`` (default, built into both variants). Two inverter LUTs
+- ``RX_SAMPLE = 1`` (default, built into both variants). Four inverter LUTs
   after the XOR make a fabric copy of the clock that clocks only two flops,
   ``sample_fall`` and ``sample_rise``, which take D from the pad. Every delay
   of their window is in the routed design. The copy clocks no flop-to-flop
@@ -316,8 +316,12 @@ Options tried
   both because D also feeds the XOR LUT, and an I/O cell input register may
   only take its pad.
 - Sampling flops straight on the XOR output. W was 0.1 to 0.4 ns, and -0.18 ns
-  on seed 2, so the two inverter LUTs were added. With four, W moved so far
-  that the hold margin fell to 0.5 to 0.7 ns. Synthesis folds inferred inverter
+  on seed 2, so two inverter LUTs were added. With four, W moved so far
+  that the hold margin fell to 0.5 to 0.7 ns. Two LUTs then left the
+  hand-over to ``clk_rx`` off centre: over the 28 links of A and B at 24f6e54
+  (seeds 1 and 2) the window hold was at least 0.94 ns, but link 7 of A
+  seed 2 held the hand-over only for G up to 2.93 ns. Four LUTs are used
+  since, to give up about 0.4 ns of window hold for as much hand-over hold. Synthesis folds inferred inverter
   pairs, so the LUTs are instantiated for synthesis only.
 - Taking each sample on the same edge of a DCCA copy fed after two more LUTs.
   In hardware this adds no latency and holds for G from 0 to about 5.7 ns, but

@@ -2,7 +2,7 @@
 module swb_link_io #(
   parameter RX_GLOBAL   = 1,        // 0: D xor S stays on fabric routing
   parameter RX_SAMPLE   = 1,        // 0: the receiver samples the D pin on clk_rx
-  parameter SAMPLE_LUTS = 2         // even, so that the sampling edges keep their sense
+  parameter SAMPLE_LUTS = 4         // even, so that the sampling edges keep their sense
 ) (
   input  wire       clk_link,
   input  wire       rst_link,
@@ -65,7 +65,10 @@ module swb_link_io #(
       // two sampling flops. Every delay of their window is then in the routed
       // design, and the copy has no flop-to-flop path for nextpnr to fail hold
       // on. The chain moves the sampling point from the setup edge of the
-      // window towards its middle.
+      // window towards its middle, and the hand-over to clk_rx towards the
+      // middle of the assumed global delay. Four LUTs trade about 0.4 ns of
+      // sampling hold for as much hand-over hold, which two left at -0.07 ns
+      // on one link of 24f6e54.
       (* keep, noglobal *) wire [SAMPLE_LUTS:0] clk_rx_delay;
 
       assign clk_rx_delay[0] = clk_rx_raw;
