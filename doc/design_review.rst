@@ -374,6 +374,48 @@ images of both variants and from placing the PLLs. Each was taken up as below.
      - ``make dl-timing``, ``tests/test_shell_checks.py``
      - met with the assumed figures on variant B seeds 1 and 2, 38.50 ns of
        setup and of hold on both downlinks
+   * - F10
+     - The floorplan bound every flip-flop to the region of its name, but a
+       flip-flop is named after a net and a net after any cell on it. The
+       host's buffer event counter carried a name from slot 4 and was bound
+       to slot 4's region, with its inputs in slot 2. Variant B at 5a78e36
+       failed ``clk_core`` at 84.65 and 86.09 MHz (seeds 2 and 1) on that
+       path, with 4.7 ns of routing each way across the device.
+     - A flip-flop is bound only where its data input, reset or one of its
+       loads agrees with the region of its name (24f6e54), which frees 17
+       flip-flops in A and 19 in B. The buffer events reach the host through
+       two register stages per slot, like the slot interface (6553500).
+     - variant A and B at 24f6e54, seeds 1 and 2: ``clk_core`` 99.37, 96.87,
+       96.38 and 96.53 MHz; release 2.0
+     - fixed
+   * - F11
+     - No run measured the worst-case load of the requirements, 20 M
+       partial-write words/s and 20 M read words/s with scrubbing (60 M bus
+       slots/s). The full-chip load runs reach 51 M slots/s, and the 74.9%
+       efficiency at saturation was derived only.
+     - The bus load bench drives the scheduler and the SRAM path on the slot
+       interfaces at that mix and at saturation for 2 ms each, and reports
+       the bus use by kind, the slots lost to the turnaround rule, each
+       stream's longest wait and every queue's peak. It found the starved
+       streams of W15.
+     - ``make bus-load``, ``make bus-load-bad`` (an idle cycle after every
+       grant, fixed priority, the scrubber in the round, credit to the wrong
+       slot, a merge that drops bytes), ``runs/bus_load.md``
+     - met at d179fcf: 68.3% busy at the mix with every offered word served,
+       95.0% efficiency at saturation against 70%, longest wait 35 cycles at
+       the mix and 62 backlogged against 64
+   * - F12
+     - The figure column of the release record held a log line for many
+       bars: a make line for the pin check, nothing for synthesis, crossings
+       and the full-size SRAM run, and a passing line of the slowed copy.
+     - ``seeds_table.py --bars`` gives every bar its figure (clock MHz and
+       hold per seed, utilisation, endpoint counts, receive window and pin
+       margins, coverage, every full-load figure, initialisation and scrub
+       time, and which slowed copy missed which bars), A and B side by side,
+       and fails a bar whose figure is missing or does not parse.
+     - ``tests/test_release_table.py`` (23 planted faults, each failing its
+       bar), release 2.0
+     - fixed
 
 Open weaknesses
 ---------------
