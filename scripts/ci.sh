@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 mkdir -p build/ci
 rm -f build/ci/*.rc
 
-# Each stage writes its log and a result file. The stages run in three lanes
+# Each stage writes its log and a result file. The stages run in four lanes
 # side by side, and the results are printed in a fixed order at the end.
 run_stage() {
     local name=$1
@@ -27,13 +27,16 @@ run_stage() {
 ) &
 synthesis=$!
 
-# UNIT TESTBENCHES AND THE FOUR-STATE RUN
-# The four-state run spends most of its time elaborating.
+# FOUR-STATE RUN
+# It spends most of its time elaborating, so it starts first.
+run_stage icarus make top-icarus &
+icarus=$!
+
+# UNIT TESTBENCHES
 (
     for unit in sched sram link slot host dl bus; do
         run_stage "$unit" make "$unit-test"
     done
-    run_stage icarus make top-icarus
 ) &
 units=$!
 
@@ -44,7 +47,7 @@ run_stage constraints make constraints-check
 run_stage top make top-ci
 run_stage top_b make vb-top
 
-wait $synthesis $units
+wait $synthesis $units $icarus
 
 # PLANTED BUGS
 run_stage planted make plant-check
