@@ -124,10 +124,24 @@ We take the output jitter of the timing notes to hold only for a reference on
 the dedicated input, so for PLL 2 it is an estimate.
 
 nextpnr chooses the DCCs of the four PLL and SPI clocks when it promotes
-them to the global network. In release 1.1 ``clk_core``, ``clk_sram_out`` and
-``spi_sck`` took DCCs on the left edge (``X3/Y46``) and ``clk_link`` one on
-the top edge (``X67/Y0``). At 86de54e, with the PLLs swapped, ``clk_core``
-and ``clk_sram_out`` moved to the top edge and ``clk_link`` to the left.
+them to the global network, and its choice changed with the netlist. In
+release 1.1 ``clk_core``, ``clk_sram_out`` and ``spi_sck`` took DCCs on the
+left edge (``X3/Y46``) and ``clk_link`` one on the top edge (``X67/Y0``). At
+86de54e, with the PLLs swapped, ``clk_core`` and ``clk_sram_out`` moved to the
+top edge and ``clk_link`` to the left, and variant B put ``clk_link`` and
+``spi_sck`` on other left-edge DCCs than variant A. The floorplan script
+therefore binds the four buffers to the DCCs that nextpnr chose for variant A
+at 86de54e (4a1cfb7):
+
+=============================== ================
+Buffer                          DCC
+=============================== ================
+``$gbuf$clk_core``              ``X67/Y0/TDCC2``
+``$gbuf$clk_sram_out``          ``X67/Y0/TDCC7``
+``$gbuf$clk_link``              ``X3/Y46/LDCC8``
+``$gbuf$spi_sck$TRELLIS_IO_IN`` ``X3/Y46/LDCC5``
+=============================== ================
+
 ``make shell-check`` compares these sites between the two variants.
 
 Receive clock buffers
@@ -190,8 +204,11 @@ changes with the DCC that nextpnr picks:
 The figures are the maxima of the SDF interconnect into the DCCA's CLKI. Link
 6 sits on the right side and is clocked through a DCC on the left edge. The
 receive window check of the link timing note reads these delays from each
-routed design, so the spread is checked but not removed. Fixing each DCCA to a
-DCC on its own link's side would make the delay short and the same on every run.
+routed design, so the spread is checked but not removed. Since 0c1b72f each
+DCCA takes a DCC on its own link's side, and since 2d5ecab a fixed one, the
+sites of release 1.1: ``LDCC3``, ``LDCC1``, ``LDCC0`` and ``LDCC4`` at
+``X3/Y46`` for links 0 to 3 and ``RDCC0`` to ``RDCC3`` at ``X123/Y46`` for
+links 4 to 7.
 
 Forwarded SRAM clocks
 ~~~~~~~~~~~~~~~~~~~~~

@@ -99,9 +99,11 @@ bytes the (13,8) code. Single errors are corrected silently.
   buffer (see Transaction port and ordering queue) and leaves with trailer
   status 0x10 and EEP. Marked words are not counted as buffer errors.
 
-Each slot reports buffer errors on ``evt_buffer_corrected`` and
-``evt_buffer_uncorrectable``, which the host counts in ``BUFFER_CORRECTED`` and
-``BUFFER_UNCORRECTABLE``. A write-buffer and a read-buffer event in the same
+Each link slot reports buffer errors on ``evt_buffer_corrected`` and
+``evt_buffer_uncorrectable``, which reach the host through two register
+stages and are counted in ``BUFFER_CORRECTED`` and ``BUFFER_UNCORRECTABLE``.
+The downlinks of variant B correct their read buffer silently and report
+nothing there. A write-buffer and a read-buffer event in the same
 cycle give one pulse, so the counters can be one low in that case.
 
 Links
