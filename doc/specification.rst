@@ -1538,20 +1538,234 @@ Spare-word remap
 ----------------
 
 A word that keeps showing corrected errors is copied to a spare word, and a
-remap table redirects its address. The remap is not built yet.
+table in the scheduler sends every later access of that word to the spare.
+The remap exists only in remap builds and is not built yet. The rules below
+are those of the reference model (``model/swbmodel/remap.py``), whose tests
+cover each of them.
 
-- Every requester, the scrubber and the fix queue included, carries logical
-  word addresses. The hazard table compares logical addresses, which is exact
-  because the remap is one-to-one.
-- The address is translated once per issued access, in SEL or ISS, so one
-  lookup serves all 19 requesters. One lookup of 16 entries is about 190 LUTs,
-  within the tenth (500 LUTs) that the scheduler may grow.
-- The word being copied is held as a hazard entry until the copy retires.
-- The top 4 KB of memory (words 0xFFE00 to 0xFFFFF) is reserved in remap
-  builds, of which 16 words are the spares. The reserve is a whole 4 KB so that
-  the windows' own granularity keeps it out of reach. The capacity left is
-  8 MB - 4 KB = 8,384,512 bytes.
-- In remap builds ``WINDOW_LIMIT`` resets to 0x7FF000 and the mailbox refuses
-  word addresses in the reserve. The scrubber walks the logical words below
-  the reserve, 1,048,064 words, still 2.98 s per pass. A spare word in use is
-  scrubbed through its logical address.
+Reserve and capacity
+~~~~~~~~~~~~~~~~~~~~
+
+The top 4 KB of memory, words 0xFFE00 to 0xFFFFF, is reserved. Spare ``j``
+(0 to 15) is word 0xFFFF0 + ``j``, and the other 496 words of the reserve are
+unused. The reserve is a whole 4 KB so that the windows, which are 4 KB
+aligned, can end below it.
+
+- Capacity: 8,388,608 - 4,096 = 8,384,512 bytes, or 1,048,064 words.
+- Scrub pass: the scrubber walks the logical words 0 to 0xFFDFF, so a pass
+  takes 1,048,064 x 256 / 90 MHz = 2.98 s, against the 10 s of the
+  requirements.
+- A spare in use is scrubbed through its logical address. Free and retired
+  spares are not scrubbed, because a copy writes all 72 bits of its spare.
+- The power-up initialisation still writes all 1,048,576 physical words. The
+  table is empty while it runs.
+
+Policy
+~~~~~~
+
+The policy sits beside the fix queue in ``swb_sram`` and reads the event
+port. It counts corrected events of the sources selected in ``REMAP_POLICY``:
+the scrubber, the fix queue, slot reads and, in variant B, downlink reads.
+Mailbox reads and the read-modify-writes of slot and mailbox writes are not
+counted.
+
+A word counts once and then again only after a read-modify-write has written
+it back (a scrub, a fix or a partial write). An upset shows in every read
+until it is fixed, so a word read often would otherwise count one upset many
+times. A failed cell shows again after every rewrite.
+
+- A word whose count reaches the threshold (bits 3:0, reset 3) becomes a copy
+  request. A threshold of 0 remaps nothing.
+- The count must be reached within a window of ticks (bits 11:4, reset 4).
+  A tick is a scrub pass or 2^28 cycles (2.98 s), as bit 12 selects. A
+  candidate whose first count is a window or more old starts again from its
+  next count. A window of 0 keeps counts without limit.
+- With the reset values, a stuck bit seen only by the scrubber is remapped in
+  the third pass that meets it, within three passes (8.94 s) of its failure.
+  A word that a link reads is remapped after three reads with a fix between
+  them. One upset never reaches the threshold, because the first write-back
+  removes it.
+
+Candidates are tracked in a table of eight entries, each with the word
+address, the count, the armed bit and the tick of the first count. A new
+word takes a free entry, then an entry whose window has passed, and
+otherwise the entry with the lowest count, the one tracked longest among
+equals. An upset leaves its entry at a count of 1, so a word with a failed
+cell is displaced only when all eight entries have counted twice. The core
+reset and a write of 0 to ``REMAP_CONTROL`` bit 0 clear the candidates.
+
+Copies run one at a time. If no spare is free for a word that reaches the
+threshold, counting the copies that wait, the remap is refused. The refusal
+is logged (kind 5), raises ``IRQ_STATUS`` bit 25 and is counted in
+``REMAP_STATUS``. The candidate is dropped, and the word goes on being
+corrected by scrubs and fixes. It is refused again each time it reaches the
+threshold.
+
+Table
+~~~~~
+
+The table has one entry per spare, with its state (free, in use or retired)
+and the logical word address that it holds. It is kept in flip-flops in the
+scheduler, since every entry is compared at once.
+
+- Only the device reset clears the table. The core reset, from a soft reset
+  or a PLL 1 lock loss, leaves it, because memory survives the core reset.
+- ``REMAP_CONTROL`` bit 0 enables the policy only. The translation applies
+  to every entry in use whatever the bit says, and the bit is cleared by the
+  core reset like any register.
+- In remap builds ``link_hold`` stays high after ``init_done`` until the host
+  sets ``REMAP_CONTROL`` bit 1, which only the device reset clears. The SPI
+  side is ready from ``init_done`` as before, so the host can load the
+  entries that it read out before a power cycle through ``REMAP_ENTRY(j)``
+  before any link starts. Memory is all zeros at that time, so no data has to
+  move.
+- A load is ignored once bit 1 is set or while a copy runs. A load that
+  would put a word in the table twice, or a word of the reserve, is ignored.
+
+The registers, interrupt bits and log kinds are listed in the interface note.
+
+Lookup and write-back
+~~~~~~~~~~~~~~~~~~~~~
+
+Every requester, the scrubber and the fix queue included, carries logical
+word addresses, and the hazard table compares them. That is exact because the
+table maps a word to at most one spare and no requester reaches the reserve.
+
+- The lookup is made once per granted access, in SEL, on the address that POP
+  selected. The hit bit and spare index are registered at the end of SEL with
+  the entry, and ISS forms the physical address, 0xFFFF0 plus the index on a
+  hit.
+- A write-back never passes SEL. It takes the hit bit and spare index from its
+  entry, so the write-back of a partial write, scrub, fix or mailbox access
+  goes to the word that its read came from.
+- Events, the error log, the fix queue and the policy see logical addresses
+  only.
+- Simulation stops on an access that hits two entries.
+- An access whose logical address lies in the reserve is refused in SEL. It
+  keeps its place in the pipeline but writes nothing. A read returns
+  ``rr_err``, a write returns ``wc_err``, and the event port reports status 3,
+  which the host logs as kind 7 with ``IRQ_STATUS`` bit 25. The entry points
+  below refuse such addresses first, so this guard catches only an upset or a
+  fault.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry point
+     - Check in remap builds
+     - Refusal seen as
+   * - Port window
+     - ``WINDOW_LIMIT`` resets to 0x7FF000, and a larger value is stored as
+       0x7FF000
+     - status 0x03, and the host reads back the stored limit
+   * - Mailbox
+     - a start with ``MB_ADDR`` in the reserve makes no access
+     - ``MB_CONTROL`` done with bit 19 set
+   * - Downlink block
+     - a block that reaches 0x7FF000 is not started, and blocks do not wrap
+     - ``DL_STATUS`` bit 5 and the downlink's error interrupt
+   * - Scheduler
+     - logical address in the reserve
+     - ``rr_err`` or ``wc_err``, log kind 7
+
+Copy
+~~~~
+
+The policy hands a copy to the fix queue, which offers it ahead of its fixes
+as requester 17 (op ``C`` in the issue trace). A copy is a read-modify-write
+of the logical word L with an empty mask. It holds a hazard entry on L from
+its grant until it retires in cycle 4+K, so every other access to L stalls,
+and a slot write granted in cycles 1 to 6 merges into it as into any
+read-modify-write entry.
+
+- At the grant the scheduler takes the lowest free spare S. The entry holds S
+  and, when L already has a spare, the old spare as well.
+- The read goes where the lookup points, to physical L or to the old spare.
+- The write-back always goes to S in the slot reserved at SEL, whatever the
+  decode gives. A clean or corrected word is merged and re-encoded. An
+  uncorrectable word with a mask that is not full is written as read, with
+  its check bits re-encoded and XORed with 0x7F, the mark of the read
+  buffers, and every merged packet gets ``wc_err``. With a full mask the new
+  bytes are written, as for any entry.
+- The entry commits in the cycle in which its write-back is in ISS. S becomes
+  in use with L, and the old spare becomes retired. A later access to L has
+  stalled on the copy's entry until cycle 4+K, so its lookup comes after the
+  commit.
+- A core reset before that cycle leaves the table, L and S as they were. After
+  it, the data still reaches S, because the write-data pipeline is never
+  reset.
+- The copy's decode leaves on the event port with a copy bit and S. The host
+  counts it in ``EDAC_CORRECTED`` or ``EDAC_UNCORRECTABLE`` as usual and logs
+  it as kind 4, or kind 6 when it was uncorrectable, with ``IRQ_STATUS`` bit
+  24 (and bit 26). It is neither queued for a fix nor counted by the policy.
+
+The mark decodes as uncorrectable with syndrome 0x7F, and one more upset
+leaves an even syndrome, which is never corrected. A copied uncorrectable
+word therefore reads uncorrectable from S, as it did from L, and never as
+data.
+
+Faults of the first plan
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first plan looked up the address at the grant, kept the table in the
+scheduler's core reset, left the reserve to the windows' reset value, copied
+with the scrub's write-back rule and let a word take a second entry. The
+design review (V1 to V5) gives a failing case for each. The rules above fix
+them as follows.
+
+- V1: the write-back reuses the translation of its read, and events stay on
+  logical addresses.
+- V2: only the device reset clears the table, an entry commits with its
+  write-back, and the host can read the table and load it before the links
+  start.
+- V3: the windows, the mailbox, the downlink blocks and the scheduler each
+  refuse the reserve and report it.
+- V4: a copy always writes its spare, marked when the word was uncorrectable.
+- V5: a word already in the table is copied again in place of its entry, and
+  its old spare is retired.
+
+Size of the lookup
+~~~~~~~~~~~~~~~~~~
+
+The requirements let the remap grow the scheduler by a tenth. Out of context
+the scheduler has 7,226 LUT4 (``make sched-ooc`` at 64026fa,
+``runs/ooc_sched.md``), so the remap may add 722 LUT4. A 20-bit equality
+written as bit pairs takes 14 LUT4 in the scheduler, and the in-use bit joins
+its last LUT. The figures below are estimates from that compare and have not
+been synthesized.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - LUT4
+   * - 16 address compares
+     - 224
+   * - hit bit and spare index
+     - 17
+   * - physical address at ISS, for reads and write-backs
+     - 20
+   * - one lookup
+     - 261
+   * - reserve check and refusal
+     - 10
+   * - lowest free spare for a copy
+     - 20
+   * - table writes (commit and load on one data bus, an enable per entry)
+     - 70
+   * - host read port, 16 to 1 of 22 bits, registered
+     - 176
+   * - copy write-back (slot, target and mark)
+     - 15
+   * - hit, index and copy fields in the entry RAM
+     - 10
+   * - total
+     - 562
+
+The total leaves 160 LUT4 of the 722. A second lookup on the write-back path
+would add 261 and reach 823, so the write-back must reuse the read's
+translation. Against a tenth of the requirements' 5,000-LUT estimate (500),
+the read port would have to move to the host, with a copy of the table
+written from the commits, which gives 386. The compare and encoder add about
+five LUT levels between the SEL address register and the entry, as many as
+the CMP compare, and ``make sched-ooc`` must show that the clock still holds.
