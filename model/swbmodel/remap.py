@@ -439,7 +439,7 @@ class RemapBridge:
 
     def _load(self, spare, value):
         # Loads are taken only while the links are held, so no word is in use yet
-        if self.released or self.pending:
+        if self.released or self.pending or any(e.spare is not None for e in self.open.values()):
             return
         word = value & 0xFFFFF
         if value & ENTRY_RETIRED:
