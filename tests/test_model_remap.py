@@ -1,3 +1,4 @@
+import re
 import sys
 from pathlib import Path
 
@@ -366,3 +367,33 @@ def test_reserve_sizes():
 def test_unknown_plan_fault_is_refused():
     with pytest.raises(ValueError):
         remap.RemapBridge(["lookup_twice"])
+
+
+# INTERFACE NOTE
+
+def documented_remap_registers(text):
+    start = text.index("Spare-word remap\n----------------\n")
+    end = text.index("\n-------", start + 40)
+    section = text[start:text.rfind("\n", 0, end)]
+    rows = re.findall(r"^   \* - (0x[0-9A-F]{4})( \+ j)?\n     - ``(\w+)(?:\(j\))?``\n"
+                      r"     - ([RW]+)\n     - (\S*)\n", section, re.M)
+    listed = len(re.findall(r"^   \* - 0x", section, re.M))
+    assert listed == 4 and len(rows) == listed, "remap register table not read in full"
+    return {name: (int(address, 16), reset) for address, _, name, _, reset in rows}
+
+
+def check_interface_note(text):
+    registers = documented_remap_registers(text)
+    for name, (address, reset) in registers.items():
+        assert getattr(remap, name) == address, name
+        assert int(reset, 16) == (remap.POLICY_RESET if name == "REMAP_POLICY" else 0), name
+
+
+def test_interface_note_matches_the_model():
+    check_interface_note((ROOT / "doc" / "interface.rst").read_text())
+
+
+def test_interface_check_fails_on_a_wrong_address():
+    text = (ROOT / "doc" / "interface.rst").read_text().replace("   * - 0x0031\n", "   * - 0x0039\n")
+    with pytest.raises(AssertionError):
+        check_interface_note(text)
