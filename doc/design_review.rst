@@ -417,6 +417,81 @@ images of both variants and from placing the PLLs. Each was taken up as below.
        bar), release 2.0
      - fixed
 
+Review of the spare-word remap plan
+-----------------------------------
+
+The first remap plan was reviewed by reading, and each fault below loses data
+on it. The fixes are written into the specification (Spare-word remap). The
+tests in ``tests/test_model_remap.py`` pass on the remap model and fail on a
+copy of it with the first plan's behaviour (``PLAN_FAULTS``). Nothing else
+was run, and the RTL is not built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 25 20 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - V1
+     - The lookup sat at the grant, which no write-back passes. Link 0's
+       partial write to a remapped word L reads spare S, merges and writes
+       back to physical L with a good reply, and the next read of L returns
+       the old data. Scrubs and fixes of L fail the same way, and a second
+       lookup on the write-back path would cost 261 LUT4 and break the
+       tenth.
+     - serious
+     - One lookup in SEL. Its hit bit and spare index travel with the entry,
+       the write-back reuses them, and events, the log and the fix queue stay
+       on logical addresses.
+     - review case V1 (partial write, then a flip in S read and fixed under
+       L)
+     - specified, model test only, RTL not built
+   * - V2
+     - The table was in the scheduler's core reset, but memory survives it.
+       Link 0 writes L (on S), the host soft-resets, and link 0 reads stale
+       physical L with a good status.
+     - serious
+     - Only the device reset clears the table. An entry commits in the cycle
+       its copy's write-back issues. The host reads the table and loads it
+       before the links start, so that software restores it after a power
+       cycle.
+     - review case V2 (soft reset, PLL 1 loss before and after the copy's
+       write-back), reload and soft-reset tests
+     - specified, model test only, RTL not built
+   * - V3
+     - The reserve could still be reached. A variant B block at 0x7FF000 of
+       4 KB, or one that wraps, reads S by its own address, a fix of S then
+       races a partial write of L, which the hazard table sees as another
+       word, and L's write is lost. ``WINDOW_LIMIT`` accepted 0x800000.
+     - serious
+     - The windows, the mailbox, the downlink blocks and the scheduler's
+       translation each refuse the reserve and report it.
+     - review case V3 (the race, a window limit of 0x800000, a read of S,
+       the mailbox, two downlink blocks)
+     - specified, model test only, RTL not built
+   * - V4
+     - The copy took the scrub's rule and skipped a clean write-back. A copy
+       that reads L clean, or meets a double error, leaves S at its zeros, and
+       reads of L return zeros as good data.
+     - serious
+     - The copy always writes S, re-encoded when clean or corrected and with
+       the mark 0x7F when uncorrectable.
+     - review case V4 (clean word, stuck bit with a second error)
+     - specified, model test only, RTL not built
+   * - V5
+     - A failing spare gave its word a second entry. Two hits OR their
+       indices (spares 1 and 2 select 3), and L reads a third word's data.
+     - serious
+     - A word already in the table is copied again in place of its entry and
+       the old spare is retired. Simulation stops on two hits, and a load
+       that would give two is ignored.
+     - review case V5, two-hit and load tests
+     - specified, model test only, RTL not built
+
 Open weaknesses
 ---------------
 
