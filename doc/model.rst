@@ -48,9 +48,22 @@ Modules
    * - ``reset_scenarios``, ``resets``
      - scenarios with one reset alone in mid-traffic, and the checks of what
        each reset keeps and loses
+   * - ``remap``
+     - the spare-word remap of remap builds at the level of word accesses
 
 The column test compares ``ecc.hsiao_columns`` with ``rtl/swb_secded_cols.vh``,
 so the model and the RTL tables are derived separately.
+
+The remap model keeps the table of 16 spares, the candidates and the policy
+of the specification, and translates each access once, as the scheduler
+will. It works on the emulator's memory image, so flips and stuck bits apply
+to physical words and its tests read the image there. A read-modify-write is
+opened and closed in two calls, which lets a test interleave two of them on
+one physical word. ``PLAN_FAULTS`` switches on the first plan's behaviour,
+one review finding (V1 to V5) each, and ``tests/test_model_remap.py``
+requires every review case to pass on the model and fail with its fault. The
+remap is not built, so the model writes no testbench files and the checker
+does not read remap runs.
 
 Use
 ---
