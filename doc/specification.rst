@@ -1619,8 +1619,9 @@ scheduler, since every entry is compared at once.
   entries that it read out before a power cycle through ``REMAP_ENTRY(j)``
   before any link starts. Memory is all zeros at that time, so no data has to
   move.
-- A load is ignored once bit 1 is set or while a copy runs. A load that
-  would put a word in the table twice, or a word of the reserve, is ignored.
+- A load is ignored once bit 1 is set or while a copy waits or is in flight.
+  A load that would put a word in the table twice, or a word of the reserve,
+  is ignored.
 
 The registers, interrupt bits and log kinds are listed in the interface note.
 
@@ -1739,21 +1740,22 @@ been synthesized.
 
    * - Part
      - LUT4
-   * - 16 address compares
+   * - 16 address compares, 14 each
      - 224
-   * - hit bit and spare index
+   * - hit bit and spare index (four 8-input ORs, one 16-input OR)
      - 17
-   * - physical address at ISS, for reads and write-backs
+   * - physical address at ISS, for reads and write-backs (20 bits)
      - 20
    * - one lookup
      - 261
-   * - reserve check and refusal
+   * - reserve check of 11 address bits, and the refusal
      - 10
-   * - lowest free spare for a copy
+   * - lowest free spare for a copy (16-input priority encoder)
      - 20
-   * - table writes (commit and load on one data bus, an enable per entry)
+   * - table writes (22-bit data mux for commit and load, 16 entry enables,
+       32 for the states)
      - 70
-   * - host read port, 16 to 1 of 22 bits, registered
+   * - host read port, 16 to 1 of 22 bits at 8 LUT4 a bit, registered
      - 176
    * - copy write-back (slot, target and mark)
      - 15
