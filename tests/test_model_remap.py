@@ -206,6 +206,24 @@ def test_two_hits_stop_the_model():
         model.read(8, WORD_L)
 
 
+def test_copy_holds_its_word_and_takes_merges():
+    model = bridge_model(threshold=1)
+    model.write(0, WORD_L, 0xFF, DATA_L)
+    stick(model, WORD_L, 21)
+    model.read(8, WORD_L)
+    copy = model.begin_copy()
+    with pytest.raises(remap.Stall):
+        model.read(9, WORD_L)
+    model.merge(copy, 3, 0x80, 0x5A << 56)
+    with pytest.raises(remap.Stall):
+        model.merge(copy, 3, 0x01, 0x77)
+    result = model.finish(copy)
+    expected = bridge.merge(DATA_L, 0x80, 0x5A << 56)
+    assert (result.status, result.write_error) == (ecc.CORRECTED, False)
+    assert model.stored(SPARE_BASE + copy.spare) == ecc.encode_word(expected)
+    assert model.read(9, WORD_L).data == expected
+
+
 # POLICY
 
 def test_one_upset_counts_once_however_often_it_is_read():

@@ -291,7 +291,7 @@ class RemapBridge:
             self.image.sram_write(entry.write_to, word)
         if copy:
             self._commit(entry)
-        if not copy:
+        else:
             self._observe(entry.address, decoded.status, entry.requester, word is not None)
         data = decoded.data if lost else merged
         return Access(entry.address, entry.read_from, decoded.status, data, decoded.syndrome,
