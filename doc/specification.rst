@@ -1731,8 +1731,8 @@ Size of the lookup
 The requirements let the remap grow the scheduler by a tenth. Out of context
 the scheduler has 7,226 LUT4 (``make sched-ooc`` at 64026fa,
 ``runs/ooc_sched.md``), so the remap may add 722 LUT4. A 20-bit equality
-written as bit pairs takes 14 LUT4 in the scheduler, and the in-use bit joins
-its last LUT. The figures below are estimates from that compare and have not
+written as ten bit pairs (``swb_sched_eq``, run 8 of the same record) takes
+14 LUT4, and the in-use bit joins its last LUT. The figures below are estimates from that compare and have not
 been synthesized.
 
 .. list-table::
