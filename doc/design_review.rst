@@ -170,10 +170,13 @@ Findings
        the tenth (500 LUTs) allowed for the scheduler.
      - serious
      - Logical addresses everywhere, hazard compare on logical addresses, one
-       translation per issued access (about 190 LUTs for 16 entries).
+       translation per issued access, carried down the pipeline to the
+       write-back (V1). The specification's "Size of the lookup" estimates
+       261 LUT4 a lookup and 562 for the remap against a tenth of the
+       scheduler's 7,226 LUT4 at 64026fa (722).
      - scheduler LUT count before and after the remap in the release run, a
        remap with accesses in flight
-     - planned, remap not built
+     - specified, model test only, RTL not built
    * - R10
      - A 2048-character link FIFO with a (14,9) code needs two EBRs, giving
        132 and 118 EBRs instead of 116 and 106.
