@@ -11,8 +11,8 @@ edge, from ``rx_d``.
 Where ``rx_d`` comes from is set by the ``RX_SAMPLE`` parameter of
 ``swb_link_io``:
 
-- ``RX_SAMPLE = 1`` (default, built into both variants). Four inverter LUTs
-  after the XOR make a fabric copy of the clock that clocks only two flops,
+- ``RX_SAMPLE = 1`` (default, built into both variants). Three LUTs (a
+  buffer and two inverters) after the XOR make a fabric copy of the clock that clocks only two flops,
   ``sample_fall`` and ``sample_rise``, which take D from the pad. Every delay
   of their window is in the routed design. The copy clocks no flop-to-flop
   path, so nextpnr has no hold check to fail on it.
@@ -320,8 +320,11 @@ Options tried
   that the hold margin fell to 0.5 to 0.7 ns. Two LUTs then left the
   hand-over to ``clk_rx`` off centre: over the 28 links of A and B at 24f6e54
   (seeds 1 and 2) the window hold was at least 0.94 ns, but link 7 of A
-  seed 2 held the hand-over only for G up to 2.93 ns. Four LUTs are used
-  since, to give up about 0.4 ns of window hold for as much hand-over hold. Synthesis folds inferred inverter
+  seed 2 held the hand-over only for G up to 2.93 ns. Four LUTs at 9dfcc47
+  moved both by about 1 ns. The hand-over hold then held on every link of A
+  and B (seeds 1 to 4), but the window hold fell to -0.48 ns on link 6 of A
+  seed 1 and -0.15 ns on seed 4, and link 5 of A seed 4 lost its hand-over
+  setup (-0.25 ns). Three LUTs are used now, half way between. Synthesis folds inferred inverter
   pairs, so the LUTs are instantiated for synthesis only.
 - Taking each sample on the same edge of a DCCA copy fed after two more LUTs.
   In hardware this adds no latency and holds for G from 0 to about 5.7 ns, but

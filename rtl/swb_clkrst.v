@@ -147,22 +147,24 @@ module swb_clkrst #(
     else
       core_sync <= {core_sync[2:0], 1'b1};
 
+  // The link reset leaves its last flop without an inverter, because it
+  // fans out to every link and its route sets clk_link in variant B.
   always @(posedge clk_link or negedge link_hard_n)
     if (!link_hard_n)
-      link_sync <= 4'b0;
+      link_sync <= 4'b1111;
     else
-      link_sync <= {link_sync[2:0], 1'b1};
+      link_sync <= {link_sync[2:0], 1'b0};
 
   // Power-up values put every domain in reset, as configuration does, also in
   // a simulation whose rst_n never falls.
   initial begin
     dev_sync  = 4'b0;
     core_sync = 4'b0;
-    link_sync = 4'b0;
+    link_sync = 4'b1111;
   end
 
   assign rst_dev  = ~dev_sync[3];
-  assign rst_link = ~link_sync[3];
+  assign rst_link = link_sync[3];
   wire   core_hard = ~core_sync[3];
 
   // SOFT RESET

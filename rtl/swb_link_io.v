@@ -2,7 +2,7 @@
 module swb_link_io #(
   parameter RX_GLOBAL   = 1,        // 0: D xor S stays on fabric routing
   parameter RX_SAMPLE   = 1,        // 0: the receiver samples the D pin on clk_rx
-  parameter SAMPLE_LUTS = 4         // even, so that the sampling edges keep their sense
+  parameter SAMPLE_LUTS = 3         // delay LUTs of the sample clock, inverting in pairs
 ) (
   input  wire       clk_link,
   input  wire       rst_link,
@@ -66,17 +66,19 @@ module swb_link_io #(
       // design, and the copy has no flop-to-flop path for nextpnr to fail hold
       // on. The chain moves the sampling point from the setup edge of the
       // window towards its middle, and the hand-over to clk_rx towards the
-      // middle of the assumed global delay. Four LUTs trade about 0.4 ns of
-      // sampling hold for as much hand-over hold, which two left at -0.07 ns
-      // on one link of 24f6e54.
+      // middle of the assumed global delay. Each LUT moves both by about
+      // 0.5 ns. Two left one hand-over hold at -0.07 ns (24f6e54) and four
+      // one sampling hold at -0.48 ns (9dfcc47), so there are three, and with
+      // an odd count the first is a buffer to keep the sense of the edges.
       (* keep, noglobal *) wire [SAMPLE_LUTS:0] clk_rx_delay;
 
       assign clk_rx_delay[0] = clk_rx_raw;
 
       genvar stage;
       for (stage = 0; stage < SAMPLE_LUTS; stage = stage + 1) begin : g_delay
+        localparam BUFFER = (SAMPLE_LUTS % 2 == 1) && (stage == 0);
 `ifdef SYNTHESIS
-        LUT4 #(.INIT(16'h5555)) u_invert (
+        LUT4 #(.INIT(BUFFER ? 16'hAAAA : 16'h5555)) u_invert (
           .A (clk_rx_delay[stage]),
           .B (1'b0),
           .C (1'b0),
@@ -84,7 +86,7 @@ module swb_link_io #(
           .Z (clk_rx_delay[stage + 1])
         );
 `else
-        assign clk_rx_delay[stage + 1] = ~clk_rx_delay[stage];
+        assign clk_rx_delay[stage + 1] = BUFFER ? clk_rx_delay[stage] : ~clk_rx_delay[stage];
 `endif
       end
 
