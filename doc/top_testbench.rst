@@ -1195,17 +1195,12 @@ turns its bit over.
 
 What was not run:
 
-- ``top-icarus`` on the bridge. Icarus needs about eight minutes to elaborate
-  ``swb_top`` and then stops at a net used before its declaration in
-  ``swb_sched.v``. The unknown-output check was only shown on the stand-in.
-- The full-load scenarios on seeds other than 1 since the POP stage, in
-  Icarus or on the netlist, and under PLL lock loss, link disable or slot
-  reset. A netlist run checks the turnaround rule only as contention at the
-  SRAM pins.
-- The netlist smoke test and the long scenarios. The ``reset_*`` scenarios
-  and ``flip_merge`` were run on seeds 1 and 2 only outside ``top-ci``
-  (``runs/top_resets.md``), and ``reset_device`` and ``reset_pll2`` fail
-  there.
-- The variant B scenarios in Icarus, with coverage, or against the
-  netlist, and their long sizes on any seed but 1. Variant A was rerun only
-  for smoke (seed 1, pass) after the bench took the downlink receivers.
+- The full-load scenarios on seeds other than 1 (those of variant B and the
+  two ``load_w12`` scenarios also ran on seed 2), in Icarus or on the
+  netlist, and under PLL lock loss, link disable or slot reset. A netlist run
+  checks the turnaround rule only as contention at the SRAM pins.
+- The netlist smoke test beyond ``smoke`` (A) and ``dl_block`` (B), and the
+  Icarus run beyond the same two scenarios.
+- The long sizes of the variant B scenarios on seeds other than 1 and 2, and
+  ``vb-selfcheck`` on the stall and reset scenarios, which the emulator does
+  not run (10 of 16).
