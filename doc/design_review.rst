@@ -361,22 +361,23 @@ images of both variants and from placing the PLLs. Each was taken up as below.
        core region (B seeds 1 and 2, release 1.1 seed 3). Synthesis trims the
        scheduler channels and host counters of slots 6 and 7 in B (4,970 shell
        flip-flops against 5,359).
-     - ``make shell-check`` compares two images and fails on each of these.
-       A trial copy of the floorplan script binds the four shell buffers and
-       every receive DCCA to the DCCs of release 1.1. With it, A and B at
-       86de54e (seed 1) differ only in two B flip-flops outside the core
-       region, but link 3 of A holds its hand-over only for G up to 2.91 ns
-       (hold -0.09 ns), because its placement moved. With link i on DCC i it
-       held up to 2.08 ns. The copy is not committed.
-     - ``make shell-check``, ``tests/test_shell_checks.py``
-     - open. 16 to 19 differences on the real images, 2 with fixed DCCs
+     - ``make shell-check`` compares two images and fails on any difference.
+       The floorplan binds the four shell buffers and every receive DCCA to
+       fixed DCCs (2d5ecab, 4a1cfb7). The check lists a bound flip-flop up to
+       two tiles past its region without failing, and fails on one further
+       out.
+     - ``make shell-check``, ``tests/test_shell_checks.py``, release 2.0
+     - open. Release 2.0 (ece3b71) passes on seeds 2 to 4 (492 items) and
+       misses on seed 1, where B put ``u_sched.g_channel[6].u_rq.push``
+       three tiles below the core region. The static placer's legaliser does
+       not hold every bound flip-flop
    * - F9
      - The downlink outputs of variant B had no timing budget.
      - ``check_dl_timing.py`` budgets the data against the forwarded clock at
        the modulator (link timing note).
      - ``make dl-timing``, ``tests/test_shell_checks.py``
-     - met with the assumed figures on variant B seeds 1 and 2, 38.50 ns of
-       setup and of hold on both downlinks
+     - met with the assumed figures on every seed of release 2.0 (ece3b71),
+       38.50 ns of setup and of hold on both downlinks
    * - F10
      - The floorplan bound every flip-flop to the region of its name, but a
        flip-flop is named after a net and a net after any cell on it. The
@@ -389,8 +390,9 @@ images of both variants and from placing the PLLs. Each was taken up as below.
        flip-flops in A and 19 in B. The buffer events reach the host through
        two register stages per slot, like the slot interface (6553500).
      - variant A and B at 24f6e54, seeds 1 and 2: ``clk_core`` 99.37, 96.87,
-       96.38 and 96.53 MHz; release 2.0
-     - fixed
+       96.38 and 96.53 MHz (``runs/pnr_AB_24f6e54``)
+     - fixed. Release 2.0 (ece3b71): ``clk_core`` 100.88 to 115.23 MHz on
+       every seed of both variants
    * - F11
      - No run measured the worst-case load of the requirements, 20 M
        partial-write words/s and 20 M read words/s with scrubbing (60 M bus
@@ -419,6 +421,16 @@ images of both variants and from placing the PLLs. Each was taken up as below.
      - ``tests/test_release_table.py`` (23 planted faults, each failing its
        bar), release 2.0
      - fixed
+   * - F13
+     - The link reset left its synchronizer through an inverter LUT, and the
+       placer put that LUT at tile 86, 84, from where the net reached every
+       link. Variant B missed ``clk_link`` at 99.42 and 97.58 MHz on seeds 1
+       and 3 of 9dfcc47 (9.20 ns of routing).
+     - The synchronizer presets to one and ``rst_link`` is its last flop,
+       with no LUT behind it (47561a7).
+     - ``runs/release_9dfcc47f73_stopped``, release 2.0
+     - fixed. Release 2.0 (ece3b71): ``clk_link`` 104.69 to 119.30 MHz on
+       every seed of both variants
 
 Review of the spare-word remap plan
 -----------------------------------
@@ -516,13 +528,18 @@ Open weaknesses
      - ``RX_SAMPLE`` = 1 of ``swb_link_io`` (default since a824ee4) samples D
        on a fabric copy of D xor S, so every delay of the window is reported,
        and hands each sample to the DCCA clock a bit later. The floorplan
-       binds each link's DCCA to a DCC on its own side (0c1b72f). G stays an
-       assumed figure, 0 to 3 ns.
+       binds each link's DCCA to a DCC on its own side (0c1b72f), a fixed
+       one since 2d5ecab. The sample clock runs through three LUTs since
+       47561a7: with two, link 7 of A seed 2 at 24f6e54 held the hand-over
+       only to 2.93 ns, and with four, links 5 and 6 of A at 9dfcc47 lost
+       their sampling hold or hand-over setup. G stays an assumed figure, 0
+       to 3 ns.
      - ``link-window`` (G assumed 0 to 3 ns), ``link-window-routed`` on every
        routed seed, ``tests/test_window_checks.py``
-     - met with G assumed 0 to 3 ns: every link of every seed of 0c1b72f
-       (``runs/pnr_A_0c1b72f``), smallest hand-over hold 0.03 ns, so the worst
-       link holds for G up to 3.03 ns
+     - met with G assumed 0 to 3 ns on every link of every seed of release
+       2.0 (ece3b71, 56 links): smallest margin 0.14 ns (window hold, link 3
+       of B seed 2), smallest hand-over hold 0.17 ns (link 7 of A seed 1,
+       holds up to 3.17 ns)
    * - W2
      - With the assumed interface figures, the hand-over from a write to a
        read leaves -0.2 ns at the SRAM pins (``tOELZ`` minus output skew).
