@@ -188,11 +188,15 @@ module swb_tb_hdlc_rx #(
     else
       release swb_tb_top.dut.u_sched.g_channel[6 + INDEX].u_rq.nonempty;
   end
+`endif
+`endif
 
   // INTERRUPT PIN
-  // The first receiver logs every change of irq_n into irq.rx.
+  // The first receiver logs every change of irq_n into irq.rx. The pin is
+  // there in a netlist run too, whose checker reads the file as well.
   int irq_fd = 0;
 
+`ifdef SWB_SIM
   if (INDEX == 0) begin : irq_monitor
     initial begin
       logic level;
@@ -209,7 +213,6 @@ module swb_tb_hdlc_rx #(
       end
     end
   end
-`endif
 `endif
 
   // STOP SCRIPT
@@ -288,13 +291,9 @@ module swb_tb_hdlc_rx #(
     if (rx_fd != 0)
       $fclose(rx_fd);
     rx_fd = 0;
-`ifdef SWB_SIM
-`ifndef SWB_NETLIST
     if (irq_fd != 0)
       $fclose(irq_fd);
     irq_fd = 0;
-`endif
-`endif
   endtask
 
 endmodule
