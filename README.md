@@ -34,8 +34,8 @@ scenarios of both variants (Verilator, 16 each) and a four-state smoke run
 (Icarus), checks the pin file, synthesizes both variants with `synth_ecp5`,
 packs them with `nextpnr-ecp5 --pack-only` and runs the planted-bug check. The
 stages run in four lanes side by side, and the script prints one line per
-stage and closes with a count. On commit de3e605 all 18 stages passed in 17
-minutes, on a machine that was running a release beside it.
+stage and closes with a count. On commit 2740648 `.ci/run` passed all 18
+stages in 14 minutes with an empty HOME.
 `build/` holds every output and is not committed.
 
 | Target | Action |
