@@ -131,6 +131,23 @@ netlist_lane=$!
 ) &
 bench_lane=$!
 
+# SCHEDULER ALONE
+# The scheduler of release 2.0 is built from its own commit and makefile, and
+# the current one on four seeds, to give the remap's growth and clock.
+sched_base=${SCHED_BASE:-ece3b711264e1a58adfc74032cd1a53b3d0a7147}
+(
+    git -C "$src" worktree add -q --detach "$work/base" "$sched_base" > "$logs/sched_base.log" 2>&1
+    sim sched_base make -C "$work/base" sched-ooc BUILD="$out/sched_base" SCHED_SEED=1
+    for seed in $seeds; do
+        sim "sched_s$seed" make sched-ooc BUILD="$out/sched" SCHED_SEED=$seed &
+    done
+    wait
+    run sched_growth python3 scripts/sched_growth.py --before "$out/sched_base/sched/ooc_s1/stat.txt" \
+        --after "$out/sched/sched/ooc_s1/stat.txt" \
+        --logs $(for seed in $seeds; do echo "$out/sched/sched/ooc_s$seed/nextpnr.log"; done)
+) &
+sched_lane=$!
+
 # PINS
 run constraints make constraints-check BUILD="$out"
 
@@ -161,7 +178,7 @@ if [[ " $variants " == *" A "* && " $variants " == *" B "* ]]; then
     done
 fi
 
-wait $load_lane $netlist_lane $bench_lane
+wait $load_lane $netlist_lane $bench_lane $sched_lane
 
 # RECORD
 mkdir -p "$record_dir"

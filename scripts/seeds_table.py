@@ -508,6 +508,14 @@ def bar_scrub(record, limit=10.0):
         timing.group(1), seconds, limit, flips.group(2), flips.group(3), flips.group(4))
 
 
+def bar_sched(record, what):
+    text = record.text("logs", "sched_growth.log")
+    match = re.search(r"^(PASS|FAIL) scheduler %s: (.*)$" % what, text, re.M)
+    if not match:
+        raise Missing("no scheduler %s line in logs/sched_growth.log" % what)
+    return match.group(1) == "PASS", match.group(2)
+
+
 def judge(function, *args):
     try:
         outcome = function(*args)
@@ -583,7 +591,9 @@ def bars(work, variants, seed_list):
 
     shared = [("pins and I/O standards (constraints-check)", judge(bar_constraints, record)),
               ("full-size initialisation (sram-full)", judge(bar_init, record)),
-              ("full-size scrub pass (sram-full)", judge(bar_scrub, record))]
+              ("full-size scrub pass (sram-full)", judge(bar_scrub, record)),
+              ("scheduler growth over release 2.0, out of context", judge(bar_sched, record, "growth")),
+              ("scheduler alone at 120 MHz, out of context", judge(bar_sched, record, "clock"))]
     if "A" in variants and "B" in variants:
         for seed in seed_list:
             shared.append(("seed %s shell of A against B (shell-check)" % seed, judge(bar_shell, record, seed)))

@@ -50,6 +50,10 @@ def test_every_bar_met(record):
         "pass: 6.07 us against <= 40 (load_drop-s1-verilator, link 0)"
     assert rows["full-length flag"] == ["pass: 88401 checks, 16 s", "-"]
     assert rows["seed 1 shell of A against B (shell-check)"] == ["pass", "412 items compared, 0 differences"]
+    assert rows["scheduler growth over release 2.0, out of context"] == [
+        "pass", "7226 to 7226 LUT4, +0 (0.0%) against 722 (10%)"]
+    assert rows["scheduler alone at 120 MHz, out of context"] == [
+        "pass", "worst 121.89 MHz of 4 seeds against 120 MHz"]
     assert rows["slowed copies miss the rate bars"][0].startswith("pass: grant8 missed credit_stall 2243.99 us")
 
 
@@ -112,6 +116,9 @@ SHARED_FAULTS = [
     ("full-size initialisation", lambda work: edit(work / "logs/sram_full.log", "initialisation:", "init:")),
     ("seed 2 shell of A against B", lambda work: edit(work / "logs/shell_s2.log", "PASS check_shell: 412 items compared", "PASS check_shell: 412 compared")),
     ("pins and I/O standards", lambda work: (work / "logs/constraints.rc").unlink()),
+    ("scheduler growth", lambda work: edit(work / "logs/sched_growth.log", "PASS scheduler growth: 7226 to 7226",
+                                           "FAIL scheduler growth: 7226 to 8000")),
+    ("scheduler alone", lambda work: (work / "logs/sched_growth.log").write_text("FAIL sched-growth: no LUT4\n")),
 ]
 
 
