@@ -8,6 +8,7 @@ module swb_host #(
   /* verilator lint_off SYNCASYNCNET */
   input  wire         rst,
   /* verilator lint_on SYNCASYNCNET */
+  input  wire         rst_dev,           // device reset in clk, clears only the link release
   input  wire         core_ready,
 
   input  wire         spi_sck,
@@ -43,6 +44,9 @@ module swb_host #(
   input  wire [7:0]   evt_syndrome,
   input  wire [4:0]   evt_requester,
   input  wire [7:0]   evt_slots,
+  input  wire         evt_copy,
+  input  wire [3:0]   evt_spare,
+  input  wire [4:0]   evt_retire,
 
   input  wire         init_done,
   input  wire [31:0]  scrub_passes,
@@ -60,6 +64,7 @@ module swb_host #(
   input  wire [1:0]   dl_early,
   input  wire [1:0]   dl_error,
   input  wire [1:0]   dl_format_error,
+  input  wire [1:0]   dl_refused,
   input  wire [63:0]  dl_frames,
   input  wire [1:0]   dl_evt_done,
   input  wire [1:0]   dl_evt_early,
@@ -73,7 +78,23 @@ module swb_host #(
   input  wire         mb_ready,
   input  wire         mb_done,
   input  wire [63:0]  mb_rdata,
-  input  wire         mb_err
+  input  wire         mb_err,
+
+  output reg          links_released,
+  output reg          remap_enable,
+  output reg  [19:0]  remap_policy,
+  output reg          remap_clear,
+  output reg          remap_load,
+  output reg  [3:0]   remap_load_index,
+  output reg  [1:0]   remap_load_state,
+  output reg  [19:0]  remap_load_addr,
+  input  wire [351:0] remap_table,
+  input  wire         remap_pending,
+  input  wire         copy_active,
+  input  wire         copy_commit,
+  input  wire         remap_refused,
+  input  wire [19:0]  remap_refused_addr,
+  input  wire [4:0]   remap_refused_requester
 );
 
   localparam SLOTS = 8;
@@ -99,6 +120,22 @@ module swb_host #(
   localparam [15:0] ADDR_MB_DATA_LO         = 16'h0021;
   localparam [15:0] ADDR_MB_DATA_HI         = 16'h0022;
   localparam [15:0] ADDR_MB_CONTROL         = 16'h0023;
+  localparam [15:0] ADDR_REMAP_CONTROL      = 16'h0030;
+  localparam [15:0] ADDR_REMAP_POLICY       = 16'h0031;
+  localparam [15:0] ADDR_REMAP_STATUS       = 16'h0032;
+
+  localparam [19:0] POLICY_RESET = 20'hF0043;
+  localparam [19:0] POLICY_BITS  = 20'hF1FFF;
+  localparam [11:0] RESERVE_PAGE = 12'h7FF;     // window limit 0x7FF000
+
+  localparam [1:0] SPARE_FREE    = 2'd0;
+  localparam [1:0] SPARE_IN_USE  = 2'd1;
+  localparam [1:0] SPARE_RETIRED = 2'd2;
+
+  localparam [2:0] KIND_REMAPPED        = 3'd4;
+  localparam [2:0] KIND_REMAP_REFUSED   = 3'd5;
+  localparam [2:0] KIND_COPY_BAD        = 3'd6;
+  localparam [2:0] KIND_RESERVE_REFUSED = 3'd7;
 
   localparam [3:0] DL_CONTROL   = 4'h0;
   localparam [3:0] DL_STATUS    = 4'h1;
@@ -186,6 +223,7 @@ module swb_host #(
   reg [15:0] access_addr;
   reg [31:0] access_data;
   reg [31:0] read_value;
+  reg        load_busy;              // REMAP_ENTRY write being checked
 
   initial begin
     req_meta   = 1'b0;
@@ -210,7 +248,7 @@ module swb_host #(
         ack_data   <= 32'd0;
       end
     end else if (!access_active) begin
-      if (req_sync != ack_toggle) begin
+      if (req_sync != ack_toggle && !load_busy) begin
         access_active <= 1'b1;
         access_step   <= 2'd0;
         access_toggle <= req_sync;
@@ -246,6 +284,10 @@ module swb_host #(
   wire write_mb_data_lo  = do_write && access_addr == ADDR_MB_DATA_LO;
   wire write_mb_data_hi  = do_write && access_addr == ADDR_MB_DATA_HI;
   wire write_mb_control  = do_write && access_addr == ADDR_MB_CONTROL;
+  wire write_remap_control = do_write && access_addr == ADDR_REMAP_CONTROL;
+  wire write_remap_policy  = do_write && access_addr == ADDR_REMAP_POLICY;
+  wire remap_space         = access_addr[15:4] == 12'h004;
+  wire write_remap_entry   = do_write && remap_space;
 
   wire [7:0] link_select        = (do_write && link_space) ? 8'd1 << access_link : 8'd0;
   wire [7:0] write_link_control = access_reg == LINK_CONTROL ? link_select : 8'd0;
@@ -336,15 +378,45 @@ module swb_host #(
   // ERROR LOG
   // Decoder events take the log first. A dropped partial packet waits in
   // drop_pending for a cycle without one, so no event is lost to a collision.
-  wire        evt_logged = evt_valid && evt_status != 2'd0;
+  // A refusal for want of a spare waits in refusal_pending in the same way,
+  // and goes ahead of the drops.
+  wire        evt_refused   = evt_valid && evt_status == 2'd3;
+  wire        copy_event    = evt_valid && evt_copy;
+  wire        evt_logged    = (evt_valid && evt_status != 2'd0) || copy_event;
   reg  [7:0]  drop_pending;
   reg  [2:0]  drop_link;
-  wire        drop_push = !evt_logged && drop_pending != 8'd0;
-  wire        log_push  = evt_logged || drop_push;
-  wire [42:0] log_entry = evt_logged
-                          ? {evt_slots, evt_requester, evt_status, evt_syndrome, evt_addr}
-                          : {8'd0, 2'd0, drop_link, 2'd3, 8'd0, 20'd0};
-  wire [42:0] log_head;
+  reg         refusal_pending;
+  reg  [19:0] refusal_addr;
+  reg  [4:0]  refusal_requester;
+  wire        refusal_push = !evt_logged && refusal_pending;
+  wire        drop_push    = !evt_logged && !refusal_pending && drop_pending != 8'd0;
+  wire        log_push     = evt_logged || refusal_push || drop_push;
+
+  // entry: {retired valid, retired spare, spare, slots, requester, kind, syndrome, address}
+  reg  [2:0]  evt_kind;
+  reg  [52:0] log_entry;
+
+  always @* begin
+    if (copy_event)
+      evt_kind = evt_status == 2'd2 ? KIND_COPY_BAD : KIND_REMAPPED;
+    else if (evt_refused)
+      evt_kind = KIND_RESERVE_REFUSED;
+    else
+      evt_kind = {1'b0, evt_status};
+
+    if (copy_event)
+      log_entry = {evt_retire[4], evt_retire[4] ? evt_retire[3:0] : 4'd0, evt_spare,
+                   8'd0, evt_requester, evt_kind, evt_syndrome, evt_addr};
+    else if (evt_logged)
+      log_entry = {9'd0, evt_refused ? 8'd0 : evt_slots, evt_requester, evt_kind,
+                   evt_refused ? 8'd0 : evt_syndrome, evt_addr};
+    else if (refusal_pending)
+      log_entry = {9'd0, 8'd0, refusal_requester, KIND_REMAP_REFUSED, 8'd0, refusal_addr};
+    else
+      log_entry = {9'd0, 8'd0, 2'd0, drop_link, 3'd3, 8'd0, 20'd0};
+  end
+
+  wire [52:0] log_head;
   wire [4:0]  log_count;
   wire        log_overflow;
 
@@ -362,6 +434,21 @@ module swb_host #(
     else
       drop_pending <= (drop_pending & ~({7'd0, drop_push} << drop_link)) | partial_drop_q;
 
+  // A second refusal that arrives while one still waits is counted and raises
+  // its interrupt, but only the later one is logged.
+  always @(posedge clk)
+    if (rst) begin
+      refusal_pending   <= 1'b0;
+      refusal_addr      <= 20'd0;
+      refusal_requester <= 5'd0;
+    end else if (remap_refused) begin
+      refusal_pending   <= 1'b1;
+      refusal_addr      <= remap_refused_addr;
+      refusal_requester <= remap_refused_requester;
+    end else if (refusal_push) begin
+      refusal_pending <= 1'b0;
+    end
+
   swb_host_log u_log (
     .clk            (clk),
     .rst            (rst),
@@ -374,13 +461,19 @@ module swb_host #(
     .overflow_clear (write_log_count && access_data[31])
   );
 
-  wire [31:0] log_first  = log_count == 5'd0 ? 32'd0 : {2'd0, log_head[29:0]};
-  wire [31:0] log_detail = log_count == 5'd0 ? 32'd0 : {16'd0, log_head[42:35], 3'd0, log_head[34:30]};
+  wire [31:0] log_first  = log_count == 5'd0 ? 32'd0 : {1'b0, log_head[30:0]};
+  wire [31:0] log_detail = log_count == 5'd0 ? 32'd0 :
+                           {7'd0, log_head[52:44], log_head[43:36], 3'd0, log_head[35:31]};
 
   // MAILBOX
+  // A start on a word of the reserve makes no access and is done at once.
   reg mb_busy;
   reg mb_done_flag;
   reg mb_err_flag;
+  reg mb_refused;
+
+  wire mb_start   = !mb_busy && write_mb_control && (access_data[8] || access_data[9]);
+  wire mb_reserve = &mb_addr[19:9];
 
   always @(posedge clk)
     if (rst) begin
@@ -392,6 +485,7 @@ module swb_host #(
       mb_busy      <= 1'b0;
       mb_done_flag <= 1'b0;
       mb_err_flag  <= 1'b0;
+      mb_refused   <= 1'b0;
     end else begin
       if (!mb_busy) begin
         if (write_mb_addr)
@@ -402,12 +496,13 @@ module swb_host #(
           mb_data[63:32] <= access_data;
         if (write_mb_control) begin
           mb_mask <= access_data[7:0];
-          if (access_data[8] || access_data[9]) begin
-            mb_valid     <= 1'b1;
+          if (mb_start) begin
+            mb_valid     <= !mb_reserve;
             mb_write     <= access_data[8];
-            mb_busy      <= 1'b1;
-            mb_done_flag <= 1'b0;
+            mb_busy      <= !mb_reserve;
+            mb_done_flag <= mb_reserve;
             mb_err_flag  <= 1'b0;
+            mb_refused   <= mb_reserve;
           end
         end
       end
@@ -427,24 +522,30 @@ module swb_host #(
   // INTERRUPTS
   // IRQ_STATUS bit 2 follows the log level, so it stays set until the log is
   // empty and a write of one to it has no effect.
-  localparam [23:0] IRQ_BITS = HAS_DOWNLINKS ? 24'h3FFF0B : 24'h00FF0B;
+  localparam [26:0] IRQ_BITS = HAS_DOWNLINKS ? 27'h73FFF0B : 27'h700FF0B;
 
-  reg  [23:0] irq_sticky;
-  reg  [23:0] irq_enable;
-  wire [23:0] irq_status = {irq_sticky[23:8], 4'd0, irq_sticky[3], log_count != 5'd0, irq_sticky[1:0]};
-  wire [23:0] irq_set    = {2'd0, dl_evt_error[1], dl_evt_early[1], dl_evt_done[1],
+  wire        mb_finished = (mb_busy && mb_done) || (mb_start && mb_reserve);
+  wire        irq_remapped = copy_event;
+  wire        irq_refused  = remap_refused || evt_refused;
+  wire        irq_copy_bad = copy_event && evt_uncorrectable;
+
+  reg  [26:0] irq_sticky;
+  reg  [26:0] irq_enable;
+  wire [26:0] irq_status = {irq_sticky[26:8], 4'd0, irq_sticky[3], log_count != 5'd0, irq_sticky[1:0]};
+  wire [26:0] irq_set    = {irq_copy_bad, irq_refused, irq_remapped,
+                            2'd0, dl_evt_error[1], dl_evt_early[1], dl_evt_done[1],
                             dl_evt_error[0], dl_evt_early[0], dl_evt_done[0],
-                            link_lost_q, 4'd0, mb_busy && mb_done, 1'b0, evt_uncorrectable, evt_corrected};
-  wire [23:0] irq_clear  = write_irq_status ? access_data[23:0] : 24'd0;
+                            link_lost_q, 4'd0, mb_finished, 1'b0, evt_uncorrectable, evt_corrected};
+  wire [26:0] irq_clear  = write_irq_status ? access_data[26:0] : 27'd0;
 
   always @(posedge clk)
     if (rst) begin
-      irq_sticky <= 24'd0;
-      irq_enable <= 24'd0;
+      irq_sticky <= 27'd0;
+      irq_enable <= 27'd0;
     end else begin
       irq_sticky <= ((irq_sticky & ~irq_clear) | irq_set) & IRQ_BITS;
       if (write_irq_enable)
-        irq_enable <= access_data[23:0] & (IRQ_BITS | 24'h4);
+        irq_enable <= access_data[26:0] & (IRQ_BITS | 27'h4);
     end
 
   // DOWNLINK REGISTERS
@@ -479,8 +580,8 @@ module swb_host #(
   always @* begin
     case (access_reg)
       DL_CONTROL: dl_value = {29'd0, dl_stop_enable[access_dl], 2'd0};
-      DL_STATUS:  dl_value = {27'd0, dl_format_error[access_dl], dl_error[access_dl], dl_early[access_dl],
-                              dl_done[access_dl], dl_busy[access_dl]};
+      DL_STATUS:  dl_value = {26'd0, dl_refused[access_dl], dl_format_error[access_dl], dl_error[access_dl],
+                              dl_early[access_dl], dl_done[access_dl], dl_busy[access_dl]};
       DL_BASE:    dl_value = {9'd0, dl_base_word[access_dl*20 +: 20], 3'd0};
       DL_LENGTH:  dl_value = {8'd0, dl_length_q[access_dl*24 +: 24]};
       DL_FRAMES:  dl_value = dl_frames[access_dl*32 +: 32];
@@ -498,8 +599,8 @@ module swb_host #(
       irq_active <= 1'b0;
       irq_n      <= 1'b1;
     end else begin
-      irq_active <= (irq_status & irq_enable) != 24'd0;
-      irq_n      <= (irq_status & irq_enable) == 24'd0;
+      irq_active <= (irq_status & irq_enable) != 27'd0;
+      irq_n      <= (irq_status & irq_enable) == 27'd0;
     end
 
   // LINK AND PORT REGISTERS
@@ -519,7 +620,7 @@ module swb_host #(
           slot_reset[link]                  <= 1'b0;
           port_address[link*8 +: 8]         <= 8'hFE;
           window_base_page[link*12 +: 12]   <= 12'h000;
-          window_limit_page[link*12 +: 12]  <= 12'h800;
+          window_limit_page[link*12 +: 12]  <= RESERVE_PAGE;
         end else begin
           if (write_link_control[link]) begin
             link_enable[link] <= access_data[0];
@@ -530,7 +631,7 @@ module swb_host #(
           if (write_window_base[link])
             window_base_page[link*12 +: 12] <= access_data[23:12];
           if (write_window_limit[link])
-            window_limit_page[link*12 +: 12] <= access_data[23:12];
+            window_limit_page[link*12 +: 12] <= access_data[23] ? RESERVE_PAGE : access_data[23:12];
         end
 
       assign window_base[link*24 +: 24]  = {window_base_page[link*12 +: 12], 12'h000};
@@ -570,6 +671,118 @@ module swb_host #(
     end
   endgenerate
 
+  // REMAP REGISTERS
+  reg [7:0] refusals;
+
+  initial links_released = 1'b0;
+
+  always @(posedge clk)
+    if (rst_dev)
+      links_released <= 1'b0;
+    else if (write_remap_control && access_data[1])
+      links_released <= 1'b1;
+
+  always @(posedge clk)
+    if (rst) begin
+      remap_enable <= 1'b0;
+      remap_policy <= POLICY_RESET;
+      remap_clear  <= 1'b0;
+      refusals     <= 8'd0;
+    end else begin
+      remap_clear <= write_remap_control && !access_data[0];
+      if (write_remap_control)
+        remap_enable <= access_data[0];
+      if (write_remap_policy)
+        remap_policy <= access_data[19:0] & POLICY_BITS;
+      if (remap_refused)
+        refusals <= saturate8(refusals);
+    end
+
+  // TABLE VIEW
+  // The table comes from the scheduler's flip-flops across the device and is
+  // registered here once, like the slot status.
+  reg [351:0] table_q;
+  reg         pending_q;
+  reg         active_q;
+  reg         commit_q;
+  reg [4:0]   in_use_count;
+  reg [4:0]   retired_count;
+  reg [4:0]   in_use_sum;
+  reg [4:0]   retired_sum;
+  integer     spare;
+
+  always @* begin
+    in_use_sum  = 5'd0;
+    retired_sum = 5'd0;
+    for (spare = 0; spare < 16; spare = spare + 1) begin
+      in_use_sum  = in_use_sum + {4'd0, table_q[22*spare + 20 +: 2] == SPARE_IN_USE};
+      retired_sum = retired_sum + {4'd0, table_q[22*spare + 20 +: 2] == SPARE_RETIRED};
+    end
+  end
+
+  always @(posedge clk) begin
+    table_q       <= remap_table;
+    pending_q     <= !rst && remap_pending;
+    active_q      <= !rst && copy_active;
+    commit_q      <= !rst && copy_commit;
+    in_use_count  <= in_use_sum;
+    retired_count <= retired_sum;
+  end
+
+  wire        no_spare_free = in_use_count + retired_count == 5'd16;
+  wire [31:0] remap_status  = {refusals, 6'd0, no_spare_free, pending_q || active_q,
+                               3'd0, retired_count, 3'd0, in_use_count};
+
+  // ENTRY MULTIPLEXER
+  // A REMAP_ENTRY write borrows the read multiplexer to compare its word with
+  // every entry in turn, and new accesses wait until the load is decided.
+  reg [4:0]  scan_count;
+  reg        duplicate;
+  reg        copy_seen;
+  reg [21:0] entry_q;
+
+  wire [3:0] entry_index = load_busy ? scan_count[3:0] : access_addr[3:0];
+
+  always @(posedge clk)
+    entry_q <= table_q[22*entry_index +: 22];
+
+  wire load_reserve = &remap_load_addr[19:9];
+  wire load_taken   = init_done && !links_released && !copy_seen && !pending_q && !active_q &&
+                      !(remap_load_state == SPARE_IN_USE && (load_reserve || duplicate));
+
+  always @(posedge clk)
+    if (rst) begin
+      load_busy        <= 1'b0;
+      remap_load       <= 1'b0;
+      remap_load_index <= 4'd0;
+      remap_load_state <= SPARE_FREE;
+      remap_load_addr  <= 20'd0;
+      scan_count       <= 5'd0;
+      duplicate        <= 1'b0;
+      copy_seen        <= 1'b0;
+    end else begin
+      remap_load <= 1'b0;
+      if (write_remap_entry) begin
+        load_busy        <= 1'b1;
+        remap_load_index <= access_addr[3:0];
+        remap_load_state <= access_data[30] ? SPARE_RETIRED : access_data[31] ? SPARE_IN_USE : SPARE_FREE;
+        remap_load_addr  <= access_data[31:30] == 2'b00 ? 20'd0 : access_data[19:0];
+        scan_count       <= 5'd0;
+        duplicate        <= 1'b0;
+        copy_seen        <= 1'b0;
+      end else if (load_busy) begin
+        scan_count <= scan_count + 5'd1;
+        copy_seen  <= copy_seen || pending_q || active_q || commit_q;
+        if (scan_count != 5'd0 && scan_count <= 5'd16 && scan_count[3:0] - 4'd1 != remap_load_index &&
+            entry_q[21:20] == SPARE_IN_USE && entry_q[19:0] == remap_load_addr)
+          duplicate <= 1'b1;
+        if (scan_count == 5'd17) begin
+          load_busy  <= 1'b0;
+          remap_load <= load_taken;
+        end
+      end
+    end
+
   // READ MULTIPLEXER
   reg [31:0] link_value;
   reg [31:0] global_value;
@@ -592,8 +805,8 @@ module swb_host #(
       ADDR_ID:                 global_value = ID_VALUE;
       ADDR_CONTROL:            global_value = {30'd0, scrub_disable, 1'b0};
       ADDR_STATUS:             global_value = {29'd0, pll2_sync, pll1_sync, init_done};
-      ADDR_IRQ_STATUS:         global_value = {8'd0, irq_status};
-      ADDR_IRQ_ENABLE:         global_value = {8'd0, irq_enable};
+      ADDR_IRQ_STATUS:         global_value = {5'd0, irq_status};
+      ADDR_IRQ_ENABLE:         global_value = {5'd0, irq_enable};
       ADDR_EDAC_CORRECTED:     global_value = edac_corrected;
       ADDR_EDAC_UNCORRECTABLE: global_value = edac_uncorrectable;
       ADDR_SCRUB_PASSES:       global_value = scrub_passes;
@@ -607,7 +820,10 @@ module swb_host #(
       ADDR_MB_ADDR:            global_value = {12'd0, mb_addr};
       ADDR_MB_DATA_LO:         global_value = mb_data[31:0];
       ADDR_MB_DATA_HI:         global_value = mb_data[63:32];
-      ADDR_MB_CONTROL:         global_value = {13'd0, mb_err_flag, mb_done_flag, mb_busy, 8'd0, mb_mask};
+      ADDR_MB_CONTROL:         global_value = {12'd0, mb_refused, mb_err_flag, mb_done_flag, mb_busy, 8'd0, mb_mask};
+      ADDR_REMAP_CONTROL:      global_value = {30'd0, links_released, remap_enable};
+      ADDR_REMAP_POLICY:       global_value = {12'd0, remap_policy};
+      ADDR_REMAP_STATUS:       global_value = remap_status;
       default:                 global_value = 32'd0;
     endcase
   end
@@ -619,6 +835,10 @@ module swb_host #(
   reg [31:0] global_value_q;
   reg        link_space_q;
   reg        dl_space_q;
+  reg        remap_space_q;
+
+  wire [31:0] entry_value = {entry_q[21:20] == SPARE_IN_USE, entry_q[21:20] == SPARE_RETIRED,
+                             10'd0, entry_q[19:0]};
 
   always @(posedge clk) begin
     link_value_q   <= link_value;
@@ -626,7 +846,9 @@ module swb_host #(
     global_value_q <= global_value;
     link_space_q   <= link_space;
     dl_space_q     <= dl_space;
-    read_value     <= link_space_q ? link_value_q : dl_space_q ? dl_value_q : global_value_q;
+    remap_space_q  <= remap_space;
+    read_value     <= link_space_q ? link_value_q : dl_space_q ? dl_value_q :
+                      remap_space_q ? entry_value : global_value_q;
   end
 
 endmodule

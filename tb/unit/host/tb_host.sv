@@ -89,6 +89,9 @@ module tb_host;
   reg  [7:0]  evt_syndrome = 8'd0;
   reg  [4:0]  evt_requester = 5'd0;
   reg  [7:0]  evt_slots = 8'd0;
+  reg         evt_copy = 1'b0;
+  reg  [3:0]  evt_spare = 4'd0;
+  reg  [4:0]  evt_retire = 5'd0;
   reg  [31:0] scrub_passes = 32'd0;
   reg  [19:0] scrub_position = 20'd0;
 
@@ -102,9 +105,26 @@ module tb_host;
   reg  [63:0] mb_rdata = 64'd0;
   reg         mb_err = 1'b0;
 
+  wire        links_released;
+  wire        remap_enable;
+  wire [19:0] remap_policy;
+  wire        remap_clear;
+  wire        remap_load;
+  wire [3:0]  remap_load_index;
+  wire [1:0]  remap_load_state;
+  wire [19:0] remap_load_addr;
+  reg  [351:0] remap_table = 352'd0;
+  reg         remap_pending = 1'b0;
+  reg         copy_active = 1'b0;
+  reg         copy_commit = 1'b0;
+  reg         remap_refused = 1'b0;
+  reg  [19:0] remap_refused_addr = 20'd0;
+  reg  [4:0]  remap_refused_requester = 5'd0;
+
   swb_host #(.VARIANT("A")) u_host (
     .clk                (clk_core),
     .rst                (rst_core),
+    .rst_dev            (rst_dev),
     .core_ready         (!rst_core && init_done),
     .spi_sck            (spi_sck),
     .spi_cs_n           (spi_cs_n),
@@ -140,6 +160,7 @@ module tb_host;
     .dl_early           (2'd0),
     .dl_error           (2'd0),
     .dl_format_error    (2'd0),
+    .dl_refused         (2'd0),
     .dl_frames          (64'd0),
     .dl_evt_done        (2'd0),
     .dl_evt_early       (2'd0),
@@ -150,6 +171,9 @@ module tb_host;
     .evt_syndrome       (evt_syndrome),
     .evt_requester      (evt_requester),
     .evt_slots          (evt_slots),
+    .evt_copy           (evt_copy),
+    .evt_spare          (evt_spare),
+    .evt_retire         (evt_retire),
     .init_done          (init_done),
     .scrub_passes       (scrub_passes),
     .scrub_position     (scrub_position),
@@ -163,7 +187,22 @@ module tb_host;
     .mb_ready           (mb_ready),
     .mb_done            (mb_done),
     .mb_rdata           (mb_rdata),
-    .mb_err             (mb_err)
+    .mb_err             (mb_err),
+    .links_released     (links_released),
+    .remap_enable       (remap_enable),
+    .remap_policy       (remap_policy),
+    .remap_clear        (remap_clear),
+    .remap_load         (remap_load),
+    .remap_load_index   (remap_load_index),
+    .remap_load_state   (remap_load_state),
+    .remap_load_addr    (remap_load_addr),
+    .remap_table        (remap_table),
+    .remap_pending      (remap_pending),
+    .copy_active        (copy_active),
+    .copy_commit        (copy_commit),
+    .remap_refused      (remap_refused),
+    .remap_refused_addr (remap_refused_addr),
+    .remap_refused_requester (remap_refused_requester)
   );
 
   // CHECKING
@@ -213,6 +252,23 @@ module tb_host;
         mb_err = 1'b0;
       end
     end
+  end
+
+  // REMAP TABLE
+  // Stands in for the scheduler's table: loads are taken as they come, and
+  // only the device reset clears it.
+  integer loads = 0;
+  integer clears = 0;
+
+  always @(posedge clk_core) begin
+    if (rst_dev)
+      remap_table <= 352'd0;
+    else if (remap_load) begin
+      remap_table[22*remap_load_index +: 22] <= {remap_load_state, remap_load_addr};
+      loads = loads + 1;
+    end
+    if (remap_clear)
+      clears = clears + 1;
   end
 
   // READ BUDGET MONITOR
@@ -367,6 +423,8 @@ module tb_host;
   localparam [15:0] SCRUB_PASSES = 16'h0012, SCRUB_POSITION = 16'h0013;
   localparam [15:0] LOG_COUNT = 16'h0018, LOG_ENTRY = 16'h0019, LOG_DETAIL = 16'h001A, LOG_POP = 16'h001B;
   localparam [15:0] MB_ADDR = 16'h0020, MB_DATA_LO = 16'h0021, MB_DATA_HI = 16'h0022, MB_CONTROL = 16'h0023;
+  localparam [15:0] REMAP_CONTROL = 16'h0030, REMAP_POLICY = 16'h0031, REMAP_STATUS = 16'h0032;
+  localparam [15:0] REMAP_ENTRY = 16'h0040;
 
   function automatic [15:0] link_reg(input integer link, input integer register);
     link_reg = 16'h0100 + link * 16 + register;
@@ -395,7 +453,7 @@ module tb_host;
       expect_reg(STATUS, 32'h0000_0007);
 
       reg_write(IRQ_ENABLE, 32'hFFFF_FFFF);
-      expect_reg(IRQ_ENABLE, 32'h0000_FF0F);
+      expect_reg(IRQ_ENABLE, 32'h0700_FF0F);
       reg_write(IRQ_ENABLE, 32'h0000_0000);
       expect_reg(IRQ_ENABLE, 32'h0000_0000);
       expect_reg(IRQ_STATUS, 32'h0000_0000);
@@ -420,7 +478,7 @@ module tb_host;
         expect_reg(link_reg(i, 0), 32'h1);
         expect_reg(link_reg(i, 3), 32'hFE);
         expect_reg(link_reg(i, 4), 32'h0);
-        expect_reg(link_reg(i, 5), 32'h0080_0000);
+        expect_reg(link_reg(i, 5), 32'h007F_F000);
       end
       for (i = 0; i < 8; i = i + 1) begin
         reg_write(link_reg(i, 0), 32'h2 | (i & 1));
@@ -439,6 +497,20 @@ module tb_host;
         check(window_base[i*24 +: 24] === 24'h01_0000 + i * 24'h01_0000, "window_base output");
         check(window_limit[i*24 +: 24] === 24'h42_0000 + i * 24'h01_0000, "window_limit output");
       end
+
+      // window limit clamped below the reserve
+      reg_write(link_reg(1, 5), 32'h0080_0000);
+      expect_reg(link_reg(1, 5), 32'h007F_F000);
+      reg_write(link_reg(1, 5), 32'h00FF_FFFF);
+      expect_reg(link_reg(1, 5), 32'h007F_F000);
+      check(window_limit[1*24 +: 24] === 24'h7F_F000, "window_limit output clamped");
+      reg_write(link_reg(1, 5), 32'h007F_FFFF);
+      expect_reg(link_reg(1, 5), 32'h007F_F000);
+      reg_write(link_reg(1, 5), 32'h007F_EFFF);
+      expect_reg(link_reg(1, 5), 32'h007F_E000);
+      reg_write(link_reg(1, 5), 32'hFF00_1000);
+      expect_reg(link_reg(1, 5), 32'h0000_1000);
+      reg_write(link_reg(1, 5), 32'h0042_0123 + 32'h0001_0000);
 
       for (i = 0; i < 8; i = i + 1) begin
         link_state[i*3 +: 3] = i % 6;
@@ -653,6 +725,318 @@ module tb_host;
     end
   endtask
 
+  // REMAP
+  task automatic load_entry(input integer spare, input [31:0] value, input taken,
+                            input [8*64-1:0] message);
+    integer loads_before;
+    begin
+      loads_before = loads;
+      reg_write(REMAP_ENTRY + spare, value);
+      repeat (30) @(posedge clk_core);
+      if (loads != loads_before + taken)
+        $display("ERROR %0t ns: entry %0d value %h taken %0d times, expected %0d",
+                 $time / 1000, spare, value, loads - loads_before, taken);
+      check(loads == loads_before + taken, message);
+    end
+  endtask
+
+  task automatic pulse_copy_commit_in_scan;
+    begin
+      wait (u_host.load_busy);
+      repeat (6) @(posedge clk_core);
+      #1000 copy_commit = 1'b1;
+      @(posedge clk_core);
+      #1000 copy_commit = 1'b0;
+    end
+  endtask
+
+  // The SPI side stays ready, so only the load sees init_done low.
+  task automatic drop_init_done_in_scan;
+    begin
+      wait (u_host.load_busy);
+      force u_host.init_done = 1'b0;
+      wait (!u_host.load_busy);
+      release u_host.init_done;
+    end
+  endtask
+
+  task automatic test_remap_load;
+    integer i;
+    begin
+      $display("-- remap registers and table loads before the links are released");
+      check(links_released === 1'b0, "links held after init_done");
+      expect_reg(REMAP_CONTROL, 32'h0);
+      expect_reg(REMAP_POLICY, 32'h000F_0043);
+      check(remap_policy === 20'hF0043 && remap_enable === 1'b0, "policy outputs at reset");
+      expect_reg(REMAP_STATUS, 32'h0);
+      for (i = 0; i < 16; i = i + 1)
+        expect_reg(REMAP_ENTRY + i, 32'h0);
+
+      reg_write(REMAP_POLICY, 32'hFFFF_FFFF);
+      expect_reg(REMAP_POLICY, 32'h000F_1FFF);
+      check(remap_policy === 20'hF1FFF, "policy output");
+      reg_write(REMAP_POLICY, 32'h0005_0A21);
+      expect_reg(REMAP_POLICY, 32'h0005_0A21);
+      i = clears;
+      reg_write(REMAP_CONTROL, 32'h0000_0001);
+      check(remap_enable === 1'b1 && links_released === 1'b0, "policy enabled, links held");
+      expect_reg(REMAP_CONTROL, 32'h1);
+      check(clears == i, "no candidate clear on enable");
+      reg_write(REMAP_CONTROL, 32'h0000_0000);
+      check(remap_enable === 1'b0 && clears == i + 1, "candidate clear on a write of bit 0 = 0");
+      expect_reg(REMAP_CONTROL, 32'h0);
+
+      load_entry(3, 32'h8001_2345, 1, "in-use load taken");
+      check(remap_load_index === 4'd3 && remap_load_state === 2'd1 && remap_load_addr === 20'h12345,
+            "load strobe fields");
+      expect_reg(REMAP_ENTRY + 3, 32'h8001_2345);
+      load_entry(5, 32'h8001_2345, 0, "duplicate of entry 3 ignored");
+      expect_reg(REMAP_ENTRY + 5, 32'h0);
+      load_entry(3, 32'h8001_2345, 1, "same word into its own entry taken");
+      load_entry(15, 32'h8000_0ABC, 1, "entry 15 taken");
+      load_entry(0, 32'h8000_0ABC, 0, "duplicate of entry 15 ignored");
+      load_entry(0, 32'h8000_0ABD, 1, "entry 0 taken");
+      load_entry(15, 32'h8000_0ABD, 0, "duplicate of entry 0 ignored");
+      expect_reg(REMAP_ENTRY + 15, 32'h8000_0ABC);
+      expect_reg(REMAP_ENTRY + 0, 32'h8000_0ABD);
+
+      load_entry(7, 32'h4005_5555, 1, "retired load taken");
+      load_entry(8, 32'h8005_5555, 1, "word of a retired entry put in use");
+      load_entry(2, 32'h800F_FE00, 0, "first reserve word refused");
+      load_entry(2, 32'h800F_FFFF, 0, "last reserve word refused");
+      load_entry(2, 32'h800F_FDFF, 1, "last word below the reserve taken");
+      load_entry(9, 32'h400F_FFF3, 1, "retired word of the reserve taken");
+      load_entry(10, 32'hC001_1111, 1, "both bits taken");
+      expect_reg(REMAP_ENTRY + 10, 32'h4001_1111);
+      load_entry(11, 32'h3FF2_2222, 1, "free load taken");
+      expect_reg(REMAP_ENTRY + 11, 32'h0);
+      check(remap_load_state === 2'd0 && remap_load_addr === 20'd0, "free load stores word 0");
+      expect_reg(REMAP_ENTRY + 7, 32'h4005_5555);
+      expect_reg(REMAP_ENTRY + 9, 32'h400F_FFF3);
+      expect_reg(REMAP_STATUS, 32'h0000_0305);
+
+      remap_pending = 1'b1;
+      load_entry(12, 32'h8000_0001, 0, "load ignored while a copy waits");
+      expect_reg(REMAP_STATUS, 32'h0001_0305);
+      remap_pending = 1'b0;
+      copy_active = 1'b1;
+      load_entry(12, 32'h8000_0001, 0, "load ignored while a copy is in flight");
+      expect_reg(REMAP_STATUS, 32'h0001_0305);
+      copy_active = 1'b0;
+      fork
+        pulse_copy_commit_in_scan;
+      join_none
+      load_entry(12, 32'h8000_0001, 0, "load ignored when a copy commits during its check");
+      fork
+        drop_init_done_in_scan;
+      join_none
+      load_entry(12, 32'h8000_0001, 0, "load ignored before init_done");
+      expect_reg(REMAP_ENTRY + 12, 32'h0);
+      load_entry(12, 32'h8000_0001, 1, "load taken once the copy is gone");
+
+      // fill the table, no spare free
+      for (i = 0; i < 16; i = i + 1)
+        if (i != 7 && i != 9 && i != 10)
+          load_entry(i, 32'h8000_0100 + i, 1, "fill the table");
+      expect_reg(REMAP_STATUS, 32'h0002_030D);
+
+      reg_write(REMAP_CONTROL, 32'h0000_0003);
+      check(links_released === 1'b1 && remap_enable === 1'b1, "links released");
+      expect_reg(REMAP_CONTROL, 32'h3);
+      load_entry(4, 32'h0000_0000, 0, "load ignored once released");
+      reg_write(REMAP_CONTROL, 32'h0000_0000);
+      expect_reg(REMAP_CONTROL, 32'h2);
+      check(links_released === 1'b1, "release kept by a write of 0");
+      expect_reg(REMAP_ENTRY + 4, 32'h8000_0104);
+    end
+  endtask
+
+  task automatic copy_event(input [19:0] address, input [1:0] status, input [7:0] syndrome,
+                            input [3:0] spare, input [4:0] retire, input [7:0] slots);
+    begin
+      @(negedge clk_core);
+      evt_valid = 1'b1;
+      evt_copy = 1'b1;
+      evt_addr = address;
+      evt_status = status;
+      evt_syndrome = syndrome;
+      evt_requester = 5'd17;
+      evt_slots = slots;
+      evt_spare = spare;
+      evt_retire = retire;
+      @(negedge clk_core);
+      evt_valid = 1'b0;
+      evt_copy = 1'b0;
+      evt_spare = 4'd0;
+      evt_retire = 5'd0;
+    end
+  endtask
+
+  task automatic refused_pulse(input [19:0] address, input [4:0] requester);
+    begin
+      @(negedge clk_core);
+      remap_refused = 1'b1;
+      remap_refused_addr = address;
+      remap_refused_requester = requester;
+      @(negedge clk_core);
+      remap_refused = 1'b0;
+    end
+  endtask
+
+  task automatic expect_log(input [31:0] entry, input [31:0] detail);
+    begin
+      expect_reg(LOG_ENTRY, entry);
+      expect_reg(LOG_DETAIL, detail);
+      reg_write(LOG_POP, 32'd0);
+    end
+  endtask
+
+  task automatic test_remap_events;
+    integer corrected;
+    integer uncorrectable;
+    integer k;
+    reg [31:0] value;
+    begin
+      $display("-- remap log kinds and interrupts");
+      reg_write(IRQ_STATUS, 32'hFFFF_FFFF);
+      reg_write(LOG_COUNT, 32'h8000_0000);
+      expect_reg(LOG_COUNT, 32'd0);
+      reg_read(EDAC_CORRECTED, value);
+      corrected = value;
+      reg_read(EDAC_UNCORRECTABLE, value);
+      uncorrectable = value;
+
+      reg_write(IRQ_ENABLE, 32'h0100_0000);
+      check(irq_n === 1'b1, "irq_n idle before a remap");
+      copy_event(20'h0ABCD, 2'd1, 8'h13, 4'd5, 5'h19, 8'h00);
+      repeat (3) @(posedge clk_core);
+      check(irq_n === 1'b0, "irq_n on word remapped");
+      expect_reg(IRQ_STATUS, 32'h0100_0005);
+      copy_event(20'h00321, 2'd0, 8'h00, 4'd6, 5'h0A, 8'h00);
+      copy_event(20'h0FFFF, 2'd2, 8'h7F, 4'd14, 5'h1F, 8'h24);
+      expect_reg(IRQ_STATUS, 32'h0500_0007);
+      expect_reg(EDAC_CORRECTED, corrected + 1);
+      expect_reg(EDAC_UNCORRECTABLE, uncorrectable + 1);
+      expect_reg(LOG_COUNT, 32'd3);
+      expect_log({1'b0, 3'd4, 8'h13, 20'h0ABCD}, {7'd0, 1'b1, 4'd9, 4'd5, 8'd0, 3'd0, 5'd17});
+      expect_log({1'b0, 3'd4, 8'h00, 20'h00321}, {7'd0, 1'b0, 4'd0, 4'd6, 8'd0, 3'd0, 5'd17});
+      expect_log({1'b0, 3'd6, 8'h7F, 20'h0FFFF}, {7'd0, 1'b1, 4'd15, 4'd14, 8'd0, 3'd0, 5'd17});
+
+      reg_write(IRQ_STATUS, 32'hFFFF_FFFF);
+      reg_write(IRQ_ENABLE, 32'h0200_0000);
+      decode_event(20'hFFE40, 2'd3, 8'h55, 5'd9, 8'h02);
+      repeat (3) @(posedge clk_core);
+      check(irq_n === 1'b0, "irq_n on reserve access refused");
+      expect_reg(IRQ_STATUS, 32'h0200_0004);
+      expect_reg(EDAC_CORRECTED, corrected + 1);
+      expect_reg(EDAC_UNCORRECTABLE, uncorrectable + 1);
+      expect_log({1'b0, 3'd7, 8'h00, 20'hFFE40}, {16'd0, 8'd0, 3'd0, 5'd9});
+      reg_write(IRQ_STATUS, 32'hFFFF_FFFF);
+      check(irq_n === 1'b1, "irq_n after clear");
+
+      refused_pulse(20'h0BEEF, 5'd16);
+      expect_reg(IRQ_STATUS, 32'h0200_0004);
+      expect_reg(REMAP_STATUS, 32'h0102_030D);
+      expect_log({1'b0, 3'd5, 8'h00, 20'h0BEEF}, {16'd0, 8'd0, 3'd0, 5'd13 + 5'd3});
+
+      // a refusal meeting a decoder event and a dropped packet: event, refusal, drop
+      @(negedge clk_core);
+      evt_valid = 1'b1;
+      evt_status = 2'd1;
+      evt_addr = 20'h00777;
+      evt_syndrome = 8'h21;
+      evt_requester = 5'd10;
+      evt_slots = 8'h00;
+      remap_refused = 1'b1;
+      remap_refused_addr = 20'h00888;
+      remap_refused_requester = 5'd12;
+      evt_drop = 8'h10;
+      @(negedge clk_core);
+      remap_refused = 1'b0;
+      evt_drop = 8'd0;
+      evt_valid = 1'b0;
+      expect_reg(LOG_COUNT, 32'd3);
+      expect_log({1'b0, 3'd1, 8'h21, 20'h00777}, {16'd0, 8'd0, 3'd0, 5'd10});
+      expect_log({1'b0, 3'd5, 8'h00, 20'h00888}, {16'd0, 8'd0, 3'd0, 5'd12});
+      expect_log({1'b0, 3'd3, 8'h00, 20'h00000}, 32'd4);
+      expect_reg(REMAP_STATUS, 32'h0202_030D);
+
+      // refusal count saturates
+      for (k = 0; k < 300; k = k + 1)
+        refused_pulse(20'(k), 5'd16);
+      expect_reg(REMAP_STATUS, 32'hFF02_030D);
+      reg_write(LOG_COUNT, 32'h8000_0000);
+      for (k = 0; k < 16; k = k + 1)
+        reg_write(LOG_POP, 32'd0);
+      expect_reg(LOG_COUNT, 32'd0);
+
+      reg_write(IRQ_ENABLE, 32'h0400_0000);
+      copy_event(20'h01000, 2'd1, 8'h01, 4'd1, 5'h00, 8'h00);
+      repeat (3) @(posedge clk_core);
+      check(irq_n === 1'b1, "irq_n masked for a corrected copy");
+      copy_event(20'h01001, 2'd2, 8'h03, 4'd2, 5'h00, 8'h00);
+      repeat (3) @(posedge clk_core);
+      check(irq_n === 1'b0, "irq_n on copy met an uncorrectable word");
+      reg_write(IRQ_STATUS, 32'hFFFF_FFFF);
+      reg_write(IRQ_ENABLE, 32'h0);
+      reg_write(LOG_POP, 32'd0);
+      reg_write(LOG_POP, 32'd0);
+      expect_reg(LOG_COUNT, 32'd0);
+    end
+  endtask
+
+  task automatic test_mailbox_reserve;
+    integer start_requests;
+    begin
+      $display("-- mailbox start on the reserve");
+      reg_write(IRQ_STATUS, 32'h0000_0008);
+      start_requests = mb_requests;
+      reg_write(MB_ADDR, 32'h000F_FE00);
+      reg_write(MB_CONTROL, 32'h0000_0200);
+      expect_reg(MB_CONTROL, 32'h000A_0000);
+      expect_reg(IRQ_STATUS, 32'h0000_0008);
+      reg_write(IRQ_STATUS, 32'h0000_0008);
+      reg_write(MB_ADDR, 32'h000F_FFFF);
+      reg_write(MB_CONTROL, 32'h0000_01FF);
+      expect_reg(MB_CONTROL, 32'h000A_00FF);
+      #2000000;
+      check(mb_requests == start_requests, "no access on the reserve");
+      reg_write(MB_ADDR, 32'h000F_FDFF);
+      reg_write(MB_CONTROL, 32'h0000_0200);
+      expect_reg(MB_CONTROL, 32'h0002_0000);
+      check(mb_requests == start_requests + 1 && mb_last_addr === 20'hFFDFF,
+            "access below the reserve");
+      reg_write(IRQ_STATUS, 32'h0000_0008);
+    end
+  endtask
+
+  task automatic test_remap_resets;
+    begin
+      $display("-- remap registers at a core reset and a device reset");
+      reg_write(REMAP_CONTROL, 32'h0000_0001);
+      reg_write(REMAP_POLICY, 32'h0000_0000);
+      expect_reg(REMAP_CONTROL, 32'h3);
+      reg_write(CONTROL, 32'h1);
+      #3000000;
+      expect_reg(REMAP_CONTROL, 32'h2);
+      expect_reg(REMAP_POLICY, 32'h000F_0043);
+      expect_reg(REMAP_STATUS, 32'h0002_030D);
+      expect_reg(REMAP_ENTRY + 4, 32'h8000_0104);
+      check(links_released === 1'b1 && remap_enable === 1'b0, "core reset keeps the release");
+
+      rst_n = 1'b0;
+      #1000000 rst_n = 1'b1;
+      wait (!rst_core);
+      wait_core_ready;
+      check(links_released === 1'b0, "device reset clears the release");
+      expect_reg(REMAP_CONTROL, 32'h0);
+      expect_reg(REMAP_STATUS, 32'h0);
+      expect_reg(link_reg(2, 5), 32'h007F_F000);
+      load_entry(4, 32'h8000_0104, 1, "load taken after the device reset");
+      expect_reg(REMAP_ENTRY + 4, 32'h8000_0104);
+    end
+  endtask
+
   task automatic test_read_budget;
     integer p;
     begin
@@ -791,13 +1175,17 @@ module tb_host;
     init_done = 1'b1;
     wait_core_ready;
 
+    test_remap_load;
     test_registers;
     test_counters;
     test_mailbox;
+    test_mailbox_reserve;
+    test_remap_events;
     test_read_budget;
     test_late_acknowledge;
     test_core_reset;
     test_soft_reset;
+    test_remap_resets;
 
     $display("frames %0d, checks %0d, errors %0d", frames, checks, errors);
     if (errors == 0 && checks > 0)
@@ -810,7 +1198,7 @@ module tb_host;
   end
 
   initial begin
-    #2000000000;
+    #4000000000;
     $display("FAIL tb_host: time-out");
     $fatal(1, "tb_host: time-out");
   end

@@ -46,10 +46,19 @@ module tb_host_x;
   wire [19:0]  mb_addr;
   wire [7:0]   mb_mask;
   wire [63:0]  mb_data;
+  wire         links_released;
+  wire         remap_enable;
+  wire [19:0]  remap_policy;
+  wire         remap_clear;
+  wire         remap_load;
+  wire [3:0]   remap_load_index;
+  wire [1:0]   remap_load_state;
+  wire [19:0]  remap_load_addr;
 
   swb_host u_host (
     .clk                (clk_core),
     .rst                (rst_core),
+    .rst_dev            (rst_dev),
     .core_ready         (!rst_core),
     .spi_sck            (1'b0),
     .spi_cs_n           (1'b1),
@@ -85,6 +94,7 @@ module tb_host_x;
     .dl_early           (2'd0),
     .dl_error           (2'd0),
     .dl_format_error    (2'd0),
+    .dl_refused         (2'd0),
     .dl_frames          (64'd0),
     .dl_evt_done        (2'd0),
     .dl_evt_early       (2'd0),
@@ -95,6 +105,9 @@ module tb_host_x;
     .evt_syndrome       (8'd0),
     .evt_requester      (5'd0),
     .evt_slots          (8'd0),
+    .evt_copy           (1'b0),
+    .evt_spare          (4'd0),
+    .evt_retire         (5'd0),
     .init_done          (1'b1),
     .scrub_passes       (32'd0),
     .scrub_position     (20'd0),
@@ -108,13 +121,30 @@ module tb_host_x;
     .mb_ready           (1'b0),
     .mb_done            (1'b0),
     .mb_rdata           (64'd0),
-    .mb_err             (1'b0)
+    .mb_err             (1'b0),
+    .links_released     (links_released),
+    .remap_enable       (remap_enable),
+    .remap_policy       (remap_policy),
+    .remap_clear        (remap_clear),
+    .remap_load         (remap_load),
+    .remap_load_index   (remap_load_index),
+    .remap_load_state   (remap_load_state),
+    .remap_load_addr    (remap_load_addr),
+    .remap_table        (352'd0),
+    .remap_pending      (1'b0),
+    .copy_active        (1'b0),
+    .copy_commit        (1'b0),
+    .remap_refused      (1'b0),
+    .remap_refused_addr (20'd0),
+    .remap_refused_requester (5'd0)
   );
 
   wire [3:0]   resets   = {rst_dev, rst_core, rst_link, sched_quiesce};
-  wire [421:0] controls = {spi_miso, irq_n, soft_reset, scrub_disable, link_enable, slot_reset,
+  wire [471:0] controls = {spi_miso, irq_n, soft_reset, scrub_disable, link_enable, slot_reset,
                            port_address, window_base, window_limit, mb_valid, mb_write,
-                           mb_addr, mb_mask, mb_data};
+                           mb_addr, mb_mask, mb_data, links_released, remap_enable, remap_policy,
+                           remap_clear, remap_load, remap_load_index, remap_load_state,
+                           remap_load_addr};
 
   integer errors = 0;
 
