@@ -64,7 +64,24 @@ module swb_sched #(
   output reg  [1:0]   evt_status,
   output reg  [7:0]   evt_syndrome,
   output reg  [4:0]   evt_requester,
-  output reg  [7:0]   evt_slots
+  output reg  [7:0]   evt_slots,
+  output reg          evt_copy,        // with evt_valid: the decode of a copy
+  output reg  [3:0]   evt_spare,
+  output reg  [4:0]   evt_retire,      // {valid, index} of the spare a copy retires
+  output reg          evt_wb,
+
+  // SPARE-WORD REMAP
+  input  wire         rst_table,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  wire         fix_copy,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output reg          copy_commit,
+  output reg          copy_active,
+  output wire [351:0] remap_table,     // spare j at [22*j +: 22], {state, word}
+  input  wire         remap_load,
+  input  wire [3:0]   remap_load_index,
+  input  wire [1:0]   remap_load_state,
+  input  wire [19:0]  remap_load_addr
 );
 
   localparam LAT     = SRAM_RD_LATENCY;
@@ -835,6 +852,32 @@ module swb_sched #(
       idle   <= !busy && !(|elig_q);
     end
 
+  // SPARE-WORD REMAP
+  reg [21:0] table_entry [0:15];
+
+  always @(posedge clk)
+    for (i = 0; i < 16; i = i + 1)
+      if (rst_table)
+        table_entry[i] <= 22'd0;
+      else if (remap_load && remap_load_index == i[3:0])
+        table_entry[i] <= {remap_load_state, remap_load_addr};
+
+  genvar t;
+  generate
+    for (t = 0; t < 16; t = t + 1) begin : g_table
+      assign remap_table[22*t +: 22] = table_entry[t];
+    end
+  endgenerate
+
+  always @(posedge clk) begin
+    copy_commit <= 1'b0;
+    copy_active <= 1'b0;
+    evt_copy    <= 1'b0;
+    evt_spare   <= 4'd0;
+    evt_retire  <= 5'd0;
+    evt_wb      <= 1'b0;
+  end
+
 `ifdef SWB_SIM
   // ISSUE TRACE
   integer trace_fd;
@@ -907,13 +950,15 @@ module swb_sched #(
   always @(posedge clk)
     if (!rst && trace_fd != 0) begin
       if (pipe_kind[RET] == P_FULL || pipe_kind[RET] == P_WB_SKIP)
-        $fwrite(trace_fd, "%0d K %0d %05x\n", cycle, pipe_ent[RET], pipe_addr[RET]);
+        $fwrite(trace_fd, "%0d K %0d %05x %05x\n", cycle, pipe_ent[RET], pipe_addr[RET], pipe_addr[RET]);
       if (dec_read)
-        $fwrite(trace_fd, "%0d D - %05x %s %02x\n", cycle, pipe_addr[LAT], status_letter(rd_status), rd_syndrome);
+        $fwrite(trace_fd, "%0d D - %05x %s %02x %05x\n", cycle, pipe_addr[LAT], status_letter(rd_status), rd_syndrome,
+                pipe_addr[LAT]);
       if (dec_rmw)
-        $fwrite(trace_fd, "%0d D %0d %05x %s %02x\n", cycle, dec_ent, pipe_addr[LAT], status_letter(rd_status), rd_syndrome);
+        $fwrite(trace_fd, "%0d D %0d %05x %s %02x %05x\n", cycle, dec_ent, pipe_addr[LAT], status_letter(rd_status),
+                rd_syndrome, pipe_addr[LAT]);
       if (wb_now && enc_wb)
-        $fwrite(trace_fd, "%0d B %0d %05x %018x\n", cycle, enc_ent, enc_addr, {enc_check, enc_word});
+        $fwrite(trace_fd, "%0d B %0d %05x %018x %05x\n", cycle, enc_ent, enc_addr, {enc_check, enc_word}, enc_addr);
       if (g_merge)
         $fwrite(trace_fd, "%0d J %0d %05x %02x %016x %x %0d\n", cycle, g_req, g_addr, t_mask, t_data, t_tag, pop_ent);
       else if (g_read)

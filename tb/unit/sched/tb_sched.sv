@@ -67,6 +67,19 @@ module tb_sched;
   wire  [7:0]   evt_syndrome;
   wire  [4:0]   evt_requester;
   wire  [7:0]   evt_slots;
+  wire          evt_copy;
+  wire  [3:0]   evt_spare;
+  wire  [4:0]   evt_retire;
+  wire          evt_wb;
+  logic         rst_table = 1'b1;
+  logic         fix_copy  = 1'b0;
+  wire          copy_commit;
+  wire          copy_active;
+  wire  [351:0] remap_table;
+  logic         remap_load       = 1'b0;
+  logic [3:0]   remap_load_index = '0;
+  logic [1:0]   remap_load_state = '0;
+  logic [19:0]  remap_load_addr  = '0;
 
   swb_sched #(.SRAM_RD_LATENCY(LAT), .SKID_DEPTH(SKID)) dut (.*);
 
@@ -637,6 +650,7 @@ module tb_sched;
 
     repeat (4) @(posedge clk);
     rst <= 1'b0;
+    rst_table <= 1'b0;
 
     // initialisation writes through the scrubber
     limit = 0;
