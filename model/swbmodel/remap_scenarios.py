@@ -1,0 +1,643 @@
+"""Scenarios of the spare-word remap, for both variants."""
+from . import ecc, files, hdlc, registers as reg, remap
+from .dl_scenarios import FIRST_FRAME_NS, Area, Sequence, describe, line_ns, payloads_of, plan
+from .downlink import DL_IRQ_BITS, dl_irq_bits, dl_status_bits
+from .load import LoadTraffic, final_reads, start_traffic
+from .reset_scenarios import PACKET_MARK, burst, scratch_train
+from .scenario import identity_checks, memory_bytes, random_bytes
+
+STUCK_MARK = "stuck"
+REMAPPED_MARK = "remapped"
+TRAFFIC_MARK = "traffic"
+STUCK_AFTER_NS = 20000
+STUCK_WAIT_NS = 40000
+FIX_GAP_NS = 3000
+COPY_SETTLE_NS = 10000
+SCRUB_MARGIN = 1.2
+# Frames of the host before a device reset, and one write and read of the train
+DEVICE_LEAD_NS = 10000
+TRAIN_PAIR_NS = 6300
+
+# REMAP_POLICY values: threshold, window, sources (scrub, fix, slot reads, downlink reads)
+POLICY_FIX_ONLY = 3 | remap.SOURCE_FIX
+POLICY_SLOT_READS_ONLY = 1 | remap.SOURCE_SLOT_READS
+
+
+# HELPERS
+
+def links_of(run):
+    """SpaceWire links of the run. In variant B slots 6 and 7 are downlinks."""
+    return run.links[:6] if run.variant == "B" else run.links
+
+
+def stored(data):
+    return ecc.encode_word(int.from_bytes(data, "little"))
+
+
+def against(data, bit):
+    """Stuck value opposite to the bit of the stored word, so every read is corrected."""
+    return stored(data) >> bit & 1 ^ 1
+
+
+def entry_word(word, state=remap.ENTRY_IN_USE):
+    return state | word
+
+
+def status_word(in_use, retired=0, refusals=0, full=False):
+    return in_use | retired << 8 | int(full) << 17 | refusals << 24
+
+
+def setup(run, policy=remap.POLICY_RESET, scrub=True):
+    """Identity, the policy and the release of the links, as the host does after init_done."""
+    records = identity_checks(run.variant) + [
+        files.SpiRead(remap.REMAP_POLICY, remap.POLICY_RESET),
+        files.SpiRead(remap.REMAP_STATUS, 0),
+        files.SpiWrite(remap.REMAP_POLICY, policy),
+        files.SpiWrite(remap.REMAP_CONTROL, remap.CONTROL_ENABLE | remap.CONTROL_RELEASE),
+        files.SpiRead(remap.REMAP_CONTROL, remap.CONTROL_ENABLE | remap.CONTROL_RELEASE),
+    ]
+    if not scrub:
+        records.append(files.SpiWrite(reg.CONTROL, reg.CONTROL_SCRUB_DISABLE))
+    if run.variant == "B":
+        records.append(files.SpiWrite(reg.IRQ_ENABLE, DL_IRQ_BITS))
+    run.spi_setup = records
+
+
+def wear(script, word, reads, gap_ns=FIX_GAP_NS):
+    """Corrected reads of a word, each answered and followed by time for its fix."""
+    for _ in range(reads):
+        script.read(8 * word, 8)
+        script.wait_all()
+        script.delay(gap_ns)
+
+
+def scrub_pass_ns(run):
+    return run.params["INIT_WORDS"] * run.params["SCRUB_INTERVAL"] * 1000 / 90
+
+
+class Block:
+    """A variant B block on downlink 0 that holds a remapped word, started after the copy."""
+
+    def __init__(self, run, rng, size):
+        area = Area(run)
+        sizes = [rng.randrange(size["min_bytes"], size["max_bytes"] + 1)
+                 for _ in range(size["frames"])]
+        self.planned = plan(run, area, rng, 0, payloads_of(rng, sizes))
+        frame = hdlc.parse_block(self.planned.data).frames[0]
+        first = (self.planned.base + frame.offset + hdlc.LENGTH_BYTES + 7) // 8
+        self.word = first
+        self.data = self.planned.data
+
+    def word_bytes(self, word):
+        offset = 8 * word - self.planned.base
+        return self.data[offset:offset + 8]
+
+    def host(self, run, link, mark, offset):
+        """Start, wait for the end, read the end and frames, clear the interrupt."""
+        planned = self.planned
+        sequence = Sequence()
+        sequence.start(0, planned.base, planned.length)
+        describe(run, planned, "complete")
+        sequence.wait(FIRST_FRAME_NS + line_ns(planned.payloads))
+        sequence.poll_idle(0)
+        sequence.read(reg.downlink_register(0, reg.DL_STATUS), dl_status_bits("complete"))
+        sequence.read(reg.downlink_register(0, reg.DL_FRAMES), len(planned.payloads))
+        sequence.write(reg.IRQ_STATUS, dl_irq_bits(0, "complete"))
+        run.spi_timed.append((link, mark, offset, sequence.records))
+        return sequence.ns
+
+
+def block_wait_ns(run, size):
+    """Time the links leave the block alone after the start, with margin."""
+    return 2 * (FIRST_FRAME_NS + size["max_bytes"] * size["frames"] * 8 * hdlc.BIT_NS * 1.1) + 40000
+
+
+def final_table(entries, status, irq=None):
+    records = [files.SpiRead(remap.REMAP_ENTRY + j, value) for j, value in enumerate(entries)]
+    records.append(files.SpiRead(remap.REMAP_STATUS, status))
+    if irq is not None:
+        records.append(files.SpiRead(reg.IRQ_STATUS, irq))
+    return records
+
+
+def table(*used):
+    """REMAP_ENTRY values of spares 0 to 15 from (spare, value) pairs, the rest free."""
+    values = [0] * remap.SPARES
+    for spare, value in used:
+        values[spare] = value
+    return values
+
+
+# V1: WRITE-BACKS OF A REMAPPED WORD GO TO ITS SPARE
+
+def build_remap_v1(run, rng, size):
+    links = links_of(run)
+    writer, reader = links[0], links[-1]
+    block = Block(run, rng, size) if run.variant == "B" else None
+    if block:
+        word = block.word
+        data = block.word_bytes(word)
+        writer.wait_all()
+    else:
+        first = 0x40
+        contents = [random_bytes(rng, 8) for _ in range(8)]
+        writer.write(8 * first, b"".join(contents))
+        writer.wait_all()
+        index = rng.randrange(8)
+        word, data = first + index, contents[index]
+
+    # A stuck bit, then reads with fixes between them until the copy
+    bit = rng.randrange(64)
+    writer.mark(STUCK_MARK)
+    run.stuck_timed.append((0, STUCK_MARK, STUCK_AFTER_NS, word, bit, against(data, bit)))
+    writer.delay(STUCK_WAIT_NS)
+    wear(writer, word, 3)
+    writer.delay(COPY_SETTLE_NS)
+    writer.mark(REMAPPED_MARK)
+    if block:
+        block.host(run, 0, REMAPPED_MARK, 2000)
+        writer.delay(block_wait_ns(run, size))
+        writer.mark("block")
+
+    # Partial writes from four links, one after another and then at once
+    writers = links[1:5]
+    previous = writer
+    for script in writers:
+        script.wait_link(previous)
+        script.masked(8 * word, [(1 << rng.randrange(8), random_bytes(rng, 8))])
+        script.wait_all()
+        script.read(8 * word, 8)
+        script.wait_all()
+        previous = script
+    for script in writers:
+        script.wait_link(writers[-1])
+        script.delay(rng.randrange(0, 200))
+        script.masked(8 * word, [(rng.randrange(1, 255), random_bytes(rng, 8))])
+        script.wait_all()
+    checker = writers[0]
+    for script in writers[1:]:
+        checker.wait_link(script)
+    checker.read(8 * word, 8)
+    checker.wait_all()
+
+    # A flip in the spare met by a read, whose fix writes the spare
+    spare = remap.SPARE_BASE
+    checker.mark("spare_read")
+    run.flips_timed.append((checker.link, "spare_read", 5000, spare, 1 << rng.randrange(72)))
+    checker.delay(15000)
+    checker.read(8 * word, 8)
+    checker.wait_all()
+    checker.delay(FIX_GAP_NS)
+    checker.read(8 * word, 8)
+    checker.wait_all()
+
+    # A flip in the spare met by the scrubber in its next pass
+    checker.mark("spare_scrub")
+    run.flips_timed.append((checker.link, "spare_scrub", 5000, spare, 1 << rng.randrange(72)))
+    checker.delay(int(SCRUB_MARGIN * scrub_pass_ns(run)) + 10000)
+    checker.mark("scrubbed")
+    reader.wait_link(checker)
+    reader.delay(int(SCRUB_MARGIN * scrub_pass_ns(run)) + 20000)
+    reader.read(8 * (word - 1), 24)
+    reader.read(8 * word, 8)
+    reader.wait_all()
+
+    setup(run)
+    run.spi_final = final_table(table((0, entry_word(word))), status_word(1),
+                                0x1 | 0x4 | remap.IRQ_REMAPPED)
+    run.log_drain = 16
+
+
+# V2: THE TABLE THROUGH A SOFT RESET, A PLL 1 LOCK LOSS AND A DEVICE RESET
+
+def burst_area(run, script, word):
+    """The link's own region, less the 512 bytes that hold the remapped word."""
+    region = memory_bytes(run) // len(run.links)
+    base = script.link * region
+    if base <= 8 * word < base + region:
+        return base + 0x200 if 8 * word < base + 0x200 else base, region - 0x200
+    return base, region
+
+
+def table_check(word):
+    return [files.SpiRead(remap.REMAP_CONTROL, remap.CONTROL_RELEASE),
+            files.SpiRead(remap.REMAP_ENTRY, entry_word(word)),
+            files.SpiRead(remap.REMAP_STATUS, status_word(1))]
+
+
+def build_remap_v2(run, rng, size):
+    links = links_of(run)
+    writer = links[0]
+    block = Block(run, rng, size) if run.variant == "B" else None
+    if block:
+        word = block.word
+        data = block.word_bytes(word)
+    else:
+        word = 0x10 + rng.randrange(0x20)
+        data = random_bytes(rng, 8)
+        writer.write(8 * word, data)
+    writer.wait_all()
+    bit = rng.randrange(64)
+    writer.mark(STUCK_MARK)
+    run.stuck_timed.append((0, STUCK_MARK, STUCK_AFTER_NS, word, bit, against(data, bit)))
+    writer.delay(STUCK_WAIT_NS)
+    wear(writer, word, 3)
+    writer.delay(COPY_SETTLE_NS)
+    writer.mark(REMAPPED_MARK)
+    if block:
+        block.host(run, 0, REMAPPED_MARK, 2000)
+        writer.delay(block_wait_ns(run, size))
+    else:
+        # New data goes to the spare, whose bit is not stuck
+        writer.write(8 * word, random_bytes(rng, 8))
+        writer.wait_all()
+    writer.read(8 * word, 8)
+    writer.wait_all()
+    saved = table((0, entry_word(word)))
+
+    # Every reset is timed from one mark that comes before any of them, and
+    # no script waits for a reply that a reset may cut
+    for script in links:
+        script.wait_link(writer)
+    writer.mark("rounds")
+    spacing, lead = size["reset_spacing_ns"], size["burst_lead_ns"]
+    times = {kind: size["first_reset_ns"] + index * spacing
+             for index, kind in enumerate(("soft", "pll1", "device"))}
+    for script in links:
+        base, region = burst_area(run, script, word)
+        cursor = 0
+        for kind, at in times.items():
+            script.delay(at - lead - cursor)
+            script.mark(PACKET_MARK)
+            burst(script, rng, base, region, size["burst_characters"])
+            script.mark(PACKET_MARK)
+            script.delay(size["settle_ns"])
+            if kind == "device" and script is writer:
+                # memory is zero again, so the word is written through its spare first
+                script.mark(PACKET_MARK)
+                script.write(8 * word, random_bytes(rng, 8))
+            script.mark(PACKET_MARK)
+            script.read(8 * word, 8)
+            script.mark(PACKET_MARK)
+            cursor = at + size["restart_ns"] + size["settle_ns"]
+
+    # Soft reset, then the table and the release bit read back
+    run.spi_timed.append((0, "rounds", times["soft"], [
+        files.SpiWrite(reg.CONTROL, reg.CONTROL_SOFT_RESET), files.Delay(60000)]
+        + table_check(word)))
+
+    # PLL 1 lock loss
+    run.injections.append(("pll1_loss", 0, "rounds", times["pll1"], size["pll_hold_ns"]))
+    run.spi_timed.append((0, "rounds", times["pll1"] - 10000,
+                          scratch_train(rng, size["train_pairs"]) + table_check(word)))
+
+    # The host reads the whole table out before the device reset
+    run.spi_timed.append((0, "rounds", times["pll1"] + size["readout_after_ns"],
+                          final_table(saved, status_word(1))))
+
+    # Device reset. After the initialisation the host loads the table back
+    # before it releases the links, and a load after the release is ignored.
+    restore = [files.SpiPoll(reg.STATUS, reg.STATUS_INITIALISED, reg.STATUS_INITIALISED)]
+    restore += [files.SpiWrite(remap.REMAP_ENTRY + j, value) for j, value in enumerate(saved)
+                if value]
+    restore += [files.SpiWrite(remap.REMAP_CONTROL, remap.CONTROL_ENABLE | remap.CONTROL_RELEASE),
+                files.SpiRead(remap.REMAP_ENTRY, entry_word(word)),
+                files.SpiWrite(remap.REMAP_ENTRY + 1, entry_word(word + 1)),
+                files.SpiRead(remap.REMAP_ENTRY + 1, 0),
+                files.SpiRead(remap.REMAP_STATUS, status_word(1))]
+    init_ns = size["device_hold_ns"] + run.params["INIT_WORDS"] * 5 * 1000 / 90
+    pairs = int((init_ns + DEVICE_LEAD_NS) / TRAIN_PAIR_NS)
+    run.injections.append(("rst_pulse", 0, "rounds", times["device"], size["device_hold_ns"]))
+    run.spi_timed.append((0, "rounds", times["device"] - DEVICE_LEAD_NS,
+                          scratch_train(rng, pairs) + restore))
+    setup(run)
+    run.spi_final = final_table(saved, status_word(1))
+    run.log_drain = 20
+
+
+# V3: THE RESERVE FROM EVERY ENTRY POINT
+
+def build_remap_v3(run, rng, size):
+    links = links_of(run)
+    windowed = links[2]
+    limit = remap.RESERVE_BYTE
+    windowed.config.window_limit = limit
+    records = []
+    for value in (0x800000, 0xFFF000, limit, 0x7FE000, 0x800000):
+        records += [files.SpiWrite(reg.link_register(windowed.link, reg.WINDOW_LIMIT), value),
+                    files.SpiRead(reg.link_register(windowed.link, reg.WINDOW_LIMIT),
+                                  min(value, limit))]
+
+    # Packets to the top 4 KB get status 0x03
+    for address, length in ((limit, 8), (limit + 0x800, 64), (0x7FFFF8, 8), (limit - 8, 16)):
+        windowed.read(address, length)
+        windowed.write(address, random_bytes(rng, length))
+    windowed.masked(limit, [(0x0F, random_bytes(rng, 8))])
+    windowed.read(0, 8)
+    windowed.wait_all()
+
+    # Traffic of the other links
+    for script in links:
+        if script is windowed:
+            continue
+        base = 0x100 * script.link
+        for _ in range(size["rounds"]):
+            data = random_bytes(rng, rng.randrange(1, 64))
+            start = base + rng.randrange(0, 0x100 - len(data))
+            script.write(start, data)
+            script.read(start, len(data))
+        script.wait_all()
+
+    # Mailbox starts in the reserve make no access
+    mailbox = []
+    for word, control, expect in ((remap.SPARE_BASE, 0x200, 1 << 17),
+                                  (remap.RESERVE_WORD, 0x1FF, 0xFF | 1 << 17),
+                                  (remap.SPARE_BASE + 15, 0x10F, 0x0F | 1 << 17)):
+        mailbox += [files.SpiWrite(reg.MB_ADDR, word),
+                    files.SpiWrite(reg.MB_DATA_LO, rng.getrandbits(32)),
+                    files.SpiWrite(reg.MB_CONTROL, control),
+                    files.SpiRead(reg.MB_CONTROL, expect | remap.MB_REFUSED)]
+
+    if run.variant == "B":
+        # Blocks that reach the reserve or would wrap are not started, before
+        # any block of that downlink, then a block that runs
+        sequence = Sequence()
+        area = Area(run)
+        for downlink, base, length in ((0, limit, 64), (1, 0x7FFF00, 0x200)):
+            planned = plan(run, area, rng, downlink, [random_bytes(rng, 16)])
+            sequence.start(downlink, base, length)
+            entry = describe(run, planned, "complete")
+            entry.update(base=base, length=length, refused=True)
+            sequence.read(reg.downlink_register(downlink, reg.DL_STATUS), remap.DL_REFUSED)
+        sequence.read(reg.IRQ_STATUS, dl_irq_bits(0, "error") | dl_irq_bits(1, "error"))
+        sequence.write(reg.IRQ_STATUS, DL_IRQ_BITS)
+        sequence.read(reg.IRQ_STATUS, 0)
+        payloads = [random_bytes(rng, rng.randrange(size["min_bytes"], size["max_bytes"] + 1))
+                    for _ in range(size["frames"])]
+        planned = plan(run, area, rng, 0, payloads)
+        links[0].wait_all()
+        links[0].mark("blocks")
+        sequence.start(0, planned.base, planned.length)
+        describe(run, planned, "complete")
+        sequence.wait(FIRST_FRAME_NS + line_ns(payloads))
+        sequence.poll_idle(0)
+        sequence.read(reg.downlink_register(0, reg.DL_STATUS), dl_status_bits("complete"))
+        sequence.read(reg.downlink_register(0, reg.DL_FRAMES), len(payloads))
+        run.spi_timed.append((0, "blocks", 2000, sequence.records + mailbox))
+    else:
+        links[0].mark("mailbox")
+        run.spi_timed.append((0, "mailbox", 2000, mailbox))
+    setup(run)
+    run.spi_setup += records
+    run.setup_waits.append((windowed.link, 0))
+    windowed.records.insert(0, files.Delay(0))
+    run.spi_final = [files.SpiRead(remap.REMAP_STATUS, 0)]
+
+
+# V4: A COPY ALWAYS WRITES ITS SPARE
+
+def build_remap_v4(run, rng, size):
+    """Copies of a clean, a corrected and an uncorrectable word.
+
+    Only fixes count, so a copy follows the write-back of the fix that reached
+    the threshold. A word whose errors were flips reads clean at its copy, a
+    word with a stuck bit reads corrected. For the uncorrectable copy a
+    partial write of another link aims at that fix, so that the word it
+    leaves holds a second wrong bit. Whether a step of the sweep lands there
+    is timing, so the uncorrectable copies are counted from the trace.
+    """
+    links = links_of(run)
+    writer, clock, other = links[0], links[-1], links[1]
+    block = Block(run, rng, size) if run.variant == "B" else None
+    if block:
+        clean, corrected = block.word, block.word + 1
+        contents = {clean: block.word_bytes(clean), corrected: block.word_bytes(corrected)}
+    else:
+        clean, corrected = 0x40, 0x41
+        contents = {w: random_bytes(rng, 8) for w in (clean, corrected)}
+        for w in (clean, corrected):
+            writer.write(8 * w, contents[w])
+    sweep = [0x80 + w for w in range(size["steps"])]
+    sweep_bits = []
+    for w in sweep:
+        contents[w] = random_bytes(rng, 8)
+        writer.write(8 * w, contents[w])
+    writer.wait_all()
+    writer.mark(STUCK_MARK)
+
+    # Clean at the copy: a flip before each read, removed by its fix
+    for round_index in range(3):
+        mark = f"flip{round_index}"
+        writer.mark(mark)
+        run.flips_timed.append((0, mark, 5000, clean, 1 << rng.randrange(64)))
+        writer.delay(10000)
+        wear(writer, clean, 1)
+    writer.delay(COPY_SETTLE_NS)
+
+    # Corrected at the copy: a stuck bit
+    bit = rng.randrange(64)
+    run.stuck_timed.append((0, STUCK_MARK, STUCK_AFTER_NS, corrected, bit,
+                            against(contents[corrected], bit)))
+    wear(writer, corrected, 3)
+    writer.delay(COPY_SETTLE_NS)
+    writer.mark(REMAPPED_MARK)
+    if block:
+        block.host(run, 0, REMAPPED_MARK, 2000)
+        writer.delay(block_wait_ns(run, size))
+    writer.read(8 * clean, 16)
+    writer.wait_all()
+
+    # Uncorrectable: one stuck bit against the data and one with it, in
+    # other byte lanes, counted twice, then a partial write that turns the
+    # second over aims at the fix of the third read
+    for w in sweep:
+        first = rng.randrange(64)
+        second = rng.choice([b for b in range(64) if b // 8 != first // 8])
+        sweep_bits.append((first, second))
+        run.stuck_timed.append((0, STUCK_MARK, STUCK_AFTER_NS, w, first,
+                                against(contents[w], first)))
+        run.stuck_timed.append((0, STUCK_MARK, STUCK_AFTER_NS, w, second,
+                                stored(contents[w]) >> second & 1))
+        wear(writer, w, 2)
+    writer.mark("sweep")
+    step = size["step_ns"]
+    clock.wait_link(writer)
+    other.wait_link(writer)
+    for index, (w, (first, second)) in enumerate(zip(sweep, sweep_bits)):
+        clock.read(0, 8)
+        lane = second // 8
+        new = bytearray(contents[w])
+        new[lane] ^= 1 << (second % 8)
+        for script, offset in ((writer, 1000), (other, 510 + 2 * step * index)):
+            script.wait_link(clock)
+            script.delay(offset)
+            if script is writer:
+                script.read(8 * w, 8)
+            else:
+                script.masked(8 * w, [(1 << lane, bytes(new))])
+        clock.delay(3000)
+    writer.wait_all()
+    other.wait_all()
+    clock.wait_link(writer)
+    clock.wait_link(other)
+    clock.delay(COPY_SETTLE_NS)
+    for w in sweep:
+        clock.read(8 * w, 8)
+    clock.read(8 * clean, 16)
+    clock.wait_all()
+
+    setup(run, POLICY_FIX_ONLY, scrub=False)
+    run.spi_final = [files.SpiRead(remap.REMAP_ENTRY + 0, entry_word(clean)),
+                     files.SpiRead(remap.REMAP_ENTRY + 1, entry_word(corrected))]
+    run.spi_final += [files.SpiRead(remap.REMAP_ENTRY + j) for j in range(2, remap.SPARES)]
+    run.spi_final += [files.SpiRead(remap.REMAP_STATUS), files.SpiRead(reg.IRQ_STATUS)]
+    run.log_drain = 20
+
+
+# V5: A FAILING SPARE IS COPIED AGAIN, AND A FULL TABLE REFUSES
+
+def build_remap_v5(run, rng, size):
+    links = links_of(run)
+    writer, reader = links[0], links[1]
+    block = Block(run, rng, size) if run.variant == "B" else None
+    fills = [0x60 + w for w in range(remap.SPARES - 2)]
+    refused = 0x58
+    if block:
+        word = block.word
+        contents = {word: block.word_bytes(word)}
+    else:
+        word = 0x50
+        contents = {word: random_bytes(rng, 8)}
+        writer.write(8 * word, contents[word])
+    for w in fills + [refused]:
+        contents[w] = random_bytes(rng, 8)
+    writer.write(8 * fills[0], b"".join(contents[w] for w in fills))
+    writer.write(8 * refused, contents[refused])
+    writer.wait_all()
+    writer.mark(STUCK_MARK)
+    for w in [word] + fills + [refused]:
+        bit = rng.randrange(72)
+        run.stuck_timed.append((0, STUCK_MARK, STUCK_AFTER_NS, w, bit, against(contents[w], bit)))
+    writer.delay(STUCK_WAIT_NS)
+
+    # First copy, then a stuck bit in that spare and the copy from it
+    wear(writer, word, 1)
+    writer.read(8 * word, 8)
+    writer.wait_all()
+    writer.mark("spare")
+    bit = rng.randrange(72)
+    run.stuck_timed.append((0, "spare", 5000, remap.SPARE_BASE, bit,
+                            against(contents[word], bit)))
+    writer.delay(15000)
+    wear(writer, word, 1)
+    writer.read(8 * word, 8)
+    writer.wait_all()
+    writer.mark(REMAPPED_MARK)
+    if block:
+        block.host(run, 0, REMAPPED_MARK, 2000)
+        writer.delay(block_wait_ns(run, size))
+
+    # The other fourteen spares, then refusals of a word that stays corrected
+    for w in fills:
+        wear(writer, w, 1)
+    for _ in range(size["refusals"]):
+        wear(writer, refused, 1)
+    reader.wait_link(writer)
+    reader.read(8 * word, 8)
+    reader.read(8 * fills[0], 8 * len(fills))
+    reader.read(8 * refused, 8)
+    reader.wait_all()
+
+    setup(run, POLICY_SLOT_READS_ONLY, scrub=False)
+    entries = table((0, entry_word(word, remap.ENTRY_RETIRED)), (1, entry_word(word)),
+                    *((j + 2, entry_word(w)) for j, w in enumerate(fills)))
+    run.spi_final = final_table(entries, status_word(remap.SPARES - 1, 1, size["refusals"] + 1,
+                                                     full=True),
+                                0x1 | 0x4 | remap.IRQ_REMAPPED | remap.IRQ_REFUSED)
+    run.log_drain = 20
+
+
+# FULL LOAD WITH STUCK BITS
+
+def build_remap_load(run, rng, size):
+    """Full load over words with stuck bits, and flips after the copies.
+
+    One word of the unused tail of the flag area is remapped before the
+    traffic, so it takes spare 0. During the traffic its old physical word
+    and its spare each take a flip. The stuck words in the shared area meet
+    partial writes, reads, scrubs, fixes, the mailbox and, in variant B, the
+    downlinks while their copies run.
+    """
+    from .load import Downlinks
+    run.stream = True
+    traffic = LoadTraffic(run, rng, size)
+    downlinks = Downlinks(run, rng, size, traffic) if run.variant == "B" else None
+
+    # Spare 0 before the traffic
+    first = traffic.links[0]
+    script = run.links[first]
+    early = (traffic.flags + 1016) // 8
+    data = random_bytes(rng, 8)
+    script.write(8 * early, data)
+    script.wait_all()
+    script.mark(STUCK_MARK)
+    bit = rng.randrange(64)
+    run.stuck_timed.append((first, STUCK_MARK, STUCK_AFTER_NS, early, bit, against(data, bit)))
+    script.delay(STUCK_WAIT_NS)
+    wear(script, early, 3)
+    script.delay(COPY_SETTLE_NS)
+    start_traffic(run)
+
+    # Stuck bits in the shared area from the traffic mark, random values
+    words = rng.sample(range(traffic.shared // 8), size["stuck_words"])
+    for index, w in enumerate(words):
+        run.stuck_timed.append((first, TRAFFIC_MARK, size["first_stuck_ns"]
+                                + index * size["stuck_step_ns"], w, rng.randrange(72),
+                                rng.randrange(2)))
+    if downlinks:
+        for block in rng.sample(downlinks.blocks, 2):
+            w = block.base // 8 + 1
+            stuck_bit = rng.randrange(72)
+            value = stored(block.data[8:16]) >> stuck_bit & 1 ^ 1
+            run.stuck_timed.append((first, TRAFFIC_MARK, 0, w, stuck_bit, value))
+
+    # The early word's old location and its spare each take a flip
+    run.flips_timed.append((first, TRAFFIC_MARK, size["flip_ns"], early, 1 << rng.randrange(72)))
+    run.flips_timed.append((first, TRAFFIC_MARK, size["flip_ns"], remap.SPARE_BASE,
+                            1 << rng.randrange(72)))
+
+    # Mailbox partial writes and reads of stuck words
+    mailbox = []
+    for w in rng.sample(words, min(len(words), size["mailbox_words"])):
+        mailbox += [files.SpiWrite(reg.MB_ADDR, w),
+                    files.SpiWrite(reg.MB_DATA_LO, rng.getrandbits(32)),
+                    files.SpiWrite(reg.MB_CONTROL, 0x100 | rng.randrange(1, 255)),
+                    files.Delay(2000),
+                    files.SpiWrite(reg.MB_CONTROL, 0x200), files.Delay(2000)]
+    run.spi_timed.append((first, TRAFFIC_MARK, size["first_stuck_ns"] + 20000, mailbox))
+
+    traffic.run_until(size["characters"])
+    traffic.finish()
+    script.delay(size["flip_ns"])
+    for _ in range(2):
+        script.read(8 * early, 8)
+        script.wait_all()
+        script.delay(FIX_GAP_NS)
+    if downlinks:
+        downlinks.emit(0)
+    setup(run)
+    run.spi_final = final_reads(run) + [files.SpiRead(remap.REMAP_ENTRY, entry_word(early))]
+    run.spi_final += [files.SpiRead(remap.REMAP_ENTRY + j) for j in range(1, remap.SPARES)]
+    run.spi_final += [files.SpiRead(remap.REMAP_STATUS)]
+    run.load = {"rate_links": traffic.links, "hold_link": None}
+    run.log_drain = 20
+
+
+REMAP_BUILDERS = {
+    "remap_v1": build_remap_v1,
+    "remap_v2": build_remap_v2,
+    "remap_v3": build_remap_v3,
+    "remap_v4": build_remap_v4,
+    "remap_v5": build_remap_v5,
+    "remap_load": build_remap_load,
+}
