@@ -72,9 +72,7 @@ module swb_sched #(
 
   // SPARE-WORD REMAP
   input  wire         rst_table,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  wire         fix_copy,
-  /* verilator lint_on UNUSEDSIGNAL */
   output reg          copy_commit,
   output reg          copy_active,
   output wire [351:0] remap_table,     // spare j at [22*j +: 22], {state, word}
@@ -94,6 +92,10 @@ module swb_sched #(
   localparam FIX     = 17;
   localparam MAILBOX = 18;
   localparam [NREQ-1:0] ONE = 1;
+  localparam [15:0] SPARE_BASE = 16'hffff; // spare j is word 0xffff0 + j
+  localparam [1:0]  S_FREE     = 2'd0;
+  localparam [1:0]  S_IN_USE   = 2'd1;
+  localparam [1:0]  S_RETIRED  = 2'd2;
 
   // access kinds in the ISS pipe
   localparam [2:0] P_NONE    = 3'd0;
@@ -104,7 +106,7 @@ module swb_sched #(
   localparam [2:0] P_WB_SKIP = 3'd5;   // reserved write-back slot left empty
 
   integer i, j;
-  integer n_mrg, n_tgt, n_new, n_pipe, n_ent; // loop variables of clocked blocks, one per block
+  integer n_mrg, n_tgt, n_new, n_pipe, n_ent, n_tab; // loop variables of clocked blocks, one per block
 
   // The merge window closes LAT - 1 cycles after the grant, which is after
   // SEL only from a latency of 4. A shorter latency instantiates a module
@@ -189,7 +191,7 @@ module swb_sched #(
   // follows the grant by one cycle, so a request is not judged while ready
   // is high.
   reg [19:0] scrub_addr_q, fix_addr_q, mb_addr_q;
-  reg        scrub_init_q, mb_write_q;
+  reg        scrub_init_q, mb_write_q, fix_copy_q;
   reg [7:0]  mb_mask_q, mb_check_q;
   reg [63:0] mb_data_q;
   wire [7:0] mb_check;
@@ -203,6 +205,7 @@ module swb_sched #(
     scrub_addr_q <= scrub_addr;
     scrub_init_q <= scrub_init;
     fix_addr_q   <= fix_addr;
+    fix_copy_q   <= fix_copy;
     mb_addr_q    <= mb_addr;
     mb_write_q   <= mb_write;
     mb_mask_q    <= mb_mask;
@@ -249,6 +252,7 @@ module swb_sched #(
   reg [EW-1:0]   sel_new;                   // entry a new grant takes
   reg [EW-1:0]   sel_ent;                   // entry the grant allocates or merges into
   reg            sel_init;
+  reg            sel_copy;                  // with sel_gnt[FIX]: the fix is a copy
   wire [7:0]     sel_slot  = sel_gnt[7:0];
   wire           sel_merge = |(sel_gnt & sel_kmerge);
   wire           sel_rmw   = |(sel_gnt & sel_krmw);
@@ -608,6 +612,7 @@ module swb_sched #(
     sel_kfull  <= kind_full;
     sel_kread  <= kind_read;
     sel_init   <= scrub_init_q;
+    sel_copy   <= fix_copy_q;
   end
 
   // SEL
@@ -631,6 +636,51 @@ module swb_sched #(
       end
   end
 
+  // LOOKUP
+  // One lookup per grant, on the logical address in SEL. A write-back takes
+  // the translation of its own read from the pipe and never looks up.
+  reg  [21:0] table_entry [0:15];
+  wire [15:0] spare_hit;
+  reg  [3:0]  sel_spare, free_spare;
+  /* verilator lint_off UNUSEDSIGNAL */
+  reg         free_any;                   // checked in simulation only
+  /* verilator lint_on UNUSEDSIGNAL */
+  reg  [3:0]  copy_spare;                 // spare that the copy in flight writes
+  reg  [4:0]  copy_retire;                // {valid, index} of the spare it retires
+
+  genvar t;
+  generate
+    for (t = 0; t < 16; t = t + 1) begin : g_lookup
+      wire spare_eq;
+
+      swb_sched_eq u_eq (.a(sel_addr), .b(table_entry[t][19:0]), .equal(spare_eq));
+
+      assign spare_hit[t] = spare_eq && table_entry[t][21:20] == S_IN_USE;
+      assign remap_table[22*t +: 22] = table_entry[t];
+    end
+  endgenerate
+
+  wire sel_found   = |spare_hit;
+  wire sel_copy_go = sel_gnt[FIX] && sel_copy;
+
+  // Scrub initialisation writes every physical word, the reserve included.
+  wire sel_refused = (&sel_addr[19:9]) && !(sel_gnt[SCRUB] && sel_init);
+
+  always @* begin
+    sel_spare = 4'd0;
+    for (i = 0; i < 16; i = i + 1)
+      if (spare_hit[i])
+        sel_spare = sel_spare | i[3:0];
+
+    free_spare = 4'd0;
+    free_any   = 1'b0;
+    for (i = 15; i >= 0; i = i - 1)
+      if (table_entry[i][21:20] == S_FREE) begin
+        free_spare = i[3:0];
+        free_any   = 1'b1;
+      end
+  end
+
   // ISS PIPE
   // pipe_*[n] describes the access that was in ISS n cycles ago.
 
@@ -639,12 +689,20 @@ module swb_sched #(
   reg [4:0]    pipe_req  [0:LAT];
   reg [3:0]    pipe_tag  [0:LAT];
   reg [19:0]   pipe_addr [0:LAT];
+  reg          pipe_found [0:LAT];        // word has a spare, read or write-back there
+  reg [3:0]    pipe_spare [0:LAT];
+  reg          pipe_copy  [0:LAT];
+  reg          pipe_refused [0:LAT];      // reserve access, nothing at the pins
 
   // MRG and ENC stages of write-backs
   reg          mrg_valid, enc_valid;
   reg          mrg_wb, enc_wb;
   reg [EW-1:0] mrg_ent, enc_ent;
   reg [19:0]   mrg_addr, enc_addr;
+  reg          mrg_found, mrg_copy, mrg_mark, mrg_refused;
+  reg [3:0]    mrg_spare;
+  reg          enc_copy, enc_refused;
+  reg [19:0]   enc_phys;                  // write-back target
   reg [63:0]   mrg_word, enc_word;
   reg [7:0]    enc_check;
   wire [7:0]   mrg_check;
@@ -666,7 +724,7 @@ module swb_sched #(
       acc_write    <= 1'b1;
       pipe_kind[0] <= enc_wb ? P_WB : P_WB_SKIP;
     end else begin
-      acc_valid    <= sel_read || sel_alloc;
+      acc_valid    <= (sel_read || sel_alloc) && !sel_refused;
       acc_write    <= sel_full;
       pipe_kind[0] <= sel_read ? P_READ : sel_rmw ? P_RMW : sel_full ? P_FULL : P_NONE;
     end
@@ -677,15 +735,23 @@ module swb_sched #(
     pipe_req[0] <= sel_req;
     pipe_tag[0] <= s_tag;
     if (wb_now) begin
-      acc_addr     <= enc_addr;
-      acc_wdata    <= {enc_check, enc_word};
-      pipe_ent[0]  <= enc_ent;
-      pipe_addr[0] <= enc_addr;
+      acc_addr        <= enc_phys;
+      acc_wdata       <= {enc_check, enc_word};
+      pipe_ent[0]     <= enc_ent;
+      pipe_addr[0]    <= enc_addr;
+      pipe_found[0]   <= enc_phys[19:4] == SPARE_BASE;
+      pipe_spare[0]   <= enc_phys[3:0];
+      pipe_copy[0]    <= 1'b0;
+      pipe_refused[0] <= enc_refused;
     end else begin
-      acc_addr     <= sel_addr;
-      acc_wdata    <= (sel_gnt[SCRUB] && sel_init) ? 72'd0 : {s_check, s_data};
-      pipe_ent[0]  <= sel_ent;
-      pipe_addr[0] <= sel_addr;
+      acc_addr        <= {sel_addr[19:4] | {16{sel_found}}, sel_found ? sel_spare : sel_addr[3:0]};
+      acc_wdata       <= (sel_gnt[SCRUB] && sel_init) ? 72'd0 : {s_check, s_data};
+      pipe_ent[0]     <= sel_ent;
+      pipe_addr[0]    <= sel_addr;
+      pipe_found[0]   <= sel_found;
+      pipe_spare[0]   <= sel_spare;
+      pipe_copy[0]    <= sel_copy_go;
+      pipe_refused[0] <= sel_refused;
     end
   end
 
@@ -696,22 +762,37 @@ module swb_sched #(
       pipe_req[n_pipe]  <= pipe_req[n_pipe-1];
       pipe_tag[n_pipe]  <= pipe_tag[n_pipe-1];
       pipe_addr[n_pipe] <= pipe_addr[n_pipe-1];
+      pipe_found[n_pipe]   <= pipe_found[n_pipe-1];
+      pipe_spare[n_pipe]   <= pipe_spare[n_pipe-1];
+      pipe_copy[n_pipe]    <= pipe_copy[n_pipe-1];
+      pipe_refused[n_pipe] <= pipe_refused[n_pipe-1];
     end
 
   // DEC: the access that issued LAT cycles ago
   wire [2:0]    dec_kind = pipe_kind[LAT];
   wire [EW-1:0] dec_ent  = pipe_ent[LAT];
   wire          dec_ue   = rd_status == 2'd2;
+  wire          dec_read = dec_kind == P_READ;
+  wire          dec_rmw  = dec_kind == P_RMW;
+  wire          dec_fw   = dec_kind == P_FULL;
+  wire [4:0]    dec_req  = pipe_req[LAT];
   wire [7:0]    dec_mask = ent_mask[dec_ent];
   wire [63:0]   dec_data;
   wire [31:0]   dec_tags;
   wire          dec_full = &dec_mask;
-  wire          dec_wb   = dec_ue ? dec_full : (|dec_mask || rd_status == 2'd1);
+  wire          dec_ref  = pipe_refused[LAT];
+  wire          dec_copy = pipe_copy[LAT];
+  wire          dec_lost = dec_ue && !dec_full;
+  wire          dec_wb   = dec_ref ? 1'b0 : dec_copy ? 1'b1 :
+                           dec_ue ? dec_full : (|dec_mask || rd_status == 2'd1);
+
+  // A copy of an uncorrectable word keeps the word as read and marks it.
+  wire          dec_mark = dec_copy && dec_lost;
 
   reg [63:0] merged;
   always @*
     for (i = 0; i < 8; i = i + 1)
-      merged[8*i +: 8] = dec_mask[i] ? dec_data[8*i +: 8] : rd_data[8*i +: 8];
+      merged[8*i +: 8] = (dec_mask[i] && !dec_mark) ? dec_data[8*i +: 8] : rd_data[8*i +: 8];
 
   always @(posedge clk)
     if (rst) begin
@@ -727,11 +808,19 @@ module swb_sched #(
     mrg_ent   <= dec_ent;
     mrg_addr  <= pipe_addr[LAT];
     mrg_word  <= merged;
+    mrg_found <= dec_copy || pipe_found[LAT];
+    mrg_spare <= dec_copy ? copy_spare : pipe_spare[LAT];
+    mrg_copy  <= dec_rmw && dec_copy;
+    mrg_mark  <= dec_mark;
+    mrg_refused <= dec_ref;
     enc_wb    <= mrg_wb;
     enc_ent   <= mrg_ent;
     enc_addr  <= mrg_addr;
+    enc_phys  <= {mrg_addr[19:4] | {16{mrg_found}}, mrg_found ? mrg_spare : mrg_addr[3:0]};
     enc_word  <= mrg_word;
-    enc_check <= mrg_check;
+    enc_check <= mrg_check ^ {1'b0, {7{mrg_mark}}};
+    enc_copy  <= mrg_copy;
+    enc_refused <= mrg_refused;
   end
 
   // ENTRY UPDATE
@@ -788,10 +877,6 @@ module swb_sched #(
   endgenerate
 
   // RETURNS, COMPLETIONS AND EVENTS
-  wire       dec_read = dec_kind == P_READ;
-  wire       dec_rmw  = dec_kind == P_RMW;
-  wire       dec_fw   = dec_kind == P_FULL;
-  wire [4:0] dec_req  = pipe_req[LAT];
 
   always @(posedge clk)
     if (rst) begin
@@ -808,21 +893,28 @@ module swb_sched #(
       else
         wc_valid <= 8'd0;
       mb_done   <= (dec_read || dec_rmw || dec_fw) && dec_req == MAILBOX;
-      evt_valid <= dec_read || dec_rmw;
+      evt_valid <= dec_read || dec_rmw || (dec_fw && dec_ref);
     end
 
   always @(posedge clk) begin
     rr_data       <= rd_data;
-    rr_err        <= dec_ue;
+    rr_err        <= dec_ue || dec_ref;
     wc_tag        <= dec_rmw ? dec_tags : {8{pipe_tag[LAT]}};
-    wc_err        <= (dec_rmw && dec_ue && !dec_full) ? ent_member[dec_ent] : 8'd0;
+    if (dec_rmw)
+      wc_err      <= (dec_lost || dec_ref) ? ent_member[dec_ent] : 8'd0;
+    else
+      wc_err      <= (dec_fw && dec_ref && dec_req[4:3] == 2'b00) ? 8'd1 << dec_req[2:0] : 8'd0;
     mb_rdata      <= rd_data;
-    mb_err        <= dec_rmw ? (dec_ue && !dec_full) : (dec_read && dec_ue);
+    mb_err        <= dec_rmw ? (dec_lost || dec_ref) : dec_read ? (dec_ue || dec_ref) : dec_ref;
     evt_addr      <= pipe_addr[LAT];
-    evt_status    <= rd_status;
-    evt_syndrome  <= rd_syndrome;
+    evt_status    <= dec_ref ? 2'd3 : rd_status;
+    evt_syndrome  <= dec_ref ? 8'd0 : rd_syndrome;
     evt_requester <= dec_req;
     evt_slots     <= dec_rmw ? ent_member[dec_ent] : 8'd0;
+    evt_copy      <= dec_rmw && dec_copy;
+    evt_spare     <= copy_spare;
+    evt_retire    <= copy_retire;
+    evt_wb        <= dec_rmw && dec_wb;
   end
 
   // FLUSH AND IDLE
@@ -852,31 +944,41 @@ module swb_sched #(
       idle   <= !busy && !(|elig_q);
     end
 
-  // SPARE-WORD REMAP
-  reg [21:0] table_entry [0:15];
+  // COPY AND TABLE
+  // Copies run one at a time, so the new spare and the retired one are held
+  // from SEL to the commit instead of riding the pipe. The table commits
+  // with the copy's write-back in ISS, and only the device reset clears it.
+  wire commit_now = wb_now && enc_copy;
 
   always @(posedge clk)
-    for (i = 0; i < 16; i = i + 1)
-      if (rst_table)
-        table_entry[i] <= 22'd0;
-      else if (remap_load && remap_load_index == i[3:0])
-        table_entry[i] <= {remap_load_state, remap_load_addr};
-
-  genvar t;
-  generate
-    for (t = 0; t < 16; t = t + 1) begin : g_table
-      assign remap_table[22*t +: 22] = table_entry[t];
+    if (rst) begin
+      copy_commit <= 1'b0;
+      copy_active <= 1'b0;
+    end else begin
+      copy_commit <= commit_now;
+      if (sel_copy_go)
+        copy_active <= 1'b1;
+      else if (commit_now)
+        copy_active <= 1'b0;
     end
-  endgenerate
 
-  always @(posedge clk) begin
-    copy_commit <= 1'b0;
-    copy_active <= 1'b0;
-    evt_copy    <= 1'b0;
-    evt_spare   <= 4'd0;
-    evt_retire  <= 5'd0;
-    evt_wb      <= 1'b0;
-  end
+  always @(posedge clk)
+    if (sel_copy_go) begin
+      copy_spare  <= free_spare;
+      copy_retire <= {sel_found, sel_spare};
+    end
+
+  always @(posedge clk)
+    for (n_tab = 0; n_tab < 16; n_tab = n_tab + 1)
+      if (rst_table)
+        table_entry[n_tab] <= 22'd0;
+      else if (!rst && commit_now && !enc_refused) begin
+        if (n_tab[3:0] == copy_spare)
+          table_entry[n_tab] <= {S_IN_USE, enc_addr};
+        else if (copy_retire[4] && n_tab[3:0] == copy_retire[3:0])
+          table_entry[n_tab] <= {S_RETIRED, enc_addr};
+      end else if (remap_load && n_tab[3:0] == remap_load_index)
+        table_entry[n_tab] <= {remap_load_state, remap_load_addr};
 
 `ifdef SWB_SIM
   // ISSUE TRACE
@@ -916,7 +1018,7 @@ module swb_sched #(
     if (pop_gnt[SCRUB])
       g_op = scrub_init_q ? "I" : "S";
     else if (pop_gnt[FIX])
-      g_op = "F";
+      g_op = fix_copy_q ? "C" : "F";
     else if (g_read)
       g_op = "R";
     else if (g_full)
@@ -926,8 +1028,19 @@ module swb_sched #(
 
   function [7:0] status_letter;
     input [1:0] status;
-    status_letter = status == 2'd0 ? "C" : status == 2'd1 ? "S" : "U";
+    input       refused;
+    status_letter = refused ? "R" : status == 2'd0 ? "C" : status == 2'd1 ? "S" : "U";
   endfunction
+
+  function [19:0] physical;
+    input [19:0] address;
+    input        found;
+    input [3:0]  spare;
+    physical = found ? {SPARE_BASE, spare} : address;
+  endfunction
+
+  wire [19:0] ret_phys = physical(pipe_addr[RET], pipe_found[RET], pipe_spare[RET]);
+  wire [19:0] dec_phys = physical(pipe_addr[LAT], pipe_found[LAT], pipe_spare[LAT]);
 
   // Mask and data are those of the head that the grant takes.
   reg [7:0]  t_mask;
@@ -950,15 +1063,23 @@ module swb_sched #(
   always @(posedge clk)
     if (!rst && trace_fd != 0) begin
       if (pipe_kind[RET] == P_FULL || pipe_kind[RET] == P_WB_SKIP)
-        $fwrite(trace_fd, "%0d K %0d %05x %05x\n", cycle, pipe_ent[RET], pipe_addr[RET], pipe_addr[RET]);
+        $fwrite(trace_fd, "%0d K %0d %05x %05x\n", cycle, pipe_ent[RET], pipe_addr[RET], ret_phys);
       if (dec_read)
-        $fwrite(trace_fd, "%0d D - %05x %s %02x %05x\n", cycle, pipe_addr[LAT], status_letter(rd_status), rd_syndrome,
-                pipe_addr[LAT]);
+        $fwrite(trace_fd, "%0d D - %05x %s %02x %05x\n", cycle, pipe_addr[LAT], status_letter(rd_status, dec_ref),
+                dec_ref ? 8'd0 : rd_syndrome, dec_phys);
       if (dec_rmw)
-        $fwrite(trace_fd, "%0d D %0d %05x %s %02x %05x\n", cycle, dec_ent, pipe_addr[LAT], status_letter(rd_status),
-                rd_syndrome, pipe_addr[LAT]);
+        $fwrite(trace_fd, "%0d D %0d %05x %s %02x %05x\n", cycle, dec_ent, pipe_addr[LAT],
+                status_letter(rd_status, dec_ref), dec_ref ? 8'd0 : rd_syndrome, dec_phys);
       if (wb_now && enc_wb)
-        $fwrite(trace_fd, "%0d B %0d %05x %018x %05x\n", cycle, enc_ent, enc_addr, {enc_check, enc_word}, enc_addr);
+        $fwrite(trace_fd, "%0d B %0d %05x %018x %05x\n", cycle, enc_ent, enc_addr, {enc_check, enc_word}, enc_phys);
+      if (commit_now && !enc_refused) begin
+        if (copy_retire[4])
+          $fwrite(trace_fd, "%0d M %0d %05x %0d\n", cycle, copy_spare, enc_addr, copy_retire[3:0]);
+        else
+          $fwrite(trace_fd, "%0d M %0d %05x -\n", cycle, copy_spare, enc_addr);
+      end
+      if (remap_load)
+        $fwrite(trace_fd, "%0d T %0d %0d %05x\n", cycle, remap_load_index, remap_load_state, remap_load_addr);
       if (g_merge)
         $fwrite(trace_fd, "%0d J %0d %05x %02x %016x %x %0d\n", cycle, g_req, g_addr, t_mask, t_data, t_tag, pop_ent);
       else if (g_read)
@@ -980,7 +1101,7 @@ module swb_sched #(
         $display("ERROR %m: read in the cycle after a write");
         $fatal(1);
       end
-      if (rd_valid != (dec_read || dec_rmw)) begin
+      if (rd_valid != ((dec_read || dec_rmw) && !dec_ref)) begin
         $display("ERROR %m: rd_valid does not follow the read by SRAM_RD_LATENCY cycles");
         $fatal(1);
       end
@@ -994,6 +1115,22 @@ module swb_sched #(
       end
       if ((sel_read || sel_alloc) && wb_now) begin
         $display("ERROR %m: access granted into a write-back slot");
+        $fatal(1);
+      end
+      if ((sel_read || sel_alloc) && (spare_hit & (spare_hit - 16'd1)) != 16'd0) begin
+        $display("ERROR %m: word %05x hits two table entries (%04x)", sel_addr, spare_hit);
+        $fatal(1);
+      end
+      if (sel_copy_go && copy_active) begin
+        $display("ERROR %m: copy of %05x granted while a copy is in flight", sel_addr);
+        $fatal(1);
+      end
+      if (sel_copy_go && !free_any) begin
+        $display("ERROR %m: copy of %05x granted with no free spare", sel_addr);
+        $fatal(1);
+      end
+      if (remap_load && (copy_active || commit_now)) begin
+        $display("ERROR %m: table load while a copy is in flight");
         $fatal(1);
       end
     end

@@ -7,6 +7,8 @@ module tb_sched;
   localparam int SKID   = 8;
   localparam int WVIS   = 3;             // a write is seen by reads issued this many cycles later
   localparam int MAXW   = 64;            // model memory, words
+  localparam int SPARES = 16;            // held after the words, at 0xffff0 + j
+  localparam logic [19:0] RESERVE = 20'hffe00;
 
   // CLOCK AND RESET
   logic clk = 1'b0;
@@ -83,8 +85,47 @@ module tb_sched;
 
   swb_sched #(.SRAM_RD_LATENCY(LAT), .SKID_DEPTH(SKID)) dut (.*);
 
+  // REMAP TABLE MODEL
+  // The testbench keeps its own table from the copies and loads that it
+  // sees, and the scheduler's table must match it in every cycle.
+  logic [1:0]  tb_state [0:SPARES-1];
+  logic [19:0] tb_word  [0:SPARES-1];
+
+  function automatic int spare_of(logic [19:0] a);
+    for (int j = 0; j < SPARES; j++)
+      if (tb_state[j] == 2'd1 && tb_word[j] == a) return j;
+    return -1;
+  endfunction
+
+  function automatic logic [19:0] translate(logic [19:0] a);
+    int j = spare_of(a);
+    return j < 0 ? a : 20'hffff0 + 20'(j);
+  endfunction
+
+  function automatic int lowest_free();
+    for (int j = 0; j < SPARES; j++)
+      if (tb_state[j] == 2'd0) return j;
+    return -1;
+  endfunction
+
+  // Memory index of a physical word, -1 outside the model
+  function automatic int phys_index(logic [19:0] p);
+    if (p < MAXW) return int'(p);
+    if (p[19:4] == 16'hffff) return MAXW + int'(p[3:0]);
+    return -1;
+  endfunction
+
+  // Reference index of a logical word: every word of the reserve shares one
+  function automatic bit reserved(logic [19:0] a);
+    return a >= RESERVE;
+  endfunction
+
+  function automatic int idx(logic [19:0] a);
+    return reserved(a) ? MAXW : int'(a);
+  endfunction
+
   // BEHAVIOURAL SRAM
-  logic [71:0] mem [0:MAXW-1];
+  logic [71:0] mem [0:MAXW+SPARES-1];
   logic [71:0] rd_pipe  [0:LAT-1];
   logic        rd_pipe_v[0:LAT-1];
   logic        wr_pend_v[0:WVIS-2];
@@ -114,7 +155,7 @@ module tb_sched;
   endtask
 
   initial begin
-    for (int i = 0; i < MAXW; i++) mem[i] = '0;
+    for (int i = 0; i < MAXW + SPARES; i++) mem[i] = '0;
     for (int i = 0; i < LAT; i++) rd_pipe_v[i] = 1'b0;
     for (int i = 0; i < WVIS - 1; i++) wr_pend_v[i] = 1'b0;
   end
@@ -133,21 +174,24 @@ module tb_sched;
     if (acc_valid && !acc_write && acc_write_last)
       fail($sformatf("read of %05x in the cycle after a write", acc_addr));
     acc_write_last <= acc_valid && acc_write;
-    if (acc_valid && acc_addr >= MAXW)
+    if (acc_valid && phys_index(acc_addr) < 0)
       fail($sformatf("access outside the model memory: %05x", acc_addr));
     if (acc_valid && log_fd != 0)
       $fwrite(log_fd, "%0d %s %05x %018x\n", cycle, acc_write ? "W" : "R", acc_addr,
-              acc_write ? acc_wdata : mem[acc_addr[5:0]]);
+              acc_write ? acc_wdata : mem[phys_index(acc_addr)]);
     if (acc_valid && !acc_write) begin
-      rd_pipe[0] <= mem[acc_addr[5:0]];
+      rd_pipe[0] <= mem[phys_index(acc_addr)];
       for (int i = 0; i < WVIS - 1; i++)
         if (wr_pend_v[i] && wr_pend_a[i] == acc_addr)
           fail($sformatf("read of %05x issued before the write to it reached the SRAM", acc_addr));
     end
 
-    if (wr_pend_v[WVIS-2]) begin
-      mem[wr_pend_a[WVIS-2][5:0]] <= wr_pend_w[WVIS-2];
-      flipped[wr_pend_a[WVIS-2][5:0]] = 0;
+    if (wr_pend_v[WVIS-2] && phys_index(wr_pend_a[WVIS-2]) >= 0) begin
+      mem[phys_index(wr_pend_a[WVIS-2])] <= wr_pend_w[WVIS-2];
+      if (wr_pend_a[WVIS-2] < MAXW)
+        flipped[wr_pend_a[WVIS-2]] = 0;
+      else if (tb_state[wr_pend_a[WVIS-2][3:0]] == 2'd1)
+        flipped[tb_word[wr_pend_a[WVIS-2][3:0]]] = 0;
     end
     for (int i = WVIS - 2; i > 0; i--) begin
       wr_pend_v[i] <= wr_pend_v[i-1];
@@ -162,11 +206,12 @@ module tb_sched;
   // REFERENCE MEMORY
   // Updated in grant order, which the credit and ready pulses give exactly
   // because there is at most one grant per cycle.
-  logic [63:0] ref_mem    [0:MAXW-1];
-  bit          ref_poison [0:MAXW-1];
-  int          last_touch [0:MAXW-1];
-  int          busy_word  [0:MAXW-1];     // requests sent and not yet completed
-  bit          flipped    [0:MAXW-1];     // holds an injected flip
+  logic [63:0] ref_mem    [0:MAXW];
+  bit          ref_poison [0:MAXW];
+  int          last_touch [0:MAXW];
+  int          busy_word  [0:MAXW];     // requests sent and not yet completed
+  bit          flipped    [0:MAXW];     // holds an injected flip
+  bit          marked     [0:MAXW];     // copied while uncorrectable
 
   function automatic logic [63:0] merge_bytes(logic [63:0] old, logic [7:0] mask, logic [63:0] data);
     for (int b = 0; b < 8; b++)
@@ -243,6 +288,12 @@ module tb_sched;
   read_t       mb_expect;
   logic [19:0] scrub_q [$];
   logic [19:0] fix_q [$];
+  int          fix_kind_q [$];            // 0 fix, 1 copy, 2 copy offered even while one is in flight
+  bit          copy_busy = 0;             // a copy granted and not yet committed
+  logic [19:0] copy_word;
+  int          copy_spare_expected, copy_retire_expected;
+  bit          load_pending = 0;
+  int          n_copies = 0, n_commits = 0, n_retired = 0, n_marked = 0, n_refused = 0, n_loads = 0;
   bit          init_phase = 1;
   int          init_words = 16;
   int          init_next  = 0;
@@ -260,9 +311,9 @@ module tb_sched;
         w_credit[s]++;
         if (w_sent[s].size() == 0) begin fail($sformatf("write credit of slot %0d with nothing sent", s)); continue; end
         w = w_sent[s].pop_front();
-        ref_mem[w.addr] = merge_bytes(ref_mem[w.addr], w.mask, w.data);
-        if (w.mask == 8'hff) ref_poison[w.addr] = 0;
-        last_touch[w.addr] = cycle;
+        ref_mem[idx(w.addr)] = merge_bytes(ref_mem[idx(w.addr)], w.mask, w.data);
+        if (w.mask == 8'hff) ref_poison[idx(w.addr)] = 0;
+        last_touch[idx(w.addr)] = cycle;
         if (w_open[s][w.tag]) fail($sformatf("slot %0d tag %0d granted twice", s, w.tag));
         w_granted[s][w.tag] = w;
         w_open[s][w.tag] = 1;
@@ -273,15 +324,15 @@ module tb_sched;
         r_credit[s]++;
         if (r_sent[s].size() == 0) begin fail($sformatf("read credit of slot %0d with nothing sent", s)); continue; end
         a = r_sent[s].pop_front();
-        busy_word[a]--;
+        busy_word[idx(a)]--;
         // the scheduler registers rf_req twice, so a pop is a drop when
         // rf_req was high three cycles before its credit
         if (rf_prev3[s]) begin
           n_flush_drops++;
         end else begin
           grants++;
-          last_touch[a] = cycle;
-          r_granted[s].push_back('{a, ref_mem[a], ref_poison[a]});
+          last_touch[idx(a)] = cycle;
+          r_granted[s].push_back('{a, ref_mem[idx(a)], ref_poison[idx(a)]});
           n_reads++;
         end
       end
@@ -289,28 +340,36 @@ module tb_sched;
     if (scrub_ready) begin
       grants++;
       if (!scrub_valid) fail("scrub_ready without a request");
-      last_touch[scrub_addr] = cycle;
+      last_touch[idx(scrub_addr)] = cycle;
       if (scrub_init) begin
-        ref_mem[scrub_addr] = '0;
-        ref_poison[scrub_addr] = 0;
+        ref_mem[idx(scrub_addr)] = '0;
+        ref_poison[idx(scrub_addr)] = 0;
       end
       n_scrub++;
     end
     if (fix_ready) begin
       grants++;
       if (!fix_valid) fail("fix_ready without a request");
-      last_touch[fix_addr] = cycle;
-      n_fix++;
+      last_touch[idx(fix_addr)] = cycle;
+      if (fix_copy) begin
+        copy_busy = 1;
+        copy_word = fix_addr;
+        copy_spare_expected = lowest_free();
+        copy_retire_expected = spare_of(fix_addr);
+        n_copies++;
+      end else begin
+        n_fix++;
+      end
     end
     if (mb_ready) begin
       grants++;
       if (!mb_valid) fail("mb_ready without a request");
-      last_touch[mb_addr] = cycle;
+      last_touch[idx(mb_addr)] = cycle;
       if (mb_write) begin
-        ref_mem[mb_addr] = merge_bytes(ref_mem[mb_addr], mb_mask, mb_data);
-        if (mb_mask == 8'hff) ref_poison[mb_addr] = 0;
+        ref_mem[idx(mb_addr)] = merge_bytes(ref_mem[idx(mb_addr)], mb_mask, mb_data);
+        if (mb_mask == 8'hff) ref_poison[idx(mb_addr)] = 0;
       end else
-        mb_expect = '{mb_addr, ref_mem[mb_addr], ref_poison[mb_addr]};
+        mb_expect = '{mb_addr, ref_mem[idx(mb_addr)], ref_poison[idx(mb_addr)]};
     end
     if (grants > 1) fail($sformatf("%0d grants in one cycle", grants));
 
@@ -334,30 +393,30 @@ module tb_sched;
         if (!w_open[s][t]) begin fail($sformatf("completion of slot %0d tag %0d never granted", s, t)); continue; end
         w = w_granted[s][t];
         w_open[s][t] = 0;
-        busy_word[w.addr]--;
+        busy_word[idx(w.addr)]--;
         if (wc_err[s]) begin
           n_merged_err++;
-          if (!ref_poison[w.addr])
+          if (!ref_poison[idx(w.addr)])
             fail($sformatf("slot %0d write of %05x reported uncorrectable on a good word", s, w.addr));
         end else begin
           // a good completion on a poisoned word means its entry wrote a full mask back
-          ref_poison[w.addr] = 0;
+          ref_poison[idx(w.addr)] = 0;
         end
       end
     end
     if (mb_done) begin
       if (!mb_busy) fail("mb_done with no mailbox access");
       else begin
-        busy_word[mb_op.addr]--;
+        busy_word[idx(mb_op.addr)]--;
         if (!mb_op.write) begin
           if (mb_expect.err != mb_err)
             fail($sformatf("mailbox read of %05x: err %0d, expected %0d", mb_op.addr, mb_err, mb_expect.err));
           else if (!mb_err && mb_rdata !== mb_expect.data)
             fail($sformatf("mailbox read of %05x: %016x, expected %016x", mb_op.addr, mb_rdata, mb_expect.data));
         end else if (mb_err) begin
-          if (!ref_poison[mb_op.addr]) fail("mailbox write reported uncorrectable on a good word");
+          if (!ref_poison[idx(mb_op.addr)]) fail("mailbox write reported uncorrectable on a good word");
         end else begin
-          ref_poison[mb_op.addr] = 0;
+          ref_poison[idx(mb_op.addr)] = 0;
         end
         mb_busy = 0;
         n_mb++;
@@ -365,8 +424,78 @@ module tb_sched;
     end
 
     // corrected plain reads feed the fix queue, as swb_fixq does
-    if (evt_valid && evt_status == 2'd1 && (evt_requester[4:3] == 2'b01 || evt_requester == 5'd18))
+    if (evt_valid && evt_status == 2'd1 && (evt_requester[4:3] == 2'b01 || evt_requester == 5'd18)) begin
       fix_q.push_back(evt_addr);
+      fix_kind_q.push_back(0);
+    end
+
+    // TABLE, COPIES AND THE RESERVE
+    if (load_pending) begin
+      tb_state[remap_load_index] = remap_load_state;
+      tb_word[remap_load_index]  = remap_load_addr;
+      load_pending = 0;
+      n_loads++;
+    end
+    if (remap_load) begin
+      remap_load <= 1'b0;
+      load_pending = 1;
+    end
+    if (copy_commit) begin
+      if (!copy_busy) fail("copy_commit with no copy granted");
+      else if (copy_spare_expected < 0) fail($sformatf("copy of %05x committed with no spare free", copy_word));
+      else begin
+        if (!(acc_valid && acc_write && acc_addr == 20'hffff0 + 20'(copy_spare_expected)))
+          fail($sformatf("copy of %05x commits without its write-back to spare %0d at the pins",
+                         copy_word, copy_spare_expected));
+        tb_state[copy_spare_expected] = 2'd1;
+        tb_word[copy_spare_expected]  = copy_word;
+        if (copy_retire_expected >= 0) begin
+          tb_state[copy_retire_expected] = 2'd2;
+          n_retired++;
+        end
+        if (ref_poison[idx(copy_word)]) begin
+          marked[idx(copy_word)] = 1;
+          n_marked++;
+        end
+        n_commits++;
+      end
+      copy_busy = 0;
+    end
+    if (copy_active != copy_busy && !copy_commit)
+      fail($sformatf("copy_active is %0d, a copy is %0sin flight", copy_active, copy_busy ? "" : "not "));
+    for (int j = 0; j < SPARES; j++)
+      if (remap_table[22*j +: 22] !== {tb_state[j], tb_word[j]}) begin
+        fail($sformatf("table entry %0d is %0d %05x, expected %0d %05x", j, remap_table[22*j+20 +: 2],
+                       remap_table[22*j +: 20], tb_state[j], tb_word[j]));
+        tb_state[j] = remap_table[22*j+20 +: 2];
+        tb_word[j]  = remap_table[22*j +: 20];
+      end
+
+    // The pins never see a remapped word, a spare out of use or the reserve.
+    if (acc_valid && acc_addr < MAXW && spare_of(acc_addr) >= 0)
+      fail($sformatf("%s of word %05x, which spare %0d holds", acc_write ? "write" : "read", acc_addr,
+                     spare_of(acc_addr)));
+    if (acc_valid && acc_addr[19:4] == 16'hffff && tb_state[acc_addr[3:0]] != 2'd1)
+      fail($sformatf("%s of spare %0d, which is not in use", acc_write ? "write" : "read", acc_addr[3:0]));
+
+    if (evt_valid) begin
+      if ((evt_status == 2'd3) != reserved(evt_addr))
+        fail($sformatf("event of %05x with status %0d", evt_addr, evt_status));
+      if (evt_status == 2'd3) begin
+        n_refused++;
+        if (evt_wb) fail($sformatf("refused access to %05x reports a write-back", evt_addr));
+      end
+      if (evt_copy) begin
+        if (evt_requester != 5'd17 || evt_addr != copy_word || !copy_busy)
+          fail($sformatf("copy event of %05x from requester %0d", evt_addr, evt_requester));
+        if (evt_spare != 4'(copy_spare_expected) ||
+            evt_retire != {copy_retire_expected >= 0, 4'(copy_retire_expected)})
+          fail($sformatf("copy event of %05x gives spare %0d and retires %02x, expected %0d and %0d",
+                         evt_addr, evt_spare, evt_retire, copy_spare_expected, copy_retire_expected));
+        if (!evt_wb && evt_status != 2'd3) fail($sformatf("copy of %05x without a write-back", evt_addr));
+      end
+    end
+    ref_poison[MAXW] = 1;
 
     // flush handshake, raised here so that no read request goes out with it
     for (int s = 0; s < 8; s++) begin
@@ -402,7 +531,7 @@ module tb_sched;
         tag_next[s] = w.tag + 1;
         w_sent[s].push_back(w);
         w_credit[s]--;
-        busy_word[w.addr]++;
+        busy_word[idx(w.addr)]++;
         wq_valid[s] <= 1'b1;
         wq_addr[20*s +: 20] <= w.addr;
         wq_mask[8*s +: 8] <= w.mask;
@@ -416,7 +545,7 @@ module tb_sched;
         program_q[s].delete(i);
         r_sent[s].push_back(r.addr);
         r_credit[s]--;
-        busy_word[r.addr]++;
+        busy_word[idx(r.addr)]++;
         rq_valid[s] <= 1'b1;
         rq_addr[20*s +: 20] <= r.addr;
       end
@@ -436,18 +565,21 @@ module tb_sched;
         scrub_addr  <= scrub_q.pop_front();
       end
     end
+    // A copy waits at the head of the fix queue while another is in flight.
     if (fix_ready || !fix_valid) begin
       fix_valid <= 1'b0;
-      if (fix_q.size() != 0 && !init_phase) begin
+      fix_copy  <= 1'b0;
+      if (fix_q.size() != 0 && !init_phase && !(fix_kind_q[0] == 1 && (copy_busy || fix_ready && fix_copy))) begin
         fix_valid <= 1'b1;
         fix_addr  <= fix_q.pop_front();
+        fix_copy  <= fix_kind_q.pop_front() != 0;
       end
     end
     if (mb_ready) mb_valid <= 1'b0;
     if (!mb_busy && mb_q.size() != 0 && !init_phase) begin
       mb_op = mb_q.pop_front();
       mb_busy = 1;
-      busy_word[mb_op.addr]++;
+      busy_word[idx(mb_op.addr)]++;
       mb_valid <= 1'b1;
       mb_write <= mb_op.write;
       mb_addr  <= mb_op.addr;
@@ -473,6 +605,7 @@ module tb_sched;
   } cmd_t;
 
   cmd_t cmds [$];
+  int   expected [string];                 // counts that a case expects at the end
 
   task automatic load_case(string name);
     int fd, n, at, slot;
@@ -490,6 +623,10 @@ module tb_sched;
         init_words = at;
         continue;
       end
+      if ($sscanf(line, "expect %s %d", kind, at) == 2) begin
+        expected[kind] = at;
+        continue;
+      end
       n = $sscanf(line, "%d %s", at, kind);
       if (n != 2) begin $display("FAIL tb_sched: bad line in %s: %s", name, line); $fatal(1); end
       c.at = at; c.kind = kind; c.slot = 0; c.addr = 0; c.mask = 0; c.data = 0;
@@ -497,15 +634,18 @@ module tb_sched;
         "w":     n = $sscanf(line, "%d %s %d %h %h %h", at, kind, slot, v1, v2, v3) - 4;
         "r":     n = $sscanf(line, "%d %s %d %h", at, kind, slot, v1) - 2;
         "mbw":   begin n = $sscanf(line, "%d %s %h %h %h", at, kind, v1, v2, v3) - 3; slot = 0; end
-        "mbr", "scrub", "fix":
+        "mbr", "scrub", "fix", "copy", "copynow":
                  begin n = $sscanf(line, "%d %s %h", at, kind, v1) - 1; slot = 0; end
+        "load":  begin n = $sscanf(line, "%d %s %d %h %h", at, kind, slot, v2, v1) - 3; end
+        "reset", "devreset":
+                 begin n = 2; slot = 0; end
         "flip":  begin n = $sscanf(line, "%d %s %h %h", at, kind, v1, v2) - 2; slot = 0; end
         "flush": n = $sscanf(line, "%d %s %d", at, kind, slot) - 1;
         default: n = -1;
       endcase
       if (n != 2) begin $display("FAIL tb_sched: bad line in %s: %s", name, line); $fatal(1); end
       c.slot = slot; c.addr = v1[19:0]; c.mask = v2[7:0]; c.data = v3;
-      if (kind != "flush" && c.addr >= init_words) begin
+      if (!(kind inside {"flush", "load", "reset", "devreset"}) && c.addr >= init_words && !reserved(c.addr)) begin
         $display("FAIL tb_sched: word outside the initialised words in %s: %s", name, line);
         $fatal(1);
       end
@@ -565,11 +705,12 @@ module tb_sched;
   // A flip goes only into a word that nothing has touched for a while and
   // nothing is waiting on, so that the reference knows which accesses see it.
   function automatic bit word_quiet(logic [19:0] a);
-    if (busy_word[a] != 0 || cycle - last_touch[a] < 16 || flipped[a]) return 0;
+    if (busy_word[idx(a)] != 0 || cycle - last_touch[idx(a)] < 16 || flipped[idx(a)]) return 0;
     foreach (scrub_q[i]) if (scrub_q[i] == a) return 0;
     foreach (fix_q[i]) if (fix_q[i] == a) return 0;
     if (scrub_valid && scrub_addr == a) return 0;
     if (fix_valid && fix_addr == a) return 0;
+    if (copy_busy && copy_word == a) return 0;
     for (int s = 0; s < 8; s++)
       foreach (program_q[s][i]) if (program_q[s][i].addr == a) return 0;
     return 1;
@@ -585,7 +726,16 @@ module tb_sched;
       "mbw":   mb_q.push_back('{1, c.addr, c.mask, c.data, 4'h0});
       "mbr":   mb_q.push_back('{0, c.addr, 8'h0, 64'h0, 4'h0});
       "scrub": scrub_q.push_back(c.addr);
-      "fix":   fix_q.push_back(c.addr);
+      "fix":   begin fix_q.push_back(c.addr); fix_kind_q.push_back(0); end
+      "copy":  begin fix_q.push_back(c.addr); fix_kind_q.push_back(1); end
+      "copynow":
+               begin fix_q.push_back(c.addr); fix_kind_q.push_back(2); end
+      "load":  begin
+                 remap_load       <= 1'b1;
+                 remap_load_index <= c.slot[3:0];
+                 remap_load_state <= c.mask[1:0];
+                 remap_load_addr  <= c.addr;
+               end
       "flush": if (flushing[c.slot] == 0) flushing[c.slot] = 3;
       "flip":  begin
                  logic [19:0] a;
@@ -596,10 +746,11 @@ module tb_sched;
                    found = word_quiet(a);
                  end
                  if (found) begin
-                   mem[a[5:0]][63:0] ^= c.data;
+                   mem[phys_index(translate(a))][63:0] ^= c.data;
+                   marked[a] = 0;
                    if (log_fd != 0) $fwrite(log_fd, "%0d X %05x %018x\n", cycle, a, {8'h00, c.data});
-                   flipped[a] = 1;
-                   if ($countones(c.data) >= 2) ref_poison[a] = 1;
+                   flipped[idx(a)] = 1;
+                   if ($countones(c.data) >= 2) ref_poison[idx(a)] = 1;
                    flips_done++;
                  end else begin
                    flips_skipped++;
@@ -611,9 +762,44 @@ module tb_sched;
     endcase
   endtask
 
+  // A reset comes only once the traffic before it has drained. The core
+  // reset must keep the table, the device reset also clears it and repeats
+  // the initialisation.
+  task automatic reset_between(bit device);
+    int limit;
+    limit = 0;
+    while (!drained()) begin
+      @(posedge clk);
+      if (++limit > 20000) begin $display("FAIL tb_sched: traffic did not drain before a reset"); $fatal(1); end
+    end
+    repeat (40) @(posedge clk);
+    rst <= 1'b1;
+    if (device) rst_table <= 1'b1;
+    repeat (4) @(posedge clk);
+    rst <= 1'b0;
+    rst_table <= 1'b0;
+    if (device) begin
+      for (int j = 0; j < SPARES; j++) begin
+        tb_state[j] = 2'd0; tb_word[j] = '0;
+      end
+      for (int a = 0; a < MAXW; a++) begin
+        ref_mem[a] = '0; ref_poison[a] = 0; marked[a] = 0;
+      end
+      init_next = 0;
+      init_phase = 1;
+      limit = 0;
+      while (init_next < init_words || scrub_valid) begin
+        @(posedge clk);
+        if (++limit > 100 * init_words) begin $display("FAIL tb_sched: initialisation stuck"); $fatal(1); end
+      end
+      init_phase = 0;
+    end
+    repeat (20) @(posedge clk);
+  endtask
+
   function automatic bit drained();
     if (mb_busy || mb_q.size() != 0 || scrub_q.size() != 0 || fix_q.size() != 0) return 0;
-    if (scrub_valid || fix_valid) return 0;
+    if (scrub_valid || fix_valid || copy_busy) return 0;
     for (int s = 0; s < 8; s++) begin
       if (program_q[s].size() != 0 || w_sent[s].size() != 0 || r_sent[s].size() != 0) return 0;
       if (r_granted[s].size() != 0 || open_writes(s) != 0 || flushing[s] != 0) return 0;
@@ -630,8 +816,12 @@ module tb_sched;
       w_credit[s] = SKID; r_credit[s] = SKID; tag_next[s] = 0; flushing[s] = 0;
       for (int t = 0; t < 16; t++) w_open[s][t] = 0;
     end
-    for (int a = 0; a < MAXW; a++) begin
-      ref_mem[a] = '0; ref_poison[a] = 0; last_touch[a] = 0; busy_word[a] = 0; flipped[a] = 0;
+    for (int a = 0; a <= MAXW; a++) begin
+      ref_mem[a] = '0; ref_poison[a] = a == MAXW; last_touch[a] = 0; busy_word[a] = 0; flipped[a] = 0;
+      marked[a] = 0;
+    end
+    for (int j = 0; j < SPARES; j++) begin
+      tb_state[j] = 2'd0; tb_word[j] = '0;
     end
 
     if ($value$plusargs("sram_log=%s", trace)) log_fd = $fopen(trace, "w");
@@ -664,7 +854,11 @@ module tb_sched;
     // commands at their cycle, counted from here
     t0 = cycle;
     while (cmds.size() != 0) begin
-      while (cmds.size() != 0 && cmds[0].at <= cycle - t0) apply(cmds.pop_front());
+      while (cmds.size() != 0 && cmds[0].at <= cycle - t0)
+        if (cmds[0].kind inside {"reset", "devreset"})
+          reset_between(cmds.pop_front().kind == "devreset");
+        else
+          apply(cmds.pop_front());
       @(posedge clk);
     end
 
@@ -692,15 +886,32 @@ module tb_sched;
       logic [63:0] d;
       logic [7:0] syn;
       logic c, u;
-      w = mem[a];
+      w = mem[phys_index(translate(a))];
       decode(w, d, syn, c, u);
       if (ref_poison[a] && !u) fail($sformatf("word %05x should still be uncorrectable", a));
+      if (ref_poison[a] && marked[a] && syn !== 8'h7f)
+        fail($sformatf("word %05x was copied uncorrectable and has syndrome %02x, not the mark", a, syn));
       if (!ref_poison[a] && u) fail($sformatf("word %05x is uncorrectable", a));
       if (!ref_poison[a] && d !== ref_mem[a]) fail($sformatf("word %05x holds %016x, expected %016x", a, d, ref_mem[a]));
     end
 
     $display("tb_sched %s: %0d writes, %0d reads, %0d mailbox, %0d scrubs, %0d fixes, %0d flush drops, %0d write errors, %0d flips (%0d skipped)",
              case_name, n_writes, n_reads, n_mb, n_scrub, n_fix, n_flush_drops, n_merged_err, flips_done, flips_skipped);
+    $display("tb_sched %s: %0d copies, %0d commits, %0d retired, %0d marked, %0d refused, %0d loads",
+             case_name, n_copies, n_commits, n_retired, n_marked, n_refused, n_loads);
+    foreach (expected[name]) begin
+      int actual;
+      case (name)
+        "copies":  actual = n_commits;
+        "retired": actual = n_retired;
+        "marked":  actual = n_marked;
+        "refused": actual = n_refused;
+        "loads":   actual = n_loads;
+        "errors":  actual = n_merged_err;
+        default:   begin fail($sformatf("unknown count %s", name)); actual = -1; end
+      endcase
+      if (actual != expected[name]) fail($sformatf("%s: %0d, expected %0d", name, actual, expected[name]));
+    end
     if (errors != 0) begin
       $display("FAIL tb_sched: %0d errors", errors);
       $fatal(1);
