@@ -28,6 +28,7 @@ module swb_dl_dma #(
   output reg         early,
   output reg         error,
   output reg         format_error,
+  output reg         refused,       // start refused, the block reaches the reserve
   output reg  [31:0] frames,
   output reg         evt_done,
   output reg         evt_early,
@@ -337,6 +338,12 @@ module swb_dl_dma #(
   end
 
   // ENGINE
+  // A block may end at 0x7FF000 but not reach into the reserve above it, so
+  // its reads never wrap either.
+  localparam [24:0] RESERVE_BYTE = 25'h07F_F000;
+
+  wire past_reserve = {2'd0, base[22:3], 3'd0} + {1'b0, length} > RESERVE_BYTE;
+
   always @(posedge clk) begin
     if (rst) begin
       phase        <= PH_IDLE;
@@ -380,6 +387,7 @@ module swb_dl_dma #(
       early        <= 1'b0;
       error        <= 1'b0;
       format_error <= 1'b0;
+      refused      <= 1'b0;
       frames       <= 32'd0;
       evt_done     <= 1'b0;
       evt_early    <= 1'b0;
@@ -465,7 +473,15 @@ module swb_dl_dma #(
 
       case (phase)
         PH_IDLE:
-          if (start && init_done) begin
+          if (start && init_done && past_reserve) begin
+            done         <= 1'b0;
+            early        <= 1'b0;
+            error        <= 1'b0;
+            format_error <= 1'b0;
+            refused      <= 1'b1;
+            frames       <= 32'd0;
+            evt_error    <= 1'b1;
+          end else if (start && init_done) begin
             phase        <= PH_PREPARE;
             busy         <= 1'b1;
             block_parity <= ~block_parity;
@@ -473,6 +489,7 @@ module swb_dl_dma #(
             early        <= 1'b0;
             error        <= 1'b0;
             format_error <= 1'b0;
+            refused      <= 1'b0;
             frames       <= 32'd0;
             stop_req     <= 1'b0;
             down_latched <= 1'b0;

@@ -67,7 +67,7 @@ module tb_dl;
   logic [63:0] rr_data;
   logic        rr_err;
   logic        rf_ack;
-  wire         busy, done, early, error, format_error;
+  wire         busy, done, early, error, format_error, refused;
   wire  [31:0] frames;
   wire         evt_done, evt_early, evt_error;
   wire  [1:0]  tx_d, tx_s;
@@ -80,7 +80,7 @@ module tb_dl;
     .start (start), .stop (stop), .stop_enable (stop_enable),
     .base (base), .length (length),
     .busy (busy), .done (done), .early (early), .error (error),
-    .format_error (format_error), .frames (frames),
+    .format_error (format_error), .refused (refused), .frames (frames),
     .evt_done (evt_done), .evt_early (evt_early), .evt_error (evt_error),
     .clk_link (clk_link), .rst_link (rst_link),
     .tx_d (tx_d), .tx_s (tx_s), .stop_in (stop_in)
@@ -540,11 +540,22 @@ module tb_dl;
     window_words = (block_length + 7) / 8;
   endtask
 
-  // Now and then a block wraps over the top of memory.
+  // A block must end at or below 0x7FF000, where the reserve starts.
+  localparam int unsigned RESERVE_BYTE = 32'h7F_F000;
+
+  function automatic int unsigned last_block_word();
+    return (RESERVE_BYTE - block_length) / 8;
+  endfunction
+
+  function automatic int unsigned fit_block(int unsigned word);
+    return word % (last_block_word() + 1);
+  endfunction
+
+  // Now and then a block ends within a few words of the reserve.
   task automatic place_block();
-    block_word = next_random() & 20'hFFFFF;
+    block_word = fit_block(next_random());
     if (pick(0, 9) == 0)
-      block_word = 20'hFFFFF - pick(0, 3);
+      block_word = last_block_word() - pick(0, 3);
     bad_word.delete();
     set_window();
   endtask
@@ -609,6 +620,8 @@ module tb_dl;
       fail($sformatf("%s: busy still set", name));
     if (seen !== wanted)
       fail($sformatf("%s: status %b, expected %b", name, seen, wanted));
+    if (refused !== 1'b0)
+      fail($sformatf("%s: refused set", name));
     if (got_done != (outcome == OUT_DONE) || got_early != (outcome == OUT_EARLY) ||
         got_error != (outcome == OUT_ERROR || outcome == OUT_FORMAT))
       fail($sformatf("%s: pulses done %0d early %0d error %0d for outcome %0d",
@@ -866,7 +879,7 @@ module tb_dl;
 
     // next block ready in memory before the reset, half the memory away
     build_block(pick(1, 4), 300, END_ZERO);
-    block_word = (block_word + 20'h80000) & 20'hFFFFF;
+    block_word = fit_block(block_word + 20'h80000);
     load_block();
     walk_block();
 
@@ -1321,6 +1334,58 @@ module tb_dl;
     line_loose = 0;
   endtask
 
+  // A start whose block reaches past 0x7FF000 is refused: no read, no line
+  // activity, the refused bit and one error pulse.
+  task automatic refused_block(string name, int unsigned byte_base, int unsigned bytes);
+    int unsigned reads_before = reads_issued;
+    int unsigned events_before = rx_events.size();
+    int error_before = pulses_error;
+    bit busy_seen = 0;
+    base = 23'(byte_base);
+    length = 24'(bytes);
+    @(negedge clk);
+    start <= 1'b1;
+    @(negedge clk);
+    start <= 1'b0;
+    repeat (400) begin
+      @(posedge clk);
+      busy_seen |= busy;
+    end
+    if (busy_seen)
+      fail($sformatf("%s: busy during a refused start", name));
+    if ({refused, format_error, error, early, done} !== 5'b10000 || frames !== 0)
+      fail($sformatf("%s: status refused %b format %b error %b early %b done %b frames %0d",
+                     name, refused, format_error, error, early, done, frames));
+    if (pulses_error != error_before + 1 || reads_issued != reads_before)
+      fail($sformatf("%s: %0d error pulses and %0d reads", name, pulses_error - error_before,
+                     reads_issued - reads_before));
+    if (rx_events.size() != events_before)
+      fail($sformatf("%s: line activity", name));
+    blocks_run++;
+  endtask
+
+  task automatic refused_blocks();
+    int unsigned words = pick(1, 100);
+    refused_block("one byte into the reserve", 32'h7F_EFF8, 9);
+    refused_block("first reserve byte", 32'h7F_F000, 1);
+    refused_block("top of memory", 32'h7F_FFF8, 16);
+    refused_block("whole memory", 0, 32'hFF_FFFF);
+    refused_block("end beyond 24 bits", 32'h7F_FFF8, 32'hF0_0000);
+    refused_block("end past the reserve by a random amount, base bits 2:0 set",
+                  32'h7F_F000 - 8 * words + pick(1, 7), 8 * words + pick(1, 8));
+
+    // an empty block at 0x7FF000 does not reach into the reserve
+    block_length = 0;
+    block_bytes.delete();
+    block_word = RESERVE_BYTE / 8;
+    bad_word.delete();
+    set_window();
+    walk_block();
+    start_block();
+    wait_idle("empty block at the reserve");
+    check_status("empty block at the reserve", OUT_DONE);
+  endtask
+
   // SEQUENCE
   int seed = 1;
   int rounds = 2;
@@ -1394,6 +1459,8 @@ module tb_dl;
       start_in_link_reset_block();
     end
     underrun_block();
+    refused_blocks();
+    normal_block(END_EXACT, 2, 100);
 
     // an uncorrectable word with bytes of two frames, every layout
     straddle_blocks();
