@@ -87,7 +87,7 @@ def test_missing_write_back(runs, tmp_path):
     def edit(lines):
         i = first_index(lines, lambda f: f[1] == "B" and int(f[2]) >= 0 and "16" not in f[:1])
         fields = lines[i].split()
-        lines[i] = f"{fields[0]} K {fields[2]} {fields[3]}"
+        lines[i] = f"{fields[0]} K {fields[2]} {fields[3]} {fields[5]}"
         return lines
 
     edit_lines(run / "issue.trc", edit)

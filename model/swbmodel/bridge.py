@@ -5,6 +5,8 @@ from . import packet as pk
 from .crc import crc16_pkt
 
 MEMORY_BYTES = 1 << 23
+RESERVE_BYTES = 4096                       # spare words at the top, out of reach of the ports
+WINDOW_LIMIT_MAX = MEMORY_BYTES - RESERVE_BYTES
 WORD_MASK_FULL = 0xFF
 
 DISCARD = "discard"
@@ -18,7 +20,7 @@ class PortConfig:
 
     logical_address: int = 0xFE
     window_base: int = 0
-    window_limit: int = MEMORY_BYTES
+    window_limit: int = WINDOW_LIMIT_MAX
 
 
 @dataclass(frozen=True)

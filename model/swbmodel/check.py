@@ -7,7 +7,9 @@ from dataclasses import dataclass, field
 from pathlib import Path
 
 from . import bridge, ecc, files, packet as pk, registers as reg
-from .replay import MAILBOX, Replay
+from .remap import RESERVE_BYTE
+from .remap_check import check_final_reads, check_loads, done_writes, make_predictor
+from .replay import KIND_REMAP_REFUSED, MAILBOX, Replay
 from .resets import ResetPlan, check_registers
 from .scenario import RISK_BEGIN, RISK_END
 
@@ -138,7 +140,7 @@ def port_configs(spi, checks):
         elif offset == reg.WINDOW_BASE:
             configs[link].window_base = record.data & 0xFFF000
         elif offset == reg.WINDOW_LIMIT:
-            configs[link].window_limit = record.data & 0xFFF000
+            configs[link].window_limit = min(record.data & 0xFFF000, RESERVE_BYTE)
     return configs
 
 
@@ -272,7 +274,7 @@ def expected_reply(command):
     values, failed = {}, False
     for word in command.words:
         values[word.address] = word.expected if word.expected is not None else 0
-        failed |= word.status == "U"
+        failed |= word.status in ("U", "R")
     known_words = {w.address for w in command.words}
     if not command.complete:
         for expected in outcome.reads:
@@ -467,16 +469,32 @@ def check_port_register(address, data, commands, resets, checks):
 
 
 def check_log(popped, last_count, events, commands, checks, optional_drops=None):
-    expected = [(reg.log_entry_word(e.address, e.syndrome,
-                                    reg.LOG_KIND_CORRECTED if e.status == "S"
-                                    else reg.LOG_KIND_UNCORRECTABLE),
-                 reg.log_detail_word(e.requester, e.slots)) for e in events]
+    def word_pair(event):
+        return (reg.log_entry_word(event.address, event.syndrome, event.kind),
+                reg.log_detail_word(event.requester, event.slots) | event.extra)
+
+    # The policy's refusals come some cycles after the decode that caused them,
+    # so they are matched in their own order
+    expected = [word_pair(e) for e in events if e.kind != KIND_REMAP_REFUSED]
+    refusals = [word_pair(e) for e in events if e.kind == KIND_REMAP_REFUSED]
+    refusal_cursor = 0
     drops = Counter(link for link, link_commands in commands.items()
                     for c in link_commands if c.outcome.kind == bridge.DROPPED)
     overflow = last_count is not None and last_count & reg.LOG_OVERFLOW
     cursor = 0
     for entry, detail in popped:
-        kind = entry >> 28 & 3
+        kind = entry >> 28 & 7
+        if kind == KIND_REMAP_REFUSED:
+            if overflow:
+                while refusal_cursor < len(refusals) and refusals[refusal_cursor] != (entry, detail):
+                    refusal_cursor += 1
+            if checks.expect("log.refusal", refusal_cursor < len(refusals)
+                             and refusals[refusal_cursor] == (entry, detail),
+                             f"log entry {entry:08x} {detail or 0:08x} (remap refused), expected "
+                             + (f"{refusals[refusal_cursor][0]:08x} {refusals[refusal_cursor][1]:08x}"
+                                if refusal_cursor < len(refusals) else "no refusal")):
+                refusal_cursor += 1
+            continue
         if kind == reg.LOG_KIND_DROPPED:
             link = detail & 0x1F
             if drops[link] <= 0 and optional_drops and optional_drops[link] > 0:
@@ -502,6 +520,9 @@ def check_log(popped, last_count, events, commands, checks, optional_drops=None)
                       f"log held {cursor} error entries, the trace has {len(expected)}")
         checks.expect("log.complete", not +drops,
                       f"log lacks dropped-packet entries for links {sorted(+drops)}")
+        checks.expect("log.complete", refusal_cursor == len(refusals),
+                      f"log held {refusal_cursor} remap refusals, the policy gives "
+                      f"{len(refusals)}")
 
 
 # SRAM IMAGE AND FLIPS
@@ -509,11 +530,15 @@ def check_log(popped, last_count, events, commands, checks, optional_drops=None)
 def check_image(image, replay, flips, checks):
     checks.expect("image.words", set(image) == replay.written,
                   f"sram.img lists {len(image)} words, the SRAM log wrote {len(replay.written)}")
-    for address, word in sorted(image.items()):
-        stored = replay.sram.get(address)
+    for physical, word in sorted(image.items()):
+        stored = replay.sram.get(physical)
         if not checks.expect("image.word", stored == word,
-                             f"sram.img word {address:05x} is {word:018x}, replay holds "
+                             f"sram.img word {physical:05x} is {word:018x}, replay holds "
                              f"{stored if stored is not None else 0:018x}"):
+            continue
+        # A word that its spare replaced, and a retired spare, hold stale data
+        address = replay.logical_of(physical)
+        if address is None:
             continue
         decoded = ecc.decode_word(word)
         stuck_mask = replay.stuck.get(address, (0, 0))[0]
@@ -570,7 +595,11 @@ def check_directory(directory):
 
     plan = ResetPlan(directory, info, spi, loaded["params"], loaded, commands, checks)
 
-    replay = Replay(loaded["trace"], loaded["log"], checks, plan.async_core_resets).run()
+    writes = done_writes(spi, loaded["spi_rx"], loaded["spi_polls"])
+    policy, clock = make_predictor(directory, info, loaded["params"], spi, loaded["spi_rx"],
+                                   loaded["spi_polls"], checks)
+    replay = Replay(loaded["trace"], loaded["log"], checks, plan.async_core_resets, policy).run()
+    check_loads(spi, writes, replay, checks)
     check_program_order(commands, replay, checks)
     mailbox = replay.write_streams[MAILBOX] + replay.read_streams[MAILBOX]
     checks.expect("order.mailbox", not mailbox or any(
@@ -592,6 +621,8 @@ def check_directory(directory):
     plan.check_spi(spi, loaded["spi_rx"])
     check_spi(spi, loaded["spi_rx"], info, replay, commands, checks, plan, loaded["spi_polls"])
     check_registers(spi, loaded["spi_rx"], plan, len(commands), checks)
+    check_final_reads(spi, loaded["spi_rx"], loaded["spi_polls"], info, replay, clock, writes,
+                      checks)
     check_image(loaded["image"], replay, loaded["flips"], checks)
     if info.get("variant") == "B":
         from .downlink import check_downlinks
@@ -608,8 +639,9 @@ def coverage(replay):
     merges = sum(len(e.words) - (e.op in ("M", "W")) for e in replay.entries)
     statuses = Counter(e.status for e in replay.events)
     return (f"trace: {ops['M']} partial writes, {ops['W']} full writes, {merges} merges, "
-            f"{ops['S']} scrubs, {ops['F']} fixes, {statuses['S']} corrected and "
-            f"{statuses['U']} uncorrectable decodes, {replay.epoch} core resets")
+            f"{ops['S']} scrubs, {ops['F']} fixes, {ops['C']} copies, {statuses['S']} corrected "
+            f"and {statuses['U']} uncorrectable decodes, {statuses['R']} refused accesses, "
+            f"{replay.epoch} core resets")
 
 
 def main(argv=None):

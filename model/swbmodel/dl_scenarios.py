@@ -921,6 +921,13 @@ def build_dl_reset_device(run, rng, size):
     sequence.start(1, later_base, len(later_data))
     entry = add_block(run, 1, later_base, later_data, len(later_data), "complete")
     entry["refused"] = True
+    while sequence.ns < reset_at + size["hold_ns"] + init_ns:
+        sequence.read(reg.downlink_register(0, reg.DL_STATUS))
+
+    # The links stay held after the initialisation until the host releases them
+    sequence.records.append(files.SpiPoll(reg.STATUS, reg.STATUS_INITIALISED,
+                                          reg.STATUS_INITIALISED))
+    sequence.write(reg.REMAP_CONTROL, reg.REMAP_RELEASE)
     while sequence.ns < reset_at + size["hold_ns"] + init_ns + 10000:
         sequence.read(reg.downlink_register(0, reg.DL_STATUS))
     sequence.records.append(files.SpiPoll(reg.STATUS, 0x7, 0x7))

@@ -31,6 +31,10 @@ PULSE_NS = 2000
 INJECTION_KEYS = ("rst_pulse_at_ns", "rst_pulse_ns", "pll1_loss_at_ns", "pll2_loss_at_ns",
                   "pll_loss_ns")
 
+REMAP_POLICY_RESET = 0x000F0043
+RESERVE_WORD = 0xFFE00
+TIME_POINT_CLOCKS = 256
+
 
 @dataclass
 class PortCounters:
@@ -68,6 +72,7 @@ class Result:
     end: float
     init_done: float
     resets: list = field(default_factory=list)
+    time_map: list = field(default_factory=list)
 
     def write(self, directory):
         directory = Path(directory)
@@ -79,6 +84,7 @@ class Result:
         files.write_trace(directory / "issue.trc", self.trace)
         files.write_sram_log(directory / "sram.log", self.sram_log)
         files.write_sram_image(directory / "sram.img", self.image)
+        (directory / "sram.tim").write_text("".join(f"{c} {t}\n" for c, t in self.time_map))
 
 
 class Emulator:
@@ -110,6 +116,8 @@ class Emulator:
         # Core state
         self.initialised = False
         self.init_done = None
+        self.released = False
+        self.time_map = []
         self.in_reset = False
         self.link_clock_reset = False
         self.scrubbing = False
@@ -144,6 +152,8 @@ class Emulator:
         self.fix_queue = []
         self.link_control = [1] * 8
         self.mailbox = {reg.MB_ADDR: 0, reg.MB_DATA_LO: 0, reg.MB_DATA_HI: 0}
+        self.remap_control = 0
+        self.remap_policy = REMAP_POLICY_RESET
 
     # EVENT LOOP
 
@@ -192,7 +202,8 @@ class Emulator:
         end = max(getattr(self, "end", self.now), self.now)
         image = {address: self.sram[address] for address in self.written}
         return Result(self.rx, self.spi_rx, self.trace, self.sram_log, image, self.marks,
-                      self.link_done, self.spi_done, end, self.init_done, self.resets)
+                      self.link_done, self.spi_done, end, self.init_done, self.resets,
+                      self.time_map)
 
     def all_done(self):
         return (len(self.link_done) == len(self.scripts) and self.spi_done is not None
@@ -205,8 +216,10 @@ class Emulator:
         return self.cycle
 
     def log_access(self, kind, address, word):
-        self.sram_log.append(files.SramAccess(self.clock_base + self.cycle + 2, kind,
-                                              address, word, 0))
+        clock = self.clock_base + self.cycle + 2
+        self.sram_log.append(files.SramAccess(clock, kind, address, word, 0))
+        if not self.time_map or clock >= self.time_map[-1][0] + TIME_POINT_CLOCKS:
+            self.time_map.append((clock, int(self.now)))
 
     def sram_read(self, address):
         word = self.sram.get(address, 0)
@@ -306,7 +319,7 @@ class Emulator:
         if self.initialised and not self.in_reset and not self.scrub_disable:
             self.rmw(16, "S", self.scrub_position)
             self.scrub_position += 1
-            if self.scrub_position == self.init_words:
+            if self.scrub_position == min(self.init_words, RESERVE_WORD):
                 self.scrub_position = 0
                 self.scrub_passes += 1
         self.at(self.now + self.scrub_interval * CORE_NS, self.scrub)
@@ -343,6 +356,7 @@ class Emulator:
         self.cycle = -1
         if device:
             self.initialised = False
+            self.released = False
             self.initialise()
             return
         for link in range(len(self.scripts)):
@@ -378,8 +392,8 @@ class Emulator:
     # LINKS
 
     def link_allowed(self, link):
-        return (self.initialised and not self.in_reset and not self.link_clock_reset
-                and self.link_control[link] & 3 == 1)
+        return (self.initialised and self.released and not self.in_reset
+                and not self.link_clock_reset and self.link_control[link] & 3 == 1)
 
     def set_link_up(self, link):
         if not self.link_up[link] and self.link_allowed(link):
@@ -539,6 +553,12 @@ class Emulator:
         }
         if address in fixed:
             return fixed[address]
+        if address == reg.REMAP_CONTROL:
+            return self.remap_control | (reg.REMAP_RELEASE if self.released else 0)
+        if address == reg.REMAP_POLICY:
+            return self.remap_policy
+        if address == reg.REMAP_STATUS or reg.REMAP_ENTRY <= address < reg.REMAP_ENTRY + 16:
+            return 0
         if address in self.mailbox:
             return self.mailbox[address]
         split = reg.split_link_register(address)
@@ -573,6 +593,14 @@ class Emulator:
                 self.log.pop(0)
         elif address in self.mailbox:
             self.mailbox[address] = data & (0xFFFFF if address == reg.MB_ADDR else 0xFFFFFFFF)
+        elif address == reg.REMAP_CONTROL:
+            self.remap_control = data & 1
+            if data & reg.REMAP_RELEASE and not self.released:
+                self.released = True
+                for link in range(len(self.scripts)):
+                    self.at(self.now + LINK_START_NS, lambda link=link: self.set_link_up(link))
+        elif address == reg.REMAP_POLICY:
+            self.remap_policy = data & 0xF1FFF
         else:
             split = reg.split_link_register(address)
             if split is None:
@@ -586,7 +614,7 @@ class Emulator:
             elif offset == reg.WINDOW_BASE:
                 config.window_base = data & 0xFFF000
             elif offset == reg.WINDOW_LIMIT:
-                config.window_limit = data & 0xFFF000
+                config.window_limit = min(data & 0xFFF000, bridge.WINDOW_LIMIT_MAX)
 
 
     def set_link_control(self, link, value):

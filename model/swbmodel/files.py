@@ -494,6 +494,7 @@ class Decode:
     status: str
     syndrome: int
     line: int
+    physical: int = None                   # word read, the logical one when None
 
 
 @dataclass(frozen=True)
@@ -503,6 +504,7 @@ class WriteBack:
     address: int
     word: int
     line: int
+    physical: int = None
 
 
 @dataclass(frozen=True)
@@ -511,10 +513,38 @@ class Retire:
     entry: int
     address: int
     line: int
+    physical: int = None
 
 
-GRANT_OPS = ("R", "W", "M", "S", "F", "I")
-DECODE_STATUS = ("C", "S", "U")
+@dataclass(frozen=True)
+class Commit:
+    """A copy committed: spare ``spare`` holds word ``address``, ``retired`` is retired."""
+
+    cycle: int
+    spare: int
+    address: int
+    retired: int
+    line: int
+
+
+@dataclass(frozen=True)
+class Load:
+    """A host load of spare ``spare`` (state 0 free, 1 in use, 2 retired)."""
+
+    cycle: int
+    spare: int
+    state: int
+    address: int
+    line: int
+
+
+GRANT_OPS = ("R", "W", "M", "S", "F", "I", "C")
+DECODE_STATUS = ("C", "S", "U", "R")
+SPARES = 16
+
+
+def physical_of(record):
+    return record.address if record.physical is None else record.physical
 
 
 def _entry(path, number, text, allow_none):
@@ -540,11 +570,18 @@ def format_trace_record(record):
                 f"{record.data:016x} {record.tag:x} {record.entry}")
     if isinstance(record, Decode):
         entry = "-" if record.entry is None else record.entry
-        return f"{record.cycle} D {entry} {record.address:05x} {record.status} {record.syndrome:02x}"
+        return (f"{record.cycle} D {entry} {record.address:05x} {record.status} "
+                f"{record.syndrome:02x} {physical_of(record):05x}")
     if isinstance(record, WriteBack):
-        return f"{record.cycle} B {record.entry} {record.address:05x} {record.word:018x}"
+        return (f"{record.cycle} B {record.entry} {record.address:05x} {record.word:018x} "
+                f"{physical_of(record):05x}")
     if isinstance(record, Retire):
-        return f"{record.cycle} K {record.entry} {record.address:05x}"
+        return f"{record.cycle} K {record.entry} {record.address:05x} {physical_of(record):05x}"
+    if isinstance(record, Commit):
+        retired = "-" if record.retired is None else record.retired
+        return f"{record.cycle} M {record.spare} {record.address:05x} {retired}"
+    if isinstance(record, Load):
+        return f"{record.cycle} T {record.spare} {record.state} {record.address:05x}"
     raise TypeError(record)
 
 
@@ -569,19 +606,33 @@ def read_trace(path):
             records.append(Merge(cycle, _dec(path, number, args[0]), _hex(path, number, args[1], 20),
                                  _hex(path, number, args[2], 8), _hex(path, number, args[3], 64),
                                  _hex(path, number, args[4], 4), _dec(path, number, args[5]), number))
-        elif kind == "D" and len(args) == 4:
+        elif kind == "D" and len(args) == 5:
             if args[2] not in DECODE_STATUS:
                 _fail(path, number, f"unknown decode status {args[2]}")
             records.append(Decode(cycle, _entry(path, number, args[0], True),
                                   _hex(path, number, args[1], 20), args[2],
-                                  _hex(path, number, args[3], 8), number))
-        elif kind == "B" and len(args) == 3:
+                                  _hex(path, number, args[3], 8), number,
+                                  _hex(path, number, args[4], 20)))
+        elif kind == "B" and len(args) == 4:
             records.append(WriteBack(cycle, _dec(path, number, args[0]),
                                      _hex(path, number, args[1], 20),
-                                     _hex(path, number, args[2], 72), number))
-        elif kind == "K" and len(args) == 2:
+                                     _hex(path, number, args[2], 72), number,
+                                     _hex(path, number, args[3], 20)))
+        elif kind == "K" and len(args) == 3:
             records.append(Retire(cycle, _dec(path, number, args[0]),
-                                  _hex(path, number, args[1], 20), number))
+                                  _hex(path, number, args[1], 20), number,
+                                  _hex(path, number, args[2], 20)))
+        elif kind == "M" and len(args) == 3:
+            retired = _entry(path, number, args[2], True)
+            spare = _dec(path, number, args[0])
+            if spare >= SPARES or retired is not None and retired >= SPARES:
+                _fail(path, number, f"spare out of range in {' '.join(fields)!r}")
+            records.append(Commit(cycle, spare, _hex(path, number, args[1], 20), retired, number))
+        elif kind == "T" and len(args) == 3:
+            spare, state = _dec(path, number, args[0]), _dec(path, number, args[1])
+            if spare >= SPARES or state > 2:
+                _fail(path, number, f"spare or state out of range in {' '.join(fields)!r}")
+            records.append(Load(cycle, spare, state, _hex(path, number, args[2], 20), number))
         else:
             _fail(path, number, f"unknown trace record {' '.join(fields)!r}")
     return records

@@ -517,13 +517,14 @@ def build_load_reset(run, rng, size):
     after.run_until(size["after_characters"])
     after.finish(size["drain_ns"])
 
-    from .reset_scenarios import scratch_train
+    from .reset_scenarios import release_after_reset, scratch_train
     offset = size["reset_after_ns"] + size.get("step", 0) * size["step_ns"]
     run.spi_setup = identity_checks() + [files.SpiWrite(reg.MB_DATA_HI, rng.getrandbits(32))]
     timed = scratch_train(rng, size["train_pairs"])
     if kind == "device":
         run.injections.append(("rst_pulse", 0, TRAFFIC_MARK, offset, size["hold_ns"]))
-        run.spi_timed.append((0, TRAFFIC_MARK, offset - 10000, timed))
+        run.spi_timed.append((0, TRAFFIC_MARK, offset - 10000,
+                              release_after_reset(timed, 10000, size["hold_ns"])))
     else:
         run.spi_timed.append((0, TRAFFIC_MARK, offset - 5000,
                               scratch_train(rng, 2)

@@ -3,17 +3,25 @@
 The trace is the global order. Replaying it gives, for every read, the data
 that the last write before it in that order left (the logical memory), and,
 from the SRAM log, the stored word that the read found (the physical memory).
-The two must agree on every word that decodes clean or corrected.
+The two must agree on every word that decodes clean or corrected. Logical
+words reach physical ones through the remap table, which the replay rebuilds
+from the trace's commit and load records.
 """
 from collections import Counter, deque
 from dataclasses import dataclass, field
 
 from . import bridge, ecc, files
+from .remap import FREE, IN_USE, MARK, RESERVE_WORD, RETIRED, SPARE_BASE, SPARES
 
-READ_OPS = ("R", "M", "S", "F")
+READ_OPS = ("R", "M", "S", "F", "C")
 ALLOWED_OPS = {**{r: ("W", "M") for r in range(8)}, **{r: ("R",) for r in range(8, 16)},
-               16: ("S", "I"), 17: ("F",), 18: ("R", "W", "M")}
+               16: ("S", "I"), 17: ("F", "C"), 18: ("R", "W", "M")}
 SCRUBBER, FIX_QUEUE, MAILBOX = 16, 17, 18
+LOAD_STATES = (FREE, IN_USE, RETIRED)
+
+# Log kinds of decode events
+KIND_CORRECTED, KIND_UNCORRECTABLE = 1, 2
+KIND_REMAPPED, KIND_REMAP_REFUSED, KIND_COPY_UNCORRECTABLE, KIND_RESERVE_REFUSED = 4, 5, 6, 7
 
 # Accesses that the trace may show before the SRAM log does when the run stops
 TAIL_CYCLES = 64
@@ -51,6 +59,8 @@ class ReadWord:
     raw: int = None
     data: int = None
     expected: int = None
+    physical: int = None
+    refused: bool = False
 
 
 @dataclass
@@ -73,10 +83,20 @@ class Entry:
     dropped: bool = False
     write_back: int = None
     closed: bool = False
+    read_from: int = None                  # physical word of the access
+    write_to: int = None                   # physical word of the write-back
+    refused: bool = False
+    spare: int = None                      # copies only
+    retire: int = None
+    committed: bool = False
 
     @property
     def reads(self):
         return self.op in READ_OPS
+
+    @property
+    def copy(self):
+        return self.op == "C"
 
     def slots(self):
         return sum(1 << w.requester for w in self.words if w.requester < 8)
@@ -84,7 +104,7 @@ class Entry:
 
 @dataclass
 class DecodeEvent:
-    """A corrected or uncorrectable decode, as the host logs and counts it."""
+    """A decode that the host logs and counts, or a refusal that it logs."""
 
     address: int
     status: str
@@ -93,6 +113,12 @@ class DecodeEvent:
     slots: int
     epoch: int
     index: int
+    kind: int = None
+    extra: int = 0                         # spare fields of LOG_DETAIL
+
+    def __post_init__(self):
+        if self.kind is None:
+            self.kind = KIND_CORRECTED if self.status == "S" else KIND_UNCORRECTABLE
 
 
 @dataclass
@@ -108,11 +134,20 @@ class FlipFate:
 class Replay:
     """Walk the trace and the log together. Failures go to ``checks``."""
 
-    def __init__(self, trace, log, checks, async_resets=False):
+    def __init__(self, trace, log, checks, async_resets=False, policy=None):
         self.trace = trace
         self.log = log
         self.checks = checks
         self.async_resets = async_resets
+        self.policy = policy
+
+        self.table = [(FREE, 0)] * SPARES
+        self.table_history = [(0, tuple(self.table))]
+        self.copy = None
+        self.loads = []
+        self.commits = []
+        self.clocks = {}
+        self._slots_granted = False
 
         self.sram = {}
         self.logical = {}
@@ -194,6 +229,8 @@ class Replay:
         if not self._issued(kind, address, index, record):
             return NOT_ISSUED
         access = self._next_access()
+        if access is not None:
+            self.clocks[index] = access.clock
         if access is not None and self._offset is None and isinstance(record, files.Grant):
             self._offset = access.clock - record.cycle
         if access is None:
@@ -247,6 +284,8 @@ class Replay:
                 files.Decode: self._decode,
                 files.WriteBack: self._write_back,
                 files.Retire: self._retire,
+                files.Commit: self._commit,
+                files.Load: self._load,
             }[type(record)]
             handler(index, record)
         self._finish(last_cycle)
@@ -269,14 +308,21 @@ class Replay:
     def _abandon(self):
         """Entries and reads cut by an asynchronous core reset. Memory keeps what reached it."""
         for entry in self._open.values():
-            self._revert(entry.address)
+            self._revert(entry)
         self._open.clear()
         self._open_by_address.clear()
         self._plain_reads.clear()
 
-    def _revert(self, address):
-        if address in self.sram:
-            self.logical[address] = ecc.decode_word(self.sram[address]).data
+    def _revert(self, entry):
+        if entry.read_from in self.sram and not entry.refused:
+            self.logical[entry.address] = ecc.decode_word(self.sram[entry.read_from]).data
+
+    def _device_reset_follows(self, index):
+        """A device reset starts its epoch with the initialisation, a core reset never does."""
+        for record in self.trace[index:]:
+            if isinstance(record, files.Grant):
+                return record.op == "I"
+        return False
 
     def _new_epoch(self, index, record):
         self._offset = None
@@ -289,11 +335,97 @@ class Replay:
         for read in self._plain_reads:
             self.checks.fail("trace.read_open_at_reset",
                              f"read of line {read.line} is not decoded before line {record.line}")
+        self._check_commit_at_end(record.line, self.async_resets)
         self._open.clear()
         self._open_by_address.clear()
         self._plain_reads.clear()
         self.epoch += 1
         self.epoch_starts.append(index)
+
+        # Only the device reset clears the table, and a copy cut before its
+        # commit leaves it as it was
+        self.copy = None
+        self._slots_granted = False
+        device = self._device_reset_follows(index)
+        if device:
+            self._set_table(index, [(FREE, 0)] * SPARES)
+        if self.policy is not None:
+            self.policy.new_epoch(self, index, device)
+
+    # TABLE
+
+    def _set_table(self, index, table):
+        self.table = list(table)
+        self.table_history.append((index, tuple(self.table)))
+
+    def lookup(self, address, line):
+        hits = [j for j, (state, word) in enumerate(self.table)
+                if state == IN_USE and word == address]
+        self.checks.expect("remap.two_hits", len(hits) <= 1,
+                           f"line {line}: word {address:05x} hits spares {hits}")
+        return hits[0] if hits else None
+
+    def translate(self, address, line):
+        hit = self.lookup(address, line)
+        return address if hit is None else SPARE_BASE + hit
+
+    def _second_entry(self, line):
+        words = Counter(word for state, word in self.table if state == IN_USE)
+        twice = sorted(word for word, count in words.items() if count > 1)
+        self.checks.expect("remap.second_entry", not twice,
+                           f"line {line}: the table holds word(s) "
+                           f"{', '.join(f'{w:05x}' for w in twice)} in two spares")
+
+    def _commit(self, index, record):
+        copy = self.copy
+        expected = (f"the copy of line {copy.line} gives spare {copy.spare} for word "
+                    f"{copy.address:05x}, retiring {'-' if copy.retire is None else copy.retire}"
+                    if copy is not None else "no copy is in flight")
+        self.checks.expect("remap.commit", copy is not None and not copy.committed
+                           and (record.spare, record.address, record.retired)
+                           == (copy.spare, copy.address, copy.retire),
+                           f"line {record.line}: commit of spare {record.spare} for word "
+                           f"{record.address:05x}, {expected}")
+        table = list(self.table)
+        table[record.spare] = (IN_USE, record.address)
+        if record.retired is not None:
+            table[record.retired] = (RETIRED, record.address)
+        self._set_table(index, table)
+        self._second_entry(record.line)
+        self.commits.append((self.epoch, index, record))
+        if copy is not None:
+            copy.committed = True
+            if copy.closed:
+                self.copy = None
+        if self.policy is not None:
+            self.policy.committed(self, index, record)
+
+    def _load(self, index, record):
+        checks = self.checks
+        checks.expect("remap.load_while_copy", self.copy is None and (
+            self.policy is None or not self.policy.waiting()),
+                      f"line {record.line}: table load while a copy waits or is in flight")
+        checks.expect("remap.load_after_release", not self._slots_granted,
+                      f"line {record.line}: table load after a link or downlink was granted")
+        state = LOAD_STATES[record.state]
+        if state == IN_USE:
+            checks.expect("remap.load_reserve", record.address < RESERVE_WORD,
+                          f"line {record.line}: load puts word {record.address:05x} of the "
+                          f"reserve in use")
+        table = list(self.table)
+        table[record.spare] = (state, record.address if state != FREE else 0)
+        self._set_table(index, table)
+        self._second_entry(record.line)
+        self.loads.append((self.epoch, index, record))
+
+    def _check_commit_at_end(self, line, cut_allowed):
+        copy = self.copy
+        if copy is not None and copy.closed and not copy.committed and not cut_allowed:
+            self.checks.fail("remap.commit_missing",
+                             f"the copy of line {copy.line} wrote its spare and never committed "
+                             f"before line {line}")
+
+    # GRANTS
 
     def _grant(self, index, record):
         checks = self.checks
@@ -305,13 +437,22 @@ class Replay:
                       f"line {record.line}: {op} of word {address:05x} granted while entry "
                       f"{holder.number if holder else ''} of line "
                       f"{holder.line if holder else ''} is open on it")
+        if requester < 16:
+            self._slots_granted = True
+        if op == "S" and self.policy is not None:
+            self.policy.scrub(self, index, record)
+        refused = address >= RESERVE_WORD and op != "I"
 
         if op == "R":
-            raw = self._pair("R", address, None, index, record)
-            if raw is NOT_ISSUED:
-                raw = None
-            read = ReadWord(requester, address, index, record.line, raw=raw,
-                            expected=self.logical.get(address))
+            read = ReadWord(requester, address, index, record.line,
+                            expected=self.logical.get(address), refused=refused)
+            if refused:
+                read.physical = address
+                self._pair_refused(address, index, record)
+            else:
+                read.physical = self.translate(address, record.line)
+                raw = self._pair("R", read.physical, None, index, record)
+                read.raw = None if raw is NOT_ISSUED else raw
             self._plain_reads.append(read)
             self.read_streams.setdefault(requester, []).append(read)
             return
@@ -321,30 +462,41 @@ class Replay:
                              f"line {record.line}: entry {record.entry} is missing or in use"):
             return
         entry = Entry(record.entry, self.epoch, op, requester, address, index, record.cycle,
-                      record.line)
+                      record.line, refused=refused)
         self.entries.append(entry)
         self._open[record.entry] = entry
         self._open_by_address[address] = entry
+
+        if refused:
+            entry.read_from = entry.write_to = address
+            self._pair_refused(address, index, record)
+        elif op == "I":
+            entry.read_from = entry.write_to = address
+        elif op == "C":
+            self._grant_copy(entry, record)
+        else:
+            entry.read_from = entry.write_to = self.translate(address, record.line)
 
         if op in ("W", "I"):
             data = record.data if op == "W" else 0
             if op == "W":
                 checks.expect("trace.full_write_mask", record.mask == 0xFF,
                               f"line {record.line}: W op with mask {record.mask:02x}")
-            word = ecc.encode_word(data)
-            stored = self._pair("W", address, word, index, record)
-            if stored is not NOT_ISSUED:
-                self._store(address, stored)
-                self.logical[address] = data
             entry.mask, entry.data = 0xFF, data
+            if not refused:
+                stored = self._pair("W", entry.write_to, ecc.encode_word(data), index, record)
+                if stored is not NOT_ISSUED:
+                    self._store(entry.write_to, stored)
+                    self.logical[address] = data
             if op == "W":
                 self._add_word(entry, WriteWord(requester, address, 0xFF, data, record.tag, entry,
                                                 index, record.line))
             return
 
-        entry.raw = self._pair("R", address, None, index, record)
-        if entry.raw is NOT_ISSUED:
-            entry.raw = None
+        if not refused:
+            entry.raw = self._pair("R", entry.read_from, None, index, record)
+            if entry.raw is NOT_ISSUED:
+                entry.raw = None
         if op == "F":
             checks.expect("trace.fix_cause", self._fixes[address] > 0,
                           f"line {record.line}: fix of {address:05x} without an earlier "
@@ -359,6 +511,39 @@ class Replay:
             entry.mask, entry.data = record.mask, bridge.merge(0, record.mask, record.data)
             self._add_word(entry, WriteWord(requester, address, record.mask, record.data,
                                             record.tag, entry, index, record.line))
+
+    def _grant_copy(self, entry, record):
+        checks = self.checks
+        checks.expect("remap.copy_mask", record.mask == 0,
+                      f"line {record.line}: copy granted with mask {record.mask:02x}")
+        checks.expect("remap.copy_one_at_a_time", self.copy is None,
+                      f"line {record.line}: copy granted while the copy of line "
+                      f"{self.copy.line if self.copy else 0} is in flight")
+        free = [j for j, (state, _) in enumerate(self.table) if state == FREE]
+        checks.expect("remap.copy_spare", bool(free),
+                      f"line {record.line}: copy of {record.address:05x} granted with no spare "
+                      f"free")
+        entry.spare = free[0] if free else 0
+        entry.retire = self.lookup(record.address, record.line)
+        entry.read_from = self.translate(record.address, record.line)
+        entry.write_to = SPARE_BASE + entry.spare
+        self.copy = entry
+        if self.policy is not None:
+            self.policy.copy_granted(self, entry.index, record)
+
+    def _pair_refused(self, address, index, record):
+        """A refused access may reach the pins as a read, never as a write."""
+        if not self._issued("R", address, index, record) \
+                and not self._issued("W", address, index, record):
+            return
+        access = self._peek_access()
+        if access is None or access.address != address:
+            return
+        self._next_access()
+        self.clocks[index] = access.clock
+        self.checks.expect("remap.reserve_written", access.kind == "R",
+                           f"trace line {record.line}: refused access to word {address:05x} of "
+                           f"the reserve writes it (SRAM log line {access.line})")
 
     def _add_word(self, entry, word):
         entry.words.append(word)
@@ -389,6 +574,8 @@ class Replay:
         self._add_word(entry, WriteWord(record.requester, record.address, record.mask, record.data,
                                         record.tag, entry, index, record.line))
 
+    # DECODES
+
     def _decode_check(self, record, raw):
         decoded = ecc.decode_word(raw)
         self.checks.expect(
@@ -418,6 +605,35 @@ class Replay:
             self.events.append(DecodeEvent(address, decoded.letter, decoded.syndrome, requester,
                                            slots, self.epoch, index))
 
+    def _refused_event(self, record, requester, index):
+        self.events.append(DecodeEvent(record.address, "R", 0, requester, 0, self.epoch, index,
+                                       KIND_RESERVE_REFUSED))
+
+    def _copy_event(self, decoded, entry, index):
+        kind = KIND_COPY_UNCORRECTABLE if decoded.status == ecc.UNCORRECTABLE else KIND_REMAPPED
+        extra = entry.spare << 16
+        if entry.retire is not None:
+            extra |= entry.retire << 20 | 1 << 24
+        self.events.append(DecodeEvent(entry.address, decoded.letter, decoded.syndrome,
+                                       FIX_QUEUE, 0, self.epoch, index, kind, extra))
+
+    def _check_physical(self, record, expected, what):
+        actual = files.physical_of(record)
+        return self.checks.expect(f"remap.{what}", actual == expected,
+                                  f"line {record.line}: {record.address:05x} shows physical word "
+                                  f"{actual:05x}, the table gives {expected:05x}")
+
+    def _check_refusal(self, record, refused):
+        return self.checks.expect("remap.refused_status", (record.status == "R") == refused,
+                                  f"line {record.line}: decode of {record.address:05x} reports "
+                                  f"{record.status}"
+                                  + (", an access to the reserve is refused" if refused
+                                     else ", which only an access to the reserve reports"))
+
+    def _observe(self, index, address, status, requester, wrote_back):
+        if self.policy is not None:
+            self.policy.observe(self, index, address, status, requester, wrote_back)
+
     def _decode(self, index, record):
         checks = self.checks
         if record.entry is None:
@@ -428,6 +644,12 @@ class Replay:
             if not checks.expect("trace.decode_order", read.address == record.address,
                                  f"line {record.line}: decode of {record.address:05x}, the oldest "
                                  f"read (line {read.line}) is of {read.address:05x}"):
+                return
+            self._check_physical(record, read.physical, "read_target")
+            if not self._check_refusal(record, read.refused) or read.refused:
+                if read.refused:
+                    read.status = "R"
+                    self._refused_event(record, read.requester, index)
                 return
             if read.raw is None:
                 return
@@ -440,7 +662,8 @@ class Replay:
             self._event(decoded, record.address, read.requester, 0, index)
             if decoded.status == ecc.CORRECTED:
                 self._fixes[record.address] += 1
-            self._met(record.address, f"read by requester {read.requester} ({decoded.letter})")
+            self._met(read.physical, f"read by requester {read.requester} ({decoded.letter})")
+            self._observe(index, record.address, decoded.status, read.requester, False)
             return
 
         entry = self._open.get(record.entry)
@@ -449,24 +672,47 @@ class Replay:
                              f"line {record.line}: decode for entry {record.entry} that is not "
                              f"an open read-modify-write of word {record.address:05x}"):
             return
+        self._check_physical(record, entry.read_from, "read_target")
+        if not self._check_refusal(record, entry.refused) or entry.refused:
+            entry.decoded = ecc.decode_word(0)
+            if entry.refused:
+                entry.dropped = True
+                self._refused_event(record, entry.requester, index)
+            return
         if entry.raw is None:
             entry.decoded = ecc.decode_word(0)
             return
         decoded = self._decode_check(record, entry.raw)
         entry.decoded = decoded
         self._check_logical(record, decoded)
-        self._event(decoded, record.address, entry.requester, entry.slots(), index)
-        self._met(record.address, f"{entry.op} entry ({decoded.letter})")
+        if entry.copy:
+            self._copy_event(decoded, entry, index)
+        else:
+            self._event(decoded, record.address, entry.requester, entry.slots(), index)
+        self._met(entry.read_from, f"{entry.op} entry ({decoded.letter})")
 
         full = entry.mask == 0xFF
-        if decoded.status == ecc.UNCORRECTABLE and not full:
-            entry.dropped = True
-            return
+        lost = decoded.status == ecc.UNCORRECTABLE and not full
         base = 0 if decoded.status == ecc.UNCORRECTABLE else decoded.data
         merged = bridge.merge(base, entry.mask, entry.data)
-        self.logical[record.address] = merged
-        if entry.mask or decoded.status == ecc.CORRECTED:
-            entry.write_back = ecc.encode_word(merged)
+        if entry.copy:
+            # A copy always writes its spare, an uncorrectable word with the mark
+            entry.dropped = lost
+            entry.write_back = (ecc.encode_word(decoded.data) ^ MARK << 64 if lost
+                                else ecc.encode_word(merged))
+            if not lost:
+                self.logical[record.address] = merged
+            return
+        if lost:
+            entry.dropped = True
+        else:
+            self.logical[record.address] = merged
+            if entry.mask or decoded.status == ecc.CORRECTED:
+                entry.write_back = ecc.encode_word(merged)
+        self._observe(index, record.address, decoded.status, entry.requester,
+                      entry.write_back is not None)
+
+    # WRITE-BACKS AND RETIREMENT
 
     def _write_back(self, index, record):
         checks = self.checks
@@ -479,16 +725,18 @@ class Replay:
         checks.expect("trace.write_back_allowed", entry.write_back is not None,
                       f"line {record.line}: write-back of the {entry.op} entry of line "
                       f"{entry.line}, which has nothing to write"
-                      + (" (uncorrectable, partial mask)" if entry.dropped else ""))
+                      + (" (uncorrectable, partial mask)" if entry.dropped and not entry.refused
+                         else " (refused in the reserve)" if entry.refused else ""))
         if entry.write_back is not None:
             checks.expect("trace.write_back_word", record.word == entry.write_back,
                           f"line {record.line}: write-back of {record.word:018x} to "
                           f"{record.address:05x}, the merge gives {entry.write_back:018x}")
-        stored = self._pair("W", record.address, record.word, index, record)
+        self._check_physical(record, entry.write_to, "write_back_target")
+        stored = self._pair("W", entry.write_to, record.word, index, record)
         if stored is NOT_ISSUED:
-            self._revert(record.address)
+            self._revert(entry)
         else:
-            self._store(record.address, stored)
+            self._store(entry.write_to, stored)
         self._close(entry)
 
     def _retire(self, index, record):
@@ -498,7 +746,12 @@ class Replay:
                                   f"line {record.line}: retirement of entry {record.entry}, "
                                   f"which is not open on word {record.address:05x}"):
             return
-        if entry.reads:
+        self._check_physical(record, entry.read_from, "retire_target")
+        if entry.copy:
+            self.checks.fail("remap.copy_write_back_missing",
+                             f"line {record.line}: the copy of line {entry.line} retires "
+                             f"without writing spare {entry.spare}")
+        elif entry.reads:
             self.checks.expect("trace.retire_after_decode", entry.decoded is not None,
                                f"line {record.line}: entry {entry.number} retires before its "
                                f"decode")
@@ -511,6 +764,8 @@ class Replay:
         entry.closed = True
         del self._open[entry.number]
         self._open_by_address.pop(entry.address, None)
+        if entry.copy and entry.committed and self.copy is entry:
+            self.copy = None
 
     def _finish(self, last_cycle):
         checks = self.checks
@@ -521,6 +776,9 @@ class Replay:
             checks.expect("trace.read_never_decoded",
                           self.trace[read.index].cycle >= last_cycle - TAIL_CYCLES,
                           f"read of line {read.line} is never decoded")
+        copy = self.copy
+        self._check_commit_at_end("the end", copy is not None
+                                  and copy.cycle >= last_cycle - TAIL_CYCLES)
         late = [record for index, record in self._unpaired
                 if self.epoch_starts[-1] <= index and record.cycle >= last_cycle - TAIL_CYCLES]
         checks.expect("pairing.count", len(late) == len(self._unpaired)
@@ -534,3 +792,18 @@ class Replay:
         for record in self.log[self._log_position:]:
             if record.kind not in files.SRAM_ACCESS_KINDS:
                 self._apply_flip(record)
+        if self.policy is not None:
+            self.policy.finish(self, last_cycle)
+
+    # FINAL IMAGE
+
+    def logical_of(self, physical):
+        """The logical word that a physical word holds at the end, None for a stale one."""
+        if physical >= SPARE_BASE:
+            state, word = self.table[physical - SPARE_BASE]
+            return word if state == IN_USE else None
+        if physical >= RESERVE_WORD:
+            return None
+        if any(state == IN_USE and word == physical for state, word in self.table):
+            return None
+        return physical

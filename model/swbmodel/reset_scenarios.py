@@ -6,7 +6,7 @@ cut by and sent after each reset from those times.
 """
 from . import bridge, files, registers as reg
 from .scenario import (config_writes, identity_checks, memory_bytes, random_bytes,
-                       random_groups, wait_for_setup)
+                       random_groups, startup, wait_for_setup)
 
 PACKET_MARK = "p"
 ACCEPTED_MARK = "accepted"
@@ -24,6 +24,7 @@ RESET_LINKS = {
     "slot": (5, (5,)),
 }
 INJECTED = {"device": "rst_pulse", "pll1": "pll1_loss", "pll2": "pll2_loss"}
+SPI_PAIR_NS = 6800
 
 
 def burst(script, rng, base, region, characters):
@@ -56,6 +57,15 @@ def scratch_train(rng, pairs):
     return records
 
 
+def release_after_reset(train, lead_ns, hold_ns):
+    """The train with the links released again once a device reset has initialised memory.
+
+    The pairs before the poll fall into the reset and are answered not-ready.
+    """
+    pairs = -(-(lead_ns + hold_ns + 6000) // SPI_PAIR_NS)
+    return train[:2 * pairs] + startup() + train[2 * pairs:]
+
+
 def build_reset_alone(run, rng, size, kind):
     region = memory_bytes(run) // 8
     held, _ = RESET_LINKS[kind]
@@ -72,7 +82,11 @@ def build_reset_alone(run, rng, size, kind):
         windowed.config = bridge.PortConfig(window_base=base & ~0xFFF,
                                             window_limit=(base + region + 0xFFF) & ~0xFFF)
         run.spi_setup += config_writes(WINDOWED_LINK, windowed.config)
-        wait_for_setup(run, windowed)
+
+        # Every link starts after the setup, so the loss comes after the windowed
+        # link's first write
+        for script in run.links:
+            wait_for_setup(run, script)
 
     for script in run.links:
         base = script.link * region
@@ -108,6 +122,8 @@ def build_reset_alone(run, rng, size, kind):
     lead = 10000
     if kind in INJECTED:
         run.injections.append((INJECTED[kind], 0, TRAFFIC_MARK, at, size["hold_ns"]))
+        if kind == "device":
+            timed = release_after_reset(timed, lead, size["hold_ns"])
     else:
         control = reg.link_register(held, reg.LINK_CONTROL)
         timed = (scratch_train(rng, 2)

@@ -416,7 +416,7 @@ def modelled_registers(links):
         values[reg.link_register(link, reg.LINK_CONTROL)] = (1, 0x3)
         values[reg.link_register(link, reg.PORT_ADDRESS)] = (0xFE, 0xFF)
         values[reg.link_register(link, reg.WINDOW_BASE)] = (0, 0xFFF000)
-        values[reg.link_register(link, reg.WINDOW_LIMIT)] = (0x800000, 0xFFF000)
+        values[reg.link_register(link, reg.WINDOW_LIMIT)] = (bridge.WINDOW_LIMIT_MAX, 0xFFF000)
     return values
 
 
@@ -447,7 +447,11 @@ def check_registers(spi, monitor, plan, links, checks):
         done = not following & (reg.SPI_NOT_ACKNOWLEDGED | reg.SPI_MET_RESET)
         if isinstance(frame, files.SpiWrite):
             if frame.address in model:
-                values[frame.address] = frame.data & model[frame.address][1] if done else None
+                value = frame.data & model[frame.address][1]
+                split = reg.split_link_register(frame.address)
+                if split is not None and split[1] == reg.WINDOW_LIMIT:
+                    value = min(value, bridge.WINDOW_LIMIT_MAX)
+                values[frame.address] = value if done else None
             elif frame.address == reg.CONTROL and frame.data & reg.CONTROL_SOFT_RESET and done:
                 values = {address: reset for address, (reset, _) in model.items()}
             continue

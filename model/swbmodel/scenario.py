@@ -176,6 +176,12 @@ def config_writes(link, config):
     ]
 
 
+def startup():
+    """Wait for the initialisation, then release the links with the policy off."""
+    return [files.SpiPoll(reg.STATUS, reg.STATUS_INITIALISED, reg.STATUS_INITIALISED),
+            files.SpiWrite(reg.REMAP_CONTROL, reg.REMAP_RELEASE)]
+
+
 def identity_checks(variant="A"):
     return [
         files.SpiRead(reg.ID, reg.ID_VARIANT_B if variant == "B" else reg.ID_VARIANT_A),
