@@ -562,7 +562,21 @@ device:
 - The register read multiplexer takes two cycles. The worst register read in
   ``host-test`` takes 4 of the 24 cycles of its budget.
 - The host's settings (port address and window) reach each slot
-  through a register placed beside the slot.
+  through a register placed beside the slot. So does the link release
+  (``REMAP_CONTROL`` bit 1), which the slot ANDs with ``init_done`` into
+  ``link_hold``.
+- The remap table and the copy status come from the scheduler's flip-flops
+  and are registered once at the host. The host's read multiplexer selects
+  ``REMAP_ENTRY(j)`` from that copy.
+- A ``REMAP_ENTRY`` write is checked against every entry through the same
+  multiplexer, one entry a cycle, and the load strobe follows 18 cycles
+  after the write. The next register access waits for it. The load is
+  dropped if a copy waited, was in flight or committed at any time during
+  the check.
+- The log takes one entry a cycle. A decoder event goes first, then a
+  remap refused for want of a spare, then the dropped packets. A refusal
+  waits in one register, so a second refusal before the first is logged
+  replaces it. Both are counted in ``REMAP_STATUS``.
 
 Ordering rules
 --------------
@@ -899,7 +913,9 @@ reset input rises at the second ``clk_core`` edge after ``rst_core`` rises and
 falls at the second edge after it falls, so all units enter and leave the core
 reset on the same cycle. The device reset takes the same two stages to the
 SRAM controller, so that its read pipeline is never cleared while the
-scheduler, not yet in reset, waits for read data. The copies carry the
+scheduler, not yet in reset, waits for read data. It also takes them to the
+remap table in the scheduler and to the link release in the host, the two
+states that survive the core reset. The copies carry the
 ``keep`` attribute, because yosys would otherwise merge registers that share
 their input.
 
@@ -921,7 +937,15 @@ their input.
    * -
      - ``rst_region_dev``
      - ``rst_dev_sram``
-     - the device reset of ``u_sram``, its only load
+     - the device reset of ``u_sram``
+   * -
+     - ``rst_region_table``
+     - ``rst_table``
+     - the remap table of ``u_sched``
+   * - Host
+     - ``rst_region_dev_host``
+     - ``rst_dev_host``
+     - ``REMAP_CONTROL`` bit 1 of ``u_host``
    * - Host
      - ``rst_region_host``
      - ``rst_host``
