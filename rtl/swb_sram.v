@@ -1,10 +1,12 @@
-// SRAM controller: pin interface, SEC-DED read path, scrubber and fix queue.
+// SRAM controller: pin interface, SEC-DED read path, scrubber, fix queue and remap policy.
 module swb_sram #(
   parameter SRAM_RD_LATENCY = 6,
   parameter INIT_WORDS      = 1 << 20,
   parameter SCRUB_WORDS     = 1 << 20,
   parameter SCRUB_INTERVAL  = 256,
-  parameter FIX_DEPTH       = 8
+  parameter FIX_DEPTH       = 8,
+  parameter VARIANT         = "A",
+  parameter TIMER_BITS      = 28      // remap tick of 2^28 cycles
 ) (
   input  wire        clk,
   input  wire        clk_sram_out,
@@ -29,6 +31,7 @@ module swb_sram #(
   input  wire        scrub_ready,
   output wire        fix_valid,
   output wire [19:0] fix_addr,
+  output wire        fix_copy,
   input  wire        fix_ready,
 
   // decoded access events
@@ -36,6 +39,19 @@ module swb_sram #(
   input  wire [19:0] evt_addr,
   input  wire [1:0]  evt_status,
   input  wire [4:0]  evt_requester,
+  input  wire        evt_copy,
+  input  wire        evt_wb,
+
+  // remap
+  input  wire        remap_enable,
+  input  wire [19:0] remap_policy,
+  input  wire        remap_clear,
+  output wire        remap_refused,
+  output wire [19:0] remap_refused_addr,
+  output wire [4:0]  remap_refused_requester,
+  output wire        remap_pending,
+  input  wire [351:0] remap_table,
+  input  wire        copy_commit,
 
   // host
   input  wire        scrub_disable,
@@ -81,7 +97,9 @@ module swb_sram #(
     .INIT_WORDS      (INIT_WORDS),
     .SCRUB_WORDS     (SCRUB_WORDS),
     .SCRUB_INTERVAL  (SCRUB_INTERVAL),
-    .FIX_DEPTH       (FIX_DEPTH)
+    .FIX_DEPTH       (FIX_DEPTH),
+    .VARIANT         (VARIANT),
+    .TIMER_BITS      (TIMER_BITS)
   ) u_core (
     .clk            (clk),
     .rst_dev        (rst_dev),
@@ -100,11 +118,23 @@ module swb_sram #(
     .scrub_ready    (scrub_ready),
     .fix_valid      (fix_valid),
     .fix_addr       (fix_addr),
+    .fix_copy       (fix_copy),
     .fix_ready      (fix_ready),
     .evt_valid      (evt_valid),
     .evt_addr       (evt_addr),
     .evt_status     (evt_status),
     .evt_requester  (evt_requester),
+    .evt_copy       (evt_copy),
+    .evt_wb         (evt_wb),
+    .remap_enable   (remap_enable),
+    .remap_policy   (remap_policy),
+    .remap_clear    (remap_clear),
+    .remap_refused  (remap_refused),
+    .remap_refused_addr      (remap_refused_addr),
+    .remap_refused_requester (remap_refused_requester),
+    .remap_pending  (remap_pending),
+    .remap_table    (remap_table),
+    .copy_commit    (copy_commit),
     .scrub_disable  (scrub_disable),
     .init_done      (init_done),
     .scrub_passes   (scrub_passes),

@@ -1,10 +1,12 @@
-// SRAM read return path with SEC-DED decode, scrubber and fix queue.
+// SRAM read return path with SEC-DED decode, scrubber, fix queue and remap policy.
 module swb_sram_core #(
   parameter SRAM_RD_LATENCY = 6,
   parameter INIT_WORDS      = 1 << 20,
   parameter SCRUB_WORDS     = 1 << 20,
   parameter SCRUB_INTERVAL  = 256,
-  parameter FIX_DEPTH       = 8
+  parameter FIX_DEPTH       = 8,
+  parameter VARIANT         = "A",
+  parameter TIMER_BITS      = 28      // remap tick of 2^28 cycles
 ) (
   input  wire        clk,
   input  wire        rst_dev,
@@ -27,6 +29,7 @@ module swb_sram_core #(
   input  wire        scrub_ready,
   output wire        fix_valid,
   output wire [19:0] fix_addr,
+  output wire        fix_copy,
   input  wire        fix_ready,
 
   // decoded access events
@@ -34,6 +37,19 @@ module swb_sram_core #(
   input  wire [19:0] evt_addr,
   input  wire [1:0]  evt_status,
   input  wire [4:0]  evt_requester,
+  input  wire        evt_copy,
+  input  wire        evt_wb,
+
+  // remap
+  input  wire        remap_enable,
+  input  wire [19:0] remap_policy,
+  input  wire        remap_clear,
+  output wire        remap_refused,
+  output wire [19:0] remap_refused_addr,
+  output wire [4:0]  remap_refused_requester,
+  output wire        remap_pending,
+  input  wire [351:0] remap_table,
+  input  wire        copy_commit,
 
   // host
   input  wire        scrub_disable,
@@ -158,6 +174,10 @@ module swb_sram_core #(
   );
 
   // FIX QUEUE
+  wire        copy_valid;
+  wire [19:0] copy_addr;
+  wire        copy_taken;
+
   swb_fixq #(
     .DEPTH         (FIX_DEPTH)
   ) u_fixq (
@@ -167,10 +187,43 @@ module swb_sram_core #(
     .evt_addr      (evt_addr),
     .evt_status    (evt_status),
     .evt_requester (evt_requester),
+    .copy_valid    (copy_valid),
+    .copy_addr     (copy_addr),
+    .copy_taken    (copy_taken),
     .fix_valid     (fix_valid),
     .fix_addr      (fix_addr),
+    .fix_copy      (fix_copy),
     .fix_ready     (fix_ready),
     .fix_dropped   (fix_dropped)
+  );
+
+  // REMAP POLICY
+  swb_remap_policy #(
+    .VARIANT     (VARIANT),
+    .SCRUB_WORDS (SCRUB_WORDS),
+    .TIMER_BITS  (TIMER_BITS)
+  ) u_policy (
+    .clk                     (clk),
+    .rst_dev                 (rst_dev),
+    .rst                     (rst_any),
+    .evt_valid               (evt_valid),
+    .evt_addr                (evt_addr),
+    .evt_status              (evt_status),
+    .evt_requester           (evt_requester),
+    .evt_copy                (evt_copy),
+    .evt_wb                  (evt_wb),
+    .remap_enable            (remap_enable),
+    .remap_policy            (remap_policy),
+    .remap_clear             (remap_clear),
+    .remap_refused           (remap_refused),
+    .remap_refused_addr      (remap_refused_addr),
+    .remap_refused_requester (remap_refused_requester),
+    .remap_pending           (remap_pending),
+    .remap_table             (remap_table),
+    .copy_commit             (copy_commit),
+    .copy_valid              (copy_valid),
+    .copy_addr               (copy_addr),
+    .copy_taken              (copy_taken)
   );
 
 endmodule
