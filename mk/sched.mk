@@ -60,7 +60,8 @@ sched-lint:
 # UNIT TESTBENCH
 # SCHED_SRC selects another copy of the RTL, which is how a planted bug is run.
 # A run passes only with exit status 0, its PASS line, and a clean replay of
-# its issue trace against its SRAM log.
+# its issue trace against its SRAM log. A case with a "# stop:" line passes
+# only if the simulation stops with that message.
 SCHED_SIM = $(SCHED_BUILD)/sim
 
 sched-test:
@@ -81,6 +82,11 @@ sched-test:
 	  run=$(SCHED_SIM)/$$(basename $$case .txt); \
 	  $(SCHED_SIM)/obj/tb_sched +case=$$case +issue_trace=$$run.trc +sram_log=$$run.sram > $$run.log 2>&1; status=$$?; \
 	  grep -E "^(ERROR|tb_sched)" $$run.log | head -5; \
+	  stop=$$(sed -n 's/^# stop: //p' $$case); \
+	  if [ -n "$$stop" ]; then \
+	    [ $$status -ne 0 ] && grep -q "^ERROR .*$$stop" $$run.log || { echo "FAIL sched-test $$case did not stop: $$stop"; exit 1; }; \
+	    echo "PASS $$case stopped: $$stop"; continue; \
+	  fi; \
 	  [ $$status -eq 0 ] && grep -q "^PASS tb_sched" $$run.log || { echo "FAIL sched-test $$case"; exit 1; }; \
 	  python3 tb/unit/sched/replay.py $$run.trc $$run.sram || exit 1; \
 	done

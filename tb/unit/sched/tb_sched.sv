@@ -293,7 +293,9 @@ module tb_sched;
   logic [19:0] copy_word;
   int          copy_spare_expected, copy_retire_expected;
   bit          load_pending = 0;
+  int          spare_inits = 0;           // initialisation writes of spares granted, not yet at the pins
   int          n_copies = 0, n_commits = 0, n_retired = 0, n_marked = 0, n_refused = 0, n_loads = 0;
+  int          n_copy_merges = 0;
   bit          init_phase = 1;
   int          init_words = 16;
   int          init_next  = 0;
@@ -302,6 +304,10 @@ module tb_sched;
   always @(posedge clk) if (!rst) begin
     int grants;
     grants = 0;
+
+    // copy_active rises a cycle after fix_ready and falls with the commit
+    if (copy_active !== (copy_busy && !copy_commit))
+      fail($sformatf("copy_active is %0d, a copy is %0sin flight", copy_active, copy_busy ? "" : "not "));
 
     // grants seen through credits and ready pulses
     for (int s = 0; s < 8; s++) begin
@@ -342,6 +348,7 @@ module tb_sched;
       if (!scrub_valid) fail("scrub_ready without a request");
       last_touch[idx(scrub_addr)] = cycle;
       if (scrub_init) begin
+        if (scrub_addr[19:4] == 16'hffff) spare_inits++;
         ref_mem[idx(scrub_addr)] = '0;
         ref_poison[idx(scrub_addr)] = 0;
       end
@@ -461,8 +468,6 @@ module tb_sched;
       end
       copy_busy = 0;
     end
-    if (copy_active != copy_busy && !copy_commit)
-      fail($sformatf("copy_active is %0d, a copy is %0sin flight", copy_active, copy_busy ? "" : "not "));
     for (int j = 0; j < SPARES; j++)
       if (remap_table[22*j +: 22] !== {tb_state[j], tb_word[j]}) begin
         fail($sformatf("table entry %0d is %0d %05x, expected %0d %05x", j, remap_table[22*j+20 +: 2],
@@ -475,7 +480,9 @@ module tb_sched;
     if (acc_valid && acc_addr < MAXW && spare_of(acc_addr) >= 0)
       fail($sformatf("%s of word %05x, which spare %0d holds", acc_write ? "write" : "read", acc_addr,
                      spare_of(acc_addr)));
-    if (acc_valid && acc_addr[19:4] == 16'hffff && tb_state[acc_addr[3:0]] != 2'd1)
+    if (acc_valid && acc_write && acc_addr[19:4] == 16'hffff && acc_wdata == '0 && spare_inits != 0)
+      spare_inits--;
+    else if (acc_valid && acc_addr[19:4] == 16'hffff && tb_state[acc_addr[3:0]] != 2'd1)
       fail($sformatf("%s of spare %0d, which is not in use", acc_write ? "write" : "read", acc_addr[3:0]));
 
     if (evt_valid) begin
@@ -489,10 +496,11 @@ module tb_sched;
         if (evt_requester != 5'd17 || evt_addr != copy_word || !copy_busy)
           fail($sformatf("copy event of %05x from requester %0d", evt_addr, evt_requester));
         if (evt_spare != 4'(copy_spare_expected) ||
-            evt_retire != {copy_retire_expected >= 0, 4'(copy_retire_expected)})
+            evt_retire != (copy_retire_expected >= 0 ? {1'b1, 4'(copy_retire_expected)} : 5'd0))
           fail($sformatf("copy event of %05x gives spare %0d and retires %02x, expected %0d and %0d",
                          evt_addr, evt_spare, evt_retire, copy_spare_expected, copy_retire_expected));
         if (!evt_wb && evt_status != 2'd3) fail($sformatf("copy of %05x without a write-back", evt_addr));
+        if (evt_slots != 0) n_copy_merges++;
       end
     end
     ref_poison[MAXW] = 1;
@@ -551,13 +559,14 @@ module tb_sched;
       end
     end
 
-    // scrubber: initialisation first, then queued scrubs
+    // scrubber: initialisation first, then queued scrubs. The initialisation
+    // writes the spares after the words, as it writes every physical word.
     if (scrub_ready || !scrub_valid) begin
       scrub_valid <= 1'b0;
-      if (init_phase && init_next < init_words) begin
+      if (init_phase && init_next < init_words + SPARES) begin
         scrub_valid <= 1'b1;
         scrub_init  <= 1'b1;
-        scrub_addr  <= init_next;
+        scrub_addr  <= init_next < init_words ? 20'(init_next) : 20'hffff0 + 20'(init_next - init_words);
         init_next++;
       end else if (scrub_q.size() != 0 && !init_phase) begin
         scrub_valid <= 1'b1;
@@ -700,6 +709,18 @@ module tb_sched;
                          $urandom_range(1) ? 64'h1 << $urandom_range(63) : 64'h3 << $urandom_range(62)});
       if ($urandom_range(999) < 3) cmds.push_back('{t, "flush", $urandom_range(7), 20'h0, 8'h0, 64'h0});
     end
+
+    // Copies of hot words come from a stream of their own, so the traffic
+    // of a seed stays as it was before copies existed. Ten copies leave
+    // spares free even when every one retires another.
+    void'($urandom(seed * 7919 + 17));
+    for (int n = 0; n < 10; n++) begin
+      int at, k;
+      at = $urandom_range(cycles - 1);
+      k = 0;
+      while (k < cmds.size() && cmds[k].at <= at) k++;
+      cmds.insert(k, '{at, "copy", 0, 20'($urandom_range(words / 2 - 1)), 8'h0, 64'h0});
+    end
   endtask
 
   // A flip goes only into a word that nothing has touched for a while and
@@ -748,7 +769,7 @@ module tb_sched;
                  if (found) begin
                    mem[phys_index(translate(a))][63:0] ^= c.data;
                    marked[a] = 0;
-                   if (log_fd != 0) $fwrite(log_fd, "%0d X %05x %018x\n", cycle, a, {8'h00, c.data});
+                   if (log_fd != 0) $fwrite(log_fd, "%0d X %05x %018x\n", cycle, translate(a), {8'h00, c.data});
                    flipped[idx(a)] = 1;
                    if ($countones(c.data) >= 2) ref_poison[idx(a)] = 1;
                    flips_done++;
@@ -788,7 +809,7 @@ module tb_sched;
       init_next = 0;
       init_phase = 1;
       limit = 0;
-      while (init_next < init_words || scrub_valid) begin
+      while (init_next < init_words + SPARES || scrub_valid) begin
         @(posedge clk);
         if (++limit > 100 * init_words) begin $display("FAIL tb_sched: initialisation stuck"); $fatal(1); end
       end
@@ -844,7 +865,7 @@ module tb_sched;
 
     // initialisation writes through the scrubber
     limit = 0;
-    while (init_next < init_words || scrub_valid) begin
+    while (init_next < init_words + SPARES || scrub_valid) begin
       @(posedge clk);
       if (++limit > 100 * init_words) begin $display("FAIL tb_sched: initialisation stuck"); $fatal(1); end
     end
@@ -897,8 +918,8 @@ module tb_sched;
 
     $display("tb_sched %s: %0d writes, %0d reads, %0d mailbox, %0d scrubs, %0d fixes, %0d flush drops, %0d write errors, %0d flips (%0d skipped)",
              case_name, n_writes, n_reads, n_mb, n_scrub, n_fix, n_flush_drops, n_merged_err, flips_done, flips_skipped);
-    $display("tb_sched %s: %0d copies, %0d commits, %0d retired, %0d marked, %0d refused, %0d loads",
-             case_name, n_copies, n_commits, n_retired, n_marked, n_refused, n_loads);
+    $display("tb_sched %s: %0d copies, %0d commits, %0d retired, %0d marked, %0d refused, %0d loads, %0d copies with merges",
+             case_name, n_copies, n_commits, n_retired, n_marked, n_refused, n_loads, n_copy_merges);
     foreach (expected[name]) begin
       int actual;
       case (name)
@@ -907,6 +928,7 @@ module tb_sched;
         "marked":  actual = n_marked;
         "refused": actual = n_refused;
         "loads":   actual = n_loads;
+        "copymerges": actual = n_copy_merges;
         "errors":  actual = n_merged_err;
         default:   begin fail($sformatf("unknown count %s", name)); actual = -1; end
       endcase
