@@ -219,7 +219,8 @@ def rewrite_monitor(path, edit):
 def test_good_run_passes(runs, name):
     checks = check.check_directory(runs / name)
     assert checks.ok, checks.messages[:5]
-    assert checks.passed["dl.frame"] >= 6
+    # downlink 0 of dl_wrap sends nothing, since both its blocks reach the reserve
+    assert checks.passed["dl.frame"] >= (3 if name == "dl_wrap" else 6)
     assert checks.passed["dl.frames_count"] >= 2
     assert checks.passed["dl.irq_file"] >= 1
 
@@ -420,21 +421,15 @@ def test_irq_file_missing(runs, tmp_path):
     assert "dl.irq_file" in failed_checks(run)
 
 
-def test_wrapping_read_goes_elsewhere(runs, tmp_path):
+def test_block_into_the_reserve_must_be_refused(runs, tmp_path, monkeypatch):
+    # Engines and a mailbox that still wrap at the top of memory, as before the remap
+    from swbmodel import downlink
     run = copy_run(runs, "dl_wrap", tmp_path)
-
-    def edit(lines):
-        out = []
-        for line in lines:
-            fields = line.split()
-            if fields[1:4] == ["G", "14", "R"] and fields[4] == "00000":
-                fields[4] = "fff00"
-                line = " ".join(fields)
-            out.append(line)
-        return out
-
-    rewrite_lines(run / "issue.trc", edit)
-    assert "dl.read_range" in failed_checks(run)
+    monkeypatch.setattr(downlink, "RESERVE_BYTE", 1 << 23)
+    emulate_directory(run)
+    monkeypatch.undo()
+    failed = failed_checks(run)
+    assert {"remap.reserve_written", "remap.refused_status", "dl.status_end"} <= failed
 
 
 def test_frame_gap_above_the_bar(runs, tmp_path):

@@ -233,6 +233,11 @@ class LinkClockAsDevice(Emulator):
     def link_clock_back(self):
         pass
 
+    def core_reset_done(self, device=False):
+        # The script releases the links once, so this bad copy keeps them released
+        super().core_reset_done(device)
+        self.released = True
+
 
 @pytest.mark.parametrize("emulator", [LinkClockAsCore, LinkClockAsDevice])
 def test_pll2_loss_must_not_reset_the_core(tmp_path, emulator):

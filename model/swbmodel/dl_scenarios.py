@@ -2,8 +2,9 @@ from dataclasses import dataclass, field
 
 from . import files, hdlc, packet as pk, registers as reg
 from .emulate import CHARACTER_NS, CORE_NS, INIT_CYCLES_PER_WORD
-from .downlink import (DL_IRQ_BITS, DL_START_NS, REWRITE_SLACK_NS, STUFFING_BYTES, add_block,
-                       background, dl_irq_bits, flip_word, rewrite_flipped, write_block)
+from .downlink import (DL_IRQ_BITS, DL_START_LATENCY_NS, DL_START_NS, MB_REFUSED, RESERVE_BYTE,
+                       REWRITE_SLACK_NS, STUFFING_BYTES, add_block, background, dl_irq_bits,
+                       dl_status_bits, flip_word, rewrite_flipped, write_block)
 from .resets import SPI_BIT_NS, SPI_GAP_NS, SPI_RANDOM_NS, SPI_SETUP_NS
 from .reset_scenarios import PACKET_MARK, TRAFFIC_MARK, burst
 from .scenario import memory_bytes, random_bytes, random_groups
@@ -74,12 +75,12 @@ class Sequence:
         self.write(reg.IRQ_STATUS, clear)
         self.read(reg.IRQ_STATUS, after)
 
-    def mailbox_write(self, word, value):
+    def mailbox_write(self, word, value, refused=False):
         self.write(reg.MB_ADDR, word)
         self.write(reg.MB_DATA_LO, value & 0xFFFFFFFF)
         self.write(reg.MB_DATA_HI, value >> 32)
         self.write(reg.MB_CONTROL, 0x1FF)
-        self.read(reg.MB_CONTROL, 0xFF | 1 << 17)
+        self.read(reg.MB_CONTROL, 0xFF | 1 << 17 | (MB_REFUSED if refused else 0))
 
     def mailbox_read(self, word, expect):
         """A read whose low half must be ``expect``. The shared register check
@@ -216,13 +217,13 @@ def build_dl_frames(run, rng, size):
 
 
 def build_dl_wrap(run, rng, size):
-    """Blocks across the top of memory, written by the mailbox and link 0, started at once.
+    """Blocks and mailbox writes that reach the reserve at the top of memory, all refused.
 
-    The top words of downlink 0's block come from the mailbox, and its start
-    is the frame after the read of MB_CONTROL that shows the last write done.
-    Downlink 1's block sits in the middle of memory, its last word written by
-    the mailbox in the same way and its first words by link 1, whose reply
-    comes just before the start.
+    Downlink 0 is started on a block that would wrap past the top, then on one
+    that crosses into the reserve by one word. The mailbox writes the top
+    words first, and each start is refused with nothing read. Downlink 1's
+    block sits in the middle of memory, its last word written by the mailbox
+    and its first words by link 1, whose reply comes just before the start.
     """
     top_words = size["top_words"]
     sizes = sizes_between(rng, size, size["frames"])
@@ -234,6 +235,7 @@ def build_dl_wrap(run, rng, size):
     data += bytes(-len(data) % 8)
     top, low = data[:8 * top_words], data[8 * top_words:]
     write_block(run.links[0], rng, 0, low)
+    edge = RESERVE_BYTE - len(data) + 8
 
     area = Area(run)
     other = payloads_of(rng, sizes_between(rng, size, size["frames"]))
@@ -254,10 +256,15 @@ def build_dl_wrap(run, rng, size):
     sequence = Sequence()
     for index in range(top_words):
         word = (base >> 3) + index
-        sequence.mailbox_write(word, int.from_bytes(top[8 * index:8 * index + 8], "little"))
-    entry = add_block(run, 0, base, data, len(data), "complete")
-    entry["wrap"] = True
-    sequence.start(0, base, len(data))
+        sequence.mailbox_write(word, int.from_bytes(top[8 * index:8 * index + 8], "little"),
+                               refused=True)
+    for start in (base, edge):
+        add_block(run, 0, start, data, len(data), "reserve")
+        sequence.start(0, start, len(data))
+        sequence.wait(DL_START_LATENCY_NS)
+        sequence.poll_idle(0)
+        sequence.read(reg.downlink_register(0, reg.DL_STATUS), dl_status_bits("reserve"))
+        sequence.read(reg.downlink_register(0, reg.DL_FRAMES), 0)
     run.spi_timed.append((0, "frames", DL_START_NS // 4, sequence.records))
 
     second = Sequence()
@@ -266,10 +273,9 @@ def build_dl_wrap(run, rng, size):
     entry = add_block(run, 1, other_base, other_data, len(other_data), "complete")
     entry["after_reply"] = {"link": 1, "reply": late.replies}
     second.start(1, other_base, len(other_data))
-    second.wait(FIRST_FRAME_NS + max(line_ns(payloads), line_ns(other)))
-    second.poll_idle(0)
+    second.wait(FIRST_FRAME_NS + line_ns(other))
     second.poll_idle(1)
-    second.results((0, 1), dl_irq_bits(0, "complete") | dl_irq_bits(1, "complete") | 0x8)
+    second.results((0, 1), dl_irq_bits(0, "reserve") | dl_irq_bits(1, "complete") | 0x8)
     setup(run)
 
     # The start lands just after link 1's reply

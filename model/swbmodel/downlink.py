@@ -13,8 +13,12 @@ MAILBOX_REQUESTER = 18
 MB_DONE = 1 << 17
 STOP_ALLOWANCE_NS = 2000
 
-STATUS_BITS = {"complete": 0x2, "early": 0x4, "error": 0x8, "format": 0x10}
-IRQ_SHIFT = {"complete": 16, "early": 17, "error": 18, "format": 18}
+STATUS_BITS = {"complete": 0x2, "early": 0x4, "error": 0x8, "format": 0x10, "reserve": 0x20}
+IRQ_SHIFT = {"complete": 16, "early": 17, "error": 18, "format": 18, "reserve": 18}
+
+# A block that reaches the reserve at the top of memory is not started
+RESERVE_BYTE = 0x7FF000
+MB_REFUSED = 1 << 19
 
 
 # SCENARIOS
@@ -341,8 +345,8 @@ PREFIX_ENDS = ("early", "race", "underrun", "link", "core", "link_start")
 CUT_ENDS = ("underrun", "link", "core")
 END_STATUS = {"complete": {0x2}, "early": {0x4}, "error": {0x8}, "format": {0x10},
               "race": {0x2, 0x4}, "underrun": {0x8}, "link": {0x8}, "core": {0x0},
-              "link_start": {0x2, 0x8}}
-STATUS_END = {0x2: "complete", 0x4: "early", 0x8: "error", 0x10: "format"}
+              "link_start": {0x2, 0x8}, "reserve": {0x20}}
+STATUS_END = {0x2: "complete", 0x4: "early", 0x8: "error", 0x10: "format", 0x20: "reserve"}
 IRQ_SETTLE_NS = 1000
 FEED_GAP_NS = 1600
 LINK_RESET_ABORT_NS = 10000
@@ -394,14 +398,11 @@ class BlockResult:
 
     @property
     def word_count(self):
-        return (self.length + 7) // 8
+        return 0 if self.end == "reserve" else (self.length + 7) // 8
 
 
 def split_reads(results, reads, checks):
-    """Give each block the engine's reads of consecutive words from its base on.
-
-    Block addresses wrap at the top of memory.
-    """
+    """Give each block the engine's reads of consecutive words from its base on."""
     position = 0
     for result in results:
         first = result.base >> 3
@@ -449,6 +450,12 @@ def expect_block(result, checks):
     ones, because the rule for a bad word depends on the frames that it
     holds. Their payloads are the bytes as read.
     """
+    if result.end == "reserve":
+        checks.expect("dl.reserve", result.base + result.length > RESERVE_BYTE,
+                      f"{result.name}: ends at {result.base + result.length:#x}, below the "
+                      f"reserve, and is expected to be refused")
+        result.total, result.derived = 0, "reserve"
+        return
     data, bad = block_bytes(result, checks)
     layout = bytes(result.intended[i] if i in bad and i < len(result.intended) else byte
                    for i, byte in enumerate(data))
@@ -1077,6 +1084,10 @@ class DownlinkEmulator(Emulator):
         engine.busy, engine.status, engine.frames = True, 0, 0
         engine.generation += 1
         engine.stopped = None
+        if engine.base + engine.length > RESERVE_BYTE:
+            engine.end = "reserve"
+            self.at(self.now + DL_LATENCY_NS, lambda g=engine.generation: self.finish_block(k, g))
+            return
         data, bad = bytearray(), set()
         first = engine.base >> 3
         for index in range((engine.length + 7) // 8):
@@ -1219,6 +1230,10 @@ class DownlinkEmulator(Emulator):
     def mailbox_access(self, data):
         address = self.mailbox[reg.MB_ADDR]
         mask = data & 0xFF
+        if address >= RESERVE_BYTE >> 3:
+            self.mailbox_control = mask | MB_DONE | MB_REFUSED
+            self.irq_status |= 0x8
+            return
         if data & 0x100:
             value = self.mailbox[reg.MB_DATA_HI] << 32 | self.mailbox[reg.MB_DATA_LO]
             if mask == 0xFF:
