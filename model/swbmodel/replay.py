@@ -532,18 +532,15 @@ class Replay:
             self.policy.copy_granted(self, entry.index, record)
 
     def _pair_refused(self, address, index, record):
-        """A refused access may reach the pins as a read, never as a write."""
-        if not self._issued("R", address, index, record) \
-                and not self._issued("W", address, index, record):
-            return
+        """A refused access never reaches the pins. A write there is caught by its address."""
         access = self._peek_access()
-        if access is None or access.address != address:
+        if access is None or access.kind != "W" or access.address != address:
             return
         self._next_access()
         self.clocks[index] = access.clock
-        self.checks.expect("remap.reserve_written", access.kind == "R",
-                           f"trace line {record.line}: refused access to word {address:05x} of "
-                           f"the reserve writes it (SRAM log line {access.line})")
+        self.checks.fail("remap.reserve_written",
+                         f"trace line {record.line}: refused access to word {address:05x} of "
+                         f"the reserve writes it (SRAM log line {access.line})")
 
     def _add_word(self, entry, word):
         entry.words.append(word)
