@@ -2,7 +2,7 @@
 module swb_top #(
   parameter VARIANT         = "A",
   parameter INIT_WORDS      = 1 << 20,
-  parameter SCRUB_WORDS     = INIT_WORDS,
+  parameter SCRUB_WORDS     = INIT_WORDS < 'hFFE00 ? INIT_WORDS : 'hFFE00,   // words below the reserve
   parameter SCRUB_INTERVAL  = 256,
   parameter SRAM_RD_LATENCY = 6,
   parameter SLOT_STAGES     = 2,     // register stages each way on the slot interface
@@ -79,6 +79,10 @@ module swb_top #(
   reg rst_sram;
   reg rst_host;
   reg rst_dev_sram;
+  reg rst_region_table;
+  reg rst_table;
+  reg rst_region_dev_host;
+  reg rst_dev_host;
 
   initial begin
     rst_region_sched = 1'b1;
@@ -89,6 +93,10 @@ module swb_top #(
     rst_sram         = 1'b1;
     rst_host         = 1'b1;
     rst_dev_sram     = 1'b1;
+    rst_region_table    = 1'b1;
+    rst_table           = 1'b1;
+    rst_region_dev_host = 1'b1;
+    rst_dev_host        = 1'b1;
   end
 
   (* keep *) always @(posedge clk_core) rst_region_sched <= rst_core;
@@ -104,6 +112,13 @@ module swb_top #(
   (* keep *) always @(posedge clk_core) rst_region_dev <= rst_dev;
   (* keep *) always @(posedge clk_core) rst_dev_sram   <= rst_region_dev;
 
+  // The remap table and the link release survive the core reset, so they
+  // take the device reset, through the same two stages.
+  (* keep *) always @(posedge clk_core) rst_region_table    <= rst_dev;
+  (* keep *) always @(posedge clk_core) rst_table           <= rst_region_table;
+  (* keep *) always @(posedge clk_core) rst_region_dev_host <= rst_dev;
+  (* keep *) always @(posedge clk_core) rst_dev_host        <= rst_region_dev_host;
+
   // HOST CONFIGURATION
   wire        init_done;
   wire        scrub_disable;
@@ -114,6 +129,24 @@ module swb_top #(
   wire [63:0] port_address;
   wire [191:0] window_base;
   wire [191:0] window_limit;
+  wire        links_released;
+
+  // SPARE-WORD REMAP
+  wire         remap_enable;
+  wire [19:0]  remap_policy;
+  wire         remap_clear;
+  wire         remap_load;
+  wire [3:0]   remap_load_index;
+  wire [1:0]   remap_load_state;
+  wire [19:0]  remap_load_addr;
+  wire [351:0] remap_table;
+  wire         remap_pending;
+  wire         remap_refused;
+  wire [19:0]  remap_refused_addr;
+  wire [4:0]   remap_refused_requester;
+  wire         fix_copy;
+  wire         copy_commit;
+  wire         copy_active;
 
   // DOWNLINK CONTROL
   // Read by the downlinks of variant B only
@@ -129,6 +162,7 @@ module swb_top #(
   wire [1:0]  dl_early;
   wire [1:0]  dl_error;
   wire [1:0]  dl_format_error;
+  wire [1:0]  dl_refused;
   wire [63:0] dl_frames;
   wire [1:0]  dl_evt_done;
   wire [1:0]  dl_evt_early;
@@ -141,6 +175,7 @@ module swb_top #(
       assign dl_early        = 2'd0;
       assign dl_error        = 2'd0;
       assign dl_format_error = 2'd0;
+      assign dl_refused      = 2'd0;
       assign dl_frames       = 64'd0;
       assign dl_evt_done     = 2'd0;
       assign dl_evt_early    = 2'd0;
@@ -281,6 +316,7 @@ module swb_top #(
           .early         (dl_early[s-6]),
           .error         (dl_error[s-6]),
           .format_error  (dl_format_error[s-6]),
+          .refused       (dl_refused[s-6]),
           .frames        (dl_frames[32*(s-6) +: 32]),
           .evt_done      (dl_evt_done[s-6]),
           .evt_early     (dl_evt_early[s-6]),
@@ -320,8 +356,10 @@ module swb_top #(
         reg [23:0] window_limit_local;
         reg        link_enable_local;
         reg        slot_reset_local;
+        reg        links_released_local;
 
         always @(posedge clk_core) begin
+          links_released_local <= links_released;
           port_address_local <= port_address[8*s +: 8];
           window_base_local  <= window_base[24*s +: 24];
           window_limit_local <= window_limit[24*s +: 24];
@@ -373,7 +411,7 @@ module swb_top #(
           .clk                (clk_core),
           .rst                (rst_region),
           .slot_reset         (slot_reset_local),
-          .init_done          (init_done),
+          .init_done          (init_done && links_released_local),   // link_hold until released
           .rx_valid           (rx_valid),
           .rx_char            (rx_char),
           .rx_ready           (rx_ready),
@@ -499,6 +537,10 @@ module swb_top #(
   wire [7:0]  evt_syndrome;
   wire [4:0]  evt_requester;
   wire [7:0]  evt_slots;
+  wire        evt_copy;
+  wire [3:0]  evt_spare;
+  wire [4:0]  evt_retire;
+  wire        evt_wb;
 
   swb_sched #(
     .SRAM_RD_LATENCY (SRAM_RD_LATENCY)
@@ -554,11 +596,25 @@ module swb_top #(
     .evt_status    (evt_status),
     .evt_syndrome  (evt_syndrome),
     .evt_requester (evt_requester),
-    .evt_slots     (evt_slots)
+    .evt_slots     (evt_slots),
+    .evt_copy      (evt_copy),
+    .evt_spare     (evt_spare),
+    .evt_retire    (evt_retire),
+    .evt_wb        (evt_wb),
+    .rst_table     (rst_table),
+    .fix_copy      (fix_copy),
+    .copy_commit   (copy_commit),
+    .copy_active   (copy_active),
+    .remap_table   (remap_table),
+    .remap_load    (remap_load),
+    .remap_load_index (remap_load_index),
+    .remap_load_state (remap_load_state),
+    .remap_load_addr  (remap_load_addr)
   );
 
   // SRAM CONTROLLER
   swb_sram #(
+    .VARIANT         (VARIANT),
     .SRAM_RD_LATENCY (SRAM_RD_LATENCY),
     .INIT_WORDS      (INIT_WORDS),
     .SCRUB_WORDS     (SCRUB_WORDS),
@@ -593,6 +649,18 @@ module swb_top #(
     .scrub_passes   (scrub_passes),
     .scrub_position (scrub_position),
     .fix_dropped    (fix_dropped),
+    .fix_copy       (fix_copy),
+    .copy_commit    (copy_commit),
+    .remap_table    (remap_table),
+    .evt_copy       (evt_copy),
+    .evt_wb         (evt_wb),
+    .remap_enable   (remap_enable),
+    .remap_policy   (remap_policy),
+    .remap_clear    (remap_clear),
+    .remap_refused  (remap_refused),
+    .remap_refused_addr      (remap_refused_addr),
+    .remap_refused_requester (remap_refused_requester),
+    .remap_pending  (remap_pending),
     .sram_clk       (sram_clk),
     .sram_a         (sram_a),
     .sram_dq        (sram_dq),
@@ -609,6 +677,7 @@ module swb_top #(
   ) u_host (
     .clk                (clk_core),
     .rst                (rst_host),
+    .rst_dev            (rst_dev_host),
     .core_ready         (~rst_host & init_done),
     .spi_sck            (spi_sck),
     .spi_cs_n           (spi_cs_n),
@@ -640,6 +709,9 @@ module swb_top #(
     .evt_syndrome       (evt_syndrome),
     .evt_requester      (evt_requester),
     .evt_slots          (evt_slots),
+    .evt_copy           (evt_copy),
+    .evt_spare          (evt_spare),
+    .evt_retire         (evt_retire),
     .init_done          (init_done),
     .scrub_passes       (scrub_passes),
     .scrub_position     (scrub_position),
@@ -655,6 +727,7 @@ module swb_top #(
     .dl_early           (dl_early),
     .dl_error           (dl_error),
     .dl_format_error    (dl_format_error),
+    .dl_refused         (dl_refused),
     .dl_frames          (dl_frames),
     .dl_evt_done        (dl_evt_done),
     .dl_evt_early       (dl_evt_early),
@@ -667,7 +740,22 @@ module swb_top #(
     .mb_ready           (mb_ready),
     .mb_done            (mb_done),
     .mb_rdata           (mb_rdata),
-    .mb_err             (mb_err)
+    .mb_err             (mb_err),
+    .links_released     (links_released),
+    .remap_enable       (remap_enable),
+    .remap_policy       (remap_policy),
+    .remap_clear        (remap_clear),
+    .remap_load         (remap_load),
+    .remap_load_index   (remap_load_index),
+    .remap_load_state   (remap_load_state),
+    .remap_load_addr    (remap_load_addr),
+    .remap_table        (remap_table),
+    .remap_pending      (remap_pending),
+    .copy_active        (copy_active),
+    .copy_commit        (copy_commit),
+    .remap_refused      (remap_refused),
+    .remap_refused_addr (remap_refused_addr),
+    .remap_refused_requester (remap_refused_requester)
   );
 
 endmodule
