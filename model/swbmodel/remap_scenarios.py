@@ -1,10 +1,11 @@
 """Scenarios of the spare-word remap, for both variants."""
 from . import ecc, files, hdlc, registers as reg, remap
+# The scenario module goes first, because it registers the others as it loads
+from .scenario import identity_checks, memory_bytes, random_bytes
 from .dl_scenarios import FIRST_FRAME_NS, Area, Sequence, describe, line_ns, payloads_of, plan
 from .downlink import DL_IRQ_BITS, dl_irq_bits, dl_status_bits
 from .load import LoadTraffic, final_reads, start_traffic
 from .reset_scenarios import PACKET_MARK, burst, scratch_train
-from .scenario import identity_checks, memory_bytes, random_bytes
 
 STUCK_MARK = "stuck"
 REMAPPED_MARK = "remapped"
@@ -12,6 +13,11 @@ TRAFFIC_MARK = "traffic"
 STUCK_AFTER_NS = 20000
 STUCK_WAIT_NS = 40000
 FIX_GAP_NS = 3000
+# The bench reaches a mark up to some microseconds away from the generator's
+# timeline, so a flip lands this long after its mark and the access that
+# should meet it comes this long after the flip
+FLIP_AFTER_NS = 5000
+FLIP_ROOM_NS = 40000
 COPY_SETTLE_NS = 10000
 SCRUB_MARGIN = 1.2
 # Frames of the host before a device reset, and one write and read of the train
@@ -78,8 +84,8 @@ def scrub_pass_ns(run):
 class Block:
     """A variant B block on downlink 0 that holds a remapped word, started after the copy."""
 
-    def __init__(self, run, rng, size):
-        area = Area(run)
+    def __init__(self, run, rng, size, start=None):
+        area = Area(run) if start is None else Area(run, start)
         sizes = [rng.randrange(size["min_bytes"], size["max_bytes"] + 1)
                  for _ in range(size["frames"])]
         self.planned = plan(run, area, rng, 0, payloads_of(rng, sizes))
@@ -132,7 +138,7 @@ def table(*used):
 
 def build_remap_v1(run, rng, size):
     links = links_of(run)
-    writer, reader = links[0], links[-1]
+    writer = links[0]
     block = Block(run, rng, size) if run.variant == "B" else None
     if block:
         word = block.word
@@ -182,9 +188,11 @@ def build_remap_v1(run, rng, size):
 
     # A flip in the spare met by a read, whose fix writes the spare
     spare = remap.SPARE_BASE
+    checker.delay(FLIP_ROOM_NS)
     checker.mark("spare_read")
-    run.flips_timed.append((checker.link, "spare_read", 5000, spare, 1 << rng.randrange(72)))
-    checker.delay(15000)
+    run.flips_timed.append((checker.link, "spare_read", FLIP_AFTER_NS, spare,
+                            1 << rng.randrange(72)))
+    checker.delay(FLIP_ROOM_NS)
     checker.read(8 * word, 8)
     checker.wait_all()
     checker.delay(FIX_GAP_NS)
@@ -192,15 +200,14 @@ def build_remap_v1(run, rng, size):
     checker.wait_all()
 
     # A flip in the spare met by the scrubber in its next pass
+    checker.delay(FLIP_ROOM_NS)
     checker.mark("spare_scrub")
-    run.flips_timed.append((checker.link, "spare_scrub", 5000, spare, 1 << rng.randrange(72)))
+    run.flips_timed.append((checker.link, "spare_scrub", FLIP_AFTER_NS, spare,
+                            1 << rng.randrange(72)))
     checker.delay(int(SCRUB_MARGIN * scrub_pass_ns(run)) + 10000)
-    checker.mark("scrubbed")
-    reader.wait_link(checker)
-    reader.delay(int(SCRUB_MARGIN * scrub_pass_ns(run)) + 20000)
-    reader.read(8 * (word - 1), 24)
-    reader.read(8 * word, 8)
-    reader.wait_all()
+    checker.read(8 * (word - 1), 24)
+    checker.read(8 * word, 8)
+    checker.wait_all()
 
     setup(run)
     run.spi_final = final_table(table((0, entry_word(word))), status_word(1),
@@ -226,14 +233,19 @@ def table_check(word):
 
 
 def build_remap_v2(run, rng, size):
+    # The bench initialises INIT_WORDS words only, so the spare keeps its old
+    # contents through the device reset. The word sits near the top of the
+    # initialised words, which the scrubber reaches long after the first
+    # write through the spare.
     links = links_of(run)
     writer = links[0]
-    block = Block(run, rng, size) if run.variant == "B" else None
+    top = memory_bytes(run) - 0x400
+    block = Block(run, rng, size, start=top) if run.variant == "B" else None
     if block:
         word = block.word
         data = block.word_bytes(word)
     else:
-        word = 0x10 + rng.randrange(0x20)
+        word = (top >> 3) + rng.randrange(0x20)
         data = random_bytes(rng, 8)
         writer.write(8 * word, data)
     writer.wait_all()
@@ -272,8 +284,10 @@ def build_remap_v2(run, rng, size):
             burst(script, rng, base, region, size["burst_characters"])
             script.mark(PACKET_MARK)
             script.delay(size["settle_ns"])
-            if kind == "device" and script is writer:
-                # memory is zero again, so the word is written through its spare first
+            if kind == "device" and script is not writer:
+                continue
+            if kind == "device":
+                # the spare is written before any read of the word
                 script.mark(PACKET_MARK)
                 script.write(8 * word, random_bytes(rng, 8))
             script.mark(PACKET_MARK)
@@ -429,9 +443,9 @@ def build_remap_v4(run, rng, size):
     for round_index in range(3):
         mark = f"flip{round_index}"
         writer.mark(mark)
-        run.flips_timed.append((0, mark, 5000, clean, 1 << rng.randrange(64)))
-        writer.delay(10000)
-        wear(writer, clean, 1)
+        run.flips_timed.append((0, mark, FLIP_AFTER_NS, clean, 1 << rng.randrange(64)))
+        writer.delay(FLIP_ROOM_NS)
+        wear(writer, clean, 1, FLIP_ROOM_NS)
     writer.delay(COPY_SETTLE_NS)
 
     # Corrected at the copy: a stuck bit
@@ -524,11 +538,12 @@ def build_remap_v5(run, rng, size):
     wear(writer, word, 1)
     writer.read(8 * word, 8)
     writer.wait_all()
+    writer.delay(FLIP_ROOM_NS)
     writer.mark("spare")
     bit = rng.randrange(72)
-    run.stuck_timed.append((0, "spare", 5000, remap.SPARE_BASE, bit,
+    run.stuck_timed.append((0, "spare", FLIP_AFTER_NS, remap.SPARE_BASE, bit,
                             against(contents[word], bit)))
-    writer.delay(15000)
+    writer.delay(FLIP_ROOM_NS)
     wear(writer, word, 1)
     writer.read(8 * word, 8)
     writer.wait_all()
@@ -641,3 +656,97 @@ REMAP_BUILDERS = {
     "remap_v5": build_remap_v5,
     "remap_load": build_remap_load,
 }
+
+
+# BAD COPIES OF THE DESIGN
+# Each copy puts one fault of the first plan into one line of rtl/. The line
+# is matched whole, and a copy whose line is not there exactly once fails.
+PLANTS = {
+    # write-backs go to the logical word, copies still to their spare
+    "V1": ("rtl/swb_sched.v",
+           "mrg_found <= dec_copy || pipe_found[LAT];",
+           "mrg_found <= dec_copy;",
+           ("remap_v1",)),
+    # the core reset clears the table
+    "V2": ("rtl/swb_sched.v",
+           "if (rst_table)",
+           "if (rst_table || rst)",
+           ("remap_v2",)),
+    # a window limit above the reserve is stored as written
+    "V3_window": ("rtl/swb_host.v",
+                  "window_limit_page[link*12 +: 12] <= access_data[23] ? RESERVE_PAGE : "
+                  "access_data[23:12];",
+                  "window_limit_page[link*12 +: 12] <= access_data[23:12];",
+                  ("remap_v3",)),
+    # the mailbox starts on a word of the reserve
+    "V3_mailbox": ("rtl/swb_host.v",
+                   "wire mb_reserve = &mb_addr[19:9];",
+                   "wire mb_reserve = 1'b0;",
+                   ("remap_v3",)),
+    # a downlink block may reach the reserve
+    "V3_downlink": ("rtl/swb_dl_dma.v",
+                    "wire past_reserve = {2'd0, base[22:3], 3'd0} + {1'b0, length} > RESERVE_BYTE;",
+                    "wire past_reserve = 1'b0;",
+                    ("remap_v3_b",)),
+    # a copy writes back only as a scrub would, so a clean copy leaves its spare
+    "V4": ("rtl/swb_sched.v",
+           "wire          dec_wb   = dec_ref ? 1'b0 : dec_copy ? 1'b1 :",
+           "wire          dec_wb   = dec_ref ? 1'b0 :",
+           ("remap_v4",)),
+    # a re-copy leaves the old spare in use, a second entry for the word
+    "V5": ("rtl/swb_sched.v",
+           "copy_retire <= {sel_found, sel_spare};",
+           "copy_retire <= {1'b0, sel_spare};",
+           ("remap_v5",)),
+}
+
+
+def plant_copy(name, out, source):
+    """Copy ``source`` to ``out`` with the fault ``name``. Returns a problem or None."""
+    import shutil
+    from pathlib import Path
+    path, before, after, _ = PLANTS[name]
+    out = Path(out)
+    if out.exists():
+        shutil.rmtree(out)
+    shutil.copytree(source, out)
+    target = out / Path(path).name
+    lines = target.read_text().split("\n")
+    found = [i for i, line in enumerate(lines) if line.strip() == before]
+    if len(found) != 1:
+        return f"{path}: the line to change is there {len(found)} times"
+    index = found[0]
+    indent = lines[index][:len(lines[index]) - len(lines[index].lstrip())]
+    lines[index] = indent + after
+    target.write_text("\n".join(lines))
+    return None
+
+
+def main(argv=None):
+    import argparse
+    from pathlib import Path
+    parser = argparse.ArgumentParser(prog="python3 -m swbmodel.remap_scenarios",
+                                     description="bad copies of the design for the remap scenarios")
+    sub = parser.add_subparsers(dest="command", required=True)
+    sub.add_parser("plants", help="list NAME:SCENARIO pairs")
+    copy = sub.add_parser("plant", help="copy rtl/ with one fault")
+    copy.add_argument("name", choices=sorted(PLANTS))
+    copy.add_argument("out")
+    copy.add_argument("--source", default=Path(__file__).resolve().parents[2] / "rtl")
+    args = parser.parse_args(argv)
+    if args.command == "plants":
+        for name, (_, _, _, scenarios) in sorted(PLANTS.items()):
+            for scenario_name in scenarios:
+                print(f"{name}:{scenario_name}")
+        return 0
+    problem = plant_copy(args.name, args.out, args.source)
+    if problem:
+        print(f"FAIL plant {args.name}: {problem}")
+        return 1
+    print(f"{args.out}: {PLANTS[args.name][0]} with fault {args.name}")
+    return 0
+
+
+if __name__ == "__main__":
+    import sys
+    sys.exit(main())
