@@ -704,11 +704,17 @@ module swb_sched #(
   reg          enc_copy, enc_refused;
   reg [19:0]   enc_phys;                  // write-back target
   reg [63:0]   mrg_word, enc_word;
+  reg [63:0]   mrg_raw;                   // word as read, for a marked copy
   reg [7:0]    enc_check;
   wire [7:0]   mrg_check;
 
+  // A copy of an uncorrectable word with a mask that is not full is written
+  // as read and marked. The choice is made here rather than in the merge at
+  // DEC, which would put the entry's full mask in front of every byte lane.
+  wire [63:0] mrg_final = mrg_mark ? mrg_raw : mrg_word;
+
   swb_secded_enc #(.K(64), .R(8)) u_wb_enc (
-    .data  (mrg_word),
+    .data  (mrg_final),
     .check (mrg_check)
   );
 
@@ -786,13 +792,10 @@ module swb_sched #(
   wire          dec_wb   = dec_ref ? 1'b0 : dec_copy ? 1'b1 :
                            dec_ue ? dec_full : (|dec_mask || rd_status == 2'd1);
 
-  // A copy of an uncorrectable word keeps the word as read and marks it.
-  wire          dec_mark = dec_copy && dec_lost;
-
   reg [63:0] merged;
   always @*
     for (i = 0; i < 8; i = i + 1)
-      merged[8*i +: 8] = (dec_mask[i] && !dec_mark) ? dec_data[8*i +: 8] : rd_data[8*i +: 8];
+      merged[8*i +: 8] = dec_mask[i] ? dec_data[8*i +: 8] : rd_data[8*i +: 8];
 
   always @(posedge clk)
     if (rst) begin
@@ -811,13 +814,14 @@ module swb_sched #(
     mrg_found <= dec_copy || pipe_found[LAT];
     mrg_spare <= dec_copy ? copy_spare : pipe_spare[LAT];
     mrg_copy  <= dec_rmw && dec_copy;
-    mrg_mark  <= dec_mark;
+    mrg_mark  <= dec_copy && dec_lost;
+    mrg_raw   <= rd_data;
     mrg_refused <= dec_ref;
     enc_wb    <= mrg_wb;
     enc_ent   <= mrg_ent;
     enc_addr  <= mrg_addr;
     enc_phys  <= {mrg_addr[19:4] | {16{mrg_found}}, mrg_found ? mrg_spare : mrg_addr[3:0]};
-    enc_word  <= mrg_word;
+    enc_word  <= mrg_final;
     enc_check <= mrg_check ^ {1'b0, {7{mrg_mark}}};
     enc_copy  <= mrg_copy;
     enc_refused <= mrg_refused;
@@ -968,17 +972,18 @@ module swb_sched #(
       copy_retire <= {sel_found, sel_spare};
     end
 
+  // A commit and a load share one data path, the host never loads during a copy.
+  wire        table_commit = !rst && commit_now && !enc_refused;
+  wire [19:0] table_word   = table_commit ? enc_addr : remap_load_addr;
+
   always @(posedge clk)
     for (n_tab = 0; n_tab < 16; n_tab = n_tab + 1)
       if (rst_table)
         table_entry[n_tab] <= 22'd0;
-      else if (!rst && commit_now && !enc_refused) begin
-        if (n_tab[3:0] == copy_spare)
-          table_entry[n_tab] <= {S_IN_USE, enc_addr};
-        else if (copy_retire[4] && n_tab[3:0] == copy_retire[3:0])
-          table_entry[n_tab] <= {S_RETIRED, enc_addr};
-      end else if (remap_load && n_tab[3:0] == remap_load_index)
-        table_entry[n_tab] <= {remap_load_state, remap_load_addr};
+      else if (table_commit ? n_tab[3:0] == copy_spare : remap_load && n_tab[3:0] == remap_load_index)
+        table_entry[n_tab] <= {table_commit ? S_IN_USE : remap_load_state, table_word};
+      else if (table_commit && copy_retire[4] && n_tab[3:0] == copy_retire[3:0])
+        table_entry[n_tab] <= {S_RETIRED, table_word};
 
 `ifdef SWB_SIM
   // ISSUE TRACE
