@@ -260,6 +260,66 @@ The lock loss reaches inside ``swb_top``, so a netlist run, compiled with
 ``SWB_NETLIST``, leaves it out. The scenarios ``reset_device``,
 ``reset_pll1`` and ``reset_pll2`` set them (see the model note).
 
+Remap
+-----
+
+Both images carry the spare-word remap, and every scenario runs on it. The
+links stay in ErrorReset after the initialisation until the host sets
+``REMAP_CONTROL`` bit 1. Every generated SPI script therefore polls
+``STATUS`` for the initialised bit and then writes ``REMAP_CONTROL`` with 2,
+which releases the links and leaves the policy off. A scenario with a device
+reset polls and writes it again once the memory is initialised anew
+(``reset_device``, ``load_reset_device``, ``dl_reset_device``). The emulator
+holds its links the same way.
+
+The scheduler writes the physical word of every access into the issue trace,
+and adds the commit of a copy (``M``) and the host's table loads (``T``).
+The checker rebuilds the table from those records, keeps it through a core
+reset and clears it at a device reset, which it recognises by the
+initialisation that opens the next epoch. Against that table it checks:
+
+- the physical word of every read, full write, write-back and retirement,
+  which must be the table's translation at the grant. A copy writes back
+  to the lowest spare that was free at its grant, and its commit must name
+  that spare, the word and the spare it retires,
+- the SRAM log at physical words and the data at logical words, so a
+  partial write of a remapped word must read and write its spare (V1),
+- a copy's write-back in every case, with the merged word re-encoded, or the
+  word as read with its check bits XORed with 0x7F when it was
+  uncorrectable and the mask not full (V4),
+- no word in two spares and no access hitting two (V5), one copy at a time,
+  and a load only before the first link grant of its epoch, with no copy
+  waiting or in flight. Each load must match a ``REMAP_ENTRY`` write of the
+  script,
+- an access to the reserve decodes as refused (``R``), writes nothing and
+  never reaches the pins, a read returns the error trailer and a write
+  status 0x10,
+- log kinds 4 and 6 with the spare fields, kind 7 for a refused decode and
+  kind 5 for the policy's refusals, and the copy's decode in the EDAC
+  counters. The kind 5 entries come some cycles after the decode that
+  caused them, so they are matched in their own order,
+- at the end, the SRAM image at every physical word, spares included. A word
+  that its spare replaced and a retired spare hold stale data, and only
+  their stored word is compared.
+
+The checker predicts the policy with the model's own rules. It feeds the
+decodes of the trace, in trace order, to the model's candidate logic, with
+the table of the trace and the ``REMAP_CONTROL`` and ``REMAP_POLICY`` writes
+of the script placed in bench time through ``sram.tim``. A write that
+changes the policy within 2 µs of a decode that it decides fails
+``remap.policy_timing``, since their order is not known. A copy that the
+policy does not give, or gives for another word first, fails the run, and so
+does one that the policy gives and that is not granted within 4,000 cycles.
+The cycle of a copy depends on the fix port and the waiting queue and is
+free, so the checker compares only the order and the words of the copies.
+A waiting copy counts against the free spares from its request to its
+commit.
+
+Final reads of ``REMAP_STATUS`` (bit 16 left out), ``REMAP_ENTRY(j)`` and
+``IRQ_STATUS`` bits 24 to 26 are compared with the table and the events at
+the middle of their frame, and an event within 2 µs of that time allows
+either value.
+
 Variant B scenarios
 -------------------
 
@@ -289,12 +349,14 @@ in CI (``vb-top``) and the long ones at a release (``vb-long``).
      - the shortest and longest frame, back-to-back blocks, both downlinks at
        once, the line fed without a gap
    * - ``dl_wrap``
-     - downlink 0 reads from 32 bytes (96 at release size) below the top of
-       memory across address 0. The mailbox writes its top words, and the
-       start follows the read of ``MB_CONTROL`` that shows the last one done.
-       Link 1 writes downlink 1's block, whose start lands a few microseconds
-       after that reply, and the mailbox its last word
-     - wrapping reads, and blocks read with their new values
+     - the mailbox writes the top four words of memory (12 at release size),
+       then downlink 0 is started on a block 32 bytes (96) below the top that
+       would wrap across address 0, and on one that crosses into the reserve
+       by one word. Link 1 writes downlink 1's block, whose start lands a few
+       microseconds after that reply, and the mailbox its last word
+     - every access to the reserve refused (``MB_CONTROL`` bit 19,
+       ``DL_STATUS`` 0x20 and the error interrupt, no read), and a block read
+       with its new values
    * - ``dl_stop_phase``
      - four rounds with the stop input on downlink 0 and a host stop on
        downlink 1, aimed at the middle of frame 2, the middle of the last
