@@ -939,7 +939,8 @@ module tb_host;
       expect_reg(REMAP_STATUS, 32'h0102_030D);
       expect_log({1'b0, 3'd5, 8'h00, 20'h0BEEF}, {16'd0, 8'd0, 3'd0, 5'd13 + 5'd3});
 
-      // a refusal meeting a decoder event and a dropped packet: event, refusal, drop
+      // A refusal and a dropped packet wait behind three decoder events, so
+      // both are pending together: event, refusal, drop.
       @(negedge clk_core);
       evt_valid = 1'b1;
       evt_status = 2'd1;
@@ -954,9 +955,11 @@ module tb_host;
       @(negedge clk_core);
       remap_refused = 1'b0;
       evt_drop = 8'd0;
+      repeat (2) @(negedge clk_core);
       evt_valid = 1'b0;
-      expect_reg(LOG_COUNT, 32'd3);
-      expect_log({1'b0, 3'd1, 8'h21, 20'h00777}, {16'd0, 8'd0, 3'd0, 5'd10});
+      expect_reg(LOG_COUNT, 32'd5);
+      repeat (3)
+        expect_log({1'b0, 3'd1, 8'h21, 20'h00777}, {16'd0, 8'd0, 3'd0, 5'd10});
       expect_log({1'b0, 3'd5, 8'h00, 20'h00888}, {16'd0, 8'd0, 3'd0, 5'd12});
       expect_log({1'b0, 3'd3, 8'h00, 20'h00000}, 32'd4);
       expect_reg(REMAP_STATUS, 32'h0202_030D);
