@@ -7,7 +7,7 @@ SRAM_TB    := tb/unit/sram/tb_sram.v tb/unit/sram/nobl_sram.v
 SRAM_SRC   ?= rtl
 SRAM_SEEDS ?= 1 2 3
 
-.PHONY: sram-lint sram-test sram-plant sram-top-plant sram-ooc sram-io sram-resets
+.PHONY: sram-lint sram-test sram-policy sram-plant sram-top-plant sram-ooc sram-io sram-resets
 
 sram-lint:
 	verilator --lint-only -Wall -Irtl tb/unit/sram/lint.vlt --top-module swb_sram \
@@ -19,7 +19,7 @@ sram-lint:
 SRAM_CORNERS ?= T_CO=3000,T_FLIGHT=500 T_CO=5000,T_FLIGHT=700 SKEW=-200,T_FLIGHT=700 LATENCY=7
 SRAM_SIM      = $(SRAM_TB) $(patsubst rtl/%,$(SRAM_SRC)/%,$(SRAM_RTL) rtl/sim/ODDRX1F.v)
 
-sram-test:
+sram-test: sram-policy
 	mkdir -p $(SRAM_BUILD)/sim
 	iverilog -g2012 -Wall -Wno-timescale -I$(SRAM_SRC) -o $(SRAM_BUILD)/sim/tb_sram.vvp $(SRAM_SIM)
 	for seed in $(SRAM_SEEDS); do \
@@ -46,6 +46,30 @@ sram-test:
 	  others=$$(grep 'ERROR' $$log | grep -v -c '^ERROR bus contention at the SRAM pins'); \
 	  echo "read after write: $$warnings warnings, $$contentions contentions, $$others other errors"; \
 	  grep -q '^FAIL tb_sram' $$log && [ $$warnings -gt 0 ] && [ $$warnings -eq $$contentions ] && [ $$others -eq 0 ]
+
+# Remap policy of swb_sram_core against the model (check_policy.py), both
+# variants side by side. The testbench's own errors and the replay of its
+# trace must both pass.
+POLICY_RTL  = $(patsubst rtl/%,$(SRAM_SRC)/%,$(SRAM_CORE))
+POLICY_SEED ?= 1
+
+sram-policy:
+	mkdir -p $(SRAM_BUILD)/policy
+	for variant in A B; do \
+	  iverilog -g2012 -Wno-timescale -I$(SRAM_SRC) -Ptb_policy.VARIANT=\"$$variant\" \
+	    -o $(SRAM_BUILD)/policy/tb_$$variant.vvp tb/unit/sram/tb_policy.v $(POLICY_RTL) || exit 1; \
+	done
+	for variant in A B; do \
+	  vvp -n $(SRAM_BUILD)/policy/tb_$$variant.vvp +seed=$(POLICY_SEED) \
+	    +trace=$(SRAM_BUILD)/policy/$$variant.trc > $(SRAM_BUILD)/policy/$$variant.log 2>&1 & \
+	done; wait
+	status=0; for variant in A B; do \
+	  log=$(SRAM_BUILD)/policy/$$variant.log; grep -E '^(ERROR|PASS|FAIL)' $$log | head -5; \
+	  grep -q '^PASS tb_policy' $$log || status=1; \
+	  $(PYTHON) tb/unit/sram/check_policy.py $(SRAM_BUILD)/policy/$$variant.trc \
+	    > $(SRAM_BUILD)/policy/$$variant.check 2>&1 || status=1; \
+	  grep -v '^pass' $(SRAM_BUILD)/policy/$$variant.check; \
+	done; exit $$status
 
 # Every planted bug must make sram-test fail.
 sram-plant:

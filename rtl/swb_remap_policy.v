@@ -166,13 +166,14 @@ module swb_remap_policy #(
   // COMPARE
   // The table seen here is the one before the update of the event ahead,
   // which the apply stage corrects with cmp_same and the last_* registers.
+  // A commit counts before the events of its own cycle.
   reg [7:0] match;
   reg       waiting;
 
   always @* begin
     for (m = 0; m < 8; m = m + 1)
       match[m] = valid_now[m] && addr_now[m] == in_addr;
-    waiting = active && active_addr == in_addr || store && store_addr == in_addr;
+    waiting = active && !in_commit && active_addr == in_addr || store && store_addr == in_addr;
     for (m = 0; m < 16; m = m + 1)
       if (wait_valid[m] && wait_addr[m] == in_addr)
         waiting = 1'b1;
