@@ -48,8 +48,9 @@ Modules
    * - ``reset_scenarios``, ``resets``
      - scenarios with one reset alone in mid-traffic, and the checks of what
        each reset keeps and loses
-   * - ``remap``
-     - the spare-word remap of remap builds at the level of word accesses
+   * - ``remap``, ``remap_check``
+     - the spare-word remap at the level of word accesses, and the checks of
+       a run's copies, table loads and remap registers
 
 The column test compares ``ecc.hsiao_columns`` with ``rtl/swb_secded_cols.vh``,
 so the model and the RTL tables are derived separately.
@@ -61,9 +62,10 @@ to physical words and its tests read the image there. A read-modify-write is
 opened and closed in two calls, which lets a test interleave two of them on
 one physical word. ``PLAN_FAULTS`` switches on the first plan's behaviour,
 one review finding (V1 to V5) each, and ``tests/test_model_remap.py``
-requires every review case to pass on the model and fail with its fault. The
-remap is not built, so the model writes no testbench files and the checker
-does not read remap runs.
+requires every review case to pass on the model and fail with its fault.
+``remap_check`` feeds the decodes of a run's trace to the same policy code to
+predict its copies and refusals, and checks the remap registers that the
+host reads at the end.
 
 Use
 ---
@@ -396,6 +398,13 @@ below is counted once for every time it is applied.
        decodes in order (address, syndrome, kind, requester, slots with a
        word in the entry), dropped-packet entries per link, discard, data CRC
        and drop counts of ``PORT_ERRORS`` from the scripts
+   * - ``remap.*``
+     - every access at the physical word that the table replayed from the
+       trace gives, a copy's write-back to its new spare with the merged or
+       marked word, its commit, one entry per word, loads only before the
+       links start, accesses to the reserve refused and never at the pins,
+       the policy's copies in order and its refusals, and the final remap
+       registers (see the bench note, Remap)
    * - ``image.*``, ``flips.applied``
      - ``sram.img`` lists exactly the written words, each equal to the
        replay, no word left with a single flip, clean words equal to the last
