@@ -3,7 +3,7 @@ from . import ecc, files, hdlc, registers as reg, remap
 # The scenario module goes first, because it registers the others as it loads
 from .scenario import identity_checks, memory_bytes, random_bytes
 from .dl_scenarios import FIRST_FRAME_NS, Area, Sequence, describe, line_ns, payloads_of, plan
-from .downlink import DL_IRQ_BITS, dl_irq_bits, dl_status_bits
+from .downlink import DL_IRQ_BITS, add_block, dl_irq_bits, dl_status_bits
 from .load import LoadTraffic, final_reads, start_traffic
 from .reset_scenarios import PACKET_MARK, burst, scratch_train
 
@@ -170,6 +170,8 @@ def build_remap_v1(run, rng, size):
     previous = writer
     for script in writers:
         script.wait_link(previous)
+        if block and previous is writer:
+            script.delay(block_wait_ns(run, size))
         script.masked(8 * word, [(1 << rng.randrange(8), random_bytes(rng, 8))])
         script.wait_all()
         script.read(8 * word, 8)
@@ -378,10 +380,8 @@ def build_remap_v3(run, rng, size):
         sequence = Sequence()
         area = Area(run)
         for downlink, base, length in ((0, limit, 64), (1, 0x7FFF00, 0x200)):
-            planned = plan(run, area, rng, downlink, [random_bytes(rng, 16)])
             sequence.start(downlink, base, length)
-            entry = describe(run, planned, "complete")
-            entry.update(base=base, length=length, refused=True)
+            add_block(run, downlink, base, bytes(length), length, "reserve")
             sequence.read(reg.downlink_register(downlink, reg.DL_STATUS), remap.DL_REFUSED)
         sequence.read(reg.IRQ_STATUS, dl_irq_bits(0, "error") | dl_irq_bits(1, "error"))
         sequence.write(reg.IRQ_STATUS, DL_IRQ_BITS)
