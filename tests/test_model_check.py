@@ -613,6 +613,46 @@ def test_read_stream_out_of_order():
     assert "order.read_stream" in checks.failed
 
 
+def reads_of(link, spans, at_risk):
+    commands = []
+    for position, ((address, length), risk) in enumerate(zip(spans, at_risk)):
+        raw = pk.read_command(0xFE, 0, position, address, length)
+        commands.append(check.Command(link, position, bridge.evaluate(raw, pk.EOP,
+                                                                        bridge.PortConfig()), risk))
+    return commands
+
+
+class StreamWord:
+    def __init__(self, address, line):
+        self.address, self.line, self.index = address, line, line
+
+
+def test_read_at_risk_that_issued_nothing_beside_a_later_read_of_its_words():
+    # reset_link of 41e115c: a read cut by the link reset and a read after it of the same
+    # words; the trace shows only the later one
+    commands = reads_of(6, [(0x40, 16), (0x80, 8), (0x40, 16), (0x50, 8)],
+                        [True, True, False, False])
+    stream = [StreamWord(a, n) for n, a in enumerate((8, 9, 10))]
+    checks = check.Checks()
+    check.match_stream("read", commands, stream, checks, check.same_read)
+    assert checks.ok, checks.messages
+    assert [len(c.words) for c in commands] == [0, 0, 2, 1]
+
+    # the same trace without the later read's last word still fails
+    commands = reads_of(6, [(0x40, 16), (0x80, 8), (0x40, 16), (0x50, 8)],
+                        [True, True, False, False])
+    checks = check.Checks()
+    check.match_stream("read", commands, stream[:2], checks, check.same_read)
+    assert "order.read_complete" in checks.failed
+
+    # and one out of order among commands not at risk
+    commands = reads_of(6, [(0x40, 16), (0x50, 8)], [False, False])
+    checks = check.Checks()
+    check.match_stream("read", commands, [StreamWord(a, n) for n, a in enumerate((8, 10, 9))],
+                       checks, check.same_read)
+    assert "order.read_stream" in checks.failed
+
+
 def test_command_issued_before_the_reply_it_waited_for():
     first = check.Command(1, 0, None, False)
     second = check.Command(0, 1, None, False, after=[(1, 1)])

@@ -162,30 +162,74 @@ def program(link, records, config):
 
 # PROGRAM ORDER
 
+MATCH_RETRIES = 1000
+
+
+def assign_stream(commands, stream, same):
+    """Words of the stream per command, in program order, and the first failure.
+
+    A command at risk takes a prefix of its words, possibly none. When taking
+    them leads to a failure, the words may belong to a later command with the
+    same addresses, so the most recent at-risk command that started is skipped
+    and the walk tried again.
+    """
+    counts = [0] * len(commands)
+    position = index = 0
+    starts, tried, first_failure = [], set(), None
+    for _ in range(MATCH_RETRIES):
+        failure = None
+        while index < len(stream):
+            while position < len(commands) and \
+                    counts[position] == len(commands[position].expected_words):
+                position += 1
+            if position == len(commands):
+                failure = ("extra", index, None)
+                break
+            command = commands[position]
+            if same(stream[index], command.expected_words[counts[position]]):
+                if counts[position] == 0 and command.at_risk and (position, index) not in tried:
+                    starts.append((position, index, list(counts)))
+                counts[position] += 1
+                index += 1
+            elif command.at_risk:
+                position += 1
+            else:
+                failure = ("stream", index, position)
+                break
+        if failure is None:
+            return counts, position, None
+        first_failure = first_failure or (failure, list(counts), position)
+        if not starts:
+            break
+        position, index, counts = starts.pop()
+        tried.add((position, index))
+        position += 1
+    failure, counts, position = first_failure
+    return counts, position, failure
+
+
 def match_stream(name, commands, stream, checks, same):
     """Assign issued words to commands in program order, prefixes only for commands at risk."""
-    position, index = 0, 0
-    while index < len(stream):
-        while position < len(commands) and commands[position].complete:
-            position += 1
-        if position == len(commands):
-            checks.fail(f"order.{name}_extra", f"trace line {stream[index].line}: word "
-                                               f"{stream[index].address:05x} matches no command")
-            return
-        command = commands[position]
-        event, expected = stream[index], command.expected_words[len(command.words)]
-        if same(event, expected):
-            command.words.append(event)
-            index += 1
-            checks.expect(f"order.{name}_stream", True, "")
-        elif command.at_risk:
-            position += 1
+    counts, position, failure = assign_stream(commands, stream, same)
+    index = 0
+    for command, count in zip(commands, counts):
+        command.words.extend(stream[index:index + count])
+        index += count
+    checks.passed[f"order.{name}_stream"] += index
+    if failure is not None:
+        kind, index, at = failure
+        event = stream[index]
+        if kind == "extra":
+            checks.fail(f"order.{name}_extra", f"trace line {event.line}: word "
+                                               f"{event.address:05x} matches no command")
         else:
+            command = commands[at]
+            expected = command.expected_words[counts[at]]
             checks.fail(f"order.{name}_stream",
                         f"link {command.link}: trace line {event.line} issues word "
                         f"{event.address:05x}, program order expects word {expected.address:05x} "
                         f"of the command at script record {command.position + 1}")
-            return
+        return
     for command in commands[position:]:
         if command.words or not command.at_risk:
             checks.expect(f"order.{name}_complete", command.complete,
