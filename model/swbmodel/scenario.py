@@ -614,3 +614,7 @@ BUILDERS.update(LOAD_BUILDERS)
 from .stuck import STUCK_BUILDERS  # noqa: E402
 
 BUILDERS.update(STUCK_BUILDERS)
+
+from .remap_scenarios import REMAP_BUILDERS  # noqa: E402
+
+BUILDERS.update(REMAP_BUILDERS)
