@@ -35,7 +35,7 @@ module swb_remap_policy #(
 
   localparam integer SCRUB_LAST = SCRUB_WORDS - 1;
 
-  integer i, j, s, m, k, e, r, c, q;
+  integer i, j, s, m, k, a, e, r, c, q;
 
   // CYCLE TIMER
   // Counts from the device reset only, so tick boundaries survive a core reset.
@@ -122,7 +122,6 @@ module swb_remap_policy #(
   reg [19:0] late_addr;
 
   reg [7:0]  valid_now;
-  reg [19:0] addr_now  [0:7];
   reg [3:0]  count_now [0:7];
   reg [7:0]  armed_now;
   reg [7:0]  age_now   [0:7];
@@ -134,20 +133,29 @@ module swb_remap_policy #(
   always @* begin
     for (i = 0; i < 8; i = i + 1) begin
       valid_now[i]   = late_track[i] ? late_keep : cand_valid[i];
-      addr_now[i]    = late_track[i] ? late_addr : cand_addr[i];
       count_now[i]   = late_track[i] ? 4'd1 : cand_count[i];
       armed_now[i]   = late_track[i] ? late_armed : cand_armed[i];
       age_now[i]     = late_track[i] ? {7'd0, late_tick} : cand_age[i];
       expired_now[i] = late_track[i] ? late_expired : expired[i];
     end
+    // Only the upper triangle is kept, since each relation is antisymmetric
+    // between valid entries.
     for (i = 0; i < 8; i = i + 1)
-      for (j = 0; j < 8; j = j + 1) begin
+      for (j = i + 1; j < 8; j = j + 1) begin
         older_now[i][j] = late_track[i] ? 1'b0 : late_track[j] ? 1'b1 : older[i][j];
         ahead_now[i][j] = late_append && late_track[i] ? 1'b0 :
                           late_append && late_track[j] ? 1'b1 : ahead[i][j];
         lower_now[i][j] = late_track[i] ? cand_count[j] > 4'd1 :
                           late_track[j] ? cand_count[i] <= 4'd1 : lower[i][j];
+        older_now[j][i] = !older_now[i][j];
+        ahead_now[j][i] = !ahead_now[i][j];
+        lower_now[j][i] = !lower_now[i][j];
       end
+    for (i = 0; i < 8; i = i + 1) begin
+      older_now[i][i] = 1'b0;
+      ahead_now[i][i] = 1'b0;
+      lower_now[i][i] = 1'b0;
+    end
   end
 
   // WAITING COPIES
@@ -172,7 +180,8 @@ module swb_remap_policy #(
 
   always @* begin
     for (m = 0; m < 8; m = m + 1)
-      match[m] = valid_now[m] && addr_now[m] == in_addr;
+      match[m] = late_track[m] ? late_keep && late_addr == in_addr :
+                                 cand_valid[m] && cand_addr[m] == in_addr;
     waiting = active && !in_commit && active_addr == in_addr || store && store_addr == in_addr;
     for (m = 0; m < 16; m = m + 1)
       if (wait_valid[m] && wait_addr[m] == in_addr)
@@ -319,21 +328,26 @@ module swb_remap_policy #(
   end
 
   // CANDIDATE UPDATE
+  reg [7:0] age_next [0:7];
+
+  always @* begin
+    for (a = 0; a < 8; a = a + 1)
+      if (write_hit[a] && stale[a])
+        age_next[a] = {7'd0, tick};
+      else if (tick && age_now[a] != 8'hff)
+        age_next[a] = age_now[a] + 8'd1;
+      else
+        age_next[a] = age_now[a];
+  end
+
   always @(posedge clk)
     for (e = 0; e < 8; e = e + 1) begin
-      cand_addr[e]  <= addr_now[e];
+      if (late_track[e])
+        cand_addr[e] <= late_addr;
       cand_count[e] <= write_hit[e] ? hit_next[e] : count_now[e];
       cand_armed[e] <= write_armed[e] ? rearm : armed_now[e];
-      if (write_hit[e] && stale[e]) begin
-        cand_age[e] <= {7'd0, tick};
-        expired[e]  <= window == 8'd1 && tick;
-      end else if (tick && age_now[e] != 8'hff) begin
-        cand_age[e] <= age_now[e] + 8'd1;
-        expired[e]  <= window != 8'd0 && age_now[e] + 8'd1 >= window;
-      end else begin
-        cand_age[e] <= age_now[e];
-        expired[e]  <= window != 8'd0 && age_now[e] >= window;
-      end
+      cand_age[e] <= age_next[e];
+      expired[e]  <= window != 8'd0 && age_next[e] >= window;
     end
 
   always @(posedge clk)
@@ -362,7 +376,7 @@ module swb_remap_policy #(
   // row and column of a counted entry change in lower.
   always @(posedge clk)
     for (r = 0; r < 8; r = r + 1)
-      for (c = 0; c < 8; c = c + 1) begin
+      for (c = r + 1; c < 8; c = c + 1) begin
         older[r][c] <= older_now[r][c];
         ahead[r][c] <= ahead_now[r][c];
         if (write_hit[r] && stale[r])

@@ -3,34 +3,65 @@ set -u
 work=$1
 mkdir -p "$work"
 
+# file#text#replacement[#target], with \n in the texts for a line break.
+# The target defaults to sram-test.
 mutants=(
-  "swb_sram_io.v|dq_out <= wdata_2;|dq_out <= wdata_1;"
-  "swb_sram_io.v|drive_2 <= drive_1;|drive_2 <= drive_1 & ~rst_any;"
-  "swb_sram_io.v|oe_n_reg <= drive_2;|oe_n_reg <= 1'b0;"
-  "swb_sram_core.v|acc_valid & ~acc_write}|acc_valid}"
-  "swb_scrub.v|timer <= timer + 1'b1;|timer <= timer + 2'd2;"
-  "swb_fixq.v|candidate && !same_tail && (!full|candidate && (!full"
-  "swb_sram.v|write_before <= acc_valid & acc_write & ~(rst|write_before <= acc_valid & acc_write & (rst"
+  "swb_sram_io.v#dq_out <= wdata_2;#dq_out <= wdata_1;"
+  "swb_sram_io.v#drive_2 <= drive_1;#drive_2 <= drive_1 & ~rst_any;"
+  "swb_sram_io.v#oe_n_reg <= drive_2;#oe_n_reg <= 1'b0;"
+  "swb_sram_core.v#acc_valid & ~acc_write}#acc_valid}"
+  "swb_scrub.v#timer <= timer + 1'b1;#timer <= timer + 2'd2;"
+  "swb_fixq.v#candidate && !same_tail && (!full#candidate && (!full"
+  "swb_sram.v#write_before <= acc_valid & acc_write & ~(rst#write_before <= acc_valid & acc_write & (rst"
+
+  # remap policy
+  "swb_remap_policy.v#armed_now[i] && count_now[i] >= cmp_below#armed_now[i] && count_now[i] > cmp_below#sram-policy"
+  "swb_remap_policy.v#rearm  = cmp_valid && cmp_wb &&#rearm  = cmp_valid &&#sram-policy"
+  "swb_remap_policy.v#from_downlink = VARIANT == \"B\" &&#from_downlink = 1'b0 &&#sram-policy"
+  "swb_remap_policy.v#expired[e]  <= window != 8'd0 && age_next[e] >= window;#expired[e]  <= window != 8'd0 && age_next[e] > window;#sram-policy"
+  "swb_remap_policy.v#if (!lower_now[i][j])#if (lower_now[i][j])#sram-policy"
+  "swb_remap_policy.v#if (stale[j] && ahead_now[j][i])#if (1'b0 && ahead_now[j][i])#sram-policy"
+  "swb_remap_policy.v#cmp_free > wait_count + store + active#cmp_free > active#sram-policy"
+  "swb_remap_policy.v#if (wait_valid[m] && wait_addr[m] == in_addr)#if (1'b0 && wait_addr[m] == in_addr)#sram-policy"
+  "swb_remap_policy.v#(cmp_same ? last_entry : 8'd0)#8'd0#sram-policy"
+  "swb_remap_policy.v#copy_valid <= |wait_valid && !active && !copy_taken;#copy_valid <= |wait_valid && !copy_taken;#sram-policy"
+  "swb_fixq.v#offer_copy <= copy_valid && (empty || fix_ready);#offer_copy <= copy_valid && empty;#sram-policy"
+  "swb_remap_policy.v#      wait_count <= 5'd0;#      wait_count <= wait_count;#sram-policy"
+  "swb_remap_policy.v#    if (rst || cmp_clear)\n      cand_valid <= 8'd0;#    if (rst)\n      cand_valid <= 8'd0;#sram-policy"
+  "swb_remap_policy.v#in_addr == SCRUB_LAST[19:0]#in_addr == 20'd0#sram-policy"
+  "swb_remap_policy.v#in_timer_tick <= &timer;#in_timer_tick <= &timer[TIMER_BITS-2:0];#sram-policy"
+  "swb_remap_policy.v#in_valid && in_enable && !in_copy &&#in_valid && in_enable &&#sram-policy"
+  "swb_remap_policy.v#in_valid && in_enable && !in_copy &&#in_valid && !in_copy &&#sram-policy"
+  "swb_remap_policy.v#active && !in_commit && active_addr == in_addr#active && active_addr == in_addr#sram-policy"
 )
 
+# PLANTS (for example "7 8 9") runs a subset.
 missed=0
-for index in "${!mutants[@]}"; do
-  IFS='|' read -r file before after <<< "${mutants[$index]}"
+for index in ${PLANTS:-${!mutants[@]}}; do
+  IFS='#' read -r file before after target <<< "${mutants[$index]}"
+  target=${target:-sram-test}
   copy="$work/m$index"
   rm -rf "$copy"
   cp -r rtl "$copy"
-  python3 -c 'import sys; p, a, b = sys.argv[1:]; s = open(p).read(); open(p, "w").write(s.replace(a, b, 1))' \
-    "$copy/$file" "$before" "$after"
+  python3 -c 'import sys
+p, a, b = sys.argv[1:]
+a, b = (t.replace("\\n", "\n") for t in (a, b))
+s = open(p).read()
+open(p, "w").write(s.replace(a, b, 1))' "$copy/$file" "$before" "$after"
   if cmp -s "rtl/$file" "$copy/$file"; then
     echo "plant $index: pattern not found in $file"
     missed=1
     continue
   fi
-  if make -s sram-test SRAM_SRC="$copy" SRAM_SEEDS=1 SRAM_BUILD="$work/b$index" > "$work/m$index.log" 2>&1; then
-    echo "plant $index ($file): NOT caught"
+  if make -s "$target" SRAM_SRC="$copy" SRAM_SEEDS=1 SRAM_BUILD="$work/b$index" > "$work/m$index.log" 2>&1; then
+    echo "plant $index ($file): NOT caught by $target"
     missed=1
   else
-    echo "plant $index ($file): caught, $(grep -m1 -h -E 'ERROR|FAIL' "$work/b$index/sim/seed1.log" "$work/m$index.log")"
+    found=$(grep -m1 -h -E '^(ERROR|FAIL [^c]|  )' "$work/b$index/sim/seed1.log" \
+      "$work/b$index/policy/A.log" "$work/b$index/policy/A.check" \
+      "$work/b$index/policy/B.log" "$work/b$index/policy/B.check" "$work/m$index.log" 2>/dev/null \
+      | head -1)
+    echo "plant $index ($file): caught by $target, ${found:0:160}"
   fi
 done
 exit $missed

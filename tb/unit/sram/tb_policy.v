@@ -417,6 +417,13 @@ module tb_policy #(
     event_at(20'h00110, 2'd1, 5'd16, 1'b1);
     snapshot;
     drain;
+    remap_policy = POLICY_RESET & ~20'hff0 | 20'h10;
+    event_at(20'h00120, 2'd1, 5'd16, 1'b1);
+    event_at(SCRUB_LAST, 2'd0, 5'd16, 1'b0);
+    event_at(20'h00120, 2'd1, 5'd16, 1'b1);
+    event_at(SCRUB_LAST, 2'd0, 5'd16, 1'b0);
+    event_at(20'h00120, 2'd1, 5'd9, 1'b0);
+    snapshot;
 
     // replacement: free entry, then the first expired, then lowest count and oldest
     phase("replacement");
