@@ -5,6 +5,9 @@ REMAP_SCENARIOS := remap_v1 remap_v2 remap_v3 remap_v4 remap_v5
 REMAP_LOAD      := remap_load
 REMAP_SEEDS     ?= 1
 REMAP_JOBS      ?= 2
+# REMAP_SOURCE runs a copy of the design instead of rtl/, for example a commit's
+REMAP_SOURCE    ?= rtl
+REMAP_RTL        = $(if $(filter rtl,$(REMAP_SOURCE)),,--rtl $(REMAP_SOURCE))
 
 .PHONY: remap-scenarios-test remap-test remap-long remap-plant
 
@@ -15,41 +18,53 @@ remap-scenarios-test:
 # Short scenarios of both variants. Both sets run even when one fails.
 remap-test:
 	status=0; \
-	$(REMAP_RUN) ci --jobs $(REMAP_JOBS) $(addprefix --seed ,$(REMAP_SEEDS)) \
+	$(REMAP_RUN) ci $(REMAP_RTL) --jobs $(REMAP_JOBS) $(addprefix --seed ,$(REMAP_SEEDS)) \
 	  $(addprefix --scenario ,$(REMAP_SCENARIOS)) || status=1; \
-	$(REMAP_RUN) ci --variant B --jobs $(REMAP_JOBS) $(addprefix --seed ,$(REMAP_SEEDS)) \
+	$(REMAP_RUN) ci $(REMAP_RTL) --variant B --jobs $(REMAP_JOBS) $(addprefix --seed ,$(REMAP_SEEDS)) \
 	  $(addprefix --scenario ,$(addsuffix _b,$(REMAP_SCENARIOS))) || status=1; \
 	exit $$status
 
 # Release sizes, and full load over stuck words, outside CI
 remap-long:
 	status=0; \
-	$(REMAP_RUN) ci --long --jobs $(REMAP_JOBS) $(addprefix --seed ,$(REMAP_SEEDS)) \
+	$(REMAP_RUN) ci $(REMAP_RTL) --long --jobs $(REMAP_JOBS) $(addprefix --seed ,$(REMAP_SEEDS)) \
 	  $(addprefix --scenario ,$(REMAP_SCENARIOS) $(REMAP_LOAD)) || status=1; \
-	$(REMAP_RUN) ci --long --variant B --jobs $(REMAP_JOBS) $(addprefix --seed ,$(REMAP_SEEDS)) \
+	$(REMAP_RUN) ci $(REMAP_RTL) --long --variant B --jobs $(REMAP_JOBS) $(addprefix --seed ,$(REMAP_SEEDS)) \
 	  $(addprefix --scenario ,$(addsuffix _b,$(REMAP_SCENARIOS) $(REMAP_LOAD))) || status=1; \
 	exit $$status
 
 # Each bad copy of the design must fail the scenario that names it, and that
 # scenario must pass on the design as it is, or the plant is not judged.
+# Scenarios named _b run in variant B.
 REMAP_COPIES = $(TOP_BUILD)/remap_copies
-REMAP_PLANTS = $(shell PYTHONPATH=$(CURDIR)/model $(PYTHON) -m swbmodel.remap_scenarios plants)
+# REMAP_PLANT_ONLY="V2 V4" narrows the run to some plants
+REMAP_PLANTS = $(filter $(if $(REMAP_PLANT_ONLY),$(addsuffix :%,$(REMAP_PLANT_ONLY)),%), \
+                 $(shell PYTHONPATH=$(CURDIR)/model $(PYTHON) -m swbmodel.remap_scenarios plants))
+REMAP_JUDGED = $(sort $(foreach p,$(REMAP_PLANTS),$(word 2,$(subst :, ,$(p)))))
 
 remap-plant:
 	@test -n "$(REMAP_PLANTS)" || { echo "FAIL remap-plant: no plants listed"; exit 1; }
 	mkdir -p $(REMAP_COPIES)
 	status=0; \
-	$(REMAP_RUN) ci --jobs $(REMAP_JOBS) $(addprefix --scenario ,$(sort $(foreach p,$(REMAP_PLANTS),$(word 2,$(subst :, ,$(p)))))) \
-	  > $(REMAP_COPIES)/good.log 2>&1 || { echo "FAIL remap-plant: a scenario fails on the design itself"; \
-	  grep '^FAIL' $(REMAP_COPIES)/good.log; status=1; }; \
+	$(REMAP_RUN) ci $(REMAP_RTL) --jobs $(REMAP_JOBS) $(addprefix --scenario ,$(filter-out %_b,$(REMAP_JUDGED))) \
+	  > $(REMAP_COPIES)/good_a.log 2>&1 || status=1; \
+	$(REMAP_RUN) ci $(REMAP_RTL) --variant B --jobs $(REMAP_JOBS) $(addprefix --scenario ,$(filter %_b,$(REMAP_JUDGED))) \
+	  > $(REMAP_COPIES)/good_b.log 2>&1 || status=1; \
+	grep -h '^PASS\|^FAIL' $(REMAP_COPIES)/good_a.log $(REMAP_COPIES)/good_b.log; \
+	if [ $$status != 0 ]; then echo "FAIL remap-plant: a scenario fails on the design itself"; exit 1; fi; \
 	for plant in $(REMAP_PLANTS); do \
 	  name=$${plant%%:*}; scenario=$${plant#*:}; \
-	  $(MODEL_RUN) swbmodel.remap_scenarios plant $$name $(REMAP_COPIES)/$$name || { status=1; continue; }; \
-	  if $(REMAP_RUN) run --rtl $(REMAP_COPIES)/$$name --scenario $$scenario \
-	      > $(REMAP_COPIES)/$$name-$$scenario.log 2>&1; then \
+	  variant=; case $$scenario in *_b) variant="--variant B";; esac; \
+	  $(MODEL_RUN) swbmodel.remap_scenarios plant $$name $(REMAP_COPIES)/$$name --source $(REMAP_SOURCE) || { status=1; continue; }; \
+	  log=$(REMAP_COPIES)/$$name-$$scenario.log; \
+	  $(REMAP_RUN) run $$variant --rtl $(REMAP_COPIES)/$$name --scenario $$scenario > $$log 2>&1; \
+	  if grep -q '^PASS ' $$log; then \
 	    echo "plant $$name: MISSED by $$scenario"; status=1; \
+	  elif grep -q '^FAIL .*\(simulation failed\|checker failed\)' $$log; then \
+	    echo "plant $$name: caught by $$scenario: $$(grep -m1 '^FAIL ' $$log)"; \
 	  else \
-	    echo "plant $$name: caught by $$scenario: $$(grep -m1 '^FAIL' $(REMAP_COPIES)/$$name-$$scenario.log)"; \
+	    echo "plant $$name: not judged, $$scenario did not run: $$(grep -m1 '^FAIL' $$log)"; status=1; \
 	  fi; \
+	  rm -rf $(TOP_BUILD)/verilator/*_$$name/obj $(TOP_BUILD)/vb/verilator/*_$$name/obj; \
 	done; \
 	exit $$status
