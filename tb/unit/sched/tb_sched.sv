@@ -290,6 +290,7 @@ module tb_sched;
   logic [19:0] fix_q [$];
   int          fix_kind_q [$];            // 0 fix, 1 copy, 2 copy offered even while one is in flight
   bit          copy_busy = 0;             // a copy granted and not yet committed
+  bit          copy_reported = 0;         // its decode has left on the event port
   logic [19:0] copy_word;
   int          copy_spare_expected, copy_retire_expected;
   bit          load_pending = 0;
@@ -360,6 +361,7 @@ module tb_sched;
       last_touch[idx(fix_addr)] = cycle;
       if (fix_copy) begin
         copy_busy = 1;
+        copy_reported = 0;
         copy_word = fix_addr;
         copy_spare_expected = lowest_free();
         copy_retire_expected = spare_of(fix_addr);
@@ -449,6 +451,7 @@ module tb_sched;
     end
     if (copy_commit) begin
       if (!copy_busy) fail("copy_commit with no copy granted");
+      else if (!copy_reported) fail($sformatf("copy of %05x commits without its event", copy_word));
       else if (copy_spare_expected < 0) fail($sformatf("copy of %05x committed with no spare free", copy_word));
       else begin
         if (!(acc_valid && acc_write && acc_addr == 20'hffff0 + 20'(copy_spare_expected)))
@@ -501,6 +504,7 @@ module tb_sched;
                          evt_addr, evt_spare, evt_retire, copy_spare_expected, copy_retire_expected));
         if (!evt_wb && evt_status != 2'd3) fail($sformatf("copy of %05x without a write-back", evt_addr));
         if (evt_slots != 0) n_copy_merges++;
+        copy_reported = 1;
       end
     end
     ref_poison[MAXW] = 1;
