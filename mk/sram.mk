@@ -7,7 +7,7 @@ SRAM_TB    := tb/unit/sram/tb_sram.v tb/unit/sram/nobl_sram.v
 SRAM_SRC   ?= rtl
 SRAM_SEEDS ?= 1 2 3
 
-.PHONY: sram-lint sram-test sram-policy sram-plant sram-top-plant sram-ooc sram-io sram-resets
+.PHONY: sram-lint sram-test sram-policy sram-policy-ooc sram-plant sram-top-plant sram-ooc sram-io sram-resets
 
 sram-lint:
 	verilator --lint-only -Wall -Irtl tb/unit/sram/lint.vlt --top-module swb_sram \
@@ -93,6 +93,19 @@ sram-ooc:
 	  || (grep -E 'ERROR|FAIL' $(SRAM_BUILD)/ooc/nextpnr.log; false)
 	grep -E 'Total (LUT4s|DFFs)|DP16KD:' $(SRAM_BUILD)/ooc/nextpnr.log
 	grep 'Max frequency' $(SRAM_BUILD)/ooc/nextpnr.log | tail -1
+
+# The remap policy alone, at the same bar.
+sram-policy-ooc:
+	mkdir -p $(SRAM_BUILD)/policy_ooc
+	yosys -q -l $(SRAM_BUILD)/policy_ooc/yosys.log -p "read_verilog -Irtl rtl/swb_remap_policy.v; \
+	  synth_ecp5 -nowidelut -top swb_remap_policy -json $(SRAM_BUILD)/policy_ooc/policy.json"
+	nextpnr-ecp5 $(NEXTPNR_DEVICE) --out-of-context --placer static --freq 120 \
+	  --json $(SRAM_BUILD)/policy_ooc/policy.json --seed $(or $(SRAM_SEED),1) \
+	  --report $(SRAM_BUILD)/policy_ooc/report.json --detailed-timing-report \
+	  --log $(SRAM_BUILD)/policy_ooc/nextpnr.log > /dev/null 2>&1 \
+	  || (grep -E 'ERROR|FAIL' $(SRAM_BUILD)/policy_ooc/nextpnr.log; false)
+	grep -E 'Total (LUT4s|DFFs)' $(SRAM_BUILD)/policy_ooc/nextpnr.log
+	grep 'Max frequency' $(SRAM_BUILD)/policy_ooc/nextpnr.log | tail -1
 
 # swb_sram placed on the SRAM pins of flow/swb.lpf, to check that every pin
 # register sits in its I/O cell and to time the paths from and to them.
