@@ -1625,6 +1625,55 @@ is logged (kind 5), raises ``IRQ_STATUS`` bit 25 and is counted in
 corrected by scrubs and fixes. It is refused again each time it reaches the
 threshold.
 
+Policy pipeline
+~~~~~~~~~~~~~~~
+
+The policy (``swb_remap_policy``, in ``swb_sram``) takes one event per cycle
+in three stages. The input registers take the event port together with
+``REMAP_POLICY``, ``REMAP_CONTROL`` bit 0, the clear strobe, the commit and
+the free spares of the table, so no path of the scheduler reaches the policy's
+logic. The second stage compares the word with the eight candidates and the
+waiting copies, and the third applies the rules above. Every event is judged
+with the policy, the enable and the table of the cycle in which it arrived.
+
+- The compare sees the candidates as they were before the update of the
+  event ahead. When both events carry the same word, the apply stage takes
+  the entry from that update instead, so two events of one word in
+  consecutive cycles give the model's result.
+- The replacement order is kept as three relations between entries (tracked
+  earlier, ahead in list order, replaced first). Each is updated with the
+  count or word that changes it, so the choice takes a few LUT levels from
+  registers. A new word reaches its entry a cycle after the apply stage and
+  is read from a holding register until then.
+- A scrub pass ticks after the scrubber's event on word ``SCRUB_WORDS`` - 1,
+  which is the model's order. ``scrub_passes`` increments earlier, at the
+  grant of that word. The 2^28-cycle tick counts from the device reset.
+- A copy that waits or is in flight (granted and not committed) counts
+  against the free spares, and its word does not count. A commit takes
+  effect before the events of its own cycle.
+- The fix port holds what it shows until ``fix_ready``, because the
+  scheduler judges a head over several cycles. A waiting copy is shown when
+  the port is idle or its head is being taken, so a copy can wait behind one
+  fix that is already shown.
+
+The RTL differs from the model in three corners. The unit testbench keeps
+the tick source fixed and leaves a gap before each core reset.
+
+- Counts saturate at 15. This matters only with a threshold of 0, when
+  entries above 15 compete for replacement.
+- An entry counts its age in ticks of the source selected at the time. The
+  model keeps tick numbers, so changing bit 12 while words are tracked
+  expires them differently.
+- An event that arrives within two cycles of a core reset is dropped with
+  the candidates. The model applies it first, which can log a refusal that
+  the RTL does not.
+
+Out of context the policy takes 2,404 LUT4 and 961 flip-flops and reaches
+133.33 MHz against the 120 MHz bar (``make sram-policy-ooc``, seed 1, at
+130982a). The whole ``swb_sram_core`` takes 2,915 LUT4 and reaches 137.97 MHz
+(``make sram-ooc``, seed 1, at 130982a), against 467 LUT4 for the same run
+of 50e08eb, before the policy.
+
 Table
 ~~~~~
 
