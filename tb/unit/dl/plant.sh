@@ -32,6 +32,7 @@ PY
         echo "FAIL plant $name: dl-test passed"; exit 1
     fi
     echo "caught $name: $(grep -m1 -E '^[0-9]+ ERROR' "$dir/make.log" || grep -m1 '^FAIL' "$dir/make.log")"
+    find "$dir/sim" -type f ! -name '*.log' -delete
 }
 
 # A zero is stuffed after six ones instead of five.
@@ -74,5 +75,27 @@ plant no_correction swb_dl_dma.v "head_word <= head_word ^ head_flip;" "head_wor
 plant stop_with_start swb_dl_dma.v "            next_word    <= base[22:3];" \
   "            next_word    <= base[22:3];
             stop_req     <= stop;"
+
+# A block that reaches into the reserve is started.
+plant reserve_open swb_dl_dma.v "if (start && init_done && past_reserve) begin" \
+  "if (start && init_done && 1'b0) begin"
+
+# A block that ends exactly at 0x7FF000 is refused.
+plant reserve_edge swb_dl_dma.v "+ {1'b0, length} > RESERVE_BYTE;" "+ {1'b0, length} >= RESERVE_BYTE;"
+
+# The end of the block is formed in 24 bits and wraps.
+plant reserve_sum_wraps swb_dl_dma.v \
+  "wire past_reserve = {2'd0, base[22:3], 3'd0} + {1'b0, length} > RESERVE_BYTE;" \
+  "wire [23:0] block_end = {1'b0, base[22:3], 3'd0} + length;
+  wire past_reserve = {1'b0, block_end} > RESERVE_BYTE;"
+
+# A refused start raises no error interrupt.
+plant refused_no_irq swb_dl_dma.v "            evt_error    <= 1'b1;" "            evt_error    <= 1'b0;"
+
+# The refused bit stays set through the next block.
+plant refused_sticky swb_dl_dma.v "            refused      <= 1'b0;
+            frames       <= 32'd0;
+            stop_req     <= 1'b0;" "            frames       <= 32'd0;
+            stop_req     <= 1'b0;"
 
 echo "PASS dl-test-bug"
