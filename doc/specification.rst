@@ -563,8 +563,8 @@ device:
   ``host-test`` takes 4 of the 24 cycles of its budget.
 - The host's settings (port address and window) reach each slot
   through a register placed beside the slot. So does the link release
-  (``REMAP_CONTROL`` bit 1), which the slot ANDs with ``init_done`` into
-  ``link_hold``.
+  (``REMAP_CONTROL`` bit 1). It is ANDed with ``init_done`` at the slot's
+  input, so ``link_hold`` stays high until both are set.
 - The remap table and the copy status come from the scheduler's flip-flops
   and are registered once at the host. The host's read multiplexer selects
   ``REMAP_ENTRY(j)`` from that copy.
