@@ -38,6 +38,11 @@ mutants=(
 # PLANTS (for example "7 8 9") runs a subset.
 missed=0
 for index in ${PLANTS:-${!mutants[@]}}; do
+  if [ -z "${mutants[$index]+set}" ]; then
+    echo "plant $index: no such plant"
+    missed=1
+    continue
+  fi
   IFS='#' read -r file before after target <<< "${mutants[$index]}"
   target=${target:-sram-test}
   copy="$work/m$index"

@@ -460,10 +460,14 @@ module tb_policy #(
         event_at(20'h00800 + 20'h20 * n + k, 2'd1, k, 1'b1);
       snapshot;
       remap_clear = 1'b1;
-      idle(1);
+      step;
       remap_clear = 1'b0;
     end
+    remap_policy = POLICY_RESET;
     remap_enable = 1'b0;
+    event_at(20'h00900, 2'd1, 5'd16, 1'b1);
+    snapshot;
+    remap_enable = 1'b1;
     event_at(20'h00900, 2'd1, 5'd16, 1'b1);
     snapshot;
     drain;
@@ -537,6 +541,15 @@ module tb_policy #(
       $display("ERROR the grant after the first fix was not a copy");
       errors = errors + 1;
     end
+    drain;
+
+    // an event of the word in the cycle of its commit counts again
+    phase("commit-cycle");
+    remap_policy = POLICY_RESET & ~20'hf | 20'd1;
+    read_corrected(20'h00c80);
+    while (!copy_commit)
+      step;
+    event_at(20'h00c80, 2'd1, 5'd9, 1'b0);
     drain;
 
     // back to back: the same word and new words in consecutive cycles
