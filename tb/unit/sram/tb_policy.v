@@ -421,6 +421,7 @@ module tb_policy #(
     event_at(20'h00120, 2'd1, 5'd16, 1'b1);
     event_at(SCRUB_LAST, 2'd0, 5'd16, 1'b0);
     event_at(20'h00120, 2'd1, 5'd16, 1'b1);
+    snapshot;
     event_at(SCRUB_LAST, 2'd0, 5'd16, 1'b0);
     event_at(20'h00120, 2'd1, 5'd9, 1'b0);
     snapshot;
@@ -526,7 +527,7 @@ module tb_policy #(
       errors = errors + 1;
     end
     grants_on = 1'b1;
-    while (!(fix_valid && fix_ready))
+    for (n = 0; n < 200 && !(fix_valid && fix_ready); n = n + 1)
       step;
     step;
     order_ok = 0;
@@ -547,8 +548,12 @@ module tb_policy #(
     phase("commit-cycle");
     remap_policy = POLICY_RESET & ~20'hf | 20'd1;
     read_corrected(20'h00c80);
-    while (!copy_commit)
+    for (n = 0; n < 200 && !copy_commit; n = n + 1)
       step;
+    if (!copy_commit) begin
+      $display("ERROR no copy of 00c80 committed");
+      errors = errors + 1;
+    end
     event_at(20'h00c80, 2'd1, 5'd9, 1'b0);
     drain;
 
