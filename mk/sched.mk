@@ -10,46 +10,58 @@ SCHED_CASES  := $(sort $(wildcard tests/cases/sched_*.txt))
 .PHONY: model-pipeline model-pipeline-bugs sched-lint sched-test sched-round sched-plant sched-ooc
 
 # PIPELINE MODEL
-# Two configurations: three slot requests without a flip, and two requests
-# with one flip. Each verifier must end inside five minutes and print
-# "No error found", so a crash, a time-out or a missing summary fails.
-SCHED_MODEL_CONFIGS := 3:0 2:1
-SCHED_MODEL_BUGS    := 1 2 3 4 5 6 7 8 9 10 11
+# Each configuration gives slot requests, flips, copies and reserve requests.
+# The first two run without the remap, the others with copies. Each verifier
+# must end inside five minutes and print "No error found", so a crash, a
+# time-out or a missing summary fails.
+SCHED_MODEL_CONFIGS := 3:0:0:0 2:1:0:0 2:0:1:0 1:0:2:0 1:1:1:0 1:0:1:1
+SCHED_MODEL_BUGS    := 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19
+
+# Faults up to 11 are tried on the configurations without copies, the remap
+# faults on those with copies, cheapest first.
+SCHED_MODEL_BUG_CONFIGS = $(if $(filter $(1),1 2 3 4 5 6 7 8 9 10 11),3:0:0:0 2:1:0:0,1:0:1:1 1:0:2:0 1:1:1:0 2:0:1:0)
 
 define sched_model_copy
-sed -e "s/^  OPS:      3;/  OPS:      $(1);/" -e "s/^  FLIPS:    1;/  FLIPS:    $(2);/" \
-    -e "s/^  BUG:      0;/  BUG:      $(3);/" $(SCHED_MODEL) > $(4) && \
-test $$(grep -c -E "^  (OPS|FLIPS|BUG): +[0-9]+;" $(4)) -eq 3
+set -- $$(echo $(1) | tr : ' '); \
+sed -e "s/^  OPS:      3;/  OPS:      $$1;/" -e "s/^  FLIPS:    1;/  FLIPS:    $$2;/" \
+    -e "s/^  COPIES:   0;/  COPIES:   $$3;/" -e "s/^  RESERVE:  0;/  RESERVE:  $$4;/" \
+    -e "s/^  BUG:      0;/  BUG:      $(2);/" $(SCHED_MODEL) > $(3) && \
+test $$(grep -c -E "^  (OPS|FLIPS|COPIES|RESERVE|BUG): +[0-9]+;" $(3)) -eq 5
 endef
 
 model-pipeline:
 	mkdir -p $(SCHED_BUILD)/murphi
 	for config in $(SCHED_MODEL_CONFIGS); do \
-	  ops=$${config%:*}; flips=$${config#*:}; run=$(SCHED_BUILD)/murphi/ops$${ops}_flips$${flips}; \
-	  $(call sched_model_copy,$$ops,$$flips,0,$$run.m) || exit 1; \
+	  run=$(SCHED_BUILD)/murphi/run_$$(echo $$config | tr : _); \
+	  $(call sched_model_copy,$$config,0,$$run.m) || exit 1; \
 	  $(SCHED_RUMUR) --output $$run.c $$run.m && cc -O2 -mcx16 -o $$run $$run.c -lpthread || exit 1; \
+	  rm -f $$run.c; \
 	  timeout 300 $$run > $$run.log 2>&1 || { tail -40 $$run.log; echo "FAIL model-pipeline $$config"; exit 1; }; \
 	  grep -q "No error found" $$run.log || { echo "FAIL model-pipeline $$config"; exit 1; }; \
-	  echo "PASS model-pipeline ops $$ops flips $$flips: $$(grep 'states, .* rules fired' $$run.log)"; \
+	  echo "PASS model-pipeline ops:flips:copies:reserve $$config: $$(grep 'states, .* rules fired' $$run.log)"; \
 	done
 
-# Each planted fault must make the verifier of at least one configuration
-# report an error.
+# Each planted fault must make the verifier of one of its configurations
+# report an error. The search stops at the first that does.
 model-pipeline-bugs:
 	mkdir -p $(SCHED_BUILD)/murphi
 	for bug in $(SCHED_MODEL_BUGS); do \
 	  found=""; \
-	  for config in $(SCHED_MODEL_CONFIGS); do \
-	    ops=$${config%:*}; flips=$${config#*:}; run=$(SCHED_BUILD)/murphi/bug$${bug}_ops$${ops}_flips$${flips}; \
-	    $(call sched_model_copy,$$ops,$$flips,$$bug,$$run.m) || exit 1; \
+	  configs="$(call SCHED_MODEL_BUG_CONFIGS,1)"; \
+	  [ $$bug -gt 11 ] && configs="$(call SCHED_MODEL_BUG_CONFIGS,12)"; \
+	  for config in $$configs; do \
+	    [ -z "$$found" ] || break; \
+	    run=$(SCHED_BUILD)/murphi/bug$${bug}_$$(echo $$config | tr : _); \
+	    $(call sched_model_copy,$$config,$$bug,$$run.m) || exit 1; \
 	    $(SCHED_RUMUR) --output $$run.c $$run.m && cc -O2 -mcx16 -o $$run $$run.c -lpthread || exit 1; \
+	    rm -f $$run.c; \
 	    timeout 300 $$run > $$run.log 2>&1; \
 	    if [ $$? -eq 1 ] && grep -q "error trace for the error" $$run.log; then \
-	      found="$$found ops $$ops flips $$flips: $$(grep -A2 'error trace for the error' $$run.log | tail -1 | sed 's/^[[:space:]]*//')"; \
+	      found="$$config: $$(grep -A2 'error trace for the error' $$run.log | tail -1 | sed 's/^[[:space:]]*//')"; \
 	    fi; \
 	  done; \
 	  [ -n "$$found" ] || { echo "FAIL model-pipeline-bugs: planted fault $$bug not found"; exit 1; }; \
-	  echo "planted fault $$bug found,$$found"; \
+	  echo "planted fault $$bug found, $$found"; \
 	done
 
 # LINT
@@ -81,7 +93,7 @@ sched-test:
 	for case in $(SCHED_CASES); do \
 	  run=$(SCHED_SIM)/$$(basename $$case .txt); \
 	  $(SCHED_SIM)/obj/tb_sched +case=$$case +issue_trace=$$run.trc +sram_log=$$run.sram > $$run.log 2>&1; status=$$?; \
-	  grep -E "^(ERROR|tb_sched)" $$run.log | head -5; \
+	  grep -E "^(ERROR|FAIL|tb_sched)" $$run.log | head -5; \
 	  stop=$$(sed -n 's/^# stop: //p' $$case); \
 	  if [ -n "$$stop" ]; then \
 	    [ $$status -ne 0 ] && grep -q "^ERROR .*$$stop" $$run.log || { echo "FAIL sched-test $$case did not stop: $$stop"; exit 1; }; \

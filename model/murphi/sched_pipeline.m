@@ -14,8 +14,12 @@
 --   * the ordering queue's 64-byte overlap granule, reduced to one word
 --   * round-robin fairness beyond deadlock freedom, and the alternation of
 --     the fix queue with the mailbox in their shared round position
--- Sizes: two slots, two words of two lanes, latency 4, two skid entries,
--- run once with three requests and no flip and once with two and a flip.
+--   * the remap policy, reduced to copy requests of any word at any time,
+--     a waiting queue of one copy, table loads, the core reset, and fixes
+--     that arrive while the fix port presents a copy, which are dropped
+-- Sizes: two slots, two words of two lanes, latency 4, two skid entries and
+-- two spares, run with three requests and no flip, with two and a flip, and
+-- with copies.
 
 const
   BUG:      0;          -- planted fault for the negative runs, 0 is none
@@ -24,6 +28,10 @@ const
   LANES:    2;
   OPS:      3;          -- slot requests over one run, all slots together
   FLIPS:    1;          -- injected errors over one run, 0 or 1
+  COPIES:   0;          -- copy requests over one run
+  RESERVE:  0;          -- slot requests to spare 0 by its own address, 0 or 1
+  SPARES:   2;
+  PHYS:     WORDS + SPARES;     -- spare j is physical word WORDS + j
   DEPTH:    2;          -- skid FIFO depth
   LAT:      4;          -- acc_valid to rd_valid
   K:        LAT + 3;    -- read to write-back distance (MRG, ENC, acc register)
@@ -38,6 +46,9 @@ const
 type
   slot_t:   0..SLOTS-1;
   word_t:   0..WORDS-1;
+  addr_t:   0..PHYS-1;          -- logical word, the reserve from WORDS up
+  phys_t:   0..PHYS-1;
+  spare_t:  0..SPARES-1;
   lane_t:   0..LANES-1;
   wid_t:    0..WMAX;            -- byte value: id of the write that made it, 0 initial
   ent_t:    0..NENT-1;
@@ -53,6 +64,12 @@ type
   status_t: enum { CLEAN, CORRECTED, UNCORRECTABLE };
   kind_t:   enum { RMW, FULL };
   sel_t:    enum { SEL_NONE, SEL_MERGE, SEL_ALLOC, SEL_READ };
+  state_t:  enum { FREE, IN_USE, RETIRED };
+
+  remap_t: record
+    state: state_t;
+    addr:  word_t;
+  end;
 
   -- the grant of the previous cycle, popped at the end of POP
   pop_t: record
@@ -66,24 +83,24 @@ type
   nominal_t: record
     alloc: boolean;
     rmw:   boolean;
-    addr:  word_t;
+    addr:  addr_t;
   end;
 
   wreq_t: record
-    addr: word_t;
+    addr: addr_t;
     mask: mask_t;
     wid:  wid_t;
   end;
 
   rreq_t: record
-    addr: word_t;
+    addr: addr_t;
   end;
 
   entry_t: record
     valid:  boolean;
     kind:   kind_t;
     owner:  req_t;
-    addr:   word_t;
+    addr:   addr_t;
     age:    age_t;
     mask:   mask_t;
     data:   bytes_t;
@@ -92,6 +109,13 @@ type
     status: status_t;
     wdata:  bytes_t;                     -- merged word, frozen at DEC
     wb:     boolean;
+    refused: boolean;                    -- reserve address, set in SEL
+    phys:   phys_t;                      -- lookup in SEL
+    copy:   boolean;
+    spare:  spare_t;                     -- copy target, taken in SEL
+    rvalid: boolean;                     -- copy retires the old spare
+    retire: spare_t;
+    mark:   boolean;                     -- write-back marked uncorrectable
   end;
 
   -- the grant of the previous cycle, whose bytes land at the end of SEL
@@ -105,7 +129,9 @@ type
 
   rpipe_t: record
     valid:     boolean;
-    addr:      word_t;
+    addr:      addr_t;
+    refused:   boolean;
+    phys:      phys_t;
     corrected: boolean;
     expect:    bytes_t;
     experr:    boolean;
@@ -113,8 +139,9 @@ type
 
   pend_t: record
     valid: boolean;
-    addr:  word_t;
+    addr:  phys_t;
     data:  bytes_t;
+    ue:    boolean;
   end;
 
 var
@@ -131,7 +158,16 @@ var
   scrub_addr:  word_t;
   scrubs:      0..1;
   fix_valid:   boolean;
-  fix_addr:    word_t;
+  fix_addr:    addr_t;
+  fix_copy:    boolean;               -- the fix port presents a copy
+  copy_wait:   boolean;               -- a copy waits behind the fix port
+  copy_addr:   word_t;
+  copy_active: boolean;               -- copy popped and not yet committed
+  copies:      0..COPIES;
+  reserved:    0..1;
+
+  -- remap table
+  rtab:     array [spare_t] of remap_t;
 
   -- scheduler registers
   cmp_q:    array [req_t] of array [ent_t] of boolean;  -- head against table, last cycle
@@ -158,13 +194,14 @@ var
   wrap_q:   boolean;                    -- last cycle's grant began a pass
 
   -- memory and reference
-  sram:     array [word_t] of bytes_t;
-  sram_ce:  array [word_t] of boolean;
-  sram_ue:  array [word_t] of boolean;
+  sram:     array [phys_t] of bytes_t;
+  sram_ce:  array [phys_t] of boolean;
+  sram_ue:  array [phys_t] of boolean;
   pend:     array [vis_t] of pend_t;
   injects:  0..1;
   ref:      array [word_t] of bytes_t;
   ref_ue:   array [word_t] of boolean;
+  home:     array [word_t] of phys_t;   -- word of the last write issued for each word
 
 -- HELPERS
 
@@ -193,7 +230,7 @@ begin
   endif;
 end;
 
-function head_addr(r: req_t): word_t;
+function head_addr(r: req_t): addr_t;
 begin
   if r < SLOTS then return wfifo[r][0].addr;
   elsif r < 2 * SLOTS then return rfifo[r - SLOTS][0].addr;
@@ -216,13 +253,97 @@ begin
   return 0;
 end;
 
-procedure sram_write(a: word_t; d: bytes_t);
+procedure sram_write(a: phys_t; d: bytes_t; ue: boolean);
 begin
   -- lands WVIS cycles after the access, pend[WVIS-1] is the newest
   if pend[WVIS-1].valid then error "two SRAM writes in one cycle"; endif;
   pend[WVIS-1].valid := true;
   pend[WVIS-1].addr := a;
   pend[WVIS-1].data := d;
+  pend[WVIS-1].ue := ue;
+end;
+
+-- REMAP TABLE
+
+function hit(a: addr_t): boolean;
+begin
+  for j: spare_t do
+    if rtab[j].state = IN_USE then
+      if rtab[j].addr = a then return true; endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+function lookup(a: addr_t): phys_t;
+var
+  p: phys_t;
+  found: boolean;
+begin
+  p := a;
+  found := false;
+  for j: spare_t do
+    if rtab[j].state = IN_USE then
+      if rtab[j].addr = a then
+        if found then error "an access hits two entries"; endif;
+        found := true;
+        p := WORDS + j;
+      endif;
+    endif;
+  endfor;
+  return p;
+end;
+
+function free_spares(): 0..SPARES;
+var
+  n: 0..SPARES;
+begin
+  n := 0;
+  for j: spare_t do
+    if rtab[j].state = FREE then n := n + 1; endif;
+  endfor;
+  return n;
+end;
+
+function lowest_free(): spare_t;
+begin
+  for j: spare_t do
+    if rtab[j].state = FREE then return j; endif;
+  endfor;
+  error "copy with no free spare";
+  return 0;
+end;
+
+-- the spare that a copy takes is free in the table until the commit, so the
+-- copy in flight counts against the free spares like one that waits
+function spares_left(): boolean;
+var
+  taken: 0..2;
+begin
+  taken := 0;
+  if copy_active then taken := taken + 1; endif;
+  if fix_valid & fix_copy then taken := taken + 1; endif;
+  return free_spares() > taken;
+end;
+
+procedure take_spare(var e: entry_t);
+begin
+  e.spare := lowest_free();
+  e.rvalid := hit(e.addr);
+  if e.rvalid then
+    e.retire := lookup(e.addr) - WORDS;
+  else
+    undefine e.retire;
+  endif;
+end;
+
+procedure commit(var e: entry_t);
+begin
+  rtab[e.spare].state := IN_USE;
+  rtab[e.spare].addr := e.addr;
+  if e.rvalid & BUG != 17 then
+    rtab[e.retire].state := RETIRED;
+  endif;
 end;
 
 procedure complete(var e: entry_t);
@@ -248,7 +369,8 @@ var
   cand: req_t;
   q: req_t;
   s: slot_t;
-  a: word_t;
+  a: addr_t;
+  p, target: phys_t;
   e: ent_t;
   accesses: 0..3;
   rd: rpipe_t;
@@ -266,7 +388,8 @@ var
   reads, writes: 0..2;
   pop_ent: ent_t;
   fix_push: boolean;
-  fix_push_addr: word_t;
+  fix_push_addr: addr_t;
+  copying: boolean;
 begin
   -- ARB: eligibility from last cycle, the compare against the entry in SEL
   -- only kills or merges
@@ -367,51 +490,90 @@ begin
   writes := 0;
   for x: ent_t do
     if table[x].valid & table[x].age = 1 then
-      accesses := accesses + 1;
-      if table[x].kind = FULL then writes := 1; else reads := 1; endif;
-      table[x].rdata := sram[table[x].addr];
-      if sram_ue[table[x].addr] then table[x].status := UNCORRECTABLE;
-      elsif sram_ce[table[x].addr] then table[x].status := CORRECTED;
-      else table[x].status := CLEAN;
+      -- a refused access keeps its place and makes no access
+      if table[x].refused then
+        for l: lane_t do table[x].rdata[l] := 0; endfor;
+        table[x].status := CLEAN;
+      else
+        accesses := accesses + 1;
+        p := table[x].phys;
+        if table[x].kind = FULL then writes := 1; else reads := 1; endif;
+        table[x].rdata := sram[p];
+        if sram_ue[p] then table[x].status := UNCORRECTABLE;
+        elsif sram_ce[p] then table[x].status := CORRECTED;
+        else table[x].status := CLEAN;
+        endif;
+        if table[x].kind = FULL then
+          sram_write(p, table[x].data, false);
+          if table[x].addr < WORDS then home[table[x].addr] := p; endif;
+        endif;
       endif;
       if table[x].kind = FULL then
-        sram_write(table[x].addr, table[x].data);
         complete(table[x]);
         undefine table[x].mask;
         undefine table[x].data;
         undefine table[x].rdata;
         undefine table[x].status;
+        undefine table[x].phys;
       endif;
     endif;
     if table[x].valid & table[x].kind = RMW & table[x].age = K + 1 then
       if !iss_wb then error "write-back without a calendar slot"; endif;
       if table[x].wb then
+        if table[x].copy then
+          target := WORDS + table[x].spare;
+        elsif BUG = 12 then
+          target := table[x].addr;
+        else
+          target := table[x].phys;
+        endif;
+        if BUG = 13 then target := lookup(table[x].addr); endif;
         accesses := accesses + 1;
         writes := 1;
-        sram_write(table[x].addr, table[x].wdata);
+        sram_write(target, table[x].wdata, table[x].mark);
+        if table[x].addr < WORDS then home[table[x].addr] := target; endif;
+      endif;
+
+      -- the commit takes effect with the write-back's ISS cycle, so the
+      -- lookup in SEL of this cycle already sees it
+      if table[x].copy then
+        if BUG != 14 & BUG != 15 then commit(table[x]); endif;
+        if !copy_active then error "commit of a copy that is not active"; endif;
+        copy_active := false;
       endif;
       undefine table[x].wdata;
       undefine table[x].status;
+      undefine table[x].phys;
+      undefine table[x].spare;
+      undefine table[x].rvalid;
+      undefine table[x].retire;
+      undefine table[x].mark;
     endif;
   endfor;
 
   -- a plain read is checked when it samples the SRAM, since nothing
   -- changes its data on the way back
   if rpipe[1].valid then
-    accesses := accesses + 1;
-    reads := 1;
-    a := rpipe[1].addr;
-    if rpipe[1].experr then
-      if !sram_ue[a] then error "uncorrectable word returned as good"; endif;
+    if rpipe[1].refused then
+      rpipe[1].corrected := false;
     else
-      if sram_ue[a] then error "good word returned as uncorrectable"; endif;
-      for l: lane_t do
-        if sram[a][l] != rpipe[1].expect[l] then error "read data is not the last write before it"; endif;
-      endfor;
+      accesses := accesses + 1;
+      reads := 1;
+      if rpipe[1].addr >= WORDS then error "a read of the reserve returned data"; endif;
+      p := rpipe[1].phys;
+      if rpipe[1].experr then
+        if !sram_ue[p] then error "uncorrectable word returned as good"; endif;
+      else
+        if sram_ue[p] then error "good word returned as uncorrectable"; endif;
+        for l: lane_t do
+          if sram[p][l] != rpipe[1].expect[l] then error "read data is not the last write before it"; endif;
+        endfor;
+      endif;
+      rpipe[1].corrected := sram_ce[p] & !sram_ue[p];
     endif;
-    rpipe[1].corrected := sram_ce[a] & !sram_ue[a];
     undefine rpipe[1].expect;
     undefine rpipe[1].experr;
+    undefine rpipe[1].phys;
   endif;
   if accesses > 1 then error "two accesses in one ISS cycle"; endif;
   if reads > 0 & iss_write then error "read in the cycle after a write"; endif;
@@ -421,8 +583,10 @@ begin
   for x: ent_t do
     if table[x].valid & table[x].kind = RMW & table[x].age = LAT + 1 then
       a := table[x].addr;
-      if (table[x].status = UNCORRECTABLE) != ref_ue[a] then
-        error "entry read a word other than the reference";
+      if !table[x].refused & a < WORDS then
+        if (table[x].status = UNCORRECTABLE) != ref_ue[a] then
+          error "entry read a word other than the reference";
+        endif;
       endif;
       for l: lane_t do
         if table[x].mask[l] then
@@ -431,14 +595,28 @@ begin
           table[x].wdata[l] := table[x].rdata[l];
         endif;
       endfor;
-      if table[x].status = UNCORRECTABLE then
+      table[x].mark := false;
+      if table[x].refused then
+        table[x].wb := false;
+      elsif table[x].status = UNCORRECTABLE then
         table[x].wb := full_mask(table[x].mask);
         if BUG = 3 then table[x].wb := false; endif;
-        if full_mask(table[x].mask) then ref_ue[a] := false; endif;
+        if full_mask(table[x].mask) & a < WORDS then ref_ue[a] := false; endif;
       else
         table[x].wb := any_mask(table[x].mask) | table[x].status = CORRECTED;
         if BUG = 4 & table[x].owner >= SCRUB then table[x].wb := table[x].status = CORRECTED; endif;
       endif;
+
+      -- A copy always writes its spare. An uncorrectable word is written as
+      -- read with the mark unless every byte is new.
+      if table[x].copy & BUG != 16 then
+        table[x].wb := true;
+        if table[x].status = UNCORRECTABLE & !full_mask(table[x].mask) then
+          table[x].wdata := table[x].rdata;
+          table[x].mark := true;
+        endif;
+      endif;
+      if table[x].copy & BUG = 15 then commit(table[x]); endif;
       complete(table[x]);
       undefine table[x].owner;
       undefine table[x].mask;
@@ -469,7 +647,8 @@ begin
       hit := false;
       mrg := false;
       for x: ent_t do
-        if table[x].valid & (cmp_q[r][x] | (BUG != 6 & sel_alloc & x = sel_ent & table[x].addr = a)) then
+        if table[x].valid & (cmp_q[r][x] | (BUG != 6 & sel_alloc & x = sel_ent & table[x].addr = a)) &
+           !(BUG = 19 & r >= SLOTS & r < 2 * SLOTS & table[x].copy) then
           hit := true;
           if is_write(r) & table[x].kind = RMW &
              (table[x].age + 2 <= LAT - 1 | (BUG = 2 & table[x].age + 2 = LAT)) then
@@ -492,6 +671,27 @@ begin
       next_cmp[r][x] := head_valid(r) & table[x].valid & table[x].addr = head_addr(r);
     endfor;
   endfor;
+
+  -- SEL: one lookup for the grant popped last cycle, kept with its entry
+  -- or its read, and the reserve guard
+  for x: ent_t do
+    if table[x].valid & table[x].age = 0 then
+      a := table[x].addr;
+      if a >= WORDS & BUG != 18 then
+        table[x].refused := true;
+      else
+        table[x].phys := lookup(a);
+        if table[x].copy & BUG != 14 then take_spare(table[x]); endif;
+      endif;
+    endif;
+  endfor;
+  if rpipe[0].valid then
+    if rpipe[0].addr >= WORDS & BUG != 18 then
+      rpipe[0].refused := true;
+    else
+      rpipe[0].phys := lookup(rpipe[0].addr);
+    endif;
+  endif;
 
   -- SEL: bytes and members of the grant popped last cycle land
   if sel.kind = SEL_MERGE | sel.kind = SEL_ALLOC then
@@ -529,9 +729,11 @@ begin
       for j: 0..DEPTH-2 do wfifo[s][j] := wfifo[s][j+1]; endfor;
       undefine wfifo[s][DEPTH-1];
       wfill[s] := wfill[s] - 1;
-      for l: lane_t do
-        if w.mask[l] then ref[w.addr][l] := w.wid; endif;
-      endfor;
+      if w.addr < WORDS then
+        for l: lane_t do
+          if w.mask[l] then ref[w.addr][l] := w.wid; endif;
+        endfor;
+      endif;
       nsel.slot := s;
       nsel.mask := w.mask;
       for l: lane_t do
@@ -553,9 +755,11 @@ begin
         for t: slot_t do table[e].member[t] := false; endfor;
         table[e].member[s] := true;
         table[e].wb := false;
+        table[e].refused := false;
+        table[e].copy := false;
         if full_mask(w.mask) then
           table[e].kind := FULL;
-          ref_ue[w.addr] := false;
+          if w.addr < WORDS then ref_ue[w.addr] := false; endif;
         else
           table[e].kind := RMW;
         endif;
@@ -572,15 +776,21 @@ begin
       rfill[s] := rfill[s] - 1;
       rd.valid := true;
       rd.addr := a;
-      rd.expect := ref[a];
-      rd.experr := ref_ue[a];
+      rd.refused := false;
+      if a < WORDS then
+        rd.expect := ref[a];
+        rd.experr := ref_ue[a];
+      endif;
     else
+      copying := false;
       if q = SCRUB then
         a := scrub_addr;
         scrub_valid := false;
       else
         a := fix_addr;
         fix_valid := false;
+        copying := fix_copy;
+        fix_copy := false;
       endif;
       e := free_entry();
       undefine table[e];
@@ -592,6 +802,16 @@ begin
       for l: lane_t do table[e].mask[l] := false; table[e].data[l] := 0; endfor;
       for t: slot_t do table[e].member[t] := false; endfor;
       table[e].wb := false;
+      table[e].refused := false;
+      table[e].copy := copying;
+      if copying then
+        if copy_active then error "copy granted while a copy is active"; endif;
+        copy_active := true;
+        if BUG = 14 then
+          take_spare(table[e]);
+          commit(table[e]);
+        endif;
+      endif;
       sel_alloc := true;
       sel_ent := e;
     endif;
@@ -609,8 +829,16 @@ begin
   endif;
   pop := npop;
 
-  -- fix queue takes corrected plain reads
-  if fix_push & !fix_valid then
+  -- The fix port offers a waiting copy ahead of its fixes, but only while
+  -- it presents no head, since the compare of a presented head must hold.
+  -- A fix that arrives meanwhile is dropped.
+  if !fix_valid & copy_wait & !copy_active then
+    fix_valid := true;
+    fix_addr := copy_addr;
+    fix_copy := true;
+    copy_wait := false;
+    undefine copy_addr;
+  elsif fix_push & !fix_valid then
     fix_valid := true;
     fix_addr := fix_push_addr;
   endif;
@@ -641,7 +869,7 @@ begin
   if pend[0].valid then
     sram[pend[0].addr] := pend[0].data;
     sram_ce[pend[0].addr] := false;
-    sram_ue[pend[0].addr] := false;
+    sram_ue[pend[0].addr] := pend[0].ue;
   endif;
   for i: 0..WVIS-2 do pend[i] := pend[i+1]; endfor;
   undefine pend[WVIS-1];
@@ -692,10 +920,10 @@ begin
   for i: vis_t do
     if pend[i].valid then return false; endif;
   endfor;
-  return !scrub_valid & !fix_valid;
+  return !scrub_valid & !fix_valid & !copy_wait & !copy_active;
 end;
 
-function read_blocked(s: slot_t; a: word_t): boolean;
+function read_blocked(s: slot_t; a: addr_t): boolean;
 begin
   for j: pos_t do
     if j < wfill[s] then
@@ -705,7 +933,7 @@ begin
   return false;
 end;
 
-function write_blocked(s: slot_t; a: word_t): boolean;
+function write_blocked(s: slot_t; a: addr_t): boolean;
 begin
   for j: pos_t do
     if j < rfill[s] then
@@ -733,6 +961,16 @@ begin
   scrubs := 0;
   fix_valid := false;
   undefine fix_addr;
+  fix_copy := false;
+  copy_wait := false;
+  undefine copy_addr;
+  copy_active := false;
+  copies := 0;
+  reserved := 0;
+  for j: spare_t do
+    undefine rtab[j];
+    rtab[j].state := FREE;
+  endfor;
   for r: req_t do
     elig_q[r] := false;
     cmp_v[r] := false;
@@ -766,14 +1004,15 @@ begin
   last := NREQ - 1;
   skip := 0;
   wrap_q := false;
-  for a: word_t do
-    for l: lane_t do
-      sram[a][l] := 0;
-      ref[a][l] := 0;
-    endfor;
+  for a: phys_t do
+    for l: lane_t do sram[a][l] := 0; endfor;
     sram_ce[a] := false;
     sram_ue[a] := false;
+  endfor;
+  for a: word_t do
+    for l: lane_t do ref[a][l] := 0; endfor;
     ref_ue[a] := false;
+    home[a] := a;
   endfor;
   for i: vis_t do
     undefine pend[i];
@@ -792,13 +1031,14 @@ begin
 end;
 
 -- k = 0 read, k = 1..3 write with mask k
-ruleset s: slot_t; a: word_t; k: 0..3 do
+ruleset s: slot_t; a: addr_t; k: 0..3 do
   rule "slot request"
-    used < OPS &
+    used < OPS & (a < WORDS | (a = WORDS & reserved < RESERVE)) &
     ((k = 0 & rfill[s] < DEPTH & !read_blocked(s, a)) |
      (k > 0 & wfill[s] < DEPTH & !write_blocked(s, a)))
   ==>
   begin
+    if a >= WORDS then reserved := reserved + 1; endif;
     if k = 0 then
       rfifo[s][rfill[s]].addr := a;
       rfill[s] := rfill[s] + 1;
@@ -828,20 +1068,35 @@ ruleset a: word_t do
   end;
 endruleset;
 
--- error injection only into a word that nothing is reading or writing
+-- The policy is left out. Any word may be copied at any time while a spare
+-- is left for it, a word in the table included.
+ruleset a: word_t do
+  rule "copy request"
+    copies < COPIES & !copy_wait & spares_left()
+  ==>
+  begin
+    copy_wait := true;
+    copy_addr := a;
+    copies := copies + 1;
+    tick();
+  end;
+endruleset;
+
+-- error injection only into a word that nothing is reading or writing, at
+-- the physical word that the table names
 ruleset a: word_t; double: boolean do
   rule "bit flip"
     injects < FLIPS &
     !(exists x: ent_t do table[x].valid & table[x].addr = a endexists) &
-    !(exists i: vis_t do pend[i].valid & pend[i].addr = a endexists) &
+    !(exists i: vis_t do pend[i].valid & pend[i].addr = lookup(a) endexists) &
     !(exists i: rage_t do rpipe[i].valid & rpipe[i].addr = a endexists)
   ==>
   begin
     if double then
-      sram_ue[a] := true;
+      sram_ue[lookup(a)] := true;
       ref_ue[a] := true;
     else
-      sram_ce[a] := true;
+      sram_ce[lookup(a)] := true;
     endif;
     injects := 1;
     tick();
@@ -874,6 +1129,24 @@ invariant "no word waits in both channels of a slot"
 
 invariant "memory image matches the reference when quiet"
   quiet() -> forall a: word_t do
-    ref_ue[a] = sram_ue[a] &
-    (ref_ue[a] | forall l: lane_t do sram[a][l] = ref[a][l] endforall)
+    ref_ue[a] = sram_ue[lookup(a)] &
+    (ref_ue[a] | forall l: lane_t do sram[lookup(a)][l] = ref[a][l] endforall)
   endforall;
+
+invariant "no word in the table twice"
+  forall i: spare_t do forall j: spare_t do
+    (i != j & rtab[i].state = IN_USE & rtab[j].state = IN_USE) -> rtab[i].addr != rtab[j].addr
+  endforall endforall;
+
+-- A core reset may come at any edge and drops every entry, but not the
+-- table or the writes already issued, so the table must name the word that
+-- took the last issued write of every word at every edge.
+invariant "table names the word of the last issued write"
+  forall a: word_t do home[a] = lookup(a) endforall;
+
+-- A read granted before a copy is in ISS while the copy is in SEL at the
+-- latest. Any later read of the word must stall until the copy retires.
+invariant "no read passes a copy of its word"
+  rpipe[1].valid -> !(exists x: ent_t do
+    table[x].valid & table[x].copy & table[x].addr = rpipe[1].addr & table[x].age >= 1
+  endexists);
