@@ -72,7 +72,10 @@ for index in "${!mutants[@]}"; do
     echo "plant $index ($file): NOT caught"
     missed=1
   else
-    echo "plant $index ($file): caught, $(grep -m1 -E 'ERROR|FAIL' "$work/m$index.log") ($(grep -m1 -E '^FAIL (sched-test|replay|tb_sched)' "$work/m$index.log"))"
+    # The stop cases print their own expected ERROR lines, so the first
+    # ERROR after the last of those names the check that caught the plant.
+    found=$(awk '/^ERROR/ { if (!first) first = $0 } /^PASS .* stopped:/ { first = "" } END { print first }' "$work/m$index.log")
+    echo "plant $index ($file): caught, ${found:-no ERROR line} ($(grep -E '^FAIL' "$work/m$index.log" | tail -1))"
   fi
   # Keep the log only, since every copy builds two simulators.
   rm -rf "$copy" "$work/b$index"
