@@ -253,3 +253,63 @@ utilisation report.
 
 The top level was not placed and routed on these commits here. `make
 sched-test`, `make model-pipeline` and `make lint` pass on 64026fa.
+
+## Spare-word remap
+
+The remap adds the table of 16 spares (352 flip-flops on `rst_table` only),
+one lookup of `sel_addr` in SEL, the reserve check, the copy's spare and
+retired spare held from SEL to the commit, and four bits per ISS pipe stage
+(spare hit and index, copy, refused). The physical address is formed in the
+ISS register from the hit (`acc_addr[19:4]` is `sel_addr[19:4]` ORed with
+it). The write-back takes the hit and index of its own read from the pipe, and
+the copy's write-back takes the new spare, so nothing is looked up after SEL.
+
+We placed the scheduler of release 2.0 (64026fa, unchanged up to 4079299)
+again as the before figure and the remap at ad754cd and 7e02b43, each from a
+copy of its own files, with `make sched-ooc SCHED_SEED=n` and `SCHED_OOC`
+under our own build folder (nextpnr 0.11.1, yosys 0.69). The before figures
+came out exactly as run 17.
+
+| Run | Commit | LUT4 | TRELLIS_COMB | FF | DPR16X4 | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|---|---|---|
+| before | 64026fa | 7,226 | 8,830 | 3,086 | 256 | 132.63 MHz | 130.46 MHz | 121.89 MHz | 130.58 MHz |
+| 18 | ad754cd | 7,753 | 9,357 | 3,560 | 256 | 120.09 MHz | not run | not run | not run |
+| 19 | 7e02b43 | 7,794 | 9,398 | 3,560 | 256 | 123.67 MHz | 132.35 MHz | 128.73 MHz | 124.22 MHz |
+
+Run 18 met 120 MHz on seed 1 by 0.01 ns. Its worst path ran from the entry
+index at DEC through the entry's mask and its full-mask reduction into the
+byte lanes of the merge, because a copy of an uncorrectable word selected
+the word as read there:
+
+```
+Info: Max frequency for clock 'clk': 120.09 MHz (PASS at 120.00 MHz)
+pipe_ent[6], mask mux, dec_full, dec_ue, entry data lane, merged, mrg_word   8.33 ns (1.84 logic, 6.49 routing)
+```
+
+Run 19 registers the word as read beside the merged word (`mrg_raw`) and
+makes the choice in front of the write-back encoder. With the table's commit
+and load on one data path, it has 41 LUT4 more than run 18 and the same
+flip-flop count. Its worst paths are these.
+
+```
+seed 1: elig_q, carry chain, grant, elig_q                          8.09 ns (2.73 logic, 5.36 routing)
+seed 2: sel_addr, lookup compare, hit and index, acc_addr           7.56 ns (1.65 logic, 5.90 routing)
+seed 3: sel_addr, lookup compare, hit and index, acc_addr           7.77 ns (1.84 logic, 5.93 routing)
+seed 4: pipe_ent, entry mask mux, dec_full, dec_wb, mrg_wb          8.05 ns (1.84 logic, 6.22 routing)
+```
+
+The lookup is on the critical path of seeds 2 and 3, with 0.77 and 0.56 ns
+to spare. It has seven LUT levels from `sel_addr` to `acc_addr`, because
+synthesis folds the last compare level and the reduction to the spare index
+into a chain of four LUTs after the kept bit pairs. We left it as it is,
+since every seed meets the clock.
+
+The remap costs 568 LUT4 (7.9%) against the bar of a tenth of 7,226 (722),
+and 474 flip-flops. The specification's estimate was 386 LUT4 without the
+host read mux. We did not break the measured figure down by part.
+
+`make sched-test` and `make sched-lint` pass on 7e02b43 and on 2cc7d24,
+which adds a testbench check. All 37 plants of `tb/unit/sched/plant.sh`
+(22 of them for the remap) were caught when run in groups through its list
+of plant numbers, with the RTL of 7e02b43. The pipeline model, the top level
+and the four-state run were not run on these commits here.
