@@ -733,6 +733,36 @@ Targets
 Results
 -------
 
+On the remap RTL (tree of 0dbdb39, seed 1) ``make top-ci`` passes all 16
+cases and ``make vb-top`` all 16, with the links released by the host in
+every run. None of these scenarios enables the policy, so no copy was made.
+At 41e115c, before ``swb_top`` wired the remap, three cases failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case at 41e115c
+     - Cause
+     - Since
+   * - ``reset_link``, 9 checks
+     - the checker gave link 6's read after the link reset to the identical
+       read cut by it, which had issued nothing
+     - the stream matching tries the later command (0c6aecc), passes at
+       0dbdb39
+   * - ``dl_wrap``, 5 checks
+     - ``DL_STATUS`` read 0 for both refused blocks, since the refusal did
+       not yet reach the host
+     - passes at 0dbdb39, 14,345 checks
+   * - ``dl_reset_device``, time-out
+     - the links were not held until the release, so the bench ran 20 µs
+       ahead of the generator's timeline and the device reset cut link 1's
+       block writes
+     - passes at 0dbdb39, 88,910 checks
+
+The remap scenarios ``remap_v1`` to ``remap_v5`` of variant A also pass on
+that tree, and there the checker predicted and found 1, 1, 9 and 16 copies
+in ``remap_v1``, ``remap_v2``, ``remap_v4`` and ``remap_v5``.
+
 ``make top-ci`` (Verilator, seed 1) at 7c199f5, with the turnaround check on.
 All 15 cases pass, and the check finds no read presented in the cycle after a
 write. At 925366a, whose scheduler had no turnaround rule yet, 13 of the 15
