@@ -68,5 +68,6 @@ open(p, "w").write(s.replace(a, b, 1))' "$copy/$file" "$before" "$after"
       | head -1)
     echo "plant $index ($file): caught by $target, ${found:0:160}"
   fi
+  rm -rf "$copy" "$work/b$index"/*/*.vvp "$work/b$index"/*/*.trc
 done
 exit $missed
