@@ -67,6 +67,11 @@ requires every review case to pass on the model and fail with its fault.
 predict its copies and refusals, and checks the remap registers that the
 host reads at the end.
 
+The copy's ordering inside the scheduler (the lookup in SEL, the write-back
+to the new spare and the commit in its ISS cycle) is checked cycle by cycle
+in the Murphi pipeline model, whose note lists what it leaves out
+(``model/murphi/README.rst``).
+
 Use
 ---
 
