@@ -439,8 +439,6 @@ class Replay:
                       f"{holder.line if holder else ''} is open on it")
         if requester < 16:
             self._slots_granted = True
-        if op == "S" and self.policy is not None:
-            self.policy.scrub(self, index, record)
         refused = address >= RESERVE_WORD and op != "I"
 
         if op == "R":
@@ -758,6 +756,9 @@ class Replay:
         self._close(entry)
 
     def _close(self, entry):
+        # The scrub tick comes after the event of the pass's last word
+        if entry.op == "S" and self.policy is not None:
+            self.policy.scrub(self, entry.index, self.trace[entry.index])
         entry.closed = True
         del self._open[entry.number]
         self._open_by_address.pop(entry.address, None)
