@@ -41,6 +41,7 @@ mutants=(
   "swb_sched.v#if (sel_copy_go && copy_active) begin#if (1'b0) begin"
   "swb_sched.v#if (sel_copy_go && !free_any) begin#if (1'b0) begin"
   "swb_sched.v#rr_err        <= dec_ue || dec_ref;#rr_err        <= dec_ue;"
+  "swb_sched.v#evt_wb        <= dec_rmw && dec_wb;#evt_wb        <= dec_rmw && (|dec_mask || rd_status == 2'd1);"
 )
 
 # A second argument limits the run to the listed plants.

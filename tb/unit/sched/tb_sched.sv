@@ -297,6 +297,7 @@ module tb_sched;
   int          spare_inits = 0;           // initialisation writes of spares granted, not yet at the pins
   int          n_copies = 0, n_commits = 0, n_retired = 0, n_marked = 0, n_refused = 0, n_loads = 0;
   int          n_copy_merges = 0;
+  bit [1:0]    wb_due_valid = '0, wb_due_write = '0;  // events of entries, two and one cycles back
   bit          init_phase = 1;
   int          init_words = 16;
   int          init_next  = 0;
@@ -507,6 +508,17 @@ module tb_sched;
         copy_reported = 1;
       end
     end
+    // An entry's write-back is at the pins two cycles after its event, and
+    // its slot stays empty when evt_wb is low.
+    if (wb_due_valid[1] && (acc_valid && acc_write) != wb_due_write[1])
+      fail($sformatf("evt_wb was %0d, the write-back slot %s write", wb_due_write[1],
+                     acc_valid && acc_write ? "holds a" : "has no"));
+    wb_due_valid[1] = wb_due_valid[0];
+    wb_due_write[1] = wb_due_write[0];
+    wb_due_valid[0] = evt_valid && (evt_requester < 8 || evt_requester == 16 || evt_requester == 17 ||
+                                    evt_requester == 18 && mb_busy && mb_op.write);
+    wb_due_write[0] = evt_wb;
+
     ref_poison[MAXW] = 1;
 
     // flush handshake, raised here so that no read request goes out with it
