@@ -138,6 +138,7 @@ def test_outside_the_window(raw):
 def test_address_bit_23_is_outside_the_default_window():
     assert_rejected(evaluate(read(0x800000, 8)), OUTSIDE)
     assert_rejected(evaluate(plain(0x7FFFFC, bytes(8))), OUTSIDE)
+    assert_rejected(evaluate(plain(0x7FFE00, bytes(512))), OUTSIDE)
 
 
 def test_window_edges_are_inside():
@@ -145,7 +146,7 @@ def test_window_edges_are_inside():
     assert evaluate(plain(0x2FF8, bytes(8)), config=WINDOW).status == OK
     assert evaluate(read(0x2F00, 0x100), config=WINDOW).status == OK
     assert evaluate(read(0x0, 0xFFFF)).status == OK
-    assert evaluate(plain(0x7FFE00, bytes(512))).status == OK
+    assert evaluate(plain(0x7FEE00, bytes(512))).status == OK
 
 
 def test_data_crc_error():

@@ -60,7 +60,7 @@ def write_run(directory, packets, flips):
     (directory / "link0.stim").write_text("\n".join(lines) + "\n")
     for link in range(1, 8):
         (directory / f"link{link}.stim").write_text("")
-    (directory / "spi.stim").write_text("")
+    (directory / "spi.stim").write_text("P 0002 00000001 00000001\nW 0030 00000002\n")
     (directory / "flips.stim").write_text(
         "".join("X %d %x %x\n" % (FLIP_NS, word, mask) for word, mask in flips))
     (directory / "run.params").write_text("INIT_WORDS 1024\nSCRUB_INTERVAL 64\n")
