@@ -463,7 +463,8 @@ was run, and the RTL is not built.
        the write-back reuses them, and events, the log and the fix queue stay
        on logical addresses.
      - review case V1 (partial write, then a flip in S read and fixed under
-       L)
+       L). Top level: ``remap_v1`` and ``remap_v1_b`` (``make remap-test``),
+       and the bad copy V1 of ``make remap-plant``
      - specified, model test only, RTL not built
    * - V2
      - The table was in the scheduler's core reset, but memory survives it.
@@ -475,7 +476,8 @@ was run, and the RTL is not built.
        before the links start, so that software restores it after a power
        cycle.
      - review case V2 (soft reset, PLL 1 loss before and after the copy's
-       write-back), reload and soft-reset tests
+       write-back), reload and soft-reset tests. Top level: ``remap_v2`` and
+       ``remap_v2_b``, and the bad copy V2
      - specified, model test only, RTL not built
    * - V3
      - The reserve could still be reached. A variant B block at 0x7FF000 of
@@ -486,7 +488,9 @@ was run, and the RTL is not built.
      - The windows, the mailbox, the downlink blocks and the scheduler's
        translation each refuse the reserve and report it.
      - review case V3 (the race, a window limit of 0x800000, a read of S,
-       the mailbox, two downlink blocks)
+       the mailbox, two downlink blocks). Top level: ``remap_v3`` and
+       ``remap_v3_b``, and the bad copies V3_window, V3_mailbox and
+       V3_downlink
      - specified, model test only, RTL not built
    * - V4
      - The copy took the scrub's rule and skipped a clean write-back. A copy
@@ -495,7 +499,8 @@ was run, and the RTL is not built.
      - serious
      - The copy always writes S, re-encoded when clean or corrected and with
        the mark 0x7F when uncorrectable.
-     - review case V4 (clean word, stuck bit with a second error)
+     - review case V4 (clean word, stuck bit with a second error). Top
+       level: ``remap_v4`` and ``remap_v4_b``, and the bad copy V4
      - specified, model test only, RTL not built
    * - V5
      - A failing spare gave its word a second entry. Two hits OR their
@@ -504,7 +509,8 @@ was run, and the RTL is not built.
      - A word already in the table is copied again in place of its entry and
        the old spare is retired. Simulation stops on two hits, and a load
        that would give two is ignored.
-     - review case V5, two-hit and load tests
+     - review case V5, two-hit and load tests. Top level: ``remap_v5`` and
+       ``remap_v5_b``, and the bad copy V5
      - specified, model test only, RTL not built
 
 Open weaknesses

@@ -678,6 +678,258 @@ seven cycles of its own grant. The script stops with ``FAIL`` if the judge
 line is not there exactly once. In variant B both copies run ``load_b``, and
 ``grant8`` must miss a rate bar there as well.
 
+Remap scenarios
+---------------
+
+The remap scenarios drive the spare-word remap through the ports of
+``swb_top``, one scenario for each case of the design review (V1 to V5) and
+one at full load. Every scenario has a variant B twin, named with ``_b``,
+that runs on links 0 to 5. In the twin, downlink 0 also sends a block that
+holds the remapped word once the word is on its spare, so the frames must
+carry the spare's data. The builders are in ``model/swbmodel/remap_scenarios.py``.
+
+In its setup frames the host reads ``REMAP_POLICY`` at its reset value and
+``REMAP_STATUS`` at zero, writes the scenario's policy, and writes
+``REMAP_CONTROL`` with 3, which turns the policy on. Every register value
+that a scenario knows in advance is an expected value of ``spi.stim``, so
+the SPI host itself fails a run that reads another. The checker then judges
+the replies, frames, trace, table and image as the section Remap describes.
+
+A stuck bit is set against the bit of the stored word, 20 µs after a mark of
+link 0, so every read of the word is corrected until it is copied. A flip or
+stuck bit meant for one access lands 5 µs after its mark, with 40 µs of
+quiet on both sides. The bench reaches a mark some microseconds away from
+the generator's timeline, and with 5 µs on one side the clean copy of
+``remap_v4`` met two flips at once on its first run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - What it builds
+     - What the host expects
+   * - ``remap_v1``
+     - link 0 writes eight words, one of which (L) gets a stuck data bit. Three
+       reads of L, each followed by its fix, reach the threshold of 3 and L
+       is copied to spare 0. Links 1 to 4 then write L with one-lane masks in
+       turn, each reading it back, and then all at once with random masks.
+       A flip in spare 0 is met by a read and its fix, and another is left
+       for 1.2 scrub passes, so the scrubber corrects it
+     - ``REMAP_ENTRY(0)`` in use for L, ``REMAP_STATUS`` 1, ``IRQ_STATUS``
+       0x01000005 (corrected, log not empty, word remapped)
+   * - ``remap_v2``
+     - L near the top of the initialised words is copied as in ``remap_v1``
+       and written again through its spare. From one later mark a soft
+       reset, a 10 µs PLL 1 lock loss and a 2 µs device reset follow 300 µs
+       apart, each 50 µs into a burst of 2,000 characters of marked packets
+       on every link, and every link reads L after the first two. The host
+       reads all 16 entries before the device reset. After the initialisation
+       it loads entry 0, writes ``REMAP_CONTROL`` with 3, and tries a load of
+       entry 1 after that. Link 0 then writes L and reads it
+     - after the soft reset and the lock loss, ``REMAP_CONTROL`` 2 (policy
+       off, links released), entry 0 and ``REMAP_STATUS`` unchanged. After
+       the device reset the loaded entry, and entry 1 still free
+   * - ``remap_v3``
+     - ``WINDOW_LIMIT(2)`` is written with 0x800000, 0xFFF000, 0x7FF000,
+       0x7FE000 and 0x800000, each read back. Link 2 reads and writes at
+       0x7FF000, 0x7FF800 and 0x7FFFF8, across 0x7FF000, and masks a word at
+       0x7FF000. Three mailbox starts name spare 0, word 0xFFE00 and spare
+       15. In variant B downlink 0 is started at 0x7FF000 for 64 bytes and
+       downlink 1 at 0x7FFF00 for 512 bytes, before a block that runs
+     - the limit read back as written up to 0x7FF000, status 0x03 for every
+       packet into the reserve, ``MB_CONTROL`` done with bit 19 and its
+       mask, ``DL_STATUS`` 0x20 and ``IRQ_STATUS`` bits 18 and 21
+   * - ``remap_v4``
+     - only fixes count (``REMAP_POLICY`` 0x00020003) and the scrubber is
+       off, so a copy follows the write-back of the fix that reached the
+       threshold. Word C takes three flips, each read and fixed, and its copy
+       reads it clean. Word S has a stuck bit and is copied corrected. Twelve
+       words (14 at release size) have one stuck bit against their data and
+       one with it in another byte lane. Each is counted twice, and at the
+       third read link 1 sends a partial write that turns the second bit
+       over, stepped by 16 ns (12 ns) from word to word as in ``flip_merge``
+     - ``REMAP_ENTRY(0)`` for C and ``REMAP_ENTRY(1)`` for S. The other
+       entries depend on which steps meet the fix and are judged by the
+       checker
+   * - ``remap_v5``
+     - threshold 1 of slot reads only, the scrubber off. L is copied to
+       spare 0, spare 0 gets a stuck bit, and the next read of L copies it to
+       spare 1. Fourteen more words with stuck bits take spares 2 to 15, and
+       a last one is read three times (ten at release size) and once more at
+       the end with the table full
+     - entry 0 retired and entry 1 in use for L, every entry in order,
+       ``REMAP_STATUS`` 0x0402010F (15 in use, 1 retired, no spare free, 4
+       refusals), ``IRQ_STATUS`` 0x03000005
+   * - ``remap_load``
+     - ``load`` on 16,384 words. A word in the unused end of the flag area is
+       copied to spare 0 before the traffic, and 400 µs into the traffic its
+       old word and spare 0 each take a flip. Twelve words of the shared area
+       get a stuck bit of random value from 20 µs after the traffic mark,
+       10 µs apart, and the mailbox writes and reads six of them. In variant
+       B a word of two blocks also gets a stuck bit against its data, so the
+       downlinks count as a source
+     - entry 0 for the early word. The checker predicts every other copy and
+       judges every reply, frame and the image
+
+``tests/test_remap_scenarios.py`` builds every remap scenario at both sizes
+and generates the short ones. For V1 to V5 it also plays the scenario's
+accesses in script order on the remap model (``model/swbmodel/remap.py``)
+and compares the model's registers with every value that the scenario
+expects. Each of these walks fails on the model with the matching fault of
+the first plan (``PLAN_FAULTS``), so the expected values are the model's and
+not the design's.
+
+``remap_restore``, the table restored after a device reset and kept through
+a soft reset and a PLL 1 lock loss, is part of ``remap_v2``. Its resets come
+under bursts on every link, not under full load, and ``remap_load`` has no
+reset.
+
+Bad copies
+~~~~~~~~~~
+
+``make remap-plant`` copies ``rtl/`` (or ``REMAP_SOURCE``) once for each
+fault below, changes one whole line, and runs the scenario that names the
+fault on the copy. The copy fails the target if its line is not there
+exactly once, and a plant counts as caught only if the simulation or the
+checker fails the run. The scenarios are first run on the design as it is,
+and the target stops if one of them fails there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Change
+     - Scenario
+   * - V1
+     - in ``swb_sched.v`` the write-back goes to the spare only for a copy
+       (``mrg_found <= dec_copy``), so partial writes, scrubs and fixes of a
+       remapped word write its old physical word
+     - ``remap_v1``
+   * - V2
+     - in ``swb_sched.v`` the core reset clears the table
+       (``if (rst_table || rst)``)
+     - ``remap_v2``
+   * - V3_window
+     - in ``swb_host.v`` ``WINDOW_LIMIT`` stores any value
+     - ``remap_v3``
+   * - V3_mailbox
+     - in ``swb_host.v`` the mailbox never sees the reserve
+       (``mb_reserve = 1'b0``)
+     - ``remap_v3``
+   * - V3_downlink
+     - in ``swb_dl_dma.v`` no block reaches past the reserve
+       (``past_reserve = 1'b0``)
+     - ``remap_v3_b``
+   * - V4
+     - in ``swb_sched.v`` a copy writes back by the scrub's rule, so a clean
+       copy writes nothing, and an uncorrectable one neither, while the
+       table still commits
+     - ``remap_v4``
+   * - V5
+     - in ``swb_sched.v`` a copy never retires the old spare
+       (``copy_retire <= {1'b0, sel_spare}``), so the word stays in use there
+       as well
+     - ``remap_v5``
+
+Results
+~~~~~~~
+
+``make remap-plant`` at b2f38ed, run on that commit's ``rtl/`` through
+``REMAP_SOURCE``, Verilator, seed 1. The five scenarios of variant A and
+``remap_v3_b`` first passed on the design, and every copy was caught
+(1,205 s for the target on three cores, seven bench builds included).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - How the run failed
+   * - V1
+     - ``IRQ_STATUS`` read 0x01000007, an uncorrectable decode the design
+       should never have had. The checker failed 53 checks, among them 6
+       replies, 7 write-backs to the wrong word, 17 SRAM reads and the image
+   * - V2
+     - ``REMAP_ENTRY(0)`` and ``REMAP_STATUS`` read zero after the soft reset.
+       The checker failed 137 checks, 32 reads and 16 write-backs at the old
+       word among them
+   * - V3_window
+     - ``WINDOW_LIMIT`` read back 0x800000 and 0xFFF000. A packet into the
+       reserve was served, and 9 replies differed
+   * - V3_mailbox
+     - ``MB_CONTROL`` read done and uncorrectable (0x00060000) instead of
+       done and refused, since the scheduler refused the access (log kind
+       7)
+   * - V3_downlink
+     - ``DL_STATUS`` read busy on both downlinks, and ``IRQ_STATUS`` showed
+       bit 25 from the scheduler's refusals of the blocks' reads. The
+       downlink checks failed the blocks' ends and reads
+   * - V4
+     - the expected table passed, as the table still commits. The checker
+       failed 37 checks, 8 copies without a write-back, 12 reads of spare
+       words never written and 3 replies with the SRAM's random contents
+   * - V5
+     - the simulation stopped on word 0x00050 in spares 0 and 1
+
+The short scenarios at b2f38ed, seed 1, on the same copy of ``rtl/``. Every
+case passes, and every expected register value was read as expected.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - Simulated (A / B)
+     - Checks passed (A / B)
+     - Copies in the trace
+   * - ``remap_v1``
+     - 1,896 / 2,168 µs
+     - 51,579 / 57,903
+     - 1, from a corrected read
+   * - ``remap_v2``
+     - 1,746 / 2,018 µs
+     - 198,495 / 168,362
+     - 1, and 3 core resets
+   * - ``remap_v3``
+     - 359 / 399 µs
+     - 21,509 / 21,548
+     - none
+   * - ``remap_v4``
+     - 1,228 / 1,502 µs
+     - 13,696 / 13,940
+     - 9 in both, 1 clean, 1 corrected and 7 uncorrectable from the 12 steps
+   * - ``remap_v5``
+     - 890 / 1,166 µs
+     - 12,482 / 12,753
+     - 16
+
+The runs of variant A took 10 to 70 s of simulation each, and ``make
+remap-test`` took 417 s at 7e02b43 with two jobs, both bench builds
+included. Without the builds it needs about four minutes, since
+``remap_v1`` waits 1.2 scrub passes and ``remap_v2`` runs three resets.
+``remap_v1_b`` and ``remap_v3_b`` failed there on their builders, the
+first because links wrote the remapped word while its block was read, the
+second on refused blocks listed in a form that the downlink checker did not
+know. e8f16a0 fixed both.
+
+What was not run, and what the scenarios cannot see:
+
+- Seeds other than 1, Icarus, the netlist, and the release sizes of
+  ``make remap-long``.
+- ``remap_v4`` counts on the sweep to meet the fix of the third read. At
+  b2f38ed 7 of 12 steps did in both variants, but the host expects nothing
+  of them, so a design that never copied an uncorrectable word would pass
+  as long as the checker finds no fault in the steps.
+- The bad copy V4 reads every expected register right, and only the
+  checker's copy and reply checks catch it.
+- The scheduler's own refusal of the reserve (log kind 7) is reached only
+  through a bad copy of an entry point (V3_mailbox and V3_downlink), never
+  on the design.
+- The benches initialise 1,024 or 16,384 words, so a spare keeps its old
+  contents through a device reset. ``remap_v2`` therefore writes the word
+  before any read of it after the reload, and the reload of a word that is
+  read first is not covered. On the device the initialisation zeroes the
+  spares as well.
+- Each bad copy runs against its own scenario only.
+
 Targets
 -------
 
