@@ -9,9 +9,10 @@ module tb_bus;
   localparam int FIX            = 17;
   localparam int MAILBOX        = 18;
   localparam int INIT_WORDS     = 16;    // the model starts as the initialisation leaves it
-  localparam int SCRUB_WORDS    = 1 << 20;
+  localparam int SCRUB_WORDS    = 'hF_FE00; // below the reserve, as in swb_top
   localparam int SCRUB_INTERVAL = 256;
   localparam int WORDS          = 1 << 20;
+  localparam int RESERVE        = 'hF_FE00; // the ports refuse the top 4 KB before the scheduler
   localparam int HOT_BASE       = 'h4_0000;
   localparam int HOT_WORDS      = 32;
   localparam int SKID           = 8;
@@ -207,6 +208,10 @@ module tb_bus;
   wire  [7:0]  sram_bw_n;
   wire         sram_ce_n, sram_we_n, sram_adv, sram_oe_n;
 
+  // remap present but idle: the policy is off and the table stays empty
+  wire         fix_copy, copy_commit, evt_copy, evt_wb;
+  wire [351:0] remap_table;
+
   swb_sched #(.SRAM_RD_LATENCY(LAT)) u_sched (
     .clk (clk), .rst (rst), .quiesce (1'b0), .idle (idle),
     .wq_valid (s_wq_valid), .wq_addr (s_wq_addr), .wq_mask (s_wq_mask), .wq_data (s_wq_data),
@@ -223,7 +228,11 @@ module tb_bus;
     .rd_valid (rd_valid), .rd_data (rd_data), .rd_check (rd_check), .rd_syndrome (rd_syndrome),
     .rd_status (rd_status),
     .evt_valid (evt_valid), .evt_addr (evt_addr), .evt_status (evt_status),
-    .evt_syndrome (evt_syndrome), .evt_requester (evt_requester), .evt_slots (evt_slots)
+    .evt_syndrome (evt_syndrome), .evt_requester (evt_requester), .evt_slots (evt_slots),
+    .evt_copy (evt_copy), .evt_spare (), .evt_retire (), .evt_wb (evt_wb),
+    .rst_table (rst), .fix_copy (fix_copy), .copy_commit (copy_commit), .copy_active (),
+    .remap_table (remap_table), .remap_load (1'b0), .remap_load_index (4'd0),
+    .remap_load_state (2'd0), .remap_load_addr (20'd0)
   );
 
   swb_sram #(
@@ -240,6 +249,10 @@ module tb_bus;
     .scrub_ready (scrub_ready), .fix_valid (fix_valid), .fix_addr (fix_addr), .fix_ready (fix_ready),
     .evt_valid (evt_valid), .evt_addr (evt_addr), .evt_status (evt_status),
     .evt_requester (evt_requester),
+    .fix_copy (fix_copy), .copy_commit (copy_commit), .remap_table (remap_table),
+    .evt_copy (evt_copy), .evt_wb (evt_wb), .remap_enable (1'b0), .remap_policy (20'd0),
+    .remap_clear (1'b0), .remap_refused (), .remap_refused_addr (), .remap_refused_requester (),
+    .remap_pending (),
     .scrub_disable (1'b0), .init_done (init_done), .scrub_passes (scrub_passes),
     .scrub_position (scrub_position), .fix_dropped (fix_dropped),
     .sram_clk (sram_clk), .sram_a (sram_a), .sram_dq (sram_dq), .sram_bw_n (sram_bw_n),
@@ -414,7 +427,7 @@ module tb_bus;
   function automatic int packet_base(int words);
     if (chance(hot_ppm))
       return HOT_BASE + below(HOT_WORDS - (words < HOT_WORDS ? words : HOT_WORDS) + 1);
-    return below(WORDS - words);
+    return below(RESERVE - words);
   endfunction
 
   task automatic offer_writes(int s, int words);
