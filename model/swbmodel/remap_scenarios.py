@@ -574,6 +574,30 @@ def build_remap_v5(run, rng, size):
 
 # FULL LOAD WITH STUCK BITS
 
+def splice(records, groups, after_ns):
+    """Put each group of SPI records into a wait of ``records`` from ``after_ns`` on."""
+    from .downlink import record_ns
+    out, now, pending = [], 0, list(groups)
+    for record in records:
+        if isinstance(record, files.Delay) and pending and now + record.ns >= after_ns:
+            need = record_ns(pending[0]) + 1000
+            if record.ns >= need:
+                lead = max(0, int(after_ns - now))
+                lead = min(lead, record.ns - need)
+                out += [files.Delay(lead)] if lead else []
+                out += pending.pop(0)
+                out.append(files.Delay(record.ns - lead - (need - 1000)))
+                now += record.ns
+                after_ns = now
+                continue
+        out.append(record)
+        now += record.ns if isinstance(record, files.Delay) else record_ns([record])
+    if pending:
+        raise ValueError("no wait of the host's frames takes the mailbox groups")
+    return out
+
+
+
 def build_remap_load(run, rng, size):
     """Full load over words with stuck bits, and flips after the copies.
 
@@ -622,14 +646,17 @@ def build_remap_load(run, rng, size):
                             1 << rng.randrange(72)))
 
     # Mailbox partial writes and reads of stuck words
-    mailbox = []
+    groups = []
     for w in rng.sample(words, min(len(words), size["mailbox_words"])):
-        mailbox += [files.SpiWrite(reg.MB_ADDR, w),
-                    files.SpiWrite(reg.MB_DATA_LO, rng.getrandbits(32)),
-                    files.SpiWrite(reg.MB_CONTROL, 0x100 | rng.randrange(1, 255)),
-                    files.Delay(2000),
-                    files.SpiWrite(reg.MB_CONTROL, 0x200), files.Delay(2000)]
-    run.spi_timed.append((first, TRAFFIC_MARK, size["first_stuck_ns"] + 20000, mailbox))
+        groups.append([files.SpiWrite(reg.MB_ADDR, w),
+                       files.SpiWrite(reg.MB_DATA_LO, rng.getrandbits(32)),
+                       files.SpiWrite(reg.MB_CONTROL, 0x100 | rng.randrange(1, 255)),
+                       files.Delay(2000),
+                       files.SpiWrite(reg.MB_CONTROL, 0x200), files.Delay(2000)])
+    mailbox_at = size["first_stuck_ns"] + 20000
+    if not downlinks:
+        run.spi_timed.append((first, TRAFFIC_MARK, mailbox_at,
+                              [r for group in groups for r in group]))
 
     traffic.run_until(size["characters"])
     traffic.finish()
@@ -639,7 +666,11 @@ def build_remap_load(run, rng, size):
         script.wait_all()
         script.delay(FIX_GAP_NS)
     if downlinks:
-        downlinks.emit(0)
+        # The host's downlink frames run from the traffic mark to the end, so
+        # the mailbox goes into their waits, and its done bit stays set
+        downlinks.emit(0x1 | 0x4 | 0x8 | remap.IRQ_REMAPPED)
+        link, mark, offset, records = run.spi_timed.pop()
+        run.spi_timed.append((link, mark, offset, splice(records, groups, mailbox_at)))
     setup(run)
     run.spi_final = final_reads(run) + [files.SpiRead(remap.REMAP_ENTRY, entry_word(early))]
     run.spi_final += [files.SpiRead(remap.REMAP_ENTRY + j) for j in range(1, remap.SPARES)]
