@@ -1563,9 +1563,9 @@ Spare-word remap
 
 A word that keeps showing corrected errors is copied to a spare word, and a
 table in the scheduler sends every later access of that word to the spare.
-The remap exists only in remap builds and is not built yet. The rules below
-are those of the reference model (``model/swbmodel/remap.py``), whose tests
-cover each of them.
+Both images carry the remap. The rules below are those of the reference model
+(``model/swbmodel/remap.py``), whose tests cover each of them, and the RTL
+follows them except where the policy pipeline below says otherwise.
 
 Reserve and capacity
 ~~~~~~~~~~~~~~~~~~~~
@@ -1686,7 +1686,7 @@ scheduler, since every entry is compared at once.
 - ``REMAP_CONTROL`` bit 0 enables the policy only. The translation applies
   to every entry in use whatever the bit says, and the bit is cleared by the
   core reset like any register.
-- In remap builds ``link_hold`` stays high after ``init_done`` until the host
+- ``link_hold`` stays high after ``init_done`` until the host
   sets ``REMAP_CONTROL`` bit 1, which only the device reset clears. The SPI
   side is ready from ``init_done`` as before, so the host can load the
   entries that it read out before a power cycle through ``REMAP_ENTRY(j)``
@@ -1716,7 +1716,9 @@ table maps a word to at most one spare and no requester reaches the reserve.
   only.
 - Simulation stops on an access that hits two entries.
 - An access whose logical address lies in the reserve is refused in SEL. It
-  keeps its place in the pipeline but writes nothing. A read returns
+  keeps its place in the pipeline, makes no access at the pins (``acc_valid``
+  stays low in its cycle) and writes nothing. A slot write that merges into a
+  refused read-modify-write is refused with it. A read returns
   ``rr_err``, a write returns ``wc_err``, and the event port reports status 3,
   which the host logs as kind 7 with ``IRQ_STATUS`` bit 25. The entry points
   below refuse such addresses first, so this guard catches only an upset or a
@@ -1726,7 +1728,7 @@ table maps a word to at most one spare and no requester reaches the reserve.
    :header-rows: 1
 
    * - Entry point
-     - Check in remap builds
+     - Check
      - Refusal seen as
    * - Port window
      - ``WINDOW_LIMIT`` resets to 0x7FF000, and a larger value is stored as
@@ -1764,7 +1766,9 @@ read-modify-write entry.
 - The entry commits in the cycle in which its write-back is in ISS. S becomes
   in use with L, and the old spare becomes retired. A later access to L has
   stalled on the copy's entry until cycle 4+K, so its lookup comes after the
-  commit.
+  commit. No access to L can be in SEL in the commit cycle, and the pipeline
+  model, which lets the commit go first there, shows that the order within
+  that cycle does not matter.
 - A core reset before that cycle leaves the table, L and S as they were. After
   it, the data still reaches S, because the write-data pipeline is never
   reset.
