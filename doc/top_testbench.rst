@@ -900,6 +900,10 @@ case passes, and every expected register value was read as expected.
      - 890 / 1,166 µs
      - 12,482 / 12,753
      - 16
+   * - ``remap_load``
+     - 3,834 / 3,958 µs
+     - the checker stops, see below
+     - 5 / 9
 
 The runs of variant A took 10 to 70 s of simulation each, and ``make
 remap-test`` took 417 s at 7e02b43 with two jobs, both bench builds
@@ -909,6 +913,27 @@ included. Without the builds it needs about four minutes, since
 first because links wrote the remapped word while its block was read, the
 second on refused blocks listed in a form that the downlink checker did not
 know. e8f16a0 fixed both.
+
+``remap_load`` and ``remap_load_b`` (the builder of 745f872 on the same
+``rtl/``) pass in the bench with every expected value, and fail in the
+checker. ``check_bus`` in ``load.py`` stops with a ``KeyError`` on the grant
+of a copy (op ``C``), which its count of bus accesses by kind does not know.
+We ran the checker once more from a copy of the model whose count takes
+copies as a kind of their own:
+
+- ``remap_load`` passes 996,336 checks and every bar of the link rate
+  criterion (bus 56.3% busy, scrub grants at most 74 cycles apart).
+- ``remap_load_b`` fails one of 822,786 checks (``trace.fix_cause``). A
+  mailbox partial write of a stuck word decoded corrected, and the fix queue
+  then took the word, although the specification lets only reads by a slot
+  or the mailbox push it. ``swb_fixq.v`` takes every corrected event of
+  requester 18, partial writes included. The mailbox of variant A met its
+  stuck words only while they read clean.
+
+The first run of ``remap_load_b`` on b2f38ed failed its closing
+``IRQ_STATUS`` read on the builder, whose mailbox frames had been placed
+behind the whole host sequence of the downlinks. 745f872 puts them into the
+waits of that sequence.
 
 What was not run, and what the scenarios cannot see:
 
