@@ -684,9 +684,10 @@ Remap scenarios
 The remap scenarios drive the spare-word remap through the ports of
 ``swb_top``, one scenario for each case of the design review (V1 to V5) and
 one at full load. Every scenario has a variant B twin, named with ``_b``,
-that runs on links 0 to 5. In the twin, downlink 0 also sends a block that
-holds the remapped word once the word is on its spare, so the frames must
-carry the spare's data. The builders are in ``model/swbmodel/remap_scenarios.py``.
+that runs on links 0 to 5. In the twins of ``remap_v1``, ``remap_v2``,
+``remap_v4`` and ``remap_v5``, downlink 0 also sends a block that holds the
+remapped words once they are on their spares, so the frames must carry the
+spares' data. The builders are in ``model/swbmodel/remap_scenarios.py``.
 
 In its setup frames the host reads ``REMAP_POLICY`` at its reset value and
 ``REMAP_STATUS`` at zero, writes the scenario's policy, and writes
@@ -695,12 +696,14 @@ that a scenario knows in advance is an expected value of ``spi.stim``, so
 the SPI host itself fails a run that reads another. The checker then judges
 the replies, frames, trace, table and image as the section Remap describes.
 
-A stuck bit is set against the bit of the stored word, 20 µs after a mark of
-link 0, so every read of the word is corrected until it is copied. A flip or
-stuck bit meant for one access lands 5 µs after its mark, with 40 µs of
-quiet on both sides. The bench reaches a mark some microseconds away from
-the generator's timeline, and with 5 µs on one side the clean copy of
-``remap_v4`` met two flips at once on its first run.
+Unless a scenario says otherwise, a stuck bit is set against the bit of the
+stored word, 20 µs after a mark of link 0, so every read of the word is
+corrected until it is copied. A flip or stuck bit meant for one access lands
+5 µs after its mark, with 40 µs of quiet on both sides. The bench reaches a
+mark some microseconds away from the generator's timeline. In a trial run
+on uncommitted RTL, with 10 µs between flip and read, the link came 11 µs
+late and the second flip of the clean word in ``remap_v4`` joined the
+first.
 
 .. list-table::
    :header-rows: 1
