@@ -701,7 +701,7 @@ stored word, 20 µs after a mark of link 0, so every read of the word is
 corrected until it is copied. A flip or stuck bit meant for one access lands
 5 µs after its mark, with 40 µs of quiet on both sides. The bench reaches a
 mark some microseconds away from the generator's timeline. In a trial run
-on uncommitted RTL, with 10 µs between flip and read, the link came 11 µs
+on uncommitted RTL, with the read 5 µs after the flip, the link came 11 µs
 late and the second flip of the clean word in ``remap_v4`` joined the
 first.
 
