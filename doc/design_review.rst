@@ -774,12 +774,15 @@ Model checking
 --------------
 
 Both Murphi models were checked with rumur before the scheduler RTL was
-written, each configuration within five minutes. Their notes list what they
+written, each configuration within five minutes. The remap copy was added to
+the pipeline model while its RTL was written beside it (model at 5879a44,
+first scheduler RTL at ad754cd), so for the remap the model did not come
+first. Its decisions agree with the RTL as built. Their notes list what they
 leave out (``model/murphi/README.rst``).
 
 The pipeline model (``sched_pipeline.m``, ``make model-pipeline``) checks two
-slots, two words of two lanes, one scrub and skid FIFOs of two at a read
-latency of 3. It checks data, the memory image, one entry per word, one SRAM
+slots, two words of two lanes, one scrub, skid FIFOs of two and two spares of
+the remap at a read latency of 4. It checks data, the memory image, one entry per word, one SRAM
 access per cycle, write-backs only in reserved slots, one completion per
 write, the queue's part of the ordering rules and the absence of deadlock.
 
@@ -796,12 +799,28 @@ credits, unexpected messages and deadlock.
      - Time
      - Result
    * - pipeline, three slot requests, no flip
-     - 1,809,649
-     - 70 s
+     - 2,908,949
+     - 101 s
      - no error
    * - pipeline, two slot requests, one single or double flip
-     - 558,369
-     - 26 s
+     - 855,973
+     - 27 s
+     - no error
+   * - pipeline, two slot requests, one copy
+     - 2,171,489
+     - 72 s
+     - no error
+   * - pipeline, one slot request, two copies
+     - 289,905
+     - 10 s
+     - no error
+   * - pipeline, one slot request, one flip, one copy
+     - 367,621
+     - 11 s
+     - no error
+   * - pipeline, one slot request, one copy, one reserve request
+     - 106,509
+     - 2 s
      - no error
    * - messages ``links``, two commands a slot, one drop a slot
      - 5,164,268
@@ -826,6 +845,14 @@ P4    scrub or fix write-back only when corrected          R2
 P5    a head judged in the cycle after its grant           D5
 P6    the write in SEL does not count as a member of its   D5
       entry
+P7    the write-back goes to the logical word              V1
+P8    the write-back looks the word up again               V1
+P9    the copy commits at its grant                        none
+P10   the copy commits at DEC                              none
+P11   a clean copy skips its write-back                    V4
+P12   a re-copied word takes a second entry                V5
+P13   no reserve guard in SEL                              V3
+P14   a read is not stalled by a copy of its word          none
 M1    a write passes an earlier read of the same word      R3
 M2    ``rf_ack`` while a read of the slot is in flight     R5
 M3    a read granted while its word has a hazard entry     none
