@@ -930,18 +930,31 @@ copies as a kind of their own:
   mailbox partial write of a stuck word decoded corrected, and the fix queue
   then took the word, although the specification lets only reads by a slot
   or the mailbox push it. ``swb_fixq.v`` takes every corrected event of
-  requester 18, partial writes included. The mailbox of variant A met its
-  stuck words only while they read clean.
+  requester 18, partial writes included. At this size the mailbox of
+  variant A met its stuck words only while they read clean.
 
 The first run of ``remap_load_b`` on b2f38ed failed its closing
 ``IRQ_STATUS`` read on the builder, whose mailbox frames had been placed
 behind the whole host sequence of the downlinks. 745f872 puts them into the
 waits of that sequence.
 
+``make remap-long`` on the same copy took 720 s on three cores, and 9 of
+its 12 cases pass:
+
+- ``remap_v2_b`` fails in the bench. The device reset came 2 ns into a high
+  phase of the downlinks' forwarded clock and cut it to 30 ns, which the
+  HDLC receiver reports as a wrong phase, while the checker passes all
+  478,292 checks. The interface note drives both pins low at the reset, so
+  the receiver judges a phase that the reset was allowed to cut.
+- ``remap_load`` and ``remap_load_b`` stop the checker as at the short size.
+  With copies counted they fail one and three ``trace.fix_cause`` checks on
+  the same push of a mailbox partial write, and meet every bar.
+- ``remap_v4`` at release size made 10 copies in variant A and 9 in B, with
+  28 and 27 uncorrectable decodes.
+
 What was not run, and what the scenarios cannot see:
 
-- Seeds other than 1, Icarus, the netlist, and the release sizes of
-  ``make remap-long``.
+- Seeds other than 1, Icarus and the netlist.
 - ``remap_v4`` counts on the sweep to meet the fix of the third read. At
   b2f38ed 7 of 12 steps did in both variants, but the host expects nothing
   of them, so a design that never copied an uncorrectable word would pass
