@@ -101,6 +101,19 @@ load_lane=$!
     for variant in $variants; do
         sim "netlist_$variant" make netlist-smoke VARIANT=$variant BUILD="$out"
     done
+    # Remap scenarios at release size, full load over stuck words included
+    remap=$(make -s print-REMAP_SCENARIOS print-REMAP_LOAD 2>/dev/null | tr '\n' ' ')
+    for variant in $variants; do
+        suffix=; [ "$variant" = B ] && suffix=_b
+        echo "$remap" | sed "s/\(\S\+\)/\1$suffix/g" > "$logs/remap_$variant.list"
+        if [ -z "$(echo $remap)" ]; then
+            echo "no remap scenario list" > "$logs/remap_$variant.log"
+            echo 2 > "$logs/remap_$variant.rc"
+            continue
+        fi
+        sim "remap_$variant" python3 tests/run_top.py --build "$out/remap_$variant" ci --long --jobs 2 \
+            --variant $variant $(sed 's/\(\S\+\)/--scenario \1/g' "$logs/remap_$variant.list")
+    done
 ) &
 netlist_lane=$!
 

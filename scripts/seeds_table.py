@@ -328,24 +328,24 @@ def bar_coverage(record, variant, bar=90.0):
     return met, text + ("; " + unseen.group(0) if unseen else "")
 
 
-def long_results(record, variant):
-    names = record.text("logs", "long_%s.list" % variant).split()
+def long_results(record, variant, kind="long"):
+    names = record.text("logs", "%s_%s.list" % (kind, variant)).split()
     if not names:
-        raise Missing("logs/long_%s.list names no scenario" % variant)
+        raise Missing("logs/%s_%s.list names no scenario" % (kind, variant))
     results = {}
-    for line in record.text("logs", "long_%s.log" % variant).splitlines():
+    for line in record.text("logs", "%s_%s.log" % (kind, variant)).splitlines():
         match = re.match(r"(PASS|FAIL) (\S+) seed \d+ \([^)]*\): (.*)$", line)
         if match:
             results[match.group(2)] = (match.group(1), match.group(3))
     return names, results
 
 
-def bar_long(record, variant, name):
-    names, results = long_results(record, variant)
+def bar_long(record, variant, name, kind="long"):
+    names, results = long_results(record, variant, kind)
     if name not in names:
         return None
     if name not in results:
-        raise Missing("no result line for %s in logs/long_%s.log" % (name, variant))
+        raise Missing("no result line for %s in logs/%s_%s.log" % (name, kind, variant))
     verdict, detail = results[name]
     if verdict == "FAIL":
         return False, detail[:160]
@@ -353,6 +353,9 @@ def bar_long(record, variant, name):
     if not match:
         raise Missing("unparsed result of %s: %s" % (name, detail[:120]))
     return match.group(2) == "0", "%s checks, %s s" % (match.group(1), match.group(3))
+
+
+REMAP_SCENARIOS = ["remap_v1", "remap_v2", "remap_v3", "remap_v4", "remap_v5", "remap_load"]
 
 
 # FULL LOAD
@@ -582,6 +585,12 @@ def bars(work, variants, seed_list):
     for name in names:
         add("full-length %s" % name, {variant: judge(bar_long, record, variant, name) if name in listed[variant]
                                       else None for variant in variants})
+
+    # Remap scenarios: variant B runs the same scenario under its _b name.
+    for name in REMAP_SCENARIOS:
+        add("remap %s, release size" % name,
+            {variant: judge(bar_long, record, variant, name if variant == "A" else name + "_b", "remap")
+             for variant in variants})
 
     add("full-load runs", each(bar_load_runs))
     for figure_names, text, smallest, only in LOAD_BARS:

@@ -50,6 +50,7 @@ def test_every_bar_met(record):
         "pass: 6.07 us against <= 40 (load_drop-s1-verilator, link 0)"
     assert rows["full-length flag"] == ["pass: 88401 checks, 16 s", "-"]
     assert rows["seed 1 shell of A against B (shell-check)"] == ["pass", "412 items compared, 0 differences"]
+    assert rows["remap remap_v1, release size"] == ["pass: 1037 checks, 20 s", "pass: 1037 checks, 21 s"]
     assert rows["scheduler growth over release 2.0, out of context"] == [
         "pass", "7226 to 7226 LUT4, +0 (0.0%) against 722 (10%)"]
     assert rows["scheduler alone at 120 MHz, out of context"] == [
@@ -87,6 +88,9 @@ FAULTS = [
     # 2433 of 2704 lines prints as 90.0% but is below the bar
     ("line coverage of the compiled RTL", 1, lambda work: edit(
         work / "out/signoff/coverage_B/summary.md", "96.2% (2165 of 2250", "90.0% (2433 of 2704")),
+    ("remap remap_v2", 1, lambda work: edit(work / "logs/remap_B.log", "PASS remap_v2_b seed 1 (verilator, variant B): PASS out/remap_B/runs/remap_v2_b-s1-verilator-long: 1074 passed",
+                                            "FAIL remap_v2_b seed 1 (verilator, variant B): FAIL out/remap_B/runs/remap_v2_b-s1-verilator-long: 1074 passed")),
+    ("remap remap_load", 0, lambda work: edit(work / "logs/remap_A.log", "PASS remap_load seed", "PASS remap_other seed")),
     ("full-length dl_block", 1, lambda work: edit(work / "logs/long_B.log", "PASS dl_block", "PASS dl_other")),
     ("full load: credit stall", 0, lambda work: edit(work / "out/load_A/runs/load-s1-verilator/bars.txt",
                                                      "0.00  us            <= 2", "-     us            <= 2")),
