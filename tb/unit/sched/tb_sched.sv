@@ -309,7 +309,7 @@ module tb_sched;
 
     // copy_active rises a cycle after fix_ready and falls with the commit
     if (copy_active !== (copy_busy && !copy_commit))
-      fail($sformatf("copy_active is %0d, a copy is %0sin flight", copy_active, copy_busy ? "" : "not "));
+      fail($sformatf("copy_active is %0d, a copy is %0s", copy_active, copy_busy ? "in flight" : "not in flight"));
 
     // grants seen through credits and ready pulses
     for (int s = 0; s < 8; s++) begin
@@ -511,8 +511,8 @@ module tb_sched;
     // An entry's write-back is at the pins two cycles after its event, and
     // its slot stays empty when evt_wb is low.
     if (wb_due_valid[1] && (acc_valid && acc_write) != wb_due_write[1])
-      fail($sformatf("evt_wb was %0d, the write-back slot %s write", wb_due_write[1],
-                     acc_valid && acc_write ? "holds a" : "has no"));
+      fail($sformatf("evt_wb was %0d, the write-back slot %0s", wb_due_write[1],
+                     acc_valid && acc_write ? "holds a write" : "is empty"));
     wb_due_valid[1] = wb_due_valid[0];
     wb_due_write[1] = wb_due_write[0];
     wb_due_valid[0] = evt_valid && (evt_requester < 8 || evt_requester == 16 || evt_requester == 17 ||
