@@ -908,10 +908,13 @@ case passes, and every expected register value was read as expected.
      - the checker stops, see below
      - 5 / 9
 
-The runs of variant A took 10 to 70 s of simulation each, and ``make
-remap-test`` took 417 s at 7e02b43 with two jobs, both bench builds
-included. Without the builds it needs about four minutes, since
-``remap_v1`` waits 1.2 scrub passes and ``remap_v2`` runs three resets.
+The runs took 7 to 70 s of simulation each. ``make remap-test`` took 417 s
+at 7e02b43 with two jobs on three cores, both bench builds included, and
+209 s on seed 2 at b2f38ed with the benches built, since ``remap_v1`` waits
+1.2 scrub passes and ``remap_v2`` runs three resets. On seed 2, 9 of the 10
+cases pass. ``remap_v2_b`` fails in the bench as its release size does
+below, the device reset cutting a forwarded clock phase to 40 ns, while
+the checker passes all 168,267 checks.
 ``remap_v1_b`` and ``remap_v3_b`` failed there on their builders, the
 first because links wrote the remapped word while its block was read, the
 second on refused blocks listed in a form that the downlink checker did not
@@ -954,7 +957,8 @@ its 12 cases pass:
 
 What was not run, and what the scenarios cannot see:
 
-- Seeds other than 1, Icarus and the netlist.
+- Seeds other than 1 and 2 (2 for the short cases only), Icarus and the
+  netlist.
 - ``remap_v4`` counts on the sweep to meet the fix of the third read. At
   b2f38ed 7 of 12 steps did in both variants, but the host expects nothing
   of them, so a design that never copied an uncorrectable word would pass
