@@ -308,8 +308,9 @@ The remap costs 568 LUT4 (7.9%) against the bar of a tenth of 7,226 (722),
 and 474 flip-flops. The specification's estimate was 386 LUT4 without the
 host read mux. We did not break the measured figure down by part.
 
-`make sched-test` and `make sched-lint` pass on 7e02b43 and on 2cc7d24,
-which adds a testbench check. All 37 plants of `tb/unit/sched/plant.sh`
-(22 of them for the remap) were caught when run in groups through its list
-of plant numbers, with the RTL of 7e02b43. The pipeline model, the top level
-and the four-state run were not run on these commits here.
+`make sched-test` and `make sched-lint` pass on 7e02b43, and `make
+sched-test` on 2da2e0a, whose testbench adds two checks. All 38 plants of
+`tb/unit/sched/plant.sh` (23 of them for the remap) were caught on the RTL
+of 7e02b43, plants 0 to 11 by `make sched-plant` and the rest in three
+groups through the script's list of plant numbers. The pipeline model, the
+top level and the four-state run were not run on these commits here.
