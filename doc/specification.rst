@@ -1809,8 +1809,8 @@ The requirements let the remap grow the scheduler by a tenth. Out of context
 the scheduler has 7,226 LUT4 (``make sched-ooc`` at 64026fa,
 ``runs/ooc_sched.md``), so the remap may add 722 LUT4. A 20-bit equality
 written as ten bit pairs (``swb_sched_eq``, run 8 of the same record) takes
-14 LUT4, and the in-use bit joins its last LUT. The figures below are estimates from that compare and have not
-been synthesized.
+14 LUT4, and the in-use bit joins its last LUT. The figures below are the
+estimate from that compare that set the plan.
 
 .. list-table::
    :header-rows: 1
@@ -1848,3 +1848,13 @@ the read port would have to move to the host, with a copy of the table
 written from the commits, which gives 386. The compare and encoder add about
 five LUT levels between the SEL address register and the entry, as many as
 the CMP compare, and ``make sched-ooc`` must show that the clock still holds.
+
+As built, the table is a flat output of the scheduler and the host muxes it
+(the host keeps a registered copy for its read port), so the read port is
+outside the scheduler. ``make sched-ooc`` at 7e02b43 gives 7,794 LUT4, 3,560
+flip-flops and 256 DPR16X4, which is 568 LUT4 (7.9%) above the 7,226 of
+release 2.0, and 123.67, 132.35, 128.73 and 124.22 MHz on seeds 1 to 4
+(``runs/ooc_sched.md``). The estimate without the read port was 386, and
+the synthesized count was not broken down by part. The lookup, seven LUT levels from ``sel_addr`` to ``acc_addr``, is the worst
+path on seeds 2 and 3 with 0.77 and 0.56 ns to spare. The release measures
+the growth again from a clean checkout.
