@@ -46,6 +46,7 @@ run_stage pytest python3 -m pytest -q tests
 run_stage constraints make constraints-check
 run_stage top make top-ci
 run_stage top_b make vb-top
+run_stage remap make remap-test
 
 wait $synthesis $units $icarus
 
@@ -56,7 +57,7 @@ run_stage planted make plant-check
 passed=0
 failed=0
 failures=""
-for name in lint pytest constraints sched sram link slot host dl bus top top_b icarus \
+for name in lint pytest constraints sched sram link slot host dl bus top top_b remap icarus \
             synth_A synth_B pack_A pack_B planted; do
     read -r result seconds < "build/ci/$name.rc" 2>/dev/null || { result=FAIL; seconds=0; }
     if [ "$result" = pass ]; then

@@ -114,6 +114,8 @@ load_lane=$!
         sim "remap_$variant" python3 tests/run_top.py --build "$out/remap_$variant" ci --long --jobs 2 \
             --variant $variant $(sed 's/\(\S\+\)/--scenario \1/g' "$logs/remap_$variant.list")
     done
+    # Every bad copy of the remap must fail the scenario that names it
+    sim remap_plant make remap-plant TOP_BUILD="$out/remap_plant"
 ) &
 netlist_lane=$!
 

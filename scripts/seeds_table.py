@@ -519,6 +519,19 @@ def bar_sched(record, what):
     return match.group(1) == "PASS", match.group(2)
 
 
+def bar_remap_plant(record):
+    text = record.text("logs", "remap_plant.log")
+    caught = re.findall(r"^plant (\S+): caught by (\S+):", text, re.M)
+    other = re.findall(r"^plant (\S+): (MISSED by \S+|not judged.*)$", text, re.M)
+    if not caught and not other:
+        raise Missing("no plant line in logs/remap_plant.log")
+    met = not other and record.status("remap_plant") == 0
+    figure = "%d caught (%s)" % (len(caught), ", ".join("%s by %s" % pair for pair in caught))
+    if other:
+        figure += "; " + ", ".join("%s %s" % pair for pair in other)
+    return met, figure
+
+
 def judge(function, *args):
     try:
         outcome = function(*args)
@@ -601,6 +614,7 @@ def bars(work, variants, seed_list):
     shared = [("pins and I/O standards (constraints-check)", judge(bar_constraints, record)),
               ("full-size initialisation (sram-full)", judge(bar_init, record)),
               ("full-size scrub pass (sram-full)", judge(bar_scrub, record)),
+              ("bad copies of the remap fail their scenarios (remap-plant)", judge(bar_remap_plant, record)),
               ("scheduler growth over release 2.0, out of context", judge(bar_sched, record, "growth")),
               ("scheduler alone at 120 MHz, out of context", judge(bar_sched, record, "clock"))]
     if "A" in variants and "B" in variants:

@@ -50,6 +50,8 @@ def test_every_bar_met(record):
         "pass: 6.07 us against <= 40 (load_drop-s1-verilator, link 0)"
     assert rows["full-length flag"] == ["pass: 88401 checks, 16 s", "-"]
     assert rows["seed 1 shell of A against B (shell-check)"] == ["pass", "412 items compared, 0 differences"]
+    assert rows["bad copies of the remap fail their scenarios (remap-plant)"] == [
+        "pass", "2 caught (V1 by remap_v1, V2 by remap_v2)"]
     assert rows["remap remap_v1, release size"] == ["pass: 1037 checks, 20 s", "pass: 1037 checks, 21 s"]
     assert rows["scheduler growth over release 2.0, out of context"] == [
         "pass", "7226 to 7226 LUT4, +0 (0.0%) against 722 (10%)"]
@@ -120,6 +122,8 @@ SHARED_FAULTS = [
     ("full-size initialisation", lambda work: edit(work / "logs/sram_full.log", "initialisation:", "init:")),
     ("seed 2 shell of A against B", lambda work: edit(work / "logs/shell_s2.log", "PASS check_shell: 412 items compared", "PASS check_shell: 412 compared")),
     ("pins and I/O standards", lambda work: (work / "logs/constraints.rc").unlink()),
+    ("bad copies of the remap", lambda work: edit(work / "logs/remap_plant.log", "plant V2: caught by remap_v2:",
+                                                  "plant V2: MISSED by remap_v2\nplant V3: caught by remap_v3:")),
     ("scheduler growth", lambda work: edit(work / "logs/sched_growth.log", "PASS scheduler growth: 7226 to 7226",
                                            "FAIL scheduler growth: 7226 to 8000")),
     ("scheduler alone", lambda work: (work / "logs/sched_growth.log").write_text("FAIL sched-growth: no LUT4\n")),
