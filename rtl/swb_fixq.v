@@ -8,6 +8,7 @@ module swb_fixq #(
   input  wire [19:0] evt_addr,
   input  wire [1:0]  evt_status,
   input  wire [4:0]  evt_requester,
+  input  wire        evt_wb,
   input  wire        copy_valid,
   input  wire [19:0] copy_addr,
   output wire        copy_taken,
@@ -29,9 +30,9 @@ module swb_fixq #(
   wire empty = wr_ptr == rd_ptr;
   wire full  = wr_ptr == {~rd_ptr[PTR_BITS], rd_ptr[PTR_BITS-1:0]};
 
-  // Slot reads (8 to 15) and mailbox reads (18) only. Scrub, fix and copy
-  // entries write their own corrected word back.
-  wire reader    = (evt_requester[4:3] == 2'b01) || (evt_requester == 5'd18);
+  // Slot reads (8 to 15) and mailbox reads (18) only. Scrub, fix, copy and
+  // mailbox read-modify-write entries write their own corrected word back.
+  wire reader    = (evt_requester[4:3] == 2'b01) || (evt_requester == 5'd18 && !evt_wb);
   wire candidate = evt_valid && evt_status == 2'd1 && reader;
   wire same_tail = !empty && evt_addr == tail_addr;
   wire pop       = !empty && fix_ready && !offer_copy;

@@ -187,6 +187,7 @@ module swb_sram_core #(
     .evt_addr      (evt_addr),
     .evt_status    (evt_status),
     .evt_requester (evt_requester),
+    .evt_wb        (evt_wb),
     .copy_valid    (copy_valid),
     .copy_addr     (copy_addr),
     .copy_taken    (copy_taken),

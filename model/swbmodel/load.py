@@ -910,10 +910,10 @@ def check_bus(bars, trace, log, time_map, params, begin, end):
     first = clock_at(time_map, begin) - offset
     last = clock_at(time_map, end) - offset
     cycles = last - first
-    kinds = {"read": 0, "write": 0, "read-modify-write": 0, "scrub": 0, "fix": 0}
+    kinds = {"read": 0, "write": 0, "read-modify-write": 0, "scrub": 0, "fix": 0, "copy": 0}
     op_of, scrubs = {}, []
     names = {"R": "read", "W": "write", "M": "read-modify-write", "S": "scrub", "F": "fix",
-             "I": "write"}
+             "C": "copy", "I": "write"}
     for record in trace:
         if isinstance(record, files.Grant):
             if record.entry is not None:

@@ -5,6 +5,7 @@ module swb_tb_hdlc_rx #(
 ) (
   input  logic line_d,
   input  logic line_clk,
+  input  logic reset_n,                 // device reset, which may cut a phase short
   output logic stop,
   output int   errors,
   output bit   done,
@@ -53,6 +54,12 @@ module swb_tb_hdlc_rx #(
   realtime last_rise = 0;
   realtime last_data_change = 0;
   int      clock_edges = 0;
+  realtime last_reset = 0;
+
+  // A device reset stops the forwarded clock wherever it is, so the phase it
+  // cuts, and the one across it, are not judged.
+  always @(negedge reset_n)
+    last_reset = $realtime;
 
   initial forever begin : clock
     realtime phase;
@@ -65,7 +72,7 @@ module swb_tb_hdlc_rx #(
       continue;
     end
     phase = $realtime - last_clock_edge;
-    if (clock_edges >= 2 && phase < STOPPED &&
+    if (clock_edges >= 2 && phase < STOPPED && reset_n === 1'b1 && last_reset <= last_clock_edge &&
         (phase < HALF_PERIOD - TOLERANCE || phase > HALF_PERIOD + TOLERANCE))
       fail($sformatf("forwarded clock phase of %0.1f ns, expected 50 ns", phase / 1000.0));
     last_clock_edge = $realtime;

@@ -120,7 +120,7 @@ module swb_tb_top #(
   for (genvar i = 0; i < LINKS; i++) begin : link
     if (VARIANT == "B" && i >= 6) begin : downlink
       swb_tb_hdlc_rx #(.INDEX(i - 6)) receiver (
-        .line_d(link_d_out[i]), .line_clk(link_s_out[i]), .stop(link_d_in[i]),
+        .line_d(link_d_out[i]), .line_clk(link_s_out[i]), .reset_n(rst_n), .stop(link_d_in[i]),
         .errors(node_errors[i]), .done(node_done[i]), .rx_frames(node_packets[i])
       );
       assign link_s_in[i] = 1'b0;

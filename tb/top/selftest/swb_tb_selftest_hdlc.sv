@@ -12,7 +12,7 @@ module swb_tb_selftest_hdlc;
   int   rx_frames;
 
   swb_tb_hdlc_rx #(.INDEX(0)) receiver (
-    .line_d(line_d), .line_clk(line_clk), .stop(stop),
+    .line_d(line_d), .line_clk(line_clk), .reset_n(1'b1), .stop(stop),
     .errors(errors), .done(done), .rx_frames(rx_frames)
   );
 
