@@ -75,3 +75,24 @@ second multiplexer stage can be added if the full design needs it.
   free, so the figures carry no I/O delay.
 - The SPI pin budget of the interface note (MISO valid 20 ns after the falling
   edge), which needs the routed full design.
+
+## Remap registers
+
+The remap added `REMAP_CONTROL`, `REMAP_POLICY`, `REMAP_STATUS` and the 16
+`REMAP_ENTRY` registers with their load check, three interrupt bits and four
+log kinds. The host keeps a registered copy of the scheduler's table for its
+read port. `make host-ooc` on the RTL of ad02888, against the host files of
+4079299 (release 2.0) in the same flow:
+
+| Run | Seed | yosys LUT4 + CCU2C | DPR16X4 | FF | TRELLIS_COMB | `clk` (MHz) | `spi_sck` (MHz) |
+|---|---|---|---|---|---|---|---|
+| release 2.0 | 1 | 2049 + 518 | 11 | 1858 | 3509 | 149.45 | 109.43 |
+| remap | 1 | 2654 + 534 | 14 | 2334 | 4184 | 146.01 | 109.34 |
+| remap | 2 | | | | | 151.79 | 114.18 |
+| remap | 3 | | | | | 131.61 | 133.76 |
+
+The host grows by 605 LUT4, against 176 estimated for the read port alone in
+the specification. The rest is the duplicate compare of a load, the status
+counts and the wider log. 352 of the new flip-flops are the table copy. The
+crossing check passed with 85 endpoints. The host was above its 2,600-LUT
+figure of the requirements before the remap.
