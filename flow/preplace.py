@@ -142,11 +142,11 @@ for cell_name, bel in dcc_sites.items():
 # The sampling window of each link is set by the routes from its D and S pins
 # through the XOR and the delay LUTs to the sampling flip-flops, and by the
 # hand-over to clk_rx. Left to the placer these moved with every seed, and in
-# release 3.0 one link of A seed 1 and one of B seed 2 sampled 0.04 and
-# 0.09 ns past the end of the bit. Each link's cells are fixed where the run
-# with its largest smallest margin put them, the same in both images. The
-# table below is printed by flow/receive_cells.py from the routed runs of
-# release 3.0 (f1c3610902).
+# the full run of f1c3610 one link of A seed 1 and one of B seed 2 sampled
+# 0.04 and 0.09 ns past the end of the bit. Each link's cells are fixed where
+# the run with its largest smallest margin put them, the same in both images.
+# The table below is printed by flow/receive_cells.py from the routed runs of
+# that full run (runs/release_f1c3610902).
 RECEIVE_CELLS = {
     0: {"clk_rx_raw_LUT4_Z": "X4/Y39/SLICED.K0",
         "g_sample.g_delay[0].u_invert": "X4/Y40/SLICEC.K0",
