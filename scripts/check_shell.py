@@ -26,7 +26,7 @@ def variant_port(port):
 
 
 def variant_cell(name):
-    match = re.match(r"\\?g_slot\[(\d+)\]\.", name)
+    match = re.match(r"\\?g_slot\[(\d+)\]\.", name) or re.fullmatch(r"receive cells of link (\d+)", name)
     return bool(match) and int(match.group(1)) in VARIANT_SLOTS
 
 
@@ -133,6 +133,10 @@ def read_preplace_log(path):
         if match:
             free.add(match.group(1))
             continue
+        match = re.fullmatch(r"preplace: receive cells of link (\d) fixed", line)
+        if match:
+            bindings["receive cells of link " + match.group(1)] = "fixed"
+            continue
         match = re.fullmatch(r"preplace: (\S+) at (\S+)", line)
         if match:
             bindings[match.group(1)] = match.group(2)
@@ -156,6 +160,10 @@ def location(bel):
     if not match:
         raise CheckError("unparsed site %s" % bel)
     return int(match.group(1)), int(match.group(2)), match.group(3)
+
+
+RECEIVE_CELL = re.compile(r"g_slot\[(\d)\]\.g_link\.u_link_io\.(clk_rx_raw_LUT4_Z|g_sample\.g_delay\[\d\]\.u_invert|"
+                          r"g_sample\.(?:sample|take)_(?:fall|rise)_TRELLIS_FF_Q)")
 
 
 def shell_view(module, label):
@@ -192,6 +200,12 @@ def shell_view(module, label):
             register = registers.get((x, y, attributes["NEXTPNR_BEL"][-1]))
             pins[pin] = (attributes, register)
 
+    receive = {}
+    for name, cell in cells.items():
+        match = RECEIVE_CELL.fullmatch(name)
+        if match:
+            receive.setdefault(int(match.group(1)), {})[match.group(2)] = bel_of(cell, name)
+
     clocks = {}
     for name, cell in cells.items():
         if cell["type"] in CLOCK_TYPES:
@@ -209,7 +223,7 @@ def shell_view(module, label):
             flops[name] = bel_of(cell, name)
     if not pins or not clocks:
         raise CheckError("image %s has no pads or no clock cells" % label)
-    return {"pins": pins, "clocks": clocks, "rams": rams, "flops": flops,
+    return {"pins": pins, "clocks": clocks, "rams": rams, "flops": flops, "receive": receive,
             "settings": module.get("settings", {})}
 
 
@@ -355,10 +369,22 @@ def compare_floorplan_logs(report, log_a, log_b, view_a, view_b):
             counts_a.get(name, "none"), counts_b.get(name, "none")))
     for label, bindings, view in (("A", bindings_a, view_a), ("B", bindings_b, view_b)):
         for name, bel in bindings.items():
+            if name.startswith("receive cells of link "):
+                continue
             placed = view["clocks"].get(name)
             if placed is None or placed[1] != bel:
                 report.item("DIFF", "floorplan", name, "log of %s binds %s, routed image has %s" % (
                     label, bel, placed[1] if placed else "no such cell"))
+    # Receive cells fixed by the floorplan sit on the same BELs in both images
+    for link in sorted(set(view_a["receive"]) & set(view_b["receive"])):
+        a, b = view_a["receive"][link], view_b["receive"][link]
+        name = "receive cells of link %d" % link
+        if a == b:
+            report.item("same", "floorplan", name + " placed", "%d cells on the same BELs" % len(a))
+        else:
+            moved = sorted(cell for cell in set(a) | set(b) if a.get(cell) != b.get(cell))
+            report.item("DIFF", "floorplan", name + " placed", "%s: A %s, B %s" % (
+                moved[0], a.get(moved[0], "none"), b.get(moved[0], "none")))
     for name in sorted(set(bindings_a) | set(bindings_b)):
         a, b = bindings_a.get(name), bindings_b.get(name)
         if a == b:

@@ -244,3 +244,31 @@ def test_bound_flip_flop_near_the_edge_is_listed_only(tmp_path):
     status, output = run_shell(routed_b=routed)
     assert status == 0, output
     assert "edge    flop      u_sram.u_core.word_q[0]" in output
+
+
+# RECEIVE CELLS
+def with_receive_cell(tmp_path, name, bel):
+    data = json.loads((CASES / name).read_text())
+    data["modules"]["top"]["cells"]["g_slot[2].g_link.u_link_io.g_sample.sample_rise_TRELLIS_FF_Q"] = {
+        "attributes": {"NEXTPNR_BEL": bel}, "connections": {}, "parameters": {}, "port_directions": {},
+        "type": "TRELLIS_FF"}
+    path = tmp_path / name
+    path.write_text(json.dumps(data))
+    return path
+
+
+def test_receive_cells_on_one_bel_pass(tmp_path):
+    a = with_receive_cell(tmp_path, "shell_a.json", "X7/Y71/SLICEB.FF0")
+    b = with_receive_cell(tmp_path, "shell_b.json", "X7/Y71/SLICEB.FF0")
+    status, output = run_shell(routed_a=str(a), routed_b=str(b))
+    assert status == 0, output
+    assert "same    floorplan receive cells of link 2 placed" in output
+
+
+def test_moved_receive_cell_fails(tmp_path):
+    a = with_receive_cell(tmp_path, "shell_a.json", "X7/Y71/SLICEB.FF0")
+    b = with_receive_cell(tmp_path, "shell_b.json", "X7/Y72/SLICEB.FF0")
+    status, output = run_shell(routed_a=str(a), routed_b=str(b))
+    assert status == 1, output
+    assert "DIFF    floorplan receive cells of link 2 placed" in output
+    assert "A X7/Y71/SLICEB.FF0, B X7/Y72/SLICEB.FF0" in output
