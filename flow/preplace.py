@@ -78,6 +78,8 @@ def neighbour_regions(cell):
 
 counts = {}
 freed = []
+# Read by flow/preroute.py, which runs in the same interpreter after placement.
+REGION_OF_CELL = {}
 for cell_name, cell in ctx.cells:
     if cell.type not in CONSTRAINED_TYPES:
         continue
@@ -90,6 +92,7 @@ for cell_name, cell in ctx.cells:
             freed.append("%s (%s, connected to %s)" % (cell_name, region, " ".join(sorted(around))))
             continue
     ctx.constrainCellToRegion(cell_name, region)
+    REGION_OF_CELL[cell_name] = region
     counts[region] = counts.get(region, 0) + 1
 
 for region in sorted(counts):
