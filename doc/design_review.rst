@@ -176,7 +176,9 @@ Findings
        scheduler's 7,226 LUT4 at 64026fa (722).
      - scheduler LUT count before and after the remap in the release run, a
        remap with accesses in flight
-     - specified, model test only, RTL not built
+     - met: 7,226 to 7,794 LUT4 (+568, 7.9%) against 722, out of context in
+       release 3.0 (d074bce); the scheduler alone 123.67 MHz at worst of four
+       seeds against 120 MHz
    * - R10
      - A 2048-character link FIFO with a (14,9) code needs two EBRs, giving
        132 and 118 EBRs instead of 116 and 106.
@@ -365,12 +367,16 @@ images of both variants and from placing the PLLs. Each was taken up as below.
        The floorplan binds the four shell buffers and every receive DCCA to
        fixed DCCs (2d5ecab, 4a1cfb7). The check lists a bound flip-flop up to
        two tiles past its region without failing, and fails on one further
-       out.
-     - ``make shell-check``, ``tests/test_shell_checks.py``, release 2.0
-     - open. Release 2.0 (ece3b71) passes on seeds 2 to 4 (492 items) and
-       misses on seed 1, where B put ``u_sched.g_channel[6].u_rq.push``
-       three tiles below the core region. The static placer's legaliser does
-       not hold every bound flip-flop
+       out. The legaliser of the static placer does not hold every bound
+       flip-flop in its region (release 2.0 seed 1 and 7e94edf seed 4 put a
+       scheduler flip-flop three tiles below the core region), so
+       ``flow/preroute.py`` moves every bound flip-flop left outside its
+       region to the nearest valid free site inside before routing (d074bce).
+     - ``make shell-check``, ``tests/test_shell_checks.py``,
+       ``tests/test_preroute.py``, release runs
+     - met in release 3.0 (d074bce) on all four seeds: 506 items, none
+       differ, no bound flip-flop outside or near the edge of its region
+       (4 to 14 moved a seed)
    * - F9
      - The downlink outputs of variant B had no timing budget.
      - ``check_dl_timing.py`` budgets the data against the forwarded clock at
@@ -438,8 +444,12 @@ Review of the spare-word remap plan
 The first remap plan was reviewed by reading, and each fault below loses data
 on it. The fixes are written into the specification (Spare-word remap). The
 tests in ``tests/test_model_remap.py`` pass on the remap model and fail on a
-copy of it with the first plan's behaviour (``PLAN_FAULTS``). Nothing else
-was run, and the RTL is not built.
+copy of it with the first plan's behaviour (``PLAN_FAULTS``). The RTL follows
+the fixes in both images. Each case is also run at the top level of both
+images (``make remap-test``, ``make remap-long``) and in the scheduler's
+unit testbench (``make sched-test``), and each has a bad copy of the RTL that
+its scenario catches (``make remap-plant``) and scheduler plants that the unit
+testbench catches (``make sched-plant``).
 
 .. list-table::
    :header-rows: 1
@@ -464,8 +474,11 @@ was run, and the RTL is not built.
        on logical addresses.
      - review case V1 (partial write, then a flip in S read and fixed under
        L). Top level: ``remap_v1`` and ``remap_v1_b`` (``make remap-test``),
-       and the bad copy V1 of ``make remap-plant``
-     - specified, model test only, RTL not built
+       and the bad copy V1 of ``make remap-plant``. Unit: ``sched_remap_lookup``,
+       scheduler plants 15 and 16
+     - fixed in the RTL of both images; the scenarios pass at release size in
+       both images and the bad copy is caught in release 3.0 (d074bce), as in
+       the runs of f1c3610, b9d13e9 and 7e94edf
    * - V2
      - The table was in the scheduler's core reset, but memory survives it.
        Link 0 writes L (on S), the host soft-resets, and link 0 reads stale
@@ -477,8 +490,11 @@ was run, and the RTL is not built.
        cycle.
      - review case V2 (soft reset, PLL 1 loss before and after the copy's
        write-back), reload and soft-reset tests. Top level: ``remap_v2`` and
-       ``remap_v2_b``, and the bad copy V2
-     - specified, model test only, RTL not built
+       ``remap_v2_b``, and the bad copy V2. Unit: ``sched_remap_reset``,
+       scheduler plants 17 and 18, host reset checks of the table and release
+     - fixed in the RTL of both images; the scenarios pass at release size in
+       both images and the bad copy is caught in release 3.0 (d074bce), as in
+       the runs of f1c3610, b9d13e9 and 7e94edf
    * - V3
      - The reserve could still be reached. A variant B block at 0x7FF000 of
        4 KB, or one that wraps, reads S by its own address, a fix of S then
@@ -490,8 +506,11 @@ was run, and the RTL is not built.
      - review case V3 (the race, a window limit of 0x800000, a read of S,
        the mailbox, two downlink blocks). Top level: ``remap_v3`` and
        ``remap_v3_b``, and the bad copies V3_window, V3_mailbox and
-       V3_downlink
-     - specified, model test only, RTL not built
+       V3_downlink. Unit: ``sched_remap_reserve``, scheduler plants 19 to 21,
+       host and downlink refusal plants
+     - fixed in the RTL of both images; the scenarios pass at release size in
+       both images and the bad copy is caught in release 3.0 (d074bce), as in
+       the runs of f1c3610, b9d13e9 and 7e94edf
    * - V4
      - The copy took the scrub's rule and skipped a clean write-back. A copy
        that reads L clean, or meets a double error, leaves S at its zeros, and
@@ -500,8 +519,11 @@ was run, and the RTL is not built.
      - The copy always writes S, re-encoded when clean or corrected and with
        the mark 0x7F when uncorrectable.
      - review case V4 (clean word, stuck bit with a second error). Top
-       level: ``remap_v4`` and ``remap_v4_b``, and the bad copy V4
-     - specified, model test only, RTL not built
+       level: ``remap_v4`` and ``remap_v4_b``, and the bad copy V4. Unit:
+       ``sched_remap_copy``, scheduler plants 22 to 24
+     - fixed in the RTL of both images; the scenarios pass at release size in
+       both images and the bad copy is caught in release 3.0 (d074bce), as in
+       the runs of f1c3610, b9d13e9 and 7e94edf
    * - V5
      - A failing spare gave its word a second entry. Two hits OR their
        indices (spares 1 and 2 select 3), and L reads a third word's data.
@@ -510,8 +532,11 @@ was run, and the RTL is not built.
        the old spare is retired. Simulation stops on two hits, and a load
        that would give two is ignored.
      - review case V5, two-hit and load tests. Top level: ``remap_v5`` and
-       ``remap_v5_b``, and the bad copy V5
-     - specified, model test only, RTL not built
+       ``remap_v5_b``, and the bad copy V5. Unit: ``sched_remap_recopy`` and
+       ``sched_stop_second_entry``, scheduler plants 25 and 33
+     - fixed in the RTL of both images; the scenarios pass at release size in
+       both images and the bad copy is caught in release 3.0 (d074bce), as in
+       the runs of f1c3610, b9d13e9 and 7e94edf
 
 Open weaknesses
 ---------------
@@ -538,14 +563,18 @@ Open weaknesses
        one since 2d5ecab. The sample clock runs through three LUTs since
        47561a7: with two, link 7 of A seed 2 at 24f6e54 held the hand-over
        only to 2.93 ns, and with four, links 5 and 6 of A at 9dfcc47 lost
-       their sampling hold or hand-over setup. G stays an assumed figure, 0
-       to 3 ns.
+       their sampling hold or hand-over setup. Since b9d13e9 the floorplan
+       fixes each link's XOR, delay LUTs and sampling flip-flops on the same
+       BELs in both images (``flow/receive_cells.py``). G stays an assumed
+       figure, 0 to 3 ns.
      - ``link-window`` (G assumed 0 to 3 ns), ``link-window-routed`` on every
        routed seed, ``tests/test_window_checks.py``
      - met with G assumed 0 to 3 ns on every link of every seed of release
-       2.0 (ece3b71, 56 links): smallest margin 0.14 ns (window hold, link 3
-       of B seed 2), smallest hand-over hold 0.17 ns (link 7 of A seed 1,
-       holds up to 3.17 ns)
+       3.0 (d074bce, 56 links): smallest margin 0.48 ns (window hold, link 7
+       of A seed 2); every link holds for G up to 3.94 ns at least. The run
+       of f1c3610 missed the window hold by 0.04 and 0.09 ns on two links, as
+       the placer moved the receive cells with every seed; the floorplan
+       fixes them since b9d13e9
    * - W2
      - With the assumed interface figures, the hand-over from a write to a
        read leaves -0.2 ns at the SRAM pins (``tOELZ`` minus output skew).

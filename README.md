@@ -30,18 +30,20 @@ The test command, which `.ci/run` calls:
 
 It lints both variants, runs the Python model's tests, every unit testbench
 and the short case of the bus load bench, the top-level testbench on the short
-scenarios of both variants (Verilator, 16 each) and a four-state smoke run
+scenarios of both variants (Verilator, 16 each), the short remap scenarios of
+both variants (`make remap-test`) and a four-state smoke run
 (Icarus), checks the pin file, synthesizes both variants with `synth_ecp5`,
 packs them with `nextpnr-ecp5 --pack-only` and runs the planted-bug check. The
 stages run in four lanes side by side, and the script prints one line per
-stage and closes with a count. On commit 2740648 `.ci/run` passed all 18
-stages in 14 minutes with an empty HOME.
+stage and closes with a count. On commit 0297199 (the tree of release 3.0 with
+its run records and the pre-route script's test) `.ci/run` passed all 19
+stages in 10 minutes with an empty HOME.
 `build/` holds every output and is not committed.
 
 | Target | Action |
 |---|---|
 | `make synth VARIANT=A` | synthesis into `build/synth_A/`, rerun only when the RTL's content changes |
-| `make pnr VARIANT=A SEED=1` | place and route with the committed settings (static placer, floorplan of `flow/preplace.py`, router1), bitstream and placement picture |
+| `make pnr VARIANT=A SEED=1` | place and route with the committed settings (static placer, floorplan of `flow/preplace.py`, bound flip-flops moved into their regions by `flow/preroute.py`, router1), bitstream and placement picture |
 | `make pnr-seeds SEEDS="1 2 3 4"`, `make pnr-checks` | seeds side by side, then endpoint timing, crossings, receive windows, SPI pins and (variant B) downlink outputs of every routed seed |
 | `make release` | every full-size run of both variants from a clean clone (`scripts/release.sh`), record under `runs/release_<commit>/` |
 | `make netlist-smoke VARIANT=B`, `make coverage-report VARIANT=B` | smoke scenario on the synthesized gates (`dl_block` for B), line coverage of the RTL files that the variant compiles |
@@ -50,6 +52,7 @@ stages in 14 minutes with an empty HOME.
 | `make shell-check ROUTED_A=... ROUTED_B=...` | pins, I/O standards, PLL and clock buffer sites, regions and the placed shell of the two images compared |
 | `make dl-timing ROUTED=...` | variant B downlink data against the forwarded clock at the modulator |
 | `make vb-long` | the variant B scenarios at their release size |
+| `make remap-test`, `make remap-long`, `make remap-plant` | the remap scenarios (V1 to V5 and full load) of both variants at short and release size, and the bad copies of the remap that they must catch |
 | `make sram-full` | initialisation of all 1,048,576 words and one full scrub pass (outside CI) |
 | `make model` | both Murphi models with rumur (outside CI) |
 | `make constraints-check`, `make docs-check` | pin file against its generator and the bank rules, generated notes against their sources |
@@ -76,50 +79,58 @@ its own, which is how the run records were made.
 
 ## Status
 
-The current release is 2.0 of both variants, commit ece3b71 (tag
-`release-2.0`), built once by `make release` from a clean clone. Its record
-is `runs/release_ece3b71126/README.md`, and every figure below comes from it
-unless another run is named. Both images meet every clock and hold on all
-four seeds with the floorplan and real I/O, every crossing, receive window,
-SPI and downlink pin budget, every full-length scenario and every full-load
-bar. Two bars are missed (`runs/release_ece3b71126/NOTES.md`): the netlist
-smoke test of variant B failed on a testbench fault, fixed in 29cbeab, whose
-gate-level run passes, and the shell comparison of A against B passes on
-seeds 2 to 4 and misses on seed 1 by one flip-flop (see Known issues).
-Release 1.1 (7daaf6c, variant A only) and 1.0 (a7720e3) are recorded in
+The current release is 3.0 of both variants, commit d074bce (tag
+`release-3.0`), built once by `make release` from a clean clone with both
+images in one record, `runs/release_d074bceada/README.md`. Every figure below
+comes from it unless another run is named. Every bar of the run is met in
+both images on all four seeds: every clock and hold with the floorplan and
+real I/O, every crossing, receive window, SPI and downlink pin budget, the
+shell comparison of A against B, the gate-level and four-state runs, line
+coverage, every full-length, remap and full-load scenario, the bad copies of
+the remap, the full-size SRAM runs and the scheduler's growth. Release 3.0
+adds the spare-word remap (specification, Spare-word remap) to the images of
+release 2.0 (ece3b71, `runs/release_ece3b71126`). The runs before it,
+`runs/release_f1c3610902`, `runs/release_b9d13e9507` and
+`runs/release_7e94edf95a`, missed the receive window on two links, the shell
+comparison and the release-size `dl_wrap`; their notes give each cause and
+fix. Release 1.1 (7daaf6c, variant A only) and 1.0 (a7720e3) are recorded in
 `runs/release_7daaf6c6f9` and `runs/release_a7720e3931`.
 
 | Item | Variant A (eight links) | Variant B (six links, two downlinks) |
 |---|---|---|
-| `clk_core` 90 MHz, seeds 1 to 4 | 103.46, 114.23, 101.19, 100.88 MHz | 115.23, 113.48, 108.10, 110.62 MHz |
-| `clk_link` 100 MHz, seeds 1 to 4 | 114.21, 119.30, 116.29, 106.46 MHz | 108.21, 104.69, 109.52, 112.36 MHz |
-| `clk_rx[i]` 100 MHz, `spi_sck` 20 MHz | 158.63 and 92.13 MHz at worst | 155.76 and 82.03 MHz at worst |
+| `clk_core` 90 MHz, seeds 1 to 4 | 98.93, 98.93, 100.73, 104.59 MHz | 105.60, 97.61, 96.82, 99.63 MHz |
+| `clk_link` 100 MHz, seeds 1 to 4 | 111.48, 113.88, 108.19, 116.73 MHz | 118.40, 119.02, 112.13, 110.56 MHz |
+| `clk_rx[i]` 100 MHz, `spi_sck` 20 MHz | 161.86 and 81.38 MHz at worst | 160.67 and 84.30 MHz at worst |
 | Hold | no violation on any seed | no violation on any seed |
-| Utilisation, seed 1 | 56,898 TRELLIS_COMB (68.0%), 35,456 TRELLIS_FF, 96 DP16KD | 47,426 TRELLIS_COMB (56.7%), 29,145 TRELLIS_FF, 74 DP16KD |
+| Synthesis | 45,313 LUT4, 96 DP16KD | 38,412 LUT4, 74 DP16KD |
+| Utilisation, seed 1 | 60,597 TRELLIS_COMB (72.4%), 37,344 TRELLIS_FF (44.6%), 96 DP16KD | 51,198 TRELLIS_COMB (61.2%), 31,038 TRELLIS_FF (37.1%), 74 DP16KD |
 | Crossings | 862 endpoints, none failing, every seed | 758 endpoints, none failing, every seed |
-| Receive window, global delay assumed 0 to 3 ns | every link of every seed; worst margin 0.17 ns (link 7, seed 1), holds up to 3.17 ns | every link of every seed; worst margin 0.14 ns (link 3, seed 2) |
-| SPI pins | MISO setup at the host 3.15 ns, MOSI 5.35 ns, chip select 17.85 ns at worst | MISO 3.15 ns, MOSI 4.46 ns, chip select 17.50 ns at worst |
+| Receive window, global delay assumed 0 to 3 ns | every link of every seed; worst margin 0.48 ns (link 7, seed 2, window hold) | every link of every seed; worst margin 0.61 ns (link 0, seed 1, window hold) |
+| SPI pins | MISO setup at the host 3.15 ns, MOSI 4.41 ns, chip select 16.14 ns at worst | MISO 3.15 ns, MOSI 4.21 ns, chip select 18.17 ns at worst |
 | Downlink outputs | | 38.50 ns of setup and hold at the modulator, every seed, with assumed figures |
 | Bitstream | packs on every seed | packs on every seed |
-| Shell against the other image | pins, I/O standards, PLL and DCC sites and regions equal on every seed; 492 items, seed 1 misses on one flip-flop | |
-| Netlist smoke test | `smoke` on the gates, 14,791 checks pass | **missed** in the release on a testbench fault (the gate run wrote no `irq.rx`, 14,756 of 14,757 checks passed); at 29cbeab, same RTL, `dl_block` on the gates passes 14,761 checks |
-| Four-state run (Icarus) | `smoke`, 14,791 checks, no unknown control output after 30 µs | `dl_block`, 14,761 checks, no unknown control output after 30 µs |
-| Line coverage of the compiled RTL | 96.17% of 2,270 lines | 93.76% of 2,724 lines, downlink units included |
+| Shell against the other image | pins, I/O standards, PLL and DCC sites, regions, receive cells and bound flip-flops: 506 items, none differ, every seed | |
+| Netlist smoke test | `smoke` on the gates, 18,312 checks pass | `dl_block` on the gates, 17,579 checks pass |
+| Four-state run (Icarus) | `smoke`, 18,312 checks, no unknown control output after 30 µs | `dl_block`, 17,579 checks, no unknown control output after 30 µs |
+| Line coverage of the compiled RTL | 94.02% of 2,674 lines | 92.29% of 3,138 lines, downlink units included |
 | Full-length scenarios | 16 of 16 pass at release size | 16 of 16 pass at release size (frames up to 2,048 bytes) |
-| Full load, both ways | 37 runs (nine scenarios and 28 reset steps): rate share 99.74% at worst, no credit stall, first reply 12.35 µs, write reply 12.35 µs, other links' stall at a drop 0.07 µs, back in Run 21.40 µs, bus 59.9% busy | 3 runs: rate share 99.95%, no credit stall, first reply 5.58 µs, stall at a drop 0.07 µs, back in Run 21.40 µs, bus 43.3% busy, gap between downlink frames 22.40 µs against 50 µs |
+| Remap scenarios at release size (V1 to V5, full load) | 6 of 6 pass; `remap_load` 2,319,423 checks | 6 of 6 pass; `remap_load_b` 1,840,227 checks |
+| Full load, both ways | 37 runs (nine scenarios and 28 reset steps): rate share 99.69% at worst, no credit stall, first reply 12.23 µs, write reply 12.23 µs, other links' stall at a drop 0.07 µs, back in Run 21.40 µs, bus 59.9% busy | 3 runs: rate share 99.95%, no credit stall, first reply 5.54 µs, stall at a drop 0.07 µs, back in Run 21.40 µs, bus 43.3% busy, gap between downlink frames 22.40 µs against 50 µs |
 | Slowed copy | `grant8` misses every rate bar | `grant8` misses every rate bar and the frame gap |
+| Bad copies of the remap (shared) | 7 of 7 caught by their scenarios (V1, V2, V3 window, mailbox and downlink, V4, V5) | |
+| Scheduler (shared) | 7,226 LUT4 at release 2.0 to 7,794 with the remap, +568 (7.9%) against a tenth (722); 123.67 MHz at worst of four seeds alone against 120 MHz | |
 | Full-size SRAM (shared) | initialisation of 1,048,576 words in 58.25 ms, one scrub pass in 2.98 s against 10 s, 4,096 planted singles corrected and 1,024 doubles reported | |
 
 Other figures and where they come from:
 
 | Item | State | Source |
 |---|---|---|
+| Capacity | 8,384,512 bytes of the 8,388,608 for data and the mailbox: the top 4,096 bytes (512 words) are the remap's reserve, of which 16 words are the spares; `WINDOW_LIMIT` is clamped to 0x7FF000 | specification, Spare-word remap |
 | Worst-case bus load (20 M partial-write words/s and 20 M read words/s with scrubbing) | 68.3% of cycles busy with every offered word served, no queue growing; 95.0% efficiency at saturation against 70%; longest wait 35 cycles at the mix and 62 backlogged against 64 | `make bus-load` at d179fcf, `runs/bus_load.md` |
 | Write reply bound | 37.3 µs derived against 40 µs (fix queue and mailbox share one round position); 65-word writes completed within 24.24 µs at the slot interfaces | specification, Reply latency; `runs/bus_load.md` |
 | SRAM interface | write-to-read hand-over 6.91 ns with the turnaround rule and the assumed PLL jitter, read hold 0.00 ns, every other margin positive with the assumed figures | `doc/sram_timing.rst` |
 | Pins | 177 pins with pin and I/O standard, one pin file for both images | `make constraints-check`, `doc/pins.rst` |
-| Units out of context | every unit meets its clock plus a third; the scheduler 121.89 to 132.63 MHz on four seeds at 64026fa | `runs/ooc_*.md` |
-| Spare-word remap | specified and modelled in Python (`model/swbmodel/remap.py`), RTL not built | specification, Spare-word remap |
+| Units out of context | every unit meets its clock plus a third; the scheduler as above, the host with the remap registers 131.61 to 151.79 MHz on `clk` and 109.34 to 133.76 MHz on `spi_sck` on three seeds, 605 LUT4 more than release 2.0 | `runs/ooc_*.md` (the host at f1c3610, `runs/ooc_host.md`), scheduler from release 3.0 |
 
 The way to `clk_core` is recorded in `runs/pnr_A_93068ed` (floorplan and reset
 tree, router2 diverged), `runs/pnr_A_0100b70` (router2 against router1),
@@ -133,17 +144,13 @@ clock before release 2.0).
 One list of everything missed, failing, unbuilt or weak, with its reason. The
 open rows of `doc/design_review.rst` are included.
 
-- The shell comparison of release 2.0 misses on seed 1: variant B placed one
-  scheduler flip-flop bound to the core region
-  (`u_sched.g_channel[6].u_rq.push`, the read channel of downlink 0) three
-  tiles below the region, at X91/Y44. The static placer's legaliser does not
-  hold every bound flip-flop inside its region. The check lists flip-flops up
-  to two tiles out (0 to 5 on the other seeds) and fails on any further out.
-  Pins, standards, PLL and DCC sites and region bounds are equal on every
-  seed (F8).
-- The netlist smoke test of variant B missed its bar in release 2.0: the
-  testbench wrote `irq.rx` only in RTL runs. 29cbeab fixes the testbench, and
-  its gate-level run passes outside the release.
+- The static placer's legaliser leaves a few flip-flops outside the regions
+  they are bound to (4 to 14 a seed in release 3.0), because a crowded region
+  has no free, compatible slice near the spot of the analytic placement.
+  `flow/preroute.py` moves each into its region before routing, at most 18
+  tiles (rows plus columns) away in release 3.0, and stops the run if no
+  valid site is free. The moves are not timing-driven; the routed timing of
+  every seed includes them (F8).
 - Behind a read longer than 4,409 bytes, a node that sends commands back to
   back meets a credit stall of up to 3.2 ms (behind a 65,535-byte read), which
   misses the 2 µs credit-stall bar of the link-rate criterion. The 256-entry
@@ -152,7 +159,9 @@ open rows of `doc/design_review.rst` are included.
   insertion delay (0 to 3 ns), which no tool here reports (W1). Its margins
   depend on placement: with two sample-clock LUTs one link of 24f6e54 held
   only to 2.93 ns, with four two links of 9dfcc47 lost their sampling hold,
-  and with three the worst margin of release 2.0 is 0.14 ns.
+  and with three, placed freely, two links of f1c3610 missed by 0.04 and
+  0.09 ns. Each link's receive cells are now fixed by the floorplan, and the
+  worst margin of release 3.0 is 0.48 ns.
 - Every SRAM, pad, board, modulator and host interface figure is assumed,
   and so is the PLL jitter, which comes from the ECP5 family data sheet's
   PLL timing table without a copy at hand. With it the SRAM read hold margin
@@ -183,8 +192,38 @@ open rows of `doc/design_review.rst` are included.
   reports how many reads met writes without a bar; the grant stall of
   `dl_underrun` is a force in the testbench; the emulator does not run the
   stall and reset scenarios (`vb-selfcheck` covers 10 of 16).
-- The spare-word remap is specified and modelled in Python only. The RTL,
-  the pipeline model's lookup and copy, and its tests at the top level are
-  not built.
+- The remap's policy differs from the Python model in three corners, which
+  the specification lists under Policy pipeline: counts saturate at 15, an
+  entry ages in ticks of the source selected at the time, and an event
+  within two cycles of a core reset is dropped.
+- The remap grows the SRAM controller from 467 to 2,915 LUT4 out of context
+  (the policy alone 2,404 LUT4, 128.65 MHz at worst on three seeds against
+  120 MHz) and the host by 605 LUT4 (`runs/ooc_host.md`). Only the
+  scheduler's growth has a bar.
+- The copy was added to the pipeline model while its RTL was written, not
+  before it. The model leaves out the policy, table loads, resets and more
+  than two spares, and its two-hit stop, its image check through the table
+  and its read-data check were never seen to fail on their own
+  (`model/murphi/README.rst`).
+- The checker does not predict loads that the host must ignore, nor a log
+  entry for a refused full write. Its two margins, 2 µs around a policy
+  write and 4,000 cycles for a predicted copy to be granted, are choices.
+  The emulator runs no copies, and the 2^28-cycle tick of the policy is
+  never reached in simulation.
+- The table's restore is tested under bursts of traffic (`remap_v2`), not
+  under full load, and `remap_load` has no reset. The V4 bad copy is caught
+  by the checker only, not by a register read. The scheduler's own refusal
+  of the reserve (log kind 7) is reached only by bad copies, because the
+  entry points refuse first. The scheduler's unit testbench has no core
+  reset in the middle of a copy.
+- A second remap refusal that arrives while the first waits for the log
+  replaces it (both are counted and raise the interrupt). A refused mailbox
+  start also raises `IRQ_STATUS` bit 3, which the model does not cover. The
+  downlinks are not held by `REMAP_CONTROL` bit 1.
+- A slot read that brings a word to the threshold usually has its fix
+  granted before the copy, while the model runs copies first. The checker
+  compares copies by order and word, not by cycle.
+- The remap's bad copies (`make remap-plant`, about 20 minutes) run in the
+  release, not in CI.
 - Two planted faults in the port were shown equivalent and stay listed in
   `tests/cases/planted_bugs.tsv`.
