@@ -217,6 +217,20 @@ done
     fi
     echo
     echo "Logs are in build/release/$short/logs."
+    echo
+    echo "## Bitstreams"
+    echo
+    echo "The delivered image of each variant is the bitstream of seed $(echo $seeds | cut -d' ' -f1), the committed seed."
+    echo
+    echo "| Variant | Seed | Bytes | SHA-256 |"
+    echo "|---|---|---|---|"
+    for variant in $variants; do
+        for seed in $seeds; do
+            bit=$out/pnr_${variant}_s$seed/swb_top.bit
+            [ -s "$bit" ] || continue
+            echo "| $variant | $seed | $(stat -c %s "$bit") | $(sha256sum "$bit" | cut -d' ' -f1) |"
+        done
+    done
     for variant in $variants; do
         for table in $(find "$out/load_$variant" "$out/load_bad_$variant" -name bars.txt 2>/dev/null | sort); do
             echo
@@ -237,7 +251,7 @@ done
             sed 's/^#/##/' "$summary"
         done
     done
-} > "$record"
+} | sed "s#$top/##g" > "$record"
 
 echo "summary: $record"
 sed -n '/^| Bar/,/^Every bar\|bars are missed/p' "$record"

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import hashlib
 import glob
 import os
 import re
@@ -247,6 +248,16 @@ def bar_bitstream(record, variant, seed):
     return True, "%d bytes" % os.path.getsize(bit)
 
 
+# The delivered image of a variant is the bitstream of the committed seed.
+def bar_delivered(record, variant, seed):
+    bit = os.path.join(record.folder(variant, seed), "swb_top.bit")
+    if not os.path.isfile(bit) or os.path.getsize(bit) == 0:
+        raise Missing("no swb_top.bit for seed %s" % seed)
+    with open(bit, "rb") as image:
+        digest = hashlib.sha256(image.read()).hexdigest()
+    return True, "seed %s, %d bytes, SHA-256 %s" % (seed, os.path.getsize(bit), digest)
+
+
 def bar_shell(record, seed):
     text = record.text("logs", "shell_s%s.log" % seed)
     if no_target(text):
@@ -265,8 +276,9 @@ def bar_command(record, variant):
     if "nextpnr-ecp5" not in command:
         raise Missing("make -n pnr gives no nextpnr-ecp5 line")
     banned = sorted(set(re.findall(r"--timing-allow-fail|--lpf-allow-unconstrained|--force\b", command)))
-    settings = re.findall(r"--(?:placer|pre-place|router|seed) \S+", command)
-    met = not banned and "--pre-place flow/preplace.py" in command and "--router router1" in command
+    settings = re.findall(r"--(?:placer|pre-place|pre-route|router|seed) \S+", command)
+    met = (not banned and "--pre-place flow/preplace.py" in command and "--pre-route flow/preroute.py" in command
+           and "--router router1" in command)
     figure = " ".join(settings)
     return met, figure + (", " + " ".join(banned) if banned else ", no allow-fail or unconstrained-IO option")
 
@@ -564,6 +576,7 @@ def bars(work, variants, seed_list):
     add("place-and-route command", each(bar_command))
     add("synthesis", each(bar_synthesis))
     add("utilisation, committed seed", each(bar_utilisation, seed_list[0]))
+    add("delivered bitstream", each(bar_delivered, seed_list[0]))
     for seed in seed_list:
         add("seed %s clocks, MHz (clk_core 90, clk_link 100, clk_rx 100, spi_sck 20)" % seed, each(bar_clocks, seed))
         add("seed %s hold" % seed, each(bar_hold, seed))

@@ -1,3 +1,4 @@
+import hashlib
 import shutil
 import subprocess
 import sys
@@ -145,6 +146,25 @@ def test_banned_option_fails_the_command(record):
     assert result.returncode == 1
     assert rows["place-and-route command"][0].startswith("**FAIL**")
     assert "--timing-allow-fail" in rows["place-and-route command"][0]
+
+
+def test_command_without_pre_route_fails(record):
+    edit(record / "logs/pnr_command_B.txt", " --pre-route flow/preroute.py", "")
+    result, rows = table(record)
+    assert result.returncode == 1
+    assert rows["place-and-route command"][0].startswith("pass")
+    assert rows["place-and-route command"][1].startswith("**FAIL**")
+
+
+def test_delivered_bitstream_has_its_hash(record):
+    result, rows = table(record)
+    image = (record / "out/pnr_A_s1/swb_top.bit").read_bytes()
+    assert hashlib.sha256(image).hexdigest() in rows["delivered bitstream"][0]
+    assert rows["delivered bitstream"][0].startswith("pass: seed 1,")
+    (record / "out/pnr_B_s1/swb_top.bit").unlink()
+    result, rows = table(record)
+    assert result.returncode == 1
+    assert rows["delivered bitstream"][1].startswith("**FAIL**: no figure")
 
 
 def test_missing_list_fails_once(record):
