@@ -7,7 +7,7 @@ SCHED_SEEDS  ?= 1 2 3 4
 SCHED_CYCLES ?= 20000
 SCHED_CASES  := $(sort $(wildcard tests/cases/sched_*.txt))
 
-.PHONY: model-pipeline model-pipeline-bugs sched-lint sched-test sched-round sched-plant sched-ooc
+.PHONY: model-pipeline model-pipeline-bugs model-pipeline-checks sched-lint sched-test sched-round sched-plant sched-ooc
 
 # PIPELINE MODEL
 # Each configuration gives slot requests, flips, copies and reserve requests.
@@ -63,6 +63,31 @@ model-pipeline-bugs:
 	  [ -n "$$found" ] || { echo "FAIL model-pipeline-bugs: planted fault $$bug not found"; exit 1; }; \
 	  echo "planted fault $$bug found, $$found"; \
 	done
+
+# Plants 20 to 22 break the remap so that one check of the model meets the
+# fault first: the two-hit stop, the memory image through the table and the
+# read data. Each must stop its verifier with that check's own message.
+SCHED_MODEL_CHECKS := 20:1:0:2:0:an_access_hits_two_entries \
+                      21:1:0:1:1:memory_image_matches_the_reference_when_quiet \
+                      22:2:0:1:0:read_data_is_not_the_last_write_before_it
+
+model-pipeline-checks:
+	mkdir -p $(SCHED_BUILD)/murphi
+	status=0; \
+	for plant in $(SCHED_MODEL_CHECKS); do \
+	  bug=$${plant%%:*}; rest=$${plant#*:}; config=$${rest%:*}; message=$$(echo $${rest##*:} | tr _ ' '); \
+	  run=$(SCHED_BUILD)/murphi/check$${bug}_$$(echo $$config | tr : _); \
+	  $(call sched_model_copy,$$config,$$bug,$$run.m) || exit 1; \
+	  $(SCHED_RUMUR) --output $$run.c $$run.m && cc -O2 -mcx16 -o $$run $$run.c -lpthread || exit 1; \
+	  rm -f $$run.c; \
+	  timeout 300 $$run > $$run.log 2>&1; code=$$?; \
+	  found=$$(grep -A2 'error trace for the error' $$run.log | tail -1 | sed 's/^[[:space:]]*//'); \
+	  if [ $$code -eq 1 ] && echo "$$found" | grep -q "$$message"; then \
+	    echo "plant $$bug caught, $$config: $$found ($$(grep -o '[0-9]* states' $$run.log | tail -1))"; \
+	  else \
+	    echo "FAIL model-pipeline-checks: plant $$bug not caught by \"$$message\" (exit $$code, $${found:-no error trace})"; status=1; \
+	  fi; \
+	done; exit $$status
 
 # LINT
 sched-lint:

@@ -341,7 +341,7 @@ procedure commit(var e: entry_t);
 begin
   rtab[e.spare].state := IN_USE;
   rtab[e.spare].addr := e.addr;
-  if e.rvalid & BUG != 17 then
+  if e.rvalid & BUG != 17 & BUG != 20 then
     rtab[e.retire].state := RETIRED;
   endif;
 end;
@@ -611,6 +611,7 @@ begin
       -- read with the mark unless every byte is new.
       if table[x].copy & BUG != 16 then
         table[x].wb := true;
+        if BUG = 21 then table[x].wdata := table[x].rdata; endif;
         if table[x].status = UNCORRECTABLE & !full_mask(table[x].mask) then
           table[x].wdata := table[x].rdata;
           table[x].mark := true;
@@ -690,6 +691,7 @@ begin
       rpipe[0].refused := true;
     else
       rpipe[0].phys := lookup(rpipe[0].addr);
+      if BUG = 22 then rpipe[0].phys := rpipe[0].addr; endif;
     endif;
   endif;
 
@@ -1133,8 +1135,10 @@ invariant "memory image matches the reference when quiet"
     (ref_ue[a] | forall l: lane_t do sram[lookup(a)][l] = ref[a][l] endforall)
   endforall;
 
+-- Plant 20 leaves this invariant out, so that the two-hit stop of lookup
+-- is the check that meets the second entry.
 invariant "no word in the table twice"
-  forall i: spare_t do forall j: spare_t do
+  BUG = 20 | forall i: spare_t do forall j: spare_t do
     (i != j & rtab[i].state = IN_USE & rtab[j].state = IN_USE) -> rtab[i].addr != rtab[j].addr
   endforall endforall;
 
