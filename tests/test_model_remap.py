@@ -307,6 +307,71 @@ def test_candidate_table_replaces_the_lowest_count_first():
     assert len(tracked) == remap.CANDIDATES
 
 
+def counted_fix(model, address):
+    """A corrected fix of a word, which counts it and arms it again."""
+    model._observe(address, ecc.CORRECTED, remap.FIX_QUEUE, True)
+
+
+def test_counts_saturate_at_fifteen():
+    # With a threshold of 0 the oldest of the saturated entries is replaced
+    # first. An unbounded count would keep word 0x300 and replace 0x301.
+    model = bridge_model()
+    set_policy(model, threshold=0, window=0)
+    words = [0x300 + i for i in range(remap.CANDIDATES + 1)]
+    for word in words[:remap.CANDIDATES]:
+        counted_fix(model, word)
+    for _ in range(15):
+        counted_fix(model, words[0])
+    for word in words[1:remap.CANDIDATES]:
+        for _ in range(14):
+            counted_fix(model, word)
+    assert [c.count for c in model.candidates] == [15] * remap.CANDIDATES
+    counted_fix(model, words[-1])
+    tracked = [c.address for c in model.candidates]
+    assert words[0] not in tracked and words[1] in tracked and words[-1] in tracked
+
+
+def test_age_counts_ticks_of_the_source_selected_at_each_tick():
+    # A word counted under scrub passes keeps its age when the timer takes
+    # over, and timer ticks that came while scrub passes were selected do
+    # not age it.
+    model = bridge_model(scrub_words=16)
+    set_policy(model, threshold=3, window=4)
+    model.advance(40 * remap.TIMER_TICK_CYCLES)
+    counted_fix(model, WORD_L)
+    model.scrub_pass()
+    set_policy(model, threshold=3, window=4, timer=True)
+    counted_fix(model, WORD_L)
+    assert model.candidate(WORD_L).count == 2
+    model.advance(2 * remap.TIMER_TICK_CYCLES)
+    counted_fix(model, WORD_L)
+    assert model.pending == [WORD_L]
+
+    counted_fix(model, WORD_M)
+    model.advance(3 * remap.TIMER_TICK_CYCLES)
+    set_policy(model, threshold=3, window=4)
+    counted_fix(model, WORD_M)
+    assert model.candidate(WORD_M).count == 2
+    model.scrub_pass()
+    counted_fix(model, WORD_M)
+    assert model.candidate(WORD_M).count == 1
+
+
+def test_events_just_before_a_core_reset_are_dropped():
+    # The unit checker drops an event whose cycle is at most two before a
+    # reset cycle of the trace, as the policy's pipeline does.
+    sys.path.insert(0, str(ROOT / "tb" / "unit" / "sram"))
+    import check_policy
+    lines = [["V", "A", "5", "16"]] + [
+        ["E", str(cycle), "01200", "1", "8", "0", "0", "1", "f0041"] for cycle in (96, 97, 98, 99)
+    ] + [["R", "100"], ["R", "101"], ["E", "104", "01204", "1", "8", "0", "0", "1", "f0041"],
+         ["D"]]
+    assert remap.RESET_DROP_CYCLES == 2
+    assert check_policy.dropped_events(lines) == {3, 4}
+    lines[5:7] = [["R", "99"]]
+    assert check_policy.dropped_events(lines) == {2, 3, 4}
+
+
 def test_full_table_refuses_logs_and_keeps_correcting():
     model = bridge_model(threshold=1)
     for spare in range(remap.SPARES):

@@ -10,9 +10,14 @@ RESERVE_BYTE = RESERVE_WORD << 3           # 0x7FF000
 SPARES = 16
 SPARE_BASE = WORDS - SPARES                # spare j is word 0xFFFF0 + j
 CANDIDATES = 8
+COUNT_LIMIT = 15                           # a candidate's count saturates here
 MARK = 0x7F
 TIMER_TICK_CYCLES = 1 << 28
 FIX_DEPTH = 8
+
+# An event that arrives this many cycles or fewer before a core reset asserts
+# is still in the policy's pipeline and is dropped with it
+RESET_DROP_CYCLES = 2
 
 SCRUBBER, FIX_QUEUE, MAILBOX = 16, 17, 18
 DOWNLINK_READS = (14, 15)
@@ -135,7 +140,12 @@ class RemapBridge:
         self._core_registers()
 
     def core_reset(self, quiesce=True):
-        """Soft reset (quiesce) or PLL 1 lock loss. Memory and the table stay."""
+        """Soft reset (quiesce) or PLL 1 lock loss. Memory and the table stay.
+
+        Events of the last RESET_DROP_CYCLES cycles are dropped by the RTL. All
+        that they could change here (candidates, copies, refusals, log) is
+        cleared below, so applying them first gives the same state.
+        """
         if quiesce:
             for entry in list(self.open.values()):
                 self.finish(entry)
@@ -155,6 +165,8 @@ class RemapBridge:
         self.refusals = 0
         self.candidates = []
         self.sequence = 0
+        self.ticks = 0
+        self.timer_seen = self.cycles // TIMER_TICK_CYCLES
         self.pending = []
         self.fix_dropped = 0
         self.mb_control = 0
@@ -321,7 +333,7 @@ class RemapBridge:
         self.scrub_position += 1
         if self.scrub_position == self.scrub_words:
             self.scrub_position = 0
-            self.scrub_passes += 1
+            self.scrub_pass_done()
         return result
 
     def scrub_pass(self):
@@ -352,13 +364,27 @@ class RemapBridge:
 
     # POLICY
 
-    def _tick(self):
+    # Ticks are counted only from the source that bit 12 selects when they
+    # come, so an entry's age is in ticks of the source of each moment.
+    def sync_timer(self):
+        """Take the timer ticks up to now, under the policy in force."""
+        passed = self.cycles // TIMER_TICK_CYCLES
         if self.policy & POLICY_TIMER:
-            return self.cycles // TIMER_TICK_CYCLES
-        return self.scrub_passes
+            self.ticks += passed - self.timer_seen
+        self.timer_seen = passed
+
+    def scrub_pass_done(self):
+        self.scrub_passes += 1
+        if not self.policy & POLICY_TIMER:
+            self.ticks += 1
+
+    def _tick(self):
+        self.sync_timer()
+        return self.ticks
 
     def advance(self, cycles):
         self.cycles += cycles
+        self.sync_timer()
 
     def _counted(self, requester):
         if requester == SCRUBBER:
@@ -404,7 +430,7 @@ class RemapBridge:
             elif self._expired(candidate, now):
                 candidate.count, candidate.armed, candidate.start = 0, True, now
             if candidate.armed:
-                candidate.count += 1
+                candidate.count = min(candidate.count + 1, COUNT_LIMIT)
                 candidate.armed = False
                 threshold = self.policy & 0xF
                 if threshold and candidate.count >= threshold:
@@ -433,6 +459,7 @@ class RemapBridge:
             if value & CONTROL_RELEASE:
                 self.released = True
         elif address == REMAP_POLICY:
+            self.sync_timer()
             self.policy = value & (0x1FFF | 0xF << 16)
         elif REMAP_ENTRY <= address < REMAP_ENTRY + SPARES:
             self._load(address - REMAP_ENTRY, value)

@@ -5,7 +5,7 @@ from pathlib import Path
 from . import ecc, files, registers as reg
 from .remap import (CONTROL_ENABLE, IN_USE, POLICY_RESET, REMAP_CONTROL, REMAP_ENTRY,
                     REMAP_POLICY, REMAP_STATUS, RETIRED, SPARES, IRQ_COPY_UNCORRECTABLE,
-                    IRQ_REFUSED, IRQ_REMAPPED, RemapBridge)
+                    IRQ_REFUSED, IRQ_REMAPPED, TIMER_TICK_CYCLES, RemapBridge)
 from .replay import (KIND_COPY_UNCORRECTABLE, KIND_REMAP_REFUSED, KIND_REMAPPED,
                      KIND_RESERVE_REFUSED, DecodeEvent)
 from .resets import spi_frame_times
@@ -105,6 +105,7 @@ class PolicyPredictor(RemapBridge):
         self.refused_events = []
         self.replay = None
         self.last_counted = None
+        self.cycle_base = 0
 
     # STATE OF THE REPLAY
 
@@ -119,7 +120,7 @@ class PolicyPredictor(RemapBridge):
     def _sync(self, replay, index):
         self.replay = replay
         self.table = replay.table
-        self.cycles = replay.trace[index].cycle
+        self.cycles = self.cycle_base + replay.trace[index].cycle
 
     # POLICY WRITES
 
@@ -173,7 +174,7 @@ class PolicyPredictor(RemapBridge):
     def scrub(self, replay, index, record):
         self._sync(replay, index)
         if self.scrub_words and record.address == self.scrub_words - 1:
-            self.scrub_passes += 1
+            self.scrub_pass_done()
 
     def _request_copy(self, address, requester):
         record = self.replay.trace[self.index]
@@ -220,6 +221,9 @@ class PolicyPredictor(RemapBridge):
     def new_epoch(self, replay, index, device):
         last = replay.trace[index - 1].cycle if index else 0
         self._missing(last, f"the core reset at line {replay.trace[index].line}")
+        # The policy's timer runs on through a core reset. The cycles spent in
+        # reset are not in the trace and are left out.
+        self.cycle_base = 0 if device else self.cycle_base + last
         self._sync(replay, index)
         if self.matters and self.clock is not None:
             before = self.clock.time_of(replay, index - 1) if index else 0
@@ -230,6 +234,8 @@ class PolicyPredictor(RemapBridge):
         self.refusals = 0
         self.candidates = []
         self.sequence = 0
+        self.ticks = 0
+        self.timer_seen = self.cycles // TIMER_TICK_CYCLES
         self.pending = []
         self.requested = {}
         self.scrub_passes = 0

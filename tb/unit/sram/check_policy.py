@@ -8,8 +8,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[3] / "model"))
 
 from swbmodel import remap  # noqa: E402
 
-COUNT_LIMIT = 15                   # the RTL count saturates here
-AGE_LIMIT = 255
+AGE_LIMIT = 255                    # the RTL age saturates here
 
 
 class Policy(remap.RemapBridge):
@@ -36,6 +35,7 @@ class Phase:
         self.refused = []
         self.refused_at = []
         self.errors = []
+        self.dropped = 0
 
 
 def read_trace(path):
@@ -48,11 +48,19 @@ def read_trace(path):
     return lines
 
 
+def dropped_events(lines):
+    """Indices of the E records that a core reset meets in the policy's pipeline."""
+    resets = {int(record[1]) for record in lines if record[0] == "R"}
+    return {index for index, record in enumerate(lines) if record[0] == "E"
+            and any(int(record[1]) + lag in resets for lag in range(remap.RESET_DROP_CYCLES + 1))}
+
+
 def run(path):
     lines = read_trace(path)
     _, variant, timer_bits, scrub_words = lines[0]
     remap.TIMER_TICK_CYCLES = 1 << int(timer_bits)
     scrub_last = int(scrub_words) - 1
+    dropped = dropped_events(lines)
 
     model = Policy(variant)
     phases = [Phase("start")]
@@ -64,7 +72,9 @@ def run(path):
         model.pushes = []
         model.refused = []
 
-    for record in lines[1:-1]:
+    for index, record in enumerate(lines[:-1]):
+        if index == 0:
+            continue
         kind, fields = record[0], record[1:]
         phase = phases[-1]
         if kind == "L":
@@ -74,6 +84,7 @@ def run(path):
                 model.candidates = []
                 model.pending = []
                 model.scrub_passes = 0
+                model.ticks = 0
                 flight = None
             in_reset = True
             continue
@@ -92,13 +103,17 @@ def run(path):
             cycle = int(fields[0])
             address = int(fields[1], 16)
             status, requester, copy, wrote_back, enable = (int(f) for f in fields[2:7])
+            model.cycles = cycle
+            model.sync_timer()
             model.policy = int(fields[7], 16) & (0x1FFF | 0xF << 16)
             model.control = remap.CONTROL_ENABLE if enable else 0
-            model.cycles = cycle
-            if not copy:
-                model._observe(address, status, requester, bool(wrote_back))
-            if requester == remap.SCRUBBER and not copy and address == scrub_last:
-                model.scrub_passes += 1
+            if index in dropped:
+                phase.dropped += 1
+            else:
+                if not copy:
+                    model._observe(address, status, requester, bool(wrote_back))
+                if requester == remap.SCRUBBER and not copy and address == scrub_last:
+                    model.scrub_pass_done()
         elif kind == "X":
             model.candidates = []
         elif kind == "G":
@@ -113,12 +128,10 @@ def run(path):
             phase.refused_at.append(int(fields[0]))
         elif kind == "S":
             snap_cycle = int(fields[0])
-            if model.policy & remap.POLICY_TIMER:
-                now = max(snap_cycle - 2, 0) // remap.TIMER_TICK_CYCLES
-            else:
-                now = model.scrub_passes
+            model.cycles = max(snap_cycle - 2, model.cycles)
+            now = model._tick()
             rtl = sorted(fields[1:])
-            ref = sorted(f"{c.address:05x}:{min(c.count, COUNT_LIMIT)}:{int(c.armed)}:"
+            ref = sorted(f"{c.address:05x}:{c.count}:{int(c.armed)}:"
                          f"{min(now - c.start, AGE_LIMIT)}" for c in model.candidates)
             if rtl != ref:
                 phase.errors.append(f"candidates at cycle {snap_cycle}: RTL {rtl}, model {ref}")
@@ -144,7 +157,8 @@ def run(path):
                                 f"{phase.refused[first:first + 3]}, model "
                                 f"{model_refused[first:first + 3]} of {len(model_refused)}")
         status = "FAIL" if phase.errors else "pass"
-        print(f"{status} {phase.name}: {len(phase.grants)} copies, {len(phase.refused)} refusals")
+        print(f"{status} {phase.name}: {len(phase.grants)} copies, {len(phase.refused)} refusals"
+              + (f", {phase.dropped} events dropped by a core reset" if phase.dropped else ""))
         for error in phase.errors[:5]:
             print(f"  {error}")
         failed += bool(phase.errors)

@@ -305,12 +305,19 @@ module tb_policy #(
     end
   endtask
 
+  // Changes the tick source well away from a timer tick, whose attribution
+  // to either source would otherwise depend on the cycle.
+  task tick_source(input timer_ticks);
+    begin
+      while (timer[TIMER_BITS-1:0] != 8)
+        step;
+      remap_policy[12] = timer_ticks;
+    end
+  endtask
+
   // RANDOM TRAFFIC
   // A pool of twelve words keeps the eight entries full and the window and
   // replacement rules busy. Events come back to back about half the time.
-  // The tick source is set before the first event and kept, because an entry
-  // counts its age in ticks of the source selected at the time, where the
-  // model compares tick numbers of either source.
   reg [19:0] pool [0:11];
   integer    n;
   integer    choice;
@@ -596,6 +603,55 @@ module tb_policy #(
     remap_clear = 1'b0;
     snapshot;
     drain;
+
+    // counts saturate at 15, so among saturated entries the oldest goes first
+    phase("saturation");
+    remap_policy = POLICY_RESET & ~20'hfff;
+    for (n = 0; n < 8; n = n + 1)
+      fix_written(20'h01000 + n);
+    for (n = 0; n < 15; n = n + 1)
+      fix_written(20'h01000);
+    for (n = 1; n < 8; n = n + 1)
+      for (k = 0; k < 14; k = k + 1)
+        fix_written(20'h01000 + n);
+    snapshot;
+    fix_written(20'h01008);
+    snapshot;
+
+    // an entry ages in ticks of the source selected at each tick
+    phase("tick-source");
+    remap_policy = POLICY_RESET & ~20'hfff | 20'h43;
+    fix_written(20'h01100);
+    scrub_tick;
+    tick_source(1'b1);
+    fix_written(20'h01100);
+    snapshot;
+    fix_written(20'h01100);
+    drain;
+    fix_written(20'h01101);
+    idle(3 << TIMER_BITS);
+    tick_source(1'b0);
+    fix_written(20'h01101);
+    snapshot;
+    scrub_tick;
+    fix_written(20'h01101);
+    snapshot;
+    drain;
+
+    // events in the two cycles before a core reset are dropped with it
+    phase("reset-edge");
+    set_spares(0);
+    remap_policy = POLICY_RESET & ~20'hf | 20'd1;
+    event_at(20'h01200, 2'd1, 5'd8, 1'b0);
+    event_at(20'h01201, 2'd1, 5'd9, 1'b0);
+    event_at(20'h01202, 2'd1, 5'd10, 1'b0);
+    rst = 1'b1;
+    event_at(20'h01203, 2'd1, 5'd11, 1'b0);
+    idle(3);
+    rst = 1'b0;
+    idle(2);
+    event_at(20'h01204, 2'd1, 5'd12, 1'b0);
+    idle(6);
 
     // random traffic, scrub ticks, then timer ticks
     phase("random-scrub");
