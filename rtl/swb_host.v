@@ -123,6 +123,7 @@ module swb_host #(
   localparam [15:0] ADDR_REMAP_CONTROL      = 16'h0030;
   localparam [15:0] ADDR_REMAP_POLICY       = 16'h0031;
   localparam [15:0] ADDR_REMAP_STATUS       = 16'h0032;
+  localparam [15:0] ADDR_REMAP_LOG_LOST     = 16'h0033;
 
   localparam [19:0] POLICY_RESET = 20'hF0043;
   localparam [19:0] POLICY_BITS  = 20'hF1FFF;
@@ -378,16 +379,17 @@ module swb_host #(
   // ERROR LOG
   // Decoder events take the log first. A dropped partial packet waits in
   // drop_pending for a cycle without one, so no event is lost to a collision.
-  // A refusal for want of a spare waits in refusal_pending in the same way,
-  // and goes ahead of the drops.
+  // Refusals for want of a spare wait in a queue in the same way, and go
+  // ahead of the drops. Copies and reserve refusals come on the event port
+  // and never wait.
   wire        evt_refused   = evt_valid && evt_status == 2'd3;
   wire        copy_event    = evt_valid && evt_copy;
   wire        evt_logged    = (evt_valid && evt_status != 2'd0) || copy_event;
   reg  [7:0]  drop_pending;
   reg  [2:0]  drop_link;
-  reg         refusal_pending;
-  reg  [19:0] refusal_addr;
-  reg  [4:0]  refusal_requester;
+  wire        refusal_pending;
+  wire [19:0] refusal_addr;
+  wire [4:0]  refusal_requester;
   wire        refusal_push = !evt_logged && refusal_pending;
   wire        drop_push    = !evt_logged && !refusal_pending && drop_pending != 8'd0;
   wire        log_push     = evt_logged || refusal_push || drop_push;
@@ -434,19 +436,42 @@ module swb_host #(
     else
       drop_pending <= (drop_pending & ~({7'd0, drop_push} << drop_link)) | partial_drop_q;
 
-  // A second refusal that arrives while one still waits is counted and raises
-  // its interrupt, but only the later one is logged.
+  // REFUSAL QUEUE
+  // A refusal that finds the queue full is counted in REMAP_LOG_LOST. It is
+  // still counted in REMAP_STATUS and raises its interrupt.
+  reg  [24:0] refusal_queue [0:3];   // {requester, address}
+  reg  [1:0]  refusal_head;
+  reg  [1:0]  refusal_tail;
+  reg  [2:0]  refusal_count;
+  reg  [15:0] remap_log_lost;
+  wire        refusal_full  = refusal_count[2];
+  wire        refusal_store = remap_refused && (!refusal_full || refusal_push);
+
+  assign refusal_pending   = refusal_count != 3'd0;
+  assign refusal_addr      = refusal_queue[refusal_head][19:0];
+  assign refusal_requester = refusal_queue[refusal_head][24:20];
+
+  always @(posedge clk)
+    if (refusal_store)
+      refusal_queue[refusal_tail] <= {remap_refused_requester, remap_refused_addr};
+
   always @(posedge clk)
     if (rst) begin
-      refusal_pending   <= 1'b0;
-      refusal_addr      <= 20'd0;
-      refusal_requester <= 5'd0;
-    end else if (remap_refused) begin
-      refusal_pending   <= 1'b1;
-      refusal_addr      <= remap_refused_addr;
-      refusal_requester <= remap_refused_requester;
-    end else if (refusal_push) begin
-      refusal_pending <= 1'b0;
+      refusal_head   <= 2'd0;
+      refusal_tail   <= 2'd0;
+      refusal_count  <= 3'd0;
+      remap_log_lost <= 16'd0;
+    end else begin
+      if (refusal_store)
+        refusal_tail <= refusal_tail + 2'd1;
+      if (refusal_push)
+        refusal_head <= refusal_head + 2'd1;
+      if (refusal_store && !refusal_push)
+        refusal_count <= refusal_count + 3'd1;
+      else if (refusal_push && !refusal_store)
+        refusal_count <= refusal_count - 3'd1;
+      if (remap_refused && !refusal_store && remap_log_lost != 16'hFFFF)
+        remap_log_lost <= remap_log_lost + 16'd1;
     end
 
   swb_host_log u_log (
@@ -824,6 +849,7 @@ module swb_host #(
       ADDR_REMAP_CONTROL:      global_value = {30'd0, links_released, remap_enable};
       ADDR_REMAP_POLICY:       global_value = {12'd0, remap_policy};
       ADDR_REMAP_STATUS:       global_value = remap_status;
+      ADDR_REMAP_LOG_LOST:     global_value = {16'd0, remap_log_lost};
       default:                 global_value = 32'd0;
     endcase
   end

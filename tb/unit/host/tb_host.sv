@@ -424,6 +424,7 @@ module tb_host;
   localparam [15:0] LOG_COUNT = 16'h0018, LOG_ENTRY = 16'h0019, LOG_DETAIL = 16'h001A, LOG_POP = 16'h001B;
   localparam [15:0] MB_ADDR = 16'h0020, MB_DATA_LO = 16'h0021, MB_DATA_HI = 16'h0022, MB_CONTROL = 16'h0023;
   localparam [15:0] REMAP_CONTROL = 16'h0030, REMAP_POLICY = 16'h0031, REMAP_STATUS = 16'h0032;
+  localparam [15:0] REMAP_LOG_LOST = 16'h0033;
   localparam [15:0] REMAP_ENTRY = 16'h0040;
 
   function automatic [15:0] link_reg(input integer link, input integer register);
@@ -988,6 +989,87 @@ module tb_host;
     end
   endtask
 
+  // Refusals arrive in every cycle of a run of decoder events, so none can
+  // reach the log until the run ends. Every refusal must be logged or lost.
+  task automatic refusals_behind_events(input integer events, input integer refusals,
+                                        input [19:0] base);
+    integer k;
+    begin
+      @(negedge clk_core);
+      for (k = 0; k < events; k = k + 1) begin
+        evt_valid = 1'b1;
+        evt_status = 2'd1;
+        evt_addr = base + 20'h100 + 20'(k);
+        evt_syndrome = 8'h31;
+        evt_requester = 5'd16;
+        evt_slots = 8'h00;
+        remap_refused = k < refusals;
+        remap_refused_addr = base + 20'(k);
+        remap_refused_requester = 5'd8 + 5'(k % 8);
+        @(negedge clk_core);
+      end
+      evt_valid = 1'b0;
+      remap_refused = 1'b0;
+      repeat (8) @(negedge clk_core);
+    end
+  endtask
+
+  task automatic test_remap_log_queue;
+    integer k;
+    integer logged;
+    integer lost;
+    reg [31:0] entry;
+    reg [31:0] detail;
+    reg [31:0] value;
+    begin
+      $display("-- remap refusals queued for the log");
+      reg_write(LOG_COUNT, 32'h8000_0000);
+      for (k = 0; k < 16; k = k + 1)
+        reg_write(LOG_POP, 32'd0);
+      expect_reg(LOG_COUNT, 32'd0);
+      expect_reg(REMAP_LOG_LOST, 32'd0);
+
+      // four refusals fit the queue
+      refusals_behind_events(6, 4, 20'h02000);
+      expect_reg(LOG_COUNT, 32'd10);
+      for (k = 0; k < 6; k = k + 1)
+        expect_log({1'b0, 3'd1, 8'h31, 20'h02100 + 20'(k)}, {16'd0, 8'd0, 3'd0, 5'd16});
+      for (k = 0; k < 4; k = k + 1)
+        expect_log({1'b0, 3'd5, 8'h00, 20'h02000 + 20'(k)}, {16'd0, 8'd0, 3'd0, 5'd8 + 5'(k)});
+      expect_reg(REMAP_LOG_LOST, 32'd0);
+
+      // seven refusals behind seven events: four logged in order, three counted
+      refusals_behind_events(7, 7, 20'h03000);
+      expect_reg(LOG_COUNT, 32'd11);
+      for (k = 0; k < 7; k = k + 1)
+        reg_write(LOG_POP, 32'd0);
+      logged = 0;
+      for (k = 0; k < 4; k = k + 1) begin
+        reg_read(LOG_ENTRY, entry);
+        reg_read(LOG_DETAIL, detail);
+        check(entry === {1'b0, 3'd5, 8'h00, 20'h03000 + 20'(k)} &&
+              detail === {16'd0, 8'd0, 3'd0, 5'd8 + 5'(k)}, "queued refusal logged in order");
+        logged = logged + (entry[30:28] == 3'd5);
+        reg_write(LOG_POP, 32'd0);
+      end
+      reg_read(REMAP_LOG_LOST, value);
+      lost = value;
+      check(logged + lost == 7 && lost == 3, "every refusal logged or counted as lost");
+      reg_read(REMAP_STATUS, value);
+      $display("refusals behind 7 events: %0d logged, %0d lost", logged, lost);
+
+      // refusals back to back with no event pass straight through
+      refusals_behind_events(0, 0, 20'h04000);
+      for (k = 0; k < 12; k = k + 1)
+        refused_pulse(20'h04000 + 20'(k), 5'd16);
+      expect_reg(LOG_COUNT, 32'd12);
+      expect_reg(REMAP_LOG_LOST, 32'd3);
+      for (k = 0; k < 12; k = k + 1)
+        reg_write(LOG_POP, 32'd0);
+      expect_reg(LOG_COUNT, 32'd0);
+    end
+  endtask
+
   task automatic test_mailbox_reserve;
     integer start_requests;
     begin
@@ -1026,6 +1108,7 @@ module tb_host;
       expect_reg(REMAP_STATUS, 32'h0002_030D);
       expect_reg(REMAP_ENTRY + 4, 32'h8000_0104);
       check(links_released === 1'b1 && remap_enable === 1'b0, "core reset keeps the release");
+      expect_reg(REMAP_LOG_LOST, 32'd0);
 
       rst_n = 1'b0;
       #1000000 rst_n = 1'b1;
@@ -1184,6 +1267,7 @@ module tb_host;
     test_mailbox;
     test_mailbox_reserve;
     test_remap_events;
+    test_remap_log_queue;
     test_read_budget;
     test_late_acknowledge;
     test_core_reset;
