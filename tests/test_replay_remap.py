@@ -9,7 +9,7 @@ sys.path.insert(0, str(ROOT / "model"))
 
 from swbmodel import check, ecc, files, registers as reg, remap_check  # noqa: E402
 from swbmodel.remap import CONTROL_ENABLE, SOURCE_FIX, SOURCE_SCRUB, SOURCE_SLOT_READS  # noqa: E402
-from swbmodel.replay import Replay  # noqa: E402
+from swbmodel.replay import DecodeEvent, Replay  # noqa: E402
 
 CASE = ROOT / "tests" / "cases" / "remap_replay"
 
@@ -72,8 +72,10 @@ def test_good_case_passes(case):
     assert result.table[1] == ("in use", 0x5) or result.epoch == 2
     assert result.table[2] == ("in use", 0x7)
     kinds = [e.kind for e in result.events]
-    # the refused read logs kind 7, the refused full write has no decode
-    assert kinds.count(4) == 2 and kinds.count(7) == 1
+    # the refused full write has no decode line, and is logged before the refused read
+    assert kinds.count(4) == 2 and kinds.count(7) == 2
+    assert [e.address for e in result.events if e.kind == 7] == [0xFFE10, 0xFFFF1]
+    assert checks.passed["remap.refused_write_log"] == 1
 
 
 def test_write_back_to_the_logical_word(case):
@@ -223,3 +225,90 @@ def test_final_status_read_against_the_table(case):
     table = result.table_history[-1][1]
     assert remap_check.status_word(table, 0) == 1
     assert remap_check.entry_word(table, 2) == 1 << 31 | 0x7
+
+
+def test_refused_full_write_missing_from_the_log(case):
+    _, result = replay(case)
+    events = [e for e in result.events if e.epoch == 0]
+    popped = [(reg.log_entry_word(e.address, e.syndrome, e.kind),
+               reg.log_detail_word(e.requester, e.slots) | e.extra) for e in events]
+    checks = check.Checks()
+    check.check_log(popped, 0, events, {}, checks)
+    assert checks.ok, checks.messages
+    write = next(n for n, e in enumerate(events) if e.address == 0xFFE10)
+    del popped[write]
+    checks = check.Checks()
+    check.check_log(popped, 0, events, {}, checks)
+    assert "log.entry" in checks.failed
+
+
+def test_refusals_lost_before_the_log_are_counted(case):
+    refused = [DecodeEvent(0x100 + n, "-", 0, 8, 0, 0, n, 5) for n in range(4)]
+    words = [(reg.log_entry_word(e.address, 0, 5), reg.log_detail_word(8, 0)) for e in refused]
+    checks = check.Checks()
+    check.check_log([words[0], words[3]], 0, refused, {}, checks, lost=2)
+    assert checks.ok, checks.messages
+    checks = check.Checks()
+    check.check_log([words[0], words[3]], 0, refused, {}, checks, lost=1)
+    assert "log.complete" in checks.failed
+    checks = check.Checks()
+    check.check_log([words[0], words[3]], 0, refused, {}, checks)
+    assert "log.refusal" in checks.failed
+
+
+# IGNORED LOADS
+# One clock of the SRAM log is 1 us here, so every change is far from the
+# 2 us margin of the checker.
+
+CLOCK = remap_check.TraceClock([(0, 0), (1, 1000)])
+
+
+def load_case(case, extra=(), releases=()):
+    checks, result = replay(case)
+    load_time = CLOCK.time_of(result, result.loads[0][1])
+    writes = [(load_time - 5_000, 0, files.SpiWrite(remap_check.REMAP_ENTRY + 2, 1 << 31 | 7))]
+    writes += [(load_time + offset, 0, files.SpiWrite(address, data))
+               for offset, address, data in extra]
+    writes += [(time, 0, files.SpiWrite(remap_check.REMAP_CONTROL, 3)) for time in releases]
+    writes.sort(key=lambda w: w[0])
+    checks = check.Checks()
+    remap_check.check_loads([], writes, result, checks, CLOCK, result.policy)
+    return checks, result, load_time
+
+
+def test_loads_taken_and_ignored(case):
+    checks, result, load_time = load_case(case, extra=[
+        (20_000, remap_check.REMAP_ENTRY + 3, 1 << 31 | 0xFFE10),
+        (30_000, remap_check.REMAP_ENTRY + 4, 1 << 31 | 7)])
+    assert checks.ok, checks.messages
+    assert checks.passed["remap.load_taken"] == 1
+    assert checks.passed["remap.load_ignored"] == 2
+
+
+def test_release_before_a_power_cycle_does_not_count(case):
+    checks, _, _ = load_case(case, releases=[1000])
+    assert checks.ok, checks.messages
+
+
+def test_load_taken_after_the_release(case):
+    _, result, load_time = load_case(case)
+    checks, _, _ = load_case(case, releases=[load_time - 6_000])
+    assert "remap.load_ignored" in checks.failed
+
+
+def test_load_that_the_host_lost(case):
+    checks, _, _ = load_case(case, extra=[(40_000, remap_check.REMAP_ENTRY + 5, 1 << 31 | 6)])
+    assert "remap.load_taken" in checks.failed
+
+
+def test_load_taken_while_a_copy_waits(case):
+    _, result = replay(case)
+    request, commit = remap_check.copy_windows(result, result.policy)[0]
+    middle = (CLOCK.time_of(result, request) + CLOCK.time_of(result, commit)) / 2
+    assert CLOCK.time_of(result, commit) - CLOCK.time_of(result, request) > 6000
+    checks, _, load_time = load_case(case)
+    assert checks.ok
+    writes = [(middle, 0, files.SpiWrite(remap_check.REMAP_ENTRY + 2, 1 << 31 | 7))]
+    checks = check.Checks()
+    remap_check.check_loads([], writes, result, checks, CLOCK, result.policy)
+    assert "remap.load_ignored" in checks.failed

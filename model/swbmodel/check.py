@@ -434,7 +434,7 @@ def check_spi(spi, monitor, info, replay, commands, checks, plan=None, polls=())
     uncorrectable = sum(e.status == "U" for e in events)
 
     records = iter(monitor)
-    log_count, popped, last_count, pending_entry = 0, [], None, None
+    log_count, popped, last_count, pending_entry, lost = 0, [], None, None, 0
     for index, frame in enumerate(frames):
         status = next(records, None)
         if not checks.expect("spi.frames", isinstance(status, files.SpiStatus),
@@ -486,6 +486,8 @@ def check_spi(spi, monitor, info, replay, commands, checks, plan=None, polls=())
         elif address == reg.LOG_COUNT:
             last_count = data.data
             log_count = data.data & 0x1F
+        elif address == reg.REMAP_LOG_LOST:
+            lost = data.data
         elif address == reg.LOG_ENTRY and log_count:
             pending_entry = [data.data, None]
         elif address == reg.LOG_DETAIL and pending_entry is not None:
@@ -494,7 +496,7 @@ def check_spi(spi, monitor, info, replay, commands, checks, plan=None, polls=())
             check_port_register(address, data, commands, resets, checks)
     checks.expect("spi.frames", next(records, None) is None, "spi.rx has more lines than frames")
     check_log(popped, last_count, events, commands, checks,
-              plan.optional_drops() if plan is not None else None)
+              plan.optional_drops() if plan is not None else None, lost)
 
 
 def check_port_register(address, data, commands, resets, checks):
@@ -512,16 +514,18 @@ def check_port_register(address, data, commands, resets, checks):
                       f"PORT_ERRORS({link}) counts {value} {name}, the script has {count}")
 
 
-def check_log(popped, last_count, events, commands, checks, optional_drops=None):
+def check_log(popped, last_count, events, commands, checks, optional_drops=None, lost=0):
     def word_pair(event):
         return (reg.log_entry_word(event.address, event.syndrome, event.kind),
                 reg.log_detail_word(event.requester, event.slots) | event.extra)
 
     # The policy's refusals come some cycles after the decode that caused them,
-    # so they are matched in their own order
+    # so they are matched in their own order. Up to ``lost`` of them
+    # (REMAP_LOG_LOST) may be missing, each counted instead of logged.
     expected = [word_pair(e) for e in events if e.kind != KIND_REMAP_REFUSED]
     refusals = [word_pair(e) for e in events if e.kind == KIND_REMAP_REFUSED]
     refusal_cursor = 0
+    skipped = 0
     drops = Counter(link for link, link_commands in commands.items()
                     for c in link_commands if c.outcome.kind == bridge.DROPPED)
     overflow = last_count is not None and last_count & reg.LOG_OVERFLOW
@@ -532,6 +536,10 @@ def check_log(popped, last_count, events, commands, checks, optional_drops=None)
             if overflow:
                 while refusal_cursor < len(refusals) and refusals[refusal_cursor] != (entry, detail):
                     refusal_cursor += 1
+            while skipped < lost and refusal_cursor < len(refusals) \
+                    and refusals[refusal_cursor] != (entry, detail):
+                refusal_cursor += 1
+                skipped += 1
             if checks.expect("log.refusal", refusal_cursor < len(refusals)
                              and refusals[refusal_cursor] == (entry, detail),
                              f"log entry {entry:08x} {detail or 0:08x} (remap refused), expected "
@@ -564,9 +572,9 @@ def check_log(popped, last_count, events, commands, checks, optional_drops=None)
                       f"log held {cursor} error entries, the trace has {len(expected)}")
         checks.expect("log.complete", not +drops,
                       f"log lacks dropped-packet entries for links {sorted(+drops)}")
-        checks.expect("log.complete", refusal_cursor == len(refusals),
-                      f"log held {refusal_cursor} remap refusals, the policy gives "
-                      f"{len(refusals)}")
+        checks.expect("log.complete", refusal_cursor - skipped + lost == len(refusals),
+                      f"log held {refusal_cursor - skipped} remap refusals and REMAP_LOG_LOST "
+                      f"counts {lost}, the policy gives {len(refusals)}")
 
 
 # SRAM IMAGE AND FLIPS
@@ -643,7 +651,7 @@ def check_directory(directory):
     policy, clock = make_predictor(directory, info, loaded["params"], spi, loaded["spi_rx"],
                                    loaded["spi_polls"], checks)
     replay = Replay(loaded["trace"], loaded["log"], checks, plan.async_core_resets, policy).run()
-    check_loads(spi, writes, replay, checks)
+    check_loads(spi, writes, replay, checks, clock, policy)
     check_program_order(commands, replay, checks)
     mailbox = replay.write_streams[MAILBOX] + replay.read_streams[MAILBOX]
     checks.expect("order.mailbox", not mailbox or any(

@@ -27,6 +27,7 @@ REFUSED = 3                                # event status of a refused access
 REMAP_CONTROL = 0x0030
 REMAP_POLICY = 0x0031
 REMAP_STATUS = 0x0032
+REMAP_LOG_LOST = 0x0033                      # the model logs every refusal, so it reads 0
 REMAP_ENTRY = 0x0040                       # + spare index
 
 CONTROL_ENABLE = 1 << 0
@@ -485,6 +486,8 @@ class RemapBridge:
             return self.control | (CONTROL_RELEASE if self.released else 0)
         if address == REMAP_POLICY:
             return self.policy
+        if address == REMAP_LOG_LOST:
+            return 0
         if address == REMAP_STATUS:
             in_use = sum(state == IN_USE for state, _ in self.table)
             retired = sum(state == RETIRED for state, _ in self.table)

@@ -3,9 +3,9 @@ import bisect
 from pathlib import Path
 
 from . import ecc, files, registers as reg
-from .remap import (CONTROL_ENABLE, IN_USE, POLICY_RESET, REMAP_CONTROL, REMAP_ENTRY,
-                    REMAP_POLICY, REMAP_STATUS, RETIRED, SPARES, IRQ_COPY_UNCORRECTABLE,
-                    IRQ_REFUSED, IRQ_REMAPPED, TIMER_TICK_CYCLES, RemapBridge)
+from .remap import (CONTROL_ENABLE, CONTROL_RELEASE, IN_USE, IRQ_COPY_UNCORRECTABLE, IRQ_REFUSED,
+                    IRQ_REMAPPED, POLICY_RESET, REMAP_CONTROL, REMAP_ENTRY, REMAP_POLICY,
+                    REMAP_STATUS, RESERVE_WORD, RETIRED, SPARES, TIMER_TICK_CYCLES, RemapBridge)
 from .replay import (KIND_COPY_UNCORRECTABLE, KIND_REMAP_REFUSED, KIND_REMAPPED,
                      KIND_RESERVE_REFUSED, DecodeEvent)
 from .resets import spi_frame_times
@@ -102,6 +102,8 @@ class PolicyPredictor(RemapBridge):
         self.matters = policy_matters(self.writes)
         self.scrub_words = scrub_words
         self.requested = {}
+        self.copy_requests = []
+        self.request_index = {}
         self.refused_events = []
         self.replay = None
         self.last_counted = None
@@ -181,6 +183,7 @@ class PolicyPredictor(RemapBridge):
         if len(self.free_spares()) > len(self.pending):
             self.pending.append(address)
             self.requested[address] = (self.replay.epoch, record.cycle, record.line)
+            self.request_index[address] = self.index
             return
         self.refusals = min(self.refusals + 1, 0xFF)
         event = DecodeEvent(address, "-", 0, requester, 0, self.replay.epoch, self.index,
@@ -203,7 +206,9 @@ class PolicyPredictor(RemapBridge):
                                  f"gives none for it ({reason})")
         if address in self.pending:
             self.pending.remove(address)
-            self.requested.pop(address, None)
+            request = self.requested.pop(address, None)
+            if request is not None:
+                self.copy_requests.append((self.request_index.pop(address, index), index))
         else:
             return
         self.checks.expect("remap.copy_given", True, "")
@@ -238,6 +243,7 @@ class PolicyPredictor(RemapBridge):
         self.timer_seen = self.cycles // TIMER_TICK_CYCLES
         self.pending = []
         self.requested = {}
+        self.request_index = {}
         self.scrub_passes = 0
         self.last_counted = None
 
@@ -263,15 +269,64 @@ def make_predictor(directory, info, params, spi, monitor, polls, checks):
 
 # TABLE LOADS
 
-def check_loads(spi, writes, replay, checks):
-    """Every load of the trace is a REMAP_ENTRY write of the script, in order."""
-    entry_writes = [frame for _, _, frame in writes
+def copy_windows(replay, policy):
+    """(first index, last index) of every copy from its request to its commit."""
+    commits = [index for _, index, _ in replay.commits]
+    windows = []
+    for request, grant in (policy.copy_requests if policy is not None else []):
+        done = next((index for index in commits if index >= grant), len(replay.trace) - 1)
+        windows.append((request, done))
+    return windows
+
+
+def predict_load(frame, end, releases, device_times, copies, tables, clock, replay):
+    """True if the host must take the load, False if it must ignore it, None if either."""
+    released = any(time < end and not any(time < reset < end for reset in device_times)
+                   for time in releases)
+    if released:
+        return False
+    state = 2 if frame.data & 1 << 30 else 1 if frame.data & 1 << 31 else 0
+    word = frame.data & 0xFFFFF
+    spare = frame.address - REMAP_ENTRY
+    if state == 1:
+        if word >= RESERVE_WORD:
+            return False
+        twice = {any(s == IN_USE and w == word and j != spare for j, (s, w) in enumerate(t))
+                 for t in tables}
+        if twice == {True}:
+            return False
+        if twice == {True, False}:
+            return None
+    verdict = True
+    for first, last in copies:
+        begin = clock.time_of(replay, first)
+        finish = clock.time_of(replay, last)
+        if begin is None or finish is None:
+            return None
+        if begin + AMBIGUITY_NS <= end <= finish - AMBIGUITY_NS:
+            return False
+        if begin - AMBIGUITY_NS <= end <= finish + AMBIGUITY_NS:
+            verdict = None
+    return verdict
+
+
+def check_loads(spi, writes, replay, checks, clock=None, policy=None):
+    """Every load of the trace is a REMAP_ENTRY write of the script, in order.
+
+    Each write is also predicted: ignored after REMAP_CONTROL bit 1 (until a
+    device reset), for a word of the reserve or a word that another spare
+    holds in use, and while a copy waits or is in flight. Writes within
+    AMBIGUITY_NS of a change are not judged.
+    """
+    entry_writes = [(end, frame) for end, _, frame in writes
                     if REMAP_ENTRY <= frame.address < REMAP_ENTRY + SPARES]
+    loads = [record for _, _, record in replay.loads]
+    matched = set()
     position = 0
-    for _, _, record in replay.loads:
+    for record in loads:
         found = None
         for index in range(position, len(entry_writes)):
-            frame = entry_writes[index]
+            frame = entry_writes[index][1]
             state = 2 if frame.data & 1 << 30 else 1 if frame.data & 1 << 31 else 0
             word = frame.data & 0xFFFFF if state else 0
             if (frame.address - REMAP_ENTRY, state, word) == (record.spare, record.state,
@@ -282,7 +337,30 @@ def check_loads(spi, writes, replay, checks):
                          f"trace line {record.line}: load of spare {record.spare} with state "
                          f"{record.state} and word {record.address:05x}, which no later "
                          f"REMAP_ENTRY write of spi.stim gives"):
+            matched.add(found)
             position = found + 1
+    if not entry_writes:
+        return
+    if clock is None:
+        checks.fail("files.read", "sram.tim is needed to judge the REMAP_ENTRY writes")
+        return
+    releases = [end for end, _, frame in writes
+                if frame.address == REMAP_CONTROL and frame.data & CONTROL_RELEASE]
+    device_times = [clock.time_of(replay, index) or 0 for index in replay.device_starts]
+    copies = copy_windows(replay, policy)
+    for number, (end, frame) in enumerate(entry_writes):
+        verdict = predict_load(frame, end, releases, device_times, copies,
+                               table_at(replay, clock, end), clock, replay)
+        taken = number in matched
+        if verdict is None:
+            checks.note(f"REMAP_ENTRY({frame.address - REMAP_ENTRY}) write ending at "
+                        f"{end:.0f} ns is too close to a change to judge")
+            continue
+        checks.expect("remap.load_ignored" if not verdict else "remap.load_taken",
+                      taken == verdict,
+                      f"REMAP_ENTRY({frame.address - REMAP_ENTRY}) write of {frame.data:08x} "
+                      f"ending at {end:.0f} ns is {'taken' if taken else 'ignored'}, the host "
+                      f"must {'take' if verdict else 'ignore'} it")
 
 
 # FINAL READS

@@ -161,6 +161,8 @@ class Replay:
         self.stuck_bits = []
         self.epoch = 0
         self.epoch_starts = [0]
+        self.device_starts = []
+        self._refused_writes = []
 
         self._open = {}
         self._open_by_address = {}
@@ -348,6 +350,7 @@ class Replay:
         self._slots_granted = False
         device = self._device_reset_follows(index)
         if device:
+            self.device_starts.append(index)
             self._set_table(index, [(FREE, 0)] * SPARES)
         if self.policy is not None:
             self.policy.new_epoch(self, index, device)
@@ -489,6 +492,8 @@ class Replay:
             if op == "W":
                 self._add_word(entry, WriteWord(requester, address, 0xFF, data, record.tag, entry,
                                                 index, record.line))
+                if refused:
+                    self._refused_writes.append((self.epoch, record.cycle, record))
             return
 
         if not refused:
@@ -790,8 +795,48 @@ class Replay:
         for record in self.log[self._log_position:]:
             if record.kind not in files.SRAM_ACCESS_KINDS:
                 self._apply_flip(record)
+        self._place_refused_writes()
         if self.policy is not None:
             self.policy.finish(self, last_cycle)
+
+    def decode_lag(self):
+        """Cycles from a read's grant to its decode in the trace, the most common."""
+        lags = Counter()
+        granted = {}
+        for record in self.trace:
+            if isinstance(record, files.Grant) and record.op == "R":
+                granted[record.address] = record.cycle
+            elif isinstance(record, files.Decode) and record.entry is None \
+                    and record.address in granted:
+                lags[record.cycle - granted.pop(record.address)] += 1
+        return lags.most_common(1)[0][0] if lags else None
+
+    def _place_refused_writes(self):
+        """A refused full write has no decode line, but the host logs it (kind 7).
+
+        Its event leaves the decode stage when a read granted in its cycle
+        would, so it goes after the events of the last trace record before
+        that cycle.
+        """
+        if not self._refused_writes:
+            return
+        lag = self.decode_lag()
+        if lag is None:
+            self.checks.fail("remap.refused_write_log",
+                             "the trace refuses a full write and has no plain read to place "
+                             "its log entry by")
+            return
+        starts = self.epoch_starts + [len(self.trace)]
+        for epoch, cycle, record in self._refused_writes:
+            position = starts[epoch + 1]
+            for index in range(starts[epoch], starts[epoch + 1]):
+                if self.trace[index].cycle > cycle + lag:
+                    position = index
+                    break
+            self.events.append(DecodeEvent(record.address, "R", 0, record.requester, 0, epoch,
+                                           max(position - 1, 0), KIND_RESERVE_REFUSED))
+            self.checks.expect("remap.refused_write_log", True, "")
+        self.events.sort(key=lambda event: (event.epoch, event.index))
 
     # FINAL IMAGE
 
