@@ -64,8 +64,20 @@ one physical word. ``PLAN_FAULTS`` switches on the first plan's behaviour,
 one review finding (V1 to V5) each, and ``tests/test_model_remap.py``
 requires every review case to pass on the model and fail with its fault.
 ``remap_check`` feeds the decodes of a run's trace to the same policy code to
-predict its copies and refusals, and checks the remap registers that the
-host reads at the end.
+predict its copies and refusals, predicts which table loads the host must
+ignore, and checks the remap registers that the host reads at the end.
+
+The model follows the policy RTL bit for bit. Counts saturate at 15, and an
+entry ages by the ticks of the source that ``REMAP_POLICY`` bit 12 selects
+when each tick comes (``sync_timer``, ``scrub_pass_done``). An event that
+arrives within ``RESET_DROP_CYCLES`` (2) of a core reset is dropped by the
+RTL. The model applies it, but the same reset clears all that it changed, so
+only a cycle trace shows the difference. The unit checker of the policy
+(``tb/unit/sram/check_policy.py``) drops such events of ``tb_policy``'s
+trace, and its phases ``saturation``, ``tick-source`` and ``reset-edge``
+failed against the model before these rules. The top-level checker counts
+the cycles of a trace from the device reset and leaves out the cycles spent
+in a core reset, which only the 2^28-cycle tick could notice.
 
 The copy's ordering inside the scheduler (the lookup in SEL, the write-back
 to the new spare and the commit in its ISS cycle) is checked cycle by cycle
@@ -407,9 +419,10 @@ below is counted once for every time it is applied.
      - every access at the physical word that the table replayed from the
        trace gives, a copy's write-back to its new spare with the merged or
        marked word, its commit, one entry per word, loads only before the
-       links start, accesses to the reserve refused and never at the pins,
-       the policy's copies in order and its refusals, and the final remap
-       registers (see the bench note, Remap)
+       links start and exactly the loads that the host must take, accesses
+       to the reserve refused and never at the pins, a refused full write
+       logged as kind 7, the policy's copies in order and its refusals, and
+       the final remap registers (see the bench note, Remap)
    * - ``image.*``, ``flips.applied``
      - ``sram.img`` lists exactly the written words, each equal to the
        replay, no word left with a single flip, clean words equal to the last

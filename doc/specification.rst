@@ -1565,7 +1565,7 @@ A word that keeps showing corrected errors is copied to a spare word, and a
 table in the scheduler sends every later access of that word to the spare.
 Both images carry the remap. The rules below are those of the reference model
 (``model/swbmodel/remap.py``), whose tests cover each of them, and the RTL
-follows them except where the policy pipeline below says otherwise.
+follows them bit for bit.
 
 Reserve and capacity
 ~~~~~~~~~~~~~~~~~~~~
@@ -1599,11 +1599,16 @@ until it is fixed, so a word read often would otherwise count one upset many
 times. A failed cell shows again after every rewrite.
 
 - A word whose count reaches the threshold (bits 3:0, reset 3) becomes a copy
-  request. A threshold of 0 remaps nothing.
+  request. A threshold of 0 remaps nothing. Counts saturate at 15, which
+  matters only with a threshold of 0, when saturated entries compete for
+  replacement by age alone.
 - The count must be reached within a window of ticks (bits 11:4, reset 4).
   A tick is a scrub pass or 2^28 cycles (2.98 s), as bit 12 selects. A
   candidate whose first count is a window or more old starts again from its
   next count. A window of 0 keeps counts without limit.
+- An entry's age counts the ticks of the source that bit 12 selects when each
+  tick comes. A change of bit 12 therefore keeps the ages of tracked words,
+  and ticks of the other source do not age them.
 - With the reset values, a stuck bit seen only by the scrubber is remapped in
   the third pass that meets it, within three passes (8.94 s) of its failure.
   A word that a link reads is remapped after three reads with a fix between
@@ -1616,7 +1621,11 @@ word takes a free entry, then an entry whose window has passed, and
 otherwise the entry with the lowest count, the one tracked longest among
 equals. An upset leaves its entry at a count of 1, so a word with a failed
 cell is displaced only when all eight entries have counted twice. The core
-reset and a write of 0 to ``REMAP_CONTROL`` bit 0 clear the candidates.
+reset and a write of 0 to ``REMAP_CONTROL`` bit 0 clear the candidates. An
+event that arrives in the two cycles before a core reset asserts is still in
+the policy's pipeline and is dropped with them. Everything that it could
+have changed (candidates, waiting copies, refusals, log) is cleared by the
+same reset.
 
 Copies run one at a time. If no spare is free for a word that reaches the
 threshold, counting the copies that wait, the remap is refused. The refusal
@@ -1624,6 +1633,13 @@ is logged (kind 5), raises ``IRQ_STATUS`` bit 25 and is counted in
 ``REMAP_STATUS``. The candidate is dropped, and the word goes on being
 corrected by scrubs and fixes. It is refused again each time it reaches the
 threshold.
+
+Decoder events take the log first, so a refusal waits for a cycle without
+one in a queue of four in the host. A refusal that finds the queue full is
+counted in ``REMAP_LOG_LOST`` instead of being logged. Each refusal needs a
+counted event of its own, and every counted event is logged, so the queue
+fills only when more than four refusals arrive within one unbroken run of
+logged events.
 
 Policy pipeline
 ~~~~~~~~~~~~~~~
@@ -1656,17 +1672,9 @@ with the policy, the enable and the table of the cycle in which it arrived.
   the port is idle or its head is being taken, so a copy can wait behind one
   fix that is already shown.
 
-The RTL differs from the model in three corners. The unit testbench keeps
-the tick source fixed and leaves a gap before each core reset.
-
-- Counts saturate at 15. This matters only with a threshold of 0, when
-  entries above 15 compete for replacement.
-- An entry counts its age in ticks of the source selected at the time. The
-  model keeps tick numbers, so changing bit 12 while words are tracked
-  expires them differently.
-- An event that arrives within two cycles of a core reset is dropped with
-  the candidates. The model applies it first, which can log a refusal that
-  the RTL does not.
+Whether a timer tick within two cycles of a change of bit 12 ages the
+entries depends on the exact cycle, which the model does not place. The unit
+testbench changes bit 12 only away from a timer tick.
 
 Out of context the policy takes 2,404 LUT4 and 961 flip-flops and reaches
 133.33 MHz against the 120 MHz bar (``make sram-policy-ooc``, seed 1, at

@@ -295,9 +295,13 @@ initialisation that opens the next epoch. Against that table it checks:
   never reaches the pins, a read returns the error trailer and a write
   status 0x10,
 - log kinds 4 and 6 with the spare fields, kind 7 for a refused decode and
-  kind 5 for the policy's refusals, and the copy's decode in the EDAC
-  counters. The kind 5 entries come some cycles after the decode that
-  caused them, so they are matched in their own order,
+  for a refused full write, and kind 5 for the policy's refusals, and the
+  copy's decode in the EDAC counters. A refused full write has no decode
+  line, so its entry is placed where a read granted in its cycle would
+  decode, the most common grant-to-decode distance of the trace's plain
+  reads. The kind 5 entries come some cycles after the decode that caused
+  them, so they are matched in their own order, and when the script reads
+  ``REMAP_LOG_LOST`` that many of them may be missing,
 - at the end, the SRAM image at every physical word, spares included. A word
   that its spare replaced and a retired spare hold stale data, and only
   their stored word is compared.
@@ -314,6 +318,15 @@ The cycle of a copy depends on the fix port and the waiting queue and is
 free, so the checker compares only the order and the words of the copies.
 A waiting copy counts against the free spares from its request to its
 commit.
+
+Every ``REMAP_ENTRY`` write that the host took is predicted as taken or
+ignored, and a ``T`` record must follow exactly the taken ones
+(``remap.load_taken``, ``remap.load_ignored``). A write is ignored after a
+``REMAP_CONTROL`` write with bit 1 unless a device reset lies between them,
+when it would put a word of the reserve in use or a word that another spare
+holds in use, and while a copy waits or is in flight (from the decode that
+requested it to its commit). A write within 2 µs of the start or end of a
+copy, or of a table change that decides a duplicate, is not judged.
 
 Final reads of ``REMAP_STATUS`` (bit 16 left out), ``REMAP_ENTRY(j)`` and
 ``IRQ_STATUS`` bits 24 to 26 are compared with the table and the events at

@@ -11,7 +11,7 @@ MURPHI_CONFIG_bug3 := 2 0 1 1 3
 
 .PHONY: model model-messages model-messages-bug model-messages-case
 
-model: model-messages model-pipeline
+model: model-messages model-pipeline model-pipeline-checks
 
 model-messages: $(MURPHI_DIR)/links.ok $(MURPHI_DIR)/faults.ok
 

@@ -96,3 +96,23 @@ the specification. The rest is the duplicate compare of a load, the status
 counts and the wider log. 352 of the new flip-flops are the table copy. The
 crossing check passed with 85 endpoints. The host was above its 2,600-LUT
 figure of the requirements before the remap.
+
+## Refusal queue
+
+A second remap refusal that arrived while the first waited for the log
+replaced it. The host now keeps up to four refusals in arrival order and
+counts any further one in `REMAP_LOG_LOST`. yosys puts the queue in
+distributed RAM. `make host-ooc` was run once, on seed 1 at 5627fc6:
+
+| Run | Seed | yosys LUT4 + CCU2C | DPR16X4 | FF | TRELLIS_COMB | `clk` (MHz) | `spi_sck` (MHz) |
+|---|---|---|---|---|---|---|---|
+| remap (ad02888) | 1 | 2654 + 534 | 14 | 2334 | 4184 | 146.01 | 109.34 |
+| refusal queue | 1 | 2697 + 542 | 21 | 2333 | 4289 | 140.1 | 100.1 |
+
+```
+PASS clk: 140.1 MHz against 120.0 MHz
+PASS spi_sck: 100.1 MHz against 27.0 MHz
+85 crossing endpoints, 0 failures
+```
+
+Seeds 2 and 3 were not run.
