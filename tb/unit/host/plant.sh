@@ -112,6 +112,12 @@ plant refused_irq swb_host.v "irq_refused  = remap_refused || evt_refused;" "irq
 # A refusal and a dropped packet are logged in the same cycle, so the drop is lost.
 plant refusal_drop swb_host.v "!evt_logged && !refusal_pending && drop_pending" "!evt_logged && drop_pending"
 
+# A refusal that finds the queue full is written over the oldest one.
+plant refusal_overwrite swb_host.v "remap_refused && (!refusal_full || refusal_push)" "remap_refused"
+
+# A refusal lost at a full queue is not counted.
+plant refusal_uncounted swb_host.v "remap_log_lost <= remap_log_lost + 16'd1;" "remap_log_lost <= remap_log_lost;"
+
 # ENTRY POINTS
 
 # The window limit is stored unclamped.
