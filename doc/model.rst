@@ -544,6 +544,12 @@ Not checked
 - How fast a link restarts after a reset, beyond the 40 µs bound, and the
   ``STATUS`` lock bits during a lock loss.
 - The SPI frame reset by ``spi_cs_n`` alone, which no scenario applies.
+- A remap refusal lost before the log. No scenario reads ``REMAP_LOG_LOST``
+  or drives more than four refusals behind one run of logged events, so the
+  checker's allowance for lost refusals is used only by its unit tests and
+  the queue is exercised only in ``tb_host``.
+- A refused full write at the scheduler, which only a bad copy of the
+  design reaches, since the entry points refuse the reserve first.
 
 The tests corrupt a good emulator run (a trace line, a reply byte, an end
 marker, an image word, a log word, a flip, an SPI read, a missing file) and
