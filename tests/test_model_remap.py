@@ -461,7 +461,7 @@ def documented_remap_registers(text):
     rows = re.findall(r"^   \* - (0x[0-9A-F]{4})( \+ j)?\n     - ``(\w+)(?:\(j\))?``\n"
                       r"     - ([RW]+)\n     - (\S*)\n", section, re.M)
     listed = len(re.findall(r"^   \* - 0x", section, re.M))
-    assert listed == 4 and len(rows) == listed, "remap register table not read in full"
+    assert listed == 5 and len(rows) == listed, "remap register table not read in full"
     return {name: (int(address, 16), reset) for address, _, name, _, reset in rows}
 
 
