@@ -1637,9 +1637,9 @@ threshold.
 Decoder events take the log first, so a refusal waits for a cycle without
 one in a queue of four in the host. A refusal that finds the queue full is
 counted in ``REMAP_LOG_LOST`` instead of being logged. Each refusal needs a
-counted event of its own, and every counted event is logged, so the queue
-fills only when more than four refusals arrive within one unbroken run of
-logged events.
+counted event of its own, and every counted event is logged, so a refusal
+is lost only when more than four arrive within one unbroken run of logged
+events.
 
 Policy pipeline
 ~~~~~~~~~~~~~~~
