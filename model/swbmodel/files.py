@@ -333,8 +333,13 @@ def write_spi_script(path, records):
 
 
 def read_spi_script(path):
+    return spi_records(path, _lines(path))
+
+
+def spi_records(path, lines):
+    """SPI records of numbered, split lines. ``path`` names the source in errors."""
     records = []
-    for number, fields in _lines(path):
+    for number, fields in lines:
         kind, args = fields[0], fields[1:]
         if kind == "W" and len(args) == 2:
             records.append(SpiWrite(_hex(path, number, args[0], 16), _hex(path, number, args[1], 32)))

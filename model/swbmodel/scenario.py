@@ -100,6 +100,7 @@ class Run:
     blocks: list = field(default_factory=list)
     stream: bool = False
     load: dict = None
+    startup: list = None
 
 
 def load_scenario(name):
@@ -618,3 +619,7 @@ BUILDERS.update(STUCK_BUILDERS)
 from .remap_scenarios import REMAP_BUILDERS  # noqa: E402
 
 BUILDERS.update(REMAP_BUILDERS)
+
+from .guide import GUIDE_BUILDERS  # noqa: E402
+
+BUILDERS.update(GUIDE_BUILDERS)
