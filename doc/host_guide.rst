@@ -106,7 +106,7 @@ then copied to a spare after three corrected events within four scrub
 passes, counted from the scrubber, the fix queue, slot reads and, in variant
 B, downlink reads. A failed cell seen only by the scrubber is remapped within
 three passes (8.94 s), and a word that a link reads is remapped after three
-reads with a fix between them. A single upset never reaches the threshold,
+reads with a fix between them (specification, Policy). A single upset never reaches the threshold,
 because the first write-back removes it.
 
 ============  ==================================================================
@@ -242,8 +242,8 @@ Mailbox
 The mailbox reads or writes one 64-bit word at a time. ``MB_ADDR`` takes a
 word address, and the byte address is eight times it. A write with the full
 mask 0xFF is a full write, and any other mask makes a read-modify-write. A
-start sets busy, and done (bit 17) with ``IRQ_STATUS`` bit 3 follows within
-a few microseconds. While busy, writes to the mailbox registers are ignored,
+start sets busy, and done (bit 17) with ``IRQ_STATUS`` bit 3 follows. In the
+``guide`` runs the frame after the start already reads done. While busy, writes to the mailbox registers are ignored,
 so a driver waits for done before the next access. A start in the reserve
 makes no access and returns done with bit 19 (refused) set.
 
@@ -510,7 +510,8 @@ The bridge meets its latency and rate figures only when the nodes keep to
 the following limits.
 
 - A node may have 56 characters of credit out, as the link gives it. The
-  receive FIFO holds 1,024 characters.
+  receive FIFO holds 1,024 characters (specification, Link buffers and
+  credit).
 - The port holds 256 replies that have not left (the reply queue). With
   more commands outstanding it stops reading, and once the receive FIFO is
   full the link withholds credit.

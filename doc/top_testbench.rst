@@ -975,6 +975,61 @@ What was not run, and what the scenarios cannot see:
   spares as well.
 - Each bad copy runs against its own scenario only.
 
+Host guide scenarios
+--------------------
+
+``guide`` (variant A) and ``guide_b`` (variant B) send the register
+sequences of ``doc/host_guide.rst`` as the guide prints them. The builder
+(``model/swbmodel/guide.py``) reads every literal block that a line
+``Sequence`` with the quoted name introduces, parses it with the reader of
+``spi.stim`` at generation time and places it in the run. Only the links' traffic, the flip and
+the timing come from the builder. The environment variable
+``SWB_HOST_GUIDE`` names another copy of the guide.
+
+- The start-up frames are ``power-up`` and ``restore-and-release`` in place of
+  the usual poll and release, and the setup frames ``port-window`` and
+  ``interrupt-enable``. Link 2 waits for them, then sends two commands
+  inside its window, two outside it and one to logical address 0xFE.
+- After link 0 has written word 0x180 (and in B the two blocks at 0x800 and
+  0x900), the host runs ``link-restart`` and ``slot-reset`` on link 3, which
+  has no traffic, then ``mailbox-write``, the three downlink sequences (B)
+  and ``scrub-pause``.
+- Data bit 0 of word 0x180 is flipped 60 µs after the estimated end of those
+  frames, and ``mailbox-read`` and ``scrub-resume`` follow 30 µs later.
+- After the traffic, ``error-log``, ``port-counters`` and ``remap-readout``
+  run among the final frames, so the checker also matches the popped
+  entries against the trace.
+
+Every ``R`` line with a value is checked by the SPI host, and the checker
+judges the rest of the run as for any scenario. A ``-`` read checks nothing.
+``make guide-bad`` copies the guide with link 3's interrupt bit changed from
+0x800 to 0x400 in ``link-restart`` and requires the run of ``guide`` to fail
+on that read. ``tests/test_host_guide.py`` checks that every sequence of the
+guide runs in one of the two scenarios, that the downlink sequences run in
+B only, and that a malformed, missing or twice-named sequence stops the
+generator.
+
+The sequences ``downlink-held`` and ``remap-log-lost`` describe register
+behaviour that the RTL does not have yet. The builder runs them only when the
+scenario's ``short`` settings list them under ``enable``, which neither
+scenario does.
+
+========================  ========  ======================================
+Run                       Checks    Result
+========================  ========  ======================================
+``guide``, seed 1         21,286    pass, 17 s
+``guide_b``, seed 1       31,326    pass, 38 s
+``make guide-bad``                  fails as required: ``register 0003
+                                    read 00000800, expected 00000400``
+========================  ========  ======================================
+
+The runs are ``make guide-test`` and ``make guide-bad`` at the commit that
+adds the guide, Verilator, with the benches built. The first run of
+``guide`` failed on ``PORT_PACKETS(2)``, which the guide gave as 4. The
+register counts executed commands only, not those refused for the window,
+and the guide now reads 2. Neither scenario has been run at release size,
+on other seeds, in Icarus or on the netlist.
+
 Targets
 -------
 

@@ -3,6 +3,7 @@
 
 import argparse
 import concurrent.futures
+import fcntl
 import json
 import os
 import shutil
@@ -99,9 +100,15 @@ def run_logged(command, log, cwd=None, timeout=None):
 
 
 def build(sim, params, coverage=False, variant="A", rtl=None):
-    # cases run in threads, and two of them may need the same build
+    # Cases run in threads, and two of them may need the same build. A file
+    # lock keeps a second runner on the same folder from compiling into the
+    # object directory at the same time, which fails both builds.
     with BUILD_LOCK:
-        return build_unlocked(sim, params, coverage, variant, rtl)
+        area = build_area(variant)
+        area.mkdir(parents=True, exist_ok=True)
+        with open(area / "build.lock", "w") as lock:
+            fcntl.flock(lock, fcntl.LOCK_EX)
+            return build_unlocked(sim, params, coverage, variant, rtl)
 
 
 def build_unlocked(sim, params, coverage, variant, rtl=None):
