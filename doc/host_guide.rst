@@ -26,7 +26,8 @@ Line               Meaning
 
 The top-level scenarios ``guide`` (variant A) and ``guide_b`` (variant B)
 read the sequences from this file when they run and send them to the bridge
-as written, so a register or bit that this note gets wrong fails them. The
+as written. A wrong value in a checked read fails them, and so does a write
+whose effect a later line or the links see. A ``-`` read checks nothing. The
 values of the examples (addresses, data, frame sizes) are those that the
 scenarios' links write. A real driver takes its own values, and where a line
 reads ``R`` after an access that takes time, a driver polls instead. The
@@ -95,8 +96,9 @@ Sequence ``restore-and-release``::
     R 0030 00000003
     P 0101 00000007 00000005   # link 0 in Run
 
-A link reaches Run about 20 µs after the release when its remote is
-ready (21.40 µs after a drop under full load in release 3.0).
+A link reaches Run once its remote answers. After a drop under full load
+the links of release 3.0 were back in Run within 21.40 µs (``make
+top-load``), and the poll above allows for that.
 
 Policy settings
 ~~~~~~~~~~~~~~~
@@ -106,8 +108,8 @@ then copied to a spare after three corrected events within four scrub
 passes, counted from the scrubber, the fix queue, slot reads and, in variant
 B, downlink reads. A failed cell seen only by the scrubber is remapped within
 three passes (8.94 s), and a word that a link reads is remapped after three
-reads with a fix between them (specification, Policy). A single upset never reaches the threshold,
-because the first write-back removes it.
+reads with a fix between them (specification, Policy). A single upset never
+reaches the threshold, because the first write-back removes it.
 
 ============  ==================================================================
 Bits          Setting

@@ -28,6 +28,13 @@ variant B under ``build/vb``. Several people share that folder, so a run can
 be moved elsewhere with the environment variable ``SWB_TOP_BUILD`` or the
 runner's ``--build`` option (variant B then goes to its ``vb`` folder). The
 ``top-*`` targets, slow copies included, follow ``SWB_TOP_BUILD`` as well.
+Two runners on one folder take turns to build a bench, through a file lock
+(``build.lock`` in the build area), and the second finds the bench built.
+Before the lock, ``make guide-test`` started beside ``make top-ci`` in a fresh
+clone compiled into the same object directory and failed its build. With the
+lock, ``guide`` and ``smoke`` started together on an empty folder built the
+bench once and both passed. Two runners of the same scenario and seed still
+share a run directory and must not run at once.
 
 Every run is started with ``+sram_turnaround_check``. The SRAM controller then
 prints a warning and counts every read presented in the cycle after a write,
