@@ -92,6 +92,7 @@ Sequence ``restore-and-release``::
     R 0040 80012345
     R 0032 00000001            # one spare in use
     W 0031 000f0043            # REMAP_POLICY, the reset value
+    R 0031 000f0043
     W 0030 00000003            # policy enabled, links released
     R 0030 00000003
     P 0101 00000007 00000005   # link 0 in Run

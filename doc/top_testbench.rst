@@ -1024,8 +1024,8 @@ scenario does.
 ========================  ========  ======================================
 Run                       Checks    Result
 ========================  ========  ======================================
-``guide``, seed 1         21,286    pass, 17 s
-``guide_b``, seed 1       31,326    pass, 38 s
+``guide``, seed 1         21,354    pass, 17 s
+``guide_b``, seed 1       31,399    pass, 28 s
 ``make guide-bad``                  fails as required: ``register 0003
                                     read 00000800, expected 00000400``
 ========================  ========  ======================================
@@ -1036,6 +1036,14 @@ adds the guide, Verilator, with the benches built. The first run of
 register counts executed commands only, not those refused for the window,
 and the guide now reads 2. Neither scenario has been run at release size,
 on other seeds, in Icarus or on the netlist.
+
+With both pending sequences enabled, on a copy of the scenario files,
+``guide_b`` fails as it should on this RTL: ``register 0201 read 00000001,
+expected 00000000``, the start before the release having been taken, and
+the downlink's completion bit then shows in every later ``IRQ_STATUS``
+read. ``guide`` with ``remap-log-lost`` enabled passes (21,354 checks),
+because the unlisted address 0x0033 reads zero today, so that sequence
+cannot tell the new register from its absence.
 
 Targets
 -------
