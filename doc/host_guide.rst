@@ -250,6 +250,9 @@ start sets busy, and done (bit 17) with ``IRQ_STATUS`` bit 3 follows. In the
 so a driver waits for done before the next access. A start in the reserve
 makes no access and returns done with bit 19 (refused) set.
 
+The example writes a word and reads it back, clearing the data registers
+first so that the read shows the word and not the values just written.
+
 Sequence ``mailbox-write``::
 
     W 0020 000000c0            # word 0xC0, byte 0x600
@@ -257,6 +260,12 @@ Sequence ``mailbox-write``::
     W 0022 88776655
     W 0023 000001ff            # mask 0xFF, start a write
     R 0023 000200ff            # done
+    W 0021 00000000
+    W 0022 00000000
+    W 0023 00000200            # read the word back
+    R 0023 00020000
+    R 0021 44332211
+    R 0022 88776655
     R 0003 00000008
     W 0003 00000008
     R 0003 00000000

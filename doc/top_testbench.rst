@@ -1024,8 +1024,8 @@ scenario does.
 ========================  ========  ======================================
 Run                       Checks    Result
 ========================  ========  ======================================
-``guide``, seed 1         21,354    pass, 17 s
-``guide_b``, seed 1       31,399    pass, 28 s
+``guide``, seed 1         21,880    pass, 15 s
+``guide_b``, seed 1       31,888    pass, 31 s
 ``make guide-bad``                  fails as required: ``register 0003
                                     read 00000800, expected 00000400``
 ========================  ========  ======================================
