@@ -1031,7 +1031,7 @@ Run                       Checks    Result
 ========================  ========  ======================================
 
 The runs are ``make guide-test`` and ``make guide-bad`` at the commit that
-adds the guide, Verilator, with the benches built. The first run of
+last changed the guide's sequences, Verilator, with the benches built. The first run of
 ``guide`` failed on ``PORT_PACKETS(2)``, which the guide gave as 4. The
 register counts executed commands only, not those refused for the window,
 and the guide now reads 2. Neither scenario has been run at release size,
@@ -1041,7 +1041,8 @@ With both pending sequences enabled, on a copy of the scenario files,
 ``guide_b`` fails as it should on this RTL: ``register 0201 read 00000001,
 expected 00000000``, the start before the release having been taken, and
 the downlink's completion bit then shows in every later ``IRQ_STATUS``
-read. ``guide`` with ``remap-log-lost`` enabled passes (21,354 checks),
+read. ``guide`` with ``remap-log-lost`` enabled passed (21,354 checks,
+before the policy and mailbox read-backs were added),
 because the unlisted address 0x0033 reads zero today, so that sequence
 cannot tell the new register from its absence.
 
