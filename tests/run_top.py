@@ -3,6 +3,7 @@
 
 import argparse
 import concurrent.futures
+import fcntl
 import json
 import os
 import shutil
@@ -32,10 +33,11 @@ TB_FILES = [
 
 CI_SCENARIOS = ["smoke", "traffic", "flag", "same_word", "read_clear", "drop", "flips",
                 "flip_merge", "errors", "resets", "reset_device", "reset_pll1", "reset_pll2",
-                "reset_link", "reset_slot", "sram_stuck"]
+                "reset_link", "reset_slot", "sram_stuck", "guide"]
 CI_SCENARIOS_B = ["dl_block", "dl_stop", "dl_error", "dl_frames", "dl_wrap", "dl_stop_first",
                   "dl_stop_phase", "dl_irq", "dl_format", "dl_uncorrectable", "dl_underrun",
-                  "dl_refused", "dl_reset_link", "dl_reset_core", "dl_reset_device", "dl_order"]
+                  "dl_refused", "dl_reset_link", "dl_reset_core", "dl_reset_device", "dl_order",
+                  "guide_b"]
 
 # Build parameters of swb_tb_top that a run.params file may set.
 BUILD_PARAMS = ("INIT_WORDS", "SCRUB_INTERVAL")
@@ -98,9 +100,15 @@ def run_logged(command, log, cwd=None, timeout=None):
 
 
 def build(sim, params, coverage=False, variant="A", rtl=None):
-    # cases run in threads, and two of them may need the same build
+    # Cases run in threads, and two of them may need the same build. A file
+    # lock keeps a second runner on the same folder from compiling into the
+    # object directory at the same time, which fails both builds.
     with BUILD_LOCK:
-        return build_unlocked(sim, params, coverage, variant, rtl)
+        area = build_area(variant)
+        area.mkdir(parents=True, exist_ok=True)
+        with open(area / "build.lock", "w") as lock:
+            fcntl.flock(lock, fcntl.LOCK_EX)
+            return build_unlocked(sim, params, coverage, variant, rtl)
 
 
 def build_unlocked(sim, params, coverage, variant, rtl=None):
