@@ -564,7 +564,9 @@ device:
 - The host's settings (port address and window) reach each slot
   through a register placed beside the slot. So does the link release
   (``REMAP_CONTROL`` bit 1). It is ANDed with ``init_done`` at the slot's
-  input, so ``link_hold`` stays high until both are set.
+  input, so ``link_hold`` stays high until both are set. In a downlink slot
+  of variant B the registered release holds the engine's reset
+  (``rst_engine``) instead.
 - The remap table and the copy status come from the scheduler's flip-flops
   and are registered once at the host. The host's read multiplexer selects
   ``REMAP_ENTRY(j)`` from that copy.
@@ -953,7 +955,12 @@ their input.
    * - Slot ``i``
      - ``g_slot[i].rst_region``
      - ``g_slot[i].rst_unit``
-     - core side of link ``i``, or the downlink of variant B
+     - core side of link ``i``
+   * -
+     -
+     - ``g_slot[i].g_downlink.rst_engine``
+     - downlink engine of variant B, also held while ``REMAP_CONTROL`` bit 1
+       is clear
    * -
      -
      - ``g_slot[i].rst_pipe``
@@ -1686,7 +1693,8 @@ scheduler, since every entry is compared at once.
 - ``REMAP_CONTROL`` bit 0 enables the policy only. The translation applies
   to every entry in use whatever the bit says, and the bit is cleared by the
   core reset like any register.
-- ``link_hold`` stays high after ``init_done`` until the host
+- ``link_hold`` stays high after ``init_done``, and the downlink engines
+  of variant B stay in reset, until the host
   sets ``REMAP_CONTROL`` bit 1, which only the device reset clears. The SPI
   side is ready from ``init_done`` as before, so the host can load the
   entries that it read out before a power cycle through ``REMAP_ENTRY(j)``

@@ -420,6 +420,14 @@ in CI (``vb-top``) and the long ones at a release (``vb-long``).
        writes downlink 1's block and then a flag, and the host reads the flag
        through the mailbox before it starts the block
      - the hazard table against a downlink read, and flag after data
+   * - ``dl_release``
+     - in its setup frames, before it writes ``REMAP_CONTROL`` bit 1, the
+       host starts both downlinks on blocks that nobody writes, waits 40 µs
+       and reads ``DL_STATUS``, ``DL_FRAMES`` and ``IRQ_STATUS`` as zero.
+       Links 0 and 1 then write a block for each downlink, which the host
+       starts after their replies
+     - the engines held until the release, with no read and no frame, and
+       blocks that run after it
 
 The checker places every stop in time, the stop input from the ``S`` records
 of ``dl<k>.rx`` and a host stop at the end of its SPI frame with the bench
@@ -1017,14 +1025,14 @@ Targets
        ``VARIANT=B``). ``grant8`` must miss a rate bar, and ``stream8`` is
        run for its figures
    * - ``vb-top``
-     - the 16 variant B scenarios of ``VB_SCENARIOS`` at their short size
+     - the 17 variant B scenarios of ``VB_SCENARIOS`` at their short size
        (``VB_SEEDS``, ``VB_JOBS``), under ``build/vb`` or ``VB_BUILD``
    * - ``vb-long``
      - the scenarios of ``VB_LONG`` at their release size, outside CI
    * - ``vb-test``, ``vb-selfcheck``
-     - the tests of the HDLC model and the downlink checks, and the ten
+     - the tests of the HDLC model and the downlink checks, and the eleven
        scenarios of ``VB_EMULATED`` through the emulator and the checker. The
-       emulator has no grant stall and no reset, so the other five run only
+       emulator has no grant stall and no reset, so the other six run only
        in the bench
 
 Results

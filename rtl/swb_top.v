@@ -284,6 +284,21 @@ module swb_top #(
       always @(posedge clk_link) rst_link_io <= rst_link;
 
       if (VARIANT == "B" && s >= 6) begin : g_downlink
+        // ENGINE RESET
+        // The engine is held in reset until the host sets REMAP_CONTROL bit 1,
+        // as the links are, so a start before the release reads no word. The
+        // copy rises with rst_unit at a core reset.
+        reg        links_released_local;
+        (* keep *) reg rst_engine;
+
+        initial begin
+          links_released_local = 1'b0;
+          rst_engine           = 1'b1;
+        end
+
+        always @(posedge clk_core) links_released_local <= links_released;
+        (* keep *) always @(posedge clk_core) rst_engine <= rst_region | ~links_released_local;
+
         // DOWNLINK
         swb_dl_io u_dl_io (
           .clk_link  (clk_link),
@@ -296,7 +311,7 @@ module swb_top #(
 
         swb_dl u_dl (
           .clk           (clk_core),
-          .rst           (rst_unit),
+          .rst           (rst_engine),
           .init_done     (init_done),
           .rq_valid      (q_rq_valid[s]),
           .rq_addr       (q_rq_addr[20*s +: 20]),

@@ -35,7 +35,8 @@ CI_SCENARIOS = ["smoke", "traffic", "flag", "same_word", "read_clear", "drop", "
                 "reset_link", "reset_slot", "sram_stuck"]
 CI_SCENARIOS_B = ["dl_block", "dl_stop", "dl_error", "dl_frames", "dl_wrap", "dl_stop_first",
                   "dl_stop_phase", "dl_irq", "dl_format", "dl_uncorrectable", "dl_underrun",
-                  "dl_refused", "dl_reset_link", "dl_reset_core", "dl_reset_device", "dl_order"]
+                  "dl_refused", "dl_reset_link", "dl_reset_core", "dl_reset_device", "dl_order",
+                  "dl_release"]
 
 # Build parameters of swb_tb_top that a run.params file may set.
 BUILD_PARAMS = ("INIT_WORDS", "SCRUB_INTERVAL")

@@ -172,7 +172,7 @@ def test_decoder_sees_a_lost_bit_and_a_bad_fcs():
 # CHECKER ON EMULATED RUNS
 
 EMULATED = ("dl_block", "dl_stop", "dl_error", "dl_frames", "dl_wrap", "dl_stop_phase", "dl_irq",
-             "dl_format", "dl_refused", "dl_order")
+             "dl_format", "dl_refused", "dl_order", "dl_release")
 
 
 @pytest.fixture(scope="module")
@@ -493,3 +493,26 @@ def test_refused_start_that_ran(runs, tmp_path):
     (run / "scenario.json").write_text(json.dumps(description))
     assert failed_checks(run) & {"dl.read_range", "dl.frames_missing", "dl.status_final",
                                  "dl.frame_extra", "dl.frames_count"}
+
+
+def test_start_before_release_that_ran(tmp_path, monkeypatch):
+    # An emulator whose engines run before the links are released
+    from swbmodel import registers
+    from swbmodel.downlink import DownlinkEmulator
+    original = DownlinkEmulator.write_register
+
+    def unheld(self, address, data):
+        downlink = registers.downlink_register(0, 0) <= address < registers.downlink_register(2, 0)
+        if downlink and not self.released:
+            self.released = True
+            try:
+                original(self, address, data)
+            finally:
+                self.released = False
+            return
+        original(self, address, data)
+
+    monkeypatch.setattr(DownlinkEmulator, "write_register", unheld)
+    gen.write(tmp_path, *gen.generate("dl_release", 1))
+    emulate_directory(tmp_path)
+    assert failed_checks(tmp_path) & {"dl.read_range", "dl.frame_extra", "spi.read_value"}

@@ -777,6 +777,50 @@ def build_dl_refused(run, rng, size):
     setup(run)
 
 
+# STARTS BEFORE THE RELEASE
+
+def build_dl_release(run, rng, size):
+    """Starts written before REMAP_CONTROL bit 1 are ignored, and blocks after it run.
+
+    The held starts name blocks of words that nobody writes, so an engine
+    that ran would read zeros there and end a block with no frame.
+    """
+    area = Area(run)
+    count = size["frames"]
+    blocks = [plan(run, area, rng, k, payloads_of(rng, sizes_between(rng, size, count)))
+              for k in (0, 1)]
+    held = [(block.downlink, area.take(len(block.data)), block) for block in blocks]
+    written(run, size["background"], rng)
+
+    # Held starts, then the release
+    early = Sequence()
+    for k, base, block in held:
+        early.start(k, base, len(block.data))
+        entry = add_block(run, k, base, block.data, len(block.data), "complete")
+        entry["refused"] = True
+    early.wait(size["held_ns"])
+    for k in (0, 1):
+        early.read(reg.downlink_register(k, reg.DL_STATUS), 0)
+        early.read(reg.downlink_register(k, reg.DL_FRAMES), 0)
+    early.read(reg.IRQ_STATUS, 0)
+    early.write(reg.REMAP_CONTROL, reg.REMAP_RELEASE)
+    early.read(reg.REMAP_CONTROL, reg.REMAP_RELEASE)
+
+    # The written blocks once the links are back
+    sequence = Sequence()
+    for block in blocks:
+        sequence.start(block.downlink, block.base, block.length)
+        describe(run, block, "complete")
+    sequence.wait(FIRST_FRAME_NS + max(line_ns(b.payloads) for b in blocks))
+    sequence.poll_idle(0)
+    sequence.poll_idle(1)
+    sequence.results((0, 1), dl_irq_bits(0, "complete") | dl_irq_bits(1, "complete"))
+    run.spi_timed.append((0, "frames", DL_START_NS, sequence.records))
+    setup(run)
+    run.spi_setup += early.records
+    run.release_at_startup = False
+
+
 # RESETS
 
 def reset_traffic(run, rng, size, quiet=()):
@@ -1075,6 +1119,7 @@ DL_BUILDERS = {
     "dl_uncorrectable": build_dl_uncorrectable,
     "dl_underrun": build_dl_underrun,
     "dl_refused": build_dl_refused,
+    "dl_release": build_dl_release,
     "dl_reset_link": build_dl_reset_link,
     "dl_reset_core": build_dl_reset_core,
     "dl_reset_device": build_dl_reset_device,

@@ -1283,7 +1283,8 @@ class DownlinkEmulator(Emulator):
         engine = self.engines[k]
         if offset == reg.DL_CONTROL:
             engine.control = data & 0x4
-            if data & 0x1 and not engine.busy:
+            # The engine stays in reset until the links are released
+            if data & 0x1 and not engine.busy and self.released:
                 self.start_block(k)
             elif data & 0x2:
                 self.stop_block(k)

@@ -41,7 +41,8 @@ def generate(name, seed, long=False, step=0):
     # the expected time, so a slower initialisation only delays the frames.
     # The links stay held until the host releases them.
     init_ns = RESET_NS + params["INIT_WORDS"] * INIT_CYCLES_PER_WORD * CORE_NS
-    spi = [files.Delay(int(init_ns + INIT_SLACK_NS))] + scenario.startup() + run.spi_setup
+    startup = scenario.startup() if run.release_at_startup else scenario.startup()[:1]
+    spi = [files.Delay(int(init_ns + INIT_SLACK_NS))] + startup + run.spi_setup
     for link, index in run.setup_waits:
         scripts[link][index] = files.Delay(int(script_ns(spi) * SETUP_MARGIN))
     timeline = Emulator(scripts, spi, [], params).run()

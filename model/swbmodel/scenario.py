@@ -100,6 +100,8 @@ class Run:
     blocks: list = field(default_factory=list)
     stream: bool = False
     load: dict = None
+    # False when the scenario's own setup frames release the links
+    release_at_startup: bool = True
 
 
 def load_scenario(name):
