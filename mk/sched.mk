@@ -100,7 +100,8 @@ sched-test:
 	    echo "PASS $$case stopped: $$stop"; continue; \
 	  fi; \
 	  [ $$status -eq 0 ] && grep -q "^PASS tb_sched" $$run.log || { echo "FAIL sched-test $$case"; exit 1; }; \
-	  python3 tb/unit/sched/replay.py $$run.trc $$run.sram || exit 1; \
+	  cut=$$(grep -q "^[0-9]* copycut " $$case && echo --async-resets); \
+	  python3 tb/unit/sched/replay.py $$run.trc $$run.sram $$cut || exit 1; \
 	done
 	$(MAKE) -s sched-round SCHED_SRC=$(SCHED_SRC) SCHED_BUILD=$(SCHED_BUILD)
 	@echo "PASS sched-test"

@@ -11,9 +11,15 @@ from swbmodel import check, files, replay  # noqa: E402
 WAIVED = {"trace.fix_cause"}
 
 
-def main(trace, log):
+def main(trace, log, *options):
+    # A case that resets the core in a copy cuts entries that were granted
+    unknown = [o for o in options if o != "--async-resets"]
+    if unknown:
+        print(f"FAIL replay: unknown option {unknown[0]}")
+        return 1
     checks = check.Checks()
-    replay.Replay(files.read_trace(trace), files.read_sram_log(log), checks).run()
+    replay.Replay(files.read_trace(trace), files.read_sram_log(log), checks,
+                  async_resets="--async-resets" in options).run()
     shown = [m for m in checks.messages if m.split(":")[0] not in WAIVED]
     for message in shown[:20]:
         print(message)

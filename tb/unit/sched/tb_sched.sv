@@ -90,6 +90,9 @@ module tb_sched;
   // sees, and the scheduler's table must match it in every cycle.
   logic [1:0]  tb_state [0:SPARES-1];
   logic [19:0] tb_word  [0:SPARES-1];
+  bit          copy_busy = 0;             // a copy granted and not yet committed
+  int          copy_spare_expected, copy_retire_expected;
+  bit          copy_wb_seen = 0;          // the copy's write-back to its spare reached the pins
 
   function automatic int spare_of(logic [19:0] a);
     for (int j = 0; j < SPARES; j++)
@@ -164,11 +167,12 @@ module tb_sched;
   // write lands WVIS - 1 edges after its access, so a read issued within
   // WVIS cycles of a write to its word gets the old word.
   always @(posedge clk) begin
+    // The read valid pipeline clears at the core reset, as in swb_sram_core
     for (int i = LAT - 1; i > 0; i--) begin
       rd_pipe[i]   <= rd_pipe[i-1];
-      rd_pipe_v[i] <= rd_pipe_v[i-1];
+      rd_pipe_v[i] <= !rst && rd_pipe_v[i-1];
     end
-    rd_pipe_v[0] <= acc_valid && !acc_write;
+    rd_pipe_v[0] <= !rst && acc_valid && !acc_write;
 
     // No read directly after a write, so DQ turns around in an idle cycle
     if (acc_valid && !acc_write && acc_write_last)
@@ -198,6 +202,8 @@ module tb_sched;
       wr_pend_a[i] <= wr_pend_a[i-1];
       wr_pend_w[i] <= wr_pend_w[i-1];
     end
+    if (copy_busy && acc_valid && acc_write && acc_addr == 20'hffff0 + 20'(copy_spare_expected))
+      copy_wb_seen = 1;
     wr_pend_v[0] <= acc_valid && acc_write;
     wr_pend_a[0] <= acc_addr;
     wr_pend_w[0] <= acc_wdata;
@@ -289,14 +295,13 @@ module tb_sched;
   logic [19:0] scrub_q [$];
   logic [19:0] fix_q [$];
   int          fix_kind_q [$];            // 0 fix, 1 copy, 2 copy offered even while one is in flight
-  bit          copy_busy = 0;             // a copy granted and not yet committed
   bit          copy_reported = 0;         // its decode has left on the event port
   logic [19:0] copy_word;
-  int          copy_spare_expected, copy_retire_expected;
   bit          load_pending = 0;
   int          spare_inits = 0;           // initialisation writes of spares granted, not yet at the pins
   int          n_copies = 0, n_commits = 0, n_retired = 0, n_marked = 0, n_refused = 0, n_loads = 0;
   int          n_copy_merges = 0;
+  int          n_cut = 0;                 // copies cut by a core reset before their commit
   bit [1:0]    wb_due_valid = '0, wb_due_write = '0;  // events of entries, two and one cycles back
   bit          init_phase = 1;
   int          init_words = 16;
@@ -363,6 +368,7 @@ module tb_sched;
       if (fix_copy) begin
         copy_busy = 1;
         copy_reported = 0;
+        copy_wb_seen = 0;
         copy_word = fix_addr;
         copy_spare_expected = lowest_free();
         copy_retire_expected = spare_of(fix_addr);
@@ -664,6 +670,8 @@ module tb_sched;
         "load":  begin n = $sscanf(line, "%d %s %d %h %h", at, kind, slot, v2, v1) - 3; end
         "reset", "devreset":
                  begin n = 2; slot = 0; end
+        "copycut":
+                 begin n = $sscanf(line, "%d %s %h %d", at, kind, v1, slot) - 2; end
         "flip":  begin n = $sscanf(line, "%d %s %h %h", at, kind, v1, v2) - 2; slot = 0; end
         "flush": n = $sscanf(line, "%d %s %d", at, kind, slot) - 1;
         default: n = -1;
@@ -834,6 +842,59 @@ module tb_sched;
     repeat (20) @(posedge clk);
   endtask
 
+  // CORE RESET IN A COPY
+  // The copy is offered once the traffic has drained, and the core reset
+  // rises c.slot cycles after its grant. The table must commit exactly when
+  // the copy's write-back reached the pins before the reset, and memory keeps
+  // the word in the place that the table then gives.
+  task automatic copy_cut(cmd_t c);
+    int limit;
+    limit = 0;
+    while (!drained()) begin
+      @(posedge clk);
+      if (++limit > 20000) begin $display("FAIL tb_sched: traffic did not drain before a copy cut"); $fatal(1); end
+    end
+    repeat (20) @(posedge clk);
+    fix_q.push_back(c.addr);
+    fix_kind_q.push_back(1);
+    limit = 0;
+    while (!copy_busy) begin
+      @(posedge clk);
+      if (++limit > 1000) begin $display("FAIL tb_sched: copy of %05x never granted", c.addr); $fatal(1); end
+    end
+    repeat (c.slot) @(posedge clk);
+    rst <= 1'b1;
+    repeat (4) @(posedge clk);
+
+    // The environment does not run in reset, so a commit in the reset's
+    // first cycle is taken from the pins here.
+    if (copy_busy) begin
+      if (copy_wb_seen) begin
+        tb_state[copy_spare_expected] = 2'd1;
+        tb_word[copy_spare_expected]  = copy_word;
+        if (copy_retire_expected >= 0) begin
+          tb_state[copy_retire_expected] = 2'd2;
+          n_retired++;
+        end
+        n_commits++;
+      end else begin
+        n_cut++;
+      end
+    end else if (!copy_wb_seen) begin
+      fail($sformatf("copy of %05x committed without its write-back at the pins", c.addr));
+    end
+    copy_busy = 0;
+    copy_reported = 0;
+    wb_due_valid = '0;
+    rst <= 1'b0;
+    @(posedge clk);
+    for (int j = 0; j < SPARES; j++)
+      if (remap_table[22*j +: 22] !== {tb_state[j], tb_word[j]})
+        fail($sformatf("after the cut copy of %05x table entry %0d is %0d %05x, expected %0d %05x", c.addr, j,
+                       remap_table[22*j+20 +: 2], remap_table[22*j +: 20], tb_state[j], tb_word[j]));
+    repeat (20) @(posedge clk);
+  endtask
+
   function automatic bit drained();
     if (mb_busy || mb_q.size() != 0 || scrub_q.size() != 0 || fix_q.size() != 0) return 0;
     if (scrub_valid || fix_valid || copy_busy) return 0;
@@ -894,6 +955,8 @@ module tb_sched;
       while (cmds.size() != 0 && cmds[0].at <= cycle - t0)
         if (cmds[0].kind inside {"reset", "devreset"})
           reset_between(cmds.pop_front().kind == "devreset");
+        else if (cmds[0].kind == "copycut")
+          copy_cut(cmds.pop_front());
         else
           apply(cmds.pop_front());
       @(posedge clk);
@@ -934,8 +997,8 @@ module tb_sched;
 
     $display("tb_sched %s: %0d writes, %0d reads, %0d mailbox, %0d scrubs, %0d fixes, %0d flush drops, %0d write errors, %0d flips (%0d skipped)",
              case_name, n_writes, n_reads, n_mb, n_scrub, n_fix, n_flush_drops, n_merged_err, flips_done, flips_skipped);
-    $display("tb_sched %s: %0d copies, %0d commits, %0d retired, %0d marked, %0d refused, %0d loads, %0d copies with merges",
-             case_name, n_copies, n_commits, n_retired, n_marked, n_refused, n_loads, n_copy_merges);
+    $display("tb_sched %s: %0d copies, %0d commits, %0d retired, %0d marked, %0d refused, %0d loads, %0d copies with merges, %0d cut",
+             case_name, n_copies, n_commits, n_retired, n_marked, n_refused, n_loads, n_copy_merges, n_cut);
     foreach (expected[name]) begin
       int actual;
       case (name)
@@ -945,6 +1008,7 @@ module tb_sched;
         "refused": actual = n_refused;
         "loads":   actual = n_loads;
         "copymerges": actual = n_copy_merges;
+        "cut":     actual = n_cut;
         "errors":  actual = n_merged_err;
         default:   begin fail($sformatf("unknown count %s", name)); actual = -1; end
       endcase
