@@ -781,6 +781,22 @@ first.
        downlinks count as a source
      - entry 0 for the early word. The checker predicts every other copy and
        judges every reply, frame and the image
+   * - ``remap_load_resets``
+     - ``load`` on 4,096 words on every link but the last, with every packet
+       marked and no wait for a reply. The early word takes spare 0, and the
+       host reads the table out once the traffic runs. The last link counts
+       three trains of six words with stuck bits (eight at release size)
+       twice each and then reads a whole train 2.5 µs before a soft reset, a
+       PLL 1 lock loss of 10 µs and a 2 µs device reset, 150 µs apart. After
+       each core reset the host reads ``REMAP_CONTROL`` as 2 and writes 3.
+       After the device reset it loads the table that it read out before it
+       releases the links. Six words of the shared area (ten) get stuck bits
+       meanwhile. In variant B the last link then writes a block for
+       downlink 0, which the host starts
+     - ``REMAP_CONTROL`` 2 after each core reset, entry 0 after the load. The
+       checker keeps the table through the core resets, drops the waiting
+       copies and candidates with them, and judges every other entry, reply,
+       frame and the image
 
 ``tests/test_remap_scenarios.py`` builds every remap scenario at both sizes
 and generates the short ones. For V1 to V5 it also plays the scenario's
@@ -790,10 +806,19 @@ expects. Each of these walks fails on the model with the matching fault of
 the first plan (``PLAN_FAULTS``), so the expected values are the model's and
 not the design's.
 
-``remap_restore``, the table restored after a device reset and kept through
-a soft reset and a PLL 1 lock loss, is part of ``remap_v2``. Its resets come
-under bursts on every link, not under full load, and ``remap_load`` has no
-reset.
+The table restored after a device reset and kept through a soft reset and
+a PLL 1 lock loss is part of ``remap_v2`` under bursts of traffic, and of
+``remap_load_resets`` under full load. The checker's closing line names, for
+every reset of a run, the copies that were waiting and whether one was
+granted and not committed, so a run shows which resets met copies.
+
+The bench host cannot write back a value that it has read, so in
+``remap_load_resets`` the table is read out before any copy of the traffic
+and the restore loads that readout. Copies committed after it are lost at the
+device reset, as they would be for a host that restores an older readout.
+The resets are placed from the generator's timeline, which drifts from the
+bench after the first reset, so whether a train's copies meet a reset is
+seen only in the run.
 
 Bad copies
 ~~~~~~~~~~

@@ -1,7 +1,7 @@
 # SPARE-WORD REMAP AT THE TOP LEVEL
 # Builds and runs follow TOP_BUILD, so CI reuses the benches of top-ci and vb-top
 REMAP_RUN        = $(PYTHON) tests/run_top.py --build $(TOP_BUILD)
-REMAP_SCENARIOS := remap_v1 remap_v2 remap_v3 remap_v4 remap_v5
+REMAP_SCENARIOS := remap_v1 remap_v2 remap_v3 remap_v4 remap_v5 remap_load_resets
 REMAP_LOAD      := remap_load
 REMAP_SEEDS     ?= 1
 REMAP_JOBS      ?= 2

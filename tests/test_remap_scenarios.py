@@ -12,7 +12,8 @@ from swbmodel import remap, scenario  # noqa: E402
 from swbmodel.remap_scenarios import REMAP_BUILDERS  # noqa: E402
 
 SCENARIOS = sorted(p.stem for p in (ROOT / "tests" / "cases" / "scenarios").glob("remap_*.json"))
-BASES = ["remap_v1", "remap_v2", "remap_v3", "remap_v4", "remap_v5", "remap_load"]
+BASES = ["remap_v1", "remap_v2", "remap_v3", "remap_v4", "remap_v5", "remap_load",
+         "remap_load_resets"]
 
 
 @pytest.fixture(autouse=True)

@@ -685,7 +685,17 @@ def coverage(replay):
     return (f"trace: {ops['M']} partial writes, {ops['W']} full writes, {merges} merges, "
             f"{ops['S']} scrubs, {ops['F']} fixes, {ops['C']} copies, {statuses['S']} corrected "
             f"and {statuses['U']} uncorrectable decodes, {statuses['R']} refused accesses, "
-            f"{replay.epoch} core resets")
+            f"{replay.epoch} core resets{resets_in_copies(replay)}")
+
+
+def resets_in_copies(replay):
+    """What each reset met of the copies: those waiting, and one granted and not committed."""
+    if not any(waiting or cut for _, _, waiting, cut in replay.resets_in_copies):
+        return ""
+    parts = [f"{'device' if device else 'core'} reset at trace line {line}: {waiting} waiting, "
+             f"{'one' if cut else 'none'} in flight"
+             for line, device, waiting, cut in replay.resets_in_copies]
+    return "; copies at the resets: " + ", ".join(parts)
 
 
 def main(argv=None):

@@ -679,6 +679,168 @@ def build_remap_load(run, rng, size):
     run.log_drain = 20
 
 
+# FULL LOAD WITH RESETS IN COPIES
+
+def build_remap_load_resets(run, rng, size):
+    """Full load through a soft reset, a PLL 1 lock loss and a device reset.
+
+    The early word takes spare 0 before the traffic, and the host reads the
+    table out once the traffic runs. Before each reset one link reads a
+    train of words with stuck bits that it has already counted twice, so
+    their copies wait or are in flight when the reset comes. After each core
+    reset the host turns the policy on again, and after the device reset it
+    loads the table that it read out before it releases the links. Every
+    packet is marked, and no script waits for a reply that a reset may cut.
+    """
+    from .downlink import write_block
+    from .reset_scenarios import release_after_reset
+    run.stream = True
+    links = links_of(run)
+    trains_link = links[-1].link
+    traffic = LoadTraffic(run, rng, dict(size, mark_packets=True, waits=False),
+                          links=[script.link for script in links[:-1]])
+    memory = run.params["INIT_WORDS"] * 8
+    # the top of the initialised words is left to the trains and the block
+    traffic.own = ((memory - traffic.own_base - size["tail_bytes"]) // 8) & ~7
+    tail = traffic.own_base + 8 * traffic.own
+    train_words = size["train_words"]
+    trains = [[tail // 8 + 8 + index * train_words + w for w in range(train_words)]
+              for index in range(3)]
+
+    # Spare 0 before the traffic
+    first = traffic.links[0]
+    script = run.links[first]
+    early = (traffic.flags + 1016) // 8
+    data = random_bytes(rng, 8)
+    script.write(8 * early, data)
+    script.wait_all()
+    script.mark(STUCK_MARK)
+    bit = rng.randrange(64)
+    run.stuck_timed.append((first, STUCK_MARK, STUCK_AFTER_NS, early, bit, against(data, bit)))
+    script.delay(STUCK_WAIT_NS)
+    wear(script, early, 3)
+    script.delay(COPY_SETTLE_NS)
+
+    # Train words written, their stuck bits set against the data
+    trainer = run.links[trains_link]
+    for index, words in enumerate(trains):
+        contents = [random_bytes(rng, 8) for _ in words]
+        trainer.write(8 * words[0], b"".join(contents))
+        for w, data in zip(words, contents):
+            bit = rng.randrange(64)
+            run.stuck_timed.append((trains_link, "trains", 0, w, bit, against(data, bit)))
+    trainer.wait_all()
+    trainer.mark("trains")
+    trainer.wait_link(script)
+    start_traffic(run)
+
+    # Two counted reads of every word, each followed by its fix, then one
+    # read of the whole train shortly before the reset
+    cursor = 0
+    for index, (words, at) in enumerate(zip(trains, size["train_at_ns"])):
+        trainer.delay(at - size["prime_ns"] - cursor)
+        for _ in range(2):
+            for w in words:
+                trainer.mark(PACKET_MARK)
+                trainer.read(8 * w, 8)
+            trainer.mark(PACKET_MARK)
+            trainer.delay(size["prime_ns"] // 2)
+        trainer.mark(f"train{index}")
+        trainer.read(8 * words[0], 8 * len(words))
+        trainer.mark(PACKET_MARK)
+        cursor = at + 1000
+
+    # The table read out while only the early word is remapped
+    saved = table((0, entry_word(early)))
+    run.spi_timed.append((trains_link, TRAFFIC_MARK, size["readout_ns"],
+                          final_table(saved, status_word(1))))
+
+    # Soft reset, then the policy on again. Each reset has its own lead after
+    # the read of its train, taken from the trace of a bench run so that the
+    # train's copies wait or are in flight at the reset.
+    soft_lead, pll_lead, device_lead = size["reset_lead_ns"]
+    after_core = [files.SpiRead(remap.REMAP_CONTROL, remap.CONTROL_RELEASE),
+                  files.SpiWrite(remap.REMAP_CONTROL,
+                                 remap.CONTROL_ENABLE | remap.CONTROL_RELEASE)]
+    run.spi_timed.append((trains_link, "train0", soft_lead,
+                          [files.SpiWrite(reg.CONTROL, reg.CONTROL_SOFT_RESET),
+                           files.Delay(size["core_settle_ns"])] + after_core))
+
+    # PLL 1 lock loss, then the policy on again
+    run.injections.append(("pll1_loss", trains_link, "train1", pll_lead, size["pll_hold_ns"]))
+    run.spi_timed.append((trains_link, "train1", pll_lead - 10000,
+                          scratch_train(rng, size["train_pairs"])))
+    run.spi_timed.append((trains_link, "train1", pll_lead + size["pll_hold_ns"]
+                          + size["core_settle_ns"], after_core))
+
+    # Device reset, and the table loaded back before the links are released.
+    # Copies committed after the readout are not in it.
+    restore = [files.SpiWrite(remap.REMAP_ENTRY + j, value) for j, value in enumerate(saved)
+               if value]
+    restore += [files.SpiWrite(remap.REMAP_CONTROL, remap.CONTROL_ENABLE | remap.CONTROL_RELEASE),
+                files.SpiRead(remap.REMAP_ENTRY, entry_word(early))]
+    # The frames before the poll reach 30 us past the reset, so some are
+    # answered not-ready however far the host runs from the timeline
+    timed = release_after_reset(scratch_train(rng, size["train_pairs"]), 30000,
+                                size["device_hold_ns"])
+    poll = next(i for i, r in enumerate(timed) if isinstance(r, files.SpiPoll))
+    timed = timed[:poll + 1] + restore + timed[poll + 2:]
+    run.injections.append(("rst_pulse", trains_link, "train2", device_lead,
+                           size["device_hold_ns"]))
+    run.spi_timed.append((trains_link, "train2", device_lead - 10000, timed))
+
+    # Stuck words of the shared area, after the readout
+    words = rng.sample(range(traffic.shared // 8), size["stuck_words"])
+    for index, w in enumerate(words):
+        run.stuck_timed.append((trains_link, TRAFFIC_MARK, size["first_stuck_ns"]
+                                + index * size["stuck_step_ns"], w, rng.randrange(72),
+                                rng.randrange(2)))
+
+    # The early word is written again after the device reset, because the
+    # bench leaves its spare uninitialised, and then read
+    traffic.run_until(size["characters"])
+    traffic.finish(size["drain_ns"])
+    script.mark(PACKET_MARK)
+    script.write(8 * early, random_bytes(rng, 8))
+    script.mark(PACKET_MARK)
+    script.delay(FIX_GAP_NS)
+    script.read(8 * early, 8)
+    script.mark(PACKET_MARK)
+
+    # The first command of the trains' link after the device reset
+    trainer.delay(size["block_after_ns"])
+    trainer.mark(PACKET_MARK)
+    trainer.read(tail, 8)
+    trainer.mark(PACKET_MARK)
+
+    # Variant B: a block on downlink 0 after the last reset
+    if run.variant == "B":
+        sizes = [rng.randrange(size["min_bytes"], size["max_bytes"] + 1)
+                 for _ in range(size["frames"])]
+        payloads = payloads_of(rng, sizes)
+        data = hdlc.build_block(payloads, True)
+        base = tail + 8 * (8 + 3 * train_words + 8)
+        write_block(trainer, rng, base, data)
+        trainer.mark(PACKET_MARK)
+        trainer.delay(size["block_write_ns"])
+        trainer.mark("block")
+        add_block(run, 0, base, data, len(data), "complete")
+        sequence = Sequence()
+        sequence.start(0, base, len(data))
+        sequence.wait(FIRST_FRAME_NS + line_ns(payloads))
+        sequence.poll_idle(0)
+        sequence.read(reg.downlink_register(0, reg.DL_STATUS), dl_status_bits("complete"))
+        sequence.read(reg.downlink_register(0, reg.DL_FRAMES), len(sizes))
+        sequence.write(reg.IRQ_STATUS, dl_irq_bits(0, "complete"))
+        run.spi_timed.append((trains_link, "block", 2000, sequence.records))
+
+    setup(run)
+    run.spi_final = final_reads(run)
+    run.spi_final += [files.SpiRead(remap.REMAP_ENTRY + j) for j in range(remap.SPARES)]
+    run.spi_final += [files.SpiRead(remap.REMAP_STATUS)]
+    run.log_drain = 20
+
+
 REMAP_BUILDERS = {
     "remap_v1": build_remap_v1,
     "remap_v2": build_remap_v2,
@@ -686,6 +848,7 @@ REMAP_BUILDERS = {
     "remap_v4": build_remap_v4,
     "remap_v5": build_remap_v5,
     "remap_load": build_remap_load,
+    "remap_load_resets": build_remap_load_resets,
 }
 
 

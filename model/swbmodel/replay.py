@@ -161,6 +161,7 @@ class Replay:
         self.stuck_bits = []
         self.epoch = 0
         self.epoch_starts = [0]
+        self.resets_in_copies = []
 
         self._open = {}
         self._open_by_address = {}
@@ -344,9 +345,12 @@ class Replay:
 
         # Only the device reset clears the table, and a copy cut before its
         # commit leaves it as it was
+        device = self._device_reset_follows(index)
+        waiting = len(self.policy.pending) if self.policy is not None else 0
+        cut = self.copy is not None and not self.copy.committed
+        self.resets_in_copies.append((record.line, device, waiting, cut))
         self.copy = None
         self._slots_granted = False
-        device = self._device_reset_follows(index)
         if device:
             self._set_table(index, [(FREE, 0)] * SPARES)
         if self.policy is not None:
