@@ -791,8 +791,10 @@ first.
        each core reset the host reads ``REMAP_CONTROL`` as 2 and writes 3.
        After the device reset it loads the table that it read out before it
        releases the links. Six words of the shared area (ten) get stuck bits
-       meanwhile. In variant B the last link then writes a block for
-       downlink 0, which the host starts
+       meanwhile. After the device reset the last link writes the early
+       word before the scrubber reaches it, and in variant B a block for
+       downlink 0, which the host starts. The host stops the scrubber before
+       its final reads, since words whose copies a reset cut stay corrected
      - ``REMAP_CONTROL`` 2 after each core reset, entry 0 after the load. The
        checker keeps the table through the core resets, drops the waiting
        copies and candidates with them, and judges every other entry, reply,

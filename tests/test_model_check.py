@@ -939,3 +939,17 @@ def test_configuration_with_core_reset_is_refused():
     checks = check.Checks()
     check.port_configs(spi, checks)
     assert "files.scenario" in checks.failed
+
+
+def test_read_cut_in_its_words_by_a_core_reset():
+    # remap_load_resets at release size: a device reset came while an
+    # eight-word read issued, one word a round
+    from swbmodel.resets import ResetEvent
+    stream = [StreamWord(0x40 + n, n) for n in range(4)]
+    for core, passes in ((True, True), (False, False)):
+        commands = reads_of(7, [(0x200, 64)], [True])
+        commands[0].reset = ResetEvent("device" if core else "link", 0, 1, (7,), core=core)
+        checks = check.Checks()
+        check.match_stream("read", commands, stream, checks, check.same_read)
+        assert checks.ok == passes, checks.messages
+        assert len(commands[0].words) == 4

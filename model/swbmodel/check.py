@@ -231,7 +231,10 @@ def match_stream(name, commands, stream, checks, same):
                         f"of the command at script record {command.position + 1}")
         return
     for command in commands[position:]:
-        if command.words or not command.at_risk:
+        # A core reset drops the words of a read or write that have not issued
+        reset = getattr(command, "reset", None)
+        cut_by_core = command.at_risk and reset is not None and reset.core
+        if command.words and not cut_by_core or not command.at_risk:
             checks.expect(f"order.{name}_complete", command.complete,
                           f"link {command.link}: command at script record {command.position + 1} "
                           f"issued {len(command.words)} of {len(command.expected_words)} words")

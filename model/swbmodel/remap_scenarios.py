@@ -746,6 +746,7 @@ def build_remap_load_resets(run, rng, size):
             trainer.mark(PACKET_MARK)
             trainer.delay(size["prime_ns"] // 2)
         trainer.mark(f"train{index}")
+        trainer.mark(PACKET_MARK)
         trainer.read(8 * words[0], 8 * len(words))
         trainer.mark(PACKET_MARK)
         cursor = at + 1000
@@ -796,8 +797,7 @@ def build_remap_load_resets(run, rng, size):
                                 + index * size["stuck_step_ns"], w, rng.randrange(72),
                                 rng.randrange(2)))
 
-    # The early word is written again after the device reset, because the
-    # bench leaves its spare uninitialised, and then read
+    # The early word written and read once more at the end
     traffic.run_until(size["characters"])
     traffic.finish(size["drain_ns"])
     script.mark(PACKET_MARK)
@@ -807,10 +807,11 @@ def build_remap_load_resets(run, rng, size):
     script.read(8 * early, 8)
     script.mark(PACKET_MARK)
 
-    # The first command of the trains' link after the device reset
+    # After the device reset the trains' link writes the early word before the
+    # scrubber reaches it, because the bench leaves spare 0 uninitialised
     trainer.delay(size["block_after_ns"])
     trainer.mark(PACKET_MARK)
-    trainer.read(tail, 8)
+    trainer.write(8 * early, random_bytes(rng, 8))
     trainer.mark(PACKET_MARK)
 
     # Variant B: a block on downlink 0 after the last reset
@@ -834,8 +835,12 @@ def build_remap_load_resets(run, rng, size):
         sequence.write(reg.IRQ_STATUS, dl_irq_bits(0, "complete"))
         run.spi_timed.append((trains_link, "block", 2000, sequence.records))
 
+    # The scrubber stops before the final reads, because the words whose
+    # copies the resets cut stay corrected and EDAC_CORRECTED would go on
+    # counting them after its read
     setup(run)
-    run.spi_final = final_reads(run)
+    run.spi_final = [files.SpiWrite(reg.CONTROL, reg.CONTROL_SCRUB_DISABLE), files.Delay(5000)]
+    run.spi_final += final_reads(run)
     run.spi_final += [files.SpiRead(remap.REMAP_ENTRY + j) for j in range(remap.SPARES)]
     run.spi_final += [files.SpiRead(remap.REMAP_STATUS)]
     run.log_drain = 20

@@ -109,11 +109,43 @@ FAIL remap.write_back_target: line 35951: 00f8e shows physical word ffff0, the t
   image.words: 1 failed, 0 passed
 ```
 
+## Release size
+
+`--long` (eight words a train, ten stuck words, 40,000 characters a link)
+first failed both variants on two checks. Both were faults of the
+scenario or the checker, not of the RTL:
+
+- `order.sram_matches_global_order` on the early word. The scrubber read
+  spare 0 after the device reset before any link wrote the word, and the
+  bench leaves the spares out of its initialisation. The trains' link now
+  writes the early word soon after the restore.
+- `edac.corrected` (70 against 75 in A, 54 against 59 in B). Words whose
+  copies a reset cut stay corrected, and the scrubber went on counting them
+  after the final read. The host now stops the scrubber 5 µs before its
+  final reads.
+- Then `order.read_complete` in A: the device reset came while the train's
+  eight-word read was issuing, after 4 words. The checker required every
+  read that issued a word to issue all of them, although a core reset drops
+  the words that have not issued. It now accepts a prefix when the reset
+  that puts the command at risk is a core reset, and a unit test shows that
+  the same prefix still fails at a link reset.
+
+| Run (seed 1) | A | B |
+|---|---|---|
+| short, after these changes | pass, 636,875 checks | pass, 489,388 checks |
+| release size, before | 2 failures | 2 failures |
+| release size, after | pass, 1,392,469 checks, 4,001 µs (checker run again on the same files) | pass, 1,032,157 checks, 4,027 µs |
+
+At release size the soft reset, the PLL 1 loss and the device reset met 5,
+3 and no waiting copies in A, and 6, 4 and 6 waiting copies with one in
+flight at the device reset in B.
+
 No copy was in flight at a reset in A, and the soft reset never meets one
 in flight by design, since it lets granted entries finish.
 
 ## Not run
 
 - Seeds other than 1, Icarus and the netlist.
-- The release size of `remap_load_resets` (`make remap-long`).
+- `make remap-long` as a whole. The two new scenarios were run at release
+  size one by one.
 - `make remap-plant` and the variant A scenarios of `make top-ci`.
