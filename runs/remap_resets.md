@@ -98,8 +98,8 @@ the trains:
   the first command after it was cut (`reset.first_access` on seven links).
 
 The bad copy V2 of `make remap-plant` (the core reset clears the table)
-fails `remap_load_resets` in the checker with 18 of 646,006 checks, on the
-same seed:
+fails `remap_load_resets` in the checker with 18 of 646,006 checks, seed 1
+with the builder of 4d077ba:
 
 ```
 FAIL remap.write_back_target: line 35951: 00f8e shows physical word ffff0, the table gives ffff3
