@@ -440,6 +440,14 @@ in CI (``vb-top``) and the long ones at a release (``vb-long``).
        writes downlink 1's block and then a flag, and the host reads the flag
        through the mailbox before it starts the block
      - the hazard table against a downlink read, and flag after data
+   * - ``dl_release``
+     - in its setup frames, before it writes ``REMAP_CONTROL`` bit 1, the
+       host starts both downlinks on blocks that nobody writes, waits 40 µs
+       and reads ``DL_STATUS``, ``DL_FRAMES`` and ``IRQ_STATUS`` as zero.
+       Links 0 and 1 then write a block for each downlink, which the host
+       starts after their replies
+     - the engines held until the release, with no read and no frame, and
+       blocks that run after it
 
 The checker places every stop in time, the stop input from the ``S`` records
 of ``dl<k>.rx`` and a host stop at the end of its SPI frame with the bench
@@ -793,6 +801,24 @@ first.
        downlinks count as a source
      - entry 0 for the early word. The checker predicts every other copy and
        judges every reply, frame and the image
+   * - ``remap_load_resets``
+     - ``load`` on 4,096 words on every link but the last, with every packet
+       marked and no wait for a reply. The early word takes spare 0, and the
+       host reads the table out once the traffic runs. The last link counts
+       three trains of six words with stuck bits (eight at release size)
+       twice each and then reads a whole train 2.5 µs before a soft reset, a
+       PLL 1 lock loss of 10 µs and a 2 µs device reset, 150 µs apart. After
+       each core reset the host reads ``REMAP_CONTROL`` as 2 and writes 3.
+       After the device reset it loads the table that it read out before it
+       releases the links. Six words of the shared area (ten) get stuck bits
+       meanwhile. After the device reset the last link writes the early
+       word before the scrubber reaches it, and in variant B a block for
+       downlink 0, which the host starts. The host stops the scrubber before
+       its final reads, since words whose copies a reset cut stay corrected
+     - ``REMAP_CONTROL`` 2 after each core reset, entry 0 after the load. The
+       checker keeps the table through the core resets, drops the waiting
+       copies and candidates with them, and judges every other entry, reply,
+       frame and the image
 
 ``tests/test_remap_scenarios.py`` builds every remap scenario at both sizes
 and generates the short ones. For V1 to V5 it also plays the scenario's
@@ -802,10 +828,19 @@ expects. Each of these walks fails on the model with the matching fault of
 the first plan (``PLAN_FAULTS``), so the expected values are the model's and
 not the design's.
 
-``remap_restore``, the table restored after a device reset and kept through
-a soft reset and a PLL 1 lock loss, is part of ``remap_v2``. Its resets come
-under bursts on every link, not under full load, and ``remap_load`` has no
-reset.
+The table restored after a device reset and kept through a soft reset and
+a PLL 1 lock loss is part of ``remap_v2`` under bursts of traffic, and of
+``remap_load_resets`` under full load. The checker's closing line names, for
+every reset of a run, the copies that were waiting and whether one was
+granted and not committed, so a run shows which resets met copies.
+
+The bench host cannot write back a value that it has read, so in
+``remap_load_resets`` the table is read out before any copy of the traffic
+and the restore loads that readout. Copies committed after it are lost at the
+device reset, as they would be for a host that restores an older readout.
+The resets are placed from the generator's timeline, which drifts from the
+bench after the first reset, so whether a train's copies meet a reset is
+seen only in the run.
 
 Bad copies
 ~~~~~~~~~~
@@ -1101,14 +1136,14 @@ Targets
        ``VARIANT=B``). ``grant8`` must miss a rate bar, and ``stream8`` is
        run for its figures
    * - ``vb-top``
-     - the 16 variant B scenarios of ``VB_SCENARIOS`` at their short size
+     - the 17 variant B scenarios of ``VB_SCENARIOS`` at their short size
        (``VB_SEEDS``, ``VB_JOBS``), under ``build/vb`` or ``VB_BUILD``
    * - ``vb-long``
      - the scenarios of ``VB_LONG`` at their release size, outside CI
    * - ``vb-test``, ``vb-selfcheck``
-     - the tests of the HDLC model and the downlink checks, and the ten
+     - the tests of the HDLC model and the downlink checks, and the eleven
        scenarios of ``VB_EMULATED`` through the emulator and the checker. The
-       emulator has no grant stall and no reset, so the other five run only
+       emulator has no grant stall and no reset, so the other six run only
        in the bench
 
 Results

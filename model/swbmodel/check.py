@@ -231,7 +231,10 @@ def match_stream(name, commands, stream, checks, same):
                         f"of the command at script record {command.position + 1}")
         return
     for command in commands[position:]:
-        if command.words or not command.at_risk:
+        # A core reset drops the words of a read or write that have not issued
+        reset = getattr(command, "reset", None)
+        cut_by_core = command.at_risk and reset is not None and reset.core
+        if command.words and not cut_by_core or not command.at_risk:
             checks.expect(f"order.{name}_complete", command.complete,
                           f"link {command.link}: command at script record {command.position + 1} "
                           f"issued {len(command.words)} of {len(command.expected_words)} words")
@@ -693,7 +696,17 @@ def coverage(replay):
     return (f"trace: {ops['M']} partial writes, {ops['W']} full writes, {merges} merges, "
             f"{ops['S']} scrubs, {ops['F']} fixes, {ops['C']} copies, {statuses['S']} corrected "
             f"and {statuses['U']} uncorrectable decodes, {statuses['R']} refused accesses, "
-            f"{replay.epoch} core resets")
+            f"{replay.epoch} core resets{resets_in_copies(replay)}")
+
+
+def resets_in_copies(replay):
+    """What each reset met of the copies: those waiting, and one granted and not committed."""
+    if not any(waiting or cut for _, _, waiting, cut in replay.resets_in_copies):
+        return ""
+    parts = [f"{'device' if device else 'core'} reset at trace line {line}: {waiting} waiting, "
+             f"{'one' if cut else 'none'} in flight"
+             for line, device, waiting, cut in replay.resets_in_copies]
+    return "; copies at the resets: " + ", ".join(parts)
 
 
 def main(argv=None):

@@ -42,7 +42,12 @@ def generate(name, seed, long=False, step=0):
     # The links stay held until the host releases them. A scenario may bring
     # its own start-up frames.
     init_ns = RESET_NS + params["INIT_WORDS"] * INIT_CYCLES_PER_WORD * CORE_NS
-    startup = scenario.startup() if run.startup is None else run.startup
+    if run.startup is not None:
+        startup = run.startup
+    elif run.release_at_startup:
+        startup = scenario.startup()
+    else:
+        startup = scenario.startup()[:1]
     spi = [files.Delay(int(init_ns + INIT_SLACK_NS))] + startup + run.spi_setup
     for link, index in run.setup_waits:
         scripts[link][index] = files.Delay(int(script_ns(spi) * SETUP_MARGIN))

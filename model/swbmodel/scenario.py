@@ -101,6 +101,8 @@ class Run:
     stream: bool = False
     load: dict = None
     startup: list = None
+    # False when the scenario's own setup frames release the links
+    release_at_startup: bool = True
 
 
 def load_scenario(name):
