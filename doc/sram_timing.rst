@@ -172,6 +172,10 @@ timing report.
      - PLL 1 output period jitter, peak to peak, 0.025 UI at 90 MHz
      - 0.28
      - assumed, see below
+   * - ``tTAP``
+     - delay of one DELAYG tap in front of a DQ input register
+     - 0.015 to 0.035
+     - assumed, 25 ps nominal with ±40% over process, voltage and temperature
    * - 
      - I/O cell register clock to fabric
      - 0.50
@@ -213,64 +217,70 @@ follows a write therefore has its address loaded at ``E3`` of the write or
 later, and the SRAM turns its outputs on ``tKQLZ`` after ``S4``, one SRAM clock
 after our drivers have turned off at ``E4``.
 
+.. Margin table written by scripts/sram_margins.py from the figures above and the RTL.
+
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Margin without jitter
-     - At φ = 6.25 ns
      - Jitter term
-     - With jitter
+     - tCO 3.0 ns
+     - tCO 5.0 ns
    * - address, control and write data setup at the SRAM
      - φ − tS − sk
-     - 4.55
      - ``J``/2
-     - 4.41
+     - 3.48
+     - 3.48
    * - address, control and write data hold at the SRAM
      - T − φ − tH − sk
-     - 4.16
      - ``J``/2
-     - 4.02
+     - 4.95
+     - 4.95
    * - read data setup at ``E4``
-     - 2T − φ − tCO(max) − 2 fl(max) − tKQ − tSU
-     - 5.37
+     - 2T − φ − tCO − 2 fl − tKQ − D − tSU
      - ``J``
-     - 5.09
+     - 3.57
+     - 1.57
    * - read data hold at ``E4``
-     - φ + tCO(min) + 2 fl(min) + tKQX − T − tHD
-     - 0.14
+     - φ + tCO + 2 fl + tKQX + D − T − tHD
      - ``J``/2
-     - 0.00
+     - 0.98
+     - 2.98
    * - read then write, SRAM off before the FPGA drives, at the FPGA pins
-     - T − φ − tKQHZ − 2 fl(max) − sk
-     - 0.26
+     - T − φ − tKQHZ − 2 fl − sk
      - ``J``/2
-     - 0.12
+     - 1.05
+     - 1.05
    * - read then write, at the SRAM pins
      - T − φ − tKQHZ − sk
-     - 1.66
      - ``J``/2
-     - 1.52
+     - 2.45
+     - 2.45
    * - write then read, FPGA off before the SRAM drives, at the SRAM pins
      - φ + tKQLZ − sk
-     - 7.05
      - ``J``/2
-     - 6.91
+     - 5.98
+     - 5.98
    * - write then read, at the FPGA pins
-     - φ + tKQLZ + 2 fl(min) − sk
-     - 8.05
+     - φ + tKQLZ + 2 fl − sk
      - ``J``/2
-     - 7.91
+     - 6.98
+     - 6.98
    * - write then read, data setup at ``E6`` after ``sram_oe_n`` falls at ``E4``
-     - 2T − tCO(max) − 2 fl(max) − tOEQ − tSU
-     - 11.62
+     - 2T − tCO − 2 fl − tOEQ − D − tSU
      - ``J``
-     - 11.34
+     - 8.90
+     - 6.90
    * - read in the cycle after a write (not allowed), at the SRAM pins
      - tOELZ − sk
-     - −0.2
      - none, one edge
-     - −0.2
+     - −0.20
+     - −0.20
+
+These margins are for ``SRAM_CLK_PHASE`` = 23 (φ = 5.32 ns) and ``SRAM_DQ_DELAY`` = 127 (D = 1.91 to 4.45 ns), with T = 11.11 ns. Each figure is the worst over the flight and tap ranges. The smallest margin under the 0.5 ns bar is 0.98 ns (read data hold at ``E4``). Over every phase step and tap count the largest smallest margin is 0.98 ns, at 23 steps and 127 taps.
+
+.. End of the written margin table.
 
 Without jitter, the read hold sets the lower bound of φ (6.11 ns) and the
 read-to-write turnaround sets the upper bound (6.51 ns). The write-to-read

@@ -4,13 +4,14 @@
 # difference from the committed one.
 DOCS_DIR = $(BUILD)/docs
 
-.PHONY: docs docs-check pins-doc-check floorplan-doc-check floorplan-fit
+.PHONY: docs docs-check pins-doc-check floorplan-doc-check floorplan-fit sram-margins sram-margins-doc-check
 
 docs:
 	$(PYTHON) flow/pindoc.py --out doc/pins.rst
 	$(PYTHON) flow/floorplandoc.py --out doc/floorplan.rst
+	$(PYTHON) scripts/sram_margins.py --out doc/sram_timing.rst
 
-docs-check: pins-doc-check floorplan-doc-check
+docs-check: pins-doc-check floorplan-doc-check sram-margins-doc-check
 
 pins-doc-check:
 	mkdir -p $(DOCS_DIR)
@@ -22,6 +23,16 @@ floorplan-doc-check:
 	$(PYTHON) flow/floorplandoc.py --preplace flow/preplace.py --lpf flow/swb.lpf \
 	  --work $(DOCS_DIR)/sites --out $(DOCS_DIR)/floorplan.rst
 	diff -u doc/floorplan.rst $(DOCS_DIR)/floorplan.rst
+
+# The margin table of the SRAM timing note, from its figures table and the
+# RTL's phase and input delay. Any margin under 0.5 ns fails.
+sram-margins:
+	$(PYTHON) scripts/sram_margins.py
+
+sram-margins-doc-check:
+	mkdir -p $(DOCS_DIR)
+	$(PYTHON) scripts/sram_margins.py --out $(DOCS_DIR)/sram_timing.rst
+	diff -u doc/sram_timing.rst $(DOCS_DIR)/sram_timing.rst
 
 # Cells bound to each region against its sites, on the synthesized netlist
 floorplan-fit: synth

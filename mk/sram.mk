@@ -11,13 +11,22 @@ SRAM_SEEDS ?= 1 2 3
 
 sram-lint:
 	verilator --lint-only -Wall -Irtl tb/unit/sram/lint.vlt --top-module swb_sram \
-	  $(SRAM_RTL) rtl/sim/ODDRX1F.v
+	  $(SRAM_RTL) rtl/sim/ODDRX1F.v rtl/sim/DELAYG.v
 
 # SRAM_SRC selects another copy of the RTL, which is how a planted bug is run.
 # Seeds run at nominal delays, then one seed at each delay corner and at
 # latency 7. Every run turns on the controller's turnaround check.
-SRAM_CORNERS ?= T_CO=3000,T_FLIGHT=500 T_CO=5000,T_FLIGHT=700 SKEW=-200,T_FLIGHT=700 LATENCY=7
-SRAM_SIM      = $(SRAM_TB) $(patsubst rtl/%,$(SRAM_SRC)/%,$(SRAM_RTL) rtl/sim/ODDRX1F.v)
+SRAM_CORNERS ?= T_CO=3000,T_FLIGHT=500,TAP_PS=15 T_CO=5000,T_FLIGHT=700,TAP_PS=35 \
+                SKEW=-200,T_FLIGHT=700 LATENCY=7
+
+# Timing that must fail, each as name:expected failure:parameters. A read
+# failure must come first and without contention or an SRAM pin error, and
+# a hand-over failure must be contention at the FPGA pins alone.
+SRAM_MUST_FAIL ?= early_phase:read:T_CO=3000,T_FLIGHT=500,TAP_PS=15,PHASE_STEPS=14 \
+                  no_delay:read:T_CO=3000,T_FLIGHT=500,TAP_PS=15,TAPS=0 \
+                  late_phase:handover:SKEW=-200,T_FLIGHT=700,PHASE_STEPS=29 \
+                  late_delay:read:T_CO=5000,T_FLIGHT=700,TAP_PS=60,TAPS=127
+SRAM_SIM      = $(SRAM_TB) $(patsubst rtl/%,$(SRAM_SRC)/%,$(SRAM_RTL) rtl/sim/ODDRX1F.v rtl/sim/DELAYG.v)
 
 sram-test: sram-policy
 	mkdir -p $(SRAM_BUILD)/sim
@@ -36,16 +45,40 @@ sram-test: sram-policy
 	  grep -q '^PASS tb_sram' $(SRAM_BUILD)/sim/corner.log && [ $$status -eq 0 ] || exit 1; \
 	done
 	# Reads directly after writes must fail, each one with a turnaround
-	# warning and with contention at the SRAM pins, and nothing else may fail.
+	# warning and with contention at the SRAM pins. With the input delay their
+	# data, which follows sram_oe_n, also comes too late for the input
+	# registers, so no more reads than warnings may return a wrong word, and
+	# no SRAM pin may see any other error.
 	iverilog -g2012 -Wno-timescale -I$(SRAM_SRC) -Ptb_sram.READ_AFTER_WRITE=1 \
 	  -o $(SRAM_BUILD)/sim/overlap.vvp $(SRAM_SIM)
 	vvp -n $(SRAM_BUILD)/sim/overlap.vvp +seed=1 +sram_turnaround_check > $(SRAM_BUILD)/sim/overlap.log 2>&1; \
 	  log=$(SRAM_BUILD)/sim/overlap.log; tail -1 $$log; \
 	  warnings=$$(grep -c '^WARNING .* in the cycle after a write' $$log); \
 	  contentions=$$(grep -c '^ERROR bus contention at the SRAM pins' $$log); \
-	  others=$$(grep 'ERROR' $$log | grep -v -c '^ERROR bus contention at the SRAM pins'); \
-	  echo "read after write: $$warnings warnings, $$contentions contentions, $$others other errors"; \
-	  grep -q '^FAIL tb_sram' $$log && [ $$warnings -gt 0 ] && [ $$warnings -eq $$contentions ] && [ $$others -eq 0 ]
+	  reads=$$(grep -c '^ERROR read of .*: got data' $$log); \
+	  others=$$(grep -c -e ': ERROR' -e '^ERROR bus contention at the FPGA pins' $$log); \
+	  echo "read after write: $$warnings warnings, $$contentions contentions, $$reads wrong words, $$others other pin errors"; \
+	  grep -q '^FAIL tb_sram' $$log && [ $$warnings -gt 0 ] && [ $$warnings -eq $$contentions ] \
+	    && [ $$reads -le $$warnings ] && [ $$others -eq 0 ]
+	for case in $(SRAM_MUST_FAIL); do \
+	  name=$${case%%:*}; rest=$${case#*:}; expect=$${rest%%:*}; params=$${rest#*:}; \
+	  iverilog -g2012 -Wno-timescale -I$(SRAM_SRC) $$(echo $$params | sed 's/\([A-Z_]*=\)/-Ptb_sram.\1/g; s/,/ /g') \
+	    -o $(SRAM_BUILD)/sim/$$name.vvp $(SRAM_SIM) || exit 1; \
+	  log=$(SRAM_BUILD)/sim/$$name.log; \
+	  vvp -n $(SRAM_BUILD)/sim/$$name.vvp +seed=1 +sram_turnaround_check > $$log 2>&1; \
+	  reads=$$(grep -c '^ERROR read of' $$log); \
+	  at_sram=$$(grep -c '^ERROR bus contention at the SRAM pins' $$log); \
+	  at_fpga=$$(grep -c '^ERROR bus contention at the FPGA pins' $$log); \
+	  pins=$$(grep -c ': ERROR' $$log); warnings=$$(grep -c '^WARNING' $$log); \
+	  first=$$(grep -m1 '^ERROR' $$log | cut -c1-13); \
+	  echo "$$name ($$params): $$reads read errors, $$at_fpga contentions at the FPGA pins, $$at_sram at the SRAM pins, $$pins SRAM pin errors"; \
+	  grep -q '^FAIL tb_sram' $$log && [ $$at_sram -eq 0 ] && [ $$pins -eq 0 ] && [ $$warnings -eq 0 ] || exit 1; \
+	  if [ $$expect = read ]; then \
+	    [ "$$first" = "ERROR read of" ] && [ $$at_fpga -eq 0 ] || exit 1; \
+	  else \
+	    [ $$at_fpga -gt 0 ] && [ $$reads -eq 0 ] && [ "$$(grep -c '^ERROR' $$log)" -eq $$at_fpga ] || exit 1; \
+	  fi; \
+	done
 
 # Remap policy of swb_sram_core against the model (check_policy.py), both
 # variants side by side. The testbench's own errors and the replay of its
@@ -151,7 +184,7 @@ sram-full:
 	verilator --cc --exe --build -j 3 -Wno-fatal -Wno-TIMESCALEMOD -Wno-WIDTH -I$(SRAM_SRC) \
 	  -Mdir $(SRAM_BUILD)/full/obj --top-module tb_sram_full $(SRAM_FULL_PARAMS) \
 	  -CFLAGS -O2 -MAKEFLAGS OPT_FAST=-O2 tb/unit/sram/tb_sram_full.v tb/unit/sram/sram_full.cpp \
-	  $(patsubst rtl/%,$(SRAM_SRC)/%,$(SRAM_RTL) rtl/sim/ODDRX1F.v) > $(SRAM_BUILD)/full/build.log 2>&1 \
+	  $(patsubst rtl/%,$(SRAM_SRC)/%,$(SRAM_RTL) rtl/sim/ODDRX1F.v rtl/sim/DELAYG.v) > $(SRAM_BUILD)/full/build.log 2>&1 \
 	  || { tail -20 $(SRAM_BUILD)/full/build.log; false; }
 	/usr/bin/time -f 'run time %e s' $(SRAM_BUILD)/full/obj/Vtb_sram_full +seed=$(SRAM_FULL_SEED) \
 	  +sram_turnaround_check > $(SRAM_BUILD)/full/run.log 2>&1; status=$$?; \

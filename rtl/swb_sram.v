@@ -6,7 +6,8 @@ module swb_sram #(
   parameter SCRUB_INTERVAL  = 256,
   parameter FIX_DEPTH       = 8,
   parameter VARIANT         = "A",
-  parameter TIMER_BITS      = 28      // remap tick of 2^28 cycles
+  parameter TIMER_BITS      = 28,     // remap tick of 2^28 cycles
+  parameter SRAM_DQ_DELAY   = 127     // DELAYG taps on the DQ inputs
 ) (
   input  wire        clk,
   input  wire        clk_sram_out,
@@ -73,7 +74,9 @@ module swb_sram #(
 
   wire [71:0] rd_word;
 
-  swb_sram_io u_io (
+  swb_sram_io #(
+    .SRAM_DQ_DELAY (SRAM_DQ_DELAY)
+  ) u_io (
     .clk          (clk),
     .clk_sram_out (clk_sram_out),
     .rst_any      (rst | rst_dev),

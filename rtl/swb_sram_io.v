@@ -1,5 +1,7 @@
 // SRAM pin interface with every register placed in the ECP5 I/O cells.
-module swb_sram_io (
+module swb_sram_io #(
+  parameter integer SRAM_DQ_DELAY = 127    // DELAYG taps in front of every DQ input register
+) (
   input  wire        clk,
   input  wire        clk_sram_out,
   input  wire        rst_any,       // core or device reset
@@ -124,6 +126,7 @@ module swb_sram_io (
   /* verilator lint_on PROCASSINIT */
 
   // READ CAPTURE
+  wire [71:0] dq_pad;
   wire [71:0] dq_in;
   (* syn_useioff *) reg [71:0] dq_in_reg;
 
@@ -143,13 +146,24 @@ module swb_sram_io (
       BB u_pad (
         .I (dq_out[i]),
         .T (dq_tri[i]),
-        .O (dq_in[i]),
+        .O (dq_pad[i]),
         .B (sram_dq[i])
       );
 `else
       assign sram_dq[i] = dq_tri[i] ? 1'bz : dq_out[i];
-      assign dq_in[i]   = sram_dq[i];
+      assign dq_pad[i]  = sram_dq[i];
 `endif
+
+      // The fixed delay moves the read sample later to give hold room at a
+      // phase early enough for the read-to-write hand-over. nextpnr packs it
+      // into the I/O logic with the three registers.
+      DELAYG #(
+        .DEL_MODE  ("USER_DEFINED"),
+        .DEL_VALUE (SRAM_DQ_DELAY)
+      ) u_delay (
+        .A (dq_pad[i]),
+        .Z (dq_in[i])
+      );
     end
   endgenerate
 

@@ -6,7 +6,8 @@ module swb_top #(
   parameter SCRUB_INTERVAL  = 256,
   parameter SRAM_RD_LATENCY = 6,
   parameter SLOT_STAGES     = 2,     // register stages each way on the slot interface
-  parameter SRAM_CLK_PHASE  = 27,    // clk_sram_out lag in eighths of a VCO period, 6.25 ns
+  parameter SRAM_CLK_PHASE  = 23,    // clk_sram_out lag in eighths of a VCO period, 5.32 ns
+  parameter SRAM_DQ_DELAY   = 127,   // DELAYG taps on the SRAM DQ inputs
   parameter RX_SAMPLE       = 1      // 1: D sampled on a fabric copy of D xor S, 0: on the pin
 ) (
   input  wire        clk_osc,
@@ -618,7 +619,8 @@ module swb_top #(
     .SRAM_RD_LATENCY (SRAM_RD_LATENCY),
     .INIT_WORDS      (INIT_WORDS),
     .SCRUB_WORDS     (SCRUB_WORDS),
-    .SCRUB_INTERVAL  (SCRUB_INTERVAL)
+    .SCRUB_INTERVAL  (SCRUB_INTERVAL),
+    .SRAM_DQ_DELAY   (SRAM_DQ_DELAY)
   ) u_sram (
     .clk            (clk_core),
     .clk_sram_out   (clk_sram_out),

@@ -18,6 +18,7 @@ module tb_bus;
   localparam int SKID           = 8;
   localparam int WRITE_GAP      = 6;     // the queue decodes one write word per 6 cycles
   localparam int DRAIN_LIMIT    = 20000;
+  localparam int PHASE_STEPS    = 23;    // SRAM_CLK_PHASE of swb_top
 
   // RUN SETTINGS
   // mode: mix (offered load), saturate (every stream backlogged) or packet
@@ -72,7 +73,8 @@ module tb_bus;
   endfunction
 
   // CLOCKS AND RESET
-  // clk_sram_out lags clk_core by 6.25 ns, as PLL 1 gives it.
+  // clk_sram_out lags clk_core by PHASE_STEPS eighths of the 540 MHz VCO
+  // period, as PLL 1 gives it.
   logic clk = 1'b0;
   logic clk_sram_out = 1'b0;
 
@@ -82,7 +84,7 @@ module tb_bus;
   end
 
   initial begin
-    #11806;
+    #(5556 + PHASE_STEPS * 11111 / 48);
     forever begin
       clk_sram_out = 1'b1;
       #5555 clk_sram_out = 1'b0;

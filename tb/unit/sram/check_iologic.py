@@ -3,6 +3,7 @@
 import json
 import re
 import sys
+from pathlib import Path
 
 OUTPUT = ("OUTREG.OUTREGMODE", "FF")
 TRISTATE = ("TSREG.OUTREGMODE", "FF")
@@ -18,9 +19,21 @@ NEEDED = {
 }
 EXPECTED_PINS = {"sram_a": 20, "sram_bw_n": 8, "sram_ce_n": 1, "sram_we_n": 1, "sram_oe_n": 1,
                  "sram_dq": 72, "sram_clk": 2}
+RTL = Path(__file__).resolve().parents[3] / "rtl" / "swb_sram_io.v"
 
 
-def main(path):
+def dq_delay(path=RTL):
+    found = re.findall(r"parameter\s+integer\s+SRAM_DQ_DELAY\s*=\s*(\d+)", Path(path).read_text())
+    if len(found) != 1:
+        sys.exit(f"FAIL {path}: {len(found)} defaults of SRAM_DQ_DELAY, expected 1")
+    return int(found[0])
+
+
+def main(path, taps):
+    # The DQ input delay must sit in the I/O logic with the input register
+    needed = dict(NEEDED)
+    needed["sram_dq"] = NEEDED["sram_dq"] + [("DELAY.DEL_VALUE", format(taps, "032b")),
+                                             ("DELAY.OUTDEL", "DISABLED")]
     design = json.load(open(path))
     module = next(iter(design["modules"].values()))
     net_name = {}
@@ -43,14 +56,14 @@ def main(path):
     failures = []
     counts = {group: 0 for group in EXPECTED_PINS}
     for pad, (group, io_name) in sorted(pins.items()):
-        if group not in NEEDED:
+        if group not in needed:
             continue
         counts[group] += 1
         logic = cells.get(io_name + "$IOL")
         if logic is None:
             failures.append(f"{pad}: no I/O logic cell")
             continue
-        for key, value in NEEDED[group]:
+        for key, value in needed[group]:
             if logic["parameters"].get(key, "").strip() != value:
                 failures.append(f"{pad}: {key} is {logic['parameters'].get(key)!r}, expected {value}")
     for group, count in EXPECTED_PINS.items():
@@ -58,12 +71,15 @@ def main(path):
             failures.append(f"{group}: {count} pins expected, {counts[group]} found")
 
     fabric_ffs = sum(1 for cell in cells.values() if cell["type"] == "TRELLIS_FF")
+    loose = sum(1 for cell in cells.values() if cell["type"] == "DELAYG")
+    if loose:
+        failures.append(f"{loose} DELAYG cells outside the I/O logic")
     for line in failures:
         print("FAIL", line)
     print(f"{'FAIL' if failures else 'PASS'} I/O registers: {sum(counts.values())} SRAM pins checked, "
-          f"{len(failures)} problems, {fabric_ffs} fabric flip-flops")
+          f"DQ input delay {taps} taps, {len(failures)} problems, {fabric_ffs} fabric flip-flops")
     return 1 if failures else 0
 
 
 if __name__ == "__main__":
-    sys.exit(main(sys.argv[1]))
+    sys.exit(main(sys.argv[1], dq_delay()))

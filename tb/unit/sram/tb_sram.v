@@ -1,7 +1,9 @@
 `timescale 1ps/1ps
 // Unit testbench of swb_sram against two pin-level SRAM models.
 module tb_sram #(
-  parameter integer PHASE    = 6250,   // clk_sram_out delay, 202.5 degrees
+  parameter integer PHASE_STEPS = 23,  // clk_sram_out delay in eighths of a VCO period
+  parameter integer TAPS     = 127,    // DELAYG taps on the DQ inputs
+  parameter integer TAP_PS   = 25,     // delay of one tap
   parameter integer T_CO     = 4000,   // FPGA clock to pad, every output
   parameter integer T_FLIGHT = 600,    // board flight, each way
   parameter integer SKEW     = 200,    // DQ outputs late against the other outputs
@@ -10,6 +12,7 @@ module tb_sram #(
 );
 
   localparam integer PERIOD         = 11112;  // clk_core, 90 MHz
+  localparam integer PHASE          = PHASE_STEPS * PERIOD / 48;
   localparam integer T_OUT          = T_CO + T_FLIGHT;
   localparam integer T_OUT_DQ       = T_OUT + SKEW;
   localparam integer INIT_WORDS     = 64;
@@ -73,7 +76,8 @@ module tb_sram #(
     .SRAM_RD_LATENCY (LATENCY),
     .INIT_WORDS      (INIT_WORDS),
     .SCRUB_WORDS     (SCRUB_WORDS),
-    .SCRUB_INTERVAL  (SCRUB_INTERVAL)
+    .SCRUB_INTERVAL  (SCRUB_INTERVAL),
+    .SRAM_DQ_DELAY   (TAPS)
   ) dut (
     .clk            (clk),
     .clk_sram_out   (clk_sram_out),
@@ -190,6 +194,16 @@ module tb_sram #(
     .dq      (dq_dev[71:36]),
     .driving (dev_driving[1])
   );
+
+  // INPUT DELAY
+  // The tap delay of the DELAYG models is set here before the first edge, so
+  // that each corner is one build of the testbench.
+  genvar g;
+  generate
+    for (g = 0; g < 72; g = g + 1) begin : g_tap
+      initial #1 dut.u_io.g_dq[g].u_delay.tap_ps = TAP_PS;
+    end
+  endgenerate
 
   // BUS CONTENTION
   // Both ends of the bus are checked, 1 ps after each change so that a
@@ -938,11 +952,13 @@ module tb_sram #(
              u_sram0.errors + u_sram1.errors);
     $display("turnaround check: %0d reads in the cycle after a write", dut.turnaround_reads);
     if (errors == 0)
-      $display("PASS tb_sram seed %0d, latency %0d, tCO %0d ps, flight %0d ps, skew %0d ps, read after write %0d: %0d reads checked",
-               seed_given, LATENCY, T_CO, T_FLIGHT, SKEW, READ_AFTER_WRITE, reads_checked);
+      $display("PASS tb_sram seed %0d, latency %0d, phase %0d ps, input delay %0d x %0d ps, tCO %0d ps, flight %0d ps, skew %0d ps, read after write %0d: %0d reads checked",
+               seed_given, LATENCY, PHASE, TAPS, TAP_PS, T_CO, T_FLIGHT, SKEW, READ_AFTER_WRITE,
+               reads_checked);
     else
-      $display("FAIL tb_sram seed %0d, latency %0d, tCO %0d ps, flight %0d ps, skew %0d ps, read after write %0d: %0d errors",
-               seed_given, LATENCY, T_CO, T_FLIGHT, SKEW, READ_AFTER_WRITE, errors);
+      $display("FAIL tb_sram seed %0d, latency %0d, phase %0d ps, input delay %0d x %0d ps, tCO %0d ps, flight %0d ps, skew %0d ps, read after write %0d: %0d errors",
+               seed_given, LATENCY, PHASE, TAPS, TAP_PS, T_CO, T_FLIGHT, SKEW, READ_AFTER_WRITE,
+               errors);
     $finish_and_return(errors != 0);
   end
 
