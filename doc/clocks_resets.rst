@@ -58,11 +58,11 @@ Its ``LOCK`` output drives the resets below and the lock bits of ``STATUS``.
 - PLL 1 divides the reference by 5 to a 5 MHz phase detector and multiplies by
   18 to 90 MHz. With CLKOP_DIV 6 the VCO runs at 540 MHz, whose period is
   1.852 ns and whose eighth is 231 ps.
-- CLKOS has the same divider as CLKOP. Its coarse phase is 8 VCO periods and
-  its fine phase 3 eighths, against 5 and 0 for CLKOP, so it lags ``clk_core`` by
-  27 eighths of a VCO period, which is 6.25 ns or 202.5 degrees. The lag comes
-  from the ``swb_top`` parameter ``SRAM_CLK_PHASE`` (27), and the SRAM timing
-  note derives it.
+- CLKOS has the same divider as CLKOP. Its coarse phase is 7 VCO periods and
+  its fine phase 7 eighths, against 5 and 0 for CLKOP, so it lags ``clk_core`` by
+  23 eighths of a VCO period, which is 5.32 ns or 172.5 degrees. The lag comes
+  from the ``swb_top`` parameter ``SRAM_CLK_PHASE`` (23), and the SRAM timing
+  note derives it together with the DQ input delay.
 - PLL 2 runs its phase detector at the full 25 MHz and multiplies by 4 to
   100 MHz. The VCO runs at 600 MHz.
 - The charge pump and loop filter attributes are those of the simulation

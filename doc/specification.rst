@@ -467,13 +467,20 @@ we never burst, so 105 of the 106 pins are registered. The address register
 loads only with an access, which keeps synthesis from merging a fabric copy
 into it.
 
-``SRAM_RD_LATENCY`` is 6 and ``clk_sram_out`` lags ``clk_core`` by 6.25 ns
-(202.5 degrees). Both are derived from the interface figures in the SRAM
-timing note (``doc/sram_timing.rst``). Those figures are assumed. The
+``SRAM_RD_LATENCY`` is 6 and ``clk_sram_out`` lags ``clk_core`` by 5.32 ns
+(172.5 degrees, ``SRAM_CLK_PHASE`` = 23). Every DQ input passes a DELAYG of
+``SRAM_DQ_DELAY`` = 127 taps in the I/O logic before its input register,
+which moves the read sample later without moving the capture edge. The
+phase and the delay are chosen in the SRAM timing note
+(``doc/sram_timing.rst``), whose margin table is written by
+``scripts/sram_margins.py`` from the interface figures and these parameters.
+Those figures are assumed. With them, the jitter and both ``tCO`` corners the
+smallest margin is 0.98 ns (read hold), against a bar of 0.5 ns. The
 scheduler presents no read in the cycle after a write, because the SRAM would
 turn on as our drivers turn off and the output skew alone would leave -0.2 ns
-at the SRAM pins. With the rule the hand-over margin is φ + tKQLZ - sk,
-7.05 ns. ``swb_sram`` warns of such a read when the simulation is started with
+at the SRAM pins. Such a read would also return its word too late through the
+input delay. With the rule the hand-over margin is φ + tKQLZ - sk - ``J``/2,
+5.98 ns. ``swb_sram`` warns of such a read when the simulation is started with
 ``+sram_turnaround_check``, which every top-level RTL run sets. Reads in
 flight when a reset asserts return no ``rd_valid``.
 
@@ -639,7 +646,7 @@ Clocks
      - 90 MHz
      - core, scheduler, SRAM controller, slots, host registers
    * - ``clk_sram_out``
-     - PLL 1 CLKOS, CLKOS_DIV 6, CLKOS_CPHASE 8, CLKOS_FPHASE 3, 6.25 ns after
+     - PLL 1 CLKOS, CLKOS_DIV 6, CLKOS_CPHASE 7, CLKOS_FPHASE 7, 5.32 ns after
        ``clk_core``
      - 90 MHz
      - the two SRAM clock pins through ODDRX1F, nothing else
@@ -663,8 +670,8 @@ frequency is 900 MHz, above the ECP5 range of 400 to 800 MHz. Variant A has 12
 clocks beside ``clk_osc``.
 
 The phase of ``clk_sram_out`` is set by the ``swb_top`` parameter
-``SRAM_CLK_PHASE`` in eighths of a VCO period (231 ps). Its value of 27 gives
-CLKOS_CPHASE = 5 + 27 / 8 and CLKOS_FPHASE = 27 mod 8. The PLL loop settings
+``SRAM_CLK_PHASE`` in eighths of a VCO period (231 ps). Its value of 23 gives
+CLKOS_CPHASE = 5 + 23 / 8 and CLKOS_FPHASE = 23 mod 8. The PLL loop settings
 (charge pump current, loop filter resistor) are those of the simulation model
 and have not been checked on hardware.
 
@@ -1033,7 +1040,7 @@ The soft reset is set by the parameters of ``swb_clkrst``:
      - Value
      - Meaning
    * - ``SRAM_CLK_PHASE``
-     - 27 (from ``swb_top``)
+     - 23 (from ``swb_top``)
      - ``clk_sram_out`` delay in eighths of a VCO period
    * - ``QUIESCE_CYCLES``
      - 1024
@@ -1179,6 +1186,15 @@ not 74.9%, with 4.1 M slots/s lost at 28.4 M write-backs/s. Round-robin
 grants the eight write streams one after another, so their write-backs
 follow in one run and only the cycle after the last one is lost. The 74.9%
 stays the figure that the design relies on.
+
+The SRAM input delay costs no bus slot. It moves the read sample within the
+cycle, and the word is still captured at the same clock edge, so the calendar,
+the turnaround rule and ``SRAM_RD_LATENCY`` are unchanged. ``make bus-load``
+at c386520 gave bus traces identical to those of the commit before it on all
+three runs (``runs/bus_load.md``). The alternative, no write in the cycle
+after a read, would have cost each write-back the slot before it as well, so
+the worst-case mix would need 60.7 M + 2 × 20.35 M = 101.4 M slots/s of the
+90 M.
 
 Per-stream service
 ~~~~~~~~~~~~~~~~~~

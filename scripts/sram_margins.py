@@ -4,6 +4,7 @@ import argparse
 import itertools
 import re
 import sys
+import textwrap
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -238,14 +239,13 @@ def table(results, figures, period, step, phase, taps, best):
         lines += [f"   * - {name}", f"     - {shown(expression)}", f"     - {jitter}"]
         lines += [f"     - {ns(value)}" for value in corners]
     value, name = smallest(results)
-    lines += ["",
-              f"These margins are for ``SRAM_CLK_PHASE`` = {phase} (φ = {phase * step:.2f} ns) and "
-              f"``SRAM_DQ_DELAY`` = {taps} (D = {taps * tap_low:.2f} to {taps * tap_high:.2f} ns), "
-              f"with T = {period:.2f} ns. Each figure is the worst over the flight and tap ranges. "
-              f"The smallest margin under the {BAR_NS} ns bar is {ns(value)} ns ({name}). Over every "
-              f"phase step and tap count the largest smallest margin is {ns(best[0])} ns, at "
-              f"{best[1]} steps and {best[2]} taps.",
-              "", END]
+    text = (f"These margins are for ``SRAM_CLK_PHASE`` = {phase} (φ = {phase * step:.2f} ns) and "
+            f"``SRAM_DQ_DELAY`` = {taps} (D = {taps * tap_low:.2f} to {taps * tap_high:.2f} ns), "
+            f"with T = {period:.2f} ns. Each figure is the worst over the flight and tap ranges. "
+            f"The smallest margin under the {BAR_NS} ns bar is {ns(value)} ns ({name}). Over every "
+            f"phase step and tap count the largest smallest margin is {ns(best[0])} ns, at "
+            f"{best[1]} steps and {best[2]} taps.")
+    lines += [""] + textwrap.wrap(text, 78, break_on_hyphens=False) + ["", END]
     return lines
 
 

@@ -34,6 +34,26 @@ else
   missed=1
 fi
 
+# LATE SRAM CLOCK
+# At 38 fine steps (8.80 ns) the SRAM still drives a read for 0.49 ns after
+# a following write turns our drivers on at the SRAM pins. 36 steps overlap
+# by only 20 ps, under the models' 50 ps. The scheduler keeps its rule, so
+# traffic must fail on contention without a turnaround warning.
+copy=$work/rtl_late
+rm -rf "$copy"
+cp -r rtl "$copy"
+plant "$copy/swb_top.v" 'parameter SRAM_CLK_PHASE  = 23,' 'parameter SRAM_CLK_PHASE  = 38,' 1 || missed=1
+python3 tests/run_top.py run --build "$work/late" --rtl "$copy" --scenario traffic > "$work/late.log" 2>&1
+log=$work/late/runs/traffic-s1-verilator-rtl_late/sim.log
+contentions=$(grep -c 'ERROR bus contention' "$log" 2> /dev/null)
+warnings=$(grep -c 'WARNING' "$log" 2> /dev/null)
+if grep -q '^FAIL traffic' "$work/late.log" && [ "${contentions:-0}" -gt 0 ] && [ "${warnings:-1}" -eq 0 ]; then
+  echo "late SRAM clock: caught, $contentions contentions, $(grep -h '^TOP: errors' "$log")"
+else
+  echo "late SRAM clock: NOT caught (see $work/late.log)"
+  missed=1
+fi
+
 # STUCK BITS
 # sram_stuck must pass, and fail on a bench whose SRAM models ignore the S
 # record. The bad bench runs from a copy of the tree, since the runner takes

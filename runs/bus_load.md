@@ -22,6 +22,51 @@ in Verilator 5.046 on seed 1, and seeds 2 to 4 ran each run with
 every commit, in 4 min 53 s at b8e4739 (three copies) and in 6 min 4 s at
 5f91cf8 and d179fcf (five copies).
 
+## SRAM phase and input delay at c386520
+
+c386520 moves `clk_sram_out` from 27 to 23 fine steps (6.25 to 5.32 ns) and
+puts a 127-tap DELAYG in front of every DQ input register, to give the read
+hold and the read-to-write hand-over 0.5 ns each (`doc/sram_timing.rst`). The
+capture edge stays at `E4`, so no bus cycle should change. We ran
+
+```
+make bus-load                                  # working tree at c386520
+scripts/run_commit.sh 3a660a2 bus-load         # the commit before
+make bus-load-bad                              # working tree at c386520
+```
+
+on seed 1 in Verilator 5.046. The bench's `clk_sram_out` follows the new
+phase, and the DELAYG model delays every DQ input by 127 taps of 25 ps.
+
+| Figure, seed 1 | 3a660a2 | c386520 | Bar |
+|---|---|---|---|
+| mix: bus busy | 68.3% | 68.3% | |
+| mix: slots lost to the turnaround rule | 11.31 M/s | 11.31 M/s | |
+| mix: longest wait, head to grant | 33 | 33 | |
+| mix: longest interval between grants | 35 | 35 | 64 |
+| saturate: efficiency | 95.1% | 95.1% | 70% |
+| saturate: longest interval between grants | 51 | 51 | 64 |
+| packet: longest interval between grants | 53 | 53 | 64 |
+| packet: 65-word write, offer to last completion | 2,130 (23.67 µs) | 2,130 (23.67 µs) | 3,271 |
+| bars missed (mix, saturate, packet) | 0 of 111 | 0 of 111 | |
+
+The bus traces (`bus.trc`) of all three runs are byte for byte the same at
+both commits, and so are the figure tables. The mix served 20.27 M partial
+writes/s and 19.81 M reads/s, every stream within 1% of its offer. The input
+delay and the new phase therefore cost no bus slot, and the write reply bound
+of Reply latency stays at 3,271 cycles (37.3 µs with the fixed 1 µs) against
+40 µs. The other way to widen the SRAM window, a free cycle between a read
+and a following write, would have lengthened the round from 32 to 40 cycles
+and the bound to about 43 µs, and it was not built.
+
+`make bus-load-bad` passed at c386520: the idle copy missed 36, 5 and 1
+bars (mix, saturate, packet), the priority copy 12 in the mix, the scrub copy
+the scrub interval at saturation, the credit copy stopped on credit errors,
+the merge copy failed the data check, and the report failed the cut and the
+garbled trace.
+
+Only seed 1 was run at these two commits.
+
 ## Bench
 
 `tb_bus` puts `swb_sched` and `swb_sram` (decoder, `swb_scrub`, `swb_fixq`)
