@@ -6,8 +6,9 @@ bus and are clocked from ``clk_sram_out``, a phase-shifted copy of
 ``clk_core`` from PLL 1. Every SRAM pin that carries a signal is driven or
 sampled by a flip-flop in its own I/O cell, clocked by ``clk_core``. The two
 forwarded clocks come from ODDRX1F cells on ``clk_sram_out`` with D0 = 1 and
-D1 = 0. This note derives the phase of ``clk_sram_out`` and the read latency
-from the figures below.
+D1 = 0. Each DQ input passes a fixed DELAYG of ``SRAM_DQ_DELAY`` taps before
+its input register. This note derives the phase of ``clk_sram_out``, the input
+delay and the read latency from the figures below.
 
 Pin registers
 -------------
@@ -33,7 +34,8 @@ Pin registers
      - none, high from configuration
    * - ``sram_dq``
      - 72
-     - output, tristate and input
+     - output, tristate and input, with a DELAYG in front of the input
+       register
      - none, tristate from configuration
    * - ``sram_clk``
      - 2
@@ -51,7 +53,9 @@ write whole words.
 The registers are inferred flip-flops with the ``syn_useioff`` attribute.
 nextpnr-ecp5 packs them into the I/O logic as OUTREG, TSREG and INREG, which we
 checked on the routed design (``make sram-io``, all 105 registered pins in
-their I/O cells). Each of these flip-flops also carries ``keep``. Without it,
+their I/O cells). The DELAYG is packed into the same I/O logic (mode
+IREG_OREG, ``DELAY.DEL_VALUE`` set, ``DELAY.OUTDEL`` disabled), and
+``make sram-io`` checks that as well. Each of these flip-flops also carries ``keep``. Without it,
 synthesis merges the 72 equal tristate flip-flops into one, and it can merge an
 output register with any equal register elsewhere in the design. A merged
 flip-flop has more than one load and nextpnr stops with an error.
@@ -194,6 +198,13 @@ output of the FPGA sees the same ``tCO`` to within ``sk``. Terms that compare
 two FPGA outputs therefore use ``sk`` alone, and only the round trip of a read
 uses the full range.
 
+``tTAP`` is the delay of one DELAYG tap with ``DEL_MODE`` USER_DEFINED. We
+take 25 ps nominal and ±40% over process, voltage and temperature. It must be
+replaced from the ECP5 and ECP5-5G High-Speed I/O Interface technical note
+(input delay) and the family data sheet. The delay ``D`` of one input is
+``SRAM_DQ_DELAY`` × ``tTAP``, and the checks take it at either end of its range
+independently of ``tCO``.
+
 ``J`` is the output clock period jitter that we take from the sysCLOCK PLL
 Timing section of the ECP5 and ECP5-5G Family Data Sheet (0.025 UI peak to
 peak below 100 MHz). No copy of the data sheet is kept with the project, and
@@ -207,10 +218,11 @@ period can be off by ``J``/2 either way, and one of up to two periods by
 Margins
 -------
 
-φ is the delay of ``clk_sram_out`` after ``clk_core`` and ``T`` is 11.11 ns.
-The SRAM sees the clock edge for an address launched at ``E`` at
-``E + φ + tCO + fl``. Every margin below rests on the assumed figures of the
-table above.
+φ is the delay of ``clk_sram_out`` after ``clk_core``, ``T`` is 11.11 ns and
+``D`` is the input delay. The SRAM sees the clock edge for an address launched
+at ``E`` at ``E + φ + tCO + fl``, and read data reaches the input register
+``D`` after the pad. Every margin below rests on the assumed figures of the
+table above, and each must keep 0.5 ns at both ``tCO`` corners.
 
 The scheduler presents no read in the cycle after a write. A read that
 follows a write therefore has its address loaded at ``E3`` of the write or
@@ -278,49 +290,91 @@ after our drivers have turned off at ``E4``.
      - −0.20
      - −0.20
 
-These margins are for ``SRAM_CLK_PHASE`` = 23 (φ = 5.32 ns) and ``SRAM_DQ_DELAY`` = 127 (D = 1.91 to 4.45 ns), with T = 11.11 ns. Each figure is the worst over the flight and tap ranges. The smallest margin under the 0.5 ns bar is 0.98 ns (read data hold at ``E4``). Over every phase step and tap count the largest smallest margin is 0.98 ns, at 23 steps and 127 taps.
+These margins are for ``SRAM_CLK_PHASE`` = 23 (φ = 5.32 ns) and
+``SRAM_DQ_DELAY`` = 127 (D = 1.91 to 4.45 ns), with T = 11.11 ns. Each figure
+is the worst over the flight and tap ranges. The smallest margin under the 0.5
+ns bar is 0.98 ns (read data hold at ``E4``). Over every phase step and tap
+count the largest smallest margin is 0.98 ns, at 23 steps and 127 taps.
 
 .. End of the written margin table.
 
-Without jitter, the read hold sets the lower bound of φ (6.11 ns) and the
-read-to-write turnaround sets the upper bound (6.51 ns). The write-to-read
-margins grow with φ and set no bound. We chose φ = 6.25 ns, which is 202.5
-degrees at 90 MHz. With the PLL 1 VCO at 540 MHz and divider 6, one coarse
-phase step is 60 degrees and one fine step 7.5 degrees, so ``CLKOS_CPHASE`` = 8
-and ``CLKOS_FPHASE`` = 3 against ``CLKOP_CPHASE`` = 5.
+Choice of phase and delay
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With ``J`` the window narrows to 6.25 to 6.37 ns. φ = 6.25 ns sits on its
-lower bound, so the read hold margin is 0.00 ns, and the next fine step
-(6.48 ns) lies beyond the upper bound. No phase step of the 540 MHz VCO gives
-both margins room. A VCO at 630 MHz (``CLKOP_DIV`` 7) has 198 ps fine steps,
-and 32 of them (6.35 ns) leave 0.10 ns of read hold and 0.02 ns at the
-read-to-write turnaround. That change has not been made or simulated.
+Without the input delay, the read hold at ``E4`` bounds φ from below and the
+read-to-write hand-over at the FPGA pins bounds it from above:
 
-The rule is needed because no clock phase can fix a read in the cycle after a
-write. Its address would reach the SRAM at ``S3``, while our drivers release
-the bus only at ``E4``. We hold ``sram_oe_n`` high in every cycle in which we
-drive, so such a read would turn the SRAM on ``tOELZ`` after ``sram_oe_n``
-falls at ``E4``. That edge and our release leave I/O cells on the same clock
-edge, so the two drivers would overlap at the SRAM pins by up to the output
-skew, 0.2 ns with the assumed figures. The rule costs one bus cycle for each
-read that would otherwise follow a write directly. ``sram_oe_n`` stays as it
-is, so a read that breaks the rule overlaps by the skew only.
+- read hold: φ + tCO(min) + 2 fl(min) + tKQX − T − tHD − ``J``/2 = φ − 6.25 ns
+- read then write: T − φ − tKQHZ − 2 fl(max) − sk − ``J``/2 = 6.37 ns − φ
+
+Their sum does not depend on φ. It is tCO(min) + 2 fl(min) + tKQX − tHD −
+tKQHZ − 2 fl(max) − sk = 0.40 ns before the jitter and 0.12 ns after it. With
+φ = 6.25 ns (27 fine steps) the read hold had 0.00 ns and the hand-over
+0.12 ns. No phase can give both 0.5 ns, because that needs a sum of 1.0 ns.
+We looked at two ways to widen the window.
+
+A bus cycle between a read and a following write would lift the upper bound by
+``T``. The write-backs sit at fixed calendar positions, so each one would lose
+the slot before it as well as the slot after it. Under the worst-case mix of
+60.7 M accesses/s with 20.35 M write-backs/s the bus would need
+60.7 + 2 × 20.35 = 101.4 M slots/s against 90 M, and the worst-case load could
+no longer be served. The round of Per-stream service (specification) would
+grow from 32 to 40 cycles, which takes the write reply bound from 37.3 µs to
+about 43 µs, over the 40 µs of the Reply latency requirement. We rejected it.
+
+A fixed input delay adds ``D`` to the read hold and takes it from the read
+setup, which had 5.09 ns to spare. It costs no bus cycle, because the capture
+stays at ``E4``. The sum of the two bounding margins becomes 0.12 ns + Dmin,
+so both can keep 0.5 ns once Dmin reaches 0.88 ns. φ then moves earlier to
+give the read-to-write hand-over its room. With the figures above the margins
+that depend on the pair are:
+
+- read hold: φ + Dmin − 6.25 ns
+- read setup: 11.34 ns − φ − Dmax
+- read then write at the FPGA pins: 6.37 ns − φ
+- address hold at the SRAM: 10.27 ns − φ
+- address setup at the SRAM: φ − 1.84 ns
+- write then read, data setup at ``E6``: 11.34 ns − Dmax
+
+``scripts/sram_margins.py`` tries every fine step and every tap count and
+takes the pair with the largest smallest margin. That is 23 steps and 127
+taps, where the read hold keeps 0.98 ns and the hand-over 1.05 ns. 127 is the
+largest ``DEL_VALUE``, so a tap shorter than 15 ps cannot be made up with more
+taps. At 120 taps the read hold would keep 0.87 ns. We kept the largest
+smallest margin and accept that the tap count must be chosen again when the
+real tap figure is known.
+
+φ = 23 fine steps is 5.32 ns or 172.5 degrees at 90 MHz. With the PLL 1 VCO
+at 540 MHz and divider 6, one coarse phase step is 60 degrees and one fine
+step 7.5 degrees, so ``CLKOS_CPHASE`` = 7 and ``CLKOS_FPHASE`` = 7 against
+``CLKOP_CPHASE`` = 5. The two values are the ``swb_top`` parameters
+``SRAM_CLK_PHASE`` (23) and ``SRAM_DQ_DELAY`` (127). The script reads them
+from the RTL, fails if ``swb_sram`` and ``swb_sram_io`` default to another tap
+count or if the unit and bus testbenches run another pair, and writes the
+table above.
+
+The write-to-read margins grow with φ, but the data setup at ``E6`` after
+``sram_oe_n`` falls loses ``Dmax``. It keeps 6.90 ns.
+
+Turnaround rule
+~~~~~~~~~~~~~~~
+
+The scheduler presents no read in the cycle after a write, because no clock
+phase can fix such a read. Its address would reach the SRAM at ``S3``, while
+our drivers release the bus only at ``E4``. We hold ``sram_oe_n`` high in
+every cycle in which we drive, so such a read would turn the SRAM on ``tOELZ``
+after ``sram_oe_n`` falls at ``E4``. That edge and our release leave I/O cells
+on the same clock edge, so the two drivers would overlap at the SRAM pins by
+up to the output skew, 0.2 ns with the assumed figures. With the input delay
+its data would also be late. It follows ``sram_oe_n`` and must reach the input
+register by ``E5``, which leaves T − tCO − 2 fl − tOEQ − tSU − D. That is
+1.71 ns − D at nominal figures, and negative with 127 taps. The rule costs one bus cycle for
+each read that would otherwise follow a write directly.
 
 ``swb_sram`` warns of every read presented in the cycle after a write that
 went out, when the simulation is started with the plusarg
-``+sram_turnaround_check``. The unit testbench turns it on and counts each
-warning as an error. The check stays off at the top level until the scheduler
-keeps the rule, and until then the last row of the table is open there. It is
-then turned on by adding the same plusarg to the
-simulator's command line (``vvp -n sim.vvp +sram_turnaround_check``, or the
-same argument to a Verilator binary).
-
-The window for φ is only 0.4 ns wide with the assumed figures. With nominal
-figures (``tCO`` 4.0 ns, ``fl`` 0.6 ns) the read hold margin grows to 1.34 ns,
-while the read-to-write margin stays at 0.46 ns, because ``tCO`` cancels in it.
-If the real figures close the window, the fallback is a second turnaround rule
-in the scheduler (no write in the cycle after a read), which costs bus slots
-as well.
+``+sram_turnaround_check``. The unit testbench, the bus load bench and every
+top-level RTL run set it, and each warning fails the run.
 
 Reset behaviour
 ---------------
@@ -396,20 +450,33 @@ Simulation models
 -----------------
 
 The controller captures read data three cycles after the address register, so
-a simulation model must delay the bus as a board does. With φ = 6.25 ns the
+a simulation model must delay the bus as a board does. With φ = 5.32 ns the
 word of one bus cycle reaches the input registers at ``E4`` only if the output
-delay, the SRAM data hold and the return flight add up to at least
-T − φ = 4.86 ns. A model with zero delays returns the next bus cycle's word.
-The unit testbench delays every FPGA output, the forwarded clocks included, by
-``tCO`` + ``fl`` (4.6 ns) and the SRAM outputs by ``fl`` (0.6 ns), and its
-SRAM model uses the SRAM figures of the table above, ``tOELZ`` included. The
-DQ outputs (data and drive enable) are delayed by the skew ``sk`` on top
-(``SKEW``, 200 ps). A late DQ release is the worst case for a write followed
-by a read, and ``SKEW`` = -200 ps is the worst case for a read followed by a
-write. A model without the skew hides the overlap of a read in the cycle
-after a write, because the SRAM then turns on at the very instant that our
-drivers turn off. A top-level model needs the same delays or others inside
-the margins.
+delay, the SRAM data hold, the return flight and the input delay add up to at
+least T − φ = 5.79 ns. A model with zero delays returns the next bus cycle's
+word.
+
+The input delay is in the RTL. ``swb_sram_io`` instantiates the DELAYG in
+simulation too, and ``rtl/sim/DELAYG.v`` delays its input by ``DEL_VALUE``
+taps of 25 ps, or of the value given with ``+delayg_tap_ps``. The unit
+testbench sets the tap delay itself (``TAP_PS``) and can override the tap
+count (``TAPS``) and the phase (``PHASE_STEPS``). It delays every FPGA
+output, the forwarded clocks included, by ``tCO`` + ``fl`` (4.6 ns nominal)
+and the SRAM outputs by ``fl`` (0.6 ns), and its SRAM model uses the SRAM
+figures of the table above, ``tOELZ`` included. The DQ outputs (data and drive
+enable) are delayed by the skew ``sk`` on top (``SKEW``, 200 ps). A late DQ
+release is the worst case for a write followed by a read, and ``SKEW`` =
+-200 ps is the worst case for a read followed by a write. A model without the
+skew hides the overlap of a read in the cycle after a write, because the SRAM
+then turns on at the very instant that our drivers turn off.
+
+The top-level SRAM pair (``tb/top/swb_tb_sram.sv``) and the bus load bench,
+which uses the same pair, see the FPGA outputs without delay and return the
+SRAM outputs after ``tCO`` + 2 ``fl`` (5.2 ns). The top level takes φ from
+``SRAM_CLK_PHASE`` through the PLL model, and the bus bench sets the same 23
+steps. Both run the DELAYG model at 25 ps, so a word reaches the input
+registers 8.38 ns after it leaves the SRAM pins. The netlist runs compile the
+same models with the gates. The jitter is in no simulation model.
 
 The testbench's traffic generator keeps the turnaround rule. With
 ``READ_AFTER_WRITE`` = 1 it also presents reads in the cycle after a write.
@@ -417,36 +484,85 @@ The testbench's traffic generator keeps the turnaround rule. With
 What was checked
 ----------------
 
+The runs below were made at c386520 or on its working tree, seed 1 unless
+stated.
+
+- ``make sram-margins`` (also ``make sram-margins-doc-check`` and
+  ``tests/test_sram_margins.py``) writes the margin table above and passes
+  with 0.98 ns at the smallest. The test also feeds it a figures table with
+  ``tKQHZ`` at 3.6 ns, where the read-to-write hand-over at the FPGA pins
+  falls to 0.45 ns, and the script must fail on it. It must also fail on a
+  missing, unparsed or unknown figure, on unequal tap defaults and on the old
+  phase of 27 steps (0.12 ns).
 - ``make sram-test`` runs the unit testbench (Icarus) with two pin-level SRAM
   models behind the nominal delays above (``tCO`` 4.0 ns, ``fl`` 0.6 ns,
-  ``sk`` 0.2 ns, φ 6.25 ns) and the turnaround check on. The models check
+  ``sk`` 0.2 ns, 25 ps taps) and the turnaround check on. The models check
   setup and hold of every input, the testbench checks for contention at both
   ends of the bus, and every read is compared with the written word. Seeds 1,
-  2 and 3 pass, and so does seed 1 at ``tCO`` 3.0 ns with 0.5 ns flight, at
-  5.0 ns with 0.7 ns, at 0.7 ns flight with ``SKEW`` -200 ps and at
-  ``SRAM_RD_LATENCY`` 7.
-- The same target runs seed 1 with ``READ_AFTER_WRITE`` = 1 and requires it
-  to fail with exactly one turnaround warning and one contention at the SRAM
-  pins for each read after a write, and no other error. Seed 1 gives 895 of
-  each. With ``SKEW`` = 0 the same run shows the 895 warnings but no
-  contention, which is how the earlier models passed.
-- With φ at 3.0 ns the reads fail. With φ at 9.0 ns the read-to-write
-  turnaround shows contention at both ends. At 0.7 ns flight and ``SKEW``
-  -200 ps, φ = 6.4 ns passes and φ = 6.6 ns shows contention at the FPGA pins,
-  on either side of the 6.51 ns bound. These runs were made by hand on seed 1.
+  2 and 3 pass, and so does seed 1 at ``tCO`` 3.0 ns with 0.5 ns flight and
+  15 ps taps, at 5.0 ns with 0.7 ns and 35 ps taps, at 0.7 ns flight with
+  ``SKEW`` -200 ps and at ``SRAM_RD_LATENCY`` 7.
+- The same target requires these runs to fail, each for its own reason:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Run
+       - Settings
+       - Required
+       - Seen
+     * - reads after writes
+       - ``READ_AFTER_WRITE`` = 1
+       - one warning and one contention at the SRAM pins per such read, no
+         more wrong words than warnings, no other pin error
+       - 884 warnings, 884 contentions, 878 wrong words
+     * - phase too early
+       - 14 steps (3.24 ns), fast corner, 15 ps taps
+       - a read error first, no contention, no SRAM pin error
+       - 3,919 read errors
+     * - no input delay
+       - 0 taps, fast corner
+       - as above
+       - 3,919 read errors
+     * - phase too late
+       - 29 steps (6.71 ns), 0.7 ns flight, ``SKEW`` -200 ps
+       - contention at the FPGA pins and no other error
+       - 515 contentions at the FPGA pins
+     * - delay too late
+       - 127 taps of 60 ps, slow corner
+       - a read error first, no contention, no SRAM pin error
+       - 3,919 read errors
+
+  Before the input delay, reads after writes failed on contention alone. Now
+  their words come through the delayed ``sram_oe_n`` path too late as well.
+  At 28 steps (6.48 ns) the late-phase run passes, on the near side of the
+  6.51 ns bound of the simulation, which has no jitter.
 - ``make sram-io`` places ``swb_sram`` on the SRAM pins of ``flow/swb.lpf`` and
-  finds every pin register in its I/O cell. The fabric paths to and from the
-  I/O cells reach 147.23 MHz against 120 MHz on seed 1 (157 MHz at an
-  earlier commit, 143.25 MHz at 8814f57 with today's tools).
-- The binary of ``make top-smoke`` at 7d27fcb, started by hand on seed 1 with
-  ``+sram_turnaround_check`` added, passes and prints 20 turnaround warnings,
-  because the scheduler does not keep the rule yet. The top-level SRAM models
-  report no contention for them.
-- ``make sram-full`` checks the full-size initialisation and one scrub pass
-  with 4,096 planted single and 1,024 planted double flips. Every single was
-  corrected and written back and every double reported.
-- The margins above are computed by hand from assumed figures. No pad timing
-  was checked by a tool, and the board, the SRAM part and the ECP5 pad figures
-  are not yet chosen.
-- The jitter term is not in the simulation models, and the phase accuracy of
-  CLKOS against CLKOP is not in the budget.
+  finds every pin register in its I/O cell and the DELAYG of every DQ pin in
+  the same I/O logic with ``DEL_VALUE`` 127 and no DELAYG left outside. The
+  fabric paths to and from the I/O cells reach 153.47 MHz against 120 MHz.
+  The check is seen to fail on a wrong tap count and on a loose DELAYG in
+  ``tests/test_sram_iologic.py``.
+- The 16 top-level scenarios of ``make top-ci`` (variant A, Verilator, every
+  run with ``+sram_turnaround_check``) pass on seed 1 at the new phase and
+  delay, with no turnaround warning and no contention. The closest hand-overs
+  at the SRAM pins were 6.12 ns (write to read, φ + tKQLZ − sk) and 2.99 ns
+  (read to write, T − φ − tKQHZ + sk, as the skew of that model delays our
+  drivers).
+- ``make sram-top-plant`` passes. A scheduler without the turnaround rule
+  fails ``traffic`` with 439 contentions at the SRAM pins for 223 reads after
+  a write, and a copy with ``SRAM_CLK_PHASE`` = 38 (8.80 ns) fails it with 228
+  contentions and no turnaround warning. At 36 steps (8.33 ns) the same copy
+  passed, because the top-level models overlap by 20 ps there and count
+  contention from 50 ps. The top-level models check the SRAM pins only, so the
+  read-to-write bound at the FPGA pins is simulated by the unit testbench
+  alone.
+- ``make bus-load`` gives the same bus trace as the commit before
+  (``runs/bus_load.md``), so the delay costs no bus slot.
+- ``make sram-full`` and the netlist smoke run were not run with the new
+  phase and delay. The netlist run takes the gates with the ``swb_top``
+  defaults and the same DELAYG model.
+- The margins rest on assumed figures. No pad or input delay timing was
+  checked by a tool, and the board, the SRAM part and the ECP5 pad and tap
+  figures are not yet chosen. The phase accuracy of CLKOS against CLKOP is
+  not in the budget.

@@ -189,7 +189,10 @@ Every FPGA output reaches the SRAMs through the same delay, tCO + fl, so the
 chips see them undelayed in their own time frame. The DQ drivers, data and
 enable, arrive the output skew sk later. The SRAM outputs then take the whole
 round trip, tCO + 2 fl, back to the FPGA. We use the nominal figures (tCO
-4.0 ns, fl 0.6 ns, sk 0.2 ns), so the return delay is 5.2 ns.
+4.0 ns, fl 0.6 ns, sk 0.2 ns), so the return delay is 5.2 ns. The input
+registers see the word a further ``SRAM_DQ_DELAY`` taps later through the
+DELAYG model of ``rtl/sim`` (25 ps a tap unless ``+delayg_tap_ps`` is given),
+3.18 ns at 127 taps.
 ``+board_tco_ps``, ``+board_flight_ps`` and ``+board_skew_ps`` change them. A
 board with ``+board_tco_ps=0`` gets no skew unless it is given.
 
@@ -214,13 +217,17 @@ makes the two overlap by 0.2 ns. Without the skew they would switch at the
 same instant and no overlap could be seen.
 
 At the end of the run each bench prints the drive windows and hand-overs it
-saw, for example (smoke, seed 1, bench of cd60cba on the RTL of 7c98313)::
+saw, for example (smoke, seed 1, at c386520 with φ = 5.32 ns)::
 
-    SRAM: DQ driven 164 times by the FPGA and 818 times by the SRAMs, 0 contentions, closest hand-over 7.05 ns to the SRAMs and 2.06 ns to the FPGA
+    SRAM: DQ driven 182 times by the FPGA and 910 times by the SRAMs, 0 contentions, closest hand-over 6.12 ns to the SRAMs and 2.99 ns to the FPGA
 
 The write-to-read hand-over is the margin φ + tKQLZ − sk of the SRAM interface
 timing note. The read-to-write one is T − φ − tKQHZ + sk, since the skew here
-delays our drivers.
+delays our drivers. A late SRAM clock therefore shows as contention only once
+it overlaps by 50 ps with the skew in its favour. At 36 fine steps (8.33 ns)
+the overlap is 20 ps and ``traffic`` passed, at 38 steps it failed with 228
+contentions (``make sram-top-plant``). The bound of the note, at the FPGA
+pins, is checked by the unit testbench alone.
 
 Contention is checked at the SRAM pins only. At the FPGA pins the bench shows
 the FPGA drive tCO early, so a check there would report the read-to-write
