@@ -7,6 +7,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[1]
 PINDOC = ROOT / "flow" / "pindoc.py"
 FLOORPLANDOC = ROOT / "flow" / "floorplandoc.py"
+SRAM_MARGINS = ROOT / "scripts" / "sram_margins.py"
 
 
 def run(script, *arguments):
@@ -38,6 +39,13 @@ def test_floorplan_doc_is_current(tmp_path):
     result, out = floorplan_doc(tmp_path)
     assert result.returncode == 0, result.stdout
     assert out.read_text() == (ROOT / "doc" / "floorplan.rst").read_text()
+
+
+def test_sram_margin_table_is_current(tmp_path):
+    out = tmp_path / "sram_timing.rst"
+    result = run(SRAM_MARGINS, "--out", out)
+    assert result.returncode == 0, result.stdout
+    assert out.read_text() == (ROOT / "doc" / "sram_timing.rst").read_text()
 
 
 # EDITED INPUTS

@@ -28,13 +28,6 @@ def test_committed_figures_pass():
     assert "PASS smallest margin" in result.stdout
 
 
-def test_margin_table_is_current(tmp_path):
-    out = tmp_path / "sram_timing.rst"
-    result = margins("--out", out)
-    assert result.returncode == 0, result.stdout
-    assert out.read_text() == NOTE.read_text()
-
-
 # BAD FIGURES
 def test_slow_output_turn_off_fails():
     result = margins("--figures", ROOT / "tests" / "cases" / "sram_figures_slow_off.rst")
@@ -108,3 +101,13 @@ def test_late_phase_fails(tmp_path):
     result = margins("--rtl", rtl)
     assert result.returncode == 1, result.stdout
     assert "FAIL   0.12 ns  read then write, SRAM off before the FPGA drives, at the FPGA pins" in result.stdout
+
+
+def test_changed_figure_changes_table(tmp_path):
+    figures = edited_note(tmp_path, "     - SRAM data hold after clock, min\n     - 1.5\n",
+                          "     - SRAM data hold after clock, min\n     - 1.6\n")
+    out = tmp_path / "sram_timing.rst"
+    result = margins("--figures", figures, "--out", out)
+    assert result.returncode == 0, result.stdout
+    assert out.read_text() != NOTE.read_text()
+    assert "     - 1.08\n" in out.read_text()
