@@ -368,8 +368,8 @@ on the same clock edge, so the two drivers would overlap at the SRAM pins by
 up to the output skew, 0.2 ns with the assumed figures. With the input delay
 its data would also be late. It follows ``sram_oe_n`` and must reach the input
 register by ``E5``, which leaves T − tCO − 2 fl − tOEQ − tSU − D. That is
-1.71 ns − D at nominal figures, and negative with 127 taps. The rule costs one bus cycle for
-each read that would otherwise follow a write directly.
+1.71 ns − D at nominal figures, and negative with 127 taps. The rule costs
+one bus cycle for each read that would otherwise follow a write directly.
 
 ``swb_sram`` warns of every read presented in the cycle after a write that
 went out, when the simulation is started with the plusarg
