@@ -559,9 +559,13 @@ stated.
   alone.
 - ``make bus-load`` gives the same bus trace as the commit before
   (``runs/bus_load.md``), so the delay costs no bus slot.
-- ``make sram-full`` and the netlist smoke run were not run with the new
-  phase and delay. The netlist run takes the gates with the ``swb_top``
-  defaults and the same DELAYG model.
+- ``make netlist-smoke`` (variant A, smoke, seed 1) passes with 18,312
+  checks on gates that hold 72 DELAYG cells of ``DEL_VALUE`` 127, with the
+  same hand-overs (6.12 and 2.99 ns) and no contention. ``make top-icarus``
+  passes the four-state smoke run with the same figures.
+- ``make sram-plant`` ran only plants 0, 1, 2 and 6 (those in ``swb_sram_io``
+  and the turnaround check), and each was caught. ``make sram-full`` was not
+  run with the new phase and delay.
 - The margins rest on assumed figures. No pad or input delay timing was
   checked by a tool, and the board, the SRAM part and the ECP5 pad and tap
   figures are not yet chosen. The phase accuracy of CLKOS against CLKOP is
