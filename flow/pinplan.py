@@ -12,7 +12,7 @@ PACKAGE = "CABGA381"
 # Rows of the left and right banks carry one link in two rows: the A/B pairs
 # (true LVDS outputs) carry D and S out, the C/D pairs of the same rows D and S in.
 LINK_ROWS = [(35, 38), (53, 56), (83, 86), (89, 92)]
-CLOCK_PINS = {"clk_osc": "A4", "spi_sck": "F2"}   # ULC_GPLL0T_IN, PCLKT7_0
+CLOCK_PINS = {"clk_osc": "A4", "clk_osc_link": "H2", "spi_sck": "F2"}   # ULC_GPLL0T_IN, PCLKT6_0, PCLKT7_0
 
 
 def database_path():
@@ -108,6 +108,7 @@ def main():
              "",
              "# CLOCKS",
              'FREQUENCY PORT "clk_osc" 25 MHZ;',
+             'FREQUENCY PORT "clk_osc_link" 25 MHZ;',
              'FREQUENCY PORT "spi_sck" 20 MHZ;',
              ""]
     for link in range(8):

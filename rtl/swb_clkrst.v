@@ -5,6 +5,7 @@ module swb_clkrst #(
   parameter integer SOFT_RESET_CYCLES = 16
 ) (
   input  wire clk_osc,
+  input  wire clk_osc_link,
   input  wire rst_n,
 
   output wire clk_core,
@@ -26,10 +27,10 @@ module swb_clkrst #(
   /* verilator lint_off PINCONNECTEMPTY */
 
   // PLL SITES
-  // Only the upper left PLL has a dedicated input from the clk_osc pin (A4).
-  // PLL 1 takes it, since the SRAM budget has the least margin for jitter.
-  // PLL 2 takes the lower left PLL, the nearest of the others, and its
-  // reference crosses the fabric.
+  // Each PLL takes its reference from a pin on its own dedicated input, the
+  // upper left from clk_osc (A4) and the lower left from clk_osc_link (H2).
+  // The board fans the one oscillator out to both pins, so a PLL 1 lock loss
+  // leaves clk_link running.
 
   // PLL 1: 25 MHz / 5 * 18 = 90 MHz, VCO 540 MHz
   (* BEL = "X1/Y4/EHXPLL_UL" *)
@@ -99,7 +100,7 @@ module swb_clkrst #(
     .CLKOP_CPHASE     (5),
     .CLKOP_FPHASE     (0)
   ) u_pll_link (
-    .CLKI         (clk_osc),
+    .CLKI         (clk_osc_link),
     .CLKFB        (clk_link),
     .PHASESEL1    (1'b0),
     .PHASESEL0    (1'b0),

@@ -10,6 +10,7 @@ module swb_top #(
   parameter RX_SAMPLE       = 1      // 1: D sampled on a fabric copy of D xor S, 0: on the pin
 ) (
   input  wire        clk_osc,
+  input  wire        clk_osc_link,  // same oscillator, PLL 2 reference pin
   input  wire        rst_n,
 
   input  wire [7:0]  link_d_in,
@@ -52,6 +53,7 @@ module swb_top #(
     .SRAM_CLK_PHASE (SRAM_CLK_PHASE)
   ) u_clkrst (
     .clk_osc       (clk_osc),
+    .clk_osc_link  (clk_osc_link),
     .rst_n         (rst_n),
     .clk_core      (clk_core),
     .clk_sram_out  (clk_sram_out),

@@ -6,7 +6,7 @@ import os
 import re
 import sys
 
-CLOCKS = {"clk_osc": 25.0, "spi_sck": 20.0}
+CLOCKS = {"clk_osc": 25.0, "clk_osc_link": 25.0, "spi_sck": 20.0}
 CLOCKS.update({"clk_rx[%d]" % i: 100.0 for i in range(8)})
 LVDS_BANKS = (2, 3, 6, 7)
 

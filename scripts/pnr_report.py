@@ -19,6 +19,7 @@ TARGETS = [
     ("spi_sck", r"spi_sck", 20.0, 27.0, True),
     ("clk_sram_out", r"(.*\.)?clk_sram_out", 90.0, 120.0, False),
     ("clk_osc", r"clk_osc", 25.0, 25.0, False),
+    ("clk_osc_link", r"clk_osc_link", 25.0, 25.0, False),
 ]
 RX_CLOCKS = {"A": 8, "B": 6}
 
