@@ -72,8 +72,9 @@ pnr-seed-%:
 
 # ROUTED CHECKS
 # Every routed seed of a run: endpoint timing grouped by cause, clock
-# crossings, the receive window of every link, the SPI pins and, in variant B,
-# the downlink outputs. A missing dl-timing target fails the seed.
+# crossings, the receive window of every link, the SPI pins, the PLL reference
+# routes and, in variant B, the downlink outputs. A missing dl-timing target
+# fails the seed.
 pnr-checks:
 	status=0; for seed in $(SEEDS); do \
 	  folder=$(BUILD)/pnr_$(VARIANT)_s$$seed; \
@@ -87,6 +88,8 @@ pnr-checks:
 	    > $$folder/window.out 2>&1 || { echo "seed $$seed: receive window FAIL"; status=1; }; \
 	  $(MAKE) --no-print-directory spi-timing ROUTED=$$folder > $$folder/spi.out 2>&1 \
 	    || { echo "seed $$seed: SPI timing FAIL"; status=1; }; \
+	  $(MAKE) --no-print-directory pll-reference ROUTED=$$folder > $$folder/pll.out 2>&1 \
+	    || { echo "seed $$seed: PLL reference FAIL"; status=1; }; \
 	  if [ "$(VARIANT)" = B ]; then \
 	    $(MAKE) --no-print-directory dl-timing ROUTED=$$folder > $$folder/dl.out 2>&1 \
 	      || { echo "seed $$seed: downlink timing FAIL"; status=1; }; \

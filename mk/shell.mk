@@ -1,4 +1,4 @@
-.PHONY: shell-check dl-timing
+.PHONY: shell-check dl-timing pll-reference
 
 # SHELL OF BOTH IMAGES
 # Folders of make pnr, read only. The pin file and floorplan script default to
@@ -21,3 +21,9 @@ shell-check:
 dl-timing:
 	@test -n "$(ROUTED)" || { echo "FAIL dl-timing: give ROUTED"; exit 1; }
 	$(PYTHON) scripts/check_dl_timing.py --routed $(ROUTED)/routed.json --sdf $(ROUTED)/routed.sdf
+
+# PLL REFERENCES
+# A folder of make pnr, read only.
+pll-reference:
+	@test -n "$(ROUTED)" || { echo "FAIL pll-reference: give ROUTED"; exit 1; }
+	$(PYTHON) scripts/check_pll_reference.py --routed $(ROUTED)/routed.json --sdf $(ROUTED)/routed.sdf

@@ -7,6 +7,7 @@ module swb_top #(
   parameter SLOT_STAGES     = 2
 ) (
   input  wire        clk_osc,
+  input  wire        clk_osc_link,
   input  wire        rst_n,
 
   input  wire [7:0]  link_d_in,
@@ -44,6 +45,7 @@ module swb_top #(
 
   swb_top_gates u_gates (
     .clk_osc    (clk_osc),
+    .clk_osc_link (clk_osc_link),
     .rst_n      (rst_n),
     .link_d_in  (link_d_in),
     .link_s_in  (link_s_in),

@@ -24,7 +24,7 @@ module swb_tb_top #(
   swb_top #(
     .VARIANT(VARIANT), .INIT_WORDS(INIT_WORDS), .SCRUB_INTERVAL(SCRUB_INTERVAL)
   ) dut (
-    .clk_osc(clk_osc), .rst_n(rst_n),
+    .clk_osc(clk_osc), .clk_osc_link(clk_osc), .rst_n(rst_n),
     .link_d_in(link_d_in), .link_s_in(link_s_in),
     .link_d_out(link_d_out), .link_s_out(link_s_out),
     .sram_clk(sram_clk), .sram_a(sram_a), .sram_dq(sram_dq), .sram_bw_n(sram_bw_n),

@@ -7,6 +7,7 @@ module swb_top #(
   parameter SCRUB_INTERVAL = 256
 ) (
   input  wire        clk_osc,
+  input  wire        clk_osc_link,
   input  wire        rst_n,
   input  wire [7:0]  link_d_in,
   input  wire [7:0]  link_s_in,

@@ -23,6 +23,7 @@ module tb_clkrst;
 
   swb_clkrst #(.SRAM_CLK_PHASE(12)) u_clkrst (
     .clk_osc       (clk_osc),
+    .clk_osc_link  (clk_osc),
     .rst_n         (rst_n),
     .clk_core      (clk_core),
     .clk_sram_out  (clk_sram_out),

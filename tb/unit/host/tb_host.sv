@@ -32,6 +32,7 @@ module tb_host;
 
   swb_clkrst u_clkrst (
     .clk_osc       (clk_osc),
+    .clk_osc_link  (clk_osc),
     .rst_n         (rst_n),
     .clk_core      (clk_core),
     .clk_sram_out  (clk_sram_out),

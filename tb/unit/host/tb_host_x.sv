@@ -19,6 +19,7 @@ module tb_host_x;
 
   swb_clkrst u_clkrst (
     .clk_osc       (clk_osc),
+    .clk_osc_link  (clk_osc),
     .rst_n         (1'b1),
     .clk_core      (clk_core),
     .clk_sram_out  (clk_sram_out),
