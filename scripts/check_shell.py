@@ -206,10 +206,27 @@ def shell_view(module, label):
         if match:
             receive.setdefault(int(match.group(1)), {})[match.group(2)] = bel_of(cell, name)
 
+    # Each PLL is compared with the port whose pad drives its CLKI
+    port_of_bit = {}
+    for port, info in module["ports"].items():
+        bits = info.get("bits", [])
+        for index, bit in enumerate(bits):
+            port_of_bit[bit] = port if len(bits) == 1 else "%s[%d]" % (port, info.get("offset", 0) + index)
+    reference_of_bit = {}
+    for name, cell in cells.items():
+        if cell["type"] == "TRELLIS_IO":
+            pad_bits = cell["connections"].get("B", [])
+            for bit in cell["connections"].get("O", []):
+                reference_of_bit[bit] = port_of_bit.get(pad_bits[0], name) if pad_bits else name
+
     clocks = {}
     for name, cell in cells.items():
         if cell["type"] in CLOCK_TYPES:
-            parameters = tuple(sorted(cell["parameters"].items())) if cell["type"] == "EHXPLLL" else ()
+            parameters = ()
+            if cell["type"] == "EHXPLLL":
+                reference = cell["connections"].get("CLKI", [None])[0]
+                parameters = tuple(sorted(cell["parameters"].items()))
+                parameters += (("CLKI", reference_of_bit.get(reference, "no pad")),)
             clocks[name] = (cell["type"], bel_of(cell, name), parameters)
 
     rams = {}
@@ -350,7 +367,10 @@ def compare_clocks(report, view_a, view_b):
         status = "same"
         if changed:
             status = "variant" if variant_cell(name) else "DIFF"
-        report.item(status, "clock", name, ", ".join(changed) if changed else "%s at %s" % (a[0], a[1]))
+        text = "%s at %s" % (a[0], a[1])
+        if a[0] == "EHXPLLL":
+            text += " from %s" % dict(a[2]).get("CLKI")
+        report.item(status, "clock", name, ", ".join(changed) if changed else text)
 
 
 def compare_regions(report, regions_a, regions_b):

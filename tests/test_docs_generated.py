@@ -71,7 +71,7 @@ def test_pindoc_fails_on_unknown_bank_voltage(tmp_path):
 def test_pindoc_fails_on_port_without_pin(tmp_path):
     lpf = tmp_path / "swb.lpf"
     text = (ROOT / "flow" / "swb.lpf").read_text()
-    lpf.write_text(text.replace('LOCATE COMP "irq_n" SITE "H2";\n', ""))
+    lpf.write_text(text.replace('LOCATE COMP "irq_n" SITE "G1";\n', ""))
     result, _ = pins_doc(tmp_path, lpf)
     assert result.returncode != 0
     assert "irq_n" in result.stdout

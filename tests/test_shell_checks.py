@@ -51,6 +51,23 @@ def test_moved_pll_fails():
     assert "site X1/Y4/EHXPLL_UL/X2/Y94/EHXPLL_LL" in output
 
 
+def test_same_shell_covers_both_plls_and_their_pins():
+    status, output = run_shell()
+    assert status == 0, output
+    assert "same    pin       clk_osc_link" in output
+    assert "H2 X0/Y47/PIOC LVCMOS25 INPUT" in output
+    assert "same    lpf       LOCATE clk_osc_link" in output
+    assert "EHXPLLL at X1/Y4/EHXPLL_UL from clk_osc" in output
+    assert "EHXPLLL at X2/Y94/EHXPLL_LL from clk_osc_link" in output
+
+
+def test_pll_on_another_reference_fails():
+    status, output = run_shell(routed_b="shell_b_reference.json")
+    assert status == 1, output
+    assert "DIFF    clock     u_clkrst.u_pll_link" in output
+    assert "CLKI clk_osc_link/clk_osc" in output
+
+
 def test_image_routed_under_another_pin_file_fails():
     status, output = run_shell(routed_b="shell_b_pin.json")
     assert status == 1, output
