@@ -10,6 +10,13 @@ CLOCKS = {"clk_osc": 25.0, "clk_osc_link": 25.0, "spi_sck": 20.0}
 CLOCKS.update({"clk_rx[%d]" % i: 100.0 for i in range(8)})
 LVDS_BANKS = (2, 3, 6, 7)
 
+# Pads on a dedicated wire to each PLL's CLKI, from the uphill wires of CLKI
+# in the nextpnr-ecp5 chip database
+PLL_REFERENCES = {
+    "clk_osc": ("upper left", ("A4", "A6", "F2", "G3", "A10", "B11")),
+    "clk_osc_link": ("lower left", ("H2", "G2", "P3")),
+}
+
 
 def top_ports(path):
     text = open(path).read()
@@ -103,6 +110,10 @@ def main():
             if item in used:
                 errors.append("%s and %s share pin %s" % (port, used[item], item))
             used[item] = port
+    for port, (corner, pads) in PLL_REFERENCES.items():
+        if port in locate and locate[port] not in pads:
+            errors.append("%s on %s, not a dedicated reference pad of the %s PLL (%s)" % (
+                port, locate[port], corner, ", ".join(pads)))
     for clock, mhz in CLOCKS.items():
         if freq.get(clock) != mhz:
             errors.append("clock %s constrained to %s MHz, specified %s MHz" % (clock, freq.get(clock), mhz))
