@@ -337,12 +337,15 @@ Transmit clock jitter
 
 D and S leave from ODDRX1F cells on ``clk_link``, so the jitter of PLL 2 moves
 both edges of a bit together and changes only its length at the far end. We
-assume 0.10 ns peak to peak on ``clk_link``, the output clock period jitter at
-100 MHz and above that we take from the sysCLOCK PLL Timing section of the
-ECP5 and ECP5-5G Family Data Sheet. It was not checked against a copy of the
-data sheet. PLL 2 takes its reference over general routing (clock and reset
-plan), which that figure does not cover. The far end sees the jitter within
-the 0.5 ns that the receive window above allows for a transmitter.
+write ``J`` for the output clock period jitter of PLL 2, peak to peak, and
+assume 0.10 ns. It is the figure for outputs of 100 MHz and above that we take
+from the sysCLOCK PLL Timing section of the ECP5 and ECP5-5G Family Data Sheet.
+No copy of the data sheet is kept with the project, and the figure was not
+checked against its current revision. We take it to hold only for a reference
+on the PLL's dedicated input, which PLL 2 has since it moved to its own pin
+H2 (clock and reset plan). ``clk_link`` sits at the edge of that row, and the
+figure below 100 MHz (0.025 UI) would give 0.25 ns. The far end sees the jitter
+within the 0.5 ns that the receive window above allows for a transmitter.
 
 Downlink outputs
 ----------------
@@ -383,10 +386,10 @@ part), the margins at the modulator are:
    * - modulator setup and hold
      - 10 ns, 10 ns
      - assumed
-   * - ``clk_link`` period jitter ``J``, counted for each of the five cycles
-       between the two edges
+   * - PLL 2 output period jitter ``J``, peak to peak, counted for each of the
+       five cycles between the two edges
      - 0.10 ns
-     - assumed, as for the transmit clock above
+     - assumed, see Transmit clock jitter
 
 ``scripts/check_dl_timing.py`` finds the pads of slots 6 and 7, requires both
 to be driven from output DDR registers in their I/O cells, fed from the
@@ -423,7 +426,8 @@ at ad870f1), both downlinks give the same figures:
 
 The SDF gives both the same 0.10 ns from register to pad and no delay on the
 global net, so every margin comes from the assumed figures. The modulator's
-setup and hold would have to exceed about 48 ns to fail.
+setup and hold would have to exceed about 48 ns to fail. With ``J`` at
+0.25 ns every margin would be 0.75 ns smaller.
 
 Link clock reset
 ----------------

@@ -630,9 +630,13 @@ Clocks
      - Frequency
      - Used for
    * - ``clk_osc``
-     - board oscillator on a GPLL input pin
+     - board oscillator on pin A4 (GPLL input)
      - 25 MHz
-     - PLL reference only
+     - PLL 1 reference only
+   * - ``clk_osc_link``
+     - board oscillator on pin H2 (PCLK input)
+     - 25 MHz
+     - PLL 2 reference only
    * - ``clk_core``
      - PLL 1 CLKOP, CLKI_DIV 5, CLKFB_DIV 18, CLKOP_DIV 6, CLKOP_CPHASE 5,
        VCO 540 MHz, PFD 5 MHz
@@ -660,7 +664,9 @@ Clocks
 
 One PLL cannot give both 90 and 100 MHz, because their lowest common VCO
 frequency is 900 MHz, above the ECP5 range of 400 to 800 MHz. Variant A has 12
-clocks beside ``clk_osc``.
+clocks beside ``clk_osc`` and ``clk_osc_link``. Each PLL reference enters on a
+pad with a dedicated wire to its own PLL, so the board must bring the 25 MHz
+oscillator to both pins, through a clock buffer or from a second oscillator.
 
 The phase of ``clk_sram_out`` is set by the ``swb_top`` parameter
 ``SRAM_CLK_PHASE`` in eighths of a VCO period (231 ps). Its value of 27 gives
@@ -1102,8 +1108,9 @@ below were counted from that database.
   the two rows carry D and S out, and the C/D pairs of the same rows carry D and
   S in, so a link has 16 pins.
 - The SRAM bus (106 pins) takes the top banks (60) and then free side pins (46).
-- SPI (``spi_sck`` on a PCLK pin), ``irq_n``, ``clk_osc`` (on a GPLL input) and
-  ``rst_n`` take free side pins.
+- SPI (``spi_sck`` on a PCLK pin), ``irq_n``, ``clk_osc`` and ``clk_osc_link``
+  (each on a pad with a dedicated wire to its PLL) and ``rst_n`` take free side
+  pins.
 - In variant B the output pairs of slots 6 and 7 carry downlink data and the
   forwarded clock, and their input pairs carry the modulator's stop request.
 
@@ -1114,13 +1121,13 @@ Links 0 to 3                  32     left, banks 6 and 7
 Links 4 to 7                  32     right, banks 2 and 3
 SRAM                          106    top (60), sides (46)
 SPI and ``irq_n``             5      sides
-``clk_osc``, ``rst_n``        2      sides
-Used                          177    of 192 outside bank 8
+Clocks and ``rst_n``          3      sides
+Used                          178    of 192 outside bank 8
 ============================= ====== ===========================
 
-The sides have 132 pins, of which the links use 64, leaving 68 for the 53 side
-pins of the SRAM, SPI, clock and reset. The pin file uses 177 pins and leaves
-15 side pins spare.
+The sides have 132 pins, of which the links use 64, leaving 68 for the 54 side
+pins of the SRAM, SPI, clocks and reset. The pin file uses 178 pins and leaves
+14 side pins spare.
 
 Memory map
 ----------

@@ -126,8 +126,8 @@ def main():
                         help="assumed largest difference of the global network's insertion to the two cells, "
                              "which nextpnr reports as zero")
     parser.add_argument("--jitter-ns", type=float, default=0.1,
-                        help="assumed peak-to-peak period jitter of clk_link, counted once per cycle between "
-                             "the two edges")
+                        help="assumed PLL 2 output period jitter J of clk_link, peak to peak, counted once per "
+                             "cycle between the two edges")
     parser.add_argument("--downlinks", type=int, default=2, help="number of downlinks expected")
     args = parser.parse_args()
 
@@ -205,7 +205,7 @@ def main():
                                                  clock_path[0], clock_path[1], setup, hold, " FAIL" if bad else ""))
     print("reported: clock net to each output register and register to pad of %s" % args.sdf)
     print("assumed:  modulator setup %.1f and hold %.1f ns, board skew %.1f ns, output skew %.1f ns, "
-          "clock tree skew %.1f ns, clk_link jitter %.2f ns per cycle, half periods %d and %d cycles of %.1f ns" % (
+          "clock tree skew %.1f ns, PLL 2 output jitter J %.2f ns per cycle, half periods %d and %d cycles of %.1f ns" % (
               args.modulator_setup_ns, args.modulator_hold_ns, args.board_skew_ns, args.output_skew_ns,
               args.clock_tree_skew_ns, args.jitter_ns, args.low_cycles, args.high_cycles, args.link_period_ns))
     status = "FAIL" if failures else "PASS"
