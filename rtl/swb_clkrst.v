@@ -27,10 +27,10 @@ module swb_clkrst #(
   /* verilator lint_off PINCONNECTEMPTY */
 
   // PLL SITES
-  // Each PLL takes its reference from a pin on its own dedicated input, the
+  // Each PLL takes its reference on a dedicated wire from its own pin, the
   // upper left from clk_osc (A4) and the lower left from clk_osc_link (H2).
-  // The board fans the one oscillator out to both pins, so a PLL 1 lock loss
-  // leaves clk_link running.
+  // PLL 2 is not cascaded from PLL 1, so a PLL 1 lock loss leaves clk_link
+  // running.
 
   // PLL 1: 25 MHz / 5 * 18 = 90 MHz, VCO 540 MHz
   (* BEL = "X1/Y4/EHXPLL_UL" *)

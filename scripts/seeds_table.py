@@ -225,6 +225,20 @@ def bar_spi(record, variant, seed):
     return met, "%s ns" % ", ".join(figures)
 
 
+def bar_pll_reference(record, variant, seed):
+    out = os.path.join("out", "pnr_%s_s%s" % (variant, seed), "pll.out")
+    text = record.text(out)
+    summary = record.find(r"^(PASS|FAIL) check_pll_reference: (\d+) PLLs, (\d+) off the dedicated wire$", out)
+    rows = re.findall(r"^(\S+) at (\S+): .*, ([\d.]+) to ([\d.]+) ns, (dedicated|.* FAIL)$", text, re.M)
+    if not rows or len(rows) != int(summary.group(2)):
+        raise Missing("%d PLL lines in %s, summary gives %s" % (len(rows), out, summary.group(2)))
+    met = summary.group(1) == "PASS" and summary.group(3) == "0" \
+        and all(row[4] == "dedicated" for row in rows) \
+        and not check_failed(record, variant, seed, "PLL reference")
+    return met, ", ".join("%s %s %s ns" % (name.split(".")[-1], "dedicated" if kind == "dedicated" else "general",
+                                            high) for name, _, _, high, kind in rows)
+
+
 def bar_downlink_pins(record, variant, seed):
     out = os.path.join("out", "pnr_%s_s%s" % (variant, seed), "dl.out")
     text = record.text(out)
@@ -570,6 +584,7 @@ def bars(work, variants, seed_list):
         add("seed %s crossings" % seed, each(bar_crossings, seed))
         add("seed %s receive windows" % seed, each(bar_window, seed))
         add("seed %s SPI pins" % seed, each(bar_spi, seed))
+        add("seed %s PLL references (pll-reference)" % seed, each(bar_pll_reference, seed))
         add("seed %s downlink pins (dl-timing)" % seed, each(bar_downlink_pins, seed, only="B"))
         add("seed %s bitstream (ecppack)" % seed, each(bar_bitstream, seed))
     other = {}

@@ -45,6 +45,8 @@ def test_every_bar_met(record):
     assert rows["seed 1 clocks, MHz (clk_core 90, clk_link 100, clk_rx 100, spi_sck 20)"] == [
         "pass: clk_core 105.74, clk_link 115.66, clk_rx 160.00, spi_sck 97.98"] * 2
     assert rows["seed 1 downlink pins (dl-timing)"][0] == "-"
+    assert rows["seed 1 PLL references (pll-reference)"] == [
+        "pass: u_pll_core dedicated 0.25 ns, u_pll_link dedicated 0.25 ns"] * 2
     assert rows["seed 2 receive windows"][1].startswith("pass: 6 links, worst margin 0.30 ns (link 3, hand-over hold)")
     assert rows["full load: first reply character"][0] == \
         "pass: 6.07 us against <= 40 (load_drop-s1-verilator, link 0)"
@@ -81,6 +83,11 @@ FAULTS = [
     ("seed 1 receive windows", 1, lambda work: edit(work / "out/pnr_B_s1/window.out", "PASS check_rx_window: 6 links",
                                                     "PASS check_rx_window: 8 links")),
     ("seed 1 SPI pins", 0, lambda work: edit(work / "out/pnr_A_s1/spi.out", "MOSI at the bridge", "MOSI")),
+    ("seed 2 PLL references", 1, lambda work: edit(
+        work / "out/pnr_B_s2/pll.out", "0.25 to 0.25 ns, dedicated\nPASS check_pll_reference: 2 PLLs, 0 off",
+        "3.72 to 4.21 ns, 20 wires of general routing (first X0/Y11/JDIA) FAIL\n"
+        "FAIL check_pll_reference: 2 PLLs, 1 off")),
+    ("seed 1 PLL references", 0, lambda work: (work / "out/pnr_A_s1/pll.out").unlink()),
     ("seed 1 downlink pins", 1, lambda work: edit(work / "out/pnr_B_s1/dl.out", "downlink 1 (slot 7)", "downlink 1")),
     ("seed 2 downlink pins", 1, lambda work: (work / "out/pnr_B_s2/dl.out").write_text(
         "make: *** No rule to make target 'dl-timing'.  Stop.\n")),
