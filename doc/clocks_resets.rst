@@ -1,7 +1,8 @@
 Clock and reset plan
 ====================
 
-The bridge runs from one 25 MHz oscillator on the board. PLL 1 makes the 90 MHz
+The bridge runs from one 25 MHz oscillator on the board, which reaches each
+PLL on its own pin. PLL 1 makes the 90 MHz
 core clock and a delayed copy of it for the SRAM clock pins, PLL 2 makes the
 100 MHz link clock, each link receiver runs on a clock recovered from its own D
 and S lines, and the host supplies the SPI clock. The dividers, frequencies and
@@ -21,7 +22,11 @@ Clocks
      - Constraint
    * - ``clk_osc``
      - pin A4 (bank 7, ULC_GPLL0T_IN), LVCMOS25
-     - none, it feeds CLKI of both PLLs (below)
+     - none, it feeds CLKI of PLL 1 (below)
+     - ``FREQUENCY PORT`` 25 MHz
+   * - ``clk_osc_link``
+     - pin H2 (bank 6, PCLKT6_0), LVCMOS25
+     - none, it feeds CLKI of PLL 2 (below)
      - ``FREQUENCY PORT`` 25 MHz
    * - ``clk_core``
      - PLL 1 (``u_clkrst.u_pll_core``) CLKOP
@@ -72,10 +77,11 @@ PLL sites
 ~~~~~~~~~
 
 The LFE5U-85F has one PLL in each corner. Each PLL's reference selector takes
-a few pads over dedicated wires and everything else through a CIB input that
-general routing or the primary clock network feeds. The uphill wires of each
-PLL's CLKI in the nextpnr-ecp5 chip database, matched to pins through the
-Trellis I/O database, give these pads:
+a few pads over dedicated wires and everything else through two CIB inputs
+(``JCLK0``, ``JCLK1``). Each CIB input takes the 16 primary clock branches of
+the PLL's tile (``G_HPBX0000`` to ``G_HPBX1500``) and eight general routing
+wires. The uphill wires of each PLL's CLKI in the nextpnr-ecp5 chip database,
+matched to pins through the Trellis I/O database, give these pads:
 
 .. list-table::
    :header-rows: 1
@@ -96,32 +102,90 @@ Trellis I/O database, give these pads:
      - ``X124/Y94/EHXPLL_LR``
      - L19, L20, U16
 
-``clk_osc`` enters at A4 (ULC_GPLL0T_IN), so only the upper left PLL can take
-it without general routing, and the two PLLs cannot both have a dedicated
-reference from one pin. PLL 1 is placed there by a ``BEL`` attribute in
-``swb_clkrst``, because the SRAM interface has the least margin for jitter.
-PLL 2 is placed in the lower left corner, the nearest of the others, and its
-reference runs from the pad down the left column over general routing. The
-other corners would be reached the same way over a longer route.
+PLL 1 is placed in the upper left corner by a ``BEL`` attribute in
+``swb_clkrst`` and takes ``clk_osc`` from A4. PLL 2 is placed in the lower left
+corner the same way and takes ``clk_osc_link`` from H2 (PCLKT6_0, bank 6 at
+2.5 V). Both references therefore run on dedicated wires. The board brings the
+25 MHz oscillator to both pins, either through a clock buffer or from a second
+25 MHz oscillator at H2. ``clk_core`` and ``clk_link`` meet only in the
+synchronized crossings of the specification, so the two references need not
+be in phase.
+
+Of the lower left pads, P3 carries ``link_s_in[3]`` and G2 and H2 carried
+``spi_mosi`` and ``irq_n``. Taking H2 moves only ``irq_n``, to the spare pin G1
+in the same bank. G2 would have moved three host pins. No SRAM or link pin
+moved, and the floorplan note is unchanged.
+
+We weighed two ways to give PLL 2 a dedicated reference:
+
+- A cascade from PLL 1. The primary clock branches reach the CIB inputs of the
+  lower left PLL directly, so ``clk_core`` could feed PLL 2 from its DCC
+  without general routing. PLL 2 would then divide 90 MHz by 9 and multiply by
+  10. The output jitter of PLL 1 would be added to the input of PLL 2, and
+  ``clk_link`` would follow the lock of PLL 1. A PLL 1 lock loss would then also
+  reset the links, but the specification's resets give a lock loss of PLL 1
+  the core reset only.
+- A second pin on the dedicated wire of PLL 2. The two domains stay
+  independent and no jitter is cascaded. It costs one spare side pin and a
+  clock buffer or oscillator on the board.
+
+We chose the second pin. The cascade was not built or routed.
 
 Before commit 86de54e no PLL was constrained, and nextpnr put PLL 2 in the
-upper left and PLL 1 in the lower left on every run we kept. In release 1.1
-(7daaf6c, seeds 1 to 4) the route from pin A4 to PLL 1 measured 3.73 to
-4.39 ns in the SDF, against 0.25 ns to PLL 2 on its dedicated input.
+upper left and PLL 1 in the lower left on every run we kept. From 86de54e
+until ``clk_osc_link`` was added, PLL 1 had A4 to itself and the reference of
+PLL 2 left the pad through a CIB input, ran down column 1 over fourteen
+six-tile wires and entered the lower left PLL through ``JCLK0``.
 
-On ``make pnr`` (variant A, seed 1) at 86de54e the reference of PLL 1 takes
-the pad's dedicated wire (0.25 ns in the SDF). That of PLL 2 leaves the pad
-through a CIB input, runs down column 1 over fourteen six-tile wires and
-enters the lower left PLL through its CIB clock input, 3.72 to 4.21 ns.
-nextpnr 0.11.1 prints no warning for a PLL reference on general routing, so
-the route was read from the routed JSON and the SDF. ``clk_core`` reached
-105.49 MHz and ``clk_link`` 125.41 MHz with no hold violation, against
-105.74 and 120.02 MHz on seed 1 of release 1.1, and the crossing, receive
-window and SPI checks passed.
+``make pll-reference ROUTED=<folder>`` follows the route of each PLL's CLKI
+net in the routed JSON back to its source. It fails unless the route starts at
+the pad's own ``JPADDI`` wire and every other wire lies in the reference
+selector of the PLL's tile, and it prints the SDF delay into CLKI. It runs for
+every seed in ``make pnr-checks``. ``tests/test_pll_reference.py`` sees it
+fail on the one-pin route of 86de54e, taken from a small design routed by
+nextpnr, and on a missing delay, a route that stops short of CLKI and a
+missing PLL. ``make constraints-check`` fails if either reference port leaves
+the pads of its own PLL in the table above.
 
-General routing adds jitter at the PLL's input that no figure here covers.
-We take the output jitter of the timing notes to hold only for a reference on
-the dedicated input, so for PLL 2 it is an estimate.
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - PLL 1 reference
+     - PLL 2 reference
+     - ``clk_core`` (MHz)
+     - ``clk_link`` (MHz)
+   * - release 1.1 (7daaf6c), seeds 1 to 4, PLLs swapped
+     - general routing, 3.73 to 4.39 ns
+     - dedicated, 0.25 ns
+     - 105.74 (seed 1)
+     - 120.02 (seed 1)
+   * - 86de54e, variant A, seed 1
+     - dedicated, 0.25 ns
+     - general routing, 3.72 to 4.21 ns
+     - 105.49
+     - 125.41
+   * - 49debda, variant A, seed 1
+     - dedicated, 0.25 ns
+     - dedicated, 0.25 ns
+     - 102.50
+     - 110.98
+   * - 49debda, variant B, seed 1
+     - dedicated, 0.25 ns
+     - dedicated, 0.25 ns
+     - 96.37
+     - 105.52
+
+The runs of 49debda are ``make pnr`` with ``make pnr-checks`` and ``make
+shell-check`` at this commit. In both images the reference of PLL 2 leaves
+H2 on ``JPADDIC_PIO`` and enters the lower left PLL on ``JREFCLK1_1``, with no
+hold violation. The crossing, receive window, SPI and, in B, downlink checks
+passed, and the shell comparison found none of 510 items differing. The DCCs
+of the table below did not move. The delays are the SDF interconnect from the
+pad into CLKI. nextpnr 0.11.1
+prints no warning for a PLL reference on general routing, which is why the
+check reads the route itself. The output jitter figures of the timing notes
+are assumed for a reference on the dedicated input, which both PLLs now have.
 
 nextpnr chooses the DCCs of the four PLL and SPI clocks when it promotes
 them to the global network, and its choice changed with the netlist. In

@@ -429,6 +429,10 @@ global net, so every margin comes from the assumed figures. The modulator's
 setup and hold would have to exceed about 48 ns to fail. With ``J`` at
 0.25 ns every margin would be 0.75 ns smaller.
 
+With PLL 2 on its own reference pin (variant B, ``make pnr`` seed 1 at 49debda,
+``make dl-timing`` at this commit) both downlinks again gave 0.10 ns from
+register to pad and 38.50 ns of setup and hold margin.
+
 Link clock reset
 ----------------
 
