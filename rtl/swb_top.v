@@ -10,7 +10,7 @@ module swb_top #(
   parameter RX_SAMPLE       = 1      // 1: D sampled on a fabric copy of D xor S, 0: on the pin
 ) (
   input  wire        clk_osc,
-  input  wire        clk_osc_link,  // same oscillator, PLL 2 reference pin
+  input  wire        clk_osc_link,  // 25 MHz, PLL 2 reference
   input  wire        rst_n,
 
   input  wire [7:0]  link_d_in,
