@@ -539,10 +539,3 @@ the following limits.
 - A remote that reads a buffer and releases it by writing elsewhere must
   wait for the read reply before the release, because a write can pass an
   earlier read of another address (specification, Ordering rules).
-
-Sequences not yet run
----------------------
-
-``downlink-held`` and ``remap-log-lost`` describe register behaviour that
-the RTL of this commit does not have. The scenarios skip them until their
-definitions list them under ``enable``, so they were not run.

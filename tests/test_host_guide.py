@@ -23,7 +23,7 @@ def test_every_sequence_runs_in_a_scenario():
     for name in ("guide", "guide_b"):
         used |= set(scenario.build(name, 1).sequences)
     listed = set(guide.read_sequences())
-    assert listed - used == set(guide.PENDING)
+    assert listed == used
     assert used <= listed
 
 
@@ -45,22 +45,6 @@ def test_sequences_reach_the_scripts_as_written():
         start = next((i for i in range(len(frames)) if frames[i:i + len(records)] == records),
                      None)
         assert start is not None, f"sequence {name} is not in spi.stim as written"
-
-
-def test_pending_sequences_run_when_enabled(monkeypatch):
-    definition = scenario.load_scenario("guide_b")
-    definition["short"]["enable"] = list(guide.PENDING)
-    monkeypatch.setattr(scenario, "load_scenario", lambda name: definition)
-    run = scenario.build("guide_b", 1)
-    assert set(guide.PENDING) <= set(run.sequences)
-
-
-def test_unknown_pending_name_fails(monkeypatch):
-    definition = scenario.load_scenario("guide")
-    definition["short"]["enable"] = ["link-release"]
-    monkeypatch.setattr(scenario, "load_scenario", lambda name: definition)
-    with pytest.raises(ValueError, match="link-release"):
-        scenario.build("guide", 1)
 
 
 def test_bad_line_fails_with_its_place(tmp_path, monkeypatch):

@@ -10,10 +10,6 @@ from .scenario import random_bytes, wait_for_setup
 GUIDE = Path(__file__).resolve().parents[2] / "doc" / "host_guide.rst"
 HEADING = re.compile(r"^Sequence ``([a-z0-9-]+)``::\s*$")
 
-# Sequences of register changes that are not yet in the RTL. A scenario runs
-# one only when its definition lists it under "enable".
-PENDING = ("downlink-held", "remap-log-lost")
-
 # Values that the guide's examples use. The guide must agree with them,
 # because the links write the memory that its sequences read.
 PORT_LINK = 2
@@ -68,19 +64,13 @@ def read_sequences(path=None):
 
 
 class Guide:
-    def __init__(self, enabled):
+    def __init__(self):
         self.sequences = read_sequences()
-        unknown = set(enabled) - set(PENDING)
-        if unknown:
-            raise ValueError(f"enable names no pending sequence: {sorted(unknown)}")
-        self.enabled = set(enabled)
         self.used = []
 
     def __call__(self, *names):
         records = []
         for name in names:
-            if name in PENDING and name not in self.enabled:
-                continue
             if name not in self.sequences:
                 raise ValueError(f"{guide_path().name} has no sequence {name}")
             self.used.append(name)
@@ -95,7 +85,7 @@ def payloads(rng, sizes):
 # BUILDER
 
 def build_guide(run, rng, size):
-    guide = Guide(size.get("enable", ()))
+    guide = Guide()
     variant_b = run.variant == "B"
     links = run.links[:6] if variant_b else run.links
 
