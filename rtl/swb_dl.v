@@ -33,6 +33,8 @@ module swb_dl #(
   output wire        evt_done,
   output wire        evt_early,
   output wire        evt_error,
+  output wire        evt_buffer_corrected,      // read buffer upsets, one a word
+  output wire        evt_buffer_uncorrectable,
 
   // line
   input  wire        clk_link,
@@ -60,10 +62,6 @@ module swb_dl #(
   wire [1:0]  line_cause;
   wire        line_frame;
   wire        line_down;
-  // Read buffer upsets. The host does not count them (see the specification).
-  wire        buffer_corrected;
-  wire        buffer_uncorrectable;
-
   swb_dl_dma #(.SKID_DEPTH(SKID_DEPTH)) u_dma (
     .clk          (clk),
     .rst          (rst),
@@ -90,8 +88,8 @@ module swb_dl #(
     .evt_done     (evt_done),
     .evt_early    (evt_early),
     .evt_error    (evt_error),
-    .buffer_corrected     (buffer_corrected),
-    .buffer_uncorrectable (buffer_uncorrectable),
+    .buffer_corrected     (evt_buffer_corrected),
+    .buffer_uncorrectable (evt_buffer_uncorrectable),
     .fifo_write   (fifo_write),
     .fifo_char    (fifo_char),
     .fifo_full    (fifo_full),
@@ -174,7 +172,6 @@ module swb_dl #(
     .tx_s         (tx_s)
   );
 
-  wire unused_dl = &{1'b0, fifo_wr_gray, fifo_empty, line_syndrome, line_corrected,
-                     buffer_corrected, buffer_uncorrectable};
+  wire unused_dl = &{1'b0, fifo_wr_gray, fifo_empty, line_syndrome, line_corrected};
 
 endmodule

@@ -34,7 +34,7 @@ module swb_dl_dma #(
   output reg         evt_early,
   output reg         evt_error,
 
-  // read buffer upsets, one pulse a word (not counted by the host)
+  // read buffer upsets, one pulse a word
   output reg         buffer_corrected,
   output reg         buffer_uncorrectable,
 

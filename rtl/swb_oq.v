@@ -60,8 +60,8 @@ module swb_oq #(
   input  wire        rf_ack,
 
   // BUFFER ERRORS
-  output reg         buffer_corrected,
-  output reg         buffer_uncorrectable
+  output reg  [1:0]  buffer_corrected,       // read buffer, write data and mask words
+  output reg  [1:0]  buffer_uncorrectable
 );
 
   // An rr_err word is stored with its check bits XORed with RR_ERR_MARK. The
@@ -206,7 +206,7 @@ module swb_oq #(
   reg [63:0] ws_data;
   reg [7:0]  ws_mask;
   reg        ws_bad;
-  reg        ws_fixed;
+  reg        ws_data_fixed, ws_data_bad;
 
   // The SEC-DED decode takes two stages to meet timing. The syndrome is
   // registered first, and a decoder fed with zero data then turns it into the
@@ -243,6 +243,7 @@ module swb_oq #(
 
   wire ws_send = (ws_state == WS_PUSH) && !ws_bad && (ws_mask != 8'd0);
   wire ws_last = (ws_state == WS_PUSH) && (ws_left == 7'd1);
+  wire ws_push_now = (ws_state == WS_PUSH);
 
   // READ STREAM
   localparam RS_IDLE = 1'b0, RS_ISSUE = 1'b1;
@@ -581,8 +582,9 @@ module swb_oq #(
       WS_CORRECT: begin
         ws_data  <= ws_raw[63:0] ^ ws_flip;
         ws_mask  <= ws_mask_fixed;
-        ws_bad   <= ws_data_unc | ws_mask_bad;
-        ws_fixed <= ws_data_corr | ws_mask_corr;
+        ws_bad        <= ws_data_unc | ws_mask_bad;
+        ws_data_fixed <= ws_data_corr;
+        ws_data_bad   <= ws_data_unc;
       end
       default: begin
         ws_addr <= ws_addr + 20'd1;
@@ -705,8 +707,8 @@ module swb_oq #(
       pop_stage2           <= 1'b0;
       pop_stage3           <= 1'b0;
       rb_valid             <= 1'b0;
-      buffer_corrected     <= 1'b0;
-      buffer_uncorrectable <= 1'b0;
+      buffer_corrected     <= 2'd0;
+      buffer_uncorrectable <= 2'd0;
     end else begin
       rr_hold_valid <= rr_valid;
 
@@ -715,10 +717,14 @@ module swb_oq #(
       pop_stage3 <= pop_stage2 && (abort_state != ABORT_CLEAR);
       rb_valid   <= pop_stage3 && (abort_state != ABORT_CLEAR);
 
-      buffer_corrected     <= (pop_stage3 && rb_corr) ||
-                              (ws_state == WS_PUSH && ws_fixed);
-      buffer_uncorrectable <= (pop_stage3 && rb_unc && rb_syndrome != RR_ERR_MARK) ||
-                              (ws_state == WS_PUSH && ws_bad);
+      // The data and mask words of a write entry carry codes of their own,
+      // so each upset of either counts one.
+      buffer_corrected     <= {1'b0, pop_stage3 && rb_corr} +
+                              {1'b0, ws_push_now && ws_data_fixed} +
+                              {1'b0, ws_push_now && ws_mask_corr};
+      buffer_uncorrectable <= {1'b0, pop_stage3 && rb_unc && rb_syndrome != RR_ERR_MARK} +
+                              {1'b0, ws_push_now && ws_data_bad} +
+                              {1'b0, ws_push_now && ws_mask_bad};
     end
   end
 

@@ -48,8 +48,8 @@ module swb_slot #(
   output wire        evt_crc_error,
   output wire        evt_length_error,
   output wire        evt_drop,
-  output wire        evt_buffer_corrected,
-  output wire        evt_buffer_uncorrectable
+  output wire [2:0]  evt_buffer_corrected,      // upsets found this cycle
+  output wire [2:0]  evt_buffer_uncorrectable
 );
 
   // UNIT RESET COPIES
@@ -124,7 +124,7 @@ module swb_slot #(
   wire [8:0]  write_query;
   wire        write_done, write_failed;
   wire        reply_corrected, reply_uncorrectable;
-  wire        queue_corrected, queue_uncorrectable;
+  wire [1:0]  queue_corrected, queue_uncorrectable;
   wire [10:0] rb_count;
   wire        rb_pop, rb_valid, rb_error;
   wire [63:0] rb_data;
@@ -225,7 +225,8 @@ module swb_slot #(
     .buffer_uncorrectable (queue_uncorrectable)
   );
 
-  assign evt_buffer_corrected     = queue_corrected | reply_corrected;
-  assign evt_buffer_uncorrectable = queue_uncorrectable | reply_uncorrectable;
+  // BUFFER UPSET COUNTS
+  assign evt_buffer_corrected     = {1'b0, queue_corrected} + {2'd0, reply_corrected};
+  assign evt_buffer_uncorrectable = {1'b0, queue_uncorrectable} + {2'd0, reply_uncorrectable};
 
 endmodule

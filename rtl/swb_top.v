@@ -194,10 +194,10 @@ module swb_top #(
   wire [7:0]  evt_crc_error;
   wire [7:0]  evt_length_error;
   wire [7:0]  evt_drop;
-  wire [7:0]  evt_buffer_corrected;       // to the host, two stages after the slot
-  wire [7:0]  evt_buffer_uncorrectable;
-  wire [7:0]  slot_buffer_corrected;
-  wire [7:0]  slot_buffer_uncorrectable;
+  wire [23:0] evt_buffer_corrected;       // to the host, two stages after the slot
+  wire [23:0] evt_buffer_uncorrectable;
+  wire [23:0] slot_buffer_corrected;      // upsets a cycle, three bits a slot
+  wire [23:0] slot_buffer_uncorrectable;
   wire [15:0] fix_dropped;
 
   // SLOT INTERFACE AT THE SLOTS
@@ -285,6 +285,9 @@ module swb_top #(
 
       if (VARIANT == "B" && s >= 6) begin : g_downlink
         // DOWNLINK
+        wire dl_buffer_corrected;
+        wire dl_buffer_uncorrectable;
+
         swb_dl_io u_dl_io (
           .clk_link  (clk_link),
           .rst_link  (rst_link_io),
@@ -321,6 +324,8 @@ module swb_top #(
           .evt_done      (dl_evt_done[s-6]),
           .evt_early     (dl_evt_early[s-6]),
           .evt_error     (dl_evt_error[s-6]),
+          .evt_buffer_corrected     (dl_buffer_corrected),
+          .evt_buffer_uncorrectable (dl_buffer_uncorrectable),
           .clk_link      (clk_link),
           .rst_link      (rst_link),
           .tx_d          (tx_d),
@@ -345,8 +350,8 @@ module swb_top #(
         assign evt_crc_error[s]       = 1'b0;
         assign evt_length_error[s]    = 1'b0;
         assign evt_drop[s]            = 1'b0;
-        assign slot_buffer_corrected[s]     = 1'b0;
-        assign slot_buffer_uncorrectable[s] = 1'b0;
+        assign slot_buffer_corrected[3*s +: 3]     = {2'd0, dl_buffer_corrected};
+        assign slot_buffer_uncorrectable[3*s +: 3] = {2'd0, dl_buffer_uncorrectable};
       end else begin : g_link
         // SLOT SETTINGS
         // The host's settings are registered beside each slot, so the
@@ -446,19 +451,19 @@ module swb_top #(
           .evt_crc_error      (evt_crc_error[s]),
           .evt_length_error   (evt_length_error[s]),
           .evt_drop           (evt_drop[s]),
-          .evt_buffer_corrected     (slot_buffer_corrected[s]),
-          .evt_buffer_uncorrectable (slot_buffer_uncorrectable[s])
+          .evt_buffer_corrected     (slot_buffer_corrected[3*s +: 3]),
+          .evt_buffer_uncorrectable (slot_buffer_uncorrectable[3*s +: 3])
         );
       end
 
       // The buffer events come from the decoders' syndrome logic, and the
       // host's counter sits in the core region, so they cross the device
       // through register stages like the slot interface.
-      swb_pipe #(.WIDTH(2), .STAGES(SLOT_STAGES)) u_buffer_events (
+      swb_pipe #(.WIDTH(6), .STAGES(SLOT_STAGES)) u_buffer_events (
         .clk (clk_core),
         .rst (rst_pipe),
-        .in  ({slot_buffer_corrected[s], slot_buffer_uncorrectable[s]}),
-        .out ({evt_buffer_corrected[s], evt_buffer_uncorrectable[s]})
+        .in  ({slot_buffer_corrected[3*s +: 3], slot_buffer_uncorrectable[3*s +: 3]}),
+        .out ({evt_buffer_corrected[3*s +: 3], evt_buffer_uncorrectable[3*s +: 3]})
       );
 
 

@@ -70,6 +70,7 @@ module tb_dl;
   wire         busy, done, early, error, format_error, refused;
   wire  [31:0] frames;
   wire         evt_done, evt_early, evt_error;
+  wire         evt_buffer_corrected, evt_buffer_uncorrectable;
   wire  [1:0]  tx_d, tx_s;
 
   swb_dl dut (
@@ -82,6 +83,7 @@ module tb_dl;
     .busy (busy), .done (done), .early (early), .error (error),
     .format_error (format_error), .refused (refused), .frames (frames),
     .evt_done (evt_done), .evt_early (evt_early), .evt_error (evt_error),
+    .evt_buffer_corrected (evt_buffer_corrected), .evt_buffer_uncorrectable (evt_buffer_uncorrectable),
     .clk_link (clk_link), .rst_link (rst_link),
     .tx_d (tx_d), .tx_s (tx_s), .stop_in (stop_in)
   );
@@ -1035,8 +1037,8 @@ module tb_dl;
   end
 
   always @(posedge clk) begin
-    if (!rst && dut.u_dma.buffer_corrected)     pulses_corrected++;
-    if (!rst && dut.u_dma.buffer_uncorrectable) pulses_uncorrectable++;
+    if (!rst && evt_buffer_corrected)     pulses_corrected++;
+    if (!rst && evt_buffer_uncorrectable) pulses_uncorrectable++;
   end
 
   // One upset in a clean word is corrected: the block goes out unchanged.

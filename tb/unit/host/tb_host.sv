@@ -83,6 +83,11 @@ module tb_host;
   reg  [7:0]  evt_crc_error = 8'd0;
   reg  [7:0]  evt_length_error = 8'd0;
   reg  [7:0]  evt_drop = 8'd0;
+  reg  [23:0] evt_buffer_corrected;
+  reg  [23:0] evt_buffer_uncorrectable;
+
+  // set after time zero, so the host's summing block sees a change
+  initial #1 {evt_buffer_corrected, evt_buffer_uncorrectable} = 48'd0;
   reg         evt_valid = 1'b0;
   reg  [19:0] evt_addr = 20'd0;
   reg  [1:0]  evt_status = 2'd0;
@@ -147,8 +152,8 @@ module tb_host;
     .evt_crc_error      (evt_crc_error),
     .evt_length_error   (evt_length_error),
     .evt_drop           (evt_drop),
-    .evt_buffer_corrected     (8'd0),
-    .evt_buffer_uncorrectable (8'd0),
+    .evt_buffer_corrected     (evt_buffer_corrected),
+    .evt_buffer_uncorrectable (evt_buffer_uncorrectable),
     .fix_dropped        (16'd0),
     .dl_start           (),
     .dl_stop            (),
@@ -683,6 +688,45 @@ module tb_host;
     end
   endtask
 
+  // BUFFER UPSET COUNTS
+  task automatic test_buffer_counts;
+    begin
+      $display("-- buffer upset counts");
+      expect_reg(16'h0014, 32'd0);
+      expect_reg(16'h0015, 32'd0);
+
+      // every slot at once with different counts, then two at the maximum
+      @(negedge clk_core);
+      evt_buffer_corrected     = {3'd4, 3'd3, 3'd2, 3'd1, 3'd0, 3'd1, 3'd2, 3'd3};
+      evt_buffer_uncorrectable = {3'd0, 3'd0, 3'd1, 3'd0, 3'd2, 3'd0, 3'd0, 3'd1};
+      @(negedge clk_core);
+      evt_buffer_corrected     = 24'd0;
+      evt_buffer_uncorrectable = {3'd4, 3'd4, 18'd0};
+      @(negedge clk_core);
+      evt_buffer_uncorrectable = 24'd0;
+      expect_reg(16'h0014, 32'd16);
+      expect_reg(16'h0015, 32'd12);
+
+      // 32 upsets a cycle near the top never wrap
+      u_host.buffer_corrected = 32'hFFFF_FFBF;
+      repeat (4) begin
+        @(negedge clk_core);
+        evt_buffer_corrected = {8{3'd4}};
+      end
+      @(negedge clk_core);
+      evt_buffer_corrected = 24'd0;
+      expect_reg(16'h0014, 32'hFFFF_FFFF);
+      u_host.buffer_corrected = 32'hFFFF_FFB0;
+      repeat (4) begin
+        @(negedge clk_core);
+        evt_buffer_corrected = {8{3'd4}};
+      end
+      @(negedge clk_core);
+      evt_buffer_corrected = 24'd0;
+      expect_reg(16'h0014, 32'hFFFF_FFF0);
+    end
+  endtask
+
   task automatic test_mailbox;
     integer start_requests;
     begin
@@ -1181,6 +1225,7 @@ module tb_host;
     test_remap_load;
     test_registers;
     test_counters;
+    test_buffer_counts;
     test_mailbox;
     test_mailbox_reserve;
     test_remap_events;

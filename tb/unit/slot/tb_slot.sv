@@ -49,7 +49,7 @@ module tb_slot;
   logic [23:0] window_base  = 24'h000000;
   logic [23:0] window_limit = 24'h020000;
   wire evt_packet, evt_header_discard, evt_crc_error, evt_length_error, evt_drop;
-  wire evt_buffer_corrected, evt_buffer_uncorrectable;
+  wire [2:0] evt_buffer_corrected, evt_buffer_uncorrectable;
 
   swb_slot #(.SKID_DEPTH(SKID)) dut (
     .clk(clk), .rst(rst), .slot_reset(slot_reset), .init_done(init_done),
@@ -412,6 +412,7 @@ module tb_slot;
   // EVENTS
   int n_packet = 0, n_hdr = 0, n_crc = 0, n_len = 0, n_drop = 0, n_bcorr = 0, n_bunc = 0;
   int e_packet = 0, e_hdr = 0, e_crc = 0, e_len = 0, e_drop = 0, e_bcorr = 0, e_bunc = 0;
+  int n_bcorr_shared = 0, n_bunc_shared = 0;   // cycles with more than one upset
 
 
   always @(posedge clk) begin
@@ -424,6 +425,8 @@ module tb_slot;
       n_drop   += evt_drop && !evt_header_discard;
       n_bcorr  += evt_buffer_corrected;
       n_bunc   += evt_buffer_uncorrectable;
+      n_bcorr_shared += (evt_buffer_corrected > 3'd1);
+      n_bunc_shared  += (evt_buffer_uncorrectable > 3'd1);
     end
   end
 
@@ -1358,6 +1361,83 @@ module tb_slot;
     cmd_read(24'h000500, 24);
     wait_replies(100000);
     restart_delay = 20;
+
+    // data and mask words of one write entry are decoded in the same cycle
+    $display("test: two buffer upsets in one cycle");
+    begin
+      int corrected_shared, uncorrectable_shared;
+      corrected_shared = n_bcorr_shared;
+      uncorrectable_shared = n_bunc_shared;
+      pause_writes = 1'b1;
+      cmd_plain_write(24'h003400, 256, 112);
+      wait_sent();
+      wait_cycles(200);
+      begin
+        int last;
+        last = dut.u_oq.wb_commit - 1;
+        dut.u_oq.u_write_buffer.memory[last[9:0]] = dut.u_oq.u_write_buffer.memory[last[9:0]] ^ (72'h1 << 40);
+        dut.u_oq.u_mask_ram.memory[last[9:0]] = dut.u_oq.u_mask_ram.memory[last[9:0]] ^ 13'h4;
+        dut.u_oq.u_write_buffer.memory[last[9:0] - 1] = dut.u_oq.u_write_buffer.memory[last[9:0] - 1] ^ 72'h6;
+        dut.u_oq.u_mask_ram.memory[last[9:0] - 1] = dut.u_oq.u_mask_ram.memory[last[9:0] - 1] ^ 13'h3;
+      end
+      e_bcorr += 2;
+      e_bunc  += 2;
+      for (int l = 0; l < 8; l++) model_mem[(24'h003400 >> 3) + 30][8*l +: 8] = sched_mem[(24'h003400 >> 3) + 30][8*l +: 8];
+      expect_q.delete();
+      reply_tag_q.delete();
+      expect_short_reply(8'h01, 8'h10, 16'(next_tid - 1), (accepted_writes - 1) % 16);
+      pause_writes = 1'b0;
+      wait_replies(100000);
+      if (n_bcorr_shared - corrected_shared != 1)
+        fail($sformatf("%0d cycles with two corrected upsets, expected 1", n_bcorr_shared - corrected_shared));
+      if (n_bunc_shared - uncorrectable_shared != 1)
+        fail($sformatf("%0d cycles with two uncorrectable upsets, expected 1", n_bunc_shared - uncorrectable_shared));
+      cmd_read(24'h003400, 256);
+      wait_replies(100000);
+    end
+
+    // read buffer and write stream drain together, one upset in every word
+    $display("test: read and write buffer upsets together");
+    begin
+      int corrected_shared, planted;
+      corrected_shared = n_bcorr_shared;
+      planted = 0;
+      tx_stall = 1'b1;
+      cmd_read(24'h004000, 4096);
+      wait_sent();
+      begin
+        longint start;
+        start = cycle;
+        while (dut.u_oq.rb_count != 11'd512 && cycle - start < 20000) @(posedge clk);
+        if (dut.u_oq.rb_count != 11'd512)
+          fail($sformatf("read buffer holds %0d words, expected 512", dut.u_oq.rb_count));
+      end
+      pause_writes = 1'b1;
+      cmd_plain_write(24'h006000, 512, 113);
+      wait_sent();
+      wait_cycles(200);
+      for (int k = 2; k < 512; k++) begin
+        int slot;
+        slot = dut.u_oq.rb_rptr + k;
+        dut.u_oq.u_read_buffer.memory[slot[9:0]] = dut.u_oq.u_read_buffer.memory[slot[9:0]] ^
+                                                   (72'h1 << (k % 72));
+        planted++;
+      end
+      for (int slot = dut.u_oq.wb_head + 2; slot < dut.u_oq.wb_commit; slot++) begin
+        dut.u_oq.u_write_buffer.memory[slot[9:0]] = dut.u_oq.u_write_buffer.memory[slot[9:0]] ^
+                                                    (72'h1 << (slot % 72));
+        planted++;
+      end
+      if (planted < 550) fail($sformatf("only %0d buffer words planted", planted));
+      e_bcorr += planted;
+      tx_stall = 1'b0;
+      pause_writes = 1'b0;
+      wait_replies(200000);
+      if (n_bcorr_shared == corrected_shared)
+        fail("no cycle with a read-buffer and a write-buffer upset together");
+      $display("tb_slot: %0d upsets planted, %0d cycles with two or more", planted,
+               n_bcorr_shared - corrected_shared);
+    end
 
     // core reset in mid-traffic, then an access in the first cycle after
     $display("test: core reset");
