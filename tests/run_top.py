@@ -35,7 +35,8 @@ CI_SCENARIOS = ["smoke", "traffic", "flag", "same_word", "read_clear", "drop", "
                 "reset_link", "reset_slot", "sram_stuck"]
 CI_SCENARIOS_B = ["dl_block", "dl_stop", "dl_error", "dl_frames", "dl_wrap", "dl_stop_first",
                   "dl_stop_phase", "dl_irq", "dl_format", "dl_uncorrectable", "dl_underrun",
-                  "dl_refused", "dl_reset_link", "dl_reset_core", "dl_reset_device", "dl_order"]
+                  "dl_refused", "dl_reset_link", "dl_reset_core", "dl_reset_device", "dl_order",
+                  "dl_upsets"]
 
 # Build parameters of swb_tb_top that a run.params file may set.
 BUILD_PARAMS = ("INIT_WORDS", "SCRUB_INTERVAL")
@@ -163,6 +164,8 @@ def simulate(sim, binary, directory, settings, xcheck, coverage=False):
     if settings.get("stream"):
         plusargs.append("+stream")
     plusargs += [f"+{name}={settings[name]}" for name in RESET_KEYS if name in settings]
+    if settings.get("upset_slot") is not None:
+        plusargs.append(f"+upset_slot={settings['upset_slot']}")
     if xcheck:
         plusargs.append(f"+xcheck_from_ns={xcheck}")
     if coverage:
@@ -206,7 +209,8 @@ def run_case(sim, scenario, seed, long=False, xcheck=0, out=None, coverage=False
     binary = build(sim, params, coverage, variant, rtl)
     settings = {"seed": seed, "run_ns": description["run_ns"],
                 "timeout_ns": description["timeout_ns"] * timeout_scale,
-                "stream": description.get("stream")}
+                "stream": description.get("stream"),
+                "upset_slot": description.get("upset_slot")}
     # optional reset injection, as plusargs of the same names
     for name in RESET_KEYS:
         if name in description:

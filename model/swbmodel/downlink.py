@@ -205,6 +205,19 @@ def build_dl_block(run, rng, size):
     dl_setup(run)
 
 
+def build_dl_upsets(run, rng, size):
+    """The blocks of dl_block with buffer upsets that the bench plants.
+
+    The first write-buffer entry of link 0 gets one flipped bit in its data
+    word and one in its mask word, which the queue decodes in the same cycle.
+    The first word in each downlink's read buffer gets one flipped bit. All
+    four are corrected, so the traffic is that of dl_block and only the
+    counters differ.
+    """
+    build_dl_block(run, rng, size)
+    run.buffer_upsets = {"slot": 0, "corrected": 4, "uncorrectable": 0}
+
+
 def build_dl_stop(run, rng, size):
     """Early ends: the stop input on downlink 0, the host stop on downlink 1.
 
@@ -326,6 +339,7 @@ def rewrite_flipped(run, rng, after_ns):
 
 DOWNLINK_BUILDERS = {
     "dl_block": build_dl_block,
+    "dl_upsets": build_dl_upsets,
     "dl_stop": build_dl_stop,
     "dl_error": build_dl_error,
 }

@@ -79,8 +79,10 @@ def generate(name, seed, long=False, step=0):
     start = links_end * FINAL_MARGIN + FINAL_SLACK_NS
     if start > cursor:
         spi.append(files.Delay(int(start - cursor)))
+    upsets = run.buffer_upsets or {"corrected": 0, "uncorrectable": 0}
     spi += [files.SpiRead(reg.EDAC_CORRECTED), files.SpiRead(reg.EDAC_UNCORRECTABLE),
-            files.SpiRead(reg.BUFFER_CORRECTED, 0), files.SpiRead(reg.BUFFER_UNCORRECTABLE, 0)]
+            files.SpiRead(reg.BUFFER_CORRECTED, upsets["corrected"]),
+            files.SpiRead(reg.BUFFER_UNCORRECTABLE, upsets["uncorrectable"])]
     spi += run.spi_final + log_drain(run.log_drain)
     result = Emulator(scripts, spi, flips, params, injections).run()
 
@@ -100,6 +102,8 @@ def generate(name, seed, long=False, step=0):
         info["stream"] = True
     if run.load is not None:
         info["load"] = run.load
+    if run.buffer_upsets:
+        info["upset_slot"] = run.buffer_upsets["slot"]
     if step:
         info["step"] = step
     return run, spi, flips, params, info

@@ -100,6 +100,7 @@ class Run:
     blocks: list = field(default_factory=list)
     stream: bool = False
     load: dict = None
+    buffer_upsets: dict = None
 
 
 def load_scenario(name):

@@ -107,6 +107,68 @@ module swb_tb_top #(
   end
 `endif
 
+  // BUFFER UPSETS
+  // With +upset_slot=N the first write-buffer entry of slot N gets one
+  // flipped bit in its data word and one in its mask word, and in variant B
+  // the first word in each downlink's read buffer gets one. Each flip is made
+  // between the write of the entry and its first read.
+  int upset_slot = -1;
+  int upsets_planted = 0;
+  int upsets_due = 0;
+  int upset_errors = 0;
+
+  initial begin
+    void'($value$plusargs("upset_slot=%d", upset_slot));
+    if (upset_slot >= 0)
+      upsets_due = VARIANT == "B" ? 3 : 1;
+  end
+
+`ifdef SWB_NETLIST
+  initial begin
+    #1;
+    if (upset_slot >= 0) begin
+      upset_errors++;
+      $display("TOP: ERROR buffer upsets cannot be planted in a netlist");
+    end
+  end
+`else
+  for (genvar i = 0; i < LINKS; i++) begin : upset
+    if (!(VARIANT == "B" && i >= 6)) begin : queue
+      initial begin
+        logic [9:0] entry;
+        #1;
+        if (upset_slot == i) begin
+          do @(negedge dut.clk_core); while (dut.g_slot[i].g_link.u_slot.u_oq.wb_push !== 1'b1);
+          entry = dut.g_slot[i].g_link.u_slot.u_oq.wb_tent[9:0];
+          @(negedge dut.clk_core);
+          dut.g_slot[i].g_link.u_slot.u_oq.u_write_buffer.memory[entry][5] =
+            ~dut.g_slot[i].g_link.u_slot.u_oq.u_write_buffer.memory[entry][5];
+          dut.g_slot[i].g_link.u_slot.u_oq.u_mask_ram.memory[entry][2] =
+            ~dut.g_slot[i].g_link.u_slot.u_oq.u_mask_ram.memory[entry][2];
+          upsets_planted++;
+          $display("%0t ns: TOP: upsets planted in data and mask of write-buffer entry %0d of slot %0d",
+                   longint'($realtime / 1000.0), entry, i);
+        end
+      end
+    end else begin : read_buffer
+      initial begin
+        logic [3:0] entry;
+        #1;
+        if (upset_slot >= 0) begin
+          do @(negedge dut.clk_core); while (dut.g_slot[i].g_downlink.u_dl.u_dma.rr_hold_valid !== 1'b1);
+          entry = dut.g_slot[i].g_downlink.u_dl.u_dma.buffer_write;
+          @(negedge dut.clk_core);
+          dut.g_slot[i].g_downlink.u_dl.u_dma.buffer[entry][17] =
+            ~dut.g_slot[i].g_downlink.u_dl.u_dma.buffer[entry][17];
+          upsets_planted++;
+          $display("%0t ns: TOP: upset planted in read-buffer entry %0d of downlink %0d",
+                   longint'($realtime / 1000.0), entry, i - 6);
+        end
+      end
+    end
+  end
+`endif
+
   // SPACEWIRE NODES AND DOWNLINK RECEIVERS
   // In variant B slots 6 and 7 carry downlinks, so their pins go to an HDLC
   // receiver that also drives the stop request on link_d_in.
@@ -257,7 +319,11 @@ module swb_tb_top #(
     // the controller's own turnaround check, on with +sram_turnaround_check
     turnaround_reads = dut.u_sram.turnaround_reads;
 `endif
-    total = timeouts + spi_errors + sram_errors + x_errors + turnaround_reads;
+    if (upsets_planted != upsets_due) begin
+      upset_errors++;
+      $display("TOP: ERROR %0d of %0d buffer upset sites planted", upsets_planted, upsets_due);
+    end
+    total = timeouts + spi_errors + sram_errors + x_errors + turnaround_reads + upset_errors;
     for (int i = 0; i < LINKS; i++) total += node_errors[i];
     $display("TOP: %0.0f us simulated, %0d SPI frames, packets (downlinks: frames) received per link %0d %0d %0d %0d %0d %0d %0d %0d",
              $realtime / 1e6, spi_frames, node_packets[0], node_packets[1], node_packets[2],

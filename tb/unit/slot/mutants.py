@@ -28,6 +28,11 @@ MUTANTS = [
      ""),
     ("header_crc_ignored", "swb_port.v",
      "hdr_crc_ok <= (rx_crc_next == 16'd0);", "hdr_crc_ok <= 1'b1;"),
+    ("slot_upsets_merged", "swb_slot.v",
+     "= {1'b0, queue_corrected} + {2'd0, reply_corrected};",
+     "= {2'd0, |queue_corrected | reply_corrected};"),
+    ("mask_upset_uncounted", "swb_oq.v",
+     "{1'b0, ws_push_now && ws_mask_corr};", "{1'b0, 1'b0};"),
 ]
 
 
