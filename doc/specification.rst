@@ -86,7 +86,8 @@ and the port builds the reply from there into the transmit FIFO.
 
 Every buffer held in EBR carries a SEC-DED code. Words in the write and read
 buffers use the (72,64) code, link FIFO characters the (14,9) code and mask
-bytes the (13,8) code. Single errors are corrected silently.
+bytes the (13,8) code. Single errors are corrected, and the data goes on
+unchanged.
 
 - An uncorrectable write-buffer word or mask is not written, and the packet's
   reply carries status 0x10.
@@ -99,12 +100,24 @@ bytes the (13,8) code. Single errors are corrected silently.
   buffer (see Transaction port and ordering queue) and leaves with trailer
   status 0x10 and EEP. Marked words are not counted as buffer errors.
 
-Each link slot reports buffer errors on ``evt_buffer_corrected`` and
-``evt_buffer_uncorrectable``, which reach the host through two register
-stages and are counted in ``BUFFER_CORRECTED`` and ``BUFFER_UNCORRECTABLE``.
-The downlinks of variant B correct their read buffer silently and report
-nothing there. A write-buffer and a read-buffer event in the same
-cycle give one pulse, so the counters can be one low in that case.
+A payload team reads ``BUFFER_CORRECTED`` and ``BUFFER_UNCORRECTABLE`` to
+follow the radiation environment, so every upset found in a buffer word is
+counted, also when several are found in one cycle. Each slot reports a count
+of upsets per cycle on ``evt_buffer_corrected`` and
+``evt_buffer_uncorrectable``, three bits each. A link slot checks four code
+words that can leave their buffers in one cycle: the write-buffer data word
+and its mask word, which the write stream decodes together, a read-buffer
+word and a reply queue entry. A downlink slot of variant B reports its read
+buffer, at most one word a cycle.
+
+The counts cross the device through two register stages like the slot
+interface. The host adds the eight counts into a 6-bit register, because up
+to 8 x 4 = 32 upsets can arrive in one cycle, and adds that register to the
+32-bit counters in the next cycle. The extra stage keeps the eight-input sum
+apart from the 32-bit add at ``clk_core``. A counter stops adding at
+0xFFFFFFE0 (2^32 - 32), so it never wraps and ends between 0xFFFFFFE0 and
+0xFFFFFFFF. Link FIFO and downlink frame FIFO characters are corrected
+without a count.
 
 Links
 ~~~~~
@@ -1497,10 +1510,10 @@ downlink registers and interrupts.
   single error is corrected silently. An uncorrectable word, a marked one
   included, is handled as a word returned with ``rr_err``: an abort entry
   takes the place of its first byte in line order.
-- Upsets in a downlink read buffer are not counted in ``BUFFER_CORRECTED`` or
-  ``BUFFER_UNCORRECTABLE`` and not logged, since ``swb_top`` ties the
-  downlink slots' ``evt_buffer_*`` to zero. Memory errors that the
-  downlink's reads meet are logged and counted as for any slot read.
+- Upsets in a downlink read buffer are counted in ``BUFFER_CORRECTED`` and
+  ``BUFFER_UNCORRECTABLE`` as for a link slot's buffers, one a word, and are
+  not logged. Memory errors that the downlink's reads meet are logged and
+  counted as for any slot read.
 - The framer adds flags, zero-bit insertion and the FCS-16 of the interface
   note, and sends at 10 Mb/s from ``clk_link`` with a clock enable every ten
   cycles. The forwarded 10 MHz clock leaves at 50% duty from the same output

@@ -260,6 +260,16 @@ The lock loss reaches inside ``swb_top``, so a netlist run, compiled with
 ``SWB_NETLIST``, leaves it out. The scenarios ``reset_device``,
 ``reset_pll1`` and ``reset_pll2`` set them (see the model note).
 
+Buffer upsets are planted the same way. With ``upset_slot`` N the bench
+flips one data bit and one mask bit of the first entry that slot N writes
+into its write buffer, in the cycle after the write. In variant B it also
+flips one bit of the first word that each downlink writes into its read
+buffer. The run fails if a site was never reached. A netlist run cannot
+reach the buffers and fails when ``upset_slot`` is given. The generator sets
+the expected values of the final ``BUFFER_CORRECTED`` and
+``BUFFER_UNCORRECTABLE`` reads from the scenario, and the emulator does not
+run these scenarios.
+
 Remap
 -----
 
@@ -420,6 +430,13 @@ in CI (``vb-top``) and the long ones at a release (``vb-long``).
        writes downlink 1's block and then a flag, and the host reads the flag
        through the mailbox before it starts the block
      - the hazard table against a downlink read, and flag after data
+   * - ``dl_upsets``
+     - the blocks of ``dl_block``, with one flipped bit in the data word and
+       one in the mask word of link 0's first write-buffer entry, and one in
+       the first word of each downlink's read buffer (``upset_slot`` 0)
+     - four corrected upsets, two of them in one cycle of one slot, read as
+       ``BUFFER_CORRECTED`` = 4 and ``BUFFER_UNCORRECTABLE`` = 0, with the
+       traffic of ``dl_block`` unchanged
 
 The checker places every stop in time, the stop input from the ``S`` records
 of ``dl<k>.rx`` and a host stop at the end of its SPI frame with the bench
