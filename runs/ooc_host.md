@@ -96,3 +96,26 @@ the specification. The rest is the duplicate compare of a load, the status
 counts and the wider log. 352 of the new flip-flops are the table copy. The
 crossing check passed with 85 endpoints. The host was above its 2,600-LUT
 figure of the requirements before the remap.
+
+## Buffer upset counts
+
+Each slot now sends a 3-bit count of buffer upsets a cycle instead of one
+bit, and the downlinks' read buffers are counted. The host sums the eight
+counts into a 6-bit register before the 32-bit saturating add, so the add
+sees six bits as before it saw four. We ran `make host-ooc` on seed 1 and the
+same yosys and nextpnr commands on seeds 2 and 3, for the host files of this
+commit and of 3a660a2 (release 3.0 with its records):
+
+| Run | Seed | yosys LUT4 + CCU2C | FF | TRELLIS_COMB | `clk` (MHz) | `spi_sck` (MHz) |
+|---|---|---|---|---|---|---|
+| 3a660a2 | 1 | 2654 + 534 | 2334 | 4184 | 146.01 | 109.34 |
+| 3a660a2 | 2 | | | | 151.79 | 114.18 |
+| 3a660a2 | 3 | | | | 131.61 | 133.76 |
+| 3-bit counts | 1 | 2626 + 538 | 2346 | 4172 | 137.89 | 101.61 |
+| 3-bit counts | 2 | | | | 149.34 | 103.39 |
+| 3-bit counts | 3 | | | | 143.55 | 89.21 |
+
+The 3a660a2 figures equal those of the remap run above. The worst `clk` of
+the three seeds rose from 131.61 to 137.89 MHz, and the crossing check of
+seed 1 passed with 85 endpoints. The twelve new flip-flops are the two sum
+registers. Hold was not examined.
