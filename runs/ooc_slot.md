@@ -103,3 +103,24 @@ estimate. Nothing was padded or trimmed to approach it.
 - The two-stage decode was checked by the unit testbench (buffer flips in
   `tb/unit/slot/tb_slot.sv`), not by a formal equivalence check against the
   one-stage decoder.
+
+## Buffer upset counts
+
+The queue now reports the read buffer, the write-buffer data word and its
+mask word apart, and the slot adds them and the reply queue into a 3-bit
+count a cycle. `make slot-ooc` ran seed 1, and the same yosys and nextpnr
+commands ran seeds 2 and 3, for the slot files of this commit and of 3a660a2:
+
+| Run | Seed | yosys LUT4 + CCU2C | FF | TRELLIS_COMB | Fmax (MHz) |
+|---|---|---|---|---|---|
+| 3a660a2 | 1 | 3546 + 343 | 2760 | 4748 | 131.22 |
+| 3a660a2 | 2 | | | | 139.18 |
+| 3a660a2 | 3 | | | | 130.31 |
+| 3-bit counts | 1 | 3533 + 343 | 2763 | 4735 | 136.17 |
+| 3-bit counts | 2 | | | | 133.83 |
+| 3-bit counts | 3 | | | | 135.46 |
+
+The worst of three seeds rose from 130.31 to 133.83 MHz, within the spread
+of the placer. Ports stay unconstrained, so the wider path into the slot
+interface stages is timed only in the full design, which was not placed
+and routed for this change.
