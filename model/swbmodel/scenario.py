@@ -103,6 +103,7 @@ class Run:
     startup: list = None
     # False when the scenario's own setup frames release the links
     release_at_startup: bool = True
+    buffer_upsets: dict = None
 
 
 def load_scenario(name):

@@ -84,6 +84,11 @@ module tb_host;
   reg  [7:0]  evt_crc_error = 8'd0;
   reg  [7:0]  evt_length_error = 8'd0;
   reg  [7:0]  evt_drop = 8'd0;
+  reg  [23:0] evt_buffer_corrected;
+  reg  [23:0] evt_buffer_uncorrectable;
+
+  // set after time zero, so the host's summing block sees a change
+  initial #1 {evt_buffer_corrected, evt_buffer_uncorrectable} = 48'd0;
   reg         evt_valid = 1'b0;
   reg  [19:0] evt_addr = 20'd0;
   reg  [1:0]  evt_status = 2'd0;
@@ -148,8 +153,8 @@ module tb_host;
     .evt_crc_error      (evt_crc_error),
     .evt_length_error   (evt_length_error),
     .evt_drop           (evt_drop),
-    .evt_buffer_corrected     (8'd0),
-    .evt_buffer_uncorrectable (8'd0),
+    .evt_buffer_corrected     (evt_buffer_corrected),
+    .evt_buffer_uncorrectable (evt_buffer_uncorrectable),
     .fix_dropped        (16'd0),
     .dl_start           (),
     .dl_stop            (),
@@ -682,6 +687,45 @@ module tb_host;
       reg_write(IRQ_STATUS, 32'h0000_C103);
       expect_reg(IRQ_STATUS, 32'h0);
       check(irq_n === 1'b1, "irq_n cleared");
+    end
+  endtask
+
+  // BUFFER UPSET COUNTS
+  task automatic test_buffer_counts;
+    begin
+      $display("-- buffer upset counts");
+      expect_reg(16'h0014, 32'd0);
+      expect_reg(16'h0015, 32'd0);
+
+      // every slot at once with different counts, then two at the maximum
+      @(negedge clk_core);
+      evt_buffer_corrected     = {3'd4, 3'd3, 3'd2, 3'd1, 3'd0, 3'd1, 3'd2, 3'd3};
+      evt_buffer_uncorrectable = {3'd0, 3'd0, 3'd1, 3'd0, 3'd2, 3'd0, 3'd0, 3'd1};
+      @(negedge clk_core);
+      evt_buffer_corrected     = 24'd0;
+      evt_buffer_uncorrectable = {3'd4, 3'd4, 18'd0};
+      @(negedge clk_core);
+      evt_buffer_uncorrectable = 24'd0;
+      expect_reg(16'h0014, 32'd16);
+      expect_reg(16'h0015, 32'd12);
+
+      // 32 upsets a cycle near the top never wrap
+      u_host.buffer_corrected = 32'hFFFF_FFBF;
+      repeat (4) begin
+        @(negedge clk_core);
+        evt_buffer_corrected = {8{3'd4}};
+      end
+      @(negedge clk_core);
+      evt_buffer_corrected = 24'd0;
+      expect_reg(16'h0014, 32'hFFFF_FFFF);
+      u_host.buffer_corrected = 32'hFFFF_FFB0;
+      repeat (4) begin
+        @(negedge clk_core);
+        evt_buffer_corrected = {8{3'd4}};
+      end
+      @(negedge clk_core);
+      evt_buffer_corrected = 24'd0;
+      expect_reg(16'h0014, 32'hFFFF_FFF0);
     end
   endtask
 
@@ -1265,6 +1309,7 @@ module tb_host;
     test_remap_load;
     test_registers;
     test_counters;
+    test_buffer_counts;
     test_mailbox;
     test_mailbox_reserve;
     test_remap_events;
