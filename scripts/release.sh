@@ -163,8 +163,9 @@ sched_base=${SCHED_BASE:-ece3b711264e1a58adfc74032cd1a53b3d0a7147}
 ) &
 sched_lane=$!
 
-# PINS
+# PINS AND SRAM MARGINS
 run constraints make constraints-check BUILD="$out"
+run sram_margins make sram-margins BUILD="$out"
 
 # PLACE AND ROUTE
 # Both variants side by side, every seed on one core: eight nextpnr jobs.

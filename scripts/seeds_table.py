@@ -381,7 +381,7 @@ def bar_long(record, variant, name, kind="long"):
     return match.group(2) == "0", "%s checks, %s s" % (match.group(1), match.group(3))
 
 
-REMAP_SCENARIOS = ["remap_v1", "remap_v2", "remap_v3", "remap_v4", "remap_v5", "remap_load"]
+REMAP_SCENARIOS = ["remap_v1", "remap_v2", "remap_v3", "remap_v4", "remap_v5", "remap_load_resets", "remap_load"]
 
 
 # FULL LOAD
@@ -519,6 +519,13 @@ def bar_constraints(record):
     return record.status("constraints") == 0 and match.group(2) == "0", match.group(0)
 
 
+def bar_sram_margins(record):
+    match = record.find(r"^(PASS|FAIL) smallest margin ([-\d.]+) ns against ([\d.]+) ns \((.*)\)$",
+                        "logs", "sram_margins.log")
+    met = record.status("sram_margins") == 0 and match.group(1) == "PASS"
+    return met, "smallest %s ns against %s ns (%s)" % match.group(2, 3, 4)
+
+
 def bar_init(record):
     match = record.find(r"^initialisation: (\d+) writes in \d+ cycles \(([\d.]+) ms at 90 MHz\), (\d+) words not zero",
                         "logs", "sram_full.log")
@@ -640,6 +647,8 @@ def bars(work, variants, seed_list):
     add("slowed copies miss the rate bars", each(bar_slowed))
 
     shared = [("pins and I/O standards (constraints-check)", judge(bar_constraints, record)),
+              ("SRAM interface margins with jitter, both tCO corners and the tap range (sram-margins)",
+               judge(bar_sram_margins, record)),
               ("full-size initialisation (sram-full)", judge(bar_init, record)),
               ("full-size scrub pass (sram-full)", judge(bar_scrub, record)),
               ("bad copies of the remap fail their scenarios (remap-plant)", judge(bar_remap_plant, record)),
