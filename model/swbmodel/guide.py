@@ -23,6 +23,7 @@ BLOCK_BASE = 0x800
 BLOCK_PAYLOADS = (40, 40, 40)
 FORMAT_LENGTH = 0x60
 STOP_BASE = 0x900
+HELD_LENGTH = 0x80
 STOP_PAYLOADS = (40,) * 6
 GUIDE_MARK = "guide"
 
@@ -134,6 +135,8 @@ def build_guide(run, rng, size):
     if variant_b:
         first += guide("downlink-block", "downlink-stop", "downlink-format")
         run.blocks = []
+        held = add_block(run, 0, BLOCK_BASE, bytes(HELD_LENGTH), HELD_LENGTH, "complete")
+        held["refused"] = True
         add_block(run, 0, BLOCK_BASE, block, len(block), "complete")
         add_block(run, 1, STOP_BASE, stopped, len(stopped), "early")
         add_block(run, 0, BLOCK_BASE, block, FORMAT_LENGTH, "format")
