@@ -1,4 +1,4 @@
-DL_RTL   := rtl/swb_dl.v rtl/swb_dl_dma.v rtl/swb_dl_hdlc.v rtl/swb_afifo.v \
+DL_RTL   := rtl/swb_dl.v rtl/swb_dl_dma.v rtl/swb_dl_hdlc.v rtl/swb_afifo.v rtl/swb_upset_cross.v \
             rtl/swb_secded_enc.v rtl/swb_secded_dec.v
 DL_TB    := tb/unit/dl/tb_dl.sv
 DL_BUILD := $(BUILD)/dl

@@ -1,6 +1,6 @@
 # LINK INTERFACE
 LINK_BUILD := $(BUILD)/link
-LINK_RTL   := rtl/swb_link.v rtl/swb_link_rx.v rtl/swb_link_tx.v rtl/swb_afifo.v \
+LINK_RTL   := rtl/swb_link.v rtl/swb_link_rx.v rtl/swb_link_tx.v rtl/swb_afifo.v rtl/swb_upset_cross.v \
               rtl/swb_secded_enc.v rtl/swb_secded_dec.v
 LINK_IO    := rtl/swb_link_io.v rtl/sim/ODDRX1F.v rtl/sim/DCCA.v
 LINK_TB    := tb/unit/link/tb_link.sv

@@ -33,8 +33,8 @@ module swb_dl #(
   output wire        evt_done,
   output wire        evt_early,
   output wire        evt_error,
-  output wire        evt_buffer_corrected,      // read buffer upsets, one a word
-  output wire        evt_buffer_uncorrectable,
+  output reg  [2:0]  evt_buffer_corrected,      // read buffer and frame FIFO upsets
+  output reg  [2:0]  evt_buffer_uncorrectable,
 
   // line
   input  wire        clk_link,
@@ -62,6 +62,9 @@ module swb_dl #(
   wire [1:0]  line_cause;
   wire        line_frame;
   wire        line_down;
+  wire        read_corrected;
+  wire        read_uncorrectable;
+
   swb_dl_dma #(.SKID_DEPTH(SKID_DEPTH)) u_dma (
     .clk          (clk),
     .rst          (rst),
@@ -88,8 +91,8 @@ module swb_dl #(
     .evt_done     (evt_done),
     .evt_early    (evt_early),
     .evt_error    (evt_error),
-    .buffer_corrected     (evt_buffer_corrected),
-    .buffer_uncorrectable (evt_buffer_uncorrectable),
+    .buffer_corrected     (read_corrected),
+    .buffer_uncorrectable (read_uncorrectable),
     .fifo_write   (fifo_write),
     .fifo_char    (fifo_char),
     .fifo_full    (fifo_full),
@@ -172,6 +175,33 @@ module swb_dl #(
     .tx_s         (tx_s)
   );
 
-  wire unused_dl = &{1'b0, fifo_wr_gray, fifo_empty, line_syndrome, line_corrected};
+  // FRAME FIFO UPSET COUNTS
+  // The read half is cleared while the line is not active, so only
+  // characters popped by an active framer are counted.
+  wire       line_pop = fifo_valid & fifo_ready & line_active;
+  wire [1:0] frame_corrected;
+  wire [1:0] frame_uncorrectable;
+
+  swb_upset_cross u_frame_upsets (
+    .clk_link            (clk_link),
+    .corrected           (line_pop & line_corrected),
+    .uncorrectable       (line_pop & line_bad),
+    .clk                 (clk),
+    .rst                 (rst),
+    .count_corrected     (frame_corrected),
+    .count_uncorrectable (frame_uncorrectable)
+  );
+
+  always @(posedge clk) begin
+    if (rst) begin
+      evt_buffer_corrected     <= 3'd0;
+      evt_buffer_uncorrectable <= 3'd0;
+    end else begin
+      evt_buffer_corrected     <= {1'b0, frame_corrected} + {2'd0, read_corrected};
+      evt_buffer_uncorrectable <= {1'b0, frame_uncorrectable} + {2'd0, read_uncorrectable};
+    end
+  end
+
+  wire unused_dl = &{1'b0, fifo_wr_gray, fifo_empty, line_syndrome};
 
 endmodule

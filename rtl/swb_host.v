@@ -34,8 +34,8 @@ module swb_host #(
   input  wire [7:0]   evt_crc_error,
   input  wire [7:0]   evt_length_error,
   input  wire [7:0]   evt_drop,
-  input  wire [23:0]  evt_buffer_corrected,      // three bits a slot
-  input  wire [23:0]  evt_buffer_uncorrectable,
+  input  wire [31:0]  evt_buffer_corrected,      // four bits a slot
+  input  wire [31:0]  evt_buffer_uncorrectable,
   input  wire [15:0]  fix_dropped,
 
   input  wire         evt_valid,
@@ -344,38 +344,38 @@ module swb_host #(
 
   // BUFFER EDAC COUNTERS
   // The slots' counts are summed into a register first, so the 32-bit adds
-  // see only six bits. A counter stops adding at 0xFFFFFFE0 because up to 32
-  // upsets can arrive in one cycle.
+  // see only seven bits. A counter stops adding at 0xFFFFFFC0 because up to
+  // 64 upsets can arrive in one cycle.
   reg [31:0] buffer_corrected;
   reg [31:0] buffer_uncorrectable;
-  reg [5:0]  buffer_corrected_now;
-  reg [5:0]  buffer_uncorrectable_now;
-  reg [5:0]  buffer_corrected_sum;
-  reg [5:0]  buffer_uncorrectable_sum;
+  reg [6:0]  buffer_corrected_now;
+  reg [6:0]  buffer_uncorrectable_now;
+  reg [6:0]  buffer_corrected_sum;
+  reg [6:0]  buffer_uncorrectable_sum;
   integer    buffer_slot;
 
   always @* begin
-    buffer_corrected_sum     = 6'd0;
-    buffer_uncorrectable_sum = 6'd0;
+    buffer_corrected_sum     = 7'd0;
+    buffer_uncorrectable_sum = 7'd0;
     for (buffer_slot = 0; buffer_slot < SLOTS; buffer_slot = buffer_slot + 1) begin
-      buffer_corrected_sum     = buffer_corrected_sum + {3'd0, evt_buffer_corrected[3*buffer_slot +: 3]};
-      buffer_uncorrectable_sum = buffer_uncorrectable_sum + {3'd0, evt_buffer_uncorrectable[3*buffer_slot +: 3]};
+      buffer_corrected_sum     = buffer_corrected_sum + {3'd0, evt_buffer_corrected[4*buffer_slot +: 4]};
+      buffer_uncorrectable_sum = buffer_uncorrectable_sum + {3'd0, evt_buffer_uncorrectable[4*buffer_slot +: 4]};
     end
   end
 
   always @(posedge clk)
     if (rst) begin
-      buffer_corrected_now     <= 6'd0;
-      buffer_uncorrectable_now <= 6'd0;
+      buffer_corrected_now     <= 7'd0;
+      buffer_uncorrectable_now <= 7'd0;
       buffer_corrected         <= 32'd0;
       buffer_uncorrectable     <= 32'd0;
     end else begin
       buffer_corrected_now     <= buffer_corrected_sum;
       buffer_uncorrectable_now <= buffer_uncorrectable_sum;
-      if (buffer_corrected < 32'hFFFF_FFE0)
-        buffer_corrected <= buffer_corrected + {26'd0, buffer_corrected_now};
-      if (buffer_uncorrectable < 32'hFFFF_FFE0)
-        buffer_uncorrectable <= buffer_uncorrectable + {26'd0, buffer_uncorrectable_now};
+      if (buffer_corrected < 32'hFFFF_FFC0)
+        buffer_corrected <= buffer_corrected + {25'd0, buffer_corrected_now};
+      if (buffer_uncorrectable < 32'hFFFF_FFC0)
+        buffer_uncorrectable <= buffer_uncorrectable + {25'd0, buffer_uncorrectable_now};
     end
 
   // A slot reports a whole packet that its link discarded at a drop with

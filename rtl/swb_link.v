@@ -35,7 +35,9 @@ module swb_link #(
   output wire       link_fast,
   output wire       link_running,
   output reg        link_lost,
-  output reg  [3:0] link_error      // disconnect, parity, escape, credit
+  output reg  [3:0] link_error,     // disconnect, parity, escape, credit
+  output reg  [2:0] buffer_corrected,         // FIFO upsets found this cycle
+  output reg  [2:0] buffer_uncorrectable
 );
 
   localparam [2:0] ERROR_RESET = 3'd0,
@@ -529,7 +531,7 @@ module swb_link #(
   end
 
   wire unused_link = &{1'b0, tx_wr_gray, tx_rd_gray, tx_fifo_empty, tx_null_sent,
-                       tx_link_syndrome, tx_link_corrected, unused_rx_s};
+                       tx_link_syndrome, unused_rx_s};
 
   // CLK_CORE SIDE
   // Crossing clk_link -> clk_core: FIFO clear request, receiver stop and hold,
@@ -730,7 +732,43 @@ module swb_link #(
   assign rx_valid = out_valid & ~rst_core & ~clearing_core;
   assign rx_char  = out_char;
 
-  wire unused_core = &{1'b0, rx_fifo_syndrome, rx_fifo_corrected};
+  wire unused_core = &{1'b0, rx_fifo_syndrome};
+
+  // FIFO UPSET COUNTS
+  // Every character that leaves a FIFO is counted, also one that is flushed.
+  // Transmit characters are decoded on clk_link. Their events are gated
+  // while link_clearing is high, because the read half of the FIFO is not
+  // yet cleared then.
+  wire       rx_fifo_pop = rx_fifo_valid & rx_fifo_ready;
+  wire       tx_fifo_pop = tx_fifo_valid & tx_fifo_ready & ~link_clearing;
+  wire [1:0] tx_upset_corrected;
+  wire [1:0] tx_upset_uncorrectable;
+  reg        rx_upset_corrected;
+  reg        rx_upset_uncorrectable;
+
+  swb_upset_cross u_tx_upsets (
+    .clk_link            (clk_link),
+    .corrected           (tx_fifo_pop & tx_link_corrected),
+    .uncorrectable       (tx_fifo_pop & tx_link_bad),
+    .clk                 (clk_core),
+    .rst                 (rst_core),
+    .count_corrected     (tx_upset_corrected),
+    .count_uncorrectable (tx_upset_uncorrectable)
+  );
+
+  always @(posedge clk_core) begin
+    if (rst_core) begin
+      rx_upset_corrected     <= 1'b0;
+      rx_upset_uncorrectable <= 1'b0;
+      buffer_corrected       <= 3'd0;
+      buffer_uncorrectable   <= 3'd0;
+    end else begin
+      rx_upset_corrected     <= rx_fifo_pop & rx_fifo_corrected;
+      rx_upset_uncorrectable <= rx_fifo_pop & rx_fifo_bad;
+      buffer_corrected       <= {1'b0, tx_upset_corrected} + {2'd0, rx_upset_corrected};
+      buffer_uncorrectable   <= {1'b0, tx_upset_uncorrectable} + {2'd0, rx_upset_uncorrectable};
+    end
+  end
 
   // TRANSMIT STREAM
   // Characters wait while the link is not running. Whatever was queued when

@@ -197,10 +197,10 @@ module swb_top #(
   wire [7:0]  evt_crc_error;
   wire [7:0]  evt_length_error;
   wire [7:0]  evt_drop;
-  wire [23:0] evt_buffer_corrected;       // to the host, two stages after the slot
-  wire [23:0] evt_buffer_uncorrectable;
-  wire [23:0] slot_buffer_corrected;      // upsets a cycle, three bits a slot
-  wire [23:0] slot_buffer_uncorrectable;
+  wire [31:0] evt_buffer_corrected;       // to the host, two stages after the slot
+  wire [31:0] evt_buffer_uncorrectable;
+  wire [31:0] slot_buffer_corrected;      // upsets a cycle, four bits a slot
+  wire [31:0] slot_buffer_uncorrectable;
   wire [15:0] fix_dropped;
 
   // SLOT INTERFACE AT THE SLOTS
@@ -303,8 +303,8 @@ module swb_top #(
         (* keep *) always @(posedge clk_core) rst_engine <= rst_region | ~links_released_local;
 
         // DOWNLINK
-        wire dl_buffer_corrected;
-        wire dl_buffer_uncorrectable;
+        wire [2:0] dl_buffer_corrected;
+        wire [2:0] dl_buffer_uncorrectable;
 
         swb_dl_io u_dl_io (
           .clk_link  (clk_link),
@@ -368,9 +368,14 @@ module swb_top #(
         assign evt_crc_error[s]       = 1'b0;
         assign evt_length_error[s]    = 1'b0;
         assign evt_drop[s]            = 1'b0;
-        assign slot_buffer_corrected[3*s +: 3]     = {2'd0, dl_buffer_corrected};
-        assign slot_buffer_uncorrectable[3*s +: 3] = {2'd0, dl_buffer_uncorrectable};
+        assign slot_buffer_corrected[4*s +: 4]     = {1'b0, dl_buffer_corrected};
+        assign slot_buffer_uncorrectable[4*s +: 4] = {1'b0, dl_buffer_uncorrectable};
       end else begin : g_link
+        wire [2:0] link_buffer_corrected;       // link FIFOs
+        wire [2:0] link_buffer_uncorrectable;
+        wire [2:0] port_buffer_corrected;       // queues and reply queue
+        wire [2:0] port_buffer_uncorrectable;
+
         // SLOT SETTINGS
         // The host's settings are registered beside each slot, so the
         // window compares never see a route across the device.
@@ -427,7 +432,9 @@ module swb_top #(
           .link_fast    (link_fast[s]),
           .link_running (link_running[s]),
           .link_lost    (link_lost[s]),
-          .link_error   (link_error[4*s +: 4])
+          .link_error   (link_error[4*s +: 4]),
+          .buffer_corrected     (link_buffer_corrected),
+          .buffer_uncorrectable (link_buffer_uncorrectable)
         );
 
         swb_slot u_slot (
@@ -469,19 +476,23 @@ module swb_top #(
           .evt_crc_error      (evt_crc_error[s]),
           .evt_length_error   (evt_length_error[s]),
           .evt_drop           (evt_drop[s]),
-          .evt_buffer_corrected     (slot_buffer_corrected[3*s +: 3]),
-          .evt_buffer_uncorrectable (slot_buffer_uncorrectable[3*s +: 3])
+          .evt_buffer_corrected     (port_buffer_corrected),
+          .evt_buffer_uncorrectable (port_buffer_uncorrectable)
         );
+
+        // BUFFER UPSET COUNTS
+        assign slot_buffer_corrected[4*s +: 4]     = {1'b0, port_buffer_corrected} + {1'b0, link_buffer_corrected};
+        assign slot_buffer_uncorrectable[4*s +: 4] = {1'b0, port_buffer_uncorrectable} + {1'b0, link_buffer_uncorrectable};
       end
 
       // The buffer events come from the decoders' syndrome logic, and the
       // host's counter sits in the core region, so they cross the device
       // through register stages like the slot interface.
-      swb_pipe #(.WIDTH(6), .STAGES(SLOT_STAGES)) u_buffer_events (
+      swb_pipe #(.WIDTH(8), .STAGES(SLOT_STAGES)) u_buffer_events (
         .clk (clk_core),
         .rst (rst_pipe),
-        .in  ({slot_buffer_corrected[3*s +: 3], slot_buffer_uncorrectable[3*s +: 3]}),
-        .out ({evt_buffer_corrected[3*s +: 3], evt_buffer_uncorrectable[3*s +: 3]})
+        .in  ({slot_buffer_corrected[4*s +: 4], slot_buffer_uncorrectable[4*s +: 4]}),
+        .out ({evt_buffer_corrected[4*s +: 4], evt_buffer_uncorrectable[4*s +: 4]})
       );
 
 

@@ -52,6 +52,7 @@ CHECKS = [
     ("rtl/swb_clkrst", "make host-test"),
     ("rtl/swb_link", "make link-test"),
     ("rtl/swb_afifo", "make link-test"),
+    ("rtl/swb_upset_cross", "make link-test"),
     ("rtl/swb_slot", "make slot-test"),
     ("rtl/swb_port", "make slot-test"),
     ("rtl/swb_oq", "make slot-test"),

@@ -11,7 +11,7 @@ plant() {
     dir=$out/$name
     rm -rf "$dir"
     mkdir -p "$dir"
-    cp rtl/swb_dl.v rtl/swb_dl_dma.v rtl/swb_dl_hdlc.v rtl/swb_afifo.v \
+    cp rtl/swb_dl.v rtl/swb_dl_dma.v rtl/swb_dl_hdlc.v rtl/swb_afifo.v rtl/swb_upset_cross.v \
        rtl/swb_secded_enc.v rtl/swb_secded_dec.v rtl/swb_secded_cols.vh "$dir"/
     python3 - "$dir/$file" "$@" <<'PY' || { echo "FAIL plant $name: pattern not found in $file"; exit 1; }
 import sys

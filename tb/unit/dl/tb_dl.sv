@@ -70,7 +70,7 @@ module tb_dl;
   wire         busy, done, early, error, format_error, refused;
   wire  [31:0] frames;
   wire         evt_done, evt_early, evt_error;
-  wire         evt_buffer_corrected, evt_buffer_uncorrectable;
+  wire [2:0]   evt_buffer_corrected, evt_buffer_uncorrectable;
   wire  [1:0]  tx_d, tx_s;
 
   swb_dl dut (
@@ -781,11 +781,11 @@ module tb_dl;
           offset = frame_start[f] - 1;
     bad_word[(block_word + offset / 8) & 20'hFFFFF] = 1;
     walk_block();
-    upset_mark = '{pulses_corrected, pulses_uncorrectable};
+    upset_mark = '{upsets_corrected, upsets_uncorrectable};
     start_block();
     wait_idle(name);
     check_status(name, expect_outcome);
-    if (pulses_corrected != upset_mark[0] || pulses_uncorrectable != upset_mark[1])
+    if (upsets_corrected != upset_mark[0] || upsets_uncorrectable != upset_mark[1])
       fail($sformatf("%s: a marked word gave a read buffer event", name));
     check_line(name, rx_mark, rx_events.size(), expect_abort, 0, whole);
     if (whole != expect_frames)
@@ -1022,7 +1022,7 @@ module tb_dl;
   bit          plant_hit = 0;
   int          plant_bit = 0;
   logic [3:0]  plant_write_last = 0;
-  int          pulses_corrected = 0, pulses_uncorrectable = 0;
+  int          upsets_corrected = 0, upsets_uncorrectable = 0;
   int          upset_mark [2];
   int          marked_event_misses = 0;
 
@@ -1037,8 +1037,10 @@ module tb_dl;
   end
 
   always @(posedge clk) begin
-    if (!rst && evt_buffer_corrected)     pulses_corrected++;
-    if (!rst && evt_buffer_uncorrectable) pulses_uncorrectable++;
+    if (!rst) begin
+      upsets_corrected     += int'(evt_buffer_corrected);
+      upsets_uncorrectable += int'(evt_buffer_uncorrectable);
+    end
   end
 
   // One upset in a clean word is corrected: the block goes out unchanged.
@@ -1053,7 +1055,7 @@ module tb_dl;
     plant_bit = bit_index;
     plant_hit = 0;
     plant_armed = 1;
-    upset_mark = '{pulses_corrected, pulses_uncorrectable};
+    upset_mark = '{upsets_corrected, upsets_uncorrectable};
     start_block();
     wait_idle(name);
     plant_armed = 0;
@@ -1064,9 +1066,9 @@ module tb_dl;
     if (whole != expect_frames || frames != whole)
       fail($sformatf("%s: %0d frames on the line, DL_FRAMES %0d, expected %0d", name, whole,
                      frames, expect_frames));
-    if (pulses_corrected - upset_mark[0] != 1 || pulses_uncorrectable != upset_mark[1])
+    if (upsets_corrected - upset_mark[0] != 1 || upsets_uncorrectable != upset_mark[1])
       fail($sformatf("%s: %0d corrected and %0d uncorrectable events, expected 1 and 0", name,
-                     pulses_corrected - upset_mark[0], pulses_uncorrectable - upset_mark[1]));
+                     upsets_corrected - upset_mark[0], upsets_uncorrectable - upset_mark[1]));
   endtask
 
   // One upset in a word returned with rr_err: the word stays an error and
@@ -1091,7 +1093,7 @@ module tb_dl;
     plant_bit = bit_index;
     plant_hit = 0;
     plant_armed = 1;
-    upset_mark = '{pulses_corrected, pulses_uncorrectable};
+    upset_mark = '{upsets_corrected, upsets_uncorrectable};
     start_block();
     wait_idle(name);
     plant_armed = 0;
@@ -1104,8 +1106,74 @@ module tb_dl;
     if (rx_events.size() == rx_mark || rx_events[$].kind != RX_ABORT)
       fail($sformatf("%s: no abort on the line", name));
     // the engine's own events, reported once at the end
-    if (pulses_corrected != upset_mark[0] || pulses_uncorrectable - upset_mark[1] != 1)
+    if (upsets_corrected != upset_mark[0] || upsets_uncorrectable - upset_mark[1] != 1)
       marked_event_misses++;
+  endtask
+
+  // FRAME FIFO UPSETS
+  // A Gray upset count may change in at most one bit per clk_link edge.
+  logic [5:0] upset_gray_last = 6'd0;
+  wire  [5:0] upset_gray_now = {dut.u_frame_upsets.corrected_gray, dut.u_frame_upsets.uncorrectable_gray};
+
+  always @(posedge clk_link) begin
+    if ($countones(upset_gray_now[5:3] ^ upset_gray_last[5:3]) > 1 ||
+        $countones(upset_gray_now[2:0] ^ upset_gray_last[2:0]) > 1)
+      fail("frame FIFO upset count moved more than one Gray step");
+    upset_gray_last <= upset_gray_now;
+  end
+
+  // Characters waiting in the frame FIFO's RAM get one bit flipped each, or
+  // two bits in one character. Every single upset is corrected and counted.
+  // A double upset aborts the frame that holds the character, ends the block
+  // with an error and is counted once.
+  task automatic frame_fifo_upset_block(bit double_upset);
+    string name = $sformatf("block %0d (frame FIFO %s upset)", blocks_run,
+                            double_upset ? "double" : "single");
+    int whole;
+    int unsigned entry;
+    int waited = 0;
+    build_block(3, 200, END_EXACT, 100);
+    place_block();
+    load_block();
+    walk_block();
+    upset_mark = '{upsets_corrected, upsets_uncorrectable};
+    start_block();
+    while (11'(dut.u_fifo.wr_bin - dut.u_fifo.rd_bin) < 11'd8 && waited < 100_000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited == 100_000)
+      fail($sformatf("%s: the frame FIFO never held eight characters", name));
+    @(negedge clk_link);
+    entry = dut.u_fifo.rd_bin + 2;
+    if (double_upset) begin
+      dut.u_fifo.mem[entry % 1024] = dut.u_fifo.mem[entry % 1024] ^ 14'h0003;
+    end else begin
+      for (int i = 0; i < 5; i++)
+        dut.u_fifo.mem[(entry + i) % 1024] = dut.u_fifo.mem[(entry + i) % 1024] ^
+                                              (14'd1 << ((entry + 3 * i) % 14));
+    end
+    wait_idle(name);
+    if (double_upset) begin
+      check_status(name, OUT_ERROR);
+      check_line(name, rx_mark, rx_events.size(), 1, 0, whole);
+      if (rx_events.size() == rx_mark || rx_events[$].kind != RX_ABORT)
+        fail($sformatf("%s: no abort on the line", name));
+    end else begin
+      check_status(name, expect_outcome);
+      check_line(name, rx_mark, rx_events.size(), 0, 0, whole);
+      if (whole != expect_frames)
+        fail($sformatf("%s: %0d frames on the line, expected %0d", name, whole, expect_frames));
+    end
+    if (frames != whole)
+      fail($sformatf("%s: DL_FRAMES %0d, line %0d", name, frames, whole));
+    $display("%s: %0d corrected and %0d uncorrectable upsets counted", name,
+             upsets_corrected - upset_mark[0], upsets_uncorrectable - upset_mark[1]);
+    if (upsets_corrected - upset_mark[0] != (double_upset ? 0 : 5) ||
+        upsets_uncorrectable - upset_mark[1] != (double_upset ? 1 : 0))
+      fail($sformatf("%s: %0d corrected and %0d uncorrectable upsets, expected %0d and %0d", name,
+                     upsets_corrected - upset_mark[0], upsets_uncorrectable - upset_mark[1],
+                     double_upset ? 0 : 5, double_upset ? 1 : 0));
   endtask
 
   // AN UNCORRECTABLE WORD WITH BYTES OF TWO FRAMES
@@ -1475,6 +1543,10 @@ module tb_dl;
                      marked_event_misses));
     for (int b = 0; b < 72; b++)
       upset_clean_block(b);
+
+    frame_fifo_upset_block(0);
+    frame_fifo_upset_block(1);
+    frame_fifo_upset_block(0);
 
     // Grants slower than the worst per-stream service of the scheduler
     // (one word in 43 cycles) must still keep the line busy without underrun.

@@ -84,11 +84,11 @@ module tb_host;
   reg  [7:0]  evt_crc_error = 8'd0;
   reg  [7:0]  evt_length_error = 8'd0;
   reg  [7:0]  evt_drop = 8'd0;
-  reg  [23:0] evt_buffer_corrected;
-  reg  [23:0] evt_buffer_uncorrectable;
+  reg  [31:0] evt_buffer_corrected;
+  reg  [31:0] evt_buffer_uncorrectable;
 
   // set after time zero, so the host's summing block sees a change
-  initial #1 {evt_buffer_corrected, evt_buffer_uncorrectable} = 48'd0;
+  initial #1 {evt_buffer_corrected, evt_buffer_uncorrectable} = 64'd0;
   reg         evt_valid = 1'b0;
   reg  [19:0] evt_addr = 20'd0;
   reg  [1:0]  evt_status = 2'd0;
@@ -699,32 +699,32 @@ module tb_host;
 
       // every slot at once with different counts, then two at the maximum
       @(negedge clk_core);
-      evt_buffer_corrected     = {3'd4, 3'd3, 3'd2, 3'd1, 3'd0, 3'd1, 3'd2, 3'd3};
-      evt_buffer_uncorrectable = {3'd0, 3'd0, 3'd1, 3'd0, 3'd2, 3'd0, 3'd0, 3'd1};
+      evt_buffer_corrected     = {4'd8, 4'd3, 4'd2, 4'd1, 4'd0, 4'd1, 4'd2, 4'd3};
+      evt_buffer_uncorrectable = {4'd0, 4'd0, 4'd1, 4'd0, 4'd2, 4'd0, 4'd0, 4'd1};
       @(negedge clk_core);
-      evt_buffer_corrected     = 24'd0;
-      evt_buffer_uncorrectable = {3'd4, 3'd4, 18'd0};
+      evt_buffer_corrected     = 32'd0;
+      evt_buffer_uncorrectable = {4'd8, 4'd8, 24'd0};
       @(negedge clk_core);
-      evt_buffer_uncorrectable = 24'd0;
-      expect_reg(16'h0014, 32'd16);
-      expect_reg(16'h0015, 32'd12);
+      evt_buffer_uncorrectable = 32'd0;
+      expect_reg(16'h0014, 32'd20);
+      expect_reg(16'h0015, 32'd20);
 
-      // 32 upsets a cycle near the top never wrap
-      u_host.buffer_corrected = 32'hFFFF_FFBF;
+      // 64 upsets a cycle near the top never wrap
+      u_host.buffer_corrected = 32'hFFFF_FF7F;
       repeat (4) begin
         @(negedge clk_core);
-        evt_buffer_corrected = {8{3'd4}};
+        evt_buffer_corrected = {8{4'd8}};
       end
       @(negedge clk_core);
-      evt_buffer_corrected = 24'd0;
+      evt_buffer_corrected = 32'd0;
       expect_reg(16'h0014, 32'hFFFF_FFFF);
-      u_host.buffer_corrected = 32'hFFFF_FFB0;
+      u_host.buffer_corrected = 32'hFFFF_FF70;
       repeat (4) begin
         @(negedge clk_core);
-        evt_buffer_corrected = {8{3'd4}};
+        evt_buffer_corrected = {8{4'd8}};
       end
       @(negedge clk_core);
-      evt_buffer_corrected = 24'd0;
+      evt_buffer_corrected = 32'd0;
       expect_reg(16'h0014, 32'hFFFF_FFF0);
     end
   endtask

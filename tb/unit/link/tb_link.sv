@@ -101,6 +101,8 @@ module tb_link #(
   logic       link_running [2];
   logic       link_lost [2];
   logic [3:0] link_error [2];
+  logic [2:0] buffer_corrected [2];
+  logic [2:0] buffer_uncorrectable [2];
 
   swb_link_io u_io_a (
     .clk_link (clk_link[0]), .rst_link (rst_link[0]),
@@ -128,7 +130,8 @@ module tb_link #(
     .link_enable (link_enable[0]), .link_hold (link_hold[0]),
     .link_state (link_state[0]), .link_fast (link_fast[0]),
     .link_running (link_running[0]), .link_lost (link_lost[0]),
-    .link_error (link_error[0])
+    .link_error (link_error[0]),
+    .buffer_corrected (buffer_corrected[0]), .buffer_uncorrectable (buffer_uncorrectable[0])
   );
 
   swb_link u_link_b (
@@ -141,8 +144,33 @@ module tb_link #(
     .link_enable (link_enable[1]), .link_hold (link_hold[1]),
     .link_state (link_state[1]), .link_fast (link_fast[1]),
     .link_running (link_running[1]), .link_lost (link_lost[1]),
-    .link_error (link_error[1])
+    .link_error (link_error[1]),
+    .buffer_corrected (buffer_corrected[1]), .buffer_uncorrectable (buffer_uncorrectable[1])
   );
+
+  // FIFO UPSET COUNTS
+  int upsets_corrected [2] = '{0, 0};
+  int upsets_uncorrectable [2] = '{0, 0};
+
+  always @(posedge clk_core[0]) begin
+    upsets_corrected[0]     += int'(buffer_corrected[0]);
+    upsets_uncorrectable[0] += int'(buffer_uncorrectable[0]);
+  end
+
+  always @(posedge clk_core[1]) begin
+    upsets_corrected[1]     += int'(buffer_corrected[1]);
+    upsets_uncorrectable[1] += int'(buffer_uncorrectable[1]);
+  end
+
+  task automatic check_upsets(string name, int a_corrected, int a_uncorrectable,
+                              int b_corrected, int b_uncorrectable);
+    if (upsets_corrected[0] != a_corrected || upsets_uncorrectable[0] != a_uncorrectable ||
+        upsets_corrected[1] != b_corrected || upsets_uncorrectable[1] != b_uncorrectable)
+      fail($sformatf("%s: FIFO upsets A %0d/%0d, B %0d/%0d, expected %0d/%0d and %0d/%0d",
+                     name, upsets_corrected[0], upsets_uncorrectable[0],
+                     upsets_corrected[1], upsets_uncorrectable[1],
+                     a_corrected, a_uncorrectable, b_corrected, b_uncorrectable));
+  endtask
 
   // PACKETS
   // Packet s carries its number, its payload length and a payload derived
@@ -432,6 +460,7 @@ module tb_link #(
   //    written while it stays sealed.
   // 2. The receiver reset must never meet an open FIFO write on a running clock.
   // 3. The transmit FIFO must be empty when the link enters Run.
+  // 4. A Gray upset count changes in at most one bit per clk_link edge.
   logic sealed_last [2] = '{0, 0};
   time  rx_edge_time [2] = '{0, 0};
   logic rx_reset_last [2] = '{0, 0};
@@ -449,6 +478,26 @@ module tb_link #(
         u_link_b.u_rx_fifo.wr_gray != u_link_b.u_rx_fifo.wr_gray_sync)
       fail("B: receive FIFO sealed before its last write was seen");
     sealed_last[1] <= u_link_b.core_sealed;
+  end
+
+  logic [5:0] upset_gray_last [2] = '{6'd0, 6'd0};
+  logic [5:0] upset_gray_now [2];
+
+  assign upset_gray_now[0] = {u_link_a.u_tx_upsets.corrected_gray, u_link_a.u_tx_upsets.uncorrectable_gray};
+  assign upset_gray_now[1] = {u_link_b.u_tx_upsets.corrected_gray, u_link_b.u_tx_upsets.uncorrectable_gray};
+
+  always @(posedge clk_link[0]) begin
+    if ($countones(upset_gray_now[0][5:3] ^ upset_gray_last[0][5:3]) > 1 ||
+        $countones(upset_gray_now[0][2:0] ^ upset_gray_last[0][2:0]) > 1)
+      fail("A: transmit FIFO upset count moved more than one Gray step");
+    upset_gray_last[0] <= upset_gray_now[0];
+  end
+
+  always @(posedge clk_link[1]) begin
+    if ($countones(upset_gray_now[1][5:3] ^ upset_gray_last[1][5:3]) > 1 ||
+        $countones(upset_gray_now[1][2:0] ^ upset_gray_last[1][2:0]) > 1)
+      fail("B: transmit FIFO upset count moved more than one Gray step");
+    upset_gray_last[1] <= upset_gray_now[1];
   end
 
   always @(posedge clk_rx[0]) begin
@@ -649,6 +698,8 @@ module tb_link #(
   int  whole_expected;
   int  stall_longest;
   int  fill;
+  int  fill_transmit;
+  int  fill_receive;
   int  upset_entry;
   int  entry;
   time cut_time;
@@ -702,7 +753,11 @@ module tb_link #(
       fail($sformatf("credit stop: B receive FIFO holds %0d characters", fill));
 
     // FIFO upsets while both FIFOs are full: one bit in every entry must be
-    // corrected, and two bits in an EOP must turn it into an EEP.
+    // corrected, and two bits in an EOP must turn it into an EEP. Every
+    // queued entry is counted once, those outside the RAM are not flipped.
+    check_upsets("before the FIFO upsets", 0, 0, 0, 0);
+    fill_transmit = 11'(u_link_a.u_tx_fifo.wr_bin - u_link_a.u_tx_fifo.rd_bin);
+    fill_receive = fill;
     for (int i = 0; i < 1024; i++) begin
       u_link_b.u_rx_fifo.mem[i] = u_link_b.u_rx_fifo.mem[i] ^ (14'd1 << (i % 14));
       u_link_a.u_tx_fifo.mem[i] = u_link_a.u_tx_fifo.mem[i] ^ (14'd1 << ((i + 5) % 14));
@@ -727,6 +782,10 @@ module tb_link #(
     expect_quiet("credit stop");
     if (eeps[1] != eep_before + 1)
       fail($sformatf("FIFO upset: B saw %0d EEPs, expected one", eeps[1] - eep_before));
+    check_upsets("FIFO upset", fill_transmit, 0, fill_receive - 1, 1);
+    $display("FIFO upsets: A counted %0d/%0d for %0d transmit entries, B %0d/%0d for %0d receive entries",
+             upsets_corrected[0], upsets_uncorrectable[0], fill_transmit,
+             upsets_corrected[1], upsets_uncorrectable[1], fill_receive);
     eep_allowed[1] = 0;
     report_phase("credit stop");
 
@@ -1006,6 +1065,7 @@ module tb_link #(
              slow_edges, fast_edges, waits_checked, resets_checked);
     if (slow_edges < 100 || fast_edges < 10000 || waits_checked < 10 || resets_checked < 10)
       fail("too few rate or timer checks ran");
+    check_upsets("end", fill_transmit, 0, fill_receive - 1, 1);
     finish_run();
   end
 

@@ -51,6 +51,7 @@ module tb_link_x;
   wire [2:0] state_a, state_b;
   wire       fast_a, fast_b, running_a, running_b, lost_a, lost_b;
   wire [3:0] error_a, error_b;
+  wire [2:0] corrected_a, corrected_b, uncorrectable_a, uncorrectable_b;
 
   swb_link u_link_a (
     .clk_link (clk_link_a), .rst_link (rst_link), .clk_rx (clk_rx_a), .rx_d (rx_d_a), .rx_s (rx_s_a),
@@ -58,7 +59,8 @@ module tb_link_x;
     .rx_valid (rx_valid_a), .rx_char (rx_char_a), .rx_ready (1'b1),
     .tx_valid (tx_valid_a), .tx_char (tx_char_a), .tx_ready (tx_ready_a),
     .link_enable (1'b1), .link_hold (1'b0), .link_state (state_a), .link_fast (fast_a),
-    .link_running (running_a), .link_lost (lost_a), .link_error (error_a)
+    .link_running (running_a), .link_lost (lost_a), .link_error (error_a),
+    .buffer_corrected (corrected_a), .buffer_uncorrectable (uncorrectable_a)
   );
 
   swb_link u_link_b (
@@ -67,7 +69,8 @@ module tb_link_x;
     .rx_valid (rx_valid_b), .rx_char (rx_char_b), .rx_ready (1'b1),
     .tx_valid (1'b0), .tx_char (9'd0), .tx_ready (tx_ready_b),
     .link_enable (1'b1), .link_hold (1'b0), .link_state (state_b), .link_fast (fast_b),
-    .link_running (running_b), .link_lost (lost_b), .link_error (error_b)
+    .link_running (running_b), .link_lost (lost_b), .link_error (error_b),
+    .buffer_corrected (corrected_b), .buffer_uncorrectable (uncorrectable_b)
   );
 
   // CHECKS
@@ -77,7 +80,8 @@ module tb_link_x;
 
   always @(posedge clk_core_a) begin
     if (!rst_core) begin
-      if (^{tx_ready_a, rx_valid_a, state_a, fast_a, running_a, lost_a, error_a} === 1'bx) begin
+      if (^{tx_ready_a, rx_valid_a, state_a, fast_a, running_a, lost_a, error_a,
+            corrected_a, uncorrectable_a} === 1'bx) begin
         errors = errors + 1;
         $display("%0t ERROR A: unknown control output", $time);
       end
@@ -88,7 +92,8 @@ module tb_link_x;
 
   always @(posedge clk_core_b) begin
     if (!rst_core) begin
-      if (^{tx_ready_b, rx_valid_b, state_b, fast_b, running_b, lost_b, error_b} === 1'bx) begin
+      if (^{tx_ready_b, rx_valid_b, state_b, fast_b, running_b, lost_b, error_b,
+            corrected_b, uncorrectable_b} === 1'bx) begin
         errors = errors + 1;
         $display("%0t ERROR B: unknown control output", $time);
       end
