@@ -354,14 +354,14 @@ Counter                    Counts
 ``EDAC_CORRECTED``         corrected words of every access, saturating
 ``EDAC_UNCORRECTABLE``     uncorrectable words of every access, saturating
 ``BUFFER_CORRECTED``       corrected words of the queues' write and read buffers
-                           and of the downlinks' read buffers, saturating
+                           and of the downlinks' read buffers, and corrected
+                           link FIFO and frame FIFO characters, saturating
 ``BUFFER_UNCORRECTABLE``   the same, uncorrectable
 ``FIX_DROPPED``            fix requests dropped on a full queue, 16 bits
 ``SCRUB_PASSES``           completed scrub passes, wrapping
 =========================  ======================================================
 
-Two buffer errors of one slot in one cycle count as two. Upsets in the link
-FIFOs are corrected and not counted. Counters and
+Two buffer errors of one slot in one cycle count as two. Counters and
 the log are cleared by every core reset, so software keeps its own totals.
 
 Port 2 of the example received two commands inside its window, two outside

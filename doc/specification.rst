@@ -101,23 +101,38 @@ unchanged.
   status 0x10 and EEP. Marked words are not counted as buffer errors.
 
 A payload team reads ``BUFFER_CORRECTED`` and ``BUFFER_UNCORRECTABLE`` to
-follow the radiation environment, so every upset found in a buffer word is
-counted, also when several are found in one cycle. Each slot reports a count
-of upsets per cycle on ``evt_buffer_corrected`` and
-``evt_buffer_uncorrectable``, three bits each. A link slot checks four code
-words that can leave their buffers in one cycle: the write-buffer data word
-and its mask word, which the write stream decodes together, a read-buffer
-word and a reply queue entry. A downlink slot of variant B reports its read
-buffer, at most one word a cycle.
+follow the radiation environment, so every upset found in a buffer word or
+FIFO character is counted, also when several are found in one cycle. Each
+slot reports a count of upsets per cycle on ``evt_buffer_corrected`` and
+``evt_buffer_uncorrectable``, four bits each. In one cycle a link slot can
+find:
+
+- up to four in the queues: the write-buffer data word and its mask word,
+  which the write stream decodes together, a read-buffer word and a reply
+  queue entry
+- one in a receive FIFO character, decoded on ``clk_core``
+- up to three in transmit FIFO characters, decoded on ``clk_link``
+
+A downlink slot of variant B finds at most one in its read buffer and up to
+three in frame FIFO characters, which are also decoded on ``clk_link``. A
+link slot therefore reports at most eight a cycle and a downlink slot four.
+
+Upsets decoded on ``clk_link`` reach ``clk_core`` through ``swb_upset_cross``.
+It keeps a 3-bit Gray count per event kind on ``clk_link``, which is never
+reset, so that a reset of either clock cannot make the other side see a
+jump. ``clk_core`` takes the counts through two flops and reports the
+difference from its previous sample. The source adds at most one a
+``clk_link`` cycle, and two samples lie 11.1 ns apart with up to 10 ns of
+skew between the Gray bits, so at most three events separate two samples. A
+2-bit difference holds that, and the 3-bit count cannot wrap between samples.
 
 The counts cross the device through two register stages like the slot
-interface. The host adds the eight counts into a 6-bit register, because up
-to 8 x 4 = 32 upsets can arrive in one cycle, and adds that register to the
+interface. The host adds the eight counts into a 7-bit register, because up
+to 8 x 8 = 64 upsets can arrive in one cycle, and adds that register to the
 32-bit counters in the next cycle. The extra stage keeps the eight-input sum
 apart from the 32-bit add at ``clk_core``. A counter stops adding at
-0xFFFFFFE0 (2^32 - 32), so it never wraps and ends between 0xFFFFFFE0 and
-0xFFFFFFFF. Link FIFO and downlink frame FIFO characters are corrected
-without a count.
+0xFFFFFFC0 (2^32 - 64), so it never wraps and ends between 0xFFFFFFC0 and
+0xFFFFFFFF.
 
 Links
 ~~~~~
@@ -790,6 +805,12 @@ Link ``i`` (instance ``g_slot[i].g_link.u_link``, one set per link slot):
      - 10 ns
    * - ``clk_link``
      - ``clk_core``
+     - transmit FIFO upset counts (``u_tx_upsets.corrected_meta``,
+       ``u_tx_upsets.uncorrectable_meta``, 3 bits each)
+     - Gray code, two flops
+     - 10 ns
+   * - ``clk_link``
+     - ``clk_core``
      - FIFO clear request (``link_clearing``), receiver stop and reset levels,
        four error toggles, status request toggle (``link_evt_meta``)
      - two flops
@@ -899,6 +920,12 @@ Downlink ``k`` (variant B, instance ``g_slot[6 + k].g_downlink.u_dl``):
    * - ``clk_link``
      - ``clk_core``
      - frame FIFO read pointer (``u_fifo.rd_gray_meta``, ``u_dma.pop_gray_meta``)
+     - Gray code, two flops
+     - 10 ns
+   * - ``clk_link``
+     - ``clk_core``
+     - frame FIFO upset counts (``u_frame_upsets.corrected_meta``,
+       ``u_frame_upsets.uncorrectable_meta``, 3 bits each)
      - Gray code, two flops
      - 10 ns
    * - ``clk_link``
@@ -1540,9 +1567,9 @@ downlink registers and interrupts.
   single error is corrected silently. An uncorrectable word, a marked one
   included, is handled as a word returned with ``rr_err``: an abort entry
   takes the place of its first byte in line order.
-- Upsets in a downlink read buffer are counted in ``BUFFER_CORRECTED`` and
-  ``BUFFER_UNCORRECTABLE`` as for a link slot's buffers, one a word, and are
-  not logged. Memory errors that the downlink's reads meet are logged and
+- Upsets in a downlink read buffer and in its frame FIFO are counted in
+  ``BUFFER_CORRECTED`` and ``BUFFER_UNCORRECTABLE`` as for a link slot's
+  buffers, one a word or character, and are not logged. Memory errors that the downlink's reads meet are logged and
   counted as for any slot read.
 - The framer adds flags, zero-bit insertion and the FCS-16 of the interface
   note, and sends at 10 Mb/s from ``clk_link`` with a clock enable every ten
