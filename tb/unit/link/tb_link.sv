@@ -460,7 +460,8 @@ module tb_link #(
   //    written while it stays sealed.
   // 2. The receiver reset must never meet an open FIFO write on a running clock.
   // 3. The transmit FIFO must be empty when the link enters Run.
-  // 4. A Gray upset count changes in at most one bit per clk_link edge.
+  // 4. A Gray upset count changes in at most one bit per clk_link edge, and
+  //    clk_core never sees more than three steps between two samples.
   logic sealed_last [2] = '{0, 0};
   time  rx_edge_time [2] = '{0, 0};
   logic rx_reset_last [2] = '{0, 0};
@@ -499,6 +500,14 @@ module tb_link #(
       fail("B: transmit FIFO upset count moved more than one Gray step");
     upset_gray_last[1] <= upset_gray_now[1];
   end
+
+  always @(posedge clk_core[0])
+    if (u_link_a.u_tx_upsets.corrected_delta[2] || u_link_a.u_tx_upsets.uncorrectable_delta[2])
+      fail("A: more than three transmit FIFO upsets between two clk_core samples");
+
+  always @(posedge clk_core[1])
+    if (u_link_b.u_tx_upsets.corrected_delta[2] || u_link_b.u_tx_upsets.uncorrectable_delta[2])
+      fail("B: more than three transmit FIFO upsets between two clk_core samples");
 
   always @(posedge clk_rx[0]) begin
     if (u_link_a.rx_fifo_write && u_link_a.core_sealed)
