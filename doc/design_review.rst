@@ -345,13 +345,23 @@ images of both variants and from placing the PLLs. Each was taken up as below.
        reaches on a dedicated input (86de54e). PLL 2 takes the lower left PLL
        over general routing, because one pin reaches one PLL. The SRAM, link
        and downlink budgets carry an assumed PLL jitter. With it the SRAM read
-       hold margin is 0.00 ns at φ = 6.25 ns, and no phase step of the 540 MHz
-       VCO leaves room at both bounds.
-     - ``make pnr`` (variant A, seed 1) at 86de54e: PLL 1 reference 0.25 ns,
-       ``clk_core`` 105.49 MHz, every routed check passes. Clock and reset
-       plan, SRAM timing note
-     - open. Zero read hold margin with the assumed figures, and PLL 2's
-       reference jitter is not known
+       hold margin was 0.00 ns at φ = 6.25 ns, and no phase step of the
+       540 MHz VCO left room at both bounds. A free bus cycle after each read
+       was rejected (101.4 M of 90 M slots/s in the worst case, write reply
+       bound about 43 µs). The DQ inputs now pass a 127-tap DELAYG in their
+       I/O cells and φ is 5.32 ns, so the smallest margin is 0.98 ns. PLL 2
+       takes its own reference pin H2 (``clk_osc_link``) on the lower left
+       PLL's dedicated wire, and ``irq_n`` moved to G1.
+     - ``make pnr`` (variant A, seed 1) at 86de54e: PLL 1 reference 0.25 ns.
+       ``make sram-margins`` (table written by the script, fails under
+       0.5 ns), ``sram-test`` (early and late phase and delay must fail),
+       ``sram-io`` (DELAYG in every DQ I/O cell), ``make pll-reference`` on
+       every routed seed, ``constraints-check`` (each PLL reference on its
+       own PLL's pads). Clock and reset plan, SRAM timing note
+     - closed with the assumed figures: smallest SRAM margin 0.98 ns (read
+       hold) against 0.5 ns at c386520; both PLL references 0.25 ns on
+       their dedicated wires on seed 1 of both images at 49debda
+       (``runs/pnr_AB_49debda``). Every figure stays assumed
    * - F8
      - Nothing compared the shell of the two images. Release 1.1 (seeds 1 and
        2) against variant B seeds 1 and 2 (``make pnr`` on the working tree of
@@ -599,8 +609,8 @@ Open weaknesses
        ``BUFFER_UNCORRECTABLE``. An even mark cannot work. The downlink
        engine's read buffer kept ``rr_err`` as a plain bit without a code
        until 9d24812. It now stores each word with its check bits and the same
-       mark, and decodes it on the way out. Its upsets are not counted, since
-       ``swb_top`` ties the downlink slots' ``evt_buffer_*`` to zero.
+       mark, and decodes it on the way out. Its upsets are counted since 2c9ac19,
+       when ``swb_dl`` brought the engine's upset pulses out (W7).
      - ``slot-test`` (24 marked words, one upset each of data bits 48 to 63
        and of each check bit), ``slot-mutants`` (``even_read_mark``),
        ``dl-test`` (one upset in each of the 72 bits of a clean word and of a
@@ -642,10 +652,19 @@ Open weaknesses
    * - W7
      - A write-buffer and a read-buffer error in the same cycle give one
        pulse, so ``BUFFER_CORRECTED`` or ``BUFFER_UNCORRECTABLE`` can be one
-       low.
-     - Accepted, since the counters only report upsets.
-     - not tested
-     - open
+       low. Upsets in the downlinks' read buffers were corrected without a
+       count, because ``swb_top`` tied ``evt_buffer_*`` of slots 6 and 7 to
+       zero.
+     - Each slot sends a 3-bit count a cycle (write data, write mask, read
+       buffer, reply entry), the downlinks' read buffers feed their slot's
+       count, and the host registers the sum of the slots before its
+       saturating add.
+     - ``slot-test`` (data and mask of one entry in one cycle, 564 upsets
+       over a read and a write draining together), ``host-test`` (eight
+       slots at once, saturation), ``dl_upsets`` (two in one cycle and one
+       in each downlink buffer), ``slot-mutants`` (``slot_upsets_merged``,
+       ``mask_upset_uncounted``). Each new test fails on the old counting
+     - closed (2c9ac19, 25db6ca)
    * - W8
      - ``rst_link`` clears both ODDRX1F cells of a link at once. On a link
        whose D and S differ at that moment only one line moves, and the remote
@@ -775,6 +794,114 @@ Open weaknesses
        ``rtl/`` without the rule fails ``traffic`` with 486 contentions for
        245 such reads (7718a12)
      - fixed
+
+   * - W17
+     - The remap's Python model differed from the policy RTL in three corners:
+       counts above 15, the age of an entry after a change of the tick
+       source, and events in the two cycles before a core reset.
+     - The model follows the RTL, which matched the specification in all
+       three: counts saturate, an entry ages in ticks of the source selected
+       at each tick, and the checker drops such events.
+     - ``tb_policy`` phases ``saturation``, ``tick-source`` and
+       ``reset-edge`` (``make sram-policy``), three cases in
+       ``tests/test_model_remap.py``. Each fails with the model of 3a660a2
+     - closed (5587196, ``sram-policy`` seeds 1 to 3)
+   * - W18
+     - A second remap refusal that arrived while the first waited for the
+       log replaced it.
+     - The host queues up to four remap entries for the log and counts any
+       further one in ``REMAP_LOG_LOST`` (0x0033).
+     - ``host-test`` (refusals back to back), host plants
+       ``refusal_overwrite`` and ``refusal_uncounted``; the guide reads the
+       register in ``guide`` and ``guide_b``. No top-level scenario drives
+       more than four refusals behind one run of logged events
+     - closed (5627fc6)
+   * - W19
+     - The checker predicted neither the ``REMAP_ENTRY`` loads that the host
+       must ignore nor the log entry of a refused full write.
+     - The checker judges every load (after the release, a word of the
+       reserve, a word in use in another spare, a copy waiting or in
+       flight) and places the kind 7 entry of a refused full write.
+     - nine cases in ``tests/test_replay_remap.py``, ``make remap-test``.
+       A load within 2 µs of a copy or a table change is not judged
+     - closed (427f67e)
+   * - W20
+     - The pipeline model's two-hit stop, its image check through the table
+       and its read-data check had never been seen to fail.
+     - Plants 20 to 22 of the pipeline model.
+     - ``make model-pipeline-checks``: each plant stops rumur with its own
+       message (11,971, 4,446 and 219,215 states). The two-hit stop fires
+       only with the table invariant left out, because that invariant sees a
+       second entry first
+     - closed (1130eea)
+   * - W21
+     - A variant B downlink start after ``init_done`` and before
+       ``REMAP_CONTROL`` bit 1 read its block and sent frames, before the
+       host had restored the table.
+     - The downlink engines stay in reset until the release, as the links
+       do, and a start is ignored.
+     - ``dl_release`` (fails at 3a660a2 with 12 checker failures, passes at
+       619bc42), the guide's ``downlink-held`` in ``guide_b``
+     - closed (619bc42)
+   * - W22
+     - The table's restore was tested under bursts of traffic only, with no
+       reset under full load, and the scheduler's unit testbench had no core
+       reset in the middle of a copy.
+     - ``remap_load_resets`` and ``remap_load_resets_b`` run full load
+       through a soft reset, a PLL 1 lock loss and a device reset with the
+       host's restore, each aimed at copies. ``sched_remap_cut`` resets the
+       core 1 to 15 cycles into a copy.
+     - ``make remap-test``, ``make remap-long``, ``make sched-test``; the V2
+       bad copy fails ``remap_load_resets`` (18 checks) and
+       ``sched_remap_cut``. The bench host restores a readout taken before
+       the copies of the traffic, because it cannot write back a value that
+       it has read, so copies made under load are never restored
+     - open for the restore of copies made under load; the resets pass at
+       short and release size on seed 1 (6575d31)
+   * - W23
+     - Upsets of link FIFO characters and of the downlinks' frame FIFO
+       entries were corrected, or ended their packet or frame, without a
+       count.
+     - The receive FIFO is counted on ``clk_core``. The transmit and frame
+       FIFOs, decoded on ``clk_link``, cross through ``swb_upset_cross`` (a
+       3-bit Gray count per kind, two flip-flops, the difference on
+       ``clk_core``), listed in the crossing table. Slot counts are 4 bits
+       and the host's sum 7 bits, so the counters stop at 0xFFFFFFC0.
+     - ``link-test`` (planted upsets with exact counts, a Gray and a
+       three-per-sample assertion), ``dl-test`` (five single and one double
+       frame FIFO upset), ``host-test``. Copies without the counts fail
+       ``link-test`` and ``dl-test``, and a binary count fails the Gray
+       assertion
+     - closed (bdb4559, 80e03f0). Characters that a FIFO clear discards,
+       and upsets found while the core side is in reset, are not counted
+   * - W24
+     - The top-level SRAM models judge contention at the SRAM pins only,
+       from 50 ps and with the output skew delaying our drivers. A clock 36
+       fine steps late overlaps by 20 ps there and passes ``traffic``.
+     - The read-to-write bound at the FPGA pins is simulated by the unit
+       testbench, whose late-phase run must fail. ``sram-top-plant`` carries
+       a copy with the clock 38 steps late, which shows 228 contentions.
+     - ``sram-test``, ``sram-top-plant``
+     - open at the top level
+   * - W25
+     - No document told host software how to bring the bridge up and run it,
+       and nothing tied a driver's register sequences to the RTL.
+     - ``doc/host_guide.rst``, whose sequences the scenarios ``guide`` and
+       ``guide_b`` read from the document at run time. The first run showed
+       the draft reading ``PORT_PACKETS(2)`` as 4, where commands refused
+       for the window are not counted.
+     - ``make guide-test``, ``make guide-bad`` (a copy with one bit changed
+       must fail), ``tests/test_host_guide.py``. A read written ``-`` checks
+       nothing
+     - closed (7dcfe9d, 16a0c34)
+   * - W26
+     - Two runners that shared a build folder compiled one bench at once, and
+       both builds failed.
+     - ``tests/run_top.py`` takes a file lock around each bench build. One
+       scenario and seed must still not run twice at once.
+     - two runners started together on an empty folder: one build, both
+       pass
+     - closed (3bc205d)
 
 Corrections to the plan's figures
 ---------------------------------

@@ -1088,35 +1088,27 @@ guide runs in one of the two scenarios, that the downlink sequences run in
 B only, and that a malformed, missing or twice-named sequence stops the
 generator.
 
-The sequences ``downlink-held`` and ``remap-log-lost`` describe register
-behaviour that the RTL does not have yet. The builder runs them only when the
-scenario's ``short`` settings list them under ``enable``, which neither
-scenario does.
+In variant B, ``downlink-held`` starts downlink 0 before the release, and
+the scenario lists that start as refused, so the checker requires the
+engine to stay idle. ``remap-log-lost`` reads ``REMAP_LOG_LOST`` as zero,
+which an unlisted address would also return.
 
 ========================  ========  ======================================
 Run                       Checks    Result
 ========================  ========  ======================================
-``guide``, seed 1         21,880    pass, 15 s
-``guide_b``, seed 1       31,888    pass, 31 s
+``guide``, seed 1         21,949    pass, 31 s
+``guide_b``, seed 1       32,303    pass, 42 s
 ``make guide-bad``                  fails as required: ``register 0003
                                     read 00000800, expected 00000400``
 ========================  ========  ======================================
 
-The runs are ``make guide-test`` and ``make guide-bad`` at the commit that
-last changed the guide's sequences, Verilator, with the benches built. The first run of
+``guide`` ran in ``make top-ci`` at 91bb5db and ``guide_b`` alone at
+ba865c1, both Verilator. ``guide-bad`` ran at 16a0c34. The first run of
 ``guide`` failed on ``PORT_PACKETS(2)``, which the guide gave as 4. The
 register counts executed commands only, not those refused for the window,
-and the guide now reads 2. Neither scenario has been run at release size,
-on other seeds, in Icarus or on the netlist.
-
-With both pending sequences enabled, on a copy of the scenario files,
-``guide_b`` fails as it should on this RTL: ``register 0201 read 00000001,
-expected 00000000``, the start before the release having been taken, and
-the downlink's completion bit then shows in every later ``IRQ_STATUS``
-read. ``guide`` with ``remap-log-lost`` enabled passed (21,354 checks,
-before the policy and mailbox read-backs were added),
-because the unlisted address 0x0033 reads zero today, so that sequence
-cannot tell the new register from its absence.
+and the guide now reads 2. The first run of ``guide_b`` with
+``downlink-held`` failed 8 checks, because the scenario did not yet list the
+held start as refused. The release runs both at release size.
 
 Targets
 -------

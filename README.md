@@ -19,6 +19,7 @@ and one pin file (`flow/swb.lpf`).
 | `doc/pins.rst`, `doc/floorplan.rst`, `doc/clocks_resets.rst` | pin and bank plan, floorplan regions, clock and reset plan (the first two generated) |
 | `doc/sram_timing.rst`, `doc/link_timing.rst` | I/O timing budgets with their assumed figures |
 | `doc/model.rst`, `doc/top_testbench.rst` | reference model, scenarios, full-load bars and top-level testbench |
+| `doc/host_guide.rst` | guide for the host software: power-up, table restore and link release, windows, links, interrupts, error log and counters, scrubber, mailbox, remap, variant B downlinks, and the limits a node must respect. Its register sequences run as printed in `make guide-test` |
 | `model/murphi/README.rst` | the two Murphi models, what they check and leave out |
 | `runs/` | records of the runs that decided something |
 
@@ -30,15 +31,20 @@ The test command, which `.ci/run` calls:
 
 It lints both variants, runs the Python model's tests, every unit testbench
 and the short case of the bus load bench, the top-level testbench on the short
-scenarios of both variants (Verilator, 16 each), the short remap scenarios of
-both variants (`make remap-test`) and a four-state smoke run
+scenarios of both variants (Verilator, 17 of variant A and 19 of variant B,
+the host guide's `guide` and `guide_b` included), the short remap scenarios
+of both variants (`make remap-test`) and a four-state smoke run
 (Icarus), checks the pin file, synthesizes both variants with `synth_ecp5`,
 packs them with `nextpnr-ecp5 --pack-only` and runs the planted-bug check. The
 stages run in four lanes side by side, and the script prints one line per
 stage and closes with a count. On commit 0297199 (the tree of release 3.0 with
 its run records and the pre-route script's test) `.ci/run` passed all 19
 stages in 10 minutes with an empty HOME.
-`build/` holds every output and is not committed.
+`build/` holds every output and is not committed. The flow needs yosys,
+nextpnr-ecp5, ecppack, Verilator 5, Icarus Verilog, make and Python 3 with
+pytest (`.ci/run` installs them). Runners that share a build folder take
+turns to build a bench, but one scenario and seed must not run twice at
+once.
 
 | Target | Action |
 |---|---|
@@ -54,6 +60,9 @@ stages in 10 minutes with an empty HOME.
 | `make vb-long` | the variant B scenarios at their release size |
 | `make remap-test`, `make remap-long`, `make remap-plant` | the remap scenarios (V1 to V5 and full load) of both variants at short and release size, and the bad copies of the remap that they must catch |
 | `make sram-full` | initialisation of all 1,048,576 words and one full scrub pass (outside CI) |
+| `make sram-margins` | the SRAM timing note's margin table from its figures and the RTL's phase and input delay; fails on a margin under 0.5 ns (also checked by `make docs-check`) |
+| `make pll-reference ROUTED=...` | each PLL's reference followed through the routed design; fails on a wire off the pad's dedicated path (part of `pnr-checks`) |
+| `make guide-test`, `make guide-bad` | the host guide's register sequences as printed, in `guide` (A) and `guide_b` (B), and a copy of the guide with one bit changed that must fail |
 | `make model` | both Murphi models with rumur (outside CI) |
 | `make constraints-check`, `make docs-check` | pin file against its generator and the bank rules, generated notes against their sources |
 | `make top-ci`, `make vb-top` | top-level scenarios of variant A and B |
@@ -163,19 +172,39 @@ open rows of `doc/design_review.rst` are included.
   0.09 ns. Each link's receive cells are now fixed by the floorplan, and the
   worst margin of release 3.0 is 0.48 ns.
 - Every SRAM, pad, board, modulator and host interface figure is assumed,
-  and so is the PLL jitter, which comes from the ECP5 family data sheet's
-  PLL timing table without a copy at hand. With it the SRAM read hold margin
-  is 0.00 ns (F7). The PLL loop settings were not checked against hardware
-  (W4). PLL 2's reference crosses 3.7 to 4.2 ns of general routing, because
-  the oscillator pin reaches only the upper left PLL, and its input jitter
-  is not known.
+  and so are the PLL jitter, which comes from the ECP5 family data sheet's
+  PLL timing table without a copy at hand, and the DELAYG tap delay (15 to
+  35 ps a tap). With them, a DQ input delay of 127 taps and `clk_sram_out`
+  at 5.32 ns, the smallest SRAM margin is 0.98 ns (read hold) against
+  0.5 ns (F7). 127 is the largest tap count, so a tap shorter than assumed
+  cannot be made up by more taps. The PLL loop settings were not checked
+  against hardware (W4).
+- PLL 2 takes its reference from its own pin H2 (`clk_osc_link`), so the
+  board must bring the 25 MHz oscillator to A4 and H2 through a clock
+  buffer or fit a second oscillator. Its assumed output jitter (0.10 ns) is
+  the data sheet's figure for 100 MHz and above, at whose edge `clk_link`
+  sits; the figure below 100 MHz would give 0.25 ns and cost 0.75 ns of
+  downlink margin. The benches drive both pins from one oscillator. The
+  pad table of the constraints check is typed in from the chip database.
+- The top-level SRAM models judge contention at the SRAM pins only, from
+  50 ps and with the output skew delaying our drivers. A clock 36 fine steps
+  late (20 ps overlap) passes `traffic`, and the read-to-write bound at the
+  FPGA pins is simulated by `sram-test` alone (W24). A read in the cycle
+  after a write, which the scheduler never presents, now also returns a
+  wrong word.
 - The derived write reply bound (37.3 µs) assumes one hazard stall for every
   word and was not reached by any run: `load_w12` measured 12.35 µs by the
   requirements' definition and the bus bench 24.24 µs at the slot
   interfaces, because the write streams keep pace with their links.
-- Packets discarded at a link-clock reset are not counted (W6). Two buffer
-  errors of one slot in one cycle count once (W7). Upsets in the downlinks'
-  read buffers are corrected silently and not counted.
+- Packets discarded at a link-clock reset are not counted (W6). Buffer
+  upsets in characters that a FIFO clear discards without decoding, or found
+  while a link's or downlink's core side is in reset, are not counted. The
+  FIFO upset counts are checked in the unit testbenches (`link-test`,
+  `dl-test`) only; no top-level scenario plants a FIFO upset, and
+  `dl_upsets` plants only corrected buffer upsets. Several uncorrectable
+  upsets in one cycle are checked by `slot-test` and `host-test` only. The
+  Gray assertion of `dl-test` and the three-events-per-sample assertion of
+  `link-test` were never seen to fail.
 - Power-up initialisation takes 58.25 ms, because the scheduler grants the
   scrubber every fifth cycle.
 - The scrub grant interval reached 78 of its 79-cycle bar in `load_flips`
@@ -191,35 +220,43 @@ open rows of `doc/design_review.rst` are included.
 - Variant B: the hazard case of `dl_order` is timed against this RTL and
   reports how many reads met writes without a bar; the grant stall of
   `dl_underrun` is a force in the testbench; the emulator does not run the
-  stall and reset scenarios (`vb-selfcheck` covers 10 of 16).
-- The remap's policy differs from the Python model in three corners, which
-  the specification lists under Policy pipeline: counts saturate at 15, an
-  entry ages in ticks of the source selected at the time, and an event
-  within two cycles of a core reset is dropped.
+  stall and reset scenarios (`vb-selfcheck` covers 11 of 19).
 - The remap grows the SRAM controller from 467 to 2,915 LUT4 out of context
   (the policy alone 2,404 LUT4, 128.65 MHz at worst on three seeds against
   120 MHz) and the host by 605 LUT4 (`runs/ooc_host.md`). Only the
   scheduler's growth has a bar.
 - The copy was added to the pipeline model while its RTL was written, not
   before it. The model leaves out the policy, table loads, resets and more
-  than two spares, and its two-hit stop, its image check through the table
-  and its read-data check were never seen to fail on their own
-  (`model/murphi/README.rst`).
-- The checker does not predict loads that the host must ignore, nor a log
-  entry for a refused full write. Its two margins, 2 µs around a policy
-  write and 4,000 cycles for a predicted copy to be granted, are choices.
-  The emulator runs no copies, and the 2^28-cycle tick of the policy is
-  never reached in simulation.
-- The table's restore is tested under bursts of traffic (`remap_v2`), not
-  under full load, and `remap_load` has no reset. The V4 bad copy is caught
-  by the checker only, not by a register read. The scheduler's own refusal
-  of the reserve (log kind 7) is reached only by bad copies, because the
-  entry points refuse first. The scheduler's unit testbench has no core
-  reset in the middle of a copy.
-- A second remap refusal that arrives while the first waits for the log
-  replaces it (both are counted and raise the interrupt). A refused mailbox
-  start also raises `IRQ_STATUS` bit 3, which the model does not cover. The
-  downlinks are not held by `REMAP_CONTROL` bit 1.
+  than two spares. Its two-hit stop is seen to fail only with the table
+  invariant left out (`make model-pipeline-checks`, plant 20), because that
+  invariant meets a second entry first (W20).
+- The checker's margins (2 µs around a policy write, a table load or a
+  final read, and 4,000 cycles for a predicted copy to be granted) are
+  choices, and a load within 2 µs of a copy or a table change is not
+  judged. The emulator runs no copies. The 2^28-cycle tick is never reached
+  in simulation, the top-level checker leaves core-reset time out of the
+  timer, and the policy's unit bench changes the tick source only away
+  from a tick.
+- Under full load (`remap_load_resets`) the host restores a readout taken
+  before any copy of the traffic, because the bench host cannot write back a
+  value that it has read, so copies committed under load are never restored
+  after a device reset (W22). The resets are placed with leads taken from
+  one bench trace of seed 1; on that seed every reset met waiting copies,
+  and a copy in flight occurred only in variant B. The re-enable of the
+  policy after a core reset can meet the checker's 2 µs margin on another
+  seed. The V4 bad copy is caught by the checker only, not by a register
+  read. The scheduler's own refusal of the reserve (log kind 7) is reached
+  only by bad copies, because the entry points refuse first.
+- Up to four remap refusals wait for the log, and a further one is counted
+  in `REMAP_LOG_LOST` instead of being logged (W18). No top-level scenario
+  drives more than four refusals behind one run of logged events, so the
+  queue and the count are tested in `host-test` only, and the guide's read
+  of `REMAP_LOG_LOST` (zero) cannot tell the register from an unlisted
+  address. A refused mailbox start also raises `IRQ_STATUS` bit 3, which
+  the model does not cover.
+- The host guide's sequences run on seed 1 at short size in CI and at
+  release size in the release; reads written `-` in the guide check
+  nothing, and the downlink interrupt enable bits are not read back.
 - A slot read that brings a word to the threshold usually has its fix
   granted before the copy, while the model runs copies first. The checker
   compares copies by order and word, not by cycle.
