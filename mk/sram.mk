@@ -173,7 +173,9 @@ sram-resets:
 # Power-up initialisation of all 1,048,576 words and one whole scrub pass at
 # SCRUB_INTERVAL 256, with planted single and double flips, in Verilator on a
 # cycle-level SRAM model. Outside CI. SRAM_FULL_PARAMS (for example
-# -GSCRUB_WORDS=4096) shrinks the run to check the harness itself.
+# -GSCRUB_WORDS=4096) shrinks the run to check the harness itself. The model
+# returns each word in its own cycle, so the build drops the delay of the
+# DELAYG model (--no-timing).
 SRAM_FULL_PARAMS ?=
 SRAM_FULL_SEED   ?= 1
 
@@ -181,7 +183,7 @@ SRAM_FULL_SEED   ?= 1
 
 sram-full:
 	mkdir -p $(SRAM_BUILD)/full
-	verilator --cc --exe --build -j 3 -Wno-fatal -Wno-TIMESCALEMOD -Wno-WIDTH -I$(SRAM_SRC) \
+	verilator --cc --exe --build -j 3 --no-timing -Wno-fatal -Wno-TIMESCALEMOD -Wno-WIDTH -I$(SRAM_SRC) \
 	  -Mdir $(SRAM_BUILD)/full/obj --top-module tb_sram_full $(SRAM_FULL_PARAMS) \
 	  -CFLAGS -O2 -MAKEFLAGS OPT_FAST=-O2 tb/unit/sram/tb_sram_full.v tb/unit/sram/sram_full.cpp \
 	  $(patsubst rtl/%,$(SRAM_SRC)/%,$(SRAM_RTL) rtl/sim/ODDRX1F.v rtl/sim/DELAYG.v) > $(SRAM_BUILD)/full/build.log 2>&1 \
