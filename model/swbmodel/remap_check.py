@@ -270,11 +270,16 @@ def make_predictor(directory, info, params, spi, monitor, polls, checks):
 # TABLE LOADS
 
 def copy_windows(replay, policy):
-    """(first index, last index) of every copy from its request to its commit."""
+    """(first index, last index) of every copy from its request to its commit or reset."""
     commits = [index for _, index, _ in replay.commits]
     windows = []
     for request, grant in (policy.copy_requests if policy is not None else []):
         done = next((index for index in commits if index >= grant), len(replay.trace) - 1)
+
+        # A reset before the commit cuts the copy
+        cut = next((index for index in replay.epoch_starts if index > request), None)
+        if cut is not None and cut < done:
+            done = cut
         windows.append((request, done))
     return windows
 
