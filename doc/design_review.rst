@@ -361,7 +361,8 @@ images of both variants and from placing the PLLs. Each was taken up as below.
      - closed with the assumed figures: smallest SRAM margin 0.98 ns (read
        hold) against 0.5 ns at c386520; both PLL references 0.25 ns on
        their dedicated wires on seed 1 of both images at 49debda
-       (``runs/pnr_AB_49debda``). Every figure stays assumed
+       (``runs/pnr_AB_49debda``) and on every seed of release 3.1
+       (df29aad). Every figure stays assumed
    * - F8
      - Nothing compared the shell of the two images. Release 1.1 (seeds 1 and
        2) against variant B seeds 1 and 2 (``make pnr`` on the working tree of
@@ -856,8 +857,11 @@ Open weaknesses
        ``sched_remap_cut``. The bench host restores a readout taken before
        the copies of the traffic, because it cannot write back a value that
        it has read, so copies made under load are never restored
-     - open for the restore of copies made under load; the resets pass at
-       short and release size on seed 1 (6575d31)
+     - open for the restore of copies made under load. The resets pass at
+       short and release size on seed 1 (6575d31). In release 3.1 (df29aad)
+       A passed and B failed one load check, because the checker held a
+       copy cut by the device reset open; with the checker of ec96d89 the
+       run's files pass
    * - W23
      - Upsets of link FIFO characters and of the downlinks' frame FIFO
        entries were corrected, or ended their packet or frame, without a

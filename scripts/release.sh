@@ -252,7 +252,7 @@ done
             sed 's/^#/##/' "$summary"
         done
     done
-} | sed "s#$top/##g" > "$record"
+} | sed -e "s#$top/##g" -e "s#$(readlink -f "$top/build")/#build/#g" > "$record"
 
 echo "summary: $record"
 sed -n '/^| Bar/,/^Every bar\|bars are missed/p' "$record"

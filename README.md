@@ -88,58 +88,84 @@ its own, which is how the run records were made.
 
 ## Status
 
-The current release is 3.0 of both variants, commit d074bce (tag
-`release-3.0`), built once by `make release` from a clean clone with both
-images in one record, `runs/release_d074bceada/README.md`. Every figure below
-comes from it unless another run is named. Every bar of the run is met in
-both images on all four seeds: every clock and hold with the floorplan and
-real I/O, every crossing, receive window, SPI and downlink pin budget, the
-shell comparison of A against B, the gate-level and four-state runs, line
-coverage, every full-length, remap and full-load scenario, the bad copies of
-the remap, the full-size SRAM runs and the scheduler's growth. Release 3.0
-adds the spare-word remap (specification, Spare-word remap) to the images of
-release 2.0 (ece3b71, `runs/release_ece3b71126`). The runs before it,
-`runs/release_f1c3610902`, `runs/release_b9d13e9507` and
-`runs/release_7e94edf95a`, missed the receive window on two links, the shell
-comparison and the release-size `dl_wrap`; their notes give each cause and
-fix. Release 1.1 (7daaf6c, variant A only) and 1.0 (a7720e3) are recorded in
-`runs/release_7daaf6c6f9` and `runs/release_a7720e3931`.
+The current release is 3.1 of both variants, commit df29aad, built once by
+`make release` from a clean clone with both images in one record,
+`runs/release_df29aad961/README.md` (notes in `NOTES.md` beside it). Every
+figure below comes from it unless another run is named. Release 3.1 adds to
+release 3.0 (d074bce, `runs/release_d074bceada`) the SRAM input delay and
+phase with margin, PLL 2 on its own reference pin, the complete upset counts,
+the remap's queued refusals, held downlinks and resets under full load, and
+the host programming guide. Earlier releases and the runs that missed a bar
+on the way are recorded under `runs/release_*`, each with its notes.
+
+Every place-and-route bar is met in both images on all four seeds: every
+clock and hold with the floorplan and real I/O, every crossing, receive
+window, SPI and downlink pin budget, both PLL references on their dedicated
+wires, and the shell comparison of A against B. So are the SRAM margins, the
+gate-level and four-state runs, every full-load bar, the scheduler's growth
+and, in variant A, line coverage and every full-length and remap scenario.
+Three bars of the run were missed, each by a fault of the test side, not of
+the images:
+
+- `sram-full` did not build, because Verilator needs `--no-timing` for the
+  DELAYG model's delay. At 8f71b90, which adds the option, `make sram-full`
+  passes: initialisation of 1,048,576 words in 58.25 ms, a scrub pass in
+  2.98 s, 4,096 planted singles corrected and 1,024 doubles reported.
+- Variant B's line coverage run failed `dl_upsets`, because the coverage
+  runner did not pass the scenario's `upset_slot` plusarg. At 8f71b90 all 19
+  coverage scenarios pass and the figure is 94.76% of 3,206 lines, as in the
+  run.
+- `remap_load_resets_b` at release size failed one of 1,032,158 checks: the
+  checker held a copy cut by the device reset open to the end of the run and
+  so expected the host's restore to be ignored. With the checker of ec96d89,
+  which ends the copy at the reset, the run's own files pass all 1,032,158
+  checks (re-checked, not simulated again), and those of
+  `remap_load_resets` in A 1,392,470.
+
+No RTL, pin or place-and-route file changed after df29aad, so the bitstreams stand; a full
+release of a later commit, which would show these three bars in one run, was
+not made. The bitstreams of release 3.0 were built again here from 3a660a2
+(seed 1 of each image) and have the SHA-256 that the earlier build on
+another machine gave.
 
 | Item | Variant A (eight links) | Variant B (six links, two downlinks) |
 |---|---|---|
-| `clk_core` 90 MHz, seeds 1 to 4 | 98.93, 98.93, 100.73, 104.59 MHz | 105.60, 97.61, 96.82, 99.63 MHz |
-| `clk_link` 100 MHz, seeds 1 to 4 | 111.48, 113.88, 108.19, 116.73 MHz | 118.40, 119.02, 112.13, 110.56 MHz |
-| `clk_rx[i]` 100 MHz, `spi_sck` 20 MHz | 161.86 and 81.38 MHz at worst | 160.67 and 84.30 MHz at worst |
+| `clk_core` 90 MHz, seeds 1 to 4 | 103.38, 103.63, 102.00, 97.47 MHz | 99.56, 96.44, 101.29, 102.80 MHz |
+| `clk_link` 100 MHz, seeds 1 to 4 | 107.48, 112.18, 106.39, 110.28 MHz | 104.94, 122.20, 115.00, 115.42 MHz |
+| `clk_rx[i]` 100 MHz, `spi_sck` 20 MHz | 157.93 and 91.42 MHz at worst | 145.56 and 83.64 MHz at worst |
 | Hold | no violation on any seed | no violation on any seed |
-| Synthesis | 45,313 LUT4, 96 DP16KD | 38,412 LUT4, 74 DP16KD |
-| Utilisation, seed 1 | 60,597 TRELLIS_COMB (72.4%), 37,344 TRELLIS_FF (44.6%), 96 DP16KD | 51,198 TRELLIS_COMB (61.2%), 31,038 TRELLIS_FF (37.1%), 74 DP16KD |
-| Crossings | 862 endpoints, none failing, every seed | 758 endpoints, none failing, every seed |
-| Receive window, global delay assumed 0 to 3 ns | every link of every seed; worst margin 0.48 ns (link 7, seed 2, window hold) | every link of every seed; worst margin 0.61 ns (link 0, seed 1, window hold) |
-| SPI pins | MISO setup at the host 3.15 ns, MOSI 4.41 ns, chip select 16.14 ns at worst | MISO 3.15 ns, MOSI 4.21 ns, chip select 18.17 ns at worst |
+| Synthesis | 45,837 LUT4, 96 DP16KD | 38,919 LUT4, 74 DP16KD |
+| Utilisation, seed 1 | 61,197 TRELLIS_COMB (73.2%), 37,797 TRELLIS_FF (45.2%), 96 DP16KD | 51,805 TRELLIS_COMB (61.9%), 31,486 TRELLIS_FF (37.6%), 74 DP16KD |
+| Delivered bitstream (seed 1) | 1,456,730 bytes, SHA-256 f625b6f84a20d38fb7688088b2b25209bd552b6dcb6a2d4d8dbed9ce3ac02ba7 | 1,272,089 bytes, SHA-256 89f8f1da1862d71b2f032b66c1497d911a453b25a9cb894778dc80065e7a3f03 |
+| Crossings | 910 endpoints, none failing, every seed | 806 endpoints, none failing, every seed |
+| Receive window, global delay assumed 0 to 3 ns | every link of every seed; worst margin 0.46 ns (link 5, seed 1, window hold) | every link of every seed; worst margin 0.31 ns (link 0, seed 3, window hold) |
+| SPI pins | MISO setup at the host 3.15 ns, MOSI 3.67 ns, chip select 15.77 ns at worst | MISO 3.15 ns, MOSI 4.07 ns, chip select 17.89 ns at worst |
+| PLL references | both 0.25 ns on their dedicated wires, every seed | both 0.25 ns on their dedicated wires, every seed |
 | Downlink outputs | | 38.50 ns of setup and hold at the modulator, every seed, with assumed figures |
 | Bitstream | packs on every seed | packs on every seed |
-| Shell against the other image | pins, I/O standards, PLL and DCC sites, regions, receive cells and bound flip-flops: 506 items, none differ, every seed | |
+| Shell against the other image | pins, I/O standards, PLL references and sites, DCC sites, regions, receive cells and bound flip-flops: 510 items, none differ, every seed | |
 | Netlist smoke test | `smoke` on the gates, 18,312 checks pass | `dl_block` on the gates, 17,579 checks pass |
 | Four-state run (Icarus) | `smoke`, 18,312 checks, no unknown control output after 30 µs | `dl_block`, 17,579 checks, no unknown control output after 30 µs |
-| Line coverage of the compiled RTL | 94.02% of 2,674 lines | 92.29% of 3,138 lines, downlink units included |
-| Full-length scenarios | 16 of 16 pass at release size | 16 of 16 pass at release size (frames up to 2,048 bytes) |
-| Remap scenarios at release size (V1 to V5, full load) | 6 of 6 pass; `remap_load` 2,319,423 checks | 6 of 6 pass; `remap_load_b` 1,840,227 checks |
+| Line coverage of the compiled RTL | 95.68% of 2,730 lines | 94.76% of 3,206 lines, downlink units included; missed in the run (18 of 19 scenarios), met at 8f71b90 |
+| Full-length scenarios | 17 of 17 pass at release size, the guide's `guide` included (27,505 checks) | 19 of 19 pass at release size, `guide_b` (the guide's sequences), `dl_release` and `dl_upsets` included (frames up to 2,048 bytes) |
+| Remap scenarios at release size (V1 to V5, resets under full load, full load) | 7 of 7 pass; `remap_load` 2,319,423 checks, `remap_load_resets` 1,392,470 | 6 of 7 pass; `remap_load_b` 1,840,227 checks; `remap_load_resets_b` failed 1 of 1,032,158 checks in the run and passes them all re-checked at ec96d89 |
 | Full load, both ways | 37 runs (nine scenarios and 28 reset steps): rate share 99.69% at worst, no credit stall, first reply 12.23 µs, write reply 12.23 µs, other links' stall at a drop 0.07 µs, back in Run 21.40 µs, bus 59.9% busy | 3 runs: rate share 99.95%, no credit stall, first reply 5.54 µs, stall at a drop 0.07 µs, back in Run 21.40 µs, bus 43.3% busy, gap between downlink frames 22.40 µs against 50 µs |
 | Slowed copy | `grant8` misses every rate bar | `grant8` misses every rate bar and the frame gap |
+| SRAM interface (shared) | smallest margin 0.98 ns (read hold) against 0.5 ns with the assumed figures, the jitter, both tCO corners and the tap range | |
 | Bad copies of the remap (shared) | 7 of 7 caught by their scenarios (V1, V2, V3 window, mailbox and downlink, V4, V5) | |
-| Scheduler (shared) | 7,226 LUT4 at release 2.0 to 7,794 with the remap, +568 (7.9%) against a tenth (722); 123.67 MHz at worst of four seeds alone against 120 MHz | |
-| Full-size SRAM (shared) | initialisation of 1,048,576 words in 58.25 ms, one scrub pass in 2.98 s against 10 s, 4,096 planted singles corrected and 1,024 doubles reported | |
+| Scheduler (shared) | 7,226 LUT4 at release 2.0 to 7,794, +568 (7.9%) against a tenth (722); 123.67 MHz at worst of four seeds alone against 120 MHz | |
+| Full-size SRAM (shared) | missed in the run (no build); at 8f71b90 initialisation of 1,048,576 words in 58.25 ms, one scrub pass in 2.98 s against 10 s, 4,096 planted singles corrected and 1,024 doubles reported | |
 
 Other figures and where they come from:
 
 | Item | State | Source |
 |---|---|---|
 | Capacity | 8,384,512 bytes of the 8,388,608 for data and the mailbox: the top 4,096 bytes (512 words) are the remap's reserve, of which 16 words are the spares; `WINDOW_LIMIT` is clamped to 0x7FF000 | specification, Spare-word remap |
-| Worst-case bus load (20 M partial-write words/s and 20 M read words/s with scrubbing) | 68.3% of cycles busy with every offered word served, no queue growing; 95.0% efficiency at saturation against 70%; longest wait 35 cycles at the mix and 62 backlogged against 64 | `make bus-load` at d179fcf, `runs/bus_load.md` |
-| Write reply bound | 37.3 µs derived against 40 µs (fix queue and mailbox share one round position); 65-word writes completed within 24.24 µs at the slot interfaces | specification, Reply latency; `runs/bus_load.md` |
-| SRAM interface | write-to-read hand-over 6.91 ns with the turnaround rule and the assumed PLL jitter, read hold 0.00 ns, every other margin positive with the assumed figures | `doc/sram_timing.rst` |
-| Pins | 177 pins with pin and I/O standard, one pin file for both images | `make constraints-check`, `doc/pins.rst` |
-| Units out of context | every unit meets its clock plus a third; the scheduler as above, the host with the remap registers 131.61 to 151.79 MHz on `clk` and 109.34 to 133.76 MHz on `spi_sck` on three seeds, 605 LUT4 more than release 2.0 | `runs/ooc_*.md` (the host at f1c3610, `runs/ooc_host.md`), scheduler from release 3.0 |
+| Worst-case bus load (20 M partial-write words/s and 20 M read words/s with scrubbing) | 68.3% of cycles busy with every offered word served (20.27 M partial writes/s, 19.81 M reads/s), no queue growing; 95.1% efficiency at saturation against 70%; longest interval between grants 35 cycles at the mix, 51 backlogged and 53 with packets against 64. The SRAM input delay and phase of this release cost no bus cycle: the bus traces are the same as at 3a660a2 | `make bus-load` and `bus-load-bad` at c386520 and 3a660a2, seed 1, `runs/bus_load.md` (seeds 1 to 4 at d179fcf) |
+| Write reply bound | 37.3 µs derived against 40 µs (fix queue and mailbox share one round position), unchanged by the SRAM input delay; a free bus cycle after each read would have taken it to about 43 µs. 65-word writes completed within 23.67 µs at the slot interfaces | specification, Reply latency; `runs/bus_load.md` |
+| SRAM interface | every margin at least 0.98 ns against 0.5 ns with the assumed figures, the PLL jitter, both tCO corners and the DELAYG tap range (read hold 0.98 ns, read-to-write hand-over at the FPGA pins 1.05 ns), with `clk_sram_out` at 5.32 ns and 127 taps on the DQ inputs | `make sram-margins` (table written into `doc/sram_timing.rst`), release 3.1 |
+| Pins | 178 pins with pin and I/O standard, one pin file for both images; each PLL reference on one of its own PLL's dedicated pads (`clk_osc` A4, `clk_osc_link` H2) | `make constraints-check`, `doc/pins.rst` |
+| Units out of context | every unit meets its clock plus a third; the scheduler as below; with the upset counts of this release the link reaches 134.28 MHz on `clk_link` and 135.54 on `clk_core` at worst of two seeds (150.92 and 145.24 before), the downlink 150.4 and 152.7 MHz, the host 145.4 MHz on `clk` and 95.2 MHz on `spi_sck` (seed 1) | `runs/ooc_upset_counts.md` (bdb4559), `runs/ooc_host.md`, `runs/ooc_slot.md` |
 
 The way to `clk_core` is recorded in `runs/pnr_A_93068ed` (floorplan and reset
 tree, router2 diverged), `runs/pnr_A_0100b70` (router2 against router1),
