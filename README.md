@@ -180,10 +180,10 @@ One list of everything missed, failing, unbuilt or weak, with its reason. The
 open rows of `doc/design_review.rst` are included.
 
 - The static placer's legaliser leaves a few flip-flops outside the regions
-  they are bound to (4 to 14 a seed in release 3.0), because a crowded region
-  has no free, compatible slice near the spot of the analytic placement.
-  `flow/preroute.py` moves each into its region before routing, at most 18
-  tiles (rows plus columns) away in release 3.0, and stops the run if no
+  they are bound to (8 to 26 cells a seed in release 3.1), because a crowded
+  region has no free, compatible slice near the spot of the analytic
+  placement. `flow/preroute.py` moves each into its region before routing,
+  at most 17 tiles (rows plus columns) away in release 3.1, and stops the run if no
   valid site is free. The moves are not timing-driven; the routed timing of
   every seed includes them (F8).
 - Behind a read longer than 4,409 bytes, a node that sends commands back to
@@ -195,8 +195,10 @@ open rows of `doc/design_review.rst` are included.
   depend on placement: with two sample-clock LUTs one link of 24f6e54 held
   only to 2.93 ns, with four two links of 9dfcc47 lost their sampling hold,
   and with three, placed freely, two links of f1c3610 missed by 0.04 and
-  0.09 ns. Each link's receive cells are now fixed by the floorplan, and the
-  worst margin of release 3.0 is 0.48 ns.
+  0.09 ns. Each link's receive cells are now fixed by the floorplan. The
+  worst margin was 0.48 ns in release 3.0 and is 0.31 ns in release 3.1
+  (variant B, link 0, seed 3). Every link of every seed holds for a global
+  delay up to 3.79 ns or more.
 - Every SRAM, pad, board, modulator and host interface figure is assumed,
   and so are the PLL jitter, which comes from the ECP5 family data sheet's
   PLL timing table without a copy at hand, and the DELAYG tap delay (15 to

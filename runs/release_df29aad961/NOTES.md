@@ -79,7 +79,7 @@ and `scripts/release.sh` now does the same.
 | PLL 2 reference | 3.7 to 4.2 ns of general routing | 0.25 ns, dedicated |
 
 The receive window of B fell to 0.31 ns (link 0, seed 3, window hold) and
-0.32 ns (link 5, seed 4); both still hold for a global delay up to 3.80 ns
-against the assumed 3 ns. The link clock of B seed 1 (104.94 MHz) keeps 5%
+0.32 ns (link 5, seed 4); these seeds hold for a global delay up to 4.22
+and 3.80 ns against the assumed 3 ns. The link clock of B seed 1 (104.94 MHz) keeps 5%
 over 100 MHz. The crossings grew by the Gray counts of the FIFO upsets (48
 endpoints).
