@@ -37,9 +37,9 @@ of both variants (`make remap-test`) and a four-state smoke run
 (Icarus), checks the pin file, synthesizes both variants with `synth_ecp5`,
 packs them with `nextpnr-ecp5 --pack-only` and runs the planted-bug check. The
 stages run in four lanes side by side, and the script prints one line per
-stage and closes with a count. On commit 0297199 (the tree of release 3.0 with
-its run records and the pre-route script's test) `.ci/run` passed all 19
-stages in 10 minutes with an empty HOME.
+stage and closes with a count. On commit 7920b13 (release 3.1 with its run
+record) `.ci/run` passed all 19 stages from a fresh clone with an empty HOME,
+in 60 minutes beside a release run (0297199 took 10 minutes alone).
 `build/` holds every output and is not committed. The flow needs yosys,
 nextpnr-ecp5, ecppack, Verilator 5, Icarus Verilog, make and Python 3 with
 pytest (`.ci/run` installs them). Runners that share a build folder take
