@@ -122,9 +122,10 @@ the images:
   checks (re-checked, not simulated again), and those of
   `remap_load_resets` in A 1,392,470.
 
-No RTL, pin or place-and-route file changed after df29aad, so the bitstreams stand; a full
-release of a later commit, which would show these three bars in one run, was
-not made. The bitstreams of release 3.0 were built again here from 3a660a2
+No RTL, pin or place-and-route file changed after df29aad, so the bitstreams stand. A
+second `make release` of 403c268, which holds the three fixes, met every bar
+of both images in one run (`runs/release_403c268a72/README.md`), and its
+eight bitstreams are byte for byte those of df29aad. The bitstreams of release 3.0 were built again here from 3a660a2
 (seed 1 of each image) and have the SHA-256 that the earlier build on
 another machine gave.
 
