@@ -3,11 +3,17 @@
 # unless every copy fails. A bug is one or more replacements in one file,
 # each of a text found exactly once.
 set -u
-out=${1:?usage: plant.sh OUTPUT_DIR}
+out=${1:?usage: plant.sh OUTPUT_DIR [NAME]}
+only=${2:-}
+expect=
 
 plant() {
     name=$1 file=$2
     shift 2
+    if [ -n "$only" ] && [ "$only" != "$name" ]; then
+        expect=
+        return 0
+    fi
     dir=$out/$name
     rm -rf "$dir"
     mkdir -p "$dir"
@@ -31,6 +37,10 @@ PY
     if make --no-print-directory dl-test DL_SRC="$dir" DL_SEEDS="1 2" > "$dir/make.log" 2>&1; then
         echo "FAIL plant $name: dl-test passed"; exit 1
     fi
+    if [ -n "$expect" ] && ! grep -q "$expect" "$dir/make.log"; then
+        echo "FAIL plant $name: dl-test failed without '$expect'"; exit 1
+    fi
+    expect=
     echo "caught $name: $(grep -m1 -E '^[0-9]+ ERROR' "$dir/make.log" || grep -m1 '^FAIL' "$dir/make.log")"
     find "$dir/sim" -type f ! -name '*.log' -delete
 }
@@ -97,5 +107,11 @@ plant refused_sticky swb_dl_dma.v "            refused      <= 1'b0;
             frames       <= 32'd0;
             stop_req     <= 1'b0;" "            frames       <= 32'd0;
             stop_req     <= 1'b0;"
+
+# The frame FIFO's corrected count crosses in binary, so two bits move at
+# once from 1 to 2. The Gray check of the testbench must be among the errors.
+expect="moved more than one Gray step"
+plant binary_count swb_upset_cross.v \
+  "corrected_gray <= corrected_next ^ (corrected_next >> 1);" "corrected_gray <= corrected_next;"
 
 echo "PASS dl-test-bug"
