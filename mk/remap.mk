@@ -1,7 +1,7 @@
 # SPARE-WORD REMAP AT THE TOP LEVEL
 # Builds and runs follow TOP_BUILD, so CI reuses the benches of top-ci and vb-top
 REMAP_RUN        = $(PYTHON) tests/run_top.py --build $(TOP_BUILD)
-REMAP_SCENARIOS := remap_v1 remap_v2 remap_v3 remap_v4 remap_v5 remap_load_resets
+REMAP_SCENARIOS := remap_v1 remap_v2 remap_v3 remap_v4 remap_v5 remap_load_resets remap_log_lost
 REMAP_LOAD      := remap_load
 REMAP_SEEDS     ?= 1
 REMAP_JOBS      ?= 2
@@ -9,7 +9,7 @@ REMAP_JOBS      ?= 2
 REMAP_SOURCE    ?= rtl
 REMAP_RTL        = $(if $(filter rtl,$(REMAP_SOURCE)),,--rtl $(REMAP_SOURCE))
 
-.PHONY: remap-scenarios-test remap-test remap-long remap-plant
+.PHONY: remap-scenarios-test remap-test remap-long remap-plant remap-restore-plant
 
 # Builders against the remap model
 remap-scenarios-test:
@@ -68,3 +68,17 @@ remap-plant:
 	  rm -rf $(TOP_BUILD)/verilator/*_$$name/obj $(TOP_BUILD)/vb/verilator/*_$$name/obj; \
 	done; \
 	exit $$status
+
+# The host of remap_load_resets writes back the table that it read before the
+# device reset. A copy of that run whose kept entries read free, apart from
+# the early word, restores an old readout and must fail the checker.
+REMAP_STALE = $(TOP_BUILD)/remap_copies/stale_restore
+
+remap-restore-plant:
+	$(MODEL_RUN) swbmodel.remap_scenarios stale-restore \
+	  $(TOP_BUILD)/runs/remap_load_resets-s1-verilator $(REMAP_STALE)
+	if $(MODEL_RUN) swbmodel.check $(REMAP_STALE) > $(REMAP_STALE).log 2>&1; then \
+	  echo "FAIL remap-restore-plant: the checker passed an old readout"; exit 1; fi
+	grep -E '^  remap\.(entry_kept|load_written)' $(REMAP_STALE).log || \
+	  { echo "FAIL remap-restore-plant: no restore check failed"; exit 1; }
+	echo "PASS remap-restore-plant"

@@ -51,7 +51,8 @@ def settings_of(directory, seed, variant):
         raise run_top.RunError("scenario %s is for variant %s, the run is for variant %s"
                                % (directory.name, description.get("variant", "A"), variant))
     settings = {"seed": seed, "run_ns": description["run_ns"], "timeout_ns": description["timeout_ns"],
-                "stream": description.get("stream"), "upset_slot": description.get("upset_slot")}
+                "stream": description.get("stream")}
+    settings.update({name: description.get(name) for name in run_top.UPSET_KEYS})
     for name in run_top.RESET_KEYS:
         if name in description:
             settings[name] = description[name]

@@ -33,7 +33,7 @@ TB_FILES = [
 
 CI_SCENARIOS = ["smoke", "traffic", "flag", "same_word", "read_clear", "drop", "flips",
                 "flip_merge", "errors", "resets", "reset_device", "reset_pll1", "reset_pll2",
-                "reset_link", "reset_slot", "sram_stuck", "guide"]
+                "reset_link", "reset_slot", "sram_stuck", "guide", "upsets"]
 CI_SCENARIOS_B = ["dl_block", "dl_stop", "dl_error", "dl_frames", "dl_wrap", "dl_stop_first",
                   "dl_stop_phase", "dl_irq", "dl_format", "dl_uncorrectable", "dl_underrun",
                   "dl_refused", "dl_reset_link", "dl_reset_core", "dl_reset_device", "dl_order",
@@ -47,6 +47,9 @@ SIM_LIMIT_S = 3600
 # Keys of scenario.json that inject resets the scripts cannot express.
 RESET_KEYS = ("rst_pulse_at_ns", "rst_pulse_ns", "pll1_loss_at_ns", "pll2_loss_at_ns",
               "pll_loss_ns")
+
+# Keys of scenario.json that name the slots of planted buffer and FIFO upsets
+UPSET_KEYS = ("upset_slot", "upset_fifo_slot", "upset_double_slot")
 
 
 BUILD_LOCK = threading.Lock()
@@ -171,8 +174,8 @@ def simulate(sim, binary, directory, settings, xcheck, coverage=False):
     if settings.get("stream"):
         plusargs.append("+stream")
     plusargs += [f"+{name}={settings[name]}" for name in RESET_KEYS if name in settings]
-    if settings.get("upset_slot") is not None:
-        plusargs.append(f"+upset_slot={settings['upset_slot']}")
+    plusargs += [f"+{name}={settings[name]}" for name in UPSET_KEYS
+                 if settings.get(name) is not None]
     if xcheck:
         plusargs.append(f"+xcheck_from_ns={xcheck}")
     if coverage:
@@ -216,8 +219,8 @@ def run_case(sim, scenario, seed, long=False, xcheck=0, out=None, coverage=False
     binary = build(sim, params, coverage, variant, rtl)
     settings = {"seed": seed, "run_ns": description["run_ns"],
                 "timeout_ns": description["timeout_ns"] * timeout_scale,
-                "stream": description.get("stream"),
-                "upset_slot": description.get("upset_slot")}
+                "stream": description.get("stream")}
+    settings.update({name: description.get(name) for name in UPSET_KEYS})
     # optional reset injection, as plusargs of the same names
     for name in RESET_KEYS:
         if name in description:

@@ -66,6 +66,7 @@ class Command:
     after: list = field(default_factory=list)
     words: list = field(default_factory=list)
     reply: files.Received = None
+    buffer_lost: bool = False               # a write-buffer word was uncorrectable
 
     @property
     def transaction_id(self):
@@ -112,6 +113,14 @@ def read_inputs(directory, checks):
             load(f"dl_rx{downlink}", files.read_downlink_monitor, f"dl{downlink}.rx")
     load("spi_rx", files.read_spi_monitor, "spi.rx")
     load("spi_polls", files.read_spi_polls, "spi.rx")
+
+    # Writes of kept values take what the bench host read
+    if "spi" in loaded and "spi_rx" in loaded:
+        try:
+            loaded["spi"] = files.resolve_kept(loaded["spi"], loaded["spi_rx"])
+        except files.FormatError as error:
+            del loaded["spi"]
+            checks.fail("files.read", str(error))
     load("trace", files.read_trace, "issue.trc")
     load("log", files.read_sram_log, "sram.log")
     load("image", files.read_sram_image, "sram.img")
@@ -158,6 +167,24 @@ def program(link, records, config):
             outcome = bridge.evaluate(record.raw, record.end, config)
             commands.append(Command(link, position, outcome, at_risk, sorted(waits.items())))
     return commands
+
+
+def lose_buffer_word(commands, info, checks):
+    """The word of the double upset in the first write-buffer entry of its slot.
+
+    It decodes as uncorrectable, so it is never sent to the scheduler and its
+    packet replies with status 0x10.
+    """
+    link = info.get("upset_double_slot")
+    if link is None:
+        return
+    first = next((c for c in commands.get(link, [])
+                  if c.outcome.accepted and c.outcome.is_write), None)
+    if not checks.expect("files.scenario", first is not None,
+                         f"upset_double_slot {link} names a link without an accepted write"):
+        return
+    first.outcome.writes = first.outcome.writes[1:]
+    first.buffer_lost = True
 
 
 # PROGRAM ORDER
@@ -315,7 +342,7 @@ def expected_reply(command):
     """Expected reply bytes and end marker, and how many bytes of them are known."""
     outcome = command.outcome
     if not outcome.accepted or outcome.is_write:
-        failed = any(w.entry.dropped for w in command.words)
+        failed = any(w.entry.dropped for w in command.words) or command.buffer_lost
         raw, end = bridge.write_reply(outcome, failed)
         return raw, end, len(raw)
     values, failed = {}, False
@@ -500,6 +527,15 @@ def check_spi(spi, monitor, info, replay, commands, checks, plan=None, polls=())
     checks.expect("spi.frames", next(records, None) is None, "spi.rx has more lines than frames")
     check_log(popped, last_count, events, commands, checks,
               plan.optional_drops() if plan is not None else None, lost)
+    least = info.get("log_lost_least", 0)
+    if least:
+        checks.expect("log.lost_seen", lost >= least,
+                      f"REMAP_LOG_LOST reads {lost}, the scenario needs at least {least}")
+
+    # The queue holds four refusals before any is lost
+    refusals = sum(e.kind == KIND_REMAP_REFUSED for e in events)
+    checks.expect("log.lost_bound", lost <= max(0, refusals - 4),
+                  f"REMAP_LOG_LOST reads {lost}, the policy gives {refusals} refusals")
 
 
 def check_port_register(address, data, commands, resets, checks):
@@ -647,6 +683,7 @@ def check_directory(directory):
     links = link_count(info)
     configs = port_configs(spi, checks)
     commands = {link: program(link, loaded[f"stim{link}"], configs[link]) for link in range(links)}
+    lose_buffer_word(commands, info, checks)
 
     plan = ResetPlan(directory, info, spi, loaded["params"], loaded, commands, checks)
 

@@ -206,16 +206,20 @@ def build_dl_block(run, rng, size):
 
 
 def build_dl_upsets(run, rng, size):
-    """The blocks of dl_block with buffer upsets that the bench plants.
+    """The blocks of dl_block with buffer and FIFO upsets that the bench plants.
 
     The first write-buffer entry of link 0 gets one flipped bit in its data
     word and one in its mask word, which the queue decodes in the same cycle.
-    The first word in each downlink's read buffer gets one flipped bit. All
-    four are corrected, so the traffic is that of dl_block and only the
-    counters differ.
+    The first word in each downlink's read buffer gets one flipped bit, and
+    so do the first characters of link 2's receive and transmit FIFOs and of
+    each downlink's frame FIFO. These eight are corrected, so the blocks and
+    frames are those of dl_block. Link 3's first write-buffer entry gets two
+    flipped bits in each word, so two uncorrectable upsets are found in one
+    cycle and that word of its background traffic is not written.
     """
     build_dl_block(run, rng, size)
-    run.buffer_upsets = {"slot": 0, "corrected": 4, "uncorrectable": 0}
+    run.buffer_upsets = {"slot": 0, "fifo_slot": 2, "double_slot": 3,
+                         "corrected": 8, "uncorrectable": 2}
 
 
 def build_dl_stop(run, rng, size):

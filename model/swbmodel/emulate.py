@@ -134,6 +134,7 @@ class Emulator:
         self.marks = {}
         self.link_done = {}
         self.spi_rx = []
+        self.kept = {}
         self.spi_done = None
         self.finished = False
 
@@ -529,10 +530,13 @@ class Emulator:
                 value = self.read_register(record.address) if self.ready() else 0
                 yield "delay", 4 * SPI_BYTE_NS
                 self.spi_rx.append(files.SpiData(record.address, value))
+                if record.keep is not None:
+                    self.kept[record.keep] = value
             else:
                 yield "delay", 7 * SPI_BYTE_NS
+                data = record.data if record.kept is None else self.kept.get(record.kept, 0)
                 if not status & reg.SPI_NOT_READY:
-                    self.write_register(record.address, record.data)
+                    self.write_register(record.address, data)
             yield "delay", SPI_BYTE_NS
         self.spi_done = self.now
 

@@ -293,12 +293,14 @@ def read_downlink_monitor(path):
 class SpiWrite:
     address: int
     data: int
+    kept: int = None                        # write the value of this K slot instead
 
 
 @dataclass(frozen=True)
 class SpiRead:
     address: int
     expect: int = None
+    keep: int = None                        # K slot that keeps the value read
 
 
 @dataclass(frozen=True)
@@ -316,8 +318,12 @@ def spi_frames(records):
 
 
 def format_spi_record(record):
+    if isinstance(record, SpiWrite) and record.kept is not None:
+        return f"U {record.address:04x} {record.kept}"
     if isinstance(record, SpiWrite):
         return f"W {record.address:04x} {record.data:08x}"
+    if isinstance(record, SpiRead) and record.keep is not None:
+        return f"K {record.address:04x} {record.keep}"
     if isinstance(record, SpiRead):
         expect = "-" if record.expect is None else f"{record.expect:08x}"
         return f"R {record.address:04x} {expect}"
@@ -346,6 +352,13 @@ def spi_records(path, lines):
         elif kind == "R" and len(args) == 2:
             expect = None if args[1] == "-" else _hex(path, number, args[1], 32)
             records.append(SpiRead(_hex(path, number, args[0], 16), expect))
+        elif kind in ("K", "U") and len(args) == 2:
+            slot = _dec(path, number, args[1])
+            if slot > 15:
+                _fail(path, number, f"slot {slot} of a {kind} record is above 15")
+            address = _hex(path, number, args[0], 16)
+            records.append(SpiRead(address, keep=slot) if kind == "K"
+                           else SpiWrite(address, 0, kept=slot))
         elif kind == "P" and len(args) == 3:
             records.append(SpiPoll(_hex(path, number, args[0], 16), _hex(path, number, args[1], 32),
                                    _hex(path, number, args[2], 32)))
@@ -407,6 +420,33 @@ def read_spi_monitor(path):
         else:
             _fail(path, number, f"unknown SPI monitor record {' '.join(fields)!r}")
     return records
+
+
+def resolve_kept(records, monitor):
+    """The script with every U write given the value that spi.rx shows for its K read.
+
+    A U record whose slot no earlier K read has filled writes zero, as the
+    bench host does.
+    """
+    statuses = [r for r in monitor if isinstance(r, SpiStatus)]
+    values, kept, frame, out = {}, {}, -1, []
+    for record in monitor:
+        if isinstance(record, SpiStatus):
+            frame += 1
+        elif isinstance(record, SpiData):
+            values[frame] = record.data
+    frame = -1
+    for record in records:
+        if isinstance(record, (SpiRead, SpiWrite)):
+            frame += 1
+        if isinstance(record, SpiRead) and record.keep is not None:
+            if frame >= len(statuses) or frame not in values:
+                raise FormatError(f"spi.rx has no read for frame {frame + 1}, a K record")
+            kept[record.keep] = values[frame]
+        elif isinstance(record, SpiWrite) and record.kept is not None:
+            record = SpiWrite(record.address, kept.get(record.kept, 0), record.kept)
+        out.append(record)
+    return out
 
 
 def read_spi_polls(path):

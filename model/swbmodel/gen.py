@@ -76,7 +76,8 @@ def generate(name, seed, long=False, step=0):
     # Resets that the bench injects at a time, not from a script
     injections = {}
     for key, link, mark, offset, hold in run.injections:
-        injections[f"{key}_at_ns"] = int(anchor(link, mark, offset))
+        # an injection without a mark is placed at a bench time of its own
+        injections[f"{key}_at_ns"] = int(offset if mark is None else anchor(link, mark, offset))
         injections["rst_pulse_ns" if key == "rst_pulse" else "pll_loss_ns"] = int(hold)
     timeline = Emulator(scripts, spi, flips, params, injections).run()
 
@@ -110,7 +111,11 @@ def generate(name, seed, long=False, step=0):
     if run.load is not None:
         info["load"] = run.load
     if run.buffer_upsets:
-        info["upset_slot"] = run.buffer_upsets["slot"]
+        for key in ("slot", "fifo_slot", "double_slot"):
+            if run.buffer_upsets.get(key) is not None:
+                info[f"upset_{key}"] = run.buffer_upsets[key]
+    if run.log_lost_least:
+        info["log_lost_least"] = run.log_lost_least
     if step:
         info["step"] = step
     return run, spi, flips, params, info

@@ -426,10 +426,15 @@ def check_final_reads(spi, monitor, polls, info, replay, clock, writes, checks):
             position += 1
         elif isinstance(record, files.SpiData):
             reads[position] = record
-    wanted = [index for index, frame in enumerate(frames) if index >= final
-              and isinstance(frame, files.SpiRead) and frame.expect is None
-              and (frame.address in (REMAP_STATUS, reg.IRQ_STATUS)
-                   or REMAP_ENTRY <= frame.address < REMAP_ENTRY + SPARES)]
+    # A table entry kept for a restore is judged wherever it is read, since
+    # the restore writes it back
+    kept = [index for index, frame in enumerate(frames) if index < final
+            and isinstance(frame, files.SpiRead) and frame.keep is not None
+            and REMAP_ENTRY <= frame.address < REMAP_ENTRY + SPARES]
+    wanted = kept + [index for index, frame in enumerate(frames) if index >= final
+                     and isinstance(frame, files.SpiRead) and frame.expect is None
+                     and (frame.address in (REMAP_STATUS, reg.IRQ_STATUS)
+                          or REMAP_ENTRY <= frame.address < REMAP_ENTRY + SPARES)]
     if not wanted:
         return
     if clock is None:
@@ -472,7 +477,8 @@ def check_final_reads(spi, monitor, polls, info, replay, clock, writes, checks):
         else:
             spare = address - REMAP_ENTRY
             allowed = {entry_word(t, spare) for t in tables}
-            checks.expect("remap.entry", data.data in allowed,
+            checks.expect("remap.entry_kept" if index in kept else "remap.entry",
+                          data.data in allowed,
                           f"spi.rx line {data.line}: REMAP_ENTRY({spare}) reads "
                           f"{data.data:08x}, the trace gives "
                           f"{' or '.join(f'{v:08x}' for v in sorted(allowed))}")

@@ -6,6 +6,7 @@ from .dl_scenarios import FIRST_FRAME_NS, Area, Sequence, describe, line_ns, pay
 from .downlink import DL_IRQ_BITS, add_block, dl_irq_bits, dl_status_bits
 from .load import LoadTraffic, final_reads, start_traffic
 from .reset_scenarios import PACKET_MARK, burst, scratch_train
+from .emulate import SPI_BYTE_NS
 
 STUCK_MARK = "stuck"
 REMAPPED_MARK = "remapped"
@@ -23,6 +24,7 @@ SCRUB_MARGIN = 1.2
 # Frames of the host before a device reset, and one write and read of the train
 DEVICE_LEAD_NS = 10000
 TRAIN_PAIR_NS = 6300
+SPI_GAP_NS = 500
 
 # REMAP_POLICY values: threshold, window, sources (scrub, fix, slot reads, downlink reads)
 POLICY_FIX_ONLY = 3 | remap.SOURCE_FIX
@@ -572,6 +574,73 @@ def build_remap_v5(run, rng, size):
     run.log_drain = 20
 
 
+# REFUSALS LOST BEHIND LOGGED EVENTS
+
+def build_remap_log_lost(run, rng, size):
+    """More than four refusals behind one run of logged decodes.
+
+    The host loads all sixteen spares with words that nobody touches before it
+    releases the links, so every copy is refused. Four links then read words
+    with stuck bits, each at the moment a fifth link's reply arrives, so their
+    reads meet at the scheduler. Each read is a counted event at threshold 1,
+    and the reads of one slot come only every few cycles, so only reads of
+    several slots together decode in consecutive cycles and keep the refusals
+    waiting. The log of sixteen overflows on the way.
+    """
+    links = links_of(run)
+    readers, trigger = links[:4], links[4]
+    spares = [run.params["INIT_WORDS"] - 0x20 + j for j in range(remap.SPARES)]
+    for reader in readers:
+        words = [0x200 + 0x40 * reader.link + w for w in range(size["words"])]
+        contents = [random_bytes(rng, 8) for _ in words]
+        reader.write(8 * words[0], b"".join(contents))
+        reader.wait_all()
+        reader.mark(STUCK_MARK)
+        for w, data in zip(words, contents):
+            bit = rng.randrange(64)
+            run.stuck_timed.append((reader.link, STUCK_MARK, STUCK_AFTER_NS, w, bit,
+                                    against(data, bit)))
+        trigger.wait_link(reader)
+    trigger.delay(STUCK_WAIT_NS)
+    trigger.read(8 * 0x80, 8)
+    trigger.wait_all()
+    for reader in readers:
+        reader.wait_link(trigger)
+        reader.read(8 * (0x200 + 0x40 * reader.link), 8 * size["words"])
+        reader.wait_all()
+        reader.delay(FIX_GAP_NS)
+    reader = readers[0]
+
+    # Variant B: a block on downlink 0 after the refusals
+    if run.variant == "B":
+        block = Block(run, rng, size)
+        reader.wait_all()
+        reader.mark("block")
+        block.host(run, reader.link, "block", 2000)
+        reader.delay(block_wait_ns(run, size))
+
+    # The scrubber stops before the release, so no access reaches the spares
+    loaded = table(*((j, entry_word(w)) for j, w in enumerate(spares)))
+    run.spi_setup = identity_checks(run.variant) + [
+        files.SpiRead(remap.REMAP_POLICY, remap.POLICY_RESET),
+        files.SpiRead(remap.REMAP_STATUS, 0),
+        files.SpiWrite(reg.CONTROL, reg.CONTROL_SCRUB_DISABLE),
+    ] + [files.SpiWrite(remap.REMAP_ENTRY + j, value) for j, value in enumerate(loaded)] + [
+        files.SpiWrite(remap.REMAP_POLICY, POLICY_SLOT_READS_ONLY),
+        files.SpiWrite(remap.REMAP_CONTROL, remap.CONTROL_ENABLE | remap.CONTROL_RELEASE),
+        files.SpiRead(remap.REMAP_STATUS, status_word(remap.SPARES, full=True)),
+    ]
+    if run.variant == "B":
+        run.spi_setup.append(files.SpiWrite(reg.IRQ_ENABLE, DL_IRQ_BITS))
+    refusals = len(readers) * size["words"]
+    run.spi_final = final_table(loaded, status_word(remap.SPARES, 0, refusals, full=True),
+                                0x1 | 0x4 | remap.IRQ_REFUSED)
+    run.spi_final.append(files.SpiRead(reg.REMAP_LOG_LOST))
+    run.release_at_startup = False
+    run.log_lost_least = 1
+    run.log_drain = 17
+
+
 # FULL LOAD WITH STUCK BITS
 
 def splice(records, groups, after_ns):
@@ -685,12 +754,13 @@ def build_remap_load_resets(run, rng, size):
     """Full load through a soft reset, a PLL 1 lock loss and a device reset.
 
     The early word takes spare 0 before the traffic, and the host reads the
-    table out once the traffic runs. Before each reset one link reads a
-    train of words with stuck bits that it has already counted twice, so
-    their copies wait or are in flight when the reset comes. After each core
-    reset the host turns the policy on again, and after the device reset it
-    loads the table that it read out before it releases the links. Every
-    packet is marked, and no script waits for a reply that a reset may cut.
+    table out once the traffic runs and again before the device reset. Before
+    each reset one link reads a train of words with stuck bits that it has
+    already counted twice, so their copies wait or are in flight when the
+    reset comes. After each core reset the host turns the policy on again,
+    and after the device reset it writes back the table that it read last
+    before it releases the links. Every packet is marked, and no script waits
+    for a reply that a reset may cut.
     """
     from .downlink import write_block
     from .reset_scenarios import release_after_reset
@@ -775,9 +845,15 @@ def build_remap_load_resets(run, rng, size):
                           + size["core_settle_ns"], after_core))
 
     # Device reset, and the table loaded back before the links are released.
-    # Copies committed after the readout are not in it.
-    restore = [files.SpiWrite(remap.REMAP_ENTRY + j, value) for j, value in enumerate(saved)
-               if value]
+    # The host reads every entry shortly before the reset and writes back what
+    # it read, so the copies committed under load come back. A copy that
+    # commits between the readout and the reset is lost, as it would be for
+    # software.
+    readout = [files.SpiRead(remap.REMAP_ENTRY + j, keep=j) for j in range(remap.SPARES)]
+    readout_ns = remap.SPARES * (9 * SPI_BYTE_NS + SPI_GAP_NS)
+    run.spi_timed.append((trains_link, "train2", device_lead - 10000 - readout_ns - 2000,
+                          readout))
+    restore = [files.SpiWrite(remap.REMAP_ENTRY + j, 0, kept=j) for j in range(remap.SPARES)]
     restore += [files.SpiWrite(remap.REMAP_CONTROL, remap.CONTROL_ENABLE | remap.CONTROL_RELEASE),
                 files.SpiRead(remap.REMAP_ENTRY, entry_word(early))]
     # The frames before the poll reach 30 us past the reset, so some are
@@ -786,8 +862,14 @@ def build_remap_load_resets(run, rng, size):
                                 size["device_hold_ns"])
     poll = next(i for i, r in enumerate(timed) if isinstance(r, files.SpiPoll))
     timed = timed[:poll + 1] + restore + timed[poll + 2:]
-    run.injections.append(("rst_pulse", trains_link, "train2", device_lead,
-                           size["device_hold_ns"]))
+    # The device reset comes at a bench time of its own where the seed has
+    # one, taken from a probe run of that seed (see place_device_reset)
+    placed = size.get("device_reset_at_ns", {}).get(str(run.seed))
+    if placed:
+        run.injections.append(("rst_pulse", None, None, placed, size["device_hold_ns"]))
+    else:
+        run.injections.append(("rst_pulse", trains_link, "train2", device_lead,
+                               size["device_hold_ns"]))
     run.spi_timed.append((trains_link, "train2", device_lead - 10000, timed))
 
     # Stuck words of the shared area, after the readout
@@ -854,12 +936,14 @@ REMAP_BUILDERS = {
     "remap_v5": build_remap_v5,
     "remap_load": build_remap_load,
     "remap_load_resets": build_remap_load_resets,
+    "remap_log_lost": build_remap_log_lost,
 }
 
 
 # BAD COPIES OF THE DESIGN
-# Each copy puts one fault of the first plan into one line of rtl/. The line
-# is matched whole, and a copy whose line is not there exactly once fails.
+# Each copy puts one fault into one line of rtl/, a finding of the first plan
+# (V1 to V5) or a count that a top-level scenario checks. The line is matched
+# whole, and a copy whose line is not there exactly once fails.
 PLANTS = {
     # write-backs go to the logical word, copies still to their spare
     "V1": ("rtl/swb_sched.v",
@@ -897,6 +981,21 @@ PLANTS = {
            "copy_retire <= {sel_found, sel_spare};",
            "copy_retire <= {1'b0, sel_spare};",
            ("remap_v5",)),
+    # a refusal that finds the queue full is dropped without a count
+    "W18": ("rtl/swb_host.v",
+            "remap_log_lost <= remap_log_lost + 16'd1;",
+            "remap_log_lost <= remap_log_lost;",
+            ("remap_log_lost",)),
+    # uncorrectable data and mask words of one write-buffer entry count once
+    "U_pair": ("rtl/swb_oq.v",
+               "{1'b0, ws_push_now && ws_mask_bad};",
+               "{1'b0, ws_push_now && ws_mask_bad && !ws_data_bad};",
+               ("upsets",)),
+    # a corrected receive FIFO character is not counted
+    "U_receive": ("rtl/swb_link.v",
+                  "rx_upset_corrected     <= rx_fifo_pop & rx_fifo_corrected;",
+                  "rx_upset_corrected     <= 1'b0;",
+                  ("upsets",)),
 }
 
 
@@ -921,6 +1020,65 @@ def plant_copy(name, out, source):
     return None
 
 
+def copies_after(run, after_ns):
+    """(grant ns, commit ns, word) of every copy that a run grants after ``after_ns``.
+
+    The times are those of the bench, from the trace and sram.tim. A device
+    reset placed between the two cuts the copy in flight in a run of the same
+    seed and stimulus, since the run is the same up to the reset.
+    """
+    from pathlib import Path
+    from .check import Checks, read_inputs
+    from .remap_check import TraceClock, read_time_map
+    from .replay import Replay
+    run = Path(run)
+    checks = Checks()
+    loaded = read_inputs(run, checks)
+    if "trace" not in loaded or "log" not in loaded:
+        raise ValueError(f"{run}: no issue trace or SRAM log")
+    replay = Replay(loaded["trace"], loaded["log"], checks, True).run()
+    clock = TraceClock(read_time_map(run / "sram.tim"))
+    commits = [index for _, index, _ in replay.commits]
+    windows = []
+    for index, record in enumerate(replay.trace):
+        if not isinstance(record, files.Grant) or record.op != "C":
+            continue
+        grant = clock.time_of(replay, index)
+        commit = next((i for i in commits if i > index), None)
+        if grant is None or commit is None or grant < after_ns:
+            continue
+        windows.append((grant, clock.time_of(replay, commit), record.address))
+    return windows
+
+
+def stale_restore(run, out):
+    """Copy a run whose host kept the table, with every kept entry but the first read free.
+
+    This is the restore of an old readout, which brings back only the early
+    word. Returns the number of entries changed.
+    """
+    import shutil
+    from pathlib import Path
+    run, out = Path(run), Path(out)
+    if out.exists():
+        shutil.rmtree(out)
+    shutil.copytree(run, out)
+    spi = files.read_spi_script(out / "spi.stim")
+    kept = [index for index, frame in enumerate(files.spi_frames(spi))
+            if isinstance(frame, files.SpiRead) and frame.keep]
+    lines = (out / "spi.rx").read_text().split("\n")
+    frame, changed = -1, 0
+    for number, line in enumerate(lines):
+        fields = line.split()
+        if fields[:1] == ["S"]:
+            frame += 1
+        elif fields[:1] == ["R"] and frame in kept and int(fields[2], 16):
+            lines[number] = f"R {fields[1]} 00000000"
+            changed += 1
+    (out / "spi.rx").write_text("\n".join(lines))
+    return changed
+
+
 def main(argv=None):
     import argparse
     from pathlib import Path
@@ -932,7 +1090,23 @@ def main(argv=None):
     copy.add_argument("name", choices=sorted(PLANTS))
     copy.add_argument("out")
     copy.add_argument("--source", default=Path(__file__).resolve().parents[2] / "rtl")
+    stale = sub.add_parser("stale-restore",
+                           help="copy a run with the kept table entries read free")
+    stale.add_argument("run")
+    stale.add_argument("out")
+    place = sub.add_parser("copies", help="bench times of the copies of a run after a time")
+    place.add_argument("run")
+    place.add_argument("after_ns", type=float)
     args = parser.parse_args(argv)
+    if args.command == "copies":
+        for grant, commit, word in copies_after(args.run, args.after_ns):
+            print(f"copy of {word:05x}: granted {grant:.0f} ns, committed {commit:.0f} ns, "
+                  f"middle {(grant + commit) / 2:.0f} ns")
+        return 0
+    if args.command == "stale-restore":
+        changed = stale_restore(args.run, args.out)
+        print(f"{args.out}: {changed} kept entries read free")
+        return 0 if changed else 1
     if args.command == "plants":
         for name, (_, _, _, scenarios) in sorted(PLANTS.items()):
             for scenario_name in scenarios:

@@ -425,6 +425,12 @@ class Replay:
         self._second_entry(record.line)
         self.loads.append((self.epoch, index, record))
 
+        # The initialisation leaves the spares alone, so a restored word holds
+        # what its spare held before the device reset
+        spare = SPARE_BASE + record.spare
+        if state == IN_USE and spare in self.sram:
+            self.logical[record.address] = ecc.decode_word(self.sram[spare]).data
+
     def _check_commit_at_end(self, line, cut_allowed):
         copy = self.copy
         if copy is not None and copy.closed and not copy.committed and not cut_allowed:

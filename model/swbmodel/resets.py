@@ -87,8 +87,16 @@ def reset_events(info, spi, params, links, polls=()):
     events = []
     if info.get("rst_pulse_at_ns"):
         start = info["rst_pulse_at_ns"]
-        events.append(ResetEvent("device", start, start + info.get("rst_pulse_ns", 2000) + init_ns,
-                                 all_links, core=True, memory=True))
+        end = start + info.get("rst_pulse_ns", 2000) + init_ns
+
+        # The links stay held until the host releases them again, which a host
+        # that restores the remap table does only after its loads
+        for record, (_, frame_end) in zip(files.spi_frames(spi), spi_frame_times(spi, polls)):
+            if isinstance(record, files.SpiWrite) and record.address == reg.REMAP_CONTROL \
+                    and record.data & reg.REMAP_RELEASE and frame_end > start:
+                end = max(end, frame_end)
+                break
+        events.append(ResetEvent("device", start, end, all_links, core=True, memory=True))
     loss = info.get("pll_loss_ns", 2000)
     if info.get("pll1_loss_at_ns"):
         start = info["pll1_loss_at_ns"]

@@ -104,6 +104,8 @@ class Run:
     # False when the scenario's own setup frames release the links
     release_at_startup: bool = True
     buffer_upsets: dict = None
+    # REMAP_LOG_LOST read at the end must reach this
+    log_lost_least: int = 0
 
 
 def load_scenario(name):
@@ -588,8 +590,22 @@ def build_resets(run, rng, size):
                                          files.Delay(80000)] + identity_checks()))
 
 
+def build_upsets(run, rng, size):
+    """The traffic of smoke with buffer and FIFO upsets that the bench plants.
+
+    Link 0's first write-buffer entry gets a single upset in its data and in
+    its mask word, and link 1's receive and transmit FIFOs one each, all
+    corrected. Link 2's first entry gets a double upset in both words, so two
+    uncorrectable upsets are found in one cycle and that word is not written.
+    """
+    build_smoke(run, rng, size)
+    run.buffer_upsets = {"slot": 0, "fifo_slot": 1, "double_slot": 2,
+                         "corrected": 4, "uncorrectable": 2}
+
+
 BUILDERS = {
     "smoke": build_smoke,
+    "upsets": build_upsets,
     "traffic": build_traffic,
     "flag": build_flag,
     "same_word": build_same_word,

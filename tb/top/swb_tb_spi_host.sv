@@ -35,6 +35,8 @@ module swb_tb_spi_host (
   bit [31:0] check_expected, check_got;
   bit        check_valid;
 
+  bit [31:0] kept [0:15];              // values of K records, written back by U records
+
   assign errors = own_errors;
 
   function automatic bit [31:0] next_random();
@@ -120,6 +122,7 @@ module swb_tb_spi_host (
     bit [31:0] data, read_data, mask;
     bit [7:0]  status;
     int        reads;
+    int        slot;
     longint unsigned delay;
     real value;
 
@@ -170,6 +173,28 @@ module swb_tb_spi_host (
           check_got      = read_data;
           check_valid    = (expect_text != "-") && !status[5];
           code = $sscanf(expect_text, "%h", check_expected);
+        end else if (kind == "K") begin
+          // Read kept for a later U record, as software keeps a value to
+          // write back. Its value is logged as that of a plain read.
+          code = $fscanf(fd, "%h %d", address, slot);
+          if (code != 2 || slot < 0 || slot > 15) begin
+            fail("bad K record in spi.stim");
+            break;
+          end
+          frame(8'h02, address, 32'h0, status, read_data);
+          $fwrite(rx_fd, "S %02x\n", status);
+          $fwrite(rx_fd, "R %04x %08x\n", address, read_data);
+          settle_check(status, 1'b1);
+          kept[slot] = read_data;
+        end else if (kind == "U") begin
+          code = $fscanf(fd, "%h %d", address, slot);
+          if (code != 2 || slot < 0 || slot > 15) begin
+            fail("bad U record in spi.stim");
+            break;
+          end
+          frame(8'h01, address, kept[slot], status, read_data);
+          $fwrite(rx_fd, "S %02x\n", status);
+          settle_check(status, 1'b1);
         end else if (kind == "P") begin
           // Poll: read until a ready frame returns the value under the mask.
           // A poll that never ends is caught by the time-out.

@@ -112,21 +112,36 @@ module swb_tb_top #(
   // flipped bit in its data word and one in its mask word, and in variant B
   // the first word in each downlink's read buffer gets one. Each flip is made
   // between the write of the entry and its first read.
+  //
+  // With +upset_fifo_slot=N the first character of link N's receive FIFO and
+  // of its transmit FIFO get one flipped bit each, and in variant B so does
+  // the first character of each downlink's frame FIFO. With
+  // +upset_double_slot=M the first write-buffer entry of slot M gets two
+  // flipped bits in its data word and two in its mask word, so both decode
+  // as uncorrectable in one cycle and the word is not written.
   int upset_slot = -1;
+  int upset_fifo_slot = -1;
+  int upset_double_slot = -1;
   int upsets_planted = 0;
   int upsets_due = 0;
   int upset_errors = 0;
 
   initial begin
     void'($value$plusargs("upset_slot=%d", upset_slot));
+    void'($value$plusargs("upset_fifo_slot=%d", upset_fifo_slot));
+    void'($value$plusargs("upset_double_slot=%d", upset_double_slot));
     if (upset_slot >= 0)
-      upsets_due = VARIANT == "B" ? 3 : 1;
+      upsets_due += VARIANT == "B" ? 3 : 1;
+    if (upset_fifo_slot >= 0)
+      upsets_due += VARIANT == "B" ? 4 : 2;
+    if (upset_double_slot >= 0)
+      upsets_due += 1;
   end
 
 `ifdef SWB_NETLIST
   initial begin
     #1;
-    if (upset_slot >= 0) begin
+    if (upset_slot >= 0 || upset_fifo_slot >= 0 || upset_double_slot >= 0) begin
       upset_errors++;
       $display("TOP: ERROR buffer upsets cannot be planted in a netlist");
     end
@@ -150,6 +165,60 @@ module swb_tb_top #(
                    longint'($realtime / 1000.0), entry, i);
         end
       end
+
+      initial begin
+        logic [9:0] entry;
+        #1;
+        if (upset_double_slot == i) begin
+          do @(negedge dut.clk_core); while (dut.g_slot[i].g_link.u_slot.u_oq.wb_push !== 1'b1);
+          entry = dut.g_slot[i].g_link.u_slot.u_oq.wb_tent[9:0];
+          @(negedge dut.clk_core);
+          dut.g_slot[i].g_link.u_slot.u_oq.u_write_buffer.memory[entry][6:5] =
+            ~dut.g_slot[i].g_link.u_slot.u_oq.u_write_buffer.memory[entry][6:5];
+          dut.g_slot[i].g_link.u_slot.u_oq.u_mask_ram.memory[entry][3:2] =
+            ~dut.g_slot[i].g_link.u_slot.u_oq.u_mask_ram.memory[entry][3:2];
+          upsets_planted++;
+          $display("%0t ns: TOP: double upsets planted in data and mask of write-buffer entry %0d of slot %0d",
+                   longint'($realtime / 1000.0), entry, i);
+        end
+      end
+
+      // The entry is flipped half a write clock after the edge that moves the
+      // pointer past it. The reader sees that pointer only two of its own
+      // edges later, so it has not fetched the entry yet.
+      initial begin
+        logic [9:0] entry;
+        #1;
+        if (upset_fifo_slot == i) begin
+          do @(negedge dut.g_slot[i].g_link.u_link.u_rx_fifo.wr_clk);
+          while (dut.g_slot[i].g_link.u_link.u_rx_fifo.wr_push !== 1'b1);
+          entry = dut.g_slot[i].g_link.u_link.u_rx_fifo.wr_bin[9:0];
+          @(posedge dut.g_slot[i].g_link.u_link.u_rx_fifo.wr_clk);
+          @(negedge dut.g_slot[i].g_link.u_link.u_rx_fifo.wr_clk);
+          dut.g_slot[i].g_link.u_link.u_rx_fifo.mem[entry][4] =
+            ~dut.g_slot[i].g_link.u_link.u_rx_fifo.mem[entry][4];
+          upsets_planted++;
+          $display("%0t ns: TOP: upset planted in receive FIFO entry %0d of link %0d",
+                   longint'($realtime / 1000.0), entry, i);
+        end
+      end
+
+      initial begin
+        logic [9:0] entry;
+        #1;
+        if (upset_fifo_slot == i) begin
+          do @(negedge dut.g_slot[i].g_link.u_link.u_tx_fifo.wr_clk);
+          while (dut.g_slot[i].g_link.u_link.u_tx_fifo.wr_push !== 1'b1);
+          entry = dut.g_slot[i].g_link.u_link.u_tx_fifo.wr_bin[9:0];
+          @(posedge dut.g_slot[i].g_link.u_link.u_tx_fifo.wr_clk);
+          @(negedge dut.g_slot[i].g_link.u_link.u_tx_fifo.wr_clk);
+          dut.g_slot[i].g_link.u_link.u_tx_fifo.mem[entry][11] =
+            ~dut.g_slot[i].g_link.u_link.u_tx_fifo.mem[entry][11];
+          upsets_planted++;
+          $display("%0t ns: TOP: upset planted in transmit FIFO entry %0d of link %0d",
+                   longint'($realtime / 1000.0), entry, i);
+        end
+      end
     end else begin : read_buffer
       initial begin
         logic [3:0] entry;
@@ -165,9 +234,87 @@ module swb_tb_top #(
                    longint'($realtime / 1000.0), entry, i - 6);
         end
       end
+
+      initial begin
+        logic [9:0] entry;
+        #1;
+        if (upset_fifo_slot >= 0) begin
+          do @(negedge dut.g_slot[i].g_downlink.u_dl.u_fifo.wr_clk);
+          while (dut.g_slot[i].g_downlink.u_dl.u_fifo.wr_push !== 1'b1);
+          entry = dut.g_slot[i].g_downlink.u_dl.u_fifo.wr_bin[9:0];
+          @(posedge dut.g_slot[i].g_downlink.u_dl.u_fifo.wr_clk);
+          @(negedge dut.g_slot[i].g_downlink.u_dl.u_fifo.wr_clk);
+          dut.g_slot[i].g_downlink.u_dl.u_fifo.mem[entry][2] =
+            ~dut.g_slot[i].g_downlink.u_dl.u_fifo.mem[entry][2];
+          upsets_planted++;
+          $display("%0t ns: TOP: upset planted in frame FIFO entry %0d of downlink %0d",
+                   longint'($realtime / 1000.0), entry, i - 6);
+        end
+      end
     end
   end
 `endif
+
+  // UPSETS PER SLOT
+  // Every upset that a slot reports is added up here, and the sums must equal
+  // the sites planted in that slot. The host adds the same reports, so the
+  // two registers check the sum across slots.
+  int slot_corrected     [0:LINKS-1];
+  int slot_uncorrectable [0:LINKS-1];
+  int most_in_one_cycle = 0;
+
+  initial
+    for (int s = 0; s < LINKS; s++) begin
+      slot_corrected[s]     = 0;
+      slot_uncorrectable[s] = 0;
+    end
+
+`ifndef SWB_NETLIST
+  always @(negedge dut.clk_core) begin : upset_sum
+    int cycle_total;
+    cycle_total = 0;
+    for (int s = 0; s < LINKS; s++) begin
+      slot_corrected[s]     += int'(dut.slot_buffer_corrected[4*s +: 4]);
+      slot_uncorrectable[s] += int'(dut.slot_buffer_uncorrectable[4*s +: 4]);
+      cycle_total           += int'(dut.slot_buffer_uncorrectable[4*s +: 4]);
+    end
+    if (cycle_total > most_in_one_cycle) most_in_one_cycle = cycle_total;
+  end
+`endif
+
+  function automatic int slot_errors();
+    int errors, corrected, uncorrectable;
+    errors = 0;
+    if (upset_slot < 0 && upset_fifo_slot < 0 && upset_double_slot < 0) return 0;
+    for (int s = 0; s < LINKS; s++) begin
+      corrected     = 0;
+      uncorrectable = 0;
+      if (VARIANT == "B" && s >= 6) begin
+        corrected += upset_slot >= 0 ? 1 : 0;
+        corrected += upset_fifo_slot >= 0 ? 1 : 0;
+      end else begin
+        corrected     += upset_slot == s ? 2 : 0;
+        corrected     += upset_fifo_slot == s ? 2 : 0;
+        uncorrectable += upset_double_slot == s ? 2 : 0;
+      end
+      if (slot_corrected[s] != corrected || slot_uncorrectable[s] != uncorrectable) begin
+        errors++;
+        $display("TOP: ERROR slot %0d reported %0d corrected and %0d uncorrectable upsets, %0d and %0d planted",
+                 s, slot_corrected[s], slot_uncorrectable[s], corrected, uncorrectable);
+      end
+    end
+    $display("TOP: upsets reported per slot, corrected %0d %0d %0d %0d %0d %0d %0d %0d, uncorrectable %0d %0d %0d %0d %0d %0d %0d %0d, at most %0d uncorrectable in one cycle",
+             slot_corrected[0], slot_corrected[1], slot_corrected[2], slot_corrected[3],
+             slot_corrected[4], slot_corrected[5], slot_corrected[6], slot_corrected[7],
+             slot_uncorrectable[0], slot_uncorrectable[1], slot_uncorrectable[2],
+             slot_uncorrectable[3], slot_uncorrectable[4], slot_uncorrectable[5],
+             slot_uncorrectable[6], slot_uncorrectable[7], most_in_one_cycle);
+    if (upset_double_slot >= 0 && most_in_one_cycle < 2) begin
+      errors++;
+      $display("TOP: ERROR the double upsets were not reported in one cycle");
+    end
+    return errors;
+  endfunction
 
   // SPACEWIRE NODES AND DOWNLINK RECEIVERS
   // In variant B slots 6 and 7 carry downlinks, so their pins go to an HDLC
@@ -323,6 +470,9 @@ module swb_tb_top #(
       upset_errors++;
       $display("TOP: ERROR %0d of %0d buffer upset sites planted", upsets_planted, upsets_due);
     end
+`ifndef SWB_NETLIST
+    upset_errors += slot_errors();
+`endif
     total = timeouts + spi_errors + sram_errors + x_errors + turnaround_reads + upset_errors;
     for (int i = 0; i < LINKS; i++) total += node_errors[i];
     $display("TOP: %0.0f us simulated, %0d SPI frames, packets (downlinks: frames) received per link %0d %0d %0d %0d %0d %0d %0d %0d",
