@@ -188,6 +188,13 @@ with reads of the EDAC counters, the buffer counters and the error log.
        go out as soon as the links restart, then reads of everything
      - core reset in mid-traffic, R8
      - 152 commands, 0.44 ms
+   * - ``upsets``
+     - the traffic of ``smoke``, with single upsets in link 0's first
+       write-buffer entry and in link 1's receive and transmit FIFOs, and
+       double upsets in both words of link 2's first write-buffer entry
+     - buffer and FIFO upset counts, two uncorrectable in one cycle, a word
+       lost in the write buffer
+     - 64 commands, 0.30 ms
    * - ``dl_block``
      - variant B, links 0 and 1 write two blocks for each downlink in plain
        writes of random size, the host starts both downlinks together, polls
@@ -366,7 +373,9 @@ Checks
 ------
 
 A file that is missing or has a line that does not parse fails. Each rule
-below is counted once for every time it is applied.
+below is counted once for every time it is applied. A ``U`` write of
+``spi.stim`` is judged with the value that ``spi.rx`` shows for the read of
+its ``K`` record.
 
 .. list-table::
    :header-rows: 1
@@ -400,7 +409,8 @@ below is counted once for every time it is applied.
      - replies in command order, each byte equal to the expected reply, the
        read data from the replay (raw data for an uncorrectable word, trailer
        0x10 and EEP), write status 0x10 where an entry of the packet dropped
-       its write, a cut reply a prefix of the expected one and only at a
+       its write or where the bench made a word of it uncorrectable in the
+       write buffer, a cut reply a prefix of the expected one and only at a
        planned drop
    * - ``link.*``
      - a link goes down only in a scenario that drops links or resets the core,
@@ -414,15 +424,18 @@ below is counted once for every time it is applied.
        trace since the last core reset, the popped log entries equal to those
        decodes in order (address, syndrome, kind, requester, slots with a
        word in the entry), dropped-packet entries per link, discard, data CRC
-       and drop counts of ``PORT_ERRORS`` from the scripts
+       and drop counts of ``PORT_ERRORS`` from the scripts, and
+       ``REMAP_LOG_LOST`` no more than the policy's refusals less four (and at
+       least what the scenario asks for)
    * - ``remap.*``
      - every access at the physical word that the table replayed from the
        trace gives, a copy's write-back to its new spare with the merged or
        marked word, its commit, one entry per word, loads only before the
        links start and exactly the loads that the host must take, accesses
        to the reserve refused and never at the pins, a refused full write
-       logged as kind 7, the policy's copies in order and its refusals, and
-       the final remap registers (see the bench note, Remap)
+       logged as kind 7, the policy's copies in order and its refusals, the
+       final remap registers and every table entry that the host keeps to
+       write back (see the bench note, Remap)
    * - ``image.*``, ``flips.applied``
      - ``sram.img`` lists exactly the written words, each equal to the
        replay, no word left with a single flip, clean words equal to the last
@@ -544,10 +557,10 @@ Not checked
 - How fast a link restarts after a reset, beyond the 40 µs bound, and the
   ``STATUS`` lock bits during a lock loss.
 - The SPI frame reset by ``spi_cs_n`` alone, which no scenario applies.
-- A remap refusal lost before the log. No scenario reads ``REMAP_LOG_LOST``
-  or drives more than four refusals behind one run of logged events, so the
-  checker's allowance for lost refusals is used only by its unit tests and
-  the queue is exercised only in ``tb_host``.
+- The exact number of remap refusals lost before the log. The model has
+  no cycles, so ``remap_log_lost`` judges ``REMAP_LOG_LOST`` only between
+  one and the refusals less four, and its log overflows, so the refusals
+  that were logged are matched in order with gaps.
 - A refused full write at the scheduler, which only a bad copy of the
   design reaches, since the entry points refuse the reserve first.
 

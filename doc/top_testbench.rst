@@ -165,6 +165,13 @@ The random part moves rising edge 1 through every phase of ``clk_core``. A
 frame is never repeated, so ``spi.rx`` has exactly one ``S`` line for every
 frame of the script.
 
+The ``K`` record reads a register as ``R`` does and keeps the value in one
+of 16 slots, and the ``U`` record writes a register with the value kept in a
+slot. With them the host can write back what it has read, as software does
+when it restores the remap table. ``spi.rx`` logs them as a read and a
+write, and the checker gives each ``U`` write the value of the read line of
+its ``K`` frame.
+
 The ``P`` record polls a register. The host reads it until a frame that is
 not marked not-ready returns the value under the mask, and logs the whole
 poll as one line ``P a n t`` (reads and end time, decimal) instead of ``S``
@@ -274,15 +281,45 @@ The lock loss reaches inside ``swb_top``, so a netlist run, compiled with
 ``SWB_NETLIST``, leaves it out. The scenarios ``reset_device``,
 ``reset_pll1`` and ``reset_pll2`` set them (see the model note).
 
-Buffer upsets are planted the same way. With ``upset_slot`` N the bench
-flips one data bit and one mask bit of the first entry that slot N writes
-into its write buffer, in the cycle after the write. In variant B it also
-flips one bit of the first word that each downlink writes into its read
-buffer. The run fails if a site was never reached. A netlist run cannot
-reach the buffers and fails when ``upset_slot`` is given. The generator sets
-the expected values of the final ``BUFFER_CORRECTED`` and
-``BUFFER_UNCORRECTABLE`` reads from the scenario, and the emulator does not
-run these scenarios.
+Buffer and FIFO upsets are planted the same way, at the sites that three
+keys name:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key
+     - Sites
+     - Decoded as
+   * - ``upset_slot`` N
+     - one data bit and one mask bit of the first entry that slot N writes
+       into its write buffer, in the cycle after the write. In variant B also
+       one bit of the first word that each downlink writes into its read
+       buffer
+     - corrected
+   * - ``upset_fifo_slot`` N
+     - one bit of the first character of link N's receive FIFO and of its
+       transmit FIFO. In variant B also one bit of the first character of
+       each downlink's frame FIFO
+     - corrected
+   * - ``upset_double_slot`` M
+     - two data bits and two mask bits of the first write-buffer entry of
+       slot M
+     - uncorrectable, both in one cycle
+
+A FIFO character is flipped half a write clock after the edge that moves the
+write pointer past it. The reader sees that pointer two of its own edges
+later, so the character has not been fetched. The run fails if a site was
+never reached. The bench also adds up the upset counts that every slot
+reports to the host (``slot_buffer_corrected`` and
+``slot_buffer_uncorrectable`` of ``swb_top``), and fails the run when a
+slot's sums differ from the sites planted in it, or when the double upsets
+were not reported in one cycle. The host adds the same reports, so the final
+reads of ``BUFFER_CORRECTED`` and ``BUFFER_UNCORRECTABLE``, whose expected
+values the generator sets from the scenario, check the sum across slots.
+The word of the double upset is never sent to the scheduler, so the checker
+leaves it out of the first write of slot M and expects status 0x10 in that
+write's reply. A netlist run cannot reach the buffers and fails when any of
+the keys is given, and the emulator does not run these scenarios.
 
 Remap
 -----
@@ -468,10 +505,14 @@ in CI (``vb-top``) and the long ones at a release (``vb-long``).
    * - ``dl_upsets``
      - the blocks of ``dl_block``, with one flipped bit in the data word and
        one in the mask word of link 0's first write-buffer entry, and one in
-       the first word of each downlink's read buffer (``upset_slot`` 0)
-     - four corrected upsets, two of them in one cycle of one slot, read as
-       ``BUFFER_CORRECTED`` = 4 and ``BUFFER_UNCORRECTABLE`` = 0, with the
-       traffic of ``dl_block`` unchanged
+       the first word of each downlink's read buffer (``upset_slot`` 0), one
+       in the first character of link 2's receive and transmit FIFOs and of
+       each downlink's frame FIFO (``upset_fifo_slot`` 2), and two in each
+       word of link 3's first write-buffer entry (``upset_double_slot`` 3)
+     - eight corrected upsets, two of them in one cycle of one slot, and two
+       uncorrectable in one cycle, read as ``BUFFER_CORRECTED`` = 8 and
+       ``BUFFER_UNCORRECTABLE`` = 2. The blocks and frames are those of
+       ``dl_block``, and link 3's first write replies with status 0x10
 
 The checker places every stop in time, the stop input from the ``S`` records
 of ``dl<k>.rx`` and a host stop at the end of its SPI frame with the bench
@@ -833,9 +874,10 @@ first.
        twice each and then reads a whole train 2.5 µs before a soft reset, a
        PLL 1 lock loss of 10 µs and a 2 µs device reset, 150 µs apart. After
        each core reset the host reads ``REMAP_CONTROL`` as 2 and writes 3.
-       After the device reset it loads the table that it read out before it
-       releases the links. Six words of the shared area (ten) get stuck bits
-       meanwhile. After the device reset the last link writes the early
+       About 12 µs before the device reset it reads the 16 entries, and after
+       the initialisation it writes each back before it releases the links.
+       Six words of the shared area (ten) get stuck bits meanwhile. After
+       the device reset the last link writes the early
        word before the scrubber reaches it, and in variant B a block for
        downlink 0, which the host starts. The host stops the scrubber before
        its final reads, since words whose copies a reset cut stay corrected
@@ -843,6 +885,17 @@ first.
        checker keeps the table through the core resets, drops the waiting
        copies and candidates with them, and judges every other entry, reply,
        frame and the image
+   * - ``remap_log_lost``
+     - in its setup frames, before the release, the host loads all 16
+       spares with words that nobody accesses, sets threshold 1 of slot
+       reads and stops the scrubber. Links 0 to 3 write four words each (eight
+       at release size), which then get stuck bits, and read them in one
+       packet each, all sent when link 4's reply arrives. In variant B a
+       block on downlink 0 follows
+     - every entry as loaded, ``REMAP_STATUS`` 0x10020010 (16 in use, no spare
+       free, 16 refusals), ``IRQ_STATUS`` 0x02000005. The checker judges
+       ``REMAP_LOG_LOST`` (at least 1, at most the refusals less four) and the
+       log entries it has
 
 ``tests/test_remap_scenarios.py`` builds every remap scenario at both sizes
 and generates the short ones. For V1 to V5 it also plays the scenario's
@@ -858,20 +911,42 @@ a PLL 1 lock loss is part of ``remap_v2`` under bursts of traffic, and of
 every reset of a run, the copies that were waiting and whether one was
 granted and not committed, so a run shows which resets met copies.
 
-The bench host cannot write back a value that it has read, so in
-``remap_load_resets`` the table is read out before any copy of the traffic
-and the restore loads that readout. Copies committed after it are lost at the
-device reset, as they would be for a host that restores an older readout.
-The resets are placed from the generator's timeline, which drifts from the
-bench after the first reset, so whether a train's copies meet a reset is
-seen only in the run.
+In ``remap_load_resets`` the host reads the 16 entries with ``K`` records
+about 12 µs before the device reset, and after the initialisation writes each
+back with a ``U`` record, as software will. The copies that commit under load
+before that readout are restored, and a copy that commits between the
+readout and the reset is lost, as it would be for software. The checker
+judges every kept read against the table that the trace gives at its time
+(``remap.entry_kept``), and each write back as a load with the value that was
+read. ``make remap-restore-plant`` copies the seed-1 run, makes every kept
+entry but entry 0 read free, which is the restore of an older readout, and
+requires the checker to fail.
+
+The links stay down after a device reset until the host writes
+``REMAP_CONTROL`` bit 1, which a restoring host does only after its 16
+writes (55 µs). The checker therefore ends the device reset's cause at the
+first such write after the reset when that is later than the initialisation.
+The initialisation does not write the spares, so a restored word reads the
+data that its spare held before the reset, and the replay gives the word
+that data at the load.
+
+The soft reset and the PLL 1 lock loss are placed from the generator's
+timeline with leads taken from one bench trace of seed 1. At the short size
+the device reset of seeds 1 and 2 is placed at a bench time of its own
+(``device_reset_at_ns`` of the scenario file), taken from a run of the same
+seed with the lead. Only the reset moves, so the run is the same up to it,
+and a reset placed between the grant and the commit of a copy (100 ns)
+cuts that copy. ``python3 -m swbmodel.remap_scenarios copies RUN NS`` lists
+the copies that a run grants after a bench time, with the grant and commit
+times. Other seeds and the release size keep the lead, and whether their
+resets meet a copy is seen only in the run.
 
 Bad copies
 ~~~~~~~~~~
 
 ``make remap-plant`` copies ``rtl/`` (or ``REMAP_SOURCE``) once for each
-fault below, changes one whole line, and runs the scenario that names the
-fault on the copy. The copy fails the target if its line is not there
+fault below, the remap faults and two of the upset counts, changes one whole
+line, and runs the scenario that names the fault on the copy. The copy fails the target if its line is not there
 exactly once, and a plant counts as caught only if the simulation or the
 checker fails the run. The scenarios are first run on the design as it is,
 and the target stops if one of them fails there.
@@ -912,6 +987,17 @@ and the target stops if one of them fails there.
        (``copy_retire <= {1'b0, sel_spare}``), so the word stays in use there
        as well
      - ``remap_v5``
+   * - W18
+     - in ``swb_host.v`` a refusal that finds the queue full is not counted
+       in ``REMAP_LOG_LOST``
+     - ``remap_log_lost``
+   * - U_pair
+     - in ``swb_oq.v`` an uncorrectable mask word is counted only when its
+       data word is not uncorrectable as well
+     - ``upsets``
+   * - U_receive
+     - in ``swb_link.v`` a corrected receive FIFO character is not counted
+     - ``upsets``
 
 Results
 ~~~~~~~
