@@ -926,9 +926,10 @@ The links stay down after a device reset until the host writes
 ``REMAP_CONTROL`` bit 1, which a restoring host does only after its 16
 writes (55 µs). The checker therefore ends the device reset's cause at the
 first such write after the reset when that is later than the initialisation.
-The initialisation does not write the spares, so a restored word reads the
-data that its spare held before the reset, and the replay gives the word
-that data at the load.
+The benches initialise only the first ``INIT_WORDS`` words, so a restored
+word reads the data that its spare held before the reset, and the replay
+gives the word the data of its spare at the load. On the device the
+initialisation zeroes the spares as well.
 
 The soft reset and the PLL 1 lock loss are placed from the generator's
 timeline with leads taken from one bench trace of seed 1. At the short size
@@ -1139,6 +1140,79 @@ What was not run, and what the scenarios cannot see:
   read first is not covered. On the device the initialisation zeroes the
   spares as well.
 - Each bad copy runs against its own scenario only.
+
+Restore and reset placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``python3 tests/run_top.py run --scenario remap_load_resets --seed 1 --seed 2``
+and the same with ``--variant B --scenario remap_load_resets_b``, Verilator,
+on the tree of dc07293. The first run of the new restore, seed 1 of variant
+A, failed 15 of 638,586 checks on an uncommitted tree that lacked the two
+checker rules of e17cc83: 8
+``reset.link_restart``, since the links came up more than 40 µs after the
+initialisation, behind the 16 writes of the restore, and 7 ``image.data``
+on the restored words, whose spares the checker took as zero. Both rules
+above were added for them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Device reset (ns)
+     - Copies at the device reset, seed-1 lead
+     - Copies at the device reset, placed
+     - Entries restored in use
+     - Checks, simulated, wall
+   * - A, seed 1
+     - 812,475
+     - 3 waiting, none in flight
+     - 3 waiting, one in flight
+     - 8
+     - 638,298, 2,733 µs, 114 s
+   * - A, seed 2
+     - 812,536
+     - 4 waiting, one in flight
+     - 4 waiting, one in flight
+     - 9
+     - 629,856, 2,734 µs, 124 s
+   * - B, seed 1
+     - 812,391
+     - 2 waiting, one in flight
+     - 3 waiting, one in flight
+     - 6
+     - 491,020, 2,728 µs, 100 s
+   * - B, seed 2
+     - 812,436
+     - 3 waiting, none in flight
+     - 3 waiting, one in flight
+     - 10
+     - 483,115, 2,717 µs, 86 s
+
+Every run passes. The entries restored include the early word in entry 0,
+so 5 to 9 copies made under load came back after the reset. With the
+seed-1 lead, the copy of word 0x00f96 in seed 1 of variant A committed in
+the last cycle before the reset. The placed times sit in the middle of a
+copy's grant-to-commit window of 100 ns. The soft reset and the PLL 1 lock
+loss met a copy in flight only in variant B, seed 1, at the lock loss.
+
+``make remap-restore-plant`` on the seed-1 run fails the checker as it must:
+
+::
+
+    remap.entry_kept: 7 failed, 9 passed
+    remap.load_written: 7 failed, 9 passed
+
+Lost refusals
+~~~~~~~~~~~~~
+
+In ``remap_log_lost`` (seed 1, ``python3 tests/run_top.py run`` at e17cc83)
+the 16 reads of links 0 to 3 decoded in 16 consecutive cycles (trace cycles
+20596 to 20611 in variant A), and the
+refusals waited behind them and behind the fixes. Both variants read
+``REMAP_STATUS`` 0x10020010 and ``REMAP_LOG_LOST`` 10, and ``LOG_COUNT``
+showed an overflow. A first version with one link reading six words never
+lost a refusal, because one slot's reads decode only every fourth cycle, so
+the log took each refusal in a gap.
 
 Host guide scenarios
 --------------------

@@ -46,10 +46,11 @@ remap-plant:
 	@test -n "$(REMAP_PLANTS)" || { echo "FAIL remap-plant: no plants listed"; exit 1; }
 	mkdir -p $(REMAP_COPIES)
 	status=0; \
-	$(REMAP_RUN) ci $(REMAP_RTL) --jobs $(REMAP_JOBS) $(addprefix --scenario ,$(filter-out %_b,$(REMAP_JUDGED))) \
-	  > $(REMAP_COPIES)/good_a.log 2>&1 || status=1; \
-	$(REMAP_RUN) ci $(REMAP_RTL) --variant B --jobs $(REMAP_JOBS) $(addprefix --scenario ,$(filter %_b,$(REMAP_JUDGED))) \
-	  > $(REMAP_COPIES)/good_b.log 2>&1 || status=1; \
+	: > $(REMAP_COPIES)/good_a.log; : > $(REMAP_COPIES)/good_b.log; \
+	$(if $(filter-out %_b,$(REMAP_JUDGED)),$(REMAP_RUN) ci $(REMAP_RTL) --jobs $(REMAP_JOBS) \
+	  $(addprefix --scenario ,$(filter-out %_b,$(REMAP_JUDGED))) > $(REMAP_COPIES)/good_a.log 2>&1 || status=1;) \
+	$(if $(filter %_b,$(REMAP_JUDGED)),$(REMAP_RUN) ci $(REMAP_RTL) --variant B --jobs $(REMAP_JOBS) \
+	  $(addprefix --scenario ,$(filter %_b,$(REMAP_JUDGED))) > $(REMAP_COPIES)/good_b.log 2>&1 || status=1;) \
 	grep -h '^PASS\|^FAIL' $(REMAP_COPIES)/good_a.log $(REMAP_COPIES)/good_b.log; \
 	if [ $$status != 0 ]; then echo "FAIL remap-plant: a scenario fails on the design itself"; exit 1; fi; \
 	for plant in $(REMAP_PLANTS); do \
