@@ -939,8 +939,14 @@ seed with the lead. Only the reset moves, so the run is the same up to it,
 and a reset placed between the grant and the commit of a copy (100 ns)
 cuts that copy. ``python3 -m swbmodel.remap_scenarios copies RUN NS`` lists
 the copies that a run grants after a bench time, with the grant and commit
-times. Other seeds and the release size keep the lead, and whether their
-resets meet a copy is seen only in the run.
+times. A placed reset sets ``reset_cuts_copy`` in ``scenario.json``, and the
+checker then requires the device reset to meet a copy in flight
+(``remap.reset_cut_copy``). A change of the design that moves the copies
+therefore fails the run, where it would otherwise pass without the case, and
+the times must be taken again. ``make remap-placement-plant`` runs seed 1
+with the reset 2 µs after the copy (``remap_load_resets_misplaced``) and
+requires that check to fail. Other seeds and the release size keep the
+lead, and whether their resets meet a copy is seen only in the run.
 
 Bad copies
 ~~~~~~~~~~
@@ -1038,6 +1044,27 @@ Results
        words never written and 3 replies with the SRAM's random contents
    * - V5
      - the simulation stopped on word 0x00050 in spares 0 and 1
+
+``make remap-plant REMAP_PLANT_ONLY="W18 U_pair U_receive"`` at 1fdf836,
+Verilator, seed 1, after ``upsets`` and ``remap_log_lost`` passed on the
+design (about 8 minutes on three cores, three bench builds included):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - How the run failed
+   * - W18
+     - ``REMAP_LOG_LOST`` read 0, and the checker failed ``log.lost_seen``
+       alone. The log overflows in this scenario, so ``log.complete`` is not
+       judged and the minimum of one is the only check that sees the count
+   * - U_pair
+     - ``BUFFER_UNCORRECTABLE`` read 1 against 2, slot 2 reported 1
+       uncorrectable upset against 2 planted, and the two were not reported
+       in one cycle
+   * - U_receive
+     - ``BUFFER_CORRECTED`` read 3 against 4, and slot 1 reported 1 corrected
+       upset against 2 planted
 
 The short scenarios at b2f38ed, seed 1, on the same copy of ``rtl/``. Every
 case passes, and every expected register value was read as expected.

@@ -9,7 +9,8 @@ REMAP_JOBS      ?= 2
 REMAP_SOURCE    ?= rtl
 REMAP_RTL        = $(if $(filter rtl,$(REMAP_SOURCE)),,--rtl $(REMAP_SOURCE))
 
-.PHONY: remap-scenarios-test remap-test remap-long remap-plant remap-restore-plant
+.PHONY: remap-scenarios-test remap-test remap-long remap-plant remap-restore-plant \
+        remap-placement-plant
 
 # Builders against the remap model
 remap-scenarios-test:
@@ -83,3 +84,17 @@ remap-restore-plant:
 	grep -E '^  remap\.(entry_kept|load_written)' $(REMAP_STALE).log || \
 	  { echo "FAIL remap-restore-plant: no restore check failed"; exit 1; }
 	echo "PASS remap-restore-plant"
+
+# remap_load_resets_misplaced is seed 1 of remap_load_resets with the device
+# reset 2 us after the copy that it should cut, so the run must fail the check
+# that a placed reset cuts a copy in flight.
+REMAP_MISPLACED = $(TOP_BUILD)/runs/remap_load_resets_misplaced-s1-verilator
+
+remap-placement-plant:
+	mkdir -p $(REMAP_COPIES)
+	if $(REMAP_RUN) run --scenario remap_load_resets_misplaced > $(REMAP_COPIES)/misplaced.log 2>&1; then \
+	  echo "FAIL remap-placement-plant: the misplaced reset passed"; exit 1; fi
+	grep -E '^  remap\.reset_cut_copy' $(REMAP_MISPLACED)/check.log || \
+	  { echo "FAIL remap-placement-plant: remap.reset_cut_copy did not fail"; \
+	    grep -m1 '^FAIL' $(REMAP_COPIES)/misplaced.log; exit 1; }
+	echo "PASS remap-placement-plant"

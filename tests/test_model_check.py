@@ -953,3 +953,43 @@ def test_read_cut_in_its_words_by_a_core_reset():
         check.match_stream("read", commands, stream, checks, check.same_read)
         assert checks.ok == passes, checks.messages
         assert len(commands[0].words) == 4
+
+
+# KEPT VALUES AND LOST BUFFER WORDS
+
+def test_kept_records_round_trip(tmp_path):
+    records = [files.SpiRead(reg.ID, keep=3), files.SpiWrite(reg.MB_DATA_LO, 0, kept=3)]
+    files.write_spi_script(tmp_path / "spi.stim", records)
+    assert (tmp_path / "spi.stim").read_text() == f"K {reg.ID:04x} 3\nU {reg.MB_DATA_LO:04x} 3\n"
+    assert files.read_spi_script(tmp_path / "spi.stim") == records
+
+
+def test_kept_write_takes_the_value_read():
+    spi = [files.SpiRead(reg.ID), files.SpiRead(0x0041, keep=1),
+           files.SpiWrite(0x0041, 0, kept=1), files.SpiWrite(0x0042, 0, kept=2)]
+    monitor = [files.SpiStatus(0x80), files.SpiData(reg.ID, 5),
+               files.SpiStatus(0x80), files.SpiData(0x0041, 0x80000123),
+               files.SpiStatus(0x80), files.SpiStatus(0x80)]
+    resolved = files.resolve_kept(spi, monitor)
+    assert resolved[2].data == 0x80000123
+    assert resolved[3].data == 0
+
+
+def test_kept_read_without_its_line_fails():
+    spi = [files.SpiRead(0x0041, keep=1), files.SpiWrite(0x0041, 0, kept=1)]
+    with pytest.raises(files.FormatError):
+        files.resolve_kept(spi, [files.SpiStatus(0x80)])
+
+
+def test_double_upset_drops_the_first_word_of_the_first_write():
+    checks = check.Checks()
+    config = bridge.PortConfig()
+    records = [files.Send(pk.read_command(0xFE, 0x22, 1, 0x100, 8), pk.EOP),
+               files.Send(pk.plain_write(0xFE, 0x22, 2, 0x203, bytes(range(20))), pk.EOP)]
+    commands = {2: check.program(2, records, config)}
+    words = len(commands[2][1].outcome.writes)
+    check.lose_buffer_word(commands, {"upset_double_slot": 2}, checks)
+    assert len(commands[2][1].outcome.writes) == words - 1
+    assert commands[2][1].buffer_lost and not commands[2][0].buffer_lost
+    raw, _, _ = check.expected_reply(commands[2][1])
+    assert pk.parse_reply(raw).status == 0x10

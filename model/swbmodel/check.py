@@ -692,6 +692,11 @@ def check_directory(directory):
                                    loaded["spi_polls"], checks)
     replay = Replay(loaded["trace"], loaded["log"], checks, plan.async_core_resets, policy).run()
     check_loads(spi, writes, replay, checks, clock, policy)
+    if info.get("reset_cuts_copy"):
+        cut = [line for line, device, _, in_flight in replay.resets_in_copies
+               if device and in_flight]
+        checks.expect("remap.reset_cut_copy", bool(cut),
+                      "the device reset was placed to cut a copy in flight and met none")
     check_program_order(commands, replay, checks)
     mailbox = replay.write_streams[MAILBOX] + replay.read_streams[MAILBOX]
     checks.expect("order.mailbox", not mailbox or any(

@@ -116,6 +116,8 @@ def generate(name, seed, long=False, step=0):
                 info[f"upset_{key}"] = run.buffer_upsets[key]
     if run.log_lost_least:
         info["log_lost_least"] = run.log_lost_least
+    if run.reset_cuts_copy:
+        info["reset_cuts_copy"] = True
     if step:
         info["step"] = step
     return run, spi, flips, params, info

@@ -867,6 +867,7 @@ def build_remap_load_resets(run, rng, size):
     placed = size.get("device_reset_at_ns", {}).get(str(run.seed))
     if placed:
         run.injections.append(("rst_pulse", None, None, placed, size["device_hold_ns"]))
+        run.reset_cuts_copy = True
     else:
         run.injections.append(("rst_pulse", trains_link, "train2", device_lead,
                                size["device_hold_ns"]))

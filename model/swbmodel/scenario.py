@@ -106,6 +106,8 @@ class Run:
     buffer_upsets: dict = None
     # REMAP_LOG_LOST read at the end must reach this
     log_lost_least: int = 0
+    # the device reset is placed to cut a copy in flight
+    reset_cuts_copy: bool = False
 
 
 def load_scenario(name):
