@@ -434,8 +434,9 @@ its ``K`` record.
        links start and exactly the loads that the host must take, accesses
        to the reserve refused and never at the pins, a refused full write
        logged as kind 7, the policy's copies in order and its refusals, the
-       final remap registers and every table entry that the host keeps to
-       write back (see the bench note, Remap)
+       final remap registers, every table entry that the host keeps to
+       write back, and a copy in flight at a device reset that the scenario
+       placed to cut one (see the bench note, Remap)
    * - ``image.*``, ``flips.applied``
      - ``sram.img`` lists exactly the written words, each equal to the
        replay, no word left with a single flip, clean words equal to the last

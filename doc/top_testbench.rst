@@ -321,6 +321,18 @@ leaves it out of the first write of slot M and expects status 0x10 in that
 write's reply. A netlist run cannot reach the buffers and fails when any of
 the keys is given, and the emulator does not run these scenarios.
 
+``upsets`` (variant A) and ``dl_upsets`` (variant B) plant all three kinds.
+In ``make top-ci`` at 26524bc ``upsets`` passed 18,290 checks with
+``BUFFER_CORRECTED`` 4 and ``BUFFER_UNCORRECTABLE`` 2, and the bench printed::
+
+    TOP: upsets reported per slot, corrected 2 2 0 0 0 0 0 0, uncorrectable 0 0 2 0 0 0 0 0, at most 2 uncorrectable in one cycle
+
+In ``make vb-top`` at the same commit ``dl_upsets`` passed 17,558 checks
+with 8 and 2, reported per slot as corrected 2 0 2 0 0 0 2 2 and
+uncorrectable 0 0 0 2 0 0 0 0. The bad copies U_pair and U_receive of
+``make remap-plant`` fail ``upsets`` (see Remap, Bad copies). The saturation of the counters at 0xFFFFFFC0 is not
+reached in any run.
+
 Remap
 -----
 
@@ -1240,6 +1252,10 @@ refusals waited behind them and behind the fixes. Both variants read
 showed an overflow. A first version with one link reading six words never
 lost a refusal, because one slot's reads decode only every fourth cycle, so
 the log took each refusal in a gap.
+
+Not run for the restore, the placement, the lost refusals and the upsets:
+seeds other than 1 and 2 (seed 1 alone for ``upsets``, ``dl_upsets`` and
+``remap_log_lost``), the release sizes, Icarus and the netlist.
 
 Host guide scenarios
 --------------------
