@@ -1241,6 +1241,12 @@ loss met a copy in flight only in variant B, seed 1, at the lock loss.
     remap.entry_kept: 7 failed, 9 passed
     remap.load_written: 7 failed, 9 passed
 
+``make remap-placement-plant`` at 9b2c617 fails ``remap_load_resets_misplaced``
+on that check alone, 1 of 638,421 checks. ``make remap-test`` at 9b2c617
+passes 14 of 14 cases in 12 min 51 s with two jobs, the two
+``remap_load_resets`` runs with the placement check in force (638,299 and
+491,021 checks).
+
 Lost refusals
 ~~~~~~~~~~~~~
 
