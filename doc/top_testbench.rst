@@ -165,6 +165,13 @@ The random part moves rising edge 1 through every phase of ``clk_core``. A
 frame is never repeated, so ``spi.rx`` has exactly one ``S`` line for every
 frame of the script.
 
+The ``K`` record reads a register as ``R`` does and keeps the value in one
+of 16 slots, and the ``U`` record writes a register with the value kept in a
+slot. With them the host can write back what it has read, as software does
+when it restores the remap table. ``spi.rx`` logs them as a read and a
+write, and the checker gives each ``U`` write the value of the read line of
+its ``K`` frame.
+
 The ``P`` record polls a register. The host reads it until a frame that is
 not marked not-ready returns the value under the mask, and logs the whole
 poll as one line ``P a n t`` (reads and end time, decimal) instead of ``S``
@@ -274,15 +281,57 @@ The lock loss reaches inside ``swb_top``, so a netlist run, compiled with
 ``SWB_NETLIST``, leaves it out. The scenarios ``reset_device``,
 ``reset_pll1`` and ``reset_pll2`` set them (see the model note).
 
-Buffer upsets are planted the same way. With ``upset_slot`` N the bench
-flips one data bit and one mask bit of the first entry that slot N writes
-into its write buffer, in the cycle after the write. In variant B it also
-flips one bit of the first word that each downlink writes into its read
-buffer. The run fails if a site was never reached. A netlist run cannot
-reach the buffers and fails when ``upset_slot`` is given. The generator sets
-the expected values of the final ``BUFFER_CORRECTED`` and
-``BUFFER_UNCORRECTABLE`` reads from the scenario, and the emulator does not
-run these scenarios.
+Buffer and FIFO upsets are planted the same way, at the sites that three
+keys name:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key
+     - Sites
+     - Decoded as
+   * - ``upset_slot`` N
+     - one data bit and one mask bit of the first entry that slot N writes
+       into its write buffer, in the cycle after the write. In variant B also
+       one bit of the first word that each downlink writes into its read
+       buffer
+     - corrected
+   * - ``upset_fifo_slot`` N
+     - one bit of the first character of link N's receive FIFO and of its
+       transmit FIFO. In variant B also one bit of the first character of
+       each downlink's frame FIFO
+     - corrected
+   * - ``upset_double_slot`` M
+     - two data bits and two mask bits of the first write-buffer entry of
+       slot M
+     - uncorrectable, both in one cycle
+
+A FIFO character is flipped half a write clock after the edge that moves the
+write pointer past it. The reader sees that pointer two of its own edges
+later, so the character has not been fetched. The run fails if a site was
+never reached. The bench also adds up the upset counts that every slot
+reports to the host (``slot_buffer_corrected`` and
+``slot_buffer_uncorrectable`` of ``swb_top``), and fails the run when a
+slot's sums differ from the sites planted in it, or when the double upsets
+were not reported in one cycle. The host adds the same reports, so the final
+reads of ``BUFFER_CORRECTED`` and ``BUFFER_UNCORRECTABLE``, whose expected
+values the generator sets from the scenario, check the sum across slots.
+The word of the double upset is never sent to the scheduler, so the checker
+leaves it out of the first write of slot M and expects status 0x10 in that
+write's reply. A netlist run cannot reach the buffers and fails when any of
+the keys is given, and the emulator does not run these scenarios.
+
+``upsets`` (variant A) and ``dl_upsets`` (variant B) plant all three kinds.
+In ``make top-ci`` at 26524bc ``upsets`` passed 18,290 checks with
+``BUFFER_CORRECTED`` 4 and ``BUFFER_UNCORRECTABLE`` 2, and the bench printed::
+
+    TOP: upsets reported per slot, corrected 2 2 0 0 0 0 0 0, uncorrectable 0 0 2 0 0 0 0 0, at most 2 uncorrectable in one cycle
+
+In ``make vb-top`` at the same commit ``dl_upsets`` passed 17,558 checks
+with 8 and 2, reported per slot as corrected 2 0 2 0 0 0 2 2 and
+uncorrectable 0 0 0 2 0 0 0 0. The bad copies U_pair and U_receive of
+``make remap-plant`` fail ``upsets`` (see Remap, Bad copies). The saturation of the counters at 0xFFFFFFC0 is not
+reached in any run.
 
 Remap
 -----
@@ -468,10 +517,14 @@ in CI (``vb-top``) and the long ones at a release (``vb-long``).
    * - ``dl_upsets``
      - the blocks of ``dl_block``, with one flipped bit in the data word and
        one in the mask word of link 0's first write-buffer entry, and one in
-       the first word of each downlink's read buffer (``upset_slot`` 0)
-     - four corrected upsets, two of them in one cycle of one slot, read as
-       ``BUFFER_CORRECTED`` = 4 and ``BUFFER_UNCORRECTABLE`` = 0, with the
-       traffic of ``dl_block`` unchanged
+       the first word of each downlink's read buffer (``upset_slot`` 0), one
+       in the first character of link 2's receive and transmit FIFOs and of
+       each downlink's frame FIFO (``upset_fifo_slot`` 2), and two in each
+       word of link 3's first write-buffer entry (``upset_double_slot`` 3)
+     - eight corrected upsets, two of them in one cycle of one slot, and two
+       uncorrectable in one cycle, read as ``BUFFER_CORRECTED`` = 8 and
+       ``BUFFER_UNCORRECTABLE`` = 2. The blocks and frames are those of
+       ``dl_block``, and link 3's first write replies with status 0x10
 
 The checker places every stop in time, the stop input from the ``S`` records
 of ``dl<k>.rx`` and a host stop at the end of its SPI frame with the bench
@@ -833,9 +886,10 @@ first.
        twice each and then reads a whole train 2.5 µs before a soft reset, a
        PLL 1 lock loss of 10 µs and a 2 µs device reset, 150 µs apart. After
        each core reset the host reads ``REMAP_CONTROL`` as 2 and writes 3.
-       After the device reset it loads the table that it read out before it
-       releases the links. Six words of the shared area (ten) get stuck bits
-       meanwhile. After the device reset the last link writes the early
+       About 12 µs before the device reset it reads the 16 entries, and after
+       the initialisation it writes each back before it releases the links.
+       Six words of the shared area (ten) get stuck bits meanwhile. After
+       the device reset the last link writes the early
        word before the scrubber reaches it, and in variant B a block for
        downlink 0, which the host starts. The host stops the scrubber before
        its final reads, since words whose copies a reset cut stay corrected
@@ -843,6 +897,17 @@ first.
        checker keeps the table through the core resets, drops the waiting
        copies and candidates with them, and judges every other entry, reply,
        frame and the image
+   * - ``remap_log_lost``
+     - in its setup frames, before the release, the host loads all 16
+       spares with words that nobody accesses, sets threshold 1 of slot
+       reads and stops the scrubber. Links 0 to 3 write four words each (eight
+       at release size), which then get stuck bits, and read them in one
+       packet each, all sent when link 4's reply arrives. In variant B a
+       block on downlink 0 follows
+     - every entry as loaded, ``REMAP_STATUS`` 0x10020010 (16 in use, no spare
+       free, 16 refusals), ``IRQ_STATUS`` 0x02000005. The checker judges
+       ``REMAP_LOG_LOST`` (at least 1, at most the refusals less four) and the
+       log entries it has
 
 ``tests/test_remap_scenarios.py`` builds every remap scenario at both sizes
 and generates the short ones. For V1 to V5 it also plays the scenario's
@@ -858,20 +923,49 @@ a PLL 1 lock loss is part of ``remap_v2`` under bursts of traffic, and of
 every reset of a run, the copies that were waiting and whether one was
 granted and not committed, so a run shows which resets met copies.
 
-The bench host cannot write back a value that it has read, so in
-``remap_load_resets`` the table is read out before any copy of the traffic
-and the restore loads that readout. Copies committed after it are lost at the
-device reset, as they would be for a host that restores an older readout.
-The resets are placed from the generator's timeline, which drifts from the
-bench after the first reset, so whether a train's copies meet a reset is
-seen only in the run.
+In ``remap_load_resets`` the host reads the 16 entries with ``K`` records
+about 12 µs before the device reset, and after the initialisation writes each
+back with a ``U`` record, as software will. The copies that commit under load
+before that readout are restored, and a copy that commits between the
+readout and the reset is lost, as it would be for software. The checker
+judges every kept read against the table that the trace gives at its time
+(``remap.entry_kept``), and each write back as a load with the value that was
+read. ``make remap-restore-plant`` copies the seed-1 run, makes every kept
+entry but entry 0 read free, which is the restore of an older readout, and
+requires the checker to fail.
+
+The links stay down after a device reset until the host writes
+``REMAP_CONTROL`` bit 1, which a restoring host does only after its 16
+writes (55 µs). The checker therefore ends the device reset's cause at the
+first such write after the reset when that is later than the initialisation.
+The benches initialise only the first ``INIT_WORDS`` words, so a restored
+word reads the data that its spare held before the reset, and the replay
+gives the word the data of its spare at the load. On the device the
+initialisation zeroes the spares as well.
+
+The soft reset and the PLL 1 lock loss are placed from the generator's
+timeline with leads taken from one bench trace of seed 1. At the short size
+the device reset of seeds 1 and 2 is placed at a bench time of its own
+(``device_reset_at_ns`` of the scenario file), taken from a run of the same
+seed with the lead. Only the reset moves, so the run is the same up to it,
+and a reset placed between the grant and the commit of a copy (100 ns)
+cuts that copy. ``python3 -m swbmodel.remap_scenarios copies RUN NS`` lists
+the copies that a run grants after a bench time, with the grant and commit
+times. A placed reset sets ``reset_cuts_copy`` in ``scenario.json``, and the
+checker then requires the device reset to meet a copy in flight
+(``remap.reset_cut_copy``). A change of the design that moves the copies
+therefore fails the run, where it would otherwise pass without the case, and
+the times must be taken again. ``make remap-placement-plant`` runs seed 1
+with the reset 2 µs after the copy (``remap_load_resets_misplaced``) and
+requires that check to fail. Other seeds and the release size keep the
+lead, and whether their resets meet a copy is seen only in the run.
 
 Bad copies
 ~~~~~~~~~~
 
 ``make remap-plant`` copies ``rtl/`` (or ``REMAP_SOURCE``) once for each
-fault below, changes one whole line, and runs the scenario that names the
-fault on the copy. The copy fails the target if its line is not there
+fault below, the remap faults and two of the upset counts, changes one whole
+line, and runs the scenario that names the fault on the copy. The copy fails the target if its line is not there
 exactly once, and a plant counts as caught only if the simulation or the
 checker fails the run. The scenarios are first run on the design as it is,
 and the target stops if one of them fails there.
@@ -912,6 +1006,17 @@ and the target stops if one of them fails there.
        (``copy_retire <= {1'b0, sel_spare}``), so the word stays in use there
        as well
      - ``remap_v5``
+   * - W18
+     - in ``swb_host.v`` a refusal that finds the queue full is not counted
+       in ``REMAP_LOG_LOST``
+     - ``remap_log_lost``
+   * - U_pair
+     - in ``swb_oq.v`` an uncorrectable mask word is counted only when its
+       data word is not uncorrectable as well
+     - ``upsets``
+   * - U_receive
+     - in ``swb_link.v`` a corrected receive FIFO character is not counted
+     - ``upsets``
 
 Results
 ~~~~~~~
@@ -951,6 +1056,27 @@ Results
        words never written and 3 replies with the SRAM's random contents
    * - V5
      - the simulation stopped on word 0x00050 in spares 0 and 1
+
+``make remap-plant REMAP_PLANT_ONLY="W18 U_pair U_receive"`` at 1fdf836,
+Verilator, seed 1, after ``upsets`` and ``remap_log_lost`` passed on the
+design (about 8 minutes on three cores, three bench builds included):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - How the run failed
+   * - W18
+     - ``REMAP_LOG_LOST`` read 0, and the checker failed ``log.lost_seen``
+       alone. The log overflows in this scenario, so ``log.complete`` is not
+       judged and the minimum of one is the only check that sees the count
+   * - U_pair
+     - ``BUFFER_UNCORRECTABLE`` read 1 against 2, slot 2 reported 1
+       uncorrectable upset against 2 planted, and the two were not reported
+       in one cycle
+   * - U_receive
+     - ``BUFFER_CORRECTED`` read 3 against 4, and slot 1 reported 1 corrected
+       upset against 2 planted
 
 The short scenarios at b2f38ed, seed 1, on the same copy of ``rtl/``. Every
 case passes, and every expected register value was read as expected.
@@ -1053,6 +1179,89 @@ What was not run, and what the scenarios cannot see:
   read first is not covered. On the device the initialisation zeroes the
   spares as well.
 - Each bad copy runs against its own scenario only.
+
+Restore and reset placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``python3 tests/run_top.py run --scenario remap_load_resets --seed 1 --seed 2``
+and the same with ``--variant B --scenario remap_load_resets_b``, Verilator,
+on the tree of dc07293. The first run of the new restore, seed 1 of variant
+A, failed 15 of 638,586 checks on an uncommitted tree that lacked the two
+checker rules of e17cc83: 8
+``reset.link_restart``, since the links came up more than 40 µs after the
+initialisation, behind the 16 writes of the restore, and 7 ``image.data``
+on the restored words, whose spares the checker took as zero. Both rules
+above were added for them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Device reset (ns)
+     - Copies at the device reset, seed-1 lead
+     - Copies at the device reset, placed
+     - Entries restored in use
+     - Checks, simulated, wall
+   * - A, seed 1
+     - 812,475
+     - 3 waiting, none in flight
+     - 3 waiting, one in flight
+     - 8
+     - 638,298, 2,733 µs, 114 s
+   * - A, seed 2
+     - 812,536
+     - 4 waiting, one in flight
+     - 4 waiting, one in flight
+     - 9
+     - 629,856, 2,734 µs, 124 s
+   * - B, seed 1
+     - 812,391
+     - 2 waiting, one in flight
+     - 3 waiting, one in flight
+     - 6
+     - 491,020, 2,728 µs, 100 s
+   * - B, seed 2
+     - 812,436
+     - 3 waiting, none in flight
+     - 3 waiting, one in flight
+     - 10
+     - 483,115, 2,717 µs, 86 s
+
+Every run passes. The entries restored include the early word in entry 0,
+so 5 to 9 copies made under load came back after the reset. With the
+seed-1 lead, the copy of word 0x00f96 in seed 1 of variant A committed in
+the last cycle before the reset. The placed times sit in the middle of a
+copy's grant-to-commit window of 100 ns. The soft reset and the PLL 1 lock
+loss met a copy in flight only in variant B, seed 1, at the lock loss.
+
+``make remap-restore-plant`` on the seed-1 run fails the checker as it must:
+
+::
+
+    remap.entry_kept: 7 failed, 9 passed
+    remap.load_written: 7 failed, 9 passed
+
+``make remap-placement-plant`` at 9b2c617 fails ``remap_load_resets_misplaced``
+on that check alone, 1 of 638,421 checks. ``make remap-test`` at 9b2c617
+passes 14 of 14 cases in 12 min 51 s with two jobs, the two
+``remap_load_resets`` runs with the placement check in force (638,299 and
+491,021 checks).
+
+Lost refusals
+~~~~~~~~~~~~~
+
+In ``remap_log_lost`` (seed 1, ``python3 tests/run_top.py run`` at e17cc83)
+the 16 reads of links 0 to 3 decoded in 16 consecutive cycles (trace cycles
+20596 to 20611 in variant A), and the
+refusals waited behind them and behind the fixes. Both variants read
+``REMAP_STATUS`` 0x10020010 and ``REMAP_LOG_LOST`` 10, and ``LOG_COUNT``
+showed an overflow. A first version with one link reading six words never
+lost a refusal, because one slot's reads decode only every fourth cycle, so
+the log took each refusal in a gap.
+
+Not run for the restore, the placement, the lost refusals and the upsets:
+seeds other than 1 and 2 (seed 1 alone for ``upsets``, ``dl_upsets`` and
+``remap_log_lost``), the release sizes, Icarus and the netlist.
 
 Host guide scenarios
 --------------------
