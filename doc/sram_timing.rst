@@ -376,6 +376,105 @@ went out, when the simulation is started with the plusarg
 ``+sram_turnaround_check``. The unit testbench, the bus load bench and every
 top-level RTL run set it, and each warning fails the run.
 
+Allowed settings
+----------------
+
+The host can move the phase of ``clk_sram_out`` and the DQ input delay on a
+board, so the script also gives the settings that keep the bar for the
+assumed figures. A phase step is 231 ps, one eighth of the 1.85 ns VCO period,
+and the phase runs from 0 to 47 steps. The taps run from 0 to 127.
+
+Four of the checks are hand-overs of the bus between our drivers and the
+SRAM's. A fight there reads back correct data, so a pattern test cannot find
+it, and the phase must be kept inside the bounds below whatever such a test
+shows. The read then write hand-over at the FPGA pins sets the upper bound.
+The write then read hand-overs do not bind at any step from 0 up.
+
+.. Allowed settings written by scripts/sram_margins.py from the figures and the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hand-over
+     - Margin without jitter
+     - Steps kept
+   * - read then write, SRAM off before the FPGA drives, at the FPGA pins
+     - T − φ − tKQHZ − 2 fl − sk
+     - 0 to 25
+   * - read then write, at the SRAM pins
+     - T − φ − tKQHZ − sk
+     - 0 to 31
+   * - write then read, FPGA off before the SRAM drives, at the SRAM pins
+     - φ + tKQLZ − sk
+     - 0 to 47
+   * - write then read, at the FPGA pins
+     - φ + tKQLZ + 2 fl − sk
+     - 0 to 47
+
+Every hand-over keeps 0.5 ns from 0 to 25 steps (φ = 0.00 to 5.79 ns). The
+pairs below keep 0.5 ns on every check of the margin table. Each row gives the
+taps kept at one phase step and the largest smallest margin of that step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Steps
+     - φ (ns)
+     - Taps
+     - Largest smallest margin (ns)
+     - At taps
+   * - 21
+     - 4.86
+     - 126 to 127
+     - 0.51
+     - 127
+   * - 22
+     - 5.09
+     - 111 to 127
+     - 0.75
+     - 127
+   * - 23
+     - 5.32
+     - 96 to 127
+     - 0.98
+     - 127
+   * - 24
+     - 5.56
+     - 80 to 127
+     - 0.82
+     - 127
+   * - 25
+     - 5.79
+     - 65 to 127
+     - 0.58
+     - 120
+
+The region holds 162 pairs. The default of 23 steps and 127 taps is the pair
+of largest smallest margin, and the script fails if it is not.
+
+.. End of the written allowed settings.
+
+Where two pairs tie, the one with more room in the read window is taken. A
+change of a figure that moves the best pair makes ``make sram-margins`` fail
+until the RTL defaults follow.
+
+``scripts/sram_margins.py --json`` writes the bounds, the region and the
+default pair for the testbenches and the host guide. The copy in
+``tests/cases/sram_margins.json`` is written by the script, and
+``make docs-check`` compares it with a fresh run, as it does the two tables
+above.
+
+One board
+~~~~~~~~~
+
+``--board`` takes a file of testbench plusargs (see the top-level testbench
+note) and evaluates that board with its exact tCO, flight, skew and tap delay
+in place of the ranges. It prints the margins at the RTL pair or at the pair
+given with ``--phase`` and ``--taps``, the board's own hand-over bounds and
+its region. With ``--bench`` it leaves out the jitter and the setup and hold
+of the input registers, since the testbench models neither. A board with no
+pair that keeps 0.5 ns on every check fails.
+
 Reset behaviour
 ---------------
 

@@ -9,7 +9,7 @@ DOCS_DIR = $(BUILD)/docs
 docs:
 	$(PYTHON) flow/pindoc.py --out doc/pins.rst
 	$(PYTHON) flow/floorplandoc.py --out doc/floorplan.rst
-	$(PYTHON) scripts/sram_margins.py --out doc/sram_timing.rst
+	$(PYTHON) scripts/sram_margins.py --out doc/sram_timing.rst --json tests/cases/sram_margins.json
 
 docs-check: pins-doc-check floorplan-doc-check sram-margins-doc-check
 
@@ -24,15 +24,17 @@ floorplan-doc-check:
 	  --work $(DOCS_DIR)/sites --out $(DOCS_DIR)/floorplan.rst
 	diff -u doc/floorplan.rst $(DOCS_DIR)/floorplan.rst
 
-# The margin table of the SRAM timing note, from its figures table and the
-# RTL's phase and input delay. Any margin under 0.5 ns fails.
+# The margin table and allowed settings of the SRAM timing note, from its
+# figures table and the RTL's phase and input delay. Any margin under 0.5 ns
+# fails, and so does a default pair that is not the best one.
 sram-margins:
 	$(PYTHON) scripts/sram_margins.py
 
 sram-margins-doc-check:
 	mkdir -p $(DOCS_DIR)
-	$(PYTHON) scripts/sram_margins.py --out $(DOCS_DIR)/sram_timing.rst
+	$(PYTHON) scripts/sram_margins.py --out $(DOCS_DIR)/sram_timing.rst --json $(DOCS_DIR)/sram_margins.json
 	diff -u doc/sram_timing.rst $(DOCS_DIR)/sram_timing.rst
+	diff -u tests/cases/sram_margins.json $(DOCS_DIR)/sram_margins.json
 
 # Cells bound to each region against its sites, on the synthesized netlist
 floorplan-fit: synth

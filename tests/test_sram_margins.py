@@ -1,3 +1,4 @@
+import json
 import shutil
 import subprocess
 import sys
@@ -111,3 +112,114 @@ def test_changed_figure_changes_table(tmp_path):
     assert result.returncode == 0, result.stdout
     assert out.read_text() != NOTE.read_text()
     assert "     - 1.08\n" in out.read_text()
+
+
+# ALLOWED SETTINGS
+def test_default_pair_that_is_not_the_best_fails(tmp_path):
+    rtl = rtl_copy(tmp_path)
+    path = rtl / "swb_top.v"
+    text = path.read_text()
+    path.write_text(text.replace("SRAM_CLK_PHASE  = 23,", "SRAM_CLK_PHASE  = 22,"))
+    result = margins("--rtl", rtl)
+    assert result.returncode == 1, result.stdout
+    assert "FAIL  " not in result.stdout.split("phase 22 steps")[0]
+    assert ("FAIL the default pair 22 steps, 127 taps (0.75 ns) is not the pair of largest smallest margin, "
+            "23 steps, 127 taps (0.98 ns)") in result.stdout
+
+
+def test_handover_bounds_follow_the_flight(tmp_path):
+    figures = edited_note(tmp_path, "     - 0.5 to 0.7\n", "     - 0.5 to 1.0\n")
+    result = margins("--figures", figures)
+    assert result.returncode == 1, result.stdout
+    assert "hand-overs keep 0.5 ns from 0 to 22 steps (0.000 to 5.093 ns)" in result.stdout
+
+
+def test_no_phase_for_the_handovers_fails(tmp_path):
+    figures = edited_note(tmp_path, "     - SRAM clock to output off, max\n     - 3.0\n",
+                          "     - SRAM clock to output off, max\n     - 9.0\n")
+    result = margins("--figures", figures)
+    assert result.returncode == 1, result.stdout
+    assert "FAIL no phase step keeps 0.5 ns at every hand-over" in result.stdout
+    assert "0 pairs keep 0.5 ns on every check" in result.stdout
+
+
+def test_settings_block_without_markers_fails(tmp_path):
+    note = tmp_path / "note.rst"
+    text = NOTE.read_text()
+    marker = ".. End of the written allowed settings.\n"
+    assert marker in text
+    note.write_text(text.replace(marker, ""))
+    result = margins("--note", note, "--out", tmp_path / "out.rst")
+    assert result.returncode == 2, result.stdout
+    assert "must each appear once" in result.stdout
+
+
+def test_json_copy_is_current(tmp_path):
+    out = tmp_path / "sram_margins.json"
+    result = margins("--json", out)
+    assert result.returncode == 0, result.stdout
+    assert out.read_text() == (ROOT / "tests" / "cases" / "sram_margins.json").read_text()
+    data = json.loads(out.read_text())
+    assert (data["default"]["phase"], data["default"]["taps"]) == (23, 127)
+    assert data["handover_phase"] == {"low": 0, "high": 25}
+
+
+def test_changed_figure_changes_json(tmp_path):
+    figures = edited_note(tmp_path, "     - SRAM data hold after clock, min\n     - 1.5\n",
+                          "     - SRAM data hold after clock, min\n     - 1.6\n")
+    out = tmp_path / "sram_margins.json"
+    result = margins("--figures", figures, "--json", out)
+    assert result.returncode == 0, result.stdout
+    assert out.read_text() != (ROOT / "tests" / "cases" / "sram_margins.json").read_text()
+
+
+# ONE BOARD
+BOARD = ROOT / "tests" / "cases" / "board_late_read.txt"
+
+
+def test_late_read_board_has_a_region_away_from_the_default():
+    result = margins("--board", BOARD)
+    assert result.returncode == 0, result.stdout
+    assert "FAIL  −2.20 ns  read data setup at E4" in result.stdout
+    assert "hand-overs keep 0.5 ns from 0 to 22 steps" in result.stdout
+    assert ("PASS board board_late_read.txt: best pair 16 steps, 55 taps at 1.86 ns; pair 23/127 misses "
+            "0.5 ns") in result.stdout
+
+
+def test_late_read_board_fails_reads_in_the_bench_view():
+    result = margins("--board", BOARD, "--bench")
+    assert "FAIL  −0.92 ns  read data setup at E4" in result.stdout
+    result = margins("--board", BOARD, "--bench", "--phase", 16, "--taps", 55)
+    assert "read window at this pair: 4.39 ns at the nearer edge" in result.stdout
+
+
+def test_board_without_a_region_fails(tmp_path):
+    board = tmp_path / "board.txt"
+    board.write_text("+board_tco_ps=5000 +board_flight_ps=2500 +board_skew_ps=200 +delayg_tap_ps=25\n")
+    result = margins("--board", board)
+    assert result.returncode == 1, result.stdout
+    assert "FAIL no pair keeps 0.5 ns on every check of board board.txt" in result.stdout
+
+
+def test_board_with_unknown_plusarg_fails(tmp_path):
+    board = tmp_path / "board.txt"
+    board.write_text(BOARD.read_text() + "+board_length_mm=150\n")
+    result = margins("--board", board)
+    assert result.returncode == 2, result.stdout
+    assert "board_length_mm is not a board figure" in result.stdout
+
+
+def test_board_with_two_tap_figures_fails(tmp_path):
+    board = tmp_path / "board.txt"
+    board.write_text(BOARD.read_text().replace("+delayg_tap_ps=60", "+delayg_tap_ps=25"))
+    result = margins("--board", board)
+    assert result.returncode == 2, result.stdout
+    assert "tTAP given twice with different values" in result.stdout
+
+
+def test_board_missing_a_figure_fails(tmp_path):
+    board = tmp_path / "board.txt"
+    board.write_text("+board_tco_ps=5000 +board_flight_ps=1000\n")
+    result = margins("--board", board)
+    assert result.returncode == 2, result.stdout
+    assert "board figures missing: sk, tTAP" in result.stdout
