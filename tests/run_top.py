@@ -173,6 +173,7 @@ def simulate(sim, binary, directory, settings, xcheck, coverage=False):
     plusargs += [f"+{name}={settings[name]}" for name in RESET_KEYS if name in settings]
     if settings.get("upset_slot") is not None:
         plusargs.append(f"+upset_slot={settings['upset_slot']}")
+    plusargs += settings.get("board", [])
     if xcheck:
         plusargs.append(f"+xcheck_from_ns={xcheck}")
     if coverage:
@@ -200,8 +201,19 @@ def check(directory):
     return summary[-1] if summary else ""
 
 
+def read_board(path):
+    """Plusargs of a board file, any number a line, with # comments."""
+    words = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        for word in line.split("#", 1)[0].split():
+            if not word.startswith("+") or "=" not in word:
+                raise RunError(f"{path}:{number}: {word!r} is not a plusarg")
+            words.append(word)
+    return words
+
+
 def run_case(sim, scenario, seed, long=False, xcheck=0, out=None, coverage=False, variant="A",
-             rtl=None, step=0, timeout_scale=1):
+             rtl=None, step=0, timeout_scale=1, board=()):
     directory = Path(out) if out else case_directory(scenario, seed, sim, long, variant, rtl, step)
     if directory.exists():
         shutil.rmtree(directory)
@@ -217,7 +229,7 @@ def run_case(sim, scenario, seed, long=False, xcheck=0, out=None, coverage=False
     settings = {"seed": seed, "run_ns": description["run_ns"],
                 "timeout_ns": description["timeout_ns"] * timeout_scale,
                 "stream": description.get("stream"),
-                "upset_slot": description.get("upset_slot")}
+                "upset_slot": description.get("upset_slot"), "board": list(board)}
     # optional reset injection, as plusargs of the same names
     for name in RESET_KEYS:
         if name in description:
@@ -308,6 +320,7 @@ def main(argv=None):
                         help="offset step of a sweep scenario, repeatable")
     parser.add_argument("--timeout-scale", type=float, default=1,
                         help="multiply the scenario's time-out, for a slowed copy of the design")
+    parser.add_argument("--board", help="file of plusargs that set the board figures or plant faults")
     parser.add_argument("--build", help="folder of builds and runs instead of build/top "
                                         "(also SWB_TOP_BUILD)")
     args = parser.parse_args(argv)
@@ -324,6 +337,7 @@ def main(argv=None):
             params = {"INIT_WORDS": 1024, "SCRUB_INTERVAL": 64}
             print(build(args.sim, params, variant=args.variant))
             return 0
+        board = read_board(args.board) if args.board else []
         todo = cases(args)
         if args.out and len(todo) != 1:
             raise RunError("--out takes exactly one case")
@@ -343,7 +357,7 @@ def main(argv=None):
     passed = failed = 0
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
         futures = {pool.submit(run_case, args.sim, name, seed, args.long, args.xcheck, args.out,
-                               args.coverage, args.variant, args.rtl, step, args.timeout_scale):
+                               args.coverage, args.variant, args.rtl, step, args.timeout_scale, board):
                    (name, seed, step) for name, seed, step in todo}
         for future in concurrent.futures.as_completed(futures):
             name, seed, step = futures[future]

@@ -22,9 +22,33 @@ module swb_tb_sram_chip #(
   input  logic        adv,
   input  logic        oe_n,
   input  logic        check_enable,
-  input  logic        fpga_drive,     // FPGA drives one or more DQ pins of this chip
   input  logic [31:0] seed
 );
+
+  // PART FIGURES
+  // A plusarg of the same name in ps replaces each, to run another part.
+  real t_kq, t_kqx, t_kqlz, t_kqhz, t_oeq, t_oelz, t_oehz, t_s, t_h;
+
+  function automatic real figure(input string name, input real default_ps);
+    real value;
+    if (!$value$plusargs({name, "=%f"}, value))
+      value = default_ps;
+    return value;
+  endfunction
+
+  initial begin
+    t_kq   = figure("sram_tkq_ps", T_KQ);
+    t_kqx  = figure("sram_tkqx_ps", T_KQX);
+    t_kqlz = figure("sram_tkqlz_ps", T_KQLZ);
+    t_kqhz = figure("sram_tkqhz_ps", T_KQHZ);
+    t_oeq  = figure("sram_toeq_ps", T_OEQ);
+    t_oelz = figure("sram_toelz_ps", T_OELZ);
+    t_oehz = figure("sram_toehz_ps", T_OEHZ);
+    t_s    = figure("sram_ts_ps", T_S);
+    t_h    = figure("sram_th_ps", T_H);
+    if (t_oelz > t_oeq || t_kqlz > t_kq || t_kqx > t_kq)
+      fail("part figures out of order: tOELZ above tOEQ, or tKQLZ or tKQX above tKQ");
+  end
 
   // STORAGE
   // Words are filled from a hash of the seed the first time they are touched,
@@ -151,21 +175,21 @@ module swb_tb_sram_chip #(
 
     // input timing and unknowns
     if (check_enable) begin
-      if ($realtime - last_control_change < T_S)
+      if ($realtime - last_control_change < t_s)
         fail($sformatf("address/control setup %0.0f ps < %0.0f ps",
-                       $realtime - last_control_change, T_S));
+                       $realtime - last_control_change, t_s));
       // Icarus mis-evaluates $isunknown on concatenations, so the XOR form is used.
       if ((^{ce_n, adv}) === 1'bx || (!adv && !ce_n && we_n === 1'bx))
         fail("unknown control at clock edge");
     end
-    control_hold_until = $realtime + T_H;
+    control_hold_until = $realtime + t_h;
 
     // write data of the access two edges back
     if (s2_valid && s2_write) begin
-      if (check_enable && $realtime - last_dq_change < T_S)
+      if (check_enable && $realtime - last_dq_change < t_s)
         fail($sformatf("write data setup %0.0f ps < %0.0f ps",
-                       $realtime - last_dq_change, T_S));
-      dq_hold_until = $realtime + T_H;
+                       $realtime - last_dq_change, t_s));
+      dq_hold_until = $realtime + t_h;
       for (int b = 0; b < 4; b++)
         if (!s2_bw[b] && (^dq[9*b +: 9]) === 1'bx)
           fail($sformatf("unknown write data %h at word %05x", dq, s2_addr));
@@ -226,14 +250,14 @@ module swb_tb_sram_chip #(
   always @(a or bw_n or ce_n or we_n or adv) begin
     if (check_enable && $realtime < control_hold_until)
       fail($sformatf("address/control hold %0.0f ps < %0.0f ps",
-                     $realtime - (control_hold_until - T_H), T_H));
+                     $realtime - (control_hold_until - t_h), t_h));
     last_control_change = $realtime;
   end
 
   always @(dq) begin
     if (check_enable && $realtime < dq_hold_until && !out_enable)
       fail($sformatf("write data hold %0.0f ps < %0.0f ps",
-                     $realtime - (dq_hold_until - T_H), T_H));
+                     $realtime - (dq_hold_until - t_h), t_h));
     last_dq_change = $realtime;
   end
 
@@ -273,10 +297,10 @@ module swb_tb_sram_chip #(
     now_data  = out_data;
 
     // 0 old word ends, 1 output on, 2 output off, 3 new word valid
-    when[0] = T_KQX;  action[0] = 0;
-    when[1] = T_KQLZ; action[1] = 1;
-    when[2] = T_KQHZ; action[2] = 2;
-    when[3] = T_KQ;   action[3] = 3;
+    when[0] = t_kqx;  action[0] = 0;
+    when[1] = t_kqlz; action[1] = 1;
+    when[2] = t_kqhz; action[2] = 2;
+    when[3] = t_kq;   action[3] = 3;
     for (int i = 0; i < 4; i++)
       for (int j = 0; j < 3 - i; j++)
         if (when[j] > when[j+1]) begin
@@ -311,9 +335,9 @@ module swb_tb_sram_chip #(
     int change;
     oe_change++;
     change = oe_change;
-    if (T_OELZ > 0) #(T_OELZ);
+    if (t_oelz > 0) #(t_oelz);
     if (change == oe_change) oe_on = 1'b1;
-    #(T_OEQ - T_OELZ);
+    #(t_oeq - t_oelz);
     if (change == oe_change) oe_valid = 1'b1;
   end
 
@@ -322,77 +346,95 @@ module swb_tb_sram_chip #(
     oe_change++;
     change = oe_change;
     oe_valid = 1'b0;
-    #(T_OEHZ);
+    #(t_oehz);
     if (change == oe_change) oe_on = 1'b0;
   end
 
-  // CONTENTION
-  // Judged on the two drive enables, not on the pin values, so that two
-  // drivers of one word are seen as well. An overlap shorter than 50 ps is let
-  // pass, since it does no harm on the board and events of one instant can
-  // show one.
-  localparam realtime CONTENTION_PS = 50.0;
+endmodule
 
-  int      contentions = 0;
-  int      fpga_windows = 0;
-  int      sram_windows = 0;
-  realtime fpga_on_at = 0.0, fpga_off_at = 0.0;
-  realtime sram_on_at = 0.0, sram_off_at = 0.0;
-  realtime fpga_gap = -1.0, sram_gap = -1.0;
-  realtime gap_to_sram = 1.0e9;       // FPGA off to SRAM on, smallest seen
-  realtime gap_to_fpga = 1.0e9;       // SRAM off to FPGA on, smallest seen
-  bit      sram_on = 1'b0;
-  bit      fpga_on = 1'b0;
-  bit      both_on = 1'b0;
+// Overlap of the FPGA and SRAM drivers on the DQ pins of one chip, at one end of the bus.
+module swb_tb_sram_overlap #(
+  parameter int    CHIP = 0,
+  parameter string PINS = "SRAM"
+) (
+  input  logic ours,                // FPGA drives one or more of these pins
+  input  logic theirs,              // the SRAM drives them
+  input  logic check_enable
+);
+
+  int      errors = 0;
+  int      overlaps = 0;
+  realtime widest = 0.0;
+  int      our_windows = 0;
+  int      their_windows = 0;
+  realtime to_theirs = 1.0e9;       // ours off to theirs on, smallest seen
+  realtime to_ours = 1.0e9;         // theirs off to ours on, smallest seen
+
+  realtime our_on_at = 0.0, our_off_at = 0.0;
+  realtime their_on_at = 0.0, their_off_at = 0.0;
+  realtime our_gap = -1.0, their_gap = -1.0;
   realtime both_since = 0.0;
+  bit      our_on = 1'b0;
+  bit      their_on = 1'b0;
 
-  // A window and its hand-over count when the window ends, and only if it
-  // lasted. A four-state run shows the FPGA drive for zero time where the
-  // returned word arrives or leaves, and such a pulse must not count.
-  always @(out_enable or fpga_drive) begin : drivers
-    bit sram_now, fpga_now;
-    sram_now = (out_enable === 1'b1);
-    fpga_now = (fpga_drive === 1'b1);
+  // EDGES
+  // Every overlap of non-zero length counts, judged on the times of the
+  // edges themselves. Two edges of one instant in either order overlap for
+  // zero time and do not count. A window and its hand-over count when the
+  // window ends, and only if it lasted, because a four-state run can show our
+  // drive for zero time where the returned word arrives or leaves.
+  always @(ours or theirs) begin : edges
+    bit our_now, their_now;
+    our_now   = (ours === 1'b1);
+    their_now = (theirs === 1'b1);
 
-    if (!sram_now && sram_on && $realtime > sram_on_at) begin
-      sram_windows++;
-      sram_off_at = $realtime;
-      if (sram_gap >= 0.0 && sram_gap < gap_to_sram)
-        gap_to_sram = sram_gap;
+    if (our_on && their_on && !(our_now && their_now))
+      close_overlap();
+
+    if (!their_now && their_on && $realtime > their_on_at) begin
+      their_windows++;
+      their_off_at = $realtime;
+      if (their_gap >= 0.0 && their_gap < to_theirs)
+        to_theirs = their_gap;
     end
-    if (!fpga_now && fpga_on && $realtime > fpga_on_at) begin
-      fpga_windows++;
-      fpga_off_at = $realtime;
-      if (fpga_gap >= 0.0 && fpga_gap < gap_to_fpga)
-        gap_to_fpga = fpga_gap;
+    if (!our_now && our_on && $realtime > our_on_at) begin
+      our_windows++;
+      our_off_at = $realtime;
+      if (our_gap >= 0.0 && our_gap < to_ours)
+        to_ours = our_gap;
     end
-    if (sram_now && !sram_on) begin
-      sram_on_at = $realtime;
-      sram_gap = (fpga_now || !check_enable) ? -1.0 : $realtime - fpga_off_at;
+    if (their_now && !their_on) begin
+      their_on_at = $realtime;
+      their_gap = (our_now || !check_enable) ? -1.0 : $realtime - our_off_at;
     end
-    if (fpga_now && !fpga_on) begin
-      fpga_on_at = $realtime;
-      fpga_gap = (sram_now || !check_enable) ? -1.0 : $realtime - sram_off_at;
+    if (our_now && !our_on) begin
+      our_on_at = $realtime;
+      our_gap = (their_now || !check_enable) ? -1.0 : $realtime - their_off_at;
     end
 
-    if (sram_now && fpga_now && !both_on)
+    if (our_now && their_now && !(our_on && their_on))
       both_since = $realtime;
-    sram_on = sram_now;
-    fpga_on = fpga_now;
-    both_on = sram_now && fpga_now;
+    our_on   = our_now;
+    their_on = their_now;
   end
 
-  initial forever begin
-    if (!both_on)
-      @(posedge both_on);
-    while (both_on && $realtime - both_since < CONTENTION_PS)
-      #(both_since + CONTENTION_PS - $realtime);
-    if (both_on) begin
-      contentions++;
-      fail($sformatf("bus contention, SRAM and FPGA both drive DQ from %0.3f ns, pins show %h",
-                     both_since / 1000.0, dq));
-      @(negedge both_on);
-    end
-  end
+  task automatic close_overlap();
+    realtime length;
+    length = $realtime - both_since;
+    if (length <= 0.0)
+      return;
+    overlaps++;
+    errors++;
+    if (length > widest)
+      widest = length;
+    $display("%0t ns: SRAM %0d: ERROR bus contention at the %s pins, SRAM and FPGA both drive DQ for %0.3f ns from %0.3f ns",
+             $realtime / 1000.0, CHIP, PINS, length / 1000.0, both_since / 1000.0);
+  endtask
+
+  // An overlap still open at the end of the run counts as well
+  task automatic finish();
+    if (our_on && their_on)
+      close_overlap();
+  endtask
 
 endmodule
