@@ -106,8 +106,10 @@ late-read)
 
 # PLANTED FAULTS
 # Each must change what the SRAMs store or return, so the normal run fails.
+# smoke keeps to the first 1,024 words, where address line 12 stuck at 0
+# passed unchanged, so the address faults sit on lines 0 to 9.
 faults)
-  for fault in fault_dq=5:1 fault_dq=70:0 fault_addr=3:1 fault_addr=12:0:1 \
+  for fault in fault_dq=5:1 fault_dq=70:0 fault_addr=3:1 fault_addr=2:0:1 \
                fault_short=4:5:and fault_short=9:10:or fault_bw=2; do
     name=${fault//[=:]/_}
     echo "+$fault" > "$work/$name.txt"

@@ -112,8 +112,10 @@ module swb_tb_sram #(
           stuck_mask1[line] = 1'b1;
           stuck_ones1[line] = level[0];
         end
-        $display("SRAM: fault planted, address %0d stuck at %0d at %s", line, level,
-                 chip == 2 ? "both chips" : (chip == 0 ? "chip 0" : "chip 1"));
+        if (chip == 2)
+          $display("SRAM: fault planted, address %0d stuck at %0d at both chips", line, level);
+        else
+          $display("SRAM: fault planted, address %0d stuck at %0d at chip %0d", line, level, chip);
       end
     end
     if ($value$plusargs("fault_short=%s", text)) begin
