@@ -458,6 +458,12 @@ Where two pairs tie, the one with more room in the read window is taken. A
 change of a figure that moves the best pair makes ``make sram-margins`` fail
 until the RTL defaults follow.
 
+The top-level board model checks the upper bound at the FPGA pins. At 32
+steps, past the bound of 25, ``smoke`` fails there with overlaps of 0.295 ns
+and keeps 0.905 ns at the SRAM pins, since the model has no jitter and its
+skew delays our drivers (``make board-late-phase`` at 16894a9, see the
+top-level testbench note).
+
 ``scripts/sram_margins.py --json`` writes the bounds, the region and the
 default pair for the testbenches and the host guide. The copy in
 ``tests/cases/sram_margins.json`` is written by the script, and
@@ -474,6 +480,20 @@ given with ``--phase`` and ``--taps``, the board's own hand-over bounds and
 its region. With ``--bench`` it leaves out the jitter and the setup and hold
 of the input registers, since the testbench models neither. A board with no
 pair that keeps 0.5 ns on every check fails.
+
+The board of ``tests/cases/board_late_read.txt`` has slow pads (tCO 5.0 ns),
+1.0 ns of flight each way and a 60 ps tap. These are the figures that
+``scripts/sram_margins.py --board`` gives for it at cc195bb:
+
+- At 23 steps and 127 taps the read setup at ``E4`` is −2.20 ns, or −0.92 ns
+  without the jitter and the input register setup, so reads fail.
+- 23 steps also lie past this board's hand-over bound of 22 steps, where the
+  read then write hand-over at the FPGA pins keeps 0.45 ns.
+- The region runs from 11 to 22 steps. The best pair is 16 steps and 55 taps,
+  with 3.74 and 3.75 ns to the two edges of the read window and 1.86 ns at
+  the smallest (address setup at the SRAM).
+
+The top-level testbench note has the runs on this board.
 
 Reset behaviour
 ---------------

@@ -63,12 +63,13 @@ Models
      - a register read that differs from the script, unknown MISO in a frame
    * - SRAM chip, two
      - ``swb_tb_sram_chip.sv``
-     - contention at the SRAM pins, setup and hold of every input, unknown
-       control, address or write data on an access, more than 256 words with
-       stuck bits
+     - contention at the SRAM pins and at the FPGA pins, setup and hold of
+       every input, unknown control, address or write data on an access, more
+       than 256 words with stuck bits, part figures out of order
    * - SRAM pair and board
      - ``swb_tb_sram.sv``, ``swb_tb_transport.sv``
-     - the two chips seeing different accesses, one chip clock missing
+     - the two chips seeing different accesses, one chip clock missing, a
+       negative return delay, a bad fault plusarg
    * - HDLC receiver, one a downlink (variant B)
      - ``swb_tb_hdlc_rx.sv``
      - a forwarded clock phase other than 50 ns, data that changes less than
@@ -192,56 +193,201 @@ note (tKQ 3.2 ns, tKQX 1.5 ns, tKQLZ 1.0 ns, tKQHZ 3.0 ns, tOEQ 3.2 ns, tOELZ
 X in Icarus and the inverted word in Verilator, so a sample at the wrong time
 gives wrong data in both.
 
-Every FPGA output reaches the SRAMs through the same delay, tCO + fl, so the
-chips see them undelayed in their own time frame. The DQ drivers, data and
-enable, arrive the output skew sk later. The SRAM outputs then take the whole
-round trip, tCO + 2 fl, back to the FPGA. We use the nominal figures (tCO
-4.0 ns, fl 0.6 ns, sk 0.2 ns), so the return delay is 5.2 ns. The input
-registers see the word a further ``SRAM_DQ_DELAY`` taps later through the
-DELAYG model of ``rtl/sim`` (25 ps a tap unless ``+delayg_tap_ps`` is given),
-3.18 ns at 127 taps.
-``+board_tco_ps``, ``+board_flight_ps`` and ``+board_skew_ps`` change them. A
-board with ``+board_tco_ps=0`` gets no skew unless it is given.
-
 The records of ``flips.stim`` are applied at their time. A flip is XORed into
 the stored word once. A stuck bit is forced into the stored word from then on,
 at every write and flip, so reads and the image both show it, while the log
 shows each write as it was on the pins.
 
+Board delays
+~~~~~~~~~~~~
+
+The board is modelled in one time frame, counted at each pin from the moment
+our outputs reach it. Address, control and the forwarded clocks therefore
+reach the chips undelayed, and our DQ drivers, data and enable, arrive the
+output skew sk later. A negative sk delays the other outputs by −sk instead.
+The SRAM outputs take the rest of the round trip, tCO + 2 fl (less −sk when sk
+is negative), back to the FPGA side of the bus, where the input registers see
+them in the time of ``clk_core``. The input registers see the word a further
+``SRAM_DQ_DELAY`` taps later through the delay model of ``rtl/sim``. With the
+nominal figures the return delay is 5.2 ns and the input delay 3.18 ns.
+
+Every figure can be changed by a plusarg, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusarg
+     - Figure
+     - Default
+   * - ``+board_tco_ps``
+     - tCO of every FPGA output
+     - 4000
+   * - ``+board_flight_ps``
+     - fl, each way
+     - 600
+   * - ``+board_skew_ps``
+     - sk, lateness of our DQ drivers against the other outputs
+     - 200, or 0 when tCO is 0
+   * - ``+delayg_tap_ps``, ``+dq_tap_ps``
+     - delay of one input delay tap, read by the DELAYG and DELAYF models
+     - 25
+   * - ``+sram_tkq_ps``, ``+sram_tkqx_ps``, ``+sram_tkqlz_ps``,
+       ``+sram_tkqhz_ps``, ``+sram_toeq_ps``, ``+sram_toelz_ps``,
+       ``+sram_toehz_ps``, ``+sram_ts_ps``, ``+sram_th_ps``
+     - the part figures of both chips
+     - as above
+
+A named board is a file of these plusargs under ``tests/cases``. The runner
+passes it with ``--board``, and ``scripts/sram_margins.py --board`` evaluates
+the same file (see the SRAM interface timing note). The script takes sk as a
+bound in either direction, while the bench applies it with its sign.
+
+Planted faults
+~~~~~~~~~~~~~~
+
+The pair can plant one fault of each kind from time zero, for the line test
+of the SRAM test engine. The log names each fault planted, and a bad value is
+an error of the pair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusarg
+     - Fault
+   * - ``+fault_dq=<n>:<v>``
+     - DQ line n (0 to 71, bit n of the 72-bit word) stuck at v. Written words
+       store v there and reads return v on it
+   * - ``+fault_addr=<n>:<v>[:<c>]``
+     - address line n (0 to 19) stuck at v at chip c (0 or 1), or at both
+       chips without c
+   * - ``+fault_short=<n>:<m>:and``, ``+fault_short=<n>:<m>:or``
+     - address lines n and m shorted, and both chips see the wired-AND (or
+       wired-OR) of the two on both lines
+   * - ``+fault_bw=<n>``
+     - byte write line n (0 to 7) stuck high, so its lane never writes. Line n
+       covers DQ 9n to 9n + 8, lines 0 to 3 on chip 0 and 4 to 7 on chip 1
+
+The faults sit between our pins and the chips, so the log and the image show
+the addresses and words as the chips saw them. ``make board-faults`` runs
+``smoke`` with one fault of each kind (seven runs), and the normal checks
+must fail each of them.
+
 Contention
 ~~~~~~~~~~
 
-Each chip compares two drive enables: its own (clock path and OE path both
-on) and the FPGA's, which is on while any of the chip's 36 DQ pins carries a
-value other than z from the FPGA. The FPGA's drive is recovered from the FPGA
-side of the bus, with the returned SRAM word taken out, and reaches the chip
-sk later. Both on for 50 ps or more is one error of that chip. It counts in
-the SRAM figure of the closing line, so RTL and netlist runs fail on it alike.
+Each chip's DQ pins are checked for overlap of our drivers and the SRAM's at
+both ends of the bus. At the SRAM pins our drive arrives sk late and the
+SRAM's at once. At the FPGA pins the frame is moved by tCO + fl, so our drive
+shows at the same time and the SRAM's 2 fl late. Each overlap of non-zero
+length is one error of that chip, measured between the exact times of the
+two edges, and counts in the SRAM figure of the closing line, so RTL and
+netlist runs fail on it alike. Two edges at the same instant do not overlap.
 
-A read in the cycle after a write is seen this way. The SRAM turns on through
-``sram_oe_n`` at the clock edge at which our drivers turn off, and the skew
-makes the two overlap by 0.2 ns. Without the skew they would switch at the
-same instant and no overlap could be seen.
+Our drive enables and data come from the RTL's pads in Verilator runs,
+through a probe that the bench binds into ``swb_sram_io``. Verilator merges
+the drivers of a bus net, so the net alone cannot tell them apart. Netlist
+and Icarus runs have no probe and recover our drive from the FPGA side of the
+bus with the returned word taken out. Icarus sees every differing bit as X,
+while Verilator sees only the bits that we drive high over a low returned
+bit, so a netlist run misses a word of zeros and any word covered by the
+returned word. The FPGA side also shows our outputs tCO early against the
+returned word. The recovered write data therefore holds the word of a
+preceding read for tCO + 2 fl + tKQHZ + φ − T after our drivers turn on
+(2.41 ns on the nominal board). A board with tCO + 2 fl above
+T − tKQHZ − sk − tS (6.41 ns) fails on write data setup in those runs only.
 
-At the end of the run each bench prints the drive windows and hand-overs it
-saw, for example (smoke, seed 1, at c386520 with φ = 5.32 ns)::
+At the end of the run the bench prints the drive windows, the widest overlap
+and the closest hand-over at each end of the bus, for example (smoke, seed 1,
+nominal board, at 16894a9)::
 
-    SRAM: DQ driven 182 times by the FPGA and 910 times by the SRAMs, 0 contentions, closest hand-over 6.12 ns to the SRAMs and 2.99 ns to the FPGA
+    SRAM: DQ driven 2220 times by the FPGA and 910 times by the SRAMs
+    SRAM: SRAM pins: 0 contentions, widest 0.000 ns, closest hand-over 6.124 ns to the SRAMs and 2.988 ns to the FPGA
+    SRAM: FPGA pins: 0 contentions, widest 0.000 ns, closest hand-over 7.324 ns to the SRAMs and 1.788 ns to the FPGA
 
-The write-to-read hand-over is the margin φ + tKQLZ − sk of the SRAM interface
-timing note. The read-to-write one is T − φ − tKQHZ + sk, since the skew here
-delays our drivers. A late SRAM clock therefore shows as contention only once
-it overlaps by 50 ps with the skew in its favour. At 36 fine steps (8.33 ns)
-the overlap is 20 ps and ``traffic`` passed, at 38 steps it failed with 228
-contentions (``make sram-top-plant``). The bound of the note, at the FPGA
-pins, is checked by the unit testbench alone.
+A hand-over that overlaps is counted as contention and not as a hand-over.
 
-Contention is checked at the SRAM pins only. At the FPGA pins the bench shows
-the FPGA drive tCO early, so a check there would report the read-to-write
-turnaround falsely. While a returned SRAM word is on the FPGA side of the
-bus, an FPGA bit that drives the same value as that word cannot be told from
-it, so a chip misses an FPGA drive that equals the returned word on all its
-36 bits.
+Windows are counted for each chip. The hand-overs are the margins of the SRAM
+interface timing note without jitter, with the skew of this bench, which
+delays our drivers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Write then read
+     - Read then write
+   * - SRAM
+     - φ + tKQLZ − sk
+     - T − φ − tKQHZ + sk
+   * - FPGA
+     - φ + tKQLZ + 2 fl − sk
+     - T − φ − tKQHZ − 2 fl + sk
+
+A read in the cycle after a write is seen at the SRAM pins. The SRAM turns on
+through ``sram_oe_n`` at the clock edge at which our drivers turn off, and
+the skew makes the two overlap by 0.2 ns. Without the skew they would switch
+at the same instant and no overlap could be seen.
+
+An undriven bus reads 0 in Verilator, and a word of zeros is a clean
+codeword, so a read sampled before the SRAM turns on would pass unseen. Where
+the probe shows that neither side drives, the bench floats each chip's half of
+the bus to ``15A`` in every 9-bit lane, which the decoder reports as
+uncorrectable. Netlist and Icarus runs keep the plain bus.
+
+Off-nominal board
+~~~~~~~~~~~~~~~~~
+
+``tests/cases/board_late_read.txt`` is a board on which the release 3.1
+setting of 23 steps and 127 taps fails reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Nominal board
+     - ``board_late_read``
+   * - tCO
+     - 4.0 ns
+     - 5.0 ns
+   * - fl
+     - 0.6 ns
+     - 1.0 ns
+   * - sk
+     - 0.2 ns
+     - 0.2 ns
+   * - tap
+     - 25 ps
+     - 60 ps
+
+The round trip grows by 1.8 ns and the input delay at 127 taps by 4.45 ns, so
+the word of a read reaches the input registers 0.92 ns after its capture edge.
+The margin script (``--board``) names 16 steps and 55 taps for this board,
+inside its hand-over bound of 22 steps, with 3.74 and 3.75 ns to the two
+edges of the read window once the jitter and the input register setup and
+hold are counted. ``make board-late-read`` runs ``smoke`` at both pairs, the
+second from a copy of ``rtl/`` whose ``swb_top`` defaults are changed to the
+script's pair. Seed 1, at 16894a9:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair
+     - Result
+     - Closest hand-overs, SRAM pins
+     - Closest hand-overs, FPGA pins
+   * - 23 steps, 127 taps
+     - fails, 664 of 18,153 checks. 455 of 492 decodes of the design differ
+       from the word read at the SRAM pins, and 60 of 64 reply bytes and 33
+       image words are wrong. No contention at either pins
+     - 6.124 ns to the SRAMs, 2.988 ns to the FPGA
+     - 8.124 ns to the SRAMs, 0.988 ns to the FPGA
+   * - 16 steps, 55 taps
+     - passes, 18,312 checks, no contention at either pins
+     - 4.504 ns to the SRAMs, 4.608 ns to the FPGA
+     - 6.504 ns to the SRAMs, 2.608 ns to the FPGA
+
+The pairs are static parameters here. Once the host sets the trims, the same
+board file serves the bring-up scenarios.
 
 End of run
 ----------
@@ -1717,12 +1863,65 @@ read of the first two is corrected, the third reads uncorrectable until it is
 rewritten and corrected after, and the fourth reads clean until a full write
 turns its bit over.
 
+Board model at both pins
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+We ran the board model with the overlap check at both ends of the bus as
+below, on seed 1. The RTL was that of 6b100fc in every run. ``top-ci``,
+``vb-top``, ``board-late-phase`` and ``board-late-read`` used the bench of
+16894a9, and ``board-faults``, ``top-selftest`` and ``bus-test`` that of
+528f396, which differs only in one log line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``top-ci``
+     - 17 of 17 pass with no contention at either pins. The closest
+       hand-overs are 6.124 and 2.988 ns at the SRAM pins and 7.324 and
+       1.788 ns at the FPGA pins (to the SRAMs and to the FPGA) in 13
+       scenarios, and larger in ``flips``, ``flip_merge``, ``errors`` and
+       ``sram_stuck``
+   * - ``vb-top``
+     - 19 of 19 pass with no contention, the same hand-overs in 18 scenarios
+   * - ``board-late-phase``, 32 steps (7.41 ns), nominal board
+     - ``smoke`` fails as required with 26 contentions at the FPGA pins of
+       0.295 ns each and none at the SRAM pins, where the read to write
+       hand-over keeps 0.905 ns. No turnaround warning
+   * - ``board-late-phase``, 31 steps (7.18 ns), 0.58 ns flight
+     - fails as required with 26 contentions of 0.024 ns at the FPGA pins and
+       none at the SRAM pins (1.136 ns). An overlap this short passed the
+       50 ps window of the earlier model, which looked at the SRAM pins only
+   * - ``board-late-read``
+     - see Off-nominal board: 23 steps and 127 taps fail 664 checks, 16 steps
+       and 55 taps pass, no contention in either
+   * - ``board-faults``
+     - each of the seven faults fails ``smoke``: DQ 5 stuck at 1 (2,464
+       failed checks), DQ 70 stuck at 0 (122), address 3 stuck at 1 at both
+       chips (999), address 2 stuck at 0 at chip 1 (the pair's own check,
+       chips disagree on access 4), address 4 and 5 wired-AND (931), address
+       9 and 10 wired-OR (1,146), byte write 2 dead (1,699). No contention in
+       any of them
+   * - ``top-selftest``
+     - 42 of 42 cases as expected, the contention case failing at both pins
+   * - ``bus-test``
+     - passes, 45,174 checks, 0 of 72 bars missed
+
+The first board-faults run planted address 12 stuck at 0 at chip 1, and
+``smoke`` passed, because it never drives that line. The target now plants
+line 2. The planted faults are seen only by the normal checks here. The line
+test that must name them is not part of these runs.
+
 What was not run:
 
 - The full-load scenarios on seeds other than 1 (those of variant B and the
   two ``load_w12`` scenarios also ran on seed 2), in Icarus or on the
   netlist, and under PLL lock loss, link disable or slot reset. A netlist run
-  checks the turnaround rule only as contention at the SRAM pins.
+  checks the turnaround rule only as contention at the pins.
+- The overlap check at the FPGA pins on the netlist (``netlist-smoke``) and
+  the off-nominal board in Icarus or on the netlist, where the recovered
+  write data fails on write data setup (see Contention).
 - The netlist smoke test beyond ``smoke`` (A) and ``dl_block`` (B), and the
   Icarus run beyond the same two scenarios.
 - The long sizes of the variant B scenarios on seeds other than 1 and 2, and
