@@ -1869,8 +1869,8 @@ Board model at both pins
 We ran the board model with the overlap check at both ends of the bus as
 below, on seed 1. The RTL was that of 6b100fc in every run. ``top-ci``,
 ``vb-top``, ``board-late-phase`` and ``board-late-read`` used the bench of
-16894a9, and ``board-faults``, ``top-selftest`` and ``bus-test`` that of
-528f396, which differs only in one log line.
+16894a9, and the other runs that of 528f396, which differs only in one log
+line (``top-selftest`` with the fault cases of the commit after it).
 
 .. list-table::
    :header-rows: 1
@@ -1903,8 +1903,21 @@ below, on seed 1. The RTL was that of 6b100fc in every run. ``top-ci``,
        chips disagree on access 4), address 4 and 5 wired-AND (931), address
        9 and 10 wired-OR (1,146), byte write 2 dead (1,699). No contention in
        any of them
+   * - ``top-icarus`` (smoke, four-state, no probe)
+     - passes, 18,312 checks, no contention, the same hand-overs as in
+       Verilator
+   * - ``smoke`` with ``+board_skew_ps=-200``
+     - passes, no contention, hand-overs 6.524 and 2.588 ns at the SRAM pins
+       and 7.724 and 1.388 ns at the FPGA pins, as the skew moves them
+   * - ``sram-top-plant``
+     - passes. Without the turnaround rule ``traffic`` fails with 446
+       contentions at the SRAM pins for the 223 reads after a write, both
+       chips catching every one, and none at the FPGA pins. At 38 steps it
+       fails with 230 contentions at each end (widest 0.484 ns at the SRAM
+       pins and 1.684 ns at the FPGA pins)
    * - ``top-selftest``
-     - 42 of 42 cases as expected, the contention case failing at both pins
+     - 50 of 50 cases as expected, the contention case failing at both pins
+       and one case of each fault kind failing in both simulators
    * - ``bus-test``
      - passes, 45,174 checks, 0 of 72 bars missed
 

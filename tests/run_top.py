@@ -214,7 +214,7 @@ def read_board(path):
 
 def run_case(sim, scenario, seed, long=False, xcheck=0, out=None, coverage=False, variant="A",
              rtl=None, step=0, timeout_scale=1, board=()):
-    directory = Path(out) if out else case_directory(scenario, seed, sim, long, variant, rtl, step)
+    directory = Path(out).resolve() if out else case_directory(scenario, seed, sim, long, variant, rtl, step)
     if directory.exists():
         shutil.rmtree(directory)
     directory.mkdir(parents=True)

@@ -68,6 +68,10 @@ for sim in verilator icarus; do
   expect sram $sim FAIL $zero +bad=setup
   expect sram $sim FAIL $zero +bad=late
   expect sram $sim FAIL $zero +bad=clock1
+  expect sram $sim FAIL $zero +fault_dq=40:1
+  expect sram $sim FAIL $zero +fault_addr=19:0:1
+  expect sram $sim FAIL $zero +fault_short=0:1:and
+  expect sram $sim FAIL $zero +fault_bw=6
   expect spw $sim PASS +stim_dir=$cases/spw
   expect spw $sim FAIL +stim_dir=$cases/spw_bad
   expect spw $sim FAIL +stim_dir=$cases/spw +spw_bad0=parity
