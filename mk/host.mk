@@ -16,7 +16,8 @@ host-lint:
 host-test:
 	mkdir -p $(HOST_SIM)
 	$(HOST_IVERILOG) -o $(HOST_SIM)/tb_host.vvp tb/unit/host/tb_host.sv \
-	  $(addprefix $(HOST_SRC)/,swb_host.v swb_spi.v swb_host_log.v swb_clkrst.v) rtl/sim/EHXPLLL.v
+	  $(addprefix $(HOST_SRC)/,swb_host.v swb_spi.v swb_host_log.v swb_clkrst.v swb_sram_io.v) \
+	  rtl/sim/EHXPLLL.v rtl/sim/DELAYF.v rtl/sim/ODDRX1F.v
 	$(HOST_IVERILOG) -o $(HOST_SIM)/tb_clkrst.vvp tb/unit/host/tb_clkrst.sv \
 	  $(HOST_SRC)/swb_clkrst.v rtl/sim/EHXPLLL.v
 	$(HOST_IVERILOG) -o $(HOST_SIM)/tb_host_x.vvp tb/unit/host/tb_host_x.sv \
@@ -27,7 +28,7 @@ host-test:
 	  grep "^PASS $$bench" $(HOST_SIM)/$$bench.log \
 	    || { tail -20 $(HOST_SIM)/$$bench.log; exit 1; }; \
 	done
-	grep -h -E '^(worst|soft reset|core reset|clk_sram_out)' $(HOST_SIM)/tb_host.log \
+	grep -h -E '^(worst|soft reset|core reset|clk_sram_out|DQ input delay)' $(HOST_SIM)/tb_host.log \
 	  $(HOST_SIM)/tb_clkrst.log
 
 # Each planted bug must make host-test fail.

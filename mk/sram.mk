@@ -11,7 +11,7 @@ SRAM_SEEDS ?= 1 2 3
 
 sram-lint:
 	verilator --lint-only -Wall -Irtl tb/unit/sram/lint.vlt --top-module swb_sram \
-	  $(SRAM_RTL) rtl/sim/ODDRX1F.v rtl/sim/DELAYG.v
+	  $(SRAM_RTL) rtl/sim/ODDRX1F.v rtl/sim/DELAYF.v
 
 # SRAM_SRC selects another copy of the RTL, which is how a planted bug is run.
 # Seeds run at nominal delays, then one seed at each delay corner and at
@@ -26,7 +26,7 @@ SRAM_MUST_FAIL ?= early_phase:read:T_CO=3000,T_FLIGHT=500,TAP_PS=15,PHASE_STEPS=
                   no_delay:read:T_CO=3000,T_FLIGHT=500,TAP_PS=15,TAPS=0 \
                   late_phase:handover:SKEW=-200,T_FLIGHT=700,PHASE_STEPS=29 \
                   late_delay:read:T_CO=5000,T_FLIGHT=700,TAP_PS=60,TAPS=127
-SRAM_SIM      = $(SRAM_TB) $(patsubst rtl/%,$(SRAM_SRC)/%,$(SRAM_RTL) rtl/sim/ODDRX1F.v rtl/sim/DELAYG.v)
+SRAM_SIM      = $(SRAM_TB) $(patsubst rtl/%,$(SRAM_SRC)/%,$(SRAM_RTL) rtl/sim/ODDRX1F.v rtl/sim/DELAYF.v)
 
 sram-test: sram-policy
 	mkdir -p $(SRAM_BUILD)/sim
@@ -175,7 +175,7 @@ sram-resets:
 # cycle-level SRAM model. Outside CI. SRAM_FULL_PARAMS (for example
 # -GSCRUB_WORDS=4096) shrinks the run to check the harness itself. The model
 # returns each word in its own cycle, so the build drops the delay of the
-# DELAYG model (--no-timing).
+# DELAYF model (--no-timing).
 SRAM_FULL_PARAMS ?=
 SRAM_FULL_SEED   ?= 1
 
@@ -186,7 +186,7 @@ sram-full:
 	verilator --cc --exe --build -j 3 --no-timing -Wno-fatal -Wno-TIMESCALEMOD -Wno-WIDTH -I$(SRAM_SRC) \
 	  -Mdir $(SRAM_BUILD)/full/obj --top-module tb_sram_full $(SRAM_FULL_PARAMS) \
 	  -CFLAGS -O2 -MAKEFLAGS OPT_FAST=-O2 tb/unit/sram/tb_sram_full.v tb/unit/sram/sram_full.cpp \
-	  $(patsubst rtl/%,$(SRAM_SRC)/%,$(SRAM_RTL) rtl/sim/ODDRX1F.v rtl/sim/DELAYG.v) > $(SRAM_BUILD)/full/build.log 2>&1 \
+	  $(patsubst rtl/%,$(SRAM_SRC)/%,$(SRAM_RTL) rtl/sim/ODDRX1F.v rtl/sim/DELAYF.v) > $(SRAM_BUILD)/full/build.log 2>&1 \
 	  || { tail -20 $(SRAM_BUILD)/full/build.log; false; }
 	/usr/bin/time -f 'run time %e s' $(SRAM_BUILD)/full/obj/Vtb_sram_full +seed=$(SRAM_FULL_SEED) \
 	  +sram_turnaround_check > $(SRAM_BUILD)/full/run.log 2>&1; status=$$?; \

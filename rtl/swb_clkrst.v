@@ -2,7 +2,8 @@
 module swb_clkrst #(
   parameter integer SRAM_CLK_PHASE  = 0,     // clk_sram_out delay in eighths of a VCO period (231 ps)
   parameter integer QUIESCE_CYCLES  = 1024,  // longest wait for sched_idle before a soft reset
-  parameter integer SOFT_RESET_CYCLES = 16
+  parameter integer SOFT_RESET_CYCLES = 16,
+  parameter integer STEP_CYCLES     = 4      // PHASESTEP high time and gap, in clk_core cycles
 ) (
   input  wire clk_osc,
   input  wire clk_osc_link,
@@ -20,7 +21,12 @@ module swb_clkrst #(
 
   input  wire soft_reset,
   input  wire sched_idle,
-  output reg  sched_quiesce
+  output reg  sched_quiesce,
+
+  input  wire       trim_phase_write,
+  input  wire [5:0] trim_phase_value,
+  output wire [5:0] trim_phase,
+  output wire       trim_phase_busy
 );
 
   // Outputs of the PLLs that are not used stay unconnected.
@@ -33,13 +39,18 @@ module swb_clkrst #(
   // running.
 
   // PLL 1: 25 MHz / 5 * 18 = 90 MHz, VCO 540 MHz
+  // The static CLKOS phase is the default trim and the start point of the
+  // dynamic steps.
+  reg phase_lead;
+  reg phase_step;
+
   (* BEL = "X1/Y4/EHXPLL_UL" *)
   (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *) (* MFG_ENABLE_FILTEROPAMP = "1" *) (* MFG_GMCREF_SEL = "2" *)
   EHXPLLL #(
     .PLLRST_ENA       ("DISABLED"),
     .INTFB_WAKE       ("DISABLED"),
     .STDBY_ENABLE     ("DISABLED"),
-    .DPHASE_SOURCE    ("DISABLED"),
+    .DPHASE_SOURCE    ("ENABLED"),
     .OUTDIVIDER_MUXA  ("DIVA"),
     .OUTDIVIDER_MUXB  ("DIVB"),
     .OUTDIVIDER_MUXC  ("DIVC"),
@@ -58,10 +69,10 @@ module swb_clkrst #(
   ) u_pll_core (
     .CLKI         (clk_osc),
     .CLKFB        (clk_core),
-    .PHASESEL1    (1'b0),
+    .PHASESEL1    (1'b0),          // 00 selects CLKOS
     .PHASESEL0    (1'b0),
-    .PHASEDIR     (1'b0),
-    .PHASESTEP    (1'b0),
+    .PHASEDIR     (phase_lead),
+    .PHASESTEP    (phase_step),
     .PHASELOADREG (1'b0),
     .STDBY        (1'b0),
     .PLLWAKESYNC  (1'b0),
@@ -228,5 +239,74 @@ module swb_clkrst #(
       rst_core      <= soft_state == SOFT_RESET;
       sched_quiesce <= soft_state != SOFT_IDLE || soft_reset;
     end
+
+  // PHASE TRIM
+  // PLL 1 has no reset, so a phase stepped away from the default survives
+  // rst_n. The offset from the default is therefore kept in a register that
+  // no reset reaches, and the device reset only sets the target back to the
+  // default. The stepper then steps the PLL back by that offset. The stepper
+  // is never reset either, because a PHASESTEP forced low in the middle of a
+  // pulse would apply a step that the offset does not count.
+  localparam [5:0] PHASE_DEFAULT = SRAM_CLK_PHASE[5:0];
+  localparam integer STEP_BITS   = $clog2(STEP_CYCLES + 1);
+  localparam integer STEP_LAST_INT  = STEP_CYCLES - 1;
+  localparam [STEP_BITS-1:0] STEP_LAST = STEP_LAST_INT[STEP_BITS-1:0];
+
+  reg signed [6:0]      phase_offset;   // hardware phase minus PHASE_DEFAULT
+  reg [5:0]             phase_target;
+  reg [1:0]             step_state;
+  reg [STEP_BITS-1:0]   step_count;
+
+  localparam [1:0] STEP_IDLE = 2'd0;
+  localparam [1:0] STEP_HIGH = 2'd1;
+  localparam [1:0] STEP_GAP  = 2'd2;
+
+  initial begin
+    phase_offset = 7'sd0;
+    phase_target = PHASE_DEFAULT;
+    step_state   = STEP_IDLE;
+    step_count   = {STEP_BITS{1'b0}};
+    phase_lead   = 1'b0;
+    phase_step   = 1'b0;
+  end
+
+  wire [5:0] phase_now = PHASE_DEFAULT + phase_offset[5:0];
+
+  always @(posedge clk_core)
+    if (rst_dev)
+      phase_target <= PHASE_DEFAULT;
+    else if (trim_phase_write)
+      phase_target <= trim_phase_value;
+
+  // PHASEDIR is set a whole step period before PHASESTEP falls, since the PLL
+  // takes the step and its direction at the falling edge.
+  always @(posedge clk_core)
+    case (step_state)
+      STEP_IDLE:
+        if (phase_now != phase_target) begin
+          phase_lead <= phase_target < phase_now;
+          step_state <= STEP_HIGH;
+          step_count <= {STEP_BITS{1'b0}};
+        end
+      STEP_HIGH: begin
+        phase_step <= step_count != STEP_LAST;
+        if (step_count == STEP_LAST) begin
+          phase_offset <= phase_lead ? phase_offset - 7'sd1 : phase_offset + 7'sd1;
+          step_state   <= STEP_GAP;
+          step_count   <= {STEP_BITS{1'b0}};
+        end else
+          step_count <= step_count + 1'b1;
+      end
+      STEP_GAP:
+        if (step_count == STEP_LAST)
+          step_state <= STEP_IDLE;
+        else
+          step_count <= step_count + 1'b1;
+      default:
+        step_state <= STEP_IDLE;
+    endcase
+
+  assign trim_phase      = phase_now;
+  assign trim_phase_busy = step_state != STEP_IDLE || phase_now != phase_target;
 
 endmodule

@@ -94,7 +94,31 @@ module swb_host #(
   input  wire         copy_commit,
   input  wire         remap_refused,
   input  wire [19:0]  remap_refused_addr,
-  input  wire [4:0]   remap_refused_requester
+  input  wire [4:0]   remap_refused_requester,
+
+  output reg          test_start,
+  output reg          test_pattern,
+  output reg  [19:0]  test_first,
+  output reg  [19:0]  test_last,
+  output reg  [31:0]  test_seed,
+  output reg          reinit_start,
+  input  wire         memory_valid,
+  input  wire         init_running,
+  input  wire         test_busy,
+  input  wire         test_line_done,
+  input  wire         test_pattern_done,
+  input  wire [71:0]  test_fail_dq,
+  input  wire [19:0]  test_fail_addr,
+  input  wire [10:0]  test_fail_control,
+  input  wire [31:0]  test_mismatch,
+  output reg          trim_delay_write,
+  output reg  [6:0]   trim_delay_value,
+  input  wire [6:0]   trim_delay,
+  input  wire         trim_delay_busy,
+  output reg          trim_phase_write,
+  output reg  [5:0]   trim_phase_value,
+  input  wire [5:0]   trim_phase,
+  input  wire         trim_phase_busy
 );
 
   localparam SLOTS = 8;
@@ -124,6 +148,18 @@ module swb_host #(
   localparam [15:0] ADDR_REMAP_POLICY       = 16'h0031;
   localparam [15:0] ADDR_REMAP_STATUS       = 16'h0032;
   localparam [15:0] ADDR_REMAP_LOG_LOST     = 16'h0033;
+  localparam [15:0] ADDR_TRIM_PHASE         = 16'h0050;
+  localparam [15:0] ADDR_TRIM_DELAY         = 16'h0051;
+  localparam [15:0] ADDR_TEST_CONTROL       = 16'h0052;
+  localparam [15:0] ADDR_TEST_FIRST         = 16'h0053;
+  localparam [15:0] ADDR_TEST_LAST          = 16'h0054;
+  localparam [15:0] ADDR_TEST_SEED          = 16'h0055;
+  localparam [15:0] ADDR_TEST_MISMATCH      = 16'h0056;
+  localparam [15:0] ADDR_FAIL_DQ_LO         = 16'h0058;
+  localparam [15:0] ADDR_FAIL_DQ_HI         = 16'h0059;
+  localparam [15:0] ADDR_FAIL_CHECK         = 16'h005A;
+  localparam [15:0] ADDR_FAIL_ADDR          = 16'h005B;
+  localparam [15:0] ADDR_FAIL_CONTROL       = 16'h005C;
 
   localparam [19:0] POLICY_RESET = 20'hF0043;
   localparam [19:0] POLICY_BITS  = 20'hF1FFF;
@@ -133,10 +169,14 @@ module swb_host #(
   localparam [1:0] SPARE_IN_USE  = 2'd1;
   localparam [1:0] SPARE_RETIRED = 2'd2;
 
-  localparam [2:0] KIND_REMAPPED        = 3'd4;
-  localparam [2:0] KIND_REMAP_REFUSED   = 3'd5;
-  localparam [2:0] KIND_COPY_BAD        = 3'd6;
-  localparam [2:0] KIND_RESERVE_REFUSED = 3'd7;
+  localparam [3:0] KIND_DROP            = 4'd3;
+  localparam [3:0] KIND_REMAPPED        = 4'd4;
+  localparam [3:0] KIND_REMAP_REFUSED   = 4'd5;
+  localparam [3:0] KIND_COPY_BAD        = 4'd6;
+  localparam [3:0] KIND_RESERVE_REFUSED = 4'd7;
+  localparam [3:0] KIND_HOST_REFUSED    = 4'd8;
+
+  localparam [5:0] PHASE_LAST = 6'd47;
 
   localparam [3:0] DL_CONTROL   = 4'h0;
   localparam [3:0] DL_STATUS    = 4'h1;
@@ -225,6 +265,7 @@ module swb_host #(
   reg [31:0] access_data;
   reg [31:0] read_value;
   reg        load_busy;              // REMAP_ENTRY write being checked
+  reg        host_refused_pending;   // refused write waiting for the log
 
   initial begin
     req_meta   = 1'b0;
@@ -259,7 +300,7 @@ module swb_host #(
       end
     end else if (access_step != 2'd2) begin
       access_step <= access_step + 2'd1;
-    end else begin
+    end else if (!host_refused_pending) begin
       access_active <= 1'b0;
       ack_toggle    <= access_toggle;
       ack_error     <= 1'b0;
@@ -289,6 +330,12 @@ module swb_host #(
   wire write_remap_policy  = do_write && access_addr == ADDR_REMAP_POLICY;
   wire remap_space         = access_addr[15:4] == 12'h004;
   wire write_remap_entry   = do_write && remap_space;
+  wire write_trim_phase    = do_write && access_addr == ADDR_TRIM_PHASE;
+  wire write_trim_delay    = do_write && access_addr == ADDR_TRIM_DELAY;
+  wire write_test_control  = do_write && access_addr == ADDR_TEST_CONTROL;
+  wire write_test_first    = do_write && access_addr == ADDR_TEST_FIRST;
+  wire write_test_last     = do_write && access_addr == ADDR_TEST_LAST;
+  wire write_test_seed     = do_write && access_addr == ADDR_TEST_SEED;
 
   wire [7:0] link_select        = (do_write && link_space) ? 8'd1 << access_link : 8'd0;
   wire [7:0] write_link_control = access_reg == LINK_CONTROL ? link_select : 8'd0;
@@ -313,16 +360,70 @@ module swb_host #(
     pll2_sync <= pll2_meta;
   end
 
+  // REFUSAL RULES
+  // A refused write has no other effect and is logged as kind 8.
+  reg  release_request;                 // REMAP_CONTROL bit 1 as written
+  wire trim_busy      = trim_phase_busy || trim_delay_busy;
+  wire scrub_running  = init_running || (memory_valid && !scrub_disable);
+  wire bring_up_busy  = release_request || init_running || test_busy || trim_busy;
+  wire trim_refused   = bring_up_busy || scrub_running;
+  wire phase_refused  = write_trim_phase && (trim_refused || access_data[5:0] > PHASE_LAST);
+  wire delay_refused  = write_trim_delay && trim_refused;
+  wire test_request   = write_test_control && (access_data[0] || access_data[1]);
+  wire test_refused   = test_request && (bring_up_busy || (access_data[0] && access_data[1]) ||
+                                         (access_data[1] && test_first > test_last));
+  wire reinit_refused = write_control && access_data[2] && bring_up_busy;
+  wire mb_refused_busy;
+  wire host_refused   = phase_refused || delay_refused || test_refused || reinit_refused ||
+                        mb_refused_busy;
+
   // CONTROL
+  wire control_taken = write_control && !reinit_refused;
+
   always @(posedge clk)
     if (rst) begin
       soft_reset    <= 1'b0;
       scrub_disable <= 1'b0;
+      reinit_start  <= 1'b0;
     end else begin
-      soft_reset <= write_control && access_data[0];
-      if (write_control)
+      soft_reset   <= control_taken && access_data[0];
+      reinit_start <= control_taken && access_data[2];
+      if (control_taken)
         scrub_disable <= access_data[1];
     end
+
+  // TRIMS AND TEST ENGINE
+  // The trims read back from the hardware, so only the write pulses are here.
+  always @(posedge clk)
+    if (rst) begin
+      trim_phase_write <= 1'b0;
+      trim_phase_value <= 6'd0;
+      trim_delay_write <= 1'b0;
+      trim_delay_value <= 7'd0;
+      test_start       <= 1'b0;
+      test_pattern     <= 1'b0;
+      test_first       <= 20'd0;
+      test_last        <= 20'hFFFFF;
+      test_seed        <= 32'd0;
+    end else begin
+      trim_phase_write <= write_trim_phase && !phase_refused;
+      trim_delay_write <= write_trim_delay && !delay_refused;
+      test_start       <= test_request && !test_refused;
+      if (write_trim_phase)
+        trim_phase_value <= access_data[5:0];
+      if (write_trim_delay)
+        trim_delay_value <= access_data[6:0];
+      if (test_request && !test_refused)
+        test_pattern <= access_data[1];
+      if (write_test_first)
+        test_first <= access_data[19:0];
+      if (write_test_last)
+        test_last <= access_data[19:0];
+      if (write_test_seed)
+        test_seed <= access_data;
+    end
+
+  wire test_failed = test_fail_dq != 72'd0 || test_fail_addr != 20'd0 || test_fail_control != 11'd0;
 
   // EDAC COUNTERS
   reg [31:0] edac_corrected;
@@ -399,13 +500,35 @@ module swb_host #(
   wire        refusal_pending;
   wire [19:0] refusal_addr;
   wire [4:0]  refusal_requester;
-  wire        refusal_push = !evt_logged && refusal_pending;
-  wire        drop_push    = !evt_logged && !refusal_pending && drop_pending != 8'd0;
-  wire        log_push     = evt_logged || refusal_push || drop_push;
+  wire        host_push    = !evt_logged && host_refused_pending;
+  wire        refusal_push = !evt_logged && !host_refused_pending && refusal_pending;
+  wire        drop_push    = !evt_logged && !host_refused_pending && !refusal_pending &&
+                             drop_pending != 8'd0;
+  wire        log_push     = evt_logged || host_push || refusal_push || drop_push;
 
-  // entry: {retired valid, retired spare, spare, slots, requester, kind, syndrome, address}
-  reg  [2:0]  evt_kind;
-  reg  [52:0] log_entry;
+  // A refused host write waits in its own register and goes ahead of the
+  // refusal queue and the drops. Its access is not acknowledged until it is
+  // logged, so a second one never finds the register full.
+  reg  [15:0] host_refused_addr;
+  reg  [31:0] host_refused_data;
+
+  always @(posedge clk)
+    if (rst)
+      host_refused_pending <= 1'b0;
+    else if (host_refused)
+      host_refused_pending <= 1'b1;
+    else if (host_push)
+      host_refused_pending <= 1'b0;
+
+  always @(posedge clk)
+    if (host_refused) begin
+      host_refused_addr <= access_addr;
+      host_refused_data <= access_data;
+    end
+
+  // entry: {LOG_DETAIL, LOG_ENTRY}
+  reg  [3:0]  evt_kind;
+  reg  [63:0] log_entry;
 
   always @* begin
     if (copy_event)
@@ -413,21 +536,23 @@ module swb_host #(
     else if (evt_refused)
       evt_kind = KIND_RESERVE_REFUSED;
     else
-      evt_kind = {1'b0, evt_status};
+      evt_kind = {2'd0, evt_status};
 
     if (copy_event)
-      log_entry = {evt_retire[4], evt_retire[4] ? evt_retire[3:0] : 4'd0, evt_spare,
-                   8'd0, evt_requester, evt_kind, evt_syndrome, evt_addr};
+      log_entry = {7'd0, evt_retire[4], evt_retire[4] ? evt_retire[3:0] : 4'd0, evt_spare,
+                   8'd0, 3'd0, evt_requester, evt_kind, evt_syndrome, evt_addr};
     else if (evt_logged)
-      log_entry = {9'd0, evt_refused ? 8'd0 : evt_slots, evt_requester, evt_kind,
+      log_entry = {16'd0, evt_refused ? 8'd0 : evt_slots, 3'd0, evt_requester, evt_kind,
                    evt_refused ? 8'd0 : evt_syndrome, evt_addr};
+    else if (host_refused_pending)
+      log_entry = {host_refused_data, KIND_HOST_REFUSED, 12'd0, host_refused_addr};
     else if (refusal_pending)
-      log_entry = {9'd0, 8'd0, refusal_requester, KIND_REMAP_REFUSED, 8'd0, refusal_addr};
+      log_entry = {27'd0, refusal_requester, KIND_REMAP_REFUSED, 8'd0, refusal_addr};
     else
-      log_entry = {9'd0, 8'd0, 2'd0, drop_link, 3'd3, 8'd0, 20'd0};
+      log_entry = {29'd0, drop_link, KIND_DROP, 8'd0, 20'd0};
   end
 
-  wire [52:0] log_head;
+  wire [63:0] log_head;
   wire [4:0]  log_count;
   wire        log_overflow;
 
@@ -495,9 +620,8 @@ module swb_host #(
     .overflow_clear (write_log_count && access_data[31])
   );
 
-  wire [31:0] log_first  = log_count == 5'd0 ? 32'd0 : {1'b0, log_head[30:0]};
-  wire [31:0] log_detail = log_count == 5'd0 ? 32'd0 :
-                           {7'd0, log_head[52:44], log_head[43:36], 3'd0, log_head[35:31]};
+  wire [31:0] log_first  = log_count == 5'd0 ? 32'd0 : log_head[31:0];
+  wire [31:0] log_detail = log_count == 5'd0 ? 32'd0 : log_head[63:32];
 
   // MAILBOX
   // A start on a word of the reserve makes no access and is done at once.
@@ -506,8 +630,13 @@ module swb_host #(
   reg mb_err_flag;
   reg mb_refused;
 
-  wire mb_start   = !mb_busy && write_mb_control && (access_data[8] || access_data[9]);
+  // A start while the test engine is busy is refused like one on the reserve,
+  // and logged as well.
+  wire mb_request = !mb_busy && write_mb_control && (access_data[8] || access_data[9]);
+  wire mb_start   = mb_request && !test_busy;
   wire mb_reserve = &mb_addr[19:9];
+
+  assign mb_refused_busy = mb_request && test_busy;
 
   always @(posedge clk)
     if (rst) begin
@@ -528,7 +657,7 @@ module swb_host #(
           mb_data[31:0] <= access_data;
         if (write_mb_data_hi)
           mb_data[63:32] <= access_data;
-        if (write_mb_control) begin
+        if (write_mb_control && !mb_refused_busy) begin
           mb_mask <= access_data[7:0];
           if (mb_start) begin
             mb_valid     <= !mb_reserve;
@@ -538,6 +667,11 @@ module swb_host #(
             mb_err_flag  <= 1'b0;
             mb_refused   <= mb_reserve;
           end
+        end
+        if (mb_refused_busy) begin
+          mb_done_flag <= 1'b1;
+          mb_err_flag  <= 1'b0;
+          mb_refused   <= 1'b1;
         end
       end
 
@@ -558,7 +692,7 @@ module swb_host #(
   // empty and a write of one to it has no effect.
   localparam [26:0] IRQ_BITS = HAS_DOWNLINKS ? 27'h73FFF0B : 27'h700FF0B;
 
-  wire        mb_finished = (mb_busy && mb_done) || (mb_start && mb_reserve);
+  wire        mb_finished = (mb_busy && mb_done) || (mb_start && mb_reserve) || mb_refused_busy;
   wire        irq_remapped = copy_event;
   wire        irq_refused  = remap_refused || evt_refused;
   wire        irq_copy_bad = copy_event && evt_uncorrectable;
@@ -708,13 +842,23 @@ module swb_host #(
   // REMAP REGISTERS
   reg [7:0] refusals;
 
-  initial links_released = 1'b0;
+  // The release is stored as written but reaches the links and downlinks
+  // only with memory_valid, so a release during a re-initialisation waits
+  // for its last word.
+  initial begin
+    release_request = 1'b0;
+    links_released  = 1'b0;
+  end
 
   always @(posedge clk)
-    if (rst_dev)
-      links_released <= 1'b0;
-    else if (write_remap_control && access_data[1])
-      links_released <= 1'b1;
+    if (rst_dev) begin
+      release_request <= 1'b0;
+      links_released  <= 1'b0;
+    end else begin
+      if (write_remap_control && access_data[1])
+        release_request <= 1'b1;
+      links_released <= release_request && memory_valid;
+    end
 
   always @(posedge clk)
     if (rst) begin
@@ -781,7 +925,7 @@ module swb_host #(
     entry_q <= table_q[22*entry_index +: 22];
 
   wire load_reserve = &remap_load_addr[19:9];
-  wire load_taken   = init_done && !links_released && !copy_seen && !pending_q && !active_q &&
+  wire load_taken   = init_done && !release_request && !copy_seen && !pending_q && !active_q &&
                       !(remap_load_state == SPARE_IN_USE && (load_reserve || duplicate));
 
   always @(posedge clk)
@@ -838,7 +982,8 @@ module swb_host #(
     case (access_addr)
       ADDR_ID:                 global_value = ID_VALUE;
       ADDR_CONTROL:            global_value = {30'd0, scrub_disable, 1'b0};
-      ADDR_STATUS:             global_value = {29'd0, pll2_sync, pll1_sync, init_done};
+      ADDR_STATUS:             global_value = {25'd0, trim_busy, test_busy, init_running, memory_valid,
+                                               pll2_sync, pll1_sync, init_done};
       ADDR_IRQ_STATUS:         global_value = {5'd0, irq_status};
       ADDR_IRQ_ENABLE:         global_value = {5'd0, irq_enable};
       ADDR_EDAC_CORRECTED:     global_value = edac_corrected;
@@ -855,10 +1000,23 @@ module swb_host #(
       ADDR_MB_DATA_LO:         global_value = mb_data[31:0];
       ADDR_MB_DATA_HI:         global_value = mb_data[63:32];
       ADDR_MB_CONTROL:         global_value = {12'd0, mb_refused, mb_err_flag, mb_done_flag, mb_busy, 8'd0, mb_mask};
-      ADDR_REMAP_CONTROL:      global_value = {30'd0, links_released, remap_enable};
+      ADDR_REMAP_CONTROL:      global_value = {30'd0, release_request, remap_enable};
       ADDR_REMAP_POLICY:       global_value = {12'd0, remap_policy};
       ADDR_REMAP_STATUS:       global_value = remap_status;
       ADDR_REMAP_LOG_LOST:     global_value = {16'd0, remap_log_lost};
+      ADDR_TRIM_PHASE:         global_value = {trim_phase_busy, 25'd0, trim_phase};
+      ADDR_TRIM_DELAY:         global_value = {trim_delay_busy, 24'd0, trim_delay};
+      ADDR_TEST_CONTROL:       global_value = {15'd0, test_failed, 7'd0, test_busy, 6'd0,
+                                               test_pattern_done, test_line_done};
+      ADDR_TEST_FIRST:         global_value = {12'd0, test_first};
+      ADDR_TEST_LAST:          global_value = {12'd0, test_last};
+      ADDR_TEST_SEED:          global_value = test_seed;
+      ADDR_TEST_MISMATCH:      global_value = test_mismatch;
+      ADDR_FAIL_DQ_LO:         global_value = test_fail_dq[31:0];
+      ADDR_FAIL_DQ_HI:         global_value = test_fail_dq[63:32];
+      ADDR_FAIL_CHECK:         global_value = {24'd0, test_fail_dq[71:64]};
+      ADDR_FAIL_ADDR:          global_value = {12'd0, test_fail_addr};
+      ADDR_FAIL_CONTROL:       global_value = {21'd0, test_fail_control};
       default:                 global_value = 32'd0;
     endcase
   end

@@ -4,16 +4,16 @@ module swb_host_log (
   input  wire        rst,
 
   input  wire        push,
-  input  wire [52:0] push_entry,
+  input  wire [63:0] push_entry,
   input  wire        pop,
 
-  output wire [52:0] head,
+  output wire [63:0] head,
   output reg  [4:0]  count,
   output reg         overflow,
   input  wire        overflow_clear
 );
 
-  reg [52:0] entries [0:15];
+  reg [63:0] entries [0:15];
   reg [3:0]  write_ptr;
   reg [3:0]  read_ptr;
 

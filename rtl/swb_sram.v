@@ -7,7 +7,7 @@ module swb_sram #(
   parameter FIX_DEPTH       = 8,
   parameter VARIANT         = "A",
   parameter TIMER_BITS      = 28,     // remap tick of 2^28 cycles
-  parameter SRAM_DQ_DELAY   = 127     // DELAYG taps on the DQ inputs
+  parameter SRAM_DQ_DELAY   = 127     // DELAYF taps on the DQ inputs after a device reset
 ) (
   input  wire        clk,
   input  wire        clk_sram_out,
@@ -54,6 +54,12 @@ module swb_sram #(
   input  wire [351:0] remap_table,
   input  wire        copy_commit,
 
+  // DQ delay trim
+  input  wire        trim_delay_write,
+  input  wire [6:0]  trim_delay_value,
+  output wire [6:0]  trim_delay,
+  output wire        trim_delay_busy,
+
   // host
   input  wire        scrub_disable,
   output wire        init_done,
@@ -79,7 +85,12 @@ module swb_sram #(
   ) u_io (
     .clk          (clk),
     .clk_sram_out (clk_sram_out),
+    .rst_dev      (rst_dev),
     .rst_any      (rst | rst_dev),
+    .trim_delay_write (trim_delay_write),
+    .trim_delay_value (trim_delay_value),
+    .trim_delay       (trim_delay),
+    .trim_delay_busy  (trim_delay_busy),
     .acc_valid    (acc_valid),
     .acc_write    (acc_write),
     .acc_addr     (acc_addr),

@@ -1,10 +1,16 @@
 // SRAM pin interface with every register placed in the ECP5 I/O cells.
 module swb_sram_io #(
-  parameter integer SRAM_DQ_DELAY = 127    // DELAYG taps in front of every DQ input register
+  parameter integer SRAM_DQ_DELAY = 127,   // DELAYF taps in front of every DQ input register after a device reset
+  parameter integer MOVE_CYCLES   = 4      // MOVE high time and gap, in clk cycles
 ) (
   input  wire        clk,
   input  wire        clk_sram_out,
+  input  wire        rst_dev,
   input  wire        rst_any,       // core or device reset
+  input  wire        trim_delay_write,
+  input  wire [6:0]  trim_delay_value,
+  output wire [6:0]  trim_delay,
+  output wire        trim_delay_busy,
   input  wire        acc_valid,
   input  wire        acc_write,
   input  wire [19:0] acc_addr,
@@ -125,6 +131,83 @@ module swb_sram_io #(
 
   /* verilator lint_on PROCASSINIT */
 
+  // DQ DELAY TRIM
+  // One LOADN, MOVE and DIRECTION drive all 72 delays. The tap count follows
+  // the delays, so it is reloaded only where LOADN reloads them, at the device
+  // reset. A core reset keeps both.
+  localparam [6:0] DELAY_DEFAULT = SRAM_DQ_DELAY[6:0];
+  localparam integer MOVE_BITS   = $clog2(MOVE_CYCLES + 1);
+  localparam integer MOVE_LAST_INT  = MOVE_CYCLES - 1;
+  localparam [MOVE_BITS-1:0] MOVE_LAST = MOVE_LAST_INT[MOVE_BITS-1:0];
+
+  localparam [1:0] MOVE_IDLE = 2'd0;
+  localparam [1:0] MOVE_HIGH = 2'd1;
+  localparam [1:0] MOVE_GAP  = 2'd2;
+
+  reg [6:0]           delay_taps;     // setting in force
+  reg [6:0]           delay_target;
+  reg                 delay_load_n;
+  reg                 delay_move;
+  reg                 delay_down;
+  reg [1:0]           move_state;
+  reg [MOVE_BITS-1:0] move_count;
+
+  initial begin
+    delay_taps   = DELAY_DEFAULT;
+    delay_target = DELAY_DEFAULT;
+    delay_load_n = 1'b1;
+    delay_move   = 1'b0;
+    delay_down   = 1'b0;
+    move_state   = MOVE_IDLE;
+    move_count   = {MOVE_BITS{1'b0}};
+  end
+
+  always @(posedge clk)
+    delay_load_n <= ~rst_dev;
+
+  always @(posedge clk)
+    if (rst_dev)
+      delay_target <= DELAY_DEFAULT;
+    else if (trim_delay_write)
+      delay_target <= trim_delay_value;
+
+  // A move only counts while LOADN is high, since the delays ignore MOVE
+  // during a load.
+  always @(posedge clk)
+    if (!delay_load_n) begin
+      delay_taps <= DELAY_DEFAULT;
+      delay_move <= 1'b0;
+      move_state <= MOVE_IDLE;
+      move_count <= {MOVE_BITS{1'b0}};
+    end else
+      case (move_state)
+        MOVE_IDLE:
+          if (delay_taps != delay_target) begin
+            delay_down <= delay_target < delay_taps;
+            move_state <= MOVE_HIGH;
+            move_count <= {MOVE_BITS{1'b0}};
+          end
+        MOVE_HIGH: begin
+          delay_move <= move_count != MOVE_LAST;
+          if (move_count == MOVE_LAST) begin
+            delay_taps <= delay_down ? delay_taps - 7'd1 : delay_taps + 7'd1;
+            move_state <= MOVE_GAP;
+            move_count <= {MOVE_BITS{1'b0}};
+          end else
+            move_count <= move_count + 1'b1;
+        end
+        MOVE_GAP:
+          if (move_count == MOVE_LAST)
+            move_state <= MOVE_IDLE;
+          else
+            move_count <= move_count + 1'b1;
+        default:
+          move_state <= MOVE_IDLE;
+      endcase
+
+  assign trim_delay      = delay_taps;
+  assign trim_delay_busy = move_state != MOVE_IDLE || delay_taps != delay_target || !delay_load_n;
+
   // READ CAPTURE
   wire [71:0] dq_pad;
   wire [71:0] dq_in;
@@ -154,16 +237,22 @@ module swb_sram_io #(
       assign dq_pad[i]  = sram_dq[i];
 `endif
 
-      // The fixed delay moves the read sample later to give hold room at a
-      // phase early enough for the read-to-write hand-over. nextpnr packs it
-      // into the I/O logic with the three registers.
-      DELAYG #(
+      // The delay moves the read sample later to give hold room at a phase
+      // early enough for the read-to-write hand-over. nextpnr packs it into
+      // the I/O logic with the three registers.
+      /* verilator lint_off PINCONNECTEMPTY */
+      DELAYF #(
         .DEL_MODE  ("USER_DEFINED"),
         .DEL_VALUE (SRAM_DQ_DELAY)
       ) u_delay (
-        .A (dq_pad[i]),
-        .Z (dq_in[i])
+        .A         (dq_pad[i]),
+        .LOADN     (delay_load_n),
+        .MOVE      (delay_move),
+        .DIRECTION (delay_down),
+        .Z         (dq_in[i]),
+        .CFLAG     ()
       );
+      /* verilator lint_on PINCONNECTEMPTY */
     end
   endgenerate
 

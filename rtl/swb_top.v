@@ -7,7 +7,7 @@ module swb_top #(
   parameter SRAM_RD_LATENCY = 6,
   parameter SLOT_STAGES     = 2,     // register stages each way on the slot interface
   parameter SRAM_CLK_PHASE  = 23,    // clk_sram_out lag in eighths of a VCO period, 5.32 ns
-  parameter SRAM_DQ_DELAY   = 127,   // DELAYG taps on the SRAM DQ inputs
+  parameter SRAM_DQ_DELAY   = 127,   // DELAYF taps on the SRAM DQ inputs after a device reset
   parameter RX_SAMPLE       = 1      // 1: D sampled on a fabric copy of D xor S, 0: on the pin
 ) (
   input  wire        clk_osc,
@@ -49,6 +49,10 @@ module swb_top #(
   wire soft_reset;
   wire sched_quiesce;
   wire sched_idle;
+  wire       trim_phase_write;
+  wire [5:0] trim_phase_value;
+  wire [5:0] trim_phase;
+  wire       trim_phase_busy;
 
   swb_clkrst #(
     .SRAM_CLK_PHASE (SRAM_CLK_PHASE)
@@ -66,7 +70,11 @@ module swb_top #(
     .rst_link      (rst_link),
     .soft_reset    (soft_reset),
     .sched_quiesce (sched_quiesce),
-    .sched_idle    (sched_idle)
+    .sched_idle    (sched_idle),
+    .trim_phase_write (trim_phase_write),
+    .trim_phase_value (trim_phase_value),
+    .trim_phase       (trim_phase),
+    .trim_phase_busy  (trim_phase_busy)
   );
 
   // CORE RESET TREE
@@ -133,6 +141,31 @@ module swb_top #(
   wire [191:0] window_base;
   wire [191:0] window_limit;
   wire        links_released;
+
+  // BRING-UP
+  // The engine requests have no reader until swb_sram takes them.
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire        test_start;
+  wire        test_pattern;
+  wire [19:0] test_first;
+  wire [19:0] test_last;
+  wire [31:0] test_seed;
+  wire        reinit_start;
+  /* verilator lint_on UNUSEDSIGNAL */
+  wire        memory_valid;
+  wire        init_running;
+  wire        test_busy;
+  wire        test_line_done;
+  wire        test_pattern_done;
+  wire [71:0] test_fail_dq;
+  wire [19:0] test_fail_addr;
+  wire [10:0] test_fail_control;
+  wire [31:0] test_mismatch;
+  wire        engine_hold;
+  wire        trim_delay_write;
+  wire [6:0]  trim_delay_value;
+  wire [6:0]  trim_delay;
+  wire        trim_delay_busy;
 
   // SPARE-WORD REMAP
   wire         remap_enable;
@@ -581,7 +614,7 @@ module swb_top #(
   ) u_sched (
     .clk           (clk_core),
     .rst           (rst_sched),
-    .quiesce       (sched_quiesce),
+    .quiesce       (sched_quiesce | engine_hold),
     .idle          (sched_idle),
     .wq_valid      (s_wq_valid),
     .wq_addr       (s_wq_addr),
@@ -703,8 +736,26 @@ module swb_top #(
     .sram_ce_n      (sram_ce_n),
     .sram_we_n      (sram_we_n),
     .sram_adv       (sram_adv),
-    .sram_oe_n      (sram_oe_n)
+    .sram_oe_n      (sram_oe_n),
+    .trim_delay_write (trim_delay_write),
+    .trim_delay_value (trim_delay_value),
+    .trim_delay       (trim_delay),
+    .trim_delay_busy  (trim_delay_busy)
   );
+
+  // TEST ENGINE STAND-IN
+  // Until swb_sram drives these from its test engine, memory is valid from
+  // the power-up initialisation on and no test ever runs.
+  assign memory_valid      = init_done;
+  assign init_running      = ~init_done;
+  assign test_busy         = 1'b0;
+  assign test_line_done    = 1'b0;
+  assign test_pattern_done = 1'b0;
+  assign test_fail_dq      = 72'd0;
+  assign test_fail_addr    = 20'd0;
+  assign test_fail_control = 11'd0;
+  assign test_mismatch     = 32'd0;
+  assign engine_hold       = 1'b0;
 
   // HOST
   swb_host #(
@@ -790,7 +841,30 @@ module swb_top #(
     .copy_commit        (copy_commit),
     .remap_refused      (remap_refused),
     .remap_refused_addr (remap_refused_addr),
-    .remap_refused_requester (remap_refused_requester)
+    .remap_refused_requester (remap_refused_requester),
+    .test_start         (test_start),
+    .test_pattern       (test_pattern),
+    .test_first         (test_first),
+    .test_last          (test_last),
+    .test_seed          (test_seed),
+    .reinit_start       (reinit_start),
+    .memory_valid       (memory_valid),
+    .init_running       (init_running),
+    .test_busy          (test_busy),
+    .test_line_done     (test_line_done),
+    .test_pattern_done  (test_pattern_done),
+    .test_fail_dq       (test_fail_dq),
+    .test_fail_addr     (test_fail_addr),
+    .test_fail_control  (test_fail_control),
+    .test_mismatch      (test_mismatch),
+    .trim_delay_write   (trim_delay_write),
+    .trim_delay_value   (trim_delay_value),
+    .trim_delay         (trim_delay),
+    .trim_delay_busy    (trim_delay_busy),
+    .trim_phase_write   (trim_phase_write),
+    .trim_phase_value   (trim_phase_value),
+    .trim_phase         (trim_phase),
+    .trim_phase_busy    (trim_phase_busy)
   );
 
 endmodule

@@ -97,17 +97,63 @@ module EHXPLLL #(
   assign REFCLK   = CLKI;
   assign CLKINTFB = CLKOP;
 
+  // DYNAMIC PHASE
+  // With DPHASE_SOURCE enabled a falling edge of PHASESTEP moves the output
+  // chosen by PHASESEL (0 CLKOS, 1 CLKOS2, 2 CLKOS3, 3 CLKOP) by one eighth
+  // of a VCO period, later with PHASEDIR low and earlier with it high. The
+  // model stops on a PHASESTEP pulse shorter than 5 ns, on PHASESEL or
+  // PHASEDIR changed less than 5 ns before the falling edge, and on a step of
+  // CLKOP, which is the feedback here and would lose lock.
+  integer  phase_shift [0:3];
+  realtime step_rise = 0;
+  realtime select_change = 0;
+
+  initial begin
+    phase_shift[0] = 0;
+    phase_shift[1] = 0;
+    phase_shift[2] = 0;
+    phase_shift[3] = 0;
+  end
+
+  always @(PHASESEL1 or PHASESEL0 or PHASEDIR)
+    select_change = $realtime;
+
+  always @(posedge PHASESTEP)
+    step_rise = $realtime;
+
+  always @(negedge PHASESTEP)
+    if (DPHASE_SOURCE == "ENABLED" && $realtime > 0) begin
+      if ($realtime - step_rise < 5000)
+        $fatal(1, "ERROR %m: PHASESTEP high for %0t, 5 ns needed", $realtime - step_rise);
+      if ($realtime - select_change < 5000)
+        $fatal(1, "ERROR %m: PHASESEL or PHASEDIR changed %0t before the step", $realtime - select_change);
+      case ({PHASESEL1, PHASESEL0})
+        2'd0: phase_shift[1] = phase_shift[1] + (PHASEDIR ? -1 : 1);
+        2'd1: phase_shift[2] = phase_shift[2] + (PHASEDIR ? -1 : 1);
+        2'd2: phase_shift[3] = phase_shift[3] + (PHASEDIR ? -1 : 1);
+        default: $fatal(1, "ERROR %m: dynamic step of CLKOP, the feedback output");
+      endcase
+    end
+
   // OUTPUT DIVIDERS
+  // Each rising edge is placed from a base that advances by whole output
+  // periods, plus the dynamic shift in force when the output last fell, so a
+  // step lengthens or shortens one low phase as the hardware does.
   task automatic run_output(input integer divide, input integer cphase, input integer fphase,
                             input integer which);
     realtime offset;
+    realtime base;
+    realtime rise;
     begin
       wait (vco_period > 0);
       offset = ((cphase - divide + 1) + fphase / 8.0) * vco_period;
       if (offset < 0)
         offset = offset + divide * vco_period;
-      #(offset);
+      base = $realtime + offset;
       forever begin
+        rise = base + phase_shift[which] * vco_period / 8.0;
+        if (rise > $realtime)
+          #(rise - $realtime);
         case (which)
           0: CLKOP  = 1'b1;
           1: CLKOS  = 1'b1;
@@ -121,7 +167,7 @@ module EHXPLLL #(
           2: CLKOS2 = 1'b0;
           default: CLKOS3 = 1'b0;
         endcase
-        #(divide * vco_period / 2.0);
+        base = base + divide * vco_period;
       end
     end
   endtask

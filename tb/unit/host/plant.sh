@@ -11,7 +11,7 @@ plant() {
     dir=$out/$name
     rm -rf "$dir"
     mkdir -p "$dir"
-    cp rtl/swb_host.v rtl/swb_spi.v rtl/swb_host_log.v rtl/swb_clkrst.v "$dir"/
+    cp rtl/swb_host.v rtl/swb_spi.v rtl/swb_host_log.v rtl/swb_clkrst.v rtl/swb_sram_io.v "$dir"/
     python3 - "$dir/$file" "$@" <<'PY' || { echo "FAIL plant $name: pattern not found in $file"; exit 1; }
 import sys
 path, pairs = sys.argv[1], sys.argv[2:]
@@ -59,7 +59,7 @@ plant load_scan_short swb_host.v "scan_count <= 5'd16 &&" "scan_count < 5'd16 &&
 plant load_reserve swb_host.v "(load_reserve || duplicate)" "(duplicate)"
 
 # Loads are still taken after the links are released.
-plant load_after_release swb_host.v "init_done && !links_released && !copy_seen" "init_done && !copy_seen"
+plant load_after_release swb_host.v "init_done && !release_request && !copy_seen" "init_done && !copy_seen"
 
 # A copy that commits while the load is being checked goes unseen.
 plant load_commit_unseen swb_host.v \
@@ -76,9 +76,9 @@ plant load_both_bits swb_host.v \
 # REMAP REGISTERS
 
 # The core reset clears the link release.
-plant release_core_reset swb_host.v "    if (rst_dev)
-      links_released" "    if (rst)
-      links_released"
+plant release_core_reset swb_host.v "    if (rst_dev) begin
+      release_request" "    if (rst) begin
+      release_request"
 
 # A write of 1 to the enable bit also clears the candidates.
 plant clear_on_enable swb_host.v \
@@ -129,5 +129,53 @@ plant window_reset swb_host.v "window_limit_page[link*12 +: 12]  <= RESERVE_PAGE
 
 # A mailbox start on the reserve makes its access.
 plant mailbox_reserve swb_host.v "wire mb_reserve = &mb_addr[19:9];" "wire mb_reserve = 1'b0;"
+
+# TRIMS
+
+# The phase offset is cleared by the device reset, so PLL 1 keeps its phase
+# while the read-back returns to the default.
+plant offset_device_reset swb_clkrst.v "  always @(posedge clk_core)
+    case (step_state)" "  always @(posedge clk_core)
+    if (rst_dev) phase_offset <= 7'sd0; else
+    case (step_state)"
+
+# TRIM_PHASE reads the last request instead of the hardware.
+plant phase_readback swb_host.v "{trim_phase_busy, 25'd0, trim_phase}" "{trim_phase_busy, 25'd0, trim_phase_value}"
+
+# The stepper steps the wrong way.
+plant phase_direction swb_clkrst.v "phase_lead <= phase_target < phase_now;" "phase_lead <= phase_target > phase_now;"
+
+# The device reset does not pulse LOADN, so the delays keep their taps.
+plant delay_loadn swb_sram_io.v "delay_load_n <= ~rst_dev;" "delay_load_n <= 1'b1;"
+
+# The tap count is cleared by a core reset while the delays keep their taps.
+plant delay_core_reset swb_sram_io.v "    if (!delay_load_n) begin" "    if (!delay_load_n || rst_any) begin"
+
+# REFUSALS
+
+# A trim is taken while the scrubber runs.
+plant trim_scrubbing swb_host.v "wire trim_refused   = bring_up_busy || scrub_running;" \
+  "wire trim_refused   = bring_up_busy;"
+
+# A phase above 47 is taken.
+plant phase_range swb_host.v "(trim_refused || access_data[5:0] > PHASE_LAST)" "(trim_refused)"
+
+# Requests are taken after the links are released.
+plant bring_up_released swb_host.v "wire bring_up_busy  = release_request || init_running" \
+  "wire bring_up_busy  = init_running"
+
+# A refused CONTROL write still sets scrub_disable.
+plant control_refused_effect swb_host.v "wire control_taken = write_control && !reinit_refused;" \
+  "wire control_taken = write_control;"
+
+# A mailbox start goes ahead while the test engine is busy.
+plant mailbox_engine_busy swb_host.v "wire mb_start   = mb_request && !test_busy;" "wire mb_start   = mb_request;"
+
+# Kind 8 entries lose the written data.
+plant refusal_detail swb_host.v "log_entry = {host_refused_data, KIND_HOST_REFUSED" "log_entry = {32'd0, KIND_HOST_REFUSED"
+
+# The release reaches the links before memory_valid.
+plant release_early swb_host.v "links_released <= release_request && memory_valid;" \
+  "links_released <= release_request;"
 
 echo "PASS host-test-bug"

@@ -20,6 +20,10 @@ module tb_clkrst;
   wire rst_core;
   wire rst_link;
   wire sched_quiesce;
+  reg        trim_phase_write = 1'b0;
+  reg  [5:0] trim_phase_value = 6'd0;
+  wire [5:0] trim_phase;
+  wire       trim_phase_busy;
 
   swb_clkrst #(.SRAM_CLK_PHASE(12)) u_clkrst (
     .clk_osc       (clk_osc),
@@ -35,7 +39,11 @@ module tb_clkrst;
     .rst_link      (rst_link),
     .soft_reset    (soft_reset),
     .sched_idle    (sched_idle),
-    .sched_quiesce (sched_quiesce)
+    .sched_quiesce (sched_quiesce),
+    .trim_phase_write (trim_phase_write),
+    .trim_phase_value (trim_phase_value),
+    .trim_phase       (trim_phase),
+    .trim_phase_busy  (trim_phase_busy)
   );
 
   integer errors = 0;
@@ -93,6 +101,40 @@ module tb_clkrst;
   realtime t0;
   realtime period;
   integer  cycles;
+
+  // PHASE TRIM
+  // One step is an eighth of the 540 MHz VCO period.
+  localparam real STEP_PS = 40000.0 * 5.0 / (18.0 * 6.0) / 8.0;
+
+  task automatic expect_lag(input integer steps, input [8*48-1:0] message);
+    realtime start;
+    real     lag;
+    real     error;
+    integer  measured;
+    begin
+      @(posedge clk_core) start = $realtime;
+      @(posedge clk_sram_out);
+      lag      = $realtime - start;
+      measured = $rtoi(lag / STEP_PS + 0.5) % 48;
+      error    = lag - $rtoi(lag / STEP_PS + 0.5) * STEP_PS;
+      $display("clk_sram_out follows clk_core by %0.0f ps, %0d steps, read-back %0d (%0s)", lag, measured,
+               trim_phase, message);
+      check(measured == steps && trim_phase == steps && error <= 3.0 && error >= -3.0, message);
+    end
+  endtask
+
+  task automatic trim_to(input integer steps);
+    begin
+      @(negedge clk_core) begin
+        trim_phase_write = 1'b1;
+        trim_phase_value = steps;
+      end
+      @(negedge clk_core) trim_phase_write = 1'b0;
+      check(trim_phase_busy || trim_phase == steps, "busy from the cycle after the write");
+      wait (!trim_phase_busy);
+      repeat (4) @(posedge clk_core);
+    end
+  endtask
 
   initial begin
     $display("tb_clkrst: start");
@@ -200,6 +242,46 @@ module tb_clkrst;
     sched_idle = 1'b1;
     wait_released;
     expect_counts(0, 1, 0, "soft reset time-out");
+
+    // trims, core resets and device resets
+    $display("-- phase trim");
+    expect_lag(12, "default phase");
+    trim_to(40);
+    expect_lag(40, "trim 40");
+    trim_to(0);
+    expect_lag(0, "trim 0");
+    trim_to(47);
+    expect_lag(47, "trim 47");
+
+    @(negedge clk_core) soft_reset = 1'b1;
+    @(negedge clk_core) soft_reset = 1'b0;
+    wait_released;
+    expect_lag(47, "soft reset keeps the trim");
+    expect_counts(0, 1, 0, "soft reset with a trim");
+
+    #3333 rst_n = 1'b0;
+    #500000 rst_n = 1'b1;
+    wait (!rst_dev);
+    #1 check(trim_phase_busy, "steps back after rst_n");
+    wait_released;
+    wait (!trim_phase_busy);
+    expect_lag(12, "rst_n returns the phase from 47");
+    trim_to(30);
+    expect_lag(30, "trim 30 after rst_n");
+
+    // rst_n in the middle of a step: the step that was under way is counted
+    @(negedge clk_core) begin
+      trim_phase_write = 1'b1;
+      trim_phase_value = 6'd1;
+    end
+    @(negedge clk_core) trim_phase_write = 1'b0;
+    wait (u_clkrst.phase_step === 1'b1 && trim_phase == 6'd20);
+    #3000 rst_n = 1'b0;
+    #500000 rst_n = 1'b1;
+    wait_released;
+    wait (!trim_phase_busy);
+    expect_lag(12, "rst_n in the middle of a step");
+    expect_counts(2, 2, 2, "rst_n twice");
 
     $display("checks %0d, errors %0d", checks, errors);
     if (errors == 0 && checks > 0)

@@ -29,8 +29,12 @@ module tb_host;
   wire soft_reset;
   wire sched_quiesce;
   reg  sched_idle = 1'b1;
+  wire       trim_phase_write;
+  wire [5:0] trim_phase_value;
+  wire [5:0] trim_phase;
+  wire       trim_phase_busy;
 
-  swb_clkrst u_clkrst (
+  swb_clkrst #(.SRAM_CLK_PHASE(23)) u_clkrst (
     .clk_osc       (clk_osc),
     .clk_osc_link  (clk_osc),
     .rst_n         (rst_n),
@@ -44,7 +48,49 @@ module tb_host;
     .rst_link      (rst_link),
     .soft_reset    (soft_reset),
     .sched_idle    (sched_idle),
-    .sched_quiesce (sched_quiesce)
+    .sched_quiesce (sched_quiesce),
+    .trim_phase_write (trim_phase_write),
+    .trim_phase_value (trim_phase_value),
+    .trim_phase       (trim_phase),
+    .trim_phase_busy  (trim_phase_busy)
+  );
+
+  // SRAM PINS
+  // The pin block stands idle with its 72 DELAYFs, so that the DQ trim is
+  // measured on the delays themselves. The bench drives sram_dq to time them.
+  wire       trim_delay_write;
+  wire [6:0] trim_delay_value;
+  wire [6:0] trim_delay;
+  wire       trim_delay_busy;
+  wire [71:0] rd_word;
+  wire [71:0] sram_dq;
+  reg  [71:0] dq_drive = 72'd0;
+  reg         dq_driving = 1'b0;
+
+  assign sram_dq = dq_driving ? dq_drive : {72{1'bz}};
+
+  swb_sram_io u_io (
+    .clk              (clk_core),
+    .clk_sram_out     (clk_sram_out),
+    .rst_dev          (rst_dev),
+    .rst_any          (rst_dev | rst_core),
+    .trim_delay_write (trim_delay_write),
+    .trim_delay_value (trim_delay_value),
+    .trim_delay       (trim_delay),
+    .trim_delay_busy  (trim_delay_busy),
+    .acc_valid        (1'b0),
+    .acc_write        (1'b0),
+    .acc_addr         (20'd0),
+    .acc_wdata        (72'd0),
+    .rd_word          (rd_word),
+    .sram_clk         (),
+    .sram_a           (),
+    .sram_bw_n        (),
+    .sram_ce_n        (),
+    .sram_we_n        (),
+    .sram_adv         (),
+    .sram_oe_n        (),
+    .sram_dq          (sram_dq)
   );
 
   // The scheduler drains for 20 cycles after quiesce rises.
@@ -127,6 +173,23 @@ module tb_host;
   reg  [19:0] remap_refused_addr = 20'd0;
   reg  [4:0]  remap_refused_requester = 5'd0;
 
+  // TEST ENGINE STAND-IN
+  wire        test_start;
+  wire        test_pattern;
+  wire [19:0] test_first;
+  wire [19:0] test_last;
+  wire [31:0] test_seed;
+  wire        reinit_start;
+  reg         memory_valid = 1'b0;
+  reg         init_running = 1'b0;
+  reg         test_busy = 1'b0;
+  reg         test_line_done = 1'b0;
+  reg         test_pattern_done = 1'b0;
+  reg  [71:0] test_fail_dq = 72'd0;
+  reg  [19:0] test_fail_addr = 20'd0;
+  reg  [10:0] test_fail_control = 11'd0;
+  reg  [31:0] test_mismatch = 32'd0;
+
   swb_host #(.VARIANT("A")) u_host (
     .clk                (clk_core),
     .rst                (rst_core),
@@ -208,8 +271,51 @@ module tb_host;
     .copy_commit        (copy_commit),
     .remap_refused      (remap_refused),
     .remap_refused_addr (remap_refused_addr),
-    .remap_refused_requester (remap_refused_requester)
+    .remap_refused_requester (remap_refused_requester),
+    .test_start         (test_start),
+    .test_pattern       (test_pattern),
+    .test_first         (test_first),
+    .test_last          (test_last),
+    .test_seed          (test_seed),
+    .reinit_start       (reinit_start),
+    .memory_valid       (memory_valid),
+    .init_running       (init_running),
+    .test_busy          (test_busy),
+    .test_line_done     (test_line_done),
+    .test_pattern_done  (test_pattern_done),
+    .test_fail_dq       (test_fail_dq),
+    .test_fail_addr     (test_fail_addr),
+    .test_fail_control  (test_fail_control),
+    .test_mismatch      (test_mismatch),
+    .trim_delay_write   (trim_delay_write),
+    .trim_delay_value   (trim_delay_value),
+    .trim_delay         (trim_delay),
+    .trim_delay_busy    (trim_delay_busy),
+    .trim_phase_write   (trim_phase_write),
+    .trim_phase_value   (trim_phase_value),
+    .trim_phase         (trim_phase),
+    .trim_phase_busy    (trim_phase_busy)
   );
+
+  // ENGINE PULSES
+  integer test_starts = 0;
+  integer reinit_starts = 0;
+  reg     last_test_pattern;
+  reg [19:0] last_test_first;
+  reg [19:0] last_test_last;
+  reg [31:0] last_test_seed;
+
+  always @(posedge clk_core) begin
+    if (test_start) begin
+      test_starts = test_starts + 1;
+      last_test_pattern = test_pattern;
+      last_test_first   = test_first;
+      last_test_last    = test_last;
+      last_test_seed    = test_seed;
+    end
+    if (reinit_start)
+      reinit_starts = reinit_starts + 1;
+  end
 
   // CHECKING
   integer errors = 0;
@@ -457,7 +563,7 @@ module tb_host;
       check(scrub_disable === 1'b0, "scrub_disable clear");
       expect_reg(CONTROL, 32'h0000_0000);
 
-      expect_reg(STATUS, 32'h0000_0007);
+      expect_reg(STATUS, 32'h0000_000F);
 
       reg_write(IRQ_ENABLE, 32'hFFFF_FFFF);
       expect_reg(IRQ_ENABLE, 32'h0700_FF0F);
@@ -1290,6 +1396,389 @@ module tb_host;
     end
   endtask
 
+  // BRING-UP BLOCK
+  localparam [15:0] TRIM_PHASE = 16'h0050, TRIM_DELAY = 16'h0051, TEST_CONTROL = 16'h0052;
+  localparam [15:0] TEST_FIRST = 16'h0053, TEST_LAST = 16'h0054, TEST_SEED = 16'h0055;
+  localparam [15:0] TEST_MISMATCH = 16'h0056, FAIL_DQ_LO = 16'h0058, FAIL_DQ_HI = 16'h0059;
+  localparam [15:0] FAIL_CHECK = 16'h005A, FAIL_ADDR = 16'h005B, FAIL_CONTROL = 16'h005C;
+
+  // One phase step is an eighth of the 540 MHz VCO period, and the model's
+  // DELAYF tap is 25 ps.
+  localparam real STEP_PS = 40000.0 * 5.0 / (18.0 * 6.0) / 8.0;
+  localparam real TAP_PS  = 25.0;
+
+  // Lag of the next rising edge of clk_sram_out after one of clk_core.
+  task automatic expect_phase(input integer steps, input [8*64-1:0] message);
+    realtime t0;
+    real     lag;
+    real     error;
+    integer  measured;
+    begin
+      @(posedge clk_core) t0 = $realtime;
+      @(posedge clk_sram_out);
+      lag      = $realtime - t0;
+      measured = $rtoi(lag / STEP_PS + 0.5) % 48;
+      error    = lag - $rtoi(lag / STEP_PS + 0.5) * STEP_PS;
+      $display("clk_sram_out lags clk_core by %0.0f ps, %0d steps (%0s)", lag, measured, message);
+      if (measured != steps || error > 3.0 || error < -3.0)
+        $display("ERROR %0t ns: %0s: phase %0d steps measured, %0d expected", $time / 1000, message,
+                 measured, steps);
+      check(measured == steps && error <= 3.0 && error >= -3.0, message);
+    end
+  endtask
+
+  // A rising edge driven on every DQ pin, timed to the outputs of the delays.
+  task automatic expect_dq_taps(input integer taps, input [8*64-1:0] message);
+    realtime t0;
+    realtime first;
+    realtime last;
+    integer  measured;
+    begin
+      dq_drive   = 72'd0;
+      dq_driving = 1'b1;
+      #20000;
+      t0 = $realtime;
+      dq_drive = {72{1'b1}};
+      fork
+        begin wait (|u_io.dq_in === 1'b1); first = $realtime; end
+        begin wait (&u_io.dq_in === 1'b1); last = $realtime; end
+      join
+      measured = $rtoi((first - t0) / TAP_PS + 0.5);
+      $display("DQ input delay %0.0f ps on every pin, %0d taps (%0s)", first - t0, measured, message);
+      if (measured != taps || first != last)
+        $display("ERROR %0t ns: %0s: %0d taps measured (last pin %0.0f ps), %0d expected", $time / 1000,
+                 message, measured, last - t0, taps);
+      check(measured == taps && first == last, message);
+      dq_driving = 1'b0;
+      #20000;
+    end
+  endtask
+
+  // Polls a trim register until its busy bit clears.
+  task automatic expect_trim(input [15:0] address, input [31:0] expected);
+    reg [31:0] value;
+    integer    polls;
+    begin
+      polls = 0;
+      reg_read(address, value);
+      while (value[31] === 1'b1 && polls < 40) begin
+        reg_read(address, value);
+        polls = polls + 1;
+      end
+      if (value !== expected)
+        $display("ERROR %0t ns: trim %h read %h, expected %h", $time / 1000, address, value, expected);
+      check(value === expected, "trim settles to the setting");
+    end
+  endtask
+
+  // A refused write leaves one kind 8 entry with its address and data.
+  task automatic expect_refusal(input [15:0] address, input [31:0] data);
+    begin
+      reg_write(address, data);
+      expect_reg(LOG_COUNT, 32'd1);
+      expect_log({4'd8, 12'd0, address}, data);
+      expect_reg(LOG_COUNT, 32'd0);
+    end
+  endtask
+
+  task automatic clear_log;
+    integer k;
+    begin
+      for (k = 0; k < 17; k = k + 1)
+        reg_write(LOG_POP, 32'd0);
+      reg_write(LOG_COUNT, 32'h8000_0000);
+      expect_reg(LOG_COUNT, 32'd0);
+    end
+  endtask
+
+  task automatic test_bring_up_registers;
+    integer starts_before;
+    begin
+      $display("-- bring-up registers");
+      clear_log;
+      expect_reg(TRIM_PHASE, 32'd23);
+      expect_reg(TRIM_DELAY, 32'd127);
+      expect_reg(TEST_CONTROL, 32'd0);
+      expect_reg(TEST_FIRST, 32'd0);
+      expect_reg(TEST_LAST, 32'h000F_FFFF);
+      expect_reg(TEST_SEED, 32'd0);
+      expect_reg(TEST_MISMATCH, 32'd0);
+      expect_reg(FAIL_DQ_LO, 32'd0);
+      expect_reg(FAIL_DQ_HI, 32'd0);
+      expect_reg(FAIL_CHECK, 32'd0);
+      expect_reg(FAIL_ADDR, 32'd0);
+      expect_reg(FAIL_CONTROL, 32'd0);
+      expect_phase(23, "phase after power-up");
+      expect_dq_taps(127, "DQ delay after power-up");
+
+      reg_write(TEST_FIRST, 32'hFFF1_2345);
+      reg_write(TEST_LAST, 32'hFFFA_BCDE);
+      reg_write(TEST_SEED, 32'hDEAD_BEEF);
+      expect_reg(TEST_FIRST, 32'h0001_2345);
+      expect_reg(TEST_LAST, 32'h000A_BCDE);
+      expect_reg(TEST_SEED, 32'hDEAD_BEEF);
+
+      // results come from the engine, and writes to them are ignored
+      test_mismatch     = 32'h89AB_CDEF;
+      test_fail_dq      = 72'hA5_0123_4567_89AB_CDEF;
+      test_fail_addr    = 20'h5A5A5;
+      test_fail_control = 11'h6C3;
+      test_line_done    = 1'b1;
+      reg_write(TEST_MISMATCH, 32'd0);
+      reg_write(FAIL_DQ_LO, 32'd0);
+      reg_write(FAIL_CONTROL, 32'd0);
+      expect_reg(TEST_MISMATCH, 32'h89AB_CDEF);
+      expect_reg(FAIL_DQ_LO, 32'h89AB_CDEF);
+      expect_reg(FAIL_DQ_HI, 32'h0123_4567);
+      expect_reg(FAIL_CHECK, 32'h0000_00A5);
+      expect_reg(FAIL_ADDR, 32'h0005_A5A5);
+      expect_reg(FAIL_CONTROL, 32'h0000_06C3);
+      expect_reg(TEST_CONTROL, 32'h0001_0001);
+      test_fail_dq      = 72'd0;
+      test_fail_addr    = 20'd0;
+      expect_reg(TEST_CONTROL, 32'h0001_0001);
+      test_fail_control = 11'd0;
+      test_fail_dq[64]  = 1'b1;
+      expect_reg(TEST_CONTROL, 32'h0001_0001);
+      test_fail_dq      = 72'd0;
+      test_pattern_done = 1'b1;
+      expect_reg(TEST_CONTROL, 32'h0000_0003);
+      test_busy = 1'b1;
+      expect_reg(TEST_CONTROL, 32'h0000_0103);
+      expect_reg(STATUS, 32'h0000_002F);
+      test_busy         = 1'b0;
+      test_line_done    = 1'b0;
+      test_pattern_done = 1'b0;
+      test_mismatch     = 32'd0;
+      memory_valid = 1'b0;
+      init_running = 1'b1;
+      expect_reg(STATUS, 32'h0000_0017);
+      init_running = 1'b0;
+      expect_reg(STATUS, 32'h0000_0007);
+      memory_valid = 1'b1;
+
+      // a re-initialisation start reads back as zero
+      starts_before = reinit_starts;
+      reg_write(CONTROL, 32'h0000_0006);
+      check(reinit_starts == starts_before + 1, "re-initialisation started");
+      check(scrub_disable === 1'b1, "scrub_disable with the start");
+      expect_reg(CONTROL, 32'h0000_0002);
+      reg_write(CONTROL, 32'h0000_0000);
+      expect_reg(LOG_COUNT, 32'd0);
+    end
+  endtask
+
+  task automatic test_trims;
+    reg [31:0] value;
+    begin
+      $display("-- trims stepped and measured");
+      reg_write(CONTROL, 32'h0000_0002);
+      reg_write(TRIM_PHASE, 32'd30);
+      expect_trim(TRIM_PHASE, 32'd30);
+      expect_phase(30, "phase trim 30");
+      reg_write(TRIM_PHASE, 32'd0);
+      expect_trim(TRIM_PHASE, 32'd0);
+      expect_phase(0, "phase trim 0");
+      reg_write(TRIM_PHASE, 32'hFFFF_FFEF);
+      expect_trim(TRIM_PHASE, 32'd47);
+      expect_phase(47, "phase trim 47, upper bits ignored");
+      reg_write(TRIM_PHASE, 32'd23);
+      expect_trim(TRIM_PHASE, 32'd23);
+      expect_phase(23, "phase trim back to 23");
+
+      // A full sweep of the delay takes about 13 us, so busy is seen.
+      reg_write(TRIM_DELAY, 32'd0);
+      reg_read(TRIM_DELAY, value);
+      check(value[31] === 1'b1 && value[6:0] < 7'd127 && value[6:0] > 7'd0, "delay busy while moving");
+      expect_reg(STATUS, 32'h0000_004F);
+      expect_trim(TRIM_DELAY, 32'd0);
+      expect_dq_taps(0, "delay trim 0");
+      reg_write(TRIM_DELAY, 32'hFFFF_FF64);
+      expect_trim(TRIM_DELAY, 32'd100);
+      expect_dq_taps(100, "delay trim 100, upper bits ignored");
+      reg_write(TRIM_DELAY, 32'd127);
+      expect_trim(TRIM_DELAY, 32'd127);
+      expect_dq_taps(127, "delay trim 127");
+      expect_reg(LOG_COUNT, 32'd0);
+      reg_write(CONTROL, 32'h0000_0000);
+    end
+  endtask
+
+  task automatic test_refusals;
+    integer starts_before;
+    integer reinit_before;
+    integer requests_before;
+    begin
+      $display("-- refusal rules and log kind 8");
+      clear_log;
+
+      // scrubber running
+      expect_refusal(TRIM_PHASE, 32'd30);
+      expect_refusal(TRIM_DELAY, 32'd50);
+      expect_reg(TRIM_PHASE, 32'd23);
+      expect_reg(TRIM_DELAY, 32'd127);
+      check(irq_n === 1'b1, "no interrupt without enable");
+
+      // no scrubber without valid memory
+      memory_valid = 1'b0;
+      reg_write(TRIM_PHASE, 32'd24);
+      expect_trim(TRIM_PHASE, 32'd24);
+      reg_write(TRIM_PHASE, 32'd23);
+      expect_trim(TRIM_PHASE, 32'd23);
+      expect_reg(LOG_COUNT, 32'd0);
+      memory_valid = 1'b1;
+
+      // initialisation running, scrub disabled
+      reg_write(CONTROL, 32'h0000_0002);
+      memory_valid = 1'b0;
+      init_running = 1'b1;
+      starts_before = test_starts;
+      reinit_before = reinit_starts;
+      expect_refusal(TRIM_PHASE, 32'd30);
+      expect_refusal(TRIM_DELAY, 32'd50);
+      expect_refusal(TEST_CONTROL, 32'd1);
+      expect_refusal(CONTROL, 32'h0000_0004);
+      expect_reg(CONTROL, 32'h0000_0002);
+      check(test_starts == starts_before && reinit_starts == reinit_before, "no start while initialising");
+      init_running = 1'b0;
+      memory_valid = 1'b1;
+
+      // test engine busy
+      test_busy = 1'b1;
+      requests_before = mb_requests;
+      expect_refusal(TRIM_PHASE, 32'd30);
+      expect_refusal(TRIM_DELAY, 32'd50);
+      expect_refusal(TEST_CONTROL, 32'd2);
+      expect_refusal(CONTROL, 32'h0000_0005);
+      check(scrub_disable === 1'b1, "refused CONTROL write left scrub_disable");
+      reg_write(MB_CONTROL, 32'h0000_0011);
+      expect_reg(MB_CONTROL, 32'h0000_0011);
+      reg_write(MB_ADDR, 32'h0000_0123);
+      expect_refusal(MB_CONTROL, 32'h0000_01FF);
+      expect_reg(MB_CONTROL, 32'h000A_0011);
+      repeat (40) @(posedge clk_core);
+      check(mb_requests == requests_before, "no mailbox request while the engine is busy");
+      check(test_starts == starts_before && reinit_starts == reinit_before, "no start while the engine is busy");
+      test_busy = 1'b0;
+      expect_reg(LOG_COUNT, 32'd0);
+
+      // a trim stepping
+      reg_write(TRIM_DELAY, 32'd0);
+      reg_write(TRIM_PHASE, 32'd30);
+      reg_write(TEST_CONTROL, 32'd1);
+      reg_write(CONTROL, 32'h0000_0006);
+      expect_reg(LOG_COUNT, 32'd3);
+      expect_log({4'd8, 12'd0, TRIM_PHASE}, 32'd30);
+      expect_log({4'd8, 12'd0, TEST_CONTROL}, 32'd1);
+      expect_log({4'd8, 12'd0, CONTROL}, 32'h0000_0006);
+      check(test_starts == starts_before && reinit_starts == reinit_before, "no start while a trim steps");
+      expect_trim(TRIM_DELAY, 32'd0);
+      expect_reg(TRIM_PHASE, 32'd23);
+      reg_write(TRIM_DELAY, 32'd127);
+      expect_trim(TRIM_DELAY, 32'd127);
+
+      // phase above 47
+      expect_refusal(TRIM_PHASE, 32'd48);
+      expect_refusal(TRIM_PHASE, 32'd63);
+      expect_reg(TRIM_PHASE, 32'd23);
+
+      // engine starts
+      expect_refusal(TEST_CONTROL, 32'd3);
+      reg_write(TEST_FIRST, 32'h0000_0200);
+      reg_write(TEST_LAST, 32'h0000_01FF);
+      expect_refusal(TEST_CONTROL, 32'd2);
+      check(test_starts == starts_before && reinit_starts == reinit_before, "refused starts make no pulse");
+      reg_write(TEST_CONTROL, 32'd1);
+      check(test_starts == starts_before + 1 && last_test_pattern === 1'b0, "line test started");
+      reg_write(TEST_LAST, 32'h0000_0200);
+      reg_write(TEST_SEED, 32'h1357_9BDF);
+      reg_write(TEST_CONTROL, 32'd2);
+      check(test_starts == starts_before + 2 && last_test_pattern === 1'b1 &&
+            last_test_first === 20'h00200 && last_test_last === 20'h00200 &&
+            last_test_seed === 32'h1357_9BDF, "pattern test started with its range and seed");
+      reg_write(TEST_CONTROL, 32'd0);
+      check(test_starts == starts_before + 2, "no start without a start bit");
+      expect_reg(LOG_COUNT, 32'd0);
+      reg_write(TEST_FIRST, 32'd0);
+      reg_write(TEST_LAST, 32'h000F_FFFF);
+      reg_write(CONTROL, 32'h0000_0000);
+    end
+  endtask
+
+  task automatic test_trim_resets;
+    begin
+      $display("-- trims across core and device resets");
+      reg_write(CONTROL, 32'h0000_0002);
+      reg_write(TRIM_PHASE, 32'd40);
+      reg_write(TRIM_DELAY, 32'd60);
+      expect_trim(TRIM_PHASE, 32'd40);
+      expect_trim(TRIM_DELAY, 32'd60);
+
+      reg_write(CONTROL, 32'h0000_0001);
+      #3000000;
+      wait_core_ready;
+      expect_reg(TRIM_PHASE, 32'd40);
+      expect_reg(TRIM_DELAY, 32'd60);
+      expect_phase(40, "core reset keeps the phase");
+      expect_dq_taps(60, "core reset keeps the delay");
+
+      rst_n = 1'b0;
+      #1000000 rst_n = 1'b1;
+      wait (!rst_dev);
+      @(posedge clk_core);
+      #1000 check(trim_phase_busy === 1'b1, "phase steps back after the device reset");
+      wait_core_ready;
+      expect_trim(TRIM_PHASE, 32'd23);
+      expect_trim(TRIM_DELAY, 32'd127);
+      expect_phase(23, "device reset returns the phase from 40");
+      expect_dq_taps(127, "device reset returns the delay from 60");
+
+      // the host restores its trims after the device reset
+      reg_write(CONTROL, 32'h0000_0002);
+      reg_write(TRIM_PHASE, 32'd40);
+      expect_trim(TRIM_PHASE, 32'd40);
+      expect_phase(40, "restore after the device reset");
+
+      // a device reset in the middle of a step
+      reg_write(TRIM_PHASE, 32'd2);
+      wait (u_clkrst.phase_step === 1'b1 && trim_phase == 6'd30);
+      #5000 rst_n = 1'b0;
+      #1000000 rst_n = 1'b1;
+      wait_core_ready;
+      expect_trim(TRIM_PHASE, 32'd23);
+      expect_phase(23, "device reset in the middle of a step");
+      expect_reg(LOG_COUNT, 32'd0);
+    end
+  endtask
+
+  task automatic test_pending_release;
+    integer k;
+    begin
+      $display("-- release held until memory_valid");
+      memory_valid = 1'b0;
+      init_running = 1'b1;
+      reg_write(REMAP_CONTROL, 32'h0000_0002);
+      expect_reg(REMAP_CONTROL, 32'h0000_0002);
+      for (k = 0; k < 20; k = k + 1) begin
+        @(posedge clk_core);
+        check(links_released === 1'b0, "links held while memory is not valid");
+      end
+      init_running = 1'b0;
+      memory_valid = 1'b1;
+      repeat (4) @(posedge clk_core);
+      check(links_released === 1'b1, "links released with memory_valid");
+
+      // released
+      reg_write(CONTROL, 32'h0000_0002);
+      expect_refusal(TRIM_PHASE, 32'd30);
+      expect_refusal(TRIM_DELAY, 32'd50);
+      expect_refusal(TEST_CONTROL, 32'd1);
+      expect_refusal(CONTROL, 32'h0000_0004);
+      expect_reg(TRIM_PHASE, 32'd23);
+      expect_reg(TRIM_DELAY, 32'd127);
+    end
+  endtask
+
   initial begin
     $display("tb_host: start");
     #1000000 rst_n = 1'b1;
@@ -1304,6 +1793,7 @@ module tb_host;
     check(last_status === 8'b1010_0000, "not ready before initialisation");
     check(u_host.u_spi.req_toggle === toggle_before, "no request before initialisation");
     init_done = 1'b1;
+    memory_valid = 1'b1;
     wait_core_ready;
 
     test_remap_load;
@@ -1319,6 +1809,11 @@ module tb_host;
     test_core_reset;
     test_soft_reset;
     test_remap_resets;
+    test_bring_up_registers;
+    test_trims;
+    test_refusals;
+    test_trim_resets;
+    test_pending_release;
 
     $display("frames %0d, checks %0d, errors %0d", frames, checks, errors);
     if (errors == 0 && checks > 0)

@@ -16,6 +16,18 @@ module tb_host_x;
   wire rst_link;
   wire soft_reset;
   wire sched_quiesce;
+  wire       trim_phase_write;
+  wire [5:0] trim_phase_value;
+  wire [5:0] trim_phase;
+  wire       trim_phase_busy;
+  wire       test_start;
+  wire       test_pattern;
+  wire [19:0] test_first;
+  wire [19:0] test_last;
+  wire [31:0] test_seed;
+  wire       reinit_start;
+  wire       trim_delay_write;
+  wire [6:0] trim_delay_value;
 
   swb_clkrst u_clkrst (
     .clk_osc       (clk_osc),
@@ -31,7 +43,11 @@ module tb_host_x;
     .rst_link      (rst_link),
     .soft_reset    (soft_reset),
     .sched_idle    (1'b1),
-    .sched_quiesce (sched_quiesce)
+    .sched_quiesce (sched_quiesce),
+    .trim_phase_write (trim_phase_write),
+    .trim_phase_value (trim_phase_value),
+    .trim_phase       (trim_phase),
+    .trim_phase_busy  (trim_phase_busy)
   );
 
   wire         spi_miso;
@@ -137,15 +153,41 @@ module tb_host_x;
     .copy_commit        (1'b0),
     .remap_refused      (1'b0),
     .remap_refused_addr (20'd0),
-    .remap_refused_requester (5'd0)
+    .remap_refused_requester (5'd0),
+    .test_start         (test_start),
+    .test_pattern       (test_pattern),
+    .test_first         (test_first),
+    .test_last          (test_last),
+    .test_seed          (test_seed),
+    .reinit_start       (reinit_start),
+    .memory_valid       (1'b1),
+    .init_running       (1'b0),
+    .test_busy          (1'b0),
+    .test_line_done     (1'b0),
+    .test_pattern_done  (1'b0),
+    .test_fail_dq       (72'd0),
+    .test_fail_addr     (20'd0),
+    .test_fail_control  (11'd0),
+    .test_mismatch      (32'd0),
+    .trim_delay_write   (trim_delay_write),
+    .trim_delay_value   (trim_delay_value),
+    .trim_delay         (7'd127),
+    .trim_delay_busy    (1'b0),
+    .trim_phase_write   (trim_phase_write),
+    .trim_phase_value   (trim_phase_value),
+    .trim_phase         (trim_phase),
+    .trim_phase_busy    (trim_phase_busy)
   );
 
   wire [3:0]   resets   = {rst_dev, rst_core, rst_link, sched_quiesce};
-  wire [471:0] controls = {spi_miso, irq_n, soft_reset, scrub_disable, link_enable, slot_reset,
+  wire [570:0] controls = {spi_miso, irq_n, soft_reset, scrub_disable, link_enable, slot_reset,
                            port_address, window_base, window_limit, mb_valid, mb_write,
                            mb_addr, mb_mask, mb_data, links_released, remap_enable, remap_policy,
                            remap_clear, remap_load, remap_load_index, remap_load_state,
-                           remap_load_addr};
+                           remap_load_addr, test_start, test_pattern, test_first, test_last,
+                           test_seed, reinit_start, trim_delay_write, trim_delay_value,
+                           trim_phase_write, trim_phase_value, trim_phase, trim_phase_busy,
+                           u_clkrst.u_pll_core.PHASESTEP, u_clkrst.u_pll_core.PHASEDIR};
 
   integer errors = 0;
 
