@@ -7,7 +7,7 @@ SRAM_TB    := tb/unit/sram/tb_sram.v tb/unit/sram/nobl_sram.v
 SRAM_SRC   ?= rtl
 SRAM_SEEDS ?= 1 2 3
 
-.PHONY: sram-lint sram-test sram-policy sram-policy-ooc sram-plant sram-top-plant sram-ooc sram-io sram-resets
+.PHONY: sram-lint sram-test sram-policy sram-policy-ooc sram-plant sram-top-plant sram-ooc sram-io sram-io-bad sram-resets
 
 sram-lint:
 	verilator --lint-only -Wall -Irtl tb/unit/sram/lint.vlt --top-module swb_sram \
@@ -160,6 +160,16 @@ sram-io:
 	  || (grep -E 'ERROR|FAIL' $(SRAM_BUILD)/io/nextpnr.log; false)
 	$(PYTHON) tb/unit/sram/check_iologic.py $(SRAM_BUILD)/io/routed.json
 	grep 'Max frequency' $(SRAM_BUILD)/io/nextpnr.log | tail -2
+
+# Each copy of the routed fixture with a DQ delay fault must fail the check.
+sram-io-bad:
+	test -s $(SRAM_BUILD)/io/routed.json || { echo "FAIL sram-io-bad: run make sram-io first"; false; }
+	for bad in $$($(PYTHON) tb/unit/sram/bad_iologic.py $(SRAM_BUILD)/io/routed.json $(SRAM_BUILD)/io/bad); do \
+	  if $(PYTHON) tb/unit/sram/check_iologic.py $$bad > $$bad.out 2>&1; then \
+	    echo "FAIL sram-io-bad: $$bad passed"; exit 1; fi; \
+	  echo "caught $$(basename $$bad .json): $$(grep -m1 '^FAIL' $$bad.out)"; \
+	done
+	echo "PASS sram-io-bad"
 
 # Flip-flops of swb_sram that the core or device reset clears, and the loads
 # on the reset nets.

@@ -20,6 +20,7 @@ NEEDED = {
 EXPECTED_PINS = {"sram_a": 20, "sram_bw_n": 8, "sram_ce_n": 1, "sram_we_n": 1, "sram_oe_n": 1,
                  "sram_dq": 72, "sram_clk": 2}
 RTL = Path(__file__).resolve().parents[3] / "rtl" / "swb_sram_io.v"
+DELAY_CONTROLS = ("LOADN", "MOVE", "DIRECTION")
 
 
 def dq_delay(path=RTL):
@@ -30,7 +31,8 @@ def dq_delay(path=RTL):
 
 
 def main(path, taps):
-    # The DQ input delay must sit in the I/O logic with the input register
+    # The DQ input delay must sit in the I/O logic with the input register, and
+    # its three controls must be routed there from the fabric
     needed = dict(NEEDED)
     needed["sram_dq"] = NEEDED["sram_dq"] + [("DELAY.DEL_VALUE", format(taps, "032b")),
                                              ("DELAY.OUTDEL", "DISABLED")]
@@ -55,6 +57,7 @@ def main(path, taps):
 
     failures = []
     counts = {group: 0 for group in EXPECTED_PINS}
+    controls = {port: set() for port in DELAY_CONTROLS}
     for pad, (group, io_name) in sorted(pins.items()):
         if group not in needed:
             continue
@@ -66,14 +69,26 @@ def main(path, taps):
         for key, value in needed[group]:
             if logic["parameters"].get(key, "").strip() != value:
                 failures.append(f"{pad}: {key} is {logic['parameters'].get(key)!r}, expected {value}")
+        if group == "sram_dq":
+            for port in DELAY_CONTROLS:
+                bits = logic["connections"].get(port, [])
+                if len(bits) != 1 or not isinstance(bits[0], int):
+                    failures.append(f"{pad}: DELAYF {port} is {bits!r}, expected a routed net")
+                else:
+                    controls[port].add(bits[0])
     for group, count in EXPECTED_PINS.items():
         if counts[group] != count:
             failures.append(f"{group}: {count} pins expected, {counts[group]} found")
 
+    # One LOADN, MOVE and DIRECTION drive every DQ delay
+    for port, nets in controls.items():
+        if len(nets) > 1:
+            failures.append(f"DELAYF {port}: {len(nets)} different nets, expected one")
+
     fabric_ffs = sum(1 for cell in cells.values() if cell["type"] == "TRELLIS_FF")
-    loose = sum(1 for cell in cells.values() if cell["type"] == "DELAYG")
+    loose = sum(1 for cell in cells.values() if cell["type"] in ("DELAYF", "DELAYG"))
     if loose:
-        failures.append(f"{loose} DELAYG cells outside the I/O logic")
+        failures.append(f"{loose} DELAYF or DELAYG cells outside the I/O logic")
     for line in failures:
         print("FAIL", line)
     print(f"{'FAIL' if failures else 'PASS'} I/O registers: {sum(counts.values())} SRAM pins checked, "

@@ -40,6 +40,8 @@ module sram_pins (
   wire [31:0] scrub_passes;
   wire [19:0] scrub_position;
   wire [15:0] fix_dropped;
+  wire [6:0]  trim_delay;
+  wire        trim_delay_busy;
 
   swb_sram u_sram (
     .clk            (clk),
@@ -90,12 +92,16 @@ module sram_pins (
     .sram_ce_n      (sram_ce_n),
     .sram_we_n      (sram_we_n),
     .sram_adv       (sram_adv),
-    .sram_oe_n      (sram_oe_n)
+    .sram_oe_n      (sram_oe_n),
+    .trim_delay_write (mixed[125]),
+    .trim_delay_value (mixed[104:98]),
+    .trim_delay       (trim_delay),
+    .trim_delay_busy  (trim_delay_busy)
   );
 
   always @(posedge clk)
     probe <= ^{rd_valid, rd_data, rd_check, rd_syndrome, rd_status, scrub_valid, scrub_addr,
                scrub_init, fix_valid, fix_addr, init_done, scrub_passes, scrub_position,
-               fix_dropped};
+               fix_dropped, trim_delay, trim_delay_busy};
 
 endmodule
