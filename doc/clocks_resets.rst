@@ -67,7 +67,9 @@ Its ``LOCK`` output drives the resets below and the lock bits of ``STATUS``.
   its fine phase 7 eighths, against 5 and 0 for CLKOP, so it lags ``clk_core`` by
   23 eighths of a VCO period, which is 5.32 ns or 172.5 degrees. The lag comes
   from the ``swb_top`` parameter ``SRAM_CLK_PHASE`` (23), and the SRAM timing
-  note derives it together with the DQ input delay.
+  note derives it together with the DQ input delay. This static phase is the
+  default of the phase trim and the point from which PLL 1 is stepped
+  (``DPHASE_SOURCE`` enabled, see SRAM trims below).
 - PLL 2 runs its phase detector at the full 25 MHz and multiplies by 4 to
   100 MHz. The VCO runs at 600 MHz.
 - The charge pump and loop filter attributes are those of the simulation
@@ -284,6 +286,92 @@ register. The two pins are on opposite sides, so their skew is the difference
 of the global network's insertion to the two sides plus the board traces. The
 SRAM timing note takes the SRAM clock at each SRAM's own pin.
 
+SRAM trims
+~~~~~~~~~~
+
+The host sets the lag of ``clk_sram_out`` and the DQ input delay through
+``TRIM_PHASE`` and ``TRIM_DELAY``. Both are moved one step at a time by small
+sequencers on ``clk_core``, and each keeps a count of the setting in force,
+which is what the registers read back.
+
+- Phase. ``u_clkrst`` drives PLL 1's PHASESEL with 00 (CLKOS), PHASEDIR,
+  PHASESTEP, and PHASELOADREG tied low. A step is PHASEDIR set first, then
+  PHASESTEP high for 3 cycles (33 ns, ``STEP_CYCLES`` - 1) and low for 6
+  (67 ns), so PHASEDIR is steady 44 ns before the fall. The step takes effect at the falling
+  edge, PHASEDIR low lags CLKOS by an eighth of a VCO period and high leads
+  it. A full sweep of 47 steps takes about 4.7 µs.
+- Delay. ``u_sram.u_io`` drives one LOADN, MOVE and DIRECTION to all 72
+  DELAYFs. A move is DIRECTION set first, then MOVE high for 3 cycles and low
+  for 6 (``MOVE_CYCLES`` 4). DIRECTION low adds a tap and high removes one. DIRECTION is
+  held steady across the whole MOVE pulse, since the sources read for this
+  note disagree on which MOVE edge samples it. A sweep of 127 taps takes
+  about 12.7 µs.
+
+The phase offset from the default (a signed count, ``phase_offset``) has no
+reset at all. Its power-up value comes from configuration and is 0, which is
+where the static CLKOS phase puts the PLL. The device reset only sets the
+target back to the default, and the stepper then steps PLL 1 back by the
+offset. The stepper itself has no reset either, because PHASESTEP forced low
+in the middle of a pulse would make a step that the count misses. The delay
+count is reloaded with LOADN, which is held low by the device reset, so the
+DELAYFs and the count return to 127 taps together. Core resets touch neither
+trim.
+
+The trims change the SRAM clock and the read sample while nothing uses the
+bus, because the host refuses a trim unless the links are held, the
+scrubber is stopped and the test engine is idle. A phase step can shorten or
+lengthen one period of ``clk_sram_out`` by 231 ps. The SRAM is deselected
+then, so the odd period reaches no access.
+
+Port semantics and toolchain support
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The technical notes (ECP5 and ECP5-5G sysCLOCK PLL/DLL Design and Usage
+Guide, section Dynamic Phase Adjustment, and ECP5 and ECP5-5G High-Speed I/O
+Interface, section Input/Output DELAY) were not available to us. The port
+semantics above come from these public sources instead:
+
+- The Verilog template that Project Trellis' ``ecppll --dynamic`` writes
+  (version 1.4 as installed). Its port comments give PHASESEL as the output
+  index minus one (00 CLKOS, 01 CLKOS2, 10 CLKOS3, 11 CLKOP), PHASEDIR 0 as
+  delayed (lagging) and 1 as advanced, PHASESTEP high for at least 5 ns and
+  applied at its falling edge, and PHASELOADREG high for at least 10 ns and
+  applied at its falling edge. The template keeps the static
+  ``CLKOS_CPHASE`` and ``CLKOS_FPHASE`` with ``DPHASE_SOURCE`` enabled, which
+  we take to mean that they stay the start point. Stepping CLKOP, which is
+  the feedback output, would unlock the PLL, so it is never selected.
+- The DELAYF simulation model of the vendor library as found in a public
+  repository. LOADN low loads ``DEL_VALUE``, the count moves at the falling
+  edge of MOVE, up with DIRECTION low and down with it high, and stops at 0
+  and 127, where CFLAG is set.
+
+We used PHASELOADREG nowhere. What it loads is not stated in the template,
+and the steps do not need it. If the silicon takes steps only after a
+PHASELOADREG pulse, the phase trim will read back moves that the PLL never
+made, and no simulation here can show it.
+
+In the toolchain we read the following:
+
+- Trellis database, tiles ``PLL1_UL`` and ``PLL0_UL`` (the upper-left PLL of
+  the LFE5U-85F sits in tiles ``MIB_R5C0`` and ``MIB_R4C0``). ``PLL1_UL``
+  holds the enum ``DPHASE_SOURCE`` (bit F2B8 for ENABLED). ``PLL0_UL``
+  connects ``JPHASESEL0_PLL``, ``JPHASESEL1_PLL``, ``JPHASEDIR_PLL``,
+  ``JPHASESTEP_PLL`` and ``JPHASELOADREG_PLL`` to CIB inputs by fixed
+  connections, so they are routed as fabric signals.
+- nextpnr-ecp5 ``ecp5/bitstream.cc``, function ``write_bitstream``, the
+  ``EHXPLLL`` branch. It writes ``DPHASE_SOURCE`` from the cell parameter
+  with ``DISABLED`` as default. The IOLOGIC branch of the same file sets
+  ``LOADNMUX`` to ``LOADN`` when LOADN is connected, and the PIC tiles
+  (``PICL0``, ``PICB0`` and others) hold ``IOLOGICA.DELAY.DEL_VALUE`` and
+  ``LOADNMUX`` and connect ``JLOADN``, ``JMOVE`` and ``JDIRECTION`` of each
+  IOLOGIC to CIB inputs.
+- ``make sram-io`` checks in the routed fixture that every DQ DELAYF is packed
+  into the I/O logic with its input register, ``DELAY.DEL_VALUE`` is 127,
+  and LOADN, MOVE and DIRECTION each arrive on one routed net.
+
+The silicon behaviour of the steps, the DELAYF tap size (taken as 25 ps in
+simulation) and the PLL's behaviour during a step were not checked.
+
 Domains
 ~~~~~~~
 
@@ -299,7 +387,8 @@ Domains
        of ``u_link`` (receive FIFO read, transmit FIFO write, synchronizers),
        the slot settings and the slot interface stages, in variant B
        ``u_dl.u_dma`` and the write side of ``u_dl.u_fifo``, the core reset copies,
-       and in ``u_clkrst`` the device and core chains and the soft reset
+       and in ``u_clkrst`` the device and core chains, the soft reset and the
+       phase stepper, and the DQ delay trim in ``u_sram.u_io``
    * - ``clk_sram_out``
      - the two ODDRX1F of ``u_sram.u_io.g_clk``, nothing else
    * - ``clk_link``
@@ -459,6 +548,22 @@ repository. The link counts are the parameters of ``swb_link``.
      - about 320 ``clk_link`` cycles (3.2 µs)
    * - receiver reset released after leaving ErrorReset
      - 2 ``clk_rx[i]`` edges, once the remote drives D or S
+
+The trim counts follow from ``STEP_CYCLES`` and ``MOVE_CYCLES`` (4 each) in
+the RTL, and ``make host-test`` times them in the PLL and DELAYF models:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Count
+   * - one phase step or one delay tap
+     - 9 ``clk_core`` cycles (100 ns)
+   * - ``rst_dev`` to PLL 1 back at the default phase
+     - at most 24 steps, 216 cycles (2.4 µs). The steps run while the reset
+       is held
+   * - ``rst_dev`` to the DELAYFs at 127 taps
+     - 1 ``clk_core`` edge (LOADN low)
 
 The read abort of a slot takes about 20 ``clk_core`` cycles, and the power-up
 initialisation that follows the device reset is derived in the Power-up

@@ -6,9 +6,11 @@ bus and are clocked from ``clk_sram_out``, a phase-shifted copy of
 ``clk_core`` from PLL 1. Every SRAM pin that carries a signal is driven or
 sampled by a flip-flop in its own I/O cell, clocked by ``clk_core``. The two
 forwarded clocks come from ODDRX1F cells on ``clk_sram_out`` with D0 = 1 and
-D1 = 0. Each DQ input passes a fixed DELAYG of ``SRAM_DQ_DELAY`` taps before
-its input register. This note derives the phase of ``clk_sram_out``, the input
-delay and the read latency from the figures below.
+D1 = 0. Each DQ input passes a DELAYF before its input register, set to
+``SRAM_DQ_DELAY`` taps after every device reset and movable by the host
+through ``TRIM_DELAY``. This note derives the phase of ``clk_sram_out``, the
+input delay and the read latency from the figures below, for the default
+trims.
 
 Pin registers
 -------------
@@ -34,7 +36,7 @@ Pin registers
      - none, high from configuration
    * - ``sram_dq``
      - 72
-     - output, tristate and input, with a DELAYG in front of the input
+     - output, tristate and input, with a DELAYF in front of the input
        register
      - none, tristate from configuration
    * - ``sram_clk``
@@ -53,9 +55,12 @@ write whole words.
 The registers are inferred flip-flops with the ``syn_useioff`` attribute.
 nextpnr-ecp5 packs them into the I/O logic as OUTREG, TSREG and INREG, which we
 checked on the routed design (``make sram-io``, all 105 registered pins in
-their I/O cells). The DELAYG is packed into the same I/O logic (mode
-IREG_OREG, ``DELAY.DEL_VALUE`` set, ``DELAY.OUTDEL`` disabled), and
-``make sram-io`` checks that as well. Each of these flip-flops also carries ``keep``. Without it,
+their I/O cells). The DELAYF is packed into the same I/O logic (mode
+IREG_OREG, ``DELAY.DEL_VALUE`` set, ``DELAY.OUTDEL`` disabled), with its
+LOADN, MOVE and DIRECTION routed from the fabric, and ``make sram-io`` checks
+that as well. One LOADN, MOVE and DIRECTION drive all 72 delays, so every DQ
+input has the same tap count. The tap sequencer and its reset behaviour are
+described in the SRAM trims section of the clock and reset plan. Each of these flip-flops also carries ``keep``. Without it,
 synthesis merges the 72 equal tristate flip-flops into one, and it can merge an
 output register with any equal register elsewhere in the design. A merged
 flip-flop has more than one load and nextpnr stops with an error.
@@ -177,7 +182,7 @@ timing report.
      - 0.28
      - assumed, see below
    * - ``tTAP``
-     - delay of one DELAYG tap in front of a DQ input register
+     - delay of one DELAYF tap in front of a DQ input register
      - 0.015 to 0.035
      - assumed, 25 ps nominal with ±40% over process, voltage and temperature
    * - 
@@ -198,7 +203,7 @@ output of the FPGA sees the same ``tCO`` to within ``sk``. Terms that compare
 two FPGA outputs therefore use ``sk`` alone, and only the round trip of a read
 uses the full range.
 
-``tTAP`` is the delay of one DELAYG tap with ``DEL_MODE`` USER_DEFINED. We
+``tTAP`` is the delay of one DELAYF tap with ``DEL_MODE`` USER_DEFINED. We
 take 25 ps nominal and ±40% over process, voltage and temperature. It must be
 replaced from the ECP5 and ECP5-5G High-Speed I/O Interface technical note
 (input delay) and the family data sheet. The delay ``D`` of one input is
@@ -342,7 +347,8 @@ taps, where the read hold keeps 0.98 ns and the hand-over 1.05 ns. 127 is the
 largest ``DEL_VALUE``, so a tap shorter than 15 ps cannot be made up with more
 taps. At 120 taps the read hold would keep 0.87 ns. We kept the largest
 smallest margin and accept that the tap count must be chosen again when the
-real tap figure is known.
+real tap figure is known. On a board the host can do so through
+``TRIM_DELAY`` and ``TRIM_PHASE`` without a rebuild.
 
 φ = 23 fine steps is 5.32 ns or 172.5 degrees at 90 MHz. With the PLL 1 VCO
 at 540 MHz and divider 6, one coarse phase step is 60 degrees and one fine
@@ -456,9 +462,11 @@ delay, the SRAM data hold, the return flight and the input delay add up to at
 least T − φ = 5.79 ns. A model with zero delays returns the next bus cycle's
 word.
 
-The input delay is in the RTL. ``swb_sram_io`` instantiates the DELAYG in
-simulation too, and ``rtl/sim/DELAYG.v`` delays its input by ``DEL_VALUE``
-taps of 25 ps, or of the value given with ``+delayg_tap_ps``. The unit
+The input delay is in the RTL. ``swb_sram_io`` instantiates the DELAYF in
+simulation too, and ``rtl/sim/DELAYF.v`` delays its input by its tap count
+(``DEL_VALUE`` after LOADN, then moved by MOVE) times 25 ps, or times the
+value given with ``+dq_tap_ps``. The older ``+delayg_tap_ps`` is still read
+when ``+dq_tap_ps`` is absent. The unit
 testbench sets the tap delay itself (``TAP_PS``) and can override the tap
 count (``TAPS``) and the phase (``PHASE_STEPS``). It delays every FPGA
 output, the forwarded clocks included, by ``tCO`` + ``fl`` (4.6 ns nominal)
@@ -474,7 +482,7 @@ The top-level SRAM pair (``tb/top/swb_tb_sram.sv``) and the bus load bench,
 which uses the same pair, see the FPGA outputs without delay and return the
 SRAM outputs after ``tCO`` + 2 ``fl`` (5.2 ns). The top level takes φ from
 ``SRAM_CLK_PHASE`` through the PLL model, and the bus bench sets the same 23
-steps. Both run the DELAYG model at 25 ps, so a word reaches the input
+steps. Both run the DELAYF model at 25 ps, so a word reaches the input
 registers 8.38 ns after it leaves the SRAM pins. The netlist runs compile the
 same models with the gates. The jitter is in no simulation model.
 

@@ -8,10 +8,10 @@ check_iologic = importlib.util.module_from_spec(SPEC)
 SPEC.loader.exec_module(check_iologic)
 
 
-def routed(tmp_path, taps, dq_delay=None, loose_delay=False):
+def routed(tmp_path, taps, dq_delay=None, loose_delay=False, controls=None):
     """A routed design in nextpnr's JSON form with every SRAM pin in its I/O cell."""
     cells, netnames = {}, {}
-    bit = 10
+    bit = 1000
     for group, count in check_iologic.EXPECTED_PINS.items():
         for index in range(count):
             io_name = f"io_{group}_{index}"
@@ -20,11 +20,16 @@ def routed(tmp_path, taps, dq_delay=None, loose_delay=False):
             if group == "sram_dq":
                 value = taps if dq_delay is None else dq_delay
                 parameters.update({"DELAY.DEL_VALUE": format(value, "032b"), "DELAY.OUTDEL": "DISABLED"})
-            cells[io_name + "$IOL"] = {"type": "IOLOGIC", "connections": {}, "parameters": parameters}
+            connections = {}
+            if group == "sram_dq":
+                connections = {"LOADN": [1], "MOVE": [2], "DIRECTION": [3]}
+                if controls is not None:
+                    connections.update(controls(index))
+            cells[io_name + "$IOL"] = {"type": "IOLOGIC", "connections": connections, "parameters": parameters}
             netnames[f"{group}[{index}]" if count > 1 else group] = {"bits": [bit]}
             bit += 1
     if loose_delay:
-        cells["stray"] = {"type": "DELAYG", "connections": {}, "parameters": {}}
+        cells["stray"] = {"type": "DELAYF", "connections": {}, "parameters": {}}
     path = tmp_path / "routed.json"
     path.write_text(json.dumps({"modules": {"sram_pins": {"cells": cells, "netnames": netnames}}}))
     return path
@@ -46,4 +51,16 @@ def test_wrong_delay_fails(tmp_path, capsys):
 
 def test_delay_outside_io_logic_fails(tmp_path, capsys):
     assert check_iologic.main(routed(tmp_path, 127, loose_delay=True), 127) == 1
-    assert "1 DELAYG cells outside the I/O logic" in capsys.readouterr().out
+    assert "1 DELAYF or DELAYG cells outside the I/O logic" in capsys.readouterr().out
+
+
+def test_open_delay_control_fails(tmp_path, capsys):
+    design = routed(tmp_path, 127, controls=lambda index: {"MOVE": []} if index == 7 else {})
+    assert check_iologic.main(design, 127) == 1
+    assert "sram_dq[7]: DELAYF MOVE is []" in capsys.readouterr().out
+
+
+def test_split_delay_control_fails(tmp_path, capsys):
+    design = routed(tmp_path, 127, controls=lambda index: {"LOADN": [4]} if index >= 36 else {})
+    assert check_iologic.main(design, 127) == 1
+    assert "DELAYF LOADN: 2 different nets" in capsys.readouterr().out

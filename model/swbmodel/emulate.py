@@ -540,7 +540,8 @@ class Emulator:
         fixed = {
             reg.ID: reg.ID_VARIANT_A,
             reg.CONTROL: int(self.scrub_disable) << 1,
-            reg.STATUS: reg.STATUS_INITIALISED | reg.STATUS_PLL1_LOCKED | reg.STATUS_PLL2_LOCKED,
+            reg.STATUS: reg.STATUS_INITIALISED | reg.STATUS_PLL1_LOCKED | reg.STATUS_PLL2_LOCKED
+            | reg.STATUS_MEMORY_VALID,
             reg.IRQ_STATUS: self.irq_status,
             reg.IRQ_ENABLE: self.irq_enable,
             reg.EDAC_CORRECTED: self.corrected,

@@ -190,7 +190,7 @@ def identity_checks(variant="A"):
     return [
         files.SpiRead(reg.ID, reg.ID_VARIANT_B if variant == "B" else reg.ID_VARIANT_A),
         files.SpiRead(reg.STATUS, reg.STATUS_INITIALISED | reg.STATUS_PLL1_LOCKED
-                      | reg.STATUS_PLL2_LOCKED),
+                      | reg.STATUS_PLL2_LOCKED | reg.STATUS_MEMORY_VALID),
     ]
 
 
