@@ -278,7 +278,7 @@ module swb_clkrst #(
     else if (trim_phase_write)
       phase_target <= trim_phase_value;
 
-  // PHASEDIR is set a whole step period before PHASESTEP falls, since the PLL
+  // PHASEDIR is set STEP_CYCLES cycles before PHASESTEP falls, since the PLL
   // takes the step and its direction at the falling edge.
   always @(posedge clk_core)
     case (step_state)
