@@ -153,15 +153,15 @@ at commit 9d1c025 and the same yosys and nextpnr commands on the host files of
 | 6b100fc | 1 | 2724 + 548 | 21 | 2347 | 4336 | 145.4 | 95.2 |
 | 9d1c025 | 1 | 3037 + 558 | 23 | 2487 | 4685 | 135.6 | 123.9 |
 
-```
+``
 PASS clk: 135.6 MHz against 120.0 MHz
 PASS spi_sck: 123.9 MHz against 27.0 MHz
 85 crossing endpoints, 0 failures
-```
+``
 
-The 140 new flip-flops are mostly ``TEST_FIRST``, ``TEST_LAST``,
-``TEST_SEED`` and the held address and data of a refused write. The two more
+The 140 new flip-flops are mostly `TEST_FIRST`, `TEST_LAST`,
+`TEST_SEED` and the held address and data of a refused write. The two more
 DPR16X4 are the wider log. Seeds 2 and 3 were not run, so the fall of 10 MHz
-in ``clk`` is within the spread that earlier seeds showed. Hold was not
-examined, and the trims' own logic sits in ``swb_clkrst`` and
-``swb_sram_io``, which this run does not place.
+in `clk` is within the spread that earlier seeds showed. Hold was not
+examined, and the trims' own logic sits in `swb_clkrst` and
+`swb_sram_io`, which this run does not place.
