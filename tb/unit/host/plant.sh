@@ -110,7 +110,7 @@ plant refused_syndrome swb_host.v "evt_refused ? 8'd0 : evt_syndrome" "evt_syndr
 plant refused_irq swb_host.v "irq_refused  = remap_refused || evt_refused;" "irq_refused  = remap_refused;"
 
 # A refusal and a dropped packet are logged in the same cycle, so the drop is lost.
-plant refusal_drop swb_host.v "!evt_logged && !refusal_pending && drop_pending" "!evt_logged && drop_pending"
+plant refusal_drop swb_host.v "!host_refused_pending && !refusal_pending &&" "!host_refused_pending &&"
 
 # A refusal that finds the queue full is written over the oldest one.
 plant refusal_overwrite swb_host.v "remap_refused && (!refusal_full || refusal_push)" "remap_refused"
