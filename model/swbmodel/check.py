@@ -534,7 +534,7 @@ def check_log(popped, last_count, events, commands, checks, optional_drops=None,
     overflow = last_count is not None and last_count & reg.LOG_OVERFLOW
     cursor = 0
     for entry, detail in popped:
-        kind = entry >> 28 & 7
+        kind = entry >> 28 & 0xF
         if kind == KIND_REMAP_REFUSED:
             if overflow:
                 while refusal_cursor < len(refusals) and refusals[refusal_cursor] != (entry, detail):

@@ -505,7 +505,7 @@ class RemapBridge:
         raise KeyError(f"register {address:04x} is not modelled here")
 
     def log_kinds(self):
-        return [entry >> 28 & 7 for entry, _ in self.image.log]
+        return [entry >> 28 & 0xF for entry, _ in self.image.log]
 
     # PORTS, MAILBOX AND DOWNLINKS
 

@@ -1200,7 +1200,7 @@ module tb_host;
         reg_read(LOG_DETAIL, detail);
         check(entry === {1'b0, 3'd5, 8'h00, 20'h03000 + 20'(k)} &&
               detail === {16'd0, 8'd0, 3'd0, 5'd8 + 5'(k)}, "queued refusal logged in order");
-        logged = logged + (entry[30:28] == 3'd5);
+        logged = logged + (entry[31:28] == 4'd5);
         reg_write(LOG_POP, 32'd0);
       end
       reg_read(REMAP_LOG_LOST, value);
