@@ -11,7 +11,7 @@ ROOT = Path(__file__).resolve().parent.parent
 OSCILLATOR_MHZ = 25.0
 BAR_NS = 0.5
 FINE_STEPS = 8            # PLL phase steps per VCO period
-TAP_LIMIT = 127           # largest DELAYG DEL_VALUE
+TAP_LIMIT = 127           # largest DELAYF DEL_VALUE
 
 BEGIN = ".. Margin table written by scripts/sram_margins.py from the figures above and the RTL."
 END = ".. End of the written margin table."
