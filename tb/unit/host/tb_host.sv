@@ -1722,9 +1722,12 @@ module tb_host;
       expect_phase(40, "core reset keeps the phase");
       expect_dq_taps(60, "core reset keeps the delay");
 
+      // LOADN reloads the delays within the reset, without a single move
       rst_n = 1'b0;
       #1000000 rst_n = 1'b1;
       wait (!rst_dev);
+      check(trim_delay === 7'd127 && u_io.g_dq[0].u_delay.taps == 127 && u_io.g_dq[71].u_delay.taps == 127,
+            "delays at 127 taps when the device reset ends");
       @(posedge clk_core);
       #1000 check(trim_phase_busy === 1'b1, "phase steps back after the device reset");
       wait_core_ready;
