@@ -657,16 +657,15 @@ module swb_host #(
           mb_data[31:0] <= access_data;
         if (write_mb_data_hi)
           mb_data[63:32] <= access_data;
-        if (write_mb_control && !mb_refused_busy) begin
+        if (write_mb_control && !mb_refused_busy)
           mb_mask <= access_data[7:0];
-          if (mb_start) begin
-            mb_valid     <= !mb_reserve;
-            mb_write     <= access_data[8];
-            mb_busy      <= !mb_reserve;
-            mb_done_flag <= mb_reserve;
-            mb_err_flag  <= 1'b0;
-            mb_refused   <= mb_reserve;
-          end
+        if (mb_start) begin
+          mb_valid     <= !mb_reserve;
+          mb_write     <= access_data[8];
+          mb_busy      <= !mb_reserve;
+          mb_done_flag <= mb_reserve;
+          mb_err_flag  <= 1'b0;
+          mb_refused   <= mb_reserve;
         end
         if (mb_refused_busy) begin
           mb_done_flag <= 1'b1;

@@ -171,6 +171,9 @@ plant control_refused_effect swb_host.v "wire control_taken = write_control && !
 # A mailbox start goes ahead while the test engine is busy.
 plant mailbox_engine_busy swb_host.v "wire mb_start   = mb_request && !test_busy;" "wire mb_start   = mb_request;"
 
+# A mailbox start refused for the engine still takes its mask.
+plant mailbox_refused_mask swb_host.v "if (write_mb_control && !mb_refused_busy)" "if (write_mb_control)"
+
 # Kind 8 entries lose the written data.
 plant refusal_detail swb_host.v "log_entry = {host_refused_data, KIND_HOST_REFUSED" "log_entry = {32'd0, KIND_HOST_REFUSED"
 
