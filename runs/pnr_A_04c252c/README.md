@@ -46,8 +46,9 @@ Router1 took 1654 s.
   PHASESTEP on net `u_clkrst.phase_step` and PHASEDIR on
   `u_clkrst.phase_lead`. PHASESEL and PHASELOADREG are on the packer's ground
   net. The bitstream config has `enum: DPHASE_SOURCE ENABLED` in the tile
-  group `MIB_R4C0:PLL0_UL MIB_R5C0:PLL1_UL`, and arcs into JB4, JC4 and JD4
-  of `CIB_R4C1`, the CIB inputs that feed the PLL's phase pins.
+  group `MIB_R4C0:PLL0_UL MIB_R5C0:PLL1_UL`, and routed arcs into JC4 and
+  JD4 of `CIB_R4C1`, the CIB inputs that the database connects to
+  PHASESTEP and PHASEDIR.
 - `tb/unit/sram/check_iologic.py` on this routed design passes: 105 SRAM
   pins in their I/O cells, every DQ DELAYF in the I/O logic with
   `DEL_VALUE` 127, and LOADN, MOVE and DIRECTION each on one net. The config
