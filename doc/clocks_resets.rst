@@ -368,6 +368,13 @@ In the toolchain we read the following:
 - ``make sram-io`` checks in the routed fixture that every DQ DELAYF is packed
   into the I/O logic with its input register, ``DELAY.DEL_VALUE`` is 127,
   and LOADN, MOVE and DIRECTION each arrive on one routed net.
+  ``make sram-io-bad`` shows the check failing on three planted faults.
+- The full variant A design of commit 04c252c, placed and routed on seed 1
+  (``runs/pnr_A_04c252c``), has ``DPHASE_SOURCE`` ENABLED in the config of
+  the upper-left PLL tiles, PHASESTEP and PHASEDIR on the stepper's nets,
+  and ``LOADNMUX`` LOADN with ``DEL_VALUE`` 127 in all 72 DQ I/O logic cells.
+  nextpnr does not time these controls, and their longest routes are 2.4 ns
+  to the PLL and 5.3 ns to the DELAYFs.
 
 The silicon behaviour of the steps, the DELAYF tap size (taken as 25 ps in
 simulation) and the PLL's behaviour during a step were not checked.

@@ -551,6 +551,13 @@ stated.
   fabric paths to and from the I/O cells reach 153.47 MHz against 120 MHz.
   The check is seen to fail on a wrong tap count and on a loose DELAYG in
   ``tests/test_sram_iologic.py``.
+- At commit 0e9ef6c, with the DELAYF in place of the DELAYG, ``make sram-io``
+  passes with 105 pins, every DQ DELAYF in its I/O logic at ``DEL_VALUE``
+  127 and LOADN, MOVE and DIRECTION each on one net. The fabric paths reach
+  143.00 MHz against 120 MHz. ``make sram-io-bad`` is caught on an open MOVE,
+  on a second LOADN net and on ``DEL_VALUE`` 126. The other checks of this
+  list were not repeated with the DELAYF, apart from the top-level smoke run
+  in Verilator and Icarus (18,312 checks each, both passing).
 - The 16 top-level scenarios of ``make top-ci`` (variant A, Verilator, every
   run with ``+sram_turnaround_check``) pass on seed 1 at the new phase and
   delay, with no turnaround warning and no contention. The closest hand-overs
