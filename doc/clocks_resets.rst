@@ -297,14 +297,14 @@ which is what the registers read back.
 - Phase. ``u_clkrst`` drives PLL 1's PHASESEL with 00 (CLKOS), PHASEDIR,
   PHASESTEP, and PHASELOADREG tied low. A step is PHASEDIR set first, then
   PHASESTEP high for 3 cycles (33 ns, ``STEP_CYCLES`` - 1) and low for 6
-  (67 ns), so PHASEDIR is steady 44 ns before the fall. The step takes effect at the falling
-  edge, PHASEDIR low lags CLKOS by an eighth of a VCO period and high leads
-  it. A full sweep of 47 steps takes about 4.7 µs.
+  (67 ns), so PHASEDIR is steady 44 ns before the fall. The step takes
+  effect at the falling edge. PHASEDIR low lags CLKOS by an eighth of a VCO
+  period and high leads it. A full sweep of 47 steps takes about 4.7 µs.
 - Delay. ``u_sram.u_io`` drives one LOADN, MOVE and DIRECTION to all 72
   DELAYFs. A move is DIRECTION set first, then MOVE high for 3 cycles and low
-  for 6 (``MOVE_CYCLES`` 4). DIRECTION low adds a tap and high removes one. DIRECTION is
-  held steady across the whole MOVE pulse, since the sources read for this
-  note disagree on which MOVE edge samples it. A sweep of 127 taps takes
+  for 6 (``MOVE_CYCLES`` 4). DIRECTION low adds a tap and high removes one.
+  DIRECTION is held steady across the whole MOVE pulse, since the sources
+  read for this note disagree on which MOVE edge samples it. A sweep of 127 taps takes
   about 12.7 µs.
 
 The phase offset from the default (a signed count, ``phase_offset``) has no
@@ -360,11 +360,12 @@ In the toolchain we read the following:
   connections, so they are routed as fabric signals.
 - nextpnr-ecp5 ``ecp5/bitstream.cc``, function ``write_bitstream``, the
   ``EHXPLLL`` branch. It writes ``DPHASE_SOURCE`` from the cell parameter
-  with ``DISABLED`` as default. The IOLOGIC branch of the same file sets
-  ``LOADNMUX`` to ``LOADN`` when LOADN is connected, and the PIC tiles
-  (``PICL0``, ``PICB0`` and others) hold ``IOLOGICA.DELAY.DEL_VALUE`` and
-  ``LOADNMUX`` and connect ``JLOADN``, ``JMOVE`` and ``JDIRECTION`` of each
-  IOLOGIC to CIB inputs.
+  with ``DISABLED`` as default. We did not read its IOLOGIC branch.
+- Trellis database, PIC tiles (``PICL0``, ``PICB0`` and others). They hold
+  ``IOLOGICA.DELAY.DEL_VALUE`` and ``LOADNMUX`` (tied high or LOADN) and
+  connect ``JLOADN``, ``JMOVE`` and ``JDIRECTION`` of each IOLOGIC to CIB
+  inputs. That nextpnr sets ``LOADNMUX`` to LOADN is seen in the routed
+  config below, not in its source.
 - ``make sram-io`` checks in the routed fixture that every DQ DELAYF is packed
   into the I/O logic with its input register, ``DELAY.DEL_VALUE`` is 127,
   and LOADN, MOVE and DIRECTION each arrive on one routed net.
