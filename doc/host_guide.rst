@@ -47,7 +47,7 @@ time-out of about 100 ms and treat a longer wait as a fault of the board.
 Sequence ``power-up``::
 
     P 0002 00000001 00000001   # SRAM initialised
-    R 0002 00000007            # PLL 1 and PLL 2 locked
+    R 0002 0000000f            # PLL 1 and PLL 2 locked, memory valid
     P 0000 ffffff00 53574200   # "SWB", low byte 0x41 (A) or 0x42 (B)
     R 0030 00000000            # links held, policy off
     R 0032 00000000            # no spare in use
