@@ -3,6 +3,8 @@
 # the top side and the upper side rows, links 0 to 3 on the left side and links 4
 # to 7 on the right (flow/pinplan.py).
 
+import re
+
 # REGIONS
 # name: (x0, y0, x1, y1), inclusive tile coordinates. Slot regions overlap their
 # neighbours by a few rows, so the placer can share the boundary.
@@ -149,73 +151,90 @@ for cell_name, bel in dcc_sites.items():
 # 0.04 and 0.09 ns past the end of the bit. Each link's cells are fixed where
 # the run with its largest smallest margin put them, the same in both images.
 # The table below is printed by flow/receive_cells.py from the routed runs of
-# that full run (runs/release_f1c3610902).
+# that full run (runs/release_f1c3610902), which had one sampling flip-flop
+# per edge, so it names the first of each pair.
 RECEIVE_CELLS = {
     0: {"clk_rx_raw_LUT4_Z": "X4/Y39/SLICED.K0",
         "g_sample.g_delay[0].u_invert": "X4/Y40/SLICEC.K0",
         "g_sample.g_delay[1].u_invert": "X5/Y39/SLICED.K0",
         "g_sample.g_delay[2].u_invert": "X5/Y39/SLICEC.K1",
-        "g_sample.sample_fall_TRELLIS_FF_Q": "X9/Y38/SLICEA.FF0",
-        "g_sample.sample_rise_TRELLIS_FF_Q": "X2/Y42/SLICEA.FF0",
-        "g_sample.take_fall_TRELLIS_FF_Q": "X4/Y41/SLICEB.FF1",
-        "g_sample.take_rise_TRELLIS_FF_Q": "X9/Y39/SLICEB.FF0"},  # pnr_A_s2, smallest margin 1.44 ns
+        "g_sample.g_double.sample_fall_TRELLIS_FF_Q": "X9/Y38/SLICEA.FF0",
+        "g_sample.g_double.sample_rise_TRELLIS_FF_Q": "X2/Y42/SLICEA.FF0"},  # pnr_A_s2, smallest margin 1.44 ns
     1: {"clk_rx_raw_LUT4_Z": "X2/Y53/SLICEA.K1",
         "g_sample.g_delay[0].u_invert": "X6/Y53/SLICEC.K0",
         "g_sample.g_delay[1].u_invert": "X7/Y53/SLICEC.K1",
         "g_sample.g_delay[2].u_invert": "X7/Y53/SLICEA.K1",
-        "g_sample.sample_fall_TRELLIS_FF_Q": "X10/Y54/SLICED.FF0",
-        "g_sample.sample_rise_TRELLIS_FF_Q": "X10/Y53/SLICEB.FF1",
-        "g_sample.take_fall_TRELLIS_FF_Q": "X4/Y52/SLICEB.FF1",
-        "g_sample.take_rise_TRELLIS_FF_Q": "X6/Y54/SLICED.FF1"},  # pnr_A_s2, smallest margin 1.48 ns
+        "g_sample.g_double.sample_fall_TRELLIS_FF_Q": "X10/Y54/SLICED.FF0",
+        "g_sample.g_double.sample_rise_TRELLIS_FF_Q": "X10/Y53/SLICEB.FF1"},  # pnr_A_s2, smallest margin 1.48 ns
     2: {"clk_rx_raw_LUT4_Z": "X2/Y84/SLICED.K0",
         "g_sample.g_delay[0].u_invert": "X6/Y75/SLICEA.K1",
         "g_sample.g_delay[1].u_invert": "X7/Y75/SLICEA.K0",
         "g_sample.g_delay[2].u_invert": "X7/Y75/SLICEC.K1",
-        "g_sample.sample_fall_TRELLIS_FF_Q": "X7/Y72/SLICED.FF1",
-        "g_sample.sample_rise_TRELLIS_FF_Q": "X7/Y71/SLICEB.FF0",
-        "g_sample.take_fall_TRELLIS_FF_Q": "X7/Y79/SLICEB.FF0",
-        "g_sample.take_rise_TRELLIS_FF_Q": "X7/Y75/SLICEB.FF0"},  # pnr_A_s2, smallest margin 1.62 ns
+        "g_sample.g_double.sample_fall_TRELLIS_FF_Q": "X7/Y72/SLICED.FF1",
+        "g_sample.g_double.sample_rise_TRELLIS_FF_Q": "X7/Y71/SLICEB.FF0"},  # pnr_A_s2, smallest margin 1.62 ns
     3: {"clk_rx_raw_LUT4_Z": "X2/Y88/SLICEA.K1",
         "g_sample.g_delay[0].u_invert": "X2/Y88/SLICEC.K1",
         "g_sample.g_delay[1].u_invert": "X2/Y88/SLICED.K1",
         "g_sample.g_delay[2].u_invert": "X3/Y93/SLICED.K1",
-        "g_sample.sample_fall_TRELLIS_FF_Q": "X4/Y91/SLICED.FF1",
-        "g_sample.sample_rise_TRELLIS_FF_Q": "X4/Y93/SLICEA.FF0",
-        "g_sample.take_fall_TRELLIS_FF_Q": "X4/Y90/SLICEB.FF1",
-        "g_sample.take_rise_TRELLIS_FF_Q": "X5/Y89/SLICEC.FF0"},  # pnr_A_s4, smallest margin 0.93 ns
+        "g_sample.g_double.sample_fall_TRELLIS_FF_Q": "X4/Y91/SLICED.FF1",
+        "g_sample.g_double.sample_rise_TRELLIS_FF_Q": "X4/Y93/SLICEA.FF0"},  # pnr_A_s4, smallest margin 0.93 ns
     4: {"clk_rx_raw_LUT4_Z": "X123/Y41/SLICEB.K1",
         "g_sample.g_delay[0].u_invert": "X123/Y41/SLICED.K0",
         "g_sample.g_delay[1].u_invert": "X123/Y41/SLICED.K1",
         "g_sample.g_delay[2].u_invert": "X123/Y41/SLICEB.K0",
-        "g_sample.sample_fall_TRELLIS_FF_Q": "X122/Y42/SLICEA.FF0",
-        "g_sample.sample_rise_TRELLIS_FF_Q": "X123/Y40/SLICEB.FF1",
-        "g_sample.take_fall_TRELLIS_FF_Q": "X122/Y41/SLICEB.FF1",
-        "g_sample.take_rise_TRELLIS_FF_Q": "X122/Y43/SLICEC.FF0"},  # pnr_A_s3, smallest margin 1.59 ns
+        "g_sample.g_double.sample_fall_TRELLIS_FF_Q": "X122/Y42/SLICEA.FF0",
+        "g_sample.g_double.sample_rise_TRELLIS_FF_Q": "X123/Y40/SLICEB.FF1"},  # pnr_A_s3, smallest margin 1.59 ns
     5: {"clk_rx_raw_LUT4_Z": "X123/Y51/SLICEC.K0",
         "g_sample.g_delay[0].u_invert": "X119/Y49/SLICEA.K1",
         "g_sample.g_delay[1].u_invert": "X116/Y49/SLICED.K1",
         "g_sample.g_delay[2].u_invert": "X115/Y49/SLICEC.K0",
-        "g_sample.sample_fall_TRELLIS_FF_Q": "X114/Y49/SLICEC.FF0",
-        "g_sample.sample_rise_TRELLIS_FF_Q": "X115/Y49/SLICEA.FF0",
-        "g_sample.take_fall_TRELLIS_FF_Q": "X122/Y50/SLICEB.FF1",
-        "g_sample.take_rise_TRELLIS_FF_Q": "X124/Y52/SLICEC.FF0"},  # pnr_B_s1, smallest margin 1.50 ns
+        "g_sample.g_double.sample_fall_TRELLIS_FF_Q": "X114/Y49/SLICEC.FF0",
+        "g_sample.g_double.sample_rise_TRELLIS_FF_Q": "X115/Y49/SLICEA.FF0"},  # pnr_B_s1, smallest margin 1.50 ns
     6: {"clk_rx_raw_LUT4_Z": "X124/Y80/SLICED.K1",
         "g_sample.g_delay[0].u_invert": "X121/Y80/SLICEB.K0",
         "g_sample.g_delay[1].u_invert": "X121/Y80/SLICED.K1",
         "g_sample.g_delay[2].u_invert": "X121/Y80/SLICEB.K1",
-        "g_sample.sample_fall_TRELLIS_FF_Q": "X119/Y71/SLICEB.FF1",
-        "g_sample.sample_rise_TRELLIS_FF_Q": "X121/Y71/SLICEB.FF0",
-        "g_sample.take_fall_TRELLIS_FF_Q": "X121/Y73/SLICEA.FF1",
-        "g_sample.take_rise_TRELLIS_FF_Q": "X120/Y71/SLICEA.FF0"},  # pnr_A_s1, smallest margin 1.34 ns
+        "g_sample.g_double.sample_fall_TRELLIS_FF_Q": "X119/Y71/SLICEB.FF1",
+        "g_sample.g_double.sample_rise_TRELLIS_FF_Q": "X121/Y71/SLICEB.FF0"},  # pnr_A_s1, smallest margin 1.34 ns
     7: {"clk_rx_raw_LUT4_Z": "X124/Y92/SLICED.K1",
         "g_sample.g_delay[0].u_invert": "X124/Y91/SLICED.K1",
         "g_sample.g_delay[1].u_invert": "X124/Y91/SLICED.K0",
         "g_sample.g_delay[2].u_invert": "X119/Y92/SLICEC.K0",
-        "g_sample.sample_fall_TRELLIS_FF_Q": "X111/Y89/SLICED.FF1",
-        "g_sample.sample_rise_TRELLIS_FF_Q": "X121/Y93/SLICEC.FF1",
-        "g_sample.take_fall_TRELLIS_FF_Q": "X121/Y91/SLICEB.FF0",
-        "g_sample.take_rise_TRELLIS_FF_Q": "X120/Y90/SLICEC.FF1"},  # pnr_A_s2, smallest margin 1.13 ns
+        "g_sample.g_double.sample_fall_TRELLIS_FF_Q": "X111/Y89/SLICED.FF1",
+        "g_sample.g_double.sample_rise_TRELLIS_FF_Q": "X121/Y93/SLICEC.FF1"},  # pnr_A_s2, smallest margin 1.13 ns
 }
+
+# The second flip-flop of each sampling pair has the other enable, so it
+# cannot share the slice of the first. Unless the table names it, it takes the
+# nearest free slice of the first one's tile or of the tiles beside it. The
+# take flip-flops and the slot pointers are left to the placer, since their
+# paths span one or two bits.
+SECOND_SAMPLES = {"g_sample.g_double.sample_fall_TRELLIS_FF_Q": "g_sample.g_double.sample_fall_TRELLIS_FF_Q_1",
+                  "g_sample.g_double.sample_rise_TRELLIS_FF_Q": "g_sample.g_double.sample_rise_TRELLIS_FF_Q_1"}
+
+
+def bind_beside(cell_name, first_bel):
+    x, y, slice_name = re.match(r"X(\d+)/Y(\d+)/SLICE([A-D])\.FF[01]", first_bel).groups()
+    tiles = sorted(((x0, y0) for x0 in range(int(x) - 1, int(x) + 2) for y0 in range(int(y) - 1, int(y) + 2)),
+                   key=lambda tile: abs(tile[0] - int(x)) + abs(tile[1] - int(y)))
+    for x0, y0 in tiles:
+        for letter in "ABCD":
+            if (x0, y0, letter) == (int(x), int(y), slice_name):
+                continue
+            for ff in ("FF0", "FF1"):
+                bel = "X%d/Y%d/SLICE%s.%s" % (x0, y0, letter, ff)
+                try:
+                    free = ctx.checkBelAvail(bel)
+                except (IndexError, KeyError, RuntimeError, ValueError):
+                    free = False
+                if not free:
+                    continue
+                ctx.bindBel(bel, ctx.cells[cell_name], STRENGTH_USER)
+                if ctx.isBelLocationValid(bel, False):
+                    return bel
+                ctx.unbindBel(bel)
+    raise RuntimeError("preplace: no free slice beside %s for %s" % (first_bel, cell_name))
+
 
 for slot, bels in RECEIVE_CELLS.items():
     prefix = "g_slot[%d].g_link.u_link_io." % slot
@@ -228,6 +247,12 @@ for slot, bels in RECEIVE_CELLS.items():
         if not ctx.checkBelAvail(bel):
             raise RuntimeError("preplace: %s for %s is taken" % (bel, cell_name))
         ctx.bindBel(bel, ctx.cells[cell_name], STRENGTH_USER)
+    for first, second in SECOND_SAMPLES.items():
+        if first in bels and second not in bels:
+            cell_name = prefix + second
+            if cell_name not in ctx.cells:
+                raise RuntimeError("preplace: no receive cell %s" % cell_name)
+            print("preplace: %s at %s" % (cell_name, bind_beside(cell_name, bels[first])))
     print("preplace: receive cells of link %d fixed" % slot)
 
 # BLOCK RAM SITES

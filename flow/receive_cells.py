@@ -3,7 +3,7 @@
 
 For every link it takes the run whose receive window (window.out of
 check_rx_window.py) has the largest smallest margin, and prints the BELs of
-that link's XOR, delay LUTs, sampling flip-flops and hand-over flip-flops.
+that link's XOR, delay LUTs and sampling flip-flops.
 usage: receive_cells.py RUN_FOLDER...
 """
 import json
@@ -12,9 +12,9 @@ import re
 import sys
 
 CELLS = ["clk_rx_raw_LUT4_Z", "g_sample.g_delay[0].u_invert", "g_sample.g_delay[1].u_invert",
-         "g_sample.g_delay[2].u_invert", "g_sample.sample_fall_TRELLIS_FF_Q",
-         "g_sample.sample_rise_TRELLIS_FF_Q", "g_sample.take_fall_TRELLIS_FF_Q",
-         "g_sample.take_rise_TRELLIS_FF_Q"]
+         "g_sample.g_delay[2].u_invert", "g_sample.g_double.sample_fall_TRELLIS_FF_Q",
+         "g_sample.g_double.sample_fall_TRELLIS_FF_Q_1", "g_sample.g_double.sample_rise_TRELLIS_FF_Q",
+         "g_sample.g_double.sample_rise_TRELLIS_FF_Q_1"]
 LINE = re.compile(r"link (\d) +window setup +([-\d.]+) hold +([-\d.]+), "
                   r"hand-over setup +([-\d.]+) hold +([-\d.]+)")
 

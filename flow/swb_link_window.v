@@ -1,7 +1,8 @@
 // Link 0 alone on its own pins, received characters sent back, for timing the receive window.
 module swb_link_window #(
   parameter RX_GLOBAL = 1,
-  parameter RX_SAMPLE = 1
+  parameter RX_SAMPLE = 1,
+  parameter RX_SLOTS  = 2
 ) (
   input  wire       clk_link,
   input  wire       clk_core,
@@ -19,7 +20,7 @@ module swb_link_window #(
   wire       rx_s;
   wire       clk_rx;
 
-  swb_link_io #(.RX_GLOBAL(RX_GLOBAL), .RX_SAMPLE(RX_SAMPLE)) u_link_io (
+  swb_link_io #(.RX_GLOBAL(RX_GLOBAL), .RX_SAMPLE(RX_SAMPLE), .RX_SLOTS(RX_SLOTS)) u_link_io (
     .clk_link  (clk_link),
     .rst_link  (rst_link),
     .pin_d_in  (link_d_in[0]),
@@ -38,7 +39,7 @@ module swb_link_window #(
   wire       loop_ready;
 
   /* verilator lint_off PINCONNECTEMPTY */
-  swb_link #(.RX_SAMPLE(RX_SAMPLE)) u_link (
+  swb_link #(.RX_SAMPLE(RX_SAMPLE), .RX_SLOTS(RX_SLOTS)) u_link (
     .clk_link     (clk_link),
     .rst_link     (rst_link),
     .clk_rx       (clk_rx),

@@ -7,7 +7,7 @@ LINK_TB    := tb/unit/link/tb_link.sv
 LINK_SRC   ?= rtl
 LINK_TEST_SEEDS ?= 1 2 3
 
-.PHONY: link-lint link-test link-x link-ooc link-window
+.PHONY: link-lint link-test link-test-bug link-depth-stop link-x link-ooc link-window
 
 link-lint:
 	verilator --lint-only -Wall -Irtl --top-module swb_link $(LINK_RTL)
@@ -32,6 +32,18 @@ link-test:
 	  grep -E '^(PASS|FAIL)' $(LINK_BUILD)/tb_link_s$$seed.log || echo "FAIL tb_link seed $$seed: no result"; \
 	  grep -q '^PASS tb_link' $(LINK_BUILD)/tb_link_s$$seed.log || exit 1; \
 	done
+
+# Each planted bug must make link-test fail with the message of its check.
+link-test-bug:
+	tb/unit/link/plant.sh $(LINK_BUILD)/bugs
+
+# Three slots a edge would take a bit four edges after its own, past what the
+# stale-bit flags can mark, so elaboration must stop.
+link-depth-stop:
+	mkdir -p $(LINK_BUILD)
+	if verilator --lint-only -Wall -Irtl -GRX_SLOTS=3 --top-module swb_link $(LINK_RTL) \
+	  > $(LINK_BUILD)/depth_stop.log 2>&1; then echo "FAIL link-depth-stop: RX_SLOTS = 3 elaborated"; false; fi
+	grep -m1 swb_link_rx_delay_above_3_edges $(LINK_BUILD)/depth_stop.log
 
 # Four-state run in Icarus: no unknown control output after reset.
 link-x:
@@ -65,12 +77,13 @@ link-ooc:
 # back. The pins are those of flow/swb.lpf, and the spare clock and reset
 # inputs take the oscillator, SPI clock, reset and chip-select pins.
 # LINK_RX_GLOBAL=0 keeps D xor S on fabric routing instead of the DCCA, and
-# LINK_RX_SAMPLE=0 has the receiver sample the D pin on the DCCA clock.
+# LINK_RX_SAMPLE=0 has the receiver sample the D pin on the DCCA clock, and
+# LINK_RX_SLOTS=1 builds the rotation of release 3.1, one sample per edge.
 # LINK_GLOBAL_NS is the assumed insertion delay of the global network, which
 # nextpnr reports as zero.
 LINK_WINDOW     := $(LINK_BUILD)/window
 LINK_WINDOW_TOP ?= flow/swb_link_window.v
-LINK_GLOBAL_NS  ?= 0:3
+LINK_GLOBAL_NS  ?= 0:6
 
 link-window: flow/swb.lpf
 	mkdir -p $(LINK_WINDOW)
@@ -84,7 +97,8 @@ link-window: flow/swb.lpf
 	test $$(grep -c LOCATE $(LINK_WINDOW)/window.lpf) -eq 8
 	yosys -q -l $(LINK_WINDOW)/yosys.log -p "read_verilog -I$(LINK_SRC) \
 	  $(patsubst rtl/%,$(LINK_SRC)/%,$(LINK_RTL) rtl/swb_link_io.v) $(LINK_WINDOW_TOP); \
-	  chparam -set RX_GLOBAL $(or $(LINK_RX_GLOBAL),1) -set RX_SAMPLE $(or $(LINK_RX_SAMPLE),1) swb_link_window; \
+	  chparam -set RX_GLOBAL $(or $(LINK_RX_GLOBAL),1) -set RX_SAMPLE $(or $(LINK_RX_SAMPLE),1) \
+	  -set RX_SLOTS $(or $(LINK_RX_SLOTS),2) swb_link_window; \
 	  synth_ecp5 -nowidelut -top swb_link_window -json $(LINK_WINDOW)/window.json"
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --placer static --seed $(or $(LINK_SEED),1) \
 	  --json $(LINK_WINDOW)/window.json --lpf $(LINK_WINDOW)/window.lpf \
@@ -107,6 +121,9 @@ link-window-routed:
 	$(PYTHON) scripts/check_rx_window.py --routed $(ROUTED)/routed.json --sdf $(ROUTED)/routed.sdf \
 	  --global-ns $(LINK_GLOBAL_NS) --links $(LINK_COUNT)
 
+# The SPI pins keep the global delay they were timed with in release 3.1.
+SPI_GLOBAL_NS ?= 0:3
+
 spi-timing:
 	$(PYTHON) scripts/check_spi_timing.py --routed $(ROUTED)/routed.json --sdf $(ROUTED)/routed.sdf \
-	  --global-ns $(LINK_GLOBAL_NS)
+	  --global-ns $(SPI_GLOBAL_NS)

@@ -4,7 +4,8 @@ module swb_link #(
   parameter TICKS_12U8 = 1280,      // clk_link cycles in 12.8 us
   parameter TICKS_DISC = 85,        // clk_link cycles without a receive edge, 850 ns
   parameter SLOW_DIV   = 10,        // clk_link cycles per bit at 10 Mb/s
-  parameter RX_SAMPLE  = 1          // must equal RX_SAMPLE of the link's swb_link_io
+  parameter RX_SAMPLE  = 1,         // must equal RX_SAMPLE of the link's swb_link_io
+  parameter RX_SLOTS   = 2          // must equal RX_SLOTS of the link's swb_link_io
 ) (
   input  wire       clk_link,
   /* verilator lint_off SYNCASYNCNET */
@@ -151,7 +152,7 @@ module swb_link #(
   wire [2:0] rx_fct_gray;
   wire       rx_activity;
 
-  swb_link_rx #(.RX_SAMPLE(RX_SAMPLE)) u_rx (
+  swb_link_rx #(.RX_SAMPLE(RX_SAMPLE), .RX_SLOTS(RX_SLOTS)) u_rx (
     .clk_rx       (clk_rx),
     .rst_rx       (rx_rst_sync),
     .rx_d         (rx_d),

@@ -1,6 +1,7 @@
 // SpaceWire receiver on the recovered D xor S clock, two bits per rising edge.
 module swb_link_rx #(
-  parameter RX_SAMPLE = 1           // must equal RX_SAMPLE of swb_link_io
+  parameter RX_SAMPLE = 1,          // must equal RX_SAMPLE of swb_link_io
+  parameter RX_SLOTS  = 2           // must equal RX_SLOTS of swb_link_io
 ) (
   input  wire       clk_rx,
   input  wire       rst_rx,         // asynchronous, released on clk_rx
@@ -17,9 +18,11 @@ module swb_link_rx #(
   output reg        activity        // toggles on every rising edge
 );
 
-  // Edges from the line to rx_d: the sample and take stages of swb_link_io
-  // with RX_SAMPLE = 1, none when the D pin is sampled directly.
-  localparam RX_DELAY = (RX_SAMPLE == 1) ? 2 : 0;
+  // Edges from the line to rx_d. With RX_SAMPLE = 1 a bit is sampled at its
+  // own edge and taken RX_SLOTS edges later, in the middle of the 2 * RX_SLOTS
+  // bits that swb_link_io holds it. The receiver takes it at the edge after
+  // that. None when the D pin is sampled directly.
+  localparam RX_DELAY = (RX_SAMPLE == 1) ? RX_SLOTS + 1 : 0;
 
   generate
     if (RX_SAMPLE != 0 && RX_SAMPLE != 1) begin : g_bad_rx_sample
@@ -47,10 +50,19 @@ module swb_link_rx #(
   // stages of swb_link_io, and with the line reset bit they can form a NULL
   // when the far end starts again. The NULL search therefore only looks at
   // bits taken since the line restarted. The reset is released on its second
-  // rising edge, and by the first edge out of reset 3 - RX_DELAY of the new
-  // bits are in the history. A reset released while the line is already busy
-  // only delays the search.
-  localparam [8:1] FRESH_START = ~(8'hFF >> (3 - RX_DELAY));
+  // rising edge, the third edge of the line, and by then the history has
+  // taken the bits of the line's edges up to 3 - RX_DELAY. A reset released
+  // while the line is already busy only delays the search. A deeper
+  // structure would leave stale bits still to come at the release, which the
+  // flags cannot mark, so elaboration stops.
+  localparam FRESH_BITS = 3 - RX_DELAY;
+  localparam [8:1] FRESH_START = (FRESH_BITS > 0) ? ~(8'hFF >> FRESH_BITS) : 8'h00;
+
+  generate
+    if (FRESH_BITS < 0) begin : g_bad_rx_delay
+      swb_link_rx_delay_above_3_edges u_error ();
+    end
+  endgenerate
 
   reg [8:1] fresh;                  // history bits taken since the restart
 

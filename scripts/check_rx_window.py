@@ -5,6 +5,7 @@ import re
 import sys
 
 DATA_PINS = ("M", "DI", "M0", "M1", "DI0", "DI1")
+SYNC_PINS = DATA_PINS + ("CE",)
 LUT_INPUTS = ("A", "B", "C", "D")
 FLOP_TYPES = ("TRELLIS_FF", "IOLOGIC", "SIOLOGIC")
 BUFFER_TYPES = ("DCCA", "DCSC")
@@ -176,6 +177,9 @@ class Window:
         self.hold = None
         self.handover_setup = None
         self.handover_hold = None
+        self.copy_setup = None
+        self.copy_hold = None
+        self.slots = None
         self.global_low = float("-inf")
         self.global_high = float("inf")
         self.uses_global = False
@@ -240,6 +244,27 @@ def check_link(link, design, delays, args, rows):
                 sink = (driver, pin)
             net = net_of(cells[sink[0]], sink[1])
 
+    def launches(sink, pin, depth=0):
+        """Flops that reach sink/pin through LUTs other than the clock's own, with the
+        routing and LUT delay from their Q pin."""
+        net = net_of(cells[sink], pin)
+        if net is None or net not in design.drivers or depth > 3:
+            return []
+        driver, port = design.drivers[net]
+        hop = wire(driver, port, sink, pin)
+        kind = cells[driver]["type"]
+        if kind in FLOP_TYPES and port == "Q":
+            return [(driver, hop)]
+        if kind != "TRELLIS_COMB" or net in link["nets"]:
+            return []
+        found = []
+        for lut_pin in LUT_INPUTS:
+            if net_of(cells[driver], lut_pin) in (None, *design.constants):
+                continue
+            through = add(hop, cell_arc(driver, lut_pin, port))
+            found += [(source, add(through, delay)) for source, delay in launches(driver, lut_pin, depth + 1)]
+        return found
+
     pad_nets = {net_of(cells[pad], "O"): pad for pad in link["pads"]}
     samplers = []
     for flop in link["flops"]:
@@ -254,6 +279,19 @@ def check_link(link, design, delays, args, rows):
     data_pad = data_pads.pop()
     strobe_pad = [pad for pad in link["pads"] if pad != data_pad][0]
     window = Window(link_label(data_pad))
+
+    # SLOTS
+    # Each edge of the copy writes one of N sampling flops in turn, so a sample
+    # is held for 2N bits. It is taken N bits after it was made, on the same
+    # edge of clk_rx for even N and on the opposite edge for odd N.
+    per_edge = {}
+    for flop, _ in samplers:
+        edge = "fall" if cells[flop]["parameters"].get("CLKMUX") == "INV" else "rise"
+        per_edge[edge] = per_edge.get(edge, 0) + 1
+    if len(set(per_edge.values())) != 1:
+        raise CheckError("sampling flops of %s differ by edge: %s" % (lut, per_edge))
+    slots = per_edge.popitem()[1]
+    window.slots = slots
     to_lut = {pad: add(wire(pad, "O", lut, link["pads"][pad]), cell_arc(lut, link["pads"][pad], "F"))
               for pad in (data_pad, strobe_pad)}
     global_range = args.global_range
@@ -292,9 +330,7 @@ def check_link(link, design, delays, args, rows):
         record(("setup", "hold"), flop, pin, edge, "window", w_d[0], setup_base, hold_base, on_global)
 
     # HAND-OVER
-    # A sample is held for two bits. It is taken on the same edge of another
-    # copy of the clock, or one bit later on the opposite edge. Only G, the
-    # global insertion delay, is not in the routed delays.
+    # Only G, the global insertion delay, is not in the routed delays.
     handovers = 0
     sample_nets = {net_of(cells[flop], "CLK") for flop, _ in samplers}
     for flop, pin in samplers:
@@ -314,16 +350,42 @@ def check_link(link, design, delays, args, rows):
                 raise CheckError("the sample %s and %s are both on a global copy" % (flop, sink))
             settle = add(cell_arc(flop, "CLK", "Q"), wire(flop, "Q", sink, port))
             shift = (capture[0] - delay[1], capture[1] - delay[0])
-            offset = 0.0 if capture_edge == edge else args.bit_ns
+            if (capture_edge == edge) != (slots % 2 == 0):
+                raise CheckError("%s takes the %s-edge sample %s on its %s edge, but %d slots take it %d bits later"
+                                 % (sink, edge, flop, capture_edge, slots, slots))
+            offset = slots * args.bit_ns
             setup, hold = timing_check(sink, port)
             setup_base = shift[0] + offset - settle[1] - setup
-            hold_base = 2 * args.bit_ns - args.skew_ns + settle[0] - hold - shift[1] - offset
+            hold_base = 2 * slots * args.bit_ns - args.skew_ns + settle[0] - hold - shift[1] - offset
             record(("handover_setup", "handover_hold"), sink, port, capture_edge, "hand-over", shift[0],
                    setup_base, hold_base, capture_global)
             handovers += 1
     receiver = [flop for flop in link["flops"] if net_of(cells[flop], "CLK") not in sample_nets]
     if receiver and not handovers:
         raise CheckError("no sample of %s reaches the receiver clock" % lut)
+
+    # COPY PATHS
+    # Flop-to-flop paths on the fabric copy (the slot pointer and the enables
+    # of the sampling flops) are on no clock that nextpnr times. A path
+    # between two rising edges has a whole copy period, two bits, and one
+    # between opposite edges one bit each way.
+    fabric = [flop for flop in link["flops"] if not paths.setdefault(flop, clock_path(flop))[1]]
+    for sink in fabric:
+        sink_delay, _, sink_edge = paths[sink]
+        for pin in SYNC_PINS:
+            for source, arrival in launches(sink, pin):
+                if source not in fabric:
+                    continue
+                source_delay, _, source_edge = paths[source]
+                settle = add(cell_arc(source, "CLK", "Q"), arrival)
+                setup, hold = timing_check(sink, pin)
+                setup_budget = 2 * args.bit_ns if source_edge == sink_edge else args.bit_ns
+                hold_budget = 0.0 if source_edge == sink_edge else args.bit_ns
+                skew = (sink_delay[0] - source_delay[1], sink_delay[1] - source_delay[0])
+                setup_base = setup_budget + skew[0] - settle[1] - setup
+                hold_base = hold_budget + settle[0] - skew[1] - hold
+                record(("copy_setup", "copy_hold"), sink, pin, sink_edge, "copy", skew[0],
+                       setup_base, hold_base, False)
     return window
 
 
@@ -358,6 +420,12 @@ def main():
             wanted.update(link["flops"])
             for net in link["nets"]:
                 wanted.add(design.drivers[net][0])
+            nets = [net_of(design.cells[flop], pin) for flop in link["flops"] for pin in SYNC_PINS]
+            for _ in range(4):
+                luts = [design.drivers[net][0] for net in nets if net in design.drivers
+                        and design.cells[design.drivers[net][0]]["type"] == "TRELLIS_COMB"]
+                wanted.update(luts)
+                nets = [net_of(design.cells[lut], pin) for lut in luts for pin in LUT_INPUTS]
         delays = read_sdf(args.sdf, wanted)
     except (CheckError, OSError, ValueError, KeyError) as error:
         print("FAIL check_rx_window: %s" % error)
@@ -381,6 +449,12 @@ def main():
         if window.handover_setup is not None:
             figures.append("hand-over setup %6.2f hold %6.2f" % (window.handover_setup, window.handover_hold))
             margins += [window.handover_setup, window.handover_hold]
+        if window.copy_setup is not None:
+            # Not worded setup and hold, which the release table reads as the four margins above.
+            figures.append("copy paths %6.2f, %6.2f" % (window.copy_setup, window.copy_hold))
+            margins += [window.copy_setup, window.copy_hold]
+        if window.slots is not None:
+            figures.append("%d slots" % window.slots)
         if window.uses_global:
             figures.append("holds for G %s" % span(window.global_low, window.global_high))
         if window.unbounded and window.global_high < 0:

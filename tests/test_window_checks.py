@@ -85,6 +85,59 @@ def link_design(folder, data_route=(2600, 2800), dcca_route=(2400, 2700), drop=N
     return write_design(folder, cells, wires, arcs, checks)
 
 
+def two_slot_design(folder, pointer_route=(400, 500), take_fall_clock="INV", drop_sample=None):
+    """One link with two sampling flops an edge, their slot pointer on the copy and four take flops."""
+    invert = {"INITVAL": "0101010101010101"}
+    cells = {
+        "link_d_in[0]$tr_io": cell("TRELLIS_IO", {"O": 1}, {"DIR": "INPUT"}),
+        "link_s_in[0]$tr_io": cell("TRELLIS_IO", {"O": 2}, {"DIR": "INPUT"}),
+        "xor": cell("TRELLIS_COMB", {"C": 1, "D": 2, "F": 3}, {"INITVAL": "0000111111110000"}),
+        "delay_0": cell("TRELLIS_COMB", {"A": 3, "F": 4}, invert),
+        "delay_1": cell("TRELLIS_COMB", {"A": 4, "F": 5}, invert),
+        "dcca": cell("DCCA", {"CLKI": 3, "CLKO": 8}),
+        "slot_rise": cell("TRELLIS_FF", {"CLK": 5, "DI": 21, "Q": 20}, {"CLKMUX": "CLK"}),
+        "slot_fall": cell("TRELLIS_FF", {"CLK": 5, "M": 20, "Q": 22}, {"CLKMUX": "INV"}),
+        "step": cell("TRELLIS_COMB", {"A": 22, "F": 21}, invert),
+    }
+    samples = {"sample_rise_0": ("CLK", 22, 30), "sample_rise_1": ("CLK", 22, 31),
+               "sample_fall_0": ("INV", 20, 32), "sample_fall_1": ("INV", 20, 33)}
+    takes = {"take_rise_0": ("CLK", 30, 40), "take_rise_1": ("CLK", 31, 41),
+             "take_fall_0": (take_fall_clock, 32, 42), "take_fall_1": (take_fall_clock, 33, 43)}
+    for name, (clock, enable, q) in samples.items():
+        if name != drop_sample:
+            cells[name] = cell("TRELLIS_FF", {"CLK": 5, "M": 1, "CE": enable, "Q": q}, {"CLKMUX": clock})
+    for name, (clock, data, q) in takes.items():
+        cells[name] = cell("TRELLIS_FF", {"CLK": 8, "M": data, "Q": q}, {"CLKMUX": clock})
+    wires = {
+        ("link_d_in[0]$tr_io", "O", "xor", "C"): (1800, 2000),
+        ("link_s_in[0]$tr_io", "O", "xor", "D"): (1850, 2100),
+        ("xor", "F", "delay_0", "A"): (400, 500),
+        ("delay_0", "F", "delay_1", "A"): (400, 500),
+        ("xor", "F", "dcca", "CLKI"): (2400, 2700),
+        ("delay_1", "F", "slot_rise", "CLK"): (450, 550),
+        ("delay_1", "F", "slot_fall", "CLK"): (450, 550),
+        ("slot_fall", "Q", "step", "A"): pointer_route,
+        ("step", "F", "slot_rise", "DI"): (100, 150),
+        ("slot_rise", "Q", "slot_fall", "M"): pointer_route,
+    }
+    for name, (_, enable, q) in samples.items():
+        if name == drop_sample:
+            continue
+        wires[("delay_1", "F", name, "CLK")] = (450, 550)
+        wires[("link_d_in[0]$tr_io", "O", name, "M")] = (2600, 2800)
+        wires[("slot_fall" if enable == 22 else "slot_rise", "Q", name, "CE")] = pointer_route
+        wires[(name, "Q", "take" + name[6:], "M")] = (300, 600)
+    for name in takes:
+        wires[("dcca", "CLKO", name, "CLK")] = (0, 0)
+    arcs = {(name, pin, "F"): (150, 180) for name, pin in
+            (("xor", "C"), ("xor", "D"), ("delay_0", "A"), ("delay_1", "A"), ("step", "A"))}
+    arcs.update({(name, "CLK", "Q"): (330, 400) for name in list(samples) + ["slot_rise", "slot_fall"]})
+    checks = {(name, "M"): (0, 230) for name in list(samples) + list(takes) + ["slot_fall"]}
+    checks.update({(name, "CE"): (0, 120) for name in samples})
+    checks[("slot_rise", "DI")] = (0, 230)
+    return write_design(folder, cells, wires, arcs, checks)
+
+
 def spi_design(folder, miso_route=(600, 800), in_cell=True, miso_clock="INV"):
     miso_type = "IOLOGIC" if in_cell else "TRELLIS_FF"
     miso_out = "IOLDO" if in_cell else "Q"
@@ -143,6 +196,33 @@ def test_window_fails_on_slow_global_network(tmp_path):
     result = run(RX_WINDOW, link_design(tmp_path), "--global-ns", "0:6")
     assert result.returncode == 1
     assert "holds for G" in result.stdout
+
+
+def test_two_slots_hold_for_six_ns(tmp_path):
+    result = run(RX_WINDOW, two_slot_design(tmp_path), "--global-ns", "0:6", "--links", "1")
+    assert result.returncode == 0, result.stdout
+    assert "2 slots" in result.stdout
+    assert "copy paths" in result.stdout
+
+
+def test_two_slots_fail_on_slow_copy_pointer(tmp_path):
+    # the pointer reaches the enables of the sampling flops after the next edge
+    result = run(RX_WINDOW, two_slot_design(tmp_path, pointer_route=(5200, 5600)), "--global-ns", "0:6")
+    assert result.returncode == 1
+    assert "copy" in result.stdout and "FAIL" in result.stdout.splitlines()[0]
+
+
+def test_two_slots_fail_on_take_edge(tmp_path):
+    # with two slots a sample is taken on the edge that made it, one period later
+    result = run(RX_WINDOW, two_slot_design(tmp_path, take_fall_clock="CLK"), "--global-ns", "0:6")
+    assert result.returncode == 1
+    assert "2 slots take it 2 bits later" in result.stdout
+
+
+def test_two_slots_fail_on_unequal_edges(tmp_path):
+    result = run(RX_WINDOW, two_slot_design(tmp_path, drop_sample="sample_fall_1"), "--global-ns", "0:6")
+    assert result.returncode == 1
+    assert "differ by edge" in result.stdout
 
 
 def test_window_fails_on_missing_delay(tmp_path):

@@ -81,7 +81,7 @@ module tb_link #(
 
   // The take stage of swb_link_io runs on its own copy of clk_rx, so a delay
   // here would give the receiver each sample one edge early. It is zero to
-  // keep the two edges of latency that the hardware has.
+  // keep the three edges of latency that the hardware has.
   if (RX_CLOCK_DELAY == 0) begin : g_rx_clock
     assign clk_rx[0] = clk_rx_io[0];
     assign clk_rx[1] = clk_rx_io[1];
@@ -379,6 +379,26 @@ module tb_link #(
     end
     return whole;
   endfunction
+
+  // SLOT POINTERS
+  // The take side of swb_link_io reads the slot written one period earlier,
+  // and the slot written at the same edge is the other one. A zero-delay run
+  // therefore gives the hardware's result whichever copy of the clock
+  // switches first, and a pointer one slot off still carries the data here,
+  // two bits late. In hardware the take would then meet the sample being
+  // written, so the pointers are compared directly. After a rising edge both
+  // hold the same value.
+  logic slot_check [2] = '{1, 1};
+
+  always @(negedge clk_rx_io[0])
+    if (slot_check[0] && link_state[0] == 3'd5 &&
+        u_io_a.g_sample.g_double.slot_take != u_io_a.g_sample.g_double.slot_rise)
+      fail("A: slot pointers of the two clock copies differ in Run");
+
+  always @(negedge clk_rx_io[1])
+    if (slot_check[1] && link_state[1] == 3'd5 &&
+        u_io_b.g_sample.g_double.slot_take != u_io_b.g_sample.g_double.slot_rise)
+      fail("B: slot pointers of the two clock copies differ in Run");
 
   // EVENT COUNTS
   int lost_count [2] = '{0, 0};
@@ -853,6 +873,54 @@ module tb_link #(
     #60_000_000;
     expect_quiet("after stale NULL");
     report_phase("stale NULL");
+
+    // RUNT ON ONE CLOCK COPY
+    // A's line is cut and a short pulse reaches B's sampling copy of the
+    // clock alone, as a cable may give while it is pulled. The copy's slot
+    // pointer steps once more than the take pointer, and the clear in the
+    // silence must put them back in step before the restart.
+    snapshot();
+    open_losses(1, 1);
+    wait_mid_packet(1, 20);
+    slot_check[1] = 0;
+    cut[0] = 1;
+    #200_000;
+    force u_io_b.g_sample.clk_rx_sample = 1'b1;
+    #300;
+    release u_io_b.g_sample.clk_rx_sample;
+    #1_000;
+    if (u_io_b.g_sample.g_double.slot_take == u_io_b.g_sample.g_double.slot_rise)
+      fail("runt: the pulse did not step B's copy pointer");
+    #2_800_000;
+    cut[0] = 0;
+    wait_running("runt");
+    slot_check[1] = 1;
+    if (new_errors(1, 0) == 0) fail("runt: B reported no disconnect");
+    close_losses("runt");
+    snapshot();
+    #60_000_000;
+    expect_quiet("after runt");
+    report_phase("runt");
+
+    // FLIPPED SLOT POINTER
+    // An upset of B's take pointer while A's line is cut. The link must come
+    // back with the pointers in step.
+    snapshot();
+    open_losses(1, 1);
+    wait_mid_packet(1, 20);
+    slot_check[1] = 0;
+    cut[0] = 1;
+    #1_000_000;
+    u_io_b.g_sample.g_double.slot_take = ~u_io_b.g_sample.g_double.slot_take;
+    #2_000_000;
+    cut[0] = 0;
+    wait_running("flipped pointer");
+    slot_check[1] = 1;
+    close_losses("flipped pointer");
+    snapshot();
+    #60_000_000;
+    expect_quiet("after flipped pointer");
+    report_phase("flipped pointer");
 
     // DISCONNECT WITH A FULL RECEIVE FIFO
     // B stops reading in mid-packet and the line is cut once its FIFO is
