@@ -12,29 +12,30 @@ Where ``rx_d`` comes from is set by the ``RX_SAMPLE`` parameter of
 ``swb_link_io``:
 
 - ``RX_SAMPLE = 1`` (default, built into both variants). Three LUTs (a
-  buffer and two inverters) after the XOR make a fabric copy of the clock that clocks only two flops,
-  ``sample_fall`` and ``sample_rise``, which take D from the pad. Every delay
-  of their window is in the routed design. The copy clocks no flop-to-flop
-  path, so nextpnr has no hold check to fail on it.
-  Each sample stays for two bits and is taken on the opposite edge of
-  ``clk_rx``, one bit later (``take_rise``, ``take_fall``). Two flags that set
-  each other on every edge steer ``rx_d`` to the sample that the receiver
-  takes at its next edge.
+  buffer and two inverters) after the XOR make a fabric copy of the clock.
+  It clocks the sampling flops, which take D from the pad, and their slot
+  pointer. Every delay of the sampling window is in the routed design.
+  ``RX_SLOTS`` sets how many sampling flops each edge of the copy writes in
+  turn. With the default of 2 (``sample_rise[1:0]``, ``sample_fall[1:0]``)
+  each sample is held for four bits and is taken on the same edge of
+  ``clk_rx`` one period later (``take_rise[1:0]``, ``take_fall[1:0]``).
+  ``RX_SLOTS = 1`` builds the structure of release 3.1, in which each sample
+  is held for two bits and taken on the opposite edge one bit later. In both,
+  two flags that set each other on every edge steer ``rx_d`` to the sample
+  that the receiver takes at its next edge.
 - ``RX_SAMPLE = 0``. ``rx_d`` is the D pin, sampled by the receiver on
   ``clk_rx``. The window then depends on the insertion delay G of the global
   network, which nextpnr gives as zero and the Project Trellis database for
   the speed-8 part does not contain.
 
 ``swb_top`` passes one ``RX_SAMPLE`` to ``swb_link_io`` and ``swb_link``, and
-``swb_link_rx`` derives its latency ``RX_DELAY`` from it (see the receiver
-restart below), so the two cannot disagree. Elaboration stops on any value
-other than 0 or 1.
+``swb_link_rx`` derives its latency ``RX_DELAY`` from it and from
+``RX_SLOTS`` (see the receiver restart below). ``RX_SLOTS`` is not passed by
+``swb_top``, so both modules take their default of 2. Elaboration stops on an
+``RX_SAMPLE`` other than 0 or 1 and on an ``RX_SLOTS`` other than 1 or 2.
 
-With ``RX_SAMPLE = 1`` only the hand-over to ``clk_rx`` depends on G, and over
-a range of several nanoseconds instead of a fraction of one. The structure
-adds two edges of latency. Because the receiver clock leads each sample by
-less than a bit, a zero-delay simulation orders the two copies of the clock as
-the hardware does.
+With ``RX_SAMPLE = 1`` only the hand-over to ``clk_rx`` depends on G. With two
+slots the structure adds three edges of latency.
 
 Receive window
 --------------
@@ -51,13 +52,94 @@ so they cancel, and their difference is part of the skew below.
   at the pins. For edges of D and of S alike, W plus the hold time must stay
   below that.
 
+Hand-over
+---------
+
 For the hand-over we write V for the arrival of the ``clk_rx`` edge at a take
 flop minus the arrival of the fabric edge at its sampling flop, and Q for the
-clock-to-output and routing delay between the two flops. A sample made on one
-edge is taken one bit later on the other edge and changes again two bits after
-it was made. V plus one bit must therefore be at least the largest Q plus the
-setup time, and at most two bits less the skew, plus the smallest Q, less the
-hold time. V contains G.
+clock-to-output and routing delay between the two flops. With N slots a
+sample is replaced 2N bits after it was made, and we take it L bits after it
+was made. With T the bit period, s the skew and jitter at the pins, and
+t\ :sub:`su`, t\ :sub:`h` the setup and hold time of the take flop:
+
+- setup: L T + V ≥ Q\ :sub:`max` + t\ :sub:`su`
+- hold: L T + V + t\ :sub:`h` ≤ 2N T − s + Q\ :sub:`min`
+
+V is a routed part V\ :sub:`0` (the DCCA route less the delay chain) plus G,
+so the link holds for
+
+  Q\ :sub:`max` + t\ :sub:`su` − L T − V\ :sub:`0` ≤ G ≤ (2N − L) T − s + Q\ :sub:`min` − t\ :sub:`h` − V\ :sub:`0`
+
+Release 3.1 had N = 1 and L = 1. Its worst hand-over setup margin was 0.45 ns
+at G = 0 (link 5 of B, seed 2), where the DCCA route was short against the
+chain, and its worst link held only up to G = 3.79 ns. Neither end can
+reach 6 ns with 0.5 ns to spare while the window in G is T − s wide.
+
+We use N = 2 and L = 2. Each edge of the copy writes its two sampling flops in
+turn, and the take flop on the same edge of ``clk_rx`` loads the one written a
+period earlier. Against release 3.1 both bounds on G move up by one bit, the
+setup side because the take is one bit later and the hold side because the
+sample stays two bits longer. At the same routing the 0.45 ns setup margin
+would become 5.45 ns, and a link that held up to 3.79 ns would hold up to
+8.79 ns, 2.79 ns above 6 ns. L = 1 with N = 2 would keep the latency but also
+the 0.45 ns at G = 0, and L = 3 would take 5 ns off the upper bound. N = 3 would need a fourth
+edge of latency, which the stale-bit rule of the receiver cannot take (see
+the receiver restart below).
+
+The take flops load through enables, one flop for each sampling flop, rather
+than through a multiplexer. At the take edge the copy writes the other slot,
+and with an enable that write never reaches a take flop that is loading.
+For the same reason a zero-delay simulation gives the hardware's result
+whichever copy of the clock switches first in a time step.
+
+Copy paths
+----------
+
+The slot pointer ``slot_rise`` steps at every rising edge of the copy, and
+``slot_fall`` takes its value at the falling edge. The rising-edge sampling
+flops take their enables from ``slot_fall`` and the falling-edge ones from
+``slot_rise``. Every flop-to-flop path on the copy therefore runs between
+opposite edges and has one bit (5 ns) for setup and one for hold. nextpnr
+times the copy only against a default clock, so ``check_rx_window.py`` checks
+these paths from the routed delays, with the skew of the two clock routes.
+A path between equal edges would rest on the skew of fabric clock routing
+alone. An earlier trial with one pointer for both edges, never committed,
+gave 0.26 ns of hold there (``make link-window``, seed 1).
+
+Slot clear
+----------
+
+The copy pointer counts the edges of the fabric copy and ``slot_take`` those
+of ``clk_rx``. A runt seen by one copy only, or an upset, leaves them one
+slot apart, and the take flops then load the sample that the copy is writing.
+Both pointers are cleared by ``slot_clear``, a clk_link flop that rises once
+the line has been silent for 640 cycles (6.4 us) and falls 16 cycles later.
+``slot_take`` reaches clk_link through two flops as the activity toggle that
+restarts the count.
+
+The clear is asynchronous at both pointers, and it rises and falls in the
+silence, so it meets no edge of either copy and needs no recovery margin.
+The silence before every restart is at least 19.2 us, the ErrorReset and
+ErrorWait of a far end that follows the start-up of ECSS-E-ST-50-12C, and the
+rising edges of a 2 Mb/s line are 1 us apart, so a running line is never
+taken for silence. The cases below are not covered:
+
+- A runt or an upset in the last 12.8 us of a silence, after the clear. The
+  restart then runs with the pointers one slot apart. A take edge that falls
+  clear of the copy's write loads the sample two bits early or late, which
+  only moves the latency, and one that meets it gives parity errors. Either
+  way the next silence clears the pointers.
+- A line that restarts within the 160 ns of the clear. The pointers may
+  start one slot apart, with the same outcome.
+- An upset while the link runs slips the received bits by two and can
+  corrupt the packet in flight before a parity error stops the link.
+
+The receiver reset ``rst_rx`` was not used for the copy pointer. Its release
+reaches the pointer V after a rising edge of the copy. V spans the 6 ns of G
+on top of a routed part that differed by several nanoseconds between the
+links of release 3.1, so no fixed release edge keeps recovery and removal
+against the copy's rising edges, 10 ns apart, on every link. It would also
+need a port through ``swb_top``.
 
 .. list-table::
    :header-rows: 1
@@ -78,7 +160,7 @@ hold time. V contains G.
      - per design
      - SDF, the minimum of a triplet paired with the maximum of another
    * - insertion delay G of the global network
-     - 0 to 3 ns
+     - 0 to 6 ns
      - assumed
 
 We found no published figure for G on this part. The checks therefore print,
@@ -89,11 +171,14 @@ and more margin on every side, so 200 Mb/s decides.
 ``scripts/check_rx_window.py`` finds every LUT fed by two input pads, follows
 its output through delay LUTs (with their inversions) and DCCAs, and lists
 each flop on those nets whose data pin is driven by a pad, and each flop on
-another copy of the clock that takes such a sample. It prints one line per
-link with the window and hand-over margins and the G range, and fails on a
-negative margin, on an unbounded one (G used but ``--global-ns`` not given),
-on a missing pad, delay or check, on a sample that feeds anything but a take
-flop, and on a link count other than ``--links``. ``make link-window`` places
+another copy of the clock that takes such a sample. It counts the sampling
+flops of each edge as N and applies the inequalities above with L = N. It
+prints one line per link with the window and hand-over margins, the copy
+paths' setup and hold margins, N and the G range, and fails on a negative
+margin, on an unbounded one (G used but ``--global-ns`` not given), on a
+missing pad, delay or check, on a sample that feeds anything but a take flop,
+on a take edge that does not fit L = N, on edges with different N, and on a
+link count other than ``--links``. ``make link-window`` places
 link 0 alone on its pins of ``flow/swb.lpf`` with ``RX_SAMPLE = 1``
 (``LINK_RX_SAMPLE=0`` samples the pin). ``make link-window-routed
 ROUTED=<folder>`` runs the script on a full-device design of ``make pnr``
@@ -262,14 +347,32 @@ smoke test (seed 1) locked on such a NULL and stopped with a parity error at
 every retry.
 
 ``swb_link_rx`` therefore keeps a flag for each history bit that is set when
-the bit was taken since the line restarted. The reset sets the flags of the
-new bits that are already in the history at the first edge out of reset,
-``3 - RX_DELAY`` of them, where ``RX_DELAY`` is the latency of
-``swb_link_io`` in edges (2 with ``RX_SAMPLE = 1``, 0 without). Every rising
-edge adds two. A NULL that ends on the newer bit of a pair counts only when
-seven flags are set, and one that ends on the older bit when all eight are. A
-reset released while the line is already running marks too few bits, which
-only delays the search.
+the bit was taken since the line restarted. The reset is released on the
+second rising edge, the third edge of the line. By then the history holds the
+bits of the line's edges up to ``3 - RX_DELAY``, and the reset sets the flags
+of those that are new. ``RX_DELAY`` is the number of edges from the line to
+``rx_d``: a bit is sampled at its own edge, taken ``RX_SLOTS`` edges later,
+and the receiver takes it at the next edge, so ``RX_DELAY = RX_SLOTS + 1``
+with ``RX_SAMPLE = 1`` (3 by default, 2 for the structure of release 3.1) and
+0 without. Every rising edge adds two flags. A NULL that ends on the newer bit
+of a pair counts only when seven flags are set, and one that ends on the older
+bit when all eight are. A reset released while the line is already running
+marks too few bits, which only delays the search.
+
+With the default, no flag is set by the reset. A deeper structure would still
+have stale bits to come after the release, which a reset value cannot mark,
+so elaboration stops when ``3 - RX_DELAY`` is negative (``make
+link-depth-stop`` elaborates ``RX_SLOTS = 3`` and passes only if that fails).
+The rule of release 3.1, which set one flag, is wrong by one bit at the new
+depth. A stale 1 then completes a NULL with the far end's first six bits when
+they are 1 1 0 1 0 0. The last bit stays 1 when the far end drops D and S
+together from both high. A far end that starts with a NULL never sends those
+six bits first, but a line that resumes in mid-stream or loses its first bits
+can. ``tb/unit/link/tb_link_fresh.sv``
+drives that case bit by bit on the pins. It passes, and with the old rule it
+fails with a parity error after a NULL found at bit 11 instead of bit 15
+(planted bug ``old_fresh_rule`` of ``make link-test-bug``). The stale NULL
+case of ``tb_link`` below does not tell the two rules apart.
 
 The first NULL of the far end must still be found. A far end that has seen
 our NULL before it starts goes from Started to Connecting at once and sends
@@ -288,18 +391,22 @@ take flops of ``swb_link_io``. In simulation the receiver then took each
 sample one edge early, which hid the stale NULL. The delay is now the
 testbench parameter ``RX_CLOCK_DELAY``, 0 by default. A stale NULL case cuts
 A's line right after the bits 1 1 1 0 1 while D xor S is high. On the receiver
-without the flags it fails with a parity error at B and two failed starts
-(``make link-test``, seed 1), and with them it passes. With
-``RX_CLOCK_DELAY`` = 800 the testbench also passes on seed 1, but its stale
-NULL case then tests nothing.
+without the flags it failed with a parity error at B and two failed starts
+(``make link-test``, seed 1, release 3.1 structure), and with them it passes.
 
-No full-device design with ``RX_SAMPLE = 1`` has been placed and routed. Two
-runs of b72b8e0 with the default set to 1 (``make pnr`` seeds 1 and 2) stayed
-in the static placer's strict legalisation of 369 cells and were stopped
-after 50 and 15 minutes. The floorplanned runs of 5d9ebb1 and 67dce01 stopped
-at the same step without the structure, because the regions of links 0 and 4
-held no block RAM site, which 93068ed fixed. b72b8e0 carries that floorplan
-without the fix, so this is the likely cause, but it is not confirmed.
+Drop timing
+-----------
+
+The disconnect detector of ``swb_link`` counts ``clk_link`` cycles between
+activity toggles that flip on every edge of ``clk_rx``, so its 850 ns does not
+depend on ``RX_DELAY``, and no count in ``swb_link`` does. What moves by the
+extra edge is the data. A parity or escape error is seen one bit (5 ns) later,
+and at a silence the last three bits of the line stay in ``swb_link_io``
+instead of two, so a character completed just before a cut is a bit more
+likely to be lost. Both are within the rules of the specification, and the
+link testbench's disconnect, stale NULL, parity and link reset cases pass
+unchanged. The slot clear adds a 6.4 us mark in the silence, which is shorter
+than the 19.2 us that a restart takes.
 
 Options tried
 -------------

@@ -180,7 +180,8 @@ Other rules of the link:
 - Time-codes are discarded.
 - N-Chars received before Run enter the FIFO but are never delivered.
 - A character completed just before a disconnect can be lost, because its
-  FIFO write needs one more receive edge.
+  last three bits are still in the sampling stages when the line stops and
+  its FIFO write needs one more receive edge.
 - A flipped data bit is delivered before its parity error is seen, because the
   parity bit that covers it arrives with the next character.
 - The credit error check works on synchronized counts, so it detects an error
@@ -716,10 +717,15 @@ A receive clock stops whenever its link is silent, so no logic may need
 asserted from ``clk_link`` and released on the first receive edges. D is
 sampled on a fabric copy of D xor S (``RX_SAMPLE`` = 1 of ``swb_link_io``,
 the default), so every delay of the sampling window is reported by nextpnr.
-Each sample is handed to ``clk_rx[i]`` one bit later, which adds two edges of
-latency. Only that hand-over depends on the insertion delay of the global
-network, which no tool here reports. The link timing note gives the range of
-that delay over which each routed link holds.
+Each edge of the copy writes two sampling flops in turn, and each sample is
+handed to ``clk_rx[i]`` on the same edge one period later, which adds three
+edges of latency. Only that hand-over depends on the insertion delay G of the
+global network, which no tool here reports. Every link must hold for G from
+0 to 6 ns with 0.5 ns to spare, and the link timing note gives the range for
+each routed link. The slot pointers of the copy and of ``clk_rx[i]`` are
+cleared from ``clk_link`` after 6.4 µs of silence, which every restart
+contains, so a runt seen by one copy of the clock or an upset pointer lasts
+at most until the next restart.
 
 Clock crossings
 ~~~~~~~~~~~~~~~
@@ -785,6 +791,17 @@ Link ``i`` (instance ``g_slot[i].g_link.u_link``, one set per link slot):
      - receiver reset (``rx_rst_meta``), FIFO write-side clear
        (``rx_fifo_rst_meta``)
      - asynchronous assert, release on ``clk_rx[i]``
+     - 10 ns, routing only
+   * - ``clk_rx[i]``
+     - ``clk_link``
+     - take slot pointer as an activity toggle (``slot_meta``)
+     - two flops
+     - 10 ns
+   * - ``clk_link``
+     - ``clk_rx[i]``
+     - slot pointer clear (``slot_clear`` to ``slot_rise``, ``slot_fall``,
+       ``slot_take``)
+     - asynchronous, raised and released while the line is silent
      - 10 ns, routing only
    * - ``clk_core``
      - ``clk_link``

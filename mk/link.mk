@@ -32,6 +32,14 @@ link-test:
 	  grep -E '^(PASS|FAIL)' $(LINK_BUILD)/tb_link_s$$seed.log || echo "FAIL tb_link seed $$seed: no result"; \
 	  grep -q '^PASS tb_link' $(LINK_BUILD)/tb_link_s$$seed.log || exit 1; \
 	done
+	mkdir -p $(LINK_BUILD)/fresh
+	verilator --binary --timing -j 2 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -I$(LINK_SRC) \
+	  flow/link_lint.vlt --top-module tb_link_fresh --Mdir $(LINK_BUILD)/fresh -o tb_link_fresh \
+	  tb/unit/link/tb_link_fresh.sv $(patsubst rtl/%,$(LINK_SRC)/%,rtl/swb_link_rx.v $(LINK_IO)) \
+	  > $(LINK_BUILD)/fresh_build.log 2>&1 || (tail -20 $(LINK_BUILD)/fresh_build.log; false)
+	$(LINK_BUILD)/fresh/tb_link_fresh > $(LINK_BUILD)/tb_link_fresh.log 2>&1; \
+	  grep -E '^(PASS|FAIL)' $(LINK_BUILD)/tb_link_fresh.log || echo "FAIL tb_link_fresh: no result"; \
+	  grep -q '^PASS tb_link_fresh' $(LINK_BUILD)/tb_link_fresh.log
 
 # Each planted bug must make link-test fail with the message of its check.
 link-test-bug:

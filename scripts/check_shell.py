@@ -163,7 +163,7 @@ def location(bel):
 
 
 RECEIVE_CELL = re.compile(r"g_slot\[(\d)\]\.g_link\.u_link_io\.(clk_rx_raw_LUT4_Z|g_sample\.g_delay\[\d\]\.u_invert|"
-                          r"g_sample\.(?:sample|take)_(?:fall|rise)_TRELLIS_FF_Q)")
+                          r"g_sample\.(?:g_single\.|g_double\.)?sample_(?:fall|rise)_TRELLIS_FF_Q(?:_1)?)")
 
 
 def shell_view(module, label):

@@ -13,7 +13,7 @@ plant() {
     rm -rf "$dir"
     mkdir -p "$dir"
     cp rtl/swb_link.v rtl/swb_link_rx.v rtl/swb_link_tx.v rtl/swb_afifo.v rtl/swb_upset_cross.v \
-       rtl/swb_secded_enc.v rtl/swb_secded_dec.v rtl/swb_link_io.v "$dir"/
+       rtl/swb_secded_enc.v rtl/swb_secded_dec.v rtl/swb_secded_cols.vh rtl/swb_link_io.v "$dir"/
     mkdir -p "$dir/sim"
     cp rtl/sim/ODDRX1F.v rtl/sim/DCCA.v "$dir/sim"/
     python3 - "$dir/$file" "$@" <<'PY' || { echo "FAIL plant $name: pattern not found in $file"; status=1; return; }
@@ -35,15 +35,15 @@ PY
             > "$dir/make.log" 2>&1; then
         echo "FAIL plant $name: link-test passed"; status=1; return
     fi
-    if ! grep -q "$message" "$dir/build/tb_link_s1.log"; then
+    if ! cat "$dir"/build/*.log | grep -q "$message"; then
         echo "FAIL plant $name: link-test failed without \"$message\""; status=1; return
     fi
-    echo "caught $name: $(grep -m1 "$message" "$dir/build/tb_link_s1.log")"
+    echo "caught $name: $(cat "$dir"/build/*.log | grep -m1 "$message")"
     rm -rf "$dir/build/sim"
 }
 
 # The stale-bit rule keeps the receiver latency of one sample per edge.
-plant old_fresh_rule swb_link_rx.v "stale NULL" \
+plant old_fresh_rule swb_link_rx.v "completed by a stale bit" \
   "localparam RX_DELAY = (RX_SAMPLE == 1) ? RX_SLOTS + 1 : 0;" "localparam RX_DELAY = (RX_SAMPLE == 1) ? 2 : 0;"
 
 # The slot pointers are never cleared.
