@@ -72,8 +72,10 @@ so the link holds for
 
 Release 3.1 had N = 1 and L = 1. Its worst hand-over setup margin was 0.45 ns
 at G = 0 (link 5 of B, seed 2), where the DCCA route was short against the
-chain, and its worst link held only up to G = 3.79 ns. Neither end can
-reach 6 ns with 0.5 ns to spare while the window in G is T − s wide.
+chain, and its worst link held only up to G = 3.79 ns. The window in G is
+about 8 ns wide, but for link 0 alone it lay from −4.3 to 3.9 ns (seed 1,
+table below). A longer delay chain would move it up, but only by cutting the
+setup margin of links such as link 5, which had 0.45 ns left.
 
 We use N = 2 and L = 2. Each edge of the copy writes its two sampling flops in
 turn, and the take flop on the same edge of ``clk_rx`` loads the one written a
@@ -82,15 +84,60 @@ setup side because the take is one bit later and the hold side because the
 sample stays two bits longer. At the same routing the 0.45 ns setup margin
 would become 5.45 ns, and a link that held up to 3.79 ns would hold up to
 8.79 ns, 2.79 ns above 6 ns. L = 1 with N = 2 would keep the latency but also
-the 0.45 ns at G = 0, and L = 3 would take 5 ns off the upper bound. N = 3 would need a fourth
-edge of latency, which the stale-bit rule of the receiver cannot take (see
-the receiver restart below).
+the 0.45 ns at G = 0, and L = 3 would take 5 ns off the upper bound. N = 3
+would need a fourth edge of latency, which the stale-bit rule of the receiver
+cannot take (see the receiver restart below).
 
 The take flops load through enables, one flop for each sampling flop, rather
 than through a multiplexer. At the take edge the copy writes the other slot,
 and with an enable that write never reaches a take flop that is loading.
 For the same reason a zero-delay simulation gives the hardware's result
 whichever copy of the clock switches first in a time step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - bit period at 200 Mb/s
+     - 5.0 ns
+     - requirement
+   * - skew and jitter between D and S at the pins
+     - 0.5 ns
+     - assumed, covers transmitter, cable and board
+   * - setup and hold of a slice M input
+     - 0 ns, 0.23 ns
+     - SDF (Trellis speed-8 database), maximum of the triplet
+   * - routing, LUT, DCCA and clock-to-output delays
+     - per design
+     - SDF, the minimum of a triplet paired with the maximum of another
+   * - insertion delay G of the global network
+     - 0 to 6 ns
+     - assumed
+
+We found no published figure for G on this part. The checks therefore print,
+for each link, the range of G over which all its margins hold, and fail unless
+the assumed range lies inside it. The 10 Mb/s start-up rate has a 100 ns bit
+and more margin on every side, so 200 Mb/s decides.
+
+``scripts/check_rx_window.py`` finds every LUT fed by two input pads, follows
+its output through delay LUTs (with their inversions) and DCCAs, and lists
+each flop on those nets whose data pin is driven by a pad, and each flop on
+another copy of the clock that takes such a sample. It counts the sampling
+flops of each edge as N and applies the inequalities above with L = N. It
+prints one line per link with the window and hand-over margins, the copy
+paths' setup and hold margins, N and the G range, and fails on a negative
+margin, on an unbounded one (G used but ``--global-ns`` not given), on a
+missing pad, delay or check, on a sample that feeds anything but a take flop,
+on a take edge that does not fit L = N, on edges with different N, and on a
+link count other than ``--links``. A margin below ``--margin-ns`` at the worst
+G of the range also fails. The make targets pass 0.5 ns (``LINK_MARGIN_NS``)
+and G from 0 to 6 ns (``LINK_GLOBAL_NS``). ``make link-window`` places
+link 0 alone on its pins of ``flow/swb.lpf`` with ``RX_SAMPLE = 1``
+(``LINK_RX_SAMPLE=0`` samples the pin). ``make link-window-routed
+ROUTED=<folder>`` runs the script on a full-device design of ``make pnr``
+with ``--links 8`` (6 in variant B) and only reads the folder.
 
 Copy paths
 ----------
@@ -141,197 +188,100 @@ links of release 3.1, so no fixed release edge keeps recovery and removal
 against the copy's rising edges, 10 ns apart, on every link. It would also
 need a port through ``swb_top``.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Value
-     - Source
-   * - bit period at 200 Mb/s
-     - 5.0 ns
-     - requirement
-   * - skew and jitter between D and S at the pins
-     - 0.5 ns
-     - assumed, covers transmitter, cable and board
-   * - setup and hold of a slice M input
-     - 0 ns, 0.23 ns
-     - SDF (Trellis speed-8 database), maximum of the triplet
-   * - routing, LUT, DCCA and clock-to-output delays
-     - per design
-     - SDF, the minimum of a triplet paired with the maximum of another
-   * - insertion delay G of the global network
-     - 0 to 6 ns
-     - assumed
-
-We found no published figure for G on this part. The checks therefore print,
-for each link, the range of G over which all its margins hold, and fail unless
-the assumed range lies inside it. The 10 Mb/s start-up rate has a 100 ns bit
-and more margin on every side, so 200 Mb/s decides.
-
-``scripts/check_rx_window.py`` finds every LUT fed by two input pads, follows
-its output through delay LUTs (with their inversions) and DCCAs, and lists
-each flop on those nets whose data pin is driven by a pad, and each flop on
-another copy of the clock that takes such a sample. It counts the sampling
-flops of each edge as N and applies the inequalities above with L = N. It
-prints one line per link with the window and hand-over margins, the copy
-paths' setup and hold margins, N and the G range, and fails on a negative
-margin, on an unbounded one (G used but ``--global-ns`` not given), on a
-missing pad, delay or check, on a sample that feeds anything but a take flop,
-on a take edge that does not fit L = N, on edges with different N, and on a
-link count other than ``--links``. ``make link-window`` places
-link 0 alone on its pins of ``flow/swb.lpf`` with ``RX_SAMPLE = 1``
-(``LINK_RX_SAMPLE=0`` samples the pin). ``make link-window-routed
-ROUTED=<folder>`` runs the script on a full-device design of ``make pnr``
-with ``--links 8`` (6 in variant B) and only reads the folder.
-
 Results
 -------
 
-Link 0 alone, ``make link-window LINK_SEED=n`` at commit b72b8e0, G from 0 to
-3 ns:
+Link 0 alone, ``make link-window LINK_SEED=n LINK_RX_SLOTS=m`` at commit
+8920015, G from 0 to 6 ns. The hand-over figures are taken at the worst end
+of G, setup at 0 and hold at 6 ns. ``RX_SLOTS = 1`` is the structure of
+release 3.1.
 
 .. list-table::
    :header-rows: 1
 
-   * - ``RX_SAMPLE``
+   * - Slots
      - Seed
      - Window setup, hold (ns)
      - Hand-over setup, hold (ns)
-     - Holds for G (ns)
+     - Copy paths setup, hold (ns)
+     - Holds for G up to (ns)
      - Result
    * - 1
      - 1
-     - 1.37, 1.81
-     - 4.41, 0.63
-     - up to 3.63
-     - pass
+     - 1.49, 1.69
+     - 4.28, -2.14
+     -
+     - 3.86
+     - fail
    * - 1
      - 2
-     - 1.15, 2.12
-     - 4.47, 0.92
-     - up to 3.92
-     - pass
+     - 1.13, 1.93
+     - 4.49, -2.19
+     -
+     - 3.81
+     - fail
    * - 1
      - 3
-     - 1.22, 1.93
-     - 4.95, 0.27
-     - up to 3.27
-     - pass
+     - 1.15, 2.01
+     - 4.41, -2.46
+     -
+     - 3.54
+     - fail
    * - 1
      - 4
-     - 1.13, 2.26
-     - 4.92, 0.29
-     - up to 3.29
-     - pass
-   * - 0
+     - 1.17, 1.62
+     - 3.92, -1.73
+     -
+     - 4.27
+     - fail
+   * - 2
      - 1
-     - 2.07, -1.89
-     -
-     - -2.07 to 1.11
-     - fail
-   * - 0
-     - 2
-     - 2.34, -2.27
-     -
-     - -2.34 to 0.73
-     - fail
-
-With the receiver restart fix and ``RX_SAMPLE = 1`` as the default (commit
-a824ee4, the same command), the placement moves and the window setup margin
-drops to 0.70 ns on seed 3:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Seed
-     - Window setup, hold (ns)
-     - Hand-over setup, hold (ns)
-     - Holds for G (ns)
-     - Result
-   * - 1
-     - 1.16, 2.13
-     - 4.92, 0.21
-     - up to 3.21
+     - 1.27, 1.62
+     - 9.22, 2.66
+     - 3.04, 4.68
+     - 8.66
      - pass
    * - 2
-     - 1.19, 1.96
-     - 4.77, 0.51
-     - up to 3.51
-     - pass
-   * - 3
-     - 0.70, 2.21
-     - 4.52, 0.76
-     - up to 3.76
-     - pass
-   * - 4
-     - 0.82, 1.62
-     - 4.16, 1.10
-     - up to 4.10
-     - pass
-
-The full-device designs routed so far carry ``RX_SAMPLE = 0``. For them the
-script gives the upper end of the G range per link, in ns (a negative value
-fails at any G):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Commit, seed
-     - 0
-     - 1
      - 2
+     - 1.17, 1.24
+     - 9.54, 2.45
+     - 3.12, 4.93
+     - 8.45
+     - pass
+   * - 2
      - 3
+     - 1.85, 0.90
+     - 8.65, 2.97
+     - 3.11, 4.86
+     - 8.97
+     - pass
+   * - 2
      - 4
-     - 5
-     - 6
-     - 7
-   * - edad761, 1
-     - 3.27
-     - 3.08
-     - 1.71
-     - -0.24
-     - 0.64
-     - -0.44
-     - -1.23
-     - -2.24
-   * - edad761, 3
-     - 2.95
-     - 2.97
-     - 1.75
-     - -0.75
-     - 0.90
-     - -1.24
-     - -0.06
-     - -1.68
-   * - 4a61255, 1
-     - 5.28
-     - 3.55
-     - 2.10
-     - -1.53
-     - 1.67
-     - -1.49
-     - -3.03
-     - -3.03
-   * - 4a61255, 2
-     - 4.08
-     - 2.49
-     - 1.91
-     - -2.17
-     - 1.35
-     - -1.21
-     - -2.88
-     - -2.93
+     - 0.91, 1.42
+     - 9.12, 2.43
+     - 2.93, 4.59
+     - 8.43
+     - pass
 
-On the full device the route from the XOR LUT to its DCCA puts the sampling
-point of links 3, 5, 6 and 7 past the end of the bit even with G = 0, on all
-four designs. Link 0 of 4a61255 holds only for G above 1.93 ns (seed 1) and
-0.57 ns (seed 2). Those designs therefore had no working receive window on at
-least half their links, which is why ``RX_SAMPLE = 1`` is now the default.
+Both hand-over bounds moved up by about 5 ns, as the inequalities predict.
+The window of link 0 alone is not bound to sites, and its smallest margin over
+the four seeds fell from 1.13 to 0.90 ns with four sampling flops in place of
+two. In the full device the first flop of each pair keeps the site of release
+3.1 and the second takes the next slice of the same tile (``flow/preplace.py``).
 
-We saw the check fail on the ``RX_SAMPLE = 0`` designs above, and
-``tests/test_window_checks.py`` runs it on small routed designs with late data,
-a global network slower than the hand-over allows, a missing delay and a wrong
-link count, each of which must fail.
+FULL_DEVICE_RESULTS
+
+The designs of release 3.0 and earlier sampled the pin on ``clk_rx``
+(``RX_SAMPLE = 0``). On the full device the route from the XOR to its DCCA put
+the sampling point of links 3, 5, 6 and 7 past the end of the bit even with
+G = 0 (edad761 and 4a61255, two seeds each), which is why ``RX_SAMPLE = 1`` is
+the default.
+
+``tests/test_window_checks.py`` runs the check on small routed designs. Late
+data, a global network slower than the hand-over allows with one slot, a
+margin below the one required, a slow copy pointer, a take on the wrong edge,
+unequal slot counts, a missing delay and a wrong link count must each fail,
+and a two-slot design must pass for G from 0 to 6 ns.
 
 Receiver restart
 ----------------
@@ -562,9 +512,15 @@ with it stopped for 2 us.
 Not checked
 -----------
 
-- The insertion delay G of the global network, which is assumed.
+- The insertion delay G of the global network, which is assumed to lie
+  between 0 and 6 ns.
 - Delay corners beyond the min:typ:max triplets of the SDF.
 - The 0.5 ns of pin skew and jitter is assumed, not derived from a board or
-  from the SpaceWire standard.
-- The gate-level netlist with ``RX_SAMPLE = 1``, and the full device with it.
-- The link testbench with ``RX_CLOCK_DELAY`` = 800 on seeds other than 1.
+  from the SpaceWire standard. Over the four bits that a sample is held we
+  count it once, as for one bit.
+- The slot clear is not timed. Its release in the silence is argued above,
+  and a line that restarts within its 160 ns is not simulated.
+- The take flops rely on their enables to ignore a sample that changes at the
+  edge of a take that is not theirs. No check reads this from the SDF.
+- The gate-level netlist with two slots, and variant B with two slots.
+- The link testbench with ``RX_CLOCK_DELAY`` other than 0.

@@ -88,10 +88,11 @@ link-ooc:
 # LINK_RX_SAMPLE=0 has the receiver sample the D pin on the DCCA clock, and
 # LINK_RX_SLOTS=1 builds the rotation of release 3.1, one sample per edge.
 # LINK_GLOBAL_NS is the assumed insertion delay of the global network, which
-# nextpnr reports as zero.
+# nextpnr reports as zero, and LINK_MARGIN_NS the smallest margin that passes.
 LINK_WINDOW     := $(LINK_BUILD)/window
 LINK_WINDOW_TOP ?= flow/swb_link_window.v
 LINK_GLOBAL_NS  ?= 0:6
+LINK_MARGIN_NS  ?= 0.5
 
 link-window: flow/swb.lpf
 	mkdir -p $(LINK_WINDOW)
@@ -115,7 +116,7 @@ link-window: flow/swb.lpf
 	  || (grep -E 'ERROR' $(LINK_WINDOW)/nextpnr.log; false)
 	grep 'Max frequency' $(LINK_WINDOW)/nextpnr.log | tail -3
 	$(PYTHON) scripts/check_rx_window.py --routed $(LINK_WINDOW)/routed.json \
-	  --sdf $(LINK_WINDOW)/routed.sdf --global-ns $(LINK_GLOBAL_NS) --links 1 \
+	  --sdf $(LINK_WINDOW)/routed.sdf --global-ns $(LINK_GLOBAL_NS) --margin-ns $(LINK_MARGIN_NS) --links 1 \
 	  --report $(LINK_WINDOW)/window.txt
 
 # Receive window of every link and SPI timing at the pins of one full-device
@@ -127,7 +128,7 @@ LINK_COUNT ?= $(if $(filter B,$(VARIANT)),6,8)
 
 link-window-routed:
 	$(PYTHON) scripts/check_rx_window.py --routed $(ROUTED)/routed.json --sdf $(ROUTED)/routed.sdf \
-	  --global-ns $(LINK_GLOBAL_NS) --links $(LINK_COUNT)
+	  --global-ns $(LINK_GLOBAL_NS) --margin-ns $(LINK_MARGIN_NS) --links $(LINK_COUNT)
 
 # The SPI pins keep the global delay they were timed with in release 3.1.
 SPI_GLOBAL_NS ?= 0:3

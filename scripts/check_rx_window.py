@@ -311,7 +311,7 @@ def check_link(link, design, delays, args, rows):
         window.add(attribute[0], setup_base)
         window.add(attribute[1], hold_base)
         rows.append((window.label, edge, "%s/%s" % (flop, pin), relation, "%.2f" % shift, "%.2f" % setup_base,
-                     "%.2f" % hold_base, "ok" if min(setup_base, hold_base) >= 0 else "FAIL"))
+                     "%.2f" % hold_base, "ok" if min(setup_base, hold_base) >= args.margin_ns else "FAIL"))
 
     # SAMPLING WINDOW
     # W is the clock arrival minus the D arrival at the flop. An edge of D makes
@@ -401,6 +401,8 @@ def main():
                         help="assumed MIN:MAX insertion delay G of the global clock network, "
                              "which nextpnr reports as zero")
     parser.add_argument("--links", type=int, default=None, help="number of links the design must have")
+    parser.add_argument("--margin-ns", type=float, default=0.0,
+                        help="smallest margin that passes, at the worst G of the assumed range")
     parser.add_argument("--report", help="write the per-flop table here")
     args = parser.parse_args()
 
@@ -461,7 +463,7 @@ def main():
             result = "FAIL at any G"
         elif window.unbounded:
             result = "UNBOUNDED"
-        elif not margins or min(margins) < 0:
+        elif not margins or min(margins) < args.margin_ns:
             result = "FAIL"
         else:
             result = "ok"
@@ -480,9 +482,9 @@ def main():
         print(line)
     print("reported: interconnect, LUT, clock-to-Q, setup and hold delays of %s (min and max of each triplet)"
           % args.sdf)
-    print("assumed:  bit %.2f ns, D to S skew and jitter %.2f ns, global insertion G %s"
+    print("assumed:  bit %.2f ns, D to S skew and jitter %.2f ns, global insertion G %s, margin %.2f ns"
           % (args.bit_ns, args.skew_ns,
-             "%s ns" % span(*args.global_range) if args.global_range else "not given"))
+             "%s ns" % span(*args.global_range) if args.global_range else "not given", args.margin_ns))
     if not links:
         failures += 1
         print("no D xor S receive clock found")

@@ -205,6 +205,13 @@ def test_two_slots_hold_for_six_ns(tmp_path):
     assert "copy paths" in result.stdout
 
 
+def test_two_slots_fail_below_required_margin(tmp_path):
+    # the hand-over hold is 2.75 ns at G = 6 ns
+    result = run(RX_WINDOW, two_slot_design(tmp_path), "--global-ns", "0:6", "--margin-ns", "3")
+    assert result.returncode == 1
+    assert "FAIL check_rx_window" in result.stdout
+
+
 def test_two_slots_fail_on_slow_copy_pointer(tmp_path):
     # the pointer reaches the enables of the sampling flops after the next edge
     result = run(RX_WINDOW, two_slot_design(tmp_path, pointer_route=(5200, 5600)), "--global-ns", "0:6")
