@@ -72,7 +72,8 @@ so the link holds for
 
 Release 3.1 had N = 1 and L = 1. Its worst hand-over setup margin was 0.45 ns
 at G = 0 (link 5 of B, seed 2), where the DCCA route was short against the
-chain, and its worst link held only up to G = 3.79 ns. The window in G is
+chain, and its worst link held only up to G = 3.79 ns (both in
+``runs/release_403c268a72``). The window in G is
 about 8 ns wide, but for link 0 alone it lay from −4.3 to 3.9 ns (seed 1,
 table below). A longer delay chain would move it up, but only by cutting the
 setup margin of links such as link 5, which had 0.45 ns left.
@@ -91,8 +92,11 @@ cannot take (see the receiver restart below).
 The take flops load through enables, one flop for each sampling flop, rather
 than through a multiplexer. At the take edge the copy writes the other slot,
 and with an enable that write never reaches a take flop that is loading.
-For the same reason a zero-delay simulation gives the hardware's result
-whichever copy of the clock switches first in a time step.
+A zero-delay simulation has V = 0, which lies inside the range that holds,
+so it takes the same sample as the hardware whichever copy of the clock
+switches first in a time step. The take flops never load the slot that the
+copy writes in the same time step. The slot clear rises and falls while both
+copies are still, so its order against them does not arise.
 
 .. list-table::
    :header-rows: 1
