@@ -273,7 +273,85 @@ the four seeds fell from 1.13 to 0.90 ns with four sampling flops in place of
 two. In the full device the first flop of each pair keeps the site of release
 3.1 and the second takes the next slice of the same tile (``flow/preplace.py``).
 
-FULL_DEVICE_RESULTS
+Variant A on the full device, ``make synth VARIANT=A && make pnr VARIANT=A
+SEED=1`` at 8920015 (same RTL and floorplan scripts as 9b008e4), checked with
+``make link-window-routed ROUTED=build/pnr_A_s1`` at a73598a:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Link
+     - Window setup, hold (ns)
+     - Hand-over setup, hold (ns)
+     - Copy paths setup, hold (ns)
+     - Holds for G up to (ns)
+   * - 0
+     - 1.98, 0.48
+     - 7.34, 4.48
+     - 1.96, 4.91
+     - 10.48
+   * - 1
+     - 1.49, 1.58
+     - 7.06, 5.23
+     - 3.00, 5.13
+     - 11.23
+   * - 2
+     - 1.54, 1.22
+     - 7.97, 3.96
+     - 3.04, 4.68
+     - 9.96
+   * - 3
+     - 1.95, 1.33
+     - 8.95, 3.05
+     - 0.93, 4.85
+     - 9.05
+   * - 4
+     - 1.55, 1.46
+     - 7.63, 4.45
+     - 2.65, 4.96
+     - 10.45
+   * - 5
+     - 2.43, 0.77
+     - 5.94, 5.79
+     - 2.08, 4.63
+     - 11.79
+   * - 6
+     - 1.55, 1.39
+     - 7.95, 4.03
+     - 2.95, 4.63
+     - 10.03
+   * - 7
+     - 1.79, 0.94
+     - 8.47, 3.38
+     - 2.46, 4.78
+     - 9.38
+
+Every hand-over keeps at least 3.05 ns for G from 0 to 6 ns, and every link
+holds up to at least 9.05 ns, against 0.46 ns and 4.22 ns for the same image
+and seed in release 3.1 (``runs/release_df29aad961``). The check fails all
+the same, on the window hold of link 0 (0.48 ns against 0.5 ns). That margin
+does not depend on G. It comes from the two rising-edge sampling flops at
+X2/Y42, whose D route is short (0.68 to 0.78 ns from the pad) against a slow
+route of the delay chain (0.66 to 0.92 ns from the XOR to the first LUT in the
+next tile). The falling-edge flops of the same link, at X9/Y38, have 0.83 ns.
+The worst window margin of release 3.1 on this seed was 0.46 ns (link 5), so
+the window is no worse, but neither met 0.5 ns.
+
+The chain length was set by the hand-over, which now has several
+nanoseconds to spare on each side, so the chain could be set for the window
+alone. With two LUTs instead of three, link 0 alone gave window setup margins
+of 0.67 to 1.14 ns and hold margins of 1.58 to 2.50 ns (seeds 1 to 4, the
+steps of ``make link-window`` run by hand at a73598a with ``chparam -set
+SAMPLE_LUTS 2 swb_link_io`` before synthesis). The full device with two LUTs
+has not been placed and routed.
+
+After routing, nextpnr gave ``clk_core`` 97.75 MHz (target 90),
+``clk_link`` 111.35 MHz (100) and ``clk_rx[0]`` to ``clk_rx[7]`` 147.58 to
+193.57 MHz (100), and reported no hold violation (``scripts/pnr_report.py``).
+The crossing check passed with 942 endpoints, the slot pointer rows included.
+With G from 0 to 6 ns the SPI check still passes, but the MISO setup at the
+host falls from 3.15 to 0.15 ns, so ``make spi-timing`` keeps 0 to 3 ns
+(``SPI_GLOBAL_NS``).
 
 The designs of release 3.0 and earlier sampled the pin on ``clk_rx``
 (``RX_SAMPLE = 0``). On the full device the route from the XOR to its DCCA put
