@@ -723,9 +723,9 @@ edges of latency. Only that hand-over depends on the insertion delay G of the
 global network, which no tool here reports. Every link must hold for G from
 0 to 6 ns with 0.5 ns to spare, and the link timing note gives the range for
 each routed link. The slot pointers of the copy and of ``clk_rx[i]`` are
-cleared from ``clk_link`` after 6.4 µs of silence, which every restart
-contains, so a runt seen by one copy of the clock or an upset pointer lasts
-at most until the next restart.
+cleared from ``clk_link`` once the line has been silent for 6.4 µs, which
+every restart contains, so a runt seen by one copy of the clock or an upset
+pointer lasts until the next such silence.
 
 Clock crossings
 ~~~~~~~~~~~~~~~
