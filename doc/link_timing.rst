@@ -353,6 +353,12 @@ With G from 0 to 6 ns the SPI check still passes, but the MISO setup at the
 host falls from 3.15 to 0.15 ns, so ``make spi-timing`` keeps 0 to 3 ns
 (``SPI_GLOBAL_NS``).
 
+Variant B of the same commit (``make synth VARIANT=B && make pnr VARIANT=B
+SEED=1``) stayed in the placer's final strict legalisation of 56,932 cells
+for more than 20 minutes, which the variant A run passed in a few, and was
+stopped after 49 minutes in all. Its cause was not found, and variant B has
+no routed figures with two slots.
+
 The designs of release 3.0 and earlier sampled the pin on ``clk_rx``
 (``RX_SAMPLE = 0``). On the full device the route from the XOR to its DCCA put
 the sampling point of links 3, 5, 6 and 7 past the end of the bit even with
@@ -604,5 +610,6 @@ Not checked
   and a line that restarts within its 160 ns is not simulated.
 - The take flops rely on their enables to ignore a sample that changes at the
   edge of a take that is not theirs. No check reads this from the SDF.
-- The gate-level netlist with two slots, and variant B with two slots.
+- The gate-level netlist with two slots, the four-state top-level run, and
+  variant B with two slots on the full device.
 - The link testbench with ``RX_CLOCK_DELAY`` other than 0.
