@@ -7,7 +7,7 @@ BUS_SEED   ?= 1
 BUS_CYCLES ?= 182000
 BUS_OBJ    ?= $(BUS_BUILD)/obj
 BUS_RTL    := swb_sched.v swb_sched_skid.v swb_sched_eq.v swb_secded_enc.v swb_secded_dec.v \
-              swb_sram.v swb_sram_io.v swb_sram_core.v swb_scrub.v swb_fixq.v swb_remap_policy.v swb_pipe.v \
+              swb_sram.v swb_sram_io.v swb_sram_core.v swb_sram_test.v swb_scrub.v swb_fixq.v swb_remap_policy.v swb_pipe.v \
               swb_pipe_data.v sim/ODDRX1F.v sim/DELAYG.v
 BUS_TB     := tb/unit/bus/tb_bus.sv tb/top/swb_tb_sram.sv tb/top/swb_tb_sram_chip.sv \
               tb/top/swb_tb_transport.sv

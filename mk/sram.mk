@@ -1,6 +1,6 @@
 # SRAM CONTROLLER
 SRAM_BUILD := $(BUILD)/sram
-SRAM_RTL   := rtl/swb_sram.v rtl/swb_sram_io.v rtl/swb_sram_core.v rtl/swb_scrub.v \
+SRAM_RTL   := rtl/swb_sram.v rtl/swb_sram_io.v rtl/swb_sram_core.v rtl/swb_sram_test.v rtl/swb_scrub.v \
               rtl/swb_fixq.v rtl/swb_remap_policy.v rtl/swb_secded_dec.v rtl/swb_secded_enc.v
 SRAM_CORE  := $(filter-out rtl/swb_sram.v rtl/swb_sram_io.v,$(SRAM_RTL))
 SRAM_TB    := tb/unit/sram/tb_sram.v tb/unit/sram/nobl_sram.v

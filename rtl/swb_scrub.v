@@ -1,4 +1,4 @@
-// Power-up initialisation writes and background scrub requests.
+// Initialisation and re-initialisation writes, background scrub requests and memory_valid.
 module swb_scrub #(
   parameter INIT_WORDS     = 1 << 20,
   parameter SCRUB_WORDS    = 1 << 20,
@@ -8,11 +8,16 @@ module swb_scrub #(
   input  wire        rst_dev,
   input  wire        rst,
   input  wire        scrub_disable,
+  input  wire        reinit_start,
+  input  wire        engine_start,
+  input  wire        engine_busy,
   output wire        scrub_valid,
   output wire [19:0] scrub_addr,
   output wire        scrub_init,
   input  wire        scrub_ready,
   output reg         init_done,
+  output reg         memory_valid,
+  output wire        init_running,
   output reg  [31:0] scrub_passes,
   output reg  [19:0] scrub_position
 );
@@ -25,49 +30,75 @@ module swb_scrub #(
   wire rst_any = rst | rst_dev;
 
   reg                  request;
+  reg                  reinit;
   reg [19:0]           init_addr;
   reg [TIMER_BITS-1:0] timer;
 
-  assign scrub_valid = request & ~rst_any;
-  assign scrub_addr  = init_done ? scrub_position : init_addr;
-  assign scrub_init  = ~init_done;
+  wire initialising = ~init_done | reinit;
 
-  wire take      = scrub_valid & scrub_ready;
-  wire init_last = init_addr == INIT_LAST[19:0];
-  wire tick      = timer == TIMER_LAST[TIMER_BITS-1:0];
+  assign init_running = initialising;
+  assign scrub_valid  = request & ~rst_any & (initialising | memory_valid);
+  assign scrub_addr   = initialising ? init_addr : scrub_position;
+  assign scrub_init   = initialising;
+
+  wire take        = scrub_valid & scrub_ready;
+  wire init_last   = init_addr == INIT_LAST[19:0];
+  wire init_finish = take && initialising && init_last;
+  wire tick        = timer == TIMER_LAST[TIMER_BITS-1:0];
+  wire reinit_now  = reinit_start && !initialising && !engine_busy && !rst_any;
 
   // INITIALISATION
-  // init_done survives a core reset, but an unfinished pass restarts at word 0.
+  // init_done and a running re-initialisation survive a core reset, but an
+  // unfinished pass restarts at word 0.
   always @(posedge clk)
     if (rst_dev)
       init_done <= 1'b0;
-    else if (take && !init_done && init_last)
+    else if (init_finish)
       init_done <= 1'b1;
+
+  always @(posedge clk)
+    if (rst_dev)
+      reinit <= 1'b0;
+    else if (reinit_now)
+      reinit <= 1'b1;
+    else if (init_finish)
+      reinit <= 1'b0;
 
   // The address is cleared while no request is up instead of by the reset.
   // Every reset clears the request, so the next pass starts at word 0.
   always @(posedge clk)
     if (!request)
       init_addr <= 20'd0;
-    else if (take && !init_done)
+    else if (take && initialising)
       init_addr <= init_addr + 20'd1;
+
+  // MEMORY VALID
+  // A re-initialisation start clears the flag as well, because the words are
+  // being zeroed under whatever the host had written.
+  always @(posedge clk)
+    if (rst_dev || engine_start || reinit_now)
+      memory_valid <= 1'b0;
+    else if (init_finish)
+      memory_valid <= 1'b1;
 
   // INTERVAL TIMER
   // No reset, so the timer keeps its phase through a core reset. It restarts
-  // with every initialisation.
+  // with every initialisation and waits while the memory is not valid.
   always @(posedge clk)
-    if (!init_done || tick)
+    if (initialising || !memory_valid || tick)
       timer <= {TIMER_BITS{1'b0}};
     else
       timer <= timer + 1'b1;
 
   // REQUEST
+  // A re-initialisation start drops a waiting scrub read, so that the first
+  // initialisation write goes out with address 0.
   always @(posedge clk)
-    if (rst_any)
+    if (rst_any || reinit_now)
       request <= 1'b0;
-    else if (!init_done)
+    else if (initialising)
       request <= ~(take & init_last);
-    else if (take)
+    else if (take || !memory_valid)
       request <= 1'b0;
     else if (tick && !scrub_disable)
       request <= 1'b1;
@@ -77,7 +108,7 @@ module swb_scrub #(
     if (rst_any) begin
       scrub_position <= 20'd0;
       scrub_passes   <= 32'd0;
-    end else if (take && init_done) begin
+    end else if (take && !initialising) begin
       if (scrub_position == SCRUB_LAST[19:0]) begin
         scrub_position <= 20'd0;
         scrub_passes   <= scrub_passes + 32'd1;

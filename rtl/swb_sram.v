@@ -1,4 +1,4 @@
-// SRAM controller: pin interface, SEC-DED read path, scrubber, fix queue and remap policy.
+// SRAM controller: pin interface, SEC-DED read path, scrubber, fix queue, remap policy and test engine.
 module swb_sram #(
   parameter SRAM_RD_LATENCY = 6,
   parameter INIT_WORDS      = 1 << 20,
@@ -56,10 +56,35 @@ module swb_sram #(
 
   // host
   input  wire        scrub_disable,
+  input  wire        reinit_start,
   output wire        init_done,
+  output wire        memory_valid,
+  output wire        init_running,
   output wire [31:0] scrub_passes,
   output wire [19:0] scrub_position,
   output wire [15:0] fix_dropped,
+
+  // test engine
+  input  wire        test_start,
+  input  wire        test_pattern,
+  input  wire [19:0] test_first,
+  input  wire [19:0] test_last,
+  input  wire [31:0] test_seed,
+  output wire        test_busy,
+  output wire        test_line_done,
+  output wire        test_pattern_done,
+  output wire [71:0] test_fail_dq,
+  output wire [19:0] test_fail_addr,
+  output wire [10:0] test_fail_control,
+  output wire [31:0] test_mismatch,
+  output wire        engine_hold,
+  input  wire        sched_idle,
+
+  // DQ input delay trim
+  input  wire        trim_delay_write,
+  input  wire [6:0]  trim_delay_value,
+  output wire [6:0]  trim_delay,
+  output wire        trim_delay_busy,
 
   // SRAM pins
   output wire [1:0]  sram_clk,
@@ -74,16 +99,71 @@ module swb_sram #(
 
   wire [71:0] rd_word;
 
+  // TEST ENGINE
+  wire        engine_start;
+  wire        bus_own;
+  wire        bus_valid;
+  wire        bus_write;
+  wire [19:0] bus_addr;
+  wire [71:0] bus_wdata;
+  wire [7:0]  bus_lanes;
+
+  swb_sram_test u_test (
+    .clk               (clk),
+    .rst_dev           (rst_dev),
+    .rst               (rst),
+    .test_start        (test_start),
+    .test_pattern      (test_pattern),
+    .test_first        (test_first),
+    .test_last         (test_last),
+    .test_seed         (test_seed),
+    .init_running      (init_running),
+    .engine_start      (engine_start),
+    .test_busy         (test_busy),
+    .test_line_done    (test_line_done),
+    .test_pattern_done (test_pattern_done),
+    .test_fail_dq      (test_fail_dq),
+    .test_fail_addr    (test_fail_addr),
+    .test_fail_control (test_fail_control),
+    .test_mismatch     (test_mismatch),
+    .engine_hold       (engine_hold),
+    .sched_idle        (sched_idle),
+    .bus_own           (bus_own),
+    .bus_valid         (bus_valid),
+    .bus_write         (bus_write),
+    .bus_addr          (bus_addr),
+    .bus_wdata         (bus_wdata),
+    .bus_lanes         (bus_lanes),
+    .rd_word           (rd_word)
+  );
+
+  // BUS SELECT
+  // The engine's reads reach only its own compare. The read return and the
+  // event path follow the scheduler's accesses alone.
+  wire        io_valid = bus_own ? bus_valid : acc_valid;
+  wire        io_write = bus_own ? bus_write : acc_write;
+  wire [19:0] io_addr  = bus_own ? bus_addr  : acc_addr;
+  wire [71:0] io_wdata = bus_own ? bus_wdata : acc_wdata;
+  wire [7:0]  io_lanes = bus_own ? bus_lanes : 8'hff;
+
+  // TRIM
+  // The fixed delay stays in force until the I/O cells take the trim.
+  wire unused_trim = &{1'b0, trim_delay_write, trim_delay_value};
+
+  assign trim_delay      = SRAM_DQ_DELAY[6:0];
+  assign trim_delay_busy = 1'b0;
+
   swb_sram_io #(
     .SRAM_DQ_DELAY (SRAM_DQ_DELAY)
   ) u_io (
     .clk          (clk),
     .clk_sram_out (clk_sram_out),
     .rst_any      (rst | rst_dev),
-    .acc_valid    (acc_valid),
-    .acc_write    (acc_write),
-    .acc_addr     (acc_addr),
-    .acc_wdata    (acc_wdata),
+    .acc_valid    (io_valid),
+    .acc_write    (io_write),
+    .acc_addr     (io_addr),
+    .acc_wdata    (io_wdata),
+    .acc_lanes    (io_lanes),
     .rd_word      (rd_word),
     .sram_clk     (sram_clk),
     .sram_a       (sram_a),
@@ -139,7 +219,12 @@ module swb_sram #(
     .remap_table    (remap_table),
     .copy_commit    (copy_commit),
     .scrub_disable  (scrub_disable),
+    .reinit_start   (reinit_start),
+    .engine_start   (engine_start),
+    .engine_busy    (test_busy),
     .init_done      (init_done),
+    .memory_valid   (memory_valid),
+    .init_running   (init_running),
     .scrub_passes   (scrub_passes),
     .scrub_position (scrub_position),
     .fix_dropped    (fix_dropped)
@@ -161,12 +246,12 @@ module swb_sram #(
   end
 
   always @(posedge clk) begin
-    if (turnaround_check && write_before && acc_valid && !acc_write && !(rst | rst_dev)) begin
-      $display("WARNING %m: read of %h presented in the cycle after a write at %0t", acc_addr,
+    if (turnaround_check && write_before && io_valid && !io_write && !(rst | rst_dev)) begin
+      $display("WARNING %m: read of %h presented in the cycle after a write at %0t", io_addr,
                $time);
       turnaround_reads <= turnaround_reads + 1;
     end
-    write_before <= acc_valid & acc_write & ~(rst | rst_dev);
+    write_before <= io_valid & io_write & ~(rst | rst_dev);
   end
 `endif
 

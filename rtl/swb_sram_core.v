@@ -53,7 +53,12 @@ module swb_sram_core #(
 
   // host
   input  wire        scrub_disable,
+  input  wire        reinit_start,
+  input  wire        engine_start,
+  input  wire        engine_busy,
   output wire        init_done,
+  output wire        memory_valid,
+  output wire        init_running,
   output wire [31:0] scrub_passes,
   output wire [19:0] scrub_position,
   output wire [15:0] fix_dropped
@@ -164,19 +169,28 @@ module swb_sram_core #(
     .rst_dev        (rst_dev),
     .rst            (rst),
     .scrub_disable  (scrub_disable),
+    .reinit_start   (reinit_start),
+    .engine_start   (engine_start),
+    .engine_busy    (engine_busy),
     .scrub_valid    (scrub_valid),
     .scrub_addr     (scrub_addr),
     .scrub_init     (scrub_init),
     .scrub_ready    (scrub_ready),
     .init_done      (init_done),
+    .memory_valid   (memory_valid),
+    .init_running   (init_running),
     .scrub_passes   (scrub_passes),
     .scrub_position (scrub_position)
   );
 
   // FIX QUEUE
+  // Fixes and copies are held back while the memory is not valid.
   wire        copy_valid;
   wire [19:0] copy_addr;
   wire        copy_taken;
+  wire        fix_offer;
+
+  assign fix_valid = fix_offer & memory_valid;
 
   swb_fixq #(
     .DEPTH         (FIX_DEPTH)
@@ -191,10 +205,10 @@ module swb_sram_core #(
     .copy_valid    (copy_valid),
     .copy_addr     (copy_addr),
     .copy_taken    (copy_taken),
-    .fix_valid     (fix_valid),
+    .fix_valid     (fix_offer),
     .fix_addr      (fix_addr),
     .fix_copy      (fix_copy),
-    .fix_ready     (fix_ready),
+    .fix_ready     (fix_ready & memory_valid),
     .fix_dropped   (fix_dropped)
   );
 

@@ -9,6 +9,7 @@ module swb_sram_io #(
   input  wire        acc_write,
   input  wire [19:0] acc_addr,
   input  wire [71:0] acc_wdata,
+  input  wire [7:0]  acc_lanes,     // byte write lanes of a write
   output wire [71:0] rd_word,       // input registers, three cycles after the address register
   output wire [1:0]  sram_clk,
   output wire [19:0] sram_a,
@@ -69,7 +70,7 @@ module swb_sram_io #(
         if (rst_any)
           bw_n_reg[i] <= 1'b1;
         else
-          bw_n_reg[i] <= ~write_now;
+          bw_n_reg[i] <= ~(write_now & acc_lanes[i]);
     end
   endgenerate
 

@@ -49,6 +49,7 @@ module swb_top #(
   wire soft_reset;
   wire sched_quiesce;
   wire sched_idle;
+  wire engine_hold;
 
   swb_clkrst #(
     .SRAM_CLK_PHASE (SRAM_CLK_PHASE)
@@ -581,7 +582,7 @@ module swb_top #(
   ) u_sched (
     .clk           (clk_core),
     .rst           (rst_sched),
-    .quiesce       (sched_quiesce),
+    .quiesce       (sched_quiesce | engine_hold),
     .idle          (sched_idle),
     .wq_valid      (s_wq_valid),
     .wq_addr       (s_wq_addr),
@@ -646,6 +647,22 @@ module swb_top #(
     .remap_load_addr  (remap_load_addr)
   );
 
+  // SRAM TEST RESULTS
+  // Not read until the host registers take them
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire sram_memory_valid;
+  wire sram_init_running;
+  wire sram_test_busy;
+  wire sram_test_line_done;
+  wire sram_test_pattern_done;
+  wire [71:0] sram_test_fail_dq;
+  wire [19:0] sram_test_fail_addr;
+  wire [10:0] sram_test_fail_control;
+  wire [31:0] sram_test_mismatch;
+  wire [6:0] sram_trim_delay;
+  wire sram_trim_delay_busy;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   // SRAM CONTROLLER
   swb_sram #(
     .VARIANT         (VARIANT),
@@ -680,10 +697,31 @@ module swb_top #(
     .evt_status     (evt_status),
     .evt_requester  (evt_requester),
     .scrub_disable  (scrub_disable),
+    .reinit_start   (1'b0),
     .init_done      (init_done),
+    .memory_valid   (sram_memory_valid),
+    .init_running   (sram_init_running),
     .scrub_passes   (scrub_passes),
     .scrub_position (scrub_position),
     .fix_dropped    (fix_dropped),
+    .test_start        (1'b0),
+    .test_pattern      (1'b0),
+    .test_first        (20'd0),
+    .test_last         (20'd0),
+    .test_seed         (32'd0),
+    .test_busy         (sram_test_busy),
+    .test_line_done    (sram_test_line_done),
+    .test_pattern_done (sram_test_pattern_done),
+    .test_fail_dq      (sram_test_fail_dq),
+    .test_fail_addr    (sram_test_fail_addr),
+    .test_fail_control (sram_test_fail_control),
+    .test_mismatch     (sram_test_mismatch),
+    .engine_hold       (engine_hold),
+    .sched_idle        (sched_idle),
+    .trim_delay_write  (1'b0),
+    .trim_delay_value  (7'd0),
+    .trim_delay        (sram_trim_delay),
+    .trim_delay_busy   (sram_trim_delay_busy),
     .fix_copy       (fix_copy),
     .copy_commit    (copy_commit),
     .remap_table    (remap_table),

@@ -12,7 +12,7 @@ mutants=(
   "swb_sram_core.v#acc_valid & ~acc_write}#acc_valid}"
   "swb_scrub.v#timer <= timer + 1'b1;#timer <= timer + 2'd2;"
   "swb_fixq.v#candidate && !same_tail && (!full#candidate && (!full"
-  "swb_sram.v#write_before <= acc_valid & acc_write & ~(rst#write_before <= acc_valid & acc_write & (rst"
+  "swb_sram.v#write_before <= io_valid & io_write & ~(rst#write_before <= io_valid & io_write & (rst"
 
   # remap policy
   "swb_remap_policy.v#armed_now[i] && count_now[i] >= cmp_below#armed_now[i] && count_now[i] > cmp_below#sram-policy"

@@ -37,6 +37,16 @@ module sram_pins (
   wire        fix_valid;
   wire [19:0] fix_addr;
   wire        init_done;
+  wire        memory_valid;
+  wire        init_running;
+  wire        test_busy;
+  wire        test_line_done;
+  wire        test_pattern_done;
+  wire [71:0] test_fail_dq;
+  wire [19:0] test_fail_addr;
+  wire [10:0] test_fail_control;
+  wire [31:0] test_mismatch;
+  wire        engine_hold;
   wire [31:0] scrub_passes;
   wire [19:0] scrub_position;
   wire [15:0] fix_dropped;
@@ -83,6 +93,27 @@ module sram_pins (
     .scrub_passes   (scrub_passes),
     .scrub_position (scrub_position),
     .fix_dropped    (fix_dropped),
+    .reinit_start      (mixed[125]),
+    .memory_valid      (memory_valid),
+    .init_running      (init_running),
+    .test_start        (mixed[126]),
+    .test_pattern      (mixed[124]),
+    .test_first        (mixed[113:94]),
+    .test_last         (mixed[123:104]),
+    .test_seed         (mixed[63:32]),
+    .test_busy         (test_busy),
+    .test_line_done    (test_line_done),
+    .test_pattern_done (test_pattern_done),
+    .test_fail_dq      (test_fail_dq),
+    .test_fail_addr    (test_fail_addr),
+    .test_fail_control (test_fail_control),
+    .test_mismatch     (test_mismatch),
+    .engine_hold       (engine_hold),
+    .sched_idle        (mixed[96]),
+    .trim_delay_write  (1'b0),
+    .trim_delay_value  (7'd0),
+    .trim_delay        (),
+    .trim_delay_busy   (),
     .sram_clk       (sram_clk),
     .sram_a         (sram_a),
     .sram_dq        (sram_dq),
@@ -96,6 +127,8 @@ module sram_pins (
   always @(posedge clk)
     probe <= ^{rd_valid, rd_data, rd_check, rd_syndrome, rd_status, scrub_valid, scrub_addr,
                scrub_init, fix_valid, fix_addr, init_done, scrub_passes, scrub_position,
-               fix_dropped};
+               fix_dropped, memory_valid, init_running, test_busy, test_line_done,
+               test_pattern_done, test_fail_dq, test_fail_addr, test_fail_control, test_mismatch,
+               engine_hold};
 
 endmodule

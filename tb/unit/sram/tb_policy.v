@@ -54,6 +54,11 @@ module tb_policy #(
       remap_table[22*k +: 22] = {spare_state[k], spare_word[k]};
   end
 
+  // The initialisation is granted at once, because fixes and copies wait for
+  // memory_valid.
+  wire scrub_init;
+  wire memory_valid;
+
   swb_sram_core #(
     .INIT_WORDS     (16),
     .SCRUB_WORDS    (SCRUB_WORDS),
@@ -74,8 +79,8 @@ module tb_policy #(
     .rd_status               (),
     .scrub_valid             (),
     .scrub_addr              (),
-    .scrub_init              (),
-    .scrub_ready             (1'b0),
+    .scrub_init              (scrub_init),
+    .scrub_ready             (scrub_init),
     .fix_valid               (fix_valid),
     .fix_addr                (fix_addr),
     .fix_copy                (fix_copy),
@@ -96,7 +101,12 @@ module tb_policy #(
     .remap_table             (remap_table),
     .copy_commit             (copy_commit),
     .scrub_disable           (1'b1),
+    .reinit_start            (1'b0),
+    .engine_start            (1'b0),
+    .engine_busy             (1'b0),
     .init_done               (),
+    .memory_valid            (memory_valid),
+    .init_running            (),
     .scrub_passes            (),
     .scrub_position          (),
     .fix_dropped             (fix_dropped)
@@ -383,7 +393,10 @@ module tb_policy #(
     free_logged = 16'hffff;
     repeat (4) step;
     rst_dev = 1'b0;
+    rst = 1'b0;
     idle(4);
+    while (!memory_valid)
+      step;
 
     // threshold: three counts with a write-back between them
     phase("threshold");
