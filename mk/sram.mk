@@ -28,7 +28,7 @@ SRAM_MUST_FAIL ?= early_phase:read:T_CO=3000,T_FLIGHT=500,TAP_PS=15,PHASE_STEPS=
                   late_delay:read:T_CO=5000,T_FLIGHT=700,TAP_PS=60,TAPS=127
 SRAM_SIM      = $(SRAM_TB) $(patsubst rtl/%,$(SRAM_SRC)/%,$(SRAM_RTL) rtl/sim/ODDRX1F.v rtl/sim/DELAYG.v)
 
-sram-test: sram-policy
+sram-test: sram-policy sram-engine
 	mkdir -p $(SRAM_BUILD)/sim
 	iverilog -g2012 -Wall -Wno-timescale -I$(SRAM_SRC) -o $(SRAM_BUILD)/sim/tb_sram.vvp $(SRAM_SIM)
 	for seed in $(SRAM_SEEDS); do \
@@ -79,6 +79,57 @@ sram-test: sram-policy
 	    [ $$at_fpga -gt 0 ] && [ $$reads -eq 0 ] && [ "$$(grep -c '^ERROR' $$log)" -eq $$at_fpga ] || exit 1; \
 	  fi; \
 	done
+
+# TEST ENGINE
+# The line test on a clean SRAM pair and with one planted board fault per
+# case, the pattern test, and memory_valid with the re-initialisation, at
+# nominal timing. Then the line test at timing corners where full-rate reads
+# fail, which the corner case also requires of the pattern test.
+ENGINE_CASES   ?= clean dq_chip0 dq_chip1 dq_check dq_short addr_stuck addr_short byte_lane pattern memory
+ENGINE_CORNERS ?= early_phase:T_CO=3000,T_FLIGHT=500,TAP_PS=15,PHASE_STEPS=14 \
+                  no_delay:T_CO=3000,T_FLIGHT=500,TAP_PS=15,TAPS=0 \
+                  late_delay:T_CO=5000,T_FLIGHT=700,TAP_PS=60,TAPS=127 \
+                  phase_0:PHASE_STEPS=0 phase_47:PHASE_STEPS=47
+ENGINE_SIM      = tb/unit/sram/tb_sram_test.v tb/unit/sram/nobl_sram.v \
+                  $(patsubst rtl/%,$(SRAM_SRC)/%,$(SRAM_RTL) rtl/sim/ODDRX1F.v rtl/sim/DELAYG.v)
+
+.PHONY: sram-engine sram-engine-ooc
+
+sram-engine:
+	mkdir -p $(SRAM_BUILD)/engine
+	iverilog -g2012 -Wall -Wno-timescale -Wno-sensitivity-entire-array -I$(SRAM_SRC) \
+	  -o $(SRAM_BUILD)/engine/tb.vvp $(ENGINE_SIM)
+	for case in $(ENGINE_CASES); do \
+	  log=$(SRAM_BUILD)/engine/$$case.log; \
+	  vvp -n $(SRAM_BUILD)/engine/tb.vvp +case=$$case +seed=1 +sram_turnaround_check > $$log 2>&1; \
+	  status=$$?; grep -E '^([A-Za-z0-9 ]+: line test|pattern test|re-init|memory_valid)' $$log; \
+	  grep -m3 -E '^(ERROR|FAIL)|: ERROR' $$log; tail -1 $$log; \
+	  grep -q '^PASS tb_sram_test' $$log && [ $$status -eq 0 ] || exit 1; \
+	done
+	for corner in $(ENGINE_CORNERS); do \
+	  name=$${corner%%:*}; params=$${corner#*:}; log=$(SRAM_BUILD)/engine/$$name.log; \
+	  iverilog -g2012 -Wno-timescale -I$(SRAM_SRC) \
+	    $$(echo $$params | sed 's/\([A-Z_]*=\)/-Ptb_sram_test.\1/g; s/,/ /g') \
+	    -o $(SRAM_BUILD)/engine/$$name.vvp $(ENGINE_SIM) || exit 1; \
+	  vvp -n $(SRAM_BUILD)/engine/$$name.vvp +case=corner +seed=1 +sram_turnaround_check > $$log 2>&1; \
+	  status=$$?; echo "$$name ($$params):"; \
+	  grep -E '^(off nominal: line test|pattern test|line tests)' $$log; grep -m3 '^ERROR' $$log; \
+	  grep -q '^PASS tb_sram_test' $$log && [ $$status -eq 0 ] || exit 1; \
+	done
+
+# The engine alone, at the bar of the other units.
+sram-engine-ooc:
+	mkdir -p $(SRAM_BUILD)/engine_ooc
+	yosys -q -l $(SRAM_BUILD)/engine_ooc/yosys.log -p "read_verilog -Irtl rtl/swb_sram_test.v; \
+	  synth_ecp5 -nowidelut -top swb_sram_test -json $(SRAM_BUILD)/engine_ooc/engine.json; \
+	  tee -q -o $(SRAM_BUILD)/engine_ooc/stat.txt stat"
+	nextpnr-ecp5 $(NEXTPNR_DEVICE) --out-of-context --placer static --freq 120 \
+	  --json $(SRAM_BUILD)/engine_ooc/engine.json --seed $(or $(SRAM_SEED),1) \
+	  --report $(SRAM_BUILD)/engine_ooc/report.json --detailed-timing-report \
+	  --log $(SRAM_BUILD)/engine_ooc/nextpnr.log > /dev/null 2>&1 \
+	  || (grep -E 'ERROR|FAIL' $(SRAM_BUILD)/engine_ooc/nextpnr.log; false)
+	grep -E 'Total (LUT4s|DFFs)|DP16KD:' $(SRAM_BUILD)/engine_ooc/nextpnr.log
+	grep 'Max frequency' $(SRAM_BUILD)/engine_ooc/nextpnr.log | tail -1
 
 # Remap policy of swb_sram_core against the model (check_policy.py), both
 # variants side by side. The testbench's own errors and the replay of its

@@ -347,7 +347,9 @@ module swb_sram_test #(
     end else begin
       mark_pipe    <= {mark_pipe[RETURN_CYCLES-2:0], bus_valid & bus_mark};
       sample_valid <= mark_pipe[RETURN_CYCLES-1];
-      mismatch_now <= sample_valid && pattern_mode && (sample_word != expect_word);
+      // The case inequality makes an unknown sample count in simulation, as
+      // a word taken outside its valid window would on the board.
+      mismatch_now <= sample_valid && pattern_mode && (sample_word !== expect_word);
     end
 
   always @(posedge clk)
