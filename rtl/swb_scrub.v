@@ -37,7 +37,7 @@ module swb_scrub #(
   wire initialising = ~init_done | reinit;
 
   assign init_running = initialising;
-  assign scrub_valid  = request & ~rst_any & (initialising | memory_valid);
+  assign scrub_valid  = request & ~rst_any;
   assign scrub_addr   = initialising ? init_addr : scrub_position;
   assign scrub_init   = initialising;
 
@@ -91,14 +91,14 @@ module swb_scrub #(
       timer <= timer + 1'b1;
 
   // REQUEST
-  // A re-initialisation start drops a waiting scrub read, so that the first
-  // initialisation write goes out with address 0.
+  // A waiting scrub read is dropped as memory_valid clears. The timer holds
+  // while the memory is not valid, so no new one is raised until it is.
   always @(posedge clk)
-    if (rst_any || reinit_now)
+    if (rst_any || reinit_now || engine_start)
       request <= 1'b0;
     else if (initialising)
       request <= ~(take & init_last);
-    else if (take || !memory_valid)
+    else if (take)
       request <= 1'b0;
     else if (tick && !scrub_disable)
       request <= 1'b1;

@@ -104,9 +104,12 @@ module swb_sram_test #(
   reg [19:0] compare_addr;
   reg        bus_mark;
 
+  reg [RETURN_CYCLES-1:0] mark_pipe;
+  reg [71:0] sample_word;
+  reg        sample_valid;
+  reg        mismatch_now;
+
   reg        op_write;
-  reg [19:0] op_addr;
-  reg [71:0] op_data;
   reg [7:0]  op_lanes;
   reg [1:0]  kind;
   reg [71:0] expect_word;
@@ -202,6 +205,13 @@ module swb_sram_test #(
     end else begin
       bus_valid <= 1'b0;
       bus_mark  <= 1'b0;
+
+      // the pattern test's expected words follow its returns
+      if (pattern_mode && mark_pipe[RETURN_CYCLES-1]) begin
+        expect_word  <= pattern_of(compare_addr, seed);
+        compare_addr <= compare_addr + 20'd1;
+      end
+
       case (state)
         S_IDLE:
           if (start_now) begin
@@ -237,10 +247,11 @@ module swb_sram_test #(
 
         // LINE TEST
         S_LINE: begin
+          // address and data change only while the bus is idle
           if (step == 4'd0) begin
             op_write    <= next_write;
-            op_addr     <= next_addr;
-            op_data     <= next_data;
+            bus_addr    <= next_addr;
+            bus_wdata   <= next_data;
             op_lanes    <= next_lanes;
             kind        <= next_kind;
             expect_word <= next_expect;
@@ -255,8 +266,6 @@ module swb_sram_test #(
             bus_write <= 1'b0;
             bus_mark  <= step == READ_MARK[3:0];
           end
-          bus_addr  <= op_addr;
-          bus_wdata <= op_data;
 
           if (!op_end || step == 4'd0)
             step <= step + 4'd1;
@@ -334,10 +343,6 @@ module swb_sram_test #(
     end
 
   // RETURN SAMPLING
-  reg [RETURN_CYCLES-1:0] mark_pipe;
-  reg [71:0]              sample_word;
-  reg                     sample_valid;
-  reg                     mismatch_now;
 
   always @(posedge clk)
     if (rst_any) begin
@@ -353,13 +358,8 @@ module swb_sram_test #(
     end
 
   always @(posedge clk)
-    if (mark_pipe[RETURN_CYCLES-1]) begin
+    if (mark_pipe[RETURN_CYCLES-1])
       sample_word <= rd_word;
-      if (pattern_mode) begin
-        expect_word  <= pattern_of(compare_addr, seed);
-        compare_addr <= compare_addr + 20'd1;
-      end
-    end
 
   // ADDRESS DECODE
   // A data line that already failed is left out of every later compare. An

@@ -33,6 +33,17 @@ mutants=(
   "swb_remap_policy.v#in_valid && in_enable && !in_copy &&#in_valid && in_enable &&#sram-policy"
   "swb_remap_policy.v#in_valid && in_enable && !in_copy &&#in_valid && !in_copy &&#sram-policy"
   "swb_remap_policy.v#active && !in_commit && active_addr == in_addr#active && active_addr == in_addr#sram-policy"
+
+  # test engine and memory_valid
+  "swb_sram_test.v#K_DQ:    test_fail_dq <= test_fail_dq | sample_xor;#K_DQ:    test_fail_dq <= test_fail_dq | {8'd0, sample_xor[63:0]};#sram-engine"
+  "swb_sram.v#    .rd_word           (rd_word)\n  );#    .rd_word           (rd_word_fixed)\n  );\n  wire [63:0] plant_data;\n  wire [71:0] rd_word_fixed = {rd_word[71:64], plant_data};\n  swb_secded_dec u_plant_dec (.data_in (rd_word[63:0]), .check_in (rd_word[71:64]), .data_out (plant_data), .syndrome (), .corrected (), .uncorrectable ());#sram-engine"
+  "swb_sram_test.v#next_data     = tag_of(next_addr);#next_data     = tag_of(20'd0);#sram-engine"
+  "swb_sram_test.v#READ_CYCLES  = 8,   // repeated reads of one word\n  parameter integer READ_SAMPLE  = 4#READ_CYCLES  = 1,   // repeated reads of one word\n  parameter integer READ_SAMPLE  = 0#sram-engine"
+  "swb_sram_test.v#parameter integer GUARD_CYCLES = 2,#parameter integer GUARD_CYCLES = 0,#sram-engine"
+  "swb_scrub.v#if (rst_dev || engine_start || reinit_now)#if (rst_dev || reinit_now)#sram-engine"
+  "swb_scrub.v#    if (rst_dev)\n      reinit <= 1'b0;#    if (rst_dev || rst)\n      reinit <= 1'b0;#sram-engine"
+  "swb_scrub.v#if (initialising || !memory_valid || tick)#if (initialising || tick)#sram-engine"
+  "swb_sram.v#    .acc_valid      (acc_valid),#    .acc_valid      (io_valid),#sram-engine"
 )
 
 # PLANTS (for example "7 8 9") runs a subset.
@@ -64,7 +75,8 @@ open(p, "w").write(s.replace(a, b, 1))' "$copy/$file" "$before" "$after"
   else
     found=$(grep -m1 -h -E '^(ERROR|FAIL [^c]|  )' "$work/b$index/sim/seed1.log" \
       "$work/b$index/policy/A.log" "$work/b$index/policy/A.check" \
-      "$work/b$index/policy/B.log" "$work/b$index/policy/B.check" "$work/m$index.log" 2>/dev/null \
+      "$work/b$index/policy/B.log" "$work/b$index/policy/B.check" "$work/b$index"/engine/*.log \
+      "$work/m$index.log" 2>/dev/null \
       | head -1)
     echo "plant $index ($file): caught by $target, ${found:0:160}"
   fi
