@@ -520,7 +520,8 @@ every ``SCRUB_INTERVAL`` (256) cycles, at a priority above round-robin. It walks
 ``SCRUB_WORDS`` words upward from 0 and counts a pass at the wrap. Its
 write-back is issued only if the word was corrected or a write merged into it.
 
-- The interval timer runs freely. A tick that comes while the previous request
+- The interval timer runs freely while ``memory_valid`` is set and restarts
+  from zero when it is set again. A tick that comes while the previous request
   still waits is lost, which needs a grant that takes 256 cycles or more.
 - The scrubber disable bit stops new requests. A pending request still
   completes, and the bit has no effect on the initialisation.
@@ -553,6 +554,236 @@ initialisation, it starts again from word 0 when the core reset ends.
 
 Without the initialisation, the SRAM powers up with random contents and most
 first partial writes would meet uncorrectable words.
+
+Memory valid and re-initialisation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``memory_valid`` tells the host that every word holds a code word written by
+the bridge. ``init_done`` keeps its meaning (the power-up initialisation has
+finished since the device reset), so a host that waits for a
+re-initialisation polls ``memory_valid`` instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Event
+     - ``memory_valid``
+     - Note
+   * - Device reset
+     - cleared
+     - the power-up initialisation follows
+   * - Engine start (line or pattern test)
+     - cleared
+     - the engine's words overwrite memory
+   * - Re-initialisation start
+     - cleared
+     - the words are zeroed under the host's data
+   * - Last word of an initialisation or re-initialisation taken
+     - set
+     -
+   * - Core reset (soft reset, PLL 1 lock loss)
+     - kept
+     - an unfinished pass restarts at word 0
+
+A re-initialisation is started by ``reinit_start`` and writes the all-zero
+code word to each of the ``INIT_WORDS`` physical words, exactly as the
+power-up pass does and through the scheduler as requester 16 (op ``I``). It
+bypasses the remap table. The scrubber ignores the start while an
+initialisation runs or the engine is busy. ``init_running`` is high during
+both kinds of pass. A core reset clears the scrubber's request, so the pass
+starts again from word 0 once the reset ends, and the re-initialisation flag
+itself is cleared only by the device reset or the last word. At 5 cycles a
+word the pass takes 58.25 ms, like the power-up initialisation.
+
+While ``memory_valid`` is clear the scrubber raises no scrub read (its timer
+holds at zero, and a waiting request is dropped with the clear), and the fix
+queue offers neither fixes nor copies to the scheduler. Its entries stay
+queued and go out once the flag is set. Link release waits for the flag as
+well, so the only other requester that can reach memory in this time is the
+mailbox.
+
+SRAM test engine
+~~~~~~~~~~~~~~~~
+
+The engine (``swb_sram_test``) sits in ``swb_sram`` in front of the I/O
+registers. On a start it raises ``engine_hold``, which swb_top ORs into the
+scheduler's quiesce, and waits until ``sched_idle`` has been seen from the
+fourth cycle of the hold on. It then owns the bus through a multiplexer on
+the I/O inputs. Its reads never reach ``rd_valid`` or the event path, because
+the read return pipeline follows the scheduler's own accesses. Compares are
+raw, on the 72 bits of the DQ input registers, without correction. A single
+bad data line would be corrected away, and a bad address line returns a
+whole code word from the wrong place, so the code hides both.
+
+A start is ignored while the engine is busy or an initialisation runs. The
+engine clears the done bits of both tests at every start, and the fail
+bitmaps (line test) or the mismatch count (pattern test) of the test it runs.
+A core reset stops a test, drops the hold and leaves its done bit clear. Only
+the device reset clears the results otherwise.
+
+We added a byte lane input (``acc_lanes``) to ``swb_sram_io``. The scheduler
+always writes whole words with all eight lanes, the engine sets them per
+access. Lane ``j`` covers DQ ``9j`` to ``9j+8``, so ``sram_bw_n[3:0]`` belong
+to chip 0 (DQ 0 to 35) and ``sram_bw_n[7:4]`` to chip 1 (DQ 36 to 71).
+
+Held accesses
+^^^^^^^^^^^^^
+
+The line test runs before the trims are set, so its result must not depend on
+the clock phase or the input delay. Every line test access is therefore held
+for eight bus cycles with the same address and data:
+
+- A write presents two writes with every lane off, four with its lanes on and
+  two more with every lane off. The address and data change only while the
+  bus is idle, and the FPGA drives the data for the whole eight cycles, so a
+  lane enable that is sampled late can only write the same data again or
+  nothing.
+- A read presents eight reads of one address. The SRAM puts the same word on
+  DQ for eight clocks, and the engine compares the return of the fifth read,
+  four cycles after it was presented. The capture can move by three cycles
+  either way before it leaves the held word.
+- Every access is followed by at least two idle cycles, which meets the
+  turnaround rule with a cycle to spare.
+
+With the step that loads the access, a held write takes 10 cycles and a held
+read 13 (its compare is in by the twelfth).
+
+Line test
+^^^^^^^^^
+
+The groups run in this order. Addresses 0x00000 and 0xFFFFF are called A0 and
+A1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 16 16
+
+   * - Group
+     - Accesses per item
+     - Items
+     - Cycles
+   * - DQ lines
+     - write ``1 << i`` to A0, write its complement to A1, read A0, read A1
+     - 72
+     - 3,312
+   * - Byte lanes
+     - write zero to A0 with all lanes, write ones to A0 with lane ``j`` only,
+       read A0
+     - 8
+     - 264
+   * - Address writes
+     - write the tag of 0, then of ``1 << k`` for k = 0 to 19
+     - 21
+     - 210
+   * - Address reads
+     - read the 21 words back in the same order
+     - 21
+     - 273
+
+The walking one goes to A0 and the walking zero to A1 in the same item. The
+second write also leaves a different word on the bus before each read, so an
+SRAM that does not drive reads back no stale bus charge as good data. A line
+that differs in any DQ compare is set in ``test_fail_dq``, and a stuck or
+shorted DQ line is named exactly.
+
+The byte lane compare skips DQ lines that already failed. A lane other than
+``j`` that changed shows a write line stuck on, and lane ``j`` unchanged shows
+a dead one. A dead write line also makes all nine lines of its lane fail the
+DQ group. At the end of the test every lane whose nine lines all failed is
+set in ``test_fail_control`` and cleared from ``test_fail_dq``, because one
+broken write line is far likelier than nine broken data lines.
+
+The tag of address ``X`` is ``{~X[11:0], X, ~X, X}``, so each address bit is
+held on three DQ lines. A word read back is decoded from the first of the
+three copies whose line passed the DQ group and is accepted if every good line
+agrees with the tag of the decoded address. An accepted tag of another address
+sets the differing bits in ``test_fail_addr``. A line stuck at either level
+names itself, since the write to address 0 or to ``1 << k`` lands on the other
+of the two. Two shorted lines read as one and both are named. A word that is
+not a tag (power-up contents, or too many bad DQ lines) blames no address
+line, so the address result holds only while ``test_fail_dq`` is nearly
+clear.
+
+The test can see chip enable, write enable and output enable only together.
+Any of them stuck inactive, or write enable stuck active, stops every read
+from returning written data, so all 72 DQ lines fail. In that case the engine
+sets bits 8, 9 and 10 of ``test_fail_control`` and keeps ``test_fail_dq`` all
+ones. Output enable or chip enable stuck active cannot be seen. The first
+lets the SRAM fight our drivers, which still reads back correct data, and the
+second turns idle cycles into reads of the held address.
+
+A full line test takes 4,059 cycles of accesses. From the start pulse to
+``test_busy`` falling we measured 4,067 cycles, 45.2 µs at 90 MHz.
+
+Pattern test
+^^^^^^^^^^^^
+
+The pattern test writes every word from ``test_first`` to ``test_last`` at
+full rate, one per cycle with all lanes, leaves three idle cycles and reads
+them back at full rate. A read word that differs from the written one in any
+of its 72 bits adds one to ``test_mismatch``, which saturates at
+0xFFFFFFFF. The word for address ``a`` and seed ``s`` is built from
+``low = s ^ {a[11:0], a}`` as ``{low[7:0] ^ low[31:24] ^ a[19:12], high,
+low}``, where ``high = ~{low[24:0], low[31:25]} ^ {a[7:0], a, a[19:16]}``. A
+first address above the last ends the test at once with no access, and
+``memory_valid`` is still cleared.
+
+The test holds no access, so it sees the read window at the trims in force.
+It takes ``2N + 19`` cycles for N words (300 words in 619 cycles in the
+testbench). All 1,048,576 words take 2,097,171 cycles, 23.3 ms at 90 MHz.
+
+Testbench results
+^^^^^^^^^^^^^^^^^
+
+``make sram-engine`` runs ``tb/unit/sram/tb_sram_test.v`` against two SRAM
+models whose byte lanes work, whose output stays steady over repeated reads
+of one word, and which sample an address or lane enable that changes within
+its setup or hold time as unknown. The figures below are from commit
+3eed5eb.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Result
+   * - Clean SRAM pair
+     - all bitmaps zero
+   * - DQ 13 (chip 0) stuck at 0
+     - ``test_fail_dq`` bit 13 only
+   * - DQ 50 (chip 1) stuck at 1
+     - bit 50 only
+   * - DQ 67 (check bit) stuck at 0
+     - bit 67 only
+   * - DQ 40 and 41 shorted
+     - bits 40 and 41 only
+   * - A7 stuck at 1, then at 0
+     - ``test_fail_addr`` bit 7 only, both times
+   * - A3 and A12 shorted
+     - bits 3 and 12 only
+   * - Byte write line 5 dead
+     - ``test_fail_control`` bit 5 only
+   * - Pattern test, 300 words, 0 and 5 words flipped
+     - 0 and 5 mismatches
+   * - Memory valid
+     - cleared by a start, no scrub read while clear, set by a
+       re-initialisation that a core reset restarted at word 0
+
+The line test also passes with all bitmaps zero and no SRAM model error at
+five timing corners where the full-rate pattern test counts all 300 words as
+mismatches: phase 14 steps with fast outputs and 15 ps taps, no input delay,
+127 taps of 60 ps with slow outputs, and phase 0 and 47 steps. The nine bad
+copies of the engine and of ``memory_valid`` in ``tb/unit/sram/plant.sh``
+(compare without check bits or after correction, one tag for every address,
+a single unheld read, writes without masked guards, start that keeps
+``memory_valid``, a re-initialisation ended by a core reset, a scrub timer
+that runs while the memory is not valid, engine reads into the read return)
+each make ``sram-engine`` fail.
+
+Out of context (``make sram-engine-ooc``, ``synth_ecp5 -nowidelut``,
+nextpnr-ecp5 at 120 MHz) the engine takes 1,473 LUT4, 630 flip-flops and no
+EBR, and reaches 148.7 MHz.
 
 Host access
 ~~~~~~~~~~~

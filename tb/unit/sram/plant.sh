@@ -36,7 +36,7 @@ mutants=(
 
   # test engine and memory_valid
   "swb_sram_test.v#K_DQ:    test_fail_dq <= test_fail_dq | sample_xor;#K_DQ:    test_fail_dq <= test_fail_dq | {8'd0, sample_xor[63:0]};#sram-engine"
-  "swb_sram.v#    .rd_word           (rd_word)\n  );#    .rd_word           (rd_word_fixed)\n  );\n  wire [63:0] plant_data;\n  wire [71:0] rd_word_fixed = {rd_word[71:64], plant_data};\n  swb_secded_dec u_plant_dec (.data_in (rd_word[63:0]), .check_in (rd_word[71:64]), .data_out (plant_data), .syndrome (), .corrected (), .uncorrectable ());#sram-engine"
+  "swb_sram_test.v#  always @(posedge clk)\n    if (mark_pipe[RETURN_CYCLES-1])\n      sample_word <= rd_word;#  wire [63:0] plant_data;\n  swb_secded_dec u_plant_dec (.data_in (rd_word[63:0]), .check_in (rd_word[71:64]), .data_out (plant_data), .syndrome (), .corrected (), .uncorrectable ());\n  always @(posedge clk)\n    if (mark_pipe[RETURN_CYCLES-1])\n      sample_word <= {rd_word[71:64], plant_data};#sram-engine"
   "swb_sram_test.v#next_data     = tag_of(next_addr);#next_data     = tag_of(20'd0);#sram-engine"
   "swb_sram_test.v#READ_CYCLES  = 8,   // repeated reads of one word\n  parameter integer READ_SAMPLE  = 4#READ_CYCLES  = 1,   // repeated reads of one word\n  parameter integer READ_SAMPLE  = 0#sram-engine"
   "swb_sram_test.v#parameter integer GUARD_CYCLES = 2,#parameter integer GUARD_CYCLES = 0,#sram-engine"
@@ -71,6 +71,9 @@ open(p, "w").write(s.replace(a, b, 1))' "$copy/$file" "$before" "$after"
   fi
   if make -s "$target" SRAM_SRC="$copy" SRAM_SEEDS=1 SRAM_BUILD="$work/b$index" > "$work/m$index.log" 2>&1; then
     echo "plant $index ($file): NOT caught by $target"
+    missed=1
+  elif grep -q -E '(: error: |syntax error|Unknown module type)' "$work/m$index.log"; then
+    echo "plant $index ($file): does not build"
     missed=1
   else
     found=$(grep -m1 -h -E '^(ERROR|FAIL [^c]|  )' "$work/b$index/sim/seed1.log" \
