@@ -257,6 +257,12 @@ module tb_bus;
     .remap_pending (),
     .scrub_disable (1'b0), .init_done (init_done), .scrub_passes (scrub_passes),
     .scrub_position (scrub_position), .fix_dropped (fix_dropped),
+    .reinit_start (1'b0), .memory_valid (), .init_running (),
+    .test_start (1'b0), .test_pattern (1'b0), .test_first (20'd0), .test_last (20'd0),
+    .test_seed (32'd0), .test_busy (), .test_line_done (), .test_pattern_done (),
+    .test_fail_dq (), .test_fail_addr (), .test_fail_control (), .test_mismatch (),
+    .engine_hold (), .sched_idle (1'b0),
+    .trim_delay_write (1'b0), .trim_delay_value (7'd0), .trim_delay (), .trim_delay_busy (),
     .sram_clk (sram_clk), .sram_a (sram_a), .sram_dq (sram_dq), .sram_bw_n (sram_bw_n),
     .sram_ce_n (sram_ce_n), .sram_we_n (sram_we_n), .sram_adv (sram_adv), .sram_oe_n (sram_oe_n)
   );
