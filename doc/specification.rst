@@ -623,8 +623,8 @@ A core reset stops a test, drops the hold and leaves its done bit clear. Only
 the device reset clears the results otherwise.
 
 We added a byte lane input (``acc_lanes``) to ``swb_sram_io``. The scheduler
-always writes whole words with all eight lanes, the engine sets them per
-access. Lane ``j`` covers DQ ``9j`` to ``9j+8``, so ``sram_bw_n[3:0]`` belong
+always writes whole words with all eight lanes, and the engine sets them
+per access. Lane ``j`` covers DQ ``9j`` to ``9j+8``, so ``sram_bw_n[3:0]`` belong
 to chip 0 (DQ 0 to 35) and ``sram_bw_n[7:4]`` to chip 1 (DQ 36 to 71).
 
 Held accesses
@@ -642,7 +642,9 @@ for eight bus cycles with the same address and data:
 - A read presents eight reads of one address. The SRAM puts the same word on
   DQ for eight clocks, and the engine compares the return of the fifth read,
   four cycles after it was presented. The capture can move by three cycles
-  either way before it leaves the held word.
+  either way before it leaves the held word. This assumes that an SRAM output
+  which keeps its level does not glitch between clocks, which the datasheet
+  figures (tKQX, tKQ) do not state.
 - Every access is followed by at least two idle cycles, which meets the
   turnaround rule with a cycle to spare.
 
@@ -740,7 +742,7 @@ Testbench results
 models whose byte lanes work, whose output stays steady over repeated reads
 of one word, and which sample an address or lane enable that changes within
 its setup or hold time as unknown. The figures below are from commit
-3eed5eb.
+3eed5eb, and the RTL and testbench are unchanged at eacf9f5.
 
 .. list-table::
    :header-rows: 1
@@ -779,11 +781,16 @@ copies of the engine and of ``memory_valid`` in ``tb/unit/sram/plant.sh``
 a single unheld read, writes without masked guards, start that keeps
 ``memory_valid``, a re-initialisation ended by a core reset, a scrub timer
 that runs while the memory is not valid, engine reads into the read return)
-each make ``sram-engine`` fail.
+each make ``sram-engine`` fail (``make sram-plant`` at 600fd9b, plants 25 to
+33, all 34 plants caught). ``make sram-full`` at the same commit still passes
+with the initialisation in 5,242,878 cycles and the scrub pass in 268,435,458.
 
-Out of context (``make sram-engine-ooc``, ``synth_ecp5 -nowidelut``,
-nextpnr-ecp5 at 120 MHz) the engine takes 1,473 LUT4, 630 flip-flops and no
-EBR, and reaches 148.7 MHz.
+Out of context (``make sram-engine-ooc`` at 3eed5eb, ``synth_ecp5
+-nowidelut``, nextpnr-ecp5 at 120 MHz, seed 1) the engine takes 1,473 LUT4,
+630 flip-flops and no EBR, and reaches 148.7 MHz against the 120 MHz bar.
+The multiplexer in front of the I/O registers adds a logic level on the
+paths into them. In the ``make sram-io`` fixture, whose source registers are
+placed freely, the clock reached 120.77 MHz at 600fd9b (153.47 MHz before the engine).
 
 Host access
 ~~~~~~~~~~~
