@@ -790,7 +790,8 @@ Out of context (``make sram-engine-ooc`` at 3eed5eb, ``synth_ecp5
 630 flip-flops and no EBR, and reaches 148.7 MHz against the 120 MHz bar.
 The multiplexer in front of the I/O registers adds a logic level on the
 paths into them. In the ``make sram-io`` fixture, whose source registers are
-placed freely, the clock reached 120.77 MHz at 600fd9b (153.47 MHz before the engine).
+placed freely, the clock reached 120.77 MHz at 600fd9b, down from 153.47 MHz
+before the engine.
 
 Host access
 ~~~~~~~~~~~
