@@ -43,11 +43,13 @@ module DELAYF #(
       CFLAG = (DIRECTION === 1'b0 && taps == 127) || (DIRECTION === 1'b1 && taps == 0);
     end
 
+  /* verilator lint_off LATCH */
   always @(LOADN)
     if (LOADN === 1'b0) begin
       taps  = DEL_VALUE;
       CFLAG = 1'b0;
     end
+  /* verilator lint_on LATCH */
 
   // Transport delay, so that every edge of a short pulse passes.
   always @(A)

@@ -2,7 +2,7 @@
 // Unit testbench of swb_sram against two pin-level SRAM models.
 module tb_sram #(
   parameter integer PHASE_STEPS = 23,  // clk_sram_out delay in eighths of a VCO period
-  parameter integer TAPS     = 127,    // DELAYG taps on the DQ inputs
+  parameter integer TAPS     = 127,    // DELAYF taps on the DQ inputs
   parameter integer TAP_PS   = 25,     // delay of one tap
   parameter integer T_CO     = 4000,   // FPGA clock to pad, every output
   parameter integer T_FLIGHT = 600,    // board flight, each way
@@ -120,6 +120,27 @@ module tb_sram #(
     .scrub_passes   (scrub_passes),
     .scrub_position (scrub_position),
     .fix_dropped    (fix_dropped),
+    .reinit_start      (1'b0),
+    .memory_valid      (),
+    .init_running      (),
+    .test_start        (1'b0),
+    .test_pattern      (1'b0),
+    .test_first        (20'd0),
+    .test_last         (20'd0),
+    .test_seed         (32'd0),
+    .test_busy         (),
+    .test_line_done    (),
+    .test_pattern_done (),
+    .test_fail_dq      (),
+    .test_fail_addr    (),
+    .test_fail_control (),
+    .test_mismatch     (),
+    .engine_hold       (),
+    .sched_idle        (1'b1),
+    .trim_delay_write  (1'b0),
+    .trim_delay_value  (7'd0),
+    .trim_delay        (),
+    .trim_delay_busy   (),
     .sram_clk       (sram_clk),
     .sram_a         (sram_a),
     .sram_dq        (sram_dq),
@@ -196,7 +217,7 @@ module tb_sram #(
   );
 
   // INPUT DELAY
-  // The tap delay of the DELAYG models is set here before the first edge, so
+  // The tap delay of the DELAYF models is set here before the first edge, so
   // that each corner is one build of the testbench.
   genvar g;
   generate
