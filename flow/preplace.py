@@ -157,49 +157,41 @@ RECEIVE_CELLS = {
     0: {"clk_rx_raw_LUT4_Z": "X4/Y39/SLICED.K0",
         "g_sample.g_delay[0].u_invert": "X4/Y40/SLICEC.K0",
         "g_sample.g_delay[1].u_invert": "X5/Y39/SLICED.K0",
-        "g_sample.g_delay[2].u_invert": "X5/Y39/SLICEC.K1",
         "g_sample.g_double.sample_fall_TRELLIS_FF_Q": "X9/Y38/SLICEA.FF0",
         "g_sample.g_double.sample_rise_TRELLIS_FF_Q": "X2/Y42/SLICEA.FF0"},  # pnr_A_s2, smallest margin 1.44 ns
     1: {"clk_rx_raw_LUT4_Z": "X2/Y53/SLICEA.K1",
         "g_sample.g_delay[0].u_invert": "X6/Y53/SLICEC.K0",
         "g_sample.g_delay[1].u_invert": "X7/Y53/SLICEC.K1",
-        "g_sample.g_delay[2].u_invert": "X7/Y53/SLICEA.K1",
         "g_sample.g_double.sample_fall_TRELLIS_FF_Q": "X10/Y54/SLICED.FF0",
         "g_sample.g_double.sample_rise_TRELLIS_FF_Q": "X10/Y53/SLICEB.FF1"},  # pnr_A_s2, smallest margin 1.48 ns
     2: {"clk_rx_raw_LUT4_Z": "X2/Y84/SLICED.K0",
         "g_sample.g_delay[0].u_invert": "X6/Y75/SLICEA.K1",
         "g_sample.g_delay[1].u_invert": "X7/Y75/SLICEA.K0",
-        "g_sample.g_delay[2].u_invert": "X7/Y75/SLICEC.K1",
         "g_sample.g_double.sample_fall_TRELLIS_FF_Q": "X7/Y72/SLICED.FF1",
         "g_sample.g_double.sample_rise_TRELLIS_FF_Q": "X7/Y71/SLICEB.FF0"},  # pnr_A_s2, smallest margin 1.62 ns
     3: {"clk_rx_raw_LUT4_Z": "X2/Y88/SLICEA.K1",
         "g_sample.g_delay[0].u_invert": "X2/Y88/SLICEC.K1",
         "g_sample.g_delay[1].u_invert": "X2/Y88/SLICED.K1",
-        "g_sample.g_delay[2].u_invert": "X3/Y93/SLICED.K1",
         "g_sample.g_double.sample_fall_TRELLIS_FF_Q": "X4/Y91/SLICED.FF1",
         "g_sample.g_double.sample_rise_TRELLIS_FF_Q": "X4/Y93/SLICEA.FF0"},  # pnr_A_s4, smallest margin 0.93 ns
     4: {"clk_rx_raw_LUT4_Z": "X123/Y41/SLICEB.K1",
         "g_sample.g_delay[0].u_invert": "X123/Y41/SLICED.K0",
         "g_sample.g_delay[1].u_invert": "X123/Y41/SLICED.K1",
-        "g_sample.g_delay[2].u_invert": "X123/Y41/SLICEB.K0",
         "g_sample.g_double.sample_fall_TRELLIS_FF_Q": "X122/Y42/SLICEA.FF0",
         "g_sample.g_double.sample_rise_TRELLIS_FF_Q": "X123/Y40/SLICEB.FF1"},  # pnr_A_s3, smallest margin 1.59 ns
     5: {"clk_rx_raw_LUT4_Z": "X123/Y51/SLICEC.K0",
         "g_sample.g_delay[0].u_invert": "X119/Y49/SLICEA.K1",
         "g_sample.g_delay[1].u_invert": "X116/Y49/SLICED.K1",
-        "g_sample.g_delay[2].u_invert": "X115/Y49/SLICEC.K0",
         "g_sample.g_double.sample_fall_TRELLIS_FF_Q": "X114/Y49/SLICEC.FF0",
         "g_sample.g_double.sample_rise_TRELLIS_FF_Q": "X115/Y49/SLICEA.FF0"},  # pnr_B_s1, smallest margin 1.50 ns
     6: {"clk_rx_raw_LUT4_Z": "X124/Y80/SLICED.K1",
         "g_sample.g_delay[0].u_invert": "X121/Y80/SLICEB.K0",
         "g_sample.g_delay[1].u_invert": "X121/Y80/SLICED.K1",
-        "g_sample.g_delay[2].u_invert": "X121/Y80/SLICEB.K1",
         "g_sample.g_double.sample_fall_TRELLIS_FF_Q": "X119/Y71/SLICEB.FF1",
         "g_sample.g_double.sample_rise_TRELLIS_FF_Q": "X121/Y71/SLICEB.FF0"},  # pnr_A_s1, smallest margin 1.34 ns
     7: {"clk_rx_raw_LUT4_Z": "X124/Y92/SLICED.K1",
         "g_sample.g_delay[0].u_invert": "X124/Y91/SLICED.K1",
         "g_sample.g_delay[1].u_invert": "X124/Y91/SLICED.K0",
-        "g_sample.g_delay[2].u_invert": "X119/Y92/SLICEC.K0",
         "g_sample.g_double.sample_fall_TRELLIS_FF_Q": "X111/Y89/SLICED.FF1",
         "g_sample.g_double.sample_rise_TRELLIS_FF_Q": "X121/Y93/SLICEC.FF1"},  # pnr_A_s2, smallest margin 1.13 ns
 }

@@ -12,7 +12,7 @@ import re
 import sys
 
 CELLS = ["clk_rx_raw_LUT4_Z", "g_sample.g_delay[0].u_invert", "g_sample.g_delay[1].u_invert",
-         "g_sample.g_delay[2].u_invert", "g_sample.g_double.sample_fall_TRELLIS_FF_Q",
+         "g_sample.g_double.sample_fall_TRELLIS_FF_Q",
          "g_sample.g_double.sample_fall_TRELLIS_FF_Q_1", "g_sample.g_double.sample_rise_TRELLIS_FF_Q",
          "g_sample.g_double.sample_rise_TRELLIS_FF_Q_1"]
 LINE = re.compile(r"link (\d) +window setup +([-\d.]+) hold +([-\d.]+), "

@@ -3,7 +3,7 @@ module swb_link_io #(
   parameter RX_GLOBAL   = 1,        // 0: D xor S stays on fabric routing
   parameter RX_SAMPLE   = 1,        // 0: the receiver samples the D pin on clk_rx
   parameter RX_SLOTS    = 2,        // samples kept per edge, must equal RX_SLOTS of swb_link
-  parameter SAMPLE_LUTS = 3,        // delay LUTs of the sample clock, inverting in pairs
+  parameter SAMPLE_LUTS = 2,        // delay LUTs of the sample clock, inverting in pairs
   parameter QUIET_CYCLES = 640      // clk_link cycles of silence before the slot pointers are cleared
 ) (
   input  wire       clk_link,
@@ -67,10 +67,11 @@ module swb_link_io #(
       // sampling flops and their slot pointer. Every delay of the sampling
       // window is then in the routed design. The chain moves the sampling
       // point from the setup edge of the window towards its middle. Each LUT
-      // moves it by about 0.5 ns. Two left one hand-over hold at -0.07 ns
-      // (24f6e54) and four one sampling hold at -0.48 ns (9dfcc47), so there
-      // are three, and with an odd count the first is a buffer to keep the
-      // sense of the edges.
+      // moves it by about 0.5 ns. With one slot three were needed for the
+      // hand-over, but the slots leave it several nanoseconds each side, and
+      // three left a full-device window hold of 0.48 ns against setup of 1.49
+      // ns or more (8920015), so there are two. With an odd count the first
+      // is a buffer to keep the sense of the edges.
       (* keep, noglobal *) wire [SAMPLE_LUTS:0] clk_rx_delay;
 
       assign clk_rx_delay[0] = clk_rx_raw;
