@@ -13,6 +13,8 @@ HOLD_PATH = re.compile(r"(ERROR|Warning): Hold/min time violation for ")
 ROUTER = re.compile(r"Info: Router[12]? time ([\d.]+)s")
 COLUMNS = [("clk_core", 90.0), ("clk_link", 100.0), ("clk_rx", 100.0), ("spi_sck", 20.0)]
 LINKS = {"A": 8, "B": 6}
+RECEIVE_G = (0.0, 6.0)      # range of the global insertion delay every link must hold over
+RECEIVE_BAR = 0.5           # smallest window and hand-over margin, ns
 
 
 class Missing(Exception):
@@ -193,9 +195,12 @@ def bar_window(record, variant, seed):
             stage = name or stage
             margins.append((float(value), "%s %s" % (stage, kind)))
         span = re.search(r"holds for G (-?[\d.]+):(-?[\d.]+)", line)
-        # Window and hand-over, setup and hold, since D is sampled on the fabric copy
-        if len(margins) != 4 or not span:
+        # Window and hand-over, setup and hold, since D is sampled on the fabric
+        # copy, and the two paths between flops on the copy (slot pointers)
+        copy = re.search(r"copy paths\s+(-?[\d.]+),\s+(-?[\d.]+),", line)
+        if len(margins) != 4 or not span or not copy:
             raise Missing("unparsed line in %s: %s" % (out, line.strip()))
+        margins += [(float(copy.group(1)), "copy path"), (float(copy.group(2)), "copy path")]
         margin = min(margins)
         if worst is None or margin[0] < worst[0]:
             worst = (margin[0], "%s, %s" % (line.split()[0] + " " + line.split()[1], margin[1]))
@@ -204,10 +209,15 @@ def bar_window(record, variant, seed):
     expected = LINKS[variant]
     if links != expected or int(summary.group(2)) != expected:
         raise Missing("%d links in %s, expected %d" % (links, out, expected))
-    met = summary.group(1) == "PASS" and summary.group(3) == "0" and worst[0] >= 0 \
+    # The margins above are the worst over the assumed G range, which must be the bar's
+    assumed = record.find(r"^assumed: .*global insertion G (-?[\d.]+):(-?[\d.]+) ns, margin ([\d.]+) ns$", out)
+    low, high, bar = (float(value) for value in assumed.groups())
+    covered = low <= RECEIVE_G[0] and high >= RECEIVE_G[1]
+    met = summary.group(1) == "PASS" and summary.group(3) == "0" and worst[0] >= RECEIVE_BAR \
+        and covered and bar >= RECEIVE_BAR and reach >= RECEIVE_G[1] \
         and not check_failed(record, variant, seed, "receive window")
-    return met, "%d links, worst margin %.2f ns (%s), every link holds for G up to %.2f ns" % (
-        links, worst[0], worst[1], reach)
+    return met, "%d links, G %g to %g ns, worst margin %.2f ns (%s) against %g, every link holds for G up to %.2f ns" % (
+        links, low, high, worst[0], worst[1], RECEIVE_BAR, reach)
 
 
 def bar_spi(record, variant, seed):
@@ -523,7 +533,18 @@ def bar_sram_margins(record):
     match = record.find(r"^(PASS|FAIL) smallest margin ([-\d.]+) ns against ([\d.]+) ns \((.*)\)$",
                         "logs", "sram_margins.log")
     met = record.status("sram_margins") == 0 and match.group(1) == "PASS"
-    return met, "smallest %s ns against %s ns (%s)" % match.group(2, 3, 4)
+    return met, "default trims: smallest %s ns against %s ns (%s)" % match.group(2, 3, 4)
+
+
+def bar_sram_region(record):
+    bounds = record.find(r"^hand-overs keep 0.5 ns from (\d+) to (\d+) steps \(([\d.]+) to ([\d.]+) ns\)$",
+                         "logs", "sram_margins.log")
+    pairs = record.find(r"^(\d+) pairs keep 0.5 ns on every check, at (\d+) phase steps$", "logs", "sram_margins.log")
+    default = record.find(r"^(ok|FAIL) +the default pair (\d+) steps, (\d+) taps is the pair of largest smallest margin$",
+                          "logs", "sram_margins.log")
+    met = record.status("sram_margins") == 0 and default.group(1) == "ok" and int(pairs.group(1)) > 0
+    return met, "hand-over bounds %s to %s steps (%s to %s ns), %s allowed pairs at %s phase steps, default %s/%s the best" % (
+        bounds.groups() + pairs.groups() + default.group(2, 3))
 
 
 def bar_init(record):
@@ -649,6 +670,7 @@ def bars(work, variants, seed_list):
     shared = [("pins and I/O standards (constraints-check)", judge(bar_constraints, record)),
               ("SRAM interface margins with jitter, both tCO corners and the tap range (sram-margins)",
                judge(bar_sram_margins, record)),
+              ("SRAM trims: hand-over bounds and allowed region (sram-margins)", judge(bar_sram_region, record)),
               ("full-size initialisation (sram-full)", judge(bar_init, record)),
               ("full-size scrub pass (sram-full)", judge(bar_scrub, record)),
               ("bad copies of the remap fail their scenarios (remap-plant)", judge(bar_remap_plant, record)),

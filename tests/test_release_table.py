@@ -48,7 +48,8 @@ def test_every_bar_met(record):
     assert rows["seed 1 downlink pins (dl-timing)"][0] == "-"
     assert rows["seed 1 PLL references (pll-reference)"] == [
         "pass: u_pll_core dedicated 0.25 ns, u_pll_link dedicated 0.25 ns"] * 2
-    assert rows["seed 2 receive windows"][1].startswith("pass: 6 links, worst margin 0.30 ns (link 3, hand-over hold)")
+    assert rows["seed 2 receive windows"][1].startswith(
+        "pass: 6 links, G 0 to 6 ns, worst margin 0.60 ns (link 3, hand-over hold) against 0.5")
     assert rows["full load: first reply character"][0] == \
         "pass: 6.07 us against <= 40 (load_drop-s1-verilator, link 0)"
     assert rows["full-length flag"] == ["pass: 88401 checks, 16 s", "-"]
@@ -79,8 +80,13 @@ FAULTS = [
     ("seed 1 clocks", 1, lambda work: (work / "logs/checks_B.log").write_text("seed 1: endpoint report FAIL\n")),
     ("seed 1 crossings", 1, lambda work: edit(work / "out/pnr_B_s1/crossings.out",
                                               ", 40 on rows of variant B only", "")),
-    ("seed 2 receive windows", 0, lambda work: edit(work / "out/pnr_A_s2/window.out", "hand-over setup   3.48 hold   1.80",
+    ("seed 2 receive windows", 0, lambda work: edit(work / "out/pnr_A_s2/window.out", "hand-over setup   8.48 hold   3.80",
                                                     "hand-over setup   n/a")),
+    # a link under the bar, the G range of release 3.1, a line without the copy paths
+    ("seed 1 receive windows", 0, lambda work: edit(work / "out/pnr_A_s1/window.out", "hold   3.80, copy",
+                                                    "hold   0.45, copy")),
+    ("seed 2 receive windows", 1, lambda work: edit(work / "out/pnr_B_s2/window.out", "G 0.00:6.00 ns", "G 0.00:3.00 ns")),
+    ("seed 1 receive windows", 1, lambda work: edit(work / "out/pnr_B_s1/window.out", "copy paths   1.96,   4.91, ", "")),
     ("seed 1 receive windows", 1, lambda work: edit(work / "out/pnr_B_s1/window.out", "PASS check_rx_window: 6 links",
                                                     "PASS check_rx_window: 8 links")),
     ("seed 1 SPI pins", 0, lambda work: edit(work / "out/pnr_A_s1/spi.out", "MOSI at the bridge", "MOSI")),
@@ -135,6 +141,8 @@ SHARED_FAULTS = [
     ("SRAM interface margins", lambda work: edit(work / "logs/sram_margins.log",
                                                  "PASS smallest margin 0.98 ns", "FAIL smallest margin 0.45 ns")),
     ("SRAM interface margins", lambda work: edit(work / "logs/sram_margins.log", "PASS smallest margin", "smallest")),
+    ("SRAM trims", lambda work: edit(work / "logs/sram_margins.log", "ok   the default pair", "FAIL the default pair")),
+    ("SRAM trims", lambda work: edit(work / "logs/sram_margins.log", "162 pairs keep", "pairs keep")),
     ("bad copies of the remap", lambda work: edit(work / "logs/remap_plant.log", "plant V2: caught by remap_v2:",
                                                   "plant V2: MISSED by remap_v2\nplant V3: caught by remap_v3:")),
     ("scheduler growth", lambda work: edit(work / "logs/sched_growth.log", "PASS scheduler growth: 7226 to 7226",
