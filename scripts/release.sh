@@ -160,6 +160,27 @@ sched_base=${SCHED_BASE:-ece3b711264e1a58adfc74032cd1a53b3d0a7147}
     run sched_growth python3 scripts/sched_growth.py --before "$out/sched_base/sched/ooc_s1/stat.txt" \
         --after "$out/sched/sched/ooc_s1/stat.txt" \
         --logs $(for seed in $seeds; do echo "$out/sched/sched/ooc_s$seed/nextpnr.log"; done)
+
+    # BRING-UP
+    # The test engine alone and on its unit bench, the board models, the
+    # bring-up scenarios of both images at release size, and the off-nominal
+    # board with the trims left at their defaults, which must fail.
+    sim sram_engine_ooc make sram-engine-ooc BUILD="$out"
+    sim sram_engine make sram-engine BUILD="$out"
+    sim board_runs make board-runs BUILD="$out"
+    sim bringup_default make bringup-default BUILD="$out" TOP_BUILD="$out/bringup_default"
+    bringup=$(make -s print-BRINGUP_LIST 2>/dev/null | tr '\n' ' ')
+    for variant in $variants; do
+        suffix=; [ "$variant" = B ] && suffix=_b
+        echo "$bringup" | sed "s/\(\S\+\)/\1$suffix/g" > "$logs/bringup_$variant.list"
+        if [ -z "$(echo $bringup)" ]; then
+            echo "no bring-up scenario list" > "$logs/bringup_$variant.log"
+            echo 2 > "$logs/bringup_$variant.rc"
+            continue
+        fi
+        sim "bringup_$variant" python3 tests/run_top.py --build "$out/bringup_$variant" ci --long --jobs 2 \
+            --variant $variant $(sed 's/\(\S\+\)/--scenario \1/g' "$logs/bringup_$variant.list")
+    done
 ) &
 sched_lane=$!
 

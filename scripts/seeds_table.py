@@ -586,6 +586,60 @@ def bar_remap_plant(record):
     return met, figure
 
 
+# BRING-UP
+def bar_engine(record):
+    text = record.text("logs", "sram_engine.log")
+    passed = re.findall(r"^PASS tb_sram_test", text, re.M)
+    failed = re.findall(r"^(FAIL|ERROR)", text, re.M)
+    if not passed and not failed:
+        raise Missing("no result line in logs/sram_engine.log")
+    met = record.status("sram_engine") == 0 and not failed
+    return met, "%d cases and corners pass, %d failures (line test with each planted line fault, corners, " \
+        "pattern test, memory_valid)" % (len(passed), len(failed))
+
+
+def bar_engine_cost(record):
+    text = record.text("logs", "sram_engine_ooc.log")
+    figures = {}
+    for name, pattern in (("LUT4", r"Total LUT4s:\s+(\d+)/"), ("FF", r"Total DFFs:\s+(\d+)/"),
+                          ("EBR", r"DP16KD:\s+(\d+)/")):
+        match = re.search(pattern, text)
+        if not match:
+            raise Missing("no %s count in logs/sram_engine_ooc.log" % name)
+        figures[name] = match.group(1)
+    clock = re.findall(r"Max frequency for clock\s+'[^']+': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)", text)
+    if not clock:
+        raise Missing("no Max frequency line in logs/sram_engine_ooc.log")
+    mhz, verdict, target = clock[-1]
+    met = record.status("sram_engine_ooc") == 0 and verdict == "PASS"
+    return met, "%s LUT4, %s flip-flops, %s EBR, %s MHz against %s MHz (not counted in the scheduler's growth)" % (
+        figures["LUT4"], figures["FF"], figures["EBR"], mhz, target)
+
+
+def bar_board_runs(record):
+    text = record.text("logs", "board_runs.log")
+    required = re.findall(r"fails as required", text)
+    passes = re.findall(r"^board_late_read at \d+ steps, \d+ taps: passes", text, re.M)
+    caught = re.findall(r": caught, ", text)
+    missed = re.findall(r"NOT (failed|caught)|FAILED|names no pair|unknown mode", text)
+    if not required or not passes or not caught:
+        raise Missing("logs/board_runs.log lacks a late-phase, late-read or fault line")
+    met = record.status("board_runs") == 0 and not missed
+    return met, "%d settings fail as required (past the hand-over bound, default trims on the late-read board), " \
+        "%d scanned pair passes, %d planted faults caught, %d missed" % (
+            len(required), len(passes), len(caught), len(missed))
+
+
+def bar_bringup_default(record):
+    text = record.text("logs", "bringup_default.log")
+    failing = re.findall(r"^bringup-default: (\S+) fails its reads as it must$", text, re.M)
+    wrong = re.findall(r"^FAIL bringup-default: .*$", text, re.M)
+    if not failing and not wrong:
+        raise Missing("no result line in logs/bringup_default.log")
+    met = record.status("bringup_default") == 0 and not wrong and len(failing) == 2
+    return met, "; ".join(["%s fails its reads" % name for name in failing] + wrong)
+
+
 def judge(function, *args):
     try:
         outcome = function(*args)
@@ -661,6 +715,19 @@ def bars(work, variants, seed_list):
             {variant: judge(bar_long, record, variant, name if variant == "A" else name + "_b", "remap")
              for variant in variants})
 
+    # Bring-up scenarios: variant B runs each under its _b name.
+    try:
+        bringup = record.text("logs", "bringup_A.list").split()
+    except Missing:
+        bringup = []
+    if not bringup:
+        add("bring-up scenarios, release size", {variant: (False, "no figure: no logs/bringup_A.list")
+                                                 for variant in variants})
+    for name in bringup:
+        add("bring-up %s, release size" % name,
+            {variant: judge(bar_long, record, variant, name if variant == "A" else name + "_b", "bringup")
+             for variant in variants})
+
     add("full-load runs", each(bar_load_runs))
     for figure_names, text, smallest, only in LOAD_BARS:
         add("full load: %s" % text, each(bar_load, figure_names, smallest, only=only))
@@ -671,6 +738,12 @@ def bars(work, variants, seed_list):
               ("SRAM interface margins with jitter, both tCO corners and the tap range (sram-margins)",
                judge(bar_sram_margins, record)),
               ("SRAM trims: hand-over bounds and allowed region (sram-margins)", judge(bar_sram_region, record)),
+              ("SRAM test engine on its unit bench (sram-engine)", judge(bar_engine, record)),
+              ("SRAM test engine alone, out of context (sram-engine-ooc)", judge(bar_engine_cost, record)),
+              ("SRAM board models: overlap at both pins, off-nominal board, planted faults (board-runs)",
+               judge(bar_board_runs, record)),
+              ("off-nominal board with default trims fails its reads (bringup-default)",
+               judge(bar_bringup_default, record)),
               ("full-size initialisation (sram-full)", judge(bar_init, record)),
               ("full-size scrub pass (sram-full)", judge(bar_scrub, record)),
               ("bad copies of the remap fail their scenarios (remap-plant)", judge(bar_remap_plant, record)),

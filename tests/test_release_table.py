@@ -62,6 +62,9 @@ def test_every_bar_met(record):
     assert rows["scheduler alone at 120 MHz, out of context"] == [
         "pass", "worst 121.89 MHz of 4 seeds against 120 MHz"]
     assert rows["slowed copies miss the rate bars"][0].startswith("pass: grant8 missed credit_stall 2243.99 us")
+    assert rows["bring-up bringup, release size"] == ["pass: 40211 checks, 95 s", "pass: 38170 checks, 101 s"]
+    assert rows["SRAM test engine alone, out of context (sram-engine-ooc)"] == [
+        "pass", "1473 LUT4, 630 flip-flops, 0 EBR, 148.72 MHz against 120.00 MHz (not counted in the scheduler's growth)"]
 
 
 def test_one_variant_has_one_column(record):
@@ -116,6 +119,9 @@ FAULTS = [
         work / "out/load_B/runs/load_drop-s1-verilator/bars.txt", "other_link_stall", "stall_other")),
     ("full-load runs", 1, lambda work: (work / "logs/load_B.log").write_text(
         "No rule to make target 'top-load VARIANT=B' for variant B\n")),
+    ("bring-up bringup_line_dq_chip0", 1, lambda work: edit(work / "logs/bringup_B.log", "PASS bringup_line_dq_chip0_b seed",
+                                                             "FAIL bringup_line_dq_chip0_b seed")),
+    ("bring-up bringup,", 0, lambda work: edit(work / "logs/bringup_A.log", "PASS bringup seed", "PASS other seed")),
     ("slowed copies miss the rate bars", 0, lambda work: edit(
         work / "out/load_bad_A/runs/load-s1-verilator-grant8/bars.txt", "%            >= 98    MISS",
         "%            >= 98    pass")),
@@ -148,6 +154,16 @@ SHARED_FAULTS = [
     ("scheduler growth", lambda work: edit(work / "logs/sched_growth.log", "PASS scheduler growth: 7226 to 7226",
                                            "FAIL scheduler growth: 7226 to 8000")),
     ("scheduler alone", lambda work: (work / "logs/sched_growth.log").write_text("FAIL sched-growth: no LUT4\n")),
+    ("SRAM test engine on its unit bench", lambda work: edit(work / "logs/sram_engine.log", "PASS tb_sram_test dq_chip0",
+                                                            "FAIL tb_sram_test dq_chip0")),
+    ("SRAM test engine alone", lambda work: edit(work / "logs/sram_engine_ooc.log", "(PASS at 120.00", "(FAIL at 120.00")),
+    ("SRAM test engine alone", lambda work: edit(work / "logs/sram_engine_ooc.log", "DP16KD:", "DP16:")),
+    ("SRAM board models", lambda work: edit(work / "logs/board_runs.log", "13:0: caught", "13:0: NOT caught")),
+    ("SRAM board models", lambda work: edit(work / "logs/board_runs.log", "taps: passes", "taps: FAILED")),
+    ("off-nominal board with default trims", lambda work: edit(
+        work / "logs/bringup_default.log", "bringup-default: bringup_default_b fails its reads as it must",
+        "FAIL bringup-default: bringup_default_b passed with the default trims")),
+    ("off-nominal board with default trims", lambda work: (work / "logs/bringup_default.rc").write_text("1\n")),
 ]
 
 
