@@ -220,6 +220,7 @@ module swb_sram #(
     .reinit_start   (reinit_start),
     .engine_start   (engine_start),
     .engine_busy    (test_busy),
+    .engine_own     (bus_own),
     .init_done      (init_done),
     .memory_valid   (memory_valid),
     .init_running   (init_running),

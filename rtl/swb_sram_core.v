@@ -56,6 +56,7 @@ module swb_sram_core #(
   input  wire        reinit_start,
   input  wire        engine_start,
   input  wire        engine_busy,
+  input  wire        engine_own,    // the test engine drives the bus
   output wire        init_done,
   output wire        memory_valid,
   output wire        init_running,
@@ -192,11 +193,17 @@ module swb_sram_core #(
 
   assign fix_valid = fix_offer & memory_valid;
 
+  // Fixes and copies queued before a test run name words that the run
+  // overwrites, and a copy let out after the re-initialisation would commit
+  // a table entry while the host restores the table. Both queues are held
+  // clear while the engine owns the bus, when the scheduler is idle.
+  wire rst_queues = rst_any | engine_own;
+
   swb_fixq #(
     .DEPTH         (FIX_DEPTH)
   ) u_fixq (
     .clk           (clk),
-    .rst           (rst_any),
+    .rst           (rst_queues),
     .evt_valid     (evt_valid),
     .evt_addr      (evt_addr),
     .evt_status    (evt_status),
@@ -220,7 +227,7 @@ module swb_sram_core #(
   ) u_policy (
     .clk                     (clk),
     .rst_dev                 (rst_dev),
-    .rst                     (rst_any),
+    .rst                     (rst_queues),
     .evt_valid               (evt_valid),
     .evt_addr                (evt_addr),
     .evt_status              (evt_status),
