@@ -22,6 +22,8 @@ Line               Meaning
 ``R a d``          read ``a``, which must return ``d`` (``-`` takes any value)
 ``P a m v``        read ``a`` until the value under the mask ``m`` equals ``v``
 ``D ns``           wait ``ns`` nanoseconds (decimal)
+``T l h n t...``   trim scan of phases ``l`` to ``h`` with the ``n`` taps listed
+                   (decimal), see Board bring-up
 =================  ===============================================================
 
 The top-level scenarios ``guide`` (variant A) and ``guide_b`` (variant B)
@@ -47,7 +49,7 @@ time-out of about 100 ms and treat a longer wait as a fault of the board.
 Sequence ``power-up``::
 
     P 0002 00000001 00000001   # SRAM initialised
-    R 0002 00000007            # PLL 1 and PLL 2 locked
+    R 0002 0000000f            # PLL 1 and PLL 2 locked, memory valid
     P 0000 ffffff00 53574200   # "SWB", low byte 0x41 (A) or 0x42 (B)
     R 0030 00000000            # links held, policy off
     R 0032 00000000            # no spare in use
@@ -58,6 +60,163 @@ memory, the remap table and ``REMAP_CONTROL`` bit 1, so after it the host
 writes the windows, ``IRQ_ENABLE`` and ``REMAP_POLICY`` again and sets
 ``REMAP_CONTROL`` bit 0. A frame that met the core reset reports status bit 3
 in the next frame, and its access was not done.
+
+Board bring-up
+--------------
+
+The SRAM timing of a new board rests on assumed figures, so the host can trim
+two settings without a rebuild, test the lines and measure the read window.
+The trims are ``TRIM_PHASE`` (delay of ``clk_sram_out`` after ``clk_core`` in
+steps of 231 ps, 0 to 47) and ``TRIM_DELAY`` (DQ input delay in taps, one
+setting for all 72 inputs). Each reads back the setting in force, with bit 31
+set while the hardware is still moving. The device reset returns them to 23
+steps and 127 taps, the values of release 3.1. A core reset keeps them, as it
+keeps memory.
+
+The host brings a board up in this order, after power-up and before the links
+are released:
+
+#. Power-up and initialisation, as above.
+#. Line test (``line-test``).
+#. Trim scan (``trim-scan``).
+#. Re-initialisation (``reinit``).
+#. Table restore and link release (``restore-and-release``).
+
+Every engine run clears ``STATUS`` bit 3 (``memory_valid``), because it
+overwrites memory with its patterns. Only a completed initialisation sets it
+again, and until then the links, the downlinks and the scrubber wait. The
+engine, the trims and the re-initialisation are refused once the links are
+released. A refused write changes nothing and leaves a kind 8 entry in the
+error log.
+
+==========================  ==================================================
+Condition                   Refused
+==========================  ==================================================
+links released              trims, engine start, re-initialisation
+initialisation running      trims, engine start, re-initialisation
+engine busy                 trims, engine start, re-initialisation
+trim stepping               trims, engine start, re-initialisation
+scrubber running            trims (scrubbing runs while ``memory_valid`` is
+                            set and ``CONTROL`` bit 1 is clear)
+phase above 47              ``TRIM_PHASE``
+both test bits set          ``TEST_CONTROL``
+first above last            pattern test start
+==========================  ==================================================
+
+Line test
+~~~~~~~~~
+
+The line test walks a one and a zero over the 72 data lines of both chips,
+checks every address line for aliasing and every byte-write line, and sets
+one bit per failing line in the fail registers. Its accesses hold address,
+control and data for several cycles around each write and read, so its
+result does not depend on the trims. It compares raw 72-bit words, because
+the code would hide a bad data line and cannot see a bad address line at all.
+On a good board every fail register reads zero.
+
+Sequence ``line-test``::
+
+    W 0052 00000001            # start the line test
+    P 0052 00000101 00000001   # done, not busy
+    R 0052 00000001            # no failing line (bit 16 clear)
+    R 0058 00000000            # FAIL_DQ_LO, DQ 31:0
+    R 0059 00000000            # FAIL_DQ_HI, DQ 63:32
+    R 005a 00000000            # FAIL_CHECK, DQ 71:64
+    R 005b 00000000            # FAIL_ADDR
+    R 005c 00000000            # FAIL_CONTROL
+    R 0002 00000007            # memory_valid clear
+
+=================  ===========================================================
+Register           Failing lines
+=================  ===========================================================
+``FAIL_DQ_LO``     bit n for DQ n, 31:0 (chip 0)
+``FAIL_DQ_HI``     bit n for DQ 32 + n, 63:32 (35:32 chip 0, the rest chip 1)
+``FAIL_CHECK``     bits 7:0 for DQ 71:64 (chip 1)
+``FAIL_ADDR``      bit n for A n
+``FAIL_CONTROL``   bits 7:0 byte-write lines, 8 chip enable, 9 write enable,
+                   10 output enable
+=================  ===========================================================
+
+Trim scan
+~~~~~~~~~
+
+A data compare cannot see the two bus hand-overs. A fight of drivers at the
+FPGA pins still reads back correct data, so a scan that centred the phase in
+the passing region could place it in a fight. The scan therefore never leaves
+the phase bounds that the margin script gives for the assumed figures
+(``scripts/sram_margins.py``, 0.5 ns at both hand-overs), and it takes the
+phase from the edges of the read window rather than its centre.
+
+At each tap of a short list and each phase between the bounds, the host sets
+the pair and runs a pattern test over a small word range. ``TEST_MISMATCH``
+gives the raw words that read back wrong, and a setting passes with zero. An
+edge lies halfway between a setting that passed and its neighbour that failed.
+A setting is taken only if it passed and every measured edge of its tap lies
+at least 0.5 ns from it, which is 2.5 phase steps. Among those the host takes
+the one with the largest room to its nearest edge, then the one farthest
+from the bounds, then the earlier tap of the list and the lower phase. When
+no setting qualifies the host returns the trims to 23 and 127 and reports the
+board as failed. ``choose`` in ``model/swbmodel/bringup.py`` is the rule as
+code, and the testbench checks every scan against it.
+
+Each point of the scan is these frames, for tap ``t`` and phase ``p``::
+
+    W 0051 t                   # TRIM_DELAY, at a new tap only
+    P 0051 8000007f t
+    W 0050 p                   # TRIM_PHASE
+    P 0050 8000003f p          # stepped, and p in force
+    W 0052 00000002            # pattern test
+    P 0052 00000102 00000002   # done, not busy
+    R 0056 -                   # TEST_MISMATCH
+
+The ``T`` line of the sequence below stands for the whole scan and applies
+the chosen pair in the same way. The example scans phases 0 to 25, the
+bounds of the assumed figures, at 127, 111 and 95 taps over 256 words, and
+then runs one more pattern test at the chosen pair.
+
+Sequence ``trim-scan``::
+
+    W 0053 00000000            # TEST_FIRST
+    W 0054 000000ff            # TEST_LAST
+    W 0055 6a09e667            # TEST_SEED
+    T 0 25 3 127 111 95
+    W 0052 00000002            # confirm at the chosen pair
+    P 0052 00000102 00000002
+    R 0056 00000000
+
+Re-initialisation
+~~~~~~~~~~~~~~~~~
+
+``CONTROL`` bit 2 starts a re-initialisation of every word, as at power-up.
+``STATUS`` bit 4 is set while it runs and bit 3 (``memory_valid``) once it
+has written its last word. A core reset in its middle starts it again from
+word 0. SPI stays ready throughout, so the host polls ``STATUS``.
+
+Sequence ``reinit``::
+
+    W 0001 00000004            # start the re-initialisation
+    R 0001 00000000            # the bit reads 0
+    P 0002 00000018 00000008   # memory valid, no initialisation running
+    R 0002 0000000f
+
+The table restore and link release of the next section follow. A release or
+a table entry written while the re-initialisation runs is stored, but the
+links stay held until ``memory_valid`` is set, so a driver that polls as above
+needs no other care.
+
+Bring-up times
+~~~~~~~~~~~~~~
+
+BRINGUP_TIMES
+
+Configuration memory
+~~~~~~~~~~~~~~~~~~~~
+
+These images do not watch the FPGA's own configuration memory for upsets. The
+device's soft error detection is not used, so an upset there can change the
+logic without any report from the bridge. A payload team must plan for this,
+for example by reloading the device from its flash at intervals or on an
+unexplained fault.
 
 Remap table and link release
 ----------------------------

@@ -173,6 +173,7 @@ def simulate(sim, binary, directory, settings, xcheck, coverage=False):
     plusargs += [f"+{name}={settings[name]}" for name in RESET_KEYS if name in settings]
     if settings.get("upset_slot") is not None:
         plusargs.append(f"+upset_slot={settings['upset_slot']}")
+    plusargs += settings.get("plusargs", [])
     if xcheck:
         plusargs.append(f"+xcheck_from_ns={xcheck}")
     if coverage:
@@ -217,7 +218,8 @@ def run_case(sim, scenario, seed, long=False, xcheck=0, out=None, coverage=False
     settings = {"seed": seed, "run_ns": description["run_ns"],
                 "timeout_ns": description["timeout_ns"] * timeout_scale,
                 "stream": description.get("stream"),
-                "upset_slot": description.get("upset_slot")}
+                "upset_slot": description.get("upset_slot"),
+                "plusargs": description.get("plusargs", [])}
     # optional reset injection, as plusargs of the same names
     for name in RESET_KEYS:
         if name in description:

@@ -20,7 +20,7 @@ def write_guide(tmp_path, monkeypatch, text):
 
 def test_every_sequence_runs_in_a_scenario():
     used = set()
-    for name in ("guide", "guide_b"):
+    for name in ("guide", "guide_b", "bringup", "bringup_b"):
         used |= set(scenario.build(name, 1).sequences)
     listed = set(guide.read_sequences())
     assert listed == used

@@ -534,7 +534,7 @@ def check_log(popped, last_count, events, commands, checks, optional_drops=None,
     overflow = last_count is not None and last_count & reg.LOG_OVERFLOW
     cursor = 0
     for entry, detail in popped:
-        kind = entry >> 28 & 7
+        kind = entry >> 28 & 0xF
         if kind == KIND_REMAP_REFUSED:
             if overflow:
                 while refusal_cursor < len(refusals) and refusals[refusal_cursor] != (entry, detail):
@@ -591,7 +591,10 @@ def check_image(image, replay, flips, checks):
                              f"sram.img word {physical:05x} is {word:018x}, replay holds "
                              f"{stored if stored is not None else 0:018x}"):
             continue
-        # A word that its spare replaced, and a retired spare, hold stale data
+        # A word that its spare replaced, and a retired spare, hold stale data.
+        # So does a word that the SRAM test engine wrote last.
+        if physical in replay.engine_words:
+            continue
         address = replay.logical_of(physical)
         if address is None:
             continue
@@ -653,7 +656,8 @@ def check_directory(directory):
     writes = done_writes(spi, loaded["spi_rx"], loaded["spi_polls"])
     policy, clock = make_predictor(directory, info, loaded["params"], spi, loaded["spi_rx"],
                                    loaded["spi_polls"], checks)
-    replay = Replay(loaded["trace"], loaded["log"], checks, plan.async_core_resets, policy).run()
+    replay = Replay(loaded["trace"], loaded["log"], checks, plan.async_core_resets, policy,
+                    engine=bool(info.get("engine"))).run()
     check_loads(spi, writes, replay, checks, clock, policy)
     check_program_order(commands, replay, checks)
     mailbox = replay.write_streams[MAILBOX] + replay.read_streams[MAILBOX]
@@ -685,6 +689,9 @@ def check_directory(directory):
     if "load" in info:
         from .load import check_load
         check_load(directory, info, loaded, commands, replies, checks, replay)
+    if info.get("engine") or any(isinstance(r, files.SpiScan) for r in spi):
+        from .bringup import check_bringup
+        check_bringup(directory, info, spi, loaded, replay, checks)
     checks.coverage = coverage(replay)
     return checks
 

@@ -12,6 +12,7 @@ from dataclasses import dataclass, field
 from pathlib import Path
 
 from . import bridge, ecc, files, packet as pk, registers as reg
+from .bringup import EngineTimes
 
 CORE_NS = 1000 / 90
 CHARACTER_NS = 50
@@ -154,6 +155,7 @@ class Emulator:
         self.mailbox = {reg.MB_ADDR: 0, reg.MB_DATA_LO: 0, reg.MB_DATA_HI: 0}
         self.remap_control = 0
         self.remap_policy = REMAP_POLICY_RESET
+        self.engine = EngineTimes(self.init_words)
 
     # EVENT LOOP
 
@@ -510,6 +512,8 @@ class Emulator:
             if isinstance(record, files.Delay):
                 yield "delay", record.ns
                 continue
+            if isinstance(record, files.SpiScan):
+                yield "delay", self.engine.scan_ns(record)
             if isinstance(record, files.SpiPoll):
                 start = self.now
                 yield "until", lambda r=record: (self.ready() and self.read_register(r.address)
@@ -540,7 +544,8 @@ class Emulator:
         fixed = {
             reg.ID: reg.ID_VARIANT_A,
             reg.CONTROL: int(self.scrub_disable) << 1,
-            reg.STATUS: reg.STATUS_INITIALISED | reg.STATUS_PLL1_LOCKED | reg.STATUS_PLL2_LOCKED,
+            reg.STATUS: reg.STATUS_INITIALISED | reg.STATUS_PLL1_LOCKED | reg.STATUS_PLL2_LOCKED
+            | self.engine.status(self.now, self.initialised),
             reg.IRQ_STATUS: self.irq_status,
             reg.IRQ_ENABLE: self.irq_enable,
             reg.EDAC_CORRECTED: self.corrected,
@@ -553,6 +558,8 @@ class Emulator:
         }
         if address in fixed:
             return fixed[address]
+        if reg.TRIM_PHASE <= address <= reg.FAIL_CONTROL:
+            return self.engine.read(self.now, address)
         if address == reg.REMAP_CONTROL:
             return self.remap_control | (reg.REMAP_RELEASE if self.released else 0)
         if address == reg.REMAP_POLICY:
@@ -578,6 +585,8 @@ class Emulator:
         }[offset]
 
     def write_register(self, address, data):
+        if address == reg.CONTROL or reg.TRIM_PHASE <= address <= reg.FAIL_CONTROL:
+            self.engine.write(self.now, address, data)
         if address == reg.CONTROL:
             self.scrub_disable = bool(data & reg.CONTROL_SCRUB_DISABLE)
             if data & reg.CONTROL_SOFT_RESET:
@@ -597,8 +606,9 @@ class Emulator:
             self.remap_control = data & 1
             if data & reg.REMAP_RELEASE and not self.released:
                 self.released = True
+                start = self.engine.release_ns(self.now) + LINK_START_NS
                 for link in range(len(self.scripts)):
-                    self.at(self.now + LINK_START_NS, lambda link=link: self.set_link_up(link))
+                    self.at(start, lambda link=link: self.set_link_up(link))
         elif address == reg.REMAP_POLICY:
             self.remap_policy = data & 0xF1FFF
         else:

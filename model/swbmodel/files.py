@@ -310,6 +310,22 @@ class SpiPoll:
     value: int
 
 
+@dataclass(frozen=True)
+class SpiScan(SpiPoll):
+    """The trim scan of the host guide, run by the bench host as one record.
+
+    It is timed like a poll, whose end the host logs as a poll of
+    ``TRIM_PHASE``, and its own frames are not listed in spi.rx.
+    """
+
+    low: int = 0
+    high: int = 0
+    taps: tuple = ()
+
+
+SCAN_ADDRESS = 0x0050
+
+
 def spi_frames(records):
     """The frames of an SPI script whose status and data spi.rx logs, polls left out."""
     return [r for r in records if isinstance(r, (SpiRead, SpiWrite))]
@@ -321,6 +337,8 @@ def format_spi_record(record):
     if isinstance(record, SpiRead):
         expect = "-" if record.expect is None else f"{record.expect:08x}"
         return f"R {record.address:04x} {expect}"
+    if isinstance(record, SpiScan):
+        return f"T {record.low} {record.high} {len(record.taps)} " + " ".join(map(str, record.taps))
     if isinstance(record, SpiPoll):
         return f"P {record.address:04x} {record.mask:08x} {record.value:08x}"
     if isinstance(record, Delay):
@@ -351,6 +369,14 @@ def spi_records(path, lines):
                                    _hex(path, number, args[2], 32)))
         elif kind == "D" and len(args) == 1:
             records.append(Delay(_dec(path, number, args[0])))
+        elif kind == "T" and len(args) >= 4 and args[2].isdigit() \
+                and len(args) == 3 + int(args[2]) and 0 < int(args[2]) <= 8:
+            low, high = _dec(path, number, args[0]), _dec(path, number, args[1])
+            taps = tuple(_dec(path, number, a) for a in args[3:])
+            if not low <= high <= 47 or any(tap > 127 for tap in taps):
+                _fail(path, number, f"scan of phases {low} to {high}, taps {list(taps)} is out "
+                                    f"of range")
+            records.append(SpiScan(SCAN_ADDRESS, 0, 0, low, high, taps))
         else:
             _fail(path, number, f"unknown SPI script record {' '.join(fields)!r}")
     return records
@@ -404,9 +430,44 @@ def read_spi_monitor(path):
             _hex(path, number, fields[1], 16)
             _dec(path, number, fields[2])
             _dec(path, number, fields[3])
+        elif fields[0] in ("M", "C"):
+            _scan_line(path, number, fields)
         else:
             _fail(path, number, f"unknown SPI monitor record {' '.join(fields)!r}")
     return records
+
+
+@dataclass(frozen=True)
+class ScanResult:
+    """What the host measured in one trim scan and the pair it applied (None for none)."""
+
+    counts: tuple
+    choice: tuple
+    line: int = 0
+
+
+def _scan_line(path, number, fields):
+    if fields[0] == "M" and len(fields) == 4:
+        return tuple(_dec(path, number, f) for f in fields[1:])
+    if fields == ["C", "none"]:
+        return None
+    if fields[0] == "C" and len(fields) == 3:
+        return tuple(_dec(path, number, f) for f in fields[1:])
+    _fail(path, number, f"unknown scan record {' '.join(fields)!r}")
+
+
+def read_spi_scans(path):
+    """Trim scans of spi.rx, each its M lines closed by a C line."""
+    scans, counts = [], []
+    for number, fields in _lines(path):
+        if fields[0] == "M":
+            counts.append(_scan_line(path, number, fields))
+        elif fields[0] == "C":
+            scans.append(ScanResult(tuple(counts), _scan_line(path, number, fields), number))
+            counts = []
+    if counts:
+        _fail(path, len(Path(path).read_text().splitlines()), "trim scan without its C line")
+    return scans
 
 
 def read_spi_polls(path):

@@ -16,6 +16,9 @@ FINAL_SLACK_NS = 30000
 def frame_ns(record):
     if isinstance(record, files.Delay):
         return record.ns
+    if isinstance(record, files.SpiScan):
+        from .bringup import scan_ns
+        return scan_ns(record)
     return (9 if isinstance(record, (files.SpiRead, files.SpiPoll)) else 8) * SPI_BYTE_NS
 
 
@@ -84,6 +87,13 @@ def generate(name, seed, long=False, step=0):
     final_frame = len(files.spi_frames(spi))
     links_end = max(timeline.link_done.values())
     start = links_end * FINAL_MARGIN + FINAL_SLACK_NS
+    if run.info and run.info.get("engine"):
+        # A long bring-up before the release would stretch the margin, so it
+        # counts from the first link up
+        ups = [r.time for records in timeline.rx for r in records
+               if isinstance(r, files.LinkEvent) and r.kind == "up"]
+        begin = min(ups, default=0)
+        start = links_end + (links_end - begin) * (FINAL_MARGIN - 1) + FINAL_SLACK_NS
     if start > cursor:
         spi.append(files.Delay(int(start - cursor)))
     upsets = run.buffer_upsets or {"corrected": 0, "uncorrectable": 0}
@@ -113,6 +123,8 @@ def generate(name, seed, long=False, step=0):
         info["upset_slot"] = run.buffer_upsets["slot"]
     if step:
         info["step"] = step
+    if run.info:
+        info.update(run.info)
     return run, spi, flips, params, info
 
 

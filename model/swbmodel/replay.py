@@ -27,6 +27,12 @@ KIND_REMAPPED, KIND_REMAP_REFUSED, KIND_COPY_UNCORRECTABLE, KIND_RESERVE_REFUSED
 TAIL_CYCLES = 64
 TAIL_ACCESSES = 16
 
+# The SRAM test engine drives the bus while the scheduler is held, so its
+# accesses are in the SRAM log and not in the trace. In a run that starts it,
+# a log access this many clocks or more before the pins of the next trace
+# access is the engine's.
+ENGINE_SLACK_CLOCKS = 64
+
 # A core reset asserted at once (device reset, PLL 1 lock loss) can stop a
 # granted access before it reaches the pins in this many last cycles
 ASYNC_TAIL_CYCLES = 16
@@ -134,8 +140,12 @@ class FlipFate:
 class Replay:
     """Walk the trace and the log together. Failures go to ``checks``."""
 
-    def __init__(self, trace, log, checks, async_resets=False, policy=None):
+    def __init__(self, trace, log, checks, async_resets=False, policy=None, engine=False):
         self.trace = trace
+        self.engine = engine
+        self.engine_reads = 0
+        self.engine_writes = 0
+        self.engine_words = set()           # words that the engine left
         self.log = log
         self.checks = checks
         self.async_resets = async_resets
@@ -227,8 +237,27 @@ class Replay:
             return True
         return self._offset - 2 <= access.clock - record.cycle <= self._offset + 1
 
+    def _engine_access(self, access):
+        if access.kind == "W":
+            self._store(access.address, access.word)
+            self.engine_words.add(access.address)
+            self.logical.pop(access.address, None)
+            self.engine_writes += 1
+        else:
+            self.engine_reads += 1
+
+    def _skip_engine(self, record):
+        if not self.engine or self._offset is None:
+            return
+        while True:
+            access = self._peek_access()
+            if access is None or access.clock >= record.cycle + self._offset - ENGINE_SLACK_CLOCKS:
+                return
+            self._engine_access(self._next_access())
+
     def _pair(self, kind, address, word, index, record):
         """Pair a trace access with the next R or W line of the log."""
+        self._skip_engine(record)
         if not self._issued(kind, address, index, record):
             return NOT_ISSUED
         access = self._next_access()
@@ -262,6 +291,7 @@ class Replay:
     def _store(self, address, word):
         self.sram[address] = self._held(address, word)
         self.written.add(address)
+        self.engine_words.discard(address)
         fate = self._watch.pop(address, None)
         if fate is not None and fate.outcome == "never accessed":
             fate.outcome = "overwritten"
@@ -793,6 +823,10 @@ class Replay:
                       f"{len(self._unpaired)} trace accesses have no SRAM log line, the first "
                       f"at trace line {self._unpaired[0][1].line if self._unpaired else 0}")
         left = [r for r in self.log[self._log_position:] if r.kind in files.SRAM_ACCESS_KINDS]
+        if self.engine:
+            while self._peek_access() is not None:
+                self._engine_access(self._next_access())
+            left = []
         checks.expect("pairing.count", not left,
                       f"{len(left)} SRAM log accesses have no trace line, the first at log line "
                       f"{left[0].line if left else 0}")

@@ -171,6 +171,7 @@ class ResetPlan:
 
     def __init__(self, directory, info, spi, params, loaded, commands, checks):
         self.checks = checks
+        self.reinits = info.get("reinits")
         self.links = len(commands)
         self.polls = loaded.get("spi_polls", [])
         self.events = reset_events(info, spi, params, self.links, self.polls)
@@ -329,6 +330,10 @@ class ResetPlan:
                       f"{len(self.core_events)} core resets")
         words = params.get("INIT_WORDS", 0)
         memory = [True] + [e.memory for e in self.core_events]
+        if self.reinits is not None:
+            from .bringup import check_init_runs
+            check_init_runs(replay, trace, words, memory, self.reinits, checks)
+            return
         bounds = list(replay.epoch_starts) + [len(trace)]
         for epoch in range(min(len(bounds) - 1, len(memory))):
             grants = [r for r in trace[bounds[epoch]:bounds[epoch + 1]]

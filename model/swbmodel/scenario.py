@@ -104,6 +104,8 @@ class Run:
     # False when the scenario's own setup frames release the links
     release_at_startup: bool = True
     buffer_upsets: dict = None
+    # extra keys of scenario.json
+    info: dict = None
 
 
 def load_scenario(name):
@@ -190,7 +192,7 @@ def identity_checks(variant="A"):
     return [
         files.SpiRead(reg.ID, reg.ID_VARIANT_B if variant == "B" else reg.ID_VARIANT_A),
         files.SpiRead(reg.STATUS, reg.STATUS_INITIALISED | reg.STATUS_PLL1_LOCKED
-                      | reg.STATUS_PLL2_LOCKED),
+                      | reg.STATUS_PLL2_LOCKED | reg.STATUS_MEMORY_VALID),
     ]
 
 
@@ -626,3 +628,7 @@ BUILDERS.update(REMAP_BUILDERS)
 from .guide import GUIDE_BUILDERS  # noqa: E402
 
 BUILDERS.update(GUIDE_BUILDERS)
+
+from .bringup import BRINGUP_BUILDERS  # noqa: E402
+
+BUILDERS.update(BRINGUP_BUILDERS)

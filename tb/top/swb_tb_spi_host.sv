@@ -106,6 +106,103 @@ module swb_tb_spi_host (
                      check_expected));
   endtask
 
+  // TRIM SCAN
+  // The scan of the host guide, frame for frame. Every count goes to spi.rx
+  // as M lines and the pair applied as a C line, and the checker recomputes
+  // the choice from the counts. Its frames have no S lines, and the record
+  // ends with a P line for the timing.
+  localparam int SCAN_TAPS = 8;
+  localparam int PHASE_STEP_PS = 231;
+  localparam int ROOM_PS = 500;
+  localparam int NO_EDGE = 1 << 16;
+
+  int scan_frames;
+  int scan_taps   [0:SCAN_TAPS-1];
+  int scan_counts [0:SCAN_TAPS*48-1];
+
+  task automatic scan_frame(input bit [7:0] command, input bit [15:0] address,
+                            input bit [31:0] data, output bit [31:0] read_data);
+    bit [7:0] status;
+    frame(command, address, data, status, read_data);
+    scan_frames++;
+    if (status[5] || status[4] || status[3])
+      fail($sformatf("status %02x in the trim scan, frame of %04x", status, address));
+  endtask
+
+  task automatic scan_poll(input bit [15:0] address, input bit [31:0] mask,
+                           input bit [31:0] value, output bit [31:0] read_data);
+    do scan_frame(8'h02, address, 32'h0, read_data);
+    while ((read_data & mask) !== value);
+  endtask
+
+  task automatic set_trims(input int tap, input int phase);
+    bit [31:0] read_data;
+    scan_frame(8'h01, 16'h0051, 32'(tap), read_data);
+    scan_poll(16'h0051, 32'h8000007F, 32'(tap), read_data);
+    scan_frame(8'h01, 16'h0050, 32'(phase), read_data);
+    scan_poll(16'h0050, 32'h8000003F, 32'(phase), read_data);
+  endtask
+
+  task automatic trim_scan(input int low, input int high, input int tap_count);
+    bit [31:0] read_data;
+    int        best_tap, best_phase, best_room, best_bounds, room, bounds, distance;
+
+    settle_check(8'h00, 1'b0);
+    scan_frames = 0;
+
+    // Measure
+    for (int t = 0; t < tap_count; t++) begin
+      scan_frame(8'h01, 16'h0051, 32'(scan_taps[t]), read_data);
+      scan_poll(16'h0051, 32'h8000007F, 32'(scan_taps[t]), read_data);
+      for (int p = low; p <= high; p++) begin
+        scan_frame(8'h01, 16'h0050, 32'(p), read_data);
+        scan_poll(16'h0050, 32'h8000003F, 32'(p), read_data);
+        scan_frame(8'h01, 16'h0052, 32'h2, read_data);
+        scan_poll(16'h0052, 32'h00000102, 32'h2, read_data);
+        scan_frame(8'h02, 16'h0056, 32'h0, read_data);
+        scan_counts[48 * t + p] = int'(read_data);
+        $fwrite(rx_fd, "M %0d %0d %0d\n", scan_taps[t], p, read_data);
+      end
+    end
+
+    // Choose, the rule of model/swbmodel/bringup.py
+    best_tap = -1;
+    best_phase = -1;
+    best_room = -1;
+    best_bounds = -1;
+    for (int t = 0; t < tap_count; t++)
+      for (int p = low; p <= high; p++) begin
+        if (scan_counts[48 * t + p] != 0) continue;
+        room = NO_EDGE;
+        for (int e = low; e < high; e++) begin
+          if ((scan_counts[48 * t + e] == 0) == (scan_counts[48 * t + e + 1] == 0)) continue;
+          distance = 2 * p - 2 * e - 1;
+          if (distance < 0) distance = -distance;
+          if (distance < room) room = distance;
+        end
+        if (room * PHASE_STEP_PS < 2 * ROOM_PS) continue;
+        bounds = p - low < high - p ? p - low : high - p;
+        if (room > best_room || (room == best_room && bounds > best_bounds)) begin
+          best_tap = scan_taps[t];
+          best_phase = p;
+          best_room = room;
+          best_bounds = bounds;
+        end
+      end
+
+    // Apply, or return to the defaults and report
+    if (best_tap >= 0) begin
+      set_trims(best_tap, best_phase);
+      $fwrite(rx_fd, "C %0d %0d\n", best_tap, best_phase);
+    end else begin
+      set_trims(127, 23);
+      $fwrite(rx_fd, "C none\n");
+      $display("%0t ns: SPI: trim scan found no setting with %0d ps to every edge",
+               longint'($realtime / 1000.0), ROOM_PS);
+    end
+    $fwrite(rx_fd, "P 0050 %0d %0d\n", scan_frames, longint'($realtime / 1000.0));
+  endtask
+
   task automatic skip_line(input int fd);
     int c;
     c = $fgetc(fd);
@@ -185,6 +282,17 @@ module swb_tb_spi_host (
             reads++;
           end while (status[5] || (read_data & mask) !== data);
           $fwrite(rx_fd, "P %04x %0d %0d\n", address, reads, longint'($realtime / 1000.0));
+        end else if (kind == "T") begin
+          int low, high, tap_count;
+          code = $fscanf(fd, "%d %d %d", low, high, tap_count);
+          if (code != 3 || tap_count < 1 || tap_count > SCAN_TAPS || low < 0 || high > 47 ||
+              low > high) begin
+            fail("bad T record in spi.stim");
+            break;
+          end
+          for (int t = 0; t < tap_count; t++)
+            if ($fscanf(fd, "%d", scan_taps[t]) != 1) fail("bad tap list in a T record");
+          trim_scan(low, high, tap_count);
         end else if (kind == "D") begin
           code = $fscanf(fd, "%d", delay);
           #(delay * 1000.0);

@@ -1,0 +1,408 @@
+"""Board bring-up: the trim scan's choice, the engine's effects, and the scenarios."""
+from dataclasses import dataclass
+
+from . import files, registers as reg
+
+# SCAN RULE
+# A read window edge lies halfway between a setting that passed and its
+# neighbour that failed, so rooms are counted in half steps. A setting is
+# taken only with ROOM_PS to every measured edge.
+PHASE_STEP_PS = 231
+ROOM_PS = 500
+NO_EDGE = 1 << 16                      # room of a tap whose scan met no edge
+
+
+@dataclass(frozen=True)
+class Choice:
+    tap: int
+    phase: int
+    room_half_steps: int                # to the nearest measured edge, NO_EDGE for none
+
+    @property
+    def room_ns(self):
+        if self.room_half_steps >= NO_EDGE:
+            return None
+        return self.room_half_steps * PHASE_STEP_PS / 2000.0
+
+
+class ScanError(ValueError):
+    """Counts that do not form the scan that was asked for."""
+
+
+def scan_grid(counts, low, high, taps):
+    """Counts by tap and phase. Every pair of the scan must be there exactly once."""
+    grid = {}
+    for tap, phase, count in counts:
+        if (tap, phase) in grid:
+            raise ScanError(f"tap {tap}, phase {phase} measured twice")
+        grid[tap, phase] = count
+    wanted = {(tap, phase) for tap in taps for phase in range(low, high + 1)}
+    if set(grid) != wanted:
+        missing = sorted(wanted - set(grid))
+        extra = sorted(set(grid) - wanted)
+        raise ScanError(f"scan of phases {low} to {high} and taps {list(taps)}: "
+                        f"missing {missing[:4]}, outside {extra[:4]}")
+    return grid
+
+
+def edges(passed):
+    """Measured edges of one tap as half-step positions (2p + 1 lies between p and p + 1)."""
+    phases = sorted(passed)
+    return [2 * p + 1 for p, q in zip(phases, phases[1:]) if passed[p] != passed[q]]
+
+
+def choose(counts, low, high, taps):
+    """The pair that the bring-up takes, or None when no setting has the room.
+
+    ``counts`` holds (tap, phase, mismatches) of a scan of phases ``low`` to
+    ``high`` for every tap of ``taps``. Among passing settings with ROOM_PS
+    to every measured edge of their tap, the one with the largest room wins,
+    then the one farthest from the phase bounds, then the earlier tap of the
+    list and the lower phase.
+    """
+    if not 0 <= low <= high <= reg.TRIM_PHASE_LAST or not taps:
+        raise ScanError(f"phases {low} to {high} and taps {list(taps)} are no scan")
+    grid = scan_grid(counts, low, high, taps)
+    best, best_key = None, None
+    for tap in taps:
+        passed = {phase: grid[tap, phase] == 0 for phase in range(low, high + 1)}
+        found = edges(passed)
+        for phase in range(low, high + 1):
+            if not passed[phase]:
+                continue
+            room = min((abs(2 * phase - edge) for edge in found), default=NO_EDGE)
+            if room * PHASE_STEP_PS < 2 * ROOM_PS:
+                continue
+            key = (room, min(phase - low, high - phase))
+            if best_key is None or key > best_key:
+                best, best_key = Choice(tap, phase, room), key
+    return best
+
+
+# ENGINE TIMES FOR THE GENERATOR
+# The emulator knows the engine only as busy times, so that polls end and the
+# link timeline starts late enough. Cycle counts are estimates.
+CORE_NS = 1000 / 90
+PATTERN_CYCLES_PER_WORD = 2
+PATTERN_CYCLES_FIXED = 64
+LINE_TEST_CYCLES = 6000
+TRIM_STEP_NS = 1000
+SCAN_POINT_FRAMES = 6
+SPI_FRAME_NS = 3600
+
+
+class EngineTimes:
+    """Busy ends of the engine, the re-initialisation and memory_valid in the emulator."""
+
+    def __init__(self, words):
+        self.words = words
+        self.test_end = 0.0
+        self.reinit_end = None
+        self.cleared = False
+        self.done = 0
+        self.registers = {reg.TEST_FIRST: 0, reg.TEST_LAST: 0xFFFFF, reg.TEST_SEED: 0,
+                          reg.TRIM_PHASE: reg.TRIM_PHASE_DEFAULT,
+                          reg.TRIM_DELAY: reg.TRIM_DELAY_DEFAULT}
+
+    def pattern_ns(self, first, last):
+        cycles = PATTERN_CYCLES_FIXED + PATTERN_CYCLES_PER_WORD * (last - first + 1)
+        return cycles * CORE_NS
+
+    def memory_valid(self, now, initialised):
+        if self.reinit_end is not None and now >= self.reinit_end:
+            self.cleared, self.reinit_end = False, None
+        return initialised and not self.cleared
+
+    def status(self, now, initialised):
+        bits = reg.STATUS_MEMORY_VALID if self.memory_valid(now, initialised) else 0
+        if self.reinit_end is not None:
+            bits |= reg.STATUS_INIT_RUNNING
+        if now < self.test_end:
+            bits |= reg.STATUS_TEST_BUSY
+        return bits
+
+    def read(self, now, address):
+        if address == reg.TEST_CONTROL:
+            return self.done | (reg.TEST_BUSY if now < self.test_end else 0)
+        return self.registers.get(address, 0)
+
+    def write(self, now, address, data):
+        if address == reg.CONTROL and data & reg.CONTROL_SOFT_RESET and self.reinit_end:
+            self.reinit_end = now + self.words * 5 * CORE_NS
+        elif address == reg.CONTROL and data & reg.CONTROL_REINIT:
+            self.cleared = True
+            self.reinit_end = now + self.words * 5 * CORE_NS
+        elif address == reg.TEST_CONTROL and data & 3 in (1, 2):
+            self.cleared, self.done = True, 0
+            if data & reg.TEST_START_LINE:
+                self.test_end, self.done = now + LINE_TEST_CYCLES * CORE_NS, reg.TEST_LINE_DONE
+            else:
+                self.test_end = now + self.pattern_ns(self.registers[reg.TEST_FIRST],
+                                                      self.registers[reg.TEST_LAST])
+                self.done = reg.TEST_PATTERN_DONE
+        elif address in self.registers:
+            self.registers[address] = data
+
+    def release_ns(self, now):
+        """When the links may start after a release written at ``now``."""
+        return max(now, self.reinit_end or now)
+
+    def scan_ns(self, record):
+        return scan_ns(record, self.registers[reg.TEST_LAST] - self.registers[reg.TEST_FIRST] + 1)
+
+
+def scan_ns(record, words=256):
+    """Estimated time of a scan record, with pattern tests of ``words`` words."""
+    points = len(record.taps) * (record.high - record.low + 1)
+    test = (PATTERN_CYCLES_FIXED + PATTERN_CYCLES_PER_WORD * words) * CORE_NS
+    stepping = (len(record.taps) + 1) * (record.high - record.low + 2) * TRIM_STEP_NS
+    return points * (SCAN_POINT_FRAMES * SPI_FRAME_NS + test) + stepping
+
+
+# CHECKS
+
+def check_scans(spi, scans, bounds, checks):
+    """Each scan's pair is the rule's choice from its own counts, inside the bounds."""
+    asked = [r for r in spi if isinstance(r, files.SpiScan)]
+    if not checks.expect("scan.count", len(asked) == len(scans),
+                         f"spi.stim asks for {len(asked)} trim scans, spi.rx holds {len(scans)}"):
+        return []
+    chosen = []
+    for record, scan in zip(asked, scans):
+        if bounds is not None:
+            checks.expect("scan.bounds", bounds[0] <= record.low <= record.high <= bounds[1],
+                          f"scan of phases {record.low} to {record.high} leaves the hand-over "
+                          f"bounds {bounds[0]} to {bounds[1]}")
+        try:
+            choice = choose(scan.counts, record.low, record.high, record.taps)
+        except ScanError as error:
+            checks.fail("scan.counts", f"spi.rx line {scan.line}: {error}")
+            continue
+        expected = None if choice is None else (choice.tap, choice.phase)
+        checks.expect("scan.choice", scan.choice == expected,
+                      f"spi.rx line {scan.line}: the host applied {scan.choice or 'nothing'}, "
+                      f"the rule chooses {expected or 'nothing'} from the counts")
+        if choice is not None:
+            room = choice.room_ns
+            checks.note(f"trim scan chose {choice.phase} steps and {choice.tap} taps, "
+                        + (f"{room:.3f} ns to the nearest edge" if room is not None
+                           else "no edge measured"))
+        chosen.append(choice)
+    return chosen
+
+
+def check_init_runs(replay, trace, words, memory, reinits, checks):
+    """Initialisations as runs of words 0 up, each complete unless a core reset cuts it.
+
+    The power-up initialisation and each device reset's open their epoch. A
+    run cut by a core reset must start again from word 0 in the next epoch,
+    and nothing but the mailbox is granted while a run is under way.
+    """
+    bounds = list(replay.epoch_starts) + [len(trace)]
+    completed, cut = 0, False
+    for epoch in range(len(bounds) - 1):
+        runs, current = [], None
+        for index in range(bounds[epoch], bounds[epoch + 1]):
+            record = trace[index]
+            if not isinstance(record, files.Grant):
+                continue
+            if record.op == "I":
+                if record.address == 0:
+                    current = [index, index, 0]
+                    runs.append(current)
+                elif current is None or record.address != current[2] + 1:
+                    checks.fail("init.order", f"trace line {record.line}: initialisation of "
+                                              f"word {record.address:05x} out of order")
+                    continue
+                current[1], current[2] = index, record.address
+            elif current is not None and current[2] < words - 1 and record.requester != 18:
+                checks.fail("init.held", f"trace line {record.line}: requester "
+                                         f"{record.requester} granted while the initialisation "
+                                         f"of line {trace[current[0]].line} runs")
+        if epoch < len(memory) and memory[epoch]:
+            first = next((r for r in trace[bounds[epoch]:bounds[epoch + 1]]
+                          if isinstance(r, files.Grant)), None)
+            checks.expect("init.power_up", first is not None and first.op == "I"
+                          and first.address == 0,
+                          f"epoch {epoch} of the trace does not begin with the initialisation")
+        if cut:
+            checks.expect("init.restart", bool(runs),
+                          f"epoch {epoch}: the initialisation cut by the core reset does not "
+                          f"start again from word 0")
+        cut = False
+        for number, (first, last, address) in enumerate(runs):
+            whole = address == words - 1
+            if not whole and number == len(runs) - 1 and epoch < len(bounds) - 2:
+                cut = True
+                continue
+            checks.expect("init.complete", whole,
+                          f"trace line {trace[first].line}: the initialisation ends at word "
+                          f"{address:05x} of {words - 1:05x}")
+            completed += whole
+    checks.expect("init.count", completed == 1 + reinits + sum(memory[1:]),
+                  f"the trace completes {completed} initialisations, the run asks for "
+                  f"{1 + reinits + sum(memory[1:])} (power-up, device resets and "
+                  f"re-initialisations)")
+
+
+def check_bringup(directory, info, spi, loaded, replay, checks):
+    from pathlib import Path
+    try:
+        scans = files.read_spi_scans(Path(directory) / "spi.rx")
+    except (files.FormatError, FileNotFoundError) as error:
+        checks.fail("scan.read", str(error))
+        return
+    bounds = info.get("phase_bounds")
+    chosen = check_scans(spi, scans, bounds, checks)
+    if info.get("scan_must_choose"):
+        checks.expect("scan.found", bool(chosen) and all(chosen),
+                      "the trim scan found no setting with 0.5 ns to every measured edge")
+    if info.get("engine"):
+        checks.note(f"engine: {replay.engine_writes} writes and {replay.engine_reads} reads "
+                    f"outside the trace, {len(replay.engine_words)} words left with its "
+                    f"patterns")
+
+
+# SCENARIOS
+# Builders import the scenario helpers when they run, because the emulator
+# imports this module while the scenario module is still loading.
+
+# The margin script's hand-over bounds of the assumed figures, which the
+# guide's T line scans
+PHASE_BOUNDS = (0, 25)
+TRAFFIC_MARK = "traffic"
+REFUSED_KIND = reg.LOG_KIND_REFUSED << 28
+
+
+def scan_records(guide):
+    """The scan record of the guide, which fixes bounds and taps for every scenario."""
+    return next(r for r in guide.sequences["trim-scan"] if isinstance(r, files.SpiScan))
+
+
+def traffic(run, rng, size, links):
+    """Writes, partial writes and reads over the initialised words, as in ``traffic``."""
+    from .scenario import memory_bytes, random_bytes, random_groups
+    shared = 512
+    own = (memory_bytes(run) - shared) // len(links) & ~7
+    for script in links:
+        base = shared + script.link * own
+        script.mark(TRAFFIC_MARK)
+        for _ in range(size["packets"]):
+            choice = rng.random()
+            if choice < 0.3:
+                groups = random_groups(rng, rng.randrange(1, 5), zero_chance=0)
+                script.masked(base + 8 * rng.randrange(0, own // 8 - len(groups)), groups)
+            elif choice < 0.6:
+                length = rng.randrange(1, 97)
+                start = base + rng.randrange(0, own - length)
+                script.write(start, random_bytes(rng, length))
+                script.read(start, length)
+            elif choice < 0.9:
+                length = rng.randrange(1, 129)
+                script.read(rng.randrange(0, shared - length), length)
+            else:
+                script.masked(8 * rng.randrange(0, shared // 8), random_groups(rng, 1, 0))
+        script.wait_all()
+
+
+def serving_links(run):
+    return run.links[:6] if run.variant == "B" else run.links
+
+
+def bringup_info(run, size, reinits, scan=True):
+    run.info = {"engine": True, "reinits": reinits, "phase_bounds": list(PHASE_BOUNDS)}
+    if scan:
+        run.info["scan_must_choose"] = True
+    if size.get("plusargs"):
+        run.info["plusargs"] = list(size["plusargs"])
+
+
+def build_bringup(run, rng, size):
+    """Power-up, line test, scan, re-initialisation, restore and release, then traffic."""
+    from .guide import Guide
+    guide = Guide()
+    scan = size.get("scan", True)
+    run.startup = guide("power-up", "line-test") + (guide("trim-scan") if scan else []) \
+        + guide("reinit", "restore-and-release")
+    traffic(run, rng, size, serving_links(run))
+    run.spi_final = [files.SpiRead(reg.TRIM_PHASE), files.SpiRead(reg.TRIM_DELAY),
+                     files.SpiRead(reg.STATUS, 0xF)]
+    run.sequences = guide.used
+    bringup_info(run, size, reinits=1, scan=scan)
+
+
+def build_reinit_wait(run, rng, size):
+    """Restore and release written while the re-initialisation runs wait for memory_valid."""
+    from .guide import Guide
+    guide = Guide()
+    early = [files.SpiWrite(reg.CONTROL, reg.CONTROL_REINIT),
+             files.SpiRead(reg.STATUS, 0x17),
+             files.SpiWrite(reg.REMAP_ENTRY, 0x80012345),
+             files.SpiRead(reg.REMAP_ENTRY, 0x80012345),
+             files.SpiWrite(reg.REMAP_CONTROL, reg.REMAP_RELEASE),
+             files.SpiRead(reg.REMAP_CONTROL, reg.REMAP_RELEASE),
+             files.SpiRead(reg.link_register(0, reg.LINK_STATUS), 0),
+             files.SpiRead(reg.STATUS, 0x17),
+             files.SpiPoll(reg.STATUS, 0x18, 0x08),
+             files.SpiPoll(reg.link_register(0, reg.LINK_STATUS), 7, 5)]
+    run.startup = guide("power-up", "line-test") + early
+    traffic(run, rng, size, serving_links(run))
+    run.sequences = guide.used
+    bringup_info(run, size, reinits=1, scan=False)
+
+
+def build_reinit_reset(run, rng, size):
+    """A soft reset halfway through the re-initialisation, which starts again and ends."""
+    from .guide import Guide
+    guide = Guide()
+    half_ns = int(run.params["INIT_WORDS"] * 5 * CORE_NS / 2)
+    cut = [files.SpiWrite(reg.CONTROL, reg.CONTROL_REINIT),
+           files.Delay(half_ns),
+           files.SpiRead(reg.STATUS, 0x17),
+           files.SpiWrite(reg.CONTROL, reg.CONTROL_SOFT_RESET),
+           files.Delay(5000),
+           files.SpiRead(reg.STATUS, 0x17),
+           files.SpiPoll(reg.STATUS, 0x18, 0x08),
+           files.SpiRead(reg.STATUS, 0x0F)]
+    run.startup = guide("power-up", "line-test") + cut + guide("restore-and-release")
+    traffic(run, rng, size, serving_links(run))
+    run.sequences = guide.used
+    bringup_info(run, size, reinits=1, scan=False)
+
+
+def refused(address, data):
+    """A write that the bridge must refuse, and its kind 8 entry popped from the log."""
+    return [files.SpiWrite(address, data),
+            files.SpiRead(reg.LOG_COUNT, 1),
+            files.SpiRead(reg.LOG_ENTRY, REFUSED_KIND | address),
+            files.SpiRead(reg.LOG_DETAIL, data),
+            files.SpiWrite(reg.LOG_POP, 0),
+            files.SpiRead(reg.LOG_COUNT, 0)]
+
+
+def build_refused(run, rng, size):
+    """After the release the engine, the trims and the re-initialisation are refused."""
+    from .guide import Guide
+    guide = Guide()
+    run.startup = guide("power-up", "restore-and-release")
+    traffic(run, rng, size, serving_links(run))
+    late = (refused(reg.TEST_CONTROL, reg.TEST_START_PATTERN)
+            + refused(reg.TEST_CONTROL, reg.TEST_START_LINE)
+            + refused(reg.TRIM_PHASE, 20) + refused(reg.TRIM_DELAY, 100)
+            + refused(reg.CONTROL, reg.CONTROL_REINIT)
+            + [files.SpiRead(reg.TEST_CONTROL, 0), files.SpiRead(reg.TEST_MISMATCH, 0),
+               files.SpiRead(reg.TRIM_PHASE, reg.TRIM_PHASE_DEFAULT),
+               files.SpiRead(reg.TRIM_DELAY, reg.TRIM_DELAY_DEFAULT),
+               files.SpiRead(reg.STATUS, 0x0F), files.SpiWrite(reg.IRQ_STATUS, 0x4),
+               files.SpiRead(reg.IRQ_STATUS, 0)])
+    run.spi_timed.append((0, TRAFFIC_MARK, 20000, late))
+    run.sequences = guide.used
+    bringup_info(run, size, reinits=0, scan=False)
+
+
+BRINGUP_BUILDERS = {
+    "bringup": build_bringup,
+    "bringup_reinit_wait": build_reinit_wait,
+    "bringup_reinit_reset": build_reinit_reset,
+    "bringup_refused": build_refused,
+}
