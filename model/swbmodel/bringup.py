@@ -245,15 +245,66 @@ def check_init_runs(replay, trace, words, memory, reinits, checks):
                   f"re-initialisations)")
 
 
+def check_trims(spi, monitor, polls, scans, applies, info, checks):
+    """Trim reads that the script leaves open must return the pair in force.
+
+    The pair is 23 and 127 from power-up and after the device reset, a scan's
+    choice after it, and the same pair again after an A record.
+    """
+    from .resets import spi_frame_times
+    statuses, data = [], {}
+    for record in monitor:
+        if isinstance(record, files.SpiStatus):
+            statuses.append(record)
+        elif statuses:
+            data[len(statuses) - 1] = record
+    times = spi_frame_times(spi, polls)
+    pulse = info.get("rst_pulse_at_ns")
+    scans, applies = iter(scans), iter(applies)
+    pair = last = (reg.TRIM_DELAY_DEFAULT, reg.TRIM_PHASE_DEFAULT)
+    index = -1
+    for record in spi:
+        if isinstance(record, files.SpiScan):
+            result = next(scans, None)
+            last = pair = result.choice if result and result.choice else \
+                (reg.TRIM_DELAY_DEFAULT, reg.TRIM_PHASE_DEFAULT)
+            continue
+        if isinstance(record, files.SpiApply):
+            applied = next(applies, None)
+            checks.expect("trim.apply", applied == last,
+                          f"an A record applied {applied}, the last scan chose {last}")
+            pair = last
+            continue
+        if not isinstance(record, (files.SpiRead, files.SpiWrite)):
+            continue
+        index += 1
+        if index >= len(statuses) or index >= len(times):
+            return
+        if pulse and times[index][0] >= pulse:
+            pair, pulse = (reg.TRIM_DELAY_DEFAULT, reg.TRIM_PHASE_DEFAULT), None
+        if not isinstance(record, files.SpiRead) or record.expect is not None \
+                or record.address not in (reg.TRIM_PHASE, reg.TRIM_DELAY) \
+                or statuses[index].status & reg.SPI_NOT_READY:
+            continue
+        value = data.get(index)
+        expected = pair[1] if record.address == reg.TRIM_PHASE else pair[0]
+        checks.expect("trim.read", value is not None and value.data == expected,
+                      f"spi.rx line {value.line if value else 0}: {record.address:04x} reads "
+                      f"{value.data if value else 0:08x}, the pair in force gives {expected:08x}")
+
+
 def check_bringup(directory, info, spi, loaded, replay, checks):
     from pathlib import Path
+    path = Path(directory) / "spi.rx"
     try:
-        scans = files.read_spi_scans(Path(directory) / "spi.rx")
+        scans = files.read_spi_scans(path)
+        applies = files.read_spi_applies(path)
     except (files.FormatError, FileNotFoundError) as error:
         checks.fail("scan.read", str(error))
         return
     bounds = info.get("phase_bounds")
     chosen = check_scans(spi, scans, bounds, checks)
+    check_trims(spi, loaded["spi_rx"], loaded["spi_polls"], scans, applies, info, checks)
     if info.get("scan_must_choose"):
         checks.expect("scan.found", bool(chosen) and all(chosen),
                       "the trim scan found no setting with 0.5 ns to every measured edge")
@@ -279,7 +330,7 @@ def scan_records(guide):
     return next(r for r in guide.sequences["trim-scan"] if isinstance(r, files.SpiScan))
 
 
-def traffic(run, rng, size, links):
+def traffic(run, rng, size, links, wait=True):
     """Writes, partial writes and reads over the initialised words, as in ``traffic``."""
     from .scenario import memory_bytes, random_bytes, random_groups
     shared = 512
@@ -302,7 +353,8 @@ def traffic(run, rng, size, links):
                 script.read(rng.randrange(0, shared - length), length)
             else:
                 script.masked(8 * rng.randrange(0, shared // 8), random_groups(rng, 1, 0))
-        script.wait_all()
+        if wait:
+            script.wait_all()
 
 
 def serving_links(run):
@@ -400,7 +452,74 @@ def build_refused(run, rng, size):
     bringup_info(run, size, reinits=0, scan=False)
 
 
+def build_trim_core(run, rng, size):
+    """Scanned trims, then a soft reset under traffic. The trims must stay."""
+    from .guide import Guide
+    from .scenario import identity_checks
+    guide = Guide()
+    from .scenario import RISK_BEGIN, RISK_END, memory_bytes, random_bytes
+    run.startup = guide("power-up", "trim-scan", "reinit", "restore-and-release")
+
+    # Commands that the soft reset may cut, then traffic after it
+    links = serving_links(run)
+    region = memory_bytes(run) // len(links)
+    for script in links:
+        base = script.link * region
+        script.mark(RISK_BEGIN)
+        script.mark("busy")
+        for _ in range(size["packets"]):
+            start = base + rng.randrange(0, region // 2)
+            data = random_bytes(rng, rng.randrange(1, 96))
+            if rng.random() < 0.6:
+                script.write(start, data)
+            else:
+                script.read(start, len(data))
+        script.delay(150000)
+        script.mark(RISK_END)
+        script.read(base, region)
+
+    # Replies that the reset cut never come, so the links wait for none
+    traffic(run, rng, size, links, wait=False)
+    reset = [files.SpiRead(reg.TRIM_PHASE), files.SpiRead(reg.TRIM_DELAY),
+             files.SpiWrite(reg.CONTROL, reg.CONTROL_SOFT_RESET), files.Delay(20000)] \
+        + identity_checks(run.variant) + [files.SpiRead(reg.TRIM_PHASE),
+                                          files.SpiRead(reg.TRIM_DELAY)]
+    run.spi_timed.append((0, "busy", 2000, reset))
+    run.spi_final = [files.SpiRead(reg.TRIM_PHASE), files.SpiRead(reg.TRIM_DELAY)]
+    run.sequences = guide.used
+    bringup_info(run, size, reinits=1)
+
+
+def build_trim_device(run, rng, size):
+    """Scanned trims, then an rst_n pulse, after which the host restores the pair."""
+    from .reset_scenarios import build_reset_alone
+    from .guide import Guide
+    guide = Guide()
+    build_reset_alone(run, rng, size, "device")
+    if run.variant == "B":
+        # slots 6 and 7 carry downlinks, whose scripts and registers are not links
+        for script in run.links[6:]:
+            script.records, script.replies, script.commands = [], 0, 0
+        run.spi_final = [r for r in run.spi_final
+                         if r.address != reg.link_register(7, reg.LINK_CONTROL)]
+    run.startup = guide("power-up", "trim-scan", "reinit", "restore-and-release")
+    link, mark, offset, timed = run.spi_timed[0]
+    poll = next(i for i, r in enumerate(timed) if isinstance(r, files.SpiPoll))
+    restore = [files.SpiRead(reg.TRIM_PHASE, reg.TRIM_PHASE_DEFAULT),
+               files.SpiRead(reg.TRIM_DELAY, reg.TRIM_DELAY_DEFAULT),
+               files.SpiWrite(reg.CONTROL, reg.CONTROL_SCRUB_DISABLE),
+               files.SpiApply(files.SCAN_ADDRESS, 0, 0),
+               files.SpiRead(reg.TRIM_PHASE), files.SpiRead(reg.TRIM_DELAY),
+               files.SpiWrite(reg.CONTROL, 0)]
+    run.spi_timed[0] = (link, mark, offset, timed[:poll + 1] + restore + timed[poll + 1:])
+    run.spi_final += [files.SpiRead(reg.TRIM_PHASE), files.SpiRead(reg.TRIM_DELAY)]
+    run.sequences = guide.used
+    bringup_info(run, size, reinits=1)
+
+
 BRINGUP_BUILDERS = {
+    "bringup_trim_core": build_trim_core,
+    "bringup_trim_device": build_trim_device,
     "bringup": build_bringup,
     "bringup_reinit_wait": build_reinit_wait,
     "bringup_reinit_reset": build_reinit_reset,

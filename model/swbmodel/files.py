@@ -323,6 +323,11 @@ class SpiScan(SpiPoll):
     taps: tuple = ()
 
 
+@dataclass(frozen=True)
+class SpiApply(SpiPoll):
+    """Trims set to the pair of the last scan, logged as an A line and a poll end."""
+
+
 SCAN_ADDRESS = 0x0050
 
 
@@ -339,6 +344,8 @@ def format_spi_record(record):
         return f"R {record.address:04x} {expect}"
     if isinstance(record, SpiScan):
         return f"T {record.low} {record.high} {len(record.taps)} " + " ".join(map(str, record.taps))
+    if isinstance(record, SpiApply):
+        return "A"
     if isinstance(record, SpiPoll):
         return f"P {record.address:04x} {record.mask:08x} {record.value:08x}"
     if isinstance(record, Delay):
@@ -377,6 +384,8 @@ def spi_records(path, lines):
                 _fail(path, number, f"scan of phases {low} to {high}, taps {list(taps)} is out "
                                     f"of range")
             records.append(SpiScan(SCAN_ADDRESS, 0, 0, low, high, taps))
+        elif kind == "A" and not args:
+            records.append(SpiApply(SCAN_ADDRESS, 0, 0))
         else:
             _fail(path, number, f"unknown SPI script record {' '.join(fields)!r}")
     return records
@@ -430,7 +439,7 @@ def read_spi_monitor(path):
             _hex(path, number, fields[1], 16)
             _dec(path, number, fields[2])
             _dec(path, number, fields[3])
-        elif fields[0] in ("M", "C"):
+        elif fields[0] in ("M", "C", "A"):
             _scan_line(path, number, fields)
         else:
             _fail(path, number, f"unknown SPI monitor record {' '.join(fields)!r}")
@@ -451,7 +460,7 @@ def _scan_line(path, number, fields):
         return tuple(_dec(path, number, f) for f in fields[1:])
     if fields == ["C", "none"]:
         return None
-    if fields[0] == "C" and len(fields) == 3:
+    if fields[0] in ("C", "A") and len(fields) == 3:
         return tuple(_dec(path, number, f) for f in fields[1:])
     _fail(path, number, f"unknown scan record {' '.join(fields)!r}")
 
@@ -468,6 +477,12 @@ def read_spi_scans(path):
     if counts:
         _fail(path, len(Path(path).read_text().splitlines()), "trim scan without its C line")
     return scans
+
+
+def read_spi_applies(path):
+    """Pairs that A records applied, in order."""
+    return [_scan_line(path, number, fields) for number, fields in _lines(path)
+            if fields[0] == "A"]
 
 
 def read_spi_polls(path):

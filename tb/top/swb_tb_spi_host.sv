@@ -117,6 +117,7 @@ module swb_tb_spi_host (
   localparam int NO_EDGE = 1 << 16;
 
   int scan_frames;
+  int scan_tap = -1, scan_phase = -1;   // pair of the last scan
   int scan_taps   [0:SCAN_TAPS-1];
   int scan_counts [0:SCAN_TAPS*48-1];
 
@@ -193,9 +194,13 @@ module swb_tb_spi_host (
     // Apply, or return to the defaults and report
     if (best_tap >= 0) begin
       set_trims(best_tap, best_phase);
+      scan_tap = best_tap;
+      scan_phase = best_phase;
       $fwrite(rx_fd, "C %0d %0d\n", best_tap, best_phase);
     end else begin
       set_trims(127, 23);
+      scan_tap = 127;
+      scan_phase = 23;
       $fwrite(rx_fd, "C none\n");
       $display("%0t ns: SPI: trim scan found no setting with %0d ps to every edge",
                longint'($realtime / 1000.0), ROOM_PS);
@@ -293,6 +298,17 @@ module swb_tb_spi_host (
           for (int t = 0; t < tap_count; t++)
             if ($fscanf(fd, "%d", scan_taps[t]) != 1) fail("bad tap list in a T record");
           trim_scan(low, high, tap_count);
+        end else if (kind == "A") begin
+          // the pair of the last scan again, as a host restores it
+          if (scan_tap < 0) begin
+            fail("A record before any trim scan");
+          end else begin
+            settle_check(8'h00, 1'b0);
+            scan_frames = 0;
+            set_trims(scan_tap, scan_phase);
+            $fwrite(rx_fd, "A %0d %0d\n", scan_tap, scan_phase);
+            $fwrite(rx_fd, "P 0050 %0d %0d\n", scan_frames, longint'($realtime / 1000.0));
+          end
         end else if (kind == "D") begin
           code = $fscanf(fd, "%d", delay);
           #(delay * 1000.0);
