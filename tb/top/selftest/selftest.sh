@@ -19,6 +19,8 @@ build sram $tb/swb_tb_transport.sv $tb/swb_tb_sram_chip.sv $tb/swb_tb_sram.sv $t
 build spw $tb/swb_tb_spw_node.sv $tb/selftest/swb_tb_selftest_spw.sv || exit 1
 build spi $tb/swb_tb_spi_host.sv $tb/selftest/swb_tb_selftest_spi.sv || exit 1
 build hdlc $tb/swb_tb_hdlc_rx.sv $tb/selftest/swb_tb_selftest_hdlc.sv || exit 1
+build scan $tb/swb_tb_spi_host.sv $tb/selftest/swb_tb_selftest_scan.sv || exit 1
+python3 $tb/selftest/check_scan.py make "$out/scan" || exit 1
 python3 $tb/selftest/check_hdlc.py make "$out/hdlc_good" || exit 1
 python3 $tb/selftest/check_hdlc.py make "$out/hdlc_shared" shared || exit 1
 
@@ -46,6 +48,9 @@ expect() {
   done
   if [ "$name" = spw ] && [ $status -eq 0 ]; then
     python3 $tb/selftest/check_spw.py "$stim" "$dir" >> "$dir/sim.log" 2>&1 || status=1
+  fi
+  if [ "$name" = scan ] && [ $status -eq 0 ]; then
+    python3 $tb/selftest/check_scan.py check "$stim" "$dir" >> "$dir/sim.log" 2>&1 || status=1
   fi
   if [ "$name" = hdlc ] && [ $status -eq 0 ]; then
     python3 $tb/selftest/check_hdlc.py check "$stim" "$dir" >> "$dir/sim.log" 2>&1 || status=1
@@ -78,6 +83,8 @@ for sim in verilator icarus; do
   expect spi $sim FAIL +stim_dir=$cases/spi +bad=data
   expect spi $sim FAIL +stim_dir=$cases/spi +spi_css_ns=10
   expect spi $sim FAIL +stim_dir=$cases/spi +spi_gap_ns=150
+  expect scan $sim PASS +stim_dir=$out/scan
+  expect scan $sim FAIL +stim_dir=$out/scan +bad=count
   expect hdlc $sim PASS +stim_dir=$out/hdlc_good
   expect hdlc $sim FAIL +stim_dir=$out/hdlc_shared
   expect hdlc $sim FAIL +stim_dir=$out/hdlc_good +bad=setup
