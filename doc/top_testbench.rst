@@ -1110,6 +1110,74 @@ and the guide now reads 2. The first run of ``guide_b`` with
 ``downlink-held`` failed 8 checks, because the scenario did not yet list the
 held start as refused. The release runs both at release size.
 
+Bring-up scenarios
+------------------
+
+These scenarios run the bring-up of the host guide (power-up, line test, trim
+scan, re-initialisation, table restore, link release) and the rules around
+it, each in both images. The builders are in ``model/swbmodel/bringup.py``,
+and the B scenarios carry the suffix ``_b``. Unless said otherwise they run
+on the named off-nominal board, on which release 3.1's fixed pair (23 steps,
+127 taps) fails reads.
+
+Bench host records
+~~~~~~~~~~~~~~~~~~
+
+Two records of ``spi.stim`` make the bench host act on what it reads, as a
+driver would:
+
+- ``T l h n t...`` runs the guide's trim scan over phases ``l`` to ``h`` and
+  the ``n`` taps listed. The host logs every count as ``M tap phase count``,
+  applies the pair it chose with the rule of the guide and logs it as
+  ``C tap phase``, or returns to 23 and 127 and logs ``C none``.
+- ``A`` applies the pair of the last scan again, as a host restores it after
+  a device reset, and logs it as ``A tap phase``.
+
+Neither record logs ``S`` lines for its frames. Each ends with a ``P 0050``
+line, so the checker times the frames after it from its end as for a poll.
+A frame of either record that reports not-ready or an error bit fails the
+host.
+
+Checks
+~~~~~~
+
+The SRAM test engine drives the bus while the scheduler is held, so its
+accesses are in ``sram.log`` and not in the trace. In a run whose
+``scenario.json`` has ``engine`` set, the replay takes a log access as the
+engine's when it comes 64 SRAM clocks or more before the pins of the next
+trace access, and after the last one. Engine writes enter the replayed
+memory, and a word whose last write was the engine's is left out of the data
+checks of the final image. A scrub or slot access that read such a word would
+fail as a read of an unwritten word.
+
+- ``scan.choice``: the checker recomputes the choice from the ``M`` lines with
+  ``choose`` and fails when the host applied another pair or nothing. It
+  also fails a scan outside the hand-over bounds in ``phase_bounds`` and,
+  where ``scan_must_choose`` is set, a scan that found nothing.
+- ``trim.read``: every ``TRIM_PHASE`` and ``TRIM_DELAY`` read that the script
+  leaves open must return the pair in force. That is 23 and 127 at power-up
+  and after the device reset, the scan's pair after it, and the same pair
+  after an ``A`` record.
+- ``init.*``: with ``reinits`` in ``scenario.json`` the initialisations are
+  runs of ``I`` grants from word 0. Each must be complete unless a core reset
+  cuts it, a cut one must start again from word 0 after the reset, and
+  nothing but the mailbox is granted while one runs. The number of complete
+  runs must be one for power-up and each device reset plus ``reinits``.
+- Refusals are popped by the scenario at once with their kind 8 entry
+  (``LOG_ENTRY`` 0x8000_0000 plus the address, ``LOG_DETAIL`` the data), so
+  the final log drain does not meet them. The checker reads the kind field
+  as bits 31:28.
+
+``tb/top/selftest/swb_tb_selftest_scan.sv`` runs the host's scan against a
+behavioural slave on 40 random read windows (``check_scan.py``), in
+Verilator and Icarus, and compares every choice with ``choose``. A slave that
+returns one wrong count must fail (``make top-selftest``).
+
+Scenarios
+~~~~~~~~~
+
+BRINGUP_SCENARIOS
+
 Targets
 -------
 

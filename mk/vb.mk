@@ -4,7 +4,9 @@ VB_SEEDS     ?= 1
 VB_JOBS      ?= 2
 VB_SCENARIOS := dl_block dl_stop dl_error dl_frames dl_wrap dl_stop_phase dl_stop_first \
                 dl_irq dl_format dl_uncorrectable dl_underrun dl_refused dl_reset_link \
-                dl_reset_core dl_reset_device dl_order guide_b dl_release dl_upsets
+                dl_reset_core dl_reset_device dl_order guide_b dl_release dl_upsets \
+                bringup_b bringup_reinit_wait_b bringup_reinit_reset_b bringup_refused_b \
+                bringup_trim_core_b bringup_trim_device_b
 VB_LONG      := $(VB_SCENARIOS)
 
 # The emulator runs good engines only, with no grant stall and no reset

@@ -39,6 +39,12 @@ CI_SCENARIOS_B = ["dl_block", "dl_stop", "dl_error", "dl_frames", "dl_wrap", "dl
                   "dl_refused", "dl_reset_link", "dl_reset_core", "dl_reset_device", "dl_order",
                   "guide_b", "dl_release", "dl_upsets"]
 
+# Board bring-up, both images, every one short enough for CI
+BRINGUP_CI = ["bringup", "bringup_reinit_wait", "bringup_reinit_reset", "bringup_refused",
+              "bringup_trim_core", "bringup_trim_device"]
+CI_SCENARIOS += BRINGUP_CI
+CI_SCENARIOS_B += [f"{name}_b" for name in BRINGUP_CI]
+
 # Build parameters of swb_tb_top that a run.params file may set.
 BUILD_PARAMS = ("INIT_WORDS", "SCRUB_INTERVAL")
 
