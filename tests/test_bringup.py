@@ -172,3 +172,85 @@ def test_refusals_pop_kind_8():
     entries = [r.expect for _, _, _, records in run.spi_timed for r in records
                if isinstance(r, files.SpiRead) and r.address == reg.LOG_ENTRY]
     assert entries and all(e >> 28 == 8 for e in entries)
+
+
+# ENGINE ACCESSES IN THE REPLAY
+
+ENGINE_WORDS = (0x00010, 0x80000)
+
+
+@pytest.fixture(scope="module")
+def emulated(tmp_path_factory):
+    """An emulated smoke run whose SRAM log gains engine accesses after the initialisation."""
+    directory = tmp_path_factory.mktemp("engine")
+    run, spi, flips, params, info = gen.generate("smoke", 1)
+    gen.write(directory, run, spi, flips, params, info)
+    from swbmodel.emulate import emulate_directory
+    emulate_directory(directory)
+    return directory
+
+
+def plant_engine(source, target, engine):
+    """Copy a run with engine writes and reads after the last initialisation write."""
+    import json
+    import shutil
+    shutil.copytree(source, target)
+    log = (target / "sram.log").read_text().splitlines()
+    last_init = max(i for i, line in enumerate(log) if line.split()[1] == "W"
+                    and int(line.split()[2], 16) == 0x3ff)
+    clock = int(log[last_init].split()[0])
+    extra = []
+    for step, word in enumerate(ENGINE_WORDS):
+        extra.append(f"{clock + 1 + 2 * step} W {word:05x} {0x5a5a << step:018x}")
+        extra.append(f"{clock + 2 + 2 * step} R {word:05x} {0x5a5a << step:018x}")
+    log[last_init + 1:last_init + 1] = extra
+    (target / "sram.log").write_text("\n".join(log) + "\n")
+    image = files.read_sram_image(target / "sram.img")
+    for step, word in enumerate(ENGINE_WORDS):
+        image[word] = 0x5a5a << step
+    files.write_sram_image(target / "sram.img", image)
+    info = json.loads((target / "scenario.json").read_text())
+    info["engine"] = engine
+    (target / "scenario.json").write_text(json.dumps(info))
+    return target
+
+
+def test_engine_accesses_are_taken_apart(emulated, tmp_path):
+    from swbmodel.check import check_directory
+    directory = plant_engine(emulated, tmp_path / "run", engine=True)
+    checks = check_directory(directory)
+    # word 0x10 holds the engine's pattern and the scrubber reads it later
+    assert checks.failed["order.read_unwritten"] >= 1 or checks.failed["sram.read_word"] >= 1
+
+
+def test_engine_accesses_fail_without_the_flag(emulated, tmp_path):
+    from swbmodel.check import check_directory
+    directory = plant_engine(emulated, tmp_path / "run", engine=False)
+    checks = check_directory(directory)
+    assert checks.failed["pairing.access"] >= 1 or checks.failed["pairing.count"] >= 1
+
+
+def test_engine_word_outside_the_memory_is_left_out(emulated, tmp_path):
+    import shutil
+    from swbmodel.check import check_directory
+    directory = tmp_path / "run"
+    shutil.copytree(emulated, directory)
+    log = (directory / "sram.log").read_text().splitlines()
+    last_init = max(i for i, line in enumerate(log) if line.split()[1] == "W"
+                    and int(line.split()[2], 16) == 0x3ff)
+    clock = int(log[last_init].split()[0])
+    log[last_init + 1:last_init + 1] = [f"{clock + 1} W 80000 {1:018x}",
+                                        f"{clock + 2} R 80000 {1:018x}"]
+    (directory / "sram.log").write_text("\n".join(log) + "\n")
+    image = files.read_sram_image(directory / "sram.img")
+    image[0x80000] = 1
+    files.write_sram_image(directory / "sram.img", image)
+    import json
+    info = json.loads((directory / "scenario.json").read_text())
+    (directory / "scenario.json").write_text(json.dumps({**info, "engine": True}))
+    checks = check_directory(directory)
+    # a single one in word 0x80000 would decode as corrected, but the engine left it
+    assert checks.ok, checks.messages[:3]
+    info["engine"] = False
+    (directory / "scenario.json").write_text(json.dumps(info))
+    assert not check_directory(directory).ok
