@@ -254,3 +254,57 @@ def test_engine_word_outside_the_memory_is_left_out(emulated, tmp_path):
     info["engine"] = False
     (directory / "scenario.json").write_text(json.dumps(info))
     assert not check_directory(directory).ok
+
+
+# INITIALISATION RUNS
+
+class Epochs:
+    def __init__(self, starts):
+        self.epoch_starts = starts
+
+
+def init_trace(*epochs):
+    """Trace of epochs, each a list of (requester, op, word), cycle counts restarting."""
+    trace, starts = [], []
+    for epoch in epochs:
+        starts.append(len(trace))
+        for cycle, (requester, op, word) in enumerate(epoch):
+            trace.append(files.Grant(cycle, requester, op, word, 0xFF, 0, 0, cycle % 12,
+                                     len(trace) + 1))
+    return trace, Epochs(starts)
+
+
+def run_of(words, count=None):
+    return [(16, "I", w) for w in range(words if count is None else count)]
+
+
+def init_checks(epochs, memory, reinits, words=8):
+    trace, replay = init_trace(*epochs)
+    checks = Checks()
+    bringup.check_init_runs(replay, trace, words, memory, reinits, checks)
+    return checks
+
+
+def test_power_up_and_one_reinit():
+    checks = init_checks([run_of(8) + [(16, "S", 0)] + run_of(8) + [(0, "W", 3)]], [True], 1)
+    assert checks.ok, checks.messages
+
+
+def test_reinit_cut_by_a_core_reset_restarts():
+    epochs = [run_of(8) + run_of(8, 5), run_of(8) + [(2, "M", 1)]]
+    assert init_checks(epochs, [True, False], 1).ok
+    # no restart after the reset
+    checks = init_checks([run_of(8) + run_of(8, 5), [(2, "M", 1)]], [True, False], 1)
+    assert checks.failed["init.restart"] == 1
+
+
+def test_incomplete_or_missing_runs_fail():
+    assert init_checks([run_of(8) + run_of(8, 5)], [True], 1).failed["init.complete"] == 1
+    assert init_checks([run_of(8)], [True], 1).failed["init.count"] == 1
+    assert init_checks([run_of(8) + [(16, "I", 4)]], [True], 0).failed["init.order"] == 1
+
+
+def test_grant_during_a_run_fails():
+    epoch = run_of(8) + run_of(8, 3) + [(1, "W", 9), (18, "R", 2)] + run_of(8)[3:]
+    checks = init_checks([epoch], [True], 1)
+    assert checks.failed["init.held"] == 1
