@@ -207,7 +207,23 @@ needs no other care.
 Bring-up times
 ~~~~~~~~~~~~~~
 
-BRINGUP_TIMES
+The times below are for the full memory at 90 MHz and a 20 MHz SPI clock,
+where a write frame takes 3.0 µs and a read frame 3.4 µs with the gap.
+
+=======================  ============  ==========================================
+Step                     Time          Source
+=======================  ============  ==========================================
+power-up                 58.25 ms      five cycles a word, ``make sram-full``
+line test                see below     engine cycle count
+trim scan                about 1.5 ms  78 points of five frames and a
+                                       256-word pattern test, from frame times
+re-initialisation        58.25 ms      five cycles a word, as at power-up
+table restore            0.1 ms        16 entries, each written and read back
+link release             about 20 µs   link start to Run
+=======================  ============  ==========================================
+
+A pattern test over the whole memory, which a board acceptance may add after
+the scan, takes two cycles a word at full rate, about 23.3 ms.
 
 Configuration memory
 ~~~~~~~~~~~~~~~~~~~~

@@ -517,7 +517,38 @@ def build_trim_device(run, rng, size):
     bringup_info(run, size, reinits=1)
 
 
+# Each planted line fault and the fail registers that must name it
+LINE_FAULTS = {
+    "dq_chip0": {reg.FAIL_DQ_LO: 1 << 5},
+    "dq_chip1": {reg.FAIL_DQ_HI: 1 << (50 - 32)},
+    "check": {reg.FAIL_CHECK: 1 << (67 - 64)},
+    "address": {reg.FAIL_ADDR: 1 << 7},
+    "address_short": {reg.FAIL_ADDR: 1 << 3 | 1 << 4},
+    "byte_write": {reg.FAIL_CONTROL: 1 << 2},
+}
+FAIL_REGISTERS = (reg.FAIL_DQ_LO, reg.FAIL_DQ_HI, reg.FAIL_CHECK, reg.FAIL_ADDR,
+                  reg.FAIL_CONTROL)
+
+
+def build_line_fault(run, rng, size):
+    """The line test on a board with one planted fault. The links are never released."""
+    from .guide import Guide
+    guide = Guide()
+    expected = LINE_FAULTS[size["fault"]]
+    run.startup = guide("power-up") + [
+        files.SpiWrite(reg.TEST_CONTROL, reg.TEST_START_LINE),
+        files.SpiPoll(reg.TEST_CONTROL, reg.TEST_BUSY | reg.TEST_LINE_DONE, reg.TEST_LINE_DONE),
+        files.SpiRead(reg.TEST_CONTROL, reg.TEST_LINE_DONE | reg.TEST_LINE_FAILED)]
+    run.startup += [files.SpiRead(address, expected.get(address, 0))
+                    for address in FAIL_REGISTERS]
+    run.startup += [files.SpiRead(reg.STATUS, 0x07)]
+    run.release_at_startup = False
+    run.sequences = guide.used
+    bringup_info(run, size, reinits=0, scan=False)
+
+
 BRINGUP_BUILDERS = {
+    "bringup_line": build_line_fault,
     "bringup_trim_core": build_trim_core,
     "bringup_trim_device": build_trim_device,
     "bringup": build_bringup,
