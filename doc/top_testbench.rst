@@ -1385,7 +1385,59 @@ returns one wrong count must fail (``make top-selftest``).
 Scenarios
 ~~~~~~~~~
 
-BRINGUP_SCENARIOS
+Every scenario below has a variant B twin with the suffix ``_b``, and all run
+with ``INIT_WORDS`` 1024 and ``SCRUB_INTERVAL`` 64. ``make top-ci`` and
+``make vb-top`` run the short sizes, ``make bringup-test`` runs all twelve,
+and ``make bringup-long`` runs the release sizes (``--long``) outside CI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - Run
+     - Release size
+   * - ``bringup``
+     - power-up, ``line-test``, ``trim-scan``, ``reinit`` and
+       ``restore-and-release`` of the guide, then traffic on every link, and
+       the trims and ``STATUS`` read at the end
+     - 400 packets a link
+   * - ``bringup_default``
+     - the same without the scan, which must fail (``make bringup-default``)
+     - none
+   * - ``bringup_reinit_wait``
+     - table entry and release written while the re-initialisation runs,
+       ``REMAP_CONTROL`` reads the release back while link 0 stays in
+       ErrorReset, then traffic once ``memory_valid`` is set
+     - 300 packets a link
+   * - ``bringup_reinit_reset``
+     - soft reset halfway through the re-initialisation, which must start
+       again from word 0 and end, then release and traffic
+     - 300 packets a link
+   * - ``bringup_refused``
+     - after the release and under traffic, both engine starts, both trims
+       and the re-initialisation are written, and each must leave its kind 8
+       entry and change nothing
+     - 300 packets a link
+   * - ``bringup_trim_core``
+     - scanned trims, then a soft reset in mid-traffic, and the trims read
+       before and after it
+     - 250 packets a link
+   * - ``bringup_trim_device``
+     - scanned trims, then an ``rst_n`` pulse in mid-traffic (the device
+       reset scenario's traffic), after which the host reads 23 and 127,
+       stops the scrubber, restores the pair with ``A`` and releases the links
+     - 8,000 characters a burst
+
+``bringup_line`` plants one line fault (stuck data line of each chip, stuck
+check-bit line, stuck address line, two shorted address lines, dead
+byte-write line) and requires the fail registers to name exactly that line.
+Its scenario files are not written yet, because the bench's fault-planting
+plusargs are not yet on this branch.
+
+None of these scenarios has run on the bridge yet. The trims, the test engine
+and ``memory_valid`` were not on this branch when the note was written, and
+the bench host's scan was run against the behavioural slave of the selftest
+only.
 
 Targets
 -------
