@@ -308,3 +308,18 @@ def test_grant_during_a_run_fails():
     epoch = run_of(8) + run_of(8, 3) + [(1, "W", 9), (18, "R", 2)] + run_of(8)[3:]
     checks = init_checks([epoch], [True], 1)
     assert checks.failed["init.held"] == 1
+
+
+def test_bounds_are_those_of_the_margin_script():
+    """The phases that keep 0.5 ns at the four hand-over checks, at the default taps."""
+    sys.path.insert(0, str(ROOT / "scripts"))
+    import sram_margins as margins
+    figures = margins.read_figures(ROOT / "doc" / "sram_timing.rst")
+    _, taps, period, step = margins.read_rtl(ROOT / "rtl")
+    kept = []
+    for phase in range(reg.TRIM_PHASE_LAST + 1):
+        results = margins.evaluate(figures, period, step, phase, taps)
+        if all(min(corners) >= margins.BAR_NS for name, _, _, bar, corners in results
+               if bar and " then " in name):
+            kept.append(phase)
+    assert kept == list(range(bringup.PHASE_BOUNDS[0], bringup.PHASE_BOUNDS[1] + 1))
