@@ -1,7 +1,9 @@
 # BOARD BRING-UP
 BRINGUP_RUN   = $(PYTHON) tests/run_top.py --build $(TOP_BUILD)
 BRINGUP_LIST  = bringup bringup_reinit_wait bringup_reinit_reset bringup_refused \
-                bringup_trim_core bringup_trim_device
+                bringup_trim_core bringup_trim_device bringup_line_dq_chip0 \
+                bringup_line_dq_chip1 bringup_line_check bringup_line_address \
+                bringup_line_address_short bringup_line_byte_write
 BRINGUP_JOBS ?= 2
 BRINGUP_OUT   = $(abspath $(TOP_BUILD))/bringup_default
 

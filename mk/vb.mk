@@ -6,7 +6,9 @@ VB_SCENARIOS := dl_block dl_stop dl_error dl_frames dl_wrap dl_stop_phase dl_sto
                 dl_irq dl_format dl_uncorrectable dl_underrun dl_refused dl_reset_link \
                 dl_reset_core dl_reset_device dl_order guide_b dl_release dl_upsets \
                 bringup_b bringup_reinit_wait_b bringup_reinit_reset_b bringup_refused_b \
-                bringup_trim_core_b bringup_trim_device_b
+                bringup_trim_core_b bringup_trim_device_b bringup_line_dq_chip0_b \
+                bringup_line_dq_chip1_b bringup_line_check_b bringup_line_address_b \
+                bringup_line_address_short_b bringup_line_byte_write_b
 VB_LONG      := $(VB_SCENARIOS)
 
 # The emulator runs good engines only, with no grant stall and no reset

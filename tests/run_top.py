@@ -41,7 +41,9 @@ CI_SCENARIOS_B = ["dl_block", "dl_stop", "dl_error", "dl_frames", "dl_wrap", "dl
 
 # Board bring-up, both images, every one short enough for CI
 BRINGUP_CI = ["bringup", "bringup_reinit_wait", "bringup_reinit_reset", "bringup_refused",
-              "bringup_trim_core", "bringup_trim_device"]
+              "bringup_trim_core", "bringup_trim_device"] \
+    + [f"bringup_line_{fault}" for fault in ("dq_chip0", "dq_chip1", "check", "address",
+                                             "address_short", "byte_write")]
 CI_SCENARIOS += BRINGUP_CI
 CI_SCENARIOS_B += [f"{name}_b" for name in BRINGUP_CI]
 

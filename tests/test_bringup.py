@@ -310,16 +310,16 @@ def test_grant_during_a_run_fails():
     assert checks.failed["init.held"] == 1
 
 
-def test_bounds_are_those_of_the_margin_script():
-    """The phases that keep 0.5 ns at the four hand-over checks, at the default taps."""
-    sys.path.insert(0, str(ROOT / "scripts"))
-    import sram_margins as margins
-    figures = margins.read_figures(ROOT / "doc" / "sram_timing.rst")
-    _, taps, period, step = margins.read_rtl(ROOT / "rtl")
-    kept = []
-    for phase in range(reg.TRIM_PHASE_LAST + 1):
-        results = margins.evaluate(figures, period, step, phase, taps)
-        if all(min(corners) >= margins.BAR_NS for name, _, _, bar, corners in results
-               if bar and " then " in name):
-            kept.append(phase)
-    assert kept == list(range(bringup.PHASE_BOUNDS[0], bringup.PHASE_BOUNDS[1] + 1))
+def test_guide_scans_the_margin_script_bounds():
+    """The T line of the guide covers exactly the hand-over bounds of sram_margins.json."""
+    import json
+    bounds = json.loads((ROOT / "tests" / "cases" / "sram_margins.json").read_text())
+    record = bringup.scan_records(guide.Guide())
+    assert (record.low, record.high) == (bounds["handover_phase"]["low"],
+                                         bounds["handover_phase"]["high"])
+
+
+def test_line_fault_scenarios_name_one_fault():
+    for fault, (plusarg, expected) in bringup.LINE_FAULTS.items():
+        info = gen.generate(f"bringup_line_{fault}", 1)[4]
+        assert info["plusargs"][-1] == plusarg and info["line_fault"] == fault

@@ -1,5 +1,7 @@
 """Board bring-up: the trim scan's choice, the engine's effects, and the scenarios."""
+import json
 from dataclasses import dataclass
+from pathlib import Path
 
 from . import files, registers as reg
 
@@ -294,7 +296,6 @@ def check_trims(spi, monitor, polls, scans, applies, info, checks):
 
 
 def check_bringup(directory, info, spi, loaded, replay, checks):
-    from pathlib import Path
     path = Path(directory) / "spi.rx"
     try:
         scans = files.read_spi_scans(path)
@@ -318,9 +319,17 @@ def check_bringup(directory, info, spi, loaded, replay, checks):
 # Builders import the scenario helpers when they run, because the emulator
 # imports this module while the scenario module is still loading.
 
-# The margin script's hand-over bounds of the assumed figures, which the
-# guide's T line scans
-PHASE_BOUNDS = (0, 25)
+ROOT = Path(__file__).resolve().parents[2]
+MARGINS = ROOT / "tests" / "cases" / "sram_margins.json"
+
+
+def phase_bounds():
+    """The margin script's hand-over bounds for the assumed figures."""
+    bounds = json.loads(MARGINS.read_text())["handover_phase"]
+    return bounds["low"], bounds["high"]
+
+
+PHASE_BOUNDS = phase_bounds()
 TRAFFIC_MARK = "traffic"
 REFUSED_KIND = reg.LOG_KIND_REFUSED << 28
 
@@ -365,8 +374,23 @@ def bringup_info(run, size, reinits, scan=True):
     run.info = {"engine": True, "reinits": reinits, "phase_bounds": list(PHASE_BOUNDS)}
     if scan:
         run.info["scan_must_choose"] = True
-    if size.get("plusargs"):
-        run.info["plusargs"] = list(size["plusargs"])
+    plusargs = []
+    if size.get("board"):
+        plusargs += board_plusargs(size["board"])
+    plusargs += size.get("plusargs", [])
+    if plusargs:
+        run.info["plusargs"] = plusargs
+
+
+def board_plusargs(name):
+    """Plusargs of a board file of tests/cases, with # comments."""
+    path = ROOT / "tests" / "cases" / f"{name}.txt"
+    words = []
+    for line in path.read_text().splitlines():
+        words += line.split("#", 1)[0].split()
+    if not all(word.startswith("+") for word in words):
+        raise ValueError(f"{path}: every field must be a plusarg")
+    return words
 
 
 def build_bringup(run, rng, size):
@@ -517,14 +541,15 @@ def build_trim_device(run, rng, size):
     bringup_info(run, size, reinits=1)
 
 
-# Each planted line fault and the fail registers that must name it
+# Each planted line fault, as the bench plants it, and the fail registers
+# that must name it
 LINE_FAULTS = {
-    "dq_chip0": {reg.FAIL_DQ_LO: 1 << 5},
-    "dq_chip1": {reg.FAIL_DQ_HI: 1 << (50 - 32)},
-    "check": {reg.FAIL_CHECK: 1 << (67 - 64)},
-    "address": {reg.FAIL_ADDR: 1 << 7},
-    "address_short": {reg.FAIL_ADDR: 1 << 3 | 1 << 4},
-    "byte_write": {reg.FAIL_CONTROL: 1 << 2},
+    "dq_chip0": ("+fault_dq=5:1", {reg.FAIL_DQ_LO: 1 << 5}),
+    "dq_chip1": ("+fault_dq=50:0", {reg.FAIL_DQ_HI: 1 << (50 - 32)}),
+    "check": ("+fault_dq=67:1", {reg.FAIL_CHECK: 1 << (67 - 64)}),
+    "address": ("+fault_addr=7:0", {reg.FAIL_ADDR: 1 << 7}),
+    "address_short": ("+fault_short=3:4:and", {reg.FAIL_ADDR: 1 << 3 | 1 << 4}),
+    "byte_write": ("+fault_bw=2", {reg.FAIL_CONTROL: 1 << 2}),
 }
 FAIL_REGISTERS = (reg.FAIL_DQ_LO, reg.FAIL_DQ_HI, reg.FAIL_CHECK, reg.FAIL_ADDR,
                   reg.FAIL_CONTROL)
@@ -534,7 +559,8 @@ def build_line_fault(run, rng, size):
     """The line test on a board with one planted fault. The links are never released."""
     from .guide import Guide
     guide = Guide()
-    expected = LINE_FAULTS[size["fault"]]
+    plusarg, expected = LINE_FAULTS[size["fault"]]
+    size = dict(size, plusargs=[plusarg])
     run.startup = guide("power-up") + [
         files.SpiWrite(reg.TEST_CONTROL, reg.TEST_START_LINE),
         files.SpiPoll(reg.TEST_CONTROL, reg.TEST_BUSY | reg.TEST_LINE_DONE, reg.TEST_LINE_DONE),
@@ -545,6 +571,35 @@ def build_line_fault(run, rng, size):
     run.release_at_startup = False
     run.sequences = guide.used
     bringup_info(run, size, reinits=0, scan=False)
+    run.info["line_fault"] = size["fault"]
+
+
+def check_line_fault(directory, info, loaded, checks):
+    """A run with a planted line fault. Its SRAM log follows the fault, not the trace.
+
+    Only the host's frames are judged: every read with a value must match
+    and every frame must be ready and done.
+    """
+    spi, monitor = loaded["spi"], loaded["spi_rx"]
+    frames = files.spi_frames(spi)
+    statuses = [r for r in monitor if isinstance(r, files.SpiStatus)]
+    reads = iter(r for r in monitor if isinstance(r, files.SpiData))
+    checks.expect("line.frames", len(statuses) == len(frames),
+                  f"spi.rx holds {len(statuses)} frames, spi.stim {len(frames)}")
+    for frame, status in zip(frames, statuses):
+        checks.expect("line.status", status.status & 0x38 == 0,
+                      f"spi.rx line {status.line}: status {status.status:02x}")
+        if not isinstance(frame, files.SpiRead):
+            continue
+        data = next(reads, None)
+        if frame.expect is not None and data is not None:
+            checks.expect("line.read", data.data == frame.expect,
+                          f"spi.rx line {data.line}: {frame.address:04x} reads {data.data:08x}, "
+                          f"expected {frame.expect:08x}")
+    fails = {r.address: r.data for r in monitor if isinstance(r, files.SpiData)
+             and r.address in FAIL_REGISTERS}
+    named = ", ".join(f"{a:04x}={v:08x}" for a, v in sorted(fails.items()) if v)
+    checks.note(f"line test with {info['line_fault']} planted: {named or 'no line named'}")
 
 
 BRINGUP_BUILDERS = {

@@ -683,6 +683,10 @@ def check_directory(directory):
     if checks.failed:
         return checks
     info, spi = loaded["info"], loaded["spi"]
+    if info.get("line_fault"):
+        from .bringup import check_line_fault
+        check_line_fault(directory, info, loaded, checks)
+        return checks
     links = link_count(info)
     configs = port_configs(spi, checks)
     commands = {link: program(link, loaded[f"stim{link}"], configs[link]) for link in range(links)}
