@@ -1533,7 +1533,7 @@ Scenarios
 
 Every scenario below has a variant B twin with the suffix ``_b``, and all run
 with ``INIT_WORDS`` 1024 and ``SCRUB_INTERVAL`` 64. ``make top-ci`` and
-``make vb-top`` run the short sizes, ``make bringup-test`` runs all twelve,
+``make vb-top`` run the short sizes, ``make bringup-test`` runs all of them,
 and ``make bringup-long`` runs the release sizes (``--long``) outside CI.
 
 .. list-table::
@@ -1574,11 +1574,28 @@ and ``make bringup-long`` runs the release sizes (``--long``) outside CI.
        stops the scrubber, restores the pair with ``A`` and releases the links
      - 8,000 characters a burst
 
-``bringup_line`` plants one line fault (stuck data line of each chip, stuck
-check-bit line, stuck address line, two shorted address lines, dead
-byte-write line) and requires the fail registers to name exactly that line.
-Its scenario files are not written yet, because the bench's fault-planting
-plusargs are not yet on this branch.
+``bringup_line_<fault>`` runs the line test alone with one fault planted by
+the bench's plusargs and requires the fail registers to name exactly that
+line. The faults and the bits expected are in ``LINE_FAULTS`` of
+``model/swbmodel/bringup.py``:
+
+=================  =========================  ================================
+Fault              Plusarg                    Fail register
+=================  =========================  ================================
+``dq_chip0``       ``+fault_dq=5:1``          ``FAIL_DQ_LO`` bit 5
+``dq_chip1``       ``+fault_dq=50:0``         ``FAIL_DQ_HI`` bit 18
+``check``          ``+fault_dq=67:1``         ``FAIL_CHECK`` bit 3
+``address``        ``+fault_addr=7:0``        ``FAIL_ADDR`` bit 7
+``address_short``  ``+fault_short=3:4:and``   ``FAIL_ADDR`` bits 3 and 4
+``byte_write``     ``+fault_bw=2``            ``FAIL_CONTROL`` bit 2
+=================  =========================  ================================
+
+The fault is in place from time zero, so the SRAM log follows it and not the
+trace. These runs are judged on the host's frames alone: every read with a
+value must match and every frame must be ready and done
+(``check_line_fault``). The board of all bring-up scenarios is
+``tests/cases/board_late_read.txt``, named in each scenario file and passed
+on by the runner as plusargs.
 
 None of these scenarios has run on the bridge yet. The trims, the test engine
 and ``memory_valid`` were not on this branch when the note was written, and
