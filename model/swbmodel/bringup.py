@@ -476,13 +476,35 @@ def build_refused(run, rng, size):
     bringup_info(run, size, reinits=0, scan=False)
 
 
+def fixed_trims(phase, taps):
+    """The trims written directly with the scrubber stopped, each read back in force."""
+    return [files.SpiWrite(reg.CONTROL, reg.CONTROL_SCRUB_DISABLE),
+            files.SpiWrite(reg.TRIM_DELAY, taps),
+            files.SpiPoll(reg.TRIM_DELAY, reg.TRIM_BUSY | 0x7F, taps),
+            files.SpiWrite(reg.TRIM_PHASE, phase),
+            files.SpiPoll(reg.TRIM_PHASE, reg.TRIM_BUSY | 0x3F, phase),
+            files.SpiWrite(reg.CONTROL, 0)]
+
+
+def trim_steps(guide, size):
+    """The scan and re-initialisation, or with ``fixed`` the pair written directly."""
+    if "fixed" in size:
+        return fixed_trims(*size["fixed"])
+    return guide("trim-scan", "reinit")
+
+
+def trim_reads(size):
+    phase, taps = size.get("fixed", (None, None))
+    return [files.SpiRead(reg.TRIM_PHASE, phase), files.SpiRead(reg.TRIM_DELAY, taps)]
+
+
 def build_trim_core(run, rng, size):
     """Scanned trims, then a soft reset under traffic. The trims must stay."""
     from .guide import Guide
     from .scenario import identity_checks
     guide = Guide()
     from .scenario import RISK_BEGIN, RISK_END, memory_bytes, random_bytes
-    run.startup = guide("power-up", "trim-scan", "reinit", "restore-and-release")
+    run.startup = guide("power-up") + trim_steps(guide, size) + guide("restore-and-release")
 
     # Commands that the soft reset may cut, then traffic after it
     links = serving_links(run)
@@ -504,14 +526,13 @@ def build_trim_core(run, rng, size):
 
     # Replies that the reset cut never come, so the links wait for none
     traffic(run, rng, size, links, wait=False)
-    reset = [files.SpiRead(reg.TRIM_PHASE), files.SpiRead(reg.TRIM_DELAY),
-             files.SpiWrite(reg.CONTROL, reg.CONTROL_SOFT_RESET), files.Delay(20000)] \
-        + identity_checks(run.variant) + [files.SpiRead(reg.TRIM_PHASE),
-                                          files.SpiRead(reg.TRIM_DELAY)]
+    reset = trim_reads(size) + [files.SpiWrite(reg.CONTROL, reg.CONTROL_SOFT_RESET),
+                                files.Delay(20000)] \
+        + identity_checks(run.variant) + trim_reads(size)
     run.spi_timed.append((0, "busy", 2000, reset))
-    run.spi_final = [files.SpiRead(reg.TRIM_PHASE), files.SpiRead(reg.TRIM_DELAY)]
+    run.spi_final = trim_reads(size)
     run.sequences = guide.used
-    bringup_info(run, size, reinits=1)
+    bringup_info(run, size, reinits=0 if "fixed" in size else 1, scan="fixed" not in size)
 
 
 def build_trim_device(run, rng, size):
@@ -526,19 +547,21 @@ def build_trim_device(run, rng, size):
             script.records, script.replies, script.commands = [], 0, 0
         run.spi_final = [r for r in run.spi_final
                          if r.address != reg.link_register(7, reg.LINK_CONTROL)]
-    run.startup = guide("power-up", "trim-scan", "reinit", "restore-and-release")
+    run.startup = guide("power-up") + trim_steps(guide, size) + guide("restore-and-release")
     link, mark, offset, timed = run.spi_timed[0]
     poll = next(i for i, r in enumerate(timed) if isinstance(r, files.SpiPoll))
     restore = [files.SpiRead(reg.TRIM_PHASE, reg.TRIM_PHASE_DEFAULT),
-               files.SpiRead(reg.TRIM_DELAY, reg.TRIM_DELAY_DEFAULT),
-               files.SpiWrite(reg.CONTROL, reg.CONTROL_SCRUB_DISABLE),
-               files.SpiApply(files.SCAN_ADDRESS, 0, 0),
-               files.SpiRead(reg.TRIM_PHASE), files.SpiRead(reg.TRIM_DELAY),
-               files.SpiWrite(reg.CONTROL, 0)]
+               files.SpiRead(reg.TRIM_DELAY, reg.TRIM_DELAY_DEFAULT)]
+    if "fixed" in size:
+        restore += fixed_trims(*size["fixed"]) + trim_reads(size)
+    else:
+        restore += [files.SpiWrite(reg.CONTROL, reg.CONTROL_SCRUB_DISABLE),
+                    files.SpiApply(files.SCAN_ADDRESS, 0, 0)] + trim_reads(size) \
+            + [files.SpiWrite(reg.CONTROL, 0)]
     run.spi_timed[0] = (link, mark, offset, timed[:poll + 1] + restore + timed[poll + 1:])
-    run.spi_final += [files.SpiRead(reg.TRIM_PHASE), files.SpiRead(reg.TRIM_DELAY)]
+    run.spi_final += trim_reads(size)
     run.sequences = guide.used
-    bringup_info(run, size, reinits=1)
+    bringup_info(run, size, reinits=0 if "fixed" in size else 1, scan="fixed" not in size)
 
 
 # Each planted line fault, as the bench plants it, and the fail registers
