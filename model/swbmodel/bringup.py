@@ -343,9 +343,11 @@ def traffic(run, rng, size, links, wait=True):
     """Writes, partial writes and reads over the initialised words, as in ``traffic``."""
     from .scenario import memory_bytes, random_bytes, random_groups
     shared = 512
-    own = (memory_bytes(run) - shared) // len(links) & ~7
+    # variant B keeps the downlink block at 0x800 clear of the traffic
+    first = 0x900 if run.variant == "B" else shared
+    own = (memory_bytes(run) - first) // len(links) & ~7
     for script in links:
-        base = shared + script.link * own
+        base = first + script.link * own
         script.mark(TRAFFIC_MARK)
         for _ in range(size["packets"]):
             choice = rng.random()
@@ -364,6 +366,22 @@ def traffic(run, rng, size, links, wait=True):
                 script.masked(8 * rng.randrange(0, shared // 8), random_groups(rng, 1, 0))
         if wait:
             script.wait_all()
+
+
+def downlink_block(run, rng, guide):
+    """In variant B, the guide's block sent by downlink 0 once link 0 has written it."""
+    if run.variant != "B":
+        return
+    from . import hdlc
+    from .downlink import add_block, write_block
+    from .guide import BLOCK_BASE, BLOCK_PAYLOADS, payloads
+    writer = run.links[0]
+    block = hdlc.build_block(payloads(rng, BLOCK_PAYLOADS))
+    write_block(writer, rng, BLOCK_BASE, block)
+    writer.wait_all()
+    writer.mark("block")
+    add_block(run, 0, BLOCK_BASE, block, len(block), "complete")
+    run.spi_timed.append((0, "block", 2000, guide("downlink-block")))
 
 
 def serving_links(run):
@@ -397,6 +415,7 @@ def build_bringup(run, rng, size):
     """Power-up, line test, scan, re-initialisation, restore and release, then traffic."""
     from .guide import Guide
     guide = Guide()
+    downlink_block(run, rng, guide)
     scan = size.get("scan", True)
     run.startup = guide("power-up", "line-test") + (guide("trim-scan") if scan else []) \
         + guide("reinit", "restore-and-release")
@@ -411,6 +430,7 @@ def build_reinit_wait(run, rng, size):
     """Restore and release written while the re-initialisation runs wait for memory_valid."""
     from .guide import Guide
     guide = Guide()
+    downlink_block(run, rng, guide)
     early = [files.SpiWrite(reg.CONTROL, reg.CONTROL_REINIT),
              files.SpiRead(reg.STATUS, 0x17),
              files.SpiWrite(reg.REMAP_ENTRY, 0x80012345),
@@ -431,6 +451,7 @@ def build_reinit_reset(run, rng, size):
     """A soft reset halfway through the re-initialisation, which starts again and ends."""
     from .guide import Guide
     guide = Guide()
+    downlink_block(run, rng, guide)
     half_ns = int(run.params["INIT_WORDS"] * 5 * CORE_NS / 2)
     cut = [files.SpiWrite(reg.CONTROL, reg.CONTROL_REINIT),
            files.Delay(half_ns),
@@ -460,6 +481,7 @@ def build_refused(run, rng, size):
     """After the release the engine, the trims and the re-initialisation are refused."""
     from .guide import Guide
     guide = Guide()
+    downlink_block(run, rng, guide)
     run.startup = guide("power-up", "restore-and-release")
     traffic(run, rng, size, serving_links(run))
     late = (refused(reg.TEST_CONTROL, reg.TEST_START_PATTERN)
@@ -503,14 +525,16 @@ def build_trim_core(run, rng, size):
     from .guide import Guide
     from .scenario import identity_checks
     guide = Guide()
+    downlink_block(run, rng, guide)
     from .scenario import RISK_BEGIN, RISK_END, memory_bytes, random_bytes
     run.startup = guide("power-up") + trim_steps(guide, size) + guide("restore-and-release")
 
     # Commands that the soft reset may cut, then traffic after it
     links = serving_links(run)
-    region = memory_bytes(run) // len(links)
+    first = 0x900 if run.variant == "B" else 0
+    region = (memory_bytes(run) - first) // len(links) & ~7
     for script in links:
-        base = script.link * region
+        base = first + script.link * region
         script.mark(RISK_BEGIN)
         script.mark("busy")
         for _ in range(size["packets"]):
@@ -541,6 +565,8 @@ def build_trim_device(run, rng, size):
     from .guide import Guide
     guide = Guide()
     build_reset_alone(run, rng, size, "device")
+    from .scenario import identity_checks
+    run.spi_setup[:2] = identity_checks(run.variant)
     if run.variant == "B":
         # slots 6 and 7 carry downlinks, whose scripts and registers are not links
         for script in run.links[6:]:
