@@ -12,29 +12,30 @@ Where ``rx_d`` comes from is set by the ``RX_SAMPLE`` parameter of
 ``swb_link_io``:
 
 - ``RX_SAMPLE = 1`` (default, built into both variants). Three LUTs (a
-  buffer and two inverters) after the XOR make a fabric copy of the clock that clocks only two flops,
-  ``sample_fall`` and ``sample_rise``, which take D from the pad. Every delay
-  of their window is in the routed design. The copy clocks no flop-to-flop
-  path, so nextpnr has no hold check to fail on it.
-  Each sample stays for two bits and is taken on the opposite edge of
-  ``clk_rx``, one bit later (``take_rise``, ``take_fall``). Two flags that set
-  each other on every edge steer ``rx_d`` to the sample that the receiver
-  takes at its next edge.
+  buffer and two inverters) after the XOR make a fabric copy of the clock.
+  It clocks the sampling flops, which take D from the pad, and their slot
+  pointer. Every delay of the sampling window is in the routed design.
+  ``RX_SLOTS`` sets how many sampling flops each edge of the copy writes in
+  turn. With the default of 2 (``sample_rise[1:0]``, ``sample_fall[1:0]``)
+  each sample is held for four bits and is taken on the same edge of
+  ``clk_rx`` one period later (``take_rise[1:0]``, ``take_fall[1:0]``).
+  ``RX_SLOTS = 1`` builds the structure of release 3.1, in which each sample
+  is held for two bits and taken on the opposite edge one bit later. In both,
+  two flags that set each other on every edge steer ``rx_d`` to the sample
+  that the receiver takes at its next edge.
 - ``RX_SAMPLE = 0``. ``rx_d`` is the D pin, sampled by the receiver on
   ``clk_rx``. The window then depends on the insertion delay G of the global
   network, which nextpnr gives as zero and the Project Trellis database for
   the speed-8 part does not contain.
 
 ``swb_top`` passes one ``RX_SAMPLE`` to ``swb_link_io`` and ``swb_link``, and
-``swb_link_rx`` derives its latency ``RX_DELAY`` from it (see the receiver
-restart below), so the two cannot disagree. Elaboration stops on any value
-other than 0 or 1.
+``swb_link_rx`` derives its latency ``RX_DELAY`` from it and from
+``RX_SLOTS`` (see the receiver restart below). ``RX_SLOTS`` is not passed by
+``swb_top``, so both modules take their default of 2. Elaboration stops on an
+``RX_SAMPLE`` other than 0 or 1 and on an ``RX_SLOTS`` other than 1 or 2.
 
-With ``RX_SAMPLE = 1`` only the hand-over to ``clk_rx`` depends on G, and over
-a range of several nanoseconds instead of a fraction of one. The structure
-adds two edges of latency. Because the receiver clock leads each sample by
-less than a bit, a zero-delay simulation orders the two copies of the clock as
-the hardware does.
+With ``RX_SAMPLE = 1`` only the hand-over to ``clk_rx`` depends on G. With two
+slots the structure adds three edges of latency.
 
 Receive window
 --------------
@@ -51,13 +52,51 @@ so they cancel, and their difference is part of the skew below.
   at the pins. For edges of D and of S alike, W plus the hold time must stay
   below that.
 
+Hand-over
+---------
+
 For the hand-over we write V for the arrival of the ``clk_rx`` edge at a take
 flop minus the arrival of the fabric edge at its sampling flop, and Q for the
-clock-to-output and routing delay between the two flops. A sample made on one
-edge is taken one bit later on the other edge and changes again two bits after
-it was made. V plus one bit must therefore be at least the largest Q plus the
-setup time, and at most two bits less the skew, plus the smallest Q, less the
-hold time. V contains G.
+clock-to-output and routing delay between the two flops. With N slots a
+sample is replaced 2N bits after it was made, and we take it L bits after it
+was made. With T the bit period, s the skew and jitter at the pins, and
+t\ :sub:`su`, t\ :sub:`h` the setup and hold time of the take flop:
+
+- setup: L T + V ≥ Q\ :sub:`max` + t\ :sub:`su`
+- hold: L T + V + t\ :sub:`h` ≤ 2N T − s + Q\ :sub:`min`
+
+V is a routed part V\ :sub:`0` (the DCCA route less the delay chain) plus G,
+so the link holds for
+
+  Q\ :sub:`max` + t\ :sub:`su` − L T − V\ :sub:`0` ≤ G ≤ (2N − L) T − s + Q\ :sub:`min` − t\ :sub:`h` − V\ :sub:`0`
+
+Release 3.1 had N = 1 and L = 1. Its worst hand-over setup margin was 0.45 ns
+at G = 0 (link 5 of B, seed 2), where the DCCA route was short against the
+chain, and its worst link held only up to G = 3.79 ns (both in
+``runs/release_403c268a72``). The window in G is
+about 8 ns wide, but for link 0 alone it lay from −4.3 to 3.9 ns (seed 1,
+table below). A longer delay chain would move it up, but only by cutting the
+setup margin of links such as link 5, which had 0.45 ns left.
+
+We use N = 2 and L = 2. Each edge of the copy writes its two sampling flops in
+turn, and the take flop on the same edge of ``clk_rx`` loads the one written a
+period earlier. Against release 3.1 both bounds on G move up by one bit, the
+setup side because the take is one bit later and the hold side because the
+sample stays two bits longer. At the same routing the 0.45 ns setup margin
+would become 5.45 ns, and a link that held up to 3.79 ns would hold up to
+8.79 ns, 2.79 ns above 6 ns. L = 1 with N = 2 would keep the latency but also
+the 0.45 ns at G = 0, and L = 3 would take 5 ns off the upper bound. N = 3
+would need a fourth edge of latency, which the stale-bit rule of the receiver
+cannot take (see the receiver restart below).
+
+The take flops load through enables, one flop for each sampling flop, rather
+than through a multiplexer. At the take edge the copy writes the other slot,
+and with an enable that write never reaches a take flop that is loading.
+A zero-delay simulation has V = 0, which lies inside the range that holds,
+so it takes the same sample as the hardware whichever copy of the clock
+switches first in a time step. The take flops never load the slot that the
+copy writes in the same time step. The slot clear rises and falls while both
+copies are still, so its order against them does not arise.
 
 .. list-table::
    :header-rows: 1
@@ -78,7 +117,7 @@ hold time. V contains G.
      - per design
      - SDF, the minimum of a triplet paired with the maximum of another
    * - insertion delay G of the global network
-     - 0 to 3 ns
+     - 0 to 6 ns
      - assumed
 
 We found no published figure for G on this part. The checks therefore print,
@@ -89,164 +128,248 @@ and more margin on every side, so 200 Mb/s decides.
 ``scripts/check_rx_window.py`` finds every LUT fed by two input pads, follows
 its output through delay LUTs (with their inversions) and DCCAs, and lists
 each flop on those nets whose data pin is driven by a pad, and each flop on
-another copy of the clock that takes such a sample. It prints one line per
-link with the window and hand-over margins and the G range, and fails on a
-negative margin, on an unbounded one (G used but ``--global-ns`` not given),
-on a missing pad, delay or check, on a sample that feeds anything but a take
-flop, and on a link count other than ``--links``. ``make link-window`` places
+another copy of the clock that takes such a sample. It counts the sampling
+flops of each edge as N and applies the inequalities above with L = N. It
+prints one line per link with the window and hand-over margins, the copy
+paths' setup and hold margins, N and the G range, and fails on a negative
+margin, on an unbounded one (G used but ``--global-ns`` not given), on a
+missing pad, delay or check, on a sample that feeds anything but a take flop,
+on a take edge that does not fit L = N, on edges with different N, and on a
+link count other than ``--links``. A margin below ``--margin-ns`` at the worst
+G of the range also fails. The make targets pass 0.5 ns (``LINK_MARGIN_NS``)
+and G from 0 to 6 ns (``LINK_GLOBAL_NS``). ``make link-window`` places
 link 0 alone on its pins of ``flow/swb.lpf`` with ``RX_SAMPLE = 1``
 (``LINK_RX_SAMPLE=0`` samples the pin). ``make link-window-routed
 ROUTED=<folder>`` runs the script on a full-device design of ``make pnr``
 with ``--links 8`` (6 in variant B) and only reads the folder.
 
+Copy paths
+----------
+
+The slot pointer ``slot_rise`` steps at every rising edge of the copy, and
+``slot_fall`` takes its value at the falling edge. The rising-edge sampling
+flops take their enables from ``slot_fall`` and the falling-edge ones from
+``slot_rise``. Every flop-to-flop path on the copy therefore runs between
+opposite edges and has one bit (5 ns) for setup and one for hold. nextpnr
+times the copy only against a default clock, so ``check_rx_window.py`` checks
+these paths from the routed delays, with the skew of the two clock routes.
+A path between equal edges would rest on the skew of fabric clock routing
+alone. An earlier trial with one pointer for both edges, never committed,
+gave 0.26 ns of hold there (``make link-window``, seed 1).
+
+Slot clear
+----------
+
+The copy pointer counts the edges of the fabric copy and ``slot_take`` those
+of ``clk_rx``. A runt seen by one copy only, or an upset, leaves them one
+slot apart, and the take flops then load the sample that the copy is writing.
+Both pointers are cleared by ``slot_clear``, a clk_link flop that rises once
+the line has been silent for 640 cycles (6.4 us) and falls 16 cycles later.
+``slot_take`` reaches clk_link through two flops as the activity toggle that
+restarts the count.
+
+The clear is asynchronous at both pointers, and it rises and falls in the
+silence, so it meets no edge of either copy and needs no recovery margin.
+The silence before every restart is at least 19.2 us, the ErrorReset and
+ErrorWait of a far end that follows the start-up of ECSS-E-ST-50-12C, and the
+rising edges of a 2 Mb/s line are 1 us apart, so a running line is never
+taken for silence. The cases below are not covered:
+
+- A runt or an upset in the last 12.8 us of a silence, after the clear. The
+  restart then runs with the pointers one slot apart. A take edge that falls
+  clear of the copy's write loads the sample two bits early or late, which
+  only moves the latency, and one that meets it gives parity errors. Either
+  way the next silence clears the pointers.
+- A line that restarts within the 160 ns of the clear. The pointers may
+  start one slot apart, with the same outcome.
+- An upset while the link runs slips the received bits by two and can
+  corrupt the packet in flight before a parity error stops the link.
+
+The receiver reset ``rst_rx`` was not used for the copy pointer. Its release
+reaches the pointer V after a rising edge of the copy. V spans the 6 ns of G
+on top of a routed part that differed by several nanoseconds between the
+links of release 3.1, so no fixed release edge keeps recovery and removal
+against the copy's rising edges, 10 ns apart, on every link. It would also
+need a port through ``swb_top``.
+
 Results
 -------
 
-Link 0 alone, ``make link-window LINK_SEED=n`` at commit b72b8e0, G from 0 to
-3 ns:
+Link 0 alone, ``make link-window LINK_SEED=n LINK_RX_SLOTS=m`` at commit
+8920015, G from 0 to 6 ns. The hand-over figures are taken at the worst end
+of G, setup at 0 and hold at 6 ns. ``RX_SLOTS = 1`` is the structure of
+release 3.1.
 
 .. list-table::
    :header-rows: 1
 
-   * - ``RX_SAMPLE``
+   * - Slots
      - Seed
      - Window setup, hold (ns)
      - Hand-over setup, hold (ns)
-     - Holds for G (ns)
+     - Copy paths setup, hold (ns)
+     - Holds for G up to (ns)
      - Result
    * - 1
      - 1
-     - 1.37, 1.81
-     - 4.41, 0.63
-     - up to 3.63
-     - pass
+     - 1.49, 1.69
+     - 4.28, -2.14
+     -
+     - 3.86
+     - fail
    * - 1
      - 2
-     - 1.15, 2.12
-     - 4.47, 0.92
-     - up to 3.92
-     - pass
+     - 1.13, 1.93
+     - 4.49, -2.19
+     -
+     - 3.81
+     - fail
    * - 1
      - 3
-     - 1.22, 1.93
-     - 4.95, 0.27
-     - up to 3.27
-     - pass
+     - 1.15, 2.01
+     - 4.41, -2.46
+     -
+     - 3.54
+     - fail
    * - 1
      - 4
-     - 1.13, 2.26
-     - 4.92, 0.29
-     - up to 3.29
-     - pass
-   * - 0
+     - 1.17, 1.62
+     - 3.92, -1.73
+     -
+     - 4.27
+     - fail
+   * - 2
      - 1
-     - 2.07, -1.89
-     -
-     - -2.07 to 1.11
-     - fail
-   * - 0
-     - 2
-     - 2.34, -2.27
-     -
-     - -2.34 to 0.73
-     - fail
-
-With the receiver restart fix and ``RX_SAMPLE = 1`` as the default (commit
-a824ee4, the same command), the placement moves and the window setup margin
-drops to 0.70 ns on seed 3:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Seed
-     - Window setup, hold (ns)
-     - Hand-over setup, hold (ns)
-     - Holds for G (ns)
-     - Result
-   * - 1
-     - 1.16, 2.13
-     - 4.92, 0.21
-     - up to 3.21
+     - 1.27, 1.62
+     - 9.22, 2.66
+     - 3.04, 4.68
+     - 8.66
      - pass
    * - 2
-     - 1.19, 1.96
-     - 4.77, 0.51
-     - up to 3.51
+     - 2
+     - 1.17, 1.24
+     - 9.54, 2.45
+     - 3.12, 4.93
+     - 8.45
      - pass
-   * - 3
-     - 0.70, 2.21
-     - 4.52, 0.76
-     - up to 3.76
+   * - 2
+     - 3
+     - 1.85, 0.90
+     - 8.65, 2.97
+     - 3.11, 4.86
+     - 8.97
      - pass
-   * - 4
-     - 0.82, 1.62
-     - 4.16, 1.10
-     - up to 4.10
+   * - 2
+     - 4
+     - 0.91, 1.42
+     - 9.12, 2.43
+     - 2.93, 4.59
+     - 8.43
      - pass
 
-The full-device designs routed so far carry ``RX_SAMPLE = 0``. For them the
-script gives the upper end of the G range per link, in ns (a negative value
-fails at any G):
+Both hand-over bounds moved up by about 5 ns, as the inequalities predict.
+The window of link 0 alone is not bound to sites, and its smallest margin over
+the four seeds fell from 1.13 to 0.90 ns with four sampling flops in place of
+two. In the full device the first flop of each pair keeps the site of release
+3.1 and the second takes the next slice of the same tile (``flow/preplace.py``).
+
+Variant A on the full device, ``make synth VARIANT=A && make pnr VARIANT=A
+SEED=1`` at 8920015 (same RTL and floorplan scripts as 9b008e4), checked with
+``make link-window-routed ROUTED=build/pnr_A_s1`` at a73598a:
 
 .. list-table::
    :header-rows: 1
 
-   * - Commit, seed
-     - 0
-     - 1
-     - 2
-     - 3
-     - 4
-     - 5
-     - 6
-     - 7
-   * - edad761, 1
-     - 3.27
-     - 3.08
-     - 1.71
-     - -0.24
-     - 0.64
-     - -0.44
-     - -1.23
-     - -2.24
-   * - edad761, 3
-     - 2.95
-     - 2.97
-     - 1.75
-     - -0.75
-     - 0.90
-     - -1.24
-     - -0.06
-     - -1.68
-   * - 4a61255, 1
-     - 5.28
-     - 3.55
-     - 2.10
-     - -1.53
-     - 1.67
-     - -1.49
-     - -3.03
-     - -3.03
-   * - 4a61255, 2
-     - 4.08
-     - 2.49
-     - 1.91
-     - -2.17
-     - 1.35
-     - -1.21
-     - -2.88
-     - -2.93
+   * - Link
+     - Window setup, hold (ns)
+     - Hand-over setup, hold (ns)
+     - Copy paths setup, hold (ns)
+     - Holds for G up to (ns)
+   * - 0
+     - 1.98, 0.48
+     - 7.34, 4.48
+     - 1.96, 4.91
+     - 10.48
+   * - 1
+     - 1.49, 1.58
+     - 7.06, 5.23
+     - 3.00, 5.13
+     - 11.23
+   * - 2
+     - 1.54, 1.22
+     - 7.97, 3.96
+     - 3.04, 4.68
+     - 9.96
+   * - 3
+     - 1.95, 1.33
+     - 8.95, 3.05
+     - 0.93, 4.85
+     - 9.05
+   * - 4
+     - 1.55, 1.46
+     - 7.63, 4.45
+     - 2.65, 4.96
+     - 10.45
+   * - 5
+     - 2.43, 0.77
+     - 5.94, 5.79
+     - 2.08, 4.63
+     - 11.79
+   * - 6
+     - 1.55, 1.39
+     - 7.95, 4.03
+     - 2.95, 4.63
+     - 10.03
+   * - 7
+     - 1.79, 0.94
+     - 8.47, 3.38
+     - 2.46, 4.78
+     - 9.38
 
-On the full device the route from the XOR LUT to its DCCA puts the sampling
-point of links 3, 5, 6 and 7 past the end of the bit even with G = 0, on all
-four designs. Link 0 of 4a61255 holds only for G above 1.93 ns (seed 1) and
-0.57 ns (seed 2). Those designs therefore had no working receive window on at
-least half their links, which is why ``RX_SAMPLE = 1`` is now the default.
+Every hand-over keeps at least 3.05 ns for G from 0 to 6 ns, and every link
+holds up to at least 9.05 ns, against 0.46 ns and 4.22 ns for the same image
+and seed in release 3.1 (``runs/release_df29aad961``). The check fails all
+the same, on the window hold of link 0 (0.48 ns against 0.5 ns). That margin
+does not depend on G. It comes from the two rising-edge sampling flops at
+X2/Y42, whose D route is short (0.68 to 0.78 ns from the pad) against a slow
+route of the delay chain (0.66 to 0.92 ns from the XOR to the first LUT in the
+next tile). The falling-edge flops of the same link, at X9/Y38, have 0.83 ns.
+The worst window margin of release 3.1 on this seed was 0.46 ns (link 5), so
+the window is no worse, but neither met 0.5 ns.
 
-We saw the check fail on the ``RX_SAMPLE = 0`` designs above, and
-``tests/test_window_checks.py`` runs it on small routed designs with late data,
-a global network slower than the hand-over allows, a missing delay and a wrong
-link count, each of which must fail.
+The chain length was set by the hand-over, which now has several
+nanoseconds to spare on each side, so the chain could be set for the window
+alone. With two LUTs instead of three, link 0 alone gave window setup margins
+of 0.67 to 1.14 ns and hold margins of 1.58 to 2.50 ns (seeds 1 to 4, the
+steps of ``make link-window`` run by hand at a73598a with ``chparam -set
+SAMPLE_LUTS 2 swb_link_io`` before synthesis). The full device with two LUTs
+has not been placed and routed.
+
+After routing, nextpnr gave ``clk_core`` 97.75 MHz (target 90),
+``clk_link`` 111.35 MHz (100) and ``clk_rx[0]`` to ``clk_rx[7]`` 147.58 to
+193.57 MHz (100), and reported no hold violation (``scripts/pnr_report.py``).
+The crossing check passed with 942 endpoints, the slot pointer rows included.
+With G from 0 to 6 ns the SPI check still passes, but the MISO setup at the
+host falls from 3.15 to 0.15 ns, so ``make spi-timing`` keeps 0 to 3 ns
+(``SPI_GLOBAL_NS``).
+
+Variant B of the same commit (``make synth VARIANT=B && make pnr VARIANT=B
+SEED=1``) stayed in the placer's final strict legalisation of 56,932 cells
+for more than 20 minutes, which the variant A run passed in a few, and was
+stopped after 49 minutes in all. Its cause was not found, and variant B has
+no routed figures with two slots.
+
+The designs of release 3.0 and earlier sampled the pin on ``clk_rx``
+(``RX_SAMPLE = 0``). On the full device the route from the XOR to its DCCA put
+the sampling point of links 3, 5, 6 and 7 past the end of the bit even with
+G = 0 (edad761 and 4a61255, two seeds each), which is why ``RX_SAMPLE = 1`` is
+the default.
+
+``tests/test_window_checks.py`` runs the check on small routed designs. Late
+data, a global network slower than the hand-over allows with one slot, a
+margin below the one required, a slow copy pointer, a take on the wrong edge,
+unequal slot counts, a missing delay and a wrong link count must each fail,
+and a two-slot design must pass for G from 0 to 6 ns.
 
 Receiver restart
 ----------------
@@ -262,14 +385,32 @@ smoke test (seed 1) locked on such a NULL and stopped with a parity error at
 every retry.
 
 ``swb_link_rx`` therefore keeps a flag for each history bit that is set when
-the bit was taken since the line restarted. The reset sets the flags of the
-new bits that are already in the history at the first edge out of reset,
-``3 - RX_DELAY`` of them, where ``RX_DELAY`` is the latency of
-``swb_link_io`` in edges (2 with ``RX_SAMPLE = 1``, 0 without). Every rising
-edge adds two. A NULL that ends on the newer bit of a pair counts only when
-seven flags are set, and one that ends on the older bit when all eight are. A
-reset released while the line is already running marks too few bits, which
-only delays the search.
+the bit was taken since the line restarted. The reset is released on the
+second rising edge, the third edge of the line. By then the history holds the
+bits of the line's edges up to ``3 - RX_DELAY``, and the reset sets the flags
+of those that are new. ``RX_DELAY`` is the number of edges from the line to
+``rx_d``: a bit is sampled at its own edge, taken ``RX_SLOTS`` edges later,
+and the receiver takes it at the next edge, so ``RX_DELAY = RX_SLOTS + 1``
+with ``RX_SAMPLE = 1`` (3 by default, 2 for the structure of release 3.1) and
+0 without. Every rising edge adds two flags. A NULL that ends on the newer bit
+of a pair counts only when seven flags are set, and one that ends on the older
+bit when all eight are. A reset released while the line is already running
+marks too few bits, which only delays the search.
+
+With the default, no flag is set by the reset. A deeper structure would still
+have stale bits to come after the release, which a reset value cannot mark,
+so elaboration stops when ``3 - RX_DELAY`` is negative (``make
+link-depth-stop`` elaborates ``RX_SLOTS = 3`` and passes only if that fails).
+The rule of release 3.1, which set one flag, is wrong by one bit at the new
+depth. A stale 1 then completes a NULL with the far end's first six bits when
+they are 1 1 0 1 0 0. The last bit stays 1 when the far end drops D and S
+together from both high. A far end that starts with a NULL never sends those
+six bits first, but a line that resumes in mid-stream or loses its first bits
+can. ``tb/unit/link/tb_link_fresh.sv``
+drives that case bit by bit on the pins. It passes, and with the old rule it
+fails with a parity error after a NULL found at bit 11 instead of bit 15
+(planted bug ``old_fresh_rule`` of ``make link-test-bug``). The stale NULL
+case of ``tb_link`` below does not tell the two rules apart.
 
 The first NULL of the far end must still be found. A far end that has seen
 our NULL before it starts goes from Started to Connecting at once and sends
@@ -288,18 +429,22 @@ take flops of ``swb_link_io``. In simulation the receiver then took each
 sample one edge early, which hid the stale NULL. The delay is now the
 testbench parameter ``RX_CLOCK_DELAY``, 0 by default. A stale NULL case cuts
 A's line right after the bits 1 1 1 0 1 while D xor S is high. On the receiver
-without the flags it fails with a parity error at B and two failed starts
-(``make link-test``, seed 1), and with them it passes. With
-``RX_CLOCK_DELAY`` = 800 the testbench also passes on seed 1, but its stale
-NULL case then tests nothing.
+without the flags it failed with a parity error at B and two failed starts
+(``make link-test``, seed 1, release 3.1 structure), and with them it passes.
 
-No full-device design with ``RX_SAMPLE = 1`` has been placed and routed. Two
-runs of b72b8e0 with the default set to 1 (``make pnr`` seeds 1 and 2) stayed
-in the static placer's strict legalisation of 369 cells and were stopped
-after 50 and 15 minutes. The floorplanned runs of 5d9ebb1 and 67dce01 stopped
-at the same step without the structure, because the regions of links 0 and 4
-held no block RAM site, which 93068ed fixed. b72b8e0 carries that floorplan
-without the fix, so this is the likely cause, but it is not confirmed.
+Drop timing
+-----------
+
+The disconnect detector of ``swb_link`` counts ``clk_link`` cycles between
+activity toggles that flip on every edge of ``clk_rx``, so its 850 ns does not
+depend on ``RX_DELAY``, and no count in ``swb_link`` does. What moves by the
+extra edge is the data. A parity or escape error is seen one bit (5 ns) later,
+and at a silence the last three bits of the line stay in ``swb_link_io``
+instead of two, so a character completed just before a cut is a bit more
+likely to be lost. Both are within the rules of the specification, and the
+link testbench's disconnect, stale NULL, parity and link reset cases pass
+unchanged. The slot clear adds a 6.4 us mark in the silence, which is shorter
+than the 19.2 us that a restart takes.
 
 Options tried
 -------------
@@ -455,9 +600,16 @@ with it stopped for 2 us.
 Not checked
 -----------
 
-- The insertion delay G of the global network, which is assumed.
+- The insertion delay G of the global network, which is assumed to lie
+  between 0 and 6 ns.
 - Delay corners beyond the min:typ:max triplets of the SDF.
 - The 0.5 ns of pin skew and jitter is assumed, not derived from a board or
-  from the SpaceWire standard.
-- The gate-level netlist with ``RX_SAMPLE = 1``, and the full device with it.
-- The link testbench with ``RX_CLOCK_DELAY`` = 800 on seeds other than 1.
+  from the SpaceWire standard. Over the four bits that a sample is held we
+  count it once, as for one bit.
+- The slot clear is not timed. Its release in the silence is argued above,
+  and a line that restarts within its 160 ns is not simulated.
+- The take flops rely on their enables to ignore a sample that changes at the
+  edge of a take that is not theirs. No check reads this from the SDF.
+- The gate-level netlist with two slots, the four-state top-level run, and
+  variant B with two slots on the full device.
+- The link testbench with ``RX_CLOCK_DELAY`` other than 0.

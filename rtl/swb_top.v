@@ -143,15 +143,12 @@ module swb_top #(
   wire        links_released;
 
   // BRING-UP
-  // The engine requests have no reader until swb_sram takes them.
-  /* verilator lint_off UNUSEDSIGNAL */
   wire        test_start;
   wire        test_pattern;
   wire [19:0] test_first;
   wire [19:0] test_last;
   wire [31:0] test_seed;
   wire        reinit_start;
-  /* verilator lint_on UNUSEDSIGNAL */
   wire        memory_valid;
   wire        init_running;
   wire        test_busy;
@@ -713,10 +710,27 @@ module swb_top #(
     .evt_status     (evt_status),
     .evt_requester  (evt_requester),
     .scrub_disable  (scrub_disable),
+    .reinit_start   (reinit_start),
     .init_done      (init_done),
+    .memory_valid   (memory_valid),
+    .init_running   (init_running),
     .scrub_passes   (scrub_passes),
     .scrub_position (scrub_position),
     .fix_dropped    (fix_dropped),
+    .test_start        (test_start),
+    .test_pattern      (test_pattern),
+    .test_first        (test_first),
+    .test_last         (test_last),
+    .test_seed         (test_seed),
+    .test_busy         (test_busy),
+    .test_line_done    (test_line_done),
+    .test_pattern_done (test_pattern_done),
+    .test_fail_dq      (test_fail_dq),
+    .test_fail_addr    (test_fail_addr),
+    .test_fail_control (test_fail_control),
+    .test_mismatch     (test_mismatch),
+    .engine_hold       (engine_hold),
+    .sched_idle        (sched_idle),
     .fix_copy       (fix_copy),
     .copy_commit    (copy_commit),
     .remap_table    (remap_table),
@@ -742,20 +756,6 @@ module swb_top #(
     .trim_delay       (trim_delay),
     .trim_delay_busy  (trim_delay_busy)
   );
-
-  // TEST ENGINE STAND-IN
-  // Until swb_sram drives these from its test engine, memory is valid from
-  // the power-up initialisation on and no test ever runs.
-  assign memory_valid      = init_done;
-  assign init_running      = ~init_done;
-  assign test_busy         = 1'b0;
-  assign test_line_done    = 1'b0;
-  assign test_pattern_done = 1'b0;
-  assign test_fail_dq      = 72'd0;
-  assign test_fail_addr    = 20'd0;
-  assign test_fail_control = 11'd0;
-  assign test_mismatch     = 32'd0;
-  assign engine_hold       = 1'b0;
 
   // HOST
   swb_host #(
