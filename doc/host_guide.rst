@@ -170,16 +170,19 @@ Each point of the scan is these frames, for tap ``t`` and phase ``p``::
     R 0056 -                   # TEST_MISMATCH
 
 The ``T`` line of the sequence below stands for the whole scan and applies
-the chosen pair in the same way. The example scans phases 0 to 25, the
-bounds of the assumed figures, at 127, 111 and 95 taps over 256 words, and
-then runs one more pattern test at the chosen pair.
+the chosen pair in the same way. The hand-over bounds of the assumed figures
+are 0 to 25 steps. The example starts at 11 steps, because below that the
+scan's own writes would break the SRAM's address and write data setup
+(φ − tS − sk less half the jitter keeps 0.5 ns from 11 steps). It scans at
+127, 111 and 95 taps over 256 words, and then runs one more pattern test at
+the chosen pair.
 
 Sequence ``trim-scan``::
 
     W 0053 00000000            # TEST_FIRST
     W 0054 000000ff            # TEST_LAST
     W 0055 6a09e667            # TEST_SEED
-    T 0 25 3 127 111 95
+    T 11 25 3 127 111 95
     W 0052 00000002            # confirm at the chosen pair
     P 0052 00000102 00000002
     R 0056 00000000

@@ -36,7 +36,7 @@ bringup-default:
 	  tail -n 3 $(BRINGUP_OUT)/$$2.log; \
 	  if grep -q '^PASS ' $(BRINGUP_OUT)/$$2.log; then \
 	    echo "FAIL bringup-default: $$2 passed with the default trims"; status=1; \
-	  elif ! grep -q "$(BRINGUP_DEFAULT_SYMPTOM)" $(BRINGUP_OUT)/$$2.log; then \
+	  elif ! grep -q '^FAIL sram.decode' $(BRINGUP_OUT)/$$2/check.log; then \
 	    echo "FAIL bringup-default: $$2 failed, but not on its reads"; status=1; \
 	  else \
 	    echo "bringup-default: $$2 fails its reads as it must"; \
