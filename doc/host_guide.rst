@@ -210,23 +210,22 @@ needs no other care.
 Bring-up times
 ~~~~~~~~~~~~~~
 
-The times below are for the full memory at 90 MHz and a 20 MHz SPI clock,
-where a write frame takes 3.0 µs and a read frame 3.4 µs with the gap.
+The times below are for the full memory at 90 MHz and a 20 MHz SPI clock.
+Both initialisations took 5,115 cycles for 1,024 words in the ``bringup``
+scenario (five cycles a word), and the line test does not depend on the
+memory size. The scan, restore and release are SPI-bound and were measured
+in the same run (seed 1 at the commit that adds this table, ``python3
+tests/run_top.py run --scenario bringup``).
 
 =======================  ============  ==========================================
 Step                     Time          Source
 =======================  ============  ==========================================
-power-up                 58.25 ms      five cycles a word, ``make sram-full``
-line test                see below     engine cycle count
-trim scan                about 1.5 ms  78 points of five frames and a
-                                       256-word pattern test, from frame times
-re-initialisation        58.25 ms      five cycles a word, as at power-up
-table restore            0.1 ms        16 entries, each written and read back
-link release             about 20 µs   link start to Run
+power-up                 58.25 ms      five cycles a word, measured on 1,024
+line test                about 45 µs   engine accesses in ``sram.log``
+trim scan                1.07 ms       45 points of 256 words, measured
+re-initialisation        58.25 ms      five cycles a word, measured on 1,024
+table restore, release   42 µs         one entry and link 0 in Run, measured
 =======================  ============  ==========================================
-
-A pattern test over the whole memory, which a board acceptance may add after
-the scan, takes two cycles a word at full rate, about 23.3 ms.
 
 Configuration memory
 ~~~~~~~~~~~~~~~~~~~~

@@ -1597,10 +1597,54 @@ value must match and every frame must be ready and done
 ``tests/cases/board_late_read.txt``, named in each scenario file and passed
 on by the runner as plusargs.
 
-None of these scenarios has run on the bridge yet. The trims, the test engine
-and ``memory_valid`` were not on this branch when the note was written, and
-the bench host's scan was run against the behavioural slave of the selftest
-only.
+Results
+~~~~~~~
+
+Verilator, seed 1, at the merge of the SRAM test engine into this branch.
+The B2 runs with fixed trims (``_fixed``) write 22 steps and 111 taps
+directly on the nominal board, and ``bringup_refused`` runs on the nominal
+board as well.
+
+================================  ===========  ===================================
+Run                               Checks       Result
+================================  ===========  ===================================
+``bringup``                       75,748       fails 65. The scan chose 18 steps
+                                               and 95 taps, traffic and replies
+                                               pass, no contention at either pins
+``bringup_b``                                  fails in the bench, ``IRQ_STATUS``
+                                               bits 1 and 2 set by the same scrubs
+``bringup_default``               68,654       fails 3,152 as it must
+                                               (``make bringup-default``)
+``bringup_line_*``, six faults    62 each      pass, each names exactly its line
+``bringup_refused``               47,442       pass
+``bringup_refused_b``             46,325       pass
+``bringup_trim_core_fixed``       91,079       pass
+``bringup_trim_device_fixed``     86,042       pass
+``bringup_trim_core_fixed_b``     64,757       fails 164 program-order checks
+``bringup_trim_device_fixed_b``   67,254       fails ``dl.scenario``, it sends no
+                                               block
+================================  ===========  ===================================
+
+The failures of ``bringup`` come from the design, not the scan:
+
+- The scrubber starts once the power-up initialisation ends, at 23 steps and
+  127 taps, before the host can stop it (SPI is not ready during the
+  initialisation). On this board its first 57 scrubs decoded the floated bus
+  as uncorrectable, so ``EDAC_UNCORRECTABLE`` and the log disagree with the
+  words that the SRAMs returned. The same happens after every device reset.
+- A scrub of word 0x38 was granted 62 clocks after the line test ended,
+  while ``memory_valid`` was clear. The replay's 64-clock rule then paired it
+  with an engine read.
+
+The first run scanned from 0 steps. At 0 steps the scan's pattern writes
+broke the SRAM's address and write data setup, which the chip models count
+as errors, so the guide's scan starts at 11 steps. The choice of that run,
+95 taps at 25 steps, lay on the hand-over bound, because the only edge of the
+95-tap window was the failure at 0 steps.
+
+Not run: ``bringup_reinit_wait``, ``bringup_reinit_reset``,
+``bringup_trim_core`` and ``bringup_trim_device`` with the scan, the line
+faults in variant B, the release sizes and ``make guide-bad-bringup``.
 
 Targets
 -------
