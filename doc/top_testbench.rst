@@ -1616,6 +1616,12 @@ Run                               Checks       Result
 ``bringup_default``               68,654       fails 3,152 as it must
                                                (``make bringup-default``)
 ``bringup_line_*``, six faults    62 each      pass, each names exactly its line
+``bringup_reinit_wait``           56,868       fails 7, all from the scrub after
+                                               the line test below. No grant
+                                               during the re-initialisation
+``bringup_reinit_reset``          60,130       fails 13: the scrub below, and
+                                               ``reset.link_down`` expects a drop
+                                               of links that are still held
 ``bringup_refused``               47,442       pass
 ``bringup_refused_b``             46,325       pass
 ``bringup_trim_core_fixed``       91,079       pass
@@ -1642,9 +1648,10 @@ as errors, so the guide's scan starts at 11 steps. The choice of that run,
 95 taps at 25 steps, lay on the hand-over bound, because the only edge of the
 95-tap window was the failure at 0 steps.
 
-Not run: ``bringup_reinit_wait``, ``bringup_reinit_reset``,
-``bringup_trim_core`` and ``bringup_trim_device`` with the scan, the line
-faults in variant B, the release sizes and ``make guide-bad-bringup``.
+The re-initialisation scenarios run on the nominal board, since they set no
+trims. Not run: ``bringup_trim_core`` and ``bringup_trim_device`` with the
+scan, the other B scenarios except ``bringup_line_address_short_b`` (pass),
+the release sizes and ``make guide-bad-bringup``.
 
 Targets
 -------
