@@ -1465,6 +1465,194 @@ and the guide now reads 2. The first run of ``guide_b`` with
 ``downlink-held`` failed 8 checks, because the scenario did not yet list the
 held start as refused. The release runs both at release size.
 
+Bring-up scenarios
+------------------
+
+These scenarios run the bring-up of the host guide (power-up, line test, trim
+scan, re-initialisation, table restore, link release) and the rules around
+it, each in both images. The builders are in ``model/swbmodel/bringup.py``,
+and the B scenarios carry the suffix ``_b``. Unless said otherwise they run
+on the named off-nominal board, on which release 3.1's fixed pair (23 steps,
+127 taps) fails reads.
+
+Bench host records
+~~~~~~~~~~~~~~~~~~
+
+Two records of ``spi.stim`` make the bench host act on what it reads, as a
+driver would:
+
+- ``T l h n t...`` runs the guide's trim scan over phases ``l`` to ``h`` and
+  the ``n`` taps listed. The host logs every count as ``M tap phase count``,
+  applies the pair it chose with the rule of the guide and logs it as
+  ``C tap phase``, or returns to 23 and 127 and logs ``C none``.
+- ``A`` applies the pair of the last scan again, as a host restores it after
+  a device reset, and logs it as ``A tap phase``.
+
+Neither record logs ``S`` lines for its frames. Each ends with a ``P 0050``
+line, so the checker times the frames after it from its end as for a poll.
+A frame of either record that reports not-ready or an error bit fails the
+host.
+
+Checks
+~~~~~~
+
+The SRAM test engine drives the bus while the scheduler is held, so its
+accesses are in ``sram.log`` and not in the trace. In a run whose
+``scenario.json`` has ``engine`` set, the replay takes a log access as the
+engine's when it comes 64 SRAM clocks or more before the pins of the next
+trace access, and after the last one. Engine writes enter the replayed
+memory, and a word whose last write was the engine's is left out of the data
+checks of the final image. A scrub or slot access that read such a word would
+fail as a read of an unwritten word.
+
+- ``scan.choice``: the checker recomputes the choice from the ``M`` lines with
+  ``choose`` and fails when the host applied another pair or nothing. It
+  also fails a scan outside the hand-over bounds in ``phase_bounds`` and,
+  where ``scan_must_choose`` is set, a scan that found nothing.
+- ``trim.read``: every ``TRIM_PHASE`` and ``TRIM_DELAY`` read that the script
+  leaves open must return the pair in force. That is 23 and 127 at power-up
+  and after the device reset, the scan's pair after it, and the same pair
+  after an ``A`` record.
+- ``init.*``: with ``reinits`` in ``scenario.json`` the initialisations are
+  runs of ``I`` grants from word 0. Each must be complete unless a core reset
+  cuts it, a cut one must start again from word 0 after the reset, and
+  nothing but the mailbox is granted while one runs. The number of complete
+  runs must be one for power-up and each device reset plus ``reinits``.
+- Refusals are popped by the scenario at once with their kind 8 entry
+  (``LOG_ENTRY`` 0x8000_0000 plus the address, ``LOG_DETAIL`` the data), so
+  the final log drain does not meet them. The checker reads the kind field
+  as bits 31:28.
+
+``tb/top/selftest/swb_tb_selftest_scan.sv`` runs the host's scan against a
+behavioural slave on 40 random read windows (``check_scan.py``), in
+Verilator and Icarus, and compares every choice with ``choose``. A slave that
+returns one wrong count must fail (``make top-selftest``).
+
+Scenarios
+~~~~~~~~~
+
+Every scenario below has a variant B twin with the suffix ``_b``, and all run
+with ``INIT_WORDS`` 1024 and ``SCRUB_INTERVAL`` 64. ``make top-ci`` and
+``make vb-top`` run the short sizes, ``make bringup-test`` runs all of them,
+and ``make bringup-long`` runs the release sizes (``--long``) outside CI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - Run
+     - Release size
+   * - ``bringup``
+     - power-up, ``line-test``, ``trim-scan``, ``reinit`` and
+       ``restore-and-release`` of the guide, then traffic on every link, and
+       the trims and ``STATUS`` read at the end
+     - 400 packets a link
+   * - ``bringup_default``
+     - the same without the scan, which must fail (``make bringup-default``)
+     - none
+   * - ``bringup_reinit_wait``
+     - table entry and release written while the re-initialisation runs,
+       ``REMAP_CONTROL`` reads the release back while link 0 stays in
+       ErrorReset, then traffic once ``memory_valid`` is set
+     - 300 packets a link
+   * - ``bringup_reinit_reset``
+     - soft reset halfway through the re-initialisation, which must start
+       again from word 0 and end, then release and traffic
+     - 300 packets a link
+   * - ``bringup_refused``
+     - after the release and under traffic, both engine starts, both trims
+       and the re-initialisation are written, and each must leave its kind 8
+       entry and change nothing
+     - 300 packets a link
+   * - ``bringup_trim_core``
+     - scanned trims, then a soft reset in mid-traffic, and the trims read
+       before and after it
+     - 250 packets a link
+   * - ``bringup_trim_device``
+     - scanned trims, then an ``rst_n`` pulse in mid-traffic (the device
+       reset scenario's traffic), after which the host reads 23 and 127,
+       stops the scrubber, restores the pair with ``A`` and releases the links
+     - 8,000 characters a burst
+
+``bringup_line_<fault>`` runs the line test alone with one fault planted by
+the bench's plusargs and requires the fail registers to name exactly that
+line. The faults and the bits expected are in ``LINE_FAULTS`` of
+``model/swbmodel/bringup.py``:
+
+=================  =========================  ================================
+Fault              Plusarg                    Fail register
+=================  =========================  ================================
+``dq_chip0``       ``+fault_dq=5:1``          ``FAIL_DQ_LO`` bit 5
+``dq_chip1``       ``+fault_dq=50:0``         ``FAIL_DQ_HI`` bit 18
+``check``          ``+fault_dq=67:1``         ``FAIL_CHECK`` bit 3
+``address``        ``+fault_addr=7:0``        ``FAIL_ADDR`` bit 7
+``address_short``  ``+fault_short=3:4:and``   ``FAIL_ADDR`` bits 3 and 4
+``byte_write``     ``+fault_bw=2``            ``FAIL_CONTROL`` bit 2
+=================  =========================  ================================
+
+The fault is in place from time zero, so the SRAM log follows it and not the
+trace. These runs are judged on the host's frames alone: every read with a
+value must match and every frame must be ready and done
+(``check_line_fault``). The board of all bring-up scenarios is
+``tests/cases/board_late_read.txt``, named in each scenario file and passed
+on by the runner as plusargs.
+
+Results
+~~~~~~~
+
+Verilator, seed 1, at the merge of the SRAM test engine into this branch.
+The B2 runs with fixed trims (``_fixed``) write 22 steps and 111 taps
+directly on the nominal board, and ``bringup_refused`` runs on the nominal
+board as well.
+
+================================  ===========  ===================================
+Run                               Checks       Result
+================================  ===========  ===================================
+``bringup``                       75,748       fails 65. The scan chose 18 steps
+                                               and 95 taps, traffic and replies
+                                               pass, no contention at either pins
+``bringup_b``                                  fails in the bench, ``IRQ_STATUS``
+                                               bits 1 and 2 set by the same scrubs
+``bringup_default``               68,654       fails 3,152 as it must
+                                               (``make bringup-default``)
+``bringup_line_*``, six faults    62 each      pass, each names exactly its line
+``bringup_reinit_wait``           56,868       fails 7, all from the scrub after
+                                               the line test below. No grant
+                                               during the re-initialisation
+``bringup_reinit_reset``          60,130       fails 13: the scrub below, and
+                                               ``reset.link_down`` expects a drop
+                                               of links that are still held
+``bringup_refused``               47,442       pass
+``bringup_refused_b``             46,325       pass
+``bringup_trim_core_fixed``       91,079       pass
+``bringup_trim_device_fixed``     86,042       pass
+``bringup_trim_core_fixed_b``     64,757       fails 164 program-order checks
+``bringup_trim_device_fixed_b``   67,254       fails ``dl.scenario``, it sends no
+                                               block
+================================  ===========  ===================================
+
+The failures of ``bringup`` come from the design, not the scan:
+
+- The scrubber starts once the power-up initialisation ends, at 23 steps and
+  127 taps, before the host can stop it (SPI is not ready during the
+  initialisation). On this board its first 57 scrubs decoded the floated bus
+  as uncorrectable, so ``EDAC_UNCORRECTABLE`` and the log disagree with the
+  words that the SRAMs returned. The same happens after every device reset.
+- A scrub of word 0x38 was granted 62 clocks after the line test ended,
+  while ``memory_valid`` was clear. The replay's 64-clock rule then paired it
+  with an engine read.
+
+The first run scanned from 0 steps. At 0 steps the scan's pattern writes
+broke the SRAM's address and write data setup, which the chip models count
+as errors, so the guide's scan starts at 11 steps. The choice of that run,
+95 taps at 25 steps, lay on the hand-over bound, because the only edge of the
+95-tap window was the failure at 0 steps.
+
+The re-initialisation scenarios run on the nominal board, since they set no
+trims. Not run: ``bringup_trim_core`` and ``bringup_trim_device`` with the
+scan, the other B scenarios except ``bringup_line_address_short_b`` (pass),
+the release sizes and ``make guide-bad-bringup``.
+
 Targets
 -------
 

@@ -39,6 +39,14 @@ CI_SCENARIOS_B = ["dl_block", "dl_stop", "dl_error", "dl_frames", "dl_wrap", "dl
                   "dl_refused", "dl_reset_link", "dl_reset_core", "dl_reset_device", "dl_order",
                   "guide_b", "dl_release", "dl_upsets"]
 
+# Board bring-up, both images, every one short enough for CI
+BRINGUP_CI = ["bringup", "bringup_reinit_wait", "bringup_reinit_reset", "bringup_refused",
+              "bringup_trim_core", "bringup_trim_device"] \
+    + [f"bringup_line_{fault}" for fault in ("dq_chip0", "dq_chip1", "check", "address",
+                                             "address_short", "byte_write")]
+CI_SCENARIOS += BRINGUP_CI
+CI_SCENARIOS_B += [f"{name}_b" for name in BRINGUP_CI]
+
 # Build parameters of swb_tb_top that a run.params file may set.
 BUILD_PARAMS = ("INIT_WORDS", "SCRUB_INTERVAL")
 
@@ -177,6 +185,7 @@ def simulate(sim, binary, directory, settings, xcheck, coverage=False):
     plusargs += [f"+{name}={settings[name]}" for name in UPSET_KEYS
                  if settings.get(name) is not None]
     plusargs += settings.get("board", [])
+    plusargs += settings.get("plusargs", [])
     if xcheck:
         plusargs.append(f"+xcheck_from_ns={xcheck}")
     if coverage:
@@ -231,7 +240,8 @@ def run_case(sim, scenario, seed, long=False, xcheck=0, out=None, coverage=False
     binary = build(sim, params, coverage, variant, rtl)
     settings = {"seed": seed, "run_ns": description["run_ns"],
                 "timeout_ns": description["timeout_ns"] * timeout_scale,
-                "stream": description.get("stream"), "board": list(board)}
+                "stream": description.get("stream"), "board": list(board),
+                "plusargs": description.get("plusargs", [])}
     settings.update({name: description.get(name) for name in UPSET_KEYS})
     # optional reset injection, as plusargs of the same names
     for name in RESET_KEYS:

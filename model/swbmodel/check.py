@@ -627,7 +627,10 @@ def check_image(image, replay, flips, checks):
                              f"sram.img word {physical:05x} is {word:018x}, replay holds "
                              f"{stored if stored is not None else 0:018x}"):
             continue
-        # A word that its spare replaced, and a retired spare, hold stale data
+        # A word that its spare replaced, and a retired spare, hold stale data.
+        # So does a word that the SRAM test engine wrote last.
+        if physical in replay.engine_words:
+            continue
         address = replay.logical_of(physical)
         if address is None:
             continue
@@ -680,6 +683,10 @@ def check_directory(directory):
     if checks.failed:
         return checks
     info, spi = loaded["info"], loaded["spi"]
+    if info.get("line_fault"):
+        from .bringup import check_line_fault
+        check_line_fault(directory, info, loaded, checks)
+        return checks
     links = link_count(info)
     configs = port_configs(spi, checks)
     commands = {link: program(link, loaded[f"stim{link}"], configs[link]) for link in range(links)}
@@ -690,7 +697,8 @@ def check_directory(directory):
     writes = done_writes(spi, loaded["spi_rx"], loaded["spi_polls"])
     policy, clock = make_predictor(directory, info, loaded["params"], spi, loaded["spi_rx"],
                                    loaded["spi_polls"], checks)
-    replay = Replay(loaded["trace"], loaded["log"], checks, plan.async_core_resets, policy).run()
+    replay = Replay(loaded["trace"], loaded["log"], checks, plan.async_core_resets, policy,
+                    engine=bool(info.get("engine"))).run()
     check_loads(spi, writes, replay, checks, clock, policy)
     if info.get("reset_cuts_copy"):
         cut = [line for line, device, _, in_flight in replay.resets_in_copies
@@ -727,6 +735,9 @@ def check_directory(directory):
     if "load" in info:
         from .load import check_load
         check_load(directory, info, loaded, commands, replies, checks, replay)
+    if info.get("engine") or any(isinstance(r, files.SpiScan) for r in spi):
+        from .bringup import check_bringup
+        check_bringup(directory, info, spi, loaded, replay, checks)
     checks.coverage = coverage(replay)
     return checks
 

@@ -108,6 +108,8 @@ class Run:
     log_lost_least: int = 0
     # the device reset is placed to cut a copy in flight
     reset_cuts_copy: bool = False
+    # extra keys of scenario.json
+    info: dict = None
 
 
 def load_scenario(name):
@@ -644,3 +646,7 @@ BUILDERS.update(REMAP_BUILDERS)
 from .guide import GUIDE_BUILDERS  # noqa: E402
 
 BUILDERS.update(GUIDE_BUILDERS)
+
+from .bringup import BRINGUP_BUILDERS  # noqa: E402
+
+BUILDERS.update(BRINGUP_BUILDERS)
