@@ -84,7 +84,9 @@ are released:
 
 Every engine run clears ``STATUS`` bit 3 (``memory_valid``), because it
 overwrites memory with its patterns. Only a completed initialisation sets it
-again, and until then the links, the downlinks and the scrubber wait. The
+again, and until then the links and the downlinks wait. Scrub reads start
+only with the link release, so no scrub reads with trims that are not yet
+scanned and writes a miscorrected word back. The
 engine, the trims and the re-initialisation are refused once the links are
 released. A refused write changes nothing and leaves a kind 8 entry in the
 error log.
@@ -96,8 +98,6 @@ links released              trims, engine start, re-initialisation
 initialisation running      trims, engine start, re-initialisation
 engine busy                 trims, engine start, re-initialisation
 trim stepping               trims, engine start, re-initialisation
-scrubber running            trims (scrubbing runs while ``memory_valid`` is
-                            set and ``CONTROL`` bit 1 is clear)
 phase above 47              ``TRIM_PHASE``
 both test bits set          ``TEST_CONTROL``
 first above last            pattern test start

@@ -364,9 +364,8 @@ module swb_host #(
   // A refused write has no other effect and is logged as kind 8.
   reg  release_request;                 // REMAP_CONTROL bit 1 as written
   wire trim_busy      = trim_phase_busy || trim_delay_busy;
-  wire scrub_running  = init_running || (memory_valid && !scrub_disable);
   wire bring_up_busy  = release_request || init_running || test_busy || trim_busy;
-  wire trim_refused   = bring_up_busy || scrub_running;
+  wire trim_refused   = bring_up_busy;
   wire phase_refused  = write_trim_phase && (trim_refused || access_data[5:0] > PHASE_LAST);
   wire delay_refused  = write_trim_delay && trim_refused;
   wire test_request   = write_test_control && (access_data[0] || access_data[1]);

@@ -677,6 +677,11 @@ module swb_top #(
   );
 
   // SRAM CONTROLLER
+  // Scrub reads start with the link release. Before it the trims may still
+  // be untested and read wrong words, which a scrub would write back with
+  // valid check bits.
+  wire scrub_hold = scrub_disable | ~links_released;
+
   swb_sram #(
     .VARIANT         (VARIANT),
     .SRAM_RD_LATENCY (SRAM_RD_LATENCY),
@@ -709,7 +714,7 @@ module swb_top #(
     .evt_addr       (evt_addr),
     .evt_status     (evt_status),
     .evt_requester  (evt_requester),
-    .scrub_disable  (scrub_disable),
+    .scrub_disable  (scrub_hold),
     .reinit_start   (reinit_start),
     .init_done      (init_done),
     .memory_valid   (memory_valid),

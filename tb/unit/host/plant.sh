@@ -153,9 +153,9 @@ plant delay_core_reset swb_sram_io.v "    if (!delay_load_n) begin" "    if (!de
 
 # REFUSALS
 
-# A trim is taken while the scrubber runs.
-plant trim_scrubbing swb_host.v "wire trim_refused   = bring_up_busy || scrub_running;" \
-  "wire trim_refused   = bring_up_busy;"
+# A trim is taken while the initialisation runs.
+plant trim_initialising swb_host.v "wire trim_refused   = bring_up_busy;" \
+  "wire trim_refused   = release_request || test_busy || trim_busy;"
 
 # A phase above 47 is taken.
 plant phase_range swb_host.v "(trim_refused || access_data[5:0] > PHASE_LAST)" "(trim_refused)"

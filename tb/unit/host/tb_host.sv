@@ -1612,14 +1612,15 @@ module tb_host;
       $display("-- refusal rules and log kind 8");
       clear_log;
 
-      // scrubber running
-      expect_refusal(TRIM_PHASE, 32'd30);
-      expect_refusal(TRIM_DELAY, 32'd50);
-      expect_reg(TRIM_PHASE, 32'd23);
-      expect_reg(TRIM_DELAY, 32'd127);
+      // valid memory before the release, scrubber waiting for it
+      reg_write(TRIM_PHASE, 32'd24);
+      expect_trim(TRIM_PHASE, 32'd24);
+      reg_write(TRIM_PHASE, 32'd23);
+      expect_trim(TRIM_PHASE, 32'd23);
+      expect_reg(LOG_COUNT, 32'd0);
       check(irq_n === 1'b1, "no interrupt without enable");
 
-      // no scrubber without valid memory
+      // no valid memory
       memory_valid = 1'b0;
       reg_write(TRIM_PHASE, 32'd24);
       expect_trim(TRIM_PHASE, 32'd24);
