@@ -48,6 +48,11 @@ SIM_LIMIT_S = 3600
 RESET_KEYS = ("rst_pulse_at_ns", "rst_pulse_ns", "pll1_loss_at_ns", "pll2_loss_at_ns",
               "pll_loss_ns")
 
+# Resets of scenario.json placed at a copy grant instead of a time, with the
+# key of the time that they replace
+COPY_RESETS = {"device": "rst_pulse_at_ns", "pll1": "pll1_loss_at_ns"}
+COPY_FIELDS = ("after_ns", "within_ns", "count", "delay_ns", "at_commit")
+
 # Keys of scenario.json that name the slots of planted buffer and FIFO upsets
 UPSET_KEYS = ("upset_slot", "upset_fifo_slot", "upset_double_slot")
 
@@ -174,6 +179,7 @@ def simulate(sim, binary, directory, settings, xcheck, coverage=False):
     if settings.get("stream"):
         plusargs.append("+stream")
     plusargs += [f"+{name}={settings[name]}" for name in RESET_KEYS if name in settings]
+    plusargs += [f"+{name}={value}" for name, value in settings.get("copy", {}).items()]
     plusargs += [f"+{name}={settings[name]}" for name in UPSET_KEYS
                  if settings.get(name) is not None]
     if xcheck:
@@ -225,6 +231,13 @@ def run_case(sim, scenario, seed, long=False, xcheck=0, out=None, coverage=False
     for name in RESET_KEYS:
         if name in description:
             settings[name] = description[name]
+    # a reset placed at a copy drops its estimated time
+    for kind, place in description.get("copy_resets", {}).items():
+        if kind not in COPY_RESETS or set(place) - set(COPY_FIELDS):
+            raise RunError(f"scenario.json: copy reset {kind} {place} is not one the bench places")
+        settings.pop(COPY_RESETS[kind], None)
+        settings.setdefault("copy", {}).update({f"{kind}_copy_{name}": value
+                                                for name, value in place.items()})
     sim_start = time.time()
     try:
         simulate(sim, binary, directory, settings, xcheck, coverage)

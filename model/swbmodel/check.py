@@ -111,6 +111,9 @@ def read_inputs(directory, checks):
         for downlink in range(DOWNLINKS):
             load(f"dl_stim{downlink}", files.read_downlink_script, f"dl{downlink}.stim")
             load(f"dl_rx{downlink}", files.read_downlink_monitor, f"dl{downlink}.rx")
+    if "copy_resets" in info:
+        load("copy_resets", read_copy_resets, "copy_resets.rx")
+        place_copy_resets(info, loaded.get("copy_resets", {}), checks)
     load("spi_rx", files.read_spi_monitor, "spi.rx")
     load("spi_polls", files.read_spi_polls, "spi.rx")
 
@@ -125,6 +128,46 @@ def read_inputs(directory, checks):
     load("log", files.read_sram_log, "sram.log")
     load("image", files.read_sram_image, "sram.img")
     return loaded
+
+
+# RESETS AT A COPY
+
+# time key of scenario.json that the bench's time replaces, by kind
+COPY_RESET_KEYS = {"device": "rst_pulse_at_ns", "pll1": "pll1_loss_at_ns"}
+
+def read_copy_resets(path):
+    """Kind, grant time, reset time and copy_active of every reset that the bench placed at a copy."""
+    placed = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        fields = line.split()
+        if len(fields) != 4 or fields[0] not in COPY_RESET_KEYS or fields[3] not in ("0", "1"):
+            raise files.FormatError(f"{path}:{number}: expected kind, grant ns, reset ns, 0 or 1")
+        placed[fields[0]] = (float(fields[1]), float(fields[2]), fields[3] == "1")
+    return placed
+
+
+def place_copy_resets(info, placed, checks):
+    """Take the bench's reset times instead of the generator's estimates."""
+    for kind in info["copy_resets"]:
+        if kind not in placed:
+            checks.fail("remap.reset_cut_copy", f"the {kind} reset placed at a copy never started")
+            continue
+        info[COPY_RESET_KEYS[kind]] = placed[kind][1]
+
+
+def check_copy_cuts(info, plan, replay, checks):
+    """Every reset placed at a copy must meet one granted in the trace and not committed."""
+    trace_resets = replay.resets_in_copies
+    if len(trace_resets) != len(plan.core_events):
+        checks.fail("remap.reset_cut_copy", f"{len(trace_resets)} core resets in the trace, "
+                                            f"{len(plan.core_events)} in the run")
+        return
+    for event, (line, device, _, cut) in zip(plan.core_events, trace_resets):
+        if event.kind not in info["copy_resets"]:
+            continue
+        checks.expect("remap.reset_cut_copy", cut and device == (event.kind == "device"),
+                      f"the {event.name} was placed to cut a copy in flight and met none "
+                      f"(trace line {line})")
 
 
 def soft_reset_frames(spi):
@@ -692,11 +735,8 @@ def check_directory(directory):
                                    loaded["spi_polls"], checks)
     replay = Replay(loaded["trace"], loaded["log"], checks, plan.async_core_resets, policy).run()
     check_loads(spi, writes, replay, checks, clock, policy)
-    if info.get("reset_cuts_copy"):
-        cut = [line for line, device, _, in_flight in replay.resets_in_copies
-               if device and in_flight]
-        checks.expect("remap.reset_cut_copy", bool(cut),
-                      "the device reset was placed to cut a copy in flight and met none")
+    if info.get("copy_resets"):
+        check_copy_cuts(info, plan, replay, checks)
     check_program_order(commands, replay, checks)
     mailbox = replay.write_streams[MAILBOX] + replay.read_streams[MAILBOX]
     checks.expect("order.mailbox", not mailbox or any(

@@ -79,6 +79,9 @@ def generate(name, seed, long=False, step=0):
         # an injection without a mark is placed at a bench time of its own
         injections[f"{key}_at_ns"] = int(offset if mark is None else anchor(link, mark, offset))
         injections["rst_pulse_ns" if key == "rst_pulse" else "pll_loss_ns"] = int(hold)
+    # Resets that the bench starts at a copy grant count grants from a mark
+    copy_resets = {kind: dict(fields, after_ns=int(anchor(*start)))
+                   for kind, (start, fields) in run.copy_resets.items()}
     timeline = Emulator(scripts, spi, flips, params, injections).run()
 
     # Final checks after the link traffic
@@ -116,8 +119,8 @@ def generate(name, seed, long=False, step=0):
                 info[f"upset_{key}"] = run.buffer_upsets[key]
     if run.log_lost_least:
         info["log_lost_least"] = run.log_lost_least
-    if run.reset_cuts_copy:
-        info["reset_cuts_copy"] = True
+    if copy_resets:
+        info["copy_resets"] = copy_resets
     if step:
         info["step"] = step
     return run, spi, flips, params, info

@@ -750,6 +750,13 @@ def build_remap_load(run, rng, size):
 
 # FULL LOAD WITH RESETS IN COPIES
 
+def copy_reset(link, mark, lead, size, kind):
+    """Start a reset of the bench at a copy grant near the lead, with the scenario's fields."""
+    fields = dict(size["copy_reset"], **size.get("copy_reset_" + kind, {}))
+    before = fields.pop("before_ns")
+    return (link, mark, lead - before), fields
+
+
 def build_remap_load_resets(run, rng, size):
     """Full load through a soft reset, a PLL 1 lock loss and a device reset.
 
@@ -837,8 +844,10 @@ def build_remap_load_resets(run, rng, size):
                           [files.SpiWrite(reg.CONTROL, reg.CONTROL_SOFT_RESET),
                            files.Delay(size["core_settle_ns"])] + after_core))
 
-    # PLL 1 lock loss, then the policy on again
+    # PLL 1 lock loss, then the policy on again. The bench starts it at a copy
+    # grant from a little before the lead, and the lead only times the frames.
     run.injections.append(("pll1_loss", trains_link, "train1", pll_lead, size["pll_hold_ns"]))
+    run.copy_resets["pll1"] = copy_reset(trains_link, "train1", pll_lead, size, "pll1")
     run.spi_timed.append((trains_link, "train1", pll_lead - 10000,
                           scratch_train(rng, size["train_pairs"])))
     run.spi_timed.append((trains_link, "train1", pll_lead + size["pll_hold_ns"]
@@ -862,15 +871,9 @@ def build_remap_load_resets(run, rng, size):
                                 size["device_hold_ns"])
     poll = next(i for i, r in enumerate(timed) if isinstance(r, files.SpiPoll))
     timed = timed[:poll + 1] + restore + timed[poll + 2:]
-    # The device reset comes at a bench time of its own where the seed has
-    # one, taken from a probe run of that seed (see place_device_reset)
-    placed = size.get("device_reset_at_ns", {}).get(str(run.seed))
-    if placed:
-        run.injections.append(("rst_pulse", None, None, placed, size["device_hold_ns"]))
-        run.reset_cuts_copy = True
-    else:
-        run.injections.append(("rst_pulse", trains_link, "train2", device_lead,
-                               size["device_hold_ns"]))
+    run.injections.append(("rst_pulse", trains_link, "train2", device_lead,
+                           size["device_hold_ns"]))
+    run.copy_resets["device"] = copy_reset(trains_link, "train2", device_lead, size, "device")
     run.spi_timed.append((trains_link, "train2", device_lead - 10000, timed))
 
     # Stuck words of the shared area, after the readout

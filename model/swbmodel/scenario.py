@@ -106,8 +106,9 @@ class Run:
     buffer_upsets: dict = None
     # REMAP_LOG_LOST read at the end must reach this
     log_lost_least: int = 0
-    # the device reset is placed to cut a copy in flight
-    reset_cuts_copy: bool = False
+    # resets that the bench starts at a copy grant, by kind (device, pll1):
+    # ((link, mark, offset) from which grants count, bench fields)
+    copy_resets: dict = field(default_factory=dict)
 
 
 def load_scenario(name):

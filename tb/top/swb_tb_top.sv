@@ -107,6 +107,131 @@ module swb_tb_top #(
   end
 `endif
 
+  // RESETS AT A COPY
+  // With +device_copy_after_ns=T the device reset waits from T for the Nth
+  // copy grant (+device_copy_count, default 1) and starts D ns after it
+  // (+device_copy_delay_ns), and +pll1_copy_* places the PLL 1 lock loss the
+  // same way. A grant is a rise of the scheduler's copy_active, which stays
+  // high until the commit. With +*_copy_at_commit=1 the delay runs from the
+  // commit instead, which misses the copy on purpose. No grant within
+  // +*_copy_within_ns of T fails the run. The times go to copy_resets.rx for
+  // the checker.
+  int copy_reset_errors = 0;
+  int copy_resets_due = 0;
+  int copy_fd = 0;
+
+  task automatic copy_wait(input string kind, input real after_ns, input real within_ns,
+                           input int count, input real delay_ns, input bit at_commit,
+                           output bit found, output real grant_ns);
+    int  seen;
+    bit  was_active;
+    seen       = 0;
+    found      = 1'b0;
+    grant_ns   = 0;
+    was_active = 1'b1;
+    if (after_ns * 1000.0 > $realtime)
+      #(after_ns * 1000.0 - $realtime);
+    while ($realtime < (after_ns + within_ns) * 1000.0) begin
+      @(negedge dut.clk_core);
+      if (dut.copy_active === 1'b1 && !was_active) begin
+        seen++;
+        if (seen == count) begin
+          found    = 1'b1;
+          grant_ns = $realtime / 1000.0;
+          break;
+        end
+      end
+      was_active = dut.copy_active === 1'b1;
+    end
+    if (!found) begin
+      copy_reset_errors++;
+      $display("%0t ns: TOP: ERROR %s: %0d of %0d copy grants seen from %0.0f ns within %0.0f ns",
+               longint'($realtime / 1000.0), kind, seen, count, after_ns, within_ns);
+      return;
+    end
+    if (at_commit)
+      do @(negedge dut.clk_core); while (dut.copy_active === 1'b1);
+    #(delay_ns * 1000.0);
+  endtask
+
+  task automatic copy_note(input string kind, input real grant_ns);
+    $fwrite(copy_fd, "%s %0.1f %0.1f %0d\n", kind, grant_ns, $realtime / 1000.0,
+            dut.copy_active === 1'b1);
+    $display("%0t ns: TOP: %s %0.0f ns after the copy grant at %0.1f ns, copy in flight %0d",
+             longint'($realtime / 1000.0), kind, $realtime / 1000.0 - grant_ns, grant_ns,
+             dut.copy_active === 1'b1);
+  endtask
+
+  real device_copy_after_ns = 0, device_copy_within_ns = 20000, device_copy_delay_ns = 20;
+  real pll1_copy_after_ns = 0, pll1_copy_within_ns = 20000, pll1_copy_delay_ns = 20;
+  int  device_copy_count = 1, pll1_copy_count = 1;
+  bit  device_copy_at_commit = 1'b0, pll1_copy_at_commit = 1'b0;
+
+  initial begin
+    string copy_dir;
+    void'($value$plusargs("device_copy_after_ns=%f", device_copy_after_ns));
+    void'($value$plusargs("device_copy_within_ns=%f", device_copy_within_ns));
+    void'($value$plusargs("device_copy_delay_ns=%f", device_copy_delay_ns));
+    void'($value$plusargs("device_copy_count=%d", device_copy_count));
+    void'($value$plusargs("device_copy_at_commit=%d", device_copy_at_commit));
+    void'($value$plusargs("pll1_copy_after_ns=%f", pll1_copy_after_ns));
+    void'($value$plusargs("pll1_copy_within_ns=%f", pll1_copy_within_ns));
+    void'($value$plusargs("pll1_copy_delay_ns=%f", pll1_copy_delay_ns));
+    void'($value$plusargs("pll1_copy_count=%d", pll1_copy_count));
+    void'($value$plusargs("pll1_copy_at_commit=%d", pll1_copy_at_commit));
+    copy_resets_due = (device_copy_after_ns > 0) + (pll1_copy_after_ns > 0);
+    if (copy_resets_due > 0) begin
+      if (!$value$plusargs("out_dir=%s", copy_dir)) copy_dir = ".";
+      copy_fd = $fopen({copy_dir, "/copy_resets.rx"}, "w");
+      if (copy_fd == 0) begin
+        copy_reset_errors++;
+        $display("TOP: ERROR cannot write copy_resets.rx");
+      end
+    end
+  end
+
+`ifdef SWB_NETLIST
+  initial begin
+    #1;
+    if (copy_resets_due > 0) begin
+      copy_reset_errors++;
+      $display("TOP: ERROR resets at a copy need the scheduler's copy_active, not in a netlist");
+    end
+  end
+`else
+  initial begin
+    bit  found;
+    real grant_ns;
+    #1;
+    if (device_copy_after_ns > 0) begin
+      copy_wait("device reset", device_copy_after_ns, device_copy_within_ns, device_copy_count,
+                device_copy_delay_ns, device_copy_at_commit, found, grant_ns);
+      if (found) begin
+        copy_note("device", grant_ns);
+        rst_n = 1'b0;
+        #(pulse_ns * 1000.0);
+        rst_n = 1'b1;
+      end
+    end
+  end
+
+  initial begin
+    bit  found;
+    real grant_ns;
+    #1;
+    if (pll1_copy_after_ns > 0) begin
+      copy_wait("PLL 1 lock loss", pll1_copy_after_ns, pll1_copy_within_ns, pll1_copy_count,
+                pll1_copy_delay_ns, pll1_copy_at_commit, found, grant_ns);
+      if (found) begin
+        copy_note("pll1", grant_ns);
+        force dut.u_clkrst.u_pll_core.LOCK = 1'b0;
+        #(loss_ns * 1000.0);
+        release dut.u_clkrst.u_pll_core.LOCK;
+      end
+    end
+  end
+`endif
+
   // BUFFER UPSETS
   // With +upset_slot=N the first write-buffer entry of slot N gets one
   // flipped bit in its data word and one in its mask word, and in variant B
@@ -461,6 +586,7 @@ module swb_tb_top #(
     #1;
     spi.close_files();
     sram.finish_files();
+    if (copy_fd != 0) $fclose(copy_fd);
 
 `ifndef SWB_NETLIST
     // the controller's own turnaround check, on with +sram_turnaround_check
@@ -473,7 +599,8 @@ module swb_tb_top #(
 `ifndef SWB_NETLIST
     upset_errors += slot_errors();
 `endif
-    total = timeouts + spi_errors + sram_errors + x_errors + turnaround_reads + upset_errors;
+    total = timeouts + spi_errors + sram_errors + x_errors + turnaround_reads + upset_errors
+            + copy_reset_errors;
     for (int i = 0; i < LINKS; i++) total += node_errors[i];
     $display("TOP: %0.0f us simulated, %0d SPI frames, packets (downlinks: frames) received per link %0d %0d %0d %0d %0d %0d %0d %0d",
              $realtime / 1e6, spi_frames, node_packets[0], node_packets[1], node_packets[2],
