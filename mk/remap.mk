@@ -85,16 +85,19 @@ remap-restore-plant:
 	  { echo "FAIL remap-restore-plant: no restore check failed"; exit 1; }
 	echo "PASS remap-restore-plant"
 
-# remap_load_resets_misplaced is seed 1 of remap_load_resets with the device
-# reset 2 us after the copy that it should cut, so the run must fail the check
-# that a placed reset cuts a copy in flight.
+# remap_load_resets_misplaced is seed 1 of remap_load_resets with each reset
+# started at the commit of its copy instead of 20 ns after the grant, so the
+# run must fail the check that a placed reset cuts a copy in flight, three
+# times and on nothing else.
 REMAP_MISPLACED = $(TOP_BUILD)/runs/remap_load_resets_misplaced-s1-verilator
 
 remap-placement-plant:
 	mkdir -p $(REMAP_COPIES)
 	if $(REMAP_RUN) run --scenario remap_load_resets_misplaced > $(REMAP_COPIES)/misplaced.log 2>&1; then \
-	  echo "FAIL remap-placement-plant: the misplaced reset passed"; exit 1; fi
-	grep -E '^  remap\.reset_cut_copy' $(REMAP_MISPLACED)/check.log || \
-	  { echo "FAIL remap-placement-plant: remap.reset_cut_copy did not fail"; \
+	  echo "FAIL remap-placement-plant: the misplaced resets passed"; exit 1; fi
+	grep -E '^  remap\.reset_cut_copy: 3 failed' $(REMAP_MISPLACED)/check.log || \
+	  { echo "FAIL remap-placement-plant: remap.reset_cut_copy did not fail for all three resets"; \
 	    grep -m1 '^FAIL' $(REMAP_COPIES)/misplaced.log; exit 1; }
+	if grep -E '^  ' $(REMAP_MISPLACED)/check.log | grep -v '^  remap\.reset_cut_copy:'; then \
+	  echo "FAIL remap-placement-plant: other checks failed as well"; exit 1; fi
 	echo "PASS remap-placement-plant"

@@ -49,8 +49,8 @@ RESET_KEYS = ("rst_pulse_at_ns", "rst_pulse_ns", "pll1_loss_at_ns", "pll2_loss_a
               "pll_loss_ns")
 
 # Resets of scenario.json placed at a copy grant instead of a time, with the
-# key of the time that they replace
-COPY_RESETS = {"device": "rst_pulse_at_ns", "pll1": "pll1_loss_at_ns"}
+# key of the time that they replace. The soft reset is an H frame of spi.stim.
+COPY_RESETS = {"device": "rst_pulse_at_ns", "pll1": "pll1_loss_at_ns", "soft": None}
 COPY_FIELDS = ("after_ns", "within_ns", "count", "delay_ns", "at_commit")
 
 # Keys of scenario.json that name the slots of planted buffer and FIFO upsets
@@ -235,7 +235,8 @@ def run_case(sim, scenario, seed, long=False, xcheck=0, out=None, coverage=False
     for kind, place in description.get("copy_resets", {}).items():
         if kind not in COPY_RESETS or set(place) - set(COPY_FIELDS):
             raise RunError(f"scenario.json: copy reset {kind} {place} is not one the bench places")
-        settings.pop(COPY_RESETS[kind], None)
+        if COPY_RESETS[kind]:
+            settings.pop(COPY_RESETS[kind], None)
         settings.setdefault("copy", {}).update({f"{kind}_copy_{name}": value
                                                 for name, value in place.items()})
     sim_start = time.time()

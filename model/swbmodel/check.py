@@ -132,8 +132,9 @@ def read_inputs(directory, checks):
 
 # RESETS AT A COPY
 
-# time key of scenario.json that the bench's time replaces, by kind
-COPY_RESET_KEYS = {"device": "rst_pulse_at_ns", "pll1": "pll1_loss_at_ns"}
+# time key of scenario.json that the bench's time replaces, by kind. The soft
+# reset's time is that of its SPI frame.
+COPY_RESET_KEYS = {"device": "rst_pulse_at_ns", "pll1": "pll1_loss_at_ns", "soft": None}
 
 def read_copy_resets(path):
     """Kind, grant time, reset time and copy_active of every reset that the bench placed at a copy."""
@@ -152,11 +153,17 @@ def place_copy_resets(info, placed, checks):
         if kind not in placed:
             checks.fail("remap.reset_cut_copy", f"the {kind} reset placed at a copy never started")
             continue
-        info[COPY_RESET_KEYS[kind]] = placed[kind][1]
+        if COPY_RESET_KEYS[kind]:
+            info[COPY_RESET_KEYS[kind]] = placed[kind][1]
 
 
-def check_copy_cuts(info, plan, replay, checks):
-    """Every reset placed at a copy must meet one granted in the trace and not committed."""
+def check_copy_cuts(info, placed, plan, replay, checks):
+    """Every reset placed at a copy must meet one granted in the trace and not committed.
+
+    A soft reset waits for the scheduler to drain, so its request must come
+    while the bench sees a copy in flight, and the trace must show that copy
+    committed before the core reset.
+    """
     trace_resets = replay.resets_in_copies
     if len(trace_resets) != len(plan.core_events):
         checks.fail("remap.reset_cut_copy", f"{len(trace_resets)} core resets in the trace, "
@@ -164,6 +171,13 @@ def check_copy_cuts(info, plan, replay, checks):
         return
     for event, (line, device, _, cut) in zip(plan.core_events, trace_resets):
         if event.kind not in info["copy_resets"]:
+            continue
+        if event.kind == "soft":
+            in_flight = placed.get("soft", (0, 0, False))[2]
+            checks.expect("remap.reset_cut_copy", in_flight and not cut,
+                          f"the {event.name} was requested with "
+                          f"{'a' if in_flight else 'no'} copy in flight and met "
+                          f"{'one' if cut else 'none'} at the core reset (trace line {line})")
             continue
         checks.expect("remap.reset_cut_copy", cut and device == (event.kind == "device"),
                       f"the {event.name} was placed to cut a copy in flight and met none "
@@ -490,6 +504,7 @@ def describe(actual, expected):
 # SPI, COUNTERS AND LOG
 
 def check_spi(spi, monitor, info, replay, commands, checks, plan=None, polls=()):
+    polls = [p for p in polls if isinstance(p, files.SpiPollDone)]
     frames = files.spi_frames(spi)
     asked = [r for r in spi if isinstance(r, files.SpiPoll)]
     if not checks.expect("spi.poll", len(polls) == len(asked),
@@ -736,7 +751,7 @@ def check_directory(directory):
     replay = Replay(loaded["trace"], loaded["log"], checks, plan.async_core_resets, policy).run()
     check_loads(spi, writes, replay, checks, clock, policy)
     if info.get("copy_resets"):
-        check_copy_cuts(info, plan, replay, checks)
+        check_copy_cuts(info, loaded.get("copy_resets", {}), plan, replay, checks)
     check_program_order(commands, replay, checks)
     mailbox = replay.write_streams[MAILBOX] + replay.read_streams[MAILBOX]
     checks.expect("order.mailbox", not mailbox or any(

@@ -294,6 +294,7 @@ class SpiWrite:
     address: int
     data: int
     kept: int = None                        # write the value of this K slot instead
+    held: bool = False                      # last rising edge waits for the bench
 
 
 @dataclass(frozen=True)
@@ -321,7 +322,7 @@ def format_spi_record(record):
     if isinstance(record, SpiWrite) and record.kept is not None:
         return f"U {record.address:04x} {record.kept}"
     if isinstance(record, SpiWrite):
-        return f"W {record.address:04x} {record.data:08x}"
+        return f"{'H' if record.held else 'W'} {record.address:04x} {record.data:08x}"
     if isinstance(record, SpiRead) and record.keep is not None:
         return f"K {record.address:04x} {record.keep}"
     if isinstance(record, SpiRead):
@@ -347,8 +348,9 @@ def spi_records(path, lines):
     records = []
     for number, fields in lines:
         kind, args = fields[0], fields[1:]
-        if kind == "W" and len(args) == 2:
-            records.append(SpiWrite(_hex(path, number, args[0], 16), _hex(path, number, args[1], 32)))
+        if kind in ("W", "H") and len(args) == 2:
+            records.append(SpiWrite(_hex(path, number, args[0], 16), _hex(path, number, args[1], 32),
+                                    held=kind == "H"))
         elif kind == "R" and len(args) == 2:
             expect = None if args[1] == "-" else _hex(path, number, args[1], 32)
             records.append(SpiRead(_hex(path, number, args[0], 16), expect))
@@ -392,6 +394,15 @@ class SpiPollDone:
     line: int = 0
 
 
+@dataclass(frozen=True)
+class SpiHoldDone:
+    """Time (ns) of the last rising edge of an H frame, which the bench released."""
+
+    address: int
+    edge: int
+    line: int = 0
+
+
 def write_spi_monitor(path, records):
     lines = []
     for record in records:
@@ -417,6 +428,9 @@ def read_spi_monitor(path):
             _hex(path, number, fields[1], 16)
             _dec(path, number, fields[2])
             _dec(path, number, fields[3])
+        elif fields[0] == "H" and len(fields) == 3:
+            _hex(path, number, fields[1], 16)
+            _dec(path, number, fields[2])
         else:
             _fail(path, number, f"unknown SPI monitor record {' '.join(fields)!r}")
     return records
@@ -450,11 +464,15 @@ def resolve_kept(records, monitor):
 
 
 def read_spi_polls(path):
+    """Ends of the polls and of the H frames, in the order of spi.rx."""
     polls = []
     for number, fields in _lines(path):
         if fields[0] == "P" and len(fields) == 4:
             polls.append(SpiPollDone(_hex(path, number, fields[1], 16), _dec(path, number, fields[2]),
                                      _dec(path, number, fields[3]), number))
+        elif fields[0] == "H" and len(fields) == 3:
+            polls.append(SpiHoldDone(_hex(path, number, fields[1], 16), _dec(path, number, fields[2]),
+                                     number))
     return polls
 
 

@@ -834,15 +834,16 @@ def build_remap_load_resets(run, rng, size):
                           final_table(saved, status_word(1))))
 
     # Soft reset, then the policy on again. Each reset has its own lead after
-    # the read of its train, taken from the trace of a bench run so that the
-    # train's copies wait or are in flight at the reset.
+    # the read of its train, which places the host's frames around it. The
+    # bench holds the last edge of the soft reset's frame until a copy grant.
     soft_lead, pll_lead, device_lead = size["reset_lead_ns"]
     after_core = [files.SpiRead(remap.REMAP_CONTROL, remap.CONTROL_RELEASE),
                   files.SpiWrite(remap.REMAP_CONTROL,
                                  remap.CONTROL_ENABLE | remap.CONTROL_RELEASE)]
     run.spi_timed.append((trains_link, "train0", soft_lead,
-                          [files.SpiWrite(reg.CONTROL, reg.CONTROL_SOFT_RESET),
+                          [files.SpiWrite(reg.CONTROL, reg.CONTROL_SOFT_RESET, held=True),
                            files.Delay(size["core_settle_ns"])] + after_core))
+    run.copy_resets["soft"] = copy_reset(trains_link, "train0", soft_lead, size, "soft")
 
     # PLL 1 lock loss, then the policy on again. The bench starts it at a copy
     # grant from a little before the lead, and the lead only times the frames.

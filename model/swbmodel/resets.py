@@ -60,7 +60,9 @@ def spi_frame_times(spi, polls=()):
     after a poll with no logged end never ran and get no time.
     """
     now, last_rise, times = 0.0, -SPI_GAP_NS, []
-    ends = iter(polls)
+    ends = iter([p for p in polls if isinstance(p, files.SpiPollDone)])
+    # an H frame ends one bit after the edge that the bench released
+    released = iter([p.edge for p in polls if isinstance(p, files.SpiHoldDone)])
     for record in spi:
         if isinstance(record, files.Delay):
             now += record.ns
@@ -75,7 +77,12 @@ def spi_frame_times(spi, polls=()):
         bits = 64 if isinstance(record, files.SpiRead) else 56
         start = max(now, last_rise + SPI_GAP_NS + SPI_RANDOM_NS)
         last_rise = start + SPI_SETUP_NS + (bits - 1) * SPI_BIT_NS
-        now = start + SPI_SETUP_NS + bits * SPI_BIT_NS
+        if isinstance(record, files.SpiWrite) and record.held:
+            edge = next(released, None)
+            if edge is None:
+                break
+            last_rise = max(last_rise, edge)
+        now = last_rise + SPI_BIT_NS
         times.append((start, now))
     return times
 

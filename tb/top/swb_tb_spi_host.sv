@@ -8,7 +8,9 @@ module swb_tb_spi_host (
   input  logic [31:0] seed,
   output int          errors,
   output bit          done,
-  output int          frames
+  output int          frames,
+  output bit          holding,         // an H frame waits before its last rising edge
+  input  bit          hold_release
 );
 
   // TIMING (ps)
@@ -53,7 +55,8 @@ module swb_tb_spi_host (
 
   // FRAME
   task automatic frame(input bit [7:0] command, input bit [15:0] address, input bit [31:0] data,
-                       output bit [7:0] status, output bit [31:0] read_data);
+                       output bit [7:0] status, output bit [31:0] read_data,
+                       input bit hold = 1'b0);
     bit [63:0] out_bits, in_bits;
     int        count;
     realtime   start;
@@ -73,6 +76,11 @@ module swb_tb_spi_host (
     spi_cs_n = 1'b0;
     #(css_ps);
     for (int i = 0; i < count; i++) begin
+      if (hold && i == count - 1) begin
+        holding = 1'b1;
+        wait (hold_release);
+        holding = 1'b0;
+      end
       spi_sck = 1'b1;
       in_bits[63 - i] = spi_miso;
       if (spi_miso !== 1'b0 && spi_miso !== 1'b1)
@@ -131,6 +139,7 @@ module swb_tb_spi_host (
     spi_mosi = 1'b0;
     done     = 1'b0;
     frames   = 0;
+    holding  = 1'b0;
     if (!$value$plusargs("stim_dir=%s", stim_dir)) stim_dir = ".";
     if (!$value$plusargs("out_dir=%s", out_dir)) out_dir = ".";
     if ($value$plusargs("spi_css_ns=%f", value)) css_ps = value * 1000.0;
@@ -156,6 +165,18 @@ module swb_tb_spi_host (
             break;
           end
           frame(8'h01, address, data, status, read_data);
+          $fwrite(rx_fd, "S %02x\n", status);
+          settle_check(status, 1'b1);
+        end else if (kind == "H") begin
+          // Write whose last rising edge waits for the bench, logged with
+          // the time of that edge
+          code = $fscanf(fd, "%h %h", address, data);
+          if (code != 2) begin
+            fail("bad H record in spi.stim");
+            break;
+          end
+          frame(8'h01, address, data, status, read_data, 1'b1);
+          $fwrite(rx_fd, "H %04x %0d\n", address, longint'(last_rise / 1000.0));
           $fwrite(rx_fd, "S %02x\n", status);
           settle_check(status, 1'b1);
         end else if (kind == "R") begin

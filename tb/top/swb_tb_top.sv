@@ -111,7 +111,9 @@ module swb_tb_top #(
   // With +device_copy_after_ns=T the device reset waits from T for the Nth
   // copy grant (+device_copy_count, default 1) and starts D ns after it
   // (+device_copy_delay_ns), and +pll1_copy_* places the PLL 1 lock loss the
-  // same way. A grant is a rise of the scheduler's copy_active, which stays
+  // same way. The soft reset comes from an H frame of the SPI script, whose
+  // last rising edge waits for the grant (+soft_copy_*), and its time is
+  // that of the request from the host. A grant is a rise of the scheduler's copy_active, which stays
   // high until the commit. With +*_copy_at_commit=1 the delay runs from the
   // commit instead, which misses the copy on purpose. No grant within
   // +*_copy_within_ns of T fails the run. The times go to copy_resets.rx for
@@ -164,8 +166,9 @@ module swb_tb_top #(
 
   real device_copy_after_ns = 0, device_copy_within_ns = 20000, device_copy_delay_ns = 20;
   real pll1_copy_after_ns = 0, pll1_copy_within_ns = 20000, pll1_copy_delay_ns = 20;
-  int  device_copy_count = 1, pll1_copy_count = 1;
-  bit  device_copy_at_commit = 1'b0, pll1_copy_at_commit = 1'b0;
+  real soft_copy_after_ns = 0, soft_copy_within_ns = 20000, soft_copy_delay_ns = 0;
+  int  device_copy_count = 1, pll1_copy_count = 1, soft_copy_count = 1;
+  bit  device_copy_at_commit = 1'b0, pll1_copy_at_commit = 1'b0, soft_copy_at_commit = 1'b0;
 
   initial begin
     string copy_dir;
@@ -179,7 +182,13 @@ module swb_tb_top #(
     void'($value$plusargs("pll1_copy_delay_ns=%f", pll1_copy_delay_ns));
     void'($value$plusargs("pll1_copy_count=%d", pll1_copy_count));
     void'($value$plusargs("pll1_copy_at_commit=%d", pll1_copy_at_commit));
-    copy_resets_due = (device_copy_after_ns > 0) + (pll1_copy_after_ns > 0);
+    void'($value$plusargs("soft_copy_after_ns=%f", soft_copy_after_ns));
+    void'($value$plusargs("soft_copy_within_ns=%f", soft_copy_within_ns));
+    void'($value$plusargs("soft_copy_delay_ns=%f", soft_copy_delay_ns));
+    void'($value$plusargs("soft_copy_count=%d", soft_copy_count));
+    void'($value$plusargs("soft_copy_at_commit=%d", soft_copy_at_commit));
+    copy_resets_due = (device_copy_after_ns > 0) + (pll1_copy_after_ns > 0)
+                      + (soft_copy_after_ns > 0);
     if (copy_resets_due > 0) begin
       if (!$value$plusargs("out_dir=%s", copy_dir)) copy_dir = ".";
       copy_fd = $fopen({copy_dir, "/copy_resets.rx"}, "w");
@@ -227,6 +236,34 @@ module swb_tb_top #(
         force dut.u_clkrst.u_pll_core.LOCK = 1'b0;
         #(loss_ns * 1000.0);
         release dut.u_clkrst.u_pll_core.LOCK;
+      end
+    end
+  end
+
+  // The H frame is released even without a grant, so that the script goes
+  // on and the run ends with its error.
+  initial begin
+    bit  found;
+    real grant_ns;
+    #1;
+    if (soft_copy_after_ns > 0) begin
+      wait (spi_holding);
+      copy_wait("soft reset", soft_copy_after_ns * 1000.0 > $realtime ? soft_copy_after_ns
+                : $realtime / 1000.0, soft_copy_within_ns, soft_copy_count, soft_copy_delay_ns,
+                soft_copy_at_commit, found, grant_ns);
+      spi_hold_release = 1'b1;
+      wait (!spi_holding);
+      spi_hold_release = 1'b0;
+      if (found) begin
+        for (int n = 0; n < 200 && dut.soft_reset !== 1'b1; n++)
+          @(negedge dut.clk_core);
+        if (dut.soft_reset === 1'b1) begin
+          copy_note("soft", grant_ns);
+        end else begin
+          copy_reset_errors++;
+          $display("%0t ns: TOP: ERROR no soft reset request after the H frame",
+                   longint'($realtime / 1000.0));
+        end
       end
     end
   end
@@ -480,13 +517,16 @@ module swb_tb_top #(
   end
 
   // SPI HOST
+  bit spi_holding;
+  bit spi_hold_release = 1'b0;
   int spi_errors;
   bit spi_done;
   int spi_frames;
 
   swb_tb_spi_host spi (
     .spi_sck(spi_sck), .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi), .spi_miso(spi_miso),
-    .seed(seed), .errors(spi_errors), .done(spi_done), .frames(spi_frames)
+    .seed(seed), .errors(spi_errors), .done(spi_done), .frames(spi_frames),
+    .holding(spi_holding), .hold_release(spi_hold_release)
   );
 
   // SRAMS
