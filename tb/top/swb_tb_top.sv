@@ -121,6 +121,8 @@ module swb_tb_top #(
   int copy_reset_errors = 0;
   int copy_resets_due = 0;
   int copy_fd = 0;
+  bit spi_holding;
+  bit spi_hold_release = 1'b0;
 
   task automatic copy_wait(input string kind, input real after_ns, input real within_ns,
                            input int count, input real delay_ns, input bit at_commit,
@@ -517,8 +519,6 @@ module swb_tb_top #(
   end
 
   // SPI HOST
-  bit spi_holding;
-  bit spi_hold_release = 1'b0;
   int spi_errors;
   bit spi_done;
   int spi_frames;
