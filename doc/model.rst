@@ -281,6 +281,12 @@ the keys ``rst_pulse_at_ns``, ``pll1_loss_at_ns``, ``pll2_loss_at_ns`` and
 their durations, which the generator writes into ``scenario.json``. The
 emulator applies the same keys.
 
+A scenario can instead ask the bench to start a reset at a copy grant
+(``Run.copy_resets``). The generator then writes ``copy_resets`` into
+``scenario.json``, with ``after_ns`` resolved from a mark of the timeline,
+and keeps the estimated time under the usual key for the emulator and for
+placing the host's frames.
+
 Load scenarios
 ~~~~~~~~~~~~~~
 
@@ -435,8 +441,9 @@ its ``K`` record.
        to the reserve refused and never at the pins, a refused full write
        logged as kind 7, the policy's copies in order and its refusals, the
        final remap registers, every table entry that the host keeps to
-       write back, and a copy in flight at a device reset that the scenario
-       placed to cut one (see the bench note, Remap)
+       write back, and a copy in flight at every reset that the bench
+       started at a copy grant, with the soft reset's copy committed before
+       its core reset (see the bench note, Resets and Remap)
    * - ``image.*``, ``flips.applied``
      - ``sram.img`` lists exactly the written words, each equal to the
        replay, no word left with a single flip, clean words equal to the last
@@ -471,9 +478,12 @@ Reset checks
 ~~~~~~~~~~~~
 
 The checker takes the resets from ``scenario.json`` and from the SPI script
-(soft reset, ``LINK_CONTROL`` writes). It places the SPI frames in time with
+(soft reset, ``LINK_CONTROL`` writes). A reset that the bench started at a
+copy takes its time from ``copy_resets.rx`` instead, and a missing line there
+fails ``remap.reset_cut_copy``. It places the SPI frames in time with
 the bench host's timing (25 ns setup, 50 ns a bit, 200 ns from the last
-rising edge to the next first one). For every link that a reset covers it
+rising edge to the next first one), and an ``H`` frame ends 50 ns after the
+released edge that ``spi.rx`` logs. For every link that a reset covers it
 finds the drop and the restart in ``link<i>.rx``.
 
 The node logs every mark it reaches as the comment line ``# t F name`` of its

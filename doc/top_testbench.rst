@@ -281,6 +281,40 @@ The lock loss reaches inside ``swb_top``, so a netlist run, compiled with
 ``SWB_NETLIST``, leaves it out. The scenarios ``reset_device``,
 ``reset_pll1`` and ``reset_pll2`` set them (see the model note).
 
+A reset can also be started at a copy instead of a time. The key
+``copy_resets`` of ``scenario.json`` holds, for each of ``device``, ``pll1``
+and ``soft``, the fields below, and the runner passes them as
+``+KIND_copy_FIELD`` and drops the fixed time of that reset. The bench takes
+a rise of the scheduler's ``copy_active`` as the grant of a copy. It stays
+high until the commit, about 100 ns later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Meaning
+   * - ``after_ns``
+     - grants count from this bench time
+   * - ``count``
+     - the reset follows the Nth grant (default 1)
+   * - ``delay_ns``
+     - time from the grant to the reset (default 20 ns, 0 for the soft reset)
+   * - ``at_commit``
+     - 1 runs the delay from the commit instead, which misses the copy
+   * - ``within_ns``
+     - no grant this long after ``after_ns`` is a bench error (default 20 µs)
+
+The soft reset is an SPI write, so the script marks it as an ``H`` frame
+(``H a d``). The host stops that frame before its last rising edge and waits
+for the bench, which releases it at the grant. The request then reaches the
+core about 45 ns later, while the copy is still in flight. ``spi.rx`` logs
+``H a t`` with the time of the released edge before the frame's ``S`` line,
+and the checker times the frame from it. The bench writes one line per
+placed reset to ``copy_resets.rx`` (kind, grant time, reset or request time,
+``copy_active`` at that time), and the checker takes those times in place of
+the generator's estimates. This needs ``copy_active`` inside ``swb_top``, so
+a netlist run fails a scenario that asks for it.
+
 Buffer and FIFO upsets are planted the same way, at the sites that three
 keys name:
 
@@ -883,8 +917,11 @@ first.
        marked and no wait for a reply. The early word takes spare 0, and the
        host reads the table out once the traffic runs. The last link counts
        three trains of six words with stuck bits (eight at release size)
-       twice each and then reads a whole train 2.5 µs before a soft reset, a
-       PLL 1 lock loss of 10 µs and a 2 µs device reset, 150 µs apart. After
+       twice each and then reads a whole train shortly before a soft reset, a
+       PLL 1 lock loss of 10 µs and a 2 µs device reset, 150 µs apart. The
+       bench starts each reset at the first copy grant from 3 µs before its
+       estimated time, 20 ns after the grant (the soft reset's request about
+       45 ns after it). After
        each core reset the host reads ``REMAP_CONTROL`` as 2 and writes 3.
        About 12 µs before the device reset it reads the 16 entries, and after
        the initialisation it writes each back before it releases the links.
@@ -943,22 +980,21 @@ word reads the data that its spare held before the reset, and the replay
 gives the word the data of its spare at the load. On the device the
 initialisation zeroes the spares as well.
 
-The soft reset and the PLL 1 lock loss are placed from the generator's
-timeline with leads taken from one bench trace of seed 1. At the short size
-the device reset of seeds 1 and 2 is placed at a bench time of its own
-(``device_reset_at_ns`` of the scenario file), taken from a run of the same
-seed with the lead. Only the reset moves, so the run is the same up to it,
-and a reset placed between the grant and the commit of a copy (100 ns)
-cuts that copy. ``python3 -m swbmodel.remap_scenarios copies RUN NS`` lists
-the copies that a run grants after a bench time, with the grant and commit
-times. A placed reset sets ``reset_cuts_copy`` in ``scenario.json``, and the
-checker then requires the device reset to meet a copy in flight
-(``remap.reset_cut_copy``). A change of the design that moves the copies
-therefore fails the run, where it would otherwise pass without the case, and
-the times must be taken again. ``make remap-placement-plant`` runs seed 1
-with the reset 2 µs after the copy (``remap_load_resets_misplaced``) and
-requires that check to fail. Other seeds and the release size keep the
-lead, and whether their resets meet a copy is seen only in the run.
+The three resets are started by the bench at a copy grant (see Resets),
+so each meets a copy in flight on every seed, size and RTL timing, as long
+as a copy is granted within 15 µs of the point 3 µs before the reset's
+estimated time. The leads of the scenario file (2.5 µs, -0.2 µs and -0.5 µs
+from the mark of the train read) now only place the host's frames around
+each reset. The checker requires every placed reset to meet a copy
+(``remap.reset_cut_copy``). The PLL 1 lock loss and the device reset must
+find one granted in the trace and not committed. The soft reset quiesces
+the scheduler first, so its request must come while the bench sees
+``copy_active`` and the trace must show the copy committed before the core
+reset. ``python3 -m swbmodel.remap_scenarios copies RUN NS`` still lists the
+copies that a run grants after a bench time, with the grant and commit times.
+``make remap-placement-plant`` runs seed 1 with every reset started at the
+commit instead (``remap_load_resets_misplaced``) and requires that check to
+fail three times and no other check to fail.
 
 Bad copies
 ~~~~~~~~~~
