@@ -993,3 +993,36 @@ def test_double_upset_drops_the_first_word_of_the_first_write():
     assert commands[2][1].buffer_lost and not commands[2][0].buffer_lost
     raw, _, _ = check.expected_reply(commands[2][1])
     assert pk.parse_reply(raw).status == 0x10
+
+
+def test_held_write_round_trips_and_ends_at_its_edge(tmp_path):
+    from swbmodel.resets import spi_frame_times
+    records = [files.SpiWrite(reg.CONTROL, 1, held=True), files.SpiRead(reg.ID)]
+    files.write_spi_script(tmp_path / "spi.stim", records)
+    assert "H 0001 00000001" in (tmp_path / "spi.stim").read_text()
+    assert files.read_spi_script(tmp_path / "spi.stim") == records
+    (tmp_path / "spi.rx").write_text("H 0001 9000\nS 00\nS 00\nR 0000 00000000\n")
+    held = files.read_spi_polls(tmp_path / "spi.rx")
+    assert len(files.read_spi_monitor(tmp_path / "spi.rx")) == 3
+    times = spi_frame_times(records, held)
+    assert times[0][1] == 9050
+    assert times[1][0] > 9050
+    assert len(spi_frame_times(records, [])) == 0
+
+
+def test_copy_reset_lines(tmp_path):
+    path = tmp_path / "copy_resets.rx"
+    path.write_text("soft 100.0 144.5 1\ndevice 200.0 220.0 0\n")
+    assert check.read_copy_resets(path) == {"soft": (100.0, 144.5, True),
+                                            "device": (200.0, 220.0, False)}
+    path.write_text("pll2 100.0 120.0 1\n")
+    with pytest.raises(files.FormatError):
+        check.read_copy_resets(path)
+
+
+def test_copy_reset_that_never_started_fails():
+    info = {"copy_resets": {"device": {}, "pll1": {}}, "rst_pulse_at_ns": 5}
+    checks = check.Checks()
+    check.place_copy_resets(info, {"device": (1.0, 21.0, True)}, checks)
+    assert info["rst_pulse_at_ns"] == 21.0
+    assert checks.failed.get("remap.reset_cut_copy") == 1
