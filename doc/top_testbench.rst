@@ -1283,6 +1283,56 @@ passes 14 of 14 cases in 12 min 51 s with two jobs, the two
 ``remap_load_resets`` runs with the placement check in force (638,299 and
 491,021 checks).
 
+Resets at a copy
+~~~~~~~~~~~~~~~~
+
+``make remap-test`` and ``python3 tests/run_top.py run --long --scenario
+remap_load_resets`` (and ``--variant B --scenario remap_load_resets_b``),
+seed 1, Verilator, on the tree of 7b71ddd. The bench started each reset at
+the first copy grant it saw.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Soft request after the grant
+     - PLL 1 loss, device reset
+     - Result
+   * - A short
+     - 44 ns, copy in flight
+     - both cut a copy
+     - pass, 635,232 checks
+   * - B short
+     - 44 ns, copy in flight
+     - both cut a copy
+     - pass, 488,538 checks
+   * - A release size
+     - 44 ns, copy in flight
+     - loss cut a copy, no grant for the device reset
+     - fail, bench error
+   * - B release size
+     - 44 ns, copy in flight
+     - both cut a copy
+     - pass, 1,033,706 checks
+
+``make remap-test`` passed 14 of 14 cases in about 18 min with two jobs on a
+loaded machine. In every short run the soft reset's core reset found no copy
+in flight, as the quiesce requires. At release size in variant A the device
+reset failed the run with
+
+::
+
+    TOP: ERROR device reset: 0 of 1 copy grants seen from 817905 ns within 15000 ns
+
+The trace shows seven copies of the first train before the soft reset, one
+copy of the second train (cut by the lock loss) and no copy of the third
+train at all. The next copy was granted at 1,026 µs. The third train is
+therefore never copied at that size, and the lead-based reset of earlier runs
+could not have cut a copy there either. The cause has not been found.
+``remap_load_resets_misplaced`` (seed 1, same tree) failed
+``remap.reset_cut_copy`` three times and nothing else, 636,283 checks passed.
+Seeds 2 and 3 and ``make remap-long`` were not run.
+
 Lost refusals
 ~~~~~~~~~~~~~
 

@@ -113,11 +113,11 @@ module swb_tb_top #(
   // (+device_copy_delay_ns), and +pll1_copy_* places the PLL 1 lock loss the
   // same way. The soft reset comes from an H frame of the SPI script, whose
   // last rising edge waits for the grant (+soft_copy_*), and its time is
-  // that of the request from the host. A grant is a rise of the scheduler's copy_active, which stays
-  // high until the commit. With +*_copy_at_commit=1 the delay runs from the
-  // commit instead, which misses the copy on purpose. No grant within
-  // +*_copy_within_ns of T fails the run. The times go to copy_resets.rx for
-  // the checker.
+  // that of the request from the host. A grant is a rise of the scheduler's
+  // copy_active, which stays high until the commit. With
+  // +*_copy_at_commit=1 the delay runs from the commit instead, which misses
+  // the copy on purpose. No grant within +*_copy_within_ns of T fails the
+  // run. The times go to copy_resets.rx for the checker.
   int copy_reset_errors = 0;
   int copy_resets_due = 0;
   int copy_fd = 0;
