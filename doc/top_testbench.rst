@@ -1288,7 +1288,7 @@ Resets at a copy
 
 ``make remap-test`` and ``python3 tests/run_top.py run --long --scenario
 remap_load_resets`` (and ``--variant B --scenario remap_load_resets_b``),
-seed 1, Verilator, on the tree of 7b71ddd. The bench started each reset at
+seed 1, Verilator, on the tree of e48eeb3. The bench started each reset at
 the first copy grant it saw.
 
 .. list-table::
@@ -1329,7 +1329,7 @@ copy of the second train (cut by the lock loss) and no copy of the third
 train at all. The next copy was granted at 1,026 µs. The third train is
 therefore never copied at that size, and the lead-based reset of earlier runs
 could not have cut a copy there either. The cause has not been found.
-``remap_load_resets_misplaced`` (seed 1, same tree) failed
+``remap_load_resets_misplaced`` (seed 1, tree of 2a40a62) failed
 ``remap.reset_cut_copy`` three times and nothing else, 636,283 checks passed.
 Seeds 2 and 3 and ``make remap-long`` were not run.
 
