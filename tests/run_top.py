@@ -56,6 +56,11 @@ SIM_LIMIT_S = 3600
 RESET_KEYS = ("rst_pulse_at_ns", "rst_pulse_ns", "pll1_loss_at_ns", "pll2_loss_at_ns",
               "pll_loss_ns")
 
+# Resets of scenario.json placed at a copy grant instead of a time, with the
+# key of the time that they replace. The soft reset is an H frame of spi.stim.
+COPY_RESETS = {"device": "rst_pulse_at_ns", "pll1": "pll1_loss_at_ns", "soft": None}
+COPY_FIELDS = ("after_ns", "within_ns", "count", "delay_ns", "at_commit")
+
 # Keys of scenario.json that name the slots of planted buffer and FIFO upsets
 UPSET_KEYS = ("upset_slot", "upset_fifo_slot", "upset_double_slot")
 
@@ -182,6 +187,7 @@ def simulate(sim, binary, directory, settings, xcheck, coverage=False):
     if settings.get("stream"):
         plusargs.append("+stream")
     plusargs += [f"+{name}={settings[name]}" for name in RESET_KEYS if name in settings]
+    plusargs += [f"+{name}={value}" for name, value in settings.get("copy", {}).items()]
     plusargs += [f"+{name}={settings[name]}" for name in UPSET_KEYS
                  if settings.get(name) is not None]
     plusargs += settings.get("board", [])
@@ -247,6 +253,14 @@ def run_case(sim, scenario, seed, long=False, xcheck=0, out=None, coverage=False
     for name in RESET_KEYS:
         if name in description:
             settings[name] = description[name]
+    # a reset placed at a copy drops its estimated time
+    for kind, place in description.get("copy_resets", {}).items():
+        if kind not in COPY_RESETS or set(place) - set(COPY_FIELDS):
+            raise RunError(f"scenario.json: copy reset {kind} {place} is not one the bench places")
+        if COPY_RESETS[kind]:
+            settings.pop(COPY_RESETS[kind], None)
+        settings.setdefault("copy", {}).update({f"{kind}_copy_{name}": value
+                                                for name, value in place.items()})
     sim_start = time.time()
     try:
         simulate(sim, binary, directory, settings, xcheck, coverage)
