@@ -148,8 +148,12 @@ def main():
 
     # REGION CONTENTS AND CAPACITY
     bound = collections.defaultdict(list)
+    free = []
     for prefix, region in prefixes:
-        bound[region].append(prefix)
+        if region is None:
+            free.append(prefix)
+        else:
+            bound[region].append(prefix)
     names = [name for name, _, _, _, _ in regions]
     for region in bound:
         if region not in names:
@@ -229,6 +233,8 @@ def main():
         "clock and reset unit, the core reset copies, the slot settings registered",
         "beside each slot and the register stages of the slot interface",
         "(``g_slot[i].u_to_sched`` and the like), which the placer spreads along the way",
+        "between a slot and the core. A prefix can also keep cells free ahead of a",
+        "region's prefix (%s)." % ", ".join("``%s*``" % prefix for prefix in free) if free else
         "between a slot and the core.",
         "",
         "Regions",

@@ -28,8 +28,11 @@ for slot in range(8):
 # CELL TO REGION
 # The first matching prefix of the flattened cell name wins. The register
 # stages of the slot interface (g_slot[i].u_to_sched and the like) stay free, so
-# the placer spreads them along the way between a slot and the core.
-PREFIXES = [("u_sched.", "core"), ("u_sram.", "core"), ("u_host.", "core")]
+# the placer spreads them along the way between a slot and the core. The SRAM
+# test engine stays free as well: bound to the core it filled the region so far
+# that the strict legaliser of variant A seed 1 found no site for a cluster and
+# never returned (stopped after 30 minutes at d83a0a2).
+PREFIXES = [("u_sram.u_test.", None), ("u_sched.", "core"), ("u_sram.", "core"), ("u_host.", "core")]
 for slot in range(8):
     PREFIXES.append(("g_slot[%d].u_link." % slot, "link%d" % slot))
     PREFIXES.append(("g_slot[%d].u_slot." % slot, "slot%d" % slot))
