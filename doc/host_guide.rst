@@ -153,8 +153,11 @@ gives the raw words that read back wrong, and a setting passes with zero. An
 edge lies halfway between a setting that passed and its neighbour that failed.
 A setting is taken only if it passed and every measured edge of its tap lies
 at least 0.5 ns from it, which is 2.5 phase steps. Among those the host takes
-the one with the largest room to its nearest edge, then the one farthest
-from the bounds, then the earlier tap of the list and the lower phase. When
+the one with the largest room to its nearest measured edge or scan bound, then
+the one farthest from the bounds, then the earlier tap of the list and the
+lower phase. The bound counts because a window open at a bound has its other
+edge somewhere beyond it, where no data compare can place it, so a window with
+one measured edge is centred between that edge and the bound. When
 no setting qualifies the host returns the trims to 23 and 127 and reports the
 board as failed. ``choose`` in ``model/swbmodel/bringup.py`` is the rule as
 code, and the testbench checks every scan against it.
@@ -171,11 +174,12 @@ Each point of the scan is these frames, for tap ``t`` and phase ``p``::
 
 The ``T`` line of the sequence below stands for the whole scan and applies
 the chosen pair in the same way. The hand-over bounds of the assumed figures
-are 0 to 25 steps. The example starts at 11 steps, because below that the
-scan's own writes would break the SRAM's address and write data setup
-(φ − tS − sk less half the jitter keeps 0.5 ns from 11 steps). It scans at
-127, 111 and 95 taps over 256 words, and then runs one more pattern test at
-the chosen pair.
+are 0 to 25 steps. The scan starts at 11 steps, because below that the scan's
+own writes would break the SRAM's address, control and write data setup
+(φ − tS − sk less half the jitter keeps 0.5 ns from 11 steps). The margin
+script exports this range as ``scan_phase`` of its ``--json`` output, and the
+testbench fails a scan that leaves it. The scan runs at 127, 111 and 95 taps
+over 256 words, and then one more pattern test at the chosen pair.
 
 Sequence ``trim-scan``::
 

@@ -308,6 +308,16 @@ def handover_bounds(figures, period, step, taps):
     return span(kept, "the phase steps that keep every hand-over")
 
 
+def scan_phases(figures, period, step, taps, bounds):
+    """Hand-over bounds narrowed to the steps that also keep the SRAM's setup and hold."""
+    if bounds is None:
+        return None
+    kept = [phase for phase in range(bounds[0], bounds[1] + 1)
+            if all(min(corners) >= BAR_NS for _, _, _, bar, group, corners
+                   in evaluate(figures, period, step, phase, taps) if bar and group is None)]
+    return span(kept, "the phase steps that keep the hand-overs and the SRAM's setup and hold")
+
+
 def region(table, period, step):
     """Tap interval kept at each phase step, for the steps that have one."""
     rows = []
@@ -405,6 +415,7 @@ def replace_block(text, block, begin, end, path):
 # MACHINE-READABLE COPY
 def summary(figures, period, step, phase, taps, results, best, bounds, rows, board=None):
     value, name = smallest(results)
+    scan = scan_phases(figures, period, step, taps, bounds)
     return {
         "generated_by": "scripts/sram_margins.py --json, compared with a fresh run by make docs-check",
         "board": board,
@@ -415,6 +426,7 @@ def summary(figures, period, step, phase, taps, results, best, bounds, rows, boa
                     "check": name.replace("``", "")},
         "best": {"phase": best[1], "taps": best[2], "smallest_ns": round(best[0], 3)},
         "handover_phase": None if bounds is None else {"low": bounds[0], "high": bounds[1]},
+        "scan_phase": None if scan is None else {"low": scan[0], "high": scan[1]},
         "region": [{"phase": row_phase, "taps_low": low, "taps_high": high,
                     "smallest_ns": round(value, 3), "at_taps": at}
                    for row_phase, low, high, value, at in rows],

@@ -42,14 +42,31 @@ def test_nothing_passes():
     assert bringup.choose(counts_of({127: (), 111: (), 95: ()}), 0, 25, TAPS) is None
 
 
-def test_unmeasured_edges_do_not_count():
-    # A window open at the upper bound has one measured edge, at 17.5
+def test_a_window_open_at_a_bound_is_centred_on_the_bound():
+    # One measured edge, at 17.5, and the upper bound at 25: phase 21 has
+    # 3.5 steps to the edge and 4 to the bound
     choice = bringup.choose(counts_of({127: range(18, 26), 111: (), 95: ()}), 0, 25, TAPS)
-    assert (choice.tap, choice.phase) == (127, 25)
+    assert (choice.tap, choice.phase, choice.room_half_steps) == (127, 21, 7)
     # A tap that passes everywhere has no edge and takes the middle of the bounds
     choice = bringup.choose(counts_of({127: range(18, 26), 111: range(0, 26), 95: ()}),
                             0, 25, TAPS)
     assert (choice.tap, choice.phase, choice.room_ns) == (111, 12, None)
+
+
+def test_one_edge_keeps_the_choice_off_the_scan_bound():
+    # The scan from 11 steps sees the read window open from 14 to the upper
+    # bound of 25. The rule centres between the edge at 13.5 and the bound.
+    choice = bringup.choose(counts_of({127: range(14, 26), 111: range(15, 26), 95: ()},
+                                      11, 25), 11, 25, TAPS)
+    assert (choice.tap, choice.phase, choice.room_half_steps) == (127, 19, 11)
+
+
+def test_room_to_the_bound_does_not_make_a_setting_qualify():
+    # Phase 13 lies 1.5 steps (0.35 ns) from the edge at 11.5, and no bound
+    # makes up for that
+    choice = bringup.choose(counts_of({127: range(12, 14), 111: (), 95: ()}, 0, 13),
+                            0, 13, TAPS)
+    assert choice is None
 
 
 def test_ties_take_the_earlier_tap_and_lower_phase():
@@ -310,13 +327,14 @@ def test_grant_during_a_run_fails():
     assert checks.failed["init.held"] == 1
 
 
-def test_guide_scans_the_margin_script_bounds():
-    """The T line of the guide stays inside the hand-over bounds of sram_margins.json."""
+def test_guide_scans_the_margin_script_range():
+    """The T line of the guide scans the scan range of sram_margins.json."""
     import json
     bounds = json.loads((ROOT / "tests" / "cases" / "sram_margins.json").read_text())
     record = bringup.scan_records(guide.Guide())
+    assert (record.low, record.high) == (bounds["scan_phase"]["low"], bounds["scan_phase"]["high"])
     assert bounds["handover_phase"]["low"] <= record.low <= record.high \
-        == bounds["handover_phase"]["high"]
+        <= bounds["handover_phase"]["high"]
 
 
 def test_line_fault_scenarios_name_one_fault():

@@ -162,6 +162,7 @@ def test_json_copy_is_current(tmp_path):
     data = json.loads(out.read_text())
     assert (data["default"]["phase"], data["default"]["taps"]) == (23, 127)
     assert data["handover_phase"] == {"low": 0, "high": 25}
+    assert data["scan_phase"] == {"low": 11, "high": 25}
 
 
 def test_changed_figure_changes_json(tmp_path):

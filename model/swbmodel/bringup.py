@@ -57,10 +57,11 @@ def choose(counts, low, high, taps):
     """The pair that the bring-up takes, or None when no setting has the room.
 
     ``counts`` holds (tap, phase, mismatches) of a scan of phases ``low`` to
-    ``high`` for every tap of ``taps``. Among passing settings with ROOM_PS
-    to every measured edge of their tap, the one with the largest room wins,
-    then the one farthest from the phase bounds, then the earlier tap of the
-    list and the lower phase.
+    ``high`` for every tap of ``taps``. A passing setting qualifies with
+    ROOM_PS to every measured edge of its tap. Among those the one with the
+    largest room to its nearest measured edge or scan bound wins, then the
+    one farthest from the bounds, then the earlier tap of the list and the
+    lower phase.
     """
     if not 0 <= low <= high <= reg.TRIM_PHASE_LAST or not taps:
         raise ScanError(f"phases {low} to {high} and taps {list(taps)} are no scan")
@@ -75,7 +76,11 @@ def choose(counts, low, high, taps):
             room = min((abs(2 * phase - edge) for edge in found), default=NO_EDGE)
             if room * PHASE_STEP_PS < 2 * ROOM_PS:
                 continue
-            key = (room, min(phase - low, high - phase))
+
+            # A window open at a bound has its other edge somewhere past it,
+            # so the bound counts as an edge to keep the choice off it.
+            bound = min(phase - low, high - phase)
+            key = (min(room, 2 * bound), bound)
             if best_key is None or key > best_key:
                 best, best_key = Choice(tap, phase, room), key
     return best
@@ -324,8 +329,12 @@ MARGINS = ROOT / "tests" / "cases" / "sram_margins.json"
 
 
 def phase_bounds():
-    """The margin script's hand-over bounds for the assumed figures."""
-    bounds = json.loads(MARGINS.read_text())["handover_phase"]
+    """The margin script's scan range for the assumed figures.
+
+    It is the hand-over bounds less the steps at which the scan's own writes
+    would miss the SRAM's setup or hold.
+    """
+    bounds = json.loads(MARGINS.read_text())["scan_phase"]
     return bounds["low"], bounds["high"]
 
 

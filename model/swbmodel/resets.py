@@ -107,11 +107,25 @@ def reset_events(info, spi, params, links, polls=()):
 
     frames = files.spi_frames(spi)
     held = {}
+    releases = [end for record, (_, end) in zip(frames, spi_frame_times(spi, polls))
+                if isinstance(record, files.SpiWrite) and record.address == reg.REMAP_CONTROL
+                and record.data & reg.REMAP_RELEASE]
+
+    def released(time):
+        # Links that the release still holds are down already and cannot drop
+        device = info.get("rst_pulse_at_ns")
+        since = device if device is not None and device < time else 0
+        return any(since < release < time for release in releases)
+
+    for event in events:
+        if event.kind == "pll1" and not released(event.start):
+            event.links = ()
     for record, (_, end) in zip(frames, spi_frame_times(spi, polls)):
         if not isinstance(record, files.SpiWrite):
             continue
         if record.address == reg.CONTROL and record.data & reg.CONTROL_SOFT_RESET:
-            events.append(ResetEvent("soft", end, end, all_links, core=True))
+            events.append(ResetEvent("soft", end, end, all_links if released(end) else (),
+                                     core=True))
             continue
         split = reg.split_link_register(record.address)
         if split is None or split[1] != reg.LINK_CONTROL or split[0] >= links:

@@ -185,6 +185,7 @@ module swb_tb_spi_host (
         end
         if (room * PHASE_STEP_PS < 2 * ROOM_PS) continue;
         bounds = p - low < high - p ? p - low : high - p;
+        if (2 * bounds < room) room = 2 * bounds;
         if (room > best_room || (room == best_room && bounds > best_bounds)) begin
           best_tap = scan_taps[t];
           best_phase = p;
