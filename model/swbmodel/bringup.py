@@ -94,8 +94,12 @@ PATTERN_CYCLES_PER_WORD = 2
 PATTERN_CYCLES_FIXED = 64
 LINE_TEST_CYCLES = 6000
 TRIM_STEP_NS = 1000
-SCAN_POINT_FRAMES = 6
-SPI_FRAME_NS = 3600
+
+# SPI frames of one scan point outside its pattern test. The guide's scan of
+# 45 points took 1.07 ms in the bringup runs, and this figure is fitted to it
+# because a device reset placed by absolute time must fall into the frames
+# that the scenario aims at it, which come after the scan.
+SCAN_POINT_NS = 16000
 
 
 class EngineTimes:
@@ -163,7 +167,7 @@ def scan_ns(record, words=256):
     points = len(record.taps) * (record.high - record.low + 1)
     test = (PATTERN_CYCLES_FIXED + PATTERN_CYCLES_PER_WORD * words) * CORE_NS
     stepping = (len(record.taps) + 1) * (record.high - record.low + 2) * TRIM_STEP_NS
-    return points * (SCAN_POINT_FRAMES * SPI_FRAME_NS + test) + stepping
+    return points * (SCAN_POINT_NS + test) + stepping
 
 
 # CHECKS
@@ -393,6 +397,18 @@ def downlink_block(run, rng, guide):
     run.spi_timed.append((0, "block", 2000, guide("downlink-block")))
 
 
+# The guide's block sequence waits 150 us and then polls, and every SPI frame
+# queued behind it waits too. Scenarios that time a reset from a link mark
+# hold their links until the block has gone.
+BLOCK_WAIT_NS = 250000
+
+
+def wait_for_block(run):
+    if run.variant == "B":
+        for script in serving_links(run):
+            script.delay(BLOCK_WAIT_NS)
+
+
 def serving_links(run):
     return run.links[:6] if run.variant == "B" else run.links
 
@@ -535,6 +551,7 @@ def build_trim_core(run, rng, size):
     from .scenario import identity_checks
     guide = Guide()
     downlink_block(run, rng, guide)
+    wait_for_block(run)
     from .scenario import RISK_BEGIN, RISK_END, memory_bytes, random_bytes
     run.startup = guide("power-up") + trim_steps(guide, size) + guide("restore-and-release")
 
@@ -573,6 +590,8 @@ def build_trim_device(run, rng, size):
     from .reset_scenarios import build_reset_alone
     from .guide import Guide
     guide = Guide()
+    downlink_block(run, rng, guide)
+    wait_for_block(run)
     build_reset_alone(run, rng, size, "device")
     from .scenario import identity_checks
     run.spi_setup[:2] = identity_checks(run.variant)
@@ -583,7 +602,7 @@ def build_trim_device(run, rng, size):
         run.spi_final = [r for r in run.spi_final
                          if r.address != reg.link_register(7, reg.LINK_CONTROL)]
     run.startup = guide("power-up") + trim_steps(guide, size) + guide("restore-and-release")
-    link, mark, offset, timed = run.spi_timed[0]
+    link, mark, offset, timed = run.spi_timed[-1]
     poll = next(i for i, r in enumerate(timed) if isinstance(r, files.SpiPoll))
     restore = [files.SpiRead(reg.TRIM_PHASE, reg.TRIM_PHASE_DEFAULT),
                files.SpiRead(reg.TRIM_DELAY, reg.TRIM_DELAY_DEFAULT)]
@@ -593,7 +612,7 @@ def build_trim_device(run, rng, size):
         restore += [files.SpiWrite(reg.CONTROL, reg.CONTROL_SCRUB_DISABLE),
                     files.SpiApply(files.SCAN_ADDRESS, 0, 0)] + trim_reads(size) \
             + [files.SpiWrite(reg.CONTROL, 0)]
-    run.spi_timed[0] = (link, mark, offset, timed[:poll + 1] + restore + timed[poll + 1:])
+    run.spi_timed[-1] = (link, mark, offset, timed[:poll + 1] + restore + timed[poll + 1:])
     run.spi_final += trim_reads(size)
     run.sequences = guide.used
     bringup_info(run, size, reinits=0 if "fixed" in size else 1, scan="fixed" not in size)
