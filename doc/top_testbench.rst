@@ -1507,8 +1507,15 @@ fail as a read of an unwritten word.
 
 - ``scan.choice``: the checker recomputes the choice from the ``M`` lines with
   ``choose`` and fails when the host applied another pair or nothing. It
-  also fails a scan outside the hand-over bounds in ``phase_bounds`` and,
-  where ``scan_must_choose`` is set, a scan that found nothing.
+  also fails a scan outside ``phase_bounds`` and, where ``scan_must_choose``
+  is set, a scan that found nothing. ``phase_bounds`` is the ``scan_phase``
+  range of ``tests/cases/sram_margins.json`` (11 to 25 steps), which the
+  margin script derives from the hand-over bounds and the SRAM's setup and
+  hold.
+- ``reset.link_down``: every link that a reset covers must drop within 10 µs
+  of it. A soft reset or PLL 1 lock loss that comes before the host's
+  release (after power-up or the last device reset) covers no link, because
+  the release still holds them all down.
 - ``trim.read``: every ``TRIM_PHASE`` and ``TRIM_DELAY`` read that the script
   leaves open must return the pair in force. That is 23 and 127 at power-up
   and after the device reset, the scan's pair after it, and the same pair

@@ -404,9 +404,13 @@ BLOCK_WAIT_NS = 250000
 
 
 def wait_for_block(run):
-    if run.variant == "B":
-        for script in serving_links(run):
-            script.delay(BLOCK_WAIT_NS)
+    if run.variant != "B":
+        return
+    writer = run.links[0]
+    for script in serving_links(run):
+        if script is not writer:
+            script.wait_link(writer)
+        script.delay(BLOCK_WAIT_NS)
 
 
 def serving_links(run):
@@ -585,9 +589,12 @@ def build_trim_core(run, rng, size):
     bringup_info(run, size, reinits=0 if "fixed" in size else 1, scan="fixed" not in size)
 
 
+RESET_EXTRA_PAIRS = 4
+
+
 def build_trim_device(run, rng, size):
     """Scanned trims, then an rst_n pulse, after which the host restores the pair."""
-    from .reset_scenarios import build_reset_alone
+    from .reset_scenarios import build_reset_alone, scratch_train
     from .guide import Guide
     guide = Guide()
     downlink_block(run, rng, guide)
@@ -604,6 +611,12 @@ def build_trim_device(run, rng, size):
     run.startup = guide("power-up") + trim_steps(guide, size) + guide("restore-and-release")
     link, mark, offset, timed = run.spi_timed[-1]
     poll = next(i for i, r in enumerate(timed) if isinstance(r, files.SpiPoll))
+
+    # The frame estimates of the scan and the downlink block leave the train
+    # some microseconds off, so more pairs run on into the initialisation
+    # after the reset, where they are answered not-ready
+    timed = timed[:poll] + scratch_train(rng, RESET_EXTRA_PAIRS) + timed[poll:]
+    poll += 2 * RESET_EXTRA_PAIRS
     restore = [files.SpiRead(reg.TRIM_PHASE, reg.TRIM_PHASE_DEFAULT),
                files.SpiRead(reg.TRIM_DELAY, reg.TRIM_DELAY_DEFAULT)]
     if "fixed" in size:

@@ -63,6 +63,11 @@ def generate(name, seed, long=False, step=0):
         return timeline.marks[link, mark] + offset
 
     cursor = script_ns(spi)
+    if run.info and run.info.get("engine"):
+        # A bring-up script polls for the engine, the re-initialisation and
+        # the links, which a frame count misses by some 100 us, so frames
+        # timed against an injected reset start from the emulated end
+        cursor = timeline.spi_done
     for link, mark, offset, records in sorted(run.spi_timed, key=lambda t: anchor(*t[:3])):
         start = anchor(link, mark, offset)
         if start > cursor:
