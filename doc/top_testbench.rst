@@ -1581,6 +1581,18 @@ and ``make bringup-long`` runs the release sizes (``--long``) outside CI.
        stops the scrubber, restores the pair with ``A`` and releases the links
      - 8,000 characters a burst
 
+Frames that must meet an injected reset are placed from the emulated end of
+the SPI script, because a bring-up polls for the engine, the
+re-initialisation and the links, and a frame count misses those waits by
+about 100 µs. The emulator times a scan point as 16 µs of frames plus its
+pattern test, fitted to the 1.07 ms that the guide's scan took in the
+``bringup`` run. ``bringup_trim_device`` runs four more scratch pairs into
+the initialisation after the device reset, so that some frame is answered
+not-ready even when the estimate is a few microseconds off. In variant B the
+scenarios with a reset hold every link for 250 µs once link 0 has written the
+guide's downlink block, so that the block's 150 µs wait and poll are over
+before the frames of the reset.
+
 ``bringup_line_<fault>`` runs the line test alone with one fault planted by
 the bench's plusargs and requires the fail registers to name exactly that
 line. The faults and the bits expected are in ``LINE_FAULTS`` of

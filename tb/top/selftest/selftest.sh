@@ -21,6 +21,12 @@ build spi $tb/swb_tb_spi_host.sv $tb/selftest/swb_tb_selftest_spi.sv || exit 1
 build hdlc $tb/swb_tb_hdlc_rx.sv $tb/selftest/swb_tb_selftest_hdlc.sv || exit 1
 build scan $tb/swb_tb_spi_host.sv $tb/selftest/swb_tb_selftest_scan.sv || exit 1
 python3 $tb/selftest/check_scan.py make "$out/scan" || exit 1
+
+# A host that leaves the scan bounds out of the room must differ from choose
+sed '/if (2 \* bounds < room) room = 2 \* bounds;/d' $tb/swb_tb_spi_host.sv > "$out/swb_tb_spi_host_edges.sv"
+! cmp -s $tb/swb_tb_spi_host.sv "$out/swb_tb_spi_host_edges.sv" || { echo "MISS the bound line of the scan rule is missing"; exit 1; }
+iverilog -g2012 -o "$out/scan_edges.vvp" "$out/swb_tb_spi_host_edges.sv" $tb/selftest/swb_tb_selftest_scan.sv \
+  > "$out/scan_edges.icarus.log" 2>&1 || exit 1
 python3 $tb/selftest/check_hdlc.py make "$out/hdlc_good" || exit 1
 python3 $tb/selftest/check_hdlc.py make "$out/hdlc_shared" shared || exit 1
 
@@ -49,7 +55,7 @@ expect() {
   if [ "$name" = spw ] && [ $status -eq 0 ]; then
     python3 $tb/selftest/check_spw.py "$stim" "$dir" >> "$dir/sim.log" 2>&1 || status=1
   fi
-  if [ "$name" = scan ] && [ $status -eq 0 ]; then
+  if [ "${name%_edges}" = scan ] && [ $status -eq 0 ]; then
     python3 $tb/selftest/check_scan.py check "$stim" "$dir" >> "$dir/sim.log" 2>&1 || status=1
   fi
   if [ "$name" = hdlc ] && [ $status -eq 0 ]; then
@@ -95,6 +101,8 @@ for sim in verilator icarus; do
   expect hdlc $sim FAIL +stim_dir=$out/hdlc_good +bad=hold
   expect hdlc $sim FAIL +stim_dir=$out/hdlc_good +bad=period
 done
+
+expect scan_edges icarus FAIL +stim_dir=$out/scan
 
 # the unknown-output check of the top, on a quiet stand-in for the bridge
 idle="+stim_dir=$cases/idle +run_ns=40000 +xcheck_from_ns=30000"
