@@ -1619,58 +1619,69 @@ on by the runner as plusargs.
 Results
 ~~~~~~~
 
-Verilator, seed 1, at the merge of the SRAM test engine into this branch.
-The B2 runs with fixed trims (``_fixed``) write 22 steps and 111 taps
-directly on the nominal board, and ``bringup_refused`` runs on the nominal
-board as well.
+Verilator, seed 1, on the off-nominal board unless said otherwise. The
+release sizes are from ``make bringup-long`` at commit 2bd7b37 (13 min 8 s
+for both images with two jobs, on a shared machine), and the times are the
+runner's wall time of each case. ``bringup_line_*`` has no release size and
+runs the same case in both lists.
 
-================================  ===========  ===================================
-Run                               Checks       Result
-================================  ===========  ===================================
-``bringup``                       75,748       fails 65. The scan chose 18 steps
-                                               and 95 taps, traffic and replies
-                                               pass, no contention at either pins
-``bringup_b``                                  fails in the bench, ``IRQ_STATUS``
-                                               bits 1 and 2 set by the same scrubs
-``bringup_default``               68,654       fails 3,152 as it must
-                                               (``make bringup-default``)
-``bringup_line_*``, six faults    62 each      pass, each names exactly its line
-``bringup_reinit_wait``           56,868       fails 7, all from the scrub after
-                                               the line test below. No grant
-                                               during the re-initialisation
-``bringup_reinit_reset``          60,130       fails 13: the scrub below, and
-                                               ``reset.link_down`` expects a drop
-                                               of links that are still held
-``bringup_refused``               47,442       pass
-``bringup_refused_b``             46,325       pass
-``bringup_trim_core_fixed``       91,079       pass
-``bringup_trim_device_fixed``     86,042       pass
-``bringup_trim_core_fixed_b``     64,757       fails 164 program-order checks
-``bringup_trim_device_fixed_b``   67,254       fails ``dl.scenario``, it sends no
-                                               block
-================================  ===========  ===================================
+======================================  ==========  =====  ==========  =====
+Scenario (release size)                 A checks    A s    B checks    B s
+======================================  ==========  =====  ==========  =====
+``bringup``                             514,574     182    395,291     125
+``bringup_reinit_wait``                 386,505     115    299,622     79
+``bringup_reinit_reset``                389,875     108    302,955     60
+``bringup_refused``                     378,967     92     292,084     66
+``bringup_trim_core``                   636,775     214    508,650     167
+``bringup_trim_device``                 280,689     115    227,600     105
+``bringup_line_*``, six faults          62 each     8-10   62 each     7-10
+======================================  ==========  =====  ==========  =====
 
-The failures of ``bringup`` come from the design, not the scan:
+Every case passed with no failed check. The scan chose 18 steps and 95 taps
+in every scan-based case of both images and both sizes. At 95 taps the whole
+range of 11 to 25 steps passed, so no edge was measured and 18 is the middle
+of the range. The margin script gives this board (``--board
+tests/cases/board_late_read.txt --phase 18 --taps 95``) hand-over bounds of
+0 to 22 steps with jitter and 0.88 ns at the nearer read edge.
 
-- The scrubber starts once the power-up initialisation ends, at 23 steps and
-  127 taps, before the host can stop it (SPI is not ready during the
-  initialisation). On this board its first 57 scrubs decoded the floated bus
-  as uncorrectable, so ``EDAC_UNCORRECTABLE`` and the log disagree with the
-  words that the SRAMs returned. The same happens after every device reset.
-- A scrub of word 0x38 was granted 62 clocks after the line test ended,
-  while ``memory_valid`` was clear. The replay's 64-clock rule then paired it
-  with an engine read.
+``make bringup-default`` fails both images on their reads as it must. A
+fails 2,863 checks, 38 of them ``sram.decode``. In B the bench host also
+stops on the downlink block, whose ``DL_STATUS`` reads 0x8 (error end), and
+the checker fails 2,513 checks, 40 of them ``sram.decode``.
 
-The first run scanned from 0 steps. At 0 steps the scan's pattern writes
-broke the SRAM's address and write data setup, which the chip models count
-as errors, so the guide's scan starts at 11 steps. The choice of that run,
-95 taps at 25 steps, lay on the hand-over bound, because the only edge of the
-95-tap window was the failure at 0 steps.
+The short sizes run in ``make top-ci`` and ``make vb-top``. Their figures are
+in the table of the next paragraph, taken at the commit that adds it.
 
-The re-initialisation scenarios run on the nominal board, since they set no
-trims. Not run: ``bringup_trim_core`` and ``bringup_trim_device`` with the
-scan, the other B scenarios except ``bringup_line_address_short_b`` (pass),
-the release sizes and ``make guide-bad-bringup``.
+SHORT_TABLE
+
+The failures of the first runs had these causes:
+
+- The scrubs right after the power-up initialisation and the scrub granted
+  62 clocks after the line test are gone with the design change that starts
+  scrub reads with the link release. ``bringup``, ``bringup_b`` and
+  ``bringup_reinit_wait`` pass without a change on the test side.
+- ``reset.link_down`` expected every link to drop at a soft reset that came
+  before the release. The checker now expects no drop of a link that the
+  release still holds (``reset_events`` in ``model/swbmodel/resets.py``).
+- ``bringup_trim_core_fixed_b`` failed 164 order and reply checks because its
+  soft reset waited behind the guide's downlink block, which waits 150 µs and
+  then polls. The reset frame went at 370.9 µs, after link 0 had passed its
+  ``safe`` mark at 363.1 µs, so it cut commands that the checker took as
+  safe to serve. The links now wait for the block before their traffic.
+- ``bringup_trim_device_fixed_b`` sent no downlink block, because its builder
+  never wrote one. It now does, before the device reset.
+- ``bringup_trim_device`` with the scan read the trims back 158 µs before the
+  device reset (``TRIM_PHASE`` 0x12, expected 0x17). The generator estimated
+  the scan at 1.32 ms against 1.07 ms measured and counted every poll as one
+  frame. The estimate is now fitted, and the frames are timed as described
+  under Scenarios.
+
+Not run at this commit: ``make guide-test`` (its four cases run in the CI
+lists above), Icarus runs of these scenarios, and seeds other than 1.
+``bringup_trim_core_fixed`` and ``bringup_trim_device_fixed`` (22 steps and
+111 taps written directly, nominal board) and their B twins are not in
+``BRINGUP_LIST`` and were run once at short size at commit 2bd7b37, all four
+passing.
 
 Targets
 -------
@@ -1694,9 +1705,10 @@ Targets
    * - ``top-icarus``
      - smoke in Icarus with the unknown-output check from 30 µs
    * - ``top-selftest``
-     - the models against each other in both simulators (19 cases each), and
-       the unknown-output check on a quiet stand-in for ``swb_top``, clean
-       and with ``irq_n`` unknown (40 cases, every bad case must fail). The
+     - the models against each other in both simulators (26 cases each), a
+       copy of the bench host whose scan rule leaves out the bounds (Icarus),
+       and the unknown-output check on a quiet stand-in for ``swb_top``, clean
+       and with ``irq_n`` unknown (55 cases, every bad case must fail). The
        HDLC receiver takes a line made by the model (whole frames, an abort,
        0x7E and 0xFF payloads), the same line with a shared flag, and the good
        line with a late data change, a change right after the rising edge or
