@@ -57,10 +57,11 @@ def choose(counts, low, high, taps):
     """The pair that the bring-up takes, or None when no setting has the room.
 
     ``counts`` holds (tap, phase, mismatches) of a scan of phases ``low`` to
-    ``high`` for every tap of ``taps``. Among passing settings with ROOM_PS
-    to every measured edge of their tap, the one with the largest room wins,
-    then the one farthest from the phase bounds, then the earlier tap of the
-    list and the lower phase.
+    ``high`` for every tap of ``taps``. A passing setting qualifies with
+    ROOM_PS to every measured edge of its tap. Among those the one with the
+    largest room to its nearest measured edge or scan bound wins, then the
+    one farthest from the bounds, then the earlier tap of the list and the
+    lower phase.
     """
     if not 0 <= low <= high <= reg.TRIM_PHASE_LAST or not taps:
         raise ScanError(f"phases {low} to {high} and taps {list(taps)} are no scan")
@@ -75,7 +76,11 @@ def choose(counts, low, high, taps):
             room = min((abs(2 * phase - edge) for edge in found), default=NO_EDGE)
             if room * PHASE_STEP_PS < 2 * ROOM_PS:
                 continue
-            key = (room, min(phase - low, high - phase))
+
+            # A window open at a bound has its other edge somewhere past it,
+            # so the bound counts as an edge to keep the choice off it.
+            bound = min(phase - low, high - phase)
+            key = (min(room, 2 * bound), bound)
             if best_key is None or key > best_key:
                 best, best_key = Choice(tap, phase, room), key
     return best
@@ -89,8 +94,12 @@ PATTERN_CYCLES_PER_WORD = 2
 PATTERN_CYCLES_FIXED = 64
 LINE_TEST_CYCLES = 6000
 TRIM_STEP_NS = 1000
-SCAN_POINT_FRAMES = 6
-SPI_FRAME_NS = 3600
+
+# SPI frames of one scan point outside its pattern test. The guide's scan of
+# 45 points took 1.07 ms in the bringup runs, and this figure is fitted to it
+# because a device reset placed by absolute time must fall into the frames
+# that the scenario aims at it, which come after the scan.
+SCAN_POINT_NS = 16000
 
 
 class EngineTimes:
@@ -158,7 +167,7 @@ def scan_ns(record, words=256):
     points = len(record.taps) * (record.high - record.low + 1)
     test = (PATTERN_CYCLES_FIXED + PATTERN_CYCLES_PER_WORD * words) * CORE_NS
     stepping = (len(record.taps) + 1) * (record.high - record.low + 2) * TRIM_STEP_NS
-    return points * (SCAN_POINT_FRAMES * SPI_FRAME_NS + test) + stepping
+    return points * (SCAN_POINT_NS + test) + stepping
 
 
 # CHECKS
@@ -324,8 +333,12 @@ MARGINS = ROOT / "tests" / "cases" / "sram_margins.json"
 
 
 def phase_bounds():
-    """The margin script's hand-over bounds for the assumed figures."""
-    bounds = json.loads(MARGINS.read_text())["handover_phase"]
+    """The margin script's scan range for the assumed figures.
+
+    It is the hand-over bounds less the steps at which the scan's own writes
+    would miss the SRAM's setup or hold.
+    """
+    bounds = json.loads(MARGINS.read_text())["scan_phase"]
     return bounds["low"], bounds["high"]
 
 
@@ -382,6 +395,22 @@ def downlink_block(run, rng, guide):
     writer.mark("block")
     add_block(run, 0, BLOCK_BASE, block, len(block), "complete")
     run.spi_timed.append((0, "block", 2000, guide("downlink-block")))
+
+
+# The guide's block sequence waits 150 us and then polls, and every SPI frame
+# queued behind it waits too. Scenarios that time a reset from a link mark
+# hold their links until the block has gone.
+BLOCK_WAIT_NS = 250000
+
+
+def wait_for_block(run):
+    if run.variant != "B":
+        return
+    writer = run.links[0]
+    for script in serving_links(run):
+        if script is not writer:
+            script.wait_link(writer)
+        script.delay(BLOCK_WAIT_NS)
 
 
 def serving_links(run):
@@ -526,6 +555,7 @@ def build_trim_core(run, rng, size):
     from .scenario import identity_checks
     guide = Guide()
     downlink_block(run, rng, guide)
+    wait_for_block(run)
     from .scenario import RISK_BEGIN, RISK_END, memory_bytes, random_bytes
     run.startup = guide("power-up") + trim_steps(guide, size) + guide("restore-and-release")
 
@@ -559,11 +589,16 @@ def build_trim_core(run, rng, size):
     bringup_info(run, size, reinits=0 if "fixed" in size else 1, scan="fixed" not in size)
 
 
+RESET_EXTRA_PAIRS = 4
+
+
 def build_trim_device(run, rng, size):
     """Scanned trims, then an rst_n pulse, after which the host restores the pair."""
-    from .reset_scenarios import build_reset_alone
+    from .reset_scenarios import build_reset_alone, scratch_train
     from .guide import Guide
     guide = Guide()
+    downlink_block(run, rng, guide)
+    wait_for_block(run)
     build_reset_alone(run, rng, size, "device")
     from .scenario import identity_checks
     run.spi_setup[:2] = identity_checks(run.variant)
@@ -574,8 +609,14 @@ def build_trim_device(run, rng, size):
         run.spi_final = [r for r in run.spi_final
                          if r.address != reg.link_register(7, reg.LINK_CONTROL)]
     run.startup = guide("power-up") + trim_steps(guide, size) + guide("restore-and-release")
-    link, mark, offset, timed = run.spi_timed[0]
+    link, mark, offset, timed = run.spi_timed[-1]
     poll = next(i for i, r in enumerate(timed) if isinstance(r, files.SpiPoll))
+
+    # The frame estimates of the scan and the downlink block leave the train
+    # some microseconds off, so more pairs run on into the initialisation
+    # after the reset, where they are answered not-ready
+    timed = timed[:poll] + scratch_train(rng, RESET_EXTRA_PAIRS) + timed[poll:]
+    poll += 2 * RESET_EXTRA_PAIRS
     restore = [files.SpiRead(reg.TRIM_PHASE, reg.TRIM_PHASE_DEFAULT),
                files.SpiRead(reg.TRIM_DELAY, reg.TRIM_DELAY_DEFAULT)]
     if "fixed" in size:
@@ -584,7 +625,7 @@ def build_trim_device(run, rng, size):
         restore += [files.SpiWrite(reg.CONTROL, reg.CONTROL_SCRUB_DISABLE),
                     files.SpiApply(files.SCAN_ADDRESS, 0, 0)] + trim_reads(size) \
             + [files.SpiWrite(reg.CONTROL, 0)]
-    run.spi_timed[0] = (link, mark, offset, timed[:poll + 1] + restore + timed[poll + 1:])
+    run.spi_timed[-1] = (link, mark, offset, timed[:poll + 1] + restore + timed[poll + 1:])
     run.spi_final += trim_reads(size)
     run.sequences = guide.used
     bringup_info(run, size, reinits=0 if "fixed" in size else 1, scan="fixed" not in size)
