@@ -1649,10 +1649,22 @@ fails 2,863 checks, 38 of them ``sram.decode``. In B the bench host also
 stops on the downlink block, whose ``DL_STATUS`` reads 0x8 (error end), and
 the checker fails 2,513 checks, 40 of them ``sram.decode``.
 
-The short sizes run in ``make top-ci`` and ``make vb-top``. Their figures are
-in the table of the next paragraph, taken at the commit that adds it.
+The short sizes below are from ``make bringup-test BRINGUP_JOBS=1`` at
+commit 0cabf75, whose test code is that of 2bd7b37 (10 min 50 s for both
+images). ``make top-ci`` (30 cases) and ``make vb-top`` (31 cases) at the
+same commit passed every case, these included, with the same check counts.
 
-SHORT_TABLE
+======================================  ==========  =====  ==========  =====
+Scenario (short size)                   A checks    A s    B checks    B s
+======================================  ==========  =====  ==========  =====
+``bringup``                             65,296      65     58,037      49
+``bringup_reinit_wait``                 53,380      32     49,364      25
+``bringup_reinit_reset``                56,754      27     52,666      23
+``bringup_refused``                     45,810      21     44,709      33
+``bringup_trim_core``                   97,182      68     85,170      78
+``bringup_trim_device``                 90,728      67     78,427      66
+``bringup_line_*``, six faults          62 each     8-10   62 each     5-8
+======================================  ==========  =====  ==========  =====
 
 The failures of the first runs had these causes:
 
@@ -1676,12 +1688,14 @@ The failures of the first runs had these causes:
   frame. The estimate is now fitted, and the frames are timed as described
   under Scenarios.
 
-Not run at this commit: ``make guide-test`` (its four cases run in the CI
-lists above), Icarus runs of these scenarios, and seeds other than 1.
+``make guide-test`` (four cases), ``make guide-bad-bringup`` and
+``make top-selftest`` (55 cases) passed at the same commit.
 ``bringup_trim_core_fixed`` and ``bringup_trim_device_fixed`` (22 steps and
 111 taps written directly, nominal board) and their B twins are not in
-``BRINGUP_LIST`` and were run once at short size at commit 2bd7b37, all four
-passing.
+``BRINGUP_LIST``. All four passed at short size with the test code of
+2bd7b37 (89,399, 83,692, 77,299 and 71,242 checks). Not run: Icarus runs of
+these scenarios, seeds other than 1, and the fixed-trim scenarios at release
+size.
 
 Targets
 -------
