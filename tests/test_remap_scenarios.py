@@ -112,6 +112,42 @@ def test_stuck_bits_sit_against_the_stored_word():
         assert stored >> stuck.bit & 1 != stuck.value
 
 
+# TRAINS OF REMAP_LOAD_RESETS
+
+def copies_of_train(length):
+    """Copies that a train of remap_load_resets asks for with one other word tracked at count 2."""
+    model = model_of()
+    words = [0x100 + w for w in range(length + 1)]
+    for w in words:
+        data = w * 0x0001000100010001
+        model.write(0, w, 0xFF, data)
+        model.apply(files.StuckBit(0, w, 5, ecc.encode_word(data) >> 5 & 1 ^ 1))
+    other, train = words[0], words[1:]
+    wear(model, other, 2)
+    for _ in range(2):
+        for w in train:
+            wear(model, w, 1)
+    for w in train:
+        model.read(8, w)
+    return len(model.pending)
+
+
+def test_a_train_within_the_candidates_is_copied():
+    assert copies_of_train(remap.CANDIDATES - 2) == remap.CANDIDATES - 2
+
+
+def test_a_train_as_long_as_the_candidates_thrashes():
+    assert copies_of_train(remap.CANDIDATES) == 0
+
+
+def test_a_train_that_fills_the_candidates_is_refused(monkeypatch):
+    definition = scenario.load_scenario("remap_load_resets")
+    definition["long"]["train_words"] = remap.CANDIDATES
+    monkeypatch.setattr(scenario, "load_scenario", lambda name: definition)
+    with pytest.raises(ValueError, match="candidates"):
+        build("remap_load_resets", long=True)
+
+
 # EACH BUILDER'S EXPECTED VALUES AGAINST THE REFERENCE MODEL
 # A walk plays the scenario's accesses on the model in script order. It must
 # reproduce every value the scenario expects, and fail on the model with the

@@ -25,6 +25,7 @@ SCRUB_MARGIN = 1.2
 DEVICE_LEAD_NS = 10000
 TRAIN_PAIR_NS = 6300
 SPI_GAP_NS = 500
+TRAIN_ROOM = 2                             # candidates left beside a train
 
 # REMAP_POLICY values: threshold, window, sources (scrub, fix, slot reads, downlink reads)
 POLICY_FIX_ONLY = 3 | remap.SOURCE_FIX
@@ -780,7 +781,13 @@ def build_remap_load_resets(run, rng, size):
     # the top of the initialised words is left to the trains and the block
     traffic.own = ((memory - traffic.own_base - size["tail_bytes"]) // 8) & ~7
     tail = traffic.own_base + 8 * traffic.own
+    # A train as long as the policy's candidates thrashes once a stuck word of
+    # the shared area is tracked beside it. Each new train word then evicts
+    # the oldest one at count 1, so no word reaches the threshold.
     train_words = size["train_words"]
+    if train_words > remap.CANDIDATES - TRAIN_ROOM:
+        raise ValueError(f"a train of {train_words} words leaves fewer than {TRAIN_ROOM} of "
+                         f"the {remap.CANDIDATES} candidates to the shared area")
     trains = [[tail // 8 + 8 + index * train_words + w for w in range(train_words)]
               for index in range(3)]
 
