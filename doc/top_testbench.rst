@@ -1062,10 +1062,10 @@ first.
      - ``load`` on 4,096 words on every link but the last, with every packet
        marked and no wait for a reply. The early word takes spare 0, and the
        host reads the table out once the traffic runs. The last link counts
-       three trains of six words with stuck bits (eight at release size)
+       three trains of six words with stuck bits at both sizes
        twice each and then reads a whole train shortly before a soft reset, a
        PLL 1 lock loss of 10 µs and a 2 µs device reset, 150 µs apart. The
-       bench starts each reset at the first copy grant from 3 µs before its
+       bench starts each reset at the first copy grant from 6 µs before its
        estimated time, 20 ns after the grant (the soft reset's request about
        45 ns after it). After
        each core reset the host reads ``REMAP_CONTROL`` as 2 and writes 3.
@@ -1127,11 +1127,20 @@ gives the word the data of its spare at the load. On the device the
 initialisation zeroes the spares as well.
 
 The three resets are started by the bench at a copy grant (see Resets),
-so each meets a copy in flight on every seed, size and RTL timing, as long
-as a copy is granted within 15 µs of the point 3 µs before the reset's
-estimated time. The leads of the scenario file (2.5 µs, -0.2 µs and -0.5 µs
-from the mark of the train read) now only place the host's frames around
-each reset. The checker requires every placed reset to meet a copy
+so each meets a copy in flight as long as a copy is granted within 15 µs
+of the point 6 µs before the reset's estimated time. The link of the trains
+ran 0.9 to 2.4 µs ahead of the generator's timeline under load, and the
+window opens early to cover it. The soft reset's frame starts 3.5 µs before
+the mark of its train read, so that the host reaches the held edge before
+the train's copies are due. The leads of the scenario file (-3.5 µs, -0.2 µs
+and -0.5 µs from that mark) otherwise only place the host's frames around
+each reset.
+
+A train must hold at most six words. The policy tracks eight candidates
+and replaces the oldest of the lowest count, so a train of eight beside one
+tracked word of the shared area evicts its own words and none of them
+reaches the threshold. The builder refuses a train that leaves fewer than
+two candidates to the shared area. The checker requires every placed reset to meet a copy
 (``remap.reset_cut_copy``). The PLL 1 lock loss and the device reset must
 find one granted in the trace and not committed. The soft reset quiesces
 the scheduler first, so its request must come while the bench sees
@@ -1432,10 +1441,11 @@ passes 14 of 14 cases in 12 min 51 s with two jobs, the two
 Resets at a copy
 ~~~~~~~~~~~~~~~~
 
-``make remap-test`` and ``python3 tests/run_top.py run --long --scenario
+``make remap-test`` and ``python3 tests/run_top.py ci --long --scenario
 remap_load_resets`` (and ``--variant B --scenario remap_load_resets_b``),
-seed 1, Verilator, on the tree of e48eeb3. The bench started each reset at
-the first copy grant it saw.
+seed 1, Verilator, on the tree of fa9a04d, with six-word trains and the
+windows described above. The bench started each reset at the first copy
+grant it saw.
 
 .. list-table::
    :header-rows: 1
@@ -1447,36 +1457,37 @@ the first copy grant it saw.
    * - A short
      - 44 ns, copy in flight
      - both cut a copy
-     - pass, 635,232 checks
+     - pass, 635,611 checks
    * - B short
      - 44 ns, copy in flight
      - both cut a copy
-     - pass, 488,538 checks
+     - pass, 486,553 checks
    * - A release size
      - 44 ns, copy in flight
-     - loss cut a copy, no grant for the device reset
-     - fail, bench error
+     - both cut a copy, 4 and 4 waiting
+     - pass, 1,386,313 checks, 214 s
    * - B release size
      - 44 ns, copy in flight
-     - both cut a copy
-     - pass, 1,033,706 checks
+     - both cut a copy, 3 and 5 waiting
+     - pass, 1,037,478 checks, 165 s
 
-``make remap-test`` passed 14 of 14 cases in about 18 min with two jobs on a
-loaded machine. In every short run the soft reset's core reset found no copy
-in flight, as the quiesce requires. At release size in variant A the device
-reset failed the run with
+``make remap-test`` passed 14 of 14 cases in 11 min 56 s with two jobs.
+
+Before these changes (trees of e48eeb3 and 625af59) variant A at release size failed at
+the device reset with
 
 ::
 
     TOP: ERROR device reset: 0 of 1 copy grants seen from 817905 ns within 15000 ns
 
-The trace shows seven copies of the first train before the soft reset, one
-copy of the second train (cut by the lock loss) and no copy of the third
-train at all. The next copy was granted at 1,026 µs. The third train is
-therefore never copied at that size, and the lead-based reset of earlier runs
-could not have cut a copy there either. The cause has not been found.
-``remap_load_resets_misplaced`` (seed 1, tree of 2a40a62) failed
-``remap.reset_cut_copy`` three times and nothing else, 636,283 checks passed.
+because its trains of eight words filled the policy's eight candidates and
+the third train evicted its own words (see the rule above). With six-word
+trains and the old window, B at release size missed the soft reset, whose
+window opened after the first train's copies had ended.
+``runs/remap_resets.md`` has the figures of each step.
+``make remap-placement-plant`` at fa9a04d passed in 118 s. Its run of
+``remap_load_resets_misplaced`` failed ``remap.reset_cut_copy`` three times
+and nothing else, with 635,415 checks passed.
 Seeds 2 and 3 and ``make remap-long`` were not run.
 
 Lost refusals

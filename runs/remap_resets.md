@@ -149,3 +149,70 @@ in flight by design, since it lets granted entries finish.
 - `make remap-long` as a whole. The two new scenarios were run at release
   size one by one.
 - `make remap-plant` and the variant A scenarios of `make top-ci`.
+
+## Resets at a copy, release size
+
+Seed 1, Verilator, `python3 tests/run_top.py --build build/top ci --long
+--scenario remap_load_resets` and the same with `--variant B --scenario
+remap_load_resets_b`. On the tree of 625af59 variant A failed at the device
+reset:
+
+```
+832910 ns: TOP: ERROR device reset: 0 of 1 copy grants seen from 817905 ns within 15000 ns
+```
+
+The trains were eight words long at that size, which is the number of
+candidates that the policy tracks. We fed the trace of the failed run to the
+checker's policy prediction and printed the candidates at every decode of a
+train word. Word 0x002bf of the shared area was tracked at count 2 through
+the whole third train, so each new train word replaced the oldest train
+word, which was at count 1. No word of the third train reached its third
+count, and the train asked for no copy. The same eviction had cost the first
+word of the first two trains (0x00f88 and 0x00f90) its copy. We ran the
+checker on a copy of the run with a device reset line added to
+`copy_resets.rx`. It found no copy missing or unexpected, so the RTL's
+copies followed the prediction, and its other failures came from the added
+reset that the trace does not have.
+A short train is six words and fits beside two tracked words.
+
+The trains are now six words at both sizes (de39d01). The builder refuses
+a train that leaves fewer than two of the eight candidates free, and two
+model walks in `tests/test_remap_scenarios.py` play a train beside one word
+tracked at count 2: six words ask for six copies, eight ask for none.
+
+With six-word trains variant B missed the soft reset instead. The first
+train's copies ran from 494.4 µs to 496.0 µs and the bench's window opened
+at 496,305 ns. The trains' link ran 0.9 to 2.4 µs ahead of the generator's
+estimate of its marks in these runs (the first train read of the failed A
+run came at 497,487 ns against an estimate of 499,605 ns). The old window, which opened
+3 µs before the estimated reset, had caught only the last of eight copies
+in the earlier runs. Every placed reset now looks for a grant from 6 µs
+before its estimate, and the soft reset's frame starts 3.5 µs before the
+train's mark instead of 2.5 µs after it, so that the host reaches its held edge
+before the copies are due (fa9a04d).
+
+| Run (seed 1) | 625af59 | de39d01 | fa9a04d |
+|---|---|---|---|
+| A, release size | bench error, no grant for the device reset | 1 of 1,386,032 failed (`remap.policy_timing`) | pass, 1,386,313 checks, 214 s |
+| B, release size | pass, 1,033,706 checks | bench error, no grant for the soft reset | pass, 1,037,478 checks, 165 s |
+| A, short | pass, 635,232 checks | not run | pass, 635,611 checks, 120 s |
+| B, short | pass, 488,538 checks | not run | pass, 486,553 checks, 88 s |
+
+The `remap.policy_timing` failure at de39d01 was the host's write of
+`REMAP_CONTROL` after the PLL 1 lock loss ending 21 ns after a counted
+decode of word 0x00350 of the shared area, whose order the checker cannot
+know. It came from where the frames fell that time and did not recur at
+fa9a04d, which moves the host's frames. Nothing in the scenario keeps the
+decodes of the shared stuck words 2 µs away from the host's policy writes.
+
+At fa9a04d at release size the soft request came 44 ns after a grant with
+the copy in flight in both variants. The lock loss and the device reset
+each came 20 ns after a grant with one copy in flight, and 4 and 4 copies
+waiting in A, 3 and 5 in B.
+
+`make remap-test` at fa9a04d passed 14 of 14 cases in 11 min 56 s with
+two jobs. `make remap-placement-plant` at fa9a04d still fails the misplaced resets
+as it must (3 of 635,418 checks, all `remap.reset_cut_copy`).
+
+Not run for this change: seeds other than 1, `make remap-long` as a whole,
+`make remap-plant`, Icarus and the netlist.
