@@ -50,13 +50,7 @@ def settings_of(directory, seed, variant):
     if description.get("variant", "A") != variant:
         raise run_top.RunError("scenario %s is for variant %s, the run is for variant %s"
                                % (directory.name, description.get("variant", "A"), variant))
-    settings = {"seed": seed, "run_ns": description["run_ns"], "timeout_ns": description["timeout_ns"],
-                "stream": description.get("stream")}
-    settings.update({name: description.get(name) for name in run_top.UPSET_KEYS})
-    for name in run_top.RESET_KEYS:
-        if name in description:
-            settings[name] = description[name]
-    return settings
+    return run_top.scenario_settings(description, seed)
 
 
 # NETLIST SMOKE TEST

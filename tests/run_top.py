@@ -230,20 +230,8 @@ def read_board(path):
     return words
 
 
-def run_case(sim, scenario, seed, long=False, xcheck=0, out=None, coverage=False, variant="A",
-             rtl=None, step=0, timeout_scale=1, board=()):
-    directory = Path(out).resolve() if out else case_directory(scenario, seed, sim, long, variant, rtl, step)
-    if directory.exists():
-        shutil.rmtree(directory)
-    directory.mkdir(parents=True)
-    start = time.time()
-    generate(scenario, seed, directory, long, step)
-    description = json.loads((directory / "scenario.json").read_text())
-    if description.get("variant", "A") != variant:
-        raise RunError(f"scenario {scenario} is for variant {description.get('variant', 'A')}, "
-                       f"the run is for variant {variant}")
-    params = read_params(directory / "run.params")
-    binary = build(sim, params, coverage, variant, rtl)
+def scenario_settings(description, seed, board=(), timeout_scale=1.0):
+    """Bench settings of one generated scenario, shared with the sign-off runs."""
     settings = {"seed": seed, "run_ns": description["run_ns"],
                 "timeout_ns": description["timeout_ns"] * timeout_scale,
                 "stream": description.get("stream"), "board": list(board),
@@ -261,6 +249,24 @@ def run_case(sim, scenario, seed, long=False, xcheck=0, out=None, coverage=False
             settings.pop(COPY_RESETS[kind], None)
         settings.setdefault("copy", {}).update({f"{kind}_copy_{name}": value
                                                 for name, value in place.items()})
+    return settings
+
+
+def run_case(sim, scenario, seed, long=False, xcheck=0, out=None, coverage=False, variant="A",
+             rtl=None, step=0, timeout_scale=1, board=()):
+    directory = Path(out).resolve() if out else case_directory(scenario, seed, sim, long, variant, rtl, step)
+    if directory.exists():
+        shutil.rmtree(directory)
+    directory.mkdir(parents=True)
+    start = time.time()
+    generate(scenario, seed, directory, long, step)
+    description = json.loads((directory / "scenario.json").read_text())
+    if description.get("variant", "A") != variant:
+        raise RunError(f"scenario {scenario} is for variant {description.get('variant', 'A')}, "
+                       f"the run is for variant {variant}")
+    params = read_params(directory / "run.params")
+    binary = build(sim, params, coverage, variant, rtl)
+    settings = scenario_settings(description, seed, board, timeout_scale)
     sim_start = time.time()
     try:
         simulate(sim, binary, directory, settings, xcheck, coverage)

@@ -124,6 +124,7 @@ module swb_tb_top #(
   bit spi_holding;
   bit spi_hold_release = 1'b0;
 
+`ifndef SWB_NETLIST
   task automatic copy_wait(input string kind, input real after_ns, input real within_ns,
                            input int count, input real delay_ns, input bit at_commit,
                            output bit found, output real grant_ns);
@@ -165,6 +166,22 @@ module swb_tb_top #(
              longint'($realtime / 1000.0), kind, $realtime / 1000.0 - grant_ns, grant_ns,
              dut.copy_active === 1'b1);
   endtask
+`else
+  // The gates have no copy_active to watch, so a reset placed at a copy
+  // fails in a netlist run instead of firing at the wrong time.
+  task automatic copy_wait(input string kind, input real after_ns, input real within_ns,
+                           input int count, input real delay_ns, input bit at_commit,
+                           output bit found, output real grant_ns);
+    found    = 1'b0;
+    grant_ns = 0;
+    copy_reset_errors++;
+    $display("%0t ns: TOP: ERROR %s: resets placed at a copy need the RTL", longint'($realtime / 1000.0),
+             kind);
+  endtask
+
+  task automatic copy_note(input string kind, input real grant_ns);
+  endtask
+`endif
 
   real device_copy_after_ns = 0, device_copy_within_ns = 20000, device_copy_delay_ns = 20;
   real pll1_copy_after_ns = 0, pll1_copy_within_ns = 20000, pll1_copy_delay_ns = 20;
