@@ -213,6 +213,28 @@ def read_log(path):
     return fmax
 
 
+def read_critical_paths(path):
+    """Fmax of the last critical path report per clock, skew included."""
+    paths = {}
+    clock = None
+    with open(path) as handle:
+        for line in handle:
+            start = re.search(r"Critical path report for clock '([^']+)' \((\w+) -> (\w+)\):", line)
+            if start:
+                clock, factor, total = start.group(1), 1.0 if start.group(2) == start.group(3) else 0.5, None
+                continue
+            if clock is None:
+                continue
+            step = re.match(r"Info:\s+[\w-]+\s+(-?[\d.]+)\s+(-?[\d.]+) ", line)
+            if step:
+                total = float(step.group(2))
+            elif re.search(r"ns logic, [\d.]+ ns routing", line):
+                if total and total > 0:
+                    paths[clock] = 1000.0 * factor / total
+                clock = None
+    return paths
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser()
     parser.add_argument("--routed", required=True, help="routed JSON of nextpnr (--write)")
@@ -233,6 +255,7 @@ def main(argv=None):
     cells, names = read_netlist(args.routed)
     wires, arcs, checks, sdf_types = read_sdf(args.sdf)
     logged = read_log(log_path)
+    logged_paths = read_critical_paths(log_path)
     frequencies = read_lpf(args.lpf)
     unknown = [name for name in sdf_types if name and name not in cells]
     if unknown:
@@ -563,6 +586,7 @@ def main(argv=None):
                  "| Fmax MHz | nextpnr MHz | clock pin delay ps | other-clock endpoints |")
     lines.append("|---|---|---|---|---|---|---|---|---|---|---|")
     mismatches = []
+    path_matched = []
     failing_by_clock = {}
     for bit in clock_bits:
         if bit not in periods:
@@ -587,10 +611,23 @@ def main(argv=None):
             max(skews) if skews else 0.0, crossing.get(bit, 0)))
         if ours is None and logged_fmax is None:
             continue
+        # nextpnr's Max frequency line leaves out the skew of a clock routed in
+        # the fabric (the receive sample copies), which its critical path report
+        # and this report include, so such a clock is compared with that path.
+        # This report may be lower, as it takes the SDF setup of a CE pin where
+        # nextpnr's path shows none, but never higher.
+        path_fmax = None
+        for alias in (names.get(bit), name):
+            if alias in logged_paths:
+                path_fmax = logged_paths[alias]
         if ours is None or logged_fmax is None:
             mismatches.append("%s: Fmax %s here, %s in the nextpnr log" % (name, ours, logged_fmax))
         elif abs(ours - logged_fmax) > 0.01 * logged_fmax:
-            mismatches.append("%s: Fmax %.2f MHz here, %.2f MHz in the nextpnr log" % (name, ours, logged_fmax))
+            if path_fmax is not None and ours <= 1.01 * path_fmax:
+                path_matched.append("%s: Fmax %.2f MHz here and %.2f MHz from nextpnr's critical path, "
+                                    "%.2f MHz on its Max frequency line" % (name, ours, path_fmax, logged_fmax))
+            else:
+                mismatches.append("%s: Fmax %.2f MHz here, %.2f MHz in the nextpnr log" % (name, ours, logged_fmax))
         if period and source != "command line" and logged_fmax is not None \
                 and abs(1e6 / period - logged_target) > 0.01 * logged_target:
             mismatches.append("%s: target %.2f MHz here, %.2f MHz in the nextpnr log"
@@ -720,6 +757,8 @@ def main(argv=None):
         lines.append("%d connections have no INTERCONNECT entry in the SDF and count as zero; "
                      "none of them is on a failing path." % len(missing))
         lines.append("")
+    for message in path_matched:
+        lines.append("PATH " + message)
     for message in mismatches:
         lines.append("MISMATCH " + message)
     text = "\n".join(lines) + "\n"

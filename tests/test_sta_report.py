@@ -87,3 +87,30 @@ def test_missing_log(tmp_path):
     result = run(tmp_path, log=tmp_path / "absent.log")
     assert result.returncode != 0
     assert "cannot read" in result.stderr
+
+
+def path_log(tmp_path, total_ns):
+    # a Max frequency line without the skew, and a critical path report with it
+    text = (CASES / "sta_pair.log").read_text().replace("250.00 MHz (PASS", "320.00 MHz (PASS")
+    text += ("Info: Critical path report for clock '$glbnet$clk$TRELLIS_IO_IN' (posedge -> posedge):\n"
+             "Info:       type curr  total name\n"
+             "Info:   clk-skew  0.80  0.80 Net $glbnet$clk$TRELLIS_IO_IN (1,1) -> (2,1)\n"
+             "Info:   clk-to-q  0.40  1.20 Source a.Q\n"
+             "Info:    routing  %.2f  %.2f Net a (1,1) -> (2,1)\n"
+             "Info: 0.40 ns logic, %.2f ns routing\n" % (total_ns - 1.20, total_ns, total_ns - 1.20))
+    log = tmp_path / "nextpnr.log"
+    log.write_text(text)
+    return log
+
+
+def test_fmax_from_critical_path(tmp_path):
+    result = run(tmp_path, log=path_log(tmp_path, 4.00))
+    assert result.returncode == 0, result.stderr
+    assert "PATH clk: Fmax 250.00 MHz here and 250.00 MHz from nextpnr's critical path" in \
+        (tmp_path / "sta.md").read_text()
+
+
+def test_fmax_above_critical_path(tmp_path):
+    result = run(tmp_path, log=path_log(tmp_path, 4.50))
+    assert result.returncode == 1
+    assert "MISMATCH clk: Fmax 250.00 MHz here, 320.00 MHz in the nextpnr log" in result.stderr
