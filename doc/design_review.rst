@@ -7,7 +7,9 @@ and the plan was fixed before any RTL was written. Findings R1 to R11 came from
 that review. D1 to D4 were found later, while the specification was written
 from the plan, and D5 while the pipeline model was written. W1 to W10 are
 weaknesses and missed targets found while the units were built and the design
-was run, with their state.
+was run, with their state. B1 to B6 came from a review of the board
+bring-up plan (host-set SRAM trims, the SRAM test engine, ``memory_valid``
+and the longer receive hand-over).
 
 The "Covered by" column names the make targets, the directed cases of the
 scheduler testbench (``tests/cases/sched_*.txt``) and the top-level scenarios
@@ -549,6 +551,131 @@ testbench catches (``make sched-plant``).
        both images and the bad copy is caught in release 3.0 (d074bce), as in
        the runs of f1c3610, b9d13e9 and 7e94edf
 
+Review of the board bring-up plan
+---------------------------------
+
+The bring-up plan (host-set SRAM trims, an SRAM test engine, a
+``memory_valid`` flag and a receive hand-over that holds for a longer global
+delay) was read against the requirements, the specification, the SRAM and
+link timing notes, the clock and reset plan, the host guide and the receive
+RTL. Nothing was run for the review itself. Each finding below fails on the
+plan as it was, and the plan was fixed before the RTL was written. The tests
+named here were written from the specification, not by the writers of the
+RTL they test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 25 20 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - B1
+     - A scan that centres the phase in the passing region of a pattern
+       test puts it into a fight of drivers at the FPGA pins, which reads
+       back correct data. On a nominal board the centre is about 30 steps,
+       where the read-to-write hand-over at the FPGA pins is -0.2 ns; with a
+       short tap at 127 taps it is 34 steps and -0.96 ns.
+     - serious
+     - The margin script gives the phase bounds that keep 0.5 ns at both
+       bus hand-overs (0 to 25 steps for the assumed figures) and the pairs
+       that keep 0.5 ns everywhere. The scan stays inside the bounds, takes
+       a setting only with 0.5 ns to every measured edge of the read window
+       and reports failure otherwise. The board models count driver overlap
+       at the FPGA pins as well as at the SRAM pins, from exact edge times.
+     - ``make sram-margins``, ``make board-runs`` (32 steps fights at the
+       FPGA pins alone and must fail), scenarios ``bringup`` and
+       ``bringup_b`` on the late-read board, ``make top-selftest`` (the
+       scan against 40 random windows), ``tests/test_bringup.py``
+     - passed in the release run of f0556cf: ``bringup`` and ``bringup_b``
+       at release size (514,574 and 395,291 checks, the scan choosing 18
+       steps and 95 taps), ``board-runs`` (32 steps fails at the FPGA pins
+       alone), ``sram-margins`` (bounds 0 to 25 steps, 162 allowed pairs).
+       The one-edge case of the scan rule is not reached at the top level
+   * - B2
+     - A core reset after a scan returns the trims to their defaults while
+       the links and the scrubber restart, so reads fail and scrubs write
+       miscorrected words back with valid check bits. PLL 1 has no reset, so
+       after ``rst_n`` its phase stays stepped while the read-back returns
+       to 23, and a restore steps it past the bound.
+     - serious
+     - Core resets keep the trims. The device reset returns the DELAYFs to
+       127 taps by LOADN and steps PLL 1 back by an offset count that no
+       reset clears, and the read-back is taken from the hardware. Scrub
+       reads start only with the link release, so no scrub reads with trims
+       that the host has not yet scanned.
+     - ``make host-test`` (lag of ``clk_sram_out`` measured in the PLL model
+       through trims, core resets and device resets, one in the middle of a
+       step), ``make host-test-bug`` (offset cleared by the device reset,
+       read-back from the request), scenarios ``bringup_trim_core`` and
+       ``bringup_trim_device`` with the SRAM image checked
+     - passed in the release run of f0556cf: ``bringup_trim_core`` (636,775
+       and 508,650 checks) and ``bringup_trim_device`` (280,689 and
+       227,600) at release size; ``host-test`` at d0953ed
+   * - B3
+     - ``FRESH_START`` was ``~(8'hFF >> (3 - RX_DELAY))`` with ``RX_DELAY``
+       fixed at 2. Two more edges of receive latency make the shift
+       negative, every stale bit counts as new, and a link locks on a stale
+       NULL and fails each restart with a parity error.
+     - serious
+     - ``RX_DELAY`` is ``RX_SLOTS + 1``, derived from the structure, and
+       ``FRESH_START`` from it. Elaboration stops on a negative shift.
+     - ``make link-test`` (stale-NULL and link reset cases, and
+       ``tb_link_fresh``, whose restart completes a NULL with one stale
+       bit), ``make link-test-bug`` (the old rule at the new depth fails),
+       ``make link-depth-stop``
+     - passed: ``link-test`` at 57e99c0, ``link-test-bug`` and
+       ``link-depth-stop`` at ac40c66 (the receive RTL of 57e99c0)
+   * - B4
+     - A runt pulse at a cable cut seen by one copy of the receive clock and
+       not the other, or an upset pointer, leaves the take side one slot off
+       for good, since no reset reaches the pointers. Every restart then ends
+       in parity errors.
+     - serious
+     - Both slot pointers are cleared from ``clk_link`` after 6.4 µs of line
+       silence and released 160 ns later, still inside the silence.
+     - ``make link-test`` (a runt on one clock copy, a flipped pointer, each
+       followed by a restart that reaches Run and carries traffic; a
+       pointer-agreement assertion), ``make link-test-bug`` (no clear)
+     - passed: ``link-test`` at 57e99c0 and ``link-test-bug`` at ac40c66. In zero-
+       delay simulation a misaligned pointer still carries correct data, so
+       the bench checks pointer agreement directly
+   * - B5
+     - After a line test the host starts the re-initialisation, but
+       ``init_done`` is still set, so its poll returns at once. It restores
+       the table and releases the links, which write into memory that is
+       being zeroed. A core reset during the re-initialisation stops it for
+       good.
+     - serious
+     - ``memory_valid`` (``STATUS`` bit 3), cleared by every engine start and
+       set only by a completed initialisation. The release waits for it, the
+       copies wait for it, and scrub reads wait for the release. A core reset
+       restarts a re-initialisation from word 0.
+     - ``make sram-engine`` (memory_valid cases), ``make sram-plant``,
+       ``make host-test`` (release held), scenarios ``bringup_reinit_wait``
+       (release and restore during a re-initialisation) and
+       ``bringup_reinit_reset`` (soft reset in its middle),
+       ``bringup_refused`` (engine after the release refused and logged)
+     - passed in the release run of f0556cf: ``bringup_reinit_wait``,
+       ``bringup_reinit_reset`` and ``bringup_refused`` of both images at
+       release size, ``sram-engine`` (10 cases and corners)
+   * - B6
+     - The line test runs before the scan, at a setting that may fail reads,
+       and reports good lines as bad.
+     - moderate
+     - Every line-test access is repeated for several cycles with address,
+       control and data held, and the middle of the repeated read returns is
+       compared.
+     - ``make sram-engine`` (five timing corners at which the full-rate
+       pattern test fails every word and the line test passes), scenarios
+       ``bringup_line_*`` of both images (one planted line fault each)
+     - passed in the release run of f0556cf: ``sram-engine``, and the six
+       ``bringup_line_*`` scenarios of both images each name exactly the
+       planted line
+
 Open weaknesses
 ---------------
 
@@ -576,13 +703,19 @@ Open weaknesses
        only to 2.93 ns, and with four, links 5 and 6 of A at 9dfcc47 lost
        their sampling hold or hand-over setup. Since b9d13e9 the floorplan
        fixes each link's XOR, delay LUTs and sampling flip-flops on the same
-       BELs in both images (``flow/receive_cells.py``). G stays an assumed
-       figure, 0 to 3 ns.
-     - ``link-window`` (G assumed 0 to 3 ns), ``link-window-routed`` on every
-       routed seed, ``tests/test_window_checks.py``
-     - met with G assumed 0 to 3 ns on every link of every seed of release
-       3.0 (d074bce, 56 links): smallest margin 0.48 ns (window hold, link 7
-       of A seed 2); every link holds for G up to 3.94 ns at least. The run
+       BELs in both images (``flow/receive_cells.py``). Since 9b008e4 each
+       edge's samples alternate between two flip-flops, so each is held
+       four bits and taken a period later, and the sample clock runs through
+       two LUTs since 57e99c0. G stays an assumed figure, now 0 to 6 ns.
+     - ``link-window`` and ``link-window-routed`` (G assumed 0 to 6 ns, every
+       margin at least 0.5 ns, the slot pointers' paths on the copy
+       included), ``tests/test_window_checks.py``
+     - missed in the release run of f0556cf on one seed: variant A seeds 1 to
+       3 keep 0.55 ns or more for G 0 to 6 ns, seed 4 keeps 0.39 ns on the
+       window hold of link 0 (its sampling flip-flops three tiles from the
+       end of the delay chain). Before it, met with G assumed 0 to 3 ns on every link of
+       every seed of release 3.0 (d074bce, 56 links): smallest margin 0.48 ns
+       (window hold, link 7 of A seed 2). The run
        of f1c3610 missed the window hold by 0.04 and 0.09 ns on two links, as
        the placer moved the receive cells with every seed; the floorplan
        fixes them since b9d13e9
@@ -814,9 +947,12 @@ Open weaknesses
        further one in ``REMAP_LOG_LOST`` (0x0033).
      - ``host-test`` (refusals back to back), host plants
        ``refusal_overwrite`` and ``refusal_uncounted``; the guide reads the
-       register in ``guide`` and ``guide_b``. No top-level scenario drives
-       more than four refusals behind one run of logged events
-     - closed (5627fc6)
+       register in ``guide`` and ``guide_b``. Scenarios ``remap_log_lost``
+       and ``remap_log_lost_b`` drive 16 refusals behind 16 consecutive
+       decodes and read ``REMAP_LOG_LOST`` 10; a copy that does not count the
+       lost refusals reads 0 and fails. The count is judged only as at least
+       1 and at most the refusals less four, because the model has no cycles
+     - closed (5627fc6), top level since e17cc83
    * - W19
      - The checker predicted neither the ``REMAP_ENTRY`` loads that the host
        must ignore nor the log entry of a refused full write.
@@ -854,14 +990,18 @@ Open weaknesses
        core 1 to 15 cycles into a copy.
      - ``make remap-test``, ``make remap-long``, ``make sched-test``; the V2
        bad copy fails ``remap_load_resets`` (18 checks) and
-       ``sched_remap_cut``. The bench host restores a readout taken before
-       the copies of the traffic, because it cannot write back a value that
-       it has read, so copies made under load are never restored
-     - open for the restore of copies made under load. The resets pass at
-       short and release size on seed 1 (6575d31). In release 3.1 (df29aad)
-       A passed and B failed one load check, because the checker held a
-       copy cut by the device reset open; with the checker of ec96d89 the
-       run's files pass
+       ``sched_remap_cut``. The bench host reads the 16 entries about 12 µs
+       before the device reset and writes back what it read, as software
+       will, so copies made under load are restored (8 and 9 entries in A,
+       6 and 10 in B, seeds 1 and 2). The three resets fire at a copy grant
+       that the bench sees, so each meets a copy in flight on any seed and
+       size, and a reset that does not is a failed check.
+       ``remap-restore-plant`` (entries read as free) and
+       ``remap-placement-plant`` (resets at the commit) must fail
+     - closed for the restore (e17cc83) and the placement of the resets
+       (fa9a04d): ``remap_load_resets`` passes at release size in the
+       release run of f0556cf (1,386,313 checks in A, 1,037,478 in B), seed
+       1 only
    * - W23
      - Upsets of link FIFO characters and of the downlinks' frame FIFO
        entries were corrected, or ended their packet or frame, without a
@@ -876,8 +1016,15 @@ Open weaknesses
        frame FIFO upset), ``host-test``. Copies without the counts fail
        ``link-test`` and ``dl-test``, and a binary count fails the Gray
        assertion
-     - closed (bdb4559, 80e03f0). Characters that a FIFO clear discards,
-       and upsets found while the core side is in reset, are not counted
+     - closed (bdb4559, 80e03f0). Scenarios ``upsets`` (A) and
+       ``dl_upsets`` (B) plant single upsets in a link receive and transmit
+       FIFO and the downlink frame FIFOs and two uncorrectable words in one
+       cycle at the top level (``BUFFER_CORRECTED`` 4 and 8,
+       ``BUFFER_UNCORRECTABLE`` 2), with bad copies that miss a count
+       (e17cc83). ``dl-test-bug`` sees the Gray assertion fail on a binary
+       count, and ``link-test-bug`` the three-per-sample assertion on a stuck
+       upset sample. Characters that a FIFO clear discards, and upsets found
+       while the core side is in reset, are not counted
    * - W24
      - The top-level SRAM models judge contention at the SRAM pins only,
        from 50 ps and with the output skew delaying our drivers. A clock 36
@@ -885,8 +1032,12 @@ Open weaknesses
      - The read-to-write bound at the FPGA pins is simulated by the unit
        testbench, whose late-phase run must fail. ``sram-top-plant`` carries
        a copy with the clock 38 steps late, which shows 228 contentions.
-     - ``sram-test``, ``sram-top-plant``
-     - open at the top level
+     - ``sram-test``, ``sram-top-plant``; since 16894a9 the top-level board
+       model counts overlap at the FPGA pins and at the SRAM pins from exact
+       edge times (a 24 ps overlap is caught) and ``make board-runs`` must
+       see 32 steps fail at the FPGA pins alone
+     - closed at the top level (16894a9) for Verilator RTL runs. Netlist
+       and Icarus runs still recover our drive from the bus values
    * - W25
      - No document told host software how to bring the bridge up and run it,
        and nothing tied a driver's register sequences to the RTL.
@@ -906,6 +1057,49 @@ Open weaknesses
      - two runners started together on an empty folder: one build, both
        pass
      - closed (3bc205d)
+   * - W27
+     - On the off-nominal board the scrubber started right after the
+       power-up initialisation, at the default trims, and its first 57 reads
+       decoded garbage (counted and logged as uncorrectable; a wrong single
+       error would have been written back with valid check bits). A scrub
+       request held over a line test was granted 62 cycles after it, while
+       ``memory_valid`` was clear.
+     - Scrub reads start with the link release (``scrub_disable`` or no
+       release holds them), so none reads with trims that the host has not
+       scanned. Trims are no longer refused for a running scrubber.
+     - scenarios ``bringup``, ``bringup_b`` and ``bringup_reinit_wait``,
+       which failed on these reads before the change; ``make host-test``
+     - closed (d0953ed)
+   * - W28
+     - A fix or remap copy queued before a test run would be let out after
+       the re-initialisation, acting on a word the run had overwritten or
+       committing a table entry while the host restores the table.
+     - The fix queue and the remap policy are held clear while the test
+       engine owns the bus, when the scheduler is idle.
+     - nothing planted: no bench queues a fix or a copy before an engine run
+     - fixed (d83a0a2), not tested
+   * - W29
+     - With the test engine bound to the core region, variant A seed 1 of
+       d83a0a2 stayed 30 minutes in the static placer's strict legalisation,
+       which has no way out when a cluster finds no valid site in its
+       region. The same seed with the engine free, or with a wider core,
+       legalised at once.
+     - The floorplan leaves the engine's flip-flops free
+       (``u_sram.u_test.*``).
+     - every seed of the release run
+     - every seed of both images legalised and routed in the release run of
+       f0556cf
+   * - W30
+     - At release size each train of ``remap_load_resets`` had eight words,
+       as many as the policy's candidates, so one stuck word of the shared
+       area tracked beside a train evicted its words one by one and the
+       train asked for no copy, and variant A's device reset met none.
+     - Trains of six words at every size, and the scenario builder refuses
+       a train that leaves fewer than two candidates free.
+     - ``tests/test_remap_scenarios.py`` (an eight-word train asks for no
+       copy in the model and is refused), ``make remap-long``
+     - closed (de39d01): ``remap_load_resets`` at release size passes in
+       the release run of f0556cf
 
 Corrections to the plan's figures
 ---------------------------------

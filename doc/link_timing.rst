@@ -342,8 +342,45 @@ nanoseconds to spare on each side, so the chain could be set for the window
 alone. With two LUTs instead of three, link 0 alone gave window setup margins
 of 0.67 to 1.14 ns and hold margins of 1.58 to 2.50 ns (seeds 1 to 4, the
 steps of ``make link-window`` run by hand at a73598a with ``chparam -set
-SAMPLE_LUTS 2 swb_link_io`` before synthesis). The full device with two LUTs
-has not been placed and routed.
+SAMPLE_LUTS 2 swb_link_io`` before synthesis). Two LUTs are the default since
+57e99c0. Link 0 alone then gave window setup 1.57 ns and hold 1.54 ns (seed
+1, ``make link-window``).
+
+In the release run of f0556cf (``make release``, two LUTs, every link's
+receive cells fixed as before) the smallest margin of each routed seed of
+variant A, with G from 0 to 6 ns, was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Smallest margin (ns)
+     - Where
+     - Every link holds for G up to (ns)
+   * - 1
+     - 0.74
+     - link 7, window setup
+     - 8.17
+   * - 2
+     - 0.75
+     - link 6, window setup
+     - 8.28
+   * - 3
+     - 0.55
+     - link 4, window setup
+     - 8.35
+   * - 4
+     - 0.39
+     - link 0, window hold
+     - 8.24
+
+Seed 4 misses the 0.5 ns bar. Link 0's rising-edge sampling flip-flops sit
+at X2/Y42, three tiles from the end of the delay chain at X5/Y39, so the
+route of the sample clock to them varies with every seed (its hold margin
+was 1.00, 1.64, 1.53 and 0.39 ns on seeds 1 to 4). The hand-over and copy
+paths keep several nanoseconds on every link. The receive cells were fixed
+from runs with one sampling flip-flop an edge and three LUTs, and have not
+been chosen again for the present structure.
 
 After routing, nextpnr gave ``clk_core`` 97.75 MHz (target 90),
 ``clk_link`` 111.35 MHz (100) and ``clk_rx[0]`` to ``clk_rx[7]`` 147.58 to

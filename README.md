@@ -31,8 +31,9 @@ The test command, which `.ci/run` calls:
 
 It lints both variants, runs the Python model's tests, every unit testbench
 and the short case of the bus load bench, the top-level testbench on the short
-scenarios of both variants (Verilator, 17 of variant A and 19 of variant B,
-the host guide's `guide` and `guide_b` included), the short remap scenarios
+scenarios of both variants (Verilator, 30 of variant A and 31 of variant B,
+the host guide's `guide` and `guide_b` and the bring-up scenarios on the
+off-nominal board included), the short remap scenarios
 of both variants (`make remap-test`) and a four-state smoke run
 (Icarus), checks the pin file, synthesizes both variants with `synth_ecp5`,
 packs them with `nextpnr-ecp5 --pack-only` and runs the planted-bug check. The
@@ -60,9 +61,13 @@ once.
 | `make vb-long` | the variant B scenarios at their release size |
 | `make remap-test`, `make remap-long`, `make remap-plant` | the remap scenarios (V1 to V5 and full load) of both variants at short and release size, and the bad copies of the remap that they must catch |
 | `make sram-full` | initialisation of all 1,048,576 words and one full scrub pass (outside CI) |
-| `make sram-margins` | the SRAM timing note's margin table from its figures and the RTL's phase and input delay; fails on a margin under 0.5 ns (also checked by `make docs-check`) |
+| `make sram-margins` | the SRAM timing note's margin table from its figures and the default trims, the phase bounds of both bus hand-overs, the allowed (phase, taps) pairs and the scan range, also as `tests/cases/sram_margins.json`; fails on a default margin under 0.5 ns or a default that is not the best pair (also checked by `make docs-check`) |
 | `make pll-reference ROUTED=...` | each PLL's reference followed through the routed design; fails on a wire off the pad's dedicated path (part of `pnr-checks`) |
-| `make guide-test`, `make guide-bad` | the host guide's register sequences as printed, in `guide` (A) and `guide_b` (B), and a copy of the guide with one bit changed that must fail |
+| `make guide-test`, `make guide-bad`, `make guide-bad-bringup` | the host guide's register sequences as printed, in `guide`, `guide_b`, `bringup` and `bringup_b`, and copies of the guide with one bit changed that must fail |
+| `make bringup-test`, `make bringup-long`, `make bringup-default` | the bring-up scenarios of both images (line test with each planted line fault, trim scan on the off-nominal board, re-initialisation, refusals, trims across resets) at short and release size, and the off-nominal board with the default trims, which must fail its reads |
+| `make sram-engine`, `make sram-engine-ooc` | the SRAM test engine on its unit bench (planted line faults, timing corners, memory_valid) and alone out of context |
+| `make board-runs` | the top-level SRAM board model past the hand-over bound (must fight at the FPGA pins), on the late-read board at the default and the scanned trims, and with each planted line fault |
+| `make sram-io`, `make sram-io-bad` | every SRAM pin register and DELAYF in its I/O cell on a routed fixture, and planted delay faults that must be caught |
 | `make model` | both Murphi models with rumur (outside CI) |
 | `make constraints-check`, `make docs-check` | pin file against its generator and the bank rules, generated notes against their sources |
 | `make top-ci`, `make vb-top` | top-level scenarios of variant A and B |
@@ -88,74 +93,47 @@ its own, which is how the run records were made.
 
 ## Status
 
-The current release is 3.1 of both variants, commit df29aad, built once by
-`make release` from a clean clone with both images in one record,
-`runs/release_df29aad961/README.md` (notes in `NOTES.md` beside it). Every
-figure below comes from it unless another run is named. Release 3.1 adds to
-release 3.0 (d074bce, `runs/release_d074bceada`) the SRAM input delay and
-phase with margin, PLL 2 on its own reference pin, the complete upset counts,
-the remap's queued refusals, held downlinks and resets under full load, and
-the host programming guide. Earlier releases and the runs that missed a bar
-on the way are recorded under `runs/release_*`, each with its notes.
+The released images are still those of release 3.1 (commit df29aad,
+`runs/release_df29aad961/README.md`), whose second run at 403c268 met every
+bar of both images in one run (`runs/release_403c268a72/README.md`).
 
-Every place-and-route bar is met in both images on all four seeds: every
-clock and hold with the floorplan and real I/O, every crossing, receive
-window, SPI and downlink pin budget, both PLL references on their dedicated
-wires, and the shell comparison of A against B. So are the SRAM margins, the
-gate-level and four-state runs, every full-load bar, the scheduler's growth
-and, in variant A, line coverage and every full-length and remap scenario.
-Three bars of the run were missed, each by a fault of the test side, not of
-the images:
+Release 4.0 adds the board bring-up without a rebuild: two host-set SRAM
+trims with read-back (PLL 1's dynamic phase in VCO eighths and the DQ input
+delay as DELAYF taps, both returned to 23 steps and 127 taps by the device
+reset and kept by core resets), an SRAM test engine with a line test and a
+pattern test, the `memory_valid` flag with a host-started
+re-initialisation, refusals logged as kind 8, scrub reads that start with the
+link release, and a receive hand-over with two sampling slots an edge that
+holds for a global insertion delay of 0 to 6 ns. Its release run of f0556cf
+(`make release`, both images) was under way when this was written. Of its
+figures so far:
 
-- `sram-full` did not build, because Verilator needs `--no-timing` for the
-  DELAYG model's delay. At 8f71b90, which adds the option, `make sram-full`
-  passes: initialisation of 1,048,576 words in 58.25 ms, a scrub pass in
-  2.98 s, 4,096 planted singles corrected and 1,024 doubles reported.
-- Variant B's line coverage run failed `dl_upsets`, because the coverage
-  runner did not pass the scenario's `upset_slot` plusarg. At 8f71b90 all 19
-  coverage scenarios pass and the figure is 94.76% of 3,206 lines, as in the
-  run.
-- `remap_load_resets_b` at release size failed one of 1,032,158 checks: the
-  checker held a copy cut by the device reset open to the end of the run and
-  so expected the host's restore to be ignored. With the checker of ec96d89,
-  which ends the copy at the reset, the run's own files pass all 1,032,158
-  checks (re-checked, not simulated again), and those of
-  `remap_load_resets` in A 1,392,470.
+- Every place-and-route job of both images legalised and routed. Variant A,
+  seeds 1 to 4: `clk_core` 103.61, 102.55, 103.40, 104.49 MHz and
+  `clk_link` 107.27, 112.01, 109.28, 104.76 MHz, no hold violation. Variant
+  B, seeds 1 to 3: `clk_core` 102.46, 100.85, 100.75 MHz and `clk_link`
+  111.71, 109.91, 109.99 MHz.
+- The receive windows of variant A hold for G from 0 to 6 ns with at least
+  0.5 ns on seeds 1 to 3 (worst 0.55 ns) but not on seed 4, where link 0's
+  window hold is 0.39 ns (W1).
+- The endpoint report failed variant A's clock bars on every seed: nextpnr's
+  Max frequency line for the eight receive sample copies leaves out their
+  clock skew, which our report includes. With the report of ac40c66, which
+  compares such a clock with nextpnr's critical path instead, the run's own
+  files pass on every routed seed of both images.
+- Line coverage and the netlist smoke test failed on two faults of the test
+  side, fixed at f185a4a (the sign-off runs took no scenario plusargs, and the
+  bench's copy-grant watch did not build on gates). At f185a4a coverage is
+  96.04% of 3,130 lines (A) and 95.45% of 3,606 lines (B) with every scenario
+  passing, and the netlist smoke test of A passes 17,705 checks.
+- Met in the run: every bring-up scenario of both images at release size,
+  `bringup-default`, `board-runs`, `sram-engine`, the remap scenarios at
+  release size (`remap_load_resets` 1,386,313 and 1,037,478 checks), every
+  full-load bar, the SRAM margins and allowed region, the Icarus run of A,
+  the scheduler's growth (7,226 to 7,794 LUT4, +7.9%) and clock (123.67 MHz).
+  The engine alone is 1,473 LUT4, 630 flip-flops and no EBR (148.72 MHz).
 
-No RTL, pin or place-and-route file changed after df29aad, so the bitstreams stand. A
-second `make release` of 403c268, which holds the three fixes, met every bar
-of both images in one run (`runs/release_403c268a72/README.md`), and its
-eight bitstreams are byte for byte those of df29aad. The bitstreams of release 3.0 were built again here from 3a660a2
-(seed 1 of each image) and have the SHA-256 that the earlier build on
-another machine gave.
-
-| Item | Variant A (eight links) | Variant B (six links, two downlinks) |
-|---|---|---|
-| `clk_core` 90 MHz, seeds 1 to 4 | 103.38, 103.63, 102.00, 97.47 MHz | 99.56, 96.44, 101.29, 102.80 MHz |
-| `clk_link` 100 MHz, seeds 1 to 4 | 107.48, 112.18, 106.39, 110.28 MHz | 104.94, 122.20, 115.00, 115.42 MHz |
-| `clk_rx[i]` 100 MHz, `spi_sck` 20 MHz | 157.93 and 91.42 MHz at worst | 145.56 and 83.64 MHz at worst |
-| Hold | no violation on any seed | no violation on any seed |
-| Synthesis | 45,837 LUT4, 96 DP16KD | 38,919 LUT4, 74 DP16KD |
-| Utilisation, seed 1 | 61,197 TRELLIS_COMB (73.2%), 37,797 TRELLIS_FF (45.2%), 96 DP16KD | 51,805 TRELLIS_COMB (61.9%), 31,486 TRELLIS_FF (37.6%), 74 DP16KD |
-| Delivered bitstream (seed 1) | 1,456,730 bytes, SHA-256 f625b6f84a20d38fb7688088b2b25209bd552b6dcb6a2d4d8dbed9ce3ac02ba7 | 1,272,089 bytes, SHA-256 89f8f1da1862d71b2f032b66c1497d911a453b25a9cb894778dc80065e7a3f03 |
-| Crossings | 910 endpoints, none failing, every seed | 806 endpoints, none failing, every seed |
-| Receive window, global delay assumed 0 to 3 ns | every link of every seed; worst margin 0.46 ns (link 5, seed 1, window hold) | every link of every seed; worst margin 0.31 ns (link 0, seed 3, window hold) |
-| SPI pins | MISO setup at the host 3.15 ns, MOSI 3.67 ns, chip select 15.77 ns at worst | MISO 3.15 ns, MOSI 4.07 ns, chip select 17.89 ns at worst |
-| PLL references | both 0.25 ns on their dedicated wires, every seed | both 0.25 ns on their dedicated wires, every seed |
-| Downlink outputs | | 38.50 ns of setup and hold at the modulator, every seed, with assumed figures |
-| Bitstream | packs on every seed | packs on every seed |
-| Shell against the other image | pins, I/O standards, PLL references and sites, DCC sites, regions, receive cells and bound flip-flops: 510 items, none differ, every seed | |
-| Netlist smoke test | `smoke` on the gates, 18,312 checks pass | `dl_block` on the gates, 17,579 checks pass |
-| Four-state run (Icarus) | `smoke`, 18,312 checks, no unknown control output after 30 µs | `dl_block`, 17,579 checks, no unknown control output after 30 µs |
-| Line coverage of the compiled RTL | 95.68% of 2,730 lines | 94.76% of 3,206 lines, downlink units included; missed in the run (18 of 19 scenarios), met at 8f71b90 |
-| Full-length scenarios | 17 of 17 pass at release size, the guide's `guide` included (27,505 checks) | 19 of 19 pass at release size, `guide_b` (the guide's sequences), `dl_release` and `dl_upsets` included (frames up to 2,048 bytes) |
-| Remap scenarios at release size (V1 to V5, resets under full load, full load) | 7 of 7 pass; `remap_load` 2,319,423 checks, `remap_load_resets` 1,392,470 | 6 of 7 pass; `remap_load_b` 1,840,227 checks; `remap_load_resets_b` failed 1 of 1,032,158 checks in the run and passes them all re-checked at ec96d89 |
-| Full load, both ways | 37 runs (nine scenarios and 28 reset steps): rate share 99.69% at worst, no credit stall, first reply 12.23 µs, write reply 12.23 µs, other links' stall at a drop 0.07 µs, back in Run 21.40 µs, bus 59.9% busy | 3 runs: rate share 99.95%, no credit stall, first reply 5.54 µs, stall at a drop 0.07 µs, back in Run 21.40 µs, bus 43.3% busy, gap between downlink frames 22.40 µs against 50 µs |
-| Slowed copy | `grant8` misses every rate bar | `grant8` misses every rate bar and the frame gap |
-| SRAM interface (shared) | smallest margin 0.98 ns (read hold) against 0.5 ns with the assumed figures, the jitter, both tCO corners and the tap range | |
-| Bad copies of the remap (shared) | 7 of 7 caught by their scenarios (V1, V2, V3 window, mailbox and downlink, V4, V5) | |
-| Scheduler (shared) | 7,226 LUT4 at release 2.0 to 7,794, +568 (7.9%) against a tenth (722); 123.67 MHz at worst of four seeds alone against 120 MHz | |
-| Full-size SRAM (shared) | missed in the run (no build); at 8f71b90 initialisation of 1,048,576 words in 58.25 ms, one scrub pass in 2.98 s against 10 s, 4,096 planted singles corrected and 1,024 doubles reported | |
+Each row of the table below names the run its figure comes from.
 
 Other figures and where they come from:
 
@@ -191,23 +169,29 @@ open rows of `doc/design_review.rst` are included.
   back meets a credit stall of up to 3.2 ms (behind a 65,535-byte read), which
   misses the 2 µs credit-stall bar of the link-rate criterion. The 256-entry
   reply queue covers reads up to 4 KB (W11).
-- The receive window rests on an assumed range of the global network's
-  insertion delay (0 to 3 ns), which no tool here reports (W1). Its margins
-  depend on placement: with two sample-clock LUTs one link of 24f6e54 held
-  only to 2.93 ns, with four two links of 9dfcc47 lost their sampling hold,
-  and with three, placed freely, two links of f1c3610 missed by 0.04 and
-  0.09 ns. Each link's receive cells are now fixed by the floorplan. The
-  worst margin was 0.48 ns in release 3.0 and is 0.31 ns in release 3.1
-  (variant B, link 0, seed 3). Every link of every seed holds for a global
-  delay up to 3.79 ns or more.
+- The receive hand-over rests on an assumed range of the global network's
+  insertion delay, now 0 to 6 ns, which no tool here reports (W1). The
+  sampling window itself is fully routed but depends on the floorplan's
+  fixed receive cells and the routes between them; it was the smallest
+  margin of release 3.1 (0.46 and 0.31 ns) and of the first full run with two
+  slots (0.48 ns on link 0 of A seed 1 at 8920015, before the sample clock
+  lost its third LUT). In the release run of f0556cf link 0 of variant A
+  seed 4 kept 0.39 ns of window hold against the 0.5 ns bar, while seeds 1 to
+  3 kept 0.55 ns or more and every hand-over of A held for G up to 8.17 ns
+  or more. Link 0's sampling flip-flops sit three tiles from the end of the
+  delay chain (X2/Y42), so the route of the sample clock to them varies
+  with every seed.
 - Every SRAM, pad, board, modulator and host interface figure is assumed,
   and so are the PLL jitter, which comes from the ECP5 family data sheet's
-  PLL timing table without a copy at hand, and the DELAYG tap delay (15 to
-  35 ps a tap). With them, a DQ input delay of 127 taps and `clk_sram_out`
-  at 5.32 ns, the smallest SRAM margin is 0.98 ns (read hold) against
-  0.5 ns (F7). 127 is the largest tap count, so a tap shorter than assumed
-  cannot be made up by more taps. The PLL loop settings were not checked
-  against hardware (W4).
+  PLL timing table without a copy at hand, and the DELAYF tap delay (15 to
+  35 ps a tap). With them and the default trims (a DQ input delay of 127
+  taps and `clk_sram_out` at 23 steps, 5.32 ns), the smallest SRAM margin is
+  0.98 ns (read hold) against 0.5 ns (F7). The host can move both trims
+  without a rebuild, but the scan's phase range (11 to 25 steps) comes from
+  the assumed figures: on the late-read board steps 23 to 25 lie past that
+  board's own hand-over bound (22), so the scan's pattern tests there run
+  in brief driver fights, which the bench saw none of and a real board
+  would. The PLL loop settings were not checked against hardware (W4).
 - PLL 2 takes its reference from its own pin H2 (`clk_osc_link`), so the
   board must bring the 25 MHz oscillator to A4 and H2 through a clock
   buffer or fit a second oscillator. Its assumed output jitter (0.10 ns) is
@@ -215,12 +199,13 @@ open rows of `doc/design_review.rst` are included.
   sits; the figure below 100 MHz would give 0.25 ns and cost 0.75 ns of
   downlink margin. The benches drive both pins from one oscillator. The
   pad table of the constraints check is typed in from the chip database.
-- The top-level SRAM models judge contention at the SRAM pins only, from
-  50 ps and with the output skew delaying our drivers. A clock 36 fine steps
-  late (20 ps overlap) passes `traffic`, and the read-to-write bound at the
-  FPGA pins is simulated by `sram-test` alone (W24). A read in the cycle
-  after a write, which the scheduler never presents, now also returns a
-  wrong word.
+- The top-level SRAM models count driver overlap at both pins from exact
+  edge times only in Verilator RTL runs, where they read our drive enables
+  and data from the RTL's pads. Netlist and Icarus runs recover our drive
+  from the bus values, so they miss a drive equal to the returned word, and
+  the late-read board fails write setup there (W24). Before 16894a9 the
+  Verilator check did not see our drive of zero bits across module ports, so
+  earlier "no contention" results in Verilator were weaker than stated.
 - The derived write reply bound (37.3 µs) assumes one hazard stall for every
   word and was not reached by any run: `load_w12` measured 12.35 µs by the
   requirements' definition and the bus bench 24.24 µs at the slot
@@ -228,12 +213,76 @@ open rows of `doc/design_review.rst` are included.
 - Packets discarded at a link-clock reset are not counted (W6). Buffer
   upsets in characters that a FIFO clear discards without decoding, or found
   while a link's or downlink's core side is in reset, are not counted. The
-  FIFO upset counts are checked in the unit testbenches (`link-test`,
-  `dl-test`) only; no top-level scenario plants a FIFO upset, and
-  `dl_upsets` plants only corrected buffer upsets. Several uncorrectable
-  upsets in one cycle are checked by `slot-test` and `host-test` only. The
-  Gray assertion of `dl-test` and the three-events-per-sample assertion of
-  `link-test` were never seen to fail.
+  top-level scenarios `upsets` and `dl_upsets` plant only the first
+  character or entry of each FIFO; FIFO flushes on leaving Run, full FIFOs,
+  upsets in reset and uncorrectable link FIFO characters are planted in the
+  unit testbenches only, and counter saturation is not reached at the top
+  level.
+- The images do not watch the FPGA's own configuration memory for upsets:
+  the device's soft error detection is not used. An upset in the
+  configuration can change logic or routing without any report, so a payload
+  team must plan for it (periodic reconfiguration or an external monitor).
+  The host guide says so.
+- The SRAM trims rest on port semantics that were not confirmed on silicon.
+  PLL 1's dynamic phase port (PHASESEL, PHASEDIR, PHASESTEP) and the DELAYF
+  controls follow the `ecppll --dynamic` template and a public copy of the
+  vendor's DELAYF simulation model, since the technical notes were not at
+  hand; PHASELOADREG is held low, and DIRECTION is held steady across the
+  whole MOVE pulse because the sources disagree on the edge. If the silicon
+  needs PHASELOADREG, the read-back would report steps the PLL never made.
+  The bitstream holds `DPHASE_SOURCE` ENABLED and 72 DELAYF with DEL_VALUE
+  127 and their controls (checked on the routed design).
+- nextpnr does not time the trim controls (PHASESTEP and PHASEDIR to the PLL,
+  LOADN, MOVE and DIRECTION to the 72 DELAYFs). Their longest routes were
+  2.4 ns and 5.3 ns on variant A seed 1 of 04c252c, inside the 11.1 ns
+  period but unconstrained. The phase offset count has no reset by design
+  (PLL 1 has none), so an upset of it is never corrected.
+- The test engine reports chip enable, write enable and output enable only
+  together (bits 8 to 10, set when all 72 DQ lines fail), and cannot see an
+  output enable or chip enable stuck active. A lane whose nine lines all
+  fail is blamed on its byte-write line. Its read hold assumes that the SRAM
+  keeps its output steady over repeated reads of one word, which data sheets
+  do not promise. The engine waits for the scheduler to go idle without a
+  time-out. The engine alone is 1,473 LUT4 and 630 flip-flops (0 EBR).
+- The trim scan measures each point with one 256-word pattern test of one
+  seed, so a marginal setting can pass. Its phase range (11 to 25 steps)
+  comes from the assumed figures; a board whose own hand-over bound is
+  tighter (22 steps on the late-read board) can only be kept inside it by
+  the rule that centres a one-edge window between the edge and the bound.
+  The late-read board of the bring-up scenarios has a 60 ps tap, far off the
+  assumed 15 to 35 ps, because a short tap with a long flight did not fail
+  reads at 23 steps and 127 taps with the assumed figures.
+- Scrub reads start only with the link release, so memory is not scrubbed
+  between the initialisation and the release. The mailbox does not wait for
+  `memory_valid`.
+- The receive slot pointers are cleared after 6.4 µs of line silence. A runt
+  pulse or pointer upset in the last 12.8 µs of a silence, or a restart during
+  the 160 ns of the clear, gives at most one bad restart. A pointer flipped
+  while the link runs slips bits and can corrupt the packet in flight. In
+  zero-delay simulation a misaligned pointer still carries correct data two
+  bits late, so the bench checks pointer agreement directly. The stale-bit
+  case that tells the new rule from the old one is a single directed
+  restart.
+- The SPI timing check keeps a global insertion delay of 0 to 3 ns: at 6 ns
+  the MISO setup at the host falls from 3.15 to 0.15 ns.
+- The top-level board model reads our drive enables and data from the RTL's
+  pads in Verilator RTL runs only. Netlist and Icarus runs recover the drive
+  from the bus values, so they miss a drive equal to the returned word, and
+  the late-read board fails write setup there.
+- The bring-up scenarios' timing rests on estimates: the scan's point time
+  (16 µs) is fitted to one board and one run, `bringup_trim_device`
+  tolerates about 20 µs of drift, and variant B's runs hold their links a
+  fixed 250 µs for the guide's downlink block, which alone keeps link 2's
+  writes clear of the block's reads in `bringup_trim_device_b`. The scan
+  rule's main case, a window with one measured edge, is not reached at the
+  top level (the late-read board's window at 95 taps has no edge inside the
+  scan range) and is tested by the Python tests and the scan selftest only.
+  The checker expects no link drop at a core reset before the release
+  write, keyed on that write rather than on `memory_valid`. The bring-up
+  scenarios ran on seed 1 only and not in Icarus.
+- A fix or copy queued before a test run is dropped while the engine owns
+  the bus (W28); no bench queues one before an engine run, so this is not
+  tested.
 - Power-up initialisation takes 58.25 ms, because the scheduler grants the
   scrubber every fifth cycle.
 - The scrub grant interval reached 78 of its 79-cycle bar in `load_flips`
@@ -252,8 +301,10 @@ open rows of `doc/design_review.rst` are included.
   stall and reset scenarios (`vb-selfcheck` covers 11 of 19).
 - The remap grows the SRAM controller from 467 to 2,915 LUT4 out of context
   (the policy alone 2,404 LUT4, 128.65 MHz at worst on three seeds against
-  120 MHz) and the host by 605 LUT4 (`runs/ooc_host.md`). Only the
-  scheduler's growth has a bar.
+  120 MHz) and the host by 605 LUT4 (`runs/ooc_host.md`). The test engine
+  adds 1,473 LUT4 and 630 flip-flops, and its bus multiplexer a logic level
+  in front of the SRAM I/O registers (the `sram-io` fixture fell from
+  153.47 to 120.77 MHz). Only the scheduler's growth has a bar.
 - The copy was added to the pipeline model while its RTL was written, not
   before it. The model leaves out the policy, table loads, resets and more
   than two spares. Its two-hit stop is seen to fail only with the table
@@ -266,22 +317,29 @@ open rows of `doc/design_review.rst` are included.
   in simulation, the top-level checker leaves core-reset time out of the
   timer, and the policy's unit bench changes the tick source only away
   from a tick.
-- Under full load (`remap_load_resets`) the host restores a readout taken
-  before any copy of the traffic, because the bench host cannot write back a
-  value that it has read, so copies committed under load are never restored
-  after a device reset (W22). The resets are placed with leads taken from
-  one bench trace of seed 1; on that seed every reset met waiting copies,
-  and a copy in flight occurred only in variant B. The re-enable of the
-  policy after a core reset can meet the checker's 2 µs margin on another
-  seed. The V4 bad copy is caught by the checker only, not by a register
+- Under full load (`remap_load_resets`) the bench host reads the table
+  about 12 µs before the device reset and writes back what it read, and
+  each reset fires at a copy grant that the bench sees (W22). The windows in
+  which it looks for a grant (from 6 µs before each reset's estimate) and the
+  drift of the trains (0.9 to 2.4 µs) were measured on seed 1 only, any copy
+  satisfies the check, and the soft reset's held frame shifts every later
+  host frame by an amount not measured. The trains stay at six words so
+  that two of the policy's eight candidates stay free, which is an
+  assumption about the shared stuck words, not a bound (W30). A corrected
+  decode of a shared word within 2 µs of the host's policy write fails the
+  checker's `remap.policy_timing` by chance; it did once at de39d01. The
+  restore writes all 16 entries, free ones too, which delays the release
+  by about 55 µs, and restored words read their spare's old data only
+  because the benches leave the spares uninitialised. The V4 bad copy is caught by the checker only, not by a register
   read. The scheduler's own refusal of the reserve (log kind 7) is reached
   only by bad copies, because the entry points refuse first.
 - Up to four remap refusals wait for the log, and a further one is counted
-  in `REMAP_LOG_LOST` instead of being logged (W18). No top-level scenario
-  drives more than four refusals behind one run of logged events, so the
-  queue and the count are tested in `host-test` only, and the guide's read
-  of `REMAP_LOG_LOST` (zero) cannot tell the register from an unlisted
-  address. A refused mailbox start also raises `IRQ_STATUS` bit 3, which
+  in `REMAP_LOG_LOST` instead of being logged (W18). At the top level
+  (`remap_log_lost`, `remap_log_lost_b`) the count is judged only as at
+  least 1 and at most the refusals less four, because the model has no
+  cycles, and the 16-entry log overflows there, so the full log is not
+  checked. The guide's read of `REMAP_LOG_LOST` (zero) cannot tell the
+  register from an unlisted address. A refused mailbox start also raises `IRQ_STATUS` bit 3, which
   the model does not cover.
 - The host guide's sequences run on seed 1 at short size in CI and at
   release size in the release; reads written `-` in the guide check
