@@ -98,17 +98,20 @@ class RegionRecorder:
 
 
 def read_regions(path):
+    """Regions of the floorplan script and its cell-to-region rule."""
     recorder = RegionRecorder()
+    namespace = {"ctx": recorder, "STRENGTH_USER": 0, "__name__": "preplace"}
     try:
         source = open(path).read()
-        exec(compile(source, path, "exec"), {"ctx": recorder, "STRENGTH_USER": 0, "__name__": "preplace"})
+        exec(compile(source, path, "exec"), namespace)
     except CheckError:
         raise
     except Exception as error:
         raise CheckError("cannot run floorplan script %s: %s: %s" % (path, type(error).__name__, error))
     if not recorder.regions:
         raise CheckError("%s creates no region" % path)
-    return recorder.regions
+    region_of = namespace.get("region_of")
+    return recorder.regions, region_of if callable(region_of) else None
 
 
 def read_preplace_log(path):
@@ -240,8 +243,9 @@ def shell_view(module, label):
             flops[name] = bel_of(cell, name)
     if not pins or not clocks:
         raise CheckError("image %s has no pads or no clock cells" % label)
+    bels = {name: cell.get("attributes", {}).get("NEXTPNR_BEL", "").strip() for name, cell in cells.items()}
     return {"pins": pins, "clocks": clocks, "rams": rams, "flops": flops, "receive": receive,
-            "settings": module.get("settings", {})}
+            "bels": bels, "settings": module.get("settings", {})}
 
 
 # COMPARISON
@@ -392,9 +396,10 @@ def compare_floorplan_logs(report, log_a, log_b, view_a, view_b):
             if name.startswith("receive cells of link "):
                 continue
             placed = view["clocks"].get(name)
-            if placed is None or placed[1] != bel:
+            placed_bel = placed[1] if placed else view["bels"].get(name)
+            if placed_bel != bel:
                 report.item("DIFF", "floorplan", name, "log of %s binds %s, routed image has %s" % (
-                    label, bel, placed[1] if placed else "no such cell"))
+                    label, bel, placed_bel or "no such cell"))
     # Receive cells fixed by the floorplan sit on the same BELs in both images
     for link in sorted(set(view_a["receive"]) & set(view_b["receive"])):
         a, b = view_a["receive"][link], view_b["receive"][link]
@@ -431,7 +436,8 @@ def tiles_outside(bel, bounds):
 EDGE_TILES = 2
 
 
-def compare_shell_placement(report, view_a, view_b, regions_a, regions_b, free_a, free_b):
+def compare_shell_placement(report, view_a, view_b, regions_a, regions_b, free_a, free_b,
+                            region_of_a=None, region_of_b=None):
     for kind, group in (("rams", "ram"), ("flops", "flop")):
         names_a, names_b = set(view_a[kind]), set(view_b[kind])
         if kind == "rams":
@@ -439,12 +445,15 @@ def compare_shell_placement(report, view_a, view_b, regions_a, regions_b, free_a
                 report.item("DIFF", group, name, "only in image %s" % ("A" if name in names_a else "B"))
         else:
             report.item("info", group, "shell flip-flops", "%d in A, %d in B" % (len(names_a), len(names_b)))
-        for label, view, regions, free in (("A", view_a, regions_a, free_a), ("B", view_b, regions_b, free_b)):
+        for label, view, regions, free, region_of in (("A", view_a, regions_a, free_a, region_of_a),
+                                                      ("B", view_b, regions_b, free_b, region_of_b)):
             bounds = regions.get(SHELL_REGION)
             if bounds is None:
                 raise CheckError("floorplan of %s has no region %s" % (label, SHELL_REGION))
+            # A prefix that the floorplan keeps free (the SRAM test engine) is not bound
             bound = {name: bel for name, bel in view[kind].items()
-                     if not name.startswith("u_clkrst.") and name not in free}
+                     if not name.startswith("u_clkrst.") and name not in free
+                     and (region_of is None or region_of(name) is not None)}
             outside = sorted(name for name, bel in bound.items() if not inside(bel, bounds))
             if kind == "flops":
                 edge = [name for name in outside if tiles_outside(bound[name], bounds) <= EDGE_TILES]
@@ -483,7 +492,7 @@ def main():
     report = Report()
     try:
         lpf_a, lpf_b = read_lpf(args.lpf_a), read_lpf(args.lpf_b)
-        regions_a, regions_b = read_regions(args.preplace_a), read_regions(args.preplace_b)
+        (regions_a, region_of_a), (regions_b, region_of_b) = read_regions(args.preplace_a), read_regions(args.preplace_b)
         log_a, log_b = read_preplace_log(args.log_a), read_preplace_log(args.log_b)
         view_a = shell_view(read_routed(args.routed_a), "A")
         view_b = shell_view(read_routed(args.routed_b), "B")
@@ -501,7 +510,8 @@ def main():
         compare_clocks(report, view_a, view_b)
         compare_regions(report, regions_a, regions_b)
         compare_floorplan_logs(report, log_a, log_b, view_a, view_b)
-        compare_shell_placement(report, view_a, view_b, regions_a, regions_b, log_a[2], log_b[2])
+        compare_shell_placement(report, view_a, view_b, regions_a, regions_b, log_a[2], log_b[2],
+                                region_of_a, region_of_b)
     except CheckError as error:
         print("\n".join(report.lines))
         print("FAIL check_shell: %s" % error)

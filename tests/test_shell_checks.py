@@ -119,6 +119,39 @@ def test_shell_ram_outside_its_region_fails(tmp_path):
     assert "u_sched.u_table.mem.0.0" in output and "outside region core" in output
 
 
+
+def moved_flop(text):
+    design = json.loads(text)
+    design["modules"]["top"]["cells"]["u_sram.u_core.word_q[0]"]["attributes"]["NEXTPNR_BEL"] = "X110/Y20/SLICEA.FF0"
+    return json.dumps(design)
+
+
+def test_shell_flop_outside_its_region_fails(tmp_path):
+    routed = copy_case(tmp_path, "shell_b.json", moved_flop)
+    status, output = run_shell(routed_b=routed)
+    assert status == 1, output
+    assert "u_sram.u_core.word_q[0]" in output and "outside region core" in output
+
+
+def test_flop_of_a_free_prefix_may_leave_the_region(tmp_path):
+    routed = copy_case(tmp_path, "shell_b.json", moved_flop)
+    rule = ("\n\ndef region_of(name):\n"
+            "    return None if name.startswith(\"u_sram.u_core.\") else \"core\"\n")
+    script = copy_case(tmp_path, "shell_preplace.py", lambda text: text + rule)
+    status, output = run_shell(routed_b=routed, preplace_b=script)
+    assert status == 0, output
+
+
+def test_bound_flop_found_in_the_routed_image(tmp_path):
+    line = "preplace: u_sram.u_core.word_q[0] at X50/Y20/SLICEA.FF0\n"
+    log = copy_case(tmp_path, "shell_b_preplace.txt", lambda text: text + line)
+    status, output = run_shell(log_b=log)
+    assert "log of B binds X50/Y20/SLICEA.FF0" not in output, output
+    moved = copy_case(tmp_path, "shell_b_preplace.txt", lambda text: text + line.replace("X50", "X51"))
+    status, output = run_shell(log_b=moved)
+    assert status == 1 and "log of B binds X51/Y20/SLICEA.FF0, routed image has X50/Y20/SLICEA.FF0" in output, output
+
+
 # DOWNLINK OUTPUT TIMING
 DL_TIMING = ROOT / "scripts" / "check_dl_timing.py"
 
