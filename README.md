@@ -101,39 +101,52 @@ Release 4.0 adds the board bring-up without a rebuild: two host-set SRAM
 trims with read-back (PLL 1's dynamic phase in VCO eighths and the DQ input
 delay as DELAYF taps, both returned to 23 steps and 127 taps by the device
 reset and kept by core resets), an SRAM test engine with a line test and a
-pattern test, the `memory_valid` flag with a host-started
-re-initialisation, refusals logged as kind 8, scrub reads that start with the
-link release, and a receive hand-over with two sampling slots an edge that
-holds for a global insertion delay of 0 to 6 ns. Its release run of f0556cf
-(`make release`, both images) was under way when this was written. Of its
-figures so far:
+pattern test, the `memory_valid` flag with a host-started re-initialisation,
+refusals logged as kind 8, scrub reads that start with the link release, and
+a receive hand-over with two sampling slots an edge that holds for a global
+insertion delay of 0 to 6 ns. Its first release run, of f0556cf (`make
+release`, both images), is not a release: one bar is missed by the images
+and four by faults of the test side.
 
-- Every place-and-route job of both images legalised and routed. Variant A,
-  seeds 1 to 4: `clk_core` 103.61, 102.55, 103.40, 104.49 MHz and
-  `clk_link` 107.27, 112.01, 109.28, 104.76 MHz, no hold violation. Variant
-  B, seeds 1 to 3: `clk_core` 102.46, 100.85, 100.75 MHz and `clk_link`
-  111.71, 109.91, 109.99 MHz.
-- The receive windows of variant A hold for G from 0 to 6 ns with at least
-  0.5 ns on seeds 1 to 3 (worst 0.55 ns) but not on seed 4, where link 0's
-  window hold is 0.39 ns (W1).
-- The endpoint report failed variant A's clock bars on every seed: nextpnr's
-  Max frequency line for the eight receive sample copies leaves out their
-  clock skew, which our report includes. With the report of ac40c66, which
-  compares such a clock with nextpnr's critical path instead, the run's own
-  files pass on every routed seed of both images.
-- Line coverage and the netlist smoke test failed on two faults of the test
-  side, fixed at f185a4a (the sign-off runs took no scenario plusargs, and the
-  bench's copy-grant watch did not build on gates). At f185a4a coverage is
-  96.04% of 3,130 lines (A) and 95.45% of 3,606 lines (B) with every scenario
-  passing, and the netlist smoke test of A passes 17,705 checks.
-- Met in the run: every bring-up scenario of both images at release size,
-  `bringup-default`, `board-runs`, `sram-engine`, the remap scenarios at
-  release size (`remap_load_resets` 1,386,313 and 1,037,478 checks), every
-  full-load bar, the SRAM margins and allowed region, the Icarus run of A,
-  the scheduler's growth (7,226 to 7,794 LUT4, +7.9%) and clock (123.67 MHz).
-  The engine alone is 1,473 LUT4, 630 flip-flops and no EBR (148.72 MHz).
+- Missed by the images: variant A seed 4 keeps 0.39 ns of window hold on
+  link 0 against the 0.5 ns bar (W1). Seeds 1 to 3 of A keep 0.55 ns or
+  more and B 0.61 ns or more on every link, and every hand-over holds for G
+  up to 8.17 ns or more.
+- Missed by the test side, with no RTL, pin or place-and-route file changed
+  since: the clock bars of every seed (the endpoint report's cross-check
+  with nextpnr failed on the receive sample copies, whose fabric clock skew
+  nextpnr's Max frequency line leaves out; the run's files pass with the
+  report of ac40c66), the shell check of every seed (it judged the test
+  engine, which the floorplan leaves free, against the core region; the
+  run's files pass with the check of e34e392, 526 items, none differing),
+  and line coverage and the netlist smoke test of both images (the sign-off
+  runs took no scenario plusargs, and the bench's copy-grant watch did not
+  build on gates). Run again at f185a4a with `scripts/run_commit.sh`:
+  coverage 96.04% of 3,130 lines (A, 30 of 30 scenarios) and 95.45% of
+  3,606 lines (B, 31 of 31), netlist smoke 17,705 checks (A) and 17,436 (B).
+- The full-length scenarios, the Icarus run of B and the bad copies of the
+  remap were still running when this was written.
 
-Each row of the table below names the run its figure comes from.
+| Item (run of f0556cf unless named) | Variant A (eight links) | Variant B (six links, two downlinks) |
+|---|---|---|
+| `clk_core` 90 MHz, seeds 1 to 4 | 103.61, 102.55, 103.40, 104.49 MHz | 102.46, 100.85, 100.75, 94.46 MHz |
+| `clk_link` 100 MHz, seeds 1 to 4 | 107.27, 112.01, 109.28, 104.76 MHz | 111.71, 109.91, 109.99, 100.75 MHz |
+| `clk_rx[i]` 100 MHz, `spi_sck` 20 MHz | 141.76 and 73.08 MHz at worst | 142.53 and 89.09 MHz at worst |
+| Hold | no violation on any seed | no violation on any seed |
+| Synthesis | 47,640 LUT4, 96 DP16KD | 40,732 LUT4, 74 DP16KD |
+| Utilisation, seed 1 | 63,430 TRELLIS_COMB (75.8%), 38,778 TRELLIS_FF (46.4%) | 53,980 TRELLIS_COMB (64.5%), 32,423 TRELLIS_FF (38.8%) |
+| Bitstream of seed 1 (not released) | 1,483,617 bytes, SHA-256 df27779fd4f75c7116894efb9ee03b7045c6617f6bb07d9f3306ce6b1fd2ba74 | 1,306,300 bytes, SHA-256 4753b1e3bb2f6d0e46ce658f0a87b42f7b5fadef706ac4ef671daf2b34bf5254 |
+| Crossings | 942 endpoints, none failing, every seed | 830 endpoints, none failing, every seed |
+| Receive windows and hand-over, G 0 to 6 ns, bar 0.5 ns | seeds 1 to 3 met (worst 0.55 ns, link 4 of seed 3, window setup); seed 4 missed (0.39 ns, link 0, window hold) | every seed met; worst 0.61 ns (link 5 of seed 1, window hold) |
+| SPI pins, PLL references, downlink outputs | MISO 3.15 ns, MOSI 3.33 ns, chip select 17.53 ns at worst; both PLLs 0.25 ns on their dedicated wires | MISO 3.15 ns, MOSI 4.89 ns, chip select 17.26 ns; PLLs as A; downlink outputs 38.50 ns |
+| Bring-up scenarios at release size | 12 of 12 pass (`bringup` 514,574 checks, the scan choosing 18 steps and 95 taps on the late-read board; six line faults each named exactly) | 12 of 12 pass (`bringup_b` 395,291 checks) |
+| Remap scenarios at release size | 8 of 8 pass; `remap_load_resets` 1,386,313 checks, `remap_load` 2,318,804 | 8 of 8 pass; `remap_load_resets_b` 1,037,478 checks, `remap_load_b` 1,840,016 |
+| Full load | 37 runs, every bar met: rate share 99.69%, no credit stall, first reply 11.81 µs, other links' stall at a drop 0.07 µs, back in Run 21.40 µs, bus 59.9% | 3 runs, every bar met: rate share 99.95%, first reply 5.64 µs, bus 43.3%, frame gap 22.40 µs |
+| Four-state run (Icarus) | `smoke`, 17,705 checks, no unknown control output after 30 µs | still running |
+| SRAM margins (shared) | default trims 0.98 ns (read hold) against 0.5 ns; hand-over bounds 0 to 25 steps, 162 allowed pairs, 23/127 the best pair | |
+| Bring-up checks (shared) | `sram-engine` 10 cases and corners; `board-runs` (32 steps fights at the FPGA pins alone, 23/127 fails on the late-read board and the scanned pair passes, 7 planted faults caught); `bringup-default` fails its reads in both images | |
+| Scheduler and engine (shared) | scheduler 7,226 to 7,794 LUT4 (+7.9% against a tenth), 123.67 MHz at worst of four seeds alone; the test engine alone 1,473 LUT4, 630 flip-flops, no EBR, 148.72 MHz | |
+| Full-size SRAM (shared) | initialisation of 1,048,576 words in 58.25 ms, one scrub pass in 2.98 s against 10 s, 4,096 planted singles corrected and 1,024 doubles reported (`sram-full`) | |
 
 Other figures and where they come from:
 
