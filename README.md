@@ -19,7 +19,7 @@ and one pin file (`flow/swb.lpf`).
 | `doc/pins.rst`, `doc/floorplan.rst`, `doc/clocks_resets.rst` | pin and bank plan, floorplan regions, clock and reset plan (the first two generated) |
 | `doc/sram_timing.rst`, `doc/link_timing.rst` | I/O timing budgets with their assumed figures |
 | `doc/model.rst`, `doc/top_testbench.rst` | reference model, scenarios, full-load bars and top-level testbench |
-| `doc/host_guide.rst` | guide for the host software: power-up, table restore and link release, windows, links, interrupts, error log and counters, scrubber, mailbox, remap, variant B downlinks, and the limits a node must respect. Its register sequences run as printed in `make guide-test` |
+| `doc/host_guide.rst` | guide for the host software: power-up, board bring-up (line test, trim scan, re-initialisation), table restore and link release, windows, links, interrupts, error log and counters, scrubber, mailbox, remap, variant B downlinks, and the limits a node must respect. Its register sequences run as printed in `make guide-test` |
 | `model/murphi/README.rst` | the two Murphi models, what they check and leave out |
 | `runs/` | records of the runs that decided something |
 
@@ -124,8 +124,12 @@ and four by faults of the test side.
   build on gates). Run again at f185a4a with `scripts/run_commit.sh`:
   coverage 96.04% of 3,130 lines (A, 30 of 30 scenarios) and 95.45% of
   3,606 lines (B, 31 of 31), netlist smoke 17,705 checks (A) and 17,436 (B).
-- The full-length scenarios, the Icarus run of B and the bad copies of the
-  remap were still running when this was written.
+- The run's record is `runs/release_f0556cfbc7/README.md` with
+  `NOTES.md`; the full-length scenarios of both images and the bad copies of
+  the remap (10 caught) are met in it.
+- `.ci/run` at a5629d2 (fresh clone, empty HOME, 3,228 s beside the release
+  run) passed 18 of 19 stages. The planted-bug check fails: bug 2's anchor
+  now occurs twice in `rtl/swb_scrub.v`, and the plant table was not updated.
 
 | Item (run of f0556cf unless named) | Variant A (eight links) | Variant B (six links, two downlinks) |
 |---|---|---|
