@@ -56,13 +56,13 @@ module swb_scrub #(
     else if (init_finish)
       init_done <= 1'b1;
 
+  // reinit_now needs !initialising and init_finish needs initialising, so
+  // the two never meet and the clear may take the reset's branch.
   always @(posedge clk)
-    if (rst_dev)
+    if (rst_dev || init_finish)
       reinit <= 1'b0;
     else if (reinit_now)
       reinit <= 1'b1;
-    else if (init_finish)
-      reinit <= 1'b0;
 
   // The address is cleared while no request is up instead of by the reset.
   // Every reset clears the request, so the next pass starts at word 0.
