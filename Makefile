@@ -44,7 +44,8 @@ pack: synth
 # same placement in 14 minutes and follows the timing (runs/pnr_A_0100b70).
 # PNR_FLAGS is for trials and stays empty in a release.
 PNR_DIR      = $(BUILD)/pnr_$(VARIANT)_s$(SEED)
-PNR_SETTINGS = --placer static --pre-place flow/preplace.py --pre-route flow/preroute.py --router router1
+PNR_SETTINGS = --placer static --pre-place flow/preplace.py --pre-route flow/preroute.py \
+               --post-route flow/rxroute_check.py --router router1
 
 pnr: synth
 	rm -rf $(PNR_DIR)

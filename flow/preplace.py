@@ -3,6 +3,7 @@
 # the top side and the upper side rows, links 0 to 3 on the left side and links 4
 # to 7 on the right (flow/pinplan.py).
 
+import os
 import re
 
 # REGIONS
@@ -128,19 +129,32 @@ design_empty = True
 for _ in ctx.cells:
     design_empty = False
     break
+# The one-link design of SWB_WINDOW_LINK (below) has only its receive DCCA.
+window_design = "SWB_WINDOW_LINK" in os.environ
 missing = [name for name in SHELL_DCCS if name not in ctx.cells]
-if missing and not design_empty:
+if missing and not design_empty and not window_design:
     raise RuntimeError("preplace: no global buffer " + ", ".join(missing))
-dcc_sites = {} if design_empty else dict(SHELL_DCCS)
+dcc_sites = {} if design_empty or window_design else dict(SHELL_DCCS)
 for slot in range(8):
     cell_name = "g_slot[%d].g_link.u_link_io.g_global.u_dcca" % slot
     if cell_name in ctx.cells:
         dcc_sites[cell_name] = RECEIVE_DCCS[slot]
+if window_design:
+    dcc_sites["u_link_io.g_global.u_dcca"] = RECEIVE_DCCS[int(os.environ["SWB_WINDOW_LINK"])]
 
 for cell_name in dcc_sites:
     if ctx.cells[cell_name].bel is not None:
         ctx.unbindBel(ctx.cells[cell_name].bel)
 for cell_name, bel in dcc_sites.items():
+    if window_design and not ctx.checkBelAvail(bel):
+        # the one-link design's own clocks may hold the DCC: move them on
+        other = ctx.getBoundBelCell(bel)
+        ctx.unbindBel(bel)
+        for spare in ctx.getBels():
+            if ctx.getBelType(spare) == ctx.getBelType(bel) and spare not in dcc_sites.values() \
+                    and ctx.checkBelAvail(spare):
+                ctx.bindBel(spare, other, STRENGTH_USER)
+                break
     if not ctx.checkBelAvail(bel):
         raise RuntimeError("preplace: DCC %s for %s is taken" % (bel, cell_name))
     ctx.bindBel(bel, ctx.cells[cell_name], STRENGTH_USER)
@@ -231,8 +245,16 @@ def bind_beside(cell_name, first_bel):
     raise RuntimeError("preplace: no free slice beside %s for %s" % (first_bel, cell_name))
 
 
+# SWB_WINDOW_LINK=n binds link n's receive cells in the design of
+# flow/swb_link_window.v, whose one link is u_link_io on link n's pins
+# (make link-window LINK_NUMBER=n).
+WINDOW_LINK = os.environ.get("SWB_WINDOW_LINK")
 for slot, bels in RECEIVE_CELLS.items():
     prefix = "g_slot[%d].g_link.u_link_io." % slot
+    if WINDOW_LINK is not None:
+        if slot != int(WINDOW_LINK):
+            continue
+        prefix = "u_link_io."
     if prefix + "g_global.u_dcca" not in ctx.cells:
         continue
     for suffix, bel in bels.items():

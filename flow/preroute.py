@@ -137,3 +137,7 @@ for cell_name, region in REGION_OF_CELL.items():
         fail("%s is still outside region %s" % (cell_name, region))
 print("preroute: %d of %d bound cells were outside their regions and were moved"
       % (moved, len(REGION_OF_CELL)))
+
+# RECEIVE ROUTES
+# The receive nets of every link are routed here and fixed (flow/rxroute.py).
+exec(open("flow/rxroute.py").read())

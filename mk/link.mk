@@ -93,10 +93,21 @@ LINK_WINDOW     := $(LINK_BUILD)/window
 LINK_WINDOW_TOP ?= flow/swb_link_window.v
 LINK_GLOBAL_NS  ?= 0:6
 LINK_MARGIN_NS  ?= 0.5
+# The one-link design's own logic is placed freely, far from a receive DCC on
+# the side rows, so its clk_rx Fmax is not a figure of the device and the run
+# goes on with a failing clock (--timing-allow-fail); the full-device runs time
+# clk_rx. LINK_NUMBER=n puts the link on link n's pins. With LINK_WINDOW_FIXED=1 its
+# receive cells take link n's sites of flow/preplace.py and their routes are
+# fixed as in the full-device flow (flow/rxroute.py); with 0 both are left
+# to nextpnr.
+LINK_NUMBER       ?= 0
+LINK_WINDOW_FIXED ?= 1
+LINK_WINDOW_FLOW  := --pre-place flow/preplace.py --pre-route flow/preroute.py --post-route flow/rxroute_check.py
 
 link-window: flow/swb.lpf
 	mkdir -p $(LINK_WINDOW)
-	grep -E '"link_[ds]_(in|out)\[0\]"' flow/swb.lpf > $(LINK_WINDOW)/window.lpf
+	grep -E '"link_[ds]_(in|out)\[$(LINK_NUMBER)\]"' flow/swb.lpf | sed 's/\[$(LINK_NUMBER)\]/[0]/' \
+	  > $(LINK_WINDOW)/window.lpf
 	grep -E '"clk_osc" (SITE|IO_TYPE)' flow/swb.lpf | sed 's/clk_osc/clk_link/' >> $(LINK_WINDOW)/window.lpf
 	grep -E '"spi_sck" (SITE|IO_TYPE)' flow/swb.lpf | sed 's/spi_sck/clk_core/' >> $(LINK_WINDOW)/window.lpf
 	grep -E '"rst_n"' flow/swb.lpf | sed 's/rst_n/rst_link/' >> $(LINK_WINDOW)/window.lpf
@@ -109,10 +120,11 @@ link-window: flow/swb.lpf
 	  chparam -set RX_GLOBAL $(or $(LINK_RX_GLOBAL),1) -set RX_SAMPLE $(or $(LINK_RX_SAMPLE),1) \
 	  -set RX_SLOTS $(or $(LINK_RX_SLOTS),2) swb_link_window; \
 	  synth_ecp5 -nowidelut -top swb_link_window -json $(LINK_WINDOW)/window.json"
-	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --placer static --seed $(or $(LINK_SEED),1) \
+	SWB_WINDOW_LINK=$(LINK_NUMBER) nextpnr-ecp5 --85k --package CABGA381 --speed 8 --placer static --timing-allow-fail \
+	  --seed $(or $(LINK_SEED),1) $(if $(filter 1,$(LINK_WINDOW_FIXED)),$(LINK_WINDOW_FLOW)) \
 	  --json $(LINK_WINDOW)/window.json --lpf $(LINK_WINDOW)/window.lpf \
 	  --write $(LINK_WINDOW)/routed.json --sdf $(LINK_WINDOW)/routed.sdf \
-	  --report $(LINK_WINDOW)/report.json --log $(LINK_WINDOW)/nextpnr.log > /dev/null 2>&1 \
+	  --report $(LINK_WINDOW)/report.json --log $(LINK_WINDOW)/nextpnr.log > $(LINK_WINDOW)/stdout.txt 2>&1 \
 	  || (grep -E 'ERROR' $(LINK_WINDOW)/nextpnr.log; false)
 	grep 'Max frequency' $(LINK_WINDOW)/nextpnr.log | tail -3
 	$(PYTHON) scripts/check_rx_window.py --routed $(LINK_WINDOW)/routed.json \

@@ -300,9 +300,9 @@ def bar_command(record, variant):
     if "nextpnr-ecp5" not in command:
         raise Missing("make -n pnr gives no nextpnr-ecp5 line")
     banned = sorted(set(re.findall(r"--timing-allow-fail|--lpf-allow-unconstrained|--force\b", command)))
-    settings = re.findall(r"--(?:placer|pre-place|pre-route|router|seed) \S+", command)
+    settings = re.findall(r"--(?:placer|pre-place|pre-route|post-route|router|seed) \S+", command)
     met = (not banned and "--pre-place flow/preplace.py" in command and "--pre-route flow/preroute.py" in command
-           and "--router router1" in command)
+           and "--post-route flow/rxroute_check.py" in command and "--router router1" in command)
     figure = " ".join(settings)
     return met, figure + (", " + " ".join(banned) if banned else ", no allow-fail or unconstrained-IO option")
 

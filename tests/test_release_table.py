@@ -230,3 +230,11 @@ def test_hold_path_without_count_line(record):
     assert result.returncode == 1
     assert rows["seed 2 hold"][0] == "**FAIL**: 1 hold violations"
     assert rows["every clock and hold on another seed"][0] == "**FAIL**: not met on seed 2"
+
+
+def test_command_without_post_route_check_fails(record):
+    edit(record / "logs/pnr_command_A.txt", " --post-route flow/rxroute_check.py", "")
+    result, rows = table(record)
+    assert result.returncode == 1
+    assert rows["place-and-route command"][0].startswith("**FAIL**")
+    assert rows["place-and-route command"][1].startswith("pass")
