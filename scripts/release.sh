@@ -134,6 +134,12 @@ netlist_lane=$!
     python3 -c 'import sys; sys.path.insert(0, "tests"); import run_top; print(" ".join(run_top.CI_SCENARIOS))' \
         > "$logs/long_A.list"
     make -s print-VB_LONG > "$logs/long_B.list" 2>/dev/null
+    # The bring-up scenarios have lanes of their own (below), so the
+    # full-length lists leave them out and each runs once.
+    for name in $(make -s print-BRINGUP_LIST 2>/dev/null); do
+        sed -i "s/\(^\| \)$name\( \|$\)/\1\2/; s/  */ /g" "$logs/long_A.list"
+        sed -i "s/\(^\| \)${name}_b\( \|$\)/\1\2/; s/  */ /g" "$logs/long_B.list"
+    done
     for variant in $variants; do
         if [ -z "$(cat "$logs/long_$variant.list")" ]; then
             echo "no full-length list for variant $variant" > "$logs/long_$variant.log"
