@@ -129,8 +129,15 @@ design_empty = True
 for _ in ctx.cells:
     design_empty = False
     break
-# The one-link design of SWB_WINDOW_LINK (below) has only its receive DCCA.
+# The one-link design of SWB_WINDOW_LINK (below) has only its receive DCCA,
+# and the eight-link design (SWB_WINDOW_LINK=all) only theirs.
 window_design = "SWB_WINDOW_LINK" in os.environ
+window_all = os.environ.get("SWB_WINDOW_LINK") == "all"
+
+
+def window_prefix(slot):
+    return "g_link[%d].u_window.u_link_io." % slot if window_all else "u_link_io."
+
 missing = [name for name in SHELL_DCCS if name not in ctx.cells]
 if missing and not design_empty and not window_design:
     raise RuntimeError("preplace: no global buffer " + ", ".join(missing))
@@ -140,7 +147,8 @@ for slot in range(8):
     if cell_name in ctx.cells:
         dcc_sites[cell_name] = RECEIVE_DCCS[slot]
 if window_design:
-    dcc_sites["u_link_io.g_global.u_dcca"] = RECEIVE_DCCS[int(os.environ["SWB_WINDOW_LINK"])]
+    for slot in range(8) if window_all else [int(os.environ["SWB_WINDOW_LINK"])]:
+        dcc_sites[window_prefix(slot) + "g_global.u_dcca"] = RECEIVE_DCCS[slot]
 
 for cell_name in dcc_sites:
     if ctx.cells[cell_name].bel is not None:
@@ -247,14 +255,15 @@ def bind_beside(cell_name, first_bel):
 
 # SWB_WINDOW_LINK=n binds link n's receive cells in the design of
 # flow/swb_link_window.v, whose one link is u_link_io on link n's pins
-# (make link-window LINK_NUMBER=n).
+# (make link-window LINK_NUMBER=n), and SWB_WINDOW_LINK=all those of every
+# link in flow/swb_link_window8.v (make link-window-all).
 WINDOW_LINK = os.environ.get("SWB_WINDOW_LINK")
 for slot, bels in RECEIVE_CELLS.items():
     prefix = "g_slot[%d].g_link.u_link_io." % slot
     if WINDOW_LINK is not None:
-        if slot != int(WINDOW_LINK):
+        if not window_all and slot != int(WINDOW_LINK):
             continue
-        prefix = "u_link_io."
+        prefix = window_prefix(slot)
     if prefix + "g_global.u_dcca" not in ctx.cells:
         continue
     for suffix, bel in bels.items():

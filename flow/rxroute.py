@@ -32,6 +32,7 @@
 import heapq
 
 BOX_MARGIN = 8
+DCC_BOX_MARGIN = 30
 CLOCK_SUFFIX = "clk_rx_raw_LUT4_Z"
 DELAY_CELLS = ("g_sample.g_delay[0].u_invert", "g_sample.g_delay[1].u_invert")
 
@@ -109,7 +110,7 @@ def rx_start_net(net):
     return {source: 0.0}
 
 
-def rx_route_users(net, tree, users, report):
+def rx_route_users(net, tree, users, report, margin=BOX_MARGIN):
     src_loc = ctx.getBelLocation(net.driver.cell.bel)
     for cell_name, port, user in users:
         if user.cell.bel is None:
@@ -119,8 +120,8 @@ def rx_route_users(net, tree, users, report):
             report.append((net.name, cell_name, port, tree[sink]))
             continue
         dst_loc = ctx.getBelLocation(user.cell.bel)
-        box = (min(src_loc.x, dst_loc.x) - BOX_MARGIN, min(src_loc.y, dst_loc.y) - BOX_MARGIN,
-               max(src_loc.x, dst_loc.x) + BOX_MARGIN, max(src_loc.y, dst_loc.y) + BOX_MARGIN)
+        box = (min(src_loc.x, dst_loc.x) - margin, min(src_loc.y, dst_loc.y) - margin,
+               max(src_loc.x, dst_loc.x) + margin, max(src_loc.y, dst_loc.y) + margin)
         path, delay = rx_route_arc(net, tree, sink, box)
         if path is None:
             rx_fail("no free route from %s to %s/%s" % (net.name, cell_name, port))
@@ -129,6 +130,17 @@ def rx_route_users(net, tree, users, report):
             wire = ctx.getPipDstWire(pip)
             tree[wire] = tree[ctx.getPipSrcWire(pip)] + ctx.getDelayNS(ctx.getPipDelay(pip).maxDelay())
         report.append((net.name, cell_name, port, delay))
+
+
+def rx_dcc_entries(bel):
+    """Free fabric entries (the CIB wires) that can reach a DCC's input."""
+    count = 0
+    for pip in ctx.getPipsUphill(ctx.getBelPinWire(bel, "CLKI")):
+        for entry in ctx.getPipsUphill(ctx.getPipSrcWire(pip)):
+            wire = ctx.getPipSrcWire(entry)
+            if "CIB" in str(wire) and ctx.checkWireAvail(wire):
+                count += 1
+    return count
 
 
 def rx_lock_all():
@@ -162,10 +174,22 @@ def rx_lock_all():
             users = sorted((user.cell.name, str(user.port), user) for user in rx_items_list(net.users))
             plan.append((prefix, net, rx_start_net(net),
                          [u for u in users if u[0] in fixed], [u for u in users if u[0] not in fixed]))
+    # A DCC takes its input from the fabric through a few shared CIB wires:
+    # on the left side LDCC3 (link 0) and LDCC4 (link 3) share the one at
+    # X1/Y41, which is LDCC4's only one, so a shortest route of link 0 would
+    # leave link 3 none. The DCC arcs are therefore routed apart, after the
+    # window arcs, the DCC with the fewest free entries first, in a box wide
+    # enough to reach an entry at the far end of the side (X12/Y22 for LDCC3).
     reports = {prefix: [] for prefix in links}
-    for phase in (3, 4):
-        for entry in plan:
-            rx_route_users(entry[1], entry[2], entry[phase], reports[entry[0]])
+    dcc_arcs = []
+    for prefix, net, tree, bound, free in plan:
+        window = [u for u in bound if u[0] != prefix + "g_global.u_dcca"]
+        rx_route_users(net, tree, window, reports[prefix])
+        dcc_arcs += [(rx_dcc_entries(u[2].cell.bel), prefix, net, tree, u) for u in bound if u not in window]
+    for _, prefix, net, tree, user in sorted(dcc_arcs, key=lambda arc: (arc[0], arc[1])):
+        rx_route_users(net, tree, [user], reports[prefix], margin=DCC_BOX_MARGIN)
+    for prefix, net, tree, bound, free in plan:
+        rx_route_users(net, tree, free, reports[prefix])
     locked = {}
     for prefix, net, _, _, _ in plan:
         locked[net.name] = {str(wire): str(pip_map.pip) for wire, pip_map in rx_items(net.wires)}

@@ -131,6 +131,35 @@ link-window: flow/swb.lpf
 	  --sdf $(LINK_WINDOW)/routed.sdf --global-ns $(LINK_GLOBAL_NS) --margin-ns $(LINK_MARGIN_NS) --links 1 \
 	  --report $(LINK_WINDOW)/window.txt
 
+# All eight links on their own pins (flow/swb_link_window8.v), their receive
+# cells at the full-device sites and their routes fixed together as in the
+# full-device flow, where the links share the fabric entries of the DCCs.
+LINK_WINDOW_ALL := $(LINK_BUILD)/window_all
+
+.PHONY: link-window-all
+link-window-all: flow/swb.lpf
+	mkdir -p $(LINK_WINDOW_ALL)
+	grep -E '"link_[ds]_(in|out)\[[0-7]\]"' flow/swb.lpf > $(LINK_WINDOW_ALL)/window.lpf
+	grep -E '"clk_osc" (SITE|IO_TYPE)' flow/swb.lpf | sed 's/clk_osc/clk_link/' >> $(LINK_WINDOW_ALL)/window.lpf
+	grep -E '"spi_sck" (SITE|IO_TYPE)' flow/swb.lpf | sed 's/spi_sck/clk_core/' >> $(LINK_WINDOW_ALL)/window.lpf
+	grep -E '"rst_n"' flow/swb.lpf | sed 's/rst_n/rst_link/' >> $(LINK_WINDOW_ALL)/window.lpf
+	grep -E '"spi_cs_n"' flow/swb.lpf | sed 's/spi_cs_n/rst_core/' >> $(LINK_WINDOW_ALL)/window.lpf
+	printf 'FREQUENCY PORT "clk_link" 133 MHZ;\nFREQUENCY PORT "clk_core" 120 MHZ;\n' >> $(LINK_WINDOW_ALL)/window.lpf
+	test $$(grep -c LOCATE $(LINK_WINDOW_ALL)/window.lpf) -eq 36
+	yosys -q -l $(LINK_WINDOW_ALL)/yosys.log -p "read_verilog -I$(LINK_SRC) \
+	  $(patsubst rtl/%,$(LINK_SRC)/%,$(LINK_RTL) rtl/swb_link_io.v) $(LINK_WINDOW_TOP) flow/swb_link_window8.v; \
+	  synth_ecp5 -nowidelut -top swb_link_window8 -json $(LINK_WINDOW_ALL)/window.json"
+	SWB_WINDOW_LINK=all nextpnr-ecp5 --85k --package CABGA381 --speed 8 --placer static --timing-allow-fail \
+	  --seed $(or $(LINK_SEED),1) $(LINK_WINDOW_FLOW) \
+	  --json $(LINK_WINDOW_ALL)/window.json --lpf $(LINK_WINDOW_ALL)/window.lpf \
+	  --write $(LINK_WINDOW_ALL)/routed.json --sdf $(LINK_WINDOW_ALL)/routed.sdf \
+	  --log $(LINK_WINDOW_ALL)/nextpnr.log > $(LINK_WINDOW_ALL)/stdout.txt 2>&1 \
+	  || (grep -E 'ERROR|Error' $(LINK_WINDOW_ALL)/stdout.txt; false)
+	grep 'rxroute_check' $(LINK_WINDOW_ALL)/stdout.txt
+	$(PYTHON) scripts/check_rx_window.py --routed $(LINK_WINDOW_ALL)/routed.json \
+	  --sdf $(LINK_WINDOW_ALL)/routed.sdf --global-ns $(LINK_GLOBAL_NS) --margin-ns $(LINK_MARGIN_NS) --links 8 \
+	  --report $(LINK_WINDOW_ALL)/window.txt
+
 # Receive window of every link and SPI timing at the pins of one full-device
 # routed design, for example ROUTED=build/pnr_A_s1. Both only read the folder.
 ROUTED     ?= $(BUILD)/pnr_$(VARIANT)_s$(SEED)
