@@ -706,10 +706,15 @@ Open weaknesses
        BELs in both images (``flow/receive_cells.py``). Since 9b008e4 each
        edge's samples alternate between two flip-flops, so each is held
        four bits and taken a period later, and the sample clock runs through
-       two LUTs since 57e99c0. G stays an assumed figure, now 0 to 6 ns.
-     - ``link-window`` and ``link-window-routed`` (G assumed 0 to 6 ns, every
-       margin at least 0.5 ns, the slot pointers' paths on the copy
-       included), ``tests/test_window_checks.py``
+       two LUTs since 57e99c0. Since 03b6ecf (DCC order since f6fea18) the
+       pre-route script routes every arc of each link's sample clock, D and
+       S nets and binds them locked (``flow/rxroute.py``), and a post-route
+       script stops a run whose router moved one, so the window no longer
+       depends on the seed. G stays an assumed figure, now 0 to 6 ns.
+     - ``link-window``, ``link-window-all`` and ``link-window-routed`` (G
+       assumed 0 to 6 ns, every margin at least 0.5 ns, the slot pointers'
+       paths on the copy included), ``tests/test_window_checks.py``,
+       ``tests/test_rxroute.py``
      - missed in the release run of f0556cf on one seed: variant A seeds 1 to
        3 keep 0.55 ns or more for G 0 to 6 ns, seed 4 keeps 0.39 ns on the
        window hold of link 0 (its sampling flip-flops three tiles from the

@@ -382,6 +382,80 @@ paths keep several nanoseconds on every link. The receive cells were fixed
 from runs with one sampling flip-flop an edge and three LUTs, and have not
 been chosen again for the present structure.
 
+Fixed receive routes
+--------------------
+
+The cells were not the cause. With every receive cell on the same BEL in
+every seed, the route of the sample clock from the second delay LUT to link
+0's rising-edge flip-flops took 0.79 ns on seed 2 and 1.38 ns on seed 4 (the
+``routed.sdf`` of each, maximum delays), and the route between the two
+delay LUTs 0.39 and 0.85 ns: the router detours these nets, which nextpnr
+does not time, when the area is crowded. Since 03b6ecf the pre-route script
+routes them itself and binds them at ``STRENGTH_LOCKED``, which router1
+neither rips up nor re-routes (``flow/rxroute.py``):
+
+* every arc of the five nets of each link's sample clock (D to the XOR and
+  to the sampling flip-flops, S to the XOR, the XOR to the first delay LUT
+  and to the DCCA, the first delay LUT to the second, the second to the
+  sampling flip-flops and slot pointers) takes the path of least delay in
+  the routing graph, within a box around its ends;
+* the arcs to cells that ``flow/preplace.py`` binds come first for every
+  link, in a fixed order, so their routes do not depend on the seed; the
+  arcs to the slot pointers, which the placer moves, come last;
+* a DCC takes its input from the fabric through a few CIB wires that
+  neighbouring DCCs share. LDCC4 (link 3) has one, at X1/Y41, which is also
+  the nearest entry of LDCC3 (link 0), and the first full-device attempt
+  (B seed 2 at 03b6ecf) stopped with no route for link 3. The DCC arcs are
+  therefore routed after every window arc, the DCC with the fewest free
+  entries first, so link 0 takes the entry at X12/Y22, as router1 had done
+  in the release runs;
+* ``flow/rxroute_check.py`` runs after routing and stops the run if any
+  fixed wire or pip differs from the routed design.
+
+The window then depends on the cell sites only. ``make link-window-all``
+builds all eight links on their own pins with the full-device sites and the
+same pre-route and post-route scripts (``flow/swb_link_window8.v``); at
+f6fea18 every link passed with G from 0 to 6 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Link
+     - Window setup, hold (ns)
+     - Hand-over setup, hold (ns)
+   * - 0
+     - 1.13, 1.89
+     - 8.42, 3.82
+   * - 1
+     - 1.28, 2.03
+     - 7.73, 4.73
+   * - 2
+     - 1.19, 2.07
+     - 7.34, 4.97
+   * - 3
+     - 1.04, 2.46
+     - 10.09, 2.31
+   * - 4
+     - 1.08, 2.46
+     - 8.48, 3.85
+   * - 5
+     - 1.87, 1.40
+     - 7.04, 5.16
+   * - 6
+     - 0.98, 2.35
+     - 9.20, 3.08
+   * - 7
+     - 1.01, 2.14
+     - 9.77, 2.34
+
+The smallest window margin is 0.98 ns (link 6, setup), against 0.39 ns in
+the release run of f0556cf. Link 0 alone (``make link-window``) gave 1.13
+and 1.89 ns on seeds 1 and 3, and ``tests/test_rxroute.py`` checks that two
+seeds give the same routes and window. The hand-over still moves a little
+with the seed, since the take flip-flops are placed freely; it keeps more
+than 2 ns. The window figures of the full device are in the release record
+that names them.
+
 After routing, nextpnr gave ``clk_core`` 97.75 MHz (target 90),
 ``clk_link`` 111.35 MHz (100) and ``clk_rx[0]`` to ``clk_rx[7]`` 147.58 to
 193.57 MHz (100), and reported no hold violation (``scripts/pnr_report.py``).
