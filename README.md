@@ -38,9 +38,10 @@ of both variants (`make remap-test`) and a four-state smoke run
 (Icarus), checks the pin file, synthesizes both variants with `synth_ecp5`,
 packs them with `nextpnr-ecp5 --pack-only` and runs the planted-bug check. The
 stages run in four lanes side by side, and the script prints one line per
-stage and closes with a count. On commit 7920b13 (release 3.1 with its run
-record) `.ci/run` passed all 19 stages from a fresh clone with an empty HOME,
-in 60 minutes beside a release run (0297199 took 10 minutes alone).
+stage and closes with a count. On commit f6fea18 `.ci/run` passed all 19
+stages from a fresh clone with an empty HOME, in 79 minutes beside a release
+run, which is over the 20 minutes it aims at (0297199 took 10 minutes alone,
+before the bring-up scenarios and the fixed-route tests).
 `build/` holds every output and is not committed. The flow needs yosys,
 nextpnr-ecp5, ecppack, Verilator 5, Icarus Verilog, make and Python 3 with
 pytest (`.ci/run` installs them). Runners that share a build folder take
@@ -81,7 +82,8 @@ pinned to seven cores, each over both variants in turn:
 - `top-load` and `top-load-bad` (three jobs), then `sram-full` once
 - `netlist-smoke`
 - `coverage-report`, the Icarus run (`smoke` for A, `dl_block` for B) and the
-  full-length scenarios (the runner's CI list for A, `VB_LONG` for B)
+  full-length scenarios (the runner's CI list for A, `VB_LONG` for B, less
+  the bring-up scenarios, which the scheduler lane runs at release size)
 
 `scripts/seeds_table.py --bars` then reads the logs and reports of the work
 folder and gives every bar its figure, A and B side by side. A figure that is
@@ -104,49 +106,48 @@ reset and kept by core resets), an SRAM test engine with a line test and a
 pattern test, the `memory_valid` flag with a host-started re-initialisation,
 refusals logged as kind 8, scrub reads that start with the link release, and
 a receive hand-over with two sampling slots an edge that holds for a global
-insertion delay of 0 to 6 ns. Its first release run, of f0556cf (`make
-release`, both images), is not a release: one bar is missed by the images
-and four by faults of the test side.
+insertion delay of 0 to 6 ns. Since 03b6ecf and f6fea18 the routes of every
+link's sample clock, D and S nets are laid and locked before routing
+(`flow/rxroute.py`), so the receive window no longer moves with the seed
+(W1).
 
-- Missed by the images: variant A seed 4 keeps 0.39 ns of window hold on
-  link 0 against the 0.5 ns bar (W1). Seeds 1 to 3 of A keep 0.55 ns or
-  more and B 0.61 ns or more on every link, and every hand-over holds for G
-  up to 8.17 ns or more.
-- Missed by the test side, with no RTL, pin or place-and-route file changed
-  since: the clock bars of every seed (the endpoint report's cross-check
-  with nextpnr failed on the receive sample copies, whose fabric clock skew
-  nextpnr's Max frequency line leaves out; the run's files pass with the
-  report of ac40c66), the shell check of every seed (it judged the test
-  engine, which the floorplan leaves free, against the core region; the
-  run's files pass with the check of e34e392, 526 items, none differing),
-  and line coverage and the netlist smoke test of both images (the sign-off
-  runs took no scenario plusargs, and the bench's copy-grant watch did not
-  build on gates). Run again at f185a4a with `scripts/run_commit.sh`:
-  coverage 96.04% of 3,130 lines (A, 30 of 30 scenarios) and 95.45% of
-  3,606 lines (B, 31 of 31), netlist smoke 17,705 checks (A) and 17,436 (B).
-- The run's record is `runs/release_f0556cfbc7/README.md` with
-  `NOTES.md`; the full-length scenarios of both images and the bad copies of
-  the remap (10 caught) are met in it.
-- `.ci/run` at a5629d2 (fresh clone, empty HOME, 3,228 s beside the release
-  run) passed 18 of 19 stages. The planted-bug check fails: bug 2's anchor
-  now occurs twice in `rtl/swb_scrub.v`, and the plant table was not updated.
+Its second release run, of f6fea18 (`make release`, both images,
+`runs/release_f6fea187e3/`), is not a release: variant A seed 4 did not
+leave the static placer's strict legalisation (54 minutes in it, while the
+other seven runs passed it in under a minute) and was stopped, so A seed 4
+has no routed figure and its bars fail. Every other place-and-route bar of
+both images is met, the receive windows with a worst margin of 0.98 ns
+(A, link 6) and 1.04 ns (B, link 3) on every routed seed against 0.39 ns in
+the first run. The same seed with the core region widened by four tiles
+each way left the legaliser at once (`runs/pnr_legalise_f6fea18/`); that
+change is not in the tree, since it moves every seed and needs a new
+release run.
 
-| Item (run of f0556cf unless named) | Variant A (eight links) | Variant B (six links, two downlinks) |
+- First release run, of f0556cf (`runs/release_f0556cfbc7/`): A seed 4
+  missed the window hold on link 0 (0.39 ns), and four bars were missed by
+  faults of the test side, fixed at ac40c66, e34e392 and f185a4a.
+- `.ci/run` at f6fea18 (fresh clone, empty HOME, beside the release run):
+  19 of 19 stages pass in 4,748 s.
+
+| Item (run of f6fea18 unless named) | Variant A (eight links) | Variant B (six links, two downlinks) |
 |---|---|---|
-| `clk_core` 90 MHz, seeds 1 to 4 | 103.61, 102.55, 103.40, 104.49 MHz | 102.46, 100.85, 100.75, 94.46 MHz |
-| `clk_link` 100 MHz, seeds 1 to 4 | 107.27, 112.01, 109.28, 104.76 MHz | 111.71, 109.91, 109.99, 100.75 MHz |
-| `clk_rx[i]` 100 MHz, `spi_sck` 20 MHz | 141.76 and 73.08 MHz at worst | 142.53 and 89.09 MHz at worst |
-| Hold | no violation on any seed | no violation on any seed |
-| Synthesis | 47,640 LUT4, 96 DP16KD | 40,732 LUT4, 74 DP16KD |
-| Utilisation, seed 1 | 63,430 TRELLIS_COMB (75.8%), 38,778 TRELLIS_FF (46.4%) | 53,980 TRELLIS_COMB (64.5%), 32,423 TRELLIS_FF (38.8%) |
-| Bitstream of seed 1 (not released) | 1,483,617 bytes, SHA-256 df27779fd4f75c7116894efb9ee03b7045c6617f6bb07d9f3306ce6b1fd2ba74 | 1,306,300 bytes, SHA-256 4753b1e3bb2f6d0e46ce658f0a87b42f7b5fadef706ac4ef671daf2b34bf5254 |
-| Crossings | 942 endpoints, none failing, every seed | 830 endpoints, none failing, every seed |
-| Receive windows and hand-over, G 0 to 6 ns, bar 0.5 ns | seeds 1 to 3 met (worst 0.55 ns, link 4 of seed 3, window setup); seed 4 missed (0.39 ns, link 0, window hold) | every seed met; worst 0.61 ns (link 5 of seed 1, window hold) |
-| SPI pins, PLL references, downlink outputs | MISO 3.15 ns, MOSI 3.33 ns, chip select 17.53 ns at worst; both PLLs 0.25 ns on their dedicated wires | MISO 3.15 ns, MOSI 4.89 ns, chip select 17.26 ns; PLLs as A; downlink outputs 38.50 ns |
+| `clk_core` 90 MHz, seeds 1 to 4 | 102.79, 107.25, 104.18 MHz; seed 4 not routed | 99.10, 101.66, 99.51, 93.51 MHz |
+| `clk_link` 100 MHz, seeds 1 to 4 | 108.44, 105.61, 108.15 MHz; seed 4 not routed | 106.80, 111.54, 107.65, 105.52 MHz |
+| `clk_rx[i]` 100 MHz, `spi_sck` 20 MHz | 133.12 and 67.32 MHz at worst of seeds 1 to 3 | 146.63 and 96.92 MHz at worst |
+| Hold | no violation on seeds 1 to 3 | no violation on any seed |
+| Synthesis | 47,554 LUT4, 96 DP16KD | 40,834 LUT4, 74 DP16KD |
+| Utilisation, seed 1 | 63,356 TRELLIS_COMB (75.7%), 38,778 TRELLIS_FF (46.4%) | 54,088 TRELLIS_COMB (64.7%), 32,425 TRELLIS_FF (38.8%) |
+| Bitstream of seed 1 (not released) | 1,485,668 bytes, SHA-256 c0e9eb5c8698f887e0230fda109d96755d5c932bd7f9cd94988ccc7c6b9468e1 | 1,307,318 bytes, SHA-256 ebed7e89531afe470e857b751ad636d854c91932334259b3592a5c2a8e035b35 |
+| Crossings | 942 endpoints, none failing, seeds 1 to 3 | 830 endpoints, none failing, every seed |
+| Receive windows and hand-over, G 0 to 6 ns, bar 0.5 ns | seeds 1 to 3 met, worst 0.98 ns on each (link 6, window setup); every link holds for G up to 8.17 ns or more | every seed met, worst 1.04 ns on each (link 3, window setup); G up to 8.18 ns or more |
+| Fixed receive routes | 40 nets on each routed seed, none moved by the router (`rxroute_check`) | 30 nets on each seed, none moved |
+| SPI pins, PLL references, downlink outputs | MISO 3.15 ns, MOSI 3.06 ns, chip select 17.72 ns at worst; both PLLs 0.25 ns on their dedicated wires | MISO 3.15 ns, MOSI 4.54 ns, chip select 16.18 ns; PLLs as A; downlink outputs 38.50 ns |
+| Shell of A against B | 526 items, none differing, seeds 1 to 3; seed 4 has no A run | |
 | Bring-up scenarios at release size | 12 of 12 pass (`bringup` 514,574 checks, the scan choosing 18 steps and 95 taps on the late-read board; six line faults each named exactly) | 12 of 12 pass (`bringup_b` 395,291 checks) |
 | Remap scenarios at release size | 8 of 8 pass; `remap_load_resets` 1,386,313 checks, `remap_load` 2,318,804 | 8 of 8 pass; `remap_load_resets_b` 1,037,478 checks, `remap_load_b` 1,840,016 |
 | Full load | 37 runs, every bar met: rate share 99.69%, no credit stall, first reply 11.81 µs, other links' stall at a drop 0.07 µs, back in Run 21.40 µs, bus 59.9% | 3 runs, every bar met: rate share 99.95%, first reply 5.64 µs, bus 43.3%, frame gap 22.40 µs |
-| Four-state run (Icarus) | `smoke`, 17,705 checks, no unknown control output after 30 µs | still running |
+| Four-state run (Icarus) | `smoke`, 17,705 checks, no unknown control output after 30 µs | `dl_block`, 17,436 checks, none after 30 µs |
+| Netlist smoke and line coverage | 17,705 checks on gates; 96.04% of 3,128 lines, 30 of 30 scenarios | 17,436 checks; 95.45% of 3,604 lines, 31 of 31 |
 | SRAM margins (shared) | default trims 0.98 ns (read hold) against 0.5 ns; hand-over bounds 0 to 25 steps, 162 allowed pairs, 23/127 the best pair | |
 | Bring-up checks (shared) | `sram-engine` 10 cases and corners; `board-runs` (32 steps fights at the FPGA pins alone, 23/127 fails on the late-read board and the scanned pair passes, 7 planted faults caught); `bringup-default` fails its reads in both images | |
 | Scheduler and engine (shared) | scheduler 7,226 to 7,794 LUT4 (+7.9% against a tenth), 123.67 MHz at worst of four seeds alone; the test engine alone 1,473 LUT4, 630 flip-flops, no EBR, 148.72 MHz | |
@@ -188,16 +189,26 @@ open rows of `doc/design_review.rst` are included.
   reply queue covers reads up to 4 KB (W11).
 - The receive hand-over rests on an assumed range of the global network's
   insertion delay, now 0 to 6 ns, which no tool here reports (W1). The
-  sampling window itself is fully routed but depends on the floorplan's
-  fixed receive cells and the routes between them; it was the smallest
-  margin of release 3.1 (0.46 and 0.31 ns) and of the first full run with two
-  slots (0.48 ns on link 0 of A seed 1 at 8920015, before the sample clock
-  lost its third LUT). In the release run of f0556cf link 0 of variant A
-  seed 4 kept 0.39 ns of window hold against the 0.5 ns bar, while seeds 1 to
-  3 kept 0.55 ns or more and every hand-over of A held for G up to 8.17 ns
-  or more. Link 0's sampling flip-flops sit three tiles from the end of the
-  delay chain (X2/Y42), so the route of the sample clock to them varies
-  with every seed.
+  sampling window was the smallest margin of release 3.1 (0.46 and
+  0.31 ns) and of the first release run of f0556cf (0.39 ns on link 0 of A
+  seed 4), because the router detoured the untimed sample-clock nets by up
+  to 1.1 ns depending on the seed. Since 03b6ecf the pre-route script lays
+  and locks those routes; in the release run of f6fea18 every routed seed
+  kept 0.98 ns (A) and 1.04 ns (B) or more, and a post-route check found
+  every fixed route kept. The routes still vary a little: in that run link
+  5's route from the XOR to its first delay LUT took 0.60 ns on B seed 1 and
+  0.88 ns on B seed 2, and link 5's window setup ranged from 1.39 to 1.63 ns
+  and link 1's from 1.11 to 1.28 ns. The likely cause, read from nextpnr's
+  ECP5 code and not yet tested, is the LUT input permutation pips (for
+  example B4 to the A4 slice pin), whose availability depends on what the
+  placer put in the slice; `flow/rxroute.py` should leave them out.
+- The static placer's final strict legalisation can run without end when a
+  bound region is nearly full: A seed 1 at d83a0a2 (`runs/pnr_legalise_d83a0a2/`)
+  and A seed 4 in the release run of f6fea18, which was stopped after 54
+  minutes in it and has no routed figure. With the core region widened by
+  four tiles each way, the same netlist and seed left the legaliser at once
+  (`runs/pnr_legalise_f6fea18/`); the widened region is not in the tree
+  and has not been through a release run.
 - Every SRAM, pad, board, modulator and host interface figure is assumed,
   and so are the PLL jitter, which comes from the ECP5 family data sheet's
   PLL timing table without a copy at hand, and the DELAYF tap delay (15 to
