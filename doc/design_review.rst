@@ -715,7 +715,11 @@ Open weaknesses
        assumed 0 to 6 ns, every margin at least 0.5 ns, the slot pointers'
        paths on the copy included), ``tests/test_window_checks.py``,
        ``tests/test_rxroute.py``
-     - missed in the release run of f0556cf on one seed: variant A seeds 1 to
+     - met on every routed seed of the release run of f6fea18 with the
+       routes fixed: smallest margin 0.98 ns (A seeds 1 to 3, link 6, window
+       setup) and 1.04 ns (B seeds 1 to 4, link 3); A seed 4 was not routed
+       (placer legalisation stopped, see the README's known issues). Before
+       that, missed in the release run of f0556cf on one seed: variant A seeds 1 to
        3 keep 0.55 ns or more for G 0 to 6 ns, seed 4 keeps 0.39 ns on the
        window hold of link 0 (its sampling flip-flops three tiles from the
        end of the delay chain). Before it, met with G assumed 0 to 3 ns on every link of
