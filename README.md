@@ -112,7 +112,8 @@ link's sample clock, D and S nets are laid and locked before routing
 (W1).
 
 Its second release run, of f6fea18 (`make release`, both images,
-`runs/release_f6fea187e3/`), is not a release: variant A seed 4 did not
+`runs/release_f6fea187e3/README.md` with `NOTES.md`), is not a release: 8
+bars are missed, all of A seed 4: variant A seed 4 did not
 leave the static placer's strict legalisation (54 minutes in it, while the
 other seven runs passed it in under a minute) and was stopped, so A seed 4
 has no routed figure and its bars fail. Every other place-and-route bar of
@@ -147,6 +148,7 @@ release run.
 | Remap scenarios at release size | 8 of 8 pass; `remap_load_resets` 1,386,313 checks, `remap_load` 2,318,804 | 8 of 8 pass; `remap_load_resets_b` 1,037,478 checks, `remap_load_b` 1,840,016 |
 | Full load | 37 runs, every bar met: rate share 99.69%, no credit stall, first reply 11.81 µs, other links' stall at a drop 0.07 µs, back in Run 21.40 µs, bus 59.9% | 3 runs, every bar met: rate share 99.95%, first reply 5.64 µs, bus 43.3%, frame gap 22.40 µs |
 | Four-state run (Icarus) | `smoke`, 17,705 checks, no unknown control output after 30 µs | `dl_block`, 17,436 checks, none after 30 µs |
+| Full-length scenarios | 18 of 18 pass | 19 of 19 pass |
 | Netlist smoke and line coverage | 17,705 checks on gates; 96.04% of 3,128 lines, 30 of 30 scenarios | 17,436 checks; 95.45% of 3,604 lines, 31 of 31 |
 | SRAM margins (shared) | default trims 0.98 ns (read hold) against 0.5 ns; hand-over bounds 0 to 25 steps, 162 allowed pairs, 23/127 the best pair | |
 | Bring-up checks (shared) | `sram-engine` 10 cases and corners; `board-runs` (32 steps fights at the FPGA pins alone, 23/127 fails on the late-read board and the scanned pair passes, 7 planted faults caught); `bringup-default` fails its reads in both images | |

@@ -24,9 +24,12 @@ the experiment of `runs/pnr_legalise_d83a0a2/`. The strict legalisation of
     Info: Strict legalising 69461 cells...
     Info: HPWL after legalise: 400908.000000 (delta: 63422.656250)
 
-The placer's estimates before routing were 83.27 MHz for `clk_core` and
-75.09 MHz for `clk_link`; these are not routed figures (after routing they
-have been about a seventh higher in the runs of this project). The widened
+The run routed: nextpnr gave `clk_core` 102.16 MHz (target 90) and
+`clk_link` 102.12 MHz (100) after routing, the post-route check found all
+40 fixed receive nets as laid, and `check_rx_window.py` (G 0 to 6 ns, bar
+0.5 ns) passed on all 8 links. Crossings, SPI, hold report and the shell
+comparison were not run on it. `placement_A_s4_core_widened.png` is its
+placement. The widened
 region is not in the tree: it moves the placement of every seed of both
 images, and it needs a release run of its own. The cause inside nextpnr's
 legaliser was not looked into beyond this; `runs/pnr_legalise_d83a0a2/`
