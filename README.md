@@ -119,9 +119,11 @@ other seven runs passed it in under a minute) and was stopped, so A seed 4
 has no routed figure and its bars fail. Every other place-and-route bar of
 both images is met, the receive windows with a worst margin of 0.98 ns
 (A, link 6) and 1.04 ns (B, link 3) on every routed seed against 0.39 ns in
-the first run. The same seed with the core region widened by four tiles
-each way left the legaliser at once (`runs/pnr_legalise_f6fea18/`); that
-change is not in the tree, since it moves every seed and needs a new
+the first run; every other bar of the run, simulations included, is met.
+The same seed with the core region widened by four tiles each way left the
+legaliser at once and routed with `clk_core` at 102.16 MHz and every
+receive window met (`runs/pnr_legalise_f6fea18/`); that change is not in
+the tree, since it moves every seed and needs a new
 release run.
 
 - First release run, of f0556cf (`runs/release_f0556cfbc7/`): A seed 4
