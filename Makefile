@@ -19,6 +19,8 @@ lint:
 	# Variant B leaves the link settings of slots 6 and 7 unread
 	verilator --lint-only -Wall -Wno-UNUSEDSIGNAL --timescale 1ps/1ps -Irtl flow/lint.vlt --top-module $(TOP) \
 	  -GVARIANT='"B"' $(RTL) $(SIM_PRIM)
+	# Pointer differences must wrap at their own width
+	$(PYTHON) scripts/check_widths.py
 
 # SYNTHESIS
 # Stages rerun when the content of their inputs changes, not their dates.

@@ -94,7 +94,8 @@ module swb_port (
   // is 56 bits padded to 64 and carries the (72,64) code. Rows are written in
   // the cycle of the push and the next one, and read one a cycle at the end of
   // T_IDLE and T_LOAD.
-  localparam REPLY_DEPTH = 256;
+  localparam       REPLY_DEPTH = 256;
+  localparam [8:0] REPLY_FULL  = 9'd256;   // entries waiting in a full queue
 
   reg  [35:0] reply_mem [0:2*REPLY_DEPTH-1];
   reg  [8:0]  reply_head, reply_tail;
@@ -102,7 +103,8 @@ module swb_port (
   reg         reply_push_late;    // second row of the entry pushed a cycle ago
   reg  [55:0] reply_entry;
   reg  [35:0] reply_row;
-  wire        reply_space = (reply_tail - reply_head) != REPLY_DEPTH;
+  wire [8:0]  reply_used = reply_tail - reply_head;
+  wire        reply_space = reply_used != REPLY_FULL;
   wire [7:0]  reply_check;
   wire [71:0] reply_word = {reply_check, 8'd0, reply_entry};
 
@@ -208,16 +210,24 @@ module swb_port (
   // DROP ACCOUNTING
   // The link closes a cut packet with an EEP only after the abort. A drop
   // already logged by the abort is not logged again by that EEP, and an EEP
-  // for a packet the parser never saw is logged on its own.
+  // for a packet the parser never saw is logged on its own. After a slot
+  // reset or a lost reply entry the abort comes while the link is still in
+  // Run, and the EEP only after the slot clear, so the flag survives both and
+  // is cleared by that EEP or when the link next enters Run.
   reg cut_logged;
+  reg running_last;
 
-  always @(posedge clk or posedge local_rst)
-    if (local_rst)
-      cut_logged <= 1'b0;
-    else if (abort && (rx_state != S_HDR || hdr_index != 4'd0))
-      cut_logged <= 1'b1;
-    else if (link_running || (!abort && !hold && rx_state == S_HDR && rx_take && rx_cut))
-      cut_logged <= 1'b0;
+  always @(posedge clk or posedge rst)
+    if (rst) begin
+      cut_logged   <= 1'b0;
+      running_last <= 1'b0;
+    end else begin
+      running_last <= link_running;
+      if (abort && (rx_state != S_HDR || hdr_index != 4'd0))
+        cut_logged <= 1'b1;
+      else if ((link_running && !running_last) || (rx_state == S_HDR && rx_take && rx_cut))
+        cut_logged <= 1'b0;
+    end
 
   always @(posedge clk or posedge local_rst) begin
     if (local_rst) begin
