@@ -49,14 +49,19 @@ PNR_DIR      = $(BUILD)/pnr_$(VARIANT)_s$(SEED)
 PNR_SETTINGS = --placer static --pre-place flow/preplace.py --pre-route flow/preroute.py \
                --post-route flow/rxroute_check.py --router router1
 
+# The command line is written to command.txt and run from there, so the
+# release table judges the command that made the bitstream.
+PNR_COMMAND  = nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $(SYNTH_JSON) --lpf flow/swb.lpf --seed $(SEED) \
+               $(PNR_SETTINGS) $(PNR_FLAGS) \
+               --textcfg $(PNR_DIR)/$(TOP).config --report $(PNR_DIR)/report.json \
+               --detailed-timing-report --write $(PNR_DIR)/routed.json --sdf $(PNR_DIR)/routed.sdf \
+               --log $(PNR_DIR)/nextpnr.log
+
 pnr: synth
 	rm -rf $(PNR_DIR)
 	mkdir -p $(PNR_DIR)
-	status=0; nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $(SYNTH_JSON) --lpf flow/swb.lpf --seed $(SEED) \
-	  $(PNR_SETTINGS) $(PNR_FLAGS) \
-	  --textcfg $(PNR_DIR)/$(TOP).config --report $(PNR_DIR)/report.json \
-	  --detailed-timing-report --write $(PNR_DIR)/routed.json --sdf $(PNR_DIR)/routed.sdf \
-	  --log $(PNR_DIR)/nextpnr.log > $(PNR_DIR)/stdout.txt 2>&1 || status=$$?; \
+	echo '$(strip $(PNR_COMMAND))' > $(PNR_DIR)/command.txt
+	status=0; sh $(PNR_DIR)/command.txt > $(PNR_DIR)/stdout.txt 2>&1 || status=$$?; \
 	grep -E 'Max frequency|ERROR' $(PNR_DIR)/nextpnr.log | tail -12; \
 	if [ -s $(PNR_DIR)/routed.json ]; then \
 	  ecppack --compress $(PNR_DIR)/$(TOP).config $(PNR_DIR)/$(TOP).bit || status=1; \

@@ -1,6 +1,12 @@
 #!/bin/bash
 set -u
 top=$(cd "$(dirname "$0")/.." && pwd)
+
+# A release places and routes with the committed settings alone.
+if [ -n "${PNR_FLAGS:-}" ]; then
+    echo "release: PNR_FLAGS is set ($PNR_FLAGS), a release runs without it" >&2
+    exit 2
+fi
 commit=$(git -C "$top" rev-parse --verify "${1:-HEAD}^{commit}") || exit 2
 short=$(git -C "$top" rev-parse --short=10 "$commit")
 work=$top/build/release/$short
@@ -62,14 +68,6 @@ no_target() {
     iverilog -V 2>&1 | head -1
     python3 --version
 } > "$logs/tools.txt" 2>&1
-
-# FLOW SETTINGS
-# The table fails the command of a variant that carries an allow-fail or
-# unconstrained-IO option or lacks the floorplan or router1.
-for variant in $variants; do
-    make -n pnr VARIANT=$variant SEED=1 BUILD="$out" PNR_FLAGS= 2>/dev/null \
-        | sed -e ':a' -e '/\\$/N; s/\\\n//; ta' | grep nextpnr-ecp5 > "$logs/pnr_command_$variant.txt"
-done
 
 # SIMULATION LANES
 # Three lanes of three, two and two jobs run beside place and route: full
@@ -201,7 +199,10 @@ for variant in $variants; do
     (
         run "synth_$variant" make synth VARIANT=$variant BUILD="$out"
         [ "$(cat "$logs/synth_$variant.rc")" = 0 ] || exit 0
-        run "pnr_$variant" make pnr-seeds VARIANT=$variant SEEDS="$seeds" BUILD="$out"
+        # Each seed folder keeps the command it ran (command.txt), which the
+        # table fails if it carries an allow-fail or unconstrained-IO option
+        # or lacks the floorplan or router1.
+        run "pnr_$variant" make pnr-seeds VARIANT=$variant SEEDS="$seeds" BUILD="$out" PNR_FLAGS=
         for seed in $seeds; do
             folder=$out/pnr_${variant}_s$seed
             run "report_${variant}_s$seed" python3 scripts/pnr_report.py "$folder" --variant $variant \

@@ -295,16 +295,26 @@ def bar_shell(record, seed):
 
 
 # ONE IMAGE
-def bar_command(record, variant):
-    command = record.text("logs", "pnr_command_%s.txt" % variant)
-    if "nextpnr-ecp5" not in command:
-        raise Missing("make -n pnr gives no nextpnr-ecp5 line")
-    banned = sorted(set(re.findall(r"--timing-allow-fail|--lpf-allow-unconstrained|--force\b", command)))
-    settings = re.findall(r"--(?:placer|pre-place|pre-route|post-route|router|seed) \S+", command)
-    met = (not banned and "--pre-place flow/preplace.py" in command and "--pre-route flow/preroute.py" in command
-           and "--post-route flow/rxroute_check.py" in command and "--router router1" in command)
-    figure = " ".join(settings)
-    return met, figure + (", " + " ".join(banned) if banned else ", no allow-fail or unconstrained-IO option")
+def bar_command(record, variant, seed_list):
+    """The command line that each seed's place and route ran, from its command.txt."""
+    commands = {}
+    for seed in seed_list:
+        command = record.text("out", "pnr_%s_s%s" % (variant, seed), "command.txt")
+        if "nextpnr-ecp5" not in command:
+            raise Missing("out/pnr_%s_s%s/command.txt holds no nextpnr-ecp5 command" % (variant, seed))
+        commands[seed] = command
+    met = True
+    banned = set()
+    for command in commands.values():
+        found = set(re.findall(r"--timing-allow-fail|--lpf-allow-unconstrained|--force\b", command))
+        banned |= found
+        met = met and not found and "--pre-place flow/preplace.py" in command \
+            and "--pre-route flow/preroute.py" in command \
+            and "--post-route flow/rxroute_check.py" in command and "--router router1" in command
+    first = commands[seed_list[0]]
+    settings = re.findall(r"--(?:placer|pre-place|pre-route|post-route|router) \S+", first)
+    figure = "seeds %s: %s" % (", ".join(seed_list), " ".join(settings))
+    return met, figure + (", " + " ".join(sorted(banned)) if banned else ", no allow-fail or unconstrained-IO option")
 
 
 def bar_synthesis(record, variant):
@@ -669,7 +679,7 @@ def bars(work, variants, seed_list):
         return {variant: (judge(function, record, variant, *args) if only in (None, variant) else None)
                 for variant in variants}
 
-    add("place-and-route command", each(bar_command))
+    add("place-and-route command", each(bar_command, seed_list))
     add("synthesis", each(bar_synthesis))
     add("utilisation, committed seed", each(bar_utilisation, seed_list[0]))
     add("delivered bitstream", each(bar_delivered, seed_list[0]))

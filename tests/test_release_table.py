@@ -177,7 +177,7 @@ def test_fault_fails_shared_bar(record, bar, fault):
 
 
 def test_banned_option_fails_the_command(record):
-    edit(record / "logs/pnr_command_A.txt", "--router router1", "--router router1 --timing-allow-fail")
+    edit(record / "out/pnr_A_s2/command.txt", "--router router1", "--router router1 --timing-allow-fail")
     result, rows = table(record)
     assert result.returncode == 1
     assert rows["place-and-route command"][0].startswith("**FAIL**")
@@ -185,11 +185,27 @@ def test_banned_option_fails_the_command(record):
 
 
 def test_command_without_pre_route_fails(record):
-    edit(record / "logs/pnr_command_B.txt", " --pre-route flow/preroute.py", "")
+    edit(record / "out/pnr_B_s1/command.txt", " --pre-route flow/preroute.py", "")
     result, rows = table(record)
     assert result.returncode == 1
     assert rows["place-and-route command"][0].startswith("pass")
     assert rows["place-and-route command"][1].startswith("**FAIL**")
+
+
+def test_missing_command_fails(record):
+    (record / "out/pnr_B_s2/command.txt").unlink()
+    result, rows = table(record)
+    assert result.returncode == 1
+    assert rows["place-and-route command"][1] == "**FAIL**: no figure: no out/pnr_B_s2/command.txt"
+
+
+def test_flags_reach_the_recorded_command(tmp_path):
+    # the pnr target writes the command that it runs, PNR_FLAGS included
+    result = subprocess.run(["make", "-n", "pnr", "VARIANT=A", "SEED=3", "BUILD=%s" % tmp_path,
+                             "PNR_FLAGS=--timing-allow-fail"], cwd=ROOT, capture_output=True, text=True)
+    lines = [line for line in result.stdout.splitlines() if "command.txt" in line]
+    assert lines[0].startswith("echo 'nextpnr-ecp5 ") and "--timing-allow-fail" in lines[0]
+    assert lines[1].startswith("status=0; sh %s/pnr_A_s3/command.txt " % tmp_path)
 
 
 def test_delivered_bitstream_has_its_hash(record):
@@ -233,8 +249,16 @@ def test_hold_path_without_count_line(record):
 
 
 def test_command_without_post_route_check_fails(record):
-    edit(record / "logs/pnr_command_A.txt", " --post-route flow/rxroute_check.py", "")
+    edit(record / "out/pnr_A_s1/command.txt", " --post-route flow/rxroute_check.py", "")
     result, rows = table(record)
     assert result.returncode == 1
     assert rows["place-and-route command"][0].startswith("**FAIL**")
     assert rows["place-and-route command"][1].startswith("pass")
+
+
+def test_release_refuses_place_and_route_flags(tmp_path):
+    result = subprocess.run(["bash", str(ROOT / "scripts" / "release.sh"), "HEAD"], cwd=ROOT,
+                            env={"PATH": "/usr/bin:/bin", "HOME": str(tmp_path), "PNR_FLAGS": "--force"},
+                            capture_output=True, text=True, timeout=60)
+    assert result.returncode == 2
+    assert "PNR_FLAGS is set (--force)" in result.stderr
