@@ -10,7 +10,7 @@ import re
 # name: (x0, y0, x1, y1), inclusive tile coordinates. Slot regions overlap their
 # neighbours by a few rows, so the placer can share the boundary.
 REGIONS = {
-    "core": (30, 1, 95, 41),   # scheduler, SRAM controller, scrubber, host
+    "core": (26, 1, 99, 45),   # scheduler, SRAM controller, scrubber, host
 }
 
 SLOT_BANDS = [(1, 44), (40, 62), (60, 80), (76, 93)]   # rows of slots 0 to 3 and 4 to 7

@@ -27,7 +27,7 @@ UNITS = [
 # belong to no region (u_clkrst, the register stages between a slot and the
 # scheduler, carries that lost their name) count as core when placed inside the
 # core rectangle.
-CORE_BOX = (30, 1, 95, 41)   # x0, y0, x1, y1 in tiles
+CORE_BOX = (26, 1, 99, 45)   # x0, y0, x1, y1 in tiles
 REGIONS = [
     (r"(u_sched|u_sram|u_host)\.", "core"),
     (r"g_slot\[\d+\]\.g_link\.(u_link|u_slot)\.", "slot"),
