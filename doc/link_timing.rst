@@ -456,13 +456,13 @@ with the seed, since the take flip-flops are placed freely; it keeps more
 than 2 ns. The window figures of the full device are in the release record
 that names them.
 
-After routing, nextpnr gave ``clk_core`` 97.75 MHz (target 90),
-``clk_link`` 111.35 MHz (100) and ``clk_rx[0]`` to ``clk_rx[7]`` 147.58 to
-193.57 MHz (100), and reported no hold violation (``scripts/pnr_report.py``).
-The crossing check passed with 942 endpoints, the slot pointer rows included.
-With G from 0 to 6 ns the SPI check still passes, but the MISO setup at the
-host falls from 3.15 to 0.15 ns, so ``make spi-timing`` keeps 0 to 3 ns
-(``SPI_GLOBAL_NS``).
+In the full-device run of 8920015 (variant A seed 1), nextpnr gave
+``clk_core`` 97.75 MHz (target 90), ``clk_link`` 111.35 MHz (100) and
+``clk_rx[0]`` to ``clk_rx[7]`` 147.58 to 193.57 MHz (100), and reported no
+hold violation (``scripts/pnr_report.py``). The crossing check passed with
+942 endpoints, the slot pointer rows included. With G from 0 to 6 ns the SPI
+check still passes, but the MISO setup at the host falls from 3.15 to
+0.15 ns, so ``make spi-timing`` keeps 0 to 3 ns (``SPI_GLOBAL_NS``).
 
 Variant B of the same commit (``make synth VARIANT=B && make pnr VARIANT=B
 SEED=1``) stayed in the placer's final strict legalisation of 56,932 cells
