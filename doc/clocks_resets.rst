@@ -427,9 +427,11 @@ The board gives one reset pin. ``rst_n`` is on pin J20 (bank 2, right side,
 PCLKT2_0), LVCMOS25 at 2.5 V, active low. It is taken asynchronously, so any
 low pulse that reaches the flops starts a device reset, and the board must keep
 the line free of glitches. The pin is not needed at power-up. Every flop has a
-power-up value equal to its reset value, and the three reset chains of
-``u_clkrst`` start cleared, so every domain comes out of configuration in
-reset and leaves it once its clock runs.
+power-up value equal to its reset value, and every RAM, block or
+distributed, starts at zero. Zero is a clean word of the SEC-DED codes of the
+buffers and FIFOs, so the upset counts read 0 after power-up. The three reset
+chains of ``u_clkrst`` start cleared, so every domain comes out of
+configuration in reset and leaves it once its clock runs.
 
 What each reset keeps and loses, and what the ports show meanwhile, is listed
 in the Resets section of the specification, together with the region and unit

@@ -334,7 +334,7 @@ should first stop the remote or clear ``LINK_CONTROL(i)`` bit 0.
 
 Write masks are the node's concern. A masked write must start 8-byte aligned
 and carry 8 to 512 bytes in groups of one mask byte and eight data bytes. A
-zero mask byte is legal and writes nothing.
+zero mask byte is legal, writes nothing and makes no access to its word.
 
 Interrupts
 ----------
@@ -393,13 +393,15 @@ reply, ``n`` and ``c`` being the two increments, were not executed (interface
 note, Link drop).
 
 To take a link down, for example while its remote is serviced, the host
-clears bit 0. The link goes to ErrorReset and stays there. Setting the bit
-again restarts it.
+clears bit 0. The link leaves Run and waits in Ready (states 0 to 2 while
+the remote tries to start) until the bit is set again. The host therefore
+waits for the link's interrupt bit rather than for a state. Setting the bit
+again restarts the link.
 
 Sequence ``link-restart``::
 
     W 0130 00000000            # link 3 disabled
-    P 0131 00000007 00000000   # ErrorReset
+    P 0003 00000800 00000800
     R 0003 00000800            # link 3 left Run
     W 0003 00000800
     W 0130 00000001            # enabled again
@@ -451,10 +453,11 @@ Sequence ``mailbox-write``::
     W 0003 00000008
     R 0003 00000000
 
-A read returns corrected data. ``MB_CONTROL`` bit 18 marks a word that was
-uncorrectable, whose data must not be used. In the example the word read has
-a single upset in data bit 0, so the read is corrected, and bits 0, 2 and 3
-of ``IRQ_STATUS`` are raised.
+A read returns corrected data. ``MB_CONTROL`` bit 18 marks an uncorrectable
+word. After a read its data must not be used, and after a partial write the
+word was left unwritten. In the example the word read has a single upset in
+data bit 0, so the read is corrected, and bits 0, 2 and 3 of ``IRQ_STATUS``
+are raised.
 
 Sequence ``mailbox-read``::
 

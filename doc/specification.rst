@@ -694,8 +694,8 @@ The byte lane compare skips DQ lines that already failed. A lane other than
 ``j`` that changed shows a write line stuck on, and lane ``j`` unchanged shows
 a dead one. A dead write line also makes all nine lines of its lane fail the
 DQ group. At the end of the test every lane whose nine lines all failed is
-set in ``test_fail_control`` and cleared from ``test_fail_dq``, because one
-broken write line is far likelier than nine broken data lines.
+set in ``test_fail_control`` and cleared from ``test_fail_dq`` unless all 72
+failed. One broken write line is far likelier than nine broken data lines.
 
 The tag of address ``X`` is ``{~X[11:0], X, ~X, X}``, so each address bit is
 held on three DQ lines. A word read back is decoded from the first of the
@@ -1960,12 +1960,11 @@ is logged (kind 5), raises ``IRQ_STATUS`` bit 25 and is counted in
 corrected by scrubs and fixes. It is refused again each time it reaches the
 threshold.
 
-Decoder events take the log first, so a refusal waits for a cycle without
-one in a queue of four in the host. A refusal that finds the queue full is
-counted in ``REMAP_LOG_LOST`` instead of being logged. Each refusal needs a
-counted event of its own, and every counted event is logged, so a refusal
-is lost only when more than four arrive within one unbroken run of logged
-events.
+Decoder events take the log first, so a refusal waits in a queue of four in
+the host. The queue passes one refusal to the log in each cycle without a
+logged decoder event or a waiting refused host write. A refusal that finds
+four waiting is lost, unless one of them leaves in the same cycle. It is
+counted in ``REMAP_LOG_LOST`` instead of being logged.
 
 Policy pipeline
 ~~~~~~~~~~~~~~~

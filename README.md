@@ -272,10 +272,11 @@ open rows of `doc/design_review.rst` are included.
 - The test engine reports chip enable, write enable and output enable only
   together (bits 8 to 10, set when all 72 DQ lines fail), and cannot see an
   output enable or chip enable stuck active. A lane whose nine lines all
-  fail is blamed on its byte-write line. Its read hold assumes that the SRAM
-  keeps its output steady over repeated reads of one word, which data sheets
-  do not promise. The engine waits for the scheduler to go idle without a
-  time-out. The engine alone is 1,473 LUT4 and 630 flip-flops (0 EBR).
+  fail is blamed on its byte-write line, unless all 72 failed. Its read
+  hold assumes that the SRAM keeps its output steady over repeated reads of
+  one word, which data sheets do not promise. The engine waits for the
+  scheduler to go idle without a time-out. The engine alone is 1,473 LUT4
+  and 630 flip-flops (0 EBR).
 - The trim scan measures each point with one 256-word pattern test of one
   seed, so a marginal setting can pass. Its phase range (11 to 25 steps)
   comes from the assumed figures; a board whose own hand-over bound is
