@@ -122,7 +122,7 @@ def read_words(address, length):
 
 def evaluate(raw, end, config):
     """Evaluate a packet (bytes before the end marker) at a port."""
-    if end in (pk.DROP, pk.PERR):
+    if end in (pk.DROP, pk.PERR, pk.HOLD):
         return Outcome(DROPPED, "link dropped inside the packet")
     command = pk.split_command(raw)
     if command is None:

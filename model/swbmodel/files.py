@@ -72,6 +72,12 @@ class Credit:
 
 
 @dataclass(frozen=True)
+class CreditBack:
+    stall_ns: int
+    limit_ns: int
+
+
+@dataclass(frozen=True)
 class DropAfter:
     characters: int
 
@@ -93,6 +99,8 @@ def format_link_record(record):
         return f"D {record.ns}"
     if isinstance(record, Credit):
         return f"C {int(record.enable)}"
+    if isinstance(record, CreditBack):
+        return f"B {record.stall_ns} {record.limit_ns}"
     if isinstance(record, DropAfter):
         return f"Y {record.characters}"
     if isinstance(record, Mark):
@@ -127,6 +135,8 @@ def read_link_script(path):
             records.append(Delay(_dec(path, number, args[0])))
         elif kind == "C" and args in (["0"], ["1"]):
             records.append(Credit(args[0] == "1"))
+        elif kind == "B" and len(args) == 2:
+            records.append(CreditBack(_dec(path, number, args[0]), _dec(path, number, args[1])))
         elif kind == "Y" and len(args) == 1:
             records.append(DropAfter(_dec(path, number, args[0])))
         elif kind == "F" and len(args) == 1:

@@ -1,8 +1,8 @@
 """Command and reply packets of the bridge, byte by byte.
 
 A packet is handled here as the bytes before its end marker. The end marker
-is one of ``EOP``, ``EEP``, or, on the stimulus side only, ``DROP`` and
-``PERR``.
+is one of ``EOP``, ``EEP``, or, on the stimulus side only, ``DROP``,
+``PERR`` and ``HOLD`` (the packet stays open with no more characters).
 """
 from dataclasses import dataclass
 
@@ -32,7 +32,8 @@ EOP = "EOP"
 EEP = "EEP"
 DROP = "DROP"
 PERR = "PERR"
-END_MARKERS = (EOP, EEP, DROP, PERR)
+HOLD = "HOLD"
+END_MARKERS = (EOP, EEP, DROP, PERR, HOLD)
 
 
 class PacketError(ValueError):

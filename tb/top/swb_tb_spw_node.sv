@@ -644,6 +644,26 @@ module swb_tb_spw_node #(
     end
   endtask
 
+  // CREDIT BACK AFTER A STALL
+  int   back_stall_ns, back_limit_ns;
+  event back_start;
+
+  initial forever begin : credit_back
+    realtime deadline;
+    @(back_start);
+    deadline = $realtime + back_limit_ns * 1000.0;
+    while (!(stall_from >= 0 && $realtime - stall_from >= back_stall_ns * 1000.0)
+           && $realtime < deadline)
+      #(100e3);
+    credit_enabled = 1'b1;
+    if (rx_fd != 0 && stall_from >= 0)
+      $fwrite(rx_fd, "# %0d credit back after a credit stall of %0d ns\n", now_ns(),
+              now_ns() - longint'(stall_from / 1000.0));
+    else if (rx_fd != 0)
+      $fwrite(rx_fd, "# %0d credit back with no credit stall\n", now_ns());
+    -> state_change;
+  end
+
   task automatic skip_line(input int fd);
     int c;
     c = $fgetc(fd);
@@ -705,6 +725,11 @@ module swb_tb_spw_node #(
           $fwrite(rx_fd, "# %0d parity error injected\n", now_ns());
         go(ERROR_RESET);
       end
+    end else if (ending == "HOLD") begin
+      // The packet stays open, and the line carries NULLs until the next record.
+      drain(ok);
+      if (ok && rx_fd != 0)
+        $fwrite(rx_fd, "# %0d packet held open\n", now_ns());
     end else if (ending == "DROP") begin
       drain(ok);
       if (ok) begin
@@ -766,6 +791,16 @@ module swb_tb_spw_node #(
           code = $fscanf(fd, "%d", value);
           credit_enabled = (value != 0);
           -> state_change;
+        end else if (kind == "B") begin
+          code = $fscanf(fd, "%d %d", value, other);
+          if (code != 2 || value <= 0 || other <= 0)
+            script_error("bad B record");
+          else
+          begin
+            back_stall_ns = value;
+            back_limit_ns = other;
+            -> back_start;
+          end
         end else if (kind == "Y") begin
           code = $fscanf(fd, "%d", value);
           y_remaining = value;
