@@ -7,7 +7,8 @@ SCENARIO        ?= smoke
 
 # UNIT TESTS
 pymodel-test:
-	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model_codes.py tests/test_model_check.py
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model_codes.py tests/test_model_check.py \
+	  tests/test_model_queue.py
 
 # STIMULUS
 # One directory per scenario under build/model, short versions for CI, long ones for release runs.

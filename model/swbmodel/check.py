@@ -767,6 +767,10 @@ def check_directory(directory):
         f"trace line {mailbox[0].line if mailbox else 0}: mailbox access without a mailbox "
         f"command in spi.stim")
 
+    if "reply_queue" in info:
+        from .queue_scenarios import check_reply_queue
+        check_reply_queue(directory, info, commands, checks)
+
     resets = bool(soft_reset_frames(spi))
     replies = {}
     for link in range(links):
@@ -793,6 +797,9 @@ def check_directory(directory):
     if info.get("engine") or any(isinstance(r, files.SpiScan) for r in spi):
         from .bringup import check_bringup
         check_bringup(directory, info, spi, loaded, replay, checks)
+    if "slot_cut" in info:
+        from .queue_scenarios import check_slot_cut
+        check_slot_cut(info, spi, loaded["spi_rx"], commands, checks)
     checks.coverage = coverage(replay)
     return checks
 

@@ -651,3 +651,7 @@ BUILDERS.update(GUIDE_BUILDERS)
 from .bringup import BRINGUP_BUILDERS  # noqa: E402
 
 BUILDERS.update(BRINGUP_BUILDERS)
+
+from .queue_scenarios import QUEUE_BUILDERS  # noqa: E402
+
+BUILDERS.update(QUEUE_BUILDERS)
