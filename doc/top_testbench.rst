@@ -113,6 +113,14 @@ bridge always has up to 56 characters in hand unless the script says ``C 0``.
 After ``PERR`` this is needed, because the bridge stops at the bad character
 and the node would otherwise pour its next packet into a dead link.
 
+``B s t`` gives credit back by itself once the node has waited ``s`` ns
+with characters to send and no credit from the bridge, or ``t`` ns after
+the record. The node notes in ``link<i>.rx`` which of the two came first.
+A script needs this record to send behind a ``C 0``, because a node whose
+packet stalls never reaches its next record. A packet that ends with
+``HOLD`` gets no end marker, so the bridge holds an open packet while the
+node sends NULLs.
+
 Downlink receiver
 ~~~~~~~~~~~~~~~~~
 
@@ -512,6 +520,128 @@ with 8 and 2, reported per slot as corrected 2 0 2 0 0 0 2 2 and
 uncorrectable 0 0 0 2 0 0 0 0. The bad copies U_pair and U_receive of
 ``make remap-plant`` fail ``upsets`` (see Remap, Bad copies). The saturation of the counters at 0xFFFFFFC0 is not
 reached in any run.
+
+Reply queue and cut packets
+---------------------------
+
+Four scenarios check the reply queue of the transaction port and the count of
+packets that a slot reset cuts. Each uses one link, and the other nodes stay
+idle in Run. They run on the CI bench (1,024 words) and have no long size,
+because the queue and FIFO depths set their sizes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - Traffic
+     - Checks
+   * - ``reply_wrap``
+     - link 0 fills memory and reads 4 bytes at a time with credit open until
+       300 replies have left, so the 9-bit queue pointers stand beyond 256.
+       Then ``C 0`` stops the replies, and ``B 10000 1500000`` gives credit
+       back after a 10 µs credit stall or 1.5 ms. Meanwhile 420 reads of 1 to
+       8 bytes go out back to back
+     - every reply once, in order, with its own transaction ID, length and
+       data. A credit stall of at least 10 µs must come before the last of
+       the 420 reads (``queue.credit_stall``), and no more reads may leave
+       the node before it than the bound below (``queue.stall_bound``)
+   * - ``reply_burst``
+     - link 0 streams a 4,409-byte read and 340 one-byte reads with its
+       credit open
+     - every reply in order with its own data, and the bars of the full-load
+       scenarios from ``link<i>.tim``, among them the longest credit stall
+       of 2 µs
+   * - ``reset_slot_cut``
+     - link 3 sends the first 100 data bytes of a 500-byte plain write and
+       holds the packet open. About 40 µs later the host sets
+       ``LINK_CONTROL(3)`` to 0x3 and 20 µs after that back to 0x1. After the
+       restart the link reads and writes its area
+     - ``PORT_ERRORS(3)`` bits 31:24 grow by exactly 1 between the setup
+       read and the final read (``slot_cut.cut_count``), the log holds
+       exactly one kind 3 entry for link 3 (``slot_cut.log``),
+       ``LINK_STATUS(3)`` bits 15:8 do not change (``slot_cut.discarded``),
+       and the reset checks of ``reset_slot``
+   * - ``reset_slot_cut_queued``
+     - as ``reset_slot_cut``, with ``C 0`` followed by a 2 KB read and 255
+       short commands (one-byte reads, and an 8-byte write every 16th and
+       last), so 256 replies wait. Then one 8-byte write waits whole in the
+       receive FIFO in front of the held packet
+     - a count of 1 and one kind 3 entry as above, and ``LINK_STATUS(3)``
+       bits 15:8 grow by 1. Of the commands that reached the bridge and got
+       no reply, the last n + c (the two increments) must leave no word in
+       the trace, and every write before them must issue whole
+       (``slot_cut.no_effect``, ``slot_cut.taken_whole``)
+
+The bound of ``reply_wrap`` counts what the bridge can hold while no reply
+can reach the node, from the sizes of Link buffers and credit in the
+specification:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Reads
+   * - reply queue
+     - 256
+   * - receive FIFO, 1,024 characters of 14-character reads
+     - 73
+   * - transmit FIFO, 1,024 characters of 15-character replies (one-byte
+       reads)
+     - 68
+   * - replies within the 56 characters of credit that the node had given
+     - 4
+   * - the reply that the port is building
+     - 1
+   * - total
+     - 402
+
+A bridge that stops at 256 replies stalls the node after at most 402 of the
+420 reads. The count is taken from the ``S`` records of ``link0.tim`` that
+come before the start of the first credit stall of at least 10 µs.
+
+The held packet makes the slot reset meet the port in the middle of a packet
+however far the generator's estimate of the node's timing is off, because the
+pause lasts 200 µs. In the queued case the 2 KB reply holds the head of the
+queue, since it is longer than the transmit FIFO and the node gives no credit.
+The queue therefore holds that read and the 255 commands behind it, and the
+next write must stay in the receive FIFO. Note that the interface note counts
+a reply on the line as one that has not left. A design that frees its entry
+when the reply starts takes the write as well, and the run then shows n = 0.
+
+On the RTL of dfeaa84 (seed 1) three of the four fail, and ``smoke``,
+``drop`` and ``reset_slot`` still pass on the bench with the new records:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - Simulated
+     - Result
+   * - ``reply_wrap``
+     - 2,703 µs, 135 s
+     - fails 620 checks. ``queue.credit_stall: link 0: no credit stall while
+       no reply could leave, 420 of 420 reads were sent and the port took
+       them all``, then 256 replies missing, 256 out of order and 107 with
+       wrong data, the first at byte 10 of the reply on ``link0.rx`` line 361
+   * - ``reply_burst``
+     - 1,375 µs, 70 s
+     - passes, longest credit stall 0, reply gap 0.07 µs
+   * - ``reset_slot_cut``
+     - 33 s
+     - fails 3 checks. ``slot_cut.cut_count: PORT_ERRORS(3) bits 31:24 grew
+       by 2 over the slot reset, 1 packet was cut`` and ``slot_cut.log: the
+       error log holds 2 kind 3 entries for link 3``
+   * - ``reset_slot_cut_queued``
+     - 848 µs, 43 s
+     - fails 9 checks. The count grows by 3 and the log holds 3 kind 3
+       entries, ``LINK_STATUS(3)`` bits 15:8 do not change, and the link
+       drops four more times after its restart (``reset.unexpected_drop``)
+       before it serves the commands behind the reset
+
+In ``reply_burst`` the node had sent the long read and 332 one-byte reads
+when the long reply ended, four more than 256 entries and a full receive
+FIFO hold. The scenario does not check this, because a few characters in
+the receive path and the timing of the ``S`` records can account for it.
 
 Remap
 -----
@@ -1808,7 +1938,9 @@ Targets
      - scenario ``smoke``, seed 1
    * - ``top-ci``
      - smoke, traffic, flag, same_word, read_clear, drop, flips, flip_merge,
-       errors, resets and the five ``reset_*`` scenarios, two at a time
+       errors, resets, the five ``reset_*`` scenarios, sram_stuck, guide,
+       upsets, reply_wrap, reply_burst, reset_slot_cut,
+       reset_slot_cut_queued and the bring-up scenarios, two at a time
        (``TOP_SEEDS``, ``TOP_JOBS``)
    * - ``top-coverage``
      - the CI set built with ``--coverage-line``, merged, with the share of

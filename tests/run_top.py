@@ -33,7 +33,8 @@ TB_FILES = [
 
 CI_SCENARIOS = ["smoke", "traffic", "flag", "same_word", "read_clear", "drop", "flips",
                 "flip_merge", "errors", "resets", "reset_device", "reset_pll1", "reset_pll2",
-                "reset_link", "reset_slot", "sram_stuck", "guide", "upsets"]
+                "reset_link", "reset_slot", "sram_stuck", "guide", "upsets", "reply_wrap",
+                "reply_burst", "reset_slot_cut", "reset_slot_cut_queued"]
 CI_SCENARIOS_B = ["dl_block", "dl_stop", "dl_error", "dl_frames", "dl_wrap", "dl_stop_first",
                   "dl_stop_phase", "dl_irq", "dl_format", "dl_uncorrectable", "dl_underrun",
                   "dl_refused", "dl_reset_link", "dl_reset_core", "dl_reset_device", "dl_order",
