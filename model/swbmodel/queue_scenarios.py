@@ -92,6 +92,12 @@ def build_reply_burst(run, rng, size):
     script = run.links[0]
     area = run.params["INIT_WORDS"] * 8
     fill(script, rng, 0, area)
+
+    # Replies taken as they come, so that the burst meets wrapped pointers
+    while script.replies < size.get("wrap_replies", 0):
+        script.read(rng.randrange(0, area - 4), 4)
+    script.wait_all()
+
     run.stream = True
     script.read(0, size["long_read"])
     for _ in range(size["short_reads"]):
