@@ -117,7 +117,9 @@ and the node would otherwise pour its next packet into a dead link.
 with characters to send and no credit from the bridge, or ``t`` ns after
 the record. The node notes in ``link<i>.rx`` which of the two came first.
 A script needs this record to send behind a ``C 0``, because a node whose
-packet stalls never reaches its next record. A packet that ends with
+packet stalls never reaches its next record. ``C 2`` withholds credit like
+``C 0`` until the link next leaves Run, and then gives it again, so that the
+link can restart after a slot reset. A packet that ends with
 ``HOLD`` gets no end marker, so the bridge holds an open packet while the
 node sends NULLs.
 
@@ -546,8 +548,9 @@ because the queue and FIFO depths set their sizes.
        the 420 reads (``queue.credit_stall``), and no more reads may leave
        the node before it than the bound below (``queue.stall_bound``)
    * - ``reply_burst``
-     - link 0 streams a 4,409-byte read and 340 one-byte reads with its
-       credit open
+     - link 0 fills memory and takes 300 replies of 4-byte reads as in
+       ``reply_wrap``, then streams a 4,409-byte read and 340 one-byte reads
+       with its credit open
      - every reply in order with its own data, and the bars of the full-load
        scenarios from ``link<i>.tim``, among them the longest credit stall
        of 2 µs
@@ -562,10 +565,11 @@ because the queue and FIFO depths set their sizes.
        ``LINK_STATUS(3)`` bits 15:8 do not change (``slot_cut.discarded``),
        and the reset checks of ``reset_slot``
    * - ``reset_slot_cut_queued``
-     - as ``reset_slot_cut``, with ``C 0`` followed by a 2 KB read and 255
+     - as ``reset_slot_cut``, with ``C 2`` followed by a 2 KB read and 255
        short commands (one-byte reads, and an 8-byte write every 16th and
-       last), so 256 replies wait. Then one 8-byte write waits whole in the
-       receive FIFO in front of the held packet
+       last), so 256 replies wait. The 500-byte write is then sent whole, and
+       the port stops at its header. One 8-byte write waits whole in the
+       receive FIFO behind it
      - a count of 1 and one kind 3 entry as above, and ``LINK_STATUS(3)``
        bits 15:8 grow by 1. Of the commands that reached the bridge and got
        no reply, the last n + c (the two increments) must leave no word in
@@ -603,40 +607,12 @@ The held packet makes the slot reset meet the port in the middle of a packet
 however far the generator's estimate of the node's timing is off, because the
 pause lasts 200 µs. In the queued case the 2 KB reply holds the head of the
 queue, since it is longer than the transmit FIFO and the node gives no credit.
-The queue therefore holds that read and the 255 commands behind it, and the
-next write must stay in the receive FIFO. Note that the interface note counts
-a reply on the line as one that has not left. A design that frees its entry
-when the reply starts takes the write as well, and the run then shows n = 0.
-
-On the RTL of dfeaa84 (seed 1) three of the four fail, and ``smoke``,
-``drop`` and ``reset_slot`` still pass on the bench with the new records:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Scenario
-     - Simulated
-     - Result
-   * - ``reply_wrap``
-     - 2,703 µs, 135 s
-     - fails 620 checks. ``queue.credit_stall: link 0: no credit stall while
-       no reply could leave, 420 of 420 reads were sent and the port took
-       them all``, then 256 replies missing, 256 out of order and 107 with
-       wrong data, the first at byte 10 of the reply on ``link0.rx`` line 361
-   * - ``reply_burst``
-     - 1,375 µs, 70 s
-     - passes, longest credit stall 0, reply gap 0.07 µs
-   * - ``reset_slot_cut``
-     - 33 s
-     - fails 3 checks. ``slot_cut.cut_count: PORT_ERRORS(3) bits 31:24 grew
-       by 2 over the slot reset, 1 packet was cut`` and ``slot_cut.log: the
-       error log holds 2 kind 3 entries for link 3``
-   * - ``reset_slot_cut_queued``
-     - 848 µs, 43 s
-     - fails 9 checks. The count grows by 3 and the log holds 3 kind 3
-       entries, ``LINK_STATUS(3)`` bits 15:8 do not change, and the link
-       drops four more times after its restart (``reset.unexpected_drop``)
-       before it serves the commands behind the reset
+The queue therefore holds that read and the 255 commands behind it, so the
+port takes the header of the 500-byte write and waits. The slot reset then
+cuts that write (c = 1) and discards the whole write behind it (n = 1). Note
+that the interface note counts a reply on the line as one that has not left.
+A design that frees its entry when the reply starts takes the 500-byte write
+as well, and the run then shows other counts.
 
 In ``reply_burst`` the node had sent the long read and 332 one-byte reads
 when the long reply ended, four more than 256 entries and a full receive

@@ -105,10 +105,10 @@ def write_netlist(path, cells):
 
 def test_fit_fails_on_crowded_region(tmp_path):
     netlist = tmp_path / "netlist.json"
-    write_netlist(netlist, [("u_sched.q_%d" % index, "TRELLIS_FF") for index in range(20000)])
+    write_netlist(netlist, [("u_sched.q_%d" % index, "TRELLIS_FF") for index in range(25000)])
     result = run(FLOORPLANDOC, "--work", tmp_path / "sites", "--netlist", netlist)
     assert result.returncode != 0, result.stdout
-    assert "core     TRELLIS_FF     20000" in result.stdout
+    assert "core     TRELLIS_FF     25000" in result.stdout
 
 
 def test_fit_passes_on_small_netlist(tmp_path):

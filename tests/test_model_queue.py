@@ -37,6 +37,12 @@ def test_reply_wrap_crosses_the_pointer_wrap():
 def test_slot_cut_counts():
     for name, waiting in (("reset_slot_cut", 0), ("reset_slot_cut_queued", 1)):
         run, spi, _, _, info = gen.generate(name, 1)
-        assert info["slot_cut"] == {"link": 3, "cut": 1, "discarded": waiting}
+        assert info["slot_cut"] == {"link": 3, "cut": 1, "discarded": waiting,
+                                    "sent_whole": {"3": 1} if waiting else {}}
         held = [r for r in run.links[3].records if isinstance(r, files.Send) and r.end == pk.HOLD]
-        assert len(held) == 1 and len(held[0].raw) == pk.HEADER_BYTES + 100
+        at_drop = [r for r in run.links[3].records if isinstance(r, files.CreditAtDrop)]
+        if waiting:
+            # the whole write stops at its header behind the full queue
+            assert not held and len(at_drop) == 1
+        else:
+            assert len(held) == 1 and len(held[0].raw) == pk.HEADER_BYTES + 100 and not at_drop

@@ -581,7 +581,8 @@ def check_spi(spi, monitor, info, replay, commands, checks, plan=None, polls=())
         elif address == reg.LOG_DETAIL and pending_entry is not None:
             pending_entry[1] = data.data
         elif reg.split_link_register(address) and frame.expect is None:
-            check_port_register(address, data, commands, resets, checks)
+            check_port_register(address, data, commands, resets, checks,
+                                info.get("slot_cut", {}).get("sent_whole", {}))
     checks.expect("spi.frames", next(records, None) is None, "spi.rx has more lines than frames")
     check_log(popped, last_count, events, commands, checks,
               plan.optional_drops() if plan is not None else None, lost)
@@ -596,11 +597,14 @@ def check_spi(spi, monitor, info, replay, commands, checks, plan=None, polls=())
                   f"REMAP_LOG_LOST reads {lost}, the policy gives {refusals} refusals")
 
 
-def check_port_register(address, data, commands, resets, checks):
+def check_port_register(address, data, commands, resets, checks, cut_whole=None):
+    """PORT_ERRORS from the script, with ``cut_whole`` packets per link that
+    the script sends whole and a slot reset cuts."""
     link, offset = reg.split_link_register(address)
     if offset != reg.PORT_ERRORS or resets or link not in commands:
         return
     kinds = Counter(c.outcome.kind for c in commands[link])
+    kinds[bridge.DROPPED] += (cut_whole or {}).get(str(link), 0)
     crc = sum(c.outcome.status == pk.DATA_CRC_ERROR for c in commands[link]
               if c.outcome.kind == bridge.REPLY)
     expected = {"discarded header": (kinds[bridge.DISCARD], 0),

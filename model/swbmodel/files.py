@@ -72,6 +72,11 @@ class Credit:
 
 
 @dataclass(frozen=True)
+class CreditAtDrop:
+    """Credit withheld until the link next leaves Run."""
+
+
+@dataclass(frozen=True)
 class CreditBack:
     stall_ns: int
     limit_ns: int
@@ -99,6 +104,8 @@ def format_link_record(record):
         return f"D {record.ns}"
     if isinstance(record, Credit):
         return f"C {int(record.enable)}"
+    if isinstance(record, CreditAtDrop):
+        return "C 2"
     if isinstance(record, CreditBack):
         return f"B {record.stall_ns} {record.limit_ns}"
     if isinstance(record, DropAfter):
@@ -133,6 +140,8 @@ def read_link_script(path):
             records.append(WaitLink(_dec(path, number, args[0]), _dec(path, number, args[1])))
         elif kind == "D" and len(args) == 1:
             records.append(Delay(_dec(path, number, args[0])))
+        elif kind == "C" and args == ["2"]:
+            records.append(CreditAtDrop())
         elif kind == "C" and args in (["0"], ["1"]):
             records.append(Credit(args[0] == "1"))
         elif kind == "B" and len(args) == 2:

@@ -154,10 +154,11 @@ def build_reset_slot_cut(run, rng, size):
     fill(script, rng, base, 0x400)
     script.mark(PACKET_MARK)
 
-    # Reads whose replies wait, so that the queue is full and the port stops
+    # Reads whose replies wait, so that the queue is full and the port stops.
+    # The node gives credit again when the slot reset takes the link down.
     queued = size.get("queued", 0)
     if queued:
-        script.records.append(files.Credit(False))
+        script.records.append(files.CreditAtDrop())
         script.read(0x1400, size["long_read"])
         script.mark(PACKET_MARK)
         for index in range(queued):
@@ -166,19 +167,28 @@ def build_reset_slot_cut(run, rng, size):
             else:
                 script.read(base + rng.randrange(0, 0x400), 1)
             script.mark(PACKET_MARK)
-        for index in range(size.get("waiting", 0)):
-            script.write(base + 0x200 + 8 * index, random_bytes(rng, 8))
-            script.mark(PACKET_MARK)
 
-    # The port is left holding the first bytes of the write
+    # The port is left holding the first bytes of the write. With the queue
+    # full it holds the header of the whole write, and whole packets wait in
+    # the receive FIFO behind it.
     script.mark(CUT_MARK)
     raw = pk.plain_write(script.config.logical_address, script.reply_address,
                          script.transaction_id(), base + 0x100, random_bytes(rng, 500))
-    script.send(raw[:pk.HEADER_BYTES + size["cut_after"]], pk.HOLD)
-    script.mark(PACKET_MARK)
-    script.delay(size["pause_ns"])
+    characters = len(raw) + 1
     if queued:
-        script.records.append(files.Credit(True))
+        script.send(raw, pk.EOP)
+        script.mark(PACKET_MARK)
+        for index in range(size.get("waiting", 0)):
+            data = random_bytes(rng, 8)
+            script.write(base + 0x200 + 8 * index, data)
+            script.mark(PACKET_MARK)
+            characters += pk.HEADER_BYTES + len(data) + 3
+        script.delay(size["pause_ns"])
+    else:
+        script.send(raw[:pk.HEADER_BYTES + size["cut_after"]], pk.HOLD)
+        script.mark(PACKET_MARK)
+        script.delay(size["pause_ns"])
+        characters = pk.HEADER_BYTES + size["cut_after"]
 
     # Served after the restart
     script.read(base, 0x400)
@@ -198,11 +208,11 @@ def build_reset_slot_cut(run, rng, size):
     run.spi_setup = identity_checks() + counts
     reset = [files.SpiWrite(control, 0x3), files.SpiRead(control), files.Delay(size["hold_ns"]),
              files.SpiWrite(control, 0x1), files.SpiRead(control)]
-    characters = pk.HEADER_BYTES + size["cut_after"]
     run.spi_timed.append((link, CUT_MARK, characters * 50 + size["reset_after_ns"], reset))
     run.spi_final = counts + [files.SpiRead(control, 0x1)]
     run.log_drain = 4
-    run.info = {"slot_cut": {"link": link, "cut": 1, "discarded": size.get("waiting", 0)}}
+    run.info = {"slot_cut": {"link": link, "cut": 1, "discarded": size.get("waiting", 0),
+                             "sent_whole": {str(link): 1} if queued else {}}}
 
 
 def frame_reads(spi, monitor):

@@ -45,6 +45,7 @@ module swb_tb_spw_node #(
   bit      tx_fast = 1'b0;
   bit      peer_fast = 1'b0;
   bit      credit_enabled = 1'b1;
+  bit      credit_at_drop = 1'b0;      // C 2: credit withheld until the link leaves Run
   int      tx_credit = 0;              // characters the bridge lets us send
   int      rx_outstanding = 0;         // characters we have given credit for
   bit      null_sent = 1'b0;
@@ -204,6 +205,12 @@ module swb_tb_spw_node #(
     if (state == RUN && next != RUN) begin
       cut_packet();
       log_event("down");
+      if (credit_at_drop) begin
+        credit_enabled = 1'b1;
+        credit_at_drop = 1'b0;
+        if (rx_fd != 0)
+          $fwrite(rx_fd, "# %0d credit back at the drop\n", now_ns());
+      end
       // Nothing waits on the queue of a streaming node, so the tail of the
       // packet that the drop cut is dropped here.
       if (stream && tx_put != tx_sent) begin
@@ -789,7 +796,8 @@ module swb_tb_spw_node #(
           #(delay * 1000.0);
         end else if (kind == "C") begin
           code = $fscanf(fd, "%d", value);
-          credit_enabled = (value != 0);
+          credit_enabled = (value == 1);
+          credit_at_drop = (value == 2);
           -> state_change;
         end else if (kind == "B") begin
           code = $fscanf(fd, "%d %d", value, other);

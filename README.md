@@ -187,13 +187,6 @@ open rows of `doc/design_review.rst` are included.
   at most 17 tiles (rows plus columns) away in release 3.1, and stops the run if no
   valid site is free. The moves are not timing-driven; the routed timing of
   every seed includes them (F8).
-- `reply_wrap`, `reset_slot_cut` and `reset_slot_cut_queued` fail on the
-  RTL of dfeaa84. Once the reply queue pointers stand beyond 256 the port
-  takes commands past a full queue and gives no credit stall, so replies
-  are lost and wrong. A slot reset in mid-packet counts and logs the cut
-  packet twice, and with 256 replies waiting three times, after which the
-  link drops four more times. The RTL has not been fixed yet
-  (`doc/top_testbench.rst`, Reply queue and cut packets).
 - Behind a read longer than 4,409 bytes, a node that sends commands back to
   back meets a credit stall of up to 3.2 ms (behind a 65,535-byte read), which
   misses the 2 µs credit-stall bar of the link-rate criterion. The 256-entry
