@@ -1097,7 +1097,9 @@ Open weaknesses
        (``u_sram.u_test.*``).
      - every seed of the release run
      - every seed of both images legalised and routed in the release run of
-       f0556cf
+       f0556cf. In the run of f6fea18 variant A seed 4 stayed 54 minutes in
+       the same step, and with the core region widened to x 26 to 99 and y 1
+       to 45 it legalised at once (c2fb5b5, ``runs/pnr_legalise_f6fea18``)
    * - W30
      - At release size each train of ``remap_load_resets`` had eight words,
        as many as the policy's candidates, so one stuck word of the shared
@@ -1109,6 +1111,42 @@ Open weaknesses
        copy in the model and is refused), ``make remap-long``
      - closed (de39d01): ``remap_load_resets`` at release size passes in
        the release run of f0556cf
+   * - W31
+     - The reply queue compared its pointer difference with an unsized
+       parameter, so the difference was taken in 32 bits. Once
+       ``reply_tail`` had wrapped past 511 and ``reply_head`` had not, a
+       full queue was not seen, the port went on taking commands and the
+       tail overwrote waiting replies.
+     - The difference is taken in 9 bits. ``scripts/check_widths.py`` (in
+       ``make lint``) fails on any add, subtract, multiply, negate or left
+       shift that a comparison, a case or an assignment widens past its
+       operands. It found no other such term in the RTL.
+     - ``reply_wrap`` and ``reply_burst`` in ``make top-ci`` (both fail on
+       the port before the change), ``tests/test_check_widths.py``
+     - fixed (d341a3d), not yet in a release run
+   * - W32
+     - A slot reset, or a lost reply entry, aborts the port while the link
+       is still in Run, and the link closes the begun packet with an EEP
+       only after the slot clear. The port cleared its mark of the logged
+       drop in between, so the cut packet was counted and logged twice.
+     - The mark is kept through the slot clear and cleared by the closing
+       EEP or when the link next enters Run.
+     - ``reset_slot_cut`` and ``reset_slot_cut_queued`` in ``make top-ci``
+       (counts 1 and n = 1, c = 1 exactly; both fail on the port before the
+       change). The lost reply entry path has no directed case
+     - fixed (d341a3d), not yet in a release run
+   * - W33
+     - The release recorded the place-and-route command from a dry run with
+       ``PNR_FLAGS`` cleared, while its runs took ``PNR_FLAGS`` from the
+       environment, so an allow-fail option would have passed the command
+       bar.
+     - ``make pnr`` writes its command to ``command.txt`` and runs that
+       file. The release stops when ``PNR_FLAGS`` is set, and the table
+       judges every seed's ``command.txt``.
+     - ``tests/test_release_table.py`` (an allow-fail option or a missing
+       ``command.txt`` fails the bar, ``release.sh`` with ``PNR_FLAGS`` set
+       exits 2)
+     - fixed (0aa2631)
 
 Corrections to the plan's figures
 ---------------------------------
