@@ -29,9 +29,9 @@ The test command, which `.ci/run` calls:
 
     make ci
 
-It lints both variants, runs the Python model's tests, every unit testbench
+It lints both variants (Verilator, and `scripts/check_widths.py` for arithmetic that a comparison widens), runs the Python model's tests, every unit testbench
 and the short case of the bus load bench, the top-level testbench on the short
-scenarios of both variants (Verilator, 30 of variant A and 31 of variant B,
+scenarios of both variants (Verilator, 34 of variant A and 31 of variant B,
 the host guide's `guide` and `guide_b` and the bring-up scenarios on the
 off-nominal board included), the short remap scenarios
 of both variants (`make remap-test`) and a four-state smoke run
