@@ -111,6 +111,18 @@ link's sample clock, D and S nets are laid and locked before routing
 (`flow/rxroute.py`), so the receive window no longer moves with the seed
 (W1).
 
+The tree has changed since that run. The transaction port stops at 256
+waiting replies after its queue pointers wrap (W31) and counts a packet cut
+by a slot reset once (W32), both shown by new scenarios of `make top-ci`
+that fail on the port before the change. The release judges the command
+line that each seed ran (W33), and the core region is x 26 to 99, y 1 to 45
+(W29). The release run of 91ac872, which holds all of these, was stopped
+before any seed had routed (`runs/release_91ac872b32_stopped/`): synthesis
+gave 47,667 LUT4 (A) and 40,818 (B), variant A's coverage run passed 34 of
+34 scenarios at 96.45% of lines, and A seed 3 and B seed 4 did not leave
+the strict legaliser. The figures in the table below are of f6fea18, before
+these changes.
+
 Its second release run, of f6fea18 (`make release`, both images,
 `runs/release_f6fea187e3/README.md` with `NOTES.md`), is not a release: 8
 bars are missed, all of A seed 4: variant A seed 4 did not
@@ -122,9 +134,7 @@ both images is met, the receive windows with a worst margin of 0.98 ns
 the first run; every other bar of the run, simulations included, is met.
 The same seed with the core region widened by four tiles each way left the
 legaliser at once and routed with `clk_core` at 102.16 MHz and every
-receive window met (`runs/pnr_legalise_f6fea18/`); that change is not in
-the tree, since it moves every seed and needs a new
-release run.
+receive window met (`runs/pnr_legalise_f6fea18/`).
 
 - First release run, of f0556cf (`runs/release_f0556cfbc7/`): A seed 4
   missed the window hold on link 0 (0.39 ns), and four bars were missed by
@@ -211,8 +221,14 @@ open rows of `doc/design_review.rst` are included.
   and A seed 4 in the release run of f6fea18, which was stopped after 54
   minutes in it and has no routed figure. With the core region widened by
   four tiles each way, the same netlist and seed left the legaliser at once
-  (`runs/pnr_legalise_f6fea18/`); the widened region is not in the tree
-  and has not been through a release run.
+  (`runs/pnr_legalise_f6fea18/`), and that region is now in the tree. In
+  the release run of 91ac872, with the wider core and the mended port, A
+  seed 3 and B seed 4 still stayed in the step until the run was stopped
+  (`runs/release_91ac872b32_stopped/`), so the wider region does not cure
+  it. No release has been made since these changes.
+- The path of a lost reply entry (`reply_fault`) now keeps the drop mark in
+  the same way as a slot reset, but no directed case loses a reply entry
+  in mid-packet (W32).
 - Every SRAM, pad, board, modulator and host interface figure is assumed,
   and so are the PLL jitter, which comes from the ECP5 family data sheet's
   PLL timing table without a copy at hand, and the DELAYF tap delay (15 to
