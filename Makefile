@@ -61,7 +61,9 @@ pnr: synth
 	rm -rf $(PNR_DIR)
 	mkdir -p $(PNR_DIR)
 	echo '$(strip $(PNR_COMMAND))' > $(PNR_DIR)/command.txt
-	status=0; sh $(PNR_DIR)/command.txt > $(PNR_DIR)/stdout.txt 2>&1 || status=$$?; \
+	status=0; sh $(PNR_DIR)/command.txt > $(PNR_DIR)/stdout.txt 2>&1 & run=$$!; \
+	sh flow/legalise_watch.sh $$run $(PNR_DIR)/nextpnr.log & watch=$$!; \
+	wait $$run || status=$$?; kill $$watch 2>/dev/null; \
 	grep -E 'Max frequency|ERROR' $(PNR_DIR)/nextpnr.log | tail -12; \
 	if [ -s $(PNR_DIR)/routed.json ]; then \
 	  ecppack --compress $(PNR_DIR)/$(TOP).config $(PNR_DIR)/$(TOP).bit || status=1; \

@@ -43,10 +43,11 @@ def run_preplace(path):
     exec(compile(open(path).read(), path, "exec"), namespace)
     if not context.regions:
         fail("%s created no region" % path)
-    for key in ("PREFIXES", "CONSTRAINED_TYPES"):
+    for key in ("PREFIXES", "CONSTRAINED_TYPES", "PAIRED_SHARE"):
         if key not in namespace:
             fail("%s defines no %s" % (path, key))
-    return context.regions, namespace["PREFIXES"], namespace["CONSTRAINED_TYPES"], namespace["region_of"]
+    return (context.regions, namespace["PREFIXES"], namespace["CONSTRAINED_TYPES"], namespace["region_of"],
+            namespace["PAIRED_SHARE"])
 
 
 # Dump every flip-flop and block RAM site with an empty design, which takes
@@ -134,7 +135,7 @@ def main():
     parser.add_argument("--netlist", help="count the cells of this synthesized netlist per region instead")
     args = parser.parse_args()
 
-    regions, prefixes, constrained, region_of = run_preplace(args.preplace)
+    regions, prefixes, constrained, region_of, paired_share = run_preplace(args.preplace)
     if args.work:
         os.makedirs(args.work, exist_ok=True)
         sites = device_sites(args.work)
@@ -236,6 +237,15 @@ def main():
         "between a slot and the core. A prefix can also keep cells free ahead of a",
         "region's prefix (%s)." % ", ".join("``%s*``" % prefix for prefix in free) if free else
         "between a slot and the core.",
+        "",
+        "Two rules on the netlist leave more flip-flops free. A flip-flop stays free when",
+        "its data input, its reset and its loads all name other regions. A control set",
+        "(clock and LSR net) stays free in a region when fewer than 1 in %d of its" % paired_share,
+        "flip-flops there are fed from the LUT of their own slice. The strict legaliser",
+        "puts a flip-flop only into a tile whose other flip-flops share its clock and",
+        "LSR, and the LUT-FF pairs of each set take their tiles first, so such a set",
+        "could find no tile of its own in a full region and the legaliser then never",
+        "returned.",
         "",
         "Regions",
         "-------",

@@ -82,10 +82,36 @@ def neighbour_regions(cell):
     return regions
 
 
-counts = {}
+# CONTROL SETS
+# The strict legaliser puts a flip-flop only into a tile whose other
+# flip-flops share its clock and LSR, and it never moves them. A flip-flop fed
+# on M is a cell of its own and is legalised after every LUT-FF pair, by which
+# time the pairs of each control set have taken the tiles of their region. A
+# set with few pairs then finds no tile of its own in a full region, and the
+# legaliser never returns (A seed 3 and B seed 4 of 91ac872, A seed 4 of
+# f6fea18). A set whose pairs are fewer than a quarter of its flip-flops in a
+# region is therefore left free, and the legaliser places it near the spot the
+# analytic placement chose, which does not see the regions.
+PAIRED_SHARE = 4
+
+
+def control_set(cell):
+    clock = reset = None
+    paired = True
+    for port_name, port in cell.ports:
+        if port.net is None:
+            continue
+        if port_name == "CLK":
+            clock = port.net.name
+        elif port_name == "LSR":
+            reset = port.net.name
+        elif port_name == "M":
+            paired = False
+    return (clock, reset), paired
+
+
+bound = []
 freed = []
-# Read by flow/preroute.py, which runs in the same interpreter after placement.
-REGION_OF_CELL = {}
 for cell_name, cell in ctx.cells:
     if cell.type not in CONSTRAINED_TYPES:
         continue
@@ -97,6 +123,29 @@ for cell_name, cell in ctx.cells:
         if around and region not in around:
             freed.append("%s (%s, connected to %s)" % (cell_name, region, " ".join(sorted(around))))
             continue
+    bound.append((cell_name, region))
+
+set_size = {}
+set_pairs = {}
+for cell_name, region in bound:
+    cell = ctx.cells[cell_name]
+    if cell.type == "TRELLIS_FF":
+        key, paired = control_set(cell)
+        set_size[region, key] = set_size.get((region, key), 0) + 1
+        set_pairs[region, key] = set_pairs.get((region, key), 0) + int(paired)
+
+counts = {}
+unpaired = []
+# Read by flow/preroute.py, which runs in the same interpreter after placement.
+REGION_OF_CELL = {}
+for cell_name, region in bound:
+    cell = ctx.cells[cell_name]
+    if cell.type == "TRELLIS_FF":
+        key, _ = control_set(cell)
+        size, pairs = set_size[region, key], set_pairs[region, key]
+        if PAIRED_SHARE * pairs < size:
+            unpaired.append("%s (%s, control set of %d flip-flops with %d pairs)" % (cell_name, region, size, pairs))
+            continue
     ctx.constrainCellToRegion(cell_name, region)
     REGION_OF_CELL[cell_name] = region
     counts[region] = counts.get(region, 0) + 1
@@ -105,6 +154,9 @@ for region in sorted(counts):
     print("preplace: %d cells in region %s" % (counts[region], region))
 print("preplace: %d flip-flops left free, their connections name other regions" % len(freed))
 for line in freed:
+    print("preplace: free %s" % line)
+print("preplace: %d flip-flops left free, their control sets have few LUT-FF pairs" % len(unpaired))
+for line in unpaired:
     print("preplace: free %s" % line)
 
 # CLOCK BUFFERS

@@ -129,10 +129,10 @@ def read_preplace_log(path):
         if match:
             counts[match.group(2)] = int(match.group(1))
             continue
-        match = re.fullmatch(r"preplace: \d+ flip-flops left free, their connections name other regions", line)
+        match = re.fullmatch(r"preplace: \d+ flip-flops left free, their (connections name other regions|control sets have few LUT-FF pairs)", line)
         if match:
             continue
-        match = re.fullmatch(r"preplace: free (\S+) \((\S+), connected to [^)]*\)", line)
+        match = re.fullmatch(r"preplace: free (\S+) \((\S+), (connected to|control set of) [^)]*\)", line)
         if match:
             free.add(match.group(1))
             continue

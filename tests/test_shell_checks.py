@@ -285,6 +285,20 @@ def test_free_flip_flop_outside_its_region_is_no_difference(tmp_path):
     assert "info    floorplan flip-flops left free                             A 0, B 1" in output
 
 
+def test_flip_flop_of_an_unpaired_control_set_is_free(tmp_path):
+    def move(text):
+        design = json.loads(text)
+        design["modules"]["top"]["cells"]["u_sram.u_core.word_q[0]"]["attributes"]["NEXTPNR_BEL"] = "X27/Y20/SLICEA.FF0"
+        return json.dumps(design)
+    routed = copy_case(tmp_path, "shell_b.json", move)
+    free = "preplace: 1 flip-flops left free, their control sets have few LUT-FF pairs\n" \
+           "preplace: free u_sram.u_core.word_q[0] (core, control set of 90 flip-flops with 4 pairs)\n"
+    log = copy_case(tmp_path, "shell_b_preplace.txt", lambda text: text + free)
+    status, output = run_shell(routed_b=routed, log_b=log)
+    assert status == 0, output
+    assert "info    floorplan flip-flops left free                             A 0, B 1" in output
+
+
 def test_bound_flip_flop_near_the_edge_is_listed_only(tmp_path):
     def move(text):
         design = json.loads(text)
