@@ -1099,7 +1099,9 @@ Open weaknesses
      - every seed of both images legalised and routed in the release run of
        f0556cf. In the run of f6fea18 variant A seed 4 stayed 54 minutes in
        the same step, and with the core region widened to x 26 to 99 and y 1
-       to 45 it legalised at once (c2fb5b5, ``runs/pnr_legalise_f6fea18``)
+       to 45 it legalised at once (c2fb5b5, ``runs/pnr_legalise_f6fea18``).
+       In the run of 91ac872 A seed 3 and B seed 4 stayed in it with the
+       wider core, and the cause is W34
    * - W30
      - At release size each train of ``remap_load_resets`` had eight words,
        as many as the policy's candidates, so one stuck word of the shared
@@ -1147,6 +1149,20 @@ Open weaknesses
        ``command.txt`` fails the bar, ``release.sh`` with ``PNR_FLAGS`` set
        exits 2)
      - fixed (0aa2631)
+   * - W34
+     - The strict legaliser puts a flip-flop only into a tile whose other
+       flip-flops share its clock and LSR, and it never moves them. Single
+       flip-flops (fed on M) come after every LUT-FF pair, so a control set
+       with few pairs in a full region found no tile of its own, and the
+       legaliser's search for that cell never ended (A seed 3 and B seed 4
+       of 91ac872, A seed 4 of f6fea18).
+     - The floorplan leaves free every control set with fewer than one pair
+       in four flip-flops in its region (1,381 flip-flops in A, 1,173 in
+       B). ``make pnr`` stops a run that shows the strict legalisation alone
+       for 15 minutes (``flow/legalise_watch.sh``).
+     - placement of A seeds 1, 3, 5, 6, 7 and B seeds 1, 4, 5, 6, 7
+       (``runs/pnr_legalise_91ac872``), ``tests/test_legalise_watch.py``
+     - fixed (90e4931), release run of 90e4931 pending
 
 Corrections to the plan's figures
 ---------------------------------
