@@ -1135,7 +1135,8 @@ Open weaknesses
        EEP or when the link next enters Run.
      - ``reset_slot_cut`` and ``reset_slot_cut_queued`` in ``make top-ci``
        (counts 1 and n = 1, c = 1 exactly; both fail on the port before the
-       change). The lost reply entry path has no directed case
+       change). ``slot-test`` "lost reply entry inside a write" (count 1
+       exactly, 2 on the port before the change)
      - fixed (d341a3d), not yet in a release run
    * - W33
      - The release recorded the place-and-route command from a dry run with

@@ -354,7 +354,9 @@ module tb_slot;
 
     // receive characters
     if (!(rx_valid && !rx_ready) && !rst) begin
-      if (eep_pending) begin
+      // The link closes a cut packet only once the port has left its hold,
+      // because the port takes and drops every character under the hold.
+      if (eep_pending && !link_hold) begin
         rx_valid    <= 1'b1;
         rx_char     <= EEP;
         eep_pending = 1'b0;
@@ -1361,6 +1363,71 @@ module tb_slot;
     cmd_read(24'h000500, 24);
     wait_replies(100000);
     restart_delay = 20;
+
+    // A lost reply entry aborts the port while a write is part way in. The
+    // link closes the write with an EEP after the abort, and the write must
+    // be counted once, as any packet cut by a link drop.
+    $display("test: lost reply entry inside a write");
+    begin
+      int drops, lost, discards, lengths;
+      longint start;
+      drops    = n_drop;
+      lost     = n_lost;
+      discards = n_hdr;
+      lengths  = n_len;
+
+      // two read replies held, then a write begun
+      tx_stall = 1'b1;
+      cmd_read(24'h000400, 40);
+      cmd_read(24'h000500, 24);
+      put_header(LA, 8'hF5, 8'h01, 16'h0301, 24'h004200, 16'd64, 1'b0);
+      for (int n = 0; n < 20; n++) put_byte(8'hEE);
+      while (packet.size() != 0) rx_queue.push_back(packet.pop_front());
+      wait_sent();
+      wait_cycles(500);
+      if (dut.u_port.rx_state != 4'd4 || dut.u_port.data_left != 10'd44)
+        fail($sformatf("port not inside the write (state %0d, %0d bytes left)",
+                       dut.u_port.rx_state, dut.u_port.data_left));
+
+      // double upset in the entry of the second reply
+      begin
+        int row;
+        row = 2 * ((dut.u_port.reply_head + 1) % 256);
+        dut.u_port.reply_mem[row] = dut.u_port.reply_mem[row] ^ 36'h3;
+        repeat (38) void'(expect_q.pop_back());
+        void'(reply_tag_q.pop_back());
+      end
+      e_bunc++;
+      e_drop++;
+      tx_stall = 1'b0;
+
+      // link drop after the first reply
+      start = cycle;
+      while (link_running && cycle - start < 100000) @(posedge clk);
+      if (link_running) fail("no link drop after an uncorrectable reply entry");
+      if (expect_q.size() != 0)
+        fail($sformatf("%0d characters of the first reply missing at the drop", expect_q.size()));
+      expect_q.delete();
+      reply_tag_q.delete();
+
+      // restart, then the counts once the closing EEP has been taken
+      start = cycle;
+      while (!link_running && cycle - start < 100000) @(posedge clk);
+      if (!link_running) fail("link not back after the lost reply entry");
+      wait_cycles(50);
+      if (n_drop - drops != 1)
+        fail($sformatf("cut write counted %0d times at the lost reply entry, expected once",
+                       n_drop - drops));
+      if (n_lost - lost != 0)
+        fail($sformatf("%0d whole packets lost at the lost reply entry, expected none",
+                       n_lost - lost));
+      if (n_hdr - discards != 0 || n_len - lengths != 0)
+        fail("the cut write was counted as a discard or a length error");
+
+      // slot serves again, and the cut write left no byte
+      cmd_read(24'h004200, 64);
+      wait_replies(100000);
+    end
 
     // data and mask words of one write entry are decoded in the same cycle
     $display("test: two buffer upsets in one cycle");
