@@ -1101,7 +1101,7 @@ Open weaknesses
        the same step, and with the core region widened to x 26 to 99 and y 1
        to 45 it legalised at once (c2fb5b5, ``runs/pnr_legalise_f6fea18``).
        In the run of 91ac872 A seed 3 and B seed 4 stayed in it with the
-       wider core, and the cause is W34
+       wider core, and the cause is W34. Closed with W34
    * - W30
      - At release size each train of ``remap_load_resets`` had eight words,
        as many as the policy's candidates, so one stuck word of the shared
@@ -1125,7 +1125,8 @@ Open weaknesses
        operands. It found no other such term in the RTL.
      - ``reply_wrap`` and ``reply_burst`` in ``make top-ci`` (both fail on
        the port before the change), ``tests/test_check_widths.py``
-     - fixed (d341a3d), not yet in a release run
+     - closed (d341a3d): both scenarios pass at release size in the release
+       run of 90e4931
    * - W32
      - A slot reset, or a lost reply entry, aborts the port while the link
        is still in Run, and the link closes the begun packet with an EEP
@@ -1137,7 +1138,8 @@ Open weaknesses
        (counts 1 and n = 1, c = 1 exactly; both fail on the port before the
        change). ``slot-test`` "lost reply entry inside a write" (count 1
        exactly, 2 on the port before the change)
-     - fixed (d341a3d), not yet in a release run
+     - closed (d341a3d): both scenarios pass at release size in the release
+       run of 90e4931. The slot bench case came after that run
    * - W33
      - The release recorded the place-and-route command from a dry run with
        ``PNR_FLAGS`` cleared, while its runs took ``PNR_FLAGS`` from the
@@ -1149,7 +1151,8 @@ Open weaknesses
      - ``tests/test_release_table.py`` (an allow-fail option or a missing
        ``command.txt`` fails the bar, ``release.sh`` with ``PNR_FLAGS`` set
        exits 2)
-     - fixed (0aa2631)
+     - closed (0aa2631): the release run of 90e4931 judged the
+       ``command.txt`` of all eight seeds
    * - W34
      - The strict legaliser puts a flip-flop only into a tile whose other
        flip-flops share its clock and LSR, and it never moves them. Single
@@ -1163,7 +1166,8 @@ Open weaknesses
        for 15 minutes (``flow/legalise_watch.sh``).
      - placement of A seeds 1, 3, 5, 6, 7 and B seeds 1, 4, 5, 6, 7
        (``runs/pnr_legalise_91ac872``), ``tests/test_legalise_watch.py``
-     - fixed (90e4931), release run of 90e4931 pending
+     - closed (90e4931): every seed of both images left the step in the
+       release run of 90e4931, and the guard did not act
 
 Corrections to the plan's figures
 ---------------------------------

@@ -95,9 +95,10 @@ its own, which is how the run records were made.
 
 ## Status
 
-The released images are still those of release 3.1 (commit df29aad,
-`runs/release_df29aad961/README.md`), whose second run at 403c268 met every
-bar of both images in one run (`runs/release_403c268a72/README.md`).
+Release 4.0 is signed off by the release run of 90e4931 (`make release`
+from a clean checkout, both images, seeds 1 to 4 each,
+`runs/release_90e4931874/README.md` with `NOTES.md`), which met every bar of
+both images in one run. The table below is of that run.
 
 Release 4.0 adds the board bring-up without a rebuild: two host-set SRAM
 trims with read-back (PLL 1's dynamic phase in VCO eighths and the DQ input
@@ -106,66 +107,62 @@ reset and kept by core resets), an SRAM test engine with a line test and a
 pattern test, the `memory_valid` flag with a host-started re-initialisation,
 refusals logged as kind 8, scrub reads that start with the link release, and
 a receive hand-over with two sampling slots an edge that holds for a global
-insertion delay of 0 to 6 ns. Since 03b6ecf and f6fea18 the routes of every
-link's sample clock, D and S nets are laid and locked before routing
-(`flow/rxroute.py`), so the receive window no longer moves with the seed
-(W1).
+insertion delay of 0 to 6 ns. The routes of every link's sample clock, D and
+S nets are laid and locked before routing (`flow/rxroute.py`), so the
+receive window no longer moves with the seed (W1).
 
-The tree has changed since that run. The transaction port stops at 256
-waiting replies after its queue pointers wrap (W31) and counts a packet cut
-by a slot reset once (W32), both shown by new scenarios of `make top-ci`
-that fail on the port before the change. The release judges the command
-line that each seed ran (W33), and the core region is x 26 to 99, y 1 to 45
-(W29). The release run of 91ac872, which holds all of these, was stopped
-before any seed had routed (`runs/release_91ac872b32_stopped/`): synthesis
-gave 47,667 LUT4 (A) and 40,818 (B), variant A's coverage run passed 34 of
-34 scenarios at 96.45% of lines, and A seed 3 and B seed 4 did not leave
-the strict legaliser. The figures in the table below are of f6fea18, before
-these changes.
+The run also holds the mends made since the run of f6fea18. The transaction
+port stops at 256 waiting replies after its queue pointers wrap (W31), and
+it counts a packet cut by a slot reset or a lost reply entry once (W32). The
+release judges the command line that each seed ran (W33). The core region
+is x 26 to 99, y 1 to 45 (W29), and the floorplan leaves free the control
+sets with few LUT-FF pairs in their region, so that the static placer's
+strict legalisation ends (W34, `runs/pnr_legalise_91ac872/`). `make pnr`
+stops a run that stays in that step for 15 minutes.
 
-Its second release run, of f6fea18 (`make release`, both images,
-`runs/release_f6fea187e3/README.md` with `NOTES.md`), is not a release: 8
-bars are missed, all of A seed 4: variant A seed 4 did not
-leave the static placer's strict legalisation (54 minutes in it, while the
-other seven runs passed it in under a minute) and was stopped, so A seed 4
-has no routed figure and its bars fail. Every other place-and-route bar of
-both images is met, the receive windows with a worst margin of 0.98 ns
-(A, link 6) and 1.04 ns (B, link 3) on every routed seed against 0.39 ns in
-the first run; every other bar of the run, simulations included, is met.
-The same seed with the core region widened by four tiles each way left the
-legaliser at once and routed with `clk_core` at 102.16 MHz and every
-receive window met (`runs/pnr_legalise_f6fea18/`).
+The commits after 90e4931 change tests and documents only. The slot bench
+case for a lost reply entry inside a write (e59cc42) runs in `make
+slot-test` and CI, and not in the release.
 
+Earlier runs of this release:
+
+- Release run of 91ac872 (`runs/release_91ac872b32_stopped/`): stopped
+  before any seed had routed, with A seed 3 and B seed 4 in the strict
+  legalisation.
+- Release run of f6fea18 (`runs/release_f6fea187e3/`): 8 bars missed, all of
+  A seed 4, which stayed 54 minutes in the strict legalisation.
 - First release run, of f0556cf (`runs/release_f0556cfbc7/`): A seed 4
   missed the window hold on link 0 (0.39 ns), and four bars were missed by
   faults of the test side, fixed at ac40c66, e34e392 and f185a4a.
-- `.ci/run` at f6fea18 (fresh clone, empty HOME, beside the release run):
-  19 of 19 stages pass in 4,748 s.
+- `.ci/run` passed in the landing CI of 75fc8b6 in 4,118 s. It was last
+  run locally from a fresh clone with an empty HOME at f6fea18 (19 of 19
+  stages in 4,748 s), and not at 90e4931.
 
-| Item (run of f6fea18 unless named) | Variant A (eight links) | Variant B (six links, two downlinks) |
+| Item (release run of 90e4931) | Variant A (eight links) | Variant B (six links, two downlinks) |
 |---|---|---|
-| `clk_core` 90 MHz, seeds 1 to 4 | 102.79, 107.25, 104.18 MHz; seed 4 not routed | 99.10, 101.66, 99.51, 93.51 MHz |
-| `clk_link` 100 MHz, seeds 1 to 4 | 108.44, 105.61, 108.15 MHz; seed 4 not routed | 106.80, 111.54, 107.65, 105.52 MHz |
-| `clk_rx[i]` 100 MHz, `spi_sck` 20 MHz | 133.12 and 67.32 MHz at worst of seeds 1 to 3 | 146.63 and 96.92 MHz at worst |
-| Hold | no violation on seeds 1 to 3 | no violation on any seed |
-| Synthesis | 47,554 LUT4, 96 DP16KD | 40,834 LUT4, 74 DP16KD |
-| Utilisation, seed 1 | 63,356 TRELLIS_COMB (75.7%), 38,778 TRELLIS_FF (46.4%) | 54,088 TRELLIS_COMB (64.7%), 32,425 TRELLIS_FF (38.8%) |
-| Bitstream of seed 1 (not released) | 1,485,668 bytes, SHA-256 c0e9eb5c8698f887e0230fda109d96755d5c932bd7f9cd94988ccc7c6b9468e1 | 1,307,318 bytes, SHA-256 ebed7e89531afe470e857b751ad636d854c91932334259b3592a5c2a8e035b35 |
-| Crossings | 942 endpoints, none failing, seeds 1 to 3 | 830 endpoints, none failing, every seed |
-| Receive windows and hand-over, G 0 to 6 ns, bar 0.5 ns | seeds 1 to 3 met, worst 0.98 ns on each (link 6, window setup); every link holds for G up to 8.17 ns or more | every seed met, worst 1.04 ns on each (link 3, window setup); G up to 8.18 ns or more |
-| Fixed receive routes | 40 nets on each routed seed, none moved by the router (`rxroute_check`) | 30 nets on each seed, none moved |
-| SPI pins, PLL references, downlink outputs | MISO 3.15 ns, MOSI 3.06 ns, chip select 17.72 ns at worst; both PLLs 0.25 ns on their dedicated wires | MISO 3.15 ns, MOSI 4.54 ns, chip select 16.18 ns; PLLs as A; downlink outputs 38.50 ns |
-| Shell of A against B | 526 items, none differing, seeds 1 to 3; seed 4 has no A run | |
-| Bring-up scenarios at release size | 12 of 12 pass (`bringup` 514,574 checks, the scan choosing 18 steps and 95 taps on the late-read board; six line faults each named exactly) | 12 of 12 pass (`bringup_b` 395,291 checks) |
+| `clk_core` 90 MHz, seeds 1 to 4 | 104.10, 101.80, 100.88, 104.16 MHz | 101.17, 100.42, 103.56, 101.65 MHz |
+| `clk_link` 100 MHz, seeds 1 to 4 | 112.13, 116.48, 109.17, 113.80 MHz | 107.97, 109.33, 101.61, 111.94 MHz |
+| `clk_rx[i]` 100 MHz, `spi_sck` 20 MHz | 140.57 and 75.64 MHz at worst of four seeds | 144.18 and 76.01 MHz at worst |
+| Hold | no violation on any seed | no violation on any seed |
+| Synthesis | 47,667 LUT4, 96 DP16KD | 40,818 LUT4, 74 DP16KD |
+| Utilisation, seed 1 | 63,457 TRELLIS_COMB (75.9%), 38,786 TRELLIS_FF (46.4%) | 54,068 TRELLIS_COMB (64.6%), 32,429 TRELLIS_FF (38.8%) |
+| Bitstream of seed 1 | 1,485,167 bytes, SHA-256 b99d3240c23086b7f716537b028cdcf137a6a318608a563c480f0dc9d3531b7e | 1,307,740 bytes, SHA-256 fc89ecbe689529e3cc70d6a7cfc603be7f04a73c8ea034e9b270fa3d73386e3d |
+| Crossings | 942 endpoints, none failing, every seed | 830 endpoints, none failing, every seed |
+| Receive windows and hand-over, G 0 to 6 ns, bar 0.5 ns | every seed met, worst 0.98 ns on each (link 6, window setup); every link holds for G up to 8.12 ns or more | every seed met, worst 1.04 ns on each (link 3, window setup); G up to 8.12 ns or more |
+| Fixed receive routes | 40 nets on each seed, none moved by the router (`rxroute_check`) | 30 nets on each seed, none moved |
+| SPI pins, PLL references, downlink outputs | MISO 3.15 ns, MOSI 3.59 ns, chip select 18.35 ns at worst; both PLLs 0.25 ns on their dedicated wires | MISO 3.15 ns, MOSI 4.29 ns, chip select 16.79 ns; PLLs as A; downlink outputs 38.50 ns |
+| Shell of A against B | 526 items, none differing, every seed | |
+| Bring-up scenarios at release size | 12 of 12 pass (`bringup` 514,574 checks) | 12 of 12 pass (`bringup_b` 395,291 checks) |
 | Remap scenarios at release size | 8 of 8 pass; `remap_load_resets` 1,386,313 checks, `remap_load` 2,318,804 | 8 of 8 pass; `remap_load_resets_b` 1,037,478 checks, `remap_load_b` 1,840,016 |
 | Full load | 37 runs, every bar met: rate share 99.69%, no credit stall, first reply 11.81 µs, other links' stall at a drop 0.07 µs, back in Run 21.40 µs, bus 59.9% | 3 runs, every bar met: rate share 99.95%, first reply 5.64 µs, bus 43.3%, frame gap 22.40 µs |
 | Four-state run (Icarus) | `smoke`, 17,705 checks, no unknown control output after 30 µs | `dl_block`, 17,436 checks, none after 30 µs |
-| Full-length scenarios | 18 of 18 pass | 19 of 19 pass |
-| Netlist smoke and line coverage | 17,705 checks on gates; 96.04% of 3,128 lines, 30 of 30 scenarios | 17,436 checks; 95.45% of 3,604 lines, 31 of 31 |
+| Full-length scenarios | 22 of 22 pass, among them `reply_wrap` (71,721 checks) and `reply_burst` (80,171) | 19 of 19 pass |
+| Netlist smoke and line coverage | 17,705 checks on gates; 96.45% of 3,131 lines, 34 of 34 scenarios | 17,436 checks; 95.45% of 3,607 lines, 31 of 31 |
 | SRAM margins (shared) | default trims 0.98 ns (read hold) against 0.5 ns; hand-over bounds 0 to 25 steps, 162 allowed pairs, 23/127 the best pair | |
-| Bring-up checks (shared) | `sram-engine` 10 cases and corners; `board-runs` (32 steps fights at the FPGA pins alone, 23/127 fails on the late-read board and the scanned pair passes, 7 planted faults caught); `bringup-default` fails its reads in both images | |
+| Bring-up checks (shared) | `sram-engine` 10 cases and corners; `board-runs` (3 settings fail as required, the scanned pair passes, 7 planted faults caught); `bringup-default` fails its reads in both images | |
 | Scheduler and engine (shared) | scheduler 7,226 to 7,794 LUT4 (+7.9% against a tenth), 123.67 MHz at worst of four seeds alone; the test engine alone 1,473 LUT4, 630 flip-flops, no EBR, 148.72 MHz | |
 | Full-size SRAM (shared) | initialisation of 1,048,576 words in 58.25 ms, one scrub pass in 2.98 s against 10 s, 4,096 planted singles corrected and 1,024 doubles reported (`sram-full`) | |
+| Bad copies of the remap (shared) | 10 of 10 caught (`remap-plant`) | |
 
 Other figures and where they come from:
 
@@ -191,12 +188,12 @@ One list of everything missed, failing, unbuilt or weak, with its reason. The
 open rows of `doc/design_review.rst` are included.
 
 - The static placer's legaliser leaves a few flip-flops outside the regions
-  they are bound to (8 to 26 cells a seed in release 3.1), because a crowded
-  region has no free, compatible slice near the spot of the analytic
-  placement. `flow/preroute.py` moves each into its region before routing,
-  at most 17 tiles (rows plus columns) away in release 3.1, and stops the run if no
-  valid site is free. The moves are not timing-driven; the routed timing of
-  every seed includes them (F8).
+  they are bound to (11 to 29 a seed in A and 6 to 12 in B in the release
+  run of 90e4931), because a crowded region has no free, compatible slice
+  near the spot of the analytic placement. `flow/preroute.py` moves each
+  into its region before routing, at most 25 tiles (rows plus columns) away
+  in that run, and stops the run if no valid site is free. The moves are not
+  timing-driven; the routed timing of every seed includes them (F8).
 - Behind a read longer than 4,409 bytes, a node that sends commands back to
   back meets a credit stall of up to 3.2 ms (behind a 65,535-byte read), which
   misses the 2 µs credit-stall bar of the link-rate criterion. The 256-entry
@@ -207,28 +204,29 @@ open rows of `doc/design_review.rst` are included.
   0.31 ns) and of the first release run of f0556cf (0.39 ns on link 0 of A
   seed 4), because the router detoured the untimed sample-clock nets by up
   to 1.1 ns depending on the seed. Since 03b6ecf the pre-route script lays
-  and locks those routes; in the release run of f6fea18 every routed seed
-  kept 0.98 ns (A) and 1.04 ns (B) or more, and a post-route check found
-  every fixed route kept. The routes still vary a little: in that run link
+  and locks those routes; in the release runs of f6fea18 and 90e4931 every
+  routed seed kept 0.98 ns (A) and 1.04 ns (B) or more, and a post-route
+  check found every fixed route kept. The routes still vary a little: in the
+  run of f6fea18 link
   5's route from the XOR to its first delay LUT took 0.60 ns on B seed 1 and
   0.88 ns on B seed 2, and link 5's window setup ranged from 1.39 to 1.63 ns
   and link 1's from 1.11 to 1.28 ns. The likely cause, read from nextpnr's
   ECP5 code and not yet tested, is the LUT input permutation pips (for
   example B4 to the A4 slice pin), whose availability depends on what the
   placer put in the slice; `flow/rxroute.py` should leave them out.
-- The static placer's final strict legalisation can run without end when a
-  bound region is nearly full: A seed 1 at d83a0a2 (`runs/pnr_legalise_d83a0a2/`)
-  and A seed 4 in the release run of f6fea18, which was stopped after 54
-  minutes in it and has no routed figure. With the core region widened by
-  four tiles each way, the same netlist and seed left the legaliser at once
-  (`runs/pnr_legalise_f6fea18/`), and that region is now in the tree. In
-  the release run of 91ac872, with the wider core and the mended port, A
-  seed 3 and B seed 4 still stayed in the step until the run was stopped
-  (`runs/release_91ac872b32_stopped/`), so the wider region does not cure
-  it. No release has been made since these changes.
-- The path of a lost reply entry (`reply_fault`) now keeps the drop mark in
-  the same way as a slot reset, but no directed case loses a reply entry
-  in mid-packet (W32).
+- The static placer's final strict legalisation has no way out for a cell
+  that finds no valid site, and it stalled on one or two of eight seeds
+  (`runs/pnr_legalise_d83a0a2/`, `runs/pnr_legalise_f6fea18/`,
+  `runs/pnr_legalise_91ac872/`). The cause read in nextpnr's code is a
+  control set with few LUT-FF pairs in a full region (W34). Since 90e4931
+  such sets are left free. Ten placement-only runs and all eight seeds of
+  the release run left the step, but the rule rests on that reading and on
+  those 18 runs only. A change of a region's control sets can bring a stall
+  back, and `make pnr` then stops the run after 15 minutes and the seed
+  fails its bars.
+- The release bar table has no row of its own for `remap_log_lost` and
+  `remap_log_lost_b`, which run in the remap lane. In the run of 90e4931
+  both passed (`runs/release_90e4931874/NOTES.md`).
 - Every SRAM, pad, board, modulator and host interface figure is assumed,
   and so are the PLL jitter, which comes from the ECP5 family data sheet's
   PLL timing table without a copy at hand, and the DELAYF tap delay (15 to
