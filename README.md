@@ -38,9 +38,9 @@ of both variants (`make remap-test`) and a four-state smoke run
 (Icarus), checks the pin file, synthesizes both variants with `synth_ecp5`,
 packs them with `nextpnr-ecp5 --pack-only` and runs the planted-bug check. The
 stages run in four lanes side by side, and the script prints one line per
-stage and closes with a count. On commit f6fea18 `.ci/run` passed all 19
-stages from a fresh clone with an empty HOME, in 79 minutes beside a release
-run, which is over the 20 minutes it aims at (0297199 took 10 minutes alone,
+stage and closes with a count. On commit 720367b `.ci/run` passed all 19
+stages from a fresh clone with an empty HOME, in 68 minutes alone, which is
+over the 20 minutes it aims at (0297199 took 10 minutes alone,
 before the bring-up scenarios and the fixed-route tests).
 `build/` holds every output and is not committed. The flow needs yosys,
 nextpnr-ecp5, ecppack, Verilator 5, Icarus Verilog, make and Python 3 with
@@ -134,9 +134,8 @@ Earlier runs of this release:
 - First release run, of f0556cf (`runs/release_f0556cfbc7/`): A seed 4
   missed the window hold on link 0 (0.39 ns), and four bars were missed by
   faults of the test side, fixed at ac40c66, e34e392 and f185a4a.
-- `.ci/run` passed in the landing CI of 75fc8b6 in 4,118 s. It was last
-  run locally from a fresh clone with an empty HOME at f6fea18 (19 of 19
-  stages in 4,748 s), and not at 90e4931.
+- `.ci/run` at 720367b (fresh clone, empty HOME, after the release run):
+  19 of 19 stages pass in about 4,100 s.
 
 | Item (release run of 90e4931) | Variant A (eight links) | Variant B (six links, two downlinks) |
 |---|---|---|
